@@ -6,12 +6,12 @@ PYTHON ?= python3
 IMAGES := barrel endcap
 SEEDS  := 1 2 3 4
 
-.PHONY: all test test-python lint lint-top check-docs check-pins synth pack pnr-full results clean
+.PHONY: synth-barrel synth-endcap all test test-python lint lint-top check-docs check-pins synth fit pack pnr-full results clean
 
 all: test
 
 # Test command of the README
-test: check-docs check-pins lint-top test-python
+test: check-docs check-pins check-flow lint-top test-python
 
 test-python:
 	$(PYTHON) -m pytest -q tests
@@ -33,12 +33,17 @@ lint-top:
 	    $(PYTHON) scripts/check_lint.py build/lint_$$image.log || exit 1; \
 	done
 
-# Full-chip synthesis and pack, one seed (CI)
-synth: $(addprefix build/synth/,$(addsuffix /corrientes_top.json,$(IMAGES)))
+# Full-chip synthesis and the fit check after packing (CI)
+# flow/synth.sh skips an image whose inputs have the same content
+synth: $(addprefix synth-,$(IMAGES))
 
-build/synth/%/corrientes_top.json: $(TOP_RTL)
+synth-%:
 	flow/synth.sh $*
 
+fit: synth
+	for image in $(IMAGES); do flow/fit.sh $$image || exit 1; done
+
+# Place, route and bitstream of one seed
 pack: synth
 	for image in $(IMAGES); do flow/pnr.sh $$image 1 & done; wait
 	for image in $(IMAGES); do test -s build/pnr/$$image/seed1/corrientes_top.bit || exit 1; done

@@ -11,13 +11,7 @@ out=${3:-$root/build/pnr/$image/seed$seed}
 mkdir -p "$out"
 
 # fit check after packing, exit 3 when the design exceeds the device
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-    --json "$synth/corrientes_top.json" \
-    --lpf "$root/constraints/corrientes.lpf" \
-    --pack-only --log "$out/pack.log" > /dev/null 2>&1 || true
-python3 "$root/scripts/check_fit.py" "$out/pack.log" | tee "$out/fit.txt"
-fit=${PIPESTATUS[0]}
-[ "$fit" -eq 0 ] || exit "$fit"
+"$root/flow/fit.sh" "$image" "$out"
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$synth/corrientes_top.json" \

@@ -60,3 +60,34 @@ def test_fit_check_accepts_design_that_fits():
 def test_fit_check_without_utilisation_fails():
     result = run("scripts/check_fit.py", str(CASES / "pnr" / "missing_fmax" / "nextpnr.log"))
     assert result.returncode == 1
+
+
+def test_flow_settings_pass():
+    result = run("scripts/check_flow.py")
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_flow_settings_fail_on_bad_script():
+    result = run("scripts/check_flow.py", str(CASES / "flow" / "bad"))
+    assert result.returncode == 1
+    assert "speed 6, expected 8" in result.stderr
+    assert "must read constraints/corrientes.lpf" in result.stderr
+    assert "--timing-allow-fail is not allowed" in result.stderr
+
+
+def test_flow_guard_passes_while_unset():
+    result = run("scripts/check_flow.py", str(CASES / "flow" / "guarded"), "--ci")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "only when PNR_ALLOW_FAIL is set" in result.stdout
+
+
+def test_flow_guard_set_by_a_target_fails():
+    result = run("scripts/check_flow.py", str(CASES / "flow" / "guarded"),
+                 "--ci", str(CASES / "flow" / "sets_guard.mk"))
+    assert result.returncode == 1
+    assert "sets PNR_ALLOW_FAIL" in result.stderr
+
+
+def test_flow_check_without_scripts_fails():
+    result = run("scripts/check_flow.py", str(CASES / "flow" / "absent"))
+    assert result.returncode == 1

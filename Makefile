@@ -6,7 +6,7 @@ PYTHON ?= python3
 IMAGES := barrel endcap
 SEEDS  := 1 2 3 4
 
-.PHONY: synth-barrel synth-endcap all test test-python lint lint-top check-docs check-pins synth fit pack pnr-full results clean
+.PHONY: synth-barrel synth-endcap all test test-python lint lint-top check-docs check-pins synth fit crossings pack pnr-full results clean
 
 all: test
 
@@ -42,6 +42,13 @@ synth-%:
 
 fit: synth
 	for image in $(IMAGES); do flow/fit.sh $$image || exit 1; done
+
+# Every clock crossing of both synthesized images against the list
+crossings: synth
+	for image in $(IMAGES); do \
+	    $(PYTHON) scripts/crossings.py build/synth/$$image/corrientes_top.json \
+	        > build/synth/$$image/crossings.txt || { cat build/synth/$$image/crossings.txt; exit 1; }; \
+	done
 
 # Place, route and bitstream of one seed
 pack: synth

@@ -91,3 +91,23 @@ def test_flow_guard_set_by_a_target_fails():
 def test_flow_check_without_scripts_fails():
     result = run("scripts/check_flow.py", str(CASES / "flow" / "absent"))
     assert result.returncode == 1
+
+
+def test_crossings_listed():
+    result = run("scripts/crossings.py", "--top", "top", "--list", str(CASES / "crossings" / "complete.tsv"),
+                 str(CASES / "crossings" / "netlist.json"))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_crossings_unlisted_group_fails():
+    result = run("scripts/crossings.py", "--top", "top", "--list", str(CASES / "crossings" / "missing.tsv"),
+                 str(CASES / "crossings" / "netlist.json"))
+    assert result.returncode == 1
+    assert "held (clk_b from clk_a) is not in the crossing list" in result.stderr
+
+
+def test_crossings_stale_row_fails():
+    result = run("scripts/crossings.py", "--top", "top", "--list", str(CASES / "crossings" / "stale.tsv"),
+                 str(CASES / "crossings" / "netlist.json"))
+    assert result.returncode == 1
+    assert "listed but not in the netlist" in result.stderr

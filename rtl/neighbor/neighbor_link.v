@@ -169,6 +169,15 @@ module neighbor_link #(
     // Transmit, link domain
     // =========================================================================
 
+    // A board without a frame count sends idle superframes, also when one was
+    // composed just before the count was lost.
+    reg link_synced_meta, link_synced;
+
+    always @(posedge link_clock) begin
+        link_synced_meta <= synced;
+        link_synced      <= link_synced_meta;
+    end
+
     wire [3:0] tx_bits;
 
     neighbor_transmit #(
@@ -181,6 +190,7 @@ module neighbor_link #(
         .time_valid        (time_valid),
         .time_core_phase   (time_core_phase),
         .pin_offset        (link_pin_offset),
+        .synced            (link_synced),
         .superframe_data   (superframe_data),
         .superframe_number (superframe_number),
         .superframe_toggle (superframe_toggle),

@@ -428,14 +428,16 @@ module neighbor_receive #(
     reg  [19:0] run_update;
     reg  [4:0]  run_length;
 
+    integer run_window;
+
     always @(*) begin
-        for (window = 0; window < 4; window = window + 1) begin
-            run_length = read_runs[5 * window +: 5];
-            if (!read_pass[window])
+        for (run_window = 0; run_window < 4; run_window = run_window + 1) begin
+            run_length = read_runs[5 * run_window +: 5];
+            if (!read_pass[run_window])
                 run_length = 5'd0;
             else if (run_length != 5'd31)
                 run_length = run_length + 5'd1;
-            run_update[5 * window +: 5] = run_length;
+            run_update[5 * run_window +: 5] = run_length;
         end
     end
 
@@ -707,10 +709,11 @@ module neighbor_receive #(
 
     // frames of the header for which the run of good superframes suffices
     reg [4:0] run_enough;
+    integer   enough_frame;
 
     always @(posedge clock) begin
-        for (report = 0; report < 5; report = report + 1)
-            run_enough[report] <= ({2'b00, received_run} >= needed[report]);
+        for (enough_frame = 0; enough_frame < 5; enough_frame = enough_frame + 1)
+            run_enough[enough_frame] <= ({2'b00, received_run} >= needed[enough_frame]);
     end
 
     reg  [3:0]  step;

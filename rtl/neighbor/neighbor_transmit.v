@@ -26,6 +26,7 @@ module neighbor_transmit #(
     input  wire        time_valid,
     input  wire        time_core_phase,
     input  wire [5:0]  pin_offset,
+    input  wire        synced,
 
     input  wire [95:0] superframe_data,
     input  wire [3:0]  superframe_number,
@@ -161,9 +162,10 @@ module neighbor_transmit #(
     // Shifter
     // =========================================================================
 
-    // Without a composed superframe: code 3 for every frame, empty slots. The
-    // choice is made in send cycle 0 and loaded in the next cycle. A stale
-    // superframe differs in its number by less than 16, so four bits compare.
+    // Without a composed superframe or without a frame count: code 3 for
+    // every frame, empty slots. The choice is made in send cycle 0 and loaded
+    // in the next cycle. A stale superframe differs in its number by less than
+    // 16, so four bits compare.
     wire [1:0] check_now;
 
     neighbor_check idle (
@@ -177,7 +179,7 @@ module neighbor_transmit #(
 
     always @(posedge clock) begin
         load_now   <= !reset && (send_cycle == 5'd0);
-        use_fresh  <= fresh && (fresh_number == send_number[3:0]);
+        use_fresh  <= fresh && synced && (fresh_number == send_number[3:0]);
         idle_check <= check_now;
     end
 

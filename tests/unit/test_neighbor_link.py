@@ -629,3 +629,57 @@ def test_core_reset_mid_traffic():
         assert after, f"side {receiver}: no lock after the core reset"
         during = [h for h in result.halo[receiver] if start * 1000 + 16000 <= h[0] < (start + length) * 1000]
         assert not during, f"side {receiver}: records during the core reset"
+
+
+# ---------------------------------------------------------------------
+# Sender without a frame count
+# ---------------------------------------------------------------------
+
+def idle_superframe(value):
+    codes, fields = ref.unpack(value)
+    return codes == [3] * 5 and fields == [0, 0, 0]
+
+
+def test_idle_without_frame_count():
+    """Before the first sync and while the frame count is lost, every
+    superframe carries code 3 for all five frames and empty hit slots. The
+    count is dropped one core cycle after a composition, so that the last
+    superframe composed with the count is still waiting for the
+    transmitter."""
+    sync_ns = 4000
+    probe = Scenario("idle_probe", seed=29, load=(0.6, 0.6), sync_ns=sync_ns, end_ns=30000)
+    offset = probe.latency - 5 + (probe.pin_offset[0] - probe.core_phase + 1) // 2
+    superframe = (20000 + 32 * FRAME_BASE) // 160
+    due = 160 * superframe - 32 * FRAME_BASE + 8 * offset + 4 * probe.core_phase
+    fall, length = due + 24, 2000
+    scenario = Scenario("idle", seed=29, load=(0.6, 0.6), sync_ns=sync_ns, end_ns=30000,
+                        plusargs=[f"+unsync_ns={fall}", f"+unsync_length={length}"])
+    result = scenario.run()
+    composed = [q for _, q in result.composed[0]]
+    assert superframe in composed and superframe + 1 not in composed[composed.index(superframe):][:1], \
+        "the count was not dropped right after a composition"
+
+    # before the first sync the lane carries idle superframes on its own grid
+    start = Fraction(result.bits_start_ps, 1000)
+    stream = result.bits[0][:int((sync_ns - start) / BIT_NS)]
+    ones = [index for index, bit in enumerate(stream) if bit == "1"]
+    assert ones, "nothing sent before the first sync"
+    checked = 0
+    for begin in range(ones[0], len(stream) - 96, 96):
+        value = int(stream[begin:begin + 96], 2)
+        assert idle_superframe(value), f"superframe at bit {begin} before the sync: {value:024x}"
+        checked += 1
+    assert checked > 10
+
+    # while the count is lost, on the grid kept by the link domain
+    before, _ = result.expected(0, last=superframe - 1)
+    _, shift = result.check_sent(0, before)
+    checked = 0
+    for q in range(superframe, superframe + 20):
+        sent = result.nominal_ns(0, q) + shift * BIT_NS
+        value = result.pad_value(0, q, shift)
+        assert value is not None
+        if fall + 60 <= sent and sent + 96 * BIT_NS <= fall + length:
+            assert idle_superframe(value), f"superframe {q} sent without a frame count: {value:024x}"
+            checked += 1
+    assert checked >= 10

@@ -37,6 +37,8 @@ module tb_neighbor_link;
     integer       core_reset_length;
     integer       discard_ns;
     integer       discard_length;
+    integer       unsync_ns;
+    integer       unsync_length;
     real          link_phase;
 
     reg [103:0] events [0:EVENTS - 1];
@@ -68,6 +70,8 @@ module tb_neighbor_link;
         if (!$value$plusargs("core_reset_length=%d", core_reset_length)) core_reset_length = 0;
         if (!$value$plusargs("discard_ns=%d", discard_ns))         discard_ns = -1;
         if (!$value$plusargs("discard_length=%d", discard_length)) discard_length = 0;
+        if (!$value$plusargs("unsync_ns=%d", unsync_ns))           unsync_ns = -1;
+        if (!$value$plusargs("unsync_length=%d", unsync_length))   unsync_length = 0;
         if (!$value$plusargs("link_phase=%f", link_phase))         link_phase = 1.3;
         $readmemh(events_file, events);
     end
@@ -133,7 +137,9 @@ module tb_neighbor_link;
             cycle = -$rtoi((ORIGIN + 4.0 * core_phase - $realtime + 0.5) / 8.0);
         frame_phase   <= cycle & 3;
         frame         <= frame_base + (cycle >>> 2);
-        synced        <= ($realtime - ORIGIN >= sync_ns);
+        synced        <= ($realtime - ORIGIN >= sync_ns)
+                      && !(unsync_ns >= 0 && $realtime - ORIGIN >= unsync_ns
+                           && $realtime - ORIGIN < unsync_ns + unsync_length);
         config_update <= ($realtime - ORIGIN < sync_ns + 4000);
         core_reset    <= ($realtime - ORIGIN < -100.0)
                       || (core_reset_ns >= 0 && $realtime - ORIGIN >= core_reset_ns

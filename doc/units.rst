@@ -284,6 +284,8 @@ The model's result, also JSON, is what the testbench compares.
    ``trigger_state``  [[t_ns, "running", "unsynchronized" or "clock_lost"], ...]
    ``busy``           [[t_ns, 0 or 1], ...] changes of ``busy_out``
    ``neighbor_out``   {"0": [[q, hex96], ...], "1": [...]}
+   ``neighbor_idle``  [[start_ns, end_ns], ...] spans without a frame count, in
+                      which each side may send only code 3 and empty slots
    ``counters``       {register name: value} at ``end_ns``
    ``events``         [payload as hex, ...] in order
    ``debug``          per-frame seeds, clusters, link validity and halo codes

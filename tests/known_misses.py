@@ -6,11 +6,34 @@
 # entry is removed. The README's known issues give the causes.
 
 HALO_LATE = ("halo status and the last halo hits of a frame reach the map after "
-             "their read (README known issue 1)")
+             "their read (README known issue 2)")
 
-TOP_LEVEL = ("the design disagrees with the model at the pins: late first flush words, "
-             "neighbor output before synchronization and halo status timing "
-             "(README known issue 9)")
+# Top-level cases. Each names the design behaviours that differ from the
+# model and the specification (README known issue 9).
+HALO_READ = ("halo status records reach the map store 47 to 127 ns after their superframe, varying "
+             "by side, not at the fixed 18 core cycles, and frames N and N + 1 are read one and two "
+             "cycles after the status read point, so two frames in five read in time the status that "
+             "the model reads as missing (invalid_link and candidate halo flags)")
+NEIGHBOR_SEND = ("neighbor superframes leave rounded to the link cycle, up to 2 bits off their send "
+                 "time, and the first two after a load leave on the old superframe grid")
+NEIGHBOR_LOCK = ("the neighbor receiver locks at a wrong bit offset on an idle stream, writes ghost halo "
+                 "hits from it, and loses lock at the first superframe with hits, or never locks on a "
+                 "stream of code 3 (README known issue 3)")
+SEARCH_START = ("a link search begun without a frame count starts at the first header after the load, "
+                "one header period after the model, where the specification's sections 3.5 and 8.3 "
+                "disagree")
+CORE_RESET = ("after a core reset the links do not relock at the first header after the next sync, and "
+              "trig_clk stops during the reset instead of the unsynchronized pattern")
+SHIFTED_SYNC = ("a sync that moves the count by 8 ns, inside the 20 ns header window, costs every "
+                "digitizer link and neighbor receiver its lock")
+RELAY_COUNT = "the relay's normal-discard count reads 65535 with no normal hit discarded"
+LOAD_CYCLE = ("no word is sent from the load cycle, so the first new-count flush word, due 52 ns after "
+              "the load, is missing")
+
+
+def top(*reasons):
+    return "; ".join(reasons) + " (README known issue 9)"
+
 
 KNOWN_MISSES = {
     "tests/model/test_links.py::test_full_search_invalid_span": HALO_LATE,
@@ -33,33 +56,59 @@ KNOWN_MISSES = {
     "tests/model/test_resets.py::test_link_left_reset_relocks_after_full_search": HALO_LATE,
     "tests/model/test_review.py::test_review_r4_slip_flags_neighbor_frame[-1]": HALO_LATE,
     "tests/model/test_review.py::test_review_r4_slip_flags_neighbor_frame[1]": HALO_LATE,
-    # Top-level cases: the candidate fields match the model, but the first
-    # flush words after the first sync start late, the neighbor output
-    # differs before synchronization, and halo status near its read point
-    # sets invalid_link differently (README known issue 9)
-    "tests/top/test_top.py::test_clean_cluster_barrel[verilator]": TOP_LEVEL,
-    "tests/top/test_top.py::test_clean_cluster_endcap[verilator]": TOP_LEVEL,
-    "tests/top/test_top.py::test_first_lock_power_up[verilator]": TOP_LEVEL,
-    "tests/top/test_top.py::test_moderate_rate_drift[verilator]": TOP_LEVEL,
-    "tests/top/test_top.py::test_stalls_and_bursts[verilator]": TOP_LEVEL,
-    "tests/top/test_top.py::test_r1_late_hit[verilator]": TOP_LEVEL,
-    "tests/top/test_top.py::test_r2_edge_shower_left[verilator]": TOP_LEVEL,
-    "tests/top/test_top.py::test_r2_edge_shower_right[verilator]": TOP_LEVEL,
-    "tests/top/test_top.py::test_r3_edge_boundary[verilator-0]": TOP_LEVEL,
-    "tests/top/test_top.py::test_r3_edge_boundary[verilator-1]": TOP_LEVEL,
-    "tests/top/test_top.py::test_r4_slip_before_close[verilator]": TOP_LEVEL,
-    "tests/top/test_top.py::test_r5_frame_edge[verilator-barrel]": TOP_LEVEL,
-    "tests/top/test_top.py::test_r5_frame_edge[verilator-endcap]": TOP_LEVEL,
-    "tests/top/test_top.py::test_r6_back_to_back[verilator]": TOP_LEVEL,
-    "tests/top/test_top.py::test_r8_sync_and_core_reset[verilator]": TOP_LEVEL,
-    "tests/top/test_top.py::test_r11_divider_phase[verilator-0]": TOP_LEVEL,
-    "tests/top/test_top.py::test_r11_divider_phase[verilator-1]": TOP_LEVEL,
-    "tests/top/test_top.py::test_stuck_lane_after_header[verilator]": TOP_LEVEL,
-    "tests/top/test_top.py::test_hits_during_flush[verilator]": TOP_LEVEL,
-    "tests/top/test_top.py::test_link_loss_relock[verilator]": TOP_LEVEL,
-    "tests/top/test_top.py::test_domain_reset[verilator-core]": TOP_LEVEL,
-    "tests/top/test_top.py::test_domain_reset[verilator-control]": TOP_LEVEL,
-    "tests/top/test_top.py::test_domain_reset[verilator-link_left]": TOP_LEVEL,
-    "tests/top/test_top.py::test_domain_reset[verilator-link_right]": TOP_LEVEL,
-    "tests/top/test_top.py::test_domain_reset[verilator-rgmii]": TOP_LEVEL,
+    # Top-level cases against the model at the pins
+    "tests/top/test_top.py::test_clean_cluster_barrel[verilator]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_clean_cluster_endcap[verilator]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_first_lock_power_up[verilator]":
+        top(SEARCH_START, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_moderate_rate_drift[verilator]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_stalls_and_bursts[verilator]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r1_late_hit[verilator]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r2_edge_shower_left[verilator]":
+        top(NEIGHBOR_LOCK, HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r2_edge_shower_right[verilator]":
+        top(NEIGHBOR_LOCK, RELAY_COUNT, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r3_edge_boundary[verilator-0]":
+        top(NEIGHBOR_LOCK, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r3_edge_boundary[verilator-1]":
+        top(NEIGHBOR_LOCK, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r4_slip_before_close[verilator]":
+        top(NEIGHBOR_LOCK, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r5_frame_edge[verilator-barrel]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r5_frame_edge[verilator-endcap]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r6_back_to_back[verilator]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r8_sync_and_core_reset[verilator]":
+        top(HALO_READ, SHIFTED_SYNC, CORE_RESET, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r9_r10_clock_loss[verilator]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r11_divider_phase[verilator-0]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r11_divider_phase[verilator-1]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_stuck_lane_after_header[verilator]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_hits_during_flush[verilator]":
+        top(SHIFTED_SYNC, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_flush_word_at_switch[verilator]":
+        top(LOAD_CYCLE, HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_link_loss_relock[verilator]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_domain_reset[verilator-core]":
+        top(CORE_RESET, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_domain_reset[verilator-control]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_domain_reset[verilator-link_left]":
+        top(HALO_READ, NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_domain_reset[verilator-link_right]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_domain_reset[verilator-rgmii]":
+        top(HALO_READ, NEIGHBOR_SEND),
 }

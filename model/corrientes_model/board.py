@@ -286,6 +286,24 @@ class BoardRun:
                                  for relay in self.relays[side] for sent in relay.superframes]
         return output
 
+    def neighbor_idle(self):
+        """Spans without a frame count, outside link_right resets, in which both
+        sides send code 3 for every frame and empty hit slots."""
+        board = self.board
+        cuts = board.resets["link_right"].intervals
+        spans = []
+        for low, high in board.unsynchronized:
+            high = min(high, self.stimulus.end)
+            for cut_low, cut_high in cuts:
+                if cut_high <= low or cut_low >= high:
+                    continue
+                if cut_low > low:
+                    spans.append((low, cut_low))
+                low = max(low, cut_high)
+            if high > low:
+                spans.append((low, high))
+        return [[out_time(low), out_time(high)] for low, high in spans]
+
     def debug(self):
         frames = []
         for epoch, result in self.frames:
@@ -332,6 +350,7 @@ class BoardRun:
             "trigger_state": self.trigger_state_changes(),
             "busy": busy,
             "neighbor_out": self.neighbor_out(),
+            "neighbor_idle": self.neighbor_idle(),
             "counters": self.counters(),
             "events": [event.payload.hex() for event in self.readout.events
                        if not event.lost and event.done <= self.stimulus.end],

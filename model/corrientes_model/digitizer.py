@@ -7,9 +7,9 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from . import formats
-from .timing import (DIG_RECORD_NS, HEADER_PERIOD_NS, LANE_BIT_NS, REF_NS, SEARCH_PERIODS,
-                     SLOT_NS, SLOTS_PER_HEADER, first_bit_at_or_after, frame_checked_at, hit_frame,
-                     hit_on_time, slot_check, slot_open)
+from .timing import (DIG_CROSSING_NS, DIG_RECORD_NS, HEADER_PERIOD_NS, LANE_BIT_NS, REF_NS,
+                     SEARCH_PERIODS, SLOT_NS, SLOTS_PER_HEADER, first_bit_at_or_after, frame_checked_at,
+                     hit_frame, hit_on_time, slot_check, slot_open)
 
 PERIOD_TOLERANCE_NS = 20
 
@@ -194,6 +194,12 @@ class LinkReceiver:
         self.result.loss_times.append(self.slot_start(slot))
         self.log(slot, "loss", reason=reason)
 
+    def crossed(self, slot):
+        """False if a link_left reset starts before the slot's record enters the crossing FIFO."""
+        end = self.slot_start(slot + 1)
+        written = end + DIG_CROSSING_NS
+        return not any(end <= low <= written for low, _ in self.board.resets["link_left"].intervals)
+
     def start_search(self, slot):
         self.state = SEARCH
         self.search_start = slot
@@ -264,12 +270,13 @@ class LinkReceiver:
                 self.hit(slot, board_slot, fields, send_window)
 
         frame = frame_checked_at(board_slot, send_window)
-        if frame is not None:
+        if frame is not None and self.crossed(slot):
             self.result.statuses.append(StatusRecord(
                 link=self.link, frame=frame,
                 valid=self.lock_slot < slot_open(frame),
                 late=frame in self.late_frames,
                 arrived=self.slot_start(slot + 1) + DIG_RECORD_NS))
+        if frame is not None:
             self.late_frames.discard(frame)
             if len(self.late_frames) > 64:
                 self.late_frames = {value for value in self.late_frames if value > frame}
@@ -277,6 +284,8 @@ class LinkReceiver:
     def hit(self, slot, board_slot, fields, send_window):
         frame = hit_frame(board_slot, fields.tag)
         if hit_on_time(board_slot, frame, send_window):
+            if not self.crossed(slot):
+                return
             self.result.hits.append(HitRecord(
                 link=self.link, frame=frame, index=fields.index, energy=fields.energy,
                 time=fields.time, slot=board_slot,

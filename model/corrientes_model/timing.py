@@ -32,6 +32,10 @@ NB_TX_LAG_NS = 35 * LINK_CYCLE_NS
 # frame_timeline, SYNC_EFFECT_FRAMES: load at the start of frame F + 5
 SYNC_EFFECT_NS = 160
 
+# Trigger word formed ahead of its first bit at the pins, so the words of
+# the old count run on for this long after a load
+WORD_FORM_NS = 52
+
 # frame_timeline, CLEAR_CYCLES and FIRST_NORMAL
 FLUSH_CLEAR_NS = 512 * CORE_NS
 FLUSH_FRAMES_AFTER_SYNC = 134
@@ -41,6 +45,10 @@ DIG_RECORD_NS = 17 * CORE_NS
 
 # neighbor_link: superframe end at the pins to its last record at the map store port
 NB_RECORD_NS = 18 * CORE_NS
+
+# digitizer_link: slot end at the pins to the record written into the
+# crossing FIFO. A link_left reset before then loses the record.
+DIG_CROSSING_NS = 13 * LINK_CYCLE_NS
 
 # map_store: record at the port to the map RAM and status table write
 MAP_WRITE_NS = 4 * CORE_NS
@@ -67,8 +75,10 @@ UNSYNCHRONIZED_SNAPSHOT_NS = 1000
 # command_rx: idle bits after a reset before the first word
 COMMAND_IDLE_BITS = 64
 
-# clock_reset, model's own choice: PLL relock after the reference returns
-PLL_LOCK_NS = 0
+# Model's own choice, after the simulation primitives: the EHXPLLL model
+# locks 3 us after the reference is steady, and the gearing restart takes
+# about 40 cycles of the 38.75 MHz monitor clock
+PLL_LOCK_NS = 4000
 
 # readout, model's own choice: cluster and hit history in frames
 HISTORY_FRAMES = 256

@@ -8,8 +8,8 @@ import math
 from . import formats
 from .clustering import find_seeds
 from .engines import drain_all
-from .timing import (FRAME_NS, MAP_READ_MAX, REF_NS, RELEASE_LATENCY_NS, map_read_time, release_time,
-                     status_read_time)
+from .timing import (FRAME_NS, MAP_READ_MAX, REF_NS, RELEASE_LATENCY_NS, WORD_FORM_NS, map_read_time,
+                     release_time, status_read_time)
 
 
 @dataclass
@@ -87,23 +87,32 @@ def release_of(board, epoch, frame):
 def released_frames(board, epoch, end):
     """Frames released during the epoch and before the run ends.
 
-    A word released before a load follows the old count. A word that a core
-    reset or clock loss would cut is not sent.
+    Words formed before a load follow the old count, so they reach the pins
+    up to WORD_FORM_NS after the load, and the new count starts its words
+    there. A new-count word that would start inside the last old-count word
+    is not sent. A word that a core reset or clock loss would cut is not sent.
     """
     config = board.config.at(epoch.effect)
     board_effect = epoch.board_time(epoch.effect)
     frame = math.ceil((board_effect - REF_NS * config.pin_offset - RELEASE_LATENCY_NS) / FRAME_NS) \
         - 1 - config.send_window - 2
+    first = epoch.effect + WORD_FORM_NS
+    previous = next((other for other in board.epochs
+                     if other is not epoch and other.ended_by_load and other.end == epoch.effect), None)
+    if previous is not None:
+        old_words = released_frames(board, previous, math.inf)
+        if old_words:
+            first = max(first, old_words[-1][1] + FRAME_NS)
     frames = []
     while True:
         moment, config = release_of(board, epoch, frame)
         if epoch.ended_by_load:
-            cut = moment >= epoch.end
+            cut = moment >= epoch.end + WORD_FORM_NS
         else:
             cut = moment + FRAME_NS > epoch.end
         if moment >= end or cut:
             break
-        if moment >= epoch.effect:
+        if moment >= first:
             frames.append((frame, moment, config))
         frame += 1
     return frames

@@ -185,3 +185,24 @@ def test_sender_reports_code_3_before_edge_link_locks():
     for q, word in early.items():
         fields = unpack_superframe(word)
         assert fields["codes"] == [3] * 5 and fields["hits"] == [0, 0, 0], q
+
+
+# ---------------------------------------------------------------------
+# Sender without a frame count
+# ---------------------------------------------------------------------
+
+@functools.lru_cache(maxsize=None)
+def idle_sender_run():
+    scenario = Scenario("idle_sender", sync_frame=None)
+    scenario.reset(2000, "link_right", 500)
+    scenario.reset(12000, "core", 300)
+    scenario.sync(32 * 200, 200)
+    scenario.sync(32 * 500, 500)
+    return scenario.run(700)
+
+
+def test_sender_without_count_sends_idle():
+    """Section 4.4: without a frame count both sides send code 3 and empty slots, and during a
+    link_right reset nothing (section 8.6)."""
+    result = idle_sender_run()
+    assert result.raw["neighbor_idle"] == [[0, 2000], [2500, 32 * 200 + 160], [12000, 32 * 500 + 160]]

@@ -114,3 +114,28 @@ def test_link_left_reset_invalid_span():
     flags = {frame: result.fields(frame)["invalid_link"] for frame in frames}
     expected = {frame: int(not link_valid(frame, SEND_WINDOW, spans)) for frame in frames}
     assert flags == expected
+
+
+# The link receiver writes a record into its crossing FIFO 13 link cycles
+# after the slot ends at the pins. A reset before then loses the record.
+CROSSING_NS = 13 * 20 / 3
+
+
+@functools.lru_cache(maxsize=None)
+def link_reset_in_flight_run():
+    scenario = Scenario("reset_link_left_in_flight")
+    lost = STEADY_FRAME + 40
+    reset_ns = int(slot_start_ns(s_check(lost, SEND_WINDOW) + 1, 0)) + 40
+    kept = max(frame for frame in range(lost - 10, lost)
+               if slot_start_ns(s_check(frame, SEND_WINDOW) + 1, 0) + CROSSING_NS < reset_ns)
+    scenario.reset(reset_ns, "link_left", 200)
+    return scenario.run(lost + 40), kept, lost
+
+
+def test_link_left_reset_drops_records_in_flight():
+    """Sections 3.7 and 8.6: a status still in the link receiver when its reset starts is lost."""
+    result, kept, lost = link_reset_in_flight_run()
+    frames = {frame["frame"]: frame["link_valid"] for frame in result.raw["debug"]["frames"]}
+    assert frames[kept] == [1] * 8
+    assert frames[lost] == [0] * 8
+    assert all(frames[frame] == [0] * 8 for frame in range(kept + 1, lost))

@@ -103,6 +103,7 @@ def neighbor_frame(superframe, tag):
 # ---------------------------------------------------------------------
 
 LOAD_DELAY_NS = 160
+WORD_FORM_NS = 52
 FLUSH_FRAMES_AFTER_SYNC = 134
 
 
@@ -113,9 +114,13 @@ def count_release_ns(frame, origin, send_window, pin_offset):
 
 
 def words_around_sync(old_origin, new_origin, send_window, pin_offset, first_ns, last_ns):
-    """Expected (frame, release, kind) from first_ns to last_ns for a sync that loads."""
+    """Expected (frame, release, kind) from first_ns to last_ns for a sync that loads.
+
+    Words are formed WORD_FORM_NS before they reach the pins, so the old
+    count runs on at the pins until the load plus WORD_FORM_NS."""
     payload, start_ns = new_origin
     load_ns = start_ns + LOAD_DELAY_NS
+    switch_ns = load_ns + WORD_FORM_NS
     words = []
     busy_until = None
     if old_origin is not None:
@@ -123,7 +128,7 @@ def words_around_sync(old_origin, new_origin, send_window, pin_offset, first_ns,
         frame = old_payload + (first_ns - old_start) // 32 - 100
         while True:
             release = count_release_ns(frame, old_origin, send_window, pin_offset)
-            if release >= load_ns:
+            if release >= switch_ns:
                 break
             if release >= first_ns:
                 words.append((frame, release, "old"))
@@ -136,7 +141,7 @@ def words_around_sync(old_origin, new_origin, send_window, pin_offset, first_ns,
         release = count_release_ns(frame, new_origin, send_window, pin_offset)
         if release > last_ns:
             break
-        if release >= max(load_ns, first_ns) and (busy_until is None or release >= busy_until):
+        if release >= max(switch_ns, first_ns) and (busy_until is None or release >= busy_until):
             kind = "flush" if frame < payload + FLUSH_FRAMES_AFTER_SYNC else "normal"
             words.append((frame, release, kind))
         frame += 1

@@ -15,8 +15,8 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from corrientes_model import Stimulus, run_pair  # noqa: E402
-from corrientes_model.timing import (SLOTS_PER_HEADER, SLOT_NS, relay_deadline, slot_last,  # noqa: E402
-                                     slot_open)
+from corrientes_model.timing import (PLL_LOCK_NS, SLOTS_PER_HEADER, SLOT_NS, relay_deadline,  # noqa: E402
+                                     slot_last, slot_open)
 from run_case import BenchSettings, LaneSetting  # noqa: E402
 
 CASES_DIRECTORY = ROOT / "tests" / "cases" / "top"
@@ -316,6 +316,30 @@ def r11_divider_phase(core_phase):
     return case(finish(stimulus, FIRST_FRAME + 4), doc=r11_divider_phase.__doc__)
 
 
+def r9_r10_clock_loss():
+    """R9, R10: reference lost for 2 us in mid-traffic with non-default registers, sync, relock."""
+    stimulus = start("barrel", SEND_WINDOW=20, PIN_OFFSET=2, SEED_THRESHOLD=[150] * 8)
+    shower(stimulus, FIRST_FRAME + 2, 6, 6, 400, 20)
+    stimulus.add_hit(FIRST_FRAME + 2, 12, 12, 120, 30)
+
+    # The domains leave reset PLL_LOCK_NS after the reference returns. The
+    # links are then held in reset past the load of the next sync, so that
+    # their full search starts at a header that both a receiver with and one
+    # without board time can use, as at power-up.
+    loss_ns = 32 * (FIRST_FRAME + 64)
+    stimulus.clock_loss(loss_ns, 2000)
+    resync = (loss_ns + 2000 + PLL_LOCK_NS + 2000) // 32
+    stimulus.sync(32 * resync, resync)
+    link_release = 32 * resync + 400
+    stimulus.reset(loss_ns, "link_left", link_release - loss_ns)
+    search = -(-(link_release - 4 * 2) // 640)
+    frame = next(frame for frame in range(resync, resync + 3000)
+                 if slot_open(frame) > SLOTS_PER_HEADER * (search + 66)) + 4
+    shower(stimulus, frame, 9, 3, 380, 12)
+    stimulus.add_hit(frame, 2, 12, 120, 30)
+    return case(finish(stimulus, frame + 1), doc=r9_r10_clock_loss.__doc__)
+
+
 # =============================================================================
 # Errors, flushes and resets
 # =============================================================================
@@ -349,6 +373,13 @@ def hits_during_flush():
     for delta in (10, 60, 120, 133, 134, 136):
         shower(stimulus, sync_frame + delta, (delta // 10) % 16, 6, 300 + delta, 20)
     return case(finish(stimulus, sync_frame + 137), doc=hits_during_flush.__doc__)
+
+
+def flush_word_at_switch():
+    """PIN_OFFSET 3 puts the first new-count word exactly 52 ns after the load, the switch point."""
+    stimulus = start("barrel", PIN_OFFSET=3)
+    shower(stimulus, FIRST_FRAME, 5, 5, 400, 20)
+    return case(finish(stimulus, FIRST_FRAME + 1), doc=flush_word_at_switch.__doc__)
 
 
 def link_loss_relock():
@@ -415,10 +446,12 @@ def registry():
         "r5_frame_edge_endcap":      (r5_frame_edge, ("endcap",), "R5"),
         "r6_back_to_back":           (r6_back_to_back, (), "R6"),
         "r8_sync_and_core_reset":    (r8_sync_and_core_reset, (), "R8"),
+        "r9_r10_clock_loss":         (r9_r10_clock_loss, (), "R9, R10"),
         "r11_divider_phase_0":       (r11_divider_phase, (0,), "R11"),
         "r11_divider_phase_1":       (r11_divider_phase, (1,), "R11"),
         "stuck_lane_after_header":   (stuck_lane_after_header, (), "errors"),
         "hits_during_flush":         (hits_during_flush, (), "R8"),
+        "flush_word_at_switch":      (flush_word_at_switch, (), "R8"),
         "link_loss_relock":          (link_loss_relock, (), "errors"),
         "reset_core":                (domain_reset, ("core",), "resets"),
         "reset_control":             (domain_reset, ("control",), "resets"),

@@ -10,6 +10,7 @@ import fcntl
 import hashlib
 import json
 import math
+import os
 import re
 import shutil
 import subprocess
@@ -29,7 +30,10 @@ from corrientes_model.neighbor import incoming_superframes  # noqa: E402
 from corrientes_model.registers import CONFIG_BY_NAME, register_address  # noqa: E402
 from corrientes_model.timing import SLOT_NS  # noqa: E402
 
-BUILD = ROOT / "build" / "top"
+# CORRIENTES_TOP_BUILD moves builds and case folders out of the checkout,
+# CORRIENTES_TOP_JOBS sets the Verilator compile jobs
+BUILD = Path(os.environ.get("CORRIENTES_TOP_BUILD", ROOT / "build" / "top"))
+COMPILE_JOBS = os.environ.get("CORRIENTES_TOP_JOBS", "3")
 BENCH = ROOT / "sim" / "tb"
 PRIMITIVES = ROOT / "sim" / "primitives"
 RTL = ROOT / "rtl"
@@ -327,7 +331,7 @@ def build(image, simulator="verilator", playback=False):
         if simulator == "verilator":
             command = [str(directory / "sim")]
             if not cached:
-                arguments = ["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint",
+                arguments = ["verilator", "--binary", "--timing", "-j", COMPILE_JOBS, "-Wno-fatal", "-Wno-lint",
                              "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "tb_top",
                              f"-GIMAGE={image}", f"+incdir+{BENCH.relative_to(ROOT)}",
                              "-Mdir", str(directory / "obj"), "-o", str(directory / "sim")]
@@ -531,6 +535,10 @@ def compare_trigger(result, logs, bench, end_ns, report):
     # Trigger link state in every frame slot that the model fixes
     states = result["trigger_state"]
     losses = [moment for moment, value in states if value == "clock_lost"]
+
+    # The gearing restart after the PLL relock has no specified length, so the
+    # microsecond after the clock-lost state ends is left out like its start.
+    losses += [moment for (_, before), (moment, _) in zip(states, states[1:]) if before == "clock_lost"]
     unchecked = 0
     wrong_state = None
     starts = sorted(bit for bit in frames if 0 <= 2 * bit and 2 * bit + 32 <= end_ns)
@@ -635,6 +643,8 @@ def compare_neighbor(result, logs, bench, report):
             value = (value << 1) | level
         return value
 
+    failures += compare_neighbor_idle(result, bits, report)
+
     send_times = {side: dict((int(q), board_fraction(t)) for q, t in result["debug"]["neighbor_send_ns"][side])
                   for side in ("0", "1")}
     for side in ("0", "1"):
@@ -675,6 +685,64 @@ def compare_neighbor(result, logs, bench, report):
     return failures
 
 
+IDLE_CODES = (1 << 10) - 1
+
+
+def idle_superframe_ok(value):
+    """Code 3 for all five frames and empty hit slots, any check bits."""
+    return value >> 86 == IDLE_CODES and value & ((1 << 84) - 1) == 0
+
+
+def window_value(bits, start):
+    """96 captured bits from start as one value, None where a bit is missing."""
+    value = 0
+    for position in range(start, start + 96):
+        level = bits.get(position)
+        if level is None:
+            return None
+        value = (value << 1) | level
+    return value
+
+
+def compare_neighbor_idle(result, bits, report):
+    """Without a frame count a side sends only idle superframes, 96 bits apart.
+
+    The grid is not fixed without a frame count, so the first superframe of
+    a span is the first run of ten ones that starts in its first 96 bits.
+    """
+    failures = []
+    for side in (0, 1):
+        checked = 0
+        problem = None
+        for low, high in result["neighbor_idle"]:
+            first = math.ceil(board_fraction(low) / BIT_NS)
+            end = math.floor(board_fraction(high) / BIT_NS)
+            if end - first < 1 + 96 + 96:
+                continue
+            start = next((position for position in range(first + 1, first + 97)
+                          if bits[side].get(position - 1) == 0
+                          and all(bits[side].get(position + offset) == 1 for offset in range(10))), None)
+            if start is None:
+                problem = (f"neighbor output {side}: no idle superframe within 96 bits of "
+                           f"{float(board_fraction(low)):.1f} ns, while the board has no frame count")
+                break
+            while start + 96 <= end:
+                value = window_value(bits[side], start)
+                if value is None or not idle_superframe_ok(value):
+                    seen = "bits missing" if value is None else describe_superframe(value, 0)
+                    problem = (f"neighbor output {side}: superframe at {float(start * BIT_NS):.2f} ns without "
+                               f"a frame count is not idle\n  seen     {seen}")
+                    break
+                checked += 1
+                start += 96
+            if problem:
+                break
+        report.append(f"neighbor output {side}: {checked} idle superframes checked without a frame count")
+        if problem:
+            failures.append(problem)
+    return failures
+
+
 def compare_counters(result, logs, report):
     lines = logs["bench.log"]["COUNTERS"]
     if not lines:
@@ -707,7 +775,7 @@ def compare_counters(result, logs, report):
 # Playback of the expected outputs
 # =============================================================================
 
-PLANTS = ("word", "release", "busy", "superframe")
+PLANTS = ("word", "release", "busy", "superframe", "idle")
 
 
 def write_playback(directory, result, end_ns, bench, plant=None):
@@ -742,13 +810,28 @@ def write_playback(directory, result, end_ns, bench, plant=None):
     sends = {side: dict((int(q), board_fraction(t)) for q, t in result["debug"]["neighbor_send_ns"][side])
              for side in ("0", "1")}
     planted = False
+    idle = formats.pack_superframe(0, (3,) * 5, [])
     for side in ("0", "1"):
+        superframes = []
         for q, text in result["neighbor_out"][side]:
             value = int(text, 16)
             if plant == "superframe" and not planted:
                 value ^= 1 << 90
                 planted = True
-            lines.append(f"N {side} {round(sends[side][int(q)] / BIT_NS)} {value:024x}")
+            superframes.append((round(sends[side][int(q)] / BIT_NS), value))
+        model_starts = [start for start, _ in superframes]
+        for low, high in result["neighbor_idle"]:
+            start = math.ceil(board_fraction(low) / BIT_NS) + 1
+            end = math.floor(board_fraction(high) / BIT_NS)
+            while start + 96 <= end and not any(abs(other - start) < 96 for other in model_starts):
+                value = idle
+                if plant == "idle" and not planted:
+                    value ^= 1 << 40
+                    planted = True
+                superframes.append((start, value))
+                start += 96
+        for start, value in sorted(superframes):
+            lines.append(f"N {side} {start} {value:024x}")
     (directory / "play.txt").write_text("\n".join(lines) + "\n")
 
 

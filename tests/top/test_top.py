@@ -140,6 +140,12 @@ def test_r8_sync_and_core_reset(simulator):
     check("r8_sync_and_core_reset", simulator)
 
 
+def test_r9_r10_clock_loss(simulator):
+    """R9, R10: the reference is lost for 2 us; registers keep their values, the trigger link goes
+    silent and busy rises, and output returns after a sync and its flush."""
+    check("r9_r10_clock_loss", simulator)
+
+
 @pytest.mark.parametrize("core_phase", (0, 1))
 def test_r11_divider_phase(simulator, core_phase):
     """R11: the core divider starts on either reference phase and the releases stay put."""
@@ -158,6 +164,11 @@ def test_stuck_lane_after_header(simulator):
 def test_hits_during_flush(simulator):
     """R8: hits inside a flush are dropped and the first normal frame is flagged."""
     check("hits_during_flush", simulator)
+
+
+def test_flush_word_at_switch(simulator):
+    """R8: the first word of the new count leaves exactly 52 ns after the load and is a flush word."""
+    check("flush_word_at_switch", simulator)
 
 
 def test_link_loss_relock(simulator):

@@ -87,13 +87,15 @@ over. The constants are in `timing.py`.
 | `NB_TX_LAG_NS`               | 233.33 ns (35 link cycles) | `neighbor_link`    | superframe send time after 160 *q*                                           |
 | `DIG_RECORD_NS`              | 136 ns (17 core cycles)    | `digitizer_link`   | digitizer hit or status at the map store port after its slot ends            |
 | `NB_RECORD_NS`               | 144 ns (18 core cycles)    | `neighbor_link`    | halo hit or status at the map store port after its superframe ends           |
+| `DIG_CROSSING_NS`            | 86.67 ns (13 link cycles)  | `digitizer_link`   | slot end to the record in the crossing FIFO, lost at an earlier link reset   |
+| `WORD_FORM_NS`               | 52 ns                      | `trigger_link`     | trigger word formed ahead of its first bit, old-count words run on this long |
 | `MAP_WRITE_NS`               | 32 ns (4 core cycles)      | `map_store`        | status table and map RAM written after the record reaches the port           |
 | `STATUS_READ_NS`             | 296 ns                     | specification 5.3  | status of frames *N* - 1 to *N* + 1 read after the map read of *N* starts    |
-| `MAP_READ_MAX`               | 75                         | specification 11   | larger `MAP_READ` values miss every release                                  |
+| `MAP_READ_MAX`               | 72                         | specification 11   | larger `MAP_READ` values miss every release                                  |
 | `NB_SEARCH_SUPERFRAMES`      | 103                        | `neighbor_receive` | superframe periods of a full neighbor search                                 |
 | `NB_LOCK_RUN`                | 8                          | `neighbor_receive` | consecutive good superframes that lock a neighbor receiver                   |
 | `UNSYNCHRONIZED_SNAPSHOT_NS` | 1000 ns                    | `frame_timeline`   | configuration snapshots while unsynchronized, from the end of the core reset |
-| `PLL_LOCK_NS`                | 0 ns                       | model              | PLL relock after the reference returns                                       |
+| `PLL_LOCK_NS`                | 4000 ns                    | model              | PLL relock after the reference returns                                       |
 | `HISTORY_FRAMES`             | 256                        | model              | cluster and hit history of the readout                                       |
 | `READOUT_BUFFER_WORDS`       | 4096                       | model              | readout buffer, 32-bit words                                                 |
 | `BUSY_TOLERANCE_NS`          | 100 ns                     | model              | uncertainty given with each busy edge                                        |

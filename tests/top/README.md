@@ -91,10 +91,11 @@ exit or a time-out fails it.
 | Check              | Rule                                                                        |
 |--------------------|-----------------------------------------------------------------------------|
 | trigger words      | every word of the model, exact in value and in the bit of its release       |
-| trigger link state | every frame slot inside one model state: unsynchronized gives 16'hFF00 and zero data, clock lost gives zero on both; slots at a state change and the 1 us clock-loss detection time are left out and counted |
+| trigger link state | every frame slot inside one model state: unsynchronized gives 16'hFF00 and zero data, clock lost gives zero on both; slots at a state change, the 1 us clock-loss detection time and the 1 us gearing restart after the PLL relock are left out and counted |
 | frame coverage     | frame slots tile the run from board time 0                                  |
 | busy               | the same sequence of changes, each within the model's tolerance            |
 | neighbor outputs   | every superframe of the model, from the bit nearest its send time           |
+| neighbor idle      | without a frame count, outside `link_right` resets, only superframes with code 3 for every frame and empty slots, 96 bits apart, the first within 96 bits of the span start |
 | counters           | every counter of the model, read from the register bank's inputs at `end_ns` |
 
 A failure names the first mismatching frame or superframe with the
@@ -103,16 +104,19 @@ nearby, its offset. Readout events are not compared, because the bench has
 no PHY model.
 
 The bench is checked by replaying the model's own outputs through
-`tb_playback_top` (`--playback clean` passes) and by four planted faults,
+`tb_playback_top` (`--playback clean` passes) and by five planted faults,
 which must each fail: a flipped word bit, a release one ref cycle late, a
-busy edge 300 ns late and a flipped superframe bit.
+busy edge 300 ns late, a flipped superframe bit and a hit bit set in an
+idle superframe before the first sync.
 
 ## 5 Cases
 
 Each case and the finding that it covers are given below. The simulated
 time includes the 6 us lead-in, and the run time is the Verilator
 simulation alone, measured on one core against the top as it stood when the
-bench was brought up (section 7).
+bench was brought up (section 7). The `r9_r10_clock_loss` and
+`flush_word_at_switch` rows were measured later, with three cases running
+side by side.
 
 | Case                          | Covers | Content                                                     | Simulated (us) | Run (s) |
 |-------------------------------|--------|-------------------------------------------------------------|---------------:|--------:|
@@ -130,8 +134,10 @@ bench was brought up (section 7).
 | `r6_back_to_back`             | R6, ci | two consecutive frames of 64 seeds                          | 51.8 | 2.0 |
 | `r8_sync_and_core_reset`      | R8, ci | matching sync, shifted sync and core reset, each followed by a command | 66.3 | 2.4 |
 | `hits_during_flush`           | R8     | hits inside a flush, first normal frame flagged             | 56.2 | 2.2 |
+| `r9_r10_clock_loss`           | R9, R10 | reference lost for 2 us with non-default send window, pin offset and seed thresholds, links held until a sync after the relock, full search, a hit below the set seed threshold | 104.6 | 4.3 |
 | `r11_divider_phase_0`, `_1`   | R11    | the same stimulus on both divider phases                    | 51.8 | 1.5, 1.7 |
 | `stuck_lane_after_header`     | errors | energy lane stuck after a header, loss and relock           | 53.8 | 2.1 |
+| `flush_word_at_switch`        | R8     | pin offset 3, so the first new-count word leaves exactly 52 ns after the first load | 51.7 | 2.4 |
 | `link_loss_relock`            | errors | one link without signal for 200 ns, relock alone            | 53.8 | 1.5 |
 | `reset_core`                  | resets | core reset in mid-traffic, a sync in the first ref cycle after, a later sync | 58.4 | 2.2 |
 | `reset_control`               | resets | control reset, an accept during it, `COUNTER_CLEAR` in the first control cycle after | 53.3 | 1.9 |
@@ -159,10 +165,26 @@ python3 tests/top/run_case.py tests/cases/top/clean_cluster_barrel.json [--simul
 
 and leaves its inputs, logs and `report.txt` under `build/top/cases/<name>/`.
 Builds are kept under `build/top/bin/`, named by image, simulator and a hash
-of the sources.
+of the sources. `CORRIENTES_TOP_BUILD` moves both folders elsewhere, and
+`CORRIENTES_TOP_JOBS` sets the Verilator compile jobs (3 by default).
 
 ## 7 Status
 
-Against the top as first integrated, every design case failed and each
-report under `build/top/cases/` names its first mismatching frame. The bench
-self-check passed, and each of its four planted faults failed as it must.
+Every design case still fails against the model and is a strict expected
+failure in `tests/known_misses.py`, which names the causes of each. The
+bench self-check passes, and each of its five planted faults fails as it
+must. Outside the differences below, the candidates, frame flags, flush
+words, busy, link state and counters of every case match the model. The
+differences that remain are design behaviours that depart from the
+Delayed-Cluster Trigger Board Specification, listed in the table below.
+
+| Behaviour of the design | Cases |
+|---|---|
+| Halo status records reach the map store 47 to 127 ns after their superframe ends at the pins, depending on the side, instead of at one fixed point, and the status of frames *N* and *N* + 1 is read one and two core cycles after the status read point. Frames whose status header starts 320 or 352 ns after their close then read their status in time, where the model, which takes the specification's 18 core cycles as the arrival, reads it as missing. | 19 of 27 |
+| Neighbor superframes start on the link cycle nearest their send time, up to 2 bits off, and the two after a load leave on the old superframe grid. | all |
+| The neighbor receiver locks at a wrong bit offset on a stream without hits, writes ghost halo hits (row 0, 7 to 384 MeV) from every idle superframe, then loses lock at the first superframe with hits, and does not lock on a stream of code 3. | `r2_*`, `r3_*`, `r4_*` |
+| A digitizer link whose search begins without a frame count starts it at the first header after the load. | `first_lock_power_up` |
+| After a core reset the links do not relock at the first header after the next sync, and `trig_clk` stops during the reset. | `reset_core`, `r8_*` |
+| A sync that moves the count by 8 ns costs every link and neighbor receiver its lock. | `hits_during_flush`, `r8_*` |
+| The relay's normal-discard count reads 65535 without a discard. | `r2_edge_shower_right` |
+| The load cycle releases no word, so a flush word due exactly 52 ns after the load is missing. | `flush_word_at_switch` |

@@ -33,4 +33,10 @@ yosys -q -l "$out/yosys.log" -p "
     synth_ecp5 -nowidelut -top corrientes_top -json $out/corrientes_top.json
     tee -o $out/utilization.txt stat
 "
+# A net with several drivers is a design error, never a warning to live with
+if grep -q "multiple conflicting drivers" "$out/yosys.log"; then
+    grep "multiple conflicting drivers" "$out/yosys.log" | head -20 >&2
+    echo "synth.sh: $image has nets with several drivers" >&2
+    exit 1
+fi
 echo "$stamp" > "$out/inputs.sha256"

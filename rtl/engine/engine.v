@@ -81,7 +81,8 @@ module engine #(
 
     // One queue per port, each written at most once per cycle. Entries of a
     // queue are in capture order, so the seeds of the frame at its deadline
-    // form a prefix, and per-frame counts let that prefix go in one step.
+    // form a prefix, which ends at the write pointer after the frame's last
+    // band and leaves in one step.
 
     // The queues run on their own copy of the sweep count. A jump in the
     // sweep count is a new frame count (flush or reset): the queues finish
@@ -90,51 +91,50 @@ module engine #(
     wire [25:0] sweep_count = {sweep_frame, sweep_band};
     wire [25:0] count_next  = sweep_count + 1'b1;
     reg  [25:0] count;
+    wire        jumping = sweep_count != count;
     reg         sweep_jump;
 
-    // The frame count slot of this cycle's deadline (band 0 of the sweep),
-    // and of the next cycle's
-    reg  [1:0]  deadline_slot;
-    wire [1:0]  upcoming_slot = count_next[3:2] - 2'd2;
-
     always @(posedge clock) begin
-        count         <= count_next;
-        sweep_jump    <= sweep_count != count;
-        deadline_slot <= upcoming_slot;
+        count      <= count_next;
+        sweep_jump <= jumping;
     end
 
-    // Every queued seed carries a tag, its place in queue order modulo 32,
+    // Every queued seed carries a tag, its place in queue order modulo 16,
     // given on arrival: the two seeds of one band are ordered by position.
     // The next seed to start is the queue head whose tag is the next tag, so
-    // the start decision needs no compare of frames and positions.
+    // the start decision needs no compare of frames and positions. Modulo 16
+    // is enough, because the seeds between the next one and the other head
+    // are all in one queue, which holds at most 15.
     wire       arrive_0 = seed_valid[0] && !sweep_jump;
     wire       arrive_1 = seed_valid[1] && !sweep_jump;
     wire       swapped  = seed_window[263 + 231 +: 8] < seed_window[231 +: 8];
-    reg  [4:0] write_tag;
-    reg  [4:0] next_tag;
-    wire [9:0] arrival_tag = {arrive_1 && swapped ? write_tag + 5'd1 : write_tag,
-                              arrive_0 && !swapped ? write_tag + 5'd1 : write_tag};
+    reg  [3:0] write_tag;
+    reg  [3:0] next_tag;
+    wire [7:0] arrival_tag = {arrive_1 && swapped ? write_tag + 4'd1 : write_tag,
+                              arrive_0 && !swapped ? write_tag + 4'd1 : write_tag};
 
     // Each queue keeps its head entry's frame bits and tag in registers. The
     // next head is read ahead from two copies of the head RAM, at the entry
     // after the head and at the entry after the expiring frame.
     reg  [ENTRY-1:0] queue_ram_0 [0:15];
     reg  [ENTRY-1:0] queue_ram_1 [0:15];
-    reg  [7:0]       step_ram_0  [0:15];
-    reg  [7:0]       step_ram_1  [0:15];
-    reg  [7:0]       skip_ram_0  [0:15];
-    reg  [7:0]       skip_ram_1  [0:15];
+    reg  [6:0]       step_ram_0  [0:15];
+    reg  [6:0]       step_ram_1  [0:15];
+    reg  [6:0]       skip_ram_0  [0:15];
+    reg  [6:0]       skip_ram_1  [0:15];
 
     wire [2*ENTRY-1:0] entry;
-    wire [15:0]        arrival;
+    wire [13:0]        arrival;
     reg  [7:0]         write_pointer;
     reg  [7:0]         read_pointer;
-    reg  [31:0]        frame_count;
-    reg  [15:0]        head;
+    reg  [7:0]         frame_end;
+    reg  [13:0]        head;
     reg  [1:0]         ready;
-    wire [15:0]        head_next;
+    wire [13:0]        head_next;
     wire [1:0]         ready_next;
     wire [7:0]         expired;
+    wire [1:0]         jump_kept;
+    wire [1:0]         jump_taken;
     wire [1:0]         take;
 
     genvar b, j;
@@ -154,25 +154,57 @@ module engine #(
 
             wire [3:0]  write_at = write_pointer[4*b +: 4];
             wire [3:0]  read_at  = read_pointer[4*b +: 4];
-            wire [15:0] counts   = frame_count[16*b +: 16];
-            wire [7:0]  incoming = {window[241:239], arrival_tag[5*(1-b) +: 5]};
+            wire [3:0]  end_at   = frame_end[4*b +: 4];
+            wire [6:0]  incoming = {window[241:239], arrival_tag[4*(1-b) +: 4]};
 
             assign entry[ENTRY*b +: ENTRY] = {window[241:239], window[238:231], window[230:228], window[227:216],
                                               times, energies};
-            assign arrival[8*b +: 8]       = incoming;
+            assign arrival[7*b +: 7]       = incoming;
 
-            wire [1:0] write_slot = window[240:239];
-            wire [1:0] head_slot  = head[8*b + 5 +: 2];
             wire       write      = seed_valid[b] && !sweep_jump;
 
             // Seeds of the expiring frame left at the deadline, counted one
-            // cycle ahead. No seed of that frame arrives in the cycle before
-            // its deadline, so only a start there changes the count.
-            wire [3:0] upcoming_all  = counts[4*upcoming_slot +: 4];
-            wire [3:0] upcoming_less = head_slot == upcoming_slot ? upcoming_all - 4'd1 : upcoming_all;
+            // cycle ahead, in the last band of the next frame. They are the
+            // entries from the read pointer up to frame_end, the write
+            // pointer after the expiring frame's last band. A queue holds at
+            // most four seeds of a frame and the read pointer runs at most
+            // five entries past frame_end, so bit 3 of the distance tells
+            // the two apart. No seed of the expiring frame arrives in the
+            // cycle before its deadline, so only a start changes the count.
+            wire [3:0] step_at       = read_at + 4'd1;
+            wire [3:0] distance_all  = end_at - read_at;
+            wire [3:0] distance_less = end_at - step_at;
+            wire [3:0] upcoming_all  = distance_all[3] ? 4'd0 : distance_all;
+            wire [3:0] upcoming_less = distance_less[3] ? 4'd0 : distance_less;
             wire [3:0] upcoming      = take[b] ? upcoming_less : upcoming_all;
             reg  [3:0] expiring;
             reg        clear_frame;
+            reg  [3:0] skip_at;
+
+            // A jump cycle can set up a deadline for the frame two before the
+            // new count. As the queue empties in the next cycle, that only
+            // rewrites the frame of drops still being reported, which happens
+            // in bands 0 to 2 of the old count. There the frame in question
+            // is the one two before the old count (expiring, band 0), the one
+            // before (from skip_at or the read pointer to frame_end), the old
+            // frame (from frame_end or the read pointer to the write pointer)
+            // or none. Both outcomes of the start decision are registered and
+            // chosen in the next cycle, which keeps the decision out of it.
+            wire [1:0] jump_frame  = sweep_frame[1:0] - 2'd1 - count[3:2];
+            wire [3:0] older_left  = end_at - skip_at;
+            wire [3:0] newest_left = write_at - (distance_all[3] ? read_at : end_at);
+            wire       band_zero   = count[1:0] == 2'd0;
+            wire       band_early  = count[1:0] == 2'd1 || count[1:0] == 2'd2;
+            assign jump_kept[b]  = band_zero ? (jump_frame == 2'd2 && expiring != 4'd0)
+                                             || (jump_frame == 2'd3 && older_left != 4'd0)
+                                 : band_early && ((jump_frame == 2'd3 && upcoming_all != 4'd0)
+                                             || (jump_frame == 2'd0 && newest_left != 4'd0));
+            assign jump_taken[b] = band_zero ? (jump_frame == 2'd2 && expiring[3:1] != 3'd0)
+                                             || (jump_frame == 2'd3 && older_left != 4'd0
+                                                 && !(expiring == 4'd0 && older_left == 4'd1))
+                                 : band_early && ((jump_frame == 2'd3 && upcoming_less != 4'd0)
+                                             || (jump_frame == 2'd0 && newest_left != 4'd0
+                                                 && !(upcoming_all == 4'd0 && newest_left == 4'd1)));
 
             // At a deadline every seed of the expiring frame leaves the queue,
             // started or dropped; the one started now is the head. Like the
@@ -181,47 +213,32 @@ module engine #(
 
             // The entry after the expiring frame, set up in the cycle before
             // the deadline, which is never a deadline itself
-            wire [3:0] step_at   = read_at + 4'd1;
-            reg  [3:0] skip_at;
-            (* keep *) wire [3:0] skip_moved = step_at + upcoming_less;
-            (* keep *) wire [3:0] skip_held  = read_at + upcoming_all;
-            wire [7:0] step_head = (b == 0) ? step_ram_0[step_at] : step_ram_1[step_at];
-            wire [7:0] skip_head = (b == 0) ? skip_ram_0[skip_at] : skip_ram_1[skip_at];
+            wire [3:0] skip_moved = distance_less[3] ? step_at : end_at;
+            wire [3:0] skip_held  = distance_all[3] ? read_at : end_at;
+            wire [6:0] step_head = (b == 0) ? step_ram_0[step_at] : step_ram_1[step_at];
+            wire [6:0] skip_head = (b == 0) ? skip_ram_0[skip_at] : skip_ram_1[skip_at];
             wire [3:0] write_next = write_at + {3'd0, write};
 
             // Both outcomes of the start decision are prepared, so that the
-            // decision only drives the last multiplexer; keep stops the
-            // mapper from folding it back in.
-            wire [7:0] skipped = skip_at == write_at ? incoming : skip_head;
-            wire [7:0] stepped = step_at == write_at ? incoming : step_head;
-            (* keep *) wire [7:0] moved       = clear_frame ? skipped : stepped;
-            (* keep *) wire [7:0] held        = clear_frame ? skipped : ready[b] ? head[8*b +: 8] : incoming;
-            (* keep *) wire [3:0] read_moved  = clear_frame ? skip_at : step_at;
-            (* keep *) wire [3:0] read_held   = clear_frame ? skip_at : read_at;
-            (* keep *) wire       ready_moved = write_next != read_moved;
-            (* keep *) wire       ready_held  = write_next != read_held;
+            // decision only drives the last multiplexer
+            wire [6:0] skipped     = skip_at == write_at ? incoming : skip_head;
+            wire [6:0] stepped     = step_at == write_at ? incoming : step_head;
+            wire [6:0] moved       = clear_frame ? skipped : stepped;
+            wire [6:0] held        = clear_frame ? skipped : ready[b] ? head[7*b +: 7] : incoming;
+            wire [3:0] read_moved  = clear_frame ? skip_at : step_at;
+            wire [3:0] read_held   = clear_frame ? skip_at : read_at;
+            wire       ready_moved = write_next != read_moved;
+            wire       ready_held  = write_next != read_held;
 
-            assign head_next[8*b +: 8] = take[b] ? moved : held;
+            assign head_next[7*b +: 7] = take[b] ? moved : held;
             assign ready_next[b]       = take[b] ? ready_moved : ready_held;
 
-            // Frame counts after this cycle, with and without a start from
-            // this queue
-            (* keep *) wire [15:0] counts_kept;
-            (* keep *) wire [15:0] counts_taken;
-            genvar f;
-            for (f = 0; f < 4; f = f + 1) begin : slot_count
-                wire [3:0] added = counts[4*f +: 4] + {3'd0, write && write_slot == f};
-                assign counts_kept[4*f +: 4]  = (clear_frame && deadline_slot == f) ? 4'd0 : added;
-                assign counts_taken[4*f +: 4] = (clear_frame && deadline_slot == f) ? 4'd0
-                                              : head_slot == f ? added - 4'd1 : added;
-            end
-
             always @(posedge clock) begin
-                head[8*b +: 8] <= head_next[8*b +: 8];
+                head[7*b +: 7] <= head_next[7*b +: 7];
                 if (reset || sweep_jump) begin
                     write_pointer[4*b +: 4] <= 4'd0;
                     read_pointer[4*b +: 4]  <= 4'd0;
-                    frame_count[16*b +: 16] <= 16'd0;
+                    frame_end[4*b +: 4]     <= 4'd0;
                     ready[b]                <= 1'b0;
                     expiring                <= 4'd0;
                     clear_frame             <= 1'b0;
@@ -229,11 +246,13 @@ module engine #(
                 end else begin
                     expiring                <= upcoming;
                     skip_at                 <= take[b] ? skip_moved : skip_held;
-                    clear_frame             <= count_next[1:0] == 2'd0 && upcoming != 4'd0;
+                    clear_frame             <= count_next[1:0] == 2'd0 && !jumping && upcoming != 4'd0;
                     write_pointer[4*b +: 4] <= write_next;
                     read_pointer[4*b +: 4]  <= take[b] ? read_moved : read_held;
                     ready[b]                <= ready_next[b];
-                    frame_count[16*b +: 16] <= take[b] ? counts_taken : counts_kept;
+                    if (count[1:0] == 2'd3) begin
+                        frame_end[4*b +: 4] <= write_next;
+                    end
                 end
             end
         end
@@ -242,19 +261,19 @@ module engine #(
     always @(posedge clock) begin
         if (seed_valid[0]) begin
             queue_ram_0[write_pointer[3:0]] <= entry[0 +: ENTRY];
-            step_ram_0[write_pointer[3:0]]  <= arrival[7:0];
-            skip_ram_0[write_pointer[3:0]]  <= arrival[7:0];
+            step_ram_0[write_pointer[3:0]]  <= arrival[6:0];
+            skip_ram_0[write_pointer[3:0]]  <= arrival[6:0];
         end
         if (seed_valid[1]) begin
             queue_ram_1[write_pointer[7:4]] <= entry[ENTRY +: ENTRY];
-            step_ram_1[write_pointer[7:4]]  <= arrival[15:8];
-            skip_ram_1[write_pointer[7:4]]  <= arrival[15:8];
+            step_ram_1[write_pointer[7:4]]  <= arrival[13:7];
+            skip_ram_1[write_pointer[7:4]]  <= arrival[13:7];
         end
     end
 
     // The next seed is the head carrying the next tag. keep holds the
     // decision to its own few levels of logic ahead of its wide fan-out.
-    (* keep *) wire tag_match  = head[4:0] == next_tag;
+    (* keep *) wire tag_match  = head[3:0] == next_tag;
     (* keep *) wire first_next = ready[0] && (!ready[1] || tag_match);
     wire       pick_second = !first_next;
     wire       start       = (ready[0] || ready[1]) && !sweep_jump;
@@ -265,11 +284,11 @@ module engine #(
 
     always @(posedge clock) begin
         if (reset || sweep_jump) begin
-            write_tag <= 5'd0;
-            next_tag  <= 5'd0;
+            write_tag <= 4'd0;
+            next_tag  <= 4'd0;
         end else begin
-            write_tag <= write_tag + {4'd0, arrive_0} + {4'd0, arrive_1};
-            next_tag  <= next_tag + (leaving != 4'd0 ? {1'b0, leaving} : {4'd0, start});
+            write_tag <= write_tag + {3'd0, arrive_0} + {3'd0, arrive_1};
+            next_tag  <= next_tag + (leaving != 4'd0 ? leaving : {3'd0, start});
         end
     end
 
@@ -277,13 +296,18 @@ module engine #(
     // Seed drops
     // ------------------------------------------------------------------------
 
-    // At most four seeds of a frame can be left at its deadline, because
-    // the four cycles before it belong to that frame alone, so each frame's
-    // drops are reported one per cycle before the next deadline.
+    // At most four seeds of a frame drop at its deadline, because the four
+    // cycles up to it start seeds of that frame alone, so each frame's drops
+    // are reported one per cycle before the next deadline.
     // The oldest queued frame is the expiring one, so whenever it has seeds
     // left, exactly one of them starts in this cycle and the rest drop.
     reg  [3:0]  pending_drops;
     reg  [23:0] pending_frame;
+    reg  [1:0]  jump_kept_1;
+    reg  [1:0]  jump_taken_1;
+    reg  [1:0]  take_1;
+    wire [1:0]  jump_expired  = (take_1 & jump_taken_1) | (~take_1 & jump_kept_1);
+    wire        jump_deadline = jump_expired != 2'b00;
     wire        emit_drop = pending_drops != 4'd0;
     wire [3:0]  new_drops = (leaving == 4'd0 || sweep_jump) ? 4'd0 : leaving - 4'd1;
 
@@ -295,7 +319,15 @@ module engine #(
             pending_drops <= pending_drops - {3'd0, emit_drop} + new_drops;
             drop_valid    <= emit_drop;
         end
-        if (leaving != 4'd0) begin
+        take_1 <= take;
+        if (jumping && count_next[1:0] == 2'd0 && !reset && !sweep_jump) begin
+            jump_kept_1  <= jump_kept;
+            jump_taken_1 <= jump_taken;
+        end else begin
+            jump_kept_1  <= 2'b00;
+            jump_taken_1 <= 2'b00;
+        end
+        if (leaving != 4'd0 || jump_deadline) begin
             pending_frame <= count[25:2] - 24'd2;
         end
         drop_frame <= pending_frame;
@@ -319,7 +351,7 @@ module engine #(
         end
         go_second  <= pick_second;
         go_address <= pick_second ? read_pointer[7:4] : read_pointer[3:0];
-        go_low     <= pick_second ? head[13 +: 3] : head[5 +: 3];
+        go_low     <= pick_second ? head[11 +: 3] : head[4 +: 3];
         go_sweep   <= count[25:2];
     end
 
@@ -335,7 +367,7 @@ module engine #(
     reg         valid_1;
     reg  [23:0] frame_1;
     reg  [7:0]  position_1;
-    reg  [2:0]  set_1;
+    reg  [7:0]  set_1;
     reg  [11:0] touch_1;
     // The multiplier operands have their own registers, next to the
     // multipliers. The clock enable on the others keeps Yosys from merging
@@ -344,13 +376,13 @@ module engine #(
     reg  [9:0]  time_1   [0:8];
     reg  [12:0] energy_sum_1 [0:8];
 
-    integer s;
+    integer s, slot_2, slot_3, slot_4;
 
     always @(posedge clock) begin
         valid_1    <= go_valid && !reset;
         frame_1    <= go_frame;
         position_1 <= started[POSITION +: 8];
-        set_1      <= started[SET +: 3];
+        set_1      <= 8'd1 << started[SET +: 3];
         touch_1    <= started[TOUCH +: 12];
         for (s = 0; s < 9; s = s + 1) begin
             energy_1[s] <= started[13*s +: 13];
@@ -377,37 +409,78 @@ module engine #(
     reg  [3:0]  narrow_count_2;
     reg  [6:0]  narrow_fraction_2;
 
+    // Cut set choice, an AND-OR over the one-hot set, which maps to fewer
+    // LUTs than an eight-way multiplexer
+    reg  [16:0] cut_chosen;
+    reg  [3:0]  narrow_count_chosen;
+    reg  [6:0]  narrow_fraction_chosen;
+
+    integer n;
+
+    always @(*) begin
+        cut_chosen             = 17'd0;
+        narrow_count_chosen    = 4'd0;
+        narrow_fraction_chosen = 7'd0;
+        for (n = 0; n < 8; n = n + 1) begin
+            cut_chosen             = cut_chosen | ({17{set_1[n]}} & energy_cut[17*n +: 17]);
+            narrow_count_chosen    = narrow_count_chosen | ({4{set_1[n]}} & narrow_count[4*n +: 4]);
+            narrow_fraction_chosen = narrow_fraction_chosen | ({7{set_1[n]}} & narrow_fraction[7*n +: 7]);
+        end
+    end
+
+    // A sum of three is two adders in series. Bit 0 of the first sum trades
+    // places with bit 0 of the third operand, because Yosys otherwise merges
+    // the two into a carry-save adder that takes two more LUTs per bit.
+    wire [44:0] partial;
+
+    generate
+        for (j = 0; j < 3; j = j + 1) begin : energy_partial
+            wire [13:0] pair  = {1'b0, energy_sum_1[3*j]} + {1'b0, energy_sum_1[3*j+1]};
+            wire [12:0] third = energy_sum_1[3*j+2];
+            assign partial[15*j +: 15] = {1'b0, pair[13:1], third[0]} + {2'b00, third[12:1], pair[0]};
+        end
+    endgenerate
+
     always @(posedge clock) begin
         valid_2    <= valid_1 && !reset;
         frame_2    <= frame_1;
         position_2 <= position_1;
         touch_2    <= touch_1;
-        for (s = 0; s < 9; s = s + 1) begin
-            product_2[s] <= $signed({1'b0, energy_1[s]}) * $signed(time_1[s]);
-            pattern_2[s] <= energy_sum_1[s] >= pattern_threshold;
+        for (slot_2 = 0; slot_2 < 9; slot_2 = slot_2 + 1) begin
+            product_2[slot_2] <= $signed({1'b0, energy_1[slot_2]}) * $signed(time_1[slot_2]);
+            pattern_2[slot_2] <= energy_sum_1[slot_2] >= pattern_threshold;
         end
-        for (s = 0; s < 3; s = s + 1) begin
-            partial_2[s] <= {2'b00, energy_sum_1[3*s]} + {2'b00, energy_sum_1[3*s+1]}
-                          + {2'b00, energy_sum_1[3*s+2]};
+        for (slot_2 = 0; slot_2 < 3; slot_2 = slot_2 + 1) begin
+            partial_2[slot_2] <= partial[15*slot_2 +: 15];
         end
         seed_energy_2     <= energy_sum_1[4];
-        cut_2             <= energy_cut[17*set_1 +: 17];
-        narrow_count_2    <= narrow_count[4*set_1 +: 4];
-        narrow_fraction_2 <= narrow_fraction[7*set_1 +: 7];
+        cut_2             <= cut_chosen;
+        narrow_count_2    <= narrow_count_chosen;
+        narrow_fraction_2 <= narrow_fraction_chosen;
     end
 
     // ------------------------------------------------------------------------
     // Stage 3: sums and count
     // ------------------------------------------------------------------------
 
+    // Bit count in plain logic, which maps to fewer LUTs than an adder tree
     function automatic [3:0] population;
         input [8:0] bits;
+        reg   [2:0] ones, twos;
+        reg   [3:0] pairs;
         integer i;
         begin
-            population = 4'd0;
-            for (i = 0; i < 9; i = i + 1) begin
-                population = population + {3'd0, bits[i]};
+            for (i = 0; i < 3; i = i + 1) begin
+                ones[i] = ^bits[3*i +: 3];
+                twos[i] = (bits[3*i] & bits[3*i+1]) | (bits[3*i+2] & (bits[3*i] ^ bits[3*i+1]));
             end
+            pairs = {twos, (ones[0] & ones[1]) | (ones[2] & (ones[0] ^ ones[1]))};
+            population[0] = ^ones;
+            population[1] = ^pairs;
+            population[2] = ((pairs[0] & pairs[1]) | (pairs[0] & pairs[2]) | (pairs[0] & pairs[3])
+                           | (pairs[1] & pairs[2]) | (pairs[1] & pairs[3]) | (pairs[2] & pairs[3]))
+                          & !(&pairs);
+            population[3] = &pairs;
         end
     endfunction
 
@@ -415,7 +488,10 @@ module engine #(
     reg  [23:0] frame_3;
     reg  [7:0]  position_3;
     reg  [11:0] touch_3;
-    reg  [24:0] moment_3 [0:2];
+    // The products are registered once more, so that the first register
+    // sits next to its multiplier. The numerator has the cycles to spare
+    // before the quotient multipliers.
+    reg  [22:0] product_3 [0:8];
     reg  [16:0] sum_3;
     reg  [16:0] fraction_sum_3;
     reg  [8:0]  pattern_3;
@@ -425,19 +501,21 @@ module engine #(
     reg  [3:0]  narrow_count_3;
     reg  [6:0]  narrow_fraction_3;
 
+    // Sums of three in series, as in stage 2
+    wire [15:0] sum_pair = {1'b0, partial_2[0]} + {1'b0, partial_2[1]};
+    wire [16:0] sum      = {1'b0, sum_pair[15:1], partial_2[2][0]} + {2'b00, partial_2[2][14:1], sum_pair[0]};
+
     always @(posedge clock) begin
         valid_3    <= valid_2 && !reset;
         frame_3    <= frame_2;
         position_3 <= position_2;
         touch_3    <= touch_2;
-        for (s = 0; s < 3; s = s + 1) begin
-            moment_3[s] <= {{2{product_2[3*s][22]}}, product_2[3*s]}
-                         + {{2{product_2[3*s+1][22]}}, product_2[3*s+1]}
-                         + {{2{product_2[3*s+2][22]}}, product_2[3*s+2]};
+        for (slot_3 = 0; slot_3 < 9; slot_3 = slot_3 + 1) begin
+            product_3[slot_3] <= product_2[slot_3];
         end
-        sum_3             <= {2'b00, partial_2[0]} + {2'b00, partial_2[1]} + {2'b00, partial_2[2]};
+        sum_3             <= sum;
         if (valid_2) begin
-            fraction_sum_3 <= {2'b00, partial_2[0]} + {2'b00, partial_2[1]} + {2'b00, partial_2[2]};
+            fraction_sum_3 <= sum;
         end
         pattern_3         <= pattern_2;
         count_3           <= population(pattern_2);
@@ -448,7 +526,7 @@ module engine #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 4: numerator, leading one, cuts
+    // Stage 4: numerator partials, leading one, cuts
     // ------------------------------------------------------------------------
 
     // Leading zeros of the 17-bit sum, which is 16 - floor(log2 S)
@@ -467,7 +545,7 @@ module engine #(
     reg  [23:0] frame_4;
     reg  [7:0]  position_4;
     reg  [11:0] touch_4;
-    reg  [24:0] moment_4;
+    reg  [24:0] moment_4 [0:2];
     reg  [16:0] sum_4;
     reg  [4:0]  scale_4;
     reg  [8:0]  pattern_4;
@@ -477,12 +555,25 @@ module engine #(
     reg         energy_flag_4;
     reg         few_4;
 
+    // Numerator sums in series, as in stage 2
+    wire [74:0] moment;
+
+    generate
+        for (j = 0; j < 3; j = j + 1) begin : product_partial
+            wire [23:0] pair  = {product_3[3*j][22], product_3[3*j]} + {product_3[3*j+1][22], product_3[3*j+1]};
+            wire [22:0] third = product_3[3*j+2];
+            assign moment[25*j +: 25] = {pair[23], pair[23:1], third[0]} + {{2{third[22]}}, third[22:1], pair[0]};
+        end
+    endgenerate
+
     always @(posedge clock) begin
         valid_4       <= valid_3 && !reset;
         frame_4       <= frame_3;
         position_4    <= position_3;
         touch_4       <= touch_3;
-        moment_4      <= moment_3[0] + moment_3[1] + moment_3[2];
+        for (slot_4 = 0; slot_4 < 3; slot_4 = slot_4 + 1) begin
+            moment_4[slot_4] <= moment[25*slot_4 +: 25];
+        end
         sum_4         <= sum_3;
         scale_4       <= leading_zeros(sum_3);
         pattern_4     <= pattern_3;
@@ -494,7 +585,7 @@ module engine #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 5: normalization
+    // Stage 5: numerator, normalization
     // ------------------------------------------------------------------------
 
     // With k = floor(log2 S), both the table index and the numerator are
@@ -509,7 +600,8 @@ module engine #(
     reg  [23:0] frame_5;
     reg  [7:0]  position_5;
     reg  [11:0] touch_5;
-    reg  [25:0] numerator_5;
+    reg  [24:0] moment_5;
+    reg  [4:0]  scale_5;
     reg  [16:0] sum_5;
     reg  [8:0]  pattern_5;
     reg  [3:0]  count_5;
@@ -517,22 +609,32 @@ module engine #(
     reg         narrow_5;
     reg  [8:0]  recip_address;
 
+    wire [24:0] moment_pair = moment_4[0] + moment_4[1];
+    wire [24:0] moment_all  = {moment_pair[24:1], moment_4[2][0]} + {moment_4[2][24:1], moment_pair[0]};
+
+    // 64 E >= F, with F below 2^19, holds when E exceeds F[18:6], or equals
+    // it and F[5:0] is zero
+    wire fraction_high = fraction_4[23:19] != 5'd0;
+    wire fraction_rest = fraction_4[5:0] != 6'd0;
+    wire seed_narrow   = !fraction_high && {seed_energy_4, 1'b1} > {fraction_4[18:6], fraction_rest};
+
     always @(posedge clock) begin
         valid_5       <= valid_4 && !reset;
         frame_5       <= frame_4;
         position_5    <= position_4;
         touch_5       <= touch_4;
-        numerator_5   <= $signed({moment_4[24], moment_4}) <<< scale_4;
+        moment_5      <= moment_all;
+        scale_5       <= scale_4;
         sum_5         <= sum_4;
         pattern_5     <= pattern_4;
         count_5       <= count_4;
         energy_flag_5 <= energy_flag_4;
-        narrow_5      <= few_4 && {5'd0, seed_energy_4, 6'd0} >= fraction_4;
+        narrow_5      <= few_4 && seed_narrow;
         recip_address <= normal[15:7];
     end
 
     // ------------------------------------------------------------------------
-    // Stage 6: reciprocal table
+    // Stage 6: reciprocal table, numerator shift
     // ------------------------------------------------------------------------
 
     reg  [17:0] recip_table [0:511];
@@ -562,7 +664,7 @@ module engine #(
         frame_6       <= frame_5;
         position_6    <= position_5;
         touch_6       <= touch_5;
-        numerator_6   <= numerator_5;
+        numerator_6   <= $signed({moment_5[24], moment_5}) <<< scale_5;
         sum_6         <= sum_5;
         pattern_6     <= pattern_5;
         count_6       <= count_5;

@@ -373,15 +373,43 @@ from the sender's fails the check on most superframes.
 4.3 Superframe timing
 ---------------------
 
-Superframe *q* leaves the sender's pins at digitizer time
-160 *q* + ``NB_TX_LAG``, where ``NB_TX_LAG`` is 35 link cycles
-(233.3 ns). The lag covers the edge hit's path from the digitizer pins
-through the link receiver (at most 17 core cycles) and the map store
-(6 core cycles) to the relay, plus the composition of the superframe. The receiver takes the superframe number from its own
-board time. The superframes arriving within [160 *q* + ``NB_TX_LAG`` -
-40, 160 *q* + ``NB_TX_LAG`` + 120) ns of its digitizer time are number
-*q*, which tolerates a cable of up to 25 ns and a difference of up to
-10 ref cycles between the two boards' pin offsets.
+Superframe *q* leaves the sender's pins in the first lane bit period that
+starts at or after digitizer time 160 *q* + ``NB_TX_LAG``, where
+``NB_TX_LAG`` is 35 link cycles (233.3 ns). Lane bit periods start at board
+time multiples of 5/3 ns, so the first bit is bit 140 + ceil(2.4
+``PIN_OFFSET``) of board superframe *q*, counted from board time 160 *q*.
+The lag covers the edge hit's path from the digitizer pins through the
+link receiver (at most 17 core cycles) and the map store (6 core cycles)
+to the relay, plus the composition of the superframe. The sender loads
+each superframe on its link cycle grid and delays the lane by 0 to 3 bits
+in front of the serializer to reach the bit.
+
+The bit is exact while the lane bit periods start at board time
+multiples of 5/3 ns and the link divider runs on the reference phase of
+the core divider. The lane bits lie on that grid when the start bit of
+the sync that set the count falls on the 20 ns grid at which the link PLL
+aligns its clock to the reference, and the PLL has kept that alignment
+since. Otherwise the superframe leaves off that bit. No receiver rule
+needs the exact bit, because the receiver below accepts a superframe
+anywhere in a 160 ns window. It is kept so that the testbench, which
+samples the lanes on the board time grid, can compare every bit.
+
+The sender takes its grid from the board time that the link domain
+receives from the core. After a load of the frame count, whose first frame
+is *N*, that time is valid again from board superframe ceil((*N* + 8) /
+5), and after a reset of the ``link_right`` domain that ends at board time
+*t*, from board superframe ceil(*t* / 160). Superframes from these on
+leave at the time above. Superframes before them run on the old grid and
+are not specified. No receiver depends on them, because a load that moves
+the count makes the neighbor search again (section 4.5), a board without a
+count sends code 3 for every frame, and the receiver of a board whose
+sender was reset loses at most the superframes of the reset.
+
+The receiver takes the superframe number from its own board time. The
+superframes arriving within [160 *q* + ``NB_TX_LAG`` - 40, 160 *q* +
+``NB_TX_LAG`` + 120) ns of its digitizer time are number *q*, which
+tolerates a cable of up to 25 ns and a difference of up to 10 ref cycles
+between the two boards' pin offsets.
 
 4.4 Relay rules at the sender
 -----------------------------
@@ -422,10 +450,43 @@ applies the chosen one during seven more, 103 superframes in all, and
 then locks after eight consecutive superframes with a good check. It
 loses lock on one superframe with a failing check. The next superframe
 is tried at once, and counts as the first of the eight if its check is
-good; otherwise a full search starts. Records of a superframe reach the
-core domain at most 18 core cycles after its last bit at the pins. The check cannot
-tell a bit error from a frame count that differs from the sender's, so
-after a sync or a core reset the neighbor receivers search again.
+good; otherwise a full search starts. The check cannot tell a bit error
+from a frame count that differs from the sender's, so after a sync or a
+core reset the neighbor receivers search again.
+
+The receiver writes the records of each taken superframe into a FIFO to
+the core domain: the five status records in slots 0 to 4, oldest frame
+first, and hit slot *k*, if it is not empty, in slot 5 + *k*. Each record
+carries its slot and *q* modulo 4. The core releases slot *s* of
+superframe *q* to the map store in core cycle
+
+  20 *q* + ``NB_RELEASE`` + ceil((``PIN_OFFSET`` - ``core_phase``) / 2) + *s*,
+  with ``NB_RELEASE`` = 72,
+
+where core cycle *k* begins at board time 8 *k* + 4 ``core_phase``. This is
+342.7 to 346.7 ns + 8 *s* after the receiver's digitizer time 160 *q* +
+``NB_TX_LAG``. The release depends only on the board time, the superframe
+number and the registers, never on when a record leaves the FIFO.
+
+``NB_RELEASE`` covers the latest superframe that section 4.3 allows, whose
+first bit arrives 65 ns after its time (a 25 ns cable and pin offsets 10
+ref cycles apart) and whose last bit ends 225 ns after it. The receiver
+takes the superframe about ten link cycles after its last bit and writes
+one record per link cycle, and the Gray-coded pointer crosses in two core
+cycles. In the unit testbench at this arrival, every record is in the
+FIFO at least 4 core cycles before the cycle in which its release is
+decided, on every link clock phase tried, and 10 to 12 cycles at equal
+pin offsets and short cables. The pointer can take one core cycle more in
+hardware than in simulation, so at least 3 cycles (24 ns) of margin
+remain.
+
+A record that is not in the FIFO when its release is decided is late and
+is never used. It is dropped when it reaches the head of the FIFO and
+counted in the side's ``NEIGHBOR_LOSS``, and the status records released
+in the rest of that superframe's release and in at least the eight
+following ones read code 3. The side is then invalid for every frame that
+the record could belong to. The testbench reports every late record as an
+error.
 
 A hit received in superframe *q* with tag *tag* belongs to frame
 
@@ -549,7 +610,9 @@ the frame. A frame without a status record reads as invalid (code 3 for
 a halo side). The status of frame *N* is written before the map read of
 frame *N* + 1 starts, except for halo status (below), and a record is
 cleared when it is read for the last time, with the clusters of frame
-*N* + 1, so that a stale record can never match a later frame's tag. The status of frames *N* - 1, *N* and *N* + 1 is read 37 core cycles
+*N* + 1, so that a stale record can never match a later frame's tag. A record
+that arrives after the last read of its frame, as late halo status can
+(section 11), is dropped by the writer for the same reason. The status of frames *N* - 1, *N* and *N* + 1 is read 37 core cycles
 (296 ns) after the map read of frame *N* starts, when its clusters are
 collected, not with the map read, because the halo status of frame
 *N* + 1 can arrive up to 741 ns after the close of frame *N* (section
@@ -1024,11 +1087,11 @@ digitizer pins.
                (check slot, 17 core cycles of link receiver, 4 of map write)
    <= 192      deadline superframe *q*\ :sub:`dead`\ (*N*) begins in digitizer
                time, before ``NB_TX_LAG`` (worst frame of a superframe)
-   <= 729      last halo hits of frame *N* written at the receiver (192 +
-               233.3 + 160 + 144), plus up to 65 ns of cable and pin offset
-               difference
-   <= 921      halo status of frame *N* written at the receiver (status
-               header 352 + 233.3 + 160 + 144 + 32), plus up to 65 ns
+   <= 828      last halo hit of frame *N* at the map store (hit slot 2 of
+               its deadline superframe, 192 + 576 + 4 + 56)
+   832 to 932  halo status of frame *N* at the map store, 928 - 24 *k* + 0
+               or 4 for header position *k* (header at 352 - 32 *k*,
+               release slot *k*), written 32 ns later
    576         map read of frame *N* starts (``MAP_READ`` = 72 core cycles)
    608         map read of frame *N* + 1 starts
    872         status of frames *N* - 1 to *N* + 1 read (map read + 296 ns)
@@ -1044,16 +1107,20 @@ frame *N* + 1, the engines take 12 cycles and the cluster queue needs the
 frame 17 cycles before its release strobe, which comes 118 cycles after
 the close.
 
-The timeline does not close at the halo. With the latencies of the
-units as built and ``MAP_READ`` = 72, the last halo hits of the worst
-frame of each superframe arrive up to 153 ns after the map read, and
-its halo status up to 49 ns after its status read (plus 65 ns with the
-longest cable and the largest pin offset difference). Such a frame reads its halo status
-as missing, so its edge clusters carry the invalid-touch flag, and late
-halo hits are dropped as map overruns. Closing the halo path needs the
-relay to take hits from the link records instead of the map store, the
-status of a frame in the header of its own deadline superframe, and a
-shorter link receiver path.
+The timeline does not close at the halo. The halo records are released
+at fixed cycles that cover the latest arrival of section 4.3, so cable
+length and pin offsets no longer change which records are in time. With
+``MAP_READ`` = 72, halo hits relayed in their frame's deadline superframe
+reach the map store up to 252 ns after the map read and are dropped as
+map overruns. The halo status of frame *N* is written 864 to 964 ns after
+its close, while the status of frames *N* - 1 to *N* + 1 is read 872 ns
+after the close of *N*. The status of frame *N* + 1 is therefore never
+written in time, so every cluster that touches a halo position reads a
+missing halo status and carries the invalid-touch flag. ``MAP_READ`` would
+have to be at least 88 cycles for the halo status, against at most 72 for
+the release. Closing the halo path needs the relay to take hits from the
+link records instead of the map store, the status of a frame in the
+header of its own deadline superframe, and a shorter link receiver path.
 
 ``MAP_READ`` is the only free parameter. Its lower bound is set by the
 halo status arrival and its upper bound by the release. The RTL's

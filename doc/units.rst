@@ -154,8 +154,12 @@ the edge link's status record for each frame as ``edge_status_valid``,
 
 ``halo_valid``, ``halo_record`` 36 bits: bit 35 = 1 for a hit {1, frame
 mod 128 (7), row (4), energy (13), raw time (6), 5 zero bits}, bit 35 =
-0 for a status {0, frame mod 128 (7), code (2), 26 zero bits}. One
-record per cycle at most.
+0 for a status {0, frame mod 128 (7), code (2), 26 zero bits}. Slot *s*
+of received superframe *q* is presented in core cycle 20 *q* +
+``NB_RELEASE`` + ceil((``PIN_OFFSET`` - ``core_phase``) / 2) + *s*
+(specification section 4.5), the status records in slots 0 to 4 and the
+hits in slots 5 to 7, so at most eight records come in a run of eight
+cycles every 20 cycles.
 
 4.4 Map store to core (band stream)
 -----------------------------------
@@ -169,11 +173,16 @@ valid-and-tag-match of the specification's section 5.2. Bands of
 consecutive frames follow back to back, one per core cycle.
 
 The per-frame status has its own read port, used by the cluster queue
-when it collects a frame: ``status_read_frame`` (24 bits) in, and a
-fixed two cycles later ``status_link_valid[7:0]``,
+when it collects a frame. The queue holds ``status_read_frame`` (24
+bits) between reads, and a change of its value to *X* starts a read in
+the next cycle, which takes frames *X*, *X* + 1 and *X* + 2 from every
+status table at one instant. Their ``status_link_valid[7:0]``,
 ``status_link_late[7:0]`` and ``status_halo_code[3:0]`` (side *s* in
-bits 2 *s* + 1 : 2 *s*), a missing record reading as invalid and code
-3.
+bits 2 *s* + 1 : 2 *s*) follow in the third, fourth and fifth cycle
+after the change, a missing record reading as invalid and code 3. The
+queue sets *X* to *N* - 1, so consecutive reads differ by one frame. The
+same value twice in a row, or *X* = 0 just after a reset, starts no
+read; both occur only during a flush, whose reads are ignored.
 
 4.5 Core to engines (seed windows)
 ----------------------------------

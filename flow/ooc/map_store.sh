@@ -5,7 +5,7 @@
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/ooc/map_store}
-seeds=${SEEDS:-"1 2 3"}
+seeds=${SEEDS:-"1 2 3 4"}
 image=${IMAGE:-0}
 latency=${READ_LATENCY:-3}
 rtl=${MAP_STORE_RTL:-$root/rtl/map}
@@ -29,20 +29,14 @@ if [ "$rams" -ne 72 ] || [ "$multipliers" -ne 0 ]; then
     exit 1
 fi
 
-# Place and route, one seed per core
-pids=""
-for seed in $seeds; do
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-        --placer static --seed "$seed" --freq 167 \
-        --json "$out/map_store.json" \
-        --report "$out/report_seed$seed.json" --detailed-timing-report \
-        --log "$out/nextpnr_seed$seed.log" >/dev/null 2>&1 &
-    pids="$pids $!"
-done
+# Place and route, at most two seeds side by side
 status=0
-for pid in $pids; do
-    wait "$pid" || status=1
-done
+for seed in $seeds; do echo "$seed"; done | xargs -P 2 -I SEED \
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+        --placer static --seed SEED --freq 167 \
+        --json "$out/map_store.json" \
+        --report "$out/report_seedSEED.json" --detailed-timing-report \
+        --log "$out/nextpnr_seedSEED.log" -q || status=1
 
 # Summary
 {

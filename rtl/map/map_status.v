@@ -8,43 +8,56 @@
 // 128 frames in distributed RAM, slot N mod 128, tag N[8:7]. An entry of
 // zeros reads as missing: the writer stores a link's valid and late bits
 // as they are and a halo side's code inverted, so a cleared entry reads as
-// invalid or as code 3. The sweep clears each slot once per pass of 128
-// frames, a fixed distance behind the board frame, so a slot never shows a
-// record of an earlier pass.
+// invalid or as code 3. A read takes frames X, X + 1 and X + 2 at one
+// instant and clears the slot of X, which is read then for the last time.
 module map_status (
-    input  wire       clock,
-    input  wire       reset,
+    input  wire        clock,
+    input  wire        reset,
 
-    input  wire       write_valid,
-    input  wire [8:0] write_frame,
-    input  wire [1:0] write_data,
+    // Records of frames already read for the last time are not presented
+    input  wire        write_valid,
+    input  wire [8:0]  write_frame,
+    input  wire [1:0]  write_data,
 
-    input  wire       clearing,
-    input  wire [6:0] clear_slot,
-    input  wire [6:0] sweep_stop,
+    input  wire        clearing,
+    input  wire [6:0]  clear_slot,
 
-    input  wire [8:0] read_frame,
-    output reg        read_present,
-    output reg  [1:0] read_data
+    // Read of X: the slot of each bank, the slot of X to clear, and the
+    // tag and bank of the frame whose result is registered in this cycle
+    input  wire        read_start,
+    input  wire [31:0] read_slots,
+    input  wire [6:0]  release_slot,
+    input  wire [1:0]  result_tag,
+    input  wire [2:0]  result_bank,
+
+    output reg         read_present,
+    output reg  [1:0]  read_data
 );
 
     // ------------------------------------------------------------------------
-    // Write port: clear, record, sweep
+    // Write port: flush clear, record, last-read clear
     // ------------------------------------------------------------------------
 
-    // The sweep compares its pointer a cycle ahead and writes at most every
-    // other cycle, so the compare always sees the pointer it acts on.
-    reg  [6:0] sweep;
-    reg        sweep_due;
-    reg        sweep_wrote;
+    // The last-read clear waits for a cycle without a record. Records come
+    // at most one a frame, so it lands within two cycles of its read.
+    reg        release_wait;
 
-    wire       sweep_write = !clearing && !write_valid && sweep_due && !sweep_wrote;
-    wire       write       = clearing || write_valid || sweep_write;
-    wire [6:0] address     = clearing ? clear_slot : write_valid ? write_frame[6:0] : sweep;
-    wire [3:0] data        = (write_valid && !clearing) ? {write_frame[8:7], write_data} : 4'd0;
+    always @(posedge clock) begin
+        if (reset || clearing) begin
+            release_wait <= 1'b0;
+        end else if (read_start) begin
+            release_wait <= 1'b1;
+        end else if (!write_valid) begin
+            release_wait <= 1'b0;
+        end
+    end
 
-    // Eight banks of 16 slots, one distributed RAM each, so that all eight
-    // can be read in the first cycle of a status read
+    wire       write   = clearing || write_valid || release_wait;
+    wire [6:0] address = clearing ? clear_slot : write_valid ? write_frame[6:0] : release_slot;
+    wire [3:0] data    = (write_valid && !clearing) ? {write_frame[8:7], write_data} : 4'd0;
+
+    // Eight banks by N mod 8, 16 slots each, one distributed RAM per bank,
+    // so that three consecutive frames are read from three banks at once
     wire [31:0] bank_data;
 
     genvar bank;
@@ -61,55 +74,41 @@ module map_status (
             end
 
             always @(posedge clock) begin
-                if (write && address[6:4] == bank) begin
-                    slots[address[3:0]] <= data;
+                if (write && address[2:0] == bank) begin
+                    slots[address[6:3]] <= data;
                 end
             end
 
-            assign bank_data[4*bank +: 4] = slots[read_frame[3:0]];
+            assign bank_data[4*bank +: 4] = slots[read_slots[4*bank +: 4]];
         end
     endgenerate
-
-    always @(posedge clock) begin
-        if (reset) begin
-            sweep_due   <= 1'b0;
-            sweep_wrote <= 1'b0;
-        end else begin
-            sweep_due   <= !clearing && sweep != sweep_stop;
-            sweep_wrote <= sweep_write;
-        end
-        if (reset || clearing) begin
-            sweep <= sweep_stop;
-        end else if (sweep_write) begin
-            sweep <= sweep + 7'd1;
-        end
-    end
 
     // ------------------------------------------------------------------------
     // Read port
     // ------------------------------------------------------------------------
 
-    // The banks are read straight from the port and registered, and the
-    // bank choice and tag compare take the second cycle.
-    reg  [31:0] read_banks;
-    reg  [2:0]  read_bank;
-    reg  [1:0]  read_tag;
+    // The banks are registered at the read and held, and the results of X,
+    // X + 1 and X + 2 are taken from them in the next three cycles. The
+    // reset keeps unknown values off the port before the first read.
+    reg  [31:0] snapshot;
 
     always @(posedge clock) begin
-        read_banks <= bank_data;
-        read_bank  <= read_frame[6:4];
-        read_tag   <= read_frame[8:7];
+        if (reset) begin
+            snapshot <= 32'd0;
+        end else if (read_start) begin
+            snapshot <= bank_data;
+        end
     end
 
-    wire [3:0] entry_data = read_banks[4*read_bank +: 4];
+    wire [3:0] entry = snapshot[4*result_bank +: 4];
 
     always @(posedge clock) begin
         if (reset) begin
             read_present <= 1'b0;
             read_data    <= 2'd0;
         end else begin
-            read_present <= entry_data[3:2] == read_tag;
-            read_data    <= entry_data[1:0];
+            read_present <= entry[3:2] == result_tag;
+            read_data    <= entry[1:0];
         end
     end
 

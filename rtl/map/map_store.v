@@ -31,10 +31,7 @@ module map_store #(
     output wire [23:0]       band_frame,
     output wire [1:0]        band_index,
     output wire [72*28-1:0]  band_entries,
-    // The status tables hold 128 frames with a two-bit tag.
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [23:0]       status_read_frame,
-    /* verilator lint_on UNUSEDSIGNAL */
     output reg  [7:0]        status_link_valid,
     output reg  [7:0]        status_link_late,
     output reg  [3:0]        status_halo_code,
@@ -317,7 +314,12 @@ module map_store #(
     wire [2*9-1:0]   halo_write_address;
     wire [2*36-1:0]  halo_write_data;
 
+    // Newest frame read for the last time, from the status reads
+    reg              released_known;
+    reg  [7:0]       released_frame;
+
     wire [9:0]       status_write;
+    wire [9:0]       status_kept;
     wire [10*9-1:0]  status_write_frame;
     wire [10*2-1:0]  status_write_data;
 
@@ -364,6 +366,8 @@ module map_store #(
                 .normal_check          (normal_check),
                 .normal_all            (normal_all),
                 .normal_limit          (normal_limit),
+                .released_known        (released_known),
+                .released_frame        (released_frame),
                 .clear_start           (clear_start),
                 .clearing              (clearing),
                 .live_top              (live_top),
@@ -372,6 +376,7 @@ module map_store #(
                 .write_address         (link_write_address[9*link +: 9]),
                 .write_data            (link_write_data[36*link +: 36]),
                 .status_valid          (status_write[link]),
+                .status_kept           (status_kept[link]),
                 .status_frame          (status_write_frame[9*link +: 9]),
                 .status_data           (status_write_data[2*link +: 2]),
                 .hit_written           (hit_written[link]),
@@ -407,6 +412,8 @@ module map_store #(
                 .normal_check          (normal_check),
                 .normal_all            (normal_all),
                 .normal_limit          (normal_limit),
+                .released_known        (released_known),
+                .released_frame        (released_frame),
                 .clear_start           (clear_start),
                 .clearing              (clearing),
                 .live_top              (live_top),
@@ -415,6 +422,7 @@ module map_store #(
                 .write_address         (halo_write_address[9*side +: 9]),
                 .write_data            (halo_write_data[36*side +: 36]),
                 .status_valid          (status_write[8+side]),
+                .status_kept           (status_kept[8+side]),
                 .status_frame          (status_write_frame[9*(8+side) +: 9]),
                 .status_data           (status_write_data[2*(8+side) +: 2]),
                 .hit_written           (hit_written[8+side]),
@@ -608,19 +616,73 @@ module map_store #(
     assign band_entries = entries;
 
     // ------------------------------------------------------------------------
-    // Status tables
+    // Status reads
     // ------------------------------------------------------------------------
 
-    // The sweep clears the slot of frame F - 98 while the board frame is F.
-    // A status record of frame N is written no earlier than board frame
-    // N + 4 and read no later than N + 67 (send window 28, pin offset 39,
-    // read before the release of frame N + 1), which leaves 34 and 31 frames
-    // of margin.
-    reg  [6:0]  sweep_stop;
+    // A change of status_read_frame to X starts a read in the next cycle,
+    // which takes frames X, X + 1 and X + 2 from every table at once and
+    // presents them in the third, fourth and fifth cycle after the change.
+    // The cluster queue holds the frame between reads, and consecutive
+    // reads differ by one frame. Bank j holds the frame of the three whose
+    // low bits are j.
+    reg  [23:0] status_previous;
+    reg         status_start;
+    reg  [8:0]  status_base;
+    reg  [31:0] status_slots;
+    reg  [6:0]  release_slot;
+    reg  [8:0]  result_frame;
+    reg  [1:0]  result_steps;
+
+    integer bank_index;
 
     always @(posedge clock) begin
-        sweep_stop <= frame[6:0] - 7'd97;
+        if (reset) begin
+            status_previous <= 24'd0;
+            status_start    <= 1'b0;
+        end else begin
+            status_previous <= status_read_frame;
+            status_start    <= status_read_frame != status_previous;
+        end
+        status_base <= status_read_frame[8:0];
+        for (bank_index = 0; bank_index < 8; bank_index = bank_index + 1) begin
+            status_slots[4*bank_index +: 4] <= status_read_frame[6:3]
+                                               + {3'd0, bank_index[2:0] < status_read_frame[2:0]};
+        end
     end
+
+    // Results of X, X + 1 and X + 2 are registered in turn
+    always @(posedge clock) begin
+        if (reset) begin
+            result_steps <= 2'd0;
+            result_frame <= 9'd0;
+        end else if (status_start) begin
+            result_steps <= 2'd2;
+            result_frame <= status_base;
+        end else if (result_steps != 2'd0) begin
+            result_steps <= result_steps - 2'd1;
+            result_frame <= result_frame + 9'd1;
+        end
+        if (status_start) begin
+            release_slot <= status_base[6:0];
+        end
+    end
+
+    // Records at or before the newest frame read for the last time are
+    // dropped, from the first read after a reset or a flush clear
+    always @(posedge clock) begin
+        if (reset || clear_start) begin
+            released_known <= 1'b0;
+        end else if (status_start && !clearing) begin
+            released_known <= 1'b1;
+        end
+        if (status_start && !clearing) begin
+            released_frame <= status_base[7:0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Status tables
+    // ------------------------------------------------------------------------
 
     wire [9:0]  table_present;
     wire [19:0] table_data;
@@ -630,18 +692,21 @@ module map_store #(
     generate
         for (status_table = 0; status_table < 10; status_table = status_table + 1) begin : table_array
             map_status status (
-                .clock        (clock),
-                .reset        (reset),
-                .write_valid  (status_write[status_table]),
-                .write_frame  (status_write_frame[9*status_table +: 9]),
-                .write_data   (status_table < 8 ? status_write_data[2*status_table +: 2]
-                                                : ~status_write_data[2*status_table +: 2]),
-                .clearing     (clearing),
-                .clear_slot   (clear_count[6:0]),
-                .sweep_stop   (sweep_stop),
-                .read_frame   (status_read_frame[8:0]),
-                .read_present (table_present[status_table]),
-                .read_data    (table_data[2*status_table +: 2])
+                .clock          (clock),
+                .reset          (reset),
+                .write_valid    (status_kept[status_table]),
+                .write_frame    (status_write_frame[9*status_table +: 9]),
+                .write_data     (status_table < 8 ? status_write_data[2*status_table +: 2]
+                                                  : ~status_write_data[2*status_table +: 2]),
+                .clearing       (clearing),
+                .clear_slot     (clear_count[6:0]),
+                .read_start     (status_start),
+                .read_slots     (status_slots),
+                .release_slot   (release_slot),
+                .result_tag     (result_frame[8:7]),
+                .result_bank    (result_frame[2:0]),
+                .read_present   (table_present[status_table]),
+                .read_data      (table_data[2*status_table +: 2])
             );
         end
     endgenerate

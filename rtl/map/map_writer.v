@@ -36,6 +36,10 @@ module map_writer #(
     input  wire                normal_all,
     input  wire [7:0]          normal_limit,
 
+    // Newest frame whose status was read for the last time
+    input  wire                released_known,
+    input  wire [7:0]          released_frame,
+
     // Flush clear and scrub window
     input  wire                clear_start,
     input  wire                clearing,
@@ -46,8 +50,10 @@ module map_writer #(
     output reg  [8:0]          write_address,
     output reg  [35:0]         write_data,
 
-    // Accepted status record
+    // Accepted status record, and the same record if it is in time for
+    // its table
     output reg                 status_valid,
+    output reg                 status_kept,
     output reg  [8:0]          status_frame,
     output reg  [1:0]          status_data,
 
@@ -237,6 +243,14 @@ module map_writer #(
     wire [2:0]  sum_left_3  = digit_sum_3[2:0] - sum_five_3;
     wire [4:0]  fifths_3    = digit_triple_3 + {2'b00, sum_fifth_3};
 
+    // A status record of a frame at or before the newest frame read for
+    // the last time is late and does not go into the table. The distance
+    // is taken on 8 bits, which is exact because a record is at most 127
+    // frames older than the board frame.
+    wire [7:0] released_distance_3 = frame_3[7:0] - released_frame;
+    wire       late_3              = released_known
+                                     && (released_distance_3 == 8'd0 || released_distance_3[7]);
+
     wire accept_3  = valid_3 && !clearing;
     wire hit_ok_3  = accept_3 && is_hit_3 && row_ok_3 && !read_3;
     wire overrun_3 = accept_3 && is_hit_3 && row_ok_3 && read_3;
@@ -281,6 +295,7 @@ module map_writer #(
         if (reset) begin
             write_enable <= {RAMS{1'b0}};
             status_valid <= 1'b0;
+            status_kept  <= 1'b0;
             hit_written  <= 1'b0;
             overrun      <= 1'b0;
         end else begin
@@ -288,6 +303,7 @@ module map_writer #(
                           : hit_ok_3   ? ({{(RAMS-1){1'b0}}, 1'b1} << ram_3)
                           :              {RAMS{1'b0}};
             status_valid <= accept_3 && !is_hit_3;
+            status_kept  <= accept_3 && !is_hit_3 && !late_3;
             hit_written  <= hit_ok_3;
             overrun      <= overrun_3;
         end

@@ -5,12 +5,15 @@
 
 `default_nettype none
 
-module cluster_history (
+module cluster_history #(
+    parameter DELAY = 13
+) (
     input  wire         clock,
     input  wire         reset,
 
+    input  wire [519:0] body,
     input  wire [7:0]   record_valid,
-    input  wire [543:0] record,
+    input  wire [23:0]  record_flags,
 
     input  wire         read_clock,
     input  wire         read_enable,
@@ -21,13 +24,39 @@ module cluster_history (
 );
 
     // ------------------------------------------------------------------------
+    // Arrival slots
+    // ------------------------------------------------------------------------
+
+    // Every cycle's record bodies are written to slot arrival of their
+    // engine's body RAM, and a record that enters its queue DELAY cycles
+    // later carries only that slot, its flags and its lost mark. A body is
+    // read when its entry becomes the head, at most DELAY + 16 x 9 = 157
+    // cycles after it was written (16 entries ahead, and a queue with
+    // entries is granted at least once in every nine cycles), so 256 slots
+    // are never overwritten before they are read.
+    localparam [7:0] DELAY_SLOTS = DELAY;
+
+    reg  [7:0] arrival;
+    wire [7:0] entered = arrival - DELAY_SLOTS;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            arrival <= 8'd0;
+        end else begin
+            arrival <= arrival + 8'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Engine queues
     // ------------------------------------------------------------------------
 
-    // Each entry is {lost, frame[15:0], position, sum, pattern, count, mean,
-    // flags}. lost marks that clusters of this engine were dropped on a full
-    // queue just before this one. A registered head is refilled the cycle
-    // after it is taken, so a queue is served at most every other cycle.
+    // Each entry is {lost, flags, slot}. lost marks that clusters of this
+    // engine were dropped on a full queue just before this one. A registered
+    // head is refilled the cycle after it is taken, so a queue is served at
+    // most every other cycle. The head body leaves its block RAM a cycle
+    // after the refill and is copied a cycle later, before it can be
+    // granted.
     reg  [7:0]   grant;
     wire [7:0]   head_valid;
     wire [551:0] head;
@@ -35,20 +64,34 @@ module cluster_history (
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : engine
-            reg  [68:0] entries [0:15];
+            // A slot is never read in the cycle it is written
+            (* ram_style = "block", no_rw_check *)
+            reg  [64:0] bodies [0:255];
+            reg  [11:0] entries [0:15];
             reg  [4:0]  write_index;
             reg  [4:0]  read_index;
             reg         lost;
-            reg  [68:0] head_entry;
+            reg  [64:0] body_read;
+            reg  [64:0] head_body;
+            reg  [3:0]  head_marks;
             reg         head_full;
+            reg         head_loading;
 
-            wire full   = write_index[4] != read_index[4] && write_index[3:0] == read_index[3:0];
-            wire filled = write_index != read_index;
-            wire refill = filled && (!head_full || grant[g]);
+            wire        full   = write_index[4] != read_index[4] && write_index[3:0] == read_index[3:0];
+            wire        filled = write_index != read_index;
+            wire        refill = filled && (!head_full || grant[g]);
+            wire [11:0] next   = entries[read_index[3:0]];
+
+            always @(posedge clock) begin
+                bodies[arrival] <= body[65*g +: 65];
+                if (refill) begin
+                    body_read <= bodies[next[7:0]];
+                end
+            end
 
             always @(posedge clock) begin
                 if (record_valid[g] && !full) begin
-                    entries[write_index[3:0]] <= {lost, record[68*g +: 68]};
+                    entries[write_index[3:0]] <= {lost, record_flags[3*g +: 3], entered};
                 end
             end
 
@@ -74,13 +117,17 @@ module cluster_history (
                         head_full <= 1'b0;
                     end
                 end
+                head_loading <= refill;
                 if (refill) begin
-                    head_entry <= entries[read_index[3:0]];
+                    head_marks <= next[11:8];
+                end
+                if (head_loading) begin
+                    head_body <= body_read;
                 end
             end
 
             assign head_valid[g]    = head_full;
-            assign head[69*g +: 69] = head_entry;
+            assign head[69*g +: 69] = {head_marks[3], head_body, head_marks[2:0]};
         end
     endgenerate
 

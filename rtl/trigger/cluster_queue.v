@@ -60,8 +60,7 @@ module cluster_queue #(
     localparam [9:0] WINDOW_NEWEST = 1 + ENGINE_LATENCY;
     localparam [9:0] WINDOW_OLDEST = 5 + ENGINE_LATENCY;
 
-    // Core cycles from the map read start of frame N to the first of its
-    // three status reads
+    // Core cycles from the map read start of frame N to its status read
     localparam STATUS_READ = 37;
 
     // Cycles that a record waits for its frame's status before it goes into
@@ -241,16 +240,18 @@ module cluster_queue #(
     // Status reads
     // ------------------------------------------------------------------------
 
-    // The map store has one status read port, so frames N - 1, N and N + 1
-    // are read in three consecutive cycles, the first STATUS_READ cycles
-    // after the map read of frame N starts. Map read starts are queued in
-    // order and leave the queue when their delay has run out.
+    // The map store reads frames N - 1, N and N + 1 at one instant, the
+    // cycle after status_read_frame changes to N - 1, which is STATUS_READ
+    // cycles after the map read of frame N starts. The frame is held
+    // between reads. Map read starts are queued in order and leave the
+    // queue when their delay has run out.
     reg  [23:0]            start_frame [0:15];
     reg  [3:0]             start_write;
     reg  [3:0]             start_read;
     reg  [STATUS_READ-2:0] start_delay;
     reg  [4:0]             read_sequence;
-    wire                   read_due = start_delay[STATUS_READ-2];
+    wire                   read_due  = start_delay[STATUS_READ-2];
+    wire                   read_next = start_delay[STATUS_READ-3];
 
     always @(posedge clock) begin
         if (map_read_valid) begin
@@ -267,18 +268,17 @@ module cluster_queue #(
             status_read_frame <= 24'd0;
         end else begin
             start_write   <= start_write + {3'd0, map_read_valid};
-            start_read    <= start_read + {3'd0, read_due};
+            start_read    <= start_read + {3'd0, read_next};
             start_delay   <= {start_delay[STATUS_READ-3:0], map_read_valid};
             read_sequence <= {read_sequence[3:0], read_due};
-            if (read_due) begin
+            if (read_next) begin
                 status_read_frame <= start_frame[start_read] - 24'd1;
-            end else if (read_sequence[0] || read_sequence[1]) begin
-                status_read_frame <= status_read_frame + 24'd1;
             end
         end
     end
 
-    // Results arrive two cycles after their frame, N - 1 first
+    // Results arrive in the third to fifth cycle after the change, N - 1
+    // first
     reg  [7:0] last_valid;
     reg  [3:0] last_codes;
     reg  [7:0] now_valid;
@@ -290,7 +290,7 @@ module cluster_queue #(
         if (read_sequence[2]) begin
             last_valid  <= status_link_valid;
             last_codes  <= status_halo_code;
-            entry_frame <= status_read_frame[7:0] - 8'd1;
+            entry_frame <= status_read_frame[7:0] + 8'd1;
         end
         if (read_sequence[3]) begin
             now_valid <= status_link_valid;
@@ -522,8 +522,6 @@ module cluster_queue #(
     reg  [28:0]  accumulator_rest  [0:1];
     reg  [28:0]  rest_waiting      [0:1];
     reg          rest_update       [0:1];
-    reg          accumulator_found  [0:1];
-    reg  [16:0]  accumulator_status [0:1];
 
     reg          closed_valid;
     reg  [7:0]   closed_frame;
@@ -578,12 +576,24 @@ module cluster_queue #(
                 if (rest_update[p]) begin
                     accumulator_rest[p] <= rest_waiting[p];
                 end
-                accumulator_found[p]  <= status_found(accumulator_frame[p], status_written,
-                                                      status_tag[accumulator_frame[p][3:0]]);
-                accumulator_status[p] <= status_entry[accumulator_frame[p][3:0]];
             end
         end
     endgenerate
+
+    // Status entry of the frame closing next. The even parity moves in the
+    // next cycle when its expected frame two stages back changes, and wins
+    // when both move, so one lookup serves both accumulators.
+    wire [7:0]  even_ahead   = stage_newest[0][0] ? stage_oldest[0] : stage_newest[0];
+    reg         lookup_odd;
+    reg         close_found;
+    reg  [16:0] close_status;
+    wire [7:0]  close_lookup = lookup_odd ? accumulator_frame[1] : accumulator_frame[0];
+
+    always @(posedge clock) begin
+        lookup_odd   <= even_ahead == expected_ahead[0];
+        close_found  <= status_found(close_lookup, status_written, status_tag[close_lookup[3:0]]);
+        close_status <= status_entry[close_lookup[3:0]];
+    end
 
     // Both parities move together only when the sweep jumps at a load; the
     // odd frame is then dropped, and frames near a load are flush words.
@@ -602,13 +612,13 @@ module cluster_queue #(
             closed_count      <= accumulator_count[0];
             closed_best_valid <= accumulator_valid[0];
             closed_key        <= accumulator_key[0];
-            closed_status     <= accumulator_found[0] ? accumulator_status[0] : NO_STATUS;
+            closed_status     <= close_found ? close_status : NO_STATUS;
         end else begin
             closed_frame      <= accumulator_frame[1];
             closed_count      <= accumulator_count[1];
             closed_best_valid <= accumulator_valid[1];
             closed_key        <= accumulator_key[1];
-            closed_status     <= accumulator_found[1] ? accumulator_status[1] : NO_STATUS;
+            closed_status     <= close_found ? close_status : NO_STATUS;
         end
     end
 
@@ -696,12 +706,17 @@ module cluster_queue #(
     // frame is assembled once while the sweep runs, so an entry is rewritten
     // every 32 frames and the tag tells the laps apart. It is distributed
     // RAM because a block RAM read without its output register takes most
-    // of a cycle at 167 MHz.
-    reg  [66:0] store [0:31];
+    // of a cycle at 167 MHz. The frame bits of the word follow from the
+    // entry, and the class-1, missed and flush bits are 0, so none of them
+    // is kept.
+    reg  [59:0] store [0:31];
     reg  [31:0] store_written;
     reg         store_write;
     reg  [4:0]  store_address;
-    reg  [66:0] store_data;
+    reg  [59:0] store_data;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0] store_word = {assembled_bits, crc4(assembled_bits)};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clock) begin
         if (reset) begin
@@ -710,7 +725,7 @@ module cluster_queue #(
             store_write <= assembled_valid;
         end
         store_address <= assembled_frame[4:0];
-        store_data    <= {assembled_frame[7:5], assembled_bits, crc4(assembled_bits)};
+        store_data    <= {assembled_frame[7:5], store_word[59:56], store_word[54:51], store_word[48:0]};
     end
 
     always @(posedge clock) begin
@@ -740,7 +755,7 @@ module cluster_queue #(
     reg        lookup_hit;
     reg [63:0] lookup_word;
 
-    wire [66:0] stored = store[request_frame[4:0]];
+    wire [59:0] stored = store[request_frame[4:0]];
 
     always @(posedge clock) begin
         if (reset) begin
@@ -754,8 +769,8 @@ module cluster_queue #(
         request_flush <= release_flush;
         lookup_frame  <= request_frame[3:0];
         lookup_flush  <= request_flush;
-        lookup_hit    <= store_written[request_frame[4:0]] && stored[66:64] == request_frame[7:5];
-        lookup_word   <= stored[63:0];
+        lookup_hit    <= store_written[request_frame[4:0]] && stored[59:57] == request_frame[7:5];
+        lookup_word   <= {request_frame[3:0], stored[56:53], 1'b0, stored[52:49], 2'b00, stored[48:0]};
     end
 
     wire [59:0] flush_bits   = {lookup_frame, 4'd0, 7'b0000001, 45'd0};
@@ -816,21 +831,25 @@ module cluster_queue #(
     // Cluster history
     // ------------------------------------------------------------------------
 
-    // Records wait in distributed RAM until the status of their frame is in
-    // the table. Each cycle's records are read back in four steps, so that
-    // no step holds a RAM read and further logic: that cycle's window frames
-    // and the records' touch masks and window matches, the status entries of
-    // the two frames, the flags of each record, and the record itself. A
-    // record of neither window frame is a stray and takes the flags of a
-    // frame without status.
-    reg  [519:0]               pending        [0:15];
+    // The bodies of every cycle's records go into the history's block RAMs
+    // at once, and each record enters its engine queue HISTORY_DELAY cycles
+    // later, when the status of its frame is in the table. Meanwhile the
+    // window frames, touch masks and window matches wait in block RAMs of
+    // their own. Their reads are registered, then the status entries of the
+    // two frames are looked up, then the flags of each record are formed,
+    // so that no step holds a RAM read and further logic. A record of
+    // neither window frame is a stray and takes the flags of a frame
+    // without status.
+    (* ram_style = "block", no_rw_check *)
     reg  [111:0]               pending_touch  [0:15];
+    (* ram_style = "block", no_rw_check *)
     reg  [15:0]                pending_window [0:15];
     reg  [3:0]                 pending_write;
-    reg  [3:0]                 window_read;
-    reg  [3:0]                 touch_read;
-    reg  [3:0]                 record_read;
     reg  [8*HISTORY_DELAY-1:0] pending_valid;
+    reg  [15:0]                window_read;
+    reg  [111:0]               touch_read;
+    wire [3:0]                 window_slot = pending_write - (HISTORY_DELAY - 4);
+    wire [3:0]                 touch_slot  = pending_write - (HISTORY_DELAY - 3);
 
     // Each record splits into its history fields, and its window match and
     // touch mask
@@ -847,9 +866,10 @@ module cluster_queue #(
     end
 
     always @(posedge clock) begin
-        pending[pending_write]        <= arriving_body;
         pending_touch[pending_write]  <= arriving_touch;
         pending_window[pending_write] <= {window_newest, window_oldest};
+        window_read <= pending_window[window_slot];
+        touch_read  <= pending_touch[touch_slot];
     end
 
     always @(posedge clock) begin
@@ -860,9 +880,6 @@ module cluster_queue #(
             pending_write <= pending_write + 4'd1;
             pending_valid <= {pending_valid[8*(HISTORY_DELAY-1)-1:0], input_valid};
         end
-        window_read <= pending_write - (HISTORY_DELAY - 4);
-        touch_read  <= pending_write - (HISTORY_DELAY - 3);
-        record_read <= pending_write - (HISTORY_DELAY - 1);
     end
 
     // Status entries of the window frames
@@ -870,7 +887,7 @@ module cluster_queue #(
     reg  [7:0]  frame_oldest;
 
     always @(posedge clock) begin
-        {frame_newest, frame_oldest} <= pending_window[window_read];
+        {frame_newest, frame_oldest} <= window_read;
     end
 
     // The frame flags of these entries are not needed
@@ -899,7 +916,7 @@ module cluster_queue #(
     reg  [23:0]  history_flags;
 
     always @(posedge clock) begin
-        waiting_touch <= pending_touch[touch_read];
+        waiting_touch <= touch_read;
         for (h = 0; h < 8; h = h + 1) begin
             history_flags[3*h +: 3] <= touch_flags(waiting_touch[14*h +: 12],
                                                    waiting_touch[14*h + 13] ? usable_newest
@@ -908,22 +925,14 @@ module cluster_queue #(
         end
     end
 
-    // History records: frame[15:0], position, sum, pattern, count, mean and
-    // the six flags
-    wire [519:0] waited = pending[record_read];
-    wire [543:0] history_record;
-
-    generate
-        for (n = 0; n < 8; n = n + 1) begin : history_fields
-            assign history_record[68*n +: 68] = {waited[65*n +: 65], history_flags[3*n +: 3]};
-        end
-    endgenerate
-
-    cluster_history history (
+    cluster_history #(
+        .DELAY (HISTORY_DELAY)
+    ) history (
         .clock         (clock),
         .reset         (reset),
+        .body          (arriving_body),
         .record_valid  (pending_valid[8*(HISTORY_DELAY-1) +: 8]),
-        .record        (history_record),
+        .record_flags  (history_flags),
         .read_clock    (history_clock),
         .read_enable   (history_read_enable),
         .read_address  (history_read_address),

@@ -63,14 +63,14 @@ def traffic(bench, rng, first_frame, last_frame, read_lag, hits_per_frame=6, hal
 
 
 def probe_statuses(bench, frames, lag=40, phase=1):
-    """Read the status of frame N in cycle phase of frame N + lag, as the
-    cluster queue does at collection. Returns the cycles whose output is
-    checked."""
+    """Read the status of frame N and the two after it from cycle phase of
+    frame N + lag on, as the cluster queue does at collection. Returns the
+    cycles that show frame N."""
     checked = []
     for frame in frames:
         cycle = bench.cycle_of(frame + lag, phase)
         bench.probe_status(cycle, frame)
-        checked.append(cycle + 2)
+        checked.append(cycle + 3)
     return checked
 
 
@@ -124,7 +124,7 @@ def test_overrun_boundary():
     bench.status(read + 1, 6, frame, True, True)
     bench.probe_status(read + 40, frame)
 
-    result, expected = execute(bench, "overrun_boundary", status_cycles=[read + 42])
+    result, expected = execute(bench, "overrun_boundary", status_cycles=[read + 43])
     assert expected.overruns == 5
     dropped = reasons(expected)
     assert dropped == {("hit", 1, read - 1): "overrun", ("hit", 3, read): "overrun",
@@ -151,7 +151,7 @@ def test_frame_restore_bounds():
     bench.probe_status(start + 10, 10005 - 127)
     bench.probe_status(start + 13, 10005)
 
-    result, expected = execute(bench, "restore_bounds", status_cycles=[start + 12, start + 15])
+    result, expected = execute(bench, "restore_bounds", status_cycles=[start + 13, start + 16])
     frames = sorted(frame for _, frame in expected.accepted)
     assert frames[0] == 10005 - 127 and frames[-1] == 10005
     assert len(expected.accepted) == 7
@@ -247,21 +247,66 @@ def test_status_reads_around_a_frame():
     written = bench.cycle_of(frame + 5)
     bench.status(written, 2, frame, True, True)
     bench.halo_status(written, 1, frame, 2)
-    bench.status(written + 1, 2, frame - 1, True, False)
+    bench.status(written + 1, 2, frame - 2, True, False)
     bench.halo_status(written + 1, 0, frame + 1, 1)
 
-    # In the cycle the write lands, then the first cycle it shows
-    bench.probe_status(written + 4, frame)
-    bench.probe_status(written + 5, frame)
+    # A read that starts in the cycle the first records land misses them,
+    # and the record of its first frame, landing a cycle later, is dropped
+    bench.probe_status(written + 3, frame - 2)
     collect = bench.cycle_of(frame + 40, 1)
-    for step, probe in enumerate((frame - 1, frame, frame + 1)):
-        bench.probe_status(collect + step, probe)
-    checked = [written + 6, written + 7, collect + 2, collect + 3, collect + 4]
+    bench.probe_status(collect, frame)
+    checked = [written + 6, written + 7, written + 8, collect + 3, collect + 4, collect + 5]
     result, expected = execute(bench, "status_reads", status_cycles=checked)
     assert expected.status[written + 6] == (0, 0, 0xF)
-    assert expected.status[written + 7] == (0b100, 0b100, 0b1011)
-    assert expected.status[collect + 2] == (0b100, 0, 0xF)
+    assert expected.status[written + 8] == (0, 0, 0xF)
+    assert expected.status[collect + 3] == (0b100, 0b100, 0b1011)
     assert expected.status[collect + 4] == (0, 0, 0b1101)
+    assert expected.status[collect + 5] == (0, 0, 0xF)
+    assert ("status", 2, written + 1) not in reasons(expected)
+
+
+def test_status_frames_read_at_one_instant():
+    """Frames X, X + 1 and X + 2 are read in one cycle: a record landing at
+    the end of that cycle is missing from all three results, although it
+    lands before the cycles that show X + 1 and X + 2."""
+    bench = mb.Bench(500)
+    bench.timeline(0, 7000, read_lag=20, first_read=7000)
+    frame = 7030
+    probe = bench.cycle_of(frame + 40, 1)
+    bench.status(probe - 4, 1, frame + 1, True, False)
+    bench.halo_status(probe - 4, 0, frame + 1, 0)
+    bench.status(probe - 3, 1, frame + 2, True, False)
+    bench.halo_status(probe - 3, 0, frame + 2, 0)
+    bench.probe_status(probe, frame)
+    checked = [probe + 3, probe + 4, probe + 5]
+    result, expected = execute(bench, "status_instant", status_cycles=checked)
+    assert expected.status[probe + 4] == (0b10, 0, 0b1100)
+    assert expected.status[probe + 5] == (0, 0, 0xF)
+
+
+def test_status_cleared_at_its_last_read():
+    """A record is cleared when its frame is read as the first of three,
+    and a record that lands after that read is dropped, so neither is
+    seen by a later read."""
+    bench = mb.Bench(700)
+    bench.timeline(0, 8000, read_lag=20, first_read=8000)
+    frame = 8030
+    at = bench.cycle_of(frame + 3)
+    for offset in range(3):
+        bench.status(at + offset, 4, frame + offset, True, True)
+        bench.halo_status(at + offset, 1, frame + offset, 1)
+    probe = bench.cycle_of(frame + 40, 1)
+    bench.probe_status(probe, frame)
+    bench.probe_status(probe + 8, frame + 1)
+    bench.halo_status(probe + 10, 0, frame + 1, 2)
+    bench.probe_status(probe + 16, frame)
+    checked = [probe + 3, probe + 11, probe + 19, probe + 20, probe + 21]
+    result, expected = execute(bench, "status_release", status_cycles=checked)
+    assert expected.status[probe + 3] == (0b10000, 0b10000, 0b0111)
+    assert expected.status[probe + 11] == (0b10000, 0b10000, 0b0111)
+    assert expected.status[probe + 19] == (0, 0, 0xF)
+    assert expected.status[probe + 20] == (0, 0, 0xF)
+    assert expected.status[probe + 21] == (0b10000, 0b10000, 0b0111)
 
 
 def test_counter_clear_wins():
@@ -396,12 +441,12 @@ def test_reset_in_traffic():
     bench.hit(bench.next_free(first + 44, "hit", 7), 7, 30112, 1, 77, 7)
 
     checked = [c for c in probe_statuses(bench, range(30010, 30160)) if not
-               reset - 2 <= c <= reset + 8] + [first + 2]
+               reset - 2 <= c <= reset + 8] + [first + 3]
     result, expected = execute(bench, "reset", status_cycles=checked)
     dropped = reasons(expected)
     assert any(reason == "reset" for reason in dropped.values())
     assert all(record.cycle != first for record, _ in expected.dropped)
-    assert expected.status[first + 2][0] == 0b1000
+    assert expected.status[first + 3][0] == 0b1000
 
 
 # ---------------------------------------------------------------------
@@ -601,10 +646,10 @@ def test_cx_repeated_count_loads():
     assert old and not any(any(entries) for entries in old)
 
 
-def test_status_sweep_removes_old_records():
+def test_status_records_cleared_before_their_tag_repeats():
     """A status slot holds one frame of every 128 and its tag only two
-    bits, so a record 512 frames old would match again unless the sweep
-    had cleared it."""
+    bits, so a record 512 frames old would match again unless its last
+    read had cleared it."""
     bench = mb.Bench(2400)
     bench.timeline(0, 25000, read_lag=20, first_read=25000)
     for frame in range(25010, 25020):
@@ -615,6 +660,6 @@ def test_status_sweep_removes_old_records():
         bench.halo_status(at + 1, 1, frame, 1)
     early = probe_statuses(bench, range(25010, 25020))
     late = probe_statuses(bench, range(25010 + 512, 25020 + 512))
-    result, expected = execute(bench, "status_sweep", status_cycles=early + late)
+    result, expected = execute(bench, "status_tag_repeat", status_cycles=early + late)
     assert all(expected.status[c] == (0xFF, 0xFF, 0b0100) for c in early)
     assert all(expected.status[c] == (0, 0, 0xF) for c in late)

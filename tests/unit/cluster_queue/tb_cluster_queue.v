@@ -122,9 +122,8 @@ module tb_cluster_queue;
     // Status records of the map store, by N mod 256: the frame, whether a
     // record exists, the sweep count from which a read sees it, and its
     // content. The map read of frame N is at sweep 4 N - 17, so the status
-    // of frames N - 1, N and N + 1 is read at sweep 4 N + 20, 4 N + 21 and
-    // 4 N + 22, and the record of frame M at 4 M + 18, 4 M + 21 and
-    // 4 M + 24.
+    // of frames N - 1, N and N + 1 is read at sweep 4 N + 20, and the record
+    // of frame M at 4 M + 16, 4 M + 20 and 4 M + 24.
     reg  [23:0] record_frame   [0:255];
     reg         record_exists  [0:255];
     integer     record_visible [0:255];
@@ -194,7 +193,7 @@ module tb_cluster_queue;
         integer side;
         reg [1:0] code;
         begin
-            if (!record_seen(n, 4 * n + 21)) begin
+            if (!record_seen(n, 4 * n + 20)) begin
                 frame_flags = 3'b010;
             end else begin
                 frame_flags = {|record_late[n & 255], !(&record_valid[n & 255]), 1'b0};
@@ -220,7 +219,7 @@ module tb_cluster_queue;
         begin
             cluster_flags = 3'b000;
             for (m = n - 1; m <= n + 1; m = m + 1) begin
-                if (!stray && record_seen(m, 4 * n + 21 + (m - n))) begin
+                if (!stray && record_seen(m, 4 * n + 20)) begin
                     valid = record_valid[m & 255];
                     codes = record_codes[m & 255];
                 end else begin
@@ -263,26 +262,58 @@ module tb_cluster_queue;
             record_frame[n & 255]   = n;
             record_exists[n & 255]  = choice >= 2;
             record_visible[n & 255] = choice < 14 ? 4 * n - 30
-                                    : 4 * n + 18 + 3 * ((choice - 14) / 2) + (choice - 14) % 2;
+                                    : 4 * n + 16 + 4 * ((choice - 14) / 2) + (choice - 14) % 2;
             record_valid[n & 255]   = {$random(seed)} % 4 == 0 ? $random(seed) : 8'hFF;
             record_late[n & 255]    = {$random(seed)} % 4 == 0 ? $random(seed) : 8'h00;
             record_codes[n & 255]   = {$random(seed)} % 3 == 0 ? $random(seed) : 4'h0;
         end
     endtask
 
-    // Map store status port: the table is read in the cycle that a frame is
-    // presented, and the result comes two cycles later
-    reg  [19:0] port_data = 20'd0;
+    // Map store status port: a change of the frame X starts a read in the
+    // next cycle of X, X + 1 and X + 2 at one instant, whose results come
+    // in the third, fourth and fifth cycle after the change
+    reg  [19:0] port_data [0:2];
+    reg  [23:0] port_previous = 24'd0;
+    reg  [23:0] port_base = 24'd0;
+    reg         port_start = 1'b0;
+    integer     port_step = 2;
+    integer     port_index;
 
     always @(posedge clock) begin
-        if (record_seen(status_read_frame, sweep)) begin
-            port_data <= {record_codes[status_read_frame[7:0]], record_late[status_read_frame[7:0]],
-                          record_valid[status_read_frame[7:0]]};
-        end else begin
-            port_data <= {4'hF, 8'h00, 8'h00};
+        port_start    <= !reset && status_read_frame != port_previous;
+        port_previous <= reset ? 24'd0 : status_read_frame;
+        port_base     <= status_read_frame;
+        if (port_start) begin
+            for (port_index = 0; port_index < 3; port_index = port_index + 1) begin
+                if (record_seen(port_base + port_index, sweep)) begin
+                    port_data[port_index] <= {record_codes[(port_base + port_index) & 255],
+                                              record_late[(port_base + port_index) & 255],
+                                              record_valid[(port_base + port_index) & 255]};
+                end else begin
+                    port_data[port_index] <= {4'hF, 8'h00, 8'h00};
+                end
+            end
+            port_step <= 0;
+        end else if (port_step < 2) begin
+            port_step <= port_step + 1;
         end
-        {status_halo_code, status_link_late, status_link_valid} <= port_data;
+        {status_halo_code, status_link_late, status_link_valid} <= port_data[port_step];
     end
+
+    // A history body is read within HISTORY_AGE cycles of its arrival, below
+    // the 256 slots of the body RAMs
+    localparam HISTORY_AGE = 157;
+
+    genvar engine_index;
+    generate
+        for (engine_index = 0; engine_index < 8; engine_index = engine_index + 1) begin : body_age
+            wire [7:0] age = dut.history.arrival - dut.history.engine[engine_index].next[7:0];
+            always @(posedge clock) begin
+                if (!reset && dut.history.engine[engine_index].refill && age > HISTORY_AGE)
+                    fail("history body read too late");
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Engine traffic

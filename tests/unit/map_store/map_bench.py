@@ -117,7 +117,7 @@ class Bench:
         self.records = [[0] * 8 for _ in range(cycles)]
         self.halo_valid = [0] * cycles
         self.halo = [[0, 0] for _ in range(cycles)]
-        self.status_frame = [0] * cycles
+        self.probes = {}
         self.counter_clear = [0] * cycles
         self.config_update = [1 if c < 16 else 0 for c in range(cycles)]
         self.dump = [0] * cycles
@@ -206,12 +206,24 @@ class Bench:
         return cycle
 
     def probe_status(self, cycle, frame):
-        self.status_frame[cycle] = frame % (1 << 24)
+        """Present frame at the status port from cycle on, as the cluster
+        queue does, so that a read of it and the two frames after it
+        starts in the next cycle."""
+        self.probes[cycle] = frame % (1 << 24)
+
+    def held_status(self):
+        value = 0
+        held = []
+        for cycle in range(self.cycles):
+            value = self.probes.get(cycle, value)
+            held.append(value)
+        return held
 
     # files ------------------------------------------------------------
 
     def write(self, path):
         lines = []
+        held = self.held_status()
         for c in range(self.cycles):
             fields = [f"{self.frame[c]:06x}", f"{self.phase[c]:x}", f"{self.reset[c]:x}",
                       f"{self.synced[c]:x}", f"{self.clear[c]:x}", f"{self.discard[c]:x}",
@@ -220,7 +232,7 @@ class Bench:
                       f"{self.record_valid[c]:02x}"]
             fields += [f"{word:09x}" for word in self.records[c]]
             fields += [f"{self.halo_valid[c]:x}", f"{self.halo[c][0]:09x}",
-                       f"{self.halo[c][1]:09x}", f"{self.status_frame[c]:06x}",
+                       f"{self.halo[c][1]:09x}", f"{held[c]:06x}",
                        f"{self.counter_clear[c]:x}", f"{self.config_update[c]:x}",
                        f"{self.dump[c]:x}"]
             lines.append(" ".join(fields))
@@ -238,6 +250,7 @@ class Bench:
 class Expected:
     bands: dict = field(default_factory=dict)       # cycle -> (frame, band, entries)
     status: dict = field(default_factory=dict)      # cycle -> (valid, late, code)
+    status_frame: dict = field(default_factory=dict)
     relay: list = field(default_factory=list)       # (cycle, side, value)
     relay_unsettled: list = field(default_factory=list)
     edge: list = field(default_factory=list)        # (cycle, side, frame, ok)
@@ -408,30 +421,88 @@ def reference(bench):
             if any(first <= sample_edge <= last + 2 for first, last in clears):
                 expected.unchecked_bands.add(out)
 
-    # Status tables
-    table = {}
-    status_events.sort()
-    position = 0
-    for r in range(cycles):
-        while position < len(status_events) and status_events[position][0] < r:
-            edge, source, frame, value = status_events[position]
-            table[(source, frame)] = value
-            position += 1
-        # Records landing inside a clear lose the port to it
-        if any(r == last + 1 for first, last in clears):
-            table = {}
-        frame = bench.status_frame[r]
+    # Status reads. A change of the port frame to X starts a read in the
+    # next cycle s, which sees the records landing at the end of cycle
+    # s - 1 or earlier, and returns X, X + 1 and X + 2 in cycles s + 2 to
+    # s + 4 unless a newer read starts. The slot of X is cleared at the end
+    # of the first cycle after s without a record for the table, and
+    # records at or up to 127 frames before the newest X are dropped when
+    # they land in cycle s + 2 or later (the writer checks them a cycle
+    # ahead). A table keeps one record per slot of 128 frames and compares
+    # nine frame bits.
+    held = bench.held_status()
+    starts = {}
+    previous = 0
+    for c in range(cycles):
+        if not bench.reset[c] and held[c] != previous and c + 1 < cycles:
+            starts[c + 1] = held[c]
+        previous = 0 if bench.reset[c] else held[c]
+
+    clear_starts = {c + 1 for c in range(cycles) if bench.clear[c] and not bench.reset[c]}
+    landing = {}
+    for edge, source, frame, value in status_events:
+        landing.setdefault(edge, []).append((source, frame, value))
+
+    slots = [dict() for _ in range(10)]
+    waiting = [False] * 10
+    release_slot = None
+    released = None
+    checked_against = None
+    snapshots = {}
+    for c in range(cycles):
+        if c in starts:
+            base = starts[c]
+            snapshots[c] = (base, [dict(table) for table in slots])
+        busy = clearing(c)
+        written = [False] * 10
+        for source, frame, value in landing.get(c, []):
+            late = checked_against is not None and ((frame - checked_against) % 256 == 0
+                                                     or (frame - checked_against) % 256 >= 128)
+            if busy or late:
+                continue
+            slots[source][frame % 128] = (frame % 512, value)
+            written[source] = True
+        for table in range(10):
+            if not busy and not written[table] and waiting[table]:
+                slots[table].pop(release_slot, None)
+                waiting[table] = False
+        if any(c == last for first, last in clears):
+            slots = [dict() for _ in range(10)]
+        checked_against = released
+        if bench.reset[c] or busy:
+            waiting = [False] * 10
+        elif c in starts:
+            waiting = [True] * 10
+        if c in starts:
+            release_slot = starts[c] % 128
+            if not busy:
+                released = starts[c]
+        if bench.reset[c] or c in clear_starts:
+            released = None
+
+    def lookup(tables, frame):
         valid = late = 0
         for link in range(8):
-            record = table.get((link, frame))
-            if record:
-                valid |= record[0] << link
-                late |= record[1] << link
+            record = tables[link].get(frame % 128)
+            if record and record[0] == frame % 512:
+                valid |= record[1][0] << link
+                late |= record[1][1] << link
         code = 0
         for side in range(2):
-            code |= table.get((8 + side, frame), 3) << (2 * side)
-        if r + 2 <= cycles:
-            expected.status[r + 2] = (valid, late, code)
+            record = tables[8 + side].get(frame % 128)
+            present = record is not None and record[0] == frame % 512
+            code |= (record[1] if present else 3) << (2 * side)
+        return valid, late, code
+
+    ordered = sorted(snapshots)
+    for index, s in enumerate(ordered):
+        base, tables = snapshots[s]
+        following = ordered[index + 1] if index + 1 < len(ordered) else cycles + 10
+        for step in range(3):
+            out = s + 2 + step
+            if out < following + 2 and out < cycles and not bench.reset[out - 1]:
+                expected.status[out] = lookup(tables, (base + step) % FRAMES)
+                expected.status_frame[out] = (base + step) % FRAMES
 
     # Overrun counter with its clears
     count = 0
@@ -584,13 +655,12 @@ def compare(bench, result, expected, check_status=True, status_cycles=None):
         problems.append(f"bands in unexpected cycles {extra[:5]}")
 
     if check_status:
-        cycles = status_cycles if status_cycles is not None else [
-            c for c in expected.status if bench.status_frame[c - 2] != 0]
+        cycles = status_cycles if status_cycles is not None else sorted(expected.status)
         for cycle in cycles:
-            want = expected.status[cycle]
+            want = expected.status.get(cycle)
             have = result.status.get(cycle)
-            if have != want:
-                problems.append(f"cycle {cycle}: status of frame {bench.status_frame[cycle - 2]} "
+            if want is None or have != want:
+                problems.append(f"cycle {cycle}: status of frame {expected.status_frame.get(cycle)} "
                                 f"got {have}, expected {want}")
 
     unsettled = {(cycle, side) for cycle, side, _ in expected.relay_unsettled}

@@ -20,25 +20,15 @@ yosys -q -l "$out/yosys.log" -p "
 "
 
 # Place and route, one seed per core
-pids=""
-for seed in $seeds; do
+for seed in $seeds; do echo "$seed"; done | xargs -P 3 -I SEED \
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-        --placer static --seed "$seed" \
-        --json "$out/digitizer_fabric.json" \
+        --placer static --seed SEED \
         --pre-pack "$root/flow/ooc/digitizer_link_clocks.py" \
-        --report "$out/seed$seed.json" \
-        --log "$out/seed$seed.log" >/dev/null 2>&1 &
-    pids="$pids $!"
-done
-status=0
-for pid in $pids; do
-    wait "$pid" || status=1
-done
+        --json "$out/digitizer_fabric.json" \
+        --report "$out/report_seedSEED.json" --detailed-timing-report \
+        --log "$out/nextpnr_seedSEED.log" -q || true
 
-# Summary
-for seed in $seeds; do
-    grep "Max frequency" "$out/seed$seed.log" | tail -2 | sed "s/^/seed $seed: /"
-done > "$out/summary.txt"
-grep -E "LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18X18D" "$out/utilization.txt" >> "$out/summary.txt"
+python3 "$root/flow/ooc/digitizer_link_report.py" "$out" link_clock=200 core_clock=167 -- $seeds \
+    > "$out/summary.txt" && status=0 || status=$?
 cat "$out/summary.txt"
 exit $status

@@ -33,9 +33,9 @@ module digitizer_fabric #(
     output wire [35:0] record,
 
     output wire        locked,
-    output reg  [7:0]  relock_count_gray,
-    output reg  [31:0] late_count_gray,
-    output reg  [31:0] loss_count_gray,
+    output wire [7:0]  relock_count_gray,
+    output wire [31:0] late_count_gray,
+    output wire [31:0] loss_count_gray,
     output wire        record_overflow
 );
 
@@ -45,44 +45,33 @@ module digitizer_fabric #(
 
     wire        record_write;
     wire [35:0] record_data;
-    wire [7:0]  relock_count;
-    wire [31:0] late_count;
-    wire [31:0] loss_count;
 
     digitizer_receiver #(
         .LINK         (LINK),
         .ARRIVAL_BIAS (ARRIVAL_BIAS)
     ) receiver (
-        .clock           (link_clock),
-        .reset           (link_reset),
-        .lane0_bits      (lane0_bits),
-        .lane1_bits      (lane1_bits),
-        .delay_load_n    (delay_load_n),
-        .delay_move      (delay_move),
-        .delay_direction (delay_direction),
-        .time_superframe (time_superframe),
-        .time_cycle      (time_cycle),
-        .time_valid      (time_valid),
-        .time_core_phase (time_core_phase),
-        .time_reload     (time_reload),
-        .cfg_send_window (cfg_send_window),
-        .cfg_pin_offset  (cfg_pin_offset),
-        .counter_clear   (counter_clear),
-        .record_write    (record_write),
-        .record          (record_data),
-        .locked          (locked),
-        .relock_count    (relock_count),
-        .late_count      (late_count),
-        .loss_count      (loss_count)
+        .clock             (link_clock),
+        .reset             (link_reset),
+        .lane0_bits        (lane0_bits),
+        .lane1_bits        (lane1_bits),
+        .delay_load_n      (delay_load_n),
+        .delay_move        (delay_move),
+        .delay_direction   (delay_direction),
+        .time_superframe   (time_superframe),
+        .time_cycle        (time_cycle),
+        .time_valid        (time_valid),
+        .time_core_phase   (time_core_phase),
+        .time_reload       (time_reload),
+        .cfg_send_window   (cfg_send_window),
+        .cfg_pin_offset    (cfg_pin_offset),
+        .counter_clear     (counter_clear),
+        .record_write      (record_write),
+        .record            (record_data),
+        .locked            (locked),
+        .relock_count_gray (relock_count_gray),
+        .late_count_gray   (late_count_gray),
+        .loss_count_gray   (loss_count_gray)
     );
-
-    // Counters step by at most one per slot, so each Gray code changes in one
-    // bit at a time and can be sampled by a two-flop synchronizer.
-    always @(posedge link_clock) begin
-        relock_count_gray <= relock_count ^ (relock_count >> 1);
-        late_count_gray   <= late_count ^ (late_count >> 1);
-        loss_count_gray   <= loss_count ^ (loss_count >> 1);
-    end
 
     // -------------------------------------------------------------------------
     // Crossing into the core domain

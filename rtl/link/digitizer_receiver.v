@@ -35,9 +35,9 @@ module digitizer_receiver #(
     output reg  [35:0] record,
 
     output wire        locked,
-    output reg  [7:0]  relock_count,
-    output reg  [31:0] late_count,
-    output reg  [31:0] loss_count
+    output reg  [7:0]  relock_count_gray,
+    output reg  [31:0] late_count_gray,
+    output reg  [31:0] loss_count_gray
 );
 
     // =========================================================================
@@ -82,6 +82,35 @@ module digitizer_receiver #(
         end
     endfunction
 
+    // Short counters step through gates rather than a carry chain, whose
+    // end cells cost more than the chain itself at these widths.
+    function automatic [6:0] plus_one;
+        input [6:0] value;
+        reg         carry;
+        integer     i;
+        begin
+            carry = 1'b1;
+            for (i = 0; i < 7; i = i + 1) begin
+                plus_one[i] = value[i] ^ carry;
+                carry       = carry && value[i];
+            end
+        end
+    endfunction
+
+    // compare of two values as a gate chain
+    function automatic greater;
+        input [8:0] left;
+        input [8:0] right;
+        reg         result;
+        integer     i;
+        begin
+            result = 1'b0;
+            for (i = 0; i < 9; i = i + 1)
+                result = (left[i] && !right[i]) || ((left[i] == right[i]) && result);
+            greater = result;
+        end
+    endfunction
+
     // floor(x / 5) for x up to 44 as a table, since a chain of compares
     // costs carry cells
     function automatic [3:0] fifths;
@@ -97,6 +126,21 @@ module digitizer_receiver #(
                 6'd30, 6'd31, 6'd32, 6'd33, 6'd34: fifths = 4'd6;
                 6'd35, 6'd36, 6'd37, 6'd38, 6'd39: fifths = 4'd7;
                 default:                           fifths = 4'd8;
+            endcase
+        end
+    endfunction
+
+    // eligible superframe offset of slot v, 9 or 14 less the frames since
+    // the superframe start
+    function automatic [3:0] elig_table;
+        input [2:0] v;
+        begin
+            case (v)
+                3'd0, 3'd1: elig_table = 4'd9;
+                3'd2:       elig_table = 4'd8;
+                3'd3:       elig_table = 4'd12;
+                3'd4:       elig_table = 4'd11;
+                default:    elig_table = 4'd10;
             endcase
         end
     endfunction
@@ -122,66 +166,160 @@ module digitizer_receiver #(
         if (reset)
             cycle_count <= 7'd0;
         else
-            cycle_count <= (cycle_count == 7'd95) ? 7'd0 : cycle_count + 7'd1;
+            cycle_count <= (cycle_count == 7'd95) ? 7'd0 : plus_one(cycle_count);
     end
 
     // =========================================================================
     // Board time at the lanes
     // =========================================================================
 
-    // All offsets below are in thirds of a ns, one bit being 5 of them. relp
-    // is the expected first-bit time of the nearest header subtracted from the
-    // time of the newest received bit, and expected_period is that header's
-    // period number. ARRIVAL_BIAS is the lane latency less the board time lag
-    // and the five pipeline stages. The default was measured with the
-    // primitive models and centres a lane without skew at core phase 0.
-    localparam signed [12:0] BIAS = ARRIVAL_BIAS[12:0];
+    // Offsets are in thirds of a ns, one bit being 5 of them. The offset of
+    // the newest received bit from the expected first-bit time of the nearest
+    // header is 4 m - ARRIVAL_BIAS, with m = 5 t - 3 (PIN_OFFSET - core
+    // phase) and t the period time in link cycles, so every window and fold
+    // limit is a fixed range of m. ARRIVAL_BIAS is the lane latency less the
+    // board time lag and the five pipeline stages. The default was measured
+    // with the primitive models and centres a lane without skew at core
+    // phase 0.
+    function automatic integer floor_quarter;
+        input integer value;
+        begin
+            floor_quarter = (value >= 0) ? value / 4 : -((3 - value) / 4);
+        end
+    endfunction
 
-    reg signed [12:0] expected_offset;
-    reg signed [12:0] expected_offset_more;
-    reg signed [12:0] expected_offset_less;
-    reg signed [12:0] fold_down_limit;
-    reg signed [12:0] fold_up_limit;
+    function automatic integer ceil_quarter;
+        input integer value;
+        begin
+            ceil_quarter = -floor_quarter(-value);
+        end
+    endfunction
 
-    always @(posedge clock) begin
-        expected_offset      <= $signed({4'b0000, cfg_pin_offset, 3'b000})
-                              + $signed({5'b00000, cfg_pin_offset, 2'b00})
-                              - $signed({9'd0, time_core_phase, time_core_phase, 2'b00})
-                              + BIAS;
-        expected_offset_more <= expected_offset + 13'sd1920;
-        expected_offset_less <= expected_offset - 13'sd1920;
-        fold_down_limit      <= expected_offset + 13'sd960;
-        fold_up_limit        <= expected_offset - 13'sd960;
-    end
+    // Compares with a constant as a gate chain, since a carry chain costs a
+    // cell pair per two bits and another to bring out the result.
+    function automatic at_least;
+        input [11:0] value;
+        input integer limit;
+        reg          value_bit;
+        reg          limit_bit;
+        reg          result;
+        integer      i;
+        begin
+            result = 1'b1;
+            for (i = 0; i < 32; i = i + 1) begin
+                value_bit = (i < 12) ? value[i % 12] : value[11];
+                limit_bit = limit[i];
+                if (i == 31) begin
+                    value_bit = !value_bit;
+                    limit_bit = !limit_bit;
+                end
+                result = limit_bit ? value_bit && result : value_bit || result;
+            end
+            at_least = result;
+        end
+    endfunction
 
+    function automatic in_range;
+        input [11:0] value;
+        input integer low;
+        input integer high;
+        begin
+            in_range = at_least(value, low) && !at_least(value, high + 1);
+        end
+    endfunction
+
+    localparam integer FOLD_DOWN = ceil_quarter(960 + ARRIVAL_BIAS);
+    localparam integer FOLD_UP   = ceil_quarter(ARRIVAL_BIAS - 960);
+
+    function automatic integer window_low;
+        input integer age;
+        begin
+            window_low = ceil_quarter(5 * age + ARRIVAL_BIAS);
+        end
+    endfunction
+
+    function automatic integer window_high;
+        input integer age;
+        begin
+            window_high = floor_quarter(120 + 5 * age + ARRIVAL_BIAS);
+        end
+    endfunction
+
+    // The fold decision sees the offset a cycle older than the unfolded
+    // value, as in a pipeline with the limits one stage further on.
+    reg  [8:0]         offset_1;
+    reg  [8:0]         offset_2;
     reg  [6:0]         period_time_1;
     reg  [7:0]         period_1;
     reg                valid_1;
-    reg  [10:0]        scaled_time_2;
+    reg  [9:0]         scaled_time_2;
     reg  [7:0]         period_2;
     reg                valid_2;
-    reg  signed [12:0] raw_offset_3;
-    reg  signed [12:0] raw_offset_3_less;
-    reg  signed [12:0] raw_offset_3_more;
+    reg  [11:0]        distance_3;
+    reg  [11:0]        distance_3_fold;
     reg  [7:0]         period_3;
-    reg  [7:0]         period_3_next;
-    reg  [7:0]         period_3_last;
-    reg                fold_down_3;
-    reg                fold_up_3;
     reg                valid_3;
-    reg  signed [12:0] relp_4;
+    reg                fold_down_4;
+    reg                fold_up_4;
+    reg  [3:0]         window_4;
+    reg  [3:0]         window_4_down;
+    reg  [3:0]         window_4_up;
     reg  [7:0]         expected_period_4;
     reg                valid_4;
-    reg  signed [12:0] relp;
     reg  [7:0]         expected_period;
     reg                time_ok;
     reg  [3:0]         header_window;
     reg                period_event;
     reg                time_restart;
 
-    wire [6:0] period_time_now = {time_superframe[1:0], 4'b0000}
-                               + {1'b0, time_superframe[1:0], 3'b000}
-                               + {2'b00, time_cycle};
+    reg  [6:0] period_base;
+
+    always @(*) begin
+        case (time_superframe[1:0])
+            2'd0:    period_base = 7'd0;
+            2'd1:    period_base = 7'd24;
+            2'd2:    period_base = 7'd48;
+            default: period_base = 7'd72;
+        endcase
+    end
+
+    wire [6:0] period_time_now = period_base + {2'b00, time_cycle};
+
+    wire fold_down_3 = at_least(distance_3_fold, FOLD_DOWN);
+    wire fold_up_3   = !at_least(distance_3_fold, FOLD_UP);
+
+    // nearest period, one up or down through gates
+    reg [7:0] period_step;
+    reg       period_carry;
+    integer   period_bit;
+
+    always @(*) begin
+        period_carry = fold_up_3 || fold_down_3;
+        for (period_bit = 0; period_bit < 8; period_bit = period_bit + 1) begin
+            period_step[period_bit] = period_3[period_bit] ^ period_carry;
+            period_carry            = period_carry && (period_3[period_bit] ^ fold_up_3);
+        end
+    end
+
+    // PIN_OFFSET less the core phase, through gates
+    reg [8:0] pin_less_phase;
+    reg       pin_borrow;
+    reg       pin_bit;
+    integer   pin_index;
+
+    always @(*) begin
+        pin_borrow = time_core_phase;
+        for (pin_index = 0; pin_index < 9; pin_index = pin_index + 1) begin
+            pin_bit                   = (pin_index < 6) ? cfg_pin_offset[pin_index % 6] : 1'b0;
+            pin_less_phase[pin_index] = pin_bit ^ pin_borrow;
+            pin_borrow                = pin_borrow && !pin_bit;
+        end
+    end
+
+    always @(posedge clock) begin
+        offset_1 <= {pin_less_phase[7:0], 1'b0} + pin_less_phase;
+        offset_2 <= offset_1;
+    end
 
     always @(posedge clock) begin
         if (reset) begin
@@ -207,40 +345,36 @@ module digitizer_receiver #(
             time_restart <= time_reload || (valid_4 && !time_ok);
         end
 
-        // period time in link cycles, then times 20
-        period_time_1 <= period_time_now;
-        period_1      <= time_superframe[9:2];
-        scaled_time_2 <= {period_time_1, 4'b0000} + {2'b00, period_time_1, 2'b00};
-        period_2      <= period_1;
-        raw_offset_3      <= $signed({2'b00, scaled_time_2}) - expected_offset;
-        raw_offset_3_less <= $signed({2'b00, scaled_time_2}) - expected_offset_more;
-        raw_offset_3_more <= $signed({2'b00, scaled_time_2}) - expected_offset_less;
-        period_3          <= period_2;
-        period_3_next     <= period_2 + 8'd1;
-        period_3_last     <= period_2 - 8'd1;
-        fold_down_3       <= ($signed({2'b00, scaled_time_2}) >= fold_down_limit);
-        fold_up_3         <= ($signed({2'b00, scaled_time_2}) < fold_up_limit);
+        // period time in link cycles, then times 5
+        period_time_1   <= period_time_now;
+        period_1        <= time_superframe[9:2];
+        scaled_time_2   <= {1'b0, period_time_1, 2'b00} + {3'b000, period_time_1};
+        period_2        <= period_1;
+        distance_3      <= {2'b00, scaled_time_2} - {{3{offset_1[8]}}, offset_1};
+        distance_3_fold <= {2'b00, scaled_time_2} - {{3{offset_2[8]}}, offset_2};
+        period_3        <= period_2;
 
-        // fold to the nearest header
-        if (fold_down_3) begin
-            relp_4            <= raw_offset_3_less;
-            expected_period_4 <= period_3_next;
-        end else if (fold_up_3) begin
-            relp_4            <= raw_offset_3_more;
-            expected_period_4 <= period_3_last;
-        end else begin
-            relp_4            <= raw_offset_3;
-            expected_period_4 <= period_3;
-        end
+        // each range is tried folded both ways and chosen a stage later
+        fold_down_4       <= fold_down_3;
+        fold_up_4         <= fold_up_3;
+        expected_period_4 <= period_step;
+        window_4[0]       <= in_range(distance_3, window_low(0), window_high(0));
+        window_4[1]       <= in_range(distance_3, window_low(1), window_high(1));
+        window_4[2]       <= in_range(distance_3, window_low(2), window_high(2));
+        window_4[3]       <= in_range(distance_3, window_low(3), window_high(3));
+        window_4_down[0]  <= in_range(distance_3_fold, window_low(0) + 480, window_high(0) + 480);
+        window_4_down[1]  <= in_range(distance_3_fold, window_low(1) + 480, window_high(1) + 480);
+        window_4_down[2]  <= in_range(distance_3_fold, window_low(2) + 480, window_high(2) + 480);
+        window_4_down[3]  <= in_range(distance_3_fold, window_low(3) + 480, window_high(3) + 480);
+        window_4_up[0]    <= in_range(distance_3_fold, window_low(0) - 480, window_high(0) - 480);
+        window_4_up[1]    <= in_range(distance_3_fold, window_low(1) - 480, window_high(1) - 480);
+        window_4_up[2]    <= in_range(distance_3_fold, window_low(2) - 480, window_high(2) - 480);
+        window_4_up[3]    <= in_range(distance_3_fold, window_low(3) - 480, window_high(3) - 480);
 
         // header end at age j passes the window when its first bit is within
         // 20 ns (60 thirds) of the expected time
-        relp            <= relp_4;
         expected_period <= expected_period_4;
-        header_window[0] <= (relp_4 >= 13'sd0)  && (relp_4 <= 13'sd120);
-        header_window[1] <= (relp_4 >= 13'sd5)  && (relp_4 <= 13'sd125);
-        header_window[2] <= (relp_4 >= 13'sd10) && (relp_4 <= 13'sd130);
-        header_window[3] <= (relp_4 >= 13'sd15) && (relp_4 <= 13'sd135);
+        header_window   <= fold_down_4 ? window_4_down : fold_up_4 ? window_4_up : window_4;
     end
 
     // Expected header halves of the coming period
@@ -261,10 +395,14 @@ module digitizer_receiver #(
     reg         setting_done;
     reg         scan_start;
     reg  [4:0]  setting;
+    reg  [4:0]  setting_next;
     reg  [3:0]  lane_slip;
     reg  [3:0]  lane_lag;
     reg         delay_go;
     reg  [13:0] delay_target;
+
+    reg  [6:0]  slot_cycle;
+    wire [1:0]  slot_phase = slot_cycle[1:0];
 
     wire [1:0]  chosen_valid;
     wire [9:0]  chosen_setting;
@@ -273,6 +411,18 @@ module digitizer_receiver #(
 
     wire [7:0]  lane_bits    = {lane1_bits, lane0_bits};
     wire [31:0] lane_pattern = {lane1_pattern, lane0_pattern};
+
+    // next setting through gates
+    reg     setting_carry;
+    integer setting_bit;
+
+    always @(*) begin
+        setting_carry = 1'b1;
+        for (setting_bit = 0; setting_bit < 5; setting_bit = setting_bit + 1) begin
+            setting_next[setting_bit] = setting[setting_bit] ^ setting_carry;
+            setting_carry             = setting_carry && setting[setting_bit];
+        end
+    end
 
     genvar lane;
     generate
@@ -294,6 +444,7 @@ module digitizer_receiver #(
                 .chosen_position (chosen_position[9 * lane +: 9]),
                 .slip            (lane_slip[2 * lane +: 2]),
                 .lag             (lane_lag[2 * lane +: 2]),
+                .phase           (slot_phase),
                 .word            (lane_word[16 * lane +: 16])
             );
 
@@ -325,7 +476,7 @@ module digitizer_receiver #(
                      LINK_LOST    = 3'd5;
 
     reg  [2:0] state;
-    reg  [6:0] search_period;
+    reg        search_odd;
     reg  [2:0] choose_delay;
 
     wire aligning = (state == SEARCH_MOVE) && period_event;
@@ -335,9 +486,7 @@ module digitizer_receiver #(
 
     assign locked = (state == LINK_LOCKED);
 
-    // Slot phase and the decisions of phase 2, formed further down
-    reg  [6:0] slot_cycle;
-    wire [1:0] slot_phase = slot_cycle[1:0];
+    // Decisions of phase 2, formed further down
     wire       header_decided;
     wire       header_pass;
     wire       word_failed;
@@ -349,45 +498,57 @@ module digitizer_receiver #(
     // These are registered step by step. The chosen positions are final a
     // whole period before they are applied.
     reg signed [10:0] position_difference;
-    reg signed [10:0] skew;
+    reg               skew_negative;
+    reg               skew_small;
+    reg        [3:0]  skew_low;
     reg        [3:0]  skew_size;
     reg               skew_fits;
     reg               late_lane;
     reg        [8:0]  late_position;
     reg               align_ok;
     reg        [1:0]  late_age;
-    reg        [4:0]  late_age_5;
     reg        [3:0]  early_age;
-    reg        [6:0]  slot_shift;
-    reg        [7:0]  slot_sum;
+    reg        [6:0]  late_cycle;
+    reg        [7:0]  slot_difference;
     reg        [6:0]  slot_ahead;
+
+    // The skew is the difference folded into -192 to 191, so its low four
+    // bits are those of the difference.
+    wire [11:0] difference = {position_difference[10], position_difference};
+    wire        above      = at_least(difference, 192);
+    wire        below      = !at_least(difference, -192);
 
     always @(posedge clock) begin
         position_difference <= $signed({2'b00, chosen_position[17:9]})
                              - $signed({2'b00, chosen_position[8:0]});
 
-        if (position_difference >= 11'sd192)
-            skew <= position_difference - 11'sd384;
-        else if (position_difference < -11'sd192)
-            skew <= position_difference + 11'sd384;
-        else
-            skew <= position_difference;
+        skew_negative <= above ? !at_least(difference, 384)
+                       : below ? !at_least(difference, -384)
+                       : position_difference[10];
+        skew_small    <= above ? at_least(difference, 372)
+                       : below ? !at_least(difference, -371)
+                       : in_range(difference, -12, 12);
+        skew_low      <= position_difference[3:0];
 
-        skew_size     <= skew[10] ? -skew[3:0] : skew[3:0];
-        skew_fits     <= (skew >= -11'sd12) && (skew <= 11'sd12);
-        late_lane     <= !skew[10];
-        late_position <= skew[10] ? chosen_position[8:0] : chosen_position[17:9];
+        skew_size     <= skew_negative ? {skew_low[3] ^ (|skew_low[2:0]),
+                                          skew_low[2] ^ (|skew_low[1:0]),
+                                          skew_low[1] ^ skew_low[0], skew_low[0]}
+                                       : skew_low;
+        skew_fits     <= skew_small;
+        late_lane     <= !skew_negative;
+        late_position <= skew_negative ? chosen_position[8:0] : chosen_position[17:9];
 
-        late_age   <= 2'd3 - late_position[1:0];
-        late_age_5 <= {1'b0, late_age, 2'b00} + {3'd0, late_age};
+        late_age   <= ~late_position[1:0];
         early_age  <= {2'd0, late_age} + skew_size;
 
         // The header end is newest at free cycle c and sits in the lane words
         // at c + 3, so slot_cycle must run at cycle_count + 93 - c. slot_ahead
         // is one ahead of that, ready to be loaded.
-        slot_shift <= (late_position[8:2] == 7'd0) ? 7'd0 : 7'd96 - late_position[8:2];
-        slot_sum   <= {1'b0, cycle_count} + {1'b0, slot_shift};
-        slot_ahead  <= (slot_sum >= 8'd96) ? slot_sum[6:0] - 7'd96 : slot_sum[6:0];
+        late_cycle      <= late_position[8:2];
+        slot_difference <= {1'b0, cycle_count} - {1'b0, late_cycle};
+        slot_ahead      <= slot_difference[7] ? {slot_difference[6] ~^ slot_difference[5],
+                                                 !slot_difference[5], slot_difference[4:0]}
+                                              : slot_difference[6:0];
     end
 
     // =========================================================================
@@ -403,7 +564,7 @@ module digitizer_receiver #(
 
         if (reset) begin
             state         <= SEARCH_WAIT;
-            search_period <= 7'd0;
+            search_odd    <= 1'b0;
             setting       <= 5'd0;
             choose_delay  <= 3'd0;
             align_ok      <= 1'b0;
@@ -422,15 +583,15 @@ module digitizer_receiver #(
                         delay_go        <= 1'b1;
                         delay_target    <= 14'd0;
                         setting         <= 5'd0;
-                        search_period   <= 7'd1;
+                        search_odd      <= 1'b1;
                     end
                 end
 
                 SEARCH_SCAN: begin
                     if (period_event) begin
-                        search_period <= search_period + 7'd1;
+                        search_odd    <= !search_odd;
                         capture_clear <= 1'b1;
-                        if (search_period[0]) begin
+                        if (search_odd) begin
                             capture_first <= 1'b1;
                         end else begin
                             setting_done <= 1'b1;
@@ -438,9 +599,9 @@ module digitizer_receiver #(
                                 state        <= SEARCH_MOVE;
                                 choose_delay <= 3'd4;
                             end else begin
-                                setting         <= setting + 5'd1;
+                                setting         <= setting_next;
                                 delay_go        <= 1'b1;
-                                delay_target    <= {2{setting + 5'd1, 2'b00}};
+                                delay_target    <= {2{setting_next, 2'b00}};
                             end
                         end
                     end
@@ -495,20 +656,22 @@ module digitizer_receiver #(
         else if (aligning)
             slot_cycle <= slot_ahead;
         else
-            slot_cycle <= (slot_cycle == 7'd95) ? 7'd0 : slot_cycle + 7'd1;
+            slot_cycle <= (slot_cycle == 7'd95) ? 7'd0 : plus_one(slot_cycle);
     end
 
-    // Board time when the later lane's last header bit is the newest one,
-    // three cycles ahead of the header word
-    reg signed [12:0] header_arrival;
-    reg        [7:0]  header_period;
-    reg               header_time_ok;
+    // Window of the later lane's last header bit, taken when it is the newest
+    // one, three cycles ahead of the header word
+    reg        header_in_window;
+    reg  [7:0] header_period;
+    reg  [4:0] header_check;
+    reg        header_time_ok;
 
     always @(posedge clock) begin
         if (slot_cycle == 7'd93) begin
-            header_arrival <= relp - $signed({8'd0, late_age_5});
-            header_period  <= expected_period;
-            header_time_ok <= time_ok;
+            header_in_window <= header_window[late_age];
+            header_period    <= expected_period;
+            header_check     <= header_crc(expected_period, LINK_NUMBER);
+            header_time_ok   <= time_ok;
         end
     end
 
@@ -546,9 +709,9 @@ module digitizer_receiver #(
         end else if (slot_phase == 2'd3) begin
             slot_v <= (slot_v == 3'd5) ? 3'd0 : slot_v + 3'd1;
             if (slot_v != 3'd0)
-                slot_g <= slot_g + 7'd1;
+                slot_g <= plus_one(slot_g);
             if (slot_v != 3'd1)
-                slot_check_frame <= slot_check_frame + 7'd1;
+                slot_check_frame <= plus_one(slot_check_frame);
         end
     end
 
@@ -556,19 +719,17 @@ module digitizer_receiver #(
     // Phase 0, word capture
     // =========================================================================
 
-    // frames since the start of the superframe at the start of slot v, and
-    // the checked frame against 5 u before the send window
-    reg        [2:0] g_step;
+    // the checked frame of slot v against 5 u before the send window
     reg signed [3:0] check_shift;
 
     always @(*) begin
         case (slot_v)
-            3'd0:    begin g_step = 3'd0; check_shift = -4'sd3; end
-            3'd1:    begin g_step = 3'd0; check_shift = -4'sd2; end
-            3'd2:    begin g_step = 3'd1; check_shift =  4'sd0; end
-            3'd3:    begin g_step = 3'd2; check_shift = -4'sd1; end
-            3'd4:    begin g_step = 3'd3; check_shift =  4'sd0; end
-            default: begin g_step = 3'd4; check_shift =  4'sd1; end
+            3'd0:    check_shift = -4'sd3;
+            3'd1:    check_shift = -4'sd2;
+            3'd2:    check_shift =  4'sd0;
+            3'd3:    check_shift = -4'sd1;
+            3'd4:    check_shift =  4'sd0;
+            default: check_shift =  4'sd1;
         endcase
     end
 
@@ -597,7 +758,7 @@ module digitizer_receiver #(
             g_minus_window   <= slot_g[4:0] - cfg_send_window;
             check_w          <= {1'b0, cfg_send_window} - {{2{check_shift[3]}}, check_shift};
             // eligible superframe minus floor(N / 5) is floor((d + this) / 5)
-            elig_offset      <= ((slot_v >= 3'd3) ? 4'd14 : 4'd9) - {1'b0, g_step};
+            elig_offset      <= elig_table(slot_v);
             check_slot       <= (slot_v != 3'd2);
             slot_edge_early  <= (slot_v == 3'd0) || (slot_v == 3'd5);
         end
@@ -621,6 +782,8 @@ module digitizer_receiver #(
     reg        key_ok;
     reg [23:0] hit_fields;
     reg [4:0]  hit_d;
+    reg        hit_wrap;
+    reg [4:0]  hit_tag;
     reg [4:0]  late_by;
     reg [3:0]  check_w_5;
     reg [5:0]  check_base;
@@ -628,10 +791,11 @@ module digitizer_receiver #(
     always @(posedge clock) begin
         if (slot_phase == 2'd1) begin
             pattern_ok  <= (word[31:24] == HEADER_MARK) && (word[15:8] == HEADER_MARK);
-            crc_ok      <= (word[4:0] == header_crc(word[23:16], word[7:5]));
             link_ok     <= (word[7:5] == LINK_NUMBER);
-            timing_ok   <= (header_arrival >= 13'sd0) && (header_arrival <= 13'sd120);
+            timing_ok   <= header_in_window;
             count_ok    <= (word[23:16] == header_period);
+            // the expected CRC is enough, since the count and link must match
+            crc_ok      <= (word[4:0] == header_check);
             synced_ok   <= header_time_ok;
             energy_zero <= (data[23:11] == 13'd0);
             idle_ok     <= (word == IDLE_WORD);
@@ -640,7 +804,8 @@ module digitizer_receiver #(
             hit_fields  <= {data[28:11], data[5:0]};
 
             // d = (g - tag) mod 32, the frame being g - d
-            hit_d       <= word_g[4:0] - data[10:6];
+            {hit_wrap, hit_d} <= {1'b0, word_g[4:0]} - {1'b0, data[10:6]};
+            hit_tag     <= data[10:6];
             late_by     <= g_minus_window - data[10:6];
 
             // floor(6 w / 5) is w + floor(w / 5)
@@ -658,22 +823,22 @@ module digitizer_receiver #(
     reg        hit_early;
     reg        hit_at_close;
     reg        late_flagged;
-    reg [2:0]  late_frame_slot;
     reg [6:0]  hit_frame;
     reg [5:0]  elig_base;
     reg [5:0]  check_span;
 
     always @(posedge clock) begin
         if (slot_phase == 2'd2) begin
+            // align_ok only changes while aligning, which holds off phase 3
             header_good     <= pattern_ok && crc_ok && link_ok && timing_ok && count_ok
-                            && synced_ok;
+                            && synced_ok && align_ok;
             data_good       <= energy_zero ? idle_ok : (parity_ok && key_ok);
-            hit_early       <= (hit_d < cfg_send_window);
+            hit_early       <= greater({4'd0, cfg_send_window}, {4'd0, hit_d});
             hit_at_close    <= (late_by == 5'd0) && slot_edge_early;
-            late_flagged    <= (late_by <= 5'd2)
+            late_flagged    <= ((late_by[4:2] == 3'd0) && (late_by[1:0] != 2'd3))
                             || ((late_by == 5'd3) && (word_v != 3'd1) && (word_v != 3'd2));
-            late_frame_slot <= word_g[2:0] - hit_d[2:0];
-            hit_frame       <= word_g - {2'b00, hit_d};
+            // g - d ends in the tag, and its top bits drop by one when g - tag wrapped
+            hit_frame       <= {word_g[6] ^ (hit_wrap && !word_g[5]), word_g[5] ^ hit_wrap, hit_tag};
             elig_base       <= {1'b0, hit_d} + {2'b00, elig_offset};
             // S_check - S_open of the checked frame
             check_span      <= check_base + {2'd0, check_w_5};
@@ -686,7 +851,7 @@ module digitizer_receiver #(
 
     wire       on_time   = hit_early || hit_at_close;
     wire       data_ok   = data_good;
-    wire       header_ok = header_good && align_ok;
+    wire       header_ok = header_good;
 
     // Phase 3 flags are registered in phase 2. A realignment clears them,
     // since it moves the phase.
@@ -706,15 +871,29 @@ module digitizer_receiver #(
                          && ((state == SEARCH_FINAL) || (state == LINK_LOCKED) || (state == LINK_LOST));
     assign header_pass    = header_ok;
 
-    wire       lock_now  = header_decided && header_ok && (state != LINK_LOCKED);
+    wire       lock_now  = header_slot_now && header_ok
+                         && ((state == SEARCH_FINAL) || (state == LINK_LOST));
     wire       loss_now  = (state == LINK_LOCKED) && (word_failed || (header_decided && !header_ok));
     wire       hit_now   = hit_slot_now && data_ok && !energy_zero;
     wire       late_now  = hit_now && !on_time;
 
     reg        slot_was_locked;
     reg [5:0]  lock_age;
+    reg [5:0]  lock_age_next;
+    reg        lock_age_carry;
+    integer    age_bit;
     reg [7:0]  late_flags;
+    integer    flag;
     reg        hit_pending;
+
+    // next lock age through gates
+    always @(*) begin
+        lock_age_carry = 1'b1;
+        for (age_bit = 0; age_bit < 6; age_bit = age_bit + 1) begin
+            lock_age_next[age_bit] = lock_age[age_bit] ^ lock_age_carry;
+            lock_age_carry         = lock_age_carry && lock_age[age_bit];
+        end
+    end
 
     always @(posedge clock) begin
         if (reset) begin
@@ -731,14 +910,16 @@ module digitizer_receiver #(
             if (lock_now)
                 lock_age <= 6'd0;
             else if (slot_phase == 2'd3 && state == LINK_LOCKED && lock_age != 6'd63)
-                lock_age <= lock_age + 6'd1;
+                lock_age <= lock_age_next;
 
-            if (lock_now)
-                late_flags <= 8'd0;
-            else if (late_now && late_flagged)
-                late_flags[late_frame_slot] <= 1'b1;
-            else if (slot_phase == 2'd0 && slot_was_locked && check_slot)
-                late_flags[word_check_frame[2:0]] <= 1'b0;
+            for (flag = 0; flag < 8; flag = flag + 1) begin
+                if (lock_now)
+                    late_flags[flag] <= 1'b0;
+                else if (late_now && late_flagged)
+                    late_flags[flag] <= late_flags[flag] || (hit_frame[2:0] == flag[2:0]);
+                else if (slot_phase == 2'd0 && slot_was_locked && check_slot)
+                    late_flags[flag] <= late_flags[flag] && (word_check_frame[2:0] != flag[2:0]);
+            end
         end
     end
 
@@ -769,7 +950,7 @@ module digitizer_receiver #(
                 elig_value     <= fifths(elig_base);
                 status_pending <= slot_was_locked && check_slot;
                 status_record  <= {1'b0, word_check_frame,
-                                   locked && (lock_age > check_span),
+                                   locked && greater({3'd0, lock_age}, {3'd0, check_span}),
                                    late_flags[word_check_frame[2:0]], 26'd0};
             end
 
@@ -789,21 +970,50 @@ module digitizer_receiver #(
     // Counters
     // =========================================================================
 
-    // Not reset with the link domain, so that a link reset keeps the counts.
+    // The three events never fall in one cycle, so one incrementer and one
+    // Gray encoder serve all counters. Each Gray output follows its count a
+    // cycle later and changes in one bit at a time, so it can be sampled by a
+    // two-flop synchronizer. Counts are not reset with the link domain, so
+    // that a link reset keeps them.
+    reg  [7:0]  relock_count;
+    reg  [31:0] late_count;
+    reg  [31:0] loss_count;
+    reg         lock_seen;
+    reg         late_seen;
+    reg         loss_seen;
+    reg  [31:0] count_next_seen;
+    reg         lock_counted;
+    reg         late_counted;
+    reg         loss_counted;
+    reg         clear_seen;
+
     initial begin
-        relock_count = 8'd0;
-        late_count   = 32'd0;
-        loss_count   = 32'd0;
+        relock_count      = 8'd0;
+        late_count        = 32'd0;
+        loss_count        = 32'd0;
+        relock_count_gray = 8'd0;
+        late_count_gray   = 32'd0;
+        loss_count_gray   = 32'd0;
     end
 
-    reg lock_seen;
-    reg late_seen;
-    reg loss_seen;
+    // Events come only in slot phase 3, so no count changes between the
+    // event and its step, except by a clear, which the chosen count follows.
+    // A header decides a lock or, when locked, a loss. A hit word decides a
+    // late hit or, when broken, a loss.
+    reg  [31:0] count_chosen;
+    wire [31:0] count_next = count_chosen + 32'd1;
+    wire [31:0] count_gray = count_next_seen ^ (count_next_seen >> 1);
 
     always @(posedge clock) begin
         lock_seen <= lock_now;
         late_seen <= late_now;
         loss_seen <= loss_now;
+
+        if (counter_clear)
+            count_chosen <= 32'd0;
+        else
+            count_chosen <= decide_header ? (locked ? loss_count : {24'd0, relock_count})
+                          : data_good ? late_count : loss_count;
 
         if (counter_clear) begin
             relock_count <= 8'd0;
@@ -811,11 +1021,30 @@ module digitizer_receiver #(
             loss_count   <= 32'd0;
         end else begin
             if (lock_seen)
-                relock_count <= relock_count + 8'd1;
+                relock_count <= count_next[7:0];
             if (late_seen)
-                late_count <= late_count + 32'd1;
+                late_count <= count_next;
             if (loss_seen)
-                loss_count <= loss_count + 32'd1;
+                loss_count <= count_next;
+        end
+
+        count_next_seen <= count_next;
+        lock_counted    <= lock_seen;
+        late_counted    <= late_seen;
+        loss_counted    <= loss_seen;
+        clear_seen      <= counter_clear;
+
+        if (clear_seen) begin
+            relock_count_gray <= 8'd0;
+            late_count_gray   <= 32'd0;
+            loss_count_gray   <= 32'd0;
+        end else begin
+            if (lock_counted)
+                relock_count_gray <= count_gray[7:0];
+            if (late_counted)
+                late_count_gray <= count_gray;
+            if (loss_counted)
+                loss_count_gray <= count_gray;
         end
     end
 

@@ -26,6 +26,7 @@ module lane_align (
 
     input  wire [1:0]  slip,
     input  wire [1:0]  lag,
+    input  wire [1:0]  phase,
     output reg  [15:0] word
 );
 
@@ -72,7 +73,7 @@ module lane_align (
         else                   found_age = 2'd0;
     end
 
-    wire [8:0] found_position = {found_cycle, 2'b11} - {7'd0, found_age};
+    wire [8:0] found_position = {found_cycle, ~found_age};
 
     // -------------------------------------------------------------------------
     // Header capture per period
@@ -111,6 +112,8 @@ module lane_align (
     reg       evaluate;
     reg [4:0] evaluate_setting;
     reg [8:0] evaluate_position;
+    reg       same_position;
+    reg [8:0] run_position;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -118,45 +121,75 @@ module lane_align (
             setting_pass      <= 1'b0;
             evaluate_setting  <= 5'd0;
             evaluate_position <= 9'd0;
+            same_position     <= 1'b0;
         end else begin
             evaluate          <= setting_done;
             setting_pass      <= first_found && current_found
                               && (first_position == current_position);
             evaluate_setting  <= setting;
             evaluate_position <= current_position;
+            // compared a cycle early, since the run moves only on evaluate
+            same_position     <= (current_position == run_position);
         end
     end
 
+    // Each run keeps its middle, the lower one for an even length, which
+    // moves up by one whenever the run grows to an odd length. Steps and
+    // compares go through gates, which is cheaper than short carry chains.
     reg       run_active;
-    reg [4:0] run_start;
+    reg [4:0] run_middle;
     reg [5:0] run_length;
-    reg [8:0] run_position;
     reg       compare_best;
-    reg [4:0] best_start;
+    reg [4:0] best_middle;
     reg [5:0] best_length;
     reg [8:0] best_position;
+    reg [5:0] run_length_next;
+    reg [4:0] run_middle_next;
+    reg       run_longer;
+    reg       carry;
+    integer   i;
+
+    always @(*) begin
+        carry = 1'b1;
+        for (i = 0; i < 6; i = i + 1) begin
+            run_length_next[i] = run_length[i] ^ carry;
+            carry              = carry && run_length[i];
+        end
+
+        carry = !run_length[0];
+        for (i = 0; i < 5; i = i + 1) begin
+            run_middle_next[i] = run_middle[i] ^ carry;
+            carry              = carry && run_middle[i];
+        end
+
+        run_longer = 1'b0;
+        for (i = 0; i < 6; i = i + 1)
+            run_longer = (run_length[i] && !best_length[i])
+                      || ((run_length[i] == best_length[i]) && run_longer);
+    end
 
     // The run is extended or restarted first and compared with the best
     // one a cycle later.
     always @(posedge clock) begin
         if (reset || scan_start) begin
             run_active    <= 1'b0;
-            run_start     <= 5'd0;
+            run_middle    <= 5'd0;
             run_length    <= 6'd0;
             run_position  <= 9'd0;
             compare_best  <= 1'b0;
-            best_start    <= 5'd0;
+            best_middle   <= 5'd31;
             best_length   <= 6'd0;
             best_position <= 9'd0;
         end else begin
             compare_best <= evaluate;
 
             if (evaluate) begin
-                if (setting_pass && run_active && evaluate_position == run_position) begin
-                    run_length <= run_length + 6'd1;
+                if (setting_pass && run_active && same_position) begin
+                    run_length <= run_length_next;
+                    run_middle <= run_middle_next;
                 end else if (setting_pass) begin
                     run_active   <= 1'b1;
-                    run_start    <= evaluate_setting;
+                    run_middle   <= evaluate_setting;
                     run_length   <= 6'd1;
                     run_position <= evaluate_position;
                 end else begin
@@ -165,30 +198,28 @@ module lane_align (
                 end
             end
 
-            if (compare_best && run_length > best_length) begin
-                best_start    <= run_start;
+            if (compare_best && run_longer) begin
+                best_middle   <= run_middle;
                 best_length   <= run_length;
                 best_position <= run_position;
             end
         end
     end
 
-    // Middle of the widest run, the lower middle for an even length
+    // An empty scan leaves the setting at 31, as start 0 less one would.
     assign chosen_valid    = (best_length != 6'd0);
-    assign chosen_setting  = best_start + best_length[5:1] - {4'd0, !best_length[0]};
+    assign chosen_setting  = best_middle;
     assign chosen_position = best_position;
 
     // -------------------------------------------------------------------------
     // Word slip
     // -------------------------------------------------------------------------
 
-    // slip picks the bit offset and lag the whole cycles of delay, so the word
-    // ending lag * 4 + slip bits before the newest bit is assembled.
-    reg [3:0] slipped;
-    reg [3:0] delayed_1;
-    reg [3:0] delayed_2;
-    reg [3:0] delayed_3;
-    reg [3:0] selected;
+    // slip picks the bit offset and lag the whole cycles of delay. The word
+    // is read in slot phase 0, so instead of delaying the bits it is taken
+    // lag + 1 cycles ahead of that and held.
+    reg [3:0]  slipped;
+    reg [15:0] shifted;
 
     always @(posedge clock) begin
         case (slip)
@@ -198,18 +229,10 @@ module lane_align (
             default: slipped <= history[6:3];
         endcase
 
-        delayed_1 <= slipped;
-        delayed_2 <= delayed_1;
-        delayed_3 <= delayed_2;
+        shifted <= {shifted[11:0], slipped};
 
-        case (lag)
-            2'd0:    selected <= slipped;
-            2'd1:    selected <= delayed_1;
-            2'd2:    selected <= delayed_2;
-            default: selected <= delayed_3;
-        endcase
-
-        word <= {word[11:0], selected};
+        if (phase + lag == 2'd3)
+            word <= shifted;
     end
 
 endmodule

@@ -34,7 +34,6 @@ module lane_delay #(
                      LOW   = 3'd7;
 
     reg [2:0] state;
-    reg [6:0] remaining;
     reg [6:0] taps;
     reg [6:0] goal;
     reg       queued;
@@ -47,21 +46,31 @@ module lane_delay #(
     // -------------------------------------------------------------------------
 
     // LOADN returns the element to HOME at once, so a long way down is
-    // replaced by a load and a short way up.
-    reg [6:0] up_count;
-    reg [6:0] down_count;
-    reg [7:0] load_span;
-    reg       go_up;
-    reg       go_none;
-    reg       go_load;
+    // replaced by a load and a short way up. The load wins when goal - HOME
+    // is less than taps - goal. Compares are gate chains, since a carry
+    // chain at these widths costs more in its end cells than in itself.
+    function automatic greater;
+        input [8:0] left;
+        input [8:0] right;
+        reg         result;
+        integer     i;
+        begin
+            result = 1'b0;
+            for (i = 0; i < 9; i = i + 1)
+                result = (left[i] && !right[i]) || ((left[i] == right[i]) && result);
+            greater = result;
+        end
+    endfunction
+
+    reg go_up;
+    reg go_none;
+    reg go_load;
 
     always @(posedge clock) begin
-        up_count   <= goal - taps;
-        down_count <= taps - goal;
-        load_span  <= {1'b0, goal} - {1'b0, HOME};
-        go_up      <= (goal > taps);
-        go_none    <= (goal == taps);
-        go_load    <= !load_span[7] && (load_span[6:0] < down_count);
+        go_up   <= greater({2'b00, goal}, {2'b00, taps});
+        go_none <= (goal == taps);
+        go_load <= !greater({2'b00, HOME}, {2'b00, goal})
+                && greater({2'b00, taps} + {2'b00, HOME}, {1'b0, goal, 1'b0});
     end
 
     // -------------------------------------------------------------------------
@@ -82,11 +91,26 @@ module lane_delay #(
     end
 
     // The element changes by one tap on each falling edge of MOVE, and the
-    // direction is set a cycle ahead of the first pulse and held.
+    // direction is set a cycle ahead of the first pulse and held. A move ends
+    // when taps reaches goal.
+    wire at_goal = (taps == goal);
+
+    // one tap up or down, through gates since the chain would cost more
+    reg [6:0] taps_next;
+    reg       carry;
+    integer   i;
+
+    always @(*) begin
+        carry = 1'b1;
+        for (i = 0; i < 7; i = i + 1) begin
+            taps_next[i] = taps[i] ^ carry;
+            carry        = carry && (taps[i] ^ delay_direction);
+        end
+    end
+
     always @(posedge clock) begin
         if (reset) begin
             state           <= LOAD;
-            remaining       <= 7'd0;
             taps            <= HOME;
             goal            <= HOME;
             delay_load_n    <= 1'b0;
@@ -103,7 +127,7 @@ module lane_delay #(
                     end
                 end
 
-                // counts of both ways, then their comparison, settle
+                // path flags settle
                 COUNT: state <= WEIGH;
                 WEIGH: state <= PLAN;
 
@@ -112,24 +136,21 @@ module lane_delay #(
                         state <= IDLE;
                     end else if (go_up) begin
                         state           <= SETUP;
-                        remaining       <= up_count;
                         delay_direction <= 1'b0;
                     end else if (go_load) begin
                         state           <= LOAD;
-                        remaining       <= load_span[6:0];
                         delay_load_n    <= 1'b0;
                         delay_direction <= 1'b0;
                         taps            <= HOME;
                     end else begin
                         state           <= SETUP;
-                        remaining       <= down_count;
                         delay_direction <= 1'b1;
                     end
                 end
 
                 LOAD: begin
                     delay_load_n <= 1'b1;
-                    state        <= (remaining == 7'd0) ? IDLE : SETUP;
+                    state        <= at_goal ? IDLE : SETUP;
                 end
 
                 SETUP: begin
@@ -139,13 +160,12 @@ module lane_delay #(
 
                 HIGH: begin
                     delay_move <= 1'b0;
-                    remaining  <= remaining - 7'd1;
-                    taps       <= delay_direction ? taps - 7'd1 : taps + 7'd1;
+                    taps       <= taps_next;
                     state      <= LOW;
                 end
 
                 default: begin
-                    if (remaining == 7'd0) begin
+                    if (at_goal) begin
                         state <= IDLE;
                     end else begin
                         delay_move <= 1'b1;

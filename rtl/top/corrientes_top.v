@@ -617,7 +617,8 @@ module corrientes_top #(
         .candidate_frame_count (candidate_frame_count)
     );
 
-    wire [1:0] trigger_state = ref_lost ? 2'd2 : (synced ? 2'd0 : 2'd1);
+    // Bit 1 gates the pins at once, bit 0 is the core's own state
+    wire [1:0] trigger_state = {ref_lost, !synced};
 
     trigger_link trigger (
         .clock      (core_clk),

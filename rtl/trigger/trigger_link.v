@@ -34,6 +34,14 @@ module trigger_link #(
     reg [15:0] clock_hold;
     reg        data_enable;
 
+    // state[1] comes from the monitor domain, state[0] from this one
+    reg        lost_meta, lost_sync;
+
+    always @(posedge clock) begin
+        lost_meta <= state[1];
+        lost_sync <= lost_meta;
+    end
+
     integer d, e, k;
 
     always @(posedge clock) begin
@@ -42,7 +50,7 @@ module trigger_link #(
             clock_hold  <= 16'hFF00;
             data_enable <= 1'b0;
         end else begin
-            data_enable <= state == 2'd0;
+            data_enable <= !lost_sync && !state[0];
             if (word_valid) begin
                 data_hold  <= word;
                 clock_hold <= 16'hFF00;

@@ -402,8 +402,8 @@ is *N*, that time is valid again from board superframe ceil((*N* + 8) /
 leave at the time above. Superframes before them run on the old grid and
 are not specified. No receiver depends on them, because a load that moves
 the count makes the neighbor search again (section 4.5), a board without a
-count sends code 3 for every frame, and the receiver of a board whose
-sender was reset loses at most the superframes of the reset.
+count sends code 3 for every frame, and a reset of the sender's link
+domain cuts its lane, so the neighbor's receiver loses lock anyway.
 
 The receiver takes the superframe number from its own board time. The
 superframes arriving within [160 *q* + ``NB_TX_LAG`` - 40, 160 *q* +

@@ -10,12 +10,11 @@ HALO_LATE = ("halo status and the last halo hits of a frame reach the map after 
 
 # Top-level cases. Each names the design behaviours that differ from the
 # model and the specification (README known issue 9).
-HALO_READ = ("halo status records reach the map store 47 to 127 ns after their superframe, varying "
-             "by side, not at the fixed 18 core cycles, and frames N and N + 1 are read one and two "
-             "cycles after the status read point, so two frames in five read in time the status that "
-             "the model reads as missing (invalid_link and candidate halo flags)")
-NEIGHBOR_SEND = ("neighbor superframes leave rounded to the link cycle, up to 2 bits off their send "
-                 "time, and the first two after a load leave on the old superframe grid")
+NEIGHBOR_SHIFT = ("after a sync whose start bit is 12 ns off the 20 ns grid of the link PLL, the lane bits "
+                  "no longer lie on board time multiples of 5/3 ns, and superframes leave one superframe and "
+                  "nine bits from their send time")
+NEIGHBOR_RELOCK = ("after the reference returns, the link PLL relocks on another phase against the reference, "
+                   "and superframes leave one bit before their send time")
 NEIGHBOR_LOCK = ("the neighbor receiver locks at a wrong bit offset on an idle stream, writes ghost halo "
                  "hits from it, and loses lock at the first superframe with hits, or never locks on a "
                  "stream of code 3 (README known issue 3)")
@@ -57,58 +56,26 @@ KNOWN_MISSES = {
     "tests/model/test_review.py::test_review_r4_slip_flags_neighbor_frame[-1]": HALO_LATE,
     "tests/model/test_review.py::test_review_r4_slip_flags_neighbor_frame[1]": HALO_LATE,
     # Top-level cases against the model at the pins
-    "tests/top/test_top.py::test_clean_cluster_barrel[verilator]":
-        top(HALO_READ, NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_clean_cluster_endcap[verilator]":
-        top(HALO_READ, NEIGHBOR_SEND),
     "tests/top/test_top.py::test_first_lock_power_up[verilator]":
-        top(SEARCH_START, NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_moderate_rate_drift[verilator]":
-        top(HALO_READ, NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_stalls_and_bursts[verilator]":
-        top(HALO_READ, NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r1_late_hit[verilator]":
-        top(HALO_READ, NEIGHBOR_SEND),
+        top(SEARCH_START),
     "tests/top/test_top.py::test_r2_edge_shower_left[verilator]":
-        top(NEIGHBOR_LOCK, HALO_READ, NEIGHBOR_SEND),
+        top(NEIGHBOR_LOCK),
     "tests/top/test_top.py::test_r2_edge_shower_right[verilator]":
-        top(NEIGHBOR_LOCK, RELAY_COUNT, NEIGHBOR_SEND),
+        top(NEIGHBOR_LOCK, RELAY_COUNT),
     "tests/top/test_top.py::test_r3_edge_boundary[verilator-0]":
-        top(NEIGHBOR_LOCK, NEIGHBOR_SEND),
+        top(NEIGHBOR_LOCK),
     "tests/top/test_top.py::test_r3_edge_boundary[verilator-1]":
-        top(NEIGHBOR_LOCK, NEIGHBOR_SEND),
+        top(NEIGHBOR_LOCK),
     "tests/top/test_top.py::test_r4_slip_before_close[verilator]":
-        top(NEIGHBOR_LOCK, NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r5_frame_edge[verilator-barrel]":
-        top(HALO_READ, NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r5_frame_edge[verilator-endcap]":
-        top(HALO_READ, NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r6_back_to_back[verilator]":
-        top(HALO_READ, NEIGHBOR_SEND),
+        top(NEIGHBOR_LOCK),
     "tests/top/test_top.py::test_r8_sync_and_core_reset[verilator]":
-        top(HALO_READ, SHIFTED_SYNC, CORE_RESET, NEIGHBOR_SEND),
+        top(SHIFTED_SYNC, CORE_RESET, NEIGHBOR_SHIFT),
     "tests/top/test_top.py::test_r9_r10_clock_loss[verilator]":
-        top(HALO_READ, NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r11_divider_phase[verilator-0]":
-        top(HALO_READ, NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r11_divider_phase[verilator-1]":
-        top(HALO_READ, NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_stuck_lane_after_header[verilator]":
-        top(HALO_READ, NEIGHBOR_SEND),
+        top(NEIGHBOR_RELOCK),
     "tests/top/test_top.py::test_hits_during_flush[verilator]":
-        top(SHIFTED_SYNC, NEIGHBOR_SEND),
+        top(SHIFTED_SYNC),
     "tests/top/test_top.py::test_flush_word_at_switch[verilator]":
-        top(LOAD_CYCLE, HALO_READ, NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_link_loss_relock[verilator]":
-        top(HALO_READ, NEIGHBOR_SEND),
+        top(LOAD_CYCLE),
     "tests/top/test_top.py::test_domain_reset[verilator-core]":
-        top(CORE_RESET, NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_domain_reset[verilator-control]":
-        top(HALO_READ, NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_domain_reset[verilator-link_left]":
-        top(HALO_READ, NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_domain_reset[verilator-link_right]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_domain_reset[verilator-rgmii]":
-        top(HALO_READ, NEIGHBOR_SEND),
+        top(CORE_RESET),
 }

@@ -6,9 +6,9 @@ from dataclasses import dataclass, field
 import math
 
 from . import formats
-from .timing import (LANE_BIT_NS, LINK_CYCLE_NS, NB_LOCK_RUN, NB_RECORD_NS, NB_SEARCH_SUPERFRAMES,
-                     NB_TX_LAG_NS, REF_NS, SUPERFRAME_NS, eligible_superframe, halo_window_superframes,
-                     neighbor_hit_frame, relay_deadline, reported_first_frame)
+from .timing import (LANE_BIT_NS, LINK_CYCLE_NS, NB_LOCK_RUN, NB_SEARCH_SUPERFRAMES, NB_TX_LAG_NS, REF_NS,
+                     SUPERFRAME_NS, eligible_superframe, first_grid_superframe, halo_release_time,
+                     halo_window_superframes, neighbor_hit_frame, relay_deadline, reported_first_frame)
 
 SUPERFRAME_BITS = 96
 SEARCH_NS = NB_SEARCH_SUPERFRAMES * SUPERFRAME_NS
@@ -66,6 +66,12 @@ def run_relay(side, board, epoch_map, end):
     config = board.config.at(epoch.effect)
     first = math.ceil((epoch.board_time(epoch.effect) - NB_TX_LAG_NS - REF_NS * config.pin_offset)
                       / SUPERFRAME_NS)
+    # Superframes before the sender takes up the grid of the count, after a
+    # load or a link_right reset, are composed, so that the queues run as in
+    # the relay, but not listed.
+    listed = first_grid_superframe(epoch.frame_at(epoch.effect))
+    regrids = [(low, math.ceil(epoch.board_time(high) / SUPERFRAME_NS))
+               for low, high in board.resets["link_right"].intervals]
     hits = sorted(epoch_map.relay_hits[side], key=lambda hit: hit.slot)
     waiting = 0
     pending = []
@@ -115,9 +121,11 @@ def run_relay(side, board, epoch_map, end):
 
         value = formats.pack_superframe(superframe, codes, fields)
         value = zero_bits(value, sent, resets)
-        result.superframes.append(SentSuperframe(side, superframe, value, sent, codes,
-                                                 [(hit.frame, hit.row, hit.energy, hit.raw_time)
-                                                  for hit in chosen]))
+        if superframe >= listed and not any(sent + SUPERFRAME_NS > low and superframe < regrid
+                                            for low, regrid in regrids):
+            result.superframes.append(SentSuperframe(side, superframe, value, sent, codes,
+                                                     [(hit.frame, hit.row, hit.energy, hit.raw_time)
+                                                      for hit in chosen]))
         superframe += 1
     return result
 
@@ -250,16 +258,18 @@ def run_receiver(side, stimulus, board, geometry, end):
             log(index, "loss", superframe=number)
             continue
 
-        # locked with a good check
+        # locked with a good check, records released at fixed core cycles,
+        # status in slots 0 to 4 and hit slot k in slot 5 + k
         good[number] = True
-        arrived = received + NB_RECORD_NS
+        released = [epoch.stimulus_time(halo_release_time(number, slot, config.pin_offset, epoch.core_phase))
+                    for slot in range(8)]
         fields = formats.unpack_superframe(value)
-        for field_value in fields.hit_fields:
+        for position, field_value in enumerate(fields.hit_fields):
             hit = formats.unpack_neighbor_hit(field_value)
             if hit["energy"] == 0 or hit["row"] >= geometry.rows:
                 continue
             result.hits.append(HaloHit(side, neighbor_hit_frame(number, hit["tag"]), hit["row"],
-                                       hit["energy"], hit["time"], arrived))
+                                       hit["energy"], hit["time"], released[5 + position]))
         send_window = config.send_window
         oldest = reported_first_frame(number, send_window)
         for position, code in enumerate(fields.codes):
@@ -267,6 +277,6 @@ def run_receiver(side, stimulus, board, geometry, end):
             first, last = halo_window_superframes(frame, send_window)
             if not all(good.get(superframe, False) for superframe in range(first, last + 1)):
                 code = 3
-            result.statuses.append(HaloStatus(side, frame, code, arrived))
+            result.statuses.append(HaloStatus(side, frame, code, released[position]))
     result.locked_at_end = state == LOCKED
     return result

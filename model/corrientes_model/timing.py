@@ -43,8 +43,16 @@ FLUSH_FRAMES_AFTER_SYNC = 134
 # digitizer_link: slot end at the pins to the record at the map store port
 DIG_RECORD_NS = 17 * CORE_NS
 
-# neighbor_link: superframe end at the pins to its last record at the map store port
-NB_RECORD_NS = 18 * CORE_NS
+# neighbor_link, RELEASE_CYCLES: halo record slot s of superframe q reaches
+# the map store port in core cycle 20 q + NB_RELEASE_CYCLES +
+# ceil((PIN_OFFSET - core_phase) / 2) + s
+NB_RELEASE_CYCLES = 72
+
+# neighbor_transmit: after a load, superframes follow the new count from
+# superframe ceil((N + NB_GRID_FRAMES) / 5), N being the first frame of the
+# new count, the first board superframe at which the board time of the link
+# domain is valid again
+NB_GRID_FRAMES = 8
 
 # digitizer_link: slot end at the pins to the record written into the
 # crossing FIFO. A link_left reset before then loses the record.
@@ -178,6 +186,17 @@ def neighbor_newest_frame(superframe):
 def neighbor_hit_frame(superframe, tag):
     newest = neighbor_newest_frame(superframe)
     return newest - ((newest - tag) % 32)
+
+
+def halo_release_time(superframe, slot, pin_offset, core_phase):
+    """Board time of the core cycle in which a halo record reaches the map store port."""
+    cycle = 20 * superframe + NB_RELEASE_CYCLES + ceil_div(pin_offset - core_phase, 2) + slot
+    return CORE_NS * cycle + REF_NS * core_phase
+
+
+def first_grid_superframe(first_frame):
+    """First superframe sent on the grid of a count whose first frame is first_frame."""
+    return ceil_div(first_frame + NB_GRID_FRAMES, 5)
 
 
 def halo_window_superframes(frame, send_window):

@@ -16,6 +16,9 @@
 // EDGE_INPUT_LATENCY = 23 covers the edge-column records of the digitizer
 // link (at most 131 ns from the slot end to the end of the presenting cycle)
 // and the six core cycles of the map store from record to relay_valid.
+// Slot s of received superframe q reaches the map store in core cycle
+// 20 q + RELEASE_CYCLES + ceil((PIN_OFFSET - core_phase) / 2) + s.
+//
 // SIDE only names the instance, because both sides run the same logic.
 // LANES = 0 replaces the lane primitives by fabric registers, for
 // out-of-context timing, where the delay element cannot be placed.
@@ -24,6 +27,7 @@ module neighbor_link #(
     parameter integer SIDE               = 0,
     /* verilator lint_on UNUSEDPARAM */
     parameter integer EDGE_INPUT_LATENCY = 23,
+    parameter integer RELEASE_CYCLES     = 72,
     parameter integer LANES              = 1
 ) (
     // link_right domain
@@ -134,9 +138,13 @@ module neighbor_link #(
     wire        superframe_toggle;
     wire [15:0] normal_discards;
     wire [15:0] priority_discards;
+    wire        release_valid;
+    wire [1:0]  release_number;
+    wire [4:0]  release_slot;
 
     neighbor_relay #(
-        .EDGE_INPUT_LATENCY (EDGE_INPUT_LATENCY)
+        .EDGE_INPUT_LATENCY (EDGE_INPUT_LATENCY),
+        .RELEASE_CYCLES     (RELEASE_CYCLES)
     ) relay (
         .clock             (core_clock),
         .reset             (core_reset),
@@ -155,6 +163,9 @@ module neighbor_link #(
         .superframe_data   (superframe_data),
         .superframe_number (superframe_number),
         .superframe_toggle (superframe_toggle),
+        .release_valid     (release_valid),
+        .release_number    (release_number),
+        .release_slot      (release_slot),
         .counter_clear     (core_counter_clear),
         .normal_discards   (normal_discards),
         .priority_discards (priority_discards)
@@ -207,7 +218,7 @@ module neighbor_link #(
     wire        delay_move;
     wire        delay_direction;
     wire        record_valid;
-    wire [30:0] record;
+    wire [35:0] record;
     wire        lost;
 
     generate
@@ -270,6 +281,28 @@ module neighbor_link #(
         .lost            (lost)
     );
 
+    // A halo record that missed its release point counts as a loss. Each
+    // late record toggles a level, and the link clock is faster than the
+    // core clock, so every toggle is seen.
+    wire halo_late;
+    reg  core_late_toggle;
+    reg  link_late_meta, link_late_sync, link_late_seen;
+
+    initial core_late_toggle = 1'b0;
+
+    always @(posedge core_clock) begin
+        if (halo_late)
+            core_late_toggle <= !core_late_toggle;
+    end
+
+    always @(posedge link_clock) begin
+        link_late_meta <= core_late_toggle;
+        link_late_sync <= link_late_meta;
+        link_late_seen <= link_late_sync;
+    end
+
+    wire link_late = link_late_sync ^ link_late_seen;
+
     // counters keep their value through domain resets
     reg [31:0] loss_count;
 
@@ -278,26 +311,31 @@ module neighbor_link #(
     always @(posedge link_clock) begin
         if (link_counter_clear)
             loss_count <= 32'd0;
-        else if (lost)
+        else if (lost || link_late)
             loss_count <= loss_count + 32'd1;
         loss_count_gray <= loss_count ^ (loss_count >> 1);
     end
 
-    // Eight records per 24 link cycles against one read per core cycle, so
-    // the FIFO never fills and its overflow flag is left open.
+    // Records are released at fixed cycles, at most eight per superframe,
+    // and those of one superframe are gone before the next but one arrives,
+    // so the FIFO never fills and its overflow flag is left open.
     neighbor_halo_fifo halo_fifo (
-        .write_clock  (link_clock),
-        .write_reset  (link_reset),
-        .write_valid  (record_valid),
-        .write_record (record),
+        .write_clock    (link_clock),
+        .write_reset    (link_reset),
+        .write_valid    (record_valid),
+        .write_record   (record),
         /* verilator lint_off PINCONNECTEMPTY */
-        .overflow     (),
+        .overflow       (),
         /* verilator lint_on PINCONNECTEMPTY */
-        .read_clock   (core_clock),
-        .read_reset   (core_reset),
-        .discard      (discard),
-        .halo_valid   (halo_valid),
-        .halo_record  (halo_record)
+        .read_clock     (core_clock),
+        .read_reset     (core_reset),
+        .discard        (discard),
+        .release_valid  (release_valid),
+        .release_number (release_number),
+        .release_slot   (release_slot),
+        .halo_valid     (halo_valid),
+        .halo_record    (halo_record),
+        .late           (halo_late)
     );
 
 endmodule

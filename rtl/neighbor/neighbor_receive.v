@@ -39,7 +39,7 @@ module neighbor_receive #(
     input  wire [4:0]  send_window,
 
     output reg         record_valid,
-    output reg  [30:0] record,
+    output reg  [35:0] record,
 
     output wire        locked,
     output reg         lost
@@ -641,7 +641,8 @@ module neighbor_receive #(
 
     // Five status records, then the non-empty hits. The superframe is latched
     // when its window is taken, its frame numbers are formed in the next two
-    // cycles, and the records follow one per cycle.
+    // cycles, and the records follow one per cycle. Each record carries its
+    // superframe modulo 4 and its slot for the release in the core.
     wire take_window = window_here && window_good
                 && (state == LOCKED || (state == COUNT && run_count == LOCK_LAST));
 
@@ -725,6 +726,7 @@ module neighbor_receive #(
     // fields of the step, then the record a cycle later
     reg         field_valid;
     reg         field_status;
+    reg  [2:0]  field_slot;
     reg  [6:0]  field_frame;
     reg  [1:0]  field_code;
     reg  [3:0]  field_row;
@@ -749,6 +751,7 @@ module neighbor_receive #(
         end
 
         field_status <= (step <= 4'd4);
+        field_slot   <= status_step;
         field_code   <= run_enough[status_step] ? code_in : 2'd3;
         case (step)
             4'd5: begin
@@ -783,8 +786,10 @@ module neighbor_receive #(
             record_valid <= 1'b0;
         end else begin
             record_valid <= field_valid && (field_status || field_energy != 13'd0);
-            record       <= field_status ? {1'b0, field_frame, field_code, 21'd0}
-                                         : {1'b1, field_frame, field_row, field_energy, field_time};
+            record       <= field_status
+                          ? {received_number[1:0], field_slot, 1'b0, field_frame, field_code, 21'd0}
+                          : {received_number[1:0], field_slot, 1'b1, field_frame, field_row, field_energy,
+                             field_time};
         end
     end
 

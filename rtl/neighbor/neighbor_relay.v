@@ -14,7 +14,8 @@
 // cycle later, so the composition must start at least 48 ns after that
 // cycle.
 module neighbor_relay #(
-    parameter integer EDGE_INPUT_LATENCY = 23
+    parameter integer EDGE_INPUT_LATENCY = 23,
+    parameter integer RELEASE_CYCLES     = 72
 ) (
     input  wire        clock,
     input  wire        reset,
@@ -41,6 +42,10 @@ module neighbor_relay #(
     output reg  [95:0] superframe_data,
     output reg  [3:0]  superframe_number,
     output reg         superframe_toggle,
+
+    output reg         release_valid,
+    output reg  [1:0]  release_number,
+    output reg  [4:0]  release_slot,
 
     input  wire        counter_clear,
     output reg  [15:0] normal_discards,
@@ -526,6 +531,39 @@ module neighbor_relay #(
         if (load_now)
             next_superframe <= load_superframe[5:0] - {4'd0, compose_lag} + {5'd0, load_ahead};
     end
+
+    // =========================================================================
+    // Halo release point
+    // =========================================================================
+
+    // Slot s of received superframe q reaches the map store in core cycle
+    // 20 q + RELEASE_CYCLES + ceil((PIN_OFFSET - core_phase) / 2) + s, which
+    // is RELEASE_AFTER cycles after the due point of superframe q. The slot
+    // count is set at every due point and runs on between them. It and the
+    // number describe the cycle before the one they are read in, and the
+    // record register adds one more cycle.
+    localparam integer RELEASE_AFTER = RELEASE_CYCLES - EDGE_INPUT_LATENCY + 4;
+    localparam integer RELEASE_BACK  = (RELEASE_AFTER + 19) / 20;
+    localparam integer RELEASE_START = 20 * RELEASE_BACK - RELEASE_AFTER;
+    localparam [4:0]   START_SLOT    = RELEASE_START[4:0];
+    localparam [1:0]   BACK_NUMBER   = RELEASE_BACK[1:0];
+
+    always @(posedge clock) begin
+        if (queue_clear) begin
+            release_valid <= 1'b0;
+        end else if (compose_due) begin
+            release_valid  <= 1'b1;
+            release_slot   <= START_SLOT;
+            release_number <= due_now[1:0] - BACK_NUMBER;
+        end else if (release_slot == 5'd19) begin
+            release_slot   <= 5'd0;
+            release_number <= release_number + 2'd1;
+        end else begin
+            release_slot <= release_slot + 5'd1;
+        end
+    end
+
+    initial release_valid = 1'b0;
 
     always @(posedge clock) begin
         if (body_valid) begin

@@ -5,15 +5,18 @@
 
 `default_nettype none
 
-// Superframe q is loaded into the shifter when the board time, moved back by
-// start_offset link cycles, reaches cycle 0 of superframe q. Its first bit
-// then reaches the pins LAG_CYCLES link cycles after digitizer time 160 q ns,
-// to within one link cycle. TX_FIXED holds the board time lag of the link
-// domain (4.9 link cycles), two pipeline cycles and the serializer
-// (1.5 link cycles).
+// The first bit of superframe q leaves in the first bit period that starts
+// at or after digitizer time 160 q ns + LAG_CYCLES link cycles, which is bit
+// 4 LAG_CYCLES + ceil(2.4 PIN_OFFSET) of board superframe q. The shifter is
+// loaded on the link cycle grid and the bit shift in front of the serializer
+// places the start to the bit. TX_FIXED_BITS is the distance from the board
+// superframe start, as the link domain sees it, to the first bit of a
+// superframe loaded in send cycle 0 without shift, taken from simulation. The
+// two bits of core_phase hold when the link divider starts on the same
+// reference phase as the core divider.
 module neighbor_transmit #(
-    parameter integer LAG_CYCLES = 22,
-    parameter integer TX_FIXED   = 8
+    parameter integer LAG_CYCLES    = 22,
+    parameter integer TX_FIXED_BITS = 46
 ) (
     input  wire        clock,
     input  wire        reset,
@@ -39,34 +42,41 @@ module neighbor_transmit #(
     // Start offset
     // =========================================================================
 
-    // start_offset = LAG_CYCLES - TX_FIXED + floor(0.6 (PIN_OFFSET - core_phase) + 0.1),
-    // the fraction being taken as floor(3 y / 5) - 3 with y = PIN_OFFSET - core_phase + 5,
-    // and two less below because the board time is taken a cycle earlier and
-    // the shifter loads a cycle after send cycle 0
-    localparam integer OFFSET_VALUE = LAG_CYCLES - TX_FIXED - 5;
-    localparam [6:0]   OFFSET_BASE  = OFFSET_VALUE[6:0];
+    // start_bits = 4 LAG_CYCLES - TX_FIXED_BITS + ceil(2.4 PIN_OFFSET) - 2 core_phase.
+    // The receiver forms the same product, 205 (3 (PIN_OFFSET - core_phase + 5)),
+    // and after flattening both use one copy. Scaled by 256 it is 4 x = 2.4
+    // (PIN_OFFSET - core_phase) + 12 plus at most 0.11, and the fraction of
+    // 4 x is a multiple of 0.2, so its top bits round it.
+    localparam integer BITS_VALUE = 4 * LAG_CYCLES - TX_FIXED_BITS - 12;
+    localparam [7:0]   BITS_BASE  = BITS_VALUE[7:0];
 
-    // scaled = 3 (PIN_OFFSET - core_phase + 5), product = 205 scaled, and
-    // product / 1024 = floor(scaled / 5) for scaled below 256
     wire [7:0] offset_shifted = {2'd0, pin_offset} + 8'd5 - {7'd0, time_core_phase};
 
-    // only the integer part of the scaled product is used
     reg [7:0]  scaled;
+    // the lowest bits of the fraction are not needed
     /* verilator lint_off UNUSEDSIGNAL */
     reg [15:0] product;
     /* verilator lint_on UNUSEDSIGNAL */
     reg [15:0] partial;
     reg [15:0] rest;
+    reg [7:0]  start_bits;
     reg [6:0]  start_offset;
+    reg [1:0]  bit_shift;
     reg [1:0]  offset_superframes;
     reg [4:0]  offset_cycles;
+
+    // ceil(4 x) for core_phase 0, ceil(4 x + 0.4) for core_phase 1
+    wire [1:0] round_up = !time_core_phase    ? {1'b0, product[7:5] != 3'd0}
+                        : (product[7:6] == 2'b11) ? 2'd2 : 2'd1;
 
     always @(posedge clock) begin
         scaled       <= {offset_shifted[6:0], 1'b0} + offset_shifted;
         partial      <= {1'b0, scaled, 7'd0} + {2'b0, scaled, 6'd0};
         rest         <= {5'd0, scaled, 3'd0} + {6'd0, scaled, 2'd0} + {8'd0, scaled};
         product      <= partial + rest;
-        start_offset <= OFFSET_BASE + {1'b0, product[15:10]};
+        start_bits   <= BITS_BASE + product[15:8] + {6'd0, round_up};
+        start_offset <= {1'b0, start_bits[7:2]};
+        bit_shift    <= start_bits[1:0];
         if (start_offset >= 7'd48) begin
             offset_superframes <= 2'd2;
             offset_cycles      <= start_offset[4:0] - 5'd16;
@@ -194,7 +204,31 @@ module neighbor_transmit #(
             shifter <= {shifter[91:0], 4'b0000};
     end
 
-    assign bits = shifter[95:92];
+    // =========================================================================
+    // Bit shift
+    // =========================================================================
+
+    reg [2:0] bits_before;
+    reg [3:0] bits_out;
+
+    wire [6:0] bits_window = {bits_before, shifter[95:92]};
+
+    always @(posedge clock) begin
+        if (reset) begin
+            bits_before <= 3'd0;
+            bits_out    <= 4'd0;
+        end else begin
+            bits_before <= shifter[94:92];
+            case (bit_shift)
+                2'd0:    bits_out <= bits_window[3:0];
+                2'd1:    bits_out <= bits_window[4:1];
+                2'd2:    bits_out <= bits_window[5:2];
+                default: bits_out <= bits_window[6:3];
+            endcase
+        end
+    end
+
+    assign bits = bits_out;
 
 endmodule
 

@@ -206,3 +206,57 @@ def test_sender_without_count_sends_idle():
     link_right reset nothing (section 8.6)."""
     result = idle_sender_run()
     assert result.raw["neighbor_idle"] == [[0, 2000], [2500, 32 * 200 + 160], [12000, 32 * 500 + 160]]
+
+
+# ---------------------------------------------------------------------
+# Halo release and sender grid
+# ---------------------------------------------------------------------
+
+def release_board_ns(superframe, slot, pin_offset, core_phase):
+    """Section 4.5: slot s of superframe q reaches the map store in core cycle
+    20 q + 72 + ceil((PIN_OFFSET - core_phase) / 2) + s."""
+    cycle = 20 * superframe + 72 + ceil_div(pin_offset - core_phase, 2) + slot
+    return 8 * cycle + 4 * core_phase
+
+
+def test_halo_records_released_at_fixed_cycles():
+    """Section 4.5: every halo record reaches the map store at its slot's fixed
+    core cycle, whatever the cable, for both core phases."""
+    from corrientes_model import BoardRun
+
+    for core_phase, cable in ((0, 0), (1, 25)):
+        scenario = Scenario("halo_release", core_phase=core_phase, PIN_OFFSET=3)
+        superframe = (STEADY_FRAME + 40) // 5
+        scenario.superframe(1, superframe, [0] * 5, [0, neighbor_hit(4, 700, superframe % 32, 9)])
+        stimulus = scenario.stimulus(32 * (STEADY_FRAME + 80))
+        stimulus["neighbor_cable_ns"] = {"1": cable}
+        run = BoardRun(stimulus)
+        run.run()
+        receiver = run.receivers[1]
+        epoch = run.board.epochs[0]
+        hits = [hit for hit in receiver.hits if hit.energy == 700]
+        assert len(hits) == 1
+        assert epoch.board_time(hits[0].arrived) == release_board_ns(superframe, 6, 3, core_phase)
+        first = reported_frames(superframe, SEND_WINDOW)[0]
+        statuses = {status.frame: status.arrived for status in receiver.statuses}
+        for position in range(5):
+            assert epoch.board_time(statuses[first + position]) == \
+                release_board_ns(superframe, position, 3, core_phase)
+
+
+def test_sender_grid_after_load_and_reset():
+    """Section 4.3: after a load whose first frame is N, superframes are given
+    from ceil((N + 8) / 5) on, and after a link_right reset ending at t from
+    ceil(t / 160) on."""
+    scenario = Scenario("sender_grid")
+    load_frame = STEADY_FRAME + 7
+    scenario.sync(32 * (STEADY_FRAME - 2) + 12, load_frame)
+    reset_end = 32 * (STEADY_FRAME + 200) + 50
+    scenario.reset(reset_end - 300, "link_right", 300)
+    result = scenario.run(STEADY_FRAME + 300)
+    sent = sorted(result.neighbor_out(0))
+    first_frame = load_frame + 5
+    after_load = [q for q in sent if q >= ceil_div(first_frame, 5)]
+    assert after_load[0] == ceil_div(first_frame + 8, 5)
+    board_end = reset_end - 32 * (STEADY_FRAME - 2) - 12 + 32 * load_frame
+    assert ceil_div(board_end, 160) in sent and ceil_div(board_end, 160) - 1 not in sent

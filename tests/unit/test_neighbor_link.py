@@ -57,7 +57,7 @@ def build(latency):
     binary = BUILD / f"tb_neighbor_link_{latency}.vvp"
     newest = max(source.stat().st_mtime for source in SOURCES)
     if not binary.exists() or binary.stat().st_mtime < newest:
-        subprocess.run(["iverilog", "-g2005", "-o", str(binary), "-s", "tb_neighbor_link",
+        subprocess.run(["iverilog", "-g2005", "-DSIMULATION", "-o", str(binary), "-s", "tb_neighbor_link",
                         f"-Ptb_neighbor_link.EDGE_INPUT_LATENCY={latency}"]
                        + [str(source) for source in SOURCES], check=True)
     return binary
@@ -83,6 +83,8 @@ class Scenario:
         self.cable_ab_ps = cable_ab_ps
         self.cable_ba_ps = cable_ba_ps
         self.plusargs = list(plusargs)
+        self.allow_errors = False
+        self.errors = []
         # map store delivery, slot end to the start of the presenting cycle
         self.input_delay = input_delay if input_delay is not None else 8 * latency - 8
         self.hits = [[], []]
@@ -173,6 +175,9 @@ class Scenario:
         run = subprocess.run(args, capture_output=True, text=True, timeout=1800)
         if "FATAL" in run.stdout or run.returncode != 0:
             pytest.fail(f"simulation failed: {run.stdout[-2000:]} {run.stderr[-2000:]}")
+        self.errors = [line for line in run.stdout.splitlines() if line.startswith("ERROR")]
+        if self.errors and not self.allow_errors:
+            pytest.fail(f"simulation reported {len(self.errors)} errors, first: {self.errors[0]}")
         if not result.exists():
             pytest.fail("simulation wrote no result")
         return Result(self, result)
@@ -192,6 +197,10 @@ class Result:
         self.discards = [None, None]
         self.loss_counts = [None, None]
         self.lag = None
+        self.release = None
+        self.visible = [[], []]
+        self.released = [[], []]
+        self.late = [[], []]
         self.bits_start_ps = None
         ended = False
         bits = [[], []]
@@ -220,13 +229,21 @@ class Result:
                     self.loss_counts[int(fields[1])] = int(fields[2])
                 elif kind == "LAG":
                     self.lag = int(fields[1])
+                elif kind == "RELEASE":
+                    self.release = int(fields[1])
+                elif kind == "V":
+                    self.visible[int(fields[1])].append((int(fields[2]), int(fields[3])))
+                elif kind == "D":
+                    self.released[int(fields[1])].append((int(fields[2]), int(fields[3])))
+                elif kind == "X":
+                    self.late[int(fields[1])].append(int(fields[2]))
                 elif kind == "BITS0":
                     self.bits_start_ps = int(fields[1])
                 elif kind == "END":
                     ended = True
                 else:
                     pytest.fail(f"unparsed result line: {line.strip()}")
-        if not ended or self.lag is None or self.bits_start_ps is None:
+        if not ended or self.lag is None or self.release is None or self.bits_start_ps is None:
             pytest.fail("result file incomplete")
         if None in self.discards or None in self.loss_counts:
             pytest.fail("counters missing from the result")
@@ -291,6 +308,32 @@ class Result:
         assert abs(shift) <= 4, f"side {side}: superframes start {shift} bits off nominal"
         return values, shift
 
+    def release_ps(self, receiver, superframe, slot):
+        """Testbench time at which the core cycle after the release cycle of a record begins."""
+        sc = self.scenario
+        half = -(-(sc.pin_offset[receiver] - sc.core_phase) // 2)
+        cycle = 20 * superframe + self.release + half + slot - 4 * FRAME_BASE
+        return 1000 * (8 * (cycle + 1) + 4 * sc.core_phase)
+
+    def release_slack(self, receiver):
+        """Core cycles from each record's arrival at the read side to its release decision."""
+        events = sorted([(time_ps, 0, gray) for time_ps, gray in self.visible[receiver]]
+                        + [(time_ps, 1, pointer) for time_ps, pointer in self.released[receiver]])
+        arrived = {}
+        count = 0
+        slack = []
+        for time_ps, kind, value in events:
+            if kind == 1:
+                slack.append((time_ps - arrived[value % 16]) // 8000)
+                continue
+            binary = 0
+            for bit in range(4, -1, -1):
+                binary |= (((value >> bit) ^ (binary >> (bit + 1))) & 1) << bit
+            while count != binary:
+                arrived[count % 16] = time_ps
+                count = (count + 1) % 32
+        return slack
+
     def window_superframe(self, receiver, time_ps, number):
         sc = self.scenario
         sender = 1 - receiver
@@ -338,6 +381,11 @@ class Result:
             decoded = [ref.record_of(word) for _, word in got]
             assert decoded == expected, (f"side {receiver} superframe {superframe} run {run}: "
                                          f"got {decoded} expected {expected}")
+            slots = ref.record_slots(values[superframe])
+            seen = [time_ps for time_ps, _ in got]
+            due = [self.release_ps(receiver, superframe, slot) for slot in slots]
+            assert seen == due, (f"side {receiver} superframe {superframe}: records at {seen} ps, "
+                                 f"release points {due} ps")
             last_bit = self.nominal_ns(sender, superframe) + shift * BIT_NS + cable + 95 * BIT_NS
             fifth_status = Fraction(got[4][0], 1000)
             latencies.append(float((fifth_status - last_bit) / 8))
@@ -385,7 +433,10 @@ def check_both(scenario):
         # can trail the compositions by a few superframes
         assert normal <= counts["normal"] and urgent <= counts["priority"]
         assert normal >= counts["normal"] - 12 and urgent >= counts["priority"] - 12
+        slack = result.release_slack(receiver)
+        assert slack and min(slack) >= 0
         report[sender] = {"shift_bits": shift, "latency_cycles": max(latencies),
+                          "release_slack_cycles": min(slack),
                           "late_compositions": late, "discards": (normal, urgent),
                           "expected_discards": counts}
     print(report)
@@ -443,6 +494,92 @@ def test_link_clock_phase(phase):
     scenario = Scenario(f"phase{int(phase * 10)}", seed=9, load=(0.3, 0.3), end_ns=35000,
                         plusargs=[f"+link_phase={phase}"])
     check_both(scenario)
+
+
+def test_release_margin_at_limits():
+    """Halo records at the release limits: board b's superframes reach board a
+    65 ns late (25 ns of cable, pin offsets 10 ref cycles apart) and board a's
+    reach board b 40 ns early. Every record must be in the FIFO at least two
+    core cycles before its release cycle."""
+    scenario = Scenario("release_limits", seed=31, pin_offset=(20, 30), load=(0.6, 0.6),
+                        end_ns=40000, cable_ab_ps=0, cable_ba_ps=25000)
+    _, report = check_both(scenario)
+    assert report[1]["release_slack_cycles"] >= 2, report
+
+
+def test_late_record_flagged():
+    """A cable longer than the specification's 25 ns: superframes still arrive
+    inside the receiver's window, but their records miss the release point.
+    Each late record is reported by the testbench assertion, counted as a loss
+    and never released. A late record holds up the one behind it for a cycle,
+    so at this lag every record of the side is late."""
+    scenario = Scenario("late_record", seed=37, pin_offset=(20, 30), load=(0.6, 0.6),
+                        end_ns=30000, cable_ab_ps=0, cable_ba_ps=60000)
+    scenario.allow_errors = True
+    result = scenario.run()
+    assert result.late[0], "no late record at 100 ns of arrival lag"
+    assert scenario.errors, "the late-record assertion did not fire"
+    # the last toggle can still be in the synchronizer when the count is read
+    assert result.loss_counts[0] >= len(result.late[0]) - 1
+    assert not result.late[1] and result.loss_counts[1] == 0
+    first = result.late[0][0]
+    released = [time_ps for time_ps, _ in result.halo[0] if time_ps > first]
+    assert not released, f"side 0: {len(released)} records released after the first late one"
+
+
+def test_late_record_holds_status():
+    """Halo FIFO alone: records of superframe 4 arrive during their own
+    release window. They are dropped and reported, the records of every other
+    superframe leave exactly in their slots, and the status records of at
+    least the eight following superframes leave with code 3."""
+    late_superframe = 4
+    BUILD.mkdir(parents=True, exist_ok=True)
+    binary = BUILD / "tb_halo_release.vvp"
+    sources = [ROOT / "rtl" / "neighbor" / "neighbor_halo_fifo.v", HERE / "neighbor_link" / "tb_halo_release.v"]
+    subprocess.run(["iverilog", "-g2012", "-DSIMULATION", "-o", str(binary), "-s", "tb_halo_release",
+                    f"-Ptb_halo_release.LATE_SUPERFRAME={late_superframe}"] + [str(path) for path in sources],
+                   check=True)
+    run = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True, timeout=300)
+    released = {}
+    late = []
+    errors = 0
+    ended = False
+    for line in run.stdout.splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "R":
+            word = int(fields[3], 16)
+            record = ref.record_of(word)
+            frame = record[1]
+            superframe = frame // 5
+            slot = record[2] if record[0] else frame % 5
+            released.setdefault(superframe, []).append((int(fields[1]), int(fields[2]) - 1, slot, record))
+        elif fields[0] == "L":
+            late.append(int(fields[1]))
+        elif fields[0] == "ERROR":
+            errors += 1
+        elif fields[0] == "END":
+            ended = True
+        elif not line.startswith("tests/") and "$finish" not in line:
+            pytest.fail(f"unparsed line: {line}")
+    assert ended, run.stdout[-2000:]
+    assert late_superframe not in released and len(late) == 8 and errors == 8
+    codes = {}
+    for superframe in range(1, 16):
+        if superframe == late_superframe:
+            continue
+        records = released.get(superframe, [])
+        assert len(records) == 8, (superframe, records)
+        for window, decision, slot, record in records:
+            assert window == superframe and decision == slot, (superframe, window, decision, slot)
+        codes[superframe] = {record[2] for _, _, slot, record in records if record[0] == 0}
+    for superframe, values in codes.items():
+        held = late_superframe < superframe <= late_superframe + 8
+        if held:
+            assert values == {3}, (superframe, values)
+        elif superframe < late_superframe or superframe > late_superframe + 9:
+            assert values == {0}, (superframe, values)
 
 
 # ---------------------------------------------------------------------

@@ -162,6 +162,12 @@ def halo_records(superframe, value, run, window):
     return records
 
 
+def record_slots(value):
+    """Release slot of each record of a superframe: status 0 to 4, hit slot k at 5 + k."""
+    _, fields = unpack(value)
+    return list(range(5)) + [5 + k for k, field in enumerate(fields) if (field >> 11) & 0x1FFF]
+
+
 def record_of(word):
     """Decode a 36-bit halo record."""
     if word >> 35:

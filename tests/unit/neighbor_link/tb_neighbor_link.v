@@ -344,6 +344,7 @@ module tb_neighbor_link;
             $finish;
         end
         $fdisplay(result, "LAG %0d", board_a.LAG_CYCLES);
+        $fdisplay(result, "RELEASE %0d", board_a.RELEASE_CYCLES);
     end
 
     // pad bits, one per edge clock edge, sampled in the middle of the bit
@@ -380,6 +381,34 @@ module tb_neighbor_link;
             $fdisplay(result, "L 0 %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5));
         if (board_b.receive.lost)
             $fdisplay(result, "L 1 %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5));
+    end
+
+    // Release slack: the read side's copy of the write pointer (Gray) is
+    // logged when it changes, and every release with its read pointer.
+    reg [4:0] seen_gray_a = 5'd0;
+    reg [4:0] seen_gray_b = 5'd0;
+
+    always @(posedge core_clock) begin
+        if (board_a.halo_fifo.write_gray_sync != seen_gray_a) begin
+            seen_gray_a <= board_a.halo_fifo.write_gray_sync;
+            $fdisplay(result, "V 0 %0d %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5),
+                      board_a.halo_fifo.write_gray_sync);
+        end
+        if (board_b.halo_fifo.write_gray_sync != seen_gray_b) begin
+            seen_gray_b <= board_b.halo_fifo.write_gray_sync;
+            $fdisplay(result, "V 1 %0d %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5),
+                      board_b.halo_fifo.write_gray_sync);
+        end
+        if (board_a.halo_fifo.late)
+            $fdisplay(result, "X 0 %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5));
+        if (board_b.halo_fifo.late)
+            $fdisplay(result, "X 1 %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5));
+        if (board_a.halo_fifo.take && board_a.halo_fifo.due && !board_a.halo_fifo.draining)
+            $fdisplay(result, "D 0 %0d %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5),
+                      board_a.halo_fifo.read_pointer);
+        if (board_b.halo_fifo.take && board_b.halo_fifo.due && !board_b.halo_fifo.draining)
+            $fdisplay(result, "D 1 %0d %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5),
+                      board_b.halo_fifo.read_pointer);
     end
 
     // composed superframes at the hand-over

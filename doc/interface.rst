@@ -71,7 +71,7 @@ and C (configuration, read and write).
    0x048+L      ``LATE_COUNT``          R     --          late hits of link L
    0x050+L      ``LOSS_COUNT``          R     --          losses of link L
    0x058+s      ``RELAY_DISCARD``       R     --          bits 15:0 normal, 31:16 priority
-   0x05A+s      ``NEIGHBOR_LOSS``       R     --          receiver losses of side s
+   0x05A+s      ``NEIGHBOR_LOSS``       R     --          receiver losses and late halo records of side s
    0x060        ``SEED_DROP``           R     --          seeds dropped at the deadline
    0x061        ``MISSED_RELEASE``      R     --          frames with missed release
    0x062        ``FLUSH_COUNT``         R     --          flushes

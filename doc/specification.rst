@@ -617,7 +617,7 @@ that arrives after the last read of its frame, as late halo status can
 collected, not with the map read, because the halo status of frame
 *N* + 1 can arrive up to 741 ns after the close of frame *N* (section
 11). A record written later reads as missing. ``MAP_READ`` must
-therefore be at least 83 cycles for the halo status of the units as
+therefore be at least 88 cycles for the halo status of the units as
 built (section 11), which the release does not allow.
 
 5.4 Flush
@@ -1241,7 +1241,10 @@ arithmetic.
    25 = 597 ns after the close and written by 669 ns, after a map read
    at 600 ns. The cluster flags that depend on status are therefore
    applied when the clusters are collected, about 900 ns after the
-   close, and the status of frame *N* + 1, written by 701 ns, is in time.
+   close. With the planning figures the status of frame *N* + 1, written
+   by 701 ns, was in time. With the units as built and the fixed halo
+   release of section 4.5 it is written 864 to 964 ns after the close of
+   its frame, so it misses the read (section 11).
 9. **Idle words.** An idle word whose lane is slipped by one bit passed
    the parity and key checks as a hit of 4 to 4,096 MeV on several
    links. The idle words now have zero bits beside the energy field, so

@@ -86,7 +86,7 @@ over. The constants are in `timing.py`.
 |------------------------------|----------------------------|--------------------|------------------------------------------------------------------------------|
 | `NB_TX_LAG_NS`               | 233.33 ns (35 link cycles) | `neighbor_link`    | superframe send time after 160 *q*                                           |
 | `DIG_RECORD_NS`              | 136 ns (17 core cycles)    | `digitizer_link`   | digitizer hit or status at the map store port after its slot ends            |
-| `NB_RECORD_NS`               | 144 ns (18 core cycles)    | `neighbor_link`    | halo hit or status at the map store port after its superframe ends           |
+| `NB_RELEASE_CYCLES`          | 72 core cycles             | `neighbor_link`    | halo record slot s of superframe q at the map store port in core cycle 20 q + 72 + ceil((PIN_OFFSET - core_phase) / 2) + s |
 | `DIG_CROSSING_NS`            | 86.67 ns (13 link cycles)  | `digitizer_link`   | slot end to the record in the crossing FIFO, lost at an earlier link reset   |
 | `WORD_FORM_NS`               | 52 ns                      | `trigger_link`     | trigger word formed ahead of its first bit, old-count words run on this long |
 | `MAP_WRITE_NS`               | 32 ns (4 core cycles)      | `map_store`        | status table and map RAM written after the record reaches the port           |
@@ -127,12 +127,13 @@ The rules below are the model's own where the specification says nothing.
   start of the map read of its frame, as in the map store. A status record
   is written `MAP_WRITE_NS` after it reaches the port, and one written
   after its read time reads as missing.
-* With these constants, no cable and equal pin offsets, the halo status of
-  the first frame reported in each superframe (header 352 ns after the
-  close) is written 921.33 ns after the close, 25.33 ns after its own read
-  at `MAP_READ` 75, so one frame in five reads code 3. Halo hits relayed in
-  their frame's deadline superframe reach the map store 601.33 to 729.33
-  ns after the close and are dropped as overruns.
+* With these constants the halo status of frame *N* is written 864 to
+  964 ns after its close, and the status of frames *N* - 1 to *N* + 1 is
+  read 872 ns after the close of *N* at `MAP_READ` 72, so the status of
+  frame *N* + 1 always reads code 3 and clusters touching a halo position
+  carry the invalid-touch flag. Halo hits relayed in their frame's
+  deadline superframe reach the map store after its read and are dropped
+  as overruns.
 * A trigger word whose first bit leaves before a load follows the old
   count, even if the load falls inside the word. A sync that moves the
   frame phase can then give two overlapping words, both of which are

@@ -170,21 +170,19 @@ of the sources. `CORRIENTES_TOP_BUILD` moves both folders elsewhere, and
 
 ## 7 Status
 
-Every design case still fails against the model and is a strict expected
-failure in `tests/known_misses.py`, which names the causes of each. The
-bench self-check passes, and each of its five planted faults fails as it
-must. Outside the differences below, the candidates, frame flags, flush
-words, busy, link state and counters of every case match the model. The
-differences that remain are design behaviours that depart from the
-Delayed-Cluster Trigger Board Specification, listed in the table below.
+Sixteen of the 27 design cases match the model. The other eleven are
+strict expected failures in `tests/known_misses.py`, which names the
+causes of each. The bench self-check passes, and each of its planted
+faults fails as it must. The differences that remain are design
+behaviours that depart from the Delayed-Cluster Trigger Board
+Specification, listed in the table below.
 
 | Behaviour of the design | Cases |
 |---|---|
-| Halo status records reach the map store 47 to 127 ns after their superframe ends at the pins, depending on the side, instead of at one fixed point, and the status of frames *N* and *N* + 1 is read one and two core cycles after the status read point. Frames whose status header starts 320 or 352 ns after their close then read their status in time, where the model, which takes the specification's 18 core cycles as the arrival, reads it as missing. | 19 of 27 |
-| Neighbor superframes start on the link cycle nearest their send time, up to 2 bits off, and the two after a load leave on the old superframe grid. | all |
 | The neighbor receiver locks at a wrong bit offset on a stream without hits, writes ghost halo hits (row 0, 7 to 384 MeV) from every idle superframe, then loses lock at the first superframe with hits, and does not lock on a stream of code 3. | `r2_*`, `r3_*`, `r4_*` |
 | A digitizer link whose search begins without a frame count starts it at the first header after the load. | `first_lock_power_up` |
-| After a core reset the links do not relock at the first header after the next sync, and `trig_clk` stops during the reset. | `reset_core`, `r8_*` |
+| After a core reset the links do not relock at the first header after the next sync, and `trig_clk` stops during the reset. | `domain_reset[core]`, `r8_*` |
 | A sync that moves the count by 8 ns costs every link and neighbor receiver its lock. | `hits_during_flush`, `r8_*` |
+| The exact neighbor send bit assumes that the link divider starts on the core divider's phase, which fails after a sync off the link PLL's 20 ns grid or a PLL relock. | `r8_*`, `r9_r10_clock_loss` |
 | The relay's normal-discard count reads 65535 without a discard. | `r2_edge_shower_right` |
 | The load cycle releases no word, so a flush word due exactly 52 ns after the load is missing. | `flush_word_at_switch` |

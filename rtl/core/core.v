@@ -72,6 +72,24 @@ module core #(
     `define CORE_ROW_STEP(d) ((d) == 0 ? 0 : 1)
     `define CORE_COLUMN_STEP(d) ((d) == 0 ? 1 : (d) - 2)
 
+    // Place of band position q among the band rows, halo columns included
+    `define CORE_SPOT(q) (((q) / COLUMNS) * WIDE + (q) % COLUMNS + 1)
+
+    // Time compares are written as plain logic. Yosys would map each >= to
+    // a carry chain, and nextpnr adds two CCU2C to every chain to feed its
+    // carry in and out, which costs more than the compare itself.
+    function automatic at_least(input [5:0] value, input [5:0] bound);
+        integer i;
+        reg     result;
+        begin
+            result = 1'b1;
+            for (i = 0; i < 6; i = i + 1) begin
+                result = (value[i] && !bound[i]) || (value[i] == bound[i] && result);
+            end
+            at_least = result;
+        end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Configuration copy
     // ------------------------------------------------------------------------
@@ -88,11 +106,12 @@ module core #(
         end
     end
 
-    // The window drives several hundred adders, so each view row and each
-    // port gets its own copy. The copies are chained rather than loaded in
-    // parallel, which keeps Yosys from merging them; config_update is held
-    // far longer than the chain takes to settle.
-    localparam COPIES = 2 * HIGH + 16;
+    // The window drives about a hundred adders spread over the whole band,
+    // so each view row gets its own copy and the band positions share eight
+    // more. The copies are chained rather than loaded in parallel, which
+    // keeps Yosys from merging them; config_update is held far longer than
+    // the chain takes to settle.
+    localparam COPIES = HIGH + 8;
     reg [5*COPIES-1:0] window_copy;
 
     always @(posedge clock) begin
@@ -109,8 +128,8 @@ module core #(
     // is the band directly after the one in stage s + 1. Data are not reset,
     // because every use is gated by the valid and follows bits.
     // The last stage is needed only for the band data of its last row.
-    reg  [STAGES*BAND_BITS-1:0] delay_line;
     /* verilator lint_off UNUSEDSIGNAL */
+    reg  [STAGES*BAND_BITS-1:0] delay_line;
     reg  [STAGES*SEQUENCE-1:0]  stage_sequence;
     reg  [STAGES-1:0]           stage_valid;
     reg  [STAGES-1:0]           stage_follows;
@@ -174,16 +193,18 @@ module core #(
 
     // Views of the three frames
     wire [VIEW-1:0]    now_present, next_present, last_present;
-    wire [13*VIEW-1:0] now_energy, next_energy;
+    wire [13*VIEW-1:0] next_energy;
     wire [6*VIEW-1:0]  next_time;
     // Frame N - 1 is compared here only at the halo columns, and the times
-    // of frame N only at band positions and against the halo.
+    // of frame N only at band positions and against the halo. The energies
+    // of the row above are compared a cycle earlier.
     /* verilator lint_off UNUSEDSIGNAL */
+    wire [13*VIEW-1:0] now_energy;
     wire [6*VIEW-1:0]  now_time;
-    wire [7*VIEW-1:0]  now_reach;
     wire [13*VIEW-1:0] last_energy;
-    wire [7*VIEW-1:0]  last_reach;
+    reg  [7*VIEW-1:0]  last_reach;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [7*VIEW-1:0]  last_reach_early;
 
     generate
         for (y = 0; y < HIGH; y = y + 1) begin : view_row
@@ -204,16 +225,45 @@ module core #(
                 assign last_energy[13*N +: 13] = last_entry[ENERGY +: 13];
                 assign now_time[6*N +: 6]      = now_entry[RAW +: 6];
                 assign next_time[6*N +: 6]     = next_entry[RAW +: 6];
-                assign now_reach[7*N +: 7]     = {1'b0, now_entry[RAW +: 6]} + {2'b00, window_copy[5*y +: 5]};
-                assign last_reach[7*N +: 7]    = {1'b0, last_entry[RAW +: 6]} + {2'b00, window_copy[5*y +: 5]};
+                assign last_reach_early[7*N +: 7]
+                    = {1'b0, delay_line[`CORE_ENTRY(8, y, x) + RAW +: 6]} + {2'b00, window_copy[5*y +: 5]};
             end
         end
     endgenerate
+
+    // Reach (t + WINDOW) of every band position, halo columns included, is
+    // summed one stage early, so that the window copies and the adders stay
+    // off the compare paths. It follows the band to stage 8 for the capture.
+    // The reach of frame N - 1 at the halo columns is summed early likewise.
+    localparam BAND_REACH = 7 * WIDE * BAND_ROWS;
+    wire [BAND_REACH-1:0] reach_early;
+    reg  [BAND_REACH-1:0] reach_0, reach_1, reach_2;
+    reg  [7*WIDE-1:0]     reach_3;
+
+    generate
+        for (y = 0; y < BAND_ROWS; y = y + 1) begin : reach_row
+            for (x = 0; x < WIDE; x = x + 1) begin : reach_column
+                localparam integer M = y * WIDE + x;
+                localparam integer K = HIGH + M * 8 / (BAND_ROWS * WIDE);
+                assign reach_early[7*M +: 7]
+                    = {1'b0, delay_line[`CORE_ENTRY(4, y + 1, x) + RAW +: 6]} + {2'b00, window_copy[5*K +: 5]};
+            end
+        end
+    endgenerate
+
+    always @(posedge clock) begin
+        last_reach <= last_reach_early;
+        reach_0    <= reach_early;
+        reach_1    <= reach_0;
+        reach_2    <= reach_1;
+        reach_3    <= reach_2[BAND_REACH-7*WIDE +: 7*WIDE];
+    end
 
     // Same-frame pairs: each pair of neighbors in frame N is compared once.
     // ge is set when the earlier hit of the pair (row, then column) has the
     // larger or equal energy, so it wins the order.
     wire [4*VIEW-1:0] pair_ge_next;
+    reg  [4*VIEW-1:0] pair_ge;
 
     generate
         for (y = 0; y < HIGH; y = y + 1) begin : pair_row
@@ -223,9 +273,15 @@ module core #(
                     localparam integer X2 = x + `CORE_COLUMN_STEP(d);
                     localparam integer N  = y * WIDE + x;
                     localparam integer N2 = Y2 * WIDE + X2;
-                    if (Y2 >= 0 && Y2 < HIGH && X2 >= 0 && X2 < WIDE
-                        && ((y >= 1 && y <= BAND_ROWS && x >= 1 && x <= COLUMNS)
-                            || (Y2 >= 1 && Y2 <= BAND_ROWS && X2 >= 1 && X2 <= COLUMNS))) begin : used
+                    localparam INSIDE = Y2 >= 0 && Y2 < HIGH && X2 >= 0 && X2 < WIDE;
+                    localparam FIRST  = y >= 1 && y <= BAND_ROWS && x >= 1 && x <= COLUMNS;
+                    localparam SECOND = Y2 >= 1 && Y2 <= BAND_ROWS && X2 >= 1 && X2 <= COLUMNS;
+                    localparam BELOW  = y == BAND_ROWS && d != 0 && X2 >= 1 && X2 <= COLUMNS;
+                    if (INSIDE && y == 0 && d != 0 && SECOND) begin : above
+                        // The pairs between the row above and the first band row were
+                        // compared one cycle earlier as the pairs below that band.
+                        assign pair_ge_next[4*N + d] = pair_ge[4*(BAND_ROWS*WIDE + x) + d];
+                    end else if (INSIDE && (FIRST || SECOND || BELOW)) begin : used
                         assign pair_ge_next[4*N + d] = now_energy[13*N +: 13] >= now_energy[13*N2 +: 13];
                     end else begin : unused
                         assign pair_ge_next[4*N + d] = 1'b0;
@@ -249,7 +305,7 @@ module core #(
             localparam integer X = q % COLUMNS + 1;
             localparam integer H = Y * WIDE + X;
             wire [12:0] seed_energy = now_energy[13*H +: 13];
-            wire [6:0]  seed_reach  = now_reach[7*H +: 7];
+            wire [6:0]  seed_reach  = reach_0[7*`CORE_SPOT(q) +: 7];
 
             assign above_threshold_next[q] = now_present[H] && seed_energy >= row_threshold[13*(Y-1) +: 13];
 
@@ -266,7 +322,7 @@ module core #(
                 end else begin : later
                     assign next_beaten_next[B] = next_energy[13*G +: 13] > seed_energy;
                 end
-                assign next_inside_next[B] = seed_reach[6] && seed_reach[5:0] >= next_time[6*G +: 6];
+                assign next_inside_next[B] = seed_reach[6] && at_least(seed_reach[5:0], next_time[6*G +: 6]);
 
                 if (X + DC == 0 || X + DC == WIDE - 1) begin : halo
                     wire [6:0] halo_reach = last_reach[7*G +: 7];
@@ -275,7 +331,7 @@ module core #(
                     end else begin : later
                         assign last_beaten_next[B] = last_energy[13*G +: 13] > seed_energy;
                     end
-                    assign last_inside_next[B] = halo_reach[6] && halo_reach[5:0] >= now_time[6*H +: 6];
+                    assign last_inside_next[B] = halo_reach[6] && at_least(halo_reach[5:0], now_time[6*H +: 6]);
                 end else begin : reused
                     assign last_beaten_next[B] = 1'b0;
                     assign last_inside_next[B] = 1'b0;
@@ -284,7 +340,6 @@ module core #(
         end
     endgenerate
 
-    reg  [4*VIEW-1:0] pair_ge;
     reg  [VIEW-1:0]   now_present_1, next_present_1, last_present_1;
     reg  [64*9-1:0]   next_beaten, next_inside;
     // Only the slots that reach a halo column are used.
@@ -292,7 +347,6 @@ module core #(
     reg  [64*9-1:0]   last_beaten, last_inside;
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [63:0]       above_threshold;
-    reg               last_above_1, last_center_1, last_below_1;
 
     always @(posedge clock) begin
         pair_ge         <= pair_ge_next;
@@ -304,9 +358,6 @@ module core #(
         last_beaten     <= last_beaten_next;
         last_inside     <= last_inside_next;
         above_threshold <= above_threshold_next;
-        last_above_1    <= last_above;
-        last_center_1   <= last_center;
-        last_below_1    <= last_below;
     end
 
     // ------------------------------------------------------------------------
@@ -314,9 +365,10 @@ module core #(
     // ------------------------------------------------------------------------
 
     // Pairs of frame N with N + 1, kept for the evaluation of frame N + 1:
-    // held is set when the hit at q is present and in the window of the
-    // frame N + 1 position at slot j, and winning when it also beats it.
-    // The consumer looks them up 3, 4 or 5 cycles later.
+    // held is set when the frame N + 1 position at slot j is in the window
+    // of the position q, and winning when the hit at q also beats it. The
+    // consumer looks them up 3, 4 or 5 cycles later and applies the
+    // presence of the hit at q itself, as frame N - 1.
     wire [575:0]     held_now, winning_now;
     reg  [5*576-1:0] held_store, winning_store;
 
@@ -345,9 +397,9 @@ module core #(
 
                 // Frame N + 1
                 assign next_ok[j]         = !(next_present_1[G] && next_inside[B] && next_beaten[B]);
-                assign inside_next_now[B] = next_present_1[G] && next_inside[B];
-                assign held_now[B]        = now_present_1[H] && next_inside[B];
-                assign winning_now[B]     = now_present_1[H] && next_inside[B] && !next_beaten[B];
+                assign inside_next_now[B] = next_inside[B];
+                assign held_now[B]        = next_inside[B];
+                assign winning_now[B]     = next_inside[B] && !next_beaten[B];
 
                 // Frame N
                 if (j == 4) begin : center
@@ -361,15 +413,14 @@ module core #(
                 // Frame N - 1
                 if (XM == 0 || XM == WIDE - 1) begin : halo
                     assign last_ok[j]         = !(last_present_1[G] && last_inside[B] && last_beaten[B]);
-                    assign inside_last_now[B] = last_present_1[G] && last_inside[B];
+                    assign inside_last_now[B] = last_inside[B];
                 end else begin : stored
                     localparam integer DELAY   = (YM == 0) ? 5 : (YM == HIGH - 1) ? 3 : 4;
                     localparam integer PRODUCE = ((YM == 0) ? BAND_ROWS - 1 : (YM == HIGH - 1) ? 0 : YM - 1)
                                                  * COLUMNS + XM - 1;
                     localparam integer INDEX   = 576 * (DELAY - 1) + 9 * PRODUCE + 8 - j;
-                    wire usable = (YM == 0) ? last_above_1 : (YM == HIGH - 1) ? last_below_1 : last_center_1;
-                    assign last_ok[j]         = !(usable && winning_store[INDEX]);
-                    assign inside_last_now[B] = usable && held_store[INDEX];
+                    assign last_ok[j]         = !(last_present_1[G] && winning_store[INDEX]);
+                    assign inside_last_now[B] = held_store[INDEX];
                 end
             end
 
@@ -380,57 +431,112 @@ module core #(
     // Sums of raw times per position, for the nearest-hit choice: the
     // frame N + 1 hit is nearer than the frame N hit when their sum is below
     // 2 t - 64, the frame N - 1 hit when their sum is at least 2 t + 64, t
-    // being the seed time. Taken from stages 2, 6 and 10.
-    wire [7*VIEW-1:0] next_sum_now, last_sum_now;
-    wire [63:0]       seed_late_now;
+    // being the seed time. Bit 0 of a sum never decides, so it is dropped.
+    // Only the band rows are summed, one stage early (stages 1, 5 and 9):
+    // the row below the band is the next band's first row, summed now, and
+    // the row above is the last band row of two cycles ago.
+    localparam BAND_SUMS = 6 * WIDE * BAND_ROWS;
+    wire [BAND_SUMS-1:0] next_half_early, last_half_early;
 
     generate
-        for (y = 0; y < HIGH; y = y + 1) begin : sum_row
+        for (y = 0; y < BAND_ROWS; y = y + 1) begin : sum_row
             for (x = 0; x < WIDE; x = x + 1) begin : sum_column
-                localparam integer N = y * WIDE + x;
-                wire [5:0] now_raw  = delay_line[`CORE_ENTRY(6, y, x) + RAW +: 6];
-                wire [5:0] next_raw = delay_line[`CORE_ENTRY(2, y, x) + RAW +: 6];
-                wire [5:0] last_raw = delay_line[`CORE_ENTRY(10, y, x) + RAW +: 6];
-                assign next_sum_now[7*N +: 7] = {1'b0, now_raw} + {1'b0, next_raw};
-                assign last_sum_now[7*N +: 7] = {1'b0, now_raw} + {1'b0, last_raw};
+                localparam integer M = y * WIDE + x;
+                wire [5:0] now_raw  = delay_line[`CORE_ENTRY(5, y + 1, x) + RAW +: 6];
+                wire [5:0] next_raw = delay_line[`CORE_ENTRY(1, y + 1, x) + RAW +: 6];
+                wire [5:0] last_raw = delay_line[`CORE_ENTRY(9, y + 1, x) + RAW +: 6];
+                /* verilator lint_off UNUSEDSIGNAL */
+                wire [6:0] next_sum = {1'b0, now_raw} + {1'b0, next_raw};
+                wire [6:0] last_sum = {1'b0, now_raw} + {1'b0, last_raw};
+                /* verilator lint_on UNUSEDSIGNAL */
+                assign next_half_early[6*M +: 6] = next_sum[6:1];
+                assign last_half_early[6*M +: 6] = last_sum[6:1];
             end
-        end
-        for (q = 0; q < 64; q = q + 1) begin : late_bit
-            assign seed_late_now[q] = delay_line[`CORE_ENTRY(6, q / COLUMNS + 1, q % COLUMNS + 1) + RAW + 5];
         end
     endgenerate
 
-    reg  [63:0]       seed, seed_late;
-    reg  [575:0]      inside_next, inside_last;
-    reg  [7*VIEW-1:0] next_sum, last_sum;
-    reg  [VIEW-1:0]   now_present_2;
+    // Seed candidates: raw time, frame N at stage 6
+    wire [64*6-1:0] candidate_time;
+    wire [63:0]     seed_late_now;
+
+    generate
+        for (q = 0; q < 64; q = q + 1) begin : candidate
+            localparam integer Y = q / COLUMNS + 1;
+            localparam integer X = q % COLUMNS + 1;
+            wire [5:0] raw = delay_line[`CORE_ENTRY(6, Y, X) + RAW +: 6];
+            assign candidate_time[6*q +: 6] = raw;
+            assign seed_late_now[q]         = raw[5];
+        end
+    endgenerate
+
+    // The time and reach of each block's seed are chosen here, as soon as
+    // the seed is known, so that stage 3 starts from registers. A block
+    // without a seed takes zeros, which stage 3 never uses.
+    wire [16*6-1:0] port_time_now;
+    wire [16*7-1:0] port_reach_now;
+
+    generate
+        for (port = 0; port < 16; port = port + 1) begin : choose_port
+            localparam integer ROW0 = `CORE_BLOCK_ROW(port);
+            localparam integer COL0 = `CORE_BLOCK_COLUMN(port);
+            localparam integer Q0   = ROW0 * COLUMNS + COL0;
+            wire [3:0] chosen = {seed_now[Q0 + COLUMNS + 1], seed_now[Q0 + COLUMNS], seed_now[Q0 + 1], seed_now[Q0]};
+            wire [5:0] time_0 = candidate_time[6*Q0 +: 6];
+            wire [5:0] time_1 = candidate_time[6*(Q0 + 1) +: 6];
+            wire [5:0] time_2 = candidate_time[6*(Q0 + COLUMNS) +: 6];
+            wire [5:0] time_3 = candidate_time[6*(Q0 + COLUMNS + 1) +: 6];
+
+            wire [5:0] seed_time = ({6{chosen[0]}} & time_0) | ({6{chosen[1]}} & time_1)
+                                 | ({6{chosen[2]}} & time_2) | ({6{chosen[3]}} & time_3);
+
+            assign port_time_now[6*port +: 6]  = seed_time;
+            assign port_reach_now[7*port +: 7] = ({7{chosen[0]}} & reach_1[7*`CORE_SPOT(Q0) +: 7])
+                                               | ({7{chosen[1]}} & reach_1[7*`CORE_SPOT(Q0 + 1) +: 7])
+                                               | ({7{chosen[2]}} & reach_1[7*`CORE_SPOT(Q0 + COLUMNS) +: 7])
+                                               | ({7{chosen[3]}} & reach_1[7*`CORE_SPOT(Q0 + COLUMNS + 1) +: 7]);
+        end
+    endgenerate
+
+    reg  [63:0]          seed, seed_late;
+    reg  [575:0]         inside_next, inside_last;
+    reg  [BAND_SUMS-1:0] next_half_band, last_half_band;
+    reg  [6*VIEW-1:0]    next_half, last_half;
+    reg  [16*6-1:0]      port_time;
+    reg  [16*7-1:0]      port_reach;
+    reg  [VIEW-1:0]      now_present_2, next_present_2, last_present_2;
 
     always @(posedge clock) begin
-        seed          <= reset ? 64'd0 : seed_now;
-        now_present_2 <= now_present_1;
-        seed_late   <= seed_late_now;
-        inside_next <= inside_next_now;
-        inside_last <= inside_last_now;
-        next_sum    <= next_sum_now;
-        last_sum    <= last_sum_now;
+        seed           <= reset ? 64'd0 : seed_now;
+        now_present_2  <= now_present_1;
+        next_present_2 <= next_present_1;
+        last_present_2 <= last_present_1;
+        seed_late      <= seed_late_now;
+        inside_next    <= inside_next_now;
+        inside_last    <= inside_last_now;
+        port_time      <= port_time_now;
+        port_reach     <= port_reach_now;
+        next_half_band <= next_half_early;
+        last_half_band <= last_half_early;
+        next_half      <= {next_half_early[6*WIDE-1:0], next_half_band, next_half[BAND_SUMS +: 6*WIDE]};
+        last_half      <= {last_half_early[6*WIDE-1:0], last_half_band, last_half[BAND_SUMS +: 6*WIDE]};
     end
 
     // ------------------------------------------------------------------------
     // Stage 3: capture decisions per engine port
     // ------------------------------------------------------------------------
 
-    // Frame N at stage 7: the band's sequence, raw times and their reach
+    // Frame N at stage 7: the band's sequence, raw times and their reach.
+    // The row below the band is the next band's first row, one stage
+    // behind, and the row above the last band row of the band before.
     wire [1:0]        capture_k = stage_sequence[7*SEQUENCE +: 2];
     wire [6*VIEW-1:0] capture_time;
-    wire [7*VIEW-1:0] capture_reach;
+    wire [7*VIEW-1:0] capture_reach = {reach_1[7*WIDE-1:0], reach_2, reach_3};
 
     generate
         for (y = 0; y < HIGH; y = y + 1) begin : capture_row
             for (x = 0; x < WIDE; x = x + 1) begin : capture_column
                 localparam integer N = y * WIDE + x;
-                assign capture_time[6*N +: 6]  = delay_line[`CORE_ENTRY(7, y, x) + RAW +: 6];
-                assign capture_reach[7*N +: 7] = {1'b0, capture_time[6*N +: 6]}
-                                               + {2'b00, window_copy[5*(HIGH + y) +: 5]};
+                assign capture_time[6*N +: 6] = delay_line[`CORE_ENTRY(7, y, x) + RAW +: 6];
             end
         end
     endgenerate
@@ -451,7 +557,6 @@ module core #(
             wire [3:0]  hit;
             wire [3:0]  hit_late;
             wire [3:0]  hit_early;
-            wire [23:0] hit_time;
             wire [31:0] hit_position;
             wire [11:0] hit_set;
             wire [47:0] hit_touch;
@@ -474,30 +579,29 @@ module core #(
                 assign hit[a]                 = seed[QA];
                 assign hit_late[a]            = seed[QA] && seed_late[QA];
                 assign hit_early[a]           = seed[QA] && !seed_late[QA];
-                assign hit_time[6*a +: 6]     = capture_time[6*((R + 1) * WIDE + C + 1) +: 6];
                 assign hit_position[8*a +: 8] = {capture_k, 6'd0} + OFFSET;
                 assign hit_set[3*a +: 3]      = (IMAGE == 0) ? 3'd0 : {capture_k, 1'b0} + ROW;
                 assign hit_touch[12*a +: 12]  = TOUCH;
             end
 
             // Block seed: at most one candidate is set
-            wire       late       = |hit_late;
-            wire [5:0] seed_time  = ({6{hit[0]}} & hit_time[5:0])   | ({6{hit[1]}} & hit_time[11:6])
-                                  | ({6{hit[2]}} & hit_time[17:12]) | ({6{hit[3]}} & hit_time[23:18]);
-            wire [6:0] boundary_next = {1'b0, seed_time[4:0], 1'b0};
-            wire [6:0] boundary_last = {1'b1, seed_time[4:0], 1'b0};
-            wire [6:0] seed_reach = {1'b0, seed_time} + {2'b00, window_copy[5*(2*HIGH + port) +: 5]};
+            wire [5:0] seed_time  = port_time[6*port +: 6];
+            wire       late       = seed_time[5];
+            wire [6:0] seed_reach = port_reach[7*port +: 7];
 
             for (y = 0; y < 4; y = y + 1) begin : around_row
                 for (x = 0; x < 4; x = x + 1) begin : around_column
                     localparam integer N = (ROW0 + y) * WIDE + COL0 + x;
                     localparam integer U = 4 * y + x;
-                    wire [5:0] raw     = capture_time[6*N +: 6];
-                    wire [6:0] reach   = capture_reach[7*N +: 7];
-                    wire       nearer  = late ? next_sum[7*N +: 7] < boundary_next
-                                              : last_sum[7*N +: 7] >= boundary_last;
-                    wire       close   = seed_reach >= {1'b0, raw} && reach >= {1'b0, seed_time};
-                    wire [3:0] now_a, other_a;
+                    wire [5:0] raw       = capture_time[6*N +: 6];
+                    wire [5:0] next_sum  = next_half[6*N +: 6];
+                    wire [5:0] last_sum  = last_half[6*N +: 6];
+                    wire [5:0] near_sum  = late ? next_sum : last_sum;
+                    wire       nearer    = (near_sum[5] ^ late) && (at_least({1'b0, near_sum[4:0]}, {1'b0, seed_time[4:0]}) ^ late);
+                    wire [6:0] reach     = capture_reach[7*N +: 7];
+                    wire       close     = (seed_reach[6] || at_least(seed_reach[5:0], raw))
+                                        && (reach[6] || at_least(reach[5:0], seed_time));
+                    wire [3:0] now_a, other_next, other_last;
 
                     for (a = 0; a < 4; a = a + 1) begin : candidate
                         localparam integer QA = (ROW0 + a / 2) * COLUMNS + COL0 + a % 2;
@@ -505,19 +609,22 @@ module core #(
                         localparam integer SX = x - a % 2;
                         if (SY >= 0 && SY <= 2 && SX >= 0 && SX <= 2) begin : covered
                             localparam integer B = 9 * QA + 3 * SY + SX;
-                            assign now_a[a]   = hit[a];
-                            assign other_a[a] = (hit_late[a] && inside_next[B]) || (hit_early[a] && inside_last[B]);
+                            assign now_a[a]      = hit[a];
+                            assign other_next[a] = hit_late[a] && inside_next[B];
+                            assign other_last[a] = hit_early[a] && inside_last[B];
                         end else begin : outside
-                            assign now_a[a]   = 1'b0;
-                            assign other_a[a] = 1'b0;
+                            assign now_a[a]      = 1'b0;
+                            assign other_next[a] = 1'b0;
+                            assign other_last[a] = 1'b0;
                         end
                     end
 
                     // The frame N entry counts only when present and in
                     // the window; the seed itself always is.
                     wire present    = now_present_2[N];
+                    wire other      = (next_present_2[N] && |other_next) || (last_present_2[N] && |other_last);
                     wire take_now_a = |now_a && present && close;
-                    wire take_other = |other_a && (!take_now_a || nearer);
+                    wire take_other = other && (!take_now_a || nearer);
                     assign pick_now_now[16*port + U]  = take_now_a && !take_other;
                     assign pick_next_now[16*port + U] = take_other && late;
                     assign pick_last_now[16*port + U] = take_other && !late;
@@ -562,6 +669,7 @@ module core #(
     // Frame N is at stage 8 now, N + 1 at stage 4 and N - 1 at stage 12.
     // Unselected positions contribute zero, so an empty slot is all zero.
     wire [23:0]   capture_frame = stage_sequence[8*SEQUENCE + 2 +: 24];
+    localparam [63:0] UPPER = 64'hED0F_DCFE_0F21_FE10;
     wire [4207:0] seed_window_next;
 
     generate
@@ -606,9 +714,10 @@ module core #(
                 wire [23:0] chosen = port_column[port] ? rows[24*(4*SY + SX + 1) +: 24]
                                                        : rows[24*(4*SY + SX) +: 24];
                 // Relative time: bits 9:6 are the sign-extended corrected
-                // time bits 7:6 plus the frame offset (+1, 0 or -1).
-                wire [1:0]  shift = {chosen[21], chosen[22]};
-                wire [3:0]  upper = {{2{chosen[7]}}, chosen[7:6]} + {{2{shift[1]}}, shift};
+                // time bits 7:6 plus the frame offset (+1, 0 or -1), read
+                // from a table so that they map to LUTs.
+                wire [3:0]  upper_index = {chosen[21], chosen[22], chosen[7:6]};
+                wire [3:0]  upper       = UPPER[4*upper_index +: 4];
                 assign slots[24*j +: 24] = {chosen[23], chosen[20:8], upper, chosen[5:0]};
             end
 
@@ -652,5 +761,6 @@ endmodule
 `undef CORE_DIRECTION
 `undef CORE_ROW_STEP
 `undef CORE_COLUMN_STEP
+`undef CORE_SPOT
 
 `default_nettype wire

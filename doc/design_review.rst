@@ -76,7 +76,7 @@ yet, the last column says so.
      - serious
      - The array does only the local-maximum test on 64 evaluators, and
        the engines form the cluster quantities.
-     - Out-of-context runs (run records 2026-12-21-ooc-core, -ooc-engine) and the first full placement (2026-12-21-full-pnr-barrel-trial): the core takes 67,897 LUT4 against 24,000 and the design does not fit. Not met.
+     - Out-of-context runs (run records 2026-12-21-ooc-core, -ooc-core-area, -ooc-engine-area) and the full-chip fit (2026-12-21-full-synth-fit-2): after an area pass the core takes 58,528 LUT positions (barrel) against 24,000, and the barrel image needs 112.9 % of the device's LUT positions. Not met.
    * - R8
      - A second sync loading the same count 60 frames later matched
        stale entries, and a phase shift left frames without a release.

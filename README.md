@@ -39,19 +39,21 @@ with pytest, numpy and docutils. The test command is
 
     make test
 
-At commit 985274d it ends with 290 passed and 45 strict expected
-failures, the known misses listed in `tests/known_misses.py` (6 min 48 s
-on this machine).
-
 which parses the documents, checks the pin plan against the device
-database, lints the whole design for both images and runs every pytest
-suite (model tests, unit testbenches, top-level cases against the model,
-and the tests of the project's own checks). Other targets are listed
-below.
+database and the flow scripts' device options, lints the whole design
+for both images and runs every pytest suite (model tests, unit
+testbenches, top-level cases against the model, and the tests of the
+project's own checks). At commit f037a63 it ended with 365 passed and 31
+strict expected failures, the known misses listed in
+`tests/known_misses.py` (16 min 36 s on this machine). Other targets are
+listed below.
 
 | Target | Runs |
 |---|---|
-| `make synth` | full-chip synthesis of both images (about 20 minutes each) |
+| `make synth` | full-chip synthesis of both images (about 20 minutes each); an image whose inputs have the same content hash is skipped |
+| `make fit` | synthesis and the fit check after packing |
+| `make crossings` | every clock crossing of both synthesized images against `constraints/crossings.tsv` |
+| `make mutation` | the planted faults of `tests/mutation/faults.tsv`, each of which must be caught |
 | `make pack` | synthesis, place and route on seed 1 and bitstream pack |
 | `make pnr-full` | place and route of both images on seeds 1 to 4 |
 | `make model` | Murphi model checks of the map store (about 4 minutes) |
@@ -59,62 +61,94 @@ below.
 | `make ooc-<unit>` | out-of-context run of one unit |
 | `make results` | every result above from committed files |
 
-CI runs `.ci/run`, which installs its packages, runs `make test` and
-synthesizes both images side by side. Where an image fits the device it
-is placed, routed and packed; an image that does not fit is reported as a
-known miss, which is the case now. A run of `.ci/run` on a clean clone
-with an empty HOME at commit 985274d took 19 minutes and passed.
+`flow/synth_units.sh` synthesizes an image with the hierarchy kept and
+writes the per-unit table of `scripts/unit_table.py`.
+
+CI runs `.ci/run`, which installs its packages, runs `make test` and the
+planted faults, and synthesizes both images side by side, checks their
+fit after packing and checks their clock crossings. Placement and
+routing are full-size runs outside CI. An image that does not fit is
+reported as a known miss, which is the case now. A run of `.ci/run` on a
+clean clone with an empty HOME at commit 985274d took 19 minutes and
+passed; the run of this landing is recorded in section Status.
+
+### Planted faults
+
+`make mutation` plants each active fault of `tests/mutation/faults.tsv`
+in its own copy of the tree and runs the checks that cover the changed
+file (its unit testbench, `make lint-top`, `scripts/check_pins.py` or
+`scripts/check_flow.py`). The same checks must first pass on an
+unmodified copy, and the target fails unless every fault is caught. Rows
+are added only by `scripts/mutation.py draw`, from twelve fixed operators
+and a fixed seed, and are committed before they are run.
+`make mutation-show` prints each row's line and fault, and
+`tests/mutation/README.md` describes the columns and rules. The first
+run caught all six rows (run record 2026-12-21-mutation).
 
 ## Status
 
-Figures below come from commit a56047d unless a run record is named.
+Figures below come from commit f037a63 unless a run record is named.
 "Met" means run and passed, "open" means not met or not built.
 
 | Item | State | Figure or reason |
 |---|---|---|
 | Specification, interface, unit and review documents | met | `doc/`, parsed by `make check-docs` |
-| Bit-exact model and its tests | met | 124 pass, 19 strict expected failures from the halo timing (known issue 2) |
+| Bit-exact model and its tests | met | 128 pass, 19 strict expected failures from the halo timing (known issue 2) |
 | Murphi models of the map store | met | run record 2026-12-21-model-check |
 | Pin, bank and clock plan | met | skeleton placed, routed and packed on seeds 1 to 4 (`flow/skeleton.sh`) |
 | Units written at full size | met | eight digitizer links, two neighbor links, 72 map RAMs, core for both images, eight engines with 96 multipliers, queue, retimer, trigger link, commands, flush, busy |
 | Host port, readout, histograms and scope | open | not built, outputs idle (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
-| Top-level testbench against the model | open | the bench passes its self-check and catches each planted fault; the 25 design cases run end to end and match the model's candidates field by field where checked, but each still differs from the model (known issue 9) |
-| Out-of-context timing, a third above each clock | open | met by every unit except the core (109 and 114 MHz against 167) and one engine seed (161 MHz) |
-| LUT estimates | open | core 2.8 times, engines 3.4, neighbor links 2.9, links 1.7 (run record 2026-12-21-full-pnr-barrel-trial) |
-| Full-size place and route | open | neither image fits: TRELLIS_COMB 131.9 % (barrel) and 133.5 % (endcap), run record 2026-12-21-full-synth-fit |
+| Clock crossings listed and synchronized | met | 41 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); routed delays not measured |
+| Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
+| Top-level testbench against the model | open | 16 of 27 cases match the model at the pins; 11 are strict expected failures (known issue 9) |
+| Out-of-context timing, a third above each clock | open | met by every unit except the core (126.45 MHz barrel, 140.83 MHz endcap, against 167) and the neighbor link's core clock on seed 1 (160.18 MHz) |
+| LUT estimates | open | core 2.4 times, engines 3.0, neighbor links 3.5, digitizer links 1.2 (packed, out of context) |
+| Fit of the full image | open | barrel 94,431 TRELLIS_COMB (112.9 %), endcap 94,667 (113.2 %), run record 2026-12-21-full-synth-fit-2 (known issue 1) |
+| Full-size place and route | open | not possible while the images do not fit |
 | Halo timeline, ownership at the edge | open | known issue 2 |
-| Long rate runs in Verilator, coverage, gate-level and four-state runs | open | not run |
+| Long rate runs in Verilator, coverage, gate-level and four-state runs, hold check | open | not run |
 
-Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md`; the core, engine and cluster queue figures there were taken before the status flags moved to the cluster queue.
+Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md` and `runs/2026-12-21-neighbor-timing.md`.
 
 ## Known issues
 
-1. **The design does not fit the device.** After packing, the barrel image needs 110,326 TRELLIS_COMB (131.9 % of the device) and the endcap 111,660 (133.5 %), with 91 % of the flip-flops, 92 and 88 block RAMs and 96 multipliers (run record 2026-12-21-full-synth-fit, commit a56047d). The core
-   (67,897 LUT4 out of context against 24,000 estimated), the engines
-   (8 x 2,727 against 6,400), the neighbor links (2 x 4,084 against
-   2,800) and the digitizer links (8 x 1,503 against 7,200) cause it.
-   No routed result exists, so no clock, hold or crossing delay has been
-   measured and no placement picture was made. The core's seed test and
-   window capture compare every position with 26 competitors over three
-   frames and hold 39,000 flip-flops of band data. One well-founded
-   attempt has been made (the first full synthesis); it is not met.
-2. **The halo timeline does not close.** The last halo hits of the worst
-   frame of each superframe reach the map up to 153 ns after its read and
-   the halo status up to 49 ns after its status read, plus 65 ns with the
-   longest cable and pin offset difference (specification section 11).
-   Such frames read their halo status as missing and flag their edge
-   clusters, and late halo hits are dropped as map overruns without a
-   flag, so ownership at the edge is not guaranteed. The arrival of halo
-   records in the core is not at a fixed release point, so near the read
-   point the design and the model can disagree (review row P5, R3). Nineteen
-   model tests are strict expected failures for this reason.
+1. **The design does not fit the device.** After packing, the barrel
+   image needs 94,431 TRELLIS_COMB (112.9 % of the device) and the
+   endcap 94,667 (113.2 %), with 93.8 % and 93.2 % of the flip-flops
+   (run record 2026-12-21-full-synth-fit-2, commit f037a63). Three
+   well-founded attempts have missed it: the first full synthesis, the
+   restructured window capture, and a unit-by-unit area pass that cut
+   16,000 LUT positions. The core is the limit: 58,528 (barrel) and
+   58,062 (endcap) packed out of context against 24,000 estimated, of
+   which the capture data path takes about 19,000, the capture decisions
+   15,000 and the 946 compares of 13-bit energies about 16,000. nextpnr
+   adds four LUT positions to every carry chain. These figures fold the
+   configuration to its defaults, because nothing writes the register
+   bank; with live configuration the hierarchical synthesis needs
+   102,118 LUT positions before packing and 105,484 flip-flops, more
+   than the device. No routed result exists, so no clock, hold or
+   crossing delay of the full image has been measured and no placement
+   picture was made. Fitting needs a change of what the core captures or
+   of how many ports it has, which the run record works through.
+2. **The halo timeline does not close.** Halo records now enter the core
+   domain at fixed cycles that cover the latest arrival (specification
+   section 4.5), so design and model agree, but the halo status of frame
+   *N* + 1 is written 864 to 964 ns after its close and always misses the
+   status read at 872 ns after the close of *N*. Every cluster that
+   touches a halo position therefore carries the invalid-touch flag, and
+   halo hits relayed in their frame's deadline superframe are dropped as
+   map overruns. `MAP_READ` would have to be 88 cycles, against at most
+   72 for the release. Nineteen model tests are strict expected failures
+   for this reason, and ownership at the edge is not guaranteed.
 3. **The neighbor link check is weak.** The CRC-2 passes an idle stream
    at 11 wrong bit offsets, a one-bit slip in a quarter of superframes
-   and some count offsets for dozens of superframes (rows P1, P2).
+   and some count offsets for dozens of superframes (rows P1, P2). In
+   the top-level cases the receiver locks at a wrong bit offset on an
+   idle stream and writes ghost halo hits from it (five cases).
    `test_quiet_link_alignment` is a strict expected failure.
 4. **Frame count wrap.** The RTL counts frames modulo 2^24, which breaks
-   the header and superframe grids every 0.537 s; the specification now
+   the header and superframe grids every 0.537 s; the specification
    requires modulo 15 x 2^20 (row P3).
 5. **Relay of replaced hits.** A second hit of an edge tower in one frame
    can leave the relay queue holding the replaced one (row P4).
@@ -122,52 +156,52 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
    events with the link hit histories, histograms and the scope. The PHY
    is held in reset and the RGMII outputs are 0. Registers are reached in
    simulation only, through the register bank's preset file and write
-   port.
+   port, so synthesis removes the counters that only the register bank
+   reads, with their crossings.
 7. **Clustered late share.** The bit-exact model gives a late share of
    1.3e-4 for Poisson arrivals at a send window of 28 and 3.2e-3 with
    three-hit showers on one link (run record 2026-12-21-model-rate-study).
    The long Verilator run that R1 asks for has not been made.
-8. **Core and engine timing.** Out of context the core reaches 109 MHz
-   (barrel) and 114 MHz (endcap) against 167 MHz, and one of three engine
-   seeds 161 MHz.
-9. **Top-level cases.** All 25 design cases of `tests/top/test_top.py` fail against
-   the model and are strict expected failures in `tests/known_misses.py`.
-   The main path runs end to end: in the clean-cluster cases the
-   candidate's position, sum, mean time, pattern and count match the
-   model. The first differences are the first two flush words after the
-   first sync, which the design starts 64 ns late (`FLUSH_FRAMES` 187
-   against 189), the neighbor output before synchronization (the relay
-   sends code 0 and a stray hit where the model sends code 3), and the
-   frame flag invalid_link on frames whose halo status arrives near its
-   read point (known issue 2). The clock-loss cases of R9 and R10 have no
-   top-level case yet.
+8. **Out-of-context timing.** The core reaches 126.45 MHz (barrel) and
+   140.83 MHz (endcap) against 167 MHz on seed 1, mostly routing in the
+   capture decisions. The neighbor link's core clock reaches 160.18 MHz
+   on seed 1 (176.06 and 166.36 on seeds 2 and 3) after the fixed halo
+   release, in the unchanged relay queue and receiver.
+9. **Top-level cases.** Eleven of the 27 cases of `tests/top/test_top.py`
+   differ from the model and are strict expected failures with their
+   causes in `tests/known_misses.py`: the weak neighbor check (known
+   issue 3), a link search that starts one header later than the model
+   where the specification's sections 3.5 and 8.3 disagree, no relock
+   after a core reset and `trig_clk` stopping during it, a sync that
+   moves the count by 8 ns costing every lock, the exact neighbor send
+   bit after a sync off the link PLL's 20 ns grid or a PLL relock, the
+   relay's normal-discard count reading 65535, and no word from the load
+   cycle.
 10. **Model checking size.** The message model has one writer and the
     pipeline model one RAM, because two links did not finish in five
     minutes (run record 2026-12-21-model-check).
-11. **Release items not run.** Seeds 2 to 4, crossing delays from a
-    routed design, line coverage, the gate-level smoke test, the
-    four-state Icarus run and the planted-bug check of CI.
+11. **Release items not run.** Place and route on any seed, crossing
+    delays from a routed design, line coverage, the gate-level smoke
+    test and the four-state Icarus run. nextpnr-ecp5 0.11 reports no
+    hold analysis, so a hold check needs a tool of the project's own.
 12. **Repeated code.** The six seeded Murphi faults in
     `tests/cases/murphi/` are whole copies of the two models with one
     rule changed, and the link and halo crossing FIFOs are two versions
     of one design. Both should be generated from, or share, one source.
-13. **Differences found after the status flags moved.** The model
-    starts new-count flush words at the load itself, while the design
-    follows section 8.4 (old count until frame F + 5 plus 52 ns), which
-    causes the two missing flush words of known issue 9; the model needs
-    the fix. The map store clears status records by a sweep about 98
-    frames behind the board frame, not at their last read (section 5.3).
-    The cluster queue reads the status of frames N - 1 to N + 1 in three
-    consecutive cycles through one port, where the specification and the
-    model use one instant. The neighbor receive path does not present
-    halo records at a fixed point (36 to 87 ns after a superframe ends,
-    varying by a cycle), so it breaks R3 near the status read point.
-14. **Out-of-context timing after the change.** The cluster queue now
-    takes 6,012 LUT positions and misses 167 MHz on seeds 1 and 3 (154.8
-    and 163.3 MHz) in its history path, and one engine seed reaches 150.3
-    MHz. The run records `runs/2026-12-21-ooc-*.md` hold the figures from
-    before the change.
-15. **slang warnings.** Integer loop variables shared by several
-    processes give "multiple conflicting drivers" warnings in synthesis.
-    They drive no logic after unrolling, but they hide real warnings of
-    that kind.
+13. **Test gaps.** Two faults planted in `rtl/link/lane_delay.v` while
+    the planted-fault tool was tested (the `busy` output inverted, and
+    the condition `go || queued` inverted) were caught by no testbench.
+    The digitizer link's shared counter select assumes events only in
+    slot phase 3, and its header check assumes `align_ok` changes only
+    while aligning; no assertion checks either.
+14. **Core outputs while the window changes.** The core's window copies
+    settle in a different order from the version before, so its outputs
+    differed from that version while `config_update` is high and for
+    eight cycles after a window change. `config_update` is high only
+    while unsynchronized or flushing, when the outputs are discarded;
+    no test covers it.
+15. **Block RAMs of the cluster queue.** The cluster queue keeps its
+    records in 23 block RAMs, against 8 in the requirements' estimate for
+    this unit. The engine's drain bookkeeping is exact only when every
+    window's frame equals the sweep frame, as the unit interfaces
+    require.

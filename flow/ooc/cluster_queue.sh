@@ -24,6 +24,6 @@ for seed in $seeds; do echo "$seed"; done | xargs -P 2 -I SEED \
         --log "$out/nextpnr_seedSEED.log" -q || true
 
 status=0
-python3 "$root/flow/ooc/trigger_ooc_report.py" "$out" 167 clock $seeds > "$out/summary.txt" || status=$?
+python3 "$root/flow/ooc/ooc_report.py" "$out" clock=167 -- $seeds > "$out/summary.txt" || status=$?
 cat "$out/summary.txt"
 exit $status

@@ -28,7 +28,7 @@ for seed in $seeds; do echo "$seed"; done | xargs -P 3 -I SEED \
         --report "$out/report_seedSEED.json" --detailed-timing-report \
         --log "$out/nextpnr_seedSEED.log" -q || true
 
-python3 "$root/flow/ooc/digitizer_link_report.py" "$out" link_clock=200 core_clock=167 -- $seeds \
+python3 "$root/flow/ooc/ooc_report.py" "$out" link_clock=200 core_clock=167 -- $seeds \
     > "$out/summary.txt" && status=0 || status=$?
 cat "$out/summary.txt"
 exit $status

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# digitizer_link_report.py  Figures of a digitizer link run
+# ooc_report.py  Figures of an out-of-context run
 # ----------------------------------------------------------------------
 import json
 import re
@@ -12,7 +12,7 @@ PACKED = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 
 
 def fail(message):
-    print(f"digitizer_link_report: {message}")
+    print(f"ooc_report: {message}")
     sys.exit(2)
 
 
@@ -44,7 +44,7 @@ def critical_paths(log):
 
 def main():
     if "--" not in sys.argv or len(sys.argv) < 5:
-        fail("usage: digitizer_link_report.py OUTDIR CLOCK=MHZ... -- SEED...")
+        fail("usage: ooc_report.py OUTDIR CLOCK=MHZ... -- SEED...")
     split = sys.argv.index("--")
     out = Path(sys.argv[1])
     targets = {}

@@ -102,7 +102,7 @@ through `lock_now` into the reset of `lock_age`. `align_ok` is now folded into
 `header_good` in phase 2 (it changes only while aligning, which holds off phase
 3), and the run position of a lane is compared a cycle before `evaluate`.
 
-The flow script now calls `flow/ooc/digitizer_link_report.py`, which reads the
+The flow script now calls `flow/ooc/ooc_report.py`, which reads the
 nextpnr reports and prints the packed TRELLIS_COMB, TRELLIS_FF and TRELLIS_RAMW
 of every seed beside the clock results. It was seen to fail on a missing
 directory, a missing seed report and a target of 250 MHz.

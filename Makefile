@@ -37,8 +37,11 @@ lint-top:
 # flow/synth.sh skips an image whose inputs have the same content
 synth: $(addprefix synth-,$(IMAGES))
 
-synth-%:
-	flow/synth.sh $*
+synth-barrel:
+	flow/synth.sh barrel
+
+synth-endcap:
+	flow/synth.sh endcap
 
 fit: synth
 	for image in $(IMAGES); do flow/fit.sh $$image || exit 1; done

@@ -259,10 +259,23 @@ core reset, or a sync that leaves the digitizers' slot grid in place,
 never costs a full search. A sync that moves the count by a number of
 frames that is not a multiple of 5 moves the grid and costs a full
 search of every link. Otherwise a full search
-(section 3.4) starts at that header slot. After a reset of the link
-domain a full search starts at the first header slot that the receiver
-sees. A
-relock involves only that link and is not a reset of its clock domain.
+(section 3.4) starts at that header slot. A relock involves only that
+link and is not a reset of its clock domain.
+
+A search needs board time, because it looks for the whole header, period
+count included, in the 20 ns window around its expected time. No search
+starts while the board has no frame count, and a search under way when
+the count is lost or loaded starts again. Board time reaches the
+receivers 70 to 78 ns after the start of superframe *q*, the first
+superframe that begins at least eight frames after a load, or the first
+whose time arrives after a reset of the link domain ends. The first
+search after board time arrives, at power-up as after a reset, starts at
+the first header slot 24 *P* for which
+
+  640 *P* + 4 ``PIN_OFFSET`` + 200 ns >= 160 *q* ns,
+
+so that the search steps at least 25 ns after the receiver can use the
+time, whatever the crossing takes.
 
 3.6 Frame of a hit and lateness
 -------------------------------
@@ -842,6 +855,10 @@ The trigger link is in one of three states.
    clock lost      0              0
    ==============  =============  ==================
 
+The frame clock runs on at its own phase through a core reset, which
+leaves the link in the unsynchronized state, and takes the frame grid of
+the new count with the first word after the next load.
+
 8 Commands, Flush, Busy and Resets
 ==================================
 
@@ -888,8 +905,8 @@ event with that number (section 9.3).
 The board has no frame count after power-up, after a core reset and
 after a clock loss. It is then unsynchronized: busy is asserted, the
 trigger link is in the unsynchronized state, every neighbor status code
-sent is 3 and no link locks. The first sync loads the count and starts a
-flush.
+sent is 3, and no digitizer link starts a search or locks (section 3.5).
+The first sync loads the count and starts a flush.
 
 8.4 Flush
 ---------
@@ -901,17 +918,26 @@ ns. Hits and status records that arrive during the flush, or that
 belong to a frame below *F* + 134, are discarded. The engine and relay
 queues are emptied at the load.
 
-A trigger word is formed 52 ns before its first bit reaches the pins
-(56 ns with the two-bit shift), so words whose first bit leaves before
-frame *F* + 5 starts plus 52 ns follow the old count. A word in progress
-at that point is finished, and a new-count word whose first bit would
-fall inside it is not sent.
+A trigger word is formed in the core cycle that starts 52 ns before its
+first bit reaches the pins (56 ns with the two-bit shift). The load takes
+effect in the first core cycle that starts at or after the start of frame
+*F* + 5, which is that instant on ``core_phase`` 0 and one ref cycle later
+on ``core_phase`` 1. Words formed before that cycle follow the old count
+and words formed from it on follow the new one, so the switch lies 52 ns
+after the start of frame *F* + 5 on phase 0 and 56 ns after it on phase 1.
+On phase 1 a word whose first bit is due exactly 52 ns after that start
+uses the two-bit shift and is formed 4 ns before it, so it is an old-count
+word. A word in progress at the switch is finished, and a new-count word
+whose first bit would fall inside it is not sent.
 Every later word for a frame below *F* + 134 is a flush word. From
 frame *F* + 134 on, whose whole send window opens after the clear,
 frames are normal, subject to link validity. Frame *F* + 133 has no
 status, so the clusters of frame *F* + 134 carry the invalid-touch flag.
 A link whose count check fails after the load is lost and relocks under
-the new count at the next header.
+the new count at the next header. Until board time under the new count
+reaches the digitizer receivers (section 3.5), they go on checking headers
+against the old count, so a sync that moves the count by less than the
+20 ns header window costs no digitizer link its lock.
 
 8.5 Busy
 --------

@@ -18,16 +18,12 @@ NEIGHBOR_RELOCK = ("after the reference returns, the link PLL relocks on another
 NEIGHBOR_LOCK = ("the neighbor receiver locks at a wrong bit offset on an idle stream, writes ghost halo "
                  "hits from it, and loses lock at the first superframe with hits, or never locks on a "
                  "stream of code 3 (README known issue 3)")
-SEARCH_START = ("a link search begun without a frame count starts at the first header after the load, "
-                "one header period after the model, where the specification's sections 3.5 and 8.3 "
-                "disagree")
-CORE_RESET = ("after a core reset the links do not relock at the first header after the next sync, and "
-              "trig_clk stops during the reset instead of the unsynchronized pattern")
-SHIFTED_SYNC = ("a sync that moves the count by 8 ns, inside the 20 ns header window, costs every "
-                "digitizer link and neighbor receiver its lock")
-RELAY_COUNT = "the relay's normal-discard count reads 65535 with no normal hit discarded"
-LOAD_CYCLE = ("no word is sent from the load cycle, so the first new-count flush word, due 52 ns after "
-              "the load, is missing")
+SHIFTED_SYNC = ("after a sync that moves the count inside the 20 ns header window, the digitizer links keep "
+                "their lock, but neighbor receiver 1 loses it or the first normal frame after the flush "
+                "carries invalid_link")
+RESET_WORD_CUT = ("a word that has begun at the pins when a core reset reaches the trigger link is cut "
+                  "after its first bits, in a frame slot that the model, which sends no word that a core "
+                  "reset would cut, counts as unsynchronized")
 
 
 def top(*reasons):
@@ -56,12 +52,10 @@ KNOWN_MISSES = {
     "tests/model/test_review.py::test_review_r4_slip_flags_neighbor_frame[-1]": HALO_LATE,
     "tests/model/test_review.py::test_review_r4_slip_flags_neighbor_frame[1]": HALO_LATE,
     # Top-level cases against the model at the pins
-    "tests/top/test_top.py::test_first_lock_power_up[verilator]":
-        top(SEARCH_START),
     "tests/top/test_top.py::test_r2_edge_shower_left[verilator]":
         top(NEIGHBOR_LOCK),
     "tests/top/test_top.py::test_r2_edge_shower_right[verilator]":
-        top(NEIGHBOR_LOCK, RELAY_COUNT),
+        top(NEIGHBOR_LOCK),
     "tests/top/test_top.py::test_r3_edge_boundary[verilator-0]":
         top(NEIGHBOR_LOCK),
     "tests/top/test_top.py::test_r3_edge_boundary[verilator-1]":
@@ -69,13 +63,9 @@ KNOWN_MISSES = {
     "tests/top/test_top.py::test_r4_slip_before_close[verilator]":
         top(NEIGHBOR_LOCK),
     "tests/top/test_top.py::test_r8_sync_and_core_reset[verilator]":
-        top(SHIFTED_SYNC, CORE_RESET, NEIGHBOR_SHIFT),
+        top(SHIFTED_SYNC, RESET_WORD_CUT, NEIGHBOR_SHIFT),
     "tests/top/test_top.py::test_r9_r10_clock_loss[verilator]":
         top(NEIGHBOR_RELOCK),
     "tests/top/test_top.py::test_hits_during_flush[verilator]":
         top(SHIFTED_SYNC),
-    "tests/top/test_top.py::test_flush_word_at_switch[verilator]":
-        top(LOAD_CYCLE),
-    "tests/top/test_top.py::test_domain_reset[verilator-core]":
-        top(CORE_RESET),
 }

@@ -3,13 +3,15 @@
 # ======================================================================
 
 from dataclasses import dataclass, field
+import math
 
 import numpy as np
 
 from . import formats
-from .timing import (DIG_CROSSING_NS, DIG_RECORD_NS, HEADER_PERIOD_NS, LANE_BIT_NS, REF_NS,
-                     SEARCH_PERIODS, SLOT_NS, SLOTS_PER_HEADER, first_bit_at_or_after, frame_checked_at,
-                     hit_frame, hit_on_time, slot_check, slot_open)
+from .timing import (DIG_CROSSING_NS, DIG_RECORD_NS, DIG_SEARCH_MARGIN_NS, DIG_TIME_CROSSING_NS, FRAME_NS,
+                     HEADER_PERIOD_NS, LANE_BIT_NS, NB_GRID_FRAMES, REF_NS, SEARCH_PERIODS, SLOT_NS,
+                     SLOTS_PER_HEADER, SUPERFRAME_NS, SYNC_EFFECT_NS, first_bit_at_or_after,
+                     frame_checked_at, hit_frame, hit_on_time, slot_check, slot_open)
 
 PERIOD_TOLERANCE_NS = 20
 
@@ -139,6 +141,7 @@ class LinkReceiver:
         self.alignment = [0, 0]
         self.state = PENDING
         self.search_start = None
+        self.search_epoch = None
         self.offset = 0
         self.lock_slot = None
         self.late_frames = set()
@@ -203,6 +206,27 @@ class LinkReceiver:
     def start_search(self, slot):
         self.state = SEARCH
         self.search_start = slot
+        self.search_epoch = self.states[slot][0]
+
+    def time_superframe(self, epoch, slot):
+        """Board superframe at whose start board time last reached the receiver."""
+        effect_frame = epoch.payload + SYNC_EFFECT_NS // FRAME_NS
+        superframe = -(-(effect_frame + NB_GRID_FRAMES) // 5)
+        ends = [high for _, high in self.board.resets["link_left"].intervals
+                if high != math.inf and high <= self.slot_start(slot)]
+        if ends:
+            after_reset = math.ceil((epoch.board_time(max(ends)) - DIG_TIME_CROSSING_NS) / SUPERFRAME_NS)
+            superframe = max(superframe, after_reset)
+        return superframe
+
+    def search_may_start(self, slot):
+        """A search needs board time, and its first header must begin no
+        earlier than DIG_SEARCH_MARGIN_NS before the superframe that brought it."""
+        epoch, _ = self.states[slot]
+        if epoch is None:
+            return False
+        header = epoch.board_time(self.slot_start(slot))
+        return header + DIG_SEARCH_MARGIN_NS >= SUPERFRAME_NS * self.time_superframe(epoch, slot)
 
     # slot by slot
     def run(self, slot_count):
@@ -214,8 +238,11 @@ class LinkReceiver:
                 continue
             if self.state == RESET:
                 self.state = PENDING
+            # a search begun under another count, or none, starts again
+            if self.state == SEARCH and self.states[slot][0] is not self.search_epoch:
+                self.state = PENDING
             if self.state == PENDING:
-                if slot % SLOTS_PER_HEADER == 0:
+                if slot % SLOTS_PER_HEADER == 0 and self.search_may_start(slot):
                     self.start_search(slot)
                 continue
             if self.state == SEARCH:

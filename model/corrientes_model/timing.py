@@ -54,6 +54,15 @@ NB_RELEASE_CYCLES = 72
 # domain is valid again
 NB_GRID_FRAMES = 8
 
+# digitizer_link: board time reaches the receivers 70 to 78 ns after the
+# start of superframe q, the first that begins NB_GRID_FRAMES frames or more
+# after a load, or the first whose time arrives after a link_left reset
+# ends. A search starts at the first header period P with 640 P +
+# 4 PIN_OFFSET + DIG_SEARCH_MARGIN_NS >= 160 q. The crossing time is the
+# model's own choice inside the measured range, for a reset that ends in it.
+DIG_TIME_CROSSING_NS = 74
+DIG_SEARCH_MARGIN_NS = 200
+
 # digitizer_link: slot end at the pins to the record written into the
 # crossing FIFO. A link_left reset before then loses the record.
 DIG_CROSSING_NS = 13 * LINK_CYCLE_NS

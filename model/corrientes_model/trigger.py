@@ -84,30 +84,42 @@ def release_of(board, epoch, frame):
     return epoch.stimulus_time(release_time(frame, config.send_window, config.pin_offset)), config
 
 
+def word_switch(epoch):
+    """First bit time from which words follow the epoch's count.
+
+    The load takes effect in the first core cycle that starts at or after
+    the effect, one ref cycle later on core phase 1, and words formed from
+    that cycle on reach the pins WORD_FORM_NS after its start or later."""
+    return epoch.effect + REF_NS * epoch.core_phase + WORD_FORM_NS
+
+
 def released_frames(board, epoch, end):
     """Frames released during the epoch and before the run ends.
 
     Words formed before a load follow the old count, so they reach the pins
-    up to WORD_FORM_NS after the load, and the new count starts its words
-    there. A new-count word that would start inside the last old-count word
-    is not sent. A word that a core reset or clock loss would cut is not sent.
+    up to the word switch of the new count, and the new count starts its
+    words there. A new-count word that would start inside the last old-count
+    word is not sent. A word that a core reset or clock loss would cut is not
+    sent.
     """
     config = board.config.at(epoch.effect)
     board_effect = epoch.board_time(epoch.effect)
     frame = math.ceil((board_effect - REF_NS * config.pin_offset - RELEASE_LATENCY_NS) / FRAME_NS) \
         - 1 - config.send_window - 2
-    first = epoch.effect + WORD_FORM_NS
+    first = word_switch(epoch)
     previous = next((other for other in board.epochs
                      if other is not epoch and other.ended_by_load and other.end == epoch.effect), None)
     if previous is not None:
         old_words = released_frames(board, previous, math.inf)
         if old_words:
             first = max(first, old_words[-1][1] + FRAME_NS)
+    following = next((other for other in board.epochs
+                      if other is not epoch and epoch.ended_by_load and other.effect == epoch.end), None)
     frames = []
     while True:
         moment, config = release_of(board, epoch, frame)
         if epoch.ended_by_load:
-            cut = moment >= epoch.end + WORD_FORM_NS
+            cut = moment >= (word_switch(following) if following is not None else epoch.end + WORD_FORM_NS)
         else:
             cut = moment + FRAME_NS > epoch.end
         if moment >= end or cut:

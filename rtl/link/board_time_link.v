@@ -5,7 +5,9 @@
 
 `default_nettype none
 
-module board_time_link (
+module board_time_link #(
+    parameter FREE_RUN = 0
+) (
     input  wire        core_clock,
     input  wire        core_reset,
     input  wire        synced,
@@ -141,15 +143,25 @@ module board_time_link (
     reg       toggle_meta;
     reg       toggle_sync;
     reg       toggle_seen;
+    reg       synced_meta;
+    reg       synced_link;
     reg [4:0] count;
-
-    wire toggle_edge = toggle_sync ^ toggle_seen;
 
     always @(posedge link_clock) begin
         toggle_meta <= superframe_toggle;
         toggle_sync <= toggle_meta;
         toggle_seen <= toggle_sync;
+        synced_meta <= synced;
+        synced_link <= synced_meta;
     end
+
+    // With FREE_RUN the time runs on by itself while the board stays
+    // synchronized and the core rederives it after a load, so that a header
+    // in that gap is still checked against the old count. Toggles that carry
+    // no valid time are then passed over, and a superframe that ends without
+    // a toggle starts one cycle late, at the latest cycle a toggle can come.
+    wire running     = (FREE_RUN != 0) && synced_link && time_valid;
+    wire toggle_edge = (toggle_sync ^ toggle_seen) && (superframe_valid || !running);
 
     always @(posedge link_clock) begin
         if (link_reset) begin
@@ -172,6 +184,10 @@ module board_time_link (
                 time_reload     <= superframe_valid
                                 && (!time_valid || count < 5'd22 || count > 5'd24
                                     || superframe_number != time_superframe + 19'd1);
+            end else if (running && count == 5'd24) begin
+                count           <= 5'd1;
+                time_cycle      <= 5'd1;
+                time_superframe <= time_superframe + 19'd1;
             end else begin
                 if (count != 5'd31)
                     count <= count + 5'd1;

@@ -271,6 +271,10 @@ module digitizer_receiver #(
     reg  [3:0]         header_window;
     reg                period_event;
     reg                time_restart;
+    reg                timed_event;
+    reg                search_gate;
+    reg                search_open;
+    reg  [9:0]         search_superframe;
 
     reg  [6:0] period_base;
 
@@ -330,6 +334,7 @@ module digitizer_receiver #(
             time_ok      <= 1'b0;
             period_event <= 1'b0;
             time_restart <= 1'b0;
+            timed_event  <= 1'b0;
         end else begin
             valid_1 <= time_valid;
             valid_2 <= valid_1;
@@ -343,6 +348,7 @@ module digitizer_receiver #(
                 period_event <= (cycle_count == 7'd48);
 
             time_restart <= time_reload || (valid_4 && !time_ok);
+            timed_event  <= valid_4 && time_ok && (expected_period_4 != expected_period);
         end
 
         // period time in link cycles, then times 5
@@ -375,6 +381,30 @@ module digitizer_receiver #(
         // 20 ns (60 thirds) of the expected time
         expected_period <= expected_period_4;
         header_window   <= fold_down_4 ? window_4_down : fold_up_4 ? window_4_up : window_4;
+    end
+
+    // First search after board time returns. A search needs board time, and
+    // its first header period P must satisfy 640 P + 4 PIN_OFFSET + 200 >=
+    // 160 q, q being the superframe that brought the time. The event of
+    // period P comes with expected_period P + 1, so search_superframe holds
+    // q + 4 and the gate tests 4 (P + 1) - (q + 4) >= -1, or -2 for
+    // PIN_OFFSET 30 and above. This keeps the start clear of the crossing
+    // jitter of the time.
+    wire [9:0] search_distance = {expected_period_4, 2'b00} - search_superframe;
+
+    // open from the first period that passes, whatever the state
+    always @(posedge clock) begin
+        if (reset || time_restart)
+            search_open <= 1'b0;
+        else if (timed_event && search_gate)
+            search_open <= 1'b1;
+    end
+
+    always @(posedge clock) begin
+        if (time_reload || (valid_4 && !time_ok))
+            search_superframe <= time_superframe[9:0] + 10'd4;
+        search_gate <= !search_distance[9] || search_distance == 10'h3FF
+                    || (search_distance == 10'h3FE && cfg_pin_offset >= 6'd30);
     end
 
     // Expected header halves of the coming period
@@ -489,6 +519,7 @@ module digitizer_receiver #(
     // Decisions of phase 2, formed further down
     wire       header_decided;
     wire       header_pass;
+    reg        header_kept;
     wire       word_failed;
 
     // =========================================================================
@@ -576,7 +607,7 @@ module digitizer_receiver #(
         end else begin
             case (state)
                 SEARCH_WAIT: begin
-                    if (period_event) begin
+                    if (timed_event && (search_open || search_gate)) begin
                         state           <= SEARCH_SCAN;
                         scan_start      <= 1'b1;
                         capture_clear   <= 1'b1;
@@ -630,9 +661,19 @@ module digitizer_receiver #(
                     end
                 end
 
-                SEARCH_FINAL, LINK_LOST: begin
+                SEARCH_FINAL: begin
                     if (header_decided)
                         state <= header_pass ? LINK_LOCKED : SEARCH_WAIT;
+                end
+
+                // A header of this link that fails only the period count or
+                // finds the board unsynchronized keeps the alignment, so a
+                // core reset or a sync that leaves the slot grid in place
+                // never costs a full search.
+                LINK_LOST: begin
+                    if (header_decided)
+                        state <= header_pass ? LINK_LOCKED
+                               : header_kept ? LINK_LOST : SEARCH_WAIT;
                 end
 
                 default: begin
@@ -772,6 +813,7 @@ module digitizer_receiver #(
 
     reg        pattern_ok;
     reg        crc_ok;
+    reg        own_crc_ok;
     reg        link_ok;
     reg        timing_ok;
     reg        count_ok;
@@ -796,6 +838,7 @@ module digitizer_receiver #(
             count_ok    <= (word[23:16] == header_period);
             // the expected CRC is enough, since the count and link must match
             crc_ok      <= (word[4:0] == header_check);
+            own_crc_ok  <= (word[4:0] == header_crc(word[23:16], LINK_NUMBER));
             synced_ok   <= header_time_ok;
             energy_zero <= (data[23:11] == 13'd0);
             idle_ok     <= (word == IDLE_WORD);
@@ -832,6 +875,7 @@ module digitizer_receiver #(
             // align_ok only changes while aligning, which holds off phase 3
             header_good     <= pattern_ok && crc_ok && link_ok && timing_ok && count_ok
                             && synced_ok && align_ok;
+            header_kept     <= pattern_ok && own_crc_ok && link_ok && align_ok;
             data_good       <= energy_zero ? idle_ok : (parity_ok && key_ok);
             hit_early       <= greater({4'd0, cfg_send_window}, {4'd0, hit_d});
             hit_at_close    <= (late_by == 5'd0) && slot_edge_early;

@@ -103,23 +103,33 @@ module frame_timeline #(
 
     // Frame N closes in core cycle 4 N + close_offset, the first cycle that
     // starts at or after the close. release_base is twice the release strobe
-    // offset plus the two-bit shift, in ref cycles. The _before offsets are
-    // one cycle less, for strobes formed a cycle ahead.
+    // offset plus the two-bit shift, in ref cycles, for core phase 0. The
+    // _before offsets are one cycle less, for strobes formed a cycle ahead,
+    // and are kept for both phases, so that the strobe of the effect cycle
+    // already uses the phase of the new count.
     reg  [8:0]  close_offset;
     reg  [9:0]  read_before;
     reg  [9:0]  release_base;
-    reg  [8:0]  release_before;
+    reg  [8:0]  before_even;
+    reg  [8:0]  before_odd;
     reg  [25:0] flush_end_before;
+    reg         release_phase;
 
-    wire [4:0]  pin_half = pin_offset[5:1] + {4'd0, pin_offset[0] & !core_phase};
+    wire [4:0]  pin_half       = pin_offset[5:1] + {4'd0, pin_offset[0] & !core_phase};
+    wire [8:0]  release_before = release_phase ? before_odd : before_even;
 
     always @(posedge clock) begin
-        close_offset     <= 9'd4 + {2'b00, send_window, 2'b00} + {4'd0, pin_half};
-        read_before      <= {1'b0, close_offset} + {2'b00, map_read} - 10'd1;
-        release_base     <= 10'd258 + {2'b00, send_window, 3'b000} + {4'd0, pin_offset}
-                          - {9'd0, core_phase} - OUTPUT_LATENCY;
-        release_before   <= release_base[9:1] - 9'd1;
-        release_shift    <= release_base[0];
+        close_offset   <= 9'd4 + {2'b00, send_window, 2'b00} + {4'd0, pin_half};
+        read_before    <= {1'b0, close_offset} + {2'b00, map_read} - 10'd1;
+        release_base   <= 10'd258 + {2'b00, send_window, 3'b000} + {4'd0, pin_offset}
+                        - OUTPUT_LATENCY;
+        before_even    <= release_base[9:1] - 9'd1;
+        before_odd     <= release_base[9:1] - 9'd1 - {8'd0, !release_base[0]};
+        release_shift  <= release_base[0] ^ release_phase;
+    end
+
+    // Only compared far from the load, where the phase has settled
+    always @(posedge clock) begin
         flush_end_before <= {17'd0, release_before} + 4 * FIRST_NORMAL;
     end
 
@@ -137,6 +147,7 @@ module frame_timeline #(
     reg         sync_match;
     reg         sync_load_phase;
     reg  [25:0] sync_effect_count;
+    reg  [25:0] sync_effect_ahead;
     reg  [25:0] sync_effect_lagged;
     reg  [25:0] sync_effect_after;
     reg  [25:0] sync_flush_before;
@@ -152,6 +163,7 @@ module frame_timeline #(
         if (sync_valid) begin
             sync_load_phase    <= sync_phase;
             sync_effect_count  <= {sync_frame + EFFECT_FRAMES, 2'b00};
+            sync_effect_ahead  <= {sync_frame + EFFECT_FRAMES, 2'b00} - 26'd1;
             sync_effect_lagged <= {sync_frame + EFFECT_FRAMES, 2'b00} - LAG;
             sync_effect_after  <= {sync_frame + EFFECT_FRAMES, 2'b00} - LAG + 26'd1;
             sync_flush_before  <= {sync_frame, 2'b00} + flush_end_before;
@@ -171,6 +183,8 @@ module frame_timeline #(
     reg        effect_waiting;
     reg  [4:0] effect_wait;
 
+    wire apply_next = load_now ? (effect_delay == 5'd0) : (effect_waiting && effect_wait == 5'd1);
+
     always @(posedge clock) begin
         if (reset) begin
             decide         <= 1'b0;
@@ -181,29 +195,37 @@ module frame_timeline #(
         end else begin
             decide     <= load_now;
             sync_match <= sync_valid && match_now;
+            apply      <= apply_next;
             if (load_now) begin
-                apply          <= effect_delay == 5'd0;
                 effect_waiting <= effect_delay != 5'd0;
                 effect_wait    <= effect_delay;
             end else begin
-                apply          <= effect_waiting && effect_wait == 5'd1;
                 effect_waiting <= effect_waiting && effect_wait != 5'd1;
                 effect_wait    <= effect_wait - {4'd0, effect_waiting};
             end
         end
     end
 
+    // core_phase of the next cycle
+    always @(posedge clock) begin
+        if (!reset && apply_next)
+            release_phase <= sync_valid ? sync_phase : sync_load_phase;
+    end
+
+    initial release_phase = 1'b0;
+
     // ------------------------------------------------------------------------
     // Frame count
     // ------------------------------------------------------------------------
 
+    // core_phase and release_phase are kept through a core reset, because
+    // the divider runs on at its phase.
     always @(posedge clock) begin
         if (reset) begin
             count        <= 26'd0;
             lagged_count <= 26'd0 - LAG;
             lagged_after <= 26'd1 - LAG;
             synced       <= 1'b0;
-            core_phase   <= 1'b0;
         end else if (apply) begin
             count        <= sync_effect_count;
             lagged_count <= sync_effect_lagged;
@@ -216,6 +238,8 @@ module frame_timeline #(
             lagged_after <= lagged_after + 26'd1;
         end
     end
+
+    initial core_phase = 1'b0;
 
     assign frame       = count[25:2];
     assign frame_phase = count[1:0];
@@ -267,9 +291,12 @@ module frame_timeline #(
     // ------------------------------------------------------------------------
 
     // The strobe counts are formed from the registered count one cycle
-    // ahead, so they hold the old count in the effect cycle, where both
-    // strobes are suppressed. A release is a flush word while the count is
-    // below the release strobe of frame F + 132 of the last load.
+    // ahead. The map read count holds the old count in the effect cycle,
+    // where its strobe is suppressed, and the release count is formed from
+    // the loaded count there, so a word due 52 ns after the load leaves. A
+    // release is a flush word while the count is below the release strobe
+    // of frame F + 134 of the last load, which every release of the effect
+    // cycle is.
     reg  [25:0] read_count;
     reg  [25:0] release_count;
     reg         strobe_enable;
@@ -285,8 +312,8 @@ module frame_timeline #(
 
     always @(posedge clock) begin
         read_count       <= count - {16'd0, read_before};
-        release_count    <= count - {17'd0, release_before};
-        flush_before_end <= flush_distance[25];
+        release_count    <= (apply ? sync_effect_ahead : count) - {17'd0, release_before};
+        flush_before_end <= apply || flush_distance[25];
         flush_before     <= apply ? sync_flush_before : {loaded_frame, 2'b00} + flush_end_before;
     end
 
@@ -306,9 +333,25 @@ module frame_timeline #(
         end
     end
 
+    // A new-count word whose first bit would fall inside the word in progress
+    // is not sent. word_left is what is left of the last word at the pins,
+    // in ref cycles, counted from where a word of this cycle would start
+    // without the shift.
+    reg  [3:0] word_left;
+    wire       release_due = synced && release_count[1:0] == 2'd0;
+
+    always @(posedge clock) begin
+        if (reset)
+            word_left <= 4'd0;
+        else if (release_valid)
+            word_left <= 4'd6 + {3'd0, release_shift};
+        else
+            word_left <= (word_left > 4'd2) ? word_left - 4'd2 : 4'd0;
+    end
+
     assign map_read_valid = strobe_enable && read_count[1:0] == 2'd0;
     assign map_read_frame = read_count[25:2];
-    assign release_valid  = strobe_enable && synced && release_count[1:0] == 2'd0;
+    assign release_valid  = release_due && ({3'd0, release_shift} >= word_left);
     assign release_frame  = release_count[25:2];
     assign release_flush  = flush_pending && flush_before_end;
 
@@ -460,13 +503,17 @@ module frame_timeline #(
     // record can arrive.
     initial first_normal_valid = 1'b0;
 
+    // window end kept beside the frame, so the compare has no adder
+    reg [23:0] first_normal_end;
+
     always @(posedge clock) begin
         if (reset) begin
             first_normal_valid <= 1'b0;
         end else if (load_now) begin
             first_normal_frame <= sync_frame + FIRST_NORMAL;
+            first_normal_end   <= sync_frame + FIRST_NORMAL + 24'd64;
             first_normal_valid <= 1'b1;
-        end else if (synced && frame == first_normal_frame + 24'd64) begin
+        end else if (synced && frame == first_normal_end) begin
             first_normal_valid <= 1'b0;
         end
     end

@@ -320,7 +320,9 @@ module corrientes_top #(
     wire        left_core_phase, right_core_phase;
     wire        left_reload, right_reload;
 
-    board_time_link left_time (
+    board_time_link #(
+        .FREE_RUN (1)
+    ) left_time (
         .core_clock      (core_clk),
         .core_reset      (core_reset),
         .synced          (synced),
@@ -336,7 +338,9 @@ module corrientes_top #(
         .time_reload     (left_reload)
     );
 
-    board_time_link right_time (
+    board_time_link #(
+        .FREE_RUN (1)
+    ) right_time (
         .core_clock      (core_clk),
         .core_reset      (core_reset),
         .synced          (synced),
@@ -620,6 +624,13 @@ module corrientes_top #(
     // Bit 1 gates the pins at once, bit 0 is the core's own state
     wire [1:0] trigger_state = {ref_lost, !synced};
 
+    // The shift of each release strobe is delayed by the cluster queue's
+    // three cycles from release_valid to word_valid, so that it reaches the
+    // trigger link with its word.
+    reg [2:0] word_shift_delay;
+    always @(posedge core_clk)
+        word_shift_delay <= {word_shift_delay[1:0], release_shift};
+
     trigger_link trigger (
         .clock      (core_clk),
         .reset      (core_reset),
@@ -628,7 +639,7 @@ module corrientes_top #(
         .word_valid (word_valid),
         .word       (word),
         .state      (trigger_state),
-        .shift      (release_shift),
+        .shift      (word_shift_delay[2]),
         .lane_bits  (),
         .trig_data  (trig_data),
         .trig_clk   (trig_clk)
@@ -672,10 +683,16 @@ module corrientes_top #(
         end
 
         for (counter = 0; counter < 2; counter = counter + 1) begin : neighbor_counters
-            gray_sync #(.WIDTH (32)) discard_sync (
+            // two 16-bit counts side by side, each decoded alone
+            gray_sync #(.WIDTH (16)) normal_discard_sync (
                 .clock  (control_clk),
-                .gray   (relay_discard_gray[32*counter +: 32]),
-                .binary (relay_discard[32*counter +: 32])
+                .gray   (relay_discard_gray[32*counter +: 16]),
+                .binary (relay_discard[32*counter +: 16])
+            );
+            gray_sync #(.WIDTH (16)) priority_discard_sync (
+                .clock  (control_clk),
+                .gray   (relay_discard_gray[32*counter + 16 +: 16]),
+                .binary (relay_discard[32*counter + 16 +: 16])
             );
             gray_sync #(.WIDTH (32)) neighbor_loss_sync (
                 .clock  (control_clk),

@@ -47,20 +47,35 @@ module trigger_link #(
     always @(posedge clock) begin
         if (reset) begin
             data_hold   <= 64'd0;
-            clock_hold  <= 16'hFF00;
             data_enable <= 1'b0;
         end else begin
             data_enable <= !lost_sync && !state[0];
             if (word_valid) begin
-                data_hold  <= word;
-                clock_hold <= 16'hFF00;
+                data_hold <= word;
             end else begin
                 for (d = 0; d < 4; d = d + 1) begin
                     data_hold[16*d +: 16] <= {data_hold[16*d +: 12], 4'd0};
                 end
-                clock_hold <= {clock_hold[11:0], clock_hold[15:12]};
             end
         end
+    end
+
+    // The frame clock runs on through a core reset at its own phase, which is
+    // the unsynchronized pattern, so it has no reset. After a clock loss it
+    // stays at zero until the core reset that the loss holds has ended.
+    reg clock_quiet;
+
+    always @(posedge clock) begin
+        if (word_valid && !reset)
+            clock_hold <= 16'hFF00;
+        else
+            clock_hold <= {clock_hold[11:0], clock_hold[15:12]};
+        clock_quiet <= lost_sync || (clock_quiet && reset);
+    end
+
+    initial begin
+        clock_hold  = 16'hFF00;
+        clock_quiet = 1'b0;
     end
 
     // ------------------------------------------------------------------------
@@ -68,6 +83,9 @@ module trigger_link #(
     // ------------------------------------------------------------------------
 
     // Lane l = 0 to 3 carries word bits 16 l + 15 to 16 l, lane 4 the clock.
+    // The shift is taken with each word, so that a change of core_phase at a
+    // load moves neither the word in progress nor its frame clock.
+    reg         word_shift;
     reg  [19:0] group;
     reg  [9:0]  previous;
     reg  [19:0] lane_register;
@@ -76,23 +94,35 @@ module trigger_link #(
         for (e = 0; e < 4; e = e + 1) begin
             group[4*e +: 4] = data_enable ? data_hold[16*e + 12 +: 4] : 4'd0;
         end
-        group[16 +: 4] = clock_hold[15:12];
+        group[16 +: 4] = clock_quiet ? 4'd0 : clock_hold[15:12];
     end
 
+    // data lanes cleared in reset, the clock lane never
     always @(posedge clock) begin
-        if (reset) begin
-            previous      <= 10'd0;
-            lane_register <= 20'd0;
-        end else begin
-            for (k = 0; k < 5; k = k + 1) begin
+        for (k = 0; k < 5; k = k + 1) begin
+            if (reset && k < 4) begin
+                previous[2*k +: 2]      <= 2'd0;
+                lane_register[4*k +: 4] <= 4'd0;
+            end else begin
                 previous[2*k +: 2] <= group[4*k +: 2];
-                if (shift) begin
+                if (word_shift) begin
                     lane_register[4*k +: 4] <= {previous[2*k +: 2], group[4*k + 2 +: 2]};
                 end else begin
                     lane_register[4*k +: 4] <= group[4*k +: 4];
                 end
             end
         end
+    end
+
+    always @(posedge clock) begin
+        if (word_valid && !reset)
+            word_shift <= shift;
+    end
+
+    initial begin
+        previous      = 10'd0;
+        lane_register = 20'd0;
+        word_shift    = 1'b0;
     end
 
     // ------------------------------------------------------------------------

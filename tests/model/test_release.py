@@ -52,11 +52,11 @@ def test_every_frame_released_once_after_flush(send_window, pin_offset, core_pha
 
 @pytest.mark.parametrize("send_window, pin_offset, core_phase", SETTINGS)
 def test_first_sync_words_from_load(send_window, pin_offset, core_phase):
-    """Sections 8.2 and 8.4: words start 52 ns after the load at F + 5, one per frame, none before."""
+    """Sections 8.2 and 8.4: words start 52 ns (phase 1: 56 ns) after the load at F + 5, one per frame."""
     result = release_run(send_window, pin_offset, core_phase)
     last_ns = result.trigger[-1][1]
     expected = words_around_sync(None, (SYNC_FRAME, 32 * SYNC_FRAME), send_window, pin_offset,
-                                 0, last_ns)
+                                 0, last_ns, core_phase)
     observed = [(frame, release) for frame, release, _ in result.trigger]
     assert observed == [(frame, release) for frame, release, _ in expected]
 

@@ -113,14 +113,16 @@ def count_release_ns(frame, origin, send_window, pin_offset):
     return start_ns + 32 * (frame - payload) + 32 * (1 + send_window) + 4 * pin_offset + 1000
 
 
-def words_around_sync(old_origin, new_origin, send_window, pin_offset, first_ns, last_ns):
+def words_around_sync(old_origin, new_origin, send_window, pin_offset, first_ns, last_ns, core_phase=0):
     """Expected (frame, release, kind) from first_ns to last_ns for a sync that loads.
 
     Words are formed WORD_FORM_NS before they reach the pins, so the old
-    count runs on at the pins until the load plus WORD_FORM_NS."""
+    count runs on at the pins until the load plus WORD_FORM_NS, one ref
+    cycle more on core phase 1, where the load takes effect a ref cycle
+    later."""
     payload, start_ns = new_origin
     load_ns = start_ns + LOAD_DELAY_NS
-    switch_ns = load_ns + WORD_FORM_NS
+    switch_ns = load_ns + WORD_FORM_NS + 4 * core_phase
     words = []
     busy_until = None
     if old_origin is not None:

@@ -105,18 +105,21 @@ def parse(path):
 # the load, and the search steps at period midpoints 640 P + 4 PIN_OFFSET +
 # 336 to 345 ns.
 TIME_VALID_NS = 395
-MIDPOINT_NS = 341
-AMBIGUITY_NS = 20
+TIME_CROSSING_NS = 75
+MIDPOINT_NS = 336
 
 
 def first_search_lock(pin_offset, valid_ns=TIME_VALID_NS):
-    """Header slot of the first lock, the search starting at the first
-    midpoint after board time becomes valid."""
+    """Header slot of the first lock. The search starts at the first period
+    P with 640 P + 4 PIN_OFFSET + 200 >= 160 q, q being the superframe that
+    brought board time, and that period's midpoint must come after the time
+    with a clear margin."""
+    superframe = (valid_ns - TIME_CROSSING_NS) // 160
     period = 0
-    while 640 * period + 4 * pin_offset + MIDPOINT_NS <= valid_ns:
+    while 640 * period + 4 * pin_offset + 200 < 160 * superframe:
         period += 1
-    margin = 640 * period + 4 * pin_offset + MIDPOINT_NS - valid_ns
-    assert margin > AMBIGUITY_NS, "the search start is too close to call"
+    margin = 640 * period + 4 * pin_offset + MIDPOINT_NS - (valid_ns + 3 + 33)
+    assert margin >= 20, "the search would start before board time is usable"
     return 24 * (period + ref.SEARCH_PERIODS)
 
 
@@ -252,19 +255,26 @@ def test_full_search_after_failing_headers():
     first = first_search_lock(pin_offset)
     add_hits(words, link, first + 1, first + 100, seed=7)
 
-    # A CRC failure loses the link, and a wrong period count at the next
-    # header starts a full search there.
+    # A CRC failure loses the link. A wrong period count at the next header
+    # keeps the alignment, and the link relocks at the header after.
     bad = first + 120
     words[bad] ^= 0x1
     words[bad + 24] = ref.header_word(link, bad // 24 + 5)
-    relock = bad + 24 + 24 * ref.SEARCH_PERIODS
-    add_hits(words, link, relock + 1, relock + 200, seed=8)
+    kept = bad + 48
+    add_hits(words, link, kept + 1, kept + 40, seed=8)
+
+    # A CRC failure after the next loss starts a full search there.
+    second = kept + 48
+    words[second] ^= 0x1
+    words[second + 24] ^= 0x2
+    relock = second + 24 + 24 * ref.SEARCH_PERIODS
+    add_hits(words, link, relock + 1, relock + 200, seed=10)
 
     end_ns = int(slot_end_ns(relock + 220, pin_offset))
     records, locks, end = run("search", link, words, pin_offset=pin_offset, send_window=window,
                               end_ns=end_ns, lane0_skew=2.0, lane1_skew=1.0)
-    check_locks(locks, [first, relock], pin_offset)
-    assert [state for _, state in locks] == [1, 0, 1]
+    check_locks(locks, [first, kept, relock], pin_offset)
+    assert [state for _, state in locks] == [1, 0, 1, 0, 1]
     counts, _ = check_records(records, link, words, window, {first, relock}, end_ns, pin_offset)
     check_counters(end, counts)
 
@@ -348,11 +358,11 @@ def test_core_reset_stops_board_time():
     add_hits(words, link, first + 1, 4000, seed=13)
 
     # Board time stops with the core reset, so the header at 1800 fails.
-    # The one at 1824 comes before board time returns, so a full search
-    # starts there.
+    # The one at 1824 comes before board time returns and keeps the
+    # alignment, so the link relocks at 1848 without a search.
     core_reset = (48000, 600)
     bad_headers = {1800, 1824}
-    relock = 1824 + 24 * ref.SEARCH_PERIODS
+    relock = 1848
     dropped = (int((core_reset[0] - 200 - 4 * pin_offset) / SLOT_NS),
                int((sum(core_reset) + 50 - 4 * pin_offset) / SLOT_NS))
 
@@ -362,8 +372,28 @@ def test_core_reset_stops_board_time():
                               core_reset_length=core_reset[1], lane0_skew=1.0, lane1_skew=2.0)
     check_locks(locks, [first, relock], pin_offset)
     assert [state for _, state in locks] == [1, 0, 1]
-    counts, _ = check_records(records, link, words, window, {first, relock}, end_ns, pin_offset,
+    counts, _ = check_records(records, link, words, window, {first}, end_ns, pin_offset,
                               dropped=[dropped], bad_headers=bad_headers)
     check_counters(end, counts)
     for time_ns, _ in records:
         assert not core_reset[0] + 16 <= time_ns < sum(core_reset)
+
+
+def test_shifted_load_keeps_lock():
+    link, pin_offset, window = 2, 30, 6
+    words = idle_stream(link, 2048)
+    first = first_search_lock(pin_offset)
+    add_hits(words, link, first + 1, 2040, seed=14)
+
+    # A load moves the count 8 ns back 150 ns before header 75. Board time
+    # is rederived over the following frames, and the header in that gap,
+    # 8 ns inside the 20 ns window under the new count, keeps the lock.
+    shift_ns = 640 * 75 + 4 * pin_offset - 150
+    end_ns = 54500
+    records, locks, end = run("shifted_load", link, words, pin_offset=pin_offset,
+                              send_window=window, end_ns=end_ns, shift_ns=shift_ns,
+                              lane0_skew=1.5, lane1_skew=0.5)
+    assert [state for _, state in locks] == [1]
+    counts, _ = check_records(records, link, words, window, {first}, end_ns, pin_offset)
+    check_counters(end, counts)
+    assert end[2] == 0

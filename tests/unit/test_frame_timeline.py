@@ -58,7 +58,7 @@ def test_frame_timeline(name, parameters, plusargs):
 def test_planted_release_offset_is_caught(tmp_path):
     # One ref cycle too late on every release must fail the testbench
     text = SOURCE.read_text()
-    planted = text.replace("release_base     <= 10'd258", "release_base     <= 10'd259")
+    planted = text.replace("release_base   <= 10'd258", "release_base   <= 10'd259")
     assert planted != text
     source = tmp_path / "frame_timeline.v"
     source.write_text(planted)

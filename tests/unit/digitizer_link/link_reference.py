@@ -57,6 +57,15 @@ def header_word(link, period):
     return (lane1 << 16) | lane0
 
 
+def header_kept(link, word):
+    """A header of this link with its own CRC right, whatever period it
+    carries. After a loss such a header keeps the alignment when it fails."""
+    lane1, lane0 = word >> 16, word & 0xFFFF
+    period = lane1 & 0xFF
+    return lane1 >> 8 == HEADER_MARK and lane0 >> 8 == HEADER_MARK and (lane0 >> 5) & 7 == link \
+        and lane0 & 0x1F == crc((period << 3) | link, 5, 11, 0b00101, 0b11111)
+
+
 def unpack(word):
     data = ((word >> 17) << 14) | ((word >> 2) & 0x3FFF)
     return {"index": data >> 24, "energy": (data >> 11) & 0x1FFF,
@@ -118,9 +127,11 @@ def expected_records(link, words, window, lock_slots, last, resets=(), bad_heade
 
     A search ends at each slot of lock_slots, where the link locks if the
     header passes. After a loss the link relocks at the next header if it
-    passes and searches otherwise. Slots inside a reset range [first, last]
-    clear the link, and headers in bad_headers fail whatever they hold, as
-    they do while the board has no frame count."""
+    passes. A failing header of this link with its own CRC right keeps the
+    alignment for the header after, and any other failure starts a search.
+    Slots inside a reset range [first, last] clear the link, and headers in
+    bad_headers fail whatever they hold, as they do while the board has no
+    frame count."""
     records = []
     locked = False
     searching = True
@@ -140,7 +151,7 @@ def expected_records(link, words, window, lock_slots, last, resets=(), bad_heade
                     locked, searching, lock_slot = True, False, slot
                     late_flags = set()
                     counts["lock"] += 1
-                else:
+                elif searching or not header_kept(link, word):
                     searching = True
             continue
 

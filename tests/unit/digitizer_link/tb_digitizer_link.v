@@ -22,6 +22,7 @@ module tb_digitizer_link;
     integer       core_phase;
     integer       end_ns;
     integer       sync_ns;
+    integer       shift_ns;
     integer       link_reset_ns;
     integer       link_reset_length;
     integer       core_reset_ns;
@@ -48,6 +49,7 @@ module tb_digitizer_link;
         if (!$value$plusargs("core_phase=%d", core_phase))   core_phase = 0;
         if (!$value$plusargs("end_ns=%d", end_ns))           end_ns = 50000;
         if (!$value$plusargs("sync_ns=%d", sync_ns))         sync_ns = 0;
+        if (!$value$plusargs("shift_ns=%d", shift_ns))       shift_ns = -1;
         if (!$value$plusargs("link_reset_ns=%d", link_reset_ns))         link_reset_ns = -1;
         if (!$value$plusargs("link_reset_length=%d", link_reset_length)) link_reset_length = 0;
         if (!$value$plusargs("core_reset_ns=%d", core_reset_ns))         core_reset_ns = -1;
@@ -102,12 +104,18 @@ module tb_digitizer_link;
     real        core_cycle;
 
     // core_count is 4 N + phase of the current core cycle from sync_ns on,
-    // as the timeline gives it.
+    // as the timeline gives it. From shift_ns on a load moves the count 8 ns
+    // back, in a cycle that repeats the first cycle of a frame, as a sync two
+    // ref cycles off the frame grid does.
+    reg shifted = 1'b0;
+
     always @(posedge core_clock) begin
         core_cycle = ($realtime - ORIGIN - 4.0 * core_phase) / 8.0;
+        if (shift_ns >= 0 && core_cycle > shift_ns / 8.0 && $rtoi(core_cycle + 0.5) % 4 == 1)
+            shifted = 1'b1;
         if (core_cycle > sync_ns / 8.0 - 0.25) begin
             synced     <= 1'b1;
-            core_count <= $rtoi(core_cycle + 0.5);
+            core_count <= $rtoi(core_cycle + 0.5) - (shifted ? 1 : 0);
         end
     end
 
@@ -123,10 +131,12 @@ module tb_digitizer_link;
     wire        time_core_phase;
     wire        time_reload;
 
-    board_time_link board_time (
+    board_time_link #(
+        .FREE_RUN (1)
+    ) board_time (
         .core_clock      (core_clock),
         .core_reset      (core_reset),
-        .synced          (synced),
+        .synced          (synced && !core_reset),
         .frame           (core_count[25:2]),
         .frame_phase     (core_count[1:0]),
         .core_phase      (core_phase[0]),

@@ -124,6 +124,7 @@ module tb_frame_timeline;
     integer checks = 0;
 
     reg     truth_valid = 1'b0;
+    reg     config_moved = 1'b0;
     integer truth_start, truth_frame, truth_phase, truth_effect;
     reg     next_valid = 1'b0;
     integer next_start, next_frame, next_phase, next_effect;
@@ -138,6 +139,7 @@ module tb_frame_timeline;
             truth_phase  <= next_phase;
             truth_effect <= next_effect;
             next_valid   <= 1'b0;
+            config_moved     <= bus_send_window != send_window || bus_pin_offset != pin_offset;
             send_window      <= bus_send_window;
             pin_offset       <= bus_pin_offset;
             map_read_setting <= bus_map_read;
@@ -249,6 +251,9 @@ module tb_frame_timeline;
     reg     last_toggle = 1'b0;
     reg     reset_held = 1'b0;
     reg     pending_load = 1'b0;
+    reg     word_aligned;
+    reg     word_clear;
+    integer last_pin = -1000;
 
     always @(posedge clock) begin
         settled_from = truth_effect + 8;
@@ -280,6 +285,15 @@ module tb_frame_timeline;
             if (config_update !== (!synced || flushing)) fail("config_update");
             if (discard !== (config_update || (cycle >= clear_from && cycle < clear_from + 512)))
                 fail("discard outside the flush and the clear");
+
+            // Every word due from the effect cycle on is sent, unless its
+            // first bit would fall inside the word in progress.
+            word_aligned = wrap_ref(board_ref(cycle) + OUTPUT_LATENCY + (release_shift ? 1 : 0)
+                                    - close_ref(0) - 250) % 8 == 0;
+            word_clear   = 2 * cycle + OUTPUT_LATENCY + (release_shift ? 1 : 0) >= last_pin + 8;
+            if (release_valid && !word_clear) fail("word inside the word in progress");
+            if (word_aligned && word_clear && !release_valid && !(config_moved && cycle < settled_from))
+                fail("word missing");
 
             if (cycle >= settled_from && !next_valid) begin
                 // map read at the close cycle plus MAP_READ
@@ -327,6 +341,7 @@ module tb_frame_timeline;
                 fail("superframe start without a toggle");
             end
         end
+        if (release_valid) last_pin = 2 * cycle + OUTPUT_LATENCY + release_shift;
         last_toggle <= superframe_toggle;
         reset_held  <= reset;
     end

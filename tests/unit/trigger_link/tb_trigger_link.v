@@ -30,6 +30,8 @@ module tb_trigger_link;
     reg         word_valid = 1'b0;
     reg  [63:0] word = 64'd0;
     reg  [1:0]  state = 2'd1;
+    reg         shift_input = 1'b0;
+    reg         scramble = 1'b0;
     wire        clock;
     wire [19:0] lane_bits;
     wire [3:0]  trig_data;
@@ -52,7 +54,7 @@ module tb_trigger_link;
         .word_valid (word_valid),
         .word       (word),
         .state      (state),
-        .shift      (shift_setting[0]),
+        .shift      (shift_input),
         .lane_bits  (lane_bits),
         .trig_data  (trig_data),
         .trig_clk   (trig_clk)
@@ -150,7 +152,8 @@ module tb_trigger_link;
         begin
             for (f = 0; f < frames; f = f + 1) begin
                 @(negedge clock);
-                word_valid = 1'b1;
+                word_valid  = 1'b1;
+                shift_input = shift_setting[0];
                 word = {$random(seed), $random(seed)};
                 first_bit[words_in % 16] = cycle_start + 8.0 * LINK_LATENCY + SERIALIZER_NS
                                            + 4.0 * shift_setting;
@@ -159,6 +162,8 @@ module tb_trigger_link;
                 words_in = words_in + 1;
                 @(negedge clock);
                 word_valid = 1'b0;
+                // only the shift handed over with a word may count
+                if (scramble) shift_input = !shift_setting[0];
                 for (k = 0; k < 2; k = k + 1) @(negedge clock);
             end
         end
@@ -173,7 +178,13 @@ module tb_trigger_link;
         repeat (5) @(negedge clock);
 
         // Running
+        shift_input = shift_setting[0];
         send_words(40, 1);
+
+        // Shift input changing between words
+        scramble = 1'b1;
+        send_words(10, 1);
+        scramble = 1'b0;
 
         // Unsynchronized, data held at zero, frame clock kept
         @(negedge clock);
@@ -200,6 +211,25 @@ module tb_trigger_link;
         repeat (4) @(negedge clock);
         send_words(10, 1);
         if (free_edges < 10) fail("too few frame clock edges without words");
+
+        // Core reset while unsynchronized, frame clock running on at its phase
+        @(negedge clock);
+        state = 2'd1;
+        quiet_from = $realtime + 40.0;
+        repeat (8) @(negedge clock);
+        free_edges = 0;
+        free_from  = $realtime;
+        free_until = 1.0e9;
+        reset = 1'b1;
+        repeat (64) @(negedge clock);
+        reset = 1'b0;
+        repeat (16) @(negedge clock);
+        free_until = $realtime;
+        quiet_from = 1.0e9;
+        state = 2'd0;
+        repeat (4) @(negedge clock);
+        send_words(10, 1);
+        if (free_edges < 18) fail("frame clock stopped in the core reset");
 
         // Clock lost, with the core in reset as well
         @(negedge clock);

@@ -88,7 +88,9 @@ over. The constants are in `timing.py`.
 | `DIG_RECORD_NS`              | 136 ns (17 core cycles)    | `digitizer_link`   | digitizer hit or status at the map store port after its slot ends            |
 | `NB_RELEASE_CYCLES`          | 72 core cycles             | `neighbor_link`    | halo record slot s of superframe q at the map store port in core cycle 20 q + 72 + ceil((PIN_OFFSET - core_phase) / 2) + s |
 | `DIG_CROSSING_NS`            | 86.67 ns (13 link cycles)  | `digitizer_link`   | slot end to the record in the crossing FIFO, lost at an earlier link reset   |
-| `WORD_FORM_NS`               | 52 ns                      | `trigger_link`     | trigger word formed ahead of its first bit, old-count words run on this long |
+| `WORD_FORM_NS`               | 52 ns                      | `trigger_link`     | trigger word formed ahead of its first bit, old-count words run on this long (56 ns on phase 1) |
+| `DIG_TIME_CROSSING_NS`       | 74 ns                      | model              | board time at the digitizer receivers after the start of its superframe (70 to 78 ns measured) |
+| `DIG_SEARCH_MARGIN_NS`       | 200 ns                     | specification 3.5  | first search at the first header P with 640 P + 4 PIN_OFFSET + 200 ns >= 160 q |
 | `MAP_WRITE_NS`               | 32 ns (4 core cycles)      | `map_store`        | status table and map RAM written after the record reaches the port           |
 | `STATUS_READ_NS`             | 296 ns                     | specification 5.3  | status of frames *N* - 1 to *N* + 1 read after the map read of *N* starts    |
 | `MAP_READ_MAX`               | 72                         | specification 11   | larger `MAP_READ` values miss every release                                  |

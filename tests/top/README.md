@@ -170,7 +170,7 @@ of the sources. `CORRIENTES_TOP_BUILD` moves both folders elsewhere, and
 
 ## 7 Status
 
-Sixteen of the 27 design cases match the model. The other eleven are
+Nineteen of the 27 design cases match the model. The other eight are
 strict expected failures in `tests/known_misses.py`, which names the
 causes of each. The bench self-check passes, and each of its planted
 faults fails as it must. The differences that remain are design
@@ -179,10 +179,7 @@ Specification, listed in the table below.
 
 | Behaviour of the design | Cases |
 |---|---|
-| The neighbor receiver locks at a wrong bit offset on a stream without hits, writes ghost halo hits (row 0, 7 to 384 MeV) from every idle superframe, then loses lock at the first superframe with hits, and does not lock on a stream of code 3. | `r2_*`, `r3_*`, `r4_*` |
-| A digitizer link whose search begins without a frame count starts it at the first header after the load. | `first_lock_power_up` |
-| After a core reset the links do not relock at the first header after the next sync, and `trig_clk` stops during the reset. | `domain_reset[core]`, `r8_*` |
-| A sync that moves the count by 8 ns costs every link and neighbor receiver its lock. | `hits_during_flush`, `r8_*` |
+| The neighbor receiver locks at a wrong bit offset on a stream without hits, writes ghost halo hits from every idle superframe, then loses lock at the first superframe with hits, and does not lock on a stream of code 3. | `r2_*`, `r3_*`, `r4_*` |
+| After a sync that moves the count inside the 20 ns header window, the digitizer links keep their lock, but neighbor receiver 1 loses it or the first normal frame after the flush carries invalid_link. | `hits_during_flush`, `r8_*` |
+| A word that has begun at the pins when a core reset reaches the trigger link is cut after its first bits; the model sends no such word. | `r8_*` |
 | The exact neighbor send bit assumes that the link divider starts on the core divider's phase, which fails after a sync off the link PLL's 20 ns grid or a PLL relock. | `r8_*`, `r9_r10_clock_loss` |
-| The relay's normal-discard count reads 65535 without a discard. | `r2_edge_shower_right` |
-| The load cycle releases no word, so a flush word due exactly 52 ns after the load is missing. | `flush_word_at_switch` |

@@ -30,7 +30,7 @@ yet, the last column says so.
      - One header per 24 slots, 23 hit slots, 35.9 M hits/s per link
        (load 0.87). The send window of up to 28 frames keeps the late
        share near 1e-5 for Poisson arrivals (specification section 12.1).
-     - Model: ``test_review_r1_late_hits_counted_never_written``, ``test_hit_one_slot_after_close_is_late_and_counted``. Rate study (run record 2026-12-21-model-rate-study) gives 1.3e-4 Poisson, 3.2e-3 with showers. Top level: ``test_r1_late_hit`` (fails, known miss). The long Verilator run has not been made.
+     - Model: ``test_review_r1_late_hits_counted_never_written``, ``test_hit_one_slot_after_close_is_late_and_counted``. Rate study (run record 2026-12-21-model-rate-study) gives 1.3e-4 Poisson, 3.2e-3 with showers. Top level: ``test_r1_late_hit``, passes. The long Verilator run has not been made.
    * - R2
      - A relay at load 0.83 delivered a 600 MeV edge hit after the
        neighbor's map read, so the neighbor seeded a 500 MeV tower of
@@ -63,13 +63,13 @@ yet, the last column says so.
      - serious
      - Seeds are tested in absolute time over frames N - 1 to N + 1 and
        windows are captured across the three frames (section 6.3, 6.4).
-     - Model: ``test_review_r5_frame_edge_shower`` (both images). Unit: ``tests/unit/test_core.py`` window cases at W and W + 1 across frames. Top level: ``test_r5_frame_edge`` (both images) (fail, known misses).
+     - Model: ``test_review_r5_frame_edge_shower`` (both images). Unit: ``tests/unit/test_core.py`` window cases at W and W + 1 across frames. Top level: ``test_r5_frame_edge`` (both images), passes.
    * - R6
      - In a 64-seed frame an engine read its eighth window 126 ns after
        the tower register had been reloaded.
      - serious
      - Each window is captured into the engine queue at band time.
-     - Model: ``test_review_r6_64_seed_frame_drains``, ``test_review_back_to_back_worst_frames``. Unit: ``tests/unit/test_engine.py`` lone and back-to-back 64-seed frames. Top level: ``test_r6_back_to_back`` (fails, known miss).
+     - Model: ``test_review_r6_64_seed_frame_drains``, ``test_review_back_to_back_worst_frames``. Unit: ``tests/unit/test_engine.py`` lone and back-to-back 64-seed frames. Top level: ``test_r6_back_to_back``, passes.
    * - R7
      - Full per-position logic needed 49,000 to 104,000 LUTs against
        24,000.
@@ -89,27 +89,27 @@ yet, the last column says so.
      - serious
      - Configuration registers are cleared only at power-up and by
        CONFIG_CLEAR.
-     - Model: ``test_review_r9_registers_survive_clock_loss``. No top-level case yet.
+     - Model: ``test_review_r9_registers_survive_clock_loss``. Top level: ``test_r9_r10_clock_loss`` (fails, known miss: neighbor send bit after the PLL relock).
    * - R10
      - Stopping the trigger edge clock also stopped the core clock, so
        recovery could never happen.
      - serious
      - Edge clocks keep running; the monitor holds the outputs idle.
-     - Model: ``test_review_r10_trigger_states_through_clock_loss``, ``test_review_r10_words_resume_after_sync``. Platform: ``tests/platform`` clock-loss monitor cases. No top-level case yet.
+     - Model: ``test_review_r10_trigger_states_through_clock_loss``, ``test_review_r10_words_resume_after_sync``. Platform: ``tests/platform`` clock-loss monitor cases. Top level: ``test_r9_r10_clock_loss`` (fails, known miss: neighbor send bit after the PLL relock).
    * - R11
      - The clock divider can start on either reference phase, moving the
        release by 4 ns between power-ups.
      - minor
      - core_phase measured from the sync start bit, two-bit shift of the
        trigger serializers.
-     - Model: ``test_release_exactly_close_plus_1000``. Unit: ``tests/unit/test_frame_timeline.py`` phase cases. Top level: ``test_r11_divider_phase`` (both phases) (fail, known misses).
+     - Model: ``test_release_exactly_close_plus_1000``. Unit: ``tests/unit/test_frame_timeline.py`` phase cases. Top level: ``test_r11_divider_phase`` (both phases), passes.
    * - R12
      - During a control reset every accept was dropped while busy stayed
        low.
      - minor
      - Busy asserted while any domain on the accept path is in reset;
        events numbered by accept.
-     - Model: ``test_review_r12_accepts_during_control_reset_are_dropped``, ``test_review_r12_busy_during_control_reset``. Top level: ``test_domain_reset`` (control) (fails, known miss). Readout is not built.
+     - Model: ``test_review_r12_accepts_during_control_reset_are_dropped``, ``test_review_r12_busy_during_control_reset``. Top level: ``test_domain_reset`` (control), passes. Readout is not built.
 
 2 Second Review of the Plan
 ===========================
@@ -143,7 +143,7 @@ below. Each is entered with the outcome on the design as it stands.
      - Per-lane odd parity and a link-keyed bit in every word, so a
        stuck lane fails its first word (section 3.3). Fixed.
      - Model: ``test_stuck_energy_lane_after_good_header`` and two more.
-       Top level: ``test_stuck_lane_after_header`` (fails, known miss).
+       Top level: ``test_stuck_lane_after_header``, passes.
    * - S3
      - A low-priority edge hit of frame 0 queued behind others leaves
        near frame 41 with the same 5-bit tag as a priority hit of frame

@@ -101,7 +101,7 @@ Figures below come from commit f037a63 unless a run record is named.
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 41 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); routed delays not measured |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | open | 16 of 27 cases match the model at the pins; 11 are strict expected failures (known issue 9) |
+| Top-level testbench against the model | open | 19 of 27 cases match the model at the pins; 8 are strict expected failures (known issue 9) |
 | Out-of-context timing, a third above each clock | open | met by every unit except the core (126.45 MHz barrel, 140.83 MHz endcap, against 167) and the neighbor link's core clock on seed 1 (160.18 MHz) |
 | LUT estimates | open | core 2.4 times, engines 3.0, neighbor links 3.5, digitizer links 1.2 (packed, out of context) |
 | Fit of the full image | open | barrel 94,431 TRELLIS_COMB (112.9 %), endcap 94,667 (113.2 %), run record 2026-12-21-full-synth-fit-2 (known issue 1) |
@@ -167,16 +167,22 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
    capture decisions. The neighbor link's core clock reaches 160.18 MHz
    on seed 1 (176.06 and 166.36 on seeds 2 and 3) after the fixed halo
    release, in the unchanged relay queue and receiver.
-9. **Top-level cases.** Eleven of the 27 cases of `tests/top/test_top.py`
+9. **Top-level cases.** Eight of the 27 cases of `tests/top/test_top.py`
    differ from the model and are strict expected failures with their
-   causes in `tests/known_misses.py`: the weak neighbor check (known
-   issue 3), a link search that starts one header later than the model
-   where the specification's sections 3.5 and 8.3 disagree, no relock
-   after a core reset and `trig_clk` stopping during it, a sync that
-   moves the count by 8 ns costing every lock, the exact neighbor send
-   bit after a sync off the link PLL's 20 ns grid or a PLL relock, the
-   relay's normal-discard count reading 65535, and no word from the load
-   cycle.
+   causes in `tests/known_misses.py`: the weak neighbor check in five
+   (known issue 3); neighbor receiver 1 losing its lock, or invalid_link
+   on the first normal frame, after a sync that moves the count inside
+   the header window; a word cut at the pins by a core reset, which the
+   model does not send and for which no latency from a core reset to the
+   pins is specified; and the exact neighbor send bit after a sync off
+   the link PLL's 20 ns grid or a PLL relock. In the gap after a load
+   the design checks digitizer headers against the old count and the
+   model against the new one; they differ only for moves over 20 ns,
+   inside the flush. `core_phase` now survives a core reset, and the
+   top level delays the trigger shift by exactly the cluster queue's
+   three cycles from release to word, so a change of that latency would
+   break the shift. Section 3.5 still says that a sync which moves the
+   grid costs a full search, which the keep-alignment rule never starts.
 10. **Model checking size.** The message model has one writer and the
     pipeline model one RAM, because two links did not finish in five
     minutes (run record 2026-12-21-model-check).

@@ -213,6 +213,10 @@ module neighbor_transmit #(
 
     wire [6:0] bits_window = {bits_before, shifter[95:92]};
 
+    // The serializer samples the bits at the first edge, before the reset
+    // has cleared them, so they start at zero as the pins must in reset
+    initial bits_out = 4'd0;
+
     always @(posedge clock) begin
         if (reset) begin
             bits_before <= 3'd0;

@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------
+# fourstate.mk  Four-state run of the top level in Icarus
+# ----------------------------------------------------------------------
+
+FOURSTATE_TESTS := tests/fourstate/check_fourstate.py
+
+.PHONY: fourstate
+
+# Release item, outside `make test`
+fourstate:
+	python3 -m pytest -q $(FOURSTATE_TESTS)

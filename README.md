@@ -43,9 +43,9 @@ which parses the documents, checks the pin plan against the device
 database and the flow scripts' device options, lints the whole design
 for both images and runs every pytest suite (model tests, unit
 testbenches, top-level cases against the model, and the tests of the
-project's own checks). At commit f037a63 it ended with 365 passed and 31
+project's own checks). At commit 95b7615 it ended with 369 passed and 28
 strict expected failures, the known misses listed in
-`tests/known_misses.py` (16 min 36 s on this machine). Other targets are
+`tests/known_misses.py` (16 min 7 s on this machine). Other targets are
 listed below.
 
 | Target | Runs |
@@ -54,6 +54,7 @@ listed below.
 | `make fit` | synthesis and the fit check after packing |
 | `make crossings` | every clock crossing of both synthesized images against `constraints/crossings.tsv` |
 | `make mutation` | the planted faults of `tests/mutation/faults.tsv`, each of which must be caught |
+| `make fourstate` | the four-state Icarus run of the top level, outside `make test` (about 4 minutes) |
 | `make pack` | synthesis, place and route on seed 1 and bitstream pack |
 | `make pnr-full` | place and route of both images on seeds 1 to 4 |
 | `make model` | Murphi model checks of the map store (about 4 minutes) |
@@ -69,8 +70,9 @@ planted faults, and synthesizes both images side by side, checks their
 fit after packing and checks their clock crossings. Placement and
 routing are full-size runs outside CI. An image that does not fit is
 reported as a known miss, which is the case now. A run of `.ci/run` on a
-clean clone with an empty HOME at commit 985274d took 19 minutes and
-passed; the run of this landing is recorded in section Status.
+clean clone with an empty HOME at commit 5abb803 passed in 23 min 24 s,
+above the twenty minutes aimed at, because the 27 top-level cases run one
+after another inside `make test` (16 minutes).
 
 ### Planted faults
 
@@ -87,7 +89,8 @@ run caught all six rows (run record 2026-12-21-mutation).
 
 ## Status
 
-Figures below come from commit f037a63 unless a run record is named.
+Figures below come from commit 95b7615 unless a run record or another
+commit is named.
 "Met" means run and passed, "open" means not met or not built.
 
 | Item | State | Figure or reason |
@@ -99,27 +102,28 @@ Figures below come from commit f037a63 unless a run record is named.
 | Units written at full size | met | eight digitizer links, two neighbor links, 72 map RAMs, core for both images, eight engines with 96 multipliers, queue, retimer, trigger link, commands, flush, busy |
 | Host port, readout, histograms and scope | open | not built, outputs idle (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
-| Clock crossings listed and synchronized | met | 41 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); routed delays not measured |
+| Clock crossings listed and synchronized | met | 46 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); routed delays not measured |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
 | Top-level testbench against the model | open | 19 of 27 cases match the model at the pins; 8 are strict expected failures (known issue 9) |
 | Out-of-context timing, a third above each clock | open | met by every unit except the core (126.45 MHz barrel, 140.83 MHz endcap, against 167) and the neighbor link's core clock on seed 1 (160.18 MHz) |
 | LUT estimates | open | core 2.4 times, engines 3.0, neighbor links 3.5, digitizer links 1.2 (packed, out of context) |
-| Fit of the full image | open | barrel 94,431 TRELLIS_COMB (112.9 %), endcap 94,667 (113.2 %), run record 2026-12-21-full-synth-fit-2 (known issue 1) |
+| Fit of the full image | open | barrel 95,034 TRELLIS_COMB (113.6 %), endcap 94,990 (113.6 %), run record 2026-12-21-full-synth-fit-2 (known issue 1) |
 | Full-size place and route | open | not possible while the images do not fit |
 | Halo timeline, ownership at the edge | open | known issue 2 |
-| Long rate runs in Verilator, coverage, gate-level and four-state runs, hold check | open | not run |
+| Four-state run in Icarus | met | no control output X or Z after its reset, barrel image (`make fourstate`, run record 2026-12-21-four-state) |
+| Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
 Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md` and `runs/2026-12-21-neighbor-timing.md`.
 
 ## Known issues
 
 1. **The design does not fit the device.** After packing, the barrel
-   image needs 94,431 TRELLIS_COMB (112.9 % of the device) and the
-   endcap 94,667 (113.2 %), with 93.8 % and 93.2 % of the flip-flops
-   (run record 2026-12-21-full-synth-fit-2, commit f037a63). Three
+   image needs 95,034 TRELLIS_COMB (113.6 % of the device) and the
+   endcap 94,990 (113.6 %), with 93.8 % and 93.2 % of the flip-flops
+   (run record 2026-12-21-full-synth-fit-2, commit 95b7615). Three
    well-founded attempts have missed it: the first full synthesis, the
    restructured window capture, and a unit-by-unit area pass that cut
-   16,000 LUT positions. The core is the limit: 58,528 (barrel) and
+   about 15,000 LUT positions. The core is the limit: 58,528 (barrel) and
    58,062 (endcap) packed out of context against 24,000 estimated, of
    which the capture data path takes about 19,000, the capture decisions
    15,000 and the 946 compares of 13-bit energies about 16,000. nextpnr
@@ -188,8 +192,9 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     minutes (run record 2026-12-21-model-check).
 11. **Release items not run.** Place and route on any seed, crossing
     delays from a routed design, line coverage, the gate-level smoke
-    test and the four-state Icarus run. nextpnr-ecp5 0.11 reports no
-    hold analysis, so a hold check needs a tool of the project's own.
+    test, the four-state run of the endcap image and of clock loss, and
+    the long rate runs. nextpnr-ecp5 0.11 reports no hold analysis, so a
+    hold check needs a tool of the project's own.
 12. **Repeated code.** The six seeded Murphi faults in
     `tests/cases/murphi/` are whole copies of the two models with one
     rule changed, and the link and halo crossing FIFOs are two versions

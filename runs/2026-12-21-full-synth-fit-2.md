@@ -29,10 +29,17 @@ Info:           RAM LUTs:   4800/10455    45%
 Info: 	        TRELLIS_COMB:   94431/  83640   112%
 ```
 
-The crossing check found 41 groups in each image, every one listed in
+The same flow at commit 95b7615, after the reset and sync fixes of run
+record 2026-12-21-top-level-resets, gave 95,034 TRELLIS_COMB (113.6 %)
+and 78,485 flip-flops for the barrel image and 94,990 (113.6 %) and
+77,984 for the endcap.
+
+The crossing check found 41 groups in each image at f037a63, every one listed in
 `constraints/crossings.tsv`, after the trigger link's data enable was
 given a synchronizer (it sampled the clock-loss flag directly) and two
-rows of a counter that synthesis removes were dropped.
+rows of a counter that synthesis removes were dropped. At 95b7615 it found
+46, after the board-time counters that now run on through a load were
+listed as handshake data.
 
 ## 2 What Was Cut
 

@@ -43,9 +43,9 @@ which parses the documents, checks the pin plan against the device
 database and the flow scripts' device options, lints the whole design
 for both images and runs every pytest suite (model tests, unit
 testbenches, top-level cases against the model, and the tests of the
-project's own checks). At commit 95b7615 it ended with 369 passed and 28
+project's own checks). At commit 5c97860 it ended with 369 passed and 28
 strict expected failures, the known misses listed in
-`tests/known_misses.py` (16 min 7 s on this machine). Other targets are
+`tests/known_misses.py` (15 min 56 s on this machine). Other targets are
 listed below.
 
 | Target | Runs |
@@ -199,6 +199,8 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     `tests/cases/murphi/` are whole copies of the two models with one
     rule changed, and the link and halo crossing FIFOs are two versions
     of one design. Both should be generated from, or share, one source.
+    The four-state run builds its Icarus bench with its own copy of the
+    content-hashed build step of `tests/top/run_case.py`.
 13. **Test gaps.** Two faults planted in `rtl/link/lane_delay.v` while
     the planted-fault tool was tested (the `busy` output inverted, and
     the condition `go || queued` inverted) were caught by no testbench.

@@ -13,8 +13,15 @@ all: test
 # Test command of the README
 test: check-docs check-pins check-flow lint-top test-python
 
+# The top-level cases run beside the other suites, which share no build
+# folder with them; both must pass
 test-python:
-	$(PYTHON) -m pytest -q tests
+	mkdir -p build
+	$(PYTHON) -m pytest -q tests/top > build/pytest_top.log 2>&1 & top=$$!; \
+	$(PYTHON) -m pytest -q tests --ignore=tests/top; rest=$$?; \
+	wait $$top; top_status=$$?; \
+	echo "== tests/top"; cat build/pytest_top.log; \
+	test $$rest -eq 0 && test $$top_status -eq 0
 
 check-docs:
 	$(PYTHON) scripts/check_docs.py doc

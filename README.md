@@ -43,9 +43,10 @@ which parses the documents, checks the pin plan against the device
 database and the flow scripts' device options, lints the whole design
 for both images and runs every pytest suite (model tests, unit
 testbenches, top-level cases against the model, and the tests of the
-project's own checks). At commit 5c97860 it ended with 369 passed and 28
+project's own checks). At commit 64927fa it ended with 369 passed and 28
 strict expected failures, the known misses listed in
-`tests/known_misses.py` (15 min 56 s on this machine). Other targets are
+`tests/known_misses.py` (11 min 4 s on this machine, the top-level cases
+beside the other suites). Other targets are
 listed below.
 
 | Target | Runs |
@@ -71,8 +72,9 @@ fit after packing and checks their clock crossings. Placement and
 routing are full-size runs outside CI. An image that does not fit is
 reported as a known miss, which is the case now. A run of `.ci/run` on a
 clean clone with an empty HOME at commit 5abb803 passed in 23 min 24 s,
-above the twenty minutes aimed at, because the 27 top-level cases run one
-after another inside `make test` (16 minutes).
+above the twenty minutes aimed at, when `make test` still ran its suites
+one after another (16 minutes); the synthesis of both images, which runs
+beside it, takes about 20 minutes.
 
 ### Planted faults
 

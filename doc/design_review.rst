@@ -247,3 +247,56 @@ way. The faults below were shown with worked cases.
      - Events cut at 1,472 bytes with a truncation flag (section 9.3).
        Readout not built.
      - None yet.
+
+4 Review of the Window Fetch
+============================
+
+The core no longer captures windows at band time. It keeps the band rows
+in window memories, one set per engine, and each engine fetches its
+seed's window when the seed starts (specification section 14, item 10).
+The change was worked through the cases below.
+
+.. list-table:: Window fetch review
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With one memory copy of 16 entries (four frames of four bands), a
+       seed of band 1 of frame N started at its deadline reads band 0
+       of frame N - 1 18 cycles after that entry was written, but band 0
+       of frame N + 3 rewrote it after 16.
+     - serious
+     - One copy per frame parity, so an entry lives 32 cycles.
+     - Unit: ``tests/unit/test_core.py`` fetches at 1 to 12 cycles after
+       the descriptor. Top level: ``test_r6_back_to_back``, passes.
+   * - F2
+     - The fetch adds two cycles to the engine path, which at
+       ``MAP_READ`` = 72 would make every frame a missed release.
+     - serious
+     - The descriptors leave the core two cycles earlier than the
+       windows did, so every cluster reaches the cluster queue in the
+       same cycle as before.
+     - Top level: every case checks the release time, passes.
+   * - F3
+     - The band stream jumps to a new count (a flush) between a seed's
+       band and its fetch. Bands of the new count are written at stage
+       1, up to five cycles before the engines see the jump, so the
+       fetch can read an entry of the new count with the same frame
+       bits.
+     - minor
+     - None. The frames in flight at a jump are sent as flush words,
+       and the interface leaves such a window undefined.
+     - Top level: ``test_r8_sync_and_core_reset``, passes.
+   * - F4
+     - A core reset used to clear the seeds of the three bands in the
+       capture stages. Their descriptors now leave up to two cycles
+       before the reset edge.
+     - minor
+     - None. The engines are reset by the same reset, which empties
+       their queues and pipelines.
+     - Top level: ``test_domain_reset`` (core), passes.

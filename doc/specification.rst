@@ -1128,10 +1128,10 @@ digitizer pins.
 
 ``MAP_READ`` is at most 72 with the units as built: band *k* of a read
 started in cycle *t* reaches the core in cycle *t* + 7 + *k*, the core
-gives the windows of band 0 of frame *N* ten cycles after band 0 of
-frame *N* + 1, the engines take 12 cycles and the cluster queue needs the
-frame 17 cycles before its release strobe, which comes 118 cycles after
-the close.
+gives the seed descriptors of band 0 of frame *N* eight cycles after band
+0 of frame *N* + 1, the engines take 14 cycles with the window fetch and
+the cluster queue needs the frame 17 cycles before its release strobe,
+which comes 118 cycles after the close.
 
 The timeline does not close at the halo. The halo records are released
 at fixed cycles that cover the latest arrival of section 4.3, so cable
@@ -1275,3 +1275,25 @@ arithmetic.
    the parity and key checks as a hit of 4 to 4,096 MeV on several
    links. The idle words now have zero bits beside the energy field, so
    such a slip always gives a broken idle word.
+10. **Window fetch.** Capturing each seed's window at band time took 16
+    ports in the core, each choosing nine slots of 24 bits from four
+    placements and three frames, and eight engine queues of full
+    windows. In the barrel core the capture data path alone took 19,058
+    LUT positions and its decisions 15,128, and the barrel image needed
+    95,034 of the device's 83,640 (run record 2026-12-21-full-synth-fit-2).
+    The core now keeps the band rows in window memories, one set per
+    engine, and the engine fetches its seed's window when the seed
+    starts. An engine's set holds its own columns and one column on each
+    side, in banks by column and row modulo 4 (16 banks in the barrel,
+    24 in the endcap), so the nine positions of a window lie in nine
+    different banks. Each bank has one copy per frame parity of 16
+    entries (four frames of four bands), so frame *N* and the other frame
+    are read from different copies and an entry lives 32 cycles. The
+    oldest entry a seed can need, band 0 of frame *N* - 1, is written 9
+    cycles before the descriptor of band 0 of frame *N*, and a seed starts
+    at most 8 cycles after that descriptor and reads one cycle later, so
+    the entry is read at most 18 cycles after its write. One copy of 16
+    entries would be rewritten after 16 cycles. The fetch adds two
+    cycles to the engines, and the descriptors leave the core two cycles
+    earlier than the windows did, so every cluster reaches the cluster
+    queue in the same cycle as before and section 11 is unchanged.

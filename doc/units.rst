@@ -184,25 +184,24 @@ queue sets *X* to *N* - 1, so consecutive reads differ by one frame. The
 same value twice in a row, or *X* = 0 just after a reset, starts no
 read; both occur only during a flush, whose reads are ignored.
 
-4.5 Core to engines (seed windows)
-----------------------------------
+4.5 Core to engines (seeds and windows)
+---------------------------------------
 
-Engine *g* receives up to two seed windows per cycle on ports
-``seed_valid[2g+b]``, ``seed_window[2g+b]`` (*b* = 0 carries the lower
-position). A seed window is:
+Engine *g* receives up to two seeds per cycle on ports
+``seed_valid[2g+b]``, ``seed_descriptor[2g+b]`` (*b* = 0 carries the
+lower position). A seed descriptor is:
 
-.. table:: Seed window
+.. table:: Seed descriptor
 
    =======  =====  =====================================================
    Bits     Width  Field
    =======  =====  =====================================================
-   262:239  24     frame *N*
-   238:231  8      seed position *p*
-   230:228  3      cut set
-   227:216  12     touch mask {edge 2, halo 2, links 8}
-   215:0    216    nine slots of 24 bits, slot 3 (*dr* + 1) + (*dc* + 1)
-                   in bits 24 j + 23 : 24 j, each {present, energy 13,
-                   relative time 10 signed}
+   60:37    24     frame *N*
+   36:29    8      seed position *p*
+   28:26    3      cut set
+   25:14    12     touch mask {edge 2, halo 2, links 8}
+   13:8     6      raw time of the seed
+   7:0      8      rows in the band stream (table below)
    =======  =====  =====================================================
 
 The touch mask depends on geometry only. Bit *L* of links is set if a
@@ -213,21 +212,67 @@ turns the mask into the invalid-touch, incomplete-halo and
 possible-duplicate flags with the status of frames *N* - 1, *N* and
 *N* + 1, because the halo status can arrive after the map read.
 
-The relative time is 64 (*N*\ :sub:`g` - *N*) + corrected time of the
-in-window hit. The core also gives every engine ``sweep_frame`` and
-``sweep_band``, the frame and band being captured in this cycle, so that
-the engine can apply the drain deadline (a seed of frame *N* may start
-while 4 ``sweep_frame`` + ``sweep_band`` <= 4 *N* + 8).
+A row of the window exists for a frame only if it lies inside the tile
+rows and its band was delivered in an unbroken run of consecutive bands
+that also holds the seed's band. A row of frame *N* - 1 or *N* + 1 also
+needs that frame's band at the seed's band index in the run. The rows
+field records this for every row that the seed's own band does not hold.
+
+.. table:: Rows field
+
+   ===  ====================================
+   Bit  Row
+   ===  ====================================
+   0    frame *N*, row above the band
+   1    frame *N*, row below the band
+   2    frame *N* + 1, band rows
+   3    frame *N* + 1, row above the band
+   4    frame *N* + 1, row below the band
+   5    frame *N* - 1, band rows
+   6    frame *N* - 1, row above the band
+   7    frame *N* - 1, row below the band
+   ===  ====================================
+
+The engine fetches the window of a seed when the seed starts. In that
+cycle it asserts ``window_request[g]`` with ``window_seed[g]`` = {frame
+*N* bits 2:0, seed position 8, raw time 6, rows 8}, 25 bits, taken from
+the descriptor. The core answers in ``window_slots[g]`` in the third
+cycle after the request, the result of a request in cycle *t* being
+valid in cycle *t* + 3. The window is nine slots of 24 bits, slot 3
+(*dr* + 1) + (*dc* + 1) in bits 24 *j* + 23 : 24 *j*, each {present,
+energy 13, relative time 10 signed}. An empty slot is all zero. The
+relative time is 64 (*N*\ :sub:`g` - *N*) + corrected time of the
+in-window hit (specification section 6.4).
+
+The core keeps every band it receives in window memories for 32 cycles,
+one set per engine, and the window is formed from them at the request
+with the ``WINDOW`` register then in force. The answer is defined for a
+request made from the cycle after the seed's descriptor to 12 cycles
+after it, and only if no band delivered to the core from the seed's
+band up to the request jumps, that is, carries another (frame, band)
+than the one after the band delivered before it. The drain deadline
+keeps every start within 8 cycles of the descriptor. A jump is always a
+flush, whose frames in flight are sent as flush words, so the engines
+only empty their queues when the count jumps.
+
+The core also gives every engine ``capture_frame`` and
+``capture_band``, the frame and band whose seeds are in this cycle's
+descriptors, so that the engine can apply the drain deadline (a seed of
+frame *N* may start while 4 ``capture_frame`` + ``capture_band`` <= 4
+*N* + 8). ``sweep_frame`` and ``sweep_band`` are the same count two
+cycles later, for the cluster queue.
 
 4.6 Engines to cluster queue
 ----------------------------
 
 Each engine gives at most one result per cycle, a fixed
-``ENGINE_LATENCY`` cycles after the seed starts: ``cluster_valid`` with
+``ENGINE_LATENCY`` (14) cycles after the seed starts: ``cluster_valid`` with
 ``cluster`` {frame 24, position 8, sum 17, pattern 9, count 4, mean 8,
 flags 3 (late, narrow, energy, late in the top bit), touch mask 12},
 85 bits, or ``drop_valid`` with ``drop_frame`` for a seed dropped at
-the deadline.
+the deadline. The cluster queue counts on the sweep count, which runs
+two cycles behind the capture count, so its own ``ENGINE_LATENCY`` is
+12.
 
 4.7 Cluster queue to trigger link
 ---------------------------------

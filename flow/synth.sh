@@ -18,10 +18,12 @@ cd "$root"
 sources=$(find "$root/rtl" -name '*.v' ! -name pin_skeleton_top.v | sort | tr '\n' ' ')
 
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+carry_model=$root/sim/primitives/CCU2C.v
 
 # Skip when the sources, this script and the tool are unchanged. The stamp
 # holds a content hash, because a fresh checkout gives every file a new date.
-stamp=$( (cat $sources "$0"; echo "$image_value"; yosys -V) | sha256sum | cut -d' ' -f1)
+stamp=$( (cat $sources "$0" "$carry_model" "$root/scripts/open_carry_ends.py"; echo "$image_value"; yosys -V) \
+    | sha256sum | cut -d' ' -f1)
 if [ -s "$out/corrientes_top.json" ] && [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$stamp" ]; then
     echo "synth.sh: $image is up to date"
     exit 0
@@ -29,7 +31,7 @@ fi
 rm -f "$out/inputs.sha256"
 
 yosys -q -l "$out/yosys.log" -p "
-    read_slang -D SYNTHESIS $cells $sources --top corrientes_top -G IMAGE=$image_value
+    read_slang -D SYNTHESIS --blackboxed-module CCU2C $carry_model $cells $sources --top corrientes_top -G IMAGE=$image_value
     synth_ecp5 -nowidelut -top corrientes_top -json $out/corrientes_top.json
     tee -o $out/utilization.txt stat
 "
@@ -39,4 +41,8 @@ if grep -q "multiple conflicting drivers" "$out/yosys.log"; then
     echo "synth.sh: $image has nets with several drivers" >&2
     exit 1
 fi
+
+# Carry chains whose ends the logic never reads are opened, so that
+# nextpnr packs them without feed cells
+python3 "$root/scripts/open_carry_ends.py" "$out/corrientes_top.json"
 echo "$stamp" > "$out/inputs.sha256"

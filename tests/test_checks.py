@@ -111,3 +111,23 @@ def test_crossings_stale_row_fails():
                  str(CASES / "crossings" / "netlist.json"))
     assert result.returncode == 1
     assert "listed but not in the netlist" in result.stderr
+
+
+# Carry chain compare against the plain compare, and a copy with a wrong
+# generate function in every bit
+def test_energy_compare_proof_passes(tmp_path):
+    result = subprocess.run(["sh", "scripts/prove_energy_compare.sh", "rtl/common/energy_compare.v",
+                             str(tmp_path)], cwd=ROOT, capture_output=True, text=True, timeout=600)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.count("proved on both models and the netlist") == 2
+
+
+def test_energy_compare_proof_fails_on_wrong_init(tmp_path):
+    source = (ROOT / "rtl" / "common" / "energy_compare.v").read_text()
+    planted = source.replace("BIT_INIT   = 16'h9992", "BIT_INIT   = 16'h9996")
+    assert planted != source
+    copy = tmp_path / "energy_compare.v"
+    copy.write_text(planted)
+    result = subprocess.run(["sh", "scripts/prove_energy_compare.sh", str(copy), str(tmp_path / "proof")],
+                            cwd=ROOT, capture_output=True, text=True, timeout=600)
+    assert result.returncode != 0

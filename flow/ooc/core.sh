@@ -18,10 +18,12 @@ export TMPDIR=/tmp
 # read_slang, because the Verilog frontend takes about ten minutes to
 # elaborate the core's generate loops
 yosys -q -l "$out/yosys.log" -p "
-    read_slang $root/rtl/core/core.v -G IMAGE=$image_value --top core
+    read_slang -D SYNTHESIS --blackboxed-module CCU2C $root/sim/primitives/CCU2C.v \
+        $root/rtl/common/energy_compare.v $root/rtl/core/core.v -G IMAGE=$image_value --top core
     synth_ecp5 -nowidelut -top core -json $out/core.json
     tee -q -o $out/utilization.txt stat
 "
+python3 "$root/scripts/open_carry_ends.py" "$out/core.json"
 
 # nextpnr is single-threaded, so at most three seeds run side by side
 for seed in $seeds; do echo "$seed"; done | xargs -P 3 -I SEED \

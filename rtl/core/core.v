@@ -24,9 +24,15 @@ module core #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     output reg  [15:0]       seed_valid,
-    output reg  [4207:0]     seed_window,
+    output reg  [975:0]      seed_descriptor,
+    output reg  [23:0]       capture_frame,
+    output reg  [1:0]        capture_band,
     output reg  [23:0]       sweep_frame,
-    output reg  [1:0]        sweep_band
+    output reg  [1:0]        sweep_band,
+
+    input  wire [7:0]        window_request,
+    input  wire [199:0]      window_seed,
+    output reg  [1727:0]     window_slots
 );
 
     // ------------------------------------------------------------------------
@@ -40,9 +46,9 @@ module core #(
     localparam VIEW      = WIDE * HIGH;
     localparam ENTRY     = 28;
     localparam BAND_BITS = 72 * ENTRY;
-    localparam STAGES    = 14;
+    localparam STAGES    = 11;
     localparam SEQUENCE  = 26;
-    localparam WINDOW    = 263;
+    localparam DESCRIPTOR = 61;
 
     // Entry fields
     localparam PRESENT   = 27;
@@ -127,7 +133,7 @@ module core #(
     // Stage s holds the band read s + 1 cycles ago. Stage s "follows" when it
     // is the band directly after the one in stage s + 1. Data are not reset,
     // because every use is gated by the valid and follows bits.
-    // The last stage is needed only for the band data of its last row.
+    // The last stage is needed only for the row above frame N - 1.
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [STAGES*BAND_BITS-1:0] delay_line;
     reg  [STAGES*SEQUENCE-1:0]  stage_sequence;
@@ -233,12 +239,14 @@ module core #(
 
     // Reach (t + WINDOW) of every band position, halo columns included, is
     // summed one stage early, so that the window copies and the adders stay
-    // off the compare paths. It follows the band to stage 8 for the capture.
-    // The reach of frame N - 1 at the halo columns is summed early likewise.
+    // off the compare paths. The reach of frame N - 1 at the halo columns is
+    // summed early likewise.
     localparam BAND_REACH = 7 * WIDE * BAND_ROWS;
     wire [BAND_REACH-1:0] reach_early;
-    reg  [BAND_REACH-1:0] reach_0, reach_1, reach_2;
-    reg  [7*WIDE-1:0]     reach_3;
+    // Halo columns are never seeds, so their reach is not used.
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [BAND_REACH-1:0] reach_0;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     generate
         for (y = 0; y < BAND_ROWS; y = y + 1) begin : reach_row
@@ -254,9 +262,6 @@ module core #(
     always @(posedge clock) begin
         last_reach <= last_reach_early;
         reach_0    <= reach_early;
-        reach_1    <= reach_0;
-        reach_2    <= reach_1;
-        reach_3    <= reach_2[BAND_REACH-7*WIDE +: 7*WIDE];
     end
 
     // Same-frame pairs: each pair of neighbors in frame N is compared once.
@@ -282,7 +287,11 @@ module core #(
                         // compared one cycle earlier as the pairs below that band.
                         assign pair_ge_next[4*N + d] = pair_ge[4*(BAND_ROWS*WIDE + x) + d];
                     end else if (INSIDE && (FIRST || SECOND || BELOW)) begin : used
-                        assign pair_ge_next[4*N + d] = now_energy[13*N +: 13] >= now_energy[13*N2 +: 13];
+                        energy_compare #(.STRICT(0)) compare (
+                            .a      (now_energy[13*N +: 13]),
+                            .b      (now_energy[13*N2 +: 13]),
+                            .result (pair_ge_next[4*N + d])
+                        );
                     end else begin : unused
                         assign pair_ge_next[4*N + d] = 1'b0;
                     end
@@ -307,7 +316,15 @@ module core #(
             wire [12:0] seed_energy = now_energy[13*H +: 13];
             wire [6:0]  seed_reach  = reach_0[7*`CORE_SPOT(q) +: 7];
 
-            assign above_threshold_next[q] = now_present[H] && seed_energy >= row_threshold[13*(Y-1) +: 13];
+            wire reaches_threshold;
+
+            energy_compare #(.STRICT(0)) threshold_compare (
+                .a      (seed_energy),
+                .b      (row_threshold[13*(Y-1) +: 13]),
+                .result (reaches_threshold)
+            );
+
+            assign above_threshold_next[q] = now_present[H] && reaches_threshold;
 
             for (j = 0; j < 9; j = j + 1) begin : slot
                 localparam integer DR = j / 3 - 1;
@@ -317,20 +334,20 @@ module core #(
 
                 // The hit at q is beaten by the neighbor (order of energy,
                 // row, column, frame).
-                if (DR < 0 || (DR == 0 && DC < 0)) begin : earlier
-                    assign next_beaten_next[B] = next_energy[13*G +: 13] >= seed_energy;
-                end else begin : later
-                    assign next_beaten_next[B] = next_energy[13*G +: 13] > seed_energy;
-                end
+                energy_compare #(.STRICT((DR < 0 || (DR == 0 && DC < 0)) ? 0 : 1)) next_compare (
+                    .a      (next_energy[13*G +: 13]),
+                    .b      (seed_energy),
+                    .result (next_beaten_next[B])
+                );
                 assign next_inside_next[B] = seed_reach[6] && at_least(seed_reach[5:0], next_time[6*G +: 6]);
 
                 if (X + DC == 0 || X + DC == WIDE - 1) begin : halo
                     wire [6:0] halo_reach = last_reach[7*G +: 7];
-                    if (DR < 0 || (DR == 0 && DC <= 0)) begin : earlier
-                        assign last_beaten_next[B] = last_energy[13*G +: 13] >= seed_energy;
-                    end else begin : later
-                        assign last_beaten_next[B] = last_energy[13*G +: 13] > seed_energy;
-                    end
+                    energy_compare #(.STRICT((DR < 0 || (DR == 0 && DC <= 0)) ? 0 : 1)) last_compare (
+                        .a      (last_energy[13*G +: 13]),
+                        .b      (seed_energy),
+                        .result (last_beaten_next[B])
+                    );
                     assign last_inside_next[B] = halo_reach[6] && at_least(halo_reach[5:0], now_time[6*H +: 6]);
                 end else begin : reused
                     assign last_beaten_next[B] = 1'b0;
@@ -347,8 +364,11 @@ module core #(
     reg  [64*9-1:0]   last_beaten, last_inside;
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [63:0]       above_threshold;
+    reg  [7:0]        rows_1;
 
     always @(posedge clock) begin
+        rows_1          <= {last_below, last_above, last_center, next_below, next_above, next_center,
+                            now_below, now_above};
         pair_ge         <= pair_ge_next;
         now_present_1   <= now_present;
         next_present_1  <= next_present;
@@ -365,20 +385,18 @@ module core #(
     // ------------------------------------------------------------------------
 
     // Pairs of frame N with N + 1, kept for the evaluation of frame N + 1:
-    // held is set when the frame N + 1 position at slot j is in the window
-    // of the position q, and winning when the hit at q also beats it. The
-    // consumer looks them up 3, 4 or 5 cycles later and applies the
-    // presence of the hit at q itself, as frame N - 1.
-    wire [575:0]     held_now, winning_now;
-    reg  [5*576-1:0] held_store, winning_store;
+    // winning is set when the frame N + 1 position at slot j is in the
+    // window of the position q and the hit at q also beats it. The consumer
+    // looks them up 3, 4 or 5 cycles later and applies the presence of the
+    // hit at q itself, as frame N - 1.
+    wire [575:0]     winning_now;
+    reg  [5*576-1:0] winning_store;
 
     always @(posedge clock) begin
-        held_store    <= {held_store[4*576-1:0], held_now};
         winning_store <= {winning_store[4*576-1:0], winning_now};
     end
 
-    wire [63:0]  seed_now;
-    wire [575:0] inside_next_now, inside_last_now;
+    wire [63:0] seed_now;
 
     generate
         for (q = 0; q < 64; q = q + 1) begin : decide
@@ -396,10 +414,8 @@ module core #(
                 localparam integer B  = 9 * q + j;
 
                 // Frame N + 1
-                assign next_ok[j]         = !(next_present_1[G] && next_inside[B] && next_beaten[B]);
-                assign inside_next_now[B] = next_inside[B];
-                assign held_now[B]        = next_inside[B];
-                assign winning_now[B]     = next_inside[B] && !next_beaten[B];
+                assign next_ok[j]     = !(next_present_1[G] && next_inside[B] && next_beaten[B]);
+                assign winning_now[B] = next_inside[B] && !next_beaten[B];
 
                 // Frame N
                 if (j == 4) begin : center
@@ -412,15 +428,13 @@ module core #(
 
                 // Frame N - 1
                 if (XM == 0 || XM == WIDE - 1) begin : halo
-                    assign last_ok[j]         = !(last_present_1[G] && last_inside[B] && last_beaten[B]);
-                    assign inside_last_now[B] = last_inside[B];
+                    assign last_ok[j] = !(last_present_1[G] && last_inside[B] && last_beaten[B]);
                 end else begin : stored
                     localparam integer DELAY   = (YM == 0) ? 5 : (YM == HIGH - 1) ? 3 : 4;
                     localparam integer PRODUCE = ((YM == 0) ? BAND_ROWS - 1 : (YM == HIGH - 1) ? 0 : YM - 1)
                                                  * COLUMNS + XM - 1;
                     localparam integer INDEX   = 576 * (DELAY - 1) + 9 * PRODUCE + 8 - j;
-                    assign last_ok[j]         = !(last_present_1[G] && winning_store[INDEX]);
-                    assign inside_last_now[B] = held_store[INDEX];
+                    assign last_ok[j] = !(last_present_1[G] && winning_store[INDEX]);
                 end
             end
 
@@ -428,144 +442,29 @@ module core #(
         end
     endgenerate
 
-    // Sums of raw times per position, for the nearest-hit choice: the
-    // frame N + 1 hit is nearer than the frame N hit when their sum is below
-    // 2 t - 64, the frame N - 1 hit when their sum is at least 2 t + 64, t
-    // being the seed time. Bit 0 of a sum never decides, so it is dropped.
-    // Only the band rows are summed, one stage early (stages 1, 5 and 9):
-    // the row below the band is the next band's first row, summed now, and
-    // the row above is the last band row of two cycles ago.
-    localparam BAND_SUMS = 6 * WIDE * BAND_ROWS;
-    wire [BAND_SUMS-1:0] next_half_early, last_half_early;
-
-    generate
-        for (y = 0; y < BAND_ROWS; y = y + 1) begin : sum_row
-            for (x = 0; x < WIDE; x = x + 1) begin : sum_column
-                localparam integer M = y * WIDE + x;
-                wire [5:0] now_raw  = delay_line[`CORE_ENTRY(5, y + 1, x) + RAW +: 6];
-                wire [5:0] next_raw = delay_line[`CORE_ENTRY(1, y + 1, x) + RAW +: 6];
-                wire [5:0] last_raw = delay_line[`CORE_ENTRY(9, y + 1, x) + RAW +: 6];
-                /* verilator lint_off UNUSEDSIGNAL */
-                wire [6:0] next_sum = {1'b0, now_raw} + {1'b0, next_raw};
-                wire [6:0] last_sum = {1'b0, now_raw} + {1'b0, last_raw};
-                /* verilator lint_on UNUSEDSIGNAL */
-                assign next_half_early[6*M +: 6] = next_sum[6:1];
-                assign last_half_early[6*M +: 6] = last_sum[6:1];
-            end
-        end
-    endgenerate
-
-    // Seed candidates: raw time, frame N at stage 6
-    wire [64*6-1:0] candidate_time;
-    wire [63:0]     seed_late_now;
-
-    generate
-        for (q = 0; q < 64; q = q + 1) begin : candidate
-            localparam integer Y = q / COLUMNS + 1;
-            localparam integer X = q % COLUMNS + 1;
-            wire [5:0] raw = delay_line[`CORE_ENTRY(6, Y, X) + RAW +: 6];
-            assign candidate_time[6*q +: 6] = raw;
-            assign seed_late_now[q]         = raw[5];
-        end
-    endgenerate
-
-    // The time and reach of each block's seed are chosen here, as soon as
-    // the seed is known, so that stage 3 starts from registers. A block
-    // without a seed takes zeros, which stage 3 never uses.
-    wire [16*6-1:0] port_time_now;
-    wire [16*7-1:0] port_reach_now;
-
-    generate
-        for (port = 0; port < 16; port = port + 1) begin : choose_port
-            localparam integer ROW0 = `CORE_BLOCK_ROW(port);
-            localparam integer COL0 = `CORE_BLOCK_COLUMN(port);
-            localparam integer Q0   = ROW0 * COLUMNS + COL0;
-            wire [3:0] chosen = {seed_now[Q0 + COLUMNS + 1], seed_now[Q0 + COLUMNS], seed_now[Q0 + 1], seed_now[Q0]};
-            wire [5:0] time_0 = candidate_time[6*Q0 +: 6];
-            wire [5:0] time_1 = candidate_time[6*(Q0 + 1) +: 6];
-            wire [5:0] time_2 = candidate_time[6*(Q0 + COLUMNS) +: 6];
-            wire [5:0] time_3 = candidate_time[6*(Q0 + COLUMNS + 1) +: 6];
-
-            wire [5:0] seed_time = ({6{chosen[0]}} & time_0) | ({6{chosen[1]}} & time_1)
-                                 | ({6{chosen[2]}} & time_2) | ({6{chosen[3]}} & time_3);
-
-            assign port_time_now[6*port +: 6]  = seed_time;
-            assign port_reach_now[7*port +: 7] = ({7{chosen[0]}} & reach_1[7*`CORE_SPOT(Q0) +: 7])
-                                               | ({7{chosen[1]}} & reach_1[7*`CORE_SPOT(Q0 + 1) +: 7])
-                                               | ({7{chosen[2]}} & reach_1[7*`CORE_SPOT(Q0 + COLUMNS) +: 7])
-                                               | ({7{chosen[3]}} & reach_1[7*`CORE_SPOT(Q0 + COLUMNS + 1) +: 7]);
-        end
-    endgenerate
-
-    reg  [63:0]          seed, seed_late;
-    reg  [575:0]         inside_next, inside_last;
-    reg  [BAND_SUMS-1:0] next_half_band, last_half_band;
-    reg  [6*VIEW-1:0]    next_half, last_half;
-    reg  [16*6-1:0]      port_time;
-    reg  [16*7-1:0]      port_reach;
-    reg  [VIEW-1:0]      now_present_2, next_present_2, last_present_2;
-
-    always @(posedge clock) begin
-        seed           <= reset ? 64'd0 : seed_now;
-        now_present_2  <= now_present_1;
-        next_present_2 <= next_present_1;
-        last_present_2 <= last_present_1;
-        seed_late      <= seed_late_now;
-        inside_next    <= inside_next_now;
-        inside_last    <= inside_last_now;
-        port_time      <= port_time_now;
-        port_reach     <= port_reach_now;
-        next_half_band <= next_half_early;
-        last_half_band <= last_half_early;
-        next_half      <= {next_half_early[6*WIDE-1:0], next_half_band, next_half[BAND_SUMS +: 6*WIDE]};
-        last_half      <= {last_half_early[6*WIDE-1:0], last_half_band, last_half[BAND_SUMS +: 6*WIDE]};
-    end
-
     // ------------------------------------------------------------------------
-    // Stage 3: capture decisions per engine port
+    // Seed descriptors
     // ------------------------------------------------------------------------
 
-    // Frame N at stage 7: the band's sequence, raw times and their reach.
-    // The row below the band is the next band's first row, one stage
-    // behind, and the row above the last band row of the band before.
-    wire [1:0]        capture_k = stage_sequence[7*SEQUENCE +: 2];
-    wire [6*VIEW-1:0] capture_time;
-    wire [7*VIEW-1:0] capture_reach = {reach_1[7*WIDE-1:0], reach_2, reach_3};
+    // Frame N is at stage 6 now. Port 2g + b takes the seed of block b of
+    // engine group g, of which at most one candidate is set.
+    wire [SEQUENCE-1:0] decide_sequence = stage_sequence[6*SEQUENCE +: SEQUENCE];
+    wire [1:0]          decide_k        = decide_sequence[1:0];
+    wire [15:0]         port_valid_now;
+    wire [975:0]        descriptor_now;
 
     generate
-        for (y = 0; y < HIGH; y = y + 1) begin : capture_row
-            for (x = 0; x < WIDE; x = x + 1) begin : capture_column
-                localparam integer N = y * WIDE + x;
-                assign capture_time[6*N +: 6] = delay_line[`CORE_ENTRY(7, y, x) + RAW +: 6];
-            end
-        end
-    endgenerate
-
-    // Each port looks at the 4x4 neighborhood of its 2x2 block and chooses
-    // the frame of every position for the block's seed; the seed's 3x3
-    // window is cut out of it in stage 4 by a row and a column shift.
-    wire [15:0]      port_valid_now;
-    wire [16*8-1:0]  port_header_now;
-    wire [16*15-1:0] port_tail_now;
-    wire [15:0]      port_row_now, port_column_now;
-    wire [16*16-1:0] pick_now_now, pick_next_now, pick_last_now;
-
-    generate
-        for (port = 0; port < 16; port = port + 1) begin : decide_port
+        for (port = 0; port < 16; port = port + 1) begin : describe
             localparam integer ROW0 = `CORE_BLOCK_ROW(port);
             localparam integer COL0 = `CORE_BLOCK_COLUMN(port);
-            wire [3:0]  hit;
-            wire [3:0]  hit_late;
-            wire [3:0]  hit_early;
-            wire [31:0] hit_position;
-            wire [11:0] hit_set;
-            wire [47:0] hit_touch;
+            wire [3:0]   hit;
+            wire [115:0] fields;
 
             for (a = 0; a < 4; a = a + 1) begin : candidate
                 localparam integer R  = ROW0 + a / 2;
                 localparam integer C  = COL0 + a % 2;
                 localparam integer QA = R * COLUMNS + C;
-                localparam [7:0]  OFFSET = QA[7:0];
+                localparam [5:0]  OFFSET = QA[5:0];
                 localparam [2:0]  ROW    = R[2:0];
 
                 // Links of columns C - 1 to C + 1 inside the tile, and the
@@ -576,179 +475,259 @@ module core #(
                 localparam [1:0]  SIDES  = {C == COLUMNS - 1, C == 0};
                 localparam [11:0] TOUCH  = {SIDES, SIDES, LINKS};
 
-                assign hit[a]                 = seed[QA];
-                assign hit_late[a]            = seed[QA] && seed_late[QA];
-                assign hit_early[a]           = seed[QA] && !seed_late[QA];
-                assign hit_position[8*a +: 8] = {capture_k, 6'd0} + OFFSET;
-                assign hit_set[3*a +: 3]      = (IMAGE == 0) ? 3'd0 : {capture_k, 1'b0} + ROW;
-                assign hit_touch[12*a +: 12]  = TOUCH;
+                wire [2:0] set = (IMAGE == 0) ? 3'd0 : {decide_k, 1'b0} + ROW;
+                wire [5:0] raw = delay_line[`CORE_ENTRY(6, R + 1, C + 1) + RAW +: 6];
+
+                assign hit[a]             = seed_now[QA];
+                assign fields[29*a +: 29] = {decide_k, OFFSET, set, TOUCH, raw};
             end
 
-            // Block seed: at most one candidate is set
-            wire [5:0] seed_time  = port_time[6*port +: 6];
-            wire       late       = seed_time[5];
-            wire [6:0] seed_reach = port_reach[7*port +: 7];
+            wire [28:0] chosen = ({29{hit[0]}} & fields[28:0]) | ({29{hit[1]}} & fields[57:29])
+                               | ({29{hit[2]}} & fields[86:58]) | ({29{hit[3]}} & fields[115:87]);
 
-            for (y = 0; y < 4; y = y + 1) begin : around_row
-                for (x = 0; x < 4; x = x + 1) begin : around_column
-                    localparam integer N = (ROW0 + y) * WIDE + COL0 + x;
-                    localparam integer U = 4 * y + x;
-                    wire [5:0] raw       = capture_time[6*N +: 6];
-                    wire [5:0] next_sum  = next_half[6*N +: 6];
-                    wire [5:0] last_sum  = last_half[6*N +: 6];
-                    wire [5:0] near_sum  = late ? next_sum : last_sum;
-                    wire       nearer    = (near_sum[5] ^ late) && (at_least({1'b0, near_sum[4:0]}, {1'b0, seed_time[4:0]}) ^ late);
-                    wire [6:0] reach     = capture_reach[7*N +: 7];
-                    wire       close     = (seed_reach[6] || at_least(seed_reach[5:0], raw))
-                                        && (reach[6] || at_least(reach[5:0], seed_time));
-                    wire [3:0] now_a, other_next, other_last;
-
-                    for (a = 0; a < 4; a = a + 1) begin : candidate
-                        localparam integer QA = (ROW0 + a / 2) * COLUMNS + COL0 + a % 2;
-                        localparam integer SY = y - a / 2;
-                        localparam integer SX = x - a % 2;
-                        if (SY >= 0 && SY <= 2 && SX >= 0 && SX <= 2) begin : covered
-                            localparam integer B = 9 * QA + 3 * SY + SX;
-                            assign now_a[a]      = hit[a];
-                            assign other_next[a] = hit_late[a] && inside_next[B];
-                            assign other_last[a] = hit_early[a] && inside_last[B];
-                        end else begin : outside
-                            assign now_a[a]      = 1'b0;
-                            assign other_next[a] = 1'b0;
-                            assign other_last[a] = 1'b0;
-                        end
-                    end
-
-                    // The frame N entry counts only when present and in
-                    // the window; the seed itself always is.
-                    wire present    = now_present_2[N];
-                    wire other      = (next_present_2[N] && |other_next) || (last_present_2[N] && |other_last);
-                    wire take_now_a = |now_a && present && close;
-                    wire take_other = other && (!take_now_a || nearer);
-                    assign pick_now_now[16*port + U]  = take_now_a && !take_other;
-                    assign pick_next_now[16*port + U] = take_other && late;
-                    assign pick_last_now[16*port + U] = take_other && !late;
-                end
-            end
-
-            assign port_valid_now[port]           = |hit;
-            assign port_row_now[port]             = hit[2] || hit[3];
-            assign port_column_now[port]          = hit[1] || hit[3];
-            assign port_header_now[8*port +: 8]   = ({8{hit[0]}} & hit_position[7:0])
-                                                  | ({8{hit[1]}} & hit_position[15:8])
-                                                  | ({8{hit[2]}} & hit_position[23:16])
-                                                  | ({8{hit[3]}} & hit_position[31:24]);
-            assign port_tail_now[15*port +: 15]   = ({15{hit[0]}} & {hit_set[2:0], hit_touch[11:0]})
-                                                  | ({15{hit[1]}} & {hit_set[5:3], hit_touch[23:12]})
-                                                  | ({15{hit[2]}} & {hit_set[8:6], hit_touch[35:24]})
-                                                  | ({15{hit[3]}} & {hit_set[11:9], hit_touch[47:36]});
-        end
-    endgenerate
-
-    reg  [15:0]      port_valid;
-    reg  [16*8-1:0]  port_header;
-    reg  [16*15-1:0] port_tail;
-    reg  [15:0]      port_row, port_column;
-    reg  [16*16-1:0] pick_now, pick_next, pick_last;
-
-    always @(posedge clock) begin
-        port_valid  <= reset ? 16'd0 : port_valid_now;
-        port_header <= port_header_now;
-        port_tail   <= port_tail_now;
-        port_row    <= port_row_now;
-        port_column <= port_column_now;
-        pick_now    <= pick_now_now;
-        pick_next   <= pick_next_now;
-        pick_last   <= pick_last_now;
-    end
-
-    // ------------------------------------------------------------------------
-    // Stage 4: window capture
-    // ------------------------------------------------------------------------
-
-    // Frame N is at stage 8 now, N + 1 at stage 4 and N - 1 at stage 12.
-    // Unselected positions contribute zero, so an empty slot is all zero.
-    wire [23:0]   capture_frame = stage_sequence[8*SEQUENCE + 2 +: 24];
-    localparam [63:0] UPPER = 64'hED0F_DCFE_0F21_FE10;
-    wire [4207:0] seed_window_next;
-
-    generate
-        for (port = 0; port < 16; port = port + 1) begin : capture_port
-            localparam integer ROW0 = `CORE_BLOCK_ROW(port);
-            localparam integer COL0 = `CORE_BLOCK_COLUMN(port);
-            wire [16*24-1:0] around;
-            wire [12*24-1:0] rows;
-            wire [215:0]     slots;
-
-            // Chosen entry of each neighborhood position: {present, frame
-            // offset, energy, corrected time}
-            for (y = 0; y < 4; y = y + 1) begin : around_row
-                for (x = 0; x < 4; x = x + 1) begin : around_column
-                    localparam integer U = 4 * y + x;
-                    wire pick_z = pick_now[16*port + U];
-                    wire pick_p = pick_next[16*port + U];
-                    wire pick_m = pick_last[16*port + U];
-                    wire [20:0] now_data  = {delay_line[`CORE_ENTRY(8, ROW0 + y, COL0 + x) + ENERGY +: 13],
-                                             delay_line[`CORE_ENTRY(8, ROW0 + y, COL0 + x) +: 8]};
-                    wire [20:0] next_data = {delay_line[`CORE_ENTRY(4, ROW0 + y, COL0 + x) + ENERGY +: 13],
-                                             delay_line[`CORE_ENTRY(4, ROW0 + y, COL0 + x) +: 8]};
-                    wire [20:0] last_data = {delay_line[`CORE_ENTRY(12, ROW0 + y, COL0 + x) + ENERGY +: 13],
-                                             delay_line[`CORE_ENTRY(12, ROW0 + y, COL0 + x) +: 8]};
-                    assign around[24*U +: 24] = {pick_z || pick_p || pick_m, pick_p || pick_m, pick_m,
-                                                 ({21{pick_z}} & now_data) | ({21{pick_p}} & next_data)
-                                                 | ({21{pick_m}} & last_data)};
-                end
-            end
-
-            // Row shift, then column shift, by the seed's place in its block
-            for (y = 0; y < 3; y = y + 1) begin : shift_row
-                for (x = 0; x < 4; x = x + 1) begin : shift_column
-                    assign rows[24*(4*y + x) +: 24] = port_row[port] ? around[24*(4*(y+1) + x) +: 24]
-                                                                     : around[24*(4*y + x) +: 24];
-                end
-            end
-
-            for (j = 0; j < 9; j = j + 1) begin : slot
-                localparam integer SY = j / 3;
-                localparam integer SX = j % 3;
-                wire [23:0] chosen = port_column[port] ? rows[24*(4*SY + SX + 1) +: 24]
-                                                       : rows[24*(4*SY + SX) +: 24];
-                // Relative time: bits 9:6 are the sign-extended corrected
-                // time bits 7:6 plus the frame offset (+1, 0 or -1), read
-                // from a table so that they map to LUTs.
-                wire [3:0]  upper_index = {chosen[21], chosen[22], chosen[7:6]};
-                wire [3:0]  upper       = UPPER[4*upper_index +: 4];
-                assign slots[24*j +: 24] = {chosen[23], chosen[20:8], upper, chosen[5:0]};
-            end
-
-            assign seed_window_next[WINDOW*port +: WINDOW] = {capture_frame, port_header[8*port +: 8],
-                                                              port_tail[15*port +: 15], slots};
+            assign port_valid_now[port] = |hit;
+            assign descriptor_now[DESCRIPTOR*port +: DESCRIPTOR] = {decide_sequence[25:2], chosen, rows_1};
         end
     endgenerate
 
     always @(posedge clock) begin
-        seed_window <= seed_window_next;
+        seed_descriptor <= descriptor_now;
         if (reset) begin
             seed_valid <= 16'd0;
         end else begin
-            seed_valid <= port_valid;
+            seed_valid <= port_valid_now;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Sweep count
+    // Capture and sweep counts
     // ------------------------------------------------------------------------
 
-    wire [SEQUENCE-1:0] capture_sequence = stage_sequence[8*SEQUENCE +: SEQUENCE];
-    wire [SEQUENCE-1:0] sweep_next       = stage_valid[8] ? capture_sequence : {sweep_frame, sweep_band} + 1'b1;
+    // The capture count names the band of the descriptors, the sweep count
+    // the same band two cycles later. The capture count restarts at two, so
+    // that it runs two ahead of the sweep count after a reset as well.
+    wire [SEQUENCE-1:0] capture_next = stage_valid[6] ? decide_sequence : {capture_frame, capture_band} + 1'b1;
+    wire [SEQUENCE-1:0] sweep_next   = stage_valid[8] ? stage_sequence[8*SEQUENCE +: SEQUENCE]
+                                                      : {sweep_frame, sweep_band} + 1'b1;
 
     always @(posedge clock) begin
         if (reset) begin
-            {sweep_frame, sweep_band} <= {SEQUENCE{1'b0}};
+            {capture_frame, capture_band} <= 26'd2;
+            {sweep_frame, sweep_band}     <= {SEQUENCE{1'b0}};
         end else begin
-            {sweep_frame, sweep_band} <= sweep_next;
+            {capture_frame, capture_band} <= capture_next;
+            {sweep_frame, sweep_band}     <= sweep_next;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Window memories
+    // ------------------------------------------------------------------------
+
+    // Each engine keeps the band rows of its columns and one column on each
+    // side. Bank (column, row mod 4) holds one entry per frame and band, in
+    // the copy of the frame's parity, so a window reads every bank once in
+    // each copy: frame N from one, the other frame from the other. Entries
+    // are written at stage 1 and live 32 cycles, which covers a request up
+    // to 12 cycles after the descriptor.
+    localparam GROUP_COLUMNS = COLUMNS / 8;
+    localparam STRIP         = GROUP_COLUMNS + 2;
+    localparam BANKS         = 4 * STRIP;
+
+    wire [4:0] write_sequence = stage_sequence[SEQUENCE +: 5];
+    wire [1:0] write_k        = write_sequence[1:0];
+    wire       write_parity   = write_sequence[2];
+    wire [3:0] write_address  = (BAND_ROWS == 4) ? {write_sequence[4:3], write_k}
+                                                 : {write_sequence[4:3], 1'b0, write_k[1]};
+
+    // Frame offset (+1, 0 or -1) added to the sign-extended corrected time
+    // bits 7:6, read from a table so that it maps to LUTs
+    localparam [63:0] UPPER = 64'hED0F_DCFE_0F21_FE10;
+
+    genvar g, row, column;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : store
+            // Request, registered as it comes: {frame 3, position 8, time 6, rows 8}
+            wire [24:0] asked       = window_seed[25*g +: 25];
+            wire [2:0]  asked_frame = asked[24:22];
+            // The column inside the group needs only the low place bits.
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [7:0]  asked_place = asked[21:14];
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire [5:0]  asked_time  = asked[13:8];
+            wire [7:0]  asked_rows  = asked[7:0];
+            wire [1:0]  asked_k     = asked_place[7:6];
+            wire [1:0]  asked_y     = (BAND_ROWS == 4) ? asked_place[5:4] : {1'b0, asked_place[5]};
+            wire [1:0]  asked_shift = (GROUP_COLUMNS == 2) ? {1'b0, asked_place[0]} : asked_place[1:0];
+            wire [3:0]  asked_row   = (BAND_ROWS == 4) ? {asked_k, asked_y} : {1'b0, asked_k, asked_y[0]};
+            wire        asked_late  = asked_time[5];
+            wire [2:1]  other_frame = asked_late ? asked_frame[2:1] + {1'b0, asked_frame[0]}
+                                                 : asked_frame[2:1] - {1'b0, !asked_frame[0]};
+
+            // Time ranges of an in-window hit of frame N and of the other
+            // frame, from |T - Ts| <= WINDOW
+            wire [6:0]  reach       = {1'b0, asked_time} + {2'b00, window};
+            wire [6:0]  base        = {1'b0, asked_time} - {2'b00, window};
+            wire [5:0]  now_low     = base[6] ? 6'd0 : base[5:0];
+            wire [5:0]  now_high    = reach[6] ? 6'd63 : reach[5:0];
+            wire        other_none  = asked_late ? !reach[6] : !base[6];
+            wire [5:0]  other_low   = asked_late ? 6'd0 : base[5:0];
+            wire [5:0]  other_high  = asked_late ? reach[5:0] : 6'd63;
+            // The other frame's hit is nearer when the halved sum of the
+            // two raw times is below Ts - 32 (frame N + 1) or at least
+            // Ts + 32 (frame N - 1); the earlier frame wins a tie.
+            wire [5:0]  near_bound  = {!asked_late, asked_time[4:0]};
+
+            reg         odd_1;
+            reg         late_1;
+            reg  [1:0]  shift_1;
+            reg  [1:0]  row_1;
+            reg  [5:0]  even_low_1, even_high_1, odd_low_1, odd_high_1;
+            reg         even_none_1, odd_none_1;
+            reg  [5:0]  near_bound_1;
+            reg  [15:0] even_address_1, odd_address_1;
+            reg  [3:0]  even_exists_1, odd_exists_1;
+
+            wire [15:0] even_address, odd_address;
+            wire [3:0]  now_exists, other_exists;
+
+            // Bank row h holds window row d = h - row (mod 4) of the seed,
+            // or none when that is 2
+            for (row = 0; row < 4; row = row + 1) begin : bank_row
+                localparam [1:0] H      = row;
+                localparam [1:0] LAST_Y = (BAND_ROWS == 4) ? 2'd3 : 2'd1;
+                wire [1:0] distance = H - asked_row[1:0];
+                wire       used     = distance != 2'd2;
+                wire       above    = distance == 2'd3 && asked_y == 2'd0;
+                wire       below    = distance == 2'd1 && asked_y == LAST_Y;
+                // Only the band (or half) bits of the target row are used
+                /* verilator lint_off UNUSEDSIGNAL */
+                wire [3:0] target   = asked_row + {{2{distance[1]}}, distance};
+                /* verilator lint_on UNUSEDSIGNAL */
+                wire [1:0] index    = (BAND_ROWS == 4) ? target[3:2] : {1'b0, target[2]};
+                wire [3:0] now_at   = {asked_frame[2:1], index};
+                wire [3:0] other_at = {other_frame, index};
+
+                assign now_exists[row]   = used && (above ? asked_rows[0] : below ? asked_rows[1] : 1'b1);
+                assign other_exists[row] = used && (asked_late ? (above ? asked_rows[3] : below ? asked_rows[4] : asked_rows[2])
+                                                               : (above ? asked_rows[6] : below ? asked_rows[7] : asked_rows[5]));
+                assign even_address[4*row +: 4] = asked_frame[0] ? other_at : now_at;
+                assign odd_address[4*row +: 4]  = asked_frame[0] ? now_at : other_at;
+            end
+
+            always @(posedge clock) begin
+                if (window_request[g]) begin
+                    odd_1          <= asked_frame[0];
+                    late_1         <= asked_late;
+                    shift_1        <= asked_shift;
+                    row_1          <= asked_row[1:0];
+                    near_bound_1   <= near_bound;
+                    even_address_1 <= even_address;
+                    odd_address_1  <= odd_address;
+                    even_exists_1  <= asked_frame[0] ? other_exists : now_exists;
+                    odd_exists_1   <= asked_frame[0] ? now_exists : other_exists;
+                    even_low_1     <= asked_frame[0] ? other_low : now_low;
+                    even_high_1    <= asked_frame[0] ? other_high : now_high;
+                    even_none_1    <= asked_frame[0] && other_none;
+                    odd_low_1      <= asked_frame[0] ? now_low : other_low;
+                    odd_high_1     <= asked_frame[0] ? now_high : other_high;
+                    odd_none_1     <= !asked_frame[0] && other_none;
+                end
+            end
+
+            // Frame choice per bank: {present, other, minus, energy 13,
+            // corrected time 8}
+            wire [24*BANKS-1:0] chosen_now;
+
+            for (column = 0; column < STRIP; column = column + 1) begin : bank_column
+                for (row = 0; row < 4; row = row + 1) begin : bank
+                    localparam integer X    = GROUP_COLUMNS * g + column;
+                    localparam integer Y    = (BAND_ROWS == 4) ? row : row % 2;
+                    localparam integer SLOT = 4 * column + row;
+                    localparam [0:0]   HALF = (row >= 2) ? 1'b1 : 1'b0;
+
+                    reg  [ENTRY-1:0] even_memory [0:15];
+                    reg  [ENTRY-1:0] odd_memory  [0:15];
+
+                    wire [ENTRY-1:0] incoming = delay_line[`CORE_ENTRY(1, Y + 1, X) +: ENTRY];
+                    wire             write    = stage_valid[1] && (BAND_ROWS == 4 || write_k[0] == HALF);
+
+                    always @(posedge clock) begin
+                        if (write && !write_parity) begin
+                            even_memory[write_address] <= incoming;
+                        end
+                        if (write && write_parity) begin
+                            odd_memory[write_address] <= incoming;
+                        end
+                    end
+
+                    wire [ENTRY-1:0] even_entry = even_memory[even_address_1[4*row +: 4]];
+                    wire [ENTRY-1:0] odd_entry  = odd_memory[odd_address_1[4*row +: 4]];
+                    wire [5:0]       even_time  = even_entry[RAW +: 6];
+                    wire [5:0]       odd_time   = odd_entry[RAW +: 6];
+
+                    wire even_in = even_entry[PRESENT] && even_exists_1[row] && !even_none_1
+                                && at_least(even_time, even_low_1) && at_least(even_high_1, even_time);
+                    wire odd_in  = odd_entry[PRESENT] && odd_exists_1[row] && !odd_none_1
+                                && at_least(odd_time, odd_low_1) && at_least(odd_high_1, odd_time);
+
+                    /* verilator lint_off UNUSEDSIGNAL */
+                    wire [6:0] sum     = {1'b0, even_time} + {1'b0, odd_time};
+                    /* verilator lint_on UNUSEDSIGNAL */
+                    wire       nearer  = late_1 ? !at_least(sum[6:1], near_bound_1) : at_least(sum[6:1], near_bound_1);
+                    wire       now_in  = odd_1 ? odd_in : even_in;
+                    wire       other_in = odd_1 ? even_in : odd_in;
+                    wire       take_other = other_in && (!now_in || nearer);
+                    wire       take_now   = now_in && !take_other;
+                    wire       take_even  = odd_1 ? take_other : take_now;
+                    wire       take_odd   = odd_1 ? take_now : take_other;
+
+                    assign chosen_now[24*SLOT +: 24] = {take_now || take_other, take_other, take_other && !late_1,
+                        ({21{take_even}} & {even_entry[ENERGY +: 13], even_entry[7:0]})
+                        | ({21{take_odd}} & {odd_entry[ENERGY +: 13], odd_entry[7:0]})};
+                end
+            end
+
+            reg  [24*BANKS-1:0] chosen_2;
+            reg  [1:0]          shift_2;
+            reg  [1:0]          row_2;
+
+            always @(posedge clock) begin
+                chosen_2 <= chosen_now;
+                shift_2  <= shift_1;
+                row_2    <= row_1;
+            end
+
+            // Slot (dr, dc) is bank (shift + 1 + dc, row + dr mod 4)
+            wire [215:0] slots_now;
+
+            for (j = 0; j < 9; j = j + 1) begin : extract
+                localparam integer DR = j / 3 - 1;
+                localparam integer DC = j % 3 - 1;
+                reg [23:0] picked;
+                integer    shift_option, row_option;
+
+                always @(*) begin
+                    picked = 24'd0;
+                    for (shift_option = 0; shift_option < GROUP_COLUMNS; shift_option = shift_option + 1) begin
+                        for (row_option = 0; row_option < 4; row_option = row_option + 1) begin
+                            if (shift_2 == shift_option[1:0] && row_2 == row_option[1:0]) begin
+                                picked = chosen_2[24 * (4 * (shift_option + 1 + DC) + (row_option + DR + 4) % 4) +: 24];
+                            end
+                        end
+                    end
+                end
+
+                wire [3:0] upper = UPPER[4*{picked[21], picked[22], picked[7:6]} +: 4];
+                assign slots_now[24*j +: 24] = {picked[23], picked[20:8], upper, picked[5:0]};
+            end
+
+            always @(posedge clock) begin
+                window_slots[216*g +: 216] <= slots_now;
+            end
+        end
+    endgenerate
 
 endmodule
 

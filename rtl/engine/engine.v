@@ -23,13 +23,20 @@ module engine #(
     input  wire [55:0]   cfg_narrow_fraction,
 
     input  wire [1:0]    seed_valid,
-    // Present bits are not stored: a present hit always has a nonzero energy
-    // and an empty slot is all zero. Only the low three frame bits are kept.
+    // Only the low three frame bits are queued
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [525:0]  seed_window,
+    input  wire [121:0]  seed_descriptor,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire [23:0]   sweep_frame,
-    input  wire [1:0]    sweep_band,
+    input  wire [23:0]   capture_frame,
+    input  wire [1:0]    capture_band,
+
+    output wire          window_request,
+    output wire [24:0]   window_seed,
+    // Present bits are not used: a present hit always has a nonzero energy
+    // and an empty slot is all zero.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [215:0]  window_slots,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output reg           cluster_valid,
     output reg  [84:0]   cluster,
@@ -40,15 +47,17 @@ module engine #(
     // Cycles from the start of a seed to its cluster_valid, which the
     // cluster queue is built with
     /* verilator lint_off UNUSEDPARAM */
-    localparam ENGINE_LATENCY = 12;
+    localparam ENGINE_LATENCY = 14;
     /* verilator lint_on UNUSEDPARAM */
 
-    // Queue entry fields
-    localparam ENTRY    = 233;
-    localparam TIMES    = 117;
-    localparam TOUCH    = 207;
-    localparam SET      = 219;
-    localparam POSITION = 222;
+    // Queue entry fields, bits 39:0 of the seed descriptor
+    localparam ENTRY     = 40;
+    localparam ROWS      = 0;
+    localparam RAW_TIME  = 8;
+    localparam TOUCH     = 14;
+    localparam SET       = 26;
+    localparam POSITION  = 29;
+    localparam FRAME_LOW = 37;
 
     // ------------------------------------------------------------------------
     // Configuration copy
@@ -84,19 +93,19 @@ module engine #(
     // form a prefix, which ends at the write pointer after the frame's last
     // band and leaves in one step.
 
-    // The queues run on their own copy of the sweep count. A jump in the
-    // sweep count is a new frame count (flush or reset): the queues finish
+    // The queues run on their own copy of the capture count. A jump in the
+    // capture count is a new frame count (flush or reset): the queues finish
     // that cycle on the old count and are emptied in the next, because what
     // they hold belongs to no frame that will be sent.
-    wire [25:0] sweep_count = {sweep_frame, sweep_band};
-    wire [25:0] count_next  = sweep_count + 1'b1;
+    wire [25:0] capture_count = {capture_frame, capture_band};
+    wire [25:0] count_next    = capture_count + 1'b1;
     reg  [25:0] count;
-    wire        jumping = sweep_count != count;
-    reg         sweep_jump;
+    wire        jumping = capture_count != count;
+    reg         capture_jump;
 
     always @(posedge clock) begin
-        count      <= count_next;
-        sweep_jump <= jumping;
+        count        <= count_next;
+        capture_jump <= jumping;
     end
 
     // Every queued seed carries a tag, its place in queue order modulo 16,
@@ -105,9 +114,9 @@ module engine #(
     // the start decision needs no compare of frames and positions. Modulo 16
     // is enough, because the seeds between the next one and the other head
     // are all in one queue, which holds at most 15.
-    wire       arrive_0 = seed_valid[0] && !sweep_jump;
-    wire       arrive_1 = seed_valid[1] && !sweep_jump;
-    wire       swapped  = seed_window[263 + 231 +: 8] < seed_window[231 +: 8];
+    wire       arrive_0 = seed_valid[0] && !capture_jump;
+    wire       arrive_1 = seed_valid[1] && !capture_jump;
+    wire       swapped  = seed_descriptor[61 + POSITION +: 8] < seed_descriptor[POSITION +: 8];
     reg  [3:0] write_tag;
     reg  [3:0] next_tag;
     wire [7:0] arrival_tag = {arrive_1 && swapped ? write_tag + 4'd1 : write_tag,
@@ -141,27 +150,17 @@ module engine #(
 
     generate
         for (b = 0; b < 2; b = b + 1) begin : port
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [262:0] window = seed_window[263*b +: 263];
-            /* verilator lint_on UNUSEDSIGNAL */
-            wire [116:0] energies;
-            wire [89:0]  times;
-
-            for (j = 0; j < 9; j = j + 1) begin : slot
-                assign energies[13*j +: 13] = window[24*j + 10 +: 13];
-                assign times[10*j +: 10]    = window[24*j +: 10];
-            end
+            wire [ENTRY-1:0] descriptor = seed_descriptor[61*b +: ENTRY];
 
             wire [3:0]  write_at = write_pointer[4*b +: 4];
             wire [3:0]  read_at  = read_pointer[4*b +: 4];
             wire [3:0]  end_at   = frame_end[4*b +: 4];
-            wire [6:0]  incoming = {window[241:239], arrival_tag[4*(1-b) +: 4]};
+            wire [6:0]  incoming = {descriptor[FRAME_LOW +: 3], arrival_tag[4*(1-b) +: 4]};
 
-            assign entry[ENTRY*b +: ENTRY] = {window[241:239], window[238:231], window[230:228], window[227:216],
-                                              times, energies};
+            assign entry[ENTRY*b +: ENTRY] = descriptor;
             assign arrival[7*b +: 7]       = incoming;
 
-            wire       write      = seed_valid[b] && !sweep_jump;
+            wire       write      = seed_valid[b] && !capture_jump;
 
             // Seeds of the expiring frame left at the deadline, counted one
             // cycle ahead, in the last band of the next frame. They are the
@@ -190,7 +189,7 @@ module engine #(
             // frame (from frame_end or the read pointer to the write pointer)
             // or none. Both outcomes of the start decision are registered and
             // chosen in the next cycle, which keeps the decision out of it.
-            wire [1:0] jump_frame  = sweep_frame[1:0] - 2'd1 - count[3:2];
+            wire [1:0] jump_frame  = capture_frame[1:0] - 2'd1 - count[3:2];
             wire [3:0] older_left  = end_at - skip_at;
             wire [3:0] newest_left = write_at - (distance_all[3] ? read_at : end_at);
             wire       band_zero   = count[1:0] == 2'd0;
@@ -235,7 +234,7 @@ module engine #(
 
             always @(posedge clock) begin
                 head[7*b +: 7] <= head_next[7*b +: 7];
-                if (reset || sweep_jump) begin
+                if (reset || capture_jump) begin
                     write_pointer[4*b +: 4] <= 4'd0;
                     read_pointer[4*b +: 4]  <= 4'd0;
                     frame_end[4*b +: 4]     <= 4'd0;
@@ -276,14 +275,14 @@ module engine #(
     (* keep *) wire tag_match  = head[3:0] == next_tag;
     (* keep *) wire first_next = ready[0] && (!ready[1] || tag_match);
     wire       pick_second = !first_next;
-    wire       start       = (ready[0] || ready[1]) && !sweep_jump;
+    wire       start       = (ready[0] || ready[1]) && !capture_jump;
     wire [3:0] leaving     = expired[3:0] + expired[7:4];
 
     assign take[0] = start && first_next;
     assign take[1] = start && !first_next;
 
     always @(posedge clock) begin
-        if (reset || sweep_jump) begin
+        if (reset || capture_jump) begin
             write_tag <= 4'd0;
             next_tag  <= 4'd0;
         end else begin
@@ -309,7 +308,7 @@ module engine #(
     wire [1:0]  jump_expired  = (take_1 & jump_taken_1) | (~take_1 & jump_kept_1);
     wire        jump_deadline = jump_expired != 2'b00;
     wire        emit_drop = pending_drops != 4'd0;
-    wire [3:0]  new_drops = (leaving == 4'd0 || sweep_jump) ? 4'd0 : leaving - 4'd1;
+    wire [3:0]  new_drops = (leaving == 4'd0 || capture_jump) ? 4'd0 : leaving - 4'd1;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -320,7 +319,7 @@ module engine #(
             drop_valid    <= emit_drop;
         end
         take_1 <= take;
-        if (jumping && count_next[1:0] == 2'd0 && !reset && !sweep_jump) begin
+        if (jumping && count_next[1:0] == 2'd0 && !reset && !capture_jump) begin
             jump_kept_1  <= jump_kept;
             jump_taken_1 <= jump_taken;
         end else begin
@@ -334,14 +333,26 @@ module engine #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 1: read the started seed
+    // Window fetch
     // ------------------------------------------------------------------------
 
+    // The request leaves the start cycle unregistered, which holds the
+    // engine latency at 14. Both head entries are read at the read pointers,
+    // so the start decision only drives the last multiplexer.
+    wire [ENTRY-1:0] head_entry_0 = queue_ram_0[read_pointer[3:0]];
+    wire [ENTRY-1:0] head_entry_1 = queue_ram_1[read_pointer[7:4]];
+    wire [ENTRY-1:0] started      = pick_second ? head_entry_1 : head_entry_0;
+
+    assign window_request = start && !reset;
+    assign window_seed    = {started[FRAME_LOW +: 3], started[POSITION +: 8],
+                             started[RAW_TIME +: 6], started[ROWS +: 8]};
+
     reg         go_valid;
-    reg         go_second;
-    reg  [3:0]  go_address;
     reg  [2:0]  go_low;
-    reg  [23:0] go_sweep;
+    reg  [23:0] go_capture;
+    reg  [7:0]  go_position;
+    reg  [2:0]  go_set;
+    reg  [11:0] go_touch;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -349,20 +360,41 @@ module engine #(
         end else begin
             go_valid <= start;
         end
-        go_second  <= pick_second;
-        go_address <= pick_second ? read_pointer[7:4] : read_pointer[3:0];
-        go_low     <= pick_second ? head[11 +: 3] : head[4 +: 3];
-        go_sweep   <= count[25:2];
+        go_low      <= pick_second ? head[11 +: 3] : head[4 +: 3];
+        go_capture  <= count[25:2];
+        go_position <= started[POSITION +: 8];
+        go_set      <= started[SET +: 3];
+        go_touch    <= started[TOUCH +: 12];
     end
 
-    // Full frame number: the newest frame at or before the sweep frame with
-    // these low bits
-    wire [2:0]  go_age   = go_sweep[2:0] - go_low;
-    wire [23:0] go_frame = go_sweep - {21'd0, go_age};
+    // Full frame number: the newest frame at or before the capture frame
+    // with these low bits
+    wire [2:0]  go_age   = go_capture[2:0] - go_low;
+    wire [23:0] go_frame = go_capture - {21'd0, go_age};
 
-    wire [ENTRY-1:0] read_0  = queue_ram_0[go_address];
-    wire [ENTRY-1:0] read_1  = queue_ram_1[go_address];
-    wire [ENTRY-1:0] started = go_second ? read_1 : read_0;
+    // Seed fields wait for the window slots
+    reg         await_valid,    answer_valid;
+    reg  [23:0] await_frame,    answer_frame;
+    reg  [7:0]  await_position, answer_position;
+    reg  [2:0]  await_set,      answer_set;
+    reg  [11:0] await_touch,    answer_touch;
+
+    always @(posedge clock) begin
+        await_valid     <= go_valid && !reset;
+        await_frame     <= go_frame;
+        await_position  <= go_position;
+        await_set       <= go_set;
+        await_touch     <= go_touch;
+        answer_valid    <= await_valid && !reset;
+        answer_frame    <= await_frame;
+        answer_position <= await_position;
+        answer_set      <= await_set;
+        answer_touch    <= await_touch;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 1: window slots
+    // ------------------------------------------------------------------------
 
     reg         valid_1;
     reg  [23:0] frame_1;
@@ -379,16 +411,16 @@ module engine #(
     integer s, slot_2, slot_3, slot_4;
 
     always @(posedge clock) begin
-        valid_1    <= go_valid && !reset;
-        frame_1    <= go_frame;
-        position_1 <= started[POSITION +: 8];
-        set_1      <= 8'd1 << started[SET +: 3];
-        touch_1    <= started[TOUCH +: 12];
+        valid_1    <= answer_valid && !reset;
+        frame_1    <= answer_frame;
+        position_1 <= answer_position;
+        set_1      <= 8'd1 << answer_set;
+        touch_1    <= answer_touch;
         for (s = 0; s < 9; s = s + 1) begin
-            energy_1[s] <= started[13*s +: 13];
-            time_1[s]   <= started[TIMES + 10*s +: 10];
-            if (go_valid) begin
-                energy_sum_1[s] <= started[13*s +: 13];
+            energy_1[s] <= window_slots[24*s + 10 +: 13];
+            time_1[s]   <= window_slots[24*s +: 10];
+            if (answer_valid) begin
+                energy_sum_1[s] <= window_slots[24*s + 10 +: 13];
             end
         end
     end

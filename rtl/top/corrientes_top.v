@@ -525,9 +525,14 @@ module corrientes_top #(
     // Core and engines
     // ==================================================================
     wire [15:0]       seed_valid;
-    wire [16*263-1:0] seed_window;
+    wire [16*61-1:0]  seed_descriptor;
+    wire [23:0]       capture_frame;
+    wire [1:0]        capture_band;
     wire [23:0]       sweep_frame;
     wire [1:0]        sweep_band;
+    wire [7:0]        window_request;
+    wire [8*25-1:0]   window_seed;
+    wire [8*216-1:0]  window_slots;
 
     core #(
         .IMAGE (IMAGE)
@@ -542,9 +547,14 @@ module corrientes_top #(
         .band_index         (band_index),
         .band_entries       (band_entries),
         .seed_valid         (seed_valid),
-        .seed_window        (seed_window),
+        .seed_descriptor    (seed_descriptor),
+        .capture_frame      (capture_frame),
+        .capture_band       (capture_band),
         .sweep_frame        (sweep_frame),
-        .sweep_band         (sweep_band)
+        .sweep_band         (sweep_band),
+        .window_request     (window_request),
+        .window_seed        (window_seed),
+        .window_slots       (window_slots)
     );
 
     wire [7:0]      cluster_valid;
@@ -567,9 +577,12 @@ module corrientes_top #(
                 .cfg_narrow_count      (cfg_narrow_count),
                 .cfg_narrow_fraction   (cfg_narrow_fraction),
                 .seed_valid            (seed_valid[2*group +: 2]),
-                .seed_window           (seed_window[526*group +: 526]),
-                .sweep_frame           (sweep_frame),
-                .sweep_band            (sweep_band),
+                .seed_descriptor       (seed_descriptor[122*group +: 122]),
+                .capture_frame         (capture_frame),
+                .capture_band          (capture_band),
+                .window_request        (window_request[group]),
+                .window_seed           (window_seed[25*group +: 25]),
+                .window_slots          (window_slots[216*group +: 216]),
                 .cluster_valid         (cluster_valid[group]),
                 .cluster               (cluster[85*group +: 85]),
                 .drop_valid            (drop_valid[group]),

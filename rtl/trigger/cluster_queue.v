@@ -6,6 +6,8 @@
 `default_nettype none
 
 module cluster_queue #(
+    // Engine latency counted on the sweep count, which runs two cycles
+    // behind the capture count that the engines start seeds by
     parameter ENGINE_LATENCY = 12
 ) (
     input  wire         clock,

@@ -18,7 +18,9 @@ sys.path.insert(0, str(HERE / "core"))
 
 import core_golden as golden  # noqa: E402
 
-BUILD = ROOT / "build" / "core" / "unit"
+BUILD = pathlib.Path(os.environ.get("CORE_TEST_BUILD", ROOT / "build" / "core" / "unit"))
+
+EVERY_DELAY = tuple(range(1, golden.REACH + 1))
 
 
 def build(image):
@@ -29,17 +31,21 @@ def build(image):
     rtl = pathlib.Path(os.environ.get("CORE_RTL", ROOT / "rtl" / "core" / "core.v"))
     binary = BUILD / f"core_tb_{image}_{hashlib.sha1(str(rtl).encode()).hexdigest()[:8]}.vvp"
     sources = [rtl, HERE / "core" / "core_tb.v"]
-    if not binary.exists() or any(s.stat().st_mtime > binary.stat().st_mtime for s in sources):
-        subprocess.run(["iverilog", "-g2005", "-o", str(binary), f"-Pcore_tb.IMAGE={image}"]
+    library = ROOT / "rtl" / "common"
+    if not binary.exists() or any(s.stat().st_mtime > binary.stat().st_mtime
+                                  for s in sources + sorted(library.glob("*.v"))):
+        subprocess.run(["iverilog", "-g2005", "-o", str(binary), f"-Pcore_tb.IMAGE={image}", "-y", str(library)]
                        + [str(s) for s in sources], check=True)
     return binary
 
 
-def run(name, image, words, window, thresholds, drain=16):
+def run(name, image, words, window, thresholds, requests, drain):
     binary = build(image)
     stimulus = BUILD / f"{name}.hex"
+    request_list = BUILD / f"{name}.requests"
     result = BUILD / f"{name}.out"
     stimulus.write_text("".join(f"{w:0511x}\n" for w in words))
+    request_list.write_text("".join(f"{r.cycle:04x}{r.delivery.out:04x}{r.seed.port:x}\n" for r in requests))
     if result.exists():
         result.unlink()
     threshold_bits = 0
@@ -47,40 +53,70 @@ def run(name, image, words, window, thresholds, drain=16):
         threshold_bits |= value << (13 * s)
     subprocess.run(["vvp", "-n", str(binary), f"+stimulus={stimulus}", f"+result={result}",
                     f"+cycles={len(words)}", f"+window={window}", f"+thresholds={threshold_bits:x}",
-                    f"+drain={drain}"], check=True, capture_output=True, timeout=1200)
+                    f"+requests={request_list}", f"+request_count={len(requests)}", f"+drain={drain}"],
+                   check=True, capture_output=True, timeout=1200)
     return parse(result)
+
+
+# ---------------------------------------------------------------------
+# Result file
+# ---------------------------------------------------------------------
+
+class Observed:
+    def __init__(self):
+        self.cycles = {}
+        self.requests = {}
+        self.answers = {}
+        self.missing = set()
 
 
 def parse(path):
     if not path.exists():
         pytest.fail(f"no result file {path}")
-    cycles = {}
+    observed = Observed()
     current = None
     ended = False
     for line in path.read_text().splitlines():
         fields = line.split()
-        if fields[0] == "C":
+        if fields[0] == "C" and len(fields) == 8:
             current = int(fields[1])
-            numbers = [number(field) for field in fields[2:5]]
+            numbers = [number(field) for field in fields[2:8]]
             if None in numbers:
                 pytest.fail(f"unknown control output in {line!r}")
-            cycles[current] = dict(valid=numbers[0], sweep=(numbers[1], numbers[2]), windows={})
-        elif fields[0] == "W":
-            cycles[current]["windows"][int(fields[1])] = int(fields[2], 16)
-        elif fields[0] == "END":
+            observed.cycles[current] = dict(reset=numbers[0], valid=numbers[1], capture=(numbers[2], numbers[3]),
+                                            sweep=(numbers[4], numbers[5]), descriptors={})
+        elif fields[0] == "D" and len(fields) == 3 and current is not None:
+            observed.cycles[current]["descriptors"][int(fields[1])] = number(fields[2])
+        elif fields[0] == "R" and len(fields) == 4:
+            observed.requests[(int(fields[1]), int(fields[2]))] = number(fields[3])
+        elif fields[0] == "A" and len(fields) == 4:
+            observed.answers[(int(fields[1]), int(fields[2]))] = number(fields[3])
+        elif fields[0] == "M" and len(fields) == 3:
+            observed.missing.add((int(fields[1]), int(fields[2])))
+        elif fields[0] == "END" and len(fields) == 1:
             ended = True
         else:
             pytest.fail(f"unparsed line {line!r}")
     if not ended:
         pytest.fail("result file has no END line")
-    return cycles
+    return observed
 
 
 def number(field):
-    return None if "x" in field or "z" in field else int(field, 16)
+    """None for a value with unknown bits."""
+    return None if any(c in field for c in "xXzZ") else int(field, 16)
 
 
-def describe(value):
+def describe_descriptor(value):
+    if value is None:
+        return "unknown bits"
+    return (f"frame {value >> 37} p {(value >> 29) & 0xFF} set {(value >> 26) & 7} "
+            f"touch {(value >> 14) & 0xFFF:03x} time {(value >> 8) & 0x3F} rows {value & 0xFF:08b}")
+
+
+def describe_slots(value):
+    if value is None:
+        return "unknown bits"
     slots = []
     for j in range(9):
         slot = (value >> (24 * j)) & 0xFFFFFF
@@ -88,37 +124,101 @@ def describe(value):
             relative = slot & 0x3FF
             relative -= 1024 if relative >= 512 else 0
             slots.append(f"{j}:{(slot >> 10) & 0x1FFF}@{relative}")
-    return (f"frame {value >> 239} p {(value >> 231) & 0xFF} set {(value >> 228) & 7} "
-            f"touch {(value >> 216) & 0xFFF:03x} " + " ".join(slots))
+        elif slot:
+            slots.append(f"{j}:absent but {slot:06x}")
+    return " ".join(slots) or "empty"
 
 
-def check(image, frames, first, count, window, thresholds, name, gaps=()):
-    words, cycle_of = golden.schedule(image, frames, first, count, gaps)
-    observed = run(name, image, words, window, thresholds)
+# ---------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------
+
+def check_stream(image, frames, items, window, thresholds, name, delays=EVERY_DELAY):
+    """Plays the band stream, acts as the engines and compares every
+    descriptor, count and fetched window with the golden rules. Returns the
+    number of seeds and the request figures."""
     tile = golden.Tile(image, frames, window, thresholds)
-    wanted = golden.expected(tile, first, count, cycle_of)
+    found = golden.deliveries(tile, items)
+    requests = golden.plan_requests(items, found, delays, golden.new_rng(name))
+    issued = [r for r in requests if not r.cleared]
+    last = max([d.cycle + golden.SWEEP_LATENCY for d in found] + [r.cycle + golden.ANSWER for r in issued])
+    observed = run(name, image, golden.stream_words(image, frames, items), window, thresholds, issued,
+                   drain=max(last - len(items) + 2, 2))
+
     problems = []
     seeds = 0
-    for cycle, (frame, k, windows) in sorted(wanted.items()):
-        seeds += len(windows)
-        got = observed.get(cycle)
-        if got is None:
-            problems.append(f"cycle {cycle}: no output")
+    expected_out = set()
+    for delivery in found:
+        if delivery.cleared:
             continue
-        if got["sweep"] != (frame & 0xFFFFFF, k):
-            problems.append(f"cycle {cycle}: sweep {got['sweep']} for frame {frame} band {k}")
-        for port in sorted(set(windows) | set(got["windows"])):
-            want = windows.get(port)
-            have = got["windows"].get(port)
-            if want != have:
-                problems.append(f"frame {frame} band {k} port {port}:\n  want "
-                                + (describe(want) if want is not None else "none")
-                                + "\n  have " + (describe(have) if have is not None else "none"))
-    expected_cycles = set(wanted)
-    for cycle, got in observed.items():
-        if cycle not in expected_cycles and got["windows"]:
-            problems.append(f"cycle {cycle}: unexpected output {got['valid']:04x}")
+        frame, k = delivery.frame, delivery.k
+        seeds += len(delivery.seeds)
+        expected_out.add(delivery.out)
+        got = observed.cycles.get(delivery.out)
+        if got is None:
+            problems.append(f"cycle {delivery.out}: no output")
+            continue
+        if got["capture"] != (frame & 0xFFFFFF, k):
+            problems.append(f"cycle {delivery.out}: capture {got['capture']} for frame {frame} band {k}")
+        swept = observed.cycles.get(delivery.cycle + golden.SWEEP_LATENCY)
+        if not delivery.sweep_cleared and (swept is None or swept["sweep"] != (frame & 0xFFFFFF, k)):
+            problems.append(f"cycle {delivery.cycle + golden.SWEEP_LATENCY}: sweep "
+                            f"{swept and swept['sweep']} for frame {frame} band {k}")
+        for port in sorted(set(delivery.seeds) | set(got["descriptors"])):
+            want = delivery.seeds.get(port)
+            have = got["descriptors"].get(port, "none")
+            if want is None or want.descriptor != have:
+                problems.append(f"frame {frame} band {k} port {port} descriptor:\n  want "
+                                + (describe_descriptor(want.descriptor) if want else "none")
+                                + "\n  have " + (describe_descriptor(have) if have != "none" else "none"))
+    for cycle, got in sorted(observed.cycles.items()):
+        if cycle not in expected_out and got["descriptors"]:
+            problems.append(f"cycle {cycle}: unexpected descriptors on ports {sorted(got['descriptors'])}")
+
+    # The sweep count repeats the capture count two cycles later, in idle
+    # cycles too, except just after a reset.
+    for cycle, got in sorted(observed.cycles.items()):
+        earlier = [observed.cycles.get(c) for c in range(cycle - 3, cycle)]
+        if cycle < 2 or None in earlier or any(e["reset"] for e in earlier):
+            continue
+        if got["sweep"] != earlier[1]["capture"]:
+            problems.append(f"cycle {cycle}: sweep {got['sweep']} after capture {earlier[1]['capture']}")
+
+    figures = dict(compared=0, skipped=0, cleared=0, delays=set(), back_to_back=0)
+    busy = {(r.engine, r.cycle) for r in issued}
+    for request in requests:
+        if request.cleared:
+            figures["cleared"] += 1
+            continue
+        key = (request.cycle, request.engine)
+        figures["back_to_back"] += (request.engine, request.cycle - 1) in busy
+        if key in observed.missing:
+            problems.append(f"cycle {request.cycle} engine {request.engine}: no descriptor to request from")
+            continue
+        if observed.requests.get(key) != request.seed.request():
+            problems.append(f"cycle {request.cycle} engine {request.engine}: window_seed "
+                            f"{observed.requests.get(key)} for {request.seed.request():07x}")
+        if request.skipped:
+            figures["skipped"] += 1
+            continue
+        figures["compared"] += 1
+        figures["delays"].add(request.delay)
+        have = observed.answers.get(key)
+        if have != request.seed.window:
+            problems.append(f"cycle {request.cycle} engine {request.engine} delay {request.delay}, seed of frame "
+                            f"{request.delivery.frame} band {request.delivery.k} port {request.seed.port}:\n"
+                            f"  want {describe_slots(request.seed.window)}\n  have {describe_slots(have)}")
+    print(f"{name}: {seeds} seeds, windows compared {figures['compared']}, skipped after a jump "
+          f"{figures['skipped']}, cleared by reset {figures['cleared']}, delays "
+          f"{sorted(figures['delays'])}, back-to-back {figures['back_to_back']}")
     assert not problems, f"{len(problems)} mismatches:\n" + "\n".join(problems[:20])
+    assert figures["compared"] > 0, "no window was compared"
+    return seeds, figures
+
+
+def check(image, frames, first, count, window, thresholds, name, delays=EVERY_DELAY, gaps=()):
+    items = golden.bands(first, count, gaps)
+    seeds, _ = check_stream(image, frames, items, window, thresholds, name, delays)
     return seeds
 
 
@@ -132,8 +232,10 @@ def test_random_dense(image):
     first, count = 1000, 12
     frames = golden.random_frames(image, first, count, 0.35, rng)
     thresholds = [rng.randint(0, 20) for _ in range(8)]
-    seeds = check(image, frames, first, count, 20, thresholds, f"dense_{image}")
+    items = golden.bands(first, count)
+    seeds, figures = check_stream(image, frames, items, 20, thresholds, f"dense_{image}")
     assert seeds > 100
+    assert figures["delays"] == set(EVERY_DELAY) and figures["back_to_back"] > 0
 
 
 @pytest.mark.parametrize("image", [0, 1])
@@ -142,7 +244,8 @@ def test_random_ties(image):
     first, count = 0xFFFFFA, 10
     frames = golden.random_frames(image, first, count, 0.5, rng, energy_range=(1, 3))
     thresholds = [rng.randint(0, 2) for _ in range(8)]
-    seeds = check(image, frames, first, count, 31, thresholds, f"ties_{image}")
+    # Every engine asks as early as it can, so a band's two seeds go back to back.
+    seeds = check(image, frames, first, count, 31, thresholds, f"ties_{image}", delays=(1,))
     assert seeds > 50
 
 
@@ -151,21 +254,21 @@ def test_random_narrow_window(image):
     rng = golden.new_rng(300 + image)
     first, count = 77, 10
     frames = golden.random_frames(image, first, count, 0.4, rng, energy_range=(1, 6))
-    check(image, frames, first, count, 0, [1] * 8, f"narrow_{image}")
+    check(image, frames, first, count, 0, [1] * 8, f"narrow_{image}", delays=(golden.REACH,))
 
 
 # ---------------------------------------------------------------------
 # Directed boundaries
 # ---------------------------------------------------------------------
 
-def directed(image, placements, window=10, thresholds=None, name="directed"):
+def directed(image, placements, window=10, thresholds=None, name="directed", delays=EVERY_DELAY):
     """placements: [(frame offset, row, column, energy, raw, corrected)];
     frames 0 to 5 after a base frame, the tile otherwise empty."""
     base = 4000
     frames = {base + n: {} for n in range(6)}
     for offset, row, column, energy, raw, corrected in placements:
         frames[base + offset][(row, column)] = (energy, raw, corrected)
-    return check(image, frames, base, 6, window, thresholds or [5] * 8, name)
+    return check(image, frames, base, 6, window, thresholds or [5] * 8, name, delays)
 
 
 def seeds_of(image, placements, window=10, thresholds=None):
@@ -197,7 +300,7 @@ def test_window_edges_across_frames(image):
     found = seeds_of(image, placements)
     assert (2, 5, 5) not in found and (2, 5, 9) in found
     assert (2, 1, 3) not in found and (2, 1, 7) in found
-    directed(image, placements, name=f"window_edges_{image}")
+    directed(image, placements, name=f"window_edges_{image}", delays=(1, golden.REACH))
 
 
 @pytest.mark.parametrize("image", [0, 1])
@@ -215,7 +318,7 @@ def test_ties_in_every_direction(image):
     assert (2, 4, 4) in found and (2, 5, 5) not in found
     assert (2, 1, 10) in found and (3, 1, 10) not in found
     assert (1, 6, 12) in found and (2, 6, 12) not in found
-    directed(image, placements, window=20, name=f"ties_{image}")
+    directed(image, placements, window=20, name=f"ties_directed_{image}", delays=(golden.REACH,))
 
 
 @pytest.mark.parametrize("image", [0, 1])
@@ -239,7 +342,7 @@ def test_threshold_and_halo(image):
     assert (2, rows - 1, 3) in found and (2, rows - 1, 8) not in found
     assert (2, 2, 0) not in found and (2, 3, columns - 1) in found
     assert (2, 0, 10) in found and (2, rows - 1, 11) in found
-    directed(image, placements, thresholds=thresholds, name=f"threshold_halo_{image}")
+    directed(image, placements, thresholds=thresholds, name=f"threshold_halo_{image}", delays=(1,))
 
 
 def test_threshold_zero_acts_as_one():
@@ -260,7 +363,7 @@ def test_nearest_hit_ties(image):
         # Frame 3 nearer than frame 2
         (2, 6, 12, 40, 60, 62), (2, 6, 13, 3, 45, 44), (3, 6, 13, 4, 1, 3),
     ]
-    directed(image, placements, window=16, name=f"nearest_{image}")
+    directed(image, placements, window=16, name=f"nearest_{image}", delays=(2, 5, 8, 11))
 
 
 @pytest.mark.parametrize("image", [0, 1])
@@ -280,8 +383,12 @@ def test_touch_mask(image):
     # Top and bottom rows, whose windows reach outside the tile rows
     placements += [(2, 0, 0, 40, 30, 30), (2, rows - 1, columns - 1, 40, 30, 30),
                    (2, 0, 8, 40, 30, 30), (2, rows - 1, 1, 40, 30, 30)]
-    directed(image, placements, name=f"touch_{image}")
+    directed(image, placements, name=f"touch_{image}", delays=(1, 2, 3))
 
+
+# ---------------------------------------------------------------------
+# Breaks in the band stream
+# ---------------------------------------------------------------------
 
 @pytest.mark.parametrize("image", [0, 1])
 def test_reset_in_mid_traffic(image):
@@ -293,34 +400,75 @@ def test_reset_in_mid_traffic(image):
     frames = golden.random_frames(image, first_a, count, 0.35, rng)
     frames.update(golden.random_frames(image, first_b, count, 0.35, rng))
     thresholds = [rng.randint(0, 20) for _ in range(8)]
-    words_a, cycles_a = golden.schedule(image, frames, first_a, count)
-    words_b, cycles_b = golden.schedule(image, frames, first_b, count)
-    # The reset comes while the last bands of stream A are in the pipeline
-    reset_words = [golden.stimulus_word(False, 0, 0, [0] * 72, reset=True)] * 3
-    start_b = len(words_a) + len(reset_words)
-    words = words_a + reset_words + words_b
-    cycles_b = {key: value + start_b for key, value in cycles_b.items()}
-    observed = run(f"reset_{image}", image, words, 20, thresholds)
+    # The reset comes while the last bands of stream A are in the pipeline,
+    # so stream A ends without its last frame's successor, and every
+    # descriptor and request after the reset starts is cleared.
+    items = golden.bands(first_a, count) + [golden.RESET] * 3 + golden.bands(first_b, count)
+    _, figures = check_stream(image, frames, items, 20, thresholds, f"reset_{image}")
+    assert figures["cleared"] > 0
 
-    # Stream A ends without its last frame's successor, and every output
-    # after the reset starts is cleared.
-    frames_a = {n: frames[n] for n in range(first_a, first_a + count)}
-    tile_a = golden.Tile(image, frames_a, 20, thresholds)
-    wanted = {}
-    for (frame, k), cycle in cycles_a.items():
-        out = cycle + golden.LATENCY
-        if out <= len(words_a):
-            wanted[out] = tile_a.windows(frame, k)
-    frames_b = {n: frames[n] for n in range(first_b, first_b + count)}
-    tile_b = golden.Tile(image, frames_b, 20, thresholds)
-    for (frame, k), cycle in cycles_b.items():
-        wanted[cycle + golden.LATENCY] = tile_b.windows(frame, k)
-    problems = []
-    for cycle, got in sorted(observed.items()):
-        want = wanted.get(cycle, {})
-        if got["windows"] != want:
-            problems.append(f"cycle {cycle}: want ports {sorted(want)}, have {sorted(got['windows'])}")
-    for cycle in wanted:
-        if cycle not in observed:
-            problems.append(f"cycle {cycle}: no output")
-    assert not problems, "\n".join(problems[:20])
+
+def rows_with_seeds(image, frames, items, window, thresholds):
+    tile = golden.Tile(image, frames, window, thresholds)
+    return {d.view.rows() for d in golden.deliveries(tile, items) if d.seeds}
+
+
+def cut_by_center(image, frames, items, thresholds):
+    """Seeds with a row above or below in frame N - 1 or N + 1 whose own band
+    is in the run while that frame's band at the seed's index is not."""
+    tile = golden.Tile(image, frames, 16, thresholds)
+    count = 0
+    for delivery in golden.deliveries(tile, items):
+        if not delivery.seeds:
+            continue
+        view = delivery.view
+        for step in (-1, 1):
+            if view.members.get(4 * step) == (view.frame + step, view.k):
+                continue
+            for offset in (-1, 1):
+                band = view.k + offset
+                if 0 <= band < 4 and view.members.get(4 * step + offset) == (view.frame + step, band):
+                    count += 1
+    return count
+
+
+@pytest.mark.parametrize("image", [0, 1])
+def test_gaps_and_jumps(image):
+    """Idle cycles and jumps between frames. The bands beyond a break are
+    missing from the rows field and the windows, while the window memories
+    may still hold older data at their addresses. Requests after a jump are
+    skipped."""
+    rng = golden.new_rng(500 + image)
+    first = 0xFFFFF8
+    frames = golden.random_frames(image, first, 16, 0.35, rng)
+    thresholds = [rng.randint(0, 12) for _ in range(8)]
+    # The count passes 2^24 - 1 in the first frames. Frames then skip
+    # ahead, step back, and one frame is sent twice.
+    items = golden.bands(first, 5, gaps={(first + 3, 0)})
+    items += golden.bands(first + 12, 2) + [golden.IDLE] * 2
+    items += golden.bands(first + 8, 2) + golden.bands(first + 9, 3, gaps={(first + 11, 0)})
+    rows = rows_with_seeds(image, frames, items, 16, thresholds)
+    assert 0b11100011 in rows and 0b00011111 in rows
+    _, figures = check_stream(image, frames, items, 16, thresholds, f"gaps_jumps_{image}")
+    assert figures["skipped"] > 0
+
+
+@pytest.mark.parametrize("image", [0, 1])
+def test_breaks_inside_frames(image):
+    """Idle cycles, a repeated band and jumps between bands of a frame. A
+    row of frame N + 1 or N - 1 exists only if that frame's band at the
+    seed's band index is in the run as well, so a break can leave a row of
+    the other frame out although its own band is in the run."""
+    rng = golden.new_rng(600 + image)
+    first = 2000
+    frames = golden.random_frames(image, first, 16, 0.35, rng)
+    thresholds = [rng.randint(0, 12) for _ in range(8)]
+    b = golden.band
+    items = golden.bands(first, 3, gaps={(first + 1, 2)})
+    items += [b(first + 3, 0), b(first + 3, 1), b(first + 3, 1), b(first + 3, 2), b(first + 3, 3)]
+    items += golden.bands(first + 4, 2)
+    items += [b(first + 10, 2), b(first + 10, 3)] + golden.bands(first + 11, 2)
+    items += [b(first + 6, 0), b(first + 6, 1), b(first + 7, 2), b(first + 7, 3)] + golden.bands(first + 8, 2)
+    assert cut_by_center(image, frames, items, thresholds) > 0
+    _, figures = check_stream(image, frames, items, 16, thresholds, f"breaks_inside_{image}")
+    assert figures["skipped"] > 0

@@ -3,6 +3,7 @@
 # Engine unit tests against the cluster arithmetic and drain rule
 # =====================================================================
 
+import collections
 import hashlib
 import os
 import pathlib
@@ -18,9 +19,17 @@ sys.path.insert(0, str(HERE / "engine"))
 
 import engine_golden as golden  # noqa: E402
 
-BUILD = ROOT / "build" / "core" / "engine_unit"
+BUILD = pathlib.Path(os.environ.get("ENGINE_BUILD", ROOT / "build" / "core" / "engine_unit"))
 TABLE = ROOT / "rtl" / "engine" / "recip_table.hex"
 WRAP = (1 << 26) - 1
+LATENCY = golden.ENGINE_LATENCY
+
+# The capture count runs for a few cycles before the first seed, as it
+# does after a reset, because a jump in the count empties the queues.
+LEAD_IN = 8
+
+Seed = collections.namedtuple("Seed", "count port window")
+Request = collections.namedtuple("Request", "count word serial repeat")
 
 
 def build():
@@ -37,47 +46,82 @@ def build():
     return binary
 
 
-def run(name, lines, config):
-    binary = build()
-    stimulus = BUILD / f"{name}.hex"
-    result = BUILD / f"{name}.out"
-    stimulus.write_text("".join(f"{w:0139x}\n" for w in lines))
-    if result.exists():
-        result.unlink()
-    subprocess.run(["vvp", "-n", str(binary), f"+stimulus={stimulus}", f"+result={result}",
-                    f"+cycles={len(lines)}"] + config.plusargs(), check=True, capture_output=True, timeout=1200)
-    if not result.exists():
-        pytest.fail(f"no result file {result}")
-    clusters, drops = {}, []
-    ended = False
-    for line in result.read_text().splitlines():
-        fields = line.split()
-        if fields[0] == "K":
-            count = int(fields[1], 16) * 4 + int(fields[2], 16)
-            assert count not in clusters
-            clusters[count] = int(fields[3], 16)
-        elif fields[0] == "D":
-            drops.append((int(fields[1], 16) * 4 + int(fields[2], 16), int(fields[3], 16)))
-        elif fields[0] == "END":
-            ended = True
-        else:
-            pytest.fail(f"unknown or unparsed line {line!r}")
-    if not ended:
-        pytest.fail("result file has no END line")
-    return clusters, drops
-
+# ---------------------------------------------------------------------
+# Stimulus and log
+# ---------------------------------------------------------------------
 
 def stimulus_lines(arrivals, first, last, resets=()):
     lines = []
     for count in range(first, last):
-        valid = 0
-        windows = 0
+        valid = descriptors = windows = 0
         for port, window in arrivals.get(count, []):
             valid |= 1 << port
-            windows |= window.pack() << (263 * port)
+            descriptors |= window.descriptor() << (61 * port)
+            windows |= window.slot_word() << (216 * port)
         frame, band = (count >> 2) & 0xFFFFFF, count & 3
-        lines.append(int(count in resets) << 554 | valid << 552 | frame << 528 | band << 526 | windows)
+        lines.append(int(count in resets) << 582 | valid << 580 | frame << 556 | band << 554
+                     | descriptors << 432 | windows)
     return lines
+
+
+def seed_list(arrivals, first, last):
+    """Seeds in the order in which the window server numbers them."""
+    return [Seed(count, port, window) for count in sorted(arrivals) if first <= count < last
+            for port, window in sorted(arrivals[count], key=lambda arrival: arrival[0])]
+
+
+class Log:
+    def __init__(self):
+        self.requests = []
+        self.clusters = {}
+        self.drops = []
+
+
+def run(name, arrivals, first, last, config, resets=(), idle_unknown=False):
+    binary = build()
+    start = first - LEAD_IN
+    stimulus = BUILD / f"{name}.hex"
+    result = BUILD / f"{name}.out"
+    stimulus.write_text("".join(f"{w:0146x}\n" for w in stimulus_lines(arrivals, start, last, resets)))
+    if result.exists():
+        result.unlink()
+    options = ["+idle_unknown"] if idle_unknown else []
+    subprocess.run(["vvp", "-n", str(binary), f"+stimulus={stimulus}", f"+result={result}",
+                    f"+cycles={last - start}"] + config.plusargs() + options,
+                   check=True, capture_output=True, timeout=1200)
+    if not result.exists():
+        pytest.fail(f"no result file {result}")
+
+    # Logged counts are 26 bits and wrap with the frame number
+    def unwrap(frame, band):
+        return start + ((int(frame, 16) * 4 + int(band, 16) - start) & WRAP)
+
+    log = Log()
+    ended = False
+    for line in result.read_text().splitlines():
+        fields = line.split()
+        try:
+            if fields[0] == "K" and len(fields) == 4:
+                count = unwrap(fields[1], fields[2])
+                if count in log.clusters:
+                    pytest.fail(f"two clusters at count {count}")
+                log.clusters[count] = int(fields[3], 16)
+            elif fields[0] == "D" and len(fields) == 4:
+                log.drops.append((unwrap(fields[1], fields[2]), int(fields[3], 16)))
+            elif fields[0] == "R" and len(fields) == 6:
+                log.requests.append(Request(unwrap(fields[1], fields[2]), int(fields[3], 16),
+                                            int(fields[4]), int(fields[5])))
+            elif fields[0] == "X":
+                pytest.fail(f"unknown control output: {line}")
+            elif fields[0] == "END" and len(fields) == 1:
+                ended = True
+            else:
+                raise ValueError(line)
+        except (ValueError, IndexError):
+            pytest.fail(f"unknown or unparsed line {line!r}")
+    if not ended:
+        pytest.fail("result file has no END line")
+    return log
 
 
 def describe(record):
@@ -88,25 +132,135 @@ def describe(record):
             f"flags {(record >> 12) & 7:03b} touch {record & 0xFFF:03x}")
 
 
-def check(name, arrivals, first, last, config):
-    # The sweep runs for a few cycles before the first seed, as it does
-    # after a reset, because a jump in the sweep count empties the queues.
-    starts, drops = golden.schedule(arrivals, first, last - golden.ENGINE_LATENCY - 8)
-    clusters, dropped = run(name, stimulus_lines(arrivals, first - 8, last), config)
+# ---------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------
+
+def plan(arrivals, first, last, resets=()):
+    """Golden starts {count: window} and drops [(count, frame)]. A reset
+    empties the queue and the pipeline, so the drain rule restarts after
+    it, and clusters and drops due from the first reset cycle on are lost."""
+    spans, begin = [], first
+    for count in sorted(resets):
+        if count > begin:
+            spans.append((begin, count, True))
+        begin = max(begin, count + 1)
+    spans.append((begin, last - LATENCY - LEAD_IN, False))
+
+    starts, drops = {}, []
+    for begin, end, cut in spans:
+        part = {count: seeds for count, seeds in arrivals.items() if begin <= count < end}
+        part_starts, part_drops = golden.schedule(part, begin, end)
+        starts.update(part_starts)
+        for frame, number in sorted(part_drops.items()):
+            for n in range(number):
+                at = 4 * frame + golden.DROP_DELAY + n
+                if not cut or at < end:
+                    drops.append((at, frame & 0xFFFFFF))
+    return starts, drops
+
+
+def audit(seeds, log, config, resets=(), last=None):
+    """The start and request rules on the logged requests, and every
+    cluster and drop against the seeds that were requested."""
     problems = []
-    wanted = {(count + golden.ENGINE_LATENCY) & WRAP: window.cluster(config) for count, window in starts.items()}
-    for count in sorted(set(wanted) | set(clusters)):
-        want, have = wanted.get(count), clusters.get(count)
+    arrived = collections.defaultdict(list)
+    for serial, seed in enumerate(seeds):
+        arrived[seed.count].append(serial)
+
+    def name(serial):
+        window = seeds[serial].window
+        return f"seed {serial} (frame {window.frame}, p {window.position}, given at {seeds[serial].count})"
+
+    # Requests
+    started = {}
+    for request in log.requests:
+        count = request.count
+        if not 0 <= request.serial < len(seeds):
+            problems.append(f"count {count}: request {request.word:07x} names no seed given to the engine")
+            continue
+        if request.repeat:
+            problems.append(f"count {count}: second request for {name(request.serial)}")
+            continue
+        seed = seeds[request.serial]
+        if request.word != seed.window.request():
+            problems.append(f"count {count}: request {request.word:07x} for {name(request.serial)} "
+                            f"differs from its descriptor, {seed.window.request():07x}")
+        if count <= seed.count:
+            problems.append(f"count {count}: {name(request.serial)} starts before the cycle after its descriptor")
+        if count > 4 * seed.window.frame + 8:
+            problems.append(f"count {count}: {name(request.serial)} starts after its deadline")
+        if any(seed.count < r <= count for r in resets):
+            problems.append(f"count {count}: {name(request.serial)} starts after a reset emptied the queue")
+        started[request.serial] = count
+
+    # Queue order: no seed starts while an earlier seed in queue order waits
+    for serial, count in sorted(started.items(), key=lambda item: item[1]):
+        order = (seeds[serial].count, seeds[serial].window.position)
+        for given in range(count - 9, count):
+            for other in arrived.get(given, []):
+                seed = seeds[other]
+                if (seed.count, seed.window.position) >= order or count > 4 * seed.window.frame + 8:
+                    continue
+                if any(seed.count < r <= count for r in resets):
+                    continue
+                if started.get(other, count + 1) > count:
+                    problems.append(f"count {count}: {name(serial)} starts ahead of queued {name(other)}")
+
+    # Clusters, LATENCY cycles after their request unless a reset comes first
+    due = {count + LATENCY: serial for serial, count in started.items()
+           if not any(count <= r < count + LATENCY for r in resets)}
+    for count in sorted(set(due) | set(log.clusters)):
+        if count not in due:
+            problems.append(f"count {count}: cluster with no request {LATENCY} cycles before, "
+                            + describe(log.clusters[count]))
+        elif count not in log.clusters:
+            problems.append(f"count {count}: no cluster {LATENCY} cycles after the request for {name(due[count])}")
+        else:
+            want = seeds[due[count]].window.cluster(config)
+            if log.clusters[count] != want:
+                problems.append(f"count {count}: cluster of {name(due[count])}: want {describe(want)}, "
+                                f"have {describe(log.clusters[count])}")
+
+    # Drops, one for every seed that was neither started nor lost to a
+    # reset. The at most four drops of a frame are reported one per cycle.
+    owed = collections.Counter()
+    for serial, seed in enumerate(seeds):
+        frame = seed.window.frame
+        reported_by = 4 * frame + golden.DROP_DELAY + 4
+        if serial in started or any(seed.count < r <= reported_by for r in resets):
+            continue
+        if last is None or reported_by < last:
+            owed[frame & 0xFFFFFF] += 1
+    have = collections.Counter(frame for _, frame in log.drops)
+    if owed != have:
+        problems.append(f"drops by frame: want {sorted(owed.items())[:8]}, have {sorted(have.items())[:8]}")
+    return problems
+
+
+def compare(seeds, log, starts, drops):
+    """Exact start and drop cycles against the golden drain."""
+    problems = []
+    requested = {request.count: request.serial for request in log.requests}
+    serial_of = {id(seed.window): serial for serial, seed in enumerate(seeds)}
+    for count in sorted(set(requested) | set(starts)):
+        want = serial_of.get(id(starts[count])) if count in starts else None
+        have = requested.get(count)
         if want != have:
-            problems.append(f"count {count}: want " + (describe(want) if want is not None else "none")
-                            + ", have " + (describe(have) if have is not None else "none"))
-    wanted_drops = []
-    for frame, number in sorted(drops.items()):
-        wanted_drops += [((4 * frame + golden.DROP_DELAY + i) & WRAP, frame & 0xFFFFFF) for i in range(number)]
-    if wanted_drops != dropped:
-        problems.append(f"drops: want {wanted_drops[:12]}, have {dropped[:12]}")
+            problems.append(f"count {count}: want start of seed {'none' if want is None else want}, "
+                            f"have request for seed {'none' if have is None else have}")
+    if drops != log.drops:
+        problems.append(f"drops: want {drops[:12]}, have {log.drops[:12]}")
+    return problems
+
+
+def check(name, arrivals, first, last, config, resets=(), idle_unknown=False):
+    starts, drops = plan(arrivals, first, last, resets)
+    log = run(name, arrivals, first, last, config, resets, idle_unknown)
+    seeds = seed_list(arrivals, first - LEAD_IN, last)
+    problems = audit(seeds, log, config, resets, last) + compare(seeds, log, starts, drops)
     assert not problems, f"{len(problems)} mismatches:\n" + "\n".join(problems[:20])
-    return len(starts), sum(drops.values())
+    return starts, drops
 
 
 # ---------------------------------------------------------------------
@@ -156,7 +310,8 @@ def solve_window(rng, frame, position, total, numerator):
     rng.shuffle(order[1:])
     for j, member in zip(order, members):
         slots[j] = member
-    return golden.Window(frame, position, rng.randint(0, 7), rng.randint(0, 0xFFF), slots)
+    cut_set, touch = rng.randint(0, 7), rng.randint(0, 0xFFF)
+    return golden.Window(frame, position, cut_set, touch, slots, rng.randint(0, 63), rng.randint(0, 0xFF))
 
 
 def rounding_numerators(total):
@@ -179,15 +334,16 @@ def test_rtl_quotient_over_whole_table():
     count = first
     for m in range(512, 1024):
         for numerator in rounding_numerators(m):
-            arrivals[count] = [(count & 1, solve_window(rng, count >> 2, rng.randint(0, 255), m, numerator))]
+            position = 64 * (count & 3) + rng.randint(0, 63)
+            arrivals[count] = [(count & 1, solve_window(rng, count >> 2, position, m, numerator))]
             count += 1
     for total in (73719, 65536, 65535, 4096, 1023, 193, 512):
         for numerator in rounding_numerators(total):
-            arrivals[count] = [(0, solve_window(rng, count >> 2, 17, total, numerator))]
+            arrivals[count] = [(0, solve_window(rng, count >> 2, 64 * (count & 3) + 17, total, numerator))]
             count += 1
     config = golden.Config(pattern_threshold=100, late_threshold=-3)
-    started, dropped = check("table", arrivals, first, count + 40, config)
-    assert started == count - first and dropped == 0
+    starts, drops = check("table", arrivals, first, count + 40, config)
+    assert len(starts) == count - first and not drops
 
 
 # ---------------------------------------------------------------------
@@ -203,7 +359,10 @@ def band_seeds(rng, count, number):
     return [(ports[n], golden.random_window(rng, count >> 2, 64 * k + positions[n])) for n in range(number)]
 
 
-def test_random_traffic():
+@pytest.mark.parametrize("idle", ["zero", "unknown"])
+def test_random_traffic(idle):
+    """Between answers the window slots are zero, or unknown in the
+    four-state run, which no cluster may depend on."""
     rng = golden.new_rng(11)
     first, last = 4 * 0xFFFFF0, 4 * 0xFFFFF0 + 1200
     arrivals = {}
@@ -215,32 +374,36 @@ def test_random_traffic():
                            energy_cut=[rng.randint(0, 30000) for _ in range(8)],
                            narrow_count=[rng.randint(0, 9) for _ in range(8)],
                            narrow_fraction=[rng.randint(0, 127) for _ in range(8)])
-    started, dropped = check("random", arrivals, first, last, config)
-    assert started > 400 and dropped > 0
+    starts, drops = check(f"random_{idle}", arrivals, first, last, config, idle_unknown=idle == "unknown")
+    assert len(starts) > 400 and drops
 
 
 def test_lone_worst_frame_drains():
     rng = golden.new_rng(12)
     first = 4 * 40
     arrivals = {first + k: band_seeds(rng, first + k, 2) for k in range(4)}
-    started, dropped = check("lone", arrivals, first, first + 60, golden.Config())
-    assert started == 8 and dropped == 0
+    starts, drops = check("lone", arrivals, first, first + 60, golden.Config())
+    assert len(starts) == 8 and not drops
 
 
 def test_back_to_back_worst_frames():
     rng = golden.new_rng(13)
     first = 4 * 80
     arrivals = {count: band_seeds(rng, count, 2) for count in range(first, first + 40)}
-    started, dropped = check("worst", arrivals, first, first + 80, golden.Config())
-    assert dropped == 36 and started == 44
+    starts, drops = check("worst", arrivals, first, first + 80, golden.Config())
+    assert len(drops) == 36 and len(starts) == 44
 
 
-# Touch masks that set every bit of the field somewhere
+# Touch masks, raw times and rows fields that set every bit of their
+# field somewhere
 TOUCH_MASKS = [0x000, 0xFFF, 0x801, 0x402, 0x2C0, 0x107, 0xA5A, 0x5A5]
+RAW_TIMES = [0, 63, 1, 62, 21, 42, 32, 31]
+ROWS = [0x00, 0xFF, 0x81, 0x42, 0x24, 0x18, 0xA5, 0x5A]
 
 
-def flag_window(frame, position, cut_set, slots, touch=0):
-    return golden.Window(frame, position, cut_set, touch, slots)
+def flag_window(frame, position, cut_set, slots):
+    return golden.Window(frame, position, cut_set, TOUCH_MASKS[cut_set], slots, RAW_TIMES[cut_set],
+                         ROWS[(cut_set + frame) & 7])
 
 
 def test_flag_boundaries():
@@ -276,14 +439,13 @@ def test_flag_boundaries():
     count = first
     for n, slots in enumerate(windows):
         for cut_set in range(8):
-            arrivals[count] = [(n & 1, flag_window(count >> 2, (7 * n + cut_set) & 0xFF, cut_set, slots,
-                                                   TOUCH_MASKS[cut_set]))]
+            arrivals[count] = [(n & 1, flag_window(count >> 2, (7 * n + cut_set) & 0xFF, cut_set, slots))]
             count += 1
-    started, dropped = check("flags", arrivals, first, count + 40, config)
-    assert started == len(windows) * 8 and dropped == 0
+    starts, drops = check("flags", arrivals, first, count + 40, config)
+    assert len(starts) == len(windows) * 8 and not drops
     zero = golden.Config(pattern_threshold=0, late_threshold=-128)
-    started, dropped = check("flags_zero", arrivals, first, count + 40, zero)
-    assert started == len(windows) * 8
+    starts, drops = check("flags_zero", arrivals, first, count + 40, zero)
+    assert len(starts) == len(windows) * 8
 
 
 def test_reset_in_mid_traffic():
@@ -298,18 +460,65 @@ def test_reset_in_mid_traffic():
             continue
         if count % 3 != 1 or count == reset_at + 3:
             arrivals[count] = band_seeds(rng, count, 1)
-    before = {c: a for c, a in arrivals.items() if c < reset_at}
-    after = {c: a for c, a in arrivals.items() if c > reset_at}
-    starts_before, drops_before = golden.schedule(before, first, reset_at)
-    starts_after, drops_after = golden.schedule(after, reset_at + 3, last - 20)
-    assert not drops_before and not drops_after
-    wanted = {s + golden.ENGINE_LATENCY: w.cluster(golden.Config()) for s, w in starts_before.items()
-              if s + golden.ENGINE_LATENCY <= reset_at}
-    wanted.update({s + golden.ENGINE_LATENCY: w.cluster(golden.Config()) for s, w in starts_after.items()})
-    assert reset_at + 3 + 1 in starts_after
-    clusters, dropped = run("reset", stimulus_lines(arrivals, first - 8, last, resets), golden.Config())
-    assert not dropped
-    problems = [f"count {c}: want {describe(wanted[c]) if c in wanted else 'none'}, "
-                f"have {describe(clusters[c]) if c in clusters else 'none'}"
-                for c in sorted(set(wanted) | set(clusters)) if wanted.get(c) != clusters.get(c)]
-    assert not problems, "\n".join(problems[:20])
+    starts, drops = check("reset", arrivals, first, last, golden.Config(), resets)
+    assert not drops and reset_at + 4 in starts
+    assert [count for count in starts if count < reset_at < count + LATENCY]
+
+
+# ---------------------------------------------------------------------
+# Bench checks
+# ---------------------------------------------------------------------
+
+def test_checks_catch_bad_logs():
+    """Every rule of the audit, and the golden comparison, fails on a log
+    that breaks it."""
+    rng = golden.new_rng(15)
+    first = 4 * 100
+    arrivals = {first: [(1, golden.random_window(rng, 100, 9)), (0, golden.random_window(rng, 100, 5))],
+                first + 1: [(0, golden.random_window(rng, 100, 70))]}
+    seeds = seed_list(arrivals, first, first + 60)
+    config = golden.Config()
+    starts, drops = plan(arrivals, first, first + 60)
+    assert sorted(starts) == [first + 1, first + 2, first + 3] and not drops
+
+    def log_of(requests, clusters=None, dropped=()):
+        log = Log()
+        log.requests = [Request(count, seeds[serial].window.request() if word is None else word, serial, repeat)
+                        for count, serial, word, repeat in requests]
+        if clusters is None:
+            clusters = {count + LATENCY: serial for count, serial, _, _ in requests}
+        log.clusters = {count: seeds[serial].window.cluster(config) for count, serial in clusters.items()}
+        log.drops = list(dropped)
+        return log
+
+    def problems(log, resets=()):
+        return audit(seeds, log, config, resets, first + 60) + compare(seeds, log, starts, drops)
+
+    good = [(first + 1, 0, None, 0), (first + 2, 1, None, 0), (first + 3, 2, None, 0)]
+    assert problems(log_of(good)) == []
+
+    word = seeds[2].window.request()
+    cases = [
+        ("names no seed", [good[0], good[1], (first + 3, -1, word, 0)]),
+        ("second request", good + [(first + 4, 2, None, 1)]),
+        ("differs from its descriptor", [good[0], good[1], (first + 3, 2, word ^ 0x100, 0)]),
+        ("differs from its descriptor", [good[0], good[1], (first + 3, 2, word ^ 0x1, 0)]),
+        ("before the cycle after", [(first, 0, None, 0), good[1], good[2]]),
+        ("starts ahead of queued", [(first + 1, 1, None, 0), (first + 2, 0, None, 0), good[2]]),
+        ("after its deadline", [good[0], good[1], (4 * 100 + 9, 2, None, 0)]),
+        ("want start of seed", [good[0], good[1], (first + 4, 2, None, 0)]),
+    ]
+    for message, requests in cases:
+        found = problems(log_of(requests))
+        assert any(message in problem for problem in found), (message, found)
+
+    late = {count + LATENCY + 1: serial for count, serial, _, _ in good}
+    assert any("no cluster" in problem for problem in problems(log_of(good, late)))
+    assert any("with no request" in problem for problem in problems(log_of(good, late)))
+    swapped = {first + 1 + LATENCY: 1, first + 2 + LATENCY: 0, first + 3 + LATENCY: 2}
+    assert any("cluster of seed" in problem for problem in problems(log_of(good, swapped)))
+    assert any("drops by frame" in problem for problem in problems(log_of(good[:2])))
+    assert any("drops by frame" in problem for problem in problems(log_of(good, dropped=[(410, 100)])))
+    assert any("drops: want" in problem for problem in problems(log_of(good, dropped=[(410, 100)])))
+    after_reset = problems(log_of(good), resets={first + 2})
+    assert any("after a reset emptied the queue" in problem for problem in after_reset)

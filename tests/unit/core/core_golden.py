@@ -1,14 +1,21 @@
 # =====================================================================
 # core_golden.py
-# Seed and window rules for the core unit test
+# Seed, descriptor and window rules for the core unit test
 # =====================================================================
 
 import random
+import zlib
 
 BARREL = dict(columns=16, band_rows=4, group_columns=2)
 ENDCAP = dict(columns=32, band_rows=2, group_columns=4)
 
-LATENCY = 10
+# Cycle counts, from a band at the core input
+DESCRIPTOR_LATENCY = 8
+SWEEP_LATENCY = DESCRIPTOR_LATENCY + 2
+ANSWER = 3
+REACH = 12
+
+SEQUENCE = 1 << 26
 
 
 def shape(image):
@@ -18,6 +25,33 @@ def shape(image):
 # ---------------------------------------------------------------------
 # Band stream
 # ---------------------------------------------------------------------
+
+# A stream holds one item per input cycle: ("band", frame, k), IDLE or
+# RESET. Frames stay plain integers, so a frame past 2^24 - 1 is sent
+# with its low 24 bits and still follows its predecessor.
+IDLE = None
+RESET = ("reset",)
+
+
+def band(frame, k):
+    return ("band", frame, k)
+
+
+def is_band(item):
+    return item is not None and item[0] == "band"
+
+
+def bands(first, count, gaps=()):
+    """Frames first to first + count - 1 back to back, with an idle cycle
+    before every (frame, band) listed in gaps."""
+    items = []
+    for frame in range(first, first + count):
+        for k in range(4):
+            if (frame, k) in gaps:
+                items.append(IDLE)
+            items.append(band(frame, k))
+    return items
+
 
 def band_entries(image, frame_hits, k):
     """72 entries of 28 bits for band k, RAM order of the map store."""
@@ -56,9 +90,95 @@ def stimulus_word(valid, frame, index, entries, reset=False):
     return word
 
 
+def stream_words(image, frames, items):
+    words = []
+    for item in items:
+        if is_band(item):
+            _, frame, k = item
+            words.append(stimulus_word(True, frame, k, band_entries(image, frames.get(frame, {}), k)))
+        elif item == RESET:
+            words.append(stimulus_word(False, 0, 0, [0] * 72, reset=True))
+        else:
+            words.append(0)
+    return words
+
+
+def sequence(item):
+    return (4 * item[1] + item[2]) % SEQUENCE
+
+
+def follows(items, cycle):
+    """The band of this cycle comes straight after the band of the cycle before."""
+    if cycle == 0 or not is_band(items[cycle]) or not is_band(items[cycle - 1]):
+        return False
+    return sequence(items[cycle]) == (sequence(items[cycle - 1]) + 1) % SEQUENCE
+
+
+def jumps(items, cycle):
+    """The band of this cycle is not the one after the band delivered
+    before it. Idle and reset cycles are passed over."""
+    if not is_band(items[cycle]):
+        return False
+    before = cycle - 1
+    while before >= 0 and not is_band(items[before]):
+        before -= 1
+    if before < 0:
+        return False
+    return sequence(items[cycle]) != (sequence(items[before]) + 1) % SEQUENCE
+
+
+def run_around(items, cycle):
+    """Bands of the unbroken run of consecutive bands that holds the band of
+    this cycle, as {offset in bands: (frame, k)}, offsets -5 to 5."""
+    members = {0: items[cycle][1:]}
+    c = cycle
+    while c - 1 >= 0 and cycle - c < 5 and follows(items, c):
+        c -= 1
+        members[c - cycle] = items[c][1:]
+    c = cycle
+    while c + 1 < len(items) and c - cycle < 5 and follows(items, c + 1):
+        c += 1
+        members[c - cycle] = items[c][1:]
+    return members
+
+
 # ---------------------------------------------------------------------
 # Rules
 # ---------------------------------------------------------------------
+
+class View:
+    """What the core can see around one delivered band: a row of a frame
+    exists only inside the tile rows and if its band was delivered in the
+    unbroken run of consecutive bands that holds this band, and a row of
+    another frame only if that frame's band at this band index is in the
+    run too."""
+
+    def __init__(self, tile, items, cycle):
+        _, self.frame, self.k = items[cycle]
+        self.cycle = cycle
+        self.tile = tile
+        self.members = run_around(items, cycle)
+
+    def exists(self, frame, row):
+        if not 0 <= row < self.tile.rows:
+            return False
+        k = row // self.tile.band_rows
+        if frame != self.frame and self.members.get(4 * (frame - self.frame)) != (frame, self.k):
+            return False
+        return self.members.get(4 * (frame - self.frame) + k - self.k) == (frame, k)
+
+    def rows(self):
+        """Rows field of the seed descriptor."""
+        n, top = self.frame, self.tile.band_rows * self.k
+        bottom = top + self.tile.band_rows
+        places = [(n, top - 1), (n, bottom),
+                  (n + 1, top), (n + 1, top - 1), (n + 1, bottom),
+                  (n - 1, top), (n - 1, top - 1), (n - 1, bottom)]
+        value = 0
+        for bit, (frame, row) in enumerate(places):
+            value |= int(self.exists(frame, row)) << bit
+        return value
+
 
 class Tile:
     def __init__(self, image, frames, window, thresholds):
@@ -70,8 +190,10 @@ class Tile:
         self.window = window
         self.thresholds = thresholds
 
-    def hit(self, frame, row, column):
+    def hit(self, frame, row, column, view=None):
         if not 0 <= row < self.rows:
+            return None
+        if view is not None and not view.exists(frame, row):
             return None
         return self.frames.get(frame, {}).get((row, column))
 
@@ -82,8 +204,8 @@ class Tile:
     def beats(energy_a, key_a, energy_b, key_b):
         return energy_a > energy_b or (energy_a == energy_b and key_a < key_b)
 
-    def is_seed(self, frame, row, column):
-        h = self.hit(frame, row, column)
+    def is_seed(self, frame, row, column, view=None):
+        h = self.hit(frame, row, column, view)
         if h is None:
             return False
         threshold = max(self.thresholds[self.cut_set(row)], 1)
@@ -96,7 +218,7 @@ class Tile:
                 for dc in (-1, 0, 1):
                     if other == frame and dr == 0 and dc == 0:
                         continue
-                    g = self.hit(other, row + dr, column + dc)
+                    g = self.hit(other, row + dr, column + dc, view)
                     if g is None:
                         continue
                     if other != frame and abs(64 * other + g[1] - absolute) > self.window:
@@ -114,15 +236,15 @@ class Tile:
         sides = int(column == 0) | int(column == self.columns - 1) << 1
         return sides << 10 | sides << 8 | links
 
-    def capture(self, frame, row, column):
-        h = self.hit(frame, row, column)
+    def capture(self, frame, row, column, view=None):
+        h = self.hit(frame, row, column, view)
         absolute = 64 * frame + h[1]
         slots = []
         for dr in (-1, 0, 1):
             for dc in (-1, 0, 1):
                 best = None
                 for other in (frame - 1, frame, frame + 1):
-                    g = self.hit(other, row + dr, column + dc)
+                    g = self.hit(other, row + dr, column + dc, view)
                     if g is None:
                         continue
                     distance = abs(64 * other + g[1] - absolute)
@@ -146,28 +268,141 @@ class Tile:
             block = (column % 4) // 2
         return 2 * group + block
 
-    def windows(self, frame, k):
-        """Seed windows of band k of frame N, as {port: window value}."""
+    def seeds(self, view):
+        """Seeds of the viewed band, as {port: Seed}."""
         result = {}
         for r in range(self.band_rows):
-            row = self.band_rows * k + r
+            row = self.band_rows * view.k + r
             for column in range(self.columns):
-                if not self.is_seed(frame, row, column):
+                if not self.is_seed(view.frame, row, column, view):
                     continue
                 port = self.port(row, column)
                 assert port not in result
-                result[port] = pack_window(frame, row * self.columns + column, self.cut_set(row),
-                                           self.touch(column), self.capture(frame, row, column))
+                raw = self.hit(view.frame, row, column, view)[1]
+                descriptor = pack_descriptor(view.frame, row * self.columns + column, self.cut_set(row),
+                                             self.touch(column), raw, view.rows())
+                result[port] = Seed(port, descriptor, pack_slots(self.capture(view.frame, row, column, view)))
         return result
 
 
-def pack_window(frame, position, cut_set, touch, slots):
-    value = (frame & 0xFFFFFF) << 239 | position << 231 | cut_set << 228 | touch << 216
+class Seed:
+    def __init__(self, port, descriptor, window):
+        self.port = port
+        self.engine = port // 2
+        self.descriptor = descriptor
+        self.window = window
+
+    def request(self):
+        """window_seed as the engine forms it from the descriptor."""
+        return request_of(self.descriptor)
+
+
+def pack_descriptor(frame, position, cut_set, touch, raw, rows):
+    return ((frame & 0xFFFFFF) << 37 | position << 29 | cut_set << 26 | touch << 14
+            | raw << 8 | rows)
+
+
+def request_of(descriptor):
+    frame = (descriptor >> 37) & 7
+    position = (descriptor >> 29) & 0xFF
+    raw = (descriptor >> 8) & 0x3F
+    return frame << 22 | position << 14 | raw << 8 | descriptor & 0xFF
+
+
+def pack_slots(slots):
+    value = 0
     for j, slot in enumerate(slots):
         if slot is not None:
             energy, relative = slot
             value |= (1 << 23 | energy << 10 | (relative & 0x3FF)) << (24 * j)
     return value
+
+
+# ---------------------------------------------------------------------
+# Expected outputs
+# ---------------------------------------------------------------------
+
+class Delivery:
+    """One band at the core input and what it must produce."""
+
+    def __init__(self, tile, items, cycle):
+        self.view = View(tile, items, cycle)
+        self.cycle = cycle
+        self.frame = self.view.frame
+        self.k = self.view.k
+        self.out = cycle + DESCRIPTOR_LATENCY
+        resets = [c for c, item in enumerate(items) if item == RESET]
+        # A reset before the descriptors leave clears them, and one before
+        # the sweep count leaves clears that.
+        self.cleared = any(cycle < r < self.out for r in resets)
+        self.sweep_cleared = any(cycle < r < cycle + SWEEP_LATENCY for r in resets)
+        self.seeds = {} if self.cleared else tile.seeds(self.view)
+
+
+def deliveries(tile, items):
+    return [Delivery(tile, items, c) for c, item in enumerate(items) if is_band(item)]
+
+
+class Request:
+    def __init__(self, cycle, delivery, seed, delay):
+        self.cycle = cycle
+        self.delivery = delivery
+        self.seed = seed
+        self.engine = seed.engine
+        self.delay = delay
+        self.skipped = False
+        self.cleared = False
+
+
+def plan_requests(items, found, delays, rng):
+    """Act as the eight engines: one request per seed, drawn delays cycles
+    after its descriptor, at most one request per engine and cycle. A cycle
+    that is taken, or that would leave a later seed of the engine without a
+    free cycle inside 1 to REACH, moves the request later, then earlier. A
+    request whose band stream jumps between the seed's band and the request
+    is marked skipped, and one that meets a reset is cleared, as the
+    engines are reset with the core."""
+    resets = [c for c, item in enumerate(items) if item == RESET]
+    queues = {engine: [] for engine in range(8)}
+    for delivery in found:
+        for port in sorted(delivery.seeds):
+            queues[port // 2].append((delivery, delivery.seeds[port]))
+
+    planned = []
+    for engine, queue in queues.items():
+        taken = set()
+        for index, (delivery, seed) in enumerate(queue):
+            later = [d.out for d, _ in queue[index + 1:]]
+            delay = rng.choice(delays)
+            order = list(range(delay, REACH + 1)) + list(range(delay - 1, 0, -1))
+            choice = None
+            for d in order:
+                cycle = delivery.out + d
+                if cycle not in taken and fits(taken | {cycle}, later):
+                    choice = d
+                    break
+            if choice is None:
+                raise AssertionError(f"engine {engine} cannot serve the seeds of cycle {delivery.cycle} "
+                                     f"within {REACH} cycles")
+            cycle = delivery.out + choice
+            taken.add(cycle)
+            request = Request(cycle, delivery, seed, choice)
+            request.cleared = any(delivery.out <= r <= cycle + ANSWER for r in resets)
+            request.skipped = any(jumps(items, c) for c in range(delivery.cycle + 1, min(cycle, len(items) - 1) + 1))
+            planned.append(request)
+    return sorted(planned, key=lambda r: (r.cycle, r.engine))
+
+
+def fits(taken, outs):
+    """Every descriptor cycle in outs still finds a free request cycle,
+    each taking the earliest."""
+    used = set(taken)
+    for out in outs:
+        free = [t for t in range(out + 1, out + REACH + 1) if t not in used]
+        if not free:
+            return False
+        used.add(free[0])
+    return True
 
 
 # ---------------------------------------------------------------------
@@ -191,30 +426,7 @@ def random_frames(image, first, count, density, rng, energy_range=(1, 40), halo=
     return frames
 
 
-def schedule(image, frames, first, count, gaps=()):
-    """Band stream, one band per cycle, with idle cycles inserted before the
-    listed (frame, band) pairs. Returns stimulus words and the input cycle of
-    every band."""
-    words = []
-    cycle_of = {}
-    for frame in range(first, first + count):
-        for k in range(4):
-            if (frame, k) in gaps:
-                words.append(0)
-            cycle_of[(frame, k)] = len(words)
-            words.append(stimulus_word(True, frame, k, band_entries(image, frames.get(frame, {}), k)))
-    return words, cycle_of
-
-
-def expected(tile, first, count, cycle_of):
-    """Expected windows keyed by output cycle. Frames outside the stream
-    count as absent, which is what the core sees at the ends."""
-    result = {}
-    for frame in range(first, first + count):
-        for k in range(4):
-            result[cycle_of[(frame, k)] + LATENCY] = (frame, k, tile.windows(frame, k))
-    return result
-
-
 def new_rng(seed):
+    if isinstance(seed, str):
+        seed = zlib.crc32(seed.encode())
     return random.Random(seed)

@@ -5,7 +5,7 @@
 
 import random
 
-ENGINE_LATENCY = 12
+ENGINE_LATENCY = 14
 DROP_DELAY = 10
 
 
@@ -62,16 +62,27 @@ class Config:
 
 
 class Window:
-    def __init__(self, frame, position, cut_set, touch, slots):
+    """A seed as the core captures it: the descriptor that the engine is
+    given and the nine slots that the core serves on request."""
+
+    def __init__(self, frame, position, cut_set, touch, slots, raw_time, rows):
         self.frame = frame
         self.position = position
         self.cut_set = cut_set
         self.touch = touch
         self.slots = slots
+        self.raw_time = raw_time
+        self.rows = rows
 
-    def pack(self):
-        value = (self.frame & 0xFFFFFF) << 239 | self.position << 231 | self.cut_set << 228
-        value |= self.touch << 216
+    def descriptor(self):
+        return ((self.frame & 0xFFFFFF) << 37 | self.position << 29 | self.cut_set << 26 | self.touch << 14
+                | self.raw_time << 8 | self.rows)
+
+    def request(self):
+        return (self.frame & 7) << 22 | self.position << 14 | self.raw_time << 8 | self.rows
+
+    def slot_word(self):
+        value = 0
         for j, slot in enumerate(self.slots):
             if slot is not None:
                 energy, relative = slot
@@ -107,13 +118,13 @@ def random_window(rng, frame, position, energy_range=(1, 8191), fill=0.7):
             slots.append((energy, relative))
         else:
             slots.append(None)
-    return Window(frame, position, rng.randint(0, 7), rng.randint(0, 0xFFF), slots)
+    cut_set, touch = rng.randint(0, 7), rng.randint(0, 0xFFF)
+    return Window(frame, position, cut_set, touch, slots, rng.randint(0, 63), rng.randint(0, 0xFF))
 
 
 def schedule(arrivals, first, last):
-    """Spec rule of the drain: arrivals maps a capture count c = 4 N + k to
-    a list of (port, window). Returns {output count: cluster window} and
-    {frame: drop count} and the start count of every seed."""
+    """Drain rule: arrivals maps a capture count c = 4 N + k to a list of
+    (port, window). Returns {start count: window} and {frame: drop count}."""
     queue = []
     starts = {}
     drops = {}

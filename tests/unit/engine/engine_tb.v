@@ -1,6 +1,6 @@
 // ============================================================================
 // engine_tb.v
-// Seed window player and cluster recorder for engine
+// Seed player, window server and recorder for engine
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -8,7 +8,8 @@
 
 module engine_tb;
 
-    parameter RECIP_FILE = "rtl/engine/recip_table.hex";
+    parameter RECIP_FILE   = "rtl/engine/recip_table.hex";
+    parameter ANSWER_DELAY = 3;
 
     reg          clock = 1'b0;
     reg          reset = 1'b1;
@@ -20,9 +21,14 @@ module engine_tb;
     reg  [55:0]  cfg_narrow_fraction;
 
     reg  [1:0]   seed_valid = 2'b00;
-    reg  [525:0] seed_window = 526'd0;
-    reg  [23:0]  sweep_frame = 24'd0;
-    reg  [1:0]   sweep_band = 2'd0;
+    reg  [121:0] seed_descriptor = 122'd0;
+    reg  [23:0]  capture_frame = 24'd0;
+    reg  [1:0]   capture_band = 2'd0;
+    reg  [431:0] offered_windows = 432'd0;
+
+    wire         window_request;
+    wire [24:0]  window_seed;
+    reg  [215:0] window_slots = 216'd0;
 
     wire         cluster_valid;
     wire [84:0]  cluster;
@@ -39,9 +45,12 @@ module engine_tb;
         .cfg_narrow_count      (cfg_narrow_count),
         .cfg_narrow_fraction   (cfg_narrow_fraction),
         .seed_valid            (seed_valid),
-        .seed_window           (seed_window),
-        .sweep_frame           (sweep_frame),
-        .sweep_band            (sweep_band),
+        .seed_descriptor       (seed_descriptor),
+        .capture_frame         (capture_frame),
+        .capture_band          (capture_band),
+        .window_request        (window_request),
+        .window_seed           (window_seed),
+        .window_slots          (window_slots),
         .cluster_valid         (cluster_valid),
         .cluster               (cluster),
         .drop_valid            (drop_valid),
@@ -54,10 +63,11 @@ module engine_tb;
     // Stimulus
     // ------------------------------------------------------------------------
 
-    reg  [554:0]  stimulus [0:262143];
+    reg  [582:0]  stimulus [0:262143];
     integer       cycles;
     integer       cycle;
     integer       out;
+    reg           idle_unknown;
     reg  [1023:0] stimulus_file;
     reg  [1023:0] result_file;
 
@@ -70,6 +80,7 @@ module engine_tb;
         if (!$value$plusargs("cut=%h", cfg_energy_cut)) $fatal(1, "no +cut");
         if (!$value$plusargs("count=%h", cfg_narrow_count)) $fatal(1, "no +count");
         if (!$value$plusargs("fraction=%h", cfg_narrow_fraction)) $fatal(1, "no +fraction");
+        idle_unknown = $test$plusargs("idle_unknown");
         $readmemh(stimulus_file, stimulus, 0, cycles - 1);
         out = $fopen(result_file, "w");
 
@@ -79,7 +90,7 @@ module engine_tb;
 
         for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
             @(posedge clock);
-            {reset, seed_valid, sweep_frame, sweep_band, seed_window} <= stimulus[cycle];
+            {reset, seed_valid, capture_frame, capture_band, seed_descriptor, offered_windows} <= stimulus[cycle];
         end
         @(posedge clock);
         $fdisplay(out, "END");
@@ -88,19 +99,87 @@ module engine_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Window server
+    // ------------------------------------------------------------------------
+
+    // Every seed given to the engine gets a serial number, and the frame bits
+    // and position of a request find the newest seed given with them. The
+    // checks on the request are made from the log.
+    reg  [215:0] held_window [0:2047];
+    integer      held_serial [0:2047];
+    reg          fetched [0:262143];
+    integer      serial;
+    integer      entry;
+    integer      found;
+    integer      port;
+    integer      stage;
+    reg  [10:0]  arrival_key;
+    reg  [216:0] answer [1:ANSWER_DELAY-1];
+
+    initial begin
+        serial = 0;
+        for (entry = 0; entry < 2048; entry = entry + 1) begin
+            held_serial[entry] = -1;
+        end
+        for (stage = 1; stage < ANSWER_DELAY; stage = stage + 1) begin
+            answer[stage] = 217'd0;
+        end
+    end
+
+    // Requests made while reset is asserted are not answered, because the
+    // core shares the engine's reset.
+    always @(posedge clock) begin
+        answer[1] <= 217'd0;
+        if (!config_update && !reset && window_request === 1'b1 && ^window_seed !== 1'bx) begin
+            found = held_serial[window_seed[24:14]];
+            if (found < 0) begin
+                $fdisplay(out, "R %h %h %h -1 0", capture_frame, capture_band, window_seed);
+            end else begin
+                $fdisplay(out, "R %h %h %h %0d %0d", capture_frame, capture_band, window_seed,
+                          found, fetched[found]);
+                if (!fetched[found]) begin
+                    answer[1] <= {1'b1, held_window[window_seed[24:14]]};
+                end
+                fetched[found] = 1'b1;
+            end
+        end
+
+        for (port = 0; port < 2; port = port + 1) begin
+            if (seed_valid[port]) begin
+                arrival_key              = {seed_descriptor[61*port + 37 +: 3], seed_descriptor[61*port + 29 +: 8]};
+                held_serial[arrival_key] = serial;
+                held_window[arrival_key] = offered_windows[216*port +: 216];
+                fetched[serial]          = 1'b0;
+                serial                   = serial + 1;
+            end
+        end
+
+        for (stage = 2; stage < ANSWER_DELAY; stage = stage + 1) begin
+            answer[stage] <= answer[stage - 1];
+        end
+        if (answer[ANSWER_DELAY-1][216]) begin
+            window_slots <= answer[ANSWER_DELAY-1][215:0];
+        end else begin
+            window_slots <= idle_unknown ? {216{1'bx}} : 216'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Recorder
     // ------------------------------------------------------------------------
 
     always @(posedge clock) begin
         if (!config_update) begin
-            if (cluster_valid === 1'bx || drop_valid === 1'bx) begin
-                $fdisplay(out, "X %h %h %b %b", sweep_frame, sweep_band, cluster_valid, drop_valid);
+            if (cluster_valid === 1'bx || drop_valid === 1'bx || window_request === 1'bx
+                    || (window_request === 1'b1 && ^window_seed === 1'bx)) begin
+                $fdisplay(out, "X %h %h %b %b %b %h", capture_frame, capture_band, cluster_valid, drop_valid,
+                          window_request, window_seed);
             end
             if (cluster_valid) begin
-                $fdisplay(out, "K %h %h %h", sweep_frame, sweep_band, cluster);
+                $fdisplay(out, "K %h %h %h", capture_frame, capture_band, cluster);
             end
             if (drop_valid) begin
-                $fdisplay(out, "D %h %h %h", sweep_frame, sweep_band, drop_frame);
+                $fdisplay(out, "D %h %h %h", capture_frame, capture_band, drop_frame);
             end
         end
     end

@@ -1284,9 +1284,13 @@ arithmetic.
     The core now keeps the band rows in window memories, one set per
     engine, and the engine fetches its seed's window when the seed
     starts. An engine's set holds its own columns and one column on each
-    side, in banks by column and row modulo 4 (16 banks in the barrel,
-    24 in the endcap), so the nine positions of a window lie in nine
-    different banks. Each bank has one copy per frame parity of 16
+    side, in banks by column and row modulo 4, so the nine positions of a
+    window lie in nine different banks. The barrel has 16 banks per
+    engine. The endcap has 24, but a two-row band writes only half of
+    them, so one memory holds the bank of column *c* and row *h* for even
+    bands and the bank of column *c* + 3 (modulo 6) and row *h* + 2 for
+    odd bands. A window spans three adjacent columns, so it never needs
+    both, and the endcap needs 12 memories per engine. Each bank has one copy per frame parity of 16
     entries (four frames of four bands), so frame *N* and the other frame
     are read from different copies and an entry lives 32 cycles. The
     oldest entry a seed can need, band 0 of frame *N* - 1, is written 9

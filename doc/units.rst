@@ -238,11 +238,21 @@ cycle it asserts ``window_request[g]`` with ``window_seed[g]`` = {frame
 *N* bits 2:0, seed position 8, raw time 6, rows 8}, 25 bits, taken from
 the descriptor. The core answers in ``window_slots[g]`` in the third
 cycle after the request, the result of a request in cycle *t* being
-valid in cycle *t* + 3. The window is nine slots of 24 bits, slot 3
-(*dr* + 1) + (*dc* + 1) in bits 24 *j* + 23 : 24 *j*, each {present,
-energy 13, relative time 10 signed}. An empty slot is all zero. The
+valid in cycle *t* + 3. The answer is 296 bits: a row map in bits
+295:288 and twelve entries of 24 bits. The entries come in the order of
+the window memories' banks, so that no entry has to be moved to its
+window slot: entry 3 *h* + *c* in bits 24 *e* + 23 : 24 *e* (*e* = 3 *h*
++ *c*) is bank row *h* (tile row modulo 4) and window column *c* (*dc* +
+1), each {present, energy 13, relative time 10 signed}. Bits 2 *h* + 1 :
+2 *h* of the row map give the window row of bank row *h*: 0, 1 or 2 for
+*dr* = -1, 0 or 1, and 3 for the bank row that is in no window row. The
+entries of that bank row, of a window row outside the tile (which keeps
+its map value) and of a position without an in-window hit are all zero. The
 relative time is 64 (*N*\ :sub:`g` - *N*) + corrected time of the
-in-window hit (specification section 6.4).
+in-window hit (specification section 6.4). The pattern bit of window
+slot 3 (*dr* + 1) + (*dc* + 1) is therefore taken from the entry in the bank
+row whose map value is *dr* + 1, and the seed is the entry of map value
+1 in column 1.
 
 The core keeps every band it receives in window memories for 32 cycles,
 one set per engine, and the window is formed from them at the request

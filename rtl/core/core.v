@@ -32,7 +32,7 @@ module core #(
 
     input  wire [7:0]        window_request,
     input  wire [199:0]      window_seed,
-    output reg  [1727:0]     window_slots
+    output reg  [2367:0]     window_slots
 );
 
     // ------------------------------------------------------------------------
@@ -84,6 +84,9 @@ module core #(
     // Time compares are written as plain logic. Yosys would map each >= to
     // a carry chain, and nextpnr adds two CCU2C to every chain to feed its
     // carry in and out, which costs more than the compare itself.
+    // A reach t + WINDOW is at most 94, so a reach of 64 or more has bit 5
+    // clear and is reached only by times below 32: the window tests against
+    // frame N + 1 compare five bits.
     function automatic at_least(input [5:0] value, input [5:0] bound);
         integer i;
         reg     result;
@@ -314,7 +317,10 @@ module core #(
             localparam integer X = q % COLUMNS + 1;
             localparam integer H = Y * WIDE + X;
             wire [12:0] seed_energy = now_energy[13*H +: 13];
+            // Bit 5 of the reach is used only below 64
+            /* verilator lint_off UNUSEDSIGNAL */
             wire [6:0]  seed_reach  = reach_0[7*`CORE_SPOT(q) +: 7];
+            /* verilator lint_on UNUSEDSIGNAL */
 
             wire reaches_threshold;
 
@@ -339,16 +345,20 @@ module core #(
                     .b      (seed_energy),
                     .result (next_beaten_next[B])
                 );
-                assign next_inside_next[B] = seed_reach[6] && at_least(seed_reach[5:0], next_time[6*G +: 6]);
+                assign next_inside_next[B] = seed_reach[6] && !next_time[6*G + 5]
+                                          && at_least({1'b0, seed_reach[4:0]}, {1'b0, next_time[6*G +: 5]});
 
                 if (X + DC == 0 || X + DC == WIDE - 1) begin : halo
+                    /* verilator lint_off UNUSEDSIGNAL */
                     wire [6:0] halo_reach = last_reach[7*G +: 7];
+                    /* verilator lint_on UNUSEDSIGNAL */
                     energy_compare #(.STRICT((DR < 0 || (DR == 0 && DC <= 0)) ? 0 : 1)) last_compare (
                         .a      (last_energy[13*G +: 13]),
                         .b      (seed_energy),
                         .result (last_beaten_next[B])
                     );
-                    assign last_inside_next[B] = halo_reach[6] && at_least(halo_reach[5:0], now_time[6*H +: 6]);
+                    assign last_inside_next[B] = halo_reach[6] && !now_time[6*H + 5]
+                                              && at_least({1'b0, halo_reach[4:0]}, {1'b0, now_time[6*H +: 5]});
                 end else begin : reused
                     assign last_beaten_next[B] = 1'b0;
                     assign last_inside_next[B] = 1'b0;
@@ -530,15 +540,31 @@ module core #(
     // each copy: frame N from one, the other frame from the other. Entries
     // are written at stage 1 and live 32 cycles, which covers a request up
     // to 12 cycles after the descriptor.
+    //
+    // An endcap band holds two rows, so it writes only half of the banks.
+    // One memory there holds bank (column, h) for even bands and bank
+    // (column + 3 mod 6, h + 2) for odd bands: a window never spans both
+    // of two columns three apart, so it never reads both at once.
     localparam GROUP_COLUMNS = COLUMNS / 8;
     localparam STRIP         = GROUP_COLUMNS + 2;
-    localparam BANKS         = 4 * STRIP;
+    localparam MEMORY_ROWS   = (BAND_ROWS == 4) ? 4 : 2;
+    localparam MEMORIES      = MEMORY_ROWS * STRIP;
+
+    // Memory of window bank (strip column, row mod 4)
+    function automatic integer memory_slot(input integer column, input integer row);
+        begin
+            if (BAND_ROWS == 4 || row < 2) begin
+                memory_slot = MEMORY_ROWS * column + row;
+            end else begin
+                memory_slot = MEMORY_ROWS * ((column + 3) % STRIP) + row - 2;
+            end
+        end
+    endfunction
 
     wire [4:0] write_sequence = stage_sequence[SEQUENCE +: 5];
     wire [1:0] write_k        = write_sequence[1:0];
     wire       write_parity   = write_sequence[2];
-    wire [3:0] write_address  = (BAND_ROWS == 4) ? {write_sequence[4:3], write_k}
-                                                 : {write_sequence[4:3], 1'b0, write_k[1]};
+    wire [3:0] write_address  = {write_sequence[4:3], write_k};
 
     // Frame offset (+1, 0 or -1) added to the sign-extended corrected time
     // bits 7:6, read from a table so that it maps to LUTs
@@ -588,6 +614,16 @@ module core #(
             reg  [5:0]  near_bound_1;
             reg  [15:0] even_address_1, odd_address_1;
             reg  [3:0]  even_exists_1, odd_exists_1;
+            reg  [STRIP-1:0] odd_band_1;
+
+            // Endcap memories whose column lies outside the window serve
+            // their odd-band bank
+            wire [STRIP-1:0] odd_band;
+
+            for (column = 0; column < STRIP; column = column + 1) begin : member
+                localparam [2:0] C = column;
+                assign odd_band[column] = (BAND_ROWS != 4) && (C - {1'b0, asked_shift} > 3'd2);
+            end
 
             wire [15:0] even_address, odd_address;
             wire [3:0]  now_exists, other_exists;
@@ -605,7 +641,7 @@ module core #(
                 /* verilator lint_off UNUSEDSIGNAL */
                 wire [3:0] target   = asked_row + {{2{distance[1]}}, distance};
                 /* verilator lint_on UNUSEDSIGNAL */
-                wire [1:0] index    = (BAND_ROWS == 4) ? target[3:2] : {1'b0, target[2]};
+                wire [1:0] index    = (BAND_ROWS == 4) ? target[3:2] : target[2:1];
                 wire [3:0] now_at   = {asked_frame[2:1], index};
                 wire [3:0] other_at = {other_frame, index};
 
@@ -633,25 +669,28 @@ module core #(
                     odd_low_1      <= asked_frame[0] ? now_low : other_low;
                     odd_high_1     <= asked_frame[0] ? now_high : other_high;
                     odd_none_1     <= !asked_frame[0] && other_none;
+                    odd_band_1     <= odd_band;
                 end
             end
 
-            // Frame choice per bank: {present, other, minus, energy 13,
+            // Frame choice per memory: {present, other, minus, energy 13,
             // corrected time 8}
-            wire [24*BANKS-1:0] chosen_now;
+            wire [24*MEMORIES-1:0] chosen_now;
 
             for (column = 0; column < STRIP; column = column + 1) begin : bank_column
-                for (row = 0; row < 4; row = row + 1) begin : bank
-                    localparam integer X    = GROUP_COLUMNS * g + column;
-                    localparam integer Y    = (BAND_ROWS == 4) ? row : row % 2;
-                    localparam integer SLOT = 4 * column + row;
-                    localparam [0:0]   HALF = (row >= 2) ? 1'b1 : 1'b0;
+                for (row = 0; row < MEMORY_ROWS; row = row + 1) begin : bank
+                    localparam integer X       = GROUP_COLUMNS * g + column;
+                    localparam integer X_UPPER = GROUP_COLUMNS * g + (column + 3) % STRIP;
+                    localparam integer Y       = row;
+                    localparam integer SLOT    = MEMORY_ROWS * column + row;
 
                     reg  [ENTRY-1:0] even_memory [0:15];
                     reg  [ENTRY-1:0] odd_memory  [0:15];
 
-                    wire [ENTRY-1:0] incoming = delay_line[`CORE_ENTRY(1, Y + 1, X) +: ENTRY];
-                    wire             write    = stage_valid[1] && (BAND_ROWS == 4 || write_k[0] == HALF);
+                    wire [ENTRY-1:0] lower_entry = delay_line[`CORE_ENTRY(1, Y + 1, X) +: ENTRY];
+                    wire [ENTRY-1:0] upper_entry = delay_line[`CORE_ENTRY(1, Y + 1, X_UPPER) +: ENTRY];
+                    wire [ENTRY-1:0] incoming    = (BAND_ROWS != 4 && write_k[0]) ? upper_entry : lower_entry;
+                    wire             write       = stage_valid[1];
 
                     always @(posedge clock) begin
                         if (write && !write_parity) begin
@@ -662,14 +701,15 @@ module core #(
                         end
                     end
 
-                    wire [ENTRY-1:0] even_entry = even_memory[even_address_1[4*row +: 4]];
-                    wire [ENTRY-1:0] odd_entry  = odd_memory[odd_address_1[4*row +: 4]];
+                    wire [1:0]       bank_at    = odd_band_1[column] ? row + 2 : row;
+                    wire [ENTRY-1:0] even_entry = even_memory[even_address_1[4*bank_at +: 4]];
+                    wire [ENTRY-1:0] odd_entry  = odd_memory[odd_address_1[4*bank_at +: 4]];
                     wire [5:0]       even_time  = even_entry[RAW +: 6];
                     wire [5:0]       odd_time   = odd_entry[RAW +: 6];
 
-                    wire even_in = even_entry[PRESENT] && even_exists_1[row] && !even_none_1
+                    wire even_in = even_entry[PRESENT] && even_exists_1[bank_at] && !even_none_1
                                 && at_least(even_time, even_low_1) && at_least(even_high_1, even_time);
-                    wire odd_in  = odd_entry[PRESENT] && odd_exists_1[row] && !odd_none_1
+                    wire odd_in  = odd_entry[PRESENT] && odd_exists_1[bank_at] && !odd_none_1
                                 && at_least(odd_time, odd_low_1) && at_least(odd_high_1, odd_time);
 
                     /* verilator lint_off UNUSEDSIGNAL */
@@ -689,7 +729,7 @@ module core #(
                 end
             end
 
-            reg  [24*BANKS-1:0] chosen_2;
+            reg  [24*MEMORIES-1:0] chosen_2;
             reg  [1:0]          shift_2;
             reg  [1:0]          row_2;
 
@@ -699,32 +739,40 @@ module core #(
                 row_2    <= row_1;
             end
 
-            // Slot (dr, dc) is bank (shift + 1 + dc, row + dr mod 4)
-            wire [215:0] slots_now;
+            // Entry 3 h + c is bank (shift + c, h). The engine sums in any
+            // order, so bank rows are not rotated into window rows: the map
+            // gives the window row of each bank row instead. An endcap bank
+            // of row h >= 2 lives in the memory of column + 3 mod 6, row h - 2.
+            wire [287:0] entries_now;
+            wire [7:0]   map_now;
 
-            for (j = 0; j < 9; j = j + 1) begin : extract
-                localparam integer DR = j / 3 - 1;
-                localparam integer DC = j % 3 - 1;
-                reg [23:0] picked;
-                integer    shift_option, row_option;
+            for (row = 0; row < 4; row = row + 1) begin : answer_row
+                localparam [1:0] H = row;
+                wire [1:0] distance = H - row_2;
 
-                always @(*) begin
-                    picked = 24'd0;
-                    for (shift_option = 0; shift_option < GROUP_COLUMNS; shift_option = shift_option + 1) begin
-                        for (row_option = 0; row_option < 4; row_option = row_option + 1) begin
-                            if (shift_2 == shift_option[1:0] && row_2 == row_option[1:0]) begin
-                                picked = chosen_2[24 * (4 * (shift_option + 1 + DC) + (row_option + DR + 4) % 4) +: 24];
+                assign map_now[2*row +: 2] = (distance == 2'd0) ? 2'd1 : (distance == 2'd1) ? 2'd2
+                                           : (distance == 2'd3) ? 2'd0 : 2'd3;
+
+                for (column = 0; column < 3; column = column + 1) begin : answer_column
+                    reg [23:0] picked;
+                    integer    shift_option;
+
+                    always @(*) begin
+                        picked = 24'd0;
+                        for (shift_option = 0; shift_option < GROUP_COLUMNS; shift_option = shift_option + 1) begin
+                            if (shift_2 == shift_option[1:0]) begin
+                                picked = chosen_2[24 * memory_slot(shift_option + column, row) +: 24];
                             end
                         end
                     end
-                end
 
-                wire [3:0] upper = UPPER[4*{picked[21], picked[22], picked[7:6]} +: 4];
-                assign slots_now[24*j +: 24] = {picked[23], picked[20:8], upper, picked[5:0]};
+                    wire [3:0] upper = UPPER[4*{picked[21], picked[22], picked[7:6]} +: 4];
+                    assign entries_now[24*(3*row + column) +: 24] = {picked[23], picked[20:8], upper, picked[5:0]};
+                end
             end
 
             always @(posedge clock) begin
-                window_slots[216*g +: 216] <= slots_now;
+                window_slots[296*g +: 296] <= {map_now, entries_now};
             end
         end
     endgenerate

@@ -33,9 +33,9 @@ module engine #(
     output wire          window_request,
     output wire [24:0]   window_seed,
     // Present bits are not used: a present hit always has a nonzero energy
-    // and an empty slot is all zero.
+    // and an empty entry is all zero.
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [215:0]  window_slots,
+    input  wire [295:0]  window_slots,
     /* verilator lint_on UNUSEDSIGNAL */
 
     output reg           cluster_valid,
@@ -393,7 +393,7 @@ module engine #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 1: window slots
+    // Stage 1: window entries
     // ------------------------------------------------------------------------
 
     reg         valid_1;
@@ -404,9 +404,10 @@ module engine #(
     // The multiplier operands have their own registers, next to the
     // multipliers. The clock enable on the others keeps Yosys from merging
     // the two copies.
-    reg  [12:0] energy_1 [0:8];
-    reg  [9:0]  time_1   [0:8];
-    reg  [12:0] energy_sum_1 [0:8];
+    reg  [12:0] energy_1 [0:11];
+    reg  [9:0]  time_1   [0:11];
+    reg  [12:0] energy_sum_1 [0:11];
+    reg  [7:0]  row_map_1;
 
     integer s, slot_2, slot_3, slot_4;
 
@@ -416,26 +417,30 @@ module engine #(
         position_1 <= answer_position;
         set_1      <= 8'd1 << answer_set;
         touch_1    <= answer_touch;
-        for (s = 0; s < 9; s = s + 1) begin
+        for (s = 0; s < 12; s = s + 1) begin
             energy_1[s] <= window_slots[24*s + 10 +: 13];
             time_1[s]   <= window_slots[24*s +: 10];
             if (answer_valid) begin
                 energy_sum_1[s] <= window_slots[24*s + 10 +: 13];
             end
         end
+        if (answer_valid) begin
+            row_map_1 <= window_slots[295:288];
+        end
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: products, partial sums, pattern
+    // Stage 2: products, partial sums, pattern compares
     // ------------------------------------------------------------------------
 
     reg         valid_2;
     reg  [23:0] frame_2;
     reg  [7:0]  position_2;
     reg  [11:0] touch_2;
-    reg  [22:0] product_2 [0:8];
-    reg  [14:0] partial_2 [0:2];
-    reg  [8:0]  pattern_2;
+    reg  [22:0] product_2 [0:11];
+    reg  [14:0] partial_2 [0:3];
+    reg  [11:0] above_2;
+    reg  [7:0]  row_map_2;
     reg  [12:0] seed_energy_2;
     reg  [16:0] cut_2;
     reg  [3:0]  narrow_count_2;
@@ -447,7 +452,7 @@ module engine #(
     reg  [3:0]  narrow_count_chosen;
     reg  [6:0]  narrow_fraction_chosen;
 
-    integer n;
+    integer n, k;
 
     always @(*) begin
         cut_chosen             = 17'd0;
@@ -460,13 +465,26 @@ module engine #(
         end
     end
 
+    // Entries are in bank order. Only the pattern and the seed energy need
+    // the window row, which the row map gives for each bank row; the sums
+    // take the entries in any order. The pattern bits are placed in stage 3,
+    // because the threshold compare leaves no room for the map here.
+    reg  [12:0] seed_energy_chosen;
+
+    always @(*) begin
+        seed_energy_chosen = 13'd0;
+        for (k = 0; k < 4; k = k + 1) begin
+            seed_energy_chosen = seed_energy_chosen | ({13{row_map_1[2*k +: 2] == 2'd1}} & energy_sum_1[3*k+1]);
+        end
+    end
+
     // A sum of three is two adders in series. Bit 0 of the first sum trades
     // places with bit 0 of the third operand, because Yosys otherwise merges
     // the two into a carry-save adder that takes two more LUTs per bit.
-    wire [44:0] partial;
+    wire [59:0] partial;
 
     generate
-        for (j = 0; j < 3; j = j + 1) begin : energy_partial
+        for (j = 0; j < 4; j = j + 1) begin : energy_partial
             wire [13:0] pair  = {1'b0, energy_sum_1[3*j]} + {1'b0, energy_sum_1[3*j+1]};
             wire [12:0] third = energy_sum_1[3*j+2];
             assign partial[15*j +: 15] = {1'b0, pair[13:1], third[0]} + {2'b00, third[12:1], pair[0]};
@@ -478,21 +496,22 @@ module engine #(
         frame_2    <= frame_1;
         position_2 <= position_1;
         touch_2    <= touch_1;
-        for (slot_2 = 0; slot_2 < 9; slot_2 = slot_2 + 1) begin
+        for (slot_2 = 0; slot_2 < 12; slot_2 = slot_2 + 1) begin
             product_2[slot_2] <= $signed({1'b0, energy_1[slot_2]}) * $signed(time_1[slot_2]);
-            pattern_2[slot_2] <= energy_sum_1[slot_2] >= pattern_threshold;
+            above_2[slot_2]   <= energy_sum_1[slot_2] >= pattern_threshold;
         end
-        for (slot_2 = 0; slot_2 < 3; slot_2 = slot_2 + 1) begin
+        for (slot_2 = 0; slot_2 < 4; slot_2 = slot_2 + 1) begin
             partial_2[slot_2] <= partial[15*slot_2 +: 15];
         end
-        seed_energy_2     <= energy_sum_1[4];
+        row_map_2         <= row_map_1;
+        seed_energy_2     <= seed_energy_chosen;
         cut_2             <= cut_chosen;
         narrow_count_2    <= narrow_count_chosen;
         narrow_fraction_2 <= narrow_fraction_chosen;
     end
 
     // ------------------------------------------------------------------------
-    // Stage 3: sums and count
+    // Stage 3: sums, pattern and count
     // ------------------------------------------------------------------------
 
     // Bit count in plain logic, which maps to fewer LUTs than an adder tree
@@ -523,7 +542,7 @@ module engine #(
     // The products are registered once more, so that the first register
     // sits next to its multiplier. The numerator has the cycles to spare
     // before the quotient multipliers.
-    reg  [22:0] product_3 [0:8];
+    reg  [22:0] product_3 [0:11];
     reg  [16:0] sum_3;
     reg  [16:0] fraction_sum_3;
     reg  [8:0]  pattern_3;
@@ -533,24 +552,40 @@ module engine #(
     reg  [3:0]  narrow_count_3;
     reg  [6:0]  narrow_fraction_3;
 
-    // Sums of three in series, as in stage 2
-    wire [15:0] sum_pair = {1'b0, partial_2[0]} + {1'b0, partial_2[1]};
-    wire [16:0] sum      = {1'b0, sum_pair[15:1], partial_2[2][0]} + {2'b00, partial_2[2][14:1], sum_pair[0]};
+    // Window rows of the bank rows
+    reg  [8:0] pattern;
+    integer    h, c;
+
+    always @(*) begin
+        pattern = 9'd0;
+        for (h = 0; h < 4; h = h + 1) begin
+            for (c = 0; c < 3; c = c + 1) begin
+                pattern[c]     = pattern[c]     | (above_2[3*h+c] && row_map_2[2*h +: 2] == 2'd0);
+                pattern[3 + c] = pattern[3 + c] | (above_2[3*h+c] && row_map_2[2*h +: 2] == 2'd1);
+                pattern[6 + c] = pattern[6 + c] | (above_2[3*h+c] && row_map_2[2*h +: 2] == 2'd2);
+            end
+        end
+    end
+
+    // Two pairs, then their total with bit 0 swapped as in stage 2
+    wire [15:0] sum_low  = {1'b0, partial_2[0]} + {1'b0, partial_2[1]};
+    wire [15:0] sum_high = {1'b0, partial_2[2]} + {1'b0, partial_2[3]};
+    wire [16:0] sum      = {1'b0, sum_low[15:1], sum_high[0]} + {1'b0, sum_high[15:1], sum_low[0]};
 
     always @(posedge clock) begin
         valid_3    <= valid_2 && !reset;
         frame_3    <= frame_2;
         position_3 <= position_2;
         touch_3    <= touch_2;
-        for (slot_3 = 0; slot_3 < 9; slot_3 = slot_3 + 1) begin
+        for (slot_3 = 0; slot_3 < 12; slot_3 = slot_3 + 1) begin
             product_3[slot_3] <= product_2[slot_3];
         end
         sum_3             <= sum;
         if (valid_2) begin
             fraction_sum_3 <= sum;
         end
-        pattern_3         <= pattern_2;
-        count_3           <= population(pattern_2);
+        pattern_3         <= pattern;
+        count_3           <= population(pattern);
         seed_energy_3     <= seed_energy_2;
         cut_3             <= cut_2;
         narrow_count_3    <= narrow_count_2;
@@ -577,7 +612,7 @@ module engine #(
     reg  [23:0] frame_4;
     reg  [7:0]  position_4;
     reg  [11:0] touch_4;
-    reg  [24:0] moment_4 [0:2];
+    reg  [24:0] moment_4 [0:3];
     reg  [16:0] sum_4;
     reg  [4:0]  scale_4;
     reg  [8:0]  pattern_4;
@@ -588,10 +623,10 @@ module engine #(
     reg         few_4;
 
     // Numerator sums in series, as in stage 2
-    wire [74:0] moment;
+    wire [99:0] moment;
 
     generate
-        for (j = 0; j < 3; j = j + 1) begin : product_partial
+        for (j = 0; j < 4; j = j + 1) begin : product_partial
             wire [23:0] pair  = {product_3[3*j][22], product_3[3*j]} + {product_3[3*j+1][22], product_3[3*j+1]};
             wire [22:0] third = product_3[3*j+2];
             assign moment[25*j +: 25] = {pair[23], pair[23:1], third[0]} + {{2{third[22]}}, third[22:1], pair[0]};
@@ -603,7 +638,7 @@ module engine #(
         frame_4       <= frame_3;
         position_4    <= position_3;
         touch_4       <= touch_3;
-        for (slot_4 = 0; slot_4 < 3; slot_4 = slot_4 + 1) begin
+        for (slot_4 = 0; slot_4 < 4; slot_4 = slot_4 + 1) begin
             moment_4[slot_4] <= moment[25*slot_4 +: 25];
         end
         sum_4         <= sum_3;
@@ -641,8 +676,9 @@ module engine #(
     reg         narrow_5;
     reg  [8:0]  recip_address;
 
-    wire [24:0] moment_pair = moment_4[0] + moment_4[1];
-    wire [24:0] moment_all  = {moment_pair[24:1], moment_4[2][0]} + {moment_4[2][24:1], moment_pair[0]};
+    wire [24:0] moment_low  = moment_4[0] + moment_4[1];
+    wire [24:0] moment_high = moment_4[2] + moment_4[3];
+    wire [24:0] moment_all  = {moment_low[24:1], moment_high[0]} + {moment_high[24:1], moment_low[0]};
 
     // 64 E >= F, with F below 2^19, holds when E exceeds F[18:6], or equals
     // it and F[5:0] is zero

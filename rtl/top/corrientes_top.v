@@ -532,7 +532,7 @@ module corrientes_top #(
     wire [1:0]        sweep_band;
     wire [7:0]        window_request;
     wire [8*25-1:0]   window_seed;
-    wire [8*216-1:0]  window_slots;
+    wire [8*296-1:0]  window_slots;
 
     core #(
         .IMAGE (IMAGE)
@@ -582,7 +582,7 @@ module corrientes_top #(
                 .capture_band          (capture_band),
                 .window_request        (window_request[group]),
                 .window_seed           (window_seed[25*group +: 25]),
-                .window_slots          (window_slots[216*group +: 216]),
+                .window_slots          (window_slots[296*group +: 296]),
                 .cluster_valid         (cluster_valid[group]),
                 .cluster               (cluster[85*group +: 85]),
                 .drop_valid            (drop_valid[group]),

@@ -114,19 +114,24 @@ def describe_descriptor(value):
             f"touch {(value >> 14) & 0xFFF:03x} time {(value >> 8) & 0x3F} rows {value & 0xFF:08b}")
 
 
-def describe_slots(value):
+def describe_window(value):
+    """Row map by bank row, then the entries by window slot j, or by bank
+    row and column where the map gives none."""
     if value is None:
         return "unknown bits"
-    slots = []
-    for j in range(9):
-        slot = (value >> (24 * j)) & 0xFFFFFF
-        if slot >> 23:
-            relative = slot & 0x3FF
-            relative -= 1024 if relative >= 512 else 0
-            slots.append(f"{j}:{(slot >> 10) & 0x1FFF}@{relative}")
-        elif slot:
-            slots.append(f"{j}:absent but {slot:06x}")
-    return " ".join(slots) or "empty"
+    places = [(value >> (288 + 2 * h)) & 3 for h in range(4)]
+    parts = ["map " + "".join(str(place) for place in places)]
+    for h, place in enumerate(places):
+        for c in range(3):
+            entry = (value >> (24 * (3 * h + c))) & 0xFFFFFF
+            label = f"{3 * place + c}" if place < 3 else f"h{h}c{c}"
+            if place < 3 and entry >> 23:
+                relative = entry & 0x3FF
+                relative -= 1024 if relative >= 512 else 0
+                parts.append(f"{label}:{(entry >> 10) & 0x1FFF}@{relative}")
+            elif entry:
+                parts.append(f"{label}:stray {entry:06x}")
+    return " ".join(parts)
 
 
 # ---------------------------------------------------------------------
@@ -207,7 +212,7 @@ def check_stream(image, frames, items, window, thresholds, name, delays=EVERY_DE
         if have != request.seed.window:
             problems.append(f"cycle {request.cycle} engine {request.engine} delay {request.delay}, seed of frame "
                             f"{request.delivery.frame} band {request.delivery.k} port {request.seed.port}:\n"
-                            f"  want {describe_slots(request.seed.window)}\n  have {describe_slots(have)}")
+                            f"  want {describe_window(request.seed.window)}\n  have {describe_window(have)}")
     print(f"{name}: {seeds} seeds, windows compared {figures['compared']}, skipped after a jump "
           f"{figures['skipped']}, cleared by reset {figures['cleared']}, delays "
           f"{sorted(figures['delays'])}, back-to-back {figures['back_to_back']}")
@@ -220,6 +225,33 @@ def check(image, frames, first, count, window, thresholds, name, delays=EVERY_DE
     items = golden.bands(first, count, gaps)
     seeds, _ = check_stream(image, frames, items, window, thresholds, name, delays)
     return seeds
+
+
+# ---------------------------------------------------------------------
+# Window answer layout
+# ---------------------------------------------------------------------
+
+def test_window_answer_layout():
+    """The golden answer for seeds in tile rows 5, 7 and 0, worked by hand:
+    entry 3h + c holds window slot 3 (map value) + c of bank row h."""
+    slots = [(j + 1, j - 4) for j in range(9)]
+    edge = [None] * 3 + slots[3:]
+
+    def entry(j):
+        energy, relative = slots[j]
+        return 1 << 23 | energy << 10 | (relative & 0x3FF)
+
+    def answer(row_map, placed):
+        value = row_map << 288
+        for e, j in placed.items():
+            value |= entry(j) << (24 * e)
+        return value
+
+    assert golden.pack_window(slots, 5) == answer(0xE4, {e: e for e in range(9)})
+    assert golden.pack_window(slots, 7) == answer(0x4E, {0: 6, 1: 7, 2: 8, 6: 0, 7: 1, 8: 2, 9: 3, 10: 4, 11: 5})
+    # The row above the tile keeps its place in the map, with empty entries.
+    assert golden.pack_window(edge, 0) == answer(0x39, {0: 3, 1: 4, 2: 5, 3: 6, 4: 7, 5: 8})
+    assert golden.pack_window(slots, 12) == golden.pack_window(slots, 0)
 
 
 # ---------------------------------------------------------------------

@@ -57,10 +57,10 @@ def stimulus_lines(arrivals, first, last, resets=()):
         for port, window in arrivals.get(count, []):
             valid |= 1 << port
             descriptors |= window.descriptor() << (61 * port)
-            windows |= window.slot_word() << (216 * port)
+            windows |= window.answer() << (296 * port)
         frame, band = (count >> 2) & 0xFFFFFF, count & 3
-        lines.append(int(count in resets) << 582 | valid << 580 | frame << 556 | band << 554
-                     | descriptors << 432 | windows)
+        lines.append(int(count in resets) << 742 | valid << 740 | frame << 716 | band << 714
+                     | descriptors << 592 | windows)
     return lines
 
 
@@ -82,7 +82,7 @@ def run(name, arrivals, first, last, config, resets=(), idle_unknown=False):
     start = first - LEAD_IN
     stimulus = BUILD / f"{name}.hex"
     result = BUILD / f"{name}.out"
-    stimulus.write_text("".join(f"{w:0146x}\n" for w in stimulus_lines(arrivals, start, last, resets)))
+    stimulus.write_text("".join(f"{w:0186x}\n" for w in stimulus_lines(arrivals, start, last, resets)))
     if result.exists():
         result.unlink()
     options = ["+idle_unknown"] if idle_unknown else []
@@ -254,11 +254,15 @@ def compare(seeds, log, starts, drops):
     return problems
 
 
-def check(name, arrivals, first, last, config, resets=(), idle_unknown=False):
+def findings(name, arrivals, first, last, config, resets=(), idle_unknown=False):
     starts, drops = plan(arrivals, first, last, resets)
     log = run(name, arrivals, first, last, config, resets, idle_unknown)
     seeds = seed_list(arrivals, first - LEAD_IN, last)
-    problems = audit(seeds, log, config, resets, last) + compare(seeds, log, starts, drops)
+    return starts, drops, audit(seeds, log, config, resets, last) + compare(seeds, log, starts, drops)
+
+
+def check(name, arrivals, first, last, config, resets=(), idle_unknown=False):
+    starts, drops, problems = findings(name, arrivals, first, last, config, resets, idle_unknown)
     assert not problems, f"{len(problems)} mismatches:\n" + "\n".join(problems[:20])
     return starts, drops
 
@@ -311,7 +315,8 @@ def solve_window(rng, frame, position, total, numerator):
     for j, member in zip(order, members):
         slots[j] = member
     cut_set, touch = rng.randint(0, 7), rng.randint(0, 0xFFF)
-    return golden.Window(frame, position, cut_set, touch, slots, rng.randint(0, 63), rng.randint(0, 0xFF))
+    return golden.Window(frame, position, cut_set, touch, slots, rng.randint(0, 63), rng.randint(0, 0xFF),
+                         rng.choice(golden.IMAGES))
 
 
 def rounding_numerators(total):
@@ -403,7 +408,7 @@ ROWS = [0x00, 0xFF, 0x81, 0x42, 0x24, 0x18, 0xA5, 0x5A]
 
 def flag_window(frame, position, cut_set, slots):
     return golden.Window(frame, position, cut_set, TOUCH_MASKS[cut_set], slots, RAW_TIMES[cut_set],
-                         ROWS[(cut_set + frame) & 7])
+                         ROWS[(cut_set + frame) & 7], golden.IMAGES[frame & 1])
 
 
 def test_flag_boundaries():
@@ -466,8 +471,121 @@ def test_reset_in_mid_traffic():
 
 
 # ---------------------------------------------------------------------
+# Window rows and the row map
+# ---------------------------------------------------------------------
+
+def test_answer_follows_tower_numbering():
+    """Tile rows against the numbering of both images, and every window
+    row in bank row (row + dr) mod 4 with map value dr + 1."""
+    rng = golden.new_rng(16)
+    for image, (rows_per_band, columns) in golden.TILES.items():
+        for position in range(256):
+            row = golden.tile_row(position, image)
+            assert row == position // columns and row // rows_per_band == position >> 6
+
+            window = golden.random_window(rng, 5, position)
+            window.image = image
+            answer = window.answer()
+            row_map = [(answer >> (288 + 2 * h)) & 3 for h in range(4)]
+            assert row_map[(row + 2) % 4] == 3
+            for dr in (-1, 0, 1):
+                bank_row = (row + dr) % 4
+                assert row_map[bank_row] == dr + 1
+                for column in range(3):
+                    entry = (answer >> (24 * (3 * bank_row + column))) & 0xFFFFFF
+                    slot = window.slots[3 * (dr + 1) + column]
+                    want = 0 if slot is None else 1 << 23 | slot[0] << 10 | (slot[1] & 0x3FF)
+                    assert entry == want, (image, position, dr, column)
+            assert (answer >> (72 * ((row + 2) % 4))) & ((1 << 72) - 1) == 0
+
+
+# Window rows other than the seed's slot that hold hits, every subset
+HELD_ROWS = [(), (-1,), (0,), (1,), (-1, 0), (-1, 1), (0, 1), (-1, 0, 1)]
+
+ROWS_CONFIG = golden.Config(pattern_threshold=300, late_threshold=0,
+                            energy_cut=[1000, 2000, 4000, 8000, 12000, 3000, 6000, 500],
+                            narrow_count=[2, 3, 4, 5, 6, 3, 4, 9],
+                            narrow_fraction=[20, 30, 40, 50, 10, 25, 35, 45])
+
+
+def rows_window(rng, frame, position, image, held):
+    """Hits only in the held window rows, half of them under the pattern
+    threshold, so that a row read from the wrong bank row changes the
+    pattern, the count or the seed energy."""
+    slots = [None] * 9
+    for dr in held:
+        columns = [c for c in range(3) if rng.random() < 0.6] or [rng.choice([0, 2])]
+        for column in columns:
+            energy = rng.randint(1, 299) if rng.random() < 0.5 else rng.randint(300, 3000)
+            slots[3 * (dr + 1) + column] = (energy, rng.randint(-192, 191))
+    slots[4] = (rng.randint(300, 8191), rng.randint(-192, 191))
+    return golden.Window(frame, position, rng.randint(0, 7), rng.randint(0, 0xFFF), slots,
+                         rng.randint(0, 63), rng.randint(0, 0xFF), image)
+
+
+def rows_arrivals(rng, first):
+    """Seeds on every tile row of both images, so that the seed's bank row
+    takes all four values, one per cycle in its own band. Rows beyond the
+    tile edge hold no hits."""
+    pending = [[] for _ in range(4)]
+    for image, (rows_per_band, columns) in golden.TILES.items():
+        last_row = 256 // columns - 1
+        for row in range(last_row + 1):
+            for held in HELD_ROWS:
+                if (row == 0 and -1 in held) or (row == last_row and 1 in held):
+                    continue
+                for _ in range(2):
+                    pending[row // rows_per_band].append((columns * row + rng.randrange(columns), image, held))
+    arrivals = {}
+    count = first
+    while any(pending):
+        if pending[count & 3]:
+            position, image, held = pending[count & 3].pop(0)
+            arrivals[count] = [((count >> 2) & 1, rows_window(rng, count >> 2, position, image, held))]
+        count += 1
+    return arrivals, count
+
+
+def test_window_rows_in_every_bank_row():
+    arrivals, end = rows_arrivals(golden.new_rng(17), 4 * 3000)
+    windows = [window for seeds in arrivals.values() for _, window in seeds]
+    residues = {(w.image, golden.tile_row(w.position, w.image) % 4) for w in windows}
+    assert len(residues) == 8
+    starts, drops = check("rows", arrivals, 4 * 3000, end + 40, ROWS_CONFIG)
+    assert len(starts) == len(windows) and not drops
+
+
+# ---------------------------------------------------------------------
 # Bench checks
 # ---------------------------------------------------------------------
+
+class SwappedRows(golden.Window):
+    """A wrong answer, with the map values of bank rows row + a and row + b
+    (mod 4) exchanged."""
+
+    def __init__(self, window, pair):
+        super().__init__(window.frame, window.position, window.cut_set, window.touch, window.slots,
+                         window.raw_time, window.rows, window.image)
+        self.pair = pair
+
+    def answer(self):
+        word = super().answer()
+        row = golden.tile_row(self.position, self.image)
+        first, second = (288 + 2 * ((row + offset) % 4) for offset in self.pair)
+        values = (word >> first) & 3, (word >> second) & 3
+        word &= ~(3 << first | 3 << second)
+        return word | values[1] << first | values[0] << second
+
+
+@pytest.mark.parametrize("pair", [(-1, 1), (0, 2)])
+def test_checks_catch_swapped_row_map(pair):
+    """The rows case fails when the answer swaps the map of the rows above
+    and below the seed, or of the seed row and the unused bank row."""
+    arrivals, end = rows_arrivals(golden.new_rng(17), 4 * 3000)
+    wrong = {count: [(port, SwappedRows(window, pair)) for port, window in seeds]
+             for count, seeds in arrivals.items()}
+    _, _, problems = findings(f"rows_swapped_{pair[0] + 1}{pair[1] + 1}", wrong, 4 * 3000, end + 40, ROWS_CONFIG)
+    assert problems and all("cluster of seed" in problem for problem in problems), problems[:5]
 
 def test_checks_catch_bad_logs():
     """Every rule of the audit, and the golden comparison, fails on a log

@@ -281,7 +281,7 @@ class Tile:
                 raw = self.hit(view.frame, row, column, view)[1]
                 descriptor = pack_descriptor(view.frame, row * self.columns + column, self.cut_set(row),
                                              self.touch(column), raw, view.rows())
-                result[port] = Seed(port, descriptor, pack_slots(self.capture(view.frame, row, column, view)))
+                result[port] = Seed(port, descriptor, pack_window(self.capture(view.frame, row, column, view), row))
         return result
 
 
@@ -309,12 +309,32 @@ def request_of(descriptor):
     return frame << 22 | position << 14 | raw << 8 | descriptor & 0xFF
 
 
-def pack_slots(slots):
+def pack_slot(slot):
+    if slot is None:
+        return 0
+    energy, relative = slot
+    return 1 << 23 | energy << 10 | (relative & 0x3FF)
+
+
+def bank_place(bank_row, row):
+    """Window row (dr + 1) that bank row h holds for a seed in this tile
+    row, 3 for none. A window row beyond the top or bottom of the tile
+    keeps its place in the map with empty entries, since the map follows
+    the tile row alone."""
+    return (bank_row - row + 1) % 4
+
+
+def pack_window(slots, row):
+    """window_slots answer: twelve entries in bank order and the row map,
+    from the nine window slots of a seed in this tile row."""
     value = 0
-    for j, slot in enumerate(slots):
-        if slot is not None:
-            energy, relative = slot
-            value |= (1 << 23 | energy << 10 | (relative & 0x3FF)) << (24 * j)
+    for h in range(4):
+        place = bank_place(h, row)
+        value |= place << (288 + 2 * h)
+        if place == 3:
+            continue
+        for c in range(3):
+            value |= pack_slot(slots[3 * place + c]) << (24 * (3 * h + c))
     return value
 
 

@@ -30,7 +30,7 @@ module core_tb;
     wire [1:0]    capture_band;
     wire [23:0]   sweep_frame;
     wire [1:0]    sweep_band;
-    wire [1727:0] window_slots;
+    wire [2367:0] window_slots;
 
     core #(.IMAGE(IMAGE)) unit (
         .clock              (clock),
@@ -144,7 +144,7 @@ module core_tb;
                 if (seen >= 3) begin
                     for (engine = 0; engine < 8; engine = engine + 1) begin
                         if (asked[(seen - 3) % 4][engine]) begin
-                            $fdisplay(out, "A %0d %0d %h", seen - 3, engine, window_slots[216*engine +: 216]);
+                            $fdisplay(out, "A %0d %0d %h", seen - 3, engine, window_slots[296*engine +: 296]);
                         end
                     end
                 end

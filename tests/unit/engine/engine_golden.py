@@ -8,9 +8,18 @@ import random
 ENGINE_LATENCY = 14
 DROP_DELAY = 10
 
+# Rows per band and columns of the tile
+TILES = {"barrel": (4, 16), "endcap": (2, 32)}
+IMAGES = sorted(TILES)
+
 
 def reciprocal(m):
     return ((1 << 27) + m) // (2 * m)
+
+
+def tile_row(position, image):
+    rows_per_band, columns = TILES[image]
+    return rows_per_band * (position >> 6) + (position & 63) // columns
 
 
 def mean_time(total, numerator):
@@ -63,9 +72,11 @@ class Config:
 
 class Window:
     """A seed as the core captures it: the descriptor that the engine is
-    given and the nine slots that the core serves on request."""
+    given and the nine slots of its window, which the core serves in bank
+    order on request. The image only sets the tile row of the position,
+    and with it the bank rows of the answer."""
 
-    def __init__(self, frame, position, cut_set, touch, slots, raw_time, rows):
+    def __init__(self, frame, position, cut_set, touch, slots, raw_time, rows, image="barrel"):
         self.frame = frame
         self.position = position
         self.cut_set = cut_set
@@ -73,6 +84,7 @@ class Window:
         self.slots = slots
         self.raw_time = raw_time
         self.rows = rows
+        self.image = image
 
     def descriptor(self):
         return ((self.frame & 0xFFFFFF) << 37 | self.position << 29 | self.cut_set << 26 | self.touch << 14
@@ -81,12 +93,25 @@ class Window:
     def request(self):
         return (self.frame & 7) << 22 | self.position << 14 | self.raw_time << 8 | self.rows
 
-    def slot_word(self):
+    def row_map(self):
+        """Window row dr + 1 of each bank row h = (row + dr) mod 4, and 3
+        for the bank row that no window row uses."""
+        row = tile_row(self.position, self.image)
+        return [(h - row + 1) % 4 for h in range(4)]
+
+    def answer(self):
+        """The core's 296-bit answer: the row map in bits 295:288 and entry
+        3 h + c, bank row h and column c, in bits 24 e + 23 : 24 e."""
         value = 0
-        for j, slot in enumerate(self.slots):
-            if slot is not None:
-                energy, relative = slot
-                value |= (1 << 23 | energy << 10 | (relative & 0x3FF)) << (24 * j)
+        for h, window_row in enumerate(self.row_map()):
+            value |= window_row << (288 + 2 * h)
+            if window_row == 3:
+                continue
+            for column in range(3):
+                slot = self.slots[3 * window_row + column]
+                if slot is not None:
+                    energy, relative = slot
+                    value |= (1 << 23 | energy << 10 | (relative & 0x3FF)) << (24 * (3 * h + column))
         return value
 
     def cluster(self, config):
@@ -119,7 +144,8 @@ def random_window(rng, frame, position, energy_range=(1, 8191), fill=0.7):
         else:
             slots.append(None)
     cut_set, touch = rng.randint(0, 7), rng.randint(0, 0xFFF)
-    return Window(frame, position, cut_set, touch, slots, rng.randint(0, 63), rng.randint(0, 0xFF))
+    return Window(frame, position, cut_set, touch, slots, rng.randint(0, 63), rng.randint(0, 0xFF),
+                  rng.choice(IMAGES))
 
 
 def schedule(arrivals, first, last):

@@ -24,11 +24,11 @@ module engine_tb;
     reg  [121:0] seed_descriptor = 122'd0;
     reg  [23:0]  capture_frame = 24'd0;
     reg  [1:0]   capture_band = 2'd0;
-    reg  [431:0] offered_windows = 432'd0;
+    reg  [591:0] offered_windows = 592'd0;
 
     wire         window_request;
     wire [24:0]  window_seed;
-    reg  [215:0] window_slots = 216'd0;
+    reg  [295:0] window_slots = 296'd0;
 
     wire         cluster_valid;
     wire [84:0]  cluster;
@@ -63,7 +63,7 @@ module engine_tb;
     // Stimulus
     // ------------------------------------------------------------------------
 
-    reg  [582:0]  stimulus [0:262143];
+    reg  [742:0]  stimulus [0:262143];
     integer       cycles;
     integer       cycle;
     integer       out;
@@ -104,8 +104,9 @@ module engine_tb;
 
     // Every seed given to the engine gets a serial number, and the frame bits
     // and position of a request find the newest seed given with them. The
-    // checks on the request are made from the log.
-    reg  [215:0] held_window [0:2047];
+    // checks on the request are made from the log. The answer itself, row
+    // map and twelve entries in bank order, comes with the stimulus.
+    reg  [295:0] held_window [0:2047];
     integer      held_serial [0:2047];
     reg          fetched [0:262143];
     integer      serial;
@@ -114,7 +115,7 @@ module engine_tb;
     integer      port;
     integer      stage;
     reg  [10:0]  arrival_key;
-    reg  [216:0] answer [1:ANSWER_DELAY-1];
+    reg  [296:0] answer [1:ANSWER_DELAY-1];
 
     initial begin
         serial = 0;
@@ -122,14 +123,14 @@ module engine_tb;
             held_serial[entry] = -1;
         end
         for (stage = 1; stage < ANSWER_DELAY; stage = stage + 1) begin
-            answer[stage] = 217'd0;
+            answer[stage] = 297'd0;
         end
     end
 
     // Requests made while reset is asserted are not answered, because the
     // core shares the engine's reset.
     always @(posedge clock) begin
-        answer[1] <= 217'd0;
+        answer[1] <= 297'd0;
         if (!config_update && !reset && window_request === 1'b1 && ^window_seed !== 1'bx) begin
             found = held_serial[window_seed[24:14]];
             if (found < 0) begin
@@ -148,7 +149,7 @@ module engine_tb;
             if (seed_valid[port]) begin
                 arrival_key              = {seed_descriptor[61*port + 37 +: 3], seed_descriptor[61*port + 29 +: 8]};
                 held_serial[arrival_key] = serial;
-                held_window[arrival_key] = offered_windows[216*port +: 216];
+                held_window[arrival_key] = offered_windows[296*port +: 296];
                 fetched[serial]          = 1'b0;
                 serial                   = serial + 1;
             end
@@ -157,10 +158,10 @@ module engine_tb;
         for (stage = 2; stage < ANSWER_DELAY; stage = stage + 1) begin
             answer[stage] <= answer[stage - 1];
         end
-        if (answer[ANSWER_DELAY-1][216]) begin
-            window_slots <= answer[ANSWER_DELAY-1][215:0];
+        if (answer[ANSWER_DELAY-1][296]) begin
+            window_slots <= answer[ANSWER_DELAY-1][295:0];
         end else begin
-            window_slots <= idle_unknown ? {216{1'bx}} : 216'd0;
+            window_slots <= idle_unknown ? {296{1'bx}} : 296'd0;
         end
     end
 

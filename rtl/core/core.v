@@ -673,6 +673,20 @@ module core #(
                 end
             end
 
+            reg         odd_2;
+            reg         late_2;
+            reg  [1:0]  shift_2;
+            reg  [1:0]  row_2;
+            reg  [5:0]  near_bound_2;
+
+            always @(posedge clock) begin
+                odd_2        <= odd_1;
+                late_2       <= late_1;
+                shift_2      <= shift_1;
+                row_2        <= row_1;
+                near_bound_2 <= near_bound_1;
+            end
+
             // Frame choice per memory: {present, other, minus, energy 13,
             // corrected time 8}
             wire [24*MEMORIES-1:0] chosen_now;
@@ -701,42 +715,43 @@ module core #(
                         end
                     end
 
-                    wire [1:0]       bank_at    = odd_band_1[column] ? row + 2 : row;
-                    wire [ENTRY-1:0] even_entry = even_memory[even_address_1[4*bank_at +: 4]];
-                    wire [ENTRY-1:0] odd_entry  = odd_memory[odd_address_1[4*bank_at +: 4]];
-                    wire [5:0]       even_time  = even_entry[RAW +: 6];
-                    wire [5:0]       odd_time   = odd_entry[RAW +: 6];
-
-                    wire even_in = even_entry[PRESENT] && even_exists_1[bank_at] && !even_none_1
-                                && at_least(even_time, even_low_1) && at_least(even_high_1, even_time);
-                    wire odd_in  = odd_entry[PRESENT] && odd_exists_1[bank_at] && !odd_none_1
-                                && at_least(odd_time, odd_low_1) && at_least(odd_high_1, odd_time);
-
+                    // The memories are read in the cycle after the request,
+                    // with the window tests and the sum for the nearer test,
+                    // and the frame choice is made in the next
+                    wire [1:0]       bank_at   = odd_band_1[column] ? row + 2 : row;
+                    wire [ENTRY-1:0] even_read = even_memory[even_address_1[4*bank_at +: 4]];
+                    wire [ENTRY-1:0] odd_read  = odd_memory[odd_address_1[4*bank_at +: 4]];
+                    wire [5:0]       even_time = even_read[RAW +: 6];
+                    wire [5:0]       odd_time  = odd_read[RAW +: 6];
                     /* verilator lint_off UNUSEDSIGNAL */
-                    wire [6:0] sum     = {1'b0, even_time} + {1'b0, odd_time};
+                    wire [6:0]       sum       = {1'b0, even_time} + {1'b0, odd_time};
                     /* verilator lint_on UNUSEDSIGNAL */
-                    wire       nearer  = late_1 ? !at_least(sum[6:1], near_bound_1) : at_least(sum[6:1], near_bound_1);
-                    wire       now_in  = odd_1 ? odd_in : even_in;
-                    wire       other_in = odd_1 ? even_in : odd_in;
+
+                    reg        even_in, odd_in;
+                    reg  [5:0] half_sum;
+                    reg  [20:0] even_data, odd_data;
+
+                    always @(posedge clock) begin
+                        even_in   <= even_read[PRESENT] && even_exists_1[bank_at] && !even_none_1
+                                  && at_least(even_time, even_low_1) && at_least(even_high_1, even_time);
+                        odd_in    <= odd_read[PRESENT] && odd_exists_1[bank_at] && !odd_none_1
+                                  && at_least(odd_time, odd_low_1) && at_least(odd_high_1, odd_time);
+                        half_sum  <= sum[6:1];
+                        even_data <= {even_read[ENERGY +: 13], even_read[7:0]};
+                        odd_data  <= {odd_read[ENERGY +: 13], odd_read[7:0]};
+                    end
+
+                    wire       nearer  = late_2 ? !at_least(half_sum, near_bound_2) : at_least(half_sum, near_bound_2);
+                    wire       now_in  = odd_2 ? odd_in : even_in;
+                    wire       other_in = odd_2 ? even_in : odd_in;
                     wire       take_other = other_in && (!now_in || nearer);
                     wire       take_now   = now_in && !take_other;
-                    wire       take_even  = odd_1 ? take_other : take_now;
-                    wire       take_odd   = odd_1 ? take_now : take_other;
+                    wire       take_even  = odd_2 ? take_other : take_now;
+                    wire       take_odd   = odd_2 ? take_now : take_other;
 
-                    assign chosen_now[24*SLOT +: 24] = {take_now || take_other, take_other, take_other && !late_1,
-                        ({21{take_even}} & {even_entry[ENERGY +: 13], even_entry[7:0]})
-                        | ({21{take_odd}} & {odd_entry[ENERGY +: 13], odd_entry[7:0]})};
+                    assign chosen_now[24*SLOT +: 24] = {take_now || take_other, take_other, take_other && !late_2,
+                        ({21{take_even}} & even_data) | ({21{take_odd}} & odd_data)};
                 end
-            end
-
-            reg  [24*MEMORIES-1:0] chosen_2;
-            reg  [1:0]          shift_2;
-            reg  [1:0]          row_2;
-
-            always @(posedge clock) begin
-                chosen_2 <= chosen_now;
-                shift_2  <= shift_1;
-                row_2    <= row_1;
             end
 
             // Entry 3 h + c is bank (shift + c, h). The engine sums in any
@@ -761,7 +776,7 @@ module core #(
                         picked = 24'd0;
                         for (shift_option = 0; shift_option < GROUP_COLUMNS; shift_option = shift_option + 1) begin
                             if (shift_2 == shift_option[1:0]) begin
-                                picked = chosen_2[24 * memory_slot(shift_option + column, row) +: 24];
+                                picked = chosen_now[24 * memory_slot(shift_option + column, row) +: 24];
                             end
                         end
                     end

@@ -76,7 +76,7 @@ yet, the last column says so.
      - serious
      - The array does only the local-maximum test on 64 evaluators, and
        the engines form the cluster quantities.
-     - Out-of-context runs (run records 2026-12-21-ooc-core, -ooc-core-area, -ooc-engine-area) and the full-chip fit (2026-12-21-full-synth-fit-2): after an area pass the core takes 58,528 LUT positions (barrel) against 24,000, and the barrel image needs 112.9 % of the device's LUT positions. Not met.
+     - Out-of-context runs (run records 2026-12-21-ooc-core, -ooc-core-area, -ooc-engine-area) and the full-chip fits (2026-12-21-full-synth-fit-2, 2026-12-21-window-fetch): with windows fetched from window memories the barrel core takes 43,494 LUT positions out of context against 24,000, and the barrel image fits at 92.4 % of the device's LUT positions. The estimate is not met.
    * - R8
      - A second sync loading the same count 60 frames later matched
        stale entries, and a phase shift left frames without a release.

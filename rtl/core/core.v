@@ -677,14 +677,12 @@ module core #(
             reg         late_2;
             reg  [1:0]  shift_2;
             reg  [1:0]  row_2;
-            reg  [5:0]  near_bound_2;
 
             always @(posedge clock) begin
                 odd_2        <= odd_1;
                 late_2       <= late_1;
                 shift_2      <= shift_1;
                 row_2        <= row_1;
-                near_bound_2 <= near_bound_1;
             end
 
             // Frame choice per memory: {present, other, minus, energy 13,
@@ -698,37 +696,67 @@ module core #(
                     localparam integer Y       = row;
                     localparam integer SLOT    = MEMORY_ROWS * column + row;
 
-                    reg  [ENTRY-1:0] even_memory [0:15];
-                    reg  [ENTRY-1:0] odd_memory  [0:15];
-
                     wire [ENTRY-1:0] lower_entry = delay_line[`CORE_ENTRY(1, Y + 1, X) +: ENTRY];
                     wire [ENTRY-1:0] upper_entry = delay_line[`CORE_ENTRY(1, Y + 1, X_UPPER) +: ENTRY];
                     wire [ENTRY-1:0] incoming    = (BAND_ROWS != 4 && write_k[0]) ? upper_entry : lower_entry;
                     wire             write       = stage_valid[1];
-
-                    always @(posedge clock) begin
-                        if (write && !write_parity) begin
-                            even_memory[write_address] <= incoming;
-                        end
-                        if (write && write_parity) begin
-                            odd_memory[write_address] <= incoming;
-                        end
-                    end
+                    wire [ENTRY-1:0] even_read, odd_read;
+                    wire [1:0]       bank_at     = odd_band_1[column] ? row + 2 : row;
 
                     // The memories are read in the cycle after the request,
-                    // with the window tests and the sum for the nearer test,
-                    // and the frame choice is made in the next
-                    wire [1:0]       bank_at   = odd_band_1[column] ? row + 2 : row;
-                    wire [ENTRY-1:0] even_read = even_memory[even_address_1[4*bank_at +: 4]];
-                    wire [ENTRY-1:0] odd_read  = odd_memory[odd_address_1[4*bank_at +: 4]];
+                    // with the window and nearer tests, and the frame choice
+                    // is made in the next. The memories of column 0 are
+                    // block RAMs, which take the request's address at its
+                    // clock edge, to ease the distributed RAM of the device.
+                    if (column == 0) begin : block
+                        wire [1:0] bank_now = odd_band[column] ? row + 2 : row;
+
+                        // A write meets a read of its own address only 32
+                        // cycles after the entry was last needed, so the
+                        // read data of that case are never used.
+                        (* ram_style = "block", no_rw_check *) reg [ENTRY-1:0] even_memory [0:15];
+                        (* ram_style = "block", no_rw_check *) reg [ENTRY-1:0] odd_memory  [0:15];
+                        reg [ENTRY-1:0] even_word, odd_word;
+
+                        always @(posedge clock) begin
+                            if (write && !write_parity) begin
+                                even_memory[write_address] <= incoming;
+                            end
+                            if (write && write_parity) begin
+                                odd_memory[write_address] <= incoming;
+                            end
+                            if (window_request[g]) begin
+                                even_word <= even_memory[even_address[4*bank_now +: 4]];
+                                odd_word  <= odd_memory[odd_address[4*bank_now +: 4]];
+                            end
+                        end
+
+                        assign even_read = even_word;
+                        assign odd_read  = odd_word;
+                    end else begin : distributed
+                        reg [ENTRY-1:0] even_memory [0:15];
+                        reg [ENTRY-1:0] odd_memory  [0:15];
+
+                        always @(posedge clock) begin
+                            if (write && !write_parity) begin
+                                even_memory[write_address] <= incoming;
+                            end
+                            if (write && write_parity) begin
+                                odd_memory[write_address] <= incoming;
+                            end
+                        end
+
+                        assign even_read = even_memory[even_address_1[4*bank_at +: 4]];
+                        assign odd_read  = odd_memory[odd_address_1[4*bank_at +: 4]];
+                    end
+
                     wire [5:0]       even_time = even_read[RAW +: 6];
                     wire [5:0]       odd_time  = odd_read[RAW +: 6];
                     /* verilator lint_off UNUSEDSIGNAL */
                     wire [6:0]       sum       = {1'b0, even_time} + {1'b0, odd_time};
                     /* verilator lint_on UNUSEDSIGNAL */
 
-                    reg        even_in, odd_in;
-                    reg  [5:0] half_sum;
+                    reg         even_in, odd_in, nearer;
                     reg  [20:0] even_data, odd_data;
 
                     always @(posedge clock) begin
@@ -736,12 +764,11 @@ module core #(
                                   && at_least(even_time, even_low_1) && at_least(even_high_1, even_time);
                         odd_in    <= odd_read[PRESENT] && odd_exists_1[bank_at] && !odd_none_1
                                   && at_least(odd_time, odd_low_1) && at_least(odd_high_1, odd_time);
-                        half_sum  <= sum[6:1];
+                        nearer    <= late_1 ? !at_least(sum[6:1], near_bound_1) : at_least(sum[6:1], near_bound_1);
                         even_data <= {even_read[ENERGY +: 13], even_read[7:0]};
                         odd_data  <= {odd_read[ENERGY +: 13], odd_read[7:0]};
                     end
 
-                    wire       nearer  = late_2 ? !at_least(half_sum, near_bound_2) : at_least(half_sum, near_bound_2);
                     wire       now_in  = odd_2 ? odd_in : even_in;
                     wire       other_in = odd_2 ? even_in : odd_in;
                     wire       take_other = other_in && (!now_in || nearer);

@@ -13,14 +13,16 @@ mkdir -p "$out"
 # fit check after packing, exit 3 when the design exceeds the device
 "$root/flow/fit.sh" "$image" "$out"
 
-# The images fill about 92 % of the LUT positions. The static placer's
+# The images fill about 90 % of the LUT positions. The static placer's
 # final legalisation did not end within an hour there, and HeAP needs a
 # density above the fill and no limit on its attempts per cell, because
 # flip-flops with a control set of their own find a slice only late.
+# router1 had routed 44,000 of 357,000 arcs after eight minutes.
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$synth/corrientes_top.json" \
     --lpf "$root/constraints/corrientes.lpf" \
     --placer heap --placer-heap-beta 0.97 --placer-heap-cell-placement-timeout 0 \
+    --router router2 \
     --seed "$seed" ${PNR_ALLOW_FAIL:+--timing-allow-fail} \
     --report "$out/report.json" --detailed-timing-report \
     --placed-svg "$out/placed.svg" \

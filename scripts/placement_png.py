@@ -8,7 +8,7 @@ import struct
 import sys
 import zlib
 
-COLUMNS, ROWS, SCALE = 126, 95, 4
+SCALE = 4
 
 PALETTE = [
     (230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200),
@@ -60,7 +60,11 @@ def main():
     colours = {unit: PALETTE[index] if index < len(PALETTE) else OTHER
                for index, unit in enumerate(ranked)}
 
-    width, height = COLUMNS * SCALE, ROWS * SCALE
+    # The grid is taken from the placement, because the I/O columns lie
+    # beyond the logic columns
+    columns = 1 + max(x for x, _ in tiles)
+    rows = 1 + max(y for _, y in tiles)
+    width, height = columns * SCALE, rows * SCALE
     pixels = [[255] * (3 * width) for _ in range(height)]
     for (x, y), units in tiles.items():
         unit = max(units.items(), key=lambda item: item[1])[0]

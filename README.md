@@ -43,9 +43,9 @@ which parses the documents, checks the pin plan against the device
 database and the flow scripts' device options, lints the whole design
 for both images and runs every pytest suite (model tests, unit
 testbenches, top-level cases against the model, and the tests of the
-project's own checks). At commit 64927fa it ended with 369 passed and 28
+project's own checks). At commit d14fe4e it ended with 382 passed and 28
 strict expected failures, the known misses listed in
-`tests/known_misses.py` (11 min 4 s on this machine, the top-level cases
+`tests/known_misses.py` (8 min 12 s on this machine, the top-level cases
 beside the other suites). Other targets are
 listed below.
 
@@ -57,7 +57,7 @@ listed below.
 | `make mutation` | the planted faults of `tests/mutation/faults.tsv`, each of which must be caught |
 | `make fourstate` | the four-state Icarus run of the top level, outside `make test` (about 4 minutes) |
 | `make pack` | synthesis, place and route on seed 1 and bitstream pack |
-| `make pnr-full` | place and route of both images on seeds 1 to 4 |
+| `make pnr-full` | place and route of both images on seeds 1 to 4 (`IMAGES` and `SEEDS` select; `PNR_ALLOW_FAIL=1` lets a run that misses timing finish) |
 | `make model` | Murphi model checks of the map store (about 4 minutes) |
 | `make model-selftest` | the seeded Murphi faults, each must give a counterexample |
 | `make ooc-<unit>` | out-of-context run of one unit |
@@ -70,11 +70,8 @@ CI runs `.ci/run`, which installs its packages, runs `make test` and the
 planted faults, and synthesizes both images side by side, checks their
 fit after packing and checks their clock crossings. Placement and
 routing are full-size runs outside CI. An image that does not fit is
-reported as a known miss, which is the case now. A run of `.ci/run` on a
-clean clone with an empty HOME at commit 5abb803 passed in 23 min 24 s,
-above the twenty minutes aimed at, when `make test` still ran its suites
-one after another (16 minutes); the synthesis of both images, which runs
-beside it, takes about 20 minutes.
+reported as a known miss. A run of `.ci/run` on a clean clone with an
+empty HOME at commit 9da87f1 passed in 14 min 20 s, with both images fitting.
 
 ### Planted faults
 
@@ -91,7 +88,7 @@ run caught all six rows (run record 2026-12-21-mutation).
 
 ## Status
 
-Figures below come from commit 95b7615 unless a run record or another
+Figures below come from commit d14fe4e unless a run record or another
 commit is named.
 "Met" means run and passed, "open" means not met or not built.
 
@@ -101,42 +98,38 @@ commit is named.
 | Bit-exact model and its tests | met | 128 pass, 19 strict expected failures from the halo timing (known issue 2) |
 | Murphi models of the map store | met | run record 2026-12-21-model-check |
 | Pin, bank and clock plan | met | skeleton placed, routed and packed on seeds 1 to 4 (`flow/skeleton.sh`) |
-| Units written at full size | met | eight digitizer links, two neighbor links, 72 map RAMs, core for both images, eight engines with 96 multipliers, queue, retimer, trigger link, commands, flush, busy |
+| Units written at full size | met | eight digitizer links, two neighbor links, 72 map RAMs, core for both images with window memories, eight engines with 120 multipliers, queue, retimer, trigger link, commands, flush, busy |
 | Host port, readout, histograms and scope | open | not built, outputs idle (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
-| Clock crossings listed and synchronized | met | 46 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); routed delays not measured |
+| Clock crossings listed and synchronized | met | 46 groups in the synthesized barrel image, each in `constraints/crossings.tsv` (`make crossings`); delays estimated after placement only, two clock pairs above one destination period (run record 2026-12-21-full-pnr-barrel) |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
 | Top-level testbench against the model | open | 19 of 27 cases match the model at the pins; 8 are strict expected failures (known issue 9) |
-| Out-of-context timing, a third above each clock | open | met by every unit except the core (126.45 MHz barrel, 140.83 MHz endcap, against 167) and the neighbor link's core clock on seed 1 (160.18 MHz) |
-| LUT estimates | open | core 2.4 times, engines 3.0, neighbor links 3.5, digitizer links 1.2 (packed, out of context) |
-| Fit of the full image | open | barrel 95,034 TRELLIS_COMB (113.6 %), endcap 94,990 (113.6 %), run record 2026-12-21-full-synth-fit-2 (known issue 1) |
-| Full-size place and route | open | not possible while the images do not fit |
+| Out-of-context timing, a third above each clock | open | not met by the core (108.54 and 123.20 MHz on seeds 1 and 2 at 1886a08, against 167), the engine (148.26 and 166.58 MHz) and the neighbor link's core clock on seed 1 (160.18 MHz) (known issue 8) |
+| LUT estimates | open | core 32,347 LUT positions and 1,344 DPR16X4 against 24,000, engines 12,874 against 6,400, neighbor links 8,292 against 2,800, digitizer links 9,770 against 7,200 (hierarchical synthesis with live configuration at 4054fcc; known issue 1) |
+| Fit of the full image | met | barrel 74,186 TRELLIS_COMB (88.7 %), 66,755 flip-flops (79.8 %), 156 block RAMs, 120 multipliers (run record 2026-12-21-window-fetch); endcap 79,861 (95.5 %) at 9e8e2de |
+| Full-size place and route | open | barrel placed on seeds 1 and 2 at 9da87f1 (`make pnr-full`), not routed: router2 left about 110,000 overused wires after five iterations; core clock estimated at 52.47 MHz after placement against 125 (run record 2026-12-21-full-pnr-barrel, known issue 19) |
 | Halo timeline, ownership at the edge | open | known issue 2 |
-| Four-state run in Icarus | met | no control output X or Z after its reset, barrel image (`make fourstate`, run record 2026-12-21-four-state) |
+| Four-state run in Icarus | met | no control output X or Z after its reset, barrel image (`make fourstate`, run record 2026-12-21-four-state), before the window fetch |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
-Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md` and `runs/2026-12-21-neighbor-timing.md`.
+Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md`, `runs/2026-12-21-neighbor-timing.md` and `runs/2026-12-21-window-fetch.md`.
 
 ## Known issues
 
-1. **The design does not fit the device.** After packing, the barrel
-   image needs 95,034 TRELLIS_COMB (113.6 % of the device) and the
-   endcap 94,990 (113.6 %), with 93.8 % and 93.2 % of the flip-flops
-   (run record 2026-12-21-full-synth-fit-2, commit 95b7615). Three
-   well-founded attempts have missed it: the first full synthesis, the
-   restructured window capture, and a unit-by-unit area pass that cut
-   about 15,000 LUT positions. The core is the limit: 58,528 (barrel) and
-   58,062 (endcap) packed out of context against 24,000 estimated, of
-   which the capture data path takes about 19,000, the capture decisions
-   15,000 and the 946 compares of 13-bit energies about 16,000. nextpnr
-   adds four LUT positions to every carry chain. These figures fold the
-   configuration to its defaults, because nothing writes the register
-   bank; with live configuration the hierarchical synthesis needs
-   102,118 LUT positions before packing and 105,484 flip-flops, more
-   than the device. No routed result exists, so no clock, hold or
-   crossing delay of the full image has been measured and no placement
-   picture was made. Fitting needs a change of what the core captures or
-   of how many ports it has, which the run record works through.
+1. **LUT estimates.** Both images fit the device only since the core
+   fetches windows from window memories (run record
+   2026-12-21-window-fetch): at d14fe4e the barrel image needs 74,186
+   TRELLIS_COMB (88.7 %) and the endcap 77,914 (93.2 %). Four
+   well-founded attempts have missed the requirements' 53,500 LUTs: the
+   first synthesis, the restructured capture, the unit-by-unit area pass
+   and the window fetch. With live configuration the hierarchical
+   synthesis needs 81,487 LUT positions and 1,842 DPR16X4 (about 11,000
+   positions more) and 92,941 flip-flops, more than the device's 83,640;
+   the map store holds 14,536 and the engines 24,720 of them, mostly
+   copies of configuration registers. The flat netlists fold the
+   configuration to its defaults because nothing writes the register
+   bank, so a working host port will undo the fit unless the
+   configuration copies shrink.
 2. **The halo timeline does not close.** Halo records now enter the core
    domain at fixed cycles that cover the latest arrival (specification
    section 4.5), so design and model agree, but the halo status of frame
@@ -168,11 +161,14 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
    1.3e-4 for Poisson arrivals at a send window of 28 and 3.2e-3 with
    three-hit showers on one link (run record 2026-12-21-model-rate-study).
    The long Verilator run that R1 asks for has not been made.
-8. **Out-of-context timing.** The core reaches 126.45 MHz (barrel) and
-   140.83 MHz (endcap) against 167 MHz on seed 1, mostly routing in the
-   capture decisions. The neighbor link's core clock reaches 160.18 MHz
-   on seed 1 (176.06 and 166.36 on seeds 2 and 3) after the fixed halo
-   release, in the unchanged relay queue and receiver.
+8. **Out-of-context timing.** The barrel core reaches 108.54 and 123.20
+   MHz on seeds 1 and 2 at 1886a08 against 167 MHz, in the frame choice
+   after the window memory read; the nearer test has since moved into
+   the read cycle (4054fcc), which was not placed out of context. The
+   engine with twelve products reaches 148.26 and 166.58 MHz, on the
+   placement of the quotient multipliers and the queue's jump logic. The
+   neighbor link's core clock reaches 160.18 MHz on seed 1 (176.06 and
+   166.36 on seeds 2 and 3).
 9. **Top-level cases.** Eight of the 27 cases of `tests/top/test_top.py`
    differ from the model and are strict expected failures with their
    causes in `tests/known_misses.py`: the weak neighbor check in five
@@ -192,11 +188,12 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
 10. **Model checking size.** The message model has one writer and the
     pipeline model one RAM, because two links did not finish in five
     minutes (run record 2026-12-21-model-check).
-11. **Release items not run.** Place and route on any seed, crossing
-    delays from a routed design, line coverage, the gate-level smoke
-    test, the four-state run of the endcap image and of clock loss, and
-    the long rate runs. nextpnr-ecp5 0.11 reports no hold analysis, so a
-    hold check needs a tool of the project's own.
+11. **Release items not run.** Place and route on seeds 3 and 4 and
+    without the allow-fail option, the endcap image's place and route,
+    line coverage, the gate-level smoke test, the four-state run of the
+    endcap image and of clock loss, and the long rate runs. nextpnr-ecp5
+    0.11 reports no hold analysis, so a hold check needs a tool of the
+    project's own.
 12. **Repeated code.** The six seeded Murphi faults in
     `tests/cases/murphi/` are whole copies of the two models with one
     rule changed, and the link and halo crossing FIFOs are two versions
@@ -218,5 +215,31 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
 15. **Block RAMs of the cluster queue.** The cluster queue keeps its
     records in 23 block RAMs, against 8 in the requirements' estimate for
     this unit. The engine's drain bookkeeping is exact only when every
-    window's frame equals the sweep frame, as the unit interfaces
+    descriptor's frame equals the capture frame, as the unit interfaces
     require.
+16. **Windows around a jump or a core reset.** The window of a seed whose
+    band is followed by a jump of the band count within about five bands
+    can be read from entries of the new count, and a core reset lets the
+    descriptors of the two bands before its edge reach the engines,
+    which the same reset empties (review rows F3 and F4). Both affect
+    only frames that a flush sends as flush words; no test reads such a
+    window.
+17. **Block RAMs and multipliers.** The barrel image uses 156 of 208
+    block RAMs (64 for window memories) and the engines 120 multipliers
+    against 96 estimated. The histograms and scope (36 block RAMs) and
+    the host port (10) would leave 6.
+18. **Open carry chain ends.** The energy compares rely on
+    `scripts/open_carry_ends.py` and on nextpnr leaving a carry chain's
+    first carry input unrouted, where the first half never reads it.
+    The proof covers the logic; simulations use the plain compare, so
+    the chain form is checked only by the proof and by the routed
+    design's timing, never in hardware.
+19. **Full-size routing and timing.** The barrel image places on seeds 1
+    and 2 but does not route: router2 kept about 110,000 overused wires
+    over five iterations (run record 2026-12-21-full-pnr-barrel). After
+    placement nextpnr estimates the core clock at 52.47 MHz against 125,
+    link_left at 77.24 and link_right at 118.68 against 150, and the
+    core to link_left and monitor to link_right delays above one
+    destination period. The core covers most of the device and no
+    floorplan holds the units together. A floorplan and fewer LUT
+    positions are needed before routing can close.

@@ -57,6 +57,7 @@ synthesized from the working tree between commits, as noted.
 | window fetch, plain compares (working tree) | 89,264 | 106.7 % | 60,991 | 2,256 | 96 |
 | with energy compares (5326028) | 82,062 | 98.1 % | 60,991 | 2,256 | 96 |
 | answer in bank order, five-bit tests (working tree before 9e8e2de) | 77,216 | 92.3 % | 63,923 | 2,256 | 120 |
+| column 0 in block RAM, frame choice a cycle after the read (d14fe4e) | 74,186 | 88.7 % | 66,755 | 1,808 | 120 |
 
 The lines of the last pack log are:
 
@@ -69,7 +70,11 @@ Info: 	          TRELLIS_FF:   63923/  83640    76%
 Info: 	        TRELLIS_COMB:   77216/  83640    92%
 ```
 
-Wide LUTs made the image larger, so `-nowidelut` stays. The window
+The last row also uses 156 block RAMs, 64 of them for window memories.
+The endcap image packed to 94,990 TRELLIS_COMB before the change, 79,861
+(95.5 %) at 9e8e2de and 77,914 (93.2 %) with 64,169 flip-flops and 120
+block RAMs at d14fe4e. Wide LUTs made the image larger, so `-nowidelut`
+stays. The window
 memories take 1,792 DPR16X4 in the barrel (10,752 LUT positions), and the
 RAM LUTs of the device are 86 % used.
 
@@ -93,9 +98,11 @@ mismatches. The engine was compared with the previous engine over
 
 ## 5 Not Checked
 
-The endcap image was not packed for this record. The OOC core run after
-step 2 reached 95.51 MHz on seed 1, against 167 MHz, in the memory read
+The OOC core run after step 2 reached 95.51 MHz on seed 1, against 167 MHz, in the memory read
 and frame choice of the window fetch, which were then split into two
 cycles. The engine with twelve products reached 148.26 and 166.58 MHz on
 seeds 1 and 2, against 174.92 and 170.94 before, on the quotient
-multipliers and the queue's jump logic.
+multipliers and the queue's jump logic. After the split the core
+reached 103.71 and 100.42 MHz, and with the window tests in the read
+cycle (1886a08) 108.54 and 123.20 MHz, in the frame choice that
+follows the read; the block RAM change was not placed out of context.

@@ -107,7 +107,7 @@ commit is named.
 | Out-of-context timing, a third above each clock | open | not met by the core (108.54 and 123.20 MHz on seeds 1 and 2 at 1886a08, against 167), the engine (148.26 and 166.58 MHz) and the neighbor link's core clock on seed 1 (160.18 MHz) (known issue 8) |
 | LUT estimates | open | core 32,347 LUT positions and 1,344 DPR16X4 against 24,000, engines 12,874 against 6,400, neighbor links 8,292 against 2,800, digitizer links 9,770 against 7,200 (hierarchical synthesis with live configuration at 4054fcc; known issue 1) |
 | Fit of the full image | met | barrel 74,186 TRELLIS_COMB (88.7 %), 66,755 flip-flops (79.8 %), 156 block RAMs, 120 multipliers (run record 2026-12-21-window-fetch); endcap 79,861 (95.5 %) at 9e8e2de |
-| Full-size place and route | open | barrel placed on seeds 1 and 2 at 9da87f1 (`make pnr-full`), not routed: router2 left about 110,000 overused wires after five iterations; core clock estimated at 52.47 MHz after placement against 125 (run record 2026-12-21-full-pnr-barrel, known issue 19) |
+| Full-size place and route | open | barrel placed on seeds 1 and 2 at 9da87f1 (`make pnr-full`), not routed: router2 left 113,000 and 119,000 overused wires after four and five iterations; core clock estimated at 52.47 MHz after placement against 125 (run record 2026-12-21-full-pnr-barrel, known issue 19) |
 | Halo timeline, ownership at the edge | open | known issue 2 |
 | Four-state run in Icarus | met | no control output X or Z after its reset, barrel image (`make fourstate`, run record 2026-12-21-four-state), before the window fetch |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
@@ -235,8 +235,9 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     the chain form is checked only by the proof and by the routed
     design's timing, never in hardware.
 19. **Full-size routing and timing.** The barrel image places on seeds 1
-    and 2 but does not route: router2 kept about 110,000 overused wires
-    over five iterations (run record 2026-12-21-full-pnr-barrel). After
+    and 2 but does not route: router2 still had 113,000 and 119,000
+    overused wires after four and five iterations, rising again (run
+    record 2026-12-21-full-pnr-barrel). After
     placement nextpnr estimates the core clock at 52.47 MHz against 125,
     link_left at 77.24 and link_right at 118.68 against 150, and the
     core to link_left and monitor to link_right delays above one

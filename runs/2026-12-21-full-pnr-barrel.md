@@ -9,8 +9,9 @@ limit on attempts per cell, router2, the committed LPF). The netlist is
 the one `flow/synth.sh` made at d14fe4e, whose inputs hash equal to
 9da87f1's, so the target took it as up to date. `PNR_ALLOW_FAIL` was
 set because closure was not expected. Both seeds placed. Neither routed:
-router2 ran five iterations per seed in 40 minutes with about 110,000
-overused wires left and no downward trend, and both runs were stopped.
+router2 ran four iterations on seed 1 and five on seed 2 in 40 minutes,
+the overused wires fell from about 134,000 to 108,000 and rose again to
+113,000 and 119,000, and both runs were stopped.
 No routed design, bitstream, routed clock figure or hold figure exists.
 
 ```

@@ -300,3 +300,17 @@ The change was worked through the cases below.
      - None. The engines are reset by the same reset, which empties
        their queues and pipelines.
      - Top level: ``test_domain_reset`` (core), passes.
+   * - F5
+     - The window memories of strip column 0 are block RAMs, which read
+       at the clock edge that ends the request cycle while the band at
+       stage 1 is written at the same edge; where both meet one
+       address the read word is undefined.
+     - minor
+     - None needed. The band being written is newer than any band a
+       request can use, so the address it shares is an entry 32 cycles
+       old that no window reads; the memories are built without
+       collision logic (``no_rw_check``).
+     - Unit: ``tests/unit/test_core.py`` fetches at 1 to 12 cycles,
+       passes. Random comparison with the previous core, both images,
+       no mismatch (run record 2026-12-21-window-fetch).
+

@@ -1290,7 +1290,9 @@ arithmetic.
     them, so one memory holds the bank of column *c* and row *h* for even
     bands and the bank of column *c* + 3 (modulo 6) and row *h* + 2 for
     odd bands. A window spans three adjacent columns, so it never needs
-    both, and the endcap needs 12 memories per engine. Each bank has one copy per frame parity of 16
+    both, and the endcap needs 12 memories per engine. The memories of
+    each engine's first column are block RAMs (64 in the barrel), which
+    leaves the device's distributed RAM room to place. Each bank has one copy per frame parity of 16
     entries (four frames of four bands), so frame *N* and the other frame
     are read from different copies and an entry lives 32 cycles. The
     oldest entry a seed can need, band 0 of frame *N* - 1, is written 9

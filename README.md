@@ -104,12 +104,12 @@ commit is named.
 | Clock crossings listed and synchronized | met | 46 groups in the synthesized barrel image, each in `constraints/crossings.tsv` (`make crossings`); delays estimated after placement only, two clock pairs above one destination period (run record 2026-12-21-full-pnr-barrel) |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
 | Top-level testbench against the model | open | 19 of 27 cases match the model at the pins; 8 are strict expected failures (known issue 9) |
-| Out-of-context timing, a third above each clock | open | not met by the core (108.54 and 123.20 MHz on seeds 1 and 2 at 1886a08, against 167), the engine (148.26 and 166.58 MHz) and the neighbor link's core clock on seed 1 (160.18 MHz) (known issue 8) |
+| Out-of-context timing, a third above each clock | open | not met by the core (101.70 and 105.51 MHz on seeds 1 and 2 at 85ed112, against 167), the engine (148.26 and 166.58 MHz) and the neighbor link's core clock on seed 1 (160.18 MHz) (known issue 8) |
 | LUT estimates | open | core 32,347 LUT positions and 1,344 DPR16X4 against 24,000, engines 12,874 against 6,400, neighbor links 8,292 against 2,800, digitizer links 9,770 against 7,200 (hierarchical synthesis with live configuration at 4054fcc; known issue 1) |
-| Fit of the full image | met | barrel 74,186 TRELLIS_COMB (88.7 %), 66,755 flip-flops (79.8 %), 156 block RAMs, 120 multipliers (run record 2026-12-21-window-fetch); endcap 79,861 (95.5 %) at 9e8e2de |
+| Fit of the full image | met | barrel 74,186 TRELLIS_COMB (88.7 %), 66,755 flip-flops (79.8 %), 156 block RAMs, 120 multipliers (run record 2026-12-21-window-fetch); endcap 77,914 (93.2 %), 120 block RAMs |
 | Full-size place and route | open | barrel placed on seeds 1 and 2 at 9da87f1 (`make pnr-full`), not routed: router2 left 113,000 and 119,000 overused wires after four and five iterations; core clock estimated at 52.47 MHz after placement against 125 (run record 2026-12-21-full-pnr-barrel, known issue 19) |
 | Halo timeline, ownership at the edge | open | known issue 2 |
-| Four-state run in Icarus | met | no control output X or Z after its reset, barrel image (`make fourstate`, run record 2026-12-21-four-state), before the window fetch |
+| Four-state run in Icarus | met | no control output X or Z after its reset, barrel image (`make fourstate`, run record 2026-12-21-four-state; run again at 9da87f1, 3 passed) |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
 Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md`, `runs/2026-12-21-neighbor-timing.md` and `runs/2026-12-21-window-fetch.md`.
@@ -161,10 +161,12 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
    1.3e-4 for Poisson arrivals at a send window of 28 and 3.2e-3 with
    three-hit showers on one link (run record 2026-12-21-model-rate-study).
    The long Verilator run that R1 asks for has not been made.
-8. **Out-of-context timing.** The barrel core reaches 108.54 and 123.20
-   MHz on seeds 1 and 2 at 1886a08 against 167 MHz, in the frame choice
-   after the window memory read; the nearer test has since moved into
-   the read cycle (4054fcc), which was not placed out of context. The
+8. **Out-of-context timing.** The barrel core reaches 101.70 and 105.51
+   MHz on seeds 1 and 2 at 85ed112 against 167 MHz (108.54 and 123.20
+   at 1886a08). Its worst path now starts at a block RAM window memory,
+   whose read data leave 4.10 ns after the clock, and runs through the
+   time sum and nearer test; an output register in the block RAM would
+   need the request a cycle earlier. The
    engine with twelve products reaches 148.26 and 166.58 MHz, on the
    placement of the quotient multipliers and the queue's jump logic. The
    neighbor link's core clock reaches 160.18 MHz on seed 1 (176.06 and

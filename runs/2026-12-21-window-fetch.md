@@ -105,4 +105,7 @@ seeds 1 and 2, against 174.92 and 170.94 before, on the quotient
 multipliers and the queue's jump logic. After the split the core
 reached 103.71 and 100.42 MHz, and with the window tests in the read
 cycle (1886a08) 108.54 and 123.20 MHz, in the frame choice that
-follows the read; the block RAM change was not placed out of context.
+follows the read. With column 0 in block RAM (85ed112) it reached
+101.70 and 105.51 MHz, from the block RAM's read data (4.10 ns after the
+clock) through the time sum into the nearer test, and packed to 40,892
+TRELLIS_COMB.

@@ -561,10 +561,6 @@ module core #(
         end
     endfunction
 
-    wire [4:0] write_sequence = stage_sequence[SEQUENCE +: 5];
-    wire [1:0] write_k        = write_sequence[1:0];
-    wire       write_parity   = write_sequence[2];
-    wire [3:0] write_address  = {write_sequence[4:3], write_k};
 
     // Frame offset (+1, 0 or -1) added to the sign-extended corrected time
     // bits 7:6, read from a table so that it maps to LUTs
@@ -574,6 +570,22 @@ module core #(
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : store
+            // Each engine writes its memories from its own copy of the
+            // stage 1 sequence. A single copy drove every memory of the
+            // core across the device and was the most congested net after
+            // placement. keep stops Yosys from merging the copies.
+            reg  [4:0] write_sequence;
+            reg        write_valid;
+
+            (* keep *) always @(posedge clock) begin
+                write_sequence <= stage_sequence[4:0];
+                write_valid    <= !reset && stage_valid[0];
+            end
+
+            wire [1:0] write_k       = write_sequence[1:0];
+            wire       write_parity  = write_sequence[2];
+            wire [3:0] write_address = {write_sequence[4:3], write_k};
+
             // Request, registered as it comes: {frame 3, position 8, time 6, rows 8}
             wire [24:0] asked       = window_seed[25*g +: 25];
             wire [2:0]  asked_frame = asked[24:22];
@@ -699,7 +711,7 @@ module core #(
                     wire [ENTRY-1:0] lower_entry = delay_line[`CORE_ENTRY(1, Y + 1, X) +: ENTRY];
                     wire [ENTRY-1:0] upper_entry = delay_line[`CORE_ENTRY(1, Y + 1, X_UPPER) +: ENTRY];
                     wire [ENTRY-1:0] incoming    = (BAND_ROWS != 4 && write_k[0]) ? upper_entry : lower_entry;
-                    wire             write       = stage_valid[1];
+                    wire             write       = write_valid;
                     wire [ENTRY-1:0] even_read, odd_read;
                     wire [1:0]       bank_at     = odd_band_1[column] ? row + 2 : row;
 

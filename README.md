@@ -244,5 +244,8 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     link_left at 77.24 and link_right at 118.68 against 150, and the
     core to link_left and monitor to link_right delays above one
     destination period. The core covers most of the device and no
-    floorplan holds the units together. A floorplan and fewer LUT
-    positions are needed before routing can close.
+    floorplan holds the units together. The most congested nets were
+    the window memories' write address and parity, each reaching every
+    memory of the core; each engine now has its own copy, which has not
+    been placed yet. A floorplan, copies of the other wide control nets
+    and fewer LUT positions are needed before routing can close.

@@ -116,10 +116,31 @@ clock estimate of 52 MHz is far below 125 MHz. Out of context the core
 reached 108.54 and 123.20 MHz (1886a08) and the engine 148.26 and 166.58
 MHz, so most of the loss is the distance between units.
 
-The next steps are a floorplan (core box in the middle, engines on the
-DSP rows beside it, links at their banks), which nextpnr-ecp5 takes as
-regions from a pre-place script, and fewer LUT positions, because the
-device is too full for the router.
+A third run of seed 1 with `--router2-heatmap` (same placement, stopped
+after two iterations) named the most congested nets of the second
+iteration. The worst were the window memories' write address and parity
+bits, which fanned out from one stage 1 register to every one of the
+core's 1,792 DPR16X4 and 64 block RAMs across the device, then the core
+and link_left resets, the map store's clear and the window column
+select of single engines.
+
+```
+cluster_core.stage_sequence[26],1026
+cluster_core.stage_sequence[27],822
+cluster_core.stage_sequence[29],761
+cluster_core.write_parity_LUT4_C_Z,747
+cluster_core.write_parity_LUT4_C_1_Z,704
+cluster_core.stage_sequence[30],704
+core_reset,346
+map.clearing,304
+```
+
+Each engine now writes its memories from a copy of its own of the
+sequence (commit after this run, not yet placed). The next steps are a
+floorplan (core box in the middle, engines on the DSP rows beside it,
+links at their banks), which nextpnr-ecp5 takes as regions from a
+pre-place script, copies of the other wide control nets, and fewer LUT
+positions, because the device is too full for the router.
 
 ## 6 Not Checked
 

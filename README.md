@@ -71,7 +71,7 @@ planted faults, and synthesizes both images side by side, checks their
 fit after packing and checks their clock crossings. Placement and
 routing are full-size runs outside CI. An image that does not fit is
 reported as a known miss. A run of `.ci/run` on a clean clone with an
-empty HOME at commit 9da87f1 passed in 14 min 20 s, with both images fitting.
+empty HOME at commit 7cada0d passed in 16 min 55 s, with both images fitting.
 
 ### Planted faults
 

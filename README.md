@@ -246,6 +246,7 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     destination period. The core covers most of the device and no
     floorplan holds the units together. The most congested nets were
     the window memories' write address and parity, each reaching every
-    memory of the core; each engine now has its own copy, which has not
-    been placed yet. A floorplan, copies of the other wide control nets
-    and fewer LUT positions are needed before routing can close.
+    memory of the core; each engine now has its own copy (7cada0d),
+    which left the first router iteration as congested as before. A
+    floorplan, copies of the other wide control nets and fewer LUT
+    positions are needed before routing can close.

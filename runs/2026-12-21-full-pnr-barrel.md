@@ -136,7 +136,11 @@ map.clearing,304
 ```
 
 Each engine now writes its memories from a copy of its own of the
-sequence (commit after this run, not yet placed). The next steps are a
+sequence (7cada0d). The same flow on seed 1 of 7cada0d (88.6 % of the
+LUT positions) estimated the core clock at 54.91 MHz after placement,
+and router2's first iteration left 134,133 overused wires against
+134,470 before, so the copies alone do not relieve the router; that run
+was stopped after its first iteration. The next steps are a
 floorplan (core box in the middle, engines on the DSP rows beside it,
 links at their banks), which nextpnr-ecp5 takes as regions from a
 pre-place script, copies of the other wide control nets, and fewer LUT

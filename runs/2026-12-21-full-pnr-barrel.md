@@ -117,8 +117,8 @@ reached 108.54 and 123.20 MHz (1886a08) and the engine 148.26 and 166.58
 MHz, so most of the loss is the distance between units.
 
 A third run of seed 1 with `--router2-heatmap` (same placement, stopped
-after two iterations) named the most congested nets of the second
-iteration. The worst were the window memories' write address and parity
+after five iterations with 120,969 overused wires) named the most
+congested nets of the second iteration. The worst were the window memories' write address and parity
 bits, which fanned out from one stage 1 register to every one of the
 core's 1,792 DPR16X4 and 64 block RAMs across the device, then the core
 and link_left resets, the map store's clear and the window column

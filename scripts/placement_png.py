@@ -37,22 +37,38 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def placed_cells(path):
+    """(name, x, y) of every placed cell, from nextpnr's routed JSON or
+    from the placement that scripts/placement_dump.py writes before routing."""
+    if path.endswith(".json"):
+        design = json.load(open(path))
+        module = next(iter(design["modules"].values()))
+        for name, cell in module["cells"].items():
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+            if not bel:
+                continue
+            match = re.match(r"X(\d+)/Y(\d+)/", bel)
+            if not match:
+                continue
+            yield name, int(match.group(1)), int(match.group(2))
+    else:
+        for number, line in enumerate(open(path), start=1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "N":
+                continue
+            if fields[0] != "C" or len(fields) != 6:
+                sys.exit(f"placement_png: {path}:{number}: unparsed line")
+            yield fields[1], int(fields[3]), int(fields[4])
+
+
 def main():
-    design = json.load(open(sys.argv[1]))
-    module = next(iter(design["modules"].values()))
     tiles = {}
     counts = {}
-    for name, cell in module["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        if not bel:
-            continue
-        match = re.match(r"X(\d+)/Y(\d+)/", bel)
-        if not match:
-            continue
+    for name, x, y in placed_cells(sys.argv[1]):
         unit = unit_of(name)
         counts[unit] = counts.get(unit, 0) + 1
-        tiles.setdefault((int(match.group(1)), int(match.group(2))), {}).setdefault(unit, 0)
-        tiles[(int(match.group(1)), int(match.group(2)))][unit] += 1
+        tiles.setdefault((x, y), {}).setdefault(unit, 0)
+        tiles[(x, y)][unit] += 1
     if not tiles:
         sys.exit("placement_png: no placed cells found")
 

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------
 # test_checks.py  Project checks pass on good input and fail on bad
 # ----------------------------------------------------------------------
+import json
 import subprocess
 import sys
 from pathlib import Path
@@ -131,3 +132,60 @@ def test_energy_compare_proof_fails_on_wrong_init(tmp_path):
     result = subprocess.run(["sh", "scripts/prove_energy_compare.sh", str(copy), str(tmp_path / "proof")],
                             cwd=ROOT, capture_output=True, text=True, timeout=600)
     assert result.returncode != 0
+
+
+# Carry chain ends moved into the chain, proved on every barrel chain shape
+# and simulated on a small netlist, each also with a planted wrong INIT
+def moved_chains(tmp_path):
+    before = CASES / "carry" / "barrel_chains.json"
+    after = tmp_path / "after.json"
+    after.write_text(before.read_text())
+    result = run("scripts/open_carry_ends.py", str(after))
+    assert result.returncode == 0, result.stderr
+    return before, after
+
+
+def plant_wrong_generate(netlist):
+    design = json.loads(netlist.read_text())
+    planted = 0
+    for module in design["modules"].values():
+        for cell in module["cells"].values():
+            if cell["type"] == "CCU2C" and cell["parameters"].get("INIT0") == "0000000000001000":
+                cell["parameters"]["INIT0"] = "0000000000000000"
+                planted += 1
+    netlist.write_text(json.dumps(design))
+    return planted
+
+
+def test_carry_ends_proof_passes(tmp_path):
+    before, after = moved_chains(tmp_path)
+    result = run("scripts/prove_carry_ends.py", str(before), str(after), "--workdir", str(tmp_path / "proof"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "68 chains changed in 68 shapes" in result.stdout
+    assert "68 shapes proved on the project and the Yosys CCU2C models" in result.stdout
+
+
+def test_carry_ends_proof_fails_on_wrong_init(tmp_path):
+    before, after = moved_chains(tmp_path)
+    assert plant_wrong_generate(after) > 0
+    result = run("scripts/prove_carry_ends.py", str(before), str(after), "--workdir", str(tmp_path / "proof"))
+    assert result.returncode == 1
+    assert "differs on the project model" in result.stderr
+    assert "differs on the yosys model" in result.stderr
+
+
+def test_carry_ends_simulation_passes(tmp_path):
+    result = run("scripts/simulate_carry_ends.py", str(tmp_path))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "arith_tb: PASS" in result.stdout
+
+
+def test_carry_ends_simulation_fails_on_wrong_init(tmp_path):
+    result = run("scripts/simulate_carry_ends.py", str(tmp_path / "first"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    gate = tmp_path / "planted.json"
+    gate.write_text((tmp_path / "first" / "gate.json").read_text())
+    assert plant_wrong_generate(gate) > 0
+    result = run("scripts/simulate_carry_ends.py", str(tmp_path / "second"), "--gate", str(gate))
+    assert result.returncode == 1
+    assert "the netlists differ in simulation" in result.stderr

@@ -42,6 +42,12 @@ at capture. The changes were made in the order of the table in section 3.
    engine, and one memory now holds two banks three columns apart, which
    no window reads together. Without it the endcap would need 2,912
    DPR16X4, over the 2,613 that the device's RAM LUTs allow.
+   Correction (2026-12-22): the 10,455 of nextpnr's "RAM LUTs" line are
+   RAMW sites, one per logic tile, and each DPR16X4 counts four, so the
+   device holds up to 10,455 DPR16X4, not 2,613 (a bel count of
+   nextpnr-ecp5 0.11 for the LFE5U-85F). The limit that the pairing
+   meets is the LUT positions: 2,912 DPR16X4 would take 17,472 of them,
+   six each.
 
 ## 3 Results
 
@@ -75,8 +81,9 @@ The endcap image packed to 94,990 TRELLIS_COMB before the change, 79,861
 (95.5 %) at 9e8e2de and 77,914 (93.2 %) with 64,169 flip-flops and 120
 block RAMs at d14fe4e. Wide LUTs made the image larger, so `-nowidelut`
 stays. The window
-memories take 1,792 DPR16X4 in the barrel (10,752 LUT positions), and the
-RAM LUTs of the device are 86 % used.
+memories take 1,792 DPR16X4 in the barrel (10,752 LUT positions), and
+nextpnr's "RAM LUTs" line reads 86 %, four for each DPR16X4 against one
+site per logic tile (see the correction in section 2).
 
 Out of context, the core packed to 50,847 TRELLIS_COMB and 21,672
 flip-flops after step 2 (58,528 and 40,996 before) and the engine to

@@ -24,7 +24,11 @@ with open(path, "w") as out:
     for name, net in ctx.nets:
         if net.driver.cell is None:
             continue
-        points = [where[net.driver.cell.name]] + [where[user.cell.name] for user in net.users]
+        points = [where[net.driver.cell.name]]
+        # The users binding iterates in a for statement but not in a
+        # comprehension
+        for user in net.users:
+            points.append(where[user.cell.name])
         xs = [x for x, _ in points]
         ys = [y for _, y in points]
         out.write(f"N\t{name}\t{net.driver.cell.name}\t{len(points) - 1}\t"

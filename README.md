@@ -43,11 +43,11 @@ which parses the documents, checks the pin plan against the device
 database and the flow scripts' device options, lints the whole design
 for both images and runs every pytest suite (model tests, unit
 testbenches, top-level cases against the model, and the tests of the
-project's own checks). At commit d14fe4e it ended with 382 passed and 28
+project's own checks). At commit 05460a2 it ended with 386 passed and 28
 strict expected failures, the known misses listed in
-`tests/known_misses.py` (8 min 12 s on this machine, the top-level cases
-beside the other suites). Other targets are
-listed below.
+`tests/known_misses.py` (8 min 44 s on this machine beside four place
+and route runs, the top-level cases beside the other suites). Other
+targets are listed below.
 
 | Target | Runs |
 |---|---|
@@ -57,7 +57,7 @@ listed below.
 | `make mutation` | the planted faults of `tests/mutation/faults.tsv`, each of which must be caught |
 | `make fourstate` | the four-state Icarus run of the top level, outside `make test` (about 4 minutes) |
 | `make pack` | synthesis, place and route on seed 1 and bitstream pack |
-| `make pnr-full` | place and route of both images on seeds 1 to 4 (`IMAGES` and `SEEDS` select; `PNR_ALLOW_FAIL=1` lets a run that misses timing finish) |
+| `make pnr-full` | place and route of both images on seeds 1 to 4 (`IMAGES` and `SEEDS` select; `PNR_ALLOW_FAIL=1` lets a run that misses timing finish; a run that has not routed after `PNR_TIME_LIMIT` seconds, 14,400 by default, fails and leaves its placement picture) |
 | `make model` | Murphi model checks of the map store (about 4 minutes) |
 | `make model-selftest` | the seeded Murphi faults, each must give a counterexample |
 | `make ooc-<unit>` | out-of-context run of one unit |
@@ -71,7 +71,8 @@ planted faults, and synthesizes both images side by side, checks their
 fit after packing and checks their clock crossings. Placement and
 routing are full-size runs outside CI. An image that does not fit is
 reported as a known miss. A run of `.ci/run` on a clean clone with an
-empty HOME at commit 7cada0d passed in 16 min 55 s, with both images fitting.
+empty HOME at commit 05460a2 passed in 18 min 21 s, with both images
+fitting and 6 of 6 planted faults caught.
 
 ### Planted faults
 
@@ -101,13 +102,13 @@ commit is named.
 | Units written at full size | met | eight digitizer links, two neighbor links, 72 map RAMs, core for both images with window memories, eight engines with 120 multipliers, queue, retimer, trigger link, commands, flush, busy |
 | Host port, readout, histograms and scope | open | not built, outputs idle (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
-| Clock crossings listed and synchronized | met | 46 groups in the synthesized barrel image, each in `constraints/crossings.tsv` (`make crossings`); delays estimated after placement only, two clock pairs above one destination period (run record 2026-12-21-full-pnr-barrel) |
+| Clock crossings listed and synchronized | met | 46 groups in the synthesized barrel image, each in `constraints/crossings.tsv` (`make crossings`); delays estimated after placement only, core to link_left (9.28 ns, Gray pointers) and the monitor clock's reset paths above one destination period (run record 2026-12-22-full-pnr-barrel) |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
 | Top-level testbench against the model | open | 19 of 27 cases match the model at the pins; 8 are strict expected failures (known issue 9) |
 | Out-of-context timing, a third above each clock | open | not met by the core (101.70 and 105.51 MHz on seeds 1 and 2 at 85ed112, against 167), the engine (148.26 and 166.58 MHz) and the neighbor link's core clock on seed 1 (160.18 MHz) (known issue 8) |
 | LUT estimates | open | core 32,347 LUT positions and 1,344 DPR16X4 against 24,000, engines 12,874 against 6,400, neighbor links 8,292 against 2,800, digitizer links 9,770 against 7,200 (hierarchical synthesis with live configuration at 4054fcc; known issue 1) |
-| Fit of the full image | met | barrel 74,186 TRELLIS_COMB (88.7 %), 66,755 flip-flops (79.8 %), 156 block RAMs, 120 multipliers (run record 2026-12-21-window-fetch); endcap 77,914 (93.2 %), 120 block RAMs |
-| Full-size place and route | open | barrel placed on seeds 1 and 2 at 9da87f1 (`make pnr-full`), not routed: router2 left 113,000 and 119,000 overused wires after four and five iterations; core clock estimated at 52.47 MHz after placement against 125 (run record 2026-12-21-full-pnr-barrel, known issue 19) |
+| Fit of the full image | met | barrel 72,877 TRELLIS_COMB (87.1 %), 66,798 flip-flops (79.9 %), 156 block RAMs, 120 multipliers; endcap 76,671 (91.7 %), 64,212 flip-flops, 120 block RAMs (`flow/fit.sh` at e4dbee9, run record 2026-12-22-full-pnr-barrel) |
+| Full-size place and route | open | `make pnr-full` at 66980c6 places both images on seeds 1 and 2 but routes neither: router2 levels out at 51,558 overused wires in the barrel and 35,302 in the endcap, stopped after about 55 minutes of routing; core clock estimated at 67.88 MHz after placement against 125 (run record 2026-12-22-full-pnr-barrel, known issue 19) |
 | Halo timeline, ownership at the edge | open | known issue 2 |
 | Four-state run in Icarus | met | no control output X or Z after its reset, barrel image (`make fourstate`, run record 2026-12-21-four-state; run again at 9da87f1, 3 passed) |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
@@ -118,8 +119,11 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
 
 1. **LUT estimates.** Both images fit the device only since the core
    fetches windows from window memories (run record
-   2026-12-21-window-fetch): at d14fe4e the barrel image needs 74,186
-   TRELLIS_COMB (88.7 %) and the endcap 77,914 (93.2 %). Four
+   2026-12-21-window-fetch): at e4dbee9 the barrel image needs 72,877
+   TRELLIS_COMB (87.1 %) and the endcap 76,671 (91.7 %), after the carry
+   chain ends were moved into the chains (1,268 fewer in the barrel).
+   The fill is what keeps the barrel image from routing (known issue
+   19). Four
    well-founded attempts have missed the requirements' 53,500 LUTs: the
    first synthesis, the restructured capture, the unit-by-unit area pass
    and the window fetch. With live configuration the hierarchical
@@ -233,20 +237,37 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
 18. **Open carry chain ends.** The energy compares rely on
     `scripts/open_carry_ends.py` and on nextpnr leaving a carry chain's
     first carry input unrouted, where the first half never reads it.
-    The proof covers the logic; simulations use the plain compare, so
-    the chain form is checked only by the proof and by the routed
-    design's timing, never in hardware.
-19. **Full-size routing and timing.** The barrel image places on seeds 1
-    and 2 but does not route: router2 still had 113,000 and 119,000
-    overused wires after four and five iterations, rising again (run
-    record 2026-12-21-full-pnr-barrel). After
-    placement nextpnr estimates the core clock at 52.47 MHz against 125,
-    link_left at 77.24 and link_right at 118.68 against 150, and the
-    core to link_left and monitor to link_right delays above one
-    destination period. The core covers most of the device and no
-    floorplan holds the units together. The most congested nets were
-    the window memories' write address and parity, each reaching every
-    memory of the core; each engine now has its own copy (7cada0d),
-    which left the first router iteration as congested as before. A
-    floorplan, copies of the other wide control nets and fewer LUT
-    positions are needed before routing can close.
+    The same script now moves a constant carry in into a first half of
+    its own and a carry out that the logic reads onto the sum of a last
+    half (634 chains in the barrel), with every changed shape proved on
+    both CCU2C models (`scripts/prove_carry_ends.py`, in `make test`).
+    The new halves tie their pins high and carry their value in INIT,
+    which rests on the two models and on nextpnr keeping INIT[3:0] for
+    the generate term. The proofs cover the logic; simulations of the
+    design use the plain RTL, so the chain forms are checked only by the
+    proofs, a small simulated netlist and the routed design's timing,
+    never in hardware. The proof runs on a snapshot of the 68 chain
+    shapes of the barrel netlist, not on each new synthesis, and 308
+    chains with a constant carry in and a used last half keep their
+    feed cell. The 258 compares whose carry out is read are one CCU2C
+    longer and their timing was not measured.
+19. **Full-size routing and timing.** Neither image routes. Five attempts
+    on the barrel image, each chosen from the reports of the one before,
+    have missed it (run records 2026-12-21-full-pnr-barrel and
+    2026-12-22-full-pnr-barrel): HeAP with router2 (109,056 overused wires
+    at best), the static placer, which leaves a third less wire (45,705),
+    the static placer without timing weights (50,346), router2's
+    alternative weights, which keep the overuse falling until it levels
+    out (36,570 after 34 iterations, the best figure), and the carry chain
+    ends moved into the chains, which save 1,268 LUT positions (51,558
+    after 18 iterations on the committed flow, seed 2, whose placement
+    left more wire than that of the best run). The endcap levels out at
+    35,302. The congestion is spread over the whole device, so the limit
+    is the fill: 87.1 % of the LUT positions in the barrel, 91.7 % in the
+    endcap, against the requirements' estimate of 53,500 LUTs (known issue
+    1). After placement nextpnr estimates the core clock at 67.88 MHz
+    against 125 and the link clocks at 74.74 and 87.10 against 150 (seed 1
+    of the committed flow), and the core to link_left delay, which carries
+    the digitizer FIFOs' Gray read pointers, at 9.28 ns against a 6.67 ns
+    destination period. No routed clock, crossing or hold figure and no
+    bitstream exists.

@@ -569,13 +569,20 @@ RAMs and so delivers band *k* with its halo towers.
    34:28  7      frame tag *N*\[13:7\]
    27:15  13     energy, MeV
    14:9   6      raw time, 0.5 ns counts
-   8:1    8      corrected time, raw time plus tower offset, signed
-   0      1      0
+   8:2    7      corrected time plus 32, 0 to 126
+   1      1      seed-eligible
+   0      1      pattern
    =====  =====  ==================================================
 
-The tower offset is ``TIME_OFFSET[p]`` for core towers and
-``HALO_OFFSET[s][r]`` for halo towers, each signed 6 bits in 0.5 ns
-counts (-16 to +15.5 ns), added when the entry is written.
+Every field is computed once, when the entry is written. The corrected
+time is the raw time plus the tower offset, ``TIME_OFFSET[p]`` for core
+towers and ``HALO_OFFSET[s][r]`` for halo towers, each signed 6 bits in
+0.5 ns counts (-16 to +15.5 ns), so it lies in -32 to 94 counts and is
+stored plus 32. The seed-eligible bit is set if the energy is at least
+``SEED_THRESHOLD`` of the tower's cut set (a threshold of 0 acts as 1)
+and is 0 for halo towers, which are never seeds. The pattern bit is set
+if the energy is at least ``PATTERN_THRESHOLD``. Each writer holds the
+offsets of its own towers in a small RAM.
 
 5.2 Writes, reads and scrub
 ---------------------------
@@ -1303,3 +1310,95 @@ arithmetic.
     cycles to the engines, and the descriptors leave the core two cycles
     earlier than the windows did, so every cluster reaches the cluster
     queue in the same cycle as before and section 11 is unchanged.
+
+15 Resources
+============
+
+15.1 Allocation
+---------------
+
+Each image, with every unit built and every configuration register
+live, must pack to at most 62,000 LUT positions (``TRELLIS_COMB`` after
+packing, 74 % of the device's 83,640), at most 62,000 flip-flops and at
+most 200 of the 208 block RAMs, and must route. The allocation below
+holds for the endcap, the larger image, and keeps a reserve for the
+second candidate class of the later release, about a tenth of the
+engine logic. Units may trade within the total. The measured columns
+are filled from the full-size run records.
+
+.. table:: Resource allocation and measured figures
+
+   =============================================  =======  =======  ===  ============  ============
+   Unit                                           LUT      FF       EBR  Barrel        Endcap
+                                                  pos.                   measured      measured
+   =============================================  =======  =======  ===  ============  ============
+   Digitizer link receivers (8)                   7,600    7,600    8    --            --
+   Neighbor links (2)                             3,600    3,000    4    --            --
+   Map builder and map store                      4,500    3,500    74   --            --
+   Core, seed test and window path                26,500   24,000   36   --            --
+   Timing and shape engines (8)                   7,200    8,800    8    --            --
+   Cluster queue, retimer, trigger link           3,000    3,000    16   --            --
+   Time histograms and scope                      2,400    1,800    36   --            --
+   Register bus, Ethernet, readout, commands      5,000    4,500    12   --            --
+   Timeline, clocks, command receiver, top level  1,200    2,000    0    --            --
+   Reserve for the second candidate class         800      800      0    --            --
+   Total                                          61,800   59,000   194  --            --
+   =============================================  =======  =======  ===  ============  ============
+
+A LUT position is one ``TRELLIS_COMB`` site. A ``DPR16X4`` distributed
+RAM takes four of them (its two RAM halves and their read LUTs) and a
+``CCU2C`` carry cell two. The arithmetic by which each unit reaches its
+row follows.
+
+15.2 Digitizer link receivers
+-----------------------------
+
+The allocation is 7,600 LUT positions, 7,600 flip-flops and 8 block
+RAMs for the eight links.
+
+15.3 Neighbor links
+-------------------
+
+The allocation is 3,600 LUT positions, 3,000 flip-flops and 4 block
+RAMs for both links.
+
+15.4 Map builder and map store
+------------------------------
+
+The allocation is 4,500 LUT positions, 3,500 flip-flops and 74 block
+RAMs.
+
+15.5 Core
+---------
+
+The allocation is 26,500 LUT positions, 24,000 flip-flops and 36 block
+RAMs for the seed test and the window path of either image.
+
+15.6 Timing and shape engines
+-----------------------------
+
+The allocation is 7,200 LUT positions, 8,800 flip-flops and 8 block
+RAMs for the eight engines, with 96 multipliers.
+
+15.7 Cluster queue, retimer and trigger link
+--------------------------------------------
+
+The allocation is 3,000 LUT positions, 3,000 flip-flops and 16 block
+RAMs.
+
+15.8 Time histograms and scope
+------------------------------
+
+The allocation is 2,400 LUT positions, 1,800 flip-flops and 36 block
+RAMs.
+
+15.9 Register bus, Ethernet, readout and commands
+-------------------------------------------------
+
+The allocation is 5,000 LUT positions, 4,500 flip-flops and 12 block
+RAMs.
+
+15.10 Timeline, clocks and top level
+------------------------------------
+
+The allocation is 1,200 LUT positions and 2,000 flip-flops.

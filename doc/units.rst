@@ -38,19 +38,44 @@ read. Names use whole words. Resets are synchronous, active high, named
 2 Configuration
 ===============
 
-``register_bank`` holds the configuration registers of the
-interface document's section 3 in the control domain. On a request from
-``frame_timeline`` (``snapshot_toggle``, a toggle synchronized into the
-control domain) it copies them in one cycle into a shadow set, which it
-drives as static buses. Each domain copies the shadow buses through a
-two-flop synchronizer only while ``config_update`` is high.
-``frame_timeline`` toggles ``snapshot_toggle`` at the start of every
-flush and every 125 core cycles while unsynchronized, and holds
-``config_update`` high while unsynchronized and until the end of the
-flush. The shadow never changes while a domain samples it, so every
-domain holds the same values whenever a decision uses them.
+``register_bank`` holds every register of the interface document's
+section 3 in the control domain. The values that the core domain uses
+sit in a configuration memory, one block RAM in true dual-port mode
+(1,024 words of 18 bits, addressed by register address bits 9:0). Port
+A runs on the control clock and serves the register protocol, port B
+runs on the core clock and is read only by ``config_loader``. The
+network and readout registers (0x00C to 0x00E, 0x030 to 0x034) are
+control-domain flip-flops, used there.
 
-.. table:: Configuration bus names
+``config_loader`` copies the memory to the core domain in a load. A
+load starts at the start of every flush, and loads follow one another
+while the board is unsynchronized. The loader first takes the memory
+with a request and acknowledge handshake, during which the control side
+holds register writes, so that no word is read while it is written. It
+then reads every core-domain configuration address in ascending order
+(0x004 to 0x02F, 0x100 to 0x1FF, 0x200 to 0x21F, 332 words) and
+broadcasts each value on the configuration bus below, one per cycle.
+
+.. table:: Configuration bus (core domain)
+
+   ==================  =====  ==============================================
+   Signal              Width  Content
+   ==================  =====  ==============================================
+   ``config_write``    1      one cycle per value
+   ``config_address``  10     register address bits 9:0
+   ``config_data``     18     value bits 17:0, as written
+   ``config_loading``  1      high from the handshake to the last write
+   ==================  =====  ==============================================
+
+``config_loader`` holds the one core-domain copy of every scalar and of
+the per-set values (registers 0x004 to 0x02F) in flip-flops and drives
+them to the units as static buses with the names of the table below.
+The per-tower tables (``TIME_OFFSET`` and ``HALO_OFFSET``) are not
+held there. The map writers decode them from the bus into their own
+distributed RAMs, each writer holding the entries of its own towers. No
+other unit keeps a copy of a configuration value.
+
+.. table:: Core-domain configuration buses
 
    ==========================  =====  ========================================
    Signal                      Width  Register
@@ -67,14 +92,19 @@ domain holds the same values whenever a decision uses them.
    ``cfg_energy_cut``          8x17   ENERGY_CUT
    ``cfg_narrow_count``        8x4    NARROW_COUNT
    ``cfg_narrow_fraction``     8x7    NARROW_FRACTION
-   ``cfg_time_offset``         256x6  TIME_OFFSET, position p in bits 6p+5:6p
-   ``cfg_halo_offset``         32x6   HALO_OFFSET, entry 16s+r
    ==========================  =====  ========================================
 
-Until the host port exists, the testbench writes registers through the
-``register_bank`` write port (``reg_write``, ``reg_address``,
-``reg_write_data``) by hierarchical reference. Power-up defaults are the
-specification's.
+A load takes 332 words and the handshake, less than the 512 cycles of
+the flush's clear, and every hit is discarded and every result is a flush
+word until the clear ends. No frame is therefore processed under two
+settings, although each value has one copy and no second bank.
+
+The link domains take ``SEND_WINDOW`` and ``PIN_OFFSET`` from the core
+domain's copies through two-flop synchronizers, sampled only while
+``config_update`` is high. ``frame_timeline`` holds ``config_update``
+high while the board is unsynchronized and until the end of the flush,
+and the core-domain copies change only during a load, so the link
+domains never sample a changing value outside it.
 
 3 Board Time in the Core
 ========================
@@ -140,14 +170,17 @@ The eligible superframe of a hit is ceil((*S* + 4) / 6) for its arrival
 slot *S* (specification section 4.4). It is computed in the link domain
 and needed only for edge-column hits.
 
-4.2 Map store to neighbor link (relay)
---------------------------------------
+4.2 Digitizer link to neighbor link (relay)
+-------------------------------------------
 
-The map store passes every written edge-column hit to the neighbor link
-of that side: ``relay_valid`` and ``relay_hit`` {frame 24 bits, row 4,
-energy 13, raw time 6, eligible superframe 19 bits}, 66 bits. It passes
-the edge link's status record for each frame as ``edge_status_valid``,
-``edge_status_frame`` (24 bits) and ``edge_status_ok``.
+Neighbor link 0 takes the record stream of digitizer link 0 and
+neighbor link 1 that of digitizer link 7, in the core domain, as the
+map store receives it (``record_valid``, ``record``, section 4.1). The
+neighbor link selects the edge-column hits itself (column 0 on the left,
+the last column on the right) and takes the edge link's validity of
+each frame from its status records. It applies the first-hit rule of
+the specification's section 3.6 on its own, so that the relay and the
+map store keep the same hit of a tower in a frame.
 
 4.3 Neighbor link to map store (halo)
 -------------------------------------
@@ -166,9 +199,11 @@ cycles every 20 cycles.
 
 For each read cycle the map store presents ``band_valid``,
 ``band_frame`` (24 bits), ``band_index`` (0 to 3) and ``band_entries``,
-72 entries of 28 bits in RAM order: entry 8 *L* + *e* is link *L*, RAM
+72 entries of 29 bits in RAM order: entry 8 *L* + *e* is link *L*, RAM
 *e*, and entry 64 + 4 *s* + *h* is halo side *s*, RAM *h*. An entry is
-{present, energy 13, raw time 6, corrected time 8}, present being the
+{present, energy 13, raw time 6, corrected time plus 32 (7 bits),
+seed-eligible, pattern}, the last five fields as stored in the map entry
+(specification section 5.1) and present being the
 valid-and-tag-match of the specification's section 5.2. Bands of
 consecutive frames follow back to back, one per core cycle.
 
@@ -236,23 +271,26 @@ field records this for every row that the seed's own band does not hold.
 The engine fetches the window of a seed when the seed starts. In that
 cycle it asserts ``window_request[g]`` with ``window_seed[g]`` = {frame
 *N* bits 2:0, seed position 8, raw time 6, rows 8}, 25 bits, taken from
-the descriptor. The core answers in ``window_slots[g]`` in the third
-cycle after the request, the result of a request in cycle *t* being
-valid in cycle *t* + 3. The answer is 296 bits: a row map in bits
-295:288 and twelve entries of 24 bits. The entries come in the order of
-the window memories' banks, so that no entry has to be moved to its
-window slot: entry 3 *h* + *c* in bits 24 *e* + 23 : 24 *e* (*e* = 3 *h*
-+ *c*) is bank row *h* (tile row modulo 4) and window column *c* (*dc* +
-1), each {present, energy 13, relative time 10 signed}. Bits 2 *h* + 1 :
-2 *h* of the row map give the window row of bank row *h*: 0, 1 or 2 for
-*dr* = -1, 0 or 1, and 3 for the bank row that is in no window row. The
-entries of that bank row, of a window row outside the tile (which keeps
-its map value) and of a position without an in-window hit are all zero. The
-relative time is 64 (*N*\ :sub:`g` - *N*) + corrected time of the
-in-window hit (specification section 6.4). The pattern bit of window
-slot 3 (*dr* + 1) + (*dc* + 1) is therefore taken from the entry in the bank
-row whose map value is *dr* + 1, and the seed is the entry of map value
-1 in column 1.
+the descriptor. The core answers in ``window_slots[g]`` a fixed
+``WINDOW_LATENCY`` cycles after the request (3 as built), the result of
+a request in cycle *t* being valid in cycle *t* + ``WINDOW_LATENCY``.
+The engine takes ``WINDOW_LATENCY`` as a parameter. The answer is 308
+bits: a row map in bits 307:300 and twelve entries of 25 bits. The
+entries come in the order of the window memories' banks, so that no
+entry has to be moved to its window slot: entry 3 *h* + *c* in bits 25
+*e* + 24 : 25 *e* (*e* = 3 *h* + *c*) is bank row *h* (tile row modulo
+4) and window column *c* (*dc* + 1), each {present, pattern, energy 13,
+relative time 10 signed}. Bits 2 *h* + 1 : 2 *h* of the row map give
+the window row of bank row *h*: 0, 1 or 2 for *dr* = -1, 0 or 1, and 3
+for the bank row that is in no window row. The entries of that bank row,
+of a window row outside the tile (which keeps its map value) and of a
+position without an in-window hit are all zero. The relative time is 64
+(*N*\ :sub:`g` - *N*) + *c*\ :sub:`g` of the in-window hit, where
+*c*\ :sub:`g` is its corrected time (the stored value minus 32), and
+the pattern bit is the stored pattern bit of that hit. The pattern bit
+of window slot 3 (*dr* + 1) + (*dc* + 1) is therefore taken from the
+entry in the bank row whose map value is *dr* + 1, and the seed is the
+entry of map value 1 in column 1.
 
 The core keeps every band it receives in window memories for 32 cycles,
 one set per engine, and the window is formed from them at the request
@@ -293,6 +331,52 @@ the frame's release cycle. ``trigger_link`` takes ``word_valid`` and
 gives, and serializes it on ``trig_data`` with the frame clock on
 ``trig_clk``. ``state`` (2 bits: 0 running, 1 unsynchronized, 2 clock
 lost) selects the output state and ``core_phase`` the two-bit shift.
+
+4.8 Readout, histograms and scope
+---------------------------------
+
+The readout takes accepts in the core domain (``accept_valid``,
+``accept_frame`` and the accept number from ``command_rx`` and the top
+level), the cluster history through the cluster queue's history read
+port (control clock) and the hit records of the eight digitizer links
+in the core domain (section 4.1), from which it keeps its own hit
+histories. It drives ``readout_high`` (control domain) to the timeline
+for busy. Complete events wait in an event buffer whose read side runs
+on the ``rgmii_tx`` clock and is read by the host port.
+
+.. table:: Event buffer read port (rgmii_tx domain)
+
+   ==================  =====  ================================================
+   Signal              Width  Content
+   ==================  =====  ================================================
+   ``event_ready``     1      a complete event is at the head of the buffer
+   ``event_length``    11     its payload length in bytes, while ready
+   ``event_data``      8      the byte at the read position, first byte first
+   ``event_next``      1      from the host port, advance by one byte
+   ``event_done``      1      from the host port, the head event is finished
+                              and its space is freed
+   ==================  =====  ================================================
+
+``event_data`` shows the first byte of the head event whenever
+``event_ready`` is high and a new byte in the cycle after each
+``event_next``, so the host port can take one byte per cycle.
+
+The histograms and the scope take the hit records and the engines'
+clusters in the core domain and are read through the register bank.
+The register bank passes every request to addresses 0x400 to 0x7FF to
+them in the control domain (``monitor_write``, ``monitor_read``,
+``monitor_address`` 10 bits, ``monitor_write_data`` 32 bits) and waits
+for ``monitor_read_valid`` with ``monitor_read_data`` (32 bits), which
+follows a read within 16 control cycles.
+
+4.9 Host port to register bank
+------------------------------
+
+The host port passes each register access of a request to the register
+bank in the control domain (``reg_write``, ``reg_read``,
+``reg_address`` 12 bits, ``reg_write_data``) and takes
+``reg_read_valid`` with ``reg_read_data`` or ``reg_error`` for an
+unmapped address, one access at a time.
 
 5 Build Layout
 ==============

@@ -62,7 +62,7 @@ yet, the last column says so.
        sums and a false narrow flag.
      - serious
      - Seeds are tested in absolute time over frames N - 1 to N + 1 and
-       windows are captured across the three frames (section 6.3, 6.4).
+       windows are captured across the three frames (section 6.4, 6.5).
      - Model: ``test_review_r5_frame_edge_shower`` (both images). Unit: ``tests/unit/test_core.py`` window cases at W and W + 1 across frames. Top level: ``test_r5_frame_edge`` (both images), passes.
    * - R6
      - In a 64-seed frame an engine read its eighth window 126 ns after

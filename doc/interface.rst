@@ -82,6 +82,8 @@ and C (configuration, read and write).
    0x067        ``ACCEPT_DROPPED``      R     --          accepts without an event
    0x068        ``MAP_OVERRUN``         R     --          hit writes to read frames
    0x069        ``CANDIDATE_FRAMES``    R     --          frames with a candidate
+   0x070+L      ``DOUBLE_HIT``          R     --          second hits of a tower in a frame, link L
+   0x078+s      ``HALO_DOUBLE_HIT``     R     --          the same for halo side s
    0x100+p      ``TIME_OFFSET``         C     0           signed 6 bits, position p
    0x200+16s+r  ``HALO_OFFSET``         C     0           signed 6 bits, halo side s row r
    0x400..7FF   histograms and scope    R     --          specification section 13
@@ -121,8 +123,8 @@ both give a correct result.
      - Cannot occur. The scrub writes only slots that are not live, and
        the read slot is live.
    * - Two hits for one tower and frame
-     - The later write replaces the earlier one (specification section
-       3.6).
+     - The first hit to reach the writer is kept, and the later one is
+       dropped and counted in ``DOUBLE_HIT`` (specification section 3.6).
    * - Hit write to a frame already read
      - Dropped and counted in ``MAP_OVERRUN``.
    * - Configuration write and a domain using the value

@@ -302,10 +302,21 @@ digitizers must therefore discard and count every hit that they cannot
 send within the send window (an assumed property of the digitizers,
 interface document section 5). A
 late hit of frame *N* received in a slot up to *S*\ :sub:`check`\ (*N*)
-also sets the late-hit flag of frame *N* (section 7.2). At most one hit
-per tower and frame is expected, because the digitizers have a double-
-pulse resolution of one frame. Where two arrive, the later one replaces
-the earlier one.
+also sets the late-hit flag of frame *N* (section 7.2).
+
+The digitizers resolve two pulses of one tower only 32 ns apart, and the
+board takes this as a rule on its input: a tower has at most one hit
+within any 64 counts of absolute time. Because ``WINDOW`` is at most 31
+counts, the window of a seed then holds at most one hit of each of its
+nine positions. Two hits closer than the rule allows are resolved as
+follows, by the map writers, the relay and the model alike.
+
+* Within one frame the first on-time hit of a tower that reaches its
+  writer is kept. Every later hit of that tower and frame is dropped and
+  counted in the link's ``DOUBLE_HIT`` counter (the halo side's for a
+  halo hit), so a hit that has been relayed is never replaced.
+* Across a frame edge both hits are kept, and the frame-*N* hit is the
+  boundary hit of the edge (section 6.3).
 
 3.7 Link validity
 -----------------
@@ -524,7 +535,7 @@ A hit below every seed threshold loses every comparison against a seed
 candidate, so only priority hits can change a seed decision across the
 edge. When code 0 or 1 is received for frames *N* - 1, *N* and *N* + 1,
 both boards hold the same hits of the two edge columns and apply the
-same comparison (section 6.3), so exactly one of them seeds each cluster
+same comparison (section 6.4), so exactly one of them seeds each cluster
 on the edge. Otherwise the seeds in the adjacent edge column carry the
 possible-duplicate flag. Ownership needs both boards to run the same ``SEND_WINDOW``,
 ``WINDOW`` and seed thresholds, and ``PIN_OFFSET`` within 10 ref
@@ -670,38 +681,58 @@ of *g*, compared in that order. Halo columns take their real place in
 this order (-1 on the left, 16 or 32 on the right), so a board and its
 neighbor order every pair of edge hits alike.
 
-6.3 Seeds
+6.3 Boundary hits
+-----------------
+
+A hit of frame *N* can lie within ``WINDOW`` of a hit of frame *N* + 1
+only if it lies near the edge between them. The boundary hit of a
+position for that edge is its frame-*N* hit if that hit's raw time *t*
+satisfies 64 - *t* <= ``WINDOW``, otherwise its frame-*N* + 1 hit if
+that hit's raw time satisfies *t* < ``WINDOW``, otherwise none. A
+frame-*N* hit at *t* and a frame-*N* + 1 hit at *t'* are 64 - *t* + *t'*
+counts apart, so under the input rule of section 3.6 a hit of the other
+frame that lies within ``WINDOW`` of a hit is always the boundary hit of
+its position. Where a close pair breaks the rule, the frame-*N* hit is
+the boundary hit and the other is ignored by the seed test and the
+window.
+
+6.4 Seeds
 ---------
 
 A hit *h* at a core position in frame *N* is a seed if all of the
 following hold.
 
-* *E*\ :sub:`h` >= ``SEED_THRESHOLD[set]`` (a value of 0 acts as 1).
+* Its seed-eligible bit is set (section 5.1).
 * *h* beats every other hit of frame *N* among the eight neighbors.
-* *h* beats every hit of frames *N* - 1 and *N* + 1 among the nine
-  positions of its 3x3 window whose absolute time differs from
-  *T*\ :sub:`h` by at most ``WINDOW``.
+* *h* beats the boundary hit of the edge between frames *N* - 1 and *N*
+  at each of the nine positions of its 3x3 window, where that hit lies
+  in frame *N* - 1 and its absolute time differs from *T*\ :sub:`h` by
+  at most ``WINDOW``, and likewise the boundary hit of the edge between
+  frames *N* and *N* + 1 where it lies in frame *N* + 1.
 
 Neighbors outside the tile rows do not exist. Halo hits take part as
 neighbors and are never seeds. Two adjacent towers of one frame are
 never both seeds, on one board or across an edge.
 
 The cut set is 0 for every row of the barrel and equal to the row in
-the endcap. ``WINDOW`` is 0 to 31 counts (0 to 15.5 ns). Because raw
-times lie in 0 to 63 counts, a hit of frame *N* + 2 is always at least
-65 counts from a hit of frame *N*, so frames *N* - 1 to *N* + 1 hold
-every hit within the window.
+the endcap. ``WINDOW`` is 0 to 31 counts (0 to 15.5 ns). Each pair of
+adjacent positions therefore needs one energy compare for frame *N* and
+one energy compare and one time compare for each frame edge, and no
+threshold is compared after the map write.
 
-6.4 Window capture
+6.5 Window capture
 ------------------
 
 For each of the nine positions of the seed's window the in-window hit is
-chosen among the hits of frames *N* - 1, *N* and *N* + 1 at that
-position whose absolute time is within ``WINDOW`` of *T*\ :sub:`h`: the
-one nearest in absolute time, and the earlier frame on a tie. The seed
-is its own in-window hit. A position may have none.
+the first of the following that exists and lies within ``WINDOW`` of
+*T*\ :sub:`h` in absolute time: the position's frame-*N* hit, the
+boundary hit of the edge between *N* - 1 and *N* if it lies in frame
+*N* - 1, and the boundary hit of the edge between *N* and *N* + 1 if it
+lies in frame *N* + 1. The seed is its own in-window hit. A position may
+have none. Under the input rule at most one of the three lies within
+the window.
 
-6.5 Cluster quantities
+6.6 Cluster quantities
 ----------------------
 
 Each quantity below is formed from the in-window hits.
@@ -733,7 +764,7 @@ reciprocal table of 512 entries.
 
   mean = (*M* RECIP[*m*] + 2^(16 + *k*)) >> (17 + *k*), an arithmetic shift
 
-6.6 Cluster flags
+6.7 Cluster flags
 -----------------
 
 The cluster flags are set as follows, with the cut set of the seed's
@@ -761,7 +792,7 @@ row.
 A position in a row outside the tile belongs to no link and never sets
 a flag.
 
-6.7 Candidates
+6.8 Candidates
 --------------
 
 A cluster is a class-0 candidate if it has every flag of late, narrow
@@ -772,7 +803,7 @@ class-0 candidate with the largest sum, and the lowest position on a
 tie. A cluster that is not a candidate is kept in the cluster history
 for readout only, so a prompt cluster never hides a delayed one.
 
-6.8 Engine assignment and drain
+6.9 Engine assignment and drain
 -------------------------------
 
 Engine *g* serves the positions of engine group *g* (section 3.2). No

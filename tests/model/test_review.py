@@ -89,7 +89,7 @@ def test_review_r2_tile_edge_tie_one_owner():
 
 
 def test_review_r2_tile_edge_larger_neighbor_owns():
-    """R2, section 6.3: the larger tower owns the cluster and the other board sees a halo."""
+    """R2, section 6.4: the larger tower owns the cluster and the other board sees a halo."""
     left, right, frame = tie_runs()
     assert candidate(left, frame + 40)[0] == 0
     assert candidate(right, frame + 40) == (1, 16 * 7 + 0, 650)
@@ -105,7 +105,7 @@ def test_review_r2_tile_edge_diagonal_tie():
 
 
 def test_review_r2_tie_flags_clear():
-    """R2, section 6.6: with code 0 on both sides no ownership flag is raised."""
+    """R2, section 6.7: with code 0 on both sides no ownership flag is raised."""
     left, right, frame = tie_runs()
     for result, delta in ((left, 0), (right, 40), (left, 80)):
         fields = result.fields(frame + delta)
@@ -153,7 +153,7 @@ def test_review_r2_overload_sends_code_2():
 
 
 def test_review_r2_overload_flags_possible_duplicates():
-    """R2, section 6.6: edge seeds in frames N - 1 to N + 1 of code 2 are possible duplicates."""
+    """R2, section 6.7: edge seeds in frames N - 1 to N + 1 of code 2 are possible duplicates."""
     left, _, frame = overload_runs()
     for delta, flagged in ((-2, 0), (0, 1), (1, 1), (2, 0)):
         fields = left.fields(frame + delta)
@@ -293,7 +293,7 @@ def surviving(image, delta, back_to_back):
 
 @pytest.mark.parametrize("image", ["barrel", "endcap"])
 def test_review_r6_64_seed_frame_drains(image):
-    """R6, section 6.8: a lone frame of 64 seeds, eight per engine, drains completely."""
+    """R6, section 6.9: a lone frame of 64 seeds, eight per engine, drains completely."""
     result, frame, columns = worst_run(image, False)
     positions = worst_positions(image)
     assert len(positions) == 64

@@ -128,11 +128,11 @@ both give a correct result.
    * - Hit write to a frame already read
      - Dropped and counted in ``MAP_OVERRUN``.
    * - Configuration write and a domain using the value
-     - The write changes the live register only. Domains use the shadow
-       set, which changes only at a snapshot, so the new value takes
-       effect for all domains at the next flush (specification section
-       10). A write in the same control cycle as a snapshot is taken by
-       that snapshot or the next one. Order free.
+     - The write changes the configuration memory only. The core domain
+       takes the value at the next load, which starts with the next
+       flush, so it takes effect for all units at once (specification
+       section 10). A write that meets the start of a load waits for the
+       load to end and is taken by the next one. Order free.
    * - Register read of a counter and its increment
      - Order free. The read returns the value before or after the
        increment, never a mixture, because counters cross into the

@@ -1124,13 +1124,18 @@ corrientes-l1t Interface, section 3. Configuration registers keep their
 values through every domain reset and clock loss and return to their
 defaults only at power-up and on ``CONFIG_CLEAR``.
 
-A configuration write takes effect at the next configuration snapshot.
-The register bank copies every configuration register into a shadow
-set when the timeline asks for it, which happens at the start of every
-flush and once per microsecond while the board is unsynchronized. Every
-domain copies the shadow set while ``config_update`` is high, from the
-snapshot to the end of the flush, so all domains use the same values
-for every frame. ``HALO_OFFSET`` must equal the neighbor's
+A configuration write changes the configuration memory at once, and
+the value takes effect in the core domain at the next configuration
+load. A load starts at the start of every flush, loads follow one
+another while the board is unsynchronized, and a load ends within 400
+core cycles of its start (332 words and the memory handshake), inside
+the flush's clear, during which every hit is discarded and every
+trigger word is a flush word. All units therefore use the same values
+for every frame. A write in the same cycle as the start of a load is
+taken by that load or the next one. The network and readout registers
+take effect at once in the control domain. The link domains copy
+``SEND_WINDOW`` and ``PIN_OFFSET`` while ``config_update`` is high.
+``HALO_OFFSET`` must equal the neighbor's
 ``TIME_OFFSET`` of its edge column, because the neighbor link carries
 raw times.
 

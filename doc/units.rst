@@ -373,10 +373,15 @@ follows a read within 16 control cycles.
 ------------------------------
 
 The host port passes each register access of a request to the register
-bank in the control domain (``reg_write``, ``reg_read``,
-``reg_address`` 12 bits, ``reg_write_data``) and takes
-``reg_read_valid`` with ``reg_read_data`` or ``reg_error`` for an
-unmapped address, one access at a time.
+bank in the control domain (``reg_write`` or ``reg_read`` for one
+cycle, ``reg_address`` 12 bits, ``reg_write_data``) and waits for
+``reg_done``, which ends every access, with ``reg_error`` for an
+unmapped address or a write to a read-only register and, after a read,
+``reg_read_valid`` with ``reg_read_data``. Only one access is
+outstanding at a time. A write to the configuration memory waits while
+``config_loader`` holds the memory, at most one load (about 3 us), and
+``CONFIG_CLEAR`` rewrites every memory word with its default in 1,024
+control cycles.
 
 5 Build Layout
 ==============

@@ -1,42 +1,35 @@
 // ======================================================================
-// register_bank.v  Configuration, status and counter registers
+// register_bank.v  Configuration memory, status and counter registers
 // ======================================================================
+`default_nettype none
+
 module register_bank #(
     parameter IMAGE = 0
 ) (
     input  wire             clock,
     input  wire             reset,
 
-    // register bus
+    // register bus, one access at a time
     input  wire             reg_write,
     input  wire             reg_read,
     input  wire [11:0]      reg_address,
     input  wire [31:0]      reg_write_data,
     output reg  [31:0]      reg_read_data,
     output reg              reg_read_valid,
+    output reg              reg_done,
     output reg              reg_error,
 
-    // snapshot request from the timeline
-    input  wire             snapshot_toggle,
+    // configuration memory toward the core domain
+    input  wire             core_clock,
+    input  wire             load_request,
+    output reg              load_grant,
+    input  wire [9:0]       memory_read_address,
+    output reg  [17:0]      memory_read_data,
 
-    // shadow configuration
-    output reg  [4:0]       cfg_send_window,
-    output reg  [5:0]       cfg_pin_offset,
-    output reg  [7:0]       cfg_map_read,
-    output reg  [4:0]       cfg_window,
-    output reg  [12:0]      cfg_pattern_threshold,
-    output reg  [12:0]      cfg_relay_priority_min,
-    output reg  [8:0]       cfg_late_threshold,
-    output reg  [2:0]       cfg_class0_mask,
+    // control-domain configuration
     output reg  [2:0]       cfg_readout_frames,
     output reg  [15:0]      cfg_tower_map_prescale,
     output reg  [7:0]       cfg_readout_high,
-    output reg  [8*13-1:0]  cfg_seed_threshold,
-    output reg  [8*17-1:0]  cfg_energy_cut,
-    output reg  [8*4-1:0]   cfg_narrow_count,
-    output reg  [8*7-1:0]   cfg_narrow_fraction,
-    output reg  [256*6-1:0] cfg_time_offset,
-    output reg  [32*6-1:0]  cfg_halo_offset,
     output reg  [31:0]      cfg_ip_address,
     output reg  [47:0]      cfg_mac_address,
     output reg  [31:0]      cfg_host_ip_address,
@@ -59,109 +52,77 @@ module register_bank #(
     // ------------------------------------------------------------------
     // Defaults
     // ------------------------------------------------------------------
-    localparam [4:0]  DEFAULT_SEND_WINDOW        = 5'd28;
-    localparam [5:0]  DEFAULT_PIN_OFFSET         = 6'd0;
-    localparam [7:0]  DEFAULT_MAP_READ           = 8'd72;
-    localparam [4:0]  DEFAULT_WINDOW             = 5'd16;
-    localparam [12:0] DEFAULT_PATTERN_THRESHOLD  = 13'd30;
-    localparam [12:0] DEFAULT_RELAY_PRIORITY_MIN = 13'd50;
-    localparam [8:0]  DEFAULT_LATE_THRESHOLD     = 9'd16;
-    localparam [2:0]  DEFAULT_CLASS0_MASK        = 3'd7;
     localparam [2:0]  DEFAULT_READOUT_FRAMES     = 3'd2;
     localparam [15:0] DEFAULT_TOWER_MAP_PRESCALE = 16'd16;
     localparam [7:0]  DEFAULT_READOUT_HIGH       = 8'd48;
-    localparam [12:0] DEFAULT_SEED_THRESHOLD     = 13'd50;
-    localparam [16:0] DEFAULT_ENERGY_CUT         = 17'd500;
-    localparam [3:0]  DEFAULT_NARROW_COUNT       = 4'd3;
-    localparam [6:0]  DEFAULT_NARROW_FRACTION    = 7'd40;
     localparam [15:0] DEFAULT_HOST_PORT          = 16'd5002;
 
-    // ------------------------------------------------------------------
-    // Live configuration
-    // ------------------------------------------------------------------
-    reg [4:0]       live_send_window;
-    reg [5:0]       live_pin_offset;
-    reg [7:0]       live_map_read;
-    reg [4:0]       live_window;
-    reg [12:0]      live_pattern_threshold;
-    reg [12:0]      live_relay_priority_min;
-    reg [8:0]       live_late_threshold;
-    reg [2:0]       live_class0_mask;
-    reg [2:0]       live_readout_frames;
-    reg [15:0]      live_tower_map_prescale;
-    reg [7:0]       live_readout_high;
-    reg [8*13-1:0]  live_seed_threshold;
-    reg [8*17-1:0]  live_energy_cut;
-    reg [8*4-1:0]   live_narrow_count;
-    reg [8*7-1:0]   live_narrow_fraction;
-    reg [256*6-1:0] live_time_offset;
-    reg [32*6-1:0]  live_halo_offset;
-    reg [31:0]      live_ip_address;
-    reg [47:0]      live_mac_address;
-    reg [31:0]      live_host_ip_address;
-    reg [15:0]      live_host_port;
-    reg [4:0]       live_soft_reset;
-
-    assign soft_reset = live_soft_reset;
-
-    // Configuration is not cleared by a domain reset, only at power-up and
-    // by CONFIG_CLEAR, so the defaults are loaded by the initial block and
-    // by the command below.
-    task automatic load_defaults;
-        integer set;
+    function automatic [17:0] default_value;
+        input [9:0] address;
         begin
-            live_send_window        = DEFAULT_SEND_WINDOW;
-            live_pin_offset         = DEFAULT_PIN_OFFSET;
-            live_map_read           = DEFAULT_MAP_READ;
-            live_window             = DEFAULT_WINDOW;
-            live_pattern_threshold  = DEFAULT_PATTERN_THRESHOLD;
-            live_relay_priority_min = DEFAULT_RELAY_PRIORITY_MIN;
-            live_late_threshold     = DEFAULT_LATE_THRESHOLD;
-            live_class0_mask        = DEFAULT_CLASS0_MASK;
-            live_readout_frames     = DEFAULT_READOUT_FRAMES;
-            live_tower_map_prescale = DEFAULT_TOWER_MAP_PRESCALE;
-            live_readout_high       = DEFAULT_READOUT_HIGH;
-            for (set = 0; set < 8; set = set + 1) begin
-                live_seed_threshold[13*set +: 13] = DEFAULT_SEED_THRESHOLD;
-                live_energy_cut[17*set +: 17]     = DEFAULT_ENERGY_CUT;
-                live_narrow_count[4*set +: 4]     = DEFAULT_NARROW_COUNT;
-                live_narrow_fraction[7*set +: 7]  = DEFAULT_NARROW_FRACTION;
-            end
-            live_time_offset     = {256*6{1'b0}};
-            live_halo_offset     = {32*6{1'b0}};
-            live_ip_address      = 32'd0;
-            live_mac_address     = 48'd0;
-            live_host_ip_address = 32'd0;
-            live_host_port       = DEFAULT_HOST_PORT;
+            default_value = 18'd0;
+            case (address)
+                10'h004: default_value = 18'd28;
+                10'h006: default_value = 18'd72;
+                10'h007: default_value = 18'd16;
+                10'h008: default_value = 18'd30;
+                10'h009: default_value = 18'd50;
+                10'h00A: default_value = 18'd16;
+                10'h00B: default_value = 18'd7;
+                default: begin
+                    if (address >= 10'h010 && address <= 10'h017)
+                        default_value = 18'd50;
+                    else if (address >= 10'h018 && address <= 10'h01F)
+                        default_value = 18'd500;
+                    else if (address >= 10'h020 && address <= 10'h027)
+                        default_value = 18'd3;
+                    else if (address >= 10'h028 && address <= 10'h02F)
+                        default_value = 18'd40;
+                end
+            endcase
         end
-    endtask
+    endfunction
 
-`ifdef SIMULATION
-    // power-up values from a file
-    reg [43:0] preset [0:511];
-    integer preset_index;
-    reg [8*256-1:0] preset_file;
-`endif
-
-    initial begin
-        load_defaults;
-        live_soft_reset      = 5'd0;
-        counter_clear_toggle = 1'b0;
-`ifdef SIMULATION
-        if ($value$plusargs("registers=%s", preset_file)) begin
-            for (preset_index = 0; preset_index < 512; preset_index = preset_index + 1)
-                preset[preset_index] = 44'hFFF_FFFFFFFF;
-            $readmemh(preset_file, preset);
-            for (preset_index = 0; preset_index < 512; preset_index = preset_index + 1)
-                if (preset[preset_index][43:32] != 12'hFFF)
-                    write_live(preset[preset_index][43:32], preset[preset_index][31:0]);
+    // Stored width of each memory register
+    function automatic [17:0] value_mask;
+        input [9:0] address;
+        begin
+            value_mask = 18'd0;
+            case (address)
+                10'h004, 10'h007:          value_mask = 18'h0001F;
+                10'h005:                   value_mask = 18'h0003F;
+                10'h006:                   value_mask = 18'h000FF;
+                10'h008, 10'h009:          value_mask = 18'h01FFF;
+                10'h00A:                   value_mask = 18'h001FF;
+                10'h00B:                   value_mask = 18'h00007;
+                default: begin
+                    if (address >= 10'h010 && address <= 10'h017)
+                        value_mask = 18'h01FFF;
+                    else if (address >= 10'h018 && address <= 10'h01F)
+                        value_mask = 18'h1FFFF;
+                    else if (address >= 10'h020 && address <= 10'h027)
+                        value_mask = 18'h0000F;
+                    else if (address >= 10'h028 && address <= 10'h02F)
+                        value_mask = 18'h0007F;
+                    else if (address >= 10'h100 && address <= 10'h21F)
+                        value_mask = 18'h0003F;
+                end
+            endcase
         end
-`endif
-    end
+    endfunction
 
     // ------------------------------------------------------------------
-    // Writes
+    // Address classes
     // ------------------------------------------------------------------
+    function automatic in_memory;
+        input [11:0] address;
+        begin
+            in_memory = (address >= 12'h004 && address <= 12'h00B) ||
+                        (address >= 12'h010 && address <= 12'h02F) ||
+                        (address >= 12'h100 && address <= 12'h21F);
+        end
+    endfunction
+
     function automatic address_mapped;
         input [11:0] address;
         begin
@@ -186,186 +147,264 @@ module register_bank #(
         end
     endfunction
 
-    task automatic write_live;
+    // ------------------------------------------------------------------
+    // Configuration memory
+    // ------------------------------------------------------------------
+    reg [17:0] memory [0:1023];
+
+    reg        memory_write;
+    reg [9:0]  memory_write_address;
+    reg [17:0] memory_write_value;
+    reg [17:0] memory_data;
+
+    // Port A has one address, shared by the write and the register read,
+    // so that the memory maps to one true dual-port block RAM.
+    wire [9:0] port_address = memory_write ? memory_write_address : reg_address[9:0];
+
+    always @(posedge clock) begin
+        if (memory_write)
+            memory[port_address] <= memory_write_value;
+        memory_data <= memory[port_address];
+    end
+
+    always @(posedge core_clock)
+        memory_read_data <= memory[memory_read_address];
+
+    // ------------------------------------------------------------------
+    // Load handshake
+    // ------------------------------------------------------------------
+    // While the core domain loads, memory writes wait, so that no word is
+    // read on port B in the cycle in which it is written on port A.
+    reg request_meta, request_sync;
+
+    always @(posedge clock) begin
+        request_meta <= load_request;
+        request_sync <= request_meta;
+        if (reset)
+            load_grant <= 1'b0;
+        else if (!memory_write)
+            load_grant <= request_sync;
+    end
+
+    // ------------------------------------------------------------------
+    // Control-domain registers and commands
+    // ------------------------------------------------------------------
+    reg [4:0] live_soft_reset;
+    assign soft_reset = live_soft_reset;
+
+    task automatic load_control_defaults;
+        begin
+            cfg_readout_frames     = DEFAULT_READOUT_FRAMES;
+            cfg_tower_map_prescale = DEFAULT_TOWER_MAP_PRESCALE;
+            cfg_readout_high       = DEFAULT_READOUT_HIGH;
+            cfg_ip_address         = 32'd0;
+            cfg_mac_address        = 48'd0;
+            cfg_host_ip_address    = 32'd0;
+            cfg_host_port          = DEFAULT_HOST_PORT;
+        end
+    endtask
+
+`ifdef SIMULATION
+    // power-up values from a file
+    reg [43:0]      preset [0:511];
+    integer         preset_index;
+    reg [8*256-1:0] preset_file;
+`endif
+    integer initial_address;
+
+    initial begin
+        load_control_defaults;
+        live_soft_reset      = 5'd0;
+        counter_clear_toggle = 1'b0;
+        for (initial_address = 0; initial_address < 1024; initial_address = initial_address + 1)
+            memory[initial_address] = default_value(initial_address[9:0]);
+`ifdef SIMULATION
+        if ($value$plusargs("registers=%s", preset_file)) begin
+            for (preset_index = 0; preset_index < 512; preset_index = preset_index + 1)
+                preset[preset_index] = 44'hFFF_FFFFFFFF;
+            $readmemh(preset_file, preset);
+            for (preset_index = 0; preset_index < 512; preset_index = preset_index + 1)
+                if (preset[preset_index][43:32] != 12'hFFF) begin
+                    if (in_memory(preset[preset_index][43:32]))
+                        memory[preset[preset_index][41:32]] =
+                            preset[preset_index][17:0] & value_mask(preset[preset_index][41:32]);
+                    else
+                        write_control(preset[preset_index][43:32], preset[preset_index][31:0]);
+                end
+        end
+`endif
+    end
+
+    task automatic write_control;
         input [11:0] address;
         input [31:0] data;
         begin
             case (address)
-                12'h003: begin
-                    if (data[0])
-                        load_defaults;
-                    if (data[1])
-                        counter_clear_toggle = ~counter_clear_toggle;
-                    live_soft_reset = data[12:8];
-                end
-                12'h004: live_send_window        = data[4:0];
-                12'h005: live_pin_offset         = data[5:0];
-                12'h006: live_map_read           = data[7:0];
-                12'h007: live_window             = data[4:0];
-                12'h008: live_pattern_threshold  = data[12:0];
-                12'h009: live_relay_priority_min = data[12:0];
-                12'h00A: live_late_threshold     = data[8:0];
-                12'h00B: live_class0_mask        = data[2:0];
-                12'h00C: live_readout_frames     = data[2:0];
-                12'h00D: live_tower_map_prescale = data[15:0];
-                12'h00E: live_readout_high       = data[7:0];
-                12'h030: live_ip_address         = data;
-                12'h031: live_mac_address[31:0]  = data;
-                12'h032: live_mac_address[47:32] = data[15:0];
-                12'h033: live_host_ip_address    = data;
-                12'h034: live_host_port          = data[15:0];
-                default: begin
-                    if (address >= 12'h010 && address <= 12'h017)
-                        live_seed_threshold[13*address[2:0] +: 13] = data[12:0];
-                    else if (address >= 12'h018 && address <= 12'h01F)
-                        live_energy_cut[17*address[2:0] +: 17] = data[16:0];
-                    else if (address >= 12'h020 && address <= 12'h027)
-                        live_narrow_count[4*address[2:0] +: 4] = data[3:0];
-                    else if (address >= 12'h028 && address <= 12'h02F)
-                        live_narrow_fraction[7*address[2:0] +: 7] = data[6:0];
-                    else if (address >= 12'h100 && address <= 12'h1FF)
-                        live_time_offset[6*address[7:0] +: 6] = data[5:0];
-                    else if (address >= 12'h200 && address <= 12'h21F)
-                        live_halo_offset[6*address[4:0] +: 6] = data[5:0];
-                end
+                12'h00C: cfg_readout_frames      = data[2:0];
+                12'h00D: cfg_tower_map_prescale  = data[15:0];
+                12'h00E: cfg_readout_high        = data[7:0];
+                12'h030: cfg_ip_address          = data;
+                12'h031: cfg_mac_address[31:0]   = data;
+                12'h032: cfg_mac_address[47:32]  = data[15:0];
+                12'h033: cfg_host_ip_address     = data;
+                12'h034: cfg_host_port           = data[15:0];
+                default: ;
             endcase
         end
     endtask
 
-    always @(posedge clock)
-        if (reg_write && address_writable(reg_address))
-            write_live(reg_address, reg_write_data);
+    // ------------------------------------------------------------------
+    // Access sequencer
+    // ------------------------------------------------------------------
+    // A memory write waits while the core domain holds the memory, and
+    // CONFIG_CLEAR walks every memory address with its default. Each
+    // access ends with one reg_done.
+    reg        pending_write;
+    reg [11:0] pending_address;
+    reg [31:0] pending_data;
+    reg        clearing;
+    reg [9:0]  clear_address;
+    reg        read_stage;
+    reg        read_from_memory;
+    reg [11:0] read_address;
+    reg [31:0] read_value;
 
-    // ------------------------------------------------------------------
-    // Snapshot into the shadow set
-    // ------------------------------------------------------------------
-    reg snapshot_meta, snapshot_sync, snapshot_seen;
-    always @(posedge clock) begin
-        snapshot_meta <= snapshot_toggle;
-        snapshot_sync <= snapshot_meta;
-        snapshot_seen <= snapshot_sync;
+    wire write_memory_now = pending_write && in_memory(pending_address) &&
+                            !load_grant && !request_sync && !clearing;
+    wire write_control_now = pending_write && !in_memory(pending_address);
+
+    always @(*) begin
+        memory_write         = 1'b0;
+        memory_write_address = 10'd0;
+        memory_write_value   = 18'd0;
+        if (clearing && !load_grant && !request_sync) begin
+            memory_write         = 1'b1;
+            memory_write_address = clear_address;
+            memory_write_value   = default_value(clear_address);
+        end else if (write_memory_now) begin
+            memory_write         = 1'b1;
+            memory_write_address = pending_address[9:0];
+            memory_write_value   = pending_data[17:0] & value_mask(pending_address[9:0]);
+        end
     end
-    wire snapshot = snapshot_sync ^ snapshot_seen;
 
     initial begin
-        cfg_send_window        = DEFAULT_SEND_WINDOW;
-        cfg_pin_offset         = DEFAULT_PIN_OFFSET;
-        cfg_map_read           = DEFAULT_MAP_READ;
-        cfg_window             = DEFAULT_WINDOW;
-        cfg_pattern_threshold  = DEFAULT_PATTERN_THRESHOLD;
-        cfg_relay_priority_min = DEFAULT_RELAY_PRIORITY_MIN;
-        cfg_late_threshold     = DEFAULT_LATE_THRESHOLD;
-        cfg_class0_mask        = DEFAULT_CLASS0_MASK;
-        cfg_readout_frames     = DEFAULT_READOUT_FRAMES;
-        cfg_tower_map_prescale = DEFAULT_TOWER_MAP_PRESCALE;
-        cfg_readout_high       = DEFAULT_READOUT_HIGH;
-        cfg_seed_threshold     = {8{DEFAULT_SEED_THRESHOLD}};
-        cfg_energy_cut         = {8{DEFAULT_ENERGY_CUT}};
-        cfg_narrow_count       = {8{DEFAULT_NARROW_COUNT}};
-        cfg_narrow_fraction    = {8{DEFAULT_NARROW_FRACTION}};
-        cfg_time_offset        = {256*6{1'b0}};
-        cfg_halo_offset        = {32*6{1'b0}};
-        cfg_ip_address         = 32'd0;
-        cfg_mac_address        = 48'd0;
-        cfg_host_ip_address    = 32'd0;
-        cfg_host_port          = DEFAULT_HOST_PORT;
+        pending_write = 1'b0;
+        clearing      = 1'b0;
+        clear_address = 10'd0;
     end
 
-    always @(posedge clock)
-        if (snapshot) begin
-            cfg_send_window        <= live_send_window;
-            cfg_pin_offset         <= live_pin_offset;
-            cfg_map_read           <= live_map_read;
-            cfg_window             <= live_window;
-            cfg_pattern_threshold  <= live_pattern_threshold;
-            cfg_relay_priority_min <= live_relay_priority_min;
-            cfg_late_threshold     <= live_late_threshold;
-            cfg_class0_mask        <= live_class0_mask;
-            cfg_readout_frames     <= live_readout_frames;
-            cfg_tower_map_prescale <= live_tower_map_prescale;
-            cfg_readout_high       <= live_readout_high;
-            cfg_seed_threshold     <= live_seed_threshold;
-            cfg_energy_cut         <= live_energy_cut;
-            cfg_narrow_count       <= live_narrow_count;
-            cfg_narrow_fraction    <= live_narrow_fraction;
-            cfg_time_offset        <= live_time_offset;
-            cfg_halo_offset        <= live_halo_offset;
-            cfg_ip_address         <= live_ip_address;
-            cfg_mac_address        <= live_mac_address;
-            cfg_host_ip_address    <= live_host_ip_address;
-            cfg_host_port          <= live_host_port;
+    always @(posedge clock) begin
+        reg_done       <= 1'b0;
+        reg_read_valid <= 1'b0;
+        reg_error      <= 1'b0;
+        read_stage     <= 1'b0;
+
+        // clear walk
+        if (clearing && !load_grant && !request_sync) begin
+            clear_address <= clear_address + 10'd1;
+            if (clear_address == 10'h3FF)
+                clearing <= 1'b0;
         end
 
+        // writes
+        if (reg_write) begin
+            if (!address_mapped(reg_address) || !address_writable(reg_address)) begin
+                reg_done  <= 1'b1;
+                reg_error <= 1'b1;
+            end else begin
+                pending_write   <= 1'b1;
+                pending_address <= reg_address;
+                pending_data    <= reg_write_data;
+            end
+        end else if (write_memory_now || write_control_now) begin
+            pending_write <= 1'b0;
+            reg_done      <= 1'b1;
+            if (pending_address == 12'h003) begin
+                if (pending_data[0]) begin
+                    load_control_defaults;
+                    clearing      <= 1'b1;
+                    clear_address <= 10'd0;
+                end
+                if (pending_data[1])
+                    counter_clear_toggle <= ~counter_clear_toggle;
+                live_soft_reset <= pending_data[12:8];
+            end else begin
+                write_control(pending_address, pending_data);
+            end
+        end
+
+        // reads, one cycle for the memory port and the multiplexer
+        if (reg_read) begin
+            read_stage       <= 1'b1;
+            read_from_memory <= in_memory(reg_address);
+            read_address     <= reg_address;
+        end
+        if (read_stage) begin
+            reg_done       <= 1'b1;
+            reg_read_valid <= 1'b1;
+            reg_error      <= !address_mapped(read_address);
+            reg_read_data  <= read_from_memory ? memory_read_value(read_address, memory_data)
+                                               : read_value;
+        end
+
+        if (reset) begin
+            pending_write  <= 1'b0;
+            reg_done       <= 1'b0;
+            reg_read_valid <= 1'b0;
+            reg_error      <= 1'b0;
+            read_stage     <= 1'b0;
+        end
+    end
+
+    // Signed registers read back sign-extended
+    function automatic [31:0] memory_read_value;
+        input [11:0] address;
+        input [17:0] value;
+        begin
+            if (address == 12'h00A)
+                memory_read_value = {{23{value[8]}}, value[8:0]};
+            else if (address >= 12'h100)
+                memory_read_value = {{26{value[5]}}, value[5:0]};
+            else
+                memory_read_value = {14'd0, value};
+        end
+    endfunction
+
     // ------------------------------------------------------------------
-    // Reads
+    // Status, counters and control registers
     // ------------------------------------------------------------------
-    reg [31:0] read_value;
     always @(*) begin
         read_value = 32'd0;
-        case (reg_address)
+        case (read_address)
             12'h000: read_value = 32'h434C3154;
             12'h001: read_value[0] = (IMAGE != 0);
             12'h002: read_value = status_word;
             12'h003: read_value = {19'd0, live_soft_reset, 8'd0};
-            12'h004: read_value[4:0] = live_send_window;
-            12'h005: read_value[5:0] = live_pin_offset;
-            12'h006: read_value[7:0] = live_map_read;
-            12'h007: read_value[4:0] = live_window;
-            12'h008: read_value[12:0] = live_pattern_threshold;
-            12'h009: read_value[12:0] = live_relay_priority_min;
-            12'h00A: read_value = {{23{live_late_threshold[8]}}, live_late_threshold};
-            12'h00B: read_value[2:0] = live_class0_mask;
-            12'h00C: read_value[2:0] = live_readout_frames;
-            12'h00D: read_value[15:0] = live_tower_map_prescale;
-            12'h00E: read_value[7:0] = live_readout_high;
-            12'h030: read_value = live_ip_address;
-            12'h031: read_value = live_mac_address[31:0];
-            12'h032: read_value[15:0] = live_mac_address[47:32];
-            12'h033: read_value = live_host_ip_address;
-            12'h034: read_value[15:0] = live_host_port;
+            12'h00C: read_value[2:0] = cfg_readout_frames;
+            12'h00D: read_value[15:0] = cfg_tower_map_prescale;
+            12'h00E: read_value[7:0] = cfg_readout_high;
+            12'h030: read_value = cfg_ip_address;
+            12'h031: read_value = cfg_mac_address[31:0];
+            12'h032: read_value[15:0] = cfg_mac_address[47:32];
+            12'h033: read_value = cfg_host_ip_address;
+            12'h034: read_value[15:0] = cfg_host_port;
             default: begin
-                if (reg_address >= 12'h010 && reg_address <= 12'h017)
-                    read_value[12:0] = live_seed_threshold[13*reg_address[2:0] +: 13];
-                else if (reg_address >= 12'h018 && reg_address <= 12'h01F)
-                    read_value[16:0] = live_energy_cut[17*reg_address[2:0] +: 17];
-                else if (reg_address >= 12'h020 && reg_address <= 12'h027)
-                    read_value[3:0] = live_narrow_count[4*reg_address[2:0] +: 4];
-                else if (reg_address >= 12'h028 && reg_address <= 12'h02F)
-                    read_value[6:0] = live_narrow_fraction[7*reg_address[2:0] +: 7];
-                else if (reg_address >= 12'h040 && reg_address <= 12'h047)
-                    read_value = link_status[32*reg_address[2:0] +: 32];
-                else if (reg_address >= 12'h048 && reg_address <= 12'h04F)
-                    read_value = late_count[32*reg_address[2:0] +: 32];
-                else if (reg_address >= 12'h050 && reg_address <= 12'h057)
-                    read_value = loss_count[32*reg_address[2:0] +: 32];
-                else if (reg_address >= 12'h058 && reg_address <= 12'h059)
-                    read_value = relay_discard[32*reg_address[0] +: 32];
-                else if (reg_address >= 12'h05A && reg_address <= 12'h05B)
-                    read_value = neighbor_loss[32*reg_address[0] +: 32];
-                else if (reg_address >= 12'h060 && reg_address <= 12'h069)
-                    read_value = core_counters[32*(reg_address[3:0]) +: 32];
-                else if (reg_address >= 12'h100 && reg_address <= 12'h1FF)
-                    read_value = {{26{live_time_offset[6*reg_address[7:0] + 5]}},
-                                  live_time_offset[6*reg_address[7:0] +: 6]};
-                else if (reg_address >= 12'h200 && reg_address <= 12'h21F)
-                    read_value = {{26{live_halo_offset[6*reg_address[4:0] + 5]}},
-                                  live_halo_offset[6*reg_address[4:0] +: 6]};
+                if (read_address >= 12'h040 && read_address <= 12'h047)
+                    read_value = link_status[32*read_address[2:0] +: 32];
+                else if (read_address >= 12'h048 && read_address <= 12'h04F)
+                    read_value = late_count[32*read_address[2:0] +: 32];
+                else if (read_address >= 12'h050 && read_address <= 12'h057)
+                    read_value = loss_count[32*read_address[2:0] +: 32];
+                else if (read_address >= 12'h058 && read_address <= 12'h059)
+                    read_value = relay_discard[32*read_address[0] +: 32];
+                else if (read_address >= 12'h05A && read_address <= 12'h05B)
+                    read_value = neighbor_loss[32*read_address[0] +: 32];
+                else if (read_address >= 12'h060 && read_address <= 12'h069)
+                    read_value = core_counters[32*(read_address[3:0]) +: 32];
             end
         endcase
     end
 
-    always @(posedge clock) begin
-        if (reset) begin
-            reg_read_valid <= 1'b0;
-            reg_error      <= 1'b0;
-            reg_read_data  <= 32'd0;
-        end else begin
-            reg_read_valid <= reg_read;
-            reg_error      <= (reg_read || reg_write) &&
-                              (!address_mapped(reg_address) ||
-                               (reg_write && !address_writable(reg_address)));
-            reg_read_data  <= read_value;
-        end
-    end
-
 endmodule
+`default_nettype wire

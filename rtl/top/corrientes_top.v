@@ -81,9 +81,19 @@ module corrientes_top #(
     wire [11:0] reg_address;
     wire [31:0] reg_write_data, reg_read_data;
     wire        readout_high;
-    wire        snapshot_toggle;
     wire        counter_clear_toggle;
+    wire        load_request, load_grant;
+    wire [9:0]  memory_read_address;
+    wire [17:0] memory_read_data;
 
+    wire             config_write;
+    wire [9:0]       config_address;
+    // The host port and the units that read the whole bus are not built yet
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire             config_loading;
+    wire [17:0]      config_data;
+    wire             reg_done;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [4:0]       cfg_send_window;
     wire [5:0]       cfg_pin_offset;
     wire [7:0]       cfg_map_read;
@@ -92,15 +102,13 @@ module corrientes_top #(
     wire [12:0]      cfg_relay_priority_min;
     wire [8:0]       cfg_late_threshold;
     wire [2:0]       cfg_class0_mask;
-    wire [2:0]       cfg_readout_frames;
-    wire [15:0]      cfg_tower_map_prescale;
-    wire [7:0]       cfg_readout_high;
     wire [8*13-1:0]  cfg_seed_threshold;
     wire [8*17-1:0]  cfg_energy_cut;
     wire [8*4-1:0]   cfg_narrow_count;
     wire [8*7-1:0]   cfg_narrow_fraction;
-    wire [256*6-1:0] cfg_time_offset;
-    wire [32*6-1:0]  cfg_halo_offset;
+    wire [2:0]       cfg_readout_frames;
+    wire [15:0]      cfg_tower_map_prescale;
+    wire [7:0]       cfg_readout_high;
     wire [31:0]      cfg_ip_address;
     wire [47:0]      cfg_mac_address;
     wire [31:0]      cfg_host_ip_address;
@@ -125,25 +133,16 @@ module corrientes_top #(
         .reg_write_data         (reg_write_data),
         .reg_read_data          (reg_read_data),
         .reg_read_valid         (reg_read_valid),
+        .reg_done               (reg_done),
         .reg_error              (reg_error),
-        .snapshot_toggle        (snapshot_toggle),
-        .cfg_send_window        (cfg_send_window),
-        .cfg_pin_offset         (cfg_pin_offset),
-        .cfg_map_read           (cfg_map_read),
-        .cfg_window             (cfg_window),
-        .cfg_pattern_threshold  (cfg_pattern_threshold),
-        .cfg_relay_priority_min (cfg_relay_priority_min),
-        .cfg_late_threshold     (cfg_late_threshold),
-        .cfg_class0_mask        (cfg_class0_mask),
+        .core_clock             (core_clk),
+        .load_request           (load_request),
+        .load_grant             (load_grant),
+        .memory_read_address    (memory_read_address),
+        .memory_read_data       (memory_read_data),
         .cfg_readout_frames     (cfg_readout_frames),
         .cfg_tower_map_prescale (cfg_tower_map_prescale),
         .cfg_readout_high       (cfg_readout_high),
-        .cfg_seed_threshold     (cfg_seed_threshold),
-        .cfg_energy_cut         (cfg_energy_cut),
-        .cfg_narrow_count       (cfg_narrow_count),
-        .cfg_narrow_fraction    (cfg_narrow_fraction),
-        .cfg_time_offset        (cfg_time_offset),
-        .cfg_halo_offset        (cfg_halo_offset),
         .cfg_ip_address         (cfg_ip_address),
         .cfg_mac_address        (cfg_mac_address),
         .cfg_host_ip_address    (cfg_host_ip_address),
@@ -292,15 +291,47 @@ module corrientes_top #(
 
     assign busy_out = busy_core;
 
-    // snapshot requests toward the register bank
-    snapshot_request snapshots (
-        .clock           (core_clk),
-        .reset           (core_reset),
-        .synced          (synced),
-        .flushing        (flushing),
-        .snapshot_toggle (snapshot_toggle)
+    // ==================================================================
+    // Configuration loads
+    // ==================================================================
+    config_loader loader (
+        .clock                  (core_clk),
+        .reset                  (core_reset),
+        .synced                 (synced),
+        .flushing               (flushing),
+        .load_request           (load_request),
+        .load_grant             (load_grant),
+        .memory_read_address    (memory_read_address),
+        .memory_read_data       (memory_read_data),
+        .config_write           (config_write),
+        .config_address         (config_address),
+        .config_data            (config_data),
+        .config_loading         (config_loading),
+        .cfg_send_window        (cfg_send_window),
+        .cfg_pin_offset         (cfg_pin_offset),
+        .cfg_map_read           (cfg_map_read),
+        .cfg_window             (cfg_window),
+        .cfg_pattern_threshold  (cfg_pattern_threshold),
+        .cfg_relay_priority_min (cfg_relay_priority_min),
+        .cfg_late_threshold     (cfg_late_threshold),
+        .cfg_class0_mask        (cfg_class0_mask),
+        .cfg_seed_threshold     (cfg_seed_threshold),
+        .cfg_energy_cut         (cfg_energy_cut),
+        .cfg_narrow_count       (cfg_narrow_count),
+        .cfg_narrow_fraction    (cfg_narrow_fraction)
     );
-
+    // Offset tables for the map store until its writers decode the bus
+    reg [256*6-1:0] cfg_time_offset;
+    reg [32*6-1:0]  cfg_halo_offset;
+    initial begin
+        cfg_time_offset = {256*6{1'b0}};
+        cfg_halo_offset = {32*6{1'b0}};
+    end
+    always @(posedge core_clk)
+        if (config_write && config_address[9:8] == 2'd1)
+            cfg_time_offset[6*config_address[7:0] +: 6] <= config_data[5:0];
+        else if (config_write && config_address[9:5] == 5'b10000)
+            cfg_halo_offset[6*config_address[4:0] +: 6] <= config_data[5:0];
     // accepts
     reg [31:0] accept_count;
     always @(posedge core_clk)

@@ -22,7 +22,7 @@ carry_model=$root/sim/primitives/CCU2C.v
 
 # Skip when the sources, this script and the tool are unchanged. The stamp
 # holds a content hash, because a fresh checkout gives every file a new date.
-stamp=$( (cat $sources "$0" "$carry_model" "$root/scripts/open_carry_ends.py"; echo "$image_value"; yosys -V) \
+stamp=$( (cat $sources "$0" "$carry_model" "$root/scripts/open_carry_ends.py" "$root/scripts/prove_carry_ends.py"; echo "$image_value"; yosys -V) \
     | sha256sum | cut -d' ' -f1)
 if [ -s "$out/corrientes_top.json" ] && [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$stamp" ]; then
     echo "synth.sh: $image is up to date"
@@ -43,6 +43,10 @@ if grep -q "multiple conflicting drivers" "$out/yosys.log"; then
 fi
 
 # Carry chains whose ends the logic never reads are opened, so that
-# nextpnr packs them without feed cells
+# nextpnr packs them without feed cells. Every chain changed is proved
+# against its original on both CCU2C models, and the build fails otherwise.
+cp "$out/corrientes_top.json" "$out/corrientes_top.synth.json"
 python3 "$root/scripts/open_carry_ends.py" "$out/corrientes_top.json"
+python3 "$root/scripts/prove_carry_ends.py" --workdir "$out/carry_proof" \
+    "$out/corrientes_top.synth.json" "$out/corrientes_top.json"
 echo "$stamp" > "$out/inputs.sha256"

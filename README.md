@@ -246,8 +246,8 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     the generate term. The proofs cover the logic; simulations of the
     design use the plain RTL, so the chain forms are checked only by the
     proofs, a small simulated netlist and the routed design's timing,
-    never in hardware. The proof runs on a snapshot of the 68 chain
-    shapes of the barrel netlist, not on each new synthesis, and 308
+    never in hardware. `flow/synth.sh` runs the proof on every chain
+    that each synthesis changes and fails the build when one differs, and 308
     chains with a constant carry in and a used last half keep their
     feed cell. The 258 compares whose carry out is read are one CCU2C
     longer and their timing was not measured.

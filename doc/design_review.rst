@@ -109,7 +109,7 @@ yet, the last column says so.
      - minor
      - Busy asserted while any domain on the accept path is in reset;
        events numbered by accept.
-     - Model: ``test_review_r12_accepts_during_control_reset_are_dropped``, ``test_review_r12_busy_during_control_reset``. Top level: ``test_domain_reset`` (control), passes. Readout is not built.
+     - Model: ``test_review_r12_accepts_during_control_reset_are_dropped``, ``test_review_r12_busy_during_control_reset``. Top level: ``test_domain_reset`` (control, with an accept during the reset and one whose word ends as it ends), passes. Readout is not built. The resets of ``rgmii_rx`` and ``rgmii_tx`` alone are strict expected failures until the host port lands (specification section 8.6).
 
 2 Second Review of the Plan
 ===========================
@@ -204,9 +204,14 @@ way. The faults below were shown with worked cases.
      - Frame 2^24 - 16 opens a header period and the next header finds
        the count at 4, so every link fails its period check at the wrap.
      - serious
-     - Count frames modulo 15 x 2^20 (specification section 2.2). Fixed
-       in the specification; the RTL still wraps at 2^24. Open.
-     - None yet.
+     - Count frames modulo 15 x 2^20 (specification section 2.2). The
+       timeline wraps the count, and units compare frame numbers on 20
+       bits or step across the wrap. Fixed.
+     - Unit: ``tests/unit/test_frame_timeline.py`` (wrap, payload above
+       the wrap, planted count without wrap), ``test_frame_wrap`` of
+       ``tests/unit/test_map_store.py``. Top level: ``test_frame_wrap``,
+       passes, and fails on the RTL before the fix (run record
+       2026-12-22-timeline-frame-wrap).
    * - P4
      - Two hits of one edge tower in one frame, 30 then 600 MeV: the
        sender keeps 600 while its relay sends both, so the neighbor ends

@@ -76,7 +76,16 @@ board time [32 *N*, 32 *N* + 32) ns. The frame number counts modulo
 15 x 2^20 / 20 a multiple of 256 and 15 x 2^20 / 5 a multiple of 2^16,
 so that every slot, superframe and tag sequence runs on across the
 wrap. A count of 2^24 would break the header and superframe grids at
-every wrap, once per 0.537 s.
+every wrap, once per 0.537 s. A sync payload of 15 x 2^20 or more is
+taken modulo 15 x 2^20 and never matches a running count.
+
+Inside the board the frame timeline keeps the frame number below
+15 x 2^20. Units add to frame numbers modulo 2^24 and compare them on
+their low 20 bits at most, which is exact across the wrap because 2^24
+and 15 x 2^20 are both multiples of 2^20. The link board time, the map
+store and the relay divide the frame number by 5 after a load, and each
+of them steps from frame 15 x 2^20 - 1 to frame 0 as from any frame to
+the next.
 
 The core clock is divided from the trigger edge clock and can start on
 either phase of the reference. The command receiver measures which one
@@ -992,31 +1001,69 @@ holds.
 8.6 Resets
 ----------
 
-Configuration registers are cleared only at power-up and by the
-``CONFIG_CLEAR`` command. No domain reset changes them. A port never
-accepts a transfer while the logic behind it is in reset, and a FIFO
-shows full or empty to the side still running.
+Each clock domain has its own reset, which is held while the clock's
+source is not ready or its ``COMMAND`` bit is set and is released by three
+flip-flops on the domain's own clock. Configuration registers are cleared
+only at power-up and by the ``CONFIG_CLEAR`` command, and no domain reset
+changes them. A port never accepts a transfer while the logic behind it is
+in reset, and a crossing FIFO shows empty to a reader whose writer is in
+reset and full to a writer whose reader is in reset.
+
+The sources of each domain's reset are listed below. A loss of the trigger
+PLL resets the control, ``rgmii_tx`` and core domains together, so only a
+``COMMAND`` bit resets one of them alone.
+
+.. table:: Domain reset sources
+
+   ==============  ======================================  ============
+   Domain          Held in reset while                     ``COMMAND``
+   ==============  ======================================  ============
+   core            reference lost (section 8.7)            bit 8
+   control         trigger PLL not locked or not started   bit 9
+   ``link_left``   link PLL not locked or left edge clock  bit 10
+                   not started
+   ``link_right``  link PLL not locked or right edge       bit 11
+                   clock not started
+   ``rgmii_rx``    power-up                                bit 12
+   ``rgmii_tx``    trigger PLL not locked or not started   bit 12
+   monitor         power-up only                           none
+   ==============  ======================================  ============
+
+The effect of a reset of each domain alone, and what the first access
+after its end gets, are given below.
 
 .. table:: Domain resets
 
-   ==========  ==============================================================
-   Domain      Effect of a reset of this domain alone
-   ==========  ==============================================================
-   core        frame count lost (unsynchronized), engines and queues cleared,
-               trigger link unsynchronized, busy asserted; needs a sync,
-               which starts a flush
-   control     register bus and readout restart; busy asserted during the
-               reset; accepts arriving meanwhile are numbered, counted as
-               dropped and produce no event
-   link_left   every digitizer link loses lock and relocks after release;
-               frames are invalid per section 3.7
-   link_right  both neighbor receivers lose lock and relock; both senders
-               send nothing (all zero) during the reset, which the
-               neighbors see as a lost link
-   rgmii       the MAC restarts; register replies and events in progress
-               are lost; events produced meanwhile wait in the readout
-               buffer
-   ==========  ==============================================================
+   ==============  ===============================================  ==========================================
+   Domain          Effect of a reset of this domain alone            First access after the reset ends
+   ==============  ===============================================  ==========================================
+   core            frame count lost (unsynchronized), engines,       a command word is taken once the receiver
+                   queues and relay queues cleared, trigger link     has seen 64 idle bits (section 8.1); the
+                   unsynchronized, busy asserted, neighbor senders   first sync loads the count and starts a
+                   send code 3; the links keep their alignment       flush
+                   (section 3.5)
+   control         register bus and readout restart, busy            an accept whose word ends as the reset
+                   asserted; accepts whose word ends during the      ends is numbered and produces an event
+                   reset are numbered, counted as dropped and
+                   produce no event; requests are lost
+                   (section 9.1)
+   ``link_left``   every digitizer link loses lock and searches      a hit in the first slot is discarded,
+                   again once board time returns (section 3.5);      because no link is locked until its
+                   its frames are invalid (section 3.7)              search ends
+   ``link_right``  both neighbor receivers lose lock and search      a halo hit in the first superframe is
+                   again; both senders send all zero, which the      discarded, because the receiver is not
+                   neighbors see as a lost link                      locked
+   ``rgmii_rx``    the frame being received is dropped               a request whose preamble starts after the
+                   (section 9.1)                                     reset ends is received
+   ``rgmii_tx``    the frame being sent is cut and sent again        replies and events wait in their buffers
+                   whole after the reset (section 9.1)               and leave after the reset
+   monitor         no reset after power-up                           not applicable
+   ==============  ===============================================  ==========================================
+
+The monitor domain runs from the internal oscillator and is reset only by
+the configuration values of its flip-flops at power-up. Until its
+power-up count ends it holds every other domain in reset and asserts busy,
+so that no clock loss can pass unseen while it starts.
 
 8.7 Clock loss
 --------------

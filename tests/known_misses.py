@@ -21,6 +21,9 @@ NEIGHBOR_LOCK = ("the neighbor receiver locks at a wrong bit offset on an idle s
 SHIFTED_SYNC = ("after a sync that moves the count inside the 20 ns header window, the digitizer links keep "
                 "their lock, but neighbor receiver 1 loses it or the first normal frame after the flush "
                 "carries invalid_link")
+RGMII_ALONE = ("a reset of rgmii_rx or rgmii_tx alone needs its own domain in the model and a register request "
+               "over UDP in the first cycle after it, which come with the host port and the bench's PHY model "
+               "(README known issue 6); until then the case stops at the model's unknown domain")
 RESET_WORD_CUT = ("a word that has begun at the pins when a core reset reaches the trigger link is cut "
                   "after its first bits, in a frame slot that the model, which sends no word that a core "
                   "reset would cut, counts as unsynchronized")
@@ -68,4 +71,6 @@ KNOWN_MISSES = {
         top(NEIGHBOR_RELOCK),
     "tests/top/test_top.py::test_hits_during_flush[verilator]":
         top(SHIFTED_SYNC),
+    "tests/top/test_top.py::test_domain_reset[verilator-rgmii_rx]": RGMII_ALONE,
+    "tests/top/test_top.py::test_domain_reset[verilator-rgmii_tx]": RGMII_ALONE,
 }

@@ -10,7 +10,7 @@ from . import formats
 from .timing import (COMMAND_BIT_NS, COMMAND_IDLE_BITS, COMMAND_WORD_NS, FLUSH_CLEAR_NS,
                      FLUSH_FRAMES_AFTER_SYNC, FRAME_NS, SYNC_EFFECT_NS, to_time)
 
-FRAME_MODULUS = 1 << 24
+FRAME_MODULUS = 15 << 20
 
 
 @dataclass

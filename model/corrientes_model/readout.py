@@ -8,7 +8,7 @@ from . import formats
 from .timing import (ETHERNET_NS_PER_BYTE, ETHERNET_OVERHEAD_BYTES, FRAME_NS, HISTORY_FRAMES,
                      READOUT_BUFFER_WORDS)
 
-FRAME_MODULUS = 1 << 24
+FRAME_MODULUS = 15 << 20
 HISTORY_NS = HISTORY_FRAMES * FRAME_NS
 
 
@@ -34,7 +34,7 @@ class ReadoutResult:
 
 
 def nearest_frame(current, payload):
-    return current + ((payload - current + (1 << 23)) % FRAME_MODULUS) - (1 << 23)
+    return current + ((payload - current + FRAME_MODULUS // 2) % FRAME_MODULUS) - FRAME_MODULUS // 2
 
 
 def occupancy(buffer, moment):

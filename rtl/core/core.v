@@ -145,8 +145,10 @@ module core #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire [SEQUENCE-1:0] band_sequence = {band_frame, band_index};
-    wire [SEQUENCE-1:0] head_sequence = stage_sequence[SEQUENCE-1:0] + 1'b1;
-    wire                band_follows  = band_valid && stage_valid[0] && band_sequence == head_sequence;
+
+    // 22 bits stay exact across the frame wrap at 15 x 2^20
+    wire [21:0]         head_sequence = stage_sequence[21:0] + 22'd1;
+    wire                band_follows  = band_valid && stage_valid[0] && band_sequence[21:0] == head_sequence;
 
     always @(posedge clock) begin
         delay_line     <= {delay_line[(STAGES-1)*BAND_BITS-1:0], band_entries};

@@ -96,11 +96,12 @@ module engine #(
     // The queues run on their own copy of the capture count. A jump in the
     // capture count is a new frame count (flush or reset): the queues finish
     // that cycle on the old count and are emptied in the next, because what
-    // they hold belongs to no frame that will be sent.
+    // they hold belongs to no frame that will be sent. The compare takes 22
+    // bits, which stay exact across the frame wrap at 15 x 2^20.
     wire [25:0] capture_count = {capture_frame, capture_band};
     wire [25:0] count_next    = capture_count + 1'b1;
     reg  [25:0] count;
-    wire        jumping = capture_count != count;
+    wire        jumping = capture_count[21:0] != count[21:0];
     reg         capture_jump;
 
     always @(posedge clock) begin

@@ -28,12 +28,13 @@ module board_time_link #(
     // Core side
     // =========================================================================
 
-    // The superframe count runs on from the frame count loaded by a sync and
-    // is not folded at the 24-bit frame wrap, so the superframe and header
-    // grid stays continuous.
-    localparam [3:0] HOLD_FRAMES = 4'd8;
+    // The superframe count runs on from the frame count loaded by a sync.
+    // The frame number wraps at 15 x 2^20, a multiple of 5 x 2^19, so the
+    // 19-bit superframe count runs on through the wrap unchanged.
+    localparam [3:0]  HOLD_FRAMES = 4'd8;
+    localparam [23:0] FRAME_LAST  = 24'd15728639;
 
-    reg [23:0] last_frame;
+    reg [23:0] next_frame;
     reg        follow;
     reg        dividing;
     reg [3:0]  divide_steps;
@@ -52,7 +53,7 @@ module board_time_link #(
     reg        superframe_core_phase;
 
     wire new_frame  = (frame_phase == 2'd0);
-    wire continuing = follow && (frame == last_frame + 24'd1);
+    wire continuing = follow && (frame == next_frame);
 
     // Two quotient bits per cycle, dividing by five
     wire [3:0] partial_1  = {remainder, dividend[23]};
@@ -75,7 +76,7 @@ module board_time_link #(
             superframe_valid  <= 1'b0;
         end else begin
             if (new_frame) begin
-                last_frame <= frame;
+                next_frame <= (frame == FRAME_LAST) ? 24'd0 : frame + 24'd1;
                 follow     <= 1'b1;
             end
 

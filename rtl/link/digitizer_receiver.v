@@ -1092,6 +1092,39 @@ module digitizer_receiver #(
         end
     end
 
+    // =========================================================================
+    // Simulation checks
+    // =========================================================================
+
+`ifndef SYNTHESIS
+    // The shared counter select and the phase 2 header check rest on these
+    // two properties, so a change that breaks one stops the simulation.
+    reg checks_armed = 1'b0;
+    reg align_ok_before;
+    reg align_may_change;
+
+    always @(posedge clock) begin
+        checks_armed     <= checks_armed || reset;
+        align_ok_before  <= align_ok;
+        align_may_change <= reset || aligning;
+
+        if (checks_armed && !reset) begin
+            if ((lock_now || late_now || loss_now) && slot_phase != 2'd3) begin
+                $display("FATAL %m: counter event outside slot phase 3 at %0t", $time);
+                $finish;
+            end
+            if ({1'b0, lock_now} + {1'b0, late_now} + {1'b0, loss_now} > 2'd1) begin
+                $display("FATAL %m: two counter events in one cycle at %0t", $time);
+                $finish;
+            end
+            if (align_ok !== align_ok_before && !align_may_change) begin
+                $display("FATAL %m: align_ok changed outside alignment at %0t", $time);
+                $finish;
+            end
+        end
+    end
+`endif
+
 endmodule
 
 `default_nettype wire

@@ -19,7 +19,10 @@ module map_store #(
     input  wire [32*6-1:0]   cfg_halo_offset,
     input  wire              map_clear,
     input  wire              discard,
+    // Frames are compared on their low 20 bits
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [23:0]       first_normal_frame,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire              first_normal_valid,
     input  wire              map_read_valid,
     input  wire [23:0]       map_read_frame,
@@ -52,6 +55,7 @@ module map_store #(
     // frame being read
     localparam [6:0]  GUARD_TOP    = 7'd2;
     localparam [23:0] GUARD_BOTTOM = 24'd2;
+    localparam [23:0] FRAME_LAST   = 24'd15728639;
 
     generate
         if (READ_LATENCY < 2) begin : latency_check
@@ -128,7 +132,7 @@ module map_store #(
     // frame of the records in their first stage, which are checked against
     // them in the next cycle.
     reg        read_seen;
-    reg [23:0] last_read;
+    reg [19:0] last_read;
     reg [7:0]  last_bottom;
 
     always @(posedge clock) begin
@@ -138,30 +142,31 @@ module map_store #(
             read_seen <= 1'b1;
         end
         if (reset) begin
-            last_read   <= 24'd0;
+            last_read   <= 20'd0;
             last_bottom <= 8'd0;
         end else if (map_read_valid) begin
-            last_read   <= map_read_frame;
+            last_read   <= map_read_frame[19:0];
             last_bottom <= map_read_frame[7:0] - GUARD_BOTTOM[7:0];
         end
     end
 
     // The distances are taken on the low 8 bits, which is exact while the
-    // read lags the board frame by 0 to 255 frames. A full-width distance a
+    // read lags the board frame by 0 to 255 frames. A 20-bit distance a
     // cycle older marks any other case, which only arises for a few cycles
-    // after a count load, inside the flush.
+    // after a count load, inside the flush. 20 bits stay exact across the
+    // frame wrap at 15 x 2^20.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [23:0] full_distance = record_frame - last_read;
+    wire [19:0] full_distance = record_frame[19:0] - last_read;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    reg  [15:0] slow_distance;
+    reg  [11:0] slow_distance;
     reg         far_behind;
     reg         far_ahead;
 
     always @(posedge clock) begin
-        slow_distance <= full_distance[23:8];
-        far_behind    <= slow_distance[15];
-        far_ahead     <= !slow_distance[15] && slow_distance[14:0] != 15'd0;
+        slow_distance <= full_distance[19:8];
+        far_behind    <= slow_distance[11];
+        far_ahead     <= !slow_distance[11] && slow_distance[10:0] != 11'd0;
     end
 
     wire        read_known   = read_seen || map_read_valid;
@@ -183,18 +188,18 @@ module map_store #(
 
     // The first normal frame changes only at a count load, so its distance
     // is formed a cycle ahead from the ports.
-    reg  [23:0] normal_distance;
+    reg  [19:0] normal_distance;
     reg         normal_valid;
     reg         normal_check;
     reg         normal_all;
     reg  [7:0]  normal_limit;
 
     always @(posedge clock) begin
-        normal_distance <= frame - first_normal_frame;
+        normal_distance <= frame[19:0] - first_normal_frame[19:0];
         normal_valid    <= first_normal_valid;
         normal_check    <= normal_valid;
-        normal_all      <= normal_distance[23];
-        normal_limit    <= (normal_distance[22:8] != 15'd0) ? 8'd255 : normal_distance[7:0];
+        normal_all      <= normal_distance[19];
+        normal_limit    <= (normal_distance[18:8] != 11'd0) ? 8'd255 : normal_distance[7:0];
     end
 
     // ------------------------------------------------------------------------
@@ -235,7 +240,7 @@ module map_store #(
     reg  [23:0] jump_frame;
 
     always @(posedge clock) begin
-        frame_plus <= frame + 24'd1;
+        frame_plus <= (frame == FRAME_LAST) ? 24'd0 : frame + 24'd1;
         frame_zero <= frame == 24'd0;
         jump_frame <= frame;
         if (reset) begin

@@ -117,12 +117,11 @@ module map_writer #(
         end
     endgenerate
 
-    // Frame restored from its low bits, at most 127 frames back
+    // Frame restored from its low bits, at most 127 frames back, and from
+    // before the wrap at 15 x 2^20 where the board frame has just wrapped
     wire [7:0]  behind_1   = {1'b0, record_frame[6:0]} - {1'b0, low_1};
-    wire [16:0] upper_1    = record_frame[23:7] - {16'd0, behind_1[7]};
-
-    // The record's frame lies before the 24-bit wrap of the board frame
     wire        wrapped_1  = record_frame[23:7] == 17'd0 && behind_1[7];
+    wire [16:0] upper_1    = wrapped_1 ? 17'h1DFFF : record_frame[23:7] - {16'd0, behind_1[7]};
 
     // Tower offset
     wire [4:0]  select_1       = HALO ? {1'b0, index_1[3:0]} : index_1;
@@ -145,7 +144,6 @@ module map_writer #(
     reg [5:0]  offset_value_2;
     reg [3:0]  superframe_offset_2;
     reg [1:0]  status_2;
-    reg        wrapped_2;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -165,7 +163,6 @@ module map_writer #(
         offset_value_2      <= offset_value_1;
         superframe_offset_2 <= offset_1;
         status_2            <= status_1;
-        wrapped_2           <= wrapped_1;
     end
 
     // A record whose frame is already read, or older than the first normal
@@ -198,7 +195,6 @@ module map_writer #(
     reg [1:0]  status_3;
     reg [4:0]  digit_sum_3;
     reg [4:0]  digit_triple_3;
-    reg        wrapped_3;
     reg [18:0] fifth_3;
     reg [2:0]  remainder_3;
 
@@ -222,7 +218,6 @@ module map_writer #(
         status_3            <= status_2;
         digit_sum_3         <= digit_sum_2;
         digit_triple_3      <= digit_triple_2;
-        wrapped_3           <= wrapped_2;
         fifth_3             <= record_fifth;
         remainder_3         <= record_remainder;
     end
@@ -230,11 +225,8 @@ module map_writer #(
     // floor(N / 5) = floor(F / 5) - floor((d + 4 - r) / 5) for the record's
     // frame N = F - d and r = F mod 5, and the second term is
     // floor(d / 5) + (d mod 5 > r), of which the relay adds the last part.
-    // For a record from before the wrap, F is taken as F + 2^24, whose
-    // quotient is floor((F + 1) / 5) + 3355443 and remainder (F + 1) mod 5.
-    wire        carry_3     = wrapped_3 && remainder_3 == 3'd4;
-    wire [2:0]  remainder_w = !wrapped_3 ? remainder_3 : carry_3 ? 3'd0 : remainder_3 + 3'd1;
-    wire [18:0] fifth_w     = !wrapped_3 ? fifth_3 : fifth_3 + 19'd209715 + {18'd0, carry_3};
+    // Across the frame wrap F stands for F + 15 x 2^20, whose remainder is
+    // the same and whose quotient differs by 6 x 2^19, so nothing changes.
 
     wire [2:0]  sum_fifth_3 = (digit_sum_3 >= 5'd20) ? 3'd4 : (digit_sum_3 >= 5'd15) ? 3'd3 :
                               (digit_sum_3 >= 5'd10) ? 3'd2 : (digit_sum_3 >= 5'd5)  ? 3'd1 : 3'd0;
@@ -317,9 +309,9 @@ module map_writer #(
         hit_time              <= time_3;
         hit_fifths            <= fifths_3;
         hit_left              <= sum_left_3;
-        hit_remainder         <= remainder_w;
+        hit_remainder         <= remainder_3;
         hit_superframe_offset <= superframe_offset_3;
-        hit_fifth_base        <= fifth_w;
+        hit_fifth_base        <= fifth_3;
     end
 
 endmodule

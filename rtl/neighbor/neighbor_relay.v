@@ -87,8 +87,10 @@ module neighbor_relay #(
     // =========================================================================
 
     // The count is divided out of the frame number after every load and then
-    // runs on through the 24-bit frame wrap, like the board time of the link
-    // domains.
+    // runs on through the frame wrap at 15 x 2^20, like the board time of the
+    // link domains.
+    localparam [23:0] FRAME_LAST = 24'd15728639;
+
     reg        follow;
     reg        dividing;
     reg [4:0]  divide_count;
@@ -106,7 +108,7 @@ module neighbor_relay #(
 
     always @(posedge clock) begin
         if (frame_phase == 2'd3)
-            expected_frame <= frame + 24'd1;
+            expected_frame <= (frame == FRAME_LAST) ? 24'd0 : frame + 24'd1;
         frame_matches <= (frame == expected_frame);
     end
 

@@ -48,9 +48,6 @@ module frame_timeline #(
     output wire        release_flush,
     output reg         release_shift,
 
-    output reg         superframe_toggle,
-    output reg  [18:0] superframe_number,
-
     output wire        busy_out,
     output reg  [31:0] flush_count,
     output reg  [31:0] sync_match_count,
@@ -61,8 +58,11 @@ module frame_timeline #(
     // Ref cycles from the release strobe to the first bit at the pins
     localparam [9:0]  OUTPUT_LATENCY = 2 * (RELEASE_LATENCY + LINK_LATENCY) + SERIALIZER_LATENCY;
     localparam [25:0] LAG            = COMMAND_LATENCY;
-    localparam [23:0] EFFECT_FRAMES  = SYNC_EFFECT_FRAMES;
-    localparam [23:0] DIVIDE_FRAMES  = SYNC_EFFECT_FRAMES + 8;
+    localparam [24:0] EFFECT_FRAMES  = SYNC_EFFECT_FRAMES;
+    localparam [26:0] EFFECT_AHEAD   = 4 * SYNC_EFFECT_FRAMES - 1;
+    localparam [26:0] LAGGED_AHEAD   = 4 * SYNC_EFFECT_FRAMES - COMMAND_LATENCY;
+    localparam [24:0] NORMAL_FRAMES  = FIRST_NORMAL;
+    localparam [19:0] NORMAL_END     = FIRST_NORMAL + 64;
     localparam [4:0]  EFFECT_WAIT    = 4 * SYNC_EFFECT_FRAMES - COMMAND_LATENCY - 2;
     localparam [9:0]  FLUSH_CYCLES   = 4 * (FIRST_NORMAL - SYNC_EFFECT_FRAMES);
     localparam [9:0]  CLEAR_LENGTH   = CLEAR_CYCLES + CLEAR_MARGIN;
@@ -77,6 +77,51 @@ module frame_timeline #(
             clear_overlaps_first_normal_frame invalid_parameters ();
         end
     endgenerate
+
+    // ------------------------------------------------------------------------
+    // Frame number wrap
+    // ------------------------------------------------------------------------
+
+    // Frame numbers run modulo 15 x 2^20 and counts of core cycles modulo
+    // 15 x 2^22, so a wrap only changes the bits above bit 19 of a frame.
+    // Frame numbers passed to other units agree with the board frame in
+    // their low 20 bits whatever the units add to them.
+    localparam [25:0] COUNT_TOP = 26'd62914560;
+
+    // x below 2 x 15 x 2^20
+    function automatic [23:0] frame_reduce;
+        input [24:0] value;
+        begin
+            frame_reduce = (value[24:20] >= 5'd15) ? value[23:0] - 24'd15728640 : value[23:0];
+        end
+    endfunction
+
+    // x below 2 x 15 x 2^22
+    function automatic [25:0] count_reduce;
+        input [26:0] value;
+        begin
+            count_reduce = (value[26:22] >= 5'd15) ? value[25:0] - COUNT_TOP : value[25:0];
+        end
+    endfunction
+
+    // x at least -2^22, where the result of a subtraction that went below 0
+    // has all four top bits set
+    function automatic [25:0] count_borrow;
+        input [25:0] value;
+        begin
+            count_borrow = (value[25:22] == 4'hF) ? {4'hE, value[21:0]} : value;
+        end
+    endfunction
+
+    // Count of the next cycle
+    function automatic [25:0] count_step;
+        input [25:0] value;
+        reg   [25:0] next;
+        begin
+            next       = value + 26'd1;
+            count_step = (next[25:22] == 4'hF) ? 26'd0 : next;
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Configuration copies
@@ -112,7 +157,7 @@ module frame_timeline #(
     reg  [9:0]  release_base;
     reg  [8:0]  before_even;
     reg  [8:0]  before_odd;
-    reg  [25:0] flush_end_before;
+    reg  [21:0] flush_end_before;
     reg         release_phase;
 
     wire [4:0]  pin_half       = pin_offset[5:1] + {4'd0, pin_offset[0] & !core_phase};
@@ -130,7 +175,7 @@ module frame_timeline #(
 
     // Only compared far from the load, where the phase has settled
     always @(posedge clock) begin
-        flush_end_before <= {17'd0, release_before} + 4 * FIRST_NORMAL;
+        flush_end_before <= {13'd0, release_before} + 4 * FIRST_NORMAL;
     end
 
     // ------------------------------------------------------------------------
@@ -150,9 +195,7 @@ module frame_timeline #(
     reg  [25:0] sync_effect_ahead;
     reg  [25:0] sync_effect_lagged;
     reg  [25:0] sync_effect_after;
-    reg  [25:0] sync_flush_before;
-    reg  [23:0] sync_divide_frame;
-    reg  [23:0] sync_divide_before;
+    reg  [21:0] sync_flush_before;
 
     wire [25:0] lagged_start = sync_phase ? lagged_after : lagged_count;
     wire        match_now    = synced && core_phase == sync_phase && lagged_start == {sync_frame, 2'b00};
@@ -162,13 +205,11 @@ module frame_timeline #(
     always @(posedge clock) begin
         if (sync_valid) begin
             sync_load_phase    <= sync_phase;
-            sync_effect_count  <= {sync_frame + EFFECT_FRAMES, 2'b00};
-            sync_effect_ahead  <= {sync_frame + EFFECT_FRAMES, 2'b00} - 26'd1;
-            sync_effect_lagged <= {sync_frame + EFFECT_FRAMES, 2'b00} - LAG;
-            sync_effect_after  <= {sync_frame + EFFECT_FRAMES, 2'b00} - LAG + 26'd1;
-            sync_flush_before  <= {sync_frame, 2'b00} + flush_end_before;
-            sync_divide_frame  <= sync_frame + DIVIDE_FRAMES;
-            sync_divide_before <= sync_frame + DIVIDE_FRAMES - 24'd1;
+            sync_effect_count  <= {frame_reduce({1'b0, sync_frame} + EFFECT_FRAMES), 2'b00};
+            sync_effect_ahead  <= count_reduce({1'b0, sync_frame, 2'b00} + EFFECT_AHEAD);
+            sync_effect_lagged <= count_reduce({1'b0, sync_frame, 2'b00} + LAGGED_AHEAD);
+            sync_effect_after  <= count_reduce({1'b0, sync_frame, 2'b00} + LAGGED_AHEAD + 27'd1);
+            sync_flush_before  <= {sync_frame[19:0], 2'b00} + flush_end_before;
         end
     end
 
@@ -223,8 +264,8 @@ module frame_timeline #(
     always @(posedge clock) begin
         if (reset) begin
             count        <= 26'd0;
-            lagged_count <= 26'd0 - LAG;
-            lagged_after <= 26'd1 - LAG;
+            lagged_count <= COUNT_TOP - LAG;
+            lagged_after <= COUNT_TOP - LAG + 26'd1;
             synced       <= 1'b0;
         end else if (apply) begin
             count        <= sync_effect_count;
@@ -233,9 +274,9 @@ module frame_timeline #(
             synced       <= 1'b1;
             core_phase   <= sync_load_phase;
         end else begin
-            count        <= count + 26'd1;
-            lagged_count <= lagged_count + 26'd1;
-            lagged_after <= lagged_after + 26'd1;
+            count        <= count_step(count);
+            lagged_count <= count_step(lagged_count);
+            lagged_after <= count_step(lagged_after);
         end
     end
 
@@ -301,31 +342,32 @@ module frame_timeline #(
     reg  [25:0] release_count;
     reg         strobe_enable;
     reg         flush_before_end;
-    reg  [25:0] flush_before;
-    reg  [23:0] loaded_frame;
+    reg  [21:0] flush_before;
+    reg  [19:0] loaded_frame;
     reg         flush_pending;
 
-    // Only the sign of the distance is used
+    // Only the sign of the distance is used, and 22 bits of it are exact
+    // across the wrap.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [25:0] flush_distance = count - flush_before;
+    wire [21:0] flush_distance = count[21:0] - flush_before;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clock) begin
-        read_count       <= count - {16'd0, read_before};
-        release_count    <= (apply ? sync_effect_ahead : count) - {17'd0, release_before};
-        flush_before_end <= apply || flush_distance[25];
+        read_count       <= count_borrow(count - {16'd0, read_before});
+        release_count    <= count_borrow((apply ? sync_effect_ahead : count) - {17'd0, release_before});
+        flush_before_end <= apply || flush_distance[21];
         flush_before     <= apply ? sync_flush_before : {loaded_frame, 2'b00} + flush_end_before;
     end
 
     always @(posedge clock) begin
         if (reset) begin
             strobe_enable <= 1'b0;
-            loaded_frame  <= 24'd0;
+            loaded_frame  <= 20'd0;
             flush_pending <= 1'b0;
         end else begin
             strobe_enable <= !apply;
             if (apply) begin
-                loaded_frame  <= sync_effect_count[25:2] - EFFECT_FRAMES;
+                loaded_frame  <= sync_effect_count[21:2] - EFFECT_FRAMES[19:0];
                 flush_pending <= 1'b1;
             end else if (release_valid && !flush_before_end) begin
                 flush_pending <= 1'b0;
@@ -354,92 +396,6 @@ module frame_timeline #(
     assign release_valid  = release_due && ({3'd0, release_shift} >= word_left);
     assign release_frame  = release_count[25:2];
     assign release_flush  = flush_pending && flush_before_end;
-
-    // ------------------------------------------------------------------------
-    // Superframes
-    // ------------------------------------------------------------------------
-
-    // After a load the superframe of a frame eight frames ahead is found by a
-    // serial division, so the count is held without toggles until that frame.
-    // Frame starts are predicted from the registered count.
-    reg  [4:0]  divide_steps;
-    reg  [23:0] divide_dividend;
-    reg  [18:0] divide_quotient;
-    reg  [2:0]  divide_remainder;
-    reg  [23:0] divide_before;
-    reg         divide_pending;
-    reg  [2:0]  superframe_offset;
-
-    wire [3:0]  divide_trial = {divide_remainder, divide_dividend[23]};
-    wire        divide_fits  = divide_trial >= 4'd5;
-    wire [2:0]  divide_left  = divide_trial[2:0] - 3'd5;
-
-    // Registered in the third cycle of a frame for use in the fourth
-    reg         start_ahead;
-    reg         divide_ahead;
-    reg         wrap_ahead;
-
-    always @(posedge clock) begin
-        if (reset) begin
-            start_ahead  <= 1'b0;
-            divide_ahead <= 1'b0;
-            wrap_ahead   <= 1'b0;
-        end else begin
-            start_ahead  <= !apply && count[1:0] == 2'd2;
-            divide_ahead <= !apply && divide_pending && count[25:2] == divide_before;
-            wrap_ahead   <= &count[25:2];
-        end
-    end
-
-    wire        frame_start   = start_ahead && !apply;
-    wire        divide_arrive = divide_ahead;
-    wire        frame_wraps   = wrap_ahead;
-
-    always @(posedge clock) begin
-        if (reset) begin
-            divide_steps   <= 5'd0;
-            divide_pending <= 1'b0;
-        end else if (apply) begin
-            divide_steps     <= 5'd24;
-            divide_pending   <= 1'b1;
-            divide_dividend  <= sync_divide_frame;
-            divide_before    <= sync_divide_before;
-            divide_quotient  <= 19'd0;
-            divide_remainder <= 3'd0;
-        end else begin
-            if (divide_steps != 5'd0) begin
-                divide_steps     <= divide_steps - 5'd1;
-                divide_dividend  <= {divide_dividend[22:0], 1'b0};
-                divide_quotient  <= {divide_quotient[17:0], divide_fits};
-                divide_remainder <= divide_fits ? divide_left : divide_trial[2:0];
-            end
-            if (frame_start && divide_arrive) begin
-                divide_pending <= 1'b0;
-            end
-        end
-    end
-
-    always @(posedge clock) begin
-        if (reset) begin
-            superframe_offset <= 3'd0;
-            superframe_number <= 19'd0;
-            superframe_toggle <= 1'b0;
-        end else if (frame_start && divide_arrive) begin
-            superframe_offset <= divide_remainder;
-            superframe_number <= divide_quotient;
-            if (divide_remainder == 3'd0) begin
-                superframe_toggle <= !superframe_toggle;
-            end
-        end else if (frame_start && !divide_pending) begin
-            if (frame_wraps || superframe_offset == 3'd4) begin
-                superframe_offset <= 3'd0;
-                superframe_number <= frame_wraps ? 19'd0 : superframe_number + 19'd1;
-                superframe_toggle <= !superframe_toggle;
-            end else begin
-                superframe_offset <= superframe_offset + 3'd1;
-            end
-        end
-    end
 
     // ------------------------------------------------------------------------
     // Busy
@@ -503,17 +459,18 @@ module frame_timeline #(
     // record can arrive.
     initial first_normal_valid = 1'b0;
 
-    // window end kept beside the frame, so the compare has no adder
-    reg [23:0] first_normal_end;
+    // Window end kept beside the frame, so the compare has no adder. Its
+    // low 20 bits are enough across the wrap.
+    reg [19:0] first_normal_end;
 
     always @(posedge clock) begin
         if (reset) begin
             first_normal_valid <= 1'b0;
         end else if (load_now) begin
-            first_normal_frame <= sync_frame + FIRST_NORMAL;
-            first_normal_end   <= sync_frame + FIRST_NORMAL + 24'd64;
+            first_normal_frame <= frame_reduce({1'b0, sync_frame} + NORMAL_FRAMES);
+            first_normal_end   <= sync_frame[19:0] + NORMAL_END;
             first_normal_valid <= 1'b1;
-        end else if (synced && frame == first_normal_end) begin
+        end else if (synced && frame[19:0] == first_normal_end) begin
             first_normal_valid <= 1'b0;
         end
     end

@@ -240,8 +240,6 @@ module corrientes_top #(
     wire [1:0]  frame_phase;
     wire        map_read_valid, release_valid, release_flush, release_shift;
     wire [23:0] map_read_frame, release_frame;
-    wire        superframe_toggle;
-    wire [18:0] superframe_number;
     wire        busy_core;
     wire [31:0] flush_count, sync_match_count;
     wire [23:0] first_normal_frame;
@@ -281,8 +279,6 @@ module corrientes_top #(
         .release_frame      (release_frame),
         .release_flush      (release_flush),
         .release_shift      (release_shift),
-        .superframe_toggle  (superframe_toggle),
-        .superframe_number  (superframe_number),
         .busy_out           (busy_core),
         .flush_count        (flush_count),
         .sync_match_count   (sync_match_count),

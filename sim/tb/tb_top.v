@@ -200,8 +200,10 @@ module tb_top #(
     // =========================================================================
 
     // Each line holds a domain (0 core, 1 control, 2 link_left, 3 link_right,
-    // 4 rgmii) and its reset interval in board ns. The soft reset inputs of
-    // the clock unit are forced, so the reset takes the board's own path.
+    // 4 rgmii, 5 rgmii_rx alone, 6 rgmii_tx alone) and its reset interval in
+    // board ns. The soft reset inputs of the clock unit are forced, so the
+    // reset takes the board's own path. One rgmii domain alone has no soft
+    // reset of its own, so the hold input of its synchronizer is forced.
     //
     // A released net keeps its forced value in Verilator until its driver
     // changes, and these drivers idle at 0. Every release is therefore
@@ -224,6 +226,8 @@ module tb_top #(
                     1: force `TB_CLOCK_RESET.soft_reset_control    = 1'b1;
                     2: force `TB_CLOCK_RESET.soft_reset_link_left  = 1'b1;
                     3: force `TB_CLOCK_RESET.soft_reset_link_right = 1'b1;
+                    5: force `TB_CLOCK_RESET.rgmii_rx_reset_sync.hold = 1'b1;
+                    6: force `TB_CLOCK_RESET.rgmii_tx_reset_sync.hold = 1'b1;
                     default: force `TB_CLOCK_RESET.soft_reset_rgmii = 1'b1;
                 endcase
             end else begin
@@ -247,6 +251,16 @@ module tb_top #(
                         release `TB_CLOCK_RESET.soft_reset_link_right;
                         force `TB_CLOCK_RESET.soft_reset_link_right = 1'b0;
                         release `TB_CLOCK_RESET.soft_reset_link_right;
+                    end
+                    5: begin
+                        release `TB_CLOCK_RESET.rgmii_rx_reset_sync.hold;
+                        force `TB_CLOCK_RESET.rgmii_rx_reset_sync.hold = 1'b0;
+                        release `TB_CLOCK_RESET.rgmii_rx_reset_sync.hold;
+                    end
+                    6: begin
+                        release `TB_CLOCK_RESET.rgmii_tx_reset_sync.hold;
+                        force `TB_CLOCK_RESET.rgmii_tx_reset_sync.hold = 1'b0;
+                        release `TB_CLOCK_RESET.rgmii_tx_reset_sync.hold;
                     end
                     default: begin
                         release `TB_CLOCK_RESET.soft_reset_rgmii;

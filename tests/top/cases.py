@@ -15,8 +15,9 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from corrientes_model import Stimulus, run_pair  # noqa: E402
-from corrientes_model.timing import (PLL_LOCK_NS, SLOTS_PER_HEADER, SLOT_NS, relay_deadline,  # noqa: E402
-                                     slot_last, slot_open)
+from corrientes_model.formats import header_word, pack_superframe  # noqa: E402
+from corrientes_model.timing import (NB_TX_LAG_NS, PLL_LOCK_NS, SLOTS_PER_HEADER, SLOT_NS,  # noqa: E402
+                                     SUPERFRAME_NS, relay_deadline, slot_last, slot_open)
 from run_case import BenchSettings, LaneSetting  # noqa: E402
 
 CASES_DIRECTORY = ROOT / "tests" / "cases" / "top"
@@ -38,12 +39,12 @@ FIRST_VALID_FRAME = next(frame for frame in range(1200, 1500) if slot_open(frame
 FIRST_FRAME = FIRST_VALID_FRAME + 4
 
 
-def start(image, core_phase=0, hold_links=True, **registers):
+def start(image, core_phase=0, hold_links=True, frame_shift=0, **registers):
     stimulus = Stimulus(image, core_phase=core_phase)
     stimulus.set_register("CLASS0_MASK", 0)
     for name, value in registers.items():
         stimulus.set_register(name, value)
-    stimulus.sync(SYNC_NS, SYNC_FRAME)
+    stimulus.sync(SYNC_NS, SYNC_FRAME + frame_shift)
     if hold_links:
         stimulus.reset(0, "link_left", LINK_RELEASE_NS)
     return stimulus
@@ -412,8 +413,12 @@ def domain_reset(domain):
         shower(stimulus, resync + 138, 8, 8, 400, 20)
         last = resync + 139
     elif domain == "control":
-        stimulus.accept(reset_ns + 100, FIRST_FRAME)
+        # One accept decoded during the reset and one as the reset ends
+        stimulus.accept(reset_ns - 20, FIRST_FRAME)
+        stimulus.accept(reset_ns + length - 128, FIRST_FRAME + 1)
         stimulus.write_register(reset_ns + length + 64, "COMMAND", 2)
+    elif domain in ("rgmii_rx", "rgmii_tx"):
+        stimulus.write_register(reset_ns + length + 8, "COMMAND", 2)
     elif domain == "link_left":
         slot = -(-(reset_ns + length) * 3 // 80)
         slot += 1 if slot % SLOTS_PER_HEADER == 0 else 0
@@ -422,6 +427,61 @@ def domain_reset(domain):
         q = -(-(reset_ns + length - 60) // 160)
         stimulus.neighbor_superframe(0, q, (0, 0, 0, 0, 0), [(3, 250, (5 * (6 * q - 4)) // 6 - 10, 12)])
     return case(finish(stimulus, last), doc=domain_reset.__doc__)
+
+
+# =============================================================================
+# Frame number wrap
+# =============================================================================
+
+FRAME_COUNT = 15 << 20
+
+
+def shifted_grids(stimulus, shift, pin_offset=0):
+    """Digitizer headers and neighbor superframes of boards whose count runs shift frames ahead.
+
+    The stimulus axis stays the board time of the first sync's convention. A
+    shift that is a multiple of 160 frames keeps the slot, header and tag grids
+    in place, so only the header periods and the superframe checks change.
+    """
+    end_ns = stimulus.to_dict()["end_ns"]
+    for slot in range(0, end_ns * 3 // 80 + SLOTS_PER_HEADER, SLOTS_PER_HEADER):
+        period = (slot // SLOTS_PER_HEADER + shift // 20) & 0xFF
+        for link in range(8):
+            stimulus.add_word(link, slot, header_word(link, period))
+    for number in range(end_ns // SUPERFRAME_NS + 2):
+        sent = SUPERFRAME_NS * number + NB_TX_LAG_NS + 4 * pin_offset
+        for side in (0, 1):
+            if number in stimulus.neighbor_in[side]:
+                continue
+            if sent >= SYNC_NS:
+                value = pack_superframe(number + shift // 5, (0,) * 5, [])
+            else:
+                value = pack_superframe(0, (3,) * 5, [])
+            stimulus.neighbor_in[side][number] = value
+
+
+def frame_wrap():
+    """Traffic through the frame number wrap at 15 x 2^20, then a sync that matches the wrapped count."""
+    rng = random.Random(20)
+    wrap = 160 * -(-(FIRST_FRAME + 24) // 160)
+    shift = FRAME_COUNT - wrap
+    stimulus = start("barrel", frame_shift=shift)
+    random_hits(stimulus, rng, FIRST_FRAME, wrap - FIRST_FRAME + 16, 2)
+
+    # A shower split by the wrap, and edge hits on both sides of it
+    stimulus.add_hit(wrap - 1, 5, 5, 300, 63)
+    stimulus.add_hit(wrap, 5, 6, 400, 1)
+    for frame in range(wrap - 2, wrap + 3):
+        stimulus.add_hit(frame, 2 * (frame - wrap + 2), 0, 260, 20)
+        stimulus.add_hit(frame, 2 * (frame - wrap + 2) + 1, 15, 240, 30)
+
+    # A sync in step with the count after the wrap, and an accept after it
+    matching = wrap + 24
+    stimulus.sync(32 * matching, matching + shift - FRAME_COUNT)
+    stimulus.accept(32 * matching + 144, matching + shift - FRAME_COUNT - 4)
+    finish(stimulus, wrap + 17)
+    shifted_grids(stimulus, shift)
+    return case(stimulus, doc=frame_wrap.__doc__)
 
 
 # =============================================================================
@@ -458,6 +518,9 @@ def registry():
         "reset_link_left":           (domain_reset, ("link_left",), "resets"),
         "reset_link_right":          (domain_reset, ("link_right",), "resets"),
         "reset_rgmii":               (domain_reset, ("rgmii",), "resets"),
+        "reset_rgmii_rx":            (domain_reset, ("rgmii_rx",), "resets"),
+        "reset_rgmii_tx":            (domain_reset, ("rgmii_tx",), "resets"),
+        "frame_wrap":                (frame_wrap, (), "P3"),
     }
 
 

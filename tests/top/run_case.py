@@ -39,7 +39,8 @@ PRIMITIVES = ROOT / "sim" / "primitives"
 RTL = ROOT / "rtl"
 REAL_TOP = RTL / "top" / "corrientes_top.v"
 
-DOMAIN_NUMBERS = {"core": 0, "control": 1, "link_left": 2, "link_right": 3, "rgmii": 4}
+DOMAIN_NUMBERS = {"core": 0, "control": 1, "link_left": 2, "link_right": 3, "rgmii": 4,
+                  "rgmii_rx": 5, "rgmii_tx": 6}
 BIT_NS = Fraction(5, 3)
 CORE_COUNTERS = ("SEED_DROP", "MISSED_RELEASE", "FLUSH_COUNT", "FLUSH_FRAMES", "SYNC_MATCH",
                  "COMMAND_ERROR", "ACCEPT_COUNT", "ACCEPT_DROPPED", "MAP_OVERRUN", "CANDIDATE_FRAMES")

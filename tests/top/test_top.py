@@ -176,7 +176,14 @@ def test_link_loss_relock(simulator):
     check("link_loss_relock", simulator)
 
 
-@pytest.mark.parametrize("domain", ("core", "control", "link_left", "link_right", "rgmii"))
+@pytest.mark.parametrize("domain", ("core", "control", "link_left", "link_right", "rgmii", "rgmii_rx",
+                                    "rgmii_tx"))
 def test_domain_reset(simulator, domain):
     """Resets: one clock domain alone in mid-traffic, an access in the first cycle after it."""
     check(f"reset_{domain}", simulator)
+
+
+def test_frame_wrap(simulator):
+    """P3: hits, relay and halo across the frame number wrap at 15 x 2^20, and a sync after it
+    that matches the wrapped count."""
+    check("frame_wrap", simulator)

@@ -43,26 +43,26 @@ SOURCES = [
 # Build and run
 # ---------------------------------------------------------------------
 
-def build(link, slots):
+def build(link, slots, sources=SOURCES, binary=None):
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             pytest.fail(f"{tool} is not installed")
-    for source in SOURCES:
+    for source in sources:
         if not source.exists():
             pytest.fail(f"missing source {source}")
     BUILD.mkdir(parents=True, exist_ok=True)
-    binary = BUILD / f"tb_digitizer_link_{link}_{slots}.vvp"
-    newest = max(s.stat().st_mtime for s in SOURCES)
+    binary = binary or BUILD / f"tb_digitizer_link_{link}_{slots}.vvp"
+    newest = max(s.stat().st_mtime for s in sources)
     if not binary.exists() or binary.stat().st_mtime < newest:
         subprocess.run(["iverilog", "-g2005", "-o", str(binary), "-s", "tb_digitizer_link",
                         f"-Ptb_digitizer_link.LINK={link}",
                         f"-Ptb_digitizer_link.SLOTS={slots}"]
-                       + [str(s) for s in SOURCES], check=True)
+                       + [str(s) for s in sources], check=True)
     return binary
 
 
-def run(name, link, words, **settings):
-    binary = build(link, len(words))
+def run(name, link, words, binary=None, **settings):
+    binary = binary or build(link, len(words))
     words_path = BUILD / f"{name}.hex"
     result = BUILD / f"{name}.log"
     words_path.write_text("".join(f"{w:08x}\n" for w in words))
@@ -397,3 +397,89 @@ def test_shifted_load_keeps_lock():
     counts, _ = check_records(records, link, words, window, {first}, end_ns, pin_offset)
     check_counters(end, counts)
     assert end[2] == 0
+
+
+# ---------------------------------------------------------------------
+# Simulation checks of the receiver
+# ---------------------------------------------------------------------
+
+RECEIVER = ROOT / "rtl" / "link" / "digitizer_receiver.v"
+
+# A header decision a phase late puts the lock event in slot phase 0, and a
+# lock that clears align_ok on a loss changes it outside alignment.
+RECEIVER_PLANTS = {
+    "event_phase": ("decide_header <= !aligning && (slot_phase == 2'd2) && word_is_header;",
+                    "decide_header <= !aligning && (slot_phase == 2'd3) && word_is_header;",
+                    "counter event outside slot phase 3"),
+    "align_ok": ("                    else if (word_failed)\n                        state <= LINK_LOST;",
+                 "                    else if (word_failed) begin\n                        state <= LINK_LOST;\n"
+                 "                        align_ok <= 1'b0;\n                    end",
+                 "align_ok changed outside alignment"),
+}
+
+
+@pytest.mark.parametrize("plant", sorted(RECEIVER_PLANTS))
+def test_receiver_checks_catch_planted_fault(tmp_path, plant):
+    original, planted, message = RECEIVER_PLANTS[plant]
+    text = RECEIVER.read_text()
+    assert text.count(original) == 1, f"plant {plant} no longer matches the receiver"
+    source = tmp_path / "digitizer_receiver.v"
+    source.write_text(text.replace(original, planted))
+    sources = [source if path == RECEIVER else path for path in SOURCES]
+
+    link, pin_offset, window = 3, 30, 6
+    words = idle_stream(link, 2048)
+    add_hits(words, link, 1585, 1790, seed=1)
+    words[1801] = words[1801] ^ (1 << 20)
+    binary = build(link, len(words), sources, tmp_path / "planted.vvp")
+    words_path = tmp_path / "words.hex"
+    words_path.write_text("".join(f"{w:08x}\n" for w in words))
+    completed = subprocess.run(["vvp", "-n", str(binary), f"+words={words_path}",
+                                f"+result={tmp_path / 'result.txt'}", f"+pin_offset={pin_offset}",
+                                f"+send_window={window}", "+end_ns=50000"],
+                               capture_output=True, text=True, timeout=1800)
+    assert "FATAL" in completed.stdout and message in completed.stdout, completed.stdout[-2000:]
+
+
+# ---------------------------------------------------------------------
+# Delay stepper
+# ---------------------------------------------------------------------
+
+DELAY_SOURCE = ROOT / "rtl" / "link" / "lane_delay.v"
+DELAY_BENCH = [ROOT / "sim" / "primitives" / "DELAYF.v", HERE / "digitizer_link" / "tb_lane_delay.v"]
+
+# Both faults leave the link working, because the receiver does not watch
+# busy and a lost request is made again by the idle loop, so only the
+# stepper's own testbench sees them.
+DELAY_PLANTS = {
+    "busy_inverted": ("assign busy = (state != IDLE);", "assign busy = (state == IDLE);"),
+    "request_inverted": ("if (go || queued) begin", "if (!(go || queued)) begin"),
+}
+
+
+def run_lane_delay(directory, home, source=DELAY_SOURCE):
+    binary = directory / f"tb_lane_delay_{home}.vvp"
+    subprocess.run(["iverilog", "-g2005", "-o", str(binary), "-s", "tb_lane_delay",
+                    f"-Ptb_lane_delay.HOME={home}", str(source)] + [str(path) for path in DELAY_BENCH],
+                   check=True, capture_output=True, text=True)
+    completed = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True, timeout=600)
+    return completed.stdout
+
+
+@pytest.mark.parametrize("home", (0, 5))
+def test_lane_delay_moves(home):
+    BUILD.mkdir(parents=True, exist_ok=True)
+    output = run_lane_delay(BUILD, home)
+    assert "ERROR" not in output and "PASS" in output, output
+
+
+@pytest.mark.parametrize("plant", sorted(DELAY_PLANTS))
+def test_lane_delay_catches_planted_fault(tmp_path, plant):
+    original, planted = DELAY_PLANTS[plant]
+    text = DELAY_SOURCE.read_text()
+    assert text.count(original) == 1, f"plant {plant} no longer matches the stepper"
+    source = tmp_path / "lane_delay.v"
+    source.write_text(text.replace(original, planted))
+    output = run_lane_delay(tmp_path, 5, source)
+    assert "ERROR" in output and "PASS" not in output, output
+

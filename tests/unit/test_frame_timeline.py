@@ -40,7 +40,8 @@ SETTINGS = [
     ("phase1_odd_offset", {}, ["+phase=1", "+pin_offset=7"]),
     ("edges", {}, ["+pin_offset=39", "+send_window=1", "+map_read=0"]),
     ("wrap", {}, ["+phase=1", "+pin_offset=12", "+send_window=13", "+map_read=255",
-                  "+frame=16777000"]),
+                  "+frame=15728500"]),
+    ("payload_above_wrap", {}, ["+frame=16777000"]),
     ("short_latency", {"COMMAND_LATENCY": 10}, ["+pin_offset=3"]),
     ("even_serializer", {"SERIALIZER_LATENCY": 4}, ["+phase=1", "+pin_offset=20"]),
 ]
@@ -55,24 +56,30 @@ def test_frame_timeline(name, parameters, plusargs):
     assert "PASS" in lines, output
 
 
+def check_planted(directory, name, original, planted, plusargs, messages):
+    text = SOURCE.read_text()
+    assert text.count(original) == 1, f"{name} no longer matches the source"
+    source = directory / "frame_timeline.v"
+    source.write_text(text.replace(original, planted))
+    code, output = run(build(name, {}, source), plusargs)
+    assert "PASS" not in output.splitlines() and all(message in output for message in messages), output
+
+
 def test_planted_release_offset_is_caught(tmp_path):
     # One ref cycle too late on every release must fail the testbench
-    text = SOURCE.read_text()
-    planted = text.replace("release_base   <= 10'd258", "release_base   <= 10'd259")
-    assert planted != text
-    source = tmp_path / "frame_timeline.v"
-    source.write_text(planted)
-    code, output = run(build("planted", {}, source), [])
-    assert "FAIL" in output and "release not at close + 1000 ns" in output, output
+    check_planted(tmp_path, "planted", "release_base   <= 10'd258", "release_base   <= 10'd259", [],
+                  ["FAIL", "release not at close + 1000 ns"])
 
 
 def test_planted_early_configuration_is_caught(tmp_path):
     # Copying the registers while synchronized must fail the testbench
-    text = SOURCE.read_text()
-    planted = text.replace("    always @(posedge clock) begin\n        if (config_update) begin",
-                           "    always @(posedge clock) begin\n        if (1'b1) begin")
-    assert planted != text
-    source = tmp_path / "frame_timeline.v"
-    source.write_text(planted)
-    code, output = run(build("planted_configuration", {}, source), [])
-    assert "FAIL" in output and "not at close" in output, output
+    check_planted(tmp_path, "planted_configuration",
+                  "    always @(posedge clock) begin\n        if (config_update) begin",
+                  "    always @(posedge clock) begin\n        if (1'b1) begin", [],
+                  ["FAIL", "not at close"])
+
+
+def test_planted_count_without_wrap_is_caught(tmp_path):
+    # A count that runs on past 15 x 2^20 frames must fail the wrap setting
+    check_planted(tmp_path, "planted_wrap", "count_step = (next[25:22] == 4'hF) ? 26'd0 : next;",
+                  "count_step = next;", ["+frame=15728500"], ["ERROR", "frame count"])

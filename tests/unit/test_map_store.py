@@ -394,7 +394,7 @@ def test_frame_wrap():
     rng = random.Random(12)
     bench = mb.Bench(1400)
     random_offsets(bench, rng)
-    first = (1 << 24) - 60
+    first = mb.FRAMES - 60
     bench.timeline(0, first, read_lag=20, first_read=first)
     bench.first_normal(0, first + 10)
     traffic(bench, rng, first + 5, first + 250, 20)
@@ -402,14 +402,14 @@ def test_frame_wrap():
     # Edge hits whose frame lies before the wrap, presented after it
     after = bench.cycle_of(3)
     for index in range(0, 32, 2):
-        bench.hit(bench.next_free(after + index, "hit", 0), 0, (1 << 24) - 2 - index % 5,
+        bench.hit(bench.next_free(after + index, "hit", 0), 0, mb.FRAMES - 2 - index % 5,
                   index, 50 + index, 9, index % 16)
     checked = probe_statuses(bench, range(first + 5, first + 250))
     result, expected = execute(bench, "wrap", status_cycles=checked)
     frames = {frame for _, frame in expected.accepted}
     assert first + 10 in frames and not any(first <= frame < first + 10 for frame in frames)
     assert any(frame < 100 for frame in frames)
-    assert sum(1 for _, side, value in expected.relay if value >> 42 > (1 << 24) - 8) >= 16
+    assert sum(1 for _, side, value in expected.relay if value >> 42 > mb.FRAMES - 8) >= 16
 
 
 def test_reset_in_traffic():

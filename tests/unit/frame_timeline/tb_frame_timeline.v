@@ -66,8 +66,6 @@ module tb_frame_timeline;
     wire [23:0] release_frame;
     wire        release_flush;
     wire        release_shift;
-    wire        superframe_toggle;
-    wire [18:0] superframe_number;
     wire        busy_out;
     wire [31:0] flush_count;
     wire [31:0] sync_match_count;
@@ -104,8 +102,6 @@ module tb_frame_timeline;
         .release_frame     (release_frame),
         .release_flush     (release_flush),
         .release_shift     (release_shift),
-        .superframe_toggle (superframe_toggle),
-        .superframe_number (superframe_number),
         .busy_out          (busy_out),
         .flush_count       (flush_count),
         .sync_match_count  (sync_match_count)
@@ -160,11 +156,20 @@ module tb_frame_timeline;
         end
     endfunction
 
-    // Board time wraps with the 24-bit frame number
+    // Frame numbers run modulo 15 x 2^20, and board time with them
+    localparam integer FRAMES = 15 * (1 << 20);
+
     function integer wrap_ref;
         input integer value;
         begin
-            wrap_ref = value & ((1 << 27) - 1);
+            wrap_ref = ((value % (8 * FRAMES)) + 8 * FRAMES) % (8 * FRAMES);
+        end
+    endfunction
+
+    function integer wrap_frame;
+        input integer value;
+        begin
+            wrap_frame = ((value % FRAMES) + FRAMES) % FRAMES;
         end
     endfunction
 
@@ -173,8 +178,8 @@ module tb_frame_timeline;
         input integer earlier;
         integer difference;
         begin
-            difference = (later - earlier) & 24'hFFFFFF;
-            frame_distance = difference >= (1 << 23) ? difference - (1 << 24) : difference;
+            difference = wrap_frame(later - earlier);
+            frame_distance = difference >= FRAMES / 2 ? difference - FRAMES : difference;
         end
     endfunction
 
@@ -209,7 +214,7 @@ module tb_frame_timeline;
                 clear_from  = start_cycle + COMMAND_LATENCY + 2;
                 next_valid  = 1'b1;
                 next_start  = start_cycle;
-                next_frame  = payload;
+                next_frame  = wrap_frame(payload);
                 next_phase  = phase;
                 next_effect = start_cycle + 20 + phase;
             end
@@ -247,8 +252,6 @@ module tb_frame_timeline;
     integer read_count = 0;
     integer flush_words = 0;
     integer normal_words = 0;
-    integer toggles = 0;
-    reg     last_toggle = 1'b0;
     reg     reset_held = 1'b0;
     reg     pending_load = 1'b0;
     reg     word_aligned;
@@ -259,8 +262,7 @@ module tb_frame_timeline;
         settled_from = truth_effect + 8;
         if (!reset && ^{synced, frame, frame_phase, core_phase, config_update, discard, flushing,
                         map_clear, map_read_valid, map_read_frame, release_valid, release_frame,
-                        release_flush, release_shift, superframe_toggle, superframe_number,
-                        busy_out, flush_count, sync_match_count} === 1'bx)
+                        release_flush, release_shift, busy_out, flush_count, sync_match_count} === 1'bx)
             fail("unknown value on an output");
         if (reset) begin
             if (reset_held && release_valid) fail("release strobe during reset");
@@ -275,8 +277,9 @@ module tb_frame_timeline;
             if (!synced) fail("not synchronized after the effect");
 
             // frame count
-            expected_count = 4 * truth_frame + (cycle - truth_start) - truth_phase;
+            expected_count = (4 * truth_frame + (cycle - truth_start) - truth_phase) % (4 * FRAMES);
             if ({frame, frame_phase} != expected_count[25:0]) fail("frame count");
+            if (map_read_frame >= FRAMES || release_frame >= FRAMES) fail("frame number out of range");
             if (core_phase !== truth_phase[0]) fail("core_phase");
 
             // flush interval, effect to the opening of frame F + 134
@@ -328,21 +331,8 @@ module tb_frame_timeline;
                 read_count    = 0;
                 release_count = 0;
             end
-
-            // superframes, once the division after the effect is done
-            if (superframe_toggle !== last_toggle) begin
-                toggles = toggles + 1;
-                if (frame_phase != 2'd0 || frame % 5 != 0)
-                    fail("superframe toggle off a superframe start");
-                if (superframe_number != (frame / 5) % (1 << 19))
-                    fail("superframe number");
-            end else if (cycle >= frame_cycle(truth_frame + 5 + 9) && frame_phase == 2'd0
-                         && frame % 5 == 0 && !next_valid) begin
-                fail("superframe start without a toggle");
-            end
         end
         if (release_valid) last_pin = 2 * cycle + OUTPUT_LATENCY + release_shift;
-        last_toggle <= superframe_toggle;
         reset_held  <= reset;
     end
 
@@ -351,6 +341,20 @@ module tb_frame_timeline;
     // ------------------------------------------------------------------------
 
     integer start, phase_now, payload, count_before;
+
+    // A sync on a frame boundary of the running count, ten frames ahead
+    task matching_sync;
+        input integer matches;
+        input integer flushes;
+        begin
+            payload = truth_frame + ((cycle - truth_start) / 4) + 10;
+            start   = frame_cycle(payload) - truth_phase;
+            sync_at(start, wrap_frame(payload), truth_phase, 0);
+            wait_cycles(40);
+            if (sync_match_count != matches) fail("matching sync not counted");
+            if (flush_count != flushes) fail("matching sync flushed");
+        end
+    endtask
 
     initial begin
         #1;
@@ -362,19 +366,14 @@ module tb_frame_timeline;
         sync_at(100, first_frame, first_phase, 1);
         wait_cycles(40);
         if (flush_count != 1) fail("flush count after the first sync");
-        while (cycle < frame_cycle(first_frame + 134) + 4) @(negedge clock);
+        while (cycle < frame_cycle(truth_frame + 134) + 4) @(negedge clock);
         if (flushing || busy_out) fail("flush or busy after frame F + 134");
         if (normal_words == 0 && flush_words == 0) fail("no release strobes");
         wait_cycles(800);
         if (normal_words < 100) fail("too few normal words after the flush");
 
         // Matching sync, counted, nothing changes
-        payload = truth_frame + ((cycle - truth_start) / 4) + 10;
-        start   = frame_cycle(payload) - truth_phase;
-        sync_at(start, payload, truth_phase, 0);
-        wait_cycles(40);
-        if (sync_match_count != 1) fail("matching sync not counted");
-        if (flush_count != 1) fail("matching sync flushed");
+        matching_sync(1, 1);
         if (flushing) fail("flushing after a matching sync");
 
         // Register writes while synchronized wait for the next load
@@ -386,7 +385,7 @@ module tb_frame_timeline;
 
         // Shifted sync, same phase, loads and flushes
         start   = cycle + 20;
-        payload = truth_frame + ((start - truth_start) / 4) + 7;
+        payload = wrap_frame(truth_frame + ((start - truth_start) / 4) + 7);
         sync_at(start, payload, truth_phase, 1);
         wait_cycles(30);
         if (flush_count != 2) fail("shifted sync did not flush");
@@ -399,13 +398,18 @@ module tb_frame_timeline;
         if (flush_count != 3) fail("repeated sync did not flush");
         wait_cycles(700);
 
-        // Other divider phase, near the frame number wrap
+        // Other divider phase, 64 frames below the wrap, so that the count,
+        // the flush end and the first normal frame all cross it
         phase_now = 1 - truth_phase;
         start   = cycle + 11;
-        payload = 24'hFFFFC0;
+        payload = FRAMES - 64;
         sync_at(start, payload, phase_now, 1);
         wait_cycles(700);
         if (flush_count != 4) fail("phase change did not flush");
+        if (frame >= 24'd1000) fail("count did not wrap to 0");
+
+        // A sync after the wrap matches the wrapped count
+        matching_sync(2, 4);
 
         // Busy sources
         control_reset = 1'b1;
@@ -442,8 +446,8 @@ module tb_frame_timeline;
         wait_cycles(3);
         if (synced || !busy_out) fail("synchronized after a core reset");
 
-        $display("checked %0d cycles, %0d flush and %0d normal release strobes, %0d toggles",
-                 checks, flush_words, normal_words, toggles);
+        $display("checked %0d cycles, %0d flush and %0d normal release strobes",
+                 checks, flush_words, normal_words);
         if (errors == 0) $display("PASS");
         else $display("FAIL %0d errors", errors);
         $finish;

@@ -24,7 +24,7 @@ SOURCES = [RTL / name for name in ("map_ram.v", "map_status.v", "map_writer.v", 
 SOURCES.append(HERE / "tb_map_store.v")
 
 CLEAR_CYCLES = 512
-FRAMES = 1 << 24
+FRAMES = 15 << 20
 
 
 # ---------------------------------------------------------------------
@@ -209,7 +209,7 @@ class Bench:
         """Present frame at the status port from cycle on, as the cluster
         queue does, so that a read of it and the two frames after it
         starts in the next cycle."""
-        self.probes[cycle] = frame % (1 << 24)
+        self.probes[cycle] = frame % FRAMES
 
     def held_status(self):
         value = 0
@@ -266,7 +266,7 @@ def restore(frame, low):
 
 
 def before(a, b):
-    """Frame a is older than frame b, modulo the 24-bit wrap."""
+    """Frame a is older than frame b, modulo the frame wrap."""
     return (a - b) % FRAMES >= FRAMES // 2
 
 
@@ -644,7 +644,7 @@ def compare(bench, result, expected, check_status=True, status_cycles=None):
         if got is None:
             problems.append(f"cycle {cycle}: no band, expected frame {frame} band {band}")
             continue
-        if got[0] != frame % (1 << 24) or got[1] != band:
+        if got[0] != frame % FRAMES or got[1] != band:
             problems.append(f"cycle {cycle}: band {got[0]}/{got[1]}, expected {frame}/{band}")
         for slot, (want, have) in enumerate(zip(entries, got[2])):
             if want != have:

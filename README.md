@@ -150,9 +150,12 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
    the top-level cases the receiver locks at a wrong bit offset on an
    idle stream and writes ghost halo hits from it (five cases).
    `test_quiet_link_alignment` is a strict expected failure.
-4. **Frame count wrap.** The RTL counts frames modulo 2^24, which breaks
-   the header and superframe grids every 0.537 s; the specification
-   requires modulo 15 x 2^20 (row P3).
+4. **Frame count wrap.** The count wraps at 15 x 2^20 (row P3, run
+   record 2026-12-22-timeline-frame-wrap). The top-level case reaches the
+   wrap only by shifting the stimulus's header and superframe grids,
+   because from a sync at frame 8 the count needs 503 ms. The step of the
+   link board time across the wrap is seen by no case, because the link
+   side runs its time on while the core derives it again.
 5. **Relay of replaced hits.** A second hit of an edge tower in one frame
    can leave the relay queue holding the replaced one (row P4).
 6. **Not built.** The RGMII MAC, ARP, the UDP register protocol, readout
@@ -206,12 +209,13 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     of one design. Both should be generated from, or share, one source.
     The four-state run builds its Icarus bench with its own copy of the
     content-hashed build step of `tests/top/run_case.py`.
-13. **Test gaps.** Two faults planted in `rtl/link/lane_delay.v` while
-    the planted-fault tool was tested (the `busy` output inverted, and
-    the condition `go || queued` inverted) were caught by no testbench.
-    The digitizer link's shared counter select assumes events only in
-    slot phase 3, and its header check assumes `align_ok` changes only
-    while aligning; no assertion checks either.
+13. **Delay stepper faults.** The `busy` output of `rtl/link/lane_delay.v`
+    drives nothing in the receiver, and a request lost while idle is made
+    again by the idle loop, so faults in either leave the link working.
+    Only the stepper's own testbench (`tb_lane_delay.v`) catches them.
+    The receiver's assumptions that counter events come only in slot
+    phase 3 and that `align_ok` changes only while aligning are checked
+    in simulation, not in the synthesized design.
 14. **Core outputs while the window changes.** The core's window copies
     settle in a different order from the version before, so its outputs
     differed from that version while `config_update` is high and for

@@ -60,7 +60,7 @@ The bench reads the files below from `+case_dir`. Times are board time.
 | `digNN.hex`, `nbS.hex` | lane bits, 16 a line, first bit in the top position, lane events applied |
 | `commands.txt`   | start ref cycle and 32-bit word in hex                                    |
 | `clock_loss.txt` | start and end (ns) of each reference loss                                 |
-| `resets.txt`     | domain (0 core, 1 control, 2 link_left, 3 link_right, 4 rgmii), start and end (ns) |
+| `resets.txt`     | domain (0 core, 1 control, 2 link_left, 3 link_right, 4 rgmii, 5 rgmii_rx alone, 6 rgmii_tx alone), start and end (ns) |
 | `registers.txt`  | time (ns), address and value of each write after the first sync           |
 | `presets.hex`    | power-up register values, `+registers` of the register bank               |
 | `play.txt`       | expected pin activity, for `tb_playback_top` only                         |
@@ -144,6 +144,8 @@ side by side.
 | `reset_link_left`             | resets | digitizer link reset, a hit in the first slot after         | 53.3 | 1.2 |
 | `reset_link_right`            | resets | neighbor link reset, a halo hit in the first superframe after | 53.3 | 1.6 |
 | `reset_rgmii`                 | resets | host port reset, trigger path undisturbed                   | 53.3 | 1.3 |
+| `reset_rgmii_rx`, `_tx`       | resets | one rgmii domain alone, a register write after it; stops at the model's unknown domain until the host port lands | | |
+| `frame_wrap`                  | P3     | count loaded 75 frames below the wrap at 15 x 2^20 with the digitizer headers and neighbor superframes shifted to it, hits, a split shower and edge hits through the wrap, a sync after it that matches | 54.6 | 2.3 |
 
 R7 is a synthesis figure and has no case here. The rgmii reset case has no
 host access after the reset, because the bench has no PHY model. Each

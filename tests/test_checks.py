@@ -2,9 +2,12 @@
 # test_checks.py  Project checks pass on good input and fail on bad
 # ----------------------------------------------------------------------
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
+
+import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
@@ -50,12 +53,47 @@ def test_pnr_summary_missing_section_fails():
 def test_fit_check_rejects_overfull_device():
     result = run("scripts/check_fit.py", str(CASES / "pnr" / "over" / "pack.log"))
     assert result.returncode == 3
-    assert "does not fit" in result.stdout
+    assert "does not fit" in result.stdout and "TRELLIS_COMB above the device" in result.stdout
 
 
 def test_fit_check_accepts_design_that_fits():
     result = run("scripts/check_fit.py", str(CASES / "pnr" / "fits" / "pack.log"))
-    assert result.returncode == 0
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.strip().endswith("fits")
+
+
+def test_fit_check_rejects_image_above_the_bar():
+    # 62,001 LUT positions fit the device but not the bar
+    result = run("scripts/check_fit.py", str(CASES / "pnr" / "over_bar" / "pack.log"))
+    assert result.returncode == 3
+    assert "TRELLIS_COMB above the bar" in result.stdout
+
+
+@pytest.mark.parametrize("cell, value", [("TRELLIS_FF", "62001"), ("DP16KD", "  201")])
+def test_fit_check_rejects_flip_flops_and_block_rams_above_the_bar(tmp_path, cell, value):
+    lines = (CASES / "pnr" / "fits" / "pack.log").read_text().splitlines()
+    changed = [re.sub(r"(\s)\d+/", lambda match: f"{match.group(1)}{value}/", line, count=1)
+               if f"{cell}:" in line else line for line in lines]
+    log = tmp_path / "pack.log"
+    log.write_text("\n".join(changed) + "\n")
+    result = run("scripts/check_fit.py", str(log))
+    assert result.returncode == 3, result.stdout
+    assert f"{cell} above the bar" in result.stdout
+
+
+@pytest.mark.parametrize("damage", ["drop_ff", "garble", "twice"])
+def test_fit_check_fails_on_a_broken_report(tmp_path, damage):
+    text = (CASES / "pnr" / "fits" / "pack.log").read_text()
+    if damage == "drop_ff":
+        text = "\n".join(line for line in text.splitlines() if "TRELLIS_FF" not in line)
+    elif damage == "garble":
+        text = text.replace("MULT18X18D:      96/", "MULT18X18D:      96 of")
+    else:
+        text = text + text
+    log = tmp_path / "pack.log"
+    log.write_text(text)
+    result = run("scripts/check_fit.py", str(log))
+    assert result.returncode == 1, result.stdout + result.stderr
 
 
 def test_fit_check_without_utilisation_fails():

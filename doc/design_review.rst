@@ -319,3 +319,52 @@ The change was worked through the cases below.
        passes. Random comparison with the previous core, both images,
        no mismatch (run record 2026-12-21-window-fetch).
 
+   * - V1
+     - The neighbor superframe has no room for framing, so a fully
+       loaded stream whose energies hold the marker pattern can match
+       at one wrong offset in every superframe.
+     - serious
+     - Three hit slots kept, lock only on a training pattern, the
+       superframe position taken from the frame timeline.
+     - Open. The receiver in this tree still locks on the CRC-2 check,
+       and ``test_quiet_link_alignment`` is a strict expected failure.
+   * - V2
+     - A burst of priority hits on one barrel edge column leaves the
+       relay after the neighbor's read, so both boards send the shower.
+     - serious
+     - When a frame's halo is incomplete in one direction, every
+       cross-edge comparison of that frame goes to the board whose halo
+       is incomplete.
+     - Open. The rule is not in this tree's RTL or model, and no
+       two-board case exists.
+   * - V3
+     - The folded barrel image holds 66,798 flip-flops, above the bar
+       of 62,000, before the host port, readout, histograms and scope.
+     - serious
+     - A flip-flop column per unit in the resource bar, and the core's
+       window path sized against it.
+     - Open. The fit check now fails above 62,000 flip-flops
+       (``tests/test_checks.py``), and no packed figure of a complete
+       image below the bar exists.
+   * - V4
+     - The allocation left no room for the endcap core or the second
+       candidate class.
+     - serious
+     - The core allocation holds for the larger image, and 800
+       positions and flip-flops are reserved for the second class.
+     - Open. No packed figure of either image meets the table.
+   * - V5
+     - A frame close at the last slot's end would drift against the
+       32 ns frame grid.
+     - minor
+     - None needed, because the close is fixed on the frame grid.
+     - Top level: the passing cases of ``tests/top/test_top.py``, which
+       compare the trigger words with the model at the pins.
+   * - V6
+     - A second hit of an edge tower can replace one that was already
+       relayed, so the two boards hold different energies.
+     - minor
+     - Within a frame the first hit of a tower is kept and later ones
+       are dropped and counted.
+     - Open. This tree still replaces the hit (row P4), and no case
+       sends a second hit after the first was relayed.

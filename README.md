@@ -102,12 +102,12 @@ commit is named.
 | Units written at full size | met | eight digitizer links, two neighbor links, 72 map RAMs, core for both images with window memories, eight engines with 120 multipliers, queue, retimer, trigger link, commands, flush, busy |
 | Host port, readout, histograms and scope | open | not built, outputs idle (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
-| Clock crossings listed and synchronized | met | 46 groups in the synthesized barrel image, each in `constraints/crossings.tsv` (`make crossings`); delays estimated after placement only, core to link_left (9.28 ns, Gray pointers) and the monitor clock's reset paths above one destination period (run record 2026-12-22-full-pnr-barrel) |
+| Clock crossings listed and synchronized | met | 54 groups in each synthesized image at 3a1fb28, with the configuration load and its link copies; at d14fe4e 46 groups in the synthesized barrel image, each in `constraints/crossings.tsv` (`make crossings`); delays estimated after placement only, core to link_left (9.28 ns, Gray pointers) and the monitor clock's reset paths above one destination period (run record 2026-12-22-full-pnr-barrel) |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
 | Top-level testbench against the model | open | 19 of 27 cases match the model at the pins; 8 are strict expected failures (known issue 9) |
 | Out-of-context timing, a third above each clock | open | not met by the core (101.70 and 105.51 MHz on seeds 1 and 2 at 85ed112, against 167), the engine (148.26 and 166.58 MHz) and the neighbor link's core clock on seed 1 (160.18 MHz) (known issue 8) |
 | LUT estimates | open | core 32,347 LUT positions and 1,344 DPR16X4 against 24,000, engines 12,874 against 6,400, neighbor links 8,292 against 2,800, digitizer links 9,770 against 7,200 (hierarchical synthesis with live configuration at 4054fcc; known issue 1) |
-| Fit of the full image | met | barrel 72,877 TRELLIS_COMB (87.1 %), 66,798 flip-flops (79.9 %), 156 block RAMs, 120 multipliers; endcap 76,671 (91.7 %), 64,212 flip-flops, 120 block RAMs (`flow/fit.sh` at e4dbee9, run record 2026-12-22-full-pnr-barrel) |
+| Fit of the full image | open | above the resource bar of 62,000 LUT positions and 62,000 flip-flops, so `flow/fit.sh` fails on both images; barrel 72,877 TRELLIS_COMB (87.1 %), 66,798 flip-flops (79.9 %), 156 block RAMs, 120 multipliers; endcap 76,671 (91.7 %), 64,212 flip-flops, 120 block RAMs (`flow/fit.sh` at e4dbee9, run record 2026-12-22-full-pnr-barrel) |
 | Full-size place and route | open | `make pnr-full` at 66980c6 places both images on seeds 1 and 2 but routes neither: router2 levels out at 51,558 overused wires in the barrel and 35,302 in the endcap, stopped after about 55 minutes of routing; core clock estimated at 67.88 MHz after placement against 125 (run record 2026-12-22-full-pnr-barrel, known issue 19) |
 | Halo timeline, ownership at the edge | open | known issue 2 |
 | Four-state run in Icarus | met | no control output X or Z after its reset, barrel image (`make fourstate`, run record 2026-12-21-four-state; run again at 9da87f1, 3 passed) |
@@ -216,6 +216,13 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     The receiver's assumptions that counter events come only in slot
     phase 3 and that `align_ok` changes only while aligning are checked
     in simulation, not in the synthesized design.
+20. **Resource bar and link configuration copies.** The fit check holds
+    each image to 62,000 LUT positions, 62,000 flip-flops and 200 block
+    RAMs, which neither image meets (known issue 1, review rows V3 and
+    V4). The link copies of the send window and pin offset rely on the
+    configuration load ending three link cycles before `config_update`
+    falls, which nothing checks. No latency from a core reset to the
+    pins is specified (known issue 9).
 14. **Core outputs while the window changes.** The core's window copies
     settle in a different order from the version before, so its outputs
     differed from that version while `config_update` is high and for

@@ -109,7 +109,7 @@ yet, the last column says so.
      - minor
      - Busy asserted while any domain on the accept path is in reset;
        events numbered by accept.
-     - Model: ``test_review_r12_accepts_during_control_reset_are_dropped``, ``test_review_r12_busy_during_control_reset``. Top level: ``test_domain_reset`` (control), passes. Readout is not built.
+     - Model: ``test_review_r12_accepts_during_control_reset_are_dropped``, ``test_review_r12_busy_during_control_reset``. Top level: ``test_domain_reset`` (control, with an accept during the reset and one whose word ends as it ends), passes. Readout is not built. The resets of ``rgmii_rx`` and ``rgmii_tx`` alone are strict expected failures until the host port lands (specification section 8.6).
 
 2 Second Review of the Plan
 ===========================
@@ -204,9 +204,14 @@ way. The faults below were shown with worked cases.
      - Frame 2^24 - 16 opens a header period and the next header finds
        the count at 4, so every link fails its period check at the wrap.
      - serious
-     - Count frames modulo 15 x 2^20 (specification section 2.2). Fixed
-       in the specification; the RTL still wraps at 2^24. Open.
-     - None yet.
+     - Count frames modulo 15 x 2^20 (specification section 2.2). The
+       timeline wraps the count, and units compare frame numbers on 20
+       bits or step across the wrap. Fixed.
+     - Unit: ``tests/unit/test_frame_timeline.py`` (wrap, payload above
+       the wrap, planted count without wrap), ``test_frame_wrap`` of
+       ``tests/unit/test_map_store.py``. Top level: ``test_frame_wrap``,
+       passes, and fails on the RTL before the fix (run record
+       2026-12-22-timeline-frame-wrap).
    * - P4
      - Two hits of one edge tower in one frame, 30 then 600 MeV: the
        sender keeps 600 while its relay sends both, so the neighbor ends
@@ -314,3 +319,52 @@ The change was worked through the cases below.
        passes. Random comparison with the previous core, both images,
        no mismatch (run record 2026-12-21-window-fetch).
 
+   * - V1
+     - The neighbor superframe has no room for framing, so a fully
+       loaded stream whose energies hold the marker pattern can match
+       at one wrong offset in every superframe.
+     - serious
+     - Three hit slots kept, lock only on a training pattern, the
+       superframe position taken from the frame timeline.
+     - Open. The receiver in this tree still locks on the CRC-2 check,
+       and ``test_quiet_link_alignment`` is a strict expected failure.
+   * - V2
+     - A burst of priority hits on one barrel edge column leaves the
+       relay after the neighbor's read, so both boards send the shower.
+     - serious
+     - When a frame's halo is incomplete in one direction, every
+       cross-edge comparison of that frame goes to the board whose halo
+       is incomplete.
+     - Open. The rule is not in this tree's RTL or model, and no
+       two-board case exists.
+   * - V3
+     - The folded barrel image holds 66,798 flip-flops, above the bar
+       of 62,000, before the host port, readout, histograms and scope.
+     - serious
+     - A flip-flop column per unit in the resource bar, and the core's
+       window path sized against it.
+     - Open. The fit check now fails above 62,000 flip-flops
+       (``tests/test_checks.py``), and no packed figure of a complete
+       image below the bar exists.
+   * - V4
+     - The allocation left no room for the endcap core or the second
+       candidate class.
+     - serious
+     - The core allocation holds for the larger image, and 800
+       positions and flip-flops are reserved for the second class.
+     - Open. No packed figure of either image meets the table.
+   * - V5
+     - A frame close at the last slot's end would drift against the
+       32 ns frame grid.
+     - minor
+     - None needed, because the close is fixed on the frame grid.
+     - Top level: the passing cases of ``tests/top/test_top.py``, which
+       compare the trigger words with the model at the pins.
+   * - V6
+     - A second hit of an edge tower can replace one that was already
+       relayed, so the two boards hold different energies.
+     - minor
+     - Within a frame the first hit of a tower is kept and later ones
+       are dropped and counted.
+     - Open. This tree still replaces the hit (row P4), and no case
+       sends a second hit after the first was relayed.

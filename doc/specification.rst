@@ -699,16 +699,26 @@ window.
 6.4 Seeds
 ---------
 
-A hit *h* at a core position in frame *N* is a seed if all of the
+A hit *h* at a core position *q* in frame *N* is a seed if all of the
 following hold.
 
 * Its seed-eligible bit is set (section 5.1).
 * *h* beats every other hit of frame *N* among the eight neighbors.
-* *h* beats the boundary hit of the edge between frames *N* - 1 and *N*
-  at each of the nine positions of its 3x3 window, where that hit lies
-  in frame *N* - 1 and its absolute time differs from *T*\ :sub:`h` by
-  at most ``WINDOW``, and likewise the boundary hit of the edge between
-  frames *N* and *N* + 1 where it lies in frame *N* + 1.
+* If *h* is the boundary hit of *q* for the edge between frames *N* and
+  *N* + 1, *h* beats the boundary hit of that edge at each of the eight
+  neighbors where that hit lies in frame *N* + 1 and its absolute time
+  differs from *T*\ :sub:`h` by at most ``WINDOW``.
+* Likewise for the edge between frames *N* - 1 and *N*, with the
+  boundary hits that lie in frame *N* - 1.
+
+A hit of another frame can lie within ``WINDOW`` of *h* only if *h* is
+the boundary hit of its own position for that edge, so under the input
+rule the last two conditions compare *h* with every hit of frames
+*N* - 1 and *N* + 1 in its window. Where a close pair at *q* breaks the
+rule, so that the frame-*N* - 1 hit of *q* is the boundary hit, *h* is
+not compared across that edge. Every comparison across an edge is
+therefore one between the boundary hits of two adjacent positions, and
+it serves the seed tests of both frames of the edge.
 
 Neighbors outside the tile rows do not exist. Halo hits take part as
 neighbors and are never seeds. Two adjacent towers of one frame are
@@ -730,7 +740,11 @@ boundary hit of the edge between *N* - 1 and *N* if it lies in frame
 *N* - 1, and the boundary hit of the edge between *N* and *N* + 1 if it
 lies in frame *N* + 1. The seed is its own in-window hit. A position may
 have none. Under the input rule at most one of the three lies within
-the window.
+the window. A hit of frame *N* - 1 or *N* + 1 within ``WINDOW`` of the
+seed is always the boundary hit of its position or is preceded by an
+in-window frame-*N* hit, so the window path can test the position's
+hits of frames *N* and *N* +/- 1 directly, *N* + 1 for a seed time of
+32 or more and *N* - 1 below.
 
 6.6 Cluster quantities
 ----------------------
@@ -1403,7 +1417,88 @@ RAMs.
 ---------
 
 The allocation is 26,500 LUT positions, 24,000 flip-flops and 36 block
-RAMs for the seed test and the window path of either image.
+RAMs for the seed test and the window path of either image. The
+arithmetic below sized the window path before it was rebuilt. It counts
+an energy compare (13 bits, seven ``CCU2C`` with open chain ends) as 14
+LUT positions, a six-bit compare as 6, one bit of a two-way selection as
+1, of a three-way selection as 2, of a four-way selection as 2.5 and a
+``DPR16X4`` as 4.
+
+15.5.1 Seed test
+~~~~~~~~~~~~~~~~
+
+Each cycle the seed test compares the pairs of adjacent positions of one
+band, halo columns included, that hold a core position: the pairs inside
+the band and those with the first row of the next band. The pairs with
+the row above are those of the band before and are taken from its
+registers. The seed test is the same for both window paths, and its
+parts are listed in the table below.
+
+.. table:: Seed test per cycle
+
+   ===============================================  =========  =========  ==============
+   Part                                             Barrel     Endcap     LUT positions
+                                                                          (barrel/endcap)
+   ===============================================  =========  =========  ==============
+   energy compares, frame *N*                       268        262        3,752/3,668
+   energy compares, boundary hits of one edge       268        262        3,752/3,668
+   time compares, boundary hits of one edge         268        262        1,608/1,572
+   boundary selection, bits                         1,368      1,368      1,368
+   entry flags and edge distance, entries           72         72         1,152
+   decision terms, three per neighbor and position  1,536      1,536      2,112
+   descriptor selection, ports                      16         16         560
+   Total                                                                  14,304/14,100
+   ===============================================  =========  =========  ==============
+
+The band delay line holds frames *N* and *N* + 1 only (seven stages of
+up to 29 bits per entry), because the comparisons of frame *N* with
+frame *N* - 1 were made four cycles earlier, when frame *N* - 1 was
+evaluated, and only their result per position (64 bits a band) is kept.
+With the boundary records and compare registers the seed test holds
+about 15,600 flip-flops.
+
+15.5.2 Window path
+~~~~~~~~~~~~~~~~~~
+
+Capture at band time selects, for each of the 16 engine ports, the
+window of one of four seed candidates, each of nine positions from three
+frames, and writes it into the engine's queue. It needs frame *N* - 1
+in the delay line until the capture. Fetch keeps every band in window
+memories, one set per engine, banked by column and row modulo 4 with one
+copy per frame parity, and forms the window when the engine asks: frame
+*N* from one copy, frame *N* - 1 or *N* + 1 from the other, a window
+test on each read and a choice of frame *N* first. The endcap pairs the
+banks of columns three apart, as in section 14, item 10. The two paths
+compare as follows.
+
+.. table:: Window path per cycle
+
+   ===========================  ==================  ==================  ==================  ==================
+   Item                         Capture, barrel     Capture, endcap     Fetch, barrel       Fetch, endcap
+   ===========================  ==================  ==================  ==================  ==================
+   six-bit compares             532                 520                 512                 384
+   selected bits (sources)      3,600 (12)          3,600 (12)          2,688 (2),          2,016 (2),
+                                                                        2,400 (2)           2,400 (4)
+   memory bits                  59,648              59,648              114,688             86,016
+   write and read ports         16 and 8            16 and 8            256 and 256         192 and 192
+   ``DPR16X4``                  944                 944                 1,792               1,344
+   pipeline flip-flops          25,800              25,800              5,900               5,200
+   LUT positions                29,300              29,300              16,500              13,200
+   Core total, LUT positions    43,600              43,400              30,800              27,300
+   Core total, flip-flops       41,400              41,300              21,600              20,900
+   ===========================  ==================  ==================  ==================  ==================
+
+Capture is ruled out by both columns. Its selection alone, 3,600 bits a
+cycle from twelve sources each, costs more than the whole fetch, and the
+delay line that it needs for frame *N* - 1 exceeds the flip-flop row.
+Fetch is chosen. Its estimate is 4,300 LUT positions above the row in the
+barrel and 800 in the endcap. The barrel is the larger image here,
+because a four-row band writes all sixteen banks of an engine in every
+cycle, while a two-row band writes half of its banks and two banks share
+one memory. The fetch uses no block RAM. Packing four columns of one
+bank row into three block RAMs would save about 37 positions per block
+RAM, about 1,300 within the 36. The measured figures are given in the
+run records of the core.
 
 15.6 Timing and shape engines
 -----------------------------

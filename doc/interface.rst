@@ -30,7 +30,8 @@ LPF and the device database by ``scripts/check_pins.py``.
 
 Registers are read and written through the register protocol of the
 specification's section 9.2. Types are R (read only), W (write only)
-and C (configuration, read and write).
+and C (configuration, read and write), and RW marks a monitor setting,
+which returns to 0 after a core reset.
 
 .. table:: Register map
 
@@ -55,9 +56,9 @@ and C (configuration, read and write).
    0x009        ``RELAY_PRIORITY_MIN``  C     50          MeV
    0x00A        ``LATE_THRESHOLD``      C     16          signed counts
    0x00B        ``CLASS0_MASK``         C     7           bit 0 late, 1 narrow, 2 energy
-   0x00C        ``READOUT_FRAMES``      C     2           0 to 7
-   0x00D        ``TOWER_MAP_PRESCALE``  C     16          1 to 65535
-   0x00E        ``READOUT_HIGH``        C     48          readout buffer words x 64
+   0x00C        ``READOUT_FRAMES``      C     2           0 to 7 frames, above 3 taken as 3
+   0x00D        ``TOWER_MAP_PRESCALE``  C     16          1 to 65535, 0 acts as 1
+   0x00E        ``READOUT_HIGH``        C     8           event buffer words x 64
    0x010+set    ``SEED_THRESHOLD``      C     50          MeV, sets 0 to 7
    0x018+set    ``ENERGY_CUT``          C     500         MeV, sets 0 to 7
    0x020+set    ``NARROW_COUNT``        C     3           sets 0 to 7
@@ -86,7 +87,18 @@ and C (configuration, read and write).
    0x078+s      ``HALO_DOUBLE_HIT``     R     --          the same for halo side s
    0x100+p      ``TIME_OFFSET``         C     0           signed 6 bits, position p
    0x200+16s+r  ``HALO_OFFSET``         C     0           signed 6 bits, halo side s row r
-   0x400..7FF   histograms and scope    R     --          specification section 13
+   0x400        ``MONITOR_COMMAND``     W     --          bit 0 clear hit-time histograms,
+                                                          1 clear cluster histograms, 2 arm scope
+   0x401        ``MONITOR_STATUS``      R     --          bit 0 hit-time clear running, 1 cluster
+                                                          clear running, 3:2 scope idle, armed,
+                                                          triggered, done; 25:16 trigger index
+   0x402        ``MONITOR_PAGE``        RW    0           bits 7:0, window page
+   0x403        ``SCOPE_SOURCE``        RW    0           bits 4:0, stream 0 to 16
+   0x404        ``SCOPE_TRIGGER``       RW    0           bits 1:0 mode, 25:16 post-trigger count
+   0x405        ``SCOPE_LEVEL``         RW    0           bits 16:0, energy or sum, MeV
+   0x406        ``MONITOR_LOST``        R     --          records not counted on a full queue
+   0x407..6FF   reserved                R     0           writes ignored
+   0x700..7FF   ``MONITOR_WINDOW``      R     --          the page of specification section 13.3
    ===========  ======================  ====  ==========  =======================================
 
 
@@ -144,9 +156,18 @@ both give a correct result.
        (accepted while busy). Frames inside the flush have no clusters.
    * - Accept while the readout buffer is above ``READOUT_HIGH``
      - Busy is already asserted. The event is built while the buffer
-       has room. An accept that finds the buffer full is numbered,
-       counted in ``ACCEPT_DROPPED`` and produces no event, so the host
-       sees the gap in the numbers.
+       has room for the largest event (368 words) when its assembly
+       starts. Otherwise the accept is numbered, counted in
+       ``ACCEPT_DROPPED`` and produces no event, so the host sees the
+       gap in the numbers.
+   * - Histogram update and register read of the same bin
+     - Order free. The read returns the count before or after the
+       update, never a mixture.
+   * - Histogram clear and records arriving meanwhile
+     - The records are not counted. A read during the clear returns 0
+       or the old count.
+   * - Scope arm during a capture
+     - The capture restarts with the settings then written.
    * - Accept during a control-domain reset
      - Numbered in the core domain, counted in ``ACCEPT_DROPPED``, no
        event. Busy is asserted for the whole reset.

@@ -1064,10 +1064,11 @@ has opcode 0xFF and no data. A write reply carries no data.
 ------------------
 
 Each accept produces one event, sent from UDP port 5001 to
-``HOST_IP_ADDRESS``:``HOST_PORT``. It holds the clusters of frames
-*A* - ``READOUT_FRAMES`` to *A* + ``READOUT_FRAMES`` and, on every
-``TOWER_MAP_PRESCALE``\ -th accept, the hits of frame *A* from the link
-hit histories.
+``HOST_IP_ADDRESS``:``HOST_PORT``. The readout assembles it in the core
+domain from the cluster history of the cluster queue and from hit
+histories of its own, writes it into the event buffer and hands it to
+the host port. In this section *A* is the accepted frame and *R* is
+``READOUT_FRAMES``, with values above 3 taken as 3.
 
 .. table:: Event header
 
@@ -1075,14 +1076,33 @@ hit histories.
    Offset  Bytes  Field
    ======  =====  =======================================================
    0       4      accept number
-   4       4      bits 31:24 flags (bit 0 tower map present, bit 1 frames
-                  missing from the history, bit 2 accepted while busy),
-                  bits 23:0 accepted frame *A*
+   4       4      bits 31:24 flags (table below), bits 23:0 accepted
+                  frame *A*
    8       2      cluster count *n*\ :sub:`c`
    10      2      hit count *n*\ :sub:`h`
    12      8 n_c  clusters
    ..      4 n_h  hits
    ======  =====  =======================================================
+
+Every field is big-endian. The accept number is the value of
+``ACCEPT_COUNT`` before the accept, so it counts from 0 after power-up
+and after ``COUNTER_CLEAR``. The flags are given below.
+
+.. table:: Event flags
+
+   ===  ===================  ================================================
+   Bit  Flag                 Set when
+   ===  ===================  ================================================
+   0    tower map            the event carries the tower map of frame *A*
+   1    history incomplete   a record of the event's frames may be missing
+                             (9.3.3)
+   2    accepted while busy  ``busy_out`` was asserted when the accept
+                             arrived
+   3    truncated            records were left out at the size limit
+   ===  ===================  ================================================
+
+Each cluster is formed from one record of the cluster history as
+follows.
 
 .. table:: Event cluster record (64 bits)
 
@@ -1100,6 +1120,8 @@ hit histories.
    3:0    4      0
    =====  =====  ==================================================
 
+Each hit is formed from one hit record of a digitizer link as follows.
+
 .. table:: Event hit record (32 bits)
 
    =====  =====  ============
@@ -1111,9 +1133,121 @@ hit histories.
    4:0    5      0
    =====  =====  ============
 
-Clusters are ordered by frame and then position, hits by position. An
-event is cut at 1,472 bytes of payload, one Ethernet frame, and then
-sets bit 3 of its flags (truncated).
+9.3.1 Contents
+~~~~~~~~~~~~~~
+
+The clusters are every record that the cluster history holds for frames
+*A* - *R* to *A* + *R*, ordered by frame and then by position. Every
+cluster of those frames is included, candidate or not.
+
+The tower map is added to the event of every accept whose prescale
+count is 0. The prescale count is 0 after power-up and after
+``COUNTER_CLEAR``, steps by one with every accept, dropped ones
+included, and returns to 0 after it reaches ``TOWER_MAP_PRESCALE`` - 1
+(a value of 0 acts as 1). The hits of the tower map are, for each tower,
+the first hit record of frame *A* that the tower's digitizer link
+delivered, in position order. Late hits are never delivered, so they
+never appear. A hit that the map store discarded (during a flush, as a
+map overrun or as a second hit) is listed as delivered, so the tower map
+shows what arrived, not what was clustered.
+
+Records are added in the order clusters, then hits. An event is cut at
+1,472 bytes of payload, one Ethernet frame. The first record that would
+take the payload above 1,472 bytes and every record after it are left
+out, and the truncated flag is set. The counts give the records that
+the event carries. At most 512 records are collected for one event.
+More are found only with over 36 clusters per frame in seven frames,
+and those beyond the limit are left out with the same flag.
+
+9.3.2 Queue, buffer and busy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Accepts wait for their event in a queue of 16, and events are assembled
+one at a time in accept order. Complete events wait in the event
+buffer, 1,024 words of 32 bits (4,096 bytes), until the host port has
+sent them. An event of *L* bytes takes *L*/4 words, and the largest, of
+1,472 bytes, takes 368 words.
+
+``readout_high`` is asserted while the buffer holds more than 64
+``READOUT_HIGH`` words, the event being written included, and busy
+follows it (section 8.5). With the default of 8 the mark lies at 512
+words, which leaves room for one more event of the largest size after
+busy has been raised. An accept is numbered, counted in
+``ACCEPT_DROPPED`` and produces no event when any of the following
+holds.
+
+* The accept queue is full.
+* The control domain is in reset when the accept arrives.
+* Fewer than 368 words of the buffer are free when its assembly starts.
+
+The host therefore sees every lost event as a gap in the accept numbers.
+A core reset empties the accept queue and abandons the event being
+written. Their numbers are missing from the event stream and are not
+counted. A reset of ``rgmii_tx`` frees the event at the head of the
+buffer if its sending had started, and leaves the other events in
+place.
+
+9.3.3 Histories and the longest accept delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster history keeps the last 512 cluster records and takes at most
+one record per core cycle. The clusters of frame *N* reach it between
+sweep frames *N* + 4 and *N* + 48, where the sweep frame is the frame
+whose records the cluster queue is collecting. It reaches frame *N* 21
+core cycles after the map read of frame *N* starts. The readout notes
+the history's write position at the start of every block of four sweep
+frames and keeps the last 64 blocks. It searches the records written
+from the start of the block that holds frame *A* - *R* + 4 to the start
+of the block after the one that holds frame *A* + *R* + 48, and starts
+the assembly once that last position has been noted. At one record per
+core cycle the search reads at most 228 records.
+
+The readout keeps one hit history per digitizer link, the last 256 hit
+records of that link, and notes its write position at the start of
+every block of eight board frames for the last 32 blocks. A hit of
+frame *A* reaches the core between board frames *A* and *A* + 40 (a send
+window of 28 frames, a pin offset of up to 39 ref cycles and the link
+latency). The search covers the blocks from the one that holds frame
+*A* - 1 to the one that holds frame *A* + 44. It runs before the cluster
+search, on four link pairs side by side.
+
+The history-incomplete flag is set, and the records of that kind are
+left out or cut short, in the cases below.
+
+* Clusters: at the start of assembly the sweep frame is more than 240
+  frames past *A*, or a history record of the search had been
+  overwritten when it was read.
+* Hits: at the start of assembly the board frame is more than 240
+  frames past *A*, or a hit record of the search had been overwritten
+  when it was read.
+* Either kind: a block position that the search needs was noted before
+  the last load of the frame count, or the board is unsynchronized or
+  flushing when the assembly starts. Positions are noted only while the
+  board is synchronized and not flushing.
+* Clusters: a record of frames *A* - *R* to *A* + *R* carries the
+  cluster queue's mark that records of its engine were lost before it.
+
+At the highest rates, one history record per core cycle and 35.9 M
+hits/s on every link, the event is complete if its assembly starts by
+sweep frame *A* + 90 and by board frame *A* + 180. The sweep frame runs
+behind board time by the send window, the pin offset, the map read and
+21 core cycles, 52 frames with the default settings (``SEND_WINDOW``
+28, ``PIN_OFFSET`` 0, ``MAP_READ`` 72). With the defaults the longest
+delay from the start of frame *A* to the start of the assembly that
+still finds every cluster and hit is therefore 142 frames (4.5 us). At
+lower rates the limit of 240 frames applies. The assembly starts at the
+earliest between sweep frames *A* + *R* + 49 and *A* + *R* + 52, which
+is about board frame *A* + 105 with the defaults and *R* = 2.
+
+9.3.4 Assembly time
+~~~~~~~~~~~~~~~~~~~
+
+The searches read one record per core cycle and link pair. A cluster
+that is kept takes four core cycles to be written into the buffer and a
+hit three. At the highest history rate an event with *R* = 2 and 30
+clusters takes about 350 core cycles (2.8 us), and its tower map about
+140 cycles more. With ``TOWER_MAP_PRESCALE`` = 16 the mean is about 2.9
+us per event, below the 5 us between accepts at 200 kHz.
 
 10 Registers
 ============
@@ -1242,15 +1376,123 @@ bytes with framing, 51 % of the allowance) with ``READOUT_FRAMES`` = 2
 and ``TOWER_MAP_PRESCALE`` = 16. Busy is raised above
 ``READOUT_HIGH``.
 
+The cluster history takes at most one record per core cycle, four per
+frame. The six clusters per frame of the rated load exceed that, so at
+the rated load the cluster queue loses history records and most events
+carry the history-incomplete flag (section 9.3.3). The readout itself
+keeps up with 200 kHz at that load (section 9.3.4).
+
 13 Monitoring
 =============
 
-Histograms are read through registers 0x400 to 0x7FF with an index
-register and are not part of the trigger path. The per-tower hit-time
-histogram has 64 bins per tower, and the cluster mean-time and sum
-histograms have 256 bins each. The scope captures 1,024 words of a
-selected internal stream around a trigger. Their layout will be fixed
-when the units are built.
+13.1 Histograms
+---------------
+
+The monitor counts every hit record of the eight digitizer links and
+every cluster that an engine delivers, in the core domain, into the
+histograms below. A hit record is counted whether or not the map store
+keeps it. Each bin is an 18-bit counter that stops at 262,143. The
+histograms are not part of the trigger path and keep their contents
+through every domain reset.
+
+.. table:: Histograms
+
+   ==================  ==========  ============================================
+   Histogram           Bins        Bin of a record
+   ==================  ==========  ============================================
+   hit time            256 x 64    tower *p*, raw time (0.5 ns per bin)
+   cluster mean time   256         mean time + 128 (0 is -128 counts)
+   cluster sum         256         sum / 64, 255 for a sum of 16,320 MeV or
+                                   more
+   ==================  ==========  ============================================
+
+The hit-time histogram of link *L* is one counter array of 2,048 bins,
+which takes one record every three core cycles behind a queue of eight.
+A link delivers at most one hit per slot, 3.33 core cycles. The cluster
+histograms are kept per engine, each engine's array taking one cluster
+every three cycles behind its own queue of eight, and a read returns
+the sum of the eight engines' counters of a bin (up to 2,097,144). A
+record that finds its queue full is not counted and adds one to
+``MONITOR_LOST``. At the rated load an engine delivers about one
+cluster in every five cycles.
+
+A clear command sets every counter of the chosen histograms to 0. The
+clear of the hit-time histograms takes 2,048 core cycles and that of the
+cluster histograms 256. Records that arrive during a clear are not
+counted and not counted as lost. ``MONITOR_STATUS`` shows the clear
+while it runs.
+
+13.2 Scope
+----------
+
+The scope captures the records of one selected stream into a buffer of
+1,024 words of 64 bits. Each word is one record, taken in the core
+cycle in which the stream delivers it, with the low 24 bits of a free
+count of core cycles in bits 63:40 and the record in bits 39:0.
+
+.. table:: Scope sources
+
+   ==========  ==================  =========================================
+   Source      Stream              Bits 39:0 of the word
+   ==========  ==================  =========================================
+   0 to 7      digitizer link *L*  the 36-bit record of units section 4.1
+   8 to 15     engine *g* - 8      {position 8, sum 17, mean time 8, late,
+                                   narrow, energy, count 4}
+   16          accepts             {accepted frame 24, accept number 15:0}
+   ==========  ==================  =========================================
+
+An arm command starts a capture with the source, trigger mode, level and
+post-trigger count written before it. The scope then writes every
+record of the source into the buffer in a ring until the trigger, and
+after the trigger record a further number of records given by the
+post-trigger count, then stops. Words older than 1,024 records are
+overwritten. The trigger is one of the following.
+
+.. table:: Scope trigger modes
+
+   ====  ================================================================
+   Mode  Trigger record
+   ====  ================================================================
+   0     the first record after the arm
+   1     the first record after the arm that arrives with or after an
+         accept (an accept in the same core cycle counts)
+   2     the first record after the arm whose level field is at least
+         ``SCOPE_LEVEL``: the energy of a hit record (status records never
+         trigger) or the sum of a cluster. With source 16 every accept
+         triggers.
+   ====  ================================================================
+
+``MONITOR_STATUS`` gives the state of the scope and the buffer index of
+the trigger record. A capture that is armed again restarts. A read of
+the buffer during a capture returns the word as it stands.
+
+13.3 Register access
+--------------------
+
+The monitor registers lie at 0x400 to 0x7FF and are listed in the
+corrientes-l1t Interface, section 3. The histograms and the scope
+buffer are read through a window of 256 registers at 0x700 to 0x7FF,
+whose content ``MONITOR_PAGE`` selects.
+
+.. table:: Monitor pages
+
+   =========  ===================================================================
+   Page       Word *w* of the window (0x700 + *w*)
+   =========  ===================================================================
+   0 to 63    hit-time bin *w* mod 64 of tower 4 page + *w* div 64
+   64         cluster mean-time bin *w*
+   65         cluster sum bin *w*
+   128 + *j*  scope word 128 *j* + *w* div 2, bits 31:0 for even *w*, bits 63:32
+              for odd *w* (*j* = 0 to 7)
+   others     0
+   =========  ===================================================================
+
+Requests reach the monitor through a queue into the core domain and are
+carried out in order, so a write to ``MONITOR_PAGE`` applies to every
+later read. A read is answered within 16 control cycles. An unused
+address in 0x400 to 0x7FF reads 0 and ignores writes. While the core
+domain is in reset every read returns 0, writes are ignored, and the
+scope and ``MONITOR_PAGE`` return to 0 when the reset ends.
 
 14 Corrections to the Architecture
 ==================================
@@ -1421,13 +1663,73 @@ RAMs.
 ------------------------------
 
 The allocation is 2,400 LUT positions, 1,800 flip-flops and 36 block
-RAMs.
+RAMs. The block RAMs are counted below.
+
+.. table:: Monitor block RAMs
+
+   ==================  ======  ================================================
+   Store               Blocks  Arithmetic
+   ==================  ======  ================================================
+   hit time            16      8 links x 2,048 bins x 18 bits, two 1,024 x 18
+                               blocks per link
+   cluster histograms  16      8 engines x 2 histograms, one 1,024 x 18 block
+                               each, 256 bins used
+   scope buffer        4       1,024 words x 64 bits in four 1,024 x 18 blocks
+   total               36
+   ==================  ======  ================================================
+
+There are 24 counter arrays, each with its own read-modify-write
+sequence of three cycles. One takes about 66 LUT positions: an 18-bit
+increment in nine carry cells (18), the saturating select (18), a
+queue of eight bin numbers in distributed RAM (12) and about 18 of
+control. That gives 1,584. The sum of eight engine counters on a read
+needs seven adders of up to 21 bits, about 150 positions. The scope's
+source select of 17 streams into 40 bits, its level compare and its
+counters take about 300, and the request queue and register decode
+about 150. The estimate is 2,180 LUT positions.
+
+Each counter array holds about 41 flip-flops (bin address 11, counter
+value 18, state 4 and queue pointers 8), 984 in all. The scope holds
+about 160 (cycle count 24, indexes 30, settings 35, the word being
+written 64 and its state), the read path about 110 and the lost-record
+counter 32. The estimate is 1,290 flip-flops.
 
 15.9 Register bus, Ethernet, readout and commands
 -------------------------------------------------
 
 The allocation is 5,000 LUT positions, 4,500 flip-flops and 12 block
 RAMs.
+
+The readout takes about 1,500 LUT positions, 1,000 flip-flops and 9 of
+the row's 12 block RAMs, which leaves 2 for the host port beside the
+configuration memory. Its block RAMs are counted below.
+
+.. table:: Readout block RAMs
+
+   ==============  ======  =================================================
+   Store           Blocks  Arithmetic
+   ==============  ======  =================================================
+   hit histories   4       8 links x 256 records x 31 bits, two links per
+                           512 x 36 block
+   record list     2       512 records x 64 bits in two 512 x 36 blocks
+   key map         1       2,048 keys (eight frame offsets x 256
+                           positions) x 9-bit list index, one 2,048 x 9
+                           block
+   event buffer    2       1,024 words x 32 bits in two 1,024 x 18 blocks
+   total           9
+   ==============  ======  =================================================
+
+The distributed RAMs are the accept queue (16 x 57 bits, 60 positions),
+the block positions of both histories (64 x 10 and 32 x 72 bits, 192),
+the key bitmap (128 x 16 bits with its read select, 170) and the event
+length queue (16 x 11 bits, 12). The search and assembly logic (four hit
+scanners, the cluster scan with its frame and overwrite compares, the
+bitmap's two-level first-set search, the word select and the length
+count) is estimated at 800 positions, and the write selects of the hit
+histories at 150. The flip-flops are mostly the link records waiting
+for their history's write port (8 x 31), the write positions (72), the
+bitmap summary (128), the event being assembled (about 150), the buffer
+pointers and their Gray copies (about 100) and the counters (48).
 
 15.10 Timeline, clocks and top level
 ------------------------------------

@@ -335,14 +335,24 @@ lost) selects the output state and ``core_phase`` the two-bit shift.
 4.8 Readout, histograms and scope
 ---------------------------------
 
-The readout takes accepts in the core domain (``accept_valid``,
-``accept_frame`` and the accept number from ``command_rx`` and the top
-level), the cluster history through the cluster queue's history read
-port (control clock) and the hit records of the eight digitizer links
-in the core domain (section 4.1), from which it keeps its own hit
-histories. It drives ``readout_high`` (control domain) to the timeline
-for busy. Complete events wait in an event buffer whose read side runs
-on the ``rgmii_tx`` clock and is read by the host port.
+``readout`` runs in the core domain. It takes the accepts from
+``command_rx`` (``accept_valid``, ``accept_frame``) with the accept
+number from the top level, ``busy_out`` as the core domain drives it,
+the timeline's ``frame``, ``synced`` and ``flushing``, the cluster
+queue's ``sweep_frame`` and ``sweep_band``, and the hit records of the
+eight digitizer links (section 4.1), from which it keeps its own hit
+histories. It reads the cluster history through the cluster queue's
+history read port, whose ``history_clock`` is the core clock, and
+takes ``history_write_pointer`` as it is (Gray code, core domain). The
+readout registers come from the register bank in the control domain
+and are sampled through two-flop synchronizers while ``config_update``
+is high. ``readout_high`` is driven in the core domain to the timeline.
+``accept_dropped_count`` (32 bits, core domain) is ``ACCEPT_DROPPED``.
+The control-domain reset reaches the readout through the top level's
+synchronizer.
+
+Complete events wait in an event buffer whose read side runs on the
+``rgmii_tx`` clock and is read by the host port through the port below.
 
 .. table:: Event buffer read port (rgmii_tx domain)
 
@@ -360,14 +370,19 @@ on the ``rgmii_tx`` clock and is read by the host port.
 ``event_data`` shows the first byte of the head event whenever
 ``event_ready`` is high and a new byte in the cycle after each
 ``event_next``, so the host port can take one byte per cycle.
+``event_next`` and ``event_done`` are ignored while ``event_ready`` is
+low, and ``event_ready`` falls for at least one cycle after each
+``event_done``.
 
-The histograms and the scope take the hit records and the engines'
-clusters in the core domain and are read through the register bank.
-The register bank passes every request to addresses 0x400 to 0x7FF to
-them in the control domain (``monitor_write``, ``monitor_read``,
-``monitor_address`` 10 bits, ``monitor_write_data`` 32 bits) and waits
-for ``monitor_read_valid`` with ``monitor_read_data`` (32 bits), which
-follows a read within 16 control cycles.
+``monitor`` takes the hit records of the eight links, the engines'
+``cluster_valid`` and ``cluster`` (section 4.6) and the accepts in the
+core domain. The register bank passes every request to addresses 0x400
+to 0x7FF to it in the control domain (``monitor_write``,
+``monitor_read``, ``monitor_address`` 10 bits, ``monitor_write_data``
+32 bits), at most one per control cycle, and waits for
+``monitor_read_valid`` with ``monitor_read_data`` (32 bits), which
+follows a read within 16 control cycles. The monitor also takes the
+core reset and the core-domain ``COUNTER_CLEAR`` pulse.
 
 4.9 Host port to register bank
 ------------------------------

@@ -189,17 +189,23 @@ way. The faults below were shown with worked cases.
        because x^3 = 1 modulo x^2 + x + 1, so a quiet link can lock
        misaligned and then write shifted hits.
      - serious
-     - Whiten the superframe with a sequence seeded by q, or send a
-       training pattern. Open.
-     - Unit: ``test_quiet_link_alignment`` (strict expected failure).
+     - The receiver takes the superframe position from the shared
+       timeline and locks only on a 56-bit training pattern sent in
+       every 32nd superframe, which no shift inside its window can
+       match (section 4.2, 4.5).
+     - Unit: ``tests/unit/test_neighbor_link.py`` idle, quiet and loaded
+       streams at every wrong offset, none locks.
    * - P2
      - A one-bit slip passes the CRC-2 in 25 % of superframes (92 % when
        idle); an all-zero superframe passes for a quarter of all q; a
        count offset of 560 frames passes 48 checks in a row.
      - serious
-     - Whitening, a check chained across superframes and halo validity
-       to q_dead(N) + 2. Open.
-     - None yet.
+     - Whitening seeded non-linearly by q, so a slip or a count offset
+       passes about 1/4 of superframes with no long runs, the training
+       pattern at every 32nd superframe, and a frame valid only if eight
+       superframes up to its deadline plus one were taken (section 4.7).
+     - Unit: ``tests/unit/test_neighbor_link.py`` pass rate over all
+       superframe numbers and offsets, one-bit slip, wrong frame count.
    * - P3
      - Frame 2^24 - 16 opens a header period and the next header finds
        the count at 4, so every link fails its period check at the wrap.
@@ -212,9 +218,11 @@ way. The faults below were shown with worked cases.
        sender keeps 600 while its relay sends both, so the neighbor ends
        up with 30 and both boards seed.
      - minor
-     - The replacing hit removes the unsent one from the relay queue
-       (section 4.6). Open.
-     - None yet.
+     - The first hit of a tower in a frame is kept by the map store and
+       the relay alike, so the second is never relayed (section 3.6,
+       4.4).
+     - Unit: ``tests/unit/test_neighbor_link.py`` second hit of an edge
+       tower.
    * - P5
      - The halo path misses its read: the last halo hits of the worst
        frame arrive 729 ns after the close, the status 921 ns, against a

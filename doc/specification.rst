@@ -345,26 +345,37 @@ Each board sends its own edge column to the neighbor on that side and
 receives the neighbor's edge column as its halo column. Neighbor link 0
 faces the left neighbor (column 0 goes out, halo column -1 comes in),
 and neighbor link 1 faces the right neighbor (column 15 or 31 goes out,
-the right halo comes in). The left edge column is carried by digitizer
-link 0 and the right edge column by digitizer link 7 in both images.
+the right halo comes in). The relay of link 0 takes the record stream of
+digitizer link 0 and that of link 1 the stream of digitizer link 7, in
+the core domain, in the order in which the map store receives it.
+
+Both directions share the frame timeline of the two boards, so the
+position of every superframe on the lane is known to both ends. A
+receiver locks only on a training pattern sent at fixed superframes, and
+a running check on every superframe catches a slip or a wrong frame
+count. Each direction locks and relocks without the other.
 
 4.2 Superframe format
 ---------------------
 
 Each direction is one lane at 600 Mb/s carrying one 96-bit superframe
-every 160 ns, most significant bit first.
+every 160 ns, most significant bit first. The hit slots come first and
+the status codes last, so that a hit leaves as early as possible and the
+codes can be composed after the link validity of the frames they cover
+is known.
 
 .. table:: Neighbor superframe
 
-   =====  =====  =============================================================================================
+   =====  =====  ==================================================================
    Bits   Width  Field
-   =====  =====  =============================================================================================
-   95:86  10     status codes of frames *N*\ :sub:`0` to *N*\ :sub:`0` + 4, two bits each, *N*\ :sub:`0` first
-   85:84  2      check *C*
-   83:56  28     hit slot 0
-   55:28  28     hit slot 1
-   27:0   28     hit slot 2
-   =====  =====  =============================================================================================
+   =====  =====  ==================================================================
+   95:68  28     hit slot 0 (training pattern bits 55:28 in a training superframe)
+   67:40  28     hit slot 1 (training pattern bits 27:0 in a training superframe)
+   39:12  28     hit slot 2
+   11:2   10     status codes of frames *N*\ :sub:`0`\ (*q*) to *N*\ :sub:`0`\ (*q*)
+                 + 4, two bits each, *N*\ :sub:`0` in bits 11:10
+   1:0    2      check *C*
+   =====  =====  ==================================================================
 
 .. table:: Neighbor hit
 
@@ -377,173 +388,296 @@ every 160 ns, most significant bit first.
    5:0    6      raw time within the frame, 0.5 ns counts
    =====  =====  ===============================================
 
-The check *C* is the CRC-2 with polynomial x^2 + x + 1, initial value
-2'b11, over the 16 bits *q*\[15:0\] of the superframe number followed
-by bits 95:86 and 83:0, most significant bit first. Because the
-superframe number seeds the check, a receiver whose frame count differs
-from the sender's fails the check on most superframes.
+Superframe *q* is a training superframe if *q* mod 32 = 0. Its bits 95:40
+carry the training pattern
+
+  ``T`` = 56'h3F_EE7E_E416_9510,
+
+and only hit slot 2 carries a hit. Every shift of ``T`` by 1 to 47 bits
+differs from ``T`` in at least 7 of the bits that overlap, so ``T`` can
+be found at exactly one offset of the receiver's window (section 4.5),
+whatever the bits around it.
+
+The check *C* is the CRC-2 with polynomial x^2 + x + 1 and initial value
+2'b11 over bits 95:2 of the superframe before whitening, most significant
+bit first, with no final inversion.
+
+Every bit of the superframe except the training pattern is whitened. Bit
+95 - *j* (*j* = 0 to 95) is sent as its value XOR *w*\ :sub:`j`\ (*q*).
+The sequence is formed in two steps by a 17-bit register *s*.
+
+#. Seed. *s* starts at 17'h00001 and takes 48 steps. In step *i* the
+   new bit *n* = *s*\[16] XOR *s*\[13] XOR *b* XOR (*s*\[4] AND *s*\[11])
+   XOR (*s*\[7] AND *s*\[9]) enters, *s* becoming {*s*\[15:0], *n*},
+   where *b* is bit 15 - *i* of *q* for *i* < 16 and 0 after. The seed is
+   the result with bit 16 set.
+#. Sequence. Starting from the seed, *w*\ :sub:`j` = *s*\[16], then *s*
+   becomes {*s*\[15:0], *s*\[16] XOR *s*\[13]}, for *j* = 0 to 95.
+
+Because the sequence depends on the superframe number through a
+non-linear seed, a receiver whose superframe number or bit position
+differs from the sender's sees random bits, whose check passes with a
+chance of 1/4 (section 4.7).
+
+The status codes have the meanings below.
 
 .. table:: Status codes
 
-   ====  ===================================================
+   ====  ===========================================================
    Code  Meaning for frame *N*
-   ====  ===================================================
-   0     edge link valid, every relayed hit sent
-   1     edge link valid, a normal hit was discarded
-   2     edge link valid, a priority hit was discarded
-   3     edge link invalid, or the sender has no frame count
-   ====  ===================================================
+   ====  ===========================================================
+   0     every edge hit of the frame was sent
+   1     a normal hit of the frame was discarded, no priority hit
+   2     a priority hit of the frame was discarded
+   3     all five codes are 3 (section 4.4), or the sender has no frame
+         count
+   ====  ===========================================================
+
+A sender without a frame count sends all zeros.
 
 4.3 Superframe timing
 ---------------------
 
 Superframe *q* leaves the sender's pins in the first lane bit period that
 starts at or after digitizer time 160 *q* + ``NB_TX_LAG``, where
-``NB_TX_LAG`` is 35 link cycles (233.3 ns). Lane bit periods start at board
-time multiples of 5/3 ns, so the first bit is bit 140 + ceil(2.4
-``PIN_OFFSET``) of board superframe *q*, counted from board time 160 *q*.
-The lag covers the edge hit's path from the digitizer pins through the
-link receiver (at most 17 core cycles) and the map store (6 core cycles)
-to the relay, plus the composition of the superframe. The sender loads
-each superframe on its link cycle grid and delays the lane by 0 to 3 bits
-in front of the serializer to reach the bit.
+``NB_TX_LAG`` is 22 link cycles (146.7 ns). Lane bit periods start at
+board time multiples of 5/3 ns, so the first bit is bit 88 + ceil(2.4
+``PIN_OFFSET``) of board superframe *q*, counted from board time 160
+*q*. The lag covers the path of the last eligible edge hit (section 4.4)
+from the digitizer pins through the link receiver to the relay, the
+choice of the hit slots and the serializer.
 
 The bit is exact while the lane bit periods start at board time
 multiples of 5/3 ns and the link divider runs on the reference phase of
 the core divider. The lane bits lie on that grid when the start bit of
 the sync that set the count falls on the 20 ns grid at which the link PLL
 aligns its clock to the reference, and the PLL has kept that alignment
-since. Otherwise the superframe leaves off that bit. No receiver rule
-needs the exact bit, because the receiver below accepts a superframe
-anywhere in a 160 ns window. It is kept so that the testbench, which
-samples the lanes on the board time grid, can compare every bit.
+since. Otherwise the superframe leaves off that bit by less than one link
+cycle. The receiver accepts that error (section 4.5). The exact bit is
+kept so that the testbench, which samples the lanes on the board time
+grid, can compare every bit.
 
 The sender takes its grid from the board time that the link domain
 receives from the core. After a load of the frame count, whose first frame
 is *N*, that time is valid again from board superframe ceil((*N* + 8) /
 5), and after a reset of the ``link_right`` domain that ends at board time
 *t*, from board superframe ceil(*t* / 160). Superframes from these on
-leave at the time above. Superframes before them run on the old grid and
-are not specified. No receiver depends on them, because a load that moves
-the count makes the neighbor search again (section 4.5), a board without a
-count sends code 3 for every frame, and a reset of the sender's link
-domain cuts its lane, so the neighbor's receiver loses lock anyway.
-
-The receiver takes the superframe number from its own board time. The
-superframes arriving within [160 *q* + ``NB_TX_LAG`` - 40, 160 *q* +
-``NB_TX_LAG`` + 120) ns of its digitizer time are number *q*, which
-tolerates a cable of up to 25 ns and a difference of up to 10 ref cycles
-between the two boards' pin offsets.
+leave at the time above. Superframes before them are not specified, and
+no receiver depends on them, because a receiver without board time does
+not lock and a sender reset cuts its lane.
 
 4.4 Relay rules at the sender
 -----------------------------
 
-Only on-time hits of the edge column from a locked link are relayed.
-Each one carries its arrival slot *S*.
+Only on-time hits of the edge column from a locked link are relayed. The
+edge column is column 0 for link 0 and the last column for link 1, that
+is tower index *i* with *i* mod 2 = 0 (left) or 1 (right) in the barrel
+and *i* mod 4 = 0 or 3 in the endcap, row *i* div 2 or *i* div 4. The
+relay keeps the first hit of a tower in a frame and drops the others, as
+the map store does (section 3.6), so that both boards hold the same hit.
 
-* A hit is eligible for superframe *q* if *S* <= 6 *q* - 4, that is if
-  its slot ended at least 80 ns before the superframe's digitizer time.
+Each hit carries its eligible superframe *e* = ceil((*S* + 4) / 6) for
+its arrival slot *S*, the first superframe that starts at least 80 ns
+after the end of its slot. Its frame *N* has the deadline superframe
+
+  *q*\ :sub:`dead`\ (*N*) = ceil((*S*\ :sub:`last`\ (*N*) - 2) / 6),
+
+one superframe before the first in which the last on-time slot is
+eligible. The frames with *q*\ :sub:`dead` = *q* are always the five
+frames *N*\ :sub:`0`\ (*q*) = 5 *q* - ``SEND_WINDOW`` - 2 to
+*N*\ :sub:`0`\ (*q*) + 4.
+
 * A hit is a priority hit if its energy is at least
   ``RELAY_PRIORITY_MIN``. This register must be set to the lowest seed
   threshold in use, because a hit below every seed threshold can never
   change a seed decision.
-* The deadline of frame *N* is superframe
-  *q*\ :sub:`dead`\ (*N*) = ceil((*S*\ :sub:`last`\ (*N*) + 4) / 6),
-  the first superframe in which the last on-time slot of frame *N* is
-  eligible.
-* When superframe *q* is composed, eligible hits whose frame deadline is
-  before *q* are discarded and counted per class. The three hit slots
-  then take the oldest eligible priority hits in order of arrival slot,
-  and the remaining slots the oldest normal hits. Unused slots are
-  empty.
-* The header of superframe *q* reports the five frames with
-  *q*\ :sub:`dead`\ (*N*) = *q* - 1. Because *S*\ :sub:`last` advances
-  by 6 every 5 frames, these are always 5 consecutive frames,
-  *N*\ :sub:`0`\ (*q*) to *N*\ :sub:`0`\ (*q*) + 4.
+* A hit with *e* > *q*\ :sub:`dead`\ (*N*) is relay-late. It is discarded
+  and counted in its class.
+* Other hits enter the queue of their class in order of arrival. A hit
+  whose deadline is before the superframe being composed is discarded and
+  counted in its class.
+* The hit slots of superframe *q* take the oldest hits with *e* <= *q*
+  of the priority queue, then the oldest of the normal queue. A training
+  superframe has only hit slot 2. Unused slots are empty.
+* The codes of superframe *q* cover frames *N*\ :sub:`0`\ (*q*) to
+  *N*\ :sub:`0`\ (*q*) + 4. All five are 3 if the edge link is invalid
+  (section 3.7) for any frame of superframe *q* - 1, or a hit of such a
+  frame was relay-late. Otherwise the code of a frame is 2 if one of its
+  priority hits was discarded or is still queued after the hit slots of
+  *q* are filled, else 1 if the same holds for a normal hit, else 0.
 
-The code of a frame is 3 if the edge link is invalid for it, else 2 if
-a priority hit of it was discarded, else 1 if a normal hit of it was
-discarded, else 0. A sender without a frame count sends code 3 for every
-frame and empty hit slots.
+The validity of a frame is known at the sender by 254 ns after its close,
+and a relay-late hit by 238 ns, while the codes of superframe *q* + 1 are
+composed at least 280 ns after the close of any frame of *q*. The codes
+of *q* itself are composed too early for either, which is why they travel
+one superframe later as the all-3 rule.
 
 4.5 Receiver rules
 ------------------
 
-The receiver scans 32 delay settings for three superframes each and
-applies the chosen one during seven more, 103 superframes in all, and
-then locks after eight consecutive superframes with a good check. It
-loses lock on one superframe with a failing check. The next superframe
-is tried at once, and counts as the first of the eight if its check is
-good; otherwise a full search starts. The check cannot tell a bit error
-from a frame count that differs from the sender's, so after a sync or a
-core reset the neighbor receivers search again.
+The receiver takes the superframe number from its own board time. Both
+boards must run the same ``PIN_OFFSET``, so superframe *q* reaches the
+receiver's pins with its first bit at digitizer time 160 *q* +
+``NB_TX_LAG`` plus the cable delay (at most 25 ns) and the sender's bit
+error. The receiver looks for the start of each superframe in a window of
+36 bit offsets (60 ns), which holds every start from 3 ns before to 40 ns
+after 160 *q* + ``NB_TX_LAG`` on either phase of its own link clock.
 
-The receiver writes the records of each taken superframe into a FIFO to
-the core domain: the five status records in slots 0 to 4, oldest frame
-first, and hit slot *k*, if it is not empty, in slot 5 + *k*. Each record
-carries its slot and *q* modulo 4. The core releases slot *s* of
-superframe *q* to the map store in core cycle
+**Training and lock.** The receiver tests the training pattern only in
+training superframes. With a kept alignment (a delay setting and a bit
+offset), a training superframe passes if ``T`` is found at that offset
+and its check is good. A receiver that is not locked locks at the first
+training superframe that passes and takes that superframe. A training
+superframe that does not pass, while the receiver is not locked, drops
+the alignment and starts a search.
 
-  20 *q* + ``NB_RELEASE`` + ceil((``PIN_OFFSET`` - ``core_phase``) / 2) + *s*,
-  with ``NB_RELEASE`` = 72,
+**Search.** A search uses 16 training superframes, one for each delay
+setting from 0 to 120 taps in steps of 8, and looks for ``T`` at every
+offset of the window. It applies the middle setting of the longest run
+of consecutive settings at which ``T`` was found at one offset (the lower
+middle for an even run, the first run on a tie) and keeps that offset.
+If no setting found ``T`` the search starts again. The next training
+superframe then decides as above. A search starts at the first training
+superframe whose window opens at least 200 ns after board time reaches
+the link domain, at power-up and after a ``link_right`` reset. With a
+good stream the receiver locks at the 17th training superframe of the
+search, 87 us after it starts.
 
-where core cycle *k* begins at board time 8 *k* + 4 ``core_phase``. This is
-342.7 to 346.7 ns + 8 *s* after the receiver's digitizer time 160 *q* +
-``NB_TX_LAG``. The release depends only on the board time, the superframe
-number and the registers, never on when a record leaves the FIFO.
+**Loss.** A locked receiver loses lock at a superframe with a failing
+check, at a training superframe in which ``T`` is not found at the kept
+offset, at a superframe that breaks a rule of the table below, and when
+board time leaves the link domain (a load of the frame count or a core
+reset). It keeps the alignment and waits for the next training
+superframe. A loss increments ``NEIGHBOR_LOSS``.
 
-``NB_RELEASE`` covers the latest superframe that section 4.3 allows, whose
-first bit arrives 65 ns after its time (a 25 ns cable and pin offsets 10
-ref cycles apart) and whose last bit ends 225 ns after it. The receiver
-takes the superframe about ten link cycles after its last bit and writes
-one record per link cycle, and the Gray-coded pointer crosses in two core
-cycles. In the unit testbench at this arrival, every record is in the
-FIFO at least 4 core cycles before the cycle in which its release is
-decided, on every link clock phase tried, and 10 to 12 cycles at equal
-pin offsets and short cables. The pointer can take one core cycle more in
-hardware than in simulation, so at least 3 cycles (24 ns) of margin
-remain.
+.. table:: Receiver superframe rules
 
-A record that is not in the FIFO when its release is decided is late and
-is never used. It is dropped when it reaches the head of the FIFO and
-counted in the side's ``NEIGHBOR_LOSS``, and the status records released
-in the rest of that superframe's release and in at least the eight
-following ones read code 3. The side is then invalid for every frame that
-the record could belong to. The testbench reports every late record as an
-error.
+   ======================================  ====================================================
+   Rule                                    Broken when
+   ======================================  ====================================================
+   empty slot                              a slot with energy 0 has another bit set
+   slot order                              a hit follows an empty slot of the same superframe
+   frame range                             (*N*\ :sub:`max` - tag) mod 32 > ``SEND_WINDOW`` - 2
+   ======================================  ====================================================
 
 A hit received in superframe *q* with tag *tag* belongs to frame
 
   *N* = *N*\ :sub:`max` - ((*N*\ :sub:`max` - *tag*) mod 32), with
-  *N*\ :sub:`max` = floor(5 (6 *q* - 4) / 6),
+  *N*\ :sub:`max` = 5 *q* - 4,
 
-the newest frame that can have a hit eligible at *q*. With the send
-window of at most 28 frames, the oldest frame that can still be sent at
-*q* is 31 frames older than *N*\ :sub:`max`, so the tag is never
-ambiguous (section 14, item 3).
+the newest frame that can have a hit eligible at *q*. The frames that
+can be sent in *q* run from *N*\ :sub:`0`\ (*q*) to *N*\ :sub:`max`,
+``SEND_WINDOW`` - 1 frames, so the tag is never ambiguous.
 
-The receiver writes every received hit into the halo of its side and
-records each frame's status code. The halo side is valid for frame *N*
-only if the receiver was locked, with every check good, in every
-superframe from ceil((*S*\ :sub:`open`\ (*N*) + 4) / 6) to
-*q*\ :sub:`dead`\ (*N*) + 1. Otherwise the frame's code is taken as 3.
+**Records.** A superframe is taken if the receiver is locked at it and
+its check is good. For every superframe *q* during which the link domain
+has board time, the receiver writes these records into a FIFO to the core
+domain, each with its release slot *s* and *q* modulo 4.
+
+.. table:: Halo records of superframe q
+
+   =========  ================================================================
+   Slot *s*   Record
+   =========  ================================================================
+   0 to 2     hit slot *s*, if *q* is taken and the slot is not empty
+   3 to 7     early status of frame *N*\ :sub:`0`\ (*q*) + *s* - 3, code as
+              received, or 3 if *q* is not taken
+   8 to 12    final status of frame *N*\ :sub:`0`\ (*q* - 1) + *s* - 8
+   =========  ================================================================
+
+The final code of a frame *N* with *q*\ :sub:`dead`\ (*N*) = *q* - 1 is 3
+if any of the superframes *q* - 7 to *q* was not taken, or the first code
+of superframe *q* is 3, and otherwise its early code. The span covers
+every superframe that can carry a hit of *N* for any send window. Every
+status record also carries the code that the board's own relay sent for
+the frame (section 4.6).
+
+The core releases slot *s* of superframe *q* to the map store in core
+cycle
+
+  20 *q* + ``NB_RELEASE`` + ceil((``PIN_OFFSET`` - ``core_phase``) / 2) + *s*,
+  with ``NB_RELEASE`` = 56,
+
+where core cycle *k* begins at board time 8 *k* + 4 ``core_phase``. The
+release cycle begins 448 or 452 ns + 8 *s* after the digitizer time 160
+*q*. The release depends only on the board time, the superframe number
+and the registers, never on when a record leaves the FIFO. ``NB_RELEASE``
+covers the last bit of the latest superframe in the window, 217 ns after
+160 *q* + ``NB_TX_LAG``, the receiver pipeline and the Gray-coded pointer
+of the FIFO with a margin given in section 11.
+
+A record that is not in the FIFO when its release is decided is late and
+is never used. It is dropped when it reaches the head of the FIFO and
+counted in the side's ``NEIGHBOR_LOSS``, and the side's status records
+read code 3 until the receiver locks again. The testbench reports every
+late record as an error.
 
 4.6 Ownership
 -------------
 
 A hit below every seed threshold loses every comparison against a seed
 candidate, so only priority hits can change a seed decision across the
-edge. When code 0 or 1 is received for frames *N* - 1, *N* and *N* + 1,
-both boards hold the same hits of the two edge columns and apply the
-same comparison (section 6.4), so exactly one of them seeds each cluster
-on the edge. Otherwise the seeds in the adjacent edge column carry the
-possible-duplicate flag. Ownership needs both boards to run the same ``SEND_WINDOW``,
-``WINDOW`` and seed thresholds, and ``PIN_OFFSET`` within 10 ref
-cycles. Two hits of one edge tower in one frame break it too, because
-the relay may send the one that the sender's map store has replaced, so
-a hit that replaces an unsent hit of the same tower and frame must
-remove it from the relay queue (not built, see the README). The edge load
-up to which it holds is given in section 12.
+edge. When both boards received and sent codes 0 or 1 for the frames
+concerned, both hold the same priority hits of the two edge columns and
+apply the same comparison (section 6.4), so exactly one of them seeds each
+cluster on the edge.
+
+When a board discards a priority hit of frame *N* toward its neighbor
+(sent code 2), the neighbor's halo of frame *N* is incomplete, and both
+boards know it. Every comparison between a hit of that frame in the
+sender's edge column and a hit of the neighbor's edge column is then
+decided in favour of the neighbor, whose halo is incomplete. The rule
+gives, for the seed test of an edge hit *h* of frame *N* against a halo
+hit *g* of frame *N*\ :sub:`g` (*N* - 1, *N* or *N* + 1) of the same side,
+with *own* the code that the board sent for *N* and *received* the early
+code that it received for *N*\ :sub:`g`:
+
+* *received* = 2 and *own* < 2. *h* beats *g*.
+* *own* = 2 and *received* < 2. *g* beats *h* if *g* is a priority hit,
+  otherwise the order of section 6.2 applies.
+* Otherwise the order of section 6.2 applies.
+
+Each board decides the same comparison the same way, because one board's
+sent code is the other's received code, and the pair that decides for the
+board with the incomplete halo never needs a hit that it lacks. The
+relation still runs one way across the edge, so no pair of adjacent hits
+can both be seeds and every cluster keeps at least one seed.
+
+A frame is incomplete in both directions when *own* = 2 and *received* =
+2 for a pair of its comparisons. Its edge seeds carry the
+possible-duplicate flag, as do edge seeds whose side has final code 3 in
+frame *N* - 1, *N* or *N* + 1. The rate is given in section 12.2.
+
+Ownership needs both boards to run the same ``SEND_WINDOW``, ``WINDOW``,
+``PIN_OFFSET``, ``RELAY_PRIORITY_MIN`` and seed thresholds. The early
+codes of frames *N* - 1 to *N* + 1 and the board's own codes reach the
+map store before the map read of frame *N* + 1 starts, with the margin of
+section 11.
+
+4.7 Check strength
+------------------
+
+A one-bit slip or a frame count that differs from the sender's makes
+every later superframe random after the receiver removes the whitening.
+Such a superframe passes its check with a chance of 1/4, and the rules of
+section 4.5 catch a further part of it. Over all 65,536 superframe numbers
+and every count offset from 1 to 400 and 2^8 to 2^15 the pass rate lies
+between 0.245 and 0.255, with no more than 12 passes in a row, and an
+idle stream slipped by one bit, dropped or repeated, passes in 0.251 of
+superframes (run record 2026-12-22-neighbor-protocol). A slip is always caught at the next
+training superframe, because ``T`` shifted by one bit differs from
+itself in 24 bits.
+
+Garbage from a slip first seen in superframe *q*\ :sub:`0` + *k* is
+written only into frames whose deadline is at least *q*\ :sub:`0`, and a
+frame is valid only if every superframe up to its deadline plus one was
+taken. A slip therefore reaches a frame with a valid code only if *k* >=
+2, with a chance of 1/16, and then reaches the 5 (*k* - 1) frames with
+deadlines *q*\ :sub:`0` to *q*\ :sub:`0` + *k* - 2, 0.42 frames on
+average per slip. A wrong frame count behaves the same, and a receiver
+with a wrong count gives a frame a valid code only after eight taken
+superframes in a row, the training superframe at which it locked
+included, a chance of 4^-8 (1.5e-5) per training superframe.
 
 5 Map Store
 ===========
@@ -629,8 +763,8 @@ checking (run record 2026-12-21-model-check) and are binding.
 The live span is at most 60 frames out of 128 for ``MAP_READ`` up to
 79, so a full pass takes at most about 1,800 cycles with its waits, far
 below the 2^14 frames after which a stale tag could match again. The timing of section
-11 keeps on-time local hits clear of their frame's read, but not every
-halo hit (section 11).
+11 keeps every on-time local hit and every halo hit clear of its frame's
+read.
 
 5.3 Status
 ----------
@@ -646,10 +780,9 @@ that arrives after the last read of its frame, as late halo status can
 (section 11), is dropped by the writer for the same reason. The status of frames *N* - 1, *N* and *N* + 1 is read 37 core cycles
 (296 ns) after the map read of frame *N* starts, when its clusters are
 collected, not with the map read, because the halo status of frame
-*N* + 1 can arrive up to 741 ns after the close of frame *N* (section
-11). A record written later reads as missing. ``MAP_READ`` must
-therefore be at least 88 cycles for the halo status of the units as
-built (section 11), which the release does not allow.
+*N* + 1 is final only 772 ns after the close of frame *N* + 1 (section
+11). A record written later reads as missing. Section 11 gives the
+range of ``MAP_READ`` for which every halo record is in time.
 
 5.4 Flush
 ---------
@@ -711,7 +844,8 @@ following hold.
   frames *N* and *N* + 1 where it lies in frame *N* + 1.
 
 Neighbors outside the tile rows do not exist. Halo hits take part as
-neighbors and are never seeds. Two adjacent towers of one frame are
+neighbors and are never seeds. A comparison across a tile edge in a frame
+whose halo is incomplete in one direction follows section 4.6. Two adjacent towers of one frame are
 never both seeds, on one board or across an edge.
 
 The cut set is 0 for every row of the barrel and equal to the row in
@@ -784,9 +918,10 @@ row.
                        *N* + 1
    incomplete halo     the window contains a halo position of a side whose
                        code is 1 or 2 in frame *N* - 1, *N* or *N* + 1
-   possible duplicate  the seed is in column 0 and the left side's code is 2
-                       or 3 in frame *N* - 1, *N* or *N* + 1, or the same on
-                       the right edge column with the right side
+   possible duplicate  the seed is in column 0 and the left side is
+                       incomplete in both directions or has final code 3 in
+                       frame *N* - 1, *N* or *N* + 1 (section 4.6), or the
+                       same on the right edge column with the right side
    ==================  =====================================================
 
 A position in a row outside the tile belongs to no link and never sets
@@ -1138,7 +1273,8 @@ raw times.
 =============================
 
 All times below are board time after the close of frame *N* at the
-digitizer pins.
+digitizer pins. The halo rows hold for either board of an edge, with a
+cable of up to 25 ns and the same ``PIN_OFFSET`` on both.
 
 .. table:: Frame timeline
 
@@ -1146,18 +1282,22 @@ digitizer pins.
    Time (ns)   Event
    ==========  ================================================================
    0           close, the last on-time slot has ended
+   -96 to 32   deadline superframe *q*\ :sub:`dead`\ (*N*) begins in digitizer
+               time
    85 to 107   link validity check slot *S*\ :sub:`check`\ (*N*) ends at the pins
+   <= 104      hit slots of *q*\ :sub:`dead`\ (*N*) chosen at the sender
+   <= 179      first bit of *q*\ :sub:`dead`\ (*N*) at the sender's pins
+   <= 254      edge link validity of frame *N* known at the sender's relay
    <= 275      every on-time local hit and link status of frame *N* written
                (check slot, 17 core cycles of link receiver, 4 of map write)
-   <= 192      deadline superframe *q*\ :sub:`dead`\ (*N*) begins in digitizer
-               time, before ``NB_TX_LAG`` (worst frame of a superframe)
-   <= 828      last halo hit of frame *N* at the map store (hit slot 2 of
-               its deadline superframe, 192 + 576 + 4 + 56)
-   832 to 932  halo status of frame *N* at the map store, 928 - 24 *k* + 0
-               or 4 for header position *k* (header at 352 - 32 *k*,
-               release slot *k*), written 32 ns later
+   >= 280      codes of superframe *q*\ :sub:`dead`\ (*N*) + 1 composed
+   <= 532      every halo hit of frame *N* written (release slot 2 of
+               *q*\ :sub:`dead`\ (*N*), 32 + 452 + 16, and 4 cycles of map write)
+   <= 572      early halo status of frame *N* written (release slot 7)
    576         map read of frame *N* starts (``MAP_READ`` = 72 core cycles)
    608         map read of frame *N* + 1 starts
+   <= 772      final halo status of frame *N* written (release slot 12 of
+               *q*\ :sub:`dead`\ (*N*) + 1)
    872         status of frames *N* - 1 to *N* + 1 read (map read + 296 ns)
                and the status flags applied
    960         trigger word formed and handed to the serializer
@@ -1171,26 +1311,21 @@ gives the seed descriptors of band 0 of frame *N* eight cycles after band
 the cluster queue needs the frame 17 cycles before its release strobe,
 which comes 118 cycles after the close.
 
-The timeline does not close at the halo. The halo records are released
-at fixed cycles that cover the latest arrival of section 4.3, so cable
-length and pin offsets no longer change which records are in time. With
-``MAP_READ`` = 72, halo hits relayed in their frame's deadline superframe
-reach the map store up to 252 ns after the map read and are dropped as
-map overruns. The halo status of frame *N* is written 864 to 964 ns after
-its close, while the status of frames *N* - 1 to *N* + 1 is read 872 ns
-after the close of *N*. The status of frame *N* + 1 is therefore never
-written in time, so every cluster that touches a halo position reads a
-missing halo status and carries the invalid-touch flag. ``MAP_READ`` would
-have to be at least 88 cycles for the halo status, against at most 72 for
-the release. Closing the halo path needs the relay to take hits from the
-link records instead of the map store, the status of a frame in the
-header of its own deadline superframe, and a shorter link receiver path.
+The halo sets the lower bound. Every halo hit of frame *N* must be
+written before the map read of frame *N* starts, which needs 8
+``MAP_READ`` > 532 ns, and the final status of frame *N* + 1 must be
+written before the status read of frame *N*, which needs 8 ``MAP_READ`` +
+296 >= 772 + 32 ns. ``MAP_READ`` therefore lies between 67 and 72 core
+cycles. At 72 the last halo hit is written 44 ns before the read of its
+frame, the final status 100 ns before the status read, and the early
+status of frame *N* + 1, which the ownership rule needs, 4 ns before the
+map read of frame *N* + 1 starts. A value above 72 makes every frame a
+missed release, and a value below 67 drops the halo hits of the deadline
+superframe as map overruns.
 
-``MAP_READ`` is the only free parameter. Its lower bound is set by the
-halo status arrival and its upper bound by the release. The RTL's
-pipeline depths replace the planning values above and give the exact
-range of ``MAP_READ`` in the run records. A value above the upper bound
-makes every frame a missed release.
+The halo rows rest on ``NB_TX_LAG`` and ``NB_RELEASE`` (section 4.5) and on
+the depths of the neighbor link, measured in its unit testbench (run
+record 2026-12-22-neighbor-protocol).
 
 12 Rates
 ========
@@ -1210,18 +1345,39 @@ long Verilator run has not been made yet.
 12.2 Neighbor links
 -------------------
 
-A neighbor link carries 3 hits per 160 ns, 18.75 M hits/s. A barrel
-edge column under uniform hits at 250 M hits/s carries 15.6 M hits/s,
-0.83 of capacity, and an endcap edge column 7.8 M hits/s. Ownership
-holds exactly when no priority hit is discarded, that is while the
-priority hits eligible in every run of superframes, with deadlines
-inside that run, fit into three hits per superframe. A sustained rate
-below 18.75 M priority hits/s is not enough, because bursts still
-overflow a deadline. At the rated load with uniform hits the bit-exact
-model discards 1.9e-5 of the priority hits and 7.3e-2 of the normal
-hits on a barrel edge, and 2.3e-5 of the frames carry a
-possible-duplicate flag. With showers of three hits these become 3.1e-4
-and 2.5e-4 (run record 2026-12-21-model-rate-study).
+A neighbor link carries 3 hits per 160 ns, less two hit slots in every
+32nd superframe for the training pattern, 18.36 M hits/s. A barrel edge
+column under uniform hits at 250 M hits/s carries 15.6 M hits/s, 0.85 of
+capacity, and an endcap edge column 7.8 M hits/s.
+
+The table below gives the relay figures of one barrel edge at the rated
+load with a send window of 28 frames and ``RELAY_PRIORITY_MIN`` = 50
+MeV, for 4,194,304 frames of each kind, uniform hits and showers of
+three and five hits on average (run record
+2026-12-22-neighbor-protocol). The shares of frames are per direction,
+and both directions are counted together for the last column.
+
+.. table:: Relay figures at the rated load
+
+   ========  ===========  ===========  =========  =========  ==========  ============
+   Hits      Priority     Normal       Frames     Frames     Frames      Frames
+             discarded    discarded    code 2     code 1     code 3      incomplete
+                                                  or 2                   both ways
+   ========  ===========  ===========  =========  =========  ==========  ============
+   uniform   5.9e-4       0.12         2.1e-4     1.1e-2     7.2e-4      4.8e-7
+   showers   5.4e-3       0.18         1.6e-3     1.8e-2     6.9e-3      1.4e-5
+   of 3
+   showers   1.4e-2       0.19         3.4e-3     2.4e-2     1.8e-2      5.9e-5
+   of 5
+   ========  ===========  ===========  =========  =========  ==========  ============
+
+Ownership is exact in every frame except those incomplete in both
+directions and those with final code 3, whose edge seeds carry the
+possible-duplicate flag (section 4.6). About half of the priority
+discards are relay-late hits, sent by the digitizer in the last slots of
+the send window, and each relay-late hit turns ten frames to code 3.
+Frames with code 1 or 2 carry the incomplete-halo flag on clusters whose
+window touches the halo.
 
 12.3 Engines
 ------------
@@ -1272,16 +1428,29 @@ arithmetic.
    parity bit always passes).
 2. **Neighbor header.** Two 5-bit watermarks, an invalid indication and
    a check do not fit in 12 bits. Because every frame's deadline is a
-   fixed superframe, the header reports a 2-bit status for the five
-   frames whose deadline has just passed, 10 bits, and a 2-bit check
-   seeded by the superframe number.
+   fixed superframe, the superframe reports a 2-bit code for the five
+   frames of its own deadline, 10 bits, and a 2-bit check. Three hit
+   slots are kept, because two (12.5 M hits/s) are below the 15.6 M
+   hits/s of a barrel edge column. Every 28-bit pattern is a legal hit,
+   so no framing field can keep a loaded stream from matching at a wrong
+   offset. The receiver therefore takes the superframe position from the
+   shared frame timeline, locks only on a 56-bit training pattern sent in
+   every 32nd superframe, and removes a whitening seeded by the
+   superframe number, so that a slip or a wrong count fails the check in
+   three of four superframes (section 4.7). The training pattern costs
+   two hit slots per 32 superframes, 18.36 M hits/s remain. The validity
+   of a frame's edge link is known only 254 ns after its close, after
+   its codes are composed, so an invalid frame turns every code of the
+   next superframe into 3.
 3. **Neighbor tag.** With queueing, a 5-bit tag was ambiguous. Each
    frame now has a relay deadline, and the hits of superframe *q* belong
-   to frames *N*\ :sub:`max` - 31 to *N*\ :sub:`max` for a send window
-   of 28: the last on-time slot of the oldest frame is eligible at
-   *q*, so *S*\ :sub:`last` >= 6 *q* - 9, and floor(5 (6 *q* - 4) / 6)
-   minus the oldest frame is at most 31 (checked for all windows 1 to
-   28 by enumeration).
+   to frames *N*\ :sub:`0`\ (*q*) = 5 *q* - ``SEND_WINDOW`` - 2, the
+   oldest frame whose deadline is not before *q*, to *N*\ :sub:`max` =
+   floor(5 (6 *q* - 4) / 6) = 5 *q* - 4, the newest whose first slot is
+   eligible at *q*. The span is ``SEND_WINDOW`` - 1 frames, at most 27,
+   so the tag is never ambiguous and tags outside the span mark a broken
+   superframe (checked for all windows 1 to 28 by enumeration in the
+   unit tests).
 4. **Seed and capture times.** Raw times are used for seeds and window
    capture, so that both boards compare the same values for edge hits.
    The neighbor link carries raw times, and the corrected times are used
@@ -1298,17 +1467,20 @@ arithmetic.
    halo sides needs ten writes per frame, more than one RAM write port
    gives in four cycles, so it is kept in small tagged tables instead of
    two block RAMs.
-8. **Late status use.** The worst halo status header of frame *N*
-   starts 352 ns after its close (160 (*q*\ :sub:`dead` + 1) - 32 (*N*
-   + 1 + ``SEND_WINDOW``) takes the values 224 to 352 ns). The check
-   covers the whole superframe, so the status is known 352 + 60 + 160 +
-   25 = 597 ns after the close and written by 669 ns, after a map read
-   at 600 ns. The cluster flags that depend on status are therefore
-   applied when the clusters are collected, about 900 ns after the
-   close. With the planning figures the status of frame *N* + 1, written
-   by 701 ns, was in time. With the units as built and the fixed halo
-   release of section 4.5 it is written 864 to 964 ns after the close of
-   its frame, so it misses the read (section 11).
+8. **Halo timeline.** With the relay fed from the map store, the status
+   of a frame in the header after its deadline and the halo released at
+   342.7 ns after the superframe time, the last halo hit of a frame
+   reached the map store 828 ns after its close and its status 864 to
+   964 ns after it, against a map read at 576 ns. Four changes close it.
+   The relay takes the link records (48 ns), the deadline is one
+   superframe earlier (160 ns, the hits of the last one to six slots of
+   a send window are then relay-late), the hit slots come first in the
+   superframe and the receiver window is 60 ns wide instead of 160 ns,
+   and the status of a frame travels in its own deadline superframe with
+   the validity one superframe later. The last halo hit is then written
+   by 532 ns and the final status by 772 ns (section 11). The cluster
+   flags that depend on status are still applied when the clusters are
+   collected, 872 ns after the close.
 9. **Idle words.** An idle word whose lane is slipped by one bit passed
    the parity and key checks as a hit of 4 to 4,096 MeV on several
    links. The idle words now have zero bits beside the energy field, so

@@ -187,12 +187,16 @@ map store keep the same hit of a tower in a frame.
 
 ``halo_valid``, ``halo_record`` 36 bits: bit 35 = 1 for a hit {1, frame
 mod 128 (7), row (4), energy (13), raw time (6), 5 zero bits}, bit 35 =
-0 for a status {0, frame mod 128 (7), code (2), 26 zero bits}. Slot *s*
-of received superframe *q* is presented in core cycle 20 *q* +
-``NB_RELEASE`` + ceil((``PIN_OFFSET`` - ``core_phase``) / 2) + *s*
-(specification section 4.5), the status records in slots 0 to 4 and the
-hits in slots 5 to 7, so at most eight records come in a run of eight
-cycles every 20 cycles.
+0 for a status {0, frame mod 128 (7), received code (2), sent code (2),
+24 zero bits}. The sent code is the one that the board's own relay put
+in its superframe for that frame toward the same side (specification
+section 4.6). Slot *s* of received superframe *q* is presented in core
+cycle 20 *q* + ``NB_RELEASE`` + ceil((``PIN_OFFSET`` - ``core_phase``) / 2)
++ *s* (specification section 4.5), the hits in slots 0 to 2, the early
+status of the frames of *q* in slots 3 to 7 and the final status of the
+frames of *q* - 1 in slots 8 to 12, so at most 13 records come in a run
+of 13 cycles every 20 cycles. A later status record of a frame replaces
+an earlier one.
 
 4.4 Map store to core (band stream)
 -----------------------------------

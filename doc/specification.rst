@@ -632,9 +632,9 @@ hit *g* of frame *N*\ :sub:`g` (*N* - 1, *N* or *N* + 1) of the same side,
 with *own* the code that the board sent for *N* and *received* the early
 code that it received for *N*\ :sub:`g`:
 
-* *received* = 2 and *own* < 2. *h* beats *g*.
-* *own* = 2 and *received* < 2. *g* beats *h* if *g* is a priority hit,
-  otherwise the order of section 6.2 applies.
+* *received* = 2 and *own* is not 2. *h* beats *g*.
+* *own* = 2 and *received* is not 2. *g* beats *h* if *g* is a priority
+  hit, otherwise the order of section 6.2 applies.
 * Otherwise the order of section 6.2 applies.
 
 Each board decides the same comparison the same way, because one board's

@@ -69,3 +69,53 @@ $(MODEL_BUILD)/faults/%.log: $(MODEL_BUILD)/faults/%.bin model-force
 	@mv $@.run $@
 
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin $(MODEL_BUILD)/faults/%.c $(MODEL_BUILD)/faults/%.bin
+
+# ---------------------------------------------------------------------
+# Edge exchange between two boards
+# ---------------------------------------------------------------------
+
+# The exchange runs at two sizes, one row over two frames and two rows
+# over one frame, the larger sizes taking more than five minutes. Its
+# seeded faults are sed scripts applied to the model.
+EDGE_MODELS := edge_exchange edge_exchange_rows
+EDGE_FAULTS := $(basename $(notdir $(wildcard tests/cases/murphi/edge_*.sed)))
+EDGE_RUMUR  := --deadlock-detection stuck
+
+model: $(EDGE_MODELS:%=$(MODEL_BUILD)/%.log)
+
+model-selftest: $(EDGE_FAULTS:%=$(MODEL_BUILD)/faults/%.log)
+
+$(MODEL_BUILD)/edge_exchange_rows.m: model/murphi/edge_exchange.m
+	@mkdir -p $(@D)
+	sed -e 's/^\(  ROW_COUNT *\): 1;/\1: 2;/' -e 's/^\(  FRAME_COUNT *\): 2;/\1: 1;/' \
+	    -e 's/^\(  SUPERFRAME_COUNT *\): 4;/\1: 3;/' $< > $@
+	@! cmp -s $< $@ || { echo "$@: sizes not found"; exit 1; }
+
+$(MODEL_BUILD)/edge_exchange.c: model/murphi/edge_exchange.m
+	@mkdir -p $(@D)
+	$(MODEL_RUMUR) --threads $(MODEL_THREADS) $(EDGE_RUMUR) --output $@ $<
+
+$(MODEL_BUILD)/edge_exchange_rows.c: $(MODEL_BUILD)/edge_exchange_rows.m
+	$(MODEL_RUMUR) --threads $(MODEL_THREADS) $(EDGE_RUMUR) --output $@ $<
+
+$(MODEL_BUILD)/faults/edge_%.m: tests/cases/murphi/edge_%.sed model/murphi/edge_exchange.m
+	@mkdir -p $(@D)
+	sed -f $< model/murphi/edge_exchange.m > $@
+	@! cmp -s model/murphi/edge_exchange.m $@ || { echo "$<: changes nothing"; exit 1; }
+
+$(MODEL_BUILD)/faults/edge_%.c: $(MODEL_BUILD)/faults/edge_%.m
+	$(MODEL_RUMUR) --threads $(MODEL_FAULT_THREADS) $(EDGE_RUMUR) --output $@ $<
+
+$(MODEL_BUILD)/faults/edge_%.log: $(MODEL_BUILD)/faults/edge_%.bin model-force
+	@rm -f $@
+	@echo "model-selftest edge_$*"
+	@expect="$$(sed -n 's/^# expect: //p' tests/cases/murphi/edge_$*.sed)"; \
+	test -n "$$expect" || { echo "edge_$*: no expect line"; exit 1; }; \
+	timeout $(MODEL_TIMEOUT) ./$< > $@.run 2>&1; echo "exit status $$?" >> $@.run; \
+	grep -q "^exit status 1$$" $@.run && grep -q "error(s) found" $@.run \
+	  && grep -q "error trace for the error" $@.run && grep -qF "$$expect" $@.run \
+	  || { tail -n 30 $@.run; echo "model-selftest edge_$*: no counterexample for '$$expect'"; exit 1; }; \
+	echo "  counterexample: $$expect"
+	@mv $@.run $@
+
+.PRECIOUS: $(MODEL_BUILD)/edge_exchange_rows.m $(MODEL_BUILD)/faults/edge_%.m

@@ -60,3 +60,15 @@ The pipeline model maps the design as follows.
 The message model has one writer. Writers own separate RAMs, FIFOs and status tables and share only the timeline, and the two-link version stopped at the five-minute limit with 9.6 million states explored and 1.8 million still queued. It has one tower per RAM, because two towers with one scrub clear per frame cannot clear a scaled pass within the 16-frame alias period, which is a property of the scaling and not of the design (512 free cycles plus 240 waiting cycles against 2^14 frames). Matching syncs, the halo status codes and the relay are not modelled.
 
 The pipeline model leaves tag aliasing to the message model, so an entry is only current or stale. It has one RAM, so the crossing FIFOs, the link and status records are absent, and the hits arrive at the port directly. Hit rate bursts above one per frame are not covered, and neither is a guard above zero at this size (three slots leave one dead slot). The three-band version is the smallest in which the read of a frame outlasts the scrub's decision-to-write delay. A four-band version was not run.
+
+## 4 Edge Exchange
+
+`edge_exchange.m` is the exchange of edge hits between two boards at superframe granularity. Each board places its edge hits (energy none, normal or one of two priority levels, and the superframe in which each becomes eligible), and its relay composes one superframe after another: relay-late hits are dropped, queued hits past their deadline are discarded, one hit slot takes the oldest priority hit before any normal one (superframe 1 is a training superframe without a hit slot), and the code of the frame whose deadline it is goes with it, or 3 after a relay-late hit of the frame before. Each direction is a queue of two superframes. A superframe out of order, a hit outside its frame's relay span or a second hit of a halo tower is an error. Once both boards have received every superframe, each board decides the seeds of its edge column from its own hits, its halo and its codes with the ownership rule of the specification's section 4.6. The properties are listed below.
+
+| Property | Check |
+|---|---|
+| Ownership | every edge seed decision equals the one made with the other board's actual hits, unless the seed carries the possible-duplicate flag |
+| Single owner | no two adjacent hits across the edge are both seeds without the flag |
+| Data | the halo holds exactly the hits that the other board sent |
+
+`make model` runs it at one row over two frames and at two rows over one frame, where two hits of one frame already compete for a slot. One row over three frames stopped at the five-minute limit with 58.7 million states explored and 8.8 million queued. The model leaves out the lane (training, search, whitening and check), link loss and the validity part of code 3, the timing inside a superframe and the first-hit rule, which the unit testbench of the neighbor link covers. Hits of adjacent frames are taken as always within ``WINDOW`` of each other. The five seeded faults are sed scripts in `tests/cases/murphi/edge_*.sed`.

@@ -271,3 +271,11 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     the digitizer FIFOs' Gray read pointers, at 9.28 ns against a 6.67 ns
     destination period. No routed clock, crossing or hold figure and no
     bitstream exists.
+20. **Neighbor link behind its specification.** The neighbor link RTL
+    still sends and receives the earlier superframe format. Of the
+    specification's section 4 only the whitening sequence is built and
+    tested (`rtl/neighbor/neighbor_whitening.v`). The relay from the
+    link receiver's records, per-frame codes in the deadline
+    superframe, training lock and search, the check, the ownership
+    codes and their tests are not in the RTL, and the neighbor area has
+    not been measured against the new protocol.

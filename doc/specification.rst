@@ -313,10 +313,15 @@ follows, by the map writers, the relay and the model alike.
 
 * Within one frame the first on-time hit of a tower that reaches its
   writer is kept. Every later hit of that tower and frame is dropped and
-  counted in the link's ``DOUBLE_HIT`` counter (the halo side's for a
-  halo hit), so a hit that has been relayed is never replaced.
+  counted in the link's ``DOUBLE_HIT`` counter (the halo side's
+  ``HALO_DOUBLE_HIT`` for a halo hit), so a hit that has been relayed is
+  never replaced.
 * Across a frame edge both hits are kept, and the frame-*N* hit is the
   boundary hit of the edge (section 6.3).
+
+A hit discarded by a flush or dropped as a map overrun (section 5.2) is
+not written, does not count as the first hit and is not counted as a
+double hit.
 
 3.7 Link validity
 -----------------
@@ -693,8 +698,9 @@ frame-*N* hit at *t* and a frame-*N* + 1 hit at *t'* are 64 - *t* + *t'*
 counts apart, so under the input rule of section 3.6 a hit of the other
 frame that lies within ``WINDOW`` of a hit is always the boundary hit of
 its position. Where a close pair breaks the rule, the frame-*N* hit is
-the boundary hit and the other is ignored by the seed test and the
-window.
+the boundary hit and the frame-*N* + 1 hit is ignored across that edge.
+It still takes part in frame *N* + 1, where it is compared, captured and
+can be a seed like any other hit of that frame.
 
 6.4 Seeds
 ---------
@@ -705,14 +711,18 @@ following hold.
 * Its seed-eligible bit is set (section 5.1).
 * *h* beats every other hit of frame *N* among the eight neighbors.
 * *h* beats the boundary hit of the edge between frames *N* - 1 and *N*
-  at each of the nine positions of its 3x3 window, where that hit lies
-  in frame *N* - 1 and its absolute time differs from *T*\ :sub:`h` by
-  at most ``WINDOW``, and likewise the boundary hit of the edge between
-  frames *N* and *N* + 1 where it lies in frame *N* + 1.
+  at each of the nine positions of its 3x3 window, its own position
+  included, where that hit lies in frame *N* - 1 and its absolute time
+  differs from *T*\ :sub:`h` by at most ``WINDOW``, and likewise the
+  boundary hit of the edge between frames *N* and *N* + 1 where it lies
+  in frame *N* + 1.
 
 Neighbors outside the tile rows do not exist. Halo hits take part as
 neighbors and are never seeds. Two adjacent towers of one frame are
-never both seeds, on one board or across an edge.
+never both seeds, on one board or across an edge. Under the input rule a
+shower across a frame edge gives one seed. A close pair that breaks the
+rule can give one seed in each of the two frames, because the frame-*N*
++ 1 hit of the pair is not seen from frame *N*.
 
 The cut set is 0 for every row of the barrel and equal to the row in
 the endcap. ``WINDOW`` is 0 to 31 counts (0 to 15.5 ns). Each pair of

@@ -279,6 +279,16 @@ class BoardRun:
             "CANDIDATE_FRAMES": count(candidates),
         }
 
+    def pending_counters(self):
+        """Counters of the register map that the register bank does not yet
+        give the testbench, so they are reported in the debug section."""
+        clears = counter_clear_times(self.board)
+        end = self.stimulus.end
+        return {
+            "DOUBLE_HIT": [counted(self.maps.double_times[link], clears, end) for link in range(8)],
+            "HALO_DOUBLE_HIT": [counted(self.maps.halo_double_times[side], clears, end) for side in (0, 1)],
+        }
+
     def neighbor_out(self):
         output = {}
         for side in (0, 1):
@@ -336,6 +346,7 @@ class BoardRun:
             "neighbor_events": [entry for result in self.receivers for entry in
                                 ({"side": result.side, **item} for item in result.events)],
             "busy_tolerance_ns": tolerance,
+            "counters": self.pending_counters(),
             "readout": self.readout.log,
             "neighbor_send_ns": {str(side): [[sent.superframe, out_time(sent.sent)]
                                              for relay in self.relays[side] for sent in relay.superframes]

@@ -23,23 +23,55 @@ def in_window(hit, other, window):
 
 
 # ----------------------------------------------------------------------
+# Boundary hits
+# ----------------------------------------------------------------------
+
+def boundary_hit(earlier, later, window):
+    """Boundary hit of one position for the edge between two frames.
+
+    The earlier frame's hit wins, so of a close pair across the edge the
+    later hit is never compared or captured across it."""
+    if earlier is not None and 64 - earlier.raw_time <= window:
+        return earlier
+    if later is not None and later.raw_time < window:
+        return later
+    return None
+
+
+def cross_edge_hits(hit, frames, row, column, window):
+    """Hits of frames N - 1 and N + 1 at one position that the seed test and
+    the window of a frame-N hit may use."""
+    frame = hit.frame
+
+    def at(number):
+        return frames.get(number, {}).get((row, column))
+
+    found = []
+    before = boundary_hit(at(frame - 1), at(frame), window)
+    if before is not None and before.frame == frame - 1 and in_window(hit, before, window):
+        found.append(before)
+    after = boundary_hit(at(frame), at(frame + 1), window)
+    if after is not None and after.frame == frame + 1 and in_window(hit, after, window):
+        found.append(after)
+    return found
+
+
+# ----------------------------------------------------------------------
 # Seeds
 # ----------------------------------------------------------------------
 
-def is_seed(hit, frames, geometry, threshold, window):
+def is_seed(hit, frames, geometry, window):
     """frames: {frame: {(row, column): MapHit}} holding N - 1, N and N + 1."""
-    if hit.energy < max(threshold, 1):
+    if not hit.seed_eligible:
         return False
     for row_offset, column_offset in OFFSETS:
         row, column = hit.row + row_offset, hit.column + column_offset
         if not geometry.in_tile(row, column):
             continue
-        for frame in (hit.frame - 1, hit.frame, hit.frame + 1):
-            other = frames.get(frame, {}).get((row, column))
-            if other is None or other is hit:
-                continue
-            if frame != hit.frame and not in_window(hit, other, window):
-                continue
+        same_frame = frames.get(hit.frame, {}).get((row, column))
+        if same_frame is not None and same_frame is not hit and not beats(hit, same_frame):
+            return False
+        for other in cross_edge_hits(hit, frames, row, column, window):
             if not beats(hit, other):
                 return False
     return True
@@ -53,16 +85,14 @@ def capture_window(seed, frames, geometry, window):
         if (row_offset, column_offset) == (0, 0):
             slots.append(seed)
             continue
-        best = None
+        chosen = None
         if geometry.in_tile(row, column):
-            for frame in (seed.frame - 1, seed.frame, seed.frame + 1):
-                other = frames.get(frame, {}).get((row, column))
-                if other is None or not in_window(seed, other, window):
-                    continue
-                distance = abs(other.absolute_time - seed.absolute_time)
-                if best is None or distance < best[0]:
-                    best = (distance, other)
-        slots.append(best[1] if best else None)
+            same_frame = frames.get(seed.frame, {}).get((row, column))
+            if same_frame is not None and in_window(seed, same_frame, window):
+                chosen = same_frame
+            else:
+                chosen = next(iter(cross_edge_hits(seed, frames, row, column, window)), None)
+        slots.append(chosen)
     return slots
 
 
@@ -115,7 +145,7 @@ class Cluster:
         }
 
 
-def window_quantities(seed, slots, pattern_threshold):
+def window_quantities(seed, slots):
     total = 0
     numerator = 0
     pattern = 0
@@ -124,7 +154,7 @@ def window_quantities(seed, slots, pattern_threshold):
             continue
         total += hit.energy
         numerator += hit.energy * relative_time(hit, seed.frame)
-        if hit.energy >= pattern_threshold:
+        if hit.pattern:
             pattern |= 1 << slot
     return total, numerator, pattern
 
@@ -163,7 +193,7 @@ def window_status_flags(seed, geometry, epoch_map, status_read=None):
 
 def form_cluster(seed, slots, geometry, config, epoch_map, status_read=None):
     cut_set = geometry.cut_set(seed.row)
-    total, numerator, pattern = window_quantities(seed, slots, config.pattern_threshold)
+    total, numerator, pattern = window_quantities(seed, slots)
     count = bin(pattern).count("1")
     mean = mean_time(numerator, total)
     invalid, incomplete, duplicate = window_status_flags(seed, geometry, epoch_map, status_read)
@@ -204,8 +234,7 @@ def find_seeds(frame, epoch_map, geometry, config, status_read=None):
     for (row, column), hit in frames[frame].items():
         if not geometry.is_core(row, column):
             continue
-        threshold = config.seed_threshold[geometry.cut_set(row)]
-        if not is_seed(hit, frames, geometry, threshold, config.window):
+        if not is_seed(hit, frames, geometry, config.window):
             continue
         slots = capture_window(hit, frames, geometry, config.window)
         cluster = form_cluster(hit, slots, geometry, config, epoch_map, status_read)

@@ -15,6 +15,8 @@ class MapHit:
     energy: int
     raw_time: int
     corrected_time: int
+    seed_eligible: bool = False
+    pattern: bool = False
 
     @property
     def absolute_time(self):
@@ -70,11 +72,31 @@ class MapStoreResult:
     maps: list
     overrun_times: list
     discarded: int
+    double_times: dict
+    halo_double_times: dict
 
 
 def restore_frame(current, frame):
     """Full frame number from its low 7 bits, at most 127 frames back."""
     return current - ((current - frame) % 128)
+
+
+def map_entry(frame, row, column, energy, raw_time, offset, seed_threshold, pattern_threshold):
+    """Entry as the writer forms it, with the settings of the load in force.
+
+    seed_threshold is None for halo towers, which are never seeds."""
+    eligible = seed_threshold is not None and energy >= max(seed_threshold, 1)
+    return MapHit(frame, row, column, energy, raw_time, raw_time + offset,
+                  seed_eligible=eligible, pattern=energy >= pattern_threshold)
+
+
+def keep_first(store, hit):
+    """Write the entry unless the tower already holds a hit of this frame."""
+    entries = store.hits.setdefault(hit.frame, {})
+    if (hit.row, hit.column) in entries:
+        return False
+    entries[(hit.row, hit.column)] = hit
+    return True
 
 
 def build_maps(board, geometry, link_results, halo_results):
@@ -95,6 +117,8 @@ def build_maps(board, geometry, link_results, halo_results):
 
     overruns = []
     discarded = 0
+    double_times = {link: [] for link in range(8)}
+    halo_double_times = {0: [], 1: []}
     for arrived, _, kind, record in records:
         epoch = board.epoch_at(arrived)
         if epoch is None or epoch.flushing(arrived):
@@ -121,9 +145,11 @@ def build_maps(board, geometry, link_results, halo_results):
         if kind == "hit":
             position = geometry.position_of(record.link, record.index)
             row, column = geometry.row_column(position)
-            offset = config.time_offset[position]
-            store.hits.setdefault(frame, {})[(row, column)] = MapHit(
-                frame, row, column, record.energy, record.time, record.time + offset)
+            hit = map_entry(frame, row, column, record.energy, record.time, config.time_offset[position],
+                            config.seed_threshold[geometry.cut_set(row)], config.pattern_threshold)
+            if not keep_first(store, hit):
+                double_times[record.link].append(arrived)
+                continue
             for side in (0, 1):
                 if column == geometry.edge_column(side):
                     store.relay_hits[side].append(RelayHit(frame, row, record.energy, record.time,
@@ -134,11 +160,12 @@ def build_maps(board, geometry, link_results, halo_results):
                 if record.link == geometry.edge_link(side):
                     store.edge_status[side][frame] = record.valid
         elif kind == "halo hit":
-            column = geometry.halo_column(record.side)
-            offset = config.halo_offset[16 * record.side + record.row]
-            store.hits.setdefault(frame, {})[(record.row, column)] = MapHit(
-                frame, record.row, column, record.energy, record.time, record.time + offset)
+            hit = map_entry(frame, record.row, geometry.halo_column(record.side), record.energy, record.time,
+                            config.halo_offset[16 * record.side + record.row], None, config.pattern_threshold)
+            if not keep_first(store, hit):
+                halo_double_times[record.side].append(arrived)
         else:
             store.halo_status.setdefault(frame, {})[record.side] = (record.code, written)
     return MapStoreResult(maps=[maps[epoch.number] for epoch in board.epochs],
-                          overrun_times=overruns, discarded=discarded)
+                          overrun_times=overruns, discarded=discarded, double_times=double_times,
+                          halo_double_times=halo_double_times)

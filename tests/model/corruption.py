@@ -4,7 +4,8 @@
 # =====================================================================
 
 # Load with CORRUPT=<mode> python3 -m pytest tests/model -p corruption.
-# Every mode must make some tests fail.
+# Every mode must make some tests fail. The first modes alter the result,
+# the last three plant a fault in the model itself.
 
 import os
 
@@ -12,7 +13,7 @@ import scenario
 import word_formats
 
 MODE = os.environ.get("CORRUPT", "")
-MODES = ("release", "candidate_bit", "invalid_flag", "crc")
+MODES = ("release", "candidate_bit", "invalid_flag", "crc", "boundary", "double_hit", "live_config")
 assert MODE in MODES, f"CORRUPT must be one of {MODES}"
 
 model_run = scenario.run_model
@@ -43,3 +44,39 @@ scenario.run_model = corrupted_run
 # the tests' own CRC register stuck at 0
 if MODE == "crc":
     word_formats.crc = lambda bits, width, polynomial, initial: 0
+
+
+# ---------------------------------------------------------------------
+# Faults planted in the model
+# ---------------------------------------------------------------------
+
+if MODE in ("boundary", "double_hit", "live_config"):
+    import sys
+    sys.path.insert(0, str(scenario.REPOSITORY / "model"))
+    from corrientes_model import clustering, mapstore, registers
+
+
+def later_boundary_hit(earlier, later, window):
+    if later is not None and later.raw_time < window:
+        return later
+    if earlier is not None and 64 - earlier.raw_time <= window:
+        return earlier
+    return None
+
+
+def keep_last(store, hit):
+    entries = store.hits.setdefault(hit.frame, {})
+    entries[(hit.row, hit.column)] = hit
+    return True
+
+
+def live_registers(self, time):
+    return registers.Config(self.registers, time)
+
+
+if MODE == "boundary":
+    clustering.boundary_hit = later_boundary_hit
+elif MODE == "double_hit":
+    mapstore.keep_first = keep_last
+elif MODE == "live_config":
+    registers.SnapshotConfig.at = live_registers

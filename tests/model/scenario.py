@@ -165,6 +165,10 @@ class Scenario:
     def superframe(self, side, superframe, codes, hits):
         self.neighbor_in[str(side)][superframe] = pack_superframe(superframe, codes, hits)
 
+    def write_register(self, t_ns, name, value, index=None):
+        assert name in DEFAULTS, name
+        self.register_writes.append([t_ns, name, index, value])
+
     def reset(self, t_ns, domain, duration_ns):
         self.resets.append([t_ns, domain, duration_ns])
 
@@ -282,6 +286,20 @@ class Result:
             if key in counters:
                 return counters[key]
         raise AssertionError(f"counter {name} index {index} missing from the result")
+
+    def pending_counter(self, name, index):
+        """Counters of the register map that the result lists in its debug section."""
+        counters = self.raw["debug"].get("counters", {})
+        assert name in counters, f"counter {name} missing from the debug section"
+        return counters[name][index]
+
+    def clusters(self, frame):
+        """(position, sum, pattern, mean) of every cluster of a normal frame."""
+        for entry in self.raw["debug"]["frames"]:
+            if entry["frame"] == frame:
+                return sorted((cluster["position"], cluster["sum"], cluster["pattern"], cluster["mean"])
+                              for cluster in entry["clusters"])
+        raise AssertionError(f"frame {frame} not in the debug section")
 
     def level_at(self, field, t_ns):
         level = None

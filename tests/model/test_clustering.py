@@ -48,17 +48,47 @@ CASES = {
         [(0, 5, 5, 200, 49), (1, 5, 6, 300, 2)],
         [(0, 5, 5, [(200, 49)], [(0, 0)]),
          (1, 5, 6, [(300, 2)], [(0, 0)])]),
+    # frame-N - 1 neighbor 64 - 51 + 3 = 16 and 17 counts from the seed
+    "previous_edge_inside": (
+        [(0, 5, 5, 200, 3), (-1, 5, 6, 300, 51)],
+        [(-1, 5, 6, [(300, 51), (200, 67)], [(0, 0), (0, -1)])]),
+    "previous_edge_outside": (
+        [(0, 5, 5, 200, 3), (-1, 5, 6, 300, 50)],
+        [(-1, 5, 6, [(300, 50)], [(0, 0)]),
+         (0, 5, 5, [(200, 3)], [(0, 0)])]),
     "seed_threshold": (
         [(0, 2, 2, 49, 20), (0, 10, 10, 50, 20)],
         [(0, 10, 10, [(50, 20)], [(0, 0)])]),
 
-    # window capture
-    "capture_nearest": (
+    # window capture; (5, 6) breaks the input rule in the first two, and
+    # its frame-N hit is taken although the frame-N + 1 hit is nearer
+    "capture_frame_n_first": (
         [(0, 5, 5, 500, 60), (0, 5, 6, 100, 50), (1, 5, 6, 150, 2)],
-        [(0, 5, 5, [(500, 60), (150, 66)], [(0, 0), (0, 1)])]),
-    "capture_tie_earlier_frame": (
+        [(0, 5, 5, [(500, 60), (100, 50)], [(0, 0), (0, 1)])]),
+    "capture_frame_n_on_equal_distance": (
         [(0, 5, 5, 500, 60), (0, 5, 6, 100, 54), (1, 5, 6, 150, 2)],
         [(0, 5, 5, [(500, 60), (100, 54)], [(0, 0), (0, 1)])]),
+    "capture_previous_edge_inside": (
+        [(0, 5, 5, 500, 3), (-1, 5, 6, 200, 51)],
+        [(0, 5, 5, [(500, 3), (200, -13)], [(0, 0), (0, 1)])]),
+    "capture_previous_edge_outside": (
+        [(0, 5, 5, 500, 3), (-1, 5, 6, 200, 50)],
+        [(-1, 5, 6, [(200, 50)], [(0, 0)]),
+         (0, 5, 5, [(500, 3)], [(0, 0)])]),
+    "capture_next_edge_inside": (
+        [(0, 5, 5, 500, 60), (1, 5, 6, 200, 12)],
+        [(0, 5, 5, [(500, 60), (200, 76)], [(0, 0), (0, 1)])]),
+    "capture_next_edge_outside": (
+        [(0, 5, 5, 500, 60), (1, 5, 6, 200, 13)],
+        [(0, 5, 5, [(500, 60)], [(0, 0)]),
+         (1, 5, 6, [(200, 13)], [(0, 0)])]),
+    # (5, 6) holds a pair 5 ns apart across the edge. Its frame-N hit is the
+    # boundary hit, so the 900 MeV frame-N + 1 hit does not stop the frame-N
+    # seed, and from frame N + 1 it seeds a second cluster of the shower.
+    "close_pair_frame_n_boundary": (
+        [(0, 5, 5, 500, 58), (0, 5, 6, 100, 60), (1, 5, 6, 900, 6)],
+        [(0, 5, 5, [(500, 58), (100, 60)], [(0, 0), (0, 1)]),
+         (1, 5, 6, [(900, 6), (500, -6)], [(0, 0), (0, -1)])]),
     "capture_previous_frame": (
         [(0, 5, 5, 500, 3), (-1, 4, 4, 100, 60)],
         [(0, 5, 5, [(500, 3), (100, -4)], [(0, 0), (-1, -1)])]),
@@ -99,10 +129,12 @@ CASES = {
 
 GROUPS = {
     "seed": ["energy_order", "row_tie", "column_tie", "row_before_column", "frame_tie",
-             "later_frame_wins", "window_edge_inside", "window_edge_outside", "seed_threshold"],
-    "capture": ["capture_nearest", "capture_tie_earlier_frame", "capture_previous_frame",
-                "capture_same_frame_outside", "same_frame_blocks_outside",
-                "capture_below_pattern"],
+             "later_frame_wins", "window_edge_inside", "window_edge_outside", "previous_edge_inside",
+             "previous_edge_outside", "seed_threshold"],
+    "capture": ["capture_frame_n_first", "capture_frame_n_on_equal_distance", "capture_previous_frame",
+                "capture_previous_edge_inside", "capture_previous_edge_outside", "capture_next_edge_inside",
+                "capture_next_edge_outside", "close_pair_frame_n_boundary", "capture_same_frame_outside",
+                "same_frame_blocks_outside", "capture_below_pattern"],
     "mean": ["mean_single_small", "mean_half_small", "mean_truncated_large", "mean_negative",
              "mean_three_frames", "mean_full_window"],
 }
@@ -163,22 +195,23 @@ def check_group(group):
 
 
 def test_seed_order_and_tie_break():
-    """Sections 6.2 and 6.3: energy order, (row, column, frame) tie-break, window and threshold."""
+    """Sections 6.2 to 6.4: energy order, (row, column, frame) tie-break, boundary hits at both
+    edges of the frame just inside and outside the window, seed-eligible bit."""
     check_group("seed")
 
 
 def test_window_capture_choice():
-    """Section 6.4: nearest in-window hit, earlier frame on a tie, pattern threshold."""
+    """Sections 6.3 and 6.5: frame-N hit first, then the boundary hits, pattern bit."""
     check_group("capture")
 
 
 def test_mean_time_reciprocal():
-    """Section 6.5: mean time through RECIP for sums with k < 9 and k >= 9."""
+    """Section 6.6: mean time through RECIP for sums with k < 9 and k >= 9."""
     check_group("mean")
 
 
 def test_mean_time_hand_values():
-    """Section 6.5: the reciprocal formula gives the hand-worked means, not exact rounding."""
+    """Section 6.6: the reciprocal formula gives the hand-worked means, not exact rounding."""
     assert reciprocal(600) == 111848
     assert reciprocal(800) == 83886
     assert reciprocal(520) == 129056
@@ -229,7 +262,7 @@ def flag_run(mask):
 
 @pytest.mark.parametrize("mask", [1, 2, 4, 7])
 def test_flags_at_thresholds(mask):
-    """Sections 6.6 and 6.7: late, narrow and energy flags at their thresholds, per mask."""
+    """Sections 6.7 and 6.8: late, narrow and energy flags at their thresholds, per mask."""
     result, frames = flag_run(mask)
     failures = []
     for name, (hits, late, narrow, energy) in FLAG_CASES.items():
@@ -243,7 +276,7 @@ def test_flags_at_thresholds(mask):
 
 
 def test_flag_case_arithmetic():
-    """Section 6.6: the flag cases sit exactly on their thresholds."""
+    """Section 6.7: the flag cases sit exactly on their thresholds."""
     assert 64 * 400 == 40 * (400 + 240)
     assert 64 * 400 < 40 * (400 + 241)
     assert mean_time([(600, 16)]) == 16 and mean_time([(600, 15)]) == 15
@@ -291,7 +324,7 @@ def endcap_run(mask):
 
 @pytest.mark.parametrize("mask", [0, 2, 4])
 def test_endcap_row_cut_sets(mask):
-    """Sections 6.3 and 6.6: endcap seed threshold, energy cut and narrow cuts follow the row."""
+    """Sections 5.1, 6.4 and 6.7: endcap seed threshold, energy cut and narrow cuts follow the row."""
     result, frames = endcap_run(mask)
     failures = []
     for name, (hits, expected) in ENDCAP_CASES.items():
@@ -338,7 +371,7 @@ def candidate_run():
 
 
 def test_candidate_among_class0_only():
-    """Section 6.7: count and candidate use class-0 clusters only, largest sum then lowest p."""
+    """Section 6.8: count and candidate use class-0 clusters only, largest sum then lowest p."""
     result, frames = candidate_run()
     failures = []
     for name, (_, (count, position, total, mean)) in CANDIDATE_CASES.items():

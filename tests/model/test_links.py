@@ -88,23 +88,6 @@ def test_late_hit_after_check_slot_is_counted_without_flag():
     assert result.counter("LATE_COUNT", 4) == 1
 
 
-@functools.lru_cache(maxsize=None)
-def replacement_run():
-    scenario = Scenario("hit_replacement", CLASS0_MASK=0)
-    frame = STEADY_FRAME
-    first = scenario.hit(frame, 5, 5, 300, 20)
-    second = scenario.hit(frame, 5, 5, 200, 30, earliest=first + 1)
-    assert second > first
-    return scenario.run(frame + 3), frame
-
-
-def test_second_hit_of_tower_replaces_first():
-    """Section 3.6: of two hits of one tower and frame, the later one is written."""
-    result, frame = replacement_run()
-    fields = result.fields(frame)
-    assert (fields["count"], fields["position"], fields["sum"], fields["mean"]) == (1, 85, 200, 30)
-
-
 # ---------------------------------------------------------------------
 # Validity around a loss
 # ---------------------------------------------------------------------
@@ -220,7 +203,7 @@ def test_stuck_energy_lane_after_good_header():
 
 
 def test_stuck_energy_lane_flags_touching_clusters():
-    """Sections 3.7 and 6.6: clusters touching the stuck link in N - 1 to N + 1 are flagged."""
+    """Sections 3.7 and 6.7: clusters touching the stuck link in N - 1 to N + 1 are flagged."""
     result, flagged, _, _, _, _ = stuck_lane_run()
     for frame, flag in flagged.items():
         fields = result.fields(frame)

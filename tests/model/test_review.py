@@ -222,7 +222,7 @@ def test_review_r4_slip_reaches_neighbor_as_code_3(direction):
 
 @pytest.mark.parametrize("direction", SLIPS)
 def test_review_r4_slip_flags_neighbor_frame(direction):
-    """R4, sections 6.6 and 7.2: the neighbor flags the frame and its edge cluster."""
+    """R4, sections 6.7 and 7.2: the neighbor flags the frame and its edge cluster."""
     left, _, frame, slip_slot = slip_runs(direction)
     fields = left.fields(frame)
     assert fields["invalid_link"] == 1
@@ -249,7 +249,7 @@ def frame_edge_run(image):
 
 @pytest.mark.parametrize("image", ["barrel", "endcap"])
 def test_review_r5_frame_edge_shower(image):
-    """R5, sections 6.3 and 6.4: towers 1 ns apart across a frame edge give one cluster."""
+    """R5, sections 6.3 to 6.5: towers 1 ns apart across a frame edge give one cluster."""
     result, frame, columns = frame_edge_run(image)
     assert result.fields(frame)["count"] == 0
     fields = result.fields(frame + 1)
@@ -332,7 +332,7 @@ def test_review_r6_64_seed_frame_readout(image):
 
 @pytest.mark.parametrize("image", ["barrel", "endcap"])
 def test_review_back_to_back_worst_frames(image):
-    """Sections 6.8 and 12.3: the second of two 64-seed frames drops bands 2 and 3."""
+    """Sections 6.9 and 12.3: the second of two 64-seed frames drops bands 2 and 3."""
     result, frame, columns = worst_run(image, True)
     for delta, drain in ((0, 0), (1, 1)):
         positions = surviving(image, delta, True)
@@ -346,7 +346,7 @@ def test_review_back_to_back_worst_frames(image):
 
 @pytest.mark.parametrize("image", ["barrel", "endcap"])
 def test_review_back_to_back_readout(image):
-    """Sections 6.8 and 9.3: the readout holds 64 clusters of N and the 32 started of N + 1."""
+    """Sections 6.9 and 9.3: the readout holds 64 clusters of N and the 32 started of N + 1."""
     result, frame, columns = worst_run(image, True)
     event = result.event_for(frame)
     observed = [(cluster["frame"], cluster["position"]) for cluster in event["clusters"]]

@@ -24,10 +24,10 @@ one function that can be read against its section.
 | `registers`    | register map, shadow set snapshots     | 10                     |
 | `digitizer`    | lane bit streams and link receivers    | 3.4 to 3.7             |
 | `neighbor`     | relay and neighbor receiver            | 4                      |
-| `mapstore`     | tower map, overrun, flush discard      | 5                      |
-| `clustering`   | seeds, window capture, quantities      | 6.1 to 6.6             |
-| `engines`      | engine queues and drain deadline       | 6.8                    |
-| `trigger`      | candidate choice, words, release       | 6.7, 7                 |
+| `mapstore`     | map entries, first hit, overrun, flush | 3.6, 5                 |
+| `clustering`   | seeds, window capture, quantities      | 6.1 to 6.7             |
+| `engines`      | engine queues and drain deadline       | 6.9                    |
+| `trigger`      | candidate choice, words, release       | 6.8, 7                 |
 | `readout`      | events, readout buffer                 | 9.3, 8.5               |
 | `board`        | board timeline, busy, counters, result | 8.5 to 8.7             |
 | `stimulus`     | stimulus builder for tests             |                        |
@@ -125,6 +125,15 @@ The rules below are the model's own where the specification says nothing.
   starts, as it does after any failing superframe before lock. The RTL tries
   a superframe a few link cycles after its end, so after a reset it can
   lock one superframe earlier than the model.
+* The map writers form every entry with the configuration of the last
+  load, so the seed-eligible and pattern bits and the corrected time of a
+  frame never mix two settings. The first hit of a tower in a frame is
+  kept in the order in which the records reach the map store port, and
+  the relay takes an edge hit only if the map store kept it.
+* `DOUBLE_HIT` and `HALO_DOUBLE_HIT` are given under `counters` in the
+  debug section, not with the other counters, because the register bank
+  does not yet pass them to the testbench, which compares every counter
+  of the result.
 * A hit is an overrun if it reaches the map store port at or after the
   start of the map read of its frame, as in the map store. A status record
   is written `MAP_WRITE_NS` after it reaches the port, and one written

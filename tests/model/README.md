@@ -37,7 +37,8 @@ The test files are listed below with the sections that they check.
 | `test_formats.py`    | 3.3, 3.6, 4.2, 7.2, 8.1                    | hand vectors, idle words and slips, key bit, CRC by division    |
 | `test_model_api.py`  | 3.3, 4.2, 4.6, 7.2, 8.1                    | model packers and builder against the vectors, pair helper      |
 | `test_links.py`      | 3.4 to 3.7                                 | lateness, validity, loss, relock, stuck lane, full search       |
-| `test_clustering.py` | 6.2 to 6.7                                 | seeds, capture, mean time, flags, endcap cuts, candidates       |
+| `test_clustering.py` | 5.1, 6.2 to 6.8                            | seeds, capture, mean time, flags, endcap cuts, candidates       |
+| `test_input_rule.py` | 3.6, 6.3 to 6.5, 10                        | close pairs, second hits, edge showers, configuration loads     |
 | `test_neighbor.py`   | 4.2, 4.4, 4.5                              | exact relay superframes, deadline discard, tag range, halo loss |
 | `test_release.py`    | 2.4, 8.1, 8.2, 8.4                         | release instant, load and first flush, rejected commands        |
 | `test_review.py`     | R1, R2, R4 to R6, R8 to R10, R12, 8.4, 9.3 | review cases, flush discard, accepts while busy                 |
@@ -45,7 +46,11 @@ The test files are listed below with the sections that they check.
 
 ## 4 Known Misses
 
-No test fails against the model of this revision.
+Nineteen tests are strict expected failures, listed in
+`tests/known_misses.py`. The halo status of a frame reaches the map store
+after the status read of the frame before it, so clusters touching the halo
+carry the invalid-touch flag, and halo hits relayed in their frame's
+deadline superframe are dropped as map overruns (README known issue 2).
 
 ## 5 Questions on the Specification
 
@@ -101,19 +106,28 @@ depends on one uses the reading given here.
 
 ## 6 Checks Seen Failing
 
-The plugin `corruption.py` alters the model's result, or the tests' own
-check code, before the tests read it, and each of its modes must make tests
-fail.
+The plugin `corruption.py` alters the model's result, the tests' own
+check code or the model itself before the tests read it, and each of its
+modes must make tests fail.
 
 ```
 CORRUPT=release PYTHONPATH=tests/model python3 -m pytest tests/model -p corruption
 ```
 
-The counts below were seen out of 143 tests.
+The counts below were seen out of 159 tests. A strict expected failure
+that passes under a mode counts as failed.
 
-| Mode            | Corruption                                        | Failed |
-|-----------------|---------------------------------------------------|--------|
-| `release`       | every release time 4 ns late                      | 20     |
-| `candidate_bit` | bit 24 of every candidate sum flipped, CRC redone | 26     |
-| `invalid_flag`  | invalid-link flag cleared, CRC redone             | 16     |
-| `crc`           | CRC register of the tests' packers stuck at 0     | 75     |
+| Mode            | Corruption                                              | Failed |
+|-----------------|---------------------------------------------------------|--------|
+| `release`       | every release time 4 ns late                            | 20     |
+| `candidate_bit` | bit 24 of every candidate sum flipped, CRC redone       | 28     |
+| `invalid_flag`  | invalid-link flag cleared, CRC redone                   | 4      |
+| `crc`           | CRC register of the tests' packers stuck at 0           | 66     |
+| `boundary`      | model takes the frame-N + 1 hit first as boundary hit   | 4      |
+| `double_hit`    | model map writers let a later hit replace the first     | 3      |
+| `live_config`   | model domains read the live registers, not the snapshot | 2      |
+
+The `invalid_flag` mode also fails 4 tests on the model before the
+input-rule changes, so its earlier figure of 16 no longer holds for this
+suite. `live_config` defeats the result cache and takes about four
+minutes.

@@ -317,6 +317,7 @@ def long_run(kind, frames, relay_frames, seed, chunk=1 << 16):
 
 def board_stimulus(hits, slots, end_ns, accepts):
     stimulus = Stimulus("barrel", end_ns=end_ns)
+    stimulus.host_hello(200)
     stimulus.sync(32 * SYNC_FRAME, SYNC_FRAME)
     for frame, row, column, energy, moment, slot in zip(hits["frame"], hits["row"], hits["column"],
                                                         hits["energy"], hits["time"], slots):

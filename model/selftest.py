@@ -269,6 +269,7 @@ def status_read_time():
 def command_line():
     os.makedirs(BUILD, exist_ok=True)
     stimulus = Stimulus("endcap", end_ns=46000)
+    stimulus.host_hello(200)
     stimulus.sync(1024, 32)
     stimulus.add_hit(1350, 2, 20, 700, 33)
     stimulus.accept(45000, 1350)

@@ -7,14 +7,15 @@ import math
 
 from . import commands as command_unit
 from .commands import IntervalSet
+from . import host as host_unit
 from .digitizer import run_link
 from .geometry import geometry_for
 from .inputs import DOMAINS, StimulusData, parse_stimulus
 from .mapstore import build_maps
 from .neighbor import run_receiver, run_relay
 from .readout import run_readout
-from .registers import (COMMAND_COUNTER_CLEAR, COMMAND_RESET_BITS, CONFIG_BY_NAME, RegisterFile,
-                        SnapshotConfig, merge_intervals)
+from .registers import (COMMAND_COUNTER_CLEAR, COMMAND_RESET_BITS, COMMAND_RESET_NS, CONFIG_BY_NAME, ID_VALUE,
+                        RegisterFile, SnapshotConfig, merge_intervals)
 from .timing import (BUSY_TOLERANCE_NS, CLOCK_LOSS_DETECT_NS, PLL_LOCK_NS, REF_NS, SLOT_NS,
                      UNSYNCHRONIZED_SNAPSHOT_NS, out_time, to_time)
 from .trigger import run_epoch
@@ -31,6 +32,9 @@ class BoardTimeline:
             self.registers.write(to_time(0), name, None, value)
         for time, name, index, value in stimulus.register_writes:
             self.registers.write(time, name, index, value)
+
+        # Register writes arriving on the host port
+        self.host = host_unit.plan_host(stimulus.host_in, self.registers, self.reset_overlaps)
 
         initial = self.registers.raw("PIN_OFFSET", 0, to_time(0))
         self.digitizer_pin_offset = initial & ((1 << CONFIG_BY_NAME["PIN_OFFSET"].width) - 1)
@@ -68,18 +72,16 @@ class BoardTimeline:
                 moment += UNSYNCHRONIZED_SNAPSHOT_NS
         return times
 
+    def reset_overlaps(self, domain, start, end):
+        """Whether a reset of the domain, as known so far, overlaps [start, end]."""
+        return any(low <= end and high > start for low, high in self.domain_reset(domain))
+
     def domain_reset(self, domain):
         intervals = [(time, time + duration) for time, kind, duration in self.stimulus.resets if kind == domain]
         bit = COMMAND_RESET_BITS[domain]
-        held_from = None
-        for time, value in sorted(self.registers.command_writes, key=lambda item: item[0]):
-            if (value >> bit) & 1 and held_from is None:
-                held_from = time
-            elif not (value >> bit) & 1 and held_from is not None:
-                intervals.append((held_from, time))
-                held_from = None
-        if held_from is not None:
-            intervals.append((held_from, math.inf))
+        for time, value in self.registers.command_writes:
+            if (value >> bit) & 1:
+                intervals.append((time, time + COMMAND_RESET_NS))
         for time, duration in self.stimulus.clock_loss:
             intervals.append((time, time + duration + PLL_LOCK_NS))
         return intervals
@@ -176,6 +178,7 @@ class BoardRun:
         # readout
         self.readout = run_readout(board, geometry, board.command_log.accepts, self.frames_by_epoch,
                                    self.maps_by_epoch, board.busy_without_readout, end)
+        self.route_events()
         return self.result()
 
     # busy and trigger state
@@ -221,9 +224,41 @@ class BoardRun:
                 state = now
         return changes
 
-    # counters at the end of the run
-    def counters(self):
-        board, end = self.board, self.stimulus.end
+    # counters and status
+    def locked_at(self, result, moment):
+        if moment >= self.stimulus.end:
+            return result.locked_at_end
+        locked = False
+        for entry in result.events:
+            if entry["t_ns"] >= moment:
+                break
+            if entry["event"] == "lock":
+                locked = True
+            elif entry["event"] in ("loss", "reset"):
+                locked = False
+        return locked
+
+    def status_at(self, moment):
+        board = self.board
+        now = moment - 1
+        epoch = board.epoch_at(now) if moment > 0 else None
+        status = 0
+        status |= 1 if epoch is not None else 0
+        status |= 2 if epoch is not None and epoch.flushing(now) else 0
+        busy_changes, _ = self.busy_changes()
+        level = [value for time, value in busy_changes if time <= now]
+        status |= 4 if level and level[-1] else 0
+        status |= 8 if any(low <= now < high for low, high in board.reference_lost) else 0
+        status |= (epoch.core_phase << 4) if epoch is not None else 0
+        for link, result in enumerate(self.links):
+            status |= int(self.locked_at(result, moment)) << (8 + link)
+        for side, result in enumerate(self.receivers):
+            status |= int(self.locked_at(result, moment)) << (16 + side)
+        return status
+
+    def counters(self, moment=None):
+        board = self.board
+        end = self.stimulus.end if moment is None else moment
         clears = counter_clear_times(board)
         log = board.command_log
 
@@ -240,28 +275,15 @@ class BoardRun:
         link_status = []
         for result in self.links:
             locks = count(result.lock_times, 8)
-            link_status.append((locks << 8) | int(result.locked_at_end))
+            link_status.append((locks << 8) | int(self.locked_at(result, end)))
         relay_discard = []
         for side in (0, 1):
             normal = [time for relay in self.relays[side] for time in relay.normal_discards]
             priority = [time for relay in self.relays[side] for time in relay.priority_discards]
             relay_discard.append((count(priority, 16) << 16) | count(normal, 16))
 
-        epoch = board.epoch_at(end - 1) if end > 0 else None
-        status = 0
-        status |= 1 if epoch is not None else 0
-        status |= 2 if epoch is not None and epoch.flushing(end - 1) else 0
-        busy_changes, _ = self.busy_changes()
-        status |= 4 if busy_changes and busy_changes[-1][1] else 0
-        status |= 8 if any(low <= end - 1 < high for low, high in board.reference_lost) else 0
-        status |= (epoch.core_phase << 4) if epoch is not None else 0
-        for link, result in enumerate(self.links):
-            status |= int(result.locked_at_end) << (8 + link)
-        for side, result in enumerate(self.receivers):
-            status |= int(result.locked_at_end) << (16 + side)
-
         return {
-            "STATUS": status,
+            "STATUS": self.status_at(end),
             "LINK_STATUS": link_status,
             "LATE_COUNT": [count(result.late_times) for result in self.links],
             "LOSS_COUNT": [count(result.loss_times) for result in self.links],
@@ -279,15 +301,65 @@ class BoardRun:
             "CANDIDATE_FRAMES": count(candidates),
         }
 
-    def pending_counters(self):
+    def pending_counters(self, moment=None):
         """Counters of the register map that the register bank does not yet
         give the testbench, so they are reported in the debug section."""
         clears = counter_clear_times(self.board)
-        end = self.stimulus.end
-        return {
+        end = self.stimulus.end if moment is None else moment
+        counters = {
             "DOUBLE_HIT": [counted(self.maps.double_times[link], clears, end) for link in range(8)],
             "HALO_DOUBLE_HIT": [counted(self.maps.halo_double_times[side], clears, end) for side in (0, 1)],
         }
+        times = dict(self.board.host.counter_times)
+        times["EVENT_SENT"] = [event.sent for event in self.sent_events]
+        times["EVENT_DISCARD"] = [event.sent for event in self.discarded_events]
+        for name in host_unit.HOST_COUNTERS:
+            counters[name] = counted(times[name], clears, end)
+        return counters
+
+    # host port
+    def route_events(self):
+        """Events reach the host only while its MAC address is known."""
+        self.sent_events = []
+        self.discarded_events = []
+        for event in self.readout.events:
+            if event.lost or event.sent is None:
+                continue
+            if host_unit.learnt_mac(self.board.host, self.board.registers, event.sent) is None:
+                self.discarded_events.append(event)
+            else:
+                self.sent_events.append(event)
+
+    def counter_value(self, name, index, moment):
+        counters = self.counters(moment)
+        counters.update(self.pending_counters(moment))
+        value = counters[name]
+        return value[index] if isinstance(value, list) else value
+
+    def read_register(self, address, name, index, moment):
+        """(value, exact) of a register read through the host port."""
+        if name in CONFIG_BY_NAME:
+            return host_unit.config_read(self.board.registers, name, index, moment), True
+        if name == "ID":
+            return ID_VALUE, True
+        if name == "IMAGE":
+            return self.geometry.image_code, True
+        if name == "STATUS":
+            return self.status_at(moment), self.status_at(moment - host_unit.COUNTER_AGE_NS) == self.status_at(moment)
+        if name == "MDIO_STATUS":
+            busy = any(start <= moment < start + host_unit.MDIO_TRANSACTION_NS for start in self.board.host.mdio_writes)
+            return int(busy) << 31, False
+        if name == "MONITOR":
+            return 0, False
+        value = self.counter_value(name, index, moment)
+        earlier = self.counter_value(name, index, moment - host_unit.COUNTER_AGE_NS)
+        return value, value == earlier
+
+    def host_out(self):
+        output = []
+        for moment, frame, unknown in host_unit.answers(self.board.host, self.read_register):
+            output.append([out_time(moment), frame.hex(), unknown])
+        return output
 
     def neighbor_out(self):
         output = {}
@@ -363,8 +435,8 @@ class BoardRun:
             "neighbor_out": self.neighbor_out(),
             "neighbor_idle": self.neighbor_idle(),
             "counters": self.counters(),
-            "events": [event.payload.hex() for event in self.readout.events
-                       if not event.lost and event.done <= self.stimulus.end],
+            "events": [event.payload.hex() for event in self.sent_events if event.done <= self.stimulus.end],
+            "host_out": self.host_out(),
             "debug": self.debug(),
         }
 

@@ -34,6 +34,7 @@ class StimulusData:
     neighbor_pin_offset: dict = field(default_factory=dict)
     resets: list = field(default_factory=list)
     clock_loss: list = field(default_factory=list)
+    host_in: list = field(default_factory=list)
     first_sync_time: object = None
 
 
@@ -108,5 +109,6 @@ def parse_stimulus(source):
             raise ValueError(f"unknown reset domain {domain!r}")
         data.resets.append((to_time(time), domain, to_time(duration)))
     data.clock_loss = [(to_time(time), to_time(duration)) for time, duration in source.get("clock_loss", [])]
+    data.host_in = [(to_time(time), bytes.fromhex(frame)) for time, frame in source.get("host_in", [])]
     data.first_sync_time = first_sync(data.commands)
     return data

@@ -220,6 +220,8 @@ def run_receiver(side, stimulus, board, geometry, end):
     for index, (arrival, value) in enumerate(arrivals):
         received = arrival + SUPERFRAME_BITS * LANE_BIT_NS
         if resets[index]:
+            if state == LOCKED:
+                log(index, "reset")
             state = RESET
             continue
         if state == RESET:

@@ -31,16 +31,17 @@ CONFIG_REGISTERS = [
     ConfigRegister("CLASS0_MASK",         0x00B,  1,    7,      3),
     ConfigRegister("READOUT_FRAMES",      0x00C,  1,    2,      3),
     ConfigRegister("TOWER_MAP_PRESCALE",  0x00D,  1,    16,     16),
-    ConfigRegister("READOUT_HIGH",        0x00E,  1,    48,     32),
+    ConfigRegister("READOUT_HIGH",        0x00E,  1,    8,      32),
     ConfigRegister("SEED_THRESHOLD",      0x010,  8,    50,     13),
     ConfigRegister("ENERGY_CUT",          0x018,  8,    500,    17),
     ConfigRegister("NARROW_COUNT",        0x020,  8,    3,      4),
     ConfigRegister("NARROW_FRACTION",     0x028,  8,    40,     7),
-    ConfigRegister("IP_ADDRESS",          0x030,  1,    0,      32),
-    ConfigRegister("MAC_LOW",             0x031,  1,    0,      32),
-    ConfigRegister("MAC_HIGH",            0x032,  1,    0,      16),
+    ConfigRegister("IP_ADDRESS",          0x030,  1,    0xC0A80110, 32),
+    ConfigRegister("MAC_LOW",             0x031,  1,    0xC0A80110, 32),
+    ConfigRegister("MAC_HIGH",            0x032,  1,    0x0200, 16),
     ConfigRegister("HOST_IP_ADDRESS",     0x033,  1,    0,      32),
     ConfigRegister("HOST_PORT",           0x034,  1,    5002,   16),
+    ConfigRegister("PHY_CONTROL",         0x035,  1,    0,      1),
     ConfigRegister("TIME_OFFSET",         0x100,  256,  0,      6,    True),
     ConfigRegister("HALO_OFFSET",         0x200,  32,   0,      6,    True),
 ]
@@ -53,6 +54,16 @@ STATUS_REGISTERS = {
     "IMAGE":            (0x001, 1),
     "STATUS":           (0x002, 1),
     "COMMAND":          (0x003, 1),
+    "MDIO_COMMAND":     (0x036, 1),
+    "MDIO_STATUS":      (0x037, 1),
+    "FRAME_COUNT":      (0x038, 1),
+    "FCS_ERROR":        (0x039, 1),
+    "LENGTH_ERROR":     (0x03A, 1),
+    "CHECKSUM_ERROR":   (0x03B, 1),
+    "REQUEST_ERROR":    (0x03C, 1),
+    "RECEIVE_OVERFLOW": (0x03D, 1),
+    "EVENT_SENT":       (0x03E, 1),
+    "EVENT_DISCARD":    (0x03F, 1),
     "LINK_STATUS":      (0x040, 8),
     "LATE_COUNT":       (0x048, 8),
     "LOSS_COUNT":       (0x050, 8),
@@ -68,6 +79,8 @@ STATUS_REGISTERS = {
     "ACCEPT_DROPPED":   (0x067, 1),
     "MAP_OVERRUN":      (0x068, 1),
     "CANDIDATE_FRAMES": (0x069, 1),
+    "DOUBLE_HIT":       (0x070, 8),
+    "HALO_DOUBLE_HIT":  (0x078, 2),
 }
 
 ID_VALUE = 0x434C3154
@@ -75,6 +88,7 @@ ID_VALUE = 0x434C3154
 COMMAND_CONFIG_CLEAR = 1 << 0
 COMMAND_COUNTER_CLEAR = 1 << 1
 COMMAND_RESET_BITS = {"core": 8, "control": 9, "link_left": 10, "link_right": 11, "rgmii": 12}
+COMMAND_RESET_NS = 1024
 
 
 def register_address(name, index=None):

@@ -4,7 +4,7 @@
 
 import json
 
-from . import formats
+from . import formats, host
 from .geometry import geometry_for
 from .inputs import DOMAINS, LANE_EVENT_KINDS
 from .registers import CONFIG_BY_NAME, STATUS_REGISTERS
@@ -50,6 +50,7 @@ class Stimulus:
         self.neighbor_pin_offset = {}
         self.resets = []
         self.clock_losses = []
+        self.host_in = []
 
     # registers
     def set_register(self, name, value, index=None):
@@ -139,6 +140,19 @@ class Stimulus:
     def neighbor_offset(self, side, pin_offset):
         self.neighbor_pin_offset[side] = pin_offset
 
+    # host port
+    def host_frame(self, t_ns, frame):
+        """Ethernet frame from destination address through FCS, preamble starting at t_ns."""
+        self.host_in.append([t_ns, bytes(frame).hex()])
+
+    def host_hello(self, t_ns, host_ip=0xC0A80101, host_mac=bytes.fromhex("021122334455")):
+        """Set HOST_IP_ADDRESS and send an ARP request from the host, so that
+        the board learns where to send its events."""
+        self.set_register("HOST_IP_ADDRESS", host_ip)
+        board_ip = self.registers.get("IP_ADDRESS", host.CONFIG_BY_NAME["IP_ADDRESS"].default)
+        body = host.arp_message(1, host_mac, host.ip_bytes(host_ip), bytes(6), host.ip_bytes(board_ip))
+        self.host_frame(t_ns, host.ethernet_frame(host.BROADCAST, host_mac, 0x0806, body))
+
     # resets and clocks
     def reset(self, t_ns, domain, duration_ns):
         if domain not in DOMAINS:
@@ -186,6 +200,7 @@ class Stimulus:
             "neighbor_pin_offset": {str(side): value for side, value in self.neighbor_pin_offset.items()},
             "resets": self.resets,
             "clock_loss": self.clock_losses,
+            "host_in": self.host_in,
         }
 
     def to_json(self, path=None, indent=None):

@@ -5,7 +5,7 @@
 
 # Load with CORRUPT=<mode> python3 -m pytest tests/model -p corruption.
 # Every mode must make some tests fail. The first modes alter the result,
-# the last three plant a fault in the model itself.
+# the modes of MODEL_MODES plant a fault in the model itself.
 
 import os
 
@@ -13,7 +13,8 @@ import scenario
 import word_formats
 
 MODE = os.environ.get("CORRUPT", "")
-MODES = ("release", "candidate_bit", "invalid_flag", "crc", "boundary", "double_hit", "live_config")
+MODEL_MODES = ("boundary", "double_hit", "live_config", "request_check")
+MODES = ("release", "candidate_bit", "invalid_flag", "crc") + MODEL_MODES
 assert MODE in MODES, f"CORRUPT must be one of {MODES}"
 
 model_run = scenario.run_model
@@ -50,10 +51,10 @@ if MODE == "crc":
 # Faults planted in the model
 # ---------------------------------------------------------------------
 
-if MODE in ("boundary", "double_hit", "live_config"):
+if MODE in MODEL_MODES:
     import sys
     sys.path.insert(0, str(scenario.REPOSITORY / "model"))
-    from corrientes_model import clustering, mapstore, registers
+    from corrientes_model import clustering, host, mapstore, registers
 
 
 def later_boundary_hit(earlier, later, window):
@@ -74,9 +75,26 @@ def live_registers(self, time):
     return registers.Config(self.registers, time)
 
 
+def unmapped_last(payload):
+    """Register check with the type tests ahead of the unmapped test."""
+    error = original_check(payload)
+    if error is None or error[0] != host.ERROR_UNMAPPED:
+        return error
+    opcode, count = payload[2], payload[3]
+    address = int.from_bytes(payload[4:8], "big")
+    for word in range(count):
+        entry = host.register_at(address + word)
+        if entry is not None and opcode == 2 and entry[2] == "R":
+            return host.ERROR_READ_ONLY, address + word
+    return error
+
+
 if MODE == "boundary":
     clustering.boundary_hit = later_boundary_hit
 elif MODE == "double_hit":
     mapstore.keep_first = keep_last
 elif MODE == "live_config":
     registers.SnapshotConfig.at = live_registers
+elif MODE == "request_check":
+    original_check = host.check_request
+    host.check_request = unmapped_last

@@ -8,6 +8,7 @@ import json
 from fractions import Fraction
 from pathlib import Path
 
+from net_formats import HOST_IP_VALUE, arp_request
 from timeline import is_header_slot, on_time, release_ns, s_last, s_open
 from word_formats import (pack_hit, pack_superframe, unpack_event, unpack_superframe,
                           unpack_trigger)
@@ -30,6 +31,10 @@ STEADY_FRAME = 1500
 # host port, so a run lasts this long after its last accept.
 ACCEPT_TAIL_NS = 20000
 
+# The board sends events only to a host whose MAC address it has learnt,
+# so every run starts with an ARP request from the host.
+HELLO_NS = 200
+
 IMAGES = {"barrel": (16, 16), "endcap": (8, 32)}
 
 DEFAULTS = {
@@ -50,6 +55,7 @@ DEFAULTS = {
     "NARROW_FRACTION":    [40] * 8,
     "TIME_OFFSET":        [0] * 256,
     "HALO_OFFSET":        [0] * 32,
+    "HOST_IP_ADDRESS":    0,
 }
 
 
@@ -74,6 +80,9 @@ class Scenario:
         self.neighbor_down = {"0": [], "1": []}
         self.resets = []
         self.clock_loss = []
+        self.host_in = []
+        self.set_register("HOST_IP_ADDRESS", HOST_IP_VALUE)
+        self.host_frame(HELLO_NS, arp_request())
         if sync_frame is not None:
             self.sync(32 * sync_frame, sync_frame)
 
@@ -165,6 +174,9 @@ class Scenario:
     def superframe(self, side, superframe, codes, hits):
         self.neighbor_in[str(side)][superframe] = pack_superframe(superframe, codes, hits)
 
+    def host_frame(self, t_ns, frame):
+        self.host_in.append([t_ns, frame.hex()])
+
     def write_register(self, t_ns, name, value, index=None):
         assert name in DEFAULTS, name
         self.register_writes.append([t_ns, name, index, value])
@@ -193,6 +205,7 @@ class Scenario:
             "neighbor_down": {side: spans for side, spans in self.neighbor_down.items() if spans},
             "resets": self.resets,
             "clock_loss": self.clock_loss,
+            "host_in": self.host_in,
         }
 
     def run(self, last_frame=None, end_ns=None):
@@ -300,6 +313,10 @@ class Result:
                 return sorted((cluster["position"], cluster["sum"], cluster["pattern"], cluster["mean"])
                               for cluster in entry["clusters"])
         raise AssertionError(f"frame {frame} not in the debug section")
+
+    def answers(self):
+        """{request end time: (frame, don't-care byte offsets)} of every host port answer."""
+        return {Fraction(str(t_ns)): (bytes.fromhex(frame), unknown) for t_ns, frame, unknown in self.raw["host_out"]}
 
     def level_at(self, field, t_ns):
         level = None

@@ -5,7 +5,8 @@ trigger board. It reads the stimulus of the corrientes-l1t Unit Interfaces,
 section 6, and predicts the result that the top-level testbench compares:
 the trigger word of every released frame with its release time, the trigger
 link state, `busy_out`, the superframes sent to both neighbors, the counters
-at the end of the run and the UDP payload of every readout event. A debug
+at the end of the run, the UDP payload of every readout event sent and the
+answer frame of every ARP, echo and register request. A debug
 section adds the seeds, clusters, link validity and halo codes of every
 frame, and the lock and loss events of every link.
 
@@ -21,7 +22,7 @@ one function that can be read against its section.
 | `formats`      | word formats, check codes, inverses    | 3.3, 4.2, 7.2, 8.1, 9.3 |
 | `timing`       | slot, frame and superframe arithmetic  | 2, 3.6, 3.7, 4.4, 4.5  |
 | `commands`     | command receiver, sync, flush, epochs  | 8.1 to 8.4             |
-| `registers`    | register map, shadow set snapshots     | 10                     |
+| `registers`    | register map, configuration loads      | 10                     |
 | `digitizer`    | lane bit streams and link receivers    | 3.4 to 3.7             |
 | `neighbor`     | relay and neighbor receiver            | 4                      |
 | `mapstore`     | map entries, first hit, overrun, flush | 3.6, 5                 |
@@ -29,6 +30,7 @@ one function that can be read against its section.
 | `engines`      | engine queues and drain deadline       | 6.9                    |
 | `trigger`      | candidate choice, words, release       | 6.8, 7                 |
 | `readout`      | events, readout buffer                 | 9.3, 8.5               |
+| `host`         | frames, ARP, echo, register protocol   | 9.1, 9.2, 10           |
 | `board`        | board timeline, busy, counters, result | 8.5 to 8.7             |
 | `stimulus`     | stimulus builder for tests             |                        |
 | `twoboard`     | two boards joined across an edge       | 4.6                    |
@@ -70,6 +72,16 @@ cycles}, default the board's own). Superframe *q* of the neighbor arrives at
 ns. The neighbor counts as synchronized from the start bit of the first
 sync, and before that it sends code 3 for every frame with a check seeded
 by superframe number 0.
+
+The optional field `host_in` ([[t_ns, hex], ...]) lists the Ethernet
+frames that the host sends, each from its destination address through its
+FCS, with t_ns the start of its preamble (seven bytes 0x55 and 0xD5). The
+result field `host_out` ([[t_ns, hex, [offsets]], ...]) lists the board's
+answers in sending order, each with the end time of its request and the
+byte offsets whose value the model does not fix (a counter read within
+1 us of a change of the counter, `MDIO_STATUS` and the monitor range, and
+then the FCS). The register builders of `host` (`ethernet_frame`,
+`udp_frame`, `arp_message`, `icmp_echo`, `register_payload`) build them.
 
 Note that every link searches its alignment after power-up, so digitizer
 links lock 42.24 us and neighbor receivers 17.5 us (superframe 108) into a
@@ -152,6 +164,16 @@ The rules below are the model's own where the specification says nothing.
 * A slip that inserts a bit repeats the bit before it.
 * A sync counts as matching if the running count is active when the word
   has been received (start bit plus 128 ns).
+* A register request is executed when the last byte of its frame has
+  arrived, with the register contents of that instant, and a network
+  register write takes effect for frames whose preamble starts after it.
+  A request is lost if a control reset covers that instant or an rgmii
+  reset overlaps its frame.
+* Events are sent only while the host MAC address is known; an event whose
+  sending starts without one is left out of `events` and counted in
+  `EVENT_DISCARD`. The host counters, `DOUBLE_HIT` and `HALO_DOUBLE_HIT`
+  are given under `counters` in the debug section.
+* A reset bit of `COMMAND` resets its domain for 1,024 ns from the write.
 
 ## 5 Rate study
 
@@ -167,8 +189,10 @@ method, and the run must then fail.
 
 ## 6 Left out
 
-The model does not cover the register protocol on UDP port 5000, ARP,
-histograms or the scope. Map tags are not aliased, because the scrub clears
+The model does not cover histograms, the scope, the MDIO data, the receive
+buffer (no `RECEIVE_OVERFLOW`) or the resend of a frame cut by an rgmii
+reset. The learnt host MAC address is taken from frames as they end,
+without the delay of the crossing into the transmit domain. Map tags are not aliased, because the scrub clears
 every stale entry long before its tag could match again. Busy edges and
 counter updates carry the tolerance given in the debug section, not an
 exact time. Frame numbers are not wrapped at 2^24 inside the model, so the
@@ -177,7 +201,9 @@ frame number are not modelled across the wrap.
 
 ## 7 Known misses
 
-Two checks of `selftest.py` fail with the RTL's constants.
+Five checks of `selftest.py` fail, the same five on the model before the
+input-rule and host port changes, and `selftest.py` is not part of
+`make test`. The causes of two are known.
 
 * `single cluster` expects no frame flag on frame 1,400. That frame is the
   first one reported in its superframe, so its halo status is written
@@ -186,3 +212,6 @@ Two checks of `selftest.py` fail with the RTL's constants.
   constants (60 ns send lag, 72 ns receive and write) and expects late and
   timely status to mix at `MAP_READ` 40. With the RTL's constants every
   frame's halo status is late at that setting.
+
+`command line` finds no cluster of frame 1,350 in its event, and `load
+and flush` and `relock after core reset` were not analysed.

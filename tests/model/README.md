@@ -4,7 +4,8 @@ These tests check the bit-exact model `corrientes_model` against the
 specification. Every expected value is worked from the specification's
 rules, by hand or with a small calculation kept in the tests, and none is
 taken from the model. The word formats have their own packers here
-(`word_formats.py`), the relay has its own composer (`relay.py`), and the
+(`word_formats.py`, and `net_formats.py` for Ethernet frames, whose FCS
+comes from `zlib`), the relay has its own composer (`relay.py`), and the
 slot and superframe arithmetic sits in `timeline.py`. The model is imported
 from `model/` of the repository by `conftest.py`.
 
@@ -39,6 +40,7 @@ The test files are listed below with the sections that they check.
 | `test_links.py`      | 3.4 to 3.7                                 | lateness, validity, loss, relock, stuck lane, full search       |
 | `test_clustering.py` | 5.1, 6.2 to 6.8                            | seeds, capture, mean time, flags, endcap cuts, candidates       |
 | `test_input_rule.py` | 3.6, 6.3 to 6.5, 10                        | close pairs, second hits, edge showers, configuration loads     |
+| `test_host.py`       | 8.6, 9.1, 9.2, 10                          | ARP, echo, register replies and errors, counters, resets        |
 | `test_neighbor.py`   | 4.2, 4.4, 4.5                              | exact relay superframes, deadline discard, tag range, halo loss |
 | `test_release.py`    | 2.4, 8.1, 8.2, 8.4                         | release instant, load and first flush, rejected commands        |
 | `test_review.py`     | R1, R2, R4 to R6, R8 to R10, R12, 8.4, 9.3 | review cases, flush discard, accepts while busy                 |
@@ -114,7 +116,7 @@ modes must make tests fail.
 CORRUPT=release PYTHONPATH=tests/model python3 -m pytest tests/model -p corruption
 ```
 
-The counts below were seen out of 159 tests. A strict expected failure
+The counts below were seen out of 159 tests (202 for `request_check`). A strict expected failure
 that passes under a mode counts as failed.
 
 | Mode            | Corruption                                              | Failed |
@@ -126,6 +128,7 @@ that passes under a mode counts as failed.
 | `boundary`      | model takes the frame-N + 1 hit first as boundary hit   | 4      |
 | `double_hit`    | model map writers let a later hit replace the first     | 3      |
 | `live_config`   | model domains read the live registers, not the snapshot | 2      |
+| `request_check` | model checks register types before unmapped addresses   | 1      |
 
 The `invalid_flag` mode also fails 4 tests on the model before the
 input-rule changes, so its earlier figure of 16 no longer holds for this

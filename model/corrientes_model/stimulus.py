@@ -184,7 +184,7 @@ class Stimulus:
         return max(last + 1400, 50000)
 
     def to_dict(self):
-        return {
+        data = {
             "image": self.image,
             "end_ns": self.end_ns if self.end_ns is not None else self.default_end(),
             "core_phase": self.core_phase,
@@ -200,8 +200,10 @@ class Stimulus:
             "neighbor_pin_offset": {str(side): value for side, value in self.neighbor_pin_offset.items()},
             "resets": self.resets,
             "clock_loss": self.clock_losses,
-            "host_in": self.host_in,
         }
+        if self.host_in:
+            data["host_in"] = self.host_in
+        return data
 
     def to_json(self, path=None, indent=None):
         text = json.dumps(self.to_dict(), indent=indent)

@@ -322,10 +322,15 @@ follows, by the map writers, the relay and the model alike.
 
 * Within one frame the first on-time hit of a tower that reaches its
   writer is kept. Every later hit of that tower and frame is dropped and
-  counted in the link's ``DOUBLE_HIT`` counter (the halo side's for a
-  halo hit), so a hit that has been relayed is never replaced.
+  counted in the link's ``DOUBLE_HIT`` counter (the halo side's
+  ``HALO_DOUBLE_HIT`` for a halo hit), so a hit that has been relayed is
+  never replaced.
 * Across a frame edge both hits are kept, and the frame-*N* hit is the
   boundary hit of the edge (section 6.3).
+
+A hit discarded by a flush or dropped as a map overrun (section 5.2) is
+not written, does not count as the first hit and is not counted as a
+double hit.
 
 3.7 Link validity
 -----------------
@@ -835,8 +840,9 @@ frame-*N* hit at *t* and a frame-*N* + 1 hit at *t'* are 64 - *t* + *t'*
 counts apart, so under the input rule of section 3.6 a hit of the other
 frame that lies within ``WINDOW`` of a hit is always the boundary hit of
 its position. Where a close pair breaks the rule, the frame-*N* hit is
-the boundary hit and the other is ignored by the seed test and the
-window.
+the boundary hit and the frame-*N* + 1 hit is ignored across that edge.
+It still takes part in frame *N* + 1, where it is compared, captured and
+can be a seed like any other hit of that frame.
 
 6.4 Seeds
 ---------
@@ -846,26 +852,20 @@ following hold.
 
 * Its seed-eligible bit is set (section 5.1).
 * *h* beats every other hit of frame *N* among the eight neighbors.
-* If *h* is the boundary hit of *q* for the edge between frames *N* and
-  *N* + 1, *h* beats the boundary hit of that edge at each of the eight
-  neighbors where that hit lies in frame *N* + 1 and its absolute time
-  differs from *T*\ :sub:`h` by at most ``WINDOW``.
-* Likewise for the edge between frames *N* - 1 and *N*, with the
-  boundary hits that lie in frame *N* - 1.
-
-A hit of another frame can lie within ``WINDOW`` of *h* only if *h* is
-the boundary hit of its own position for that edge, so under the input
-rule the last two conditions compare *h* with every hit of frames
-*N* - 1 and *N* + 1 in its window. Where a close pair at *q* breaks the
-rule, so that the frame-*N* - 1 hit of *q* is the boundary hit, *h* is
-not compared across that edge. Every comparison across an edge is
-therefore one between the boundary hits of two adjacent positions, and
-it serves the seed tests of both frames of the edge.
+* *h* beats the boundary hit of the edge between frames *N* - 1 and *N*
+  at each of the nine positions of its 3x3 window, its own position
+  included, where that hit lies in frame *N* - 1 and its absolute time
+  differs from *T*\ :sub:`h` by at most ``WINDOW``, and likewise the
+  boundary hit of the edge between frames *N* and *N* + 1 where it lies
+  in frame *N* + 1.
 
 Neighbors outside the tile rows do not exist. Halo hits take part as
-neighbors and are never seeds. A comparison across a tile edge in a frame
-whose halo is incomplete in one direction follows section 4.6. Two adjacent towers of one frame are
-never both seeds, on one board or across an edge.
+neighbors and are never seeds. A comparison across a tile edge in a
+frame whose halo is incomplete in one direction follows section 4.6. Two adjacent towers of one frame are
+never both seeds, on one board or across an edge. Under the input rule a
+shower across a frame edge gives one seed. A close pair that breaks the
+rule can give one seed in each of the two frames, because the frame-*N*
++ 1 hit of the pair is not seen from frame *N*.
 
 The cut set is 0 for every row of the barrel and equal to the row in
 the endcap. ``WINDOW`` is 0 to 31 counts (0 to 15.5 ns). Each pair of

@@ -1118,8 +1118,8 @@ frame (a register read, for example) after it sets
 ``HOST_IP_ADDRESS``. Sent events are counted in ``EVENT_SENT``.
 
 Every sent frame starts with seven bytes 0x55 and 0xD5, is padded with
-zeros to 60 bytes before its FCS and is followed by exactly 12 idle byte
-times before the next preamble. A sent IPv4 header has type of service
+zeros to 60 bytes before its FCS and is followed by at least 12 idle
+byte times before the next preamble. A sent IPv4 header has type of service
 0, identification 0, the don't-fragment bit, time to live 64 and a
 correct checksum. Sent UDP datagrams carry checksum 0. When a reply and
 an event are both ready, the reply goes first. A frame once started is
@@ -1287,12 +1287,12 @@ the flush's clear, during which every hit is discarded and every
 trigger word is a flush word. All units therefore use the same values
 for every frame. A write in the same cycle as the start of a load is
 taken by that load or the next one. The network and readout registers
-take effect at once in the control domain. The link domains copy
-``SEND_WINDOW`` and ``PIN_OFFSET`` while ``config_update`` is high.
-``HALO_OFFSET`` must equal the neighbor's
+and ``PHY_CONTROL`` take effect at once in the control domain, and the
+network registers reach the MAC domains within 1 us (section 9.1). The
+link domains copy ``SEND_WINDOW`` and ``PIN_OFFSET`` while
+``config_update`` is high. ``HALO_OFFSET`` must equal the neighbor's
 ``TIME_OFFSET`` of its edge column, because the neighbor link carries
-raw times. The network registers and ``PHY_CONTROL`` are the exception
-and take effect at once (section 9.1).
+raw times.
 
 A configuration register reads back the value last written, in its own
 field width, sign-extended where the register is signed and with zeros

@@ -1,0 +1,18 @@
+// ======================================================================
+// crc32_step.v  Ethernet CRC-32 over one byte
+// ======================================================================
+module crc32_step (
+    input  wire [31:0] crc,
+    input  wire [7:0]  data,
+    output reg  [31:0] next
+);
+
+    // Reflected form, least significant bit of the byte first
+    integer bit_index;
+    always @(*) begin
+        next = crc;
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+            next = (next[0] ^ data[bit_index]) ? ((next >> 1) ^ 32'hEDB88320) : (next >> 1);
+    end
+
+endmodule

@@ -107,7 +107,7 @@ commit is named.
 | Top-level testbench against the model | open | 19 of 27 cases match the model at the pins; 8 are strict expected failures (known issue 9) |
 | Out-of-context timing, a third above each clock | open | not met by the core (101.70 and 105.51 MHz on seeds 1 and 2 at 85ed112, against 167), the engine (148.26 and 166.58 MHz) and the neighbor link's core clock on seed 1 (160.18 MHz) (known issue 8) |
 | LUT estimates | open | core 32,347 LUT positions and 1,344 DPR16X4 against 24,000, engines 12,874 against 6,400, neighbor links 8,292 against 2,800, digitizer links 9,770 against 7,200 (hierarchical synthesis with live configuration at 4054fcc; known issue 1) |
-| Fit of the full image | open | above the resource bar of 62,000 LUT positions and 62,000 flip-flops, so `flow/fit.sh` fails on both images; barrel 72,877 TRELLIS_COMB (87.1 %), 66,798 flip-flops (79.9 %), 156 block RAMs, 120 multipliers; endcap 76,671 (91.7 %), 64,212 flip-flops, 120 block RAMs (`flow/fit.sh` at e4dbee9, run record 2026-12-22-full-pnr-barrel) |
+| Fit of the full image | open | above the resource bar of 62,000 LUT positions and 62,000 flip-flops with live configuration, so `flow/fit.sh` fails on both images: barrel 78,583 TRELLIS_COMB, 74,169 flip-flops, 157 block RAMs, 122 multipliers; endcap 82,362 (98.5 %), 71,859 flip-flops, 121 block RAMs (netlists of fe7e2db, run record 2026-12-22-fit-live-config) |
 | Full-size place and route | open | `make pnr-full` at 66980c6 places both images on seeds 1 and 2 but routes neither: router2 levels out at 51,558 overused wires in the barrel and 35,302 in the endcap, stopped after about 55 minutes of routing; core clock estimated at 67.88 MHz after placement against 125 (run record 2026-12-22-full-pnr-barrel, known issue 19) |
 | Halo timeline, ownership at the edge | open | known issue 2 |
 | Four-state run in Icarus | met | no control output X or Z after its reset, barrel image (`make fourstate`, run record 2026-12-21-four-state; run again at 9da87f1, 3 passed) |

@@ -1497,8 +1497,12 @@ because a four-row band writes all sixteen banks of an engine in every
 cycle, while a two-row band writes half of its banks and two banks share
 one memory. The fetch uses no block RAM. Packing four columns of one
 bank row into three block RAMs would save about 37 positions per block
-RAM, about 1,300 within the 36. The measured figures are given in the
-run records of the core.
+RAM, about 1,300 within the 36.
+
+Before the rework of the seed test the endcap core packs to 44,867 LUT
+positions, 22,968 flip-flops and 32 block RAMs out of context and routes
+at 108.12 MHz against 167 MHz (run record 2026-12-22-ooc-core-rework),
+18,367 LUT positions over the row.
 
 15.6 Timing and shape engines
 -----------------------------

@@ -271,3 +271,9 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     the digitizer FIFOs' Gray read pointers, at 9.28 ns against a 6.67 ns
     destination period. No routed clock, crossing or hold figure and no
     bitstream exists.
+20. **Core over its allocation.** The endcap core packs to 44,867 LUT
+    positions out of context, 18,367 over its row of 26,500 (run record
+    2026-12-22-ooc-core-rework). It still compares seed thresholds and
+    takes 28-bit band entries, because the boundary-hit seed test and the
+    ports of the unit interfaces' band entry and window answer are not
+    built.

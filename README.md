@@ -158,12 +158,12 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
    side runs its time on while the core derives it again.
 5. **Relay of replaced hits.** A second hit of an edge tower in one frame
    can leave the relay queue holding the replaced one (row P4).
-6. **Not built.** The RGMII MAC, ARP, the UDP register protocol, readout
-   events with the link hit histories, histograms and the scope. The PHY
-   is held in reset and the RGMII outputs are 0. Registers are reached in
-   simulation only, through the register bank's preset file and write
-   port, so synthesis removes the counters that only the register bank
-   reads, with their crossings.
+6. **Not built.** Readout events with the link hit histories,
+   histograms and the scope (specified in sections 9.3 and 13 of the
+   specification). The RGMII MAC, ARP, echo and the UDP register
+   protocol are built but not yet shown to work (known issue 23).
+   Registers are reached in the top-level cases through the register
+   bank's preset file and write port, never over UDP.
 7. **Clustered late share.** The bit-exact model gives a late share of
    1.3e-4 for Poisson arrivals at a send window of 28 and 3.2e-3 with
    three-hit showers on one link (run record 2026-12-21-model-rate-study).
@@ -216,13 +216,6 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     The receiver's assumptions that counter events come only in slot
     phase 3 and that `align_ok` changes only while aligning are checked
     in simulation, not in the synthesized design.
-20. **Resource bar and link configuration copies.** The fit check holds
-    each image to 62,000 LUT positions, 62,000 flip-flops and 200 block
-    RAMs, which neither image meets (known issue 1, review rows V3 and
-    V4). The link copies of the send window and pin offset rely on the
-    configuration load ending three link cycles before `config_update`
-    falls, which nothing checks. No latency from a core reset to the
-    pins is specified (known issue 9).
 14. **Core outputs while the window changes.** The core's window copies
     settle in a different order from the version before, so its outputs
     differed from that version while `config_update` is high and for
@@ -282,7 +275,14 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     the digitizer FIFOs' Gray read pointers, at 9.28 ns against a 6.67 ns
     destination period. No routed clock, crossing or hold figure and no
     bitstream exists.
-20. **Neighbor link behind its specification.** The neighbor link RTL
+20. **Resource bar and link configuration copies.** The fit check holds
+    each image to 62,000 LUT positions, 62,000 flip-flops and 200 block
+    RAMs, which neither image meets (known issue 1, review rows V3 and
+    V4). The link copies of the send window and pin offset rely on the
+    configuration load ending three link cycles before `config_update`
+    falls, which nothing checks. No latency from a core reset to the
+    pins is specified (known issue 9).
+21. **Neighbor link behind its specification.** The neighbor link RTL
     still sends and receives the earlier superframe format. Of the
     specification's section 4 only the whitening sequence is built and
     tested (`rtl/neighbor/neighbor_whitening.v`). The relay from the
@@ -290,3 +290,27 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     superframe, training lock and search, the check, the ownership
     codes and their tests are not in the RTL, and the neighbor area has
     not been measured against the new protocol.
+22. **Core over its allocation.** The endcap core packs to 44,867 LUT
+    positions out of context, 18,367 over its row of 26,500 (run record
+    2026-12-22-ooc-core-rework). It still compares seed thresholds and
+    takes 28-bit band entries, because the boundary-hit seed test and the
+    ports of the unit interfaces' band entry and window answer are not
+    built.
+
+23. **Host port receive and tests.** The MAC, protocol engine and
+    register bank are in the top level and lint clean, but a unit bench
+    of the host port, written from the specification's sections 9.1 and
+    9.2 (ARP, echo, register reads and writes, malformed requests,
+    MDIO), saw no reply: the receiver counts the first good frame as an
+    FCS error. That bench and its PHY model are not yet in the tree, no
+    top-level case writes the configuration over UDP, and the rgmii_rx
+    and rgmii_tx crossings are not in `constraints/crossings.tsv`. The
+    model's register table still gives `IP_ADDRESS`, `MAC_LOW` and
+    `MAC_HIGH` as 0 and lacks 0x035 to 0x03F, and the interface table
+    marks 0x400 to 0x7FF read-only where the specification and the
+    register bank allow writes.
+24. **Map store rework not built.** The map store still applies offsets
+    from configuration copies, compares no seed-eligible or pattern
+    threshold at the write and replaces a second hit of a tower in one
+    frame, so the per-hit fields and the one-hit rule of the
+    specification's sections 3.6 and 5.1 exist only in the model.

@@ -158,12 +158,14 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
    side runs its time on while the core derives it again.
 5. **Relay of replaced hits.** A second hit of an edge tower in one frame
    can leave the relay queue holding the replaced one (row P4).
-6. **Not built.** Readout events with the link hit histories,
-   histograms and the scope (specified in sections 9.3 and 13 of the
-   specification). The RGMII MAC, ARP, echo and the UDP register
-   protocol are built but not yet shown to work (known issue 23).
-   Registers are reached in the top-level cases through the register
-   bank's preset file and write port, never over UDP.
+6. **Not built.** The RGMII MAC, ARP, the UDP register protocol, readout
+   events with the link hit histories, histograms and the scope
+   (specified in sections 9 and 13 of the specification). The PHY is
+   held in reset and the RGMII outputs are 0. Registers are reached in
+   simulation only, through the register bank's preset file and write
+   port. A host port wired into the top level made the core seed no
+   cluster in 19 top-level cases and is not in this tree (known issue
+   23).
 7. **Clustered late share.** The bit-exact model gives a late share of
    1.3e-4 for Poisson arrivals at a send window of 28 and 3.2e-3 with
    three-hit showers on one link (run record 2026-12-21-model-rate-study).
@@ -297,18 +299,14 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     ports of the unit interfaces' band entry and window answer are not
     built.
 
-23. **Host port receive and tests.** The MAC, protocol engine and
-    register bank are in the top level and lint clean, but a unit bench
-    of the host port, written from the specification's sections 9.1 and
-    9.2 (ARP, echo, register reads and writes, malformed requests,
-    MDIO), saw no reply: the receiver counts the first good frame as an
-    FCS error. That bench and its PHY model are not yet in the tree, no
-    top-level case writes the configuration over UDP, and the rgmii_rx
-    and rgmii_tx crossings are not in `constraints/crossings.tsv`. The
-    model's register table still gives `IP_ADDRESS`, `MAC_LOW` and
-    `MAC_HIGH` as 0 and lacks 0x035 to 0x03F, and the interface table
-    marks 0x400 to 0x7FF read-only where the specification and the
-    register bank allow writes.
+23. **Host port.** A MAC, protocol engine and register bank rework was
+    built and wired into the top level, but with it the top-level cases
+    saw no cluster where the model expects one (`test_clean_cluster_barrel`
+    among 19), and its unit bench, written from the specification's
+    sections 9.1 and 9.2, saw no reply because the receiver counted the
+    first good frame as an FCS error. It was taken out again. The model's
+    register table still gives `IP_ADDRESS`, `MAC_LOW` and `MAC_HIGH` as
+    0 and lacks 0x035 to 0x03F.
 24. **Map store rework not built.** The map store still applies offsets
     from configuration copies, compares no seed-eligible or pattern
     threshold at the write and replaces a second hit of a tower in one

@@ -16,6 +16,7 @@ lint_off -rule DECLFILENAME -file "*rtl/platform/*"
 
 // Host port, readout and histograms are not built yet, so their
 // clocks, resets, configuration and inputs have no load
+lint_off -rule UNUSEDSIGNAL -file "*rtl/host/host_port.v"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*'rgmii_*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*'cfg_*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*'accept_frame'*"

@@ -77,26 +77,11 @@ module corrientes_top #(
     // ==================================================================
     // Register bank and host port
     // ==================================================================
-    wire        reg_write, reg_read, reg_done;
+    wire        reg_write, reg_read, reg_read_valid, reg_error;
     wire [11:0] reg_address;
     wire [31:0] reg_write_data, reg_read_data;
-    wire [11:0] check_address;
-    wire        check_readable, check_writable;
     wire        readout_high;
-    wire        counter_clear_toggle, control_counter_clear;
-    wire        mdio_start, cfg_phy_reset;
-    wire [26:0] mdio_command;
-    wire [31:0] mdio_status;
-    wire [8*32-1:0] host_counters;
-
-    // Readout and monitor are not built yet
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire        monitor_write, monitor_read;
-    wire [9:0]  monitor_address;
-    wire [31:0] monitor_write_data;
-    wire        event_next, event_done;
-    /* verilator lint_on UNUSEDSIGNAL */
-    assign readout_high = 1'b0;
+    wire        counter_clear_toggle;
     wire        load_request, load_grant;
     wire [9:0]  memory_read_address;
     wire [17:0] memory_read_data;
@@ -107,7 +92,7 @@ module corrientes_top #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire             config_loading;
     wire [17:0]      config_data;
-    wire             reg_read_valid, reg_error;
+    wire             reg_done;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [4:0]       cfg_send_window;
     wire [5:0]       cfg_pin_offset;
@@ -150,15 +135,6 @@ module corrientes_top #(
         .reg_read_valid         (reg_read_valid),
         .reg_done               (reg_done),
         .reg_error              (reg_error),
-        .check_address          (check_address),
-        .check_readable         (check_readable),
-        .check_writable         (check_writable),
-        .monitor_write          (monitor_write),
-        .monitor_read           (monitor_read),
-        .monitor_address        (monitor_address),
-        .monitor_write_data     (monitor_write_data),
-        .monitor_read_valid     (1'b0),
-        .monitor_read_data      (32'd0),
         .core_clock             (core_clk),
         .load_request           (load_request),
         .load_grant             (load_grant),
@@ -171,64 +147,37 @@ module corrientes_top #(
         .cfg_mac_address        (cfg_mac_address),
         .cfg_host_ip_address    (cfg_host_ip_address),
         .cfg_host_port          (cfg_host_port),
-        .cfg_phy_reset          (cfg_phy_reset),
-        .mdio_start             (mdio_start),
-        .mdio_command           (mdio_command),
-        .mdio_status            (mdio_status),
         .soft_reset             (soft_reset),
         .counter_clear_toggle   (counter_clear_toggle),
-        .counter_clear          (control_counter_clear),
         .status_word            (status_word),
         .link_status            (link_status_word),
         .late_count             (late_count),
         .loss_count             (loss_count),
         .relay_discard          (relay_discard),
         .neighbor_loss          (neighbor_loss),
-        .core_counters          (core_counters),
-        .double_hit             ({10{32'd0}}),
-        .host_counters          (host_counters)
+        .core_counters          (core_counters)
     );
 
     host_port host (
-        .control_clock       (control_clk),
-        .control_reset       (control_reset),
-        .rx_clock            (rgmii_rx_clk),
-        .rx_reset            (rgmii_rx_reset),
-        .tx_clock            (rgmii_tx_clk),
-        .tx_clock90          (rgmii_tx_clk90),
-        .tx_reset            (rgmii_tx_reset),
-        .rgmii_txc           (rgmii_txc),
-        .rgmii_tx_ctl        (rgmii_tx_ctl),
-        .rgmii_txd           (rgmii_txd),
-        .rgmii_rx_ctl        (rgmii_rx_ctl),
-        .rgmii_rxd           (rgmii_rxd),
-        .mdc                 (mdc),
-        .mdio                (mdio),
-        .phy_reset_n         (phy_reset_n),
-        .cfg_mac_address     (cfg_mac_address),
-        .cfg_ip_address      (cfg_ip_address),
-        .cfg_host_ip_address (cfg_host_ip_address),
-        .cfg_host_port       (cfg_host_port),
-        .cfg_phy_reset       (cfg_phy_reset),
-        .mdio_start          (mdio_start),
-        .mdio_command        (mdio_command),
-        .mdio_status         (mdio_status),
-        .reg_write           (reg_write),
-        .reg_read            (reg_read),
-        .reg_address         (reg_address),
-        .reg_write_data      (reg_write_data),
-        .reg_read_data       (reg_read_data),
-        .reg_done            (reg_done),
-        .check_address       (check_address),
-        .check_readable      (check_readable),
-        .check_writable      (check_writable),
-        .event_ready         (1'b0),
-        .event_length        (11'd0),
-        .event_data          (8'd0),
-        .event_next          (event_next),
-        .event_done          (event_done),
-        .counter_clear       (control_counter_clear),
-        .host_counters       (host_counters)
+        .clock          (control_clk),
+        .reset          (control_reset),
+        .rgmii_txc      (rgmii_txc),
+        .rgmii_tx_ctl   (rgmii_tx_ctl),
+        .rgmii_txd      (rgmii_txd),
+        .rgmii_rxc      (rgmii_rx_clk),
+        .rgmii_rx_ctl   (rgmii_rx_ctl),
+        .rgmii_rxd      (rgmii_rxd),
+        .mdc            (mdc),
+        .mdio           (mdio),
+        .phy_reset_n    (phy_reset_n),
+        .reg_write      (reg_write),
+        .reg_read       (reg_read),
+        .reg_address    (reg_address),
+        .reg_write_data (reg_write_data),
+        .reg_read_data  (reg_read_data),
+        .reg_read_valid (reg_read_valid),
+        .reg_error      (reg_error),
+        .readout_high   (readout_high)
     );
 
     // ==================================================================

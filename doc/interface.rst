@@ -45,9 +45,9 @@ which returns to 0 after a core reset.
                                                           15:8 digitizer links locked,
                                                           17:16 neighbor receivers locked
    0x003        ``COMMAND``             W     --          bit 0 CONFIG_CLEAR, 1 COUNTER_CLEAR;
-                                                          bits 8 to 12 soft reset of core,
-                                                          control, link_left, link_right, rgmii
-                                                          (held while set)
+                                                          bits 8 to 12 reset of core, control,
+                                                          link_left, link_right, rgmii for
+                                                          1,024 ns (specification section 10)
    0x004        ``SEND_WINDOW``         C     28          1 to 28 frames
    0x005        ``PIN_OFFSET``          C     0           0 to 39 ref cycles
    0x006        ``MAP_READ``            C     72          core cycles from close to the map read
@@ -63,11 +63,29 @@ which returns to 0 after a core reset.
    0x018+set    ``ENERGY_CUT``          C     500         MeV, sets 0 to 7
    0x020+set    ``NARROW_COUNT``        C     3           sets 0 to 7
    0x028+set    ``NARROW_FRACTION``     C     40          64ths, sets 0 to 7
-   0x030        ``IP_ADDRESS``          C     0           board IPv4 address
-   0x031        ``MAC_LOW``             C     0           MAC address bits 31:0
-   0x032        ``MAC_HIGH``            C     0           MAC address bits 47:32
+   0x030        ``IP_ADDRESS``          C     0xC0A80110  board IPv4 address (192.168.1.16)
+   0x031        ``MAC_LOW``             C     0xC0A80110  MAC address bits 31:0
+   0x032        ``MAC_HIGH``            C     0x0200      MAC address bits 47:32
    0x033        ``HOST_IP_ADDRESS``     C     0           event destination
    0x034        ``HOST_PORT``           C     5002        event destination port
+   0x035        ``PHY_CONTROL``         C     0           bit 0 holds the PHY in reset
+   0x036        ``MDIO_COMMAND``        W     --          bits 15:0 write data, 20:16 register,
+                                                          25:21 PHY address, 26 write (1) or
+                                                          read (0)
+   0x037        ``MDIO_STATUS``         R     --          bit 31 busy, bits 15:0 data of the
+                                                          last read
+   0x038        ``FRAME_COUNT``         R     --          frames with a good FCS and length
+   0x039        ``FCS_ERROR``           R     --          frames with a bad FCS or RX_ER
+   0x03A        ``LENGTH_ERROR``        R     --          frames with a bad frame, IPv4 or
+                                                          UDP length
+   0x03B        ``CHECKSUM_ERROR``      R     --          IPv4 header, ICMP or UDP checksum
+                                                          errors
+   0x03C        ``REQUEST_ERROR``       R     --          register requests dropped or
+                                                          answered with an error
+   0x03D        ``RECEIVE_OVERFLOW``    R     --          frames dropped for a full receive
+                                                          buffer
+   0x03E        ``EVENT_SENT``          R     --          readout events sent
+   0x03F        ``EVENT_DISCARD``       R     --          events discarded without a host MAC
    0x040+L      ``LINK_STATUS``         R     --          bit 0 locked, bits 15:8 relock count
    0x048+L      ``LATE_COUNT``          R     --          late hits of link L
    0x050+L      ``LOSS_COUNT``          R     --          losses of link L
@@ -104,7 +122,9 @@ which returns to 0 after a core reset.
 
 Counters are 32 bits unless stated and wrap. They keep their values
 through every domain reset and clear only at power-up and on
-``COUNTER_CLEAR``.
+``COUNTER_CLEAR``. The default MAC address is locally administered and
+holds the default IPv4 address in its low four bytes. Every address not
+listed above, and every address from 0x800 up, is unmapped.
 
 4 Meeting Requests
 ==================
@@ -175,7 +195,31 @@ both give a correct result.
      - A sync that loads the count restarts the flush from its own start
        bit. A matching sync is counted and the flush continues.
    * - Register request during a control-domain or rgmii reset
-     - The request is lost and no reply is sent.
+     - The request is lost and no reply is sent. A request that waits in
+       the receive buffer or is being executed when the control domain
+       is reset is lost in the same way.
+   * - Two register requests, or a request and an ARP or echo request
+     - Executed one at a time and answered in order of arrival at the
+       pins (specification section 9.2).
+   * - A register reply and a readout event both ready to send
+     - The reply goes first. A frame already started is sent to its end.
+   * - Write of ``IP_ADDRESS`` or the MAC address while requests wait
+     - Each waiting request is answered from the addresses that it was
+       accepted under. Frames that start arriving after the new value
+       takes effect (within 1 us) are checked against it.
+   * - Write of ``HOST_IP_ADDRESS`` and a readout event
+     - An event already started finishes to the old destination. The
+       learnt host MAC address is forgotten, and later events are
+       discarded and counted in ``EVENT_DISCARD`` until a frame from the
+       new host address is received.
+   * - ``MDIO_COMMAND`` write while a transaction runs
+     - The write is ignored. ``MDIO_STATUS`` bit 31 shows when the port
+       is free.
+   * - Write of ``COMMAND`` that resets the control or rgmii domain
+     - The write is made, later words of its request are not written and
+       no reply is sent.
+   * - Reset of ``rgmii_tx`` while a reply or an event is sent
+     - The frame is cut and sent again whole after the reset.
    * - Edge hit reaching the relay while a superframe is being composed
      - The hit is eligible by its arrival slot only (specification
        section 4.4), and every hit eligible for a superframe reaches the
@@ -224,7 +268,16 @@ on and cannot check.
      - A level. Asserted within 1 us of a clock loss through a path that
        needs no PLL clock, otherwise within 100 ns of its cause.
    * - RGMII
-     - 125 MHz DDR. The board delays TXC by 90 degrees (2 ns) against
-       TXD from the PLL. RXC is expected to be delayed by the PHY
-       (assumed), and the receive data are sampled on both edges of
-       RXC.
+     - 125 MHz DDR, 1000 Mb/s only, LVCMOS25. Transmit: TXD and TX_CTL
+       leave ODDRX1F cells on ``rgmii_tx`` and TXC leaves an ODDRX1F on
+       the PLL output 2 ns (90 degrees) later, so the PHY's own transmit
+       delay must be off. Receive: the PHY delays RXC by 1.5 to 2.0 ns
+       against its data (RGMII internal delay on, assumed), which leaves
+       a setup time of 1.5 ns and a hold time of 1.5 ns at the balls
+       after 0.5 ns of skew (assumed). RXD and RX_CTL go to IDDRX1F cells
+       without a delay element, clocked by RXC through its PCLK input
+       and the primary clock network. The insertion delay of that path
+       moves the sampling point later and is not measured (nextpnr-ecp5
+       does not time I/O cells), so the hold margin at the cells is 1.5
+       ns less that delay (known issue). MDC 1.95 MHz, MDIO sampled 16
+       ns before the rising edge of MDC.

@@ -1231,9 +1231,122 @@ sync and its flush. Configuration registers keep their values.
 9.1 Network
 -----------
 
-The host port is a 1000BASE-T PHY on RGMII. The board answers ARP for
-``IP_ADDRESS`` and accepts IPv4 UDP frames addressed to it. Frames with
-a bad FCS, IP header checksum or length are dropped and counted.
+The host port is a 1000BASE-T PHY on RGMII at 1000 Mb/s. The receiver
+runs in the ``rgmii_rx`` domain on the PHY's receive clock and samples
+``rgmii_rxd`` and ``rgmii_rx_ctl`` on both edges of ``rgmii_rxc`` with
+IDDRX1F cells, bits 3:0 of a byte and RX_DV on the rising edge, bits 7:4
+and RX_DV xor RX_ER on the falling edge. The transmitter runs in the
+``rgmii_tx`` domain and drives the same fields through ODDRX1F cells,
+with ``rgmii_txc`` from a second PLL output 2 ns (90 degrees) behind
+the data clock. The board sends no TX_ER and supports neither 10 nor
+100 Mb/s nor VLAN tags.
+
+A received frame is the run of bytes after the first 0xD5 while RX_DV
+stays high, from the destination address through the FCS. Its length
+*L* counts those bytes. Frames are Ethernet II. The board takes a frame
+only in the cases of the table below, and every other frame with a good
+FCS and a legal length is ignored without a count.
+
+.. table:: Frames taken by the board
+
+   ==============  ==================================================  ==================
+   Frame           Conditions                                          Answer
+   ==============  ==================================================  ==================
+   ARP request     type 0x0806, destination broadcast or               ARP reply
+                   ``MAC_ADDRESS``, hardware type 1, protocol type
+                   0x0800, lengths 6 and 4, operation 1, target
+                   protocol address ``IP_ADDRESS``
+   ICMP echo       IPv4 (below), protocol 1, ICMP type 8, code 0       echo reply
+   Register        IPv4 (below), protocol 17, destination port 5000    register reply
+   request         (``REG_PORT``)                                      (section 9.2)
+   ==============  ==================================================  ==================
+
+An IPv4 frame has type 0x0800, destination ``MAC_ADDRESS``
+(``MAC_HIGH`` and ``MAC_LOW``), version 4, header length 5 words, no
+fragment (more-fragments bit and offset 0) and destination
+``IP_ADDRESS``. Header options and fragments are ignored. Frames with
+an error are dropped and counted in exactly one counter, the first of
+the list below that applies.
+
+.. table:: Receive errors
+
+   ====  ====================  ===================================================
+   Rank  Counter               Error
+   ====  ====================  ===================================================
+   1     ``FCS_ERROR``         FCS wrong, or RX_ER asserted within the frame
+   2     ``LENGTH_ERROR``      *L* below 64 or above 1,518
+   3     ``CHECKSUM_ERROR``    IPv4 header checksum wrong (IPv4 frames only)
+   4     ``LENGTH_ERROR``      IPv4 total length *T* below 28 or above *L* - 18,
+                               or UDP length other than *T* - 20
+   5     ``CHECKSUM_ERROR``    ICMP checksum wrong, or UDP checksum not 0 and wrong
+   6     ``RECEIVE_OVERFLOW``  ICMP echo or register request that finds the
+                               receive buffer without room for it
+   ====  ====================  ===================================================
+
+``FRAME_COUNT`` counts every frame with a good FCS and a legal length.
+Bytes after *T* + 14 are padding. The receive buffer (one block RAM)
+holds the requests and echo requests that wait for the protocol engine,
+at least six requests of the largest size (264 bytes) or one echo
+request of the largest size (1,472 bytes of data). A host that waits for
+each reply before it sends the next request never meets an overflow.
+
+Every answer is queued in arrival order behind the requests before it,
+and the transmit buffer sends answers in that order. An ARP reply goes
+to the request's sender hardware address and carries ``MAC_ADDRESS`` and
+the request's target protocol address as sender, and the request's
+sender addresses as target. An echo reply and a register reply go to
+the source MAC and IPv4 address of the request and carry the request's
+destination MAC and IPv4 address as source, so a reply leaves with the
+addresses that its request was accepted under even if these registers
+change meanwhile. An echo reply copies the identifier, sequence number
+and data, with type 0 and a new checksum. A register reply leaves from
+UDP port 5000 to the request's source port.
+
+Readout events (section 9.3) leave from UDP port 5001 and
+``IP_ADDRESS`` to ``HOST_IP_ADDRESS``:``HOST_PORT``. Their destination
+MAC is learnt from the frames that the host sends: the source MAC of the
+latest taken or ignored frame with a good FCS whose IPv4 source address,
+or ARP sender protocol address, equals ``HOST_IP_ADDRESS``. The learnt
+address is forgotten at power-up and whenever ``HOST_IP_ADDRESS``
+changes. While no address is known, each complete event is discarded
+at the port and counted in ``EVENT_DISCARD``, so the host must send a
+frame (a register read, for example) after it sets
+``HOST_IP_ADDRESS``. Sent events are counted in ``EVENT_SENT``.
+
+Every sent frame starts with seven bytes 0x55 and 0xD5, is padded with
+zeros to 60 bytes before its FCS and is followed by at least 12 idle
+byte times before the next preamble. A sent IPv4 header has type of service
+0, identification 0, the don't-fragment bit, time to live 64 and a
+correct checksum. Sent UDP datagrams carry checksum 0. When a reply and
+an event are both ready, the reply goes first. A frame once started is
+sent to its end.
+
+The network registers (``IP_ADDRESS``, ``MAC_LOW``, ``MAC_HIGH``,
+``HOST_IP_ADDRESS``, ``HOST_PORT``) and ``PHY_CONTROL`` take effect
+within 1 us of their write, without waiting for a configuration
+snapshot. A frame whose reception started before a new address took
+effect in the ``rgmii_rx`` domain is checked against the old one.
+
+The PHY is managed through ``MDIO_COMMAND`` and ``MDIO_STATUS``. A write
+of ``MDIO_COMMAND`` starts one clause-22 transaction: 32 preamble bits,
+start, operation, PHY address, register, turnaround and 16 data bits on
+``mdc`` at the control clock divided by 32 (1.95 MHz), 64 ``mdc``
+periods in all (32.8 us). The board drives ``mdio`` after the falling
+edge of ``mdc`` and samples it just before the rising edge. While a
+transaction runs, ``MDIO_STATUS`` bit 31 is set and a further write of
+``MDIO_COMMAND`` is ignored. ``phy_reset_n`` is held low from power-up
+for 2^20 control cycles (16.8 ms) and whenever ``PHY_CONTROL`` bit 0 is
+set.
+
+A reset of ``rgmii_rx`` drops the frame being received. A reset of
+``rgmii_tx`` cuts the frame being sent, and the port sends that reply
+or event again from its start after the reset, so a reply or an event
+can reach the host twice (the second time whole) but is never lost. The
+event buffer's read side therefore returns to the first byte of its
+head event when ``rgmii_tx`` is reset. A reset of the control domain
+drops every request that waits or is being executed, and every request
+that arrives during it, without a reply. Answers already queued for
+sending are kept through every reset.
 
 9.2 Register protocol
 ---------------------
@@ -1248,13 +1361,54 @@ to the sender's address and port. All fields are big-endian.
    ======  =====  ===================================================
    0       2      sequence number, echoed
    2       1      opcode: 1 read, 2 write; the reply sets bit 7
-   3       1      word count, 1 to 64
+   3       1      word count *n*, 1 to 64
    4       4      first register address (word address, incrementing)
    8       4 n    write data (write request), read data (read reply)
    ======  =====  ===================================================
 
-A reply to a request that is malformed or touches an unmapped address
-has opcode 0xFF and no data. A write reply carries no data.
+A read request is exactly 8 bytes and a write request exactly 8 + 4 *n*
+bytes of UDP payload. A good read reply is 8 + 4 *n* bytes and a good
+write reply 8 bytes, each echoing bytes 0 to 7 of its request with bit 7
+of the opcode set (0x81, 0x82). A payload shorter than 8 bytes is
+dropped without a reply and counted in ``REQUEST_ERROR``. Every other
+request gets exactly one reply, except a write that resets the control
+or ``rgmii`` domain (below).
+
+A request is checked in full before any access, and a request that
+fails the check makes no access. The checks are made in the order of the
+table below, and the first that fails gives an error reply of 8 bytes:
+the sequence number, opcode 0xFF, the error code, and the address named
+in the table. Error replies are counted in ``REQUEST_ERROR``.
+
+.. table:: Register request errors
+
+   ====  =========================================  ==========================
+   Code  Check that fails                           Address in the reply
+   ====  =========================================  ==========================
+   1     opcode 1 or 2                              request's first address
+   2     count 1 to 64                              request's first address
+   3     payload length as above                    request's first address
+   4     every word address mapped                  first unmapped address
+   5     a write touches no read-only register      first read-only address
+   6     a read touches no write-only register      first write-only address
+   ====  =========================================  ==========================
+
+Mapped addresses are those of the register map (the corrientes-l1t
+Interface, section 3), including the whole monitor range 0x400 to 0x7FF,
+which counts as read and write. Every address from 0x800 up is unmapped,
+and the address does not wrap. Codes 4 to 6 are found word by word from
+the first address, so the reply names the lowest failing address, and
+a word that is unmapped gives code 4 before any later word is looked at.
+
+A good request makes its accesses one word at a time in ascending
+address order, and a read reply holds the values in that order. Requests
+are executed one at a time in the order of arrival. The board keeps no
+record of sequence numbers, so a repeated request is executed again;
+every write is idempotent except a write of ``COMMAND``.
+
+A write of ``COMMAND`` with bit 9 (control) or bit 12 (``rgmii``) set
+ends its request: the write is made, later words of the request are not
+written and no reply is sent, because the reset would cut it.
 
 9.3 Readout events
 ------------------
@@ -1463,11 +1617,33 @@ the flush's clear, during which every hit is discarded and every
 trigger word is a flush word. All units therefore use the same values
 for every frame. A write in the same cycle as the start of a load is
 taken by that load or the next one. The network and readout registers
-take effect at once in the control domain. The link domains copy
-``SEND_WINDOW`` and ``PIN_OFFSET`` while ``config_update`` is high.
-``HALO_OFFSET`` must equal the neighbor's
+and ``PHY_CONTROL`` take effect at once in the control domain, and the
+network registers reach the MAC domains within 1 us (section 9.1). The
+link domains copy ``SEND_WINDOW`` and ``PIN_OFFSET`` while
+``config_update`` is high. ``HALO_OFFSET`` must equal the neighbor's
 ``TIME_OFFSET`` of its edge column, because the neighbor link carries
 raw times.
+
+A configuration register reads back the value last written, in its own
+field width, sign-extended where the register is signed and with zeros
+above otherwise. Bits of a written value above the field are ignored. A
+status register reads its current value, and a counter reads a value
+that it held at most 1 us before the read. Reads have no side effect.
+
+``COMMAND`` is write-only and acts on the bits set in the written value.
+``CONFIG_CLEAR`` (bit 0) returns every configuration register to its
+default, ``COUNTER_CLEAR`` (bit 1) sets every counter to 0, and bits 8
+to 12 each reset one domain (core, control, ``link_left``,
+``link_right``, and both ``rgmii_rx`` and ``rgmii_tx``) for 64 control
+cycles (1,024 ns) from the write. A reset of a domain alone has the
+effects of section 8.6. When several bits are set, the clears are made
+first and the resets start together.
+
+The register read path reads the configuration memory, the network
+registers, a small set of status words and the counters, which every
+domain keeps in its own clock and passes to the control domain through
+its synchronizer. It is not a multiplexer over the configuration copies
+of the units.
 
 11 Frame Timeline and Latency
 =============================
@@ -2021,7 +2197,38 @@ counter 32. The estimate is 1,290 flip-flops.
 -------------------------------------------------
 
 The allocation is 5,000 LUT positions, 4,500 flip-flops and 12 block
-RAMs.
+RAMs. The host part (MAC, protocol engine, register bank, configuration
+memory and loader, read path) has 3,000 positions, 2,500 flip-flops and
+4 block RAMs of it, and the readout the rest. The host part is built
+from the pieces below. A byte-wide CRC-32 is 32 flip-flops and about
+130 LUTs (every output bit is an exclusive or of up to 14 inputs), and a
+17-bit ones' complement adder is 9 ``CCU2C`` (18 positions).
+
+.. table:: Host part of the allocation
+
+   ==========================================  =====  =====  ===
+   Piece                                       LUT    FF     EBR
+   ==========================================  =====  =====  ===
+   Receive MAC and parser (``rgmii_rx``)         650    450    0
+   Receive buffer and its pointers               100    120    1
+   Protocol engine (control)                     550    300    0
+   Transmit buffer and its pointers              100    120    1
+   Transmit MAC and frame builder                700    350    0
+   MDIO master and PHY reset                     100     80    0
+   Host counters (8 x 32 bits)                   150    300    0
+   Network registers and their crossings          50    260    0
+   Read path, status and counter words           400    200    0
+   Configuration memory and loader               200    320    1
+   Total                                       3,000  2,500    3
+   ==========================================  =====  =====  ===
+
+The counter copies that the other domains pass to the control domain
+are counted with their units. The receive and transmit buffers are one
+block RAM each (1,024 words of 18 bits, two bytes a word), so both sides
+move two bytes per control cycle and the protocol engine keeps up with
+the line rate. The fourth block RAM of the host part is kept free. The
+figures above are estimates. The measured figures
+of the out-of-context run replace them.
 
 The readout takes about 1,500 LUT positions, 1,000 flip-flops and 9 of
 the row's 12 block RAMs, which leaves 2 for the host port beside the

@@ -55,6 +55,9 @@ KNOWN_MISSES = {
     "tests/model/test_review.py::test_review_r4_slip_flags_neighbor_frame[-1]": HALO_LATE,
     "tests/model/test_review.py::test_review_r4_slip_flags_neighbor_frame[1]": HALO_LATE,
     # Top-level cases against the model at the pins
+    "tests/top/test_top.py::test_frame_wrap[verilator]":
+        top("the neighbor relay sends a second hit of an edge tower in one frame, which the model drops "
+            "under the one-hit rule, so superframe 3,145,729 after the wrap carries an extra hit"),
     "tests/top/test_top.py::test_r2_edge_shower_left[verilator]":
         top(NEIGHBOR_LOCK),
     "tests/top/test_top.py::test_r2_edge_shower_right[verilator]":

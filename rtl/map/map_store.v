@@ -6,20 +6,26 @@
 `default_nettype none
 
 module map_store #(
-    parameter IMAGE        = 0,
-    parameter READ_LATENCY = 3
+    parameter IMAGE = 0
 ) (
     input  wire              clock,
     input  wire              reset,
     input  wire              synced,
+    // Frames are compared on their low 20 bits
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [23:0]       frame,
-    input  wire [1:0]        frame_phase,
-    input  wire              config_update,
-    input  wire [256*6-1:0]  cfg_time_offset,
-    input  wire [32*6-1:0]   cfg_halo_offset,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire              config_write,
+    input  wire [9:0]        config_address,
+    // Offsets are six bits wide
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [17:0]       config_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire              config_loading,
+    input  wire [8*13-1:0]   cfg_seed_threshold,
+    input  wire [12:0]       cfg_pattern_threshold,
     input  wire              map_clear,
     input  wire              discard,
-    // Frames are compared on their low 20 bits
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [23:0]       first_normal_frame,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -33,18 +39,15 @@ module map_store #(
     output wire              band_valid,
     output wire [23:0]       band_frame,
     output wire [1:0]        band_index,
-    output wire [72*28-1:0]  band_entries,
+    output wire [72*29-1:0]  band_entries,
     input  wire [23:0]       status_read_frame,
     output reg  [7:0]        status_link_valid,
     output reg  [7:0]        status_link_late,
     output reg  [3:0]        status_halo_code,
-    output reg  [1:0]        relay_valid,
-    output reg  [2*66-1:0]   relay_hit,
-    output reg  [1:0]        edge_status_valid,
-    output reg  [2*24-1:0]   edge_status_frame,
-    output reg  [1:0]        edge_status_ok,
     input  wire              counter_clear,
-    output reg  [31:0]       overrun_count
+    output reg  [31:0]       overrun_count,
+    output wire [8*32-1:0]   double_hit_count,
+    output wire [2*32-1:0]   halo_double_hit_count
 );
 
     // Rows per band. The halo addresses and the edge column test are the
@@ -55,35 +58,31 @@ module map_store #(
     // frame being read
     localparam [6:0]  GUARD_TOP    = 7'd2;
     localparam [23:0] GUARD_BOTTOM = 24'd2;
-    localparam [23:0] FRAME_LAST   = 24'd15728639;
-
-    generate
-        if (READ_LATENCY < 2) begin : latency_check
-            map_read_latency_below_two invalid_parameter ();
-        end
-    endgenerate
 
     // ------------------------------------------------------------------------
-    // Configuration copies
+    // Configuration bus
     // ------------------------------------------------------------------------
 
-    reg [256*6-1:0] time_offset_meta, time_offset;
-    reg [32*6-1:0]  halo_offset_meta, halo_offset;
+    // Registered once, then decoded by every writer into its offset RAM
+    reg        offset_write;
+    reg [9:0]  offset_address;
+    reg [5:0]  offset_data;
 
     always @(posedge clock) begin
-        if (config_update) begin
-            time_offset_meta <= cfg_time_offset;
-            halo_offset_meta <= cfg_halo_offset;
-            time_offset      <= time_offset_meta;
-            halo_offset      <= halo_offset_meta;
+        if (reset) begin
+            offset_write <= 1'b0;
+        end else begin
+            offset_write <= config_write && config_loading;
         end
+        offset_address <= config_address;
+        offset_data    <= config_data[5:0];
     end
 
     // ------------------------------------------------------------------------
     // Input registers
     // ------------------------------------------------------------------------
 
-    reg [23:0] record_frame;
+    reg [19:0] record_frame;
     reg        clear_start;
     reg        read_start;
     reg [23:0] read_frame;
@@ -96,7 +95,7 @@ module map_store #(
             clear_start <= map_clear;
             read_start  <= map_read_valid;
         end
-        record_frame <= frame;
+        record_frame <= frame[19:0];
         read_frame   <= map_read_frame;
     end
 
@@ -224,224 +223,81 @@ module map_store #(
     end
 
     // ------------------------------------------------------------------------
-    // Superframe of the board frame
-    // ------------------------------------------------------------------------
-
-    // floor(F / 5) mod 2^19 and F mod 5 of the frame F that record_frame held
-    // in the previous cycle. Every new frame that follows on from the last
-    // one is a step. Any other change starts a serial division by 5, and the
-    // steps taken while it runs are walked afterwards, so the values are
-    // right 36 cycles after a reset or a count load at the latest. Records
-    // are discarded for far longer than that in both cases.
-    reg  [23:0] frame_plus;
-    reg         frame_step;
-    reg         frame_jump;
-    reg         frame_zero;
-    reg  [23:0] jump_frame;
-
-    always @(posedge clock) begin
-        frame_plus <= (frame == FRAME_LAST) ? 24'd0 : frame + 24'd1;
-        frame_zero <= frame == 24'd0;
-        jump_frame <= frame;
-        if (reset) begin
-            frame_step <= 1'b0;
-            frame_jump <= 1'b1;
-        end else begin
-            frame_step <= frame_phase == 2'd0 && frame == frame_plus;
-            frame_jump <= frame_phase == 2'd0 && frame != frame_plus;
-        end
-    end
-
-    reg  [18:0] record_fifth;
-    reg  [2:0]  record_remainder;
-    reg         dividing;
-    reg  [4:0]  divide_steps;
-    reg  [2:0]  divide_pending;
-    reg  [23:0] dividend;
-    reg  [18:0] quotient;
-    reg  [2:0]  remainder;
-
-    wire [3:0]  divide_trial = {remainder, dividend[23]};
-    wire        divide_fits  = divide_trial >= 4'd5;
-    wire [2:0]  divide_left  = divide_fits ? divide_trial[2:0] - 3'd5 : divide_trial[2:0];
-
-    always @(posedge clock) begin
-        if (reset) begin
-            dividing         <= 1'b0;
-            divide_steps     <= 5'd0;
-            divide_pending   <= 3'd0;
-            record_fifth     <= 19'd0;
-            record_remainder <= 3'd0;
-        end else if (frame_jump) begin
-            dividing       <= 1'b1;
-            divide_steps   <= 5'd24;
-            divide_pending <= 3'd0;
-            dividend       <= jump_frame;
-            quotient       <= 19'd0;
-            remainder      <= 3'd0;
-        end else if (dividing) begin
-            divide_steps   <= divide_steps - 5'd1;
-            divide_pending <= divide_pending + {2'd0, frame_step};
-            dividend       <= {dividend[22:0], 1'b0};
-            quotient       <= {quotient[17:0], divide_fits};
-            remainder      <= divide_left;
-            if (divide_steps == 5'd0) begin
-                dividing         <= 1'b0;
-                record_fifth     <= quotient;
-                record_remainder <= remainder;
-            end
-        end else if (frame_step && frame_zero) begin
-            record_fifth     <= 19'd0;
-            record_remainder <= 3'd0;
-        end else if (frame_step || divide_pending != 3'd0) begin
-            // Steps taken during the division are walked one per cycle
-            divide_pending <= divide_pending - {2'd0, !frame_step};
-            if (record_remainder >= 3'd4) begin
-                record_fifth     <= record_fifth + 19'd1;
-                record_remainder <= 3'd0;
-            end else begin
-                record_remainder <= record_remainder + 3'd1;
-            end
-        end
-    end
-
-    // ------------------------------------------------------------------------
     // Writers
     // ------------------------------------------------------------------------
 
     // Records without a frame count are dropped with the discarded ones
     wire drop = discard || !synced;
 
-    wire [8*8-1:0]   link_write_enable;
-    wire [8*9-1:0]   link_write_address;
-    wire [8*36-1:0]  link_write_data;
-    wire [2*4-1:0]   halo_write_enable;
-    wire [2*9-1:0]   halo_write_address;
-    wire [2*36-1:0]  halo_write_data;
+    wire [71:0]      ram_write_enable;
+    wire [10*9-1:0]  group_address;
+    wire [10*36-1:0] group_data;
 
     // Newest frame read for the last time, from the status reads
     reg              released_known;
     reg  [7:0]       released_frame;
 
-    wire [9:0]       status_write;
     wire [9:0]       status_kept;
     wire [10*9-1:0]  status_write_frame;
     wire [10*2-1:0]  status_write_data;
-
-    // Only the edge links feed the relay, so the other writers' hit outputs
-    // are left open and trimmed.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [9:0]       hit_written;
-    wire [10*24-1:0] written_frame;
-    wire [10*5-1:0]  hit_index;
-    wire [10*13-1:0] hit_energy;
-    wire [10*6-1:0]  hit_time;
-    wire [10*5-1:0]  hit_fifths;
-    wire [10*3-1:0]  hit_left;
-    wire [10*3-1:0]  hit_remainder;
-    wire [10*4-1:0]  hit_superframe_offset;
-    wire [10*19-1:0] hit_fifth_base;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [9:0]       overrun;
+    wire [9:0]       double_hit;
 
-    genvar link, side, tower;
+    wire [9:0]       source_valid  = {halo_valid, record_valid};
+    // The low four bits of a link record serve only the relay
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [10*36-1:0] source_record = {halo_record, record};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    genvar writer_index;
 
     generate
-        for (link = 0; link < 8; link = link + 1) begin : link_writer
-            wire [32*6-1:0] offsets;
-            for (tower = 0; tower < 32; tower = tower + 1) begin : offset
-                assign offsets[6*tower +: 6] = time_offset[6*(8*tower+link) +: 6];
-            end
+        for (writer_index = 0; writer_index < 10; writer_index = writer_index + 1) begin : writer_array
+            localparam HALO   = writer_index >= 8;
+            localparam SOURCE = HALO ? writer_index - 8 : writer_index;
+            localparam RAMS   = HALO ? 4 : 8;
+            localparam FIRST  = HALO ? 64 + 4 * (writer_index - 8) : 8 * writer_index;
+
+            wire [RAMS-1:0] enables;
 
             map_writer #(
-                .HALO      (0),
-                .RAMS      (8),
+                .HALO      (HALO),
+                .SOURCE    (SOURCE),
+                .RAMS      (RAMS),
                 .BAND_ROWS (BAND_ROWS)
             ) writer (
-                .clock                 (clock),
-                .reset                 (reset),
-                .record_valid          (record_valid[link]),
-                .record                (record[36*link +: 36]),
-                .discard               (drop),
-                .record_frame          (record_frame),
-                .record_fifth          (record_fifth),
-                .record_remainder      (record_remainder),
-                .offsets               (offsets),
-                .overrun_limit         (overrun_limit),
-                .normal_check          (normal_check),
-                .normal_all            (normal_all),
-                .normal_limit          (normal_limit),
-                .released_known        (released_known),
-                .released_frame        (released_frame),
-                .clear_start           (clear_start),
-                .clearing              (clearing),
-                .live_top              (live_top),
-                .live_span             (live_span),
-                .write_enable          (link_write_enable[8*link +: 8]),
-                .write_address         (link_write_address[9*link +: 9]),
-                .write_data            (link_write_data[36*link +: 36]),
-                .status_valid          (status_write[link]),
-                .status_kept           (status_kept[link]),
-                .status_frame          (status_write_frame[9*link +: 9]),
-                .status_data           (status_write_data[2*link +: 2]),
-                .hit_written           (hit_written[link]),
-                .written_frame         (written_frame[24*link +: 24]),
-                .hit_index             (hit_index[5*link +: 5]),
-                .hit_energy            (hit_energy[13*link +: 13]),
-                .hit_time              (hit_time[6*link +: 6]),
-                .hit_fifths            (hit_fifths[5*link +: 5]),
-                .hit_left              (hit_left[3*link +: 3]),
-                .hit_remainder         (hit_remainder[3*link +: 3]),
-                .hit_superframe_offset (hit_superframe_offset[4*link +: 4]),
-                .hit_fifth_base        (hit_fifth_base[19*link +: 19]),
-                .overrun               (overrun[link])
+                .clock             (clock),
+                .reset             (reset),
+                .record_valid      (source_valid[writer_index]),
+                .record            (source_record[36*writer_index+4 +: 32]),
+                .discard           (drop),
+                .record_frame      (record_frame[13:0]),
+                .config_write      (offset_write),
+                .config_address    (offset_address),
+                .config_data       (offset_data),
+                .seed_threshold    (cfg_seed_threshold),
+                .pattern_threshold (cfg_pattern_threshold),
+                .overrun_limit     (overrun_limit),
+                .normal_check      (normal_check),
+                .normal_all        (normal_all),
+                .normal_limit      (normal_limit),
+                .released_known    (released_known),
+                .released_frame    (released_frame),
+                .clear_start       (clear_start),
+                .clearing          (clearing),
+                .live_top          (live_top),
+                .live_span         (live_span),
+                .write_enable      (enables),
+                .write_address     (group_address[9*writer_index +: 9]),
+                .write_data        (group_data[36*writer_index +: 36]),
+                .status_kept       (status_kept[writer_index]),
+                .status_frame      (status_write_frame[9*writer_index +: 9]),
+                .status_data       (status_write_data[2*writer_index +: 2]),
+                .overrun           (overrun[writer_index]),
+                .double_hit        (double_hit[writer_index])
             );
-        end
 
-        for (side = 0; side < 2; side = side + 1) begin : halo_writer
-            map_writer #(
-                .HALO      (1),
-                .RAMS      (4),
-                .BAND_ROWS (BAND_ROWS)
-            ) writer (
-                .clock                 (clock),
-                .reset                 (reset),
-                .record_valid          (halo_valid[side]),
-                .record                (halo_record[36*side +: 36]),
-                .discard               (drop),
-                .record_frame          (record_frame),
-                .record_fifth          (record_fifth),
-                .record_remainder      (record_remainder),
-                .offsets               (halo_offset[96*side +: 96]),
-                .overrun_limit         (overrun_limit),
-                .normal_check          (normal_check),
-                .normal_all            (normal_all),
-                .normal_limit          (normal_limit),
-                .released_known        (released_known),
-                .released_frame        (released_frame),
-                .clear_start           (clear_start),
-                .clearing              (clearing),
-                .live_top              (live_top),
-                .live_span             (live_span),
-                .write_enable          (halo_write_enable[4*side +: 4]),
-                .write_address         (halo_write_address[9*side +: 9]),
-                .write_data            (halo_write_data[36*side +: 36]),
-                .status_valid          (status_write[8+side]),
-                .status_kept           (status_kept[8+side]),
-                .status_frame          (status_write_frame[9*(8+side) +: 9]),
-                .status_data           (status_write_data[2*(8+side) +: 2]),
-                .hit_written           (hit_written[8+side]),
-                .written_frame         (written_frame[24*(8+side) +: 24]),
-                .hit_index             (hit_index[5*(8+side) +: 5]),
-                .hit_energy            (hit_energy[13*(8+side) +: 13]),
-                .hit_time              (hit_time[6*(8+side) +: 6]),
-                .hit_fifths            (hit_fifths[5*(8+side) +: 5]),
-                .hit_left              (hit_left[3*(8+side) +: 3]),
-                .hit_remainder         (hit_remainder[3*(8+side) +: 3]),
-                .hit_superframe_offset (hit_superframe_offset[4*(8+side) +: 4]),
-                .hit_fifth_base        (hit_fifth_base[19*(8+side) +: 19]),
-                .overrun               (overrun[8+side])
-            );
+            assign ram_write_enable[FIRST +: RAMS] = enables;
         end
     endgenerate
 
@@ -485,8 +341,6 @@ module map_store #(
             band_count    <= band_count + {1'b0, band_active};
             address_valid <= band_active;
         end
-        // The address is reset, so that the band pipeline holds zeros and no
-        // unknown data before the first read.
         if (reset) begin
             band_read_frame <= 24'd0;
             read_address    <= 9'd0;
@@ -505,13 +359,43 @@ module map_store #(
     end
 
     // ------------------------------------------------------------------------
+    // Address and label delay
+    // ------------------------------------------------------------------------
+
+    // The read data leave the block RAMs' own output registers, so the two
+    // fabric stages of band data that the timing allows are spent on the
+    // address side instead, where they hold 9 bits rather than 2,088.
+    // Band k of the read started by map_read_valid in cycle t is presented
+    // in cycle t + 7 + k. The label keeps the address company up to the
+    // output. The reset keeps the pipeline free of unknown values.
+    localparam LABEL_STAGES = 4;
+
+    reg [8:0]                 delayed_address [0:1];
+    reg [LABEL_STAGES-1:0]    label_valid;
+    reg [LABEL_STAGES*24-1:0] label_frame;
+    reg [LABEL_STAGES*2-1:0]  label_band;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            delayed_address[0] <= 9'd0;
+            delayed_address[1] <= 9'd0;
+            label_valid        <= {LABEL_STAGES{1'b0}};
+            label_frame        <= {LABEL_STAGES*24{1'b0}};
+            label_band         <= {LABEL_STAGES*2{1'b0}};
+        end else begin
+            delayed_address[0] <= read_address;
+            delayed_address[1] <= delayed_address[0];
+            label_valid        <= {label_valid[LABEL_STAGES-2:0], address_valid};
+            label_frame        <= {label_frame[(LABEL_STAGES-1)*24-1:0], address_frame};
+            label_band         <= {label_band[(LABEL_STAGES-1)*2-1:0], address_band};
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Map RAMs
     // ------------------------------------------------------------------------
 
     wire [72*36-1:0] ram_data;
-    wire [71:0]      ram_write_enable = {halo_write_enable, link_write_enable};
-    wire [10*9-1:0]  group_address    = {halo_write_address, link_write_address};
-    wire [10*36-1:0] group_data       = {halo_write_data, link_write_data};
 
     genvar ram;
 
@@ -524,101 +408,32 @@ module map_store #(
                 .write_enable  (ram_write_enable[ram]),
                 .write_address (group_address[9*GROUP +: 9]),
                 .write_data    (group_data[36*GROUP +: 36]),
-                .read_address  (read_address),
+                .read_address  (delayed_address[1]),
                 .read_data     (ram_data[36*ram +: 36])
             );
         end
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Band pipeline
+    // Band output
     // ------------------------------------------------------------------------
 
-    // Band k of the read started by map_read_valid in cycle t is presented in
-    // cycle t + k + 4 + READ_LATENCY. READ_LATENCY counts the flops between
-    // the block RAM output and band_entries: one beside the RAM,
-    // READ_LATENCY - 2 transfer stages and one after the tag compare.
+    // An entry is present if it is valid and its tag is that of the frame
+    // read. The other fields pass as stored, present or not.
+    wire [6:0] band_tag = label_frame[LABEL_STAGES*24-11 -: 7];
 
-    // Band label, from the address cycle to the output
-    localparam LABEL_STAGES = READ_LATENCY;
-
-    reg [LABEL_STAGES-1:0]    label_valid;
-    reg [LABEL_STAGES*24-1:0] label_frame;
-    reg [LABEL_STAGES*2-1:0]  label_band;
-
-    always @(posedge clock) begin
-        if (reset) begin
-            label_valid <= {LABEL_STAGES{1'b0}};
-        end else begin
-            label_valid <= {label_valid[LABEL_STAGES-2:0], address_valid};
-        end
-        label_frame <= {label_frame[(LABEL_STAGES-1)*24-1:0], address_frame};
-        label_band  <= {label_band[(LABEL_STAGES-1)*2-1:0], address_band};
-    end
-
-    // Tag compare at the first stage after the RAM, so that the band frame
-    // has a whole cycle to reach the 72 RAM sites. An absent entry leaves
-    // the last stage as zeros rather than as a stale hit.
-    wire [72*28-1:0] checked;
-    wire [72*28-1:0] final_data;
-    wire [6:0]       compare_tag = label_frame[24+7 +: 7];
-
-    reg  [72*28-1:0] entries;
-    reg              entries_valid;
-    reg  [23:0]      entries_frame;
-    reg  [1:0]       entries_band;
-
-    genvar slot, stage;
+    genvar slot;
 
     generate
         for (slot = 0; slot < 72; slot = slot + 1) begin : compare
-            // bit 0 of an entry is always 0
-            /* verilator lint_off UNUSEDSIGNAL */
             wire [35:0] data = ram_data[36*slot +: 36];
-            /* verilator lint_on UNUSEDSIGNAL */
-            assign checked[28*slot +: 28] = {data[35] && data[34:28] == compare_tag,
-                                             data[27:1]};
-        end
-
-        if (READ_LATENCY == 2) begin : compare_last
-            assign final_data = checked;
-        end else begin : compare_first
-            wire [(READ_LATENCY-2)*72*28-1:0] transfer;
-            for (stage = 0; stage < READ_LATENCY - 2; stage = stage + 1) begin : transfer_stage
-                reg [72*28-1:0] stage_data;
-                always @(posedge clock) begin
-                    stage_data <= (stage == 0) ? checked : transfer[72*28*(stage-1) +: 72*28];
-                end
-                assign transfer[72*28*stage +: 72*28] = stage_data;
-            end
-            assign final_data = transfer[72*28*(READ_LATENCY-3) +: 72*28];
-        end
-
-        for (slot = 0; slot < 72; slot = slot + 1) begin : clear_absent
-            always @(posedge clock) begin
-                if (!final_data[28*slot+27]) begin
-                    entries[28*slot +: 28] <= 28'd0;
-                end else begin
-                    entries[28*slot +: 28] <= final_data[28*slot +: 28];
-                end
-            end
+            assign band_entries[29*slot +: 29] = {data[35] && data[34:28] == band_tag, data[27:0]};
         end
     endgenerate
 
-    always @(posedge clock) begin
-        if (reset) begin
-            entries_valid <= 1'b0;
-        end else begin
-            entries_valid <= label_valid[LABEL_STAGES-1];
-        end
-        entries_frame <= label_frame[LABEL_STAGES*24-1 -: 24];
-        entries_band  <= label_band[LABEL_STAGES*2-1 -: 2];
-    end
-
-    assign band_valid   = entries_valid;
-    assign band_frame   = entries_frame;
-    assign band_index   = entries_band;
-    assign band_entries = entries;
+    assign band_valid = label_valid[LABEL_STAGES-1];
+    assign band_frame = label_frame[LABEL_STAGES*24-1 -: 24];
+    assign band_index = label_band[LABEL_STAGES*2-1 -: 2];
 
     // ------------------------------------------------------------------------
     // Status reads
@@ -732,63 +547,16 @@ module map_store #(
     end
 
     // ------------------------------------------------------------------------
-    // Relay and edge status
-    // ------------------------------------------------------------------------
-
-    // Left edge column 0 from link 0, right edge the last column from link 7.
-    // Index i is row * 8 / BAND_ROWS + column div 8. The superframe takes
-    // one more stage than the edge status.
-    localparam [4:0] ROW_MASK = (BAND_ROWS == 4) ? 5'd1 : 5'd3;
-
-    generate
-        for (side = 0; side < 2; side = side + 1) begin : relay
-            localparam EDGE_LINK = (side == 0) ? 0 : 7;
-            localparam [4:0] EDGE_INDEX = (side == 0) ? 5'd0 : ROW_MASK;
-
-            wire [4:0] index    = hit_index[5*EDGE_LINK +: 5];
-            wire       edge_hit = hit_written[EDGE_LINK] && (index & ROW_MASK) == EDGE_INDEX;
-
-            reg        valid_a;
-            reg [46:0] hit_a;
-            reg [4:0]  fifths_a;
-            reg [18:0] base_a;
-
-            always @(posedge clock) begin
-                if (reset) begin
-                    valid_a                 <= 1'b0;
-                    relay_valid[side]       <= 1'b0;
-                    edge_status_valid[side] <= 1'b0;
-                end else begin
-                    valid_a                 <= edge_hit;
-                    relay_valid[side]       <= valid_a;
-                    edge_status_valid[side] <= status_write[EDGE_LINK];
-                end
-                hit_a    <= {written_frame[24*EDGE_LINK +: 24],
-                             (BAND_ROWS == 4) ? index[4:1] : {1'b0, index[4:2]},
-                             hit_energy[13*EDGE_LINK +: 13], hit_time[6*EDGE_LINK +: 6]};
-                fifths_a <= hit_fifths[5*EDGE_LINK +: 5]
-                          + {4'd0, hit_left[3*EDGE_LINK +: 3] > hit_remainder[3*EDGE_LINK +: 3]};
-                base_a   <= hit_fifth_base[19*EDGE_LINK +: 19]
-                          + {15'd0, hit_superframe_offset[4*EDGE_LINK +: 4]};
-
-                relay_hit[66*side +: 66]         <= {hit_a, base_a - {14'd0, fifths_a}};
-                edge_status_frame[24*side +: 24] <= written_frame[24*EDGE_LINK +: 24];
-                edge_status_ok[side]             <= status_write_data[2*EDGE_LINK + 1];
-            end
-        end
-    endgenerate
-
-    // ------------------------------------------------------------------------
-    // Overrun counter
+    // Counters
     // ------------------------------------------------------------------------
 
     reg [3:0] overrun_sum;
-    integer   overrun_index;
+    integer   counter_index;
 
     always @(*) begin
         overrun_sum = 4'd0;
-        for (overrun_index = 0; overrun_index < 10; overrun_index = overrun_index + 1) begin
-            overrun_sum = overrun_sum + {3'd0, overrun[overrun_index]};
+        for (counter_index = 0; counter_index < 10; counter_index = counter_index + 1) begin
+            overrun_sum = overrun_sum + {3'd0, overrun[counter_index]};
         end
     end
 
@@ -799,6 +567,29 @@ module map_store #(
             overrun_count <= overrun_count + {28'd0, overrun_sum};
         end
     end
+
+    // Second hits, per link and per halo side
+    genvar counter;
+
+    generate
+        for (counter = 0; counter < 10; counter = counter + 1) begin : double_counter
+            reg [31:0] count;
+
+            always @(posedge clock) begin
+                if (reset || counter_clear) begin
+                    count <= 32'd0;
+                end else begin
+                    count <= count + {31'd0, double_hit[counter]};
+                end
+            end
+
+            if (counter < 8) begin : link_count
+                assign double_hit_count[32*counter +: 32] = count;
+            end else begin : halo_count
+                assign halo_double_hit_count[32*(counter-8) +: 32] = count;
+            end
+        end
+    endgenerate
 
 endmodule
 

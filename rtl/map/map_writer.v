@@ -1,6 +1,6 @@
 // ============================================================================
 // map_writer.v
-// Record decode and write port of one map RAM group
+// Map builder and write port of one RAM group
 // ============================================================================
 
 `default_nettype none
@@ -8,27 +8,33 @@
 // One writer serves the RAMs of one digitizer link (HALO = 0, eight RAMs) or
 // of one halo side (HALO = 1, four RAMs). The RAMs of a group share the
 // write address and data, so a hit writes one RAM of the group and a clear
-// or scrub write clears the same address in all of them.
+// or scrub write clears the same address in all of them. SOURCE is the link
+// or the side, for the offset decode.
 module map_writer #(
     parameter HALO      = 0,
+    parameter SOURCE    = 0,
     parameter RAMS      = 8,
     parameter BAND_ROWS = 4
 ) (
     input  wire                clock,
     input  wire                reset,
 
-    // Record at the unit's port and its discard level
+    // Record at the unit's port, without the bits that only the relay
+    // uses, and its discard level
     input  wire                record_valid,
-    input  wire [35:0]         record,
+    input  wire [35:4]         record,
     input  wire                discard,
 
-    // Board frame of the record's port cycle, one cycle later, and its
-    // quotient and remainder by 5 a cycle after that
-    input  wire [23:0]         record_frame,
-    input  wire [18:0]         record_fifth,
-    input  wire [2:0]          record_remainder,
+    // Low bits of the board frame of the record's port cycle, one cycle
+    // later
+    input  wire [13:0]         record_frame,
 
-    input  wire [RAMS*24-1:0]  offsets,
+    // Configuration bus, registered once, and the static thresholds
+    input  wire                config_write,
+    input  wire [9:0]          config_address,
+    input  wire [5:0]          config_data,
+    input  wire [8*13-1:0]     seed_threshold,
+    input  wire [12:0]         pattern_threshold,
 
     // Frame distance limits, two cycles after the record's port cycle
     input  wire [7:0]          overrun_limit,
@@ -50,34 +56,61 @@ module map_writer #(
     output reg  [8:0]          write_address,
     output reg  [35:0]         write_data,
 
-    // Accepted status record, and the same record if it is in time for
-    // its table
-    output reg                 status_valid,
+    // Status record in time for its table
     output reg                 status_kept,
     output reg  [8:0]          status_frame,
     output reg  [1:0]          status_data,
 
-    // Written hit, for the relay
-    output reg                 hit_written,
-    output reg  [23:0]         written_frame,
-    output reg  [4:0]          hit_index,
-    output reg  [12:0]         hit_energy,
-    output reg  [5:0]          hit_time,
-    output reg  [4:0]          hit_fifths,
-    output reg  [2:0]          hit_left,
-    output reg  [2:0]          hit_remainder,
-    output reg  [3:0]          hit_superframe_offset,
-    output reg  [18:0]         hit_fifth_base,
-
-    output reg                 overrun
+    output reg                 overrun,
+    output reg                 double_hit
 );
+
+    localparam       TOWERS = HALO ? 16 : 32;
+    localparam       SELECT = HALO ? 4 : 5;
+    localparam [2:0] NUMBER = SOURCE[2:0];
+
+    // ------------------------------------------------------------------------
+    // Tower offsets
+    // ------------------------------------------------------------------------
+
+    // TIME_OFFSET at 0x100 + 8 i + L, HALO_OFFSET at 0x200 + 16 s + r
+    wire              offset_write;
+    wire [SELECT-1:0] offset_address;
+
+    generate
+        if (HALO == 0) begin : link_decode
+            assign offset_write   = config_write && config_address[9:8] == 2'b01
+                                    && config_address[2:0] == NUMBER;
+            assign offset_address = config_address[7:3];
+        end else begin : halo_decode
+            assign offset_write   = config_write && config_address[9:5] == 5'b10000
+                                    && config_address[4] == NUMBER[0];
+            assign offset_address = config_address[3:0];
+        end
+    endgenerate
+
+    reg [5:0] offsets [0:TOWERS-1];
+
+    // Configuration loads the distributed RAM with zeros, the default
+    integer tower;
+    initial begin
+        for (tower = 0; tower < TOWERS; tower = tower + 1) begin
+            offsets[tower] = 6'd0;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (offset_write) begin
+            offsets[offset_address] <= config_data;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Stage 1: input register and decode
     // ------------------------------------------------------------------------
 
     reg        valid_1;
-    reg [35:0] record_1;
+    reg [35:4] record_1;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -93,13 +126,13 @@ module map_writer #(
     wire [4:0]  index_1  = HALO ? {1'b0, record_1[27:24]} : record_1[27:23];
     wire [12:0] energy_1 = HALO ? record_1[23:11] : record_1[22:10];
     wire [5:0]  time_1   = HALO ? record_1[10:5]  : record_1[9:4];
-    wire [3:0]  offset_1 = HALO ? 4'd0 : record_1[3:0];
     wire [1:0]  status_1 = record_1[27:26];
 
-    // RAM and band address of the tower
+    // RAM and band address of the tower, and the cut set (the endcap row)
     wire [2:0]  ram_1;
     wire [1:0]  band_1;
     wire        row_ok_1;
+    wire [2:0]  set_1 = (BAND_ROWS == 2) ? index_1[4:2] : 3'd0;
 
     generate
         if (HALO == 0) begin : link_address
@@ -117,32 +150,34 @@ module map_writer #(
         end
     endgenerate
 
-    // Frame restored from its low bits, at most 127 frames back, and from
-    // before the wrap at 15 x 2^20 where the board frame has just wrapped
-    wire [7:0]  behind_1   = {1'b0, record_frame[6:0]} - {1'b0, low_1};
-    wire        wrapped_1  = record_frame[23:7] == 17'd0 && behind_1[7];
-    wire [16:0] upper_1    = wrapped_1 ? 17'h1DFFF : record_frame[23:7] - {16'd0, behind_1[7]};
+    // Frame restored from its low bits, at most 127 frames back. Only the
+    // tag bits 13:7 are kept, and across the wrap at 15 x 2^20 the frame
+    // before 0 has the same low 14 bits as 0 - 1.
+    wire [7:0]  behind_1 = {1'b0, record_frame[6:0]} - {1'b0, low_1};
+    wire [6:0]  tag_1    = record_frame[13:7] - {6'd0, behind_1[7]};
 
-    // Tower offset
-    wire [4:0]  select_1       = HALO ? {1'b0, index_1[3:0]} : index_1;
-    wire [5:0]  offset_value_1 = offsets[6*select_1 +: 6];
+    // Corrected time plus 32: the offset plus 32 is the offset with its
+    // sign bit inverted
+    wire [5:0]  offset_1    = offsets[index_1[SELECT-1:0]];
+    wire [6:0]  corrected_1 = {1'b0, time_1} + {1'b0, ~offset_1[5], offset_1[4:0]};
 
     // ------------------------------------------------------------------------
-    // Stage 2: limit checks and corrected time
+    // Stage 2: limit checks and thresholds
     // ------------------------------------------------------------------------
 
     reg        valid_2;
     reg        is_hit_2;
     reg        row_ok_2;
     reg [6:0]  distance_2;
-    reg [23:0] frame_2;
+    reg [6:0]  tag_2;
+    reg [6:0]  slot_2;
     reg [2:0]  ram_2;
     reg [1:0]  band_2;
-    reg [4:0]  index_2;
+    reg [SELECT-1:0] index_2;
     reg [12:0] energy_2;
     reg [5:0]  time_2;
-    reg [5:0]  offset_value_2;
-    reg [3:0]  superframe_offset_2;
+    reg [6:0]  corrected_2;
+    reg [2:0]  set_2;
     reg [1:0]  status_2;
 
     always @(posedge clock) begin
@@ -151,101 +186,165 @@ module map_writer #(
         end else begin
             valid_2 <= valid_1;
         end
-        is_hit_2            <= is_hit_1;
-        row_ok_2            <= row_ok_1;
-        distance_2          <= behind_1[6:0];
-        frame_2             <= {upper_1, low_1};
-        ram_2               <= ram_1;
-        band_2              <= band_1;
-        index_2             <= index_1;
-        energy_2            <= energy_1;
-        time_2              <= time_1;
-        offset_value_2      <= offset_value_1;
-        superframe_offset_2 <= offset_1;
-        status_2            <= status_1;
+        is_hit_2    <= is_hit_1;
+        row_ok_2    <= row_ok_1;
+        distance_2  <= behind_1[6:0];
+        tag_2       <= tag_1;
+        slot_2      <= low_1;
+        ram_2       <= ram_1;
+        band_2      <= band_1;
+        index_2     <= index_1[SELECT-1:0];
+        energy_2    <= energy_1;
+        time_2      <= time_1;
+        corrected_2 <= corrected_1;
+        set_2       <= set_1;
+        status_2    <= status_1;
     end
 
     // A record whose frame is already read, or older than the first normal
     // frame, is dropped.
-    wire       read_2      = {1'b0, distance_2} >= overrun_limit;
-    wire       too_old_2   = normal_check && (normal_all || {1'b0, distance_2} > normal_limit);
-    wire [7:0] corrected_2 = {2'b00, time_2} + {{2{offset_value_2[5]}}, offset_value_2};
+    wire read_2    = {1'b0, distance_2} >= overrun_limit;
+    wire too_old_2 = normal_check && (normal_all || {1'b0, distance_2} > normal_limit);
 
-    // With the distance d = 16 a + b, floor(d / 5) = 3 a + floor((a + b) / 5)
-    // and d mod 5 = (a + b) mod 5.
-    wire [4:0] digit_sum_2    = {2'b00, distance_2[6:4]} + {1'b0, distance_2[3:0]};
-    wire [4:0] digit_triple_2 = {1'b0, distance_2[6:4], 1'b0} + {2'b00, distance_2[6:4]};
+    // A seed threshold of 0 acts as 1. Halo towers are never seeds.
+    wire [12:0] threshold_2 = seed_threshold[13*set_2 +: 13];
+    wire        eligible_2  = !HALO && energy_2 >= threshold_2 && energy_2 != 13'd0;
+    wire        pattern_2   = energy_2 >= pattern_threshold;
 
     // ------------------------------------------------------------------------
-    // Stage 3: write port choice
+    // Stage 3: one-hit check and write port choice
     // ------------------------------------------------------------------------
 
     reg        valid_3;
-    reg        read_3;
     reg        is_hit_3;
-    reg        row_ok_3;
-    reg [23:0] frame_3;
+    reg        candidate_3;
+    reg        fresh_3;
+    reg [6:0]  tag_3;
+    reg [6:0]  slot_3;
     reg [2:0]  ram_3;
     reg [1:0]  band_3;
-    reg [4:0]  index_3;
+    reg [SELECT-1:0] index_3;
     reg [12:0] energy_3;
     reg [5:0]  time_3;
-    reg [7:0]  corrected_3;
-    reg [3:0]  superframe_offset_3;
+    reg [6:0]  corrected_3;
+    reg        eligible_3;
+    reg        pattern_3;
     reg [1:0]  status_3;
-    reg [4:0]  digit_sum_3;
-    reg [4:0]  digit_triple_3;
-    reg [18:0] fifth_3;
-    reg [2:0]  remainder_3;
 
     always @(posedge clock) begin
         if (reset) begin
-            valid_3 <= 1'b0;
+            valid_3     <= 1'b0;
+            candidate_3 <= 1'b0;
+            fresh_3     <= 1'b0;
         end else begin
-            valid_3 <= valid_2 && !too_old_2;
+            valid_3     <= valid_2 && !too_old_2;
+            candidate_3 <= valid_2 && !too_old_2 && is_hit_2 && row_ok_2;
+            fresh_3     <= valid_2 && !too_old_2 && is_hit_2 && row_ok_2 && !read_2;
         end
-        read_3              <= read_2;
-        is_hit_3            <= is_hit_2;
-        row_ok_3            <= row_ok_2;
-        frame_3             <= frame_2;
-        ram_3               <= ram_2;
-        band_3              <= band_2;
-        index_3             <= index_2;
-        energy_3            <= energy_2;
-        time_3              <= time_2;
-        corrected_3         <= corrected_2;
-        superframe_offset_3 <= superframe_offset_2;
-        status_3            <= status_2;
-        digit_sum_3         <= digit_sum_2;
-        digit_triple_3      <= digit_triple_2;
-        fifth_3             <= record_fifth;
-        remainder_3         <= record_remainder;
+        is_hit_3    <= is_hit_2;
+        tag_3       <= tag_2;
+        slot_3      <= slot_2;
+        ram_3       <= ram_2;
+        band_3      <= band_2;
+        index_3     <= index_2;
+        energy_3    <= energy_2;
+        time_3      <= time_2;
+        corrected_3 <= corrected_2;
+        eligible_3  <= eligible_2;
+        pattern_3   <= pattern_2;
+        status_3    <= status_2;
     end
-
-    // floor(N / 5) = floor(F / 5) - floor((d + 4 - r) / 5) for the record's
-    // frame N = F - d and r = F mod 5, and the second term is
-    // floor(d / 5) + (d mod 5 > r), of which the relay adds the last part.
-    // Across the frame wrap F stands for F + 15 x 2^20, whose remainder is
-    // the same and whose quotient differs by 6 x 2^19, so nothing changes.
-
-    wire [2:0]  sum_fifth_3 = (digit_sum_3 >= 5'd20) ? 3'd4 : (digit_sum_3 >= 5'd15) ? 3'd3 :
-                              (digit_sum_3 >= 5'd10) ? 3'd2 : (digit_sum_3 >= 5'd5)  ? 3'd1 : 3'd0;
-    wire [2:0]  sum_five_3  = (sum_fifth_3 == 3'd1) ? 3'd5 : (sum_fifth_3 == 3'd2) ? 3'd2 :
-                              (sum_fifth_3 == 3'd3) ? 3'd7 : (sum_fifth_3 == 3'd4) ? 3'd4 : 3'd0;
-    wire [2:0]  sum_left_3  = digit_sum_3[2:0] - sum_five_3;
-    wire [4:0]  fifths_3    = digit_triple_3 + {2'b00, sum_fifth_3};
 
     // A status record of a frame at or before the newest frame read for
     // the last time is late and does not go into the table. The distance
     // is taken on 8 bits, which is exact because a record is at most 127
     // frames older than the board frame.
-    wire [7:0] released_distance_3 = frame_3[7:0] - released_frame;
+    wire [7:0] released_distance_3 = {tag_3[0], slot_3} - released_frame;
     wire       late_3              = released_known
                                      && (released_distance_3 == 8'd0 || released_distance_3[7]);
 
     wire accept_3  = valid_3 && !clearing;
-    wire hit_ok_3  = accept_3 && is_hit_3 && row_ok_3 && !read_3;
-    wire overrun_3 = accept_3 && is_hit_3 && row_ok_3 && read_3;
+    wire overrun_3 = candidate_3 && !fresh_3 && !clearing;
+    wire check_3   = fresh_3 && !clearing;
+
+    // ------------------------------------------------------------------------
+    // Newest kept frame per tower
+    // ------------------------------------------------------------------------
+
+    // Each tower keeps {valid, frame mod 128} of its newest kept hit. A hit
+    // of the same frame is a second hit and is dropped. A hit reads the
+    // entry of its tower in stage 2, and every other cycle reads the entry
+    // under the sweep pointer, which is cleared once its frame lies 64 or
+    // more frames behind the board frame. Live hits lie less than 64 frames
+    // behind, and the pointer passes every entry well within 64 frames, so
+    // an entry and a hit with equal low bits always belong to one frame.
+    // The flush clear sweeps every entry.
+    //
+    // The read address is registered and the entry compared in stage 2, so
+    // stage 3 only combines flags. A write in stage 3 to the entry being
+    // read is passed straight to the flags.
+    reg  [SELECT-1:0] sweep;
+    reg  [7:0]        newest [0:TOWERS-1];
+
+    initial begin
+        for (tower = 0; tower < TOWERS; tower = tower + 1) begin
+            newest[tower] = 8'd0;
+        end
+    end
+
+    reg               probed_3;
+    reg  [SELECT-1:0] swept_3;
+    reg               entry_valid_3;
+    reg               entry_equal_3;
+    reg               entry_old_3;
+    reg               entry_newer_3;
+
+    wire double_3 = check_3 && probed_3 && entry_valid_3 && entry_equal_3;
+    wire hit_ok_3 = check_3 && !double_3;
+    wire renew_3  = hit_ok_3 && !(probed_3 && entry_valid_3 && !entry_old_3 && entry_newer_3);
+    wire expire_3 = !probed_3 && (clearing || (entry_valid_3 && entry_old_3));
+
+    wire [SELECT-1:0] write_tower = renew_3 ? index_3 : swept_3;
+
+    // Read address, chosen a stage ahead
+    reg               probe_2;
+    reg  [SELECT-1:0] read_tower;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            probe_2    <= 1'b0;
+            read_tower <= {SELECT{1'b0}};
+            sweep      <= {SELECT{1'b0}};
+        end else if (valid_1 && is_hit_1) begin
+            probe_2    <= 1'b1;
+            read_tower <= index_1[SELECT-1:0];
+        end else begin
+            probe_2    <= 1'b0;
+            read_tower <= sweep;
+            sweep      <= sweep + {{(SELECT-1){1'b0}}, 1'b1};
+        end
+    end
+
+    // Stage 2 read and compare
+    wire [7:0] stored       = newest[read_tower];
+    wire       passed       = (renew_3 || expire_3) && write_tower == read_tower;
+    wire       stored_old   = record_frame[6:0] - stored[6:0] >= 7'd64;
+    wire       stored_equal = stored[6:0] == slot_2;
+    wire       stored_newer = stored[6:0] - slot_2 < 7'd64;
+    wire       passed_equal = slot_3 == slot_2;
+    wire       passed_newer = slot_3 - slot_2 < 7'd64;
+
+    always @(posedge clock) begin
+        if (renew_3 || expire_3) begin
+            newest[write_tower] <= {renew_3, slot_3};
+        end
+        probed_3      <= probe_2;
+        swept_3       <= read_tower;
+        entry_valid_3 <= passed ? renew_3      : stored[7];
+        entry_equal_3 <= passed ? passed_equal : stored_equal;
+        entry_old_3   <= passed ? 1'b0         : stored_old;
+        entry_newer_3 <= passed ? passed_newer : stored_newer;
+    end
 
     // ------------------------------------------------------------------------
     // Scrub pointer
@@ -262,7 +361,7 @@ module map_writer #(
     reg        slot_dead;
 
     wire       scrub_3 = slot_dead && !hit_ok_3;
-    wire       sweep_3 = clearing || scrub_3;
+    wire       clear_3 = clearing || scrub_3;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -272,7 +371,7 @@ module map_writer #(
             slot_dead <= {1'b0, slot_depth} > live_span;
             if (clear_start) begin
                 pointer <= 9'd511;
-            end else if (sweep_3) begin
+            end else if (clear_3) begin
                 pointer <= pointer - 9'd1;
             end
         end
@@ -280,38 +379,27 @@ module map_writer #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 4: write port, status and relay
+    // Stage 4: write port and status
     // ------------------------------------------------------------------------
 
     always @(posedge clock) begin
         if (reset) begin
             write_enable <= {RAMS{1'b0}};
-            status_valid <= 1'b0;
             status_kept  <= 1'b0;
-            hit_written  <= 1'b0;
             overrun      <= 1'b0;
+            double_hit   <= 1'b0;
         end else begin
-            write_enable <= sweep_3    ? {RAMS{1'b1}}
-                          : hit_ok_3   ? ({{(RAMS-1){1'b0}}, 1'b1} << ram_3)
-                          :              {RAMS{1'b0}};
-            status_valid <= accept_3 && !is_hit_3;
+            write_enable <= clear_3  ? {RAMS{1'b1}}
+                          : hit_ok_3 ? ({{(RAMS-1){1'b0}}, 1'b1} << ram_3)
+                          :            {RAMS{1'b0}};
             status_kept  <= accept_3 && !is_hit_3 && !late_3;
-            hit_written  <= hit_ok_3;
             overrun      <= overrun_3;
+            double_hit   <= double_3;
         end
-        write_address         <= sweep_3 ? pointer : {frame_3[6:0], band_3};
-        write_data            <= {hit_ok_3, frame_3[13:7], energy_3, time_3, corrected_3, 1'b0};
-        status_frame          <= frame_3[8:0];
-        status_data           <= status_3;
-        written_frame         <= frame_3;
-        hit_index             <= index_3;
-        hit_energy            <= energy_3;
-        hit_time              <= time_3;
-        hit_fifths            <= fifths_3;
-        hit_left              <= sum_left_3;
-        hit_remainder         <= remainder_3;
-        hit_superframe_offset <= superframe_offset_3;
-        hit_fifth_base        <= fifth_3;
+        write_address <= clear_3 ? pointer : {slot_3, band_3};
+        write_data    <= {hit_ok_3, tag_3, energy_3, time_3, corrected_3, eligible_3, pattern_3};
+        status_frame  <= {tag_3[1:0], slot_3};
+        status_data   <= status_3;
     end
 
 endmodule

@@ -31,28 +31,38 @@ def execute(bench, name, **options):
 # Traffic
 # ---------------------------------------------------------------------
 
-def random_offsets(bench, rng):
+def random_offsets(bench, rng, load=5):
+    """Random offsets and thresholds, the offsets loaded over the bus."""
     bench.offsets = [rng.randrange(64) for _ in range(288)]
+    bench.seed_threshold = [rng.choice((0, 1, rng.randrange(8192))) for _ in range(8)]
+    bench.pattern_threshold = rng.randrange(4096)
+    bench.load_offsets(load)
 
 
 def traffic(bench, rng, first_frame, last_frame, read_lag, hits_per_frame=6, halo_rows=16,
             status=True):
     """Hits, halo hits and status records of frames first_frame to
     last_frame, each placed at a random cycle between the start of its frame
-    and two cycles before its read."""
+    and two cycles before its read. A hit that would reach its writer out of
+    frame order with another hit of its tower is left out, because the
+    one-hit rule is exact only for hits in frame order (test_one_hit_rule_
+    out_of_frame_order)."""
     for frame in range(first_frame, last_frame + 1):
         start = bench.cycle_of(frame)
         read = bench.cycle_of(frame + read_lag)
         for _ in range(hits_per_frame):
             link = rng.randrange(8)
             cycle = bench.next_free(rng.randrange(start, read - 8), "hit", link)
-            bench.hit(cycle, link, frame, rng.randrange(32), rng.randrange(1, 8192),
-                      rng.randrange(64), rng.randrange(16))
+            index, energy, time, offset = (rng.randrange(32), rng.randrange(1, 8192),
+                                           rng.randrange(64), rng.randrange(16))
+            if bench.in_frame_order("hit", link, index, cycle, frame):
+                bench.hit(cycle, link, frame, index, energy, time, offset)
         for side in range(2):
             if rng.random() < 0.7:
                 cycle = bench.next_free(rng.randrange(start, read - 8), "halo hit", side)
-                bench.halo_hit(cycle, side, frame, rng.randrange(halo_rows),
-                               rng.randrange(1, 8192), rng.randrange(64))
+                row, energy, time = rng.randrange(halo_rows), rng.randrange(1, 8192), rng.randrange(64)
+                if bench.in_frame_order("halo hit", side, row, cycle, frame):
+                    bench.halo_hit(cycle, side, frame, row, energy, time)
         if status:
             for link in range(8):
                 cycle = bench.next_free(rng.randrange(start + 4, read), "status", link)
@@ -78,19 +88,19 @@ def probe_statuses(bench, frames, lag=40, phase=1):
 # Normal operation
 # ---------------------------------------------------------------------
 
-@pytest.mark.parametrize("image, read_latency", [(0, 3), (1, 3), (0, 2), (1, 4)])
-def test_hits_reach_their_band(image, read_latency):
-    rng = random.Random(10 + image + 7 * read_latency)
-    bench = mb.Bench(1600, image=image, read_latency=read_latency)
+@pytest.mark.parametrize("image", [0, 1])
+def test_hits_reach_their_band(image):
+    rng = random.Random(31 + image)
+    bench = mb.Bench(1600, image=image)
     random_offsets(bench, rng)
     read_lag = 20
     bench.timeline(0, 5000, read_lag=read_lag, first_read=5000)
     traffic(bench, rng, 5010, 5350, read_lag, halo_rows=16 if image == 0 else 8)
     checked = probe_statuses(bench, range(5008, 5350))
-    result, expected = execute(bench, f"bands_{image}_{read_latency}", status_cycles=checked)
-    present = sum(1 for _, _, entries in expected.bands.values() for e in entries if e)
-    assert present > 1000
-    assert expected.relay and expected.edge
+    result, expected = execute(bench, f"bands_{image}", status_cycles=checked)
+    present = [e for _, _, entries in expected.bands.values() for e in entries if e]
+    assert len(present) > 1000
+    assert {e >> 1 & 1 for e in present} == {0, 1} and {e & 1 for e in present} == {0, 1}
 
 
 # ---------------------------------------------------------------------
@@ -137,6 +147,7 @@ def test_frame_restore_bounds():
     bench = mb.Bench(900)
     bench.offsets[8 * 31 + 3] = 0x20
     bench.offsets[256 + 16 + 3] = 0x1F
+    bench.load_offsets(5)
     bench.timeline(0, 10000, read_lag=130, first_read=9870)
     start = bench.cycle_of(10005, 1)
 
@@ -196,23 +207,208 @@ def test_first_normal_frame_and_discard():
     assert expected.status[checked[1]][2] == 0b1111 and expected.status[checked[2]][2] == 0b0011
 
 
-def test_two_hits_of_one_tower_and_frame():
-    bench = mb.Bench(400)
-    bench.timeline(0, 700, read_lag=10, first_read=700)
-    cycle = bench.cycle_of(720)
-    bench.hit(cycle, 6, 720, 17, 10, 1)
-    bench.hit(cycle + 5, 6, 720, 17, 20, 2)
-    bench.halo_hit(cycle, 0, 720, 9, 30, 3)
-    bench.halo_hit(cycle + 1, 0, 720, 9, 40, 4)
-    result, expected = execute(bench, "two_hits")
-    frame, band, entries = next(value for value in expected.bands.values()
-                                if value[0] == 720 and value[1] == 2)
-    assert entries[8 * 6 + 1] >> 14 & 0x1FFF == 20
-    assert entries[64 + 1] >> 14 & 0x1FFF == 40
+# ---------------------------------------------------------------------
+# Fields written once at the map write
+# ---------------------------------------------------------------------
+
+def shown(expected, frame, slot, band):
+    """The entry of RAM slot in band of frame as the band stream shows it."""
+    for value in expected.bands.values():
+        if value[0] == frame and value[1] == band:
+            return value[2][slot]
+    raise AssertionError(f"frame {frame} band {band} was not read")
+
+
+def fields(entry):
+    """(energy, raw time, corrected time plus 32, seed-eligible, pattern)."""
+    assert entry is not None and entry >> 28 == 1
+    return entry >> 15 & 0x1FFF, entry >> 9 & 63, entry >> 2 & 127, entry >> 1 & 1, entry & 1
 
 
 @pytest.mark.parametrize("image", [0, 1])
-def test_halo_rows_and_edge_relay(image):
+def test_entry_fields_at_offset_and_threshold_edges(image):
+    bench = mb.Bench(900, image=image)
+    rows_per_index = 2 if image == 0 else 4
+
+    # Offsets -32 and +31 on a link tower and on each halo side
+    low, high = 8 * 9 + 2, 8 * 30 + 5
+    bench.offsets[low] = 0x20
+    bench.offsets[high] = 0x1F
+    bench.offsets[256 + 2] = 0x20
+    bench.offsets[256 + 16 + 5] = 0x1F
+    if image == 0:
+        bench.seed_threshold = [500, 9, 9, 9, 9, 9, 9, 9]
+    else:
+        bench.seed_threshold = [500, 0, 1, 8191, 100, 200, 300, 400]
+    bench.pattern_threshold = 300
+    bench.load_offsets(5)
+    bench.timeline(0, 1000, read_lag=12, first_read=1000)
+
+    frame = 1100
+    start = bench.cycle_of(frame)
+    assert start > 5 + len(mb.LOAD_ADDRESSES)
+    bench.hit(start, 2, frame, 9, 300, 0)
+    bench.hit(start, 5, frame, 30, 299, 63)
+    eligible = [int(energy >= max(bench.seed_threshold[0 if image == 0 else (8 * index + link) // 32], 1))
+                for link, index, energy in ((2, 9, 300), (5, 30, 299))]
+    bench.halo_hit(start, 0, frame, 2, 8191, 0)
+    bench.halo_hit(start, 1, frame, 5, 300, 63)
+
+    # Seed thresholds at the boundary, one tower of each cut set and energy
+    cases = []
+    for set_number in range(8 if image == 1 else 1):
+        threshold = bench.seed_threshold[set_number]
+        for step, energy in enumerate((threshold - 1, threshold, threshold + 1)):
+            if not 1 <= energy <= 8191:
+                continue
+            index = set_number * rows_per_index if image == 1 else 2 * step
+            link = 3 + step
+            cycle = bench.next_free(bench.cycle_of(frame + 1 + step) + 3 * set_number, "hit", link)
+            bench.hit(cycle, link, frame + 1 + step, index, energy, 7)
+            cases.append((link, index, frame + 1 + step, energy, threshold))
+
+    result, expected = execute(bench, f"entry_fields_{image}")
+    halo = 64
+    band_rows = 4 if image == 0 else 2
+    assert fields(shown(expected, frame, 8 * 2 + 9 % 8, 9 // 8)) == (300, 0, 0, eligible[0], 1)
+    assert fields(shown(expected, frame, 8 * 5 + 30 % 8, 30 // 8)) == (299, 63, 126, eligible[1], 0)
+    assert fields(shown(expected, frame, halo + 2 % band_rows, 2 // band_rows)) == (8191, 0, 0, 0, 1)
+    assert fields(shown(expected, frame, halo + 4 + 5 % band_rows, 5 // band_rows)) == (300, 63, 126, 0, 1)
+    assert len(cases) == (3 if image == 0 else 20)
+    for link, index, case_frame, energy, threshold in cases:
+        entry = fields(shown(expected, case_frame, 8 * link + index % 8, index // 8))
+        assert entry[3] == int(energy >= max(threshold, 1)), (link, index, energy, threshold)
+        assert entry[4] == int(energy >= 300)
+
+
+def test_offset_takes_effect_only_through_the_bus():
+    bench = mb.Bench(1000)
+    bench.load_offsets(5)
+    bench.timeline(0, 2000, read_lag=12, first_read=2000)
+    position = 8 * 5 + 2
+
+    # A new value in the register file alone changes nothing
+    bench.offsets[position] = 10
+    frame = 2100
+    at = bench.cycle_of(frame)
+    bench.hit(at, 2, frame, 5, 40, 20)
+
+    # A bus write is seen from the record in the cycle after it
+    write = bench.cycle_of(frame + 7) - 1
+    bench.config_write(write, mb.TIME_OFFSET + position, 10 | 0x3FFC0)
+    bench.hit(write, 2, frame + 6, 5, 41, 20)
+    bench.hit(write + 1, 2, frame + 7, 5, 42, 20)
+
+    # A write with loading low, and a halo write
+    bench.config_write(write + 10, mb.TIME_OFFSET + position, 20, loading=False)
+    bench.config_write(write + 11, mb.HALO_OFFSET + 16 + 3, 59)
+    bench.hit(write + 12, 2, frame + 8, 5, 43, 20)
+    bench.halo_hit(write + 11, 1, frame + 8, 3, 44, 20)
+    bench.halo_hit(write + 12, 1, frame + 9, 3, 45, 20)
+
+    result, expected = execute(bench, "offset_bus")
+    corrected = [fields(shown(expected, f, 8 * 2 + 5, 0))[2] for f in (frame, frame + 6, frame + 7, frame + 8)]
+    assert corrected == [52, 52, 62, 62]
+    halo = [fields(shown(expected, f, 64 + 4 + 3, 0))[2] for f in (frame + 8, frame + 9)]
+    assert halo == [52, 47]
+
+
+# ---------------------------------------------------------------------
+# One hit per tower and frame
+# ---------------------------------------------------------------------
+
+def test_one_hit_rule():
+    bench = mb.Bench(1500)
+    bench.timeline(0, 700, read_lag=12, first_read=700)
+    frame = 720
+    at = bench.cycle_of(frame)
+
+    # A second hit of the same frame is dropped and counted, for a link and
+    # for a halo side, also in consecutive cycles
+    bench.hit(at, 6, frame, 17, 10, 1)
+    bench.hit(at + 5, 6, frame, 17, 20, 2)
+    bench.halo_hit(at, 0, frame, 9, 30, 3)
+    bench.halo_hit(at + 1, 0, frame, 9, 40, 4)
+    for step in range(3):
+        bench.halo_hit(at + step, 1, frame, 3, 50 + step, 5)
+
+    # Adjacent frames both keep their hit, and a later hit of the second is
+    # dropped
+    bench.hit(at + 8, 3, frame + 1, 4, 60, 6)
+    bench.hit(at + 12, 3, frame + 2, 4, 61, 7)
+    bench.hit(at + 16, 3, frame + 2, 4, 62, 8)
+
+    # A discarded hit and an overrun are not the first hit
+    bench.set_discard(at + 20, at + 20)
+    bench.hit(at + 20, 1, frame + 3, 2, 70, 9)
+    bench.hit(at + 24, 1, frame + 3, 2, 71, 10)
+    bench.hit(at + 28, 4, frame + 4, 6, 72, 11)
+    overrun = bench.cycle_of(frame + 4 + 12)
+    bench.hit(overrun, 4, frame + 4, 6, 73, 12)
+
+    # The same low seven frame bits 128 frames later are another frame
+    bench.hit(bench.cycle_of(frame + 128), 6, frame + 128, 17, 80, 13)
+
+    result, expected = execute(bench, "one_hit")
+    assert fields(shown(expected, frame, 8 * 6 + 1, 2))[0] == 10
+    assert fields(shown(expected, frame, 64 + 1, 2))[0] == 30
+    assert fields(shown(expected, frame, 64 + 4 + 3, 0))[0] == 50
+    assert fields(shown(expected, frame + 1, 8 * 3 + 4, 0))[0] == 60
+    assert fields(shown(expected, frame + 2, 8 * 3 + 4, 0))[0] == 61
+    assert fields(shown(expected, frame + 3, 8 * 1 + 2, 0))[0] == 71
+    assert fields(shown(expected, frame + 4, 8 * 4 + 6, 0))[0] == 72
+    assert fields(shown(expected, frame + 128, 8 * 6 + 1, 2))[0] == 80
+    assert expected.doubles == [0, 0, 0, 1, 0, 0, 1, 0, 1, 2]
+    assert expected.overruns == 1
+
+
+def test_one_hit_rule_across_a_flush():
+    """A hit kept before a flush is not the first hit of its tower and frame
+    after it, when the new count reuses the frame number."""
+    bench = mb.Bench(1400)
+    bench.timeline(0, 3000, read_lag=12, first_read=3000)
+    bench.hit(bench.cycle_of(3020), 2, 3020, 7, 100, 1)
+    clear = bench.cycle_of(3030)
+    bench.flush(clear, discard_cycles=560)
+    bench.hit(clear + 100, 2, bench.frame[clear + 100], 8, 101, 2)
+    bench.timeline(clear + 10, 2870, read_lag=12, first_read=2870)
+    again = next(c for c in range(clear, bench.cycles) if bench.frame[c] == 3020 and bench.phase[c] == 0)
+    assert again > clear + 600
+    bench.hit(again, 2, 3020, 7, 102, 3)
+    bench.hit(again + 4, 2, 3020, 7, 103, 4)
+    result, expected = execute(bench, "one_hit_flush", check_status=False)
+    shown_after = [value for cycle, value in expected.bands.items()
+                   if cycle > again and value[0] == 3020 and value[1] == 0]
+    assert fields(shown_after[0][2][8 * 2 + 7])[0] == 102
+    assert expected.doubles[2] == 1
+
+
+@pytest.mark.xfail(strict=True, reason="the writer keeps the newest frame of each tower, not every "
+                   "frame, so a second hit of a frame that follows a hit of a later frame is kept")
+def test_one_hit_rule_out_of_frame_order():
+    bench = mb.Bench(500)
+    bench.timeline(0, 700, read_lag=12, first_read=700)
+    at = bench.cycle_of(720)
+    bench.hit(at, 6, 720, 17, 10, 1)
+    bench.hit(at + 4, 6, 721, 17, 20, 2)
+    bench.hit(at + 8, 6, 720, 17, 30, 3)
+    execute(bench, "one_hit_order")
+
+
+def test_second_hits_counted_until_a_counter_clear():
+    bench = mb.Bench(500)
+    bench.timeline(0, 900, read_lag=12, first_read=900)
+    at = bench.cycle_of(920)
+    for step in range(4):
+        bench.hit(at + 4 * step, 0, 920, 3, 10 + step, 1)
+        bench.halo_hit(at + step, 0, 920, 4, 20 + step, 2)
+    bench.counter_clear[at + 4 * 2 + 4] = 1
+    result, expected = execute(bench, "double_clear")
+    assert expected.doubles[0] == 1 and expected.doubles[8] == 0
+
+
+@pytest.mark.parametrize("image", [0, 1])
+def test_halo_rows_and_edge_towers(image):
     rng = random.Random(77 + image)
     bench = mb.Bench(1000, image=image)
     random_offsets(bench, rng)
@@ -223,8 +419,8 @@ def test_halo_rows_and_edge_relay(image):
             cycle_side = bench.next_free(cycle + row, "halo hit", side)
             bench.halo_hit(cycle_side, side, 2010, row, 100 + row, row)
 
-    # Every tower of the two edge links, over frames with all remainders
-    # modulo 5 and both ends of the superframe offset
+    # Every tower of the two edge links, with the superframe offset, which
+    # only the relay reads, at both ends
     for frame in range(2011, 2121, 11):
         base = bench.cycle_of(frame)
         for index in range(32):
@@ -236,8 +432,7 @@ def test_halo_rows_and_edge_relay(image):
     dropped = reasons(expected)
     rows_dropped = [key for key, reason in dropped.items() if reason == "no such row"]
     assert len(rows_dropped) == (0 if image == 0 else 16)
-    edges_per_frame = 16 if image == 0 else 8
-    assert len(expected.relay) == 2 * edges_per_frame * 10
+    assert len(expected.accepted) == 32 + 2 * 32 * 10 - len(rows_dropped)
 
 
 def test_status_reads_around_a_frame():
@@ -399,17 +594,21 @@ def test_frame_wrap():
     bench.first_normal(0, first + 10)
     traffic(bench, rng, first + 5, first + 250, 20)
 
-    # Edge hits whose frame lies before the wrap, presented after it
+    # Hits whose frame lies before the wrap, presented after it
     after = bench.cycle_of(3)
-    for index in range(0, 32, 2):
-        bench.hit(bench.next_free(after + index, "hit", 0), 0, mb.FRAMES - 2 - index % 5,
-                  index, 50 + index, 9, index % 16)
+    wrapped = [bench.hit(bench.next_free(after + index, "hit", 0), 0, mb.FRAMES - 2 - index % 5,
+                         index, 50 + index, 9, index % 16)
+               for index in range(0, 32, 2)]
     checked = probe_statuses(bench, range(first + 5, first + 250))
     result, expected = execute(bench, "wrap", status_cycles=checked)
     frames = {frame for _, frame in expected.accepted}
     assert first + 10 in frames and not any(first <= frame < first + 10 for frame in frames)
     assert any(frame < 100 for frame in frames)
-    assert sum(1 for _, side, value in expected.relay if value >> 42 > mb.FRAMES - 8) >= 16
+    accepted = {id(record): frame for record, frame in expected.accepted}
+    dropped = {id(record): reason for record, reason in expected.dropped}
+    assert all(accepted.get(id(record)) == record.frame or dropped.get(id(record)) == "second hit"
+               for record in wrapped)
+    assert sum(id(record) in accepted for record in wrapped) >= 12
 
 
 def test_reset_in_traffic():
@@ -425,9 +624,7 @@ def test_reset_in_traffic():
     for cycle in range(reset, reset + 6):
         bench.reset[cycle] = 1
 
-    # Every input in the first cycle after the reset ends. The superframe
-    # tracker needs 36 cycles to settle after a reset, so the edge tower is
-    # left out of this cycle.
+    # Every input in the first cycle after the reset ends
     first = reset + 6
     bench.read_valid[first] = 1
     bench.read_frame[first] = 30080

@@ -8,10 +8,16 @@ import os
 import pathlib
 import shutil
 import subprocess
+import sys
 from dataclasses import dataclass, field
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = pathlib.Path(__file__).resolve().parent
+
+sys.path.insert(0, str(ROOT / "model"))
+
+from corrientes_model.geometry import geometry_for  # noqa: E402
+from corrientes_model.mapstore import EpochMap, keep_first, map_entry  # noqa: E402
 
 # MAP_STORE_RTL runs the same tests on another copy of rtl/map, for
 # example one with a planted fault.
@@ -25,6 +31,12 @@ SOURCES.append(HERE / "tb_map_store.v")
 
 CLEAR_CYCLES = 512
 FRAMES = 15 << 20
+
+# Core-domain configuration addresses in the loader's order, and the
+# offset tables among them
+LOAD_ADDRESSES = list(range(0x004, 0x030)) + list(range(0x100, 0x200)) + list(range(0x200, 0x220))
+TIME_OFFSET = 0x100
+HALO_OFFSET = 0x200
 
 
 # ---------------------------------------------------------------------
@@ -60,25 +72,12 @@ class Geometry:
     def band_rows(self):
         return 4 if self.image == 0 else 2
 
-    @property
-    def indices_per_row(self):
-        return 8 // self.band_rows
-
     def link_slot(self, link, index):
         """Band, entry number and address low bits of link tower i."""
         return index // 8, 8 * link + index % 8
 
     def halo_slot(self, side, row):
         return row // self.band_rows, 64 + 4 * side + row % self.band_rows
-
-    def edge_row(self, link, index):
-        """Row of an edge-column tower, or None."""
-        column_index = index % self.indices_per_row
-        if link == 0 and column_index == 0:
-            return 0, index // self.indices_per_row
-        if link == 7 and column_index == self.indices_per_row - 1:
-            return 1, index // self.indices_per_row
-        return None
 
 
 # ---------------------------------------------------------------------
@@ -98,10 +97,9 @@ class Record:
 class Bench:
     """Cycle vectors of every input, built from a board timeline."""
 
-    def __init__(self, cycles, image=0, read_latency=3, reset_cycles=4):
+    def __init__(self, cycles, image=0, reset_cycles=4):
         self.cycles = cycles
         self.image = image
-        self.read_latency = read_latency
         self.geometry = Geometry(image)
         self.frame = [0] * cycles
         self.phase = [0] * cycles
@@ -119,9 +117,12 @@ class Bench:
         self.halo = [[0, 0] for _ in range(cycles)]
         self.probes = {}
         self.counter_clear = [0] * cycles
-        self.config_update = [1 if c < 16 else 0 for c in range(cycles)]
+        self.config = [None] * cycles          # (address, data) of a bus write
+        self.loading = [0] * cycles
         self.dump = [0] * cycles
         self.offsets = [0] * 288
+        self.seed_threshold = [0] * 8
+        self.pattern_threshold = 0
         self.stimulus = []
 
     # timeline ---------------------------------------------------------
@@ -163,6 +164,41 @@ class Bench:
             self.normal_valid[c] = 1
             self.normal_frame[c] = frame % FRAMES
 
+    # configuration bus ------------------------------------------------
+
+    def config_write(self, cycle, address, data, loading=True):
+        self.config[cycle] = (address, data)
+        self.loading[cycle] = int(loading)
+
+    def load_offsets(self, cycle):
+        """A load as the loader makes it: loading raised two cycles ahead,
+        then every core-domain address in turn. Offsets carry junk above
+        their six bits, and the scalars junk of their own."""
+        for c in range(cycle - 2, cycle):
+            self.loading[c] = 1
+        for step, address in enumerate(LOAD_ADDRESSES):
+            if address >= TIME_OFFSET:
+                value = self.offsets[address - TIME_OFFSET] & 63
+                data = value | ((address * 37) & 0xFFF) << 6
+            else:
+                data = (address * 2654435761) & 0x3FFFF
+            self.config_write(cycle + step, address, data)
+        return cycle + len(LOAD_ADDRESSES)
+
+    def offset_history(self):
+        """Per table index, the (cycle, value) of every write that reaches
+        the offset RAMs. A write presented in cycle c is seen by a record
+        presented in cycle c + 1 or later."""
+        history = {}
+        for c in range(self.cycles):
+            if self.config[c] is None or not self.loading[c] or self.reset[c] or \
+                    (c + 1 < self.cycles and self.reset[c + 1]):
+                continue
+            address, data = self.config[c]
+            if TIME_OFFSET <= address < HALO_OFFSET + 32:
+                history.setdefault(address - TIME_OFFSET, []).append((c, data & 63))
+        return history
+
     # records ----------------------------------------------------------
 
     def _free(self, cycle, kind, source):
@@ -200,6 +236,17 @@ class Bench:
         return self._place(cycle, "halo status", side, frame, halo_status(frame, code),
                            dict(code=code))
 
+    def in_frame_order(self, kind, source, tower, cycle, frame):
+        """A new hit keeps every hit of its tower in frame order."""
+        key = "index" if kind == "hit" else "row"
+        for record in self.stimulus:
+            if record.kind != kind or record.source != source or record.fields[key] != tower:
+                continue
+            if (record.frame > frame and record.cycle <= cycle) or \
+                    (record.frame < frame and record.cycle >= cycle):
+                return False
+        return True
+
     def next_free(self, cycle, kind, source):
         while not self._free(cycle, kind, source):
             cycle += 1
@@ -225,7 +272,7 @@ class Bench:
         lines = []
         held = self.held_status()
         for c in range(self.cycles):
-            fields = [f"{self.frame[c]:06x}", f"{self.phase[c]:x}", f"{self.reset[c]:x}",
+            fields = [f"{self.frame[c]:06x}", f"{self.reset[c]:x}",
                       f"{self.synced[c]:x}", f"{self.clear[c]:x}", f"{self.discard[c]:x}",
                       f"{self.normal_valid[c]:x}", f"{self.normal_frame[c]:06x}",
                       f"{self.read_valid[c]:x}", f"{self.read_frame[c]:06x}",
@@ -233,13 +280,16 @@ class Bench:
             fields += [f"{word:09x}" for word in self.records[c]]
             fields += [f"{self.halo_valid[c]:x}", f"{self.halo[c][0]:09x}",
                        f"{self.halo[c][1]:09x}", f"{held[c]:06x}",
-                       f"{self.counter_clear[c]:x}", f"{self.config_update[c]:x}",
-                       f"{self.dump[c]:x}"]
+                       f"{self.counter_clear[c]:x}"]
+            address, data = self.config[c] if self.config[c] is not None else (0, 0)
+            fields += [f"{int(self.config[c] is not None):x}", f"{address:03x}", f"{data:05x}",
+                       f"{self.loading[c]:x}", f"{self.dump[c]:x}"]
             lines.append(" ".join(fields))
         path.write_text("\n".join(lines) + "\n")
 
-    def write_offsets(self, path):
-        path.write_text("".join(f"{value & 63:02x}\n" for value in self.offsets))
+    def write_thresholds(self, path):
+        values = list(self.seed_threshold) + [self.pattern_threshold]
+        path.write_text("".join(f"{value:04x}\n" for value in values))
 
 
 # ---------------------------------------------------------------------
@@ -251,10 +301,8 @@ class Expected:
     bands: dict = field(default_factory=dict)       # cycle -> (frame, band, entries)
     status: dict = field(default_factory=dict)      # cycle -> (valid, late, code)
     status_frame: dict = field(default_factory=dict)
-    relay: list = field(default_factory=list)       # (cycle, side, value)
-    relay_unsettled: list = field(default_factory=list)
-    edge: list = field(default_factory=list)        # (cycle, side, frame, ok)
     overruns: int = 0
+    doubles: list = field(default_factory=list)     # eight links, then two halo sides
     accepted: list = field(default_factory=list)
     dropped: list = field(default_factory=list)     # (record, reason)
     unchecked_bands: set = field(default_factory=set)
@@ -274,8 +322,8 @@ def reference(bench):
     """Expected outputs from the unit's stated timing: a record presented in
     cycle w is written at the end of cycle w + 4 unless the read of a frame
     at or after its own started in cycle w + 1 or earlier, band k of a read
-    started in cycle t samples the RAMs at the end of cycle t + 3 + k and
-    is presented in cycle t + 4 + READ_LATENCY + k, and a status read
+    started in cycle t samples the RAMs at the end of cycle t + 5 + k and
+    is presented in cycle t + 7 + k, and a status read
     presented in cycle r returns in cycle r + 2 the records written at the
     end of cycle r - 1 or earlier."""
     geometry = bench.geometry
@@ -307,19 +355,50 @@ def reference(bench):
     map_events = []
     status_events = []
     overrun_events = []
+    double_events = {source: [] for source in range(10)}
 
-    # The superframe tracker settles 36 cycles after a reset or a jump of
-    # the board frame, so the superframe of a relayed hit is not checked
-    # inside that window.
-    unsettled = set()
-    for c in range(1, cycles):
-        step = (bench.frame[c] - bench.frame[c - 1]) % FRAMES
-        if bench.reset[c] or step > 1:
-            unsettled.update(range(c, c + 40))
+    # Entry fields from the model's map write, with the offset that the
+    # writer's RAM holds when the record passes its first stage
+    model_geometry = geometry_for(geometry.image)
+    history = bench.offset_history()
+
+    def offset_at(index, cycle):
+        value = 0
+        for written, data in history.get(index, []):
+            if written <= cycle - 1:
+                value = data
+        return signed6(value)
+
+    def entry_bits(hit):
+        return (1 << 28) | (hit.energy << 15) | (hit.raw_time << 9) \
+            | ((hit.corrected_time + 32) << 2) | (int(hit.seed_eligible) << 1) | int(hit.pattern)
+
+    def model_hit(record, frame, cycle):
+        if record.kind == "hit":
+            position = 8 * record.fields["index"] + record.source
+            row, column = model_geometry.row_column(position)
+            return map_entry(frame, row, column, record.fields["energy"], record.fields["time"],
+                             offset_at(position, cycle),
+                             bench.seed_threshold[model_geometry.cut_set(row)],
+                             bench.pattern_threshold)
+        row = record.fields["row"]
+        return map_entry(frame, row, model_geometry.halo_column(record.source),
+                         record.fields["energy"], record.fields["time"],
+                         offset_at(256 + 16 * record.source + row, cycle), None,
+                         bench.pattern_threshold)
+
+    # One hit per tower and frame, by the model's rule. The flush clear
+    # starts a new map, as a new epoch does in the model.
+    store = EpochMap(epoch=None)
+    clears_seen = 0
 
     for record in sorted(bench.stimulus, key=lambda r: r.cycle):
         w = record.cycle
+        while clears_seen < len(clears) and clears[clears_seen][0] <= w + 3:
+            store = EpochMap(epoch=None)
+            clears_seen += 1
         frame = restore(bench.frame[w], record.frame % 128)
+        hit = None
         reason = None
         if any(bench.reset[c] for c in range(w, min(cycles, w + 4))):
             reason = "reset"
@@ -337,6 +416,11 @@ def reference(bench):
                 and not before(newest[w + 1], frame):
             reason = "overrun"
             overrun_events.append(w + 4)
+        elif record.kind in ("hit", "halo hit"):
+            hit = model_hit(record, frame, w)
+            if not keep_first(store, hit):
+                reason = "second hit"
+                double_events[record.source + (8 if record.kind == "halo hit" else 0)].append(w + 4)
         if reason is not None:
             expected.dropped.append((record, reason))
             continue
@@ -344,39 +428,14 @@ def reference(bench):
 
         edge = w + 4
         if record.kind == "hit":
-            index = record.fields["index"]
-            band, slot = geometry.link_slot(record.source, index)
-            position = 8 * index + record.source
-            corrected = record.fields["time"] + signed6(bench.offsets[position])
-            value = (1 << 27) | (record.fields["energy"] << 14) | (record.fields["time"] << 8) \
-                | (corrected & 0xFF)
-            map_events.append((edge, slot, (frame % 128) * 4 + band, frame, value))
-            side_row = geometry.edge_row(record.source, index)
-            if side_row is not None:
-                side, row = side_row
-                superframe = (frame // 5 + record.fields["superframe_offset"]) % (1 << 19)
-                packed = (frame << 42) | (row << 38) \
-                    | (record.fields["energy"] << 25) | (record.fields["time"] << 19) | superframe
-                if any(bench.reset[c] for c in range(w, min(cycles, w + 6))):
-                    pass
-                elif w in unsettled:
-                    expected.relay_unsettled.append((w + 6, side, packed >> 19))
-                else:
-                    expected.relay.append((w + 6, side, packed))
+            band, slot = geometry.link_slot(record.source, record.fields["index"])
+            map_events.append((edge, slot, (frame % 128) * 4 + band, frame, entry_bits(hit)))
         elif record.kind == "halo hit":
-            row = record.fields["row"]
-            band, slot = geometry.halo_slot(record.source, row)
-            offset = signed6(bench.offsets[256 + 16 * record.source + row])
-            corrected = record.fields["time"] + offset
-            value = (1 << 27) | (record.fields["energy"] << 14) | (record.fields["time"] << 8) \
-                | (corrected & 0xFF)
-            map_events.append((edge, slot, (frame % 128) * 4 + band, frame, value))
+            band, slot = geometry.halo_slot(record.source, record.fields["row"])
+            map_events.append((edge, slot, (frame % 128) * 4 + band, frame, entry_bits(hit)))
         elif record.kind == "status":
             status_events.append((edge, record.source, frame,
                                   (record.fields["valid"], record.fields["late"])))
-            if record.source in (0, 7):
-                expected.edge.append((w + 5, 0 if record.source == 0 else 1, frame,
-                                      record.fields["valid"]))
         else:
             status_events.append((edge, 8 + record.source, frame, record.fields["code"]))
 
@@ -387,13 +446,12 @@ def reference(bench):
     map_events.sort(key=lambda e: (e[0], 0 if e[1] == "clear" else 1))
 
     # A reset loses every read still in the band pipeline
-    pipeline = 7 + bench.read_latency
     reads = []
     for t in range(cycles):
         if bench.read_valid[t]:
-            lost = any(bench.reset[c] for c in range(t, min(cycles, t + pipeline + 1)))
+            lost = any(bench.reset[c] for c in range(t, min(cycles, t + 11)))
             for k in range(4):
-                reads.append((t + 3 + k, t, k, lost))
+                reads.append((t + 5 + k, t, k, lost))
     reads.sort()
 
     memory = {}
@@ -412,8 +470,8 @@ def reference(bench):
         entries = []
         for ram in range(72):
             stored = memory.get((ram, address))
-            entries.append(stored[1] if stored and stored[0] == frame else 0)
-        out = t + 4 + bench.read_latency + k
+            entries.append(stored[1] if stored and stored[0] == frame else None)
+        out = t + 7 + k
         if lost:
             expected.lost_bands.add(out)
         elif out <= cycles:
@@ -504,19 +562,21 @@ def reference(bench):
                 expected.status[out] = lookup(tables, (base + step) % FRAMES)
                 expected.status_frame[out] = (base + step) % FRAMES
 
-    # Overrun counter with its clears
-    count = 0
-    events = sorted(overrun_events)
-    position = 0
-    for c in range(cycles):
-        while position < len(events) and events[position] == c:
-            count += 1
-            position += 1
-        if bench.counter_clear[c] or bench.reset[c]:
-            count = 0
+    # Counters with their clears
+    def counted(events):
+        count = 0
+        events = sorted(events)
+        position = 0
+        for c in range(cycles):
             while position < len(events) and events[position] == c:
+                count += 1
                 position += 1
-    expected.overruns = count
+            if bench.counter_clear[c] or bench.reset[c]:
+                count = 0
+        return count
+
+    expected.overruns = counted(overrun_events)
+    expected.doubles = [counted(double_events[source]) for source in range(10)]
     return expected
 
 
@@ -524,7 +584,7 @@ def reference(bench):
 # Build, run and parse
 # ---------------------------------------------------------------------
 
-def build(image, read_latency, sources=None, tag=""):
+def build(image, sources=None, tag=""):
     sources = sources or SOURCES
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
@@ -533,12 +593,11 @@ def build(image, read_latency, sources=None, tag=""):
         if not source.exists():
             raise RuntimeError(f"missing source {source}")
     BUILD.mkdir(parents=True, exist_ok=True)
-    binary = BUILD / f"tb_map_store_{image}_{read_latency}{tag}.vvp"
+    binary = BUILD / f"tb_map_store_{image}{tag}.vvp"
     newest = max(s.stat().st_mtime for s in sources)
     if not binary.exists() or binary.stat().st_mtime < newest:
         subprocess.run(["iverilog", "-g2005", "-o", str(binary), "-s", "tb_map_store",
-                        f"-Ptb_map_store.IMAGE={image}",
-                        f"-Ptb_map_store.READ_LATENCY={read_latency}"]
+                        f"-Ptb_map_store.IMAGE={image}"]
                        + [str(s) for s in sources], check=True)
     return binary
 
@@ -547,27 +606,26 @@ def build(image, read_latency, sources=None, tag=""):
 class Result:
     bands: dict = field(default_factory=dict)
     status: dict = field(default_factory=dict)
-    relay: list = field(default_factory=list)
-    edge: list = field(default_factory=list)
     memory: dict = field(default_factory=dict)   # dump cycle -> {(ram, address): word}
     unknown: list = field(default_factory=list)
     collisions: list = field(default_factory=list)
     live_clears: list = field(default_factory=list)
     end_cycle: int = None
     overruns: int = None
+    doubles: list = None
 
 
 def run(bench, name, sources=None, tag=""):
-    binary = build(bench.image, bench.read_latency, sources, tag)
+    binary = build(bench.image, sources, tag)
     vectors = BUILD / f"{name}.vec"
-    offsets = BUILD / f"{name}.offsets"
+    thresholds = BUILD / f"{name}.thresholds"
     result_path = BUILD / f"{name}.log"
     bench.write(vectors)
-    bench.write_offsets(offsets)
+    bench.write_thresholds(thresholds)
     if result_path.exists():
         result_path.unlink()
     completed = subprocess.run(["vvp", "-n", str(binary), f"+vectors={vectors}",
-                                f"+offsets={offsets}", f"+result={result_path}"],
+                                f"+thresholds={thresholds}", f"+result={result_path}"],
                                capture_output=True, text=True, timeout=1800)
     if completed.returncode != 0 or "FATAL" in completed.stdout:
         raise RuntimeError(f"simulation failed:\n{completed.stdout}\n{completed.stderr}")
@@ -582,7 +640,7 @@ def parse(path):
         fields = line.split()
         kind = fields[0]
         if "x" in line[1:].lower().replace("0x", ""):
-            if kind in ("B", "S", "R", "E", "END"):
+            if kind in ("B", "S", "END"):
                 result.unknown.append(int(fields[1]) if fields[1].isdigit() else -1)
                 continue
         if kind == "B":
@@ -594,11 +652,6 @@ def parse(path):
         elif kind == "S":
             result.status[int(fields[1])] = (int(fields[2], 16), int(fields[3], 16),
                                              int(fields[4], 16))
-        elif kind == "R":
-            result.relay.append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
-        elif kind == "E":
-            result.edge.append((int(fields[1]), int(fields[2]), int(fields[3], 16),
-                                int(fields[4])))
         elif kind == "M":
             cycle = int(fields[1])
             result.memory.setdefault(cycle, {})[(int(fields[2]), int(fields[3]))] = \
@@ -610,8 +663,11 @@ def parse(path):
         elif kind == "X":
             result.unknown.append(int(fields[1]))
         elif kind == "END":
+            if len(fields) != 13:
+                raise RuntimeError(f"short END line {line!r}")
             result.end_cycle = int(fields[1])
             result.overruns = int(fields[2])
+            result.doubles = [int(value) for value in fields[3:]]
         else:
             raise RuntimeError(f"unparsed line {line!r}")
     if result.end_cycle is None:
@@ -637,6 +693,8 @@ def compare(bench, result, expected, check_status=True, status_cycles=None):
         problems.append(f"scrub clear of a live slot (cycle, group, address): "
                         f"{result.live_clears[:5]}")
 
+    # An absent entry shows only its present bit, and its other fields are
+    # whatever the RAM holds.
     for cycle, (frame, band, entries) in sorted(expected.bands.items()):
         if cycle in expected.unchecked_bands:
             continue
@@ -647,9 +705,12 @@ def compare(bench, result, expected, check_status=True, status_cycles=None):
         if got[0] != frame % FRAMES or got[1] != band:
             problems.append(f"cycle {cycle}: band {got[0]}/{got[1]}, expected {frame}/{band}")
         for slot, (want, have) in enumerate(zip(entries, got[2])):
-            if want != have:
+            if want is None and have >> 28:
                 problems.append(f"cycle {cycle} frame {frame} band {band} entry {slot}: "
-                                f"got {have:07x}, expected {want:07x}")
+                                f"got {have:08x}, expected absent")
+            elif want is not None and want != have:
+                problems.append(f"cycle {cycle} frame {frame} band {band} entry {slot}: "
+                                f"got {have:08x}, expected {want:08x}")
     extra = sorted(set(result.bands) - set(expected.bands) - expected.lost_bands)
     if extra:
         problems.append(f"bands in unexpected cycles {extra[:5]}")
@@ -663,18 +724,8 @@ def compare(bench, result, expected, check_status=True, status_cycles=None):
                 problems.append(f"cycle {cycle}: status of frame {expected.status_frame.get(cycle)} "
                                 f"got {have}, expected {want}")
 
-    unsettled = {(cycle, side) for cycle, side, _ in expected.relay_unsettled}
-    settled = sorted(item for item in result.relay if item[:2] not in unsettled)
-    if settled != sorted(expected.relay):
-        missing = sorted(set(expected.relay) - set(settled))
-        extra = sorted(set(settled) - set(expected.relay))
-        problems.append(f"relay outputs differ: missing {missing[:4]}, unexpected {extra[:4]}")
-    shown = sorted((cycle, side, value >> 19) for cycle, side, value in result.relay
-                   if (cycle, side) in unsettled)
-    if shown != sorted(expected.relay_unsettled):
-        problems.append("relay outputs after a reset or count change differ")
-    if sorted(result.edge) != sorted(expected.edge):
-        problems.append(f"edge status differs: got {result.edge}, expected {expected.edge}")
     if result.overruns != expected.overruns:
         problems.append(f"overrun count {result.overruns}, expected {expected.overruns}")
+    if result.doubles != expected.doubles:
+        problems.append(f"second-hit counts {result.doubles}, expected {expected.doubles}")
     return problems

@@ -7,35 +7,34 @@
 
 module tb_map_store;
 
-    parameter IMAGE        = 0;
-    parameter READ_LATENCY = 3;
+    parameter IMAGE = 0;
 
     // ------------------------------------------------------------------------
     // Run files
     // ------------------------------------------------------------------------
 
     reg [1023:0] vector_file;
-    reg [1023:0] offset_file;
+    reg [1023:0] threshold_file;
     reg [1023:0] result_file;
     integer      vectors;
     integer      result;
 
-    reg [5:0] offset_values [0:287];
+    reg [12:0] threshold_values [0:8];
 
     initial begin
         if (!$value$plusargs("vectors=%s", vector_file)) begin
             $display("FATAL no +vectors");
             $finish;
         end
-        if (!$value$plusargs("offsets=%s", offset_file)) begin
-            $display("FATAL no +offsets");
+        if (!$value$plusargs("thresholds=%s", threshold_file)) begin
+            $display("FATAL no +thresholds");
             $finish;
         end
         if (!$value$plusargs("result=%s", result_file)) begin
             $display("FATAL no +result");
             $finish;
         end
-        $readmemh(offset_file, offset_values);
+        $readmemh(threshold_file, threshold_values);
         vectors = $fopen(vector_file, "r");
         result  = $fopen(result_file, "w");
         if (vectors == 0 || result == 0) begin
@@ -54,10 +53,12 @@ module tb_map_store;
     reg              reset = 1'b1;
     reg              synced = 1'b0;
     reg  [23:0]      frame = 24'd0;
-    reg  [1:0]       frame_phase = 2'd0;
-    reg              config_update = 1'b0;
-    reg  [256*6-1:0] cfg_time_offset;
-    reg  [32*6-1:0]  cfg_halo_offset;
+    reg              config_write = 1'b0;
+    reg  [9:0]       config_address = 10'd0;
+    reg  [17:0]      config_data = 18'd0;
+    reg              config_loading = 1'b0;
+    wire [8*13-1:0]  cfg_seed_threshold;
+    wire [12:0]      cfg_pattern_threshold;
     reg              map_clear = 1'b0;
     reg              discard = 1'b1;
     reg  [23:0]      first_normal_frame = 24'd0;
@@ -74,66 +75,60 @@ module tb_map_store;
     wire             band_valid;
     wire [23:0]      band_frame;
     wire [1:0]       band_index;
-    wire [72*28-1:0] band_entries;
+    wire [72*29-1:0] band_entries;
     wire [7:0]       status_link_valid;
     wire [7:0]       status_link_late;
     wire [3:0]       status_halo_code;
-    wire [1:0]       relay_valid;
-    wire [2*66-1:0]  relay_hit;
-    wire [1:0]       edge_status_valid;
-    wire [2*24-1:0]  edge_status_frame;
-    wire [1:0]       edge_status_ok;
     wire [31:0]      overrun_count;
+    wire [8*32-1:0]  double_hit_count;
+    wire [2*32-1:0]  halo_double_hit_count;
 
     map_store #(
-        .IMAGE        (IMAGE),
-        .READ_LATENCY (READ_LATENCY)
+        .IMAGE (IMAGE)
     ) unit (
-        .clock              (clock),
-        .reset              (reset),
-        .synced             (synced),
-        .frame              (frame),
-        .frame_phase        (frame_phase),
-        .config_update      (config_update),
-        .cfg_time_offset    (cfg_time_offset),
-        .cfg_halo_offset    (cfg_halo_offset),
-        .map_clear          (map_clear),
-        .discard            (discard),
-        .first_normal_frame (first_normal_frame),
-        .first_normal_valid (first_normal_valid),
-        .map_read_valid     (map_read_valid),
-        .map_read_frame     (map_read_frame),
-        .record_valid       (record_valid),
-        .record             (record),
-        .halo_valid         (halo_valid),
-        .halo_record        (halo_record),
-        .band_valid         (band_valid),
-        .band_frame         (band_frame),
-        .band_index         (band_index),
-        .band_entries       (band_entries),
-        .status_read_frame  (status_read_frame),
-        .status_link_valid  (status_link_valid),
-        .status_link_late   (status_link_late),
-        .status_halo_code   (status_halo_code),
-        .relay_valid        (relay_valid),
-        .relay_hit          (relay_hit),
-        .edge_status_valid  (edge_status_valid),
-        .edge_status_frame  (edge_status_frame),
-        .edge_status_ok     (edge_status_ok),
-        .counter_clear      (counter_clear),
-        .overrun_count      (overrun_count)
+        .clock                 (clock),
+        .reset                 (reset),
+        .synced                (synced),
+        .frame                 (frame),
+        .config_write          (config_write),
+        .config_address        (config_address),
+        .config_data           (config_data),
+        .config_loading        (config_loading),
+        .cfg_seed_threshold    (cfg_seed_threshold),
+        .cfg_pattern_threshold (cfg_pattern_threshold),
+        .map_clear             (map_clear),
+        .discard               (discard),
+        .first_normal_frame    (first_normal_frame),
+        .first_normal_valid    (first_normal_valid),
+        .map_read_valid        (map_read_valid),
+        .map_read_frame        (map_read_frame),
+        .record_valid          (record_valid),
+        .record                (record),
+        .halo_valid            (halo_valid),
+        .halo_record           (halo_record),
+        .band_valid            (band_valid),
+        .band_frame            (band_frame),
+        .band_index            (band_index),
+        .band_entries          (band_entries),
+        .status_read_frame     (status_read_frame),
+        .status_link_valid     (status_link_valid),
+        .status_link_late      (status_link_late),
+        .status_halo_code      (status_halo_code),
+        .counter_clear         (counter_clear),
+        .overrun_count         (overrun_count),
+        .double_hit_count      (double_hit_count),
+        .halo_double_hit_count (halo_double_hit_count)
     );
 
-    integer position;
+    genvar set;
 
-    initial begin
-        for (position = 0; position < 256; position = position + 1) begin
-            cfg_time_offset[6*position +: 6] = offset_values[position];
+    generate
+        for (set = 0; set < 8; set = set + 1) begin : threshold
+            assign cfg_seed_threshold[13*set +: 13] = threshold_values[set];
         end
-        for (position = 0; position < 32; position = position + 1) begin
-            cfg_halo_offset[6*position +: 6] = offset_values[256+position];
-        end
-    end
+    endgenerate
+
+    assign cfg_pattern_threshold = threshold_values[8];
 
     // ------------------------------------------------------------------------
     // Output log
@@ -150,28 +145,19 @@ module tb_map_store;
             if (band_valid) begin
                 $fwrite(result, "B %0d %06h %0d", cycle, band_frame, band_index);
                 for (slot = 0; slot < 72; slot = slot + 1) begin
-                    $fwrite(result, " %07h", band_entries[28*slot +: 28]);
+                    $fwrite(result, " %08h", band_entries[29*slot +: 29]);
                 end
                 $fwrite(result, "\n");
             end
             $fwrite(result, "S %0d %02h %02h %01h\n", cycle, status_link_valid, status_link_late,
                     status_halo_code);
-            for (side = 0; side < 2; side = side + 1) begin
-                if (relay_valid[side]) begin
-                    $fwrite(result, "R %0d %0d %017h\n", cycle, side, relay_hit[66*side +: 66]);
-                end
-                if (edge_status_valid[side]) begin
-                    $fwrite(result, "E %0d %0d %06h %0d\n", cycle, side,
-                            edge_status_frame[24*side +: 24], edge_status_ok[side]);
-                end
-            end
-            if (^{band_valid, relay_valid, edge_status_valid, status_link_valid,
-                  status_link_late, status_halo_code, overrun_count} === 1'bx) begin
+            if (^{band_valid, status_link_valid, status_link_late, status_halo_code,
+                  overrun_count, double_hit_count, halo_double_hit_count} === 1'bx) begin
                 $fwrite(result, "X %0d\n", cycle);
             end
 
             // Data outputs settle once the pipelines have run after reset
-            if (cycle > 24 && ^{band_entries, band_frame, relay_hit, edge_status_frame} === 1'bx) begin
+            if (cycle > 24 && ^{band_entries, band_frame} === 1'bx) begin
                 $fwrite(result, "X %0d\n", cycle);
             end
         end
@@ -213,13 +199,13 @@ module tb_map_store;
     // ------------------------------------------------------------------------
 
     // In cycle c the write registers hold the write that lands at the end
-    // of c, and read_address the read at the same edge. A hit or scrub write
+    // of c, and the second delayed address the read at the same edge. A hit or scrub write
     // on the address being read is a collision. A scrub write to a slot of a
     // frame after the newest read that finished before c, up to the board
     // frame, clears a live slot. Clear writes are exempt while the flush
     // clear runs.
-    reg  [7:0]  read_history_valid = 8'd0;
-    reg  [23:0] read_history [0:7];
+    reg  [9:0]  read_history_valid = 10'd0;
+    reg  [23:0] read_history [0:9];
     reg  [23:0] read_done = 24'd0;
     reg         read_done_known = 1'b0;
     reg         clear_window = 1'b0;
@@ -237,7 +223,7 @@ module tb_map_store;
         begin
             for (ram = 0; ram < 8; ram = ram + 1) begin
                 if (enables[ram] && !clear_window) begin
-                    if (unit.address_valid && address == unit.read_address) begin
+                    if (unit.label_valid[1] && address == unit.delayed_address[1]) begin
                         $fwrite(result, "C %0d %0d %0d\n", cycle, group, address);
                     end
                     span  = frame - read_done;
@@ -252,20 +238,20 @@ module tb_map_store;
 
     task monitor_writes;
         begin
-            `define MAP_GROUP(n, path, width) \
-                check_group(n, {{(8-width){1'b0}}, unit.path.writer.write_enable}, \
-                            unit.path.writer.write_address, \
-                            unit.path.writer.write_data[35]);
-            `MAP_GROUP(0, link_writer[0], 8)
-            `MAP_GROUP(1, link_writer[1], 8)
-            `MAP_GROUP(2, link_writer[2], 8)
-            `MAP_GROUP(3, link_writer[3], 8)
-            `MAP_GROUP(4, link_writer[4], 8)
-            `MAP_GROUP(5, link_writer[5], 8)
-            `MAP_GROUP(6, link_writer[6], 8)
-            `MAP_GROUP(7, link_writer[7], 8)
-            `MAP_GROUP(8, halo_writer[0], 4)
-            `MAP_GROUP(9, halo_writer[1], 4)
+            `define MAP_GROUP(n, width) \
+                check_group(n, {{(8-width){1'b0}}, unit.writer_array[n].writer.write_enable}, \
+                            unit.writer_array[n].writer.write_address, \
+                            unit.writer_array[n].writer.write_data[35]);
+            `MAP_GROUP(0, 8)
+            `MAP_GROUP(1, 8)
+            `MAP_GROUP(2, 8)
+            `MAP_GROUP(3, 8)
+            `MAP_GROUP(4, 8)
+            `MAP_GROUP(5, 8)
+            `MAP_GROUP(6, 8)
+            `MAP_GROUP(7, 8)
+            `MAP_GROUP(8, 4)
+            `MAP_GROUP(9, 4)
             `undef MAP_GROUP
         end
     endtask
@@ -273,14 +259,14 @@ module tb_map_store;
     // Read history and clear window, advanced once per cycle after the check
     task advance_monitor;
         begin
-            if (read_history_valid[7]) begin
-                read_done       = read_history[7];
+            if (read_history_valid[9]) begin
+                read_done       = read_history[9];
                 read_done_known = 1'b1;
             end
-            for (history = 7; history > 0; history = history - 1) begin
+            for (history = 9; history > 0; history = history - 1) begin
                 read_history[history] = read_history[history-1];
             end
-            read_history_valid = {read_history_valid[6:0], map_read_valid && !reset};
+            read_history_valid = {read_history_valid[8:0], map_read_valid && !reset};
             read_history[0]    = map_read_frame;
             if (reset) begin
                 read_done_known = 1'b0;
@@ -301,9 +287,11 @@ module tb_map_store;
     // Cycle c runs from rising edge c to rising edge c + 1. Outputs are
     // logged and inputs applied at the falling edge inside it.
     reg [23:0] v_frame, v_first_normal, v_read_frame, v_status_frame;
-    reg [1:0]  v_phase, v_halo_valid;
+    reg [1:0]  v_halo_valid;
     reg        v_reset, v_synced, v_clear, v_discard, v_normal_valid, v_read_valid;
-    reg        v_counter_clear, v_config_update, v_dump;
+    reg        v_counter_clear, v_config_write, v_config_loading, v_dump;
+    reg [9:0]  v_config_address;
+    reg [17:0] v_config_data;
     reg [7:0]  v_record_valid;
     reg [35:0] v_record [0:7];
     reg [35:0] v_halo [0:1];
@@ -315,25 +303,30 @@ module tb_map_store;
         #1;
         forever begin
             @(negedge clock);
-            fields = $fscanf(vectors, "%h %h %h %h %h %h %h %h %h %h %h",
-                             v_frame, v_phase, v_reset, v_synced, v_clear, v_discard,
+            fields = $fscanf(vectors, "%h %h %h %h %h %h %h %h %h %h",
+                             v_frame, v_reset, v_synced, v_clear, v_discard,
                              v_normal_valid, v_first_normal, v_read_valid, v_read_frame,
                              v_record_valid);
-            if (fields != 11) begin
+            if (fields != 10) begin
                 if (fields > 0) begin
                     $display("FATAL short vector line at cycle %0d", cycle);
                 end
                 log_outputs;
-                $fwrite(result, "END %0d %0d\n", cycle, overrun_count);
+                $fwrite(result, "END %0d %0d", cycle, overrun_count);
+                for (link = 0; link < 8; link = link + 1) begin
+                    $fwrite(result, " %0d", double_hit_count[32*link +: 32]);
+                end
+                $fwrite(result, " %0d %0d\n", halo_double_hit_count[31:0], halo_double_hit_count[63:32]);
                 $fclose(result);
                 $finish;
             end
             for (link = 0; link < 8; link = link + 1) begin
                 fields = $fscanf(vectors, "%h", v_record[link]);
             end
-            fields = $fscanf(vectors, "%h %h %h %h %h %h %h", v_halo_valid, v_halo[0], v_halo[1],
-                             v_status_frame, v_counter_clear, v_config_update, v_dump);
-            if (fields != 7) begin
+            fields = $fscanf(vectors, "%h %h %h %h %h %h %h %h %h %h", v_halo_valid, v_halo[0],
+                             v_halo[1], v_status_frame, v_counter_clear, v_config_write,
+                             v_config_address, v_config_data, v_config_loading, v_dump);
+            if (fields != 10) begin
                 $display("FATAL short vector line at cycle %0d", cycle);
                 $finish;
             end
@@ -346,7 +339,6 @@ module tb_map_store;
             reset              = v_reset;
             synced             = v_synced;
             frame              = v_frame;
-            frame_phase        = v_phase;
             map_clear          = v_clear;
             discard            = v_discard;
             first_normal_valid = v_normal_valid;
@@ -362,7 +354,10 @@ module tb_map_store;
             halo_record[71:36]    = v_halo[1];
             status_read_frame     = v_status_frame;
             counter_clear         = v_counter_clear;
-            config_update         = v_config_update;
+            config_write          = v_config_write;
+            config_address        = v_config_address;
+            config_data           = v_config_data;
+            config_loading        = v_config_loading;
             monitor_writes;
             advance_monitor;
             cycle = cycle + 1;

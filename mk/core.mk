@@ -20,7 +20,7 @@ ooc-engine:
 # Lint, both images of the core
 lint-core:
 	for image in 0 1; do \
-	    verilator --lint-only -Wall -GIMAGE=$$image --top-module core rtl/core/core.v || exit 1; \
+	    verilator --lint-only -Wall -GIMAGE=$$image -y rtl/common --top-module core rtl/core/core.v || exit 1; \
 	done
 
 lint-engine:

@@ -5,6 +5,7 @@
 
 import random
 import zlib
+from collections import namedtuple
 
 BARREL = dict(columns=16, band_rows=4, group_columns=2)
 ENDCAP = dict(columns=32, band_rows=2, group_columns=4)
@@ -54,7 +55,7 @@ def bands(first, count, gaps=()):
 
 
 def band_entries(image, frame_hits, k):
-    """72 entries of 28 bits for band k, RAM order of the map store."""
+    """72 entries of 29 bits for band k, RAM order of the map store."""
     columns = shape(image)["columns"]
     band_rows = shape(image)["band_rows"]
     entries = [0] * 72
@@ -74,19 +75,21 @@ def band_entries(image, frame_hits, k):
 
 
 def pack_entry(hit):
+    """{present, energy 13, raw time 6, corrected time plus 32 (7),
+    seed-eligible, pattern}"""
     if hit is None:
         return 0
-    energy, raw, corrected = hit
-    return (1 << 27) | (energy << 14) | (raw << 8) | (corrected & 0xFF)
+    return (1 << 28 | hit.energy << 15 | hit.raw << 9 | (hit.corrected + 32) << 2
+            | int(hit.eligible) << 1 | int(hit.pattern))
 
 
 def stimulus_word(valid, frame, index, entries, reset=False):
-    word = int(reset) << 2043
+    word = int(reset) << 2115
     for n, entry in enumerate(entries):
-        word |= entry << (28 * n)
-    word |= index << 2016
-    word |= (frame & 0xFFFFFF) << 2018
-    word |= int(valid) << 2042
+        word |= entry << (29 * n)
+    word |= index << 2088
+    word |= (frame & 0xFFFFFF) << 2090
+    word |= int(valid) << 2114
     return word
 
 
@@ -180,15 +183,27 @@ class View:
         return value
 
 
+class Hit(namedtuple("Hit", "energy raw corrected eligible pattern")):
+    """A map entry as the map store writes it: corrected time -32 to 94,
+    seed-eligible and pattern bits decided at the write."""
+
+
+def make_hit(image, row, column, energy, raw, corrected, thresholds, pattern_threshold=0):
+    columns = shape(image)["columns"]
+    cut_set = 0 if image == 0 else row
+    halo = column < 0 or column >= columns
+    eligible = not halo and energy >= max(thresholds[cut_set], 1)
+    return Hit(energy, raw, corrected, eligible, energy >= max(pattern_threshold, 1))
+
+
 class Tile:
-    def __init__(self, image, frames, window, thresholds):
+    def __init__(self, image, frames, window):
         self.image = image
         self.columns = shape(image)["columns"]
         self.band_rows = shape(image)["band_rows"]
         self.rows = 4 * self.band_rows
         self.frames = frames
         self.window = window
-        self.thresholds = thresholds
 
     def hit(self, frame, row, column, view=None):
         if not 0 <= row < self.rows:
@@ -204,27 +219,58 @@ class Tile:
     def beats(energy_a, key_a, energy_b, key_b):
         return energy_a > energy_b or (energy_a == energy_b and key_a < key_b)
 
+    def boundary(self, frame, row, column, view=None):
+        """Boundary hit of a position for the edge between frame and frame
+        + 1, as (frame, hit), or None."""
+        earlier = self.hit(frame, row, column, view)
+        if earlier is not None and 64 - earlier.raw <= self.window:
+            return frame, earlier
+        later = self.hit(frame + 1, row, column, view)
+        if later is not None and later.raw < self.window:
+            return frame + 1, later
+        return None
+
     def is_seed(self, frame, row, column, view=None):
+        """Seed test with boundary hits. Across an edge each pair of
+        positions compares their two boundary hits, so the frame N + 1 hit
+        of a close pair (a position whose frame-N hit lies within WINDOW of
+        the edge) is compared with no hit across that edge. Under the
+        one-hit rule this is the specification's test. A neighbor row
+        takes part across an edge only where its frame-N row is in view."""
         h = self.hit(frame, row, column, view)
-        if h is None:
+        if h is None or not h.eligible:
             return False
-        threshold = max(self.thresholds[self.cut_set(row)], 1)
-        if h[0] < threshold:
-            return False
-        absolute = 64 * frame + h[1]
-        key = (row, column, frame)
-        for other in (frame - 1, frame, frame + 1):
-            for dr in (-1, 0, 1):
-                for dc in (-1, 0, 1):
-                    if other == frame and dr == 0 and dc == 0:
-                        continue
-                    g = self.hit(other, row + dr, column + dc, view)
-                    if g is None:
-                        continue
-                    if other != frame and abs(64 * other + g[1] - absolute) > self.window:
-                        continue
-                    if not self.beats(h[0], key, g[0], (row + dr, column + dc, other)):
-                        return False
+        key = (row, column)
+        window = self.window
+        around = [(row + dr, column + dc) for dr in (-1, 0, 1) for dc in (-1, 0, 1) if (dr, dc) != (0, 0)]
+        for place in around:
+            g = self.hit(frame, *place, view)
+            if g is not None and not self.beats(h.energy, key, g.energy, place):
+                return False
+
+        # Edge to frame N + 1, where h is the earlier boundary hit
+        after = view is None or view.exists(frame + 1, row)
+        if after and 64 - h.raw <= window:
+            for place in around:
+                if view is not None and not view.exists(frame, place[0]):
+                    continue
+                record = self.boundary(frame, *place, view)
+                if record is None or record[0] != frame + 1:
+                    continue
+                g = record[1]
+                if 64 - h.raw + g.raw <= window and not self.beats(h.energy, key, g.energy, place):
+                    return False
+
+        # Edge to frame N - 1, where h is the later boundary hit
+        before = view is None or view.exists(frame - 1, row)
+        own = self.hit(frame - 1, row, column, view)
+        if before and h.raw < window and not (own is not None and 64 - own.raw <= window):
+            for place in around:
+                g = self.hit(frame - 1, *place, view)
+                if g is None or 64 - g.raw > window:
+                    continue
+                if 64 - g.raw + h.raw <= window and not self.beats(h.energy, key, g.energy, place):
+                    return False
         return True
 
     def touch(self, column):
@@ -237,26 +283,21 @@ class Tile:
         return sides << 10 | sides << 8 | links
 
     def capture(self, frame, row, column, view=None):
+        """Window slots (energy, relative time, pattern): the frame-N hit if
+        it lies within WINDOW of the seed, otherwise the hit of frame N + 1
+        (seed time 32 or more) or N - 1 (below) if that does."""
         h = self.hit(frame, row, column, view)
-        absolute = 64 * frame + h[1]
+        other = frame + 1 if h.raw >= 32 else frame - 1
         slots = []
         for dr in (-1, 0, 1):
             for dc in (-1, 0, 1):
-                best = None
-                for other in (frame - 1, frame, frame + 1):
-                    g = self.hit(other, row + dr, column + dc, view)
-                    if g is None:
-                        continue
-                    distance = abs(64 * other + g[1] - absolute)
-                    if distance > self.window:
-                        continue
-                    if best is None or distance < best[0]:
-                        best = (distance, other, g)
-                if best is None:
-                    slots.append(None)
-                else:
-                    _, other, g = best
-                    slots.append((g[0], 64 * (other - frame) + g[2]))
+                chosen = None
+                for number in (frame, other):
+                    g = self.hit(number, row + dr, column + dc, view)
+                    if g is not None and abs(64 * (number - frame) + g.raw - h.raw) <= self.window:
+                        chosen = (g.energy, 64 * (number - frame) + g.corrected, g.pattern)
+                        break
+                slots.append(chosen)
         return slots
 
     def port(self, row, column):
@@ -278,7 +319,7 @@ class Tile:
                     continue
                 port = self.port(row, column)
                 assert port not in result
-                raw = self.hit(view.frame, row, column, view)[1]
+                raw = self.hit(view.frame, row, column, view).raw
                 descriptor = pack_descriptor(view.frame, row * self.columns + column, self.cut_set(row),
                                              self.touch(column), raw, view.rows())
                 result[port] = Seed(port, descriptor, pack_window(self.capture(view.frame, row, column, view), row))
@@ -310,10 +351,11 @@ def request_of(descriptor):
 
 
 def pack_slot(slot):
+    """{present, pattern, energy 13, relative time 10}"""
     if slot is None:
         return 0
-    energy, relative = slot
-    return 1 << 23 | energy << 10 | (relative & 0x3FF)
+    energy, relative, pattern = slot
+    return 1 << 24 | int(pattern) << 23 | energy << 10 | (relative & 0x3FF)
 
 
 def bank_place(bank_row, row):
@@ -330,11 +372,11 @@ def pack_window(slots, row):
     value = 0
     for h in range(4):
         place = bank_place(h, row)
-        value |= place << (288 + 2 * h)
+        value |= place << (300 + 2 * h)
         if place == 3:
             continue
         for c in range(3):
-            value |= pack_slot(slots[3 * place + c]) << (24 * (3 * h + c))
+            value |= pack_slot(slots[3 * place + c]) << (25 * (3 * h + c))
     return value
 
 
@@ -429,7 +471,11 @@ def fits(taken, outs):
 # Random tiles
 # ---------------------------------------------------------------------
 
-def random_frames(image, first, count, density, rng, energy_range=(1, 40), halo=True):
+def random_frames(image, first, count, density, rng, thresholds, pattern_threshold=0, energy_range=(1, 40),
+                  halo=True, one_hit=False):
+    """Random tiles. With one_hit, a hit less than 64 counts after the hit
+    of its position in the frame before is left out, as the input rule
+    requires."""
     columns = shape(image)["columns"]
     rows = 4 * shape(image)["band_rows"]
     frames = {}
@@ -441,7 +487,11 @@ def random_frames(image, first, count, density, rng, energy_range=(1, 40), halo=
                     energy = rng.randint(*energy_range)
                     raw = rng.randint(0, 63)
                     corrected = raw + rng.randint(-32, 31)
-                    hits[(row, column)] = (energy, raw, corrected)
+                    before = frames.get(frame - 1, {}).get((row, column))
+                    if one_hit and before is not None and raw < before.raw:
+                        continue
+                    hits[(row, column)] = make_hit(image, row, column, energy, raw, corrected, thresholds,
+                                                   pattern_threshold)
         frames[frame] = hits
     return frames
 

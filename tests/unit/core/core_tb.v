@@ -12,14 +12,13 @@ module core_tb;
 
     reg           clock = 1'b0;
     reg           reset = 1'b1;
-    reg           config_update = 1'b1;
+    reg           starting = 1'b1;
     reg  [4:0]    cfg_window;
-    reg  [103:0]  cfg_seed_threshold;
 
     reg           band_valid = 1'b0;
     reg  [23:0]   band_frame = 24'd0;
     reg  [1:0]    band_index = 2'd0;
-    reg  [2015:0] band_entries = 2016'd0;
+    reg  [2087:0] band_entries = 2088'd0;
 
     reg  [7:0]    window_request = 8'd0;
     reg  [199:0]  window_seed = 200'd0;
@@ -30,14 +29,12 @@ module core_tb;
     wire [1:0]    capture_band;
     wire [23:0]   sweep_frame;
     wire [1:0]    sweep_band;
-    wire [2367:0] window_slots;
+    wire [2463:0] window_slots;
 
     core #(.IMAGE(IMAGE)) unit (
         .clock              (clock),
         .reset              (reset),
-        .config_update      (config_update),
         .cfg_window         (cfg_window),
-        .cfg_seed_threshold (cfg_seed_threshold),
         .band_valid         (band_valid),
         .band_frame         (band_frame),
         .band_index         (band_index),
@@ -59,7 +56,7 @@ module core_tb;
     // Stimulus
     // ------------------------------------------------------------------------
 
-    reg  [2043:0] stimulus [0:65535];
+    reg  [2115:0] stimulus [0:65535];
     integer       cycles;
     integer       drain;
     integer       cycle;
@@ -78,7 +75,6 @@ module core_tb;
         if (!$value$plusargs("result=%s", result_file)) $fatal(1, "no +result");
         if (!$value$plusargs("cycles=%d", cycles)) $fatal(1, "no +cycles");
         if (!$value$plusargs("window=%d", cfg_window)) $fatal(1, "no +window");
-        if (!$value$plusargs("thresholds=%h", cfg_seed_threshold)) $fatal(1, "no +thresholds");
         if (!$value$plusargs("requests=%s", request_file)) $fatal(1, "no +requests");
         if (!$value$plusargs("request_count=%d", request_count)) $fatal(1, "no +request_count");
         if (!$value$plusargs("drain=%d", drain)) drain = 32;
@@ -86,10 +82,10 @@ module core_tb;
         if (request_count > 0) $readmemh(request_file, requests, 0, request_count - 1);
         out = $fopen(result_file, "w");
 
-        // config_update is held long enough for the chained window copies
+        // Long enough for the chained window copies to settle
         repeat (40) @(posedge clock);
-        reset         <= 1'b0;
-        config_update <= 1'b0;
+        reset    <= 1'b0;
+        starting <= 1'b0;
 
         for (cycle = 0; cycle < cycles + drain; cycle = cycle + 1) begin
             @(posedge clock);
@@ -129,7 +125,7 @@ module core_tb;
     end
 
     always @(posedge clock) begin
-        if (!config_update) begin
+        if (!starting) begin
             if (seen >= 0) begin
                 $fdisplay(out, "C %0d %h %h %h %h %h %h", seen, reset, seed_valid, capture_frame, capture_band,
                           sweep_frame, sweep_band);
@@ -144,7 +140,7 @@ module core_tb;
                 if (seen >= 3) begin
                     for (engine = 0; engine < 8; engine = engine + 1) begin
                         if (asked[(seen - 3) % 4][engine]) begin
-                            $fdisplay(out, "A %0d %0d %h", seen - 3, engine, window_slots[296*engine +: 296]);
+                            $fdisplay(out, "A %0d %0d %h", seen - 3, engine, window_slots[308*engine +: 308]);
                         end
                     end
                 end

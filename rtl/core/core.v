@@ -145,6 +145,40 @@ module core #(
     genvar y, x, d, r, q, port, a;
 
     // ------------------------------------------------------------------------
+    // Control copies
+    // ------------------------------------------------------------------------
+
+    // Each follows term reaches a few hundred LUTs spread over the band, so
+    // it is formed a cycle ahead and registered in copies that keep stops
+    // Yosys from merging. Copy c serves the positions of group c of the band.
+    localparam CONTROLS = 4;
+    wire [1:0] coming_k = stage_sequence[4*SEQUENCE +: 2];
+
+    genvar c;
+    generate
+        for (c = 0; c < CONTROLS; c = c + 1) begin : control
+            (* keep *) reg later_follows, pair_above, next_soon, last_soon, next_band;
+
+            always @(posedge clock) begin
+                if (reset) begin
+                    later_follows <= 1'b0;
+                    pair_above    <= 1'b0;
+                    next_soon     <= 1'b0;
+                    last_soon     <= 1'b0;
+                    next_band     <= 1'b0;
+                end else begin
+                    later_follows <= band_follows && &stage_follows[2:0];
+                    pair_above    <= coming_k != 2'd0 && stage_follows[4];
+                    next_soon     <= &stage_follows[3:0];
+                    last_soon     <= &stage_follows[7:4];
+                    next_band     <= &stage_follows[4:1];
+                end
+            end
+        end
+    endgenerate
+
+
+    // ------------------------------------------------------------------------
     // Boundary records
     // ------------------------------------------------------------------------
 
@@ -155,7 +189,6 @@ module core #(
     // orders edge distances: 2 (t + WINDOW - 64) + 1 for an earlier hit and
     // 2t for a later one, so an earlier and a later hit lie within WINDOW of
     // each other exactly when the later value is the smaller.
-    wire               later_follows = &stage_follows[3:0];
     wire [SPAN-1:0]    early_next;
     wire [5*SPAN-1:0]  early_value_next;
     reg  [SPAN-1:0]    early;
@@ -188,7 +221,7 @@ module core #(
                 assign early_value_next[5*N +: 5] = reach[4:0];
 
                 assign record_early[N]  = early[N];
-                assign record_later[N]  = !early[N] && next_near && later_follows;
+                assign record_later[N]  = !early[N] && next_near && control[K * CONTROLS / 8].later_follows;
                 assign record_energy[13*N +: 13] = early[N] ? now_energy : next_entry[ENERGY +: 13];
                 assign record_value[6*N +: 6]    = early[N] ? {early_value[5*N +: 5], 1'b1} : {next_time[4:0], 1'b0};
             end
@@ -251,8 +284,6 @@ module core #(
     // within WINDOW that beats its own record. The pairs with the row above
     // are also the pairs below the band at stage 6, which is decided in
     // that cycle.
-    wire [1:0]       pair_k     = stage_sequence[5*SEQUENCE +: 2];
-    wire             pair_above = pair_k != 2'd0 && stage_follows[5];
     wire [VIEW-1:0]  view_present;
 
     generate
@@ -286,7 +317,7 @@ module core #(
                         wire [5:0] value_a = view_value[6*A +: 6];
                         wire [5:0] value_b = view_value[6*B +: 6];
                         wire       greater = !at_least(value_b, value_a);
-                        wire       gate    = (r == 0) ? pair_above : 1'b1;
+                        wire       gate    = (r == 0) ? control[x * CONTROLS / WIDE].pair_above : 1'b1;
 
                         energy_compare #(.STRICT(0)) same_compare (
                             .a      (view_same_energy[13*A +: 13]),
@@ -334,8 +365,8 @@ module core #(
     // Partial losses of the band at stage 5 (pairs inside the band and with
     // the row above), kept for its decision in the next cycle, and the
     // losses below the last row of the band at stage 6.
-    wire [63:0]      same_partial_next, edge_partial_next;
-    reg  [63:0]      same_partial, edge_partial;
+    wire [63:0]        same_partial_next, edge_partial_next;
+    reg  [63:0]        edge_partial;
     wire [COLUMNS-1:0] same_below, edge_below;
 
     generate
@@ -381,7 +412,6 @@ module core #(
     endgenerate
 
     always @(posedge clock) begin
-        same_partial <= same_partial_next;
         edge_partial <= edge_partial_next;
     end
 
@@ -389,7 +419,10 @@ module core #(
     // Seed decision
     // ------------------------------------------------------------------------
 
-    // Frame N is at stage 6. A hit whose record lies in frame N + 1 and that
+    // Frame N is at stage 6. Every term but the pairs below the band is
+    // taken a cycle earlier into standing, which is one-hot in each 2x2
+    // block because a block lies inside the band, so it also selects the
+    // descriptor fields. A hit whose record lies in frame N + 1 and that
     // loses across the edge is kept for four cycles, when the same band of
     // frame N + 1 is decided.
     wire [SEQUENCE-1:0] decide_sequence = stage_sequence[6*SEQUENCE +: SEQUENCE];
@@ -403,27 +436,32 @@ module core #(
                                            next_band && has_above, next_band,
                                            has_below && stage_follows[5], has_above && stage_follows[6]};
 
-    wire [63:0]  seed_now, late_next;
-    reg  [255:0] late_store;
+    wire [63:0]  standing_next, seed_now, late_next;
+    reg  [63:0]  standing;
+    reg  [191:0] late_store;
 
     generate
         for (q = 0; q < 64; q = q + 1) begin : decide
             localparam integer Y = q / COLUMNS;
             localparam integer X = q % COLUMNS + 1;
             localparam integer N = Y * WIDE + X;
-            wire [ENTRY-1:0] entry     = delay_line[`CORE_ENTRY(6, Y, X) +: ENTRY];
-            wire             same_lost = same_partial[q] || (Y == BAND_ROWS - 1 && same_below[X-1]);
-            wire             edge_lost = edge_partial[q] || (Y == BAND_ROWS - 1 && edge_below[X-1]);
+            localparam integer K = q * CONTROLS / 64;
+            wire [ENTRY-1:0] entry     = delay_line[`CORE_ENTRY(5, Y, X) +: ENTRY];
+            wire             below     = Y == BAND_ROWS - 1;
+            wire             edge_lost = edge_partial[q] || (below && edge_below[X-1]);
 
-            assign seed_now[q]  = stage_valid[6] && entry[PRESENT] && entry[ELIGIBLE] && !same_lost
-                               && !(early_2[N] && next_band && edge_lost)
-                               && !(late_store[192 + q] && last_band);
-            assign late_next[q] = later_2[N] && edge_lost;
+            assign standing_next[q] = stage_valid[5] && entry[PRESENT] && entry[ELIGIBLE] && !same_partial_next[q]
+                                   && !(early_1[N] && control[K].next_soon && edge_partial_next[q])
+                                   && !(late_store[128 + q] && control[K].last_soon);
+            assign seed_now[q]      = standing[q] && !(below && same_below[X-1])
+                                   && !(below && early_2[N] && control[K].next_band && edge_below[X-1]);
+            assign late_next[q]     = later_2[N] && edge_lost;
         end
     endgenerate
 
     always @(posedge clock) begin
-        late_store <= {late_store[191:0], late_next};
+        standing   <= standing_next;
+        late_store <= {late_store[127:0], late_next};
     end
 
     // ------------------------------------------------------------------------
@@ -439,7 +477,7 @@ module core #(
         for (port = 0; port < 16; port = port + 1) begin : describe
             localparam integer ROW0 = `CORE_BLOCK_ROW(port);
             localparam integer COL0 = `CORE_BLOCK_COLUMN(port);
-            wire [3:0]   hit;
+            wire [3:0]   hit, pick;
             wire [115:0] fields;
 
             for (a = 0; a < 4; a = a + 1) begin : candidate
@@ -461,11 +499,12 @@ module core #(
                 wire [5:0] raw = delay_line[`CORE_ENTRY(6, R, C + 1) + RAW +: 6];
 
                 assign hit[a]             = seed_now[QA];
+                assign pick[a]            = standing[QA];
                 assign fields[29*a +: 29] = {decide_k, OFFSET, set, TOUCH, raw};
             end
 
-            wire [28:0] chosen = ({29{hit[0]}} & fields[28:0]) | ({29{hit[1]}} & fields[57:29])
-                               | ({29{hit[2]}} & fields[86:58]) | ({29{hit[3]}} & fields[115:87]);
+            wire [28:0] chosen = ({29{pick[0]}} & fields[28:0]) | ({29{pick[1]}} & fields[57:29])
+                               | ({29{pick[2]}} & fields[86:58]) | ({29{pick[3]}} & fields[115:87]);
 
             assign port_valid_now[port] = |hit;
             assign descriptor_now[DESCRIPTOR*port +: DESCRIPTOR] = {decide_sequence[25:2], chosen, rows_now};

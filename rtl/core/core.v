@@ -150,29 +150,35 @@ module core #(
 
     // Each follows term reaches a few hundred LUTs spread over the band, so
     // it is formed a cycle ahead and registered in copies that keep stops
-    // Yosys from merging. Copy c serves the positions of group c of the band.
+    // Yosys from merging. Copy c serves the positions of group c of the
+    // band, and the row-above gate has a copy per column.
     localparam CONTROLS = 4;
     wire [1:0] coming_k = stage_sequence[4*SEQUENCE +: 2];
 
     genvar c;
     generate
         for (c = 0; c < CONTROLS; c = c + 1) begin : control
-            (* keep *) reg later_follows, pair_above, next_soon, last_soon, next_band;
+            reg later_follows, next_soon, last_soon, next_band;
 
-            always @(posedge clock) begin
+            (* keep *) always @(posedge clock) begin
                 if (reset) begin
                     later_follows <= 1'b0;
-                    pair_above    <= 1'b0;
                     next_soon     <= 1'b0;
                     last_soon     <= 1'b0;
                     next_band     <= 1'b0;
                 end else begin
                     later_follows <= band_follows && &stage_follows[2:0];
-                    pair_above    <= coming_k != 2'd0 && stage_follows[4];
                     next_soon     <= &stage_follows[3:0];
                     last_soon     <= &stage_follows[7:4];
                     next_band     <= &stage_follows[4:1];
                 end
+            end
+        end
+        for (c = 0; c < COLUMNS + 2; c = c + 1) begin : column_control
+            reg pair_above;
+
+            (* keep *) always @(posedge clock) begin
+                pair_above <= !reset && coming_k != 2'd0 && stage_follows[4];
             end
         end
     endgenerate
@@ -317,7 +323,7 @@ module core #(
                         wire [5:0] value_a = view_value[6*A +: 6];
                         wire [5:0] value_b = view_value[6*B +: 6];
                         wire       greater = !at_least(value_b, value_a);
-                        wire       gate    = (r == 0) ? control[x * CONTROLS / WIDE].pair_above : 1'b1;
+                        wire       gate    = (r == 0) ? column_control[x].pair_above : 1'b1;
 
                         energy_compare #(.STRICT(0)) same_compare (
                             .a      (view_same_energy[13*A +: 13]),
@@ -646,11 +652,6 @@ module core #(
             reg         late_1;
             reg  [1:0]  shift_1;
             reg  [1:0]  row_1;
-            reg  [5:0]  even_low_1, even_high_1, odd_low_1, odd_high_1;
-            reg         even_none_1, odd_none_1;
-            reg  [15:0] even_address_1, odd_address_1;
-            reg  [3:0]  even_exists_1, odd_exists_1;
-            reg  [STRIP-1:0] odd_band_1;
 
             // Endcap memories whose column lies outside the window serve
             // their odd-band bank
@@ -682,29 +683,22 @@ module core #(
                 wire [3:0] other_at = {other_frame, index};
 
                 assign now_exists[row]   = used && (above ? asked_rows[0] : below ? asked_rows[1] : 1'b1);
-                assign other_exists[row] = used && (asked_late ? (above ? asked_rows[3] : below ? asked_rows[4] : asked_rows[2])
-                                                               : (above ? asked_rows[6] : below ? asked_rows[7] : asked_rows[5]));
+                assign other_exists[row] = used && !other_none
+                                        && (asked_late ? (above ? asked_rows[3] : below ? asked_rows[4] : asked_rows[2])
+                                                       : (above ? asked_rows[6] : below ? asked_rows[7] : asked_rows[5]));
                 assign even_address[4*row +: 4] = asked_frame[0] ? other_at : now_at;
                 assign odd_address[4*row +: 4]  = asked_frame[0] ? now_at : other_at;
             end
 
+            wire [3:0] even_exists = asked_frame[0] ? other_exists : now_exists;
+            wire [3:0] odd_exists  = asked_frame[0] ? now_exists : other_exists;
+
             always @(posedge clock) begin
                 if (window_request[g]) begin
-                    odd_1          <= asked_frame[0];
-                    late_1         <= asked_late;
-                    shift_1        <= asked_shift;
-                    row_1          <= asked_row[1:0];
-                    even_address_1 <= even_address;
-                    odd_address_1  <= odd_address;
-                    even_exists_1  <= asked_frame[0] ? other_exists : now_exists;
-                    odd_exists_1   <= asked_frame[0] ? now_exists : other_exists;
-                    even_low_1     <= asked_frame[0] ? other_low : now_low;
-                    even_high_1    <= asked_frame[0] ? other_high : now_high;
-                    even_none_1    <= asked_frame[0] && other_none;
-                    odd_low_1      <= asked_frame[0] ? now_low : other_low;
-                    odd_high_1     <= asked_frame[0] ? now_high : other_high;
-                    odd_none_1     <= !asked_frame[0] && other_none;
-                    odd_band_1     <= odd_band;
+                    odd_1   <= asked_frame[0];
+                    late_1  <= asked_late;
+                    shift_1 <= asked_shift;
+                    row_1   <= asked_row[1:0];
                 end
             end
 
@@ -725,6 +719,21 @@ module core #(
             wire [24*MEMORIES-1:0] chosen_now;
 
             for (column = 0; column < STRIP; column = column + 1) begin : bank_column
+                // Window bounds of the column's reads, and below each
+                // memory its own read address and existence, so that no
+                // register drives the reads of a whole engine. keep stops
+                // Yosys from merging the copies.
+                reg [5:0] even_low_1, even_high_1, odd_low_1, odd_high_1;
+
+                (* keep *) always @(posedge clock) begin
+                    if (window_request[g]) begin
+                        even_low_1  <= asked_frame[0] ? other_low : now_low;
+                        even_high_1 <= asked_frame[0] ? other_high : now_high;
+                        odd_low_1   <= asked_frame[0] ? now_low : other_low;
+                        odd_high_1  <= asked_frame[0] ? now_high : other_high;
+                    end
+                end
+
                 for (row = 0; row < MEMORY_ROWS; row = row + 1) begin : bank
                     localparam integer X       = GROUP_COLUMNS * g + column;
                     localparam integer X_UPPER = GROUP_COLUMNS * g + (column + 3) % STRIP;
@@ -737,7 +746,6 @@ module core #(
                     wire [ENTRY-1:0]  incoming    = (BAND_ROWS != 4 && write_k[0]) ? upper_entry : lower_entry;
                     /* verilator lint_on UNUSEDSIGNAL */
                     wire [STORED-1:0] stored      = {incoming[ENTRY-1:2], incoming[0]};
-                    wire [1:0]        bank_at     = odd_band_1[column] ? row + 2 : row;
 
                     // A write meets a read of its own address only 32 cycles
                     // after the entry was last needed, so the read data of
@@ -754,8 +762,21 @@ module core #(
                         end
                     end
 
-                    wire [STORED-1:0] even_read = even_memory[even_address_1[4*bank_at +: 4]];
-                    wire [STORED-1:0] odd_read  = odd_memory[odd_address_1[4*bank_at +: 4]];
+                    wire [1:0]  bank_now = odd_band[column] ? row + 2 : row;
+                    reg  [3:0]  even_address_1, odd_address_1;
+                    reg         even_exists_1, odd_exists_1;
+
+                    (* keep *) always @(posedge clock) begin
+                        if (window_request[g]) begin
+                            even_address_1 <= even_address[4*bank_now +: 4];
+                            odd_address_1  <= odd_address[4*bank_now +: 4];
+                            even_exists_1  <= even_exists[bank_now];
+                            odd_exists_1   <= odd_exists[bank_now];
+                        end
+                    end
+
+                    wire [STORED-1:0] even_read = even_memory[even_address_1];
+                    wire [STORED-1:0] odd_read  = odd_memory[odd_address_1];
                     wire [5:0]        even_time = even_read[S_RAW +: 6];
                     wire [5:0]        odd_time  = odd_read[S_RAW +: 6];
 
@@ -763,9 +784,9 @@ module core #(
                     reg  [20:0] even_data, odd_data;
 
                     always @(posedge clock) begin
-                        even_in   <= even_read[S_PRESENT] && even_exists_1[bank_at] && !even_none_1
+                        even_in   <= even_read[S_PRESENT] && even_exists_1
                                   && at_least(even_time, even_low_1) && at_least(even_high_1, even_time);
-                        odd_in    <= odd_read[S_PRESENT] && odd_exists_1[bank_at] && !odd_none_1
+                        odd_in    <= odd_read[S_PRESENT] && odd_exists_1
                                   && at_least(odd_time, odd_low_1) && at_least(odd_high_1, odd_time);
                         even_data <= {even_read[0], even_read[S_ENERGY +: 13], even_read[S_CORRECT +: 7]};
                         odd_data  <= {odd_read[0], odd_read[S_ENERGY +: 13], odd_read[S_CORRECT +: 7]};

@@ -3,7 +3,14 @@
 # Cluster arithmetic and queue rule for the engine unit test
 # =====================================================================
 
+import pathlib
 import random
+import sys
+import types
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
+
+from corrientes_model import clustering  # noqa: E402
 
 ENGINE_LATENCY = 14
 DROP_DELAY = 10
@@ -23,10 +30,7 @@ def tile_row(position, image):
 
 
 def mean_time(total, numerator):
-    k = total.bit_length() - 1
-    m = total >> (k - 9) if k >= 9 else total << (9 - k)
-    mean = (numerator * reciprocal(m) + (1 << (16 + k))) >> (17 + k)
-    return max(-128, min(127, mean))
+    return clustering.mean_time(numerator, total)
 
 
 def mean_time_normalized(total, numerator):
@@ -49,9 +53,7 @@ def mean_time_normalized(total, numerator):
 
 
 class Config:
-    def __init__(self, pattern_threshold=30, late_threshold=16, energy_cut=None,
-                 narrow_count=None, narrow_fraction=None):
-        self.pattern_threshold = pattern_threshold
+    def __init__(self, late_threshold=16, energy_cut=None, narrow_count=None, narrow_fraction=None):
         self.late_threshold = late_threshold
         self.energy_cut = energy_cut or [500] * 8
         self.narrow_count = narrow_count or [3] * 8
@@ -63,18 +65,25 @@ class Config:
             for n, value in enumerate(values):
                 word |= (value & ((1 << width) - 1)) << (width * n)
             return word
-        return [f"+pattern={self.pattern_threshold & 0x1FFF:x}",
-                f"+late={self.late_threshold & 0x1FF:x}",
+        return [f"+late={self.late_threshold & 0x1FF:x}",
                 f"+cut={pack(self.energy_cut, 17):x}",
                 f"+count={pack(self.narrow_count, 4):x}",
                 f"+fraction={pack(self.narrow_fraction, 7):x}"]
 
 
+def mapped(slots, pattern_threshold):
+    """Slots of (energy, relative time) with the pattern bit that the map
+    writer stores for them."""
+    return [None if slot is None else (slot[0], slot[1], slot[0] >= max(1, pattern_threshold))
+            for slot in slots]
+
+
 class Window:
     """A seed as the core captures it: the descriptor that the engine is
-    given and the nine slots of its window, which the core serves in bank
-    order on request. The image only sets the tile row of the position,
-    and with it the bank rows of the answer."""
+    given and the nine slots of its window, (energy, relative time, pattern
+    bit) in window order, which the core serves in bank order on request.
+    The image only sets the tile row of the position, and with it the bank
+    rows of the answer."""
 
     def __init__(self, frame, position, cut_set, touch, slots, raw_time, rows, image="barrel"):
         self.frame = frame
@@ -100,34 +109,34 @@ class Window:
         return [(h - row + 1) % 4 for h in range(4)]
 
     def answer(self):
-        """The core's 296-bit answer: the row map in bits 295:288 and entry
-        3 h + c, bank row h and column c, in bits 24 e + 23 : 24 e."""
+        """The core's 308-bit answer: the row map in bits 307:300 and entry
+        3 h + c, bank row h and column c, in bits 25 e + 24 : 25 e."""
         value = 0
         for h, window_row in enumerate(self.row_map()):
-            value |= window_row << (288 + 2 * h)
+            value |= window_row << (300 + 2 * h)
             if window_row == 3:
                 continue
             for column in range(3):
                 slot = self.slots[3 * window_row + column]
                 if slot is not None:
-                    energy, relative = slot
-                    value |= (1 << 23 | energy << 10 | (relative & 0x3FF)) << (24 * (3 * h + column))
+                    energy, relative, pattern = slot
+                    entry = 1 << 24 | int(pattern) << 23 | energy << 10 | (relative & 0x3FF)
+                    value |= entry << (25 * (3 * h + column))
         return value
 
     def cluster(self, config):
-        members = [s for s in self.slots if s is not None]
-        total = sum(e for e, _ in members)
-        numerator = sum(e * r for e, r in members)
-        pattern = 0
-        for j, slot in enumerate(self.slots):
-            if slot is not None and slot[0] >= config.pattern_threshold:
-                pattern |= 1 << j
+        """The record, with the quantities from the model's clustering code
+        and the flags of the specification's cluster flag table."""
+        seed = types.SimpleNamespace(frame=self.frame, energy=self.slots[4][0])
+        hits = [None if slot is None else
+                types.SimpleNamespace(frame=self.frame, corrected_time=slot[1], energy=slot[0], pattern=slot[2])
+                for slot in self.slots]
+        total, numerator, pattern = clustering.window_quantities(seed, hits)
         count = bin(pattern).count("1")
-        mean = mean_time(total, numerator)
+        mean = clustering.mean_time(numerator, total)
         late = mean >= config.late_threshold
-        seed_energy = self.slots[4][0]
         narrow = (count <= config.narrow_count[self.cut_set]
-                  and 64 * seed_energy >= config.narrow_fraction[self.cut_set] * total)
+                  and 64 * seed.energy >= config.narrow_fraction[self.cut_set] * total)
         energy = total >= config.energy_cut[self.cut_set]
         flags = int(late) << 2 | int(narrow) << 1 | int(energy)
         return ((self.frame & 0xFFFFFF) << 61 | self.position << 53 | total << 36 | pattern << 27
@@ -135,12 +144,12 @@ class Window:
 
 
 def random_window(rng, frame, position, energy_range=(1, 8191), fill=0.7):
+    """Pattern bits are drawn apart from the energies, because the engine
+    takes them as stored and compares no threshold."""
     slots = []
     for j in range(9):
         if j == 4 or rng.random() < fill:
-            energy = rng.randint(*energy_range)
-            relative = rng.randint(-192, 191)
-            slots.append((energy, relative))
+            slots.append((rng.randint(*energy_range), rng.randint(-192, 191), rng.random() < 0.5))
         else:
             slots.append(None)
     cut_set, touch = rng.randint(0, 7), rng.randint(0, 0xFFF)

@@ -13,8 +13,7 @@ module engine_tb;
 
     reg          clock = 1'b0;
     reg          reset = 1'b1;
-    reg          config_update = 1'b1;
-    reg  [12:0]  cfg_pattern_threshold;
+    reg          running = 1'b0;
     reg  [8:0]   cfg_late_threshold;
     reg  [135:0] cfg_energy_cut;
     reg  [31:0]  cfg_narrow_count;
@@ -24,22 +23,20 @@ module engine_tb;
     reg  [121:0] seed_descriptor = 122'd0;
     reg  [23:0]  capture_frame = 24'd0;
     reg  [1:0]   capture_band = 2'd0;
-    reg  [591:0] offered_windows = 592'd0;
+    reg  [615:0] offered_windows = 616'd0;
 
     wire         window_request;
     wire [24:0]  window_seed;
-    reg  [295:0] window_slots = 296'd0;
+    reg  [307:0] window_slots = 308'd0;
 
     wire         cluster_valid;
     wire [84:0]  cluster;
     wire         drop_valid;
     wire [23:0]  drop_frame;
 
-    engine #(.GROUP(3), .RECIP_FILE(RECIP_FILE)) unit (
+    engine #(.GROUP(3), .WINDOW_LATENCY(ANSWER_DELAY), .RECIP_FILE(RECIP_FILE)) unit (
         .clock                 (clock),
         .reset                 (reset),
-        .config_update         (config_update),
-        .cfg_pattern_threshold (cfg_pattern_threshold),
         .cfg_late_threshold    (cfg_late_threshold),
         .cfg_energy_cut        (cfg_energy_cut),
         .cfg_narrow_count      (cfg_narrow_count),
@@ -63,7 +60,7 @@ module engine_tb;
     // Stimulus
     // ------------------------------------------------------------------------
 
-    reg  [742:0]  stimulus [0:262143];
+    reg  [766:0]  stimulus [0:262143];
     integer       cycles;
     integer       cycle;
     integer       out;
@@ -75,7 +72,6 @@ module engine_tb;
         if (!$value$plusargs("stimulus=%s", stimulus_file)) $fatal(1, "no +stimulus");
         if (!$value$plusargs("result=%s", result_file)) $fatal(1, "no +result");
         if (!$value$plusargs("cycles=%d", cycles)) $fatal(1, "no +cycles");
-        if (!$value$plusargs("pattern=%h", cfg_pattern_threshold)) $fatal(1, "no +pattern");
         if (!$value$plusargs("late=%h", cfg_late_threshold)) $fatal(1, "no +late");
         if (!$value$plusargs("cut=%h", cfg_energy_cut)) $fatal(1, "no +cut");
         if (!$value$plusargs("count=%h", cfg_narrow_count)) $fatal(1, "no +count");
@@ -85,8 +81,8 @@ module engine_tb;
         out = $fopen(result_file, "w");
 
         repeat (4) @(posedge clock);
-        reset         <= 1'b0;
-        config_update <= 1'b0;
+        reset   <= 1'b0;
+        running <= 1'b1;
 
         for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
             @(posedge clock);
@@ -106,7 +102,7 @@ module engine_tb;
     // and position of a request find the newest seed given with them. The
     // checks on the request are made from the log. The answer itself, row
     // map and twelve entries in bank order, comes with the stimulus.
-    reg  [295:0] held_window [0:2047];
+    reg  [307:0] held_window [0:2047];
     integer      held_serial [0:2047];
     reg          fetched [0:262143];
     integer      serial;
@@ -115,7 +111,7 @@ module engine_tb;
     integer      port;
     integer      stage;
     reg  [10:0]  arrival_key;
-    reg  [296:0] answer [1:ANSWER_DELAY-1];
+    reg  [308:0] answer [1:ANSWER_DELAY-1];
 
     initial begin
         serial = 0;
@@ -123,15 +119,15 @@ module engine_tb;
             held_serial[entry] = -1;
         end
         for (stage = 1; stage < ANSWER_DELAY; stage = stage + 1) begin
-            answer[stage] = 297'd0;
+            answer[stage] = 309'd0;
         end
     end
 
     // Requests made while reset is asserted are not answered, because the
     // core shares the engine's reset.
     always @(posedge clock) begin
-        answer[1] <= 297'd0;
-        if (!config_update && !reset && window_request === 1'b1 && ^window_seed !== 1'bx) begin
+        answer[1] <= 309'd0;
+        if (running && !reset && window_request === 1'b1 && ^window_seed !== 1'bx) begin
             found = held_serial[window_seed[24:14]];
             if (found < 0) begin
                 $fdisplay(out, "R %h %h %h -1 0", capture_frame, capture_band, window_seed);
@@ -149,7 +145,7 @@ module engine_tb;
             if (seed_valid[port]) begin
                 arrival_key              = {seed_descriptor[61*port + 37 +: 3], seed_descriptor[61*port + 29 +: 8]};
                 held_serial[arrival_key] = serial;
-                held_window[arrival_key] = offered_windows[296*port +: 296];
+                held_window[arrival_key] = offered_windows[308*port +: 308];
                 fetched[serial]          = 1'b0;
                 serial                   = serial + 1;
             end
@@ -158,10 +154,10 @@ module engine_tb;
         for (stage = 2; stage < ANSWER_DELAY; stage = stage + 1) begin
             answer[stage] <= answer[stage - 1];
         end
-        if (answer[ANSWER_DELAY-1][296]) begin
-            window_slots <= answer[ANSWER_DELAY-1][295:0];
+        if (answer[ANSWER_DELAY-1][308]) begin
+            window_slots <= answer[ANSWER_DELAY-1][307:0];
         end else begin
-            window_slots <= idle_unknown ? {296{1'bx}} : 296'd0;
+            window_slots <= idle_unknown ? {308{1'bx}} : 308'd0;
         end
     end
 
@@ -170,7 +166,7 @@ module engine_tb;
     // ------------------------------------------------------------------------
 
     always @(posedge clock) begin
-        if (!config_update) begin
+        if (running) begin
             if (cluster_valid === 1'bx || drop_valid === 1'bx || window_request === 1'bx
                     || (window_request === 1'b1 && ^window_seed === 1'bx)) begin
                 $fdisplay(out, "X %h %h %b %b %b %h", capture_frame, capture_band, cluster_valid, drop_valid,

@@ -259,7 +259,6 @@ module engine #(
     reg          valid_1;
     reg  [2:0]   set_1;
     reg  [116:0] energy_1;
-    reg  [89:0]  time_1;
     reg  [8:0]   pattern_1;
     reg  [1:0]   rotation_1;
     integer      s;
@@ -270,7 +269,6 @@ module engine #(
         rotation_1 <= rotation;
         for (s = 0; s < 9; s = s + 1) begin
             energy_1[13*s +: 13] <= ranked[24*s + 10 +: 13];
-            time_1[10*s +: 10]   <= ranked[24*s +: 10];
             pattern_1[s]         <= ranked[24*s + 23];
         end
     end
@@ -338,7 +336,7 @@ module engine #(
 
     reg          valid_2;
     reg  [7:0]   set_2;
-    reg  [206:0] product_2;
+    wire [206:0] product_2;
     reg  [44:0]  energy_2;
     reg  [12:0]  seed_energy_2;
     reg  [3:0]   count_2;
@@ -351,15 +349,24 @@ module engine #(
         count_2       <= count_1;
     end
 
+    // The products take their operands from the answer, because the
+    // multipliers register both sides themselves.
     generate
         for (j = 0; j < 9; j = j + 1) begin : product
             // An energy of 13 bits times a time of 10 fits 23 bits
             /* verilator lint_off UNUSEDSIGNAL */
-            wire signed [23:0] full = $signed({1'b0, energy_1[13*j +: 13]}) * $signed(time_1[10*j +: 10]);
+            wire [35:0] full;
             /* verilator lint_on UNUSEDSIGNAL */
-            always @(posedge clock) begin
-                product_2[23*j +: 23] <= full[22:0];
-            end
+            wire [9:0]  time_ranked = ranked[24*j +: 10];
+
+            engine_multiplier #(.A_SIGNED(0), .B_SIGNED(1)) multiplier (
+                .clock   (clock),
+                .a       ({5'd0, ranked[24*j + 10 +: 13]}),
+                .b       ({{8{time_ranked[9]}}, time_ranked}),
+                .product (full)
+            );
+
+            assign product_2[23*j +: 23] = full[22:0];
         end
     endgenerate
 
@@ -408,7 +415,6 @@ module engine #(
     reg  [3:0]  count_3;
     reg  [16:0] cut_3;
     reg  [3:0]  limit_3;
-    reg  [6:0]  fraction_3;
 
     always @(posedge clock) begin
         valid_3       <= valid_2 && !reset;
@@ -418,7 +424,6 @@ module engine #(
         count_3       <= count_2;
         cut_3         <= cut_chosen;
         limit_3       <= limit_chosen;
-        fraction_3    <= fraction_chosen;
     end
 
     // ------------------------------------------------------------------------
@@ -441,12 +446,25 @@ module engine #(
     wire [24:0] moment_third = moment_3[74:50];
     wire [24:0] moment_total = {moment_pair[24:1], moment_third[0]} + {moment_third[24:1], moment_pair[0]};
 
+    // Both operands are taken a cycle early
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] fraction_product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    engine_multiplier #(.A_SIGNED(0), .B_SIGNED(0)) fraction_multiplier (
+        .clock   (clock),
+        .a       ({11'd0, fraction_chosen}),
+        .b       ({1'b0, energy_total}),
+        .product (fraction_product)
+    );
+
+    wire [23:0] fraction_4 = fraction_product[23:0];
+
     reg         valid_4;
     reg  [24:0] moment_4;
     reg  [4:0]  zeros_4;
     reg  [16:0] sum_4;
     reg  [12:0] seed_energy_4;
-    reg  [23:0] fraction_4;
     reg         energy_flag_4;
     reg         few_4;
 
@@ -456,7 +474,6 @@ module engine #(
         zeros_4       <= leading_zeros(sum_3);
         sum_4         <= sum_3;
         seed_energy_4 <= seed_energy_3;
-        fraction_4    <= fraction_3 * sum_3;
         energy_flag_4 <= sum_3 >= cut_3;
         few_4         <= count_3 <= limit_3;
     end
@@ -529,51 +546,42 @@ module engine #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 7: table word, numerator shift
+    // Stages 7 and 8: numerator shift, quotient products
     // ------------------------------------------------------------------------
 
-    // RECIP[512] = 2^17 is the only entry with bit 17 set. Its product is the
-    // numerator shifted by 17, so the multipliers take the low 17 bits and
-    // that one case is patched after the sum.
-    reg         valid_7;
-    reg  [16:0] recip_low_7;
-    reg         recip_power_7;
-    reg  [25:0] numerator_7;
-    reg  [16:0] sum_7;
-    reg         energy_flag_7;
-    reg         narrow_7;
+    // The table word is unsigned, RECIP[512] = 2^17 included. The numerator
+    // is split into a signed high part and an unsigned low part of 17 bits.
+    wire [25:0] numerator = $signed({moment_6[24], moment_6}) <<< zeros_6;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] high_product;
+    wire [35:0] low_product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    engine_multiplier #(.A_SIGNED(1), .B_SIGNED(0)) high_multiplier (
+        .clock   (clock),
+        .a       ({{9{numerator[25]}}, numerator[25:17]}),
+        .b       (recip_data),
+        .product (high_product)
+    );
+
+    engine_multiplier #(.A_SIGNED(0), .B_SIGNED(0)) low_multiplier (
+        .clock   (clock),
+        .a       ({1'b0, numerator[16:0]}),
+        .b       (recip_data),
+        .product (low_product)
+    );
+
+    reg         valid_7,       valid_8;
+    reg  [16:0] sum_7,         sum_8;
+    reg         energy_flag_7, energy_flag_8;
+    reg         narrow_7,      narrow_8;
 
     always @(posedge clock) begin
         valid_7       <= valid_6 && !reset;
-        recip_low_7   <= recip_data[16:0];
-        recip_power_7 <= recip_data[17];
-        numerator_7   <= $signed({moment_6[24], moment_6}) <<< zeros_6;
         sum_7         <= sum_6;
         energy_flag_7 <= energy_flag_6;
         narrow_7      <= narrow_6;
-    end
-
-    // ------------------------------------------------------------------------
-    // Stage 8: quotient products
-    // ------------------------------------------------------------------------
-
-    reg         valid_8;
-    reg  [26:0] high_8;
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg  [33:0] low_8;
-    /* verilator lint_on UNUSEDSIGNAL */
-    reg         recip_power_8;
-    reg  [10:0] shifted_8;
-    reg  [16:0] sum_8;
-    reg         energy_flag_8;
-    reg         narrow_8;
-
-    always @(posedge clock) begin
         valid_8       <= valid_7 && !reset;
-        high_8        <= $signed(numerator_7[25:17]) * $signed({1'b0, recip_low_7});
-        low_8         <= numerator_7[16:0] * recip_low_7;
-        recip_power_8 <= recip_power_7;
-        shifted_8     <= numerator_7[25:15];
         sum_8         <= sum_7;
         energy_flag_8 <= energy_flag_7;
         narrow_8      <= narrow_7;
@@ -586,7 +594,7 @@ module engine #(
     // Bits 16:0 of the full product come from the low product alone, so the
     // upper part is the high product plus the low product's bits 33:17.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [26:0] upper = high_8 + {10'd0, low_8[33:17]};
+    wire [26:0] upper = high_product[26:0] + {10'd0, low_product[33:17]};
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg         valid_9;
@@ -597,7 +605,7 @@ module engine #(
 
     always @(posedge clock) begin
         valid_9       <= valid_8 && !reset;
-        quotient_9    <= recip_power_8 ? shifted_8 : upper[25:15];
+        quotient_9    <= upper[25:15];
         sum_9         <= sum_8;
         energy_flag_9 <= energy_flag_8;
         narrow_9      <= narrow_8;
@@ -647,6 +655,76 @@ module engine #(
         cluster <= {capture_frame - {21'd0, seed_fields[2:0]}, seed_fields[10:3], sum_10,
                     pattern_fields, mean_10, late, narrow_10, energy_flag_10, seed_fields[22:11]};
     end
+
+endmodule
+
+// ============================================================================
+// Registered multiplier
+// ============================================================================
+
+// The product of operands given in cycle t is valid in cycle t + 2. In
+// synthesis both registers are those of the MULT18X18D, because with fabric
+// registers its routing alone took most of the cycle.
+/* verilator lint_off DECLFILENAME */
+module engine_multiplier #(
+/* verilator lint_on DECLFILENAME */
+    parameter A_SIGNED = 1,
+    parameter B_SIGNED = 1
+) (
+    input  wire        clock,
+    input  wire [17:0] a,
+    input  wire [17:0] b,
+    output wire [35:0] product
+);
+
+`ifdef SYNTHESIS
+    MULT18X18D #(
+        .REG_INPUTA_CLK ("CLK0"),
+        .REG_INPUTB_CLK ("CLK0"),
+        .REG_OUTPUT_CLK ("CLK0")
+    ) multiplier (
+        .A17 (a[17]), .A16 (a[16]), .A15 (a[15]), .A14 (a[14]), .A13 (a[13]), .A12 (a[12]),
+        .A11 (a[11]), .A10 (a[10]), .A9  (a[9]),  .A8  (a[8]),  .A7  (a[7]),  .A6  (a[6]),
+        .A5  (a[5]),  .A4  (a[4]),  .A3  (a[3]),  .A2  (a[2]),  .A1  (a[1]),  .A0  (a[0]),
+        .B17 (b[17]), .B16 (b[16]), .B15 (b[15]), .B14 (b[14]), .B13 (b[13]), .B12 (b[12]),
+        .B11 (b[11]), .B10 (b[10]), .B9  (b[9]),  .B8  (b[8]),  .B7  (b[7]),  .B6  (b[6]),
+        .B5  (b[5]),  .B4  (b[4]),  .B3  (b[3]),  .B2  (b[2]),  .B1  (b[1]),  .B0  (b[0]),
+        .C17 (1'b0),  .C16 (1'b0),  .C15 (1'b0),  .C14 (1'b0),  .C13 (1'b0),  .C12 (1'b0),
+        .C11 (1'b0),  .C10 (1'b0),  .C9  (1'b0),  .C8  (1'b0),  .C7  (1'b0),  .C6  (1'b0),
+        .C5  (1'b0),  .C4  (1'b0),  .C3  (1'b0),  .C2  (1'b0),  .C1  (1'b0),  .C0  (1'b0),
+        .SIGNEDA (A_SIGNED != 0), .SIGNEDB (B_SIGNED != 0),
+        .SOURCEA (1'b0), .SOURCEB (1'b0),
+        .CLK0 (clock), .CLK1 (1'b0), .CLK2 (1'b0), .CLK3 (1'b0),
+        .CE0  (1'b1),  .CE1  (1'b0), .CE2  (1'b0), .CE3  (1'b0),
+        .RST0 (1'b0),  .RST1 (1'b0), .RST2 (1'b0), .RST3 (1'b0),
+        .P35 (product[35]), .P34 (product[34]), .P33 (product[33]), .P32 (product[32]),
+        .P31 (product[31]), .P30 (product[30]), .P29 (product[29]), .P28 (product[28]),
+        .P27 (product[27]), .P26 (product[26]), .P25 (product[25]), .P24 (product[24]),
+        .P23 (product[23]), .P22 (product[22]), .P21 (product[21]), .P20 (product[20]),
+        .P19 (product[19]), .P18 (product[18]), .P17 (product[17]), .P16 (product[16]),
+        .P15 (product[15]), .P14 (product[14]), .P13 (product[13]), .P12 (product[12]),
+        .P11 (product[11]), .P10 (product[10]), .P9  (product[9]),  .P8  (product[8]),
+        .P7  (product[7]),  .P6  (product[6]),  .P5  (product[5]),  .P4  (product[4]),
+        .P3  (product[3]),  .P2  (product[2]),  .P1  (product[1]),  .P0  (product[0])
+    );
+`else
+    reg  [17:0] a_held;
+    reg  [17:0] b_held;
+    reg  [35:0] product_held;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [37:0] full = $signed({A_SIGNED != 0 && a_held[17], a_held})
+                            * $signed({B_SIGNED != 0 && b_held[17], b_held});
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clock) begin
+        a_held       <= a;
+        b_held       <= b;
+        product_held <= full[35:0];
+    end
+
+    assign product = product_held;
+`endif
 
 endmodule
 

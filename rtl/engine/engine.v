@@ -64,14 +64,16 @@ module engine #(
 
     // A jump in the capture count is a new frame count. The queue is emptied
     // in the next cycle, because what it holds belongs to no frame that will
-    // be sent. The compare takes 22 bits, which stay exact across the frame
-    // wrap at 15 x 2^20.
-    wire [21:0] capture_count = {capture_frame[19:0], capture_band};
-    reg  [21:0] expected_count;
+    // be sent. The compare takes the count modulo 256, which stays exact
+    // across the frame wrap. A jump by a multiple of 256 is not seen. The
+    // queue then drains by the deadline rule within nine cycles, well inside
+    // the flush that every jump starts, during which no seed arrives.
+    wire [7:0]  capture_count = {capture_frame[5:0], capture_band};
+    reg  [7:0]  expected_count;
     reg         jumped;
 
     always @(posedge clock) begin
-        expected_count <= capture_count + 22'd1;
+        expected_count <= capture_count + 8'd1;
         jumped         <= capture_count != expected_count;
     end
 
@@ -335,7 +337,7 @@ module engine #(
     endgenerate
 
     reg          valid_2;
-    reg  [7:0]   set_2;
+    reg  [2:0]   set_2;
     wire [206:0] product_2;
     reg  [44:0]  energy_2;
     reg  [12:0]  seed_energy_2;
@@ -343,7 +345,7 @@ module engine #(
 
     always @(posedge clock) begin
         valid_2       <= valid_1 && !reset;
-        set_2         <= 8'd1 << set_1;
+        set_2         <= set_1;
         energy_2      <= energy_partial;
         seed_energy_2 <= energy_1[13 * (3 * seed_rank + 1) +: 13];
         count_2       <= count_1;
@@ -390,8 +392,7 @@ module engine #(
     wire [14:0] energy_third = energy_2[44:30];
     wire [16:0] energy_total = {1'b0, energy_pair[15:1], energy_third[0]} + {2'b00, energy_third[14:1], energy_pair[0]};
 
-    // Cut set choice, an AND-OR over the one-hot set, which maps to fewer
-    // LUTs than an eight-way multiplexer
+    // Cut set of the seed, chosen from the static buses
     reg  [16:0] cut_chosen;
     reg  [3:0]  limit_chosen;
     reg  [6:0]  fraction_chosen;
@@ -402,9 +403,11 @@ module engine #(
         limit_chosen    = 4'd0;
         fraction_chosen = 7'd0;
         for (n = 0; n < 8; n = n + 1) begin
-            cut_chosen      = cut_chosen | ({17{set_2[n]}} & cfg_energy_cut[17*n +: 17]);
-            limit_chosen    = limit_chosen | ({4{set_2[n]}} & cfg_narrow_count[4*n +: 4]);
-            fraction_chosen = fraction_chosen | ({7{set_2[n]}} & cfg_narrow_fraction[7*n +: 7]);
+            if (set_2 == n[2:0]) begin
+                cut_chosen      = cfg_energy_cut[17*n +: 17];
+                limit_chosen    = cfg_narrow_count[4*n +: 4];
+                fraction_chosen = cfg_narrow_fraction[7*n +: 7];
+            end
         end
     end
 

@@ -46,9 +46,8 @@ module engine #(
     // cycles after the answer.
     localparam ENGINE_LATENCY = WINDOW_LATENCY + 11;
 
-    // Read slots of the record stores, behind the write slot
+    // Read slot of the seed store, behind the write slot
     localparam [3:0] SEED_LAG    = ENGINE_LATENCY - 1;
-    localparam [3:0] PATTERN_LAG = ENGINE_LATENCY - WINDOW_LATENCY - 2;
     localparam [4:0] LEAD        = ENGINE_LATENCY - 1;
 
     // Queue entry fields
@@ -197,19 +196,15 @@ module engine #(
     // written every cycle and read ENGINE_LATENCY - 1 cycles later.
     reg  [3:0]  slot;
     reg  [3:0]  seed_slot;
-    reg  [3:0]  pattern_slot;
     reg  [22:0] seed_store    [0:15];
-    reg  [12:0] pattern_store [0:15];
 
     always @(posedge clock) begin
         if (reset) begin
             slot         <= 4'd0;
             seed_slot    <= 4'd0 - SEED_LAG;
-            pattern_slot <= 4'd0 - PATTERN_LAG;
         end else begin
             slot         <= slot + 4'd1;
             seed_slot    <= seed_slot + 4'd1;
-            pattern_slot <= pattern_slot + 4'd1;
         end
         seed_store[slot] <= {head[TOUCH +: 12], head[POSITION +: 8], behind};
     end
@@ -319,8 +314,15 @@ module engine #(
 
     wire [3:0] count_1 = population(pattern_1);
 
+    // Pattern and count wait for the record in flip-flops
+    reg  [12:0] pattern_wait [2:10];
+    integer     pattern_stage;
+
     always @(posedge clock) begin
-        pattern_store[slot] <= {pattern_window, count_1};
+        pattern_wait[2] <= {pattern_window, count_1};
+        for (pattern_stage = 3; pattern_stage <= 10; pattern_stage = pattern_stage + 1) begin
+            pattern_wait[pattern_stage] <= pattern_wait[pattern_stage - 1];
+        end
     end
 
     // A sum of three is two adders in series. Bit 0 of the first sum trades
@@ -646,7 +648,7 @@ module engine #(
     // ------------------------------------------------------------------------
 
     wire [22:0] seed_fields    = seed_store[seed_slot];
-    wire [12:0] pattern_fields = pattern_store[pattern_slot];
+    wire [12:0] pattern_fields = pattern_wait[10];
     wire        late           = $signed({mean_10[7], mean_10}) >= $signed(cfg_late_threshold);
 
     always @(posedge clock) begin

@@ -556,23 +556,35 @@ module engine #(
 
     // The table word is unsigned, RECIP[512] = 2^17 included. The numerator
     // is split into a signed high part and an unsigned low part of 17 bits.
+    // Both operands are registered in the fabric, because the block RAM's
+    // clock-to-output left no time for routing to a multiplier's own
+    // operand register, and nextpnr times a multiplier with one operand
+    // register as if it had none.
     wire [25:0] numerator = $signed({moment_6[24], moment_6}) <<< zeros_6;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] high_product;
     wire [35:0] low_product;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    engine_multiplier #(.A_SIGNED(1), .B_SIGNED(0)) high_multiplier (
+    reg  [17:0] recip_7;
+    reg  [25:0] numerator_7;
+
+    always @(posedge clock) begin
+        recip_7     <= recip_data;
+        numerator_7 <= numerator;
+    end
+
+    engine_multiplier #(.A_SIGNED(1), .B_SIGNED(0), .REGISTERS(1)) high_multiplier (
         .clock   (clock),
-        .a       ({{9{numerator[25]}}, numerator[25:17]}),
-        .b       (recip_data),
+        .a       ({{9{numerator_7[25]}}, numerator_7[25:17]}),
+        .b       (recip_7),
         .product (high_product)
     );
 
-    engine_multiplier #(.A_SIGNED(0), .B_SIGNED(0)) low_multiplier (
+    engine_multiplier #(.A_SIGNED(0), .B_SIGNED(0), .REGISTERS(1)) low_multiplier (
         .clock   (clock),
-        .a       ({1'b0, numerator[16:0]}),
-        .b       (recip_data),
+        .a       ({1'b0, numerator_7[16:0]}),
+        .b       (recip_7),
         .product (low_product)
     );
 
@@ -669,12 +681,15 @@ endmodule
 
 // The product of operands given in cycle t is valid in cycle t + 2. In
 // synthesis both registers are those of the MULT18X18D, because with fabric
-// registers its routing alone took most of the cycle.
+// registers its routing alone took most of the cycle. With REGISTERS = 1
+// the operand registers are left out and the product of operands given in
+// cycle t is valid in cycle t + 1.
 /* verilator lint_off DECLFILENAME */
 module engine_multiplier #(
 /* verilator lint_on DECLFILENAME */
-    parameter A_SIGNED = 1,
-    parameter B_SIGNED = 1
+    parameter A_SIGNED  = 1,
+    parameter B_SIGNED  = 1,
+    parameter REGISTERS = 2
 ) (
     input  wire        clock,
     input  wire [17:0] a,
@@ -684,8 +699,8 @@ module engine_multiplier #(
 
 `ifdef SYNTHESIS
     MULT18X18D #(
-        .REG_INPUTA_CLK ("CLK0"),
-        .REG_INPUTB_CLK ("CLK0"),
+        .REG_INPUTA_CLK (REGISTERS == 2 ? "CLK0" : "NONE"),
+        .REG_INPUTB_CLK (REGISTERS == 2 ? "CLK0" : "NONE"),
         .REG_OUTPUT_CLK ("CLK0")
     ) multiplier (
         .A17 (a[17]), .A16 (a[16]), .A15 (a[15]), .A14 (a[14]), .A13 (a[13]), .A12 (a[12]),
@@ -716,10 +731,12 @@ module engine_multiplier #(
     reg  [17:0] a_held;
     reg  [17:0] b_held;
     reg  [35:0] product_held;
+    wire [17:0] a_used = (REGISTERS == 2) ? a_held : a;
+    wire [17:0] b_used = (REGISTERS == 2) ? b_held : b;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [37:0] full = $signed({A_SIGNED != 0 && a_held[17], a_held})
-                            * $signed({B_SIGNED != 0 && b_held[17], b_held});
+    wire signed [37:0] full = $signed({A_SIGNED != 0 && a_used[17], a_used})
+                            * $signed({B_SIGNED != 0 && b_used[17], b_used});
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clock) begin

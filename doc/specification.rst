@@ -2150,7 +2150,109 @@ at 108.12 MHz against 167 MHz (run record 2026-12-22-ooc-core-rework),
 -----------------------------
 
 The allocation is 7,200 LUT positions, 8,800 flip-flops and 8 block
-RAMs for the eight engines, with 96 multipliers.
+RAMs for the eight engines, with 96 multipliers, so one engine has 900
+LUT positions, 1,100 flip-flops, one block RAM and twelve multipliers.
+
+The twelve multipliers of an engine are used as listed below.
+
+.. table:: Engine multipliers
+
+   ===========  =====  ==========================================  ==============
+   Use          Count  Operands                                    Registers
+   ===========  =====  ==========================================  ==============
+   products     9      energy (13 bits) by relative time (10)      own, both sides
+   narrow test  1      ``NARROW_FRACTION`` (7) by *S* (17)         own, both sides
+   quotient     2      numerator high part (9, signed) and low     product only
+                       part (17) by the table word (18)
+   ===========  =====  ==========================================  ==============
+
+The answer of the unit interfaces' section 4.5 holds twelve entries, one
+bank row of which is always empty, so the nine products take their
+operands from a choice of two bank rows each, 216 selected bits. The
+table word is unsigned, ``RECIP[512]`` = 2^17 included, and needs no
+special case. The block RAM's clock-to-output time (4.10 ns) leaves no
+room for routing into a multiplier's operand register, so the quotient
+operands are registered in the fabric.
+
+The sums are formed by the carry chains below, counted in the packed
+netlist. A sum of three is two chained adders in one cycle.
+
+.. table:: Engine adders
+
+   ==================================  ======  ==========  =====
+   Sum                                 Chains  Bits        CCU2C
+   ==================================  ======  ==========  =====
+   energy sum *S*                      8       14 to 17    62
+   numerator *M*                       8       24 to 25    101
+   quotient, upper part                1       27          13
+   frame of the record                 1       24          12
+   compares, rounding, count check     6       4 to 17     34
+   Total                               24                  222
+   ==================================  ======  ==========  =====
+
+Sums of four bits or fewer (queue pointers, drop count) are mapped to
+LUTs by synthesis.
+
+The seed queue holds 14 seeds at most, the number that the drain rule
+of section 6.9 leaves when back-to-back frames of eight seeds reach the
+deadline of frame *M* - 2 (four of that frame, eight of frame *M* - 1
+and two of frame *M*). It is one queue of 16 entries of 40 bits in two
+banks, because two seeds can arrive in one cycle and a distributed RAM
+has one write port. The banks take 20 ``DPR16X4`` and a two-way
+selection of each written and read entry. The position, touch mask and
+frame distance of a started seed wait for the record in 6 more
+``DPR16X4``.
+
+The flip-flops fall into the groups below.
+
+.. table:: Engine flip-flops
+
+   ============================================  ===========
+   Group                                         Flip-flops
+   ============================================  ===========
+   queue pointers, drop count and drop frames    110
+   stage 1 energies, pattern bits and row order  132
+   pattern and count to the record               117
+   partial sums, sums and numerator stages       331
+   seed energy, cut set, flags and shift         100
+   quotient operands and result                  72
+   record and valid bits                         101
+   Total, measured                               963
+   ============================================  ===========
+
+The measured figures of one engine out of context (run record
+2026-12-22-ooc-engine-rework) are compared with the row below. Each
+part's LUT positions are the drop in the packed figure when only that
+part is removed, so they do not add up to the total.
+
+.. table:: Engine LUT positions by part
+
+   =================================================  =============
+   Part                                               LUT positions
+   =================================================  =============
+   seed queue, two banks with their selections        235
+   operand choice of nine products, 216 bits          217
+   cut set choice from the static buses, 28 bits      158
+   numerator sum, 8 adders (at least)                 141
+   numerator shift, 26 bits by 0 to 16                118
+   energy sum, 8 adders (at least)                    99
+   table address, leading zeros and shift             56
+   frame of the record                                27
+   count continuity check, 8 bits                     14
+   clamp of the mean time                             11
+   Total, measured                                    1,555
+   Row                                                900
+   =================================================  =============
+
+The engine meets its flip-flop row (963 of 1,100), its block RAM and its
+twelve multipliers, and misses its LUT row by 655 positions, 5,240 for
+eight engines. The choice of nine operands from twelve entries, which
+the twelve-multiplier limit requires, the cut set choice, the numerator
+shift and the two queue banks alone take about 730. The count
+continuity check compares the capture count modulo 256 (14 positions
+instead of 75 for 22 bits). A jump by a multiple of 256 is not seen, and
+the queue then drains by the deadline rule within nine cycles, inside
+the flush that every jump starts.
 
 15.7 Cluster queue, retimer and trigger link
 --------------------------------------------

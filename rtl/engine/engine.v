@@ -46,9 +46,9 @@ module engine #(
     // cycles after the answer.
     localparam ENGINE_LATENCY = WINDOW_LATENCY + 11;
 
-    // Read slot of the seed store, behind the write slot
-    localparam [3:0] SEED_LAG    = ENGINE_LATENCY - 1;
-    localparam [4:0] LEAD        = ENGINE_LATENCY - 1;
+    // Cycles from a start to the registering of its record
+    localparam [3:0] SEED_LAG = ENGINE_LATENCY - 1;
+    localparam [4:0] LEAD     = ENGINE_LATENCY - 1;
 
     // Queue entry fields
     localparam ENTRY     = 40;
@@ -196,15 +196,15 @@ module engine #(
     // written every cycle and read ENGINE_LATENCY - 1 cycles later.
     reg  [3:0]  slot;
     reg  [3:0]  seed_slot;
-    reg  [22:0] seed_store    [0:15];
+    reg  [22:0] seed_store [0:15];
 
     always @(posedge clock) begin
         if (reset) begin
-            slot         <= 4'd0;
-            seed_slot    <= 4'd0 - SEED_LAG;
+            slot      <= 4'd0;
+            seed_slot <= 4'd0 - SEED_LAG;
         end else begin
-            slot         <= slot + 4'd1;
-            seed_slot    <= seed_slot + 4'd1;
+            slot      <= slot + 4'd1;
+            seed_slot <= seed_slot + 4'd1;
         end
         seed_store[slot] <= {head[TOUCH +: 12], head[POSITION +: 8], behind};
     end

@@ -697,7 +697,26 @@ module engine_multiplier #(
     output wire [35:0] product
 );
 
-`ifdef SYNTHESIS
+`ifndef SYNTHESIS
+    reg  [17:0] a_held;
+    reg  [17:0] b_held;
+    reg  [35:0] product_held;
+    wire [17:0] a_used = (REGISTERS == 2) ? a_held : a;
+    wire [17:0] b_used = (REGISTERS == 2) ? b_held : b;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [37:0] full = $signed({A_SIGNED != 0 && a_used[17], a_used})
+                            * $signed({B_SIGNED != 0 && b_used[17], b_used});
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clock) begin
+        a_held       <= a;
+        b_held       <= b;
+        product_held <= full[35:0];
+    end
+
+    assign product = product_held;
+`else
     MULT18X18D #(
         .REG_INPUTA_CLK (REGISTERS == 2 ? "CLK0" : "NONE"),
         .REG_INPUTB_CLK (REGISTERS == 2 ? "CLK0" : "NONE"),
@@ -727,25 +746,6 @@ module engine_multiplier #(
         .P7  (product[7]),  .P6  (product[6]),  .P5  (product[5]),  .P4  (product[4]),
         .P3  (product[3]),  .P2  (product[2]),  .P1  (product[1]),  .P0  (product[0])
     );
-`else
-    reg  [17:0] a_held;
-    reg  [17:0] b_held;
-    reg  [35:0] product_held;
-    wire [17:0] a_used = (REGISTERS == 2) ? a_held : a;
-    wire [17:0] b_used = (REGISTERS == 2) ? b_held : b;
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [37:0] full = $signed({A_SIGNED != 0 && a_used[17], a_used})
-                            * $signed({B_SIGNED != 0 && b_used[17], b_used});
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    always @(posedge clock) begin
-        a_held       <= a;
-        b_held       <= b;
-        product_held <= full[35:0];
-    end
-
-    assign product = product_held;
 `endif
 
 endmodule

@@ -32,17 +32,24 @@ Seed = collections.namedtuple("Seed", "count port window")
 Request = collections.namedtuple("Request", "count word serial repeat")
 
 
-def build():
+def build(primitives=False):
+    """With primitives, the engine is built as for synthesis, with its
+    MULT18X18D instances on the testbench's model of that cell."""
     if shutil.which("iverilog") is None or shutil.which("vvp") is None:
         pytest.fail("iverilog or vvp is not installed")
     BUILD.mkdir(parents=True, exist_ok=True)
     # ENGINE_RTL points the test at a copy of the design, for planted bugs
     rtl = pathlib.Path(os.environ.get("ENGINE_RTL", ROOT / "rtl" / "engine" / "engine.v"))
-    binary = BUILD / f"engine_tb_{hashlib.sha1(str(rtl).encode()).hexdigest()[:8]}.vvp"
+    key = hashlib.sha1(f"{rtl} {primitives}".encode()).hexdigest()[:8]
+    binary = BUILD / f"engine_tb_{key}.vvp"
     sources = [rtl, HERE / "engine" / "engine_tb.v"]
+    options = []
+    if primitives:
+        sources.append(HERE / "engine" / "mult18x18d_model.v")
+        options.append("-DSYNTHESIS")
     if not binary.exists() or any(s.stat().st_mtime > binary.stat().st_mtime for s in sources):
         subprocess.run(["iverilog", "-g2005", "-o", str(binary), f'-Pengine_tb.RECIP_FILE="{TABLE}"']
-                       + [str(s) for s in sources], check=True)
+                       + options + [str(s) for s in sources], check=True)
     return binary
 
 
@@ -77,8 +84,8 @@ class Log:
         self.drops = []
 
 
-def run(name, arrivals, first, last, config, resets=(), idle_unknown=False):
-    binary = build()
+def run(name, arrivals, first, last, config, resets=(), idle_unknown=False, primitives=False):
+    binary = build(primitives)
     start = first - LEAD_IN
     stimulus = BUILD / f"{name}.hex"
     result = BUILD / f"{name}.out"
@@ -254,15 +261,15 @@ def compare(seeds, log, starts, drops):
     return problems
 
 
-def findings(name, arrivals, first, last, config, resets=(), idle_unknown=False):
+def findings(name, arrivals, first, last, config, resets=(), idle_unknown=False, primitives=False):
     starts, drops = plan(arrivals, first, last, resets)
-    log = run(name, arrivals, first, last, config, resets, idle_unknown)
+    log = run(name, arrivals, first, last, config, resets, idle_unknown, primitives)
     seeds = seed_list(arrivals, first - LEAD_IN, last)
     return starts, drops, audit(seeds, log, config, resets, last) + compare(seeds, log, starts, drops)
 
 
-def check(name, arrivals, first, last, config, resets=(), idle_unknown=False):
-    starts, drops, problems = findings(name, arrivals, first, last, config, resets, idle_unknown)
+def check(name, arrivals, first, last, config, resets=(), idle_unknown=False, primitives=False):
+    starts, drops, problems = findings(name, arrivals, first, last, config, resets, idle_unknown, primitives)
     assert not problems, f"{len(problems)} mismatches:\n" + "\n".join(problems[:20])
     return starts, drops
 
@@ -332,7 +339,8 @@ def rounding_numerators(total):
     return [n for n in result if -192 * total <= n <= 191 * total]
 
 
-def test_rtl_quotient_over_whole_table():
+@pytest.mark.parametrize("cells", [False, True], ids=["behavioural", "cells"])
+def test_rtl_quotient_over_whole_table(cells):
     rng = golden.new_rng(7)
     arrivals = {}
     first = 4 * 500
@@ -347,7 +355,7 @@ def test_rtl_quotient_over_whole_table():
             arrivals[count] = [(0, solve_window(rng, count >> 2, 64 * (count & 3) + 17, total, numerator))]
             count += 1
     config = golden.Config(late_threshold=-3)
-    starts, drops = check("table", arrivals, first, count + 40, config)
+    starts, drops = check(f"table_{int(cells)}", arrivals, first, count + 40, config, primitives=cells)
     assert len(starts) == count - first and not drops
 
 
@@ -367,7 +375,8 @@ def band_seeds(rng, count, number):
 @pytest.mark.parametrize("idle", ["zero", "unknown"])
 def test_random_traffic(idle):
     """Between answers the window slots are zero, or unknown in the
-    four-state run, which no cluster may depend on."""
+    four-state run, which no cluster may depend on. The zero case runs
+    once more on the multiplier cells as synthesized."""
     rng = golden.new_rng(11)
     first, last = 4 * 0xFFFFF0, 4 * 0xFFFFF0 + 1200
     arrivals = {}
@@ -381,6 +390,9 @@ def test_random_traffic(idle):
                            narrow_fraction=[rng.randint(0, 127) for _ in range(8)])
     starts, drops = check(f"random_{idle}", arrivals, first, last, config, idle_unknown=idle == "unknown")
     assert len(starts) > 400 and drops
+    if idle == "zero":
+        starts, drops = check("random_cells", arrivals, first, last, config, primitives=True)
+        assert len(starts) > 400 and drops
 
 
 def test_lone_worst_frame_drains():

@@ -50,7 +50,10 @@ routing on its two sides. Each product multiplier now uses its own
 operand and product registers, which removed 427 flip-flops and those
 routes. Yosys does not infer these registers, so `engine_multiplier`
 instantiates MULT18X18D under `SYNTHESIS` and holds a behavioural model
-with the same two cycles otherwise.
+with the same two cycles otherwise. The unit test runs the random
+traffic and the whole reciprocal table a second time with `SYNTHESIS`
+defined, on a model of MULT18X18D written for the testbench
+(`tests/unit/engine/mult18x18d_model.v`).
 
 The version with pattern and count in flip-flops failed seed 2 on the
 quotient path, block RAM output to a multiplier's operand register:
@@ -77,8 +80,8 @@ LUTs 444 to 436, logic LUTs 869 to 881), and were not kept.
 
 ## 4 Checks
 
-`tests/unit/test_engine.py` passes, 13 tests and one strict expected
-failure, in 7 s (`python3 -m pytest -q tests/unit/test_engine.py`). The
+`tests/unit/test_engine.py` passes, 14 tests and one strict expected
+failure, in 8 s (`python3 -m pytest -q tests/unit/test_engine.py`). The
 expected failure is the bench check that an answer with the map values
 of the rows above and below the seed exchanged is caught. The engine
 takes the window rows from the unused bank row alone, because the rows
@@ -88,7 +91,9 @@ The exchange of the seed row with the unused bank row is still caught.
 The suite was run against four planted bugs in copies of the engine
 (`ENGINE_RTL`): the seed rank of rotation 1 (6 failures), `late` as
 greater than (5), the deadline in band 1 (3) and the cut set of the
-neighbouring set (5). `flow/ooc/engine.sh` now fails unless synthesis
+neighbouring set (5). A copy with bits 0 and 1 of one multiplier's A
+operand exchanged in the MULT18X18D instance failed the two runs on the
+cell model. `flow/ooc/engine.sh` now fails unless synthesis
 gives one DP16KD and twelve MULT18X18D with their product registers. A
 copy with the product register off stopped it with "1 DP16KD, 12
 MULT18X18D, 0 registered". `verilator --lint-only -Wall` of the engine
@@ -96,9 +101,9 @@ alone is clean.
 
 ## 5 Open
 
-The multipliers' register settings are checked by the flow script and
-by nextpnr's timing, but no simulation covers the MULT18X18D as
-configured, because the project has no model of it. The count
+The MULT18X18D instances are simulated only on the testbench's own model
+of the cell, which was written from its port list and parameters and
+not checked against the silicon or a vendor model. The count
 continuity check sees no jump by a multiple of 256 counts, and no test
 drives a jump. The full chip was neither synthesized nor placed with
 this engine, because the top level still instantiates the old ports.

@@ -84,17 +84,22 @@ class Log:
         self.drops = []
 
 
-def run(name, arrivals, first, last, config, resets=(), idle_unknown=False, primitives=False):
+def run(name, arrivals, first, last, config, resets=(), idle_unknown=False, primitives=False, then=None):
+    """then, a range of counts, is played after last, so that the capture
+    count jumps."""
     binary = build(primitives)
     start = first - LEAD_IN
     stimulus = BUILD / f"{name}.hex"
     result = BUILD / f"{name}.out"
-    stimulus.write_text("".join(f"{w:0192x}\n" for w in stimulus_lines(arrivals, start, last, resets)))
+    lines = stimulus_lines(arrivals, start, last, resets)
+    if then is not None:
+        lines += stimulus_lines(arrivals, then.start, then.stop)
+    stimulus.write_text("".join(f"{w:0192x}\n" for w in lines))
     if result.exists():
         result.unlink()
     options = ["+idle_unknown"] if idle_unknown else []
     subprocess.run(["vvp", "-n", str(binary), f"+stimulus={stimulus}", f"+result={result}",
-                    f"+cycles={last - start}"] + config.plusargs() + options,
+                    f"+cycles={len(lines)}"] + config.plusargs() + options,
                    check=True, capture_output=True, timeout=1200)
     if not result.exists():
         pytest.fail(f"no result file {result}")
@@ -480,6 +485,72 @@ def test_reset_in_mid_traffic():
     starts, drops = check("reset", arrivals, first, last, golden.Config(), resets)
     assert not drops and reset_at + 4 in starts
     assert [count for count in starts if count < reset_at < count + LATENCY]
+
+
+def test_count_jump_empties_queue():
+    """Seeds queued at a jump of the capture count may start in the jump
+    cycle and never after it, and their later drops are not reported.
+    Seeds given in the jump cycle and the next are lost, and from the
+    cycle after that the queue serves the new count as after a reset.
+    Clusters in the pipeline at the jump keep every field but the frame,
+    which is counted from the new count."""
+    rng = golden.new_rng(18)
+    first, end = 4 * 1200, 4 * 1240
+    jump = 4 * 5003 + 1
+    last = jump + 160
+    old, new = {}, {}
+    for count in range(first, end):
+        number = 2 if count >= end - 8 else rng.choice([0, 1, 2])
+        if number:
+            old[count] = band_seeds(rng, count, number)
+    for count in range(jump, last - 40):
+        number = 2 if count < jump + 2 else rng.choice([0, 1, 2])
+        if number:
+            new[count] = band_seeds(rng, count, number)
+    config = golden.Config()
+    log = run("jump", {**old, **new}, first, end, config, then=range(jump, last))
+
+    start = first - LEAD_IN
+
+    def cycle(count):
+        return count - start if count < end else end - start + count - jump
+
+    # The old count runs on for one cycle at the jump, then the queue empties
+    old_starts, old_drops = golden.schedule(old, first, end + 1)
+    new_starts, new_drops = golden.schedule({c: s for c, s in new.items() if c >= jump + 2}, jump + 2,
+                                            last - LATENCY - LEAD_IN)
+    want = {cycle(count) if count < end else cycle(jump): window for count, window in old_starts.items()}
+    want.update({cycle(count): window for count, window in new_starts.items()})
+    seeds = seed_list({**old, **new}, start, last)
+    have = {cycle(request.count): seeds[request.serial].window for request in log.requests}
+    problems = []
+    for at in sorted(set(want) | set(have)):
+        if want.get(at) is not have.get(at):
+            problems.append(f"cycle {at}: want start of {want.get(at) and want[at].position}, "
+                            f"have {have.get(at) and have[at].position}")
+
+    # Clusters, the frame masked where the jump lies between start and record
+    for at, window in want.items():
+        record = log.clusters.get(jump + at + LATENCY - (end - start) if at + LATENCY >= end - start
+                                  else start + at + LATENCY)
+        expected = window.cluster(config)
+        mask = (1 << 61) - 1 if at < cycle(jump) + 1 and at + LATENCY > cycle(jump) else (1 << 85) - 1
+        if record is None or (record ^ expected) & mask:
+            problems.append(f"cycle {at}: cluster {record and describe(record)}, want {describe(expected)}")
+    if len(log.clusters) != len(want):
+        problems.append(f"{len(log.clusters)} clusters for {len(want)} starts")
+
+    # Drops of the old count only up to the cycle after the jump
+    drops = [(4 * frame + golden.DROP_DELAY + n - start, frame) for frame, number in sorted(old_drops.items())
+             for n in range(number)]
+    drops = [drop for drop in drops if drop[0] <= cycle(jump) + 1]
+    drops += [(cycle(4 * frame + golden.DROP_DELAY + n), frame) for frame, number in sorted(new_drops.items())
+              for n in range(number)]
+    have_drops = [(cycle(count), frame) for count, frame in log.drops]
+    if have_drops != drops:
+        problems.append(f"drops: want {drops}, have {have_drops}")
+    assert not problems, "\n".join(problems[:20])
+    assert old_starts.get(end) is not None and any(c < cycle(jump) for c in want) and new_starts
 
 
 # ---------------------------------------------------------------------

@@ -80,8 +80,8 @@ LUTs 444 to 436, logic LUTs 869 to 881), and were not kept.
 
 ## 4 Checks
 
-`tests/unit/test_engine.py` passes, 14 tests and one strict expected
-failure, in 8 s (`python3 -m pytest -q tests/unit/test_engine.py`). The
+`tests/unit/test_engine.py` passes, 15 tests and one strict expected
+failure, in 10 s (`python3 -m pytest -q tests/unit/test_engine.py`). The
 expected failure is the bench check that an answer with the map values
 of the rows above and below the seed exchanged is caught. The engine
 takes the window rows from the unused bank row alone, because the rows
@@ -93,7 +93,8 @@ The suite was run against four planted bugs in copies of the engine
 greater than (5), the deadline in band 1 (3) and the cut set of the
 neighbouring set (5). A copy with bits 0 and 1 of one multiplier's A
 operand exchanged in the MULT18X18D instance failed the two runs on the
-cell model. `flow/ooc/engine.sh` now fails unless synthesis
+cell model, and a copy whose count check never sees a jump failed the
+case of a count jump. `flow/ooc/engine.sh` now fails unless synthesis
 gives one DP16KD and twelve MULT18X18D with their product registers. A
 copy with the product register off stopped it with "1 DP16KD, 12
 MULT18X18D, 0 registered". `verilator --lint-only -Wall` of the engine
@@ -103,8 +104,8 @@ alone is clean.
 
 The MULT18X18D instances are simulated only on the testbench's own model
 of the cell, which was written from its port list and parameters and
-not checked against the silicon or a vendor model. The count
-continuity check sees no jump by a multiple of 256 counts, and no test
-drives a jump. The full chip was neither synthesized nor placed with
-this engine, because the top level still instantiates the old ports.
-The LUT row is missed.
+not checked against the silicon or a vendor model. The count continuity
+check sees no jump by a multiple of 256 counts, and the unit test drives
+one jump only, from count 4,959 to count 20,013. The full chip was
+neither synthesized nor placed with this engine, because the top level
+still instantiates the old ports. The LUT row is missed.

@@ -2203,7 +2203,8 @@ selection of each written and read entry. The position, touch mask and
 frame distance of a started seed wait for the record in 6 more
 ``DPR16X4``.
 
-The flip-flops fall into the groups below.
+The flip-flops fall into the groups below, counted from the RTL to
+within a few, with the total from the packed netlist.
 
 .. table:: Engine flip-flops
 

@@ -45,7 +45,7 @@ def build(primitives=False):
     sources = [rtl, HERE / "engine" / "engine_tb.v"]
     options = []
     if primitives:
-        sources.append(HERE / "engine" / "mult18x18d_model.v")
+        sources.append(ROOT / "sim" / "primitives" / "MULT18X18D.v")
         options.append("-DSYNTHESIS")
     if not binary.exists() or any(s.stat().st_mtime > binary.stat().st_mtime for s in sources):
         subprocess.run(["iverilog", "-g2005", "-o", str(binary), f'-Pengine_tb.RECIP_FILE="{TABLE}"']

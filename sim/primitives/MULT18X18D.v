@@ -1,6 +1,6 @@
 // ============================================================================
-// mult18x18d_model.v
-// MULT18X18D model for the engine testbench
+// MULT18X18D.v
+// Behavioural model of the ECP5 multiplier
 // ============================================================================
 
 // Only what the engine uses is modelled: the A and B registers, the output

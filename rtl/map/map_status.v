@@ -5,30 +5,32 @@
 
 `default_nettype none
 
-// 128 frames in distributed RAM, slot N mod 128, tag N[8:7]. An entry of
+// 64 frames in distributed RAM, slot N mod 64, tag N[7:6]. An entry of
 // zeros reads as missing: the writer stores a link's valid and late bits
 // as they are and a halo side's code inverted, so a cleared entry reads as
 // invalid or as code 3. A read takes frames X, X + 1 and X + 2 at one
 // instant and clears the slot of X, which is read then for the last time.
+// The frames that can still be written lie after the newest frame read for
+// the last time and at or before the board frame, fewer than 64.
 module map_status (
     input  wire        clock,
     input  wire        reset,
 
     // Records of frames already read for the last time are not presented
     input  wire        write_valid,
-    input  wire [8:0]  write_frame,
+    input  wire [7:0]  write_frame,
     input  wire [1:0]  write_data,
 
     input  wire        clearing,
-    input  wire [6:0]  clear_slot,
+    input  wire [5:0]  clear_slot,
 
     // Read of X: the slot of each bank, the slot of X to clear, and the
     // tag and bank of the frame whose result is registered in this cycle
     input  wire        read_start,
-    input  wire [31:0] read_slots,
-    input  wire [6:0]  release_slot,
+    input  wire [15:0] read_slots,
+    input  wire [5:0]  release_slot,
     input  wire [1:0]  result_tag,
-    input  wire [2:0]  result_bank,
+    input  wire [1:0]  result_bank,
 
     output reg         read_present,
     output reg  [1:0]  read_data
@@ -53,17 +55,17 @@ module map_status (
     end
 
     wire       write   = clearing || write_valid || release_wait;
-    wire [6:0] address = clearing ? clear_slot : write_valid ? write_frame[6:0] : release_slot;
-    wire [3:0] data    = (write_valid && !clearing) ? {write_frame[8:7], write_data} : 4'd0;
+    wire [5:0] address = clearing ? clear_slot : write_valid ? write_frame[5:0] : release_slot;
+    wire [3:0] data    = (write_valid && !clearing) ? {write_frame[7:6], write_data} : 4'd0;
 
-    // Eight banks by N mod 8, 16 slots each, one distributed RAM per bank,
+    // Four banks by N mod 4, 16 slots each, one distributed RAM per bank,
     // so that three consecutive frames are read from three banks at once
-    wire [31:0] bank_data;
+    wire [15:0] bank_data;
 
     genvar bank;
 
     generate
-        for (bank = 0; bank < 8; bank = bank + 1) begin : bank_array
+        for (bank = 0; bank < 4; bank = bank + 1) begin : bank_array
             reg [3:0] slots [0:15];
 
             integer slot;
@@ -74,8 +76,8 @@ module map_status (
             end
 
             always @(posedge clock) begin
-                if (write && address[2:0] == bank) begin
-                    slots[address[6:3]] <= data;
+                if (write && address[1:0] == bank) begin
+                    slots[address[5:2]] <= data;
                 end
             end
 
@@ -90,11 +92,11 @@ module map_status (
     // The banks are registered at the read and held, and the results of X,
     // X + 1 and X + 2 are taken from them in the next three cycles. The
     // reset keeps unknown values off the port before the first read.
-    reg  [31:0] snapshot;
+    reg  [15:0] snapshot;
 
     always @(posedge clock) begin
         if (reset) begin
-            snapshot <= 32'd0;
+            snapshot <= 16'd0;
         end else if (read_start) begin
             snapshot <= bank_data;
         end

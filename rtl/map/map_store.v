@@ -78,6 +78,21 @@ module map_store #(
         offset_data    <= config_data[5:0];
     end
 
+    // Endcap thresholds, one set per cycle in turn
+    reg [2:0]  refresh_count;
+    reg [2:0]  refresh_set;
+    reg [12:0] refresh_threshold;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            refresh_count <= 3'd0;
+        end else begin
+            refresh_count <= refresh_count + 3'd1;
+        end
+        refresh_set       <= refresh_count;
+        refresh_threshold <= cfg_seed_threshold[13*refresh_count +: 13];
+    end
+
     // ------------------------------------------------------------------------
     // Input registers
     // ------------------------------------------------------------------------
@@ -238,7 +253,7 @@ module map_store #(
     reg  [7:0]       released_frame;
 
     wire [9:0]       status_kept;
-    wire [10*9-1:0]  status_write_frame;
+    wire [10*8-1:0]  status_write_frame;
     wire [10*2-1:0]  status_write_data;
     wire [9:0]       overrun;
     wire [9:0]       double_hit;
@@ -275,7 +290,9 @@ module map_store #(
                 .config_write      (offset_write),
                 .config_address    (offset_address),
                 .config_data       (offset_data),
-                .seed_threshold    (cfg_seed_threshold),
+                .first_threshold   (cfg_seed_threshold[12:0]),
+                .refresh_set       (refresh_set),
+                .refresh_threshold (refresh_threshold),
                 .pattern_threshold (cfg_pattern_threshold),
                 .overrun_limit     (overrun_limit),
                 .normal_check      (normal_check),
@@ -291,7 +308,7 @@ module map_store #(
                 .write_address     (group_address[9*writer_index +: 9]),
                 .write_data        (group_data[36*writer_index +: 36]),
                 .status_kept       (status_kept[writer_index]),
-                .status_frame      (status_write_frame[9*writer_index +: 9]),
+                .status_frame      (status_write_frame[8*writer_index +: 8]),
                 .status_data       (status_write_data[2*writer_index +: 2]),
                 .overrun           (overrun[writer_index]),
                 .double_hit        (double_hit[writer_index])
@@ -443,14 +460,14 @@ module map_store #(
     // which takes frames X, X + 1 and X + 2 from every table at once and
     // presents them in the third, fourth and fifth cycle after the change.
     // The cluster queue holds the frame between reads, and consecutive
-    // reads differ by one frame. Bank j holds the frame of the three whose
-    // low bits are j.
+    // reads differ by one frame. Bank j holds the frames whose low two bits
+    // are j, so the three frames lie in three banks.
     reg  [23:0] status_previous;
     reg         status_start;
-    reg  [8:0]  status_base;
-    reg  [31:0] status_slots;
-    reg  [6:0]  release_slot;
-    reg  [8:0]  result_frame;
+    reg  [7:0]  status_base;
+    reg  [15:0] status_slots;
+    reg  [5:0]  release_slot;
+    reg  [7:0]  result_frame;
     reg  [1:0]  result_steps;
 
     integer bank_index;
@@ -463,10 +480,10 @@ module map_store #(
             status_previous <= status_read_frame;
             status_start    <= status_read_frame != status_previous;
         end
-        status_base <= status_read_frame[8:0];
-        for (bank_index = 0; bank_index < 8; bank_index = bank_index + 1) begin
-            status_slots[4*bank_index +: 4] <= status_read_frame[6:3]
-                                               + {3'd0, bank_index[2:0] < status_read_frame[2:0]};
+        status_base <= status_read_frame[7:0];
+        for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1) begin
+            status_slots[4*bank_index +: 4] <= status_read_frame[5:2]
+                                               + {3'd0, bank_index[1:0] < status_read_frame[1:0]};
         end
     end
 
@@ -474,16 +491,16 @@ module map_store #(
     always @(posedge clock) begin
         if (reset) begin
             result_steps <= 2'd0;
-            result_frame <= 9'd0;
+            result_frame <= 8'd0;
         end else if (status_start) begin
             result_steps <= 2'd2;
             result_frame <= status_base;
         end else if (result_steps != 2'd0) begin
             result_steps <= result_steps - 2'd1;
-            result_frame <= result_frame + 9'd1;
+            result_frame <= result_frame + 8'd1;
         end
         if (status_start) begin
-            release_slot <= status_base[6:0];
+            release_slot <= status_base[5:0];
         end
     end
 
@@ -515,16 +532,16 @@ module map_store #(
                 .clock          (clock),
                 .reset          (reset),
                 .write_valid    (status_kept[status_table]),
-                .write_frame    (status_write_frame[9*status_table +: 9]),
+                .write_frame    (status_write_frame[8*status_table +: 8]),
                 .write_data     (status_table < 8 ? status_write_data[2*status_table +: 2]
                                                   : ~status_write_data[2*status_table +: 2]),
                 .clearing       (clearing),
-                .clear_slot     (clear_count[6:0]),
+                .clear_slot     (clear_count[5:0]),
                 .read_start     (status_start),
                 .read_slots     (status_slots),
                 .release_slot   (release_slot),
-                .result_tag     (result_frame[8:7]),
-                .result_bank    (result_frame[2:0]),
+                .result_tag     (result_frame[7:6]),
+                .result_bank    (result_frame[1:0]),
                 .read_present   (table_present[status_table]),
                 .read_data      (table_data[2*status_table +: 2])
             );

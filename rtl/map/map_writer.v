@@ -29,11 +29,18 @@ module map_writer #(
     // later
     input  wire [13:0]         record_frame,
 
-    // Configuration bus, registered once, and the static thresholds
+    // Configuration bus, registered once, the seed threshold of set 0 and
+    // the endcap's rolling copy of one set per cycle, and the pattern
+    // threshold
     input  wire                config_write,
     input  wire [9:0]          config_address,
     input  wire [5:0]          config_data,
-    input  wire [8*13-1:0]     seed_threshold,
+    // Each image and writer kind uses one of the two seed threshold sources
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [12:0]         first_threshold,
+    input  wire [2:0]          refresh_set,
+    input  wire [12:0]         refresh_threshold,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [12:0]         pattern_threshold,
 
     // Frame distance limits, two cycles after the record's port cycle
@@ -58,7 +65,7 @@ module map_writer #(
 
     // Status record in time for its table
     output reg                 status_kept,
-    output reg  [8:0]          status_frame,
+    output reg  [7:0]          status_frame,
     output reg  [1:0]          status_data,
 
     output reg                 overrun,
@@ -177,7 +184,9 @@ module map_writer #(
     reg [12:0] energy_2;
     reg [5:0]  time_2;
     reg [6:0]  corrected_2;
+    /* verilator lint_off UNUSEDSIGNAL */
     reg [2:0]  set_2;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg [1:0]  status_2;
 
     always @(posedge clock) begin
@@ -206,9 +215,35 @@ module map_writer #(
     wire read_2    = {1'b0, distance_2} >= overrun_limit;
     wire too_old_2 = normal_check && (normal_all || {1'b0, distance_2} > normal_limit);
 
-    // A seed threshold of 0 acts as 1. Halo towers are never seeds.
-    wire [12:0] threshold_2 = seed_threshold[13*set_2 +: 13];
-    wire        eligible_2  = !HALO && energy_2 >= threshold_2 && energy_2 != 13'd0;
+    // The endcap's cut set is the row, and its eight thresholds are read
+    // from a small RAM that takes one set from the static bus every cycle.
+    // The bus changes only during a load, inside the flush clear, so every
+    // hit after the clear sees the loaded values. The barrel has one set.
+    wire [12:0] threshold_2;
+
+    generate
+        if (BAND_ROWS == 2 && HALO == 0) begin : endcap_thresholds
+            reg [12:0] thresholds [0:7];
+
+            initial begin
+                for (tower = 0; tower < 8; tower = tower + 1) begin
+                    thresholds[tower] = 13'd0;
+                end
+            end
+
+            always @(posedge clock) begin
+                thresholds[refresh_set] <= refresh_threshold;
+            end
+
+            assign threshold_2 = thresholds[set_2];
+        end else begin : single_threshold
+            assign threshold_2 = first_threshold;
+        end
+    endgenerate
+
+    // A seed threshold of 0 acts as 1, which needs no term of its own
+    // because a hit record never has energy 0. Halo towers are never seeds.
+    wire        eligible_2  = !HALO && energy_2 >= threshold_2;
     wire        pattern_2   = energy_2 >= pattern_threshold;
 
     // ------------------------------------------------------------------------
@@ -268,21 +303,25 @@ module map_writer #(
     wire check_3   = fresh_3 && !clearing;
 
     // ------------------------------------------------------------------------
-    // Newest kept frame per tower
+    // Last kept frame per tower
     // ------------------------------------------------------------------------
 
-    // Each tower keeps {valid, frame mod 128} of its newest kept hit. A hit
-    // of the same frame is a second hit and is dropped. A hit reads the
-    // entry of its tower in stage 2, and every other cycle reads the entry
-    // under the sweep pointer, which is cleared once its frame lies 64 or
-    // more frames behind the board frame. Live hits lie less than 64 frames
-    // behind, and the pointer passes every entry well within 64 frames, so
-    // an entry and a hit with equal low bits always belong to one frame.
-    // The flush clear sweeps every entry.
+    // Each tower keeps {valid, frame mod 128} of its last kept hit. A hit of
+    // the same frame is a second hit and is dropped. The rule is exact for
+    // hits that reach the writer in frame order, tower by tower.
+    //
+    // A hit reads the entry of its tower in stage 2, and every other cycle
+    // reads the entry under the sweep pointer. The sweep clears an entry
+    // whose frame lies in the quarter of 32 frames that is three quarters
+    // behind the board frame's, 65 to 127 frames back. Live hits lie fewer
+    // than 64 frames back, and the pointer passes every entry within about
+    // 12 frames, so an entry and a hit with equal low bits always belong to
+    // one frame. The flush clear sweeps every entry.
     //
     // The read address is registered and the entry compared in stage 2, so
-    // stage 3 only combines flags. A write in stage 3 to the entry being
-    // read is passed straight to the flags.
+    // stage 3 only combines flags. A hit written in stage 3 to the entry
+    // being read is passed straight to the flags. A cleared entry needs no
+    // such bypass, because it can never match a live hit.
     reg  [SELECT-1:0] sweep;
     reg  [7:0]        newest [0:TOWERS-1];
 
@@ -297,11 +336,10 @@ module map_writer #(
     reg               entry_valid_3;
     reg               entry_equal_3;
     reg               entry_old_3;
-    reg               entry_newer_3;
 
     wire double_3 = check_3 && probed_3 && entry_valid_3 && entry_equal_3;
     wire hit_ok_3 = check_3 && !double_3;
-    wire renew_3  = hit_ok_3 && !(probed_3 && entry_valid_3 && !entry_old_3 && entry_newer_3);
+    wire renew_3  = hit_ok_3;
     wire expire_3 = !probed_3 && (clearing || (entry_valid_3 && entry_old_3));
 
     wire [SELECT-1:0] write_tower = renew_3 ? index_3 : swept_3;
@@ -327,12 +365,11 @@ module map_writer #(
 
     // Stage 2 read and compare
     wire [7:0] stored       = newest[read_tower];
-    wire       passed       = (renew_3 || expire_3) && write_tower == read_tower;
-    wire       stored_old   = record_frame[6:0] - stored[6:0] >= 7'd64;
+    wire       passed       = renew_3 && index_3 == read_tower;
+    wire [1:0] aged_quarter = {record_frame[6] ^ record_frame[5], !record_frame[5]};
+    wire       stored_old   = stored[6:5] == aged_quarter;
     wire       stored_equal = stored[6:0] == slot_2;
-    wire       stored_newer = stored[6:0] - slot_2 < 7'd64;
     wire       passed_equal = slot_3 == slot_2;
-    wire       passed_newer = slot_3 - slot_2 < 7'd64;
 
     always @(posedge clock) begin
         if (renew_3 || expire_3) begin
@@ -342,8 +379,7 @@ module map_writer #(
         swept_3       <= read_tower;
         entry_valid_3 <= passed ? renew_3      : stored[7];
         entry_equal_3 <= passed ? passed_equal : stored_equal;
-        entry_old_3   <= passed ? 1'b0         : stored_old;
-        entry_newer_3 <= passed ? passed_newer : stored_newer;
+        entry_old_3   <= !passed && stored_old;
     end
 
     // ------------------------------------------------------------------------
@@ -398,7 +434,7 @@ module map_writer #(
         end
         write_address <= clear_3 ? pointer : {slot_3, band_3};
         write_data    <= {hit_ok_3, tag_3, energy_3, time_3, corrected_3, eligible_3, pattern_3};
-        status_frame  <= {tag_3[1:0], slot_3};
+        status_frame  <= {tag_3[0], slot_3};
         status_data   <= status_3;
     end
 

@@ -844,10 +844,10 @@ def test_cx_repeated_count_loads():
 
 
 def test_status_records_cleared_before_their_tag_repeats():
-    """A status slot holds one frame of every 128 and its tag only two
-    bits, so a record 512 frames old would match again unless its last
-    read had cleared it."""
-    bench = mb.Bench(2400)
+    """A status slot holds one frame of every 64 and its tag only two bits,
+    so a record 256 frames old would match again unless its last read had
+    cleared it."""
+    bench = mb.Bench(1400)
     bench.timeline(0, 25000, read_lag=20, first_read=25000)
     for frame in range(25010, 25020):
         at = bench.cycle_of(frame + 3)
@@ -856,7 +856,7 @@ def test_status_records_cleared_before_their_tag_repeats():
         bench.halo_status(at, 0, frame, 0)
         bench.halo_status(at + 1, 1, frame, 1)
     early = probe_statuses(bench, range(25010, 25020))
-    late = probe_statuses(bench, range(25010 + 512, 25020 + 512))
+    late = probe_statuses(bench, range(25010 + 256, 25020 + 256))
     result, expected = execute(bench, "status_tag_repeat", status_cycles=early + late)
     assert all(expected.status[c] == (0xFF, 0xFF, 0b0100) for c in early)
     assert all(expected.status[c] == (0, 0, 0xF) for c in late)

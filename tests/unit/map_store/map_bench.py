@@ -486,8 +486,8 @@ def reference(bench):
     # of the first cycle after s without a record for the table, and
     # records at or up to 127 frames before the newest X are dropped when
     # they land in cycle s + 2 or later (the writer checks them a cycle
-    # ahead). A table keeps one record per slot of 128 frames and compares
-    # nine frame bits.
+    # ahead). A table keeps one record per slot of 64 frames and compares
+    # eight frame bits.
     held = bench.held_status()
     starts = {}
     previous = 0
@@ -518,7 +518,7 @@ def reference(bench):
                                                      or (frame - checked_against) % 256 >= 128)
             if busy or late:
                 continue
-            slots[source][frame % 128] = (frame % 512, value)
+            slots[source][frame % 64] = (frame % 256, value)
             written[source] = True
         for table in range(10):
             if not busy and not written[table] and waiting[table]:
@@ -532,7 +532,7 @@ def reference(bench):
         elif c in starts:
             waiting = [True] * 10
         if c in starts:
-            release_slot = starts[c] % 128
+            release_slot = starts[c] % 64
             if not busy:
                 released = starts[c]
         if bench.reset[c] or c in clear_starts:
@@ -541,14 +541,14 @@ def reference(bench):
     def lookup(tables, frame):
         valid = late = 0
         for link in range(8):
-            record = tables[link].get(frame % 128)
-            if record and record[0] == frame % 512:
+            record = tables[link].get(frame % 64)
+            if record and record[0] == frame % 256:
                 valid |= record[1][0] << link
                 late |= record[1][1] << link
         code = 0
         for side in range(2):
-            record = tables[8 + side].get(frame % 128)
-            present = record is not None and record[0] == frame % 512
+            record = tables[8 + side].get(frame % 64)
+            present = record is not None and record[0] == frame % 256
             code |= (record[1] if present else 3) << (2 * side)
         return valid, late, code
 

@@ -21,14 +21,15 @@ module map_status (
     input  wire [7:0]  write_frame,
     input  wire [1:0]  write_data,
 
+    // The slot of the flush clear while it runs, else that of the
+    // last-read clear, chosen once for every table
     input  wire        clearing,
     input  wire [5:0]  clear_slot,
 
-    // Read of X: the slot of each bank, the slot of X to clear, and the
-    // tag and bank of the frame whose result is registered in this cycle
+    // Read of X: the slot of each bank, and the tag and bank of the frame
+    // whose result is registered in this cycle
     input  wire        read_start,
     input  wire [15:0] read_slots,
-    input  wire [5:0]  release_slot,
     input  wire [1:0]  result_tag,
     input  wire [1:0]  result_bank,
 
@@ -54,9 +55,10 @@ module map_status (
         end
     end
 
+    wire       record  = write_valid && !clearing;
     wire       write   = clearing || write_valid || release_wait;
-    wire [5:0] address = clearing ? clear_slot : write_valid ? write_frame[5:0] : release_slot;
-    wire [3:0] data    = (write_valid && !clearing) ? {write_frame[7:6], write_data} : 4'd0;
+    wire [5:0] address = record ? write_frame[5:0] : clear_slot;
+    wire [3:0] data    = record ? {write_frame[7:6], write_data} : 4'd0;
 
     // Four banks by N mod 4, 16 slots each, one distributed RAM per bank,
     // so that three consecutive frames are read from three banks at once

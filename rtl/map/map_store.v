@@ -523,6 +523,7 @@ module map_store #(
 
     wire [9:0]  table_present;
     wire [19:0] table_data;
+    wire [5:0]  clear_slot = clearing ? clear_count[5:0] : release_slot;
 
     genvar status_table;
 
@@ -536,10 +537,9 @@ module map_store #(
                 .write_data     (status_table < 8 ? status_write_data[2*status_table +: 2]
                                                   : ~status_write_data[2*status_table +: 2]),
                 .clearing       (clearing),
-                .clear_slot     (clear_count[5:0]),
+                .clear_slot     (clear_slot),
                 .read_start     (status_start),
                 .read_slots     (status_slots),
-                .release_slot   (release_slot),
                 .result_tag     (result_frame[7:6]),
                 .result_bank    (result_frame[1:0]),
                 .read_present   (table_present[status_table]),

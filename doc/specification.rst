@@ -2053,7 +2053,53 @@ RAMs for both links.
 ------------------------------
 
 The allocation is 4,500 LUT positions, 3,500 flip-flops and 74 block
-RAMs.
+RAMs. The map takes 72 block RAMs, and their read data leave through the
+blocks' own output registers, so the band stream holds no fabric
+flip-flops. The two cycles of the read pipeline that the band timing
+leaves are spent on the 9-bit read address instead of on 2,088 bits of
+band data. The offsets live in one distributed RAM per writer, written
+from the configuration bus, and the thresholds come from the loader's
+static buses. Each endcap link writer reads its eight seed thresholds
+from a small RAM that takes one set from the bus in every cycle, in
+place of an 8:1 select of 13 bits per writer.
+
+The table below counts the parts of the endcap, the larger image, from a
+synthesis that keeps the hierarchy. A ``CCU2C`` counts as two LUT
+positions, and a ``DPR16X4`` as six, which is what nextpnr packs here
+(four RAM LUTs and two ``TRELLIS_RAMW`` halves).
+
+.. table:: Map store parts, endcap
+
+   ==================================================  =====  ========  =============  ==========
+   Part                                                Count  DPR16X4   LUT positions  Flip-flops
+   ==================================================  =====  ========  =============  ==========
+   tower offsets, 32 x 6 a link, 16 x 6 a halo side    10     36        216            0
+   last kept frame, 32 x 8 a link, 16 x 8 a halo side  10     36        216            0
+   seed thresholds, 8 x 13 an endcap link, and select  8      32        283            19
+   writer pipelines: frame restore, corrected time,    10     0         1,958          2,376
+   two threshold compares, overrun, status and scrub
+   status tables, 64 frames of 4 bits in four banks    10     40        540            200
+   band present compares, valid and 7-bit tag          72     0         about 390      0
+   counters of 32 bits, overrun and second hits        11     0         352            352
+   read sequencer, address delay, limits, status read  1      0         about 380      422
+   sum                                                        144       about 4,340    3,369
+   packed out of context (run record                          144       4,469          3,369
+   2026-12-22-ooc-map-rework)
+   ==================================================  =====  ========  =============  ==========
+
+The packed figure differs from the sum by the logic that the flattened
+synthesis shares across the hierarchy (about 40 positions fewer), the 48
+``CCU2C`` that feed the chains with a constant carry in, and 76 cells of
+constants that packing adds. The barrel has no threshold RAMs and packs
+to 4,211 LUT positions and 3,350 flip-flops.
+
+A writer keeps the last kept frame of each tower, not one bit for every
+tower and frame. A bit map of the 64 frames that can be live takes 2,048
+bits a link and, with its read select, about 250 LUT positions, about
+2,000 for the unit. The rule of section 3.6 is therefore exact for hits
+that reach their writer in frame order, tower by tower. A second hit of a
+frame that follows a kept hit of a later frame of the same tower is
+written over the first.
 
 15.5 Core
 ---------

@@ -13,7 +13,7 @@ lint-map_store:
 test-map_store:
 	python3 -m pytest -q tests/unit/test_map_store.py
 
-# Out of context, seeds 1 to 4, reports under build/ooc/map_store/
+# Out of context, seeds 1 to 3 side by side, reports under build/ooc/
 ooc-map_store:
 	flow/ooc/map_store.sh build/ooc/map_store
 

@@ -82,16 +82,18 @@ module core #(
 
     // Time compares are written as plain logic. Yosys would map each >= to
     // a carry chain, and nextpnr adds two CCU2C to every chain to feed its
-    // carry in and out, which costs more than the compare itself.
+    // carry in and out, which costs more than the compare itself. The bits
+    // are taken in pairs and the pairs combined as a tree, because the
+    // rippled form maps to a chain of five LUTs.
     function automatic at_least(input [5:0] value, input [5:0] bound);
-        integer i;
-        reg     result;
+        reg [2:0] greater, equal;
+        integer   i;
         begin
-            result = 1'b1;
-            for (i = 0; i < 6; i = i + 1) begin
-                result = (value[i] && !bound[i]) || (value[i] == bound[i] && result);
+            for (i = 0; i < 3; i = i + 1) begin
+                greater[i] = value[2*i +: 2] > bound[2*i +: 2];
+                equal[i]   = value[2*i +: 2] == bound[2*i +: 2];
             end
-            at_least = result;
+            at_least = greater[2] || (equal[2] && (greater[1] || (equal[1] && (greater[0] || equal[0]))));
         end
     endfunction
 
@@ -103,7 +105,7 @@ module core #(
     // the eight engines, so it is copied into a chain of registers that Yosys
     // cannot merge. The bus is static outside a configuration load, which
     // happens inside a flush, so the chain settles long before it is used.
-    localparam COPIES = 16;
+    localparam COPIES = 24;
     reg [5*COPIES-1:0] window_copy;
 
     always @(posedge clock) begin
@@ -618,7 +620,7 @@ module core #(
             wire [1:0] write_k       = write_sequence[1:0];
             wire       write_parity  = write_sequence[2];
             wire [3:0] write_address = {write_sequence[4:3], write_k};
-            wire [4:0] window        = window_copy[5*g +: 5];
+            wire [4:0] window        = window_copy[5*(16+g) +: 5];
 
             // Request as it comes: {frame 3, position 8, time 6, rows 8}
             wire [24:0] asked       = window_seed[25*g +: 25];

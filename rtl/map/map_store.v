@@ -50,8 +50,8 @@ module map_store #(
     output wire [2*32-1:0]   halo_double_hit_count
 );
 
-    // Rows per band. The halo addresses and the edge column test are the
-    // only places where the two images differ.
+    // Rows per band. The halo addresses and the endcap's per-row seed
+    // thresholds are the only places where the two images differ.
     localparam BAND_ROWS = (IMAGE == 0) ? 4 : 2;
 
     // Live span guards, in frames, above the board frame and below the

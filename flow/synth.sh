@@ -19,10 +19,11 @@ sources=$(find "$root/rtl" -name '*.v' ! -name pin_skeleton_top.v | sort | tr '\
 
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 carry_model=$root/sim/primitives/CCU2C.v
+ram_model=$root/sim/primitives/DP16KD.v
 
 # Skip when the sources, this script and the tool are unchanged. The stamp
 # holds a content hash, because a fresh checkout gives every file a new date.
-stamp=$( (cat $sources "$0" "$carry_model" "$root/scripts/open_carry_ends.py" "$root/scripts/prove_carry_ends.py"; echo "$image_value"; yosys -V) \
+stamp=$( (cat $sources "$0" "$carry_model" "$ram_model" "$root/scripts/open_carry_ends.py" "$root/scripts/prove_carry_ends.py"; echo "$image_value"; yosys -V) \
     | sha256sum | cut -d' ' -f1)
 if [ -s "$out/corrientes_top.json" ] && [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$stamp" ]; then
     echo "synth.sh: $image is up to date"
@@ -31,7 +32,7 @@ fi
 rm -f "$out/inputs.sha256"
 
 yosys -q -l "$out/yosys.log" -p "
-    read_slang -D SYNTHESIS --blackboxed-module CCU2C $carry_model $cells $sources --top corrientes_top -G IMAGE=$image_value
+    read_slang -D SYNTHESIS --blackboxed-module CCU2C --blackboxed-module DP16KD $carry_model $ram_model $cells $sources --top corrientes_top -G IMAGE=$image_value
     synth_ecp5 -nowidelut -top corrientes_top -json $out/corrientes_top.json
     tee -o $out/utilization.txt stat
 "

@@ -21,7 +21,7 @@ cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 # Same options as flow/synth.sh, but the hierarchy is kept, so that each
 # unit is counted on its own. Figures differ a little from the flat netlist.
 yosys -q -l "$out/yosys.log" -p "
-    read_slang -D SYNTHESIS --best-effort-hierarchy --blackboxed-module CCU2C $root/sim/primitives/CCU2C.v $cells $sources --top corrientes_top -G IMAGE=$image_value
+    read_slang -D SYNTHESIS --best-effort-hierarchy --blackboxed-module CCU2C --blackboxed-module DP16KD $root/sim/primitives/CCU2C.v $root/sim/primitives/DP16KD.v $cells $sources --top corrientes_top -G IMAGE=$image_value
     synth_ecp5 -nowidelut -noflatten -top corrientes_top
     tee -o $out/stat.txt stat
 "

@@ -316,18 +316,6 @@ module corrientes_top #(
         .cfg_narrow_count       (cfg_narrow_count),
         .cfg_narrow_fraction    (cfg_narrow_fraction)
     );
-    // Offset tables for the map store until its writers decode the bus
-    reg [256*6-1:0] cfg_time_offset;
-    reg [32*6-1:0]  cfg_halo_offset;
-    initial begin
-        cfg_time_offset = {256*6{1'b0}};
-        cfg_halo_offset = {32*6{1'b0}};
-    end
-    always @(posedge core_clk)
-        if (config_write && config_address[9:8] == 2'd1)
-            cfg_time_offset[6*config_address[7:0] +: 6] <= config_data[5:0];
-        else if (config_write && config_address[9:5] == 5'b10000)
-            cfg_halo_offset[6*config_address[4:0] +: 6] <= config_data[5:0];
     // accepts
     reg [31:0] accept_count;
     always @(posedge core_clk)
@@ -448,16 +436,18 @@ module corrientes_top #(
     wire              band_valid;
     wire [23:0]       band_frame;
     wire [1:0]        band_index;
-    wire [72*28-1:0]  band_entries;
+    wire [72*29-1:0]  band_entries;
     wire [23:0]       status_read_frame;
     wire [7:0]        status_link_valid, status_link_late;
     wire [3:0]        status_halo_code;
-    wire [1:0]        relay_valid;
-    wire [2*66-1:0]   relay_hit;
-    wire [1:0]        edge_status_valid;
-    wire [2*24-1:0]   edge_status_frame;
-    wire [1:0]        edge_status_ok;
+    wire [1:0]        relay_valid = 2'd0;
+    wire [2*66-1:0]   relay_hit = {2*66{1'b0}};
+    wire [1:0]        edge_status_valid = 2'd0;
+    wire [2*24-1:0]   edge_status_frame = {2*24{1'b0}};
+    wire [1:0]        edge_status_ok = 2'd0;
     wire [31:0]       overrun_count;
+    wire [8*32-1:0]   double_hit_count;
+    wire [2*32-1:0]   halo_double_hit_count;
     wire [1:0]        halo_valid;
     wire [2*36-1:0]   halo_record;
 
@@ -468,10 +458,12 @@ module corrientes_top #(
         .reset              (core_reset),
         .synced             (synced),
         .frame              (frame),
-        .frame_phase        (frame_phase),
-        .config_update      (config_update),
-        .cfg_time_offset    (cfg_time_offset),
-        .cfg_halo_offset    (cfg_halo_offset),
+        .config_write       (config_write),
+        .config_address     (config_address),
+        .config_data        (config_data),
+        .config_loading     (config_loading),
+        .cfg_seed_threshold (cfg_seed_threshold),
+        .cfg_pattern_threshold (cfg_pattern_threshold),
         .map_clear          (map_clear),
         .discard            (discard),
         .first_normal_frame (first_normal_frame),
@@ -490,13 +482,10 @@ module corrientes_top #(
         .status_link_valid  (status_link_valid),
         .status_link_late   (status_link_late),
         .status_halo_code   (status_halo_code),
-        .relay_valid        (relay_valid),
-        .relay_hit          (relay_hit),
-        .edge_status_valid  (edge_status_valid),
-        .edge_status_frame  (edge_status_frame),
-        .edge_status_ok     (edge_status_ok),
         .counter_clear      (core_counter_clear),
-        .overrun_count      (overrun_count)
+        .overrun_count      (overrun_count),
+        .double_hit_count   (double_hit_count),
+        .halo_double_hit_count (halo_double_hit_count)
     );
 
     // ==================================================================
@@ -559,16 +548,14 @@ module corrientes_top #(
     wire [1:0]        sweep_band;
     wire [7:0]        window_request;
     wire [8*25-1:0]   window_seed;
-    wire [8*296-1:0]  window_slots;
+    wire [8*308-1:0]  window_slots;
 
     core #(
         .IMAGE (IMAGE)
     ) cluster_core (
         .clock              (core_clk),
         .reset              (core_reset),
-        .config_update      (config_update),
         .cfg_window         (cfg_window),
-        .cfg_seed_threshold (cfg_seed_threshold),
         .band_valid         (band_valid),
         .band_frame         (band_frame),
         .band_index         (band_index),
@@ -597,8 +584,6 @@ module corrientes_top #(
             ) shape_engine (
                 .clock                 (core_clk),
                 .reset                 (core_reset),
-                .config_update         (config_update),
-                .cfg_pattern_threshold (cfg_pattern_threshold),
                 .cfg_late_threshold    (cfg_late_threshold),
                 .cfg_energy_cut        (cfg_energy_cut),
                 .cfg_narrow_count      (cfg_narrow_count),
@@ -609,7 +594,7 @@ module corrientes_top #(
                 .capture_band          (capture_band),
                 .window_request        (window_request[group]),
                 .window_seed           (window_seed[25*group +: 25]),
-                .window_slots          (window_slots[296*group +: 296]),
+                .window_slots          (window_slots[308*group +: 308]),
                 .cluster_valid         (cluster_valid[group]),
                 .cluster               (cluster[85*group +: 85]),
                 .drop_valid            (drop_valid[group]),

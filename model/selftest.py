@@ -63,9 +63,12 @@ def check_round_trips():
         number = rng.randrange(1 << 19)
         codes = tuple(rng.randrange(4) for _ in range(5))
         hits = [formats.pack_neighbor_hit(rng.randrange(16), rng.randrange(1, 8192), rng.randrange(32),
-                                          rng.randrange(64)) for _ in range(rng.randrange(4))]
+                                          rng.randrange(64))
+                for _ in range(1 if formats.is_training(number) else rng.randrange(4))]
+        if formats.is_training(number):
+            hits = [0, 0] + hits
         value = formats.pack_superframe(number, codes, hits)
-        unpacked = formats.unpack_superframe(value)
+        unpacked = formats.unpack_superframe(value, number)
         assert unpacked.codes == codes and list(unpacked.hit_fields[:len(hits)]) == hits
         assert formats.superframe_check_ok(number, value)
 

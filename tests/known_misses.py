@@ -5,9 +5,6 @@
 # strict=True makes a test that starts to pass fail the run, so that its
 # entry is removed. The README's known issues give the causes.
 
-HALO_LATE = ("halo status and the last halo hits of a frame reach the map after "
-             "their read (README known issue 2)")
-
 # Top-level cases. Each names the design behaviours that differ from the
 # model and the specification (README known issue 9).
 NEIGHBOR_SHIFT = ("after a sync whose start bit is 12 ns off the 20 ns grid of the link PLL, the lane bits "
@@ -34,26 +31,7 @@ def top(*reasons):
 
 
 KNOWN_MISSES = {
-    "tests/model/test_links.py::test_full_search_invalid_span": HALO_LATE,
-    "tests/model/test_neighbor.py::test_halo_tag_resolves_oldest_frame": HALO_LATE,
-    "tests/model/test_neighbor.py::test_halo_tag_frames_stay_valid": HALO_LATE,
-    "tests/model/test_resets.py::test_link_left_reset_invalid_span": HALO_LATE,
-    "tests/model/test_review.py::test_review_r2_tie_flags_clear": HALO_LATE,
-    "tests/model/test_review.py::test_review_r2_overload_flags_possible_duplicates": HALO_LATE,
-    "tests/model/test_review.py::test_review_r4_slip_invalidates_link_frames[-1]": HALO_LATE,
-    "tests/model/test_review.py::test_review_r4_slip_invalidates_link_frames[1]": HALO_LATE,
-    "tests/model/test_review.py::test_review_r6_64_seed_frame_readout[barrel]": HALO_LATE,
-    "tests/model/test_review.py::test_review_r6_64_seed_frame_readout[endcap]": HALO_LATE,
 
-    "tests/model/test_links.py::test_relock_after_open_leaves_frame_invalid": HALO_LATE,
-    "tests/model/test_links.py::test_loss_and_relock_flag_exact_frames": HALO_LATE,
-    "tests/model/test_links.py::test_word_from_other_link_loses_lock": HALO_LATE,
-    "tests/model/test_links.py::test_stuck_energy_lane_after_good_header": HALO_LATE,
-    "tests/model/test_links.py::test_full_search_locks_after_66_periods": HALO_LATE,
-    "tests/model/test_neighbor.py::test_halo_loss_invalidates_open_frames": HALO_LATE,
-    "tests/model/test_resets.py::test_link_left_reset_relocks_after_full_search": HALO_LATE,
-    "tests/model/test_review.py::test_review_r4_slip_flags_neighbor_frame[-1]": HALO_LATE,
-    "tests/model/test_review.py::test_review_r4_slip_flags_neighbor_frame[1]": HALO_LATE,
     # Top-level cases against the model at the pins
     "tests/top/test_top.py::test_frame_wrap[verilator]":
         top("the neighbor relay sends a second hit of an edge tower in one frame, which the model drops "

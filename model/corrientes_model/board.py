@@ -165,7 +165,9 @@ class BoardRun:
         self.relays = {0: [], 1: []}
         for epoch_map in self.maps.maps:
             for side in (0, 1):
-                self.relays[side].append(run_relay(side, board, epoch_map, end))
+                relay = run_relay(side, board, epoch_map, end)
+                self.relays[side].append(relay)
+                epoch_map.own_codes[side] = relay.codes
 
         # core, engines, cluster queue
         self.frames_by_epoch = {}

@@ -60,7 +60,39 @@ def cross_edge_hits(hit, frames, row, column, window):
 # Seeds
 # ----------------------------------------------------------------------
 
-def is_seed(hit, frames, geometry, window):
+class EdgeCodes:
+    """Codes that decide comparisons across a tile edge (ownership rule).
+
+    own: code that the board sent toward a side for a frame; received: early
+    code that it received from that side, as the map store holds them when
+    band 0 of frame N + 1 reaches the core."""
+
+    def __init__(self, epoch_map, band_zero_next, priority_min):
+        self.epoch_map = epoch_map
+        self.read_next = band_zero_next
+        self.priority_min = priority_min
+
+    def own(self, frame, side):
+        return self.epoch_map.own_code(frame, side)
+
+    def received(self, frame, side):
+        return self.epoch_map.early_code(frame, side, self.read_next)
+
+    def edge_beats(self, edge_hit, halo_hit, side):
+        own = self.own(edge_hit.frame, side)
+        received = self.received(halo_hit.frame, side)
+        if received == 2 and own != 2:
+            return True
+        if own == 2 and received != 2 and halo_hit.energy >= self.priority_min:
+            return False
+        return beats(edge_hit, halo_hit)
+
+    def both_ways(self, frame, side):
+        return self.own(frame, side) == 2 and any(self.received(other, side) == 2
+                                                  for other in (frame - 1, frame, frame + 1))
+
+
+def is_seed(hit, frames, geometry, window, edge_codes=None):
     """frames: {frame: {(row, column): MapHit}} holding N - 1, N and N + 1."""
     if not hit.seed_eligible:
         return False
@@ -68,11 +100,18 @@ def is_seed(hit, frames, geometry, window):
         row, column = hit.row + row_offset, hit.column + column_offset
         if not geometry.in_tile(row, column):
             continue
+        side = geometry.side_of_halo_column(column)
+        if side is not None and edge_codes is not None:
+            def wins(other):
+                return edge_codes.edge_beats(hit, other, side)
+        else:
+            def wins(other):
+                return beats(hit, other)
         same_frame = frames.get(hit.frame, {}).get((row, column))
-        if same_frame is not None and same_frame is not hit and not beats(hit, same_frame):
+        if same_frame is not None and same_frame is not hit and not wins(same_frame):
             return False
         for other in cross_edge_hits(hit, frames, row, column, window):
-            if not beats(hit, other):
+            if not wins(other):
                 return False
     return True
 
@@ -163,7 +202,7 @@ def window_quantities(seed, slots):
 # Flags
 # ----------------------------------------------------------------------
 
-def window_status_flags(seed, geometry, epoch_map, status_read=None):
+def window_status_flags(seed, geometry, epoch_map, status_read=None, edge_codes=None):
     """Status of frames N - 1 to N + 1 as the cluster queue reads it at collection."""
     invalid = False
     incomplete = False
@@ -186,17 +225,19 @@ def window_status_flags(seed, geometry, epoch_map, status_read=None):
     duplicate = False
     for side in (0, 1):
         if seed.column == geometry.edge_column(side):
-            if any(epoch_map.halo_code(frame, side, status_read) in (2, 3) for frame in frames):
+            if any(epoch_map.halo_code(frame, side, status_read) == 3 for frame in frames):
+                duplicate = True
+            if edge_codes is not None and edge_codes.both_ways(seed.frame, side):
                 duplicate = True
     return invalid, incomplete, duplicate
 
 
-def form_cluster(seed, slots, geometry, config, epoch_map, status_read=None):
+def form_cluster(seed, slots, geometry, config, epoch_map, status_read=None, edge_codes=None):
     cut_set = geometry.cut_set(seed.row)
     total, numerator, pattern = window_quantities(seed, slots)
     count = bin(pattern).count("1")
     mean = mean_time(numerator, total)
-    invalid, incomplete, duplicate = window_status_flags(seed, geometry, epoch_map, status_read)
+    invalid, incomplete, duplicate = window_status_flags(seed, geometry, epoch_map, status_read, edge_codes)
     flags = {
         "late": mean >= config.late_threshold,
         "narrow": count <= config.narrow_count[cut_set]
@@ -227,17 +268,18 @@ class SeedWindow:
     cluster: Cluster
 
 
-def find_seeds(frame, epoch_map, geometry, config, status_read=None):
+def find_seeds(frame, epoch_map, geometry, config, status_read=None, read_next=None):
     """Seed windows of one frame, in band and position order."""
     frames = {number: epoch_map.frame_hits(number) for number in (frame - 1, frame, frame + 1)}
+    edge_codes = EdgeCodes(epoch_map, read_next, config.relay_priority_min)
     seeds = []
     for (row, column), hit in frames[frame].items():
         if not geometry.is_core(row, column):
             continue
-        if not is_seed(hit, frames, geometry, config.window):
+        if not is_seed(hit, frames, geometry, config.window, edge_codes):
             continue
         slots = capture_window(hit, frames, geometry, config.window)
-        cluster = form_cluster(hit, slots, geometry, config, epoch_map, status_read)
+        cluster = form_cluster(hit, slots, geometry, config, epoch_map, status_read, edge_codes)
         band = geometry.band_of(row)
         seeds.append(SeedWindow(frame=frame, position=cluster.position, row=row, column=column, band=band,
                                 engine=geometry.engine_of(column), capture_cycle=4 * frame + band,

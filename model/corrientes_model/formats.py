@@ -161,28 +161,78 @@ def unpack_neighbor_hit(field):
     }
 
 
-def superframe_check(superframe, bits_without_check):
-    """CRC-2 over q[15:0], bits 95:86 and bits 83:0."""
-    codes = bits_without_check >> 86
-    hits = bits_without_check & ((1 << 84) - 1)
-    message = ((superframe & 0xFFFF) << 94) | (codes << 84) | hits
-    return crc2(message, 110)
+TRAINING_PATTERN = 0x3FEE7EE4169510
+TRAINING_PERIOD = 32
+SUPERFRAME_BITS = 96
+SUPERFRAME_MASK = (1 << SUPERFRAME_BITS) - 1
+HIT_FIELD_MASK = (1 << 28) - 1
 
 
-def pack_superframe(superframe, codes, hit_fields, check=None):
+def is_training(superframe):
+    return superframe % TRAINING_PERIOD == 0
+
+
+def whitening_seed(superframe):
+    state = 1
+    for step in range(48):
+        bit = (superframe >> (15 - step)) & 1 if step < 16 else 0
+        new = ((state >> 16) ^ (state >> 13) ^ bit ^ ((state >> 4) & (state >> 11))
+               ^ ((state >> 7) & (state >> 9))) & 1
+        state = ((state << 1) | new) & 0x1FFFF
+    return state | 0x10000
+
+
+_whitening_cache = {}
+
+
+def whitening(superframe):
+    """Whitening sequence of a superframe, w_0 in bit 95.
+
+    The training pattern of a training superframe is sent plain."""
+    number = superframe & 0xFFFF
+    mask = _whitening_cache.get(number)
+    if mask is None:
+        state = whitening_seed(number)
+        mask = 0
+        for _ in range(SUPERFRAME_BITS):
+            mask = (mask << 1) | (state >> 16)
+            state = ((state << 1) | (((state >> 16) ^ (state >> 13)) & 1)) & 0x1FFFF
+        _whitening_cache[number] = mask
+    if is_training(superframe):
+        mask &= (1 << 40) - 1
+    return mask
+
+
+def superframe_check(plain_bits):
+    """CRC-2 over bits 95:2 of the plain superframe."""
+    return crc2(plain_bits >> 2, SUPERFRAME_BITS - 2)
+
+
+def plain_superframe(superframe, codes, hit_fields, check=None):
     """codes: five 2-bit codes, oldest frame first; hit_fields: up to three 28-bit fields."""
     if len(codes) != 5:
         raise ValueError("a superframe carries exactly five status codes")
     if len(hit_fields) > 3:
         raise ValueError("a superframe carries at most three hits")
     fields = list(hit_fields) + [0] * (3 - len(hit_fields))
+    if is_training(superframe):
+        if fields[0] or fields[1]:
+            raise ValueError("a training superframe carries only hit slot 2")
+        body = (TRAINING_PATTERN << 28) | fields[2]
+    else:
+        body = (fields[0] << 56) | (fields[1] << 28) | fields[2]
     code_bits = 0
     for code in codes:
         code_bits = (code_bits << 2) | (code & 3)
-    value = (code_bits << 86) | (fields[0] << 56) | (fields[1] << 28) | fields[2]
+    value = (body << 12) | (code_bits << 2)
     if check is None:
-        check = superframe_check(superframe, value)
-    return value | ((check & 3) << 84)
+        check = superframe_check(value)
+    return value | (check & 3)
+
+
+def pack_superframe(superframe, codes, hit_fields, check=None):
+    """Superframe as sent on the lane, whitened."""
+    return plain_superframe(superframe, codes, hit_fields, check) ^ whitening(superframe)
 
 
 @dataclass(frozen=True)
@@ -190,16 +240,26 @@ class Superframe:
     codes: tuple
     check: int
     hit_fields: tuple
+    check_ok: bool
+    training_ok: bool
 
 
-def unpack_superframe(value):
-    codes = tuple((value >> (94 - 2 * position)) & 3 for position in range(5))
-    hit_fields = tuple((value >> shift) & ((1 << 28) - 1) for shift in (56, 28, 0))
-    return Superframe(codes=codes, check=(value >> 84) & 3, hit_fields=hit_fields)
+def unpack_superframe(value, superframe=None):
+    """Fields of a lane value; without a superframe number the value is taken as plain."""
+    plain = value if superframe is None else value ^ whitening(superframe)
+    training = superframe is not None and is_training(superframe)
+    codes = tuple((plain >> (10 - 2 * position)) & 3 for position in range(5))
+    hit_fields = tuple((plain >> shift) & HIT_FIELD_MASK for shift in (68, 40, 12))
+    if training:
+        hit_fields = (0, 0, hit_fields[2])
+    return Superframe(codes=codes, check=plain & 3, hit_fields=hit_fields,
+                      check_ok=superframe_check(plain) == plain & 3,
+                      training_ok=not training or (plain >> 40) == TRAINING_PATTERN)
 
 
 def superframe_check_ok(superframe, value):
-    return ((value >> 84) & 3) == superframe_check(superframe, value & ~(3 << 84))
+    fields = unpack_superframe(value, superframe)
+    return fields.check_ok and fields.training_ok
 
 
 # ----------------------------------------------------------------------

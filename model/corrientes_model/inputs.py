@@ -32,6 +32,7 @@ class StimulusData:
     neighbor_down: dict = field(default_factory=dict)
     neighbor_cable_ns: dict = field(default_factory=dict)
     neighbor_pin_offset: dict = field(default_factory=dict)
+    neighbor_slip: dict = field(default_factory=dict)
     resets: list = field(default_factory=list)
     clock_loss: list = field(default_factory=list)
     host_in: list = field(default_factory=list)
@@ -103,6 +104,11 @@ def parse_stimulus(source):
         data.neighbor_cable_ns[int(side)] = to_time(value)
     for side, value in source.get("neighbor_pin_offset", {}).items():
         data.neighbor_pin_offset[int(side)] = int(value)
+    for side, entries in source.get("neighbor_slip", {}).items():
+        for time, bits in entries:
+            if bits not in (-1, 1):
+                raise ValueError("a neighbor slip repeats (+1) or drops (-1) one bit")
+            data.neighbor_slip.setdefault(int(side), []).append((to_time(time), int(bits)))
 
     for time, domain, duration in source.get("resets", []):
         if domain not in DOMAINS:

@@ -39,8 +39,10 @@ class EpochMap:
     hits: dict = field(default_factory=dict)
     link_status: dict = field(default_factory=dict)
     halo_status: dict = field(default_factory=dict)
+    halo_early: dict = field(default_factory=dict)
     relay_hits: dict = field(default_factory=lambda: {0: [], 1: []})
     edge_status: dict = field(default_factory=lambda: {0: {}, 1: {}})
+    own_codes: dict = field(default_factory=lambda: {0: {}, 1: {}})
 
     def frame_hits(self, frame):
         return self.hits.get(frame, {})
@@ -61,10 +63,22 @@ class EpochMap:
         return bool(status and status[1])
 
     def halo_code(self, frame, side, by=None):
+        """Final code of a halo side, 3 without a record."""
         status = self.halo_status.get(frame, {}).get(side)
         if status is None or (by is not None and status[1] > by):
             return 3
         return status[0]
+
+    def early_code(self, frame, side, by=None):
+        """Code received in the frame's deadline superframe, 3 without a record."""
+        status = self.halo_early.get(frame, {}).get(side)
+        if status is None or (by is not None and status[1] > by):
+            return 3
+        return status[0]
+
+    def own_code(self, frame, side):
+        """Code that the board's own relay sent toward that side."""
+        return self.own_codes[side].get(frame, 3)
 
 
 @dataclass
@@ -165,7 +179,8 @@ def build_maps(board, geometry, link_results, halo_results):
             if not keep_first(store, hit):
                 halo_double_times[record.side].append(arrived)
         else:
-            store.halo_status.setdefault(frame, {})[record.side] = (record.code, written)
+            table = store.halo_status if record.final else store.halo_early
+            table.setdefault(frame, {})[record.side] = (record.code, written)
     return MapStoreResult(maps=[maps[epoch.number] for epoch in board.epochs],
                           overrun_times=overruns, discarded=discarded, double_times=double_times,
                           halo_double_times=halo_double_times)

@@ -3,15 +3,17 @@
 # ======================================================================
 
 from dataclasses import dataclass, field
+from fractions import Fraction
 import math
 
 from . import formats
-from .timing import (LANE_BIT_NS, LINK_CYCLE_NS, NB_LOCK_RUN, NB_SEARCH_SUPERFRAMES, NB_TX_LAG_NS, REF_NS,
-                     SUPERFRAME_NS, eligible_superframe, first_grid_superframe, halo_release_time,
-                     halo_window_superframes, neighbor_hit_frame, relay_deadline, reported_first_frame)
+from .formats import SUPERFRAME_BITS, TRAINING_PATTERN, is_training
+from .timing import (LANE_BIT_NS, NB_SEARCH_MARGIN_NS, NB_SEARCH_SETTINGS, NB_TX_LAG_NS, NB_WINDOW_BITS,
+                     NB_WINDOW_EARLY_NS, REF_NS, SUPERFRAME_NS, eligible_superframe, final_span,
+                     first_grid_superframe, halo_release_time, neighbor_hit_frame, neighbor_newest_frame,
+                     relay_deadline, reported_first_frame)
 
-SUPERFRAME_BITS = 96
-SEARCH_NS = NB_SEARCH_SUPERFRAMES * SUPERFRAME_NS
+TRAINING_BITS = 56
 
 
 def zero_bits(value, start, intervals):
@@ -46,11 +48,10 @@ class RelayResult:
     superframes: list = field(default_factory=list)
     normal_discards: list = field(default_factory=list)
     priority_discards: list = field(default_factory=list)
+    codes: dict = field(default_factory=dict)
 
 
-def frame_code(valid, discards):
-    if not valid:
-        return 3
+def frame_code(discards):
     if "priority" in discards:
         return 2
     if "normal" in discards:
@@ -72,11 +73,16 @@ def run_relay(side, board, epoch_map, end):
     listed = first_grid_superframe(epoch.frame_at(epoch.effect))
     regrids = [(low, math.ceil(epoch.board_time(high) / SUPERFRAME_NS))
                for low, high in board.resets["link_right"].intervals]
+    resets = board.resets["link_right"].intervals
     hits = sorted(epoch_map.relay_hits[side], key=lambda hit: hit.slot)
     waiting = 0
-    pending = []
+    queues = {"priority": [], "normal": []}
     discarded = {}
-    resets = board.resets["link_right"].intervals
+    relay_late = set()
+
+    def discard(hit, kind, moment):
+        discarded.setdefault(hit.frame, set()).add(kind)
+        (result.priority_discards if kind == "priority" else result.normal_discards).append(moment)
 
     superframe = first
     while True:
@@ -86,37 +92,55 @@ def run_relay(side, board, epoch_map, end):
             break
         send_window = config.send_window
 
-        # eligible hits
+        # eligible hits, relay-late ones discarded on arrival
         while waiting < len(hits) and eligible_superframe(hits[waiting].slot) <= superframe:
-            pending.append(hits[waiting])
+            hit = hits[waiting]
             waiting += 1
+            kind = "priority" if hit.energy >= config.relay_priority_min else "normal"
+            if eligible_superframe(hit.slot) > relay_deadline(hit.frame, send_window):
+                relay_late.add(hit.frame)
+                discard(hit, kind, sent)
+            else:
+                queues[kind].append(hit)
 
         # deadline discards
-        kept = []
-        for hit in pending:
-            if relay_deadline(hit.frame, send_window) < superframe:
-                priority = hit.energy >= config.relay_priority_min
-                kind = "priority" if priority else "normal"
-                discarded.setdefault(hit.frame, set()).add(kind)
-                (result.priority_discards if priority else result.normal_discards).append(sent)
-            else:
-                kept.append(hit)
-        pending = kept
+        for kind, queue in queues.items():
+            kept = []
+            for hit in queue:
+                if relay_deadline(hit.frame, send_window) < superframe:
+                    discard(hit, kind, sent)
+                else:
+                    kept.append(hit)
+            queues[kind] = kept
 
-        # slot choice
-        priority = [hit for hit in pending if hit.energy >= config.relay_priority_min]
-        normal = [hit for hit in pending if hit.energy < config.relay_priority_min]
-        chosen = (priority + normal)[:3]
+        # slot choice, priority first, oldest first
+        room = 1 if is_training(superframe) else 3
+        chosen = (queues["priority"] + queues["normal"])[:room]
         for hit in chosen:
-            pending.remove(hit)
+            queues["priority" if hit in queues["priority"] else "normal"].remove(hit)
         fields = [formats.pack_neighbor_hit(hit.row, hit.energy, hit.frame % 32, hit.raw_time)
                   for hit in chosen]
+        if is_training(superframe):
+            fields = [0, 0] + fields
 
-        # status of the five frames whose deadline has just passed
+        # codes of the five frames whose deadline is this superframe
         oldest = reported_first_frame(superframe, send_window)
-        codes = tuple(frame_code(epoch_map.edge_status[side].get(frame, False), discarded.get(frame, set()))
-                      for frame in range(oldest, oldest + 5))
-        for frame in [frame for frame in discarded if frame < oldest]:
+        previous = range(reported_first_frame(superframe - 1, send_window), oldest)
+        if any(not epoch_map.edge_status[side].get(frame, False) or frame in relay_late
+               for frame in previous):
+            codes = (3,) * 5
+        else:
+            codes = []
+            for frame in range(oldest, oldest + 5):
+                kinds = set(discarded.get(frame, set()))
+                for kind, queue in queues.items():
+                    if any(hit.frame == frame for hit in queue):
+                        kinds.add(kind)
+                codes.append(frame_code(kinds))
+            codes = tuple(codes)
+        for position, code in enumerate(codes):
+            result.codes[oldest + position] = code
+        for frame in [frame for frame in discarded if frame < oldest - 5]:
             del discarded[frame]
 
         value = formats.pack_superframe(superframe, codes, fields)
@@ -128,6 +152,89 @@ def run_relay(side, board, epoch_map, end):
                                                       for hit in chosen]))
         superframe += 1
     return result
+
+
+# ----------------------------------------------------------------------
+# Incoming lane
+# ----------------------------------------------------------------------
+
+class IncomingLane:
+    """Bits at the receiver's pins: superframe n of the sender, bit 95 first,
+    starts at 160 n + NB_TX_LAG + 4 PIN_OFFSET + cable. Bits inside a down
+    interval read 0, and a slip delays every later bit by whole bits."""
+
+    def __init__(self, side, stimulus, board):
+        pin_offset = stimulus.neighbor_pin_offset.get(side, board.digitizer_pin_offset)
+        self.origin = NB_TX_LAG_NS + REF_NS * pin_offset + stimulus.neighbor_cable_ns.get(side, 0)
+        self.explicit = stimulus.neighbor_in.get(side, {})
+        self.synchronized_from = stimulus.first_sync_time
+        self.down = sorted(stimulus.neighbor_down.get(side, []))
+        self.slips = sorted(stimulus.neighbor_slip.get(side, []))
+        self.values = {}
+
+    def value(self, number):
+        value = self.values.get(number)
+        if value is None:
+            if number in self.explicit:
+                value = self.explicit[number]
+            elif self.synchronized_from is not None and \
+                    SUPERFRAME_NS * number + self.origin >= self.synchronized_from:
+                value = formats.pack_superframe(number, (0,) * 5, [])
+            else:
+                value = 0
+            self.values[number] = value
+        return value
+
+    def shift(self, time):
+        return sum(bits for moment, bits in self.slips if moment <= time)
+
+    def index_at(self, time):
+        """Index of the bit that a receiver sampling at this instant sees."""
+        return math.floor((time - self.origin) / LANE_BIT_NS + Fraction(1, 2)) - self.shift(time)
+
+    def stream(self, first, count):
+        """count bits from stream index first, most significant first, without down intervals."""
+        if first < 0:
+            return 0
+        number = first // SUPERFRAME_BITS
+        span = 0
+        pieces = 0
+        while pieces * SUPERFRAME_BITS < first - number * SUPERFRAME_BITS + count:
+            span = (span << SUPERFRAME_BITS) | self.value(number + pieces)
+            pieces += 1
+        drop = pieces * SUPERFRAME_BITS - (first - number * SUPERFRAME_BITS) - count
+        return (span >> drop) & ((1 << count) - 1)
+
+    def read(self, start, count):
+        """count bits sampled from start on the receiver's bit grid."""
+        end = start + count * LANE_BIT_NS
+        steady = not any(start < moment <= end for moment, _ in self.slips)
+        clear = not any(low < end + LANE_BIT_NS and high > start - LANE_BIT_NS for low, high in self.down)
+        if steady and clear:
+            return self.stream(self.index_at(start), count)
+        value = 0
+        for position in range(count):
+            moment = start + position * LANE_BIT_NS
+            index = self.index_at(moment)
+            bit = self.stream(index, 1)
+            bit_start = self.origin + (index + self.shift(moment)) * LANE_BIT_NS
+            if any(low <= bit_start < high for low, high in self.down):
+                bit = 0
+            value = (value << 1) | bit
+        return value
+
+
+def incoming_superframes(side, stimulus, board, end):
+    """(arrival time, lane bits) of every superframe that reaches this side, for a bench
+    that drives the lane at the pins."""
+    lane = IncomingLane(side, stimulus, board)
+    arrivals = []
+    number = 0
+    while lane.origin + SUPERFRAME_NS * number < end:
+        arrival = lane.origin + SUPERFRAME_NS * number
+        arrivals.append((arrival, zero_bits(lane.value(number), arrival, lane.down)))
+        number += 1
+    return arrivals
 
 
 # ----------------------------------------------------------------------
@@ -150,6 +257,7 @@ class HaloStatus:
     frame: int
     code: int
     arrived: object
+    final: bool
 
 
 @dataclass
@@ -160,125 +268,203 @@ class ReceiverResult:
     loss_times: list = field(default_factory=list)
     events: list = field(default_factory=list)
     locked_at_end: bool = False
-    good: dict = field(default_factory=dict)
+    taken: dict = field(default_factory=dict)
+    received: dict = field(default_factory=dict)
+    offsets: list = field(default_factory=list)
 
 
-RESET, SEARCH, COUNT, LOCKED, WAIT = range(5)
+def window_offsets(lane, window):
+    """Offsets of the receiver window, opening at window, at which T is found."""
+    total = NB_WINDOW_BITS - 1 + TRAINING_BITS
+    bits = lane.read(window, total)
+    mask = (1 << TRAINING_BITS) - 1
+    return {offset for offset in range(NB_WINDOW_BITS)
+            if (bits >> (total - offset - TRAINING_BITS)) & mask == TRAINING_PATTERN}
 
 
-def incoming_superframes(side, stimulus, board, end):
-    """(arrival time, value) of every superframe that reaches this side."""
-    pin_offset = stimulus.neighbor_pin_offset.get(side, board.digitizer_pin_offset)
-    cable = stimulus.neighbor_cable_ns.get(side, 0)
-    explicit = stimulus.neighbor_in.get(side, {})
-    synchronized_from = stimulus.first_sync_time
-    down = stimulus.neighbor_down.get(side, [])
-    arrivals = []
-    number = 0
-    while True:
-        sent = SUPERFRAME_NS * number + NB_TX_LAG_NS + REF_NS * pin_offset
-        arrival = sent + cable
-        if arrival >= end:
-            break
-        if number in explicit:
-            value = explicit[number]
-        elif synchronized_from is not None and sent >= synchronized_from:
-            value = formats.pack_superframe(number, (0,) * 5, [])
-        else:
-            value = formats.pack_superframe(0, (3,) * 5, [])
-        value = zero_bits(value, arrival, down)
-        arrivals.append((arrival, value))
-        number += 1
-    return arrivals
+def rules_broken(fields, superframe, send_window, training):
+    """Names of the receiver superframe rules that a taken superframe breaks."""
+    broken = []
+    newest = neighbor_newest_frame(superframe)
+    empty_seen = False
+    slots = fields.hit_fields[2:] if training else fields.hit_fields
+    for value in slots:
+        hit = formats.unpack_neighbor_hit(value)
+        if hit["energy"] == 0:
+            if value:
+                broken.append("empty slot")
+            empty_seen = True
+            continue
+        if empty_seen:
+            broken.append("slot order")
+        if (newest - hit["tag"]) % 32 > send_window - 2:
+            broken.append("frame range")
+    return broken
 
 
-def reset_release(intervals, moment):
-    """End of the last reset interval that ended at or before moment, 0 at power-up."""
-    return max((high for _, high in intervals if high <= moment), default=0)
+def longest_run(found):
+    """Middle setting and offset of the longest run of settings that found T at one offset."""
+    best = None
+    for offset in sorted(set().union(*found)) if found else []:
+        run = 0
+        for setting, offsets in enumerate(found + [set()]):
+            if offset in offsets:
+                run += 1
+                continue
+            if run and (best is None or run > best[0] or (run == best[0] and setting - run < best[1])):
+                best = (run, setting - run, offset)
+            run = 0
+    if best is None:
+        return None
+    length, first, offset = best
+    return first + (length - 1) // 2, offset
+
+
+def board_time_segments(board, end):
+    """(epoch, first superframe, stop time) of every span in which the
+    link_right domain has board time: from the grid superframe of a load, or
+    from the first superframe after a link_right reset, to the next reset,
+    load or core reset."""
+    segments = []
+    resets = board.resets["link_right"].intervals
+    for epoch in board.epochs:
+        stop = min(epoch.end, end)
+        starts = [SUPERFRAME_NS * first_grid_superframe(epoch.frame_at(epoch.effect))]
+        starts += [SUPERFRAME_NS * math.ceil(epoch.board_time(high) / SUPERFRAME_NS)
+                   for low, high in resets if epoch.effect < high < stop]
+        for board_start in sorted(starts):
+            begin = epoch.stimulus_time(board_start)
+            if begin >= stop or any(low <= begin < high for low, high in resets):
+                continue
+            finish = min([stop] + [low for low, _ in resets if begin < low < stop])
+            segment = (epoch, board_start // SUPERFRAME_NS, finish)
+            if segment not in segments:
+                segments.append(segment)
+    return segments
 
 
 def run_receiver(side, stimulus, board, geometry, end):
     result = ReceiverResult(side=side)
-    arrivals = incoming_superframes(side, stimulus, board, end)
-    states = board.states_at([arrival for arrival, _ in arrivals])
-    resets = board.reset_mask("link_right", [arrival for arrival, _ in arrivals],
-                              SUPERFRAME_BITS * LANE_BIT_NS)
-    reset_intervals = board.resets["link_right"].intervals
-    state = SEARCH
-    search_end = SEARCH_NS
-    run = 0
-    good = result.good
+    lane = IncomingLane(side, stimulus, board)
+    taken = result.taken
+    align = None
+    locked = False
+    search = None
+    search_from = None
 
-    def log(index, kind, **details):
-        entry = {"t_ns": float(arrivals[index][0]), "event": kind}
+    def log(moment, kind, **details):
+        entry = {"t_ns": float(moment), "event": kind}
         entry.update(details)
         result.events.append(entry)
 
-    # A search runs from the end of a reset, or from one link cycle after
-    # the end of a failing superframe, and the first superframe tried is the
-    # first that ends SEARCH_NS or more after that point.
-    for index, (arrival, value) in enumerate(arrivals):
-        received = arrival + SUPERFRAME_BITS * LANE_BIT_NS
-        if resets[index]:
-            if state == LOCKED:
-                log(index, "reset")
-            state = RESET
-            continue
-        if state == RESET:
-            state, search_end = SEARCH, reset_release(reset_intervals, arrival) + SEARCH_NS
+    def training_offsets(window):
+        return window_offsets(lane, window)
 
-        epoch, config = states[index]
-        number = None
-        check_ok = False
-        if epoch is not None:
-            digitizer_time = epoch.board_time(arrival) - REF_NS * config.pin_offset
-            number = math.floor((digitizer_time - NB_TX_LAG_NS + 40) / SUPERFRAME_NS)
-            check_ok = formats.superframe_check_ok(number, value)
+    resets = board.resets["link_right"].intervals
+    previous_stop = None
+    for epoch, first, stop in board_time_segments(board, end):
+        begin = epoch.stimulus_time(SUPERFRAME_NS * first)
 
-        if state == SEARCH:
-            if received < search_end:
-                continue
-            state, run = COUNT, 0
-        if state == WAIT:
-            if check_ok:
-                state, run = COUNT, 0
+        # A power-up or link_right reset drops the alignment, and a search
+        # under way starts again once board time is back.
+        if previous_stop is None or any(high > previous_stop and low < begin for low, high in resets):
+            align, search, search_from = None, None, True
+        elif search is not None:
+            search, search_from = None, True
+        search_from = SUPERFRAME_NS * first + NB_SEARCH_MARGIN_NS if search_from is not None else None
+        previous_stop = stop
+        locked = False
+
+        superframe = first
+        while True:
+            config = board.config.at(epoch.stimulus_time(SUPERFRAME_NS * superframe))
+            expected = SUPERFRAME_NS * superframe + NB_TX_LAG_NS + REF_NS * config.pin_offset
+            window = epoch.stimulus_time(expected - NB_WINDOW_EARLY_NS)
+            if window + (NB_WINDOW_BITS - 1 + SUPERFRAME_BITS) * LANE_BIT_NS > stop:
+                break
+            training = is_training(superframe)
+            send_window = config.send_window
+            fields = None
+
+            if locked:
+                value = lane.read(window + align * LANE_BIT_NS, SUPERFRAME_BITS)
+                fields = formats.unpack_superframe(value, superframe)
+                broken = rules_broken(fields, superframe, send_window, training)
+                if fields.check_ok and fields.training_ok and not broken:
+                    taken[superframe] = True
+                else:
+                    locked = False
+                    fields = None
+                    result.loss_times.append(window)
+                    log(window, "loss", superframe=superframe, rules=broken)
+            elif training:
+                if search is not None:
+                    search.append(training_offsets(window))
+                    if len(search) == NB_SEARCH_SETTINGS:
+                        chosen = longest_run(search)
+                        search = [] if chosen is None else None
+                        if chosen is not None:
+                            align = chosen[1]
+                            log(window, "aligned", superframe=superframe, setting=chosen[0], offset=align)
+                elif align is not None:
+                    value = lane.read(window + align * LANE_BIT_NS, SUPERFRAME_BITS)
+                    candidate = formats.unpack_superframe(value, superframe)
+                    if candidate.check_ok and candidate.training_ok and \
+                            not rules_broken(candidate, superframe, send_window, True):
+                        locked = True
+                        fields = candidate
+                        taken[superframe] = True
+                        result.offsets.append(align)
+                        log(window, "lock", superframe=superframe, offset=align)
+                    else:
+                        align = None
+                        search = []
+                elif search_from is not None and epoch.board_time(window) >= search_from:
+                    search_from = None
+                    search = [training_offsets(window)]
+                    log(window, "search", superframe=superframe)
+
+            records(result, epoch, config, superframe, fields, geometry, side)
+            superframe += 1
+
+        # board time leaves the link domain
+        if locked and stop < end:
+            if any(low <= stop < high for low, high in resets):
+                log(stop, "reset")
             else:
-                state, search_end = SEARCH, received + LINK_CYCLE_NS + SEARCH_NS
-                continue
-        if state == COUNT:
-            if not check_ok:
-                state, search_end = SEARCH, received + LINK_CYCLE_NS + SEARCH_NS
-                continue
-            run += 1
-            if run < NB_LOCK_RUN:
-                continue
-            state = LOCKED
-            log(index, "lock", superframe=number)
-        elif state == LOCKED and not check_ok:
-            state = WAIT
-            result.loss_times.append(arrival)
-            log(index, "loss", superframe=number)
-            continue
+                result.loss_times.append(stop)
+                log(stop, "loss", superframe=superframe, rules=["board time"])
+            locked = False
+    result.locked_at_end = locked
+    return result
 
-        # locked with a good check, records released at fixed core cycles,
-        # status in slots 0 to 4 and hit slot k in slot 5 + k
-        good[number] = True
-        released = [epoch.stimulus_time(halo_release_time(number, slot, config.pin_offset, epoch.core_phase))
-                    for slot in range(8)]
-        fields = formats.unpack_superframe(value)
-        for position, field_value in enumerate(fields.hit_fields):
-            hit = formats.unpack_neighbor_hit(field_value)
+
+def records(result, epoch, config, superframe, fields, geometry, side):
+    """Halo records of one superframe with their release times."""
+    released = [epoch.stimulus_time(halo_release_time(superframe, slot, config.pin_offset, epoch.core_phase))
+                for slot in range(13)]
+    send_window = config.send_window
+    if fields is not None:
+        result.received[superframe] = fields.codes
+        for position, value in enumerate(fields.hit_fields):
+            hit = formats.unpack_neighbor_hit(value)
             if hit["energy"] == 0 or hit["row"] >= geometry.rows:
                 continue
-            result.hits.append(HaloHit(side, neighbor_hit_frame(number, hit["tag"]), hit["row"],
-                                       hit["energy"], hit["time"], released[5 + position]))
-        send_window = config.send_window
-        oldest = reported_first_frame(number, send_window)
-        for position, code in enumerate(fields.codes):
-            frame = oldest + position
-            first, last = halo_window_superframes(frame, send_window)
-            if not all(good.get(superframe, False) for superframe in range(first, last + 1)):
-                code = 3
-            result.statuses.append(HaloStatus(side, frame, code, released[position]))
-    result.locked_at_end = state == LOCKED
-    return result
+            result.hits.append(HaloHit(side, neighbor_hit_frame(superframe, hit["tag"]), hit["row"],
+                                       hit["energy"], hit["time"], released[position]))
+
+    # early codes of this superframe's frames, final codes of the previous one's
+    oldest = reported_first_frame(superframe, send_window)
+    for position in range(5):
+        code = fields.codes[position] if fields is not None else 3
+        result.statuses.append(HaloStatus(side, oldest + position, code, released[3 + position], False))
+    low, high = final_span(superframe)
+    complete = all(result.taken.get(number, False) for number in range(low, high + 1))
+    previous = result.received.get(superframe - 1)
+    older = reported_first_frame(superframe - 1, send_window)
+    for position in range(5):
+        if not complete or previous is None or fields is None or fields.codes[0] == 3:
+            code = 3
+        else:
+            code = previous[position]
+        result.statuses.append(HaloStatus(side, older + position, code, released[8 + position], True))

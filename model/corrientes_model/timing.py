@@ -27,7 +27,7 @@ COMMAND_WORD_NS = 128
 # ----------------------------------------------------------------------
 
 # neighbor_link, LAG_CYCLES: superframe q leaves at digitizer time 160 q + NB_TX_LAG
-NB_TX_LAG_NS = 35 * LINK_CYCLE_NS
+NB_TX_LAG_NS = 22 * LINK_CYCLE_NS
 
 # frame_timeline, SYNC_EFFECT_FRAMES: load at the start of frame F + 5
 SYNC_EFFECT_NS = 160
@@ -46,7 +46,7 @@ DIG_RECORD_NS = 17 * CORE_NS
 # neighbor_link, RELEASE_CYCLES: halo record slot s of superframe q reaches
 # the map store port in core cycle 20 q + NB_RELEASE_CYCLES +
 # ceil((PIN_OFFSET - core_phase) / 2) + s
-NB_RELEASE_CYCLES = 72
+NB_RELEASE_CYCLES = 56
 
 # neighbor_transmit: after a load, superframes follow the new count from
 # superframe ceil((N + NB_GRID_FRAMES) / 5), N being the first frame of the
@@ -70,6 +70,11 @@ DIG_CROSSING_NS = 13 * LINK_CYCLE_NS
 # map_store: record at the port to the map RAM and status table write
 MAP_WRITE_NS = 4 * CORE_NS
 
+# Specification sections 4.6 and 11: band 0 of a map read reaches the core
+# this long after the read starts, and the seed test of frame N takes the
+# early and own halo codes that are written by then for the read of N + 1
+BAND_ZERO_NS = 7 * CORE_NS
+
 # Specification section 5.3: status of frames N - 1 to N + 1 read after the
 # map read of N. The RTL core still takes the status with band 0.
 STATUS_READ_NS = 296
@@ -82,9 +87,14 @@ MAP_READ_MAX = 72
 # digitizer_link: full lane search, header periods from its start to the lock header
 SEARCH_PERIODS = 66
 
-# neighbor_receive, SEARCH_PERIODS and LOCK_LAST
-NB_SEARCH_SUPERFRAMES = 103
-NB_LOCK_RUN = 8
+# neighbor_receive: training search, one delay setting per training
+# superframe, and the receiver window of 36 bit offsets that opens 3 ns
+# before the expected start of a superframe
+NB_SEARCH_SETTINGS = 16
+NB_WINDOW_BITS = 36
+NB_WINDOW_EARLY_NS = 3
+NB_SEARCH_MARGIN_NS = 200
+NB_FINAL_SPAN = 7
 
 # frame_timeline: configuration snapshots while unsynchronized
 UNSYNCHRONIZED_SNAPSHOT_NS = 1000
@@ -180,16 +190,16 @@ def eligible_superframe(slot):
 
 
 def relay_deadline(frame, send_window):
-    return ceil_div(slot_last(frame, send_window) + 4, 6)
+    return ceil_div(slot_last(frame, send_window) - 2, 6)
 
 
 def reported_first_frame(superframe, send_window):
-    """N0(q), the oldest of the five frames with q_dead(N) = q - 1."""
-    return 5 * superframe - 12 - send_window
+    """N0(q), the oldest of the five frames with q_dead(N) = q."""
+    return 5 * superframe - send_window - 2
 
 
 def neighbor_newest_frame(superframe):
-    return (5 * (6 * superframe - 4)) // 6
+    return 5 * superframe - 4
 
 
 def neighbor_hit_frame(superframe, tag):
@@ -208,11 +218,9 @@ def first_grid_superframe(first_frame):
     return ceil_div(first_frame + NB_GRID_FRAMES, 5)
 
 
-def halo_window_superframes(frame, send_window):
-    """Superframes that must all be good for a halo side to be valid."""
-    first = ceil_div(slot_open(frame) + 4, 6)
-    last = relay_deadline(frame, send_window) + 1
-    return first, last
+def final_span(superframe):
+    """Superframes that must all be taken for the final codes sent with superframe q."""
+    return superframe - NB_FINAL_SPAN, superframe
 
 
 # ----------------------------------------------------------------------

@@ -5,10 +5,8 @@
 import copy
 import json
 
-from . import formats
 from .board import BoardRun
 from .inputs import parse_stimulus
-from .neighbor import zero_bits
 from .timing import NB_TX_LAG_NS, REF_NS, SUPERFRAME_NS
 
 
@@ -24,16 +22,15 @@ def sent_superframes(board_run, side):
                 raise ValueError("sender superframes are not on the stimulus superframe grid")
             sent[int(index)] = superframe.value
 
-    # a sender without a frame count
+    # a sender without a frame count sends zeros
     end = board_run.stimulus.end
-    resets = board.resets["link_right"].intervals
     index = 0
     while True:
         moment = SUPERFRAME_NS * index + NB_TX_LAG_NS + REF_NS * pin_offset
         if moment >= end:
             break
         if index not in sent and board.epoch_at(moment) is None:
-            sent[index] = zero_bits(formats.pack_superframe(0, (3,) * 5, []), moment, resets)
+            sent[index] = 0
         index += 1
     return sent, pin_offset
 

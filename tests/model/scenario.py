@@ -21,11 +21,13 @@ BUILD = REPOSITORY / "build" / "modeltests"
 # ---------------------------------------------------------------------
 
 # The first sync loads frame 100 at 3200 ns, late enough that no word
-# released after it belongs to a frame below 0. A full link search takes 66
-# header periods, so every link and halo side is locked well before
-# frame 1500 (48 us) however the search was phased at power-up.
+# released after it belongs to a frame below 0. A digitizer link locks 66
+# header periods after its search starts. A neighbor receiver searches over
+# 16 training superframes from superframe 32 and locks at superframe 544
+# (87 us), and its halo is valid from frame 2720. Frame 2800 leaves 16
+# superframes of margin after that.
 SYNC_FRAME = 100
-STEADY_FRAME = 1500
+STEADY_FRAME = 2800
 
 # An event of 64 clusters and 64 hits needs several microseconds on the
 # host port, so a run lasts this long after its last accept.
@@ -40,7 +42,7 @@ IMAGES = {"barrel": (16, 16), "endcap": (8, 32)}
 DEFAULTS = {
     "SEND_WINDOW":        28,
     "PIN_OFFSET":         0,
-    "MAP_READ":           75,
+    "MAP_READ":           72,
     "WINDOW":             16,
     "PATTERN_THRESHOLD":  30,
     "RELAY_PRIORITY_MIN": 50,
@@ -78,6 +80,7 @@ class Scenario:
         self.lane_events = []
         self.neighbor_in = {"0": {}, "1": {}}
         self.neighbor_down = {"0": [], "1": []}
+        self.neighbor_slip = {"0": [], "1": []}
         self.resets = []
         self.clock_loss = []
         self.host_in = []
@@ -202,7 +205,10 @@ class Scenario:
                             for link, lane, kind, t_ns, argument in self.lane_events],
             "neighbor_in": {side: [[q, "%024x" % word] for q, word in sorted(entries.items())]
                             for side, entries in self.neighbor_in.items()},
-            "neighbor_down": {side: spans for side, spans in self.neighbor_down.items() if spans},
+            "neighbor_down": {side: [[exact_time(low), exact_time(high)] for low, high in spans]
+                              for side, spans in self.neighbor_down.items() if spans},
+            "neighbor_slip": {side: [[exact_time(t_ns), bits] for t_ns, bits in slips]
+                              for side, slips in self.neighbor_slip.items() if slips},
             "resets": self.resets,
             "clock_loss": self.clock_loss,
             "host_in": self.host_in,
@@ -218,6 +224,13 @@ class Scenario:
                 end_ns = max(end_ns, accepts[-1] + ACCEPT_TAIL_NS)
         stimulus = self.stimulus(end_ns)
         return Result(run_model(stimulus, self.name), stimulus)
+
+
+def exact_time(t_ns):
+    """A time as JSON keeps it exactly, a fraction as its text."""
+    if isinstance(t_ns, Fraction) and t_ns.denominator != 1:
+        return f"{t_ns.numerator}/{t_ns.denominator}"
+    return int(t_ns) if isinstance(t_ns, Fraction) else t_ns
 
 
 def json_time(t_ns):
@@ -345,7 +358,18 @@ class Result:
     def superframe_out(self, side, superframe):
         words = self.neighbor_out(side)
         assert superframe in words, f"superframe {superframe} not sent on side {side}"
-        return unpack_superframe(words[superframe])
+        fields = unpack_superframe(words[superframe], superframe)
+        assert fields["check_ok"] and fields["training_ok"], f"superframe {superframe} fails its check"
+        return fields
+
+    def sent_hits(self, side):
+        """Every non-empty hit slot that the board sent toward a side."""
+        return [hit for superframe in sorted(self.neighbor_out(side))
+                for hit in self.superframe_out(side, superframe)["hits"] if hit]
+
+    def neighbor_events(self, side, kind=None):
+        return [event for event in self.raw["debug"]["neighbor_events"]
+                if event["side"] == side and (kind is None or event["event"] == kind)]
 
 
 def parse_word(word):

@@ -11,8 +11,9 @@ from timeline import frame_of_hit, on_time, s_last, s_open
 from word_formats import (IDLE_WORDS, check_data_word, crc4, header_crc, header_word, hit_data,
                           idle_word,
                           key_mask, neighbor_crc, neighbor_hit, pack_command, pack_data_word,
-                          pack_hit, pack_superframe, pack_trigger, parity, unpack_data_word,
-                          unpack_superframe, unpack_trigger)
+                          pack_hit, pack_superframe, pack_trigger, parity, superframe_check_ok,
+                          TRAINING, training_superframe, unpack_data_word, unpack_superframe,
+                          unpack_trigger, whitening_bits)
 
 # ---------------------------------------------------------------------
 # Hand vectors
@@ -230,44 +231,81 @@ def test_header_pattern_fields():
 # Neighbor superframe
 # ---------------------------------------------------------------------
 
+def plain_bits(word, superframe):
+    """Superframe bits 95:0 with the whitening removed, as one integer."""
+    white = 0
+    for bit in whitening_bits(superframe):
+        white = (white << 1) | bit
+    if training_superframe(superframe):
+        white &= (1 << 40) - 1
+    return word ^ white
+
+
 def test_neighbor_superframe_crc2_vectors():
-    """Section 4.2: an empty superframe 0 carries check 2'b10 (110 zero bits from 2'b11)."""
-    assert pack_superframe(0, [0] * 5, []) == 2 << 84
-    assert neighbor_crc(0, 0, 0) == 0b10
-    # Three zero bits bring the register back to 2'b11, so superframe 3
-    # differs from superframe 0 only through the seeded bits.
-    assert neighbor_crc(1, 0, 0) == polynomial_remainder(1 << 94, 110, 2, 0b11, 0b11)
+    """Section 4.2: an empty superframe carries the CRC-2 of 94 zero bits from 2'b11
+    under its whitening."""
+    assert polynomial_remainder(0, 94, 2, 0b11, 0b11) == neighbor_crc([0] * 94)
+    for superframe in (1, 2, 33, 0xFFFF):
+        assert plain_bits(pack_superframe(superframe, [0] * 5, []), superframe) == neighbor_crc([0] * 94)
 
 
 def test_neighbor_superframe_layout_and_crc2():
-    """Section 4.2: codes, check and three 28-bit hits sit at their bit positions."""
+    """Section 4.2: hits first, codes in bits 11:2, check in bits 1:0."""
     hits = [neighbor_hit(5, 300, 17, 40), neighbor_hit(15, 8191, 31, 63), neighbor_hit(0, 50, 0, 0)]
-    word = pack_superframe(1234, [0, 1, 2, 3, 0], hits)
-    assert (word >> 86) == 0b0001101100
-    assert (word >> 56) & 0xFFFFFFF == hits[0]
-    assert (word >> 28) & 0xFFFFFFF == hits[1]
-    assert word & 0xFFFFFFF == hits[2]
+    superframe = 1234
+    plain = plain_bits(pack_superframe(superframe, [0, 1, 2, 3, 0], hits), superframe)
+    assert (plain >> 68) & 0xFFFFFFF == hits[0]
+    assert (plain >> 40) & 0xFFFFFFF == hits[1]
+    assert (plain >> 12) & 0xFFFFFFF == hits[2]
+    assert (plain >> 2) & 0x3FF == 0b0001101100
     assert hits[0] == (5 << 24) | (300 << 11) | (17 << 6) | 40
-    fields = unpack_superframe(word)
-    message = (1234 << 94) | ((word >> 86) << 84) | (word & ((1 << 84) - 1))
-    assert fields["check"] == polynomial_remainder(message, 110, 2, 0b11, 0b11)
+    assert plain & 3 == polynomial_remainder(plain >> 2, 94, 2, 0b11, 0b11)
+    fields = unpack_superframe(pack_superframe(superframe, [0, 1, 2, 3, 0], hits), superframe)
+    assert fields["hits"] == hits and fields["codes"] == [0, 1, 2, 3, 0] and fields["check_ok"]
 
 
-def test_neighbor_crc2_seeded_by_superframe_number():
-    """Section 4.2: a receiver one superframe off fails the check on most superframes."""
+def test_neighbor_training_superframe_layout():
+    """Section 4.2: superframe q with q mod 32 = 0 sends T plain in bits 95:40 and one hit."""
+    hit = neighbor_hit(3, 700, 9, 12)
+    for superframe in (0, 32, 4096, 65536 + 64):
+        word = pack_superframe(superframe, [1, 0, 0, 0, 2], [0, 0, hit])
+        assert word >> 40 == TRAINING
+        plain = plain_bits(word, superframe)
+        assert (plain >> 12) & 0xFFFFFFF == hit
+        assert plain & 3 == polynomial_remainder(plain >> 2, 94, 2, 0b11, 0b11)
+    with pytest.raises(AssertionError):
+        pack_superframe(64, [0] * 5, [hit])
+
+
+def test_training_pattern_shifts_differ():
+    """Section 4.2: every shift of T by 1 to 47 bits differs from T in at least 7
+    overlapping bits."""
+    worst = 56
+    for shift in range(1, 48):
+        overlap = 56 - shift
+        mask = (1 << overlap) - 1
+        worst = min(worst, bin(((TRAINING >> shift) ^ TRAINING) & mask).count("1"),
+                    bin(((TRAINING << shift) ^ TRAINING) >> shift & mask).count("1"))
+    assert worst >= 7
+
+
+def test_neighbor_whitening_seeded_by_superframe_number():
+    """Sections 4.2 and 4.7: a receiver one superframe off, or one bit off, fails the
+    check on about three superframes in four."""
     generator = random.Random(5)
-    mismatches = 0
-    for _ in range(600):
-        superframe = generator.randrange(1 << 16)
-        word = pack_superframe(superframe, [generator.randrange(4) for _ in range(5)],
-                               [neighbor_hit(generator.randrange(16), generator.randrange(8192),
-                                             generator.randrange(32), generator.randrange(64))])
-        fields = unpack_superframe(word)
-        codes_field = word >> 86
-        hits_field = word & ((1 << 84) - 1)
-        if neighbor_crc(superframe + 1, codes_field, hits_field) != fields["check"]:
-            mismatches += 1
-    assert mismatches > 300
+    wrong_number = 0
+    slipped = 0
+    trials = 2000
+    for _ in range(trials):
+        superframe = 1 + 32 * generator.randrange(1 << 11) + generator.randrange(31)
+        hits = [neighbor_hit(generator.randrange(16), generator.randrange(1, 8192),
+                             generator.randrange(32), generator.randrange(64))]
+        word = pack_superframe(superframe, [generator.randrange(4) for _ in range(5)], hits)
+        following = pack_superframe(superframe + 1, [0] * 5, [])
+        wrong_number += superframe_check_ok(superframe + 1, word)
+        slipped += superframe_check_ok(superframe, ((word << 96 | following) >> 95) & ((1 << 96) - 1))
+    assert 0.20 < wrong_number / trials < 0.30
+    assert 0.20 < slipped / trials < 0.30
 
 
 # ---------------------------------------------------------------------

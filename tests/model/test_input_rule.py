@@ -10,7 +10,7 @@ import pytest
 from cluster_math import mean_time, pattern
 from scenario import STEADY_FRAME, Scenario
 from timeline import s_open
-from word_formats import neighbor_hit, unpack_superframe
+from word_formats import neighbor_hit
 
 
 def candidate(result, frame):
@@ -92,7 +92,7 @@ def test_relayed_edge_hit_never_replaced():
     so the sender and its neighbor hold the same hit."""
     result, _, frame = double_hit_run()
     assert candidate(result, frame) == (1, 48, 300, 20, pattern([(0, 0)]))
-    sent = [hit for word in result.neighbor_out(0).values() for hit in unpack_superframe(word)["hits"]]
+    sent = result.sent_hits(0)
     assert neighbor_hit(3, 300, frame % 32, 20) in sent
     assert not [hit for hit in sent if (hit >> 11) & 0x1FFF == 900]
 
@@ -170,7 +170,7 @@ def test_frame_edge_shower_arithmetic():
 # Configuration write in mid-traffic
 # ---------------------------------------------------------------------
 
-CONFIG_SYNC_FRAME = 1600
+CONFIG_SYNC_FRAME = STEADY_FRAME + 100
 OFFSET_POSITION = 16 * 9 + 9
 NEW_VALUES = {"SEED_THRESHOLD": 250, "PATTERN_THRESHOLD": 120, "WINDOW": 8}
 

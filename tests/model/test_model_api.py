@@ -89,22 +89,23 @@ def test_model_trigger_packer_fields():
 
 
 def test_model_superframe_packer():
-    """Section 4.2: the model packs superframes with the tests' CRC-2."""
-    assert model_formats.pack_superframe(0, [0] * 5, []) == 2 << 84
+    """Section 4.2: the model packs and whitens superframes as the tests do."""
     generator = random.Random(8)
     for _ in range(500):
         superframe = generator.randrange(1 << 19)
         codes = [generator.randrange(4) for _ in range(5)]
         hits = [neighbor_hit(generator.randrange(16), generator.randrange(8192),
                              generator.randrange(32), generator.randrange(64))
-                for _ in range(generator.randrange(4))]
+                for _ in range(1 if superframe % 32 == 0 else generator.randrange(4))]
         for hit in hits:
             row, energy, tag, time = hit >> 24, (hit >> 11) & 0x1FFF, (hit >> 6) & 31, hit & 63
             assert model_formats.pack_neighbor_hit(row, energy, tag, time) == hit
+        if superframe % 32 == 0:
+            hits = [0, 0] + hits
         word = pack_superframe(superframe, codes, hits)
         assert model_formats.pack_superframe(superframe, codes, hits) == word
         assert model_formats.superframe_check_ok(superframe, word)
-        assert not model_formats.superframe_check_ok(superframe, word ^ (1 << 84))
+        assert not model_formats.superframe_check_ok(superframe, word ^ 1)
 
 
 def test_model_stimulus_builder_hits():

@@ -68,6 +68,11 @@ def test_core_reset_first_sync_after_reset_flushes():
 # Digitizer link domain reset
 # ---------------------------------------------------------------------
 
+# The link receiver writes a record into its crossing FIFO 13 link cycles
+# after the slot ends at the pins. A reset before then loses the record.
+CROSSING_NS = 13 * 20 / 3
+
+
 def quiet_slot(period):
     """A slot of the period that is no frame's check slot."""
     checks = {s_check(frame, SEND_WINDOW) for frame in range(20 * period - 60, 20 * period + 60)}
@@ -91,9 +96,13 @@ def link_reset_run():
     scenario.reset(reset_ns, "link_left", reset_length)
 
     # A full search starts at the first header after the reset and locks
-    # 66 header periods later.
+    # 66 header periods later. A check slot that ended less than the
+    # crossing time before the reset loses its record, as if the loss had
+    # come in that slot.
     search_period = ceil_div(3 * (reset_ns + reset_length), 80 * 24)
     lock_slot = 24 * (search_period + 66)
+    while slot_start_ns(loss_slot, 0) + CROSSING_NS >= reset_ns:
+        loss_slot -= 1
     return scenario.run(20 * (search_period + 66) + 4), period, loss_slot, lock_slot
 
 
@@ -114,11 +123,6 @@ def test_link_left_reset_invalid_span():
     flags = {frame: result.fields(frame)["invalid_link"] for frame in frames}
     expected = {frame: int(not link_valid(frame, SEND_WINDOW, spans)) for frame in frames}
     assert flags == expected
-
-
-# The link receiver writes a record into its crossing FIFO 13 link cycles
-# after the slot ends at the pins. A reset before then loses the record.
-CROSSING_NS = 13 * 20 / 3
 
 
 @functools.lru_cache(maxsize=None)

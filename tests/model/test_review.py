@@ -9,10 +9,11 @@ import pytest
 
 from cluster_math import mean_time, pattern
 from scenario import STEADY_FRAME, SYNC_FRAME, Scenario, run_pair
-from timeline import (LOAD_DELAY_NS, is_header_slot, link_valid, release_ns,
+from relay import EdgeHit, compose_relay
+from timeline import (LOAD_DELAY_NS, eligible_superframe, is_header_slot, link_valid, q_dead, release_ns,
                       report_superframe, reported_frames, s_check, s_last, s_open, slot_start_ns,
                       words_around_sync)
-from word_formats import neighbor_hit, pack_trigger, unpack_superframe, unpack_trigger
+from word_formats import neighbor_hit, pack_trigger, unpack_trigger
 
 SEND_WINDOW = 28
 
@@ -124,41 +125,48 @@ def overload_runs():
     right = Scenario("review_r2_overload_right", CLASS0_MASK=0)
     frame = STEADY_FRAME + 10
 
-    # Eight priority hits in the last eight slots: three per superframe
-    # leave one behind at the deadline.
-    slots = []
+    # Eight priority hits in the last eight slots that are eligible by the
+    # deadline: three per superframe leave some queued at the deadline.
     slot = s_last(frame, SEND_WINDOW)
-    while len(slots) < 8:
-        if not is_header_slot(slot):
-            slots.append(slot)
+    while eligible_superframe(slot) > q_dead(frame, SEND_WINDOW):
         slot -= 1
-    for row, slot in enumerate(sorted(slots)):
-        right.hit(frame, row, 0, 100, 0, slot=slot)
+    edge_hits = []
+    while len(edge_hits) < 8:
+        if not is_header_slot(slot):
+            edge_hits.append(EdgeHit(frame, 7 - len(edge_hits), 100, 0, slot))
+        slot -= 1
+    for hit in edge_hits:
+        right.hit(frame, hit.row, 0, hit.energy, hit.time, slot=hit.slot)
 
     for delta in (-2, 0, 1, 2):
         left.hit(frame + delta, 12, 15, 500, 40)
     left_result, right_result = run_pair(left, right, frame + 4, frame + 4)
-    return left_result, right_result, frame
+    superframes = range(q_dead(frame, SEND_WINDOW) - 8, q_dead(frame, SEND_WINDOW) + 3)
+    expected = compose_relay(edge_hits, SEND_WINDOW, 50, superframes)
+    return left_result, right_result, frame, expected
 
 
 def test_review_r2_overload_sends_code_2():
-    """R2, section 4.4: a priority hit discarded at the deadline reports code 2."""
-    _, right, frame = overload_runs()
+    """R2, section 4.4: a priority hit still queued at its deadline reports code 2 in the
+    frame's deadline superframe."""
+    _, right, frame, (_, normal, priority, _) = overload_runs()
     for delta in range(-3, 4):
         superframe = report_superframe(frame + delta, SEND_WINDOW)
         fields = right.superframe_out(0, superframe)
         code = fields["codes"][reported_frames(superframe, SEND_WINDOW).index(frame + delta)]
         assert code == (2 if delta == 0 else 0), frame + delta
-    assert right.counter("RELAY_DISCARD", 0) == 1 << 16
+    assert normal == 0 and priority > 0
+    assert right.counter("RELAY_DISCARD", 0) == priority << 16
 
 
-def test_review_r2_overload_flags_possible_duplicates():
-    """R2, section 6.7: edge seeds in frames N - 1 to N + 1 of code 2 are possible duplicates."""
-    left, _, frame = overload_runs()
+def test_review_r2_overload_flags_incomplete_halo():
+    """R2, sections 4.6 and 6.7: with the halo incomplete in one direction, edge seeds whose
+    window touches frame N carry the incomplete-halo flag and are no possible duplicates."""
+    left, _, frame, _ = overload_runs()
     for delta, flagged in ((-2, 0), (0, 1), (1, 1), (2, 0)):
         fields = left.fields(frame + delta)
         assert candidate(left, frame + delta) == (1, 16 * 12 + 15, 500), delta
-        assert fields["candidate_duplicate"] == flagged, delta
+        assert fields["candidate_duplicate"] == 0, delta
         assert fields["candidate_halo"] == flagged, delta
         assert fields["candidate_invalid"] == 0, delta
         assert fields["incomplete_halo"] == int(delta == 0), delta
@@ -210,14 +218,17 @@ def test_review_r4_slip_invalidates_link_frames(direction):
 
 @pytest.mark.parametrize("direction", SLIPS)
 def test_review_r4_slip_reaches_neighbor_as_code_3(direction):
-    """R4, section 4.4: the relay reports code 3 for every frame the slip invalidated."""
+    """R4, section 4.4: every code of the superframe after the deadline of a frame that the slip
+    invalidated is 3, and the codes after a valid frame's deadline are not."""
     _, right, frame, slip_slot = slip_runs(direction)
     for delta in range(-8, 5):
-        superframe = report_superframe(frame + delta, SEND_WINDOW)
-        fields = right.superframe_out(0, superframe)
-        code = fields["codes"][reported_frames(superframe, SEND_WINDOW).index(frame + delta)]
-        valid = link_valid(frame + delta, SEND_WINDOW, [(0, slip_slot)])
-        assert code == (0 if valid else 3), delta
+        superframe = report_superframe(frame + delta, SEND_WINDOW) + 1
+        codes = right.superframe_out(0, superframe)["codes"]
+        valid = all(link_valid(other, SEND_WINDOW, [(0, slip_slot)])
+                    for other in reported_frames(superframe - 1, SEND_WINDOW))
+        assert (codes == [3] * 5) == (not valid), delta
+        if not link_valid(frame + delta, SEND_WINDOW, [(0, slip_slot)]):
+            assert codes == [3] * 5, delta
 
 
 @pytest.mark.parametrize("direction", SLIPS)
@@ -473,8 +484,7 @@ def flush_hit_run():
 def test_flush_discards_hits_while_clearing():
     """Section 8.4: a hit arriving during the flush is discarded and never relayed."""
     result, frame, sync_ns, during, after = flush_hit_run()
-    sent = [hit for word in result.neighbor_out(0).values()
-            for hit in unpack_superframe(word)["hits"]]
+    sent = result.sent_hits(0)
     assert neighbor_hit(3, 300, during % 32, 20) not in sent
     assert neighbor_hit(3, 300, after % 32, 20) in sent
     assert result.word(during) == pack_trigger(during, flush=1)

@@ -70,7 +70,8 @@ def link_valid(frame, send_window, locked_spans):
 # ---------------------------------------------------------------------
 
 def q_dead(frame, send_window):
-    return ceil_div(s_last(frame, send_window) + 4, 6)
+    """Deadline superframe, one before the first in which the last on-time slot is eligible."""
+    return ceil_div(s_last(frame, send_window) + 4, 6) - 1
 
 
 def eligible_superframe(slot):
@@ -78,15 +79,16 @@ def eligible_superframe(slot):
 
 
 def reported_frames(superframe, send_window):
-    first = (5 * (superframe - 1)) - 40
+    """Frames whose codes superframe q carries, those with q_dead = q."""
+    first = 5 * superframe - 40
     frames = [frame for frame in range(first, first + 80)
-              if q_dead(frame, send_window) == superframe - 1]
+              if q_dead(frame, send_window) == superframe]
     assert len(frames) == 5 and frames == list(range(frames[0], frames[0] + 5))
     return frames
 
 
 def report_superframe(frame, send_window):
-    return q_dead(frame, send_window) + 1
+    return q_dead(frame, send_window)
 
 
 def neighbor_newest_frame(superframe):
@@ -96,6 +98,12 @@ def neighbor_newest_frame(superframe):
 def neighbor_frame(superframe, tag):
     newest = neighbor_newest_frame(superframe)
     return newest - ((newest - tag) % 32)
+
+
+def halo_release_ns(superframe, slot, pin_offset, core_phase):
+    """Board time of the core cycle that releases slot s of superframe q."""
+    cycle = 20 * superframe + 56 + ceil_div(pin_offset - core_phase, 2) + slot
+    return 8 * cycle + 4 * core_phase
 
 
 # ---------------------------------------------------------------------

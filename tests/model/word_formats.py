@@ -107,35 +107,80 @@ def neighbor_hit(row, energy, tag, time):
     return (row << 24) | (energy << 11) | (tag << 6) | time
 
 
-def neighbor_crc(superframe, codes_field, hits_field):
-    bits = bits_of(superframe & 0xFFFF, 16) + bits_of(codes_field, 10) + bits_of(hits_field, 84)
-    return crc(bits, 2, 0b11, 0b11)
+TRAINING = 0x3FEE7EE4169510
+
+
+def training_superframe(superframe):
+    return superframe % 32 == 0
+
+
+def whitening_bits(superframe):
+    """w_0 to w_95 of section 4.2, as a list."""
+    register = [0] * 16 + [1]
+    number = bits_of(superframe & 0xFFFF, 16) + [0] * 32
+    for bit in number:
+        s = register[::-1]
+        new = s[16] ^ s[13] ^ bit ^ (s[4] & s[11]) ^ (s[7] & s[9])
+        register = register[1:] + [new]
+    register[0] = 1
+    sequence = []
+    for _ in range(96):
+        sequence.append(register[0])
+        register = register[1:] + [register[0] ^ register[3]]
+    return sequence
+
+
+def neighbor_crc(message_bits):
+    return crc(message_bits, 2, 0b11, 0b11)
 
 
 def pack_superframe(superframe, codes, hits):
-    """codes: five status codes, oldest frame first. hits: up to three 28-bit hits."""
+    """Lane bits of a superframe. codes: five status codes, oldest frame first.
+    hits: up to three 28-bit hits, only hit slot 2 in a training superframe."""
     assert len(codes) == 5 and len(hits) <= 3
-    codes_field = 0
-    for code in codes:
-        codes_field = (codes_field << 2) | code
     slots = list(hits) + [0] * (3 - len(hits))
-    hits_field = (slots[0] << 56) | (slots[1] << 28) | slots[2]
-    check = neighbor_crc(superframe, codes_field, hits_field)
-    return (codes_field << 86) | (check << 84) | hits_field
+    training = training_superframe(superframe)
+    if training:
+        assert slots[0] == 0 and slots[1] == 0
+        bits = bits_of(TRAINING, 56) + bits_of(slots[2], 28)
+    else:
+        bits = bits_of(slots[0], 28) + bits_of(slots[1], 28) + bits_of(slots[2], 28)
+    for code in codes:
+        bits += bits_of(code, 2)
+    bits += bits_of(neighbor_crc(bits), 2)
+    white = whitening_bits(superframe)
+    word = 0
+    for position, bit in enumerate(bits):
+        plain = training and position < 56
+        word = (word << 1) | (bit if plain else bit ^ white[position])
+    return word
 
 
-def unpack_superframe(word):
-    codes_field = word >> 86
-    codes = [(codes_field >> (8 - 2 * position)) & 3 for position in range(5)]
-    hits = [(word >> 56) & 0xFFFFFFF, (word >> 28) & 0xFFFFFFF, word & 0xFFFFFFF]
-    return {"codes": codes, "check": (word >> 84) & 3, "hits": hits}
+def unpack_superframe(word, superframe):
+    """Fields of the lane bits of superframe q after the whitening is removed."""
+    white = whitening_bits(superframe)
+    training = training_superframe(superframe)
+    bits = [((word >> (95 - position)) & 1) ^ (0 if training and position < 56 else white[position])
+            for position in range(96)]
+
+    def value(low, count):
+        result = 0
+        for bit in bits[low:low + count]:
+            result = (result << 1) | bit
+        return result
+
+    hits = [value(0, 28), value(28, 28), value(56, 28)]
+    if training:
+        hits[0] = hits[1] = 0
+    return {"hits": hits, "codes": [value(84 + 2 * position, 2) for position in range(5)],
+            "check": value(94, 2), "check_ok": neighbor_crc(bits[:94]) == value(94, 2),
+            "training_ok": not training or value(0, 56) == TRAINING}
 
 
 def superframe_check_ok(superframe, word):
-    fields = unpack_superframe(word)
-    codes_field = word >> 86
-    hits_field = word & ((1 << 84) - 1)
-    return fields["check"] == neighbor_crc(superframe, codes_field, hits_field)
+    fields = unpack_superframe(word, superframe)
+    return fields["check_ok"] and fields["training_ok"]
+
 
 
 # ---------------------------------------------------------------------

@@ -165,23 +165,23 @@ def single_cluster():
 
 
 def edge_ownership():
-    left = Stimulus("barrel", end_ns=52000)
-    right = Stimulus("barrel", end_ns=52000)
+    left = Stimulus("barrel", end_ns=100000)
+    right = Stimulus("barrel", end_ns=100000)
     for stimulus in (left, right):
         stimulus.sync(1024, 32)
-    left.add_hit(1400, 7, 15, 600, 20)
-    right.add_hit(1400, 7, 0, 500, 22)
-    right.add_hit(1400, 6, 0, 100, 18)
-    left.add_hit(1450, 3, 15, 400, 10)
-    right.add_hit(1450, 3, 0, 400, 10)
+    left.add_hit(2900, 7, 15, 600, 20)
+    right.add_hit(2900, 7, 0, 500, 22)
+    right.add_hit(2900, 6, 0, 100, 18)
+    left.add_hit(2950, 3, 15, 400, 10)
+    right.add_hit(2950, 3, 0, 400, 10)
     pair = run_pair(left, right)
     owners = {}
     for name in ("a", "b"):
         for frame in pair[name]["debug"]["frames"]:
             for cluster in frame["clusters"]:
                 owners.setdefault(frame["frame"], []).append((name, cluster["column"], cluster["sum"]))
-    assert owners.get(1400) == [("a", 15, 1200)], owners
-    assert owners.get(1450) == [("a", 15, 800)], owners
+    assert owners.get(2900) == [("a", 15, 1200)], owners
+    assert owners.get(2950) == [("a", 15, 800)], owners
     return pair
 
 

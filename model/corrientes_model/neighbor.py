@@ -7,7 +7,7 @@ from fractions import Fraction
 import math
 
 from . import formats
-from .formats import SUPERFRAME_BITS, TRAINING_PATTERN, is_training
+from .formats import SUPERFRAME_BITS, TRAINING_PATTERN, TRAINING_PERIOD, is_training
 from .timing import (LANE_BIT_NS, NB_SEARCH_MARGIN_NS, NB_SEARCH_SETTINGS, NB_TX_LAG_NS, NB_WINDOW_BITS,
                      NB_WINDOW_EARLY_NS, REF_NS, SUPERFRAME_NS, eligible_superframe, final_span,
                      first_grid_superframe, halo_release_time, neighbor_hit_frame, neighbor_newest_frame,
@@ -403,7 +403,9 @@ def run_receiver(side, stimulus, board, geometry, end):
                     if len(search) == NB_SEARCH_SETTINGS:
                         chosen = longest_run(search)
                         search = [] if chosen is None else None
-                        if chosen is not None:
+                        if chosen is None:
+                            log(window, "search", superframe=superframe + TRAINING_PERIOD)
+                        else:
                             align = chosen[1]
                             log(window, "aligned", superframe=superframe, setting=chosen[0], offset=align)
                 elif align is not None:
@@ -419,6 +421,7 @@ def run_receiver(side, stimulus, board, geometry, end):
                     else:
                         align = None
                         search = []
+                        log(window, "search", superframe=superframe + TRAINING_PERIOD)
                 elif search_from is not None and epoch.board_time(window) >= search_from:
                     search_from = None
                     search = [training_offsets(window)]

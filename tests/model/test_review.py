@@ -655,3 +655,132 @@ def test_accept_while_busy_is_flagged():
     assert events == [(0, 10, 4, 0), (1, SYNC_FRAME + 40, 4, 0), (2, 14000 // 32 - 70, 0, 0)]
     assert result.counter("ACCEPT_COUNT") == 3
     assert result.counter("ACCEPT_DROPPED") == 0
+
+
+# ---------------------------------------------------------------------
+# V2 burst of edge hits, V6 replaced edge hit
+# ---------------------------------------------------------------------
+
+SHOWER_ROW = 12
+BURST_ROWS = (0, 2, 4, 6, 8)
+
+
+def timely_slots(frame, count):
+    """The last count hit slots of the frame that are eligible by its deadline."""
+    slot = s_last(frame, SEND_WINDOW)
+    while eligible_superframe(slot) > q_dead(frame, SEND_WINDOW):
+        slot -= 1
+    slots = []
+    while len(slots) < count:
+        if not is_header_slot(slot):
+            slots.append(slot)
+        slot -= 1
+    return sorted(slots)
+
+
+def late_slots(frame):
+    """The hit slots at the end of the send window that are relay-late, one to six."""
+    slot = s_last(frame, SEND_WINDOW)
+    slots = []
+    while eligible_superframe(slot) > q_dead(frame, SEND_WINDOW):
+        if not is_header_slot(slot):
+            slots.append(slot)
+        slot -= 1
+    assert 1 <= len(slots) <= 6
+    return sorted(slots)
+
+
+def burst(scenario, frame, column, slots):
+    """Priority hits of the edge column in the given slots, the shower tower last."""
+    rows = list(BURST_ROWS[:len(slots) - 1]) + [SHOWER_ROW]
+    for row, slot in zip(rows, slots):
+        scenario.hit(frame, row, column, 600 if row == SHOWER_ROW else 100, 20, slot=slot)
+
+
+# Frames after STEADY_FRAME: left edge burst, right edge burst, relay-late
+# burst on the left board's edge.
+BURST_FRAMES = {"left to right": 0, "right to left": 40, "relay-late": 80}
+
+
+@functools.lru_cache(maxsize=None)
+def edge_burst_runs():
+    left = Scenario("review_v2_burst_left", CLASS0_MASK=0)
+    right = Scenario("review_v2_burst_right", CLASS0_MASK=0)
+    frame = STEADY_FRAME + 20
+    one, two, late = (frame + delta for delta in BURST_FRAMES.values())
+
+    # the left board's column 15 overloads its relay toward the right board
+    burst(left, one, 15, timely_slots(one, 8))
+    right.hit(one, SHOWER_ROW, 0, 500, 22)
+
+    # the right board's column 0 overloads its relay toward the left board
+    burst(right, two, 0, timely_slots(two, 8))
+    left.hit(two, SHOWER_ROW, 15, 500, 22)
+
+    # the shower tower of the left board arrives in the last slot of the window
+    burst(left, late, 15, late_slots(late))
+    right.hit(late, SHOWER_ROW, 0, 500, 22)
+    return run_pair(left, right, late + 4, late + 4), frame
+
+
+def owners(left, right, frame):
+    """(board, column) of every cluster seeded on the shower row in a frame."""
+    found = []
+    for name, result, columns in (("left", left, (15,)), ("right", right, (0,))):
+        for position, _, _, _ in result.clusters(frame):
+            if position // 16 == SHOWER_ROW and position % 16 in columns:
+                found.append((name, position % 16))
+    return found
+
+
+@pytest.mark.parametrize("direction", ["left to right", "right to left"])
+def test_review_v2_burst_code_2_single_owner(direction):
+    """V2, sections 4.4 and 4.6: a burst in the last timely slots leaves the 600 MeV shower
+    tower queued at its deadline, the sender reports code 2, the comparison goes to the board
+    whose halo is incomplete, and exactly one board seeds the shower, with no duplicate flag."""
+    (left, right), frame = edge_burst_runs()
+    frame += BURST_FRAMES[direction]
+    sender, receiver = (left, right) if direction == "left to right" else (right, left)
+    sender_side = 1 if direction == "left to right" else 0
+    superframe = report_superframe(frame, SEND_WINDOW)
+    codes = sender.superframe_out(sender_side, superframe)["codes"]
+    assert codes[reported_frames(superframe, SEND_WINDOW).index(frame)] == 2
+    expected = [("right", 0)] if direction == "left to right" else [("left", 15)]
+    assert owners(left, right, frame) == expected
+    fields = receiver.fields(frame)
+    assert fields["position"] == 16 * SHOWER_ROW + (0 if direction == "left to right" else 15)
+    assert (fields["sum"], fields["candidate_halo"], fields["candidate_duplicate"]) == (500, 1, 0)
+
+
+def test_review_v2_relay_late_burst_flagged():
+    """V2, sections 4.4 and 6.7: a shower tower sent in the last slot of the window is
+    relay-late, every code of the next superframe is 3, and the neighbor's seed of the same
+    shower carries the possible-duplicate and invalid-touch flags."""
+    (left, right), frame = edge_burst_runs()
+    frame += BURST_FRAMES["relay-late"]
+    assert left.superframe_out(1, report_superframe(frame, SEND_WINDOW) + 1)["codes"] == [3] * 5
+    assert owners(left, right, frame) == [("left", 15), ("right", 0)]
+    fields = right.fields(frame)
+    assert (fields["candidate_duplicate"], fields["candidate_invalid"]) == (1, 1)
+    assert left.fields(frame)["candidate_duplicate"] == 0
+
+
+@functools.lru_cache(maxsize=None)
+def replaced_edge_runs():
+    left = Scenario("review_v6_left", CLASS0_MASK=0)
+    right = Scenario("review_v6_right", CLASS0_MASK=0)
+    frame = STEADY_FRAME + 20
+    first = left.hit(frame, 3, 15, 300, 20)
+    left.hit(frame, 3, 15, 900, 25, earliest=first + 10)
+    right.hit(frame, 3, 0, 500, 20)
+    return run_pair(left, right, frame + 4, frame + 4), frame
+
+
+def test_review_v6_relayed_hit_kept_on_both_boards():
+    """V6, section 3.6: the second hit of an edge tower, ten slots after the first was relayed,
+    is dropped on the sender, so both boards compare 300 against 500 MeV and only the right
+    board seeds, with the 300 MeV hit in its sum."""
+    (left, right), frame = replaced_edge_runs()
+    assert [position for position, _, _, _ in left.clusters(frame)] == []
+    assert [(position, total) for position, total, _, _ in right.clusters(frame)] == [(16 * 3, 800)]
+    assert left.pending_counter("DOUBLE_HIT", 7) == 1

@@ -539,11 +539,12 @@ after 160 *q* + ``NB_TX_LAG`` on either phase of its own link clock.
 
 **Training and lock.** The receiver tests the training pattern only in
 training superframes. With a kept alignment (a delay setting and a bit
-offset), a training superframe passes if ``T`` is found at that offset
-and its check is good. A receiver that is not locked locks at the first
-training superframe that passes and takes that superframe. A training
-superframe that does not pass, while the receiver is not locked, drops
-the alignment and starts a search.
+offset), a training superframe passes if ``T`` is found at that offset,
+its check is good and it breaks no rule of the table below. A receiver
+that is not locked locks at the first training superframe that passes
+and takes that superframe. A training superframe that does not pass,
+while the receiver is not locked, drops the alignment, and a search
+starts at the next training superframe.
 
 **Search.** A search uses 16 training superframes, one for each delay
 setting from 0 to 120 taps in steps of 8, and looks for ``T`` at every
@@ -553,16 +554,23 @@ middle for an even run, the first run on a tie) and keeps that offset.
 If no setting found ``T`` the search starts again. The next training
 superframe then decides as above. A search starts at the first training
 superframe whose window opens at least 200 ns after board time reaches
-the link domain, at power-up and after a ``link_right`` reset. With a
-good stream the receiver locks at the 17th training superframe of the
-search, 87 us after it starts.
+the link domain, at power-up and after a ``link_right`` reset, and a
+search under way when board time leaves the link domain starts again in
+the same way when it returns. With a good stream the receiver locks at
+the 17th training superframe of the search, 87 us after it starts.
+After a sync at frame 100 at power-up the search starts at superframe
+32, the lock comes at superframe 544, and the halo is valid from frame
+2720, the first whose final span (below) starts at the lock.
 
 **Loss.** A locked receiver loses lock at a superframe with a failing
 check, at a training superframe in which ``T`` is not found at the kept
 offset, at a superframe that breaks a rule of the table below, and when
 board time leaves the link domain (a load of the frame count or a core
 reset). It keeps the alignment and waits for the next training
-superframe. A loss increments ``NEIGHBOR_LOSS``.
+superframe, so a loss of up to one training period relocks without a
+search, while a slip, which moves the offset, costs a full search. A
+loss increments ``NEIGHBOR_LOSS``. A ``link_right`` reset drops the
+alignment and is not counted.
 
 .. table:: Receiver superframe rules
 
@@ -657,16 +665,18 @@ board with the incomplete halo never needs a hit that it lacks. The
 relation still runs one way across the edge, so no pair of adjacent hits
 can both be seeds and every cluster keeps at least one seed.
 
-A frame is incomplete in both directions when *own* = 2 and *received* =
-2 for a pair of its comparisons. Its edge seeds carry the
+A frame *N* is incomplete in both directions on a side when *own* = 2
+for *N* and *received* = 2 for *N* - 1, *N* or *N* + 1. Its edge seeds carry the
 possible-duplicate flag, as do edge seeds whose side has final code 3 in
 frame *N* - 1, *N* or *N* + 1. The rate is given in section 12.2.
 
 Ownership needs both boards to run the same ``SEND_WINDOW``, ``WINDOW``,
-``PIN_OFFSET``, ``RELAY_PRIORITY_MIN`` and seed thresholds. The early
-codes of frames *N* - 1 to *N* + 1 and the board's own codes reach the
-map store before the map read of frame *N* + 1 starts, with the margin of
-section 11.
+``PIN_OFFSET``, ``RELAY_PRIORITY_MIN`` and seed thresholds. The seed test
+of frame *N* takes the early codes of frames *N* - 1 to *N* + 1 and the
+board's own codes as the map store holds them when band 0 of frame
+*N* + 1 reaches the core, 7 core cycles after the map read of frame
+*N* + 1 starts. A code written later reads as 3. Section 11 gives the
+margin.
 
 4.7 Check strength
 ------------------
@@ -784,8 +794,10 @@ read.
 ----------
 
 For every frame the map store keeps the validity and late-hit flag of
-each digitizer link and the status code of each halo side, tagged with
-the frame. A frame without a status record reads as invalid (code 3 for
+each digitizer link and, for each halo side, the early code, the final
+code and the code that the board sent (section 4.5), tagged with the
+frame. The seed test uses the early and sent codes (section 4.6), the
+flags use the final code. A frame without a status record reads as invalid (code 3 for
 a halo side). The status of frame *N* is written before the map read of
 frame *N* + 1 starts, except for halo status (below), and a record is
 cleared when it is read for the last time, with the clusters of frame
@@ -1672,6 +1684,8 @@ cable of up to 25 ns and the same ``PIN_OFFSET`` on both.
    <= 572      early halo status of frame *N* written (release slot 7)
    576         map read of frame *N* starts (``MAP_READ`` = 72 core cycles)
    608         map read of frame *N* + 1 starts
+   664         band 0 of frame *N* + 1 reaches the core, early and sent codes
+               of frames *N* - 1 to *N* + 1 taken for the seed test of *N*
    <= 772      final halo status of frame *N* written (release slot 12 of
                *q*\ :sub:`dead`\ (*N*) + 1)
    872         status of frames *N* - 1 to *N* + 1 read (map read + 296 ns)
@@ -1687,17 +1701,30 @@ gives the seed descriptors of band 0 of frame *N* eight cycles after band
 the cluster queue needs the frame 17 cycles before its release strobe,
 which comes 118 cycles after the close.
 
-The halo sets the lower bound. Every halo hit of frame *N* must be
-written before the map read of frame *N* starts, which needs 8
-``MAP_READ`` > 532 ns, and the final status of frame *N* + 1 must be
-written before the status read of frame *N*, which needs 8 ``MAP_READ`` +
-296 >= 772 + 32 ns. ``MAP_READ`` therefore lies between 67 and 72 core
-cycles. At 72 the last halo hit is written 44 ns before the read of its
-frame, the final status 100 ns before the status read, and the early
-status of frame *N* + 1, which the ownership rule needs, 4 ns before the
-map read of frame *N* + 1 starts. A value above 72 makes every frame a
-missed release, and a value below 67 drops the halo hits of the deadline
-superframe as map overruns.
+The halo sets the lower bound, with the three conditions below over
+every ``SEND_WINDOW``, ``PIN_OFFSET`` and ``core_phase``. Times are in ns
+after the close of frame *N*.
+
+.. table:: Lower bounds of MAP_READ
+
+   =====================================  ======================================  =====  ==========
+   Record, written by                     Needed before                           Bound  Margin at
+                                                                                         72 (ns)
+   =====================================  ======================================  =====  ==========
+   last halo hit of *N*, 532              map read of *N*, 8 ``MAP_READ``         67     44
+   early code of *N* + 1, 572 + 32        band 0 of *N* + 1 at the core,          65     60
+                                          8 ``MAP_READ`` + 32 + 56
+   final code of *N* + 1, 772 + 32        status read of *N*, 8 ``MAP_READ`` +    64     68
+                                          296
+   =====================================  ======================================  =====  ==========
+
+``MAP_READ`` therefore lies between 67 and 72 core cycles, and the
+default of 72 keeps the margins of the last column. A value above 72
+makes every frame a missed release. Below 67 the write of the last halo
+hit of a deadline superframe can land after the read of its frame
+starts, which section 5.2 makes a map overrun. A pipeline stage added to
+the halo path raises the lower end, one added between the map read and
+the release lowers the upper end, and the range closes when they meet.
 
 The halo rows rest on ``NB_TX_LAG`` and ``NB_RELEASE`` (section 4.5) and on
 the depths of the neighbor link, measured in its unit testbench (run
@@ -1962,7 +1989,8 @@ arithmetic.
    superframe and the receiver window is 60 ns wide instead of 160 ns,
    and the status of a frame travels in its own deadline superframe with
    the validity one superframe later. The last halo hit is then written
-   by 532 ns and the final status by 772 ns (section 11). The cluster
+   by 532 ns, the early codes by 572 ns and the final status by 772 ns,
+   and ``MAP_READ`` can lie between 67 and 72 (section 11). The cluster
    flags that depend on status are still applied when the clusters are
    collected, 872 ns after the close.
 9. **Idle words.** An idle word whose lane is slipped by one bit passed

@@ -38,8 +38,13 @@ one function that can be read against its section.
 Digitizer lanes are modelled bit by bit. Each lane's stream is built from
 the words of its link, lane events are applied to it (slips, stuck and down
 intervals), and the receiver cuts words at its own alignment, so a slip
-produces exactly the garbage that the RTL sees. Neighbor links are modelled
-per superframe, with the bits of a down interval cleared.
+produces exactly the garbage that the RTL sees. Neighbor lanes are modelled
+bit by bit too. The receiver samples the nearest lane bit at each of the
+36 offsets of its window, looks for the training pattern at every offset
+during a search and reads the whole superframe at its kept offset, so a
+cable delay, a down interval or a one-bit slip gives the bits that the
+RTL sees. Superframes on the lane are whitened, and every model output
+and input superframe is given as lane bits.
 
 ## 2 Running
 
@@ -65,13 +70,15 @@ at 80 *S* / 3 + 4 `PIN_OFFSET` ns, where `PIN_OFFSET` is the value in
 `registers`. A later write of `PIN_OFFSET`, or a sync that shifts the
 count, moves only the board's expectation, not the digitizers.
 
-Two optional fields extend the stimulus for the neighbor links:
-`neighbor_cable_ns` ({"0": ns}) and `neighbor_pin_offset` ({"0": ref
-cycles}, default the board's own). Superframe *q* of the neighbor arrives at
-160 *q* + `NB_TX_LAG_NS` + 4 offset + cable ns, with `NB_TX_LAG_NS` = 233.33
-ns. The neighbor counts as synchronized from the start bit of the first
-sync, and before that it sends code 3 for every frame with a check seeded
-by superframe number 0.
+Three optional fields extend the stimulus for the neighbor links:
+`neighbor_cable_ns` ({"0": ns}), `neighbor_pin_offset` ({"0": ref
+cycles}, default the board's own) and `neighbor_slip` ({"0": [[t_ns,
+bits], ...]}, bits +1 to repeat a lane bit and -1 to drop one at t_ns).
+Superframe *q* of the neighbor arrives at 160 *q* + `NB_TX_LAG_NS` + 4
+offset + cable ns, with `NB_TX_LAG_NS` = 146.67 ns. A superframe that
+`neighbor_in` does not give is that of a neighbor with code 0 for every
+frame and no hits from the start bit of the first sync on, and all zeros
+before it.
 
 The optional field `host_in` ([[t_ns, hex], ...]) lists the Ethernet
 frames that the host sends, each from its destination address through its
@@ -84,8 +91,9 @@ then the FCS). The register builders of `host` (`ethernet_frame`,
 `udp_frame`, `arp_message`, `icmp_echo`, `register_payload`) build them.
 
 Note that every link searches its alignment after power-up, so digitizer
-links lock 42.24 us and neighbor receivers 17.5 us (superframe 108) into a
-run at the earliest. Frames before that are invalid.
+links lock 42.24 us and neighbor receivers 87 us (superframe 544 after a
+sync at frame 100) into a run at the earliest. Frames before 2,720 have
+an invalid halo, so the model tests run to frame 2,800 and later.
 
 ## 4 Decisions of the model
 
@@ -96,9 +104,9 @@ over. The constants are in `timing.py`.
 
 | Constant                     | Value                      | Fixed by           | Use                                                                          |
 |------------------------------|----------------------------|--------------------|------------------------------------------------------------------------------|
-| `NB_TX_LAG_NS`               | 233.33 ns (35 link cycles) | `neighbor_link`    | superframe send time after 160 *q*                                           |
+| `NB_TX_LAG_NS`               | 146.67 ns (22 link cycles) | specification 4.3  | superframe send time after 160 *q*                                           |
 | `DIG_RECORD_NS`              | 136 ns (17 core cycles)    | `digitizer_link`   | digitizer hit or status at the map store port after its slot ends            |
-| `NB_RELEASE_CYCLES`          | 72 core cycles             | `neighbor_link`    | halo record slot s of superframe q at the map store port in core cycle 20 q + 72 + ceil((PIN_OFFSET - core_phase) / 2) + s |
+| `NB_RELEASE_CYCLES`          | 56 core cycles             | specification 4.5  | halo record slot s of superframe q at the map store port in core cycle 20 q + 56 + ceil((PIN_OFFSET - core_phase) / 2) + s |
 | `DIG_CROSSING_NS`            | 86.67 ns (13 link cycles)  | `digitizer_link`   | slot end to the record in the crossing FIFO, lost at an earlier link reset   |
 | `WORD_FORM_NS`               | 52 ns                      | `trigger_link`     | trigger word formed ahead of its first bit, old-count words run on this long (56 ns on phase 1) |
 | `DIG_TIME_CROSSING_NS`       | 74 ns                      | model              | board time at the digitizer receivers after the start of its superframe (70 to 78 ns measured) |
@@ -106,8 +114,9 @@ over. The constants are in `timing.py`.
 | `MAP_WRITE_NS`               | 32 ns (4 core cycles)      | `map_store`        | status table and map RAM written after the record reaches the port           |
 | `STATUS_READ_NS`             | 296 ns                     | specification 5.3  | status of frames *N* - 1 to *N* + 1 read after the map read of *N* starts    |
 | `MAP_READ_MAX`               | 72                         | specification 11   | larger `MAP_READ` values miss every release                                  |
-| `NB_SEARCH_SUPERFRAMES`      | 103                        | `neighbor_receive` | superframe periods of a full neighbor search                                 |
-| `NB_LOCK_RUN`                | 8                          | `neighbor_receive` | consecutive good superframes that lock a neighbor receiver                   |
+| `BAND_ZERO_NS`               | 56 ns (7 core cycles)      | specification 4.6  | band 0 of frame *N* + 1 at the core, when the seed test of *N* takes the early and sent halo codes |
+| `NB_SEARCH_SETTINGS`         | 16                         | specification 4.5  | training superframes of a neighbor search, one delay setting each            |
+| `NB_WINDOW_BITS`             | 36                         | specification 4.5  | receiver window, opening `NB_WINDOW_EARLY_NS` = 3 ns before the expected start |
 | `UNSYNCHRONIZED_SNAPSHOT_NS` | 1000 ns                    | `frame_timeline`   | configuration snapshots while unsynchronized, from the end of the core reset |
 | `PLL_LOCK_NS`                | 4000 ns                    | model              | PLL relock after the reference returns                                       |
 | `HISTORY_FRAMES`             | 256                        | model              | cluster and hit history of the readout                                       |
@@ -127,21 +136,16 @@ The rules below are the model's own where the specification says nothing.
 * A search whose lock header fails any check, the period count and the
   synchronized check included, starts again, as section 3.4 reads. Only a
   link that was locked and lost keeps its alignment (section 3.5).
-* A neighbor search lasts 103 superframe periods (32 delay settings for
-  three superframes each, then 7 to apply the chosen one). It starts at the
-  end of a reset, or one link cycle after the end of a failing superframe,
-  and the first superframe that ends after it is the first one tried. Lock
-  follows eight consecutive good superframes, and the eighth is written. One
-  failing superframe is a loss. The superframe after a loss counts as the
-  first of the eight if its check is good, and otherwise a full search
-  starts, as it does after any failing superframe before lock. The RTL tries
-  a superframe a few link cycles after its end, so after a reset it can
-  lock one superframe earlier than the model.
+* The neighbor lane has no eye in the model, so every delay setting of a
+  search sees the same bits and the search applies setting 7 of a clean
+  run. The receiver samples the lane bit whose start is nearest to each
+  of its bit periods.
 * The map writers form every entry with the configuration of the last
   load, so the seed-eligible and pattern bits and the corrected time of a
   frame never mix two settings. The first hit of a tower in a frame is
-  kept in the order in which the records reach the map store port, and
-  the relay takes an edge hit only if the map store kept it.
+  kept in the order in which the records reach the map store port. The
+  relay takes the same records, so it keeps the same first hit and
+  discards what a flush discards.
 * `DOUBLE_HIT` and `HALO_DOUBLE_HIT` are given under `counters` in the
   debug section, not with the other counters, because the register bank
   does not yet pass them to the testbench, which compares every counter
@@ -150,13 +154,10 @@ The rules below are the model's own where the specification says nothing.
   start of the map read of its frame, as in the map store. A status record
   is written `MAP_WRITE_NS` after it reaches the port, and one written
   after its read time reads as missing.
-* With these constants the halo status of frame *N* is written 864 to
-  964 ns after its close, and the status of frames *N* - 1 to *N* + 1 is
-  read 872 ns after the close of *N* at `MAP_READ` 72, so the status of
-  frame *N* + 1 always reads code 3 and clusters touching a halo position
-  carry the invalid-touch flag. Halo hits relayed in their frame's
-  deadline superframe reach the map store after its read and are dropped
-  as overruns.
+* The overrun test compares the port arrival with the read strobe, so the
+  model drops halo hits only for `MAP_READ` below 63, while section 11 of
+  the specification, which counts the four cycles of the write, bounds it
+  at 67.
 * A trigger word whose first bit leaves before a load follows the old
   count, even if the load falls inside the word. A sync that moves the
   frame phase can then give two overlapping words, both of which are
@@ -205,9 +206,8 @@ Five checks of `selftest.py` fail, the same five on the model before the
 input-rule and host port changes, and `selftest.py` is not part of
 `make test`. The causes of two are known.
 
-* `single cluster` expects no frame flag on frame 1,400. That frame is the
-  first one reported in its superframe, so its halo status is written
-  after its read and the frame is flagged invalid.
+* `single cluster` expects no frame flag on frame 1,400, whose halo is
+  invalid because the neighbor receivers lock only at superframe 544.
 * `status read time` works out the halo status arrival with the former
   constants (60 ns send lag, 72 ns receive and write) and expects late and
   timely status to mix at `MAP_READ` 40. With the RTL's constants every

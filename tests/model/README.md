@@ -11,7 +11,8 @@ from `model/` of the repository by `conftest.py`.
 
 ## 1 Running
 
-The suite runs in about 40 s on one core.
+The suite runs in about four minutes on one core, or under two minutes
+with one pytest process per file side by side.
 
 ```
 python3 -m pytest tests/model
@@ -24,8 +25,10 @@ rerun with `python -m corrientes_model`.
 ## 2 Runs and Timing
 
 A run loads frame 100 with the first sync at 3,200 ns. Digitizer links and
-neighbor receivers search their alignment after power-up, so cases that
-need valid links are placed at frame 1,500 (48 us) or later. Cases of one
+neighbor receivers search their alignment after power-up. A neighbor
+receiver locks at superframe 544 and its halo is valid from frame 2,720,
+so cases that need valid links are placed at frame 2,800 (90 us) or
+later. Cases run at `MAP_READ` 72, the default. Cases of one
 run sit 4 frames apart (clustering) or 40 frames apart (links and relay),
 so that no case reaches into the windows or validity span of another.
 
@@ -41,18 +44,19 @@ The test files are listed below with the sections that they check.
 | `test_clustering.py` | 5.1, 6.2 to 6.8                            | seeds, capture, mean time, flags, endcap cuts, candidates       |
 | `test_input_rule.py` | 3.6, 6.3 to 6.5, 10                        | close pairs, second hits, edge showers, configuration loads     |
 | `test_host.py`       | 8.6, 9.1, 9.2, 10                          | ARP, echo, register replies and errors, counters, resets        |
-| `test_neighbor.py`   | 4.2, 4.4, 4.5                              | exact relay superframes, deadline discard, tag range, halo loss |
+| `test_neighbor.py`   | 4.2 to 4.5                                 | exact relay superframes, discard codes, tag range, lock, loss, release slots, one direction down |
+| `test_neighbor_check.py` | 4.2, 4.5, 4.7, V1                      | training pattern at every window offset on idle, quiet and loaded streams, slips, wrong count |
+| `test_timeline.py`   | 11, interface section 3                    | halo write times and the `MAP_READ` range, both range ends in the model, register table |
 | `test_release.py`    | 2.4, 8.1, 8.2, 8.4                         | release instant, load and first flush, rejected commands        |
-| `test_review.py`     | R1, R2, R4 to R6, R8 to R10, R12, 8.4, 9.3 | review cases, flush discard, accepts while busy                 |
+| `test_review.py`     | R1, R2, R4 to R6, R8 to R10, R12, V2, V6, 8.4, 9.3 | review cases, edge bursts on both edges, flush discard, accepts while busy |
 | `test_resets.py`     | 8.1, 8.6                                   | core and link_left resets in mid-traffic                        |
 
 ## 4 Known Misses
 
-Nineteen tests are strict expected failures, listed in
-`tests/known_misses.py`. The halo status of a frame reaches the map store
-after the status read of the frame before it, so clusters touching the halo
-carry the invalid-touch flag, and halo hits relayed in their frame's
-deadline superframe are dropped as map overruns (README known issue 2).
+No model test is an expected failure. The nineteen halo timing misses
+of the former neighbor protocol pass since the model follows section 4
+of the specification and the cases run past the halo lock at
+`MAP_READ` 72.
 
 ## 5 Questions on the Specification
 
@@ -63,10 +67,11 @@ depends on one uses the reading given here.
    result times are taken in the axis fixed by the first sync. After a
    sync with payload *F* at start bit *t*, frame *N* begins at
    *t* + 32 (*N* - *F*) and its release moves with it.
-2. **Lock time at power-up (3.4).** The specification does not say when
-   the link domains leave reset in a run. The tests assume that every
-   link and halo side is valid from frame 1,500, and that no link can be
-   valid for a frame up to 20 x 66 = 1,320.
+2. **Lock time at power-up (3.4, 4.5).** The specification does not say
+   when the link domains leave reset in a run. The tests take them out of
+   reset at power-up, so every link is valid from frame 1,500 and every
+   halo side from frame 2,720, and no link can be valid for a frame up to
+   20 x 66 = 1,320.
 3. **First word after the first sync (8.4).** With no old count, the
    tests expect the first word to be the first frame released at or
    after the load (start bit + 160 ns), and `FLUSH_FRAMES` to count every
@@ -82,8 +87,8 @@ depends on one uses the reading given here.
    reset and must produce an event.
 8. **Loss slot of a domain reset (8.6).** The slot at which a link_left
    reset counts as a loss is not stated. The test starts the reset inside
-   a slot that is no frame's check slot, so either reading gives the same
-   frames.
+   a slot that is no frame's check slot, and a check slot whose record is
+   still in the 86.7 ns crossing at the reset counts as lost.
 9. **Inserted bit of a slip (3.3, units section 6).** The value of an
    inserted bit is not stated. The claim that a one-bit slip in idle
    words always gives a broken idle word holds when the inserted bit
@@ -101,10 +106,13 @@ depends on one uses the reading given here.
     no superframe for that time. The code-3 test therefore reads the
     superframes after the first sync whose frames precede the earliest
     possible lock.
-13. **Neighbor gap (4.3).** The halo-loss test clears the lane from
-    160 *q* + 10 to 160 *q* + 150 ns, which covers the check bits of
-    superframe *q* for any send lag from 0 to 60 ns and no other check
-    bits.
+13. **Neighbor gap (4.3).** The halo-loss test clears bits 89 to 6 of
+    superframe *q* and picks a *q* whose check then fails, because
+    cleared bits of a whitened superframe pass the check one time in
+    four.
+14. **Search after a failed training superframe (4.5).** The search that
+    a failing training superframe starts uses the next training
+    superframe as its first, which the specification now states.
 
 ## 6 Checks Seen Failing
 

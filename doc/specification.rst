@@ -684,11 +684,12 @@ margin.
 A one-bit slip or a frame count that differs from the sender's makes
 every later superframe random after the receiver removes the whitening.
 Such a superframe passes its check with a chance of 1/4, and the rules of
-section 4.5 catch a further part of it. Over all 65,536 superframe numbers
-and every count offset from 1 to 400 and 2^8 to 2^15 the pass rate lies
-between 0.245 and 0.255, with no more than 12 passes in a row, and an
-idle stream slipped by one bit, dropped or repeated, passes in 0.251 of
-superframes (run record 2026-12-22-neighbor-protocol). A slip is always caught at the next
+section 4.5 catch a further part of it. For an idle stream over all
+65,536 superframe numbers, both of them outside training superframes,
+and every count offset from 1 to 400 and 2^9 to 2^15, the pass rate lies
+between 0.244 and 0.255, with no more than 12 passes in a row, and a
+slip of one bit, dropped or repeated, passes in 0.250 and 0.251 of
+superframes (``model/check_strength.py``). A slip is always caught at the next
 training superframe, because ``T`` shifted by one bit differs from
 itself in 24 bits.
 

@@ -188,6 +188,11 @@ that the long-stream method gives the model's late counts and relay
 discards exactly. `--plant tag` breaks the tag rule of the long-stream
 method, and the run must then fail.
 
+`python model/check_strength.py` works out, with numpy over all 65,536
+superframe numbers, how often the neighbor check passes on an idle stream
+received with a wrong count (offsets 1 to 400 and 2^9 to 2^15) or slipped
+by one bit, the figures of specification section 4.7 (about 10 s).
+
 ## 6 Left out
 
 The model does not cover histograms, the scope, the MDIO data, the receive

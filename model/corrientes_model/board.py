@@ -372,7 +372,7 @@ class BoardRun:
 
     def neighbor_idle(self):
         """Spans without a frame count, outside link_right resets, in which both
-        sides send code 3 for every frame and empty hit slots."""
+        sides send all zeros."""
         board = self.board
         cuts = board.resets["link_right"].intervals
         spans = []

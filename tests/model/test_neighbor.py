@@ -343,3 +343,27 @@ def test_direction_down_invalidates_one_side():
     frame = 5 * superframe
     assert left.fields(frame)["invalid_link"] == 1
     assert right.fields(frame)["invalid_link"] == 0
+
+
+@functools.lru_cache(maxsize=None)
+def link_right_reset_run():
+    scenario = Scenario("neighbor_link_right_reset")
+    reset_end = 32 * (STEADY_FRAME + 40) + 50
+    scenario.reset(reset_end - 500, "link_right", 500)
+    return scenario.run(STEADY_FRAME + 40 + 2760), reset_end
+
+
+def test_link_right_reset_costs_a_full_search():
+    """Sections 4.3 and 4.5: a link_right reset drops the alignment, uncounted, and the search
+    starts at the first training superframe whose window opens 200 ns after board time returns
+    at superframe ceil(t / 160), to lock 16 training superframes later."""
+    result, reset_end = link_right_reset_run()
+    back = 160 * ceil_div(reset_end, 160)
+    start = next(q for q in range(back // 160, back // 160 + 64)
+                 if q % TRAINING_PERIOD == 0 and 160 * q + NB_TX_LAG_NS - 3 >= back + 200)
+    for side in (0, 1):
+        assert [event["event"] for event in result.neighbor_events(side)][-4:] == ["reset", "search", "aligned",
+                                                                                 "lock"]
+        assert result.neighbor_events(side, "search")[-1]["superframe"] == start
+        assert result.neighbor_events(side, "lock")[-1]["superframe"] == start + 16 * TRAINING_PERIOD
+        assert result.counter("NEIGHBOR_LOSS", side) == 0

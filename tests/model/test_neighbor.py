@@ -196,11 +196,10 @@ def test_power_up_lock_at_17th_training_superframe():
 def halo_loss_run():
     # The gap clears bits 89 to 6 of superframe q, whose check must then fail.
     scenario = Scenario("halo_loss")
-    superframe = ordinary_superframe((STEADY_FRAME + 40) // 5)
+    first = (STEADY_FRAME + 40) // 5
     cleared = ((1 << 84) - 1) << 6
-    while superframe_check_ok(superframe, pack_superframe(superframe, [0] * 5, []) & ~cleared) or \
-            superframe % TRAINING_PERIOD == 0:
-        superframe += 1
+    superframe = next(q for q in range(first, first + 64) if q % TRAINING_PERIOD != 0 and
+                      not superframe_check_ok(q, pack_superframe(q, [0] * 5, []) & ~cleared))
     start = 160 * superframe + NB_TX_LAG_NS
     scenario.neighbor_down["1"].append([start + 10, start + 150])
     return scenario.run(5 * superframe + 200), superframe

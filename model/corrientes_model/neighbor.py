@@ -160,12 +160,15 @@ def run_relay(side, board, epoch_map, end):
 
 class IncomingLane:
     """Bits at the receiver's pins: superframe n of the sender, bit 95 first,
-    starts at 160 n + NB_TX_LAG + 4 PIN_OFFSET + cable. Bits inside a down
+    starts in the first lane bit period from 160 n + NB_TX_LAG + 4 PIN_OFFSET
+    on, plus the cable. Bits inside a down
     interval read 0, and a slip delays every later bit by whole bits."""
 
     def __init__(self, side, stimulus, board):
+        # lane bit periods start at board time multiples of 5/3 ns
         pin_offset = stimulus.neighbor_pin_offset.get(side, board.digitizer_pin_offset)
-        self.origin = NB_TX_LAG_NS + REF_NS * pin_offset + stimulus.neighbor_cable_ns.get(side, 0)
+        start = LANE_BIT_NS * math.ceil(REF_NS * pin_offset / LANE_BIT_NS)
+        self.origin = NB_TX_LAG_NS + start + stimulus.neighbor_cable_ns.get(side, 0)
         self.explicit = stimulus.neighbor_in.get(side, {})
         self.synchronized_from = stimulus.first_sync_time
         self.down = sorted(stimulus.neighbor_down.get(side, []))

@@ -124,21 +124,21 @@ modes must make tests fail.
 CORRUPT=release PYTHONPATH=tests/model python3 -m pytest tests/model -p corruption
 ```
 
-The counts below were seen out of 159 tests (202 for `request_check`). A strict expected failure
-that passes under a mode counts as failed.
+The counts below were seen out of 227 tests (228 for `crc`), each mode run once over the
+whole suite. `live_config` was not run on this suite and keeps its figure
+from the suite of 159 tests. A strict expected failure that passes under
+a mode counts as failed.
 
 | Mode            | Corruption                                              | Failed |
 |-----------------|---------------------------------------------------------|--------|
 | `release`       | every release time 4 ns late                            | 20     |
-| `candidate_bit` | bit 24 of every candidate sum flipped, CRC redone       | 28     |
-| `invalid_flag`  | invalid-link flag cleared, CRC redone                   | 4      |
-| `crc`           | CRC register of the tests' packers stuck at 0           | 66     |
+| `candidate_bit` | bit 24 of every candidate sum flipped, CRC redone       | 34     |
+| `invalid_flag`  | invalid-link flag cleared, CRC redone                   | 20     |
+| `crc`           | CRC register of the tests' packers stuck at 0           | 103    |
 | `boundary`      | model takes the frame-N + 1 hit first as boundary hit   | 4      |
-| `double_hit`    | model map writers let a later hit replace the first     | 3      |
+| `double_hit`    | model map writers let a later hit replace the first     | 4      |
 | `live_config`   | model domains read the live registers, not the snapshot | 2      |
 | `request_check` | model checks register types before unmapped addresses   | 1      |
 
-The `invalid_flag` mode also fails 4 tests on the model before the
-input-rule changes, so its earlier figure of 16 no longer holds for this
-suite. `live_config` defeats the result cache and takes about four
-minutes.
+`live_config` defeats the result cache and takes about four minutes on
+the former suite.

@@ -1727,9 +1727,12 @@ starts, which section 5.2 makes a map overrun. A pipeline stage added to
 the halo path raises the lower end, one added between the map read and
 the release lowers the upper end, and the range closes when they meet.
 
-The halo rows rest on ``NB_TX_LAG`` and ``NB_RELEASE`` (section 4.5) and on
-the depths of the neighbor link, measured in its unit testbench (run
-record 2026-12-22-neighbor-protocol).
+The halo rows rest on ``NB_TX_LAG`` and ``NB_RELEASE`` (sections 4.3 and
+4.5). The last bit of the latest superframe that the receiver window
+holds ends 363.7 ns after digitizer time 160 *q*, and its records are
+released 448 or 452 ns after it, which leaves the receiver pipeline and
+the FIFO crossing 84 to 88 ns. The neighbor link must meet both
+constants, and its depths have not yet been measured against them.
 
 12 Rates
 ========

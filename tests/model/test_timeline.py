@@ -153,3 +153,19 @@ def test_model_register_table_follows_interface():
             wrong.append(f"{name} default {model_default:#x}, interface {default}")
     extra = [name for name in model if name not in rows]
     assert not wrong and not extra, wrong + [f"{name} not in the interface" for name in extra]
+
+
+def test_deadline_frames_and_tag_span():
+    """Sections 4.4 and 4.5: the frames whose deadline is q are 5 q - SEND_WINDOW - 2 to 4 more,
+    and with the newest frame 5 q - 4 that q can carry the span is SEND_WINDOW - 2 frames, so a
+    5-bit tag is never ambiguous, for every send window."""
+    from timeline import neighbor_newest_frame, reported_frames
+    for send_window in range(1, 29):
+        for superframe in range(600, 700):
+            frames = reported_frames(superframe, send_window)
+            assert frames[0] == 5 * superframe - send_window - 2
+            newest = neighbor_newest_frame(superframe)
+            assert newest == 5 * superframe - 4
+            assert newest - frames[0] == send_window - 2 < 32
+            assert eligible_superframe(ceil_div(6 * newest, 5)) == superframe
+            assert eligible_superframe(ceil_div(6 * (newest + 1), 5)) > superframe

@@ -165,7 +165,9 @@ class BoardRun:
         self.relays = {0: [], 1: []}
         for epoch_map in self.maps.maps:
             for side in (0, 1):
-                self.relays[side].append(run_relay(side, board, epoch_map, end))
+                relay = run_relay(side, board, epoch_map, end)
+                self.relays[side].append(relay)
+                epoch_map.own_codes[side] = relay.codes
 
         # core, engines, cluster queue
         self.frames_by_epoch = {}
@@ -370,7 +372,7 @@ class BoardRun:
 
     def neighbor_idle(self):
         """Spans without a frame count, outside link_right resets, in which both
-        sides send code 3 for every frame and empty hit slots."""
+        sides send all zeros."""
         board = self.board
         cuts = board.resets["link_right"].intervals
         spans = []

@@ -9,10 +9,11 @@ import pytest
 
 from cluster_math import mean_time, pattern
 from scenario import STEADY_FRAME, SYNC_FRAME, Scenario, run_pair
-from timeline import (LOAD_DELAY_NS, is_header_slot, link_valid, release_ns,
+from relay import EdgeHit, compose_relay
+from timeline import (LOAD_DELAY_NS, eligible_superframe, is_header_slot, link_valid, q_dead, release_ns,
                       report_superframe, reported_frames, s_check, s_last, s_open, slot_start_ns,
                       words_around_sync)
-from word_formats import neighbor_hit, pack_trigger, unpack_superframe, unpack_trigger
+from word_formats import neighbor_hit, pack_trigger, unpack_trigger
 
 SEND_WINDOW = 28
 
@@ -124,41 +125,48 @@ def overload_runs():
     right = Scenario("review_r2_overload_right", CLASS0_MASK=0)
     frame = STEADY_FRAME + 10
 
-    # Eight priority hits in the last eight slots: three per superframe
-    # leave one behind at the deadline.
-    slots = []
+    # Eight priority hits in the last eight slots that are eligible by the
+    # deadline: three per superframe leave some queued at the deadline.
     slot = s_last(frame, SEND_WINDOW)
-    while len(slots) < 8:
-        if not is_header_slot(slot):
-            slots.append(slot)
+    while eligible_superframe(slot) > q_dead(frame, SEND_WINDOW):
         slot -= 1
-    for row, slot in enumerate(sorted(slots)):
-        right.hit(frame, row, 0, 100, 0, slot=slot)
+    edge_hits = []
+    while len(edge_hits) < 8:
+        if not is_header_slot(slot):
+            edge_hits.append(EdgeHit(frame, 7 - len(edge_hits), 100, 0, slot))
+        slot -= 1
+    for hit in edge_hits:
+        right.hit(frame, hit.row, 0, hit.energy, hit.time, slot=hit.slot)
 
     for delta in (-2, 0, 1, 2):
         left.hit(frame + delta, 12, 15, 500, 40)
     left_result, right_result = run_pair(left, right, frame + 4, frame + 4)
-    return left_result, right_result, frame
+    superframes = range(q_dead(frame, SEND_WINDOW) - 8, q_dead(frame, SEND_WINDOW) + 3)
+    expected = compose_relay(edge_hits, SEND_WINDOW, 50, superframes)
+    return left_result, right_result, frame, expected
 
 
 def test_review_r2_overload_sends_code_2():
-    """R2, section 4.4: a priority hit discarded at the deadline reports code 2."""
-    _, right, frame = overload_runs()
+    """R2, section 4.4: a priority hit still queued at its deadline reports code 2 in the
+    frame's deadline superframe."""
+    _, right, frame, (_, normal, priority, _) = overload_runs()
     for delta in range(-3, 4):
         superframe = report_superframe(frame + delta, SEND_WINDOW)
         fields = right.superframe_out(0, superframe)
         code = fields["codes"][reported_frames(superframe, SEND_WINDOW).index(frame + delta)]
         assert code == (2 if delta == 0 else 0), frame + delta
-    assert right.counter("RELAY_DISCARD", 0) == 1 << 16
+    assert normal == 0 and priority > 0
+    assert right.counter("RELAY_DISCARD", 0) == priority << 16
 
 
-def test_review_r2_overload_flags_possible_duplicates():
-    """R2, section 6.7: edge seeds in frames N - 1 to N + 1 of code 2 are possible duplicates."""
-    left, _, frame = overload_runs()
+def test_review_r2_overload_flags_incomplete_halo():
+    """R2, sections 4.6 and 6.7: with the halo incomplete in one direction, edge seeds whose
+    window touches frame N carry the incomplete-halo flag and are no possible duplicates."""
+    left, _, frame, _ = overload_runs()
     for delta, flagged in ((-2, 0), (0, 1), (1, 1), (2, 0)):
         fields = left.fields(frame + delta)
         assert candidate(left, frame + delta) == (1, 16 * 12 + 15, 500), delta
-        assert fields["candidate_duplicate"] == flagged, delta
+        assert fields["candidate_duplicate"] == 0, delta
         assert fields["candidate_halo"] == flagged, delta
         assert fields["candidate_invalid"] == 0, delta
         assert fields["incomplete_halo"] == int(delta == 0), delta
@@ -210,14 +218,17 @@ def test_review_r4_slip_invalidates_link_frames(direction):
 
 @pytest.mark.parametrize("direction", SLIPS)
 def test_review_r4_slip_reaches_neighbor_as_code_3(direction):
-    """R4, section 4.4: the relay reports code 3 for every frame the slip invalidated."""
+    """R4, section 4.4: every code of the superframe after the deadline of a frame that the slip
+    invalidated is 3, and the codes after a valid frame's deadline are not."""
     _, right, frame, slip_slot = slip_runs(direction)
     for delta in range(-8, 5):
-        superframe = report_superframe(frame + delta, SEND_WINDOW)
-        fields = right.superframe_out(0, superframe)
-        code = fields["codes"][reported_frames(superframe, SEND_WINDOW).index(frame + delta)]
-        valid = link_valid(frame + delta, SEND_WINDOW, [(0, slip_slot)])
-        assert code == (0 if valid else 3), delta
+        superframe = report_superframe(frame + delta, SEND_WINDOW) + 1
+        codes = right.superframe_out(0, superframe)["codes"]
+        valid = all(link_valid(other, SEND_WINDOW, [(0, slip_slot)])
+                    for other in reported_frames(superframe - 1, SEND_WINDOW))
+        assert (codes == [3] * 5) == (not valid), delta
+        if not link_valid(frame + delta, SEND_WINDOW, [(0, slip_slot)]):
+            assert codes == [3] * 5, delta
 
 
 @pytest.mark.parametrize("direction", SLIPS)
@@ -473,8 +484,7 @@ def flush_hit_run():
 def test_flush_discards_hits_while_clearing():
     """Section 8.4: a hit arriving during the flush is discarded and never relayed."""
     result, frame, sync_ns, during, after = flush_hit_run()
-    sent = [hit for word in result.neighbor_out(0).values()
-            for hit in unpack_superframe(word)["hits"]]
+    sent = result.sent_hits(0)
     assert neighbor_hit(3, 300, during % 32, 20) not in sent
     assert neighbor_hit(3, 300, after % 32, 20) in sent
     assert result.word(during) == pack_trigger(during, flush=1)
@@ -645,3 +655,132 @@ def test_accept_while_busy_is_flagged():
     assert events == [(0, 10, 4, 0), (1, SYNC_FRAME + 40, 4, 0), (2, 14000 // 32 - 70, 0, 0)]
     assert result.counter("ACCEPT_COUNT") == 3
     assert result.counter("ACCEPT_DROPPED") == 0
+
+
+# ---------------------------------------------------------------------
+# V2 burst of edge hits, V6 replaced edge hit
+# ---------------------------------------------------------------------
+
+SHOWER_ROW = 12
+BURST_ROWS = (0, 2, 4, 6, 8)
+
+
+def timely_slots(frame, count):
+    """The last count hit slots of the frame that are eligible by its deadline."""
+    slot = s_last(frame, SEND_WINDOW)
+    while eligible_superframe(slot) > q_dead(frame, SEND_WINDOW):
+        slot -= 1
+    slots = []
+    while len(slots) < count:
+        if not is_header_slot(slot):
+            slots.append(slot)
+        slot -= 1
+    return sorted(slots)
+
+
+def late_slots(frame):
+    """The hit slots at the end of the send window that are relay-late, one to six."""
+    slot = s_last(frame, SEND_WINDOW)
+    slots = []
+    while eligible_superframe(slot) > q_dead(frame, SEND_WINDOW):
+        if not is_header_slot(slot):
+            slots.append(slot)
+        slot -= 1
+    assert 1 <= len(slots) <= 6
+    return sorted(slots)
+
+
+def burst(scenario, frame, column, slots):
+    """Priority hits of the edge column in the given slots, the shower tower last."""
+    rows = list(BURST_ROWS[:len(slots) - 1]) + [SHOWER_ROW]
+    for row, slot in zip(rows, slots):
+        scenario.hit(frame, row, column, 600 if row == SHOWER_ROW else 100, 20, slot=slot)
+
+
+# Frames after STEADY_FRAME: left edge burst, right edge burst, relay-late
+# burst on the left board's edge.
+BURST_FRAMES = {"left to right": 0, "right to left": 40, "relay-late": 80}
+
+
+@functools.lru_cache(maxsize=None)
+def edge_burst_runs():
+    left = Scenario("review_v2_burst_left", CLASS0_MASK=0)
+    right = Scenario("review_v2_burst_right", CLASS0_MASK=0)
+    frame = STEADY_FRAME + 20
+    one, two, late = (frame + delta for delta in BURST_FRAMES.values())
+
+    # the left board's column 15 overloads its relay toward the right board
+    burst(left, one, 15, timely_slots(one, 8))
+    right.hit(one, SHOWER_ROW, 0, 500, 22)
+
+    # the right board's column 0 overloads its relay toward the left board
+    burst(right, two, 0, timely_slots(two, 8))
+    left.hit(two, SHOWER_ROW, 15, 500, 22)
+
+    # the shower tower of the left board arrives in the last slot of the window
+    burst(left, late, 15, late_slots(late))
+    right.hit(late, SHOWER_ROW, 0, 500, 22)
+    return run_pair(left, right, late + 4, late + 4), frame
+
+
+def owners(left, right, frame):
+    """(board, column) of every cluster seeded on the shower row in a frame."""
+    found = []
+    for name, result, columns in (("left", left, (15,)), ("right", right, (0,))):
+        for position, _, _, _ in result.clusters(frame):
+            if position // 16 == SHOWER_ROW and position % 16 in columns:
+                found.append((name, position % 16))
+    return found
+
+
+@pytest.mark.parametrize("direction", ["left to right", "right to left"])
+def test_review_v2_burst_code_2_single_owner(direction):
+    """V2, sections 4.4 and 4.6: a burst in the last timely slots leaves the 600 MeV shower
+    tower queued at its deadline, the sender reports code 2, the comparison goes to the board
+    whose halo is incomplete, and exactly one board seeds the shower, with no duplicate flag."""
+    (left, right), frame = edge_burst_runs()
+    frame += BURST_FRAMES[direction]
+    sender, receiver = (left, right) if direction == "left to right" else (right, left)
+    sender_side = 1 if direction == "left to right" else 0
+    superframe = report_superframe(frame, SEND_WINDOW)
+    codes = sender.superframe_out(sender_side, superframe)["codes"]
+    assert codes[reported_frames(superframe, SEND_WINDOW).index(frame)] == 2
+    expected = [("right", 0)] if direction == "left to right" else [("left", 15)]
+    assert owners(left, right, frame) == expected
+    fields = receiver.fields(frame)
+    assert fields["position"] == 16 * SHOWER_ROW + (0 if direction == "left to right" else 15)
+    assert (fields["sum"], fields["candidate_halo"], fields["candidate_duplicate"]) == (500, 1, 0)
+
+
+def test_review_v2_relay_late_burst_flagged():
+    """V2, sections 4.4 and 6.7: a shower tower sent in the last slot of the window is
+    relay-late, every code of the next superframe is 3, and the neighbor's seed of the same
+    shower carries the possible-duplicate and invalid-touch flags."""
+    (left, right), frame = edge_burst_runs()
+    frame += BURST_FRAMES["relay-late"]
+    assert left.superframe_out(1, report_superframe(frame, SEND_WINDOW) + 1)["codes"] == [3] * 5
+    assert owners(left, right, frame) == [("left", 15), ("right", 0)]
+    fields = right.fields(frame)
+    assert (fields["candidate_duplicate"], fields["candidate_invalid"]) == (1, 1)
+    assert left.fields(frame)["candidate_duplicate"] == 0
+
+
+@functools.lru_cache(maxsize=None)
+def replaced_edge_runs():
+    left = Scenario("review_v6_left", CLASS0_MASK=0)
+    right = Scenario("review_v6_right", CLASS0_MASK=0)
+    frame = STEADY_FRAME + 20
+    first = left.hit(frame, 3, 15, 300, 20)
+    left.hit(frame, 3, 15, 900, 25, earliest=first + 10)
+    right.hit(frame, 3, 0, 500, 20)
+    return run_pair(left, right, frame + 4, frame + 4), frame
+
+
+def test_review_v6_relayed_hit_kept_on_both_boards():
+    """V6, section 3.6: the second hit of an edge tower, ten slots after the first was relayed,
+    is dropped on the sender, so both boards compare 300 against 500 MeV and only the right
+    board seeds, with the 300 MeV hit in its sum."""
+    (left, right), frame = replaced_edge_runs()
+    assert [position for position, _, _, _ in left.clusters(frame)] == []
+    assert [(position, total) for position, total, _, _ in right.clusters(frame)] == [(16 * 3, 800)]
+    assert left.pending_counter("DOUBLE_HIT", 7) == 1

@@ -1,43 +1,307 @@
 // ======================================================================
-// host_port.v  RGMII host port, held idle
+// host_port.v  RGMII host port with register protocol
 // ======================================================================
-// The MAC, ARP, UDP register protocol and readout are not built yet. The
-// PHY is held in reset and every output is driven to a defined idle level.
-module host_port (
-    input  wire        clock,
-    input  wire        reset,
+`default_nettype none
 
-    output wire        rgmii_txc,
-    output wire        rgmii_tx_ctl,
-    output wire [3:0]  rgmii_txd,
-    input  wire        rgmii_rxc,
-    input  wire        rgmii_rx_ctl,
-    input  wire [3:0]  rgmii_rxd,
-    output wire        mdc,
-    inout  wire        mdio,
-    output wire        phy_reset_n,
+module host_port #(
+    parameter [20:0] POWER_UP_CYCLES = 21'd1048576,
+    parameter        DDR_CELLS       = 1
+) (
+    input  wire             clock,
+    input  wire             reset,
+    input  wire             rgmii_rx_clock,
+    input  wire             rgmii_rx_reset,
+    input  wire             rgmii_tx_clock,
+    input  wire             rgmii_tx_clock90,
+    input  wire             rgmii_tx_reset,
 
-    output wire        reg_write,
-    output wire        reg_read,
-    output wire [11:0] reg_address,
-    output wire [31:0] reg_write_data,
-    input  wire [31:0] reg_read_data,
-    input  wire        reg_read_valid,
-    input  wire        reg_error,
+    output wire             rgmii_txc,
+    output wire             rgmii_tx_ctl,
+    output wire [3:0]       rgmii_txd,
+    input  wire             rgmii_rx_ctl,
+    input  wire [3:0]       rgmii_rxd,
+    output wire             mdc,
+    inout  wire             mdio,
+    output wire             phy_reset_n,
 
-    output wire        readout_high
+    // register bus
+    output wire             reg_write,
+    output wire             reg_read,
+    output wire [11:0]      reg_address,
+    output wire [31:0]      reg_write_data,
+    input  wire [31:0]      reg_read_data,
+    input  wire             reg_done,
+    output wire [11:0]      check_address,
+    input  wire             check_mapped,
+    input  wire             check_readable,
+    input  wire             check_writable,
+
+    // network registers and PHY management
+    input  wire [31:0]      cfg_ip_address,
+    input  wire [47:0]      cfg_mac_address,
+    input  wire [31:0]      cfg_host_ip_address,
+    input  wire [15:0]      cfg_host_port,
+    input  wire             cfg_phy_reset,
+    input  wire             mdio_start,
+    input  wire [26:0]      mdio_command,
+    output wire [31:0]      mdio_status,
+
+    input  wire             counter_clear,
+    output wire [8*32-1:0]  host_counters,
+
+    // event buffer read port, rgmii_tx domain
+    input  wire             event_ready,
+    input  wire [10:0]      event_length,
+    input  wire [7:0]       event_data,
+    output wire             event_next,
+    output wire             event_done
 );
 
-    assign rgmii_txc      = 1'b0;
-    assign rgmii_tx_ctl   = 1'b0;
-    assign rgmii_txd      = 4'd0;
-    assign mdc            = 1'b0;
-    assign phy_reset_n    = 1'b0;
+    // ==================================================================
+    // Network registers into the MAC domains
+    // ==================================================================
+    wire [47:0] rx_mac_address, tx_mac_address, tx_host_mac;
+    wire [31:0] rx_ip_address, tx_ip_address;
+    wire [31:0] rx_host_ip_address, tx_host_ip_address;
+    wire [15:0] tx_host_port;
+    wire        tx_host_mac_valid;
+    wire [47:0] learnt_mac;
+    wire        learnt_valid;
 
-    assign reg_write      = 1'b0;
-    assign reg_read       = 1'b0;
-    assign reg_address    = 12'd0;
-    assign reg_write_data = 32'd0;
-    assign readout_high   = 1'b0;
+    counter_sync #(.WIDTH(112)) rx_settings (
+        .source_clock      (clock),
+        .source_count      ({cfg_mac_address, cfg_ip_address, cfg_host_ip_address}),
+        .destination_clock (rgmii_rx_clock),
+        .destination_count ({rx_mac_address, rx_ip_address, rx_host_ip_address})
+    );
+
+    counter_sync #(.WIDTH(128)) tx_settings (
+        .source_clock      (clock),
+        .source_count      ({cfg_mac_address, cfg_ip_address, cfg_host_ip_address, cfg_host_port}),
+        .destination_clock (rgmii_tx_clock),
+        .destination_count ({tx_mac_address, tx_ip_address, tx_host_ip_address, tx_host_port})
+    );
+
+    counter_sync #(.WIDTH(49)) host_address (
+        .source_clock      (rgmii_rx_clock),
+        .source_count      ({learnt_valid, learnt_mac}),
+        .destination_clock (rgmii_tx_clock),
+        .destination_count ({tx_host_mac_valid, tx_host_mac})
+    );
+
+    // ==================================================================
+    // Receive
+    // ==================================================================
+    wire        receive_write;
+    wire [9:0]  receive_write_address;
+    wire [17:0] receive_write_data;
+    wire [10:0] receive_write_gray, receive_write_pointer;
+    wire [10:0] receive_read_pointer, receive_read_seen;
+    reg  [10:0] receive_read_gray;
+    wire [9:0]  receive_read_address;
+    wire [17:0] receive_read_data;
+    wire        frame_toggle, fcs_toggle, length_toggle, checksum_toggle, overflow_toggle;
+
+    host_receive #(
+        .DDR_CELLS (DDR_CELLS)
+    ) receiver (
+        .clock              (rgmii_rx_clock),
+        .reset              (rgmii_rx_reset),
+        .rgmii_rx_ctl       (rgmii_rx_ctl),
+        .rgmii_rxd          (rgmii_rxd),
+        .mac_address        (rx_mac_address),
+        .ip_address         (rx_ip_address),
+        .host_ip_address    (rx_host_ip_address),
+        .buffer_write       (receive_write),
+        .buffer_address     (receive_write_address),
+        .buffer_data        (receive_write_data),
+        .write_pointer_gray (receive_write_gray),
+        .read_pointer       (receive_read_seen),
+        .learnt_mac         (learnt_mac),
+        .learnt_valid       (learnt_valid),
+        .frame_toggle       (frame_toggle),
+        .fcs_toggle         (fcs_toggle),
+        .length_toggle      (length_toggle),
+        .checksum_toggle    (checksum_toggle),
+        .overflow_toggle    (overflow_toggle)
+    );
+
+    host_buffer receive_buffer (
+        .write_clock   (rgmii_rx_clock),
+        .write_enable  (receive_write),
+        .write_address (receive_write_address),
+        .write_data    (receive_write_data),
+        .read_clock    (clock),
+        .read_address  (receive_read_address),
+        .read_data     (receive_read_data)
+    );
+
+    gray_sync #(.WIDTH(11)) receive_write_sync (
+        .clock  (clock),
+        .gray   (receive_write_gray),
+        .binary (receive_write_pointer)
+    );
+
+    always @(posedge clock)
+        receive_read_gray <= receive_read_pointer ^ (receive_read_pointer >> 1);
+
+    gray_sync #(.WIDTH(11)) receive_read_sync (
+        .clock  (rgmii_rx_clock),
+        .gray   (receive_read_gray),
+        .binary (receive_read_seen)
+    );
+
+    // ==================================================================
+    // Protocol engine
+    // ==================================================================
+    wire        transmit_write;
+    wire [9:0]  transmit_write_address;
+    wire [17:0] transmit_write_data;
+    wire [10:0] transmit_write_pointer, transmit_write_seen;
+    reg  [10:0] transmit_write_gray;
+    wire [10:0] transmit_read_gray, transmit_read_pointer;
+    wire [9:0]  transmit_read_address;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [17:0] transmit_read_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        request_error;
+
+    host_protocol engine (
+        .clock                  (clock),
+        .reset                  (reset),
+        .receive_address        (receive_read_address),
+        .receive_data           (receive_read_data),
+        .receive_write_pointer  (receive_write_pointer),
+        .receive_read_pointer   (receive_read_pointer),
+        .transmit_write         (transmit_write),
+        .transmit_address       (transmit_write_address),
+        .transmit_data          (transmit_write_data),
+        .transmit_read_pointer  (transmit_read_pointer),
+        .transmit_write_pointer (transmit_write_pointer),
+        .mac_address            (cfg_mac_address),
+        .reg_write              (reg_write),
+        .reg_read               (reg_read),
+        .reg_address            (reg_address),
+        .reg_write_data         (reg_write_data),
+        .reg_read_data          (reg_read_data),
+        .reg_done               (reg_done),
+        .check_address          (check_address),
+        .check_mapped           (check_mapped),
+        .check_readable         (check_readable),
+        .check_writable         (check_writable),
+        .request_error          (request_error)
+    );
+
+    // ==================================================================
+    // Transmit
+    // ==================================================================
+    host_buffer transmit_buffer (
+        .write_clock   (clock),
+        .write_enable  (transmit_write),
+        .write_address (transmit_write_address),
+        .write_data    (transmit_write_data),
+        .read_clock    (rgmii_tx_clock),
+        .read_address  (transmit_read_address),
+        .read_data     (transmit_read_data)
+    );
+
+    always @(posedge clock)
+        transmit_write_gray <= transmit_write_pointer ^ (transmit_write_pointer >> 1);
+
+    gray_sync #(.WIDTH(11)) transmit_write_sync (
+        .clock  (rgmii_tx_clock),
+        .gray   (transmit_write_gray),
+        .binary (transmit_write_seen)
+    );
+
+    gray_sync #(.WIDTH(11)) transmit_read_sync (
+        .clock  (clock),
+        .gray   (transmit_read_gray),
+        .binary (transmit_read_pointer)
+    );
+
+    wire sent_toggle, discard_toggle;
+
+    host_transmit #(
+        .DDR_CELLS (DDR_CELLS)
+    ) transmitter (
+        .clock             (rgmii_tx_clock),
+        .clock90           (rgmii_tx_clock90),
+        .reset             (rgmii_tx_reset),
+        .rgmii_txc         (rgmii_txc),
+        .rgmii_tx_ctl      (rgmii_tx_ctl),
+        .rgmii_txd         (rgmii_txd),
+        .buffer_address    (transmit_read_address),
+        .buffer_data       (transmit_read_data[15:0]),
+        .write_pointer     (transmit_write_seen),
+        .read_pointer_gray (transmit_read_gray),
+        .event_ready       (event_ready),
+        .event_length      (event_length),
+        .event_data        (event_data),
+        .event_next        (event_next),
+        .event_done        (event_done),
+        .mac_address       (tx_mac_address),
+        .ip_address        (tx_ip_address),
+        .host_ip_address   (tx_host_ip_address),
+        .host_port         (tx_host_port),
+        .host_mac          (tx_host_mac),
+        .host_mac_valid    (tx_host_mac_valid),
+        .sent_toggle       (sent_toggle),
+        .discard_toggle    (discard_toggle)
+    );
+
+    // ==================================================================
+    // MDIO and PHY reset
+    // ==================================================================
+    wire mdio_out, mdio_enable;
+
+    host_mdio #(
+        .POWER_UP_CYCLES (POWER_UP_CYCLES)
+    ) management (
+        .clock       (clock),
+        .reset       (reset),
+        .start       (mdio_start),
+        .command     (mdio_command),
+        .status      (mdio_status),
+        .phy_hold    (cfg_phy_reset),
+        .mdc         (mdc),
+        .mdio_out    (mdio_out),
+        .mdio_enable (mdio_enable),
+        .mdio_in     (mdio),
+        .phy_reset_n (phy_reset_n)
+    );
+
+    assign mdio = mdio_enable ? mdio_out : 1'bz;
+
+    // ==================================================================
+    // Host counters 0x038 to 0x03F
+    // ==================================================================
+    // Every source counts at most once per frame, far slower than a
+    // toggle crosses, so each count crosses as a toggle.
+    wire [7:0] increment;
+
+    toggle_pulse frame_pulse    (.clock(clock), .toggle(frame_toggle),    .pulse(increment[0]));
+    toggle_pulse fcs_pulse      (.clock(clock), .toggle(fcs_toggle),      .pulse(increment[1]));
+    toggle_pulse length_pulse   (.clock(clock), .toggle(length_toggle),   .pulse(increment[2]));
+    toggle_pulse checksum_pulse (.clock(clock), .toggle(checksum_toggle), .pulse(increment[3]));
+    toggle_pulse overflow_pulse (.clock(clock), .toggle(overflow_toggle), .pulse(increment[5]));
+    toggle_pulse sent_pulse     (.clock(clock), .toggle(sent_toggle),     .pulse(increment[6]));
+    toggle_pulse discard_pulse  (.clock(clock), .toggle(discard_toggle),  .pulse(increment[7]));
+    assign increment[4] = request_error;
+
+    genvar counter;
+    generate
+        for (counter = 0; counter < 8; counter = counter + 1) begin : host_count
+            reg [31:0] count;
+            initial count = 32'd0;
+            always @(posedge clock)
+                if (counter_clear)
+                    count <= 32'd0;
+                else if (increment[counter])
+                    count <= count + 32'd1;
+            assign host_counters[32*counter +: 32] = count;
+        end
+    endgenerate
 
 endmodule
+`default_nettype wire

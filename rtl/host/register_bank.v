@@ -19,6 +19,20 @@ module register_bank #(
     output reg              reg_done,
     output reg              reg_error,
 
+    // access check for the register protocol
+    input  wire [11:0]      check_address,
+    output wire             check_mapped,
+    output wire             check_readable,
+    output wire             check_writable,
+
+    // monitor range 0x400 to 0x7FF
+    output reg              monitor_write,
+    output reg              monitor_read,
+    output reg  [9:0]       monitor_address,
+    output reg  [31:0]      monitor_write_data,
+    input  wire             monitor_read_valid,
+    input  wire [31:0]      monitor_read_data,
+
     // configuration memory toward the core domain
     input  wire             core_clock,
     input  wire             load_request,
@@ -29,15 +43,22 @@ module register_bank #(
     // control-domain configuration
     output reg  [2:0]       cfg_readout_frames,
     output reg  [15:0]      cfg_tower_map_prescale,
-    output reg  [7:0]       cfg_readout_high,
+    output wire [7:0]       cfg_readout_high,
     output reg  [31:0]      cfg_ip_address,
     output reg  [47:0]      cfg_mac_address,
     output reg  [31:0]      cfg_host_ip_address,
     output reg  [15:0]      cfg_host_port,
+    output reg              cfg_phy_reset,
+
+    // PHY management
+    output reg              mdio_start,
+    output reg  [26:0]      mdio_command,
+    input  wire [31:0]      mdio_status,
 
     // commands
-    output wire [4:0]       soft_reset,
+    output reg  [4:0]       soft_reset,
     output reg              counter_clear_toggle,
+    output reg              counter_clear,
 
     // status, already in this domain
     input  wire [31:0]      status_word,
@@ -46,7 +67,9 @@ module register_bank #(
     input  wire [8*32-1:0]  loss_count,
     input  wire [2*32-1:0]  relay_discard,
     input  wire [2*32-1:0]  neighbor_loss,
-    input  wire [10*32-1:0] core_counters
+    input  wire [10*32-1:0] core_counters,
+    input  wire [10*32-1:0] double_hit,
+    input  wire [8*32-1:0]  host_counters
 );
 
     // ------------------------------------------------------------------
@@ -54,8 +77,10 @@ module register_bank #(
     // ------------------------------------------------------------------
     localparam [2:0]  DEFAULT_READOUT_FRAMES     = 3'd2;
     localparam [15:0] DEFAULT_TOWER_MAP_PRESCALE = 16'd16;
-    localparam [7:0]  DEFAULT_READOUT_HIGH       = 8'd48;
+    localparam [31:0] DEFAULT_READOUT_HIGH       = 32'd8;
     localparam [15:0] DEFAULT_HOST_PORT          = 16'd5002;
+    localparam [31:0] DEFAULT_IP_ADDRESS         = 32'hC0A80110;
+    localparam [47:0] DEFAULT_MAC_ADDRESS        = 48'h0200C0A80110;
 
     function automatic [17:0] default_value;
         input [9:0] address;
@@ -128,12 +153,11 @@ module register_bank #(
         begin
             address_mapped =
                 (address <= 12'h00E) ||
-                (address >= 12'h010 && address <= 12'h02F) ||
-                (address >= 12'h030 && address <= 12'h034) ||
-                (address >= 12'h040 && address <= 12'h05B) ||
+                (address >= 12'h010 && address <= 12'h05B) ||
                 (address >= 12'h060 && address <= 12'h069) ||
-                (address >= 12'h100 && address <= 12'h1FF) ||
-                (address >= 12'h200 && address <= 12'h21F);
+                (address >= 12'h070 && address <= 12'h079) ||
+                (address >= 12'h100 && address <= 12'h21F) ||
+                address[11:10] == 2'b01;
         end
     endfunction
 
@@ -142,10 +166,15 @@ module register_bank #(
         begin
             address_writable =
                 (address >= 12'h003 && address <= 12'h00E) ||
-                (address >= 12'h010 && address <= 12'h034) ||
-                (address >= 12'h100 && address <= 12'h21F);
+                (address >= 12'h010 && address <= 12'h036) ||
+                (address >= 12'h100 && address <= 12'h21F) ||
+                address[11:10] == 2'b01;
         end
     endfunction
+
+    assign check_mapped   = address_mapped(check_address);
+    assign check_writable = address_writable(check_address);
+    assign check_readable = check_address != 12'h003 && check_address != 12'h036;
 
     // ------------------------------------------------------------------
     // Configuration memory
@@ -159,7 +188,8 @@ module register_bank #(
 
     // Port A has one address, shared by the write and the register read,
     // so that the memory maps to one true dual-port block RAM.
-    wire [9:0] port_address = memory_write ? memory_write_address : reg_address[9:0];
+    reg [11:0] read_address;
+    wire [9:0] port_address = memory_write ? memory_write_address : read_address[9:0];
 
     always @(posedge clock) begin
         if (memory_write)
@@ -189,18 +219,33 @@ module register_bank #(
     // ------------------------------------------------------------------
     // Control-domain registers and commands
     // ------------------------------------------------------------------
-    reg [4:0] live_soft_reset;
-    assign soft_reset = live_soft_reset;
+    // Domain resets last 64 cycles. Their timer has no reset, so that a
+    // reset of this domain ends by itself.
+    reg [4:0] reset_request;
+    reg [5:0] reset_timer;
+
+    always @(posedge clock)
+        if (reset_request != 5'd0) begin
+            soft_reset  <= soft_reset | reset_request;
+            reset_timer <= 6'd63;
+        end else if (reset_timer != 6'd0)
+            reset_timer <= reset_timer - 6'd1;
+        else
+            soft_reset <= 5'd0;
+
+    reg [31:0] readout_high;
+    assign cfg_readout_high = readout_high[31:8] != 24'd0 ? 8'hFF : readout_high[7:0];
 
     task automatic load_control_defaults;
         begin
             cfg_readout_frames     = DEFAULT_READOUT_FRAMES;
             cfg_tower_map_prescale = DEFAULT_TOWER_MAP_PRESCALE;
-            cfg_readout_high       = DEFAULT_READOUT_HIGH;
-            cfg_ip_address         = 32'd0;
-            cfg_mac_address        = 48'd0;
+            readout_high           = DEFAULT_READOUT_HIGH;
+            cfg_ip_address         = DEFAULT_IP_ADDRESS;
+            cfg_mac_address        = DEFAULT_MAC_ADDRESS;
             cfg_host_ip_address    = 32'd0;
             cfg_host_port          = DEFAULT_HOST_PORT;
+            cfg_phy_reset          = 1'b0;
         end
     endtask
 
@@ -214,8 +259,14 @@ module register_bank #(
 
     initial begin
         load_control_defaults;
-        live_soft_reset      = 5'd0;
+        soft_reset           = 5'd0;
+        reset_request        = 5'd0;
+        reset_timer          = 6'd0;
         counter_clear_toggle = 1'b0;
+        counter_clear        = 1'b0;
+        mdio_start           = 1'b0;
+        monitor_write        = 1'b0;
+        monitor_read         = 1'b0;
         for (initial_address = 0; initial_address < 1024; initial_address = initial_address + 1)
             memory[initial_address] = default_value(initial_address[9:0]);
 `ifdef SIMULATION
@@ -242,12 +293,13 @@ module register_bank #(
             case (address)
                 12'h00C: cfg_readout_frames      = data[2:0];
                 12'h00D: cfg_tower_map_prescale  = data[15:0];
-                12'h00E: cfg_readout_high        = data[7:0];
+                12'h00E: readout_high            = data;
                 12'h030: cfg_ip_address          = data;
                 12'h031: cfg_mac_address[31:0]   = data;
                 12'h032: cfg_mac_address[47:32]  = data[15:0];
                 12'h033: cfg_host_ip_address     = data;
                 12'h034: cfg_host_port           = data[15:0];
+                12'h035: cfg_phy_reset           = data[0];
                 default: ;
             endcase
         end
@@ -264,20 +316,22 @@ module register_bank #(
     reg [31:0] pending_data;
     reg        clearing;
     reg [9:0]  clear_address;
+    reg        pending_read;
     reg        read_stage;
     reg        read_from_memory;
-    reg [11:0] read_address;
+    reg        monitor_wait;
+    reg [4:0]  monitor_timer;
     reg [31:0] read_value;
 
-    wire write_memory_now = pending_write && in_memory(pending_address) &&
-                            !load_grant && !request_sync && !clearing;
+    wire memory_free       = !load_grant && !request_sync;
+    wire write_memory_now  = pending_write && in_memory(pending_address) && memory_free && !clearing;
     wire write_control_now = pending_write && !in_memory(pending_address);
 
     always @(*) begin
         memory_write         = 1'b0;
         memory_write_address = 10'd0;
         memory_write_value   = 18'd0;
-        if (clearing && !load_grant && !request_sync) begin
+        if (clearing && memory_free) begin
             memory_write         = 1'b1;
             memory_write_address = clear_address;
             memory_write_value   = default_value(clear_address);
@@ -290,6 +344,9 @@ module register_bank #(
 
     initial begin
         pending_write = 1'b0;
+        pending_read  = 1'b0;
+        read_stage    = 1'b0;
+        monitor_wait  = 1'b0;
         clearing      = 1'b0;
         clear_address = 10'd0;
     end
@@ -299,9 +356,14 @@ module register_bank #(
         reg_read_valid <= 1'b0;
         reg_error      <= 1'b0;
         read_stage     <= 1'b0;
+        reset_request  <= 5'd0;
+        counter_clear  <= 1'b0;
+        mdio_start     <= 1'b0;
+        monitor_write  <= 1'b0;
+        monitor_read   <= 1'b0;
 
         // clear walk
-        if (clearing && !load_grant && !request_sync) begin
+        if (clearing && memory_free) begin
             clear_address <= clear_address + 10'd1;
             if (clear_address == 10'h3FF)
                 clearing <= 1'b0;
@@ -312,6 +374,11 @@ module register_bank #(
             if (!address_mapped(reg_address) || !address_writable(reg_address)) begin
                 reg_done  <= 1'b1;
                 reg_error <= 1'b1;
+            end else if (reg_address[10]) begin
+                monitor_write      <= 1'b1;
+                monitor_address    <= reg_address[9:0];
+                monitor_write_data <= reg_write_data;
+                reg_done           <= 1'b1;
             end else begin
                 pending_write   <= 1'b1;
                 pending_address <= reg_address;
@@ -326,19 +393,45 @@ module register_bank #(
                     clearing      <= 1'b1;
                     clear_address <= 10'd0;
                 end
-                if (pending_data[1])
+                if (pending_data[1]) begin
                     counter_clear_toggle <= ~counter_clear_toggle;
-                live_soft_reset <= pending_data[12:8];
+                    counter_clear        <= 1'b1;
+                end
+                reset_request <= pending_data[12:8];
+            end else if (pending_address == 12'h036) begin
+                // ignored while a transaction runs
+                mdio_start   <= !mdio_status[31];
+                mdio_command <= pending_data[26:0];
             end else begin
                 write_control(pending_address, pending_data);
             end
         end
 
-        // reads, one cycle for the memory port and the multiplexer
+        // reads wait for a free memory port; the monitor answers within
+        // 16 cycles, and a silent monitor reads 0 after 32
         if (reg_read) begin
-            read_stage       <= 1'b1;
-            read_from_memory <= in_memory(reg_address);
+            pending_read     <= 1'b1;
             read_address     <= reg_address;
+            read_from_memory <= in_memory(reg_address);
+        end
+        if (pending_read && !memory_write) begin
+            pending_read <= 1'b0;
+            if (read_address[11:10] == 2'b01) begin
+                monitor_read    <= 1'b1;
+                monitor_address <= read_address[9:0];
+                monitor_wait    <= 1'b1;
+                monitor_timer   <= 5'd0;
+            end else
+                read_stage <= 1'b1;
+        end
+        if (monitor_wait) begin
+            monitor_timer <= monitor_timer + 5'd1;
+            if (monitor_read_valid || monitor_timer == 5'd31) begin
+                monitor_wait   <= 1'b0;
+                reg_done       <= 1'b1;
+                reg_read_valid <= 1'b1;
+                reg_read_data  <= monitor_read_valid ? monitor_read_data : 32'd0;
+            end
         end
         if (read_stage) begin
             reg_done       <= 1'b1;
@@ -350,10 +443,13 @@ module register_bank #(
 
         if (reset) begin
             pending_write  <= 1'b0;
+            pending_read   <= 1'b0;
+            monitor_wait   <= 1'b0;
             reg_done       <= 1'b0;
             reg_read_valid <= 1'b0;
             reg_error      <= 1'b0;
             read_stage     <= 1'b0;
+            mdio_start     <= 1'b0;
         end
     end
 
@@ -380,17 +476,20 @@ module register_bank #(
             12'h000: read_value = 32'h434C3154;
             12'h001: read_value[0] = (IMAGE != 0);
             12'h002: read_value = status_word;
-            12'h003: read_value = {19'd0, live_soft_reset, 8'd0};
             12'h00C: read_value[2:0] = cfg_readout_frames;
             12'h00D: read_value[15:0] = cfg_tower_map_prescale;
-            12'h00E: read_value[7:0] = cfg_readout_high;
+            12'h00E: read_value = readout_high;
             12'h030: read_value = cfg_ip_address;
             12'h031: read_value = cfg_mac_address[31:0];
             12'h032: read_value[15:0] = cfg_mac_address[47:32];
             12'h033: read_value = cfg_host_ip_address;
             12'h034: read_value[15:0] = cfg_host_port;
+            12'h035: read_value[0] = cfg_phy_reset;
+            12'h037: read_value = mdio_status;
             default: begin
-                if (read_address >= 12'h040 && read_address <= 12'h047)
+                if (read_address >= 12'h038 && read_address <= 12'h03F)
+                    read_value = host_counters[32*read_address[2:0] +: 32];
+                else if (read_address >= 12'h040 && read_address <= 12'h047)
                     read_value = link_status[32*read_address[2:0] +: 32];
                 else if (read_address >= 12'h048 && read_address <= 12'h04F)
                     read_value = late_count[32*read_address[2:0] +: 32];
@@ -402,6 +501,8 @@ module register_bank #(
                     read_value = neighbor_loss[32*read_address[0] +: 32];
                 else if (read_address >= 12'h060 && read_address <= 12'h069)
                     read_value = core_counters[32*(read_address[3:0]) +: 32];
+                else if (read_address >= 12'h070 && read_address <= 12'h079)
+                    read_value = double_hit[32*(read_address[3:0]) +: 32];
             end
         endcase
     end

@@ -77,22 +77,21 @@ module corrientes_top #(
     // ==================================================================
     // Register bank and host port
     // ==================================================================
-    wire        reg_write, reg_read, reg_read_valid, reg_error;
-    wire [11:0] reg_address;
+    wire        reg_write, reg_read, reg_done;
+    wire [11:0] reg_address, check_address;
     wire [31:0] reg_write_data, reg_read_data;
-    wire        readout_high;
-    wire        counter_clear_toggle;
+    wire        check_mapped, check_readable, check_writable;
+    wire        counter_clear_toggle, counter_clear;
     wire        load_request, load_grant;
     wire [9:0]  memory_read_address;
     wire [17:0] memory_read_data;
 
     wire             config_write;
     wire [9:0]       config_address;
-    // The host port and the units that read the whole bus are not built yet
+    // The units that read the whole bus are not built yet
     /* verilator lint_off UNUSEDSIGNAL */
     wire             config_loading;
     wire [17:0]      config_data;
-    wire             reg_done;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [4:0]       cfg_send_window;
     wire [5:0]       cfg_pin_offset;
@@ -113,6 +112,11 @@ module corrientes_top #(
     wire [47:0]      cfg_mac_address;
     wire [31:0]      cfg_host_ip_address;
     wire [15:0]      cfg_host_port;
+    wire             cfg_phy_reset;
+    wire             mdio_start;
+    wire [26:0]      mdio_command;
+    wire [31:0]      mdio_status;
+    wire [8*32-1:0]  host_counters;
 
     wire [31:0]      status_word;
     wire [8*32-1:0]  link_status_word;
@@ -121,6 +125,16 @@ module corrientes_top #(
     wire [2*32-1:0]  relay_discard;
     wire [2*32-1:0]  neighbor_loss;
     wire [10*32-1:0] core_counters;
+
+    // Readout, monitor and the map store's double-hit counts are not built
+    // yet, so their ports are held idle
+    wire             readout_high = 1'b0;
+    wire             event_ready  = 1'b0;
+    wire [10:0]      event_length = 11'd0;
+    wire [7:0]       event_data   = 8'd0;
+    wire             monitor_read_valid = 1'b0;
+    wire [31:0]      monitor_read_data  = 32'd0;
+    wire [10*32-1:0] double_hit = {10{32'd0}};
 
     register_bank #(
         .IMAGE (IMAGE)
@@ -132,9 +146,19 @@ module corrientes_top #(
         .reg_address            (reg_address),
         .reg_write_data         (reg_write_data),
         .reg_read_data          (reg_read_data),
-        .reg_read_valid         (reg_read_valid),
+        .reg_read_valid         (),
         .reg_done               (reg_done),
-        .reg_error              (reg_error),
+        .reg_error              (),
+        .check_address          (check_address),
+        .check_mapped           (check_mapped),
+        .check_readable         (check_readable),
+        .check_writable         (check_writable),
+        .monitor_write          (),
+        .monitor_read           (),
+        .monitor_address        (),
+        .monitor_write_data     (),
+        .monitor_read_valid     (monitor_read_valid),
+        .monitor_read_data      (monitor_read_data),
         .core_clock             (core_clk),
         .load_request           (load_request),
         .load_grant             (load_grant),
@@ -147,37 +171,65 @@ module corrientes_top #(
         .cfg_mac_address        (cfg_mac_address),
         .cfg_host_ip_address    (cfg_host_ip_address),
         .cfg_host_port          (cfg_host_port),
+        .cfg_phy_reset          (cfg_phy_reset),
+        .mdio_start             (mdio_start),
+        .mdio_command           (mdio_command),
+        .mdio_status            (mdio_status),
         .soft_reset             (soft_reset),
         .counter_clear_toggle   (counter_clear_toggle),
+        .counter_clear          (counter_clear),
         .status_word            (status_word),
         .link_status            (link_status_word),
         .late_count             (late_count),
         .loss_count             (loss_count),
         .relay_discard          (relay_discard),
         .neighbor_loss          (neighbor_loss),
-        .core_counters          (core_counters)
+        .core_counters          (core_counters),
+        .double_hit             (double_hit),
+        .host_counters          (host_counters)
     );
 
     host_port host (
-        .clock          (control_clk),
-        .reset          (control_reset),
-        .rgmii_txc      (rgmii_txc),
-        .rgmii_tx_ctl   (rgmii_tx_ctl),
-        .rgmii_txd      (rgmii_txd),
-        .rgmii_rxc      (rgmii_rx_clk),
-        .rgmii_rx_ctl   (rgmii_rx_ctl),
-        .rgmii_rxd      (rgmii_rxd),
-        .mdc            (mdc),
-        .mdio           (mdio),
-        .phy_reset_n    (phy_reset_n),
-        .reg_write      (reg_write),
-        .reg_read       (reg_read),
-        .reg_address    (reg_address),
-        .reg_write_data (reg_write_data),
-        .reg_read_data  (reg_read_data),
-        .reg_read_valid (reg_read_valid),
-        .reg_error      (reg_error),
-        .readout_high   (readout_high)
+        .clock               (control_clk),
+        .reset               (control_reset),
+        .rgmii_rx_clock      (rgmii_rx_clk),
+        .rgmii_rx_reset      (rgmii_rx_reset),
+        .rgmii_tx_clock      (rgmii_tx_clk),
+        .rgmii_tx_clock90    (rgmii_tx_clk90),
+        .rgmii_tx_reset      (rgmii_tx_reset),
+        .rgmii_txc           (rgmii_txc),
+        .rgmii_tx_ctl        (rgmii_tx_ctl),
+        .rgmii_txd           (rgmii_txd),
+        .rgmii_rx_ctl        (rgmii_rx_ctl),
+        .rgmii_rxd           (rgmii_rxd),
+        .mdc                 (mdc),
+        .mdio                (mdio),
+        .phy_reset_n         (phy_reset_n),
+        .reg_write           (reg_write),
+        .reg_read            (reg_read),
+        .reg_address         (reg_address),
+        .reg_write_data      (reg_write_data),
+        .reg_read_data       (reg_read_data),
+        .reg_done            (reg_done),
+        .check_address       (check_address),
+        .check_mapped        (check_mapped),
+        .check_readable      (check_readable),
+        .check_writable      (check_writable),
+        .cfg_ip_address      (cfg_ip_address),
+        .cfg_mac_address     (cfg_mac_address),
+        .cfg_host_ip_address (cfg_host_ip_address),
+        .cfg_host_port       (cfg_host_port),
+        .cfg_phy_reset       (cfg_phy_reset),
+        .mdio_start          (mdio_start),
+        .mdio_command        (mdio_command),
+        .mdio_status         (mdio_status),
+        .counter_clear       (counter_clear),
+        .host_counters       (host_counters),
+        .event_ready         (event_ready),
+        .event_length        (event_length),
+        .event_data          (event_data),
+        .event_next          (),
+        .event_done          ()
     );
 
     // ==================================================================

@@ -1,0 +1,425 @@
+// ======================================================================
+// host_receive.v  RGMII receive MAC and frame parser
+// ======================================================================
+`default_nettype none
+
+module host_receive #(
+    parameter DDR_CELLS = 1
+) (
+    input  wire        clock,
+    input  wire        reset,
+
+    input  wire        rgmii_rx_ctl,
+    input  wire [3:0]  rgmii_rxd,
+
+    input  wire [47:0] mac_address,
+    input  wire [31:0] ip_address,
+    input  wire [31:0] host_ip_address,
+
+    // receive buffer write side
+    output reg         buffer_write,
+    output reg  [9:0]  buffer_address,
+    output reg  [17:0] buffer_data,
+    output reg  [10:0] write_pointer_gray,
+    input  wire [10:0] read_pointer,
+
+    output reg  [47:0] learnt_mac,
+    output reg         learnt_valid,
+
+    // one toggle per counted frame
+    output reg         frame_toggle,
+    output reg         fcs_toggle,
+    output reg         length_toggle,
+    output reg         checksum_toggle,
+    output reg         overflow_toggle
+);
+
+    localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+    localparam [15:0] REG_PORT    = 16'd5000;
+
+    localparam [1:0] KIND_ARP      = 2'd1;
+    localparam [1:0] KIND_ECHO     = 2'd2;
+    localparam [1:0] KIND_REGISTER = 2'd3;
+
+    // ------------------------------------------------------------------
+    // DDR capture
+    // ------------------------------------------------------------------
+    wire [4:0] pads = {rgmii_rx_ctl, rgmii_rxd};
+    wire [4:0] rise, fall;
+
+    // Out of context the cells are replaced by fabric flip-flops on both
+    // edges, because they need a pad
+    genvar pin;
+    generate
+        if (DDR_CELLS) begin : cells
+            for (pin = 0; pin < 5; pin = pin + 1) begin : capture
+                IDDRX1F sampler (
+                    .D    (pads[pin]),
+                    .SCLK (clock),
+                    .RST  (1'b0),
+                    .Q0   (rise[pin]),
+                    .Q1   (fall[pin])
+                );
+            end
+        end else begin : fabric
+            reg [4:0] rise_sample, rise_held, fall_sample, fall_held;
+            always @(negedge clock)
+                fall_sample <= pads;
+            always @(posedge clock) begin
+                rise_sample <= pads;
+                rise_held   <= rise_sample;
+                fall_held   <= fall_sample;
+            end
+            assign rise = rise_held;
+            assign fall = fall_held;
+        end
+    endgenerate
+
+    reg [7:0] data;
+    reg       data_valid;
+    reg       data_error;
+
+    always @(posedge clock) begin
+        data       <= {fall[3:0], rise[3:0]};
+        data_valid <= rise[4];
+        data_error <= rise[4] ^ fall[4];
+    end
+
+    // ------------------------------------------------------------------
+    // Helpers
+    // ------------------------------------------------------------------
+    function automatic [15:0] fold;
+        input [26:0] sum;
+        reg   [16:0] partial;
+        begin
+            partial = {1'b0, sum[15:0]} + {6'd0, sum[26:16]};
+            fold    = partial[15:0] + {15'd0, partial[16]};
+        end
+    endfunction
+
+    function automatic [7:0] octet_of;
+        input [31:0] value;
+        input [1:0]  position;
+        begin
+            case (position)
+                2'd0:    octet_of = value[31:24];
+                2'd1:    octet_of = value[23:16];
+                2'd2:    octet_of = value[15:8];
+                default: octet_of = value[7:0];
+            endcase
+        end
+    endfunction
+
+    function automatic [7:0] arp_constant;
+        input [2:0] position;
+        begin
+            case (position)
+                3'd1:    arp_constant = 8'h01;
+                3'd2:    arp_constant = 8'h08;
+                3'd4:    arp_constant = 8'h06;
+                3'd5:    arp_constant = 8'h04;
+                3'd7:    arp_constant = 8'h01;
+                default: arp_constant = 8'h00;
+            endcase
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Frame delimiting
+    // ------------------------------------------------------------------
+    localparam [1:0] IDLE     = 2'd0;
+    localparam [1:0] PREAMBLE = 2'd1;
+    localparam [1:0] BODY     = 2'd2;
+    localparam [1:0] SKIP     = 2'd3;
+
+    reg [1:0]  state;
+    reg [10:0] index;
+    reg [31:0] crc;
+    reg        error_seen;
+    reg [7:0]  previous;
+    reg [2:0]  closing;
+
+    wire       body_end  = state == BODY && !data_valid;
+    wire [15:0] word     = {previous, data};
+    wire [31:0] crc_next;
+
+    host_crc check (
+        .value (crc),
+        .octet (data),
+        .next  (crc_next)
+    );
+
+    always @(posedge clock) begin
+        case (state)
+            IDLE:
+                if (data_valid)
+                    state <= closing != 3'd0 ? SKIP : data == 8'hD5 ? BODY : PREAMBLE;
+            PREAMBLE:
+                if (!data_valid)
+                    state <= IDLE;
+                else if (data == 8'hD5)
+                    state <= BODY;
+            BODY:
+                if (!data_valid)
+                    state <= IDLE;
+            default:
+                if (!data_valid)
+                    state <= IDLE;
+        endcase
+
+        if (state != BODY) begin
+            index      <= 11'd0;
+            crc        <= 32'hFFFFFFFF;
+            error_seen <= 1'b0;
+        end else if (data_valid) begin
+            if (index != 11'h7FF)
+                index <= index + 11'd1;
+            crc        <= crc_next;
+            error_seen <= error_seen | data_error;
+            previous   <= data;
+        end
+
+        if (reset)
+            state <= IDLE;
+    end
+
+    // ------------------------------------------------------------------
+    // Field checks, one byte a cycle
+    // ------------------------------------------------------------------
+    reg        mac_match, broadcast;
+    reg [47:0] source_mac;
+    reg        arp_type, ip_type;
+    reg        arp_fields;
+    reg        ip_version;
+    reg [15:0] total_length;
+    reg        whole_datagram;
+    reg [7:0]  protocol;
+    reg        destination_match;
+    reg        source_is_host;
+    reg        sender_is_host;
+    reg        target_match;
+    reg        echo_request;
+    reg [15:0] destination_port;
+    reg [15:0] udp_length;
+    reg [15:0] udp_checksum;
+    reg [26:0] header_sum;
+    reg [26:0] address_sum;
+    reg [26:0] payload_sum;
+
+    wire [10:0] payload_end = total_length[10:0] + 11'd13;
+    wire        short_datagram = total_length[15:11] != 5'd0;
+
+    always @(posedge clock) begin
+        if (state != BODY) begin
+            header_sum  <= 27'd0;
+            address_sum <= 27'd0;
+            payload_sum <= 27'd0;
+            arp_fields  <= 1'b1;
+        end else if (data_valid) begin
+            // addresses and type
+            case (index)
+                11'd0: begin
+                    mac_match <= data == mac_address[47:40];
+                    broadcast <= data == 8'hFF;
+                end
+                11'd1: begin
+                    mac_match <= mac_match & (data == mac_address[39:32]);
+                    broadcast <= broadcast & (data == 8'hFF);
+                end
+                11'd2: begin
+                    mac_match <= mac_match & (data == mac_address[31:24]);
+                    broadcast <= broadcast & (data == 8'hFF);
+                end
+                11'd3: begin
+                    mac_match <= mac_match & (data == mac_address[23:16]);
+                    broadcast <= broadcast & (data == 8'hFF);
+                end
+                11'd4: begin
+                    mac_match <= mac_match & (data == mac_address[15:8]);
+                    broadcast <= broadcast & (data == 8'hFF);
+                end
+                11'd5: begin
+                    mac_match <= mac_match & (data == mac_address[7:0]);
+                    broadcast <= broadcast & (data == 8'hFF);
+                end
+                11'd13: begin
+                    arp_type <= word == 16'h0806;
+                    ip_type  <= word == 16'h0800;
+                end
+                11'd14: ip_version <= data == 8'h45;
+                11'd17: total_length <= word;
+                11'd21: whole_datagram <= (word & 16'h3FFF) == 16'd0;
+                11'd23: protocol <= data;
+                11'd34: echo_request <= data == 8'h08;
+                11'd35: echo_request <= echo_request & (data == 8'h00);
+                11'd37: destination_port <= word;
+                11'd39: udp_length <= word;
+                11'd41: udp_checksum <= word;
+                default: ;
+            endcase
+
+            if (index >= 11'd6 && index <= 11'd11)
+                source_mac <= {source_mac[39:0], data};
+
+            if (index >= 11'd14 && index <= 11'd21)
+                arp_fields <= arp_fields & (data == arp_constant(index[2:0] - 3'd6));
+
+            // byte-serial address compares
+            if (index >= 11'd26 && index <= 11'd29)
+                source_is_host <= (index == 11'd26 || source_is_host) &&
+                                  data == octet_of(host_ip_address, index[1:0] + 2'd2);
+            if (index >= 11'd28 && index <= 11'd31)
+                sender_is_host <= (index == 11'd28 || sender_is_host) &&
+                                  data == octet_of(host_ip_address, index[1:0]);
+            if (index >= 11'd30 && index <= 11'd33)
+                destination_match <= (index == 11'd30 || destination_match) &&
+                                     data == octet_of(ip_address, index[1:0] + 2'd2);
+            if (index >= 11'd38 && index <= 11'd41)
+                target_match <= (index == 11'd38 || target_match) &&
+                                data == octet_of(ip_address, index[1:0] + 2'd2);
+
+            // ones' complement sums, folded at the end
+            if (index[0] && index >= 11'd15 && index <= 11'd33)
+                header_sum <= header_sum + {11'd0, word};
+            if (index[0] && index >= 11'd27 && index <= 11'd33)
+                address_sum <= address_sum + {11'd0, word};
+            if (index >= 11'd34 && !short_datagram && index <= payload_end) begin
+                if (index[0])
+                    payload_sum <= payload_sum + {11'd0, word};
+                else if (index == payload_end)
+                    payload_sum <= payload_sum + {11'd0, data, 8'd0};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Buffer writes
+    // ------------------------------------------------------------------
+    reg [10:0] record_start;
+    reg [10:0] write_pointer;
+    reg        overflow;
+
+    wire full = write_pointer - read_pointer > 11'd1023;
+
+    reg        commit;
+    reg [1:0]  commit_kind;
+
+    always @(posedge clock) begin
+        buffer_write <= 1'b0;
+
+        if (state != BODY && closing == 3'd0) begin
+            write_pointer <= record_start + 11'd1;
+            overflow      <= 1'b0;
+        end else if (data_valid && index[0]) begin
+            if (full) begin
+                overflow <= 1'b1;
+            end else begin
+                buffer_write   <= 1'b1;
+                buffer_address <= write_pointer[9:0];
+                buffer_data    <= {2'b00, word};
+                write_pointer  <= write_pointer + 11'd1;
+            end
+        end
+
+        // the record's own word goes first in the buffer, written last
+        if (commit) begin
+            buffer_write   <= 1'b1;
+            buffer_address <= record_start[9:0];
+            buffer_data    <= {commit_kind, 6'd0, write_pointer[9:0] - record_start[9:0]};
+            record_start   <= write_pointer;
+        end
+
+        write_pointer_gray <= record_start ^ (record_start >> 1);
+    end
+
+    // ------------------------------------------------------------------
+    // End of frame
+    // ------------------------------------------------------------------
+    reg [10:0] length;
+    reg        fcs_good;
+    reg        header_good;
+    reg        icmp_good;
+    reg [26:0] udp_sum;
+    reg        udp_good;
+
+    always @(posedge clock) begin
+        closing <= {closing[1:0], body_end};
+
+        if (body_end) begin
+            length      <= index;
+            fcs_good    <= crc == CRC_RESIDUE && !error_seen;
+            header_good <= fold(header_sum) == 16'hFFFF;
+            icmp_good   <= fold(payload_sum) == 16'hFFFF;
+            udp_sum     <= payload_sum + address_sum + 27'd17 + {11'd0, udp_length};
+        end
+        if (closing[0])
+            udp_good <= udp_checksum == 16'd0 || fold(udp_sum) == 16'hFFFF;
+
+        if (reset)
+            closing <= 3'd0;
+    end
+
+    wire length_good = length >= 11'd64 && length <= 11'd1518;
+    wire ipv4        = ip_type && mac_match && ip_version && whole_datagram && destination_match;
+    wire lengths_bad = total_length < 16'd28 || total_length > {5'd0, length - 11'd18} ||
+                       (protocol == 8'd17 && udp_length != total_length - 16'd20);
+    wire sums_bad    = (protocol == 8'd1 && !icmp_good) || (protocol == 8'd17 && !udp_good);
+    wire take_arp    = arp_type && (mac_match || broadcast) && arp_fields && target_match;
+    wire take_echo   = ipv4 && protocol == 8'd1 && echo_request;
+    wire take_request = ipv4 && protocol == 8'd17 && destination_port == REG_PORT;
+    wire from_host   = (ip_type && source_is_host) || (arp_type && sender_is_host);
+
+    reg [31:0] learnt_host_ip;
+
+    always @(posedge clock) begin
+        commit <= 1'b0;
+
+        if (closing[1] && !reset) begin
+            if (!fcs_good)
+                fcs_toggle <= ~fcs_toggle;
+            else if (!length_good)
+                length_toggle <= ~length_toggle;
+            else begin
+                frame_toggle <= ~frame_toggle;
+                if (ipv4 && !header_good)
+                    checksum_toggle <= ~checksum_toggle;
+                else if (ipv4 && lengths_bad)
+                    length_toggle <= ~length_toggle;
+                else if (ipv4 && sums_bad)
+                    checksum_toggle <= ~checksum_toggle;
+                else begin
+                    if ((take_echo || take_request) && overflow)
+                        overflow_toggle <= ~overflow_toggle;
+                    else if (take_arp || take_echo || take_request) begin
+                        commit      <= !overflow;
+                        commit_kind <= take_arp ? KIND_ARP : take_echo ? KIND_ECHO : KIND_REGISTER;
+                    end
+                    if (from_host) begin
+                        learnt_mac     <= source_mac;
+                        learnt_valid   <= 1'b1;
+                        learnt_host_ip <= host_ip_address;
+                    end
+                end
+            end
+        end
+
+        // a new host address forgets the learnt MAC
+        if (learnt_valid && learnt_host_ip != host_ip_address)
+            learnt_valid <= 1'b0;
+    end
+
+    initial begin
+        state           = IDLE;
+        closing         = 3'd0;
+        commit          = 1'b0;
+        record_start    = 11'd0;
+        learnt_valid    = 1'b0;
+        frame_toggle    = 1'b0;
+        fcs_toggle      = 1'b0;
+        length_toggle   = 1'b0;
+        checksum_toggle = 1'b0;
+        overflow_toggle = 1'b0;
+    end
+
+endmodule
+`default_nettype wire

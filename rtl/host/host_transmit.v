@@ -1,0 +1,280 @@
+// ======================================================================
+// host_transmit.v  RGMII transmit MAC for replies and events
+// ======================================================================
+`default_nettype none
+
+module host_transmit #(
+    parameter DDR_CELLS = 1
+) (
+    input  wire        clock,
+    input  wire        clock90,
+    input  wire        reset,
+
+    output wire        rgmii_txc,
+    output wire        rgmii_tx_ctl,
+    output wire [3:0]  rgmii_txd,
+
+    // transmit buffer read side
+    output wire [9:0]  buffer_address,
+    input  wire [15:0] buffer_data,
+    input  wire [10:0] write_pointer,
+    output reg  [10:0] read_pointer_gray,
+
+    // event buffer read port
+    input  wire        event_ready,
+    input  wire [10:0] event_length,
+    input  wire [7:0]  event_data,
+    output wire        event_next,
+    output reg         event_done,
+
+    input  wire [47:0] mac_address,
+    input  wire [31:0] ip_address,
+    input  wire [31:0] host_ip_address,
+    input  wire [15:0] host_port,
+    input  wire [47:0] host_mac,
+    input  wire        host_mac_valid,
+
+    output reg         sent_toggle,
+    output reg         discard_toggle
+);
+
+    localparam [15:0] EVENT_PORT = 16'd5001;
+
+    localparam [2:0] IDLE     = 3'd0;
+    localparam [2:0] START    = 3'd1;
+    localparam [2:0] PREAMBLE = 3'd2;
+    localparam [2:0] BODY     = 3'd3;
+    localparam [2:0] FCS      = 3'd4;
+    localparam [2:0] GAP      = 3'd5;
+
+    reg [2:0]  state;
+    reg        from_event;
+    reg [10:0] index;
+    reg [10:0] frame_length;
+    reg [31:0] crc;
+    reg [10:0] read_pointer;
+    reg [9:0]  word_index;
+    reg [7:0]  out_byte;
+    reg        out_enable;
+
+    assign buffer_address = read_pointer[9:0] + word_index;
+
+    // ------------------------------------------------------------------
+    // Event headers
+    // ------------------------------------------------------------------
+    reg  [17:0] address_sum;
+    reg  [19:0] header_sum;
+    reg  [16:0] folded;
+    reg  [15:0] header_checksum;
+    wire [15:0] event_total = {5'd0, event_length} + 16'd28;
+
+    always @(posedge clock) begin
+        address_sum     <= {2'd0, ip_address[31:16]} + {2'd0, ip_address[15:0]} +
+                           {2'd0, host_ip_address[31:16]} + {2'd0, host_ip_address[15:0]};
+        header_sum      <= {2'd0, address_sum} + {4'd0, event_total} + 20'h0C511;
+        folded          <= {1'b0, header_sum[15:0]} + {13'd0, header_sum[19:16]};
+        header_checksum <= ~(folded[15:0] + {15'd0, folded[16]});
+    end
+
+    reg [15:0] event_word;
+
+    always @(*) begin
+        case (index[5:1])
+            5'd0:    event_word = host_mac[47:32];
+            5'd1:    event_word = host_mac[31:16];
+            5'd2:    event_word = host_mac[15:0];
+            5'd3:    event_word = mac_address[47:32];
+            5'd4:    event_word = mac_address[31:16];
+            5'd5:    event_word = mac_address[15:0];
+            5'd6:    event_word = 16'h0800;
+            5'd7:    event_word = 16'h4500;
+            5'd8:    event_word = event_total;
+            5'd10:   event_word = 16'h4000;
+            5'd11:   event_word = 16'h4011;
+            5'd12:   event_word = header_checksum;
+            5'd13:   event_word = ip_address[31:16];
+            5'd14:   event_word = ip_address[15:0];
+            5'd15:   event_word = host_ip_address[31:16];
+            5'd16:   event_word = host_ip_address[15:0];
+            5'd17:   event_word = EVENT_PORT;
+            5'd18:   event_word = host_port;
+            5'd19:   event_word = event_total - 16'd20;
+            default: event_word = 16'd0;
+        endcase
+    end
+
+    // ------------------------------------------------------------------
+    // Byte stream
+    // ------------------------------------------------------------------
+    wire       in_frame   = index < frame_length;
+    wire       in_header  = index < 11'd42;
+    wire [15:0] body_word = from_event ? event_word : buffer_data;
+    wire [7:0] body_byte  = !in_frame ? 8'h00 :
+                            (from_event && !in_header) ? event_data :
+                            index[0] ? body_word[7:0] : body_word[15:8];
+    wire       body_last  = index >= frame_length - 11'd1 && index >= 11'd59;
+
+    wire [31:0] crc_next;
+
+    host_crc check (
+        .value (crc),
+        .octet (body_byte),
+        .next  (crc_next)
+    );
+
+    assign event_next = state == BODY && from_event && !in_header && in_frame;
+
+    reg [3:0] count;
+
+    always @(posedge clock) begin
+        event_done <= 1'b0;
+        out_enable <= 1'b0;
+        out_byte   <= 8'h00;
+
+        case (state)
+            IDLE: begin
+                word_index <= 10'd0;
+                count      <= 4'd0;
+                index      <= 11'd0;
+                if (write_pointer != read_pointer) begin
+                    from_event <= 1'b0;
+                    state      <= START;
+                end else if (event_ready) begin
+                    from_event   <= 1'b1;
+                    frame_length <= event_length + 11'd42;
+                    if (host_mac_valid)
+                        state <= PREAMBLE;
+                    else begin
+                        // no host address yet, so the event is dropped here
+                        event_done     <= 1'b1;
+                        discard_toggle <= ~discard_toggle;
+                        state          <= GAP;
+                    end
+                end
+            end
+
+            // length word of the reply, then its first data word
+            START: begin
+                count <= count + 4'd1;
+                if (count == 4'd1) begin
+                    frame_length <= buffer_data[10:0];
+                    word_index   <= 10'd1;
+                    count        <= 4'd0;
+                    state        <= PREAMBLE;
+                end
+            end
+
+            PREAMBLE: begin
+                out_enable <= 1'b1;
+                out_byte   <= count == 4'd7 ? 8'hD5 : 8'h55;
+                count      <= count + 4'd1;
+                crc        <= 32'hFFFFFFFF;
+                if (count == 4'd7) begin
+                    count <= 4'd0;
+                    state <= BODY;
+                end
+            end
+
+            BODY: begin
+                out_enable <= 1'b1;
+                out_byte   <= body_byte;
+                crc        <= crc_next;
+                index      <= index + 11'd1;
+                if (!index[0])
+                    word_index <= word_index + 10'd1;
+                if (body_last)
+                    state <= FCS;
+            end
+
+            FCS: begin
+                out_enable <= 1'b1;
+                out_byte   <= ~crc[8*count[1:0] +: 8];
+                count      <= count + 4'd1;
+                if (count == 4'd3) begin
+                    count <= 4'd0;
+                    state <= GAP;
+                    if (from_event) begin
+                        event_done  <= 1'b1;
+                        sent_toggle <= ~sent_toggle;
+                    end else
+                        read_pointer <= read_pointer + 11'd1 + ((frame_length + 11'd1) >> 1);
+                end
+            end
+
+            default: begin
+                count <= count + 4'd1;
+                if (count == 4'd13)
+                    state <= IDLE;
+            end
+        endcase
+
+        read_pointer_gray <= read_pointer ^ (read_pointer >> 1);
+
+        // a cut frame is sent again whole after the reset
+        if (reset) begin
+            state      <= IDLE;
+            out_enable <= 1'b0;
+            event_done <= 1'b0;
+        end
+    end
+
+    initial begin
+        state          = IDLE;
+        read_pointer   = 11'd0;
+        sent_toggle    = 1'b0;
+        discard_toggle = 1'b0;
+        event_done     = 1'b0;
+    end
+
+    // ------------------------------------------------------------------
+    // DDR outputs
+    // ------------------------------------------------------------------
+    genvar pin;
+    generate
+        if (DDR_CELLS) begin : cells
+            for (pin = 0; pin < 4; pin = pin + 1) begin : drive
+                ODDRX1F driver (
+                    .SCLK (clock),
+                    .RST  (1'b0),
+                    .D0   (out_byte[pin]),
+                    .D1   (out_byte[pin + 4]),
+                    .Q    (rgmii_txd[pin])
+                );
+            end
+
+            ODDRX1F control_cell (
+                .SCLK (clock),
+                .RST  (1'b0),
+                .D0   (out_enable),
+                .D1   (out_enable),
+                .Q    (rgmii_tx_ctl)
+            );
+
+            // TXC leaves 2 ns after the data so that the PHY samples mid-bit
+            ODDRX1F clock_cell (
+                .SCLK (clock90),
+                .RST  (1'b0),
+                .D0   (1'b1),
+                .D1   (1'b0),
+                .Q    (rgmii_txc)
+            );
+        end else begin : fabric
+            // out of context only: fabric DDR registers, the output being
+            // the exclusive or of a rising-edge and a falling-edge register
+            reg [4:0] rise_half, fall_half;
+            reg       clock_rise, clock_fall;
+            always @(posedge clock)
+                rise_half <= {out_enable, out_byte[3:0]} ^ fall_half;
+            always @(negedge clock)
+                fall_half <= {out_enable, out_byte[7:4]} ^ rise_half;
+            always @(posedge clock90)
+                clock_rise <= ~clock_fall;
+            always @(negedge clock90)
+                clock_fall <= clock_rise;
+            assign {rgmii_tx_ctl, rgmii_txd} = rise_half ^ fall_half;
+            assign rgmii_txc = clock_rise ^ clock_fall;
+        end
+    endgenerate
+
+endmodule
+`default_nettype wire

@@ -1,0 +1,467 @@
+# =====================================================================
+# test_host.py
+# Host port and register bank tests through the RGMII PHY model
+# =====================================================================
+
+import pathlib
+import shutil
+import struct
+import subprocess
+import sys
+
+import pytest
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+BUILD = ROOT / "build" / "host" / "unit"
+
+sys.path.insert(0, str(HERE / "host"))
+import frames as net  # noqa: E402
+
+SOURCES = [
+    ROOT / "rtl" / "host" / "host_port.v",
+    ROOT / "rtl" / "host" / "host_receive.v",
+    ROOT / "rtl" / "host" / "host_protocol.v",
+    ROOT / "rtl" / "host" / "host_transmit.v",
+    ROOT / "rtl" / "host" / "host_mdio.v",
+    ROOT / "rtl" / "host" / "host_buffer.v",
+    ROOT / "rtl" / "host" / "host_crc.v",
+    ROOT / "rtl" / "host" / "register_bank.v",
+    ROOT / "rtl" / "common" / "counter_sync.v",
+    ROOT / "rtl" / "common" / "gray_sync.v",
+    ROOT / "rtl" / "common" / "toggle_pulse.v",
+    ROOT / "sim" / "primitives" / "IDDRX1F.v",
+    ROOT / "sim" / "primitives" / "ODDRX1F.v",
+    ROOT / "sim" / "tb" / "tb_rgmii_phy.v",
+    HERE / "host" / "tb_host.v",
+]
+
+COUNTERS = ("FRAME_COUNT", "FCS_ERROR", "LENGTH_ERROR", "CHECKSUM_ERROR", "REQUEST_ERROR",
+            "RECEIVE_OVERFLOW", "EVENT_SENT", "EVENT_DISCARD")
+
+IDLE_GAP = 12
+BYTE_NS = 8
+
+
+# ---------------------------------------------------------------------
+# Build and run
+# ---------------------------------------------------------------------
+
+def build():
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            pytest.fail(f"{tool} is not installed")
+    for source in SOURCES:
+        if not source.exists():
+            pytest.fail(f"missing source {source}")
+    BUILD.mkdir(parents=True, exist_ok=True)
+    binary = BUILD / "tb_host.vvp"
+    newest = max(s.stat().st_mtime for s in SOURCES)
+    if not binary.exists() or binary.stat().st_mtime < newest:
+        subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "tb_host"]
+                       + [str(s) for s in SOURCES], check=True)
+    return binary
+
+
+class Run:
+    def __init__(self):
+        self.replies = []
+        self.counts = {}
+        self.phy_registers = {}
+        self.phy_reset = []
+        self.soft_resets = []
+        self.events_done = []
+        self.mdio_writes = None
+
+    def register_replies(self):
+        return [reply for reply in self.replies if reply.kind == 0x0800 and reply.protocol == 17
+                and reply.udp()[0] == net.REG_PORT]
+
+
+def run(name, steps, cut_frames=False):
+    """steps: frames (bytes), or tuples ("frame", bytes, gap, error_index),
+    ("wait", ns), ("reset", domain, ns), ("event", length), ("request", count, address)."""
+    binary = build()
+    data = bytearray()
+    script = []
+    for step in steps:
+        if isinstance(step, (bytes, bytearray)):
+            step = ("frame", step, IDLE_GAP, -1)
+        if step[0] == "frame":
+            _, frame, gap, error_index = step
+            script.append(f"frame {len(data)} {len(frame)} {gap} {error_index}")
+            data += frame
+        else:
+            script.append(" ".join(str(item) if not isinstance(item, int) or item >= 0 else str(item)
+                                   for item in step))
+    frames_path = BUILD / f"{name}.hex"
+    script_path = BUILD / f"{name}.script"
+    log_path = BUILD / f"{name}.log"
+    frames_path.write_text("".join(f"{value:02x}\n" for value in data) or "00\n")
+    script_path.write_text("\n".join(script) + "\n")
+    if log_path.exists():
+        log_path.unlink()
+    result = subprocess.run(["vvp", "-n", str(binary), f"+script={script_path}", f"+frames={frames_path}",
+                             f"+log={log_path}"], capture_output=True, text=True, timeout=900)
+    if result.returncode != 0 or not log_path.exists():
+        pytest.fail(f"simulation failed:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+
+    outcome = Run()
+    ended = False
+    for line in log_path.read_text().splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "RX":
+            reply = net.Reply(bytes.fromhex(fields[3]))
+            reply.time = int(fields[1])
+            reply.bench_fcs_good = fields[2] == "1"
+            outcome.replies.append(reply)
+        elif fields[0] == "COUNT":
+            outcome.counts[COUNTERS[int(fields[1])]] = int(fields[2])
+        elif fields[0] == "PHY_REGISTER":
+            outcome.phy_registers[int(fields[1])] = int(fields[2], 16)
+        elif fields[0] == "PHY_RESET":
+            outcome.phy_reset.append((int(fields[1]), int(fields[2])))
+        elif fields[0] == "SOFT_RESET":
+            outcome.soft_resets.append((int(fields[1]), int(fields[2])))
+        elif fields[0] == "EVENT_DONE":
+            outcome.events_done.append(int(fields[1]))
+        elif fields[0] == "MDIO_WRITES":
+            outcome.mdio_writes = int(fields[1])
+        elif fields[0] == "END":
+            ended = True
+        else:
+            pytest.fail(f"unparsed log line: {line}")
+    if not ended:
+        pytest.fail("the bench log has no END line")
+    if cut_frames:
+        outcome.cut = [reply for reply in outcome.replies if not reply.bench_fcs_good]
+        outcome.replies = [reply for reply in outcome.replies if reply.bench_fcs_good]
+    for reply in outcome.replies:
+        assert reply.bench_fcs_good and reply.fcs_good, "a frame from the board has a bad FCS"
+        assert len(reply.data) >= 64, "a frame from the board is shorter than 64 bytes"
+    return outcome
+
+
+def expect_counts(outcome, **expected):
+    wanted = {name: 0 for name in COUNTERS}
+    wanted.update(expected)
+    assert outcome.counts == wanted
+
+
+def check_reply_addresses(reply):
+    assert reply.destination == net.HOST_MAC
+    assert reply.source == net.BOARD_MAC
+    assert reply.ip_good
+    assert reply.ip_source == net.BOARD_IP
+    assert reply.ip_destination == net.HOST_IP
+    assert reply.ip[0] == 0x45 and reply.ip[6:8] == b"\x40\x00" and reply.ip[8] == 64
+
+
+# ---------------------------------------------------------------------
+# ARP and echo
+# ---------------------------------------------------------------------
+
+def test_arp_reply():
+    outcome = run("arp", [net.arp_request(), net.arp_request(target_ip=net.OTHER_IP)])
+    assert len(outcome.replies) == 1
+    reply = outcome.replies[0]
+    assert reply.destination == net.HOST_MAC and reply.source == net.BOARD_MAC
+    assert reply.kind == 0x0806
+    body = reply.data[14:42]
+    assert body == struct.pack(">HHBBH6s4s6s4s", 1, 0x0800, 6, 4, 2, net.BOARD_MAC, net.BOARD_IP,
+                               net.HOST_MAC, net.HOST_IP)
+    assert reply.data[42:60] == bytes(18)
+    expect_counts(outcome, FRAME_COUNT=2)
+
+
+@pytest.mark.parametrize("length", [0, 37, 1472])
+def test_icmp_echo(length):
+    data = bytes((7 * i + 3) & 0xFF for i in range(length))
+    outcome = run(f"echo_{length}", [net.echo_request(0x1234, 0x0042, data)])
+    assert len(outcome.replies) == 1
+    reply = outcome.replies[0]
+    check_reply_addresses(reply)
+    assert reply.protocol == 1
+    assert reply.body[0:2] == b"\x00\x00"
+    assert net.ones_sum(reply.body) == 0xFFFF
+    assert reply.body[4:] == struct.pack(">HH", 0x1234, 0x0042) + data
+    expect_counts(outcome, FRAME_COUNT=1)
+
+
+# ---------------------------------------------------------------------
+# Register protocol
+# ---------------------------------------------------------------------
+
+def test_register_write_then_read():
+    words = [40, 41, 42, 0x1FFFF]
+    outcome = run("write_read", [
+        net.write_request(1, 0x010, words),
+        net.read_request(2, 0x010, count=4),
+        net.read_request(3, 0x000, count=3),
+        net.read_request(4, 0x00E),
+        net.read_request(5, 0x030, count=5),
+        net.write_request(6, 0x100, [0x3F, 0x20]),
+        net.read_request(7, 0x100, count=2),
+    ])
+    replies = outcome.register_replies()
+    assert len(replies) == 7
+    for reply in replies:
+        check_reply_addresses(reply)
+        assert reply.udp()[1] == net.HOST_PORT
+        assert reply.udp()[3] == 0
+    assert replies[0].register() == (1, 0x82, 4, 0x010, [])
+    # SEED_THRESHOLD keeps 13 bits
+    assert replies[1].register() == (2, 0x81, 4, 0x010, [40, 41, 42, 0x1FFF])
+    assert replies[2].register() == (3, 0x81, 3, 0x000, [0x434C3154, 0, 1])
+    assert replies[3].register() == (4, 0x81, 1, 0x00E, [8])
+    assert replies[4].register() == (5, 0x81, 5, 0x030, [0xC0A80110, 0xC0A80110, 0x0200, 0, 5002])
+    # TIME_OFFSET is signed and read back sign-extended
+    assert replies[6].register() == (7, 0x81, 2, 0x100, [0xFFFFFFFF, 0xFFFFFFE0])
+    expect_counts(outcome, FRAME_COUNT=7)
+
+
+def test_sequence_numbers_in_order():
+    numbers = [0, 1, 0xFFFF, 0x8000, 77]
+    outcome = run("sequence", [net.read_request(number, 0x007) for number in numbers])
+    replies = outcome.register_replies()
+    assert [reply.register()[0] for reply in replies] == numbers
+    assert all(reply.register()[4] == [16] for reply in replies)
+
+
+def test_request_errors():
+    steps = [
+        net.register_request(10, 3, 1, 0x004),                            # code 1, opcode
+        net.register_request(11, 1, 0, 0x004),                            # code 2, count
+        net.register_request(12, 1, 65, 0x004),                           # code 2, count
+        net.register_request(13, 2, 2, 0x004, words=[1]),                 # code 3, length
+        net.register_request(14, 1, 4, 0x00D),                            # code 4 at 0x00F
+        net.register_request(15, 2, 2, 0x001, words=[1, 2]),              # code 5 at 0x001
+        net.register_request(16, 1, 2, 0x035),                            # code 6 at 0x036
+        net.register_request(17, 1, 2, 0x7FF),                            # code 4 at 0x800
+        net.register_request(18, 1, 1, 0x0000_1_004),                     # code 4, high bits
+        net.register_request(19, 1, 1, 0, payload=b"\x00\x13\x01"),       # short, no reply
+        net.read_request(20, 0x03C),
+    ]
+    outcome = run("request_errors", steps)
+    replies = [reply.register() for reply in outcome.register_replies()]
+    assert replies[:9] == [
+        (10, 0xFF, 1, 0x004, []),
+        (11, 0xFF, 2, 0x004, []),
+        (12, 0xFF, 2, 0x004, []),
+        (13, 0xFF, 3, 0x004, []),
+        (14, 0xFF, 4, 0x00F, []),
+        (15, 0xFF, 5, 0x001, []),
+        (16, 0xFF, 6, 0x036, []),
+        (17, 0xFF, 4, 0x800, []),
+        (18, 0xFF, 4, 0x1004, []),
+    ]
+    assert replies[9] == (20, 0x81, 1, 0x03C, [10])
+    expect_counts(outcome, FRAME_COUNT=11, REQUEST_ERROR=10)
+
+
+def test_malformed_frames_counted():
+    good = net.read_request(1, 0x000)
+    bad_fcs = net.read_request(2, 0x000, good_fcs=False)
+    short = net.ethernet(net.BOARD_MAC, net.HOST_MAC, 0x0800, bytes(30), pad=False)
+    long_frame = net.ethernet(net.BOARD_MAC, net.HOST_MAC, 0x0900, bytes(1510))
+    payload = net.register_payload(3, 1, 1, 0)
+    bad_ip = net.ethernet(net.BOARD_MAC, net.HOST_MAC, 0x0800,
+                          net.ipv4(net.HOST_IP, net.BOARD_IP, 17,
+                                   net.udp(net.HOST_IP, net.BOARD_IP, 6000, 5000, payload), bad_checksum=True))
+    bad_udp = net.ethernet(net.BOARD_MAC, net.HOST_MAC, 0x0800,
+                           net.ipv4(net.HOST_IP, net.BOARD_IP, 17,
+                                    net.udp(net.HOST_IP, net.BOARD_IP, 6000, 5000, payload,
+                                            with_checksum=True, bad_checksum=True)))
+    good_udp = net.read_request(4, 0x000, with_checksum=True)
+    bad_total = net.ethernet(net.BOARD_MAC, net.HOST_MAC, 0x0800,
+                             net.ipv4(net.HOST_IP, net.BOARD_IP, 17,
+                                      net.udp(net.HOST_IP, net.BOARD_IP, 6000, 5000, payload), total=200))
+    bad_udp_length = net.ethernet(net.BOARD_MAC, net.HOST_MAC, 0x0800,
+                                  net.ipv4(net.HOST_IP, net.BOARD_IP, 17,
+                                           net.udp(net.HOST_IP, net.BOARD_IP, 6000, 5000, payload, length=30)))
+    bad_icmp = net.echo_request(1, 1, b"abc", bad_checksum=True) if False else net.ethernet(
+        net.BOARD_MAC, net.HOST_MAC, 0x0800,
+        net.ipv4(net.HOST_IP, net.BOARD_IP, 1, net.icmp_echo(1, 1, b"abcd", bad_checksum=True)))
+    wrong_port = net.read_request(5, 0x000, port=5003)
+    other_mac = net.read_request(6, 0x000)
+    other_mac = net.ethernet(net.OTHER_MAC, net.HOST_MAC, 0x0800, other_mac[14:-4])
+    fragment = net.ethernet(net.BOARD_MAC, net.HOST_MAC, 0x0800,
+                            net.ipv4(net.HOST_IP, net.BOARD_IP, 17,
+                                     net.udp(net.HOST_IP, net.BOARD_IP, 6000, 5000, payload), flags=0x2000))
+    steps = [
+        good,
+        bad_fcs,
+        ("frame", good, IDLE_GAP, 30),       # RX_ER inside the frame
+        short,
+        long_frame,
+        bad_ip,
+        bad_udp,
+        good_udp,
+        bad_total,
+        bad_udp_length,
+        bad_icmp,
+        wrong_port,
+        other_mac,
+        fragment,
+        net.read_request(7, 0x000),
+    ]
+    outcome = run("malformed", steps)
+    assert [reply.register()[0] for reply in outcome.register_replies()] == [1, 4, 7]
+    assert len(outcome.replies) == 3
+    expect_counts(outcome, FRAME_COUNT=11, FCS_ERROR=2, LENGTH_ERROR=4, CHECKSUM_ERROR=3)
+
+
+def test_back_to_back_requests_at_line_rate():
+    count = 12
+    steps = [("frame", net.read_request(100 + i, 0x010 + (i % 8)), IDLE_GAP, -1) for i in range(count)]
+    steps += [("frame", net.arp_request(), IDLE_GAP, -1), ("frame", net.echo_request(9, 9, b"xyz"), IDLE_GAP, -1)]
+    outcome = run("back_to_back", steps)
+    replies = outcome.replies
+    assert len(replies) == count + 2
+    assert [reply.register()[0] for reply in replies[:count]] == [100 + i for i in range(count)]
+    assert all(reply.register()[4] == [50] for reply in replies[:count])
+    assert replies[count].kind == 0x0806
+    assert replies[count + 1].protocol == 1
+    # every reply frame starts at least 12 byte times plus preamble after the previous one
+    for previous, reply in zip(replies, replies[1:]):
+        assert reply.time - previous.time >= (len(reply.data) + 8 + 12) * BYTE_NS
+    expect_counts(outcome, FRAME_COUNT=count + 2)
+
+
+def test_request_from_phy_model_task():
+    outcome = run("phy_task", [("request", 3, 0x000)])
+    replies = outcome.register_replies()
+    assert len(replies) == 1
+    assert replies[0].register() == (0x7777, 0x81, 3, 0x000, [0x434C3154, 0, 1])
+
+
+# ---------------------------------------------------------------------
+# MDIO and PHY reset
+# ---------------------------------------------------------------------
+
+def mdio_command(write, phy, register, data=0):
+    return (int(write) << 26) | (phy << 21) | (register << 16) | data
+
+
+def test_mdio_write_and_read():
+    steps = [
+        net.write_request(1, 0x036, [mdio_command(True, 1, 4, 0x1234)]),
+        net.read_request(2, 0x037),
+        net.write_request(3, 0x036, [mdio_command(False, 1, 2)]),   # ignored, port busy
+        ("wait", 40000),
+        net.write_request(4, 0x036, [mdio_command(False, 1, 4)]),
+        ("wait", 40000),
+        net.read_request(5, 0x037),
+        net.write_request(6, 0x036, [mdio_command(False, 1, 7)]),
+        ("wait", 40000),
+        net.read_request(7, 0x037),
+        net.write_request(8, 0x036, [mdio_command(True, 2, 9, 0xBEEF)]),   # other PHY address
+        ("wait", 40000),
+    ]
+    outcome = run("mdio", steps)
+    replies = [reply.register() for reply in outcome.register_replies()]
+    assert replies[1][4][0] >> 31 == 1
+    assert replies[4][4] == [0x1234]
+    assert replies[6][4] == [0xA507]
+    assert outcome.phy_registers[4] == 0x1234
+    assert outcome.phy_registers[9] == 0xA509
+    assert outcome.mdio_writes == 1
+
+
+def test_phy_reset():
+    steps = [
+        ("wait", 2000),
+        net.write_request(1, 0x035, [1]),
+        ("wait", 2000),
+        net.write_request(2, 0x035, [0]),
+        net.read_request(3, 0x035),
+    ]
+    outcome = run("phy_reset", steps)
+    levels = [level for _, level in outcome.phy_reset]
+    assert levels == [0, 1, 0, 1]
+    # held low from power-up for the power-up count (200 control cycles here)
+    assert outcome.phy_reset[1][0] >= 200 * 16
+    assert outcome.register_replies()[-1].register()[4] == [0]
+
+
+# ---------------------------------------------------------------------
+# Events and the learnt host address
+# ---------------------------------------------------------------------
+
+def test_events_to_learnt_host():
+    host_ip = int.from_bytes(net.HOST_IP, "big")
+    steps = [
+        ("event", 20),
+        ("wait", 3000),
+        net.write_request(1, 0x033, [host_ip]),
+        net.write_request(2, 0x034, [6001]),
+        ("wait", 3000),
+        net.read_request(3, 0x000),
+        ("wait", 3000),
+        ("event", 100),
+        ("wait", 5000),
+        ("event", 3),
+        ("wait", 5000),
+    ]
+    outcome = run("events", steps)
+    events = [reply for reply in outcome.replies if reply.kind == 0x0800 and reply.protocol == 17
+              and reply.udp()[0] == net.EVENT_PORT]
+    assert len(events) == 2
+    for event, length in zip(events, (100, 3)):
+        check_reply_addresses(event)
+        source, destination, udp_length, value, payload = event.udp()
+        assert (destination, udp_length, value) == (6001, 8 + length, 0)
+        assert payload == bytes(range(length))
+    assert len(outcome.events_done) == 3
+    expect_counts(outcome, FRAME_COUNT=3, EVENT_SENT=2, EVENT_DISCARD=1)
+
+
+# ---------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------
+
+def test_control_reset_drops_waiting_requests():
+    steps = [
+        ("frame", net.read_request(1, 0x100, count=64), IDLE_GAP, -1),
+        ("frame", net.read_request(2, 0x000), IDLE_GAP, -1),
+        ("reset", 0, 200),
+        ("wait", 216),
+        net.read_request(3, 0x000),
+        ("wait", 3000),
+        net.write_request(4, 0x003, [1 << 9]),
+        ("wait", 3000),
+        net.read_request(5, 0x000),
+    ]
+    outcome = run("control_reset", steps)
+    numbers = [reply.register()[0] for reply in outcome.register_replies()]
+    assert numbers == [3, 5]
+    assert outcome.soft_resets and outcome.soft_resets[0][1] == 2
+
+
+def test_rgmii_tx_reset_resends_whole_frame():
+    # the 310-byte reply leaves about 11 us into the script
+    steps = [
+        net.read_request(1, 0x100, count=64),
+        ("wait", 9400),
+        ("reset", 2, 100),
+        ("wait", 5000),
+        net.read_request(2, 0x000),
+    ]
+    outcome = run("tx_reset", steps, cut_frames=True)
+    assert len(outcome.cut) == 1
+    numbers = [reply.register()[0] for reply in outcome.register_replies()]
+    assert numbers == [1, 2]
+    assert len(outcome.replies[0].data) == 310
+
+
+def test_rgmii_rx_reset_drops_frame_in_flight():
+    steps = [
+        ("reset", 1, 100),
+        ("frame", net.read_request(1, 0x000), IDLE_GAP, -1),
+        net.read_request(2, 0x000),
+    ]
+    outcome = run("rx_reset", steps)
+    numbers = [reply.register()[0] for reply in outcome.register_replies()]
+    assert numbers == [2]

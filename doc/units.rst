@@ -397,10 +397,52 @@ cycle, ``reg_address`` 12 bits, ``reg_write_data``) and waits for
 ``reg_done``, which ends every access, with ``reg_error`` for an
 unmapped address or a write to a read-only register and, after a read,
 ``reg_read_valid`` with ``reg_read_data``. Only one access is
-outstanding at a time. A write to the configuration memory waits while
+outstanding at a time, and ``reg_read_data`` holds its value until the
+next read. A write to the configuration memory waits while
 ``config_loader`` holds the memory, at most one load (about 3 us), and
 ``CONFIG_CLEAR`` rewrites every memory word with its default in 1,024
-control cycles.
+control cycles. A read waits while the memory port is taken by a write.
+
+Before any access the protocol engine checks every word address of a
+request through the bank's combinational check port. The other signals
+between the two units are listed below, all in the control domain.
+
+.. table:: Host port and register bank signals
+
+   =======================  =====  =========  ==================================================
+   Signal                   Width  Driven by  Content
+   =======================  =====  =========  ==================================================
+   ``check_address``        12     host port  word address under check
+   ``check_mapped``         1      bank       the address is in the register map
+   ``check_readable``       1      bank       not write-only (0x003, 0x036), for mapped ones
+   ``check_writable``       1      bank       not read-only, for mapped ones
+   ``cfg_ip_address``       32     bank       ``IP_ADDRESS``
+   ``cfg_mac_address``      48     bank       ``MAC_HIGH`` and ``MAC_LOW``
+   ``cfg_host_ip_address``  32     bank       ``HOST_IP_ADDRESS``
+   ``cfg_host_port``        16     bank       ``HOST_PORT``
+   ``network_toggle``       1      bank       toggles when a network register changes
+   ``cfg_phy_reset``        1      bank       ``PHY_CONTROL`` bit 0
+   ``mdio_start``           1      bank       one cycle, starts ``mdio_command``
+   ``mdio_command``         27     bank       ``MDIO_COMMAND`` bits 26:0, held while busy
+   ``mdio_status``          32     host port  ``MDIO_STATUS``
+   ``counter_clear``        1      bank       one cycle on ``COUNTER_CLEAR``
+   ``host_count_select``    3      bank       host counter 0x038 + select
+   ``host_count``           32     host port  that counter, combinational
+   =======================  =====  =========  ==================================================
+
+The MAC domains copy the network registers when they see
+``network_toggle`` change through their own two-flop synchronizer. The
+bank holds the network registers and ``CONFIG_CLEAR`` for 16 control
+cycles after each change, so a copy is always taken from stable values.
+The eight host counters are kept by the host port in distributed RAM,
+each stepped by one incrementer in turn.
+
+The host port reads replies and events on its ``rgmii_tx`` clock. It is
+the reader of the event buffer port of section 4.8, and takes a reply
+ahead of an event. It sends an event once a host MAC address has been
+learnt and otherwise frees it with ``event_done`` alone, counted in
+``EVENT_DISCARD``. Every two ``event_done`` pulses are at least 14
+cycles apart.
 
 5 Build Layout
 ==============

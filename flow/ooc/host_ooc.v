@@ -20,7 +20,7 @@ module host_ooc (
     input  wire             rgmii_rx_ctl,
     input  wire [3:0]       rgmii_rxd,
     output wire             mdc,
-    inout  wire             mdio,
+    output wire             mdio_level,
     output wire             phy_reset_n,
 
     input  wire             synced,
@@ -70,6 +70,10 @@ module host_ooc (
     output wire             event_done
 );
 
+    // MDIO has no pad out of context, so its line stays inside
+    wire        mdio;
+    assign mdio_level = mdio;
+
     wire        reg_write, reg_read, reg_done;
     wire [11:0] reg_address, check_address;
     wire [31:0] reg_write_data, reg_read_data;
@@ -80,10 +84,11 @@ module host_ooc (
     wire [31:0] ip_address, host_ip_address;
     wire [47:0] mac_address;
     wire [15:0] host_port;
-    wire        phy_reset, mdio_start, counter_clear;
+    wire        phy_reset, mdio_start, counter_clear, network_toggle;
     wire [26:0] mdio_command;
     wire [31:0] mdio_status;
-    wire [8*32-1:0] host_counters;
+    wire [2:0]       host_count_select;
+    wire [31:0]      host_count;
 
     register_bank registers (
         .clock                  (control_clock),
@@ -125,6 +130,7 @@ module host_ooc (
         .soft_reset             (soft_reset),
         .counter_clear_toggle   (counter_clear_toggle),
         .counter_clear          (counter_clear),
+        .network_toggle         (network_toggle),
         .status_word            (status_word),
         .link_status            (link_status),
         .late_count             (late_count),
@@ -133,7 +139,8 @@ module host_ooc (
         .neighbor_loss          (neighbor_loss),
         .core_counters          (core_counters),
         .double_hit             (double_hit),
-        .host_counters          (host_counters)
+        .host_count_select      (host_count_select),
+        .host_count             (host_count)
     );
 
     config_loader loader (
@@ -164,7 +171,7 @@ module host_ooc (
     );
 
     host_port #(
-        .DDR_CELLS (0)
+        .IO_CELLS (0)
     ) host (
         .clock               (control_clock),
         .reset               (control_reset),
@@ -195,12 +202,14 @@ module host_ooc (
         .cfg_mac_address     (mac_address),
         .cfg_host_ip_address (host_ip_address),
         .cfg_host_port       (host_port),
+        .network_toggle      (network_toggle),
         .cfg_phy_reset       (phy_reset),
         .mdio_start          (mdio_start),
         .mdio_command        (mdio_command),
         .mdio_status         (mdio_status),
         .counter_clear       (counter_clear),
-        .host_counters       (host_counters),
+        .host_count_select   (host_count_select),
+        .host_count          (host_count),
         .event_ready         (event_ready),
         .event_length        (event_length),
         .event_data          (event_data),

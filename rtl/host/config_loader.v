@@ -161,30 +161,39 @@ module config_loader (
         cfg_narrow_fraction    = {8{7'd40}};
     end
 
-    // Configuration survives a core reset, so these copies have no reset
-    always @(posedge clock)
-        if (config_write)
-            case (config_address[9:3])
-                7'h00: case (config_address[2:0])
-                    3'd4: cfg_send_window   <= config_data[4:0];
-                    3'd5: cfg_pin_offset    <= config_data[5:0];
-                    3'd6: cfg_map_read      <= config_data[7:0];
-                    3'd7: cfg_window        <= config_data[4:0];
-                    default: ;
-                endcase
-                7'h01: case (config_address[2:0])
-                    3'd0: cfg_pattern_threshold  <= config_data[12:0];
-                    3'd1: cfg_relay_priority_min <= config_data[12:0];
-                    3'd2: cfg_late_threshold     <= config_data[8:0];
-                    3'd3: cfg_class0_mask        <= config_data[2:0];
-                    default: ;
-                endcase
-                7'h02: cfg_seed_threshold[13*config_address[2:0] +: 13]  <= config_data[12:0];
-                7'h03: cfg_energy_cut[17*config_address[2:0] +: 17]      <= config_data[16:0];
-                7'h04: cfg_narrow_count[4*config_address[2:0] +: 4]      <= config_data[3:0];
-                7'h05: cfg_narrow_fraction[7*config_address[2:0] +: 7]   <= config_data[6:0];
-                default: ;
-            endcase
+    // Configuration survives a core reset, so these copies have no reset.
+    // Each copy decodes its own address, so the data bits need no selector.
+    wire [7:0] scalar_write = {8{config_write && config_address[9:4] == 6'd0}} &
+                              (8'd1 << config_address[2:0]);
+    wire       set_group    = config_write && config_address[9:6] == 4'd0;
+
+    always @(posedge clock) begin
+        if (scalar_write[4] && !config_address[3]) cfg_send_window        <= config_data[4:0];
+        if (scalar_write[5] && !config_address[3]) cfg_pin_offset         <= config_data[5:0];
+        if (scalar_write[6] && !config_address[3]) cfg_map_read           <= config_data[7:0];
+        if (scalar_write[7] && !config_address[3]) cfg_window             <= config_data[4:0];
+        if (scalar_write[0] &&  config_address[3]) cfg_pattern_threshold  <= config_data[12:0];
+        if (scalar_write[1] &&  config_address[3]) cfg_relay_priority_min <= config_data[12:0];
+        if (scalar_write[2] &&  config_address[3]) cfg_late_threshold     <= config_data[8:0];
+        if (scalar_write[3] &&  config_address[3]) cfg_class0_mask        <= config_data[2:0];
+    end
+
+    genvar set;
+    generate
+        for (set = 0; set < 8; set = set + 1) begin : per_set
+            wire this_set = set_group && config_address[2:0] == set;
+            always @(posedge clock) begin
+                if (this_set && config_address[5:3] == 3'd2)
+                    cfg_seed_threshold[13*set +: 13] <= config_data[12:0];
+                if (this_set && config_address[5:3] == 3'd3)
+                    cfg_energy_cut[17*set +: 17] <= config_data[16:0];
+                if (this_set && config_address[5:3] == 3'd4)
+                    cfg_narrow_count[4*set +: 4] <= config_data[3:0];
+                if (this_set && config_address[5:3] == 3'd5)
+                    cfg_narrow_fraction[7*set +: 7] <= config_data[6:0];
+            end
+        end
+    endgenerate
 
 endmodule
 `default_nettype wire

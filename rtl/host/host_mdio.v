@@ -41,11 +41,15 @@ module host_mdio #(
     reg        busy;
     reg [4:0]  phase;
     reg [5:0]  bit_number;
-    reg [63:0] frame;
     reg        reading;
     reg [15:0] read_data;
 
     assign status = {busy, 15'd0, read_data};
+
+    // The command stays in the register bank, which takes no new one while
+    // the port is busy
+    wire [31:0] frame_head = {2'b01, command[26] ? 2'b01 : 2'b10, command[25:16], 2'b10, command[15:0]};
+    wire        frame_bit  = !bit_number[5] || frame_head[~bit_number[4:0]];
 
     always @(posedge clock) begin
         if (!busy) begin
@@ -56,14 +60,12 @@ module host_mdio #(
             if (start) begin
                 busy    <= 1'b1;
                 reading <= !command[26];
-                frame   <= {32'hFFFFFFFF, 2'b01, command[26] ? 2'b01 : 2'b10,
-                            command[25:21], command[20:16], 2'b10, command[15:0]};
             end
         end else begin
             phase <= phase + 5'd1;
             if (phase == 5'd0) begin
                 mdc         <= 1'b0;
-                mdio_out    <= frame[63];
+                mdio_out    <= frame_bit;
                 mdio_enable <= !(reading && bit_number >= 6'd46);
             end
             if (phase == 5'd15 && reading && bit_number >= 6'd48)
@@ -71,7 +73,6 @@ module host_mdio #(
             if (phase == 5'd16)
                 mdc <= 1'b1;
             if (phase == 5'd31) begin
-                frame      <= {frame[62:0], 1'b1};
                 bit_number <= bit_number + 6'd1;
                 if (bit_number == 6'd63) begin
                     busy        <= 1'b0;

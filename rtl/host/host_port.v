@@ -5,7 +5,7 @@
 
 module host_port #(
     parameter [20:0] POWER_UP_CYCLES = 21'd1048576,
-    parameter        DDR_CELLS       = 1
+    parameter        IO_CELLS       = 1
 ) (
     input  wire             clock,
     input  wire             reset,
@@ -42,12 +42,14 @@ module host_port #(
     input  wire [31:0]      cfg_host_ip_address,
     input  wire [15:0]      cfg_host_port,
     input  wire             cfg_phy_reset,
+    input  wire             network_toggle,
     input  wire             mdio_start,
     input  wire [26:0]      mdio_command,
     output wire [31:0]      mdio_status,
 
     input  wire             counter_clear,
-    output wire [8*32-1:0]  host_counters,
+    input  wire [2:0]       host_count_select,
+    output wire [31:0]      host_count,
 
     // event buffer read port, rgmii_tx domain
     input  wire             event_ready,
@@ -68,19 +70,35 @@ module host_port #(
     wire [47:0] learnt_mac;
     wire        learnt_valid;
 
-    counter_sync #(.WIDTH(112)) rx_settings (
-        .source_clock      (clock),
-        .source_count      ({cfg_mac_address, cfg_ip_address, cfg_host_ip_address}),
-        .destination_clock (rgmii_rx_clock),
-        .destination_count ({rx_mac_address, rx_ip_address, rx_host_ip_address})
-    );
+    // The register bank toggles network_toggle on every change and then
+    // holds the registers for 16 control cycles, far longer than the three
+    // MAC cycles that the copies below take to follow
+    reg [2:0]   rx_network, tx_network;
+    reg [111:0] rx_settings;
+    reg [127:0] tx_settings;
 
-    counter_sync #(.WIDTH(128)) tx_settings (
-        .source_clock      (clock),
-        .source_count      ({cfg_mac_address, cfg_ip_address, cfg_host_ip_address, cfg_host_port}),
-        .destination_clock (rgmii_tx_clock),
-        .destination_count ({tx_mac_address, tx_ip_address, tx_host_ip_address, tx_host_port})
-    );
+    always @(posedge rgmii_rx_clock) begin
+        rx_network <= {rx_network[1:0], network_toggle};
+        if (rx_network[2] != rx_network[1])
+            rx_settings <= {cfg_mac_address, cfg_ip_address, cfg_host_ip_address};
+    end
+
+    always @(posedge rgmii_tx_clock) begin
+        tx_network <= {tx_network[1:0], network_toggle};
+        if (tx_network[2] != tx_network[1])
+            tx_settings <= {cfg_mac_address, cfg_ip_address, cfg_host_ip_address, cfg_host_port};
+    end
+
+    assign {rx_mac_address, rx_ip_address, rx_host_ip_address}              = rx_settings;
+    assign {tx_mac_address, tx_ip_address, tx_host_ip_address, tx_host_port} = tx_settings;
+
+    // the first copy follows power-up, the toggle starting at 1
+    initial begin
+        rx_network  = 3'd0;
+        tx_network  = 3'd0;
+        rx_settings = 112'd0;
+        tx_settings = 128'd0;
+    end
 
     counter_sync #(.WIDTH(49)) host_address (
         .source_clock      (rgmii_rx_clock),
@@ -103,7 +121,7 @@ module host_port #(
     wire        frame_toggle, fcs_toggle, length_toggle, checksum_toggle, overflow_toggle;
 
     host_receive #(
-        .DDR_CELLS (DDR_CELLS)
+        .IO_CELLS (IO_CELLS)
     ) receiver (
         .clock              (rgmii_rx_clock),
         .reset              (rgmii_rx_reset),
@@ -223,7 +241,7 @@ module host_port #(
     wire sent_toggle, discard_toggle;
 
     host_transmit #(
-        .DDR_CELLS (DDR_CELLS)
+        .IO_CELLS (IO_CELLS)
     ) transmitter (
         .clock             (rgmii_tx_clock),
         .clock90           (rgmii_tx_clock90),
@@ -271,7 +289,14 @@ module host_port #(
         .phy_reset_n (phy_reset_n)
     );
 
-    assign mdio = mdio_enable ? mdio_out : 1'bz;
+    // Out of context the line has no pad, so the pull-up is modelled
+    generate
+        if (IO_CELLS) begin : mdio_pad
+            assign mdio = mdio_enable ? mdio_out : 1'bz;
+        end else begin : mdio_logic
+            assign mdio = mdio_enable ? mdio_out : 1'b1;
+        end
+    endgenerate
 
     // ==================================================================
     // Host counters 0x038 to 0x03F
@@ -289,19 +314,49 @@ module host_port #(
     toggle_pulse discard_pulse  (.clock(clock), .toggle(discard_toggle),  .pulse(increment[7]));
     assign increment[4] = request_error;
 
-    genvar counter;
-    generate
-        for (counter = 0; counter < 8; counter = counter + 1) begin : host_count
-            reg [31:0] count;
-            initial count = 32'd0;
-            always @(posedge clock)
-                if (counter_clear)
-                    count <= 32'd0;
-                else if (increment[counter])
-                    count <= count + 32'd1;
-            assign host_counters[32*counter +: 32] = count;
+    // One incrementer serves the eight counts in turn from a distributed
+    // RAM, and a second copy answers the register bank. A count steps at
+    // most once a frame, so its turn every eight cycles is always in time.
+    reg [31:0] count_memory [0:7];
+    reg [31:0] count_copy [0:7];
+    reg [7:0]  pending;
+    reg [2:0]  turn;
+    reg        clearing;
+
+    wire [31:0] stepped = count_memory[turn] + 32'd1;
+
+    always @(posedge clock) begin
+        turn    <= turn + 3'd1;
+        pending <= pending | increment;
+        if (clearing || pending[turn]) begin
+            count_memory[turn] <= clearing ? 32'd0 : stepped;
+            count_copy[turn]   <= clearing ? 32'd0 : stepped;
+            if (!clearing)
+                pending[turn] <= increment[turn];
         end
-    endgenerate
+        if (clearing && turn == 3'd7)
+            clearing <= 1'b0;
+
+        // the clear wins over an increment in its own cycle
+        if (counter_clear) begin
+            pending  <= 8'd0;
+            turn     <= 3'd0;
+            clearing <= 1'b1;
+        end
+    end
+
+    assign host_count = count_copy[host_count_select];
+
+    integer slot;
+    initial begin
+        pending  = 8'd0;
+        turn     = 3'd0;
+        clearing = 1'b0;
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+            count_memory[slot] = 32'd0;
+            count_copy[slot]   = 32'd0;
+        end
+    end
 
 endmodule
 `default_nettype wire

@@ -58,7 +58,9 @@ module host_protocol (
     localparam [3:0] FETCH_HIGH = 4'd13;
     localparam [3:0] FETCH_LOW  = 4'd14;
 
-    reg [3:0] state;
+    reg [3:0]  state;
+    reg [1:0]  settle;
+    reg [15:0] reply_total;
 
     // ------------------------------------------------------------------
     // Receive buffer reads
@@ -83,14 +85,14 @@ module host_protocol (
     reg [7:0]  opcode;
     reg [7:0]  count;
     reg [31:0] first_address;
-    reg [17:0] address_sum;
+    reg [19:0] address_sum;
 
     wire [15:0] word = receive_data[15:0];
     wire        arp  = kind == KIND_ARP;
 
     always @(posedge clock) begin
         if (state == IDLE)
-            address_sum <= 18'd0;
+            address_sum <= 20'd0;
         if (state == CAPTURE && data_valid)
             case (data_index[4:0])
                 5'd0: begin
@@ -124,6 +126,13 @@ module host_protocol (
                 default: ;
             endcase
 
+        // reply length and constant words, then two folds
+        if (state == ROOM && settle == 2'd1)
+            address_sum <= address_sum + {4'd0, reply_total} +
+                           (kind == KIND_ECHO ? 20'h0C501 : 20'h0C511);
+        else if (state == ROOM && settle != 2'd0)
+            address_sum <= {4'd0, address_sum[15:0]} + {16'd0, address_sum[19:16]};
+
         // an ARP reply leaves from the board's own address
         if (state == DECIDE && arp)
             own_mac <= mac_address;
@@ -131,15 +140,13 @@ module host_protocol (
         // the four address words of the IPv4 header checksum
         if (state == CAPTURE && data_valid && !arp &&
             data_index[4:0] >= 5'd14 && data_index[4:0] <= 5'd17)
-            address_sum <= address_sum + {2'd0, word};
+            address_sum <= address_sum + {4'd0, word};
     end
 
     // ------------------------------------------------------------------
     // Reply fields
     // ------------------------------------------------------------------
     reg [2:0]  error_code;
-    reg [31:0] error_address;
-    reg [15:0] reply_total;
     reg [10:0] reply_length;
     reg [6:0]  walk;
     reg [9:0]  header_last;
@@ -147,22 +154,17 @@ module host_protocol (
 
     wire        request_write  = opcode == 8'd2;
     wire [15:0] payload_length = total_length - 16'd28;
-    wire [32:0] walk_address   = {1'b0, first_address} + {26'd0, walk};
+    wire [12:0] walk_address   = {1'b0, first_address[11:0]} + {6'd0, walk};
+    wire        walk_beyond    = first_address[31:12] != 20'd0 || walk_address[12:11] != 2'd0;
+    wire [19:0] error_high     = first_address[31:12] + {19'd0, walk_address[12]};
     wire [10:0] echo_words     = (total_length[10:0] + 11'd13) >> 1;
 
     assign check_address = walk_address[11:0];
 
-    // IPv4 header checksum from stable fields, two stages
-    reg [19:0] header_sum;
-    reg [15:0] header_checksum;
-    reg [16:0] folded;
-
-    always @(posedge clock) begin
-        header_sum      <= {2'd0, address_sum} + {4'd0, reply_total} +
-                           (kind == KIND_ECHO ? 20'h0C501 : 20'h0C511);
-        folded          <= {1'b0, header_sum[15:0]} + {13'd0, header_sum[19:16]};
-        header_checksum <= ~(folded[15:0] + {15'd0, folded[16]});
-    end
+    // The IPv4 header checksum is the address sum with the reply's length
+    // and constant words added and folded twice, while the reply waits for
+    // room
+    wire [15:0] header_checksum = ~address_sum[15:0];
 
     // Echo reply checksum: the type word changes from 0x0800 to 0
     wire [16:0] echo_partial  = {1'b0, ~echo_checksum} + 17'h0F7FF;
@@ -221,8 +223,9 @@ module host_protocol (
                 5'd22: header_word = sequence_number;
                 5'd23: header_word = error_code != 3'd0 ? {8'hFF, 5'd0, error_code}
                                                         : {opcode | 8'h80, count};
-                5'd24: header_word = error_code != 3'd0 ? error_address[31:16] : first_address[31:16];
-                5'd25: header_word = error_code != 3'd0 ? error_address[15:0] : first_address[15:0];
+                // the request's address, or the failing one of an error
+                5'd24: header_word = error_high[19:4];
+                5'd25: header_word = {error_high[3:0], walk_address[11:0]};
                 default: ;
             endcase
     end
@@ -235,8 +238,8 @@ module host_protocol (
     wire [9:0]  transmit_base = transmit_write_pointer[9:0];
     wire [9:0]  data_word     = 10'd26 + {2'd0, walk, 1'b0};
 
-    reg [15:0] low_half;
     reg        access_wait;
+    reg [9:0]  cursor;
 
     always @(posedge clock) begin
         transmit_write <= 1'b0;
@@ -264,7 +267,7 @@ module host_protocol (
             DECIDE: begin
                 walk          <= 7'd0;
                 error_code    <= 3'd0;
-                error_address <= first_address;
+                settle        <= 2'd0;
                 emit          <= 10'd1;
                 case (kind)
                     KIND_ARP: begin
@@ -297,23 +300,22 @@ module host_protocol (
             end
 
             // every word address of the request, lowest first
+            // a failing word keeps walk, which names it in the reply
             CHECK: begin
-                if (error_code == 3'd0) begin
-                    if (walk_address[32:11] != 22'd0 || !check_mapped) begin
-                        error_code    <= 3'd4;
-                        error_address <= walk_address[31:0];
-                    end else if (request_write && !check_writable) begin
-                        error_code    <= 3'd5;
-                        error_address <= walk_address[31:0];
-                    end else if (!request_write && !check_readable) begin
-                        error_code    <= 3'd6;
-                        error_address <= walk_address[31:0];
-                    end
-                end
-                walk <= walk + 7'd1;
-                if (error_code != 3'd0 || walk == count[6:0] - 7'd1) begin
-                    walk  <= 7'd0;
-                    state <= ROOM;
+                state <= ROOM;
+                if (error_code != 3'd0)
+                    ;
+                else if (walk_beyond || !check_mapped)
+                    error_code <= 3'd4;
+                else if (request_write && !check_writable)
+                    error_code <= 3'd5;
+                else if (!request_write && !check_readable)
+                    error_code <= 3'd6;
+                else if (walk == count[6:0] - 7'd1)
+                    walk <= 7'd0;
+                else begin
+                    walk  <= walk + 7'd1;
+                    state <= CHECK;
                 end
             end
 
@@ -324,18 +326,19 @@ module host_protocol (
                     reply_length <= (error_code == 3'd0 && !request_write) ?
                                     11'd50 + {1'd0, count, 2'd0} : 11'd50;
                 end
-                // reply_length and the checksum settle in the first cycles
-                if (walk != 7'd3)
-                    walk <= walk + 7'd1;
-                else if (transmit_used + reply_words <= 11'd1024) begin
-                    walk  <= 7'd0;
+                cursor <= transmit_base + 10'd1;
+
+                // the lengths settle first, then the checksum is formed
+                if (settle != 2'd3)
+                    settle <= settle + 2'd1;
+                if (settle == 2'd3 && transmit_used + reply_words <= 11'd1024)
                     state <= HEADER;
-                end
             end
 
             HEADER: begin
                 transmit_write   <= 1'b1;
-                transmit_address <= transmit_base + emit;
+                transmit_address <= cursor;
+                cursor           <= cursor + 10'd1;
                 transmit_data    <= {2'b00, header_word};
                 emit             <= emit + 10'd1;
                 read_index       <= 10'd20;
@@ -357,7 +360,8 @@ module host_protocol (
                 end
                 if (data_valid) begin
                     transmit_write   <= 1'b1;
-                    transmit_address <= transmit_base + data_index;
+                    transmit_address <= cursor;
+                    cursor           <= cursor + 10'd1;
                     transmit_data    <= receive_data;
                     if ({1'b0, data_index} == copy_last)
                         state <= COMMIT;
@@ -372,17 +376,19 @@ module host_protocol (
                 end else if (reg_done) begin
                     access_wait      <= 1'b0;
                     transmit_write   <= 1'b1;
-                    transmit_address <= transmit_base + data_word;
+                    transmit_address <= cursor;
+                    cursor           <= cursor + 10'd1;
                     transmit_data    <= {2'b00, reg_read_data[31:16]};
-                    low_half         <= reg_read_data[15:0];
                     state            <= READ_LOW;
                 end
             end
 
             READ_LOW: begin
                 transmit_write   <= 1'b1;
-                transmit_address <= transmit_base + data_word + 10'd1;
-                transmit_data    <= {2'b00, low_half};
+                // the register bank holds its read data until the next read
+                transmit_address <= cursor;
+                cursor           <= cursor + 10'd1;
+                transmit_data    <= {2'b00, reg_read_data[15:0]};
                 walk             <= walk + 7'd1;
                 state            <= walk == count[6:0] - 7'd1 ? COMMIT : READ;
             end

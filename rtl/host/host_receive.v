@@ -4,7 +4,7 @@
 `default_nettype none
 
 module host_receive #(
-    parameter DDR_CELLS = 1
+    parameter IO_CELLS = 1
 ) (
     input  wire        clock,
     input  wire        reset,
@@ -51,7 +51,7 @@ module host_receive #(
     // edges, because they need a pad
     genvar pin;
     generate
-        if (DDR_CELLS) begin : cells
+        if (IO_CELLS) begin : cells
             for (pin = 0; pin < 5; pin = pin + 1) begin : capture
                 IDDRX1F sampler (
                     .D    (pads[pin]),
@@ -88,12 +88,11 @@ module host_receive #(
     // ------------------------------------------------------------------
     // Helpers
     // ------------------------------------------------------------------
-    function automatic [15:0] fold;
-        input [26:0] sum;
-        reg   [16:0] partial;
+    // A sum is good when it is all ones once its last carry is added
+    function automatic all_ones;
+        input [16:0] sum;
         begin
-            partial = {1'b0, sum[15:0]} + {6'd0, sum[26:16]};
-            fold    = partial[15:0] + {15'd0, partial[16]};
+            all_ones = sum[15:0] == (sum[16] ? 16'hFFFE : 16'hFFFF);
         end
     endfunction
 
@@ -202,18 +201,63 @@ module host_receive #(
     reg [15:0] destination_port;
     reg [15:0] udp_length;
     reg [15:0] udp_checksum;
-    reg [26:0] header_sum;
-    reg [26:0] address_sum;
-    reg [26:0] payload_sum;
+    reg [16:0] header_sum;
+    reg [16:0] payload_sum;
+    reg [15:0] payload_term;
+    reg        payload_add;
 
-    wire [10:0] payload_end = total_length[10:0] + 11'd13;
-    wire        short_datagram = total_length[15:11] != 5'd0;
+
+    // Byte ranges of the fixed header fields, decoded once from the index
+    function automatic [8:0] ranges;
+        input [5:0] position;
+        begin
+            ranges[0] = position >= 6'd6  && position <= 6'd11;
+            ranges[1] = position >= 6'd14 && position <= 6'd21;
+            ranges[2] = position >= 6'd26 && position <= 6'd29;
+            ranges[3] = position >= 6'd28 && position <= 6'd31;
+            ranges[4] = position >= 6'd30 && position <= 6'd33;
+            ranges[5] = position >= 6'd38 && position <= 6'd41;
+            ranges[6] = position >= 6'd15 && position <= 6'd33;
+            ranges[7] = position >= 6'd27 && position <= 6'd33;
+            ranges[8] = position >= 6'd34;
+        end
+    endfunction
+
+    reg [8:0] field;
+
+    always @(*) begin
+        field = 9'd0;
+        if (index[10:6] == 5'd0)
+            field = ranges(index[5:0]);
+        field[8] = field[8] || index[10:6] != 5'd0;
+    end
+    reg  [10:0] payload_left;
+
+    // Terms of the ICMP or UDP sum. A UDP datagram adds its pseudo-header
+    // on the way: the protocol byte, both addresses, and its length twice
+    // (once as a ones' complement rotation).
+    wire udp = protocol == 8'd17;
+
+    always @(*) begin
+        payload_add  = 1'b0;
+        payload_term = word;
+        if (index == 11'd23 && data == 8'd17) begin
+            payload_add  = 1'b1;
+            payload_term = {8'd0, data};
+        end else if (index[0] && field[7] && udp)
+            payload_add = 1'b1;
+        else if (field[8] && payload_left != 11'd0) begin
+            payload_add = index[0] || payload_left == 11'd1;
+            if (!index[0])
+                payload_term = {data, 8'd0};
+            else if (index == 11'd39 && udp)
+                payload_term = {word[14:0], word[15]};
+        end
+    end
 
     always @(posedge clock) begin
         if (state != BODY) begin
-            header_sum  <= 27'd0;
-            address_sum <= 27'd0;
-            payload_sum <= 27'd0;
+            header_sum  <= 17'd0;
             arp_fields  <= 1'b1;
         end else if (data_valid) begin
             // addresses and type
@@ -258,37 +302,36 @@ module host_receive #(
                 default: ;
             endcase
 
-            if (index >= 11'd6 && index <= 11'd11)
+            // bytes of the ICMP message or UDP datagram still to come
+            if (index == 11'd33)
+                payload_left <= total_length[15:11] != 5'd0 ? 11'd0 : total_length[10:0] - 11'd20;
+            else if (field[8] && payload_left != 11'd0)
+                payload_left <= payload_left - 11'd1;
+
+            if (field[0])
                 source_mac <= {source_mac[39:0], data};
 
-            if (index >= 11'd14 && index <= 11'd21)
+            if (field[1])
                 arp_fields <= arp_fields & (data == arp_constant(index[2:0] - 3'd6));
 
             // byte-serial address compares
-            if (index >= 11'd26 && index <= 11'd29)
+            if (field[2])
                 source_is_host <= (index == 11'd26 || source_is_host) &&
                                   data == octet_of(host_ip_address, index[1:0] + 2'd2);
-            if (index >= 11'd28 && index <= 11'd31)
+            if (field[3])
                 sender_is_host <= (index == 11'd28 || sender_is_host) &&
                                   data == octet_of(host_ip_address, index[1:0]);
-            if (index >= 11'd30 && index <= 11'd33)
+            if (field[4])
                 destination_match <= (index == 11'd30 || destination_match) &&
                                      data == octet_of(ip_address, index[1:0] + 2'd2);
-            if (index >= 11'd38 && index <= 11'd41)
+            if (field[5])
                 target_match <= (index == 11'd38 || target_match) &&
                                 data == octet_of(ip_address, index[1:0] + 2'd2);
 
-            // ones' complement sums, folded at the end
-            if (index[0] && index >= 11'd15 && index <= 11'd33)
-                header_sum <= header_sum + {11'd0, word};
-            if (index[0] && index >= 11'd27 && index <= 11'd33)
-                address_sum <= address_sum + {11'd0, word};
-            if (index >= 11'd34 && !short_datagram && index <= payload_end) begin
-                if (index[0])
-                    payload_sum <= payload_sum + {11'd0, word};
-                else if (index == payload_end)
-                    payload_sum <= payload_sum + {11'd0, data, 8'd0};
-            end
+            // ones' complement sums, each carry added back with the next
+            // word
+            if (index[0] && field[6])
+                header_sum <= {1'b0, header_sum[15:0]} + {1'b0, word} + {16'd0, header_sum[16]};
         end
     end
 
@@ -338,9 +381,22 @@ module host_receive #(
     reg [10:0] length;
     reg        fcs_good;
     reg        header_good;
-    reg        icmp_good;
-    reg [26:0] udp_sum;
-    reg        udp_good;
+    reg        l4_good;
+
+    // the payload sum takes its terms one cycle late, for timing
+    reg [15:0] term;
+    reg        term_valid;
+
+    always @(posedge clock) begin
+        term_valid <= state == BODY && data_valid && payload_add;
+        term       <= payload_term;
+        if (term_valid)
+            payload_sum <= {1'b0, payload_sum[15:0]} + {1'b0, term} + {16'd0, payload_sum[16]};
+        else if (state != BODY)
+            payload_sum <= 17'd0;
+        if (closing[0])
+            l4_good <= all_ones(payload_sum);
+    end
 
     always @(posedge clock) begin
         closing <= {closing[1:0], body_end};
@@ -348,22 +404,24 @@ module host_receive #(
         if (body_end) begin
             length      <= index;
             fcs_good    <= crc == CRC_RESIDUE && !error_seen;
-            header_good <= fold(header_sum) == 16'hFFFF;
-            icmp_good   <= fold(payload_sum) == 16'hFFFF;
-            udp_sum     <= payload_sum + address_sum + 27'd17 + {11'd0, udp_length};
+            header_good <= all_ones(header_sum);
         end
-        if (closing[0])
-            udp_good <= udp_checksum == 16'd0 || fold(udp_sum) == 16'hFFFF;
 
         if (reset)
             closing <= 3'd0;
     end
 
-    wire length_good = length >= 11'd64 && length <= 11'd1518;
+    reg length_good, lengths_bad;
+
+    always @(posedge clock)
+        if (closing[0]) begin
+            length_good <= length >= 11'd64 && length <= 11'd1518;
+            lengths_bad <= total_length < 16'd28 || total_length > {5'd0, length - 11'd18} ||
+                           (protocol == 8'd17 && udp_length != total_length - 16'd20);
+        end
+
     wire ipv4        = ip_type && mac_match && ip_version && whole_datagram && destination_match;
-    wire lengths_bad = total_length < 16'd28 || total_length > {5'd0, length - 11'd18} ||
-                       (protocol == 8'd17 && udp_length != total_length - 16'd20);
-    wire sums_bad    = (protocol == 8'd1 && !icmp_good) || (protocol == 8'd17 && !udp_good);
+    wire sums_bad    = (protocol == 8'd1 || (protocol == 8'd17 && udp_checksum != 16'd0)) && !l4_good;
     wire take_arp    = arp_type && (mac_match || broadcast) && arp_fields && target_match;
     wire take_echo   = ipv4 && protocol == 8'd1 && echo_request;
     wire take_request = ipv4 && protocol == 8'd17 && destination_port == REG_PORT;

@@ -4,7 +4,7 @@
 `default_nettype none
 
 module host_transmit #(
-    parameter DDR_CELLS = 1
+    parameter IO_CELLS = 1
 ) (
     input  wire        clock,
     input  wire        clock90,
@@ -106,30 +106,63 @@ module host_transmit #(
     // ------------------------------------------------------------------
     // Byte stream
     // ------------------------------------------------------------------
-    wire       in_frame   = index < frame_length;
-    wire       in_header  = index < 11'd42;
+    // Down-counters in place of index compares, for timing
+    reg [10:0] frame_left;
+    reg [10:0] body_left;
+    reg [5:0]  header_left;
+
+    wire       in_frame   = frame_left != 11'd0;
+    wire       in_header  = header_left != 6'd0;
     wire [15:0] body_word = from_event ? event_word : buffer_data;
     wire [7:0] body_byte  = !in_frame ? 8'h00 :
                             (from_event && !in_header) ? event_data :
                             index[0] ? body_word[7:0] : body_word[15:8];
-    wire       body_last  = index >= frame_length - 11'd1 && index >= 11'd59;
+    wire       body_last  = body_left == 11'd1;
+
+    // One register stage between the byte choice and the CRC, which the
+    // output stage applies and follows with the FCS
+    reg [7:0] stage_byte;
+    reg       stage_enable, stage_body, stage_last;
+    reg [2:0] fcs_left;
 
     wire [31:0] crc_next;
 
     host_crc check (
         .value (crc),
-        .octet (body_byte),
+        .octet (stage_byte),
         .next  (crc_next)
     );
+
+    always @(posedge clock) begin
+        out_enable <= stage_enable;
+        out_byte   <= stage_byte;
+        if (stage_enable && !stage_body)
+            crc <= 32'hFFFFFFFF;
+        if (stage_body)
+            crc <= crc_next;
+        if (fcs_left != 3'd0) begin
+            out_enable <= 1'b1;
+            out_byte   <= ~crc[8*(3'd4 - fcs_left) +: 8];
+            fcs_left   <= fcs_left - 3'd1;
+        end
+        if (stage_last)
+            fcs_left <= 3'd4;
+        if (reset) begin
+            out_enable <= 1'b0;
+            fcs_left   <= 3'd0;
+        end
+    end
 
     assign event_next = state == BODY && from_event && !in_header && in_frame;
 
     reg [3:0] count;
 
     always @(posedge clock) begin
-        event_done <= 1'b0;
-        out_enable <= 1'b0;
-        out_byte   <= 8'h00;
+        event_done   <= 1'b0;
+        stage_enable <= 1'b0;
+        stage_body   <= 1'b0;
+        stage_last   <= 1'b0;
+        stage_byte   <= 8'h00;
 
         case (state)
             IDLE: begin
@@ -165,10 +198,12 @@ module host_transmit #(
             end
 
             PREAMBLE: begin
-                out_enable <= 1'b1;
-                out_byte   <= count == 4'd7 ? 8'hD5 : 8'h55;
-                count      <= count + 4'd1;
-                crc        <= 32'hFFFFFFFF;
+                stage_enable <= 1'b1;
+                stage_byte   <= count == 4'd7 ? 8'hD5 : 8'h55;
+                count        <= count + 4'd1;
+                frame_left   <= frame_length;
+                body_left    <= frame_length < 11'd60 ? 11'd60 : frame_length;
+                header_left  <= 6'd42;
                 if (count == 4'd7) begin
                     count <= 4'd0;
                     state <= BODY;
@@ -176,20 +211,25 @@ module host_transmit #(
             end
 
             BODY: begin
-                out_enable <= 1'b1;
-                out_byte   <= body_byte;
-                crc        <= crc_next;
-                index      <= index + 11'd1;
+                stage_enable <= 1'b1;
+                stage_body   <= 1'b1;
+                stage_byte   <= body_byte;
+                stage_last   <= body_last;
+                index        <= index + 11'd1;
+                body_left    <= body_left - 11'd1;
+                if (in_frame)
+                    frame_left <= frame_left - 11'd1;
+                if (in_header)
+                    header_left <= header_left - 6'd1;
                 if (!index[0])
                     word_index <= word_index + 10'd1;
                 if (body_last)
                     state <= FCS;
             end
 
+            // the output stage sends the FCS meanwhile
             FCS: begin
-                out_enable <= 1'b1;
-                out_byte   <= ~crc[8*count[1:0] +: 8];
-                count      <= count + 4'd1;
+                count <= count + 4'd1;
                 if (count == 4'd3) begin
                     count <= 4'd0;
                     state <= GAP;
@@ -212,9 +252,11 @@ module host_transmit #(
 
         // a cut frame is sent again whole after the reset
         if (reset) begin
-            state      <= IDLE;
-            out_enable <= 1'b0;
-            event_done <= 1'b0;
+            state        <= IDLE;
+            stage_enable <= 1'b0;
+            stage_body   <= 1'b0;
+            stage_last   <= 1'b0;
+            event_done   <= 1'b0;
         end
     end
 
@@ -224,6 +266,11 @@ module host_transmit #(
         sent_toggle    = 1'b0;
         discard_toggle = 1'b0;
         event_done     = 1'b0;
+        stage_enable   = 1'b0;
+        stage_body     = 1'b0;
+        stage_last     = 1'b0;
+        fcs_left       = 3'd0;
+        out_enable     = 1'b0;
     end
 
     // ------------------------------------------------------------------
@@ -231,7 +278,7 @@ module host_transmit #(
     // ------------------------------------------------------------------
     genvar pin;
     generate
-        if (DDR_CELLS) begin : cells
+        if (IO_CELLS) begin : cells
             for (pin = 0; pin < 4; pin = pin + 1) begin : drive
                 ODDRX1F driver (
                     .SCLK (clock),

@@ -59,6 +59,7 @@ module register_bank #(
     output reg  [4:0]       soft_reset,
     output reg              counter_clear_toggle,
     output reg              counter_clear,
+    output reg              network_toggle,
 
     // status, already in this domain
     input  wire [31:0]      status_word,
@@ -69,7 +70,8 @@ module register_bank #(
     input  wire [2*32-1:0]  neighbor_loss,
     input  wire [10*32-1:0] core_counters,
     input  wire [10*32-1:0] double_hit,
-    input  wire [8*32-1:0]  host_counters
+    output wire [2:0]       host_count_select,
+    input  wire [31:0]      host_count
 );
 
     // ------------------------------------------------------------------
@@ -82,29 +84,33 @@ module register_bank #(
     localparam [31:0] DEFAULT_IP_ADDRESS         = 32'hC0A80110;
     localparam [47:0] DEFAULT_MAC_ADDRESS        = 48'h0200C0A80110;
 
+    // Decodes below use bit patterns, not magnitude compares, to keep
+    // carry chains out of the address paths
     function automatic [17:0] default_value;
         input [9:0] address;
         begin
             default_value = 18'd0;
-            case (address)
-                10'h004: default_value = 18'd28;
-                10'h006: default_value = 18'd72;
-                10'h007: default_value = 18'd16;
-                10'h008: default_value = 18'd30;
-                10'h009: default_value = 18'd50;
-                10'h00A: default_value = 18'd16;
-                10'h00B: default_value = 18'd7;
-                default: begin
-                    if (address >= 10'h010 && address <= 10'h017)
-                        default_value = 18'd50;
-                    else if (address >= 10'h018 && address <= 10'h01F)
-                        default_value = 18'd500;
-                    else if (address >= 10'h020 && address <= 10'h027)
-                        default_value = 18'd3;
-                    else if (address >= 10'h028 && address <= 10'h02F)
-                        default_value = 18'd40;
-                end
-            endcase
+            if (address[9:6] == 4'd0)
+                case (address[5:3])
+                    3'd0: case (address[2:0])
+                        3'd4:    default_value = 18'd28;
+                        3'd6:    default_value = 18'd72;
+                        3'd7:    default_value = 18'd16;
+                        default: ;
+                    endcase
+                    3'd1: case (address[2:0])
+                        3'd0:    default_value = 18'd30;
+                        3'd1:    default_value = 18'd50;
+                        3'd2:    default_value = 18'd16;
+                        3'd3:    default_value = 18'd7;
+                        default: ;
+                    endcase
+                    3'd2:    default_value = 18'd50;
+                    3'd3:    default_value = 18'd500;
+                    3'd4:    default_value = 18'd3;
+                    3'd5:    default_value = 18'd40;
+                    default: ;
+                endcase
         end
     endfunction
 
@@ -113,26 +119,28 @@ module register_bank #(
         input [9:0] address;
         begin
             value_mask = 18'd0;
-            case (address)
-                10'h004, 10'h007:          value_mask = 18'h0001F;
-                10'h005:                   value_mask = 18'h0003F;
-                10'h006:                   value_mask = 18'h000FF;
-                10'h008, 10'h009:          value_mask = 18'h01FFF;
-                10'h00A:                   value_mask = 18'h001FF;
-                10'h00B:                   value_mask = 18'h00007;
-                default: begin
-                    if (address >= 10'h010 && address <= 10'h017)
-                        value_mask = 18'h01FFF;
-                    else if (address >= 10'h018 && address <= 10'h01F)
-                        value_mask = 18'h1FFFF;
-                    else if (address >= 10'h020 && address <= 10'h027)
-                        value_mask = 18'h0000F;
-                    else if (address >= 10'h028 && address <= 10'h02F)
-                        value_mask = 18'h0007F;
-                    else if (address >= 10'h100 && address <= 10'h21F)
-                        value_mask = 18'h0003F;
-                end
-            endcase
+            if (address[9:8] != 2'd0)
+                value_mask = 18'h0003F;
+            else if (address[7:6] == 2'd0)
+                case (address[5:3])
+                    3'd0: case (address[2:0])
+                        3'd4, 3'd7: value_mask = 18'h0001F;
+                        3'd5:       value_mask = 18'h0003F;
+                        3'd6:       value_mask = 18'h000FF;
+                        default:    ;
+                    endcase
+                    3'd1: case (address[2:0])
+                        3'd0, 3'd1: value_mask = 18'h01FFF;
+                        3'd2:       value_mask = 18'h001FF;
+                        3'd3:       value_mask = 18'h00007;
+                        default:    ;
+                    endcase
+                    3'd2:    value_mask = 18'h01FFF;
+                    3'd3:    value_mask = 18'h1FFFF;
+                    3'd4:    value_mask = 18'h0000F;
+                    3'd5:    value_mask = 18'h0007F;
+                    default: ;
+                endcase
         end
     endfunction
 
@@ -142,33 +150,62 @@ module register_bank #(
     function automatic in_memory;
         input [11:0] address;
         begin
-            in_memory = (address >= 12'h004 && address <= 12'h00B) ||
-                        (address >= 12'h010 && address <= 12'h02F) ||
-                        (address >= 12'h100 && address <= 12'h21F);
+            case (address[11:8])
+                4'h0: case (address[7:4])
+                    4'h0: case (address[3:0])
+                        4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB:
+                                 in_memory = 1'b1;
+                        default: in_memory = 1'b0;
+                    endcase
+                    4'h1, 4'h2:
+                             in_memory = 1'b1;
+                    default: in_memory = 1'b0;
+                endcase
+                4'h1:    in_memory = 1'b1;
+                4'h2:    in_memory = address[7:5] == 3'd0;
+                default: in_memory = 1'b0;
+            endcase
         end
     endfunction
 
     function automatic address_mapped;
         input [11:0] address;
         begin
-            address_mapped =
-                (address <= 12'h00E) ||
-                (address >= 12'h010 && address <= 12'h05B) ||
-                (address >= 12'h060 && address <= 12'h069) ||
-                (address >= 12'h070 && address <= 12'h079) ||
-                (address >= 12'h100 && address <= 12'h21F) ||
-                address[11:10] == 2'b01;
+            case (address[11:8])
+                4'h0: case (address[7:4])
+                    4'h0:    address_mapped = address[3:0] != 4'hF;
+                    4'h1, 4'h2, 4'h3, 4'h4:
+                             address_mapped = 1'b1;
+                    4'h5:    address_mapped = address[3:2] != 2'd3;
+                    4'h6, 4'h7:
+                             address_mapped = !address[3] || address[2:1] == 2'd0;
+                    default: address_mapped = 1'b0;
+                endcase
+                4'h1:    address_mapped = 1'b1;
+                4'h2:    address_mapped = address[7:5] == 3'd0;
+                4'h4, 4'h5, 4'h6, 4'h7:
+                         address_mapped = 1'b1;
+                default: address_mapped = 1'b0;
+            endcase
         end
     endfunction
 
+    // Writable among the mapped addresses
     function automatic address_writable;
         input [11:0] address;
         begin
-            address_writable =
-                (address >= 12'h003 && address <= 12'h00E) ||
-                (address >= 12'h010 && address <= 12'h036) ||
-                (address >= 12'h100 && address <= 12'h21F) ||
-                address[11:10] == 2'b01;
+            case (address[11:8])
+                4'h0: case (address[7:4])
+                    4'h0:    address_writable = address[3:0] != 4'h0 && address[3:0] != 4'h1 &&
+                                                address[3:0] != 4'h2;
+                    4'h1, 4'h2:
+                             address_writable = 1'b1;
+                    4'h3:    address_writable = !address[3] && address[2:0] != 3'd7;
+                    default: address_writable = 1'b0;
+                endcase
+                4'h3:    address_writable = 1'b0;
+                default: address_writable = !address[11];
+            endcase
         end
     endfunction
 
@@ -264,6 +301,7 @@ module register_bank #(
         reset_timer          = 6'd0;
         counter_clear_toggle = 1'b0;
         counter_clear        = 1'b0;
+        network_toggle       = 1'b1;
         mdio_start           = 1'b0;
         monitor_write        = 1'b0;
         monitor_read         = 1'b0;
@@ -325,7 +363,14 @@ module register_bank #(
 
     wire memory_free       = !load_grant && !request_sync;
     wire write_memory_now  = pending_write && in_memory(pending_address) && memory_free && !clearing;
-    wire write_control_now = pending_write && !in_memory(pending_address);
+    // The MAC domains copy the network registers on network_toggle, so
+    // these registers hold still for 16 cycles after each change
+    reg  [3:0] network_hold;
+    initial network_hold = 4'd0;
+    wire       network_register = pending_address[11:3] == 9'h006 &&
+                                   !(pending_address[2] && pending_address[1:0] != 2'd0);
+    wire       write_control_now = pending_write && !in_memory(pending_address) &&
+                                   (network_hold == 4'd0 || !(network_register || pending_address == 12'h003));
 
     always @(*) begin
         memory_write         = 1'b0;
@@ -362,6 +407,9 @@ module register_bank #(
         monitor_write  <= 1'b0;
         monitor_read   <= 1'b0;
 
+        if (network_hold != 4'd0)
+            network_hold <= network_hold - 4'd1;
+
         // clear walk
         if (clearing && memory_free) begin
             clear_address <= clear_address + 10'd1;
@@ -390,6 +438,8 @@ module register_bank #(
             if (pending_address == 12'h003) begin
                 if (pending_data[0]) begin
                     load_control_defaults;
+                    network_toggle <= ~network_toggle;
+                    network_hold   <= 4'd15;
                     clearing      <= 1'b1;
                     clear_address <= 10'd0;
                 end
@@ -399,11 +449,18 @@ module register_bank #(
                 end
                 reset_request <= pending_data[12:8];
             end else if (pending_address == 12'h036) begin
-                // ignored while a transaction runs
-                mdio_start   <= !mdio_status[31];
-                mdio_command <= pending_data[26:0];
+                // ignored while a transaction runs, which reads the
+                // command from here
+                if (!mdio_status[31]) begin
+                    mdio_start   <= 1'b1;
+                    mdio_command <= pending_data[26:0];
+                end
             end else begin
                 write_control(pending_address, pending_data);
+                if (network_register) begin
+                    network_toggle <= ~network_toggle;
+                    network_hold   <= 4'd15;
+                end
             end
         end
 
@@ -437,7 +494,7 @@ module register_bank #(
             reg_done       <= 1'b1;
             reg_read_valid <= 1'b1;
             reg_error      <= !address_mapped(read_address);
-            reg_read_data  <= read_from_memory ? memory_read_value(read_address, memory_data)
+            reg_read_data  <= read_from_memory ? memory_read_value(read_address[9:0], memory_data)
                                                : read_value;
         end
 
@@ -455,13 +512,13 @@ module register_bank #(
 
     // Signed registers read back sign-extended
     function automatic [31:0] memory_read_value;
-        input [11:0] address;
+        input [9:0]  address;
         input [17:0] value;
         begin
-            if (address == 12'h00A)
-                memory_read_value = {{23{value[8]}}, value[8:0]};
-            else if (address >= 12'h100)
+            if (address[9:8] != 2'd0)
                 memory_read_value = {{26{value[5]}}, value[5:0]};
+            else if (address[7:0] == 8'h0A)
+                memory_read_value = {{23{value[8]}}, value[8:0]};
             else
                 memory_read_value = {14'd0, value};
         end
@@ -470,40 +527,45 @@ module register_bank #(
     // ------------------------------------------------------------------
     // Status, counters and control registers
     // ------------------------------------------------------------------
+    // Only mapped, readable addresses reach here, so the groups of eight
+    // words are selected by the low address bits alone
+    wire [2:0] word = read_address[2:0];
+
+    assign host_count_select = word;
+
     always @(*) begin
         read_value = 32'd0;
-        case (read_address)
-            12'h000: read_value = 32'h434C3154;
-            12'h001: read_value[0] = (IMAGE != 0);
-            12'h002: read_value = status_word;
-            12'h00C: read_value[2:0] = cfg_readout_frames;
-            12'h00D: read_value[15:0] = cfg_tower_map_prescale;
-            12'h00E: read_value = readout_high;
-            12'h030: read_value = cfg_ip_address;
-            12'h031: read_value = cfg_mac_address[31:0];
-            12'h032: read_value[15:0] = cfg_mac_address[47:32];
-            12'h033: read_value = cfg_host_ip_address;
-            12'h034: read_value[15:0] = cfg_host_port;
-            12'h035: read_value[0] = cfg_phy_reset;
-            12'h037: read_value = mdio_status;
-            default: begin
-                if (read_address >= 12'h038 && read_address <= 12'h03F)
-                    read_value = host_counters[32*read_address[2:0] +: 32];
-                else if (read_address >= 12'h040 && read_address <= 12'h047)
-                    read_value = link_status[32*read_address[2:0] +: 32];
-                else if (read_address >= 12'h048 && read_address <= 12'h04F)
-                    read_value = late_count[32*read_address[2:0] +: 32];
-                else if (read_address >= 12'h050 && read_address <= 12'h057)
-                    read_value = loss_count[32*read_address[2:0] +: 32];
-                else if (read_address >= 12'h058 && read_address <= 12'h059)
-                    read_value = relay_discard[32*read_address[0] +: 32];
-                else if (read_address >= 12'h05A && read_address <= 12'h05B)
-                    read_value = neighbor_loss[32*read_address[0] +: 32];
-                else if (read_address >= 12'h060 && read_address <= 12'h069)
-                    read_value = core_counters[32*(read_address[3:0]) +: 32];
-                else if (read_address >= 12'h070 && read_address <= 12'h079)
-                    read_value = double_hit[32*(read_address[3:0]) +: 32];
-            end
+        case (read_address[7:3])
+            5'h00: case (word)
+                3'd0:    read_value = 32'h434C3154;
+                3'd1:    read_value[0] = (IMAGE != 0);
+                3'd2:    read_value = status_word;
+                default: ;
+            endcase
+            5'h01: case (word)
+                3'd4:    read_value[2:0] = cfg_readout_frames;
+                3'd5:    read_value[15:0] = cfg_tower_map_prescale;
+                default: read_value = readout_high;
+            endcase
+            5'h06: case (word)
+                3'd0:    read_value = cfg_ip_address;
+                3'd1:    read_value = cfg_mac_address[31:0];
+                3'd2:    read_value[15:0] = cfg_mac_address[47:32];
+                3'd3:    read_value = cfg_host_ip_address;
+                3'd4:    read_value[15:0] = cfg_host_port;
+                3'd5:    read_value[0] = cfg_phy_reset;
+                default: read_value = mdio_status;
+            endcase
+            5'h07:   read_value = host_count;
+            5'h08:   read_value = link_status[32*word +: 32];
+            5'h09:   read_value = late_count[32*word +: 32];
+            5'h0A:   read_value = loss_count[32*word +: 32];
+            5'h0B:   read_value = word[1] ? neighbor_loss[32*word[0] +: 32] : relay_discard[32*word[0] +: 32];
+            5'h0C:   read_value = core_counters[32*word +: 32];
+            5'h0D:   read_value = core_counters[32*(8 + word[0]) +: 32];
+            5'h0E:   read_value = double_hit[32*word +: 32];
+            5'h0F:   read_value = double_hit[32*(8 + word[0]) +: 32];
+            default: ;
         endcase
     end
 

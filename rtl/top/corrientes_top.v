@@ -81,7 +81,7 @@ module corrientes_top #(
     wire [11:0] reg_address, check_address;
     wire [31:0] reg_write_data, reg_read_data;
     wire        check_mapped, check_readable, check_writable;
-    wire        counter_clear_toggle, counter_clear;
+    wire        counter_clear_toggle, counter_clear, network_toggle;
     wire        load_request, load_grant;
     wire [9:0]  memory_read_address;
     wire [17:0] memory_read_data;
@@ -116,7 +116,8 @@ module corrientes_top #(
     wire             mdio_start;
     wire [26:0]      mdio_command;
     wire [31:0]      mdio_status;
-    wire [8*32-1:0]  host_counters;
+    wire [2:0]       host_count_select;
+    wire [31:0]      host_count;
 
     wire [31:0]      status_word;
     wire [8*32-1:0]  link_status_word;
@@ -178,6 +179,7 @@ module corrientes_top #(
         .soft_reset             (soft_reset),
         .counter_clear_toggle   (counter_clear_toggle),
         .counter_clear          (counter_clear),
+        .network_toggle         (network_toggle),
         .status_word            (status_word),
         .link_status            (link_status_word),
         .late_count             (late_count),
@@ -186,7 +188,8 @@ module corrientes_top #(
         .neighbor_loss          (neighbor_loss),
         .core_counters          (core_counters),
         .double_hit             (double_hit),
-        .host_counters          (host_counters)
+        .host_count_select      (host_count_select),
+        .host_count             (host_count)
     );
 
     host_port host (
@@ -219,12 +222,14 @@ module corrientes_top #(
         .cfg_mac_address     (cfg_mac_address),
         .cfg_host_ip_address (cfg_host_ip_address),
         .cfg_host_port       (cfg_host_port),
+        .network_toggle      (network_toggle),
         .cfg_phy_reset       (cfg_phy_reset),
         .mdio_start          (mdio_start),
         .mdio_command        (mdio_command),
         .mdio_status         (mdio_status),
         .counter_clear       (counter_clear),
-        .host_counters       (host_counters),
+        .host_count_select   (host_count_select),
+        .host_count          (host_count),
         .event_ready         (event_ready),
         .event_length        (event_length),
         .event_data          (event_data),

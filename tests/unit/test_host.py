@@ -465,3 +465,27 @@ def test_rgmii_rx_reset_drops_frame_in_flight():
     outcome = run("rx_reset", steps)
     numbers = [reply.register()[0] for reply in outcome.register_replies()]
     assert numbers == [2]
+
+
+# ---------------------------------------------------------------------
+# Clears
+# ---------------------------------------------------------------------
+
+def test_config_and_counter_clear():
+    steps = [
+        net.write_request(1, 0x010, [99]),
+        net.write_request(2, 0x034, [7000]),
+        net.read_request(3, 0x000, good_fcs=False),
+        net.write_request(4, 0x003, [0x3]),
+        ("wait", 20000),
+        net.read_request(5, 0x010),
+        net.read_request(6, 0x034),
+        net.read_request(7, 0x038, count=5),
+    ]
+    outcome = run("clears", steps)
+    replies = [reply.register() for reply in outcome.register_replies()]
+    assert [reply[0] for reply in replies] == [1, 2, 4, 5, 6, 7]
+    assert replies[3][4] == [50]
+    assert replies[4][4] == [5002]
+    # FRAME_COUNT holds the three requests after the clear
+    assert replies[5][4] == [3, 0, 0, 0, 0]

@@ -51,10 +51,11 @@ module tb_host;
     wire [31:0] ip_address, host_ip_address;
     wire [47:0] mac_address;
     wire [15:0] host_port;
-    wire        phy_reset, mdio_start, counter_clear;
+    wire        phy_reset, mdio_start, counter_clear, network_toggle;
     wire [26:0] mdio_command;
     wire [31:0] mdio_status;
-    wire [255:0] host_counters;
+    wire [2:0]       host_count_select;
+    wire [31:0]      host_count;
 
     reg         event_ready = 1'b0;
     reg  [10:0] event_length = 11'd0;
@@ -93,12 +94,14 @@ module tb_host;
         .cfg_mac_address     (mac_address),
         .cfg_host_ip_address (host_ip_address),
         .cfg_host_port       (host_port),
+        .network_toggle      (network_toggle),
         .cfg_phy_reset       (phy_reset),
         .mdio_start          (mdio_start),
         .mdio_command        (mdio_command),
         .mdio_status         (mdio_status),
         .counter_clear       (counter_clear),
-        .host_counters       (host_counters),
+        .host_count_select   (host_count_select),
+        .host_count          (host_count),
         .event_ready         (event_ready),
         .event_length        (event_length),
         .event_data          (event_data),
@@ -148,6 +151,7 @@ module tb_host;
         .soft_reset             (soft_reset),
         .counter_clear_toggle   (),
         .counter_clear          (counter_clear),
+        .network_toggle         (network_toggle),
         .status_word            (32'h0000_0001),
         .link_status            (256'd0),
         .late_count             (256'd0),
@@ -156,7 +160,8 @@ module tb_host;
         .neighbor_loss          (64'd0),
         .core_counters          (320'd0),
         .double_hit             (320'd0),
-        .host_counters          (host_counters)
+        .host_count_select      (host_count_select),
+        .host_count             (host_count)
     );
 
     tb_rgmii_phy phy (
@@ -274,7 +279,7 @@ module tb_host;
 
         #40000;
         for (position = 0; position < 8; position = position + 1)
-            $fwrite(log, "COUNT %0d %0d\n", position, host_counters[32*position +: 32]);
+            $fwrite(log, "COUNT %0d %0d\n", position, dut.count_copy[position]);
         $fwrite(log, "MDIO_WRITES %0d\n", phy.mdio_writes);
         for (position = 0; position < 32; position = position + 1)
             $fwrite(log, "PHY_REGISTER %0d %04x\n", position, phy.phy_register[position]);

@@ -1325,7 +1325,10 @@ The network registers (``IP_ADDRESS``, ``MAC_LOW``, ``MAC_HIGH``,
 ``HOST_IP_ADDRESS``, ``HOST_PORT``) and ``PHY_CONTROL`` take effect
 within 1 us of their write, without waiting for a configuration
 snapshot. A frame whose reception started before a new address took
-effect in the ``rgmii_rx`` domain is checked against the old one.
+effect in the ``rgmii_rx`` domain is checked against the old one. After
+each change of a network register, a further write of one, or of
+``COMMAND``, waits 16 control cycles (256 ns), so that both MAC domains
+copy stable values.
 
 The PHY is managed through ``MDIO_COMMAND`` and ``MDIO_STATUS``. A write
 of ``MDIO_COMMAND`` starts one clause-22 transaction: 32 preamble bits,
@@ -2227,8 +2230,26 @@ are counted with their units. The receive and transmit buffers are one
 block RAM each (1,024 words of 18 bits, two bytes a word), so both sides
 move two bytes per control cycle and the protocol engine keeps up with
 the line rate. The fourth block RAM of the host part is kept free. The
-figures above are estimates. The measured figures
-of the out-of-context run replace them.
+figures above are estimates.
+
+Out of context (run record 2026-12-22-ooc-host-port) the host part
+packs to the figures below, which miss the LUT and flip-flop rows.
+
+.. table:: Host part measured out of context
+
+   ===================================  =====  =====  =======  ===
+   Piece                                LUT    FF     DPR16X4  EBR
+   ===================================  =====  =====  =======  ===
+   Host part, packed (TRELLIS_COMB)     5,504  2,607  16       3
+   Register bank read path over the     1,690  --     --       --
+   48 counter words of other units
+   (LUT4 in synthesis)
+   ===================================  =====  =====  =======  ===
+
+The read path's estimate left out the multiplexer over the counter words
+that the other units pass as parallel buses. Each input bit costs about
+one LUT, so these 1,536 bits alone take more than half of the host
+part's row.
 
 The readout takes about 1,500 LUT positions, 1,000 flip-flops and 9 of
 the row's 12 block RAMs, which leaves 2 for the host port beside the

@@ -25,7 +25,7 @@ images differ only in the core region (barrel 16 x 16, endcap 8 x 32).
 |---|---|
 | `rtl/` | synthesizable Verilog, top level `rtl/top/corrientes_top.v` |
 | `sim/primitives/` | behavioural models of the ECP5 clocking and I/O primitives |
-| `sim/tb/` | top-level testbench driven at the pins |
+| `sim/tb/` | top-level testbench driven at the pins, RGMII PHY model |
 | `model/` | bit-exact Python model, rate study, Murphi models (`model/murphi/`) |
 | `constraints/` | pin table and the LPF generated from it |
 | `flow/` | synthesis, place and route and out-of-context scripts |
@@ -101,13 +101,14 @@ commit is named.
 | Murphi models of the map store | met | run record 2026-12-21-model-check |
 | Pin, bank and clock plan | met | skeleton placed, routed and packed on seeds 1 to 4 (`flow/skeleton.sh`) |
 | Units written at full size | met | eight digitizer links, two neighbor links, 72 map RAMs, core for both images with window memories, eight engines with 120 multipliers, queue, retimer, trigger link, commands, flush, busy |
-| Host port, readout, histograms and scope | open | not built, outputs idle (known issue 6) |
+| Host port and register protocol | met | RGMII MAC, ARP, ICMP echo, UDP register protocol, MDIO, PHY reset and every register of the map, 17 unit cases through an RGMII PHY model (`make test-host_port`); wired into the top level, where the four clean-cluster cases pass |
+| Readout, histograms and scope | open | not built, their ports at the top level held idle (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 54 groups in each synthesized image at 3a1fb28, with the configuration load and its link copies; at d14fe4e 46 groups in the synthesized barrel image, each in `constraints/crossings.tsv` (`make crossings`); delays estimated after placement only, core to link_left (9.28 ns, Gray pointers) and the monitor clock's reset paths above one destination period (run record 2026-12-22-full-pnr-barrel) |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
 | Top-level testbench against the model | open | 27 of 38 top-level tests match the model at the pins; 11 are strict expected failures (`make test` at ad1e139, with the frame wrap case listed since; known issues 5 and 9) |
-| Out-of-context timing, a third above each clock | open | not met by the core (101.70 and 105.51 MHz on seeds 1 and 2 at 85ed112, against 167), the engine (148.26 and 166.58 MHz) and the neighbor link's core clock on seed 1 (160.18 MHz) (known issue 8) |
-| LUT estimates | open | core 32,347 LUT positions and 1,344 DPR16X4 against 24,000, engines 12,874 against 6,400, neighbor links 8,292 against 2,800, digitizer links 9,770 against 7,200 (hierarchical synthesis with live configuration at 4054fcc; known issue 1) |
+| Out-of-context timing, a third above each clock | open | not met by the core (101.70 and 105.51 MHz on seeds 1 and 2 at 85ed112, against 167), the engine (148.26 and 166.58 MHz) and the neighbor link's core clock on seed 1 (160.18 MHz) (known issue 8), and by the host port's RGMII clocks (131.34 to 153.26 MHz, known issue 23) |
+| LUT estimates | open | core 32,347 LUT positions and 1,344 DPR16X4 against 24,000, engines 12,874 against 6,400, neighbor links 8,292 against 2,800, digitizer links 9,770 against 7,200 (hierarchical synthesis with live configuration at 4054fcc; known issue 1); host part 5,504 against 3,000 (known issue 23) |
 | Fit of the full image | open | above the resource bar of 62,000 LUT positions and 62,000 flip-flops with live configuration, so `flow/fit.sh` fails on both images: barrel 78,583 TRELLIS_COMB, 74,169 flip-flops, 157 block RAMs, 122 multipliers; endcap 82,362 (98.5 %), 71,859 flip-flops, 121 block RAMs (netlists of fe7e2db, run record 2026-12-22-fit-live-config) |
 | Full-size place and route | open | `make pnr-full` at 66980c6 places both images on seeds 1 and 2 but routes neither: router2 levels out at 51,558 overused wires in the barrel and 35,302 in the endcap, stopped after about 55 minutes of routing; core clock estimated at 67.88 MHz after placement against 125 (run record 2026-12-22-full-pnr-barrel, known issue 19) |
 | Halo timeline, ownership at the edge | open | known issue 2 |
@@ -161,14 +162,14 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
    can leave the relay queue holding the replaced one (row P4). The top-level case `test_frame_wrap` fails for this reason, with
    an extra relayed hit in superframe 3,145,729, and is a strict
    expected failure.
-6. **Not built.** The RGMII MAC, ARP, the UDP register protocol, readout
-   events with the link hit histories, histograms and the scope
-   (specified in sections 9 and 13 of the specification). The PHY is
-   held in reset and the RGMII outputs are 0. Registers are reached in
-   simulation only, through the register bank's preset file and write
-   port. A host port wired into the top level made the core seed no
-   cluster in 19 top-level cases and is not in this tree (known issue
-   23).
+6. **Not built.** Readout events with the link hit histories,
+   histograms and the scope (specified in sections 9.3 and 13 of the
+   specification). The top level holds the event buffer port, the
+   monitor port and `readout_high` idle, so a monitor read returns 0
+   after the bank's time-out of 32 control cycles and `DOUBLE_HIT`
+   reads 0. The top-level testbench still writes registers through the
+   register bank's preset file and write port, not through the host
+   port (known issue 23).
 7. **Clustered late share.** The bit-exact model gives a late share of
    1.3e-4 for Poisson arrivals at a send window of 28 and 3.2e-3 with
    three-hit showers on one link (run record 2026-12-21-model-rate-study).
@@ -302,14 +303,26 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     ports of the unit interfaces' band entry and window answer are not
     built.
 
-23. **Host port.** A MAC, protocol engine and register bank rework was
-    built and wired into the top level, but with it the top-level cases
-    saw no cluster where the model expects one (`test_clean_cluster_barrel`
-    among 19), and its unit bench, written from the specification's
-    sections 9.1 and 9.2, saw no reply because the receiver counted the
-    first good frame as an FCS error. It was taken out again. The model's
-    register table still gives `IP_ADDRESS`, `MAC_LOW` and `MAC_HIGH` as
-    0 and lacks 0x035 to 0x03F.
+23. **Host port.** The host part packs out of context to 5,504 LUT
+    positions and 2,607 flip-flops against 3,000 and 2,500, and its
+    RGMII clocks reach 139.06 to 153.26 MHz (receive) and 131.34 to
+    137.63 MHz (transmit) against 167 (run record
+    2026-12-22-ooc-host-port). About 1,690 LUT4 are the register bank's
+    multiplexer over the 48 counter words that other units pass as
+    parallel buses; moving those counters into a RAM read by the bank
+    would remove most of it. The earlier attempt's failures were a
+    receiver that checked the FCS on the wrong bytes and a register bank
+    that no longer loaded the testbench's preset file; both are fixed.
+    Open: the new crossings (receive and transmit buffer pointers, the
+    network register copies on `network_toggle`, the learnt host
+    address, the counter toggles) are not yet rows of
+    `constraints/crossings.tsv`, so `make crossings` will list them as
+    unknown; the top-level testbench drives the PHY pins idle, so no
+    top-level case sends a frame, and the model's host unit is not
+    compared with the RTL; the four-state run has not been repeated with
+    the port built; a frame is stored in the receive buffer whole, FCS
+    and padding included, and an ARP request that finds no room is
+    dropped without a count.
 24. **Map store rework not built.** The map store still applies offsets
     from configuration copies, compares no seed-eligible or pattern
     threshold at the write and replaces a second hit of a tower in one

@@ -2240,7 +2240,7 @@ packs to the figures below, which miss the LUT and flip-flop rows.
    ===================================  =====  =====  =======  ===
    Piece                                LUT    FF     DPR16X4  EBR
    ===================================  =====  =====  =======  ===
-   Host part, packed (TRELLIS_COMB)     5,504  2,607  16       3
+   Host part, packed (TRELLIS_COMB)     5,548  2,656  16       3
    Register bank read path over the     1,690  --     --       --
    48 counter words of other units
    (LUT4 in synthesis)

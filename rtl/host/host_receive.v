@@ -136,7 +136,7 @@ module host_receive #(
     reg [31:0] crc;
     reg        error_seen;
     reg [7:0]  previous;
-    reg [2:0]  closing;
+    reg [3:0]  closing;
 
     wire       body_end  = state == BODY && !data_valid;
     wire [15:0] word     = {previous, data};
@@ -152,7 +152,7 @@ module host_receive #(
         case (state)
             IDLE:
                 if (data_valid)
-                    state <= closing != 3'd0 ? SKIP : data == 8'hD5 ? BODY : PREAMBLE;
+                    state <= closing != 4'd0 ? SKIP : data == 8'hD5 ? BODY : PREAMBLE;
             PREAMBLE:
                 if (!data_valid)
                     state <= IDLE;
@@ -224,12 +224,13 @@ module host_receive #(
     endfunction
 
     reg [8:0] field;
+    wire      early = index[10:6] == 5'd0;
 
     always @(*) begin
         field = 9'd0;
-        if (index[10:6] == 5'd0)
+        if (early)
             field = ranges(index[5:0]);
-        field[8] = field[8] || index[10:6] != 5'd0;
+        field[8] = field[8] || !early;
     end
     reg  [10:0] payload_left;
 
@@ -241,7 +242,7 @@ module host_receive #(
     always @(*) begin
         payload_add  = 1'b0;
         payload_term = word;
-        if (index == 11'd23 && data == 8'd17) begin
+        if (early && index[5:0] == 6'd23 && data == 8'd17) begin
             payload_add  = 1'b1;
             payload_term = {8'd0, data};
         end else if (index[0] && field[7] && udp)
@@ -250,7 +251,7 @@ module host_receive #(
             payload_add = index[0] || payload_left == 11'd1;
             if (!index[0])
                 payload_term = {data, 8'd0};
-            else if (index == 11'd39 && udp)
+            else if (early && index[5:0] == 6'd39 && udp)
                 payload_term = {word[14:0], word[15]};
         end
     end
@@ -260,47 +261,48 @@ module host_receive #(
             header_sum  <= 17'd0;
             arp_fields  <= 1'b1;
         end else if (data_valid) begin
-            // addresses and type
-            case (index)
-                11'd0: begin
-                    mac_match <= data == mac_address[47:40];
-                    broadcast <= data == 8'hFF;
-                end
-                11'd1: begin
-                    mac_match <= mac_match & (data == mac_address[39:32]);
-                    broadcast <= broadcast & (data == 8'hFF);
-                end
-                11'd2: begin
-                    mac_match <= mac_match & (data == mac_address[31:24]);
-                    broadcast <= broadcast & (data == 8'hFF);
-                end
-                11'd3: begin
-                    mac_match <= mac_match & (data == mac_address[23:16]);
-                    broadcast <= broadcast & (data == 8'hFF);
-                end
-                11'd4: begin
-                    mac_match <= mac_match & (data == mac_address[15:8]);
-                    broadcast <= broadcast & (data == 8'hFF);
-                end
-                11'd5: begin
-                    mac_match <= mac_match & (data == mac_address[7:0]);
-                    broadcast <= broadcast & (data == 8'hFF);
-                end
-                11'd13: begin
-                    arp_type <= word == 16'h0806;
-                    ip_type  <= word == 16'h0800;
-                end
-                11'd14: ip_version <= data == 8'h45;
-                11'd17: total_length <= word;
-                11'd21: whole_datagram <= (word & 16'h3FFF) == 16'd0;
-                11'd23: protocol <= data;
-                11'd34: echo_request <= data == 8'h08;
-                11'd35: echo_request <= echo_request & (data == 8'h00);
-                11'd37: destination_port <= word;
-                11'd39: udp_length <= word;
-                11'd41: udp_checksum <= word;
-                default: ;
-            endcase
+            // addresses and type, all within the first 64 bytes
+            if (index[10:6] == 5'd0)
+                case (index[5:0])
+                    6'd0: begin
+                        mac_match <= data == mac_address[47:40];
+                        broadcast <= data == 8'hFF;
+                    end
+                    6'd1: begin
+                        mac_match <= mac_match & (data == mac_address[39:32]);
+                        broadcast <= broadcast & (data == 8'hFF);
+                    end
+                    6'd2: begin
+                        mac_match <= mac_match & (data == mac_address[31:24]);
+                        broadcast <= broadcast & (data == 8'hFF);
+                    end
+                    6'd3: begin
+                        mac_match <= mac_match & (data == mac_address[23:16]);
+                        broadcast <= broadcast & (data == 8'hFF);
+                    end
+                    6'd4: begin
+                        mac_match <= mac_match & (data == mac_address[15:8]);
+                        broadcast <= broadcast & (data == 8'hFF);
+                    end
+                    6'd5: begin
+                        mac_match <= mac_match & (data == mac_address[7:0]);
+                        broadcast <= broadcast & (data == 8'hFF);
+                    end
+                    6'd13: begin
+                        arp_type <= word == 16'h0806;
+                        ip_type  <= word == 16'h0800;
+                    end
+                    6'd14: ip_version <= data == 8'h45;
+                    6'd17: total_length <= word;
+                    6'd21: whole_datagram <= (word & 16'h3FFF) == 16'd0;
+                    6'd23: protocol <= data;
+                    6'd34: echo_request <= data == 8'h08;
+                    6'd35: echo_request <= echo_request & (data == 8'h00);
+                    6'd37: destination_port <= word;
+                    6'd39: udp_length <= word;
+                    6'd41: udp_checksum <= word;
+                    default: ;
+                endcase
 
             // bytes of the ICMP message or UDP datagram still to come
             if (index == 11'd33)
@@ -350,7 +352,7 @@ module host_receive #(
     always @(posedge clock) begin
         buffer_write <= 1'b0;
 
-        if (state != BODY && closing == 3'd0) begin
+        if (state != BODY && closing == 4'd0) begin
             write_pointer <= record_start + 11'd1;
             overflow      <= 1'b0;
         end else if (data_valid && index[0]) begin
@@ -379,6 +381,7 @@ module host_receive #(
     // End of frame
     // ------------------------------------------------------------------
     reg [10:0] length;
+    reg [10:0] length_limit;
     reg        fcs_good;
     reg        header_good;
     reg        l4_good;
@@ -399,16 +402,17 @@ module host_receive #(
     end
 
     always @(posedge clock) begin
-        closing <= {closing[1:0], body_end};
+        closing <= {closing[2:0], body_end};
 
         if (body_end) begin
-            length      <= index;
-            fcs_good    <= crc == CRC_RESIDUE && !error_seen;
-            header_good <= all_ones(header_sum);
+            length       <= index;
+            length_limit <= index - 11'd18;
+            fcs_good     <= crc == CRC_RESIDUE && !error_seen;
+            header_good  <= all_ones(header_sum);
         end
 
         if (reset)
-            closing <= 3'd0;
+            closing <= 4'd0;
     end
 
     reg length_good, lengths_bad;
@@ -416,34 +420,42 @@ module host_receive #(
     always @(posedge clock)
         if (closing[0]) begin
             length_good <= length >= 11'd64 && length <= 11'd1518;
-            lengths_bad <= total_length < 16'd28 || total_length > {5'd0, length - 11'd18} ||
+            lengths_bad <= total_length < 16'd28 || total_length > {5'd0, length_limit} ||
                            (protocol == 8'd17 && udp_length != total_length - 16'd20);
         end
 
-    wire ipv4        = ip_type && mac_match && ip_version && whole_datagram && destination_match;
-    wire sums_bad    = (protocol == 8'd1 || (protocol == 8'd17 && udp_checksum != 16'd0)) && !l4_good;
-    wire take_arp    = arp_type && (mac_match || broadcast) && arp_fields && target_match;
-    wire take_echo   = ipv4 && protocol == 8'd1 && echo_request;
-    wire take_request = ipv4 && protocol == 8'd17 && destination_port == REG_PORT;
-    wire from_host   = (ip_type && source_is_host) || (arp_type && sender_is_host);
+    wire ipv4 = ip_type && mac_match && ip_version && whole_datagram && destination_match;
+
+    // frame classes, registered a cycle before the decision for timing
+    reg ipv4_seen, sums_bad, take_arp, take_echo, take_request, from_host;
+
+    always @(posedge clock)
+        if (closing[1]) begin
+            ipv4_seen    <= ipv4;
+            sums_bad     <= (protocol == 8'd1 || (protocol == 8'd17 && udp_checksum != 16'd0)) && !l4_good;
+            take_arp     <= arp_type && (mac_match || broadcast) && arp_fields && target_match;
+            take_echo    <= ipv4 && protocol == 8'd1 && echo_request;
+            take_request <= ipv4 && protocol == 8'd17 && destination_port == REG_PORT;
+            from_host    <= (ip_type && source_is_host) || (arp_type && sender_is_host);
+        end
 
     reg [31:0] learnt_host_ip;
 
     always @(posedge clock) begin
         commit <= 1'b0;
 
-        if (closing[1] && !reset) begin
+        if (closing[2] && !reset) begin
             if (!fcs_good)
                 fcs_toggle <= ~fcs_toggle;
             else if (!length_good)
                 length_toggle <= ~length_toggle;
             else begin
                 frame_toggle <= ~frame_toggle;
-                if (ipv4 && !header_good)
+                if (ipv4_seen && !header_good)
                     checksum_toggle <= ~checksum_toggle;
-                else if (ipv4 && lengths_bad)
+                else if (ipv4_seen && lengths_bad)
                     length_toggle <= ~length_toggle;
-                else if (ipv4 && sums_bad)
+                else if (ipv4_seen && sums_bad)
                     checksum_toggle <= ~checksum_toggle;
                 else begin
                     if ((take_echo || take_request) && overflow)
@@ -468,7 +480,7 @@ module host_receive #(
 
     initial begin
         state           = IDLE;
-        closing         = 3'd0;
+        closing         = 4'd0;
         commit          = 1'b0;
         record_start    = 11'd0;
         learnt_valid    = 1'b0;

@@ -76,10 +76,16 @@ module host_transmit #(
         header_checksum <= ~(folded[15:0] + {15'd0, folded[16]});
     end
 
+    // The header word of the next byte pair is chosen a cycle ahead
+    reg [4:0]  next_word;
     reg [15:0] event_word;
+    reg [15:0] event_word_held;
+
+    always @(posedge clock)
+        event_word_held <= event_word;
 
     always @(*) begin
-        case (index[5:1])
+        case (next_word)
             5'd0:    event_word = host_mac[47:32];
             5'd1:    event_word = host_mac[31:16];
             5'd2:    event_word = host_mac[15:0];
@@ -113,7 +119,14 @@ module host_transmit #(
 
     wire       in_frame   = frame_left != 11'd0;
     wire       in_header  = header_left != 6'd0;
-    wire [15:0] body_word = from_event ? event_word : buffer_data;
+    // The buffer's read data are registered once more, so each word is
+    // addressed two cycles ahead of its first byte
+    reg  [15:0] buffer_held;
+
+    always @(posedge clock)
+        buffer_held <= buffer_data;
+
+    wire [15:0] body_word = from_event ? event_word_held : buffer_held;
     wire [7:0] body_byte  = !in_frame ? 8'h00 :
                             (from_event && !in_header) ? event_data :
                             index[0] ? body_word[7:0] : body_word[15:8];
@@ -189,8 +202,8 @@ module host_transmit #(
             // length word of the reply, then its first data word
             START: begin
                 count <= count + 4'd1;
-                if (count == 4'd1) begin
-                    frame_length <= buffer_data[10:0];
+                if (count == 4'd2) begin
+                    frame_length <= buffer_held[10:0];
                     word_index   <= 10'd1;
                     count        <= 4'd0;
                     state        <= PREAMBLE;
@@ -202,6 +215,9 @@ module host_transmit #(
                 stage_byte   <= count == 4'd7 ? 8'hD5 : 8'h55;
                 count        <= count + 4'd1;
                 frame_left   <= frame_length;
+                next_word    <= 5'd0;
+                if (count == 4'd7)
+                    word_index <= 10'd2;
                 body_left    <= frame_length < 11'd60 ? 11'd60 : frame_length;
                 header_left  <= 6'd42;
                 if (count == 4'd7) begin
@@ -221,8 +237,10 @@ module host_transmit #(
                     frame_left <= frame_left - 11'd1;
                 if (in_header)
                     header_left <= header_left - 6'd1;
-                if (!index[0])
+                if (index[0])
                     word_index <= word_index + 10'd1;
+                else
+                    next_word <= next_word + 5'd1;
                 if (body_last)
                     state <= FCS;
             end

@@ -107,8 +107,8 @@ commit is named.
 | Clock crossings listed and synchronized | met | 54 groups in each synthesized image at 3a1fb28, with the configuration load and its link copies; at d14fe4e 46 groups in the synthesized barrel image, each in `constraints/crossings.tsv` (`make crossings`); delays estimated after placement only, core to link_left (9.28 ns, Gray pointers) and the monitor clock's reset paths above one destination period (run record 2026-12-22-full-pnr-barrel) |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
 | Top-level testbench against the model | open | 27 of 38 top-level tests match the model at the pins; 11 are strict expected failures (`make test` at ad1e139, with the frame wrap case listed since; known issues 5 and 9) |
-| Out-of-context timing, a third above each clock | open | not met by the core (101.70 and 105.51 MHz on seeds 1 and 2 at 85ed112, against 167), the engine (148.26 and 166.58 MHz) and the neighbor link's core clock on seed 1 (160.18 MHz) (known issue 8), and by the host port's RGMII clocks (131.34 to 153.26 MHz, known issue 23) |
-| LUT estimates | open | core 32,347 LUT positions and 1,344 DPR16X4 against 24,000, engines 12,874 against 6,400, neighbor links 8,292 against 2,800, digitizer links 9,770 against 7,200 (hierarchical synthesis with live configuration at 4054fcc; known issue 1); host part 5,504 against 3,000 (known issue 23) |
+| Out-of-context timing, a third above each clock | open | not met by the core (101.70 and 105.51 MHz on seeds 1 and 2 at 85ed112, against 167), the engine (148.26 and 166.58 MHz) and the neighbor link's core clock on seed 1 (160.18 MHz) (known issue 8), and by the host port's RGMII clocks (157.80 to 170.91 MHz, known issue 23) |
+| LUT estimates | open | core 32,347 LUT positions and 1,344 DPR16X4 against 24,000, engines 12,874 against 6,400, neighbor links 8,292 against 2,800, digitizer links 9,770 against 7,200 (hierarchical synthesis with live configuration at 4054fcc; known issue 1); host part 5,548 against 3,000 (known issue 23) |
 | Fit of the full image | open | above the resource bar of 62,000 LUT positions and 62,000 flip-flops with live configuration, so `flow/fit.sh` fails on both images: barrel 78,583 TRELLIS_COMB, 74,169 flip-flops, 157 block RAMs, 122 multipliers; endcap 82,362 (98.5 %), 71,859 flip-flops, 121 block RAMs (netlists of fe7e2db, run record 2026-12-22-fit-live-config) |
 | Full-size place and route | open | `make pnr-full` at 66980c6 places both images on seeds 1 and 2 but routes neither: router2 levels out at 51,558 overused wires in the barrel and 35,302 in the endcap, stopped after about 55 minutes of routing; core clock estimated at 67.88 MHz after placement against 125 (run record 2026-12-22-full-pnr-barrel, known issue 19) |
 | Halo timeline, ownership at the edge | open | known issue 2 |
@@ -303,10 +303,10 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     ports of the unit interfaces' band entry and window answer are not
     built.
 
-23. **Host port.** The host part packs out of context to 5,504 LUT
-    positions and 2,607 flip-flops against 3,000 and 2,500, and its
-    RGMII clocks reach 139.06 to 153.26 MHz (receive) and 131.34 to
-    137.63 MHz (transmit) against 167 (run record
+23. **Host port.** The host part packs out of context to 5,548 LUT
+    positions and 2,656 flip-flops against 3,000 and 2,500, and its
+    RGMII clocks reach 161.89 to 170.91 MHz (receive, met on two seeds)
+    and 157.80 to 161.24 MHz (transmit) against 167 (run record
     2026-12-22-ooc-host-port). About 1,690 LUT4 are the register bank's
     multiplexer over the 48 counter words that other units pass as
     parallel buses; moving those counters into a RAM read by the bank

@@ -8,11 +8,12 @@ placed and routed out of context with `flow/ooc/host_port.sh` on seeds 1
 to 4. Its allocation is 3,000 LUT positions, 2,500 flip-flops and 4
 block RAMs, with the control clock timed at 83 MHz and the core and
 RGMII clocks at 167 MHz, a third above each. It misses the LUT row by
-2,504 positions and the flip-flop row by 107, and the RGMII clocks miss
-their out-of-context target on every seed while they stay above their
-own 125 MHz.
+2,548 positions and the flip-flop row by 156. The receive clock meets
+its out-of-context target on seeds 1 and 3 and the transmit clock on
+none, while both stay above their own 125 MHz on every seed.
 
-The table below gives the three runs of the day. Each figure is the same
+The table below gives the five runs of the day, the last one at the
+committed RTL. Each figure is the same
 on all four seeds except Fmax, which is given as the range over the
 seeds.
 
@@ -22,13 +23,17 @@ seeds.
 | first build, seeds 3 and 4 | 5,542 | 2,539 | 16 | 3 | 103.14 to 109.23 | 125.31 to 132.82 | 107.83 to 110.38 |
 | registered transmit byte | 5,488 | 2,567 | 16 | 3 | 107.09 to 108.18 | 131.72 to 138.79 | 118.48 to 136.87 |
 | down-counters, late payload sum | 5,504 | 2,607 | 16 | 3 | 105.97 to 112.11 | 139.06 to 153.26 | 131.34 to 137.63 |
+| header word and buffer data registered | 5,497 | 2,639 | 16 | 3 | 103.64 to 117.15 | 153.82 to 163.85 | 162.28 to 178.86 |
+| receive decision a cycle later | 5,548 | 2,656 | 16 | 3 | 107.49 to 112.96 | 161.89 to 170.91 | 157.80 to 161.24 |
 
 The core clock (configuration memory port B and loader) passes on every
-seed, 189.21 to 194.86 MHz in the last run.
+seed, 193.24 to 196.27 MHz in the last run. The transmitter is the same
+RTL in the last two runs, so its spread from 157.80 to 178.86 MHz is
+placement alone.
 
 ## 2 Where the positions go
 
-Hierarchical synthesis of the last run (`synth_ecp5 -nowidelut
+Hierarchical synthesis of the third run (`synth_ecp5 -nowidelut
 -noflatten`) gives the cells below.
 
 | Module | LUT4 | CCU2C | TRELLIS_FF |
@@ -45,7 +50,7 @@ the other units tied to zero (link status, late, loss, relay discard,
 neighbor loss, core counters, double hits, 1,536 bits) gives 435 LUT4,
 so the read multiplexer over those words takes about 1,690 LUT4. The
 specification's estimate of 400 positions for the read path assumed far
-less. Without it the host part would still be about 800 positions over.
+less. Without it the host part would still be about 850 positions over.
 
 ## 3 Changes between the runs
 
@@ -63,15 +68,22 @@ receiver's end checks moved one cycle earlier into registers, and its
 ones' complement sums keep 17 bits with the carry added back on the next
 word, which removed the folds at the frame end.
 
-The last run replaced the transmitter's index compares by down-counters
-and adds the receiver's payload terms one cycle late. The worst paths
-now start at the byte index of either MAC:
+The third run replaced the transmitter's index compares by down-counters
+and added the receiver's payload terms one cycle late. Its worst paths
+started at the byte index of either MAC:
 
 ```
 seed 1   rgmii_rx_clock  139.06 MHz (target 167)  FAIL  host.receiver.index_TRELLIS_FF_Q_9.Q -> host.receiver.mac_match_TRELLIS_FF_Q.DI, 2.02 ns logic 5.18 ns routing
 seed 1   rgmii_tx_clock  137.61 MHz (target 167)  FAIL  host.transmitter.index_TRELLIS_FF_Q_1.Q -> host.transmitter.stage_byte_TRELLIS_FF_Q.DI, 2.02 ns logic 5.25 ns routing
 seed 4   rgmii_tx_clock  131.34 MHz (target 167)  FAIL  host.transmit_buffer.memory.0.0.DOB8 -> host.transmitter.stage_byte_TRELLIS_FF_Q_1.DI, 4.98 ns logic 2.63 ns routing
 ```
+
+The fourth run chose each event header word a cycle ahead, registered
+the transmit buffer's read data once more, and decoded the receiver's
+header fields from the low six index bits. The fifth registered the
+receiver's frame classes a cycle before the decision. Its worst paths
+are the byte index into the MAC address compare and the transmit byte
+choice, with about 4.5 ns of routing each.
 
 ## 4 Method and what was not checked
 

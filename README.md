@@ -319,10 +319,11 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     `constraints/crossings.tsv`, so `make crossings` will list them as
     unknown; the top-level testbench drives the PHY pins idle, so no
     top-level case sends a frame, and the model's host unit is not
-    compared with the RTL; the four-state run has not been repeated with
-    the port built; a frame is stored in the receive buffer whole, FCS
-    and padding included, and an ARP request that finds no room is
-    dropped without a count.
+    compared with the RTL, and the domain reset cases of `rgmii_rx` and
+    `rgmii_tx` alone stay strict expected failures; a frame is stored in
+    the receive buffer whole, FCS and padding included, and an ARP
+    request that finds no room is dropped without a count. The
+    four-state run passes with the port built (3 cases at 4cf0efc).
 24. **Map store rework not built.** The map store still applies offsets
     from configuration copies, compares no seed-eligible or pattern
     threshold at the write and replaces a second hit of a tower in one

@@ -316,8 +316,10 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     Open: the new crossings (receive and transmit buffer pointers, the
     network register copies on `network_toggle`, the learnt host
     address, the counter toggles) are not yet rows of
-    `constraints/crossings.tsv`, so `make crossings` will list them as
-    unknown; the top-level testbench drives the PHY pins idle, so no
+    `constraints/crossings.tsv`, and `make crossings` stops earlier, at
+    the `$_TBUF_` cell that the MDIO driver leaves in the synthesized
+    barrel image (a `scripts/crossings.py` run at 4cf0efc), a cell type
+    that the script does not know; the top-level testbench drives the PHY pins idle, so no
     top-level case sends a frame, and the model's host unit is not
     compared with the RTL, and the domain reset cases of `rgmii_rx` and
     `rgmii_tx` alone stay strict expected failures; a frame is stored in

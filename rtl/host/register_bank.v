@@ -19,6 +19,20 @@ module register_bank #(
     output reg              reg_done,
     output reg              reg_error,
 
+    // access check for the register protocol
+    input  wire [11:0]      check_address,
+    output wire             check_mapped,
+    output wire             check_readable,
+    output wire             check_writable,
+
+    // monitor range 0x400 to 0x7FF
+    output reg              monitor_write,
+    output reg              monitor_read,
+    output reg  [9:0]       monitor_address,
+    output reg  [31:0]      monitor_write_data,
+    input  wire             monitor_read_valid,
+    input  wire [31:0]      monitor_read_data,
+
     // configuration memory toward the core domain
     input  wire             core_clock,
     input  wire             load_request,
@@ -29,15 +43,23 @@ module register_bank #(
     // control-domain configuration
     output reg  [2:0]       cfg_readout_frames,
     output reg  [15:0]      cfg_tower_map_prescale,
-    output reg  [7:0]       cfg_readout_high,
+    output wire [7:0]       cfg_readout_high,
     output reg  [31:0]      cfg_ip_address,
     output reg  [47:0]      cfg_mac_address,
     output reg  [31:0]      cfg_host_ip_address,
     output reg  [15:0]      cfg_host_port,
+    output reg              cfg_phy_reset,
+
+    // PHY management
+    output reg              mdio_start,
+    output reg  [26:0]      mdio_command,
+    input  wire [31:0]      mdio_status,
 
     // commands
-    output wire [4:0]       soft_reset,
+    output reg  [4:0]       soft_reset,
     output reg              counter_clear_toggle,
+    output reg              counter_clear,
+    output reg              network_toggle,
 
     // status, already in this domain
     input  wire [31:0]      status_word,
@@ -46,7 +68,10 @@ module register_bank #(
     input  wire [8*32-1:0]  loss_count,
     input  wire [2*32-1:0]  relay_discard,
     input  wire [2*32-1:0]  neighbor_loss,
-    input  wire [10*32-1:0] core_counters
+    input  wire [10*32-1:0] core_counters,
+    input  wire [10*32-1:0] double_hit,
+    output wire [2:0]       host_count_select,
+    input  wire [31:0]      host_count
 );
 
     // ------------------------------------------------------------------
@@ -54,32 +79,38 @@ module register_bank #(
     // ------------------------------------------------------------------
     localparam [2:0]  DEFAULT_READOUT_FRAMES     = 3'd2;
     localparam [15:0] DEFAULT_TOWER_MAP_PRESCALE = 16'd16;
-    localparam [7:0]  DEFAULT_READOUT_HIGH       = 8'd48;
+    localparam [31:0] DEFAULT_READOUT_HIGH       = 32'd8;
     localparam [15:0] DEFAULT_HOST_PORT          = 16'd5002;
+    localparam [31:0] DEFAULT_IP_ADDRESS         = 32'hC0A80110;
+    localparam [47:0] DEFAULT_MAC_ADDRESS        = 48'h0200C0A80110;
 
+    // Decodes below use bit patterns, not magnitude compares, to keep
+    // carry chains out of the address paths
     function automatic [17:0] default_value;
         input [9:0] address;
         begin
             default_value = 18'd0;
-            case (address)
-                10'h004: default_value = 18'd28;
-                10'h006: default_value = 18'd72;
-                10'h007: default_value = 18'd16;
-                10'h008: default_value = 18'd30;
-                10'h009: default_value = 18'd50;
-                10'h00A: default_value = 18'd16;
-                10'h00B: default_value = 18'd7;
-                default: begin
-                    if (address >= 10'h010 && address <= 10'h017)
-                        default_value = 18'd50;
-                    else if (address >= 10'h018 && address <= 10'h01F)
-                        default_value = 18'd500;
-                    else if (address >= 10'h020 && address <= 10'h027)
-                        default_value = 18'd3;
-                    else if (address >= 10'h028 && address <= 10'h02F)
-                        default_value = 18'd40;
-                end
-            endcase
+            if (address[9:6] == 4'd0)
+                case (address[5:3])
+                    3'd0: case (address[2:0])
+                        3'd4:    default_value = 18'd28;
+                        3'd6:    default_value = 18'd72;
+                        3'd7:    default_value = 18'd16;
+                        default: ;
+                    endcase
+                    3'd1: case (address[2:0])
+                        3'd0:    default_value = 18'd30;
+                        3'd1:    default_value = 18'd50;
+                        3'd2:    default_value = 18'd16;
+                        3'd3:    default_value = 18'd7;
+                        default: ;
+                    endcase
+                    3'd2:    default_value = 18'd50;
+                    3'd3:    default_value = 18'd500;
+                    3'd4:    default_value = 18'd3;
+                    3'd5:    default_value = 18'd40;
+                    default: ;
+                endcase
         end
     endfunction
 
@@ -88,26 +119,28 @@ module register_bank #(
         input [9:0] address;
         begin
             value_mask = 18'd0;
-            case (address)
-                10'h004, 10'h007:          value_mask = 18'h0001F;
-                10'h005:                   value_mask = 18'h0003F;
-                10'h006:                   value_mask = 18'h000FF;
-                10'h008, 10'h009:          value_mask = 18'h01FFF;
-                10'h00A:                   value_mask = 18'h001FF;
-                10'h00B:                   value_mask = 18'h00007;
-                default: begin
-                    if (address >= 10'h010 && address <= 10'h017)
-                        value_mask = 18'h01FFF;
-                    else if (address >= 10'h018 && address <= 10'h01F)
-                        value_mask = 18'h1FFFF;
-                    else if (address >= 10'h020 && address <= 10'h027)
-                        value_mask = 18'h0000F;
-                    else if (address >= 10'h028 && address <= 10'h02F)
-                        value_mask = 18'h0007F;
-                    else if (address >= 10'h100 && address <= 10'h21F)
-                        value_mask = 18'h0003F;
-                end
-            endcase
+            if (address[9:8] != 2'd0)
+                value_mask = 18'h0003F;
+            else if (address[7:6] == 2'd0)
+                case (address[5:3])
+                    3'd0: case (address[2:0])
+                        3'd4, 3'd7: value_mask = 18'h0001F;
+                        3'd5:       value_mask = 18'h0003F;
+                        3'd6:       value_mask = 18'h000FF;
+                        default:    ;
+                    endcase
+                    3'd1: case (address[2:0])
+                        3'd0, 3'd1: value_mask = 18'h01FFF;
+                        3'd2:       value_mask = 18'h001FF;
+                        3'd3:       value_mask = 18'h00007;
+                        default:    ;
+                    endcase
+                    3'd2:    value_mask = 18'h01FFF;
+                    3'd3:    value_mask = 18'h1FFFF;
+                    3'd4:    value_mask = 18'h0000F;
+                    3'd5:    value_mask = 18'h0007F;
+                    default: ;
+                endcase
         end
     endfunction
 
@@ -117,35 +150,68 @@ module register_bank #(
     function automatic in_memory;
         input [11:0] address;
         begin
-            in_memory = (address >= 12'h004 && address <= 12'h00B) ||
-                        (address >= 12'h010 && address <= 12'h02F) ||
-                        (address >= 12'h100 && address <= 12'h21F);
+            case (address[11:8])
+                4'h0: case (address[7:4])
+                    4'h0: case (address[3:0])
+                        4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB:
+                                 in_memory = 1'b1;
+                        default: in_memory = 1'b0;
+                    endcase
+                    4'h1, 4'h2:
+                             in_memory = 1'b1;
+                    default: in_memory = 1'b0;
+                endcase
+                4'h1:    in_memory = 1'b1;
+                4'h2:    in_memory = address[7:5] == 3'd0;
+                default: in_memory = 1'b0;
+            endcase
         end
     endfunction
 
     function automatic address_mapped;
         input [11:0] address;
         begin
-            address_mapped =
-                (address <= 12'h00E) ||
-                (address >= 12'h010 && address <= 12'h02F) ||
-                (address >= 12'h030 && address <= 12'h034) ||
-                (address >= 12'h040 && address <= 12'h05B) ||
-                (address >= 12'h060 && address <= 12'h069) ||
-                (address >= 12'h100 && address <= 12'h1FF) ||
-                (address >= 12'h200 && address <= 12'h21F);
+            case (address[11:8])
+                4'h0: case (address[7:4])
+                    4'h0:    address_mapped = address[3:0] != 4'hF;
+                    4'h1, 4'h2, 4'h3, 4'h4:
+                             address_mapped = 1'b1;
+                    4'h5:    address_mapped = address[3:2] != 2'd3;
+                    4'h6, 4'h7:
+                             address_mapped = !address[3] || address[2:1] == 2'd0;
+                    default: address_mapped = 1'b0;
+                endcase
+                4'h1:    address_mapped = 1'b1;
+                4'h2:    address_mapped = address[7:5] == 3'd0;
+                4'h4, 4'h5, 4'h6, 4'h7:
+                         address_mapped = 1'b1;
+                default: address_mapped = 1'b0;
+            endcase
         end
     endfunction
 
+    // Writable among the mapped addresses
     function automatic address_writable;
         input [11:0] address;
         begin
-            address_writable =
-                (address >= 12'h003 && address <= 12'h00E) ||
-                (address >= 12'h010 && address <= 12'h034) ||
-                (address >= 12'h100 && address <= 12'h21F);
+            case (address[11:8])
+                4'h0: case (address[7:4])
+                    4'h0:    address_writable = address[3:0] != 4'h0 && address[3:0] != 4'h1 &&
+                                                address[3:0] != 4'h2;
+                    4'h1, 4'h2:
+                             address_writable = 1'b1;
+                    4'h3:    address_writable = !address[3] && address[2:0] != 3'd7;
+                    default: address_writable = 1'b0;
+                endcase
+                4'h3:    address_writable = 1'b0;
+                default: address_writable = !address[11];
+            endcase
         end
     endfunction
+
+    assign check_mapped   = address_mapped(check_address);
+    assign check_writable = address_writable(check_address);
+    assign check_readable = check_address != 12'h003 && check_address != 12'h036;
 
     // ------------------------------------------------------------------
     // Configuration memory
@@ -159,7 +225,8 @@ module register_bank #(
 
     // Port A has one address, shared by the write and the register read,
     // so that the memory maps to one true dual-port block RAM.
-    wire [9:0] port_address = memory_write ? memory_write_address : reg_address[9:0];
+    reg [11:0] read_address;
+    wire [9:0] port_address = memory_write ? memory_write_address : read_address[9:0];
 
     always @(posedge clock) begin
         if (memory_write)
@@ -189,18 +256,33 @@ module register_bank #(
     // ------------------------------------------------------------------
     // Control-domain registers and commands
     // ------------------------------------------------------------------
-    reg [4:0] live_soft_reset;
-    assign soft_reset = live_soft_reset;
+    // Domain resets last 64 cycles. Their timer has no reset, so that a
+    // reset of this domain ends by itself.
+    reg [4:0] reset_request;
+    reg [5:0] reset_timer;
+
+    always @(posedge clock)
+        if (reset_request != 5'd0) begin
+            soft_reset  <= soft_reset | reset_request;
+            reset_timer <= 6'd63;
+        end else if (reset_timer != 6'd0)
+            reset_timer <= reset_timer - 6'd1;
+        else
+            soft_reset <= 5'd0;
+
+    reg [31:0] readout_high;
+    assign cfg_readout_high = readout_high[31:8] != 24'd0 ? 8'hFF : readout_high[7:0];
 
     task automatic load_control_defaults;
         begin
             cfg_readout_frames     = DEFAULT_READOUT_FRAMES;
             cfg_tower_map_prescale = DEFAULT_TOWER_MAP_PRESCALE;
-            cfg_readout_high       = DEFAULT_READOUT_HIGH;
-            cfg_ip_address         = 32'd0;
-            cfg_mac_address        = 48'd0;
+            readout_high           = DEFAULT_READOUT_HIGH;
+            cfg_ip_address         = DEFAULT_IP_ADDRESS;
+            cfg_mac_address        = DEFAULT_MAC_ADDRESS;
             cfg_host_ip_address    = 32'd0;
             cfg_host_port          = DEFAULT_HOST_PORT;
+            cfg_phy_reset          = 1'b0;
         end
     endtask
 
@@ -214,8 +296,15 @@ module register_bank #(
 
     initial begin
         load_control_defaults;
-        live_soft_reset      = 5'd0;
+        soft_reset           = 5'd0;
+        reset_request        = 5'd0;
+        reset_timer          = 6'd0;
         counter_clear_toggle = 1'b0;
+        counter_clear        = 1'b0;
+        network_toggle       = 1'b1;
+        mdio_start           = 1'b0;
+        monitor_write        = 1'b0;
+        monitor_read         = 1'b0;
         for (initial_address = 0; initial_address < 1024; initial_address = initial_address + 1)
             memory[initial_address] = default_value(initial_address[9:0]);
 `ifdef SIMULATION
@@ -242,12 +331,13 @@ module register_bank #(
             case (address)
                 12'h00C: cfg_readout_frames      = data[2:0];
                 12'h00D: cfg_tower_map_prescale  = data[15:0];
-                12'h00E: cfg_readout_high        = data[7:0];
+                12'h00E: readout_high            = data;
                 12'h030: cfg_ip_address          = data;
                 12'h031: cfg_mac_address[31:0]   = data;
                 12'h032: cfg_mac_address[47:32]  = data[15:0];
                 12'h033: cfg_host_ip_address     = data;
                 12'h034: cfg_host_port           = data[15:0];
+                12'h035: cfg_phy_reset           = data[0];
                 default: ;
             endcase
         end
@@ -264,20 +354,29 @@ module register_bank #(
     reg [31:0] pending_data;
     reg        clearing;
     reg [9:0]  clear_address;
+    reg        pending_read;
     reg        read_stage;
     reg        read_from_memory;
-    reg [11:0] read_address;
+    reg        monitor_wait;
+    reg [4:0]  monitor_timer;
     reg [31:0] read_value;
 
-    wire write_memory_now = pending_write && in_memory(pending_address) &&
-                            !load_grant && !request_sync && !clearing;
-    wire write_control_now = pending_write && !in_memory(pending_address);
+    wire memory_free       = !load_grant && !request_sync;
+    wire write_memory_now  = pending_write && in_memory(pending_address) && memory_free && !clearing;
+    // The MAC domains copy the network registers on network_toggle, so
+    // these registers hold still for 16 cycles after each change
+    reg  [3:0] network_hold;
+    initial network_hold = 4'd0;
+    wire       network_register = pending_address[11:3] == 9'h006 &&
+                                   !(pending_address[2] && pending_address[1:0] != 2'd0);
+    wire       write_control_now = pending_write && !in_memory(pending_address) &&
+                                   (network_hold == 4'd0 || !(network_register || pending_address == 12'h003));
 
     always @(*) begin
         memory_write         = 1'b0;
         memory_write_address = 10'd0;
         memory_write_value   = 18'd0;
-        if (clearing && !load_grant && !request_sync) begin
+        if (clearing && memory_free) begin
             memory_write         = 1'b1;
             memory_write_address = clear_address;
             memory_write_value   = default_value(clear_address);
@@ -290,6 +389,9 @@ module register_bank #(
 
     initial begin
         pending_write = 1'b0;
+        pending_read  = 1'b0;
+        read_stage    = 1'b0;
+        monitor_wait  = 1'b0;
         clearing      = 1'b0;
         clear_address = 10'd0;
     end
@@ -299,9 +401,17 @@ module register_bank #(
         reg_read_valid <= 1'b0;
         reg_error      <= 1'b0;
         read_stage     <= 1'b0;
+        reset_request  <= 5'd0;
+        counter_clear  <= 1'b0;
+        mdio_start     <= 1'b0;
+        monitor_write  <= 1'b0;
+        monitor_read   <= 1'b0;
+
+        if (network_hold != 4'd0)
+            network_hold <= network_hold - 4'd1;
 
         // clear walk
-        if (clearing && !load_grant && !request_sync) begin
+        if (clearing && memory_free) begin
             clear_address <= clear_address + 10'd1;
             if (clear_address == 10'h3FF)
                 clearing <= 1'b0;
@@ -312,6 +422,11 @@ module register_bank #(
             if (!address_mapped(reg_address) || !address_writable(reg_address)) begin
                 reg_done  <= 1'b1;
                 reg_error <= 1'b1;
+            end else if (reg_address[10]) begin
+                monitor_write      <= 1'b1;
+                monitor_address    <= reg_address[9:0];
+                monitor_write_data <= reg_write_data;
+                reg_done           <= 1'b1;
             end else begin
                 pending_write   <= 1'b1;
                 pending_address <= reg_address;
@@ -323,49 +438,87 @@ module register_bank #(
             if (pending_address == 12'h003) begin
                 if (pending_data[0]) begin
                     load_control_defaults;
+                    network_toggle <= ~network_toggle;
+                    network_hold   <= 4'd15;
                     clearing      <= 1'b1;
                     clear_address <= 10'd0;
                 end
-                if (pending_data[1])
+                if (pending_data[1]) begin
                     counter_clear_toggle <= ~counter_clear_toggle;
-                live_soft_reset <= pending_data[12:8];
+                    counter_clear        <= 1'b1;
+                end
+                reset_request <= pending_data[12:8];
+            end else if (pending_address == 12'h036) begin
+                // ignored while a transaction runs, which reads the
+                // command from here
+                if (!mdio_status[31]) begin
+                    mdio_start   <= 1'b1;
+                    mdio_command <= pending_data[26:0];
+                end
             end else begin
                 write_control(pending_address, pending_data);
+                if (network_register) begin
+                    network_toggle <= ~network_toggle;
+                    network_hold   <= 4'd15;
+                end
             end
         end
 
-        // reads, one cycle for the memory port and the multiplexer
+        // reads wait for a free memory port; the monitor answers within
+        // 16 cycles, and a silent monitor reads 0 after 32
         if (reg_read) begin
-            read_stage       <= 1'b1;
-            read_from_memory <= in_memory(reg_address);
+            pending_read     <= 1'b1;
             read_address     <= reg_address;
+            read_from_memory <= in_memory(reg_address);
+        end
+        if (pending_read && !memory_write) begin
+            pending_read <= 1'b0;
+            if (read_address[11:10] == 2'b01) begin
+                monitor_read    <= 1'b1;
+                monitor_address <= read_address[9:0];
+                monitor_wait    <= 1'b1;
+                monitor_timer   <= 5'd0;
+            end else
+                read_stage <= 1'b1;
+        end
+        if (monitor_wait) begin
+            monitor_timer <= monitor_timer + 5'd1;
+            if (monitor_read_valid || monitor_timer == 5'd31) begin
+                monitor_wait   <= 1'b0;
+                reg_done       <= 1'b1;
+                reg_read_valid <= 1'b1;
+                reg_read_data  <= monitor_read_valid ? monitor_read_data : 32'd0;
+            end
         end
         if (read_stage) begin
             reg_done       <= 1'b1;
             reg_read_valid <= 1'b1;
             reg_error      <= !address_mapped(read_address);
-            reg_read_data  <= read_from_memory ? memory_read_value(read_address, memory_data)
+            reg_read_data  <= read_from_memory ? memory_read_value(read_address[9:0], memory_data)
                                                : read_value;
         end
 
         if (reset) begin
             pending_write  <= 1'b0;
+            pending_read   <= 1'b0;
+            monitor_wait   <= 1'b0;
             reg_done       <= 1'b0;
             reg_read_valid <= 1'b0;
             reg_error      <= 1'b0;
             read_stage     <= 1'b0;
+            mdio_start     <= 1'b0;
         end
     end
 
     // Signed registers read back sign-extended
     function automatic [31:0] memory_read_value;
-        input [11:0] address;
+        input [9:0]  address;
         input [17:0] value;
         begin
-            if (address == 12'h00A)
-                memory_read_value = {{23{value[8]}}, value[8:0]};
-            else if (address >= 12'h100)
+            if (address[9:8] != 2'd0)
                 memory_read_value = {{26{value[5]}}, value[5:0]};
+            else if (address[7:0] == 8'h0A)
+                memory_read_value = {{23{value[8]}}, value[8:0]};
             else
                 memory_read_value = {14'd0, value};
         end
@@ -374,35 +527,45 @@ module register_bank #(
     // ------------------------------------------------------------------
     // Status, counters and control registers
     // ------------------------------------------------------------------
+    // Only mapped, readable addresses reach here, so the groups of eight
+    // words are selected by the low address bits alone
+    wire [2:0] word = read_address[2:0];
+
+    assign host_count_select = word;
+
     always @(*) begin
         read_value = 32'd0;
-        case (read_address)
-            12'h000: read_value = 32'h434C3154;
-            12'h001: read_value[0] = (IMAGE != 0);
-            12'h002: read_value = status_word;
-            12'h003: read_value = {19'd0, live_soft_reset, 8'd0};
-            12'h00C: read_value[2:0] = cfg_readout_frames;
-            12'h00D: read_value[15:0] = cfg_tower_map_prescale;
-            12'h00E: read_value[7:0] = cfg_readout_high;
-            12'h030: read_value = cfg_ip_address;
-            12'h031: read_value = cfg_mac_address[31:0];
-            12'h032: read_value[15:0] = cfg_mac_address[47:32];
-            12'h033: read_value = cfg_host_ip_address;
-            12'h034: read_value[15:0] = cfg_host_port;
-            default: begin
-                if (read_address >= 12'h040 && read_address <= 12'h047)
-                    read_value = link_status[32*read_address[2:0] +: 32];
-                else if (read_address >= 12'h048 && read_address <= 12'h04F)
-                    read_value = late_count[32*read_address[2:0] +: 32];
-                else if (read_address >= 12'h050 && read_address <= 12'h057)
-                    read_value = loss_count[32*read_address[2:0] +: 32];
-                else if (read_address >= 12'h058 && read_address <= 12'h059)
-                    read_value = relay_discard[32*read_address[0] +: 32];
-                else if (read_address >= 12'h05A && read_address <= 12'h05B)
-                    read_value = neighbor_loss[32*read_address[0] +: 32];
-                else if (read_address >= 12'h060 && read_address <= 12'h069)
-                    read_value = core_counters[32*(read_address[3:0]) +: 32];
-            end
+        case (read_address[7:3])
+            5'h00: case (word)
+                3'd0:    read_value = 32'h434C3154;
+                3'd1:    read_value[0] = (IMAGE != 0);
+                3'd2:    read_value = status_word;
+                default: ;
+            endcase
+            5'h01: case (word)
+                3'd4:    read_value[2:0] = cfg_readout_frames;
+                3'd5:    read_value[15:0] = cfg_tower_map_prescale;
+                default: read_value = readout_high;
+            endcase
+            5'h06: case (word)
+                3'd0:    read_value = cfg_ip_address;
+                3'd1:    read_value = cfg_mac_address[31:0];
+                3'd2:    read_value[15:0] = cfg_mac_address[47:32];
+                3'd3:    read_value = cfg_host_ip_address;
+                3'd4:    read_value[15:0] = cfg_host_port;
+                3'd5:    read_value[0] = cfg_phy_reset;
+                default: read_value = mdio_status;
+            endcase
+            5'h07:   read_value = host_count;
+            5'h08:   read_value = link_status[32*word +: 32];
+            5'h09:   read_value = late_count[32*word +: 32];
+            5'h0A:   read_value = loss_count[32*word +: 32];
+            5'h0B:   read_value = word[1] ? neighbor_loss[32*word[0] +: 32] : relay_discard[32*word[0] +: 32];
+            5'h0C:   read_value = core_counters[32*word +: 32];
+            5'h0D:   read_value = core_counters[32*(8 + word[0]) +: 32];
+            5'h0E:   read_value = double_hit[32*word +: 32];
+            5'h0F:   read_value = double_hit[32*(8 + word[0]) +: 32];
+            default: ;
         endcase
     end
 

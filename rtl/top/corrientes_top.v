@@ -127,15 +127,14 @@ module corrientes_top #(
     wire [2*32-1:0]  neighbor_loss;
     wire [10*32-1:0] core_counters;
 
-    // Readout, monitor and the map store's double-hit counts are not built
-    // yet, so their ports are held idle
+    // Readout and monitor ports held idle until they are wired
     wire             readout_high = 1'b0;
     wire             event_ready  = 1'b0;
     wire [10:0]      event_length = 11'd0;
     wire [7:0]       event_data   = 8'd0;
     wire             monitor_read_valid = 1'b0;
     wire [31:0]      monitor_read_data  = 32'd0;
-    wire [10*32-1:0] double_hit = {10{32'd0}};
+    wire [10*32-1:0] double_hit;
 
     register_bank #(
         .IMAGE (IMAGE)
@@ -796,6 +795,19 @@ module corrientes_top #(
         missed_release_count,
         seed_drop_count
     };
+
+    wire [10*32-1:0] double_hit_core = {halo_double_hit_count, double_hit_count};
+
+    generate
+        for (counter = 0; counter < 10; counter = counter + 1) begin : double_hit_sync
+            counter_sync #(.WIDTH (32)) count_sync (
+                .source_clock      (core_clk),
+                .source_count      (double_hit_core[32*counter +: 32]),
+                .destination_clock (control_clk),
+                .destination_count (double_hit[32*counter +: 32])
+            );
+        end
+    endgenerate
 
     generate
         for (counter = 0; counter < 10; counter = counter + 1) begin : core_counter_sync

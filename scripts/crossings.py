@@ -36,8 +36,9 @@ SEQUENTIAL = {
 # Cells with no logic
 IGNORED = {"$scopeinfo"}
 
+# $_TBUF_ is the MDIO pin's tristate driver, which nextpnr packs into its pad
 CLOCKING = {"EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "DCCA", "OSCG",
-            "DELAYF", "DELAYG", "TRELLIS_IO", "GSR", "SGSR", "USRMCLK", "DTR"}
+            "DELAYF", "DELAYG", "TRELLIS_IO", "GSR", "SGSR", "USRMCLK", "DTR", "$_TBUF_"}
 
 # Methods a crossing may use, from the crossing list
 METHODS = {

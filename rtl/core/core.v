@@ -128,12 +128,15 @@ module core #(
 
     wire [SEQUENCE-1:0] band_sequence = {band_frame, band_index};
 
-    // 22 bits stay exact across the frame wrap at 15 x 2^20
-    wire [21:0]         head_sequence = stage_sequence[21:0] + 22'd1;
+    // 22 bits stay exact across the frame wrap at 15 x 2^20. The sequence
+    // that follows is summed as the band arrives, which keeps the adder off
+    // the follows terms.
+    reg  [21:0]         head_sequence;
     wire                band_follows  = band_valid && stage_valid[0] && band_sequence[21:0] == head_sequence;
 
     always @(posedge clock) begin
         delay_line     <= {delay_line[(STAGES-1)*BAND_BITS-1:0], band_entries};
+        head_sequence  <= band_sequence[21:0] + 22'd1;
         stage_sequence <= {stage_sequence[8*SEQUENCE-1:0], band_sequence};
         if (reset) begin
             stage_valid   <= {FOLLOWS{1'b0}};
@@ -720,11 +723,11 @@ module core #(
             // or empty, pattern, energy 13, corrected time 7}
             wire [24*MEMORIES-1:0] chosen_now;
 
-            for (column = 0; column < STRIP; column = column + 1) begin : bank_column
-                // Window bounds of the column's reads, and below each
-                // memory its own read address and existence, so that no
-                // register drives the reads of a whole engine. keep stops
-                // Yosys from merging the copies.
+            // Window bounds of the reads of two strip columns, and below
+            // each memory its own read address and existence, so that no
+            // register drives the reads of a whole engine. keep stops Yosys
+            // from merging the copies.
+            for (column = 0; column < STRIP / 2; column = column + 1) begin : column_pair
                 reg [5:0] even_low_1, even_high_1, odd_low_1, odd_high_1;
 
                 (* keep *) always @(posedge clock) begin
@@ -735,7 +738,9 @@ module core #(
                         odd_high_1  <= asked_frame[0] ? now_high : other_high;
                     end
                 end
+            end
 
+            for (column = 0; column < STRIP; column = column + 1) begin : bank_column
                 for (row = 0; row < MEMORY_ROWS; row = row + 1) begin : bank
                     localparam integer X       = GROUP_COLUMNS * g + column;
                     localparam integer X_UPPER = GROUP_COLUMNS * g + (column + 3) % STRIP;
@@ -782,14 +787,18 @@ module core #(
                     wire [5:0]        even_time = even_read[S_RAW +: 6];
                     wire [5:0]        odd_time  = odd_read[S_RAW +: 6];
 
-                    reg         even_in, odd_in;
+                    // The two bounds are tested apart and joined in the
+                    // next cycle, to keep the read to its register short.
+                    reg         even_above, even_below, odd_above, odd_below;
                     reg  [20:0] even_data, odd_data;
+                    wire        even_in = even_above && even_below;
+                    wire        odd_in  = odd_above && odd_below;
 
                     always @(posedge clock) begin
-                        even_in   <= even_read[S_PRESENT] && even_exists_1
-                                  && at_least(even_time, even_low_1) && at_least(even_high_1, even_time);
-                        odd_in    <= odd_read[S_PRESENT] && odd_exists_1
-                                  && at_least(odd_time, odd_low_1) && at_least(odd_high_1, odd_time);
+                        even_above <= even_read[S_PRESENT] && at_least(even_time, column_pair[column / 2].even_low_1);
+                        even_below <= even_exists_1 && at_least(column_pair[column / 2].even_high_1, even_time);
+                        odd_above  <= odd_read[S_PRESENT] && at_least(odd_time, column_pair[column / 2].odd_low_1);
+                        odd_below  <= odd_exists_1 && at_least(column_pair[column / 2].odd_high_1, odd_time);
                         even_data <= {even_read[0], even_read[S_ENERGY +: 13], even_read[S_CORRECT +: 7]};
                         odd_data  <= {odd_read[0], odd_read[S_ENERGY +: 13], odd_read[S_CORRECT +: 7]};
                     end

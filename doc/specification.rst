@@ -2060,21 +2060,29 @@ RAMs.
 
 The allocation is 26,500 LUT positions, 24,000 flip-flops and 36 block
 RAMs for the seed test and the window path of either image. The
-arithmetic below sized the window path before it was rebuilt. It counts
-an energy compare (13 bits, seven ``CCU2C`` with open chain ends) as 14
-LUT positions, a six-bit compare as 6, one bit of a two-way selection as
-1, of a three-way selection as 2, of a four-way selection as 2.5 and a
-``DPR16X4`` as 4.
+arithmetic below counts an energy compare (13 bits, seven ``CCU2C`` with
+open chain ends) as 14 LUT positions, a six-bit compare as 6, one bit of
+a two-way selection as 1, of a three-way selection as 2 and of a
+four-way selection as 3. A ``DPR16X4`` is counted as 6, not the 4 of
+section 15.1, because its write slice keeps two more positions from the
+logic after packing (1,792 ``DPR16X4`` take 10,752 positions of the
+barrel core).
 
 15.5.1 Seed test
 ~~~~~~~~~~~~~~~~
 
-Each cycle the seed test compares the pairs of adjacent positions of one
-band, halo columns included, that hold a core position: the pairs inside
-the band and those with the first row of the next band. The pairs with
-the row above are those of the band before and are taken from its
-registers. The seed test is the same for both window paths, and its
-parts are listed in the table below.
+Each cycle the seed test forms the boundary record of every position of
+one band, halo columns included, for the edge between frames *N* and
+*N* + 1 (section 6.3): a flag for a frame-*N* hit within ``WINDOW`` of
+the edge, a flag for a frame-*N* + 1 hit within it, the energy of the
+chosen hit and its edge value, 2 (*t* + ``WINDOW`` - 64) + 1 for a
+frame-*N* hit and 2 *t* for a frame-*N* + 1 hit. Two records of
+different frames lie within ``WINDOW`` of each other exactly when the
+frame-*N* + 1 value is the smaller, and the two parities keep the values
+apart, so one six-bit compare gives the time test. It then compares the
+pairs of adjacent positions that hold a core position, inside the band
+and with the last row of the band before, once for frame *N* and once
+for the records. The parts per cycle are listed in the table below.
 
 .. table:: Seed test per cycle
 
@@ -2083,21 +2091,37 @@ parts are listed in the table below.
                                                                           (barrel/endcap)
    ===============================================  =========  =========  ==============
    energy compares, frame *N*                       268        262        3,752/3,668
-   energy compares, boundary hits of one edge       268        262        3,752/3,668
-   time compares, boundary hits of one edge         268        262        1,608/1,572
+   energy compares, boundary records                268        262        3,752/3,668
+   time compares, boundary records                  268        262        1,608/1,572
    boundary selection, bits                         1,368      1,368      1,368
-   entry flags and edge distance, entries           72         72         1,152
+   entry flags and edge values, entries             72         72         1,152
    decision terms, three per neighbor and position  1,536      1,536      2,112
    descriptor selection, ports                      16         16         560
    Total                                                                  14,304/14,100
    ===============================================  =========  =========  ==============
 
-The band delay line holds frames *N* and *N* + 1 only (seven stages of
-up to 29 bits per entry), because the comparisons of frame *N* with
-frame *N* - 1 were made four cycles earlier, when frame *N* - 1 was
-evaluated, and only their result per position (64 bits a band) is kept.
-With the boundary records and compare registers the seed test holds
-about 15,600 flip-flops.
+A pair's edge result serves both frames of the edge: a position whose
+record lies in frame *N* and that loses the pair cannot be a seed of
+frame *N*, and one whose record lies in frame *N* + 1 and that loses is
+kept as one bit per position for four cycles, until the same band of
+frame *N* + 1 is decided. The band delay line holds frames *N* and *N* +
+1 only (seven stages of up to 29 bits per entry). All terms of a seed
+but the pairs with the band below are combined a cycle before the
+decision, and since a 2x2 block lies inside one band, that partial
+result is one-hot in each block and selects the descriptor fields.
+Synthesized without the window path, the seed test packs to 14,159 LUT
+positions and 11,535 flip-flops in the barrel and 13,807 and 11,641 in
+the endcap.
+
+Each edge compare takes the two boundary records of its pair. The
+frame-*N* + 1 hit of a close pair across an edge (section 6.3) is not a
+boundary record, so the core compares it with no hit across that edge,
+while section 6.4 compares it with every boundary hit of frame *N*
+within ``WINDOW``, its own partner included, and so does the bit-exact
+model. Under the input rule of section 3.6 no close pair exists and the
+two agree. The exact test would need a second energy and time compare
+per pair and edge and one per position, about 6,600 LUT positions more
+(268 x 20 + 64 x 20 in the barrel).
 
 15.5.2 Window path
 ~~~~~~~~~~~~~~~~~~
@@ -2125,26 +2149,61 @@ compare as follows.
    write and read ports         16 and 8            16 and 8            256 and 256         192 and 192
    ``DPR16X4``                  944                 944                 1,792               1,344
    pipeline flip-flops          25,800              25,800              5,900               5,200
-   LUT positions                29,300              29,300              16,500              13,200
-   Core total, LUT positions    43,600              43,400              30,800              27,300
+   LUT positions                31,200              31,200              20,100              17,100
+   Core total, LUT positions    45,500              45,300              34,400              31,200
    Core total, flip-flops       41,400              41,300              21,600              20,900
    ===========================  ==================  ==================  ==================  ==================
 
 Capture is ruled out by both columns. Its selection alone, 3,600 bits a
 cycle from twelve sources each, costs more than the whole fetch, and the
 delay line that it needs for frame *N* - 1 exceeds the flip-flop row.
-Fetch is chosen. Its estimate is 4,300 LUT positions above the row in the
-barrel and 800 in the endcap. The barrel is the larger image here,
-because a four-row band writes all sixteen banks of an engine in every
-cycle, while a two-row band writes half of its banks and two banks share
-one memory. The fetch uses no block RAM. Packing four columns of one
-bank row into three block RAMs would save about 37 positions per block
-RAM, about 1,300 within the 36.
+Fetch is chosen and uses no block RAM. A block RAM answers 4.1 ns after
+its clock without its output register, which leaves no time for the
+window test in a 6 ns cycle, and with the register the answer would
+take a fourth cycle.
 
-Before the rework of the seed test the endcap core packs to 44,867 LUT
-positions, 22,968 flip-flops and 32 block RAMs out of context and routes
-at 108.12 MHz against 167 MHz (run record 2026-12-22-ooc-core-rework),
-18,367 LUT positions over the row.
+15.5.3 Measured figures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core was synthesized and placed out of context on seeds 1 to 3 of
+both images (run record 2026-12-22-ooc-core-boundary). The table below
+gives the figures of the core as built, against its row and against the
+core before the boundary-hit rework.
+
+.. table:: Core out of context
+
+   ========================  ==========  ==========  ============  ===========================
+   Core                      LUT         Flip-flops  ``DPR16X4``   Fmax, seeds 1, 2, 3 (MHz)
+                             positions
+   ========================  ==========  ==========  ============  ===========================
+   allocation                26,500      24,000      (36 EBR)      167 each
+   endcap, before rework     44,867      22,968      1,120         108.12 (seed 1 only)
+   barrel                    36,412      23,730      1,792         147.73, 161.32, 167.17
+   endcap                    38,989      21,949      1,344         147.23, 148.08, 148.68
+   ========================  ==========  ==========  ============  ===========================
+
+The flip-flops meet the row in both images and the LUT positions miss
+it by 9,912 in the barrel and 12,489 in the endcap. The row
+cannot be reached with windows fetched from distributed RAM. The seed
+test takes 14,159 positions in the barrel (section 15.5.1), which leaves
+12,341 for the window path, and its memories alone take 10,752 (1,792
+``DPR16X4`` at six). The remaining 11,501 are the window tests (512
+six-bit compares as pair trees, about 3,600), the frame choice (2,688
+bits), the column selection (2,400 bits), the relative time, and the
+per-memory address and existence selection that keeps the reads short.
+In the endcap the memories take 8,064 and the four-way column selection
+about 7,200. The 36 block RAMs of the row could hold at most 36 of the
+256 memory copies of the barrel (about 1,500 positions), and only with
+a fourth answer cycle. The capture path is larger still (section
+15.5.2), and an exact test of close pairs (section 15.5.1) would add
+about 6,600.
+
+Only seed 3 of the barrel meets the out-of-context target of 167 MHz.
+The worst paths left run from a window memory's registered read address
+through the distributed RAM and the window test (6.2 to 6.8 ns, about
+three quarters of it routing), through the frame choice and the
+four-way column selection of the endcap answer, and from the band
+sequence compare to the copies of the follows terms.
 
 15.6 Timing and shape engines
 -----------------------------

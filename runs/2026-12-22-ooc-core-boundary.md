@@ -77,6 +77,13 @@ positions are `TRELLIS_COMB` after packing. No core uses a block RAM.
 | endcap | 0035b4d | 38,643 | 22,311 | 1,344 | 121.64, 140.39, 146.89 |
 | barrel | f2915d2 | 36,412 | 23,730 | 1,792 | 147.73, 161.32, 167.17 |
 | endcap | f2915d2 | 38,989 | 21,949 | 1,344 | 147.23, 148.08, 148.68 |
+| barrel | trial, not kept | 36,346 | 23,778 | 1,792 | 151.33, 161.06, 161.76 |
+| endcap | trial, not kept | 38,959 | 22,029 | 1,344 | 153.85, 150.83, 143.23 |
+
+The trial rows gave each strip column its own copy of the answer's frame
+parity and side, against the endcap's choice and column selection paths.
+The barrel lost its passing seed and one endcap seed fell, so the change
+was not kept.
 
 The seed test alone, synthesized from 32d8127 with the window path cut
 out and packed, takes 14,159 LUT positions and 11,535 flip-flops in the

@@ -1,0 +1,483 @@
+// ============================================================================
+// monitor.v
+// Time histograms, scope and their register access
+// ============================================================================
+
+`default_nettype none
+
+module monitor (
+    input  wire         clock,
+    input  wire         reset,
+    input  wire         counter_clear,
+
+    // Status records are seen by the scope only, and only the low bits of
+    // the accept number are captured
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [7:0]   record_valid,
+    input  wire [287:0] record,
+    input  wire [7:0]   cluster_valid,
+    input  wire [679:0] cluster,
+    input  wire         accept_valid,
+    input  wire [23:0]  accept_frame,
+    input  wire [31:0]  accept_number,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    input  wire         control_clock,
+    input  wire         control_reset,
+    input  wire         monitor_write,
+    input  wire         monitor_read,
+    input  wire [9:0]   monitor_address,
+    input  wire [31:0]  monitor_write_data,
+    output reg          monitor_read_valid,
+    output reg  [31:0]  monitor_read_data
+);
+
+    // ------------------------------------------------------------------------
+    // Request queue into the core domain
+    // ------------------------------------------------------------------------
+
+    // Entry {write, address, data}. The core side drains it during a core
+    // reset too, answering reads with 0, so no read is left unanswered.
+    reg  [42:0] requests [0:7];
+    reg  [3:0]  request_write;
+    reg  [3:0]  request_write_gray;
+    reg  [3:0]  request_read;
+    reg  [3:0]  request_read_gray;
+    wire [3:0]  request_read_seen;
+    wire [3:0]  request_write_seen;
+
+    initial begin
+        request_write      = 4'd0;
+        request_write_gray = 4'd0;
+        request_read       = 4'd0;
+        request_read_gray  = 4'd0;
+    end
+
+    wire        request_full = (request_write ^ request_read_seen) == 4'b1000;
+    wire        request_push = (monitor_write || monitor_read) && !request_full;
+    wire [3:0]  request_next = request_write + {3'd0, request_push};
+
+    always @(posedge control_clock) begin
+        if (request_push) begin
+            requests[request_write[2:0]] <= {monitor_write, monitor_address, monitor_write_data};
+        end
+        request_write      <= request_next;
+        request_write_gray <= request_next ^ {1'b0, request_next[3:1]};
+    end
+
+    gray_sync #(
+        .WIDTH (4)
+    ) request_write_to_core (
+        .clock  (clock),
+        .gray   (request_write_gray),
+        .binary (request_write_seen)
+    );
+
+    gray_sync #(
+        .WIDTH (4)
+    ) request_read_to_control (
+        .clock  (control_clock),
+        .gray   (request_read_gray),
+        .binary (request_read_seen)
+    );
+
+    // ------------------------------------------------------------------------
+    // Settings and commands (core)
+    // ------------------------------------------------------------------------
+
+    localparam [9:0] MONITOR_COMMAND = 10'h000,
+                     MONITOR_STATUS  = 10'h001,
+                     MONITOR_PAGE    = 10'h002,
+                     SCOPE_SOURCE    = 10'h003,
+                     SCOPE_TRIGGER   = 10'h004,
+                     SCOPE_LEVEL     = 10'h005,
+                     MONITOR_LOST    = 10'h006;
+
+    reg  [4:0]  read_pipe;
+    wire        request_ready = request_write_seen != request_read && read_pipe == 5'd0;
+    wire [42:0] request       = requests[request_read[2:0]];
+    wire        request_is_write = request[42];
+    wire [9:0]  request_address  = request[41:32];
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] request_data     = request[31:0];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        command          = request_ready && request_is_write && !reset
+                                   && request_address == MONITOR_COMMAND;
+
+    reg  [7:0]  page;
+    reg  [4:0]  scope_source;
+    reg  [1:0]  scope_mode;
+    reg  [9:0]  scope_post;
+    reg  [16:0] scope_level;
+
+    wire        hit_clear     = command && request_data[0];
+    wire        cluster_clear = command && request_data[1];
+    wire        arm           = command && request_data[2];
+
+    wire [3:0]  request_after = request_read + 4'd1;
+
+    always @(posedge clock) begin
+        if (request_ready) begin
+            request_read      <= request_after;
+            request_read_gray <= request_after ^ {1'b0, request_after[3:1]};
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset) begin
+            page         <= 8'd0;
+            scope_source <= 5'd0;
+            scope_mode   <= 2'd0;
+            scope_post   <= 10'd0;
+            scope_level  <= 17'd0;
+        end else if (request_ready && request_is_write) begin
+            case (request_address)
+                MONITOR_PAGE:  page         <= request_data[7:0];
+                SCOPE_SOURCE:  scope_source <= request_data[4:0];
+                SCOPE_TRIGGER: {scope_post, scope_mode} <= {request_data[25:16], request_data[1:0]};
+                SCOPE_LEVEL:   scope_level  <= request_data[16:0];
+                default: ;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Histograms
+    // ------------------------------------------------------------------------
+
+    reg  [10:0]  hit_read_address;
+    reg  [7:0]   cluster_read_address;
+    wire [143:0] hit_counts;
+    wire [143:0] mean_counts;
+    wire [143:0] sum_counts;
+    wire [7:0]   hit_lost;
+    wire [7:0]   cluster_lost;
+    wire [7:0]   hit_clearing;
+    wire [7:0]   cluster_clearing;
+
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : arrays
+            // Bin {tower index, raw time} of link k
+            histogram_array #(
+                .ADDRESS (11)
+            ) hit_time (
+                .clock        (clock),
+                .record_valid (record_valid[k] && record[36*k + 35]),
+                .record_bin   ({record[36*k + 23 +: 5], record[36*k + 4 +: 6]}),
+                .lost         (hit_lost[k]),
+                .clear_start  (hit_clear),
+                .clearing     (hit_clearing[k]),
+                .read_address (hit_read_address),
+                .read_data    (hit_counts[18*k +: 18])
+            );
+
+            // Cluster {frame, position, sum, pattern, count, mean, flags,
+            // touch}, mean at bit 15 and sum at bit 36
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [16:0] sum = cluster[85*k + 36 +: 17];
+            wire        sum_lost;
+            wire        sum_clearing;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            histogram_array #(
+                .ADDRESS (8)
+            ) mean_time (
+                .clock        (clock),
+                .record_valid (cluster_valid[k]),
+                .record_bin   (cluster[85*k + 15 +: 8] ^ 8'h80),
+                .lost         (cluster_lost[k]),
+                .clear_start  (cluster_clear),
+                .clearing     (cluster_clearing[k]),
+                .read_address (cluster_read_address),
+                .read_data    (mean_counts[18*k +: 18])
+            );
+
+            // Both arrays of an engine hold the same queue, so one reports
+            // the lost clusters
+            histogram_array #(
+                .ADDRESS (8)
+            ) cluster_sum (
+                .clock        (clock),
+                .record_valid (cluster_valid[k]),
+                .record_bin   (|sum[16:14] ? 8'd255 : sum[13:6]),
+                .lost         (sum_lost),
+                .clear_start  (cluster_clear),
+                .clearing     (sum_clearing),
+                .read_address (cluster_read_address),
+                .read_data    (sum_counts[18*k +: 18])
+            );
+        end
+    endgenerate
+
+    reg  [31:0] lost_count;
+    reg  [4:0]  lost_now;
+    integer     n;
+
+    initial begin
+        lost_count = 32'd0;
+    end
+
+    always @(*) begin
+        lost_now = 5'd0;
+        for (n = 0; n < 8; n = n + 1) begin
+            lost_now = lost_now + {4'd0, hit_lost[n]} + {4'd0, cluster_lost[n]};
+        end
+    end
+
+    always @(posedge clock) begin
+        if (counter_clear) begin
+            lost_count <= 32'd0;
+        end else begin
+            lost_count <= lost_count + {27'd0, lost_now};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Scope stream
+    // ------------------------------------------------------------------------
+
+    reg  [23:0] cycle_count;
+    reg         stream_valid;
+    reg  [39:0] stream_record;
+    reg         stream_level;
+    reg         stream_accept;
+    reg  [23:0] stream_cycle;
+
+    initial begin
+        cycle_count = 24'd0;
+    end
+
+    reg         source_valid;
+    reg  [39:0] source_record;
+    reg  [16:0] source_level;
+    reg         source_eligible;
+
+    always @(*) begin
+        source_valid    = 1'b0;
+        source_record   = 40'd0;
+        source_level    = 17'd0;
+        source_eligible = 1'b0;
+        if (scope_source[4]) begin
+            source_valid    = scope_source[3:0] == 4'd0 && accept_valid;
+            source_record   = {accept_frame, accept_number[15:0]};
+            source_eligible = 1'b1;
+            source_level    = 17'h1FFFF;
+        end else if (scope_source[3]) begin
+            source_valid    = cluster_valid[scope_source[2:0]];
+            source_record   = {cluster[85*scope_source[2:0] + 53 +: 8],
+                               cluster[85*scope_source[2:0] + 36 +: 17],
+                               cluster[85*scope_source[2:0] + 15 +: 8],
+                               cluster[85*scope_source[2:0] + 12 +: 3],
+                               cluster[85*scope_source[2:0] + 23 +: 4]};
+            source_level    = cluster[85*scope_source[2:0] + 36 +: 17];
+            source_eligible = 1'b1;
+        end else begin
+            source_valid    = record_valid[scope_source[2:0]];
+            source_record   = {4'd0, record[36*scope_source[2:0] +: 36]};
+            source_level    = {4'd0, record[36*scope_source[2:0] + 10 +: 13]};
+            source_eligible = record[36*scope_source[2:0] + 35];
+        end
+    end
+
+    always @(posedge clock) begin
+        cycle_count   <= cycle_count + 24'd1;
+        stream_valid  <= source_valid && !reset;
+        stream_record <= source_record;
+        stream_level  <= source_eligible && source_level >= scope_level;
+        stream_accept <= accept_valid;
+        stream_cycle  <= cycle_count;
+    end
+
+    // ------------------------------------------------------------------------
+    // Scope capture
+    // ------------------------------------------------------------------------
+
+    localparam [1:0] IDLE = 2'd0, ARMED = 2'd1, TRIGGERED = 2'd2, DONE = 2'd3;
+
+    (* ram_style = "block" *)
+    reg  [63:0] scope_words [0:1023];
+    reg  [1:0]  scope_state;
+    reg  [1:0]  capture_mode;
+    reg  [9:0]  capture_post;
+    reg  [9:0]  scope_write;
+    reg  [9:0]  trigger_index;
+    reg  [9:0]  remaining;
+    reg         accept_seen;
+    reg  [9:0]  scope_read_address;
+    reg  [63:0] scope_read;
+
+    initial begin
+        for (n = 0; n < 1024; n = n + 1) begin
+            scope_words[n] = 64'd0;
+        end
+    end
+
+    wire        scope_take = stream_valid && (scope_state == ARMED || scope_state == TRIGGERED);
+    wire        triggers   = capture_mode == 2'd1 ? accept_seen || stream_accept
+                           : capture_mode == 2'd2 ? stream_level
+                           : 1'b1;
+
+    always @(posedge clock) begin
+        if (scope_take) begin
+            scope_words[scope_write] <= {stream_cycle, stream_record};
+        end
+        scope_read <= scope_words[scope_read_address];
+    end
+
+    always @(posedge clock) begin
+        if (reset) begin
+            scope_state   <= IDLE;
+            trigger_index <= 10'd0;
+        end else if (arm) begin
+            scope_state  <= ARMED;
+            capture_mode <= scope_mode;
+            capture_post <= scope_post;
+            scope_write  <= 10'd0;
+            accept_seen  <= 1'b0;
+        end else begin
+            if (stream_accept) begin
+                accept_seen <= 1'b1;
+            end
+            if (scope_take) begin
+                scope_write <= scope_write + 10'd1;
+                if (scope_state == ARMED) begin
+                    if (triggers) begin
+                        trigger_index <= scope_write;
+                        remaining     <= capture_post;
+                        scope_state   <= capture_post == 10'd0 ? DONE : TRIGGERED;
+                    end
+                end else begin
+                    remaining <= remaining - 10'd1;
+                    if (remaining == 10'd1) begin
+                        scope_state <= DONE;
+                    end
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Register reads
+    // ------------------------------------------------------------------------
+
+    // Stages: request, memory read, then three levels of the engine sum.
+    // A read occupies the stages alone, so the settings and values taken
+    // with the request stay in place until its answer.
+    reg  [2:0]  read_kind;
+    reg  [2:0]  read_link;
+    reg         read_half;
+    reg  [31:0] read_value;
+    reg  [2:0]  kind_late [0:2];
+    reg  [31:0] value_late [0:2];
+    reg  [2:0]  link_late;
+    reg         half_late;
+    reg  [18:0] pair_sum [0:3];
+    reg  [19:0] quad_sum [0:1];
+    reg  [17:0] hit_chosen;
+    reg  [31:0] scope_chosen;
+    reg  [31:0] response_data;
+    reg         response_toggle;
+
+    localparam [2:0] VALUE = 3'd0, HIT = 3'd1, MEAN = 3'd2, SUM = 3'd3, SCOPE = 3'd4;
+
+    initial begin
+        read_pipe       = 5'd0;
+        response_toggle = 1'b0;
+    end
+
+    wire        window    = request_address[9:8] == 2'b11;
+    wire [7:0]  word      = request_address[7:0];
+    wire [7:0]  tower     = {page[5:0], word[7:6]};
+
+    always @(posedge clock) begin
+        read_pipe <= {read_pipe[3:0], request_ready && !request_is_write};
+
+        if (request_ready) begin
+            read_kind        <= VALUE;
+            read_value       <= 32'd0;
+            hit_read_address <= {tower[7:3], word[5:0]};
+            read_link        <= tower[2:0];
+            cluster_read_address <= word;
+            scope_read_address   <= {page[2:0], word[7:1]};
+            read_half        <= word[0];
+            if (reset) begin
+                read_kind <= VALUE;
+            end else if (window) begin
+                if (page[7:6] == 2'b00) begin
+                    read_kind <= HIT;
+                end else if (page == 8'd64) begin
+                    read_kind <= MEAN;
+                end else if (page == 8'd65) begin
+                    read_kind <= SUM;
+                end else if (page[7:3] == 5'b10000) begin
+                    read_kind <= SCOPE;
+                end
+            end else begin
+                case (request_address)
+                    MONITOR_STATUS: read_value <= {6'd0, trigger_index, 12'd0, scope_state,
+                                                   |cluster_clearing, |hit_clearing};
+                    MONITOR_PAGE:   read_value <= {24'd0, page};
+                    SCOPE_SOURCE:   read_value <= {27'd0, scope_source};
+                    SCOPE_TRIGGER:  read_value <= {6'd0, scope_post, 14'd0, scope_mode};
+                    SCOPE_LEVEL:    read_value <= {15'd0, scope_level};
+                    MONITOR_LOST:   read_value <= lost_count;
+                    default:        read_value <= 32'd0;
+                endcase
+            end
+        end
+
+        // Memory outputs are valid in the stage after the request
+        kind_late[0]  <= read_kind;
+        value_late[0] <= read_value;
+        link_late     <= read_link;
+        half_late     <= read_half;
+
+        for (n = 0; n < 4; n = n + 1) begin
+            pair_sum[n] <= kind_late[0] == MEAN
+                           ? {1'b0, mean_counts[36*n +: 18]} + {1'b0, mean_counts[36*n + 18 +: 18]}
+                           : {1'b0, sum_counts[36*n +: 18]} + {1'b0, sum_counts[36*n + 18 +: 18]};
+        end
+        hit_chosen   <= hit_counts[18*link_late +: 18];
+        scope_chosen <= half_late ? scope_read[63:32] : scope_read[31:0];
+
+        kind_late[1]  <= kind_late[0];
+        value_late[1] <= kind_late[1] == HIT ? {14'd0, hit_chosen}
+                       : kind_late[1] == SCOPE ? scope_chosen : value_late[0];
+        quad_sum[0]   <= {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
+        quad_sum[1]   <= {1'b0, pair_sum[2]} + {1'b0, pair_sum[3]};
+
+        kind_late[2]  <= kind_late[1];
+        value_late[2] <= kind_late[2] == MEAN || kind_late[2] == SUM
+                         ? {11'd0, {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]}} : value_late[1];
+
+        if (read_pipe[4]) begin
+            response_data   <= value_late[2];
+            response_toggle <= !response_toggle;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Answer in the control domain
+    // ------------------------------------------------------------------------
+
+    reg  [1:0] toggle_sync;
+    reg        toggle_seen;
+
+    initial begin
+        toggle_seen        = 1'b0;
+        monitor_read_valid = 1'b0;
+    end
+
+    always @(posedge control_clock) begin
+        toggle_sync        <= {toggle_sync[0], response_toggle};
+        toggle_seen        <= toggle_sync[1];
+        monitor_read_valid <= toggle_sync[1] != toggle_seen && !control_reset;
+        if (toggle_sync[1] != toggle_seen) begin
+            monitor_read_data <= response_data;
+        end
+    end
+
+endmodule
+
+`default_nettype wire

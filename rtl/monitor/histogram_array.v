@@ -15,8 +15,10 @@ module histogram_array #(
     output wire               lost,
 
     input  wire               clear_start,
-    output reg                clearing,
+    input  wire               clearing,
+    input  wire [ADDRESS-1:0] clear_address,
 
+    input  wire               read_request,
     input  wire [ADDRESS-1:0] read_address,
     output reg  [17:0]        read_data
 );
@@ -27,9 +29,9 @@ module histogram_array #(
     // Counters
     // ------------------------------------------------------------------------
 
-    // Port A reads a bin, and writes its count two cycles later, so the
-    // next read of a three-cycle sequence sees it. Port B serves the
-    // register reads.
+    // A bin is read, and its count written two cycles later, so the next
+    // read of a three-cycle sequence sees it. A register read takes the
+    // read port for one cycle, in which no sequence starts.
     (* ram_style = "block" *)
     reg  [17:0] counts [0:BINS-1];
 
@@ -52,7 +54,6 @@ module histogram_array #(
     initial begin
         queue_write = 4'd0;
         queue_read  = 4'd0;
-        clearing    = 1'b0;
     end
 
     wire full  = (queue_write ^ queue_read) == 4'b1000;
@@ -73,41 +74,32 @@ module histogram_array #(
 
     reg  [1:0]         step;
     reg  [ADDRESS-1:0] bin;
-    reg  [ADDRESS-1:0] clear_address;
-    reg  [17:0]        present;
     reg  [17:0]        updated;
 
     initial begin
         step = 2'd0;
     end
 
-    wire               take          = step == 2'd0 && !empty && !clearing;
-    wire [ADDRESS-1:0] port_address  = clearing ? clear_address : step == 2'd2 ? bin : queue[queue_read[2:0]];
-    wire               port_write    = clearing || step == 2'd2;
-    wire [17:0]        port_data     = clearing ? 18'd0 : updated;
+    wire               take          = step == 2'd0 && !empty && !clearing && !read_request;
+    wire [ADDRESS-1:0] write_address = clearing ? clear_address : bin;
+    wire               write_enable  = clearing || step == 2'd2;
+    wire [17:0]        write_data    = clearing ? 18'd0 : updated;
+    wire [ADDRESS-1:0] port_address  = read_request ? read_address : queue[queue_read[2:0]];
 
     always @(posedge clock) begin
-        if (port_write) begin
-            counts[port_address] <= port_data;
+        if (write_enable) begin
+            counts[write_address] <= write_data;
         end
-        present   <= counts[port_address];
-        read_data <= counts[read_address];
+        read_data <= counts[port_address];
     end
 
     always @(posedge clock) begin
         queue_write <= queue_write + {3'd0, push};
-        updated     <= &present ? present : present + 18'd1;
+        updated     <= &read_data ? read_data : read_data + 18'd1;
 
         if (clear_start) begin
-            clearing      <= 1'b1;
-            clear_address <= {ADDRESS{1'b0}};
-            queue_read    <= queue_write;
-            step          <= 2'd0;
-        end else if (clearing) begin
-            clear_address <= clear_address + {{(ADDRESS-1){1'b0}}, 1'b1};
-            if (&clear_address) begin
-                clearing <= 1'b0;
-            end
+            queue_read <= queue_write;
+            step       <= 2'd0;
         end else if (take) begin
             bin        <= queue[queue_read[2:0]];
             queue_read <= queue_read + 4'd1;

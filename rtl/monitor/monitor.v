@@ -152,8 +152,34 @@ module monitor (
     wire [143:0] sum_counts;
     wire [7:0]   hit_lost;
     wire [7:0]   cluster_lost;
-    wire [7:0]   hit_clearing;
-    wire [7:0]   cluster_clearing;
+
+    // One clear address for each kind of array, each cleared in full
+    reg          hit_clearing;
+    reg          cluster_clearing;
+    reg  [10:0]  hit_clear_address;
+    reg  [7:0]   cluster_clear_address;
+
+    initial begin
+        hit_clearing     = 1'b0;
+        cluster_clearing = 1'b0;
+    end
+
+    always @(posedge clock) begin
+        if (hit_clear) begin
+            hit_clearing      <= 1'b1;
+            hit_clear_address <= 11'd0;
+        end else if (hit_clearing) begin
+            hit_clear_address <= hit_clear_address + 11'd1;
+            hit_clearing      <= hit_clear_address != 11'h7FF;
+        end
+        if (cluster_clear) begin
+            cluster_clearing      <= 1'b1;
+            cluster_clear_address <= 8'd0;
+        end else if (cluster_clearing) begin
+            cluster_clear_address <= cluster_clear_address + 8'd1;
+            cluster_clearing      <= cluster_clear_address != 8'hFF;
+        end
+    end
 
     genvar k;
     generate
@@ -162,14 +188,16 @@ module monitor (
             histogram_array #(
                 .ADDRESS (11)
             ) hit_time (
-                .clock        (clock),
-                .record_valid (record_valid[k] && record[36*k + 35]),
-                .record_bin   ({record[36*k + 23 +: 5], record[36*k + 4 +: 6]}),
-                .lost         (hit_lost[k]),
-                .clear_start  (hit_clear),
-                .clearing     (hit_clearing[k]),
-                .read_address (hit_read_address),
-                .read_data    (hit_counts[18*k +: 18])
+                .clock         (clock),
+                .record_valid  (record_valid[k] && record[36*k + 35]),
+                .record_bin    ({record[36*k + 23 +: 5], record[36*k + 4 +: 6]}),
+                .lost          (hit_lost[k]),
+                .clear_start   (hit_clear),
+                .clearing      (hit_clearing),
+                .clear_address (hit_clear_address),
+                .read_request  (read_pipe[0]),
+                .read_address  (hit_read_address),
+                .read_data     (hit_counts[18*k +: 18])
             );
 
             // Cluster {frame, position, sum, pattern, count, mean, flags,
@@ -177,20 +205,21 @@ module monitor (
             /* verilator lint_off UNUSEDSIGNAL */
             wire [16:0] sum = cluster[85*k + 36 +: 17];
             wire        sum_lost;
-            wire        sum_clearing;
             /* verilator lint_on UNUSEDSIGNAL */
 
             histogram_array #(
                 .ADDRESS (8)
             ) mean_time (
-                .clock        (clock),
-                .record_valid (cluster_valid[k]),
-                .record_bin   (cluster[85*k + 15 +: 8] ^ 8'h80),
-                .lost         (cluster_lost[k]),
-                .clear_start  (cluster_clear),
-                .clearing     (cluster_clearing[k]),
-                .read_address (cluster_read_address),
-                .read_data    (mean_counts[18*k +: 18])
+                .clock         (clock),
+                .record_valid  (cluster_valid[k]),
+                .record_bin    (cluster[85*k + 15 +: 8] ^ 8'h80),
+                .lost          (cluster_lost[k]),
+                .clear_start   (cluster_clear),
+                .clearing      (cluster_clearing),
+                .clear_address (cluster_clear_address),
+                .read_request  (read_pipe[0]),
+                .read_address  (cluster_read_address),
+                .read_data     (mean_counts[18*k +: 18])
             );
 
             // Both arrays of an engine hold the same queue, so one reports
@@ -198,14 +227,16 @@ module monitor (
             histogram_array #(
                 .ADDRESS (8)
             ) cluster_sum (
-                .clock        (clock),
-                .record_valid (cluster_valid[k]),
-                .record_bin   (|sum[16:14] ? 8'd255 : sum[13:6]),
-                .lost         (sum_lost),
-                .clear_start  (cluster_clear),
-                .clearing     (sum_clearing),
-                .read_address (cluster_read_address),
-                .read_data    (sum_counts[18*k +: 18])
+                .clock         (clock),
+                .record_valid  (cluster_valid[k]),
+                .record_bin    (|sum[16:14] ? 8'd255 : sum[13:6]),
+                .lost          (sum_lost),
+                .clear_start   (cluster_clear),
+                .clearing      (cluster_clearing),
+                .clear_address (cluster_clear_address),
+                .read_request  (read_pipe[0]),
+                .read_address  (cluster_read_address),
+                .read_data     (sum_counts[18*k +: 18])
             );
         end
     endgenerate
@@ -416,7 +447,7 @@ module monitor (
             end else begin
                 case (request_address)
                     MONITOR_STATUS: read_value <= {6'd0, trigger_index, 12'd0, scope_state,
-                                                   |cluster_clearing, |hit_clearing};
+                                                   cluster_clearing, hit_clearing};
                     MONITOR_PAGE:   read_value <= {24'd0, page};
                     SCOPE_SOURCE:   read_value <= {27'd0, scope_source};
                     SCOPE_TRIGGER:  read_value <= {6'd0, scope_post, 14'd0, scope_mode};

@@ -131,10 +131,11 @@ module readout (
     wire        queue_empty = queue_write == queue_read;
     wire        enqueue     = accept_valid && !reset && !control_reset && !queue_full;
     wire        refused     = accept_valid && !reset && (control_reset || queue_full);
-    reg         start_dropped = 1'b0;
+    reg         start_dropped;
 
     initial begin
         prescale_count       = 16'd0;
+        start_dropped        = 1'b0;
         queue_write          = 5'd0;
         queue_read           = 5'd0;
         accept_dropped_count = 32'd0;
@@ -727,20 +728,22 @@ module readout (
     (* ram_style = "block" *)
     reg  [63:0] list [0:511];
 
-    wire [15:0] insert_word  = summary[insert_key[10:4]] ? bitmap[insert_key[10:4]] : 16'd0;
+    // Inserts and picks never meet, so they share one bitmap read
+    wire        picking        = state == PICK;
+    wire [6:0]  bitmap_address = picking ? next_word : insert_key[10:4];
+    wire [15:0] bitmap_word    = bitmap[bitmap_address];
+    wire [15:0] insert_word    = summary[insert_key[10:4]] ? bitmap_word : 16'd0;
     wire [15:0] insert_bit   = 16'd1 << insert_key[3:0];
     wire        insert_new   = (insert_word & insert_bit) == 16'd0;
     wire        insert_write = insert_valid && insert_new && !list_count[9];
 
     // Emission reads the word of next_word and clears its lowest bit
-    wire [15:0] pick_word    = bitmap[next_word];
+    wire [15:0] pick_word    = bitmap_word;
     wire [15:0] pick_rest    = pick_word & (pick_word - 16'd1);
     wire [3:0]  pick_bit     = lowest_of_16(pick_word);
     reg  [8:0]  key_read;
     reg  [63:0] list_read;
 
-    wire        picking = state == PICK;
-    wire [6:0]  bitmap_address = picking ? next_word : insert_key[10:4];
     wire [15:0] bitmap_data    = picking ? pick_rest : insert_word | insert_bit;
 
     always @(posedge clock) begin

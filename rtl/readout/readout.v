@@ -613,7 +613,7 @@ module readout (
     wire        cluster_lost   = cluster_age >= 10'd510;
     wire        in_frames      = shifted_offset <= {13'd0, event_span, 1'b0};
     wire        cluster_match  = !cluster_lost && in_frames;
-    wire        cluster_taken  = cluster_found && insert_idle;
+    wire        cluster_taken  = cluster_found;
     wire        cluster_use    = cluster_pending && (!cluster_match || !cluster_found || cluster_taken);
     wire        cluster_more   = cluster_scanning && cluster_position != cluster_end;
     wire        cluster_issue  = cluster_more && (!cluster_pending || cluster_use);
@@ -681,7 +681,7 @@ module readout (
 
     always @(*) begin
         found_taken = 4'd0;
-        if (insert_idle && !cluster_found) begin
+        if (!cluster_found) begin
             if (found_valid[0]) begin
                 found_taken[0] = 1'b1;
             end else if (found_valid[1]) begin

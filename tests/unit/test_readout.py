@@ -20,6 +20,9 @@ sys.path.insert(0, str(ROOT / "tests" / "unit" / "readout"))
 
 import readout_reference as reference  # noqa: E402
 
+EVENT_CYCLES = {}
+CUTS = {}
+
 
 def build(name="main", sources=None):
     iverilog = shutil.which("iverilog")
@@ -44,6 +47,8 @@ def run(scenario, name, image=None):
     assert result.returncode == 0, output[-3000:]
     assert "ERROR" not in output, [line for line in output.splitlines() if "ERROR" in line][:5]
     assert "DONE" in output.splitlines(), output[-3000:]
+    EVENT_CYCLES[name] = [int(line.split()[1]) for line in output.splitlines() if line.startswith("EVENT ")]
+    CUTS[name] = [line for line in output.splitlines() if line.startswith("CUT ")]
     return reference.parse(output)
 
 
@@ -74,3 +79,144 @@ def test_event_contents(image, readout_frames, prescale, seed):
     assert values["DROPPED"] == dropped == 0
     assert sum(1 for event in events if event[4] & 1) >= 1
     assert sum(len(event) for event in events) > 12 * len(events)
+
+
+def compare_allowing_incomplete(events, wanted):
+    """An event may carry the history-incomplete flag with no records,
+    when its assembly started too late; otherwise it must be complete."""
+    assert len(events) == len(wanted), (len(events), len(wanted))
+    late = 0
+    for index, (got, want) in enumerate(zip(events, wanted)):
+        if got[4] & 2 and not want[4] & 2:
+            late += 1
+            assert got == reference.without_records(want), f"event {index}"
+        else:
+            assert got == want, f"event {index}\n got  {got.hex()}\n want {want.hex()}"
+    return late
+
+
+def test_burst_at_200_khz(image):
+    # One accept every 625 core cycles (5 us) with the rated hit load on
+    # every link and tower maps on every fourth accept
+    scenario, rng = reference.standard(11, frames=4000, hit_mean=8.0, cluster_mean=3.0, accept_every=1,
+                                       prescale=4)
+    base = scenario.first_frame
+    scenario.accepts = [(scenario.frame_cycle(base + 120) + 625 * step, base + 90 + 156 * step + rng.randint(0, 3))
+                        for step in range(24)]
+    events, accepts, highs, _, values = run(scenario, "burst", image)
+    wanted, dropped = reference.expected(scenario, busy_flags(accepts))
+    compare(events, wanted)
+    assert values["DROPPED"] == dropped == 0
+    assert not any(level for _, level in highs)
+
+
+def test_accept_queue_full(image):
+    # Twenty accepts in twenty cycles: one is taken at once, sixteen wait
+    # and three find the queue full. Late assemblies carry the flag.
+    scenario, _ = reference.standard(12, frames=400)
+    base = scenario.first_frame
+    start = scenario.frame_cycle(base + 130)
+    scenario.accepts = [(start + step, base + 120 - step) for step in range(20)]
+    events, accepts, _, _, values = run(scenario, "queue_full", image)
+    wanted, dropped = reference.expected(scenario, busy_flags(accepts), refused={17, 18, 19})
+    late = compare_allowing_incomplete(events, wanted)
+    assert values["DROPPED"] == dropped == 3
+    assert [int.from_bytes(event[:4], "big") for event in events] == list(range(17))
+    assert 0 < late < 17
+
+
+def test_busy_at_high_water(image):
+    # The sink is stalled while events with full tower maps arrive, so the
+    # buffer fills past the mark of 128 words and then past the room for a
+    # largest event
+    rng = reference.random.Random(13)
+    scenario = reference.Scenario(readout_frames=2, prescale=1, high=2)
+    base = scenario.first_frame
+    accepted = [base + 100 + 260 * step for step in range(8)]
+    window = range(base + 60, base + 2300)
+    reference.add_hits(scenario, rng, window, 2.0, dense=set(accepted))
+    reference.add_clusters(scenario, rng, window, 1.0)
+    scenario.accepts = [(scenario.frame_cycle(frame + 20), frame) for frame in accepted]
+    release = scenario.frame_cycle(base + 2400)
+    scenario.controls = [(2, reference.STALL, 1, 0), (release, reference.STALL, 0, 0)]
+    scenario.end_cycle = scenario.frame_cycle(base + 2500)
+    events, accepts, highs, commits, values = run(scenario, "high_water", image)
+    wanted, dropped = reference.expected(scenario, busy_flags(accepts), stalled=True)
+    compare(events, wanted)
+    assert values["DROPPED"] == dropped > 0
+    assert any(busy for busy in busy_flags(accepts))
+
+    # readout_high against the words held, a few cycles after each commit
+    def level_at(cycle):
+        state = 0
+        for moment, level in highs:
+            if moment <= cycle:
+                state = level
+        return state
+
+    held = 0
+    for cycle, length in commits:
+        held += length // 4
+        if held > 64 * scenario.high:
+            assert level_at(cycle + 4) == 1, cycle
+        elif held + reference.LARGEST_EVENT_WORDS <= 64 * scenario.high:
+            assert level_at(cycle + 4) == 0, cycle
+    assert highs and highs[-1][1] == 0 and highs[-1][0] > release
+
+
+def test_dense_frame(image):
+    # Every tower hit in frame A and thirty clusters in each of its frames:
+    # the event is cut at 1,472 bytes inside the tower map
+    rng = reference.random.Random(14)
+    scenario = reference.Scenario(readout_frames=1, prescale=1)
+    base = scenario.first_frame
+    accepted = base + 100
+    window = range(base + 60, base + 500)
+    reference.add_hits(scenario, rng, window, 1.0, dense={accepted})
+    reference.add_clusters(scenario, rng, window, 1.0, dense={accepted - 1, accepted, accepted + 1})
+    scenario.accepts = [(scenario.frame_cycle(accepted + 20), accepted),
+                        (scenario.frame_cycle(accepted + 260), accepted + 250)]
+    scenario.end_cycle = scenario.frame_cycle(base + 700)
+    events, accepts, _, _, values = run(scenario, "dense", image)
+    wanted, _ = reference.expected(scenario, busy_flags(accepts))
+    compare(events, wanted)
+    assert len(events[0]) <= reference.PAYLOAD_LIMIT and events[0][4] & 8
+    assert int.from_bytes(events[0][8:10], "big") == 90 and 0 < int.from_bytes(events[0][10:12], "big") < 256
+
+
+def test_flags_and_resets(image):
+    # A late accept, one during a control reset, one abandoned by a core
+    # reset, one while unsynchronized, and an event cut by a reset of the
+    # event clock's domain, which is then sent again whole
+    scenario, rng = reference.standard(15, frames=1400, prescale=2)
+    base = scenario.first_frame
+    cycle = scenario.frame_cycle
+    scenario.accepts = [(cycle(base + 150), base + 120),          # 0 normal
+                        (cycle(base + 560), base + 250),          # 1 late by 310 frames
+                        (cycle(base + 600), base + 580),          # 2 during a control reset
+                        (cycle(base + 700), base + 660),          # 3 core reset in its wait
+                        (cycle(base + 800), base + 790),          # 4 cut while sent
+                        (cycle(base + 1000) + 10, base + 990),    # 5 unsynchronized
+                        (cycle(base + 1300), base + 1280)]        # 6 after the resync
+    scenario.controls = [(cycle(base + 600) - 2, reference.CONTROL_RESET, 1, 0),
+                         (cycle(base + 600) + 2, reference.CONTROL_RESET, 0, 0),
+                         (cycle(base + 720), reference.CORE_RESET, 1, 0),
+                         (cycle(base + 720) + 8, reference.CORE_RESET, 0, 0),
+                         (cycle(base + 1000), reference.SYNC, 0, 0),
+                         (cycle(base + 1000) + 40, reference.SYNC, 1, 0)]
+    probe = run(scenario, "flags_probe", image)
+    sent = [line for line in probe[0]]
+    assert len(sent) == 5
+
+    # The event of accept 4 ends at the core cycle of its EVENT line
+    end = EVENT_CYCLES["flags_probe"][2]
+    middle = end - len(sent[2]) // 2
+    scenario.controls += [(middle, reference.EVENT_RESET, 1, 0), (middle + 6, reference.EVENT_RESET, 0, 0)]
+    events, accepts, _, _, values = run(scenario, "flags", image)
+    assert CUTS["flags"], "no event was cut"
+    wanted, dropped = reference.expected(scenario, busy_flags(accepts), refused={2}, missing={3})
+    wanted[1] = reference.without_records(wanted[1])
+    wanted[3] = reference.without_records(wanted[3])
+    compare(events, wanted)
+    assert events[3][4] & 4 and not events[0][4] & 4
+    assert values["DROPPED"] == dropped == 1

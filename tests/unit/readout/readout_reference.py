@@ -95,14 +95,16 @@ class Scenario:
 def add_hits(scenario, rng, frames, mean, duplicates=0.05, dense=()):
     """Hits of each frame, sent between board frames N and N + 40."""
     busy = {}
-    for frame in frames:
+    for frame in sorted(frames, key=lambda item: item not in dense):
         positions = list(range(256)) if frame in dense else rng.sample(range(256), min(256, _poisson(rng, mean)))
         for position in positions:
             sends = 2 if rng.random() < duplicates else 1
             for _ in range(sends):
                 lowest = scenario.frame_cycle(frame)
                 highest = scenario.frame_cycle(frame + 40) - 1
-                cycle = _free_cycle(busy.setdefault(position % 8, set()), rng.randint(lowest, highest), 3)
+                # Every tower of a dense frame gets its own early slot
+                wanted = lowest + 4 * (position // 8) if frame in dense else rng.randint(lowest, highest)
+                cycle = _free_cycle(busy.setdefault(position % 8, set()), wanted, 3)
                 if cycle > highest:
                     continue
                 scenario.hits.append(Hit(cycle, frame, position, rng.randint(1, 8191), rng.randint(0, 63)))
@@ -195,14 +197,21 @@ def event_payload(scenario, number, accepted, busy, tower_map, incomplete=False)
     return header + b"".join(body)
 
 
-def expected(scenario, busy_flags, stalled=False, late=()):
-    """Events and the dropped count. With a stalled sink no space is freed."""
+def expected(scenario, busy_flags, stalled=False, refused=(), missing=()):
+    """Events and the dropped count. With a stalled sink no space is freed.
+
+    Accepts in refused are counted as dropped at arrival, those in missing
+    were abandoned by a core reset and are not counted."""
     events, dropped = [], 0
     stored_words = stored_events = 0
     period = max(1, scenario.prescale)
     for number, (_, accepted) in enumerate(scenario.accepts):
-        payload = event_payload(scenario, number, accepted, busy_flags[number], number % period == 0,
-                                incomplete=number in late)
+        if number in refused:
+            dropped += 1
+            continue
+        if number in missing:
+            continue
+        payload = event_payload(scenario, number, accepted, busy_flags[number], number % period == 0)
         if stalled:
             if stored_words > BUFFER_WORDS - LARGEST_EVENT_WORDS or stored_events >= LENGTH_QUEUE:
                 dropped += 1
@@ -211,6 +220,12 @@ def expected(scenario, busy_flags, stalled=False, late=()):
             stored_events += 1
         events.append(payload)
     return events, dropped
+
+
+def without_records(payload):
+    """The same event with the history-incomplete flag and no records."""
+    flags = payload[4] | 2
+    return payload[:4] + bytes([flags]) + payload[5:8] + bytes(4)
 
 
 def parse(output):

@@ -173,7 +173,7 @@ module tb_readout;
         if (!loaded) begin
             loaded = 1'b1;
             frame  = first_frame;
-        end else if (synced || flushing) begin
+        end else begin
             frame_phase = frame_phase + 2'd1;
             if (frame_phase == 2'd0) begin
                 frame = frame + 24'd1;
@@ -265,6 +265,7 @@ module tb_readout;
     integer   events = 0;
     integer   gap;
     reg       busy_sink = 1'b0;
+    reg       cut;
 
     initial begin
         @(negedge event_clock);
@@ -274,12 +275,17 @@ module tb_readout;
                 busy_sink = 1'b1;
                 length = event_length;
                 index = 0;
-                while (index < length) begin
-                    if (event_length !== length[10:0] || !event_ready) begin
+                cut = 1'b0;
+                while (index < length && !cut) begin
+                    if (event_reset) begin
+                        cut = 1'b1;
+                    end else if (event_length !== length[10:0] || !event_ready) begin
                         $display("ERROR event length or ready changed inside an event");
                     end
                     payload[index] = event_data;
-                    if (index == length - 1) begin
+                    if (cut) begin
+                        $display("CUT %0d %0d", cycle, index);
+                    end else if (index == length - 1) begin
                         event_done = 1'b1;
                     end else begin
                         event_next = 1'b1;
@@ -291,14 +297,16 @@ module tb_readout;
                     @(negedge event_clock);
                     index = index + 1;
                 end
-                $write("EVENT %0d ", cycle);
-                for (index = 0; index < length; index = index + 1) begin
-                    $write("%02x", payload[index]);
-                end
-                $write("\n");
-                events = events + 1;
-                if (event_ready) begin
-                    $display("ERROR event_ready did not fall after event_done");
+                if (!cut) begin
+                    $write("EVENT %0d ", cycle);
+                    for (index = 0; index < length; index = index + 1) begin
+                        $write("%02x", payload[index]);
+                    end
+                    $write("\n");
+                    events = events + 1;
+                    if (event_ready) begin
+                        $display("ERROR event_ready did not fall after event_done");
+                    end
                 end
                 for (gap = 0; gap < 66; gap = gap + 1) begin
                     @(negedge event_clock);

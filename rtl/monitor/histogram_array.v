@@ -31,8 +31,10 @@ module histogram_array #(
 
     // A bin is read, and its count written two cycles later, so the next
     // read of a three-cycle sequence sees it. A register read takes the
-    // read port for one cycle, in which no sequence starts.
-    (* ram_style = "block" *)
+    // read port for one cycle, in which no sequence starts, and a count
+    // write to the bin being read waits a cycle, because a block RAM read
+    // that meets a write of its address on the other port is undefined.
+    (* ram_style = "block", no_rw_check *)
     reg  [17:0] counts [0:BINS-1];
 
     integer n;
@@ -82,20 +84,25 @@ module histogram_array #(
 
     wire               take          = step == 2'd0 && !empty && !clearing && !read_request;
     wire [ADDRESS-1:0] write_address = clearing ? clear_address : bin;
-    wire               write_enable  = clearing || step == 2'd2;
-    wire [17:0]        write_data    = clearing ? 18'd0 : updated;
+    wire               collision     = read_request && read_address == bin;
+    wire               write_enable  = clearing || (step == 2'd2 && !collision);
     wire [ADDRESS-1:0] port_address  = read_request ? read_address : queue[queue_read[2:0]];
 
     always @(posedge clock) begin
         if (write_enable) begin
-            counts[write_address] <= write_data;
+            counts[write_address] <= updated;
         end
         read_data <= counts[port_address];
     end
 
     always @(posedge clock) begin
         queue_write <= queue_write + {3'd0, push};
-        updated     <= &read_data ? read_data : read_data + 18'd1;
+        // The count is zero while a clear runs, and stops at its top
+        if (clear_start || clearing) begin
+            updated <= 18'd0;
+        end else begin
+            updated <= read_data + {17'd0, !(&read_data)};
+        end
 
         if (clear_start) begin
             queue_read <= queue_write;
@@ -104,7 +111,7 @@ module histogram_array #(
             bin        <= queue[queue_read[2:0]];
             queue_read <= queue_read + 4'd1;
             step       <= 2'd1;
-        end else if (step != 2'd0) begin
+        end else if (step == 2'd1 || (step == 2'd2 && !collision)) begin
             step <= step == 2'd2 ? 2'd0 : 2'd2;
         end
     end

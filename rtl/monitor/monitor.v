@@ -269,6 +269,12 @@ module monitor (
     // ------------------------------------------------------------------------
 
     reg  [23:0] cycle_count;
+    reg         source_valid;
+    reg  [39:0] source_record;
+    reg  [16:0] source_level;
+    reg         source_eligible;
+    reg         source_accept;
+    reg  [23:0] source_cycle;
     reg         stream_valid;
     reg  [39:0] stream_record;
     reg         stream_level;
@@ -279,45 +285,44 @@ module monitor (
         cycle_count = 24'd0;
     end
 
-    reg         source_valid;
-    reg  [39:0] source_record;
-    reg  [16:0] source_level;
-    reg         source_eligible;
-
-    always @(*) begin
-        source_valid    = 1'b0;
-        source_record   = 40'd0;
-        source_level    = 17'd0;
-        source_eligible = 1'b0;
-        if (scope_source[4]) begin
-            source_valid    = scope_source[3:0] == 4'd0 && accept_valid;
-            source_record   = {accept_frame, accept_number[15:0]};
-            source_eligible = 1'b1;
-            source_level    = 17'h1FFFF;
-        end else if (scope_source[3]) begin
-            source_valid    = cluster_valid[scope_source[2:0]];
-            source_record   = {cluster[85*scope_source[2:0] + 53 +: 8],
-                               cluster[85*scope_source[2:0] + 36 +: 17],
-                               cluster[85*scope_source[2:0] + 15 +: 8],
-                               cluster[85*scope_source[2:0] + 12 +: 3],
-                               cluster[85*scope_source[2:0] + 23 +: 4]};
-            source_level    = cluster[85*scope_source[2:0] + 36 +: 17];
-            source_eligible = 1'b1;
-        end else begin
-            source_valid    = record_valid[scope_source[2:0]];
-            source_record   = {4'd0, record[36*scope_source[2:0] +: 36]};
-            source_level    = {4'd0, record[36*scope_source[2:0] + 10 +: 13]};
-            source_eligible = record[36*scope_source[2:0] + 35];
-        end
-    end
-
+    // The selected stream is registered before its level is compared, and
+    // the accepts follow it through both stages.
     always @(posedge clock) begin
-        cycle_count   <= cycle_count + 24'd1;
+        cycle_count     <= cycle_count + 24'd1;
+        source_valid    <= 1'b0;
+        source_record   <= 40'd0;
+        source_level    <= 17'd0;
+        source_eligible <= 1'b0;
+        if (scope_source == 5'd16) begin
+            source_valid    <= accept_valid;
+            source_record   <= {accept_frame, accept_number[15:0]};
+            source_level    <= 17'h1FFFF;
+            source_eligible <= 1'b1;
+        end
+        for (n = 0; n < 8; n = n + 1) begin
+            if (scope_source == n[4:0]) begin
+                source_valid    <= record_valid[n];
+                source_record   <= {4'd0, record[36*n +: 36]};
+                source_level    <= {4'd0, record[36*n + 10 +: 13]};
+                source_eligible <= record[36*n + 35];
+            end
+            if (scope_source == n[4:0] + 5'd8) begin
+                source_valid    <= cluster_valid[n];
+                source_record   <= {cluster[85*n + 53 +: 8], cluster[85*n + 36 +: 17],
+                                    cluster[85*n + 15 +: 8], cluster[85*n + 12 +: 3],
+                                    cluster[85*n + 23 +: 4]};
+                source_level    <= cluster[85*n + 36 +: 17];
+                source_eligible <= 1'b1;
+            end
+        end
+        source_accept <= accept_valid;
+        source_cycle  <= cycle_count;
+
         stream_valid  <= source_valid && !reset;
         stream_record <= source_record;
         stream_level  <= source_eligible && source_level >= scope_level;
-        stream_accept <= accept_valid;
-        stream_cycle  <= cycle_count;
+        stream_accept <= source_accept;
+        stream_cycle  <= source_cycle;
     end
 
     // ------------------------------------------------------------------------
@@ -326,7 +331,8 @@ module monitor (
 
     localparam [1:0] IDLE = 2'd0, ARMED = 2'd1, TRIGGERED = 2'd2, DONE = 2'd3;
 
-    (* ram_style = "block" *)
+    // A register read meeting a capture write of its word is undefined
+    (* ram_style = "block", no_rw_check *)
     reg  [63:0] scope_words [0:1023];
     reg  [1:0]  scope_state;
     reg  [1:0]  capture_mode;
@@ -469,7 +475,11 @@ module monitor (
                            ? {1'b0, mean_counts[36*n +: 18]} + {1'b0, mean_counts[36*n + 18 +: 18]}
                            : {1'b0, sum_counts[36*n +: 18]} + {1'b0, sum_counts[36*n + 18 +: 18]};
         end
-        hit_chosen   <= hit_counts[18*link_late +: 18];
+        for (n = 0; n < 8; n = n + 1) begin
+            if (link_late == n[2:0]) begin
+                hit_chosen <= hit_counts[18*n +: 18];
+            end
+        end
         scope_chosen <= half_late ? scope_read[63:32] : scope_read[31:0];
 
         kind_late[1]  <= kind_late[0];

@@ -723,9 +723,10 @@ module readout (
     end
 
     reg  [15:0] bitmap [0:127];
-    (* ram_style = "block" *)
+    // Inserts and emission never share a cycle
+    (* ram_style = "block", no_rw_check *)
     reg  [8:0]  key_map [0:2047];
-    (* ram_style = "block" *)
+    (* ram_style = "block", no_rw_check *)
     reg  [63:0] list [0:511];
 
     // Inserts and picks never meet, so they share one bitmap read

@@ -99,12 +99,33 @@ module event_buffer (
     assign event_ready    = waiting && !settle && !event_reset;
     assign event_length   = lengths[head_index[3:0]];
 
-    wire        step      = event_ready && event_next;
-    wire        finish    = event_ready && event_done;
-    wire [10:0] next_word = head_word + {2'd0, event_length[10:2]};
-    wire [10:0] next_head = finish ? next_word : head_word;
-    wire [10:0] next_byte = (finish || event_reset) ? 11'd0 : byte_position + {10'd0, step};
+    // The word after the head event and the word address of the next byte
+    // are kept in registers, so that the block RAM address is a select of
+    // registers.
+    reg  [10:0] following;
+    reg  [9:0]  word_address;
+    reg  [9:0]  word_after;
+
+    initial begin
+        word_address = 10'd0;
+        word_after   = 10'd1;
+    end
+
+    wire        step       = event_ready && event_next;
+    wire        finish     = event_ready && event_done;
+    wire        word_step  = step && byte_position[1:0] == 2'd3;
+    wire [10:0] next_head  = finish ? following : head_word;
+    wire [10:0] next_byte  = (finish || event_reset) ? 11'd0 : byte_position + {10'd0, step};
     wire [4:0]  next_index = head_index + {4'd0, finish};
+    wire [9:0]  read_address = finish ? following[9:0]
+                             : event_reset ? head_word[9:0]
+                             : word_step ? word_after : word_address;
+
+    always @(posedge event_clock) begin
+        following    <= next_head + {2'd0, lengths[next_index[3:0]][10:2]};
+        word_address <= read_address;
+        word_after   <= read_address + 10'd1;
+    end
 
     // A reset of the event clock's domain returns to the first byte of the
     // head event, so that it is sent again whole.
@@ -119,8 +140,6 @@ module event_buffer (
 
     // The word under the next byte is read every cycle, so a new head shows
     // its first byte without a request.
-    wire [9:0] read_address = next_head[9:0] + {1'b0, next_byte[10:2]};
-
     always @(posedge event_clock) begin
         read_word   <= words[read_address];
         byte_select <= next_byte[1:0];

@@ -339,7 +339,9 @@ module readout (
     reg          insert_valid;
     reg          list_full_seen;
 
-    wire         insert_idle = !insert_valid;
+    reg          placing_valid;
+    reg          placed_before;
+    wire         insert_idle = !insert_valid && !placing_valid && !placed_before;
     wire [63:0]  list_data;
 
     // ------------------------------------------------------------------------
@@ -729,31 +731,54 @@ module readout (
     (* ram_style = "block", no_rw_check *)
     reg  [63:0] list [0:511];
 
-    // Inserts and picks never meet, so they share one bitmap read
-    wire        picking        = state == PICK;
-    wire [6:0]  bitmap_address = picking ? next_word : insert_key[10:4];
-    wire [15:0] bitmap_word    = bitmap[bitmap_address];
-    wire [15:0] insert_word    = summary[insert_key[10:4]] ? bitmap_word : 16'd0;
-    wire [15:0] insert_bit   = 16'd1 << insert_key[3:0];
-    wire        insert_new   = (insert_word & insert_bit) == 16'd0;
-    wire        insert_write = insert_valid && insert_new && !list_count[9];
+    // An insert reads its bitmap word in one cycle and places the key in
+    // the next. A word that the placing stage writes meanwhile is
+    // forwarded. Emission reads the word of next_word a cycle ahead, while
+    // no insert runs, and clears its lowest bit.
+    reg  [10:0] placing_key;
+    reg  [63:0] placing_record;
+    reg  [15:0] placing_word;
+    reg  [15:0] pick_word;
 
-    // Emission reads the word of next_word and clears its lowest bit
-    wire [15:0] pick_word    = bitmap_word;
-    wire [15:0] pick_rest    = pick_word & (pick_word - 16'd1);
-    wire [3:0]  pick_bit     = lowest_of_16(pick_word);
+    wire        picking        = state == PICK;
+    wire [6:0]  read_address   = insert_valid ? insert_key[10:4] : next_word;
+    wire [15:0] bitmap_word    = bitmap[read_address];
+    wire [15:0] placing_bit    = 16'd1 << placing_key[3:0];
+    wire        placing_new    = (placing_word & placing_bit) == 16'd0;
+    wire        insert_write   = placing_valid && placing_new && !list_count[9];
+    wire [15:0] placed_word    = placing_word | placing_bit;
+    wire        same_word      = insert_write && placing_key[10:4] == insert_key[10:4];
+
+    wire [15:0] pick_rest      = pick_word & (pick_word - 16'd1);
+    wire [3:0]  pick_bit       = lowest_of_16(pick_word);
     reg  [8:0]  key_read;
     reg  [63:0] list_read;
 
-    wire [15:0] bitmap_data    = picking ? pick_rest : insert_word | insert_bit;
+    wire [6:0]  bitmap_address = picking ? next_word : placing_key[10:4];
+    wire [15:0] bitmap_data    = picking ? pick_rest : placed_word;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            placing_valid <= 1'b0;
+            placed_before <= 1'b0;
+        end else begin
+            placing_valid <= insert_valid;
+            placed_before <= placing_valid;
+        end
+        placing_key    <= insert_key;
+        placing_record <= insert_record;
+        placing_word   <= same_word ? placed_word
+                        : summary[insert_key[10:4]] ? bitmap_word : 16'd0;
+        pick_word      <= bitmap_word;
+    end
 
     always @(posedge clock) begin
         if (insert_write || picking) begin
             bitmap[bitmap_address] <= bitmap_data;
         end
         if (insert_write) begin
-            key_map[insert_key]        <= list_count[8:0];
-            list[list_count[8:0]]      <= insert_record;
+            key_map[placing_key]   <= list_count[8:0];
+            list[list_count[8:0]]  <= placing_record;
         end
         if (picking) begin
             key_read <= key_map[{next_word, pick_bit}];
@@ -772,10 +797,10 @@ module readout (
             list_full_seen <= 1'b0;
         end else begin
             if (insert_write) begin
-                summary[insert_key[10:4]] <= 1'b1;
-                list_count                <= list_count + 10'd1;
+                summary[placing_key[10:4]] <= 1'b1;
+                list_count                 <= list_count + 10'd1;
             end
-            if (insert_valid && insert_new && list_count[9]) begin
+            if (placing_valid && placing_new && list_count[9]) begin
                 list_full_seen <= 1'b1;
             end
             if (picking) begin

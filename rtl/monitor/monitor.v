@@ -243,7 +243,10 @@ module monitor (
 
     reg  [31:0] lost_count;
     reg  [4:0]  lost_now;
-    integer     n;
+    integer     source;
+    integer     stream;
+    integer     entry;
+    integer     engine;
 
     initial begin
         lost_count = 32'd0;
@@ -251,8 +254,8 @@ module monitor (
 
     always @(*) begin
         lost_now = 5'd0;
-        for (n = 0; n < 8; n = n + 1) begin
-            lost_now = lost_now + {4'd0, hit_lost[n]} + {4'd0, cluster_lost[n]};
+        for (source = 0; source < 8; source = source + 1) begin
+            lost_now = lost_now + {4'd0, hit_lost[source]} + {4'd0, cluster_lost[source]};
         end
     end
 
@@ -299,19 +302,19 @@ module monitor (
             source_level    <= 17'h1FFFF;
             source_eligible <= 1'b1;
         end
-        for (n = 0; n < 8; n = n + 1) begin
-            if (scope_source == n[4:0]) begin
-                source_valid    <= record_valid[n];
-                source_record   <= {4'd0, record[36*n +: 36]};
-                source_level    <= {4'd0, record[36*n + 10 +: 13]};
-                source_eligible <= record[36*n + 35];
+        for (stream = 0; stream < 8; stream = stream + 1) begin
+            if (scope_source == stream[4:0]) begin
+                source_valid    <= record_valid[stream];
+                source_record   <= {4'd0, record[36*stream +: 36]};
+                source_level    <= {4'd0, record[36*stream + 10 +: 13]};
+                source_eligible <= record[36*stream + 35];
             end
-            if (scope_source == n[4:0] + 5'd8) begin
-                source_valid    <= cluster_valid[n];
-                source_record   <= {cluster[85*n + 53 +: 8], cluster[85*n + 36 +: 17],
-                                    cluster[85*n + 15 +: 8], cluster[85*n + 12 +: 3],
-                                    cluster[85*n + 23 +: 4]};
-                source_level    <= cluster[85*n + 36 +: 17];
+            if (scope_source == stream[4:0] + 5'd8) begin
+                source_valid    <= cluster_valid[stream];
+                source_record   <= {cluster[85*stream + 53 +: 8], cluster[85*stream + 36 +: 17],
+                                    cluster[85*stream + 15 +: 8], cluster[85*stream + 12 +: 3],
+                                    cluster[85*stream + 23 +: 4]};
+                source_level    <= cluster[85*stream + 36 +: 17];
                 source_eligible <= 1'b1;
             end
         end
@@ -345,8 +348,8 @@ module monitor (
     reg  [63:0] scope_read;
 
     initial begin
-        for (n = 0; n < 1024; n = n + 1) begin
-            scope_words[n] = 64'd0;
+        for (entry = 0; entry < 1024; entry = entry + 1) begin
+            scope_words[entry] = 64'd0;
         end
     end
 
@@ -470,14 +473,14 @@ module monitor (
         link_late     <= read_link;
         half_late     <= read_half;
 
-        for (n = 0; n < 4; n = n + 1) begin
-            pair_sum[n] <= kind_late[0] == MEAN
-                           ? {1'b0, mean_counts[36*n +: 18]} + {1'b0, mean_counts[36*n + 18 +: 18]}
-                           : {1'b0, sum_counts[36*n +: 18]} + {1'b0, sum_counts[36*n + 18 +: 18]};
+        for (engine = 0; engine < 4; engine = engine + 1) begin
+            pair_sum[engine] <= kind_late[0] == MEAN
+                           ? {1'b0, mean_counts[36*engine +: 18]} + {1'b0, mean_counts[36*engine + 18 +: 18]}
+                           : {1'b0, sum_counts[36*engine +: 18]} + {1'b0, sum_counts[36*engine + 18 +: 18]};
         end
-        for (n = 0; n < 8; n = n + 1) begin
-            if (link_late == n[2:0]) begin
-                hit_chosen <= hit_counts[18*n +: 18];
+        for (engine = 0; engine < 8; engine = engine + 1) begin
+            if (link_late == engine[2:0]) begin
+                hit_chosen <= hit_counts[18*engine +: 18];
             end
         end
         scope_chosen <= half_late ? scope_read[63:32] : scope_read[31:0];

@@ -174,3 +174,14 @@ def test_monitor(image, name, plusargs):
     assert int(next(line for line in rest if line[0] == "IN_RESET")[1]) == 0
     assert int(next(line for line in rest if line[0] == "AFTER_RESET")[1]) == 0
     assert int(next(line for line in rest if line[0] == "AFTER_RESET_STATUS")[1]) & 0xC == 0
+
+
+def test_planted_wrapping_counter_is_caught(tmp_path):
+    # A counter that wraps past its top must fail the saturation check
+    text = SOURCES[1].read_text()
+    planted = text.replace("read_data + {17'd0, !(&read_data)}", "read_data + 18'd1")
+    assert planted != text
+    source = tmp_path / "histogram_array.v"
+    source.write_text(planted)
+    lines = run(build("planted", [SOURCES[0], source, SOURCES[2]]), ["+seed=3", "+traffic=500"])
+    assert int(next(line for line in lines if line[0] == "SATURATED")[1]) != SATURATED

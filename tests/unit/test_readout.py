@@ -220,3 +220,18 @@ def test_flags_and_resets(image):
     compare(events, wanted)
     assert events[3][4] & 4 and not events[0][4] & 4
     assert values["DROPPED"] == dropped == 1
+
+
+def test_planted_tower_map_frame_is_caught(tmp_path):
+    # A tower map of the frame after A must fail the content comparison
+    text = SOURCES[0].read_text()
+    planted = text.replace(".match_frame    (accepted[6:0]),", ".match_frame    (accepted[6:0] + 7'd1),")
+    assert planted != text
+    source = tmp_path / "readout.v"
+    source.write_text(planted)
+    image = build("planted", [source] + SOURCES[1:])
+    scenario, _ = reference.standard(1, readout_frames=2, prescale=1)
+    events, accepts, _, _, _ = run(scenario, "planted", image)
+    wanted, _ = reference.expected(scenario, busy_flags(accepts))
+    with pytest.raises(AssertionError):
+        compare(events, wanted)

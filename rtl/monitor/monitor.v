@@ -93,9 +93,21 @@ module monitor (
                      SCOPE_LEVEL     = 10'h005,
                      MONITOR_LOST    = 10'h006;
 
+    // A request is taken from the queue into a register before it acts
     reg  [4:0]  read_pipe;
-    wire        request_ready = request_write_seen != request_read && read_pipe == 5'd0;
-    wire [42:0] request       = requests[request_read[2:0]];
+    reg         request_ready;
+    reg  [42:0] request;
+    wire        request_pop = request_write_seen != request_read && read_pipe == 5'd0
+                              && !(request_ready && !request[42]);
+
+    initial begin
+        request_ready = 1'b0;
+    end
+
+    always @(posedge clock) begin
+        request_ready <= request_pop;
+        request       <= requests[request_read[2:0]];
+    end
     wire        request_is_write = request[42];
     wire [9:0]  request_address  = request[41:32];
     /* verilator lint_off UNUSEDSIGNAL */
@@ -110,14 +122,26 @@ module monitor (
     reg  [9:0]  scope_post;
     reg  [16:0] scope_level;
 
-    wire        hit_clear     = command && request_data[0];
-    wire        cluster_clear = command && request_data[1];
-    wire        arm           = command && request_data[2];
+    reg         hit_clear;
+    reg         cluster_clear;
+    reg         arm;
+
+    initial begin
+        hit_clear     = 1'b0;
+        cluster_clear = 1'b0;
+        arm           = 1'b0;
+    end
+
+    always @(posedge clock) begin
+        hit_clear     <= command && request_data[0];
+        cluster_clear <= command && request_data[1];
+        arm           <= command && request_data[2];
+    end
 
     wire [3:0]  request_after = request_read + 4'd1;
 
     always @(posedge clock) begin
-        if (request_ready) begin
+        if (request_pop) begin
             request_read      <= request_after;
             request_read_gray <= request_after ^ {1'b0, request_after[3:1]};
         end
@@ -242,6 +266,8 @@ module monitor (
     endgenerate
 
     reg  [31:0] lost_count;
+    reg  [7:0]  hit_lost_seen;
+    reg  [7:0]  cluster_lost_seen;
     reg  [4:0]  lost_now;
     integer     source;
     integer     stream;
@@ -249,17 +275,21 @@ module monitor (
     integer     engine;
 
     initial begin
-        lost_count = 32'd0;
+        lost_count        = 32'd0;
+        hit_lost_seen     = 8'd0;
+        cluster_lost_seen = 8'd0;
     end
 
     always @(*) begin
         lost_now = 5'd0;
         for (source = 0; source < 8; source = source + 1) begin
-            lost_now = lost_now + {4'd0, hit_lost[source]} + {4'd0, cluster_lost[source]};
+            lost_now = lost_now + {4'd0, hit_lost_seen[source]} + {4'd0, cluster_lost_seen[source]};
         end
     end
 
     always @(posedge clock) begin
+        hit_lost_seen     <= hit_lost;
+        cluster_lost_seen <= cluster_lost;
         if (counter_clear) begin
             lost_count <= 32'd0;
         end else begin

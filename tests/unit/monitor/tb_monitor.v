@@ -159,8 +159,10 @@ module tb_monitor;
             accept_number = accept_number + 32'd1;
         end
         accept_valid = 1'b0;
+        // The stream reaches the capture two stages after its record, one
+        // more than the arm, so records from the period before are taken
         if (dut.arm) begin
-            $display("ARM %0d", cycle);
+            $display("ARM %0d", cycle - 1);
         end
 
         if (burst) begin

@@ -124,7 +124,9 @@ module event_buffer (
     always @(posedge event_clock) begin
         following    <= next_head + {2'd0, lengths[next_index[3:0]][10:2]};
         word_address <= read_address;
-        word_after   <= read_address + 10'd1;
+        word_after   <= finish ? following[9:0] + 10'd1
+                      : event_reset ? head_word[9:0] + 10'd1
+                      : word_step ? word_after + 10'd1 : word_after;
     end
 
     // A reset of the event clock's domain returns to the first byte of the

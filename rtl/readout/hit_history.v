@@ -127,16 +127,15 @@ module hit_history #(
     reg  [6:0]  wanted;
     reg         pending;
     reg         pending_link;
-    reg  [8:0]  pending_position;
+    reg         overwritten;
     reg  [31:0] read_data;
 
     wire [8:0]  link_end    = ends[9*link +: 9];
     wire        more        = scanning && position != link_end;
-    // A record is overwritten once 256 later ones of its link are stored
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [8:0]  age         = count[pending_link] - pending_position;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire        overwritten = age[8];
+    // A record is overwritten once 256 later ones of its link are stored.
+    // Its age is taken when it is read, one record short of that, because
+    // one more can be stored in the cycle of the read.
+    wire [8:0]  age         = count[link] - position;
     wire        matched     = !overwritten && read_data[30:24] == wanted;
     wire        consume     = pending && (!matched || !found_valid || found_taken);
     wire        issue       = more && (!pending || consume);
@@ -174,9 +173,9 @@ module hit_history #(
             end
 
             if (issue) begin
-                pending          <= 1'b1;
-                pending_link     <= link;
-                pending_position <= position;
+                pending      <= 1'b1;
+                pending_link <= link;
+                overwritten  <= age >= 9'd255;
             end else if (consume) begin
                 pending <= 1'b0;
             end

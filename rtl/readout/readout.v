@@ -601,7 +601,7 @@ module readout (
     reg         cluster_scanning;
     reg  [9:0]  cluster_position;
     reg         cluster_pending;
-    reg  [9:0]  cluster_pending_position;
+    reg         cluster_lost;
     reg         cluster_found;
     reg  [10:0] cluster_key;
     reg  [63:0] cluster_record;
@@ -611,8 +611,9 @@ module readout (
     // incomplete halo, possible duplicate}
     wire [15:0] frame_offset   = history_read_data[67:52] - accepted[15:0];
     wire [15:0] shifted_offset = frame_offset + {14'd0, event_span};
-    wire [9:0]  cluster_age    = history_written - cluster_pending_position;
-    wire        cluster_lost   = cluster_age >= 10'd510;
+    // Ages are taken when the record is read, with two records of margin
+    // for the write pointer's delay
+    wire [9:0]  cluster_age    = history_written - cluster_position;
     wire        in_frames      = shifted_offset <= {13'd0, event_span, 1'b0};
     wire        cluster_match  = !cluster_lost && in_frames;
     wire        cluster_taken  = cluster_found;
@@ -644,8 +645,8 @@ module readout (
             end
 
             if (cluster_issue) begin
-                cluster_pending          <= 1'b1;
-                cluster_pending_position <= cluster_position;
+                cluster_pending <= 1'b1;
+                cluster_lost    <= cluster_age >= 10'd510;
             end else if (cluster_use) begin
                 cluster_pending <= 1'b0;
             end

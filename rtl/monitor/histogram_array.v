@@ -76,7 +76,7 @@ module histogram_array #(
 
     reg  [1:0]         step;
     reg  [ADDRESS-1:0] bin;
-    reg  [17:0]        updated;
+    reg  [17:0]        present;
 
     initial begin
         step = 2'd0;
@@ -84,6 +84,8 @@ module histogram_array #(
 
     wire               take          = step == 2'd0 && !empty && !clearing && !read_request;
     wire [ADDRESS-1:0] write_address = clearing ? clear_address : bin;
+    // The count is zero while a clear runs, and stops at its top
+    wire [17:0]        updated       = present + {17'd0, !(&present) && !clearing};
     wire               collision     = read_request && read_address == bin;
     wire               write_enable  = clearing || (step == 2'd2 && !collision);
     wire [ADDRESS-1:0] port_address  = read_request ? read_address : queue[queue_read[2:0]];
@@ -97,11 +99,10 @@ module histogram_array #(
 
     always @(posedge clock) begin
         queue_write <= queue_write + {3'd0, push};
-        // The count is zero while a clear runs, and stops at its top
         if (clear_start || clearing) begin
-            updated <= 18'd0;
-        end else begin
-            updated <= read_data + {17'd0, !(&read_data)};
+            present <= 18'd0;
+        end else if (step == 2'd1) begin
+            present <= read_data;
         end
 
         if (clear_start) begin

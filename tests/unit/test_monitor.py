@@ -179,7 +179,7 @@ def test_monitor(image, name, plusargs):
 def test_planted_wrapping_counter_is_caught(tmp_path):
     # A counter that wraps past its top must fail the saturation check
     text = SOURCES[1].read_text()
-    planted = text.replace("read_data + {17'd0, !(&read_data)}", "read_data + 18'd1")
+    planted = text.replace("present + {17'd0, !(&present) && !clearing}", "present + {17'd0, !clearing}")
     assert planted != text
     source = tmp_path / "histogram_array.v"
     source.write_text(planted)

@@ -117,12 +117,18 @@ module event_buffer (
     wire [10:0] next_head  = finish ? following : head_word;
     wire [10:0] next_byte  = (finish || event_reset) ? 11'd0 : byte_position + {10'd0, step};
     wire [4:0]  next_index = head_index + {4'd0, finish};
+    wire [3:0]  index_after  = head_index[3:0] + 4'd1;
+    // Lengths are whole words
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [10:0] length_after = lengths[index_after];
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [9:0]  read_address = finish ? following[9:0]
                              : event_reset ? head_word[9:0]
                              : word_step ? word_after : word_address;
 
     always @(posedge event_clock) begin
-        following    <= next_head + {2'd0, lengths[next_index[3:0]][10:2]};
+        following    <= finish ? following + {2'd0, length_after[10:2]}
+                               : head_word + {2'd0, event_length[10:2]};
         word_address <= read_address;
         word_after   <= finish ? following[9:0] + 10'd1
                       : event_reset ? head_word[9:0] + 10'd1

@@ -137,7 +137,9 @@ module hit_history #(
     // one more can be stored in the cycle of the read.
     wire [8:0]  age         = count[link] - position;
     wire        matched     = !overwritten && read_data[30:24] == wanted;
-    wire        consume     = pending && (!matched || !found_valid || found_taken);
+    // A record waits while the found register is full, match or not, so
+    // that the read data reach only registers
+    wire        consume     = pending && (!found_valid || found_taken);
     wire        issue       = more && (!pending || consume);
 
     always @(posedge clock) begin

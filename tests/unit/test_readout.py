@@ -235,3 +235,19 @@ def test_planted_tower_map_frame_is_caught(tmp_path):
     wanted, _ = reference.expected(scenario, busy_flags(accepts))
     with pytest.raises(AssertionError):
         compare(events, wanted)
+
+
+def test_event_count_limit(image):
+    # Twenty small events with the sink stalled: the length queue holds
+    # sixteen, and the later assemblies find it full
+    scenario, _ = reference.standard(16, frames=1400, hit_mean=1.0, cluster_mean=0.5, prescale=8)
+    base = scenario.first_frame
+    scenario.accepts = [(scenario.frame_cycle(base + 120 + 60 * step), base + 100 + 60 * step)
+                        for step in range(20)]
+    release = scenario.frame_cycle(base + 1500)
+    scenario.controls = [(2, reference.STALL, 1, 0), (release, reference.STALL, 0, 0)]
+    scenario.end_cycle = scenario.frame_cycle(base + 1600)
+    events, accepts, _, _, values = run(scenario, "event_limit", image)
+    wanted, dropped = reference.expected(scenario, busy_flags(accepts), stalled=True)
+    compare(events, wanted)
+    assert len(events) == reference.LENGTH_QUEUE and values["DROPPED"] == dropped == 4

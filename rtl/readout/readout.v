@@ -307,6 +307,9 @@ module readout (
     reg         clusters_noted;
     reg         hits_noted;
 
+    // An accept older than the age limit, or further ahead of the board
+    // frame than AHEAD_LIMIT, starts at once and is flagged incomplete, so
+    // that a wrong accept frame cannot hold the queue.
     always @(posedge clock) begin
         stale          <= board_age > AGE_LIMIT && board_ahead > AHEAD_LIMIT;
         sweep_stale    <= sweep_age > AGE_LIMIT && !sweep_age[19];

@@ -18,10 +18,11 @@ module hit_history #(
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [17:0] write_counts,
 
+    input  wire        load_begin,
+    input  wire        load_end,
+    input  wire [17:0] note,
     input  wire        start,
     input  wire [6:0]  match_frame,
-    input  wire [17:0] scan_begin,
-    input  wire [17:0] scan_end,
     output reg         found_valid,
     output reg  [7:0]  found_position,
     output reg  [31:0] found_hit,
@@ -155,14 +156,20 @@ module hit_history #(
             found_valid <= 1'b0;
             damaged     <= 1'b0;
         end else begin
+            // The write positions of both links at the first and last block
+            if (load_begin) begin
+                position     <= note[8:0];
+                begin_second <= note[17:9];
+            end
+            if (load_end) begin
+                ends <= note;
+            end
+
             if (start) begin
-                scanning     <= 1'b1;
-                link         <= 1'b0;
-                position     <= scan_begin[8:0];
-                begin_second <= scan_begin[17:9];
-                ends         <= scan_end;
-                wanted       <= match_frame;
-                damaged      <= 1'b0;
+                scanning <= 1'b1;
+                link     <= 1'b0;
+                wanted   <= match_frame;
+                damaged  <= 1'b0;
             end else if (issue) begin
                 position <= position + 9'd1;
             end else if (scanning && !more) begin

@@ -271,8 +271,6 @@ module readout (
     reg         search_hits;
     reg  [9:0]  cluster_begin;
     reg  [9:0]  cluster_end;
-    reg  [71:0] hit_begin;
-    reg  [71:0] hit_end;
 
     reg  [10:0] committed_end;
     reg  [4:0]  committed_events;
@@ -454,7 +452,6 @@ module readout (
 
                 FIRST: begin
                     cluster_begin <= cluster_note;
-                    hit_begin     <= hit_note;
                     if (!search_clusters || (tower_map && !search_hits)) begin
                         incomplete <= 1'b1;
                     end
@@ -463,7 +460,6 @@ module readout (
 
                 LAST: begin
                     cluster_end    <= cluster_note;
-                    hit_end        <= hit_note;
                     hit_scan_start <= search_hits;
                     state          <= HITS;
                 end
@@ -583,10 +579,11 @@ module readout (
                 .record_valid   (record_valid[2*j +: 2]),
                 .record         (record[72*j +: 72]),
                 .write_counts   (hit_counts[18*j +: 18]),
+                .load_begin     (state == FIRST),
+                .load_end       (state == LAST),
+                .note           (hit_note[18*j +: 18]),
                 .start          (hit_scan_start),
                 .match_frame    (accepted[6:0]),
-                .scan_begin     (hit_begin[18*j +: 18]),
-                .scan_end       (hit_end[18*j +: 18]),
                 .found_valid    (found_valid[j]),
                 .found_position (found_position[8*j +: 8]),
                 .found_hit      (found_hit[32*j +: 32]),

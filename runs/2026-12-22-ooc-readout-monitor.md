@@ -17,12 +17,12 @@ against the rows of the specification's sections 15.8 and 15.9.
 |---|---|---|---|---|---|---|---|---|
 | readout, allocation | | 1,500 | 1,000 | | 9 | 0 | 167 | 167 (event) |
 | readout, first run | 65a2137 | 4,449 | 1,948 | 98 | 9 | 0 | 80.38 / 80.13 / 83.63 | 115.66 / 119.32 / 123.30 |
-| readout, last run | 37bd689 | 4,553 | 1,882 | 101 | 9 | 0 | 102.49 / 103.33 / 102.52 | 129.85 / 148.13 / 136.50 |
+| readout, last run | 236c362 | 4,588 | 1,738 | 101 | 9 | 0 | 103.09 / 100.35 / 93.85 | 145.14 / 134.39 / 137.32 |
 | monitor, allocation | | 2,400 | 1,800 | | 36 | 0 | 167 | 83 (control) |
 | monitor, first run | 65a2137 | 12,548 | 2,822 | 66 | 36 | 1 | 57.46 / 56.15 / 58.43 | 217.11 / 281.61 / 272.26 |
 | monitor, last run | 15a39e0 | 3,936 | 1,695 | 66 | 36 | 0 | 113.38 / 117.67 / 118.30 | 245.58 / 211.82 / 229.67 |
 
-The readout is 3,053 LUT positions and 882 flip-flops over its row, and
+The readout is 3,088 LUT positions and 738 flip-flops over its row, and
 uses exactly its 9 block RAMs. The monitor is 1,536 LUT positions over its
 row, within it in flip-flops and block RAMs. The control clock meets its
 target on every seed.
@@ -43,10 +43,10 @@ The pack log of the last readout run reads:
 ```
 Info:          RAMW LUTs:    202/20910     0%
 Info:               DP16KD:       9/    208     4%
-Info:           TRELLIS_FF:    1882/  83640     2%
-Info:         TRELLIS_COMB:    4553/  83640     5%
-ERROR: Max frequency for clock 'event_clock': 129.85 MHz (FAIL at 167.00 MHz)
-ERROR: Max frequency for clock       'clock': 102.49 MHz (FAIL at 167.00 MHz)
+Info:           TRELLIS_FF:    1738/  83640     2%
+Info:         TRELLIS_COMB:    4588/  83640     5%
+ERROR: Max frequency for clock 'event_clock': 145.14 MHz (FAIL at 167.00 MHz)
+ERROR: Max frequency for clock       'clock': 103.09 MHz (FAIL at 167.00 MHz)
 ```
 
 ## 3 Causes and fixes
@@ -71,14 +71,15 @@ written forwarded, and the emission reads its word a cycle ahead. The event
 buffer's block RAM address became a select of registers. Record ages are
 taken when the history is read, and a hit scan holds on a full found
 register whatever its record, so the history RAM outputs reach only
-registers.
+registers. The hit scans load their first and last positions straight
+from the block notes.
 
 The remaining worst paths are these:
 
 | Unit | Clock | Worst path (last run) |
 |---|---|---|
-| readout | core | `summary` through the two-level first-set search into `next_word`, 2.66 ns logic and 7.09 ns routing |
-| readout | event | `head_index` through `event_ready` and the address select into the event buffer RAM |
+| readout | core | `summary` through the two-level first-set search into `next_word`, 2.73 ns logic and 6.97 ns routing |
+| readout | event | the synchronized commit count or `head_index` through `event_ready` and the address select into the event buffer RAM |
 | monitor | core | counter RAM output (about 4 ns after the clock) through the engine select and first adder, or the link select, into the read path registers |
 
 The monitor's paths end in the register read path, which is used once per
@@ -93,7 +94,7 @@ Neither unit meets 167 MHz on its core clock. The area rows were not met by
 the readout (LUT positions and flip-flops) or by the monitor (LUT
 positions). The readout's largest parts are the key bitmap and its 128-bit
 summary with the first-set search, the hit histories' write selects and
-held records (about 170 flip-flops per pair of links), the 20-bit frame
+held records, the 20-bit frame
 arithmetic of the start conditions, and the 72-bit block notes of the hit
 histories. The monitor's 24 counter arrays take over 100 LUT positions
 each, against the specification's estimate of 66.

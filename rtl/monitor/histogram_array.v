@@ -19,8 +19,9 @@ module histogram_array #(
     input  wire [ADDRESS-1:0] clear_address,
 
     input  wire               read_request,
+    input  wire               read_capture,
     input  wire [ADDRESS-1:0] read_address,
-    output reg  [17:0]        read_data
+    output wire [17:0]        read_data
 );
 
     localparam BINS = 1 << ADDRESS;
@@ -34,6 +35,10 @@ module histogram_array #(
     // read port for one cycle, in which no sequence starts, and a count
     // write to the bin being read waits a cycle, because a block RAM read
     // that meets a write of its address on the other port is undefined.
+    // The count register also takes the register read in the next cycle
+    // and holds it for one cycle more, because no sequence can load it
+    // then, so the block RAM output reaches only this register. A read
+    // during a clear of the array returns 0.
     (* ram_style = "block", no_rw_check *)
     reg  [17:0] counts [0:BINS-1];
 
@@ -76,6 +81,7 @@ module histogram_array #(
 
     reg  [1:0]         step;
     reg  [ADDRESS-1:0] bin;
+    reg  [17:0]        memory_data;
     reg  [17:0]        present;
 
     initial begin
@@ -94,15 +100,17 @@ module histogram_array #(
         if (write_enable) begin
             counts[write_address] <= updated;
         end
-        read_data <= counts[port_address];
+        memory_data <= counts[port_address];
     end
+
+    assign read_data = present;
 
     always @(posedge clock) begin
         queue_write <= queue_write + {3'd0, push};
         if (clear_start || clearing) begin
             present <= 18'd0;
-        end else if (step == 2'd1) begin
-            present <= read_data;
+        end else if (step == 2'd1 || read_capture) begin
+            present <= memory_data;
         end
 
         if (clear_start) begin

@@ -220,6 +220,7 @@ module monitor (
                 .clearing      (hit_clearing),
                 .clear_address (hit_clear_address),
                 .read_request  (read_pipe[0]),
+                .read_capture  (read_pipe[1]),
                 .read_address  (hit_read_address),
                 .read_data     (hit_counts[18*k +: 18])
             );
@@ -242,6 +243,7 @@ module monitor (
                 .clearing      (cluster_clearing),
                 .clear_address (cluster_clear_address),
                 .read_request  (read_pipe[0]),
+                .read_capture  (read_pipe[1]),
                 .read_address  (cluster_read_address),
                 .read_data     (mean_counts[18*k +: 18])
             );
@@ -259,6 +261,7 @@ module monitor (
                 .clearing      (cluster_clearing),
                 .clear_address (cluster_clear_address),
                 .read_request  (read_pipe[0]),
+                .read_capture  (read_pipe[1]),
                 .read_address  (cluster_read_address),
                 .read_data     (sum_counts[18*k +: 18])
             );
@@ -431,21 +434,18 @@ module monitor (
     // Register reads
     // ------------------------------------------------------------------------
 
-    // Stages: request, memory read, then three levels of the engine sum.
-    // A read occupies the stages alone, so the settings and values taken
-    // with the request stay in place until its answer.
+    // Stages: request, memory read, count registers, then two levels of
+    // the engine sum and the total with the answer select. A read occupies
+    // the stages alone, so the settings and values taken with the request
+    // stay in place until its answer.
     reg  [2:0]  read_kind;
     reg  [2:0]  read_link;
     reg         read_half;
     reg  [31:0] read_value;
-    reg  [2:0]  kind_late [0:2];
-    reg  [31:0] value_late [0:2];
-    reg  [2:0]  link_late;
-    reg         half_late;
     reg  [18:0] pair_sum [0:3];
     reg  [19:0] quad_sum [0:1];
     reg  [17:0] hit_chosen;
-    reg  [31:0] scope_chosen;
+    reg  [63:0] scope_word;
     reg  [31:0] response_data;
     reg         response_toggle;
 
@@ -459,6 +459,7 @@ module monitor (
     wire        window    = request_address[9:8] == 2'b11;
     wire [7:0]  word      = request_address[7:0];
     wire [7:0]  tower     = {page[5:0], word[7:6]};
+    wire [20:0] bin_total = {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]};
 
     always @(posedge clock) begin
         read_pipe <= {read_pipe[3:0], request_ready && !request_is_write};
@@ -497,36 +498,33 @@ module monitor (
             end
         end
 
-        // Memory outputs are valid in the stage after the request
-        kind_late[0]  <= read_kind;
-        value_late[0] <= read_value;
-        link_late     <= read_link;
-        half_late     <= read_half;
+        // Scope word one stage after the request, counts one stage later
+        if (read_pipe[1]) begin
+            scope_word <= scope_read;
+        end
 
         for (engine = 0; engine < 4; engine = engine + 1) begin
-            pair_sum[engine] <= kind_late[0] == MEAN
+            pair_sum[engine] <= read_kind == MEAN
                            ? {1'b0, mean_counts[36*engine +: 18]} + {1'b0, mean_counts[36*engine + 18 +: 18]}
                            : {1'b0, sum_counts[36*engine +: 18]} + {1'b0, sum_counts[36*engine + 18 +: 18]};
         end
         for (engine = 0; engine < 8; engine = engine + 1) begin
-            if (link_late == engine[2:0]) begin
+            if (read_pipe[2] && read_link == engine[2:0]) begin
                 hit_chosen <= hit_counts[18*engine +: 18];
             end
         end
-        scope_chosen <= half_late ? scope_read[63:32] : scope_read[31:0];
 
-        kind_late[1]  <= kind_late[0];
-        value_late[1] <= kind_late[1] == HIT ? {14'd0, hit_chosen}
-                       : kind_late[1] == SCOPE ? scope_chosen : value_late[0];
-        quad_sum[0]   <= {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
-        quad_sum[1]   <= {1'b0, pair_sum[2]} + {1'b0, pair_sum[3]};
-
-        kind_late[2]  <= kind_late[1];
-        value_late[2] <= kind_late[2] == MEAN || kind_late[2] == SUM
-                         ? {11'd0, {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]}} : value_late[1];
+        quad_sum[0] <= {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
+        quad_sum[1] <= {1'b0, pair_sum[2]} + {1'b0, pair_sum[3]};
 
         if (read_pipe[4]) begin
-            response_data   <= value_late[2];
+            case (read_kind)
+                HIT:      response_data <= {14'd0, hit_chosen};
+                MEAN,
+                SUM:      response_data <= {11'd0, bin_total};
+                SCOPE:    response_data <= read_half ? scope_word[63:32] : scope_word[31:0];
+                default:  response_data <= read_value;
+            endcase
             response_toggle <= !response_toggle;
         end
     end

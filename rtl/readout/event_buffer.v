@@ -72,7 +72,6 @@ module event_buffer (
     reg  [4:0]  head_index;
     reg  [10:0] head_word;
     reg  [10:0] byte_position;
-    reg         settle;
     reg  [4:0]  head_gray;
     reg  [10:0] head_word_gray;
     reg  [31:0] read_word;
@@ -82,7 +81,6 @@ module event_buffer (
         head_index     = 5'd0;
         head_word      = 11'd0;
         byte_position  = 11'd0;
-        settle         = 1'b0;
         head_gray      = 5'd0;
         head_word_gray = 11'd0;
     end
@@ -95,8 +93,18 @@ module event_buffer (
         .binary (commit_seen)
     );
 
-    wire        waiting   = commit_seen != head_index;
-    assign event_ready    = waiting && !settle && !event_reset;
+    // Readiness is registered, and low for one cycle after a finish, so the
+    // block RAM address does not follow the synchronized count's compare.
+    // The head index does not move in a cycle without a finish.
+    reg         waiting;
+    reg         last_byte;
+
+    initial begin
+        waiting   = 1'b0;
+        last_byte = 1'b0;
+    end
+
+    assign event_ready    = waiting && !event_reset;
     assign event_length   = lengths[head_index[3:0]];
 
     // The word after the head event and the word address of the next byte
@@ -113,7 +121,7 @@ module event_buffer (
 
     wire        step       = event_ready && event_next;
     wire        finish     = event_ready && event_done;
-    wire        word_step  = step && byte_position[1:0] == 2'd3;
+    wire        word_step  = step && last_byte;
     wire [10:0] next_head  = finish ? following : head_word;
     wire [10:0] next_byte  = (finish || event_reset) ? 11'd0 : byte_position + {10'd0, step};
     wire [4:0]  next_index = head_index + {4'd0, finish};
@@ -141,7 +149,8 @@ module event_buffer (
         head_index     <= next_index;
         head_word      <= next_head;
         byte_position  <= next_byte;
-        settle         <= finish;
+        waiting        <= !finish && commit_seen != head_index;
+        last_byte      <= next_byte[1:0] == 2'd3;
         head_gray      <= next_index ^ {1'b0, next_index[4:1]};
         head_word_gray <= next_head ^ {1'b0, next_head[10:1]};
     end

@@ -23,7 +23,7 @@ module hit_history #(
     input  wire [17:0] note,
     input  wire        start,
     input  wire [6:0]  match_frame,
-    output reg         found_valid,
+    output wire        found_valid,
     output reg  [7:0]  found_position,
     output reg  [31:0] found_hit,
     input  wire        found_taken,
@@ -130,6 +130,9 @@ module hit_history #(
     reg         pending_link;
     reg         overwritten;
     reg  [31:0] read_data;
+    reg         held;
+    reg  [6:0]  held_frame;
+    reg         held_overwritten;
 
     wire [8:0]  link_end    = ends[9*link +: 9];
     wire        more        = scanning && position != link_end;
@@ -137,9 +140,10 @@ module hit_history #(
     // Its age is taken when it is read, one record short of that, because
     // one more can be stored in the cycle of the read.
     wire [8:0]  age         = count[link] - position;
-    wire        matched     = !overwritten && read_data[30:24] == wanted;
-    // A record waits while the found register is full, match or not, so
-    // that the read data reach only registers
+    // Every record used is held, and its frame is compared in the next
+    // cycle, so that the block RAM output reaches only registers. A held
+    // record that does not match is replaced by the next.
+    assign found_valid      = held && !held_overwritten && held_frame == wanted;
     wire        consume     = pending && (!found_valid || found_taken);
     wire        issue       = more && (!pending || consume);
 
@@ -153,7 +157,7 @@ module hit_history #(
         if (reset) begin
             scanning    <= 1'b0;
             pending     <= 1'b0;
-            found_valid <= 1'b0;
+            held        <= 1'b0;
             damaged     <= 1'b0;
         end else begin
             // The write positions of both links at the first and last block
@@ -193,19 +197,23 @@ module hit_history #(
                 damaged <= 1'b1;
             end
 
-            if (consume && matched) begin
-                found_valid <= 1'b1;
+            if (start) begin
+                held <= 1'b0;
+            end else if (consume) begin
+                held <= 1'b1;
             end else if (found_taken) begin
-                found_valid <= 1'b0;
+                held <= 1'b0;
             end
         end
     end
 
     // Position p = 8 index + link
     always @(posedge clock) begin
-        if (consume && matched) begin
-            found_position <= {read_data[23:19], PAIR[1:0], pending_link};
-            found_hit      <= {read_data[23:19], PAIR[1:0], pending_link, read_data[18:0], 5'd0};
+        if (consume) begin
+            held_frame       <= read_data[30:24];
+            held_overwritten <= overwritten;
+            found_position   <= {read_data[23:19], PAIR[1:0], pending_link};
+            found_hit        <= {read_data[23:19], PAIR[1:0], pending_link, read_data[18:0], 5'd0};
         end
     end
 

@@ -320,6 +320,9 @@ module readout (
 
     // Insert and emission bookkeeping
     reg  [127:0] summary;
+    reg  [7:0]   group_any;
+    reg          word_emptied;
+    reg  [31:0]  group_lowest;
     reg  [9:0]   list_count;
     reg  [6:0]   next_word;
     reg  [10:0]  payload;
@@ -342,7 +345,8 @@ module readout (
 
     reg          placing_valid;
     reg          placed_before;
-    wire         insert_idle = !insert_valid && !placing_valid && !placed_before;
+    reg          placed_earlier;
+    wire         insert_idle = !insert_valid && !placing_valid && !placed_before && !placed_earlier;
     wire [63:0]  list_data;
 
     // ------------------------------------------------------------------------
@@ -380,7 +384,12 @@ module readout (
 
     wire [10:0] record_size  = hit_record ? 11'd4 : 11'd8;
     wire [11:0] payload_next = {1'b0, payload} + {1'b0, record_size};
-    wire        record_fits  = payload_next <= {1'b0, PAYLOAD_LIMIT};
+    reg         record_fits;
+
+    // Taken in INDEX, from the payload and record kind that FETCH uses
+    always @(posedge clock) begin
+        record_fits <= payload_next <= {1'b0, PAYLOAD_LIMIT};
+    end
 
     always @(posedge clock) begin
         readout_high <= {3'd0, write_end - freed_words} > {high_setting, 6'd0};
@@ -479,7 +488,7 @@ module readout (
                         if (list_full_seen) begin
                             truncated <= 1'b1;
                         end
-                        state <= |summary ? PICK : HEADER;
+                        state <= |group_any ? PICK : HEADER;
                     end
                 end
 
@@ -504,7 +513,7 @@ module readout (
                         write_end      <= write_end + 11'd1;
                         if (hit_record) begin
                             hit_count <= hit_count + 16'd1;
-                            state     <= |summary ? PICK : HEADER;
+                            state     <= word_emptied ? SECOND : PICK;
                         end else begin
                             cluster_count <= cluster_count + 16'd1;
                             state         <= SECOND;
@@ -512,12 +521,16 @@ module readout (
                     end
                 end
 
+                // A hit writes nothing here. It waits only when PICK emptied
+                // its bitmap word, for the search to pass that word.
                 SECOND: begin
-                    buffer_write   <= 1'b1;
-                    buffer_address <= write_end[9:0];
-                    buffer_data    <= list_word;
-                    write_end      <= write_end + 11'd1;
-                    state          <= |summary ? PICK : HEADER;
+                    if (!hit_record) begin
+                        buffer_write   <= 1'b1;
+                        buffer_address <= write_end[9:0];
+                        buffer_data    <= list_word;
+                        write_end      <= write_end + 11'd1;
+                    end
+                    state <= |group_any ? PICK : HEADER;
                 end
 
                 HEADER: begin
@@ -662,7 +675,9 @@ module readout (
             end
         end
 
-        if (cluster_use && cluster_match) begin
+        // Loaded for every record used, kept or not, so that the enable
+        // skips the frame compare. The found flag marks a kept record.
+        if (cluster_use) begin
             cluster_key    <= {key_frame, history_read_data[51:44]};
             cluster_record <= {{5{frame_offset[2]}}, frame_offset[2:0], history_read_data[51:44],
                                history_read_data[43:27], history_read_data[13:6],
@@ -748,7 +763,10 @@ module readout (
     wire        placing_new    = (placing_word & placing_bit) == 16'd0;
     wire        insert_write   = placing_valid && placing_new && !list_count[9];
     wire [15:0] placed_word    = placing_word | placing_bit;
-    wire        same_word      = insert_write && placing_key[10:4] == insert_key[10:4];
+    // The bitmap and summary are written for a key already present too,
+    // with the value they hold, so their enables skip the bit test
+    wire        bitmap_write   = placing_valid && !list_count[9];
+    wire        same_word      = bitmap_write && placing_key[10:4] == insert_key[10:4];
 
     wire [15:0] pick_rest      = pick_word & (pick_word - 16'd1);
     wire [3:0]  pick_bit       = lowest_of_16(pick_word);
@@ -760,11 +778,13 @@ module readout (
 
     always @(posedge clock) begin
         if (reset) begin
-            placing_valid <= 1'b0;
-            placed_before <= 1'b0;
+            placing_valid  <= 1'b0;
+            placed_before  <= 1'b0;
+            placed_earlier <= 1'b0;
         end else begin
-            placing_valid <= insert_valid;
-            placed_before <= placing_valid;
+            placing_valid  <= insert_valid;
+            placed_before  <= placing_valid;
+            placed_earlier <= placed_before;
         end
         placing_key    <= insert_key;
         placing_record <= insert_record;
@@ -774,7 +794,7 @@ module readout (
     end
 
     always @(posedge clock) begin
-        if (insert_write || picking) begin
+        if (bitmap_write || picking) begin
             bitmap[bitmap_address] <= bitmap_data;
         end
         if (insert_write) begin
@@ -797,32 +817,47 @@ module readout (
             list_count     <= 10'd0;
             list_full_seen <= 1'b0;
         end else begin
-            if (insert_write) begin
+            if (bitmap_write) begin
                 summary[placing_key[10:4]] <= 1'b1;
-                list_count                 <= list_count + 10'd1;
+            end
+            if (insert_write) begin
+                list_count <= list_count + 10'd1;
             end
             if (placing_valid && placing_new && list_count[9]) begin
                 list_full_seen <= 1'b1;
             end
             if (picking) begin
                 summary[next_word] <= pick_rest != 16'd0;
+                word_emptied       <= pick_rest == 16'd0;
                 hit_record         <= next_word[6:4] == 3'd7;
             end
         end
     end
 
-    // Lowest word with a key, two levels of sixteen
-    wire [7:0]  group_any;
+    // Lowest word with a key, two levels of sixteen in two stages. The
+    // search trails the summary by two cycles, which the idle wait of the
+    // inserts and the SECOND cycle of every record cover.
+    integer g;
 
-    genvar g;
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : group
-            assign group_any[g] = |summary[16*g +: 16];
+    always @(posedge clock) begin
+        for (g = 0; g < 8; g = g + 1) begin
+            group_any[g]          <= |summary[16*g +: 16];
+            group_lowest[4*g +: 4] <= lowest_of_16(summary[16*g +: 16]);
         end
-    endgenerate
+    end
 
     wire [2:0]  group_first = lowest_of_8(group_any);
-    wire [3:0]  word_first  = lowest_of_16(summary[16*group_first +: 16]);
+    reg  [3:0]  word_first;
+    integer     m;
+
+    always @(*) begin
+        word_first = 4'd0;
+        for (m = 0; m < 8; m = m + 1) begin
+            if (group_first == m[2:0]) begin
+                word_first = group_lowest[4*m +: 4];
+            end
+        end
+    end
 
     always @(posedge clock) begin
         next_word <= {group_first, word_first};

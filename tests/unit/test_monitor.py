@@ -37,7 +37,10 @@ def run(image, plusargs):
     assert result.returncode == 0, output[-2000:]
     assert "ERROR" not in output, [line for line in output.splitlines() if "ERROR" in line][:5]
     assert "DONE" in output.splitlines(), output[-2000:]
-    return [line.split() for line in output.splitlines() if line.strip()]
+    lines = [line.split() for line in output.splitlines() if line.strip()]
+    checked = [int(line[1]) for line in lines if line[0] == "READS_CHECKED"]
+    assert checked and checked[0] > 0, "no register read reached the operand check"
+    return lines
 
 
 def phases(lines):

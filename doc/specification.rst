@@ -1594,7 +1594,9 @@ is about board frame *A* + 105 with the defaults and *R* = 2.
 
 The searches read one record per core cycle and link pair. A cluster
 that is kept takes four core cycles to be written into the buffer and a
-hit three. At the highest history rate an event with *R* = 2 and 30
+hit three. The hit that takes the last key of a bitmap word takes four,
+because the first-set search trails the bitmap summary by two cycles,
+which adds at most 16 cycles to a tower map. At the highest history rate an event with *R* = 2 and 30
 clusters takes about 350 core cycles (2.8 us), and its tower map about
 140 cycles more. With ``TOWER_MAP_PRESCALE`` = 16 the mean is about 2.9
 us per event, below the 5 us between accepts at 200 kHz.
@@ -2193,6 +2195,15 @@ about 160 (cycle count 24, indexes 30, settings 35, the word being
 written 64 and its state), the read path about 110 and the lost-record
 counter 32. The estimate is 1,290 flip-flops.
 
+The out-of-context run measured 3,906 LUT positions and 1,620
+flip-flops after packing, which is 1,506 positions over the allocation.
+Synthesis without flattening gives each cluster array 76 positions
+(LUT4 plus two per ``CCU2C``) and each hit-time array 90, 1,936 for the
+24 arrays against 1,584, and 1,425 positions and 708 flip-flops for the
+scope, request queue and read path against about 600. A register read
+loads each array's count register, which holds it for the engine sum,
+so the read path needs no copy of the 24 block RAM outputs.
+
 15.9 Register bus, Ethernet, readout and commands
 -------------------------------------------------
 
@@ -2260,6 +2271,14 @@ histories at 150. The flip-flops are mostly the link records waiting
 for their history's write port (8 x 31), the write positions (72), the
 bitmap summary (128), the event being assembled (about 150), the buffer
 pointers and their Gray copies (about 100) and the counters (48).
+
+The out-of-context run measured 4,698 LUT positions and 1,814
+flip-flops after packing, 3,198 positions and 814 flip-flops over the
+readout's part of the row. Synthesis without flattening gives the four
+hit histories 265 positions (LUT4 plus two per ``CCU2C``) and 168
+flip-flops each, the event buffer 194 and 76, and the assembly (accept
+queue, block notes, cluster scan, key bitmap with its two-stage
+first-set search, and sequence) 2,630 and 1,024.
 
 15.10 Timeline, clocks and top level
 ------------------------------------

@@ -37,8 +37,7 @@ module histogram_array #(
     // that meets a write of its address on the other port is undefined.
     // The count register also takes the register read in the next cycle
     // and holds it for one cycle more, because no sequence can load it
-    // then, so the block RAM output reaches only this register. A read
-    // during a clear of the array returns 0.
+    // then, so the block RAM output reaches only this register.
     (* ram_style = "block", no_rw_check *)
     reg  [17:0] counts [0:BINS-1];
 

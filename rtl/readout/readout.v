@@ -835,13 +835,13 @@ module readout (
     end
 
     // Lowest word with a key, two levels of sixteen in two stages. The
-    // search trails the summary by two cycles, which the idle wait of the
-    // inserts and the SECOND cycle of every record cover.
+    // search trails the summary by two cycles, which the longer idle wait
+    // of the inserts and the SECOND cycle after a cleared word cover.
     integer g;
 
     always @(posedge clock) begin
         for (g = 0; g < 8; g = g + 1) begin
-            group_any[g]          <= |summary[16*g +: 16];
+            group_any[g]           <= |summary[16*g +: 16];
             group_lowest[4*g +: 4] <= lowest_of_16(summary[16*g +: 16]);
         end
     end

@@ -114,7 +114,8 @@ register read, so the value holds for the cycle in which the engine sum
 and link select read it. The read operands (kind, link, half, value and
 addresses) are held from the request to the answer, which removes the
 piped copies (about 110 flip-flops), and the answer latency is
-unchanged. A read while a clear of the array runs now returns 0.
+unchanged. A read while a clear of the array runs now returns 0, one of
+the two outcomes that the interface allows.
 
 Both holds are checked in `tb_monitor.v`: the read operands must not
 change during the five read stages, and the count registers must equal

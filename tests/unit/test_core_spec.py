@@ -82,9 +82,9 @@ def test_boundary_hits_at_window_edge(image, window):
         assert ((row, column) in expected) != inside, (row, column)
     observed = cb.run(stream, f"boundary_{image}_{window}", RTL)
     problems, seeds, compared = cb.compare(stream, observed)
-    assert compared > 0
     if problems:
         pytest.fail(f"{len(problems)} mismatches, first ones:\n" + "\n".join(problems[:25]))
+    assert compared > 0
 
 
 @pytest.mark.parametrize("image", [0, 1])
@@ -212,3 +212,61 @@ def test_descriptor_latency(image):
     rng = random.Random(90 + image)
     hits = random_hits(tile, rng, FIRST, FIRST + 8, 60, 16)
     play(tile, hits, 16, f"latency_{image}", check_latency=True)
+
+
+@pytest.mark.parametrize("image", [0, 1])
+def test_stream_jump(image):
+    """After a gap and a jump of the frame count, the first frame of the new
+    run has no frame N - 1: its rows field says so and its seed test sees
+    no hit of the frames before the jump."""
+    tile = ref.TILES[image]
+    rng = random.Random(110 + image)
+    early = random_hits(tile, rng, FIRST, FIRST + 5, 90, 16)
+    later = random_hits(tile, rng, FIRST + 6, FIRST + 12, 90, 16)
+    stream = cb.Stream(ref.Map(tile, early + later), FIRST, FIRST + 12, 16)
+    words = stream.vectors()
+
+    # Replace frames FIRST + 4 and FIRST + 5 by a gap, so that FIRST + 3
+    # is followed by FIRST + 6 after eight idle cycles
+    gap = [stream.cycle_of_band[(FIRST + frame, band)] for frame in (4, 5) for band in range(4)]
+    for cycle in gap:
+        words[cycle] = 0
+    jumped = cb.Stream(ref.Map(tile, [h for h in later] + [h for h in early if h.frame < FIRST + 4]),
+                       FIRST + 6, FIRST + 12, 16)
+    jumped.cycle_of_band = stream.cycle_of_band
+    binary_stream = cb.FixedStream(jumped, words)
+    observed = cb.run(binary_stream, f"jump_{image}", RTL)
+    problems, seeds, compared = cb.compare(jumped, observed)
+    if problems:
+        pytest.fail(f"{len(problems)} mismatches, first ones:\n" + "\n".join(problems[:25]))
+    assert seeds > 20 and compared > 10
+
+
+@pytest.mark.parametrize("image", [0, 1])
+def test_reference_matches_model(image):
+    """The seeds and windows of this reference against those of the
+    bit-exact model on random maps, so that the two readings of the
+    specification agree before either judges the RTL."""
+    sys.path.insert(0, str(HERE.parents[1] / "model"))
+    from corrientes_model import clustering, geometry, mapstore
+    tile = ref.TILES[image]
+    shape = geometry.geometry_for(image)
+    rng = random.Random(120 + image)
+    for window in (0, 9, 16, 31):
+        hits = random_hits(tile, rng, FIRST, FIRST + 20, 150, window)
+        ours = ref.Map(tile, hits)
+        theirs = {}
+        for h in hits:
+            theirs.setdefault(h.frame, {})[(h.row, h.column)] = mapstore.MapHit(
+                h.frame, h.row, h.column, h.energy, h.raw, h.corrected, h.eligible, h.pattern)
+        for frame in range(FIRST + 1, FIRST + 20):
+            frames = {n: theirs.get(n, {}) for n in (frame - 1, frame, frame + 1)}
+            for (row, column), other in frames[frame].items():
+                mine = ours.at(frame, row, column)
+                seed = ref.is_seed(ours, mine, window)
+                assert seed == (shape.is_core(row, column) and clustering.is_seed(other, frames, shape, window))
+                if seed:
+                    slots = [None if s is None else (s.frame, s.row, s.column)
+                             for s in clustering.capture_window(other, frames, shape, window)]
+                    assert slots == [None if s is None else (s.frame, s.row, s.column)
+                                     for s in ref.window_hits(ours, mine, window)]

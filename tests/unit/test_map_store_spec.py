@@ -259,3 +259,45 @@ def test_overrun():
     if observed.overruns != dropped:
         problems.append(f"overrun count {observed.overruns}, {dropped} hits not written")
     check(problems)
+
+
+# ---------------------------------------------------------------------
+# Status port (unit interfaces, section 4.4)
+# ---------------------------------------------------------------------
+
+def test_status_port():
+    """status_read_frame steps by one frame every four cycles. The status
+    of frames X, X + 1 and X + 2 follows in the third, fourth and fifth
+    cycle after the change to X, a missing record reading as invalid and
+    code 3, and a later halo record of a frame replacing an earlier one."""
+    rng = random.Random(77)
+    bench = mb.MapBench(0, 300)
+    first = bench.first_normal + 2
+    frames = range(first, first + 12)
+    for frame in frames:
+        cycle = bench.cycle_of(frame + 2)
+        for link in range(8):
+            if rng.random() < 0.8:
+                bench.status(cycle + link, link, frame, rng.random() < 0.7, rng.random() < 0.3)
+        for side in range(2):
+            if rng.random() < 0.8:
+                bench.halo_status(cycle + side, side, frame, rng.randrange(4), rng.randrange(4))
+            if rng.random() < 0.4:
+                bench.halo_status(cycle + 9 + side, side, frame, rng.randrange(4), rng.randrange(4))
+    observed = mb.run(bench, "status_port", RTL)
+    outcome = bench.outcome()
+
+    problems = list(observed.unknown)
+    checked = 0
+    for frame in range(first, first + 10):
+        change = bench.cycle_of(frame + mb.STATUS_LAG)
+        assert bench.status_read_frame(change) == frame
+        for step in range(3):
+            have = observed.status.get(change + 3 + step)
+            want = outcome.status_word(frame + step)
+            checked += 1
+            if have != want:
+                problems.append(f"frame {frame + step} in cycle {change + 3 + step} (read of {frame}): "
+                                f"want {want}, have {have}")
+    assert checked == 30
+    check(problems)

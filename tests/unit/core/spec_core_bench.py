@@ -73,6 +73,19 @@ class Stream:
         return descriptors, answers
 
 
+class FixedStream:
+    """A stream whose vectors were edited after they were built."""
+
+    def __init__(self, stream, words):
+        self.stream = stream
+        self.words = words
+        self.window = stream.window
+        self.tile = stream.tile
+
+    def vectors(self):
+        return self.words
+
+
 @dataclass
 class Observed:
     control: dict = field(default_factory=dict)       # cycle -> (reset, valid, capture, sweep)

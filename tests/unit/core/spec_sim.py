@@ -50,7 +50,8 @@ def compile_bench(name, bench, rtl, unit, parameters):
     command += [f"-P{top}.{key}={value}" for key, value in parameters.items()]
     command += [str(source) for source in sources]
     built = subprocess.run(command, capture_output=True, text=True)
-    if built.returncode != 0:
+    widths = [line for line in built.stderr.splitlines() if "expects" in line and "got" in line]
+    if built.returncode != 0 or widths:
         binary.unlink(missing_ok=True)
         pytest.fail(f"bench {bench.name} does not build against {rtl / unit} (ports of the unit "
                     f"interfaces document missing or different?):\n{built.stderr[-3000:]}")

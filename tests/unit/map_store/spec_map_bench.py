@@ -22,6 +22,7 @@ LOAD_CYCLE = 24
 READ_LAG = 47
 COUNTER_CLEAR_CYCLE = 10
 RESET_CYCLES = 8
+STATUS_LAG = 40
 
 # Core-domain configuration addresses in load order (unit interfaces,
 # section 2)
@@ -45,15 +46,24 @@ def halo_hit(frame, row, energy, raw):
     return 1 << 35 | (frame % 128) << 28 | row << 24 | energy << 11 | raw << 5
 
 
+def link_status(frame, valid, late):
+    return (frame % 128) << 28 | int(valid) << 27 | int(late) << 26
+
+
+def halo_status(frame, code, sent):
+    return (frame % 128) << 28 | code << 26 | sent << 24
+
+
 @dataclass
 class Record:
     cycle: int
     kind: str
     source: int
     frame: int
-    tower: int
-    energy: int
-    raw: int
+    tower: int = 0
+    energy: int = 0
+    raw: int = 0
+    status: tuple = None
 
 
 @dataclass
@@ -63,6 +73,21 @@ class Outcome:
     halo_doubles: list = field(default_factory=lambda: [0, 0])
     overruns: int = 0
     reasons: dict = field(default_factory=dict)
+    status: dict = field(default_factory=dict)
+
+    def status_word(self, frame):
+        """(link valid, link late, halo codes) as the status port shows
+        them, a missing record reading as invalid and code 3."""
+        valid = late = codes = 0
+        for link in range(8):
+            record = self.status.get(("link", link, frame))
+            if record is not None:
+                valid |= record[0] << link
+                late |= record[1] << link
+        for side in range(2):
+            record = self.status.get(("halo", side, frame))
+            codes |= (3 if record is None else record[0]) << (2 * side)
+        return valid, late, codes
 
 
 class MapBench:
@@ -112,6 +137,17 @@ class MapBench:
         assert self.free(cycle, "halo", side), (cycle, side)
         self.records.append(Record(cycle, "halo", side, frame, row, energy, raw))
 
+    def status(self, cycle, link, frame, valid, late):
+        assert self.free(cycle, "link", link), (cycle, link)
+        self.records.append(Record(cycle, "link", link, frame, status=(int(valid), int(late))))
+
+    def halo_status(self, cycle, side, frame, code, sent=0):
+        assert self.free(cycle, "halo", side), (cycle, side)
+        self.records.append(Record(cycle, "halo", side, frame, status=(code, sent)))
+
+    def status_read_frame(self, cycle):
+        return self.frame_at(cycle) - STATUS_LAG
+
     def place(self, record):
         """(row, column) of a record's tower."""
         if record.kind == "halo":
@@ -153,10 +189,12 @@ class MapBench:
             for record in by_cycle.get(cycle, []):
                 if record.kind == "link":
                     record_valid |= 1 << record.source
-                    link_words[record.source] = link_hit(record.frame, record.tower, record.energy, record.raw)
+                    link_words[record.source] = link_status(record.frame, *record.status) if record.status \
+                        else link_hit(record.frame, record.tower, record.energy, record.raw)
                 else:
                     halo_valid |= 1 << record.source
-                    halo_words[record.source] = halo_hit(record.frame, record.tower, record.energy, record.raw)
+                    halo_words[record.source] = halo_status(record.frame, *record.status) if record.status \
+                        else halo_hit(record.frame, record.tower, record.energy, record.raw)
             address, data = load.get(cycle, (0, 0))
             fields = [
                 (int(cycle < RESET_CYCLES), 1), (1, 1), (frame, 24), (phase, 2),
@@ -166,7 +204,7 @@ class MapBench:
                 (record_valid, 8)]
             fields += [(word, 36) for word in reversed(link_words)]
             fields += [(halo_valid, 2)] + [(word, 36) for word in reversed(halo_words)]
-            fields += [(frame - 40, 24), (int(cycle in loading), 1), (int(cycle in load), 1),
+            fields += [(self.status_read_frame(cycle), 24), (int(cycle in loading), 1), (int(cycle in load), 1),
                        (address, 10), (data, 18), (int(cycle == COUNTER_CLEAR_CYCLE), 1)]
             word = 0
             for value, width in fields:
@@ -197,6 +235,10 @@ class MapBench:
         sections 3.6, 5.1 and 5.2."""
         result = Outcome()
         for record in sorted(self.records, key=lambda r: (r.cycle, r.kind, r.source)):
+            if record.status is not None:
+                if record.cycle not in self.discard and record.frame >= self.first_normal:
+                    result.status[(record.kind, record.source, record.frame)] = record.status
+                continue
             key = (record.frame,) + self.place(record)
             if record.cycle in self.discard or record.frame < self.first_normal:
                 result.reasons[id(record)] = "discarded"
@@ -222,6 +264,7 @@ class MapBench:
 @dataclass
 class Observed:
     bands: list = field(default_factory=list)       # (cycle, frame, index, entries)
+    status: dict = field(default_factory=dict)      # cycle -> (valid, late, codes)
     unknown: list = field(default_factory=list)
     overruns: int = None
     doubles: list = None
@@ -249,8 +292,8 @@ def run(bench, name, rtl):
             if valid:
                 observed.bands.append((int(fields[1]), frame, index,
                                        [entries >> (29 * j) & ((1 << 29) - 1) for j in range(72)]))
-        elif fields[0] == "S":
-            continue
+        elif fields[0] == "S" and len(fields) == 5:
+            observed.status[int(fields[1])] = tuple(sim.number(f) for f in fields[2:])
         elif fields[0] == "K" and len(fields) == 4:
             overruns, doubles, halo = (sim.number(f) for f in fields[1:])
             observed.overruns = overruns

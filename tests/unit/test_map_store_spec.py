@@ -301,3 +301,34 @@ def test_status_port():
                                 f"want {want}, have {have}")
     assert checked == 30
     check(problems)
+
+
+def test_offsets_reloaded_at_flush():
+    """A second flush loads other offsets. Hits before it are corrected with
+    the first set and hits after it with the second, in every writer."""
+    rng = random.Random(88)
+    first = [rng.randrange(-32, 32) for _ in range(256)]
+    second = [rng.randrange(-32, 32) for _ in range(256)]
+    halo_first = [rng.randrange(-32, 32) for _ in range(32)]
+    halo_second = [(value + 17) % 64 - 32 for value in halo_first]
+    bench = mb.MapBench(0, 380, offsets=first, halo_offsets=halo_first)
+    tile = bench.tile
+
+    def fill(frame):
+        start = bench.cycle_of(frame)
+        for link in range(8):
+            for index in range(32):
+                bench.hit(start + index, link, frame, index, 100 + index, (7 * index + link) % 64)
+        for side in range(2):
+            for row in range(tile.rows):
+                bench.halo(start + row, side, frame, row, 200 + row, (5 * row + side) % 64)
+
+    before = bench.first_normal + 2
+    fill(before)
+    bench.flush(bench.read_cycle(before) + 12, second, halo_second)
+    after = bench.first_normal + 2
+    fill(after)
+    observed = mb.run(bench, "offset_reload", RTL)
+    outcome = bench.outcome()
+    assert len(outcome.kept) == 2 * (256 + 32)
+    check(observed.unknown + mb.compare_frames(bench, observed, outcome, [before, after]))

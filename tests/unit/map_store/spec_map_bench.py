@@ -101,12 +101,25 @@ class MapBench:
         self.cycles = 4 * frames
         self.pattern_threshold = pattern_threshold
         self.seed_thresholds = list(seed_thresholds)
-        self.offsets = list(offsets or [0] * 256)
-        self.halo_offsets = list(halo_offsets or [0] * 32)
-        self.offset_words = dict(offset_words or {})
         self.records = []
-        self.discard = set(range(FLUSH_CYCLE, FLUSH_CYCLE + CLEAR_CYCLES + 16))
-        self.first_normal = self.frame_at(FLUSH_CYCLE + CLEAR_CYCLES + 24) + 1
+        self.flushes = []
+        self.discard = set()
+        self.flush(FLUSH_CYCLE, offsets, halo_offsets, offset_words)
+
+    def flush(self, cycle, offsets=None, halo_offsets=None, offset_words=None):
+        """A flush at `cycle` whose configuration load carries these
+        offsets. Records of frames before its first normal frame and
+        records during its clear are discarded."""
+        self.flushes.append((cycle, list(offsets or [0] * 256), list(halo_offsets or [0] * 32),
+                             dict(offset_words or {})))
+        self.discard |= set(range(cycle, cycle + CLEAR_CYCLES + 16))
+        self.first_normal = self.frame_at(cycle + CLEAR_CYCLES + 24) + 1
+
+    def flush_at(self, cycle):
+        return ([flush for flush in self.flushes if flush[0] <= cycle] or self.flushes)[-1]
+
+    def first_normal_at(self, cycle):
+        return self.frame_at(self.flush_at(cycle)[0] + CLEAR_CYCLES + 24) + 1
 
     # timeline ---------------------------------------------------------
 
@@ -119,9 +132,6 @@ class MapBench:
     def read_cycle(self, frame):
         """Cycle of the map_read_valid strobe of frame."""
         return self.cycle_of(frame + READ_LAG)
-
-    def usable(self, frame):
-        return frame >= self.first_normal and self.read_cycle(frame) + 16 < self.cycles
 
     # records ----------------------------------------------------------
 
@@ -156,24 +166,27 @@ class MapBench:
 
     # configuration load -----------------------------------------------
 
-    def load_words(self):
+    def load_words(self, offsets, halo_offsets, offset_words):
         words = [(address, value) for address, value in SCALARS.items()]
         for s in range(8):
             words.append((0x010 + s, self.seed_thresholds[s]))
         words += [(0x018 + s, 500) for s in range(8)]
         words += [(0x020 + s, 3) for s in range(8)]
         words += [(0x028 + s, 40) for s in range(8)]
-        words += [(0x100 + p, self.offset_words.get(0x100 + p, self.offsets[p] & 0x3FFFF))
-                  for p in range(256)]
-        words += [(0x200 + h, self.offset_words.get(0x200 + h, self.halo_offsets[h] & 0x3FFFF))
-                  for h in range(32)]
+        words += [(0x100 + p, offset_words.get(0x100 + p, offsets[p] & 0x3FFFF)) for p in range(256)]
+        words += [(0x200 + h, offset_words.get(0x200 + h, halo_offsets[h] & 0x3FFFF)) for h in range(32)]
         return sorted(words)
 
     # vectors ----------------------------------------------------------
 
     def vectors(self):
-        load = {LOAD_CYCLE + 2 + n: word for n, word in enumerate(self.load_words())}
-        loading = range(LOAD_CYCLE, LOAD_CYCLE + len(load) + 4)
+        load = {}
+        loading = set()
+        for cycle, *settings in self.flushes:
+            start = cycle + LOAD_CYCLE - FLUSH_CYCLE
+            words = self.load_words(*settings)
+            load.update({start + 2 + n: word for n, word in enumerate(words)})
+            loading |= set(range(start, start + len(words) + 4))
         by_cycle = {}
         for record in self.records:
             by_cycle.setdefault(record.cycle, []).append(record)
@@ -198,8 +211,8 @@ class MapBench:
             address, data = load.get(cycle, (0, 0))
             fields = [
                 (int(cycle < RESET_CYCLES), 1), (1, 1), (frame, 24), (phase, 2),
-                (int(cycle == FLUSH_CYCLE), 1), (int(cycle in self.discard), 1),
-                (int(cycle > FLUSH_CYCLE + CLEAR_CYCLES), 1), (self.first_normal, 24),
+                (int(any(cycle == flush[0] for flush in self.flushes)), 1), (int(cycle in self.discard), 1),
+                (int(cycle > FLUSH_CYCLE + CLEAR_CYCLES), 1), (self.first_normal_at(cycle), 24),
                 (int(reading), 1), ((frame - READ_LAG) % (1 << 24), 24),
                 (record_valid, 8)]
             fields += [(word, 36) for word in reversed(link_words)]
@@ -215,11 +228,12 @@ class MapBench:
     # reference --------------------------------------------------------
 
     def offset_of(self, record):
+        _, offsets, halo_offsets, words = self.flush_at(record.cycle)
         if record.kind == "halo":
-            return signed6(self.offset_words.get(0x200 + 16 * record.source + record.tower,
-                                                 self.halo_offsets[16 * record.source + record.tower]))
+            tower = 16 * record.source + record.tower
+            return signed6(words.get(0x200 + tower, halo_offsets[tower]))
         position = 8 * record.tower + record.source
-        return signed6(self.offset_words.get(0x100 + position, self.offsets[position]))
+        return signed6(words.get(0x100 + position, offsets[position]))
 
     def entry(self, record):
         row, column = self.place(record)
@@ -236,11 +250,11 @@ class MapBench:
         result = Outcome()
         for record in sorted(self.records, key=lambda r: (r.cycle, r.kind, r.source)):
             if record.status is not None:
-                if record.cycle not in self.discard and record.frame >= self.first_normal:
+                if record.cycle not in self.discard and record.frame >= self.first_normal_at(record.cycle):
                     result.status[(record.kind, record.source, record.frame)] = record.status
                 continue
             key = (record.frame,) + self.place(record)
-            if record.cycle in self.discard or record.frame < self.first_normal:
+            if record.cycle in self.discard or record.frame < self.first_normal_at(record.cycle):
                 result.reasons[id(record)] = "discarded"
             elif record.cycle >= self.read_cycle(record.frame):
                 result.overruns += 1

@@ -14,7 +14,7 @@ import spec_reference as ref  # noqa: E402
 import spec_sim as sim  # noqa: E402
 
 BENCH = HERE / "spec_tb_map_store.v"
-WIDTH = 505
+WIDTH = 503
 FIRST_FRAME = 3000
 FLUSH_CYCLE = 16
 CLEAR_CYCLES = 512
@@ -193,8 +193,7 @@ class MapBench:
         words = []
         for cycle in range(self.cycles):
             frame = self.frame_at(cycle)
-            phase = cycle % 4
-            reading = phase == 0 and frame - READ_LAG >= FIRST_FRAME
+            reading = cycle % 4 == 0 and frame - READ_LAG >= FIRST_FRAME
             record_valid = 0
             link_words = [0] * 8
             halo_valid = 0
@@ -210,7 +209,7 @@ class MapBench:
                         else halo_hit(record.frame, record.tower, record.energy, record.raw)
             address, data = load.get(cycle, (0, 0))
             fields = [
-                (int(cycle < RESET_CYCLES), 1), (1, 1), (frame, 24), (phase, 2),
+                (int(cycle < RESET_CYCLES), 1), (1, 1), (frame, 24),
                 (int(any(cycle == flush[0] for flush in self.flushes)), 1), (int(cycle in self.discard), 1),
                 (int(cycle > FLUSH_CYCLE + CLEAR_CYCLES), 1), (self.first_normal_at(cycle), 24),
                 (int(reading), 1), ((frame - READ_LAG) % (1 << 24), 24),

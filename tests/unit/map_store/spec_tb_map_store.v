@@ -10,7 +10,7 @@ module spec_tb_map_store;
 
     parameter IMAGE = 0;
 
-    localparam WIDTH = 505;
+    localparam WIDTH = 503;
 
     // ------------------------------------------------------------------------
     // Inputs
@@ -20,7 +20,6 @@ module spec_tb_map_store;
     reg              reset = 1'b1;
     reg              synced = 1'b0;
     reg  [23:0]      frame = 24'd0;
-    reg  [1:0]       frame_phase = 2'd0;
     reg              map_clear = 1'b0;
     reg              discard = 1'b0;
     reg              first_normal_valid = 1'b0;
@@ -115,7 +114,7 @@ module spec_tb_map_store;
         out = $fopen(result_file, "w");
 
         for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
-            {reset, synced, frame, frame_phase, map_clear, discard, first_normal_valid,
+            {reset, synced, frame, map_clear, discard, first_normal_valid,
              first_normal_frame, map_read_valid, map_read_frame, record_valid, record,
              halo_valid, halo_record, status_read_frame, config_loading, config_write,
              config_address, config_data, counter_clear} <= vectors[cycle];

@@ -22,9 +22,9 @@ RTL = sim.rtl_root("ENGINE_SPEC_RTL")
 FIRST = 2000
 
 
-def check(bench, name, idle_unknown=1):
+def check(bench, name, idle_unknown=1, drops=True):
     observed = eb.run(bench, name, RTL, idle_unknown)
-    problems = eb.compare(bench, observed)
+    problems = eb.compare(bench, observed, drops)
     if problems:
         pytest.fail(f"{len(problems)} mismatches, first ones:\n" + "\n".join(problems[:25]))
     return observed
@@ -248,3 +248,24 @@ def test_answer_held_as_zero():
     worst_frame(bench, rng, FIRST + 4)
     spread(bench, rng, lambda row: random_slots(rng, tile, row), range(FIRST + 8, FIRST + 20), every=3)
     check(bench, "engine_zero_idle", idle_unknown=0)
+
+
+def test_count_jump_empties_queue():
+    """Two worst frames leave seeds queued when the capture count jumps 400
+    frames back. None of them starts after the jump, although their drain
+    deadline has not passed under the new count, and the seeds of the new
+    count drain as usual. Whether the discarded seeds are reported as drops
+    is not stated, so drops are not compared."""
+    tile = ref.BARREL
+    rng = random.Random(900)
+    bench = eb.EngineBench(tile, 2, FIRST, 200, ref.Cuts())
+    worst_frame(bench, rng, FIRST + 4)
+    worst_frame(bench, rng, FIRST + 5)
+    jump = bench.cycle_of(FIRST + 6, 1)
+    bench.set_jump(jump, 4 * (FIRST - 400))
+    for frame in (FIRST - 398, FIRST - 397):
+        worst_frame(bench, rng, frame)
+    starts, _ = bench.expected()
+    emptied = [s for s in bench.seeds if starts[id(s)] is None and s.frame == FIRST + 5]
+    assert emptied
+    check(bench, "engine_jump", drops=False)

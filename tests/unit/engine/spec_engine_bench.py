@@ -38,15 +38,31 @@ class EngineBench:
         self.tile = tile
         self.group = group
         self.first_count = 4 * first_frame
+        self.jump = None
         self.cycles = cycles
         self.cuts = cuts
         self.seeds = []
 
     def count_of(self, cycle):
+        if self.jump is not None and cycle >= self.jump[0]:
+            return self.jump[1] + cycle - self.jump[0]
         return self.first_count + cycle
 
     def cycle_of(self, frame, band):
-        return 4 * frame + band - self.first_count
+        count = 4 * frame + band
+        if self.jump is not None and self.jump[1] <= count < self.jump[1] + self.cycles:
+            return self.jump[0] + count - self.jump[1]
+        return count - self.first_count
+
+    def start_cycle(self, seed, count):
+        """Cycle of a start count in the seed's own run of the count."""
+        if self.jump is not None and self.cycle_of(seed.frame, seed.band) >= self.jump[0]:
+            return self.jump[0] + count - self.jump[1]
+        return count - self.first_count
+
+    def set_jump(self, cycle, count):
+        """From `cycle` on the capture count runs on from `count`."""
+        self.jump = (cycle, count)
 
     def positions(self, band):
         columns = range(self.tile.engine_columns * self.group, self.tile.engine_columns * (self.group + 1))
@@ -68,6 +84,12 @@ class EngineBench:
         assert all(self.key(other) != key for other in self.seeds), "window table collision"
         self.seeds.append(seed)
         return seed
+
+    def runs(self):
+        if self.jump is None:
+            return [self.seeds]
+        before = [s for s in self.seeds if self.cycle_of(s.frame, s.band) < self.jump[0]]
+        return [before, [s for s in self.seeds if s not in before]]
 
     @staticmethod
     def key(seed):
@@ -106,8 +128,21 @@ class EngineBench:
 
     def expected(self):
         """Start count or None (dropped) and cluster word of every seed."""
-        arrivals = sorted(((4 * s.frame + s.band, s.port), s) for s in self.seeds)
-        starts = ref.drain([(order[0], seed.frame, id(seed)) for order, seed in arrivals])
+        starts = {}
+        for run in self.runs():
+            arrivals = sorted(((4 * s.frame + s.band, s.port), s) for s in run)
+            starts.update(ref.drain([(order[0], seed.frame, id(seed)) for order, seed in arrivals]))
+
+        # A jump of the count empties the queue, so no seed captured before
+        # it starts after the jump cycle. The documents do not say whether
+        # the queue is emptied in the jump cycle itself, which this takes as
+        # the last cycle of the old count.
+        if self.jump is not None:
+            for seed in self.seeds:
+                start = starts[id(seed)]
+                if self.cycle_of(seed.frame, seed.band) < self.jump[0] and start is not None \
+                        and start - self.first_count > self.jump[0]:
+                    starts[id(seed)] = None
         clusters = {}
         for seed in self.seeds:
             fields = ref.split_descriptor(seed.descriptor)
@@ -170,7 +205,7 @@ def describe_cluster(value):
             "flags {flags:03b} touch {touch:03x}".format(**ref.split_cluster(value)))
 
 
-def compare(bench, observed):
+def compare(bench, observed, drops=True):
     problems = [f"unknown or stray output: {line[:100]}" for line in observed.unknown[:5]]
     starts, clusters = bench.expected()
     by_key = {bench.key(seed): seed for seed in bench.seeds}
@@ -199,10 +234,17 @@ def compare(bench, observed):
         if cycle is None:
             problems.append(f"{label}: never started, want count {want_start}")
             continue
-        if bench.count_of(cycle) != want_start:
-            problems.append(f"{label}: started at count {bench.count_of(cycle)}, want {want_start}")
+        if cycle != bench.start_cycle(seed, want_start):
+            problems.append(f"{label}: started in cycle {cycle} (count {bench.count_of(cycle)}), want "
+                            f"count {want_start}")
         have = observed.clusters.get(cycle + ENGINE_LATENCY)
         taken.add(cycle + ENGINE_LATENCY)
+
+        # The frame of a flushed seed whose cluster leaves after the jump is
+        # not compared, because every frame before the jump is a flush word
+        if bench.jump is not None and have is not None and cycle + ENGINE_LATENCY >= bench.jump[0] \
+                and bench.cycle_of(seed.frame, seed.band) < bench.jump[0]:
+            have = have & ~(0xFFFFFF << 61) | clusters[id(seed)] & 0xFFFFFF << 61
         if have != clusters[id(seed)]:
             problems.append(f"{label}, cycle {cycle + ENGINE_LATENCY}:\n  want "
                             f"{describe_cluster(clusters[id(seed)])}\n  have {describe_cluster(have)}")
@@ -211,6 +253,6 @@ def compare(bench, observed):
                         f"not {ENGINE_LATENCY} cycles after a start")
     want_drops = sorted(seed.frame for seed in bench.seeds if starts[id(seed)] is None)
     have_drops = sorted(frame for _, frame in observed.drops)
-    if want_drops != have_drops:
+    if drops and want_drops != have_drops:
         problems.append(f"drops of frames {have_drops}, want {want_drops}")
     return problems

@@ -153,6 +153,29 @@ def test_second_hit_dropped_and_counted():
           + mb.compare_counts(observed, outcome))
 
 
+def test_second_hit_after_hit_of_other_frame():
+    """A hit of the same tower in another frame between the first and the
+    second hit of a frame does not make the second one first, whichever
+    frame is the newer (a digitizer may send the hits of its send window in
+    any order)."""
+    bench = mb.MapBench(0, 300)
+    frame = bench.first_normal + 3
+    cycle = bench.cycle_of(frame + 4)
+    for link, other in ((2, frame + 1), (4, frame - 1)):
+        bench.hit(cycle, link, frame, 26, 3000, 10)
+        bench.hit(cycle + 8, link, other, 26, 3100, 11)
+        bench.hit(cycle + 13, link, frame, 26, 3200, 12)
+    for side, other in ((0, frame + 1), (1, frame - 1)):
+        bench.halo(cycle, side, frame, 6, 4000, 20)
+        bench.halo(cycle + 8, side, other, 6, 4100, 21)
+        bench.halo(cycle + 13, side, frame, 6, 4200, 22)
+    observed = mb.run(bench, "second_hit_other_frame", RTL)
+    outcome = bench.outcome()
+    assert outcome.doubles == [0, 0, 1, 0, 1, 0, 0, 0] and outcome.halo_doubles == [1, 1]
+    check(observed.unknown + mb.compare_frames(bench, observed, outcome, [frame - 1, frame, frame + 1])
+          + mb.compare_counts(observed, outcome))
+
+
 def test_hits_across_frame_edge_both_kept():
     """Two hits of one tower 10 ns apart across a frame edge (raw time 60
     of frame N and 16 of frame N + 1) are both written and not counted."""
@@ -332,3 +355,33 @@ def test_offsets_reloaded_at_flush():
     outcome = bench.outcome()
     assert len(outcome.kept) == 2 * (256 + 32)
     check(observed.unknown + mb.compare_frames(bench, observed, outcome, [before, after]))
+
+
+@pytest.mark.parametrize("image", [0, 1])
+def test_full_rate_traffic(image):
+    """Every link and halo side presents a record in most cycles, each a hit
+    of a random tower in one of the 41 newest frames, so that second hits,
+    back-to-back writes of one RAM and writes beside reads are common."""
+    rng = random.Random(990 + image)
+    bench = mb.MapBench(image, 420, offsets=[rng.randrange(-32, 32) for _ in range(256)],
+                        halo_offsets=[rng.randrange(-32, 32) for _ in range(32)],
+                        pattern_threshold=2000, seed_thresholds=[rng.randrange(0, 3000) for _ in range(8)])
+    tile = bench.tile
+    start = bench.cycle_of(bench.first_normal + 40)
+    stop = bench.cycle_of(bench.first_normal + 100)
+    for cycle in range(start, stop):
+        now = bench.frame_at(cycle)
+        for link in range(8):
+            if rng.random() < 0.6:
+                bench.hit(cycle, link, now - rng.randrange(41), rng.randrange(32), rng.randrange(1, 8192),
+                          rng.randrange(64))
+        for side in range(2):
+            if rng.random() < 0.5:
+                bench.halo(cycle, side, now - rng.randrange(41), rng.randrange(tile.rows),
+                           rng.randrange(1, 8192), rng.randrange(64))
+    observed = mb.run(bench, f"full_rate_{image}", RTL)
+    outcome = bench.outcome()
+    frames = range(bench.first_normal + 40, bench.first_normal + 100)
+    assert sum(outcome.doubles) > 20 and sum(outcome.halo_doubles) > 3 and outcome.overruns == 0
+    check(observed.unknown + mb.compare_frames(bench, observed, outcome, frames)
+          + mb.compare_counts(observed, outcome))

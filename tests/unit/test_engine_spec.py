@@ -269,3 +269,25 @@ def test_count_jump_empties_queue():
     emptied = [s for s in bench.seeds if starts[id(s)] is None and s.frame == FIRST + 5]
     assert emptied
     check(bench, "engine_jump", drops=False)
+
+
+@pytest.mark.parametrize("image", [0, 1])
+def test_random_queue(image):
+    """Bursts of zero to two seeds a band, so that the queue fills, drains
+    and drops at random, with every start, cluster and drop compared."""
+    tile = ref.TILES[image]
+    rng = random.Random(1000 + image)
+    cuts = ref.Cuts(late_threshold=3, energy_cut=tuple(rng.randrange(1, 30000) for _ in range(8)),
+                    narrow_count=tuple(rng.randrange(1, 9) for _ in range(8)),
+                    narrow_fraction=tuple(rng.randrange(1, 64) for _ in range(8)))
+    bench = eb.EngineBench(tile, 7, FIRST, 200, cuts)
+    for frame in range(FIRST + 3, FIRST + 33):
+        busy = rng.random() < 0.5
+        for band in range(4):
+            free = free_positions(bench, frame, band)
+            count = min(len(free), rng.choice([0, 1, 2, 2] if busy else [0, 0, 1]))
+            for port, (row, column) in enumerate(sorted(rng.sample(free, count))):
+                bench.add(frame, band, row, column, rng.randrange(64), random_slots(rng, tile, row), port)
+    starts, _ = bench.expected()
+    assert None in starts.values() and len(bench.seeds) > 80
+    check(bench, f"engine_queue_{image}")

@@ -291,3 +291,25 @@ def test_random_queue(image):
     starts, _ = bench.expected()
     assert None in starts.values() and len(bench.seeds) > 80
     check(bench, f"engine_queue_{image}")
+
+
+def test_reset_in_mid_traffic():
+    """A reset of 20 cycles while two worst frames are queued. No queued
+    seed starts in or after it, and seeds offered in the first cycle after
+    it ends start and drain as in a fresh engine. Drops and the results of
+    seeds in the pipeline at the reset are not stated, so not compared."""
+    tile = ref.ENDCAP
+    rng = random.Random(1100)
+    bench = eb.EngineBench(tile, 4, FIRST, 200, ref.Cuts())
+    worst_frame(bench, rng, FIRST + 4)
+    worst_frame(bench, rng, FIRST + 5)
+    first = bench.cycle_of(FIRST + 5, 3) + 1
+    bench.set_reset(first, first + 19)
+    after = first + 20
+    frame, band = divmod(bench.count_of(after), 4)
+    for port, (row, column) in enumerate(free_positions(bench, frame, band)[:2]):
+        bench.add(frame, band, row, column, 9, random_slots(rng, tile, row), port)
+    worst_frame(bench, rng, frame + 3)
+    starts, _ = bench.expected()
+    assert sum(1 for s in bench.seeds if starts[id(s)] is None) >= 4
+    check(bench, "engine_reset", drops=False)

@@ -39,6 +39,7 @@ class EngineBench:
         self.group = group
         self.first_count = 4 * first_frame
         self.jump = None
+        self.reset_span = None
         self.cycles = cycles
         self.cuts = cuts
         self.seeds = []
@@ -85,10 +86,24 @@ class EngineBench:
         self.seeds.append(seed)
         return seed
 
+    def set_reset(self, first, last):
+        """reset is asserted from cycle `first` to `last`."""
+        self.reset_span = (first, last)
+
+    def boundary(self):
+        """First cycle of the second run of the queue, or None."""
+        if self.jump is not None:
+            return self.jump[0]
+        if self.reset_span is not None:
+            return self.reset_span[1] + 1
+        return None
+
+    def before_boundary(self, seed):
+        boundary = self.boundary()
+        return boundary is not None and self.cycle_of(seed.frame, seed.band) < boundary
+
     def runs(self):
-        if self.jump is None:
-            return [self.seeds]
-        before = [s for s in self.seeds if self.cycle_of(s.frame, s.band) < self.jump[0]]
+        before = [s for s in self.seeds if self.before_boundary(s)]
         return [before, [s for s in self.seeds if s not in before]]
 
     @staticmethod
@@ -112,7 +127,10 @@ class EngineBench:
                 valid |= 1 << seed.port
                 descriptors |= seed.descriptor << (61 * seed.port)
             count = self.count_of(cycle)
-            word = int(cycle < RESET_CYCLES) << 150 | valid << 148 | descriptors << 26 \
+            reset = cycle < RESET_CYCLES or (self.reset_span is not None
+                                             and self.reset_span[0] <= cycle <= self.reset_span[1])
+            assert not (reset and valid), "a seed offered in reset"
+            word = int(reset) << 150 | valid << 148 | descriptors << 26 \
                 | (count // 4 & 0xFFFFFF) << 2 | count % 4
             words.append(word)
         return words
@@ -137,12 +155,16 @@ class EngineBench:
         # it starts after the jump cycle. The documents do not say whether
         # the queue is emptied in the jump cycle itself, which this takes as
         # the last cycle of the old count.
-        if self.jump is not None:
-            for seed in self.seeds:
-                start = starts[id(seed)]
-                if self.cycle_of(seed.frame, seed.band) < self.jump[0] and start is not None \
-                        and start - self.first_count > self.jump[0]:
-                    starts[id(seed)] = None
+        # A reset clears the queue, so no seed captured before it starts in
+        # or after it.
+        last = None if self.jump is None else self.jump[0] + 1
+        if self.reset_span is not None:
+            last = self.reset_span[0]
+        for seed in self.seeds:
+            start = starts[id(seed)]
+            if last is not None and self.before_boundary(seed) and start is not None \
+                    and start - self.first_count >= last:
+                starts[id(seed)] = None
         clusters = {}
         for seed in self.seeds:
             fields = ref.split_descriptor(seed.descriptor)
@@ -240,10 +262,15 @@ def compare(bench, observed, drops=True):
         have = observed.clusters.get(cycle + ENGINE_LATENCY)
         taken.add(cycle + ENGINE_LATENCY)
 
+        # What a reset does to results in the pipeline is not stated
+        if bench.reset_span is not None and cycle + ENGINE_LATENCY >= bench.reset_span[0] \
+                and bench.before_boundary(seed):
+            continue
+
         # The frame of a flushed seed whose cluster leaves after the jump is
         # not compared, because every frame before the jump is a flush word
         if bench.jump is not None and have is not None and cycle + ENGINE_LATENCY >= bench.jump[0] \
-                and bench.cycle_of(seed.frame, seed.band) < bench.jump[0]:
+                and bench.before_boundary(seed):
             have = have & ~(0xFFFFFF << 61) | clusters[id(seed)] & 0xFFFFFF << 61
         if have != clusters[id(seed)]:
             problems.append(f"{label}, cycle {cycle + ENGINE_LATENCY}:\n  want "

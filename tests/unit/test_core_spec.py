@@ -214,11 +214,14 @@ def test_descriptor_latency(image):
     play(tile, hits, 16, f"latency_{image}", check_latency=True)
 
 
+@pytest.mark.parametrize("reset", [False, True])
 @pytest.mark.parametrize("image", [0, 1])
-def test_stream_jump(image):
+def test_stream_jump(image, reset):
     """After a gap and a jump of the frame count, the first frame of the new
     run has no frame N - 1: its rows field says so and its seed test sees
-    no hit of the frames before the jump."""
+    no hit of the frames before the jump. With `reset` the core is held in
+    reset through the gap, and the new run starts in the first cycle after
+    the reset ends."""
     tile = ref.TILES[image]
     rng = random.Random(110 + image)
     early = random_hits(tile, rng, FIRST, FIRST + 5, 90, 16)
@@ -230,12 +233,12 @@ def test_stream_jump(image):
     # is followed by FIRST + 6 after eight idle cycles
     gap = [stream.cycle_of_band[(FIRST + frame, band)] for frame in (4, 5) for band in range(4)]
     for cycle in gap:
-        words[cycle] = 0
+        words[cycle] = int(reset) << (cb.WIDTH - 1)
     jumped = cb.Stream(ref.Map(tile, [h for h in later] + [h for h in early if h.frame < FIRST + 4]),
                        FIRST + 6, FIRST + 12, 16)
     jumped.cycle_of_band = stream.cycle_of_band
     binary_stream = cb.FixedStream(jumped, words)
-    observed = cb.run(binary_stream, f"jump_{image}", RTL)
+    observed = cb.run(binary_stream, f"jump_{image}_{int(reset)}", RTL)
     problems, seeds, compared = cb.compare(jumped, observed)
     if problems:
         pytest.fail(f"{len(problems)} mismatches, first ones:\n" + "\n".join(problems[:25]))

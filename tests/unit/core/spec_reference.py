@@ -1,6 +1,6 @@
 # =====================================================================
 # spec_reference.py
-# Clustering rules of the specification, written anew
+# Clustering rules of the specification for the unit benches
 # =====================================================================
 
 from dataclasses import dataclass

@@ -385,3 +385,18 @@ def test_full_rate_traffic(image):
     assert sum(outcome.doubles) > 20 and sum(outcome.halo_doubles) > 3 and outcome.overruns == 0
     check(observed.unknown + mb.compare_frames(bench, observed, outcome, frames)
           + mb.compare_counts(observed, outcome))
+
+
+def test_band_latency():
+    """Band k of a read whose strobe is in cycle t is delivered in cycle
+    t + 7 + k (specification section 11)."""
+    bench = mb.MapBench(1, 300)
+    observed = mb.run(bench, "band_latency", RTL)
+    problems = list(observed.unknown)
+    frames = range(bench.first_normal, bench.first_normal + 20)
+    for cycle, frame, index, _ in observed.bands:
+        if frame in frames and cycle != bench.read_cycle(frame) + 7 + index:
+            problems.append(f"frame {frame} band {index} in cycle {cycle}, read strobe in "
+                            f"{bench.read_cycle(frame)}")
+    check(problems)
+    assert sum(1 for band in observed.bands if band[1] in frames) == 80

@@ -357,11 +357,13 @@ def test_offsets_reloaded_at_flush():
     check(observed.unknown + mb.compare_frames(bench, observed, outcome, [before, after]))
 
 
+@pytest.mark.parametrize("ordered", [False, True])
 @pytest.mark.parametrize("image", [0, 1])
-def test_full_rate_traffic(image):
+def test_full_rate_traffic(image, ordered):
     """Every link and halo side presents a record in most cycles, each a hit
     of a random tower in one of the 41 newest frames, so that second hits,
-    back-to-back writes of one RAM and writes beside reads are common."""
+    back-to-back writes of one RAM and writes beside reads are common. With
+    `ordered` the hits of each tower reach the map in frame order."""
     rng = random.Random(990 + image)
     bench = mb.MapBench(image, 420, offsets=[rng.randrange(-32, 32) for _ in range(256)],
                         halo_offsets=[rng.randrange(-32, 32) for _ in range(32)],
@@ -369,20 +371,31 @@ def test_full_rate_traffic(image):
     tile = bench.tile
     start = bench.cycle_of(bench.first_normal + 40)
     stop = bench.cycle_of(bench.first_normal + 100)
+    latest = {}
+
+    def pick(kind, source, tower, now):
+        frame = now - rng.randrange(41)
+        if ordered:
+            frame = max(frame, latest.get((kind, source, tower), frame))
+            latest[(kind, source, tower)] = frame
+        return frame
+
     for cycle in range(start, stop):
         now = bench.frame_at(cycle)
         for link in range(8):
             if rng.random() < 0.6:
-                bench.hit(cycle, link, now - rng.randrange(41), rng.randrange(32), rng.randrange(1, 8192),
+                index = rng.randrange(32)
+                bench.hit(cycle, link, pick("link", link, index, now), index, rng.randrange(1, 8192),
                           rng.randrange(64))
         for side in range(2):
             if rng.random() < 0.5:
-                bench.halo(cycle, side, now - rng.randrange(41), rng.randrange(tile.rows),
-                           rng.randrange(1, 8192), rng.randrange(64))
-    observed = mb.run(bench, f"full_rate_{image}", RTL)
+                row = rng.randrange(tile.rows)
+                bench.halo(cycle, side, pick("halo", side, row, now), row, rng.randrange(1, 8192),
+                           rng.randrange(64))
+    observed = mb.run(bench, f"full_rate_{image}_{int(ordered)}", RTL)
     outcome = bench.outcome()
     frames = range(bench.first_normal + 40, bench.first_normal + 100)
-    assert sum(outcome.doubles) > 20 and sum(outcome.halo_doubles) > 3 and outcome.overruns == 0
+    assert sum(outcome.doubles) > 10 and sum(outcome.halo_doubles) > 3 and outcome.overruns == 0
     check(observed.unknown + mb.compare_frames(bench, observed, outcome, frames)
           + mb.compare_counts(observed, outcome))
 

@@ -1702,8 +1702,9 @@ cable of up to 25 ns and the same ``PIN_OFFSET`` on both.
 
 ``MAP_READ`` is at most 72 with the units as built: band *k* of a read
 started in cycle *t* reaches the core in cycle *t* + 7 + *k*, the core
-gives the seed descriptors of band 0 of frame *N* eight cycles after band
-0 of frame *N* + 1, the engines take 14 cycles with the window fetch and
+gives the seed descriptors of band 0 of frame *N* four cycles after band
+0 of frame *N* + 1 (eight after band 0 of frame *N*), the engines take 14
+cycles with the window fetch and
 the cluster queue needs the frame 17 cycles before its release strobe,
 which comes 118 cycles after the close.
 

@@ -207,7 +207,7 @@ def test_window_zero(image):
 @pytest.mark.parametrize("image", [0, 1])
 def test_descriptor_latency(image):
     """The specification's section 11 puts the descriptors of band 0 of
-    frame N eight cycles after band 0 of frame N + 1 reaches the core."""
+    frame N four cycles after band 0 of frame N + 1 reaches the core."""
     tile = ref.TILES[image]
     rng = random.Random(90 + image)
     hits = random_hits(tile, rng, FIRST, FIRST + 8, 60, 16)

@@ -760,6 +760,16 @@ module core #(
                     reg  [STORED-1:0] even_memory [0:15];
                     reg  [STORED-1:0] odd_memory  [0:15];
 
+                    // Configuration loads the memories with zeros, which the
+                    // answer of a frame never delivered relies on
+                    integer entry;
+                    initial begin
+                        for (entry = 0; entry < 16; entry = entry + 1) begin
+                            even_memory[entry] = {STORED{1'b0}};
+                            odd_memory[entry]  = {STORED{1'b0}};
+                        end
+                    end
+
                     always @(posedge clock) begin
                         if (write_valid && !write_parity) begin
                             even_memory[write_address] <= stored;

@@ -2071,8 +2071,9 @@ are filled from the full-size run records.
    =============================================  =======  =======  ===  ============  ============
 
 A LUT position is one ``TRELLIS_COMB`` site. A ``DPR16X4`` distributed
-RAM takes four of them (its two RAM halves and their read LUTs) and a
-``CCU2C`` carry cell two. The arithmetic by which each unit reaches its
+RAM takes six of them after packing (four RAM LUTs and two of the write
+port, counted by nextpnr as RAM and RAMW LUTs) and a ``CCU2C`` carry cell
+two. The arithmetic by which each unit reaches its
 row follows.
 
 15.2 Digitizer link receivers

@@ -6,7 +6,7 @@
 
 The input is the stat output of flow/synth_units.sh. Each module instance
 is assigned to a unit by the first instance name below the top level.
-LUT positions are LUT4 plus two per CCU2C plus four per DPR16X4, as the
+LUT positions are LUT4 plus two per CCU2C plus six per DPR16X4, as the
 specification's resources section counts them.
 """
 import re
@@ -60,7 +60,7 @@ def unit_of(header):
 
 
 def line(name, counts, row):
-    positions = counts["LUT4"] + 2 * counts["CCU2C"] + 4 * counts["TRELLIS_DPR16X4"]
+    positions = counts["LUT4"] + 2 * counts["CCU2C"] + 6 * counts["TRELLIS_DPR16X4"]
     return (f"{name:<42} {positions:>9,} {row[0]:>7,} {counts['TRELLIS_FF']:>7,} {row[1]:>7,} "
             f"{counts['DP16KD']:>4} {row[2]:>4} {counts['LUT4']:>7,} {counts['CCU2C']:>7,} "
             f"{counts['TRELLIS_DPR16X4']:>7,} {counts['MULT18X18D']:>4}")

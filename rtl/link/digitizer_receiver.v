@@ -1014,77 +1014,93 @@ module digitizer_receiver #(
     // Counters
     // =========================================================================
 
-    // The three events never fall in one cycle, so one incrementer and one
-    // Gray encoder serve all counters. Each Gray output follows its count a
-    // cycle later and changes in one bit at a time, so it can be sampled by a
-    // two-flop synchronizer. Counts are not reset with the link domain, so
-    // that a link reset keeps them.
-    reg  [7:0]  relock_count;
-    reg  [31:0] late_count;
-    reg  [31:0] loss_count;
+    // The three events never fall in one cycle, so the counts share one
+    // distributed RAM, one incrementer and one Gray encoder. Each Gray output
+    // follows its count a cycle later and changes in one bit at a time, so it
+    // can be sampled by a two-flop synchronizer. Counts are not reset with
+    // the link domain, so that a link reset keeps them.
+    localparam [1:0] RELOCK_WORD = 2'd0,
+                     LATE_WORD   = 2'd1,
+                     LOSS_WORD   = 2'd2,
+                     ZERO_WORD   = 2'd3;
+
+    reg  [31:0] count_memory [0:3];
+    reg  [2:0]  count_zero;
+    reg  [1:0]  count_address;
     reg         lock_seen;
     reg         late_seen;
     reg         loss_seen;
-    reg  [31:0] count_next_seen;
     reg         lock_counted;
     reg         late_counted;
     reg         loss_counted;
     reg         clear_seen;
 
+    integer word_index;
+
+    // A clear marks a count as zero rather than writing the RAM. The marked
+    // count is read from ZERO_WORD, which is never written.
     initial begin
-        relock_count      = 8'd0;
-        late_count        = 32'd0;
-        loss_count        = 32'd0;
+        for (word_index = 0; word_index < 4; word_index = word_index + 1)
+            count_memory[word_index] = 32'd0;
+        count_zero        = 3'b111;
         relock_count_gray = 8'd0;
         late_count_gray   = 32'd0;
         loss_count_gray   = 32'd0;
     end
 
     // Events come only in slot phase 3, so no count changes between the
-    // event and its step, except by a clear, which the chosen count follows.
+    // event and its step, except by a clear, which the chosen word follows.
     // A header decides a lock or, when locked, a loss. A hit word decides a
-    // late hit or, when broken, a loss.
-    reg  [31:0] count_chosen;
-    wire [31:0] count_next = count_chosen + 32'd1;
-    wire [31:0] count_gray = count_next_seen ^ (count_next_seen >> 1);
+    // late hit or, when broken, a loss. The RAM has one read port, which
+    // reads the chosen count in the cycle of its step and the new count in
+    // the cycle after, for the Gray copy. Steps are four cycles apart, so
+    // the two reads never meet.
+    wire [1:0]  count_select  = decide_header ? (locked ? LOSS_WORD : RELOCK_WORD)
+                              : data_good ? LATE_WORD : LOSS_WORD;
+    wire [1:0]  count_written = lock_seen ? RELOCK_WORD : late_seen ? LATE_WORD : LOSS_WORD;
+    wire        count_step    = lock_seen || late_seen || loss_seen;
+    wire [31:0] count_value   = count_memory[count_address];
+    wire [31:0] count_next    = count_value + 32'd1;
+    wire [31:0] count_gray    = count_value ^ (count_value >> 1);
 
     always @(posedge clock) begin
         lock_seen <= lock_now;
         late_seen <= late_now;
         loss_seen <= loss_now;
 
-        if (counter_clear)
-            count_chosen <= 32'd0;
+        if (count_step)
+            count_address <= count_written;
         else
-            count_chosen <= decide_header ? (locked ? loss_count : {24'd0, relock_count})
-                          : data_good ? late_count : loss_count;
+            count_address <= (counter_clear || count_zero[count_select]) ? ZERO_WORD : count_select;
+
+        if (count_step)
+            count_memory[count_written] <= count_next;
 
         if (counter_clear) begin
-            relock_count <= 8'd0;
-            late_count   <= 32'd0;
-            loss_count   <= 32'd0;
+            count_zero <= 3'b111;
         end else begin
             if (lock_seen)
-                relock_count <= count_next[7:0];
+                count_zero[0] <= 1'b0;
             if (late_seen)
-                late_count <= count_next;
+                count_zero[1] <= 1'b0;
             if (loss_seen)
-                loss_count <= count_next;
+                count_zero[2] <= 1'b0;
         end
 
-        count_next_seen <= count_next;
-        lock_counted    <= lock_seen;
-        late_counted    <= late_seen;
-        loss_counted    <= loss_seen;
-        clear_seen      <= counter_clear;
+        lock_counted <= lock_seen;
+        late_counted <= late_seen;
+        loss_counted <= loss_seen;
+        clear_seen   <= counter_clear;
 
+        // The relock count is eight bits wide, so its Gray top bit is taken
+        // from bit 7 alone and the wrap to zero stays a one-bit step.
         if (clear_seen) begin
             relock_count_gray <= 8'd0;
             late_count_gray   <= 32'd0;
             loss_count_gray   <= 32'd0;
         end else begin
             if (lock_counted)
-                relock_count_gray <= count_gray[7:0];
+                relock_count_gray <= {count_value[7], count_gray[6:0]};
             if (late_counted)
                 late_count_gray <= count_gray;
             if (loss_counted)
@@ -1099,9 +1115,11 @@ module digitizer_receiver #(
 `ifndef SYNTHESIS
     // The shared counter select and the phase 2 header check rest on these
     // two properties, so a change that breaks one stops the simulation.
-    reg checks_armed = 1'b0;
+    reg checks_armed;
     reg align_ok_before;
     reg align_may_change;
+
+    initial checks_armed = 1'b0;
 
     always @(posedge clock) begin
         checks_armed     <= checks_armed || reset;

@@ -87,6 +87,8 @@ def parse(path):
             records.append((int(fields[1]), ref.decode_record(int(fields[2], 16))))
         elif fields[0] == "L":
             locks.append((int(fields[1]), int(fields[2])))
+        elif fields[0] in ("COMPARE", "MISMATCH"):
+            continue
         elif fields[0] == "END":
             end = [ref.gray_decode(int(value)) for value in fields[1:4]] + [int(fields[4])]
         else:
@@ -397,6 +399,72 @@ def test_shifted_load_keeps_lock():
     counts, _ = check_records(records, link, words, window, {first}, end_ns, pin_offset)
     check_counters(end, counts)
     assert end[2] == 0
+
+
+# ---------------------------------------------------------------------
+# Comparison with the previous version
+# ---------------------------------------------------------------------
+
+PREVIOUS = HERE / "digitizer_link" / "digitizer_link_previous.v"
+
+
+def random_stream(link, slots, generator):
+    """Hits from the first lock on, with broken words, bad headers and
+    shifted periods spread over the stream."""
+    words = idle_stream(link, slots)
+    first = first_search_lock(0) - 24
+    for slot in range(first, slots):
+        if slot % 24 and generator.random() < 0.6:
+            g = (5 * slot) // 6
+            words[slot] = ref.hit_word(link, generator.randrange(32), generator.randrange(1, 8192),
+                                       (g - generator.randrange(32)) % 32, generator.randrange(64))
+    for _ in range(generator.randrange(1, 5)):
+        slot = generator.randrange(first, slots)
+        words[slot] ^= 1 << generator.randrange(32)
+    for _ in range(generator.randrange(0, 3)):
+        words[24 * generator.randrange(first // 24, slots // 24)] ^= 1 << generator.randrange(24)
+    return words
+
+
+@pytest.mark.parametrize("seed", range(3))
+def test_matches_previous_version(seed):
+    """Every port of the link, cycle by cycle, against the link logic of
+    f640bd4 on the same pads, with random hits, errors, resets, discards and
+    counter clears."""
+    generator = random.Random(1000 + seed)
+    link = generator.randrange(8)
+    slots = 4096
+    words = random_stream(link, slots, generator)
+    binary = BUILD / f"tb_compare_{link}.vvp"
+    sources = SOURCES + [PREVIOUS]
+    newest = max(s.stat().st_mtime for s in sources)
+    if not binary.exists() or binary.stat().st_mtime < newest:
+        BUILD.mkdir(parents=True, exist_ok=True)
+        subprocess.run(["iverilog", "-g2005", "-DCOMPARE", "-o", str(binary), "-s",
+                        "tb_digitizer_link", f"-Ptb_digitizer_link.LINK={link}",
+                        f"-Ptb_digitizer_link.SLOTS={slots}"] + [str(s) for s in sources],
+                       check=True)
+    end_ns = int(slot_end_ns(slots - 8, 0))
+    settings = dict(pin_offset=generator.randrange(40), send_window=generator.randrange(1, 29),
+                    core_phase=generator.randrange(2), end_ns=end_ns,
+                    lane0_skew=round(generator.uniform(0, 8), 2),
+                    lane1_skew=round(generator.uniform(0, 8), 2),
+                    clear_period=generator.randrange(3000, 20000),
+                    link_reset_ns=generator.randrange(75000, 85000), link_reset_length=200,
+                    core_reset_ns=generator.randrange(90000, 100000), core_reset_length=300,
+                    discard_ns=generator.randrange(50000, 100000), discard_length=500)
+    records, locks, end = run(f"compare_{seed}", link, words, binary=binary, **settings)
+    lines = (BUILD / f"compare_{seed}.log").read_text().splitlines()
+    mismatches = [line for line in lines if line.startswith("MISMATCH")]
+    summary = [line.split() for line in lines if line.startswith("COMPARE")]
+    assert summary, "no COMPARE line in the log"
+    assert int(summary[0][1]) > 16000, f"only {summary[0][1]} link cycles compared"
+    assert not mismatches, f"{len(mismatches)} mismatches, first {mismatches[0]}"
+    assert int(summary[0][3]) > 1000, "the counters never held a lock, a late hit and a loss at once"
+    assert len(records) > 500 and any(state == 1 for _, state in locks), \
+        f"{len(records)} records and {len(locks)} lock changes are too few to compare"
+    print(f"link {link}: {summary[0][1]} cycles, {len(records)} records, "
+          f"{len(locks)} lock changes, {summary[0][3]} cycles with all counts above zero")
 
 
 # ---------------------------------------------------------------------

@@ -29,6 +29,7 @@ module tb_digitizer_link;
     integer       core_reset_length;
     integer       discard_ns;
     integer       discard_length;
+    integer       clear_period;
     real          lane0_skew;
     real          lane1_skew;
     real          link_phase;
@@ -56,6 +57,7 @@ module tb_digitizer_link;
         if (!$value$plusargs("core_reset_length=%d", core_reset_length)) core_reset_length = 0;
         if (!$value$plusargs("discard_ns=%d", discard_ns))                discard_ns = -1;
         if (!$value$plusargs("discard_length=%d", discard_length))       discard_length = 0;
+        if (!$value$plusargs("clear_period=%d", clear_period))           clear_period = 0;
         if (!$value$plusargs("lane0_skew=%f", lane0_skew)) lane0_skew = 0.0;
         if (!$value$plusargs("lane1_skew=%f", lane1_skew)) lane1_skew = 0.0;
         if (!$value$plusargs("link_phase=%f", link_phase)) link_phase = 0.37;
@@ -119,7 +121,8 @@ module tb_digitizer_link;
         end
     end
 
-    reg discard = 1'b0;
+    reg discard       = 1'b0;
+    reg counter_clear = 1'b0;
 
     // -------------------------------------------------------------------------
     // Units under test
@@ -174,7 +177,7 @@ module tb_digitizer_link;
         .time_reload       (time_reload),
         .cfg_send_window   (send_window[4:0]),
         .cfg_pin_offset    (pin_offset[5:0]),
-        .counter_clear     (1'b0),
+        .counter_clear     (counter_clear),
         .core_clock        (core_clock),
         .core_reset        (core_reset),
         .discard           (discard),
@@ -252,6 +255,91 @@ module tb_digitizer_link;
         end
     end
 
+    // one link cycle of counter_clear every clear_period ns
+    initial begin
+        #1;
+        if (clear_period > 0) begin
+            forever begin
+                #(clear_period);
+                @(posedge link_clock) counter_clear <= 1'b1;
+                @(posedge link_clock) counter_clear <= 1'b0;
+            end
+        end
+    end
+
+`ifdef COMPARE
+    // -------------------------------------------------------------------------
+    // Previous version on the same pads
+    // -------------------------------------------------------------------------
+
+    wire        previous_record_valid;
+    wire [35:0] previous_record;
+    wire        previous_locked;
+    wire [7:0]  previous_relock_count_gray;
+    wire [31:0] previous_late_count_gray;
+    wire [31:0] previous_loss_count_gray;
+    wire        previous_record_overflow;
+
+    digitizer_link_previous #(
+        .LINK         (LINK),
+        .ARRIVAL_BIAS (ARRIVAL_BIAS)
+    ) previous (
+        .link_clock        (link_clock),
+        .link_edge_clock   (edge_clock),
+        .link_gear_reset   (gear_reset),
+        .link_reset        (link_reset),
+        .lane_pad          (lane_pad),
+        .time_superframe   (time_superframe),
+        .time_cycle        (time_cycle),
+        .time_valid        (time_valid),
+        .time_core_phase   (time_core_phase),
+        .time_reload       (time_reload),
+        .cfg_send_window   (send_window[4:0]),
+        .cfg_pin_offset    (pin_offset[5:0]),
+        .counter_clear     (counter_clear),
+        .core_clock        (core_clock),
+        .core_reset        (core_reset),
+        .discard           (discard),
+        .record_valid      (previous_record_valid),
+        .record            (previous_record),
+        .locked            (previous_locked),
+        .relock_count_gray (previous_relock_count_gray),
+        .late_count_gray   (previous_late_count_gray),
+        .loss_count_gray   (previous_loss_count_gray),
+        .record_overflow   (previous_record_overflow)
+    );
+
+    integer mismatches = 0;
+    integer compared   = 0;
+    integer counting   = 0;
+
+    always @(posedge link_clock) begin
+        if (!gear_reset) begin
+            compared = compared + 1;
+            if (late_count_gray != 32'd0 && loss_count_gray != 32'd0 && relock_count_gray != 8'd0)
+                counting = counting + 1;
+            if ({locked, relock_count_gray, late_count_gray, loss_count_gray, record_overflow}
+                !== {previous_locked, previous_relock_count_gray, previous_late_count_gray,
+                     previous_loss_count_gray, previous_record_overflow}) begin
+                mismatches = mismatches + 1;
+                $fwrite(log, "MISMATCH %0d link %b %h %h %h / %b %h %h %h\n",
+                        $rtoi($realtime - ORIGIN), locked, relock_count_gray, late_count_gray,
+                        loss_count_gray, previous_locked, previous_relock_count_gray,
+                        previous_late_count_gray, previous_loss_count_gray);
+            end
+        end
+    end
+
+    always @(posedge core_clock) begin
+        if (!core_reset && (record_valid !== previous_record_valid
+                            || (record_valid && record !== previous_record))) begin
+            mismatches = mismatches + 1;
+            $fwrite(log, "MISMATCH %0d record %b %09x / %b %09x\n", $rtoi($realtime - ORIGIN),
+                    record_valid, record, previous_record_valid, previous_record);
+        end
+    end
+`endif
+
     // -------------------------------------------------------------------------
     // Log
     // -------------------------------------------------------------------------
@@ -265,6 +353,9 @@ module tb_digitizer_link;
         #(ORIGIN + end_ns);
         $fwrite(log, "END %0d %0d %0d %0d\n", relock_count_gray, late_count_gray,
                 loss_count_gray, record_overflow);
+`ifdef COMPARE
+        $fwrite(log, "COMPARE %0d %0d %0d\n", compared, mismatches, counting);
+`endif
         $fclose(log);
         $finish;
     end

@@ -2041,7 +2041,37 @@ row follows.
 -----------------------------
 
 The allocation is 7,600 LUT positions, 7,600 flip-flops and 8 block
-RAMs for the eight links.
+RAMs for the eight links. The table below gives one link by module as
+measured with hierarchical ``synth_ecp5 -nowidelut`` (``LINK`` 3), and
+the board time link of the left side, which the row also carries.
+
+.. table:: Digitizer link cells by module
+
+   ===================================  =========  =====  ===
+   Module                               LUT pos.   FF     EBR
+   ===================================  =========  =====  ===
+   receiver checks, lock and counters   701        619    0
+   header search and word slip (2)      294        290    0
+   delay stepper (2)                    138        62     0
+   record FIFO, 512 x 36                64         80     1
+   one link                             1,198      1,051  1
+   eight links                          9,584      8,408  8
+   board time link                      263        164    0
+   row total                            9,847      8,572  8
+   ===================================  =========  =====  ===
+
+The row is not met. The relock, late and loss counts share one 4 x 32
+distributed RAM (eight ``DPR16X4``, 32 positions), one 32-bit
+incrementer and one Gray encoder. Only the Gray copies (72 flip-flops)
+are registers, because they are sampled in the control domain. The
+largest remaining part is the board time check of each receiver, about
+155 flip-flops (offset, period and distance pipelines, header windows,
+search gate and expected header) and an estimated 200 LUT positions. It
+depends only on inputs that all eight links share, so one copy could
+serve them all and save about 1,400 positions and 1,080 flip-flops, but
+the unit's ports carry board time and not its results. The interface
+document fixes the late and loss counts at 32 bits, which keeps 64 of
+the Gray flip-flops and the carry chain.
 
 15.3 Neighbor links
 -------------------
@@ -2156,7 +2186,29 @@ RAMs for the eight engines, with 96 multipliers.
 --------------------------------------------
 
 The allocation is 3,000 LUT positions, 3,000 flip-flops and 16 block
-RAMs.
+RAMs. The table below gives the measured cells by module, from
+hierarchical ``synth_ecp5 -nowidelut``, and the main items of each.
+
+.. table:: Cluster queue cells by module
+
+   ===============================  =========  =====  ===
+   Module                           LUT pos.   FF     EBR
+   ===============================  =========  =====  ===
+   candidate choice, status, word   3,058      3,443  5
+   cluster history                  742        802    18
+   trigger link                     102        115    0
+   row total                        3,902      4,360  23
+   ===============================  =========  =====  ===
+
+The row is not met. The input registers of the eight engine records
+hold 616 flip-flops and the payload stages of the two candidate
+selections 1,404 (leaf, pair, cross and selected, 54 bits each). The
+history keeps each engine's bodies in 256 x 65 bits, two block RAMs per
+engine, and a 65-bit head copy per engine (520 flip-flops). The copy is
+needed because a block RAM's output, taken from its read register
+without a fabric register, reaches the grant selection at 128 to 130 MHz
+out of context. Yosys does not place the output register of a
+``DP16KD``, so that register is not available to an inferred memory.
 
 15.8 Time histograms and scope
 ------------------------------

@@ -52,7 +52,21 @@ module record_fifo (
     end
 
     wire [9:0] write_next = write_pointer + 10'd1;
-    wire       full       = (write_gray == {~read_gray_sync[9:8], read_gray_sync[7:0]});
+    wire [9:0] full_gray  = {~read_gray_sync[9:8], read_gray_sync[7:0]};
+
+    // The compare is kept as five two-bit groups and one AND, because
+    // synthesis otherwise chains it through five LUTs into the write
+    // enable of the block RAM.
+    (* keep *) wire [4:0] full_group;
+
+    genvar group;
+    generate
+        for (group = 0; group < 5; group = group + 1) begin : full_compare
+            assign full_group[group] = (write_gray[2*group +: 2] == full_gray[2*group +: 2]);
+        end
+    endgenerate
+
+    wire       full       = &full_group;
     wire       accept     = write_enable && !write_reset && !full;
 
     always @(posedge write_clock) begin

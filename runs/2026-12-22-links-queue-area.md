@@ -1,0 +1,93 @@
+# Area of the Digitizer Links and the Cluster Queue
+
+## 1 Result
+
+One digitizer link now holds 1,051 flip-flops in hierarchical synthesis,
+down from 1,182, at 1,198 LUT positions against 1,202 before. The eight
+links and the left board time link come to 9,847 LUT positions, 8,572
+flip-flops and 8 block RAMs, against the specification's row of 7,600,
+7,600 and 8, which is still missed in both columns. The link closes out
+of context on seeds 1 to 3 at both clocks. The cluster queue, retimer
+and trigger link are unchanged at 3,902 LUT positions, 4,360 flip-flops
+and 23 block RAMs against 3,000, 3,000 and 16. The one change tried
+there failed timing and was taken back.
+
+## 2 Causes and Fixes
+
+The receiver kept each of its relock, late and loss counts three times:
+the binary count, the shared chosen count and the registered next count,
+beside the Gray copy at the port. These 136 flip-flops a link are gone.
+The counts now sit in a 4 x 32 distributed RAM (eight `DPR16X4`). Its one
+read port feeds the incrementer in the cycle of a step and the Gray
+encoder in the cycle after, which never meet because steps are four
+cycles apart. A counter clear marks the counts as zero in three
+flip-flops, and a marked count is read from the fourth word, which is
+never written. The relock Gray output takes its top bit from bit 7 of the
+count alone, so after the 256th relock it shows 0 and not 255, as the
+previous code did.
+
+With the RAM in place, seed 2 missed the link clock at 195.96 MHz on the
+record FIFO's full compare, which synthesis had chained through five
+LUTs into the block RAM's byte enables. The compare is now kept as five
+two-bit groups and an AND, three levels, and all seeds pass.
+
+The history of the cluster queue copies each engine's head body (65 bits)
+from its block RAM into fabric flip-flops. Taking the head straight from
+the RAM's read register saved 528 flip-flops, but the RAM's output then
+reaches the grant selection and the pick register directly, and the unit
+reached only 128 to 130 MHz:
+
+```
+  seed 1   clock   130.45 MHz (target 167)  FAIL  history.engine[7].bodies.0.0.DOB10 -> history.pick_TRELLIS_FF_Q_34.DI, 4.80 ns logic 2.86 ns routing
+  seed 3   clock   128.06 MHz (target 167)  FAIL  history.engine[0].bodies.0.0.DOA4 -> history.pick_TRELLIS_FF_Q_9.DI, 4.64 ns logic 3.17 ns routing
+```
+
+Yosys maps no output register into a `DP16KD`, so the copy stays. Judging
+the lane search one cycle earlier, without its registered copies, saved
+17 flip-flops per lane but cost 21 LUTs, and was also taken back.
+
+## 3 Figures
+
+Each row was made with `flow/ooc/digitizer_link.sh` or
+`flow/ooc/cluster_queue.sh` (seeds 1 to 3, `--placer static`). The
+before rows are the sources of f640bd4. TRELLIS_COMB is nextpnr's count
+after packing and includes two cells for each of the eight `DPR16X4`.
+Fmax is in MHz, link clock first and core clock second.
+
+| Unit | Source | LUT4 | CCU2C | DPR16X4 | TRELLIS_COMB | FF | EBR | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| digitizer link | f640bd4 | 903 | 93 | 0 | 1,175 | 1,160 | 1 | 218.87 / 202.14 | 224.37 / 214.55 | 231.54 / 231.70 |
+| digitizer link | counts in RAM | 857 | 93 | 8 | 1,177 | 1,029 | 1 | 203.96 / 182.82 | 195.96 / 199.96 | 210.57 / 184.33 |
+| digitizer link | and FIFO compare | 856 | 93 | 8 | 1,176 | 1,029 | 1 | 213.27 / 226.09 | 214.00 / 195.27 | 219.11 / 227.07 |
+| cluster queue | head from RAM | 2,546 | 473 | 76 | 4,222 | 3,717 | 23 | 130.45 | 129.23 | 128.06 |
+
+The hierarchical figures of the specification's section 15.2 come from
+`synth_ecp5 -nowidelut -noflatten` on `digitizer_fabric` with `LINK` 3.
+By module they moved as follows.
+
+| Module | LUT pos. before | after | FF before | after |
+|---|---|---|---|---|
+| digitizer_receiver | 708 | 701 | 750 | 619 |
+| record_fifo | 61 | 64 | 80 | 80 |
+| lane_align (each) | 147 | 147 | 145 | 145 |
+| lane_delay (each) | 69 | 69 | 31 | 31 |
+
+## 4 Checks
+
+A comparison testbench (`test_matches_previous_version`) runs the link
+logic of f640bd4, renamed by `tests/unit/digitizer_link/make_previous.sh`,
+beside the new logic on the same pads and compares every port in every
+cycle of both clocks. Three random streams of 4,096 slots (16,400 link
+cycles each) with hits, broken words, bad headers, link and core resets,
+discards and counter clears every 3 to 20 us gave 1,264 to 1,761 records,
+4 to 8 lock changes and no difference. With the late count planted onto
+the loss word, the bench reported 5,764 differences. The link and command
+receiver tests (24) and the cluster queue and trigger link tests (20)
+pass.
+
+## 5 Not Run
+
+`flow/synth_units.sh` was not run again, so the per-unit table of the
+endcap image still shows the figures before this work. The FIFO's full
+state and the relock wrap after 256 relocks are reached by no testbench.
+No top-level test was run.

@@ -2050,21 +2050,22 @@ the board time link of the left side, which the row also carries.
    ===================================  =========  =====  ===
    Module                               LUT pos.   FF     EBR
    ===================================  =========  =====  ===
-   receiver checks, lock and counters   701        619    0
+   receiver checks, lock and counters   703        577    0
    header search and word slip (2)      294        290    0
    delay stepper (2)                    138        62     0
    record FIFO, 512 x 36                64         80     1
-   one link                             1,198      1,051  1
-   eight links                          9,584      8,408  8
+   one link                             1,200      1,009  1
+   eight links                          9,600      8,072  8
    board time link                      263        164    0
-   row total                            9,847      8,572  8
+   row total                            9,863      8,236  8
    ===================================  =========  =====  ===
 
 The row is not met. The relock, late and loss counts share one 4 x 32
 distributed RAM (eight ``DPR16X4``, 32 positions), one 32-bit
 incrementer and one Gray encoder. Only the Gray copies (72 flip-flops)
 are registers, because they are sampled in the control domain. The
-largest remaining part is the board time check of each receiver, about
+word checks read the lane words in slot phase 0, so the receiver keeps
+no copy of the word. The largest remaining part is the board time check of each receiver, about
 155 flip-flops (offset, period and distance pipelines, header windows,
 search gate and expected header) and an estimated 200 LUT positions. It
 depends only on inputs that all eight links share, so one copy could

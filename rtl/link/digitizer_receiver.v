@@ -774,12 +774,10 @@ module digitizer_receiver #(
         endcase
     end
 
-    reg [31:0] word;
     reg        word_is_header;
     reg [2:0]  word_v;
-    reg [6:0]  word_g;
+    reg [6:5]  word_g;
     reg [6:0]  word_check_frame;
-    reg [4:0]  g_minus_window;
     reg [5:0]  check_w;
     reg [3:0]  elig_offset;
     reg        check_slot;
@@ -792,11 +790,9 @@ module digitizer_receiver #(
             word_is_header <= (slot_cycle == 7'd0);
 
         if (slot_phase == 2'd0) begin
-            word             <= lane_word;
             word_v           <= slot_v;
-            word_g           <= slot_g;
+            word_g           <= slot_g[6:5];
             word_check_frame <= slot_check_frame;
-            g_minus_window   <= slot_g[4:0] - cfg_send_window;
             check_w          <= {1'b0, cfg_send_window} - {{2{check_shift[3]}}, check_shift};
             // eligible superframe minus floor(N / 5) is floor((d + this) / 5)
             elig_offset      <= elig_table(slot_v);
@@ -806,9 +802,13 @@ module digitizer_receiver #(
     end
 
     // =========================================================================
-    // Phase 1, checks
+    // Phase 0 and 1, checks
     // =========================================================================
 
+    // The word checks read the lane words in phase 0, the one phase in
+    // which both lanes hold the slot's word whatever their lag. The hit
+    // fields are moved into the record register in phase 3.
+    wire [31:0] word = lane_word;
     wire [28:0] data = {word[31:17], word[15:2]};
 
     reg        pattern_ok;
@@ -831,15 +831,13 @@ module digitizer_receiver #(
     reg [5:0]  check_base;
 
     always @(posedge clock) begin
-        if (slot_phase == 2'd1) begin
+        if (slot_phase == 2'd0) begin
             pattern_ok  <= (word[31:24] == HEADER_MARK) && (word[15:8] == HEADER_MARK);
             link_ok     <= (word[7:5] == LINK_NUMBER);
-            timing_ok   <= header_in_window;
             count_ok    <= (word[23:16] == header_period);
             // the expected CRC is enough, since the count and link must match
             crc_ok      <= (word[4:0] == header_check);
             own_crc_ok  <= (word[4:0] == header_crc(word[23:16], LINK_NUMBER));
-            synced_ok   <= header_time_ok;
             energy_zero <= (data[23:11] == 13'd0);
             idle_ok     <= (word == IDLE_WORD);
             parity_ok   <= (^word[31:16]) && (^word[15:0]);
@@ -847,9 +845,14 @@ module digitizer_receiver #(
             hit_fields  <= {data[28:11], data[5:0]};
 
             // d = (g - tag) mod 32, the frame being g - d
-            {hit_wrap, hit_d} <= {1'b0, word_g[4:0]} - {1'b0, data[10:6]};
+            {hit_wrap, hit_d} <= {1'b0, slot_g[4:0]} - {1'b0, data[10:6]};
             hit_tag     <= data[10:6];
-            late_by     <= g_minus_window - data[10:6];
+            late_by     <= slot_g[4:0] - cfg_send_window - data[10:6];
+        end
+
+        if (slot_phase == 2'd1) begin
+            timing_ok   <= header_in_window;
+            synced_ok   <= header_time_ok;
 
             // floor(6 w / 5) is w + floor(w / 5)
             check_w_5   <= fifths(check_w);
@@ -998,9 +1001,12 @@ module digitizer_receiver #(
                                    late_flags[word_check_frame[2:0]], 26'd0};
             end
 
+            if (slot_phase == 2'd3)
+                record[27:4] <= hit_fields;
+
             if (hit_turn) begin
                 record_write <= 1'b1;
-                record       <= {1'b1, hit_frame, hit_fields, elig_value};
+                record       <= {1'b1, hit_frame, record[27:4], elig_value};
             end
 
             if (status_turn && status_pending) begin

@@ -847,7 +847,8 @@ module cluster_queue #(
     (* ram_style = "block", no_rw_check *)
     reg  [15:0]                pending_window [0:15];
     reg  [3:0]                 pending_write;
-    reg  [8*HISTORY_DELAY-1:0] pending_valid;
+    reg  [7:0]                 pending_valid  [0:15];
+    reg  [3:0]                 pending_age;
     reg  [15:0]                window_read;
     reg  [111:0]               touch_read;
     wire [3:0]                 window_slot = pending_write - (HISTORY_DELAY - 4);
@@ -874,13 +875,21 @@ module cluster_queue #(
         touch_read  <= pending_touch[touch_slot];
     end
 
+    // The valid marks wait HISTORY_DELAY cycles in distributed RAM. A slot
+    // is read only once it has been written since the last reset, which
+    // pending_age counts, so the RAM itself needs no reset.
+    wire [3:0] valid_slot   = pending_write - HISTORY_DELAY;
+    wire [7:0] record_valid = (pending_age == HISTORY_DELAY) ? pending_valid[valid_slot] : 8'd0;
+
     always @(posedge clock) begin
+        pending_valid[pending_write] <= input_valid;
         if (reset) begin
             pending_write <= 4'd0;
-            pending_valid <= {(8*HISTORY_DELAY){1'b0}};
+            pending_age   <= 4'd0;
         end else begin
             pending_write <= pending_write + 4'd1;
-            pending_valid <= {pending_valid[8*(HISTORY_DELAY-1)-1:0], input_valid};
+            if (pending_age != HISTORY_DELAY)
+                pending_age <= pending_age + 4'd1;
         end
     end
 
@@ -933,7 +942,7 @@ module cluster_queue #(
         .clock         (clock),
         .reset         (reset),
         .body          (arriving_body),
-        .record_valid  (pending_valid[8*(HISTORY_DELAY-1) +: 8]),
+        .record_valid  (record_valid),
         .record_flags  (history_flags),
         .read_clock    (history_clock),
         .read_enable   (history_read_enable),

@@ -435,7 +435,7 @@ def test_matches_previous_version(seed):
     link = generator.randrange(8)
     slots = 4096
     words = random_stream(link, slots, generator)
-    binary = BUILD / f"tb_compare_{link}.vvp"
+    binary = BUILD / f"tb_compare_{seed}.vvp"
     sources = SOURCES + [PREVIOUS]
     newest = max(s.stat().st_mtime for s in sources)
     if not binary.exists() or binary.stat().st_mtime < newest:

@@ -2188,24 +2188,26 @@ RAMs for the eight engines, with 96 multipliers.
 
 The allocation is 3,000 LUT positions, 3,000 flip-flops and 16 block
 RAMs. The table below gives the measured cells by module, from
-hierarchical ``synth_ecp5 -nowidelut``, and the main items of each.
+hierarchical ``synth_ecp5 -nowidelut``.
 
 .. table:: Cluster queue cells by module
 
    ===============================  =========  =====  ===
    Module                           LUT pos.   FF     EBR
    ===============================  =========  =====  ===
-   candidate choice, status, word   3,058      3,443  5
+   candidate choice, status, word   3,085      3,343  5
    cluster history                  742        802    18
    trigger link                     102        115    0
-   row total                        3,902      4,360  23
+   row total                        3,929      4,260  23
    ===============================  =========  =====  ===
 
 The row is not met. The input registers of the eight engine records
 hold 616 flip-flops and the payload stages of the two candidate
 selections 1,404 (leaf, pair, cross and selected, 54 bits each). The
-history keeps each engine's bodies in 256 x 65 bits, two block RAMs per
-engine, and a 65-bit head copy per engine (520 flip-flops). The copy is
+valid marks of the records wait their 13 cycles for the history in a
+16 x 8 distributed RAM. The history keeps each engine's bodies in
+256 x 65 bits, two block RAMs per engine, and a 65-bit head copy per
+engine (520 flip-flops). The copy is
 needed because a block RAM's output, taken from its read register
 without a fabric register, reaches the grant selection at 128 to 130 MHz
 out of context. Yosys does not place the output register of a

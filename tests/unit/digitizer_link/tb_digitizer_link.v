@@ -30,6 +30,7 @@ module tb_digitizer_link;
     integer       discard_ns;
     integer       discard_length;
     integer       clear_period;
+    integer       log;
     real          lane0_skew;
     real          lane1_skew;
     real          link_phase;
@@ -344,7 +345,6 @@ module tb_digitizer_link;
     // Log
     // -------------------------------------------------------------------------
 
-    integer log;
     reg     locked_seen = 1'b0;
 
     initial begin

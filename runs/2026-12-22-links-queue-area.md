@@ -106,7 +106,14 @@ bench of the previous queue is kept.
 
 ## 5 Not Run
 
-`flow/synth_units.sh` was not run again, so the per-unit table of the
-endcap image still shows the figures before this work. The FIFO's full
+`flow/synth_units.sh endcap` was run on the final tree. Its per-unit
+table, against the run record 2026-12-22-units-live-config, follows.
+
+| Unit | LUT pos. before | after | FF before | after | EBR |
+|---|---|---|---|---|---|
+| Digitizer link receivers (8) | 9,773 | 9,667 | 9,620 | 8,236 | 8 |
+| Cluster queue, retimer, trigger link | 3,871 | 3,905 | 4,360 | 4,260 | 23 |
+
+The FIFO's full
 state and the relock wrap after 256 relocks are reached by no testbench.
 The other 36 top-level cases were not run.

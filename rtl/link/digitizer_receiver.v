@@ -774,12 +774,10 @@ module digitizer_receiver #(
         endcase
     end
 
-    reg [31:0] word;
     reg        word_is_header;
     reg [2:0]  word_v;
-    reg [6:0]  word_g;
+    reg [6:5]  word_g;
     reg [6:0]  word_check_frame;
-    reg [4:0]  g_minus_window;
     reg [5:0]  check_w;
     reg [3:0]  elig_offset;
     reg        check_slot;
@@ -792,11 +790,9 @@ module digitizer_receiver #(
             word_is_header <= (slot_cycle == 7'd0);
 
         if (slot_phase == 2'd0) begin
-            word             <= lane_word;
             word_v           <= slot_v;
-            word_g           <= slot_g;
+            word_g           <= slot_g[6:5];
             word_check_frame <= slot_check_frame;
-            g_minus_window   <= slot_g[4:0] - cfg_send_window;
             check_w          <= {1'b0, cfg_send_window} - {{2{check_shift[3]}}, check_shift};
             // eligible superframe minus floor(N / 5) is floor((d + this) / 5)
             elig_offset      <= elig_table(slot_v);
@@ -806,9 +802,13 @@ module digitizer_receiver #(
     end
 
     // =========================================================================
-    // Phase 1, checks
+    // Phase 0 and 1, checks
     // =========================================================================
 
+    // The word checks read the lane words in phase 0, the one phase in
+    // which both lanes hold the slot's word whatever their lag. The hit
+    // fields are moved into the record register in phase 3.
+    wire [31:0] word = lane_word;
     wire [28:0] data = {word[31:17], word[15:2]};
 
     reg        pattern_ok;
@@ -831,15 +831,13 @@ module digitizer_receiver #(
     reg [5:0]  check_base;
 
     always @(posedge clock) begin
-        if (slot_phase == 2'd1) begin
+        if (slot_phase == 2'd0) begin
             pattern_ok  <= (word[31:24] == HEADER_MARK) && (word[15:8] == HEADER_MARK);
             link_ok     <= (word[7:5] == LINK_NUMBER);
-            timing_ok   <= header_in_window;
             count_ok    <= (word[23:16] == header_period);
             // the expected CRC is enough, since the count and link must match
             crc_ok      <= (word[4:0] == header_check);
             own_crc_ok  <= (word[4:0] == header_crc(word[23:16], LINK_NUMBER));
-            synced_ok   <= header_time_ok;
             energy_zero <= (data[23:11] == 13'd0);
             idle_ok     <= (word == IDLE_WORD);
             parity_ok   <= (^word[31:16]) && (^word[15:0]);
@@ -847,9 +845,14 @@ module digitizer_receiver #(
             hit_fields  <= {data[28:11], data[5:0]};
 
             // d = (g - tag) mod 32, the frame being g - d
-            {hit_wrap, hit_d} <= {1'b0, word_g[4:0]} - {1'b0, data[10:6]};
+            {hit_wrap, hit_d} <= {1'b0, slot_g[4:0]} - {1'b0, data[10:6]};
             hit_tag     <= data[10:6];
-            late_by     <= g_minus_window - data[10:6];
+            late_by     <= slot_g[4:0] - cfg_send_window - data[10:6];
+        end
+
+        if (slot_phase == 2'd1) begin
+            timing_ok   <= header_in_window;
+            synced_ok   <= header_time_ok;
 
             // floor(6 w / 5) is w + floor(w / 5)
             check_w_5   <= fifths(check_w);
@@ -998,9 +1001,12 @@ module digitizer_receiver #(
                                    late_flags[word_check_frame[2:0]], 26'd0};
             end
 
+            if (slot_phase == 2'd3)
+                record[27:4] <= hit_fields;
+
             if (hit_turn) begin
                 record_write <= 1'b1;
-                record       <= {1'b1, hit_frame, hit_fields, elig_value};
+                record       <= {1'b1, hit_frame, record[27:4], elig_value};
             end
 
             if (status_turn && status_pending) begin
@@ -1014,77 +1020,93 @@ module digitizer_receiver #(
     // Counters
     // =========================================================================
 
-    // The three events never fall in one cycle, so one incrementer and one
-    // Gray encoder serve all counters. Each Gray output follows its count a
-    // cycle later and changes in one bit at a time, so it can be sampled by a
-    // two-flop synchronizer. Counts are not reset with the link domain, so
-    // that a link reset keeps them.
-    reg  [7:0]  relock_count;
-    reg  [31:0] late_count;
-    reg  [31:0] loss_count;
+    // The three events never fall in one cycle, so the counts share one
+    // distributed RAM, one incrementer and one Gray encoder. Each Gray output
+    // follows its count a cycle later and changes in one bit at a time, so it
+    // can be sampled by a two-flop synchronizer. Counts are not reset with
+    // the link domain, so that a link reset keeps them.
+    localparam [1:0] RELOCK_WORD = 2'd0,
+                     LATE_WORD   = 2'd1,
+                     LOSS_WORD   = 2'd2,
+                     ZERO_WORD   = 2'd3;
+
+    reg  [31:0] count_memory [0:3];
+    reg  [2:0]  count_zero;
+    reg  [1:0]  count_address;
     reg         lock_seen;
     reg         late_seen;
     reg         loss_seen;
-    reg  [31:0] count_next_seen;
     reg         lock_counted;
     reg         late_counted;
     reg         loss_counted;
     reg         clear_seen;
 
+    integer word_index;
+
+    // A clear marks a count as zero rather than writing the RAM. The marked
+    // count is read from ZERO_WORD, which is never written.
     initial begin
-        relock_count      = 8'd0;
-        late_count        = 32'd0;
-        loss_count        = 32'd0;
+        for (word_index = 0; word_index < 4; word_index = word_index + 1)
+            count_memory[word_index] = 32'd0;
+        count_zero        = 3'b111;
         relock_count_gray = 8'd0;
         late_count_gray   = 32'd0;
         loss_count_gray   = 32'd0;
     end
 
     // Events come only in slot phase 3, so no count changes between the
-    // event and its step, except by a clear, which the chosen count follows.
+    // event and its step, except by a clear, which the chosen word follows.
     // A header decides a lock or, when locked, a loss. A hit word decides a
-    // late hit or, when broken, a loss.
-    reg  [31:0] count_chosen;
-    wire [31:0] count_next = count_chosen + 32'd1;
-    wire [31:0] count_gray = count_next_seen ^ (count_next_seen >> 1);
+    // late hit or, when broken, a loss. The RAM has one read port, which
+    // reads the chosen count in the cycle of its step and the new count in
+    // the cycle after, for the Gray copy. Steps are four cycles apart, so
+    // the two reads never meet.
+    wire [1:0]  count_select  = decide_header ? (locked ? LOSS_WORD : RELOCK_WORD)
+                              : data_good ? LATE_WORD : LOSS_WORD;
+    wire [1:0]  count_written = lock_seen ? RELOCK_WORD : late_seen ? LATE_WORD : LOSS_WORD;
+    wire        count_step    = lock_seen || late_seen || loss_seen;
+    wire [31:0] count_value   = count_memory[count_address];
+    wire [31:0] count_next    = count_value + 32'd1;
+    wire [31:0] count_gray    = count_value ^ (count_value >> 1);
 
     always @(posedge clock) begin
         lock_seen <= lock_now;
         late_seen <= late_now;
         loss_seen <= loss_now;
 
-        if (counter_clear)
-            count_chosen <= 32'd0;
+        if (count_step)
+            count_address <= count_written;
         else
-            count_chosen <= decide_header ? (locked ? loss_count : {24'd0, relock_count})
-                          : data_good ? late_count : loss_count;
+            count_address <= (counter_clear || count_zero[count_select]) ? ZERO_WORD : count_select;
+
+        if (count_step)
+            count_memory[count_written] <= count_next;
 
         if (counter_clear) begin
-            relock_count <= 8'd0;
-            late_count   <= 32'd0;
-            loss_count   <= 32'd0;
+            count_zero <= 3'b111;
         end else begin
             if (lock_seen)
-                relock_count <= count_next[7:0];
+                count_zero[0] <= 1'b0;
             if (late_seen)
-                late_count <= count_next;
+                count_zero[1] <= 1'b0;
             if (loss_seen)
-                loss_count <= count_next;
+                count_zero[2] <= 1'b0;
         end
 
-        count_next_seen <= count_next;
-        lock_counted    <= lock_seen;
-        late_counted    <= late_seen;
-        loss_counted    <= loss_seen;
-        clear_seen      <= counter_clear;
+        lock_counted <= lock_seen;
+        late_counted <= late_seen;
+        loss_counted <= loss_seen;
+        clear_seen   <= counter_clear;
 
+        // The relock count is eight bits wide, so its Gray top bit is taken
+        // from bit 7 alone and the wrap to zero stays a one-bit step.
         if (clear_seen) begin
             relock_count_gray <= 8'd0;
             late_count_gray   <= 32'd0;
             loss_count_gray   <= 32'd0;
         end else begin
             if (lock_counted)
-                relock_count_gray <= count_gray[7:0];
+                relock_count_gray <= {count_value[7], count_gray[6:0]};
             if (late_counted)
                 late_count_gray <= count_gray;
             if (loss_counted)
@@ -1099,9 +1121,11 @@ module digitizer_receiver #(
 `ifndef SYNTHESIS
     // The shared counter select and the phase 2 header check rest on these
     // two properties, so a change that breaks one stops the simulation.
-    reg checks_armed = 1'b0;
+    reg checks_armed;
     reg align_ok_before;
     reg align_may_change;
+
+    initial checks_armed = 1'b0;
 
     always @(posedge clock) begin
         checks_armed     <= checks_armed || reset;

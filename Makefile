@@ -14,11 +14,14 @@ all: test
 test: check-docs check-pins check-flow lint-top test-python
 
 # The top-level cases run beside the other suites, which share no build
-# folder with them; both must pass
+# folder with them; both must pass. The other suites run a file per worker,
+# because the tests of one file share their compiled benches.
+TEST_WORKERS ?= 6
+
 test-python:
 	mkdir -p build
 	$(PYTHON) -m pytest -q tests/top > build/pytest_top.log 2>&1 & top=$$!; \
-	$(PYTHON) -m pytest -q tests --ignore=tests/top; rest=$$?; \
+	$(PYTHON) -m pytest -q -n $(TEST_WORKERS) --dist loadfile tests --ignore=tests/top; rest=$$?; \
 	wait $$top; top_status=$$?; \
 	echo "== tests/top"; cat build/pytest_top.log; \
 	test $$rest -eq 0 && test $$top_status -eq 0

@@ -22,6 +22,6 @@ lint-host_port:
 
 # Unit testbench through the RGMII PHY model
 test-host_port:
-	$(PYTHON) -m pytest -q tests/unit/test_host.py
+	$(PYTHON) -m pytest -q tests/unit/test_host_port.py
 
 ooc-all: ooc-host_port

@@ -1,5 +1,5 @@
 # =====================================================================
-# test_host.py
+# test_host_port.py
 # Host port and register bank tests through the RGMII PHY model
 # =====================================================================
 

@@ -14,10 +14,10 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from corrientes_model import Stimulus, run_pair  # noqa: E402
-from corrientes_model.formats import header_word, pack_superframe  # noqa: E402
-from corrientes_model.timing import (NB_TX_LAG_NS, PLL_LOCK_NS, SLOTS_PER_HEADER, SLOT_NS,  # noqa: E402
-                                     SUPERFRAME_NS, relay_deadline, slot_last, slot_open)
+from corrientes_model import Stimulus, formats, run_pair  # noqa: E402
+from corrientes_model.formats import TRAINING_PERIOD, header_word, pack_superframe  # noqa: E402
+from corrientes_model.timing import (NB_SEARCH_SETTINGS, NB_TX_LAG_NS, PLL_LOCK_NS, SLOTS_PER_HEADER,  # noqa: E402
+                                     SLOT_NS, SUPERFRAME_NS, relay_deadline, slot_last, slot_open)
 from run_case import BenchSettings, LaneSetting  # noqa: E402
 
 CASES_DIRECTORY = ROOT / "tests" / "cases" / "top"
@@ -37,6 +37,13 @@ LINK_RELEASE_NS = 900
 LOCK_SLOT = SLOTS_PER_HEADER * 68
 FIRST_VALID_FRAME = next(frame for frame in range(1200, 1500) if slot_open(frame) > LOCK_SLOT)
 FIRST_FRAME = FIRST_VALID_FRAME + 4
+
+# The neighbor receivers start their search at training superframe 32 and
+# lock at the seventeenth training superframe after it (superframe 544,
+# 87.2 us), so the halo is valid from frame 2720. Cases that need the halo
+# place their edge hits from EDGE_FRAME on.
+HALO_FRAME = 5 * TRAINING_PERIOD * (1 + NB_SEARCH_SETTINGS)
+EDGE_FRAME = HALO_FRAME + 4
 
 
 def start(image, core_phase=0, hold_links=True, frame_shift=0, **registers):
@@ -160,7 +167,7 @@ def r2_pair():
     # Eight priority hits in the last eight slots of frame N on the right
     # board's edge overload its left relay. N is chosen so that the slots
     # hold no header and become eligible in two superframes only.
-    frame = FIRST_FRAME + 10
+    frame = EDGE_FRAME + 10
     while True:
         slots = list(range(slot_last(frame, 28) - 7, slot_last(frame, 28) + 1))
         eligible = {-(-(slot + 4) // 6) for slot in slots}
@@ -179,15 +186,23 @@ def r2_pair():
     left.add_hit(shower_frame, 7, 15, 150, 23)
     right.add_hit(shower_frame, 6, 0, 500, 24)
     right.add_hit(shower_frame, 5, 0, 120, 26)
+    return joined(left, right, shower_frame + 1)
+
+
+def joined(left, right, last_frame):
+    """Both boards of an edge to last_frame, each fed what the model sends from the other."""
     for stimulus in (left, right):
-        finish(stimulus, shower_frame + 1)
+        finish(stimulus, last_frame)
     return run_pair(left, right)
+
+
+def board_case(pair, board, doc):
+    return case(pair["stimulus_a" if board == "left" else "stimulus_b"], doc=doc)
 
 
 def r2_edge_shower(board):
     """R2: shower across the edge, relay of the right board overloaded (two boards, model pair)."""
-    pair = r2_pair()
-    return case(pair["stimulus_a" if board == "left" else "stimulus_b"], doc=r2_edge_shower.__doc__)
+    return board_case(r2_pair(), board, r2_edge_shower.__doc__)
 
 
 def r3_edge_boundary(variant):
@@ -195,7 +210,7 @@ def r3_edge_boundary(variant):
     stimulus = start("barrel")
     stimulus.neighbor_cable(0, 25)
     stimulus.neighbor_cable(1, 25)
-    first = FIRST_FRAME
+    first = EDGE_FRAME
     halo = {}
     for number in range(6):
         frame = first + 3 * number
@@ -229,8 +244,8 @@ def r4_pair():
 
     # The slip sits in the last on-time slot of frame N, which is no frame's
     # check slot, so detection a word late changes nothing.
-    checks = {slot_last(frame, 28) + 4 for frame in range(FIRST_FRAME, FIRST_FRAME + 80)}
-    frame = FIRST_FRAME + 20
+    checks = {slot_last(frame, 28) + 4 for frame in range(EDGE_FRAME, EDGE_FRAME + 80)}
+    frame = EDGE_FRAME + 20
     while (slot_last(frame, 28) in checks or slot_last(frame, 28) % SLOTS_PER_HEADER == 0
            or (slot_last(frame, 28) + 1) % SLOTS_PER_HEADER == 0):
         frame += 1
@@ -238,9 +253,7 @@ def r4_pair():
     for delta in (-8, 0):
         left.add_hit(frame + delta, 5, 15, 400, 20)
         right.add_hit(frame + delta, 5, 1, 400, 20)
-    for stimulus in (left, right):
-        finish(stimulus, frame + 6)
-    return run_pair(left, right)
+    return joined(left, right, frame + 6)
 
 
 def r4_slip_before_close():
@@ -430,6 +443,110 @@ def domain_reset(domain):
 
 
 # =============================================================================
+# Neighbor protocol
+# =============================================================================
+
+def loaded_fields(superframe, rng):
+    """Three legal hits whose energy bits put the training pattern's bits on the lane."""
+    whitening = formats.whitening(superframe)
+    newest = 5 * superframe - 4
+    fields = []
+    for slot, top in enumerate((95, 67, 39)):
+        energy = 0
+        for bit in range(top - 4, top - 17, -1):
+            pattern = (formats.TRAINING_PATTERN >> ((bit - 40) % 56)) & 1
+            energy = (energy << 1) | (pattern ^ ((whitening >> bit) & 1))
+        hit = (rng.randrange(16), energy or 1, newest - slot, rng.randrange(64))
+        fields.append(hit)
+    return fields
+
+
+def v1_stream(kind):
+    """V1: idle, quiet or fully loaded neighbor streams lock only at the training offset."""
+    rng = random.Random({"idle": 1, "quiet": 2, "loaded": 3}[kind])
+    stimulus = start("barrel")
+    last = EDGE_FRAME + 40
+    first_superframe = -(-(SYNC_FRAME + 8) // 5)
+    for side in (0, 1):
+        for q in range(first_superframe, (last + 40) // 5):
+            training = q % TRAINING_PERIOD == 0
+            if kind == "quiet" and q % 7 == 3:
+                hits = [(rng.randrange(16), rng.randrange(20, 400), 5 * q - 4 - rng.randrange(3), rng.randrange(64))]
+            elif kind == "loaded":
+                hits = loaded_fields(q, rng)
+            else:
+                continue
+            if training:
+                hits = [(0, 0, 0, 0)] * 2 + hits[-1:]
+            stimulus.neighbor_superframe(side, q, (0,) * 5, hits)
+    for frame in range(EDGE_FRAME, last, 6):
+        shower(stimulus, frame, rng.randrange(1, 15), rng.choice((0, 15)), rng.randrange(300, 900), 20)
+    phases = {"idle": (0, 830), "quiet": (1210, 420), "loaded": (1600, 90)}[kind]
+    bench = BenchSettings(neighbor=[LaneSetting(phases[0], 0, 1000), LaneSetting(phases[1], 0, -1000)])
+    return case(finish(stimulus, last), bench, v1_stream.__doc__)
+
+
+def v2_pair():
+    left = start("barrel")
+    right = start("barrel")
+
+    # The latest relay-eligible slots of a frame that hold no header. Eight
+    # priority hits there leave at most six relay slots, so the frame's code
+    # is 2 toward the neighbor.
+    def burst_slots(frame):
+        deadline = relay_deadline(frame, 28)
+        slots = [slot for slot in range(slot_last(frame, 28), slot_open(frame), -1)
+                 if -(-(slot + 4) // 6) <= deadline and slot % SLOTS_PER_HEADER]
+        return sorted(slots[:8])
+
+    def burst(stimulus, frame, column, seeds):
+        rows = [row for seed in seeds for row in (seed - 1, seed, seed + 1)] + [14, 15]
+        energies = {seed: 6000 - 500 * number for number, seed in enumerate(seeds)}
+        for row, slot in zip(rows, burst_slots(frame)):
+            stimulus.add_hit(frame, row, column, energies.get(row, 900), 24, slot=slot)
+        inner = 14 if column == 15 else 1
+        for seed in seeds:
+            stimulus.add_hit(frame, seed, inner, 1200, 25)
+
+    # Left burst, right burst, then both in one frame
+    first = EDGE_FRAME + 10
+    for step, (left_burst, right_burst) in enumerate(((True, False), (False, True), (True, True))):
+        frame = first + 12 * step
+        if left_burst:
+            burst(left, frame, 15, (3, 10))
+        else:
+            left.add_hit(frame, 3, 15, 5000, 24)
+        if right_burst:
+            burst(right, frame, 0, (3, 10))
+        else:
+            right.add_hit(frame, 3, 0, 5000, 24)
+    return joined(left, right, first + 30)
+
+
+def v2_edge_burst(board):
+    """V2: bursts of priority edge hits in the last relay slots, left, right and both edges (two boards)."""
+    return board_case(v2_pair(), board, v2_edge_burst.__doc__)
+
+
+def v6_second_hit():
+    """V6: a second hit of an edge tower, and of a halo tower, after the first has been relayed."""
+    stimulus = start("barrel")
+    frame = EDGE_FRAME + 6
+    for row, column, inner in ((4, 0, 1), (9, 15, 14)):
+        slot = stimulus.add_hit(frame, row, column, 300, 20)
+        stimulus.add_hit(frame, row, column, 900, 21, slot=slot + 20)
+        stimulus.add_hit(frame, row, inner, 600, 22)
+
+    # Halo hits of one tower in two superframes, both before the deadline
+    q = -(-(frame + 4) // 5)
+    for side, row, column in ((0, 5, 0), (1, 11, 15)):
+        stimulus.neighbor_superframe(side, q, (0,) * 5, [(row, 400, frame, 20)])
+        stimulus.neighbor_superframe(side, q + 3, (0,) * 5, [(row, 1200, frame, 22)])
+        stimulus.add_hit(frame, row, column, 700, 21)
+    return case(finish(stimulus, frame + 2), doc=v6_second_hit.__doc__)
+
+
+# =============================================================================
 # Frame number wrap
 # =============================================================================
 
@@ -456,14 +573,14 @@ def shifted_grids(stimulus, shift, pin_offset=0):
             if sent >= SYNC_NS:
                 value = pack_superframe(number + shift // 5, (0,) * 5, [])
             else:
-                value = pack_superframe(0, (3,) * 5, [])
+                value = 0
             stimulus.neighbor_in[side][number] = value
 
 
 def frame_wrap():
     """Traffic through the frame number wrap at 15 x 2^20, then a sync that matches the wrapped count."""
     rng = random.Random(20)
-    wrap = 160 * -(-(FIRST_FRAME + 24) // 160)
+    wrap = 160 * -(-(EDGE_FRAME + 24) // 160)
     shift = FRAME_COUNT - wrap
     stimulus = start("barrel", frame_shift=shift)
     random_hits(stimulus, rng, FIRST_FRAME, wrap - FIRST_FRAME + 16, 2)
@@ -521,6 +638,12 @@ def registry():
         "reset_rgmii_rx":            (domain_reset, ("rgmii_rx",), "resets"),
         "reset_rgmii_tx":            (domain_reset, ("rgmii_tx",), "resets"),
         "frame_wrap":                (frame_wrap, (), "P3"),
+        "v1_stream_idle":            (v1_stream, ("idle",), "V1"),
+        "v1_stream_quiet":           (v1_stream, ("quiet",), "V1"),
+        "v1_stream_loaded":          (v1_stream, ("loaded",), "V1"),
+        "v2_edge_burst_left":        (v2_edge_burst, ("left",), "V2"),
+        "v2_edge_burst_right":       (v2_edge_burst, ("right",), "V2"),
+        "v6_second_hit":             (v6_second_hit, (), "V6"),
     }
 
 

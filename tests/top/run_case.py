@@ -445,14 +445,18 @@ def describe_trigger(word):
 
 
 def describe_superframe(value, number):
-    fields = formats.unpack_superframe(value)
+    """Fields of a lane value after the whitening of superframe number is removed."""
+    fields = formats.unpack_superframe(value, number)
     hits = []
     for field_value in fields.hit_fields:
         if field_value:
             hit = formats.unpack_neighbor_hit(field_value)
             hits.append(f"row {hit['row']} {hit['energy']} MeV tag {hit['tag']} t {hit['time']}")
-    check = "ok" if formats.superframe_check_ok(number, value) else "bad"
-    return f"{value:024x} codes={list(fields.codes)} check {check} hits=[{'; '.join(hits)}]"
+    check = "ok" if fields.check_ok else "bad"
+    training = ""
+    if formats.is_training(number):
+        training = " training ok" if fields.training_ok else " training bad"
+    return f"{value:024x} codes={list(fields.codes)} check {check}{training} hits=[{'; '.join(hits)}]"
 
 
 def state_at(changes, time_ns):
@@ -686,59 +690,28 @@ def compare_neighbor(result, logs, bench, report):
     return failures
 
 
-IDLE_CODES = (1 << 10) - 1
-
-
-def idle_superframe_ok(value):
-    """Code 3 for all five frames and empty hit slots, any check bits."""
-    return value >> 86 == IDLE_CODES and value & ((1 << 84) - 1) == 0
-
-
-def window_value(bits, start):
-    """96 captured bits from start as one value, None where a bit is missing."""
-    value = 0
-    for position in range(start, start + 96):
-        level = bits.get(position)
-        if level is None:
-            return None
-        value = (value << 1) | level
-    return value
-
-
 def compare_neighbor_idle(result, bits, report):
-    """Without a frame count a side sends only idle superframes, 96 bits apart.
-
-    The grid is not fixed without a frame count, so the first superframe of
-    a span is the first run of ten ones that starts in its first 96 bits.
-    """
+    """A side without a frame count sends all zeros, so every whole bit period in
+    such a span must read 0."""
     failures = []
     for side in (0, 1):
         checked = 0
         problem = None
         for low, high in result["neighbor_idle"]:
             first = math.ceil(board_fraction(low) / BIT_NS)
-            end = math.floor(board_fraction(high) / BIT_NS)
-            if end - first < 1 + 96 + 96:
-                continue
-            start = next((position for position in range(first + 1, first + 97)
-                          if bits[side].get(position - 1) == 0
-                          and all(bits[side].get(position + offset) == 1 for offset in range(10))), None)
-            if start is None:
-                problem = (f"neighbor output {side}: no idle superframe within 96 bits of "
-                           f"{float(board_fraction(low)):.1f} ns, while the board has no frame count")
-                break
-            while start + 96 <= end:
-                value = window_value(bits[side], start)
-                if value is None or not idle_superframe_ok(value):
-                    seen = "bits missing" if value is None else describe_superframe(value, 0)
-                    problem = (f"neighbor output {side}: superframe at {float(start * BIT_NS):.2f} ns without "
-                               f"a frame count is not idle\n  seen     {seen}")
+            end = math.floor(board_fraction(high) / BIT_NS) - 1
+            for position in range(first, end):
+                level = bits[side].get(position)
+                if level is None or level:
+                    what = "not captured" if level is None else "1"
+                    problem = (f"neighbor output {side}: bit at {float(position * BIT_NS):.2f} ns is {what} "
+                               f"while the board has no frame count (span {float(board_fraction(low)):.1f} to "
+                               f"{float(board_fraction(high)):.1f} ns)")
                     break
                 checked += 1
-                start += 96
             if problem:
                 break
-        report.append(f"neighbor output {side}: {checked} idle superframes checked without a frame count")
+        report.append(f"neighbor output {side}: {checked} bits checked zero without a frame count")
         if problem:
             failures.append(problem)
     return failures
@@ -811,7 +784,6 @@ def write_playback(directory, result, end_ns, bench, plant=None):
     sends = {side: dict((int(q), board_fraction(t)) for q, t in result["debug"]["neighbor_send_ns"][side])
              for side in ("0", "1")}
     planted = False
-    idle = formats.pack_superframe(0, (3,) * 5, [])
     for side in ("0", "1"):
         superframes = []
         for q, text in result["neighbor_out"][side]:
@@ -820,19 +792,13 @@ def write_playback(directory, result, end_ns, bench, plant=None):
                 value ^= 1 << 90
                 planted = True
             superframes.append((round(sends[side][int(q)] / BIT_NS), value))
-        model_starts = [start for start, _ in superframes]
-        for low, high in result["neighbor_idle"]:
-            start = math.ceil(board_fraction(low) / BIT_NS) + 1
-            end = math.floor(board_fraction(high) / BIT_NS)
-            while start + 96 <= end and not any(abs(other - start) < 96 for other in model_starts):
-                value = idle
-                if plant == "idle" and not planted:
-                    value ^= 1 << 40
-                    planted = True
-                superframes.append((start, value))
-                start += 96
-        for start, value in sorted(superframes):
-            lines.append(f"N {side} {start} {value:024x}")
+
+        # The stand-in drives 0 until its first superframe, so an idle fault is
+        # a superframe of one set bit in the middle of the first span
+        if plant == "idle" and side == "0" and result["neighbor_idle"]:
+            low, high = (board_fraction(moment) for moment in result["neighbor_idle"][0])
+            superframes.append((math.floor((low + high) / 2 / BIT_NS) - 48, 1 << 48))
+        lines += [f"N {side} {start} {value:024x}" for start, value in sorted(superframes)]
     (directory / "play.txt").write_text("\n".join(lines) + "\n")
 
 

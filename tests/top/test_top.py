@@ -187,3 +187,27 @@ def test_frame_wrap(simulator):
     """P3: hits, relay and halo across the frame number wrap at 15 x 2^20, and a sync after it
     that matches the wrapped count."""
     check("frame_wrap", simulator)
+
+
+# =============================================================================
+# Neighbor protocol
+# =============================================================================
+
+@pytest.mark.parametrize("kind", ("idle", "quiet", "loaded"))
+def test_v1_stream(simulator, kind):
+    """V1: both receivers lock at the training offset on an idle, a quiet and a fully loaded
+    stream whose energy bits carry the training pattern, and never lose lock."""
+    check(f"v1_stream_{kind}", simulator)
+
+
+@pytest.mark.parametrize("board", ("left", "right"))
+def test_v2_edge_burst(simulator, board):
+    """V2: two boards, priority edge bursts in the last relay slots toward the right, toward
+    the left and both ways in one frame; each shower seeded once, duplicates flagged."""
+    check(f"v2_edge_burst_{board}", simulator)
+
+
+def test_v6_second_hit(simulator):
+    """V6: a second hit of an edge tower after the first was relayed, and a second halo hit of
+    one tower, are dropped; clusters and superframes keep the first."""
+    check("v6_second_hit", simulator)

@@ -10,8 +10,8 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 
 yosys -q -l "$out/yosys.log" -p "
-    read_verilog $root/rtl/neighbor/neighbor_check.v
-    read_verilog $root/rtl/neighbor/neighbor_relay_queue.v
+    read_verilog $root/rtl/neighbor/neighbor_timeline.v
+    read_verilog $root/rtl/neighbor/neighbor_whitening.v
     read_verilog $root/rtl/neighbor/neighbor_relay.v
     read_verilog $root/rtl/neighbor/neighbor_transmit.v
     read_verilog $root/rtl/neighbor/neighbor_receive.v

@@ -5,18 +5,16 @@
 
 `default_nettype none
 
-// Sixteen records in distributed RAM with Gray-coded pointers. The pointers
+// Thirty-two records in distributed RAM with Gray-coded pointers. The pointers
 // are never reset, so neither side sees the other's pointer jump. A write
 // side in reset accepts nothing, and a read side in reset, under discard or
 // without a release timeline keeps draining and drops what it reads.
 //
-// Each record carries its superframe number modulo 4 and its slot (status 0
-// to 4, hit 5 to 7). Slot s of superframe q leaves in the cycle after
-// release_number = q and release_slot = s. A record still missing then is
-// late: it is dropped when it reaches the head and counted, and the status
-// records of the window in which it is found and of the eight windows after
-// it leave with code 3, so the side is invalid for every frame that the
-// lost record could belong to.
+// Each record carries its superframe number modulo 4 and its slot (hits 0 to
+// 2, status 3 to 12). Slot s of superframe q leaves in the cycle after
+// release_number = q and release_slot = s, which counts 0 to 19. A record
+// still missing then is late: it is dropped when it reaches the head and counted, and status leaves
+// with code 3 until the receiver has been out of lock and locked again.
 module neighbor_halo_fifo (
     input  wire        write_clock,
     input  wire        write_reset,
@@ -30,48 +28,53 @@ module neighbor_halo_fifo (
     input  wire        release_valid,
     input  wire [1:0]  release_number,
     input  wire [4:0]  release_slot,
+    input  wire [5:0]  clear_target,
+    input  wire [39:0] sent_codes,
+    input  wire        receiver_locked,
     output reg         halo_valid,
     output reg  [35:0] halo_record,
-    output reg         late
+    output reg         late,
+    output reg         double_hit
 );
 
     (* ram_style = "distributed" *)
-    reg [35:0] memory [0:15];
+    reg [35:0] memory [0:31];
 
-    reg [4:0] write_pointer;
-    reg [4:0] write_gray;
-    reg [4:0] read_pointer;
-    reg [4:0] read_gray;
+    reg [5:0] write_pointer;
+    reg [5:0] write_gray;
+    reg [5:0] read_pointer;
+    reg [5:0] read_gray;
 
     initial begin
-        write_pointer = 5'd0;
-        write_gray    = 5'd0;
-        read_pointer  = 5'd0;
-        read_gray     = 5'd0;
+        write_pointer = 6'd0;
+        write_gray    = 6'd0;
+        read_pointer  = 6'd0;
+        read_gray     = 6'd0;
         overflow      = 1'b0;
         halo_valid    = 1'b0;
         late          = 1'b0;
+        double_hit    = 1'b0;
     end
 
     // =========================================================================
     // Write side
     // =========================================================================
 
-    reg [4:0] read_gray_meta;
-    reg [4:0] read_gray_sync;
+    reg [5:0] read_gray_meta;
+    reg [5:0] read_gray_sync;
 
     always @(posedge write_clock) begin
         read_gray_meta <= read_gray;
         read_gray_sync <= read_gray_meta;
     end
 
-    wire [4:0] write_next = write_pointer + 5'd1;
-    wire       full       = (write_gray == {~read_gray_sync[4:3], read_gray_sync[2:0]});
+    wire [5:0] write_next = write_pointer + 6'd1;
+    wire       full       = (write_gray == {~read_gray_sync[5:4], read_gray_sync[3:0]});
     wire       accept     = write_valid && !write_reset && !full;
 
     always @(posedge write_clock) begin
         if (accept) begin
-            memory[write_pointer[3:0]] <= write_record;
+            memory[write_pointer[4:0]] <= write_record;
             write_pointer              <= write_next;
             write_gray                 <= write_next ^ (write_next >> 1);
         end
@@ -82,50 +85,98 @@ module neighbor_halo_fifo (
     // Read side
     // =========================================================================
 
-    reg [4:0] write_gray_meta;
-    reg [4:0] write_gray_sync;
+    reg [5:0] write_gray_meta;
+    reg [5:0] write_gray_sync;
 
     always @(posedge read_clock) begin
         write_gray_meta <= write_gray;
         write_gray_sync <= write_gray_meta;
     end
 
-    wire [4:0]  read_next = read_pointer + 5'd1;
+    wire [5:0]  read_next = read_pointer + 6'd1;
     wire        empty     = (read_gray == write_gray_sync);
-    wire [35:0] head      = memory[read_pointer[3:0]];
+    wire [35:0] head      = memory[read_pointer[4:0]];
 
     // age 0 is the superframe being released, 1 and 2 are older, 3 is the next
     wire [1:0] age      = release_number - head[35:34];
-    wire       on_slot  = ({2'd0, head[33:31]} == release_slot);
-    wire       past     = ({2'd0, head[33:31]} <  release_slot);
+    wire       on_slot  = ({1'b0, head[33:30]} == release_slot);
+    wire       past     = ({1'b0, head[33:30]} <  release_slot);
     wire       draining = read_reset || discard || !release_valid;
     wire       due      = (age == 2'd0) && on_slot;
     wire       missed   = (age == 2'd1) || (age == 2'd2) || ((age == 2'd0) && past);
     wire       take     = !empty && (draining || due || missed);
-
-    // superframes whose status leaves as code 3 after a late record
-    reg [3:0] late_hold;
-
-    initial late_hold = 4'd0;
+    wire       is_hit   = (head[33:30] < 4'd3);
 
     always @(posedge read_clock) begin
         if (take) begin
             read_pointer <= read_next;
             read_gray    <= read_next ^ (read_next >> 1);
         end
+    end
 
-        // counted down after the status slots of each window
-        if (!empty && !draining && missed)
-            late_hold <= 4'd9;
-        else if (release_slot == 5'd5 && late_hold != 4'd0)
-            late_hold <= late_hold - 4'd1;
+    // status reads code 3 from a late record until the receiver relocks
+    reg locked_meta, locked_sync;
+    reg hold_three;
+    reg seen_unlocked;
 
-        // hit and status records keep their fields in place, five zero bits below
-        halo_valid  <= !empty && !draining && due;
-        late        <= !empty && !draining && missed;
-        halo_record <= {head[30:0], 5'd0};
-        if (!head[30] && late_hold != 4'd0)
-            halo_record[27:26] <= 2'd3;
+    always @(posedge read_clock) begin
+        locked_meta <= receiver_locked;
+        locked_sync <= locked_meta;
+        if (read_reset) begin
+            hold_three <= 1'b0;
+        end else if (!empty && !draining && missed) begin
+            hold_three    <= 1'b1;
+            seen_unlocked <= 1'b0;
+        end else if (hold_three) begin
+            if (!locked_sync)
+                seen_unlocked <= 1'b1;
+            else if (seen_unlocked)
+                hold_three <= 1'b0;
+        end
+    end
+
+    initial hold_three = 1'b0;
+
+    // first hit of a halo row in a frame, index frame mod 64
+    (* ram_style = "distributed" *) reg [15:0] seen_rows [0:63];
+
+    reg  [5:0]  clear_pointer;
+    wire [5:0]  head_index  = head[28:23];
+    wire [3:0]  head_row    = head[22:19];
+    wire [15:0] head_seen   = seen_rows[head_index];
+    wire        deliver     = !empty && !draining && due;
+    wire        first_hit   = !head_seen[head_row];
+    wire        hit_write   = deliver && is_hit && first_hit;
+    wire        clearing    = !hit_write && (clear_pointer != clear_target);
+
+    always @(posedge read_clock) begin
+        if (hit_write)
+            seen_rows[head_index] <= head_seen | (16'd1 << head_row);
+        else if (clearing)
+            seen_rows[clear_pointer] <= 16'd0;
+
+        if (read_reset)
+            clear_pointer <= clear_target + 6'd1;
+        else if (clearing)
+            clear_pointer <= clear_pointer + 6'd1;
+    end
+
+    // status of slots 3 to 7 is that of superframe q, 8 to 12 that of q - 1
+    wire [3:0] code_slot   = (head[33:30] >= 4'd8) ? head[33:30] - 4'd8 : head[33:30] - 4'd3;
+    wire [1:0] code_number = (head[33:30] >= 4'd8) ? head[35:34] - 2'd1 : head[35:34];
+    wire [9:0] code_group  = sent_codes[10 * code_number +: 10];
+    wire [1:0] sent_code   = code_group[9 - 2 * code_slot[2:0] -: 2];
+
+    // hits {1, frame, row, energy, time, 5 zero}, status {0, frame, received,
+    // sent, 24 zero}
+    always @(posedge read_clock) begin
+        halo_valid <= deliver && (!is_hit || first_hit);
+        double_hit <= deliver && is_hit && !first_hit;
+        late       <= !empty && !draining && missed;
+        if (is_hit)
+            halo_record <= {1'b1, head[29:0], 5'd0};
+        else
+            halo_record <= {1'b0, head[29:23], hold_three ? 2'd3 : head[22:21], sent_code, 24'd0};
     end
 
 `ifdef SIMULATION
@@ -133,7 +184,7 @@ module neighbor_halo_fifo (
     always @(posedge read_clock) begin
         if (!empty && !draining && missed)
             $display("ERROR %m: halo record of superframe %0d mod 4, slot %0d, missed its release point at %0t",
-                     head[35:34], head[33:31], $time);
+                     head[35:34], head[33:30], $time);
     end
 `endif
 

@@ -5,30 +5,23 @@
 
 `default_nettype none
 
-// NB_TX_LAG is LAG_CYCLES link cycles. It covers the arrival of the last
-// eligible hit (EDGE_INPUT_LATENCY core cycles after its slot, which ends
-// 80 ns before the superframe's digitizer time), six core cycles to stage
-// and settle it, two to compose, the toggle hand-over (four link cycles to
-// the load decision) and the serializer, one link cycle of board time
-// uncertainty, one of synchronizer uncertainty and one core cycle of late
-// composition: LAG_CYCLES = ceil((8 EDGE_INPUT_LATENCY + 45 ns) / 6.667 ns).
+// Superframe q is composed in core cycle 20 q + COMPOSE_CYCLES + ceil((PIN_OFFSET
+// - core_phase) / 2), which begins at least 64 ns after digitizer time 160 q.
+// The last hit eligible for q comes from a slot that ends 80 ns before 160 q
+// and is presented by the digitizer link at most INPUT_CYCLES core cycles
+// after its slot ends, so COMPOSE_CYCLES = INPUT_CYCLES - 9 puts it into the
+// cache one cycle before the composition.
 //
-// EDGE_INPUT_LATENCY = 23 covers the edge-column records of the digitizer
-// link (at most 131 ns from the slot end to the end of the presenting cycle)
-// and the six core cycles of the map store from record to relay_valid.
-// Slot s of received superframe q reaches the map store in core cycle
-// 20 q + RELEASE_CYCLES + ceil((PIN_OFFSET - core_phase) / 2) + s.
-//
-// SIDE only names the instance, because both sides run the same logic.
-// LANES = 0 replaces the lane primitives by fabric registers, for
-// out-of-context timing, where the delay element cannot be placed.
+// SIDE selects the edge column (0 the first, 1 the last). LANES = 0 replaces
+// the lane primitives by fabric registers, for out-of-context timing, where
+// the delay element cannot be placed.
 module neighbor_link #(
-    /* verilator lint_off UNUSEDPARAM */
-    parameter integer SIDE               = 0,
-    /* verilator lint_on UNUSEDPARAM */
-    parameter integer EDGE_INPUT_LATENCY = 23,
-    parameter integer RELEASE_CYCLES     = 72,
-    parameter integer LANES              = 1
+    parameter integer IMAGE        = 0,
+    parameter integer SIDE         = 0,
+    parameter integer INPUT_CYCLES = 17,
+    parameter integer LAG_CYCLES   = 22,
+    parameter integer NB_RELEASE   = 56,
+    parameter integer LANES        = 1
 ) (
     // link_right domain
     input  wire        link_clock,
@@ -56,44 +49,26 @@ module neighbor_link #(
     input  wire        config_update,
     input  wire        discard,
 
-    input  wire        relay_valid,
-    input  wire [65:0] relay_hit,
-    input  wire        edge_status_valid,
-    input  wire [23:0] edge_status_frame,
-    input  wire        edge_status_ok,
+    input  wire        record_valid,
+    input  wire [35:0] record,
 
     output wire        halo_valid,
     output wire [35:0] halo_record,
 
     output reg  [31:0] relay_discard_gray,
+    output reg  [31:0] halo_double_gray,
 
-    // control domain, static
     input  wire [4:0]  cfg_send_window,
     input  wire [5:0]  cfg_pin_offset,
     input  wire [12:0] cfg_relay_priority_min,
     input  wire        counter_clear
 );
 
-    localparam integer LAG_CYCLES = (24 * EDGE_INPUT_LATENCY + 135 + 19) / 20;
+    localparam integer COMPOSE_CYCLES = INPUT_CYCLES - 9;
 
     // =========================================================================
-    // Configuration copies
+    // Link-domain configuration copies
     // =========================================================================
-
-    reg [4:0]  core_send_window_meta, core_send_window;
-    reg [5:0]  core_pin_offset_meta,  core_pin_offset;
-    reg [12:0] core_priority_min_meta, core_priority_min;
-
-    always @(posedge core_clock) begin
-        if (config_update) begin
-            core_send_window_meta  <= cfg_send_window;
-            core_pin_offset_meta   <= cfg_pin_offset;
-            core_priority_min_meta <= cfg_relay_priority_min;
-            core_send_window       <= core_send_window_meta;
-            core_pin_offset        <= core_pin_offset_meta;
-            core_priority_min      <= core_priority_min_meta;
-        end
-    end
 
     reg       link_update_meta, link_update;
     reg [4:0] link_send_window_meta, link_send_window;
@@ -130,42 +105,105 @@ module neighbor_link #(
     wire link_counter_clear = link_clear_sync && !link_clear_seen;
 
     // =========================================================================
+    // Core timeline
+    // =========================================================================
+
+    wire [23:0] board_frame;
+    wire [2:0]  board_fifth;
+    wire [4:0]  board_superframe;
+    wire [4:0]  board_step;
+
+    neighbor_timeline timeline (
+        .clock            (core_clock),
+        .frame            (frame),
+        .frame_phase      (frame_phase),
+        .board_frame      (board_frame),
+        .board_fifth      (board_fifth),
+        .board_superframe (board_superframe),
+        .board_step       (board_step)
+    );
+
+    // The timeline lags by three cycles and the events are registered, so an
+    // event at core cycle 20 q + R is found at step (R - 4) mod 20. Records
+    // leave the FIFO through one more register, so the release steps are one
+    // cycle earlier.
+    reg  [4:0] half_offset;
+    reg  [6:0] compose_point;
+    reg  [6:0] release_point;
+    reg  [4:0] compose_low, release_low;
+    reg  [1:0] compose_high, release_high;
+
+    always @(posedge core_clock) begin
+        half_offset   <= ({1'b0, cfg_pin_offset} - {5'd0, core_phase} + 6'd1) >> 1;
+        compose_point <= COMPOSE_CYCLES[6:0] - 7'd4 + {2'd0, half_offset};
+        release_point <= NB_RELEASE[6:0] - 7'd5 + {2'd0, half_offset};
+        compose_low   <= (compose_point >= 7'd40) ? compose_point[4:0] - 5'd8
+                       : (compose_point >= 7'd20) ? compose_point[4:0] - 5'd20 : compose_point[4:0];
+        compose_high  <= (compose_point >= 7'd40) ? 2'd2 : (compose_point >= 7'd20) ? 2'd1 : 2'd0;
+        release_low   <= (release_point >= 7'd60) ? release_point[4:0] - 5'd28
+                       : (release_point >= 7'd40) ? release_point[4:0] - 5'd8
+                       : (release_point >= 7'd20) ? release_point[4:0] - 5'd20 : release_point[4:0];
+        release_high  <= (release_point >= 7'd60) ? 2'd3 : (release_point >= 7'd40) ? 2'd2
+                       : (release_point >= 7'd20) ? 2'd1 : 2'd0;
+    end
+
+    wire [5:0] compose_frames = (COMPOSE_CYCLES[5:0] + {1'b0, half_offset} - 6'd3) >> 2;
+
+    reg        running;
+    reg        compose;
+    reg  [4:0] compose_number;
+    reg        release_valid;
+    reg  [1:0] release_number;
+    reg  [4:0] release_slot;
+
+    wire [4:0] release_step   = (board_step >= release_low) ? board_step - release_low
+                                                             : board_step + 5'd20 - release_low;
+    wire [4:0] release_before = board_superframe - {3'd0, release_high}
+                              - {4'd0, board_step < release_low};
+
+    always @(posedge core_clock) begin
+        running        <= synced && !discard && !core_reset;
+        compose        <= (board_step == compose_low);
+        compose_number <= board_superframe - {3'd0, compose_high};
+        release_valid  <= synced && !core_reset;
+        release_slot   <= release_step;
+        release_number <= release_before[1:0];
+    end
+
+    // =========================================================================
     // Relay, core domain
     // =========================================================================
 
-    wire [95:0] superframe_data;
-    wire [3:0]  superframe_number;
-    wire        superframe_toggle;
+    wire [83:0] hits_data;
+    wire [9:0]  codes_data;
+    wire [3:0]  hits_number;
+    wire        hits_toggle;
+    wire [39:0] sent_codes;
     wire [15:0] normal_discards;
     wire [15:0] priority_discards;
-    wire        release_valid;
-    wire [1:0]  release_number;
-    wire [4:0]  release_slot;
 
     neighbor_relay #(
-        .EDGE_INPUT_LATENCY (EDGE_INPUT_LATENCY),
-        .RELEASE_CYCLES     (RELEASE_CYCLES)
+        .IMAGE (IMAGE),
+        .SIDE  (SIDE)
     ) relay (
         .clock             (core_clock),
         .reset             (core_reset),
-        .synced            (synced),
-        .frame             (frame),
-        .frame_phase       (frame_phase),
-        .core_phase        (core_phase),
-        .send_window       (core_send_window),
-        .pin_offset        (core_pin_offset),
-        .priority_min      (core_priority_min),
-        .relay_valid       (relay_valid),
-        .relay_hit         (relay_hit),
-        .edge_status_valid (edge_status_valid),
-        .edge_status_frame (edge_status_frame),
-        .edge_status_ok    (edge_status_ok),
-        .superframe_data   (superframe_data),
-        .superframe_number (superframe_number),
-        .superframe_toggle (superframe_toggle),
-        .release_valid     (release_valid),
-        .release_number    (release_number),
-        .release_slot      (release_slot),
+        .running           (running),
+        .board_frame       (board_frame),
+        .board_fifth       (board_fifth),
+        .board_superframe  (board_superframe),
+        .compose           (compose),
+        .compose_number    (compose_number),
+        .compose_frames    (compose_frames),
+        .send_window       (cfg_send_window),
+        .priority_min      (cfg_relay_priority_min),
+        .record_valid      (record_valid),
+        .record            (record),
+        .hits_data         (hits_data),
+        .codes_data        (codes_data),
+        .hits_number       (hits_number),
+        .hits_toggle       (hits_toggle),
+        .sent_codes        (sent_codes),
         .counter_clear     (core_counter_clear),
         .normal_discards   (normal_discards),
         .priority_discards (priority_discards)
@@ -180,7 +218,7 @@ module neighbor_link #(
     // Transmit, link domain
     // =========================================================================
 
-    // A board without a frame count sends idle superframes, also when one was
+    // A board without a frame count sends zeros, also when a superframe was
     // composed just before the count was lost.
     reg link_synced_meta, link_synced;
 
@@ -202,9 +240,10 @@ module neighbor_link #(
         .time_core_phase   (time_core_phase),
         .pin_offset        (link_pin_offset),
         .synced            (link_synced),
-        .superframe_data   (superframe_data),
-        .superframe_number (superframe_number),
-        .superframe_toggle (superframe_toggle),
+        .hits_data         (hits_data),
+        .codes_data        (codes_data),
+        .hits_number       (hits_number),
+        .hits_toggle       (hits_toggle),
         .bits              (tx_bits)
     );
 
@@ -217,9 +256,10 @@ module neighbor_link #(
     wire        delay_load_n;
     wire        delay_move;
     wire        delay_direction;
-    wire        record_valid;
-    wire [35:0] record;
+    wire        link_record_valid;
+    wire [35:0] link_record;
     wire        lost;
+    wire        link_late;
 
     generate
         if (LANES != 0) begin : lanes
@@ -275,8 +315,9 @@ module neighbor_link #(
         .time_core_phase (time_core_phase),
         .pin_offset      (link_pin_offset),
         .send_window     (link_send_window),
-        .record_valid    (record_valid),
-        .record          (record),
+        .force_loss      (link_late),
+        .record_valid    (link_record_valid),
+        .record          (link_record),
         .locked          (locked),
         .lost            (lost)
     );
@@ -301,7 +342,7 @@ module neighbor_link #(
         link_late_seen <= link_late_sync;
     end
 
-    wire link_late = link_late_sync ^ link_late_seen;
+    assign link_late = link_late_sync ^ link_late_seen;
 
     // counters keep their value through domain resets
     reg [31:0] loss_count;
@@ -316,14 +357,16 @@ module neighbor_link #(
         loss_count_gray <= loss_count ^ (loss_count >> 1);
     end
 
-    // Records are released at fixed cycles, at most eight per superframe,
-    // and those of one superframe are gone before the next but one arrives,
-    // so the FIFO never fills and its overflow flag is left open.
+    // Records are released at fixed cycles, at most 13 per superframe, and
+    // those of one superframe are gone before the next but one arrives, so the
+    // FIFO never fills and its overflow flag is left open.
+    wire halo_double;
+
     neighbor_halo_fifo halo_fifo (
         .write_clock    (link_clock),
         .write_reset    (link_reset),
-        .write_valid    (record_valid),
-        .write_record   (record),
+        .write_valid    (link_record_valid),
+        .write_record   (link_record),
         /* verilator lint_off PINCONNECTEMPTY */
         .overflow       (),
         /* verilator lint_on PINCONNECTEMPTY */
@@ -333,10 +376,26 @@ module neighbor_link #(
         .release_valid  (release_valid),
         .release_number (release_number),
         .release_slot   (release_slot),
+        .clear_target   (board_frame[5:0] + 6'd5),
+        .sent_codes     (sent_codes),
+        .receiver_locked (locked),
         .halo_valid     (halo_valid),
         .halo_record    (halo_record),
-        .late           (halo_late)
+        .late           (halo_late),
+        .double_hit     (halo_double)
     );
+
+    reg [31:0] halo_double_count;
+
+    initial halo_double_count = 32'd0;
+
+    always @(posedge core_clock) begin
+        if (core_counter_clear)
+            halo_double_count <= 32'd0;
+        else if (halo_double)
+            halo_double_count <= halo_double_count + 32'd1;
+        halo_double_gray <= halo_double_count ^ (halo_double_count >> 1);
+    end
 
 endmodule
 

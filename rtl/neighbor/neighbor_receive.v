@@ -1,24 +1,19 @@
 // =============================================================================
 // neighbor_receive.v
-// Neighbor lane alignment, lock and halo records
+// Neighbor lane training, lock, check and halo records
 // =============================================================================
 
 `default_nettype none
 
-// The check of every 96-bit window that ends in this cycle (four bit
-// offsets) is found from running parities: the CRC-2 contribution of a bit
-// depends only on its distance to the end of the message modulo 3, so the
-// window needs three class parities, its first twelve bits and the term of
-// the superframe number.
-//
-// A full search lasts SEARCH_PERIODS periods of 24 link cycles. The first 96
-// step through 32 delay settings, three periods each, and score every bit
-// offset by the run of settings at which its clean window passed the check.
-// The longest run gives the offset and, at its middle, the delay, which is
-// applied during the remaining seven periods.
+// Every superframe is searched for in a window of 36 bit offsets that opens
+// in cycle 0 of the arrival grid. The training pattern is looked for at four
+// offsets per cycle, in cycles 13 to 22 of the grid, by comparing the last
+// 56 bits that end at each bit of the newest nibble. Once an offset is kept,
+// nibble j of a superframe is aligned and read in cycle floor(b / 4) + 1 + j,
+// so the data of superframe q runs into the window of q + 1.
 module neighbor_receive #(
     parameter integer LAG_CYCLES = 22,
-    parameter integer RX_FIXED   = 9
+    parameter integer RX_FIXED   = 6
 ) (
     input  wire        clock,
     input  wire        reset,
@@ -28,7 +23,7 @@ module neighbor_receive #(
     output wire        delay_move,
     output wire        delay_direction,
 
-    // the check needs the superframe number modulo 2^16
+    // the whitening needs the superframe number modulo 2^16
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [18:0] time_superframe,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -37,6 +32,7 @@ module neighbor_receive #(
     input  wire        time_core_phase,
     input  wire [5:0]  pin_offset,
     input  wire [4:0]  send_window,
+    input  wire        force_loss,
 
     output reg         record_valid,
     output reg  [35:0] record,
@@ -45,92 +41,7 @@ module neighbor_receive #(
     output reg         lost
 );
 
-    localparam integer SEARCH_PERIODS = 103;
-    localparam [3:0]   LOCK_LAST      = 4'd7;
-
-    // CRC-2 contribution of a message bit 0, 1 or 2 places (mod 3) from the end
-    localparam [1:0] TERM_0 = 2'b11;
-    localparam [1:0] TERM_1 = 2'b01;
-    localparam [1:0] TERM_2 = 2'b10;
-
-    function automatic [1:0] term;
-        input integer distance;
-        begin
-            case (distance % 3)
-                0:       term = TERM_0;
-                1:       term = TERM_1;
-                default: term = TERM_2;
-            endcase
-        end
-    endfunction
-
-    // floor(value / 5) = floor(13 value / 64) for value below 64, the low
-    // bits of the product being the fraction
-    function automatic [5:0] fifth;
-        input [5:0] value;
-        /* verilator lint_off UNUSEDSIGNAL */
-        reg   [9:0] product;
-        /* verilator lint_on UNUSEDSIGNAL */
-        begin
-            product = {4'd0, value} + {2'd0, value, 2'b00} + {1'b0, value, 3'b000};
-            fifth   = {2'd0, product[9:6]};
-        end
-    endfunction
-
-    // contribution of the seed and of q[15:0]
-    function automatic [1:0] number_term;
-        input [15:0] number;
-        integer      position;
-        begin
-            number_term = TERM_2;
-            for (position = 0; position < 16; position = position + 1)
-                if (number[position])
-                    number_term = number_term ^ term(position + 1);
-        end
-    endfunction
-
-    integer index;
-
-    // =========================================================================
-    // Bit history and class parities
-    // =========================================================================
-
-    // history[0] is the newest bit. parity[c] covers history[95:0] and
-    // counts the bits of absolute position class c, while third is that class
-    // for history[0].
-    reg [99:0] history;
-    reg [1:0]  third;
-    reg [2:0]  parity;
-
-    wire [1:0] class_0 = (third == 2'd2) ? 2'd0 : third + 2'd1;
-    wire [1:0] class_1 = third;
-    wire [1:0] class_2 = (third == 2'd0) ? 2'd2 : third - 2'd1;
-
-    wire toggle_0 = bits[0] ^ bits[3] ^ history[92] ^ history[95];
-    wire toggle_1 = bits[1] ^ history[93];
-    wire toggle_2 = bits[2] ^ history[94];
-
-    always @(posedge clock) begin
-        if (reset) begin
-            history <= 100'd0;
-            third   <= 2'd0;
-            parity  <= 3'd0;
-        end else begin
-            history   <= {history[95:0], bits};
-            third     <= class_0;
-            parity[0] <= parity[0] ^ (class_0 == 2'd0 && toggle_0) ^ (class_1 == 2'd0 && toggle_1)
-                                   ^ (class_2 == 2'd0 && toggle_2);
-            parity[1] <= parity[1] ^ (class_0 == 2'd1 && toggle_0) ^ (class_1 == 2'd1 && toggle_1)
-                                   ^ (class_2 == 2'd1 && toggle_2);
-            parity[2] <= parity[2] ^ (class_0 == 2'd2 && toggle_0) ^ (class_1 == 2'd2 && toggle_1)
-                                   ^ (class_2 == 2'd2 && toggle_2);
-        end
-    end
-
-    // parity of history[95:0] over positions t with t mod 3 = 0, 1, 2
-    wire [1:0] class_t1 = (third == 2'd0) ? 2'd2 : third - 2'd1;
-    wire [1:0] class_t2 = (third == 2'd2) ? 2'd0 : third + 2'd1;
-    wire [2:0] position_parity = {parity[class_t2], parity[class_t1], parity[third]};
+    localparam [55:0] TRAINING = 56'h3F_EE7E_E416_9510;
 
     // =========================================================================
     // Arrival superframe
@@ -188,7 +99,6 @@ module neighbor_receive #(
     reg  [15:0] arrival_number;
     reg  [15:0] arrival_before;
     reg  [4:0]  arrival_cycle;
-    reg         arrival_valid;
 
     always @(posedge clock) begin
         board_number <= time_superframe[15:0];
@@ -208,76 +118,204 @@ module neighbor_receive #(
         end
     end
 
-    // Superframe numbers of the windows that end in the next cycle: windows 0
-    // to 2 started 24 cycles before, window 3 started 23 cycles before.
-    reg [15:0] number_early;
-    reg [15:0] number_late;
+
+    reg         arrival_valid;
+
+    always @(posedge clock)
+        arrival_valid <= time_valid && !reset;
+
+    // =========================================================================
+    // Training pattern at four offsets
+    // =========================================================================
+
+    reg [58:0] raw;
+    reg [3:0]  previous_bits;
 
     always @(posedge clock) begin
-        number_early  <= (arrival_cycle >= 5'd22) ? arrival_number : arrival_before;
-        number_late   <= (arrival_cycle >= 5'd21) ? arrival_number : arrival_before;
-        arrival_valid <= time_valid && !reset;
+        raw           <= {raw[54:0], bits};
+        previous_bits <= bits;
     end
 
-    wire [1:0] term_early = number_term(number_early);
-    wire [1:0] term_late  = number_term(number_late);
+    wire [62:0] raw_now = {raw, bits};
+    wire [3:0]  match;
 
-    // =========================================================================
-    // Window checks
-    // =========================================================================
+    genvar position;
+    generate
+        for (position = 0; position < 4; position = position + 1) begin : training
+            assign match[position] = (raw_now[58 - position -: 56] == TRAINING);
+        end
+    endgenerate
 
-    // Window w ends at history[3 - w] and starts at history[98 - w].
-    reg [3:0] pass_now;
-    reg [1:0] syndrome;
-    reg [2:0] window_parity;
-    integer   window;
-    integer   head;
+    // offset of a match at bit i of this cycle: 4 arrival_cycle + i - 55
+    wire        training_superframe = (arrival_number[4:0] == 5'd0);
+    reg         found;
+    reg  [5:0]  found_offset;
+    reg         found_at_kept;
+    reg  [5:0]  kept_offset;
+    reg  [6:0]  match_offset;
+    integer     bit_index;
 
     always @(*) begin
-        for (window = 0; window < 4; window = window + 1) begin
-            window_parity = position_parity;
-            for (index = 0; index < 3; index = index + 1)
-                if (index <= 2 - window)
-                    window_parity[index] = window_parity[index] ^ history[index] ^ history[index + 96];
+        match_offset = 7'd0;
+        for (bit_index = 3; bit_index >= 0; bit_index = bit_index - 1)
+            if (match[bit_index])
+                match_offset = {arrival_cycle, 2'b00} + bit_index[6:0] - 7'd55;
+    end
 
-            syndrome = (window == 3) ? term_late : term_early;
-            for (index = 0; index < 3; index = index + 1)
-                if (window_parity[index])
-                    syndrome = syndrome ^ term(index + window);
-            for (head = 0; head < 10; head = head + 1)
-                if (history[98 - window - head])
-                    syndrome = syndrome ^ term(1 - head + 30);
-            if (history[88 - window])
-                syndrome = syndrome ^ 2'b11;
-            if (history[87 - window])
-                syndrome = syndrome ^ 2'b10;
+    wire match_in_window = (match != 4'd0) && arrival_cycle >= 5'd13 && arrival_cycle <= 5'd22
+                        && !match_offset[6] && match_offset < 7'd36;
 
-            pass_now[window] = (syndrome == 2'b00);
+    always @(posedge clock) begin
+        if (arrival_cycle == 5'd0) begin
+            found         <= 1'b0;
+            found_at_kept <= 1'b0;
+        end else if (training_superframe && arrival_valid) begin
+            if (match_in_window && !found) begin
+                found        <= 1'b1;
+                found_offset <= match_offset[5:0];
+            end
+            for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1)
+                if (match[bit_index]
+                    && {arrival_cycle, 2'b00} + bit_index[6:0] == {1'b0, kept_offset} + 7'd55)
+                    found_at_kept <= 1'b1;
         end
     end
 
-    // free-running period grid
-    reg [4:0] grid;
+    // =========================================================================
+    // Aligned data
+    // =========================================================================
+
+    // nibble j of the superframe is read in cycle kept_cycle + j of the grid
+    wire [4:0] kept_cycle = {1'b0, kept_offset[5:2]} + 5'd1;
+    wire [7:0] two_nibbles = {previous_bits, bits};
+    wire [3:0] aligned = two_nibbles[7 - kept_offset[1:0] -: 4];
+
+    reg  [4:0]  data_index;
+    reg  [15:0] data_number;
+    reg         data_valid;
+
+    wire [4:0]  index_now = (arrival_cycle >= kept_cycle) ? arrival_cycle - kept_cycle
+                                                          : arrival_cycle + 5'd24 - kept_cycle;
 
     always @(posedge clock) begin
-        if (reset || grid == 5'd23)
-            grid <= 5'd0;
-        else
-            grid <= grid + 5'd1;
+        data_index  <= index_now;
+        data_number <= (arrival_cycle >= kept_cycle) ? arrival_number : arrival_before;
+        data_valid  <= arrival_valid;
     end
 
-    // results one cycle after the window ends
-    reg [3:0] pass;
-    reg [4:0] pass_grid;
-    reg [6:0] pass_number_early;
-    reg [6:0] pass_number_late;
+    reg  [3:0] data_nibble;
+
+    always @(posedge clock)
+        data_nibble <= aligned;
+
+    wire [3:0] white;
+
+    neighbor_whitening whitening (
+        .clock          (clock),
+        .number         (data_number + 16'd1),
+        .hash_start     (data_index == 5'd8),
+        .sequence_start (data_index == 5'd23),
+        .sequence_step  (1'b1),
+        .nibble         (white)
+    );
+
+    wire       data_training = (data_number[4:0] == 5'd0);
+    wire [3:0] plain = data_nibble ^ ((data_training && data_index < 5'd14) ? 4'd0 : white);
+
+    function automatic [1:0] crc_step;
+        input [1:0] state;
+        input       value;
+        reg         feedback;
+        begin
+            feedback = state[1] ^ value;
+            crc_step = {state[0], 1'b0} ^ {feedback, feedback};
+        end
+    endfunction
+
+    reg  [1:0]  check;
+    reg  [91:0] capture;
+    wire [1:0]  check_2 = crc_step(crc_step(check, plain[3]), plain[2]);
+    wire [1:0]  check_4 = crc_step(crc_step(check_2, plain[1]), plain[0]);
 
     always @(posedge clock) begin
-        pass              <= (arrival_valid && !reset) ? pass_now : 4'd0;
-        pass_grid         <= grid;
-        pass_number_early <= number_early[6:0];
-        pass_number_late  <= number_late[6:0];
+        check   <= (data_index == 5'd23) ? 2'b11 : check_4;
+        capture <= {capture[87:0], plain};
     end
+
+    // =========================================================================
+    // Superframe decision
+    // =========================================================================
+
+    wire [95:0] frame_bits  = {capture, plain};
+    wire        check_good  = (check_2 == plain[1:0]);
+    // A new offset can make the end of one superframe come twice
+    reg  [15:0] ended_number;
+    wire        at_end      = data_valid && data_index == 5'd23 && data_number != ended_number;
+
+    reg         ended;
+    reg         ended_good;
+    reg         ended_training;
+    reg         ended_found;
+    reg         ended_kept;
+    reg  [95:0] ended_bits;
+
+    always @(posedge clock) begin
+        ended <= at_end && !reset;
+        if (reset) begin
+            ended_number <= 16'hFFFF;
+        end else if (at_end) begin
+            ended_good     <= check_good;
+            ended_training <= data_training;
+            ended_bits     <= frame_bits;
+            ended_number   <= data_number;
+        end
+    end
+
+    // The training result of the window is kept until the superframe ends,
+    // which is after the next window has opened.
+    always @(posedge clock) begin
+        if (arrival_cycle == 5'd23 && arrival_valid) begin
+            ended_found <= found || (training_superframe && match_in_window);
+            ended_kept  <= found_at_kept;
+        end
+    end
+
+    reg  [5:0] window_offset;
+
+    always @(posedge clock)
+        if (arrival_cycle == 5'd23)
+            window_offset <= (found || !match_in_window) ? found_offset : match_offset[5:0];
+
+    // superframe rules
+    function automatic slot_empty;
+        input [27:0] slot;
+        begin
+            slot_empty = (slot[23:11] == 13'd0);
+        end
+    endfunction
+
+    function automatic slot_broken;
+        input [27:0] slot;
+        input [6:0]  newest;
+        input [4:0]  window;
+        reg   [4:0]  distance;
+        begin
+            distance    = newest[4:0] - slot[10:6];
+            slot_broken = slot_empty(slot) ? (slot != 28'd0) : ({1'b0, distance} + 6'd2 > {1'b0, window});
+        end
+    endfunction
+
+    wire [6:0]  ended_newest = {ended_number[4:0], 2'b00} + ended_number[6:0] - 7'd4;
+    wire [27:0] slot_0 = ended_bits[95:68];
+    wire [27:0] slot_1 = ended_bits[67:40];
+    wire [27:0] slot_2 = ended_bits[39:12];
+    wire        rules_broken = ended_training
+        ? slot_broken(slot_2, ended_newest, send_window)
+        : (slot_broken(slot_0, ended_newest, send_window) || slot_broken(slot_1, ended_newest, send_window)
+           || slot_broken(slot_2, ended_newest, send_window)
+           || (slot_empty(slot_0) && !slot_empty(slot_1)) || (slot_empty(slot_1) && !slot_empty(slot_2)));
+    wire        training_pass = ended_kept && ended_good && !rules_broken;
+    wire        superframe_pass = ended_good && !rules_broken && (!ended_training || ended_kept);
 
     // =========================================================================
     // Delay control
@@ -347,449 +385,208 @@ module neighbor_receive #(
     // Lock state
     // =========================================================================
 
-    localparam [1:0] SEARCH = 2'd0,
-                     COUNT  = 2'd1,
-                     LOCKED = 2'd2,
-                     WAIT   = 2'd3;
+    localparam [1:0] IDLE   = 2'd0,
+                     SEARCH = 2'd1,
+                     WAIT   = 2'd2,
+                     LOCKED = 2'd3;
 
-    reg  [1:0]  state;
-    reg  [11:0] search_time;
-    reg  [4:0]  setting;
-    reg  [6:0]  setting_cycle;
-    reg  [3:0]  run_count;
-    reg  [3:0]  good_run;
-
-    reg  [4:0]  lock_grid;
-    reg  [1:0]  lock_window;
+    reg  [1:0] state;
+    reg        setting_done;
+    reg  [4:0] time_age;
+    reg  [3:0] setting;
+    reg  [3:0] run_start;
+    reg  [4:0] run_length;
+    reg  [5:0] run_offset;
+    reg  [3:0] best_start;
+    reg  [4:0] best_length;
+    reg  [5:0] best_offset;
 
     assign locked = (state == LOCKED);
 
-    // result of the locked window, a cycle after the window results
-    reg       window_here;
-    reg       window_good;
-    reg [6:0] window_number;
+    wire [4:0] best_middle = {1'b0, best_start} + ((best_length - 5'd1) >> 1);
+
+    // A search starts at a training window that opens 200 ns or more after
+    // board time arrives.
+    wire window_opens = arrival_valid && arrival_cycle == 5'd0 && training_superframe;
 
     always @(posedge clock) begin
-        window_here   <= !reset && (pass_grid == lock_grid);
-        window_good   <= pass[lock_window];
-        window_number <= (lock_window == 2'd3) ? pass_number_late : pass_number_early;
+        if (reset || !arrival_valid)
+            time_age <= 5'd0;
+        else if (time_age != 5'd31)
+            time_age <= time_age + 5'd1;
     end
-
-    initial window_here = 1'b0;
-
-    wire search_start = window_here && !window_good && (state == COUNT || state == WAIT);
-
-    // scan bookkeeping
-    localparam [11:0] SCAN_END   = 12'd2304;
-    localparam integer SEARCH_CYCLES = SEARCH_PERIODS * 24 - 1;
-    localparam [11:0]  SEARCH_END    = SEARCH_CYCLES[11:0];
-
-    wire scanning = (state == SEARCH) && (search_time < SCAN_END);
-    wire scoring  = scanning && setting_cycle >= 7'd41 && setting_cycle < 7'd65;
-
-    // Points of the search, registered. Each delay step starts a cycle into
-    // its setting.
-    reg setting_begins;
-    reg scan_ends;
-    reg search_ends;
 
     always @(posedge clock) begin
-        setting_begins <= scanning && setting_cycle == 7'd0;
-        scan_ends      <= (state == SEARCH) && search_time == SCAN_END;
-        search_ends    <= (state == SEARCH) && search_time == SEARCH_END - 12'd1;
-    end
-
-    initial begin
-        setting_begins = 1'b0;
-        scan_ends      = 1'b0;
-        search_ends    = 1'b0;
-    end
-
-    // Run of passing settings per offset, addressed by the grid cycle. The
-    // update is written back two cycles after the read, and the same address
-    // comes round again only 24 cycles later.
-    (* ram_style = "distributed" *)
-    reg  [19:0] run_memory [0:31];
-
-    reg         read_valid;
-    reg  [19:0] read_runs;
-    reg  [3:0]  read_pass;
-    reg  [4:0]  read_grid;
-    reg  [4:0]  read_setting;
-
-    always @(posedge clock) begin
-        read_valid   <= scoring;
-        read_runs    <= (setting == 5'd0) ? 20'd0 : run_memory[pass_grid];
-        read_pass    <= pass;
-        read_grid    <= pass_grid;
-        read_setting <= setting;
-    end
-
-    reg  [19:0] run_update;
-    reg  [4:0]  run_length;
-
-    integer run_window;
-
-    always @(*) begin
-        for (run_window = 0; run_window < 4; run_window = run_window + 1) begin
-            run_length = read_runs[5 * run_window +: 5];
-            if (!read_pass[run_window])
-                run_length = 5'd0;
-            else if (run_length != 5'd31)
-                run_length = run_length + 5'd1;
-            run_update[5 * run_window +: 5] = run_length;
-        end
-    end
-
-    reg         score_valid;
-    reg  [19:0] score_runs;
-    reg  [4:0]  score_grid;
-    reg  [4:0]  score_setting;
-
-    always @(posedge clock) begin
-        score_valid   <= read_valid;
-        score_runs    <= run_update;
-        score_grid    <= read_grid;
-        score_setting <= read_setting;
-        if (score_valid)
-            run_memory[score_grid] <= score_runs;
-    end
-
-    // longest of the four runs, the lowest window on a tie, in two steps
-    wire [4:0] run_0 = score_runs[4:0];
-    wire [4:0] run_1 = score_runs[9:5];
-    wire [4:0] run_2 = score_runs[14:10];
-    wire [4:0] run_3 = score_runs[19:15];
-
-    reg        pair_valid;
-    reg [4:0]  low_pair, high_pair;
-    reg        low_pick, high_pick;
-    reg [4:0]  pair_grid;
-    reg [4:0]  pair_setting;
-
-    always @(posedge clock) begin
-        pair_valid   <= score_valid;
-        pair_grid    <= score_grid;
-        pair_setting <= score_setting;
-        low_pick     <= (run_1 > run_0);
-        low_pair     <= (run_1 > run_0) ? run_1 : run_0;
-        high_pick    <= (run_3 > run_2);
-        high_pair    <= (run_3 > run_2) ? run_3 : run_2;
-    end
-
-    reg        candidate_valid;
-    reg [4:0]  candidate_length;
-    reg [1:0]  candidate_window;
-    reg [4:0]  candidate_grid;
-    reg [4:0]  candidate_setting;
-
-    always @(posedge clock) begin
-        candidate_valid   <= pair_valid;
-        candidate_grid    <= pair_grid;
-        candidate_setting <= pair_setting;
-        if (high_pair > low_pair) begin
-            candidate_length <= high_pair;
-            candidate_window <= {1'b1, high_pick};
-        end else begin
-            candidate_length <= low_pair;
-            candidate_window <= {1'b0, low_pick};
-        end
-    end
-
-    reg  [4:0]  best_length;
-    reg  [4:0]  best_setting;
-    reg  [4:0]  best_grid;
-    reg  [1:0]  best_window;
-
-    // the position of a new best run follows its length by a cycle
-    reg         best_taken;
-    reg  [4:0]  taken_setting;
-    reg  [4:0]  taken_grid;
-    reg  [1:0]  taken_window;
-
-    always @(posedge clock) begin
-        best_taken    <= (state == SEARCH) && candidate_valid && candidate_length > best_length;
-        taken_setting <= candidate_setting;
-        taken_grid    <= candidate_grid;
-        taken_window  <= candidate_window;
-    end
-
-    wire [4:0] middle_setting = best_setting - ((best_length - 5'd1) >> 1);
-
-    always @(posedge clock) begin
+        delay_go <= 1'b0;
+        lost     <= 1'b0;
         if (reset) begin
-            state         <= SEARCH;
-            search_time   <= 12'd0;
-            setting       <= 5'd0;
-            setting_cycle <= 7'd0;
-            run_count     <= 4'd0;
-            good_run      <= 4'd0;
-            lock_grid     <= 5'd0;
-            lock_window   <= 2'd0;
-            best_length   <= 5'd0;
-            delay_go      <= 1'b0;
-            delay_target  <= 7'd0;
-            lost          <= 1'b0;
+            state        <= IDLE;
+            kept_offset  <= 6'd0;
+            delay_target <= 7'd0;
+        end else if (!arrival_valid || force_loss) begin
+            if (state == LOCKED)
+                lost <= !force_loss;
+            if (state == LOCKED || state == WAIT)
+                state <= WAIT;
+            if (!arrival_valid && state == SEARCH) begin
+                state        <= IDLE;
+                delay_go     <= 1'b1;
+                delay_target <= 7'd0;
+            end
         end else begin
-            delay_go <= 1'b0;
-            lost     <= 1'b0;
-
             case (state)
-                SEARCH: begin
-                    search_time <= search_time + 12'd1;
-                    if (setting_cycle == 7'd71) begin
-                        setting_cycle <= 7'd0;
-                        setting       <= setting + 5'd1;
-                    end else begin
-                        setting_cycle <= setting_cycle + 7'd1;
-                    end
-
-                    if (setting_begins) begin
-                        delay_go     <= 1'b1;
-                        delay_target <= {setting, 2'b00};
-                    end
-
-                    if (candidate_valid && candidate_length > best_length)
-                        best_length <= candidate_length;
-                    if (best_taken) begin
-                        best_setting <= taken_setting;
-                        best_grid    <= taken_grid;
-                        best_window  <= taken_window;
-                    end
-
-                    if (scan_ends && best_length != 5'd0) begin
-                        delay_go     <= 1'b1;
-                        delay_target <= {middle_setting, 2'b00};
-                        lock_grid    <= best_grid;
-                        lock_window  <= best_window;
-                    end
-
-                    if (search_ends) begin
-                        state     <= COUNT;
-                        run_count <= 4'd0;
+                IDLE: begin
+                    if (window_opens && time_age >= 5'd30) begin
+                        state        <= SEARCH;
+                        setting      <= 4'd0;
+                        run_length   <= 5'd0;
+                        best_length  <= 5'd0;
                     end
                 end
 
-                COUNT: begin
-                    if (window_here) begin
-                        if (!window_good) begin
-                            state <= SEARCH;
-                        end else if (run_count == LOCK_LAST) begin
-                            state    <= LOCKED;
-                            good_run <= 4'd1;
+                SEARCH: begin
+                    if (ended && ended_training) begin
+                        if (ended_found && run_length != 5'd0 && window_offset == run_offset) begin
+                            run_length <= run_length + 5'd1;
+                            if (run_length + 5'd1 > best_length) begin
+                                best_length <= run_length + 5'd1;
+                                best_start  <= run_start;
+                                best_offset <= run_offset;
+                            end
+                        end else if (ended_found) begin
+                            run_length <= 5'd1;
+                            run_start  <= setting;
+                            run_offset <= window_offset;
+                            if (best_length == 5'd0) begin
+                                best_length <= 5'd1;
+                                best_start  <= setting;
+                                best_offset <= window_offset;
+                            end
                         end else begin
-                            run_count <= run_count + 4'd1;
+                            run_length <= 5'd0;
+                        end
+
+                        setting  <= setting + 4'd1;
+                        delay_go <= 1'b1;
+                        if (setting == 4'd15) begin
+                            if (best_length != 5'd0 || ended_found) begin
+                                state <= WAIT;
+                            end else begin
+                                delay_target <= 7'd0;
+                            end
+                        end else begin
+                            delay_target <= {setting + 4'd1, 3'b000};
                         end
                     end
                 end
 
-                LOCKED: begin
-                    if (window_here) begin
-                        if (window_good) begin
-                            if (good_run != 4'd15)
-                                good_run <= good_run + 4'd1;
+                WAIT: begin
+                    if (ended && ended_training) begin
+                        if (training_pass) begin
+                            state <= LOCKED;
                         end else begin
-                            state    <= WAIT;
-                            good_run <= 4'd0;
-                            lost     <= 1'b1;
+                            state       <= SEARCH;
+                            setting     <= 4'd0;
+                            run_length  <= 5'd0;
+                            best_length <= 5'd0;
+                            delay_go     <= 1'b1;
+                            delay_target <= 7'd0;
                         end
                     end
                 end
 
                 default: begin
-                    if (window_here) begin
-                        if (window_good) begin
-                            state     <= COUNT;
-                            run_count <= 4'd1;
-                        end else begin
-                            state <= SEARCH;
+                    if (ended) begin
+                        if (!superframe_pass) begin
+                            state <= WAIT;
+                            lost  <= 1'b1;
                         end
                     end
                 end
             endcase
+        end
 
-            if (search_start) begin
-                search_time   <= 12'd0;
-                setting       <= 5'd0;
-                setting_cycle <= 7'd0;
-                best_length   <= 5'd0;
-            end
+        // the chosen setting and offset, after the last search step
+        if (!reset && setting_done) begin
+            delay_go     <= 1'b1;
+            delay_target <= {best_middle[3:0], 3'b000};
+            kept_offset  <= best_offset;
         end
     end
 
-    // =========================================================================
-    // Window data
-    // =========================================================================
-
-    // The stream is slipped by the locked window so that its superframe fills
-    // the shift register in the cycle after it ends.
-    reg [95:0] window_bits;
-    reg [3:0]  slipped_nibble;
-
-    wire [3:0] slipped = (lock_window == 2'd0) ? history[6:3] :
-                         (lock_window == 2'd1) ? history[5:2] :
-                         (lock_window == 2'd2) ? history[4:1] : history[3:0];
-
-    always @(posedge clock) begin
-        slipped_nibble <= slipped;
-        window_bits    <= {window_bits[91:0], slipped_nibble};
-    end
+    always @(posedge clock)
+        setting_done <= !reset && arrival_valid && !force_loss && state == SEARCH && ended
+                     && ended_training && setting == 4'd15 && (best_length != 5'd0 || ended_found);
 
     // =========================================================================
     // Records
     // =========================================================================
 
-    // Five status records, then the non-empty hits. The superframe is latched
-    // when its window is taken, its frame numbers are formed in the next two
-    // cycles, and the records follow one per cycle. Each record carries its
-    // superframe modulo 4 and its slot for the release in the core.
-    wire take_window = window_here && window_good
-                && (state == LOCKED || (state == COUNT && run_count == LOCK_LAST));
+    // taken at the end of the superframe, in the cycle before the records
+    wire state_takes = (state == LOCKED && superframe_pass)
+                    || (state == WAIT && ended_training && training_pass);
 
-    wire [3:0]  run_after = (state == LOCKED) ? ((good_run == 4'd15) ? 4'd15 : good_run + 4'd1)
-                                              : 4'd1;
-
-    reg  [9:0]  received_codes;
-    reg  [83:0] received_hits;
-    reg  [6:0]  received_number;
-    reg  [3:0]  received_run;
-    reg  [1:0]  latch_delay;
-
-    // the superframe is latched at every locked window, used only if taken
-    always @(posedge clock) begin
-        latch_delay <= {latch_delay[0], take_window && !reset};
-        if (window_here) begin
-            received_codes  <= window_bits[95:86];
-            received_hits   <= window_bits[83:0];
-            received_number <= window_number;
-            received_run    <= run_after;
-        end
-    end
-
-    initial latch_delay = 2'd0;
-
-    // N0 = 5 q - 12 - W and N_max = 5 q - 4, modulo 128
-    reg [6:0] five_number;
-    reg [6:0] first_frame;
-    reg [6:0] newest_frame;
-    reg [6:0] hit_frame_0, hit_frame_1, hit_frame_2;
-
-    function automatic [6:0] hit_frame;
-        input [6:0] newest;
-        input [4:0] tag;
-        reg   [4:0] distance;
-        begin
-            distance  = newest[4:0] - tag;
-            hit_frame = newest - {2'd0, distance};
-        end
-    endfunction
-
-    always @(posedge clock) begin
-        five_number  <= {received_number[4:0], 2'b00} + received_number;
-        first_frame  <= five_number - 7'd12 - {2'd0, send_window};
-        newest_frame <= five_number - 7'd4;
-        hit_frame_0  <= hit_frame(newest_frame, received_hits[66:62]);
-        hit_frame_1  <= hit_frame(newest_frame, received_hits[38:34]);
-        hit_frame_2  <= hit_frame(newest_frame, received_hits[10:6]);
-    end
-
-    // runs needed by frame k of the header: ceil((W + 9 - k) / 5) = floor(13 x / 64),
-    // x = W + 13 - k
-    reg [5:0] needed_base;
-    reg [5:0] needed_span [0:4];
-    reg [5:0] needed [0:4];
-    integer   report;
-
-    always @(posedge clock) begin
-        needed_base <= {1'b0, send_window} + 6'd13;
-        for (report = 0; report < 5; report = report + 1) begin
-            needed_span[report] <= needed_base - report[5:0];
-            needed[report]      <= fifth(needed_span[report]);
-        end
-    end
-
-    // frames of the header for which the run of good superframes suffices
-    reg [4:0] run_enough;
-    integer   enough_frame;
-
-    always @(posedge clock) begin
-        for (enough_frame = 0; enough_frame < 5; enough_frame = enough_frame + 1)
-            run_enough[enough_frame] <= ({2'b00, received_run} >= needed[enough_frame]);
-    end
-
-    reg  [3:0]  step;
+    // slot s of superframe q: 0 to 2 hits, 3 to 7 early status of q, 8 to 12
+    // final status of q - 1
+    reg  [7:0]  taken_history;
+    reg  [9:0]  codes_now;
+    reg  [9:0]  codes_before;
+    reg  [83:0] hits_now;
+    reg  [6:0]  number_now;
+    reg  [1:0]  quarter_now;
     reg         emitting;
-
-    wire [2:0]  status_step = step[2:0];
-    wire [1:0]  code_in     = received_codes[9 - 2 * status_step -: 2];
-
-    // fields of the step, then the record a cycle later
-    reg         field_valid;
-    reg         field_status;
-    reg  [2:0]  field_slot;
-    reg  [6:0]  field_frame;
-    reg  [1:0]  field_code;
-    reg  [3:0]  field_row;
-    reg  [12:0] field_energy;
-    reg  [5:0]  field_time;
+    reg  [3:0]  slot;
+    reg         final_bad;
 
     always @(posedge clock) begin
         if (reset) begin
-            emitting    <= 1'b0;
-            step        <= 4'd0;
-            field_valid <= 1'b0;
-        end else begin
-            field_valid <= emitting;
-            if (latch_delay[1]) begin
-                emitting <= 1'b1;
-                step     <= 4'd0;
-            end else if (emitting) begin
-                step <= step + 4'd1;
-                if (step == 4'd7)
-                    emitting <= 1'b0;
-            end
+            emitting      <= 1'b0;
+            taken_history <= 8'd0;
+        end else if (ended) begin
+            emitting      <= arrival_valid;
+            slot          <= 4'd0;
+            taken_history <= {taken_history[6:0], state_takes};
+            codes_before  <= codes_now;
+            codes_now     <= state_takes ? ended_bits[11:2] : 10'h3FF;
+            hits_now      <= state_takes ? (ended_training ? {56'd0, ended_bits[39:12]} : ended_bits[95:12])
+                                         : 84'd0;
+            number_now    <= ended_number[6:0];
+            quarter_now   <= ended_number[1:0];
+            final_bad     <= !state_takes || (taken_history[6:0] != 7'h7F)
+                          || ended_bits[11:10] == 2'd3;
+        end else if (emitting) begin
+            slot <= slot + 4'd1;
+            if (slot == 4'd12)
+                emitting <= 1'b0;
         end
-
-        field_status <= (step <= 4'd4);
-        field_slot   <= status_step;
-        field_code   <= run_enough[status_step] ? code_in : 2'd3;
-        case (step)
-            4'd5: begin
-                field_frame  <= hit_frame_0;
-                field_row    <= received_hits[83:80];
-                field_energy <= received_hits[79:67];
-                field_time   <= received_hits[61:56];
-            end
-            4'd6: begin
-                field_frame  <= hit_frame_1;
-                field_row    <= received_hits[55:52];
-                field_energy <= received_hits[51:39];
-                field_time   <= received_hits[33:28];
-            end
-            4'd7: begin
-                field_frame  <= hit_frame_2;
-                field_row    <= received_hits[27:24];
-                field_energy <= received_hits[23:11];
-                field_time   <= received_hits[5:0];
-            end
-            default: begin
-                field_frame  <= first_frame + {4'd0, status_step};
-                field_row    <= 4'd0;
-                field_energy <= 13'd0;
-                field_time   <= 6'd0;
-            end
-        endcase
     end
 
+    // frames: N_max = 5 q - 4, N0 = 5 q - W - 2, modulo 128
+    wire [6:0]  five_q   = {number_now[4:0], 2'b00} + number_now;
+    wire [6:0]  newest   = five_q - 7'd4;
+    wire [6:0]  oldest   = five_q - {2'd0, send_window} - 7'd2;
+    wire [1:0]  hit_index = (slot < 4'd3) ? slot[1:0] : 2'd0;
+    wire [27:0] hit_slot = hits_now[83 - 28 * hit_index -: 28];
+    wire [4:0]  distance = newest[4:0] - hit_slot[10:6];
+    wire [6:0]  hit_frame = newest - {2'd0, distance};
+    wire [3:0]  early_k   = slot - 4'd3;
+    wire [3:0]  final_k   = slot - 4'd8;
+    wire [1:0]  early_code = codes_now[9 - 2 * early_k[2:0] -: 2];
+    wire [1:0]  final_code = final_bad ? 2'd3 : codes_before[9 - 2 * final_k[2:0] -: 2];
+
     always @(posedge clock) begin
-        if (reset) begin
-            record_valid <= 1'b0;
-        end else begin
-            record_valid <= field_valid && (field_status || field_energy != 13'd0);
-            record       <= field_status
-                          ? {received_number[1:0], field_slot, 1'b0, field_frame, field_code, 21'd0}
-                          : {received_number[1:0], field_slot, 1'b1, field_frame, field_row, field_energy,
-                             field_time};
+        record_valid <= 1'b0;
+        if (emitting && !reset) begin
+            if (slot < 4'd3) begin
+                record_valid <= !slot_empty(hit_slot);
+                record <= {quarter_now, slot, hit_frame, hit_slot[27:24], hit_slot[23:11], hit_slot[5:0]};
+            end else if (slot < 4'd8) begin
+                record_valid <= 1'b1;
+                record <= {quarter_now, slot, oldest + {3'd0, early_k}, early_code, 21'd0};
+            end else begin
+                record_valid <= 1'b1;
+                record <= {quarter_now, slot, oldest - 7'd5 + {3'd0, final_k}, final_code, 21'd0};
+            end
         end
     end
 

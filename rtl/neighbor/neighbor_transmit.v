@@ -16,12 +16,12 @@
 // reference phase as the core divider.
 module neighbor_transmit #(
     parameter integer LAG_CYCLES    = 22,
-    parameter integer TX_FIXED_BITS = 46
+    parameter integer TX_FIXED_BITS = 47
 ) (
     input  wire        clock,
     input  wire        reset,
 
-    // the check needs the superframe number modulo 2^16
+    // the whitening needs the superframe number modulo 2^16
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [18:0] time_superframe,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -31,9 +31,10 @@ module neighbor_transmit #(
     input  wire [5:0]  pin_offset,
     input  wire        synced,
 
-    input  wire [95:0] superframe_data,
-    input  wire [3:0]  superframe_number,
-    input  wire        superframe_toggle,
+    input  wire [83:0] hits_data,
+    input  wire [9:0]  codes_data,
+    input  wire [3:0]  hits_number,
+    input  wire        hits_toggle,
 
     output wire [3:0]  bits
 );
@@ -134,8 +135,11 @@ module neighbor_transmit #(
     // Hand-over from the core domain
     // =========================================================================
 
-    // The core holds the superframe and its number for 160 ns after the toggle,
-    // so both are read as stable once the toggle has passed two flops.
+    // The core holds the hit slots and their number for 160 ns after the
+    // toggle, so both are read as stable once the toggle has passed two flops.
+    // The codes follow 17 core cycles after the toggle and are sampled 21 link
+    // cycles after the load, just before they leave, which the testbench
+    // checks.
     reg        toggle_meta;
     reg        toggle_sync;
     reg        toggle_seen;
@@ -146,7 +150,7 @@ module neighbor_transmit #(
     wire toggle_edge = toggle_sync ^ toggle_seen;
 
     always @(posedge clock) begin
-        toggle_meta <= superframe_toggle;
+        toggle_meta <= hits_toggle;
         toggle_sync <= toggle_meta;
         toggle_seen <= toggle_sync;
     end
@@ -156,7 +160,7 @@ module neighbor_transmit #(
             fresh <= 1'b0;
         end else if (toggle_edge) begin
             fresh        <= 1'b1;
-            fresh_number <= superframe_number;
+            fresh_number <= hits_number;
         end else if (load_now) begin
             fresh <= 1'b0;
         end
@@ -169,40 +173,86 @@ module neighbor_transmit #(
     end
 
     // =========================================================================
+    // Whitening
+    // =========================================================================
+
+    wire [3:0] white;
+    reg        use_fresh;
+    reg        training;
+
+    neighbor_whitening whitening (
+        .clock          (clock),
+        .number         (send_number + 16'd1),
+        .hash_start     (send_cycle == 5'd8),
+        .sequence_start (load_now),
+        .sequence_step  (1'b1),
+        .nibble         (white)
+    );
+
+    // =========================================================================
     // Shifter
     // =========================================================================
 
-    // Without a composed superframe or without a frame count: code 3 for
-    // every frame, empty slots. The choice is made in send cycle 0 and loaded
-    // in the next cycle. A stale superframe differs in its number by less than
-    // 16, so four bits compare.
-    wire [1:0] check_now;
-
-    neighbor_check idle (
-        .superframe (send_number),
-        .message    ({10'h3FF, 84'd0}),
-        .check      (check_now)
-    );
-
-    reg       use_fresh;
-    reg [1:0] idle_check;
-
+    // Without composed slots or without a frame count the lane carries zeros.
+    // The choice is made in send cycle 0 and loaded in the next cycle. A stale
+    // superframe differs in its number by less than 16, so four bits compare.
     always @(posedge clock) begin
-        load_now   <= !reset && (send_cycle == 5'd0);
-        use_fresh  <= fresh && synced && (fresh_number == send_number[3:0]);
-        idle_check <= check_now;
+        load_now  <= !reset && (send_cycle == 5'd0);
+        if (send_cycle == 5'd0) begin
+            use_fresh <= fresh && synced && (fresh_number == send_number[3:0]);
+            training  <= (send_number[4:0] == 5'd0);
+        end
     end
 
     reg [95:0] shifter;
+    reg [4:0]  nibble_index;
+    reg        sending;
+    reg        masked;
 
     always @(posedge clock) begin
-        if (reset)
-            shifter <= 96'd0;
-        else if (load_now)
-            shifter <= use_fresh ? superframe_data : {10'h3FF, idle_check, 84'd0};
-        else
-            shifter <= {shifter[91:0], 4'b0000};
+        if (reset) begin
+            shifter      <= 96'd0;
+            nibble_index <= 5'd0;
+            sending      <= 1'b0;
+        end else if (load_now) begin
+            shifter      <= use_fresh ? {hits_data, 12'd0} : 96'd0;
+            nibble_index <= 5'd0;
+            sending      <= use_fresh;
+            masked       <= training;
+        end else begin
+            shifter      <= {shifter[91:0], 4'b0000};
+            nibble_index <= nibble_index + 5'd1;
+            if (nibble_index == 5'd20)
+                shifter[95:86] <= codes_data;
+            if (nibble_index == 5'd13)
+                masked <= 1'b0;
+        end
     end
+
+    // check over bits 95:2 as they leave, in place of bits 1:0
+    function automatic [1:0] crc_step;
+        input [1:0] state;
+        input       value;
+        reg         feedback;
+        begin
+            feedback = state[1] ^ value;
+            crc_step = {state[0], 1'b0} ^ {feedback, feedback};
+        end
+    endfunction
+
+    reg  [1:0] check;
+    wire [1:0] check_2 = crc_step(crc_step(check, shifter[95]), shifter[94]);
+    wire [1:0] check_4 = crc_step(crc_step(check_2, shifter[93]), shifter[92]);
+
+    always @(posedge clock) begin
+        if (load_now)
+            check <= 2'b11;
+        else
+            check <= check_4;
+    end
+
+    wire [3:0] plain  = (nibble_index == 5'd23) ? {shifter[95:94], check_2} : shifter[95:92];
+    wire [3:0] nibble = sending ? plain ^ (masked ? 4'd0 : white) : 4'd0;
 
     // =========================================================================
     // Bit shift
@@ -211,7 +261,7 @@ module neighbor_transmit #(
     reg [2:0] bits_before;
     reg [3:0] bits_out;
 
-    wire [6:0] bits_window = {bits_before, shifter[95:92]};
+    wire [6:0] bits_window = {bits_before, nibble};
 
     // The serializer samples the bits at the first edge, before the reset
     // has cleared them, so they start at zero as the pins must in reset
@@ -222,7 +272,7 @@ module neighbor_transmit #(
             bits_before <= 3'd0;
             bits_out    <= 4'd0;
         end else begin
-            bits_before <= shifter[94:92];
+            bits_before <= nibble[2:0];
             case (bit_shift)
                 2'd0:    bits_out <= bits_window[3:0];
                 2'd1:    bits_out <= bits_window[4:1];

@@ -1,13 +1,11 @@
 # =====================================================================
 # neighbor_reference.py
-# Relay and halo rules for the neighbor link testbench
+# Relay, superframe and halo rules for the neighbor link testbench
 # =====================================================================
 
-import math
-import random
+import neighbor_protocol as protocol
 
-SLOT_NS = 80.0 / 3.0
-BIT_PS = 5000.0 / 3.0
+CODE_ALL_BAD = [3] * 5
 
 
 def ceil_div(numerator, denominator):
@@ -35,15 +33,15 @@ def eligible(slot):
 
 
 def deadline(frame, window):
-    return ceil_div(slot_last(frame, window) + 4, 6)
+    return ceil_div(slot_last(frame, window) - 2, 6)
 
 
-def first_reported(superframe, window):
-    return 5 * superframe - 12 - window
+def first_frame(superframe, window):
+    return 5 * superframe - window - 2
 
 
 def newest_frame(superframe):
-    return (5 * (6 * superframe - 4)) // 6
+    return 5 * superframe - 4
 
 
 def resolve(superframe, tag):
@@ -51,167 +49,137 @@ def resolve(superframe, tag):
     return newest - ((newest - tag) % 32)
 
 
-def runs_needed(frame, window):
-    first = ceil_div(slot_open(frame) + 4, 6)
-    last = deadline(frame, window) + 1
-    return last - first + 1
+def is_edge(tower, side, image=0):
+    if image == 0:
+        return tower % 2 == side
+    return tower % 4 == (0 if side == 0 else 3)
+
+
+def row_of(tower, image=0):
+    return tower // 2 if image == 0 else tower // 4
 
 
 # ---------------------------------------------------------------------
-# Superframe format
+# Records of the digitizer link
 # ---------------------------------------------------------------------
 
-def crc2(superframe, value):
-    codes = value >> 86
-    hits = value & ((1 << 84) - 1)
-    message = ((superframe & 0xFFFF) << 94) | (codes << 84) | hits
-    state = 0b11
-    for position in range(109, -1, -1):
-        feedback = ((state >> 1) & 1) ^ ((message >> position) & 1)
-        state = (state << 1) & 3
-        if feedback:
-            state ^= 0b11
-    return state
+def hit_record(frame, tower, energy, time, slot):
+    delta = eligible(slot) - frame // 5
+    assert 0 <= delta < 16
+    return (1 << 35) | ((frame % 128) << 28) | (tower << 23) | (energy << 10) | (time << 4) | delta
 
 
-def hit_field(hit):
-    return (hit["row"] << 24) | (hit["energy"] << 11) | ((hit["frame"] % 32) << 6) | hit["time"]
-
-
-def pack(superframe, codes, fields):
-    fields = list(fields) + [0] * (3 - len(fields))
-    code_bits = 0
-    for code in codes:
-        code_bits = (code_bits << 2) | code
-    value = (code_bits << 86) | (fields[0] << 56) | (fields[1] << 28) | fields[2]
-    return value | (crc2(superframe, value) << 84)
-
-
-def unpack(value):
-    codes = [(value >> (94 - 2 * k)) & 3 for k in range(5)]
-    fields = [(value >> shift) & ((1 << 28) - 1) for shift in (56, 28, 0)]
-    return codes, fields
+def status_record(frame, valid):
+    return ((frame % 128) << 28) | (int(valid) << 27)
 
 
 # ---------------------------------------------------------------------
-# Relay at the sender (specification section 4.4)
+# Relay
 # ---------------------------------------------------------------------
 
-def relay(hits, statuses, window, priority_min, first, last):
-    """Superframes first..last: {q: (value, codes, chosen)}, and discard counts."""
-    hits = sorted(hits, key=lambda hit: hit["slot"])
-    waiting = 0
-    pending = []
-    discarded = {}
-    counts = {"normal": 0, "priority": 0}
+def relay(hits, statuses, window, priority_min, side, first, last, image=0):
+    """Superframes first..last of one relay.
+
+    hits: dicts with slot, frame, tower, energy, time, in arrival order.
+    statuses: {frame: valid}. Returns ({q: (hit fields, codes)}, counts).
+    """
+    seen = set()
+    queues = {True: [], False: []}
+    late_deadlines = set()
+    counts = {"priority": 0, "normal": 0, "late": 0}
+    arrivals = sorted((hit for hit in hits if is_edge(hit["tower"], side, image)),
+                      key=lambda hit: hit["slot"])
+    position = 0
     result = {}
-    for superframe in range(first, last + 1):
-        while waiting < len(hits) and eligible(hits[waiting]["slot"]) <= superframe:
-            pending.append(hits[waiting])
-            waiting += 1
-        kept = []
-        for hit in pending:
-            if deadline(hit["frame"], window) < superframe:
-                kind = "priority" if hit["energy"] >= priority_min else "normal"
-                discarded.setdefault(hit["frame"], set()).add(kind)
-                counts[kind] += 1
-            else:
-                kept.append(hit)
-        pending = kept
-        urgent = [hit for hit in pending if hit["energy"] >= priority_min]
-        normal = [hit for hit in pending if hit["energy"] < priority_min]
-        chosen = (urgent + normal)[:3]
-        for hit in chosen:
-            pending.remove(hit)
-        oldest = first_reported(superframe, window)
-        codes = []
-        for frame in range(oldest, oldest + 5):
-            kinds = discarded.get(frame, set())
-            if not statuses.get(frame, False):
-                codes.append(3)
-            elif "priority" in kinds:
-                codes.append(2)
-            elif "normal" in kinds:
-                codes.append(1)
-            else:
-                codes.append(0)
-        result[superframe] = (pack(superframe, codes, [hit_field(hit) for hit in chosen]), codes, chosen)
+    for superframe in range(first - 40, last + 1):
+        while position < len(arrivals) and eligible(arrivals[position]["slot"]) <= superframe:
+            hit = arrivals[position]
+            position += 1
+            key = (hit["frame"], row_of(hit["tower"], image))
+            if key in seen:
+                continue
+            seen.add(key)
+            urgent = hit["energy"] >= priority_min
+            dead = deadline(hit["frame"], window)
+            if eligible(hit["slot"]) > dead:
+                counts["priority" if urgent else "normal"] += 1
+                counts["late"] += 1
+                late_deadlines.add(dead)
+                continue
+            queues[urgent].append(dict(hit, dead=dead))
+        for urgent in (True, False):
+            kept = [hit for hit in queues[urgent] if hit["dead"] >= superframe]
+            counts["priority" if urgent else "normal"] += len(queues[urgent]) - len(kept)
+            queues[urgent] = kept
+        room = 1 if protocol.is_training(superframe) else 3
+        chosen = []
+        for urgent in (True, False):
+            while len(chosen) < room and queues[urgent] and eligible(queues[urgent][0]["slot"]) <= superframe:
+                chosen.append(queues[urgent].pop(0))
+        fields = [protocol.pack_hit(row_of(hit["tower"], image), hit["energy"], hit["frame"], hit["time"])
+                  for hit in chosen]
+        if protocol.is_training(superframe):
+            fields = [0, 0] + fields
+        base = first_frame(superframe, window)
+        previous = range(base - 5, base)
+        if any(not statuses.get(frame, False) for frame in previous) or (superframe - 1) in late_deadlines:
+            codes = list(CODE_ALL_BAD)
+        else:
+            codes = []
+            for frame in range(base, base + 5):
+                if any(hit["frame"] == frame for hit in queues[True]):
+                    codes.append(2)
+                elif any(hit["frame"] == frame for hit in queues[False]):
+                    codes.append(1)
+                else:
+                    codes.append(0)
+        if superframe >= first:
+            result[superframe] = (fields, codes)
     return result, counts
 
 
+def wire_value(superframe, fields, codes):
+    return protocol.superframe_bits(superframe, [field for field in fields], codes) \
+        if not protocol.is_training(superframe) else \
+        protocol.superframe_bits(superframe, [0, 0, fields[2] if len(fields) > 2 else 0], codes)
+
+
 # ---------------------------------------------------------------------
-# Records at the receiver (specification section 4.5)
+# Halo records
 # ---------------------------------------------------------------------
 
-def halo_records(superframe, value, run, window):
-    """Records of one superframe received locked with `run` good superframes."""
-    codes, fields = unpack(value)
+def halo_hit(frame, field):
+    row = field >> 24
+    energy = (field >> 11) & 0x1FFF
+    time = field & 0x3F
+    return (1 << 35) | ((frame % 128) << 28) | (row << 24) | (energy << 11) | (time << 5)
+
+
+def halo_status(frame, received, sent):
+    return ((frame % 128) << 28) | (received << 26) | (sent << 24)
+
+
+def halo_records(superframe, window, taken, received, sent):
+    """Records of one superframe in release order, as (slot, word).
+
+    taken: {q: bool}; received: {q: (fields, codes)} as sent by the other
+    board; sent: {q: codes} of the receiving board's own relay.
+    """
     records = []
-    oldest = first_reported(superframe, window)
-    for k, code in enumerate(codes):
-        frame = oldest + k
-        if run < runs_needed(frame, window):
-            code = 3
-        records.append((0, frame % 128, code))
-    for field in fields:
-        energy = (field >> 11) & 0x1FFF
-        if energy == 0:
-            continue
-        frame = resolve(superframe, (field >> 6) & 0x1F)
-        records.append((1, frame % 128, (field >> 24) & 0xF, energy, field & 0x3F))
+    if taken.get(superframe):
+        fields, codes = received[superframe]
+        fields = list(fields) + [0] * (3 - len(fields))
+        for slot, field in enumerate(fields):
+            if field and not (protocol.is_training(superframe) and slot < 2):
+                records.append((slot, halo_hit(resolve(superframe, (field >> 6) & 31), field)))
+    else:
+        codes = list(CODE_ALL_BAD)
+    base = first_frame(superframe, window)
+    for index in range(5):
+        records.append((3 + index, halo_status(base + index, codes[index], sent[superframe][index])))
+    bad = (not all(taken.get(superframe - back) for back in range(8))) or codes[0] == 3
+    before = received[superframe - 1][1] if taken.get(superframe - 1) else CODE_ALL_BAD
+    for index in range(5):
+        code = 3 if bad else before[index]
+        records.append((8 + index, halo_status(base - 5 + index, code, sent[superframe - 1][index])))
     return records
-
-
-def record_slots(value):
-    """Release slot of each record of a superframe: status 0 to 4, hit slot k at 5 + k."""
-    _, fields = unpack(value)
-    return list(range(5)) + [5 + k for k, field in enumerate(fields) if (field >> 11) & 0x1FFF]
-
-
-def record_of(word):
-    """Decode a 36-bit halo record."""
-    if word >> 35:
-        return (1, (word >> 28) & 0x7F, (word >> 24) & 0xF, (word >> 11) & 0x1FFF, (word >> 5) & 0x3F)
-    return (0, (word >> 28) & 0x7F, (word >> 26) & 3)
-
-
-# ---------------------------------------------------------------------
-# Stimulus
-# ---------------------------------------------------------------------
-
-def make_hits(rng, first_slot, last_slot, window, load, priority_share, bursts=()):
-    """Edge hits, at most one per slot and none in header slots."""
-    hits = []
-    for slot in range(first_slot, last_slot + 1):
-        if slot % 24 == 0:
-            continue
-        chance = load
-        for start, end, burst_load in bursts:
-            if start <= slot <= end:
-                chance = burst_load
-        if rng.random() >= chance:
-            continue
-        newest = (5 * slot) // 6
-        oldest = ceil_div(5 * (slot + 1), 6) - 1 - window
-        frame = rng.randint(oldest, newest)
-        urgent = rng.random() < priority_share
-        energy = rng.randint(50, 8191) if urgent else rng.randint(1, 49)
-        hits.append({"slot": slot, "frame": frame, "row": rng.randint(0, 15),
-                     "energy": energy, "time": rng.randint(0, 63)})
-    return hits
-
-
-def make_statuses(rng, first_frame, last_frame, good=0.94, missing=0.03):
-    statuses = {}
-    present = {}
-    for frame in range(first_frame, last_frame + 1):
-        draw = rng.random()
-        if draw < good:
-            statuses[frame] = True
-            present[frame] = True
-        elif draw < good + missing:
-            present[frame] = False
-        else:
-            statuses[frame] = False
-            present[frame] = True
-    return statuses, present

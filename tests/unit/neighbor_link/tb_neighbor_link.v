@@ -7,11 +7,13 @@
 
 // Board a sends its right edge column to board b and b its left edge column
 // back. Both boards share the clocks and the board time, and the testbench
-// plays the map store of each board from an event file.
+// plays the record stream of the edge digitizer link of each board from an
+// event file.
 module tb_neighbor_link;
 
-    parameter integer EDGE_INPUT_LATENCY = 16;
-    parameter integer EVENTS             = 65536;
+    parameter integer EVENTS = 65536;
+    parameter integer SIDE_A = 1;
+    parameter integer SIDE_B = 0;
 
     // -------------------------------------------------------------------------
     // Run settings
@@ -31,6 +33,12 @@ module tb_neighbor_link;
     integer       cable_ba_ps;
     integer       flip_ns;
     integer       flip_length_ps;
+    integer       slip_ns;
+    integer       slip_ps;
+    integer       down_ab_ns;
+    integer       down_ab_length;
+    integer       down_ba_ns;
+    integer       down_ba_length;
     integer       link_reset_ns;
     integer       link_reset_length;
     integer       core_reset_ns;
@@ -41,7 +49,7 @@ module tb_neighbor_link;
     integer       unsync_length;
     real          link_phase;
 
-    reg [103:0] events [0:EVENTS - 1];
+    reg [68:0] events [0:EVENTS - 1];
 
     initial begin
         if (!$value$plusargs("events=%s", events_file)) begin
@@ -64,6 +72,12 @@ module tb_neighbor_link;
         if (!$value$plusargs("cable_ba_ps=%d", cable_ba_ps))       cable_ba_ps = 12000;
         if (!$value$plusargs("flip_ns=%d", flip_ns))               flip_ns = -1;
         if (!$value$plusargs("flip_length_ps=%d", flip_length_ps)) flip_length_ps = 0;
+        if (!$value$plusargs("slip_ns=%d", slip_ns))               slip_ns = -1;
+        if (!$value$plusargs("slip_ps=%d", slip_ps))               slip_ps = 0;
+        if (!$value$plusargs("down_ab_ns=%d", down_ab_ns))         down_ab_ns = -1;
+        if (!$value$plusargs("down_ab_length=%d", down_ab_length)) down_ab_length = 0;
+        if (!$value$plusargs("down_ba_ns=%d", down_ba_ns))         down_ba_ns = -1;
+        if (!$value$plusargs("down_ba_length=%d", down_ba_length)) down_ba_length = 0;
         if (!$value$plusargs("link_reset_ns=%d", link_reset_ns))   link_reset_ns = -1;
         if (!$value$plusargs("link_reset_length=%d", link_reset_length)) link_reset_length = 0;
         if (!$value$plusargs("core_reset_ns=%d", core_reset_ns))   core_reset_ns = -1;
@@ -177,46 +191,33 @@ module tb_neighbor_link;
     );
 
     // -------------------------------------------------------------------------
-    // Map store of both boards
+    // Edge digitizer links of both boards
     // -------------------------------------------------------------------------
 
-    // event: cycle[103:72], side[71], kind[69:68] (1 hit, 2 status), payload[65:0]
-    reg        relay_valid [0:1];
-    reg [65:0] relay_hit [0:1];
-    reg        status_valid [0:1];
-    reg [23:0] status_frame [0:1];
-    reg        status_ok [0:1];
+    // event: cycle[68:37], side[36], record[35:0]
+    reg        record_valid [0:1];
+    reg [35:0] record [0:1];
     integer    next_event;
 
     initial begin
         next_event      = 0;
-        relay_valid[0]  = 1'b0;
-        relay_valid[1]  = 1'b0;
-        status_valid[0] = 1'b0;
-        status_valid[1] = 1'b0;
+        record_valid[0] = 1'b0;
+        record_valid[1] = 1'b0;
     end
 
-    always @(posedge core_clock) begin : map_store
+    always @(posedge core_clock) begin : links
         integer side;
-        relay_valid[0]  <= 1'b0;
-        relay_valid[1]  <= 1'b0;
-        status_valid[0] <= 1'b0;
-        status_valid[1] <= 1'b0;
-        while (next_event < EVENTS && events[next_event][103:72] != 32'hFFFFFFFF
-               && $signed(events[next_event][103:72]) <= cycle) begin
-            side = events[next_event][71];
-            if ($signed(events[next_event][103:72]) == cycle) begin
-                if (events[next_event][69:68] == 2'd1) begin
-                    relay_valid[side] <= 1'b1;
-                    relay_hit[side]   <= events[next_event][65:0];
-                end else begin
-                    status_valid[side] <= 1'b1;
-                    status_frame[side] <= events[next_event][23:0];
-                    status_ok[side]    <= events[next_event][24];
-                end
+        record_valid[0] <= 1'b0;
+        record_valid[1] <= 1'b0;
+        while (next_event < EVENTS && events[next_event][68:37] != 32'hFFFFFFFF
+               && $signed(events[next_event][68:37]) <= cycle) begin
+            side = events[next_event][36];
+            if ($signed(events[next_event][68:37]) == cycle) begin
+                record_valid[side] <= 1'b1;
+                record[side]       <= events[next_event][35:0];
             end else begin
                 $display("FATAL event %0d for cycle %0d missed", next_event,
-                         $signed(events[next_event][103:72]));
+                         $signed(events[next_event][68:37]));
                 $finish;
             end
             next_event = next_event + 1;
@@ -237,26 +238,47 @@ module tb_neighbor_link;
     wire        locked_a, locked_b;
     wire [31:0] loss_gray_a, loss_gray_b;
     wire [31:0] discard_gray_a, discard_gray_b;
+    wire [31:0] double_gray_a, double_gray_b;
 
-    // transport delays for the cables
-    always @(tx_a) rx_b <= #(cable_ab_ps / 1000.0) tx_a ^ flip;
-    always @(tx_b) rx_a <= #(cable_ba_ps / 1000.0) tx_b;
+    // Transport delays for the cables. A slip changes the a-to-b delay by
+    // slip_ps, which repeats or drops bits, and a link that is down carries 0.
+    real delay_ab;
+    reg  down_ab = 1'b0;
+    reg  down_ba = 1'b0;
+
+    initial begin
+        #0.5;
+        delay_ab = cable_ab_ps / 1000.0;
+        if (slip_ns >= 0) begin
+            #(ORIGIN + slip_ns - 0.5);
+            delay_ab = (cable_ab_ps + slip_ps) / 1000.0;
+        end
+    end
+
+    always @(tx_a) rx_b <= #(delay_ab) (tx_a ^ flip) && !down_ab;
+    always @(tx_b) rx_a <= #(cable_ba_ps / 1000.0) tx_b && !down_ba;
+
+    always @(posedge core_clock) begin
+        down_ab <= down_ab_ns >= 0 && $realtime - ORIGIN >= down_ab_ns
+                && $realtime - ORIGIN < down_ab_ns + down_ab_length;
+        down_ba <= down_ba_ns >= 0 && $realtime - ORIGIN >= down_ba_ns
+                && $realtime - ORIGIN < down_ba_ns + down_ba_length;
+    end
 
     initial begin
         #1;
         if (flip_ns >= 0) begin
             #(ORIGIN + flip_ns - 1.0);
             flip = 1'b1;
-            rx_b <= #(cable_ab_ps / 1000.0) !tx_a;
+            rx_b <= #(delay_ab) !tx_a;
             #(flip_length_ps / 1000.0);
             flip = 1'b0;
-            rx_b <= #(cable_ab_ps / 1000.0) tx_a;
+            rx_b <= #(delay_ab) tx_a;
         end
     end
 
     neighbor_link #(
-        .SIDE               (1),
-        .EDGE_INPUT_LATENCY (EDGE_INPUT_LATENCY)
+        .SIDE (SIDE_A)
     ) board_a (
         .link_clock             (link_clock),
         .link_edge_clock        (edge_clock),
@@ -278,14 +300,12 @@ module tb_neighbor_link;
         .core_phase             (core_phase[0]),
         .config_update          (config_update),
         .discard                (discard),
-        .relay_valid            (relay_valid[0]),
-        .relay_hit              (relay_hit[0]),
-        .edge_status_valid      (status_valid[0]),
-        .edge_status_frame      (status_frame[0]),
-        .edge_status_ok         (status_ok[0]),
+        .record_valid           (record_valid[0]),
+        .record                 (record[0]),
         .halo_valid             (halo_valid_a),
         .halo_record            (halo_record_a),
         .relay_discard_gray     (discard_gray_a),
+        .halo_double_gray       (double_gray_a),
         .cfg_send_window        (send_window[4:0]),
         .cfg_pin_offset         (pin_offset_a[5:0]),
         .cfg_relay_priority_min (priority_min[12:0]),
@@ -293,8 +313,7 @@ module tb_neighbor_link;
     );
 
     neighbor_link #(
-        .SIDE               (0),
-        .EDGE_INPUT_LATENCY (EDGE_INPUT_LATENCY)
+        .SIDE (SIDE_B)
     ) board_b (
         .link_clock             (link_clock),
         .link_edge_clock        (edge_clock),
@@ -316,14 +335,12 @@ module tb_neighbor_link;
         .core_phase             (core_phase[0]),
         .config_update          (config_update),
         .discard                (discard),
-        .relay_valid            (relay_valid[1]),
-        .relay_hit              (relay_hit[1]),
-        .edge_status_valid      (status_valid[1]),
-        .edge_status_frame      (status_frame[1]),
-        .edge_status_ok         (status_ok[1]),
+        .record_valid           (record_valid[1]),
+        .record                 (record[1]),
         .halo_valid             (halo_valid_b),
         .halo_record            (halo_record_b),
         .relay_discard_gray     (discard_gray_b),
+        .halo_double_gray       (double_gray_b),
         .cfg_send_window        (send_window[4:0]),
         .cfg_pin_offset         (pin_offset_b[5:0]),
         .cfg_relay_priority_min (priority_min[12:0]),
@@ -337,6 +354,13 @@ module tb_neighbor_link;
     integer result;
     reg     started = 1'b0;
 
+    function integer now_ps;
+        input dummy;
+        begin
+            now_ps = $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5);
+        end
+    endfunction
+
     initial begin
         result = $fopen(result_file, "w");
         if (result == 0) begin
@@ -344,7 +368,7 @@ module tb_neighbor_link;
             $finish;
         end
         $fdisplay(result, "LAG %0d", board_a.LAG_CYCLES);
-        $fdisplay(result, "RELEASE %0d", board_a.RELEASE_CYCLES);
+        $fdisplay(result, "RELEASE %0d", board_a.NB_RELEASE);
     end
 
     // pad bits, one per edge clock edge, sampled in the middle of the bit
@@ -361,72 +385,80 @@ module tb_neighbor_link;
 
     always @(posedge core_clock) begin
         if (halo_valid_a)
-            $fdisplay(result, "H 0 %0d %h", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5), halo_record_a);
+            $fdisplay(result, "H 0 %0d %h", now_ps(0), halo_record_a);
         if (halo_valid_b)
-            $fdisplay(result, "H 1 %0d %h", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5), halo_record_b);
+            $fdisplay(result, "H 1 %0d %h", now_ps(0), halo_record_b);
+        if (board_a.halo_fifo.late)
+            $fdisplay(result, "X 0 %0d", now_ps(0));
+        if (board_b.halo_fifo.late)
+            $fdisplay(result, "X 1 %0d", now_ps(0));
+        if (board_a.halo_fifo.double_hit)
+            $fdisplay(result, "D 0 %0d", now_ps(0));
+        if (board_b.halo_fifo.double_hit)
+            $fdisplay(result, "D 1 %0d", now_ps(0));
     end
+
+    // receiver states and taken superframes
+    reg [1:0] state_seen_a = 2'd0;
+    reg [1:0] state_seen_b = 2'd0;
 
     always @(posedge link_clock) begin
-        if (board_a.receive.take_window)
-            $fdisplay(result, "W 0 %0d %0d %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5),
-                      (board_a.receive.lock_window == 2'd3) ? board_a.receive.pass_number_late
-                                                            : board_a.receive.pass_number_early,
-                      board_a.receive.run_after);
-        if (board_b.receive.take_window)
-            $fdisplay(result, "W 1 %0d %0d %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5),
-                      (board_b.receive.lock_window == 2'd3) ? board_b.receive.pass_number_late
-                                                            : board_b.receive.pass_number_early,
-                      board_b.receive.run_after);
+        if (board_a.receive.state != state_seen_a) begin
+            state_seen_a <= board_a.receive.state;
+            $fdisplay(result, "S 0 %0d %0d %0d %0d", now_ps(0), board_a.receive.state,
+                      board_a.receive.kept_offset, board_a.receive.delay_target);
+        end
+        if (board_b.receive.state != state_seen_b) begin
+            state_seen_b <= board_b.receive.state;
+            $fdisplay(result, "S 1 %0d %0d %0d %0d", now_ps(0), board_b.receive.state,
+                      board_b.receive.kept_offset, board_b.receive.delay_target);
+        end
+        if (board_a.receive.ended)
+            $fdisplay(result, "T 0 %0d %0d %0d %0d", now_ps(0), board_a.receive.ended_number,
+                      board_a.receive.state_takes, board_a.receive.ended_found);
+        if (board_b.receive.ended)
+            $fdisplay(result, "T 1 %0d %0d %0d %0d", now_ps(0), board_b.receive.ended_number,
+                      board_b.receive.state_takes, board_b.receive.ended_found);
         if (board_a.receive.lost)
-            $fdisplay(result, "L 0 %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5));
+            $fdisplay(result, "L 0 %0d", now_ps(0));
         if (board_b.receive.lost)
-            $fdisplay(result, "L 1 %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5));
+            $fdisplay(result, "L 1 %0d", now_ps(0));
     end
 
-    // Release slack: the read side's copy of the write pointer (Gray) is
-    // logged when it changes, and every release with its read pointer.
-    reg [4:0] seen_gray_a = 5'd0;
-    reg [4:0] seen_gray_b = 5'd0;
+    // Codes are sampled 21 link cycles after the load and must have been
+    // stable for at least two link cycles by then.
+    realtime codes_changed_a = 0.0;
+    realtime codes_changed_b = 0.0;
 
-    always @(posedge core_clock) begin
-        if (board_a.halo_fifo.write_gray_sync != seen_gray_a) begin
-            seen_gray_a <= board_a.halo_fifo.write_gray_sync;
-            $fdisplay(result, "V 0 %0d %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5),
-                      board_a.halo_fifo.write_gray_sync);
-        end
-        if (board_b.halo_fifo.write_gray_sync != seen_gray_b) begin
-            seen_gray_b <= board_b.halo_fifo.write_gray_sync;
-            $fdisplay(result, "V 1 %0d %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5),
-                      board_b.halo_fifo.write_gray_sync);
-        end
-        if (board_a.halo_fifo.late)
-            $fdisplay(result, "X 0 %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5));
-        if (board_b.halo_fifo.late)
-            $fdisplay(result, "X 1 %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5));
-        if (board_a.halo_fifo.take && board_a.halo_fifo.due && !board_a.halo_fifo.draining)
-            $fdisplay(result, "D 0 %0d %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5),
-                      board_a.halo_fifo.read_pointer);
-        if (board_b.halo_fifo.take && board_b.halo_fifo.due && !board_b.halo_fifo.draining)
-            $fdisplay(result, "D 1 %0d %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5),
-                      board_b.halo_fifo.read_pointer);
+    always @(board_a.codes_data) codes_changed_a = $realtime;
+    always @(board_b.codes_data) codes_changed_b = $realtime;
+
+    always @(posedge link_clock) begin
+        if (board_a.transmit.nibble_index == 5'd20 && !board_a.transmit.load_now
+            && board_a.transmit.sending && $realtime - codes_changed_a < 13.3)
+            $display("ERROR board a codes changed %0t before their sampling", $realtime - codes_changed_a);
+        if (board_b.transmit.nibble_index == 5'd20 && !board_b.transmit.load_now
+            && board_b.transmit.sending && $realtime - codes_changed_b < 13.3)
+            $display("ERROR board b codes changed %0t before their sampling", $realtime - codes_changed_b);
+        if (board_a.transmit.load_now && board_a.transmit.synced && !board_a.transmit.use_fresh)
+            $fdisplay(result, "Z 0 %0d", now_ps(0));
+        if (board_b.transmit.load_now && board_b.transmit.synced && !board_b.transmit.use_fresh)
+            $fdisplay(result, "Z 1 %0d", now_ps(0));
     end
 
     // composed superframes at the hand-over
     always @(posedge core_clock) begin
-        if (board_a.relay.body_valid)
-            $fdisplay(result, "C 0 %0d %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5),
-                      board_a.relay.body_superframe);
-        if (board_b.relay.body_valid)
-            $fdisplay(result, "C 1 %0d %0d", $rtoi(($realtime - ORIGIN) * 1000.0 + 0.5),
-                      board_b.relay.body_superframe);
+        if (board_a.relay.do_compose)
+            $fdisplay(result, "C 0 %0d %0d", now_ps(0), board_a.relay.compose_number);
+        if (board_b.relay.do_compose)
+            $fdisplay(result, "C 1 %0d %0d", now_ps(0), board_b.relay.compose_number);
     end
 
-    // waveform on request
     initial begin
         #1;
         if ($test$plusargs("dump")) begin
             $dumpfile("tb_neighbor_link.vcd");
-            $dumpvars(0, board_a.relay);
+            $dumpvars(0, tb_neighbor_link);
         end
     end
 
@@ -439,6 +471,8 @@ module tb_neighbor_link;
                   board_b.relay.priority_discards);
         $fdisplay(result, "LOSSES 0 %0d", board_a.loss_count);
         $fdisplay(result, "LOSSES 1 %0d", board_b.loss_count);
+        $fdisplay(result, "DOUBLES 0 %0d", board_a.halo_double_count);
+        $fdisplay(result, "DOUBLES 1 %0d", board_b.halo_double_count);
         $fdisplay(result, "END");
         $fclose(result);
         $finish;

@@ -2047,7 +2047,37 @@ RAMs for the eight links.
 -------------------
 
 The allocation is 3,600 LUT positions, 3,000 flip-flops and 4 block
-RAMs for both links.
+RAMs for both links, so one link has 1,800 positions and 1,500
+flip-flops.
+
+The stores of one link follow from sections 4.4 and 4.5. A relay queue
+holds at most the edge hits of nine superframes, six per superframe, 54
+entries, so each class gets 128 entries of 36 bits in one block RAM and
+cannot overflow. Frame tables are indexed by the frame modulo 64,
+because records name frames from F - 49 to F. The table below lists the
+stores with the form that they take.
+
+.. table:: Stores of one neighbor link
+
+   ======================================  ===========  =================  =============
+   Store                                   Size (bits)  Form               LUT positions
+   ======================================  ===========  =================  =============
+   relay queues, two classes               256 x 36     1 block RAM        0
+   rows seen, superframe and slack         64 x 23      24 DPR16X4         96
+   last sequence number per class          2 x 64 x 8   16 DPR16X4         64
+   queue heads, three per class            6 x 44       flip-flops         --
+   halo record FIFO                        32 x 36      18 DPR16X4         72
+   halo rows seen                          64 x 16      16 DPR16X4         64
+   superframe hold, capture and records    about 500    flip-flops         --
+   ======================================  ===========  =================  =============
+
+The distributed RAMs take 296 positions. The rest is logic, and the
+allocation leaves about 1,500 positions for it per link. The relay must
+choose the hit slots of a superframe one core cycle after the last
+eligible record arrives (section 11), which forces the queue heads into
+flip-flops with a three-way choice, a compaction on expiry and an append
+per class. Out of context one link as built is above this allocation
+(run record 2026-12-22-ooc-neighbor-protocol).
 
 15.4 Map builder and map store
 ------------------------------

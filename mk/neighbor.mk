@@ -2,7 +2,7 @@
 # neighbor.mk  Neighbor link targets
 # ----------------------------------------------------------------------
 
-NEIGHBOR_RTL := rtl/neighbor/neighbor_timeline.v rtl/neighbor/neighbor_whitening.v \
+NEIGHBOR_RTL := rtl/neighbor/neighbor_timeline.v rtl/neighbor/neighbor_whitening.v rtl/neighbor/neighbor_check.v \
                 rtl/neighbor/neighbor_relay.v rtl/neighbor/neighbor_transmit.v \
                 rtl/neighbor/neighbor_receive.v rtl/neighbor/neighbor_halo_fifo.v \
                 rtl/neighbor/neighbor_link.v

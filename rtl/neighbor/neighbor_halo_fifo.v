@@ -162,10 +162,10 @@ module neighbor_halo_fifo (
     end
 
     // status of slots 3 to 7 is that of superframe q, 8 to 12 that of q - 1
-    wire [3:0] code_slot   = (head[33:30] >= 4'd8) ? head[33:30] - 4'd8 : head[33:30] - 4'd3;
+    wire [2:0] code_slot   = head[32:30] - (head[33] ? 3'd0 : 3'd3);
     wire [1:0] code_number = (head[33:30] >= 4'd8) ? head[35:34] - 2'd1 : head[35:34];
     wire [9:0] code_group  = sent_codes[10 * code_number +: 10];
-    wire [1:0] sent_code   = code_group[9 - 2 * code_slot[2:0] -: 2];
+    wire [1:0] sent_code   = code_group[9 - 2 * code_slot -: 2];
 
     // hits {1, frame, row, energy, time, 5 zero}, status {0, frame, received,
     // sent, 24 zero}

@@ -108,7 +108,7 @@ module neighbor_link #(
     // Core timeline
     // =========================================================================
 
-    wire [23:0] board_frame;
+    wire [5:0]  board_frame;
     wire [2:0]  board_fifth;
     wire [4:0]  board_superframe;
     wire [4:0]  board_step;
@@ -123,10 +123,14 @@ module neighbor_link #(
         .board_step       (board_step)
     );
 
-    // The timeline lags by three cycles and the events are registered, so an
-    // event at core cycle 20 q + R is found at step (R - 4) mod 20. Records
+    // The timeline lags by four cycles and the events are registered, so an
+    // event at core cycle 20 q + R is found at step (R - 5) mod 20. Records
     // leave the FIFO through one more register, so the release steps are one
     // cycle earlier.
+    // ceil((PIN_OFFSET - core_phase) / 2)
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0] half_sum = cfg_pin_offset - {5'd0, core_phase} + 6'd1;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg  [4:0] half_offset;
     reg  [6:0] compose_point;
     reg  [6:0] release_point;
@@ -134,9 +138,9 @@ module neighbor_link #(
     reg  [1:0] compose_high, release_high;
 
     always @(posedge core_clock) begin
-        half_offset   <= ({1'b0, cfg_pin_offset} - {5'd0, core_phase} + 6'd1) >> 1;
-        compose_point <= COMPOSE_CYCLES[6:0] - 7'd4 + {2'd0, half_offset};
-        release_point <= NB_RELEASE[6:0] - 7'd5 + {2'd0, half_offset};
+        half_offset   <= half_sum[5:1];
+        compose_point <= COMPOSE_CYCLES[6:0] - 7'd5 + {2'd0, half_offset};
+        release_point <= NB_RELEASE[6:0] - 7'd6 + {2'd0, half_offset};
         compose_low   <= (compose_point >= 7'd40) ? compose_point[4:0] - 5'd8
                        : (compose_point >= 7'd20) ? compose_point[4:0] - 5'd20 : compose_point[4:0];
         compose_high  <= (compose_point >= 7'd40) ? 2'd2 : (compose_point >= 7'd20) ? 2'd1 : 2'd0;
@@ -147,7 +151,7 @@ module neighbor_link #(
                        : (release_point >= 7'd20) ? 2'd1 : 2'd0;
     end
 
-    wire [5:0] compose_frames = (COMPOSE_CYCLES[5:0] + {1'b0, half_offset} - 6'd3) >> 2;
+    wire [5:0] compose_frames = (COMPOSE_CYCLES[5:0] + {1'b0, half_offset} - 6'd4) >> 2;
 
     reg        running;
     reg        compose;
@@ -158,8 +162,8 @@ module neighbor_link #(
 
     wire [4:0] release_step   = (board_step >= release_low) ? board_step - release_low
                                                              : board_step + 5'd20 - release_low;
-    wire [4:0] release_before = board_superframe - {3'd0, release_high}
-                              - {4'd0, board_step < release_low};
+    wire [1:0] release_before = board_superframe[1:0] - release_high
+                              - {1'b0, board_step < release_low};
 
     always @(posedge core_clock) begin
         running        <= synced && !discard && !core_reset;
@@ -167,7 +171,7 @@ module neighbor_link #(
         compose_number <= board_superframe - {3'd0, compose_high};
         release_valid  <= synced && !core_reset;
         release_slot   <= release_step;
-        release_number <= release_before[1:0];
+        release_number <= release_before;
     end
 
     // =========================================================================
@@ -191,7 +195,7 @@ module neighbor_link #(
         .running           (running),
         .board_frame       (board_frame),
         .board_fifth       (board_fifth),
-        .board_superframe  (board_superframe),
+        .board_superframe  (board_superframe[3:0]),
         .compose           (compose),
         .compose_number    (compose_number),
         .compose_frames    (compose_frames),
@@ -376,7 +380,7 @@ module neighbor_link #(
         .release_valid  (release_valid),
         .release_number (release_number),
         .release_slot   (release_slot),
-        .clear_target   (board_frame[5:0] + 6'd5),
+        .clear_target   (board_frame + 6'd5),
         .sent_codes     (sent_codes),
         .receiver_locked (locked),
         .halo_valid     (halo_valid),

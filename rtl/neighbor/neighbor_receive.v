@@ -128,15 +128,15 @@ module neighbor_receive #(
     // Training pattern at four offsets
     // =========================================================================
 
-    reg [58:0] raw;
+    reg [54:0] raw;
     reg [3:0]  previous_bits;
 
     always @(posedge clock) begin
-        raw           <= {raw[54:0], bits};
+        raw           <= {raw[50:0], bits};
         previous_bits <= bits;
     end
 
-    wire [62:0] raw_now = {raw, bits};
+    wire [58:0] raw_now = {raw, bits};
     wire [3:0]  match;
 
     genvar position;
@@ -162,6 +162,10 @@ module neighbor_receive #(
                 match_offset = {arrival_cycle, 2'b00} + bit_index[6:0] - 7'd55;
     end
 
+    // the pattern ends at bit (b + 55) mod 4 of cycle (b + 55) / 4
+    wire [6:0] kept_end   = {1'b0, kept_offset} + 7'd55;
+    wire       kept_match = match[kept_end[1:0]] && arrival_cycle == kept_end[6:2];
+
     wire match_in_window = (match != 4'd0) && arrival_cycle >= 5'd13 && arrival_cycle <= 5'd22
                         && !match_offset[6] && match_offset < 7'd36;
 
@@ -174,10 +178,8 @@ module neighbor_receive #(
                 found        <= 1'b1;
                 found_offset <= match_offset[5:0];
             end
-            for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1)
-                if (match[bit_index]
-                    && {arrival_cycle, 2'b00} + bit_index[6:0] == {1'b0, kept_offset} + 7'd55)
-                    found_at_kept <= 1'b1;
+            if (kept_match)
+                found_at_kept <= 1'b1;
         end
     end
 
@@ -222,20 +224,18 @@ module neighbor_receive #(
     wire       data_training = (data_number[4:0] == 5'd0);
     wire [3:0] plain = data_nibble ^ ((data_training && data_index < 5'd14) ? 4'd0 : white);
 
-    function automatic [1:0] crc_step;
-        input [1:0] state;
-        input       value;
-        reg         feedback;
-        begin
-            feedback = state[1] ^ value;
-            crc_step = {state[0], 1'b0} ^ {feedback, feedback};
-        end
-    endfunction
 
     reg  [1:0]  check;
     reg  [91:0] capture;
-    wire [1:0]  check_2 = crc_step(crc_step(check, plain[3]), plain[2]);
-    wire [1:0]  check_4 = crc_step(crc_step(check_2, plain[1]), plain[0]);
+    wire [1:0]  check_2;
+    wire [1:0]  check_4;
+
+    neighbor_check crc (
+        .state  (check),
+        .nibble (plain),
+        .half   (check_2),
+        .full   (check_4)
+    );
 
     always @(posedge clock) begin
         check   <= (data_index == 5'd23) ? 2'b11 : check_4;
@@ -246,7 +246,7 @@ module neighbor_receive #(
     // Superframe decision
     // =========================================================================
 
-    wire [95:0] frame_bits  = {capture, plain};
+    wire [95:2] frame_bits  = {capture, plain[3:2]};
     wire        check_good  = (check_2 == plain[1:0]);
     // A new offset can make the end of one superframe come twice
     reg  [15:0] ended_number;
@@ -257,7 +257,7 @@ module neighbor_receive #(
     reg         ended_training;
     reg         ended_found;
     reg         ended_kept;
-    reg  [95:0] ended_bits;
+    reg  [95:2] ended_bits;
 
     always @(posedge clock) begin
         ended <= at_end && !reset;
@@ -287,6 +287,7 @@ module neighbor_receive #(
             window_offset <= (found || !match_in_window) ? found_offset : match_offset[5:0];
 
     // superframe rules
+    /* verilator lint_off UNUSEDSIGNAL */
     function automatic slot_empty;
         input [27:0] slot;
         begin
@@ -296,16 +297,17 @@ module neighbor_receive #(
 
     function automatic slot_broken;
         input [27:0] slot;
-        input [6:0]  newest;
+        input [4:0]  newest;
         input [4:0]  window;
         reg   [4:0]  distance;
         begin
-            distance    = newest[4:0] - slot[10:6];
+            distance    = newest - slot[10:6];
             slot_broken = slot_empty(slot) ? (slot != 28'd0) : ({1'b0, distance} + 6'd2 > {1'b0, window});
         end
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [6:0]  ended_newest = {ended_number[4:0], 2'b00} + ended_number[6:0] - 7'd4;
+    wire [4:0]  ended_newest = {ended_number[2:0], 2'b00} + ended_number[4:0] - 5'd4;
     wire [27:0] slot_0 = ended_bits[95:68];
     wire [27:0] slot_1 = ended_bits[67:40];
     wire [27:0] slot_2 = ended_bits[39:12];
@@ -314,8 +316,17 @@ module neighbor_receive #(
         : (slot_broken(slot_0, ended_newest, send_window) || slot_broken(slot_1, ended_newest, send_window)
            || slot_broken(slot_2, ended_newest, send_window)
            || (slot_empty(slot_0) && !slot_empty(slot_1)) || (slot_empty(slot_1) && !slot_empty(slot_2)));
-    wire        training_pass = ended_kept && ended_good && !rules_broken;
-    wire        superframe_pass = ended_good && !rules_broken && (!ended_training || ended_kept);
+
+    // decision a cycle after the end of the superframe
+    reg         decided;
+    reg         training_pass;
+    reg         superframe_pass;
+
+    always @(posedge clock) begin
+        decided         <= ended && !reset;
+        training_pass   <= ended_kept && ended_good && !rules_broken;
+        superframe_pass <= ended_good && !rules_broken && (!ended_training || ended_kept);
+    end
 
     // =========================================================================
     // Delay control
@@ -403,7 +414,11 @@ module neighbor_receive #(
 
     assign locked = (state == LOCKED);
 
-    wire [4:0] best_middle = {1'b0, best_start} + ((best_length - 5'd1) >> 1);
+    // lower middle of the best run
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4:0] best_last   = best_length - 5'd1;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [3:0] best_middle = best_start + best_last[4:1];
 
     // A search starts at a training window that opens 200 ns or more after
     // board time arrives.
@@ -445,7 +460,7 @@ module neighbor_receive #(
                 end
 
                 SEARCH: begin
-                    if (ended && ended_training) begin
+                    if (decided && ended_training) begin
                         if (ended_found && run_length != 5'd0 && window_offset == run_offset) begin
                             run_length <= run_length + 5'd1;
                             if (run_length + 5'd1 > best_length) begin
@@ -481,7 +496,7 @@ module neighbor_receive #(
                 end
 
                 WAIT: begin
-                    if (ended && ended_training) begin
+                    if (decided && ended_training) begin
                         if (training_pass) begin
                             state <= LOCKED;
                         end else begin
@@ -496,7 +511,7 @@ module neighbor_receive #(
                 end
 
                 default: begin
-                    if (ended) begin
+                    if (decided) begin
                         if (!superframe_pass) begin
                             state <= WAIT;
                             lost  <= 1'b1;
@@ -509,13 +524,13 @@ module neighbor_receive #(
         // the chosen setting and offset, after the last search step
         if (!reset && setting_done) begin
             delay_go     <= 1'b1;
-            delay_target <= {best_middle[3:0], 3'b000};
+            delay_target <= {best_middle, 3'b000};
             kept_offset  <= best_offset;
         end
     end
 
     always @(posedge clock)
-        setting_done <= !reset && arrival_valid && !force_loss && state == SEARCH && ended
+        setting_done <= !reset && arrival_valid && !force_loss && state == SEARCH && decided
                      && ended_training && setting == 4'd15 && (best_length != 5'd0 || ended_found);
 
     // =========================================================================
@@ -527,66 +542,62 @@ module neighbor_receive #(
                     || (state == WAIT && ended_training && training_pass);
 
     // slot s of superframe q: 0 to 2 hits, 3 to 7 early status of q, 8 to 12
-    // final status of q - 1
-    reg  [7:0]  taken_history;
+    // final status of q - 1. The fields are shifted out, one slot a cycle.
+    reg  [6:0]  taken_history;
     reg  [9:0]  codes_now;
-    reg  [9:0]  codes_before;
-    reg  [83:0] hits_now;
-    reg  [6:0]  number_now;
+    reg  [83:0] hits_out;
+    reg  [19:0] codes_out;
+    reg  [6:0]  newest;
+    reg  [6:0]  status_frame;
     reg  [1:0]  quarter_now;
     reg         emitting;
     reg  [3:0]  slot;
-    reg         final_bad;
+
+    // frames: N_max = 5 q - 4, N0 = 5 q - W - 2, modulo 128
+    wire [6:0]  five_q     = {ended_number[4:0], 2'b00} + ended_number[6:0];
+    wire        final_bad  = !state_takes || (taken_history != 7'h7F) || ended_bits[11:10] == 2'd3;
+    wire [9:0]  codes_next = state_takes ? ended_bits[11:2] : 10'h3FF;
 
     always @(posedge clock) begin
         if (reset) begin
             emitting      <= 1'b0;
-            taken_history <= 8'd0;
-        end else if (ended) begin
+            taken_history <= 7'd0;
+        end else if (decided) begin
             emitting      <= arrival_valid;
             slot          <= 4'd0;
-            taken_history <= {taken_history[6:0], state_takes};
-            codes_before  <= codes_now;
-            codes_now     <= state_takes ? ended_bits[11:2] : 10'h3FF;
-            hits_now      <= state_takes ? (ended_training ? {56'd0, ended_bits[39:12]} : ended_bits[95:12])
+            taken_history <= {taken_history[5:0], state_takes};
+            codes_now     <= codes_next;
+            codes_out     <= {codes_next, final_bad ? 10'h3FF : codes_now};
+            hits_out      <= state_takes ? (ended_training ? {56'd0, ended_bits[39:12]} : ended_bits[95:12])
                                          : 84'd0;
-            number_now    <= ended_number[6:0];
+            newest        <= five_q - 7'd4;
+            status_frame  <= five_q - {2'd0, send_window} - 7'd2;
             quarter_now   <= ended_number[1:0];
-            final_bad     <= !state_takes || (taken_history[6:0] != 7'h7F)
-                          || ended_bits[11:10] == 2'd3;
         end else if (emitting) begin
             slot <= slot + 4'd1;
+            if (slot < 4'd2)
+                hits_out <= {hits_out[55:0], 28'd0};
+            if (slot >= 4'd3)
+                codes_out <= {codes_out[17:0], 2'b00};
+            if (slot >= 4'd3)
+                status_frame <= (slot == 4'd7) ? status_frame - 7'd9 : status_frame + 7'd1;
             if (slot == 4'd12)
                 emitting <= 1'b0;
         end
     end
 
-    // frames: N_max = 5 q - 4, N0 = 5 q - W - 2, modulo 128
-    wire [6:0]  five_q   = {number_now[4:0], 2'b00} + number_now;
-    wire [6:0]  newest   = five_q - 7'd4;
-    wire [6:0]  oldest   = five_q - {2'd0, send_window} - 7'd2;
-    wire [1:0]  hit_index = (slot < 4'd3) ? slot[1:0] : 2'd0;
-    wire [27:0] hit_slot = hits_now[83 - 28 * hit_index -: 28];
-    wire [4:0]  distance = newest[4:0] - hit_slot[10:6];
+    wire [27:0] hit_slot  = hits_out[83:56];
+    wire [4:0]  distance  = newest[4:0] - hit_slot[10:6];
     wire [6:0]  hit_frame = newest - {2'd0, distance};
-    wire [3:0]  early_k   = slot - 4'd3;
-    wire [3:0]  final_k   = slot - 4'd8;
-    wire [1:0]  early_code = codes_now[9 - 2 * early_k[2:0] -: 2];
-    wire [1:0]  final_code = final_bad ? 2'd3 : codes_before[9 - 2 * final_k[2:0] -: 2];
 
     always @(posedge clock) begin
         record_valid <= 1'b0;
         if (emitting && !reset) begin
-            if (slot < 4'd3) begin
-                record_valid <= !slot_empty(hit_slot);
+            record_valid <= (slot >= 4'd3) || !slot_empty(hit_slot);
+            if (slot < 4'd3)
                 record <= {quarter_now, slot, hit_frame, hit_slot[27:24], hit_slot[23:11], hit_slot[5:0]};
-            end else if (slot < 4'd8) begin
-                record_valid <= 1'b1;
-                record <= {quarter_now, slot, oldest + {3'd0, early_k}, early_code, 21'd0};
-            end else begin
-                record_valid <= 1'b1;
-                record <= {quarter_now, slot, oldest - 7'd5 + {3'd0, final_k}, final_code, 21'd0};
-            end
+            else
+                record <= {quarter_now, slot, status_frame, codes_out[19:18], 21'd0};
         end
     end
 

@@ -16,7 +16,8 @@
 // sequence number of each class. A
 // pointer clears the entry of frame F + 5 while frame F is on the timeline,
 // which keeps the 64 entries clear of the frames F - 59 to F that records can
-// name.
+// name. The timeline runs four cycles behind the frame count, which moves
+// the cleared entry by at most one frame.
 module neighbor_relay #(
     parameter integer IMAGE = 0,
     parameter integer SIDE  = 0
@@ -25,9 +26,9 @@ module neighbor_relay #(
     input  wire        reset,
     input  wire        running,
 
-    input  wire [23:0] board_frame,
+    input  wire [5:0]  board_frame,
     input  wire [2:0]  board_fifth,
-    input  wire [4:0]  board_superframe,
+    input  wire [3:0]  board_superframe,
 
     input  wire        compose,
     input  wire [4:0]  compose_number,
@@ -36,8 +37,11 @@ module neighbor_relay #(
     input  wire [4:0]  send_window,
     input  wire [12:0] priority_min,
 
+    // the frame is needed modulo 64
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        record_valid,
     input  wire [35:0] record,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output reg  [83:0] hits_data,
     output reg  [9:0]  codes_data,
@@ -52,12 +56,18 @@ module neighbor_relay #(
 
     localparam [55:0] TRAINING = 56'h3F_EE7E_E416_9510;
 
-    function automatic [6:0] fifth_of;
+    // floor(value / 5) = floor(205 value / 1024) for value below 128
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic [4:0] fifth_of;
         input [6:0] value;
+        reg   [14:0] product;
         begin
-            fifth_of = ({7'd0, value} * 14'd205) >> 10;
+            product  = {value, 7'd0} + {1'b0, value, 6'd0} + {4'd0, value, 3'd0}
+                     + {5'd0, value, 2'd0} + {8'd0, value};
+            fifth_of = product[14:10];
         end
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // =========================================================================
     // Record decode
@@ -97,23 +107,36 @@ module neighbor_relay #(
     wire        status     = accept && !is_hit;
 
     // clear pointer, moved in cycles without a record write
-    wire [5:0]  clear_target = board_frame[5:0] + 6'd5;
+    wire [5:0]  clear_target = board_frame + 6'd5;
     reg  [5:0]  clear_pointer;
     wire [5:0]  clear_lag    = clear_target - clear_pointer;
     wire [6:0]  clear_y      = {4'd0, board_fifth} + 7'd65 - {1'b0, clear_lag};
-    wire [6:0]  clear_fifths = fifth_of(clear_y);
-    wire [6:0]  clear_rest   = clear_y - {clear_fifths[4:0], 2'b00} - clear_fifths;
-    wire [3:0]  clear_sf     = board_superframe[3:0] - 4'd12 + clear_fifths[3:0];
+    wire [4:0]  clear_fifths = fifth_of(clear_y);
+    wire [6:0]  clear_rest   = clear_y - {clear_fifths, 2'b00} - {2'd0, clear_fifths};
+    wire [3:0]  clear_sf     = board_superframe - 4'd12 + clear_fifths[3:0];
     wire [6:0]  clear_span   = clear_rest + {2'd0, send_window} + 7'd2;
-    wire [6:0]  clear_slack  = fifth_of(clear_span);
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4:0]  clear_span_fifths = fifth_of(clear_span);
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [2:0]  clear_slack  = clear_span_fifths[2:0];
     wire        table_busy   = edge_hit || status;
-    wire        clearing     = !table_busy && (clear_pointer != clear_target);
+
+    // The entry for the pointer is formed a cycle ahead, so the pointer moves
+    // at most every other cycle.
+    reg         clear_ready;
+    reg  [6:0]  clear_entry;
+    wire        clearing     = clear_ready && !table_busy && (clear_pointer != clear_target);
+
+    always @(posedge clock) begin
+        clear_ready <= !clearing && !reset;
+        clear_entry <= {clear_sf, clear_slack};
+    end
 
     always @(posedge clock) begin
         if (edge_hit && first)
             frame_table[index] <= {seen | (16'd1 << row), hit_sf, slack};
         else if (clearing)
-            frame_table[clear_pointer] <= {16'd0, clear_sf, clear_slack[2:0]};
+            frame_table[clear_pointer] <= {16'd0, clear_entry};
 
         if (clearing) begin
             last_priority[clear_pointer] <= 8'd0;
@@ -154,15 +177,20 @@ module neighbor_relay #(
     wire [1:0] deadline_index = deadline[1:0];
     wire       deadline_same  = (deadline_tag[deadline_index] == deadline);
 
-    integer entry_index;
-
     always @(posedge clock) begin
         if (reset) begin
-            for (entry_index = 0; entry_index < 4; entry_index = entry_index + 1) begin
-                deadline_tag[entry_index]   <= 4'd0;
-                deadline_valid[entry_index] <= 3'd0;
-                deadline_late[entry_index]  <= 1'b0;
-            end
+            deadline_valid[0] <= 3'd0;
+            deadline_valid[1] <= 3'd0;
+            deadline_valid[2] <= 3'd0;
+            deadline_valid[3] <= 3'd0;
+            deadline_tag[0]   <= 4'd0;
+            deadline_tag[1]   <= 4'd0;
+            deadline_tag[2]   <= 4'd0;
+            deadline_tag[3]   <= 4'd0;
+            deadline_late[0]  <= 1'b0;
+            deadline_late[1]  <= 1'b0;
+            deadline_late[2]  <= 1'b0;
+            deadline_late[3]  <= 1'b0;
         end else if (status || late_hit) begin
             deadline_tag[deadline_index] <= deadline;
             if (!deadline_same) begin
@@ -192,13 +220,13 @@ module neighbor_relay #(
     reg         fetch_valid;
     reg         fetch_class;
     reg  [6:0]  fetch_sequence;
-    reg  [7:0]  fetch_address;
-    wire [35:0] fetch_entry = queue_memory[fetch_address];
+    reg  [35:0] fetch_entry;
 
     // cache: valid, entry 36, sequence 7
     reg  [43:0] priority_cache [0:2];
     reg  [43:0] normal_cache [0:2];
 
+    /* verilator lint_off UNUSEDSIGNAL */
     function automatic expired;
         input [43:0] cached;
         input [3:0]  number;
@@ -218,6 +246,7 @@ module neighbor_relay #(
             ready  = cached[43] && !behind[3];
         end
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // eligible prefix of each cache for this composition
     wire [3:0] compose_low = compose_number[3:0];
@@ -238,20 +267,18 @@ module neighbor_relay #(
     wire [1:0] normal_taken   = (normal_ready < normal_room) ? normal_ready : normal_room;
 
     // slot j takes urgent entry j or normal entry j - priority_taken
-    reg [83:0] slot_fields;
-    integer    slot;
-    integer    pick;
-
-    always @(*) begin
-        slot_fields = 84'd0;
-        for (slot = 0; slot < 3; slot = slot + 1) begin
-            pick = slot - priority_taken;
-            if (slot < priority_taken)
-                slot_fields[83 - 28 * slot -: 28] = priority_cache[slot][42:15];
-            else if (slot < priority_taken + normal_taken)
-                slot_fields[83 - 28 * slot -: 28] = normal_cache[pick][42:15];
-        end
-    end
+    // slot j takes urgent entry j or normal entry j - priority_taken
+    wire [2:0]  filled = {1'b0, priority_taken} + {1'b0, normal_taken};
+    wire [27:0] slot_0 = (priority_taken != 2'd0) ? priority_cache[0][42:15]
+                       : (filled != 3'd0)         ? normal_cache[0][42:15] : 28'd0;
+    wire [27:0] slot_1 = (priority_taken >= 2'd2) ? priority_cache[1][42:15]
+                       : (filled < 3'd2)          ? 28'd0
+                       : (priority_taken == 2'd1) ? normal_cache[0][42:15] : normal_cache[1][42:15];
+    wire [27:0] slot_2 = (priority_taken == 2'd3) ? priority_cache[2][42:15]
+                       : (filled < 3'd3)          ? 28'd0
+                       : (priority_taken == 2'd2) ? normal_cache[0][42:15]
+                       : (priority_taken == 2'd1) ? normal_cache[1][42:15] : normal_cache[2][42:15];
+    wire [83:0] slot_fields = {slot_0, slot_1, slot_2};
 
     wire do_compose = running && compose;
 
@@ -341,9 +368,9 @@ module neighbor_relay #(
             end
         end else begin
             for (position = 0; position < 3; position = position + 1) begin
-                priority_cache[position] <= (priority_append && position == priority_count)
+                priority_cache[position] <= (priority_append && position[1:0] == priority_count)
                                           ? priority_append_entry : priority_next[position];
-                normal_cache[position]   <= (normal_append && position == normal_count)
+                normal_cache[position]   <= (normal_append && position[1:0] == normal_count)
                                           ? normal_append_entry : normal_next[position];
             end
         end
@@ -355,11 +382,14 @@ module neighbor_relay #(
     wire       normal_refill   = (normal_read != normal_sequence) && !priority_refill
                               && ({1'b0, normal_count} + {1'b0, normal_append} < 3'd3);
 
+    wire [7:0] store_address = urgent ? {1'b0, priority_sequence} : {1'b1, normal_sequence};
+    wire [7:0] fetch_address = priority_refill ? {1'b0, priority_read} : {1'b1, normal_read};
+
     always @(posedge clock) begin
-        if (queued && urgent && !priority_to_cache)
-            queue_memory[{1'b0, priority_sequence}] <= new_entry;
-        if (queued && !urgent && !normal_to_cache)
-            queue_memory[{1'b1, normal_sequence}] <= new_entry;
+        if (queued && !priority_to_cache && !normal_to_cache)
+            queue_memory[store_address] <= new_entry;
+        if (priority_refill || normal_refill)
+            fetch_entry <= queue_memory[fetch_address];
     end
 
     always @(posedge clock) begin
@@ -393,12 +423,10 @@ module neighbor_relay #(
             if (priority_refill) begin
                 fetch_class    <= 1'b0;
                 fetch_sequence <= priority_read;
-                fetch_address  <= {1'b0, priority_read};
                 priority_read  <= priority_read + 7'd1;
             end else if (normal_refill) begin
                 fetch_class    <= 1'b1;
                 fetch_sequence <= normal_read;
-                fetch_address  <= {1'b1, normal_read};
                 normal_read    <= normal_read + 7'd1;
             end
 
@@ -451,7 +479,7 @@ module neighbor_relay #(
         end else if (do_compose) begin
             walking       <= 1'b1;
             walk_step     <= 5'd0;
-            walk_frame    <= board_frame[5:0] - compose_frames - {1'b0, send_window} - 6'd2;
+            walk_frame    <= board_frame - compose_frames - {1'b0, send_window} - 6'd2;
             walk_number   <= compose_number[1:0];
             walk_previous <= compose_number[3:0] - 4'd1;
         end else if (walking) begin
@@ -473,7 +501,12 @@ module neighbor_relay #(
             sent_codes <= {40{1'b1}};
         end else if (finish) begin
             codes_data <= previous_bad ? 10'h3FF : walk_codes;
-            sent_codes[10 * walk_number +: 10] <= previous_bad ? 10'h3FF : walk_codes;
+            case (walk_number)
+                2'd0:    sent_codes[9:0]   <= previous_bad ? 10'h3FF : walk_codes;
+                2'd1:    sent_codes[19:10] <= previous_bad ? 10'h3FF : walk_codes;
+                2'd2:    sent_codes[29:20] <= previous_bad ? 10'h3FF : walk_codes;
+                default: sent_codes[39:30] <= previous_bad ? 10'h3FF : walk_codes;
+            endcase
         end
     end
 

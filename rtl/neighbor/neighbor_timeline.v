@@ -8,13 +8,13 @@
 // The frame number is below 15 x 2^20, a multiple of 160, so frame mod 5 and
 // the superframe modulo 32 run on across the wrap. Because 16 = 1 mod 5, the
 // frame modulo 5 is the sum of its six nibbles modulo 5. The outputs lag the
-// inputs by three cycles.
+// inputs by four cycles.
 module neighbor_timeline (
     input  wire        clock,
     input  wire [23:0] frame,
     input  wire [1:0]  frame_phase,
 
-    output reg  [23:0] board_frame,
+    output reg  [5:0]  board_frame,
     output reg  [2:0]  board_fifth,
     output reg  [4:0]  board_superframe,
     output reg  [4:0]  board_step
@@ -36,32 +36,46 @@ module neighbor_timeline (
         end
     endfunction
 
-    // superframe modulo 32 from frame mod 32 and frame mod 5, via frame mod 160
-    function automatic [4:0] superframe_of;
-        input [4:0] low;
-        input [2:0] fifth;
-        reg   [7:0] whole;
-        integer     lap;
+    // floor(value / 5) = floor(205 value / 1024) for value below 160
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic [4:0] fifth_of;
+        input [7:0] value;
+        reg   [15:0] product;
         begin
-            whole = {3'd0, low};
-            for (lap = 1; lap < 5; lap = lap + 1)
-                if (modulo_five({3'd0, low} + 8'd32 * lap[7:0]) == fifth)
-                    whole = {3'd0, low} + 8'd32 * lap[7:0];
-            superframe_of = whole / 8'd5;
+            product  = {value, 7'd0} + {1'b0, value, 6'd0} + {4'd0, value, 3'd0}
+                     + {5'd0, value, 2'd0} + {8'd0, value};
+            fifth_of = product[14:10];
         end
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // =========================================================================
     // Nibble sums
     // =========================================================================
 
-    reg [23:0] frame_1, frame_2;
+    reg [5:0]  frame_1, frame_2;
     reg [1:0]  phase_1, phase_2;
     reg [5:0]  sum_low, sum_high;
     reg [2:0]  fifth_2;
+    reg [5:0]  frame_3;
+    reg [1:0]  phase_3;
+    reg [2:0]  fifth_3;
+    reg [2:0]  lap_3;
+
+    // frame mod 160 = frame mod 32 + 32 lap, with lap = 3 (fifth - low mod 5)
+    // mod 5 because 32 = 2 mod 5 and 2 x 3 = 1 mod 5
+    function automatic [2:0] lap_of;
+        input [4:0] low;
+        input [2:0] fifth;
+        reg   [3:0] step;
+        begin
+            step   = {1'b0, fifth} + 4'd5 - {1'b0, modulo_five({3'd0, low})};
+            lap_of = modulo_five({2'd0, step, 2'd0} - {4'd0, step});
+        end
+    endfunction
 
     always @(posedge clock) begin
-        frame_1  <= frame;
+        frame_1  <= frame[5:0];
         phase_1  <= frame_phase;
         sum_low  <= {2'd0, frame[3:0]} + {2'd0, frame[7:4]} + {2'd0, frame[11:8]};
         sum_high <= {2'd0, frame[15:12]} + {2'd0, frame[19:16]} + {2'd0, frame[23:20]};
@@ -70,10 +84,15 @@ module neighbor_timeline (
         phase_2  <= phase_1;
         fifth_2  <= modulo_five({2'd0, sum_low} + {2'd0, sum_high});
 
-        board_frame      <= frame_2;
-        board_fifth      <= fifth_2;
-        board_superframe <= superframe_of(frame_2[4:0], fifth_2);
-        board_step       <= {fifth_2, phase_2};
+        frame_3 <= frame_2;
+        phase_3 <= phase_2;
+        fifth_3 <= fifth_2;
+        lap_3   <= lap_of(frame_2[4:0], fifth_2);
+
+        board_frame      <= frame_3;
+        board_fifth      <= fifth_3;
+        board_superframe <= fifth_of({lap_3, frame_3[4:0]});
+        board_step       <= {fifth_3, phase_3};
     end
 
 endmodule

@@ -230,19 +230,17 @@ module neighbor_transmit #(
     end
 
     // check over bits 95:2 as they leave, in place of bits 1:0
-    function automatic [1:0] crc_step;
-        input [1:0] state;
-        input       value;
-        reg         feedback;
-        begin
-            feedback = state[1] ^ value;
-            crc_step = {state[0], 1'b0} ^ {feedback, feedback};
-        end
-    endfunction
 
     reg  [1:0] check;
-    wire [1:0] check_2 = crc_step(crc_step(check, shifter[95]), shifter[94]);
-    wire [1:0] check_4 = crc_step(crc_step(check_2, shifter[93]), shifter[92]);
+    wire [1:0] check_2;
+    wire [1:0] check_4;
+
+    neighbor_check crc (
+        .state  (check),
+        .nibble (shifter[95:92]),
+        .half   (check_2),
+        .full   (check_4)
+    );
 
     always @(posedge clock) begin
         if (load_now)

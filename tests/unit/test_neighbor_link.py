@@ -30,6 +30,7 @@ SEARCH_TRAININGS = 16
 SOURCES = [
     ROOT / "rtl" / "neighbor" / "neighbor_timeline.v",
     ROOT / "rtl" / "neighbor" / "neighbor_whitening.v",
+    ROOT / "rtl" / "neighbor" / "neighbor_check.v",
     ROOT / "rtl" / "neighbor" / "neighbor_relay.v",
     ROOT / "rtl" / "neighbor" / "neighbor_transmit.v",
     ROOT / "rtl" / "neighbor" / "neighbor_receive.v",
@@ -70,8 +71,9 @@ class Scenario:
     def __init__(self, name, seed=1, pin_offset=(0, 0), core_phase=0, send_window=28,
                  priority_min=50, end_ns=100000, sync_ns=400, load=(0.3, 0.3), priority_share=0.5,
                  cable_ab_ps=5000, cable_ba_ps=12000, traffic=(1500, None), invalid=((), ()),
-                 extra=((), ()), plusargs=()):
+                 extra=((), ()), stream=None, plusargs=()):
         self.name = name
+        self.stream = stream
         self.rng = random.Random(seed)
         self.pin_offset = pin_offset
         self.core_phase = core_phase
@@ -158,6 +160,10 @@ class Scenario:
                 word = ((cycle & 0xFFFFFFFF) << 37) | (side << 36) | record
                 handle.write(f"{word:018x}\n")
             handle.write(f"{0xFFFFFFFF << 37:018x}\n")
+        if self.stream is not None:
+            lane = work / "stream.txt"
+            lane.write_text("\n".join(self.stream) + "\n")
+            self.plusargs.append(f"+stream={lane}")
         result = work / "result.txt"
         if result.exists():
             result.unlink()
@@ -348,3 +354,255 @@ def run_and_check(scenario, check_discards=True):
 
 def test_light_traffic():
     run_and_check(Scenario("light", seed=3, load=(0.3, 0.2)))
+
+
+def test_overload_codes_and_discards():
+    """Bursts beyond the relay rate: codes 1 and 2, and the discard counters."""
+    scenario = Scenario("overload", seed=7, load=(1.0, 1.0), priority_share=0.85, end_ns=100000,
+                        traffic=(1500, 40000))
+    result, report = run_and_check(scenario)
+    first, last = result.superframe_range()
+    for side in (0, 1):
+        frames, counts = result.expected(side, 0, last + 20)
+        codes = {code for _, (_, frame_codes) in frames.items() for code in frame_codes}
+        assert {1, 2} <= codes, f"side {side}: scenario sent codes {sorted(codes)}"
+        normal, urgent = result.discards[side]
+        assert (normal, urgent) == (counts["normal"], counts["priority"]), \
+            f"side {side}: discards {(normal, urgent)} expected {counts}"
+
+
+def test_relay_late_and_invalid_frames():
+    """A hit in the last slots of its send window and an invalid link frame
+    turn the next superframe's codes to 3."""
+    window = 28
+    extra = []
+    for frame in (2200, 2400, 2600):
+        slot = ref.slot_last(frame, window)
+        assert ref.eligible(slot) > ref.deadline(frame, window)
+        extra.append({"slot": slot, "frame": frame, "tower": 3, "energy": 900, "time": 5})
+    scenario = Scenario("late", seed=5, load=(0.2, 0.2), extra=(tuple(extra), ()),
+                        invalid=((), (2300, 2301)))
+    result, _ = run_and_check(scenario)
+    frames, counts = result.expected(0, 0, result.superframe_range()[1])
+    assert counts["late"] >= 3
+    assert result.discards[0][1] >= 3
+    for frame in (2200, 2400, 2600):
+        superframe = ref.deadline(frame, window) + 1
+        assert frames[superframe][1] == [3] * 5
+    frames, _ = result.expected(1)
+    assert frames[ref.deadline(2300, window) + 1][1] == [3] * 5
+
+
+def test_first_hit_kept_second_dropped():
+    """A second hit of an edge tower in one frame is not relayed."""
+    window = 28
+    extra = []
+    for frame in range(2200, 2300, 10):
+        slot = ref.slot_open(frame) + 2
+        extra.append({"slot": slot, "frame": frame, "tower": 5, "energy": 700, "time": 1})
+        extra.append({"slot": slot + 4, "frame": frame, "tower": 5, "energy": 9, "time": 2})
+    scenario = Scenario("double", seed=9, load=(0.2, 0.2), extra=(tuple(extra), ()))
+    result, _ = run_and_check(scenario)
+    frames, _ = result.expected(0)
+    sent = [field for fields, _ in frames.values() for field in fields if field]
+    for frame in range(2200, 2300, 10):
+        relayed = [field for field in sent if (field >> 24) == 2 and (field >> 6) & 31 == frame % 32
+                   and (field >> 11) & 0x1FFF in (700, 9)]
+        assert [(field >> 11) & 0x1FFF for field in relayed] == [700]
+
+
+@pytest.mark.parametrize("pin_offset,core_phase,cable_ab_ps", [(0, 1, 5000), (17, 0, 25000), (39, 1, 0)])
+def test_offsets_and_phases(pin_offset, core_phase, cable_ab_ps):
+    run_and_check(Scenario(f"offset_{pin_offset}_{core_phase}", seed=pin_offset + 1,
+                           pin_offset=(pin_offset, pin_offset), core_phase=core_phase,
+                           cable_ab_ps=cable_ab_ps, cable_ba_ps=25000 - cable_ab_ps))
+
+
+# ---------------------------------------------------------------------
+# Receiver on a listed stream (board b's input)
+# ---------------------------------------------------------------------
+
+STREAM_ORIGIN = 200     # superframe q starts at bit 88 + 96 (q - 200) for pin offset 0
+
+
+def stream_of(superframes, end_ns, shift=lambda q: 0):
+    """Lane bits from {q: 96-bit value}; superframe q begins at its nominal bit plus shift(q)."""
+    length = int(end_ns * 3 / 5) + 200
+    bits = ["0"] * length
+    for superframe in sorted(superframes):
+        start = 88 + 96 * (superframe - STREAM_ORIGIN) + shift(superframe)
+        if 0 <= start and start + 96 <= length:
+            bits[start:start + 96] = list(format(superframes[superframe], "096b"))
+    return bits
+
+
+def plain_without_training(superframe, fields, codes):
+    """A whitened superframe that keeps its hit slots in a training position."""
+    fields = list(fields) + [0] * (3 - len(fields))
+    status = 0
+    for code in codes:
+        status = (status << 2) | code
+    value = (((fields[0] << 56) | (fields[1] << 28) | fields[2]) << 12) | (status << 2)
+    value |= protocol.crc2(value >> 2, 94)
+    return value ^ protocol.whitening(superframe)
+
+
+def stream_scenario(name, superframes, end_ns, shift=lambda q: 0, **options):
+    return Scenario(name, end_ns=end_ns, load=(0.2, 0.2), stream=stream_of(superframes, end_ns, shift),
+                    **options)
+
+
+def receiver_states(result):
+    return [state for _, state, _, _ in result.states[1]]
+
+
+def test_idle_stream_never_locks():
+    scenario = stream_scenario("stream_idle", {}, 100000)
+    result = scenario.run()
+    assert 3 not in receiver_states(result) and 2 not in receiver_states(result)
+    assert not any(takes for _, _, takes in result.ends[1])
+
+
+def test_quiet_stream_without_training_never_locks():
+    """Empty superframes, also in training positions, at every bit offset."""
+    end_ns = 520000
+    last = (end_ns + 32000) // 160
+    superframes = {q: plain_without_training(q, [], [0] * 5) for q in range(200, last)}
+    scenario = stream_scenario("stream_quiet", superframes, end_ns, shift=lambda q: (q // 32) % 96)
+    result = scenario.run()
+    assert 3 not in receiver_states(result) and 2 not in receiver_states(result)
+    assert not any(takes for _, _, takes in result.ends[1])
+
+
+def test_loaded_stream_holding_training_bits_never_locks():
+    """Three hits in every superframe whose energies carry 13-bit runs of the
+    training pattern, at every bit offset."""
+    end_ns = 520000
+    last = (end_ns + 32000) // 160
+    pieces = [(protocol.TRAINING >> shift) & 0x1FFF for shift in range(0, 44)]
+    superframes = {}
+    for q in range(200, last):
+        fields = [protocol.pack_hit(slot + 1, pieces[(q + 7 * slot) % 44] or 1, 5 * q - 10, 3)
+                  for slot in range(3)]
+        superframes[q] = plain_without_training(q, fields, [0] * 5)
+    scenario = stream_scenario("stream_loaded", superframes, end_ns, shift=lambda q: (q // 32) % 96)
+    result = scenario.run()
+    assert 3 not in receiver_states(result) and 2 not in receiver_states(result)
+
+
+def test_training_outside_window_never_locks():
+    """A good stream whose training pattern falls outside the receiver's window."""
+    end_ns = 300000
+    last = (end_ns + 32000) // 160
+    superframes = {q: protocol.superframe_bits(q, [], [0] * 5) for q in range(200, last)}
+    wrong = list(range(-20, -7)) + list(range(29, 61))
+    scenario = stream_scenario("stream_outside", superframes, end_ns,
+                               shift=lambda q: wrong[(q // 32) % len(wrong)])
+    result = scenario.run()
+    assert 3 not in receiver_states(result)
+
+
+def test_lock_on_training_and_halo_double_hit():
+    """The receiver locks at the 17th training superframe of its search; a
+    second hit of a halo row in one frame is dropped and counted."""
+    end_ns = 110000
+    last = (end_ns + 32000) // 160
+    frames = {}
+    for q in range(200, last):
+        fields = []
+        if q % 7 == 3 and not protocol.is_training(q):
+            fields = [protocol.pack_hit(4, 800, 5 * q - 6, 9), protocol.pack_hit(4, 300, 5 * q - 6, 11)]
+        frames[q] = (fields, [0] * 5)
+    superframes = {q: protocol.superframe_bits(q, *frames[q]) for q in frames}
+    scenario = stream_scenario("stream_lock", superframes, end_ns)
+    result = scenario.run()
+    search = [time for time, state, _, _ in result.states[1] if state == 1]
+    lock = result.lock_superframe(1)
+    assert search and lock is not None
+    first_training = min(number for time, number, _ in result.ends[1]
+                         if time > search[0] and number % 32 == 0)
+    assert lock == first_training + 32 * SEARCH_TRAININGS
+    taken = [number for _, number, takes in result.ends[1] if takes]
+    assert taken == list(range(lock, taken[-1] + 1))
+    doubles = [q for q in range(lock, last) if q % 7 == 3 and not protocol.is_training(q)
+               and result.release_ps(1, q, 1) < (end_ns - 200) * 1000]
+    assert result.double_counts[1] == len(doubles) and doubles
+    result.check_received(1, lock + 8, last - 6,
+                          frames={q: (fields[:1], codes) for q, (fields, codes) in frames.items()})
+
+
+# ---------------------------------------------------------------------
+# Loss, slip, frame count and relock
+# ---------------------------------------------------------------------
+
+def superframe_at(ns):
+    return int((ns + 32 * FRAME_BASE) // 160)
+
+
+@pytest.mark.parametrize("slip_ps", [1667, -1667], ids=["repeat", "drop"])
+def test_one_bit_slip_is_caught(slip_ps):
+    """A one-bit slip of the lane into board b is seen by the next training
+    superframe at the latest, and board b relocks after a new search."""
+    slip_ns = 95000
+    scenario = Scenario(f"slip_{slip_ps}", seed=13, load=(0.3, 0.3), end_ns=200000,
+                        plusargs=[f"+slip_ns={slip_ns}", f"+slip_ps={slip_ps}"])
+    result = scenario.run()
+    first, last = result.superframe_range()
+    lock = result.lock_superframe(1)
+    assert lock is not None and lock < superframe_at(slip_ns)
+    losses = [time for time in result.losses[1] if time > slip_ns * 1000]
+    assert losses, "side 1 did not lose lock after the slip"
+    slipped = superframe_at(slip_ns)
+    next_training = (slipped // 32 + 1) * 32
+    caught = [number for time, number, takes in result.ends[1] if time == losses[0]]
+    assert losses[0] <= result.release_ps(1, next_training, 0), "slip not caught by the next training"
+    taken_after = [number for _, number, takes in result.ends[1] if takes and slipped < number < next_training + 1]
+    relocked = [number for _, number, takes in result.ends[1] if takes and number > next_training]
+    assert relocked, "side 1 did not relock"
+    assert not result.losses[0] and not result.late[0]
+    result.check_received(1, relocked[0] + 8, last - 6)
+    result.check_received(0, result.lock_superframe(0) + 8, last - 6)
+    print({"slipped": slipped, "caught": caught, "taken_after_slip": len(taken_after),
+           "relock": relocked[0]})
+
+
+@pytest.mark.parametrize("offset", [1, 32])
+def test_wrong_frame_count_is_caught(offset):
+    """A sender whose superframe count is off: off by 1 its training never lines
+    up, off by 32 the check fails within a few superframes of any lock, and no
+    frame gets a final code other than 3."""
+    end_ns = 300000
+    last = (end_ns + 32000) // 160
+    superframes = {q: protocol.superframe_bits(q + offset, [], [0] * 5) for q in range(200, last)}
+    result = stream_scenario(f"stream_count_{offset}", superframes, end_ns).run()
+    runs, run = [], 0
+    for _, _, takes in result.ends[1]:
+        run = run + 1 if takes else 0
+        runs.append(run)
+    assert max(runs) < 8, f"wrong count held for {max(runs)} superframes"
+    finals = [word for time, word in result.halo[1] if not word >> 35 and (word >> 26) & 3 != 3
+              and any(time == result.release_ps(1, q, slot) for q in range(200, last)
+                      for slot in range(8, 13))]
+    assert not finals, f"final codes other than 3: {[hex(word) for word in finals[:3]]}"
+    if offset % 32:
+        assert not any(takes for _, _, takes in result.ends[1])
+
+
+@pytest.mark.parametrize("direction", ["ab", "ba"])
+def test_direction_relocks_while_other_is_down(direction):
+    """Both directions are cut after lock. One comes back after 2 us and
+    relocks by itself while the other stays down to the end of the run."""
+    receiver = 1 if direction == "ab" else 0
+    other = 1 - receiver
+    back = direction
+    down = "ba" if direction == "ab" else "ab"
+    plusargs = [f"+down_{back}_ns=95000", f"+down_{back}_length=2000",
+                f"+down_{down}_ns=95000", f"+down_{down}_length=200000"]
+    scenario = Scenario(f"down_{direction}", seed=17, load=(0.3, 0.3), end_ns=200000, plusargs=plusargs)
+    result = scenario.run()
+    first, last = result.superframe_range()
+    assert result.losses[receiver] and result.losses[other]
+    relocked = [number for _, number, takes in result.ends[receiver] if takes and number > superframe_at(97000)]
+    assert relocked, f"side {receiver} did not relock"
+    assert not [number for _, number, takes in result.ends[other] if takes and number > superframe_at(97000)]
+    result.check_received(receiver, relocked[0] + 8, last - 6)

@@ -255,7 +255,31 @@ module tb_neighbor_link;
         end
     end
 
-    always @(tx_a) rx_b <= #(delay_ab) (tx_a ^ flip) && !down_ab;
+    // With +stream the lane into board b carries the listed bits instead, one
+    // per edge clock edge from the first edge at or after time 0.
+    reg [1023:0] stream_file;
+    reg          streaming = 1'b0;
+    reg          stream_lane [0:262143];
+    integer      stream_index = 0;
+
+    initial begin
+        if ($value$plusargs("stream=%s", stream_file)) begin
+            streaming = 1'b1;
+            $readmemb(stream_file, stream_lane);
+        end
+    end
+
+    always @(edge_clock) begin
+        if (streaming) begin
+            #0.05;
+            if ($realtime - 0.05 - ORIGIN >= -0.8) begin
+                rx_b <= #(delay_ab) (stream_lane[stream_index] === 1'b1) && !down_ab;
+                stream_index = stream_index + 1;
+            end
+        end
+    end
+
+    always @(tx_a) if (!streaming) rx_b <= #(delay_ab) (tx_a ^ flip) && !down_ab;
     always @(tx_b) rx_a <= #(cable_ba_ps / 1000.0) tx_b && !down_ba;
 
     always @(posedge core_clock) begin
@@ -413,10 +437,10 @@ module tb_neighbor_link;
             $fdisplay(result, "S 1 %0d %0d %0d %0d", now_ps(0), board_b.receive.state,
                       board_b.receive.kept_offset, board_b.receive.delay_target);
         end
-        if (board_a.receive.ended)
+        if (board_a.receive.decided)
             $fdisplay(result, "T 0 %0d %0d %0d %0d", now_ps(0), board_a.receive.ended_number,
                       board_a.receive.state_takes, board_a.receive.ended_found);
-        if (board_b.receive.ended)
+        if (board_b.receive.decided)
             $fdisplay(result, "T 1 %0d %0d %0d %0d", now_ps(0), board_b.receive.ended_number,
                       board_b.receive.state_takes, board_b.receive.ended_found);
         if (board_a.receive.lost)

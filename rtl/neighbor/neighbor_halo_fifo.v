@@ -156,7 +156,7 @@ module neighbor_halo_fifo (
             seen_rows[clear_pointer] <= 16'd0;
 
         if (read_reset)
-            clear_pointer <= clear_target + 6'd1;
+            clear_pointer <= clear_target + 6'd2;
         else if (clearing)
             clear_pointer <= clear_pointer + 6'd1;
     end

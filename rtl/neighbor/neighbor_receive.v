@@ -250,6 +250,7 @@ module neighbor_receive #(
     wire        check_good  = (check_2 == plain[1:0]);
     // A new offset can make the end of one superframe come twice
     reg  [15:0] ended_number;
+    reg  [4:0]  ended_newest;
     wire        at_end      = data_valid && data_index == 5'd23 && data_number != ended_number;
 
     reg         ended;
@@ -268,6 +269,7 @@ module neighbor_receive #(
             ended_training <= data_training;
             ended_bits     <= frame_bits;
             ended_number   <= data_number;
+            ended_newest   <= {data_number[2:0], 2'b00} + data_number[4:0] - 5'd4;
         end
     end
 
@@ -307,7 +309,6 @@ module neighbor_receive #(
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [4:0]  ended_newest = {ended_number[2:0], 2'b00} + ended_number[4:0] - 5'd4;
     wire [27:0] slot_0 = ended_bits[95:68];
     wire [27:0] slot_1 = ended_bits[67:40];
     wire [27:0] slot_2 = ended_bits[39:12];
@@ -317,15 +318,19 @@ module neighbor_receive #(
            || slot_broken(slot_2, ended_newest, send_window)
            || (slot_empty(slot_0) && !slot_empty(slot_1)) || (slot_empty(slot_1) && !slot_empty(slot_2)));
 
-    // decision a cycle after the end of the superframe
+    // rules a cycle after the end of the superframe, decision a cycle later
+    reg         ruled;
+    reg         broken;
     reg         decided;
     reg         training_pass;
     reg         superframe_pass;
 
     always @(posedge clock) begin
-        decided         <= ended && !reset;
-        training_pass   <= ended_kept && ended_good && !rules_broken;
-        superframe_pass <= ended_good && !rules_broken && (!ended_training || ended_kept);
+        ruled           <= ended && !reset;
+        broken          <= rules_broken;
+        decided         <= ruled && !reset;
+        training_pass   <= ended_kept && ended_good && !broken;
+        superframe_pass <= ended_good && !broken && (!ended_training || ended_kept);
     end
 
     // =========================================================================

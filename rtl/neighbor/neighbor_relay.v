@@ -56,18 +56,6 @@ module neighbor_relay #(
 
     localparam [55:0] TRAINING = 56'h3F_EE7E_E416_9510;
 
-    // floor(value / 5) = floor(205 value / 1024) for value below 128
-    /* verilator lint_off UNUSEDSIGNAL */
-    function automatic [4:0] fifth_of;
-        input [6:0] value;
-        reg   [14:0] product;
-        begin
-            product  = {value, 7'd0} + {1'b0, value, 6'd0} + {4'd0, value, 3'd0}
-                     + {5'd0, value, 2'd0} + {8'd0, value};
-            fifth_of = product[14:10];
-        end
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // =========================================================================
     // Record decode
@@ -106,37 +94,66 @@ module neighbor_relay #(
     wire        late_hit   = edge_hit && first && relay_late;
     wire        status     = accept && !is_hit;
 
-    // clear pointer, moved in cycles without a record write
-    wire [5:0]  clear_target = board_frame + 6'd5;
-    reg  [5:0]  clear_pointer;
-    wire [5:0]  clear_lag    = clear_target - clear_pointer;
-    wire [6:0]  clear_y      = {4'd0, board_fifth} + 7'd65 - {1'b0, clear_lag};
-    wire [4:0]  clear_fifths = fifth_of(clear_y);
-    wire [6:0]  clear_rest   = clear_y - {clear_fifths, 2'b00} - {2'd0, clear_fifths};
-    wire [3:0]  clear_sf     = board_superframe - 4'd12 + clear_fifths[3:0];
-    wire [6:0]  clear_span   = clear_rest + {2'd0, send_window} + 7'd2;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [4:0]  clear_span_fifths = fifth_of(clear_span);
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [2:0]  clear_slack  = clear_span_fifths[2:0];
     wire        table_busy   = edge_hit || status;
 
-    // The entry for the pointer is formed a cycle ahead, so the pointer moves
-    // at most every other cycle.
-    reg         clear_ready;
-    reg  [6:0]  clear_entry;
-    wire        clearing     = clear_ready && !table_busy && (clear_pointer != clear_target);
+    // Clear pointer, moved in cycles without a record write. It carries the
+    // superframe and the frame modulo 5 of the frame that it clears, which it
+    // takes from the timeline after a reset or a jump of the frame count. It
+    // starts two entries ahead of the target, at frame F - 57 = 5 (Q - 12) +
+    // fifth + 3, so that it still walks the table when the target moves on in
+    // the same cycle.
+    wire [5:0]  clear_target = board_frame + 6'd5;
+    reg  [5:0]  clear_pointer;
+    reg  [2:0]  clear_fifth;
+    reg  [3:0]  clear_sf;
+    reg  [5:0]  last_frame;
+    wire        jumped       = (board_frame != last_frame) && (board_frame != last_frame + 6'd1);
+    wire        start_late   = (board_fifth >= 3'd2);
+
+    // slack = floor((frame mod 5 + SEND_WINDOW + 2) / 5), one register per
+    // frame mod 5
+    function automatic [2:0] slack_for;
+        input [4:0] window;
+        input [2:0] rest;
+        reg   [5:0] span;
+        begin
+            span      = {1'b0, window} + {3'd0, rest} + 6'd2;
+            slack_for = (span >= 6'd30) ? 3'd6 : (span >= 6'd25) ? 3'd5 : (span >= 6'd20) ? 3'd4
+                      : (span >= 6'd15) ? 3'd3 : (span >= 6'd10) ? 3'd2 : (span >= 6'd5) ? 3'd1 : 3'd0;
+        end
+    endfunction
+
+    reg  [2:0]  slack_of [0:4];
+    wire [2:0]  clear_slack  = slack_of[clear_fifth];
+    wire        clearing     = !table_busy && !reset && !jumped && (clear_pointer != clear_target);
 
     always @(posedge clock) begin
-        clear_ready <= !clearing && !reset;
-        clear_entry <= {clear_sf, clear_slack};
+        slack_of[0] <= slack_for(send_window, 3'd0);
+        slack_of[1] <= slack_for(send_window, 3'd1);
+        slack_of[2] <= slack_for(send_window, 3'd2);
+        slack_of[3] <= slack_for(send_window, 3'd3);
+        slack_of[4] <= slack_for(send_window, 3'd4);
+    end
+
+    always @(posedge clock) begin
+        last_frame  <= board_frame;
+        if (reset || jumped) begin
+            clear_pointer <= clear_target + 6'd2;
+            clear_fifth   <= start_late ? board_fifth - 3'd2 : board_fifth + 3'd3;
+            clear_sf      <= board_superframe - 4'd12 + {3'd0, start_late};
+        end else if (clearing) begin
+            clear_pointer <= clear_pointer + 6'd1;
+            clear_fifth   <= (clear_fifth == 3'd4) ? 3'd0 : clear_fifth + 3'd1;
+            if (clear_fifth == 3'd4)
+                clear_sf <= clear_sf + 4'd1;
+        end
     end
 
     always @(posedge clock) begin
         if (edge_hit && first)
             frame_table[index] <= {seen | (16'd1 << row), hit_sf, slack};
         else if (clearing)
-            frame_table[clear_pointer] <= {16'd0, clear_entry};
+            frame_table[clear_pointer] <= {16'd0, clear_sf, clear_slack};
 
         if (clearing) begin
             last_priority[clear_pointer] <= 8'd0;
@@ -147,11 +164,6 @@ module neighbor_relay #(
             if (queued && !urgent)
                 last_normal[index] <= {1'b1, normal_sequence};
         end
-
-        if (reset)
-            clear_pointer <= clear_target + 6'd1;
-        else if (clearing)
-            clear_pointer <= clear_pointer + 6'd1;
     end
 
     // =========================================================================

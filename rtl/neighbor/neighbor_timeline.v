@@ -20,78 +20,91 @@ module neighbor_timeline (
     output reg  [4:0]  board_step
 );
 
-    function automatic [2:0] modulo_five;
+    // =========================================================================
+    // Residues
+    // =========================================================================
+
+    // Stage 1 takes every nibble and the low five bits modulo 5, stage 2 the
+    // frame modulo 5, and stage 3 the superframe part that depends on it.
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic [2:0] rest_of;
         input [7:0] value;
         reg   [7:0] rest;
-        integer     round;
         begin
-            rest = value;
-            for (round = 0; round < 5; round = round + 1)
-                if (rest >= (8'd160 >> round))
-                    rest = rest - (8'd160 >> round);
-            for (round = 0; round < 3; round = round + 1)
-                if (rest >= 8'd5)
-                    rest = rest - 8'd5;
-            modulo_five = rest[2:0];
+            rest    = value % 8'd5;
+            rest_of = rest[2:0];
         end
     endfunction
 
-    // floor(value / 5) = floor(205 value / 1024) for value below 160
-    /* verilator lint_off UNUSEDSIGNAL */
-    function automatic [4:0] fifth_of;
+    function automatic [4:0] fifths_of;
         input [7:0] value;
-        reg   [15:0] product;
+        reg   [7:0] quotient;
         begin
-            product  = {value, 7'd0} + {1'b0, value, 6'd0} + {4'd0, value, 3'd0}
-                     + {5'd0, value, 2'd0} + {8'd0, value};
-            fifth_of = product[14:10];
+            quotient  = value / 8'd5;
+            fifths_of = quotient[4:0];
         end
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // =========================================================================
-    // Nibble sums
-    // =========================================================================
+    reg [2:0] residue [0:5];
+    reg [1:0] phase_1, phase_2, phase_3;
+    reg [5:0] frame_1, frame_2, frame_3;
+    reg [2:0] low_rest_1, low_rest_2;
+    reg [4:0] low_fifths_1, low_fifths_2, low_fifths_3;
+    reg [2:0] fifth_2, fifth_3;
+    reg [4:0] lap_fifths_3;
 
-    reg [5:0]  frame_1, frame_2;
-    reg [1:0]  phase_1, phase_2;
-    reg [5:0]  sum_low, sum_high;
-    reg [2:0]  fifth_2;
-    reg [5:0]  frame_3;
-    reg [1:0]  phase_3;
-    reg [2:0]  fifth_3;
-    reg [2:0]  lap_3;
+    always @(posedge clock) begin
+        residue[0]   <= rest_of({4'd0, frame[3:0]});
+        residue[1]   <= rest_of({4'd0, frame[7:4]});
+        residue[2]   <= rest_of({4'd0, frame[11:8]});
+        residue[3]   <= rest_of({4'd0, frame[15:12]});
+        residue[4]   <= rest_of({4'd0, frame[19:16]});
+        residue[5]   <= rest_of({4'd0, frame[23:20]});
+        frame_1      <= frame[5:0];
+        phase_1      <= frame_phase;
+        low_rest_1   <= rest_of({3'd0, frame[4:0]});
+        low_fifths_1 <= fifths_of({3'd0, frame[4:0]});
+    end
 
-    // frame mod 160 = frame mod 32 + 32 lap, with lap = 3 (fifth - low mod 5)
-    // mod 5 because 32 = 2 mod 5 and 2 x 3 = 1 mod 5
-    function automatic [2:0] lap_of;
-        input [4:0] low;
+    wire [4:0] residue_sum = {2'd0, residue[0]} + {2'd0, residue[1]} + {2'd0, residue[2]}
+                           + {2'd0, residue[3]} + {2'd0, residue[4]} + {2'd0, residue[5]};
+
+    // Frame mod 160 = frame mod 32 + 32 lap with lap = 3 (fifth - low mod 5)
+    // mod 5, because 32 = 2 mod 5 and 2 x 3 = 1 mod 5. The superframe part of
+    // 32 lap + low mod 5 is then a table of the two residues.
+    function automatic [4:0] lap_fifths;
         input [2:0] fifth;
-        reg   [3:0] step;
+        input [2:0] rest;
+        reg   [2:0] gap;
         begin
-            step   = {1'b0, fifth} + 4'd5 - {1'b0, modulo_five({3'd0, low})};
-            lap_of = modulo_five({2'd0, step, 2'd0} - {4'd0, step});
+            gap = (fifth >= rest) ? fifth - rest : fifth + 3'd5 - rest;
+            case (gap)
+                3'd0:    lap_fifths = 5'd0;
+                3'd1:    lap_fifths = (rest >= 3'd4) ? 5'd20 : 5'd19;
+                3'd2:    lap_fifths = (rest >= 3'd3) ? 5'd7  : 5'd6;
+                3'd3:    lap_fifths = (rest >= 3'd2) ? 5'd26 : 5'd25;
+                default: lap_fifths = (rest >= 3'd1) ? 5'd13 : 5'd12;
+            endcase
         end
     endfunction
 
     always @(posedge clock) begin
-        frame_1  <= frame[5:0];
-        phase_1  <= frame_phase;
-        sum_low  <= {2'd0, frame[3:0]} + {2'd0, frame[7:4]} + {2'd0, frame[11:8]};
-        sum_high <= {2'd0, frame[15:12]} + {2'd0, frame[19:16]} + {2'd0, frame[23:20]};
+        frame_2      <= frame_1;
+        phase_2      <= phase_1;
+        low_rest_2   <= low_rest_1;
+        low_fifths_2 <= low_fifths_1;
+        fifth_2      <= rest_of({3'd0, residue_sum});
 
-        frame_2  <= frame_1;
-        phase_2  <= phase_1;
-        fifth_2  <= modulo_five({2'd0, sum_low} + {2'd0, sum_high});
-
-        frame_3 <= frame_2;
-        phase_3 <= phase_2;
-        fifth_3 <= fifth_2;
-        lap_3   <= lap_of(frame_2[4:0], fifth_2);
+        frame_3      <= frame_2;
+        phase_3      <= phase_2;
+        fifth_3      <= fifth_2;
+        low_fifths_3 <= low_fifths_2;
+        lap_fifths_3 <= lap_fifths(fifth_2, low_rest_2);
 
         board_frame      <= frame_3;
         board_fifth      <= fifth_3;
-        board_superframe <= fifth_of({lap_3, frame_3[4:0]});
+        board_superframe <= lap_fifths_3 + low_fifths_3;
         board_step       <= {fifth_3, phase_3};
     end
 

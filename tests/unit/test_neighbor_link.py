@@ -606,3 +606,19 @@ def test_direction_relocks_while_other_is_down(direction):
     assert relocked, f"side {receiver} did not relock"
     assert not [number for _, number, takes in result.ends[other] if takes and number > superframe_at(97000)]
     result.check_received(receiver, relocked[0] + 8, last - 6)
+
+
+def test_failing_check_loses_lock():
+    """A superframe whose code bits were changed without its check is not
+    taken and costs the lock, although it breaks no other rule."""
+    end_ns = 110000
+    last = (end_ns + 32000) // 160
+    bad = 760
+    superframes = {q: protocol.superframe_bits(q, [], [0] * 5) for q in range(200, last)}
+    superframes[bad] ^= 1 << 4
+    result = stream_scenario("stream_check", superframes, end_ns).run()
+    lock = result.lock_superframe(1)
+    assert lock is not None and lock < bad
+    takes = {number: takes for _, number, takes in result.ends[1]}
+    assert takes[bad - 1] and not takes[bad] and not takes[bad + 1]
+    assert len(result.losses[1]) == 1

@@ -1,34 +1,32 @@
 // =============================================================================
 // neighbor_check.v
-// CRC-2 of a neighbor superframe
+// CRC-2 step over one nibble of a superframe
 // =============================================================================
 
 `default_nettype none
 
-// Polynomial x^2 + x + 1, seed 2'b11, most significant bit first, no final
-// inversion. The message is q[15:0], then bits 95:86 and 83:0.
+// Polynomial x^2 + x + 1, most significant bit first. half is the state after
+// the first two bits of the nibble, which the last nibble of a superframe
+// needs because its low two bits are the check itself.
 module neighbor_check (
-    input  wire [15:0] superframe,
-    input  wire [93:0] message,
-    output wire [1:0]  check
+    input  wire [1:0] state,
+    input  wire [3:0] nibble,
+    output wire [1:0] half,
+    output wire [1:0] full
 );
 
-    function automatic [1:0] crc2;
-        input [109:0] bits;
-        integer       bit_position;
-        reg   [1:0]   state;
-        reg           feedback;
+    function automatic [1:0] step;
+        input [1:0] value;
+        input       data;
+        reg         feedback;
         begin
-            state = 2'b11;
-            for (bit_position = 109; bit_position >= 0; bit_position = bit_position - 1) begin
-                feedback = state[1] ^ bits[bit_position];
-                state    = {state[0], 1'b0} ^ {feedback, feedback};
-            end
-            crc2 = state;
+            feedback = value[1] ^ data;
+            step     = {value[0], 1'b0} ^ {feedback, feedback};
         end
     endfunction
 
-    assign check = crc2({superframe, message});
+    assign half = step(step(state, nibble[3]), nibble[2]);
+    assign full = step(step(half, nibble[1]), nibble[0]);
 
 endmodule
 

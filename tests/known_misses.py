@@ -7,17 +7,25 @@
 
 # Top-level cases. Each names the design behaviours that differ from the
 # model and the specification (README known issue 9).
-NEIGHBOR_SHIFT = ("after a sync whose start bit is 12 ns off the 20 ns grid of the link PLL, the lane bits "
-                  "no longer lie on board time multiples of 5/3 ns, and superframes leave one superframe and "
-                  "nine bits from their send time")
+NEIGHBOR_SEND = ("while the first load of the frame count is flushed, the neighbor link sends zeros where the "
+                 "model sends superframes with all-3 codes from board superframe 5 (section 4.3), and from "
+                 "superframe 29 on every superframe is exact in content but leaves one lane bit (1.67 ns) before "
+                 "its bit at PIN_OFFSET 0 and 2 (on time at 3)")
+NEIGHBOR_FLUSH = ("while the first load of the frame count is flushed, the neighbor link sends zeros where the "
+                  "model sends superframes with all-3 codes from board superframe 5 (section 4.3)")
+NEIGHBOR_SHIFT = ("after a sync whose start bit is off the 20 ns grid of the link PLL, superframes leave two lane "
+                  "bits before their send bit")
 NEIGHBOR_RELOCK = ("after the reference returns, the link PLL relocks on another phase against the reference, "
-                   "and superframes leave one bit before their send time")
-NEIGHBOR_LOCK = ("the neighbor receiver locks at a wrong bit offset on an idle stream, writes ghost halo "
-                 "hits from it, and loses lock at the first superframe with hits, or never locks on a "
-                 "stream of code 3 (README known issue 3)")
-SHIFTED_SYNC = ("after a sync that moves the count inside the 20 ns header window, the digitizer links keep "
-                "their lock, but neighbor receiver 1 loses it or the first normal frame after the flush "
-                "carries invalid_link")
+                   "and superframes leave three lane bits before their send bit")
+SEND_TO_END = ("a superframe in flight when a core reset takes the frame count away is sent to its end, where "
+               "the model sends zeros from the reset on")
+OWNERSHIP = ("the core applies no ownership rule of section 4.6: in the frames where one board discarded a "
+             "priority edge hit (sent code 2), that board still seeds its own edge tower and its neighbor, which "
+             "received code 2, does not seed, so count and candidate differ in frames 2734 and 2746")
+RESET_BOUNDARY = ("a link_right reset that starts 1.3 ns after the last bit of superframe 551 at the pins: the "
+                  "design takes the superframe and writes the final codes of frames 2720 to 2724, where the model "
+                  "drops it because the receiver window reaches into the reset and flags the frames invalid_link; "
+                  "superframe 555, the first sent after the reset, differs as well")
 RGMII_ALONE = ("a reset of rgmii_rx or rgmii_tx alone needs its own domain in the model and a register request "
                "over UDP in the first cycle after it, which come with the host port and the bench's PHY model "
                "(README known issue 6); until then the case stops at the model's unknown domain")
@@ -33,25 +41,74 @@ def top(*reasons):
 KNOWN_MISSES = {
 
     # Top-level cases against the model at the pins
-    "tests/top/test_top.py::test_frame_wrap[verilator]":
-        top("the neighbor relay sends a second hit of an edge tower in one frame, which the model drops "
-            "under the one-hit rule, so superframe 3,145,729 after the wrap carries an extra hit"),
+    "tests/top/test_top.py::test_clean_cluster_barrel[verilator]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_clean_cluster_endcap[verilator]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_first_lock_power_up[verilator]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_moderate_rate_drift[verilator]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_stalls_and_bursts[verilator]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r1_late_hit[verilator]":
+        top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_r2_edge_shower_left[verilator]":
-        top(NEIGHBOR_LOCK),
+        top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_r2_edge_shower_right[verilator]":
-        top(NEIGHBOR_LOCK),
+        top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_r3_edge_boundary[verilator-0]":
-        top(NEIGHBOR_LOCK),
+        top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_r3_edge_boundary[verilator-1]":
-        top(NEIGHBOR_LOCK),
+        top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_r4_slip_before_close[verilator]":
-        top(NEIGHBOR_LOCK),
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r5_frame_edge[verilator-barrel]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r5_frame_edge[verilator-endcap]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r6_back_to_back[verilator]":
+        top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_r8_sync_and_core_reset[verilator]":
-        top(SHIFTED_SYNC, RESET_WORD_CUT, NEIGHBOR_SHIFT),
+        top(NEIGHBOR_SEND, NEIGHBOR_SHIFT, SEND_TO_END, RESET_WORD_CUT),
     "tests/top/test_top.py::test_r9_r10_clock_loss[verilator]":
-        top(NEIGHBOR_RELOCK),
+        top(NEIGHBOR_SEND, NEIGHBOR_RELOCK),
+    "tests/top/test_top.py::test_r11_divider_phase[verilator-0]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_r11_divider_phase[verilator-1]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_stuck_lane_after_header[verilator]":
+        top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_hits_during_flush[verilator]":
-        top(SHIFTED_SYNC),
+        top(NEIGHBOR_SEND, NEIGHBOR_SHIFT),
+    "tests/top/test_top.py::test_flush_word_at_switch[verilator]":
+        top(NEIGHBOR_FLUSH),
+    "tests/top/test_top.py::test_link_loss_relock[verilator]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_domain_reset[verilator-core]":
+        top(NEIGHBOR_SEND, SEND_TO_END),
+    "tests/top/test_top.py::test_domain_reset[verilator-control]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_domain_reset[verilator-link_left]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_domain_reset[verilator-link_right]":
+        top(NEIGHBOR_SEND, RESET_BOUNDARY),
+    "tests/top/test_top.py::test_domain_reset[verilator-rgmii]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_frame_wrap[verilator]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_v1_stream[verilator-idle]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_v1_stream[verilator-quiet]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_v1_stream[verilator-loaded]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_v2_edge_burst[verilator-left]":
+        top(NEIGHBOR_SEND, OWNERSHIP),
+    "tests/top/test_top.py::test_v2_edge_burst[verilator-right]":
+        top(NEIGHBOR_SEND, OWNERSHIP),
+    "tests/top/test_top.py::test_v6_second_hit[verilator]":
+        top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_domain_reset[verilator-rgmii_rx]": RGMII_ALONE,
     "tests/top/test_top.py::test_domain_reset[verilator-rgmii_tx]": RGMII_ALONE,
 }

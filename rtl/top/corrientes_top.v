@@ -440,11 +440,6 @@ module corrientes_top #(
     wire [23:0]       status_read_frame;
     wire [7:0]        status_link_valid, status_link_late;
     wire [3:0]        status_halo_code;
-    wire [1:0]        relay_valid = 2'd0;
-    wire [2*66-1:0]   relay_hit = {2*66{1'b0}};
-    wire [1:0]        edge_status_valid = 2'd0;
-    wire [2*24-1:0]   edge_status_frame = {2*24{1'b0}};
-    wire [1:0]        edge_status_ok = 2'd0;
     wire [31:0]       overrun_count;
     wire [8*32-1:0]   double_hit_count;
     wire [2*32-1:0]   halo_double_hit_count;
@@ -494,12 +489,18 @@ module corrientes_top #(
     wire [1:0]      neighbor_locked;
     wire [2*32-1:0] neighbor_loss_gray;
     wire [2*32-1:0] relay_discard_gray;
+    // HALO_DOUBLE_HIT has no read path in the register bank yet
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [2*32-1:0] halo_double_gray;
+    /* verilator lint_on UNUSEDSIGNAL */
 
+    // side 0 relays column 0 from link 0, side 1 the last column from link 7
     genvar side;
     generate
         for (side = 0; side < 2; side = side + 1) begin : neighbor
             neighbor_link #(
-                .SIDE (side)
+                .IMAGE (IMAGE),
+                .SIDE  (side)
             ) link (
                 .link_clock             (link_right_clk),
                 .link_edge_clock        (link_right_eclk),
@@ -521,14 +522,12 @@ module corrientes_top #(
                 .core_phase             (core_phase),
                 .config_update          (config_update),
                 .discard                (discard),
-                .relay_valid            (relay_valid[side]),
-                .relay_hit              (relay_hit[66*side +: 66]),
-                .edge_status_valid      (edge_status_valid[side]),
-                .edge_status_frame      (edge_status_frame[24*side +: 24]),
-                .edge_status_ok         (edge_status_ok[side]),
+                .record_valid           (record_valid[7*side]),
+                .record                 (record[36*7*side +: 36]),
                 .halo_valid             (halo_valid[side]),
                 .halo_record            (halo_record[36*side +: 36]),
                 .relay_discard_gray     (relay_discard_gray[32*side +: 32]),
+                .halo_double_gray       (halo_double_gray[32*side +: 32]),
                 .cfg_send_window        (cfg_send_window),
                 .cfg_pin_offset         (cfg_pin_offset),
                 .cfg_relay_priority_min (cfg_relay_priority_min),

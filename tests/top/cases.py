@@ -6,6 +6,7 @@
 
 import argparse
 import json
+import math
 import random
 import sys
 from pathlib import Path
@@ -412,12 +413,13 @@ def domain_reset(domain):
     """A reset of one clock domain alone in mid-traffic, then an access in its first cycle after."""
     rng = random.Random(40 + len(domain))
     stimulus = start("barrel")
-    random_hits(stimulus, rng, FIRST_FRAME, 50, 2)
-    reset_frame = FIRST_FRAME + 40
+    first = EDGE_FRAME if domain == "link_right" else FIRST_FRAME
+    random_hits(stimulus, rng, first, 50, 2)
+    reset_frame = first + 40
     reset_ns = 32 * reset_frame + 20
     length = 300
     stimulus.reset(reset_ns, domain, length)
-    last = FIRST_FRAME + 51
+    last = first + 51
     if domain == "core":
         # The first sync is too early for the command receiver, the second is taken
         stimulus.sync(reset_ns + length, reset_frame)
@@ -439,6 +441,18 @@ def domain_reset(domain):
     elif domain == "link_right":
         q = -(-(reset_ns + length - 60) // 160)
         stimulus.neighbor_superframe(0, q, (0, 0, 0, 0, 0), [(3, 250, (5 * (6 * q - 4)) // 6 - 10, 12)])
+
+        # The reset drops the alignment, so a full search follows from the
+        # first training superframe whose window opens 200 ns after board
+        # time returns, and the halo is valid again 512 superframes later
+        returned = SUPERFRAME_NS * -(-(reset_ns + length) // SUPERFRAME_NS)
+        window_open = NB_TX_LAG_NS - 3
+        search = TRAINING_PERIOD * math.ceil((returned + 200 - window_open) / (SUPERFRAME_NS * TRAINING_PERIOD))
+        frame = 5 * (search + NB_SEARCH_SETTINGS * TRAINING_PERIOD) + 4
+        q = -(-(frame + 4) // 5)
+        stimulus.neighbor_superframe(0, q, (0,) * 5, [(3, 350, frame, 20)])
+        shower(stimulus, frame, 3, 0, 500, 20)
+        last = frame + 2
     return case(finish(stimulus, last), doc=domain_reset.__doc__)
 
 

@@ -50,6 +50,12 @@ in the model and in a receiver that restarts its search when board time
 arrives. Hits are placed from frame 1365, the fourth frame after that lock.
 `first_lock_power_up` leaves the links free from power-up.
 
+The neighbor receivers start their search at training superframe 32 and
+lock at superframe 544 (87.2 us), so the halo is valid from frame 2720.
+Cases that need a locked halo (`r2_*`, `r3_*`, `r4_*`, `v1_*`, `v2_*`,
+`v6_*` and `frame_wrap`) place their edge hits from frame 2724 and run to
+about 90 us.
+
 ## 3 Files and Plusargs
 
 The bench reads the files below from `+case_dir`. Times are board time.
@@ -94,20 +100,21 @@ exit or a time-out fails it.
 | trigger link state | every frame slot inside one model state: unsynchronized gives 16'hFF00 and zero data, clock lost gives zero on both; slots at a state change, the 1 us clock-loss detection time and the 1 us gearing restart after the PLL relock are left out and counted |
 | frame coverage     | frame slots tile the run from board time 0                                  |
 | busy               | the same sequence of changes, each within the model's tolerance            |
-| neighbor outputs   | every superframe of the model, from the bit nearest its send time           |
-| neighbor idle      | without a frame count, outside `link_right` resets, only superframes with code 3 for every frame and empty slots, 96 bits apart, the first within 96 bits of the span start |
+| neighbor outputs   | every superframe of the model, whitened as sent, from the bit nearest its send time |
+| neighbor idle      | without a frame count, outside `link_right` resets, every whole bit period reads 0 |
 | counters           | every counter of the model, read from the register bank's inputs at `end_ns` |
 
 A failure names the first mismatching frame or superframe with the
-expected and seen fields decoded, and where the expected value was seen
+expected and seen fields decoded (a superframe after removing the
+whitening of its number, with its check and training pattern), and where the expected value was seen
 nearby, its offset. Readout events are not compared, because the bench has
 no PHY model.
 
 The bench is checked by replaying the model's own outputs through
 `tb_playback_top` (`--playback clean` passes) and by five planted faults,
 which must each fail: a flipped word bit, a release one ref cycle late, a
-busy edge 300 ns late, a flipped superframe bit and a hit bit set in an
-idle superframe before the first sync.
+busy edge 300 ns late, a flipped superframe bit and one set bit on a
+neighbor output before the first sync.
 
 ## 5 Cases
 
@@ -126,10 +133,10 @@ side by side.
 | `moderate_rate_drift`         | ci     | 125 M hits/s for 24 frames, lane phases, skews and drifts, reference wander | 52.5 | 2.1 |
 | `stalls_and_bursts`           |        | send window 6, bursts of back-to-back words and idle runs   | 51.8 | 1.9 |
 | `r1_late_hit`                 | R1, ci | burst beyond a 4-frame send window, late hits counted and flagged | 51.0 | 2.0 |
-| `r2_edge_shower_left`         | R2, ci | two boards from the model's pair run, relay of the right board overloaded, shower across the edge | 52.8 | 1.7 |
-| `r2_edge_shower_right`        | R2     | the same pair, right board                                  | 52.8 | 1.7 |
-| `r3_edge_boundary_0`, `_1`    | R3     | edge hits at the relay eligibility and deadline slots, halo hits in the deadline superframe, two phase and drift sets | 52.2 | 1.6, 1.2 |
-| `r4_slip_before_close`        | R4, ci | slip on link 0 before a close, flags and status code 3 on the neighbor output | 52.6 | 1.9 |
+| `r2_edge_shower_left`         | R2, ci | two boards from the model's pair run, relay of the right board overloaded, shower across the edge | 96.3 | 6.5 |
+| `r2_edge_shower_right`        | R2     | the same pair, right board                                  | 96.3 | 6.2 |
+| `r3_edge_boundary_0`, `_1`    | R3     | edge hits at the relay eligibility and deadline slots, halo hits in the deadline superframe, two phase and drift sets | 95.7 | 5.1, 5.3 |
+| `r4_slip_before_close`        | R4, ci | slip on link 0 before a close, flags and all-3 codes on the neighbor output | 96.0 | 6.4 |
 | `r5_frame_edge_barrel`, `_endcap` | R5 | showers straddling frame edges                              | 52.0 | 1.4, 1.7 |
 | `r6_back_to_back`             | R6, ci | two consecutive frames of 64 seeds                          | 51.8 | 2.0 |
 | `r8_sync_and_core_reset`      | R8, ci | matching sync, shifted sync and core reset, each followed by a command | 66.3 | 2.4 |
@@ -142,12 +149,17 @@ side by side.
 | `reset_core`                  | resets | core reset in mid-traffic, a sync in the first ref cycle after, a later sync | 58.4 | 2.2 |
 | `reset_control`               | resets | control reset, an accept during it, `COUNTER_CLEAR` in the first control cycle after | 53.3 | 1.9 |
 | `reset_link_left`             | resets | digitizer link reset, a hit in the first slot after         | 53.3 | 1.2 |
-| `reset_link_right`            | resets | neighbor link reset, a halo hit in the first superframe after | 53.3 | 1.6 |
+| `reset_link_right`            | resets | neighbor link reset with the halo locked, a halo hit in the first superframe after, a full search and a halo hit and edge shower after the relock | 182.3 | 12.0 |
 | `reset_rgmii`                 | resets | host port reset, trigger path undisturbed                   | 53.3 | 1.3 |
 | `reset_rgmii_rx`, `_tx`       | resets | one rgmii domain alone, a register write after it; stops at the model's unknown domain until the host port lands | | |
-| `frame_wrap`                  | P3     | count loaded 75 frames below the wrap at 15 x 2^20 with the digitizer headers and neighbor superframes shifted to it, hits, a split shower and edge hits through the wrap, a sync after it that matches | 54.6 | 2.3 |
+| `frame_wrap`                  | P3     | count loaded 75 frames below the wrap at 15 x 2^20 with the digitizer headers and neighbor superframes shifted to it, hits, a split shower and edge hits through the wrap with the halo locked, a sync after it that matches | 100.7 | 6.7 |
+| `v1_stream_idle`, `_quiet`, `_loaded` | V1 | both receivers on a stream without hits, one hit in seven superframes, or every slot full with energy bits that put the training pattern's bits on the lane; lock at the training offset only, edge showers with the halo in use | 96.4 | 6.2, 6.4, 6.6 |
+| `v2_edge_burst_left`, `_right` | V2    | two boards, eight priority edge hits in the latest relay-eligible slots toward the right, then toward the left, then both ways in one frame, each with a competing edge tower on the other board | 96.4 | 6.3, 6.9 |
+| `v6_second_hit`               | V6     | a second hit of an edge tower on each side 20 slots after the first was relayed, and a second halo hit of one tower three superframes after the first | 95.4 | 5.7 |
 
-R7 is a synthesis figure and has no case here. The rgmii reset case has no
+R7 is a synthesis figure and has no case here. The run times of the rows
+with a locked halo were measured with the reworked neighbor link, six
+cases side by side on a loaded machine. The rgmii reset case has no
 host access after the reset, because the bench has no PHY model. Each
 Verilator build of the top took 72 to 107 s with three compile jobs, and the
 cases ran at 24 to 44 board us per second. Icarus ran `clean_cluster_endcap`
@@ -172,16 +184,26 @@ of the sources. `CORRIENTES_TOP_BUILD` moves both folders elsewhere, and
 
 ## 7 Status
 
-Nineteen of the 27 design cases match the model. The other eight are
-strict expected failures in `tests/known_misses.py`, which names the
-causes of each. The bench self-check passes, and each of its planted
-faults fails as it must. The differences that remain are design
+With the reworked neighbor link wired at the top, none of the 36 design
+cases matches the model. Thirty-four are strict expected failures in
+`tests/known_misses.py`, which names the causes of each, and the two
+rgmii cases stop at the model. In 30 of the 34 the trigger words, busy
+and counters match the model and only the neighbor outputs differ,
+because every superframe sent during the first flush and the lane bit of
+every later one are wrong. The content of every later superframe is
+exact, relayed and halo hits included. The bench self-check passes, and
+each of its planted faults fails as it must. The differences are design
 behaviours that depart from the Delayed-Cluster Trigger Board
-Specification, listed in the table below.
+Specification, except the link_right reset boundary, where the
+specification does not say whether a superframe that ends at the pins
+just before the reset is taken. They are listed in the table below.
 
 | Behaviour of the design | Cases |
 |---|---|
-| The neighbor receiver locks at a wrong bit offset on a stream without hits, writes ghost halo hits from every idle superframe, then loses lock at the first superframe with hits, and does not lock on a stream of code 3. | `r2_*`, `r3_*`, `r4_*` |
-| After a sync that moves the count inside the 20 ns header window, the digitizer links keep their lock, but neighbor receiver 1 loses it or the first normal frame after the flush carries invalid_link. | `hits_during_flush`, `r8_*` |
+| While the first load of the frame count is flushed, the neighbor link sends zeros, where the model sends superframes with all-3 codes from board superframe 5. | all |
+| From superframe 29 on, superframes leave one lane bit early at `PIN_OFFSET` 0 and 2 (on time at 3). | all except `flush_word_at_switch` |
+| After a sync off the link PLL's 20 ns grid superframes leave two bits early, and after a PLL relock three bits early. | `hits_during_flush`, `r8_*`, `r9_r10_clock_loss` |
+| A superframe in flight when a core reset takes the frame count away is sent to its end. | `reset_core`, `r8_*` |
 | A word that has begun at the pins when a core reset reaches the trigger link is cut after its first bits; the model sends no such word. | `r8_*` |
-| The exact neighbor send bit assumes that the link divider starts on the core divider's phase, which fails after a sync off the link PLL's 20 ns grid or a PLL relock. | `r8_*`, `r9_r10_clock_loss` |
+| The core applies no ownership rule: a board that discarded a priority edge hit still seeds its edge tower, and its neighbor does not. | `v2_*` |
+| A superframe that ends 1.3 ns before a link_right reset is taken by the design and dropped by the model, and the first superframe after the reset differs. | `reset_link_right` |

@@ -622,3 +622,59 @@ def test_failing_check_loses_lock():
     takes = {number: takes for _, number, takes in result.ends[1]}
     assert takes[bad - 1] and not takes[bad] and not takes[bad + 1]
     assert len(result.losses[1]) == 1
+
+
+# ---------------------------------------------------------------------
+# Halo FIFO alone
+# ---------------------------------------------------------------------
+
+@pytest.mark.parametrize("late_superframe", [6, 9])
+def test_halo_release_and_late_records(late_superframe):
+    """Records leave at their release slot; a superframe written too late is
+    dropped and counted, status reads code 3 until the receiver has been out
+    of lock and locked again, and a second hit of a row is dropped."""
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            pytest.fail(f"{tool} is not installed")
+    BUILD.mkdir(parents=True, exist_ok=True)
+    binary = BUILD / f"tb_halo_release_{late_superframe}.vvp"
+    sources = [ROOT / "rtl" / "neighbor" / "neighbor_halo_fifo.v", HERE / "neighbor_link" / "tb_halo_release.v"]
+    subprocess.run(["iverilog", "-g2012", "-DSIMULATION", "-o", str(binary), "-s", "tb_halo_release",
+                    f"-Ptb_halo_release.LATE_SUPERFRAME={late_superframe}"] + [str(path) for path in sources],
+                   check=True)
+    run = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True, timeout=300)
+    released, late, doubles, errors, ended = {}, [], [], 0, False
+    for line in run.stdout.splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "R":
+            word = int(fields[3], 16)
+            released.setdefault(int(fields[1]), []).append((int(fields[2]) - 1, word))
+        elif fields[0] == "L":
+            late.append(int(fields[1]))
+        elif fields[0] == "D":
+            doubles.append(int(fields[1]))
+        elif fields[0] == "ERROR":
+            errors += 1
+        elif fields[0] == "END":
+            ended = True
+        elif not line.startswith("tests/") and "$finish" not in line:
+            pytest.fail(f"unparsed line: {line}")
+    assert ended, run.stdout[-2000:]
+    assert late_superframe not in released and len(late) == 13 and errors == 13
+    # the rows table is cleared during the first superframes after the reset
+    for superframe in range(4, 16):
+        if superframe == late_superframe:
+            continue
+        records = released.get(superframe, [])
+        assert [slot for slot, _ in records] == [0, 1] + list(range(3, 13)), (superframe, records)
+        held = late_superframe < superframe <= late_superframe + 4
+        for slot, word in records:
+            if slot < 3:
+                assert word >> 35 and (word >> 24) & 15 == slot
+            else:
+                assert (word >> 28) & 127 == (5 * superframe + slot) % 128
+                assert (word >> 26) & 3 == (3 if held else 0), (superframe, slot, hex(word))
+                assert (word >> 24) & 3 == 1
+    assert sorted(set(doubles) & set(range(4, 16))) == [q for q in range(4, 16) if q != late_superframe]

@@ -97,6 +97,7 @@ each checks are listed below.
 | wrong frame count, by 1 and by 32 | no lock, or lock lost within eight superframes, every final code 3 |
 | each direction relocking while the other is down | relock of one side with the other cut |
 | failing check | a superframe with a changed code and the old check costs the lock |
+| halo FIFO alone, late superframe 6 and 9 | release slots, 13 late records dropped and counted, status code 3 until the receiver has relocked, second hit of a row dropped (added after the run above, 2 passed) |
 
 Two planted faults were run on copies of the tree. Taking out the
 relay's first-hit rule made the first-hit test fail. Taking the check

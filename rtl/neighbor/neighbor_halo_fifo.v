@@ -93,9 +93,15 @@ module neighbor_halo_fifo (
         write_gray_sync <= write_gray_meta;
     end
 
+    // The head record is held in a register ahead of the release logic, so
+    // the distributed RAM read and the rows-seen read are not in one path.
     wire [5:0]  read_next = read_pointer + 6'd1;
-    wire        empty     = (read_gray == write_gray_sync);
-    wire [35:0] head      = memory[read_pointer[4:0]];
+    wire        stored    = (read_gray != write_gray_sync);
+    reg         head_valid;
+    reg  [35:0] head;
+    wire        empty     = !head_valid;
+
+    initial head_valid = 1'b0;
 
     // age 0 is the superframe being released, 1 and 2 are older, 3 is the next
     wire [1:0] age      = release_number - head[35:34];
@@ -107,11 +113,18 @@ module neighbor_halo_fifo (
     wire       take     = !empty && (draining || due || missed);
     wire       is_hit   = (head[33:30] < 4'd3);
 
+    wire        load      = stored && (!head_valid || take);
+
     always @(posedge read_clock) begin
-        if (take) begin
+        if (load) begin
+            head         <= memory[read_pointer[4:0]];
             read_pointer <= read_next;
             read_gray    <= read_next ^ (read_next >> 1);
         end
+        if (load)
+            head_valid <= 1'b1;
+        else if (take)
+            head_valid <= 1'b0;
     end
 
     // status reads code 3 from a late record until the receiver relocks

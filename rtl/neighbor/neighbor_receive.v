@@ -312,25 +312,32 @@ module neighbor_receive #(
     wire [27:0] slot_0 = ended_bits[95:68];
     wire [27:0] slot_1 = ended_bits[67:40];
     wire [27:0] slot_2 = ended_bits[39:12];
-    wire        rules_broken = ended_training
-        ? slot_broken(slot_2, ended_newest, send_window)
-        : (slot_broken(slot_0, ended_newest, send_window) || slot_broken(slot_1, ended_newest, send_window)
-           || slot_broken(slot_2, ended_newest, send_window)
-           || (slot_empty(slot_0) && !slot_empty(slot_1)) || (slot_empty(slot_1) && !slot_empty(slot_2)));
 
-    // rules a cycle after the end of the superframe, decision a cycle later
+    // rules of each slot a cycle after the end of the superframe, decision a
+    // cycle later
     reg         ruled;
-    reg         broken;
+    reg  [2:0]  empty_slots;
+    reg  [2:0]  broken_slots;
     reg         decided;
     reg         training_pass;
     reg         superframe_pass;
 
     always @(posedge clock) begin
-        ruled           <= ended && !reset;
-        broken          <= rules_broken;
+        ruled        <= ended && !reset;
+        empty_slots  <= {slot_empty(slot_0), slot_empty(slot_1), slot_empty(slot_2)};
+        broken_slots <= {slot_broken(slot_0, ended_newest, send_window),
+                         slot_broken(slot_1, ended_newest, send_window),
+                         slot_broken(slot_2, ended_newest, send_window)};
+    end
+
+    wire rules_broken = ended_training
+        ? broken_slots[0]
+        : (broken_slots != 3'd0 || (empty_slots[2] && !empty_slots[1]) || (empty_slots[1] && !empty_slots[0]));
+
+    always @(posedge clock) begin
         decided         <= ruled && !reset;
-        training_pass   <= ended_kept && ended_good && !broken;
-        superframe_pass <= ended_good && !broken && (!ended_training || ended_kept);
+        training_pass   <= ended_kept && ended_good && !rules_broken;
+        superframe_pass <= ended_good && !rules_broken && (!ended_training || ended_kept);
     end
 
     // =========================================================================

@@ -229,10 +229,11 @@ module neighbor_relay #(
 
     (* ram_style = "block" *) reg [35:0] queue_memory [0:255];
 
-    reg         fetch_valid;
-    reg         fetch_class;
-    reg  [6:0]  fetch_sequence;
-    reg  [35:0] fetch_entry;
+    // fetch stages: block RAM read, then output register
+    reg         read_valid,    fetch_valid;
+    reg         read_class,    fetch_class;
+    reg  [6:0]  read_sequence, fetch_sequence;
+    reg  [35:0] read_entry,    fetch_entry;
 
     // cache: valid, entry 36, sequence 7
     reg  [43:0] priority_cache [0:2];
@@ -316,8 +317,10 @@ module neighbor_relay #(
     integer    position;
     integer    kept;
 
-    wire priority_empty = (priority_read == priority_sequence) && !(fetch_valid && !fetch_class);
-    wire normal_empty   = (normal_read == normal_sequence) && !(fetch_valid && fetch_class);
+    wire priority_fetching = (read_valid && !read_class) || (fetch_valid && !fetch_class);
+    wire normal_fetching   = (read_valid && read_class) || (fetch_valid && fetch_class);
+    wire priority_empty = (priority_read == priority_sequence) && !priority_fetching;
+    wire normal_empty   = (normal_read == normal_sequence) && !normal_fetching;
     wire priority_to_cache = queued && urgent && priority_empty && priority_count != 2'd3;
     wire normal_to_cache   = queued && !urgent && normal_empty && normal_count != 2'd3;
     wire fetch_late     = expired({1'b1, fetch_entry, fetch_sequence}, next_number)
@@ -388,11 +391,21 @@ module neighbor_relay #(
         end
     end
 
-    // sequence numbers, block RAM writes and fetches
-    wire       priority_refill = (priority_read != priority_sequence)
-                              && ({1'b0, priority_count} + {1'b0, priority_append} < 3'd3);
+    // Sequence numbers, block RAM writes and fetches. A fetch is started when
+    // the cache entries held now and the fetches in flight leave room. Entries
+    // removed in this cycle are not counted, so a refill after a removal
+    // starts a cycle later, which keeps the count off the compaction path.
+    wire [1:0] priority_held   = {1'b0, priority_cache[0][43]} + {1'b0, priority_cache[1][43]}
+                               + {1'b0, priority_cache[2][43]};
+    wire [1:0] normal_held     = {1'b0, normal_cache[0][43]} + {1'b0, normal_cache[1][43]}
+                               + {1'b0, normal_cache[2][43]};
+    wire [2:0] priority_coming = {1'b0, priority_held} + {2'd0, read_valid && !read_class}
+                               + {2'd0, fetch_valid && !fetch_class};
+    wire [2:0] normal_coming   = {1'b0, normal_held} + {2'd0, read_valid && read_class}
+                               + {2'd0, fetch_valid && fetch_class};
+    wire       priority_refill = (priority_read != priority_sequence) && (priority_coming < 3'd3);
     wire       normal_refill   = (normal_read != normal_sequence) && !priority_refill
-                              && ({1'b0, normal_count} + {1'b0, normal_append} < 3'd3);
+                              && (normal_coming < 3'd3);
 
     wire [7:0] store_address = urgent ? {1'b0, priority_sequence} : {1'b1, normal_sequence};
     wire [7:0] fetch_address = priority_refill ? {1'b0, priority_read} : {1'b1, normal_read};
@@ -401,7 +414,8 @@ module neighbor_relay #(
         if (queued && !priority_to_cache && !normal_to_cache)
             queue_memory[store_address] <= new_entry;
         if (priority_refill || normal_refill)
-            fetch_entry <= queue_memory[fetch_address];
+            read_entry <= queue_memory[fetch_address];
+        fetch_entry <= read_entry;
     end
 
     always @(posedge clock) begin
@@ -412,12 +426,14 @@ module neighbor_relay #(
             normal_read       <= 7'd0;
             priority_sent     <= 7'd127;
             normal_sent       <= 7'd127;
+            read_valid        <= 1'b0;
             fetch_valid       <= 1'b0;
         end else if (!running) begin
             priority_read <= priority_sequence;
             normal_read   <= normal_sequence;
             priority_sent <= priority_sequence - 7'd1;
             normal_sent   <= normal_sequence - 7'd1;
+            read_valid    <= 1'b0;
             fetch_valid   <= 1'b0;
         end else begin
             if (queued && urgent) begin
@@ -431,15 +447,18 @@ module neighbor_relay #(
                     normal_read <= normal_read + 7'd1;
             end
 
-            fetch_valid <= priority_refill || normal_refill;
+            read_valid     <= priority_refill || normal_refill;
+            fetch_valid    <= read_valid;
+            fetch_class    <= read_class;
+            fetch_sequence <= read_sequence;
             if (priority_refill) begin
-                fetch_class    <= 1'b0;
-                fetch_sequence <= priority_read;
-                priority_read  <= priority_read + 7'd1;
+                read_class    <= 1'b0;
+                read_sequence <= priority_read;
+                priority_read <= priority_read + 7'd1;
             end else if (normal_refill) begin
-                fetch_class    <= 1'b1;
-                fetch_sequence <= normal_read;
-                normal_read    <= normal_read + 7'd1;
+                read_class    <= 1'b1;
+                read_sequence <= normal_read;
+                normal_read   <= normal_read + 7'd1;
             end
 
             if (do_compose && priority_taken != 2'd0)

@@ -6,8 +6,8 @@
 `default_nettype none
 
 // The frame number is below 15 x 2^20, a multiple of 160, so frame mod 5 and
-// the superframe modulo 32 run on across the wrap. Because 16 = 1 mod 5, the
-// frame modulo 5 is the sum of its six nibbles modulo 5. The outputs lag the
+// the superframe modulo 32 run on across the wrap. Because 256 = 1 mod 5, the
+// frame modulo 5 is the sum of its three bytes modulo 5. The outputs lag the
 // inputs by four cycles.
 module neighbor_timeline (
     input  wire        clock,
@@ -24,7 +24,7 @@ module neighbor_timeline (
     // Residues
     // =========================================================================
 
-    // Stage 1 takes every nibble and the low five bits modulo 5, stage 2 the
+    // Stage 1 takes every byte and the low five bits modulo 5, stage 2 the
     // frame modulo 5, and stage 3 the superframe part that depends on it.
     /* verilator lint_off UNUSEDSIGNAL */
     function automatic [2:0] rest_of;
@@ -46,7 +46,7 @@ module neighbor_timeline (
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    reg [2:0] residue [0:5];
+    reg [2:0] residue [0:2];
     reg [1:0] phase_1, phase_2, phase_3;
     reg [5:0] frame_1, frame_2, frame_3;
     reg [2:0] low_rest_1, low_rest_2;
@@ -55,20 +55,16 @@ module neighbor_timeline (
     reg [4:0] lap_fifths_3;
 
     always @(posedge clock) begin
-        residue[0]   <= rest_of({4'd0, frame[3:0]});
-        residue[1]   <= rest_of({4'd0, frame[7:4]});
-        residue[2]   <= rest_of({4'd0, frame[11:8]});
-        residue[3]   <= rest_of({4'd0, frame[15:12]});
-        residue[4]   <= rest_of({4'd0, frame[19:16]});
-        residue[5]   <= rest_of({4'd0, frame[23:20]});
+        residue[0]   <= rest_of(frame[7:0]);
+        residue[1]   <= rest_of(frame[15:8]);
+        residue[2]   <= rest_of(frame[23:16]);
         frame_1      <= frame[5:0];
         phase_1      <= frame_phase;
         low_rest_1   <= rest_of({3'd0, frame[4:0]});
         low_fifths_1 <= fifths_of({3'd0, frame[4:0]});
     end
 
-    wire [4:0] residue_sum = {2'd0, residue[0]} + {2'd0, residue[1]} + {2'd0, residue[2]}
-                           + {2'd0, residue[3]} + {2'd0, residue[4]} + {2'd0, residue[5]};
+    wire [3:0] residue_sum = {1'd0, residue[0]} + {1'd0, residue[1]} + {1'd0, residue[2]};
 
     // Frame mod 160 = frame mod 32 + 32 lap with lap = 3 (fifth - low mod 5)
     // mod 5, because 32 = 2 mod 5 and 2 x 3 = 1 mod 5. The superframe part of
@@ -94,7 +90,7 @@ module neighbor_timeline (
         phase_2      <= phase_1;
         low_rest_2   <= low_rest_1;
         low_fifths_2 <= low_fifths_1;
-        fifth_2      <= rest_of({3'd0, residue_sum});
+        fifth_2      <= rest_of({4'd0, residue_sum});
 
         frame_3      <= frame_2;
         phase_3      <= phase_2;

@@ -187,11 +187,11 @@ of the sources. `CORRIENTES_TOP_BUILD` moves both folders elsewhere, and
 With the reworked neighbor link wired at the top, none of the 36 design
 cases matches the model. Thirty-four are strict expected failures in
 `tests/known_misses.py`, which names the causes of each, and the two
-rgmii cases stop at the model. In 30 of the 34 the trigger words, busy
+rgmii cases stop at the model. In 29 of the 34 the trigger words, busy
 and counters match the model and only the neighbor outputs differ,
 because every superframe sent during the first flush and the lane bit of
 every later one are wrong. The content of every later superframe is
-exact, relayed and halo hits included. The bench self-check passes, and
+exact, relayed edge hits and codes included. The bench self-check passes, and
 each of its planted faults fails as it must. The differences are design
 behaviours that depart from the Delayed-Cluster Trigger Board
 Specification, except the link_right reset boundary, where the
@@ -206,4 +206,5 @@ just before the reset is taken. They are listed in the table below.
 | A superframe in flight when a core reset takes the frame count away is sent to its end. | `reset_core`, `r8_*` |
 | A word that has begun at the pins when a core reset reaches the trigger link is cut after its first bits; the model sends no such word. | `r8_*` |
 | The core applies no ownership rule: a board that discarded a priority edge hit still seeds its edge tower, and its neighbor does not. | `v2_*` |
+| A hit whose own position holds a boundary hit of the previous frame 4 ns earlier (two hits of one tower across a frame edge) is still seeded. | `moderate_rate_drift` |
 | A superframe that ends 1.3 ns before a link_right reset is taken by the design and dropped by the model, and the first superframe after the reset differs. | `reset_link_right` |

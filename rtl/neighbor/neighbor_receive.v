@@ -300,13 +300,19 @@ module neighbor_receive #(
     function automatic slot_broken;
         input [27:0] slot;
         input [4:0]  newest;
-        input [4:0]  window;
+        input [5:0]  limit;
         reg   [4:0]  distance;
         begin
             distance    = newest - slot[10:6];
-            slot_broken = slot_empty(slot) ? (slot != 28'd0) : ({1'b0, distance} + 6'd2 > {1'b0, window});
+            slot_broken = slot_empty(slot) ? (slot != 28'd0) : (limit[5] || {1'b0, distance} > limit);
         end
     endfunction
+
+    // a hit is broken when its frame lies more than send_window - 2 frames back
+    reg [5:0] window_limit;
+
+    always @(posedge clock)
+        window_limit <= {1'b0, send_window} - 6'd2;
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire [27:0] slot_0 = ended_bits[95:68];
@@ -325,9 +331,9 @@ module neighbor_receive #(
     always @(posedge clock) begin
         ruled        <= ended && !reset;
         empty_slots  <= {slot_empty(slot_0), slot_empty(slot_1), slot_empty(slot_2)};
-        broken_slots <= {slot_broken(slot_0, ended_newest, send_window),
-                         slot_broken(slot_1, ended_newest, send_window),
-                         slot_broken(slot_2, ended_newest, send_window)};
+        broken_slots <= {slot_broken(slot_0, ended_newest, window_limit),
+                         slot_broken(slot_1, ended_newest, window_limit),
+                         slot_broken(slot_2, ended_newest, window_limit)};
     end
 
     wire rules_broken = ended_training

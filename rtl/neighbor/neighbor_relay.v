@@ -305,10 +305,20 @@ module neighbor_relay #(
 
     initial hits_toggle = 1'b0;
 
-    // Removals (sent at the composition, expired at any time), compaction and
-    // one append per class. The append is a new hit when the block RAM holds
-    // nothing of the class, otherwise the entry fetched from it.
+    // Removals, compaction and one append per class. The append is a new hit
+    // when the block RAM holds nothing of the class, otherwise the entry
+    // fetched from it.
+    //
+    // Entries can only expire when the composition moves next_number on, so
+    // both the sent and the expiring entries are marked in the composition
+    // cycle and leave in the next one. This keeps the slot choice and the
+    // deadline compare off the cache inputs. Compositions are at least 20
+    // cycles apart and nothing leaves in the composition cycle, so the marks
+    // still name the same positions. Entries appended later are checked on
+    // the way in.
+    reg [2:0]  priority_expiring, normal_expiring;
     reg [2:0]  priority_remove, normal_remove;
+    reg [1:0]  priority_sending, normal_sending;
     reg [43:0] priority_next [0:2];
     reg [43:0] normal_next [0:2];
     reg [1:0]  priority_count, normal_count;
@@ -325,13 +335,12 @@ module neighbor_relay #(
     wire normal_to_cache   = queued && !urgent && normal_empty && normal_count != 2'd3;
     wire fetch_late     = expired({1'b1, fetch_entry, fetch_sequence}, next_number)
                           && composed_once;
+    wire new_late       = expired({1'b1, new_entry, 7'd0}, next_number) && composed_once;
 
     always @(*) begin
         for (position = 0; position < 3; position = position + 1) begin
-            priority_remove[position] = (do_compose && position < priority_taken)
-                                     || (composed_once && expired(priority_cache[position], next_number));
-            normal_remove[position]   = (do_compose && position < normal_taken)
-                                     || (composed_once && expired(normal_cache[position], next_number));
+            priority_remove[position] = priority_expiring[position] || position < priority_sending;
+            normal_remove[position]   = normal_expiring[position] || position < normal_sending;
         end
 
         // compaction
@@ -369,9 +378,9 @@ module neighbor_relay #(
                 normal_append_entry = {1'b1, fetch_entry, fetch_sequence};
             end
         end
-        if (priority_to_cache)
+        if (priority_to_cache && !new_late)
             priority_append = 1'b1;
-        if (normal_to_cache)
+        if (normal_to_cache && !new_late)
             normal_append = 1'b1;
     end
 
@@ -387,6 +396,31 @@ module neighbor_relay #(
                                           ? priority_append_entry : priority_next[position];
                 normal_cache[position]   <= (normal_append && position[1:0] == normal_count)
                                           ? normal_append_entry : normal_next[position];
+            end
+        end
+    end
+
+    // marks for the cycle after a composition, against the next number
+    wire [3:0] number_after = compose_number[3:0] + 4'd1;
+
+    always @(posedge clock) begin
+        if (!running || reset || !do_compose) begin
+            priority_sending  <= 2'd0;
+            normal_sending    <= 2'd0;
+            priority_expiring <= 3'd0;
+            normal_expiring   <= 3'd0;
+        end else begin
+            priority_sending <= priority_taken;
+            normal_sending   <= normal_taken;
+            for (position = 0; position < 3; position = position + 1) begin
+                priority_expiring[position] <= !(position < priority_taken)
+                    && ((priority_append && position[1:0] == priority_count)
+                        ? expired(priority_append_entry, number_after)
+                        : expired(priority_cache[position], number_after));
+                normal_expiring[position]   <= !(position < normal_taken)
+                    && ((normal_append && position[1:0] == normal_count)
+                        ? expired(normal_append_entry, number_after)
+                        : expired(normal_cache[position], number_after));
             end
         end
     end
@@ -545,19 +579,19 @@ module neighbor_relay #(
     // Discard counters
     // =========================================================================
 
-    wire [1:0] priority_dropped = {1'b0, composed_once && expired(priority_cache[0], next_number)}
-                                + {1'b0, composed_once && expired(priority_cache[1], next_number)};
-    wire [1:0] normal_dropped   = {1'b0, composed_once && expired(normal_cache[0], next_number)}
-                                + {1'b0, composed_once && expired(normal_cache[1], next_number)};
+    wire [1:0] priority_dropped = {1'b0, priority_expiring[0]} + {1'b0, priority_expiring[1]};
+    wire [1:0] normal_dropped   = {1'b0, normal_expiring[0]} + {1'b0, normal_expiring[1]};
 
     wire [2:0] priority_lost = {1'b0, priority_dropped}
-                             + {2'd0, composed_once && expired(priority_cache[2], next_number)}
+                             + {2'd0, priority_expiring[2]}
                              + {2'd0, fetch_valid && fetch_late && !fetch_class}
-                             + {2'd0, late_hit && urgent};
+                             + {2'd0, late_hit && urgent}
+                             + {2'd0, priority_to_cache && new_late};
     wire [2:0] normal_lost   = {1'b0, normal_dropped}
-                             + {2'd0, composed_once && expired(normal_cache[2], next_number)}
+                             + {2'd0, normal_expiring[2]}
                              + {2'd0, fetch_valid && fetch_late && fetch_class}
-                             + {2'd0, late_hit && !urgent};
+                             + {2'd0, late_hit && !urgent}
+                             + {2'd0, normal_to_cache && new_late};
 
     always @(posedge clock) begin
         if (counter_clear) begin

@@ -158,8 +158,10 @@ module neighbor_halo_fifo (
     wire [3:0]  head_row    = head[22:19];
     wire [15:0] head_seen   = seen_rows[head_index];
     wire        deliver     = !empty && !draining && due;
+    // A double hit writes back the same row set, so the write enable does
+    // not wait for the table read.
     wire        first_hit   = !head_seen[head_row];
-    wire        hit_write   = deliver && is_hit && first_hit;
+    wire        hit_write   = deliver && is_hit;
     wire        clearing    = !hit_write && (clear_pointer != clear_target);
 
     always @(posedge read_clock) begin

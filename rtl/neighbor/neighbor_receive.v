@@ -438,9 +438,12 @@ module neighbor_receive #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0] best_middle = best_start + best_last[4:1];
 
-    // A search starts at a training window that opens 200 ns or more after
-    // board time arrives.
-    wire window_opens = arrival_valid && arrival_cycle == 5'd0 && training_superframe;
+    // A search starts a cycle after a training window opens 200 ns or more
+    // after board time arrives.
+    reg window_opens;
+
+    always @(posedge clock)
+        window_opens <= arrival_valid && arrival_cycle == 5'd0 && training_superframe;
 
     always @(posedge clock) begin
         if (reset || !arrival_valid)
@@ -448,6 +451,27 @@ module neighbor_receive #(
         else if (time_age != 5'd31)
             time_age <= time_age + 5'd1;
     end
+
+    // The run compares are taken a cycle ahead. Their inputs change only at
+    // a decision, at least 24 cycles apart, or in cycle 23 of the arrival
+    // grid, and decisions fall in cycles 3 to 22, which the simulation checks.
+    wire run_continues_now = ended_found && run_length != 5'd0 && window_offset == run_offset;
+    wire run_longer_now    = (run_length >= best_length);
+    reg  run_continues;
+    reg  run_longer;
+
+    always @(posedge clock) begin
+        run_continues <= run_continues_now;
+        run_longer    <= run_longer_now;
+    end
+
+`ifdef SIMULATION
+    always @(posedge clock) begin
+        if (!reset && decided && state == SEARCH
+                && (run_continues != run_continues_now || run_longer != run_longer_now))
+            $display("ERROR %m: run compare changed in the cycle before a decision at %0t", $time);
+    end
+`endif
 
     always @(posedge clock) begin
         delay_go <= 1'b0;
@@ -469,7 +493,7 @@ module neighbor_receive #(
         end else begin
             case (state)
                 IDLE: begin
-                    if (window_opens && time_age >= 5'd30) begin
+                    if (window_opens && time_age == 5'd31) begin
                         state        <= SEARCH;
                         setting      <= 4'd0;
                         run_length   <= 5'd0;
@@ -479,9 +503,9 @@ module neighbor_receive #(
 
                 SEARCH: begin
                     if (decided && ended_training) begin
-                        if (ended_found && run_length != 5'd0 && window_offset == run_offset) begin
+                        if (run_continues) begin
                             run_length <= run_length + 5'd1;
-                            if (run_length + 5'd1 > best_length) begin
+                            if (run_longer) begin
                                 best_length <= run_length + 5'd1;
                                 best_start  <= run_start;
                                 best_offset <= run_offset;

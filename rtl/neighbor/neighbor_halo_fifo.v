@@ -68,9 +68,27 @@ module neighbor_halo_fifo (
         read_gray_sync <= read_gray_meta;
     end
 
+    // Room is judged a cycle late and one entry short, so the write enable
+    // does not wait for the pointer compare.
+    reg  [5:0] read_binary;
+    reg        room;
+    integer    bit_index;
+
+    always @(*) begin
+        read_binary[5] = read_gray_sync[5];
+        for (bit_index = 4; bit_index >= 0; bit_index = bit_index - 1)
+            read_binary[bit_index] = read_binary[bit_index + 1] ^ read_gray_sync[bit_index];
+    end
+
     wire [5:0] write_next = write_pointer + 6'd1;
-    wire       full       = (write_gray == {~read_gray_sync[5:4], read_gray_sync[3:0]});
-    wire       accept     = write_valid && !write_reset && !full;
+    wire [5:0] used       = write_pointer - read_binary;
+    wire       full       = !room;
+    wire       accept     = write_valid && !write_reset && room;
+
+    initial room = 1'b0;
+
+    always @(posedge write_clock)
+        room <= (used < 6'd31);
 
     always @(posedge write_clock) begin
         if (accept) begin

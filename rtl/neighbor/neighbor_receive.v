@@ -194,7 +194,6 @@ module neighbor_receive #(
 
     reg  [4:0]  data_index;
     reg  [15:0] data_number;
-    reg         data_valid;
 
     wire [4:0]  index_now = (arrival_cycle >= kept_cycle) ? arrival_cycle - kept_cycle
                                                           : arrival_cycle + 5'd24 - kept_cycle;
@@ -202,7 +201,6 @@ module neighbor_receive #(
     always @(posedge clock) begin
         data_index  <= index_now;
         data_number <= (arrival_cycle >= kept_cycle) ? arrival_number : arrival_before;
-        data_valid  <= arrival_valid;
     end
 
     reg  [3:0] data_nibble;
@@ -248,10 +246,17 @@ module neighbor_receive #(
 
     wire [95:2] frame_bits  = {capture, plain[3:2]};
     wire        check_good  = (check_2 == plain[1:0]);
-    // A new offset can make the end of one superframe come twice
+    // A new offset can make the end of one superframe come twice. The end is
+    // found a cycle ahead, in arrival cycle kept_cycle - 1, where the data
+    // number is arrival_before, against the number that has ended by then.
     reg  [15:0] ended_number;
     reg  [4:0]  ended_newest;
-    wire        at_end      = data_valid && data_index == 5'd23 && data_number != ended_number;
+    reg         at_end;
+    wire        repeated = reset  ? (arrival_before == 16'hFFFF)
+                         : at_end ? (arrival_before == data_number) : (arrival_before == ended_number);
+
+    always @(posedge clock)
+        at_end <= arrival_valid && arrival_cycle == {1'b0, kept_offset[5:2]} && !repeated;
 
     reg         ended;
     reg         ended_good;

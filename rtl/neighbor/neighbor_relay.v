@@ -125,7 +125,9 @@ module neighbor_relay #(
 
     reg  [2:0]  slack_of [0:4];
     wire [2:0]  clear_slack  = slack_of[clear_fifth];
-    wire        clearing     = !table_busy && !reset && !jumped && (clear_pointer != clear_target);
+    // A jump restarts the pointer a cycle later. The entry cleared in the
+    // jump cycle belongs to the old count, whose entries are all stale then.
+    wire        clearing     = !table_busy && !reset && (clear_pointer != clear_target);
 
     always @(posedge clock) begin
         slack_of[0] <= slack_for(send_window, 3'd0);
@@ -279,26 +281,34 @@ module neighbor_relay #(
     wire [1:0] normal_room    = slots - priority_taken;
     wire [1:0] normal_taken   = (normal_ready < normal_room) ? normal_ready : normal_room;
 
-    // slot j takes urgent entry j or normal entry j - priority_taken
-    // slot j takes urgent entry j or normal entry j - priority_taken
-    wire [2:0]  filled = {1'b0, priority_taken} + {1'b0, normal_taken};
-    wire [27:0] slot_0 = (priority_taken != 2'd0) ? priority_cache[0][42:15]
-                       : (filled != 3'd0)         ? normal_cache[0][42:15] : 28'd0;
-    wire [27:0] slot_1 = (priority_taken >= 2'd2) ? priority_cache[1][42:15]
-                       : (filled < 3'd2)          ? 28'd0
-                       : (priority_taken == 2'd1) ? normal_cache[0][42:15] : normal_cache[1][42:15];
-    wire [27:0] slot_2 = (priority_taken == 2'd3) ? priority_cache[2][42:15]
-                       : (filled < 3'd3)          ? 28'd0
-                       : (priority_taken == 2'd2) ? normal_cache[0][42:15]
-                       : (priority_taken == 2'd1) ? normal_cache[1][42:15] : normal_cache[2][42:15];
-    wire [83:0] slot_fields = {slot_0, slot_1, slot_2};
-
     wire do_compose = running && compose;
 
+    // The slots are filled in the cycle after the composition, from the
+    // counts taken then. The sent entries are still at the head of each
+    // cache in that cycle. Slot j takes urgent entry j or normal entry
+    // j - priority_sending.
+    reg         filling;
+    reg         filling_training;
+
+    wire [2:0]  filled = {1'b0, priority_sending} + {1'b0, normal_sending};
+    wire [27:0] slot_0 = (priority_sending != 2'd0) ? priority_cache[0][42:15]
+                       : (filled != 3'd0)           ? normal_cache[0][42:15] : 28'd0;
+    wire [27:0] slot_1 = (priority_sending >= 2'd2) ? priority_cache[1][42:15]
+                       : (filled < 3'd2)            ? 28'd0
+                       : (priority_sending == 2'd1) ? normal_cache[0][42:15] : normal_cache[1][42:15];
+    wire [27:0] slot_2 = (priority_sending == 2'd3) ? priority_cache[2][42:15]
+                       : (filled < 3'd3)            ? 28'd0
+                       : (priority_sending == 2'd2) ? normal_cache[0][42:15]
+                       : (priority_sending == 2'd1) ? normal_cache[1][42:15] : normal_cache[2][42:15];
+    wire [83:0] slot_fields = {slot_0, slot_1, slot_2};
+
     always @(posedge clock) begin
-        if (do_compose) begin
-            hits_data   <= training ? {TRAINING, slot_fields[83:56]} : slot_fields;
+        filling          <= do_compose && !reset;
+        filling_training <= training;
+        if (do_compose)
             hits_number <= compose_number[3:0];
+        if (filling) begin
+            hits_data   <= filling_training ? {TRAINING, slot_fields[83:56]} : slot_fields;
             hits_toggle <= !hits_toggle;
         end
     end
@@ -309,13 +319,14 @@ module neighbor_relay #(
     // when the block RAM holds nothing of the class, otherwise the entry
     // fetched from it.
     //
-    // Entries can only expire when the composition moves next_number on, so
-    // both the sent and the expiring entries are marked in the composition
-    // cycle and leave in the next one. This keeps the slot choice and the
-    // deadline compare off the cache inputs. Compositions are at least 20
-    // cycles apart and nothing leaves in the composition cycle, so the marks
-    // still name the same positions. Entries appended later are checked on
-    // the way in.
+    // Entries can only expire when the composition moves next_number on.
+    // The sent entries are marked in the composition cycle, the expiring ones
+    // in the next, and both leave in the cycle after that. This keeps the slot
+    // choice and the deadline compare off the cache inputs. Compositions are
+    // at least 20 cycles apart and nothing leaves before the marks are used,
+    // so they still name the same positions. Entries appended meanwhile are
+    // checked on the way in.
+    reg        removing;
     reg [2:0]  priority_expiring, normal_expiring;
     reg [2:0]  priority_remove, normal_remove;
     reg [1:0]  priority_sending, normal_sending;
@@ -339,8 +350,8 @@ module neighbor_relay #(
 
     always @(*) begin
         for (position = 0; position < 3; position = position + 1) begin
-            priority_remove[position] = priority_expiring[position] || position < priority_sending;
-            normal_remove[position]   = normal_expiring[position] || position < normal_sending;
+            priority_remove[position] = removing && (priority_expiring[position] || position < priority_sending);
+            normal_remove[position]   = removing && (normal_expiring[position] || position < normal_sending);
         end
 
         // compaction
@@ -400,28 +411,31 @@ module neighbor_relay #(
         end
     end
 
-    // marks for the cycle after a composition, against the next number
-    wire [3:0] number_after = compose_number[3:0] + 4'd1;
-
+    // sent and expiring marks, taken in the two cycles after a composition
     always @(posedge clock) begin
-        if (!running || reset || !do_compose) begin
+        if (!running || reset) begin
             priority_sending  <= 2'd0;
             normal_sending    <= 2'd0;
             priority_expiring <= 3'd0;
             normal_expiring   <= 3'd0;
-        end else begin
+            removing          <= 1'b0;
+        end else if (do_compose) begin
             priority_sending <= priority_taken;
             normal_sending   <= normal_taken;
+        end else if (filling) begin
+            removing <= 1'b1;
             for (position = 0; position < 3; position = position + 1) begin
-                priority_expiring[position] <= !(position < priority_taken)
-                    && ((priority_append && position[1:0] == priority_count)
-                        ? expired(priority_append_entry, number_after)
-                        : expired(priority_cache[position], number_after));
-                normal_expiring[position]   <= !(position < normal_taken)
-                    && ((normal_append && position[1:0] == normal_count)
-                        ? expired(normal_append_entry, number_after)
-                        : expired(normal_cache[position], number_after));
+                priority_expiring[position] <= !(position < priority_sending)
+                                            && expired(priority_cache[position], next_number);
+                normal_expiring[position]   <= !(position < normal_sending)
+                                            && expired(normal_cache[position], next_number);
             end
+        end else if (removing) begin
+            priority_sending  <= 2'd0;
+            normal_sending    <= 2'd0;
+            priority_expiring <= 3'd0;
+            normal_expiring   <= 3'd0;
+            removing          <= 1'b0;
         end
     end
 
@@ -495,10 +509,10 @@ module neighbor_relay #(
                 normal_read   <= normal_read + 7'd1;
             end
 
-            if (do_compose && priority_taken != 2'd0)
-                priority_sent <= priority_cache[priority_taken - 2'd1][6:0];
-            if (do_compose && normal_taken != 2'd0)
-                normal_sent <= normal_cache[normal_taken - 2'd1][6:0];
+            if (filling && priority_sending != 2'd0)
+                priority_sent <= priority_cache[priority_sending - 2'd1][6:0];
+            if (filling && normal_sending != 2'd0)
+                normal_sent <= normal_cache[normal_sending - 2'd1][6:0];
         end
     end
 
@@ -515,7 +529,8 @@ module neighbor_relay #(
     // Codes
     // =========================================================================
 
-    // Frames N0(q) + k are read in the five cycles after the composition.
+    // Frames N0(q) + k are read in five cycles from the second after the
+    // composition, once the last sent sequence numbers are in.
     // The validity of the frames of q - 1 is known only 16 cycles after it, so
     // the all-3 rule is applied then, and the codes are sampled by the link
     // side shortly before they leave.
@@ -543,8 +558,8 @@ module neighbor_relay #(
             walking <= 1'b0;
         end else if (do_compose) begin
             walking       <= 1'b1;
-            walk_step     <= 5'd0;
-            walk_frame    <= board_frame - compose_frames - {1'b0, send_window} - 6'd2;
+            walk_step     <= 5'd31;
+            walk_frame    <= board_frame - compose_frames - {1'b0, send_window} - 6'd3;
             walk_number   <= compose_number[1:0];
             walk_previous <= compose_number[3:0] - 4'd1;
         end else if (walking) begin

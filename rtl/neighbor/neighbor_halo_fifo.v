@@ -68,9 +68,27 @@ module neighbor_halo_fifo (
         read_gray_sync <= read_gray_meta;
     end
 
+    // Room is judged a cycle late and one entry short, so the write enable
+    // does not wait for the pointer compare.
+    reg  [5:0] read_binary;
+    reg        room;
+    integer    bit_index;
+
+    always @(*) begin
+        read_binary[5] = read_gray_sync[5];
+        for (bit_index = 4; bit_index >= 0; bit_index = bit_index - 1)
+            read_binary[bit_index] = read_binary[bit_index + 1] ^ read_gray_sync[bit_index];
+    end
+
     wire [5:0] write_next = write_pointer + 6'd1;
-    wire       full       = (write_gray == {~read_gray_sync[5:4], read_gray_sync[3:0]});
-    wire       accept     = write_valid && !write_reset && !full;
+    wire [5:0] used       = write_pointer - read_binary;
+    wire       full       = !room;
+    wire       accept     = write_valid && !write_reset && room;
+
+    initial room = 1'b0;
+
+    always @(posedge write_clock)
+        room <= (used < 6'd31);
 
     always @(posedge write_clock) begin
         if (accept) begin
@@ -158,8 +176,10 @@ module neighbor_halo_fifo (
     wire [3:0]  head_row    = head[22:19];
     wire [15:0] head_seen   = seen_rows[head_index];
     wire        deliver     = !empty && !draining && due;
+    // A double hit writes back the same row set, so the write enable does
+    // not wait for the table read.
     wire        first_hit   = !head_seen[head_row];
-    wire        hit_write   = deliver && is_hit && first_hit;
+    wire        hit_write   = deliver && is_hit;
     wire        clearing    = !hit_write && (clear_pointer != clear_target);
 
     always @(posedge read_clock) begin

@@ -194,7 +194,6 @@ module neighbor_receive #(
 
     reg  [4:0]  data_index;
     reg  [15:0] data_number;
-    reg         data_valid;
 
     wire [4:0]  index_now = (arrival_cycle >= kept_cycle) ? arrival_cycle - kept_cycle
                                                           : arrival_cycle + 5'd24 - kept_cycle;
@@ -202,7 +201,6 @@ module neighbor_receive #(
     always @(posedge clock) begin
         data_index  <= index_now;
         data_number <= (arrival_cycle >= kept_cycle) ? arrival_number : arrival_before;
-        data_valid  <= arrival_valid;
     end
 
     reg  [3:0] data_nibble;
@@ -248,10 +246,17 @@ module neighbor_receive #(
 
     wire [95:2] frame_bits  = {capture, plain[3:2]};
     wire        check_good  = (check_2 == plain[1:0]);
-    // A new offset can make the end of one superframe come twice
+    // A new offset can make the end of one superframe come twice. The end is
+    // found a cycle ahead, in arrival cycle kept_cycle - 1, where the data
+    // number is arrival_before, against the number that has ended by then.
     reg  [15:0] ended_number;
     reg  [4:0]  ended_newest;
-    wire        at_end      = data_valid && data_index == 5'd23 && data_number != ended_number;
+    reg         at_end;
+    wire        repeated = reset  ? (arrival_before == 16'hFFFF)
+                         : at_end ? (arrival_before == data_number) : (arrival_before == ended_number);
+
+    always @(posedge clock)
+        at_end <= arrival_valid && arrival_cycle == {1'b0, kept_offset[5:2]} && !repeated;
 
     reg         ended;
     reg         ended_good;
@@ -300,13 +305,19 @@ module neighbor_receive #(
     function automatic slot_broken;
         input [27:0] slot;
         input [4:0]  newest;
-        input [4:0]  window;
+        input [5:0]  limit;
         reg   [4:0]  distance;
         begin
             distance    = newest - slot[10:6];
-            slot_broken = slot_empty(slot) ? (slot != 28'd0) : ({1'b0, distance} + 6'd2 > {1'b0, window});
+            slot_broken = slot_empty(slot) ? (slot != 28'd0) : (limit[5] || {1'b0, distance} > limit);
         end
     endfunction
+
+    // a hit is broken when its frame lies more than send_window - 2 frames back
+    reg [5:0] window_limit;
+
+    always @(posedge clock)
+        window_limit <= {1'b0, send_window} - 6'd2;
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire [27:0] slot_0 = ended_bits[95:68];
@@ -325,9 +336,9 @@ module neighbor_receive #(
     always @(posedge clock) begin
         ruled        <= ended && !reset;
         empty_slots  <= {slot_empty(slot_0), slot_empty(slot_1), slot_empty(slot_2)};
-        broken_slots <= {slot_broken(slot_0, ended_newest, send_window),
-                         slot_broken(slot_1, ended_newest, send_window),
-                         slot_broken(slot_2, ended_newest, send_window)};
+        broken_slots <= {slot_broken(slot_0, ended_newest, window_limit),
+                         slot_broken(slot_1, ended_newest, window_limit),
+                         slot_broken(slot_2, ended_newest, window_limit)};
     end
 
     wire rules_broken = ended_training
@@ -432,9 +443,12 @@ module neighbor_receive #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0] best_middle = best_start + best_last[4:1];
 
-    // A search starts at a training window that opens 200 ns or more after
-    // board time arrives.
-    wire window_opens = arrival_valid && arrival_cycle == 5'd0 && training_superframe;
+    // A search starts a cycle after a training window opens 200 ns or more
+    // after board time arrives.
+    reg window_opens;
+
+    always @(posedge clock)
+        window_opens <= arrival_valid && arrival_cycle == 5'd0 && training_superframe;
 
     always @(posedge clock) begin
         if (reset || !arrival_valid)
@@ -442,6 +456,27 @@ module neighbor_receive #(
         else if (time_age != 5'd31)
             time_age <= time_age + 5'd1;
     end
+
+    // The run compares are taken a cycle ahead. Their inputs change only at
+    // a decision, at least 24 cycles apart, or in cycle 23 of the arrival
+    // grid, and decisions fall in cycles 3 to 22, which the simulation checks.
+    wire run_continues_now = ended_found && run_length != 5'd0 && window_offset == run_offset;
+    wire run_longer_now    = (run_length >= best_length);
+    reg  run_continues;
+    reg  run_longer;
+
+    always @(posedge clock) begin
+        run_continues <= run_continues_now;
+        run_longer    <= run_longer_now;
+    end
+
+`ifdef SIMULATION
+    always @(posedge clock) begin
+        if (!reset && decided && state == SEARCH
+                && (run_continues != run_continues_now || run_longer != run_longer_now))
+            $display("ERROR %m: run compare changed in the cycle before a decision at %0t", $time);
+    end
+`endif
 
     always @(posedge clock) begin
         delay_go <= 1'b0;
@@ -463,7 +498,7 @@ module neighbor_receive #(
         end else begin
             case (state)
                 IDLE: begin
-                    if (window_opens && time_age >= 5'd30) begin
+                    if (window_opens && time_age == 5'd31) begin
                         state        <= SEARCH;
                         setting      <= 4'd0;
                         run_length   <= 5'd0;
@@ -473,9 +508,9 @@ module neighbor_receive #(
 
                 SEARCH: begin
                     if (decided && ended_training) begin
-                        if (ended_found && run_length != 5'd0 && window_offset == run_offset) begin
+                        if (run_continues) begin
                             run_length <= run_length + 5'd1;
-                            if (run_length + 5'd1 > best_length) begin
+                            if (run_longer) begin
                                 best_length <= run_length + 5'd1;
                                 best_start  <= run_start;
                                 best_offset <= run_offset;

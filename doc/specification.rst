@@ -2075,9 +2075,29 @@ The distributed RAMs take 296 positions. The rest is logic, and the
 allocation leaves about 1,500 positions for it per link. The relay must
 choose the hit slots of a superframe one core cycle after the last
 eligible record arrives (section 11), which forces the queue heads into
-flip-flops with a three-way choice, a compaction on expiry and an append
-per class. Out of context one link as built is above this allocation
-(run record 2026-12-22-ooc-neighbor-protocol).
+flip-flops with a three-way choice, a compaction and an append per
+class. The choice is made in the composition cycle, the slots are
+filled in the next cycle, and the sent and expired heads leave in the
+cycle after that. Entries can expire only when a composition moves the
+superframe number on, so no deadline compare is needed in the other
+cycles.
+
+Out of context one link as built is above this allocation and misses
+both clock targets (run record 2026-12-22-ooc-neighbor-protocol). The
+table below gives the last build, on three placement seeds.
+
+.. table:: One neighbor link out of context
+
+   ==========================  ========================  ==========
+   Quantity                    Measured                  Target
+   ==========================  ========================  ==========
+   LUT positions               4,509                     1,800
+   Flip-flops                  2,054                     1,500
+   ``DPR16X4``                 74                        --
+   Block RAMs                  1                         2
+   ``core_clock`` (MHz)        124.60, 129.89, 131.37    167
+   ``link_clock`` (MHz)        176.40, 183.25, 180.47    200
+   ==========================  ========================  ==========
 
 15.4 Map builder and map store
 ------------------------------

@@ -68,17 +68,22 @@ module neighbor_halo_fifo (
         read_gray_sync <= read_gray_meta;
     end
 
-    // Room is judged a cycle late and one entry short, so the write enable
-    // does not wait for the pointer compare.
+    // Room is judged from a read pointer one cycle older and one entry short,
+    // so the write enable does not wait for the pointer compare. Reads only
+    // add room, so the older pointer errs on the safe side.
+    reg  [5:0] read_unwound;
     reg  [5:0] read_binary;
     reg        room;
     integer    bit_index;
 
     always @(*) begin
-        read_binary[5] = read_gray_sync[5];
+        read_unwound[5] = read_gray_sync[5];
         for (bit_index = 4; bit_index >= 0; bit_index = bit_index - 1)
-            read_binary[bit_index] = read_binary[bit_index + 1] ^ read_gray_sync[bit_index];
+            read_unwound[bit_index] = read_unwound[bit_index + 1] ^ read_gray_sync[bit_index];
     end
+
+    always @(posedge write_clock)
+        read_binary <= read_unwound;
 
     wire [5:0] write_next = write_pointer + 6'd1;
     wire [5:0] used       = write_pointer - read_binary;

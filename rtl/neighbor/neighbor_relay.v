@@ -8,8 +8,8 @@
 // Each class (urgent, normal) is one queue in arrival order. Its oldest
 // three entries sit in registers and the rest in a block RAM, so that a hit
 // presented in one cycle can be sent by a composition in the next. Entries
-// past their deadline are dropped from the registers in every cycle and from
-// the block RAM as it refills them, one entry per cycle.
+// past their deadline are dropped from the registers two cycles after each
+// composition and from the block RAM as it refills them, one entry per cycle.
 //
 // Per frame (index frame mod 64) a table holds the rows already seen, the
 // superframe of the frame and its deadline slack, and smaller tables the last
@@ -102,7 +102,14 @@ module neighbor_relay #(
     // starts two entries ahead of the target, at frame F - 57 = 5 (Q - 12) +
     // fifth + 3, so that it still walks the table when the target moves on in
     // the same cycle.
-    wire [5:0]  clear_target = board_frame + 6'd5;
+    // The target is registered, so it trails the timeline by a cycle, which
+    // the two entries of lead absorb. A restart takes the current target.
+    wire [5:0]  clear_start  = board_frame + 6'd7;
+    reg  [5:0]  clear_target;
+
+    always @(posedge clock)
+        clear_target <= board_frame + 6'd5;
+
     reg  [5:0]  clear_pointer;
     reg  [2:0]  clear_fifth;
     reg  [3:0]  clear_sf;
@@ -140,7 +147,7 @@ module neighbor_relay #(
     always @(posedge clock) begin
         last_frame  <= board_frame;
         if (reset || jumped) begin
-            clear_pointer <= clear_target + 6'd2;
+            clear_pointer <= clear_start;
             clear_fifth   <= start_late ? board_fifth - 3'd2 : board_fifth + 3'd3;
             clear_sf      <= board_superframe - 4'd12 + {3'd0, start_late};
         end else if (clearing) begin
@@ -328,7 +335,7 @@ module neighbor_relay #(
     // checked on the way in.
     reg        removing;
     reg [2:0]  priority_expiring, normal_expiring;
-    reg [2:0]  priority_remove, normal_remove;
+    reg [2:0]  priority_leaving, normal_leaving;
     reg [1:0]  priority_sending, normal_sending;
     reg [43:0] priority_next [0:2];
     reg [43:0] normal_next [0:2];
@@ -349,17 +356,12 @@ module neighbor_relay #(
     wire new_late       = expired({1'b1, new_entry, 7'd0}, next_number) && composed_once;
 
     always @(*) begin
-        for (position = 0; position < 3; position = position + 1) begin
-            priority_remove[position] = removing && (priority_expiring[position] || position < priority_sending);
-            normal_remove[position]   = removing && (normal_expiring[position] || position < normal_sending);
-        end
-
         // compaction
         kept = 0;
         for (position = 0; position < 3; position = position + 1)
             priority_next[position] = 44'd0;
         for (position = 0; position < 3; position = position + 1)
-            if (priority_cache[position][43] && !priority_remove[position]) begin
+            if (priority_cache[position][43] && !priority_leaving[position]) begin
                 priority_next[kept] = priority_cache[position];
                 kept = kept + 1;
             end
@@ -369,7 +371,7 @@ module neighbor_relay #(
         for (position = 0; position < 3; position = position + 1)
             normal_next[position] = 44'd0;
         for (position = 0; position < 3; position = position + 1)
-            if (normal_cache[position][43] && !normal_remove[position]) begin
+            if (normal_cache[position][43] && !normal_leaving[position]) begin
                 normal_next[kept] = normal_cache[position];
                 kept = kept + 1;
             end
@@ -418,6 +420,8 @@ module neighbor_relay #(
             normal_sending    <= 2'd0;
             priority_expiring <= 3'd0;
             normal_expiring   <= 3'd0;
+            priority_leaving  <= 3'd0;
+            normal_leaving    <= 3'd0;
             removing          <= 1'b0;
         end else if (do_compose) begin
             priority_sending <= priority_taken;
@@ -429,12 +433,18 @@ module neighbor_relay #(
                                             && expired(priority_cache[position], next_number);
                 normal_expiring[position]   <= !(position < normal_sending)
                                             && expired(normal_cache[position], next_number);
+                priority_leaving[position]  <= position < priority_sending
+                                            || expired(priority_cache[position], next_number);
+                normal_leaving[position]    <= position < normal_sending
+                                            || expired(normal_cache[position], next_number);
             end
         end else if (removing) begin
             priority_sending  <= 2'd0;
             normal_sending    <= 2'd0;
             priority_expiring <= 3'd0;
             normal_expiring   <= 3'd0;
+            priority_leaving  <= 3'd0;
+            normal_leaving    <= 3'd0;
             removing          <= 1'b0;
         end
     end
@@ -541,8 +551,15 @@ module neighbor_relay #(
     reg [1:0]  walk_number;
     reg [3:0]  walk_previous;
 
-    wire [7:0] walk_priority  = last_priority[walk_frame];
-    wire [7:0] walk_normal    = last_normal[walk_frame];
+    // the table reads are registered, so each code is formed a step later
+    reg  [7:0] walk_priority;
+    reg  [7:0] walk_normal;
+
+    always @(posedge clock) begin
+        walk_priority <= last_priority[walk_frame];
+        walk_normal   <= last_normal[walk_frame];
+    end
+
     wire [6:0] priority_ahead = walk_priority[6:0] - priority_sent;
     wire [6:0] normal_ahead   = walk_normal[6:0] - normal_sent;
     wire       priority_left  = walk_priority[7] && priority_ahead != 7'd0 && !priority_ahead[6];
@@ -563,7 +580,7 @@ module neighbor_relay #(
             walk_number   <= compose_number[1:0];
             walk_previous <= compose_number[3:0] - 4'd1;
         end else if (walking) begin
-            if (walk_step < 5'd5)
+            if (walk_step >= 5'd1 && walk_step <= 5'd5)
                 walk_codes <= {walk_codes[7:0], walk_code};
             walk_frame <= walk_frame + 6'd1;
             walk_step  <= walk_step + 5'd1;

@@ -26,25 +26,41 @@ module neighbor_timeline (
 
     // Stage 1 takes every byte and the low five bits modulo 5, stage 2 the
     // frame modulo 5, and stage 3 the superframe part that depends on it.
-    /* verilator lint_off UNUSEDSIGNAL */
-    function automatic [2:0] rest_of;
-        input [7:0] value;
-        reg   [7:0] rest;
+    // Residues and quotients are tables, so that synthesis builds no divider
+    function automatic [2:0] rest_of_nibble;
+        input [3:0] value;
         begin
-            rest    = value % 8'd5;
-            rest_of = rest[2:0];
+            case (value)
+                4'd0, 4'd5, 4'd10, 4'd15: rest_of_nibble = 3'd0;
+                4'd1, 4'd6, 4'd11:        rest_of_nibble = 3'd1;
+                4'd2, 4'd7, 4'd12:        rest_of_nibble = 3'd2;
+                4'd3, 4'd8, 4'd13:        rest_of_nibble = 3'd3;
+                default:                  rest_of_nibble = 3'd4;
+            endcase
+        end
+    endfunction
+
+    function automatic [2:0] rest_of_byte;
+        input [7:0] value;
+        begin
+            rest_of_byte = rest_of_nibble({1'b0, rest_of_nibble(value[7:4])} + {1'b0, rest_of_nibble(value[3:0])});
         end
     endfunction
 
     function automatic [4:0] fifths_of;
-        input [7:0] value;
-        reg   [7:0] quotient;
+        input [4:0] value;
         begin
-            quotient  = value / 8'd5;
-            fifths_of = quotient[4:0];
+            case (value)
+                5'd0,  5'd1,  5'd2,  5'd3,  5'd4:  fifths_of = 5'd0;
+                5'd5,  5'd6,  5'd7,  5'd8,  5'd9:  fifths_of = 5'd1;
+                5'd10, 5'd11, 5'd12, 5'd13, 5'd14: fifths_of = 5'd2;
+                5'd15, 5'd16, 5'd17, 5'd18, 5'd19: fifths_of = 5'd3;
+                5'd20, 5'd21, 5'd22, 5'd23, 5'd24: fifths_of = 5'd4;
+                5'd25, 5'd26, 5'd27, 5'd28, 5'd29: fifths_of = 5'd5;
+                default:                           fifths_of = 5'd6;
+            endcase
         end
     endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
 
     reg [2:0] residue [0:2];
     reg [1:0] phase_1, phase_2, phase_3;
@@ -55,13 +71,13 @@ module neighbor_timeline (
     reg [4:0] lap_fifths_3;
 
     always @(posedge clock) begin
-        residue[0]   <= rest_of(frame[7:0]);
-        residue[1]   <= rest_of(frame[15:8]);
-        residue[2]   <= rest_of(frame[23:16]);
+        residue[0]   <= rest_of_byte(frame[7:0]);
+        residue[1]   <= rest_of_byte(frame[15:8]);
+        residue[2]   <= rest_of_byte(frame[23:16]);
         frame_1      <= frame[5:0];
         phase_1      <= frame_phase;
-        low_rest_1   <= rest_of({3'd0, frame[4:0]});
-        low_fifths_1 <= fifths_of({3'd0, frame[4:0]});
+        low_rest_1   <= rest_of_nibble({1'b0, rest_of_nibble(frame[3:0])} + {3'd0, frame[4]});
+        low_fifths_1 <= fifths_of(frame[4:0]);
     end
 
     wire [3:0] residue_sum = {1'd0, residue[0]} + {1'd0, residue[1]} + {1'd0, residue[2]};
@@ -90,7 +106,7 @@ module neighbor_timeline (
         phase_2      <= phase_1;
         low_rest_2   <= low_rest_1;
         low_fifths_2 <= low_fifths_1;
-        fifth_2      <= rest_of({4'd0, residue_sum});
+        fifth_2      <= rest_of_nibble(residue_sum);
 
         frame_3      <= frame_2;
         phase_3      <= phase_2;

@@ -296,6 +296,7 @@ module neighbor_relay #(
     // j - priority_sending.
     reg         filling;
     reg         filling_training;
+    reg  [1:0]  priority_sending, normal_sending;
 
     wire [2:0]  filled = {1'b0, priority_sending} + {1'b0, normal_sending};
     wire [27:0] slot_0 = (priority_sending != 2'd0) ? priority_cache[0][42:15]
@@ -336,7 +337,6 @@ module neighbor_relay #(
     reg        removing;
     reg [2:0]  priority_expiring, normal_expiring;
     reg [2:0]  priority_leaving, normal_leaving;
-    reg [1:0]  priority_sending, normal_sending;
     reg [43:0] priority_next [0:2];
     reg [43:0] normal_next [0:2];
     reg [1:0]  priority_count, normal_count;

@@ -27,7 +27,10 @@ identical in both images.
    ``engine``                rtl/engine/engine.v            core              8
    ``cluster_queue``         rtl/trigger/cluster_queue.v    core              1
    ``trigger_link``          rtl/trigger/trigger_link.v     core, trig_eclk   1
-   ``register_bank``         rtl/host/register_bank.v       control           1
+   ``readout``               rtl/readout/readout.v          core, rgmii_tx    1
+   ``monitor``               rtl/monitor/monitor.v          core, control     1
+   ``register_bank``         rtl/host/register_bank.v       control, core     1
+   ``config_loader``         rtl/host/config_loader.v       core              1
    ``host_port``             rtl/host/host_port.v           rgmii, control    1
    ========================  =============================  ================  =====
 

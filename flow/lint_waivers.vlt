@@ -14,13 +14,10 @@ lint_off -rule PINCONNECTEMPTY
 // The platform files hold a wrapper and its helper modules
 lint_off -rule DECLFILENAME -file "*rtl/platform/*"
 
-// Host port, readout and histograms are not built yet, so their
-// clocks, resets, configuration and inputs have no load
-lint_off -rule UNUSEDSIGNAL -file "*rtl/host/host_port.v"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*'rgmii_*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*'cfg_*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*'accept_frame'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*'monitor_*"
+// The oscillator clock and its reset serve the clock checks inside
+// clock_reset only
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*'monitor_clk'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*'monitor_reset'*"
 
 // PLL lock bits and link status outputs have no register yet
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*_pll_lock'*"

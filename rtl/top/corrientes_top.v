@@ -127,13 +127,13 @@ module corrientes_top #(
     wire [2*32-1:0]  neighbor_loss;
     wire [10*32-1:0] core_counters;
 
-    // Readout and monitor ports held idle until they are wired
-    wire             readout_high = 1'b0;
-    wire             event_ready  = 1'b0;
-    wire [10:0]      event_length = 11'd0;
-    wire [7:0]       event_data   = 8'd0;
-    wire             monitor_read_valid = 1'b0;
-    wire [31:0]      monitor_read_data  = 32'd0;
+    wire             monitor_write, monitor_read, monitor_read_valid;
+    wire [9:0]       monitor_address;
+    wire [31:0]      monitor_write_data, monitor_read_data;
+    wire             event_ready, event_next, event_done;
+    wire [10:0]      event_length;
+    wire [7:0]       event_data;
+    wire             readout_high;
     wire [10*32-1:0] double_hit;
 
     register_bank #(
@@ -153,10 +153,10 @@ module corrientes_top #(
         .check_mapped           (check_mapped),
         .check_readable         (check_readable),
         .check_writable         (check_writable),
-        .monitor_write          (),
-        .monitor_read           (),
-        .monitor_address        (),
-        .monitor_write_data     (),
+        .monitor_write          (monitor_write),
+        .monitor_read           (monitor_read),
+        .monitor_address        (monitor_address),
+        .monitor_write_data     (monitor_write_data),
         .monitor_read_valid     (monitor_read_valid),
         .monitor_read_data      (monitor_read_data),
         .core_clock             (core_clk),
@@ -232,8 +232,8 @@ module corrientes_top #(
         .event_ready         (event_ready),
         .event_length        (event_length),
         .event_data          (event_data),
-        .event_next          (),
-        .event_done          ()
+        .event_next          (event_next),
+        .event_done          (event_done)
     );
 
     // ==================================================================
@@ -664,6 +664,10 @@ module corrientes_top #(
     // ==================================================================
     wire        word_valid;
     wire [63:0] word;
+    wire        history_read_enable;
+    wire [8:0]  history_read_address;
+    wire [71:0] history_read_data;
+    wire [9:0]  history_write_pointer;
     wire [31:0] seed_drop_count, missed_release_count;
     wire [31:0] flush_frame_count, candidate_frame_count;
 
@@ -690,11 +694,11 @@ module corrientes_top #(
         .release_flush         (release_flush),
         .word_valid            (word_valid),
         .word                  (word),
-        .history_clock         (control_clk),
-        .history_read_enable   (1'b0),
-        .history_read_address  (9'd0),
-        .history_read_data     (),
-        .history_write_pointer (),
+        .history_clock         (core_clk),
+        .history_read_enable   (history_read_enable),
+        .history_read_address  (history_read_address),
+        .history_read_data     (history_read_data),
+        .history_write_pointer (history_write_pointer),
         .stray_record          (),
         .seed_drop_count       (seed_drop_count),
         .missed_release_count  (missed_release_count),
@@ -724,6 +728,70 @@ module corrientes_top #(
         .lane_bits  (),
         .trig_data  (trig_data),
         .trig_clk   (trig_clk)
+    );
+
+    // ==================================================================
+    // Event readout
+    // ==================================================================
+    wire [31:0] accept_dropped_count;
+
+    readout events (
+        .clock                  (core_clk),
+        .reset                  (core_reset),
+        .control_reset          (control_reset_core),
+        .config_update          (config_update),
+        .cfg_readout_frames     (cfg_readout_frames),
+        .cfg_tower_map_prescale (cfg_tower_map_prescale),
+        .cfg_readout_high       (cfg_readout_high),
+        .counter_clear          (core_counter_clear),
+        .accept_valid           (accept_valid),
+        .accept_frame           (accept_frame),
+        .accept_number          (accept_count),
+        .busy                   (busy_core),
+        .frame                  (frame),
+        .synced                 (synced),
+        .flushing               (flushing),
+        .sweep_frame            (sweep_frame),
+        .sweep_band             (sweep_band),
+        .record_valid           (record_valid),
+        .record                 (record),
+        .history_read_enable    (history_read_enable),
+        .history_read_address   (history_read_address),
+        .history_read_data      (history_read_data),
+        .history_write_pointer  (history_write_pointer),
+        .readout_high           (readout_high),
+        .accept_dropped_count   (accept_dropped_count),
+        .event_clock            (rgmii_tx_clk),
+        .event_reset            (rgmii_tx_reset),
+        .event_ready            (event_ready),
+        .event_length           (event_length),
+        .event_data             (event_data),
+        .event_next             (event_next),
+        .event_done             (event_done)
+    );
+
+    // ==================================================================
+    // Time histograms and scope
+    // ==================================================================
+    monitor histograms (
+        .clock              (core_clk),
+        .reset              (core_reset),
+        .counter_clear      (core_counter_clear),
+        .record_valid       (record_valid),
+        .record             (record),
+        .cluster_valid      (cluster_valid),
+        .cluster            (cluster),
+        .accept_valid       (accept_valid),
+        .accept_frame       (accept_frame),
+        .accept_number      (accept_count),
+        .control_clock      (control_clk),
+        .control_reset      (control_reset),
+        .monitor_write      (monitor_write),
+        .monitor_read       (monitor_read),
+        .monitor_address    (monitor_address),
+        .monitor_write_data (monitor_write_data),
+        .monitor_read_valid (monitor_read_valid),
+        .monitor_read_data  (monitor_read_data)
     );
 
     // ==================================================================
@@ -786,7 +854,7 @@ module corrientes_top #(
     wire [10*32-1:0] core_counts = {
         candidate_frame_count,
         overrun_count,
-        32'd0,
+        accept_dropped_count,
         accept_count,
         32'd0,
         sync_match_count,

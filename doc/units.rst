@@ -344,8 +344,8 @@ lost) selects the output state and ``core_phase`` the two-bit shift.
 
 ``readout`` runs in the core domain. It takes the accepts from
 ``command_rx`` (``accept_valid``, ``accept_frame``) with the accept
-number from the top level, ``busy_out`` as the core domain drives it,
-the timeline's ``frame``, ``synced`` and ``flushing``, the cluster
+number from the top level, a core-clock copy of ``busy_out``, the
+timeline's ``frame``, ``synced`` and ``flushing``, the cluster
 queue's ``sweep_frame`` and ``sweep_band``, and the hit records of the
 eight digitizer links (section 4.1), from which it keeps its own hit
 histories. It reads the cluster history through the cluster queue's
@@ -356,7 +356,9 @@ and are sampled through two-flop synchronizers while ``config_update``
 is high. ``readout_high`` is driven in the core domain to the timeline.
 ``accept_dropped_count`` (32 bits, core domain) is ``ACCEPT_DROPPED``.
 The control-domain reset reaches the readout through the top level's
-synchronizer.
+synchronizer. ``busy_out`` passes a two-flop synchronizer, because its
+clock-loss bit is ORed in after the last core flop, so the busy flag of
+an event lags the pin by two core cycles.
 
 Complete events wait in an event buffer whose read side runs on the
 ``rgmii_tx`` clock and is read by the host port through the port below.
@@ -389,7 +391,8 @@ to 0x7FF to it in the control domain (``monitor_write``,
 32 bits), at most one per control cycle, and waits for
 ``monitor_read_valid`` with ``monitor_read_data`` (32 bits), which
 follows a read within 16 control cycles. The monitor also takes the
-core reset and the core-domain ``COUNTER_CLEAR`` pulse.
+core reset, the control reset and the core-domain ``COUNTER_CLEAR``
+pulse.
 
 4.9 Host port to register bank
 ------------------------------

@@ -102,6 +102,8 @@ class Netlist:
             connections = cell["connections"]
             if kind in SEQUENTIAL:
                 found.add(self.clock_of(name, SEQUENTIAL[kind]["clock"]))
+            elif kind == "MULT18X18D" and multiplier_clock(name, cell):
+                found.add(self.clock_of(name, multiplier_clock(name, cell)))
             elif kind == "DP16KD":
                 found.add(self.clock_of(name, ram_output_clock(cell, port)))
             elif kind == "TRELLIS_DPR16X4":
@@ -131,6 +133,20 @@ class Netlist:
         if not connection:
             fail(f"{name} has no clock on {port}")
         return self.net_name(connection[0])
+
+
+def multiplier_clock(name, cell):
+    """Clock port of a MULT18X18D with its registers on, or None."""
+    used = {key: value for key, value in cell["parameters"].items()
+            if key.startswith("REG_") and key.endswith("_CLK") and value != "NONE"}
+    if not used:
+        return None
+    clocks = set(used.values())
+    # Registers on two clocks, or input registers without the output
+    # register, are shapes that the project does not use
+    if len(clocks) != 1 or "REG_OUTPUT_CLK" not in used:
+        fail(f"{name}: multiplier register shape {sorted(used.items())} not supported")
+    return clocks.pop()
 
 
 def pseudo_dual_port(cell):
@@ -204,6 +220,10 @@ def main():
         kind = cell["type"]
         if kind == "DP16KD":
             checks = ram_checks(cell)
+        elif kind == "MULT18X18D" and multiplier_clock(name, cell):
+            checks = [(multiplier_clock(name, cell),
+                       [port for port in cell["connections"] if not port.startswith("CLK")
+                        and cell.get("port_directions", {}).get(port) == "input"])]
         elif kind in SEQUENTIAL:
             checks = [(SEQUENTIAL[kind]["clock"], SEQUENTIAL[kind]["inputs"])]
         elif kind in COMBINATIONAL or kind in CLOCKING or kind in IGNORED:

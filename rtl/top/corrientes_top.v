@@ -735,6 +735,16 @@ module corrientes_top #(
     // ==================================================================
     wire [31:0] accept_dropped_count;
 
+    // busy_out carries the oscillator-domain clock-loss bit after its last
+    // core flop, so the readout's copy is synchronized to the core clock.
+    // The event flag then lags the pin by two core cycles.
+    wire busy_readout;
+    bit_sync busy_to_readout (
+        .clock    (core_clk),
+        .data_in  (busy_core),
+        .data_out (busy_readout)
+    );
+
     readout events (
         .clock                  (core_clk),
         .reset                  (core_reset),
@@ -747,7 +757,7 @@ module corrientes_top #(
         .accept_valid           (accept_valid),
         .accept_frame           (accept_frame),
         .accept_number          (accept_count),
-        .busy                   (busy_core),
+        .busy                   (busy_readout),
         .frame                  (frame),
         .synced                 (synced),
         .flushing               (flushing),

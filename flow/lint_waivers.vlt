@@ -33,3 +33,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*'core_cou
 // The gearing start sequence clears the dividers with the core reset
 // asynchronously while the edge clock is stopped
 lint_off -rule SYNCASYNCNET -file "*rtl/top/corrientes_top.v"
+
+// The map store's halo double-hit counts stay 0, because the neighbor
+// links drop those hits first and count them
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*'halo_double_hit_count'*"

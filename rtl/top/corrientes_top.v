@@ -873,15 +873,23 @@ module corrientes_top #(
         seed_drop_count
     };
 
-    wire [10*32-1:0] double_hit_core = {halo_double_hit_count, double_hit_count};
-
+    // The neighbor links drop a second halo hit of a row before the map
+    // store sees it, so HALO_DOUBLE_HIT comes from their counts
     generate
-        for (counter = 0; counter < 10; counter = counter + 1) begin : double_hit_sync
+        for (counter = 0; counter < 8; counter = counter + 1) begin : double_hit_sync
             counter_sync #(.WIDTH (32)) count_sync (
                 .source_clock      (core_clk),
-                .source_count      (double_hit_core[32*counter +: 32]),
+                .source_count      (double_hit_count[32*counter +: 32]),
                 .destination_clock (control_clk),
                 .destination_count (double_hit[32*counter +: 32])
+            );
+        end
+
+        for (counter = 0; counter < 2; counter = counter + 1) begin : halo_double_sync
+            gray_sync #(.WIDTH (32)) count_sync (
+                .clock  (control_clk),
+                .gray   (halo_double_gray[32*counter +: 32]),
+                .binary (double_hit[32*(8 + counter) +: 32])
             );
         end
     endgenerate

@@ -6,9 +6,10 @@ corrientes-l1t Unit Interfaces
 ===========
 
 The top level ``corrientes_top`` (``rtl/top/corrientes_top.v``, parameter
-``IMAGE``, 0 barrel and 1 endcap) instantiates the units below. Only
-``core`` depends on ``IMAGE``. Every other unit is the shell and is
-identical in both images.
+``IMAGE``, 0 barrel and 1 endcap) instantiates the units below. The
+core, the map store and the neighbor links take ``IMAGE`` for the tile
+geometry and the register bank for the ``IMAGE`` register. Every other
+unit is the shell and is identical in both images.
 
 .. table:: Units
 

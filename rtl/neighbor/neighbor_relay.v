@@ -343,6 +343,8 @@ module neighbor_relay #(
     reg        priority_append, normal_append;
     reg [43:0] priority_append_entry, normal_append_entry;
     integer    position;
+    integer    cache_position;
+    integer    mark_position;
     integer    kept;
 
     wire priority_fetching = (read_valid && !read_class) || (fetch_valid && !fetch_class);
@@ -399,16 +401,16 @@ module neighbor_relay #(
 
     always @(posedge clock) begin
         if (!running || reset) begin
-            for (position = 0; position < 3; position = position + 1) begin
-                priority_cache[position] <= 44'd0;
-                normal_cache[position]   <= 44'd0;
+            for (cache_position = 0; cache_position < 3; cache_position = cache_position + 1) begin
+                priority_cache[cache_position] <= 44'd0;
+                normal_cache[cache_position]   <= 44'd0;
             end
         end else begin
-            for (position = 0; position < 3; position = position + 1) begin
-                priority_cache[position] <= (priority_append && position[1:0] == priority_count)
-                                          ? priority_append_entry : priority_next[position];
-                normal_cache[position]   <= (normal_append && position[1:0] == normal_count)
-                                          ? normal_append_entry : normal_next[position];
+            for (cache_position = 0; cache_position < 3; cache_position = cache_position + 1) begin
+                priority_cache[cache_position] <= (priority_append && cache_position[1:0] == priority_count)
+                                          ? priority_append_entry : priority_next[cache_position];
+                normal_cache[cache_position]   <= (normal_append && cache_position[1:0] == normal_count)
+                                          ? normal_append_entry : normal_next[cache_position];
             end
         end
     end
@@ -428,15 +430,15 @@ module neighbor_relay #(
             normal_sending   <= normal_taken;
         end else if (filling) begin
             removing <= 1'b1;
-            for (position = 0; position < 3; position = position + 1) begin
-                priority_expiring[position] <= !(position < priority_sending)
-                                            && expired(priority_cache[position], next_number);
-                normal_expiring[position]   <= !(position < normal_sending)
-                                            && expired(normal_cache[position], next_number);
-                priority_leaving[position]  <= position < priority_sending
-                                            || expired(priority_cache[position], next_number);
-                normal_leaving[position]    <= position < normal_sending
-                                            || expired(normal_cache[position], next_number);
+            for (mark_position = 0; mark_position < 3; mark_position = mark_position + 1) begin
+                priority_expiring[mark_position] <= !(mark_position < priority_sending)
+                                            && expired(priority_cache[mark_position], next_number);
+                normal_expiring[mark_position]   <= !(mark_position < normal_sending)
+                                            && expired(normal_cache[mark_position], next_number);
+                priority_leaving[mark_position]  <= mark_position < priority_sending
+                                            || expired(priority_cache[mark_position], next_number);
+                normal_leaving[mark_position]    <= mark_position < normal_sending
+                                            || expired(normal_cache[mark_position], next_number);
             end
         end else if (removing) begin
             priority_sending  <= 2'd0;

@@ -154,6 +154,7 @@ module neighbor_link #(
     wire [5:0] compose_frames = (COMPOSE_CYCLES[5:0] + {1'b0, half_offset} - 6'd4) >> 2;
 
     reg        running;
+    reg        flushing;
     reg        compose;
     reg  [4:0] compose_number;
     reg        release_valid;
@@ -166,7 +167,8 @@ module neighbor_link #(
                               - {1'b0, board_step < release_low};
 
     always @(posedge core_clock) begin
-        running        <= synced && !discard && !core_reset;
+        running        <= synced && !core_reset;
+        flushing       <= discard;
         compose        <= (board_step == compose_low);
         compose_number <= board_superframe - {3'd0, compose_high};
         release_valid  <= synced && !core_reset;
@@ -193,6 +195,7 @@ module neighbor_link #(
         .clock             (core_clock),
         .reset             (core_reset),
         .running           (running),
+        .flushing          (flushing),
         .board_frame       (board_frame),
         .board_fifth       (board_fifth),
         .board_superframe  (board_superframe[3:0]),

@@ -25,6 +25,7 @@ module neighbor_relay #(
     input  wire        clock,
     input  wire        reset,
     input  wire        running,
+    input  wire        flushing,
 
     input  wire [5:0]  board_frame,
     input  wire [2:0]  board_fifth,
@@ -71,7 +72,7 @@ module neighbor_relay #(
                                         : (tower[1:0] == ((SIDE == 0) ? 2'd0 : 2'd3));
     wire [3:0]  row      = (IMAGE == 0) ? tower[4:1] : {1'b0, tower[4:2]};
     wire        urgent   = (energy >= priority_min);
-    wire        accept   = running && record_valid;
+    wire        accept   = running && !flushing && record_valid;
 
     reg  [6:0]  priority_sequence, normal_sequence;
 
@@ -198,8 +199,10 @@ module neighbor_relay #(
     wire [1:0] deadline_index = deadline[1:0];
     wire       deadline_same  = (deadline_tag[deadline_index] == deadline);
 
+    // A flush drops the status records, so an entry would keep its count for
+    // 16 superframes and match its tag again. The flush clears the entries.
     always @(posedge clock) begin
-        if (reset) begin
+        if (reset || flushing) begin
             deadline_valid[0] <= 3'd0;
             deadline_valid[1] <= 3'd0;
             deadline_valid[2] <= 3'd0;
@@ -397,8 +400,12 @@ module neighbor_relay #(
             normal_append = 1'b1;
     end
 
+    // A flush empties the queues and drops every record, while superframes
+    // are still composed, empty and with all-3 codes.
+    wire empty_queues = !running || flushing;
+
     always @(posedge clock) begin
-        if (!running || reset) begin
+        if (empty_queues || reset) begin
             for (position = 0; position < 3; position = position + 1) begin
                 priority_cache[position] <= 44'd0;
                 normal_cache[position]   <= 44'd0;
@@ -415,7 +422,7 @@ module neighbor_relay #(
 
     // sent and expiring marks, taken in the two cycles after a composition
     always @(posedge clock) begin
-        if (!running || reset) begin
+        if (empty_queues || reset) begin
             priority_sending  <= 2'd0;
             normal_sending    <= 2'd0;
             priority_expiring <= 3'd0;
@@ -486,7 +493,7 @@ module neighbor_relay #(
             normal_sent       <= 7'd127;
             read_valid        <= 1'b0;
             fetch_valid       <= 1'b0;
-        end else if (!running) begin
+        end else if (empty_queues) begin
             priority_read <= priority_sequence;
             normal_read   <= normal_sequence;
             priority_sent <= priority_sequence - 7'd1;

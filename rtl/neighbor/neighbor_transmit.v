@@ -11,12 +11,14 @@
 // loaded on the link cycle grid and the bit shift in front of the serializer
 // places the start to the bit. TX_FIXED_BITS is the distance from the board
 // superframe start, as the link domain sees it, to the first bit of a
-// superframe loaded in send cycle 0 without shift, taken from simulation. The
-// two bits of core_phase hold when the link divider starts on the same
-// reference phase as the core divider.
+// superframe loaded in send cycle 0 without shift. It is measured in
+// simulation with the lane bits on the board time grid, because a lane
+// clock off that grid hides a one-bit error. The two bits of core_phase hold
+// when the link divider starts on the same reference phase as the core
+// divider, which moves the link clock by two lane bits.
 module neighbor_transmit #(
     parameter integer LAG_CYCLES    = 22,
-    parameter integer TX_FIXED_BITS = 47
+    parameter integer TX_FIXED_BITS = 46
 ) (
     input  wire        clock,
     input  wire        reset,

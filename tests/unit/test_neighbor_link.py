@@ -272,23 +272,33 @@ class Result:
         sc = self.scenario
         return Fraction(160 * superframe) + self.lag_ns + 4 * sc.pin_offset[side] - 32 * FRAME_BASE
 
-    def pad_shift(self, side, superframe, value):
+    def exact_ns(self, side, superframe):
+        """Start of bit 88 + ceil(2.4 PIN_OFFSET) of board superframe q."""
+        offset = -(-12 * self.scenario.pin_offset[side] // 5)
+        return Fraction(160 * superframe) + (4 * self.lag + offset) * BIT_NS - 32 * FRAME_BASE
+
+    def pad_shift(self, side, superframe, value, exact=False):
         """Bit shifts from the nominal start at which the value is on the pad."""
         start = Fraction(self.bits_start_ps, 1000)
-        nominal = int((self.nominal_ns(side, superframe) - start) / BIT_NS)
+        if exact:
+            position = (self.exact_ns(side, superframe) - start) / BIT_NS
+            nominal = round(position)
+            assert abs(position - nominal) < Fraction(1, 100), f"lane bits off the board time grid at {position}"
+        else:
+            nominal = int((self.nominal_ns(side, superframe) - start) / BIT_NS)
         pattern = format(value, "096b")
         stream = self.bits[side]
         return {shift for shift in range(-8, 9)
                 if nominal + shift >= 0 and stream[nominal + shift:nominal + shift + 96] == pattern}
 
-    def check_sent(self, side, frames=None):
+    def check_sent(self, side, frames=None, exact=False):
         """Every expected superframe at one common bit shift, which is returned."""
         if frames is None:
             frames, _ = self.expected(side)
         common = set(range(-8, 9))
         for superframe, (fields, codes) in frames.items():
             value = protocol.superframe_bits(superframe, fields, codes)
-            shifts = self.pad_shift(side, superframe, value)
+            shifts = self.pad_shift(side, superframe, value, exact)
             assert shifts, (f"side {side}: superframe {superframe} not found near its time, "
                             f"expected fields {[hex(f) for f in fields]} codes {codes}")
             common &= shifts
@@ -416,6 +426,42 @@ def test_offsets_and_phases(pin_offset, core_phase, cable_ab_ps):
     run_and_check(Scenario(f"offset_{pin_offset}_{core_phase}", seed=pin_offset + 1,
                            pin_offset=(pin_offset, pin_offset), core_phase=core_phase,
                            cable_ab_ps=cable_ab_ps, cable_ba_ps=25000 - cable_ab_ps))
+
+
+@pytest.mark.parametrize("pin_offset,core_phase", [(0, 0), (1, 0), (2, 0), (3, 0), (4, 1), (5, 1), (17, 0),
+                                                   (38, 1), (39, 0)])
+def test_first_bit_on_board_grid(pin_offset, core_phase):
+    """With the lane bits on the board time grid, superframe q leaves at bit
+    88 + ceil(2.4 PIN_OFFSET) of board superframe q. On core_phase 1 the link
+    divider starts one edge clock cycle (two lane bits) later, as the core
+    divider does on its own edge clock."""
+    scenario = Scenario(f"grid_{pin_offset}_{core_phase}", seed=pin_offset + 2, end_ns=20000,
+                        pin_offset=(pin_offset, pin_offset), core_phase=core_phase,
+                        plusargs=[f"+link_phase={10 * core_phase / 3:.6f}"])
+    result = scenario.run()
+    for side in (0, 1):
+        shift = result.check_sent(side, exact=True)
+        assert shift == 0, f"side {side}: superframes leave {shift} lane bits after bit 88 + ceil(2.4 PIN_OFFSET)"
+
+
+def test_flush_sends_empty_superframes():
+    """During a flush the sender drops every record and still sends each
+    superframe at its exact bit, empty and with all five codes 3."""
+    flush_ns, flush_length = 30000, 8000
+    scenario = Scenario("flush", seed=21, load=(0.5, 0.5), end_ns=50000,
+                        plusargs=["+link_phase=0", f"+discard_ns={flush_ns}", f"+discard_length={flush_length}"])
+    result = scenario.run()
+    low = Fraction(flush_ns + 1000)
+    high = Fraction(flush_ns + flush_length - 160)
+    for side in (0, 1):
+        zeros = [time for time in result.zeros[side] if flush_ns * 1000 <= time <= (flush_ns + flush_length) * 1000]
+        assert not zeros, f"side {side}: superframes sent as zeros during the flush at {zeros[:3]}"
+        numbers = [q for q in range(200, 520) if low <= result.exact_ns(side, q) <= high]
+        assert len(numbers) >= 35
+        for q in numbers:
+            value = protocol.superframe_bits(q, [], [3] * 5)
+            assert 0 in result.pad_shift(side, q, value, exact=True), \
+                f"side {side}: superframe {q} in the flush is not sent empty with codes 3"
 
 
 # ---------------------------------------------------------------------

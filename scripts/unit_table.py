@@ -22,9 +22,9 @@ UNITS = [
     ("Core, seed test and window path", (26500, 24000, 36), re.compile(r"^cluster_core\b")),
     ("Timing and shape engines (8)", (7200, 8800, 8), re.compile(r"^engines\b")),
     ("Cluster queue, retimer, trigger link", (3000, 3000, 16), re.compile(r"^(queue|trigger)\b")),
-    ("Time histograms and scope", (2400, 1800, 36), re.compile(r"^monitor\b")),
+    ("Time histograms and scope", (2400, 1800, 36), re.compile(r"^histograms\b")),
     ("Register bus, Ethernet, readout, commands", (5000, 4500, 12),
-     re.compile(r"^(registers|host|readout|commands|command_lane|status_to_control|"
+     re.compile(r"^(registers|host|events|commands|command_lane|status_to_control|"
                 r"core_counter_sync|control_reset_to_core|snapshot)")),
     ("Timeline, clocks and top level", (1200, 2000, 0), re.compile(r".*")),
 ]

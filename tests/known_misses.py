@@ -7,12 +7,10 @@
 
 # Top-level cases. Each names the design behaviours that differ from the
 # model and the specification (README known issue 9).
-NEIGHBOR_SEND = ("while the first load of the frame count is flushed, the neighbor link sends zeros where the "
-                 "model sends superframes with all-3 codes from board superframe 5 (section 4.3), and from "
-                 "superframe 29 on every superframe is exact in content but leaves one lane bit (1.67 ns) before "
-                 "its bit at PIN_OFFSET 0 and 2 (on time at 3)")
-NEIGHBOR_FLUSH = ("while the first load of the frame count is flushed, the neighbor link sends zeros where the "
-                  "model sends superframes with all-3 codes from board superframe 5 (section 4.3)")
+NEIGHBOR_SEND = ("board superframe 5, the first that the neighbor link sends after the first load of the frame "
+                 "count, carries stale hit slots, codes and a failing check where the model sends an empty "
+                 "superframe with all-3 codes (section 4.3)")
+NEIGHBOR_FLUSH = NEIGHBOR_SEND
 NEIGHBOR_SHIFT = ("after a sync whose start bit is off the 20 ns grid of the link PLL, superframes leave two lane "
                   "bits before their send bit")
 NEIGHBOR_RELOCK = ("after the reference returns, the link PLL relocks on another phase against the reference, "

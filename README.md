@@ -35,7 +35,7 @@ images differ only in the core region (barrel 16 x 16, endcap 8 x 32).
 
 The tools are Yosys 0.69 with its built-in slang frontend, nextpnr-ecp5
 0.11, ecppack, Verilator 5.046, Icarus Verilog 13, rumur and Python 3
-with pytest, numpy and docutils. The test command is
+with pytest, pytest-xdist, numpy and docutils. The test command is
 
     make test
 
@@ -43,12 +43,12 @@ which parses the documents, checks the pin plan against the device
 database and the flow scripts' device options, lints the whole design
 for both images and runs every pytest suite (model tests, unit
 testbenches, top-level cases against the model, and the tests of the
-project's own checks). At commit ad1e139 it ended with 456 passed, 30
-strict expected failures and one failure, the frame wrap case, which is
-now listed in `tests/known_misses.py` with the other known misses (19
-min 19 s on this machine, the top-level cases beside the other suites).
-Other
-targets are listed below.
+project's own checks). The suites other than the top-level cases run a
+file per worker on six workers. At tree 02d4063 they gave 580 passed and
+20 strict expected failures (20 min 4 s), and at 28937bc the top-level
+cases gave 8 passed and 36 strict expected failures (14 min 11 s, with
+their two Verilator builds), each listed in `tests/known_misses.py` or
+marked in its test file with its cause. Other targets are listed below.
 
 | Target | Runs |
 |---|---|
@@ -71,9 +71,8 @@ CI runs `.ci/run`, which installs its packages, runs `make test` and the
 planted faults, and synthesizes both images side by side, checks their
 fit after packing and checks their clock crossings. Placement and
 routing are full-size runs outside CI. An image that does not fit is
-reported as a known miss. A run of `.ci/run` on a clean clone with an
-empty HOME at commit 05460a2 passed in 18 min 21 s, with both images
-fitting and 6 of 6 planted faults caught.
+reported as a known miss, so CI fails while the images exceed the bar
+of the specification's section 15.1, as they do now (known issue 1).
 
 ### Planted faults
 
@@ -90,131 +89,143 @@ run caught all six rows (run record 2026-12-21-mutation).
 
 ## Status
 
-Figures below come from commit d14fe4e unless a run record or another
-commit is named.
-"Met" means run and passed, "open" means not met or not built.
+Figures below come from commit 4acf6ac (RTL of 28937bc) unless a run record or another
+commit is named. "Met" means run and passed, "open" means not met or not
+built.
 
 | Item | State | Figure or reason |
 |---|---|---|
 | Specification, interface, unit and review documents | met | `doc/`, parsed by `make check-docs` |
-| Bit-exact model and its tests | met | 128 pass, 19 strict expected failures from the halo timing (known issue 2) |
-| Murphi models of the map store | met | run record 2026-12-21-model-check |
+| Bit-exact model and its tests | met | 229 pass, none listed as a miss; the model sends and receives the neighbor protocol of the specification's section 4 and applies the ownership rule of 4.6 |
+| Murphi models | met | map store (run record 2026-12-21-model-check) and the edge exchange of section 4 (`make model`) |
 | Pin, bank and clock plan | met | skeleton placed, routed and packed on seeds 1 to 4 (`flow/skeleton.sh`) |
-| Units written at full size | met | eight digitizer links, two neighbor links, 72 map RAMs, core for both images with window memories, eight engines with 120 multipliers, queue, retimer, trigger link, commands, flush, busy |
-| Host port and register protocol | met | RGMII MAC, ARP, ICMP echo, UDP register protocol, MDIO, PHY reset and every register of the map, 17 unit cases through an RGMII PHY model (`make test-host_port`); wired into the top level, where the four clean-cluster cases pass |
-| Readout, histograms and scope | open | not built, their ports at the top level held idle (known issue 6) |
+| Units built | met | eight digitizer links, two neighbor links on the protocol of section 4, 72 map RAMs with per-hit fields, core with the boundary-hit seed test and window memories for both images, eight engines with twelve multipliers each, queue, retimer, trigger link, commands, flush, busy, host port with the register protocol, readout, time histograms and scope |
+| Host port and register protocol | met | 17 unit cases through an RGMII PHY model (`make test-host_port`); no top-level case sends a frame yet (known issue 23) |
+| Readout, histograms and scope | open | built and wired at the top level, 11 and 7 unit cases pass (`make test-readout test-monitor`); no top-level case reads an event or a histogram, and both units miss their rows and 167 MHz (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
-| Clock crossings listed and synchronized | met | 54 groups in each synthesized image at 3a1fb28, with the configuration load and its link copies; at d14fe4e 46 groups in the synthesized barrel image, each in `constraints/crossings.tsv` (`make crossings`); delays estimated after placement only, core to link_left (9.28 ns, Gray pointers) and the monitor clock's reset paths above one destination period (run record 2026-12-22-full-pnr-barrel) |
+| Clock crossings listed and synchronized | met | 112 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings` at 4acf6ac); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | open | 27 of 38 top-level tests match the model at the pins; 11 are strict expected failures (`make test` at ad1e139, with the frame wrap case listed since; known issues 5 and 9) |
-| Out-of-context timing, a third above each clock | open | not met by the core (101.70 and 105.51 MHz on seeds 1 and 2 at 85ed112, against 167), the engine (148.26 and 166.58 MHz) and the neighbor link's core clock on seed 1 (160.18 MHz) (known issue 8), and by the host port's RGMII clocks (157.80 to 170.91 MHz, known issue 23) |
-| LUT estimates | open | core 32,347 LUT positions and 1,344 DPR16X4 against 24,000, engines 12,874 against 6,400, neighbor links 8,292 against 2,800, digitizer links 9,770 against 7,200 (hierarchical synthesis with live configuration at 4054fcc; known issue 1); host part 5,548 against 3,000 (known issue 23) |
-| Fit of the full image | open | above the resource bar of 62,000 LUT positions and 62,000 flip-flops with live configuration, so `flow/fit.sh` fails on both images: barrel 78,583 TRELLIS_COMB, 74,169 flip-flops, 157 block RAMs, 122 multipliers; endcap 82,362 (98.5 %), 71,859 flip-flops, 121 block RAMs (netlists of fe7e2db, run record 2026-12-22-fit-live-config) |
-| Full-size place and route | open | `make pnr-full` at 66980c6 places both images on seeds 1 and 2 but routes neither: router2 levels out at 51,558 overused wires in the barrel and 35,302 in the endcap, stopped after about 55 minutes of routing; core clock estimated at 67.88 MHz after placement against 125 (run record 2026-12-22-full-pnr-barrel, known issue 19) |
-| Halo timeline, ownership at the edge | open | known issue 2 |
-| Four-state run in Icarus | met | no control output X or Z after its reset, barrel image (`make fourstate`, run record 2026-12-21-four-state; run again at 9da87f1, 3 passed) |
+| Top-level testbench against the model | open | 8 of 44 top-level tests pass, the bench self-checks; all 36 design cases are strict expected failures, mostly on one stale neighbor superframe after the first load (run at 28937bc, known issue 9) |
+| Out-of-context timing, a third above each clock | open | met by the map store and the engine; not met by the core, the neighbor links, the readout, the monitor and the host port's transmit clock (known issue 8) |
+| Unit allocations of the specification's section 15 | open | met by the map store; every other unit is over its row (known issue 1) |
+| Fit of the full image | open | `flow/fit.sh` fails on both images: barrel 86,493 LUT positions (103.4 % of the device), 59,531 flip-flops, 161 block RAMs, 96 multipliers; endcap 89,136 (106.6 %), 57,852, 157, 96 (RTL of 28937bc, run record 2026-12-22-full-chip-reworks) |
+| Full-size place and route | open | the complete images exceed the device and were not placed; a routing trial of the images with the reworked map store, core and engines only (80 and 82 % of the device) had not routed after about 100 router iterations, 5,764 overused wires at best (run record 2026-12-22-full-chip-reworks, known issue 19) |
+| Halo timeline, ownership at the edge | open | the model closes the timeline (`MAP_READ` 67 to 72) and applies ownership; the RTL core has no ownership input (known issues 2 and 3) |
+| Four-state run in Icarus | met | run record 2026-12-21-four-state; with the host port built, 3 passed at 4cf0efc; not run on this tree |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
-Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md`, `runs/2026-12-21-neighbor-timing.md` and `runs/2026-12-21-window-fetch.md`.
+Out-of-context figures per unit are in the run records
+`runs/2026-12-22-ooc-*.md` and `runs/2026-12-22-links-queue-area.md`.
 
 ## Known issues
 
-1. **LUT estimates.** Both images fit the device only since the core
-   fetches windows from window memories (run record
-   2026-12-21-window-fetch): at e4dbee9 the barrel image needs 72,877
-   TRELLIS_COMB (87.1 %) and the endcap 76,671 (91.7 %), after the carry
-   chain ends were moved into the chains (1,268 fewer in the barrel).
-   The fill is what keeps the barrel image from routing (known issue
-   19). Four
-   well-founded attempts have missed the requirements' 53,500 LUTs: the
-   first synthesis, the restructured capture, the unit-by-unit area pass
-   and the window fetch. With live configuration the hierarchical
-   synthesis needs 81,487 LUT positions and 1,842 DPR16X4 (about 11,000
-   positions more) and 92,941 flip-flops, more than the device's 83,640;
-   the map store holds 14,536 and the engines 24,720 of them, mostly
-   copies of configuration registers. The flat netlists fold the
-   configuration to its defaults because nothing writes the register
-   bank, so a working host port will undo the fit unless the
-   configuration copies shrink.
-2. **The halo timeline does not close.** Halo records now enter the core
-   domain at fixed cycles that cover the latest arrival (specification
-   section 4.5), so design and model agree, but the halo status of frame
-   *N* + 1 is written 864 to 964 ns after its close and always misses the
-   status read at 872 ns after the close of *N*. Every cluster that
-   touches a halo position therefore carries the invalid-touch flag, and
-   halo hits relayed in their frame's deadline superframe are dropped as
-   map overruns. `MAP_READ` would have to be 88 cycles, against at most
-   72 for the release. Nineteen model tests are strict expected failures
-   for this reason, and ownership at the edge is not guaranteed.
-3. **The neighbor link check is weak.** The CRC-2 passes an idle stream
-   at 11 wrong bit offsets, a one-bit slip in a quarter of superframes
-   and some count offsets for dozens of superframes (rows P1, P2). In
-   the top-level cases the receiver locks at a wrong bit offset on an
-   idle stream and writes ghost halo hits from it (five cases).
-   `test_quiet_link_alignment` is a strict expected failure.
+1. **Resource bar and unit allocations.** Neither image fits the bar of
+   62,000 LUT positions (barrel 86,493 and endcap 89,136 at 28937bc, above the device itself; flip-flops 59,531 and 57,852 are within the bar). The units out of context against
+   their rows of the specification's section 15 (endcap; LUT positions
+   are `TRELLIS_COMB` after packing, run records of 2026-12-22):
+
+   | Unit | LUT positions | Row | Flip-flops | Row |
+   |---|---|---|---|---|
+   | Digitizer links (8) | 9,480 | 7,600 | 7,896 | 7,600 |
+   | Neighbor links (2) | 9,018 | 3,600 | 4,108 | 3,000 |
+   | Map store | 4,469 | 4,500 | 3,369 | 3,500 |
+   | Core | 38,989 | 26,500 | 21,949 | 24,000 |
+   | Engines (8) | 12,440 | 7,200 | 7,704 | 8,800 |
+   | Queue, retimer, trigger link | 4,249 | 3,000 | 4,145 | 3,000 |
+   | Histograms and scope | 3,906 | 2,400 | 1,620 | 1,800 |
+   | Host part, readout | 5,548 + 4,698 | 5,000 | 2,656 + 1,814 | 4,500 |
+
+   The core is the largest gap. Its seed test alone packs to 13,807
+   positions, close to the specification's estimate, but the window
+   memories of the fetch path take 8,064 positions in the endcap and
+   10,752 in the barrel as distributed RAM, and the rest of the window
+   path about twice its estimate (specification 15.5). Moving the window
+   memories into the 36 block RAMs of the row saves about 1,500 and
+   needs a fourth answer cycle. Each engine is 1,555 positions against
+   900: the choice of nine operands from twelve entries, the cut-set
+   choice, the numerator shift and the two queue banks take about 730.
+   The neighbor links are 2.5 times their row with no field narrowed
+   and nothing shared between directions. The digitizer links repeat
+   about 155 flip-flops and an estimated 200 positions of logic that all
+   eight could share through new ports. The cluster queue needs 23 block
+   RAMs against 16 and holds 1,404 flip-flops of candidate payloads. The
+   register bank's read multiplexer over 48 counter words takes about
+   1,690 LUT4. Fifth and later attempts at the core's size (this
+   rework to boundary hits, with the earlier first synthesis, capture
+   restructure, area pass and window fetch) have missed its row, so the
+   core's figure stands as the best with the cause above.
+2. **Halo timeline in the RTL.** The model meets the halo timeline of
+   the specification's section 11 at `MAP_READ` 67 to 72 (margins of 44,
+   60 and 68 ns at 72), and the 19 model tests that failed on it pass.
+   The rebuilt neighbor link releases halo records on the schedule of
+   section 4.5, but no top-level case yet matches the model, so the RTL timeline is shown by the neighbor link's unit tests only (known issue 9).
+3. **Ownership at the edge (review row V2) not in the RTL.** The model
+   applies the rule of section 4.6 in the seed test. The map store keeps
+   one halo code per frame and side, the halo status record of the unit
+   interfaces' section 4.3 lets a later code replace an earlier one where
+   section 5.3 keeps the early, final and sent codes apart, and the core
+   has no input for the codes. A board whose halo is incomplete in one
+   direction can therefore seed a cluster that its neighbor also seeds,
+   or neither (the V2 top-level cases differ at frames 2734 and 2746).
 4. **Frame count wrap.** The count wraps at 15 x 2^20 (row P3, run
    record 2026-12-22-timeline-frame-wrap). The top-level case reaches the
    wrap only by shifting the stimulus's header and superframe grids,
    because from a sync at frame 8 the count needs 503 ms. The step of the
    link board time across the wrap is seen by no case, because the link
    side runs its time on while the core derives it again.
-5. **Relay of replaced hits.** A second hit of an edge tower in one frame
-   can leave the relay queue holding the replaced one (row P4). The top-level case `test_frame_wrap` fails for this reason, with
-   an extra relayed hit in superframe 3,145,729, and is a strict
-   expected failure.
-6. **Not built.** Readout events with the link hit histories,
-   histograms and the scope (specified in sections 9.3 and 13 of the
-   specification). The top level holds the event buffer port, the
-   monitor port and `readout_high` idle, so a monitor read returns 0
-   after the bank's time-out of 32 control cycles and `DOUBLE_HIT`
-   reads 0. The top-level testbench still writes registers through the
-   register bank's preset file and write port, not through the host
-   port (known issue 23).
+5. **One hit of a tower in a frame.** The map writers remember only the
+   last kept frame of each tower, so a second hit of frame *N* that
+   arrives after a hit of another frame of the same tower replaces the
+   first (three specification tests of the map store and
+   `test_one_hit_rule_out_of_frame_order`, strict expected failures).
+   The relay applies the rule exactly, so the two boards can then hold
+   different hits of that tower (row V6). An exact record per tower and
+   frame would cost about 2,000 LUT positions.
+6. **Readout, histograms and scope.** The readout (4,698 LUT positions and 1,814 flip-flops against 1,500 and 1,000) and the monitor (3,906 and 1,620 against 2,400 and 1,800) miss their rows and reach 128.62 to 131.65 and 137.53 to 144.57 MHz against 167 (run record 2026-12-22-ooc-readout-monitor). They are wired at the top level, but the testbench drives the PHY pins idle, so no top-level case reads an event, a histogram or the scope. The readout takes a two-flop copy of `busy_out`, so an event's busy flag lags the pin by two core cycles, which the model does not have. The specification
+   contradicts itself on an `rgmii_tx` reset (section 9.3.2 frees the head
+   event, sections 8.6 and 9.1 send it again; the RTL sends it again).
+   The readout takes its settings only while `config_update` is high,
+   where section 10 says they act at once. Two rules are the RTL's own:
+   an accept more than 240 frames old or 64 ahead of the board frame
+   starts at once with the incomplete flag and no records, and scope
+   trigger mode 3 acts as mode 0. A full queue of 16 event lengths drops
+   and counts an event, a case that section 9.3.2 does not list. The
+   model has no readout, so no event is compared with it.
 7. **Clustered late share.** The bit-exact model gives a late share of
    1.3e-4 for Poisson arrivals at a send window of 28 and 3.2e-3 with
    three-hit showers on one link (run record 2026-12-21-model-rate-study).
    The long Verilator run that R1 asks for has not been made.
-8. **Out-of-context timing.** The barrel core reaches 101.70 and 105.51
-   MHz on seeds 1 and 2 at 85ed112 against 167 MHz (108.54 and 123.20
-   at 1886a08). Its worst path now starts at a block RAM window memory,
-   whose read data leave 4.10 ns after the clock, and runs through the
-   time sum and nearer test; an output register in the block RAM would
-   need the request a cycle earlier. The
-   engine with twelve products reaches 148.26 and 166.58 MHz, on the
-   placement of the quotient multipliers and the queue's jump logic. The
-   neighbor link's core clock reaches 160.18 MHz on seed 1 (176.06 and
-   166.36 on seeds 2 and 3).
-9. **Top-level cases.** Eight of the 27 cases of `tests/top/test_top.py`
-   differ from the model and are strict expected failures with their
-   causes in `tests/known_misses.py`: the weak neighbor check in five
-   (known issue 3); neighbor receiver 1 losing its lock, or invalid_link
-   on the first normal frame, after a sync that moves the count inside
-   the header window; a word cut at the pins by a core reset, which the
-   model does not send and for which no latency from a core reset to the
-   pins is specified; and the exact neighbor send bit after a sync off
-   the link PLL's 20 ns grid or a PLL relock. In the gap after a load
-   the design checks digitizer headers against the old count and the
-   model against the new one; they differ only for moves over 20 ns,
-   inside the flush. `core_phase` now survives a core reset, and the
-   top level delays the trigger shift by exactly the cluster queue's
-   three cycles from release to word, so a change of that latency would
-   break the shift. Section 3.5 still says that a sync which moves the
-   grid costs a full search, which the keep-alignment rule never starts.
+8. **Out-of-context timing.** Against a third above each clock (167 MHz
+   for the core clock, 200 MHz for the link clocks), seeds 1 to 3: the
+   core reaches 147.73 to 167.17 MHz (barrel) and 147.23 to 148.68 MHz
+   (endcap), on the window memory read into the window test and the
+   endcap's column selection; the neighbor link 124.60 to 131.37 MHz on
+   the core clock and 176.40 to 183.25 MHz on the link clock, on the
+   relay's refill decision and the superframe rules; the readout 128.62
+   to 131.65 MHz and the monitor 137.53 to 144.57 MHz, with about three
+   quarters of each path in routing; the host port's transmit clock
+   157.80 to 161.24 MHz. The map store (179.50 to 190.51 MHz), the
+   engine (183.28 to 193.42 MHz), the digitizer link and the cluster
+   queue meet their targets. The map store's band output to the core
+   leaves combinationally from the block RAM output registers and is
+   timed by no out-of-context run.
+9. **Top-level cases.** All 36 design cases of `tests/top/test_top.py` differ from the model and are strict expected failures with their causes in `tests/known_misses.py`; only the eight bench self-checks pass (run at 28937bc, 14 min). In 29 cases the only wrong superframe per neighbor output is board superframe 5, the first after the first load of the frame count, which the link sends with stale hit slots, codes and a failing check where the model sends it empty with codes 3 (cause not found). Trigger words, busy and counters match the model in those cases. Other causes: a superframe leaves two bits early after a sync off the link PLL's 20 ns grid and three after a PLL relock; a superframe in flight at a core reset is sent to its end, which the specification does not settle; a word cut at the pins by a core reset; the ownership rule missing in the RTL (known issue 3, `v2_*`); the close pair of `moderate_rate_drift` (known issue 15); `reset_link_right`, where superframe 551 ends 1.3 ns before the reset and the design takes it while the model drops it; and the `rgmii_rx` and `rgmii_tx` domains, which the model lacks. The halo locks at frame 2720, so the edge cases run to about 90 us. V1 is covered at the top level with three lane phases per side; the wrong-offset sweep is in the unit tests. The top-level bench accepts the floor or the ceiling of a superframe's send time, which hid a one-bit error until the unit test of the exact first bit was added.
 10. **Model checking size.** The message model has one writer and the
     pipeline model one RAM, because two links did not finish in five
     minutes (run record 2026-12-21-model-check).
-11. **Release items not run.** Place and route on seeds 3 and 4 and
-    without the allow-fail option, the endcap image's place and route,
-    line coverage, the gate-level smoke test, the four-state run of the
-    endcap image and of clock loss, and the long rate runs. nextpnr-ecp5
-    0.11 reports no hold analysis, so a hold check needs a tool of the
-    project's own.
+11. **Release items not run.** Place and route without the allow-fail
+    option, line coverage, the gate-level smoke test, the four-state run
+    of the endcap image and of clock loss, and the long rate runs.
+    nextpnr-ecp5 0.11 reports no hold analysis, so a hold check needs a
+    tool of the project's own.
 12. **Repeated code.** The six seeded Murphi faults in
     `tests/cases/murphi/` are whole copies of the two models with one
-    rule changed, and the link and halo crossing FIFOs are two versions
-    of one design. Both should be generated from, or share, one source.
-    The four-state run builds its Icarus bench with its own copy of the
-    content-hashed build step of `tests/top/run_case.py`.
+    rule changed. The four-state run builds its Icarus bench with its own
+    copy of the content-hashed build step of `tests/top/run_case.py`. The
+    digitizer link's old-against-new bench keeps a generated copy of the
+    earlier link logic (`digitizer_link_previous.v`, from
+    `make_previous.sh`). The neighbor link's quotient table has the shape
+    of one in the digitizer receiver.
 13. **Delay stepper faults.** The `busy` output of `rtl/link/lane_delay.v`
     drives nothing in the receiver, and a request lost while idle is made
     again by the idle loop, so faults in either leave the link working.
@@ -222,112 +233,92 @@ Out-of-context figures per unit are in the run records `runs/2026-12-21-ooc-*.md
     The receiver's assumptions that counter events come only in slot
     phase 3 and that `align_ok` changes only while aligning are checked
     in simulation, not in the synthesized design.
-14. **Core outputs while the window changes.** The core's window copies
-    settle in a different order from the version before, so its outputs
-    differed from that version while `config_update` is high and for
-    eight cycles after a window change. `config_update` is high only
-    while unsynchronized or flushing, when the outputs are discarded;
-    no test covers it.
-15. **Block RAMs of the cluster queue.** The cluster queue keeps its
-    records in 23 block RAMs, against 8 in the requirements' estimate for
-    this unit. The engine's drain bookkeeping is exact only when every
-    descriptor's frame equals the capture frame, as the unit interfaces
-    require.
-16. **Windows around a jump or a core reset.** The window of a seed whose
-    band is followed by a jump of the band count within about five bands
-    can be read from entries of the new count, and a core reset lets the
-    descriptors of the two bands before its edge reach the engines,
-    which the same reset empties (review rows F3 and F4). Both affect
-    only frames that a flush sends as flush words; no test reads such a
-    window.
-17. **Block RAMs and multipliers.** The barrel image uses 156 of 208
-    block RAMs (64 for window memories) and the engines 120 multipliers
-    against 96 estimated. The histograms and scope (36 block RAMs) and
-    the host port (10) would leave 6.
+14. **Window setting copies in the core.** The core keeps register
+    copies of `WINDOW` for its strips and engines, which settle within 24
+    cycles after a load. They rely on the configuration bus staying
+    static outside a load, which falls inside the flush clear.
+15. **Core faults found by the specification tests.** In the endcap the
+    core puts the higher position of two seeds of one engine on port
+    b = 0, where the unit interfaces give it the lower, so drops at the
+    drain deadline can differ from the model. The answer for a seed of
+    the first frame after reset, whose frame *N* - 1 was never
+    delivered, holds unknown bits in simulation where zeros are due. When
+    a position has two hits closer than the input rule allows across a
+    frame edge, the core compares only boundary hits, where section 6.4
+    and the model compare the frame *N* + 1 hit with every frame-*N*
+    boundary hit in the window (about 6,600 LUT positions to match); the
+    top-level case `moderate_rate_drift` seeds tower 231 in frame 1366
+    for this reason. Thirteen specification tests of the core are strict
+    expected failures for the first two causes.
+16. **Windows around a jump or a core reset.** The window of a seed
+    whose band is followed by a jump of the band count can be read from
+    entries of the new count, and a core reset lets the descriptors of
+    the two bands before its edge reach the engines, which the same
+    reset empties (review rows F3 and F4). When the band stream has gaps,
+    the seed test uses a row of frame *N* +- 1 only where the matching
+    frame-*N* row is present, a rule that the unit interfaces do not
+    state. These affect only frames that a flush sends as flush words.
+17. **Engine.** The engine reads only the unused bank row of the row
+    map, so an answer with the rows above and below exchanged is not
+    caught (`test_checks_catch_swapped_row_map[pair0]`, a strict expected
+    failure). Its check of the capture count compares the count modulo
+    256. `window_seed` leaves the engine from distributed RAM without a
+    register, a path into the core that no out-of-context run times. The
+    queue depth of 14 rests on at most eight seeds per frame, which the
+    RTL does not check. The MULT18X18D instances are simulated only on
+    the project's own model (`sim/primitives/MULT18X18D.v`).
 18. **Open carry chain ends.** The energy compares rely on
     `scripts/open_carry_ends.py` and on nextpnr leaving a carry chain's
     first carry input unrouted, where the first half never reads it.
-    The same script now moves a constant carry in into a first half of
-    its own and a carry out that the logic reads onto the sum of a last
-    half (634 chains in the barrel), with every changed shape proved on
-    both CCU2C models (`scripts/prove_carry_ends.py`, in `make test`).
-    The new halves tie their pins high and carry their value in INIT,
-    which rests on the two models and on nextpnr keeping INIT[3:0] for
-    the generate term. The proofs cover the logic; simulations of the
-    design use the plain RTL, so the chain forms are checked only by the
-    proofs, a small simulated netlist and the routed design's timing,
-    never in hardware. `flow/synth.sh` runs the proof on every chain
-    that each synthesis changes and fails the build when one differs, and 308
-    chains with a constant carry in and a used last half keep their
-    feed cell. The 258 compares whose carry out is read are one CCU2C
-    longer and their timing was not measured.
-19. **Full-size routing and timing.** Neither image routes. Five attempts
-    on the barrel image, each chosen from the reports of the one before,
-    have missed it (run records 2026-12-21-full-pnr-barrel and
-    2026-12-22-full-pnr-barrel): HeAP with router2 (109,056 overused wires
-    at best), the static placer, which leaves a third less wire (45,705),
-    the static placer without timing weights (50,346), router2's
-    alternative weights, which keep the overuse falling until it levels
-    out (36,570 after 34 iterations, the best figure), and the carry chain
-    ends moved into the chains, which save 1,268 LUT positions (51,558
-    after 18 iterations on the committed flow, seed 2, whose placement
-    left more wire than that of the best run). The endcap levels out at
-    35,302. The congestion is spread over the whole device, so the limit
-    is the fill: 87.1 % of the LUT positions in the barrel, 91.7 % in the
-    endcap, against the requirements' estimate of 53,500 LUTs (known issue
-    1). After placement nextpnr estimates the core clock at 67.88 MHz
-    against 125 and the link clocks at 74.74 and 87.10 against 150 (seed 1
-    of the committed flow), and the core to link_left delay, which carries
-    the digitizer FIFOs' Gray read pointers, at 9.28 ns against a 6.67 ns
-    destination period. No routed clock, crossing or hold figure and no
-    bitstream exists.
-20. **Resource bar and link configuration copies.** The fit check holds
-    each image to 62,000 LUT positions, 62,000 flip-flops and 200 block
-    RAMs, which neither image meets (known issue 1, review rows V3 and
-    V4). The link copies of the send window and pin offset rely on the
-    configuration load ending three link cycles before `config_update`
-    falls, which nothing checks. No latency from a core reset to the
-    pins is specified (known issue 9).
-21. **Neighbor link behind its specification.** The neighbor link RTL
-    still sends and receives the earlier superframe format. Of the
-    specification's section 4 only the whitening sequence is built and
-    tested (`rtl/neighbor/neighbor_whitening.v`). The relay from the
-    link receiver's records, per-frame codes in the deadline
-    superframe, training lock and search, the check, the ownership
-    codes and their tests are not in the RTL, and the neighbor area has
-    not been measured against the new protocol.
-22. **Core over its allocation.** The endcap core packs to 44,867 LUT
-    positions out of context, 18,367 over its row of 26,500 (run record
-    2026-12-22-ooc-core-rework). It still compares seed thresholds and
-    takes 28-bit band entries, because the boundary-hit seed test and the
-    ports of the unit interfaces' band entry and window answer are not
-    built.
-
+    `flow/synth.sh` proves every changed chain on both CCU2C models and
+    fails the build when one differs (1,484 chains in 233 shapes in the barrel and 1,498 in 230 in the endcap at 28937bc). The proofs cover the
+    logic; simulations of the design use the plain RTL, so the chain
+    forms are checked only by the proofs and the routed design's timing,
+    never in hardware.
+19. **Full-size routing and timing.** Neither image routes. The complete images exceed the device (known issue 1) and were not placed. A trial on the netlists of 84482ec, with the reworked map store, core and engines but the earlier neighbor links tied off and without the readout and monitor (66,728 and 68,778 LUT positions), ran nextpnr directly with the options of `flow/pnr.sh`, which stops at the fit check: router2 brought the overuse from about 54,000 to 5,764 wires after 104 iterations (endcap seed 1) and 6,844 after 95 (barrel seed 2), still falling, against 35,000 to 52,000 at 87 to 92 % fill before; after placement the core clock was estimated at 70.19 and 62.47 MHz against 125 and the link clocks at 91.65 to 109.05 MHz against 150 (run record 2026-12-22-full-chip-reworks). Earlier attempts at the placement and routing settings are in run records 2026-12-21-full-pnr-barrel and 2026-12-22-full-pnr-barrel. No routed clock, crossing or hold figure and no bitstream exists.
+20. **Link configuration copies.** The link copies of the send window
+    and pin offset rely on the configuration load ending three link
+    cycles before `config_update` falls, which nothing checks. No latency
+    from a core reset to the pins is specified.
+21. **Neighbor link.** Discards past their deadline are counted right
+    after the composition of *q*, not at *q* + 1. The queue refill drops
+    at most one expired entry per cycle, so a burst of more than about 17
+    expired entries in one superframe leaves too few entries for the
+    composition; no test covers it. Queue heads are checked for expiry
+    only after a composition. The codes cross into the link domain as a
+    held value sampled 21 link cycles after their load, covered by a
+    testbench assertion only. The all-3 rule needs the link status
+    records within 17 core cycles, not checked against the digitizer
+    link. The frame and halo row tables are cleared for about 62 cycles
+    after a reset or a jump, inside the flush. A correct training pattern
+    at a shifted offset inside the receiver window locks by design.
+    `HALO_DOUBLE_HIT` is counted in the link but has no read path in the
+    register bank.
+22. **Map store.** The status tables are 64 frames deep and the one-hit
+    tracker exact only while the map read lags the board frame by fewer
+    than 64 frames. The endcap writers hold their eight seed thresholds in
+    a small RAM that follows the static bus, a copy that the unit
+    interfaces' section 2 does not allow. The map store's counters reset
+    on a core reset, where the interface document keeps counters through
+    domain resets. The DP16KD branch of `map_ram.v` is synthesized, not
+    simulated.
 23. **Host port.** The host part packs out of context to 5,548 LUT
-    positions and 2,656 flip-flops against 3,000 and 2,500, and its
-    RGMII clocks reach 161.89 to 170.91 MHz (receive, met on two seeds)
-    and 157.80 to 161.24 MHz (transmit) against 167 (run record
-    2026-12-22-ooc-host-port). About 1,690 LUT4 are the register bank's
-    multiplexer over the 48 counter words that other units pass as
-    parallel buses; moving those counters into a RAM read by the bank
-    would remove most of it. The earlier attempt's failures were a
-    receiver that checked the FCS on the wrong bytes and a register bank
-    that no longer loaded the testbench's preset file; both are fixed.
-    Open: the new crossings (receive and transmit buffer pointers, the
-    network register copies on `network_toggle`, the learnt host
-    address, the counter toggles) are not yet rows of
-    `constraints/crossings.tsv`, and `make crossings` stops earlier, at
-    the `$_TBUF_` cell that the MDIO driver leaves in the synthesized
-    barrel image (a `scripts/crossings.py` run at 4cf0efc), a cell type
-    that the script does not know; the top-level testbench drives the PHY pins idle, so no
-    top-level case sends a frame, and the model's host unit is not
-    compared with the RTL, and the domain reset cases of `rgmii_rx` and
-    `rgmii_tx` alone stay strict expected failures; a frame is stored in
-    the receive buffer whole, FCS and padding included, and an ARP
-    request that finds no room is dropped without a count. The
-    four-state run passes with the port built (3 cases at 4cf0efc).
-24. **Map store rework not built.** The map store still applies offsets
-    from configuration copies, compares no seed-eligible or pattern
-    threshold at the write and replaces a second hit of a tower in one
-    frame, so the per-hit fields and the one-hit rule of the
-    specification's sections 3.6 and 5.1 exist only in the model.
+    positions and 2,656 flip-flops against 3,000 and 2,500 (run record
+    2026-12-22-ooc-host-port). The top-level testbench drives the PHY pins
+    idle and writes registers through the register bank's preset file and
+    write port, so no top-level case sends a frame or writes the
+    configuration over UDP, and the domain reset cases of `rgmii_rx` and
+    `rgmii_tx` alone stay strict expected failures because the model has
+    no such domains. A frame is stored in the receive buffer whole, FCS
+    and padding included, and an ARP request that finds no room is
+    dropped without a count. The MDIO tristate driver is left to nextpnr
+    as a `$_TBUF_` at the top-level port, which only the pack step has
+    taken so far.
+24. **Digitizer links and cluster queue.** The relock count's Gray output
+    now wraps after 256 relocks, a change at the port that no test
+    reaches. The record FIFO's full state is reached by no test, and the
+    queue's change was compared with its testbench's model output only.
+25. **Test time.** `make test` runs the suites other than the top-level
+    cases a file per worker on six workers; the neighbor link's unit
+    tests (about 10 minutes) and the digitizer link's old-against-new
+    bench (about 4 minutes a seed) set its length, about 20 minutes for those suites at 02d4063 (580 passed, 20 strict expected failures), beside the top-level cases (about 14 minutes with their two Verilator builds).

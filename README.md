@@ -44,10 +44,10 @@ database and the flow scripts' device options, lints the whole design
 for both images and runs every pytest suite (model tests, unit
 testbenches, top-level cases against the model, and the tests of the
 project's own checks). The suites other than the top-level cases run a
-file per worker on six workers. At tree 02d4063 they gave 580 passed and
-20 strict expected failures (20 min 4 s), and at 28937bc the top-level
-cases gave 8 passed and 36 strict expected failures (14 min 11 s, with
-their two Verilator builds), each listed in `tests/known_misses.py` or
+file per worker on six workers. At commit d97e70a `make test` passed in
+17 min 43 s: the other suites gave 590 passed and 20 strict expected
+failures, the top-level cases 8 passed and 36 strict expected failures
+(Verilator builds cached), each listed in `tests/known_misses.py` or
 marked in its test file with its cause. Other targets are listed below.
 
 | Target | Runs |
@@ -321,4 +321,4 @@ Out-of-context figures per unit are in the run records
 25. **Test time.** `make test` runs the suites other than the top-level
     cases a file per worker on six workers; the neighbor link's unit
     tests (about 10 minutes) and the digitizer link's old-against-new
-    bench (about 4 minutes a seed) set its length, about 20 minutes for those suites at 02d4063 (580 passed, 20 strict expected failures), beside the top-level cases (about 14 minutes with their two Verilator builds).
+    bench (about 4 minutes a seed) set its length, 16 min 32 s for those suites at d97e70a, beside the top-level cases (about 14 minutes when their two Verilator builds are not cached).

@@ -14,14 +14,17 @@ all: test
 test: check-docs check-pins check-flow lint-top test-python
 
 # The top-level cases run beside the other suites, which share no build
-# folder with them; both must pass. The other suites run a file per worker,
-# because the tests of one file share their compiled benches.
-TEST_WORKERS ?= 6
+# folder with them; both must pass. The top-level cases lock each image's
+# build, so they spread over their workers case by case. In the other
+# suites the tests of one file share their compiled benches and stay on one
+# worker, except for the files of SPREAD in tests/conftest.py.
+TEST_WORKERS ?= 8
+TOP_WORKERS  ?= 3
 
 test-python:
 	mkdir -p build
-	$(PYTHON) -m pytest -q tests/top > build/pytest_top.log 2>&1 & top=$$!; \
-	$(PYTHON) -m pytest -q -n $(TEST_WORKERS) --dist loadfile tests --ignore=tests/top; rest=$$?; \
+	$(PYTHON) -m pytest -q -n $(TOP_WORKERS) --dist load tests/top > build/pytest_top.log 2>&1 & top=$$!; \
+	$(PYTHON) -m pytest -q -n $(TEST_WORKERS) --dist loadgroup tests --ignore=tests/top; rest=$$?; \
 	wait $$top; top_status=$$?; \
 	echo "== tests/top"; cat build/pytest_top.log; \
 	test $$rest -eq 0 && test $$top_status -eq 0

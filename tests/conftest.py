@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# conftest.py  Known misses as strict expected failures
+# conftest.py  Known misses and the grouping of tests on workers
 # ----------------------------------------------------------------------
 import sys
 from pathlib import Path
@@ -11,8 +11,19 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from known_misses import KNOWN_MISSES  # noqa: E402
 
 
+# Files whose tests are spread over the pytest workers one by one. Each
+# builds its benches in a folder of its worker, so no two workers share a
+# build. The tests of any other file share their builds and stay together.
+SPREAD = {"tests/unit/test_digitizer_link.py", "tests/unit/test_neighbor_link.py"}
+
+
+# Runs before pytest-xdist's own hook, which reads the groups
+@pytest.hookimpl(tryfirst=True)
 def pytest_collection_modifyitems(config, items):
     for item in items:
         reason = KNOWN_MISSES.get(item.nodeid)
         if reason is not None:
             item.add_marker(pytest.mark.xfail(reason=reason, strict=True))
+        path = item.nodeid.split("::")[0]
+        if path not in SPREAD:
+            item.add_marker(pytest.mark.xdist_group(path))

@@ -227,3 +227,47 @@ def test_carry_ends_simulation_fails_on_wrong_init(tmp_path):
     result = run("scripts/simulate_carry_ends.py", str(tmp_path / "second"), "--gate", str(gate))
     assert result.returncode == 1
     assert "the netlists differ in simulation" in result.stderr
+
+
+# Fit gate of CI
+def gate(tmp_path, rows, *packs):
+    misses = tmp_path / "fit_misses.tsv"
+    misses.write_text("# image\tresource\treason\n" + "".join(f"{row}\n" for row in rows))
+    return run("scripts/fit_gate.py", "--misses", str(misses), *packs)
+
+
+def test_fit_gate_passes_listed_misses(tmp_path):
+    result = gate(tmp_path, ["barrel\tTRELLIS_COMB\tabove the bar"],
+                  f"barrel={CASES / 'pnr' / 'over_bar' / 'pack.log'}",
+                  f"endcap={CASES / 'pnr' / 'fits' / 'pack.log'}")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "listed miss" in result.stdout
+
+
+def test_fit_gate_fails_on_an_unlisted_miss(tmp_path):
+    result = gate(tmp_path, [], f"barrel={CASES / 'pnr' / 'over_bar' / 'pack.log'}")
+    assert result.returncode == 1
+    assert "barrel TRELLIS_COMB" in result.stderr
+
+
+def test_fit_gate_fails_on_a_listed_image_that_fits(tmp_path):
+    result = gate(tmp_path, ["endcap\tTRELLIS_COMB\tabove the bar"],
+                  f"endcap={CASES / 'pnr' / 'fits' / 'pack.log'}")
+    assert result.returncode == 1
+    assert "listed as a miss" in result.stderr
+
+
+@pytest.mark.parametrize("rows", [["barrel TRELLIS_COMB above"], ["barrel\tTRELLIS_RAMW\tno bar"],
+                                  ["barrel\tTRELLIS_COMB\tone", "barrel\tTRELLIS_COMB\ttwo"]])
+def test_fit_gate_fails_on_a_broken_list(tmp_path, rows):
+    result = gate(tmp_path, rows, f"barrel={CASES / 'pnr' / 'over_bar' / 'pack.log'}")
+    assert result.returncode == 1
+    assert "fit_gate:" in result.stderr
+
+
+def test_fit_gate_fails_without_a_pack_log(tmp_path):
+    result = gate(tmp_path, ["barrel\tTRELLIS_COMB\tabove the bar"], f"barrel={tmp_path / 'none.log'}")
+    assert result.returncode == 1
+    result = gate(tmp_path, ["barrel\tTRELLIS_COMB\tabove the bar"],
+                  f"endcap={CASES / 'pnr' / 'fits' / 'pack.log'}")
+    assert result.returncode == 1

@@ -3,6 +3,7 @@
 # Digitizer link unit tests on serial lanes
 # =====================================================================
 
+import os
 import pathlib
 import random
 import shutil
@@ -17,7 +18,8 @@ sys.path.insert(0, str(HERE / "digitizer_link"))
 
 import link_reference as ref  # noqa: E402
 
-BUILD = ROOT / "build" / "links" / "unit"
+# Each pytest worker builds and runs in a folder of its own
+BUILD = ROOT / "build" / "links" / "unit" / os.environ.get("PYTEST_XDIST_WORKER", "main")
 SLOT_NS = 80.0 / 3.0
 SLOTS = 2048
 

@@ -3,6 +3,7 @@
 # Neighbor link unit tests, two boards back to back
 # =====================================================================
 
+import os
 import pathlib
 import random
 import shutil
@@ -19,7 +20,8 @@ sys.path.insert(0, str(HERE / "neighbor_link"))
 import neighbor_protocol as protocol  # noqa: E402
 import neighbor_reference as ref  # noqa: E402
 
-BUILD = ROOT / "build" / "neighbor" / "unit"
+# Each pytest worker builds and runs in a folder of its own
+BUILD = ROOT / "build" / "neighbor" / "unit" / os.environ.get("PYTEST_XDIST_WORKER", "main")
 FRAME_BASE = 1000
 BIT_NS = Fraction(5, 3)
 INPUT_CYCLES = 17

@@ -43,12 +43,10 @@ which parses the documents, checks the pin plan against the device
 database and the flow scripts' device options, lints the whole design
 for both images and runs every pytest suite (model tests, unit
 testbenches, top-level cases against the model, and the tests of the
-project's own checks). The suites other than the top-level cases run a
-file per worker on six workers. At commit d97e70a `make test` passed in
-17 min 43 s: the other suites gave 590 passed and 20 strict expected
-failures, the top-level cases 8 passed and 36 strict expected failures
-(Verilator builds cached), each listed in `tests/known_misses.py` or
-marked in its test file with its cause. Other targets are listed below.
+project's own checks). The top-level cases run case by case on three
+workers. The other suites run on eight workers, a file per worker except
+for the digitizer and neighbor link tests, which build their benches per
+worker and spread test by test. Other targets are listed below.
 
 | Target | Runs |
 |---|---|
@@ -70,9 +68,14 @@ writes the per-unit table of `scripts/unit_table.py`.
 CI runs `.ci/run`, which installs its packages, runs `make test` and the
 planted faults, and synthesizes both images side by side, checks their
 fit after packing and checks their clock crossings. Placement and
-routing are full-size runs outside CI. An image that does not fit is
-reported as a known miss, so CI fails while the images exceed the bar
-of the specification's section 15.1, as they do now (known issue 1).
+routing are full-size runs outside CI. `flow/fit.sh` fails on an image
+above the device or the bar of the specification's section 15.1, and
+`scripts/fit_gate.py` then compares each image with the listed misses of
+`flow/fit_misses.tsv`: CI passes only if every resource above the bar is
+listed there and every listed resource is still above it. Both images'
+LUT positions are listed now (known issue 1), so CI passes with the fit
+check failing on them, and fails on any other resource above the bar or
+on an image that comes within it while still listed.
 
 ### Planted faults
 
@@ -318,7 +321,4 @@ Out-of-context figures per unit are in the run records
     now wraps after 256 relocks, a change at the port that no test
     reaches. The record FIFO's full state is reached by no test, and the
     queue's change was compared with its testbench's model output only.
-25. **Test time.** `make test` runs the suites other than the top-level
-    cases a file per worker on six workers; the neighbor link's unit
-    tests (about 10 minutes) and the digitizer link's old-against-new
-    bench (about 4 minutes a seed) set its length, 16 min 32 s for those suites at d97e70a, beside the top-level cases (about 14 minutes when their two Verilator builds are not cached).
+25. **Test time.** On the tree that spreads the tests over the workers (the commit after e209cc7), `make test` took 10 min 39 s beside a synthesis of both images (other suites 9 min 36 s on eight workers, top-level cases 2 min 22 s with their Verilator builds cached, 7 min 39 s without). The digitizer link's old-against-new bench (about 160 s a seed) and the neighbor link's lock tests (up to 89 s each) are now the longest tests. A synthesis of both images takes about 24 minutes, 499 s of each in Yosys's `memory_libmap` over 411 memories, so it sets the length of CI, above the twenty minutes aimed at.

@@ -334,45 +334,65 @@ The change was worked through the cases below.
      - serious
      - Three hit slots kept, lock only on a training pattern, the
        superframe position taken from the frame timeline.
-     - Open. The receiver in this tree still locks on the CRC-2 check,
-       and ``test_quiet_link_alignment`` is a strict expected failure.
+     - Unit: ``tests/unit/test_neighbor_link.py``, an idle, a quiet and a
+       loaded stream holding the training bits at every wrong offset
+       (``test_idle_stream_never_locks``,
+       ``test_quiet_stream_without_training_never_locks``,
+       ``test_loaded_stream_holding_training_bits_never_locks``), a
+       one-bit slip, a wrong frame count and each direction relocking
+       while the other is down, all pass. Top level: ``test_v1_stream``,
+       a strict expected failure on the neighbor send fault of the
+       README's known issue 9.
    * - V2
      - A burst of priority hits on one barrel edge column leaves the
        relay after the neighbor's read, so both boards send the shower.
      - serious
      - When a frame's halo is incomplete in one direction, every
        cross-edge comparison of that frame goes to the board whose halo
-       is incomplete.
-     - Open. The rule is not in this tree's RTL or model, and no
-       two-board case exists.
+       is incomplete (specification, section 4.6).
+     - Model: ``test_review_v2_burst_code_2_single_owner`` and
+       ``test_review_v2_relay_late_burst_flagged`` pass. Top level:
+       ``test_v2_edge_burst``, both boards, strict expected failures,
+       because the RTL core applies no ownership rule (README known
+       issue 3).
    * - V3
      - The folded barrel image holds 66,798 flip-flops, above the bar
        of 62,000, before the host port, readout, histograms and scope.
      - serious
      - A flip-flop column per unit in the resource bar, and the core's
        window path sized against it.
-     - Open. The fit check now fails above 62,000 flip-flops
-       (``tests/test_checks.py``), and no packed figure of a complete
-       image below the bar exists.
+     - Run: the complete images with live configuration pack to 59,531
+       (barrel) and 57,852 (endcap) flip-flops, within the bar (run
+       record 2026-12-22-full-chip-reworks). ``scripts/fit_gate.py``
+       checks the column in every CI run.
    * - V4
      - The allocation left no room for the endcap core or the second
        candidate class.
      - serious
      - The core allocation holds for the larger image, and 800
        positions and flip-flops are reserved for the second class.
-     - Open. No packed figure of either image meets the table.
+     - Open. Both complete images exceed the bar of 62,000 LUT
+       positions (run record 2026-12-22-full-chip-reworks), a listed
+       miss of the fit gate in CI (README known issue 1).
    * - V5
      - A frame close at the last slot's end would drift against the
        32 ns frame grid.
      - minor
      - None needed, because the close is fixed on the frame grid.
-     - Top level: the passing cases of ``tests/top/test_top.py``, which
-       compare the trigger words with the model at the pins.
+     - Top level: the release time checks of ``tests/top/test_top.py``.
+       The trigger words and their release times match the model in
+       the cases whose only difference is the neighbor send fault, but
+       no design case passes as a whole (README known issue 9).
    * - V6
      - A second hit of an edge tower can replace one that was already
        relayed, so the two boards hold different energies.
      - minor
      - Within a frame the first hit of a tower is kept and later ones
        are dropped and counted.
-     - Open. This tree still replaces the hit (row P4), and no case
-       sends a second hit after the first was relayed.
+     - Unit: ``test_first_hit_kept_second_dropped`` (relay) and
+       ``test_one_hit_rule`` (map store) pass;
+       ``test_one_hit_rule_out_of_frame_order`` is a strict expected
+       failure (README known issue 5). Model:
+       ``test_review_v6_relayed_hit_kept_on_both_boards`` passes. Top
+       level: ``test_v6_second_hit``, a strict expected failure on the
+       neighbor send fault.

@@ -28,11 +28,11 @@ lint-engine:
 
 # Unit testbenches
 test-core:
-	python3 -m pytest -q tests/unit/test_core.py
+	$(PYTHON) -m pytest -q tests/unit/test_core.py
 
 test-engine:
-	python3 -m pytest -q tests/unit/test_engine.py
+	$(PYTHON) -m pytest -q tests/unit/test_engine.py
 
 # The table is generated; this fails if the committed file differs
 recip-table:
-	python3 scripts/gen_recip.py --check
+	$(PYTHON) scripts/gen_recip.py --check

@@ -8,4 +8,4 @@ FOURSTATE_TESTS := tests/fourstate/check_fourstate.py
 
 # Release item, outside `make test`
 fourstate:
-	python3 -m pytest -q $(FOURSTATE_TESTS)
+	$(PYTHON) -m pytest -q $(FOURSTATE_TESTS)

@@ -19,7 +19,7 @@ lint-links:
 	verilator --lint-only -Wall --top-module command_rx rtl/command/command_rx.v rtl/link/lane_delay.v
 
 test-links:
-	python3 -m pytest -q tests/unit/test_digitizer_link.py tests/unit/test_command_rx.py
+	$(PYTHON) -m pytest -q tests/unit/test_digitizer_link.py tests/unit/test_command_rx.py
 
 ooc-digitizer_link:
 	flow/ooc/digitizer_link.sh

@@ -11,7 +11,7 @@ lint-map_store:
 	verilator --lint-only -Wall --top-module map_store -GIMAGE=1 $(MAP_RTL)
 
 test-map_store:
-	python3 -m pytest -q tests/unit/test_map_store.py
+	$(PYTHON) -m pytest -q tests/unit/test_map_store.py
 
 # Out of context, seeds 1 to 3 side by side, reports under build/ooc/
 ooc-map_store:

@@ -22,4 +22,4 @@ lint-neighbor_link:
 
 # Unit testbench, two links back to back on serial lanes
 test-neighbor_link:
-	python3 -m pytest -q tests/unit/test_neighbor_link.py
+	$(PYTHON) -m pytest -q tests/unit/test_neighbor_link.py

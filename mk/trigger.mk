@@ -34,7 +34,7 @@ lint-trigger: $(addprefix lint-,$(TRIGGER_UNITS))
 
 # Unit testbenches
 test-trigger:
-	python3 -m pytest -q tests/unit/test_frame_timeline.py tests/unit/test_cluster_queue.py \
+	$(PYTHON) -m pytest -q tests/unit/test_frame_timeline.py tests/unit/test_cluster_queue.py \
 	    tests/unit/test_trigger_link.py
 
 ooc-all: ooc-trigger

@@ -5,7 +5,7 @@
 TRIGGER_UNITS := frame_timeline cluster_queue trigger_link
 
 TRIGGER_LINT_FILES_frame_timeline := rtl/timeline/frame_timeline.v
-TRIGGER_LINT_FILES_cluster_queue  := rtl/trigger/cluster_queue.v rtl/trigger/cluster_history.v
+TRIGGER_LINT_FILES_cluster_queue  := rtl/trigger/cluster_queue.v rtl/trigger/cluster_history.v rtl/map/map_ram.v
 TRIGGER_LINT_FILES_trigger_link   := rtl/trigger/trigger_link.v
 
 .PHONY: ooc-trigger test-trigger lint-trigger $(addprefix ooc-,$(TRIGGER_UNITS)) \

@@ -9,8 +9,11 @@ seeds=${SEEDS:-1 2 3 4}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
+# The history's head bodies are block RAM output registers, placed as
+# DP16KD primitives, so the primitive library is read first
 yosys -q -l "$out/yosys.log" -p "
-    read_verilog $root/rtl/trigger/cluster_queue.v $root/rtl/trigger/cluster_history.v
+    read_verilog -lib +/ecp5/cells_bb.v
+    read_verilog $root/rtl/trigger/cluster_queue.v $root/rtl/trigger/cluster_history.v $root/rtl/map/map_ram.v
     synth_ecp5 -nowidelut -top cluster_queue -json $out/cluster_queue.json
     tee -q -o $out/utilization.txt stat
 "

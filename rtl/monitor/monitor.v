@@ -27,7 +27,10 @@ module monitor (
     input  wire         monitor_write,
     input  wire         monitor_read,
     input  wire [9:0]   monitor_address,
+    // No setting uses bits 31:26
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0]  monitor_write_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg          monitor_read_valid,
     output reg  [31:0]  monitor_read_data
 );
@@ -36,9 +39,10 @@ module monitor (
     // Request queue into the core domain
     // ------------------------------------------------------------------------
 
-    // Entry {write, address, data}. The core side drains it during a core
-    // reset too, answering reads with 0, so no read is left unanswered.
-    reg  [42:0] requests [0:7];
+    // Entry {write, address, data bits 25:0}, the bits that a setting uses.
+    // The core side drains it during a core reset too, answering reads with
+    // 0, so no read is left unanswered.
+    reg  [36:0] requests [0:7];
     reg  [3:0]  request_write;
     reg  [3:0]  request_write_gray;
     reg  [3:0]  request_read;
@@ -59,7 +63,7 @@ module monitor (
 
     always @(posedge control_clock) begin
         if (request_push) begin
-            requests[request_write[2:0]] <= {monitor_write, monitor_address, monitor_write_data};
+            requests[request_write[2:0]] <= {monitor_write, monitor_address, monitor_write_data[25:0]};
         end
         request_write      <= request_next;
         request_write_gray <= request_next ^ {1'b0, request_next[3:1]};
@@ -94,11 +98,12 @@ module monitor (
                      MONITOR_LOST    = 10'h006;
 
     // A request is taken from the queue into a register before it acts
-    reg  [4:0]  read_pipe;
+    reg  [5:0]  read_pipe;
+    reg         read_waiting;
     reg         request_ready;
-    reg  [42:0] request;
-    wire        request_pop = request_write_seen != request_read && read_pipe == 5'd0
-                              && !(request_ready && !request[42]);
+    reg  [36:0] request;
+    wire        request_pop = request_write_seen != request_read && read_pipe == 6'd0 && !read_waiting
+                              && !(request_ready && !request[36]);
 
     initial begin
         request_ready = 1'b0;
@@ -108,10 +113,10 @@ module monitor (
         request_ready <= request_pop;
         request       <= requests[request_read[2:0]];
     end
-    wire        request_is_write = request[42];
-    wire [9:0]  request_address  = request[41:32];
+    wire        request_is_write = request[36];
+    wire [9:0]  request_address  = request[35:26];
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [31:0] request_data     = request[31:0];
+    wire [25:0] request_data     = request[25:0];
     /* verilator lint_on UNUSEDSIGNAL */
     wire        command          = request_ready && request_is_write && !reset
                                    && request_address == MONITOR_COMMAND;
@@ -166,14 +171,35 @@ module monitor (
     end
 
     // ------------------------------------------------------------------------
+    // Array phase and register read periods
+    // ------------------------------------------------------------------------
+
+    // A register read waits for the next phase 0, in which no array starts
+    // a record, reads the arrays at the end of phase 1 and finds their counts
+    // in the count registers in the phase 0 after. Stages: block, array
+    // read, capture, engine pair sums and link choice, quad sums, answer.
+    reg  [2:0]  phase;
+
+    initial begin
+        phase        = 3'b001;
+        read_pipe    = 6'd0;
+        read_waiting = 1'b0;
+    end
+
+    always @(posedge clock) begin
+        phase        <= {phase[1:0], phase[2]};
+        read_waiting <= (read_waiting && !phase[2]) || (request_ready && !request_is_write);
+        read_pipe    <= {read_pipe[4:0], read_waiting && phase[2]};
+    end
+
+    // ------------------------------------------------------------------------
     // Histograms
     // ------------------------------------------------------------------------
 
     reg  [10:0]  hit_read_address;
-    reg  [7:0]   cluster_read_address;
+    reg  [8:0]   cluster_read_address;
     wire [143:0] hit_counts;
-    wire [143:0] mean_counts;
-    wire [143:0] sum_counts;
+    wire [143:0] cluster_counts;
     wire [7:0]   hit_lost;
     wire [7:0]   cluster_lost;
 
@@ -181,7 +207,7 @@ module monitor (
     reg          hit_clearing;
     reg          cluster_clearing;
     reg  [10:0]  hit_clear_address;
-    reg  [7:0]   cluster_clear_address;
+    reg  [8:0]   cluster_clear_address;
 
     initial begin
         hit_clearing     = 1'b0;
@@ -198,10 +224,10 @@ module monitor (
         end
         if (cluster_clear) begin
             cluster_clearing      <= 1'b1;
-            cluster_clear_address <= 8'd0;
+            cluster_clear_address <= 9'd0;
         end else if (cluster_clearing) begin
-            cluster_clear_address <= cluster_clear_address + 8'd1;
-            cluster_clearing      <= cluster_clear_address != 8'hFF;
+            cluster_clear_address <= cluster_clear_address + 9'd1;
+            cluster_clearing      <= cluster_clear_address != 9'h1FF;
         end
     end
 
@@ -210,89 +236,88 @@ module monitor (
         for (k = 0; k < 8; k = k + 1) begin : arrays
             // Bin {tower index, raw time} of link k
             histogram_array #(
-                .ADDRESS (11)
+                .ADDRESS (11),
+                .PAIRED  (0)
             ) hit_time (
-                .clock         (clock),
-                .record_valid  (record_valid[k] && record[36*k + 35]),
-                .record_bin    ({record[36*k + 23 +: 5], record[36*k + 4 +: 6]}),
-                .lost          (hit_lost[k]),
-                .clear_start   (hit_clear),
-                .clearing      (hit_clearing),
-                .clear_address (hit_clear_address),
-                .read_request  (read_pipe[0]),
-                .read_capture  (read_pipe[1]),
-                .read_address  (hit_read_address),
-                .read_data     (hit_counts[18*k +: 18])
+                .clock          (clock),
+                .phase          (phase),
+                .record_valid   (record_valid[k] && record[36*k + 35]),
+                .record_bin     ({record[36*k + 23 +: 5], record[36*k + 4 +: 6]}),
+                .record_other   (11'd0),
+                .lost           (hit_lost[k]),
+                .clear_command  (hit_clear),
+                .clear_running  (hit_clearing),
+                .clear_position (hit_clear_address),
+                .read_block     (read_pipe[0]),
+                .read_request   (read_pipe[1]),
+                .read_address   (hit_read_address),
+                .read_data      (hit_counts[18*k +: 18])
             );
 
             // Cluster {frame, position, sum, pattern, count, mean, flags,
-            // touch}, mean at bit 15 and sum at bit 36
+            // touch}, mean at bit 15 and sum at bit 36. The mean-time bins
+            // are the lower half of the block and the sum bins the upper.
             /* verilator lint_off UNUSEDSIGNAL */
             wire [16:0] sum = cluster[85*k + 36 +: 17];
-            wire        sum_lost;
             /* verilator lint_on UNUSEDSIGNAL */
 
             histogram_array #(
-                .ADDRESS (8)
-            ) mean_time (
-                .clock         (clock),
-                .record_valid  (cluster_valid[k]),
-                .record_bin    (cluster[85*k + 15 +: 8] ^ 8'h80),
-                .lost          (cluster_lost[k]),
-                .clear_start   (cluster_clear),
-                .clearing      (cluster_clearing),
-                .clear_address (cluster_clear_address),
-                .read_request  (read_pipe[0]),
-                .read_capture  (read_pipe[1]),
-                .read_address  (cluster_read_address),
-                .read_data     (mean_counts[18*k +: 18])
-            );
-
-            // Both arrays of an engine hold the same queue, so one reports
-            // the lost clusters
-            histogram_array #(
-                .ADDRESS (8)
-            ) cluster_sum (
-                .clock         (clock),
-                .record_valid  (cluster_valid[k]),
-                .record_bin    (|sum[16:14] ? 8'd255 : sum[13:6]),
-                .lost          (sum_lost),
-                .clear_start   (cluster_clear),
-                .clearing      (cluster_clearing),
-                .clear_address (cluster_clear_address),
-                .read_request  (read_pipe[0]),
-                .read_capture  (read_pipe[1]),
-                .read_address  (cluster_read_address),
-                .read_data     (sum_counts[18*k +: 18])
+                .ADDRESS (8),
+                .PAIRED  (1)
+            ) cluster_time_sum (
+                .clock          (clock),
+                .phase          (phase),
+                .record_valid   (cluster_valid[k]),
+                .record_bin     (cluster[85*k + 15 +: 8] ^ 8'h80),
+                .record_other   (|sum[16:14] ? 8'd255 : sum[13:6]),
+                .lost           (cluster_lost[k]),
+                .clear_command  (cluster_clear),
+                .clear_running  (cluster_clearing),
+                .clear_position (cluster_clear_address),
+                .read_block     (read_pipe[0]),
+                .read_request   (read_pipe[1]),
+                .read_address   (cluster_read_address),
+                .read_data      (cluster_counts[18*k +: 18])
             );
         end
     endgenerate
 
+    // Lost records, counted in groups of four by table
+    function automatic [2:0] population4;
+        input [3:0] bits;
+        begin
+            case (bits)
+                4'h0:                      population4 = 3'd0;
+                4'h1, 4'h2, 4'h4, 4'h8:    population4 = 3'd1;
+                4'h7, 4'hB, 4'hD, 4'hE:    population4 = 3'd3;
+                4'hF:                      population4 = 3'd4;
+                default:                   population4 = 3'd2;
+            endcase
+        end
+    endfunction
+
     reg  [31:0] lost_count;
-    reg  [7:0]  hit_lost_seen;
-    reg  [7:0]  cluster_lost_seen;
-    reg  [4:0]  lost_now;
-    integer     source;
+    reg  [15:0] lost_seen;
+    reg  [11:0] lost_groups;
+    integer     group;
     integer     stream;
     integer     entry;
     integer     engine;
 
     initial begin
-        lost_count        = 32'd0;
-        hit_lost_seen     = 8'd0;
-        cluster_lost_seen = 8'd0;
+        lost_count  = 32'd0;
+        lost_seen   = 16'd0;
+        lost_groups = 12'd0;
     end
 
-    always @(*) begin
-        lost_now = 5'd0;
-        for (source = 0; source < 8; source = source + 1) begin
-            lost_now = lost_now + {4'd0, hit_lost_seen[source]} + {4'd0, cluster_lost_seen[source]};
-        end
-    end
+    wire [4:0]  lost_now = ({2'd0, lost_groups[2:0]} + {2'd0, lost_groups[5:3]})
+                         + ({2'd0, lost_groups[8:6]} + {2'd0, lost_groups[11:9]});
 
     always @(posedge clock) begin
-        hit_lost_seen     <= hit_lost;
-        cluster_lost_seen <= cluster_lost;
+        lost_seen <= {cluster_lost, hit_lost};
+        for (group = 0; group < 4; group = group + 1) begin
+            lost_groups[3*group +: 3] <= population4(lost_seen[4*group +: 4]);
+        end
         if (counter_clear) begin
             lost_count <= 32'd0;
         end else begin
@@ -304,61 +329,58 @@ module monitor (
     // Scope stream
     // ------------------------------------------------------------------------
 
+    // The source is decoded once into a one-hot select, so each record bit
+    // is an AND-OR over the streams that carry it. The level compared with
+    // SCOPE_LEVEL is taken from the selected record.
+    reg  [16:0] source_select;
+    reg         source_link;
+    reg         source_accept;
     reg  [23:0] cycle_count;
     reg         source_valid;
     reg  [39:0] source_record;
-    reg  [16:0] source_level;
-    reg         source_eligible;
-    reg         source_accept;
-    reg  [23:0] source_cycle;
+    reg         source_accepted;
     reg         stream_valid;
     reg  [39:0] stream_record;
     reg         stream_level;
     reg         stream_accept;
-    reg  [23:0] stream_cycle;
+    reg  [35:0] link_record;
+    reg  [39:0] engine_record;
 
     initial begin
         cycle_count = 24'd0;
     end
 
-    // The selected stream is registered before its level is compared, and
-    // the accepts follow it through both stages.
-    always @(posedge clock) begin
-        cycle_count     <= cycle_count + 24'd1;
-        source_valid    <= 1'b0;
-        source_record   <= 40'd0;
-        source_level    <= 17'd0;
-        source_eligible <= 1'b0;
-        if (scope_source == 5'd16) begin
-            source_valid    <= accept_valid;
-            source_record   <= {accept_frame, accept_number[15:0]};
-            source_level    <= 17'h1FFFF;
-            source_eligible <= 1'b1;
-        end
+    always @(*) begin
+        link_record   = 36'd0;
+        engine_record = 40'd0;
         for (stream = 0; stream < 8; stream = stream + 1) begin
-            if (scope_source == stream[4:0]) begin
-                source_valid    <= record_valid[stream];
-                source_record   <= {4'd0, record[36*stream +: 36]};
-                source_level    <= {4'd0, record[36*stream + 10 +: 13]};
-                source_eligible <= record[36*stream + 35];
-            end
-            if (scope_source == stream[4:0] + 5'd8) begin
-                source_valid    <= cluster_valid[stream];
-                source_record   <= {cluster[85*stream + 53 +: 8], cluster[85*stream + 36 +: 17],
-                                    cluster[85*stream + 15 +: 8], cluster[85*stream + 12 +: 3],
-                                    cluster[85*stream + 23 +: 4]};
-                source_level    <= cluster[85*stream + 36 +: 17];
-                source_eligible <= 1'b1;
-            end
+            link_record   = link_record | (record[36*stream +: 36] & {36{source_select[stream]}});
+            engine_record = engine_record
+                          | ({cluster[85*stream + 53 +: 8], cluster[85*stream + 36 +: 17],
+                              cluster[85*stream + 15 +: 8], cluster[85*stream + 12 +: 3],
+                              cluster[85*stream + 23 +: 4]} & {40{source_select[8 + stream]}});
         end
-        source_accept <= accept_valid;
-        source_cycle  <= cycle_count;
+    end
+
+    wire [16:0] source_level    = source_link ? {4'd0, source_record[22:10]} : source_record[31:15];
+    wire        source_eligible = !source_link || source_record[35];
+
+    always @(posedge clock) begin
+        source_select <= scope_source > 5'd16 ? 17'd0 : 17'd1 << scope_source;
+        source_link   <= scope_source < 5'd8;
+        source_accept <= scope_source == 5'd16;
+        cycle_count   <= cycle_count + 24'd1;
+
+        source_valid    <= |(record_valid & source_select[7:0]) || |(cluster_valid & source_select[15:8])
+                           || (accept_valid && source_select[16]);
+        source_record   <= {4'd0, link_record} | engine_record
+                           | ({accept_frame, accept_number[15:0]} & {40{source_select[16]}});
+        source_accepted <= accept_valid;
 
         stream_valid  <= source_valid && !reset;
         stream_record <= source_record;
-        stream_level  <= source_eligible && source_level >= scope_level;
-        stream_accept <= source_accept;
-        stream_cycle  <= source_cycle;
+        stream_level  <= source_accept || (source_eligible && source_level >= scope_level);
+        stream_accept <= source_accepted;
     end
 
     // ------------------------------------------------------------------------
@@ -393,7 +415,7 @@ module monitor (
 
     always @(posedge clock) begin
         if (scope_take) begin
-            scope_words[scope_write] <= {stream_cycle, stream_record};
+            scope_words[scope_write] <= {cycle_count, stream_record};
         end
         scope_read <= scope_words[scope_read_address];
     end
@@ -434,12 +456,10 @@ module monitor (
     // Register reads
     // ------------------------------------------------------------------------
 
-    // Stages: request, memory read, count registers, then two levels of
-    // the engine sum and the total with the answer select. A read occupies
-    // the stages alone, so the settings and values taken with the request
-    // stay in place until its answer.
-    reg  [2:0]  read_kind;
-    reg  [2:0]  read_link;
+    // The settings and values taken with the request stay in place until
+    // its answer, because no other request is taken meanwhile.
+    reg  [1:0]  read_kind;
+    reg  [7:0]  read_link;
     reg         read_half;
     reg  [31:0] read_value;
     reg  [18:0] pair_sum [0:3];
@@ -449,10 +469,9 @@ module monitor (
     reg  [31:0] response_data;
     reg         response_toggle;
 
-    localparam [2:0] VALUE = 3'd0, HIT = 3'd1, MEAN = 3'd2, SUM = 3'd3, SCOPE = 3'd4;
+    localparam [1:0] VALUE = 2'd0, HIT = 2'd1, CLUSTER = 2'd2, SCOPE = 2'd3;
 
     initial begin
-        read_pipe       = 5'd0;
         response_toggle = 1'b0;
     end
 
@@ -462,25 +481,21 @@ module monitor (
     wire [20:0] bin_total = {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]};
 
     always @(posedge clock) begin
-        read_pipe <= {read_pipe[3:0], request_ready && !request_is_write};
-
         if (request_ready) begin
-            read_kind        <= VALUE;
-            read_value       <= 32'd0;
-            hit_read_address <= {tower[7:3], word[5:0]};
-            read_link        <= tower[2:0];
-            cluster_read_address <= word;
+            read_kind            <= VALUE;
+            read_value           <= 32'd0;
+            hit_read_address     <= {tower[7:3], word[5:0]};
+            read_link            <= 8'd1 << tower[2:0];
+            cluster_read_address <= {page[0], word};
             scope_read_address   <= {page[2:0], word[7:1]};
-            read_half        <= word[0];
+            read_half            <= word[0];
             if (reset) begin
                 read_kind <= VALUE;
             end else if (window) begin
                 if (page[7:6] == 2'b00) begin
                     read_kind <= HIT;
-                end else if (page == 8'd64) begin
-                    read_kind <= MEAN;
-                end else if (page == 8'd65) begin
-                    read_kind <= SUM;
+                end else if (page[7:1] == 7'd32) begin
+                    read_kind <= CLUSTER;
                 end else if (page[7:3] == 5'b10000) begin
                     read_kind <= SCOPE;
                 end
@@ -498,18 +513,17 @@ module monitor (
             end
         end
 
-        // Scope word one stage after the request, counts one stage later
         if (read_pipe[1]) begin
             scope_word <= scope_read;
         end
 
+        // Counts are valid in stage 3 only
         for (engine = 0; engine < 4; engine = engine + 1) begin
-            pair_sum[engine] <= read_kind == MEAN
-                           ? {1'b0, mean_counts[36*engine +: 18]} + {1'b0, mean_counts[36*engine + 18 +: 18]}
-                           : {1'b0, sum_counts[36*engine +: 18]} + {1'b0, sum_counts[36*engine + 18 +: 18]};
+            pair_sum[engine] <= {1'b0, cluster_counts[36*engine +: 18]}
+                              + {1'b0, cluster_counts[36*engine + 18 +: 18]};
         end
         for (engine = 0; engine < 8; engine = engine + 1) begin
-            if (read_pipe[2] && read_link == engine[2:0]) begin
+            if (read_pipe[3] && read_link[engine]) begin
                 hit_chosen <= hit_counts[18*engine +: 18];
             end
         end
@@ -517,11 +531,10 @@ module monitor (
         quad_sum[0] <= {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
         quad_sum[1] <= {1'b0, pair_sum[2]} + {1'b0, pair_sum[3]};
 
-        if (read_pipe[4]) begin
+        if (read_pipe[5]) begin
             case (read_kind)
                 HIT:      response_data <= {14'd0, hit_chosen};
-                MEAN,
-                SUM:      response_data <= {11'd0, bin_total};
+                CLUSTER:  response_data <= {11'd0, bin_total};
                 SCOPE:    response_data <= read_half ? scope_word[63:32] : scope_word[31:0];
                 default:  response_data <= read_value;
             endcase

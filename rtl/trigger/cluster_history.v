@@ -54,9 +54,11 @@ module cluster_history #(
     // Each entry is {lost, flags, slot}. lost marks that clusters of this
     // engine were dropped on a full queue just before this one. A registered
     // head is refilled the cycle after it is taken, so a queue is served at
-    // most every other cycle. The head body leaves its block RAM a cycle
-    // after the refill and is copied a cycle later, before it can be
-    // granted.
+    // most every other cycle. The head body is the block RAM's output
+    // register, two cycles after the refill, before it can be granted. The
+    // read address holds the head's slot until the next refill, so the
+    // register keeps the body, whose slot is rewritten only 256 cycles after
+    // its arrival.
     reg  [7:0]   grant;
     wire [7:0]   head_valid;
     wire [551:0] head;
@@ -64,30 +66,41 @@ module cluster_history #(
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : engine
-            // A slot is never read in the cycle it is written
-            (* ram_style = "block", no_rw_check *)
-            reg  [64:0] bodies [0:255];
             reg  [11:0] entries [0:15];
             reg  [4:0]  write_index;
             reg  [4:0]  read_index;
             reg         lost;
-            reg  [64:0] body_read;
-            reg  [64:0] head_body;
+            reg  [7:0]  head_slot;
             reg  [3:0]  head_marks;
             reg         head_full;
-            reg         head_loading;
+            // Bits 71:65 are the unused top of the second block
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [71:0] head_body;
+            /* verilator lint_on UNUSEDSIGNAL */
 
             wire        full   = write_index[4] != read_index[4] && write_index[3:0] == read_index[3:0];
             wire        filled = write_index != read_index;
             wire        refill = filled && (!head_full || grant[g]);
             wire [11:0] next   = entries[read_index[3:0]];
+            wire [7:0]  slot   = refill ? next[7:0] : head_slot;
 
-            always @(posedge clock) begin
-                bodies[arrival] <= body[65*g +: 65];
-                if (refill) begin
-                    body_read <= bodies[next[7:0]];
-                end
-            end
+            map_ram low_half (
+                .clock         (clock),
+                .write_enable  (1'b1),
+                .write_address ({1'b0, arrival}),
+                .write_data    (body[65*g +: 36]),
+                .read_address  ({1'b0, slot}),
+                .read_data     (head_body[35:0])
+            );
+
+            map_ram high_half (
+                .clock         (clock),
+                .write_enable  (1'b1),
+                .write_address ({1'b0, arrival}),
+                .write_data    ({7'd0, body[65*g + 36 +: 29]}),
+                .read_address  ({1'b0, slot}),
+                .read_data     (head_body[71:36])
+            );
 
             always @(posedge clock) begin
                 if (record_valid[g] && !full) begin
@@ -117,17 +130,14 @@ module cluster_history #(
                         head_full <= 1'b0;
                     end
                 end
-                head_loading <= refill;
                 if (refill) begin
+                    head_slot  <= next[7:0];
                     head_marks <= next[11:8];
-                end
-                if (head_loading) begin
-                    head_body <= body_read;
                 end
             end
 
             assign head_valid[g]    = head_full;
-            assign head[69*g +: 69] = {head_marks[3], head_body, head_marks[2:0]};
+            assign head[69*g +: 69] = {head_marks[3], head_body[64:0], head_marks[2:0]};
         end
     endgenerate
 

@@ -406,10 +406,10 @@ module cluster_queue #(
 
     // In any cycle the window holds exactly two frames, one of each parity,
     // so each selection sees records of a single frame. Pairs of engines are
-    // decided first, then the four pair winners are compared all against
-    // all and the one that ranks above the other three is taken. A tie
-    // goes to the lower index, which cannot arise between two clusters of
-    // one frame because their positions differ.
+    // decided first, then the pair winners two by two, then the two that
+    // are left. A tie goes to the lower engine, which cannot arise between
+    // two clusters of one frame because their positions differ. A selection
+    // without a candidate is all zeros.
     wire               choice_valid  [0:1];
     wire [PAYLOAD-1:0] choice_best   [0:1];
     wire [3:0]         choice_count  [0:1];
@@ -429,15 +429,11 @@ module cluster_queue #(
         for (p = 0; p < 2; p = p + 1) begin : parity
             reg  [3:0]         pair_valid;
             reg  [PAYLOAD-1:0] pair_best [0:3];
-            reg  [3:0]         cross_valid;
-            reg  [PAYLOAD-1:0] cross_best [0:3];
-            reg  [5:0]         cross_greater;
+            reg  [1:0]         quad_valid;
+            reg  [PAYLOAD-1:0] quad_best [0:1];
             reg                select_valid;
             reg  [PAYLOAD-1:0] select_best;
             reg  [3:0]         count [0:2];
-            reg  [3:0]         winner;
-            reg  [PAYLOAD-1:0] chosen;
-            integer            i, j;
 
             // Pair winners
             for (n = 0; n < 4; n = n + 1) begin : pairs
@@ -451,51 +447,29 @@ module cluster_queue #(
                 end
             end
 
-            // cross_greater is set where the lower pair winner ranks at or
-            // above the higher one, for (0, 1), (0, 2), (0, 3), (1, 2),
-            // (1, 3) and (2, 3) in that order
-            always @(posedge clock) begin
-                cross_valid <= pair_valid;
-                for (i = 0; i < 4; i = i + 1) begin
-                    cross_best[i] <= pair_best[i];
-                end
-                cross_greater[0] <= !ranks_above(pair_best[1][BEST_SUM +: 17], pair_best[1][BEST_POSITION +: 8],
-                                                 pair_best[0][BEST_SUM +: 17], pair_best[0][BEST_POSITION +: 8]);
-                cross_greater[1] <= !ranks_above(pair_best[2][BEST_SUM +: 17], pair_best[2][BEST_POSITION +: 8],
-                                                 pair_best[0][BEST_SUM +: 17], pair_best[0][BEST_POSITION +: 8]);
-                cross_greater[2] <= !ranks_above(pair_best[3][BEST_SUM +: 17], pair_best[3][BEST_POSITION +: 8],
-                                                 pair_best[0][BEST_SUM +: 17], pair_best[0][BEST_POSITION +: 8]);
-                cross_greater[3] <= !ranks_above(pair_best[2][BEST_SUM +: 17], pair_best[2][BEST_POSITION +: 8],
-                                                 pair_best[1][BEST_SUM +: 17], pair_best[1][BEST_POSITION +: 8]);
-                cross_greater[4] <= !ranks_above(pair_best[3][BEST_SUM +: 17], pair_best[3][BEST_POSITION +: 8],
-                                                 pair_best[1][BEST_SUM +: 17], pair_best[1][BEST_POSITION +: 8]);
-                cross_greater[5] <= !ranks_above(pair_best[3][BEST_SUM +: 17], pair_best[3][BEST_POSITION +: 8],
-                                                 pair_best[2][BEST_SUM +: 17], pair_best[2][BEST_POSITION +: 8]);
-            end
+            // Winners of pairs (0, 1) and (2, 3), then of the two
+            for (n = 0; n < 2; n = n + 1) begin : quads
+                wire upper = pair_valid[2*n + 1]
+                             && (!pair_valid[2*n] || ranks_above(pair_best[2*n + 1][BEST_SUM +: 17],
+                                                                 pair_best[2*n + 1][BEST_POSITION +: 8],
+                                                                 pair_best[2*n][BEST_SUM +: 17],
+                                                                 pair_best[2*n][BEST_POSITION +: 8]));
 
-            // One-hot winner and its payload
-            always @(*) begin
-                winner[0] = cross_valid[0] && (!cross_valid[1] || cross_greater[0])
-                            && (!cross_valid[2] || cross_greater[1])
-                            && (!cross_valid[3] || cross_greater[2]);
-                winner[1] = cross_valid[1] && (!cross_valid[0] || !cross_greater[0])
-                            && (!cross_valid[2] || cross_greater[3])
-                            && (!cross_valid[3] || cross_greater[4]);
-                winner[2] = cross_valid[2] && (!cross_valid[0] || !cross_greater[1])
-                            && (!cross_valid[1] || !cross_greater[3])
-                            && (!cross_valid[3] || cross_greater[5]);
-                winner[3] = cross_valid[3] && (!cross_valid[0] || !cross_greater[2])
-                            && (!cross_valid[1] || !cross_greater[4])
-                            && (!cross_valid[2] || !cross_greater[5]);
-                chosen = {PAYLOAD{1'b0}};
-                for (j = 0; j < 4; j = j + 1) begin
-                    chosen = chosen | (cross_best[j] & {PAYLOAD{winner[j]}});
+                always @(posedge clock) begin
+                    quad_valid[n] <= pair_valid[2*n] || pair_valid[2*n + 1];
+                    quad_best[n]  <= upper ? pair_best[2*n + 1] : pair_best[2*n];
                 end
             end
 
+            wire upper_quad = quad_valid[1]
+                              && (!quad_valid[0] || ranks_above(quad_best[1][BEST_SUM +: 17],
+                                                                quad_best[1][BEST_POSITION +: 8],
+                                                                quad_best[0][BEST_SUM +: 17],
+                                                                quad_best[0][BEST_POSITION +: 8]));
+
             always @(posedge clock) begin
-                select_valid <= |cross_valid;
-                select_best  <= chosen;
+                select_valid <= |quad_valid;
+                select_best  <= !(|quad_valid) ? {PAYLOAD{1'b0}} : upper_quad ? quad_best[1] : quad_best[0];
                 count[0] <= population(leaf_valid[8*p +: 8]);
                 count[1] <= count[0];
                 count[2] <= count[1];
@@ -704,18 +678,20 @@ module cluster_queue #(
     // Retimer store
     // ------------------------------------------------------------------------
 
-    // Entry N mod 32 holds the word of frame N with N[7:5] as its tag. Every
+    // Entry N mod 16 holds the word of frame N with N[7:4] as its tag. Every
     // frame is assembled once while the sweep runs, so an entry is rewritten
-    // every 32 frames and the tag tells the laps apart. It is distributed
+    // every 16 frames and the tag tells the laps apart. A release may
+    // therefore come at most 63 cycles after the first cycle at which its
+    // word is ready, where the timeline needs at most 5. It is distributed
     // RAM because a block RAM read without its output register takes most
     // of a cycle at 167 MHz. The frame bits of the word follow from the
     // entry, and the class-1, missed and flush bits are 0, so none of them
     // is kept.
-    reg  [59:0] store [0:31];
-    reg  [31:0] store_written;
+    reg  [60:0] store [0:15];
+    reg  [15:0] store_written;
     reg         store_write;
-    reg  [4:0]  store_address;
-    reg  [59:0] store_data;
+    reg  [3:0]  store_address;
+    reg  [60:0] store_data;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0] store_word = {assembled_bits, crc4(assembled_bits)};
     /* verilator lint_on UNUSEDSIGNAL */
@@ -726,8 +702,8 @@ module cluster_queue #(
         end else begin
             store_write <= assembled_valid;
         end
-        store_address <= assembled_frame[4:0];
-        store_data    <= {assembled_frame[7:5], store_word[59:56], store_word[54:51], store_word[48:0]};
+        store_address <= assembled_frame[3:0];
+        store_data    <= {assembled_frame[7:4], store_word[59:56], store_word[54:51], store_word[48:0]};
     end
 
     always @(posedge clock) begin
@@ -738,7 +714,7 @@ module cluster_queue #(
 
     always @(posedge clock) begin
         if (reset) begin
-            store_written <= 32'd0;
+            store_written <= 16'd0;
         end else if (store_write) begin
             store_written[store_address] <= 1'b1;
         end
@@ -757,7 +733,7 @@ module cluster_queue #(
     reg        lookup_hit;
     reg [63:0] lookup_word;
 
-    wire [59:0] stored = store[request_frame[4:0]];
+    wire [60:0] stored = store[request_frame[3:0]];
 
     always @(posedge clock) begin
         if (reset) begin
@@ -771,7 +747,7 @@ module cluster_queue #(
         request_flush <= release_flush;
         lookup_frame  <= request_frame[3:0];
         lookup_flush  <= request_flush;
-        lookup_hit    <= store_written[request_frame[4:0]] && stored[59:57] == request_frame[7:5];
+        lookup_hit    <= store_written[request_frame[3:0]] && stored[60:57] == request_frame[7:4];
         lookup_word   <= {request_frame[3:0], stored[56:53], 1'b0, stored[52:49], 2'b00, stored[48:0]};
     end
 
@@ -837,29 +813,30 @@ module cluster_queue #(
     // at once, and each record enters its engine queue HISTORY_DELAY cycles
     // later, when the status of its frame is in the table. Meanwhile the
     // window frames, touch masks and window matches wait in block RAMs of
-    // their own. Their reads are registered, then the status entries of the
-    // two frames are looked up, then the flags of each record are formed,
-    // so that no step holds a RAM read and further logic. A record of
-    // neither window frame is a stray and takes the flags of a frame
-    // without status.
-    (* ram_style = "block", no_rw_check *)
-    reg  [111:0]               pending_touch  [0:15];
-    (* ram_style = "block", no_rw_check *)
-    reg  [15:0]                pending_window [0:15];
-    reg  [3:0]                 pending_write;
-    reg  [7:0]                 pending_valid  [0:15];
-    reg  [3:0]                 pending_age;
-    reg  [15:0]                window_read;
-    reg  [111:0]               touch_read;
-    wire [3:0]                 window_slot = pending_write - (HISTORY_DELAY - 4);
-    wire [3:0]                 touch_slot  = pending_write - (HISTORY_DELAY - 3);
+    // their own and leave through the blocks' output registers. Then the
+    // status entries of the two frames are looked up, then the flags of each
+    // record are formed, so that no step holds a RAM read and further logic.
+    // A record of neither window frame is a stray and takes the flags of a
+    // frame without status.
+    reg  [3:0]   pending_write;
+    reg  [7:0]   pending_valid  [0:15];
+    reg  [3:0]   pending_age;
+    wire [3:0]   window_slot = pending_write - (HISTORY_DELAY - 4);
+    wire [3:0]   touch_slot  = pending_write - (HISTORY_DELAY - 3);
+    wire [15:0]  window_read;
+    // The blocks' spare bits read back as written, zero
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [19:0]  window_spare;
+    wire [143:0] touch_read;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Each record splits into its history fields, and its window match and
     // touch mask
     reg  [519:0] arriving_body;
-    reg  [111:0] arriving_touch;
+    reg  [143:0] arriving_touch;
 
     always @(*) begin
+        arriving_touch = 144'd0;
         for (w = 0; w < 8; w = w + 1) begin
             arriving_body[65*w +: 65]  = input_cluster[RECORD*w + 12 +: 65];
             arriving_touch[14*w +: 14] = {input_cluster[RECORD*w + FRAME +: 8] == window_newest,
@@ -868,12 +845,27 @@ module cluster_queue #(
         end
     end
 
-    always @(posedge clock) begin
-        pending_touch[pending_write]  <= arriving_touch;
-        pending_window[pending_write] <= {window_newest, window_oldest};
-        window_read <= pending_window[window_slot];
-        touch_read  <= pending_touch[touch_slot];
-    end
+    map_ram pending_window (
+        .clock         (clock),
+        .write_enable  (1'b1),
+        .write_address ({5'd0, pending_write}),
+        .write_data    ({20'd0, window_newest, window_oldest}),
+        .read_address  ({5'd0, window_slot}),
+        .read_data     ({window_spare, window_read})
+    );
+
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : pending_touch
+            map_ram block (
+                .clock         (clock),
+                .write_enable  (1'b1),
+                .write_address ({5'd0, pending_write}),
+                .write_data    (arriving_touch[36*n +: 36]),
+                .read_address  ({5'd0, touch_slot}),
+                .read_data     (touch_read[36*n +: 36])
+            );
+        end
+    endgenerate
 
     // The valid marks wait HISTORY_DELAY cycles in distributed RAM. A slot
     // is read only once it has been written since the last reset, which
@@ -894,12 +886,8 @@ module cluster_queue #(
     end
 
     // Status entries of the window frames
-    reg  [7:0]  frame_newest;
-    reg  [7:0]  frame_oldest;
-
-    always @(posedge clock) begin
-        {frame_newest, frame_oldest} <= window_read;
-    end
+    wire [7:0]  frame_newest = window_read[15:8];
+    wire [7:0]  frame_oldest = window_read[7:0];
 
     // The frame flags of these entries are not needed
     /* verilator lint_off UNUSEDSIGNAL */
@@ -923,11 +911,10 @@ module cluster_queue #(
     wire [13:0] usable_oldest = found_oldest ? status_oldest : NO_STATUS[13:0];
 
     // Flags of each record
-    reg  [111:0] waiting_touch;
+    wire [111:0] waiting_touch = touch_read[111:0];
     reg  [23:0]  history_flags;
 
     always @(posedge clock) begin
-        waiting_touch <= touch_read;
         for (h = 0; h < 8; h = h + 1) begin
             history_flags[3*h +: 3] <= touch_flags(waiting_touch[14*h +: 12],
                                                    waiting_touch[14*h + 13] ? usable_newest

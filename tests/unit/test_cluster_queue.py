@@ -12,7 +12,8 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "trigger" / "cluster_queue"
-SOURCES = [ROOT / "rtl" / "trigger" / "cluster_queue.v", ROOT / "rtl" / "trigger" / "cluster_history.v"]
+SOURCES = [ROOT / "rtl" / "trigger" / "cluster_queue.v", ROOT / "rtl" / "trigger" / "cluster_history.v",
+           ROOT / "rtl" / "map" / "map_ram.v"]
 BENCH = ROOT / "tests" / "unit" / "cluster_queue" / "tb_cluster_queue.v"
 
 if str(ROOT / "model") not in sys.path:
@@ -68,6 +69,8 @@ SETTINGS = [
     ("default", ["+seed=1"]),
     ("first_release_cycle", [f"+release={17 + ENGINE_LATENCY}", "+seed=2"]),
     ("one_cycle_early", [f"+release={16 + ENGINE_LATENCY}", "+seed=3"]),
+    ("last_release_cycle", [f"+release={80 + ENGINE_LATENCY}", "+seed=4"]),
+    ("one_cycle_late", [f"+release={81 + ENGINE_LATENCY}", "+seed=8"]),
     ("all_clusters_candidates", ["+mask=0", "+seed=5"]),
     ("late_and_energy", ["+mask=5", "+seed=6", "+rate=90"]),
     ("frame_wrap", ["+frame=16777100", "+seed=7"]),
@@ -100,7 +103,7 @@ def test_planted_tie_break_is_caught(tmp_path):
     assert planted != text
     source = tmp_path / "cluster_queue.v"
     source.write_text(planted)
-    code, output = run(build("planted", [source, SOURCES[1]]), ["+seed=1"])
+    code, output = run(build("planted", [source] + SOURCES[1:]), ["+seed=1"])
     assert "FAIL" in output and "word mismatch" in output, output
 
 

@@ -24,7 +24,7 @@ module tb_cluster_queue;
 
     initial begin
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
-        if (!$value$plusargs("release=%d", release_offset)) release_offset = 120;
+        if (!$value$plusargs("release=%d", release_offset)) release_offset = 60;
         if (!$value$plusargs("mask=%d", class0_mask)) class0_mask = 7;
         if (!$value$plusargs("rate=%d", cluster_rate)) cluster_rate = 50;
         if (!$value$plusargs("frames=%d", frames)) frames = 300;
@@ -461,7 +461,8 @@ module tb_cluster_queue;
         input integer n;
         input         flush;
         begin
-            missed = release_offset < 17 + ENGINE_LATENCY;
+            // The store holds 16 frames, so a word is kept for 64 cycles
+            missed = release_offset < 17 + ENGINE_LATENCY || release_offset > 80 + ENGINE_LATENCY;
             if (flush) begin
                 bits = {n[3:0], 4'd0, 7'b0000001, 45'd0};
             end else if (missed) begin

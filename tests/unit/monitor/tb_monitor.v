@@ -345,33 +345,32 @@ module tb_monitor;
     // Read operands and count registers held through the read stages
     // ------------------------------------------------------------------------
 
-    reg  [75:0]  operands_taken;
-    wire [75:0]  operands = {dut.read_kind, dut.read_link, dut.read_half, dut.read_value,
+    reg  [80:0]  operands_taken;
+    wire [80:0]  operands = {dut.read_kind, dut.read_link, dut.read_half, dut.read_value,
                              dut.hit_read_address, dut.cluster_read_address, dut.scope_read_address,
                              dut.page};
-    reg  [431:0] counts_taken;
-    wire [431:0] counts_held = {dut.sum_counts, dut.mean_counts, dut.hit_counts};
-    wire [431:0] counts_read;
+    reg  [287:0] counts_taken;
+    wire [287:0] counts_held = {dut.cluster_counts, dut.hit_counts};
+    wire [287:0] counts_read;
 
     genvar array;
     generate
         for (array = 0; array < 8; array = array + 1) begin : read_data
             assign counts_read[18*array +: 18]       = dut.arrays[array].hit_time.memory_data;
-            assign counts_read[144 + 18*array +: 18] = dut.arrays[array].mean_time.memory_data;
-            assign counts_read[288 + 18*array +: 18] = dut.arrays[array].cluster_sum.memory_data;
+            assign counts_read[144 + 18*array +: 18] = dut.arrays[array].cluster_time_sum.memory_data;
         end
     endgenerate
 
     always @(posedge clock) begin
         if (dut.read_pipe[0]) begin
             operands_taken <= operands;
-        end else if (|dut.read_pipe[4:1] && operands !== operands_taken) begin
+        end else if (|dut.read_pipe[5:1] && operands !== operands_taken) begin
             $display("ERROR read operands changed in stage %b", dut.read_pipe);
         end
-        if (dut.read_pipe[1]) begin
+        if (dut.read_pipe[2]) begin
             counts_taken <= counts_read;
         end
-        if (dut.read_pipe[2]) begin
+        if (dut.read_pipe[3]) begin
             reads_checked = reads_checked + 1;
             if (counts_held !== counts_taken) begin
                 $display("ERROR count registers changed before the engine sum");

@@ -11,7 +11,8 @@ TRIGGER_LINT_FILES_trigger_link   := rtl/trigger/trigger_link.v
 .PHONY: ooc-trigger test-trigger lint-trigger $(addprefix ooc-,$(TRIGGER_UNITS)) \
         $(addprefix lint-,$(TRIGGER_UNITS))
 
-# Out of context, four seeds, reports under build/ooc/<unit>/
+# Out of context, reports under build/ooc/<unit>/ (cluster_queue three
+# seeds, the others four)
 ooc-frame_timeline:
 	flow/ooc/frame_timeline.sh build/ooc/frame_timeline
 

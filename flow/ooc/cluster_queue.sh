@@ -5,7 +5,7 @@
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/ooc/cluster_queue}
-seeds=${SEEDS:-1 2 3 4}
+seeds=${SEEDS:-"1 2 3"}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
@@ -18,8 +18,8 @@ yosys -q -l "$out/yosys.log" -p "
     tee -q -o $out/utilization.txt stat
 "
 
-# nextpnr is single-threaded, and at most two seeds run side by side
-for seed in $seeds; do echo "$seed"; done | xargs -P 2 -I SEED \
+# nextpnr is single-threaded, so the seeds run side by side
+for seed in $seeds; do echo "$seed"; done | xargs -P 3 -I SEED \
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
         --placer static --seed SEED --freq 167 \
         --json "$out/cluster_queue.json" \

@@ -28,6 +28,7 @@ module histogram_array #(
 
     input  wire                      read_block,
     input  wire                      read_request,
+    input  wire                      read_capture,
     input  wire [ADDRESS+PAIRED-1:0] read_address,
     output wire [17:0]               read_data
 );
@@ -46,8 +47,8 @@ module histogram_array #(
     // phase 0, when only a bin a of the other half can be read. No read
     // therefore meets a write of its own address, which a block RAM leaves
     // undefined. A register read takes the phase 1 read of a period in which
-    // no record starts, and its count is in the count register during the
-    // next phase 0.
+    // no record starts, and its count is held in a register of its own from
+    // the next phase 0, so the count register serves only the increment.
     (* ram_style = "block", no_rw_check *)
     reg  [17:0] counts [0:WORDS-1];
 
@@ -124,6 +125,7 @@ module histogram_array #(
     reg  [ENTRY-1:0] started;
     reg  [17:0]      memory_data;
     reg  [17:0]      present;
+    reg  [17:0]      read_count;
 
     initial begin
         active = 1'b0;
@@ -160,14 +162,17 @@ module histogram_array #(
         memory_data <= counts[port_address];
     end
 
-    assign read_data = present;
+    assign read_data = read_count;
 
     always @(posedge clock) begin
         queue_write <= queue_write + {3'd0, push};
         if (clear_start || clearing) begin
             present <= 18'd0;
-        end else if (phase[1] || phase[2]) begin
+        end else if (phase[1] || (PAIRED && phase[2])) begin
             present <= memory_data;
+        end
+        if (read_capture) begin
+            read_count <= clearing ? 18'd0 : memory_data;
         end
 
         if (clear_start) begin

@@ -175,9 +175,9 @@ module monitor (
     // ------------------------------------------------------------------------
 
     // A register read waits for the next phase 0, in which no array starts
-    // a record, reads the arrays at the end of phase 1 and finds their counts
-    // in the count registers in the phase 0 after. Stages: block, array
-    // read, capture, engine pair sums and link choice, quad sums, answer.
+    // a record, and reads the arrays at the end of phase 1. Stages: block,
+    // array read, capture, engine pair sums and link choice, quad sums,
+    // answer.
     reg  [2:0]  phase;
 
     initial begin
@@ -250,6 +250,7 @@ module monitor (
                 .clear_position (hit_clear_address),
                 .read_block     (read_pipe[0]),
                 .read_request   (read_pipe[1]),
+                .read_capture   (read_pipe[2]),
                 .read_address   (hit_read_address),
                 .read_data      (hit_counts[18*k +: 18])
             );
@@ -276,6 +277,7 @@ module monitor (
                 .clear_position (cluster_clear_address),
                 .read_block     (read_pipe[0]),
                 .read_request   (read_pipe[1]),
+                .read_capture   (read_pipe[2]),
                 .read_address   (cluster_read_address),
                 .read_data      (cluster_counts[18*k +: 18])
             );

@@ -209,6 +209,8 @@ module cluster_queue #(
     reg  [7:0]   drop_base;
     reg  [7:0]   window_newest;
     reg  [7:0]   window_oldest;
+    reg  [7:0]   input_newest;
+    reg  [7:0]   input_oldest;
 
     wire [9:0]   sweep_count  = {sweep_frame[7:0], sweep_band};
 
@@ -232,6 +234,8 @@ module cluster_queue #(
         for (g = 0; g < 8; g = g + 1) begin
             input_cluster[RECORD*g +: RECORD] <= cluster[85*g +: RECORD];
             input_drop_frame[8*g +: 8]        <= drop_frame[24*g +: 8];
+            input_newest[g]                   <= cluster[85*g + FRAME +: 8] == newest_count[9:2];
+            input_oldest[g]                   <= cluster[85*g + FRAME +: 8] == oldest_count[9:2];
         end
         window_newest <= newest_count[9:2];
         window_oldest <= oldest_count[9:2];
@@ -369,8 +373,7 @@ module cluster_queue #(
 
     always @(*) begin
         for (e = 0; e < 8; e = e + 1) begin
-            in_window[e] = input_cluster[RECORD*e + FRAME +: 8] == window_newest
-                           || input_cluster[RECORD*e + FRAME +: 8] == window_oldest;
+            in_window[e] = input_newest[e] || input_oldest[e];
             is_class0[e] = (input_cluster[RECORD*e + LATE] || !class0_mask[0])
                            && (input_cluster[RECORD*e + NARROW] || !class0_mask[1])
                            && (input_cluster[RECORD*e + ENERGY] || !class0_mask[2]);
@@ -406,10 +409,10 @@ module cluster_queue #(
 
     // In any cycle the window holds exactly two frames, one of each parity,
     // so each selection sees records of a single frame. Pairs of engines are
-    // decided first, then the pair winners two by two, then the two that
-    // are left. A tie goes to the lower engine, which cannot arise between
-    // two clusters of one frame because their positions differ. A selection
-    // without a candidate is all zeros.
+    // decided first, then the four pair winners are compared all against
+    // all and the one that ranks above the other three is taken. A tie
+    // goes to the lower index, which cannot arise between two clusters of
+    // one frame because their positions differ.
     wire               choice_valid  [0:1];
     wire [PAYLOAD-1:0] choice_best   [0:1];
     wire [3:0]         choice_count  [0:1];
@@ -429,11 +432,15 @@ module cluster_queue #(
         for (p = 0; p < 2; p = p + 1) begin : parity
             reg  [3:0]         pair_valid;
             reg  [PAYLOAD-1:0] pair_best [0:3];
-            reg  [1:0]         quad_valid;
-            reg  [PAYLOAD-1:0] quad_best [0:1];
+            reg  [3:0]         cross_valid;
+            reg  [PAYLOAD-1:0] cross_best [0:3];
+            reg  [5:0]         cross_greater;
             reg                select_valid;
             reg  [PAYLOAD-1:0] select_best;
             reg  [3:0]         count [0:2];
+            reg  [3:0]         winner;
+            reg  [PAYLOAD-1:0] chosen;
+            integer            i, j;
 
             // Pair winners
             for (n = 0; n < 4; n = n + 1) begin : pairs
@@ -447,29 +454,51 @@ module cluster_queue #(
                 end
             end
 
-            // Winners of pairs (0, 1) and (2, 3), then of the two
-            for (n = 0; n < 2; n = n + 1) begin : quads
-                wire upper = pair_valid[2*n + 1]
-                             && (!pair_valid[2*n] || ranks_above(pair_best[2*n + 1][BEST_SUM +: 17],
-                                                                 pair_best[2*n + 1][BEST_POSITION +: 8],
-                                                                 pair_best[2*n][BEST_SUM +: 17],
-                                                                 pair_best[2*n][BEST_POSITION +: 8]));
+            // cross_greater is set where the lower pair winner ranks at or
+            // above the higher one, for (0, 1), (0, 2), (0, 3), (1, 2),
+            // (1, 3) and (2, 3) in that order
+            always @(posedge clock) begin
+                cross_valid <= pair_valid;
+                for (i = 0; i < 4; i = i + 1) begin
+                    cross_best[i] <= pair_best[i];
+                end
+                cross_greater[0] <= !ranks_above(pair_best[1][BEST_SUM +: 17], pair_best[1][BEST_POSITION +: 8],
+                                                 pair_best[0][BEST_SUM +: 17], pair_best[0][BEST_POSITION +: 8]);
+                cross_greater[1] <= !ranks_above(pair_best[2][BEST_SUM +: 17], pair_best[2][BEST_POSITION +: 8],
+                                                 pair_best[0][BEST_SUM +: 17], pair_best[0][BEST_POSITION +: 8]);
+                cross_greater[2] <= !ranks_above(pair_best[3][BEST_SUM +: 17], pair_best[3][BEST_POSITION +: 8],
+                                                 pair_best[0][BEST_SUM +: 17], pair_best[0][BEST_POSITION +: 8]);
+                cross_greater[3] <= !ranks_above(pair_best[2][BEST_SUM +: 17], pair_best[2][BEST_POSITION +: 8],
+                                                 pair_best[1][BEST_SUM +: 17], pair_best[1][BEST_POSITION +: 8]);
+                cross_greater[4] <= !ranks_above(pair_best[3][BEST_SUM +: 17], pair_best[3][BEST_POSITION +: 8],
+                                                 pair_best[1][BEST_SUM +: 17], pair_best[1][BEST_POSITION +: 8]);
+                cross_greater[5] <= !ranks_above(pair_best[3][BEST_SUM +: 17], pair_best[3][BEST_POSITION +: 8],
+                                                 pair_best[2][BEST_SUM +: 17], pair_best[2][BEST_POSITION +: 8]);
+            end
 
-                always @(posedge clock) begin
-                    quad_valid[n] <= pair_valid[2*n] || pair_valid[2*n + 1];
-                    quad_best[n]  <= upper ? pair_best[2*n + 1] : pair_best[2*n];
+            // One-hot winner and its payload
+            always @(*) begin
+                winner[0] = cross_valid[0] && (!cross_valid[1] || cross_greater[0])
+                            && (!cross_valid[2] || cross_greater[1])
+                            && (!cross_valid[3] || cross_greater[2]);
+                winner[1] = cross_valid[1] && (!cross_valid[0] || !cross_greater[0])
+                            && (!cross_valid[2] || cross_greater[3])
+                            && (!cross_valid[3] || cross_greater[4]);
+                winner[2] = cross_valid[2] && (!cross_valid[0] || !cross_greater[1])
+                            && (!cross_valid[1] || !cross_greater[3])
+                            && (!cross_valid[3] || cross_greater[5]);
+                winner[3] = cross_valid[3] && (!cross_valid[0] || !cross_greater[2])
+                            && (!cross_valid[1] || !cross_greater[4])
+                            && (!cross_valid[2] || !cross_greater[5]);
+                chosen = {PAYLOAD{1'b0}};
+                for (j = 0; j < 4; j = j + 1) begin
+                    chosen = chosen | (cross_best[j] & {PAYLOAD{winner[j]}});
                 end
             end
 
-            wire upper_quad = quad_valid[1]
-                              && (!quad_valid[0] || ranks_above(quad_best[1][BEST_SUM +: 17],
-                                                                quad_best[1][BEST_POSITION +: 8],
-                                                                quad_best[0][BEST_SUM +: 17],
-                                                                quad_best[0][BEST_POSITION +: 8]));
-
             always @(posedge clock) begin
-                select_valid <= |quad_valid;
-                select_best  <= !(|quad_valid) ? {PAYLOAD{1'b0}} : upper_quad ? quad_best[1] : quad_best[0];
+                select_valid <= |cross_valid;
+                select_best  <= chosen;
                 count[0] <= population(leaf_valid[8*p +: 8]);
                 count[1] <= count[0];
                 count[2] <= count[1];
@@ -839,9 +868,7 @@ module cluster_queue #(
         arriving_touch = 144'd0;
         for (w = 0; w < 8; w = w + 1) begin
             arriving_body[65*w +: 65]  = input_cluster[RECORD*w + 12 +: 65];
-            arriving_touch[14*w +: 14] = {input_cluster[RECORD*w + FRAME +: 8] == window_newest,
-                                          input_cluster[RECORD*w + FRAME +: 8] == window_oldest,
-                                          input_cluster[RECORD*w +: 12]};
+            arriving_touch[14*w +: 14] = {input_newest[w], input_oldest[w], input_cluster[RECORD*w +: 12]};
         end
     end
 

@@ -1844,16 +1844,21 @@ through every domain reset.
 The hit-time histogram of link *L* is one counter array of 2,048 bins,
 which takes one record every three core cycles behind a queue of eight.
 A link delivers at most one hit per slot, 3.33 core cycles. The cluster
-histograms are kept per engine, each engine's array taking one cluster
-every three cycles behind its own queue of eight, and a read returns
-the sum of the eight engines' counters of a bin (up to 2,097,144). A
-record that finds its queue full is not counted and adds one to
-``MONITOR_LOST``. At the rated load an engine delivers about one
-cluster in every five cycles.
+histograms are kept per engine, both histograms of an engine in one
+array that takes one cluster every three cycles behind its own queue of
+eight, and a read returns the sum of the eight engines' counters of a
+bin (up to 2,097,144). A record that finds its queue full is not counted
+and adds one to ``MONITOR_LOST``. At the rated load an engine delivers
+about one cluster in every five cycles.
+
+Every array counts on a common period of three core cycles, and a
+record starts only in the first cycle of a period. A register read
+takes one whole period in which no record starts, so a read costs every
+array one record slot.
 
 A clear command sets every counter of the chosen histograms to 0. The
 clear of the hit-time histograms takes 2,048 core cycles and that of the
-cluster histograms 256. Records that arrive during a clear are not
+cluster histograms 512. Records that arrive during a clear are not
 counted and not counted as lost. ``MONITOR_STATUS`` shows the clear
 while it runs.
 

@@ -136,9 +136,11 @@ module histogram_array #(
     wire [WIDTH-1:0] bin_b;
     wire [WIDTH-1:0] head_a;
     wire [WIDTH-1:0] write_address = clearing ? clear_address : phase[2] ? bin_a : bin_b;
-    // The count is zero while a clear runs, and stops at its top
-    wire [17:0]      updated       = present + {17'd0, !(&present) && !clearing};
-    wire             write_enable  = clearing || (active && (phase[2] || (PAIRED && phase[0])));
+    // The count is zero while a clear runs. A count at its top is not
+    // written again, which keeps the saturation test off the carry chain.
+    wire             saturated     = &present;
+    wire [17:0]      updated       = present + {17'd0, !clearing};
+    wire             write_enable  = clearing || (active && !saturated && (phase[2] || (PAIRED && phase[0])));
     wire [WIDTH-1:0] port_address  = read_request ? read_address
                                    : PAIRED && phase[1] ? bin_b
                                    : head_a;

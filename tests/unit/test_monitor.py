@@ -182,7 +182,7 @@ def test_monitor(image, name, plusargs):
 def test_planted_wrapping_counter_is_caught(tmp_path):
     # A counter that wraps past its top must fail the saturation check
     text = SOURCES[1].read_text()
-    planted = text.replace("present + {17'd0, !(&present) && !clearing}", "present + {17'd0, !clearing}")
+    planted = text.replace("active && !saturated && (phase[2]", "active && (phase[2]")
     assert planted != text
     source = tmp_path / "histogram_array.v"
     source.write_text(planted)

@@ -2498,30 +2498,67 @@ the flush that every jump starts.
 
 The allocation is 3,000 LUT positions, 3,000 flip-flops and 16 block
 RAMs. The table below gives the measured cells by module, from
-hierarchical ``synth_ecp5 -nowidelut``.
+hierarchical ``synth_ecp5 -nowidelut``, with a ``DPR16X4`` counted as four
+positions. The trigger link was not synthesized again.
 
 .. table:: Cluster queue cells by module
 
    ===============================  =========  =====  ===
    Module                           LUT pos.   FF     EBR
    ===============================  =========  =====  ===
-   candidate choice, status, word   3,085      3,343  5
-   cluster history                  742        802    18
+   candidate choice, status, word   2,912      3,215  5
+   cluster history                  805        338    18
    trigger link                     102        115    0
-   row total                        3,929      4,260  23
+   row total                        3,819      3,668  23
    ===============================  =========  =====  ===
 
-The row is not met. The input registers of the eight engine records
-hold 616 flip-flops and the payload stages of the two candidate
-selections 1,404 (leaf, pair, cross and selected, 54 bits each). The
-valid marks of the records wait their 13 cycles for the history in a
-16 x 8 distributed RAM. The history keeps each engine's bodies in
-256 x 65 bits, two block RAMs per engine, and a 65-bit head copy per
-engine (520 flip-flops). The copy is
-needed because a block RAM's output, taken from its read register
-without a fabric register, reaches the grant selection at 128 to 130 MHz
-out of context. Yosys does not place the output register of a
-``DP16KD``, so that register is not available to an inferred memory.
+Out of context the queue and its history pack to 4,127 LUT positions,
+3,553 flip-flops, 64 ``DPR16X4`` and 23 block RAMs, and close at 179.08,
+167.70 and 168.95 MHz on seeds 1 to 3 (run record
+2026-12-23-ooc-monitor-queue-area).
+
+The history keeps each engine's bodies in 256 x 65 bits, two block RAMs
+per engine, written in every cycle at the cycle's slot. The head body of
+an engine queue is the output register of its block RAMs, which are
+placed as primitives because Yosys does not infer that register. The
+read address holds the head's slot until the next refill, so the
+register keeps the body, whose slot is rewritten only 256 cycles after
+its arrival. The touch masks and window frames that wait for the status
+leave their block RAMs the same way, and the window matches are formed
+at the inputs. The retimer store holds 16 frames in 16 ``DPR16X4``, so
+a word is kept from its first release cycle for 63 more cycles, against
+the 5 that the range of ``MAP_READ`` needs (section 11).
+
+The row is not met in any column. The parts that remain are these.
+
+.. table:: Cluster queue, largest parts
+
+   ====================================================  =========  ==========
+   Part                                                  LUT pos.   Flip-flops
+   ====================================================  =========  ==========
+   input registers of eight engine records (77 bits)     --         616
+   payload stages of the two selections (54 bits each,   about 750  1,404
+   leaf, pair, cross and selected) and their selects
+   18 compares of 26 bits (13 ``CCU2C`` each)            468        --
+   64 ``DPR16X4`` (retimer store, status tables,         256        --
+   history queues, map read starts)
+   four counters of 32 bits                              128        128
+   ====================================================  =========  ==========
+
+The packed figure exceeds LUT4 plus two per ``CCU2C`` by 658 positions,
+most of them the write ports of the ``DPR16X4`` and the cells that feed
+the carry chains.
+
+A paired tree (pairs, then pair winners two by two, then the last two)
+needs six compares fewer and 216 flip-flops fewer, but puts a carry chain
+in front of each 54-bit select and closed at 120.67 and 121.85 MHz, so
+the selection keeps its compares of all pair winners against each other
+one stage ahead of the select. The block RAMs follow from the history's
+write rate. When all eight engines deliver in one cycle, 520 bits of
+bodies are written at once, which needs at least 15 blocks of 36 bits,
+and the ring of 512 records takes 2 more, so no history written by
+arrival slot fits 16. The monitor uses 28 of its 36 block RAMs (section
+15.8), and the two rows together use 51 of their 52.
 
 15.8 Time histograms and scope
 ------------------------------

@@ -29,6 +29,7 @@ module histogram_array #(
     input  wire                      read_block,
     input  wire                      read_request,
     input  wire                      read_capture,
+    input  wire                      read_copy,
     input  wire [ADDRESS+PAIRED-1:0] read_address,
     output wire [17:0]               read_data
 );
@@ -47,8 +48,8 @@ module histogram_array #(
     // phase 0, when only a bin a of the other half can be read. No read
     // therefore meets a write of its own address, which a block RAM leaves
     // undefined. A register read takes the phase 1 read of a period in which
-    // no record starts, and its count is held in a register of its own from
-    // the next phase 0, so the count register serves only the increment.
+    // no record starts. Its count passes through the count register, which
+    // sits at the block, into a register of its own in the next phase 0.
     (* ram_style = "block", no_rw_check *)
     reg  [17:0] counts [0:WORDS-1];
 
@@ -170,11 +171,11 @@ module histogram_array #(
         queue_write <= queue_write + {3'd0, push};
         if (clear_start || clearing) begin
             present <= 18'd0;
-        end else if (phase[1] || (PAIRED && phase[2])) begin
+        end else if (phase[1] || (phase[2] && (PAIRED || read_capture))) begin
             present <= memory_data;
         end
-        if (read_capture) begin
-            read_count <= clearing ? 18'd0 : memory_data;
+        if (read_copy) begin
+            read_count <= present;
         end
 
         if (clear_start) begin

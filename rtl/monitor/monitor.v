@@ -98,11 +98,11 @@ module monitor (
                      MONITOR_LOST    = 10'h006;
 
     // A request is taken from the queue into a register before it acts
-    reg  [5:0]  read_pipe;
+    reg  [6:0]  read_pipe;
     reg         read_waiting;
     reg         request_ready;
     reg  [36:0] request;
-    wire        request_pop = request_write_seen != request_read && read_pipe == 6'd0 && !read_waiting
+    wire        request_pop = request_write_seen != request_read && read_pipe == 7'd0 && !read_waiting
                               && !(request_ready && !request[36]);
 
     initial begin
@@ -176,20 +176,20 @@ module monitor (
 
     // A register read waits for the next phase 0, in which no array starts
     // a record, and reads the arrays at the end of phase 1. Stages: block,
-    // array read, capture, engine pair sums and link choice, quad sums,
-    // answer.
+    // array read, capture, copy, engine pair sums and link choice, quad
+    // sums, answer.
     reg  [2:0]  phase;
 
     initial begin
         phase        = 3'b001;
-        read_pipe    = 6'd0;
+        read_pipe    = 7'd0;
         read_waiting = 1'b0;
     end
 
     always @(posedge clock) begin
         phase        <= {phase[1:0], phase[2]};
         read_waiting <= (read_waiting && !phase[2]) || (request_ready && !request_is_write);
-        read_pipe    <= {read_pipe[4:0], read_waiting && phase[2]};
+        read_pipe    <= {read_pipe[5:0], read_waiting && phase[2]};
     end
 
     // ------------------------------------------------------------------------
@@ -251,6 +251,7 @@ module monitor (
                 .read_block     (read_pipe[0]),
                 .read_request   (read_pipe[1]),
                 .read_capture   (read_pipe[2]),
+                .read_copy      (read_pipe[3]),
                 .read_address   (hit_read_address),
                 .read_data      (hit_counts[18*k +: 18])
             );
@@ -278,6 +279,7 @@ module monitor (
                 .read_block     (read_pipe[0]),
                 .read_request   (read_pipe[1]),
                 .read_capture   (read_pipe[2]),
+                .read_copy      (read_pipe[3]),
                 .read_address   (cluster_read_address),
                 .read_data      (cluster_counts[18*k +: 18])
             );
@@ -519,13 +521,13 @@ module monitor (
             scope_word <= scope_read;
         end
 
-        // Counts are valid in stage 3 only
+        // Counts are valid in stage 4 only
         for (engine = 0; engine < 4; engine = engine + 1) begin
             pair_sum[engine] <= {1'b0, cluster_counts[36*engine +: 18]}
                               + {1'b0, cluster_counts[36*engine + 18 +: 18]};
         end
         for (engine = 0; engine < 8; engine = engine + 1) begin
-            if (read_pipe[3] && read_link[engine]) begin
+            if (read_pipe[4] && read_link[engine]) begin
                 hit_chosen <= hit_counts[18*engine +: 18];
             end
         end
@@ -533,7 +535,7 @@ module monitor (
         quad_sum[0] <= {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
         quad_sum[1] <= {1'b0, pair_sum[2]} + {1'b0, pair_sum[3]};
 
-        if (read_pipe[5]) begin
+        if (read_pipe[6]) begin
             case (read_kind)
                 HIT:      response_data <= {14'd0, hit_chosen};
                 CLUSTER:  response_data <= {11'd0, bin_total};

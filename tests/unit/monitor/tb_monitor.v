@@ -364,13 +364,13 @@ module tb_monitor;
     always @(posedge clock) begin
         if (dut.read_pipe[0]) begin
             operands_taken <= operands;
-        end else if (|dut.read_pipe[5:1] && operands !== operands_taken) begin
+        end else if (|dut.read_pipe[6:1] && operands !== operands_taken) begin
             $display("ERROR read operands changed in stage %b", dut.read_pipe);
         end
         if (dut.read_pipe[2]) begin
             counts_taken <= counts_read;
         end
-        if (dut.read_pipe[3]) begin
+        if (dut.read_pipe[4]) begin
             reads_checked = reads_checked + 1;
             if (counts_held !== counts_taken) begin
                 $display("ERROR count registers changed before the engine sum");

@@ -2551,7 +2551,7 @@ the carry chains.
 
 A paired tree (pairs, then pair winners two by two, then the last two)
 needs six compares fewer and 216 flip-flops fewer, but puts a carry chain
-in front of each 54-bit select and closed at 120.67 and 121.85 MHz, so
+in front of each 54-bit select and closed at 136.17 to 146.67 MHz, so
 the selection keeps its compares of all pair winners against each other
 one stage ahead of the select. The block RAMs follow from the history's
 write rate. When all eight engines deliver in one cycle, 520 bits of
@@ -2573,36 +2573,59 @@ RAMs. The block RAMs are counted below.
    ==================  ======  ================================================
    hit time            16      8 links x 2,048 bins x 18 bits, two 1,024 x 18
                                blocks per link
-   cluster histograms  16      8 engines x 2 histograms, one 1,024 x 18 block
-                               each, 256 bins used
+   cluster histograms  8       8 engines x 2 histograms x 256 bins, one
+                               1,024 x 18 block per engine, mean-time bins at
+                               words 0 to 255 and sum bins at 256 to 511
    scope buffer        4       1,024 words x 64 bits in four 1,024 x 18 blocks
-   total               36
+   total               28
    ==================  ======  ================================================
 
-There are 24 counter arrays, each with its own read-modify-write
-sequence of three cycles. One takes about 66 LUT positions: an 18-bit
-increment in nine carry cells (18), the saturating select (18), a
-queue of eight bin numbers in distributed RAM (12) and about 18 of
-control. That gives 1,584. The sum of eight engine counters on a read
-needs seven adders of up to 21 bits, about 150 positions. The scope's
-source select of 17 streams into 40 bits, its level compare and its
-counters take about 300, and the request queue and register decode
-about 150. The estimate is 2,180 LUT positions.
+There are 16 counter arrays, one per link and one per engine, each with
+a queue of eight records in distributed RAM and an 18-bit increment in
+nine carry cells. All arrays count on the common period of section 13.1.
+A record's first bin is read at the end of the period's first cycle and
+written at the end of its third, and an engine's second bin, in the
+other half of the block, is read at the end of the second cycle and
+written at the end of the next period's first, when only a first bin
+can be read. No read therefore meets a write of its own word, and the
+block RAMs need no bypass. The second bin of an engine shares the
+queue, the count register and the increment of the first, so the 16
+cluster arrays of two histograms each became 8.
 
-Each counter array holds about 41 flip-flops (bin address 11, counter
-value 18, state 4 and queue pointers 8), 984 in all. The scope holds
-about 160 (cycle count 24, indexes 30, settings 35, the word being
-written 64 and its state), the read path about 110 and the lost-record
-counter 32. The estimate is 1,290 flip-flops.
+A register read reads every array at the end of the second cycle of a
+period without starts, takes the count through the array's count
+register, which is placed at the block, into a read register one cycle
+later, and answers three cycles after that through the engine sum and
+the link selection. A saturated count is held by not writing it, which
+keeps the 18-input test off the increment's carry chain.
 
-The out-of-context run measured 3,906 LUT positions and 1,620
-flip-flops after packing, which is 1,506 positions over the allocation.
-Synthesis without flattening gives each cluster array 76 positions
-(LUT4 plus two per ``CCU2C``) and each hit-time array 90, 1,936 for the
-24 arrays against 1,584, and 1,425 positions and 708 flip-flops for the
-scope, request queue and read path against about 600. A register read
-loads each array's count register, which holds it for the engine sum,
-so the read path needs no copy of the 24 block RAM outputs.
+The out-of-context run (run record 2026-12-23-ooc-monitor-queue-area)
+packs the monitor to 2,895 LUT positions, 1,671 flip-flops, 66
+``DPR16X4`` and 28 block RAMs, and closes at 176.09, 177.53 and 177.97
+MHz on seeds 1 to 3. The parts, from the unflattened synthesis with a
+``DPR16X4`` counted as four positions, are these.
+
+.. table:: Monitor parts
+
+   ==============================================  =====  =========  ==========
+   Part                                            Count  LUT pos.   Flip-flops
+                                                          each       each
+   ==============================================  =====  =========  ==========
+   cluster array, two histograms of an engine      8      99         72
+   hit-time array of a link                        8      82         69
+   scope source select, 17 streams into 40 bits    1      462        --
+   rest of the top: scope, engine sum of seven     1      836        687
+   adders, link selection, answer, request queue,
+   settings and lost-record count
+   ==============================================  =====  =========  ==========
+
+The row is met in flip-flops and block RAMs and missed by 495 LUT
+positions. The source select is an AND-OR of the 17 streams for each
+of 40 bits, which needs about 12 LUT4 per bit. The 66 ``DPR16X4`` of
+the record queues and the request queue take about eight positions each
+after packing, 518 in all. Pairing the hit-time arrays of two links in
+one array would save about 35 positions a pair and double the clear of
+the hit-time histograms to 4,096 cycles, and was not done.
 
 15.9 Register bus, Ethernet, readout and commands
 -------------------------------------------------

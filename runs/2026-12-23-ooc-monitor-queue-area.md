@@ -91,13 +91,18 @@ stages, the array read data against the read registers). The planted
 fault of the monitor test now removes the saturation term from the
 write enable and is still caught.
 
+`make test` passed on this tree in 28 min 41 s on a loaded machine:
+592 passed and 20 strict expected failures in the other suites, 8
+passed and 36 strict expected failures in the top-level cases, the same
+lists as before with the two new queue cases.
+
 Each new unit was run beside its previous version (e209cc7, module
 renamed) on random streams in a bench kept outside the repository:
 
 | Bench | Stimulus | Result |
 |---|---|---|
 | queue | 20,000 cycles per seed, seeds 1 to 3, cluster rates 80 to 240 per 1,000 per engine, strays, drops, random status, release offsets 45 to 85, history reads every third cycle, resets and counter clears | every output equal in every cycle, about 5,000 words per seed |
-| monitor | 6,000 cycles of traffic per seed (links, engines, accepts), random scope source, mode, level and post count, then every register and every word of pages 0 to 66 and 128 to 135 | 19,209 reads per seed, every value equal (scope cycle counts differ by a constant), seeds 1 to 3 |
+| monitor | 6,000 cycles of traffic per seed (links, engines, accepts), random scope mode, level and post count, then every register and every word of pages 0 to 66 and 128 to 135 | 19,209 reads per seed, every value equal (scope cycle counts differ by a constant), seeds 1 to 3 with scope source 2, seeds 4 and 5 with sources 11 and 16 |
 
 Both benches were seen to fail on a bad input: a history head with two
 body bits exchanged gave 19,637 differing cycles, and a sum bin that

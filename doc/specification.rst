@@ -1844,16 +1844,21 @@ through every domain reset.
 The hit-time histogram of link *L* is one counter array of 2,048 bins,
 which takes one record every three core cycles behind a queue of eight.
 A link delivers at most one hit per slot, 3.33 core cycles. The cluster
-histograms are kept per engine, each engine's array taking one cluster
-every three cycles behind its own queue of eight, and a read returns
-the sum of the eight engines' counters of a bin (up to 2,097,144). A
-record that finds its queue full is not counted and adds one to
-``MONITOR_LOST``. At the rated load an engine delivers about one
-cluster in every five cycles.
+histograms are kept per engine, both histograms of an engine in one
+array that takes one cluster every three cycles behind its own queue of
+eight, and a read returns the sum of the eight engines' counters of a
+bin (up to 2,097,144). A record that finds its queue full is not counted
+and adds one to ``MONITOR_LOST``. At the rated load an engine delivers
+about one cluster in every five cycles.
+
+Every array counts on a common period of three core cycles, and a
+record starts only in the first cycle of a period. A register read
+takes one whole period in which no record starts, so a read costs every
+array one record slot.
 
 A clear command sets every counter of the chosen histograms to 0. The
 clear of the hit-time histograms takes 2,048 core cycles and that of the
-cluster histograms 256. Records that arrive during a clear are not
+cluster histograms 512. Records that arrive during a clear are not
 counted and not counted as lost. ``MONITOR_STATUS`` shows the clear
 while it runs.
 
@@ -2493,30 +2498,67 @@ the flush that every jump starts.
 
 The allocation is 3,000 LUT positions, 3,000 flip-flops and 16 block
 RAMs. The table below gives the measured cells by module, from
-hierarchical ``synth_ecp5 -nowidelut``.
+hierarchical ``synth_ecp5 -nowidelut``, with a ``DPR16X4`` counted as four
+positions. The trigger link was not synthesized again.
 
 .. table:: Cluster queue cells by module
 
    ===============================  =========  =====  ===
    Module                           LUT pos.   FF     EBR
    ===============================  =========  =====  ===
-   candidate choice, status, word   3,085      3,343  5
-   cluster history                  742        802    18
+   candidate choice, status, word   2,912      3,215  5
+   cluster history                  805        338    18
    trigger link                     102        115    0
-   row total                        3,929      4,260  23
+   row total                        3,819      3,668  23
    ===============================  =========  =====  ===
 
-The row is not met. The input registers of the eight engine records
-hold 616 flip-flops and the payload stages of the two candidate
-selections 1,404 (leaf, pair, cross and selected, 54 bits each). The
-valid marks of the records wait their 13 cycles for the history in a
-16 x 8 distributed RAM. The history keeps each engine's bodies in
-256 x 65 bits, two block RAMs per engine, and a 65-bit head copy per
-engine (520 flip-flops). The copy is
-needed because a block RAM's output, taken from its read register
-without a fabric register, reaches the grant selection at 128 to 130 MHz
-out of context. Yosys does not place the output register of a
-``DP16KD``, so that register is not available to an inferred memory.
+Out of context the queue and its history pack to 4,127 LUT positions,
+3,553 flip-flops, 64 ``DPR16X4`` and 23 block RAMs, and close at 179.08,
+167.70 and 168.95 MHz on seeds 1 to 3 (run record
+2026-12-23-ooc-monitor-queue-area).
+
+The history keeps each engine's bodies in 256 x 65 bits, two block RAMs
+per engine, written in every cycle at the cycle's slot. The head body of
+an engine queue is the output register of its block RAMs, which are
+placed as primitives because Yosys does not infer that register. The
+read address holds the head's slot until the next refill, so the
+register keeps the body, whose slot is rewritten only 256 cycles after
+its arrival. The touch masks and window frames that wait for the status
+leave their block RAMs the same way, and the window matches are formed
+at the inputs. The retimer store holds 16 frames in 16 ``DPR16X4``, so
+a word is kept from its first release cycle for 63 more cycles, against
+the 5 that the range of ``MAP_READ`` needs (section 11).
+
+The row is not met in any column. The parts that remain are these.
+
+.. table:: Cluster queue, largest parts
+
+   ====================================================  =========  ==========
+   Part                                                  LUT pos.   Flip-flops
+   ====================================================  =========  ==========
+   input registers of eight engine records (77 bits)     --         616
+   payload stages of the two selections (54 bits each,   about 750  1,404
+   leaf, pair, cross and selected) and their selects
+   18 compares of 26 bits (13 ``CCU2C`` each)            468        --
+   64 ``DPR16X4`` (retimer store, status tables,         256        --
+   history queues, map read starts)
+   four counters of 32 bits                              128        128
+   ====================================================  =========  ==========
+
+The packed figure exceeds LUT4 plus two per ``CCU2C`` by 658 positions,
+most of them the write ports of the ``DPR16X4`` and the cells that feed
+the carry chains.
+
+A paired tree (pairs, then pair winners two by two, then the last two)
+needs six compares fewer and 216 flip-flops fewer, but puts a carry chain
+in front of each 54-bit select and closed at 136.17 to 146.67 MHz, so
+the selection keeps its compares of all pair winners against each other
+one stage ahead of the select. The block RAMs follow from the history's
+write rate. When all eight engines deliver in one cycle, 520 bits of
+bodies are written at once, which needs at least 15 blocks of 36 bits,
+and the ring of 512 records takes 2 more, so no history written by
+arrival slot fits 16. The monitor uses 28 of its 36 block RAMs (section
+15.8), and the two rows together use 51 of their 52.
 
 15.8 Time histograms and scope
 ------------------------------
@@ -2531,36 +2573,59 @@ RAMs. The block RAMs are counted below.
    ==================  ======  ================================================
    hit time            16      8 links x 2,048 bins x 18 bits, two 1,024 x 18
                                blocks per link
-   cluster histograms  16      8 engines x 2 histograms, one 1,024 x 18 block
-                               each, 256 bins used
+   cluster histograms  8       8 engines x 2 histograms x 256 bins, one
+                               1,024 x 18 block per engine, mean-time bins at
+                               words 0 to 255 and sum bins at 256 to 511
    scope buffer        4       1,024 words x 64 bits in four 1,024 x 18 blocks
-   total               36
+   total               28
    ==================  ======  ================================================
 
-There are 24 counter arrays, each with its own read-modify-write
-sequence of three cycles. One takes about 66 LUT positions: an 18-bit
-increment in nine carry cells (18), the saturating select (18), a
-queue of eight bin numbers in distributed RAM (12) and about 18 of
-control. That gives 1,584. The sum of eight engine counters on a read
-needs seven adders of up to 21 bits, about 150 positions. The scope's
-source select of 17 streams into 40 bits, its level compare and its
-counters take about 300, and the request queue and register decode
-about 150. The estimate is 2,180 LUT positions.
+There are 16 counter arrays, one per link and one per engine, each with
+a queue of eight records in distributed RAM and an 18-bit increment in
+nine carry cells. All arrays count on the common period of section 13.1.
+A record's first bin is read at the end of the period's first cycle and
+written at the end of its third, and an engine's second bin, in the
+other half of the block, is read at the end of the second cycle and
+written at the end of the next period's first, when only a first bin
+can be read. No read therefore meets a write of its own word, and the
+block RAMs need no bypass. The second bin of an engine shares the
+queue, the count register and the increment of the first, so the 16
+cluster arrays of two histograms each became 8.
 
-Each counter array holds about 41 flip-flops (bin address 11, counter
-value 18, state 4 and queue pointers 8), 984 in all. The scope holds
-about 160 (cycle count 24, indexes 30, settings 35, the word being
-written 64 and its state), the read path about 110 and the lost-record
-counter 32. The estimate is 1,290 flip-flops.
+A register read reads every array at the end of the second cycle of a
+period without starts, takes the count through the array's count
+register, which is placed at the block, into a read register one cycle
+later, and answers three cycles after that through the engine sum and
+the link selection. A saturated count is held by not writing it, which
+keeps the 18-input test off the increment's carry chain.
 
-The out-of-context run measured 3,906 LUT positions and 1,620
-flip-flops after packing, which is 1,506 positions over the allocation.
-Synthesis without flattening gives each cluster array 76 positions
-(LUT4 plus two per ``CCU2C``) and each hit-time array 90, 1,936 for the
-24 arrays against 1,584, and 1,425 positions and 708 flip-flops for the
-scope, request queue and read path against about 600. A register read
-loads each array's count register, which holds it for the engine sum,
-so the read path needs no copy of the 24 block RAM outputs.
+The out-of-context run (run record 2026-12-23-ooc-monitor-queue-area)
+packs the monitor to 2,895 LUT positions, 1,671 flip-flops, 66
+``DPR16X4`` and 28 block RAMs, and closes at 176.09, 177.53 and 177.97
+MHz on seeds 1 to 3. The parts, from the unflattened synthesis with a
+``DPR16X4`` counted as four positions, are these.
+
+.. table:: Monitor parts
+
+   ==============================================  =====  =========  ==========
+   Part                                            Count  LUT pos.   Flip-flops
+                                                          each       each
+   ==============================================  =====  =========  ==========
+   cluster array, two histograms of an engine      8      99         72
+   hit-time array of a link                        8      82         69
+   scope source select, 17 streams into 40 bits    1      462        --
+   rest of the top: scope, engine sum of seven     1      836        687
+   adders, link selection, answer, request queue,
+   settings and lost-record count
+   ==============================================  =====  =========  ==========
+
+The row is met in flip-flops and block RAMs and missed by 495 LUT
+positions. The source select is an AND-OR of the 17 streams for each
+of 40 bits, which needs about 12 LUT4 per bit. The 66 ``DPR16X4`` of
+the record queues and the request queue take about eight positions each
+after packing, 518 in all. Pairing the hit-time arrays of two links in
+one array would save about 35 positions a pair and double the clear of
+the hit-time histograms to 4,096 cycles, and was not done.
 
 15.9 Register bus, Ethernet, readout and commands
 -------------------------------------------------

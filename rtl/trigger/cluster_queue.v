@@ -209,6 +209,8 @@ module cluster_queue #(
     reg  [7:0]   drop_base;
     reg  [7:0]   window_newest;
     reg  [7:0]   window_oldest;
+    reg  [7:0]   input_newest;
+    reg  [7:0]   input_oldest;
 
     wire [9:0]   sweep_count  = {sweep_frame[7:0], sweep_band};
 
@@ -232,6 +234,8 @@ module cluster_queue #(
         for (g = 0; g < 8; g = g + 1) begin
             input_cluster[RECORD*g +: RECORD] <= cluster[85*g +: RECORD];
             input_drop_frame[8*g +: 8]        <= drop_frame[24*g +: 8];
+            input_newest[g]                   <= cluster[85*g + FRAME +: 8] == newest_count[9:2];
+            input_oldest[g]                   <= cluster[85*g + FRAME +: 8] == oldest_count[9:2];
         end
         window_newest <= newest_count[9:2];
         window_oldest <= oldest_count[9:2];
@@ -369,8 +373,7 @@ module cluster_queue #(
 
     always @(*) begin
         for (e = 0; e < 8; e = e + 1) begin
-            in_window[e] = input_cluster[RECORD*e + FRAME +: 8] == window_newest
-                           || input_cluster[RECORD*e + FRAME +: 8] == window_oldest;
+            in_window[e] = input_newest[e] || input_oldest[e];
             is_class0[e] = (input_cluster[RECORD*e + LATE] || !class0_mask[0])
                            && (input_cluster[RECORD*e + NARROW] || !class0_mask[1])
                            && (input_cluster[RECORD*e + ENERGY] || !class0_mask[2]);
@@ -704,18 +707,20 @@ module cluster_queue #(
     // Retimer store
     // ------------------------------------------------------------------------
 
-    // Entry N mod 32 holds the word of frame N with N[7:5] as its tag. Every
+    // Entry N mod 16 holds the word of frame N with N[7:4] as its tag. Every
     // frame is assembled once while the sweep runs, so an entry is rewritten
-    // every 32 frames and the tag tells the laps apart. It is distributed
+    // every 16 frames and the tag tells the laps apart. A release may
+    // therefore come at most 63 cycles after the first cycle at which its
+    // word is ready, where the timeline needs at most 5. It is distributed
     // RAM because a block RAM read without its output register takes most
     // of a cycle at 167 MHz. The frame bits of the word follow from the
     // entry, and the class-1, missed and flush bits are 0, so none of them
     // is kept.
-    reg  [59:0] store [0:31];
-    reg  [31:0] store_written;
+    reg  [60:0] store [0:15];
+    reg  [15:0] store_written;
     reg         store_write;
-    reg  [4:0]  store_address;
-    reg  [59:0] store_data;
+    reg  [3:0]  store_address;
+    reg  [60:0] store_data;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0] store_word = {assembled_bits, crc4(assembled_bits)};
     /* verilator lint_on UNUSEDSIGNAL */
@@ -726,8 +731,8 @@ module cluster_queue #(
         end else begin
             store_write <= assembled_valid;
         end
-        store_address <= assembled_frame[4:0];
-        store_data    <= {assembled_frame[7:5], store_word[59:56], store_word[54:51], store_word[48:0]};
+        store_address <= assembled_frame[3:0];
+        store_data    <= {assembled_frame[7:4], store_word[59:56], store_word[54:51], store_word[48:0]};
     end
 
     always @(posedge clock) begin
@@ -738,7 +743,7 @@ module cluster_queue #(
 
     always @(posedge clock) begin
         if (reset) begin
-            store_written <= 32'd0;
+            store_written <= 16'd0;
         end else if (store_write) begin
             store_written[store_address] <= 1'b1;
         end
@@ -757,7 +762,7 @@ module cluster_queue #(
     reg        lookup_hit;
     reg [63:0] lookup_word;
 
-    wire [59:0] stored = store[request_frame[4:0]];
+    wire [60:0] stored = store[request_frame[3:0]];
 
     always @(posedge clock) begin
         if (reset) begin
@@ -771,7 +776,7 @@ module cluster_queue #(
         request_flush <= release_flush;
         lookup_frame  <= request_frame[3:0];
         lookup_flush  <= request_flush;
-        lookup_hit    <= store_written[request_frame[4:0]] && stored[59:57] == request_frame[7:5];
+        lookup_hit    <= store_written[request_frame[3:0]] && stored[60:57] == request_frame[7:4];
         lookup_word   <= {request_frame[3:0], stored[56:53], 1'b0, stored[52:49], 2'b00, stored[48:0]};
     end
 
@@ -837,43 +842,57 @@ module cluster_queue #(
     // at once, and each record enters its engine queue HISTORY_DELAY cycles
     // later, when the status of its frame is in the table. Meanwhile the
     // window frames, touch masks and window matches wait in block RAMs of
-    // their own. Their reads are registered, then the status entries of the
-    // two frames are looked up, then the flags of each record are formed,
-    // so that no step holds a RAM read and further logic. A record of
-    // neither window frame is a stray and takes the flags of a frame
-    // without status.
-    (* ram_style = "block", no_rw_check *)
-    reg  [111:0]               pending_touch  [0:15];
-    (* ram_style = "block", no_rw_check *)
-    reg  [15:0]                pending_window [0:15];
-    reg  [3:0]                 pending_write;
-    reg  [7:0]                 pending_valid  [0:15];
-    reg  [3:0]                 pending_age;
-    reg  [15:0]                window_read;
-    reg  [111:0]               touch_read;
-    wire [3:0]                 window_slot = pending_write - (HISTORY_DELAY - 4);
-    wire [3:0]                 touch_slot  = pending_write - (HISTORY_DELAY - 3);
+    // their own and leave through the blocks' output registers. Then the
+    // status entries of the two frames are looked up, then the flags of each
+    // record are formed, so that no step holds a RAM read and further logic.
+    // A record of neither window frame is a stray and takes the flags of a
+    // frame without status.
+    reg  [3:0]   pending_write;
+    reg  [7:0]   pending_valid  [0:15];
+    reg  [3:0]   pending_age;
+    wire [3:0]   window_slot = pending_write - (HISTORY_DELAY - 4);
+    wire [3:0]   touch_slot  = pending_write - (HISTORY_DELAY - 3);
+    wire [15:0]  window_read;
+    // The blocks' spare bits read back as written, zero
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [19:0]  window_spare;
+    wire [143:0] touch_read;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Each record splits into its history fields, and its window match and
     // touch mask
     reg  [519:0] arriving_body;
-    reg  [111:0] arriving_touch;
+    reg  [143:0] arriving_touch;
 
     always @(*) begin
+        arriving_touch = 144'd0;
         for (w = 0; w < 8; w = w + 1) begin
             arriving_body[65*w +: 65]  = input_cluster[RECORD*w + 12 +: 65];
-            arriving_touch[14*w +: 14] = {input_cluster[RECORD*w + FRAME +: 8] == window_newest,
-                                          input_cluster[RECORD*w + FRAME +: 8] == window_oldest,
-                                          input_cluster[RECORD*w +: 12]};
+            arriving_touch[14*w +: 14] = {input_newest[w], input_oldest[w], input_cluster[RECORD*w +: 12]};
         end
     end
 
-    always @(posedge clock) begin
-        pending_touch[pending_write]  <= arriving_touch;
-        pending_window[pending_write] <= {window_newest, window_oldest};
-        window_read <= pending_window[window_slot];
-        touch_read  <= pending_touch[touch_slot];
-    end
+    map_ram pending_window (
+        .clock         (clock),
+        .write_enable  (1'b1),
+        .write_address ({5'd0, pending_write}),
+        .write_data    ({20'd0, window_newest, window_oldest}),
+        .read_address  ({5'd0, window_slot}),
+        .read_data     ({window_spare, window_read})
+    );
+
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : pending_touch
+            map_ram block (
+                .clock         (clock),
+                .write_enable  (1'b1),
+                .write_address ({5'd0, pending_write}),
+                .write_data    (arriving_touch[36*n +: 36]),
+                .read_address  ({5'd0, touch_slot}),
+                .read_data     (touch_read[36*n +: 36])
+            );
+        end
+    endgenerate
 
     // The valid marks wait HISTORY_DELAY cycles in distributed RAM. A slot
     // is read only once it has been written since the last reset, which
@@ -894,12 +913,8 @@ module cluster_queue #(
     end
 
     // Status entries of the window frames
-    reg  [7:0]  frame_newest;
-    reg  [7:0]  frame_oldest;
-
-    always @(posedge clock) begin
-        {frame_newest, frame_oldest} <= window_read;
-    end
+    wire [7:0]  frame_newest = window_read[15:8];
+    wire [7:0]  frame_oldest = window_read[7:0];
 
     // The frame flags of these entries are not needed
     /* verilator lint_off UNUSEDSIGNAL */
@@ -923,11 +938,10 @@ module cluster_queue #(
     wire [13:0] usable_oldest = found_oldest ? status_oldest : NO_STATUS[13:0];
 
     // Flags of each record
-    reg  [111:0] waiting_touch;
+    wire [111:0] waiting_touch = touch_read[111:0];
     reg  [23:0]  history_flags;
 
     always @(posedge clock) begin
-        waiting_touch <= touch_read;
         for (h = 0; h < 8; h = h + 1) begin
             history_flags[3*h +: 3] <= touch_flags(waiting_touch[14*h +: 12],
                                                    waiting_touch[14*h + 13] ? usable_newest

@@ -82,11 +82,13 @@ module engine #(
     // Seed queue
     // ------------------------------------------------------------------------
 
-    // One queue in capture order, in two banks so that two seeds can be
-    // written in one cycle. Entry i sits in bank i mod 2 at address i div 2,
-    // and port 0 goes first, since it carries the lower position.
-    reg  [ENTRY-1:0] bank_even [0:7];
-    reg  [ENTRY-1:0] bank_odd  [0:7];
+    // One row per capture cycle that brings a seed, port 0 in bank 0 and
+    // port 1 in bank 1, with the valid bits of both ports. Port 0 goes first,
+    // since it carries the lower position. The pointers below count seeds,
+    // and the row pointers follow them.
+    reg  [ENTRY-1:0] bank_0    [0:15];
+    reg  [ENTRY-1:0] bank_1    [0:15];
+    reg  [1:0]       row_valid [0:15];
 
     wire [ENTRY-1:0] seed_0 = {seed_descriptor[28:14], seed_descriptor[39:29], seed_descriptor[13:0]};
     wire [ENTRY-1:0] seed_1 = {seed_descriptor[89:75], seed_descriptor[100:90], seed_descriptor[74:61]};
@@ -95,25 +97,29 @@ module engine #(
     reg  [3:0] read_pointer;
     reg  [3:0] end_newer;
     reg  [3:0] end_older;
+    reg  [3:0] write_row;
+    reg  [3:0] read_row;
+    reg  [3:0] end_newer_row;
+    reg  [3:0] end_older_row;
+    reg        head_second;
 
-    wire       one_seed    = seed_valid[0] ^ seed_valid[1];
-    wire       two_seeds   = seed_valid[0] && seed_valid[1];
-    wire       odd_write   = write_pointer[0];
-    wire [3:0] write_next  = write_pointer + {2'd0, two_seeds, one_seed};
-    wire       write_even  = (one_seed && !odd_write) || two_seeds;
-    wire       write_odd   = (one_seed && odd_write) || two_seeds;
-    wire [2:0] even_at     = write_pointer[3:1] + {2'd0, odd_write};
-    wire [ENTRY-1:0] even_data = (odd_write || !seed_valid[0]) ? seed_1 : seed_0;
-    wire [ENTRY-1:0] odd_data  = (!odd_write || !seed_valid[0]) ? seed_1 : seed_0;
+    wire       any_seed   = seed_valid[0] || seed_valid[1];
+    wire [3:0] write_next = write_pointer + {2'd0, seed_valid[0] && seed_valid[1], seed_valid[0] ^ seed_valid[1]};
+    wire [3:0] row_next   = write_row + {3'd0, any_seed};
 
     always @(posedge clock) begin
-        if (write_even) begin
-            bank_even[even_at] <= even_data;
-        end
-        if (write_odd) begin
-            bank_odd[write_pointer[3:1]] <= odd_data;
+        if (any_seed) begin
+            bank_0[write_row]    <= seed_0;
+            bank_1[write_row]    <= seed_1;
+            row_valid[write_row] <= seed_valid;
         end
     end
+
+    // The head is the second seed of its row once the first has started, or
+    // when port 0 brought none.
+    wire [1:0] head_valid = row_valid[read_row];
+    wire       head_half  = head_second || !head_valid[0];
+    wire       row_done   = head_half || !head_valid[1];
 
     // Every queued seed arrived in an earlier cycle, and the read pointer
     // never rests on an expired one, so the start needs no frame compare.
@@ -130,10 +136,8 @@ module engine #(
     wire [3:0] left_moved  = end_older - step;
     wire       expire_held  = deadline && left_held != 4'd0 && !left_held[3];
     wire       expire_moved = deadline && left_moved != 4'd0 && !left_moved[3];
-    wire [2:0] expiring    = start ? (expire_moved ? left_moved[2:0] : 3'd0)
-                                   : (expire_held ? left_held[2:0] : 3'd0);
-    wire [3:0] read_next   = start ? (expire_moved ? end_older : step)
-                                   : (expire_held ? end_older : read_pointer);
+    wire       expire      = start ? expire_moved : expire_held;
+    wire [2:0] expiring    = expire ? (start ? left_moved[2:0] : left_held[2:0]) : 3'd0;
 
     always @(posedge clock) begin
         if (queue_clear) begin
@@ -141,12 +145,28 @@ module engine #(
             read_pointer  <= 4'd0;
             end_newer     <= 4'd0;
             end_older     <= 4'd0;
+            write_row     <= 4'd0;
+            read_row      <= 4'd0;
+            end_newer_row <= 4'd0;
+            end_older_row <= 4'd0;
+            head_second   <= 1'b0;
         end else begin
             write_pointer <= write_next;
-            read_pointer  <= read_next;
+            write_row     <= row_next;
+            if (expire) begin
+                read_pointer <= end_older;
+                read_row     <= end_older_row;
+                head_second  <= 1'b0;
+            end else if (start) begin
+                read_pointer <= step;
+                read_row     <= read_row + {3'd0, row_done};
+                head_second  <= !row_done;
+            end
             if (capture_band == 2'd3) begin
-                end_newer <= write_next;
-                end_older <= end_newer;
+                end_newer     <= write_next;
+                end_older     <= end_newer;
+                end_newer_row <= row_next;
+                end_older_row <= end_newer_row;
             end
         end
     end
@@ -181,7 +201,7 @@ module engine #(
     // Window request
     // ------------------------------------------------------------------------
 
-    wire [ENTRY-1:0] head = read_pointer[0] ? bank_odd[read_pointer[3:1]] : bank_even[read_pointer[3:1]];
+    wire [ENTRY-1:0] head = head_half ? bank_1[read_row] : bank_0[read_row];
 
     assign window_request = start;
     assign window_seed    = head[24:0];
@@ -432,17 +452,17 @@ module engine #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 4: numerator, leading zeros, energy and count cuts
+    // Stage 4: numerator, exponent, energy and count cuts
     // ------------------------------------------------------------------------
 
-    // Leading zeros of the 17-bit sum, which is 16 - floor(log2 S)
-    function automatic [4:0] leading_zeros;
+    // k = floor(log2 S) of the 17-bit sum
+    function automatic [4:0] exponent;
         input [16:0] value;
         integer i;
         begin
-            leading_zeros = 5'd16;
+            exponent = 5'd0;
             for (i = 0; i < 17; i = i + 1) begin
-                if (value[i]) leading_zeros = 5'd16 - i[4:0];
+                if (value[i]) exponent = i[4:0];
             end
         end
     endfunction
@@ -467,7 +487,7 @@ module engine #(
 
     reg         valid_4;
     reg  [24:0] moment_4;
-    reg  [4:0]  zeros_4;
+    reg  [4:0]  exponent_4;
     reg  [16:0] sum_4;
     reg  [12:0] seed_energy_4;
     reg         energy_flag_4;
@@ -476,7 +496,7 @@ module engine #(
     always @(posedge clock) begin
         valid_4       <= valid_3 && !reset;
         moment_4      <= moment_total;
-        zeros_4       <= leading_zeros(sum_3);
+        exponent_4    <= exponent(sum_3);
         sum_4         <= sum_3;
         seed_energy_4 <= seed_energy_3;
         energy_flag_4 <= sum_3 >= cut_3;
@@ -487,13 +507,14 @@ module engine #(
     // Stage 5: table address, narrow flag
     // ------------------------------------------------------------------------
 
-    // With k = floor(log2 S), both the table index and the numerator are
-    // shifted left by 16 - k. The quotient then has a fixed scale:
-    // (M RECIP + 2^(16+k)) >> (17+k) = (M 2^(16-k) RECIP + 2^32) >> 33.
-    // Bit 16 of the normalized sum is always set and bits 6:0 are dropped.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [16:0] normal = sum_4 << zeros_4;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // The table index is the nine bits of S below its leading one, bits
+    // k - 1 to k - 9 of {S, 9'd0} >> 9. The shifts take the largest step
+    // first, so that each step keeps only the bits still needed.
+    wire [15:0] index_8 = exponent_4[3] ? {sum_4[14:0], 1'b0} : {sum_4[6:0], 9'd0};
+    wire [11:0] index_4 = exponent_4[2] ? index_8[15:4] : index_8[11:0];
+    wire [9:0]  index_2 = exponent_4[1] ? index_4[11:2] : index_4[9:0];
+    wire [8:0]  index_1 = exponent_4[0] ? index_2[9:1]  : index_2[8:0];
+    wire [8:0]  index   = exponent_4[4] ? sum_4[15:7]   : index_1;
 
     // 64 E >= F, with F below 2^19, holds when E exceeds F[18:6], or equals
     // it and F[5:0] is zero
@@ -504,16 +525,16 @@ module engine #(
     reg         valid_5;
     reg  [8:0]  recip_address;
     reg  [24:0] moment_5;
-    reg  [4:0]  zeros_5;
+    reg  [4:0]  exponent_5;
     reg  [16:0] sum_5;
     reg         energy_flag_5;
     reg         narrow_5;
 
     always @(posedge clock) begin
         valid_5       <= valid_4 && !reset;
-        recip_address <= normal[15:7];
+        recip_address <= index;
         moment_5      <= moment_4;
-        zeros_5       <= zeros_4;
+        exponent_5    <= exponent_4;
         sum_5         <= sum_4;
         energy_flag_5 <= energy_flag_4;
         narrow_5      <= few_4 && seed_narrow;
@@ -536,7 +557,7 @@ module engine #(
 
     reg         valid_6;
     reg  [24:0] moment_6;
-    reg  [4:0]  zeros_6;
+    reg  [4:0]  exponent_6;
     reg  [16:0] sum_6;
     reg         energy_flag_6;
     reg         narrow_6;
@@ -544,39 +565,41 @@ module engine #(
     always @(posedge clock) begin
         valid_6       <= valid_5 && !reset;
         moment_6      <= moment_5;
-        zeros_6       <= zeros_5;
+        exponent_6    <= exponent_5;
         sum_6         <= sum_5;
         energy_flag_6 <= energy_flag_5;
         narrow_6      <= narrow_5;
     end
 
     // ------------------------------------------------------------------------
-    // Stages 7 and 8: numerator shift, quotient products
+    // Stages 7 and 8: quotient products
     // ------------------------------------------------------------------------
 
     // The table word is unsigned, RECIP[512] = 2^17 included. The numerator
-    // is split into a signed high part and an unsigned low part of 17 bits.
-    // Both operands are registered in the fabric, because the block RAM's
-    // clock-to-output left no time for routing to a multiplier's own
+    // is split into a signed high part of 8 bits and an unsigned low part of
+    // 17. Both operands are registered in the fabric, because the block
+    // RAM's clock-to-output left no time for routing to a multiplier's own
     // operand register, and nextpnr times a multiplier with one operand
     // register as if it had none.
-    wire [25:0] numerator = $signed({moment_6[24], moment_6}) <<< zeros_6;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] high_product;
     wire [35:0] low_product;
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg  [17:0] recip_7;
-    reg  [25:0] numerator_7;
+    reg  [24:0] numerator_7;
+    reg  [4:0]  exponent_7, exponent_8;
 
     always @(posedge clock) begin
         recip_7     <= recip_data;
-        numerator_7 <= numerator;
+        numerator_7 <= moment_6;
+        exponent_7  <= exponent_6;
+        exponent_8  <= exponent_7;
     end
 
     engine_multiplier #(.A_SIGNED(1), .B_SIGNED(0), .REGISTERS(1)) high_multiplier (
         .clock   (clock),
-        .a       ({{9{numerator_7[25]}}, numerator_7[25:17]}),
+        .a       ({{10{numerator_7[24]}}, numerator_7[24:17]}),
         .b       (recip_7),
         .product (high_product)
     );
@@ -605,51 +628,51 @@ module engine #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 9: product bits 42:32
+    // Stage 9: product bits 42:16
     // ------------------------------------------------------------------------
 
-    // Bits 16:0 of the full product come from the low product alone, so the
-    // upper part is the high product plus the low product's bits 33:17.
+    // Bits 16:0 of M RECIP come from the low product alone, so bits 42:17
+    // are the high product plus the low product's bits 33:17.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [26:0] upper = high_product[26:0] + {10'd0, low_product[33:17]};
+    wire [25:0] upper = high_product[25:0] + {9'd0, low_product[33:17]};
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg         valid_9;
-    reg  [10:0] quotient_9;
+    reg  [26:0] scaled_9;
+    reg  [4:0]  exponent_9;
     reg  [16:0] sum_9;
     reg         energy_flag_9;
     reg         narrow_9;
 
     always @(posedge clock) begin
         valid_9       <= valid_8 && !reset;
-        quotient_9    <= upper[25:15];
+        scaled_9      <= {upper, low_product[16]};
+        exponent_9    <= exponent_8;
         sum_9         <= sum_8;
         energy_flag_9 <= energy_flag_8;
         narrow_9      <= narrow_8;
     end
 
     // ------------------------------------------------------------------------
-    // Stage 10: rounding and clamp
+    // Stage 10: quotient before rounding
     // ------------------------------------------------------------------------
 
-    // Bit 32 is the rounding bit, so (P + 2^32) >> 33 = (P[42:32] + 1) >> 1.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [11:0] rounded = {quotient_9[10], quotient_9} + 12'd1;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [10:0] mean_wide    = rounded[11:1];
-    wire [7:0]  mean_clamped = ($signed(mean_wide) > 11'sd127)  ? 8'h7F
-                             : ($signed(mean_wide) < -11'sd128) ? 8'h80
-                             :                                    mean_wide[7:0];
+    // Eleven bits of (M RECIP) >> (16 + k), largest step first
+    wire [17:0] quotient_8 = exponent_9[3] ? scaled_9[25:8]   : scaled_9[17:0];
+    wire [13:0] quotient_4 = exponent_9[2] ? quotient_8[17:4] : quotient_8[13:0];
+    wire [11:0] quotient_2 = exponent_9[1] ? quotient_4[13:2] : quotient_4[11:0];
+    wire [10:0] quotient_1 = exponent_9[0] ? quotient_2[11:1] : quotient_2[10:0];
+    wire [10:0] quotient   = exponent_9[4] ? scaled_9[26:16]  : quotient_1;
 
     reg         valid_10;
-    reg  [7:0]  mean_10;
+    reg  [10:0] quotient_10;
     reg  [16:0] sum_10;
     reg         energy_flag_10;
     reg         narrow_10;
 
     always @(posedge clock) begin
         valid_10       <= valid_9 && !reset;
-        mean_10        <= mean_clamped;
+        quotient_10    <= quotient;
         sum_10         <= sum_9;
         energy_flag_10 <= energy_flag_9;
         narrow_10      <= narrow_9;
@@ -661,7 +684,25 @@ module engine #(
 
     wire [22:0] seed_fields    = seed_store[seed_slot];
     wire [12:0] pattern_fields = pattern_wait[10];
-    wire        late           = $signed({mean_10[7], mean_10}) >= $signed(cfg_late_threshold);
+    // Bit 0 of the quotient is the rounding bit, so the mean is q + b with
+    // q = quotient >> 1 and b its bit 0. The late compare takes the same sum
+    // against the negated threshold in a chain of its own, in parallel with
+    // the rounding, because both in series did not fit the cycle.
+    wire [9:0]  half_quotient = quotient_10[10:1];
+    wire        round_up      = quotient_10[0];
+    wire [10:0] mean_wide     = {half_quotient[9], half_quotient} + {10'd0, round_up};
+    wire [7:0]  mean_10       = ($signed(mean_wide) > 11'sd127)  ? 8'h7F
+                              : ($signed(mean_wide) < -11'sd128) ? 8'h80
+                              :                                    mean_wide[7:0];
+
+    // The clamp decides every threshold outside -127 to 127
+    wire [10:0] threshold_negated = 11'd0 - {{2{cfg_late_threshold[8]}}, cfg_late_threshold};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [10:0] late_margin       = {half_quotient[9], half_quotient} + threshold_negated + {10'd0, round_up};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        late_always       = cfg_late_threshold[8] && (!cfg_late_threshold[7] || cfg_late_threshold[6:0] == 7'd0);
+    wire        late_never        = !cfg_late_threshold[8] && cfg_late_threshold[7];
+    wire        late              = late_always || (!late_never && !late_margin[10]);
 
     always @(posedge clock) begin
         if (reset) begin

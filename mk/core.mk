@@ -31,7 +31,7 @@ test-core:
 	python3 -m pytest -q tests/unit/test_core.py
 
 test-engine:
-	python3 -m pytest -q tests/unit/test_engine.py
+	python3 -m pytest -q tests/unit/test_engine.py tests/unit/test_engine_spec.py tests/unit/test_engine_previous.py
 
 # The table is generated; this fails if the committed file differs
 recip-table:

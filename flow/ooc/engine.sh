@@ -18,6 +18,13 @@ yosys -q -l "$out/yosys.log" -p "
     tee -q -o $out/utilization.txt stat
 "
 
+# Carry chain ends that the logic never reads are opened as in the
+# full-chip flow, and every changed chain is proved against its original
+cp "$out/engine.json" "$out/engine.synth.json"
+python3 "$root/scripts/open_carry_ends.py" "$out/engine.json"
+python3 "$root/scripts/prove_carry_ends.py" --workdir "$out/carry_proof" \
+    "$out/engine.synth.json" "$out/engine.json"
+
 # Twelve multipliers, each with its own product register, and the one
 # table RAM
 rams=$(awk '$2 == "DP16KD" { n = $1 } END { print n + 0 }' "$out/utilization.txt")

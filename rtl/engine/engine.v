@@ -259,9 +259,27 @@ module engine #(
     wire [2:0] moved    = {unused_0 || unused_1 || unused_2, unused_0 || unused_1, unused_0};
     wire [1:0] rotation = unused_1 ? 2'd1 : unused_2 ? 2'd2 : 2'd0;
 
+    // Window row w is bank row (unused + 1 + w) mod 4, which gives the
+    // pattern its window order directly
+    wire [1:0] unused   = {!unused_0 && !unused_1, !unused_0 && !unused_2};
+
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [215:0] ranked;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [8:0]   pattern_entry;
 
     genvar rank, column, j;
+
+    generate
+        for (j = 0; j < 9; j = j + 1) begin : pattern_choice
+            // Pattern bits of column j mod 3, indexed by the unused bank row
+            wire [3:0] by_unused;
+            for (rank = 0; rank < 4; rank = rank + 1) begin : bank_pick
+                assign by_unused[rank] = window_slots[25 * (3 * ((rank + j / 3 + 1) % 4) + j % 3) + 23];
+            end
+            assign pattern_entry[j] = by_unused[unused];
+        end
+    endgenerate
 
     generate
         for (rank = 0; rank < 3; rank = rank + 1) begin : rank_choice
@@ -286,7 +304,7 @@ module engine #(
         rotation_1 <= rotation;
         for (s = 0; s < 9; s = s + 1) begin
             energy_1[13*s +: 13] <= ranked[24*s + 10 +: 13];
-            pattern_1[s]         <= ranked[24*s + 23];
+            pattern_1[s]         <= pattern_entry[s];
         end
     end
 
@@ -315,16 +333,10 @@ module engine #(
         end
     endfunction
 
-    // Window pattern from the ranks
-    reg  [8:0] pattern_window;
+    // Rank of the seed row
     reg  [1:0] seed_rank;
 
     always @(*) begin
-        case (rotation_1)
-            2'd1:    pattern_window = {pattern_1[2:0], pattern_1[8:6], pattern_1[5:3]};
-            2'd2:    pattern_window = {pattern_1[5:3], pattern_1[2:0], pattern_1[8:6]};
-            default: pattern_window = pattern_1;
-        endcase
         case (rotation_1)
             2'd1:    seed_rank = 2'd2;
             2'd2:    seed_rank = 2'd0;
@@ -339,7 +351,7 @@ module engine #(
     integer     pattern_stage;
 
     always @(posedge clock) begin
-        pattern_wait[2] <= {pattern_window, count_1};
+        pattern_wait[2] <= {pattern_1, count_1};
         for (pattern_stage = 3; pattern_stage <= 10; pattern_stage = pattern_stage + 1) begin
             pattern_wait[pattern_stage] <= pattern_wait[pattern_stage - 1];
         end
@@ -685,9 +697,9 @@ module engine #(
     wire [22:0] seed_fields    = seed_store[seed_slot];
     wire [12:0] pattern_fields = pattern_wait[10];
     // Bit 0 of the quotient is the rounding bit, so the mean is q + b with
-    // q = quotient >> 1 and b its bit 0. The late compare takes the same sum
-    // against the negated threshold in a chain of its own, in parallel with
-    // the rounding, because both in series did not fit the cycle.
+    // q = quotient >> 1 and b its bit 0. The late compare forms q + b - T in
+    // a chain of its own, b entering through the extra low bit, in parallel
+    // with the rounding, because the two in series did not fit the cycle.
     wire [9:0]  half_quotient = quotient_10[10:1];
     wire        round_up      = quotient_10[0];
     wire [10:0] mean_wide     = {half_quotient[9], half_quotient} + {10'd0, round_up};
@@ -698,11 +710,11 @@ module engine #(
     // The clamp decides every threshold outside -127 to 127
     wire [10:0] threshold_negated = 11'd0 - {{2{cfg_late_threshold[8]}}, cfg_late_threshold};
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [10:0] late_margin       = {half_quotient[9], half_quotient} + threshold_negated + {10'd0, round_up};
+    wire [11:0] late_margin       = {half_quotient[9], half_quotient, 1'b1} + {threshold_negated, round_up};
     /* verilator lint_on UNUSEDSIGNAL */
     wire        late_always       = cfg_late_threshold[8] && (!cfg_late_threshold[7] || cfg_late_threshold[6:0] == 7'd0);
     wire        late_never        = !cfg_late_threshold[8] && cfg_late_threshold[7];
-    wire        late              = late_always || (!late_never && !late_margin[10]);
+    wire        late              = late_always || (!late_never && !late_margin[11]);
 
     always @(posedge clock) begin
         if (reset) begin

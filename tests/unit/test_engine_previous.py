@@ -21,7 +21,7 @@ TABLE = ROOT / "rtl" / "engine" / "recip_table.hex"
 
 # Rounding bit left out of the late compare, a fault that only a mean one
 # below the threshold shows
-PLANT = ("threshold_negated + {10'd0, round_up};", "threshold_negated;")
+PLANT = ("{threshold_negated, round_up};", "{threshold_negated, 1'b0};")
 
 
 def compare(name, engine, seed, cycles, cells=False):

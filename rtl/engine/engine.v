@@ -129,15 +129,15 @@ module engine #(
     // end at end_older. What is left of them after it is dropped. A frame
     // leaves at most five seeds for its last cycle and the read pointer runs
     // at most five entries past its end, so bit 3 of the distance tells the
-    // two apart. Both outcomes of the start are prepared.
-    wire       deadline    = capture_band == 2'd0;
-    wire [3:0] step        = read_pointer + 4'd1;
-    wire [3:0] left_held   = end_older - read_pointer;
-    wire [3:0] left_moved  = end_older - step;
-    wire       expire_held  = deadline && left_held != 4'd0 && !left_held[3];
-    wire       expire_moved = deadline && left_moved != 4'd0 && !left_moved[3];
-    wire       expire      = start ? expire_moved : expire_held;
-    wire [2:0] expiring    = expire ? (start ? left_moved[2:0] : left_held[2:0]) : 3'd0;
+    // two apart. A start in that cycle takes one of them, which the drop
+    // count takes back below.
+    wire       deadline     = capture_band == 2'd0;
+    wire [3:0] step         = read_pointer + 4'd1;
+    wire [3:0] left         = end_older - read_pointer;
+    wire       expire_held  = deadline && left != 4'd0 && !left[3];
+    wire       expire_moved = deadline && left[2:1] != 2'd0 && !left[3];
+    wire       expire       = start ? expire_moved : expire_held;
+    wire [2:0] expiring     = expire ? left[2:0] : 3'd0;
 
     always @(posedge clock) begin
         if (queue_clear) begin
@@ -187,7 +187,7 @@ module engine #(
             owed       <= 3'd0;
             drop_valid <= 1'b0;
         end else begin
-            owed       <= owed - {2'd0, owing} + expiring;
+            owed       <= owed - {2'd0, owing} - {2'd0, expire && start} + expiring;
             drop_valid <= owing;
         end
         if (capture_band == 2'd1) begin

@@ -2395,94 +2395,128 @@ The twelve multipliers of an engine are used as listed below.
    ===========  =====  ==========================================  ==============
    products     9      energy (13 bits) by relative time (10)      own, both sides
    narrow test  1      ``NARROW_FRACTION`` (7) by *S* (17)         own, both sides
-   quotient     2      numerator high part (9, signed) and low     product only
+   quotient     2      numerator high part (8, signed) and low     product only
                        part (17) by the table word (18)
    ===========  =====  ==========================================  ==============
 
 The answer of the unit interfaces' section 4.5 holds twelve entries, one
 bank row of which is always empty, so the nine products take their
-operands from a choice of two bank rows each, 216 selected bits. The
-table word is unsigned, ``RECIP[512]`` = 2^17 included, and needs no
-special case. The block RAM's clock-to-output time (4.10 ns) leaves no
-room for routing into a multiplier's operand register, so the quotient
-operands are registered in the fabric.
+operands from a choice of two bank rows each, 207 selected bits. No
+fixed assignment does without the choice, because a product fixed to one
+bank row leaves the three rows that are present when that row is the
+unused one to two multipliers. The window pattern is taken from the
+entries by the unused bank row, since window row *w* is bank row
+(unused + 1 + *w*) mod 4.
 
-The sums are formed by the carry chains below, counted in the packed
-netlist. A sum of three is two chained adders in one cycle.
+The quotient products take the numerator *M* as it is. The table word
+is unsigned, ``RECIP[512]`` = 2^17 included, and needs no special case.
+Bits 42:17 of *M* ``RECIP`` are the high product plus bits 33:17 of the
+low product, and the eleven bits of (*M* ``RECIP``) >> (16 + *k*) that
+follow are chosen after the products, by *k* = floor(log2 *S*). The
+rounding bit is bit 0 of that quotient *q*, so the mean is (*q* + 1) >>
+1, the rule of section 6.6. The late flag is formed from *q* in a chain
+of its own, beside the rounding, and a ``LATE_THRESHOLD`` outside -127
+to 127 is decided by the clamp alone. The table index is the nine bits
+of *S* below its leading one. Both shifts take their largest step
+first, so that each step keeps only the bits still needed. The block
+RAM's clock-to-output time (4.10 ns) leaves no room for routing into a
+multiplier's operand register, so the quotient operands are registered
+in the fabric.
+
+The sums are formed by the carry chains below, counted in the
+synthesized netlist. A sum of three is two chained adders in one cycle.
 
 .. table:: Engine adders
 
-   ==================================  ======  ==========  =====
-   Sum                                 Chains  Bits        CCU2C
-   ==================================  ======  ==========  =====
-   energy sum *S*                      8       14 to 17    62
-   numerator *M*                       8       24 to 25    101
-   quotient, upper part                1       27          13
-   frame of the record                 1       24          12
-   compares, rounding, count check     6       4 to 17     34
-   Total                               24                  222
-   ==================================  ======  ==========  =====
+   ========================================  ======  ==========  =====
+   Sum                                       Chains  Bits        CCU2C
+   ========================================  ======  ==========  =====
+   energy sum *S*                            8       14 to 17    62
+   numerator *M*                             8       24 to 25    101
+   quotient, upper part                      1       26          13
+   frame of the record                       1       24          12
+   rounding, late compare, threshold         3       11 to 12    17
+   energy and narrow compares, count check   3       8 to 17     18
+   Total                                     24                  223
+   ========================================  ======  ==========  =====
 
 Sums of four bits or fewer (queue pointers, drop count) are mapped to
-LUTs by synthesis.
+LUTs by synthesis. The unused carry ends are opened before packing, as
+in the full chip, which leaves 19 feed positions.
 
 The seed queue holds 14 seeds at most, the number that the drain rule
 of section 6.9 leaves when back-to-back frames of eight seeds reach the
 deadline of frame *M* - 2 (four of that frame, eight of frame *M* - 1
-and two of frame *M*). It is one queue of 16 entries of 40 bits in two
-banks, because two seeds can arrive in one cycle and a distributed RAM
-has one write port. The banks take 20 ``DPR16X4`` and a two-way
-selection of each written and read entry. The position, touch mask and
+and two of frame *M*). Two seeds can arrive in one cycle and a
+distributed RAM has one write port, so each port has its own bank of 16
+entries of 40 bits, addressed by a row per capture cycle that brings a
+seed. The valid bits of each row sit in one more ``DPR16X4``, 21 in all.
+The head is port 0's seed of the head row, or port 1's once port 0's
+has started or when port 0 brought none. Drops are counted on seed
+numbers, which the row pointers follow. The position, touch mask and
 frame distance of a started seed wait for the record in 6 more
 ``DPR16X4``.
 
-The flip-flops fall into the groups below, counted from the RTL to
-within a few, with the total from the packed netlist.
+The flip-flops fall into the groups below, counted in the synthesized
+netlist to within a few, with the total from the packed netlist.
 
 .. table:: Engine flip-flops
 
-   ============================================  ===========
-   Group                                         Flip-flops
-   ============================================  ===========
-   queue pointers, drop count and drop frames    110
-   stage 1 energies, pattern bits and row order  132
-   pattern and count to the record               117
-   partial sums, sums and numerator stages       331
-   seed energy, cut set, flags and shift         100
-   quotient operands and result                  72
-   record and valid bits                         101
-   Total, measured                               963
-   ============================================  ===========
+   ================================================  ===========
+   Group                                             Flip-flops
+   ================================================  ===========
+   queue pointers and rows, drop count, drop frames  142
+   stage 1 energies, pattern bits and row order      132
+   pattern and count to the record                   117
+   partial sums, sums and numerator stages           356
+   seed energy, cut set, flags and exponent          124
+   quotient operands and result                      56
+   record and valid bits                             95
+   Total, measured                                   1,014
+   ================================================  ===========
 
-The measured figures of one engine out of context (run record
-2026-12-22-ooc-engine-rework) are compared with the row below. Each
-part's LUT positions are the drop in the packed figure when only that
-part is removed, so they do not add up to the total.
+The LUT positions of one engine out of context (run record
+2026-12-23-ooc-engine-area) are given below by part. Every LUT, carry
+cell (two positions) and distributed RAM (six) of the synthesized
+netlist is counted with the signal that it drives, and the feed
+positions of packing are added at the end.
 
 .. table:: Engine LUT positions by part
 
-   =================================================  =============
-   Part                                               LUT positions
-   =================================================  =============
-   seed queue, two banks with their selections        235
-   operand choice of nine products, 216 bits          217
-   cut set choice from the static buses, 28 bits      158
-   numerator sum, 8 adders (at least)                 141
-   numerator shift, 26 bits by 0 to 16                118
-   energy sum, 8 adders (at least)                    99
-   table address, leading zeros and shift             56
-   frame of the record                                27
-   count continuity check, 8 bits                     14
-   clamp of the mean time                             11
-   Total, measured                                    1,555
-   Row                                                900
-   =================================================  =============
+   ===========================================================  =============
+   Part                                                         LUT positions
+   ===========================================================  =============
+   operand choice of nine products, 207 bits                    207
+   numerator sum, 8 adders                                      202
+   cut set choice from the static buses, 28 bits of 8 sets      150
+   quotient: upper sum, shift, rounding, clamp, late compare    140
+   seed queue banks and valid bits, 21 ``DPR16X4``              127
+   energy sum, 8 adders                                         124
+   queue control, drop count and pointers                       99
+   table index and exponent                                     64
+   flags: energy and count cuts, narrow compare                 49
+   head choice, 40 bits                                         40
+   record fields, 6 ``DPR16X4``                                 36
+   window pattern and count                                     34
+   seed energy choice                                           26
+   frame of the record                                          24
+   count continuity check, 8 bits                               15
+   carry feeds after packing                                    19
+   Total, measured                                              1,367
+   Row                                                          900
+   ===========================================================  =============
 
-The engine meets its flip-flop row (963 of 1,100), its block RAM and its
-twelve multipliers, and misses its LUT row by 655 positions, 5,240 for
-eight engines. The choice of nine operands from twelve entries, which
-the twelve-multiplier limit requires, the cut set choice, the numerator
-shift and the two queue banks alone take about 730. The count
+The engine meets its flip-flop row (1,014 of 1,100), its block RAM and
+its twelve multipliers, and misses its LUT row by 467 positions, 3,736
+for eight engines. Four parts alone come to about 846 positions: the
+operand choice, which the twelve-multiplier limit requires, the two
+sums of nine operands, which need eight adders each, the cut set
+choice, which may keep no table of its own because the unit interfaces'
+section 2 allows no copy of a configuration value, and the queue and
+record RAMs.
+An engine of this arithmetic therefore stays well above 900. The
+``ALU54B`` of the DSP slices could add pairs of products, but
+nextpnr-ecp5 0.11 does not time any path through it. The count
 continuity check compares the capture count modulo 256 (14 positions
 instead of 75 for 22 bits). A jump by a multiple of 256 is not seen, and
 the queue then drains by the deadline rule within nine cycles, inside

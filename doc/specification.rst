@@ -2411,10 +2411,9 @@ entries by the unused bank row, since window row *w* is bank row
 The quotient products take the numerator *M* as it is. The table word
 is unsigned, ``RECIP[512]`` = 2^17 included, and needs no special case.
 Bits 42:17 of *M* ``RECIP`` are the high product plus bits 33:17 of the
-low product, and the eleven bits of (*M* ``RECIP``) >> (16 + *k*) that
-follow are chosen after the products, by *k* = floor(log2 *S*). The
-rounding bit is bit 0 of that quotient *q*, so the mean is (*q* + 1) >>
-1, the rule of section 6.6. The late flag is formed from *q* in a chain
+low product, and eleven bits of (*M* ``RECIP``) >> (16 + *k*) are then
+chosen by the *k* of section 6.6. The rounding bit is bit 0 of this
+quotient *q*, so the mean is (*q* + 1) >> 1 as section 6.6 requires. The late flag is formed from *q* in a chain
 of its own, beside the rounding, and a ``LATE_THRESHOLD`` outside -127
 to 127 is decided by the clamp alone. The table index is the nine bits
 of *S* below its leading one. Both shifts take their largest step

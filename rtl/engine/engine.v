@@ -263,19 +263,17 @@ module engine #(
     // pattern its window order directly
     wire [1:0] unused   = {!unused_0 && !unused_1, !unused_0 && !unused_2};
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [215:0] ranked;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire [206:0] ranked;
     wire [8:0]   pattern_entry;
 
-    genvar rank, column, j;
+    genvar rank, column, bank, j;
 
     generate
         for (j = 0; j < 9; j = j + 1) begin : pattern_choice
             // Pattern bits of column j mod 3, indexed by the unused bank row
             wire [3:0] by_unused;
-            for (rank = 0; rank < 4; rank = rank + 1) begin : bank_pick
-                assign by_unused[rank] = window_slots[25 * (3 * ((rank + j / 3 + 1) % 4) + j % 3) + 23];
+            for (bank = 0; bank < 4; bank = bank + 1) begin : bank_pick
+                assign by_unused[bank] = window_slots[25 * (3 * ((bank + j / 3 + 1) % 4) + j % 3) + 23];
             end
             assign pattern_entry[j] = by_unused[unused];
         end
@@ -284,9 +282,9 @@ module engine #(
     generate
         for (rank = 0; rank < 3; rank = rank + 1) begin : rank_choice
             for (column = 0; column < 3; column = column + 1) begin : column_choice
-                wire [23:0] lower = window_slots[25 * (3 * rank + column) +: 24];
-                wire [23:0] upper = window_slots[25 * (3 * rank + 3 + column) +: 24];
-                assign ranked[24 * (3 * rank + column) +: 24] = moved[rank] ? upper : lower;
+                wire [22:0] lower = window_slots[25 * (3 * rank + column) +: 23];
+                wire [22:0] upper = window_slots[25 * (3 * rank + 3 + column) +: 23];
+                assign ranked[23 * (3 * rank + column) +: 23] = moved[rank] ? upper : lower;
             end
         end
     endgenerate
@@ -303,7 +301,7 @@ module engine #(
         set_1      <= asked_set[WINDOW_LATENCY];
         rotation_1 <= rotation;
         for (s = 0; s < 9; s = s + 1) begin
-            energy_1[13*s +: 13] <= ranked[24*s + 10 +: 13];
+            energy_1[13*s +: 13] <= ranked[23*s + 10 +: 13];
             pattern_1[s]         <= pattern_entry[s];
         end
     end
@@ -393,11 +391,11 @@ module engine #(
             /* verilator lint_off UNUSEDSIGNAL */
             wire [35:0] full;
             /* verilator lint_on UNUSEDSIGNAL */
-            wire [9:0]  time_ranked = ranked[24*j +: 10];
+            wire [9:0]  time_ranked = ranked[23*j +: 10];
 
             engine_multiplier #(.A_SIGNED(0), .B_SIGNED(1)) multiplier (
                 .clock   (clock),
-                .a       ({5'd0, ranked[24*j + 10 +: 13]}),
+                .a       ({5'd0, ranked[23*j + 10 +: 13]}),
                 .b       ({{8{time_ranked[9]}}, time_ranked}),
                 .product (full)
             );
@@ -519,8 +517,8 @@ module engine #(
     // Stage 5: table address, narrow flag
     // ------------------------------------------------------------------------
 
-    // The table index is the nine bits of S below its leading one, bits
-    // k - 1 to k - 9 of {S, 9'd0} >> 9. The shifts take the largest step
+    // The table index is the nine bits of S below its leading one, which
+    // are bits k + 8 to k of {S, 9'd0}. The shifts take the largest step
     // first, so that each step keeps only the bits still needed.
     wire [15:0] index_8 = exponent_4[3] ? {sum_4[14:0], 1'b0} : {sum_4[6:0], 9'd0};
     wire [11:0] index_4 = exponent_4[2] ? index_8[15:4] : index_8[11:0];
@@ -703,9 +701,9 @@ module engine #(
     wire [9:0]  half_quotient = quotient_10[10:1];
     wire        round_up      = quotient_10[0];
     wire [10:0] mean_wide     = {half_quotient[9], half_quotient} + {10'd0, round_up};
-    wire [7:0]  mean_10       = ($signed(mean_wide) > 11'sd127)  ? 8'h7F
-                              : ($signed(mean_wide) < -11'sd128) ? 8'h80
-                              :                                    mean_wide[7:0];
+    wire        above         = !mean_wide[10] && mean_wide[9:7] != 3'b000;
+    wire        below         = mean_wide[10] && mean_wide[9:7] != 3'b111;
+    wire [7:0]  mean_10       = above ? 8'h7F : below ? 8'h80 : mean_wide[7:0];
 
     // The clamp decides every threshold outside -127 to 127
     wire [10:0] threshold_negated = 11'd0 - {{2{cfg_late_threshold[8]}}, cfg_late_threshold};

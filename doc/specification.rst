@@ -2441,7 +2441,7 @@ synthesized netlist. A sum of three is two chained adders in one cycle.
 
 Sums of four bits or fewer (queue pointers, drop count) are mapped to
 LUTs by synthesis. The unused carry ends are opened before packing, as
-in the full chip, which leaves 19 feed positions.
+in the full chip, which leaves 30 feed positions.
 
 The seed queue holds 14 seeds at most, the number that the drain rule
 of section 6.9 leaves when back-to-back frames of eight seeds reach the
@@ -2487,11 +2487,11 @@ positions of packing are added at the end.
    ===========================================================  =============
    operand choice of nine products, 207 bits                    207
    numerator sum, 8 adders                                      202
-   cut set choice from the static buses, 28 bits of 8 sets      150
-   quotient: upper sum, shift, rounding, clamp, late compare    140
-   seed queue banks and valid bits, 21 ``DPR16X4``              127
+   cut set choice from the static buses, 28 bits of 8 sets      144
+   quotient: upper sum, shift, rounding, clamp, late compare    139
+   seed queue banks and valid bits, 21 ``DPR16X4``              128
    energy sum, 8 adders                                         124
-   queue control, drop count and pointers                       99
+   queue control, drop count and pointers                       100
    table index and exponent                                     64
    flags: energy and count cuts, narrow compare                 49
    head choice, 40 bits                                         40
@@ -2499,15 +2499,15 @@ positions of packing are added at the end.
    window pattern and count                                     34
    seed energy choice                                           26
    frame of the record                                          24
-   count continuity check, 8 bits                               15
-   carry feeds after packing                                    19
-   Total, measured                                              1,367
+   count continuity check, 8 bits                               13
+   carry feeds after packing                                    30
+   Total, measured                                              1,360
    Row                                                          900
    ===========================================================  =============
 
 The engine meets its flip-flop row (1,014 of 1,100), its block RAM and
-its twelve multipliers, and misses its LUT row by 467 positions, 3,736
-for eight engines. Four parts alone come to about 846 positions: the
+its twelve multipliers, and misses its LUT row by 460 positions, 3,680
+for eight engines. Four parts alone come to about 840 positions: the
 operand choice, which the twelve-multiplier limit requires, the two
 sums of nine operands, which need eight adders each, the cut set
 choice, which may keep no table of its own because the unit interfaces'
@@ -2516,7 +2516,7 @@ record RAMs.
 An engine of this arithmetic therefore stays well above 900. The
 ``ALU54B`` of the DSP slices could add pairs of products, but
 nextpnr-ecp5 0.11 does not time any path through it. The count
-continuity check compares the capture count modulo 256 (14 positions
+continuity check compares the capture count modulo 256 (13 positions
 instead of 75 for 22 bits). A jump by a multiple of 256 is not seen, and
 the queue then drains by the deadline rule within nine cycles, inside
 the flush that every jump starts.

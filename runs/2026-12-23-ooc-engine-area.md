@@ -2,13 +2,13 @@
 
 ## 1 Result
 
-One timing and shape engine (`rtl/engine/engine.v`) now packs to 1,367
+One timing and shape engine (`rtl/engine/engine.v`) now packs to 1,360
 LUT positions and 1,014 flip-flops out of context, against 1,487 and 963
 for the engine of e209cc7 measured the same way, and meets 167 MHz on
 seeds 1 to 3. It keeps its ports, its latency of 14 cycles, one block
 RAM and twelve multipliers. The row of the specification's section 15.6
 (900 LUT positions, 1,100 flip-flops) is met for flip-flops and missed
-by 467 LUT positions, 3,736 for eight engines. Section 3 shows why no
+by 460 LUT positions, 3,680 for eight engines. Section 3 shows why no
 engine of the present arithmetic reaches 900.
 
 Every figure was made with `flow/ooc/engine.sh` (yosys `synth_ecp5
@@ -19,14 +19,14 @@ with `scripts/open_carry_ends.py` and proves every changed chain with
 and `flow/ooc/core.sh` for the core. The last lines of the final run are:
 
 ```
-  LUT4              1367 / 83640
+  LUT4              1360 / 83640
   flip-flops        1014 / 83640
   RAM LUT pairs       27 / 10455
   EBR                  1 / 208
   multipliers         12 / 156
-  seed 1   clock        197.28 MHz  pass
-  seed 2   clock        193.35 MHz  pass
-  seed 3   clock        196.50 MHz  pass
+  seed 1   clock        188.61 MHz  pass
+  seed 2   clock        189.29 MHz  pass
+  seed 3   clock        184.57 MHz  pass
 ```
 
 The report's "LUT4" line is `TRELLIS_COMB` and its "RAM LUT pairs" line
@@ -37,7 +37,7 @@ carry step, which the run record 2026-12-22-ooc-engine-rework used.
 | Engine | TRELLIS_COMB | Plain | FF | DPR16X4 | EBR | MULT18X18D | Fmax seeds 1 / 2 / 3 (MHz) |
 |---|---|---|---|---|---|---|---|
 | before (e209cc7) | 1,487 | 1,555 | 963 | 26 | 1 | 12 | 188.08 / 198.73 / 189.00 |
-| after | 1,367 | 1,435 | 1,014 | 27 | 1 | 12 | 197.28 / 193.35 / 196.50 |
+| after | 1,360 | 1,428 | 1,014 | 27 | 1 | 12 | 188.61 / 189.29 / 184.57 |
 | row, section 15.6 | 900 | | 1,100 | | 1 | 12 | 167 |
 
 ## 2 Steps
@@ -54,6 +54,7 @@ figures come from `nextpnr-ecp5 --pack-only` on the same netlist.
 | late compare beside the rounding | 1,454 | 1,386 | 1,014 | 189.36 / 192.27 / 192.23 |
 | window pattern from the entries, rounding bit as a carry | 1,446 | 1,378 | 1,014 | 197.55 / 190.22 / 183.12 |
 | drops counted from one distance | 1,435 | 1,367 | 1,014 | 197.28 / 193.35 / 196.50 |
+| clamp by bit tests, 23-bit operands | 1,428 | 1,360 | 1,014 | 188.61 / 189.29 / 184.57 |
 
 The queue wrote two seeds a cycle into two banks by seed number, so
 every written entry was a choice of the two ports (80 LUTs). Each port
@@ -96,24 +97,27 @@ The window pattern was taken from the nine chosen multiplier operands
 and then rotated to window order (27 LUTs). It is now taken from the
 entries by the unused bank row directly (21). The drop count at the
 deadline was formed from two prepared distances. It is now formed from
-one, less one when a seed starts in that cycle (11 positions).
+one, less one when a seed starts in that cycle (11 positions). Synthesis
+mapped the clamp of the mean to a carry chain in some versions and to
+LUTs in others, which moved the figure by 14 positions on changes that
+did not touch it. The clamp is now written as bit tests.
 
 ## 3 Where the Positions Go
 
 The table below attributes every LUT, carry cell (2 positions) and
 distributed RAM (6) of the final synthesized netlist to the signal that
-it drives. The sum is 1,348. Packing with open carry ends adds 19 feed
+it drives. The sum is 1,330. Packing with open carry ends adds 30 feed
 positions.
 
 | Part | LUT positions |
 |---|---|
 | operand choice of nine products, 207 bits | 207 |
 | numerator sum, 8 adders | 202 |
-| cut set choice, 28 bits of 8 sets | 150 |
-| quotient: upper sum, shift, rounding, clamp, late compare | 140 |
-| seed queue banks and valid bits, 21 `DPR16X4` | 127 |
+| cut set choice, 28 bits of 8 sets | 144 |
+| quotient: upper sum, shift, rounding, clamp, late compare | 139 |
+| seed queue banks and valid bits, 21 `DPR16X4` | 128 |
 | energy sum, 8 adders | 124 |
-| queue control, drop count, pointers | 99 |
+| queue control, drop count, pointers | 100 |
 | table index and exponent | 64 |
 | flags: energy and count cuts, narrow compare | 49 |
 | head choice, 40 bits | 40 |
@@ -121,7 +125,7 @@ positions.
 | window pattern and count | 34 |
 | seed energy choice | 26 |
 | frame of the record | 24 |
-| count continuity check | 15 |
+| count continuity check | 13 |
 
 Four parts set a floor that no rework of the rest removes. Each of the
 nine multipliers must take one of two bank rows, because a product fixed
@@ -132,9 +136,9 @@ each for *S* and *M*, one position per bit in a carry chain, 326 in
 all. The cut set choice cannot use a table of its own, because the unit
 interfaces' section 2 allows no unit but the configuration loader a
 copy of a configuration value, and an 8:1 choice takes about five LUTs a
-bit. The queue must hold 14 seeds of 40 bits and take two a cycle. These
-four come to about 846 positions before the quotient, the normalization
-and the flags.
+bit. The queue must hold 14 seeds of 40 bits and take two a cycle. With the
+record fields these come to about 840 positions before the quotient,
+the normalization and the flags.
 
 The DSP slices' `ALU54B` could add pairs of products beside the
 multipliers and save most of the numerator sum. nextpnr-ecp5 0.11 gives
@@ -182,7 +186,7 @@ passes for both images.
 
 ## 6 Open
 
-The LUT row is missed by 467 positions, for the reasons of section 3.
+The LUT row is missed by 460 positions, for the reasons of section 3.
 The flip-flops rose by 51 (row pointers and the quotient pipeline). The
 full chip was not synthesized, placed or routed with this engine, and
 the MULT18X18D instances are still simulated on the project's own

@@ -2061,7 +2061,7 @@ are filled from the full-size run records.
    Neighbor links (2)                             3,600    3,000    4    not run                 8,639 / 4,468 / 2
    Map builder and map store                      4,500    3,500    74   4,211 / 3,350 / 72      4,340 / 3,369 / 72
    Core, seed test and window path                26,500   24,000   36   36,412 / 23,730 / 0     39,027 / 21,949 / 0
-   Timing and shape engines (8)                   7,200    8,800    8    as endcap               11,686 / 7,704 / 8
+   Timing and shape engines (8)                   7,200    8,800    8    as endcap               10,690 / 8,112 / 8
    Cluster queue, retimer, trigger link           3,000    3,000    16   as endcap               4,061 / 4,260 / 23
    Time histograms and scope                      2,400    1,800    36   as endcap               3,733 / 1,620 / 36
    Register bus, Ethernet, readout, commands      5,000    4,500    12   as endcap               9,978 / 4,982 / 12
@@ -2071,7 +2071,9 @@ are filled from the full-size run records.
    =============================================  =======  =======  ===  ======================  ======================
 
 The endcap column is the hierarchical synthesis of run record
-2026-12-22-full-chip-reworks (counts before packing, tree 02d4063), the
+2026-12-22-full-chip-reworks (counts before packing, tree 02d4063),
+except the engine row, which is the same synthesis of tree a1587ee (run
+record 2026-12-23-ooc-engine-area), the
 barrel column the out-of-context runs of the two units that depend on
 the image (run records 2026-12-22-ooc-map-rework and
 2026-12-22-ooc-core-boundary), and the totals the packed flat netlists

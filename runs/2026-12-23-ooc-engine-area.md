@@ -30,7 +30,12 @@ and `flow/ooc/core.sh` for the core. The last lines of the final run are:
 ```
 
 The report's "LUT4" line is `TRELLIS_COMB` and its "RAM LUT pairs" line
-counts `TRELLIS_RAMW`, one per `DPR16X4`. The table below gives the
+counts `TRELLIS_RAMW`, one per `DPR16X4`. The hierarchical synthesis of
+the endcap image (`flow/synth_units.sh endcap`, tree a1587ee, 17 min)
+gives the eight engines 10,690 LUT positions before packing (5,826 LUT4,
+1,784 `CCU2C`, 216 `DPR16X4`), 8,112 flip-flops, 8 block RAMs and 96
+multipliers, against 11,686 and 7,704 in the run record
+2026-12-22-full-chip-reworks. The table below gives the
 engine before and after. "Plain" is the packed figure without the
 carry step, which the run record 2026-12-22-ooc-engine-rework used.
 

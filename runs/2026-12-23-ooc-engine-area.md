@@ -48,7 +48,9 @@ carry step, which the run record 2026-12-22-ooc-engine-rework used.
 ## 2 Steps
 
 The table below gives each step in the order it was made. The plain
-figures come from `nextpnr-ecp5 --pack-only` on the same netlist.
+figures come from `nextpnr-ecp5 --pack-only` on the same netlist, and
+the one Fmax of a row without a `TRELLIS_COMB` figure from the script
+before the carry step.
 
 | Step | Plain | TRELLIS_COMB | FF | Fmax seeds 1 / 2 / 3 (MHz) |
 |---|---|---|---|---|

@@ -188,8 +188,10 @@ fault gave no mismatch in 5,000 cycles, so thresholds near the means
 were added. The unit tests catch that fault too (4 failures). The carry
 proof of `flow/ooc/engine.sh` was seen to fail ("shape 7 differs on the
 project model") on a copy of the opened netlist with one changed chain
-cell's `INIT1` inverted. `make lint-engine` is clean and `make lint-top`
-passes for both images.
+cell's `INIT1` inverted. `make lint-engine` is clean. `make test` at
+1230604 passed in 27 min: the other suites gave 595 passed and 20
+strict expected failures, the top-level cases 8 passed and 36 strict
+expected failures, the same cases as before.
 
 ## 6 Open
 

@@ -31,7 +31,7 @@ test-core:
 	$(PYTHON) -m pytest -q tests/unit/test_core.py
 
 test-engine:
-	$(PYTHON) -m pytest -q tests/unit/test_engine.py
+	$(PYTHON) -m pytest -q tests/unit/test_engine.py tests/unit/test_engine_spec.py tests/unit/test_engine_previous.py
 
 # The table is generated; this fails if the committed file differs
 recip-table:

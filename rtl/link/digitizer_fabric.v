@@ -6,8 +6,7 @@
 `default_nettype none
 
 module digitizer_fabric #(
-    parameter integer LINK         = 0,
-    parameter integer ARRIVAL_BIAS = -161
+    parameter integer LINK = 0
 ) (
     input  wire        link_clock,
     input  wire        link_reset,
@@ -17,13 +16,17 @@ module digitizer_fabric #(
     output wire [1:0]  delay_move,
     output wire [1:0]  delay_direction,
 
-    input  wire [18:0] time_superframe,
-    input  wire [4:0]  time_cycle,
-    input  wire        time_valid,
-    input  wire        time_core_phase,
-    input  wire        time_reload,
+    input  wire [6:0]  cycle_count,
+    input  wire [3:0]  header_window,
+    input  wire [7:0]  expected_period,
+    input  wire [4:0]  expected_check,
+    input  wire [7:0]  pattern_period,
+    input  wire [4:0]  pattern_check,
+    input  wire        time_ok,
+    input  wire        period_event,
+    input  wire        time_restart,
+    input  wire        search_start,
     input  wire [4:0]  cfg_send_window,
-    input  wire [5:0]  cfg_pin_offset,
     input  wire        counter_clear,
 
     input  wire        core_clock,
@@ -47,8 +50,7 @@ module digitizer_fabric #(
     wire [35:0] record_data;
 
     digitizer_receiver #(
-        .LINK         (LINK),
-        .ARRIVAL_BIAS (ARRIVAL_BIAS)
+        .LINK (LINK)
     ) receiver (
         .clock             (link_clock),
         .reset             (link_reset),
@@ -57,13 +59,17 @@ module digitizer_fabric #(
         .delay_load_n      (delay_load_n),
         .delay_move        (delay_move),
         .delay_direction   (delay_direction),
-        .time_superframe   (time_superframe),
-        .time_cycle        (time_cycle),
-        .time_valid        (time_valid),
-        .time_core_phase   (time_core_phase),
-        .time_reload       (time_reload),
+        .cycle_count       (cycle_count),
+        .header_window     (header_window),
+        .expected_period   (expected_period),
+        .expected_check    (expected_check),
+        .pattern_period    (pattern_period),
+        .pattern_check     (pattern_check),
+        .time_ok           (time_ok),
+        .period_event      (period_event),
+        .time_restart      (time_restart),
+        .search_start      (search_start),
         .cfg_send_window   (cfg_send_window),
-        .cfg_pin_offset    (cfg_pin_offset),
         .counter_clear     (counter_clear),
         .record_write      (record_write),
         .record            (record_data),

@@ -6,8 +6,7 @@
 `default_nettype none
 
 module digitizer_link #(
-    parameter integer LINK         = 0,
-    parameter integer ARRIVAL_BIAS = -161
+    parameter integer LINK = 0
 ) (
     input  wire        link_clock,
     input  wire        link_edge_clock,
@@ -15,13 +14,17 @@ module digitizer_link #(
     input  wire        link_reset,
     input  wire [1:0]  lane_pad,
 
-    input  wire [18:0] time_superframe,
-    input  wire [4:0]  time_cycle,
-    input  wire        time_valid,
-    input  wire        time_core_phase,
-    input  wire        time_reload,
+    input  wire [6:0]  cycle_count,
+    input  wire [3:0]  header_window,
+    input  wire [7:0]  expected_period,
+    input  wire [4:0]  expected_check,
+    input  wire [7:0]  pattern_period,
+    input  wire [4:0]  pattern_check,
+    input  wire        time_ok,
+    input  wire        period_event,
+    input  wire        time_restart,
+    input  wire        search_start,
     input  wire [4:0]  cfg_send_window,
-    input  wire [5:0]  cfg_pin_offset,
     input  wire        counter_clear,
 
     input  wire        core_clock,
@@ -79,8 +82,7 @@ module digitizer_link #(
     // -------------------------------------------------------------------------
 
     digitizer_fabric #(
-        .LINK         (LINK),
-        .ARRIVAL_BIAS (ARRIVAL_BIAS)
+        .LINK (LINK)
     ) fabric (
         .link_clock        (link_clock),
         .link_reset        (link_reset),
@@ -89,13 +91,17 @@ module digitizer_link #(
         .delay_load_n      (delay_load_n),
         .delay_move        (delay_move),
         .delay_direction   (delay_direction),
-        .time_superframe   (time_superframe),
-        .time_cycle        (time_cycle),
-        .time_valid        (time_valid),
-        .time_core_phase   (time_core_phase),
-        .time_reload       (time_reload),
+        .cycle_count       (cycle_count),
+        .header_window     (header_window),
+        .expected_period   (expected_period),
+        .expected_check    (expected_check),
+        .pattern_period    (pattern_period),
+        .pattern_check     (pattern_check),
+        .time_ok           (time_ok),
+        .period_event      (period_event),
+        .time_restart      (time_restart),
+        .search_start      (search_start),
         .cfg_send_window   (cfg_send_window),
-        .cfg_pin_offset    (cfg_pin_offset),
         .counter_clear     (counter_clear),
         .core_clock        (core_clock),
         .core_reset        (core_reset),

@@ -6,8 +6,7 @@
 `default_nettype none
 
 module digitizer_receiver #(
-    parameter integer LINK         = 0,
-    parameter integer ARRIVAL_BIAS = -161
+    parameter integer LINK = 0
 ) (
     input  wire        clock,
     input  wire        reset,
@@ -18,17 +17,18 @@ module digitizer_receiver #(
     output wire [1:0]  delay_move,
     output wire [1:0]  delay_direction,
 
-    // Only the superframe modulo 1024 is needed, for the header count.
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [18:0] time_superframe,
-    /* verilator lint_on UNUSEDSIGNAL */
-    input  wire [4:0]  time_cycle,
-    input  wire        time_valid,
-    input  wire        time_core_phase,
-    input  wire        time_reload,
+    input  wire [6:0]  cycle_count,
+    input  wire [3:0]  header_window,
+    input  wire [7:0]  expected_period,
+    input  wire [4:0]  expected_check,
+    input  wire [7:0]  pattern_period,
+    input  wire [4:0]  pattern_check,
+    input  wire        time_ok,
+    input  wire        period_event,
+    input  wire        time_restart,
+    input  wire        search_start,
 
     input  wire [4:0]  cfg_send_window,
-    input  wire [5:0]  cfg_pin_offset,
     input  wire        counter_clear,
 
     output reg         record_write,
@@ -154,46 +154,9 @@ module digitizer_receiver #(
     localparam [31:0]  IDLE_WORD  = IDLE_TABLE[32*LINK +: 32];
     localparam [7:0]  HEADER_MARK = 8'hF8;
 
-    // =========================================================================
-    // Free cycle count
-    // =========================================================================
-
-    // Lane bit positions are counted on this, never on board time, so that a
-    // board time reload cannot move a lane's alignment.
-    reg [6:0] cycle_count;
-
-    always @(posedge clock) begin
-        if (reset)
-            cycle_count <= 7'd0;
-        else
-            cycle_count <= (cycle_count == 7'd95) ? 7'd0 : plus_one(cycle_count);
-    end
-
-    // =========================================================================
-    // Board time at the lanes
-    // =========================================================================
-
-    // Offsets are in thirds of a ns, one bit being 5 of them. The offset of
-    // the newest received bit from the expected first-bit time of the nearest
-    // header is 4 m - ARRIVAL_BIAS, with m = 5 t - 3 (PIN_OFFSET - core
-    // phase) and t the period time in link cycles, so every window and fold
-    // limit is a fixed range of m. ARRIVAL_BIAS is the lane latency less the
-    // board time lag and the five pipeline stages. The default was measured
-    // with the primitive models and centres a lane without skew at core
-    // phase 0.
-    function automatic integer floor_quarter;
-        input integer value;
-        begin
-            floor_quarter = (value >= 0) ? value / 4 : -((3 - value) / 4);
-        end
-    endfunction
-
-    function automatic integer ceil_quarter;
-        input integer value;
-        begin
-            ceil_quarter = -floor_quarter(-value);
-        end
-    endfunction
+    // The header CRC is affine in {period, link}, so this link's CRC is the
+    // shared one for link 0 with these bits inverted.
+    localparam [4:0] LINK_CRC = header_crc(8'd0, LINK_NUMBER) ^ header_crc(8'd0, 3'd0);
 
     // Compares with a constant as a gate chain, since a carry chain costs a
     // cell pair per two bits and another to bring out the result.
@@ -228,193 +191,10 @@ module digitizer_receiver #(
         end
     endfunction
 
-    localparam integer FOLD_DOWN = ceil_quarter(960 + ARRIVAL_BIAS);
-    localparam integer FOLD_UP   = ceil_quarter(ARRIVAL_BIAS - 960);
-
-    function automatic integer window_low;
-        input integer age;
-        begin
-            window_low = ceil_quarter(5 * age + ARRIVAL_BIAS);
-        end
-    endfunction
-
-    function automatic integer window_high;
-        input integer age;
-        begin
-            window_high = floor_quarter(120 + 5 * age + ARRIVAL_BIAS);
-        end
-    endfunction
-
-    // The fold decision sees the offset a cycle older than the unfolded
-    // value, as in a pipeline with the limits one stage further on.
-    reg  [8:0]         offset_1;
-    reg  [8:0]         offset_2;
-    reg  [6:0]         period_time_1;
-    reg  [7:0]         period_1;
-    reg                valid_1;
-    reg  [9:0]         scaled_time_2;
-    reg  [7:0]         period_2;
-    reg                valid_2;
-    reg  [11:0]        distance_3;
-    reg  [11:0]        distance_3_fold;
-    reg  [7:0]         period_3;
-    reg                valid_3;
-    reg                fold_down_4;
-    reg                fold_up_4;
-    reg  [3:0]         window_4;
-    reg  [3:0]         window_4_down;
-    reg  [3:0]         window_4_up;
-    reg  [7:0]         expected_period_4;
-    reg                valid_4;
-    reg  [7:0]         expected_period;
-    reg                time_ok;
-    reg  [3:0]         header_window;
-    reg                period_event;
-    reg                time_restart;
-    reg                timed_event;
-    reg                search_gate;
-    reg                search_open;
-    reg  [9:0]         search_superframe;
-
-    reg  [6:0] period_base;
-
-    always @(*) begin
-        case (time_superframe[1:0])
-            2'd0:    period_base = 7'd0;
-            2'd1:    period_base = 7'd24;
-            2'd2:    period_base = 7'd48;
-            default: period_base = 7'd72;
-        endcase
-    end
-
-    wire [6:0] period_time_now = period_base + {2'b00, time_cycle};
-
-    wire fold_down_3 = at_least(distance_3_fold, FOLD_DOWN);
-    wire fold_up_3   = !at_least(distance_3_fold, FOLD_UP);
-
-    // nearest period, one up or down through gates
-    reg [7:0] period_step;
-    reg       period_carry;
-    integer   period_bit;
-
-    always @(*) begin
-        period_carry = fold_up_3 || fold_down_3;
-        for (period_bit = 0; period_bit < 8; period_bit = period_bit + 1) begin
-            period_step[period_bit] = period_3[period_bit] ^ period_carry;
-            period_carry            = period_carry && (period_3[period_bit] ^ fold_up_3);
-        end
-    end
-
-    // PIN_OFFSET less the core phase, through gates
-    reg [8:0] pin_less_phase;
-    reg       pin_borrow;
-    reg       pin_bit;
-    integer   pin_index;
-
-    always @(*) begin
-        pin_borrow = time_core_phase;
-        for (pin_index = 0; pin_index < 9; pin_index = pin_index + 1) begin
-            pin_bit                   = (pin_index < 6) ? cfg_pin_offset[pin_index % 6] : 1'b0;
-            pin_less_phase[pin_index] = pin_bit ^ pin_borrow;
-            pin_borrow                = pin_borrow && !pin_bit;
-        end
-    end
-
-    always @(posedge clock) begin
-        offset_1 <= {pin_less_phase[7:0], 1'b0} + pin_less_phase;
-        offset_2 <= offset_1;
-    end
-
-    always @(posedge clock) begin
-        if (reset) begin
-            valid_1      <= 1'b0;
-            valid_2      <= 1'b0;
-            valid_3      <= 1'b0;
-            valid_4      <= 1'b0;
-            time_ok      <= 1'b0;
-            period_event <= 1'b0;
-            time_restart <= 1'b0;
-            timed_event  <= 1'b0;
-        end else begin
-            valid_1 <= time_valid;
-            valid_2 <= valid_1;
-            valid_3 <= valid_2;
-            valid_4 <= valid_3;
-            time_ok <= valid_4;
-
-            if (valid_4)
-                period_event <= time_ok && (expected_period_4 != expected_period);
-            else
-                period_event <= (cycle_count == 7'd48);
-
-            time_restart <= time_reload || (valid_4 && !time_ok);
-            timed_event  <= valid_4 && time_ok && (expected_period_4 != expected_period);
-        end
-
-        // period time in link cycles, then times 5
-        period_time_1   <= period_time_now;
-        period_1        <= time_superframe[9:2];
-        scaled_time_2   <= {1'b0, period_time_1, 2'b00} + {3'b000, period_time_1};
-        period_2        <= period_1;
-        distance_3      <= {2'b00, scaled_time_2} - {{3{offset_1[8]}}, offset_1};
-        distance_3_fold <= {2'b00, scaled_time_2} - {{3{offset_2[8]}}, offset_2};
-        period_3        <= period_2;
-
-        // each range is tried folded both ways and chosen a stage later
-        fold_down_4       <= fold_down_3;
-        fold_up_4         <= fold_up_3;
-        expected_period_4 <= period_step;
-        window_4[0]       <= in_range(distance_3, window_low(0), window_high(0));
-        window_4[1]       <= in_range(distance_3, window_low(1), window_high(1));
-        window_4[2]       <= in_range(distance_3, window_low(2), window_high(2));
-        window_4[3]       <= in_range(distance_3, window_low(3), window_high(3));
-        window_4_down[0]  <= in_range(distance_3_fold, window_low(0) + 480, window_high(0) + 480);
-        window_4_down[1]  <= in_range(distance_3_fold, window_low(1) + 480, window_high(1) + 480);
-        window_4_down[2]  <= in_range(distance_3_fold, window_low(2) + 480, window_high(2) + 480);
-        window_4_down[3]  <= in_range(distance_3_fold, window_low(3) + 480, window_high(3) + 480);
-        window_4_up[0]    <= in_range(distance_3_fold, window_low(0) - 480, window_high(0) - 480);
-        window_4_up[1]    <= in_range(distance_3_fold, window_low(1) - 480, window_high(1) - 480);
-        window_4_up[2]    <= in_range(distance_3_fold, window_low(2) - 480, window_high(2) - 480);
-        window_4_up[3]    <= in_range(distance_3_fold, window_low(3) - 480, window_high(3) - 480);
-
-        // header end at age j passes the window when its first bit is within
-        // 20 ns (60 thirds) of the expected time
-        expected_period <= expected_period_4;
-        header_window   <= fold_down_4 ? window_4_down : fold_up_4 ? window_4_up : window_4;
-    end
-
-    // First search after board time returns. A search needs board time, and
-    // its first header period P must satisfy 640 P + 4 PIN_OFFSET + 200 >=
-    // 160 q, q being the superframe that brought the time. The event of
-    // period P comes with expected_period P + 1, so search_superframe holds
-    // q + 4 and the gate tests 4 (P + 1) - (q + 4) >= -1, or -2 for
-    // PIN_OFFSET 30 and above. This keeps the start clear of the crossing
-    // jitter of the time.
-    wire [9:0] search_distance = {expected_period_4, 2'b00} - search_superframe;
-
-    // open from the first period that passes, whatever the state
-    always @(posedge clock) begin
-        if (reset || time_restart)
-            search_open <= 1'b0;
-        else if (timed_event && search_gate)
-            search_open <= 1'b1;
-    end
-
-    always @(posedge clock) begin
-        if (time_reload || (valid_4 && !time_ok))
-            search_superframe <= time_superframe[9:0] + 10'd4;
-        search_gate <= !search_distance[9] || search_distance == 10'h3FF
-                    || (search_distance == 10'h3FE && cfg_pin_offset >= 6'd30);
-    end
-
     // Expected header halves of the coming period
-    reg [15:0] lane1_pattern;
-    reg [15:0] lane0_pattern;
+    wire [15:0] lane1_pattern = {HEADER_MARK, pattern_period};
+    wire [15:0] lane0_pattern = {HEADER_MARK, LINK_NUMBER, pattern_check ^ LINK_CRC};
 
-    always @(posedge clock) begin
-        lane1_pattern <= {HEADER_MARK, expected_period};
-        lane0_pattern <= {HEADER_MARK, LINK_NUMBER, header_crc(expected_period, LINK_NUMBER)};
-    end
 
     // =========================================================================
     // Lanes
@@ -438,6 +218,10 @@ module digitizer_receiver #(
     wire [9:0]  chosen_setting;
     wire [17:0] chosen_position;
     wire [31:0] lane_word;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1:0]  delay_busy;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire [7:0]  lane_bits    = {lane1_bits, lane0_bits};
     wire [31:0] lane_pattern = {lane1_pattern, lane0_pattern};
@@ -478,19 +262,18 @@ module digitizer_receiver #(
                 .word            (lane_word[16 * lane +: 16])
             );
 
-            // Moves end long before the next header, so busy is not watched.
-            /* verilator lint_off PINCONNECTEMPTY */
+            // Moves end before the next header window, so busy is only
+            // watched by the simulation checks.
             lane_delay delay (
                 .clock           (clock),
                 .reset           (reset),
                 .go              (delay_go),
                 .target          (delay_target[7 * lane +: 7]),
-                .busy            (),
+                .busy            (delay_busy[lane]),
                 .delay_load_n    (delay_load_n[lane]),
                 .delay_move      (delay_move[lane]),
                 .delay_direction (delay_direction[lane])
             );
-            /* verilator lint_on PINCONNECTEMPTY */
         end
     endgenerate
 
@@ -607,7 +390,7 @@ module digitizer_receiver #(
         end else begin
             case (state)
                 SEARCH_WAIT: begin
-                    if (timed_event && (search_open || search_gate)) begin
+                    if (search_start) begin
                         state           <= SEARCH_SCAN;
                         scan_start      <= 1'b1;
                         capture_clear   <= 1'b1;
@@ -711,7 +494,7 @@ module digitizer_receiver #(
         if (slot_cycle == 7'd93) begin
             header_in_window <= header_window[late_age];
             header_period    <= expected_period;
-            header_check     <= header_crc(expected_period, LINK_NUMBER);
+            header_check     <= expected_check ^ LINK_CRC;
             header_time_ok   <= time_ok;
         end
     end
@@ -1119,8 +902,9 @@ module digitizer_receiver #(
     // =========================================================================
 
 `ifndef SYNTHESIS
-    // The shared counter select and the phase 2 header check rest on these
-    // two properties, so a change that breaks one stops the simulation.
+    // The shared counter select, the phase 2 header check and the unwatched
+    // delay steppers rest on these properties, so a change that breaks one
+    // stops the simulation.
     reg checks_armed;
     reg align_ok_before;
     reg align_may_change;
@@ -1143,6 +927,11 @@ module digitizer_receiver #(
             end
             if (align_ok !== align_ok_before && !align_may_change) begin
                 $display("FATAL %m: align_ok changed outside alignment at %0t", $time);
+                $finish;
+            end
+            if (delay_busy != 2'b00 && header_window != 4'd0
+                    && state != SEARCH_WAIT && state != SEARCH_MOVE) begin
+                $display("FATAL %m: delay move in a header window at %0t", $time);
                 $finish;
             end
         end

@@ -453,6 +453,38 @@ module corrientes_top #(
     wire [8*32-1:0] late_count_gray;
     wire [8*32-1:0] loss_count_gray;
 
+    wire [6:0]      left_cycle_count;
+    wire [3:0]      left_header_window;
+    wire [7:0]      left_expected_period;
+    wire [4:0]      left_expected_check;
+    wire [7:0]      left_pattern_period;
+    wire [4:0]      left_pattern_check;
+    wire            left_time_ok;
+    wire            left_period_event;
+    wire            left_time_restart;
+    wire            left_search_start;
+
+    digitizer_timing left_timing (
+        .clock           (link_left_clk),
+        .reset           (link_left_reset),
+        .time_superframe (left_superframe),
+        .time_cycle      (left_cycle),
+        .time_valid      (left_time_valid),
+        .time_core_phase (left_core_phase),
+        .time_reload     (left_reload),
+        .cfg_pin_offset  (left_pin_offset),
+        .cycle_count     (left_cycle_count),
+        .header_window   (left_header_window),
+        .expected_period (left_expected_period),
+        .expected_check  (left_expected_check),
+        .pattern_period  (left_pattern_period),
+        .pattern_check   (left_pattern_check),
+        .time_ok         (left_time_ok),
+        .period_event    (left_period_event),
+        .time_restart    (left_time_restart),
+        .search_start    (left_search_start)
+    );
+
     genvar link;
     generate
         for (link = 0; link < 8; link = link + 1) begin : digitizer
@@ -464,13 +496,17 @@ module corrientes_top #(
                 .link_gear_reset   (link_left_gear_reset),
                 .link_reset        (link_left_reset),
                 .lane_pad          (dig_lane[2*link +: 2]),
-                .time_superframe   (left_superframe),
-                .time_cycle        (left_cycle),
-                .time_valid        (left_time_valid),
-                .time_core_phase   (left_core_phase),
-                .time_reload       (left_reload),
+                .cycle_count       (left_cycle_count),
+                .header_window     (left_header_window),
+                .expected_period   (left_expected_period),
+                .expected_check    (left_expected_check),
+                .pattern_period    (left_pattern_period),
+                .pattern_check     (left_pattern_check),
+                .time_ok           (left_time_ok),
+                .period_event      (left_period_event),
+                .time_restart      (left_time_restart),
+                .search_start      (left_search_start),
                 .cfg_send_window   (left_send_window),
-                .cfg_pin_offset    (left_pin_offset),
                 .counter_clear     (link_left_counter_clear),
                 .core_clock        (core_clk),
                 .core_reset        (core_reset),

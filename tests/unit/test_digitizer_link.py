@@ -27,6 +27,7 @@ SOURCES = [
     ROOT / "rtl" / "link" / "digitizer_link.v",
     ROOT / "rtl" / "link" / "digitizer_fabric.v",
     ROOT / "rtl" / "link" / "digitizer_receiver.v",
+    ROOT / "rtl" / "link" / "digitizer_timing.v",
     ROOT / "rtl" / "link" / "lane_align.v",
     ROOT / "rtl" / "link" / "lane_delay.v",
     ROOT / "rtl" / "link" / "record_fifo.v",
@@ -429,7 +430,7 @@ def random_stream(link, slots, generator):
 @pytest.mark.parametrize("seed", range(3))
 def test_matches_previous_version(seed):
     """Every port of the link, cycle by cycle, against the link logic of
-    f640bd4 on the same pads, with random hits, errors, resets, discards and
+    e209cc7 on the same pads, with random hits, errors, resets, discards and
     counter clears."""
     generator = random.Random(1000 + seed)
     link = generator.randrange(8)
@@ -472,28 +473,43 @@ def test_matches_previous_version(seed):
 # ---------------------------------------------------------------------
 
 RECEIVER = ROOT / "rtl" / "link" / "digitizer_receiver.v"
+DELAY_SOURCE = ROOT / "rtl" / "link" / "lane_delay.v"
+
+# Both stepper faults leave the link working, because the receiver's logic
+# does not use busy and a request lost while idle is made again by the idle
+# loop. The stepper's own testbench and the receiver's check that no move
+# overlaps a header window see them.
+DELAY_PLANTS = {
+    "busy_inverted": ("assign busy = (state != IDLE);", "assign busy = (state == IDLE);"),
+    "request_inverted": ("if (go || queued) begin", "if (!(go || queued)) begin"),
+}
 
 # A header decision a phase late puts the lock event in slot phase 0, and a
 # lock that clears align_ok on a loss changes it outside alignment.
 RECEIVER_PLANTS = {
-    "event_phase": ("decide_header <= !aligning && (slot_phase == 2'd2) && word_is_header;",
+    "event_phase": (RECEIVER,
+                    "decide_header <= !aligning && (slot_phase == 2'd2) && word_is_header;",
                     "decide_header <= !aligning && (slot_phase == 2'd3) && word_is_header;",
                     "counter event outside slot phase 3"),
-    "align_ok": ("                    else if (word_failed)\n                        state <= LINK_LOST;",
+    "align_ok": (RECEIVER,
+                 "                    else if (word_failed)\n                        state <= LINK_LOST;",
                  "                    else if (word_failed) begin\n                        state <= LINK_LOST;\n"
                  "                        align_ok <= 1'b0;\n                    end",
                  "align_ok changed outside alignment"),
 }
+for name, (original, planted) in DELAY_PLANTS.items():
+    RECEIVER_PLANTS[f"delay_{name}"] = (DELAY_SOURCE, original, planted,
+                                        "delay move in a header window")
 
 
 @pytest.mark.parametrize("plant", sorted(RECEIVER_PLANTS))
 def test_receiver_checks_catch_planted_fault(tmp_path, plant):
-    original, planted, message = RECEIVER_PLANTS[plant]
-    text = RECEIVER.read_text()
-    assert text.count(original) == 1, f"plant {plant} no longer matches the receiver"
-    source = tmp_path / "digitizer_receiver.v"
+    path, original, planted, message = RECEIVER_PLANTS[plant]
+    text = path.read_text()
+    assert text.count(original) == 1, f"plant {plant} no longer matches {path.name}"
+    source = tmp_path / path.name
     source.write_text(text.replace(original, planted))
-    sources = [source if path == RECEIVER else path for path in SOURCES]
+    sources = [source if each == path else each for each in SOURCES]
 
     link, pin_offset, window = 3, 30, 6
     words = idle_stream(link, 2048)
@@ -513,16 +529,7 @@ def test_receiver_checks_catch_planted_fault(tmp_path, plant):
 # Delay stepper
 # ---------------------------------------------------------------------
 
-DELAY_SOURCE = ROOT / "rtl" / "link" / "lane_delay.v"
 DELAY_BENCH = [ROOT / "sim" / "primitives" / "DELAYF.v", HERE / "digitizer_link" / "tb_lane_delay.v"]
-
-# Both faults leave the link working, because the receiver does not watch
-# busy and a lost request is made again by the idle loop, so only the
-# stepper's own testbench sees them.
-DELAY_PLANTS = {
-    "busy_inverted": ("assign busy = (state != IDLE);", "assign busy = (state == IDLE);"),
-    "request_inverted": ("if (go || queued) begin", "if (!(go || queued)) begin"),
-}
 
 
 def run_lane_delay(directory, home, source=DELAY_SOURCE):

@@ -3,7 +3,7 @@
 # make_previous.sh  Renamed copy of the link logic of one commit
 # ----------------------------------------------------------------------
 set -eu
-commit=${1:-f640bd4}
+commit=${1:-e209cc7}
 here=$(cd "$(dirname "$0")" && pwd)
 cd "$here/../../.."
 

@@ -153,6 +153,40 @@ module tb_digitizer_link;
         .time_reload     (time_reload)
     );
 
+    wire [6:0]  cycle_count;
+    wire [3:0]  header_window;
+    wire [7:0]  expected_period;
+    wire [4:0]  expected_check;
+    wire [7:0]  pattern_period;
+    wire [4:0]  pattern_check;
+    wire        time_ok;
+    wire        period_event;
+    wire        time_restart;
+    wire        search_start;
+
+    digitizer_timing #(
+        .ARRIVAL_BIAS (ARRIVAL_BIAS)
+    ) timing (
+        .clock           (link_clock),
+        .reset           (link_reset),
+        .time_superframe (time_superframe),
+        .time_cycle      (time_cycle),
+        .time_valid      (time_valid),
+        .time_core_phase (time_core_phase),
+        .time_reload     (time_reload),
+        .cfg_pin_offset  (pin_offset[5:0]),
+        .cycle_count     (cycle_count),
+        .header_window   (header_window),
+        .expected_period (expected_period),
+        .expected_check  (expected_check),
+        .pattern_period  (pattern_period),
+        .pattern_check   (pattern_check),
+        .time_ok         (time_ok),
+        .period_event    (period_event),
+        .time_restart    (time_restart),
+        .search_start    (search_start)
+    );
+
     reg  [1:0]  lane_pad = 2'b00;
     wire        record_valid;
     wire [35:0] record;
@@ -163,21 +197,24 @@ module tb_digitizer_link;
     wire        record_overflow;
 
     digitizer_link #(
-        .LINK         (LINK),
-        .ARRIVAL_BIAS (ARRIVAL_BIAS)
+        .LINK (LINK)
     ) dut (
         .link_clock        (link_clock),
         .link_edge_clock   (edge_clock),
         .link_gear_reset   (gear_reset),
         .link_reset        (link_reset),
         .lane_pad          (lane_pad),
-        .time_superframe   (time_superframe),
-        .time_cycle        (time_cycle),
-        .time_valid        (time_valid),
-        .time_core_phase   (time_core_phase),
-        .time_reload       (time_reload),
+        .cycle_count       (cycle_count),
+        .header_window     (header_window),
+        .expected_period   (expected_period),
+        .expected_check    (expected_check),
+        .pattern_period    (pattern_period),
+        .pattern_check     (pattern_check),
+        .time_ok           (time_ok),
+        .period_event      (period_event),
+        .time_restart      (time_restart),
+        .search_start      (search_start),
         .cfg_send_window   (send_window[4:0]),
-        .cfg_pin_offset    (pin_offset[5:0]),
         .counter_clear     (counter_clear),
         .core_clock        (core_clock),
         .core_reset        (core_reset),

@@ -4,7 +4,7 @@
 
 LINK_RTL := rtl/link/board_time_link.v rtl/link/digitizer_link.v \
             rtl/link/digitizer_fabric.v rtl/link/digitizer_receiver.v \
-            rtl/link/digitizer_timing.v \
+            rtl/link/digitizer_timing.v rtl/link/range_compare.v \
             rtl/link/lane_align.v rtl/link/lane_delay.v rtl/link/record_fifo.v
 LINK_SIM := rtl/platform/lane_io.v sim/primitives/DELAYF.v \
             sim/primitives/IDDRX2F.v sim/primitives/IDDRX1F.v \
@@ -14,7 +14,7 @@ LINK_SIM := rtl/platform/lane_io.v sim/primitives/DELAYF.v \
 
 lint-links:
 	verilator --lint-only -Wall rtl/link/board_time_link.v
-	verilator --lint-only -Wall rtl/link/digitizer_timing.v
+	verilator --lint-only -Wall rtl/link/digitizer_timing.v rtl/link/range_compare.v
 	verilator --lint-only -Wall --top-module digitizer_fabric -y rtl/link rtl/link/digitizer_fabric.v
 	verilator --lint-only -Wall --timing --top-module digitizer_link rtl/link/digitizer_link.vlt \
 	    $(LINK_RTL) $(LINK_SIM)

@@ -6,29 +6,41 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/ooc/digitizer_link}
 seeds=${SEEDS:-"1 2 3"}
-mkdir -p "$out"
+link=$root/rtl/link
+mkdir -p "$out/fabric" "$out/timing"
 export TMPDIR=/tmp
 
 # Synthesis. The lane deserializers and delays need package pins, so the
-# top is the logic behind them.
-yosys -q -l "$out/yosys.log" -p "
-    read_verilog $root/rtl/link/digitizer_fabric.v $root/rtl/link/digitizer_receiver.v
-    read_verilog $root/rtl/link/lane_align.v $root/rtl/link/lane_delay.v
-    read_verilog $root/rtl/link/record_fifo.v
-    synth_ecp5 -nowidelut -top digitizer_fabric -json $out/digitizer_fabric.json
-    tee -q -o $out/utilization.txt stat
+# link's top is the logic behind them. The header timing is shared by the
+# eight links of a side and is built on its own.
+yosys -q -l "$out/fabric/yosys.log" -p "
+    read_verilog $link/digitizer_fabric.v $link/digitizer_receiver.v $link/range_compare.v
+    read_verilog $link/lane_align.v $link/lane_delay.v $link/record_fifo.v
+    synth_ecp5 -nowidelut -top digitizer_fabric -json $out/fabric/netlist.json
+    tee -q -o $out/fabric/utilization.txt stat
+"
+yosys -q -l "$out/timing/yosys.log" -p "
+    read_verilog $link/digitizer_timing.v $link/range_compare.v
+    synth_ecp5 -nowidelut -top digitizer_timing -json $out/timing/netlist.json
+    tee -q -o $out/timing/utilization.txt stat
 "
 
-# Place and route, one seed per core
-for seed in $seeds; do echo "$seed"; done | xargs -P 3 -I SEED \
+# Place and route, one run per core
+for unit in fabric timing; do
+    for seed in $seeds; do echo "$unit $seed"; done
+done | xargs -P 3 -L 1 sh -c '
+    root=$1 out=$2 unit=$3 seed=$4
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-        --placer static --seed SEED \
+        --placer static --seed "$seed" \
         --pre-pack "$root/flow/ooc/digitizer_link_clocks.py" \
-        --json "$out/digitizer_fabric.json" \
-        --report "$out/report_seedSEED.json" --detailed-timing-report \
-        --log "$out/nextpnr_seedSEED.log" -q || true
+        --json "$out/$unit/netlist.json" \
+        --report "$out/$unit/report_seed$seed.json" --detailed-timing-report \
+        --log "$out/$unit/nextpnr_seed$seed.log" -q || true' sh "$root" "$out"
 
-python3 "$root/flow/ooc/ooc_report.py" "$out" link_clock=200 core_clock=167 -- $seeds \
-    > "$out/summary.txt" && status=0 || status=$?
+status=0
+python3 "$root/flow/ooc/ooc_report.py" "$out/fabric" link_clock=200 core_clock=167 -- $seeds \
+    > "$out/summary.txt" || status=$?
+python3 "$root/flow/ooc/ooc_report.py" "$out/timing" link_clock=200 -- $seeds \
+    >> "$out/summary.txt" || status=$?
 cat "$out/summary.txt"
 exit $status

@@ -27,6 +27,8 @@ module digitizer_receiver #(
     input  wire        period_event,
     input  wire        time_restart,
     input  wire        search_start,
+    input  wire [6:0]  check_offset,
+    input  wire [35:0] check_spans,
 
     input  wire [4:0]  cfg_send_window,
     input  wire        counter_clear,
@@ -158,39 +160,6 @@ module digitizer_receiver #(
     // shared one for link 0 with these bits inverted.
     localparam [4:0] LINK_CRC = header_crc(8'd0, LINK_NUMBER) ^ header_crc(8'd0, 3'd0);
 
-    // Compares with a constant as a gate chain, since a carry chain costs a
-    // cell pair per two bits and another to bring out the result.
-    function automatic at_least;
-        input [11:0] value;
-        input integer limit;
-        reg          value_bit;
-        reg          limit_bit;
-        reg          result;
-        integer      i;
-        begin
-            result = 1'b1;
-            for (i = 0; i < 32; i = i + 1) begin
-                value_bit = (i < 12) ? value[i % 12] : value[11];
-                limit_bit = limit[i];
-                if (i == 31) begin
-                    value_bit = !value_bit;
-                    limit_bit = !limit_bit;
-                end
-                result = limit_bit ? value_bit && result : value_bit || result;
-            end
-            at_least = result;
-        end
-    endfunction
-
-    function automatic in_range;
-        input [11:0] value;
-        input integer low;
-        input integer high;
-        begin
-            in_range = at_least(value, low) && !at_least(value, high + 1);
-        end
-    endfunction
-
     // Expected header halves of the coming period
     wire [15:0] lane1_pattern = {HEADER_MARK, pattern_period};
     wire [15:0] lane0_pattern = {HEADER_MARK, LINK_NUMBER, pattern_check ^ LINK_CRC};
@@ -209,7 +178,7 @@ module digitizer_receiver #(
     reg  [3:0]  lane_slip;
     reg  [3:0]  lane_lag;
     reg         delay_go;
-    reg  [13:0] delay_target;
+    reg         final_move;
 
     reg  [6:0]  slot_cycle;
     wire [1:0]  slot_phase = slot_cycle[1:0];
@@ -268,7 +237,7 @@ module digitizer_receiver #(
                 .clock           (clock),
                 .reset           (reset),
                 .go              (delay_go),
-                .target          (delay_target[7 * lane +: 7]),
+                .target          ({final_move ? chosen_setting[5 * lane +: 5] : setting, 2'b00}),
                 .busy            (delay_busy[lane]),
                 .delay_load_n    (delay_load_n[lane]),
                 .delay_move      (delay_move[lane]),
@@ -329,19 +298,34 @@ module digitizer_receiver #(
     // The skew is the difference folded into -192 to 191, so its low four
     // bits are those of the difference.
     wire [11:0] difference = {position_difference[10], position_difference};
-    wire        above      = at_least(difference, 192);
-    wire        below      = !at_least(difference, -192);
+    wire        above;
+    wire        below;
+    wire        under_384;
+    wire        under_minus_384;
+    wire        from_372;
+    wire        under_minus_371;
+    wire        within_12;
+
+    range_compare #(.LOW (192),   .HIGH (2047)) above_check     (.value (difference), .in_range (above));
+    range_compare #(.LOW (-2048), .HIGH (-193)) below_check     (.value (difference), .in_range (below));
+    range_compare #(.LOW (-2048), .HIGH (383))  under_384_check (.value (difference), .in_range (under_384));
+    range_compare #(.LOW (-2048), .HIGH (-385)) under_minus_384_check
+        (.value (difference), .in_range (under_minus_384));
+    range_compare #(.LOW (372),   .HIGH (2047)) from_372_check  (.value (difference), .in_range (from_372));
+    range_compare #(.LOW (-2048), .HIGH (-372)) under_minus_371_check
+        (.value (difference), .in_range (under_minus_371));
+    range_compare #(.LOW (-12),   .HIGH (12))   within_12_check (.value (difference), .in_range (within_12));
 
     always @(posedge clock) begin
         position_difference <= $signed({2'b00, chosen_position[17:9]})
                              - $signed({2'b00, chosen_position[8:0]});
 
-        skew_negative <= above ? !at_least(difference, 384)
-                       : below ? !at_least(difference, -384)
+        skew_negative <= above ? under_384
+                       : below ? under_minus_384
                        : position_difference[10];
-        skew_small    <= above ? at_least(difference, 372)
-                       : below ? !at_least(difference, -371)
-                       : in_range(difference, -12, 12);
+        skew_small    <= above ? from_372
+                       : below ? under_minus_371
+                       : within_12;
         skew_low      <= position_difference[3:0];
 
         skew_size     <= skew_negative ? {skew_low[3] ^ (|skew_low[2:0]),
@@ -384,7 +368,7 @@ module digitizer_receiver #(
             align_ok      <= 1'b0;
             lane_slip     <= 4'd0;
             lane_lag      <= 4'd0;
-            delay_target  <= 14'd0;
+            final_move    <= 1'b0;
         end else if (time_restart && searching) begin
             state <= SEARCH_WAIT;
         end else begin
@@ -395,7 +379,7 @@ module digitizer_receiver #(
                         scan_start      <= 1'b1;
                         capture_clear   <= 1'b1;
                         delay_go        <= 1'b1;
-                        delay_target    <= 14'd0;
+                        final_move      <= 1'b0;
                         setting         <= 5'd0;
                         search_odd      <= 1'b1;
                     end
@@ -415,7 +399,6 @@ module digitizer_receiver #(
                             end else begin
                                 setting         <= setting_next;
                                 delay_go        <= 1'b1;
-                                delay_target    <= {2{setting_next, 2'b00}};
                             end
                         end
                     end
@@ -426,8 +409,7 @@ module digitizer_receiver #(
                         choose_delay <= choose_delay - 3'd1;
                         if (choose_delay == 3'd1) begin
                             delay_go        <= 1'b1;
-                            delay_target    <= {chosen_setting[9:5], 2'b00,
-                                                chosen_setting[4:0], 2'b00};
+                            final_move      <= 1'b1;
                         end
                     end
 
@@ -512,13 +494,11 @@ module digitizer_receiver #(
     reg [6:0] slot_check_frame;
     reg [6:0] reload_g;
     reg [6:0] reload_check_frame;
-    reg [6:0] check_base_offset;
 
     // A good header at slot 24 P reloads for slot 24 P + 1.
     always @(posedge clock) begin
         reload_g           <= {header_period[2:0], 4'b0000} + {header_period[4:0], 2'b00};
-        check_base_offset  <= 7'd126 - {2'b00, cfg_send_window};
-        reload_check_frame <= reload_g + check_base_offset;
+        reload_check_frame <= reload_g + check_offset;
     end
 
     always @(posedge clock) begin
@@ -543,25 +523,10 @@ module digitizer_receiver #(
     // Phase 0, word capture
     // =========================================================================
 
-    // the checked frame of slot v against 5 u before the send window
-    reg signed [3:0] check_shift;
-
-    always @(*) begin
-        case (slot_v)
-            3'd0:    check_shift = -4'sd3;
-            3'd1:    check_shift = -4'sd2;
-            3'd2:    check_shift =  4'sd0;
-            3'd3:    check_shift = -4'sd1;
-            3'd4:    check_shift =  4'sd0;
-            default: check_shift =  4'sd1;
-        endcase
-    end
-
     reg        word_is_header;
     reg [2:0]  word_v;
     reg [6:5]  word_g;
     reg [6:0]  word_check_frame;
-    reg [5:0]  check_w;
     reg [3:0]  elig_offset;
     reg        check_slot;
     reg        slot_edge_early;
@@ -576,7 +541,6 @@ module digitizer_receiver #(
             word_v           <= slot_v;
             word_g           <= slot_g[6:5];
             word_check_frame <= slot_check_frame;
-            check_w          <= {1'b0, cfg_send_window} - {{2{check_shift[3]}}, check_shift};
             // eligible superframe minus floor(N / 5) is floor((d + this) / 5)
             elig_offset      <= elig_table(slot_v);
             check_slot       <= (slot_v != 3'd2);
@@ -610,8 +574,6 @@ module digitizer_receiver #(
     reg        hit_wrap;
     reg [4:0]  hit_tag;
     reg [4:0]  late_by;
-    reg [3:0]  check_w_5;
-    reg [5:0]  check_base;
 
     always @(posedge clock) begin
         if (slot_phase == 2'd0) begin
@@ -636,10 +598,6 @@ module digitizer_receiver #(
         if (slot_phase == 2'd1) begin
             timing_ok   <= header_in_window;
             synced_ok   <= header_time_ok;
-
-            // floor(6 w / 5) is w + floor(w / 5)
-            check_w_5   <= fifths(check_w);
-            check_base  <= {3'd0, word_v} + check_w;
         end
     end
 
@@ -671,7 +629,7 @@ module digitizer_receiver #(
             hit_frame       <= {word_g[6] ^ (hit_wrap && !word_g[5]), word_g[5] ^ hit_wrap, hit_tag};
             elig_base       <= {1'b0, hit_d} + {2'b00, elig_offset};
             // S_check - S_open of the checked frame
-            check_span      <= check_base + {2'd0, check_w_5};
+            check_span      <= check_spans[6 * word_v +: 6];
         end
     end
 

@@ -20,6 +20,7 @@ module digitizer_timing #(
     input  wire        time_core_phase,
     input  wire        time_reload,
     input  wire [5:0]  cfg_pin_offset,
+    input  wire [4:0]  cfg_send_window,
 
     output reg  [6:0]  cycle_count,
     output reg  [3:0]  header_window,
@@ -30,7 +31,9 @@ module digitizer_timing #(
     output reg         time_ok,
     output reg         period_event,
     output reg         time_restart,
-    output wire        search_start
+    output wire        search_start,
+    output reg  [6:0]  check_offset,
+    output reg  [35:0] check_spans
 );
 
     // =========================================================================
@@ -105,39 +108,6 @@ module digitizer_timing #(
         end
     endfunction
 
-    // Compares with a constant as a gate chain, since a carry chain costs a
-    // cell pair per two bits and another to bring out the result.
-    function automatic at_least;
-        input [11:0] value;
-        input integer limit;
-        reg          value_bit;
-        reg          limit_bit;
-        reg          result;
-        integer      i;
-        begin
-            result = 1'b1;
-            for (i = 0; i < 32; i = i + 1) begin
-                value_bit = (i < 12) ? value[i % 12] : value[11];
-                limit_bit = limit[i];
-                if (i == 31) begin
-                    value_bit = !value_bit;
-                    limit_bit = !limit_bit;
-                end
-                result = limit_bit ? value_bit && result : value_bit || result;
-            end
-            at_least = result;
-        end
-    endfunction
-
-    function automatic in_range;
-        input [11:0] value;
-        input integer low;
-        input integer high;
-        begin
-            in_range = at_least(value, low) && !at_least(value, high + 1);
-        end
-    endfunction
-
     localparam integer FOLD_DOWN = ceil_quarter(960 + ARRIVAL_BIAS);
     localparam integer FOLD_UP   = ceil_quarter(ARRIVAL_BIAS - 960);
 
@@ -194,8 +164,28 @@ module digitizer_timing #(
 
     wire [6:0] period_time_now = period_base + {2'b00, time_cycle};
 
-    wire fold_down_3 = at_least(distance_3_fold, FOLD_DOWN);
-    wire fold_up_3   = !at_least(distance_3_fold, FOLD_UP);
+    wire       fold_down_3;
+    wire       fold_up_3;
+    wire [3:0] window_3;
+    wire [3:0] window_3_down;
+    wire [3:0] window_3_up;
+
+    range_compare #(.LOW (FOLD_DOWN), .HIGH (2047)) fold_down_check
+        (.value (distance_3_fold), .in_range (fold_down_3));
+    range_compare #(.LOW (-2048), .HIGH (FOLD_UP - 1)) fold_up_check
+        (.value (distance_3_fold), .in_range (fold_up_3));
+
+    genvar age;
+    generate
+        for (age = 0; age < 4; age = age + 1) begin : windows
+            range_compare #(.LOW (window_low(age)), .HIGH (window_high(age))) unfolded
+                (.value (distance_3), .in_range (window_3[age]));
+            range_compare #(.LOW (window_low(age) + 480), .HIGH (window_high(age) + 480)) down
+                (.value (distance_3_fold), .in_range (window_3_down[age]));
+            range_compare #(.LOW (window_low(age) - 480), .HIGH (window_high(age) - 480)) up
+                (.value (distance_3_fold), .in_range (window_3_up[age]));
+        end
+    endgenerate
 
     // nearest period, one up or down through gates
     reg [7:0] period_step;
@@ -269,18 +259,9 @@ module digitizer_timing #(
         fold_down_4       <= fold_down_3;
         fold_up_4         <= fold_up_3;
         expected_period_4 <= period_step;
-        window_4[0]       <= in_range(distance_3, window_low(0), window_high(0));
-        window_4[1]       <= in_range(distance_3, window_low(1), window_high(1));
-        window_4[2]       <= in_range(distance_3, window_low(2), window_high(2));
-        window_4[3]       <= in_range(distance_3, window_low(3), window_high(3));
-        window_4_down[0]  <= in_range(distance_3_fold, window_low(0) + 480, window_high(0) + 480);
-        window_4_down[1]  <= in_range(distance_3_fold, window_low(1) + 480, window_high(1) + 480);
-        window_4_down[2]  <= in_range(distance_3_fold, window_low(2) + 480, window_high(2) + 480);
-        window_4_down[3]  <= in_range(distance_3_fold, window_low(3) + 480, window_high(3) + 480);
-        window_4_up[0]    <= in_range(distance_3_fold, window_low(0) - 480, window_high(0) - 480);
-        window_4_up[1]    <= in_range(distance_3_fold, window_low(1) - 480, window_high(1) - 480);
-        window_4_up[2]    <= in_range(distance_3_fold, window_low(2) - 480, window_high(2) - 480);
-        window_4_up[3]    <= in_range(distance_3_fold, window_low(3) - 480, window_high(3) - 480);
+        window_4          <= window_3;
+        window_4_down     <= window_3_down;
+        window_4_up       <= window_3_up;
 
         // header end at age j passes the window when its first bit is within
         // 20 ns (60 thirds) of the expected time
@@ -320,6 +301,53 @@ module digitizer_timing #(
         pattern_period <= expected_period;
         pattern_check  <= expected_check;
     end
+
+    // =========================================================================
+    // Validity check spans
+    // =========================================================================
+
+    // For slot v of a superframe, the checked frame lies w = SEND_WINDOW +
+    // (3, 2, 0, 1, 0, -1) frames back, and S_check - S_open of that frame is
+    // v + w + floor(w / 5), all modulo 64. The receivers pick their slot's
+    // entry. Each entry is a table of SEND_WINDOW, which maps to fewer LUTs
+    // than the arithmetic.
+    function automatic [5:0] check_span;
+        input integer slot;
+        input integer window;
+        integer       back;
+        /* verilator lint_off UNUSEDSIGNAL */
+        integer       total;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            case (slot)
+                0:       back = (window + 3) % 64;
+                1:       back = (window + 2) % 64;
+                3:       back = (window + 1) % 64;
+                5:       back = (window + 63) % 64;
+                default: back = window;
+            endcase
+            total      = slot + back + ((back >= 40) ? 8 : back / 5);
+            check_span = total[5:0];
+        end
+    endfunction
+
+    always @(posedge clock)
+        check_offset <= 7'd126 - {2'b00, cfg_send_window};
+
+    genvar slot;
+    genvar window;
+    generate
+        for (slot = 0; slot < 6; slot = slot + 1) begin : spans
+            wire [32 * 6 - 1:0] entries;
+
+            for (window = 0; window < 32; window = window + 1) begin : entry
+                assign entries[6 * window +: 6] = check_span(slot, window);
+            end
+
+            always @(posedge clock)
+                check_spans[6 * slot +: 6] <= entries[6 * cfg_send_window +: 6];
+        end
+    endgenerate
 
 endmodule
 

@@ -463,6 +463,8 @@ module corrientes_top #(
     wire            left_period_event;
     wire            left_time_restart;
     wire            left_search_start;
+    wire [6:0]      left_check_offset;
+    wire [35:0]     left_check_spans;
 
     digitizer_timing left_timing (
         .clock           (link_left_clk),
@@ -473,6 +475,7 @@ module corrientes_top #(
         .time_core_phase (left_core_phase),
         .time_reload     (left_reload),
         .cfg_pin_offset  (left_pin_offset),
+        .cfg_send_window (left_send_window),
         .cycle_count     (left_cycle_count),
         .header_window   (left_header_window),
         .expected_period (left_expected_period),
@@ -482,7 +485,9 @@ module corrientes_top #(
         .time_ok         (left_time_ok),
         .period_event    (left_period_event),
         .time_restart    (left_time_restart),
-        .search_start    (left_search_start)
+        .search_start    (left_search_start),
+        .check_offset    (left_check_offset),
+        .check_spans     (left_check_spans)
     );
 
     genvar link;
@@ -506,6 +511,8 @@ module corrientes_top #(
                 .period_event      (left_period_event),
                 .time_restart      (left_time_restart),
                 .search_start      (left_search_start),
+                .check_offset      (left_check_offset),
+                .check_spans       (left_check_spans),
                 .cfg_send_window   (left_send_window),
                 .counter_clear     (link_left_counter_clear),
                 .core_clock        (core_clk),

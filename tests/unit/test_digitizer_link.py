@@ -30,6 +30,7 @@ SOURCES = [
     ROOT / "rtl" / "link" / "digitizer_timing.v",
     ROOT / "rtl" / "link" / "lane_align.v",
     ROOT / "rtl" / "link" / "lane_delay.v",
+    ROOT / "rtl" / "link" / "range_compare.v",
     ROOT / "rtl" / "link" / "record_fifo.v",
     ROOT / "sim" / "primitives" / "DELAYF.v",
     ROOT / "sim" / "primitives" / "IDDRX2F.v",

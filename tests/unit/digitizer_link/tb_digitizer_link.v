@@ -163,6 +163,8 @@ module tb_digitizer_link;
     wire        period_event;
     wire        time_restart;
     wire        search_start;
+    wire [6:0]  check_offset;
+    wire [35:0] check_spans;
 
     digitizer_timing #(
         .ARRIVAL_BIAS (ARRIVAL_BIAS)
@@ -175,6 +177,7 @@ module tb_digitizer_link;
         .time_core_phase (time_core_phase),
         .time_reload     (time_reload),
         .cfg_pin_offset  (pin_offset[5:0]),
+        .cfg_send_window (send_window[4:0]),
         .cycle_count     (cycle_count),
         .header_window   (header_window),
         .expected_period (expected_period),
@@ -184,7 +187,9 @@ module tb_digitizer_link;
         .time_ok         (time_ok),
         .period_event    (period_event),
         .time_restart    (time_restart),
-        .search_start    (search_start)
+        .search_start    (search_start),
+        .check_offset    (check_offset),
+        .check_spans     (check_spans)
     );
 
     reg  [1:0]  lane_pad = 2'b00;
@@ -214,6 +219,8 @@ module tb_digitizer_link;
         .period_event      (period_event),
         .time_restart      (time_restart),
         .search_start      (search_start),
+        .check_offset      (check_offset),
+        .check_spans       (check_spans),
         .cfg_send_window   (send_window[4:0]),
         .counter_clear     (counter_clear),
         .core_clock        (core_clock),

@@ -2089,37 +2089,55 @@ row follows.
 
 The allocation is 7,600 LUT positions, 7,600 flip-flops and 8 block
 RAMs for the eight links. The table below gives one link by module as
-measured with hierarchical ``synth_ecp5 -nowidelut`` (``LINK`` 3), and
-the board time link of the left side, which the row also carries.
+measured with hierarchical ``synth_ecp5 -nowidelut`` (``LINK`` 3), the
+header timing that the eight links share, and the board time link of
+the left side, which the row also carries.
 
 .. table:: Digitizer link cells by module
 
    ===================================  =========  =====  ===
    Module                               LUT pos.   FF     EBR
    ===================================  =========  =====  ===
-   receiver checks, lock and counters   703        577    0
+   receiver checks, lock and counters   551        389    0
    header search and word slip (2)      294        290    0
    delay stepper (2)                    138        62     0
    record FIFO, 512 x 36                64         80     1
-   one link                             1,200      1,009  1
-   eight links                          9,600      8,072  8
+   one link                             1,048      821    1
+   eight links                          8,384      6,568  8
+   shared header timing                 294        193    0
    board time link                      263        164    0
-   row total                            9,863      8,236  8
+   row total                            8,941      6,925  8
    ===================================  =========  =====  ===
 
-The row is not met. The relock, late and loss counts share one 4 x 32
-distributed RAM (eight ``DPR16X4``, 32 positions), one 32-bit
-incrementer and one Gray encoder. Only the Gray copies (72 flip-flops)
-are registers, because they are sampled in the control domain. The
-word checks read the lane words in slot phase 0, so the receiver keeps
-no copy of the word. The largest remaining part is the board time check of each receiver, about
-155 flip-flops (offset, period and distance pipelines, header windows,
-search gate and expected header) and an estimated 200 LUT positions. It
-depends only on inputs that all eight links share, so one copy could
-serve them all and save about 1,400 positions and 1,080 flip-flops, but
-the unit's ports carry board time and not its results. The interface
-document fixes the late and loss counts at 32 bits, which keeps 64 of
-the Gray flip-flops and the carry chain.
+Packed out of context, where synthesis optimizes across the module
+boundaries, one link takes 934 LUT positions and 799 flip-flops and the
+shared timing 292 and 193, so the eight links and the shared timing
+come to 7,764 positions and 6,585 flip-flops. The flip-flop column is
+met and the LUT column is not.
+
+The header timing depends only on board time, ``PIN_OFFSET``,
+``SEND_WINDOW`` and the reset of the link domain, which all eight links
+share, so one copy (``digitizer_timing``, unit interfaces section 3)
+serves them. It holds the offset, period and distance pipelines, the
+header windows, the search gate, the free cycle count, the expected
+header and the validity check span of each superframe slot. A link
+makes the expected header CRC its own by inverting fixed bits, because
+the CRC is affine in the link number. This took 213 positions and 157
+flip-flops from every link for 211 and 162 in the shared copy, and the
+check spans a further 24 and 22 for 80 and 31. Taking the delay target
+of each lane from the scan setting or its chosen setting, in place of a
+target register, saved 11 positions and 9 flip-flops a link. The relock, late and loss
+counts share one 4 x 32 distributed RAM (eight ``DPR16X4``, 32
+positions), one 32-bit incrementer and one Gray encoder, and only the
+Gray copies (72 flip-flops) are registers, because they are sampled in
+the control domain. The word checks read the lane words in slot phase
+0, so the receiver keeps no copy of the word.
+
+The remaining positions are spread over logic that each link needs for
+its own lanes: the header match at four bit offsets (about 40 a lane),
+the delay steppers, the word checks, the slot counters and the late
+flags. The interface document fixes the late and loss counts at 32
+bits, which keeps 64 of the Gray flip-flops and the carry chain.
 
 15.3 Neighbor links
 -------------------

@@ -19,6 +19,7 @@ unit is the shell and is identical in both images.
    ``clock_reset``           rtl/platform/clock_reset.v     all               1
    ``lane_rx``, ``lane_tx``  rtl/platform/lane_io.v         link, core        25
    ``board_time_link``       rtl/link/board_time_link.v     core to link      2
+   ``digitizer_timing``      rtl/link/digitizer_timing.v    link_left         1
    ``digitizer_link``        rtl/link/digitizer_link.v      link_left, core   8
    ``command_rx``            rtl/command/command_rx.v       core              1
    ``frame_timeline``        rtl/timeline/frame_timeline.v  core              1
@@ -131,6 +132,42 @@ to 23 inside the superframe. Its output lags true board time by a fixed
 ``BOARD_TIME_LAG`` link cycles (the synchronizer latency, 3 cycles
 nominal, one cycle of uncertainty), which the header check removes and
 its 20 ns tolerance covers.
+
+``digitizer_timing`` turns the left side's board time, ``PIN_OFFSET``
+and ``SEND_WINDOW`` into the header timing of the digitizer links. The
+eight links share its one copy and take no board time themselves. Every
+output is a register in the ``link_left`` domain, reset with that
+domain, except ``search_start``, which is formed from three registers.
+The header CRC is affine in the link number, so a link makes the two CRC
+fields its own by inverting fixed bits.
+
+.. table:: Digitizer link timing (``link_left`` domain)
+
+   ===================  =====  ==================================================
+   Signal               Width  Content
+   ===================  =====  ==================================================
+   ``cycle_count``      7      free link cycle count, 0 to 95, on which lane bit
+                               positions are counted
+   ``header_window``    4      a header whose last bit is the newest received bit
+                               at lane age *j* lies within 20 ns of its expected
+                               time (bit *j*)
+   ``expected_period``  8      *P* mod 256 of the coming header
+   ``expected_check``   5      header CRC of ``expected_period`` for link 0
+   ``pattern_period``   8      ``expected_period`` one cycle later, for the
+                               lane header search
+   ``pattern_check``    5      ``expected_check`` one cycle later
+   ``time_ok``          1      board time is valid for the header checks
+   ``period_event``     1      one cycle per header period, at the period
+                               midpoint, or at ``cycle_count`` 48 while board
+                               time is not valid
+   ``time_restart``     1      board time was reloaded or lost, so a search
+                               under way starts again
+   ``search_start``     1      a search may start at this period event
+                               (specification section 3.5)
+   ``check_offset``     7      126 - ``SEND_WINDOW``
+   ``check_spans``      6x6    *S*\ :sub:`check` - *S*\ :sub:`open` of the frame
+                               checked in superframe slot *v*, bits 6v+5:6v
+   ===================  =====  ==================================================
 
 4 Record Formats Between Units
 ==============================

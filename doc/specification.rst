@@ -2111,9 +2111,12 @@ the left side, which the row also carries.
 
 Packed out of context, where synthesis optimizes across the module
 boundaries, one link takes 934 LUT positions and 799 flip-flops and the
-shared timing 292 and 193, so the eight links and the shared timing
-come to 7,764 positions and 6,585 flip-flops. The flip-flop column is
-met and the LUT column is not.
+shared timing 292 and 193. The eight links and the shared timing in one
+netlist pack to 7,731 positions, 6,515 flip-flops and 8 block RAMs,
+because synthesis merges the few registers that remain alike across the
+links. With the board time link the row comes to about 7,990 positions
+and 6,680 flip-flops, so the flip-flop column is met and the LUT column
+is not.
 
 The header timing depends only on board time, ``PIN_OFFSET``,
 ``SEND_WINDOW`` and the reset of the link domain, which all eight links

@@ -230,6 +230,32 @@ def test_lock_hits_losses_and_relock():
     print(f"worst record latency {latency} ns after the slot end")
 
 
+@pytest.mark.parametrize("window", (2, 4))
+def test_validity_at_the_lock_slot(window):
+    """Frame 20 P opens at the lock slot 24 P and is invalid, frame 20 P + 1
+    is valid. At send windows 2 and 4 their check slots fall in superframe
+    slots 0 and 3, which the other tests do not reach, so every relock here
+    checks those entries of the shared check spans."""
+    link, pin_offset = 5, 12
+    words = idle_stream(link, 2048)
+    first = first_search_lock(pin_offset)
+    add_hits(words, link, first + 1, 2040, seed=20 + window)
+
+    # a broken word a few slots after each lock, so the link relocks at the
+    # next header with the alignment kept
+    relocks = list(range(first + 48, 2000, 48))
+    for relock in relocks:
+        words[relock - 10] ^= 1 << 20
+
+    end_ns = 54500
+    records, locks, end = run(f"lock_slot_{window}", link, words, pin_offset=pin_offset,
+                              send_window=window, end_ns=end_ns, lane0_skew=2.5, lane1_skew=0.7)
+    check_locks(locks, [first] + relocks, pin_offset)
+    assert [state for _, state in locks] == [1] + [0, 1] * len(relocks)
+    counts, _ = check_records(records, link, words, window, {first}, end_ns, pin_offset)
+    check_counters(end, counts)
+
+
 @pytest.mark.parametrize("link, pin_offset, window, core_phase, skews", [
     (0, 0, 1, 0, (0.3, 11.0)),
     (7, 39, 28, 1, (11.5, 0.2)),

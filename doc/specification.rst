@@ -2098,49 +2098,51 @@ the left side, which the row also carries.
    ===================================  =========  =====  ===
    Module                               LUT pos.   FF     EBR
    ===================================  =========  =====  ===
-   receiver checks, lock and counters   551        389    0
+   receiver checks, lock and counters   527        388    0
    header search and word slip (2)      294        290    0
    delay stepper (2)                    138        62     0
    record FIFO, 512 x 36                64         80     1
-   one link                             1,048      821    1
-   eight links                          8,384      6,568  8
-   shared header timing                 294        193    0
+   one link                             1,024      820    1
+   eight links                          8,192      6,560  8
+   shared header timing                 225        168    0
    board time link                      263        164    0
-   row total                            8,941      6,925  8
+   row total                            8,680      6,892  8
    ===================================  =========  =====  ===
 
 Packed out of context, where synthesis optimizes across the module
-boundaries, one link takes 934 LUT positions and 799 flip-flops and the
-shared timing 292 and 193. The eight links and the shared timing in one
-netlist pack to 7,731 positions, 6,515 flip-flops and 8 block RAMs,
-because synthesis merges the few registers that remain alike across the
-links. With the board time link the row comes to about 7,990 positions
-and 6,680 flip-flops, so the flip-flop column is met and the LUT column
-is not.
+boundaries, one link takes OOC_LINK LUT positions and OOC_LINK_FF
+flip-flops and the shared timing OOC_TIMING and OOC_TIMING_FF. The eight
+links and the shared timing in one netlist pack to OOC_EIGHT positions,
+OOC_EIGHT_FF flip-flops and 8 block RAMs. With the board time link the
+row comes to about ROW_TOTAL positions and ROW_TOTAL_FF flip-flops.
+ROW_VERDICT
 
 The header timing depends only on board time, ``PIN_OFFSET``,
 ``SEND_WINDOW`` and the reset of the link domain, which all eight links
 share, so one copy (``digitizer_timing``, unit interfaces section 3)
 serves them. It holds the offset, period and distance pipelines, the
-header windows, the search gate, the free cycle count, the expected
-header and the validity check span of each superframe slot. A link
-makes the expected header CRC its own by inverting fixed bits, because
-the CRC is affine in the link number. This took 213 positions and 157
-flip-flops from every link for 211 and 162 in the shared copy, and the
-check spans a further 24 and 22 for 80 and 31. Taking the delay target
-of each lane from the scan setting or its chosen setting, in place of a
-target register, saved 11 positions and 9 flip-flops a link. The relock, late and loss
-counts share one 4 x 32 distributed RAM (eight ``DPR16X4``, 32
-positions), one 32-bit incrementer and one Gray encoder, and only the
-Gray copies (72 flip-flops) are registers, because they are sampled in
-the control domain. The word checks read the lane words in slot phase
-0, so the receiver keeps no copy of the word.
+header windows, the search gate, the free cycle count and the expected
+header. A link makes the expected header CRC its own by inverting fixed
+bits, because the CRC is affine in the link number.
 
-The remaining positions are spread over logic that each link needs for
-its own lanes: the header match at four bit offsets (about 40 a lane),
-the delay steppers, the word checks, the slot counters and the late
-flags. The interface document fixes the late and loss counts at 32
-bits, which keeps 64 of the Gray flip-flops and the carry chain.
+A link decides the validity of frame *N* (section 3.7) from the frame
+itself. It locks only at a header slot 24 *P*, and ceil(6 *N* / 5) >
+24 *P* holds exactly for *N* > 20 *P*, so the link keeps 20 *P* modulo
+128 from its lock and reports frame *N* valid when *N* - 20 *P* modulo
+128 lies in 1 to 63, or when it has been locked for 63 slots or more.
+Within 63 slots of the lock the checked frame lies within 64 frames of
+20 *P* for every ``SEND_WINDOW`` of 1 to 28.
+
+The relock, late and loss counts share one 4 x 32 distributed RAM
+(eight ``DPR16X4``, 32 positions), one 32-bit incrementer and one Gray
+encoder, and only the Gray copies (72 flip-flops) are registers, because
+they are sampled in the control domain. The word checks read the lane
+words in slot phase 0, so the receiver keeps no copy of the word. The
+remaining positions are spread over logic that each link needs for its
+own lanes: the header match at four bit offsets (about 40 a lane), the
+delay steppers, the word checks, the slot counters and the late flags.
+The interface document fixes the late and loss counts at 32 bits, which
+keeps 64 of the Gray flip-flops and the carry chain.
 
 15.3 Neighbor links
 -------------------

@@ -165,8 +165,6 @@ fields its own by inverting fixed bits.
    ``search_start``     1      a search may start at this period event
                                (specification section 3.5)
    ``check_offset``     7      126 - ``SEND_WINDOW``
-   ``check_spans``      6x6    *S*\ :sub:`check` - *S*\ :sub:`open` of the frame
-                               checked in superframe slot *v*, bits 6v+5:6v
    ===================  =====  ==================================================
 
 4 Record Formats Between Units

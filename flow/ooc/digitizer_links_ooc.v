@@ -47,7 +47,6 @@ module digitizer_links_ooc (
     wire        time_restart;
     wire        search_start;
     wire [6:0]  check_offset;
-    wire [35:0] check_spans;
 
     digitizer_timing timing (
         .clock           (link_clock),
@@ -69,8 +68,7 @@ module digitizer_links_ooc (
         .period_event    (period_event),
         .time_restart    (time_restart),
         .search_start    (search_start),
-        .check_offset    (check_offset),
-        .check_spans     (check_spans)
+        .check_offset    (check_offset)
     );
 
     // ------------------------------------------------------------------
@@ -100,7 +98,6 @@ module digitizer_links_ooc (
                 .time_restart      (time_restart),
                 .search_start      (search_start),
                 .check_offset      (check_offset),
-                .check_spans       (check_spans),
                 .cfg_send_window   (cfg_send_window),
                 .counter_clear     (counter_clear),
                 .core_clock        (core_clock),

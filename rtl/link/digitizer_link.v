@@ -25,7 +25,6 @@ module digitizer_link #(
     input  wire        time_restart,
     input  wire        search_start,
     input  wire [6:0]  check_offset,
-    input  wire [35:0] check_spans,
     input  wire [4:0]  cfg_send_window,
     input  wire        counter_clear,
 
@@ -104,7 +103,6 @@ module digitizer_link #(
         .time_restart      (time_restart),
         .search_start      (search_start),
         .check_offset      (check_offset),
-        .check_spans       (check_spans),
         .cfg_send_window   (cfg_send_window),
         .counter_clear     (counter_clear),
         .core_clock        (core_clock),

@@ -28,7 +28,6 @@ module digitizer_receiver #(
     input  wire        time_restart,
     input  wire        search_start,
     input  wire [6:0]  check_offset,
-    input  wire [35:0] check_spans,
 
     input  wire [4:0]  cfg_send_window,
     input  wire        counter_clear,
@@ -612,7 +611,6 @@ module digitizer_receiver #(
     reg        late_flagged;
     reg [6:0]  hit_frame;
     reg [5:0]  elig_base;
-    reg [5:0]  check_span;
 
     always @(posedge clock) begin
         if (slot_phase == 2'd2) begin
@@ -628,8 +626,6 @@ module digitizer_receiver #(
             // g - d ends in the tag, and its top bits drop by one when g - tag wrapped
             hit_frame       <= {word_g[6] ^ (hit_wrap && !word_g[5]), word_g[5] ^ hit_wrap, hit_tag};
             elig_base       <= {1'b0, hit_d} + {2'b00, elig_offset};
-            // S_check - S_open of the checked frame
-            check_span      <= check_spans[6 * word_v +: 6];
         end
     end
 
@@ -667,6 +663,7 @@ module digitizer_receiver #(
 
     reg        slot_was_locked;
     reg [5:0]  lock_age;
+    reg [6:0]  lock_frame;
     reg [5:0]  lock_age_next;
     reg        lock_age_carry;
     integer    age_bit;
@@ -695,9 +692,10 @@ module digitizer_receiver #(
                 hit_pending     <= hit_now && on_time;
             end
 
-            if (lock_now)
-                lock_age <= 6'd0;
-            else if (slot_phase == 2'd3 && state == LINK_LOCKED && lock_age != 6'd63)
+            if (lock_now) begin
+                lock_age   <= 6'd0;
+                lock_frame <= reload_g;
+            end else if (slot_phase == 2'd3 && state == LINK_LOCKED && lock_age != 6'd63)
                 lock_age <= lock_age_next;
 
             for (flag = 0; flag < 8; flag = flag + 1) begin
@@ -714,6 +712,14 @@ module digitizer_receiver #(
     // =========================================================================
     // Records, in phases 0 to 2 of the next slot
     // =========================================================================
+
+    // A frame is valid when its window opened after the lock slot 24 P,
+    // that is from frame 20 P + 1 on. Until lock_age saturates, the checked
+    // frame lies within 64 frames of frame 20 P, so the sign of the
+    // difference modulo 128 decides, taken through gates.
+    wire after_lock = (word_check_frame != lock_frame)
+                   && !(word_check_frame[6] ^ lock_frame[6]
+                        ^ greater({3'd0, lock_frame[5:0]}, {3'd0, word_check_frame[5:0]}));
 
     reg [3:0]  elig_value;
     reg        status_pending;
@@ -738,7 +744,7 @@ module digitizer_receiver #(
                 elig_value     <= fifths(elig_base);
                 status_pending <= slot_was_locked && check_slot;
                 status_record  <= {1'b0, word_check_frame,
-                                   locked && greater({3'd0, lock_age}, {3'd0, check_span}),
+                                   locked && (lock_age == 6'd63 || after_lock),
                                    late_flags[word_check_frame[2:0]], 26'd0};
             end
 

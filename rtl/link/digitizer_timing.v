@@ -32,8 +32,7 @@ module digitizer_timing #(
     output reg         period_event,
     output reg         time_restart,
     output wire        search_start,
-    output reg  [6:0]  check_offset,
-    output reg  [35:0] check_spans
+    output reg  [6:0]  check_offset
 );
 
     // =========================================================================
@@ -303,51 +302,11 @@ module digitizer_timing #(
     end
 
     // =========================================================================
-    // Validity check spans
+    // Check frame offset
     // =========================================================================
-
-    // For slot v of a superframe, the checked frame lies w = SEND_WINDOW +
-    // (3, 2, 0, 1, 0, -1) frames back, and S_check - S_open of that frame is
-    // v + w + floor(w / 5), all modulo 64. The receivers pick their slot's
-    // entry. Each entry is a table of SEND_WINDOW, which maps to fewer LUTs
-    // than the arithmetic.
-    function automatic [5:0] check_span;
-        input integer slot;
-        input integer window;
-        integer       back;
-        /* verilator lint_off UNUSEDSIGNAL */
-        integer       total;
-        /* verilator lint_on UNUSEDSIGNAL */
-        begin
-            case (slot)
-                0:       back = (window + 3) % 64;
-                1:       back = (window + 2) % 64;
-                3:       back = (window + 1) % 64;
-                5:       back = (window + 63) % 64;
-                default: back = window;
-            endcase
-            total      = slot + back + ((back >= 40) ? 8 : back / 5);
-            check_span = total[5:0];
-        end
-    endfunction
 
     always @(posedge clock)
         check_offset <= 7'd126 - {2'b00, cfg_send_window};
-
-    genvar slot;
-    genvar window;
-    generate
-        for (slot = 0; slot < 6; slot = slot + 1) begin : spans
-            wire [32 * 6 - 1:0] entries;
-
-            for (window = 0; window < 32; window = window + 1) begin : entry
-                assign entries[6 * window +: 6] = check_span(slot, window);
-            end
-
-            always @(posedge clock)
-                check_spans[6 * slot +: 6] <= entries[6 * cfg_send_window +: 6];
-        end
-    endgenerate
 
 endmodule
 

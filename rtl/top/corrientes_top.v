@@ -464,7 +464,6 @@ module corrientes_top #(
     wire            left_time_restart;
     wire            left_search_start;
     wire [6:0]      left_check_offset;
-    wire [35:0]     left_check_spans;
 
     digitizer_timing left_timing (
         .clock           (link_left_clk),
@@ -486,8 +485,7 @@ module corrientes_top #(
         .period_event    (left_period_event),
         .time_restart    (left_time_restart),
         .search_start    (left_search_start),
-        .check_offset    (left_check_offset),
-        .check_spans     (left_check_spans)
+        .check_offset    (left_check_offset)
     );
 
     genvar link;
@@ -512,7 +510,6 @@ module corrientes_top #(
                 .time_restart      (left_time_restart),
                 .search_start      (left_search_start),
                 .check_offset      (left_check_offset),
-                .check_spans       (left_check_spans),
                 .cfg_send_window   (left_send_window),
                 .counter_clear     (link_left_counter_clear),
                 .core_clock        (core_clk),

@@ -164,7 +164,6 @@ module tb_digitizer_link;
     wire        time_restart;
     wire        search_start;
     wire [6:0]  check_offset;
-    wire [35:0] check_spans;
 
     digitizer_timing #(
         .ARRIVAL_BIAS (ARRIVAL_BIAS)
@@ -188,8 +187,7 @@ module tb_digitizer_link;
         .period_event    (period_event),
         .time_restart    (time_restart),
         .search_start    (search_start),
-        .check_offset    (check_offset),
-        .check_spans     (check_spans)
+        .check_offset    (check_offset)
     );
 
     reg  [1:0]  lane_pad = 2'b00;
@@ -220,7 +218,6 @@ module tb_digitizer_link;
         .time_restart      (time_restart),
         .search_start      (search_start),
         .check_offset      (check_offset),
-        .check_spans       (check_spans),
         .cfg_send_window   (send_window[4:0]),
         .counter_clear     (counter_clear),
         .core_clock        (core_clock),

@@ -2057,7 +2057,7 @@ are filled from the full-size run records.
    Unit                                           LUT      FF       EBR  Barrel measured         Endcap measured
                                                   pos.                   LUT pos. / FF / EBR     LUT pos. / FF / EBR
    =============================================  =======  =======  ===  ======================  ======================
-   Digitizer link receivers (8)                   7,600    7,600    8    as endcap               9,758 / 8,236 / 8
+   Digitizer link receivers (8)                   7,600    7,600    8    as endcap               7,819 / 6,646 / 8
    Neighbor links (2)                             3,600    3,000    4    not run                 8,639 / 4,468 / 2
    Map builder and map store                      4,500    3,500    74   4,211 / 3,350 / 72      4,340 / 3,369 / 72
    Core, seed test and window path                26,500   24,000   36   36,412 / 23,730 / 0     39,027 / 21,949 / 0
@@ -2075,8 +2075,13 @@ The endcap column is the hierarchical synthesis of run record
 barrel column the out-of-context runs of the two units that depend on
 the image (run records 2026-12-22-ooc-map-rework and
 2026-12-22-ooc-core-boundary), and the totals the packed flat netlists
-of tree 28937bc. Every unit but the map store is over its row, and the
-complete images exceed the device (section 15.5 and the run record).
+of tree 28937bc. The digitizer link row is the eight links with their
+shared header timing packed in one out-of-context netlist (run record
+2026-12-23-ooc-digitizer-link-area) and the hierarchical board time
+link, because the links have been rebuilt since the full-chip run, whose
+totals they are not yet in. Every unit but the map store is over its
+row, and the complete images exceed the device (section 15.5 and the
+run record).
 
 A LUT position is one ``TRELLIS_COMB`` site. A ``DPR16X4`` distributed
 RAM takes six of them after packing (four RAM LUTs and two of the write
@@ -2110,12 +2115,13 @@ the left side, which the row also carries.
    ===================================  =========  =====  ===
 
 Packed out of context, where synthesis optimizes across the module
-boundaries, one link takes OOC_LINK LUT positions and OOC_LINK_FF
-flip-flops and the shared timing OOC_TIMING and OOC_TIMING_FF. The eight
-links and the shared timing in one netlist pack to OOC_EIGHT positions,
-OOC_EIGHT_FF flip-flops and 8 block RAMs. With the board time link the
-row comes to about ROW_TOTAL positions and ROW_TOTAL_FF flip-flops.
-ROW_VERDICT
+boundaries, one link takes 917 LUT positions and 798 flip-flops and the
+shared timing 226 and 168. The eight links and the shared timing in one
+netlist pack to 7,556 positions, 6,482 flip-flops and 8 block RAMs,
+because synthesis also merges the few registers that remain alike
+across the links. With the board time link the row comes to about 7,820
+positions and 6,650 flip-flops, so the flip-flop column is met and the
+LUT column is missed by about 220 positions.
 
 The header timing depends only on board time, ``PIN_OFFSET``,
 ``SEND_WINDOW`` and the reset of the link domain, which all eight links

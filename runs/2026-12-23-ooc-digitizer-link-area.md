@@ -6,12 +6,12 @@ The board time check of each digitizer receiver is now one shared unit,
 `digitizer_timing`, which the eight links of the left side take as
 results in place of board time, and a link decides frame validity from
 the frame number of its lock instead of a span per superframe slot. One
-link packs to OOC_LINK LUT positions and OOC_LINK_FF flip-flops out of
-context, down from 1,185 and 987, and the shared timing to OOC_TIMING and
-OOC_TIMING_FF. Synthesized together in one netlist, the eight links and
-their timing pack to OOC_EIGHT LUT positions, OOC_EIGHT_FF flip-flops and
+link packs to 917 LUT positions and 798 flip-flops out of
+context, down from 1,185 and 987, and the shared timing to 226 and
+168. Synthesized together in one netlist, the eight links and
+their timing pack to 7,556 LUT positions, 6,482 flip-flops and
 8 block RAMs against the specification's row of 7,600, 7,600 and 8.
-RESULT_VERDICT One link and the shared timing meet their clock targets
+Both columns are met by the links and their timing, but with the board time link of the left side, which the row also carries (263 positions and 164 flip-flops), the row comes to about 7,820 positions and is still missed by about 220. One link and the shared timing meet their clock targets
 on seeds 1 to 3. The eight links placed together miss 200 MHz on every
 seed, as the links of e209cc7 did.
 
@@ -68,12 +68,12 @@ Fmax is in MHz, link clock at a target of 200 and core clock at 167.
 | one link | shared timing | 972 | 830 | 8 | 1 | | | |
 | one link | and check spans shared | 945 | 808 | 8 | 1 | | | |
 | one link | and delay target | 934 | 799 | 8 | 1 | 218.05 / 222.72 | 223.81 / 259.34 | 212.27 / 239.98 |
-| one link | and validity from the lock frame | ROW_LINK |
+| one link | and validity from the lock frame | 917 | 798 | 8 | 1 | 220.12 / 207.38 | 219.20 / 222.72 | 207.00 / 231.27 |
 | shared timing | with check spans | 292 | 193 | 0 | 0 | 237.14 | 224.67 | 255.17 |
-| shared timing | final | ROW_TIMING |
+| shared timing | final | 226 | 168 | 0 | 0 | 243.25 | 230.20 | 248.02 |
 | eight links | e209cc7 | 7,984 | 6,797 | 64 | 8 | 187.27 / 195.08 | 178.89 / 199.32 | 152.79 / 197.12 |
 | eight links and timing | with check spans | 7,731 | 6,515 | 64 | 8 | 190.08 / 200.72 | 183.02 / 190.88 | 179.50 / 192.12 |
-| eight links and timing | final | ROW_EIGHT |
+| eight links and timing | final | 7,556 | 6,482 | 64 | 8 | 186.19 / 181.82 | 186.71 / 203.05 | 196.35 / 200.60 |
 
 The rows without Fmax were packed only (`--pack-only`). The e209cc7
 single-link Fmax is that of run record 2026-12-22-links-queue-area.
@@ -86,7 +86,13 @@ From the summary of the run with check spans:
   seed 1   link_clock    190.08 MHz (target 200)  FAIL  digitizer[4].fabric.receiver.loss_seen_LUT4_A_Z_TRELLIS_FF_DI.Q -> digitizer[4].fabric.receiver.count_memory.0.7$DPRAM_COMB3.WD, 2.06 ns logic 3.20 ns routing
 ```
 
-FINAL_PATHS
+and of the final run:
+
+```
+  seed 1   link_clock    186.19 MHz (target 200)  FAIL  timing.search_gate_TRELLIS_FF_Q.Q -> digitizer[7].fabric.receiver.setting_TRELLIS_FF_Q_2.CE, 1.12 ns logic 4.26 ns routing
+  seed 3   link_clock    196.35 MHz (target 200)  FAIL  timing.search_gate_TRELLIS_FF_Q.Q -> digitizer[5].fabric.receiver.setting_TRELLIS_FF_Q_4.CE, 1.12 ns logic 3.98 ns routing
+  seed 3   TRELLIS_COMB 7556  TRELLIS_FF 6482  TRELLIS_RAMW 64  DP16KD 8  MULT18X18D 0
+```
 
 In the eight-link netlist the shared search and restart signals reach
 every link's search sequence through about 4.4 ns of routing. The
@@ -118,7 +124,7 @@ every 48 slots and compares every record with the reference. It failed
 on the slot 0 plant (frame 60 reported valid, slot 1614) and on a slot 3
 plant, and passed on that design. On the final design, which has no
 spans, it fails when the inequality of the lock frame is dropped
-(PLANT_LOCK).
+(`test_lock_hits_losses_and_relock` and both send windows report frame 40 or 60 valid).
 
 The receiver's simulation checks cover three assumptions: counter
 events come only in slot phase 3 and never two in a cycle, `align_ok`
@@ -132,7 +138,13 @@ testbench. Each check is seen to fail on its own planted fault
 decision a phase late, `align_ok` cleared on a loss, and the two stepper
 faults).
 
-TEST_RESULTS
+The 23 tests of `tests/unit/test_digitizer_link.py` pass on the final
+sources (`python3 -m pytest -q -n 2 tests/unit/test_digitizer_link.py`,
+9 min 36 s), and `make lint-links` and `make lint-top` are clean. The
+top-level cases (`python3 -m pytest -q tests/top`, 15 min 37 s) gave 8
+passed and 36 expected failures on the sources with the shared check
+spans (8de2166), as at d97e70a, and were not run again after the
+validity change, which the link tests cover. MAKE_TEST
 
 ## 5 Not Run
 

@@ -136,8 +136,8 @@ its 20 ns tolerance covers.
 ``digitizer_timing`` turns the left side's board time, ``PIN_OFFSET``
 and ``SEND_WINDOW`` into the header timing of the digitizer links. The
 eight links share its one copy and take no board time themselves. Every
-output is a register in the ``link_left`` domain, reset with that
-domain, except ``search_start``, which is formed from three registers.
+output is a register in the ``link_left`` domain except
+``search_start``, which is formed from three registers.
 The header CRC is affine in the link number, so a link makes the two CRC
 fields its own by inverting fixed bits.
 

@@ -140,11 +140,16 @@ faults).
 
 The 23 tests of `tests/unit/test_digitizer_link.py` pass on the final
 sources (`python3 -m pytest -q -n 2 tests/unit/test_digitizer_link.py`,
-9 min 36 s), and `make lint-links` and `make lint-top` are clean. The
-top-level cases (`python3 -m pytest -q tests/top`, 15 min 37 s) gave 8
-passed and 36 expected failures on the sources with the shared check
-spans (8de2166), as at d97e70a, and were not run again after the
-validity change, which the link tests cover. MAKE_TEST
+9 min 36 s), and `make lint-links` and `make lint-top` are clean.
+`flow/ooc/digitizer_link.sh` now builds three netlists, and its report
+step failed as it should when the shared timing was first timed under
+the name of the link clock (`ooc_report: seed 1: no timing for clock
+link_clock`), which the unit's own clock file corrected.
+`make test TEST_WORKERS=2` passed on the final sources in 26 min 35 s:
+the suites other than the top-level cases gave 594 passed and 20 strict
+expected failures (590 and 20 at d97e70a, the four new tests added),
+and the top-level cases 8 passed and 36 strict expected failures, as at
+d97e70a.
 
 ## 5 Not Run
 
@@ -155,4 +160,7 @@ the register's range, is not covered by the validity rule of section 2.
 The shared outputs fan out to eight links across two banks, which the
 eight-link run times only in a compact out-of-context placement. The
 full-chip synthesis and the fit check were not run, so the figures are
-out of context only.
+out of context only. `scripts/unit_table.py` assigns instances to the
+digitizer row by the names `digitizer` and `left_time`, so the per-unit
+table of `flow/synth_units.sh` would count the shared timing
+(`left_timing`) in the top-level row.

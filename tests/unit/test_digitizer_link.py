@@ -233,9 +233,9 @@ def test_lock_hits_losses_and_relock():
 @pytest.mark.parametrize("window", (2, 4))
 def test_validity_at_the_lock_slot(window):
     """Frame 20 P opens at the lock slot 24 P and is invalid, frame 20 P + 1
-    is valid. At send windows 2 and 4 their check slots fall in superframe
-    slots 0 and 3, which the other tests do not reach, so every relock here
-    checks those entries of the shared check spans."""
+    is valid. At send windows 2 and 4 the check slot of frame 20 P falls in
+    superframe slots 0 and 3, which the other tests do not reach, so every
+    relock here checks the validity decision at the lock in those slots."""
     link, pin_offset = 5, 12
     words = idle_stream(link, 2048)
     first = first_search_lock(pin_offset)

@@ -6,14 +6,17 @@ The board time check of each digitizer receiver is now one shared unit,
 `digitizer_timing`, which the eight links of the left side take as
 results in place of board time, and a link decides frame validity from
 the frame number of its lock instead of a span per superframe slot. One
-link packs to 917 LUT positions and 798 flip-flops out of
-context, down from 1,185 and 987, and the shared timing to 226 and
-168. Synthesized together in one netlist, the eight links and
-their timing pack to 7,556 LUT positions, 6,482 flip-flops and
-8 block RAMs against the specification's row of 7,600, 7,600 and 8.
-Both columns are met by the links and their timing, but with the board time link of the left side, which the row also carries (263 positions and 164 flip-flops), the row comes to about 7,820 positions and is still missed by about 220. One link and the shared timing meet their clock targets
-on seeds 1 to 3. The eight links placed together miss 200 MHz on every
-seed, as the links of e209cc7 did.
+link packs to 917 LUT positions and 798 flip-flops out of context, down
+from 1,185 and 987, and the shared timing to 226 and 168. Synthesized
+together in one netlist, the eight links and their timing pack to 7,556
+LUT positions, 6,482 flip-flops and 8 block RAMs against the
+specification's row of 7,600, 7,600 and 8. Both columns are met by the
+links and their timing, but with the board time link of the left side,
+which the row also carries (263 positions and 164 flip-flops), the row
+comes to about 7,820 positions and is still missed by about 220. One
+link and the shared timing meet their clock targets on seeds 1 to 3. The
+eight links placed together miss 200 MHz on every seed, as the links of
+e209cc7 did.
 
 ## 2 Causes and Fixes
 

@@ -2062,7 +2062,7 @@ are filled from the full-size run records.
    Unit                                           LUT      FF       EBR  Barrel measured         Endcap measured
                                                   pos.                   LUT pos. / FF / EBR     LUT pos. / FF / EBR
    =============================================  =======  =======  ===  ======================  ======================
-   Digitizer link receivers (8)                   7,600    7,600    8    as endcap               9,758 / 8,236 / 8
+   Digitizer link receivers (8)                   7,600    7,600    8    as endcap               7,819 / 6,646 / 8
    Neighbor links (2)                             3,600    3,000    4    not run                 8,639 / 4,468 / 2
    Map builder and map store                      4,500    3,500    74   4,211 / 3,350 / 72      4,340 / 3,369 / 72
    Core, seed test and window path                26,500   24,000   36   36,412 / 23,730 / 0     39,027 / 21,949 / 0
@@ -2082,8 +2082,13 @@ record 2026-12-23-ooc-engine-area), the
 barrel column the out-of-context runs of the two units that depend on
 the image (run records 2026-12-22-ooc-map-rework and
 2026-12-22-ooc-core-boundary), and the totals the packed flat netlists
-of tree 28937bc. Every unit but the map store is over its row, and the
-complete images exceed the device (section 15.5 and the run record).
+of tree 28937bc. The digitizer link row is the eight links with their
+shared header timing packed in one out-of-context netlist (run record
+2026-12-23-ooc-digitizer-link-area) and the hierarchical board time
+link, because the links have been rebuilt since the full-chip run, whose
+totals they are not yet in. Every unit but the map store is over its
+row, and the complete images exceed the device (section 15.5 and the
+run record).
 
 A LUT position is one ``TRELLIS_COMB`` site. A ``DPR16X4`` distributed
 RAM takes six of them after packing (four RAM LUTs and two of the write
@@ -2096,37 +2101,61 @@ row follows.
 
 The allocation is 7,600 LUT positions, 7,600 flip-flops and 8 block
 RAMs for the eight links. The table below gives one link by module as
-measured with hierarchical ``synth_ecp5 -nowidelut`` (``LINK`` 3), and
-the board time link of the left side, which the row also carries.
+measured with hierarchical ``synth_ecp5 -nowidelut`` (``LINK`` 3), the
+header timing that the eight links share, and the board time link of
+the left side, which the row also carries.
 
 .. table:: Digitizer link cells by module
 
    ===================================  =========  =====  ===
    Module                               LUT pos.   FF     EBR
    ===================================  =========  =====  ===
-   receiver checks, lock and counters   703        577    0
+   receiver checks, lock and counters   527        388    0
    header search and word slip (2)      294        290    0
    delay stepper (2)                    138        62     0
    record FIFO, 512 x 36                64         80     1
-   one link                             1,200      1,009  1
-   eight links                          9,600      8,072  8
+   one link                             1,024      820    1
+   eight links                          8,192      6,560  8
+   shared header timing                 225        168    0
    board time link                      263        164    0
-   row total                            9,863      8,236  8
+   row total                            8,680      6,892  8
    ===================================  =========  =====  ===
 
-The row is not met. The relock, late and loss counts share one 4 x 32
-distributed RAM (eight ``DPR16X4``, 32 positions), one 32-bit
-incrementer and one Gray encoder. Only the Gray copies (72 flip-flops)
-are registers, because they are sampled in the control domain. The
-word checks read the lane words in slot phase 0, so the receiver keeps
-no copy of the word. The largest remaining part is the board time check of each receiver, about
-155 flip-flops (offset, period and distance pipelines, header windows,
-search gate and expected header) and an estimated 200 LUT positions. It
-depends only on inputs that all eight links share, so one copy could
-serve them all and save about 1,400 positions and 1,080 flip-flops, but
-the unit's ports carry board time and not its results. The interface
-document fixes the late and loss counts at 32 bits, which keeps 64 of
-the Gray flip-flops and the carry chain.
+Packed out of context, where synthesis optimizes across the module
+boundaries, one link takes 917 LUT positions and 798 flip-flops and the
+shared timing 226 and 168. The eight links and the shared timing in one
+netlist pack to 7,556 positions, 6,482 flip-flops and 8 block RAMs,
+because synthesis also merges the few registers that remain alike
+across the links. With the board time link the row comes to about 7,820
+positions and 6,650 flip-flops, so the flip-flop column is met and the
+LUT column is missed by about 220 positions.
+
+The header timing depends only on board time, ``PIN_OFFSET``,
+``SEND_WINDOW`` and the reset of the link domain, which all eight links
+share, so one copy (``digitizer_timing``, unit interfaces section 3)
+serves them. It holds the offset, period and distance pipelines, the
+header windows, the search gate, the free cycle count and the expected
+header. A link makes the expected header CRC its own by inverting fixed
+bits, because the CRC is affine in the link number.
+
+A link decides the validity of frame *N* (section 3.7) from the frame
+itself. It locks only at a header slot 24 *P*, and ceil(6 *N* / 5) >
+24 *P* holds exactly for *N* > 20 *P*, so the link keeps 20 *P* modulo
+128 from its lock and reports frame *N* valid when *N* - 20 *P* modulo
+128 lies in 1 to 63, or when it has been locked for 63 slots or more.
+Within 63 slots of the lock the checked frame lies within 64 frames of
+20 *P* for every ``SEND_WINDOW`` of 1 to 28.
+
+The relock, late and loss counts share one 4 x 32 distributed RAM
+(eight ``DPR16X4``, 32 positions), one 32-bit incrementer and one Gray
+encoder, and only the Gray copies (72 flip-flops) are registers, because
+they are sampled in the control domain. The word checks read the lane
+words in slot phase 0, so the receiver keeps no copy of the word. The
+remaining positions are spread over logic that each link needs for its
+own lanes: the header match at four bit offsets (about 40 a lane), the
+delay steppers, the word checks, the slot counters and the late flags.
+The interface document fixes the late and loss counts at 32 bits, which
+keeps 64 of the Gray flip-flops and the carry chain.
 
 15.3 Neighbor links
 -------------------

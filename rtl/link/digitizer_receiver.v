@@ -6,8 +6,7 @@
 `default_nettype none
 
 module digitizer_receiver #(
-    parameter integer LINK         = 0,
-    parameter integer ARRIVAL_BIAS = -161
+    parameter integer LINK = 0
 ) (
     input  wire        clock,
     input  wire        reset,
@@ -18,17 +17,19 @@ module digitizer_receiver #(
     output wire [1:0]  delay_move,
     output wire [1:0]  delay_direction,
 
-    // Only the superframe modulo 1024 is needed, for the header count.
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [18:0] time_superframe,
-    /* verilator lint_on UNUSEDSIGNAL */
-    input  wire [4:0]  time_cycle,
-    input  wire        time_valid,
-    input  wire        time_core_phase,
-    input  wire        time_reload,
+    input  wire [6:0]  cycle_count,
+    input  wire [3:0]  header_window,
+    input  wire [7:0]  expected_period,
+    input  wire [4:0]  expected_check,
+    input  wire [7:0]  pattern_period,
+    input  wire [4:0]  pattern_check,
+    input  wire        time_ok,
+    input  wire        period_event,
+    input  wire        time_restart,
+    input  wire        search_start,
+    input  wire [6:0]  check_offset,
 
     input  wire [4:0]  cfg_send_window,
-    input  wire [5:0]  cfg_pin_offset,
     input  wire        counter_clear,
 
     output reg         record_write,
@@ -154,267 +155,14 @@ module digitizer_receiver #(
     localparam [31:0]  IDLE_WORD  = IDLE_TABLE[32*LINK +: 32];
     localparam [7:0]  HEADER_MARK = 8'hF8;
 
-    // =========================================================================
-    // Free cycle count
-    // =========================================================================
-
-    // Lane bit positions are counted on this, never on board time, so that a
-    // board time reload cannot move a lane's alignment.
-    reg [6:0] cycle_count;
-
-    always @(posedge clock) begin
-        if (reset)
-            cycle_count <= 7'd0;
-        else
-            cycle_count <= (cycle_count == 7'd95) ? 7'd0 : plus_one(cycle_count);
-    end
-
-    // =========================================================================
-    // Board time at the lanes
-    // =========================================================================
-
-    // Offsets are in thirds of a ns, one bit being 5 of them. The offset of
-    // the newest received bit from the expected first-bit time of the nearest
-    // header is 4 m - ARRIVAL_BIAS, with m = 5 t - 3 (PIN_OFFSET - core
-    // phase) and t the period time in link cycles, so every window and fold
-    // limit is a fixed range of m. ARRIVAL_BIAS is the lane latency less the
-    // board time lag and the five pipeline stages. The default was measured
-    // with the primitive models and centres a lane without skew at core
-    // phase 0.
-    function automatic integer floor_quarter;
-        input integer value;
-        begin
-            floor_quarter = (value >= 0) ? value / 4 : -((3 - value) / 4);
-        end
-    endfunction
-
-    function automatic integer ceil_quarter;
-        input integer value;
-        begin
-            ceil_quarter = -floor_quarter(-value);
-        end
-    endfunction
-
-    // Compares with a constant as a gate chain, since a carry chain costs a
-    // cell pair per two bits and another to bring out the result.
-    function automatic at_least;
-        input [11:0] value;
-        input integer limit;
-        reg          value_bit;
-        reg          limit_bit;
-        reg          result;
-        integer      i;
-        begin
-            result = 1'b1;
-            for (i = 0; i < 32; i = i + 1) begin
-                value_bit = (i < 12) ? value[i % 12] : value[11];
-                limit_bit = limit[i];
-                if (i == 31) begin
-                    value_bit = !value_bit;
-                    limit_bit = !limit_bit;
-                end
-                result = limit_bit ? value_bit && result : value_bit || result;
-            end
-            at_least = result;
-        end
-    endfunction
-
-    function automatic in_range;
-        input [11:0] value;
-        input integer low;
-        input integer high;
-        begin
-            in_range = at_least(value, low) && !at_least(value, high + 1);
-        end
-    endfunction
-
-    localparam integer FOLD_DOWN = ceil_quarter(960 + ARRIVAL_BIAS);
-    localparam integer FOLD_UP   = ceil_quarter(ARRIVAL_BIAS - 960);
-
-    function automatic integer window_low;
-        input integer age;
-        begin
-            window_low = ceil_quarter(5 * age + ARRIVAL_BIAS);
-        end
-    endfunction
-
-    function automatic integer window_high;
-        input integer age;
-        begin
-            window_high = floor_quarter(120 + 5 * age + ARRIVAL_BIAS);
-        end
-    endfunction
-
-    // The fold decision sees the offset a cycle older than the unfolded
-    // value, as in a pipeline with the limits one stage further on.
-    reg  [8:0]         offset_1;
-    reg  [8:0]         offset_2;
-    reg  [6:0]         period_time_1;
-    reg  [7:0]         period_1;
-    reg                valid_1;
-    reg  [9:0]         scaled_time_2;
-    reg  [7:0]         period_2;
-    reg                valid_2;
-    reg  [11:0]        distance_3;
-    reg  [11:0]        distance_3_fold;
-    reg  [7:0]         period_3;
-    reg                valid_3;
-    reg                fold_down_4;
-    reg                fold_up_4;
-    reg  [3:0]         window_4;
-    reg  [3:0]         window_4_down;
-    reg  [3:0]         window_4_up;
-    reg  [7:0]         expected_period_4;
-    reg                valid_4;
-    reg  [7:0]         expected_period;
-    reg                time_ok;
-    reg  [3:0]         header_window;
-    reg                period_event;
-    reg                time_restart;
-    reg                timed_event;
-    reg                search_gate;
-    reg                search_open;
-    reg  [9:0]         search_superframe;
-
-    reg  [6:0] period_base;
-
-    always @(*) begin
-        case (time_superframe[1:0])
-            2'd0:    period_base = 7'd0;
-            2'd1:    period_base = 7'd24;
-            2'd2:    period_base = 7'd48;
-            default: period_base = 7'd72;
-        endcase
-    end
-
-    wire [6:0] period_time_now = period_base + {2'b00, time_cycle};
-
-    wire fold_down_3 = at_least(distance_3_fold, FOLD_DOWN);
-    wire fold_up_3   = !at_least(distance_3_fold, FOLD_UP);
-
-    // nearest period, one up or down through gates
-    reg [7:0] period_step;
-    reg       period_carry;
-    integer   period_bit;
-
-    always @(*) begin
-        period_carry = fold_up_3 || fold_down_3;
-        for (period_bit = 0; period_bit < 8; period_bit = period_bit + 1) begin
-            period_step[period_bit] = period_3[period_bit] ^ period_carry;
-            period_carry            = period_carry && (period_3[period_bit] ^ fold_up_3);
-        end
-    end
-
-    // PIN_OFFSET less the core phase, through gates
-    reg [8:0] pin_less_phase;
-    reg       pin_borrow;
-    reg       pin_bit;
-    integer   pin_index;
-
-    always @(*) begin
-        pin_borrow = time_core_phase;
-        for (pin_index = 0; pin_index < 9; pin_index = pin_index + 1) begin
-            pin_bit                   = (pin_index < 6) ? cfg_pin_offset[pin_index % 6] : 1'b0;
-            pin_less_phase[pin_index] = pin_bit ^ pin_borrow;
-            pin_borrow                = pin_borrow && !pin_bit;
-        end
-    end
-
-    always @(posedge clock) begin
-        offset_1 <= {pin_less_phase[7:0], 1'b0} + pin_less_phase;
-        offset_2 <= offset_1;
-    end
-
-    always @(posedge clock) begin
-        if (reset) begin
-            valid_1      <= 1'b0;
-            valid_2      <= 1'b0;
-            valid_3      <= 1'b0;
-            valid_4      <= 1'b0;
-            time_ok      <= 1'b0;
-            period_event <= 1'b0;
-            time_restart <= 1'b0;
-            timed_event  <= 1'b0;
-        end else begin
-            valid_1 <= time_valid;
-            valid_2 <= valid_1;
-            valid_3 <= valid_2;
-            valid_4 <= valid_3;
-            time_ok <= valid_4;
-
-            if (valid_4)
-                period_event <= time_ok && (expected_period_4 != expected_period);
-            else
-                period_event <= (cycle_count == 7'd48);
-
-            time_restart <= time_reload || (valid_4 && !time_ok);
-            timed_event  <= valid_4 && time_ok && (expected_period_4 != expected_period);
-        end
-
-        // period time in link cycles, then times 5
-        period_time_1   <= period_time_now;
-        period_1        <= time_superframe[9:2];
-        scaled_time_2   <= {1'b0, period_time_1, 2'b00} + {3'b000, period_time_1};
-        period_2        <= period_1;
-        distance_3      <= {2'b00, scaled_time_2} - {{3{offset_1[8]}}, offset_1};
-        distance_3_fold <= {2'b00, scaled_time_2} - {{3{offset_2[8]}}, offset_2};
-        period_3        <= period_2;
-
-        // each range is tried folded both ways and chosen a stage later
-        fold_down_4       <= fold_down_3;
-        fold_up_4         <= fold_up_3;
-        expected_period_4 <= period_step;
-        window_4[0]       <= in_range(distance_3, window_low(0), window_high(0));
-        window_4[1]       <= in_range(distance_3, window_low(1), window_high(1));
-        window_4[2]       <= in_range(distance_3, window_low(2), window_high(2));
-        window_4[3]       <= in_range(distance_3, window_low(3), window_high(3));
-        window_4_down[0]  <= in_range(distance_3_fold, window_low(0) + 480, window_high(0) + 480);
-        window_4_down[1]  <= in_range(distance_3_fold, window_low(1) + 480, window_high(1) + 480);
-        window_4_down[2]  <= in_range(distance_3_fold, window_low(2) + 480, window_high(2) + 480);
-        window_4_down[3]  <= in_range(distance_3_fold, window_low(3) + 480, window_high(3) + 480);
-        window_4_up[0]    <= in_range(distance_3_fold, window_low(0) - 480, window_high(0) - 480);
-        window_4_up[1]    <= in_range(distance_3_fold, window_low(1) - 480, window_high(1) - 480);
-        window_4_up[2]    <= in_range(distance_3_fold, window_low(2) - 480, window_high(2) - 480);
-        window_4_up[3]    <= in_range(distance_3_fold, window_low(3) - 480, window_high(3) - 480);
-
-        // header end at age j passes the window when its first bit is within
-        // 20 ns (60 thirds) of the expected time
-        expected_period <= expected_period_4;
-        header_window   <= fold_down_4 ? window_4_down : fold_up_4 ? window_4_up : window_4;
-    end
-
-    // First search after board time returns. A search needs board time, and
-    // its first header period P must satisfy 640 P + 4 PIN_OFFSET + 200 >=
-    // 160 q, q being the superframe that brought the time. The event of
-    // period P comes with expected_period P + 1, so search_superframe holds
-    // q + 4 and the gate tests 4 (P + 1) - (q + 4) >= -1, or -2 for
-    // PIN_OFFSET 30 and above. This keeps the start clear of the crossing
-    // jitter of the time.
-    wire [9:0] search_distance = {expected_period_4, 2'b00} - search_superframe;
-
-    // open from the first period that passes, whatever the state
-    always @(posedge clock) begin
-        if (reset || time_restart)
-            search_open <= 1'b0;
-        else if (timed_event && search_gate)
-            search_open <= 1'b1;
-    end
-
-    always @(posedge clock) begin
-        if (time_reload || (valid_4 && !time_ok))
-            search_superframe <= time_superframe[9:0] + 10'd4;
-        search_gate <= !search_distance[9] || search_distance == 10'h3FF
-                    || (search_distance == 10'h3FE && cfg_pin_offset >= 6'd30);
-    end
+    // The header CRC is affine in {period, link}, so this link's CRC is the
+    // shared one for link 0 with these bits inverted.
+    localparam [4:0] LINK_CRC = header_crc(8'd0, LINK_NUMBER) ^ header_crc(8'd0, 3'd0);
 
     // Expected header halves of the coming period
-    reg [15:0] lane1_pattern;
-    reg [15:0] lane0_pattern;
+    wire [15:0] lane1_pattern = {HEADER_MARK, pattern_period};
+    wire [15:0] lane0_pattern = {HEADER_MARK, LINK_NUMBER, pattern_check ^ LINK_CRC};
 
-    always @(posedge clock) begin
-        lane1_pattern <= {HEADER_MARK, expected_period};
-        lane0_pattern <= {HEADER_MARK, LINK_NUMBER, header_crc(expected_period, LINK_NUMBER)};
-    end
 
     // =========================================================================
     // Lanes
@@ -429,7 +177,7 @@ module digitizer_receiver #(
     reg  [3:0]  lane_slip;
     reg  [3:0]  lane_lag;
     reg         delay_go;
-    reg  [13:0] delay_target;
+    reg         final_move;
 
     reg  [6:0]  slot_cycle;
     wire [1:0]  slot_phase = slot_cycle[1:0];
@@ -438,6 +186,10 @@ module digitizer_receiver #(
     wire [9:0]  chosen_setting;
     wire [17:0] chosen_position;
     wire [31:0] lane_word;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1:0]  delay_busy;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire [7:0]  lane_bits    = {lane1_bits, lane0_bits};
     wire [31:0] lane_pattern = {lane1_pattern, lane0_pattern};
@@ -478,19 +230,18 @@ module digitizer_receiver #(
                 .word            (lane_word[16 * lane +: 16])
             );
 
-            // Moves end long before the next header, so busy is not watched.
-            /* verilator lint_off PINCONNECTEMPTY */
+            // Moves end before the next header window, so busy is only
+            // watched by the simulation checks.
             lane_delay delay (
                 .clock           (clock),
                 .reset           (reset),
                 .go              (delay_go),
-                .target          (delay_target[7 * lane +: 7]),
-                .busy            (),
+                .target          ({final_move ? chosen_setting[5 * lane +: 5] : setting, 2'b00}),
+                .busy            (delay_busy[lane]),
                 .delay_load_n    (delay_load_n[lane]),
                 .delay_move      (delay_move[lane]),
                 .delay_direction (delay_direction[lane])
             );
-            /* verilator lint_on PINCONNECTEMPTY */
         end
     endgenerate
 
@@ -546,19 +297,34 @@ module digitizer_receiver #(
     // The skew is the difference folded into -192 to 191, so its low four
     // bits are those of the difference.
     wire [11:0] difference = {position_difference[10], position_difference};
-    wire        above      = at_least(difference, 192);
-    wire        below      = !at_least(difference, -192);
+    wire        above;
+    wire        below;
+    wire        under_384;
+    wire        under_minus_384;
+    wire        from_372;
+    wire        under_minus_371;
+    wire        within_12;
+
+    range_compare #(.LOW (192),   .HIGH (2047)) above_check     (.value (difference), .in_range (above));
+    range_compare #(.LOW (-2048), .HIGH (-193)) below_check     (.value (difference), .in_range (below));
+    range_compare #(.LOW (-2048), .HIGH (383))  under_384_check (.value (difference), .in_range (under_384));
+    range_compare #(.LOW (-2048), .HIGH (-385)) under_minus_384_check
+        (.value (difference), .in_range (under_minus_384));
+    range_compare #(.LOW (372),   .HIGH (2047)) from_372_check  (.value (difference), .in_range (from_372));
+    range_compare #(.LOW (-2048), .HIGH (-372)) under_minus_371_check
+        (.value (difference), .in_range (under_minus_371));
+    range_compare #(.LOW (-12),   .HIGH (12))   within_12_check (.value (difference), .in_range (within_12));
 
     always @(posedge clock) begin
         position_difference <= $signed({2'b00, chosen_position[17:9]})
                              - $signed({2'b00, chosen_position[8:0]});
 
-        skew_negative <= above ? !at_least(difference, 384)
-                       : below ? !at_least(difference, -384)
+        skew_negative <= above ? under_384
+                       : below ? under_minus_384
                        : position_difference[10];
-        skew_small    <= above ? at_least(difference, 372)
-                       : below ? !at_least(difference, -371)
-                       : in_range(difference, -12, 12);
+        skew_small    <= above ? from_372
+                       : below ? under_minus_371
+                       : within_12;
         skew_low      <= position_difference[3:0];
 
         skew_size     <= skew_negative ? {skew_low[3] ^ (|skew_low[2:0]),
@@ -601,18 +367,18 @@ module digitizer_receiver #(
             align_ok      <= 1'b0;
             lane_slip     <= 4'd0;
             lane_lag      <= 4'd0;
-            delay_target  <= 14'd0;
+            final_move    <= 1'b0;
         end else if (time_restart && searching) begin
             state <= SEARCH_WAIT;
         end else begin
             case (state)
                 SEARCH_WAIT: begin
-                    if (timed_event && (search_open || search_gate)) begin
+                    if (search_start) begin
                         state           <= SEARCH_SCAN;
                         scan_start      <= 1'b1;
                         capture_clear   <= 1'b1;
                         delay_go        <= 1'b1;
-                        delay_target    <= 14'd0;
+                        final_move      <= 1'b0;
                         setting         <= 5'd0;
                         search_odd      <= 1'b1;
                     end
@@ -632,7 +398,6 @@ module digitizer_receiver #(
                             end else begin
                                 setting         <= setting_next;
                                 delay_go        <= 1'b1;
-                                delay_target    <= {2{setting_next, 2'b00}};
                             end
                         end
                     end
@@ -643,8 +408,7 @@ module digitizer_receiver #(
                         choose_delay <= choose_delay - 3'd1;
                         if (choose_delay == 3'd1) begin
                             delay_go        <= 1'b1;
-                            delay_target    <= {chosen_setting[9:5], 2'b00,
-                                                chosen_setting[4:0], 2'b00};
+                            final_move      <= 1'b1;
                         end
                     end
 
@@ -711,7 +475,7 @@ module digitizer_receiver #(
         if (slot_cycle == 7'd93) begin
             header_in_window <= header_window[late_age];
             header_period    <= expected_period;
-            header_check     <= header_crc(expected_period, LINK_NUMBER);
+            header_check     <= expected_check ^ LINK_CRC;
             header_time_ok   <= time_ok;
         end
     end
@@ -729,13 +493,11 @@ module digitizer_receiver #(
     reg [6:0] slot_check_frame;
     reg [6:0] reload_g;
     reg [6:0] reload_check_frame;
-    reg [6:0] check_base_offset;
 
     // A good header at slot 24 P reloads for slot 24 P + 1.
     always @(posedge clock) begin
         reload_g           <= {header_period[2:0], 4'b0000} + {header_period[4:0], 2'b00};
-        check_base_offset  <= 7'd126 - {2'b00, cfg_send_window};
-        reload_check_frame <= reload_g + check_base_offset;
+        reload_check_frame <= reload_g + check_offset;
     end
 
     always @(posedge clock) begin
@@ -760,25 +522,10 @@ module digitizer_receiver #(
     // Phase 0, word capture
     // =========================================================================
 
-    // the checked frame of slot v against 5 u before the send window
-    reg signed [3:0] check_shift;
-
-    always @(*) begin
-        case (slot_v)
-            3'd0:    check_shift = -4'sd3;
-            3'd1:    check_shift = -4'sd2;
-            3'd2:    check_shift =  4'sd0;
-            3'd3:    check_shift = -4'sd1;
-            3'd4:    check_shift =  4'sd0;
-            default: check_shift =  4'sd1;
-        endcase
-    end
-
     reg        word_is_header;
     reg [2:0]  word_v;
     reg [6:5]  word_g;
     reg [6:0]  word_check_frame;
-    reg [5:0]  check_w;
     reg [3:0]  elig_offset;
     reg        check_slot;
     reg        slot_edge_early;
@@ -793,7 +540,6 @@ module digitizer_receiver #(
             word_v           <= slot_v;
             word_g           <= slot_g[6:5];
             word_check_frame <= slot_check_frame;
-            check_w          <= {1'b0, cfg_send_window} - {{2{check_shift[3]}}, check_shift};
             // eligible superframe minus floor(N / 5) is floor((d + this) / 5)
             elig_offset      <= elig_table(slot_v);
             check_slot       <= (slot_v != 3'd2);
@@ -827,8 +573,6 @@ module digitizer_receiver #(
     reg        hit_wrap;
     reg [4:0]  hit_tag;
     reg [4:0]  late_by;
-    reg [3:0]  check_w_5;
-    reg [5:0]  check_base;
 
     always @(posedge clock) begin
         if (slot_phase == 2'd0) begin
@@ -853,10 +597,6 @@ module digitizer_receiver #(
         if (slot_phase == 2'd1) begin
             timing_ok   <= header_in_window;
             synced_ok   <= header_time_ok;
-
-            // floor(6 w / 5) is w + floor(w / 5)
-            check_w_5   <= fifths(check_w);
-            check_base  <= {3'd0, word_v} + check_w;
         end
     end
 
@@ -871,7 +611,6 @@ module digitizer_receiver #(
     reg        late_flagged;
     reg [6:0]  hit_frame;
     reg [5:0]  elig_base;
-    reg [5:0]  check_span;
 
     always @(posedge clock) begin
         if (slot_phase == 2'd2) begin
@@ -887,8 +626,6 @@ module digitizer_receiver #(
             // g - d ends in the tag, and its top bits drop by one when g - tag wrapped
             hit_frame       <= {word_g[6] ^ (hit_wrap && !word_g[5]), word_g[5] ^ hit_wrap, hit_tag};
             elig_base       <= {1'b0, hit_d} + {2'b00, elig_offset};
-            // S_check - S_open of the checked frame
-            check_span      <= check_base + {2'd0, check_w_5};
         end
     end
 
@@ -926,6 +663,7 @@ module digitizer_receiver #(
 
     reg        slot_was_locked;
     reg [5:0]  lock_age;
+    reg [6:0]  lock_frame;
     reg [5:0]  lock_age_next;
     reg        lock_age_carry;
     integer    age_bit;
@@ -954,9 +692,10 @@ module digitizer_receiver #(
                 hit_pending     <= hit_now && on_time;
             end
 
-            if (lock_now)
-                lock_age <= 6'd0;
-            else if (slot_phase == 2'd3 && state == LINK_LOCKED && lock_age != 6'd63)
+            if (lock_now) begin
+                lock_age   <= 6'd0;
+                lock_frame <= reload_g;
+            end else if (slot_phase == 2'd3 && state == LINK_LOCKED && lock_age != 6'd63)
                 lock_age <= lock_age_next;
 
             for (flag = 0; flag < 8; flag = flag + 1) begin
@@ -973,6 +712,14 @@ module digitizer_receiver #(
     // =========================================================================
     // Records, in phases 0 to 2 of the next slot
     // =========================================================================
+
+    // A frame is valid when its window opened after the lock slot 24 P,
+    // that is from frame 20 P + 1 on. Until lock_age saturates, the checked
+    // frame lies within 64 frames of frame 20 P, so the sign of the
+    // difference modulo 128 decides, taken through gates.
+    wire after_lock = (word_check_frame != lock_frame)
+                   && !(word_check_frame[6] ^ lock_frame[6]
+                        ^ greater({3'd0, lock_frame[5:0]}, {3'd0, word_check_frame[5:0]}));
 
     reg [3:0]  elig_value;
     reg        status_pending;
@@ -997,7 +744,7 @@ module digitizer_receiver #(
                 elig_value     <= fifths(elig_base);
                 status_pending <= slot_was_locked && check_slot;
                 status_record  <= {1'b0, word_check_frame,
-                                   locked && greater({3'd0, lock_age}, {3'd0, check_span}),
+                                   locked && (lock_age == 6'd63 || after_lock),
                                    late_flags[word_check_frame[2:0]], 26'd0};
             end
 
@@ -1119,8 +866,9 @@ module digitizer_receiver #(
     // =========================================================================
 
 `ifndef SYNTHESIS
-    // The shared counter select and the phase 2 header check rest on these
-    // two properties, so a change that breaks one stops the simulation.
+    // The shared counter select, the phase 2 header check and the unwatched
+    // delay steppers rest on these properties, so a change that breaks one
+    // stops the simulation.
     reg checks_armed;
     reg align_ok_before;
     reg align_may_change;
@@ -1143,6 +891,11 @@ module digitizer_receiver #(
             end
             if (align_ok !== align_ok_before && !align_may_change) begin
                 $display("FATAL %m: align_ok changed outside alignment at %0t", $time);
+                $finish;
+            end
+            if (delay_busy != 2'b00 && header_window != 4'd0
+                    && state != SEARCH_WAIT && state != SEARCH_MOVE) begin
+                $display("FATAL %m: delay move in a header window at %0t", $time);
                 $finish;
             end
         end

@@ -29,8 +29,10 @@ SOURCES = [
     ROOT / "rtl" / "link" / "digitizer_link.v",
     ROOT / "rtl" / "link" / "digitizer_fabric.v",
     ROOT / "rtl" / "link" / "digitizer_receiver.v",
+    ROOT / "rtl" / "link" / "digitizer_timing.v",
     ROOT / "rtl" / "link" / "lane_align.v",
     ROOT / "rtl" / "link" / "lane_delay.v",
+    ROOT / "rtl" / "link" / "range_compare.v",
     ROOT / "rtl" / "link" / "record_fifo.v",
     ROOT / "sim" / "primitives" / "DELAYF.v",
     ROOT / "sim" / "primitives" / "IDDRX2F.v",
@@ -228,6 +230,32 @@ def test_lock_hits_losses_and_relock():
     check_counters(end, counts)
     assert end[3] == 0
     print(f"worst record latency {latency} ns after the slot end")
+
+
+@pytest.mark.parametrize("window", (2, 4))
+def test_validity_at_the_lock_slot(window):
+    """Frame 20 P opens at the lock slot 24 P and is invalid, frame 20 P + 1
+    is valid. At send windows 2 and 4 the check slot of frame 20 P falls in
+    superframe slots 0 and 3, which the other tests do not reach, so every
+    relock here checks the validity decision at the lock in those slots."""
+    link, pin_offset = 5, 12
+    words = idle_stream(link, 2048)
+    first = first_search_lock(pin_offset)
+    add_hits(words, link, first + 1, 2040, seed=20 + window)
+
+    # a broken word a few slots after each lock, so the link relocks at the
+    # next header with the alignment kept
+    relocks = list(range(first + 48, 2000, 48))
+    for relock in relocks:
+        words[relock - 10] ^= 1 << 20
+
+    end_ns = 54500
+    records, locks, end = run(f"lock_slot_{window}", link, words, pin_offset=pin_offset,
+                              send_window=window, end_ns=end_ns, lane0_skew=2.5, lane1_skew=0.7)
+    check_locks(locks, [first] + relocks, pin_offset)
+    assert [state for _, state in locks] == [1] + [0, 1] * len(relocks)
+    counts, _ = check_records(records, link, words, window, {first}, end_ns, pin_offset)
+    check_counters(end, counts)
 
 
 @pytest.mark.parametrize("link, pin_offset, window, core_phase, skews", [
@@ -431,7 +459,7 @@ def random_stream(link, slots, generator):
 @pytest.mark.parametrize("seed", range(3))
 def test_matches_previous_version(seed):
     """Every port of the link, cycle by cycle, against the link logic of
-    f640bd4 on the same pads, with random hits, errors, resets, discards and
+    e209cc7 on the same pads, with random hits, errors, resets, discards and
     counter clears."""
     generator = random.Random(1000 + seed)
     link = generator.randrange(8)
@@ -474,28 +502,43 @@ def test_matches_previous_version(seed):
 # ---------------------------------------------------------------------
 
 RECEIVER = ROOT / "rtl" / "link" / "digitizer_receiver.v"
+DELAY_SOURCE = ROOT / "rtl" / "link" / "lane_delay.v"
+
+# Both stepper faults leave the link working, because the receiver's logic
+# does not use busy and a request lost while idle is made again by the idle
+# loop. The stepper's own testbench and the receiver's check that no move
+# overlaps a header window see them.
+DELAY_PLANTS = {
+    "busy_inverted": ("assign busy = (state != IDLE);", "assign busy = (state == IDLE);"),
+    "request_inverted": ("if (go || queued) begin", "if (!(go || queued)) begin"),
+}
 
 # A header decision a phase late puts the lock event in slot phase 0, and a
 # lock that clears align_ok on a loss changes it outside alignment.
 RECEIVER_PLANTS = {
-    "event_phase": ("decide_header <= !aligning && (slot_phase == 2'd2) && word_is_header;",
+    "event_phase": (RECEIVER,
+                    "decide_header <= !aligning && (slot_phase == 2'd2) && word_is_header;",
                     "decide_header <= !aligning && (slot_phase == 2'd3) && word_is_header;",
                     "counter event outside slot phase 3"),
-    "align_ok": ("                    else if (word_failed)\n                        state <= LINK_LOST;",
+    "align_ok": (RECEIVER,
+                 "                    else if (word_failed)\n                        state <= LINK_LOST;",
                  "                    else if (word_failed) begin\n                        state <= LINK_LOST;\n"
                  "                        align_ok <= 1'b0;\n                    end",
                  "align_ok changed outside alignment"),
 }
+for name, (original, planted) in DELAY_PLANTS.items():
+    RECEIVER_PLANTS[f"delay_{name}"] = (DELAY_SOURCE, original, planted,
+                                        "delay move in a header window")
 
 
 @pytest.mark.parametrize("plant", sorted(RECEIVER_PLANTS))
 def test_receiver_checks_catch_planted_fault(tmp_path, plant):
-    original, planted, message = RECEIVER_PLANTS[plant]
-    text = RECEIVER.read_text()
-    assert text.count(original) == 1, f"plant {plant} no longer matches the receiver"
-    source = tmp_path / "digitizer_receiver.v"
+    path, original, planted, message = RECEIVER_PLANTS[plant]
+    text = path.read_text()
+    assert text.count(original) == 1, f"plant {plant} no longer matches {path.name}"
+    source = tmp_path / path.name
     source.write_text(text.replace(original, planted))
-    sources = [source if path == RECEIVER else path for path in SOURCES]
+    sources = [source if each == path else each for each in SOURCES]
 
     link, pin_offset, window = 3, 30, 6
     words = idle_stream(link, 2048)
@@ -515,16 +558,7 @@ def test_receiver_checks_catch_planted_fault(tmp_path, plant):
 # Delay stepper
 # ---------------------------------------------------------------------
 
-DELAY_SOURCE = ROOT / "rtl" / "link" / "lane_delay.v"
 DELAY_BENCH = [ROOT / "sim" / "primitives" / "DELAYF.v", HERE / "digitizer_link" / "tb_lane_delay.v"]
-
-# Both faults leave the link working, because the receiver does not watch
-# busy and a lost request is made again by the idle loop, so only the
-# stepper's own testbench sees them.
-DELAY_PLANTS = {
-    "busy_inverted": ("assign busy = (state != IDLE);", "assign busy = (state == IDLE);"),
-    "request_inverted": ("if (go || queued) begin", "if (!(go || queued)) begin"),
-}
 
 
 def run_lane_delay(directory, home, source=DELAY_SOURCE):

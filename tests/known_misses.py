@@ -7,10 +7,6 @@
 
 # Top-level cases. Each names the design behaviours that differ from the
 # model and the specification (README known issue 9).
-NEIGHBOR_SEND = ("board superframe 5, the first that the neighbor link sends after the first load of the frame "
-                 "count, carries stale hit slots, codes and a failing check where the model sends an empty "
-                 "superframe with all-3 codes (section 4.3)")
-NEIGHBOR_FLUSH = NEIGHBOR_SEND
 NEIGHBOR_SHIFT = ("after a sync whose start bit is off the 20 ns grid of the link PLL, superframes leave two lane "
                   "bits before their send bit")
 NEIGHBOR_RELOCK = ("after the reference returns, the link PLL relocks on another phase against the reference, "
@@ -42,74 +38,22 @@ def top(*reasons):
 KNOWN_MISSES = {
 
     # Top-level cases against the model at the pins
-    "tests/top/test_top.py::test_clean_cluster_barrel[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_clean_cluster_endcap[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_first_lock_power_up[verilator]":
-        top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_moderate_rate_drift[verilator]":
-        top(NEIGHBOR_SEND, OWN_BOUNDARY),
-    "tests/top/test_top.py::test_stalls_and_bursts[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r1_late_hit[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r2_edge_shower_left[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r2_edge_shower_right[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r3_edge_boundary[verilator-0]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r3_edge_boundary[verilator-1]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r4_slip_before_close[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r5_frame_edge[verilator-barrel]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r5_frame_edge[verilator-endcap]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r6_back_to_back[verilator]":
-        top(NEIGHBOR_SEND),
+        top(OWN_BOUNDARY),
     "tests/top/test_top.py::test_r8_sync_and_core_reset[verilator]":
-        top(NEIGHBOR_SEND, NEIGHBOR_SHIFT, SEND_TO_END, RESET_WORD_CUT),
+        top(NEIGHBOR_SHIFT, SEND_TO_END, RESET_WORD_CUT),
     "tests/top/test_top.py::test_r9_r10_clock_loss[verilator]":
-        top(NEIGHBOR_SEND, NEIGHBOR_RELOCK),
-    "tests/top/test_top.py::test_r11_divider_phase[verilator-0]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r11_divider_phase[verilator-1]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_stuck_lane_after_header[verilator]":
-        top(NEIGHBOR_SEND),
+        top(NEIGHBOR_RELOCK),
     "tests/top/test_top.py::test_hits_during_flush[verilator]":
-        top(NEIGHBOR_SEND, NEIGHBOR_SHIFT),
-    "tests/top/test_top.py::test_flush_word_at_switch[verilator]":
-        top(NEIGHBOR_FLUSH),
-    "tests/top/test_top.py::test_link_loss_relock[verilator]":
-        top(NEIGHBOR_SEND),
+        top(NEIGHBOR_SHIFT),
     "tests/top/test_top.py::test_domain_reset[verilator-core]":
-        top(NEIGHBOR_SEND, SEND_TO_END),
-    "tests/top/test_top.py::test_domain_reset[verilator-control]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_domain_reset[verilator-link_left]":
-        top(NEIGHBOR_SEND),
+        top(SEND_TO_END),
     "tests/top/test_top.py::test_domain_reset[verilator-link_right]":
-        top(NEIGHBOR_SEND, RESET_BOUNDARY),
-    "tests/top/test_top.py::test_domain_reset[verilator-rgmii]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_frame_wrap[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_v1_stream[verilator-idle]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_v1_stream[verilator-quiet]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_v1_stream[verilator-loaded]":
-        top(NEIGHBOR_SEND),
+        top(RESET_BOUNDARY),
     "tests/top/test_top.py::test_v2_edge_burst[verilator-left]":
-        top(NEIGHBOR_SEND, OWNERSHIP),
+        top(OWNERSHIP),
     "tests/top/test_top.py::test_v2_edge_burst[verilator-right]":
-        top(NEIGHBOR_SEND, OWNERSHIP),
-    "tests/top/test_top.py::test_v6_second_hit[verilator]":
-        top(NEIGHBOR_SEND),
+        top(OWNERSHIP),
     "tests/top/test_top.py::test_domain_reset[verilator-rgmii_rx]": RGMII_ALONE,
     "tests/top/test_top.py::test_domain_reset[verilator-rgmii_tx]": RGMII_ALONE,
 }

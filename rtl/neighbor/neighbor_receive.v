@@ -216,6 +216,9 @@ module neighbor_receive #(
         .hash_start     (data_index == 5'd8),
         .sequence_start (data_index == 5'd23),
         .sequence_step  (1'b1),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .seed_ready     (),
+        /* verilator lint_on PINCONNECTEMPTY */
         .nibble         (white)
     );
 

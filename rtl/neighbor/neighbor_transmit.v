@@ -178,16 +178,35 @@ module neighbor_transmit #(
     // Whitening
     // =========================================================================
 
-    wire [3:0] white;
-    reg        use_fresh;
-    reg        training;
+    // The seed of the next superframe is started in send cycle 8. When the
+    // board time moves the send number past that cycle, as it does when the
+    // sender first takes up a loaded count, the seed is started again at once,
+    // and a superframe whose seed is not ready for its own number is sent as
+    // zeros.
+    wire [3:0]  white;
+    wire        seed_ready;
+    reg  [15:0] seed_number;
+    reg         use_fresh;
+    reg         training;
+
+    wire [15:0] next_number = send_number + 16'd1;
+    wire        seed_start  = (send_cycle == 5'd8)
+                           || (send_cycle > 5'd8 && seed_number != next_number);
+
+    always @(posedge clock) begin
+        if (reset)
+            seed_number <= 16'd0;
+        else if (seed_start)
+            seed_number <= next_number;
+    end
 
     neighbor_whitening whitening (
         .clock          (clock),
-        .number         (send_number + 16'd1),
-        .hash_start     (send_cycle == 5'd8),
+        .number         (next_number),
+        .hash_start     (seed_start),
         .sequence_start (load_now),
         .sequence_step  (1'b1),
+        .seed_ready     (seed_ready),
         .nibble         (white)
     );
 
@@ -201,7 +220,8 @@ module neighbor_transmit #(
     always @(posedge clock) begin
         load_now  <= !reset && (send_cycle == 5'd0);
         if (send_cycle == 5'd0) begin
-            use_fresh <= fresh && synced && (fresh_number == send_number[3:0]);
+            use_fresh <= fresh && synced && (fresh_number == send_number[3:0])
+                      && seed_ready && (seed_number == send_number);
             training  <= (send_number[4:0] == 5'd0);
         end
     end

@@ -5,14 +5,17 @@
 
 `default_nettype none
 
-// The seed of the next superframe takes 48 register steps, four per cycle, so
-// hash_start must come at least 12 cycles before sequence_start.
+// The seed of the next superframe takes 48 register steps, six per cycle, so
+// hash_start must come at least 9 cycles before sequence_start. Six steps
+// leave room for a seed started as late as send cycle 14, which the sender
+// needs when it takes up a new board time.
 module neighbor_whitening (
     input  wire        clock,
     input  wire [15:0] number,
     input  wire        hash_start,
     input  wire        sequence_start,
     input  wire        sequence_step,
+    output wire        seed_ready,
     output wire [3:0]  nibble
 );
 
@@ -37,14 +40,18 @@ module neighbor_whitening (
         if (hash_start) begin
             hash       <= 17'h00001;
             bits_left  <= number;
-            steps_left <= 4'd12;
+            steps_left <= 4'd8;
         end else if (steps_left != 4'd0) begin
-            hash       <= mix(mix(mix(mix(hash, bits_left[15]), bits_left[14]), bits_left[13]),
-                              bits_left[12]);
-            bits_left  <= {bits_left[11:0], 4'b0000};
+            hash       <= mix(mix(mix(mix(mix(mix(hash, bits_left[15]), bits_left[14]), bits_left[13]),
+                                      bits_left[12]), bits_left[11]), bits_left[10]);
+            bits_left  <= {bits_left[9:0], 6'd0};
             steps_left <= steps_left - 4'd1;
         end
     end
+
+    initial steps_left = 4'd0;
+
+    assign seed_ready = (steps_left == 4'd0);
 
     // =========================================================================
     // Sequence, four bits a cycle

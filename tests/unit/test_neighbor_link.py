@@ -724,3 +724,23 @@ def test_halo_release_and_late_records(late_superframe):
                 assert (word >> 26) & 3 == (3 if held else 0), (superframe, slot, hex(word))
                 assert (word >> 24) & 3 == 1
     assert sorted(set(doubles) & set(range(4, 16))) == [q for q in range(4, 16) if q != late_superframe]
+
+
+@pytest.mark.parametrize("pin_offset,core_phase", [(0, 0), (0, 1), (3, 0), (17, 1), (39, 0)])
+def test_first_superframes_after_sync(pin_offset, core_phase):
+    """The sender takes up the board time at superframe ceil((N + 8) / 5), N
+    being the first frame after the sync, and sends that superframe and the
+    next ones whole at their exact bit, whitened with their own number."""
+    sync_ns = 400
+    scenario = Scenario(f"first_{pin_offset}_{core_phase}", seed=pin_offset + 31, end_ns=6000,
+                        sync_ns=sync_ns, load=(0.0, 0.0), pin_offset=(pin_offset, pin_offset),
+                        core_phase=core_phase, plusargs=[f"+link_phase={10 * core_phase / 3:.6f}"])
+    result = scenario.run()
+    first_frame = FRAME_BASE + -(-(sync_ns - 4 * core_phase) // 32)
+    first = -(-(first_frame + 8) // 5)
+    for side in (0, 1):
+        frames, _ = result.expected(side, first, first + 4)
+        for superframe, (fields, codes) in frames.items():
+            value = protocol.superframe_bits(superframe, fields, codes)
+            assert 0 in result.pad_shift(side, superframe, value, exact=True), \
+                f"side {side}: superframe {superframe} is not sent whole at its bit"

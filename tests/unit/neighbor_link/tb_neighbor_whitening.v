@@ -51,7 +51,7 @@ module tb_neighbor_whitening;
             @(negedge clock);
             hash_start = 1'b0;
             number     = ~numbers[index];
-            repeat (14) @(negedge clock);
+            repeat (9) @(negedge clock);
             sequence_start = 1'b1;
             @(negedge clock);
             sequence_start = 1'b0;

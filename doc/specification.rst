@@ -461,24 +461,58 @@ board time multiples of 5/3 ns, so the first bit is bit 88 + ceil(2.4
 from the digitizer pins through the link receiver to the relay, the
 choice of the hit slots and the serializer.
 
-The bit is exact while the lane bit periods start at board time
-multiples of 5/3 ns and the link divider runs on the reference phase of
-the core divider. The lane bits lie on that grid when the start bit of
-the sync that set the count falls on the 20 ns grid at which the link PLL
-aligns its clock to the reference, and the PLL has kept that alignment
-since. Otherwise the superframe leaves off that bit by less than one link
-cycle. The receiver accepts that error (section 4.5). The exact bit is
-kept so that the testbench, which samples the lanes on the board time
-grid, can compare every bit.
+The sender times each superframe from the link clock edge at which it
+sees the start of the board superframe from the core, so the bit above
+holds at one phase of the link clock against board time. Let the link
+clock rise at board times *φ* + 20/3 *m* ns. Superframe *q* then leaves
+with its first bit at board time
+
+  *E*\ (160 *q* + 16 + 4 ``core_phase``) + (76 - 2 ``core_phase`` +
+  ceil(2.4 ``PIN_OFFSET``)) x 5/3 ns,
+
+where *E*\ (*t*) is the first rising edge of the link clock at or after
+*t*. At the nominal phase *φ* = 10/3 ``core_phase`` ns this is bit 88 +
+ceil(2.4 ``PIN_OFFSET``) above. The link clock has the nominal phase when
+the link PLL aligns its clock to the reference edges at board time
+multiples of 20 ns, the link divider starts on the reference phase of the
+core divider, and the start bit of the sync that set the count falls on
+that 20 ns grid. A sync whose start bit lies 4 *k* ns after a point of the grid moves
+*φ* by -4 *k* ns modulo 20/3 ns. A relock of the link PLL after a clock
+loss can move *φ* too, because the PLL aligns its clock to every fifth
+reference edge counted from its own start and the divider can restart on
+either edge clock phase. An edge that falls exactly at *t* belongs to
+*E*\ (*t*) in simulation. In the device the choice between two edges
+that close is random, so the superframe can leave one link cycle later.
+
+The table below gives the resulting offset from the nominal bit, in lane
+bits, for ``PIN_OFFSET`` 0. Every offset lies within the receiver window
+(section 4.5).
+
+.. table:: Send bit offset for PIN_OFFSET 0
+
+   ================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   *φ* (ns)          0     2/3   4/3   2     8/3   10/3  4     14/3  16/3  6
+   ================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   ``core_phase`` 0  0     0     0     +1    -3    -2    -2    -2    -1    -1
+   ``core_phase`` 1  -2    -2    -2    -1    -1    0     0     0     +1    +1
+   ================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 The sender takes its grid from the board time that the link domain
 receives from the core. After a load of the frame count, whose first frame
 is *N*, that time is valid again from board superframe ceil((*N* + 8) /
 5), and after a reset of the ``link_right`` domain that ends at board time
 *t*, from board superframe ceil(*t* / 160). Superframes from these on
-leave at the time above. Superframes before them are not specified, and
-no receiver depends on them, because a receiver without board time does
-not lock and a sender reset cuts its lane.
+leave at the time above, each whitened with its own number. Superframes
+before them are not specified, and no receiver depends on them, because
+a receiver without board time does not lock and a sender reset cuts its
+lane.
+
+A core reset ends the count. Superframe *q* is composed in core cycle
+20 *q* + 8 + ceil((``PIN_OFFSET`` - ``core_phase``) / 2) and its codes are
+written 18 cycles later. The sender finishes every superframe composed
+before the core sees the reset, whole and at its time, and sends zeros
+from the next one on. Its codes are all 3 unless they were written before
+the reset. Section 11 gives the resulting times.
 
 4.4 Relay rules at the sender
 -----------------------------
@@ -489,6 +523,9 @@ is tower index *i* with *i* mod 2 = 0 (left) or 1 (right) in the barrel
 and *i* mod 4 = 0 or 3 in the endcap, row *i* div 2 or *i* div 4. The
 relay keeps the first hit of a tower in a frame and drops the others, as
 the map store does (section 3.6), so that both boards hold the same hit.
+Like the map store, it drops the hits and status records of frames below
+the first normal frame of a load (section 8.4), so the frames of a flush
+keep codes 3.
 
 Each hit carries its eligible superframe *e* = ceil((*S* + 4) / 6) for
 its arrival slot *S*, the first superframe that starts at least 80 ns
@@ -525,6 +562,11 @@ and a relay-late hit by 238 ns, while the codes of superframe *q* + 1 are
 composed at least 280 ns after the close of any frame of *q*. The codes
 of *q* itself are composed too early for either, which is why they travel
 one superframe later as the all-3 rule.
+
+A load empties the relay at a fixed core cycle, *s* + 21, where *s* is the
+core cycle in which the start bit of the loading sync falls. A superframe
+composed in that cycle or later carries no hits, and one whose codes are
+written after it (composition cycle + 18 > *s* + 21) has codes 3.
 
 4.5 Receiver rules
 ------------------
@@ -1200,10 +1242,12 @@ after its end gets, are given below.
    Domain          Effect of a reset of this domain alone            First access after the reset ends
    ==============  ===============================================  ==========================================
    core            frame count lost (unsynchronized), engines,       a command word is taken once the receiver
-                   queues and relay queues cleared, trigger link     has seen 64 idle bits (section 8.1); the
-                   unsynchronized, busy asserted, neighbor senders   first sync loads the count and starts a
-                   send code 3; the links keep their alignment       flush
-                   (section 3.5)
+                   queues and relay queues cleared, busy asserted;   has seen 64 idle bits (section 8.1); the
+                   words and superframes already handed over are     first sync loads the count and starts a
+                   finished (section 11), then the trigger link is   flush
+                   unsynchronized and the neighbor senders send
+                   zeros; the links keep their alignment (section
+                   3.5)
    control         register bus and readout restart, busy            an accept whose word ends as the reset
                    asserted; accepts whose word ends during the      ends is numbered and produces an event
                    reset are numbered, counted as dropped and
@@ -1739,6 +1783,34 @@ holds ends 363.7 ns after digitizer time 160 *q*, and its records are
 released 448 or 452 ns after it, which leaves the receiver pipeline and
 the FIFO crossing 84 to 88 ns. The neighbor link must meet both
 constants, and its depths have not yet been measured against them.
+
+A core reset reaches the core at the first core clock edge at or after its
+start, because it is asserted without a synchronizer. Whatever the core
+handed to a serializer before that edge is finished at the pins, and
+nothing later leaves. The latencies that follow are listed below, in ns
+after the reset starts, at the nominal link clock phase of section 4.3.
+
+.. table:: Core reset to the pins
+
+   ===================  ==========================================================
+   Output               Rule
+   ===================  ==========================================================
+   trigger word         sent whole if its first bit is due less than 36 ns after
+                        the reset starts (40 ns with the two-bit shift), otherwise
+                        not sent, so the data pairs are 0 from 76 ns at the latest
+   neighbor superframe  sent whole if composed before the reset, which holds for
+                        a first bit due less than 70.7 ns after the reset starts
+                        and never for one due 76 ns or more after it, so the lane
+                        carries zeros from 236 ns at the latest
+   neighbor codes       all 3 in a superframe sent whole whose codes were not
+                        written before the reset, which holds when the reset
+                        starts less than 68 ns after its first bit
+   ===================  ==========================================================
+
+The word rule follows from the serializer taking a word at the end of the
+core cycle after the one that forms it (section 8.4), and the superframe
+rules from the composition and code cycles of section 4.3. Busy follows
+section 8.5.
 
 12 Rates
 ========

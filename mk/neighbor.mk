@@ -22,4 +22,4 @@ lint-neighbor_link:
 
 # Unit testbench, two links back to back on serial lanes
 test-neighbor_link:
-	python3 -m pytest -q tests/unit/test_neighbor_link.py
+	python3 -m pytest -q tests/unit/test_neighbor_link.py tests/unit/test_neighbor_link_receiver.py tests/unit/test_neighbor_link_loss.py tests/unit/test_neighbor_link_sender.py

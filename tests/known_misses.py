@@ -7,12 +7,11 @@
 
 # Top-level cases. Each names the design behaviours that differ from the
 # model and the specification (README known issue 9).
-NEIGHBOR_SHIFT = ("after a sync whose start bit is off the 20 ns grid of the link PLL, superframes leave two lane "
-                  "bits before their send bit")
-NEIGHBOR_RELOCK = ("after the reference returns, the link PLL relocks on another phase against the reference, "
-                   "and superframes leave three lane bits before their send bit")
-SEND_TO_END = ("a superframe in flight when a core reset takes the frame count away is sent to its end, where "
-               "the model sends zeros from the reset on")
+NEIGHBOR_RELOCK = ("after the reference returns, the simulation model of the link divider restarts on the other "
+                   "edge clock phase, so the link clock lies 10/3 ns off its power-up phase and superframes leave "
+                   "at the bit that section 4.3 gives for that phase, two lane bits before the bit that the model "
+                   "predicts from the power-up phase (superframe 339 at 54391.67 ns); the model does not follow "
+                   "the link clock phase through a relock")
 OWNERSHIP = ("the core applies no ownership rule of section 4.6: in the frames where one board discarded a "
              "priority edge hit (sent code 2), that board still seeds its own edge tower and its neighbor, which "
              "received code 2, does not seed, so count and candidate differ in frames 2734 and 2746")
@@ -21,14 +20,11 @@ OWN_BOUNDARY = ("in frame 1366 the design seeds tower 231 (80 MeV at 2 ns), whos
                 "the own position too, and the model does not seed it")
 RESET_BOUNDARY = ("a link_right reset that starts 1.3 ns after the last bit of superframe 551 at the pins: the "
                   "design takes the superframe and writes the final codes of frames 2720 to 2724, where the model "
-                  "drops it because the receiver window reaches into the reset and flags the frames invalid_link; "
-                  "superframe 555, the first sent after the reset, differs as well")
+                  "drops it because the receiver window reaches into the reset and flags the frames invalid_link, "
+                  "so the trigger word of frame 2720 differs")
 RGMII_ALONE = ("a reset of rgmii_rx or rgmii_tx alone needs its own domain in the model and a register request "
                "over UDP in the first cycle after it, which come with the host port and the bench's PHY model "
                "(README known issue 6); until then the case stops at the model's unknown domain")
-RESET_WORD_CUT = ("a word that has begun at the pins when a core reset reaches the trigger link is cut "
-                  "after its first bits, in a frame slot that the model, which sends no word that a core "
-                  "reset would cut, counts as unsynchronized")
 
 
 def top(*reasons):
@@ -40,14 +36,8 @@ KNOWN_MISSES = {
     # Top-level cases against the model at the pins
     "tests/top/test_top.py::test_moderate_rate_drift[verilator]":
         top(OWN_BOUNDARY),
-    "tests/top/test_top.py::test_r8_sync_and_core_reset[verilator]":
-        top(NEIGHBOR_SHIFT, SEND_TO_END, RESET_WORD_CUT),
     "tests/top/test_top.py::test_r9_r10_clock_loss[verilator]":
         top(NEIGHBOR_RELOCK),
-    "tests/top/test_top.py::test_hits_during_flush[verilator]":
-        top(NEIGHBOR_SHIFT),
-    "tests/top/test_top.py::test_domain_reset[verilator-core]":
-        top(SEND_TO_END),
     "tests/top/test_top.py::test_domain_reset[verilator-link_right]":
         top(RESET_BOUNDARY),
     "tests/top/test_top.py::test_v2_edge_burst[verilator-left]":

@@ -16,7 +16,7 @@ from .neighbor import run_receiver, run_relay
 from .readout import run_readout
 from .registers import (COMMAND_COUNTER_CLEAR, COMMAND_RESET_BITS, COMMAND_RESET_NS, CONFIG_BY_NAME, ID_VALUE,
                         RegisterFile, SnapshotConfig, merge_intervals)
-from .timing import (BUSY_TOLERANCE_NS, CLOCK_LOSS_DETECT_NS, PLL_LOCK_NS, REF_NS, SLOT_NS,
+from .timing import (BUSY_TOLERANCE_NS, CLOCK_LOSS_DETECT_NS, PLL_LOCK_NS, REF_NS, SLOT_NS, SUPERFRAME_NS,
                      UNSYNCHRONIZED_SNAPSHOT_NS, out_time, to_time)
 from .trigger import run_epoch
 
@@ -88,6 +88,15 @@ class BoardTimeline:
 
     def epoch_at(self, time):
         return command_unit.epoch_at(self.epochs, time)
+
+    def reset_end(self, epoch):
+        """Start of the core reset that ended the epoch, or None when a load, a
+        clock loss or the end of the run ended it."""
+        if epoch.ended_by_load or epoch.end == math.inf:
+            return None
+        if any(low == epoch.end for low, _ in self.reference_lost):
+            return None
+        return epoch.end
 
     def states_at(self, times):
         """(epoch, config) at each of a sorted list of times."""
@@ -375,9 +384,14 @@ class BoardRun:
         sides send all zeros."""
         board = self.board
         cuts = board.resets["link_right"].intervals
+        finished = [(sent.sent, sent.sent + SUPERFRAME_NS) for side in (0, 1)
+                    for relay in self.relays[side] for sent in relay.superframes]
         spans = []
         for low, high in board.unsynchronized:
             high = min(high, self.stimulus.end)
+            for start, end in sorted(finished):
+                if start <= low < end or (low <= start < high and end > low):
+                    low = max(low, end)
             for cut_low, cut_high in cuts:
                 if cut_high <= low or cut_low >= high:
                     continue

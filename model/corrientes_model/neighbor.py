@@ -8,10 +8,11 @@ import math
 
 from . import formats
 from .formats import SUPERFRAME_BITS, TRAINING_PATTERN, TRAINING_PERIOD, is_training
-from .timing import (LANE_BIT_NS, NB_SEARCH_MARGIN_NS, NB_SEARCH_SETTINGS, NB_TX_LAG_NS, NB_WINDOW_BITS,
-                     NB_WINDOW_EARLY_NS, REF_NS, SUPERFRAME_NS, eligible_superframe, final_span,
-                     first_grid_superframe, halo_release_time, neighbor_hit_frame, neighbor_newest_frame,
-                     relay_deadline, reported_first_frame)
+from .timing import (CORE_NS, LANE_BIT_NS, NB_CODES_CYCLES, NB_LOAD_FLUSH_CYCLES, NB_SEARCH_MARGIN_NS, NB_SEARCH_SETTINGS, NB_TX_LAG_NS,
+                     NB_WINDOW_BITS, NB_WINDOW_EARLY_NS, REF_NS, SUPERFRAME_NS, core_edge_after_cycle,
+                     LINK_CYCLE_NS, eligible_superframe, final_span, first_grid_superframe, halo_release_time,
+                     nb_compose_cycle, nb_send_time, nominal_link_phase,
+                     neighbor_hit_frame, neighbor_newest_frame, relay_deadline, reported_first_frame)
 
 TRAINING_BITS = 56
 
@@ -63,7 +64,20 @@ def run_relay(side, board, epoch_map, end):
     """Compose every superframe that the board sends to one side during one epoch."""
     epoch = epoch_map.epoch
     result = RelayResult(side=side)
-    stop = min(epoch.end, end)
+    # A core reset keeps the superframes composed before it, whenever they
+    # leave, and their codes if they were written before it.
+    reset = board.reset_end(epoch)
+    reset_board = epoch.board_time(reset) if reset is not None else None
+    stop = end if reset is not None else min(epoch.end, end)
+    flush_cycle = None
+    if epoch.ended_by_load:
+        following = next(other for other in board.epochs if other is not epoch and other.effect == epoch.end)
+        start_bit = epoch.board_time(following.start_bit)
+        flush_cycle = math.floor((start_bit - REF_NS * epoch.core_phase) / CORE_NS) + NB_LOAD_FLUSH_CYCLES
+    # The link clocks keep the phase that they took at power-up against the
+    # stimulus, so a count whose board time is shifted against it sees them
+    # at another phase. A relock of the link PLL is not followed.
+    link_phase = (nominal_link_phase(board.stimulus.core_phase) + epoch.delta) % LINK_CYCLE_NS
     config = board.config.at(epoch.effect)
     first = math.ceil((epoch.board_time(epoch.effect) - NB_TX_LAG_NS - REF_NS * config.pin_offset)
                       / SUPERFRAME_NS)
@@ -87,8 +101,11 @@ def run_relay(side, board, epoch_map, end):
     superframe = first
     while True:
         config = board.config.at(epoch.stimulus_time(SUPERFRAME_NS * superframe))
-        sent = epoch.stimulus_time(SUPERFRAME_NS * superframe + NB_TX_LAG_NS + REF_NS * config.pin_offset)
+        sent = epoch.stimulus_time(nb_send_time(superframe, config.pin_offset, epoch.core_phase, link_phase))
         if sent >= stop:
+            break
+        compose = nb_compose_cycle(superframe, config.pin_offset, epoch.core_phase)
+        if reset_board is not None and core_edge_after_cycle(compose, epoch.core_phase) >= reset_board:
             break
         send_window = config.send_window
 
@@ -118,6 +135,8 @@ def run_relay(side, board, epoch_map, end):
         chosen = (queues["priority"] + queues["normal"])[:room]
         for hit in chosen:
             queues["priority" if hit in queues["priority"] else "normal"].remove(hit)
+        if flush_cycle is not None and compose >= flush_cycle:
+            chosen = []
         fields = [formats.pack_neighbor_hit(hit.row, hit.energy, hit.frame % 32, hit.raw_time)
                   for hit in chosen]
         if is_training(superframe):
@@ -138,6 +157,11 @@ def run_relay(side, board, epoch_map, end):
                         kinds.add(kind)
                 codes.append(frame_code(kinds))
             codes = tuple(codes)
+        if reset_board is not None and \
+                core_edge_after_cycle(compose + NB_CODES_CYCLES, epoch.core_phase) >= reset_board:
+            codes = (3,) * 5
+        if flush_cycle is not None and compose + NB_CODES_CYCLES > flush_cycle:
+            codes = (3,) * 5
         for position, code in enumerate(codes):
             result.codes[oldest + position] = code
         for frame in [frame for frame in discarded if frame < oldest - 5]:

@@ -29,12 +29,26 @@ COMMAND_WORD_NS = 128
 # neighbor_link, LAG_CYCLES: superframe q leaves at digitizer time 160 q + NB_TX_LAG
 NB_TX_LAG_NS = 22 * LINK_CYCLE_NS
 
+# neighbor_transmit: the sender times superframe q from the first link clock
+# edge at or after board time 160 q + NB_TX_EDGE_NS + 4 core_phase, where the
+# link domain sees the board superframe start, and sends its first bit
+# NB_TX_BITS - 2 core_phase + ceil(2.4 PIN_OFFSET) lane bits later. At the
+# nominal link clock phase, 10/3 core_phase ns, this is bit 88 +
+# ceil(2.4 PIN_OFFSET) of board superframe q.
+NB_TX_EDGE_NS = 16
+NB_TX_BITS = 76
+
 # frame_timeline, SYNC_EFFECT_FRAMES: load at the start of frame F + 5
 SYNC_EFFECT_NS = 160
 
 # Trigger word formed ahead of its first bit at the pins, so the words of
 # the old count run on for this long after a load
 WORD_FORM_NS = 52
+
+# cluster_queue and trigger_link: the word formed in a core cycle is taken by
+# the serializer registers at the edge that ends the next cycle, and a core
+# reset seen at that edge keeps it from the pins
+WORD_HANDOVER_NS = 2 * CORE_NS
 
 # frame_timeline, CLEAR_CYCLES and FIRST_NORMAL
 FLUSH_CLEAR_NS = 512 * CORE_NS
@@ -47,6 +61,19 @@ DIG_RECORD_NS = 17 * CORE_NS
 # the map store port in core cycle 20 q + NB_RELEASE_CYCLES +
 # ceil((PIN_OFFSET - core_phase) / 2) + s
 NB_RELEASE_CYCLES = 56
+
+# neighbor_relay: superframe q is composed in core cycle 20 q +
+# NB_COMPOSE_CYCLES + ceil((PIN_OFFSET - core_phase) / 2), and its codes are
+# written NB_CODES_CYCLES cycles later. A core reset keeps a composed
+# superframe and its written codes (specification section 8.6).
+NB_COMPOSE_CYCLES = 8
+NB_CODES_CYCLES = 18
+
+# frame_timeline and neighbor_link: the relay sees the flush of a load from
+# core cycle s + NB_LOAD_FLUSH_CYCLES, s being the cycle of the sync's start
+# bit. A composition from that cycle on sends no hits, and codes read from
+# the next cycle on are 3.
+NB_LOAD_FLUSH_CYCLES = 21
 
 # neighbor_transmit: after a load, superframes follow the new count from
 # superframe ceil((N + NB_GRID_FRAMES) / 5), N being the first frame of the
@@ -266,3 +293,35 @@ def recip_entry(mantissa):
 
 
 RECIP = [0] * 512 + [recip_entry(mantissa) for mantissa in range(512, 1024)]
+
+
+def core_edge_after_cycle(cycle, core_phase):
+    """Board time of the clock edge that ends core cycle cycle."""
+    return CORE_NS * (cycle + 1) + REF_NS * core_phase
+
+
+def nb_compose_cycle(superframe, pin_offset, core_phase):
+    return 20 * superframe + NB_COMPOSE_CYCLES + ceil_div(pin_offset - core_phase, 2)
+
+
+def word_handover_edge(first_bit, core_phase):
+    """Board time of the edge at which the trigger link takes the word whose
+    first bit leaves at first_bit, WORD_HANDOVER_NS after the start of the
+    core cycle that forms it."""
+    formed = first_bit - WORD_FORM_NS
+    if (formed - REF_NS * core_phase) % CORE_NS:
+        formed -= REF_NS
+    return formed + WORD_HANDOVER_NS
+
+
+def nb_send_time(superframe, pin_offset, core_phase, link_phase):
+    """Board time of the first bit of superframe q, with link clock rising
+    edges at board times link_phase + 20/3 m."""
+    start = SUPERFRAME_NS * superframe + NB_TX_EDGE_NS + REF_NS * core_phase
+    edge = link_phase + LINK_CYCLE_NS * math.ceil((start - link_phase) / LINK_CYCLE_NS)
+    return edge + (NB_TX_BITS - 2 * core_phase + ceil_div(12 * pin_offset, 5)) * LANE_BIT_NS
+
+
+def nominal_link_phase(core_phase):
+    """Link clock phase against board time at which the lane bits lie on the board grid."""
+    return Fraction(10, 3) * core_phase

@@ -9,7 +9,7 @@ from . import formats
 from .clustering import find_seeds
 from .engines import drain_all
 from .timing import (BAND_ZERO_NS, FRAME_NS, MAP_READ_MAX, REF_NS, RELEASE_LATENCY_NS, WORD_FORM_NS, map_read_time,
-                     release_time, status_read_time)
+                     release_time, status_read_time, word_handover_edge)
 
 
 @dataclass
@@ -115,11 +115,14 @@ def released_frames(board, epoch, end):
             first = max(first, old_words[-1][1] + FRAME_NS)
     following = next((other for other in board.epochs
                       if other is not epoch and epoch.ended_by_load and other.effect == epoch.end), None)
+    reset = board.reset_end(epoch)
     frames = []
     while True:
         moment, config = release_of(board, epoch, frame)
         if epoch.ended_by_load:
             cut = moment >= (word_switch(following) if following is not None else epoch.end + WORD_FORM_NS)
+        elif reset is not None:
+            cut = word_handover_edge(epoch.board_time(moment), epoch.core_phase) >= epoch.board_time(reset)
         else:
             cut = moment + FRAME_NS > epoch.end
         if moment >= end or cut:

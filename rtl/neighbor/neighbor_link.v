@@ -48,6 +48,8 @@ module neighbor_link #(
     input  wire        core_phase,
     input  wire        config_update,
     input  wire        discard,
+    input  wire [6:0]  first_normal_frame,
+    input  wire        first_normal_valid,
 
     input  wire        record_valid,
     input  wire [35:0] record,
@@ -196,6 +198,8 @@ module neighbor_link #(
         .reset             (core_reset),
         .running           (running),
         .flushing          (flushing),
+        .first_normal      (first_normal_frame),
+        .first_normal_valid (first_normal_valid),
         .board_frame       (board_frame),
         .board_fifth       (board_fifth),
         .board_superframe  (board_superframe[3:0]),
@@ -225,15 +229,8 @@ module neighbor_link #(
     // Transmit, link domain
     // =========================================================================
 
-    // A board without a frame count sends zeros, also when a superframe was
-    // composed just before the count was lost.
-    reg link_synced_meta, link_synced;
-
-    always @(posedge link_clock) begin
-        link_synced_meta <= synced;
-        link_synced      <= link_synced_meta;
-    end
-
+    // A superframe composed before a core reset is sent whole, and nothing is
+    // composed without a frame count, so the sender needs no copy of synced.
     wire [3:0] tx_bits;
 
     neighbor_transmit #(
@@ -246,7 +243,6 @@ module neighbor_link #(
         .time_valid        (time_valid),
         .time_core_phase   (time_core_phase),
         .pin_offset        (link_pin_offset),
-        .synced            (link_synced),
         .hits_data         (hits_data),
         .codes_data        (codes_data),
         .hits_number       (hits_number),

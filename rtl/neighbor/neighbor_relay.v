@@ -26,6 +26,8 @@ module neighbor_relay #(
     input  wire        reset,
     input  wire        running,
     input  wire        flushing,
+    input  wire [6:0]  first_normal,
+    input  wire        first_normal_valid,
 
     input  wire [5:0]  board_frame,
     input  wire [2:0]  board_fifth,
@@ -72,7 +74,15 @@ module neighbor_relay #(
                                         : (tower[1:0] == ((SIDE == 0) ? 2'd0 : 2'd3));
     wire [3:0]  row      = (IMAGE == 0) ? tower[4:1] : {1'b0, tower[4:2]};
     wire        urgent   = (energy >= priority_min);
-    wire        accept   = running && !flushing && record_valid;
+
+    // Records of frames below the first normal frame of a load are dropped,
+    // as the map store drops them. Such records reach the relay at most 41
+    // frames late, so the frame modulo 128 tells them apart.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [6:0]  normal_distance = record[34:28] - first_normal;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        before_normal   = first_normal_valid && normal_distance[6];
+    wire        accept          = running && !flushing && record_valid && !before_normal;
 
     reg  [6:0]  priority_sequence, normal_sequence;
 
@@ -324,7 +334,10 @@ module neighbor_relay #(
         end
     end
 
-    initial hits_toggle = 1'b0;
+    initial begin
+        hits_toggle = 1'b0;
+        codes_data  = 10'h3FF;
+    end
 
     // Removals, compaction and one append per class. The append is a new hit
     // when the block RAM holds nothing of the class, otherwise the entry
@@ -579,16 +592,21 @@ module neighbor_relay #(
     wire       previous_bad   = deadline_tag[previous_index] != walk_previous
                              || deadline_valid[previous_index] != 3'd5 || deadline_late[previous_index];
 
+    // A walk runs to its end through a core reset, so that the codes of the
+    // superframe before it, still waiting for their sampling, are kept. A
+    // walk that a reset or a lost count breaks gives codes 3.
+    reg walk_broken;
+
     always @(posedge clock) begin
-        if (reset || !running) begin
-            walking <= 1'b0;
-        end else if (do_compose) begin
+        if (do_compose) begin
             walking       <= 1'b1;
+            walk_broken   <= reset;
             walk_step     <= 5'd31;
             walk_frame    <= board_frame - compose_frames - {1'b0, send_window} - 6'd3;
             walk_number   <= compose_number[1:0];
             walk_previous <= compose_number[3:0] - 4'd1;
         end else if (walking) begin
+            walk_broken <= walk_broken || reset || !running;
             if (walk_step >= 5'd1 && walk_step <= 5'd5)
                 walk_codes <= {walk_codes[7:0], walk_code};
             walk_frame <= walk_frame + 6'd1;
@@ -598,23 +616,28 @@ module neighbor_relay #(
         end
     end
 
-    reg finish;
+    initial walking = 1'b0;
+
+    reg        finish;
+    wire [9:0] finished_codes = (previous_bad || walk_broken || reset) ? 10'h3FF : walk_codes;
 
     always @(posedge clock) begin
-        finish <= walking && walk_step == 5'd15 && !reset && running;
+        finish <= walking && walk_step == 5'd15;
+        if (finish)
+            codes_data <= finished_codes;
         if (reset) begin
-            codes_data <= 10'h3FF;
             sent_codes <= {40{1'b1}};
         end else if (finish) begin
-            codes_data <= previous_bad ? 10'h3FF : walk_codes;
             case (walk_number)
-                2'd0:    sent_codes[9:0]   <= previous_bad ? 10'h3FF : walk_codes;
-                2'd1:    sent_codes[19:10] <= previous_bad ? 10'h3FF : walk_codes;
-                2'd2:    sent_codes[29:20] <= previous_bad ? 10'h3FF : walk_codes;
-                default: sent_codes[39:30] <= previous_bad ? 10'h3FF : walk_codes;
+                2'd0:    sent_codes[9:0]   <= finished_codes;
+                2'd1:    sent_codes[19:10] <= finished_codes;
+                2'd2:    sent_codes[29:20] <= finished_codes;
+                default: sent_codes[39:30] <= finished_codes;
             endcase
         end
     end
+
+    initial finish = 1'b0;
 
     // =========================================================================
     // Discard counters

@@ -31,7 +31,6 @@ module neighbor_transmit #(
     input  wire        time_valid,
     input  wire        time_core_phase,
     input  wire [5:0]  pin_offset,
-    input  wire        synced,
 
     input  wire [83:0] hits_data,
     input  wire [9:0]  codes_data,
@@ -214,13 +213,13 @@ module neighbor_transmit #(
     // Shifter
     // =========================================================================
 
-    // Without composed slots or without a frame count the lane carries zeros.
+    // Without composed slots the lane carries zeros.
     // The choice is made in send cycle 0 and loaded in the next cycle. A stale
     // superframe differs in its number by less than 16, so four bits compare.
     always @(posedge clock) begin
         load_now  <= !reset && (send_cycle == 5'd0);
         if (send_cycle == 5'd0) begin
-            use_fresh <= fresh && synced && (fresh_number == send_number[3:0])
+            use_fresh <= fresh && (fresh_number == send_number[3:0])
                       && seed_ready && (seed_number == send_number);
             training  <= (send_number[4:0] == 5'd0);
         end

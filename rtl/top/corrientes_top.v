@@ -578,6 +578,8 @@ module corrientes_top #(
                 .core_phase             (core_phase),
                 .config_update          (config_update),
                 .discard                (discard),
+                .first_normal_frame     (first_normal_frame[6:0]),
+                .first_normal_valid     (first_normal_valid),
                 .record_valid           (record_valid[7*side]),
                 .record                 (record[36*7*side +: 36]),
                 .halo_valid             (halo_valid[side]),

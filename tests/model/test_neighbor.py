@@ -5,6 +5,7 @@
 
 import functools
 from fractions import Fraction
+import pytest
 
 from relay import EdgeHit, compose_relay
 from scenario import STEADY_FRAME, SYNC_FRAME, Scenario, run_pair
@@ -252,9 +253,12 @@ def idle_sender_run():
 
 def test_sender_without_count_sends_idle():
     """Section 4.2: without a frame count a sender sends zeros, and during a link_right reset
-    nothing (section 8.6)."""
+    nothing (section 8.6). Superframe 74, composed before the core reset at 12000 ns, is sent
+    whole, so the zeros start at its end."""
     result = idle_sender_run()
-    assert result.raw["neighbor_idle"] == [[0, 2000], [2500, 32 * 200 + 160], [12000, 32 * 500 + 160]]
+    superframe_end = 160 * 74 + Fraction(22 * 20, 3) + 160
+    assert result.raw["neighbor_idle"][:2] == [[0, 2000], [2500, 32 * 200 + 160]]
+    assert result.raw["neighbor_idle"][2] == pytest.approx([float(superframe_end), 32 * 500 + 160])
 
 
 # ---------------------------------------------------------------------

@@ -542,6 +542,30 @@ def v2_edge_burst(board):
     return board_case(v2_pair(), board, v2_edge_burst.__doc__)
 
 
+def window_end_pair():
+    left = start("barrel")
+    right = start("barrel")
+
+    # The last eight slots of the send window that hold no header, the
+    # latest of them relay-late, on both edges of one frame
+    frame = EDGE_FRAME + 10
+    slots = sorted([slot for slot in range(slot_last(frame, 28), slot_open(frame), -1)
+                    if slot % SLOTS_PER_HEADER][:8])
+    for stimulus, column, inner in ((left, 15, 14), (right, 0, 1)):
+        rows = (2, 3, 4, 9, 10, 11, 14, 15)
+        for row, slot in zip(rows, slots):
+            energy = 6000 if row == 3 else 5500 if row == 10 else 900
+            stimulus.add_hit(frame, row, column, energy, 24, slot=slot)
+        for row in (3, 10):
+            stimulus.add_hit(frame, row, inner, 1200, 25)
+    return joined(left, right, frame + 20)
+
+
+def window_end_burst(board):
+    """Bursts of priority edge hits in the last slots of the send window on both edges of one frame."""
+    return board_case(window_end_pair(), board, window_end_burst.__doc__)
+
+
 def v6_second_hit():
     """V6: a second hit of an edge tower, and of a halo tower, after the first has been relayed."""
     stimulus = start("barrel")
@@ -657,6 +681,8 @@ def registry():
         "v1_stream_loaded":          (v1_stream, ("loaded",), "V1"),
         "v2_edge_burst_left":        (v2_edge_burst, ("left",), "V2"),
         "v2_edge_burst_right":       (v2_edge_burst, ("right",), "V2"),
+        "window_end_burst_left":     (window_end_burst, ("left",), "V2"),
+        "window_end_burst_right":    (window_end_burst, ("right",), "V2"),
         "v6_second_hit":             (v6_second_hit, (), "V6"),
     }
 

@@ -207,6 +207,13 @@ def test_v2_edge_burst(simulator, board):
     check(f"v2_edge_burst_{board}", simulator)
 
 
+@pytest.mark.parametrize("board", ("left", "right"))
+def test_window_end_burst(simulator, board):
+    """V2: two boards, eight priority edge hits in the last slots of the send window on both
+    edges of one frame, the latest of them relay-late; codes, flags and clusters as the model."""
+    check(f"window_end_burst_{board}", simulator)
+
+
 def test_v6_second_hit(simulator):
     """V6: a second hit of an edge tower after the first was relayed, and a second halo hit of
     one tower, are dropped; clusters and superframes keep the first."""

@@ -45,6 +45,7 @@ module tb_neighbor_link;
     integer       core_reset_length;
     integer       discard_ns;
     integer       discard_length;
+    integer       first_normal;
     integer       unsync_ns;
     integer       unsync_length;
     real          link_phase;
@@ -84,6 +85,7 @@ module tb_neighbor_link;
         if (!$value$plusargs("core_reset_length=%d", core_reset_length)) core_reset_length = 0;
         if (!$value$plusargs("discard_ns=%d", discard_ns))         discard_ns = -1;
         if (!$value$plusargs("discard_length=%d", discard_length)) discard_length = 0;
+        if (!$value$plusargs("first_normal=%d", first_normal))     first_normal = -1;
         if (!$value$plusargs("unsync_ns=%d", unsync_ns))           unsync_ns = -1;
         if (!$value$plusargs("unsync_length=%d", unsync_length))   unsync_length = 0;
         if (!$value$plusargs("link_phase=%f", link_phase))         link_phase = 1.3;
@@ -143,6 +145,7 @@ module tb_neighbor_link;
     reg [1:0]  frame_phase = 2'd0;
     reg        config_update = 1'b1;
     reg        discard = 1'b0;
+    reg        first_normal_valid = 1'b0;
     integer    cycle;
 
     always @(posedge core_clock) begin
@@ -160,6 +163,8 @@ module tb_neighbor_link;
                           && $realtime - ORIGIN < core_reset_ns + core_reset_length);
         discard       <= (discard_ns >= 0 && $realtime - ORIGIN >= discard_ns
                           && $realtime - ORIGIN < discard_ns + discard_length);
+        first_normal_valid <= (first_normal >= 0 && discard_ns >= 0 && $realtime - ORIGIN >= discard_ns
+                               && frame_base + (cycle >>> 2) < first_normal + 64);
     end
 
     always @(posedge link_clock) begin
@@ -324,6 +329,8 @@ module tb_neighbor_link;
         .core_phase             (core_phase[0]),
         .config_update          (config_update),
         .discard                (discard),
+        .first_normal_frame     (first_normal[6:0]),
+        .first_normal_valid     (first_normal_valid),
         .record_valid           (record_valid[0]),
         .record                 (record[0]),
         .halo_valid             (halo_valid_a),
@@ -359,6 +366,8 @@ module tb_neighbor_link;
         .core_phase             (core_phase[0]),
         .config_update          (config_update),
         .discard                (discard),
+        .first_normal_frame     (first_normal[6:0]),
+        .first_normal_valid     (first_normal_valid),
         .record_valid           (record_valid[1]),
         .record                 (record[1]),
         .halo_valid             (halo_valid_b),
@@ -464,9 +473,9 @@ module tb_neighbor_link;
         if (board_b.transmit.nibble_index == 5'd20 && !board_b.transmit.load_now
             && board_b.transmit.sending && $realtime - codes_changed_b < 13.3)
             $display("ERROR board b codes changed %0t before their sampling", $realtime - codes_changed_b);
-        if (board_a.transmit.load_now && board_a.transmit.synced && !board_a.transmit.use_fresh)
+        if (board_a.transmit.load_now && synced && !board_a.transmit.use_fresh)
             $fdisplay(result, "Z 0 %0d", now_ps(0));
-        if (board_b.transmit.load_now && board_b.transmit.synced && !board_b.transmit.use_fresh)
+        if (board_b.transmit.load_now && synced && !board_b.transmit.use_fresh)
             $fdisplay(result, "Z 1 %0d", now_ps(0));
     end
 

@@ -231,6 +231,29 @@ module tb_trigger_link;
         send_words(10, 1);
         if (free_edges < 18) fail("frame clock stopped in the core reset");
 
+        // Core reset with a word on its way to the pins: that word is sent
+        // whole, and words offered during the reset are not sent
+        send_words(2, 1);
+        @(negedge clock);
+        reset = 1'b1;
+        state = 2'd1;
+        quiet_from = first_bit[(words_in - 1) % 16] + 33.0;
+        repeat (4) begin
+            @(negedge clock);
+            word_valid = 1'b1;
+            word = {$random(seed), $random(seed)};
+            @(negedge clock);
+            word_valid = 1'b0;
+            repeat (2) @(negedge clock);
+        end
+        repeat (8) @(negedge clock);
+        reset = 1'b0;
+        repeat (8) @(negedge clock);
+        quiet_from = 1.0e9;
+        state = 2'd0;
+        repeat (4) @(negedge clock);
+        send_words(10, 1);
+
         // Clock lost, with the core in reset as well
         @(negedge clock);
         state = 2'd2;

@@ -76,7 +76,7 @@ building.
 | `rtl/trigger/trigger_link.v` | `test_trigger_link.py`, `make lint-top` |
 | `rtl/trigger/` | `test_cluster_queue.py`, `make lint-top` |
 | `rtl/map/` | `test_map_store.py`, `make lint-top` |
-| `rtl/neighbor/` | `test_neighbor_link.py`, `make lint-top` |
+| `rtl/neighbor/` | `test_neighbor_link*.py`, `make lint-top` |
 | `rtl/core/`, `rtl/engine/` | `test_core.py` or `test_engine.py`, `make lint-top` |
 | `rtl/platform/` | `tests/platform`, `make lint-top` |
 | other `rtl/` | `make lint-top`, the smoke cases of `tests/top/test_top.py` |

@@ -188,11 +188,14 @@ module neighbor_transmit #(
     reg         use_fresh;
     reg         training;
 
+    // The restart is registered, so it starts the seed one cycle after the
+    // stale number is seen, at send cycle 10 at the earliest.
+    reg         seed_restart;
     wire [15:0] next_number = send_number + 16'd1;
-    wire        seed_start  = (send_cycle == 5'd8)
-                           || (send_cycle > 5'd8 && seed_number != next_number);
+    wire        seed_start  = (send_cycle == 5'd8) || seed_restart;
 
     always @(posedge clock) begin
+        seed_restart <= !reset && !seed_start && send_cycle > 5'd8 && seed_number != next_number;
         if (reset)
             seed_number <= 16'd0;
         else if (seed_start)

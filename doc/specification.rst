@@ -485,8 +485,9 @@ either edge clock phase. An edge that falls exactly at *t* belongs to
 that close is random, so the superframe can leave one link cycle later.
 
 The table below gives the resulting offset from the nominal bit, in lane
-bits, for ``PIN_OFFSET`` 0. Every offset lies within the receiver window
-(section 4.5).
+bits, for ``PIN_OFFSET`` 0. The receiver places its window from its own
+link clock in the same way (section 4.5), so its window moves with its
+own phase.
 
 .. table:: Send bit offset for PIN_OFFSET 0
 

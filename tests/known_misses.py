@@ -18,10 +18,11 @@ OWNERSHIP = ("the core applies no ownership rule of section 4.6: in the frames w
 OWN_BOUNDARY = ("in frame 1366 the design seeds tower 231 (80 MeV at 2 ns), whose frame-1365 hit (544 MeV at "
                 "30 ns) is the boundary hit of its own position 4 ns earlier; the seed test of section 6.4 compares "
                 "the own position too, and the model does not seed it")
-RESET_BOUNDARY = ("a link_right reset that starts 1.3 ns after the last bit of superframe 551 at the pins: the "
-                  "design takes the superframe and writes the final codes of frames 2720 to 2724, where the model "
-                  "drops it because the receiver window reaches into the reset and flags the frames invalid_link, "
-                  "so the trigger word of frame 2720 differs")
+RESET_BOUNDARY = ("a link_right reset that starts 1.3 ns after the last bit of superframe 551 at the pins cuts "
+                  "the receiver before it writes the records of 551, whose final codes cover frames 2720 to 2724; "
+                  "the map store then keeps the early codes of those frames from superframe 550 (one code per "
+                  "frame and side, README known issue 3), where the model reads the missing final code as 3, so "
+                  "the word of frame 2720 lacks invalid_link (inferred from the RTL and the model, not traced)")
 RGMII_ALONE = ("a reset of rgmii_rx or rgmii_tx alone needs its own domain in the model and a register request "
                "over UDP in the first cycle after it, which come with the host port and the bench's PHY model "
                "(README known issue 6); until then the case stops at the model's unknown domain")

@@ -45,6 +45,16 @@ def test_core_reset_unsynchronizes_and_busies():
     assert not silent
 
 
+def test_core_reset_keeps_word_handed_over():
+    """Section 11: a word whose first bit is due less than 36 ns after a core reset starts
+    is sent whole, and no later one is sent."""
+    result = core_reset_run()
+    releases = [release for _, release, _ in result.trigger
+                if CORE_RESET_NS - 100 <= release <= CORE_RESET_NS + 100]
+    assert releases and max(releases) < CORE_RESET_NS + 36
+    assert max(releases) + 32 >= CORE_RESET_NS + 36
+
+
 def test_core_reset_first_sync_after_reset_flushes():
     """Sections 8.1, 8.4 and 8.6: the first allowed sync after the reset loads and flushes."""
     result = core_reset_run()

@@ -155,6 +155,7 @@ side by side.
 | `frame_wrap`                  | P3     | count loaded 75 frames below the wrap at 15 x 2^20 with the digitizer headers and neighbor superframes shifted to it, hits, a split shower and edge hits through the wrap with the halo locked, a sync after it that matches | 100.7 | 6.7 |
 | `v1_stream_idle`, `_quiet`, `_loaded` | V1 | both receivers on a stream without hits, one hit in seven superframes, or every slot full with energy bits that put the training pattern's bits on the lane; lock at the training offset only, edge showers with the halo in use | 96.4 | 6.2, 6.4, 6.6 |
 | `v2_edge_burst_left`, `_right` | V2    | two boards, eight priority edge hits in the latest relay-eligible slots toward the right, then toward the left, then both ways in one frame, each with a competing edge tower on the other board | 96.4 | 6.3, 6.9 |
+| `window_end_burst_left`, `_right` | V2 | two boards, eight priority edge hits in the last slots of the send window on both edges of one frame, the latest of them relay-late, with inner neighbors of the two seeds | 96.1 | 9.9, 8.3 |
 | `v6_second_hit`               | V6     | a second hit of an edge tower on each side 20 slots after the first was relayed, and a second halo hit of one tower three superframes after the first | 95.4 | 5.7 |
 
 R7 is a synthesis figure and has no case here. The run times of the rows
@@ -184,27 +185,7 @@ of the sources. `CORRIENTES_TOP_BUILD` moves both folders elsewhere, and
 
 ## 7 Status
 
-With the reworked neighbor link wired at the top, none of the 36 design
-cases matches the model. Thirty-four are strict expected failures in
-`tests/known_misses.py`, which names the causes of each, and the two
-rgmii cases stop at the model. In 29 of the 34 the trigger words, busy
-and counters match the model and only the neighbor outputs differ,
-because every superframe sent during the first flush and the lane bit of
-every later one are wrong. The content of every later superframe is
-exact, relayed edge hits and codes included. The bench self-check passes, and
-each of its planted faults fails as it must. The differences are design
-behaviours that depart from the Delayed-Cluster Trigger Board
-Specification, except the link_right reset boundary, where the
-specification does not say whether a superframe that ends at the pins
-just before the reset is taken. They are listed in the table below.
-
-| Behaviour of the design | Cases |
-|---|---|
-| While the first load of the frame count is flushed, the neighbor link sends zeros, where the model sends superframes with all-3 codes from board superframe 5. | all |
-| From superframe 29 on, superframes leave one lane bit early at `PIN_OFFSET` 0 and 2 (on time at 3). | all except `flush_word_at_switch` |
-| After a sync off the link PLL's 20 ns grid superframes leave two bits early, and after a PLL relock three bits early. | `hits_during_flush`, `r8_*`, `r9_r10_clock_loss` |
-| A superframe in flight when a core reset takes the frame count away is sent to its end. | `reset_core`, `r8_*` |
-| A word that has begun at the pins when a core reset reaches the trigger link is cut after its first bits; the model sends no such word. | `r8_*` |
-| The core applies no ownership rule: a board that discarded a priority edge hit still seeds its edge tower, and its neighbor does not. | `v2_*` |
-| A hit whose own position holds a boundary hit of the previous frame 4 ns earlier (two hits of one tower across a frame edge) is still seeded. | `moderate_rate_drift` |
-| A superframe that ends 1.3 ns before a link_right reset is taken by the design and dropped by the model, and the first superframe after the reset differs. | `reset_link_right` |
+The status of each case is kept in `tests/known_misses.py`, which lists
+every design case that differs from the model with its cause, and in the
+README's known issues. The bench self-check passes, and each of its
+planted faults fails as it must.

@@ -478,9 +478,11 @@ multiples of 20 ns, the link divider starts on the reference phase of the
 core divider, and the start bit of the sync that set the count falls on
 that 20 ns grid. A sync whose start bit lies 4 *k* ns after a point of the grid moves
 *φ* by -4 *k* ns modulo 20/3 ns. A relock of the link PLL after a clock
-loss can move *φ* too, because the PLL aligns its clock to every fifth
-reference edge counted from its own start and the divider can restart on
-either edge clock phase. An edge that falls exactly at *t* belongs to
+loss moves *φ* too. The PLL aligns its clock to the reference edges whose
+count since its start is a multiple of five, so a loss of *n* reference
+edges moves that grid by 4 *n* ns modulo 20 ns, and the link divider is
+assumed to restart on the reference phase at which it started at
+power-up, which the design does not check. An edge that falls exactly at *t* belongs to
 *E*\ (*t*) in simulation. In the device the choice between two edges
 that close is random, so the superframe can leave one link cycle later.
 

@@ -7,11 +7,6 @@
 
 # Top-level cases. Each names the design behaviours that differ from the
 # model and the specification (README known issue 9).
-NEIGHBOR_RELOCK = ("after the reference returns, the simulation model of the link divider restarts on the other "
-                   "edge clock phase, so the link clock lies 10/3 ns off its power-up phase and superframes leave "
-                   "at the bit that section 4.3 gives for that phase, two lane bits before the bit that the model "
-                   "predicts from the power-up phase (superframe 339 at 54391.67 ns); the model does not follow "
-                   "the link clock phase through a relock")
 OWNERSHIP = ("the core applies no ownership rule of section 4.6: in the frames where one board discarded a "
              "priority edge hit (sent code 2), that board still seeds its own edge tower and its neighbor, which "
              "received code 2, does not seed, so count and candidate differ in frames 2734 and 2746")
@@ -37,8 +32,6 @@ KNOWN_MISSES = {
     # Top-level cases against the model at the pins
     "tests/top/test_top.py::test_moderate_rate_drift[verilator]":
         top(OWN_BOUNDARY),
-    "tests/top/test_top.py::test_r9_r10_clock_loss[verilator]":
-        top(NEIGHBOR_RELOCK),
     "tests/top/test_top.py::test_domain_reset[verilator-link_right]":
         top(RESET_BOUNDARY),
     "tests/top/test_top.py::test_v2_edge_burst[verilator-left]":

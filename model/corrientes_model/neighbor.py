@@ -11,7 +11,7 @@ from .formats import SUPERFRAME_BITS, TRAINING_PATTERN, TRAINING_PERIOD, is_trai
 from .timing import (CORE_NS, LANE_BIT_NS, NB_CODES_CYCLES, NB_LOAD_FLUSH_CYCLES, NB_SEARCH_MARGIN_NS, NB_SEARCH_SETTINGS, NB_TX_LAG_NS,
                      NB_WINDOW_BITS, NB_WINDOW_EARLY_NS, REF_NS, SUPERFRAME_NS, core_edge_after_cycle,
                      LINK_CYCLE_NS, eligible_superframe, final_span, first_grid_superframe, halo_release_time,
-                     nb_compose_cycle, nb_send_time, nominal_link_phase,
+                     nb_compose_cycle, nb_send_time, relocked_link_phase,
                      neighbor_hit_frame, neighbor_newest_frame, relay_deadline, reported_first_frame)
 
 TRAINING_BITS = 56
@@ -74,10 +74,12 @@ def run_relay(side, board, epoch_map, end):
         following = next(other for other in board.epochs if other is not epoch and other.effect == epoch.end)
         start_bit = epoch.board_time(following.start_bit)
         flush_cycle = math.floor((start_bit - REF_NS * epoch.core_phase) / CORE_NS) + NB_LOAD_FLUSH_CYCLES
-    # The link clocks keep the phase that they took at power-up against the
-    # stimulus, so a count whose board time is shifted against it sees them
-    # at another phase. A relock of the link PLL is not followed.
-    link_phase = (nominal_link_phase(board.stimulus.core_phase) + epoch.delta) % LINK_CYCLE_NS
+    # The link clocks keep the phase that they took against the stimulus at
+    # power-up or at the last relock, so a count whose board time is shifted
+    # against it sees them at another phase.
+    missing = sum(math.ceil(Fraction(high) / REF_NS) - math.ceil(Fraction(low) / REF_NS)
+                  for low, high in board.reference_lost if high <= epoch.effect)
+    link_phase = (relocked_link_phase(board.stimulus.core_phase, missing) + epoch.delta) % LINK_CYCLE_NS
     config = board.config.at(epoch.effect)
     first = math.ceil((epoch.board_time(epoch.effect) - NB_TX_LAG_NS - REF_NS * config.pin_offset)
                       / SUPERFRAME_NS)

@@ -325,3 +325,14 @@ def nb_send_time(superframe, pin_offset, core_phase, link_phase):
 def nominal_link_phase(core_phase):
     """Link clock phase against board time at which the lane bits lie on the board grid."""
     return Fraction(10, 3) * core_phase
+
+
+def relocked_link_phase(divider_phase, missing_edges):
+    """Link clock phase against the stimulus after the link PLL has lost
+    missing_edges reference edges. The PLL aligns its clock to every fifth
+    reference edge it has counted, and the divider restarts on the edge clock
+    phase that its anchor gives."""
+    shift = missing_edges % 5
+    edge = REF_NS * shift
+    return (edge + Fraction(10, 3) * (divider_phase - math.floor(Fraction(6, 5) * shift + Fraction(1, 2)))) \
+        % LINK_CYCLE_NS

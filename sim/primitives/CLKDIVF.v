@@ -65,6 +65,8 @@ module CLKDIVF #(
             CDIVX   <= #(SIM_DELAY_NS) 1'b0;
             running = 1'b0;
             skip    = start_phase;
+            // the gap across the reset is no input period
+            last_edge = -1.0;
         end else if (!running) begin
             if (absolute && input_period > 0.0) begin
                 periods = $rtoi($floor(($realtime - anchor_ps / 1000.0) / input_period + 0.5));

@@ -155,6 +155,22 @@ module tb_divider;
         #0.01;
         check(phase0_period > 11.999 && phase0_period < 12.001, "ALIGNWD slips CDIVX by one edge clock period");
 
+        // A reset with the edge clock running, as at a gearing restart after
+        // a PLL relock, restarts on the anchored phase again
+        if ($value$plusargs("CLKDIVF_ANCHOR_PS=%d", anchor_ps)) begin
+            for (toggle = 0; toggle < 2; toggle = toggle + 1) begin
+                #3.3;
+                reset = 1'b1;
+                #(57.7 + 8.0 * toggle);
+                reset = 1'b0;
+                #60.0;
+                periods = $rtoi($floor((phase0_rise - 0.05 - anchor_ps / 1000.0) / 4.0 + 0.5));
+                check(periods % 2 == start_phase, "absolute phase of instance 0 after a reset");
+                periods = $rtoi($floor((phase1_rise - 0.05 - anchor_ps / 1000.0) / 4.0 + 0.5));
+                check(periods % 2 == start_phase, "absolute phase of instance 1 after a reset");
+            end
+        end
+
         if (errors == 0)
             $display("PASS tb_divider");
         else

@@ -209,7 +209,7 @@ Out-of-context figures per unit are in the run records
    queue meet their targets. The map store's band output to the core
    leaves combinationally from the block RAM output registers and is
    timed by no out-of-context run.
-9. **Top-level cases.** Of the 38 design cases of `tests/top/test_top.py`, 31 match the model and 7 are strict expected failures with their causes in `tests/known_misses.py` (run at c34d173, 9 min 27 s on three workers with both Verilator builds): the ownership rule missing in the core (known issue 3, `v2_*`); the close pair of `moderate_rate_drift` (known issue 15); `r9_r10_clock_loss`, where the simulation model of the link divider restarts on the other edge clock phase after the relock, so superframes leave at the bit that the specification's section 4.3 gives for that phase, two lane bits before the bit that the model predicts, because the model does not follow the link clock phase through a relock; `reset_link_right`, where the reset cuts the records of superframe 551 and the map store keeps the early halo codes of frames 2720 to 2724 where the model reads the missing final codes as 3 (known issue 3, inferred from the RTL and the model, not traced); and the `rgmii_rx` and `rgmii_tx` domains, which the model lacks. The send bit of a superframe depends on the phase of the link clock against board time, which the model takes from the stimulus and the board time of each count. The halo locks at frame 2720, so the edge cases run to about 90 us. V1 is covered at the top level with three lane phases per side; the wrong-offset sweep is in the unit tests. The bench still accepts the floor or the ceiling of a superframe's send time, although the model now gives the exact bit, so a one-bit error at a time that is not a whole bit would pass it.
+9. **Top-level cases.** Of the 38 design cases of `tests/top/test_top.py`, 32 match the model and 6 are strict expected failures with their causes in `tests/known_misses.py` (run on the tree of this entry, 5 min 50 s on three workers with both Verilator builds): the ownership rule missing in the core (known issue 3, `v2_*`); the close pair of `moderate_rate_drift` (known issue 15); `reset_link_right`, where the reset cuts the records of superframe 551 and the map store keeps the early halo codes of frames 2720 to 2724 where the model reads the missing final codes as 3 (known issue 3, inferred from the RTL and the model, not traced); and the `rgmii_rx` and `rgmii_tx` domains, which the model lacks. The send bit of a superframe depends on the phase of the link clock against board time (specification section 4.3). The model takes that phase from the stimulus, the board time of each count and the reference edges lost before a relock; no case loses a number of edges that is not a multiple of five, so the last part is not exercised. The halo locks at frame 2720, so the edge cases run to about 90 us. V1 is covered at the top level with three lane phases per side; the wrong-offset sweep is in the unit tests. The bench still accepts the floor or the ceiling of a superframe's send time, although the model now gives the exact bit.
 10. **Model checking size.** The message model has one writer and the
     pipeline model one RAM, because two links did not finish in five
     minutes (run record 2026-12-21-model-check).

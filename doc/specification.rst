@@ -452,8 +452,9 @@ A sender without a frame count sends all zeros.
 4.3 Superframe timing
 ---------------------
 
-Superframe *q* leaves the sender's pins in the first lane bit period that
-starts at or after digitizer time 160 *q* + ``NB_TX_LAG``, where
+At the nominal phase of the link clock (below), superframe *q* leaves the
+sender's pins in the first lane bit period that starts at or after
+digitizer time 160 *q* + ``NB_TX_LAG``, where
 ``NB_TX_LAG`` is 22 link cycles (146.7 ns). Lane bit periods start at
 board time multiples of 5/3 ns, so the first bit is bit 88 + ceil(2.4
 ``PIN_OFFSET``) of board superframe *q*, counted from board time 160
@@ -472,19 +473,20 @@ with its first bit at board time
 
 where *E*\ (*t*) is the first rising edge of the link clock at or after
 *t*. At the nominal phase *φ* = 10/3 ``core_phase`` ns this is bit 88 +
-ceil(2.4 ``PIN_OFFSET``) above. The link clock has the nominal phase when
-the link PLL aligns its clock to the reference edges at board time
-multiples of 20 ns, the link divider starts on the reference phase of the
-core divider, and the start bit of the sync that set the count falls on
-that 20 ns grid. A sync whose start bit lies 4 *k* ns after a point of the grid moves
-*φ* by -4 *k* ns modulo 20/3 ns. A relock of the link PLL after a clock
-loss moves *φ* too. The PLL aligns its clock to the reference edges whose
-count since its start is a multiple of five, so a loss of *n* reference
-edges moves that grid by 4 *n* ns modulo 20 ns, and the link divider is
-assumed to restart on the reference phase at which it started at
-power-up, which the design does not check. An edge that falls exactly at *t* belongs to
-*E*\ (*t*) in simulation. In the device the choice between two edges
-that close is random, so the superframe can leave one link cycle later.
+ceil(2.4 ``PIN_OFFSET``) above. The link clock has the nominal phase
+when the link PLL aligns its clock to the reference edges at board time
+multiples of 20 ns, the link divider starts on the reference phase of
+the core divider, and the start bit of the sync that set the count falls
+on that 20 ns grid. A sync whose start bit lies 4 *k* ns after a point
+of the grid moves *φ* by -4 *k* ns modulo 20/3 ns. A relock of the link
+PLL after a clock loss moves *φ* too. The PLL aligns its clock to the
+reference edges whose count since its start is a multiple of five, so a
+loss of *n* reference edges moves that grid by 4 *n* ns modulo 20 ns,
+and the link divider is assumed to restart on the reference phase at
+which it started at power-up, which the design does not check. An edge
+that falls exactly at *t* belongs to *E*\ (*t*) in simulation. In the
+device the choice between two edges that close is random, so the
+superframe can leave one link cycle later.
 
 The table below gives the resulting offset from the nominal bit, in lane
 bits, for ``PIN_OFFSET`` 0. The receiver places its window from its own

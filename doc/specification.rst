@@ -1802,14 +1802,15 @@ after the reset starts, at the nominal link clock phase of section 4.3.
    ===================  ==========================================================
    trigger word         sent whole if its first bit is due less than 36 ns after
                         the reset starts (40 ns with the two-bit shift), otherwise
-                        not sent, so the data pairs are 0 from 76 ns at the latest
+                        not sent, so the data pairs are 0 from 72 ns at the latest
    neighbor superframe  sent whole if composed before the reset, which holds for
                         a first bit due less than 70.7 ns after the reset starts
                         and never for one due 76 ns or more after it, so the lane
                         carries zeros from 236 ns at the latest
    neighbor codes       all 3 in a superframe sent whole whose codes were not
                         written before the reset, which holds when the reset
-                        starts less than 68 ns after its first bit
+                        starts at most 68 ns after its first bit and never
+                        when it starts more than 73.3 ns after it
    ===================  ==========================================================
 
 The word rule follows from the serializer taking a word at the end of the

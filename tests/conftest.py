@@ -14,7 +14,7 @@ from known_misses import KNOWN_MISSES  # noqa: E402
 # Files whose tests are spread over the pytest workers one by one. Each
 # builds its benches in a folder of its worker, so no two workers share a
 # build. The tests of any other file share their builds and stay together.
-SPREAD = {"tests/unit/test_digitizer_link.py", "tests/unit/test_neighbor_link.py"}
+SPREAD = {"tests/unit/test_digitizer_link.py"}
 
 
 # Runs before pytest-xdist's own hook, which reads the groups

@@ -7,32 +7,20 @@
 
 # Top-level cases. Each names the design behaviours that differ from the
 # model and the specification (README known issue 9).
-NEIGHBOR_SEND = ("board superframe 5, the first that the neighbor link sends after the first load of the frame "
-                 "count, carries stale hit slots, codes and a failing check where the model sends an empty "
-                 "superframe with all-3 codes (section 4.3)")
-NEIGHBOR_FLUSH = NEIGHBOR_SEND
-NEIGHBOR_SHIFT = ("after a sync whose start bit is off the 20 ns grid of the link PLL, superframes leave two lane "
-                  "bits before their send bit")
-NEIGHBOR_RELOCK = ("after the reference returns, the link PLL relocks on another phase against the reference, "
-                   "and superframes leave three lane bits before their send bit")
-SEND_TO_END = ("a superframe in flight when a core reset takes the frame count away is sent to its end, where "
-               "the model sends zeros from the reset on")
 OWNERSHIP = ("the core applies no ownership rule of section 4.6: in the frames where one board discarded a "
              "priority edge hit (sent code 2), that board still seeds its own edge tower and its neighbor, which "
              "received code 2, does not seed, so count and candidate differ in frames 2734 and 2746")
 OWN_BOUNDARY = ("in frame 1366 the design seeds tower 231 (80 MeV at 2 ns), whose frame-1365 hit (544 MeV at "
                 "30 ns) is the boundary hit of its own position 4 ns earlier; the seed test of section 6.4 compares "
                 "the own position too, and the model does not seed it")
-RESET_BOUNDARY = ("a link_right reset that starts 1.3 ns after the last bit of superframe 551 at the pins: the "
-                  "design takes the superframe and writes the final codes of frames 2720 to 2724, where the model "
-                  "drops it because the receiver window reaches into the reset and flags the frames invalid_link; "
-                  "superframe 555, the first sent after the reset, differs as well")
+RESET_BOUNDARY = ("a link_right reset that starts 1.3 ns after the last bit of superframe 551 at the pins cuts "
+                  "the receiver before it writes the records of 551, whose final codes cover frames 2720 to 2724; "
+                  "the map store then keeps the early codes of those frames from superframe 550 (one code per "
+                  "frame and side, README known issue 3), where the model reads the missing final code as 3, so "
+                  "the word of frame 2720 lacks invalid_link (inferred from the RTL and the model, not traced)")
 RGMII_ALONE = ("a reset of rgmii_rx or rgmii_tx alone needs its own domain in the model and a register request "
                "over UDP in the first cycle after it, which come with the host port and the bench's PHY model "
                "(README known issue 6); until then the case stops at the model's unknown domain")
-RESET_WORD_CUT = ("a word that has begun at the pins when a core reset reaches the trigger link is cut "
-                  "after its first bits, in a frame slot that the model, which sends no word that a core "
-                  "reset would cut, counts as unsynchronized")
 
 
 def top(*reasons):
@@ -42,74 +30,14 @@ def top(*reasons):
 KNOWN_MISSES = {
 
     # Top-level cases against the model at the pins
-    "tests/top/test_top.py::test_clean_cluster_barrel[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_clean_cluster_endcap[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_first_lock_power_up[verilator]":
-        top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_moderate_rate_drift[verilator]":
-        top(NEIGHBOR_SEND, OWN_BOUNDARY),
-    "tests/top/test_top.py::test_stalls_and_bursts[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r1_late_hit[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r2_edge_shower_left[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r2_edge_shower_right[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r3_edge_boundary[verilator-0]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r3_edge_boundary[verilator-1]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r4_slip_before_close[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r5_frame_edge[verilator-barrel]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r5_frame_edge[verilator-endcap]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r6_back_to_back[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r8_sync_and_core_reset[verilator]":
-        top(NEIGHBOR_SEND, NEIGHBOR_SHIFT, SEND_TO_END, RESET_WORD_CUT),
-    "tests/top/test_top.py::test_r9_r10_clock_loss[verilator]":
-        top(NEIGHBOR_SEND, NEIGHBOR_RELOCK),
-    "tests/top/test_top.py::test_r11_divider_phase[verilator-0]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_r11_divider_phase[verilator-1]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_stuck_lane_after_header[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_hits_during_flush[verilator]":
-        top(NEIGHBOR_SEND, NEIGHBOR_SHIFT),
-    "tests/top/test_top.py::test_flush_word_at_switch[verilator]":
-        top(NEIGHBOR_FLUSH),
-    "tests/top/test_top.py::test_link_loss_relock[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_domain_reset[verilator-core]":
-        top(NEIGHBOR_SEND, SEND_TO_END),
-    "tests/top/test_top.py::test_domain_reset[verilator-control]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_domain_reset[verilator-link_left]":
-        top(NEIGHBOR_SEND),
+        top(OWN_BOUNDARY),
     "tests/top/test_top.py::test_domain_reset[verilator-link_right]":
-        top(NEIGHBOR_SEND, RESET_BOUNDARY),
-    "tests/top/test_top.py::test_domain_reset[verilator-rgmii]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_frame_wrap[verilator]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_v1_stream[verilator-idle]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_v1_stream[verilator-quiet]":
-        top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_v1_stream[verilator-loaded]":
-        top(NEIGHBOR_SEND),
+        top(RESET_BOUNDARY),
     "tests/top/test_top.py::test_v2_edge_burst[verilator-left]":
-        top(NEIGHBOR_SEND, OWNERSHIP),
+        top(OWNERSHIP),
     "tests/top/test_top.py::test_v2_edge_burst[verilator-right]":
-        top(NEIGHBOR_SEND, OWNERSHIP),
-    "tests/top/test_top.py::test_v6_second_hit[verilator]":
-        top(NEIGHBOR_SEND),
+        top(OWNERSHIP),
     "tests/top/test_top.py::test_domain_reset[verilator-rgmii_rx]": RGMII_ALONE,
     "tests/top/test_top.py::test_domain_reset[verilator-rgmii_tx]": RGMII_ALONE,
 }

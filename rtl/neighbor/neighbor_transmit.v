@@ -31,7 +31,6 @@ module neighbor_transmit #(
     input  wire        time_valid,
     input  wire        time_core_phase,
     input  wire [5:0]  pin_offset,
-    input  wire        synced,
 
     input  wire [83:0] hits_data,
     input  wire [9:0]  codes_data,
@@ -178,16 +177,38 @@ module neighbor_transmit #(
     // Whitening
     // =========================================================================
 
-    wire [3:0] white;
-    reg        use_fresh;
-    reg        training;
+    // The seed of the next superframe is started in send cycle 8. When the
+    // board time moves the send number past that cycle, as it does when the
+    // sender first takes up a loaded count, the seed is started again at once,
+    // and a superframe whose seed is not ready for its own number is sent as
+    // zeros.
+    wire [3:0]  white;
+    wire        seed_ready;
+    reg  [15:0] seed_number;
+    reg         use_fresh;
+    reg         training;
+
+    // The restart is registered, so it starts the seed one cycle after the
+    // stale number is seen, at send cycle 10 at the earliest.
+    reg         seed_restart;
+    wire [15:0] next_number = send_number + 16'd1;
+    wire        seed_start  = (send_cycle == 5'd8) || seed_restart;
+
+    always @(posedge clock) begin
+        seed_restart <= !reset && !seed_start && send_cycle > 5'd8 && seed_number != next_number;
+        if (reset)
+            seed_number <= 16'd0;
+        else if (seed_start)
+            seed_number <= next_number;
+    end
 
     neighbor_whitening whitening (
         .clock          (clock),
-        .number         (send_number + 16'd1),
-        .hash_start     (send_cycle == 5'd8),
+        .number         (next_number),
+        .hash_start     (seed_start),
         .sequence_start (load_now),
         .sequence_step  (1'b1),
+        .seed_ready     (seed_ready),
         .nibble         (white)
     );
 
@@ -195,13 +216,14 @@ module neighbor_transmit #(
     // Shifter
     // =========================================================================
 
-    // Without composed slots or without a frame count the lane carries zeros.
+    // Without composed slots the lane carries zeros.
     // The choice is made in send cycle 0 and loaded in the next cycle. A stale
     // superframe differs in its number by less than 16, so four bits compare.
     always @(posedge clock) begin
         load_now  <= !reset && (send_cycle == 5'd0);
         if (send_cycle == 5'd0) begin
-            use_fresh <= fresh && synced && (fresh_number == send_number[3:0]);
+            use_fresh <= fresh && (fresh_number == send_number[3:0])
+                      && seed_ready && (seed_number == send_number);
             training  <= (send_number[4:0] == 5'd0);
         end
     end

@@ -256,6 +256,31 @@ module host_receive #(
         end
     end
 
+    // The destination address is compared byte by byte on a one-hot step,
+    // all six bytes at once, so that the compare does not wait for the
+    // index decode
+    reg  [5:0] mac_step;
+    wire [5:0] mac_equal;
+
+    genvar octet;
+    generate
+        for (octet = 0; octet < 6; octet = octet + 1) begin : destination
+            assign mac_equal[octet] = data == mac_address[47 - 8*octet -: 8];
+        end
+    endgenerate
+
+    always @(posedge clock) begin
+        if (state != BODY)
+            mac_step <= 6'b000001;
+        else if (data_valid) begin
+            mac_step <= {mac_step[4:0], 1'b0};
+            if (mac_step != 6'd0) begin
+                mac_match <= (mac_step[0] || mac_match) && (mac_step & mac_equal) != 6'd0;
+                broadcast <= (mac_step[0] || broadcast) && data == 8'hFF;
+            end
+        end
+    end
+
     always @(posedge clock) begin
         if (state != BODY) begin
             header_sum  <= 17'd0;
@@ -264,30 +289,6 @@ module host_receive #(
             // addresses and type, all within the first 64 bytes
             if (index[10:6] == 5'd0)
                 case (index[5:0])
-                    6'd0: begin
-                        mac_match <= data == mac_address[47:40];
-                        broadcast <= data == 8'hFF;
-                    end
-                    6'd1: begin
-                        mac_match <= mac_match & (data == mac_address[39:32]);
-                        broadcast <= broadcast & (data == 8'hFF);
-                    end
-                    6'd2: begin
-                        mac_match <= mac_match & (data == mac_address[31:24]);
-                        broadcast <= broadcast & (data == 8'hFF);
-                    end
-                    6'd3: begin
-                        mac_match <= mac_match & (data == mac_address[23:16]);
-                        broadcast <= broadcast & (data == 8'hFF);
-                    end
-                    6'd4: begin
-                        mac_match <= mac_match & (data == mac_address[15:8]);
-                        broadcast <= broadcast & (data == 8'hFF);
-                    end
-                    6'd5: begin
-                        mac_match <= mac_match & (data == mac_address[7:0]);
-                        broadcast <= broadcast & (data == 8'hFF);
-                    end
                     6'd13: begin
                         arp_type <= word == 16'h0806;
                         ip_type  <= word == 16'h0800;

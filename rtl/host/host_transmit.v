@@ -67,46 +67,67 @@ module host_transmit #(
     reg  [16:0] folded;
     reg  [15:0] header_checksum;
     wire [15:0] event_total = {5'd0, event_length} + 16'd28;
+    reg  [15:0] total_length;
+    reg  [15:0] udp_length;
 
     always @(posedge clock) begin
         address_sum     <= {2'd0, ip_address[31:16]} + {2'd0, ip_address[15:0]} +
                            {2'd0, host_ip_address[31:16]} + {2'd0, host_ip_address[15:0]};
-        header_sum      <= {2'd0, address_sum} + {4'd0, event_total} + 20'h0C511;
+        header_sum      <= {2'd0, address_sum} + {4'd0, total_length} + 20'h0C511;
         folded          <= {1'b0, header_sum[15:0]} + {13'd0, header_sum[19:16]};
         header_checksum <= ~(folded[15:0] + {15'd0, folded[16]});
+        total_length    <= event_total;
+        udp_length      <= {5'd0, event_length} + 16'd8;
     end
 
-    // The header word of the next byte pair is chosen a cycle ahead
-    reg [4:0]  next_word;
-    reg [15:0] event_word;
-    reg [15:0] event_word_held;
+    // Header words in order of sending
+    function automatic [15:0] header_word;
+        input [4:0] number;
+        begin
+            case (number)
+                5'd0:    header_word = host_mac[47:32];
+                5'd1:    header_word = host_mac[31:16];
+                5'd2:    header_word = host_mac[15:0];
+                5'd3:    header_word = mac_address[47:32];
+                5'd4:    header_word = mac_address[31:16];
+                5'd5:    header_word = mac_address[15:0];
+                5'd6:    header_word = 16'h0800;
+                5'd7:    header_word = 16'h4500;
+                5'd8:    header_word = total_length;
+                5'd10:   header_word = 16'h4000;
+                5'd11:   header_word = 16'h4011;
+                5'd12:   header_word = header_checksum;
+                5'd13:   header_word = ip_address[31:16];
+                5'd14:   header_word = ip_address[15:0];
+                5'd15:   header_word = host_ip_address[31:16];
+                5'd16:   header_word = host_ip_address[15:0];
+                5'd17:   header_word = EVENT_PORT;
+                5'd18:   header_word = host_port;
+                5'd19:   header_word = udp_length;
+                default: header_word = 16'd0;
+            endcase
+        end
+    endfunction
 
-    always @(posedge clock)
-        event_word_held <= event_word;
+    // Header word selection in two stages. Each word is sent over two
+    // cycles, so its group of four is chosen in the cycle of the high byte
+    // before it, from the word after the current one, and the word itself
+    // in the cycle of the low byte.
+    reg  [4:0]  ahead_word;
+    reg  [15:0] group_word [0:4];
+    reg  [2:0]  group_select;
+    reg  [15:0] event_word_held;
+    wire [4:0]  word_select = state == BODY ? ahead_word : 5'd0;
+    integer     group;
 
-    always @(*) begin
-        case (next_word)
-            5'd0:    event_word = host_mac[47:32];
-            5'd1:    event_word = host_mac[31:16];
-            5'd2:    event_word = host_mac[15:0];
-            5'd3:    event_word = mac_address[47:32];
-            5'd4:    event_word = mac_address[31:16];
-            5'd5:    event_word = mac_address[15:0];
-            5'd6:    event_word = 16'h0800;
-            5'd7:    event_word = 16'h4500;
-            5'd8:    event_word = event_total;
-            5'd10:   event_word = 16'h4000;
-            5'd11:   event_word = 16'h4011;
-            5'd12:   event_word = header_checksum;
-            5'd13:   event_word = ip_address[31:16];
-            5'd14:   event_word = ip_address[15:0];
-            5'd15:   event_word = host_ip_address[31:16];
-            5'd16:   event_word = host_ip_address[15:0];
-            5'd17:   event_word = EVENT_PORT;
-            5'd18:   event_word = host_port;
-            5'd19:   event_word = event_total - 16'd20;
-            default: event_word = 16'd0;
-        endcase
+    always @(posedge clock) begin
+        if (state != BODY || !index[0]) begin
+            for (group = 0; group < 5; group = group + 1)
+                group_word[group] <= header_word({group[2:0], word_select[1:0]});
+            group_select <= word_select[4:2];
+        end
+        if (state != BODY || index[0])
+            event_word_held <= group_select > 3'd4 ? 16'd0 : group_word[group_select];
     end
 
     // ------------------------------------------------------------------
@@ -215,7 +236,7 @@ module host_transmit #(
                 stage_byte   <= count == 4'd7 ? 8'hD5 : 8'h55;
                 count        <= count + 4'd1;
                 frame_left   <= frame_length;
-                next_word    <= 5'd0;
+                ahead_word   <= 5'd1;
                 if (count == 4'd7)
                     word_index <= 10'd2;
                 body_left    <= frame_length < 11'd60 ? 11'd60 : frame_length;
@@ -240,7 +261,7 @@ module host_transmit #(
                 if (index[0])
                     word_index <= word_index + 10'd1;
                 else
-                    next_word <= next_word + 5'd1;
+                    ahead_word <= ahead_word + 5'd1;
                 if (body_last)
                     state <= FCS;
             end

@@ -360,6 +360,7 @@ module register_bank #(
     reg        monitor_wait;
     reg [4:0]  monitor_timer;
     reg [31:0] read_value;
+    reg [31:0] counter_value;
 
     wire memory_free       = !load_grant && !request_sync;
     wire write_memory_now  = pending_write && in_memory(pending_address) && memory_free && !clearing;
@@ -495,7 +496,7 @@ module register_bank #(
             reg_read_valid <= 1'b1;
             reg_error      <= !address_mapped(read_address);
             reg_read_data  <= read_from_memory ? memory_read_value(read_address[9:0], memory_data)
-                                               : read_value;
+                                               : read_value | counter_value;
         end
 
         if (reset) begin
@@ -525,7 +526,7 @@ module register_bank #(
     endfunction
 
     // ------------------------------------------------------------------
-    // Status, counters and control registers
+    // Status, network and control registers
     // ------------------------------------------------------------------
     // Only mapped, readable addresses reach here, so the groups of eight
     // words are selected by the low address bits alone
@@ -557,16 +558,59 @@ module register_bank #(
                 default: read_value = mdio_status;
             endcase
             5'h07:   read_value = host_count;
-            5'h08:   read_value = link_status[32*word +: 32];
-            5'h09:   read_value = late_count[32*word +: 32];
-            5'h0A:   read_value = loss_count[32*word +: 32];
-            5'h0B:   read_value = word[1] ? neighbor_loss[32*word[0] +: 32] : relay_discard[32*word[0] +: 32];
-            5'h0C:   read_value = core_counters[32*word +: 32];
-            5'h0D:   read_value = core_counters[32*(8 + word[0]) +: 32];
-            5'h0E:   read_value = double_hit[32*word +: 32];
-            5'h0F:   read_value = double_hit[32*(8 + word[0]) +: 32];
             default: ;
         endcase
+    end
+
+    // ------------------------------------------------------------------
+    // Counter words 0x040 to 0x079
+    // ------------------------------------------------------------------
+    // The 48 words of the other units are read through one registered
+    // enable per word and an AND-OR, which maps to about two thirds of the
+    // LUTs of a multiplexer on the address bits.
+    localparam COUNTER_WORDS = 48;
+
+    wire [COUNTER_WORDS*32-1:0] counter_words = {
+        double_hit, core_counters, neighbor_loss, relay_discard,
+        loss_count, late_count, link_status
+    };
+
+    // Word index of each mapped counter address
+    function automatic [6:0] counter_index;
+        input [11:0] address;
+        begin
+            counter_index = 7'h7F;
+            if (address[11:7] == 5'd0 && address[6])
+                case (address[5:3])
+                    3'd0, 3'd1, 3'd2:
+                             counter_index = {1'b0, address[5:0]};
+                    3'd3:    if (!address[2]) counter_index = {5'd6, address[1:0]};
+                    3'd4:    counter_index = {4'd3, address[2:0]} + 7'd4;
+                    3'd5:    if (address[2:1] == 2'd0) counter_index = 7'd36 + {6'd0, address[0]};
+                    3'd6:    counter_index = {4'd4, address[2:0]} + 7'd6;
+                    default: if (address[2:1] == 2'd0) counter_index = 7'd46 + {6'd0, address[0]};
+                endcase
+        end
+    endfunction
+
+    reg [COUNTER_WORDS-1:0] counter_enable;
+    integer                 word_index;
+
+    initial counter_enable = {COUNTER_WORDS{1'b0}};
+
+    genvar counter;
+    generate
+        for (counter = 0; counter < COUNTER_WORDS; counter = counter + 1) begin : enable
+            always @(posedge clock)
+                counter_enable[counter] <= pending_read && !memory_write &&
+                                           counter_index(read_address) == counter;
+        end
+    endgenerate
+
+    always @(*) begin
+        counter_value = 32'd0;
+        for (word_index = 0; word_index < COUNTER_WORDS; word_index = word_index + 1)
+            counter_value = counter_value | (counter_words[32*word_index +: 32] & {32{counter_enable[word_index]}});
     end
 
 endmodule

@@ -253,7 +253,8 @@ module readout (
                      FETCH    = 4'd9,
                      SECOND   = 4'd10,
                      HEADER   = 4'd11,
-                     COMMIT   = 4'd12;
+                     COMMIT   = 4'd12,
+                     SETTLE   = 4'd13;
 
     reg  [3:0]  state;
     reg  [31:0] number;
@@ -530,6 +531,14 @@ module readout (
                         buffer_data    <= list_word;
                         write_end      <= write_end + 11'd1;
                     end
+                    if (word_emptied) begin
+                        state <= SETTLE;
+                    end else begin
+                        state <= |group_any ? PICK : HEADER;
+                    end
+                end
+
+                SETTLE: begin
                     state <= |group_any ? PICK : HEADER;
                 end
 
@@ -697,19 +706,20 @@ module readout (
     reg  [10:0] insert_key;
     reg  [63:0] insert_record;
 
+    // The four hit scans hand over in turn, one cycle in four each, so
+    // that neither a scan's frame compare nor the insert's record choice
+    // waits for the other scans. Matching hits are a small share of the
+    // records scanned, so the turns cost little time.
+    reg  [3:0]  hit_turn;
+
+    initial hit_turn = 4'b0001;
+
+    always @(posedge clock) begin
+        hit_turn <= {hit_turn[2:0], hit_turn[3]};
+    end
+
     always @(*) begin
-        found_taken = 4'd0;
-        if (!cluster_found) begin
-            if (found_valid[0]) begin
-                found_taken[0] = 1'b1;
-            end else if (found_valid[1]) begin
-                found_taken[1] = 1'b1;
-            end else if (found_valid[2]) begin
-                found_taken[2] = 1'b1;
-            end else if (found_valid[3]) begin
-                found_taken[3] = 1'b1;
-            end
-        end
+        found_taken = found_valid & hit_turn & {4{!cluster_found}};
     end
 
     integer f;
@@ -720,8 +730,8 @@ module readout (
         taken_position = 8'd0;
         taken_hit      = 32'd0;
         for (f = 0; f < 4; f = f + 1) begin
-            taken_position = taken_position | (found_position[8*f +: 8] & {8{found_taken[f]}});
-            taken_hit      = taken_hit | (found_hit[32*f +: 32] & {32{found_taken[f]}});
+            taken_position = taken_position | (found_position[8*f +: 8] & {8{hit_turn[f]}});
+            taken_hit      = taken_hit | (found_hit[32*f +: 32] & {32{hit_turn[f]}});
         end
     end
 
@@ -754,7 +764,6 @@ module readout (
     reg  [10:0] placing_key;
     reg  [63:0] placing_record;
     reg  [15:0] placing_word;
-    reg  [15:0] pick_word;
 
     wire        picking        = state == PICK;
     wire [6:0]  read_address   = insert_valid ? insert_key[10:4] : next_word;
@@ -768,6 +777,7 @@ module readout (
     wire        bitmap_write   = placing_valid && !list_count[9];
     wire        same_word      = bitmap_write && placing_key[10:4] == insert_key[10:4];
 
+    reg  [15:0] pick_word;
     wire [15:0] pick_rest      = pick_word & (pick_word - 16'd1);
     wire [3:0]  pick_bit       = lowest_of_16(pick_word);
     reg  [8:0]  key_read;
@@ -811,6 +821,19 @@ module readout (
 
     assign list_data = list_read;
 
+    // A pick that empties its word clears the summary bit a cycle later,
+    // in INDEX, to keep the zero test of the word off the summary's write
+    // enables. A word that is not emptied keeps its bit, and an emptied
+    // word is followed by SECOND and SETTLE, so the search has passed it
+    // before the next pick.
+    reg         emptied;
+    reg  [6:0]  emptied_word;
+
+    always @(posedge clock) begin
+        emptied      <= picking && pick_rest == 16'd0;
+        emptied_word <= next_word;
+    end
+
     always @(posedge clock) begin
         if (reset || state == IDLE) begin
             summary        <= 128'd0;
@@ -826,17 +849,20 @@ module readout (
             if (placing_valid && placing_new && list_count[9]) begin
                 list_full_seen <= 1'b1;
             end
+            if (emptied) begin
+                summary[emptied_word] <= 1'b0;
+            end
             if (picking) begin
-                summary[next_word] <= pick_rest != 16'd0;
-                word_emptied       <= pick_rest == 16'd0;
-                hit_record         <= next_word[6:4] == 3'd7;
+                word_emptied <= pick_rest == 16'd0;
+                hit_record   <= next_word[6:4] == 3'd7;
             end
         end
     end
 
     // Lowest word with a key, two levels of sixteen in two stages. The
     // search trails the summary by two cycles, which the longer idle wait
-    // of the inserts and the SECOND cycle after a cleared word cover.
+    // of the inserts and the SECOND and SETTLE cycles after a cleared word
+    // cover.
     integer g;
 
     always @(posedge clock) begin

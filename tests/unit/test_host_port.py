@@ -3,6 +3,7 @@
 # Host port and register bank tests through the RGMII PHY model
 # =====================================================================
 
+import os
 import pathlib
 import shutil
 import struct
@@ -58,8 +59,12 @@ def build():
     binary = BUILD / "tb_host.vvp"
     newest = max(s.stat().st_mtime for s in SOURCES)
     if not binary.exists() or binary.stat().st_mtime < newest:
-        subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "tb_host"]
+        # built under a name of its own and renamed, so that workers that
+        # start together never run a half-written binary
+        partial = binary.with_name(f"tb_host.{os.getpid()}.vvp")
+        subprocess.run(["iverilog", "-g2012", "-o", str(partial), "-s", "tb_host"]
                        + [str(s) for s in SOURCES], check=True)
+        os.replace(partial, binary)
     return binary
 
 
@@ -220,6 +225,40 @@ def test_register_write_then_read():
     # TIME_OFFSET is signed and read back sign-extended
     assert replies[6].register() == (7, 0x81, 2, 0x100, [0xFFFFFFFF, 0xFFFFFFE0])
     expect_counts(outcome, FRAME_COUNT=7)
+
+
+def counter_pattern(index):
+    return (index << 24) | ((~index & 0xFF) << 16) | ((0x3C ^ index) << 8) | ((0xC3 + index) & 0xFF)
+
+
+def test_counter_words_of_other_units():
+    # The bench gives word i of the 48 its own pattern, in the order link
+    # status, late, loss, relay discard, neighbor loss, core, double hit
+    outcome = run("counter_words", [
+        net.read_request(1, 0x040, count=28),
+        net.read_request(2, 0x060, count=10),
+        net.read_request(3, 0x070, count=10),
+        net.read_request(4, 0x05C),
+        net.read_request(5, 0x06A),
+        net.read_request(6, 0x07A),
+        net.read_request(7, 0x038, count=8),
+        net.read_request(8, 0x03F),
+        net.read_request(9, 0x058),
+    ])
+    replies = outcome.register_replies()
+    assert len(replies) == 9
+    assert replies[0].register() == (1, 0x81, 28, 0x040, [counter_pattern(i) for i in range(28)])
+    assert replies[1].register() == (2, 0x81, 10, 0x060, [counter_pattern(28 + i) for i in range(10)])
+    assert replies[2].register() == (3, 0x81, 10, 0x070, [counter_pattern(38 + i) for i in range(10)])
+    for reply, number, address in zip(replies[3:6], (4, 5, 6), (0x05C, 0x06A, 0x07A)):
+        assert reply.register()[:4] == (number, 0xFF, 4, address)
+    host_words = replies[6].register()
+    assert host_words[:4] == (7, 0x81, 8, 0x038)
+    # three error replies have been counted as REQUEST_ERROR by then
+    assert 7 <= host_words[4][0] <= 9 and host_words[4][1:] == [0, 0, 0, 3, 0, 0, 0]
+    # a single read after a read of other words keeps no enable behind
+    assert replies[7].register() == (8, 0x81, 1, 0x03F, [0])
+    assert replies[8].register() == (9, 0x81, 1, 0x058, [counter_pattern(24)])
 
 
 def test_sequence_numbers_in_order():

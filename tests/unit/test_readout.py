@@ -3,6 +3,7 @@
 # Readout unit testbench against the reference events
 # ============================================================================
 
+import os
 import shutil
 import subprocess
 import sys
@@ -29,9 +30,13 @@ def build(name="main", sources=None):
     assert iverilog, "iverilog is not installed"
     BUILD.mkdir(parents=True, exist_ok=True)
     image = BUILD / f"{name}.vvp"
-    command = [iverilog, "-g2005", "-o", str(image), "-s", "tb_readout"]
+    # built under a name of its own and renamed, so that workers that start
+    # together never run a half-written image
+    partial = BUILD / f"{name}.{os.getpid()}.vvp"
+    command = [iverilog, "-g2005", "-o", str(partial), "-s", "tb_readout"]
     command += [str(source) for source in (sources or SOURCES)] + [str(BENCH)]
     subprocess.run(command, check=True, capture_output=True, text=True)
+    os.replace(partial, image)
     return image
 
 

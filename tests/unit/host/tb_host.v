@@ -57,6 +57,15 @@ module tb_host;
     wire [2:0]       host_count_select;
     wire [31:0]      host_count;
 
+    // Counter words of the other units, each with its own pattern
+    reg  [48*32-1:0] counter_words;
+    integer          counter_word;
+
+    initial
+        for (counter_word = 0; counter_word < 48; counter_word = counter_word + 1)
+            counter_words[32*counter_word +: 32] = {counter_word[7:0], ~counter_word[7:0],
+                                                    8'h3C ^ counter_word[7:0], 8'hC3 + counter_word[7:0]};
+
     reg         event_ready = 1'b0;
     reg  [10:0] event_length = 11'd0;
     reg  [7:0]  event_data = 8'd0;
@@ -153,13 +162,13 @@ module tb_host;
         .counter_clear          (counter_clear),
         .network_toggle         (network_toggle),
         .status_word            (32'h0000_0001),
-        .link_status            (256'd0),
-        .late_count             (256'd0),
-        .loss_count             (256'd0),
-        .relay_discard          (64'd0),
-        .neighbor_loss          (64'd0),
-        .core_counters          (320'd0),
-        .double_hit             (320'd0),
+        .link_status            (counter_words[0 +: 256]),
+        .late_count             (counter_words[256 +: 256]),
+        .loss_count             (counter_words[512 +: 256]),
+        .relay_discard          (counter_words[768 +: 64]),
+        .neighbor_loss          (counter_words[832 +: 64]),
+        .core_counters          (counter_words[896 +: 320]),
+        .double_hit             (counter_words[1216 +: 320]),
         .host_count_select      (host_count_select),
         .host_count             (host_count)
     );

@@ -125,6 +125,8 @@ module hit_history #(
     reg  [8:0]  position;
     reg  [8:0]  begin_second;
     reg  [17:0] ends;
+    // Each scan keeps its own copy of the wanted frame, next to its compare
+    (* keep *)
     reg  [6:0]  wanted;
     reg         pending;
     reg         pending_link;
@@ -134,8 +136,11 @@ module hit_history #(
     reg  [6:0]  held_frame;
     reg         held_overwritten;
 
-    wire [8:0]  link_end    = ends[9*link +: 9];
-    wire        more        = scanning && position != link_end;
+    // The records left on the current link are counted down, so that the
+    // scan's enable does not wait for a compare of positions
+    reg  [8:0]  left;
+    reg         any_left;
+    wire        more        = scanning && any_left;
     // A record is overwritten once 256 later ones of its link are stored.
     // Its age is taken when it is read, one record short of that, because
     // one more can be stored in the cycle of the read.
@@ -174,14 +179,20 @@ module hit_history #(
                 link     <= 1'b0;
                 wanted   <= match_frame;
                 damaged  <= 1'b0;
+                left     <= ends[8:0] - position;
+                any_left <= ends[8:0] != position;
             end else if (issue) begin
                 position <= position + 9'd1;
+                left     <= left - 9'd1;
+                any_left <= left != 9'd1;
             end else if (scanning && !more) begin
                 if (link) begin
                     scanning <= 1'b0;
                 end else begin
                     link     <= 1'b1;
                     position <= begin_second;
+                    left     <= ends[17:9] - begin_second;
+                    any_left <= ends[17:9] != begin_second;
                 end
             end
 

@@ -263,6 +263,7 @@ module readout (
     reg         tower_map;
     reg  [1:0]  event_span;
     reg  [19:0] cluster_target;
+    reg  [15:0] range_first;
     reg  [19:0] hit_target;
     reg  [5:0]  cluster_first;
     reg  [4:0]  hit_first;
@@ -287,9 +288,15 @@ module readout (
 
     wire [57:0] head_accept = accepts[queue_read[3:0]];
 
-    // One read of each note memory, the first block and then the last
-    wire [71:0] hit_note     = hit_notes[state == FIRST ? hit_first : hit_target[7:3]];
-    wire [9:0]  cluster_note = cluster_notes[state == FIRST ? cluster_first : cluster_target[7:2]];
+    // One registered read of each note memory, the first block for FIRST
+    // and the last for LAST
+    reg  [71:0] hit_note;
+    reg  [9:0]  cluster_note;
+
+    always @(posedge clock) begin
+        hit_note     <= hit_notes[state == FIRST ? hit_target[7:3] : hit_first];
+        cluster_note <= cluster_notes[state == FIRST ? cluster_target[7:2] : cluster_first];
+    end
 
     // Ages against the board and sweep counts, on the low 20 bits
     wire [19:0] board_age    = frame[19:0] - accepted[19:0];
@@ -357,6 +364,13 @@ module readout (
     reg          buffer_write;
     reg  [9:0]   buffer_address;
     reg  [31:0]  buffer_data;
+    reg  [31:0]  list_high;
+    reg          from_list;
+
+    // The first word of a record goes from the list's output to its own
+    // register, with no choice in between, because the block RAM's clock
+    // to output takes most of the cycle. Other words use buffer_data.
+    wire [31:0]  buffer_word = from_list ? list_high : buffer_data;
     reg          commit;
     reg  [10:0]  commit_length;
 
@@ -369,7 +383,7 @@ module readout (
         .clock         (clock),
         .write_enable  (buffer_write),
         .write_address (buffer_address),
-        .write_data    (buffer_data),
+        .write_data    (buffer_word),
         .commit        (commit),
         .commit_length (commit_length),
         .freed_words   (freed_words),
@@ -429,6 +443,7 @@ module readout (
 
                 // Frames that bound both searches
                 LOAD: begin
+                    range_first    <= accepted[15:0] - {14'd0, event_span};
                     cluster_target <= ((accepted[19:0] + {18'd0, event_span} + 20'd48) | 20'd3) + 20'd1;
                     hit_target     <= ((accepted[19:0] + 20'd44) | 20'd7) + 20'd1;
                     cluster_first  <= first_word_frame[7:2];
@@ -508,7 +523,8 @@ module readout (
                     end else begin
                         buffer_write   <= 1'b1;
                         buffer_address <= write_end[9:0];
-                        buffer_data    <= list_data[63:32];
+                        list_high      <= list_data[63:32];
+                        from_list      <= 1'b1;
                         list_word      <= list_data[31:0];
                         payload        <= payload_next[10:0];
                         write_end      <= write_end + 11'd1;
@@ -529,6 +545,7 @@ module readout (
                         buffer_write   <= 1'b1;
                         buffer_address <= write_end[9:0];
                         buffer_data    <= list_word;
+                        from_list      <= 1'b0;
                         write_end      <= write_end + 11'd1;
                     end
                     if (word_emptied) begin
@@ -545,6 +562,7 @@ module readout (
                 HEADER: begin
                     buffer_write   <= 1'b1;
                     buffer_address <= committed_end[9:0] + {8'd0, header_step};
+                    from_list      <= 1'b0;
                     header_step    <= header_step + 2'd1;
                     case (header_step)
                         2'd0:    buffer_data <= number;
@@ -625,18 +643,20 @@ module readout (
     reg         cluster_pending;
     reg         cluster_lost;
     reg         cluster_found;
+    reg         cluster_harm;
     reg  [10:0] cluster_key;
     reg  [63:0] cluster_record;
 
     // Record {lost 68, frame 67:52, position 51:44, sum 43:27, pattern 26:18,
     // count 17:14, mean 13:6, late, narrow, energy, invalid touch,
     // incomplete halo, possible duplicate}
-    wire [15:0] frame_offset   = history_read_data[67:52] - accepted[15:0];
-    wire [15:0] shifted_offset = frame_offset + {14'd0, event_span};
+    // Frames are counted from A - R, which is taken once per event
+    wire [15:0] range_offset   = history_read_data[67:52] - range_first;
+    wire [2:0]  frame_offset   = range_offset[2:0] - {1'b0, event_span};
     // Ages are taken when the record is read, with two records of margin
     // for the write pointer's delay
     wire [9:0]  cluster_age    = history_written - cluster_position;
-    wire        in_frames      = shifted_offset <= {13'd0, event_span, 1'b0};
+    wire        in_frames      = range_offset[15:3] == 13'd0 && range_offset[2:0] <= {event_span, 1'b0};
     wire        cluster_match  = !cluster_lost && in_frames;
     wire        cluster_taken  = cluster_found;
     wire        cluster_use    = cluster_pending && (!cluster_match || !cluster_found || cluster_taken);
@@ -645,9 +665,9 @@ module readout (
 
     assign history_read_enable  = cluster_issue;
     assign history_read_address = cluster_position[8:0];
-    assign cluster_scan_busy    = cluster_scanning || cluster_pending || cluster_found;
+    assign cluster_scan_busy    = cluster_scanning || cluster_pending || cluster_found || cluster_harm;
 
-    wire [2:0]  key_frame = frame_offset[2:0] + 3'd3;
+    wire [2:0]  key_frame = frame_offset + 3'd3;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -655,6 +675,7 @@ module readout (
             cluster_pending  <= 1'b0;
             cluster_found    <= 1'b0;
             cluster_damaged  <= 1'b0;
+            cluster_harm     <= 1'b0;
         end else begin
             if (cluster_scan_start) begin
                 cluster_scanning <= 1'b1;
@@ -673,7 +694,10 @@ module readout (
                 cluster_pending <= 1'b0;
             end
 
-            if (cluster_use && (cluster_lost || (in_frames && history_read_data[68]))) begin
+            // A damaged record is marked a cycle after its use, to keep the
+            // frame compare off the mark's enable
+            cluster_harm <= cluster_use && (cluster_lost || (in_frames && history_read_data[68]));
+            if (cluster_harm) begin
                 cluster_damaged <= 1'b1;
             end
 
@@ -704,6 +728,9 @@ module readout (
     // word counts as zero while its summary bit is clear, which empties the
     // bitmap in one cycle.
     reg  [10:0] insert_key;
+    reg  [15:0] insert_group;
+    reg         placed_write;
+    reg  [6:0]  placed_word_number;
     reg  [63:0] insert_record;
 
     // The four hit scans hand over in turn, one cycle in four each, so
@@ -744,12 +771,15 @@ module readout (
         if (cluster_taken) begin
             insert_key    <= cluster_key;
             insert_record <= cluster_record;
+            insert_group  <= summary[16*cluster_key[10:8] +: 16];
         end else begin
             insert_key    <= {3'd7, taken_position};
             insert_record <= {taken_hit, 32'd0};
+            insert_group  <= summary[112 +: 16];
         end
     end
 
+    (* ram_style = "distributed" *)
     reg  [15:0] bitmap [0:127];
     // Inserts and emission never share a cycle
     (* ram_style = "block", no_rw_check *)
@@ -766,7 +796,9 @@ module readout (
     reg  [15:0] placing_word;
 
     wire        picking        = state == PICK;
-    wire [6:0]  read_address   = insert_valid ? insert_key[10:4] : next_word;
+    // The bitmap is read at a register that takes the word of an insert's
+    // key with the key and follows next_word otherwise
+    reg  [6:0]  read_address;
     wire [15:0] bitmap_word    = bitmap[read_address];
     wire [15:0] placing_bit    = 16'd1 << placing_key[3:0];
     wire        placing_new    = (placing_word & placing_bit) == 16'd0;
@@ -777,11 +809,34 @@ module readout (
     wire        bitmap_write   = placing_valid && !list_count[9];
     wire        same_word      = bitmap_write && placing_key[10:4] == insert_key[10:4];
 
+    // The summary bit of an insert's word is looked up in two stages. Its
+    // group of sixteen is taken with the key, and a word that the placing
+    // stage marked in that cycle is forwarded.
+    wire        insert_listed  = insert_group[insert_key[7:4]]
+                                 || (placed_write && placed_word_number == insert_key[10:4]);
+
     reg  [15:0] pick_word;
     wire [15:0] pick_rest      = pick_word & (pick_word - 16'd1);
     wire [3:0]  pick_bit       = lowest_of_16(pick_word);
     reg  [8:0]  key_read;
     reg  [63:0] list_read;
+
+    // Every placed record is written at the end of the list, where a key
+    // already present leaves it to be overwritten, so the list's write
+    // enable skips the bit test. The key map is written a cycle later, which
+    // the idle wait of the inserts covers.
+    wire        list_write     = placing_valid && !list_count[9];
+    reg         key_write;
+    reg  [10:0] key_address;
+    reg  [8:0]  key_index;
+
+    initial key_write = 1'b0;
+
+    always @(posedge clock) begin
+        key_write   <= insert_write;
+        key_address <= placing_key;
+        key_index   <= list_count[8:0];
+    end
 
     wire [6:0]  bitmap_address = picking ? next_word : placing_key[10:4];
     wire [15:0] bitmap_data    = picking ? pick_rest : placed_word;
@@ -796,10 +851,12 @@ module readout (
             placed_before  <= placing_valid;
             placed_earlier <= placed_before;
         end
-        placing_key    <= insert_key;
-        placing_record <= insert_record;
+        placing_key        <= insert_key;
+        placing_record     <= insert_record;
+        placed_write       <= bitmap_write;
+        placed_word_number <= placing_key[10:4];
         placing_word   <= same_word ? placed_word
-                        : summary[insert_key[10:4]] ? bitmap_word : 16'd0;
+                        : insert_listed ? bitmap_word : 16'd0;
         pick_word      <= bitmap_word;
     end
 
@@ -807,9 +864,11 @@ module readout (
         if (bitmap_write || picking) begin
             bitmap[bitmap_address] <= bitmap_data;
         end
-        if (insert_write) begin
-            key_map[placing_key]   <= list_count[8:0];
-            list[list_count[8:0]]  <= placing_record;
+        if (key_write) begin
+            key_map[key_address] <= key_index;
+        end
+        if (list_write) begin
+            list[list_count[8:0]] <= placing_record;
         end
         if (picking) begin
             key_read <= key_map[{next_word, pick_bit}];
@@ -823,9 +882,9 @@ module readout (
 
     // A pick that empties its word clears the summary bit a cycle later,
     // in INDEX, to keep the zero test of the word off the summary's write
-    // enables. A word that is not emptied keeps its bit, and an emptied
-    // word is followed by SECOND and SETTLE, so the search has passed it
-    // before the next pick.
+    // enables. A word that is not emptied keeps its bit. An emptied word
+    // is followed by SECOND and SETTLE, so the search has passed it before
+    // the next pick.
     reg         emptied;
     reg  [6:0]  emptied_word;
 
@@ -886,7 +945,9 @@ module readout (
     end
 
     always @(posedge clock) begin
-        next_word <= {group_first, word_first};
+        next_word    <= {group_first, word_first};
+        read_address <= cluster_taken ? cluster_key[10:4]
+                      : |found_taken ? {3'd7, taken_position[7:4]} : {group_first, word_first};
     end
 
 endmodule

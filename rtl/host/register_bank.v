@@ -364,14 +364,19 @@ module register_bank #(
 
     wire memory_free       = !load_grant && !request_sync;
     wire write_memory_now  = pending_write && in_memory(pending_address) && memory_free && !clearing;
-    // The MAC domains copy the network registers on network_toggle, so
-    // these registers hold still for 16 cycles after each change
+    // The MAC domains copy the network registers, and the readout its
+    // registers, on network_toggle, so these registers hold still for 16
+    // cycles after each change
     reg  [3:0] network_hold;
     initial network_hold = 4'd0;
     wire       network_register = pending_address[11:3] == 9'h006 &&
                                    !(pending_address[2] && pending_address[1:0] != 2'd0);
+    // The readout copies its registers into the core domain on the same
+    // toggle
+    wire       readout_register = pending_address[11:2] == 10'h003 && pending_address[1:0] != 2'd3;
+    wire       toggled_register = network_register || readout_register;
     wire       write_control_now = pending_write && !in_memory(pending_address) &&
-                                   (network_hold == 4'd0 || !(network_register || pending_address == 12'h003));
+                                   (network_hold == 4'd0 || !(toggled_register || pending_address == 12'h003));
 
     always @(*) begin
         memory_write         = 1'b0;
@@ -458,7 +463,7 @@ module register_bank #(
                 end
             end else begin
                 write_control(pending_address, pending_data);
-                if (network_register) begin
+                if (toggled_register) begin
                     network_toggle <= ~network_toggle;
                     network_hold   <= 4'd15;
                 end

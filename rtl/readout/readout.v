@@ -10,7 +10,7 @@ module readout (
     input  wire         reset,
     input  wire         control_reset,
 
-    input  wire         config_update,
+    input  wire         settings_toggle,
     input  wire [2:0]   cfg_readout_frames,
     input  wire [15:0]  cfg_tower_map_prescale,
     input  wire [7:0]   cfg_readout_high,
@@ -91,32 +91,34 @@ module readout (
     // Settings from the control domain
     // ------------------------------------------------------------------------
 
-    reg  [2:0]  frames_meta,   frames_setting;
-    reg  [15:0] prescale_meta, prescale_setting;
-    reg  [7:0]  high_meta,     high_setting;
+    // The register bank toggles settings_toggle after each change and then
+    // holds the registers for 16 control cycles, which covers the three
+    // core cycles that the copy below takes to follow.
+    reg  [2:0]  settings_sync;
+    reg  [2:0]  frames_setting;
+    reg  [15:0] prescale_setting;
+    reg  [7:0]  high_setting;
+    reg  [15:0] last_map;
 
     initial begin
-        frames_meta      = 3'd2;
+        settings_sync    = 3'd0;
         frames_setting   = 3'd2;
-        prescale_meta    = 16'd16;
         prescale_setting = 16'd16;
-        high_meta        = 8'd8;
         high_setting     = 8'd8;
+        last_map         = 16'd15;
     end
 
     always @(posedge clock) begin
-        if (config_update) begin
-            frames_meta      <= cfg_readout_frames;
-            frames_setting   <= frames_meta;
-            prescale_meta    <= cfg_tower_map_prescale;
-            prescale_setting <= prescale_meta;
-            high_meta        <= cfg_readout_high;
-            high_setting     <= high_meta;
+        settings_sync <= {settings_sync[1:0], settings_toggle};
+        if (settings_sync[2] != settings_sync[1]) begin
+            frames_setting   <= cfg_readout_frames;
+            prescale_setting <= cfg_tower_map_prescale;
+            high_setting     <= cfg_readout_high;
         end
+        last_map <= prescale_setting == 16'd0 ? 16'd0 : prescale_setting - 16'd1;
     end
 
     wire [1:0]  span     = frames_setting[2] ? 2'd3 : frames_setting[1:0];
-    wire [15:0] last_map = prescale_setting == 16'd0 ? 16'd0 : prescale_setting - 16'd1;
 
     // ------------------------------------------------------------------------
     // Accept queue

@@ -748,7 +748,7 @@ module corrientes_top #(
         .clock                  (core_clk),
         .reset                  (core_reset),
         .control_reset          (control_reset_core),
-        .config_update          (config_update),
+        .settings_toggle        (network_toggle),
         .cfg_readout_frames     (cfg_readout_frames),
         .cfg_tower_map_prescale (cfg_tower_map_prescale),
         .cfg_readout_high       (cfg_readout_high),

@@ -169,6 +169,32 @@ def test_busy_at_high_water(image):
     assert highs and highs[-1][1] == 0 and highs[-1][0] > release
 
 
+def test_settings_act_while_synchronized(image):
+    # READOUT_HIGH is lowered to 0 and raised again while the board is
+    # synchronized and not flushing, with events held in the buffer
+    rng = reference.random.Random(21)
+    scenario = reference.Scenario(readout_frames=2, prescale=1, high=8)
+    base = scenario.first_frame
+    accepted = [base + 100, base + 140]
+    window = range(base + 60, base + 600)
+    reference.add_hits(scenario, rng, window, 2.0)
+    reference.add_clusters(scenario, rng, window, 1.0)
+    scenario.accepts = [(scenario.frame_cycle(frame + 20), frame) for frame in accepted]
+    lower = scenario.frame_cycle(base + 400)
+    raise_again = scenario.frame_cycle(base + 450)
+    release = scenario.frame_cycle(base + 500)
+    scenario.controls = [(2, reference.STALL, 1, 0), (lower, reference.HIGH, 0, 0),
+                         (raise_again, reference.HIGH, 8, 0), (release, reference.STALL, 0, 0)]
+    scenario.end_cycle = scenario.frame_cycle(base + 600)
+    events, accepts, highs, commits, _ = run(scenario, "settings_live", image)
+    compare(events, reference.expected(scenario, busy_flags(accepts), stalled=True)[0])
+    assert len(commits) == 2 and commits[-1][0] < lower
+    rises = [cycle for cycle, level in highs if level == 1]
+    falls = [cycle for cycle, level in highs if level == 0 and cycle > lower]
+    assert rises and lower < rises[0] <= lower + 8, highs
+    assert falls and raise_again < falls[0] <= raise_again + 8, highs
+
+
 def test_dense_frame(image):
     # Every tower hit in frame A and thirty clusters in each of its frames:
     # the event is cut at 1,472 bytes inside the tower map

@@ -92,7 +92,17 @@ module tb_readout;
     wire [10:0]  event_length;
     wire [7:0]   event_data;
 
-    wire         config_update = !synced || flushing;
+    // Toggled after each change of the settings, as by the register bank,
+    // which holds them still meanwhile
+    reg          settings_toggle = 1'b1;
+    reg  [26:0]  settings_seen = {3'd2, 16'd16, 8'd8};
+
+    always @(posedge clock) begin
+        if ({cfg_readout_frames, cfg_tower_map_prescale, cfg_readout_high} != settings_seen) begin
+            settings_seen   <= {cfg_readout_frames, cfg_tower_map_prescale, cfg_readout_high};
+            settings_toggle <= ~settings_toggle;
+        end
+    end
     wire         busy = !synced || flushing || readout_high || control_reset;
     wire [23:0]  sweep_frame = frame - SWEEP_LAG;
 
@@ -100,7 +110,7 @@ module tb_readout;
         .clock                  (clock),
         .reset                  (reset),
         .control_reset          (control_reset),
-        .config_update          (config_update),
+        .settings_toggle        (settings_toggle),
         .cfg_readout_frames     (cfg_readout_frames),
         .cfg_tower_map_prescale (cfg_tower_map_prescale),
         .cfg_readout_high       (cfg_readout_high),

@@ -256,26 +256,27 @@ module host_receive #(
         end
     end
 
-    // The destination address is compared byte by byte on a one-hot step,
-    // all six bytes at once, so that the compare does not wait for the
+    // The destination address is compared with a byte chosen a cycle
+    // ahead on a one-hot step, so that the compare does not wait for the
     // index decode
-    reg  [5:0] mac_step;
-    wire [5:0] mac_equal;
-
-    genvar octet;
-    generate
-        for (octet = 0; octet < 6; octet = octet + 1) begin : destination
-            assign mac_equal[octet] = data == mac_address[47 - 8*octet -: 8];
-        end
-    endgenerate
+    reg [5:0] mac_step;
+    reg [7:0] mac_expected;
 
     always @(posedge clock) begin
-        if (state != BODY)
-            mac_step <= 6'b000001;
-        else if (data_valid) begin
+        if (state != BODY) begin
+            mac_step     <= 6'b000001;
+            mac_expected <= mac_address[47:40];
+        end else if (data_valid) begin
             mac_step <= {mac_step[4:0], 1'b0};
+            case (1'b1)
+                mac_step[0]: mac_expected <= mac_address[39:32];
+                mac_step[1]: mac_expected <= mac_address[31:24];
+                mac_step[2]: mac_expected <= mac_address[23:16];
+                mac_step[3]: mac_expected <= mac_address[15:8];
+                default:     mac_expected <= mac_address[7:0];
+            endcase
             if (mac_step != 6'd0) begin
-                mac_match <= (mac_step[0] || mac_match) && (mac_step & mac_equal) != 6'd0;
+                mac_match <= (mac_step[0] || mac_match) && data == mac_expected;
                 broadcast <= (mac_step[0] || broadcast) && data == 8'hFF;
             end
         end
@@ -441,9 +442,11 @@ module host_receive #(
         end
 
     reg [31:0] learnt_host_ip;
+    reg        learn;
 
     always @(posedge clock) begin
         commit <= 1'b0;
+        learn  <= 1'b0;
 
         if (closing[2] && !reset) begin
             if (!fcs_good)
@@ -465,13 +468,17 @@ module host_receive #(
                         commit      <= !overflow;
                         commit_kind <= take_arp ? KIND_ARP : take_echo ? KIND_ECHO : KIND_REGISTER;
                     end
-                    if (from_host) begin
-                        learnt_mac     <= source_mac;
-                        learnt_valid   <= 1'b1;
-                        learnt_host_ip <= host_ip_address;
-                    end
+                    learn <= from_host;
                 end
             end
+        end
+
+        // learnt a cycle after the decision, because its enable reaches
+        // 81 flip-flops
+        if (learn) begin
+            learnt_mac     <= source_mac;
+            learnt_valid   <= 1'b1;
+            learnt_host_ip <= host_ip_address;
         end
 
         // a new host address forgets the learnt MAC
@@ -485,6 +492,7 @@ module host_receive #(
         commit          = 1'b0;
         record_start    = 11'd0;
         learnt_valid    = 1'b0;
+        learn           = 1'b0;
         frame_toggle    = 1'b0;
         fcs_toggle      = 1'b0;
         length_toggle   = 1'b0;

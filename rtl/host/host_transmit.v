@@ -112,21 +112,22 @@ module host_transmit #(
     // Header word selection in two stages. Each word is sent over two
     // cycles, so its group of four is chosen in the cycle of the high byte
     // before it, from the word after the current one, and the word itself
-    // in the cycle of the low byte.
+    // in the cycle of the low byte. ahead_word is 0 until the last preamble
+    // byte, and both steps load in every cycle outside the body.
     reg  [4:0]  ahead_word;
     reg  [15:0] group_word [0:4];
     reg  [2:0]  group_select;
     reg  [15:0] event_word_held;
-    wire [4:0]  word_select = state == BODY ? ahead_word : 5'd0;
+    reg         group_step, held_step;
     integer     group;
 
     always @(posedge clock) begin
-        if (state != BODY || !index[0]) begin
+        if (group_step) begin
             for (group = 0; group < 5; group = group + 1)
-                group_word[group] <= header_word({group[2:0], word_select[1:0]});
-            group_select <= word_select[4:2];
+                group_word[group] <= header_word({group[2:0], ahead_word[1:0]});
+            group_select <= ahead_word[4:2];
         end
-        if (state != BODY || index[0])
+        if (held_step)
             event_word_held <= group_select > 3'd4 ? 16'd0 : group_word[group_select];
     end
 
@@ -191,6 +192,15 @@ module host_transmit #(
 
     reg [3:0] count;
 
+    // Index bit 0 alternates in the body from 0, so the steps of the next
+    // cycle follow from this one
+    wire in_body_next = (state == BODY && !body_last) || (state == PREAMBLE && count == 4'd7);
+
+    always @(posedge clock) begin
+        group_step <= !in_body_next || state != BODY || index[0];
+        held_step  <= !in_body_next || (state == BODY && !index[0]);
+    end
+
     always @(posedge clock) begin
         event_done   <= 1'b0;
         stage_enable <= 1'b0;
@@ -236,7 +246,7 @@ module host_transmit #(
                 stage_byte   <= count == 4'd7 ? 8'hD5 : 8'h55;
                 count        <= count + 4'd1;
                 frame_left   <= frame_length;
-                ahead_word   <= 5'd1;
+                ahead_word   <= count == 4'd7 ? 5'd1 : 5'd0;
                 if (count == 4'd7)
                     word_index <= 10'd2;
                 body_left    <= frame_length < 11'd60 ? 11'd60 : frame_length;

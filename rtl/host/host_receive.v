@@ -139,6 +139,8 @@ module host_receive #(
     reg [3:0]  closing;
 
     wire       body_end  = state == BODY && !data_valid;
+    wire [10:0] index_next = state != BODY ? 11'd0
+                           : data_valid && index != 11'h7FF ? index + 11'd1 : index;
     wire [15:0] word     = {previous, data};
     wire [31:0] crc_next;
 
@@ -166,13 +168,11 @@ module host_receive #(
                     state <= IDLE;
         endcase
 
+        index <= index_next;
         if (state != BODY) begin
-            index      <= 11'd0;
             crc        <= 32'hFFFFFFFF;
             error_seen <= 1'b0;
         end else if (data_valid) begin
-            if (index != 11'h7FF)
-                index <= index + 11'd1;
             crc        <= crc_next;
             error_seen <= error_seen | data_error;
             previous   <= data;
@@ -223,14 +223,17 @@ module host_receive #(
         end
     endfunction
 
-    reg [8:0] field;
-    wire      early = index[10:6] == 5'd0;
+    // The ranges and the first bytes of the address fields are decoded
+    // from the next index, a cycle ahead of their byte
+    reg  [8:0] field;
+    reg  [3:0] field_first;
+    wire       early      = index[10:6] == 5'd0;
+    wire       next_early = index_next[10:6] == 5'd0;
 
-    always @(*) begin
-        field = 9'd0;
-        if (early)
-            field = ranges(index[5:0]);
-        field[8] = field[8] || !early;
+    always @(posedge clock) begin
+        field       <= next_early ? ranges(index_next[5:0]) : 9'h100;
+        field_first <= {index_next == 11'd38, index_next == 11'd30,
+                        index_next == 11'd28, index_next == 11'd26};
     end
     reg  [10:0] payload_left;
 
@@ -320,16 +323,16 @@ module host_receive #(
 
             // byte-serial address compares
             if (field[2])
-                source_is_host <= (index == 11'd26 || source_is_host) &&
+                source_is_host <= (field_first[0] || source_is_host) &&
                                   data == octet_of(host_ip_address, index[1:0] + 2'd2);
             if (field[3])
-                sender_is_host <= (index == 11'd28 || sender_is_host) &&
+                sender_is_host <= (field_first[1] || sender_is_host) &&
                                   data == octet_of(host_ip_address, index[1:0]);
             if (field[4])
-                destination_match <= (index == 11'd30 || destination_match) &&
+                destination_match <= (field_first[2] || destination_match) &&
                                      data == octet_of(ip_address, index[1:0] + 2'd2);
             if (field[5])
-                target_match <= (index == 11'd38 || target_match) &&
+                target_match <= (field_first[3] || target_match) &&
                                 data == octet_of(ip_address, index[1:0] + 2'd2);
 
             // ones' complement sums, each carry added back with the next

@@ -139,8 +139,7 @@ module host_receive #(
     reg [3:0]  closing;
 
     wire       body_end  = state == BODY && !data_valid;
-    wire [10:0] index_next = state != BODY ? 11'd0
-                           : data_valid && index != 11'h7FF ? index + 11'd1 : index;
+
     wire [15:0] word     = {previous, data};
     wire [31:0] crc_next;
 
@@ -168,11 +167,13 @@ module host_receive #(
                     state <= IDLE;
         endcase
 
-        index <= index_next;
         if (state != BODY) begin
+            index      <= 11'd0;
             crc        <= 32'hFFFFFFFF;
             error_seen <= 1'b0;
         end else if (data_valid) begin
+            if (index != 11'h7FF)
+                index <= index + 11'd1;
             crc        <= crc_next;
             error_seen <= error_seen | data_error;
             previous   <= data;
@@ -207,33 +208,32 @@ module host_receive #(
     reg        payload_add;
 
 
-    // Byte ranges of the fixed header fields, decoded once from the index
-    function automatic [8:0] ranges;
+    // The ranges and the first bytes of the address fields are decoded a
+    // cycle ahead of their byte. The index steps on every byte of the body,
+    // so the byte before each range is decoded.
+    function automatic [8:0] ranges_after;
         input [5:0] position;
         begin
-            ranges[0] = position >= 6'd6  && position <= 6'd11;
-            ranges[1] = position >= 6'd14 && position <= 6'd21;
-            ranges[2] = position >= 6'd26 && position <= 6'd29;
-            ranges[3] = position >= 6'd28 && position <= 6'd31;
-            ranges[4] = position >= 6'd30 && position <= 6'd33;
-            ranges[5] = position >= 6'd38 && position <= 6'd41;
-            ranges[6] = position >= 6'd15 && position <= 6'd33;
-            ranges[7] = position >= 6'd27 && position <= 6'd33;
-            ranges[8] = position >= 6'd34;
+            ranges_after[0] = position >= 6'd5  && position <= 6'd10;
+            ranges_after[1] = position >= 6'd13 && position <= 6'd20;
+            ranges_after[2] = position >= 6'd25 && position <= 6'd28;
+            ranges_after[3] = position >= 6'd27 && position <= 6'd30;
+            ranges_after[4] = position >= 6'd29 && position <= 6'd32;
+            ranges_after[5] = position >= 6'd37 && position <= 6'd40;
+            ranges_after[6] = position >= 6'd14 && position <= 6'd32;
+            ranges_after[7] = position >= 6'd26 && position <= 6'd32;
+            ranges_after[8] = position >= 6'd33;
         end
     endfunction
 
-    // The ranges and the first bytes of the address fields are decoded
-    // from the next index, a cycle ahead of their byte
     reg  [8:0] field;
     reg  [3:0] field_first;
-    wire       early      = index[10:6] == 5'd0;
-    wire       next_early = index_next[10:6] == 5'd0;
+    wire       early = index[10:6] == 5'd0;
 
     always @(posedge clock) begin
-        field       <= next_early ? ranges(index_next[5:0]) : 9'h100;
-        field_first <= {index_next == 11'd38, index_next == 11'd30,
-                        index_next == 11'd28, index_next == 11'd26};
+        field       <= state != BODY ? 9'd0 : early ? ranges_after(index[5:0]) : 9'h100;
+        field_first <= {4{state == BODY && early}} &
+                       {index[5:0] == 6'd37, index[5:0] == 6'd29, index[5:0] == 6'd27, index[5:0] == 6'd25};
     end
     reg  [10:0] payload_left;
 

@@ -180,6 +180,11 @@ both give a correct result.
        starts. Otherwise the accept is numbered, counted in
        ``ACCEPT_DROPPED`` and produces no event, so the host sees the
        gap in the numbers.
+   * - Write of a readout register while an event is assembled
+     - The event keeps the ``READOUT_FRAMES`` that it started with. The
+       new value reaches the readout within 64 ns and applies from the
+       next event, ``TOWER_MAP_PRESCALE`` from the next accept and
+       ``READOUT_HIGH`` at once (specification section 10).
    * - Histogram update and register read of the same bin
      - Order free. The read returns the count before or after the
        update, never a mixture.

@@ -1339,9 +1339,10 @@ The network registers (``IP_ADDRESS``, ``MAC_LOW``, ``MAC_HIGH``,
 within 1 us of their write, without waiting for a configuration
 snapshot. A frame whose reception started before a new address took
 effect in the ``rgmii_rx`` domain is checked against the old one. After
-each change of a network register, a further write of one, or of
-``COMMAND``, waits 16 control cycles (256 ns), so that both MAC domains
-copy stable values.
+each change of a network or readout register (``READOUT_FRAMES``,
+``TOWER_MAP_PRESCALE``, ``READOUT_HIGH``), a further write of one of
+them, or of ``COMMAND``, waits 16 control cycles (256 ns), so that both
+MAC domains and the readout copy stable values.
 
 The PHY is managed through ``MDIO_COMMAND`` and ``MDIO_STATUS``. A write
 of ``MDIO_COMMAND`` starts one clause-22 transaction: 32 preamble bits,
@@ -1549,9 +1550,9 @@ holds.
 The host therefore sees every lost event as a gap in the accept numbers.
 A core reset empties the accept queue and abandons the event being
 written. Their numbers are missing from the event stream and are not
-counted. A reset of ``rgmii_tx`` frees the event at the head of the
-buffer if its sending had started, and leaves the other events in
-place.
+counted. A reset of ``rgmii_tx`` returns the buffer's read side to the
+first byte of the event at its head, which is then sent again whole, and
+leaves the other events in place (section 9.1).
 
 9.3.3 Histories and the longest accept delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1575,7 +1576,10 @@ frame *A* reaches the core between board frames *A* and *A* + 40 (a send
 window of 28 frames, a pin offset of up to 39 ref cycles and the link
 latency). The search covers the blocks from the one that holds frame
 *A* - 1 to the one that holds frame *A* + 44. It runs before the cluster
-search, on four link pairs side by side.
+search, on four link pairs side by side, and the pairs hand their hits
+of frame *A* to the event in turn, one core cycle in four each. A hit
+therefore waits up to three cycles for its pair's turn, during which
+that pair's scan stops.
 
 The history-incomplete flag is set, and the records of that kind are
 left out or cut short, in the cases below.
@@ -1610,12 +1614,14 @@ is about board frame *A* + 105 with the defaults and *R* = 2.
 
 The searches read one record per core cycle and link pair. A cluster
 that is kept takes four core cycles to be written into the buffer and a
-hit three. The hit that takes the last key of a bitmap word takes four,
-because the first-set search trails the bitmap summary by two cycles,
-which adds at most 16 cycles to a tower map. At the highest history rate an event with *R* = 2 and 30
-clusters takes about 350 core cycles (2.8 us), and its tower map about
-140 cycles more. With ``TOWER_MAP_PRESCALE`` = 16 the mean is about 2.9
-us per event, below the 5 us between accepts at 200 kHz.
+hit three. A record that takes the last key of its bitmap word takes
+five, because the summary bit of an emptied word is cleared a cycle
+after the pick and the first-set search trails the summary by two more.
+This adds at most one cycle per cluster and 32 cycles to a tower map.
+At the highest history rate an event with *R* = 2 and 30 clusters takes
+about 380 core cycles (3.0 us), and its tower map about 170 cycles more.
+With ``TOWER_MAP_PRESCALE`` = 16 the mean is about 3.1 us per event,
+below the 5 us between accepts at 200 kHz.
 
 10 Registers
 ============
@@ -1635,8 +1641,12 @@ the flush's clear, during which every hit is discarded and every
 trigger word is a flush word. All units therefore use the same values
 for every frame. A write in the same cycle as the start of a load is
 taken by that load or the next one. The network and readout registers
-and ``PHY_CONTROL`` take effect at once in the control domain, and the
-network registers reach the MAC domains within 1 us (section 9.1). The
+and ``PHY_CONTROL`` take effect at once in the control domain, the
+network registers reach the MAC domains within 1 us (section 9.1), and
+the readout registers reach the readout in the core domain within eight
+core cycles (64 ns) of the write. There ``READOUT_FRAMES`` applies from
+the next event whose assembly starts, ``TOWER_MAP_PRESCALE`` from the
+next accept and ``READOUT_HIGH`` at once. The
 link domains copy ``SEND_WINDOW`` and ``PIN_OFFSET`` while
 ``config_update`` is high. ``HALO_OFFSET`` must equal the neighbor's
 ``TIME_OFFSET`` of its edge column, because the neighbor link carries

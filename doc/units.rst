@@ -353,8 +353,9 @@ histories. It reads the cluster history through the cluster queue's
 history read port, whose ``history_clock`` is the core clock, and
 takes ``history_write_pointer`` as it is (Gray code, core domain). The
 readout registers come from the register bank in the control domain
-and are sampled through two-flop synchronizers while ``config_update``
-is high. ``readout_high`` is driven in the core domain to the timeline.
+and are copied when ``settings_toggle`` (the bank's ``network_toggle``)
+changes, after its two-flop synchronizer. The bank holds them still for
+16 control cycles after each change. ``readout_high`` is driven in the core domain to the timeline.
 ``accept_dropped_count`` (32 bits, core domain) is ``ACCEPT_DROPPED``.
 The control-domain reset reaches the readout through the top level's
 synchronizer. ``busy_out`` passes a two-flop synchronizer, because its

@@ -240,7 +240,10 @@ module host_receive #(
     // Terms of the ICMP or UDP sum. A UDP datagram adds its pseudo-header
     // on the way: the protocol byte, both addresses, and its length twice
     // (once as a ones' complement rotation).
-    wire udp = protocol == 8'd17;
+    // The protocol test and the count of payload bytes left are kept as
+    // flags beside their registers, off the path into the sums
+    reg  udp;
+    reg  payload_live, payload_last;
 
     always @(*) begin
         payload_add  = 1'b0;
@@ -250,8 +253,8 @@ module host_receive #(
             payload_term = {8'd0, data};
         end else if (index[0] && field[7] && udp)
             payload_add = 1'b1;
-        else if (field[8] && payload_left != 11'd0) begin
-            payload_add = index[0] || payload_left == 11'd1;
+        else if (field[8] && payload_live) begin
+            payload_add = index[0] || payload_last;
             if (!index[0])
                 payload_term = {data, 8'd0};
             else if (early && index[5:0] == 6'd39 && udp)
@@ -300,7 +303,10 @@ module host_receive #(
                     6'd14: ip_version <= data == 8'h45;
                     6'd17: total_length <= word;
                     6'd21: whole_datagram <= (word & 16'h3FFF) == 16'd0;
-                    6'd23: protocol <= data;
+                    6'd23: begin
+                        protocol <= data;
+                        udp      <= data == 8'd17;
+                    end
                     6'd34: echo_request <= data == 8'h08;
                     6'd35: echo_request <= echo_request & (data == 8'h00);
                     6'd37: destination_port <= word;
@@ -310,10 +316,15 @@ module host_receive #(
                 endcase
 
             // bytes of the ICMP message or UDP datagram still to come
-            if (index == 11'd33)
+            if (index == 11'd33) begin
                 payload_left <= total_length[15:11] != 5'd0 ? 11'd0 : total_length[10:0] - 11'd20;
-            else if (field[8] && payload_left != 11'd0)
+                payload_live <= total_length[15:11] == 5'd0 && total_length[10:0] != 11'd20;
+                payload_last <= total_length[15:11] == 5'd0 && total_length[10:0] == 11'd21;
+            end else if (field[8] && payload_live) begin
                 payload_left <= payload_left - 11'd1;
+                payload_live <= payload_left != 11'd1;
+                payload_last <= payload_left == 11'd2;
+            end
 
             if (field[0])
                 source_mac <= {source_mac[39:0], data};

@@ -201,7 +201,9 @@ module readout (
                               && sweep_frame[1:0] == 2'd0 && sweep_band == 2'd0;
 
     wire [71:0] hit_counts;
+    (* ram_style = "distributed" *)
     reg  [71:0] hit_notes [0:31];
+    (* ram_style = "distributed" *)
     reg  [9:0]  cluster_notes [0:63];
     reg  [31:0] hit_noted;
     reg  [63:0] cluster_noted;
@@ -290,15 +292,18 @@ module readout (
 
     wire [57:0] head_accept = accepts[queue_read[3:0]];
 
-    // One registered read of each note memory, the first block for FIRST
-    // and the last for LAST
-    reg  [71:0] hit_note;
-    reg  [9:0]  cluster_note;
+    // One read of each note memory, the first block in FIRST and the last
+    // in LAST, at an address chosen a cycle ahead
+    reg  [4:0]  hit_note_block;
+    reg  [5:0]  cluster_note_block;
 
     always @(posedge clock) begin
-        hit_note     <= hit_notes[state == FIRST ? hit_target[7:3] : hit_first];
-        cluster_note <= cluster_notes[state == FIRST ? cluster_target[7:2] : cluster_first];
+        hit_note_block     <= state == FIRST ? hit_target[7:3] : hit_first;
+        cluster_note_block <= state == FIRST ? cluster_target[7:2] : cluster_first;
     end
+
+    wire [71:0] hit_note     = hit_notes[hit_note_block];
+    wire [9:0]  cluster_note = cluster_notes[cluster_note_block];
 
     // Ages against the board and sweep counts, on the low 20 bits
     wire [19:0] board_age    = frame[19:0] - accepted[19:0];
@@ -408,8 +413,12 @@ module readout (
         record_fits <= payload_next <= {1'b0, PAYLOAD_LIMIT};
     end
 
+    // Room for the largest event, a cycle old, which can only understate it
+    reg         buffer_short;
+
     always @(posedge clock) begin
         readout_high <= {3'd0, write_end - freed_words} > {high_setting, 6'd0};
+        buffer_short <= stored_words > 11'd1024 - LARGEST_EVENT || stored_events >= 5'd16;
     end
 
     // ------------------------------------------------------------------------
@@ -468,7 +477,7 @@ module readout (
                         search_hits     <= noting && !stale && tower_map
                                            && hit_noted[hit_first]
                                            && hit_noted[hit_target[7:3]];
-                        if (stored_words > 11'd1024 - LARGEST_EVENT || stored_events >= 5'd16) begin
+                        if (buffer_short) begin
                             start_dropped <= 1'b1;
                             state         <= IDLE;
                         end else begin

@@ -2602,34 +2602,45 @@ from the pieces below. A byte-wide CRC-32 is 32 flip-flops and about
    ==========================================  =====  =====  ===
 
 The counter copies that the other domains pass to the control domain
-are counted with their units. The receive and transmit buffers are one
+are not part of the host part. The receive and transmit buffers are one
 block RAM each (1,024 words of 18 bits, two bytes a word), so both sides
 move two bytes per control cycle and the protocol engine keeps up with
-the line rate. The fourth block RAM of the host part is kept free. The
-figures above are estimates.
+the line rate. The figures above are estimates.
 
-Out of context (run record 2026-12-22-ooc-host-port) the host part
-packs to the figures below, which miss the LUT and flip-flop rows.
+Out of context (run records 2026-12-22-ooc-host-port and
+2026-12-23-ooc-host-readout-area) the host part packs to the figures
+below, which miss the LUT and flip-flop rows.
 
 .. table:: Host part measured out of context
 
    ===================================  =====  =====  =======  ===
    Piece                                LUT    FF     DPR16X4  EBR
    ===================================  =====  =====  =======  ===
-   Host part, packed (TRELLIS_COMB)     5,548  2,656  16       3
-   Register bank read path over the     1,690  --     --       --
-   48 counter words of other units
-   (LUT4 in synthesis)
+   Host part, packed (TRELLIS_COMB)     5,340  2,839  16       3
+   Register bank                        1,779  438    --       1
+   Read path over the 48 counter words  1,132  48     --       --
+   of other units (part of the bank)
+   Protocol engine                      1,278  501    --       --
+   Transmit MAC with its CRC            729    362    --       --
+   Receive MAC with its CRC             706    497    --       --
    ===================================  =====  =====  =======  ===
 
-The read path's estimate left out the multiplexer over the counter words
-that the other units pass as parallel buses. Each input bit costs about
-one LUT, so these 1,536 bits alone take more than half of the host
-part's row.
+The pieces are LUT4 plus two per ``CCU2C`` from synthesis with the
+hierarchy kept, which is a little below the packed count. The read
+path's estimate left out the counter words that the other units pass as
+parallel buses, 1,536 bits. They are read through one registered enable
+per word and an AND-OR, in which a LUT4 takes two words' bits and an OR
+tree of 24 inputs follows, about 1,050 LUTs for 32 bits. A multiplexer
+on the address bits took 1,478. A read path much below this needs the
+counters in a RAM, written by the domain that counts them, because any
+logic that selects among the parallel buses takes at least one LUT input
+per bit. The top level's synchronizers of these words hold about 3,550
+flip-flops, those of the core counters (about 700) in this row and the
+rest in the row of section 15.10.
 
-The readout takes about 1,500 LUT positions, 1,000 flip-flops and 9 of
-the row's 12 block RAMs, which leaves 2 for the host port beside the
-configuration memory. Its block RAMs are counted below.
+The readout was estimated at about 1,500 LUT positions and 1,000
+flip-flops, within its share, and takes 9 of the row's 12 block RAMs,
+which leaves 2 for the host port beside the configuration memory. Its block RAMs are counted below.
 
 .. table:: Readout block RAMs
 
@@ -2658,13 +2669,19 @@ for their history's write port (8 x 31), the write positions (72), the
 bitmap summary (128), the event being assembled (about 150), the buffer
 pointers and their Gray copies (about 100) and the counters (48).
 
-The out-of-context run measured 4,698 LUT positions and 1,814
-flip-flops after packing, 3,198 positions and 814 flip-flops over the
-readout's part of the row. Synthesis without flattening gives the four
-hit histories 265 positions (LUT4 plus two per ``CCU2C``) and 168
-flip-flops each, the event buffer 194 and 76, and the assembly (accept
-queue, block notes, cluster scan, key bitmap with its two-stage
-first-set search, and sequence) 2,630 and 1,024.
+The out-of-context run measured 4,827 LUT positions and 1,966
+flip-flops after packing, 3,327 positions and 966 flip-flops over the
+readout's part of the row (run record 2026-12-23-ooc-host-readout-area).
+Synthesis without flattening gives each of the four hit histories 304
+positions (LUT4 plus two per ``CCU2C``) and 178 flip-flops, the event
+buffer 194 and 76, and the assembly (accept queue, block notes, cluster
+scan, key bitmap with its two-stage first-set search, and sequence)
+2,498 and 1,136 with 95 ``DPR16X4``. The key bitmap, its summary and
+search and the key map, which sort the records, and the 20-bit frame
+arithmetic of the age and block checks, with about 580 positions in
+carry chains, take most of the assembly. The flip-flops above the
+estimate are mostly pipeline registers added for the core clock target,
+which the readout still misses at 152.56 to 159.54 MHz.
 
 15.10 Timeline, clocks and top level
 ------------------------------------

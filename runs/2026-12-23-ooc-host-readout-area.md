@@ -154,6 +154,13 @@ readout that takes its settings only while unsynchronized or flushing,
 as before. Both unit benches now build under a name of their own and
 rename, because workers that built together ran a half-written image.
 
+The host port and register bank keep their ports, so the 18 stimuli of
+the host tests were run again on the host RTL of e209cc7 in the same
+bench. Every log (each frame from the board with its time,
+counters and PHY registers) is identical to the new RTL's. The readout's
+port changed, so its events were compared with the reference model
+only, by the readout tests.
+
 The endcap image of 1b9654f was synthesized with `flow/synth.sh`
 (21 minutes) and `scripts/crossings.py` run on it. It found the two new
 transmitter registers that sample the length memory and the two listed

@@ -2630,8 +2630,8 @@ hierarchy kept, which is a little below the packed count. The read
 path's estimate left out the counter words that the other units pass as
 parallel buses, 1,536 bits. They are read through one registered enable
 per word and an AND-OR, in which a LUT4 takes two words' bits and an OR
-tree of 24 inputs follows, about 1,050 LUTs for 32 bits. A multiplexer
-on the address bits took 1,478. A read path much below this needs the
+tree of 24 inputs follows, about 1,050 LUT4 over the 32 bits. A
+multiplexer on the address bits took 1,478. A read path much below this needs the
 counters in a RAM, written by the domain that counts them, because any
 logic that selects among the parallel buses takes at least one LUT input
 per bit. The top level's synchronizers of these words hold about 3,550
@@ -2640,7 +2640,8 @@ rest in the row of section 15.10.
 
 The readout was estimated at about 1,500 LUT positions and 1,000
 flip-flops, within its share, and takes 9 of the row's 12 block RAMs,
-which leaves 2 for the host port beside the configuration memory. Its block RAMs are counted below.
+which leaves 2 for the host port beside the configuration memory. Its
+block RAMs are counted below.
 
 .. table:: Readout block RAMs
 
@@ -2670,8 +2671,9 @@ bitmap summary (128), the event being assembled (about 150), the buffer
 pointers and their Gray copies (about 100) and the counters (48).
 
 The out-of-context run measured 4,827 LUT positions and 1,966
-flip-flops after packing, 3,327 positions and 966 flip-flops over the
-readout's part of the row (run record 2026-12-23-ooc-host-readout-area).
+flip-flops after packing (run record 2026-12-23-ooc-host-readout-area),
+against the estimate of 1,500 and 1,000 and the share of 2,000 and
+2,000.
 Synthesis without flattening gives each of the four hit histories 304
 positions (LUT4 plus two per ``CCU2C``) and 178 flip-flops, the event
 buffer 194 and 76, and the assembly (accept queue, block notes, cluster

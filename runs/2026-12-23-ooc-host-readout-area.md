@@ -161,10 +161,10 @@ counters and PHY registers) is identical to the new RTL's. The readout's
 port changed, so its events were compared with the reference model
 only, by the readout tests.
 
-`make test` on the RTL of 487e37a passed in 27 min 49 s on a loaded machine: 592
-passed and 20 strict expected failures in the suites other than the
-top-level cases (two tests more than before), and 8 passed and 36 strict
-expected failures in the top-level cases, as before.
+`make test` on the RTL of 487e37a passed in 27 min 49 s on a loaded
+machine: 592 passed and 20 strict expected failures in the suites other
+than the top-level cases (two tests more than before), and 8 passed and
+36 strict expected failures in the top-level cases, as before.
 
 The endcap image of 1b9654f was synthesized with `flow/synth.sh`
 (21 minutes) and `scripts/crossings.py` run on it. It found the two new

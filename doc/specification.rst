@@ -2074,19 +2074,22 @@ are filled from the full-size run records.
    Timing and shape engines (8)                   7,200    8,800    8    as endcap               11,686 / 7,704 / 8
    Cluster queue, retimer, trigger link           3,000    3,000    16   as endcap               4,061 / 4,260 / 23
    Time histograms and scope                      2,400    1,800    36   as endcap               3,733 / 1,620 / 36
-   Register bus, Ethernet, readout, commands      5,000    4,500    12   as endcap               9,978 / 4,982 / 12
+   Register bus, Ethernet, readout, commands      5,000    4,500    12   as endcap               9,734 / 5,317 / 12
    Timeline, clocks, command receiver, top level  1,200    2,000    0    as endcap               1,831 / 3,973 / 0
    Reserve for the second candidate class         800      800      0    --                      --
    Total, packed full chip                        61,800   59,000   194  86,493 / 59,531 / 161   89,136 / 57,852 / 157
    =============================================  =======  =======  ===  ======================  ======================
 
 The endcap column is the hierarchical synthesis of run record
-2026-12-22-full-chip-reworks (counts before packing, tree 02d4063), the
-barrel column the out-of-context runs of the two units that depend on
-the image (run records 2026-12-22-ooc-map-rework and
-2026-12-22-ooc-core-boundary), and the totals the packed flat netlists
-of tree 28937bc. Every unit but the map store is over its row, and the
-complete images exceed the device (section 15.5 and the run record).
+2026-12-22-full-chip-reworks (counts before packing, tree 02d4063),
+except the row of the register bus, Ethernet, readout and commands,
+which is the same synthesis of tree 487e37a (run record 2026-12-23-ooc-
+host-readout-area), the barrel column the out-of-context runs of the two
+units that depend on the image (run records 2026-12-22-ooc-map-rework
+and 2026-12-22-ooc-core-boundary), and the totals the packed flat
+netlists of tree 28937bc. Every unit but the map store is over its row,
+and the complete images exceed the device (section 15.5 and the run
+record).
 
 A LUT position is one ``TRELLIS_COMB`` site. A ``DPR16X4`` distributed
 RAM takes six of them after packing (four RAM LUTs and two of the write

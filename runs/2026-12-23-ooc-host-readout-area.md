@@ -173,6 +173,12 @@ groups that no longer do, all four fixed in `constraints/crossings.tsv`,
 and then gave 113 groups and no error. Packed, that image holds 89,270
 LUT positions, 58,230 flip-flops and 157 block RAMs.
 
+The same tree, synthesized for the endcap with the hierarchy kept
+(`flow/synth_units.sh`, 17 minutes), gives the row 9,734 LUT positions,
+5,317 flip-flops and 12 block RAMs, against 9,978, 4,982 and 12 at
+02d4063 (run record 2026-12-22-full-chip-reworks). The flip-flops added
+are the pipeline registers of sections 2.2 and 2.3.
+
 ## 5 Not Checked
 
 The barrel image was not synthesized, so its crossings were not

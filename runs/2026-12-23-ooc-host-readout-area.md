@@ -171,7 +171,8 @@ The endcap image of 1b9654f was synthesized with `flow/synth.sh`
 transmitter registers that sample the length memory and the two listed
 groups that no longer do, all four fixed in `constraints/crossings.tsv`,
 and then gave 113 groups and no error. Packed, that image holds 89,270
-LUT positions, 58,230 flip-flops and 157 block RAMs.
+LUT positions, 58,230 flip-flops and 157 block RAMs. The barrel image
+of the final RTL (487e37a) gave 113 groups and no error as well.
 
 The same tree, synthesized for the endcap with the hierarchy kept
 (`flow/synth_units.sh`, 17 minutes), gives the row 9,734 LUT positions,
@@ -181,9 +182,10 @@ are the pipeline registers of sections 2.2 and 2.3.
 
 ## 5 Not Checked
 
-The barrel image was not synthesized, so its crossings were not
-checked. The host tree changed after that synthesis only inside the
-MAC domains. No routed crossing delay and no hold figure exists. The
+The endcap's crossings were checked on 1b9654f only. The host tree
+changed after it only inside the MAC domains, and the barrel check of
+the final RTL covers the shell. No routed crossing delay and no hold
+figure exists. The
 assembly times of the specification's section 9.3.4 are arithmetic,
 not measured. The top-level testbench still drives the PHY idle, so no
 top-level case reads an event or a counter over UDP.

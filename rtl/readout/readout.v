@@ -58,8 +58,6 @@ module readout (
 
     localparam [10:0] LARGEST_EVENT = 11'd368;
     localparam [10:0] PAYLOAD_LIMIT = 11'd1472;
-    localparam [19:0] AGE_LIMIT     = 20'd240;
-    localparam [19:0] AHEAD_LIMIT   = 20'd64;
 
     function automatic [3:0] lowest_of_16;
         input [15:0] bits;
@@ -307,7 +305,6 @@ module readout (
 
     // Ages against the board and sweep counts, on the low 20 bits
     wire [19:0] board_age    = frame[19:0] - accepted[19:0];
-    wire [19:0] board_ahead  = accepted[19:0] - frame[19:0];
     wire [19:0] sweep_age    = sweep_frame[19:0] - accepted[19:0];
     // Only the sign of the gaps is used
     /* verilator lint_off UNUSEDSIGNAL */
@@ -320,12 +317,21 @@ module readout (
     reg         clusters_noted;
     reg         hits_noted;
 
-    // An accept older than the age limit, or further ahead of the board
-    // frame than AHEAD_LIMIT, starts at once and is flagged incomplete, so
-    // that a wrong accept frame cannot hold the queue.
+    // Ages above 240 frames (0xF0), as a bit pattern without a carry chain
+    function automatic past_age_limit;
+        input [19:0] age;
+        begin
+            past_age_limit = age[19:8] != 12'd0 || (age[7:4] == 4'hF && age[3:0] != 4'd0);
+        end
+    endfunction
+
+    // An accept older than 240 frames, or more than 64 frames ahead of the
+    // board frame, starts at once and is flagged incomplete, so that a
+    // wrong accept frame cannot hold the queue. An accept 1 to 64 frames
+    // ahead has a board age in the last block of 64 below 2^20.
     always @(posedge clock) begin
-        stale          <= board_age > AGE_LIMIT && board_ahead > AHEAD_LIMIT;
-        sweep_stale    <= sweep_age > AGE_LIMIT && !sweep_age[19];
+        stale          <= past_age_limit(board_age) && board_age[19:6] != 14'h3FFF;
+        sweep_stale    <= past_age_limit(sweep_age) && !sweep_age[19];
         clusters_noted <= cluster_block_valid && !cluster_gap[19];
         hits_noted     <= hit_block_valid && !hit_gap[19];
     end

@@ -253,6 +253,23 @@ def test_flags_and_resets(image):
     assert values["DROPPED"] == dropped == 1
 
 
+def test_accepts_far_ahead(image):
+    # An accept more than 64 frames ahead of the board frame starts at once
+    # with no records, one 60 frames ahead waits for its frames
+    scenario, _ = reference.standard(17, frames=900, prescale=1)
+    base = scenario.first_frame
+    cycle = scenario.frame_cycle
+    scenario.accepts = [(cycle(base + 150), base + 250),    # 0 ahead by 100
+                        (cycle(base + 400), base + 460)]    # 1 ahead by 60
+    events, accepts, _, _, _ = run(scenario, "far_ahead", image)
+    wanted, _ = reference.expected(scenario, busy_flags(accepts))
+    wanted[0] = reference.without_records(wanted[0])
+    compare(events, wanted)
+    started = EVENT_CYCLES["far_ahead"]
+    assert started[0] < cycle(base + 160)
+    assert started[1] > cycle(base + 460)
+
+
 def test_planted_tower_map_frame_is_caught(tmp_path):
     # A tower map of the frame after A must fail the content comparison
     text = SOURCES[0].read_text()

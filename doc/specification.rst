@@ -2673,7 +2673,7 @@ for their history's write port (8 x 31), the write positions (72), the
 bitmap summary (128), the event being assembled (about 150), the buffer
 pointers and their Gray copies (about 100) and the counters (48).
 
-The out-of-context run measured 4,827 LUT positions and 1,966
+The out-of-context run measured 4,736 LUT positions and 1,966
 flip-flops after packing (run record 2026-12-23-ooc-host-readout-area),
 against the estimate of 1,500 and 1,000 and the share of 2,000 and
 2,000.
@@ -2681,12 +2681,12 @@ Synthesis without flattening gives each of the four hit histories 304
 positions (LUT4 plus two per ``CCU2C``) and 178 flip-flops, the event
 buffer 194 and 76, and the assembly (accept queue, block notes, cluster
 scan, key bitmap with its two-stage first-set search, and sequence)
-2,498 and 1,136 with 95 ``DPR16X4``. The key bitmap, its summary and
+2,430 and 1,136 with 95 ``DPR16X4``. The key bitmap, its summary and
 search and the key map, which sort the records, and the 20-bit frame
-arithmetic of the age and block checks, with about 580 positions in
+arithmetic of the age and block checks, with about 510 positions in
 carry chains, take most of the assembly. The flip-flops above the
 estimate are mostly pipeline registers added for the core clock target,
-which the readout still misses at 152.56 to 159.54 MHz.
+which the readout still misses at 152.86 to 159.29 MHz.
 
 15.10 Timeline, clocks and top level
 ------------------------------------

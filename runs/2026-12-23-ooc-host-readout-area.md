@@ -8,13 +8,13 @@ loader) and the readout were reworked at the causes named in run records
 alone with `flow/ooc/host_port.sh` and `flow/ooc/readout.sh` on seeds 1
 to 3 side by side. The "before" runs were made again on the same tools
 at e209cc7 and gave the figures of those records. The host figures
-"after" are from eeb136f, the readout figures from 487e37a.
+"after" are from eeb136f, the readout figures from 84aaa8b.
 
 The transmit clock now meets its target of 167 MHz on every seed, and
 the receive clock on two of three. The readout gains about 25 MHz on the
 core clock but still misses 167 MHz. Neither unit meets its share of the
 row "Register bus, Ethernet, readout, commands" (5,000 LUT positions,
-4,500 flip-flops, 12 block RAMs): together they pack to 10,167 positions
+4,500 flip-flops, 12 block RAMs): together they pack to 10,076 positions
 and 4,805 flip-flops, against 10,246 and 4,470 before.
 
 | Unit, run | TRELLIS_COMB | TRELLIS_FF | DPR16X4 | DP16KD | Clock | Seed 1 | Seed 2 | Seed 3 |
@@ -27,8 +27,8 @@ and 4,805 flip-flops, against 10,246 and 4,470 before.
 | | | | | | control (83) | 109.23 | 109.21 | 108.91 |
 | readout, before | 4,698 | 1,814 | 101 | 9 | core | 131.65 | 129.35 | 128.62 |
 | | | | | | event (`rgmii_tx`) | 202.72 | 196.43 | 190.33 |
-| readout, after | 4,827 | 1,966 | 101 | 9 | core | 153.66 | 152.56 | 159.54 |
-| | | | | | event (`rgmii_tx`) | 189.57 | 196.27 | 196.66 |
+| readout, after | 4,736 | 1,966 | 101 | 9 | core | 158.33 | 159.29 | 152.86 |
+| | | | | | event (`rgmii_tx`) | 195.58 | 193.01 | 203.33 |
 
 Clock figures are in MHz against 167 unless given. The core clock of
 the host part (configuration memory port B and loader) met its target
@@ -99,6 +99,9 @@ worst seed:
   its own register.
 - The settings copy computes `TOWER_MAP_PRESCALE` - 1 once, and the room
   for the largest event is tested a cycle early.
+- The accept age limits (240 frames old, 64 ahead) are compared as bit
+  patterns of the board age, without the second subtractor and the
+  carry chains of the compares, 33 `CCU2C` fewer.
 
 Four attempts were dropped. Testing the next word for a single key as
 it is read from the bitmap, in place of the summary write a cycle later,
@@ -113,9 +116,9 @@ more than the reference, because the events took longer.
 The remaining worst paths are these:
 
 ```
-seed 1  clock  153.66 MHz  group_any -> bitmap read address, 1.48 ns logic 5.03 ns routing
-seed 2  clock  152.56 MHz  pair[2].history.wanted -> bitmap read address, 1.48 ns logic 5.08 ns routing
-seed 3  clock  159.54 MHz  pair[0].history.held_frame -> bitmap read address, 1.48 ns logic 4.79 ns routing
+seed 1  clock  158.33 MHz  pair[2].history.wanted -> bitmap read address, 1.48 ns logic 4.84 ns routing
+seed 2  clock  159.29 MHz  group_any -> bitmap read address, 1.65 ns logic 4.62 ns routing
+seed 3  clock  152.86 MHz  group_any -> bitmap read address, 1.65 ns logic 4.89 ns routing
 ```
 
 Routing takes three quarters of each path, between the four history
@@ -132,39 +135,44 @@ The figures below are LUT4 plus two per CCU2C and flip-flops from
 | host protocol engine | 1,278 / 501 | 1,278 / 501 |
 | host transmit with CRC | 792 / 258 | 729 / 362 |
 | host receive with CRC | 692 / 466 | 706 / 497 |
-| readout assembly | 2,630 / 1,024 | 2,498 / 1,136 |
+| readout assembly | 2,630 / 1,024 | 2,430 / 1,136 |
 | hit history, each of 4 | 265 / 168 | 304 / 178 |
 | event buffer | 194 / 76 | 194 / 76 |
 
 The readout's assembly is dominated by the sort of the records (key
 bitmap, summary, first-set search and key map) and by 20-bit frame
-arithmetic, with 288 CCU2C (576 positions) in carry chains.
+arithmetic, with 255 CCU2C (510 positions) in carry chains.
 
 ## 4 Checks
 
-`tests/unit/test_host_port.py` (18 passed) and `tests/unit/test_readout.py`
-(12 passed) ran on the final RTL with `pytest -n 6`. Two tests are new.
-`test_counter_words_of_other_units` reads all 48 counter words, each
-with its own pattern, and the unmapped words between them. It passed on
-the register bank of e209cc7 and on the new one, and failed when the
-index of `MAP_OVERRUN` was moved by one. `test_settings_act_while_synchronized`
-lowers and raises `READOUT_HIGH` while the board is synchronized and
-checks `readout_high` within eight cycles. It failed on a copy of the
-readout that takes its settings only while unsynchronized or flushing,
-as before. Both unit benches now build under a name of their own and
-rename, because workers that built together ran a half-written image.
+`tests/unit/test_host_port.py` (18 passed) and
+`tests/unit/test_readout.py` (13 passed) ran on the final RTL with
+`pytest -n 6`. Three tests are new. `test_counter_words_of_other_units`
+reads all 48 counter words, each with its own pattern, and the unmapped
+words between them. It passed on the register bank of e209cc7 and on the
+new one, and failed when the index of `MAP_OVERRUN` was moved by one.
+`test_settings_act_while_synchronized` lowers and raises `READOUT_HIGH`
+while the board is synchronized and checks `readout_high` within eight
+cycles. It failed on a copy of the readout that takes its settings only
+while unsynchronized or flushing, as before. `test_accepts_far_ahead`
+sends accepts 100 and 60 frames ahead of the board frame. It passed on a
+copy with the earlier subtractor form of the rule and failed when the
+block of the board age that counts as ahead was moved by one. Both unit
+benches now build under a name of their own and rename, because workers
+that built together ran a half-written image.
 
 The host port and register bank keep their ports, so the 18 stimuli of
 the host tests were run again on the host RTL of e209cc7 in the same
-bench. Every log (each frame from the board with its time,
-counters and PHY registers) is identical to the new RTL's. The readout's
-port changed, so its events were compared with the reference model
-only, by the readout tests.
+bench. Every log (each frame from the board with its time, counters and
+PHY registers) is identical to the new RTL's. The readout's port
+changed, so its events were compared with the reference model only, by
+the readout tests.
 
-`make test` on the RTL of 487e37a passed in 27 min 49 s on a loaded
-machine: 592 passed and 20 strict expected failures in the suites other
-than the top-level cases (two tests more than before), and 8 passed and
-36 strict expected failures in the top-level cases, as before.
+`make test` on the RTL of 487e37a, before the last readout change,
+passed in 27 min 49 s on a loaded machine: 592 passed and 20 strict
+expected failures in the suites other than the top-level cases (two
+tests more than before), and 8 passed and 36 strict expected failures in
+the top-level cases, as before.
 
 The endcap image of 1b9654f was synthesized with `flow/synth.sh`
 (21 minutes) and `scripts/crossings.py` run on it. It found the two new
@@ -172,9 +180,9 @@ transmitter registers that sample the length memory and the two listed
 groups that no longer do, all four fixed in `constraints/crossings.tsv`,
 and then gave 113 groups and no error. Packed, that image holds 89,270
 LUT positions, 58,230 flip-flops and 157 block RAMs. The barrel image
-of the final RTL (487e37a) gave 113 groups and no error as well.
+of 487e37a gave 113 groups and no error as well.
 
-The same tree, synthesized for the endcap with the hierarchy kept
+The tree of 487e37a, synthesized for the endcap with the hierarchy kept
 (`flow/synth_units.sh`, 17 minutes), gives the row 9,734 LUT positions,
 5,317 flip-flops and 12 block RAMs, against 9,978, 4,982 and 12 at
 02d4063 (run record 2026-12-22-full-chip-reworks). The flip-flops added
@@ -184,8 +192,10 @@ are the pipeline registers of sections 2.2 and 2.3.
 
 The endcap's crossings were checked on 1b9654f only. The host tree
 changed after it only inside the MAC domains, and the barrel check of
-the final RTL covers the shell. No routed crossing delay and no hold
-figure exists. The
-assembly times of the specification's section 9.3.4 are arithmetic,
-not measured. The top-level testbench still drives the PHY idle, so no
-top-level case reads an event or a counter over UDP.
+487e37a covers the shell. The last readout change (84aaa8b) changed no
+register that crosses a clock and was not synthesized in a full image or
+run through `make test`, only through the readout tests. No routed
+crossing delay and no hold figure exists. The assembly times of the
+specification's section 9.3.4 are arithmetic, not measured. The
+top-level testbench still drives the PHY idle, so no top-level case
+reads an event or a counter over UDP.

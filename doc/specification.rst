@@ -2083,9 +2083,9 @@ are filled from the full-size run records.
 The endcap column is the hierarchical synthesis of run record
 2026-12-22-full-chip-reworks (counts before packing, tree 02d4063),
 except the row of the register bus, Ethernet, readout and commands,
-which is the same synthesis of tree 487e37a (run record 2026-12-23-ooc-
-host-readout-area), the barrel column the out-of-context runs of the two
-units that depend on the image (run records 2026-12-22-ooc-map-rework
+which is the same synthesis of tree 487e37a (run record
+2026-12-23-ooc-host-readout-area), the barrel column the out-of-context
+runs of the two units that depend on the image (run records 2026-12-22-ooc-map-rework
 and 2026-12-22-ooc-core-boundary), and the totals the packed flat
 netlists of tree 28937bc. Every unit but the map store is over its row,
 and the complete images exceed the device (section 15.5 and the run

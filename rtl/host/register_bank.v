@@ -371,8 +371,6 @@ module register_bank #(
     initial network_hold = 4'd0;
     wire       network_register = pending_address[11:3] == 9'h006 &&
                                    !(pending_address[2] && pending_address[1:0] != 2'd0);
-    // The readout copies its registers into the core domain on the same
-    // toggle
     wire       readout_register = pending_address[11:2] == 10'h003 && pending_address[1:0] != 2'd3;
     wire       toggled_register = network_register || readout_register;
     wire       write_control_now = pending_write && !in_memory(pending_address) &&
@@ -571,8 +569,8 @@ module register_bank #(
     // Counter words 0x040 to 0x079
     // ------------------------------------------------------------------
     // The 48 words of the other units are read through one registered
-    // enable per word and an AND-OR, which maps to about two thirds of the
-    // LUTs of a multiplexer on the address bits.
+    // enable per word and an AND-OR, which maps to about three quarters of
+    // the LUTs of a multiplexer on the address bits.
     localparam COUNTER_WORDS = 48;
 
     wire [COUNTER_WORDS*32-1:0] counter_words = {

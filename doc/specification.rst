@@ -1388,9 +1388,10 @@ The network registers (``IP_ADDRESS``, ``MAC_LOW``, ``MAC_HIGH``,
 within 1 us of their write, without waiting for a configuration
 snapshot. A frame whose reception started before a new address took
 effect in the ``rgmii_rx`` domain is checked against the old one. After
-each change of a network register, a further write of one, or of
-``COMMAND``, waits 16 control cycles (256 ns), so that both MAC domains
-copy stable values.
+each change of a network or readout register (``READOUT_FRAMES``,
+``TOWER_MAP_PRESCALE``, ``READOUT_HIGH``), a further write of one of
+them, or of ``COMMAND``, waits 16 control cycles (256 ns), so that both
+MAC domains and the readout copy stable values.
 
 The PHY is managed through ``MDIO_COMMAND`` and ``MDIO_STATUS``. A write
 of ``MDIO_COMMAND`` starts one clause-22 transaction: 32 preamble bits,
@@ -1598,9 +1599,9 @@ holds.
 The host therefore sees every lost event as a gap in the accept numbers.
 A core reset empties the accept queue and abandons the event being
 written. Their numbers are missing from the event stream and are not
-counted. A reset of ``rgmii_tx`` frees the event at the head of the
-buffer if its sending had started, and leaves the other events in
-place.
+counted. A reset of ``rgmii_tx`` returns the buffer's read side to the
+first byte of the event at its head, which is then sent again whole, and
+leaves the other events in place (section 9.1).
 
 9.3.3 Histories and the longest accept delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1624,7 +1625,10 @@ frame *A* reaches the core between board frames *A* and *A* + 40 (a send
 window of 28 frames, a pin offset of up to 39 ref cycles and the link
 latency). The search covers the blocks from the one that holds frame
 *A* - 1 to the one that holds frame *A* + 44. It runs before the cluster
-search, on four link pairs side by side.
+search, on four link pairs side by side, and the pairs hand their hits
+of frame *A* to the event in turn, one core cycle in four each. A hit
+therefore waits up to three cycles for its pair's turn, during which
+that pair's scan stops.
 
 The history-incomplete flag is set, and the records of that kind are
 left out or cut short, in the cases below.
@@ -1659,12 +1663,14 @@ is about board frame *A* + 105 with the defaults and *R* = 2.
 
 The searches read one record per core cycle and link pair. A cluster
 that is kept takes four core cycles to be written into the buffer and a
-hit three. The hit that takes the last key of a bitmap word takes four,
-because the first-set search trails the bitmap summary by two cycles,
-which adds at most 16 cycles to a tower map. At the highest history rate an event with *R* = 2 and 30
-clusters takes about 350 core cycles (2.8 us), and its tower map about
-140 cycles more. With ``TOWER_MAP_PRESCALE`` = 16 the mean is about 2.9
-us per event, below the 5 us between accepts at 200 kHz.
+hit three. A record that takes the last key of its bitmap word takes
+five, because the summary bit of an emptied word is cleared a cycle
+after the pick and the first-set search trails the summary by two more.
+This adds at most one cycle per cluster and 32 cycles to a tower map.
+At the highest history rate an event with *R* = 2 and 30 clusters takes
+about 380 core cycles (3.0 us), and its tower map about 170 cycles more.
+With ``TOWER_MAP_PRESCALE`` = 16 the mean is about 3.1 us per event,
+below the 5 us between accepts at 200 kHz.
 
 10 Registers
 ============
@@ -1684,8 +1690,12 @@ the flush's clear, during which every hit is discarded and every
 trigger word is a flush word. All units therefore use the same values
 for every frame. A write in the same cycle as the start of a load is
 taken by that load or the next one. The network and readout registers
-and ``PHY_CONTROL`` take effect at once in the control domain, and the
-network registers reach the MAC domains within 1 us (section 9.1). The
+and ``PHY_CONTROL`` take effect at once in the control domain, the
+network registers reach the MAC domains within 1 us (section 9.1), and
+the readout registers reach the readout in the core domain within eight
+core cycles (64 ns) of the write. There ``READOUT_FRAMES`` applies from
+the next event whose assembly starts, ``TOWER_MAP_PRESCALE`` from the
+next accept and ``READOUT_HIGH`` at once. The
 link domains copy ``SEND_WINDOW`` and ``PIN_OFFSET`` while
 ``config_update`` is high. ``HALO_OFFSET`` must equal the neighbor's
 ``TIME_OFFSET`` of its edge column, because the neighbor link carries
@@ -2147,7 +2157,7 @@ are filled from the full-size run records.
    Timing and shape engines (8)                   7,200    8,800    8    as endcap               10,690 / 8,112 / 8
    Cluster queue, retimer, trigger link           3,000    3,000    16   as endcap               4,061 / 4,260 / 23
    Time histograms and scope                      2,400    1,800    36   as endcap               3,733 / 1,620 / 36
-   Register bus, Ethernet, readout, commands      5,000    4,500    12   as endcap               9,978 / 4,982 / 12
+   Register bus, Ethernet, readout, commands      5,000    4,500    12   as endcap               9,734 / 5,317 / 12
    Timeline, clocks, command receiver, top level  1,200    2,000    0    as endcap               1,831 / 3,973 / 0
    Reserve for the second candidate class         800      800      0    --                      --
    Total, packed full chip                        61,800   59,000   194  86,493 / 59,531 / 161   89,136 / 57,852 / 157
@@ -2799,34 +2809,46 @@ from the pieces below. A byte-wide CRC-32 is 32 flip-flops and about
    ==========================================  =====  =====  ===
 
 The counter copies that the other domains pass to the control domain
-are counted with their units. The receive and transmit buffers are one
+are not part of the host part. The receive and transmit buffers are one
 block RAM each (1,024 words of 18 bits, two bytes a word), so both sides
 move two bytes per control cycle and the protocol engine keeps up with
-the line rate. The fourth block RAM of the host part is kept free. The
-figures above are estimates.
+the line rate. The figures above are estimates.
 
-Out of context (run record 2026-12-22-ooc-host-port) the host part
-packs to the figures below, which miss the LUT and flip-flop rows.
+Out of context (run records 2026-12-22-ooc-host-port and
+2026-12-23-ooc-host-readout-area) the host part packs to the figures
+below, which miss the LUT and flip-flop rows.
 
 .. table:: Host part measured out of context
 
    ===================================  =====  =====  =======  ===
    Piece                                LUT    FF     DPR16X4  EBR
    ===================================  =====  =====  =======  ===
-   Host part, packed (TRELLIS_COMB)     5,548  2,656  16       3
-   Register bank read path over the     1,690  --     --       --
-   48 counter words of other units
-   (LUT4 in synthesis)
+   Host part, packed (TRELLIS_COMB)     5,340  2,839  16       3
+   Register bank                        1,779  438    --       1
+   Read path over the 48 counter words  1,132  48     --       --
+   of other units (part of the bank)
+   Protocol engine                      1,278  501    --       --
+   Transmit MAC with its CRC            729    362    --       --
+   Receive MAC with its CRC             706    497    --       --
    ===================================  =====  =====  =======  ===
 
-The read path's estimate left out the multiplexer over the counter words
-that the other units pass as parallel buses. Each input bit costs about
-one LUT, so these 1,536 bits alone take more than half of the host
-part's row.
+The pieces are LUT4 plus two per ``CCU2C`` from synthesis with the
+hierarchy kept, which is a little below the packed count. The read
+path's estimate left out the counter words that the other units pass as
+parallel buses, 1,536 bits. They are read through one registered enable
+per word and an AND-OR, in which a LUT4 takes two words' bits and an OR
+tree of 24 inputs follows, about 1,050 LUT4 over the 32 bits. A
+multiplexer on the address bits took 1,478. A read path much below this needs the
+counters in a RAM, written by the domain that counts them, because any
+logic that selects among the parallel buses takes at least one LUT input
+per bit. The top level's synchronizers of these words hold about 3,550
+flip-flops, those of the core counters (about 700) in this row and the
+rest in the row of section 15.10.
 
-The readout takes about 1,500 LUT positions, 1,000 flip-flops and 9 of
-the row's 12 block RAMs, which leaves 2 for the host port beside the
-configuration memory. Its block RAMs are counted below.
+The readout was estimated at about 1,500 LUT positions and 1,000
+flip-flops, within its share, and takes 9 of the row's 12 block RAMs,
+which leaves 2 for the host port beside the configuration memory. Its
+block RAMs are counted below.
 
 .. table:: Readout block RAMs
 
@@ -2855,13 +2877,20 @@ for their history's write port (8 x 31), the write positions (72), the
 bitmap summary (128), the event being assembled (about 150), the buffer
 pointers and their Gray copies (about 100) and the counters (48).
 
-The out-of-context run measured 4,698 LUT positions and 1,814
-flip-flops after packing, 3,198 positions and 814 flip-flops over the
-readout's part of the row. Synthesis without flattening gives the four
-hit histories 265 positions (LUT4 plus two per ``CCU2C``) and 168
-flip-flops each, the event buffer 194 and 76, and the assembly (accept
-queue, block notes, cluster scan, key bitmap with its two-stage
-first-set search, and sequence) 2,630 and 1,024.
+The out-of-context run measured 4,736 LUT positions and 1,966
+flip-flops after packing (run record 2026-12-23-ooc-host-readout-area),
+against the estimate of 1,500 and 1,000 and the share of 2,000 and
+2,000.
+Synthesis without flattening gives each of the four hit histories 304
+positions (LUT4 plus two per ``CCU2C``) and 178 flip-flops, the event
+buffer 194 and 76, and the assembly (accept queue, block notes, cluster
+scan, key bitmap with its two-stage first-set search, and sequence)
+2,430 and 1,136 with 95 ``DPR16X4``. The key bitmap, its summary and
+search and the key map, which sort the records, and the 20-bit frame
+arithmetic of the age and block checks, with about 510 positions in
+carry chains, take most of the assembly. The flip-flops above the
+estimate are mostly pipeline registers added for the core clock target,
+which the readout still misses at 152.86 to 159.29 MHz.
 
 15.10 Timeline, clocks and top level
 ------------------------------------

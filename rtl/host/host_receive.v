@@ -139,6 +139,7 @@ module host_receive #(
     reg [3:0]  closing;
 
     wire       body_end  = state == BODY && !data_valid;
+
     wire [15:0] word     = {previous, data};
     wire [31:0] crc_next;
 
@@ -207,37 +208,42 @@ module host_receive #(
     reg        payload_add;
 
 
-    // Byte ranges of the fixed header fields, decoded once from the index
-    function automatic [8:0] ranges;
+    // The ranges and the first bytes of the address fields are decoded a
+    // cycle ahead of their byte. The index steps on every byte of the body,
+    // so the byte before each range is decoded.
+    function automatic [8:0] ranges_after;
         input [5:0] position;
         begin
-            ranges[0] = position >= 6'd6  && position <= 6'd11;
-            ranges[1] = position >= 6'd14 && position <= 6'd21;
-            ranges[2] = position >= 6'd26 && position <= 6'd29;
-            ranges[3] = position >= 6'd28 && position <= 6'd31;
-            ranges[4] = position >= 6'd30 && position <= 6'd33;
-            ranges[5] = position >= 6'd38 && position <= 6'd41;
-            ranges[6] = position >= 6'd15 && position <= 6'd33;
-            ranges[7] = position >= 6'd27 && position <= 6'd33;
-            ranges[8] = position >= 6'd34;
+            ranges_after[0] = position >= 6'd5  && position <= 6'd10;
+            ranges_after[1] = position >= 6'd13 && position <= 6'd20;
+            ranges_after[2] = position >= 6'd25 && position <= 6'd28;
+            ranges_after[3] = position >= 6'd27 && position <= 6'd30;
+            ranges_after[4] = position >= 6'd29 && position <= 6'd32;
+            ranges_after[5] = position >= 6'd37 && position <= 6'd40;
+            ranges_after[6] = position >= 6'd14 && position <= 6'd32;
+            ranges_after[7] = position >= 6'd26 && position <= 6'd32;
+            ranges_after[8] = position >= 6'd33;
         end
     endfunction
 
-    reg [8:0] field;
-    wire      early = index[10:6] == 5'd0;
+    reg  [8:0] field;
+    reg  [3:0] field_first;
+    wire       early = index[10:6] == 5'd0;
 
-    always @(*) begin
-        field = 9'd0;
-        if (early)
-            field = ranges(index[5:0]);
-        field[8] = field[8] || !early;
+    always @(posedge clock) begin
+        field       <= state != BODY ? 9'd0 : early ? ranges_after(index[5:0]) : 9'h100;
+        field_first <= {4{state == BODY && early}} &
+                       {index[5:0] == 6'd37, index[5:0] == 6'd29, index[5:0] == 6'd27, index[5:0] == 6'd25};
     end
     reg  [10:0] payload_left;
 
     // Terms of the ICMP or UDP sum. A UDP datagram adds its pseudo-header
     // on the way: the protocol byte, both addresses, and its length twice
     // (once as a ones' complement rotation).
-    wire udp = protocol == 8'd17;
+    // The protocol test and the count of payload bytes left are kept as
+    // flags beside their registers, off the path into the sums
+    reg  udp;
+    reg  payload_live, payload_last;
 
     always @(*) begin
         payload_add  = 1'b0;
@@ -247,12 +253,38 @@ module host_receive #(
             payload_term = {8'd0, data};
         end else if (index[0] && field[7] && udp)
             payload_add = 1'b1;
-        else if (field[8] && payload_left != 11'd0) begin
-            payload_add = index[0] || payload_left == 11'd1;
+        else if (field[8] && payload_live) begin
+            payload_add = index[0] || payload_last;
             if (!index[0])
                 payload_term = {data, 8'd0};
             else if (early && index[5:0] == 6'd39 && udp)
                 payload_term = {word[14:0], word[15]};
+        end
+    end
+
+    // The destination address is compared with a byte chosen a cycle
+    // ahead on a one-hot step, so that the compare does not wait for the
+    // index decode
+    reg [5:0] mac_step;
+    reg [7:0] mac_expected;
+
+    always @(posedge clock) begin
+        if (state != BODY) begin
+            mac_step     <= 6'b000001;
+            mac_expected <= mac_address[47:40];
+        end else if (data_valid) begin
+            mac_step <= {mac_step[4:0], 1'b0};
+            case (1'b1)
+                mac_step[0]: mac_expected <= mac_address[39:32];
+                mac_step[1]: mac_expected <= mac_address[31:24];
+                mac_step[2]: mac_expected <= mac_address[23:16];
+                mac_step[3]: mac_expected <= mac_address[15:8];
+                default:     mac_expected <= mac_address[7:0];
+            endcase
+            if (mac_step != 6'd0) begin
+                mac_match <= (mac_step[0] || mac_match) && data == mac_expected;
+                broadcast <= (mac_step[0] || broadcast) && data == 8'hFF;
+            end
         end
     end
 
@@ -264,30 +296,6 @@ module host_receive #(
             // addresses and type, all within the first 64 bytes
             if (index[10:6] == 5'd0)
                 case (index[5:0])
-                    6'd0: begin
-                        mac_match <= data == mac_address[47:40];
-                        broadcast <= data == 8'hFF;
-                    end
-                    6'd1: begin
-                        mac_match <= mac_match & (data == mac_address[39:32]);
-                        broadcast <= broadcast & (data == 8'hFF);
-                    end
-                    6'd2: begin
-                        mac_match <= mac_match & (data == mac_address[31:24]);
-                        broadcast <= broadcast & (data == 8'hFF);
-                    end
-                    6'd3: begin
-                        mac_match <= mac_match & (data == mac_address[23:16]);
-                        broadcast <= broadcast & (data == 8'hFF);
-                    end
-                    6'd4: begin
-                        mac_match <= mac_match & (data == mac_address[15:8]);
-                        broadcast <= broadcast & (data == 8'hFF);
-                    end
-                    6'd5: begin
-                        mac_match <= mac_match & (data == mac_address[7:0]);
-                        broadcast <= broadcast & (data == 8'hFF);
-                    end
                     6'd13: begin
                         arp_type <= word == 16'h0806;
                         ip_type  <= word == 16'h0800;
@@ -295,7 +303,10 @@ module host_receive #(
                     6'd14: ip_version <= data == 8'h45;
                     6'd17: total_length <= word;
                     6'd21: whole_datagram <= (word & 16'h3FFF) == 16'd0;
-                    6'd23: protocol <= data;
+                    6'd23: begin
+                        protocol <= data;
+                        udp      <= data == 8'd17;
+                    end
                     6'd34: echo_request <= data == 8'h08;
                     6'd35: echo_request <= echo_request & (data == 8'h00);
                     6'd37: destination_port <= word;
@@ -305,10 +316,15 @@ module host_receive #(
                 endcase
 
             // bytes of the ICMP message or UDP datagram still to come
-            if (index == 11'd33)
+            if (index == 11'd33) begin
                 payload_left <= total_length[15:11] != 5'd0 ? 11'd0 : total_length[10:0] - 11'd20;
-            else if (field[8] && payload_left != 11'd0)
+                payload_live <= total_length[15:11] == 5'd0 && total_length[10:0] != 11'd20;
+                payload_last <= total_length[15:11] == 5'd0 && total_length[10:0] == 11'd21;
+            end else if (field[8] && payload_live) begin
                 payload_left <= payload_left - 11'd1;
+                payload_live <= payload_left != 11'd1;
+                payload_last <= payload_left == 11'd2;
+            end
 
             if (field[0])
                 source_mac <= {source_mac[39:0], data};
@@ -318,16 +334,16 @@ module host_receive #(
 
             // byte-serial address compares
             if (field[2])
-                source_is_host <= (index == 11'd26 || source_is_host) &&
+                source_is_host <= (field_first[0] || source_is_host) &&
                                   data == octet_of(host_ip_address, index[1:0] + 2'd2);
             if (field[3])
-                sender_is_host <= (index == 11'd28 || sender_is_host) &&
+                sender_is_host <= (field_first[1] || sender_is_host) &&
                                   data == octet_of(host_ip_address, index[1:0]);
             if (field[4])
-                destination_match <= (index == 11'd30 || destination_match) &&
+                destination_match <= (field_first[2] || destination_match) &&
                                      data == octet_of(ip_address, index[1:0] + 2'd2);
             if (field[5])
-                target_match <= (index == 11'd38 || target_match) &&
+                target_match <= (field_first[3] || target_match) &&
                                 data == octet_of(ip_address, index[1:0] + 2'd2);
 
             // ones' complement sums, each carry added back with the next
@@ -440,9 +456,11 @@ module host_receive #(
         end
 
     reg [31:0] learnt_host_ip;
+    reg        learn;
 
     always @(posedge clock) begin
         commit <= 1'b0;
+        learn  <= 1'b0;
 
         if (closing[2] && !reset) begin
             if (!fcs_good)
@@ -464,13 +482,17 @@ module host_receive #(
                         commit      <= !overflow;
                         commit_kind <= take_arp ? KIND_ARP : take_echo ? KIND_ECHO : KIND_REGISTER;
                     end
-                    if (from_host) begin
-                        learnt_mac     <= source_mac;
-                        learnt_valid   <= 1'b1;
-                        learnt_host_ip <= host_ip_address;
-                    end
+                    learn <= from_host;
                 end
             end
+        end
+
+        // learnt a cycle after the decision, because its enable reaches
+        // 81 flip-flops
+        if (learn) begin
+            learnt_mac     <= source_mac;
+            learnt_valid   <= 1'b1;
+            learnt_host_ip <= host_ip_address;
         end
 
         // a new host address forgets the learnt MAC
@@ -484,6 +506,7 @@ module host_receive #(
         commit          = 1'b0;
         record_start    = 11'd0;
         learnt_valid    = 1'b0;
+        learn           = 1'b0;
         frame_toggle    = 1'b0;
         fcs_toggle      = 1'b0;
         length_toggle   = 1'b0;

@@ -10,7 +10,7 @@ module readout (
     input  wire         reset,
     input  wire         control_reset,
 
-    input  wire         config_update,
+    input  wire         settings_toggle,
     input  wire [2:0]   cfg_readout_frames,
     input  wire [15:0]  cfg_tower_map_prescale,
     input  wire [7:0]   cfg_readout_high,
@@ -58,8 +58,6 @@ module readout (
 
     localparam [10:0] LARGEST_EVENT = 11'd368;
     localparam [10:0] PAYLOAD_LIMIT = 11'd1472;
-    localparam [19:0] AGE_LIMIT     = 20'd240;
-    localparam [19:0] AHEAD_LIMIT   = 20'd64;
 
     function automatic [3:0] lowest_of_16;
         input [15:0] bits;
@@ -91,32 +89,34 @@ module readout (
     // Settings from the control domain
     // ------------------------------------------------------------------------
 
-    reg  [2:0]  frames_meta,   frames_setting;
-    reg  [15:0] prescale_meta, prescale_setting;
-    reg  [7:0]  high_meta,     high_setting;
+    // The register bank toggles settings_toggle after each change and then
+    // holds the registers for 16 control cycles, which covers the three
+    // core cycles that the copy below takes to follow.
+    reg  [2:0]  settings_sync;
+    reg  [2:0]  frames_setting;
+    reg  [15:0] prescale_setting;
+    reg  [7:0]  high_setting;
+    reg  [15:0] last_map;
 
     initial begin
-        frames_meta      = 3'd2;
+        settings_sync    = 3'd0;
         frames_setting   = 3'd2;
-        prescale_meta    = 16'd16;
         prescale_setting = 16'd16;
-        high_meta        = 8'd8;
         high_setting     = 8'd8;
+        last_map         = 16'd15;
     end
 
     always @(posedge clock) begin
-        if (config_update) begin
-            frames_meta      <= cfg_readout_frames;
-            frames_setting   <= frames_meta;
-            prescale_meta    <= cfg_tower_map_prescale;
-            prescale_setting <= prescale_meta;
-            high_meta        <= cfg_readout_high;
-            high_setting     <= high_meta;
+        settings_sync <= {settings_sync[1:0], settings_toggle};
+        if (settings_sync[2] != settings_sync[1]) begin
+            frames_setting   <= cfg_readout_frames;
+            prescale_setting <= cfg_tower_map_prescale;
+            high_setting     <= cfg_readout_high;
         end
+        last_map <= prescale_setting == 16'd0 ? 16'd0 : prescale_setting - 16'd1;
     end
 
     wire [1:0]  span     = frames_setting[2] ? 2'd3 : frames_setting[1:0];
-    wire [15:0] last_map = prescale_setting == 16'd0 ? 16'd0 : prescale_setting - 16'd1;
 
     // ------------------------------------------------------------------------
     // Accept queue
@@ -199,7 +199,9 @@ module readout (
                               && sweep_frame[1:0] == 2'd0 && sweep_band == 2'd0;
 
     wire [71:0] hit_counts;
+    (* ram_style = "distributed" *)
     reg  [71:0] hit_notes [0:31];
+    (* ram_style = "distributed" *)
     reg  [9:0]  cluster_notes [0:63];
     reg  [31:0] hit_noted;
     reg  [63:0] cluster_noted;
@@ -253,7 +255,8 @@ module readout (
                      FETCH    = 4'd9,
                      SECOND   = 4'd10,
                      HEADER   = 4'd11,
-                     COMMIT   = 4'd12;
+                     COMMIT   = 4'd12,
+                     SETTLE   = 4'd13;
 
     reg  [3:0]  state;
     reg  [31:0] number;
@@ -262,6 +265,7 @@ module readout (
     reg         tower_map;
     reg  [1:0]  event_span;
     reg  [19:0] cluster_target;
+    reg  [15:0] range_first;
     reg  [19:0] hit_target;
     reg  [5:0]  cluster_first;
     reg  [4:0]  hit_first;
@@ -286,13 +290,21 @@ module readout (
 
     wire [57:0] head_accept = accepts[queue_read[3:0]];
 
-    // One read of each note memory, the first block and then the last
-    wire [71:0] hit_note     = hit_notes[state == FIRST ? hit_first : hit_target[7:3]];
-    wire [9:0]  cluster_note = cluster_notes[state == FIRST ? cluster_first : cluster_target[7:2]];
+    // One read of each note memory, the first block in FIRST and the last
+    // in LAST, at an address chosen a cycle ahead
+    reg  [4:0]  hit_note_block;
+    reg  [5:0]  cluster_note_block;
+
+    always @(posedge clock) begin
+        hit_note_block     <= state == FIRST ? hit_target[7:3] : hit_first;
+        cluster_note_block <= state == FIRST ? cluster_target[7:2] : cluster_first;
+    end
+
+    wire [71:0] hit_note     = hit_notes[hit_note_block];
+    wire [9:0]  cluster_note = cluster_notes[cluster_note_block];
 
     // Ages against the board and sweep counts, on the low 20 bits
     wire [19:0] board_age    = frame[19:0] - accepted[19:0];
-    wire [19:0] board_ahead  = accepted[19:0] - frame[19:0];
     wire [19:0] sweep_age    = sweep_frame[19:0] - accepted[19:0];
     // Only the sign of the gaps is used
     /* verilator lint_off UNUSEDSIGNAL */
@@ -305,12 +317,21 @@ module readout (
     reg         clusters_noted;
     reg         hits_noted;
 
-    // An accept older than the age limit, or further ahead of the board
-    // frame than AHEAD_LIMIT, starts at once and is flagged incomplete, so
-    // that a wrong accept frame cannot hold the queue.
+    // Ages above 240 frames (0xF0), as a bit pattern without a carry chain
+    function automatic past_age_limit;
+        input [19:0] age;
+        begin
+            past_age_limit = age[19:8] != 12'd0 || (age[7:4] == 4'hF && age[3:0] != 4'd0);
+        end
+    endfunction
+
+    // An accept older than 240 frames, or more than 64 frames ahead of the
+    // board frame, starts at once and is flagged incomplete, so that a
+    // wrong accept frame cannot hold the queue. An accept 1 to 64 frames
+    // ahead has a board age in the last block of 64 below 2^20.
     always @(posedge clock) begin
-        stale          <= board_age > AGE_LIMIT && board_ahead > AHEAD_LIMIT;
-        sweep_stale    <= sweep_age > AGE_LIMIT && !sweep_age[19];
+        stale          <= past_age_limit(board_age) && board_age[19:6] != 14'h3FFF;
+        sweep_stale    <= past_age_limit(sweep_age) && !sweep_age[19];
         clusters_noted <= cluster_block_valid && !cluster_gap[19];
         hits_noted     <= hit_block_valid && !hit_gap[19];
     end
@@ -356,6 +377,13 @@ module readout (
     reg          buffer_write;
     reg  [9:0]   buffer_address;
     reg  [31:0]  buffer_data;
+    reg  [31:0]  list_high;
+    reg          from_list;
+
+    // The first word of a record goes from the list's output to its own
+    // register, with no choice in between, because the block RAM's clock
+    // to output takes most of the cycle. Other words use buffer_data.
+    wire [31:0]  buffer_word = from_list ? list_high : buffer_data;
     reg          commit;
     reg  [10:0]  commit_length;
 
@@ -368,7 +396,7 @@ module readout (
         .clock         (clock),
         .write_enable  (buffer_write),
         .write_address (buffer_address),
-        .write_data    (buffer_data),
+        .write_data    (buffer_word),
         .commit        (commit),
         .commit_length (commit_length),
         .freed_words   (freed_words),
@@ -391,8 +419,12 @@ module readout (
         record_fits <= payload_next <= {1'b0, PAYLOAD_LIMIT};
     end
 
+    // Room for the largest event, a cycle old, which can only understate it
+    reg         buffer_short;
+
     always @(posedge clock) begin
         readout_high <= {3'd0, write_end - freed_words} > {high_setting, 6'd0};
+        buffer_short <= stored_words > 11'd1024 - LARGEST_EVENT || stored_events >= 5'd16;
     end
 
     // ------------------------------------------------------------------------
@@ -428,6 +460,7 @@ module readout (
 
                 // Frames that bound both searches
                 LOAD: begin
+                    range_first    <= accepted[15:0] - {14'd0, event_span};
                     cluster_target <= ((accepted[19:0] + {18'd0, event_span} + 20'd48) | 20'd3) + 20'd1;
                     hit_target     <= ((accepted[19:0] + 20'd44) | 20'd7) + 20'd1;
                     cluster_first  <= first_word_frame[7:2];
@@ -450,7 +483,7 @@ module readout (
                         search_hits     <= noting && !stale && tower_map
                                            && hit_noted[hit_first]
                                            && hit_noted[hit_target[7:3]];
-                        if (stored_words > 11'd1024 - LARGEST_EVENT || stored_events >= 5'd16) begin
+                        if (buffer_short) begin
                             start_dropped <= 1'b1;
                             state         <= IDLE;
                         end else begin
@@ -507,7 +540,8 @@ module readout (
                     end else begin
                         buffer_write   <= 1'b1;
                         buffer_address <= write_end[9:0];
-                        buffer_data    <= list_data[63:32];
+                        list_high      <= list_data[63:32];
+                        from_list      <= 1'b1;
                         list_word      <= list_data[31:0];
                         payload        <= payload_next[10:0];
                         write_end      <= write_end + 11'd1;
@@ -528,14 +562,24 @@ module readout (
                         buffer_write   <= 1'b1;
                         buffer_address <= write_end[9:0];
                         buffer_data    <= list_word;
+                        from_list      <= 1'b0;
                         write_end      <= write_end + 11'd1;
                     end
+                    if (word_emptied) begin
+                        state <= SETTLE;
+                    end else begin
+                        state <= |group_any ? PICK : HEADER;
+                    end
+                end
+
+                SETTLE: begin
                     state <= |group_any ? PICK : HEADER;
                 end
 
                 HEADER: begin
                     buffer_write   <= 1'b1;
                     buffer_address <= committed_end[9:0] + {8'd0, header_step};
+                    from_list      <= 1'b0;
                     header_step    <= header_step + 2'd1;
                     case (header_step)
                         2'd0:    buffer_data <= number;
@@ -616,18 +660,20 @@ module readout (
     reg         cluster_pending;
     reg         cluster_lost;
     reg         cluster_found;
+    reg         cluster_harm;
     reg  [10:0] cluster_key;
     reg  [63:0] cluster_record;
 
     // Record {lost 68, frame 67:52, position 51:44, sum 43:27, pattern 26:18,
     // count 17:14, mean 13:6, late, narrow, energy, invalid touch,
     // incomplete halo, possible duplicate}
-    wire [15:0] frame_offset   = history_read_data[67:52] - accepted[15:0];
-    wire [15:0] shifted_offset = frame_offset + {14'd0, event_span};
+    // Frames are counted from A - R, which is taken once per event
+    wire [15:0] range_offset   = history_read_data[67:52] - range_first;
+    wire [2:0]  frame_offset   = range_offset[2:0] - {1'b0, event_span};
     // Ages are taken when the record is read, with two records of margin
     // for the write pointer's delay
     wire [9:0]  cluster_age    = history_written - cluster_position;
-    wire        in_frames      = shifted_offset <= {13'd0, event_span, 1'b0};
+    wire        in_frames      = range_offset[15:3] == 13'd0 && range_offset[2:0] <= {event_span, 1'b0};
     wire        cluster_match  = !cluster_lost && in_frames;
     wire        cluster_taken  = cluster_found;
     wire        cluster_use    = cluster_pending && (!cluster_match || !cluster_found || cluster_taken);
@@ -636,9 +682,9 @@ module readout (
 
     assign history_read_enable  = cluster_issue;
     assign history_read_address = cluster_position[8:0];
-    assign cluster_scan_busy    = cluster_scanning || cluster_pending || cluster_found;
+    assign cluster_scan_busy    = cluster_scanning || cluster_pending || cluster_found || cluster_harm;
 
-    wire [2:0]  key_frame = frame_offset[2:0] + 3'd3;
+    wire [2:0]  key_frame = frame_offset + 3'd3;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -646,6 +692,7 @@ module readout (
             cluster_pending  <= 1'b0;
             cluster_found    <= 1'b0;
             cluster_damaged  <= 1'b0;
+            cluster_harm     <= 1'b0;
         end else begin
             if (cluster_scan_start) begin
                 cluster_scanning <= 1'b1;
@@ -664,7 +711,10 @@ module readout (
                 cluster_pending <= 1'b0;
             end
 
-            if (cluster_use && (cluster_lost || (in_frames && history_read_data[68]))) begin
+            // A damaged record is marked a cycle after its use, to keep the
+            // frame compare off the mark's enable
+            cluster_harm <= cluster_use && (cluster_lost || (in_frames && history_read_data[68]));
+            if (cluster_harm) begin
                 cluster_damaged <= 1'b1;
             end
 
@@ -695,21 +745,25 @@ module readout (
     // word counts as zero while its summary bit is clear, which empties the
     // bitmap in one cycle.
     reg  [10:0] insert_key;
+    reg  [15:0] insert_group;
+    reg         placed_write;
+    reg  [6:0]  placed_word_number;
     reg  [63:0] insert_record;
 
+    // The four hit scans hand over in turn, one cycle in four each, so
+    // that neither a scan's frame compare nor the insert's record choice
+    // waits for the other scans. Matching hits are a small share of the
+    // records scanned, so the turns cost little time.
+    reg  [3:0]  hit_turn;
+
+    initial hit_turn = 4'b0001;
+
+    always @(posedge clock) begin
+        hit_turn <= {hit_turn[2:0], hit_turn[3]};
+    end
+
     always @(*) begin
-        found_taken = 4'd0;
-        if (!cluster_found) begin
-            if (found_valid[0]) begin
-                found_taken[0] = 1'b1;
-            end else if (found_valid[1]) begin
-                found_taken[1] = 1'b1;
-            end else if (found_valid[2]) begin
-                found_taken[2] = 1'b1;
-            end else if (found_valid[3]) begin
-                found_taken[3] = 1'b1;
-            end
-        end
+        found_taken = found_valid & hit_turn & {4{!cluster_found}};
     end
 
     integer f;
@@ -720,8 +774,8 @@ module readout (
         taken_position = 8'd0;
         taken_hit      = 32'd0;
         for (f = 0; f < 4; f = f + 1) begin
-            taken_position = taken_position | (found_position[8*f +: 8] & {8{found_taken[f]}});
-            taken_hit      = taken_hit | (found_hit[32*f +: 32] & {32{found_taken[f]}});
+            taken_position = taken_position | (found_position[8*f +: 8] & {8{hit_turn[f]}});
+            taken_hit      = taken_hit | (found_hit[32*f +: 32] & {32{hit_turn[f]}});
         end
     end
 
@@ -734,12 +788,15 @@ module readout (
         if (cluster_taken) begin
             insert_key    <= cluster_key;
             insert_record <= cluster_record;
+            insert_group  <= summary[16*cluster_key[10:8] +: 16];
         end else begin
             insert_key    <= {3'd7, taken_position};
             insert_record <= {taken_hit, 32'd0};
+            insert_group  <= summary[112 +: 16];
         end
     end
 
+    (* ram_style = "distributed" *)
     reg  [15:0] bitmap [0:127];
     // Inserts and emission never share a cycle
     (* ram_style = "block", no_rw_check *)
@@ -754,10 +811,11 @@ module readout (
     reg  [10:0] placing_key;
     reg  [63:0] placing_record;
     reg  [15:0] placing_word;
-    reg  [15:0] pick_word;
 
     wire        picking        = state == PICK;
-    wire [6:0]  read_address   = insert_valid ? insert_key[10:4] : next_word;
+    // The bitmap is read at a register that takes the word of an insert's
+    // key with the key and follows next_word otherwise
+    reg  [6:0]  read_address;
     wire [15:0] bitmap_word    = bitmap[read_address];
     wire [15:0] placing_bit    = 16'd1 << placing_key[3:0];
     wire        placing_new    = (placing_word & placing_bit) == 16'd0;
@@ -768,10 +826,34 @@ module readout (
     wire        bitmap_write   = placing_valid && !list_count[9];
     wire        same_word      = bitmap_write && placing_key[10:4] == insert_key[10:4];
 
+    // The summary bit of an insert's word is looked up in two stages. Its
+    // group of sixteen is taken with the key, and a word that the placing
+    // stage marked in that cycle is forwarded.
+    wire        insert_listed  = insert_group[insert_key[7:4]]
+                                 || (placed_write && placed_word_number == insert_key[10:4]);
+
+    reg  [15:0] pick_word;
     wire [15:0] pick_rest      = pick_word & (pick_word - 16'd1);
     wire [3:0]  pick_bit       = lowest_of_16(pick_word);
     reg  [8:0]  key_read;
     reg  [63:0] list_read;
+
+    // Every placed record is written at the end of the list, where a key
+    // already present leaves it to be overwritten, so the list's write
+    // enable skips the bit test. The key map is written a cycle later, which
+    // the idle wait of the inserts covers.
+    wire        list_write     = placing_valid && !list_count[9];
+    reg         key_write;
+    reg  [10:0] key_address;
+    reg  [8:0]  key_index;
+
+    initial key_write = 1'b0;
+
+    always @(posedge clock) begin
+        key_write   <= insert_write;
+        key_address <= placing_key;
+        key_index   <= list_count[8:0];
+    end
 
     wire [6:0]  bitmap_address = picking ? next_word : placing_key[10:4];
     wire [15:0] bitmap_data    = picking ? pick_rest : placed_word;
@@ -786,10 +868,12 @@ module readout (
             placed_before  <= placing_valid;
             placed_earlier <= placed_before;
         end
-        placing_key    <= insert_key;
-        placing_record <= insert_record;
+        placing_key        <= insert_key;
+        placing_record     <= insert_record;
+        placed_write       <= bitmap_write;
+        placed_word_number <= placing_key[10:4];
         placing_word   <= same_word ? placed_word
-                        : summary[insert_key[10:4]] ? bitmap_word : 16'd0;
+                        : insert_listed ? bitmap_word : 16'd0;
         pick_word      <= bitmap_word;
     end
 
@@ -797,9 +881,11 @@ module readout (
         if (bitmap_write || picking) begin
             bitmap[bitmap_address] <= bitmap_data;
         end
-        if (insert_write) begin
-            key_map[placing_key]   <= list_count[8:0];
-            list[list_count[8:0]]  <= placing_record;
+        if (key_write) begin
+            key_map[key_address] <= key_index;
+        end
+        if (list_write) begin
+            list[list_count[8:0]] <= placing_record;
         end
         if (picking) begin
             key_read <= key_map[{next_word, pick_bit}];
@@ -810,6 +896,19 @@ module readout (
     end
 
     assign list_data = list_read;
+
+    // A pick that empties its word clears the summary bit a cycle later,
+    // in INDEX, to keep the zero test of the word off the summary's write
+    // enables. A word that is not emptied keeps its bit. An emptied word
+    // is followed by SECOND and SETTLE, so the search has passed it before
+    // the next pick.
+    reg         emptied;
+    reg  [6:0]  emptied_word;
+
+    always @(posedge clock) begin
+        emptied      <= picking && pick_rest == 16'd0;
+        emptied_word <= next_word;
+    end
 
     always @(posedge clock) begin
         if (reset || state == IDLE) begin
@@ -826,17 +925,20 @@ module readout (
             if (placing_valid && placing_new && list_count[9]) begin
                 list_full_seen <= 1'b1;
             end
+            if (emptied) begin
+                summary[emptied_word] <= 1'b0;
+            end
             if (picking) begin
-                summary[next_word] <= pick_rest != 16'd0;
-                word_emptied       <= pick_rest == 16'd0;
-                hit_record         <= next_word[6:4] == 3'd7;
+                word_emptied <= pick_rest == 16'd0;
+                hit_record   <= next_word[6:4] == 3'd7;
             end
         end
     end
 
     // Lowest word with a key, two levels of sixteen in two stages. The
     // search trails the summary by two cycles, which the longer idle wait
-    // of the inserts and the SECOND cycle after a cleared word cover.
+    // of the inserts and the SECOND and SETTLE cycles after a cleared word
+    // cover.
     integer g;
 
     always @(posedge clock) begin
@@ -860,7 +962,9 @@ module readout (
     end
 
     always @(posedge clock) begin
-        next_word <= {group_first, word_first};
+        next_word    <= {group_first, word_first};
+        read_address <= cluster_taken ? cluster_key[10:4]
+                      : |found_taken ? {3'd7, taken_position[7:4]} : {group_first, word_first};
     end
 
 endmodule

@@ -3,6 +3,7 @@
 # Readout unit testbench against the reference events
 # ============================================================================
 
+import os
 import shutil
 import subprocess
 import sys
@@ -29,9 +30,13 @@ def build(name="main", sources=None):
     assert iverilog, "iverilog is not installed"
     BUILD.mkdir(parents=True, exist_ok=True)
     image = BUILD / f"{name}.vvp"
-    command = [iverilog, "-g2005", "-o", str(image), "-s", "tb_readout"]
+    # built under a name of its own and renamed, so that workers that start
+    # together never run a half-written image
+    partial = BUILD / f"{name}.{os.getpid()}.vvp"
+    command = [iverilog, "-g2005", "-o", str(partial), "-s", "tb_readout"]
     command += [str(source) for source in (sources or SOURCES)] + [str(BENCH)]
     subprocess.run(command, check=True, capture_output=True, text=True)
+    os.replace(partial, image)
     return image
 
 
@@ -164,6 +169,32 @@ def test_busy_at_high_water(image):
     assert highs and highs[-1][1] == 0 and highs[-1][0] > release
 
 
+def test_settings_act_while_synchronized(image):
+    # READOUT_HIGH is lowered to 0 and raised again while the board is
+    # synchronized and not flushing, with events held in the buffer
+    rng = reference.random.Random(21)
+    scenario = reference.Scenario(readout_frames=2, prescale=1, high=8)
+    base = scenario.first_frame
+    accepted = [base + 100, base + 140]
+    window = range(base + 60, base + 600)
+    reference.add_hits(scenario, rng, window, 2.0)
+    reference.add_clusters(scenario, rng, window, 1.0)
+    scenario.accepts = [(scenario.frame_cycle(frame + 20), frame) for frame in accepted]
+    lower = scenario.frame_cycle(base + 400)
+    raise_again = scenario.frame_cycle(base + 450)
+    release = scenario.frame_cycle(base + 500)
+    scenario.controls = [(2, reference.STALL, 1, 0), (lower, reference.HIGH, 0, 0),
+                         (raise_again, reference.HIGH, 8, 0), (release, reference.STALL, 0, 0)]
+    scenario.end_cycle = scenario.frame_cycle(base + 600)
+    events, accepts, highs, commits, _ = run(scenario, "settings_live", image)
+    compare(events, reference.expected(scenario, busy_flags(accepts), stalled=True)[0])
+    assert len(commits) == 2 and commits[-1][0] < lower
+    rises = [cycle for cycle, level in highs if level == 1]
+    falls = [cycle for cycle, level in highs if level == 0 and cycle > lower]
+    assert rises and lower < rises[0] <= lower + 8, highs
+    assert falls and raise_again < falls[0] <= raise_again + 8, highs
+
+
 def test_dense_frame(image):
     # Every tower hit in frame A and thirty clusters in each of its frames:
     # the event is cut at 1,472 bytes inside the tower map
@@ -220,6 +251,23 @@ def test_flags_and_resets(image):
     compare(events, wanted)
     assert events[3][4] & 4 and not events[0][4] & 4
     assert values["DROPPED"] == dropped == 1
+
+
+def test_accepts_far_ahead(image):
+    # An accept more than 64 frames ahead of the board frame starts at once
+    # with no records, one 60 frames ahead waits for its frames
+    scenario, _ = reference.standard(17, frames=900, prescale=1)
+    base = scenario.first_frame
+    cycle = scenario.frame_cycle
+    scenario.accepts = [(cycle(base + 150), base + 250),    # 0 ahead by 100
+                        (cycle(base + 400), base + 460)]    # 1 ahead by 60
+    events, accepts, _, _, _ = run(scenario, "far_ahead", image)
+    wanted, _ = reference.expected(scenario, busy_flags(accepts))
+    wanted[0] = reference.without_records(wanted[0])
+    compare(events, wanted)
+    started = EVENT_CYCLES["far_ahead"]
+    assert started[0] < cycle(base + 160)
+    assert started[1] > cycle(base + 460)
 
 
 def test_planted_tower_map_frame_is_caught(tmp_path):

@@ -1165,15 +1165,16 @@ holds.
 
 Each clock domain has its own reset, which is held while the clock's
 source is not ready or its ``COMMAND`` bit is set and is released by three
-flip-flops on the domain's own clock. Configuration registers are cleared
-only at power-up and by the ``CONFIG_CLEAR`` command, and no domain reset
-changes them. A port never accepts a transfer while the logic behind it is
-in reset, and a crossing FIFO shows empty to a reader whose writer is in
-reset and full to a writer whose reader is in reset.
+flip-flops on the domain's own clock. A reset therefore ends three cycles
+of the domain's clock after its hold ends. Configuration registers are
+cleared only at power-up and by the ``CONFIG_CLEAR`` command, and no
+domain reset changes them. Counters keep their values through every
+domain reset.
 
 The sources of each domain's reset are listed below. A loss of the trigger
 PLL resets the control, ``rgmii_tx`` and core domains together, so only a
-``COMMAND`` bit resets one of them alone.
+``COMMAND`` bit resets one of them alone. ``rgmii_rx`` runs on the PHY's
+receive clock and is held by no PLL.
 
 .. table:: Domain reset sources
 
@@ -1186,46 +1187,147 @@ PLL resets the control, ``rgmii_tx`` and core domains together, so only a
                    not started
    ``link_right``  link PLL not locked or right edge       bit 11
                    clock not started
-   ``rgmii_rx``    power-up                                bit 12
+   ``rgmii_rx``    monitor power-up count                  bit 12
    ``rgmii_tx``    trigger PLL not locked or not started   bit 12
    monitor         power-up only                           none
    ==============  ======================================  ============
 
-The effect of a reset of each domain alone, and what the first access
-after its end gets, are given below.
+8.6.1 Crossings
+~~~~~~~~~~~~~~~
 
-.. table:: Domain resets
+A port never accepts a transfer while the logic behind it is in reset.
+Every crossing therefore has a fixed behaviour toward the side that keeps
+running, which is given below. No crossing pointer is reset, so neither
+side sees the other's pointer jump, and a crossing is usable again in the
+first cycle after the reset ends.
 
-   ==============  ===============================================  ==========================================
-   Domain          Effect of a reset of this domain alone            First access after the reset ends
-   ==============  ===============================================  ==========================================
-   core            frame count lost (unsynchronized), engines,       a command word is taken once the receiver
-                   queues and relay queues cleared, trigger link     has seen 64 idle bits (section 8.1); the
-                   unsynchronized, busy asserted, neighbor senders   first sync loads the count and starts a
-                   send code 3; the links keep their alignment       flush
-                   (section 3.5)
-   control         register bus and readout restart, busy            an accept whose word ends as the reset
-                   asserted; accepts whose word ends during the      ends is numbered and produces an event
-                   reset are numbered, counted as dropped and
-                   produce no event; requests are lost
-                   (section 9.1)
-   ``link_left``   every digitizer link loses lock and searches      a hit in the first slot is discarded,
-                   again once board time returns (section 3.5);      because no link is locked until its
-                   its frames are invalid (section 3.7)              search ends
-   ``link_right``  both neighbor receivers lose lock and search      a halo hit in the first superframe is
-                   again; both senders send all zero, which the      discarded, because the receiver is not
-                   neighbors see as a lost link                      locked
-   ``rgmii_rx``    the frame being received is dropped               a request whose preamble starts after the
-                   (section 9.1)                                     reset ends is received
-   ``rgmii_tx``    the frame being sent is cut and sent again        replies and events wait in their buffers
-                   whole after the reset (section 9.1)               and leave after the reset
-   monitor         no reset after power-up                           not applicable
-   ==============  ===============================================  ==========================================
+.. table:: Crossings while one side is in reset
+
+   =====================  ==============  ==============  ==============================  ================================
+   Crossing               Writer          Reader          Writer in reset                 Reader in reset
+   =====================  ==============  ==============  ==============================  ================================
+   digitizer record FIFO  ``link_left``   core            nothing is written, the core    drained and discarded, the link
+   (8)                                                    reads it empty                  never sees it full
+   halo FIFO (2)          ``link_right``  core            nothing is written, the map     drained and discarded
+                                                          store reads it empty
+   board time             core            link domains    the time runs out at the end    held, and takes the next
+                                                          of its superframe               superframe toggle after the reset
+   configuration load     control         core            the grant is withdrawn, the     the request is withdrawn, and
+                                                          load waits and starts again     memory writes wait for it to end
+   receive buffer         ``rgmii_rx``    control         nothing is written, no new      records are dropped as they
+                                                          record appears                  arrive
+   transmit buffer        control         ``rgmii_tx``    nothing is written, queued      nothing is read, the writer sees
+                                                          replies are sent                its space run out (full)
+   event buffer           core            ``rgmii_tx``    committed events stay, the      nothing is read, the head event
+                                                          event in assembly is dropped    is sent again from its start
+   monitor requests       control         core            nothing is queued               drained, reads answered with 0
+   accepts to readout     core            core, gated     not applicable                  numbered, counted in
+                                          by control                                      ``ACCEPT_DROPPED``, no event
+   =====================  ==============  ==============  ==============================  ================================
+
+Busy is asserted while the core or the control domain is in reset
+(section 8.5). A reset of any other domain alone leaves busy to its other
+sources.
+
+8.6.2 Core
+~~~~~~~~~~
+
+A core reset removes the frame count, so the board is unsynchronized
+(section 8.3) and busy is asserted. It empties the engine queues, the
+cluster queue, the relay queues and the accept queue, and abandons the
+event in assembly (section 9.3.2). The trigger link enters the
+unsynchronized state, and its frame clock runs on at its own phase. The
+digitizer links and the neighbor receivers lose lock when board time
+leaves their domains but keep their alignment (sections 3.5 and 4.5), so
+they relock without a full search after the next load. Their records are
+discarded while the core is in reset. Board time stops at the end of the superframe in progress in
+both link domains, and the neighbor senders send no superframe after it
+until the count is loaded again.
+
+The command receiver takes its first word after 64 idle bits that follow
+the end of the reset (section 8.1), so a word that starts in the first ref
+cycle after the reset is ignored. The first sync taken loads the count and
+starts a flush.
+
+8.6.3 Control
+~~~~~~~~~~~~~
+
+A control reset drops the register access in progress, every request that
+waits in the receive buffer and every request whose record reaches the
+protocol engine during the reset, without a reply. Replies already in the
+transmit buffer are sent. A running MDIO transaction is abandoned. An
+accept whose word ends while the reset, passed to the core clock through
+two flip-flops, is seen there is numbered, counted in ``ACCEPT_DROPPED``
+and produces no event. Busy is asserted during the reset. A configuration
+load under way is withdrawn and starts again after the reset, and
+register writes wait for it as usual.
+
+The first request whose record reaches the protocol engine after the
+reset ends is executed and answered, and an accept whose word ends after
+the core has seen the end of the reset produces its event.
+
+8.6.4 ``link_left``
+~~~~~~~~~~~~~~~~~~~
+
+A ``link_left`` reset drops the alignment of every digitizer link, which
+writes nothing into its record FIFO during the reset. Every link whose
+validity window of a frame overlaps the reset is invalid for that frame
+(section 3.7). Board time reaches the receivers again from the first
+superframe toggle after the reset (section 3.5), and the full search
+starts at the header that section 3.5 gives.
+
+A hit in the first slot after the reset is discarded, because no link
+is locked until its search ends. Hits are taken again from the lock
+header on.
+
+8.6.5 ``link_right``
+~~~~~~~~~~~~~~~~~~~~
+
+A ``link_right`` reset drops the lock of both neighbor receivers, which
+write nothing into their halo FIFOs during the reset, and both senders
+drive 0 on their lanes, which the neighbors see as a lost link. The
+halo of every frame that the lost lock reaches is flagged as section 4.5
+gives for a receiver out of lock. After the reset the senders follow board time from
+board superframe ceil(*t* / 160) (section 4.3), *t* being the end of the
+reset in board time, and the receivers search again at the training
+superframes of section 4.5.
+
+A halo hit in the first superframe after the reset is discarded, because
+the receiver is not locked. Halo hits are taken again from the lock on.
+
+8.6.6 ``rgmii_rx``
+~~~~~~~~~~~~~~~~~~
+
+A reset of ``rgmii_rx`` drops the frame being received and every frame
+whose preamble began during the reset, which is skipped until
+``rgmii_rx_ctl`` falls. Dropped frames are not counted. The network
+settings and the learnt host address are kept.
+
+A frame whose preamble starts at the pins in the first receive cycle
+after the reset ends, 24 ns after the reset's hold ends, is received and
+answered.
+
+8.6.7 ``rgmii_tx``
+~~~~~~~~~~~~~~~~~~
+
+A reset of ``rgmii_tx`` cuts the frame being sent, which the host sees as
+a frame with a bad FCS, and the port sends that reply or event again
+whole after the reset (section 9.1). Replies and events that wait in
+their buffers are kept, and the control and core domains go on writing
+them until the buffers are full.
+
+A reply or event that waits when the reset ends starts its preamble in
+the first transmit cycle after it.
+
+8.6.8 Monitor
+~~~~~~~~~~~~~
 
 The monitor domain runs from the internal oscillator and is reset only by
 the configuration values of its flip-flops at power-up. Until its
-power-up count ends it holds every other domain in reset and asserts busy,
-so that no clock loss can pass unseen while it starts.
+power-up count ends it holds every other domain in reset and asserts
+busy, so that no clock loss can pass unseen while it starts. It has no
+``COMMAND`` bit and no reset of its own after power-up, so a reset of the
+monitor domain alone does not occur.
 
 8.7 Clock loss
 --------------
@@ -1354,7 +1456,8 @@ transaction runs, ``MDIO_STATUS`` bit 31 is set and a further write of
 for 2^20 control cycles (16.8 ms) and whenever ``PHY_CONTROL`` bit 0 is
 set.
 
-A reset of ``rgmii_rx`` drops the frame being received. A reset of
+A reset of ``rgmii_rx`` drops the frame being received and every frame
+whose preamble began during the reset (section 8.6.6). A reset of
 ``rgmii_tx`` cuts the frame being sent, and the port sends that reply
 or event again from its start after the reset, so a reply or an event
 can reach the host twice (the second time whole) but is never lost. The
@@ -1549,9 +1652,8 @@ holds.
 The host therefore sees every lost event as a gap in the accept numbers.
 A core reset empties the accept queue and abandons the event being
 written. Their numbers are missing from the event stream and are not
-counted. A reset of ``rgmii_tx`` frees the event at the head of the
-buffer if its sending had started, and leaves the other events in
-place.
+counted. A reset of ``rgmii_tx`` leaves every event in the buffer, and
+the head event is sent again whole after it (section 8.6.7).
 
 9.3.3 Histories and the longest accept delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -27,9 +27,12 @@ RESET_BOUNDARY = ("a link_right reset that starts 1.3 ns after the last bit of s
                   "design takes the superframe and writes the final codes of frames 2720 to 2724, where the model "
                   "drops it because the receiver window reaches into the reset and flags the frames invalid_link; "
                   "superframe 555, the first sent after the reset, differs as well")
-RGMII_ALONE = ("a reset of rgmii_rx or rgmii_tx alone needs its own domain in the model and a register request "
-               "over UDP in the first cycle after it, which come with the host port and the bench's PHY model "
-               "(README known issue 6); until then the case stops at the model's unknown domain")
+RESET_RELOAD = ("after the load that follows a core reset, the first superframe that the neighbor link sends "
+                "(board superframe 285) carries stale hit slots, codes and a failing check, as board superframe 5 "
+                "does after the first load")
+RESET_HALO = ("a link_right reset at 88,400 ns: the words of frames 2715 to 2722 leave without the invalid_link flag "
+              "that the model gives them (halo codes 3), and superframe 555, the first sent after the reset, carries "
+              "stale hit slots, codes and a failing check")
 RESET_WORD_CUT = ("a word that has begun at the pins when a core reset reaches the trigger link is cut "
                   "after its first bits, in a frame slot that the model, which sends no word that a core "
                   "reset would cut, counts as unsynchronized")
@@ -110,8 +113,16 @@ KNOWN_MISSES = {
         top(NEIGHBOR_SEND, OWNERSHIP),
     "tests/top/test_top.py::test_v6_second_hit[verilator]":
         top(NEIGHBOR_SEND),
-    "tests/top/test_top.py::test_domain_reset[verilator-rgmii_rx]": RGMII_ALONE,
-    "tests/top/test_top.py::test_domain_reset[verilator-rgmii_tx]": RGMII_ALONE,
+    "tests/top/test_top.py::test_domain_reset[verilator-rgmii_rx]":
+        top(NEIGHBOR_SEND),
+    "tests/top/test_top.py::test_domain_reset[verilator-rgmii_tx]":
+        top(NEIGHBOR_SEND),
+
+    # Resets of one domain alone, compared from the end of the first flush
+    "tests/top/test_resets.py::test_reset_alone[verilator-core]":
+        top(SEND_TO_END, RESET_RELOAD),
+    "tests/top/test_resets.py::test_reset_alone[verilator-link_right]":
+        top(RESET_HALO),
 }
 
 # Specification tests of the map store and core (README known issues)

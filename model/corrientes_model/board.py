@@ -77,13 +77,17 @@ class BoardTimeline:
         return any(low <= end and high > start for low, high in self.domain_reset(domain))
 
     def domain_reset(self, domain):
-        intervals = [(time, time + duration) for time, kind, duration in self.stimulus.resets if kind == domain]
+        kinds = (domain, "rgmii") if domain in ("rgmii_rx", "rgmii_tx") else (domain,)
+        intervals = [(time, time + duration) for time, kind, duration in self.stimulus.resets if kind in kinds]
         bit = COMMAND_RESET_BITS[domain]
         for time, value in self.registers.command_writes:
             if (value >> bit) & 1:
                 intervals.append((time, time + COMMAND_RESET_NS))
-        for time, duration in self.stimulus.clock_loss:
-            intervals.append((time, time + duration + PLL_LOCK_NS))
+
+        # rgmii_rx runs on the PHY's clock and is held by no PLL
+        if domain != "rgmii_rx":
+            for time, duration in self.stimulus.clock_loss:
+                intervals.append((time, time + duration + PLL_LOCK_NS))
         return intervals
 
     def epoch_at(self, time):

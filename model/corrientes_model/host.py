@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 import math
 
 from .registers import CONFIG_BY_NAME, STATUS_REGISTERS, field_value
-from .timing import to_time
+from .timing import CONTROL_RELEASE_NS, HOST_RECORD_NS, RGMII_RX_RELEASE_NS, to_time
 
 REG_PORT = 5000
 EVENT_PORT = 5001
@@ -312,7 +312,9 @@ def plan_host(frames, registers, in_reset):
     plan = HostPlan()
     for start, frame in sorted(frames, key=lambda item: item[0]):
         end = frame_end(start, frame)
-        if in_reset("rgmii", start, end):
+        # A frame is taken only if its preamble starts after the receive reset
+        # has ended, three receive clock cycles after its hold
+        if in_reset("rgmii_rx", to_time(start) - RGMII_RX_RELEASE_NS, end):
             continue
         network = network_at(registers, to_time(start))
         received = classify(frame, network)
@@ -327,7 +329,10 @@ def plan_host(frames, registers, in_reset):
             continue
         request = Request(arrived=end, received=received, network=network)
         if received.kind == "register":
-            if in_reset("control", end, end):
+            # The record reaches the protocol engine HOST_RECORD_NS after the
+            # frame ends, and is dropped while the engine is in reset
+            record = end + HOST_RECORD_NS
+            if in_reset("control", record - CONTROL_RELEASE_NS, record):
                 continue
             payload = received.payload
             if len(payload) < 8:

@@ -8,7 +8,8 @@ import json
 from . import formats
 from .timing import to_time
 
-DOMAINS = ("core", "control", "link_left", "link_right", "rgmii")
+# "rgmii" resets both rgmii domains, as COMMAND bit 12 does
+DOMAINS = ("core", "control", "link_left", "link_right", "rgmii", "rgmii_rx", "rgmii_tx")
 LANE_EVENT_KINDS = ("slip", "stuck", "down")
 
 

@@ -77,7 +77,7 @@ def run_readout(board, geometry, accepts, frames_by_epoch, maps_by_epoch, busy_w
     mac_free = 0
     last_assembled = 0
     control = board.resets["control"]
-    rgmii = board.resets["rgmii"]
+    rgmii = board.resets["rgmii_tx"]
 
     for accept in accepts:
         moment = accept.decoded

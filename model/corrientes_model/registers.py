@@ -87,7 +87,8 @@ ID_VALUE = 0x434C3154
 
 COMMAND_CONFIG_CLEAR = 1 << 0
 COMMAND_COUNTER_CLEAR = 1 << 1
-COMMAND_RESET_BITS = {"core": 8, "control": 9, "link_left": 10, "link_right": 11, "rgmii": 12}
+COMMAND_RESET_BITS = {"core": 8, "control": 9, "link_left": 10, "link_right": 11, "rgmii": 12,
+                      "rgmii_rx": 12, "rgmii_tx": 12}
 COMMAND_RESET_NS = 1024
 
 

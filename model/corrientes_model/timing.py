@@ -117,6 +117,15 @@ READOUT_BUFFER_WORDS = 4096
 ETHERNET_OVERHEAD_BYTES = 66
 ETHERNET_NS_PER_BYTE = 8
 
+# clock_reset: a domain reset ends three cycles of the domain's clock after
+# its hold, 24 ns on the 125 MHz receive clock of the PHY
+RGMII_RX_RELEASE_NS = 24
+CONTROL_RELEASE_NS = 48
+
+# host_port: end of a request frame at the pins to its record in the control
+# domain (receive pipeline, commit and a two-flop pointer crossing)
+HOST_RECORD_NS = 86
+
 # clock_reset: busy edge uncertainty (model's own) and clock loss detection
 BUSY_TOLERANCE_NS = 100
 CLOCK_LOSS_DETECT_NS = 1000

@@ -148,6 +148,15 @@ module host_receive #(
         .next  (crc_next)
     );
 
+    // The capture delays the pins by three cycles, so the reset is delayed to
+    // match. A frame that began at the pins during the reset is then skipped
+    // to its end instead of being taken from a 0xD5 byte of its preamble or body.
+    reg [2:0] reset_delay;
+    initial reset_delay = 3'b111;
+
+    always @(posedge clock)
+        reset_delay <= {reset_delay[1:0], reset};
+
     always @(posedge clock) begin
         case (state)
             IDLE:
@@ -178,8 +187,8 @@ module host_receive #(
             previous   <= data;
         end
 
-        if (reset)
-            state <= IDLE;
+        if (reset || reset_delay[2])
+            state <= data_valid ? SKIP : IDLE;
     end
 
     // ------------------------------------------------------------------

@@ -31,7 +31,9 @@ module tb_top #(
     wire        rgmii_txc;
     wire        rgmii_tx_ctl;
     wire [3:0]  rgmii_txd;
-    reg         rgmii_rxc;
+    wire        rgmii_rxc;
+    wire        rgmii_rx_ctl;
+    wire [3:0]  rgmii_rxd;
     wire        mdc;
     wire        mdio;
     wire        phy_reset_n;
@@ -59,8 +61,8 @@ module tb_top #(
         .rgmii_tx_ctl (rgmii_tx_ctl),
         .rgmii_txd    (rgmii_txd),
         .rgmii_rxc    (rgmii_rxc),
-        .rgmii_rx_ctl (1'b0),
-        .rgmii_rxd    (4'd0),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_rxd    (rgmii_rxd),
         .mdc          (mdc),
         .mdio         (mdio),
         .phy_reset_n  (phy_reset_n)
@@ -95,9 +97,16 @@ module tb_top #(
     tb_lane_driver #(.NAME("nb0")) neighbor0 (.pad(nb_rx[0]));
     tb_lane_driver #(.NAME("nb1")) neighbor1 (.pad(nb_rx[1]));
 
-    // The PHY is idle and its receive clock free-running
-    initial rgmii_rxc = 1'b0;
-    always #4000 rgmii_rxc = ~rgmii_rxc;
+    tb_rgmii_phy phy (
+        .rxc    (rgmii_rxc),
+        .rx_ctl (rgmii_rx_ctl),
+        .rxd    (rgmii_rxd),
+        .txc    (rgmii_txc),
+        .tx_ctl (rgmii_tx_ctl),
+        .txd    (rgmii_txd),
+        .mdc    (mdc),
+        .mdio   (mdio)
+    );
 
     // =========================================================================
     // Monitors
@@ -139,6 +148,74 @@ module tb_top #(
         $fdisplay(bench_log, "BENCH image %0d lead_ns %0d end_ns %0d drift_ps %0d drift_period_ns %0d",
                   IMAGE, time_lead_ns, time_end_ns, time_drift_ps, time_drift_period_ns);
     end
+
+    // =========================================================================
+    // Host frames
+    // =========================================================================
+
+    // host_in.txt holds per frame its preamble start (board ns), its length
+    // and its bytes from the destination address through the FCS. The PHY
+    // model sends each on its own receive clock, so a frame starts at the
+    // first PHY clock edge after its time and is followed by 12 idle bytes.
+    integer   host_in;
+    integer   host_start;
+    integer   host_length;
+    integer   host_position;
+    integer   host_fields;
+    reg [7:0] host_octet;
+    real      host_free_ps;
+
+    initial begin
+        #5;
+        $sformat(path, "%0s/host_in.txt", time_case_dir);
+        host_in = $fopen(path, "r");
+        if (host_in == 0) begin
+            $display("ERROR bench: cannot open %0s", path);
+            $finish;
+        end
+        host_free_ps = 0.0;
+        while (!$feof(host_in)) begin
+            host_fields = $fscanf(host_in, "%d %d", host_start, host_length);
+            if (host_fields == 2) begin
+                for (host_position = 0; host_position < host_length; host_position = host_position + 1) begin
+                    host_fields = $fscanf(host_in, "%h", host_octet);
+                    phy.frame[host_position] = host_octet;
+                end
+                if (board_to_sim(1000.0 * host_start) < host_free_ps)
+                    $fdisplay(bench_log, "ERROR host frame at %0d ns starts before the one ahead of it ends",
+                              host_start);
+                wait_board(1000.0 * host_start);
+                $fdisplay(bench_log, "HOST %0d %0d %0d", host_start, host_length, $time);
+                phy.send_frame(host_length, 12, -1);
+                host_free_ps = $realtime;
+            end
+        end
+        $fclose(host_in);
+    end
+
+    // HF t length fcs_good bytes, t in simulation ps at the end of the frame
+    integer host_log;
+    integer reply_position;
+
+    initial begin
+        #5;
+        $sformat(path, "%0s/host.log", time_case_dir);
+        host_log = $fopen(path, "w");
+        if (host_log == 0) begin
+            $display("ERROR bench: cannot open %0s", path);
+            $finish;
+        end
+        forever begin
+            @(phy.reply_seen);
+            $fwrite(host_log, "HF %0d %0d %0d ", $time, phy.reply_length, phy.reply_fcs_good);
+            for (reply_position = 0; reply_position < phy.reply_length; reply_position = reply_position + 1)
+                $fwrite(host_log, "%02x", phy.reply[reply_position]);
+            $fwrite(host_log, "\n");
+        end
+    end
+
+    always @(posedge closing)
+        $fclose(host_log);
 
     // =========================================================================
     // Register writes
@@ -328,6 +405,36 @@ module tb_top #(
             end
         end
     end
+
+    // =========================================================================
+    // Domain reset outputs
+    // =========================================================================
+
+    // DOMAIN number level t for every edge of a domain reset, numbered as in
+    // resets.txt with 7 for the monitor domain
+    reg logging = 1'b0;
+
+    initial begin
+        #1;
+        logging = 1'b1;
+    end
+
+`ifdef TB_CLOCK_RESET
+    always @(`TB_CLOCK_RESET.core_reset)
+        if (logging) $fdisplay(bench_log, "DOMAIN 0 %b %0d", `TB_CLOCK_RESET.core_reset, $time);
+    always @(`TB_CLOCK_RESET.control_reset)
+        if (logging) $fdisplay(bench_log, "DOMAIN 1 %b %0d", `TB_CLOCK_RESET.control_reset, $time);
+    always @(`TB_CLOCK_RESET.link_left_reset)
+        if (logging) $fdisplay(bench_log, "DOMAIN 2 %b %0d", `TB_CLOCK_RESET.link_left_reset, $time);
+    always @(`TB_CLOCK_RESET.link_right_reset)
+        if (logging) $fdisplay(bench_log, "DOMAIN 3 %b %0d", `TB_CLOCK_RESET.link_right_reset, $time);
+    always @(`TB_CLOCK_RESET.rgmii_rx_reset)
+        if (logging) $fdisplay(bench_log, "DOMAIN 5 %b %0d", `TB_CLOCK_RESET.rgmii_rx_reset, $time);
+    always @(`TB_CLOCK_RESET.rgmii_tx_reset)
+        if (logging) $fdisplay(bench_log, "DOMAIN 6 %b %0d", `TB_CLOCK_RESET.rgmii_tx_reset, $time);
+    always @(`TB_CLOCK_RESET.monitor_reset)
+        if (logging) $fdisplay(bench_log, "DOMAIN 7 %b %0d", `TB_CLOCK_RESET.monitor_reset, $time);
+`endif
 
     // =========================================================================
     // Run end

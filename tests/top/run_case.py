@@ -217,6 +217,13 @@ def write_inputs(directory, board_run, stimulus, bench):
             writes.append((exact_ns(time_ns, "register write"), address, int(item) & 0xFFFFFFFF))
     writes.sort()
     (directory / "registers.txt").write_text("".join(f"{t} {a:03x} {v:08x}\n" for t, a, v in writes))
+
+    # Host frames, preamble start and the bytes after the SFD
+    lines = []
+    for start, frame in sorted(stimulus.get("host_in", []), key=lambda item: Fraction(str(item[0]))):
+        frame = bytes.fromhex(frame)
+        lines.append(f"{exact_ns(start, 'host frame')} {len(frame)} {' '.join(f'{byte:02x}' for byte in frame)}")
+    (directory / "host_in.txt").write_text("".join(line + "\n" for line in lines))
     return len(presets), len(writes)
 
 
@@ -391,10 +398,15 @@ LOG_PATTERNS = {
         ("NB", re.compile(r"^NB ([01]) (\d+) (-?\d+) ([0-9a-f]{4})$")),
         ("NX", re.compile(r"^NX ([01]) (\d+)$")),
     ],
+    "host.log": [
+        ("HF", re.compile(r"^HF (\d+) (\d+) ([01]) ?([0-9a-f]*)$")),
+    ],
     "bench.log": [
         ("BENCH", re.compile(r"^BENCH .*$")),
         ("REG", re.compile(r"^REG (-?\d+) ([0-9a-f]{3}) ([0-9a-f]{8}) (\d+)$")),
         ("RESET", re.compile(r"^RESET (\d) ([01]) (\d+)$")),
+        ("HOST", re.compile(r"^HOST (-?\d+) (\d+) (\d+)$")),
+        ("DOMAIN", re.compile(r"^DOMAIN ([0-7]) ([01xz]) (\d+)$")),
         ("COUNTERS", re.compile(r"^COUNTERS ([0-9a-fxz]{8}) ([0-9a-fxz]{64}) ([0-9a-fxz]{64}) ([0-9a-fxz]{64}) "
                                 r"([0-9a-fxz]{16}) ([0-9a-fxz]{16}) ([0-9a-fxz]{80})$")),
         ("ERROR", re.compile(r"^ERROR (.*)$")),
@@ -627,7 +639,8 @@ def compare_busy(result, logs, bench, end_ns, report):
     return failures
 
 
-def compare_neighbor(result, logs, bench, report):
+def compare_neighbor(result, logs, bench, report, from_ns=None):
+    """from_ns leaves out the superframes sent before it."""
     failures = []
     bits = {0: {}, 1: {}}
     for side, start, sim_ps, value in logs["neighbor.log"]["NB"]:
@@ -660,6 +673,8 @@ def compare_neighbor(result, logs, bench, report):
             q = int(q)
             expected = int(text, 16)
             sent = send_times[side][q]
+            if from_ns is not None and sent < from_ns:
+                continue
             exact = sent / BIT_NS
             candidates = sorted({math.floor(exact), math.ceil(exact)})
             seen = [superframe_at(int(side), start) for start in candidates]
@@ -676,7 +691,8 @@ def compare_neighbor(result, logs, bench, report):
                         shift = offset
                         break
                 first = (q, sent, expected, seen[0], shift)
-        report.append(f"neighbor output {side}: {compared} superframes compared, {wrong} wrong")
+        skipped = "" if from_ns is None else f" from {from_ns} ns"
+        report.append(f"neighbor output {side}: {compared} superframes compared{skipped}, {wrong} wrong")
         if first:
             q, sent, expected, seen, shift = first
             text = [f"neighbor output {side}: first mismatching superframe {q}, sent at {float(sent):.3f} ns",
@@ -743,6 +759,84 @@ def compare_counters(result, logs, report):
     report.append(f"counters: {len(result['counters'])} compared, {len(failures)} wrong")
     return failures
 
+
+# A reply or event cut by an rgmii_tx reset ends within this time of the reset
+# start, and is sent again whole after it
+HOST_CUT_NS = 100
+EVENT_PORT = 5001
+
+
+def host_resets(stimulus):
+    return [(Fraction(str(start)), Fraction(str(start)) + Fraction(str(length)))
+            for start, domain, length in stimulus.get("resets", []) if domain in ("rgmii", "rgmii_tx")]
+
+
+def describe_host(frame):
+    if len(frame) < 14:
+        return f"{len(frame)} bytes {frame.hex()}"
+    kind = int.from_bytes(frame[12:14], "big")
+    text = f"{len(frame)} bytes, type {kind:04x}"
+    if kind == 0x0800 and len(frame) >= 42 and frame[23] == 17:
+        text += f", UDP {int.from_bytes(frame[34:36], 'big')} to {int.from_bytes(frame[36:38], 'big')}, " \
+                f"payload {frame[42:-4][:48].hex()}"
+    return text
+
+
+def compare_host(result, stimulus, logs, bench, report):
+    """Replies in the model's order with its don't-care bytes, events by payload,
+    and a bad FCS only on a frame that an rgmii_tx reset cut."""
+    failures = []
+    cuts = host_resets(stimulus)
+    replies, events = [], []
+    cut = 0
+    for sim_ps, _, good, text in logs["host.log"]["HF"]:
+        moment = bench.sim_to_board_ns(int(sim_ps))
+        frame = bytes.fromhex(text)
+        if good == "0":
+            if any(low <= moment <= low + HOST_CUT_NS for low, _ in cuts):
+                cut += 1
+            else:
+                failures.append(f"host frame with a bad FCS at {moment:.1f} ns, outside an rgmii_tx reset: "
+                                f"{describe_host(frame)}")
+            continue
+        is_event = (len(frame) >= 42 and frame[12:14] == b"\x08\x00" and frame[23] == 17
+                    and int.from_bytes(frame[34:36], "big") == EVENT_PORT)
+        (events if is_event else replies).append((moment, frame))
+
+    expected = [(board_fraction(moment), bytes.fromhex(text), set(unknown))
+                for moment, text, unknown in result.get("host_out", [])]
+    matched = 0
+    for index in range(max(len(expected), len(replies))):
+        if index >= len(expected):
+            failures.append(f"host reply {index + 1} at {replies[index][0]:.1f} ns is not in the model: "
+                            f"{describe_host(replies[index][1])}")
+            break
+        arrived, wanted, unknown = expected[index]
+        if index >= len(replies):
+            failures.append(f"host reply {index + 1} to the request that ended at {float(arrived)} ns not seen: "
+                            f"{describe_host(wanted)}")
+            break
+        moment, frame = replies[index]
+        same = len(frame) == len(wanted) and all(frame[position] == wanted[position]
+                                                 for position in range(len(frame)) if position not in unknown)
+        if not same:
+            failures.append(f"host reply {index + 1} differs\n  expected {describe_host(wanted)}\n"
+                            f"  seen     {describe_host(frame)}")
+            break
+        if moment <= float(arrived):
+            failures.append(f"host reply {index + 1} ends at {moment:.1f} ns, before its request ended at "
+                            f"{float(arrived)} ns")
+            break
+        matched += 1
+
+    wanted_events = [bytes.fromhex(text) for text in result.get("events", [])]
+    seen_events = [frame[42:42 + int.from_bytes(frame[38:40], "big") - 8] for _, frame in events]
+    if seen_events != wanted_events[:len(seen_events)] or len(seen_events) < len(wanted_events):
+        failures.append(f"host events: {len(wanted_events)} in the model, {len(seen_events)} seen, first "
+                        f"difference at event {next((n for n, (a, b) in enumerate(zip(seen_events, wanted_events)) if a != b), min(len(seen_events), len(wanted_events))) + 1}")
+    report.append(f"host replies: {len(expected)} expected, {matched} matched, {len(replies)} seen; events: "
+                  f"{len(wanted_events)} expected, {len(seen_events)} seen; {cut} frames cut by an rgmii_tx reset")
+    return failures
 
 
 # =============================================================================
@@ -818,8 +912,10 @@ class Outcome:
     directory: Path
 
 
-def run_case(source, name, simulator="verilator", bench=None, timeout=1800, image=None, playback=None):
-    """Run one case; playback "clean" or a name from PLANTS replays the model instead of the board."""
+def run_case(source, name, simulator="verilator", bench=None, timeout=1800, image=None, playback=None,
+             neighbor_from_ns=None):
+    """Run one case; playback "clean" or a name from PLANTS replays the model instead of the board.
+    neighbor_from_ns leaves the superframes sent before it out of the comparison."""
     stimulus, bench_values = load_case(source)
     settings = bench or BenchSettings.from_dict(bench_values)
     directory = BUILD / "cases" / name
@@ -886,12 +982,15 @@ def run_case(source, name, simulator="verilator", bench=None, timeout=1800, imag
     failures = list(problems)
     failures += compare_trigger(result, logs, settings, end_ns, report)
     failures += compare_busy(result, logs, settings, end_ns, report)
-    failures += compare_neighbor(result, logs, settings, report)
+    failures += compare_neighbor(result, logs, settings, report, neighbor_from_ns)
     if playback:
         report.append("counters: not compared, the playback top has no register bank")
     else:
         failures += compare_counters(result, logs, report)
-    report.append(f"readout events: {len(result['events'])} in the model, not compared (no PHY model)")
+    if playback:
+        report.append("host frames: not compared, the playback top has no host port")
+    else:
+        failures += compare_host(result, stimulus, logs, settings, report)
     report.append(f"build {compiled.seconds:.1f} s{' (cached)' if compiled.cached else ''}, simulation "
                   f"{sim_seconds:.1f} s, {(end_ns + settings.lead_ns) / 1000 / max(sim_seconds, 1e-9):.2f} "
                   f"board us per second")

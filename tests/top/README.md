@@ -19,6 +19,7 @@ The bench modules under `sim/tb/` are listed below.
 | `tb_trigger_receiver` | samples `trig_clk` and `trig_data`, frames on 16'hFF00, logs words      |
 | `tb_busy_monitor`     | logs every change of `busy_out`                                          |
 | `tb_neighbor_capture` | logs the bits of both `nb_tx` pins                                       |
+| `tb_rgmii_phy`        | RGMII PHY, sends the host frames and takes every frame from the board    |
 | `tb_playback_top`     | stand-in board that replays the model's outputs, for the bench self-check |
 | `tb_time.vh`          | board time to simulation time                                            |
 
@@ -69,6 +70,7 @@ The bench reads the files below from `+case_dir`. Times are board time.
 | `resets.txt`     | domain (0 core, 1 control, 2 link_left, 3 link_right, 4 rgmii, 5 rgmii_rx alone, 6 rgmii_tx alone), start and end (ns) |
 | `registers.txt`  | time (ns), address and value of each write after the first sync           |
 | `presets.hex`    | power-up register values, `+registers` of the register bank               |
+| `host_in.txt`    | per host frame: preamble start (ns), length and bytes from the destination address through the FCS |
 | `play.txt`       | expected pin activity, for `tb_playback_top` only                         |
 
 The plusargs are the following.
@@ -85,8 +87,9 @@ The plusargs are the following.
 | `+registers=`            |         | register presets (register bank)                  |
 
 The logs are `trigger.log` (`TA`, `TW` and `TC` frames, `TX` unknown pins),
-`busy.log`, `neighbor.log` and `bench.log` (register writes, resets,
-counters, errors and `END`).
+`busy.log`, `neighbor.log`, `host.log` (`HF` frames from the board with
+their FCS check) and `bench.log` (register writes, host frames sent,
+resets, counters, errors and `END`).
 
 ## 4 Comparison
 
@@ -103,12 +106,16 @@ exit or a time-out fails it.
 | neighbor outputs   | every superframe of the model, whitened as sent, from the bit nearest its send time |
 | neighbor idle      | without a frame count, outside `link_right` resets, every whole bit period reads 0 |
 | counters           | every counter of the model, read from the register bank's inputs at `end_ns` |
+| host replies       | every reply of the model in its order, exact except the bytes that the model marks as free, each after its request; no other frame |
+| host events        | every event payload of the model in its order                              |
+| host cut frames    | a frame with a bad FCS only if it ends within 100 ns of the start of an `rgmii_tx` reset |
 
 A failure names the first mismatching frame or superframe with the
 expected and seen fields decoded (a superframe after removing the
 whitening of its number, with its check and training pattern), and where the expected value was seen
-nearby, its offset. Readout events are not compared, because the bench has
-no PHY model.
+nearby, its offset. `run_case` can leave out the superframes sent before
+a given time (`neighbor_from_ns`), which the reset cases use to pass over
+the first flush.
 
 The bench is checked by replaying the model's own outputs through
 `tb_playback_top` (`--playback clean` passes) and by five planted faults,
@@ -151,7 +158,7 @@ side by side.
 | `reset_link_left`             | resets | digitizer link reset, a hit in the first slot after         | 53.3 | 1.2 |
 | `reset_link_right`            | resets | neighbor link reset with the halo locked, a halo hit in the first superframe after, a full search and a halo hit and edge shower after the relock | 182.3 | 12.0 |
 | `reset_rgmii`                 | resets | host port reset, trigger path undisturbed                   | 53.3 | 1.3 |
-| `reset_rgmii_rx`, `_tx`       | resets | one rgmii domain alone, a register write after it; stops at the model's unknown domain until the host port lands | | |
+| `reset_rgmii_rx`, `_tx`       | resets | one rgmii domain alone, a register write after it | 53.3 | |
 | `frame_wrap`                  | P3     | count loaded 75 frames below the wrap at 15 x 2^20 with the digitizer headers and neighbor superframes shifted to it, hits, a split shower and edge hits through the wrap with the halo locked, a sync after it that matches | 100.7 | 6.7 |
 | `v1_stream_idle`, `_quiet`, `_loaded` | V1 | both receivers on a stream without hits, one hit in seven superframes, or every slot full with energy bits that put the training pattern's bits on the lane; lock at the training offset only, edge showers with the halo in use | 96.4 | 6.2, 6.4, 6.6 |
 | `v2_edge_burst_left`, `_right` | V2    | two boards, eight priority edge hits in the latest relay-eligible slots toward the right, then toward the left, then both ways in one frame, each with a competing edge tower on the other board | 96.4 | 6.3, 6.9 |
@@ -159,13 +166,29 @@ side by side.
 
 R7 is a synthesis figure and has no case here. The run times of the rows
 with a locked halo were measured with the reworked neighbor link, six
-cases side by side on a loaded machine. The rgmii reset case has no
-host access after the reset, because the bench has no PHY model. Each
+cases side by side on a loaded machine. Each
 Verilator build of the top took 72 to 107 s with three compile jobs, and the
 cases ran at 24 to 44 board us per second. Icarus ran `clean_cluster_endcap`
 at 1.2 board us per second (42 s) after a 3 s build, with the same result
 as Verilator. `make sim-top-ci` took 4 min 35 s on three cores including
 both builds.
+
+### 5.1 Resets of one domain
+
+`test_resets.py` resets each clock domain alone in mid-traffic and makes
+an access in the first cycle after the reset ends, with register requests
+over UDP through the PHY model. Its cases compare the neighbor outputs
+from the end of the first flush on. They are listed below.
+
+| Case       | Reset and access                                                                                   |
+|------------|----------------------------------------------------------------------------------------------------|
+| core       | 300 ns in mid-traffic, a sync in the first ref cycle after (ignored), a sync at the first allowed bit, an accept, a shower after the flush |
+| control    | 900 ns, a request ending in it (dropped), an accept during it and one 64 ns after, a request reaching the protocol engine in its first cycle |
+| link_left  | 300 ns, a hit in the first slot after (discarded), full search, a shower after the relock          |
+| link_right | 300 ns inside a superframe with the halo locked, a halo hit in the first superframe after, relock, a halo hit and an edge shower |
+| rgmii_rx   | twice, a request in flight at the start and one whose preamble spans the end (both dropped), a request starting in the first receive cycle after |
+| rgmii_tx   | 300 ns inside a reply, which is cut and sent again whole within 64 ns of the end, the queued replies after it |
+| monitor    | power-up only: its reset ends first, every other domain after it, busy from the first instant, a request at board time 0 |
 
 ## 6 Running
 
@@ -186,8 +209,7 @@ of the sources. `CORRIENTES_TOP_BUILD` moves both folders elsewhere, and
 
 With the reworked neighbor link wired at the top, none of the 36 design
 cases matches the model. Thirty-four are strict expected failures in
-`tests/known_misses.py`, which names the causes of each, and the two
-rgmii cases stop at the model. In 29 of the 34 the trigger words, busy
+`tests/known_misses.py`, which names the causes of each. In 29 of the 34 the trigger words, busy
 and counters match the model and only the neighbor outputs differ,
 because every superframe sent during the first flush and the lane bit of
 every later one are wrong. The content of every later superframe is

@@ -447,7 +447,8 @@ The status codes have the meanings below.
          count
    ====  ===========================================================
 
-A sender without a frame count sends all zeros.
+A sender without a frame count sends all zeros, after it has finished the
+superframe in progress when the count went (section 8.6.2).
 
 4.3 Superframe timing
 ---------------------
@@ -1236,13 +1237,17 @@ A core reset removes the frame count, so the board is unsynchronized
 (section 8.3) and busy is asserted. It empties the engine queues, the
 cluster queue, the relay queues and the accept queue, and abandons the
 event in assembly (section 9.3.2). The trigger link enters the
-unsynchronized state, and its frame clock runs on at its own phase. The
+unsynchronized state, and its frame clock runs on at its own phase. A
+trigger word whose first bit is due at most 20 ns after the reset starts
+has entered the trigger link and is sent whole, and no later word is
+sent, so the pins never carry a cut word. The
 digitizer links and the neighbor receivers lose lock when board time
 leaves their domains but keep their alignment (sections 3.5 and 4.5), so
 they relock without a full search after the next load. Their records are
-discarded while the core is in reset. Board time stops at the end of the superframe in progress in
-both link domains, and the neighbor senders send no superframe after it
-until the count is loaded again.
+discarded while the core is in reset. Board time stops at the end of the
+superframe in progress in both link domains. The superframe in progress at
+the neighbor outputs is sent to its end, and no superframe follows it until
+the count is loaded again.
 
 The command receiver takes its first word after 64 idle bits that follow
 the end of the reset (section 8.1), so a word that starts in the first ref

@@ -15,8 +15,6 @@ NEIGHBOR_SHIFT = ("after a sync whose start bit is off the 20 ns grid of the lin
                   "bits before their send bit")
 NEIGHBOR_RELOCK = ("after the reference returns, the link PLL relocks on another phase against the reference, "
                    "and superframes leave three lane bits before their send bit")
-SEND_TO_END = ("a superframe in flight when a core reset takes the frame count away is sent to its end, where "
-               "the model sends zeros from the reset on")
 OWNERSHIP = ("the core applies no ownership rule of section 4.6: in the frames where one board discarded a "
              "priority edge hit (sent code 2), that board still seeds its own edge tower and its neighbor, which "
              "received code 2, does not seed, so count and candidate differ in frames 2734 and 2746")
@@ -33,10 +31,6 @@ RESET_RELOAD = ("after the load that follows a core reset, the first superframe 
 RESET_HALO = ("a link_right reset at 88,400 ns: the words of frames 2715 to 2722 leave without the invalid_link flag "
               "that the model gives them (halo codes 3), and superframe 555, the first sent after the reset, carries "
               "stale hit slots, codes and a failing check")
-RESET_WORD_CUT = ("a word that has begun at the pins when a core reset reaches the trigger link is cut "
-                  "after its first bits, in a frame slot that the model, which sends no word that a core "
-                  "reset would cut, counts as unsynchronized")
-
 
 def top(*reasons):
     return "; ".join(reasons) + " (README known issue 9)"
@@ -74,7 +68,7 @@ KNOWN_MISSES = {
     "tests/top/test_top.py::test_r6_back_to_back[verilator]":
         top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_r8_sync_and_core_reset[verilator]":
-        top(NEIGHBOR_SEND, NEIGHBOR_SHIFT, SEND_TO_END, RESET_WORD_CUT),
+        top(NEIGHBOR_SEND, NEIGHBOR_SHIFT),
     "tests/top/test_top.py::test_r9_r10_clock_loss[verilator]":
         top(NEIGHBOR_SEND, NEIGHBOR_RELOCK),
     "tests/top/test_top.py::test_r11_divider_phase[verilator-0]":
@@ -90,7 +84,7 @@ KNOWN_MISSES = {
     "tests/top/test_top.py::test_link_loss_relock[verilator]":
         top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_domain_reset[verilator-core]":
-        top(NEIGHBOR_SEND, SEND_TO_END),
+        top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_domain_reset[verilator-control]":
         top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_domain_reset[verilator-link_left]":
@@ -120,7 +114,7 @@ KNOWN_MISSES = {
 
     # Resets of one domain alone, compared from the end of the first flush
     "tests/top/test_resets.py::test_reset_alone[verilator-core]":
-        top(SEND_TO_END, RESET_RELOAD),
+        top(RESET_RELOAD),
     "tests/top/test_resets.py::test_reset_alone[verilator-link_right]":
         top(RESET_HALO),
 }

@@ -16,7 +16,7 @@ from .neighbor import run_receiver, run_relay
 from .readout import run_readout
 from .registers import (COMMAND_COUNTER_CLEAR, COMMAND_RESET_BITS, COMMAND_RESET_NS, CONFIG_BY_NAME, ID_VALUE,
                         RegisterFile, SnapshotConfig, merge_intervals)
-from .timing import (BUSY_TOLERANCE_NS, CLOCK_LOSS_DETECT_NS, PLL_LOCK_NS, REF_NS, SLOT_NS,
+from .timing import (BUSY_TOLERANCE_NS, CLOCK_LOSS_DETECT_NS, PLL_LOCK_NS, REF_NS, SLOT_NS, SUPERFRAME_NS,
                      UNSYNCHRONIZED_SNAPSHOT_NS, out_time, to_time)
 from .trigger import run_epoch
 
@@ -379,8 +379,12 @@ class BoardRun:
         sides send all zeros."""
         board = self.board
         cuts = board.resets["link_right"].intervals
+        finishes = [sent.sent + SUPERFRAME_NS for side in (0, 1) for relay in self.relays[side]
+                    for sent in relay.superframes]
         spans = []
         for low, high in board.unsynchronized:
+            # A superframe in flight when the count goes is sent to its end
+            low = max([low] + [finish for finish in finishes if finish - SUPERFRAME_NS < low < finish])
             high = min(high, self.stimulus.end)
             for cut_low, cut_high in cuts:
                 if cut_high <= low or cut_low >= high:

@@ -8,8 +8,8 @@ import math
 from . import formats
 from .clustering import find_seeds
 from .engines import drain_all
-from .timing import (BAND_ZERO_NS, FRAME_NS, MAP_READ_MAX, REF_NS, RELEASE_LATENCY_NS, WORD_FORM_NS, map_read_time,
-                     release_time, status_read_time)
+from .timing import (BAND_ZERO_NS, CORE_NS, FRAME_NS, MAP_READ_MAX, REF_NS, RELEASE_LATENCY_NS, WORD_FORM_NS,
+                     map_read_time, release_time, status_read_time)
 
 
 @dataclass
@@ -99,8 +99,8 @@ def released_frames(board, epoch, end):
     Words formed before a load follow the old count, so they reach the pins
     up to the word switch of the new count, and the new count starts its
     words there. A new-count word that would start inside the last old-count
-    word is not sent. A word that a core reset or clock loss would cut is not
-    sent.
+    word is not sent. A word formed before a core reset reaches the trigger
+    link is sent whole. A word that a clock loss would cut is not sent.
     """
     config = board.config.at(epoch.effect)
     board_effect = epoch.board_time(epoch.effect)
@@ -120,8 +120,12 @@ def released_frames(board, epoch, end):
         moment, config = release_of(board, epoch, frame)
         if epoch.ended_by_load:
             cut = moment >= (word_switch(following) if following is not None else epoch.end + WORD_FORM_NS)
-        else:
+        elif any(low <= epoch.end < high for low, high in board.reference_lost):
             cut = moment + FRAME_NS > epoch.end
+        else:
+            # The word enters the trigger link four core cycles after it is
+            # formed, through the cluster queue's three stages
+            cut = moment > epoch.end + WORD_FORM_NS - 4 * CORE_NS
         if moment >= end or cut:
             break
         if moment >= first:

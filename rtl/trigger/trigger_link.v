@@ -44,20 +44,26 @@ module trigger_link #(
 
     integer d, e, k;
 
+    // A core reset loads no word but lets the word in progress shift out to
+    // its end, so the pins never carry a cut word. Zeros follow it.
     always @(posedge clock) begin
-        if (reset) begin
-            data_hold   <= 64'd0;
-            data_enable <= 1'b0;
-        end else begin
+        if (reset)
+            data_enable <= data_enable && !lost_sync;
+        else
             data_enable <= !lost_sync && !state[0];
-            if (word_valid) begin
-                data_hold <= word;
-            end else begin
-                for (d = 0; d < 4; d = d + 1) begin
-                    data_hold[16*d +: 16] <= {data_hold[16*d +: 12], 4'd0};
-                end
+
+        if (word_valid && !reset) begin
+            data_hold <= word;
+        end else begin
+            for (d = 0; d < 4; d = d + 1) begin
+                data_hold[16*d +: 16] <= {data_hold[16*d +: 12], 4'd0};
             end
         end
+    end
+
+    initial begin
+        data_hold   = 64'd0;
+        data_enable = 1'b0;
     end
 
     // The frame clock runs on through a core reset at its own phase, which is
@@ -97,19 +103,13 @@ module trigger_link #(
         group[16 +: 4] = clock_quiet ? 4'd0 : clock_hold[15:12];
     end
 
-    // data lanes cleared in reset, the clock lane never
     always @(posedge clock) begin
         for (k = 0; k < 5; k = k + 1) begin
-            if (reset && k < 4) begin
-                previous[2*k +: 2]      <= 2'd0;
-                lane_register[4*k +: 4] <= 4'd0;
+            previous[2*k +: 2] <= group[4*k +: 2];
+            if (word_shift) begin
+                lane_register[4*k +: 4] <= {previous[2*k +: 2], group[4*k + 2 +: 2]};
             end else begin
-                previous[2*k +: 2] <= group[4*k +: 2];
-                if (word_shift) begin
-                    lane_register[4*k +: 4] <= {previous[2*k +: 2], group[4*k + 2 +: 2]};
-                end else begin
-                    lane_register[4*k +: 4] <= group[4*k +: 4];
-                end
+                lane_register[4*k +: 4] <= group[4*k +: 4];
             end
         end
     end

@@ -251,10 +251,13 @@ def idle_sender_run():
 
 
 def test_sender_without_count_sends_idle():
-    """Section 4.2: without a frame count a sender sends zeros, and during a link_right reset
-    nothing (section 8.6)."""
+    """Section 4.2: without a frame count a sender sends zeros, during a link_right reset
+    nothing, and the superframe in flight when a core reset takes the count, sent from
+    11,986.67 ns, is finished (section 8.6.2)."""
     result = idle_sender_run()
-    assert result.raw["neighbor_idle"] == [[0, 2000], [2500, 32 * 200 + 160], [12000, 32 * 500 + 160]]
+    idle = result.raw["neighbor_idle"]
+    assert idle[:2] == [[0, 2000], [2500, 32 * 200 + 160]]
+    assert idle[2] == [float(Fraction(35960, 3) + 160), 32 * 500 + 160]
 
 
 # ---------------------------------------------------------------------

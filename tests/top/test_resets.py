@@ -301,8 +301,15 @@ def test_monitor_reset_at_power_up(simulator):
     after power-up are taken as the model says."""
     outcome = run_case(power_up(), "resets_monitor", simulator, neighbor_from_ns=FIRST_FLUSH_END_NS)
     problems = [] if outcome.passed else [outcome.report]
+    problems += power_up_order(outcome.directory)
+    assert not problems, "\n".join(problems)
+
+
+def power_up_order(directory):
+    """Reset releases and busy at power-up, from the bench and busy logs."""
+    problems = []
     falls = {}
-    for line in (outcome.directory / "bench.log").read_text().splitlines():
+    for line in (directory / "bench.log").read_text().splitlines():
         if line.startswith("DOMAIN "):
             _, domain, level, sim_ps = line.split()
             if level == "0":
@@ -311,8 +318,8 @@ def test_monitor_reset_at_power_up(simulator):
         problems.append(f"reset releases seen for domains {sorted(falls)}, expected 0 to 3 and 5 to 7")
     elif any(falls[domain] <= falls[7] for domain in falls if domain != 7):
         problems.append(f"a domain left reset before the monitor domain: {falls}")
-    busy = (outcome.directory / "busy.log").read_text().splitlines()
+    busy = (directory / "busy.log").read_text().splitlines()
     first_low = next((int(line.split()[1]) for line in busy if line.split()[2] == "0"), None)
     if not busy or busy[0].split()[2] != "1" or (first_low is not None and first_low <= falls.get(7, 0)):
         problems.append(f"busy is not held from the first instant through the monitor reset: {busy[:3]}")
-    assert not problems, "\n".join(problems)
+    return problems

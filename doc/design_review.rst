@@ -109,7 +109,7 @@ yet, the last column says so.
      - minor
      - Busy asserted while any domain on the accept path is in reset;
        events numbered by accept.
-     - Model: ``test_review_r12_accepts_during_control_reset_are_dropped``, ``test_review_r12_busy_during_control_reset``. Top level: ``test_domain_reset`` (control, with an accept during the reset and one whose word ends as it ends), passes. Readout is not built. The resets of ``rgmii_rx`` and ``rgmii_tx`` alone are strict expected failures until the host port lands (specification section 8.6).
+     - Model: ``test_review_r12_accepts_during_control_reset_are_dropped``, ``test_review_r12_busy_during_control_reset``. Top level: ``test_domain_reset`` (control, with an accept during the reset and one whose word ends as it ends), passes. Readout is not built. ``tests/top/test_resets.py`` resets each domain alone in mid-traffic with an access in its first cycle after, the control case with a request over UDP and an accept 64 ns after the reset ends (specification section 8.6).
 
 2 Second Review of the Plan
 ===========================

@@ -79,10 +79,23 @@ module host_receive #(
     reg       data_valid;
     reg       data_error;
 
+    // The capture delays the pins by two cycles, so the reset is delayed to
+    // match. A frame that was on the pins during the reset reads as idle to
+    // its end, instead of being taken from a 0xD5 byte of its preamble or body.
+    reg [1:0] reset_delay;
+    reg       skip_frame;
+
+    initial begin
+        reset_delay = 2'b11;
+        skip_frame  = 1'b0;
+    end
+
     always @(posedge clock) begin
-        data       <= {fall[3:0], rise[3:0]};
-        data_valid <= rise[4];
-        data_error <= rise[4] ^ fall[4];
+        reset_delay <= {reset_delay[0], reset};
+        skip_frame  <= rise[4] && (reset_delay[1] || skip_frame);
+        data        <= {fall[3:0], rise[3:0]};
+        data_valid  <= rise[4] && !(reset_delay[1] || skip_frame);
+        data_error  <= rise[4] ^ fall[4];
     end
 
     // ------------------------------------------------------------------
@@ -148,15 +161,6 @@ module host_receive #(
         .next  (crc_next)
     );
 
-    // The capture delays the pins by three cycles, so the reset is delayed to
-    // match. A frame that began at the pins during the reset is then skipped
-    // to its end instead of being taken from a 0xD5 byte of its preamble or body.
-    reg [2:0] reset_delay;
-    initial reset_delay = 3'b111;
-
-    always @(posedge clock)
-        reset_delay <= {reset_delay[1:0], reset};
-
     always @(posedge clock) begin
         case (state)
             IDLE:
@@ -187,8 +191,8 @@ module host_receive #(
             previous   <= data;
         end
 
-        if (reset || reset_delay[2])
-            state <= data_valid ? SKIP : IDLE;
+        if (reset)
+            state <= IDLE;
     end
 
     // ------------------------------------------------------------------

@@ -1259,17 +1259,19 @@ starts a flush.
 
 A control reset drops the register access in progress, every request that
 waits in the receive buffer and every request whose record reaches the
-protocol engine during the reset, without a reply. Replies already in the
+protocol engine during the reset, without a reply. A record reaches the
+engine 86 ns after its frame ends at the pins. Replies already in the
 transmit buffer are sent. A running MDIO transaction is abandoned. An
-accept whose word ends while the reset, passed to the core clock through
-two flip-flops, is seen there is numbered, counted in ``ACCEPT_DROPPED``
-and produces no event. Busy is asserted during the reset. A configuration
-load under way is withdrawn and starts again after the reset, and
-register writes wait for it as usual.
+accept whose word ends during the reset is numbered, counted in
+``ACCEPT_DROPPED`` and produces no event. Busy is asserted during the
+reset. A configuration load under way is withdrawn and starts again after
+the reset, and register writes wait for it as usual.
 
 The first request whose record reaches the protocol engine after the
-reset ends is executed and answered, and an accept whose word ends after
-the core has seen the end of the reset produces its event.
+reset ends is executed and answered. The reset reaches the accept path
+through two core-clock flip-flops, so an accept whose word ends less than
+64 ns after the reset's hold ends can fall on either side, and one whose
+word ends later produces its event.
 
 8.6.4 ``link_left``
 ~~~~~~~~~~~~~~~~~~~

@@ -120,8 +120,8 @@ def reset_core():
 
 
 def reset_control():
-    """Control reset in mid-traffic with register requests streaming; one request cut, an accept
-    during it and one ending as it ends, a request reaching the register bank in its first cycle."""
+    """Control reset in mid-traffic with register requests streaming; a request ending in it, an
+    accept during it and one 64 ns after, a request reaching the protocol engine in its first cycle."""
     stimulus = start("barrel")
     traffic(stimulus, 62)
     reset_ns = 32 * (FIRST_FRAME + 20) + 8

@@ -208,8 +208,8 @@ of the sources. `CORRIENTES_TOP_BUILD` moves both folders elsewhere, and
 ## 7 Status
 
 With the reworked neighbor link wired at the top, none of the 36 design
-cases matches the model. Thirty-four are strict expected failures in
-`tests/known_misses.py`, which names the causes of each. In 29 of the 34 the trigger words, busy
+cases matches the model. All are strict expected failures in
+`tests/known_misses.py`, which names the causes of each. In 31 of the 36 the trigger words, busy
 and counters match the model and only the neighbor outputs differ,
 because every superframe sent during the first flush and the lane bit of
 every later one are wrong. The content of every later superframe is
@@ -225,8 +225,8 @@ just before the reset is taken. They are listed in the table below.
 | While the first load of the frame count is flushed, the neighbor link sends zeros, where the model sends superframes with all-3 codes from board superframe 5. | all |
 | From superframe 29 on, superframes leave one lane bit early at `PIN_OFFSET` 0 and 2 (on time at 3). | all except `flush_word_at_switch` |
 | After a sync off the link PLL's 20 ns grid superframes leave two bits early, and after a PLL relock three bits early. | `hits_during_flush`, `r8_*`, `r9_r10_clock_loss` |
-| A superframe in flight when a core reset takes the frame count away is sent to its end. | `reset_core`, `r8_*` |
-| A word that has begun at the pins when a core reset reaches the trigger link is cut after its first bits; the model sends no such word. | `r8_*` |
 | The core applies no ownership rule: a board that discarded a priority edge hit still seeds its edge tower, and its neighbor does not. | `v2_*` |
 | A hit whose own position holds a boundary hit of the previous frame 4 ns earlier (two hits of one tower across a frame edge) is still seeded. | `moderate_rate_drift` |
 | A superframe that ends 1.3 ns before a link_right reset is taken by the design and dropped by the model, and the first superframe after the reset differs. | `reset_link_right` |
+| After the load that follows a core reset, the first superframe sent is stale, as board superframe 5 is. | `test_resets` core |
+| A link_right reset at 88,400 ns leaves frames 2715 to 2722 without the invalid_link flag of the model, and the first superframe after it is stale. | `test_resets` link_right |

@@ -106,5 +106,10 @@ two-bit shift, so on core phase 1 a word due 21 to 24 ns after a core
 reset is predicted wrongly. The model has no queue in front of the
 protocol engine (about 1.1 us per one-word read), so the control case
 spaces its requests by 1.6 us, and it reads `FRAME_COUNT` at the end of
-the request while the design reads it about 1 us later. The full `make test`
-and seed 4 of the out-of-context builds were not run for this record.
+the request while the design reads it about 1 us later. Seed 4 of the
+out-of-context builds was not run.
+
+`make test` passed at 0140ac5 in 23 min 47 s with two workers for the
+suites other than the top-level cases: 590 passed and 20 strict expected
+failures there, and 13 passed and 38 strict expected failures in
+`tests/top`.

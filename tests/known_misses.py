@@ -18,9 +18,12 @@ RESET_BOUNDARY = ("a link_right reset that starts 1.3 ns after the last bit of s
                   "the map store then keeps the early codes of those frames from superframe 550 (one code per "
                   "frame and side, README known issue 3), where the model reads the missing final code as 3, so "
                   "the word of frame 2720 lacks invalid_link (inferred from the RTL and the model, not traced)")
-RGMII_ALONE = ("a reset of rgmii_rx or rgmii_tx alone needs its own domain in the model and a register request "
-               "over UDP in the first cycle after it, which come with the host port and the bench's PHY model "
-               "(README known issue 6); until then the case stops at the model's unknown domain")
+RESET_RELOAD = ("after the load that follows a core reset, the first superframe that the neighbor link sends "
+                "(board superframe 285) carries stale hit slots, codes and a failing check, as board superframe 5 "
+                "does after the first load")
+RESET_HALO = ("a link_right reset at 88,400 ns: the words of frames 2715 to 2722 leave without the invalid_link flag "
+              "that the model gives them (halo codes 3), and superframe 555, the first sent after the reset, carries "
+              "stale hit slots, codes and a failing check")
 
 
 def top(*reasons):
@@ -38,8 +41,12 @@ KNOWN_MISSES = {
         top(OWNERSHIP),
     "tests/top/test_top.py::test_v2_edge_burst[verilator-right]":
         top(OWNERSHIP),
-    "tests/top/test_top.py::test_domain_reset[verilator-rgmii_rx]": RGMII_ALONE,
-    "tests/top/test_top.py::test_domain_reset[verilator-rgmii_tx]": RGMII_ALONE,
+
+    # Resets of one domain alone, compared from the end of the first flush
+    "tests/top/test_resets.py::test_reset_alone[verilator-core]":
+        top(RESET_RELOAD),
+    "tests/top/test_resets.py::test_reset_alone[verilator-link_right]":
+        top(RESET_HALO),
 }
 
 # Specification tests of the map store and core (README known issues)

@@ -99,8 +99,8 @@ def released_frames(board, epoch, end):
     Words formed before a load follow the old count, so they reach the pins
     up to the word switch of the new count, and the new count starts its
     words there. A new-count word that would start inside the last old-count
-    word is not sent. A word that a core reset or clock loss would cut is not
-    sent.
+    word is not sent. A word formed before a core reset reaches the trigger
+    link is sent whole. A word that a clock loss would cut is not sent.
     """
     config = board.config.at(epoch.effect)
     board_effect = epoch.board_time(epoch.effect)

@@ -79,10 +79,23 @@ module host_receive #(
     reg       data_valid;
     reg       data_error;
 
+    // The capture delays the pins by two cycles, so the reset is delayed to
+    // match. A frame that was on the pins during the reset reads as idle to
+    // its end, instead of being taken from a 0xD5 byte of its preamble or body.
+    reg [1:0] reset_delay;
+    reg       skip_frame;
+
+    initial begin
+        reset_delay = 2'b11;
+        skip_frame  = 1'b0;
+    end
+
     always @(posedge clock) begin
-        data       <= {fall[3:0], rise[3:0]};
-        data_valid <= rise[4];
-        data_error <= rise[4] ^ fall[4];
+        reset_delay <= {reset_delay[0], reset};
+        skip_frame  <= rise[4] && (reset_delay[1] || skip_frame);
+        data        <= {fall[3:0], rise[3:0]};
+        data_valid  <= rise[4] && !(reset_delay[1] || skip_frame);
+        data_error  <= rise[4] ^ fall[4];
     end
 
     // ------------------------------------------------------------------

@@ -117,10 +117,6 @@ KNOWN_MISSES = {
 # Specification tests of the map store and core (README known issues)
 MAP_ONE_HIT_ORDER = ("the map writer remembers only the last kept frame of each tower, so a second hit of "
                      "frame N that arrives after a hit of another frame of the same tower replaces the first")
-CORE_PORT_ORDER = ("in the endcap the core puts the higher position of two seeds of one engine on port b = 0, "
-                   "where the unit interfaces give port 0 the lower one")
-CORE_UNKNOWN_ANSWER = ("the window answer for a seed of the first frame after reset, whose frame N - 1 was "
-                       "never delivered, holds unknown bits in simulation where zeros are due")
 
 
 def spec(*names):
@@ -131,17 +127,4 @@ KNOWN_MISSES.update(spec(
     ("test_map_store_spec.py::test_second_hit_after_hit_of_other_frame", MAP_ONE_HIT_ORDER),
     ("test_map_store_spec.py::test_full_rate_traffic[0-False]", MAP_ONE_HIT_ORDER),
     ("test_map_store_spec.py::test_full_rate_traffic[1-False]", MAP_ONE_HIT_ORDER),
-    ("test_core_spec.py::test_boundary_hits_at_window_edge[1-16]", CORE_PORT_ORDER),
-    ("test_core_spec.py::test_random_tiles[0-1]", CORE_UNKNOWN_ANSWER),
-    ("test_core_spec.py::test_random_tiles[1-1]", CORE_PORT_ORDER),
-    ("test_core_spec.py::test_random_tiles[1-6]", CORE_PORT_ORDER),
-    ("test_core_spec.py::test_random_tiles[1-12]", CORE_PORT_ORDER),
-    ("test_core_spec.py::test_dense_frames[0]", CORE_UNKNOWN_ANSWER),
-    ("test_core_spec.py::test_dense_frames[1]", CORE_PORT_ORDER + "; " + CORE_UNKNOWN_ANSWER),
-    ("test_core_spec.py::test_window_zero[0]", CORE_UNKNOWN_ANSWER),
-    ("test_core_spec.py::test_window_zero[1]", CORE_PORT_ORDER + "; " + CORE_UNKNOWN_ANSWER),
-    ("test_core_spec.py::test_descriptor_latency[0]", CORE_UNKNOWN_ANSWER),
-    ("test_core_spec.py::test_descriptor_latency[1]", CORE_PORT_ORDER + "; " + CORE_UNKNOWN_ANSWER),
-    ("test_core_spec.py::test_stream_jump[1-False]", CORE_PORT_ORDER),
-    ("test_core_spec.py::test_stream_jump[1-True]", CORE_PORT_ORDER),
 ))

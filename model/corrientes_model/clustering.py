@@ -64,23 +64,31 @@ class EdgeCodes:
     """Codes that decide comparisons across a tile edge (ownership rule).
 
     own: code that the board sent toward a side for a frame; received: early
-    code that it received from that side, as the map store holds them when
-    band 0 of frame N + 1 reaches the core."""
+    code that it received from that side. The early status record of a
+    frame carries both, and a comparison of two hits, the earlier of frame
+    M, reads them as the map store holds them when band 0 of frame M + 1
+    reaches the core."""
 
-    def __init__(self, epoch_map, band_zero_next, priority_min):
+    def __init__(self, epoch_map, band_zero, priority_min):
         self.epoch_map = epoch_map
-        self.read_next = band_zero_next
+        self.band_zero = band_zero
         self.priority_min = priority_min
 
-    def own(self, frame, side):
+    def taken_by(self, frame):
+        return None if self.band_zero is None else self.band_zero(frame)
+
+    def own(self, frame, side, by):
+        if self.epoch_map.early_code(frame, side, by, missing=None) is None:
+            return 3
         return self.epoch_map.own_code(frame, side)
 
-    def received(self, frame, side):
-        return self.epoch_map.early_code(frame, side, self.read_next)
+    def received(self, frame, side, by):
+        return self.epoch_map.early_code(frame, side, by)
 
     def edge_beats(self, edge_hit, halo_hit, side):
-        own = self.own(edge_hit.frame, side)
-        received = self.received(halo_hit.frame, side)
+        by = self.taken_by(min(edge_hit.frame, halo_hit.frame) + 1)
+        own = self.own(edge_hit.frame, side, by)
+        received = self.received(halo_hit.frame, side, by)
         if received == 2 and own != 2:
             return True
         if own == 2 and received != 2 and halo_hit.energy >= self.priority_min:
@@ -88,14 +96,25 @@ class EdgeCodes:
         return beats(edge_hit, halo_hit)
 
     def both_ways(self, frame, side):
-        return self.own(frame, side) == 2 and any(self.received(other, side) == 2
-                                                  for other in (frame - 1, frame, frame + 1))
+        by = self.taken_by(frame + 1)
+        return self.own(frame, side, by) == 2 and any(self.received(other, side, by) == 2
+                                                      for other in (frame - 1, frame, frame + 1))
 
 
 def is_seed(hit, frames, geometry, window, edge_codes=None):
-    """frames: {frame: {(row, column): MapHit}} holding N - 1, N and N + 1."""
+    """frames: {frame: {(row, column): MapHit}} holding N - 1, N and N + 1.
+
+    A hit meets the other frame across an edge only as the boundary hit of
+    its own position, so the later hit of a close pair is compared with no
+    hit of the earlier frame."""
     if not hit.seed_eligible:
         return False
+
+    def at(number):
+        return frames.get(number, {}).get((hit.row, hit.column))
+
+    crosses = {hit.frame - 1: boundary_hit(at(hit.frame - 1), hit, window) is hit,
+               hit.frame + 1: boundary_hit(hit, at(hit.frame + 1), window) is hit}
     for row_offset, column_offset in OFFSETS:
         row, column = hit.row + row_offset, hit.column + column_offset
         if not geometry.in_tile(row, column):
@@ -111,7 +130,7 @@ def is_seed(hit, frames, geometry, window, edge_codes=None):
         if same_frame is not None and same_frame is not hit and not wins(same_frame):
             return False
         for other in cross_edge_hits(hit, frames, row, column, window):
-            if not wins(other):
+            if crosses[other.frame] and not wins(other):
                 return False
     return True
 
@@ -268,10 +287,11 @@ class SeedWindow:
     cluster: Cluster
 
 
-def find_seeds(frame, epoch_map, geometry, config, status_read=None, read_next=None):
-    """Seed windows of one frame, in band and position order."""
+def find_seeds(frame, epoch_map, geometry, config, status_read=None, band_zero=None):
+    """Seed windows of one frame, in band and position order. band_zero(M)
+    is the time at which band 0 of frame M reaches the core."""
     frames = {number: epoch_map.frame_hits(number) for number in (frame - 1, frame, frame + 1)}
-    edge_codes = EdgeCodes(epoch_map, read_next, config.relay_priority_min)
+    edge_codes = EdgeCodes(epoch_map, band_zero, config.relay_priority_min)
     seeds = []
     for (row, column), hit in frames[frame].items():
         if not geometry.is_core(row, column):

@@ -69,15 +69,16 @@ class EpochMap:
             return 3
         return status[0]
 
-    def early_code(self, frame, side, by=None):
-        """Code received in the frame's deadline superframe, 3 without a record."""
+    def early_code(self, frame, side, by=None, missing=3):
+        """Code received in the frame's deadline superframe, `missing` without a record."""
         status = self.halo_early.get(frame, {}).get(side)
         if status is None or (by is not None and status[1] > by):
-            return 3
+            return missing
         return status[0]
 
     def own_code(self, frame, side):
-        """Code that the board's own relay sent toward that side."""
+        """Code that the board's own relay sent toward that side, which the
+        frame's early status record carries into the map store."""
         return self.own_codes[side].get(frame, 3)
 
 

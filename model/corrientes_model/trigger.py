@@ -151,10 +151,11 @@ def run_epoch(board, geometry, epoch_map, end):
         configs[frame] = read_config
         status_reads[frame] = epoch.stimulus_time(status_read_time(
             frame, read_config.send_window, read_config.pin_offset, read_config.map_read))
-        read_next = epoch.stimulus_time(map_read_time(frame + 1, read_config.send_window,
-                                                      read_config.pin_offset, read_config.map_read)
-                                        + BAND_ZERO_NS)
-        seeds.extend(find_seeds(frame, epoch_map, geometry, read_config, status_reads[frame], read_next))
+        def band_zero(number, config=read_config):
+            return epoch.stimulus_time(map_read_time(number, config.send_window, config.pin_offset,
+                                                     config.map_read) + BAND_ZERO_NS)
+
+        seeds.extend(find_seeds(frame, epoch_map, geometry, read_config, status_reads[frame], band_zero))
 
     outcomes = {}
     for outcome in drain_all(seeds):

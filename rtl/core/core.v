@@ -20,6 +20,7 @@ module core #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [2087:0]     band_entries,
     /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [7:0]        band_codes,
 
     output reg  [15:0]       seed_valid,
     output reg  [975:0]      seed_descriptor,
@@ -102,15 +103,25 @@ module core #(
     // ------------------------------------------------------------------------
 
     // WINDOW drives a hundred adders and compares spread over the band and
-    // the eight engines, so it is copied into a chain of registers that Yosys
-    // cannot merge. The bus is static outside a configuration load, which
-    // happens inside a flush, so the chain settles long before it is used.
+    // the eight engines, so each group takes its own registered copy, and
+    // keep stops Yosys from merging them. Every copy follows the bus one
+    // cycle later, so the first request after a reset already sees it.
     localparam COPIES = 24;
-    reg [5*COPIES-1:0] window_copy;
+    wire [5*COPIES-1:0] window_copy;
 
-    always @(posedge clock) begin
-        window_copy <= {window_copy[5*(COPIES-1)-1:0], cfg_window};
-    end
+    genvar copy;
+
+    generate
+        for (copy = 0; copy < COPIES; copy = copy + 1) begin : window_register
+            reg [4:0] value;
+
+            (* keep *) always @(posedge clock) begin
+                value <= cfg_window;
+            end
+
+            assign window_copy[5*copy +: 5] = value;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Band delay line
@@ -147,7 +158,7 @@ module core #(
         end
     end
 
-    genvar y, x, d, r, q, port, a;
+    genvar y, x, d, r, q, a, b;
 
     // ------------------------------------------------------------------------
     // Control copies
@@ -205,7 +216,7 @@ module core #(
     reg  [SPAN-1:0]    early;
     reg  [5*SPAN-1:0]  early_value;
 
-    wire [SPAN-1:0]    record_early, record_later;
+    wire [SPAN-1:0]    record_early, record_later, record_priority;
     wire [13*SPAN-1:0] record_energy;
     wire [6*SPAN-1:0]  record_value;
 
@@ -218,6 +229,7 @@ module core #(
                 wire [4:0]       window_far  = window_copy[5*(8+K) +: 5];
                 wire [ENTRY-1:0] coming      = delay_line[`CORE_ENTRY(3, y, x) +: ENTRY];
                 wire [12:0]      now_energy  = delay_line[`CORE_ENTRY(4, y, x) + ENERGY +: 13];
+                wire             now_bit     = delay_line[`CORE_ENTRY(4, y, x) + ELIGIBLE];
                 wire [ENTRY-1:0] next_entry  = delay_line[`CORE_ENTRY(0, y, x) +: ENTRY];
                 // Bit 5 of the reach is never read: an earlier hit's value
                 // t + WINDOW - 64 is at most 30.
@@ -234,13 +246,14 @@ module core #(
                 assign record_early[N]  = early[N];
                 assign record_later[N]  = !early[N] && next_near && control[K * CONTROLS / 8].later_follows;
                 assign record_energy[13*N +: 13] = early[N] ? now_energy : next_entry[ENERGY +: 13];
+                assign record_priority[N]        = !`CORE_INSIDE(x) && (early[N] ? now_bit : next_entry[ELIGIBLE]);
                 assign record_value[6*N +: 6]    = early[N] ? {early_value[5*N +: 5], 1'b1} : {next_time[4:0], 1'b0};
             end
         end
     endgenerate
 
     // Records of the last band row, for the pairs with the next band
-    reg  [WIDE-1:0]    last_early, last_later;
+    reg  [WIDE-1:0]    last_early, last_later, last_priority;
     reg  [13*WIDE-1:0] last_energy;
     reg  [6*WIDE-1:0]  last_value;
     reg  [SPAN-1:0]    early_1, later_1, early_2, later_2;
@@ -250,6 +263,7 @@ module core #(
         early_value <= early_value_next;
         last_early  <= record_early[SPAN-1 -: WIDE];
         last_later  <= record_later[SPAN-1 -: WIDE];
+        last_priority <= record_priority[SPAN-1 -: WIDE];
         last_energy <= record_energy[13*SPAN-1 -: 13*WIDE];
         last_value  <= record_value[6*SPAN-1 -: 6*WIDE];
         early_1     <= record_early;
@@ -259,12 +273,44 @@ module core #(
     end
 
     // ------------------------------------------------------------------------
+    // Ownership at the tile edge
+    // ------------------------------------------------------------------------
+
+    // The codes come with frame N + 1 and serve the compares of frame N,
+    // which run while that band is at stage 0. For each side and each pair
+    // of frames compared, win means that the edge hit beats every halo hit,
+    // and yield that it loses to a priority halo hit. Codes of a band that
+    // does not follow frame N are not used, and the order alone decides.
+    reg  [1:0] same_win, same_yield, early_win, early_yield, later_win, later_yield;
+
+    genvar s;
+
+    generate
+        for (s = 0; s < 2; s = s + 1) begin : side_codes
+            wire code_early = band_codes[4*s];
+            wire code_sent  = band_codes[4*s+1];
+            wire next_early = band_codes[4*s+2];
+            wire next_sent  = band_codes[4*s+3];
+            wire follows    = band_follows && &stage_follows[2:0];
+
+            always @(posedge clock) begin
+                same_win[s]    <= follows && code_early && !code_sent;
+                same_yield[s]  <= follows && code_sent && !code_early;
+                early_win[s]   <= follows && next_early && !code_sent;
+                early_yield[s] <= follows && code_sent && !next_early;
+                later_win[s]   <= follows && code_early && !next_sent;
+                later_yield[s] <= follows && next_sent && !code_early;
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Pair compares
     // ------------------------------------------------------------------------
 
     // Views of the band with the row above: frame N at stage 4 (row above at
     // stage 5) and the boundary records (row above from the last cycle).
-    wire [VIEW-1:0]    view_early, view_later;
+    wire [VIEW-1:0]    view_early, view_later, view_edge_priority, view_same_priority;
     wire [13*VIEW-1:0] view_edge_energy, view_same_energy;
     wire [6*VIEW-1:0]  view_value;
 
@@ -275,6 +321,8 @@ module core #(
             assign view_edge_energy[13*x +: 13]  = last_energy[13*x +: 13];
             assign view_value[6*x +: 6]          = last_value[6*x +: 6];
             assign view_same_energy[13*x +: 13]  = delay_line[`CORE_ENTRY(5, BAND_ROWS - 1, x) + ENERGY +: 13];
+            assign view_edge_priority[x]         = last_priority[x];
+            assign view_same_priority[x]         = !`CORE_INSIDE(x) && delay_line[`CORE_ENTRY(5, BAND_ROWS - 1, x) + ELIGIBLE];
         end
         for (y = 0; y < BAND_ROWS; y = y + 1) begin : view_row
             for (x = 0; x < WIDE; x = x + 1) begin : view_column
@@ -285,6 +333,8 @@ module core #(
                 assign view_edge_energy[13*V +: 13] = record_energy[13*N +: 13];
                 assign view_value[6*V +: 6]         = record_value[6*N +: 6];
                 assign view_same_energy[13*V +: 13] = delay_line[`CORE_ENTRY(4, y, x) + ENERGY +: 13];
+                assign view_edge_priority[V]        = record_priority[N];
+                assign view_same_priority[V]        = !`CORE_INSIDE(x) && delay_line[`CORE_ENTRY(4, y, x) + ELIGIBLE];
             end
         end
     endgenerate
@@ -325,22 +375,48 @@ module core #(
                     localparam integer A = r * WIDE + x;
                     localparam integer B = (r + `CORE_DY(d)) * WIDE + x + `CORE_DX(d);
                     if (`CORE_PAIR_EXISTS(r - 1, x, d)) begin : used
+                        // A pair with a halo position follows the ownership
+                        // rule, written as the result of the core position.
+                        localparam integer XB     = x + `CORE_DX(d);
+                        localparam         A_HALO = !`CORE_INSIDE(x);
+                        localparam         HALO   = A_HALO || !`CORE_INSIDE(XB);
+                        localparam integer SIDE   = (x == 0 || XB == 0) ? 0 : 1;
+                        localparam integer H      = A_HALO ? A : B;
+                        localparam integer E      = A_HALO ? B : A;
+
                         wire [5:0] value_a = view_value[6*A +: 6];
                         wire [5:0] value_b = view_value[6*B +: 6];
                         wire       greater = !at_least(value_b, value_a);
                         wire       gate    = (r == 0) ? column_control[x].pair_above : 1'b1;
+                        wire       same_order, edge_order;
 
                         energy_compare #(.STRICT(0)) same_compare (
                             .a      (view_same_energy[13*A +: 13]),
                             .b      (view_same_energy[13*B +: 13]),
-                            .result (same_ge_next[P])
+                            .result (same_order)
                         );
 
                         energy_compare #(.STRICT(0)) edge_compare (
                             .a      (view_edge_energy[13*A +: 13]),
                             .b      (view_edge_energy[13*B +: 13]),
-                            .result (edge_ge_next[P])
+                            .result (edge_order)
                         );
+
+                        if (HALO) begin : owned
+                            wire edge_early = view_early[E];
+                            wire same_wins  = same_win[SIDE] || (!(same_yield[SIDE] && view_same_priority[H])
+                                                                 && (same_order != A_HALO));
+                            wire edge_force = edge_early ? early_win[SIDE] : later_win[SIDE];
+                            wire edge_yield = edge_early ? early_yield[SIDE] : later_yield[SIDE];
+                            wire edge_wins  = edge_force || (!(edge_yield && view_edge_priority[H])
+                                                             && (edge_order != A_HALO));
+
+                            assign same_ge_next[P] = same_wins != A_HALO;
+                            assign edge_ge_next[P] = edge_wins != A_HALO;
+                        end else begin : ordered
+                            assign same_ge_next[P] = same_order;
+                            assign edge_ge_next[P] = edge_order;
+                        end
 
                         assign edge_near_next[P] = (view_early[A] && view_later[B] && greater)
                                                 || (view_later[A] && view_early[B] && !greater);
@@ -480,21 +556,25 @@ module core #(
     // ------------------------------------------------------------------------
 
     // Port 2g + b takes the seed of block b of engine group g, of which at
-    // most one candidate is set.
+    // most one candidate is set, so that port 2g carries the lower position.
+    // An endcap block spans both rows of the band, so when the seed of block
+    // 0 lies in the lower row and that of block 1 in the upper one, the two
+    // ports exchange blocks. The exchange is decided from standing, which
+    // differs from the seeds only where a lone seed is left, whose port is
+    // free.
     wire [15:0]  port_valid_now;
     wire [975:0] descriptor_now;
 
     generate
-        for (port = 0; port < 16; port = port + 1) begin : describe
-            localparam integer ROW0 = `CORE_BLOCK_ROW(port);
-            localparam integer COL0 = `CORE_BLOCK_COLUMN(port);
-            wire [3:0]   hit, pick;
-            wire [115:0] fields;
+        for (g = 0; g < 8; g = g + 1) begin : describe
+            wire [7:0]   hit, pick;
+            wire [231:0] fields;
 
-            for (a = 0; a < 4; a = a + 1) begin : candidate
-                localparam integer R  = ROW0 + a / 2;
-                localparam integer C  = COL0 + a % 2;
-                localparam integer QA = R * COLUMNS + C;
+            for (a = 0; a < 8; a = a + 1) begin : candidate
+                localparam integer PORT = 2 * g + a / 4;
+                localparam integer R    = `CORE_BLOCK_ROW(PORT) + (a % 4) / 2;
+                localparam integer C    = `CORE_BLOCK_COLUMN(PORT) + a % 2;
+                localparam integer QA   = R * COLUMNS + C;
                 localparam [5:0]  OFFSET = QA[5:0];
                 localparam [2:0]  ROW    = R[2:0];
 
@@ -514,11 +594,26 @@ module core #(
                 assign fields[29*a +: 29] = {decide_k, OFFSET, set, TOUCH, raw};
             end
 
-            wire [28:0] chosen = ({29{pick[0]}} & fields[28:0]) | ({29{pick[1]}} & fields[57:29])
-                               | ({29{pick[2]}} & fields[86:58]) | ({29{pick[3]}} & fields[115:87]);
+            wire       exchange = (IMAGE != 0) && |pick[3:2] && |pick[5:4];
+            wire [7:0] first    = (IMAGE == 0) ? 8'h0F : exchange ? 8'h33 : 8'h0F;
+            wire [7:0] second   = (IMAGE == 0) ? 8'hF0 : exchange ? 8'hCC : 8'hF0;
 
-            assign port_valid_now[port] = |hit;
-            assign descriptor_now[DESCRIPTOR*port +: DESCRIPTOR] = {decide_sequence[25:2], chosen, rows_now};
+            for (b = 0; b < 2; b = b + 1) begin : port_output
+                wire [7:0]  own  = (b == 0) ? first : second;
+                wire [7:0]  take = pick & own;
+                reg  [28:0] chosen;
+                integer     option;
+
+                always @(*) begin
+                    chosen = 29'd0;
+                    for (option = 0; option < 8; option = option + 1) begin
+                        chosen = chosen | ({29{take[option]}} & fields[29*option +: 29]);
+                    end
+                end
+
+                assign port_valid_now[2*g+b] = |(hit & own);
+                assign descriptor_now[DESCRIPTOR*(2*g+b) +: DESCRIPTOR] = {decide_sequence[25:2], chosen, rows_now};
+            end
         end
     endgenerate
 

@@ -35,9 +35,12 @@ CASES = {
     "row_before_column": (
         [(0, 5, 6, 200, 20), (0, 6, 5, 200, 20)],
         [(0, 5, 6, [(200, 20), (200, 20)], [(0, 0), (1, -1)])]),
+    # a close pair of one tower: the later hit is no boundary hit and meets
+    # no hit of the earlier frame, so each frame has a seed
     "frame_tie": (
         [(0, 5, 5, 200, 60), (1, 5, 5, 200, 2)],
-        [(0, 5, 5, [(200, 60)], [(0, 0)])]),
+        [(0, 5, 5, [(200, 60)], [(0, 0)]),
+         (1, 5, 5, [(200, 2)], [(0, 0)])]),
     "later_frame_wins": (
         [(0, 5, 5, 200, 60), (1, 5, 6, 250, 2)],
         [(1, 5, 6, [(250, 2), (200, -4)], [(0, 0), (0, -1)])]),
@@ -62,12 +65,16 @@ CASES = {
 
     # window capture; (5, 6) breaks the input rule in the first two, and
     # its frame-N hit is taken although the frame-N + 1 hit is nearer
+    # (5, 6) holds a close pair, whose frame-N + 1 hit is a seed of its own
+    # frame because it meets no frame-N hit in the seed test
     "capture_frame_n_first": (
         [(0, 5, 5, 500, 60), (0, 5, 6, 100, 50), (1, 5, 6, 150, 2)],
-        [(0, 5, 5, [(500, 60), (100, 50)], [(0, 0), (0, 1)])]),
+        [(0, 5, 5, [(500, 60), (100, 50)], [(0, 0), (0, 1)]),
+         (1, 5, 6, [(150, 2), (500, -4)], [(0, 0), (0, -1)])]),
     "capture_frame_n_on_equal_distance": (
         [(0, 5, 5, 500, 60), (0, 5, 6, 100, 54), (1, 5, 6, 150, 2)],
-        [(0, 5, 5, [(500, 60), (100, 54)], [(0, 0), (0, 1)])]),
+        [(0, 5, 5, [(500, 60), (100, 54)], [(0, 0), (0, 1)]),
+         (1, 5, 6, [(150, 2), (500, -4)], [(0, 0), (0, -1)])]),
     "capture_previous_edge_inside": (
         [(0, 5, 5, 500, 3), (-1, 5, 6, 200, 51)],
         [(0, 5, 5, [(500, 3), (200, -13)], [(0, 0), (0, 1)])]),

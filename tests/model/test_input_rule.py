@@ -41,8 +41,9 @@ PAIR_CASES = [
     # 20 counts lie outside a window of 16, so each hit is a seed on its own
     (16, (400, 300), (True, True)),
     (16, (300, 400), (True, True)),
-    # inside a window of 31 the frame-N + 1 hit must beat the boundary hit
-    (31, (400, 300), (True, False)),
+    # inside a window of 31 the frame-N + 1 hit is still no boundary hit, so
+    # it meets no frame-N hit and each hit is a seed
+    (31, (400, 300), (True, True)),
     (31, (300, 400), (True, True)),
 ]
 

@@ -25,9 +25,9 @@ def hit(frame, row, column, energy, raw, corrected=None, eligible=True, pattern=
     return ref.Hit(frame, row, column, energy, raw, raw if corrected is None else corrected, eligible, pattern)
 
 
-def play(tile, hits, window, name, delay=1, last=None, check_latency=False):
+def play(tile, hits, window, name, delay=1, last=None, check_latency=False, codes=None):
     frames = [h.frame for h in hits]
-    stream = cb.Stream(ref.Map(tile, hits), FIRST, last or max(frames), window)
+    stream = cb.Stream(ref.Map(tile, hits, codes), FIRST, last or max(frames), window)
     observed = cb.run(stream, name, RTL, delay)
     problems, seeds, compared = cb.compare(stream, observed, check_latency)
     if problems:
@@ -245,6 +245,67 @@ def test_stream_jump(image, reset):
     assert seeds > 20 and compared > 10
 
 
+# ---------------------------------------------------------------------
+# Ownership at the tile edge (specification section 4.6)
+# ---------------------------------------------------------------------
+
+def edge_hits(tile, rng, first, last, window):
+    """Hits of the two columns next to each tile edge and of the halo
+    columns, keeping the input rule, with times near the frame edges. A
+    halo hit's eligible bit is its priority bit."""
+    columns = [-1, 0, 1, tile.columns - 2, tile.columns - 1, tile.columns]
+    hits = []
+    latest = {}
+    for frame in range(first, last + 1):
+        for row in range(tile.rows):
+            for column in columns:
+                if rng.random() < 0.45:
+                    continue
+                raw = rng.choice([rng.randrange(window + 1), 63 - rng.randrange(window + 1), rng.randrange(64)])
+                previous = latest.get((row, column))
+                if previous is not None and previous[0] == frame - 1 and raw < previous[1]:
+                    continue
+                latest[(row, column)] = (frame, raw)
+                halo = tile.is_halo(column)
+                hits.append(hit(frame, row, column, rng.choice([120, 400, 400, 900, 2000]), raw,
+                                eligible=rng.random() < 0.5 if halo else rng.random() < 0.9))
+    return hits
+
+
+def edge_codes(rng, first, last):
+    """(early code received, code sent) per frame and side, code 2 often."""
+    codes = {}
+    for frame in range(first - 1, last + 3):
+        for side in (0, 1):
+            if rng.random() < 0.8:
+                codes[(frame, side)] = (rng.choice([0, 1, 2, 2, 3]), rng.choice([0, 1, 2, 2, 3]))
+    return codes
+
+
+@pytest.mark.parametrize("image", [0, 1])
+def test_ownership_rule(image):
+    """Edge hits against halo hits of frames N - 1, N and N + 1 with codes
+    0 to 3 received and sent: a received 2 against a sent code other than
+    2 lets the edge hit win, a sent 2 against a received code other than 2
+    lets a priority halo hit win, and the order decides otherwise. Frames
+    whose codes change the seeds must be found, so that the rule is seen
+    at work."""
+    tile = ref.TILES[image]
+    rng = random.Random(140 + image)
+    window = 20
+    last = FIRST + (30 if image == 0 else 90)
+    hits = edge_hits(tile, rng, FIRST, last, window)
+    codes = edge_codes(rng, FIRST, last)
+    stream, seeds, compared = play(tile, hits, window, f"ownership_{image}", last=last, codes=codes)
+    plain = ref.Map(tile, hits)
+    changed = 0
+    for frame in range(FIRST, last + 1):
+        ruled = {(s.row, s.column) for s in ref.seeds_of(stream.hits, frame, window)}
+        ordered = {(s.row, s.column) for s in ref.seeds_of(plain, frame, window)}
+        changed += len(ruled ^ ordered)
+    assert changed > 15 and seeds > 100 and compared > 50
+
+
 @pytest.mark.parametrize("image", [0, 1])
 def test_reference_matches_model(image):
     """The seeds and windows of this reference against those of the
@@ -273,3 +334,50 @@ def test_reference_matches_model(image):
                              for s in clustering.capture_window(other, frames, shape, window)]
                     assert slots == [None if s is None else (s.frame, s.row, s.column)
                                      for s in ref.window_hits(ours, mine, window)]
+
+
+@pytest.mark.parametrize("image", [0, 1])
+def test_ownership_reference_matches_model(image):
+    """The ownership rule and the close-pair rule of this reference against
+    the bit-exact model, on edge hits with codes and with close pairs of
+    one tower across an edge. Halo hits of 400 MeV and more are priority
+    hits, as RELAY_PRIORITY_MIN = 400 makes them in the model."""
+    sys.path.insert(0, str(HERE.parents[1] / "model"))
+    from corrientes_model import clustering, geometry, mapstore
+    tile = ref.TILES[image]
+    shape = geometry.geometry_for(image)
+    rng = random.Random(160 + image)
+    window = 20
+    last = FIRST + 30
+    hits = []
+    for h in edge_hits(tile, rng, FIRST, last, window):
+        halo = tile.is_halo(h.column)
+        hits.append(ref.Hit(h.frame, h.row, h.column, h.energy, h.raw, h.corrected,
+                            h.energy >= 400 if halo else h.eligible, h.pattern))
+    for frame in range(FIRST, last):
+        row, column = rng.randrange(tile.rows), rng.choice([0, tile.columns - 1, 5])
+        if ref.Map(tile, hits).at(frame, row, column) is None and ref.Map(tile, hits).at(frame + 1, row, column) is None:
+            hits.append(hit(frame, row, column, rng.choice([400, 900]), 60))
+            hits.append(hit(frame + 1, row, column, rng.choice([400, 2000]), 3))
+    codes = edge_codes(rng, FIRST, last)
+    ours = ref.Map(tile, hits, codes)
+
+    epoch_map = mapstore.EpochMap(epoch=None)
+    for (frame, side), (early, sent) in codes.items():
+        epoch_map.halo_early.setdefault(frame, {})[side] = (early, 0)
+        epoch_map.own_codes[side][frame] = sent
+    theirs = {}
+    for h in hits:
+        theirs.setdefault(h.frame, {})[(h.row, h.column)] = mapstore.MapHit(
+            h.frame, h.row, h.column, h.energy, h.raw, h.corrected, h.eligible and tile.is_core(h.row, h.column),
+            h.pattern)
+    edge = clustering.EdgeCodes(epoch_map, None, 400)
+    differ = 0
+    for frame in range(FIRST + 1, last):
+        frames = {n: theirs.get(n, {}) for n in (frame - 1, frame, frame + 1)}
+        for (row, column), other in frames[frame].items():
+            seed = ref.is_seed(ours, ours.at(frame, row, column), window)
+            model = shape.is_core(row, column) and clustering.is_seed(other, frames, shape, window, edge)
+            assert seed == model, (frame, row, column)
+            differ += seed != (shape.is_core(row, column) and clustering.is_seed(other, frames, shape, window))
+    assert differ > 10

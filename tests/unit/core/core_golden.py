@@ -300,24 +300,19 @@ class Tile:
                 slots.append(chosen)
         return slots
 
-    def port(self, row, column):
-        group_columns = shape(self.image)["group_columns"]
-        group = column // group_columns
-        if self.image == 0:
-            block = (row % 4) // 2
-        else:
-            block = (column % 4) // 2
-        return 2 * group + block
-
     def seeds(self, view):
-        """Seeds of the viewed band, as {port: Seed}."""
+        """Seeds of the viewed band, as {port: Seed}. Engine g takes the
+        seeds of its columns on ports 2g and 2g + 1, the lower position on
+        port 2g (unit interfaces, section 4.5)."""
         result = {}
+        group_columns = shape(self.image)["group_columns"]
         for r in range(self.band_rows):
             row = self.band_rows * view.k + r
             for column in range(self.columns):
                 if not self.is_seed(view.frame, row, column, view):
                     continue
-                port = self.port(row, column)
+                group = column // group_columns
+                port = 2 * group + int(2 * group in result)
                 assert port not in result
                 raw = self.hit(view.frame, row, column, view).raw
                 descriptor = pack_descriptor(view.frame, row * self.columns + column, self.cut_set(row),

@@ -39,6 +39,7 @@ module core_tb;
         .band_frame         (band_frame),
         .band_index         (band_index),
         .band_entries       (band_entries),
+        .band_codes         (8'd0),
         .seed_valid         (seed_valid),
         .seed_descriptor    (seed_descriptor),
         .capture_frame      (capture_frame),

@@ -11,7 +11,7 @@ import spec_sim as sim
 
 HERE = pathlib.Path(__file__).resolve().parent
 BENCH = HERE / "spec_tb_core.v"
-WIDTH = 2116
+WIDTH = 2124
 RESET_CYCLES = 8
 LEAD_CYCLES = 4
 DESCRIPTOR_LAG = 4
@@ -47,7 +47,8 @@ class Stream:
                     hit = self.hits.at(frame, row, column)
                     if hit is not None:
                         entries |= ref.entry_bits(hit) << (29 * entry)
-                words.append(1 << (WIDTH - 2) | (frame & 0xFFFFFF) << 2090 | band << 2088 | entries)
+                words.append(1 << (WIDTH - 2) | ref.band_codes(self.hits, frame) << 2114
+                             | (frame & 0xFFFFFF) << 2090 | band << 2088 | entries)
         return words
 
     def expected(self):

@@ -112,11 +112,14 @@ def within(hit, other, window):
 # ---------------------------------------------------------------------
 
 class Map:
-    """Hits by (frame, row, column), for the frames that the core saw."""
+    """Hits by (frame, row, column), for the frames that the core saw, and
+    the halo codes of the seed test by (frame, side): (early code received,
+    code sent), 3 where the map store holds none (section 5.3)."""
 
-    def __init__(self, tile, hits=()):
+    def __init__(self, tile, hits=(), codes=None):
         self.tile = tile
         self.hits = {}
+        self.codes = dict(codes or {})
         for hit in hits:
             self.add(hit)
 
@@ -124,6 +127,9 @@ class Map:
         key = (hit.frame, hit.row, hit.column)
         assert key not in self.hits, f"two hits at {key}"
         self.hits[key] = hit
+
+    def code(self, frame, side):
+        return self.codes.get((frame, side), (3, 3))
 
     def at(self, frame, row, column):
         return self.hits.get((frame, row, column))
@@ -156,20 +162,57 @@ def across(hits, seed, row, column, window):
     return found
 
 
+def halo_side(tile, column):
+    return 0 if column == -1 else 1 if column == tile.columns else None
+
+
+def wins(hits, hit, other):
+    """Order of section 6.2, with the ownership rule of section 4.6 between
+    an edge hit and a halo hit. The eligible bit of a halo entry is its
+    priority bit (section 5.1)."""
+    side = halo_side(hits.tile, other.column)
+    if side is not None:
+        own = hits.code(hit.frame, side)[1]
+        received = hits.code(other.frame, side)[0]
+        if received == 2 and own != 2:
+            return True
+        if own == 2 and received != 2 and other.eligible:
+            return False
+    return beats(hit, other)
+
+
 def is_seed(hits, hit, window):
     tile = hits.tile
     if not hit.eligible or not tile.is_core(hit.row, hit.column):
         return False
+    # A hit meets the other frame across an edge only as the boundary hit
+    # of its own position (section 6.3)
+    sides = {hit.frame - 1: boundary(hits, hit.frame - 1, hit.row, hit.column, window) is hit,
+             hit.frame + 1: boundary(hits, hit.frame, hit.row, hit.column, window) is hit}
     for dr, dc in OFFSETS:
         row, column = hit.row + dr, hit.column + dc
         if not tile.in_rows(row):
             continue
         same = hits.at(hit.frame, row, column)
-        if same is not None and same is not hit and not beats(hit, same):
+        if same is not None and same is not hit and not wins(hits, hit, same):
             return False
-        if any(not beats(hit, other) for other in across(hits, hit, row, column, window)):
+        if any(sides[other.frame] and not wins(hits, hit, other)
+               for other in across(hits, hit, row, column, window)):
             return False
     return True
+
+
+def band_codes(hits, frame):
+    """band_codes that come with every band of `frame`: per side s, bits
+    4 s + 3 : 4 s = {sent 2, early 2} of frame, then of frame - 1."""
+    value = 0
+    for side in (0, 1):
+        bits = []
+        for number in (frame - 1, frame):
+            early, sent = hits.code(number, side)
+            bits += [early == 2, sent == 2]
+        value |= sum(int(bit) << place for place, bit in enumerate(bits)) << (4 * side)
+    return value
 
 
 def seeds_of(hits, frame, window):

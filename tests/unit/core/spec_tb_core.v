@@ -10,7 +10,7 @@ module spec_tb_core;
 
     parameter IMAGE = 0;
 
-    localparam WIDTH = 2116;
+    localparam WIDTH = 2124;
 
     reg              clock = 1'b0;
     reg              reset = 1'b1;
@@ -19,6 +19,7 @@ module spec_tb_core;
     reg  [23:0]      band_frame = 24'd0;
     reg  [1:0]       band_index = 2'd0;
     reg  [72*29-1:0] band_entries = {72*29{1'b0}};
+    reg  [7:0]       band_codes = 8'd0;
     reg  [7:0]       window_request = 8'd0;
     reg  [8*25-1:0]  window_seed = {8*25{1'b0}};
 
@@ -40,6 +41,7 @@ module spec_tb_core;
         .band_frame      (band_frame),
         .band_index      (band_index),
         .band_entries    (band_entries),
+        .band_codes      (band_codes),
         .seed_valid      (seed_valid),
         .seed_descriptor (seed_descriptor),
         .capture_frame   (capture_frame),
@@ -80,7 +82,7 @@ module spec_tb_core;
 
         for (cycle = 0; cycle < cycles + drain; cycle = cycle + 1) begin
             if (cycle < cycles) begin
-                {reset, band_valid, band_frame, band_index, band_entries} <= vectors[cycle];
+                {reset, band_valid, band_codes, band_frame, band_index, band_entries} <= vectors[cycle];
             end else begin
                 band_valid <= 1'b0;
             end

@@ -671,12 +671,15 @@ possible-duplicate flag, as do edge seeds whose side has final code 3 in
 frame *N* - 1, *N* or *N* + 1. The rate is given in section 12.2.
 
 Ownership needs both boards to run the same ``SEND_WINDOW``, ``WINDOW``,
-``PIN_OFFSET``, ``RELAY_PRIORITY_MIN`` and seed thresholds. The seed test
-of frame *N* takes the early codes of frames *N* - 1 to *N* + 1 and the
-board's own codes as the map store holds them when band 0 of frame
-*N* + 1 reaches the core, 7 core cycles after the map read of frame
-*N* + 1 starts. A code written later reads as 3. Section 11 gives the
-margin.
+``PIN_OFFSET``, ``RELAY_PRIORITY_MIN`` and seed thresholds. A comparison
+whose earlier hit lies in frame *M* (both hits of one frame included)
+takes the received and sent codes as the map store holds them 5 core
+cycles after the map read of frame *M* + 1 starts, two cycles before band
+0 of that frame reaches the core. The possible-duplicate flag of frame *N*
+takes them at the same point of the read of *N* + 1. The early status
+record of a frame carries both codes (section 5.3), so a frame whose
+early record is written later reads as code 3 on both. Section 11 gives
+the margin.
 
 4.7 Check strength
 ------------------
@@ -749,8 +752,10 @@ time is the raw time plus the tower offset, ``TIME_OFFSET[p]`` for core
 towers and ``HALO_OFFSET[s][r]`` for halo towers, each signed 6 bits in
 0.5 ns counts (-16 to +15.5 ns), so it lies in -32 to 94 counts and is
 stored plus 32. The seed-eligible bit is set if the energy is at least
-``SEED_THRESHOLD`` of the tower's cut set (a threshold of 0 acts as 1)
-and is 0 for halo towers, which are never seeds. The pattern bit is set
+``SEED_THRESHOLD`` of the tower's cut set (a threshold of 0 acts as 1).
+Halo towers are never seeds, and in their entries the same bit is the
+priority bit, set if the energy is at least ``RELAY_PRIORITY_MIN``, which
+the ownership rule of section 4.6 reads. The pattern bit is set
 if the energy is at least ``PATTERN_THRESHOLD``. Each writer holds the
 offsets of its own towers in a small RAM.
 
@@ -797,8 +802,10 @@ read.
 For every frame the map store keeps the validity and late-hit flag of
 each digitizer link and, for each halo side, the early code, the final
 code and the code that the board sent (section 4.5), tagged with the
-frame. The seed test uses the early and sent codes (section 4.6), the
-flags use the final code. A frame without a status record reads as invalid (code 3 for
+frame. The early status record writes the early and sent codes and the
+final record writes the final code, so neither replaces the other. The
+seed test uses the early and sent codes (section 4.6), the flags use the
+final code. A frame without a status record reads as invalid (code 3 for
 a halo side). The status of frame *N* is written before the map read of
 frame *N* + 1 starts, except for halo status (below), and a record is
 cleared when it is read for the last time, with the clusters of frame
@@ -810,6 +817,14 @@ collected, not with the map read, because the halo status of frame
 *N* + 1 is final only 772 ns after the close of frame *N* + 1 (section
 11). A record written later reads as missing. Section 11 gives the
 range of ``MAP_READ`` for which every halo record is in time.
+
+The seed test needs only whether each code is 2. The map store takes the
+early and sent flags of frames *F* - 2 to *F* at the point of the read of
+*F* that section 4.6 gives, passes those of *F* - 1 and *F* to the core
+with every band of *F*, and records whether *F* - 1 is incomplete in
+both directions. The flags of a frame are cleared after the take of
+*F* = *N* + 2, which is their last read, and a later early record of the
+frame is dropped.
 
 5.4 Flush
 ---------
@@ -853,9 +868,11 @@ frame-*N* hit at *t* and a frame-*N* + 1 hit at *t'* are 64 - *t* + *t'*
 counts apart, so under the input rule of section 3.6 a hit of the other
 frame that lies within ``WINDOW`` of a hit is always the boundary hit of
 its position. Where a close pair breaks the rule, the frame-*N* hit is
-the boundary hit and the frame-*N* + 1 hit is ignored across that edge.
-It still takes part in frame *N* + 1, where it is compared, captured and
-can be a seed like any other hit of that frame.
+the boundary hit and the frame-*N* + 1 hit is not, so the seed test
+compares the frame-*N* + 1 hit with no hit of frame *N*, in either
+direction (section 6.4). It still takes part in frame *N* + 1, where it
+is compared with the hits of that frame and can be a seed, and its window
+captures hits of frame *N* as section 6.5 states.
 
 6.4 Seeds
 ---------
@@ -865,11 +882,11 @@ following hold.
 
 * Its seed-eligible bit is set (section 5.1).
 * *h* beats every other hit of frame *N* among the eight neighbors.
-* *h* beats the boundary hit of the edge between frames *N* - 1 and *N*
-  at each of the nine positions of its 3x3 window, its own position
-  included, where that hit lies in frame *N* - 1 and its absolute time
-  differs from *T*\ :sub:`h` by at most ``WINDOW``, and likewise the
-  boundary hit of the edge between frames *N* and *N* + 1 where it lies
+* If *h* is the boundary hit of its own position for the edge between
+  frames *N* - 1 and *N*, it beats the boundary hit of that edge at each
+  of its eight neighbors where that hit lies in frame *N* - 1 and its
+  absolute time differs from *T*\ :sub:`h` by at most ``WINDOW``, and
+  likewise for the edge between frames *N* and *N* + 1 with boundary hits
   in frame *N* + 1.
 
 Neighbors outside the tile rows do not exist. Halo hits take part as
@@ -878,7 +895,7 @@ frame whose halo is incomplete in one direction follows section 4.6. Two adjacen
 never both seeds, on one board or across an edge. Under the input rule a
 shower across a frame edge gives one seed. A close pair that breaks the
 rule can give one seed in each of the two frames, because the frame-*N*
-+ 1 hit of the pair is not seen from frame *N*.
++ 1 hit of the pair is compared with no hit of frame *N*.
 
 The cut set is 0 for every row of the barrel and equal to the row in
 the endcap. ``WINDOW`` is 0 to 31 counts (0 to 15.5 ns). Each pair of
@@ -1690,8 +1707,9 @@ cable of up to 25 ns and the same ``PIN_OFFSET`` on both.
    <= 572      early halo status of frame *N* written (release slot 7)
    576         map read of frame *N* starts (``MAP_READ`` = 72 core cycles)
    608         map read of frame *N* + 1 starts
-   664         band 0 of frame *N* + 1 reaches the core, early and sent codes
-               of frames *N* - 1 to *N* + 1 taken for the seed test of *N*
+   648         early and sent codes of frames *N* - 1 to *N* + 1 taken for
+               the seed test of *N* (section 4.6)
+   664         band 0 of frame *N* + 1 reaches the core
    <= 772      final halo status of frame *N* written (release slot 12 of
                *q*\ :sub:`dead`\ (*N*) + 1)
    872         status of frames *N* - 1 to *N* + 1 read (map read + 296 ns)
@@ -1719,8 +1737,8 @@ after the close of frame *N*.
                                                                                          72 (ns)
    =====================================  ======================================  =====  ==========
    last halo hit of *N*, 532              map read of *N*, 8 ``MAP_READ``         67     44
-   early code of *N* + 1, 572 + 32        band 0 of *N* + 1 at the core,          65     60
-                                          8 ``MAP_READ`` + 32 + 56
+   early code of *N* + 1, 572 + 32        codes taken with the read of *N* + 1,   67     44
+                                          8 ``MAP_READ`` + 32 + 40
    final code of *N* + 1, 772 + 32        status read of *N*, 8 ``MAP_READ`` +    64     68
                                           296
    =====================================  ======================================  =====  ==========
@@ -2287,15 +2305,34 @@ Synthesized without the window path, the seed test packs to 14,159 LUT
 positions and 11,535 flip-flops in the barrel and 13,807 and 11,641 in
 the endcap.
 
-Each edge compare takes the two boundary records of its pair. The
-frame-*N* + 1 hit of a close pair across an edge (section 6.3) is not a
-boundary record, so the core compares it with no hit across that edge,
-while section 6.4 compares it with every boundary hit of frame *N*
-within ``WINDOW``, its own partner included, and so does the bit-exact
-model. Under the input rule of section 3.6 no close pair exists and the
-two agree. The exact test would need a second energy and time compare
-per pair and edge and one per position, about 6,600 LUT positions more
-(268 x 20 + 64 x 20 in the barrel).
+Each edge compare takes the two boundary records of its pair, which is
+the test of section 6.4, because a hit meets the other frame only as the
+boundary hit of its own position. The frame-*N* + 1 hit of a close pair
+(section 6.3) is not a boundary record and meets no hit of frame *N*.
+Comparing it as well would need a second energy and time compare per
+pair and edge, 268 x 20 = 5,360 LUT positions in the barrel, and one per
+position with its own partner, 64 x 20 = 1,280. The own-position compare
+alone would still leave the neighbors' boundary hits unseen, and both
+parts serve only pairs that the digitizers do not send (section 3.6)
+while the core is above its row (section 15.5.3). The close-pair rule of
+sections 6.3 and 6.4 therefore takes no hit of such a pair across the
+edge, and no compare is added. Ownership between boards stays exact,
+because both boards hold the same boundary records of the two edge
+columns and compare them alike.
+
+A pair of an edge position and a halo position follows the ownership
+rule of section 4.6. The core registers the band codes of the
+following frame as six flags per side (the edge hit wins, or yields to a
+priority halo hit, for the pair of frames compared), and each of the 24 halo pairs of a barrel band and 12 of an endcap band turns its two
+compare results into those of the rule with one more LUT each. The
+priority bit comes with the halo entry (section 5.1), so no threshold is
+compared in the core.
+
+In the endcap the two blocks of an engine lie side by side in both rows
+of the band, so when the seed of the left block lies in the lower row
+and that of the right block in the upper row, the two ports exchange
+blocks to keep the lower position on port 2 *g*. Each endcap port then
+chooses among six candidates in place of four.
 
 15.5.2 Window path
 ~~~~~~~~~~~~~~~~~~

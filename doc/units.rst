@@ -192,15 +192,18 @@ map store keep the same hit of a tower in a frame.
 ``halo_valid``, ``halo_record`` 36 bits: bit 35 = 1 for a hit {1, frame
 mod 128 (7), row (4), energy (13), raw time (6), 5 zero bits}, bit 35 =
 0 for a status {0, frame mod 128 (7), received code (2), sent code (2),
-24 zero bits}. The sent code is the one that the board's own relay put
-in its superframe for that frame toward the same side (specification
-section 4.6). Slot *s* of received superframe *q* is presented in core
+final (1), 23 zero bits}. The final bit is 0 for an early status record
+(slots 3 to 7) and 1 for a final one (slots 8 to 12). The sent code is
+the one that the board's own relay put in its superframe for that frame
+toward the same side (specification section 4.6), and both records of a
+frame carry it. Slot *s* of received superframe *q* is presented in core
 cycle 20 *q* + ``NB_RELEASE`` + ceil((``PIN_OFFSET`` - ``core_phase``) / 2)
 + *s* (specification section 4.5), the hits in slots 0 to 2, the early
 status of the frames of *q* in slots 3 to 7 and the final status of the
 frames of *q* - 1 in slots 8 to 12, so at most 13 records come in a run
-of 13 cycles every 20 cycles. A later status record of a frame replaces
-an earlier one.
+of 13 cycles every 20 cycles. The map store keeps the early record's
+codes apart from the final record's code (specification section 5.3),
+and a later record of the same kind replaces an earlier one.
 
 4.4 Map store to core (band stream)
 -----------------------------------
@@ -212,8 +215,30 @@ For each read cycle the map store presents ``band_valid``,
 {present, energy 13, raw time 6, corrected time plus 32 (7 bits),
 seed-eligible, pattern}, the last five fields as stored in the map entry
 (specification section 5.1) and present being the
-valid-and-tag-match of the specification's section 5.2. Bands of
-consecutive frames follow back to back, one per core cycle.
+valid-and-tag-match of the specification's section 5.2. In a halo entry
+the seed-eligible bit is the priority bit. Bands of consecutive frames
+follow back to back, one per core cycle.
+
+With every band of frame *F* the map store presents ``band_codes`` (8
+bits), the halo codes that the seed test of frame *F* - 1 reads
+(specification section 4.6), as taken in cycle *t* + 6 of the read of
+*F* started in cycle *t*. They are given in the table below for side
+*s*.
+
+.. table:: Band codes
+
+   ============  ======================================
+   Bit           Set when
+   ============  ======================================
+   4 *s*         early code of frame *F* - 1 is 2
+   4 *s* + 1     sent code of frame *F* - 1 is 2
+   4 *s* + 2     early code of frame *F* is 2
+   4 *s* + 3     sent code of frame *F* is 2
+   ============  ======================================
+
+The core uses them only while the bands of *F* directly follow those of
+*F* - 1, and otherwise decides every comparison across the tile edge by
+the order of section 6.2.
 
 The per-frame status has its own read port, used by the cluster queue
 when it collects a frame. The queue holds ``status_read_frame`` (24
@@ -222,7 +247,13 @@ the next cycle, which takes frames *X*, *X* + 1 and *X* + 2 from every
 status table at one instant. Their ``status_link_valid[7:0]``,
 ``status_link_late[7:0]`` and ``status_halo_code[3:0]`` (side *s* in
 bits 2 *s* + 1 : 2 *s*) follow in the third, fourth and fifth cycle
-after the change, a missing record reading as invalid and code 3. The
+after the change, a missing record reading as invalid and code 3.
+``status_halo_code`` is the final code of each side, except that a final
+code 2 reads as 1 unless frame *X* + 1 is incomplete in both directions
+on that side (specification section 4.6). The cluster queue sets the
+possible-duplicate flag of an edge seed on bit 1 of the three codes of
+its side, and a final code 2 follows an early code 2, so the flag is
+that of the specification's section 6.7. The
 queue sets *X* to *N* - 1, so consecutive reads differ by one frame. The
 same value twice in a row, or *X* = 0 just after a reset, starts no
 read; both occur only during a flush, whose reads are ignored.

@@ -2,7 +2,7 @@
 # map.mk  Map store targets
 # ----------------------------------------------------------------------
 
-MAP_RTL := rtl/map/map_ram.v rtl/map/map_status.v rtl/map/map_writer.v rtl/map/map_store.v
+MAP_RTL := rtl/map/map_ram.v rtl/map/map_banks.v rtl/map/map_status.v rtl/map/map_codes.v rtl/map/map_writer.v rtl/map/map_store.v
 
 .PHONY: lint-map_store test-map_store ooc-map_store ooc-map_store_endcap
 

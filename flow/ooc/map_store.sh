@@ -15,7 +15,7 @@ export TMPDIR=/tmp
 # so the primitive library is read first.
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -lib +/ecp5/cells_bb.v
-    read_verilog $rtl/map_ram.v $rtl/map_status.v $rtl/map_writer.v $rtl/map_store.v
+    read_verilog $rtl/map_ram.v $rtl/map_banks.v $rtl/map_status.v $rtl/map_codes.v $rtl/map_writer.v $rtl/map_store.v
     hierarchy -top map_store -chparam IMAGE $image
     synth_ecp5 -nowidelut -top map_store -json $out/map_store.json
     tee -q -o $out/utilization.txt stat

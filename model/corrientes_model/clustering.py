@@ -66,16 +66,15 @@ class EdgeCodes:
     own: code that the board sent toward a side for a frame; received: early
     code that it received from that side. The early status record of a
     frame carries both, and a comparison of two hits, the earlier of frame
-    M, reads them as the map store holds them when band 0 of frame M + 1
-    reaches the core."""
+    M, reads them as the map store holds them at codes_taken(M + 1)."""
 
-    def __init__(self, epoch_map, band_zero, priority_min):
+    def __init__(self, epoch_map, codes_taken, priority_min):
         self.epoch_map = epoch_map
-        self.band_zero = band_zero
+        self.codes_taken = codes_taken
         self.priority_min = priority_min
 
     def taken_by(self, frame):
-        return None if self.band_zero is None else self.band_zero(frame)
+        return None if self.codes_taken is None else self.codes_taken(frame)
 
     def own(self, frame, side, by):
         if self.epoch_map.early_code(frame, side, by, missing=None) is None:
@@ -287,11 +286,11 @@ class SeedWindow:
     cluster: Cluster
 
 
-def find_seeds(frame, epoch_map, geometry, config, status_read=None, band_zero=None):
-    """Seed windows of one frame, in band and position order. band_zero(M)
-    is the time at which band 0 of frame M reaches the core."""
+def find_seeds(frame, epoch_map, geometry, config, status_read=None, codes_taken=None):
+    """Seed windows of one frame, in band and position order. codes_taken(M)
+    is the time at which the halo codes are taken with the map read of M."""
     frames = {number: epoch_map.frame_hits(number) for number in (frame - 1, frame, frame + 1)}
-    edge_codes = EdgeCodes(epoch_map, band_zero, config.relay_priority_min)
+    edge_codes = EdgeCodes(epoch_map, codes_taken, config.relay_priority_min)
     seeds = []
     for (row, column), hit in frames[frame].items():
         if not geometry.is_core(row, column):

@@ -70,10 +70,11 @@ DIG_CROSSING_NS = 13 * LINK_CYCLE_NS
 # map_store: record at the port to the map RAM and status table write
 MAP_WRITE_NS = 4 * CORE_NS
 
-# Specification sections 4.6 and 11: band 0 of a map read reaches the core
-# this long after the read starts, and the seed test of frame N takes the
-# early and own halo codes that are written by then for the read of N + 1
-BAND_ZERO_NS = 7 * CORE_NS
+# Specification sections 4.6 and 11: a comparison across a tile edge whose
+# earlier hit lies in frame M takes the early and own halo codes written
+# this long after the map read of M + 1 starts, two cycles before band 0 of
+# that read reaches the core
+CODES_TAKEN_NS = 5 * CORE_NS
 
 # Specification section 5.3: status of frames N - 1 to N + 1 read after the
 # map read of N. The RTL core still takes the status with band 0.

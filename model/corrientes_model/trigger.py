@@ -8,7 +8,7 @@ import math
 from . import formats
 from .clustering import find_seeds
 from .engines import drain_all
-from .timing import (BAND_ZERO_NS, FRAME_NS, MAP_READ_MAX, REF_NS, RELEASE_LATENCY_NS, WORD_FORM_NS, map_read_time,
+from .timing import (CODES_TAKEN_NS, FRAME_NS, MAP_READ_MAX, REF_NS, RELEASE_LATENCY_NS, WORD_FORM_NS, map_read_time,
                      release_time, status_read_time)
 
 
@@ -151,11 +151,11 @@ def run_epoch(board, geometry, epoch_map, end):
         configs[frame] = read_config
         status_reads[frame] = epoch.stimulus_time(status_read_time(
             frame, read_config.send_window, read_config.pin_offset, read_config.map_read))
-        def band_zero(number, config=read_config):
+        def codes_taken(number, config=read_config):
             return epoch.stimulus_time(map_read_time(number, config.send_window, config.pin_offset,
-                                                     config.map_read) + BAND_ZERO_NS)
+                                                     config.map_read) + CODES_TAKEN_NS)
 
-        seeds.extend(find_seeds(frame, epoch_map, geometry, read_config, status_reads[frame], band_zero))
+        seeds.extend(find_seeds(frame, epoch_map, geometry, read_config, status_reads[frame], codes_taken))
 
     outcomes = {}
     for outcome in drain_all(seeds):

@@ -158,7 +158,7 @@ module core #(
         end
     end
 
-    genvar y, x, d, r, q, a, b;
+    genvar y, x, d, r, q, a, b, g;
 
     // ------------------------------------------------------------------------
     // Control copies
@@ -699,7 +699,7 @@ module core #(
         end
     endfunction
 
-    genvar g, row, column;
+    genvar row, column;
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : store

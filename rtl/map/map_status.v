@@ -60,32 +60,16 @@ module map_status (
     wire [5:0] address = record ? write_frame[5:0] : clear_slot;
     wire [3:0] data    = record ? {write_frame[7:6], write_data} : 4'd0;
 
-    // Four banks by N mod 4, 16 slots each, one distributed RAM per bank,
-    // so that three consecutive frames are read from three banks at once
     wire [15:0] bank_data;
 
-    genvar bank;
-
-    generate
-        for (bank = 0; bank < 4; bank = bank + 1) begin : bank_array
-            reg [3:0] slots [0:15];
-
-            integer slot;
-            initial begin
-                for (slot = 0; slot < 16; slot = slot + 1) begin
-                    slots[slot] = 4'd0;
-                end
-            end
-
-            always @(posedge clock) begin
-                if (write && address[1:0] == bank) begin
-                    slots[address[5:2]] <= data;
-                end
-            end
-
-            assign bank_data[4*bank +: 4] = slots[read_slots[4*bank +: 4]];
-        end
-    endgenerate
+    map_banks banks (
+        .clock      (clock),
+        .write      (write),
+        .address    (address),
+        .data       (data),
+        .read_slots (read_slots),
+        .bank_data  (bank_data)
+    );
 
     // ------------------------------------------------------------------------
     // Read port

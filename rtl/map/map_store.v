@@ -24,6 +24,7 @@ module map_store #(
     input  wire              config_loading,
     input  wire [8*13-1:0]   cfg_seed_threshold,
     input  wire [12:0]       cfg_pattern_threshold,
+    input  wire [12:0]       cfg_relay_priority_min,
     input  wire              map_clear,
     input  wire              discard,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -40,6 +41,7 @@ module map_store #(
     output wire [23:0]       band_frame,
     output wire [1:0]        band_index,
     output wire [72*29-1:0]  band_entries,
+    output wire [7:0]        band_codes,
     input  wire [23:0]       status_read_frame,
     output reg  [7:0]        status_link_valid,
     output reg  [7:0]        status_link_late,
@@ -255,6 +257,11 @@ module map_store #(
     wire [9:0]       status_kept;
     wire [10*8-1:0]  status_write_frame;
     wire [10*2-1:0]  status_write_data;
+    // Only the halo writers' records carry a sent code
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [10*2-1:0]  status_write_sent;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [9:0]       status_write_final;
     wire [9:0]       overrun;
     wire [9:0]       double_hit;
 
@@ -294,6 +301,7 @@ module map_store #(
                 .refresh_set       (refresh_set),
                 .refresh_threshold (refresh_threshold),
                 .pattern_threshold (cfg_pattern_threshold),
+                .priority_threshold (cfg_relay_priority_min),
                 .overrun_limit     (overrun_limit),
                 .normal_check      (normal_check),
                 .normal_all        (normal_all),
@@ -310,6 +318,8 @@ module map_store #(
                 .status_kept       (status_kept[writer_index]),
                 .status_frame      (status_write_frame[8*writer_index +: 8]),
                 .status_data       (status_write_data[2*writer_index +: 2]),
+                .status_sent       (status_write_sent[2*writer_index +: 2]),
+                .status_final      (status_write_final[writer_index]),
                 .overrun           (overrun[writer_index]),
                 .double_hit        (double_hit[writer_index])
             );
@@ -453,6 +463,72 @@ module map_store #(
     assign band_index = label_band[LABEL_STAGES*2-1 -: 2];
 
     // ------------------------------------------------------------------------
+    // Halo codes of the seed test
+    // ------------------------------------------------------------------------
+
+    // The early status record of a frame carries the early code received
+    // and the code that the board sent, kept per side apart from the final
+    // code. Frames F - 2 to F are taken in cycle t + 6 of the read of F
+    // started in cycle t, the last cycle in which the read sequencer holds
+    // F, so a record presented up to cycle t + 1 counts. They leave with
+    // every band of F.
+    reg  [6:0] take_line;
+    reg  [3:0] taken_frame;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            take_line <= 7'd0;
+        end else begin
+            take_line <= {take_line[5:0], map_read_valid};
+        end
+        if (take_line[5]) begin
+            taken_frame <= band_read_frame[3:0];
+        end
+    end
+
+    // Frame F - 1 is incomplete in both directions on a side when it sent
+    // code 2 and received 2 for F - 2, F - 1 or F. The flag is kept by the
+    // low four bits of the frame until the status read of its clusters.
+    wire [11:0] taken;
+    wire [3:0]  both_slot = taken_frame[3:0] - 4'd1;
+    reg  [31:0] both_ways;
+
+    genvar side;
+
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : codes_array
+            map_codes side_table (
+                .clock       (clock),
+                .reset       (reset),
+                .write_valid (status_kept[8+side] && !status_write_final[8+side]),
+                .write_frame (status_write_frame[8*(8+side) +: 8]),
+                .write_early (status_write_data[2*(8+side) +: 2]),
+                .write_sent  (status_write_sent[2*(8+side) +: 2]),
+                .clearing    (clearing),
+                .clear_slot  (clear_count[5:0]),
+                .take        (take_line[5]),
+                .take_frame  (band_read_frame[7:0]),
+                .taken       (taken[6*side +: 6])
+            );
+
+            // The sent code of F - 2 is not needed
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [5:0] flags = taken[6*side +: 6];
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign band_codes[4*side +: 4] = flags[5:2];
+
+            always @(posedge clock) begin
+                if (reset) begin
+                    both_ways[16*side +: 16] <= 16'd0;
+                end else if (take_line[6]) begin
+                    both_ways[16*side + both_slot] <= flags[3] && (flags[0] || flags[2] || flags[4]);
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Status reads
     // ------------------------------------------------------------------------
 
@@ -532,7 +608,8 @@ module map_store #(
             map_status status (
                 .clock          (clock),
                 .reset          (reset),
-                .write_valid    (status_kept[status_table]),
+                .write_valid    (status_kept[status_table]
+                                 && (status_table < 8 || status_write_final[status_table])),
                 .write_frame    (status_write_frame[8*status_table +: 8]),
                 .write_data     (status_table < 8 ? status_write_data[2*status_table +: 2]
                                                   : ~status_write_data[2*status_table +: 2]),
@@ -548,6 +625,21 @@ module map_store #(
         end
     endgenerate
 
+    // A final code 2 reads as 1 unless frame X + 1 is incomplete in both
+    // directions on that side. The cluster queue flags a possible duplicate
+    // on bit 1 of the codes of X to X + 2, and a code 2 among them can only
+    // come from an early code 2, so the flag follows section 4.6 exactly.
+    reg  [1:0] status_both;
+    reg  [1:0] final_code;
+
+    wire [3:0] collected = status_base[3:0] + 4'd1;
+
+    always @(posedge clock) begin
+        if (status_start) begin
+            status_both <= {both_ways[{1'b1, collected}], both_ways[{1'b0, collected}]};
+        end
+    end
+
     integer status_index;
 
     always @(*) begin
@@ -558,8 +650,10 @@ module map_store #(
                                               && table_data[2*status_index];
         end
         for (status_index = 0; status_index < 2; status_index = status_index + 1) begin
-            status_halo_code[2*status_index +: 2] = table_present[8+status_index]
-                                                    ? ~table_data[2*(8+status_index) +: 2] : 2'd3;
+            final_code = ~table_data[2*(8+status_index) +: 2];
+            status_halo_code[2*status_index +: 2] = !table_present[8+status_index] ? 2'd3
+                                                  : (final_code == 2'd2 && !status_both[status_index]) ? 2'd1
+                                                  : final_code;
         end
     end
 

@@ -42,6 +42,7 @@ module map_writer #(
     input  wire [12:0]         refresh_threshold,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [12:0]         pattern_threshold,
+    input  wire [12:0]         priority_threshold,
 
     // Frame distance limits, two cycles after the record's port cycle
     input  wire [7:0]          overrun_limit,
@@ -67,6 +68,8 @@ module map_writer #(
     output reg                 status_kept,
     output reg  [7:0]          status_frame,
     output reg  [1:0]          status_data,
+    output reg  [1:0]          status_sent,
+    output reg                 status_final,
 
     output reg                 overrun,
     output reg                 double_hit
@@ -133,7 +136,7 @@ module map_writer #(
     wire [4:0]  index_1  = HALO ? {1'b0, record_1[27:24]} : record_1[27:23];
     wire [12:0] energy_1 = HALO ? record_1[23:11] : record_1[22:10];
     wire [5:0]  time_1   = HALO ? record_1[10:5]  : record_1[9:4];
-    wire [1:0]  status_1 = record_1[27:26];
+    wire [4:0]  status_1 = record_1[27:23];
 
     // RAM and band address of the tower, and the cut set (the endcap row)
     wire [2:0]  ram_1;
@@ -187,7 +190,7 @@ module map_writer #(
     /* verilator lint_off UNUSEDSIGNAL */
     reg [2:0]  set_2;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg [1:0]  status_2;
+    reg [4:0]  status_2;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -242,8 +245,9 @@ module map_writer #(
     endgenerate
 
     // A seed threshold of 0 acts as 1, which needs no term of its own
-    // because a hit record never has energy 0. Halo towers are never seeds.
-    wire        eligible_2  = !HALO && energy_2 >= threshold_2;
+    // because a hit record never has energy 0. Halo towers are never seeds,
+    // and their entries carry the priority bit in its place.
+    wire        eligible_2  = energy_2 >= (HALO ? priority_threshold : threshold_2);
     wire        pattern_2   = energy_2 >= pattern_threshold;
 
     // ------------------------------------------------------------------------
@@ -264,7 +268,7 @@ module map_writer #(
     reg [6:0]  corrected_3;
     reg        eligible_3;
     reg        pattern_3;
-    reg [1:0]  status_3;
+    reg [4:0]  status_3;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -435,7 +439,9 @@ module map_writer #(
         write_address <= clear_3 ? pointer : {slot_3, band_3};
         write_data    <= {hit_ok_3, tag_3, energy_3, time_3, corrected_3, eligible_3, pattern_3};
         status_frame  <= {tag_3[0], slot_3};
-        status_data   <= status_3;
+        status_data   <= status_3[4:3];
+        status_sent   <= status_3[2:1];
+        status_final  <= status_3[0];
     end
 
 endmodule

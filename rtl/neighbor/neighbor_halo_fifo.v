@@ -206,7 +206,7 @@ module neighbor_halo_fifo (
     wire [1:0] sent_code   = code_group[9 - 2 * code_slot -: 2];
 
     // hits {1, frame, row, energy, time, 5 zero}, status {0, frame, received,
-    // sent, 24 zero}
+    // sent, final, 23 zero}, final set for slots 8 to 12
     always @(posedge read_clock) begin
         halo_valid <= deliver && (!is_hit || first_hit);
         double_hit <= deliver && is_hit && !first_hit;
@@ -214,7 +214,7 @@ module neighbor_halo_fifo (
         if (is_hit)
             halo_record <= {1'b1, head[29:0], 5'd0};
         else
-            halo_record <= {1'b0, head[29:23], hold_three ? 2'd3 : head[22:21], sent_code, 24'd0};
+            halo_record <= {1'b0, head[29:23], hold_three ? 2'd3 : head[22:21], sent_code, head[33], 23'd0};
     end
 
 `ifdef SIMULATION

@@ -493,6 +493,7 @@ module corrientes_top #(
     wire [23:0]       band_frame;
     wire [1:0]        band_index;
     wire [72*29-1:0]  band_entries;
+    wire [7:0]        band_codes;
     wire [23:0]       status_read_frame;
     wire [7:0]        status_link_valid, status_link_late;
     wire [3:0]        status_halo_code;
@@ -515,6 +516,7 @@ module corrientes_top #(
         .config_loading     (config_loading),
         .cfg_seed_threshold (cfg_seed_threshold),
         .cfg_pattern_threshold (cfg_pattern_threshold),
+        .cfg_relay_priority_min (cfg_relay_priority_min),
         .map_clear          (map_clear),
         .discard            (discard),
         .first_normal_frame (first_normal_frame),
@@ -529,6 +531,7 @@ module corrientes_top #(
         .band_frame         (band_frame),
         .band_index         (band_index),
         .band_entries       (band_entries),
+        .band_codes         (band_codes),
         .status_read_frame  (status_read_frame),
         .status_link_valid  (status_link_valid),
         .status_link_late   (status_link_late),
@@ -615,6 +618,7 @@ module corrientes_top #(
         .band_frame         (band_frame),
         .band_index         (band_index),
         .band_entries       (band_entries),
+        .band_codes         (band_codes),
         .seed_valid         (seed_valid),
         .seed_descriptor    (seed_descriptor),
         .capture_frame      (capture_frame),

@@ -15,7 +15,7 @@ from timeline import ceil_div, close_ns, eligible_superframe, halo_release_ns, i
 REPOSITORY = Path(__file__).resolve().parents[2]
 MAP_WRITE_NS = 32
 STATUS_READ_NS = 296
-BAND_ZERO_NS = 56
+CODES_TAKEN_NS = 40
 MAP_READ_RANGE = (67, 72)
 
 
@@ -50,16 +50,16 @@ def test_halo_write_times():
 
 def test_map_read_range():
     """Section 11: MAP_READ lies between 67 and 72. Halo hits of N are written before the map
-    read of N, the early codes of N + 1 before band 0 of N + 1 reaches the core, and the final
+    read of N, the early codes of N + 1 before they are taken with the read of N + 1, and the final
     codes of N + 1 before the status read of N."""
     latest = latest_writes()
     lowest = max(latest["hit"] // 8 + 1,
-                 ceil_div(latest["early"] + 32 - BAND_ZERO_NS - 32 + 1, 8),
+                 ceil_div(latest["early"] + 32 - CODES_TAKEN_NS - 32 + 1, 8),
                  ceil_div(latest["final"] + 32 - STATUS_READ_NS, 8))
     assert (lowest, 72) == MAP_READ_RANGE
-    margins = {"hit": 8 * 72 - latest["hit"], "early": 8 * 72 + 32 + BAND_ZERO_NS - 32 - latest["early"],
+    margins = {"hit": 8 * 72 - latest["hit"], "early": 8 * 72 + 32 + CODES_TAKEN_NS - 32 - latest["early"],
                "final": 8 * 72 + STATUS_READ_NS - 32 - latest["final"]}
-    assert margins == {"hit": 44, "early": 60, "final": 68}
+    assert margins == {"hit": 44, "early": 44, "final": 68}
 
 
 # ---------------------------------------------------------------------

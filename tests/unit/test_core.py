@@ -171,9 +171,16 @@ def check_stream(image, frames, items, window, name, delays=EVERY_DELAY):
         if not delivery.sweep_cleared and (swept is None or swept["sweep"] != (frame & 0xFFFFFF, k)):
             problems.append(f"cycle {delivery.cycle + golden.SWEEP_LATENCY}: sweep "
                             f"{swept and swept['sweep']} for frame {frame} band {k}")
-        for port in sorted(set(delivery.seeds) | set(got["descriptors"])):
+        shown = dict(got["descriptors"])
+        for engine in range(8):
+            # The port of a lone seed is free (unit interfaces, section 4.5)
+            wanted = [delivery.seeds.get(2 * engine + b) for b in (0, 1)]
+            if wanted.count(None) == 1 and sum(2 * engine + b in shown for b in (0, 1)) == 1:
+                lone = 2 * engine + (wanted[0] is None)
+                shown[lone] = shown.pop(2 * engine, None) or shown.pop(2 * engine + 1)
+        for port in sorted(set(delivery.seeds) | set(shown)):
             want = delivery.seeds.get(port)
-            have = got["descriptors"].get(port, "none")
+            have = shown.get(port, "none")
             if want is None or want.descriptor != have:
                 problems.append(f"frame {frame} band {k} port {port} descriptor:\n  want "
                                 + (describe_descriptor(want.descriptor) if want else "none")
@@ -357,16 +364,12 @@ def test_golden_against_model(image, window):
     assert compared > 500
 
 
-@pytest.mark.xfail(strict=True, reason="close pairs across a frame edge: the core compares boundary hits "
-                                       "only, the model also the frame N + 1 hit of a pair")
 @pytest.mark.parametrize("image", [0, 1])
 def test_close_pairs_against_model(image):
     """Two hits of one position less than 64 counts apart across an edge
-    break the input rule. The model compares the frame N + 1 hit of such a
-    pair with every boundary hit of frame N within WINDOW, its own pair
-    partner included. The core's edge compares take one boundary hit per
-    position, the frame-N hit of the pair, so the frame N + 1 hit meets no
-    hit across that edge."""
+    break the input rule. The frame-N hit of such a pair is the boundary
+    hit, and the frame N + 1 hit meets no hit across that edge, in the
+    golden seed test as in the model."""
     rng = golden.new_rng(f"close_{image}")
     first, count = 900, 30
     frames = golden.random_frames(image, first, count, 0.5, rng, [3] * 8, energy_range=(1, 30))
@@ -486,8 +489,7 @@ def test_ties_in_every_direction(image):
 def test_close_pair_at_one_position(image):
     """A position with hits 9 counts apart across an edge: the frame-2 hit
     is the boundary hit, and the frame-3 hit is compared with no hit across
-    that edge, so both are seeds. The model makes only the frame-2 hit a
-    seed (test_close_pairs_against_model). At (6, 12) the frame-2 hit of
+    that edge, so both are seeds, as in the model. At (6, 12) the frame-2 hit of
     the pair loses across the edge to the frame-3 hit at (6, 13), which
     loses to the frame-3 hit of the pair in its own frame."""
     placements = [(2, 1, 10, 15, 60, 60), (3, 1, 10, 15, 5, 5),

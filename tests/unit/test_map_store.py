@@ -272,7 +272,8 @@ def test_entry_fields_at_offset_and_threshold_edges(image):
     band_rows = 4 if image == 0 else 2
     assert fields(shown(expected, frame, 8 * 2 + 9 % 8, 9 // 8)) == (300, 0, 0, eligible[0], 1)
     assert fields(shown(expected, frame, 8 * 5 + 30 % 8, 30 // 8)) == (299, 63, 126, eligible[1], 0)
-    assert fields(shown(expected, frame, halo + 2 % band_rows, 2 // band_rows)) == (8191, 0, 0, 0, 1)
+    # A halo entry's eligible bit is its priority bit, RELAY_PRIORITY_MIN 400
+    assert fields(shown(expected, frame, halo + 2 % band_rows, 2 // band_rows)) == (8191, 0, 0, 1, 1)
     assert fields(shown(expected, frame, halo + 4 + 5 % band_rows, 5 // band_rows)) == (300, 63, 126, 0, 1)
     assert len(cases) == (3 if image == 0 else 20)
     for link, index, case_frame, energy, threshold in cases:
@@ -454,7 +455,9 @@ def test_status_reads_around_a_frame():
     result, expected = execute(bench, "status_reads", status_cycles=checked)
     assert expected.status[written + 6] == (0, 0, 0xF)
     assert expected.status[written + 8] == (0, 0, 0xF)
-    assert expected.status[collect + 3] == (0b100, 0b100, 0b1011)
+    # Final code 2 of side 1 reads as 1, the frame not being incomplete in
+    # both directions
+    assert expected.status[collect + 3] == (0b100, 0b100, 0b0111)
     assert expected.status[collect + 4] == (0, 0, 0b1101)
     assert expected.status[collect + 5] == (0, 0, 0xF)
     assert ("status", 2, written + 1) not in reasons(expected)

@@ -292,11 +292,13 @@ def test_status_port():
     """status_read_frame steps by one frame every four cycles. The status
     of frames X, X + 1 and X + 2 follows in the third, fourth and fifth
     cycle after the change to X, a missing record reading as invalid and
-    code 3, and a later halo record of a frame replacing an earlier one."""
+    code 3. A halo side shows its final code, never the early one, and a
+    final code 2 reads as 1 unless frame X + 1 is incomplete in both
+    directions (specification sections 4.6 and 5.3)."""
     rng = random.Random(77)
     bench = mb.MapBench(0, 300)
     first = bench.first_normal + 2
-    frames = range(first, first + 12)
+    frames = range(first, first + 16)
     for frame in frames:
         cycle = bench.cycle_of(frame + 2)
         for link in range(8):
@@ -304,25 +306,73 @@ def test_status_port():
                 bench.status(cycle + link, link, frame, rng.random() < 0.7, rng.random() < 0.3)
         for side in range(2):
             if rng.random() < 0.8:
-                bench.halo_status(cycle + side, side, frame, rng.randrange(4), rng.randrange(4))
-            if rng.random() < 0.4:
-                bench.halo_status(cycle + 9 + side, side, frame, rng.randrange(4), rng.randrange(4))
+                bench.halo_status(cycle + side, side, frame, rng.choice([0, 1, 2, 2, 3]),
+                                  rng.choice([0, 2, 2]), final=False)
+            if rng.random() < 0.8:
+                bench.halo_status(cycle + 9 + side, side, frame, rng.choice([0, 1, 2, 2, 3]), final=True)
     observed = mb.run(bench, "status_port", RTL)
     outcome = bench.outcome()
 
     problems = list(observed.unknown)
-    checked = 0
-    for frame in range(first, first + 10):
+    checked = duplicates = 0
+    for frame in range(first, first + 12):
         change = bench.cycle_of(frame + mb.STATUS_LAG)
         assert bench.status_read_frame(change) == frame
+        by = bench.codes_taken(frame + 2)
+        for side in range(2):
+            duplicates += outcome.both_ways(frame + 1, side, by)
         for step in range(3):
             have = observed.status.get(change + 3 + step)
-            want = outcome.status_word(frame + step)
+            want = outcome.status_word(frame + step, frame + 1, by)
             checked += 1
             if have != want:
                 problems.append(f"frame {frame + step} in cycle {change + 3 + step} (read of {frame}): "
                                 f"want {want}, have {have}")
-    assert checked == 30
+    assert checked == 36 and duplicates > 2
+    check(problems)
+
+
+def test_halo_codes_with_bands():
+    """Every band of frame F carries the early and sent codes 2 of frames
+    F - 1 and F, as the early status records presented up to the cycle
+    after the map read of F starts left them (section 4.6). A record one
+    cycle later counts only from frame F + 1. Final records never change
+    them, and an early record changes no final code."""
+    rng = random.Random(79)
+    bench = mb.MapBench(1, 300)
+    first = bench.first_normal + 4
+    frames = range(first, first + 24)
+    boundary = {}
+    for frame in frames:
+        for side in range(2):
+            choice = rng.random()
+            if choice < 0.2:
+                continue
+            if choice < 0.5:
+                cycle = bench.codes_taken(frame) + rng.choice([0, 1])
+                boundary[(frame, side)] = cycle
+            else:
+                cycle = bench.cycle_of(frame + 4) + side
+            bench.halo_status(cycle, side, frame, rng.choice([0, 1, 2, 2, 3]), rng.choice([0, 1, 2, 2]),
+                              final=False)
+            bench.halo_status(bench.cycle_of(frame + 6) + 2 * side + 1, side, frame, rng.choice([0, 2, 3]),
+                              rng.choice([0, 2]), final=True)
+    observed = mb.run(bench, "halo_codes", RTL)
+    outcome = bench.outcome()
+
+    problems = list(observed.unknown)
+    checked = set_bits = 0
+    for frame in frames[1:-1]:
+        want = outcome.band_codes(frame, bench.codes_taken(frame))
+        set_bits += bin(want).count("1")
+        for band in range(4):
+            have = observed.codes.get((frame, band))
+            checked += 1
+            if have != want:
+                problems.append(f"frame {frame} band {band}: band_codes want {want:08b}, have "
+                                f"{'none' if have is None else format(have, '08b')}")
+    late = [key for key, cycle in boundary.items() if cycle > bench.codes_taken(key[0])]
+    assert checked == 88 and set_bits > 20 and len(late) > 2
     check(problems)
 
 

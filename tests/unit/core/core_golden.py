@@ -302,8 +302,9 @@ class Tile:
 
     def seeds(self, view):
         """Seeds of the viewed band, as {port: Seed}. Engine g takes the
-        seeds of its columns on ports 2g and 2g + 1, the lower position on
-        port 2g (unit interfaces, section 4.5)."""
+        seed of block b of its columns on port 2g + b, and two seeds of one
+        engine with the lower position on port 2g (unit interfaces, section
+        4.5)."""
         result = {}
         group_columns = shape(self.image)["group_columns"]
         for r in range(self.band_rows):
@@ -311,13 +312,17 @@ class Tile:
             for column in range(self.columns):
                 if not self.is_seed(view.frame, row, column, view):
                     continue
-                group = column // group_columns
-                port = 2 * group + int(2 * group in result)
+                block = (row % 4) // 2 if self.image == 0 else (column % 4) // 2
+                port = 2 * (column // group_columns) + block
                 assert port not in result
                 raw = self.hit(view.frame, row, column, view).raw
                 descriptor = pack_descriptor(view.frame, row * self.columns + column, self.cut_set(row),
                                              self.touch(column), raw, view.rows())
                 result[port] = Seed(port, descriptor, pack_window(self.capture(view.frame, row, column, view), row))
+        for port in range(0, 16, 2):
+            if port in result and port + 1 in result and result[port].descriptor > result[port + 1].descriptor:
+                result[port], result[port + 1] = result[port + 1], result[port]
+                result[port].port, result[port + 1].port = port, port + 1
         return result
 
 

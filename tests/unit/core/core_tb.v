@@ -154,6 +154,8 @@ module core_tb;
                 if (requests[next_request][35:20] != seen + 1) $fatal(1, "request list out of order");
                 engine = requests[next_request][3:0] / 2;
                 entry  = 16 * (requests[next_request][19:4] % 32) + requests[next_request][3:0];
+                // The port of a lone seed is free, so it may sit on the other one
+                if (!history_valid[entry]) entry = entry ^ 1;
                 if (request_next[engine]) $fatal(1, "two requests of engine %0d in cycle %0d", engine, seen + 1);
                 if (history_valid[entry]) begin
                     descriptor                 = history[entry];

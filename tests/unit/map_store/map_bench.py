@@ -26,10 +26,11 @@ VARIANT = "" if RTL == (ROOT / "rtl" / "map").resolve() else \
     "_" + hashlib.sha1(str(RTL).encode()).hexdigest()[:8]
 BUILD = ROOT / "build" / "map" / ("unit" + VARIANT)
 
-SOURCES = [RTL / name for name in ("map_ram.v", "map_status.v", "map_writer.v", "map_store.v")]
+SOURCES = [RTL / name for name in ("map_ram.v", "map_banks.v", "map_status.v", "map_codes.v", "map_writer.v", "map_store.v")]
 SOURCES.append(HERE / "tb_map_store.v")
 
 CLEAR_CYCLES = 512
+PRIORITY_MIN = 400      # cfg_relay_priority_min of tb_map_store.v
 FRAMES = 15 << 20
 
 # Core-domain configuration addresses in the loader's order, and the
@@ -57,7 +58,8 @@ def halo_hit(frame, row, energy, time):
 
 
 def halo_status(frame, code):
-    return ((frame % 128) << 28) | (code << 26)
+    """Final status record, the only kind these cases send."""
+    return ((frame % 128) << 28) | (code << 26) | (1 << 23)
 
 
 def signed6(value):
@@ -384,7 +386,7 @@ def reference(bench):
         row = record.fields["row"]
         return map_entry(frame, row, model_geometry.halo_column(record.source),
                          record.fields["energy"], record.fields["time"],
-                         offset_at(256 + 16 * record.source + row, cycle), None,
+                         offset_at(256 + 16 * record.source + row, cycle), PRIORITY_MIN,
                          bench.pattern_threshold)
 
     # One hit per tower and frame, by the model's rule. The flush clear
@@ -549,7 +551,10 @@ def reference(bench):
         for side in range(2):
             record = tables[8 + side].get(frame % 64)
             present = record is not None and record[0] == frame % 256
-            code |= (record[1] if present else 3) << (2 * side)
+            # Without early records no frame is incomplete in both
+            # directions, so a final code 2 reads as 1
+            value = record[1] if present else 3
+            code |= (1 if value == 2 else value) << (2 * side)
         return valid, late, code
 
     ordered = sorted(snapshots)

@@ -22,7 +22,13 @@ LOAD_CYCLE = 24
 READ_LAG = 47
 COUNTER_CLEAR_CYCLE = 10
 RESET_CYCLES = 8
-STATUS_LAG = 40
+# The cluster queue reads the status of X = N - 1 37 cycles after the map
+# read of N starts (specification section 5.3)
+STATUS_LAG = READ_LAG + 10
+PRIORITY_MIN = 400
+# A halo status record presented up to this many cycles after the map read
+# of F starts counts for the codes taken with F (section 4.6)
+CODES_TAKEN = 1
 
 # Core-domain configuration addresses in load order (unit interfaces,
 # section 2)
@@ -50,8 +56,8 @@ def link_status(frame, valid, late):
     return (frame % 128) << 28 | int(valid) << 27 | int(late) << 26
 
 
-def halo_status(frame, code, sent):
-    return (frame % 128) << 28 | code << 26 | sent << 24
+def halo_status(frame, code, sent, final):
+    return (frame % 128) << 28 | code << 26 | sent << 24 | int(final) << 23
 
 
 @dataclass
@@ -75,9 +81,28 @@ class Outcome:
     reasons: dict = field(default_factory=dict)
     status: dict = field(default_factory=dict)
 
-    def status_word(self, frame):
+    early: dict = field(default_factory=dict)
+
+    def early_flags(self, frame, side, by):
+        """(early code 2, sent code 2) of the early record of a frame
+        presented up to cycle `by`, the latest one if there are several."""
+        found = [(cycle, status) for cycle, status in self.early.get((side, frame), []) if cycle <= by]
+        if not found:
+            return False, False
+        code, sent = max(found)[1]
+        return code == 2, sent == 2
+
+    def both_ways(self, frame, side, by):
+        """Section 4.6: sent 2 for the frame and received 2 for one of
+        frames N - 1 to N + 1."""
+        return self.early_flags(frame, side, by)[1] and any(
+            self.early_flags(other, side, by)[0] for other in (frame - 1, frame, frame + 1))
+
+    def status_word(self, frame, collected=None, by=None):
         """(link valid, link late, halo codes) as the status port shows
-        them, a missing record reading as invalid and code 3."""
+        them in the read that collects frame `collected`, a missing record
+        reading as invalid and code 3, and a final code 2 as 1 unless the
+        collected frame is incomplete in both directions by cycle `by`."""
         valid = late = codes = 0
         for link in range(8):
             record = self.status.get(("link", link, frame))
@@ -86,8 +111,21 @@ class Outcome:
                 late |= record[1] << link
         for side in range(2):
             record = self.status.get(("halo", side, frame))
-            codes |= (3 if record is None else record[0]) << (2 * side)
+            code = 3 if record is None else record[0]
+            if code == 2 and not (collected is not None and self.both_ways(collected, side, by)):
+                code = 1
+            codes |= code << (2 * side)
         return valid, late, codes
+
+    def band_codes(self, frame, by):
+        """band_codes with every band of a frame (unit interfaces, 4.4)."""
+        value = 0
+        for side in range(2):
+            early_before, sent_before = self.early_flags(frame - 1, side, by)
+            early_now, sent_now = self.early_flags(frame, side, by)
+            value |= (int(early_before) | int(sent_before) << 1 | int(early_now) << 2
+                      | int(sent_now) << 3) << (4 * side)
+        return value
 
 
 class MapBench:
@@ -151,9 +189,13 @@ class MapBench:
         assert self.free(cycle, "link", link), (cycle, link)
         self.records.append(Record(cycle, "link", link, frame, status=(int(valid), int(late))))
 
-    def halo_status(self, cycle, side, frame, code, sent=0):
+    def halo_status(self, cycle, side, frame, code, sent=0, final=True):
         assert self.free(cycle, "halo", side), (cycle, side)
-        self.records.append(Record(cycle, "halo", side, frame, status=(code, sent)))
+        self.records.append(Record(cycle, "halo", side, frame, status=(code, sent, final)))
+
+    def codes_taken(self, frame):
+        """Last cycle of a record that counts for the codes taken with frame."""
+        return self.read_cycle(frame) + CODES_TAKEN
 
     def status_read_frame(self, cycle):
         return self.frame_at(cycle) - STATUS_LAG
@@ -240,7 +282,7 @@ class MapBench:
         halo = record.kind == "halo"
         return ref.Hit(frame=record.frame, row=row, column=column, energy=record.energy, raw=record.raw,
                        corrected=record.raw + self.offset_of(record),
-                       eligible=not halo and record.energy >= max(threshold, 1),
+                       eligible=record.energy >= (PRIORITY_MIN if halo else max(threshold, 1)),
                        pattern=record.energy >= self.pattern_threshold)
 
     def outcome(self):
@@ -250,7 +292,11 @@ class MapBench:
         for record in sorted(self.records, key=lambda r: (r.cycle, r.kind, r.source)):
             if record.status is not None:
                 if record.cycle not in self.discard and record.frame >= self.first_normal_at(record.cycle):
-                    result.status[(record.kind, record.source, record.frame)] = record.status
+                    if record.kind == "halo" and not record.status[2]:
+                        result.early.setdefault((record.source, record.frame), []).append(
+                            (record.cycle, record.status[:2]))
+                    else:
+                        result.status[(record.kind, record.source, record.frame)] = record.status
                 continue
             key = (record.frame,) + self.place(record)
             if record.cycle in self.discard or record.frame < self.first_normal_at(record.cycle):
@@ -277,6 +323,7 @@ class MapBench:
 @dataclass
 class Observed:
     bands: list = field(default_factory=list)       # (cycle, frame, index, entries)
+    codes: dict = field(default_factory=dict)       # (frame, index) -> band_codes
     status: dict = field(default_factory=dict)      # cycle -> (valid, late, codes)
     unknown: list = field(default_factory=list)
     overruns: int = None
@@ -291,20 +338,22 @@ def run(bench, name, rtl):
     sim.write_vectors(vectors, bench.vectors(), WIDTH)
     lines = sim.run_bench(binary, name, {"vectors": vectors, "cycles": bench.cycles,
                                          "seed_threshold": f"{thresholds:x}",
-                                         "pattern_threshold": f"{bench.pattern_threshold:x}"})
+                                         "pattern_threshold": f"{bench.pattern_threshold:x}",
+                                         "priority_min": f"{PRIORITY_MIN:x}"})
     observed = Observed()
     for line in lines:
         fields = line.split()
-        if fields[0] == "B" and len(fields) == 6:
+        if fields[0] == "B" and len(fields) == 7:
             values = [sim.number(f) for f in fields[2:]]
             if None in values:
                 if int(fields[1]) > RESET_CYCLES:
                     observed.unknown.append(line[:120])
                 continue
-            valid, frame, index, entries = values
+            valid, frame, index, codes, entries = values
             if valid:
                 observed.bands.append((int(fields[1]), frame, index,
                                        [entries >> (29 * j) & ((1 << 29) - 1) for j in range(72)]))
+                observed.codes[(frame, index)] = codes
         elif fields[0] == "S" and len(fields) == 5:
             observed.status[int(fields[1])] = tuple(sim.number(f) for f in fields[2:])
         elif fields[0] == "K" and len(fields) == 4:

@@ -38,6 +38,7 @@ module spec_tb_map_store;
     reg              counter_clear = 1'b0;
     reg  [103:0]     cfg_seed_threshold;
     reg  [12:0]      cfg_pattern_threshold;
+    reg  [12:0]      cfg_relay_priority_min;
 
     // ------------------------------------------------------------------------
     // Outputs
@@ -47,6 +48,7 @@ module spec_tb_map_store;
     wire [23:0]      band_frame;
     wire [1:0]       band_index;
     wire [72*29-1:0] band_entries;
+    wire [7:0]       band_codes;
     wire [7:0]       status_link_valid;
     wire [7:0]       status_link_late;
     wire [3:0]       status_halo_code;
@@ -73,6 +75,7 @@ module spec_tb_map_store;
         .config_data           (config_data),
         .cfg_seed_threshold    (cfg_seed_threshold),
         .cfg_pattern_threshold (cfg_pattern_threshold),
+        .cfg_relay_priority_min (cfg_relay_priority_min),
         .record_valid          (record_valid),
         .record                (record),
         .halo_valid            (halo_valid),
@@ -81,6 +84,7 @@ module spec_tb_map_store;
         .band_frame            (band_frame),
         .band_index            (band_index),
         .band_entries          (band_entries),
+        .band_codes            (band_codes),
         .status_read_frame     (status_read_frame),
         .status_link_valid     (status_link_valid),
         .status_link_late      (status_link_late),
@@ -110,6 +114,7 @@ module spec_tb_map_store;
         if (!$value$plusargs("cycles=%d", cycles)) $fatal(1, "FATAL no +cycles");
         if (!$value$plusargs("seed_threshold=%h", cfg_seed_threshold)) $fatal(1, "FATAL no +seed_threshold");
         if (!$value$plusargs("pattern_threshold=%h", cfg_pattern_threshold)) $fatal(1, "FATAL no +pattern_threshold");
+        if (!$value$plusargs("priority_min=%h", cfg_relay_priority_min)) $fatal(1, "FATAL no +priority_min");
         $readmemh(vector_file, vectors, 0, cycles - 1);
         out = $fopen(result_file, "w");
 
@@ -135,7 +140,7 @@ module spec_tb_map_store;
 
     always @(posedge clock) begin
         if (band_valid !== 1'b0) begin
-            $fdisplay(out, "B %0d %h %h %h %h", seen, band_valid, band_frame, band_index, band_entries);
+            $fdisplay(out, "B %0d %h %h %h %h %h", seen, band_valid, band_frame, band_index, band_codes, band_entries);
         end
         $fdisplay(out, "S %0d %h %h %h", seen, status_link_valid, status_link_late, status_halo_code);
         seen = seen + 1;

@@ -59,6 +59,7 @@ module tb_map_store;
     reg              config_loading = 1'b0;
     wire [8*13-1:0]  cfg_seed_threshold;
     wire [12:0]      cfg_pattern_threshold;
+    wire [12:0]      cfg_relay_priority_min = 13'd400;
     reg              map_clear = 1'b0;
     reg              discard = 1'b1;
     reg  [23:0]      first_normal_frame = 24'd0;
@@ -96,6 +97,7 @@ module tb_map_store;
         .config_loading        (config_loading),
         .cfg_seed_threshold    (cfg_seed_threshold),
         .cfg_pattern_threshold (cfg_pattern_threshold),
+        .cfg_relay_priority_min (cfg_relay_priority_min),
         .map_clear             (map_clear),
         .discard               (discard),
         .first_normal_frame    (first_normal_frame),
@@ -110,6 +112,7 @@ module tb_map_store;
         .band_frame            (band_frame),
         .band_index            (band_index),
         .band_entries          (band_entries),
+        .band_codes            (),
         .status_read_frame     (status_read_frame),
         .status_link_valid     (status_link_valid),
         .status_link_late      (status_link_late),

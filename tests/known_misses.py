@@ -17,12 +17,6 @@ NEIGHBOR_RELOCK = ("after the reference returns, the link PLL relocks on another
                    "and superframes leave three lane bits before their send bit")
 SEND_TO_END = ("a superframe in flight when a core reset takes the frame count away is sent to its end, where "
                "the model sends zeros from the reset on")
-OWNERSHIP = ("the core applies no ownership rule of section 4.6: in the frames where one board discarded a "
-             "priority edge hit (sent code 2), that board still seeds its own edge tower and its neighbor, which "
-             "received code 2, does not seed, so count and candidate differ in frames 2734 and 2746")
-OWN_BOUNDARY = ("in frame 1366 the design seeds tower 231 (80 MeV at 2 ns), whose frame-1365 hit (544 MeV at "
-                "30 ns) is the boundary hit of its own position 4 ns earlier; the seed test of section 6.4 compares "
-                "the own position too, and the model does not seed it")
 RESET_BOUNDARY = ("a link_right reset that starts 1.3 ns after the last bit of superframe 551 at the pins: the "
                   "design takes the superframe and writes the final codes of frames 2720 to 2724, where the model "
                   "drops it because the receiver window reaches into the reset and flags the frames invalid_link; "
@@ -49,7 +43,7 @@ KNOWN_MISSES = {
     "tests/top/test_top.py::test_first_lock_power_up[verilator]":
         top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_moderate_rate_drift[verilator]":
-        top(NEIGHBOR_SEND, OWN_BOUNDARY),
+        top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_stalls_and_bursts[verilator]":
         top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_r1_late_hit[verilator]":
@@ -105,9 +99,9 @@ KNOWN_MISSES = {
     "tests/top/test_top.py::test_v1_stream[verilator-loaded]":
         top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_v2_edge_burst[verilator-left]":
-        top(NEIGHBOR_SEND, OWNERSHIP),
+        top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_v2_edge_burst[verilator-right]":
-        top(NEIGHBOR_SEND, OWNERSHIP),
+        top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_v6_second_hit[verilator]":
         top(NEIGHBOR_SEND),
     "tests/top/test_top.py::test_domain_reset[verilator-rgmii_rx]": RGMII_ALONE,

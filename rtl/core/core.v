@@ -98,6 +98,21 @@ module core #(
         end
     endfunction
 
+    // Touch mask of a seed in a column: links of columns C - 1 to C + 1
+    // inside the tile, and the halo side of an edge column, which is also
+    // its edge bit
+    function automatic [11:0] place_touch(input integer column);
+        reg [7:0] links;
+        reg [1:0] sides;
+        begin
+            links = (8'd1 << (column % 8))
+                  | ((column > 0) ? 8'd1 << ((column + 7) % 8) : 8'd0)
+                  | ((column < COLUMNS - 1) ? 8'd1 << ((column + 1) % 8) : 8'd0);
+            sides = {column == COLUMNS - 1, column == 0};
+            place_touch = {sides, sides, links};
+        end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Window register copies
     // ------------------------------------------------------------------------
@@ -567,52 +582,75 @@ module core #(
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : describe
-            wire [7:0]   hit, pick;
-            wire [231:0] fields;
+            wire [7:0]  hit, pick;
+            wire [47:0] times;
 
+            // Candidate a is block a / 4, row (a % 4) / 2 of the block and
+            // column a % 2 of the block
             for (a = 0; a < 8; a = a + 1) begin : candidate
-                localparam integer PORT = 2 * g + a / 4;
-                localparam integer R    = `CORE_BLOCK_ROW(PORT) + (a % 4) / 2;
-                localparam integer C    = `CORE_BLOCK_COLUMN(PORT) + a % 2;
-                localparam integer QA   = R * COLUMNS + C;
-                localparam [5:0]  OFFSET = QA[5:0];
-                localparam [2:0]  ROW    = R[2:0];
+                localparam integer R = `CORE_BLOCK_ROW(2 * g + a / 4) + (a % 4) / 2;
+                localparam integer C = `CORE_BLOCK_COLUMN(2 * g + a / 4) + a % 2;
 
-                // Links of columns C - 1 to C + 1 inside the tile, and the
-                // halo side of an edge column, which is also its edge bit
-                localparam [7:0]  LINKS  = (8'd1 << (C % 8))
-                                         | ((C > 0) ? 8'd1 << ((C + 7) % 8) : 8'd0)
-                                         | ((C < COLUMNS - 1) ? 8'd1 << ((C + 1) % 8) : 8'd0);
-                localparam [1:0]  SIDES  = {C == COLUMNS - 1, C == 0};
-                localparam [11:0] TOUCH  = {SIDES, SIDES, LINKS};
-
-                wire [2:0] set = (IMAGE == 0) ? 3'd0 : {decide_k, 1'b0} + ROW;
-                wire [5:0] raw = delay_line[`CORE_ENTRY(6, R, C + 1) + RAW +: 6];
-
-                assign hit[a]             = seed_now[QA];
-                assign pick[a]            = standing[QA];
-                assign fields[29*a +: 29] = {decide_k, OFFSET, set, TOUCH, raw};
+                assign hit[a]          = seed_now[R * COLUMNS + C];
+                assign pick[a]         = standing[R * COLUMNS + C];
+                assign times[6*a +: 6] = delay_line[`CORE_ENTRY(6, R, C + 1) + RAW +: 6];
             end
 
             wire       exchange = (IMAGE != 0) && |pick[3:2] && |pick[5:4];
-            wire [7:0] first    = (IMAGE == 0) ? 8'h0F : exchange ? 8'h33 : 8'h0F;
-            wire [7:0] second   = (IMAGE == 0) ? 8'hF0 : exchange ? 8'hCC : 8'hF0;
+            wire [7:0] first    = exchange ? 8'h33 : 8'h0F;
+            wire [7:0] second   = exchange ? 8'hCC : 8'hF0;
+
+            // Raw time of the candidate picked in each block row, shared by
+            // the two ports: group 2 b + r is row r of block b
+            wire [23:0] group_time;
+
+            for (a = 0; a < 4; a = a + 1) begin : time_group
+                assign group_time[6*a +: 6] = ({6{pick[2*a]}} & times[12*a +: 6])
+                                            | ({6{pick[2*a+1]}} & times[12*a+6 +: 6]);
+            end
 
             for (b = 0; b < 2; b = b + 1) begin : port_output
-                wire [7:0]  own  = (b == 0) ? first : second;
-                wire [7:0]  take = pick & own;
-                reg  [28:0] chosen;
-                integer     option;
+                wire [7:0] own  = (b == 0) ? first : second;
+                wire [7:0] take = pick & own;
+
+                // The other fields depend on the row or the column of the
+                // chosen candidate only, so both are gathered first.
+                reg  [3:0]  row_taken, column_taken;
+                reg  [5:0]  offset;
+                reg  [11:0] touch;
+                integer     option, place, column_value;
 
                 always @(*) begin
-                    chosen = 29'd0;
+                    row_taken    = 4'd0;
+                    column_taken = 4'd0;
                     for (option = 0; option < 8; option = option + 1) begin
-                        chosen = chosen | ({29{take[option]}} & fields[29*option +: 29]);
+                        row_taken[`CORE_BLOCK_ROW(2 * g + option / 4) + (option % 4) / 2]
+                            = row_taken[`CORE_BLOCK_ROW(2 * g + option / 4) + (option % 4) / 2] | take[option];
+                        column_taken[`CORE_BLOCK_COLUMN(2 * g + option / 4) + option % 2 - (COLUMNS / 8) * g]
+                            = column_taken[`CORE_BLOCK_COLUMN(2 * g + option / 4) + option % 2 - (COLUMNS / 8) * g]
+                              | take[option];
+                    end
+                    offset = 6'd0;
+                    touch  = 12'd0;
+                    for (place = 0; place < 4; place = place + 1) begin
+                        offset = offset | ({6{row_taken[place]}} & place[5:0] * COLUMNS[5:0]);
+                        if (place < COLUMNS / 8) begin
+                            column_value = COLUMNS / 8 * g + place;
+                            offset = offset | ({6{column_taken[place]}} & column_value[5:0]);
+                            touch  = touch | ({12{column_taken[place]}} & place_touch(column_value));
+                        end
                     end
                 end
 
+                wire [5:0]  same_time  = group_time[6*(3*b) +: 6];
+                wire [5:0]  block_time = group_time[6*(1+b) +: 6];
+                wire [5:0]  other_time = group_time[6*(2-b) +: 6];
+                wire [5:0]  raw        = same_time | (exchange ? other_time : block_time);
+                wire [2:0]  set        = (IMAGE == 0) ? 3'd0 : {decide_k, row_taken[1]};
+
                 assign port_valid_now[2*g+b] = |(hit & own);
-                assign descriptor_now[DESCRIPTOR*(2*g+b) +: DESCRIPTOR] = {decide_sequence[25:2], chosen, rows_now};
+                assign descriptor_now[DESCRIPTOR*(2*g+b) +: DESCRIPTOR] =
+                    {decide_sequence[25:2], decide_k, offset, set, touch, raw, rows_now};
             end
         end
     endgenerate

@@ -2332,7 +2332,10 @@ In the endcap the two blocks of an engine lie side by side in both rows
 of the band, so when the seed of the left block lies in the lower row
 and that of the right block in the upper row, the two ports exchange
 blocks to keep the lower position on port 2 *g*. Each endcap port then
-chooses among six candidates in place of four.
+chooses among six candidates in place of four. The raw time is chosen
+per block row and shared by the two ports, and the other fields follow
+from the row and column of the chosen candidate, so the exchange costs
+about 90 LUT positions in the endcap and none in the barrel.
 
 15.5.2 Window path
 ~~~~~~~~~~~~~~~~~~
@@ -2406,8 +2409,7 @@ In the endcap the memories take 8,064 and the four-way column selection
 about 7,200. The 36 block RAMs of the row could hold at most 36 of the
 256 memory copies of the barrel (about 1,500 positions), and only with
 a fourth answer cycle. The capture path is larger still (section
-15.5.2), and an exact test of close pairs (section 15.5.1) would add
-about 6,600.
+15.5.2).
 
 Only seed 3 of the barrel meets the out-of-context target of 167 MHz.
 The worst paths left run from a window memory's registered read address

@@ -236,9 +236,10 @@ bits), the halo codes that the seed test of frame *F* - 1 reads
    4 *s* + 3     sent code of frame *F* is 2
    ============  ======================================
 
-The core uses them only while the bands of *F* directly follow those of
-*F* - 1, and otherwise decides every comparison across the tile edge by
-the order of section 6.2.
+Without a valid band the core decides every comparison across the tile
+edge by the order of the specification's section 6.2. A valid band of
+*F* that does not follow *F* - 1 comes only after a jump of the count, a
+flush whose frames are sent as flush words.
 
 The per-frame status has its own read port, used by the cluster queue
 when it collects a frame. The queue holds ``status_read_frame`` (24

@@ -294,8 +294,11 @@ module core #(
     // The codes come with frame N + 1 and serve the compares of frame N,
     // which run while that band is at stage 0. For each side and each pair
     // of frames compared, win means that the edge hit beats every halo hit,
-    // and yield that it loses to a priority halo hit. Codes of a band that
-    // does not follow frame N are not used, and the order alone decides.
+    // and yield that it loses to a priority halo hit. Without a band the
+    // order alone decides. The codes are gated by band_valid rather than by
+    // the follows term, whose fanout sets the worst path: a valid band that
+    // does not follow frame N comes only after a jump, whose frames are
+    // flushed.
     reg  [1:0] same_win, same_yield, early_win, early_yield, later_win, later_yield;
 
     genvar s;
@@ -306,15 +309,14 @@ module core #(
             wire code_sent  = band_codes[4*s+1];
             wire next_early = band_codes[4*s+2];
             wire next_sent  = band_codes[4*s+3];
-            wire follows    = band_follows && &stage_follows[2:0];
 
             always @(posedge clock) begin
-                same_win[s]    <= follows && code_early && !code_sent;
-                same_yield[s]  <= follows && code_sent && !code_early;
-                early_win[s]   <= follows && next_early && !code_sent;
-                early_yield[s] <= follows && code_sent && !next_early;
-                later_win[s]   <= follows && code_early && !next_sent;
-                later_yield[s] <= follows && next_sent && !code_early;
+                same_win[s]    <= band_valid && code_early && !code_sent;
+                same_yield[s]  <= band_valid && code_sent && !code_early;
+                early_win[s]   <= band_valid && next_early && !code_sent;
+                early_yield[s] <= band_valid && code_sent && !next_early;
+                later_win[s]   <= band_valid && code_early && !next_sent;
+                later_yield[s] <= band_valid && next_sent && !code_early;
             end
         end
     endgenerate

@@ -2380,7 +2380,8 @@ take a fourth cycle.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The core was synthesized and placed out of context on seeds 1 to 3 of
-both images (run record 2026-12-22-ooc-core-boundary). The table below
+both images (run records 2026-12-22-ooc-core-boundary and
+2026-12-23-ooc-core-ownership). The table below
 gives the figures of the core as built, against its row and against the
 core before the boundary-hit rework.
 
@@ -2392,12 +2393,14 @@ core before the boundary-hit rework.
    ========================  ==========  ==========  ============  ===========================
    allocation                26,500      24,000      (36 EBR)      167 each
    endcap, before rework     44,867      22,968      1,120         108.12 (seed 1 only)
-   barrel                    36,412      23,730      1,792         147.73, 161.32, 167.17
-   endcap                    38,989      21,949      1,344         147.23, 148.08, 148.68
+   barrel, before ownership  36,412      23,730      1,792         147.73, 161.32, 167.17
+   endcap, before ownership  38,989      21,949      1,344         147.23, 148.08, 148.68
+   barrel                    36,416      23,762      1,792         163.00, 142.84, 150.90
+   endcap                    39,032      22,031      1,344         150.60, 151.31, 143.29
    ========================  ==========  ==========  ============  ===========================
 
 The flip-flops meet the row in both images and the LUT positions miss
-it by 9,912 in the barrel and 12,489 in the endcap. The row
+it by 9,916 in the barrel and 12,532 in the endcap. The row
 cannot be reached with windows fetched from distributed RAM. The seed
 test takes 14,159 positions in the barrel (section 15.5.1), which leaves
 12,341 for the window path, and its memories alone take 10,752 (1,792
@@ -2411,8 +2414,8 @@ about 7,200. The 36 block RAMs of the row could hold at most 36 of the
 a fourth answer cycle. The capture path is larger still (section
 15.5.2).
 
-Only seed 3 of the barrel meets the out-of-context target of 167 MHz.
-The worst paths left run from a window memory's registered read address
+No seed meets the out-of-context target of 167 MHz. The worst paths
+left run from a window memory's registered read address
 through the distributed RAM and the window test (6.2 to 6.8 ns, about
 three quarters of it routing), through the frame choice and the
 four-way column selection of the endcap answer, and from the band

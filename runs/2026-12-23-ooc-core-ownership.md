@@ -40,19 +40,43 @@ column of the chosen candidate brought that to about 90.
 
 Every row is `flow/ooc/core.sh` (read_slang, `synth_ecp5 -nowidelut`,
 `scripts/open_carry_ends.py`, nextpnr-ecp5 `--out-of-context --placer
-static --freq 167`) on the commit named, seeds 1 to 3 side by side. The
-barrel run took the same synthesis and nextpnr commands by hand, so that
-no more than three seeds ran at once. LUT positions are `TRELLIS_COMB`
-after packing. No core uses a block RAM.
+static --freq 167`) on the commit named, with the seeds named side by
+side, never more than three at once. The barrel run of ea07666 took the
+same commands by hand. LUT positions are `TRELLIS_COMB` after packing.
+No core uses a block RAM.
 
-| Image | Commit | LUT positions | Flip-flops | DPR16X4 | Fmax seeds 1, 2, 3 (MHz) |
+| Image | Commit | LUT positions | Flip-flops | DPR16X4 | Fmax by seed (MHz) |
 |---|---|---|---|---|---|
 | allocation | | 26,500 | 24,000 | 36 EBR | 167 each |
-| barrel | before (f2915d2) | 36,412 | 23,730 | 1,792 | 147.73, 161.32, 167.17 |
-| endcap | before (f2915d2) | 38,989 | 21,949 | 1,344 | 147.23, 148.08, 148.68 |
-| endcap | 03e3d62 | 39,297 | 22,063 | 1,344 | 149.08, 152.11, 145.96 |
-| endcap | ea07666 | ENDCAP_COMB | 22,031 | 1,344 | ENDCAP_FMAX |
-| barrel | ea07666 | BARREL_COMB | 23,762 | 1,792 | BARREL_FMAX |
+| barrel | before (f2915d2) | 36,412 | 23,730 | 1,792 | 147.73, 161.32, 167.17 (1, 2, 3) |
+| endcap | before (f2915d2) | 38,989 | 21,949 | 1,344 | 147.23, 148.08, 148.68 (1, 2, 3) |
+| endcap | 03e3d62 | 39,297 | 22,063 | 1,344 | 149.08, 152.11, 145.96 (1, 2, 3) |
+| endcap | ea07666 | 39,098 | 22,031 | 1,344 | 137.10, 148.99, 148.85 (1, 2, 3) |
+| barrel | ea07666 | 36,435 | 23,762 | 1,792 | 144.18, 133.67, 104.34 (1, 2, 3) |
+| endcap | 74ced87 | 39,032 | 22,031 | 1,344 | 150.60, 151.31, 143.29 (1, 2, 3) |
+| barrel | 74ced87 | 36,416 | 23,762 | 1,792 | 163.00, 142.84, 150.90 (1, 2, 3) |
+
+The slow seeds of ea07666 all end in the follows term of the band delay
+line, which the code flags of both tile edges also read, so that its
+fanout spread across the core (barrel seed 3):
+
+```
+routing 1.35 4.41 Net band_follows_LUT4_Z_D[2] (100,33) -> (95,38)
+routing 4.49 9.08 Net band_follows (95,38) -> (32,75)
+```
+
+74ced87 gates the flags by `band_valid` instead. A valid band that does
+not follow frame N comes only after a jump of the count, whose frames are
+flushed. The endcap's seed 3 and the barrel's seeds 1 and 2 of that
+commit were placed by hand from the netlists of the same run. Their worst
+paths are those of the run record 2026-12-22-ooc-core-boundary, the
+window memory read into the endcap answer (seed 3, 6.98 ns) and the
+boundary record into the edge compare of the barrel (seed 2, 7.00 ns):
+
+```
+routing 0.90 5.41 Net store[7].bank_column[4].bank[1].even_above_..._Z_D[3] (84,4) -> (87,3)
+routing 0.62 6.07 Net edge_near_next_LUT4_Z_21_D[2] (106,65) -> (107,61)
+```
 
 Synthesis alone (`stat`, LUT4 + 2 CCU2C + 6 DPR16X4) gave these endcap
 figures for the variants tried on the way: 39,243 with the fields chosen
@@ -61,8 +85,13 @@ exchange held at 0, which puts the rule itself at about 10 positions.
 
 ## 3 Not met and not checked
 
-The core stays above its row of 26,500 LUT positions in both images,
-and NOT_MET_TEXT
+The core stays above its row of 26,500 LUT positions in both images
+and misses 167 MHz on every seed. Against the core before this work the
+endcap takes 43 LUT positions and 82 flip-flops more, the barrel 4 and
+32 more. The endcap's best seeds are faster and its worst seed 3.94 MHz
+slower (143.29 against 147.23 MHz). The barrel's slowest seed is 4.89
+MHz below the earlier slowest, and no seed meets 167 MHz, where seed 3
+did before. Fmax moves by up to 20 MHz between seeds of one netlist.
 
 The top-level cases `v2_edge_burst_left`, `v2_edge_burst_right` and
 `moderate_rate_drift` were run in Verilator on 03e3d62 (`pytest

@@ -491,7 +491,6 @@ module map_store #(
     // low four bits of the frame until the status read of its clusters.
     wire [11:0] taken;
     wire [3:0]  both_slot = taken_frame[3:0] - 4'd1;
-    reg  [31:0] both_ways;
 
     genvar side;
 
@@ -518,11 +517,14 @@ module map_store #(
 
             assign band_codes[4*side +: 4] = flags[5:2];
 
+            // One register per side, so that each has a single writer
+            reg [15:0] both_ways;
+
             always @(posedge clock) begin
                 if (reset) begin
-                    both_ways[16*side +: 16] <= 16'd0;
+                    both_ways <= 16'd0;
                 end else if (take_line[6]) begin
-                    both_ways[16*side + both_slot] <= flags[3] && (flags[0] || flags[2] || flags[4]);
+                    both_ways[both_slot] <= flags[3] && (flags[0] || flags[2] || flags[4]);
                 end
             end
         end
@@ -636,7 +638,7 @@ module map_store #(
 
     always @(posedge clock) begin
         if (status_start) begin
-            status_both <= {both_ways[{1'b1, collected}], both_ways[{1'b0, collected}]};
+            status_both <= {codes_array[1].both_ways[collected], codes_array[0].both_ways[collected]};
         end
     end
 

@@ -111,3 +111,15 @@ ownership tests fail on the RTL before this work, which lacks the
 mismatches). The status port test fails on a copy whose halo table takes
 the early records as well (11 mismatches). The whole `make test`, the
 full-chip synthesis and the crossing check were not run on this tree.
+
+The map store was placed out of context once, on seed 1 of the endcap
+after the fix below (`IMAGE=1 SEEDS=1 flow/ooc/map_store.sh`). It packs
+to 4,879 LUT positions and 3,502 flip-flops against its row of 4,500 and
+3,500 and reaches 163.29 MHz against 167, where it took 4,469, 3,369 and
+179.50 to 190.51 MHz before. The code tables take 16 `DPR16X4`, and
+`scripts/open_carry_ends.py` reports 50 chains that take a constant
+carry in and bring it out on S1, for which 50 `CCU2C` were added. The
+first placement attempt failed: the two sides' both-ways flags were
+written into one register from two processes, which simulated but which
+Yosys turned into multiply driven nets. Each side now has its own
+register. Seeds 2 and 3 and the barrel map store were not run.

@@ -7,12 +7,6 @@
 
 # Top-level cases. Each names the design behaviours that differ from the
 # model and the specification (README known issue 9).
-OWNERSHIP = ("the core applies no ownership rule of section 4.6: in the frames where one board discarded a "
-             "priority edge hit (sent code 2), that board still seeds its own edge tower and its neighbor, which "
-             "received code 2, does not seed, so count and candidate differ in frames 2734 and 2746")
-OWN_BOUNDARY = ("in frame 1366 the design seeds tower 231 (80 MeV at 2 ns), whose frame-1365 hit (544 MeV at "
-                "30 ns) is the boundary hit of its own position 4 ns earlier; the seed test of section 6.4 compares "
-                "the own position too, and the model does not seed it")
 RESET_BOUNDARY = ("a link_right reset that starts 1.3 ns after the last bit of superframe 551 at the pins cuts "
                   "the receiver before it writes the records of 551, whose final codes cover frames 2720 to 2724; "
                   "the map store then keeps the early codes of those frames from superframe 550 (one code per "
@@ -33,14 +27,8 @@ def top(*reasons):
 KNOWN_MISSES = {
 
     # Top-level cases against the model at the pins
-    "tests/top/test_top.py::test_moderate_rate_drift[verilator]":
-        top(OWN_BOUNDARY),
     "tests/top/test_top.py::test_domain_reset[verilator-link_right]":
         top(RESET_BOUNDARY),
-    "tests/top/test_top.py::test_v2_edge_burst[verilator-left]":
-        top(OWNERSHIP),
-    "tests/top/test_top.py::test_v2_edge_burst[verilator-right]":
-        top(OWNERSHIP),
 
     # Resets of one domain alone, compared from the end of the first flush
     "tests/top/test_resets.py::test_reset_alone[verilator-core]":
@@ -52,10 +40,6 @@ KNOWN_MISSES = {
 # Specification tests of the map store and core (README known issues)
 MAP_ONE_HIT_ORDER = ("the map writer remembers only the last kept frame of each tower, so a second hit of "
                      "frame N that arrives after a hit of another frame of the same tower replaces the first")
-CORE_PORT_ORDER = ("in the endcap the core puts the higher position of two seeds of one engine on port b = 0, "
-                   "where the unit interfaces give port 0 the lower one")
-CORE_UNKNOWN_ANSWER = ("the window answer for a seed of the first frame after reset, whose frame N - 1 was "
-                       "never delivered, holds unknown bits in simulation where zeros are due")
 
 
 def spec(*names):
@@ -66,17 +50,4 @@ KNOWN_MISSES.update(spec(
     ("test_map_store_spec.py::test_second_hit_after_hit_of_other_frame", MAP_ONE_HIT_ORDER),
     ("test_map_store_spec.py::test_full_rate_traffic[0-False]", MAP_ONE_HIT_ORDER),
     ("test_map_store_spec.py::test_full_rate_traffic[1-False]", MAP_ONE_HIT_ORDER),
-    ("test_core_spec.py::test_boundary_hits_at_window_edge[1-16]", CORE_PORT_ORDER),
-    ("test_core_spec.py::test_random_tiles[0-1]", CORE_UNKNOWN_ANSWER),
-    ("test_core_spec.py::test_random_tiles[1-1]", CORE_PORT_ORDER),
-    ("test_core_spec.py::test_random_tiles[1-6]", CORE_PORT_ORDER),
-    ("test_core_spec.py::test_random_tiles[1-12]", CORE_PORT_ORDER),
-    ("test_core_spec.py::test_dense_frames[0]", CORE_UNKNOWN_ANSWER),
-    ("test_core_spec.py::test_dense_frames[1]", CORE_PORT_ORDER + "; " + CORE_UNKNOWN_ANSWER),
-    ("test_core_spec.py::test_window_zero[0]", CORE_UNKNOWN_ANSWER),
-    ("test_core_spec.py::test_window_zero[1]", CORE_PORT_ORDER + "; " + CORE_UNKNOWN_ANSWER),
-    ("test_core_spec.py::test_descriptor_latency[0]", CORE_UNKNOWN_ANSWER),
-    ("test_core_spec.py::test_descriptor_latency[1]", CORE_PORT_ORDER + "; " + CORE_UNKNOWN_ANSWER),
-    ("test_core_spec.py::test_stream_jump[1-False]", CORE_PORT_ORDER),
-    ("test_core_spec.py::test_stream_jump[1-True]", CORE_PORT_ORDER),
 ))

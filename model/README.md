@@ -114,7 +114,7 @@ over. The constants are in `timing.py`.
 | `MAP_WRITE_NS`               | 32 ns (4 core cycles)      | `map_store`        | status table and map RAM written after the record reaches the port           |
 | `STATUS_READ_NS`             | 296 ns                     | specification 5.3  | status of frames *N* - 1 to *N* + 1 read after the map read of *N* starts    |
 | `MAP_READ_MAX`               | 72                         | specification 11   | larger `MAP_READ` values miss every release                                  |
-| `BAND_ZERO_NS`               | 56 ns (7 core cycles)      | specification 4.6  | band 0 of frame *N* + 1 at the core, when the seed test of *N* takes the early and sent halo codes |
+| `CODES_TAKEN_NS`             | 40 ns (5 core cycles)      | specification 4.6  | after the start of the map read of *M* + 1, when a comparison across a tile edge with its earlier hit in frame *M* takes the early and sent halo codes |
 | `NB_SEARCH_SETTINGS`         | 16                         | specification 4.5  | training superframes of a neighbor search, one delay setting each            |
 | `NB_WINDOW_BITS`             | 36                         | specification 4.5  | receiver window, opening `NB_WINDOW_EARLY_NS` = 3 ns before the expected start |
 | `UNSYNCHRONIZED_SNAPSHOT_NS` | 1000 ns                    | `frame_timeline`   | configuration snapshots while unsynchronized, from the end of the core reset |

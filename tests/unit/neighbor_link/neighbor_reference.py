@@ -155,8 +155,8 @@ def halo_hit(frame, field):
     return (1 << 35) | ((frame % 128) << 28) | (row << 24) | (energy << 11) | (time << 5)
 
 
-def halo_status(frame, received, sent):
-    return ((frame % 128) << 28) | (received << 26) | (sent << 24)
+def halo_status(frame, received, sent, final=False):
+    return ((frame % 128) << 28) | (received << 26) | (sent << 24) | (int(final) << 23)
 
 
 def halo_records(superframe, window, taken, received, sent):
@@ -181,5 +181,5 @@ def halo_records(superframe, window, taken, received, sent):
     before = received[superframe - 1][1] if taken.get(superframe - 1) else CODE_ALL_BAD
     for index in range(5):
         code = 3 if bad else before[index]
-        records.append((8 + index, halo_status(base - 5 + index, code, sent[superframe - 1][index])))
+        records.append((8 + index, halo_status(base - 5 + index, code, sent[superframe - 1][index], final=True)))
     return records

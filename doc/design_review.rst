@@ -340,9 +340,8 @@ The change was worked through the cases below.
        ``test_quiet_stream_without_training_never_locks``,
        ``test_loaded_stream_holding_training_bits_never_locks``), a
        one-bit slip, a wrong frame count and each direction relocking
-       while the other is down, all pass. Top level: ``test_v1_stream``,
-       a strict expected failure on the neighbor send fault of the
-       README's known issue 9.
+       while the other is down, all pass. Top level: ``test_v1_stream``
+       with three lane phases per side passes.
    * - V2
      - A burst of priority hits on one barrel edge column leaves the
        relay after the neighbor's read, so both boards send the shower.
@@ -351,10 +350,12 @@ The change was worked through the cases below.
        cross-edge comparison of that frame goes to the board whose halo
        is incomplete (specification, section 4.6).
      - Model: ``test_review_v2_burst_code_2_single_owner`` and
-       ``test_review_v2_relay_late_burst_flagged`` pass. Top level:
-       ``test_v2_edge_burst``, both boards, strict expected failures,
-       because the RTL core applies no ownership rule (README known
-       issue 3).
+       ``test_review_v2_relay_late_burst_flagged`` pass. Unit:
+       ``test_ownership_rule`` and
+       ``test_ownership_reference_matches_model`` (core),
+       ``test_halo_codes_with_bands`` and ``test_status_port`` (map
+       store) pass. Top level: ``test_v2_edge_burst`` and
+       ``test_window_end_burst``, both boards each, pass.
    * - V3
      - The folded barrel image holds 66,798 flip-flops, above the bar
        of 62,000, before the host port, readout, histograms and scope.
@@ -379,10 +380,8 @@ The change was worked through the cases below.
        32 ns frame grid.
      - minor
      - None needed, because the close is fixed on the frame grid.
-     - Top level: the release time checks of ``tests/top/test_top.py``.
-       The trigger words and their release times match the model in
-       the cases whose only difference is the neighbor send fault, but
-       no design case passes as a whole (README known issue 9).
+     - Top level: the release time checks of ``tests/top/test_top.py``,
+       which every design case passes.
    * - V6
      - A second hit of an edge tower can replace one that was already
        relayed, so the two boards hold different energies.
@@ -394,5 +393,4 @@ The change was worked through the cases below.
        ``test_one_hit_rule_out_of_frame_order`` is a strict expected
        failure (README known issue 5). Model:
        ``test_review_v6_relayed_hit_kept_on_both_boards`` passes. Top
-       level: ``test_v6_second_hit``, a strict expected failure on the
-       neighbor send fault.
+       level: ``test_v6_second_hit`` passes.

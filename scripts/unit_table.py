@@ -16,7 +16,7 @@ CELLS = ["LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D
 
 # Rows of the resource allocation: LUT positions, flip-flops, EBR
 UNITS = [
-    ("Digitizer link receivers (8)", (7600, 7600, 8), re.compile(r"^(digitizer|left_time)\b")),
+    ("Digitizer link receivers (8)", (7600, 7600, 8), re.compile(r"^(digitizer|left_time|left_timing)\b")),
     ("Neighbor links (2)", (3600, 3000, 4), re.compile(r"^(neighbor|right_time)\b")),
     ("Map builder and map store", (4500, 3500, 74), re.compile(r"^map\b")),
     ("Core, seed test and window path", (26500, 24000, 36), re.compile(r"^cluster_core\b")),

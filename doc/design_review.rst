@@ -362,9 +362,9 @@ The change was worked through the cases below.
      - serious
      - A flip-flop column per unit in the resource bar, and the core's
        window path sized against it.
-     - Run: the complete images with live configuration pack to 59,531
-       (barrel) and 57,852 (endcap) flip-flops, within the bar (run
-       record 2026-12-22-full-chip-reworks). ``scripts/fit_gate.py``
+     - Run: the complete images with live configuration pack to 59,151
+       (barrel) and 57,985 (endcap) flip-flops, within the bar (run
+       record 2026-12-23-full-chip-area). ``scripts/fit_gate.py``
        checks the column in every CI run.
    * - V4
      - The allocation left no room for the endcap core or the second
@@ -373,8 +373,9 @@ The change was worked through the cases below.
      - The core allocation holds for the larger image, and 800
        positions and flip-flops are reserved for the second class.
      - Open. Both complete images exceed the bar of 62,000 LUT
-       positions (run record 2026-12-22-full-chip-reworks), a listed
-       miss of the fit gate in CI (README known issue 1).
+       positions, barrel 83,458 and endcap 87,713 (run record
+       2026-12-23-full-chip-area), a listed miss of the fit gate in CI
+       (README known issue 1).
    * - V5
      - A frame close at the last slot's end would drift against the
        32 ns frame grid.

@@ -2276,33 +2276,30 @@ are filled from the full-size run records.
    Unit                                           LUT      FF       EBR  Barrel measured         Endcap measured
                                                   pos.                   LUT pos. / FF / EBR     LUT pos. / FF / EBR
    =============================================  =======  =======  ===  ======================  ======================
-   Digitizer link receivers (8)                   7,600    7,600    8    as endcap               7,819 / 6,646 / 8
-   Neighbor links (2)                             3,600    3,000    4    not run                 8,639 / 4,468 / 2
-   Map builder and map store                      4,500    3,500    74   4,211 / 3,350 / 72      4,340 / 3,369 / 72
-   Core, seed test and window path                26,500   24,000   36   36,412 / 23,730 / 0     39,027 / 21,949 / 0
-   Timing and shape engines (8)                   7,200    8,800    8    as endcap               10,690 / 8,112 / 8
-   Cluster queue, retimer, trigger link           3,000    3,000    16   as endcap               4,061 / 4,260 / 23
-   Time histograms and scope                      2,400    1,800    36   as endcap               3,733 / 1,620 / 36
-   Register bus, Ethernet, readout, commands      5,000    4,500    12   as endcap               9,734 / 5,317 / 12
+   Digitizer link receivers (8)                   7,600    7,600    8    as endcap               8,419 / 6,892 / 8
+   Neighbor links (2)                             3,600    3,000    4    as endcap               8,812 / 4,498 / 2
+   Map builder and map store                      4,500    3,500    74   not rerun               4,726 / 3,566 / 72
+   Core, seed test and window path                26,500   24,000   36   36,416 / 23,762 / 0     39,103 / 22,031 / 0
+   Timing and shape engines (8)                   7,200    8,800    8    as endcap               10,713 / 8,112 / 8
+   Cluster queue, retimer, trigger link           3,000    3,000    16   as endcap               3,939 / 3,668 / 23
+   Time histograms and scope                      2,400    1,800    36   as endcap               2,885 / 1,839 / 28
+   Register bus, Ethernet, readout, commands      5,000    4,500    12   as endcap               9,680 / 5,320 / 12
    Timeline, clocks, command receiver, top level  1,200    2,000    0    as endcap               1,831 / 3,973 / 0
    Reserve for the second candidate class         800      800      0    --                      --
-   Total, packed full chip                        61,800   59,000   194  86,493 / 59,531 / 161   89,136 / 57,852 / 157
+   Total, packed full chip                        61,800   59,000   194  83,458 / 59,151 / 153   87,713 / 57,985 / 149
    =============================================  =======  =======  ===  ======================  ======================
 
-The endcap column is the hierarchical synthesis of run record
-2026-12-22-full-chip-reworks (counts before packing, tree 02d4063),
-except the engine row, which is the same synthesis of tree a1587ee (run
-record 2026-12-23-ooc-engine-area), the
-barrel column the out-of-context runs of the two units that depend on
-the image (run records 2026-12-22-ooc-map-rework and
-2026-12-22-ooc-core-boundary), and the totals the packed flat netlists
-of tree 28937bc. The digitizer link row is the eight links with their
-shared header timing packed in one out-of-context netlist (run record
-2026-12-23-ooc-digitizer-link-area) and the hierarchical board time
-link, because the links have been rebuilt since the full-chip run, whose
-totals they are not yet in. Every unit but the map store is over its
-row, and the complete images exceed the device (section 15.5 and the
-run record).
+The endcap column is the hierarchical synthesis of tree 1a9d6b6
+(``flow/synth_units.sh``, counts before packing) and the totals are the
+packed flat netlists of the same tree, both in run record
+2026-12-23-full-chip-area. The barrel core is the out-of-context run of
+run record 2026-12-23-ooc-core-ownership. The barrel map store was not
+run again after the ownership codes were added (4,211 / 3,350 / 72
+before, run record 2026-12-22-ooc-map-rework). The units that are the
+same in both images take the endcap figures. Every unit is over its LUT
+row, and the endcap image exceeds the device (section 15.5 and the run
+record). The histograms and scope use 28 of their 36 block RAMs, and the
+cluster queue 23 against 16, so the two rows together use 51 of 52.
 
 A LUT position is one ``TRELLIS_COMB`` site. A ``DPR16X4`` distributed
 RAM takes six of them after packing (four RAM LUTs and two of the write

@@ -45,8 +45,12 @@ for both images and runs every pytest suite (model tests, unit
 testbenches, top-level cases against the model, and the tests of the
 project's own checks). The top-level cases run case by case on three
 workers. The other suites run on eight workers, a file per worker except
-for the digitizer and neighbor link tests, which build their benches per
-worker and spread test by test. Other targets are listed below.
+for the digitizer link tests, which build their benches per worker and
+spread test by test. The neighbor link tests are four files that share
+one bench build under a lock. At 385de02 `make test` passed: 647 passed
+and 5 strict expected failures in the other suites, 53 passed at the top
+level, each expected failure listed in `tests/known_misses.py` or marked
+in its test file with its cause. Other targets are listed below.
 
 | Target | Runs |
 |---|---|
@@ -92,84 +96,105 @@ run caught all six rows (run record 2026-12-21-mutation).
 
 ## Status
 
-Figures below come from commit 4acf6ac (RTL of 28937bc) unless a run record or another
-commit is named. "Met" means run and passed, "open" means not met or not
-built.
+Figures below come from tree 1a9d6b6 (the RTL of the commit that
+carries this table) unless a run record or another commit is named.
+"Met" means run and passed, "open" means not met or not built.
 
 | Item | State | Figure or reason |
 |---|---|---|
 | Specification, interface, unit and review documents | met | `doc/`, parsed by `make check-docs` |
-| Bit-exact model and its tests | met | 229 pass, none listed as a miss; the model sends and receives the neighbor protocol of the specification's section 4 and applies the ownership rule of 4.6 |
-| Murphi models | met | map store (run record 2026-12-21-model-check) and the edge exchange of section 4 (`make model`) |
+| Bit-exact model and its tests | met | 230 pass, none listed as a miss; the model sends and receives the neighbor protocol of the specification's section 4, applies the ownership rule of 4.6 and has every clock domain's reset |
+| Murphi models | met | map store (run record 2026-12-21-model-check) and the edge exchange of section 4; `make model` passed at 39a34a4 |
 | Pin, bank and clock plan | met | skeleton placed, routed and packed on seeds 1 to 4 (`flow/skeleton.sh`) |
-| Units built | met | eight digitizer links, two neighbor links on the protocol of section 4, 72 map RAMs with per-hit fields, core with the boundary-hit seed test and window memories for both images, eight engines with twelve multipliers each, queue, retimer, trigger link, commands, flush, busy, host port with the register protocol, readout, time histograms and scope |
-| Host port and register protocol | met | 17 unit cases through an RGMII PHY model (`make test-host_port`); no top-level case sends a frame yet (known issue 23) |
-| Readout, histograms and scope | open | built and wired at the top level, 11 and 7 unit cases pass (`make test-readout test-monitor`); no top-level case reads an event or a histogram, and both units miss their rows and 167 MHz (known issue 6) |
+| Units built | met | eight digitizer links with one shared header timing unit, two neighbor links on the protocol of section 4, 72 map RAMs with per-hit fields and halo codes, core with the boundary-hit seed test, the ownership rule and window memories for both images, eight engines with twelve multipliers each, queue, retimer, trigger link, commands, flush, busy, host port with the register protocol, readout, time histograms and scope |
+| Host port and register protocol | met | 18 unit cases through an RGMII PHY model; the top-level reset cases send register requests over UDP (known issue 23) |
+| Readout, histograms and scope | open | built and wired at the top level, 13 and 7 unit cases pass; no top-level case reads an event or a histogram, and both units miss their rows, the readout also 167 MHz (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
-| Clock crossings listed and synchronized | met | 112 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings` at 4acf6ac); no routed crossing delay exists |
+| Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | open | 8 of 44 top-level tests pass, the bench self-checks; all 36 design cases are strict expected failures, mostly on one stale neighbor superframe after the first load (run at 28937bc, known issue 9) |
-| Out-of-context timing, a third above each clock | open | met by the map store and the engine; not met by the core, the neighbor links, the readout, the monitor and the host port's transmit clock (known issue 8) |
-| Unit allocations of the specification's section 15 | open | met by the map store; every other unit is over its row (known issue 1) |
-| Fit of the full image | open | `flow/fit.sh` fails on both images: barrel 86,493 LUT positions (103.4 % of the device), 59,531 flip-flops, 161 block RAMs, 96 multipliers; endcap 89,136 (106.6 %), 57,852, 157, 96 (RTL of 28937bc, run record 2026-12-22-full-chip-reworks) |
-| Full-size place and route | open | the complete images exceed the device and were not placed; a routing trial of the images with the reworked map store, core and engines only (80 and 82 % of the device) had not routed after about 100 router iterations, 5,764 overused wires at best (run record 2026-12-22-full-chip-reworks, known issue 19) |
-| Halo timeline, ownership at the edge | open | the model closes the timeline (`MAP_READ` 67 to 72) and applies ownership; the RTL core has no ownership input (known issues 2 and 3) |
-| Four-state run in Icarus | met | run record 2026-12-21-four-state; with the host port built, 3 passed at 4cf0efc; not run on this tree |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 38 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
+| Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
+| Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link and one digitizer link; not met by the core, the map store, the neighbor links, the eight digitizer links together, the readout and the host port's RGMII clocks (known issue 8) |
+| Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
+| Fit of the full image | open, three attempts | `flow/fit.sh` fails on both images: barrel 83,458 LUT positions (99.8 % of the device), 59,151 flip-flops, 153 block RAMs, 96 multipliers; endcap 87,713 (104.9 %), 57,985, 149, 96 (run record 2026-12-23-full-chip-area); a listed miss of the fit gate in CI |
+| Full-size place and route | open | the complete images were not placed, because the endcap exceeds the device and the barrel fills 99.8 % of it (known issue 19) |
+| Halo timeline, ownership at the edge | met | the top-level edge, ownership and relay-late cases match the model (known issues 2 and 3) |
+| Four-state run in Icarus | met | 3 passed at 39a34a4 (`make fourstate`, 7 min 51 s); not run on the later RTL |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
 Out-of-context figures per unit are in the run records
-`runs/2026-12-22-ooc-*.md` and `runs/2026-12-22-links-queue-area.md`.
+`runs/2026-12-23-ooc-*.md`, `runs/2026-12-23-domain-resets.md` and, for
+units not reworked since, `runs/2026-12-22-ooc-*.md`.
 
 ## Known issues
 
 1. **Resource bar and unit allocations.** Neither image fits the bar of
-   62,000 LUT positions (barrel 86,493 and endcap 89,136 at 28937bc, above the device itself; flip-flops 59,531 and 57,852 are within the bar). The units out of context against
-   their rows of the specification's section 15 (endcap; LUT positions
-   are `TRELLIS_COMB` after packing, run records of 2026-12-22):
+   62,000 LUT positions: barrel 83,458 (99.8 % of the device) and endcap
+   87,713 (104.9 %), with 59,151 and 57,985 flip-flops and 153 and 149
+   block RAMs within the bar (tree 1a9d6b6, run record
+   2026-12-23-full-chip-area). This is the third pass at the bar (live
+   configuration, the unit reworks of run record
+   2026-12-22-full-chip-reworks, and this area pass), and each attacked
+   the units that the reports showed, so the bar stays missed with this
+   figure. The hierarchical synthesis of the endcap at 1a9d6b6 against
+   the rows of the specification's section 15.1 (counts before packing):
 
    | Unit | LUT positions | Row | Flip-flops | Row |
    |---|---|---|---|---|
-   | Digitizer links (8) | 9,480 | 7,600 | 7,896 | 7,600 |
-   | Neighbor links (2) | 9,018 | 3,600 | 4,108 | 3,000 |
-   | Map store | 4,469 | 4,500 | 3,369 | 3,500 |
-   | Core | 38,989 | 26,500 | 21,949 | 24,000 |
-   | Engines (8) | 12,440 | 7,200 | 7,704 | 8,800 |
-   | Queue, retimer, trigger link | 4,249 | 3,000 | 4,145 | 3,000 |
-   | Histograms and scope | 3,906 | 2,400 | 1,620 | 1,800 |
-   | Host part, readout | 5,548 + 4,698 | 5,000 | 2,656 + 1,814 | 4,500 |
+   | Digitizer links (8) and shared timing | 8,419 | 7,600 | 6,892 | 7,600 |
+   | Neighbor links (2) | 8,812 | 3,600 | 4,498 | 3,000 |
+   | Map store | 4,726 | 4,500 | 3,566 | 3,500 |
+   | Core | 39,103 | 26,500 | 22,031 | 24,000 |
+   | Engines (8) | 10,713 | 7,200 | 8,112 | 8,800 |
+   | Queue, retimer, trigger link | 3,939 | 3,000 | 3,668 | 3,000 |
+   | Histograms and scope | 2,885 | 2,400 | 1,839 | 1,800 |
+   | Host part, readout | 9,680 | 5,000 | 5,320 | 4,500 |
+   | Timeline, clocks, top level | 1,831 | 1,200 | 3,973 | 2,000 |
 
-   The core is the largest gap. Its seed test alone packs to 13,807
-   positions, close to the specification's estimate, but the window
-   memories of the fetch path take 8,064 positions in the endcap and
-   10,752 in the barrel as distributed RAM, and the rest of the window
-   path about twice its estimate (specification 15.5). Moving the window
-   memories into the 36 block RAMs of the row saves about 1,500 and
-   needs a fourth answer cycle. Each engine is 1,555 positions against
-   900: the choice of nine operands from twelve entries, the cut-set
-   choice, the numerator shift and the two queue banks take about 730.
-   The neighbor links are 2.5 times their row with no field narrowed
-   and nothing shared between directions. The digitizer links repeat
-   about 155 flip-flops and an estimated 200 positions of logic that all
-   eight could share through new ports. The cluster queue needs 23 block
-   RAMs against 16 and holds 1,404 flip-flops of candidate payloads. The
-   register bank's read multiplexer over 48 counter words takes about
-   1,690 LUT4. Fifth and later attempts at the core's size (this
-   rework to boundary hits, with the earlier first synthesis, capture
-   restructure, area pass and window fetch) have missed its row, so the
-   core's figure stands as the best with the cause above.
+   The core, the neighbor links and the host part with the readout take
+   57,595 of the 61,800 of the allocation, so the bar cannot be reached
+   while they stand. The core's window memories take 8,064 positions in
+   the endcap and 10,752 in the barrel as distributed RAM, and the rest
+   of its window path about twice its estimate (specification 15.5).
+   Five attempts at the core's size have missed its row, so its figure
+   stands with that cause. Not built: under the input rule at most one
+   hit of a position lies in a seed's window, and the seed test already
+   knows, for each neighbor, whether its boundary hit of the other frame
+   is in the window, so a window read could take one entry per position
+   instead of one per frame copy. That removes the frame choice and half
+   of the window tests (about 4,500 positions in the barrel, from the
+   counts of section 15.5), and halves the memories as well (about 4,000 in the
+   endcap) if a seed's reads come within 16 cycles of the write. Each
+   engine is 1,360 positions against 900 (run record
+   2026-12-23-ooc-engine-area): the operand choice (207), the two sums of
+   nine operands (326), the cut-set choice (144) and the queue and record
+   RAMs (164) alone come to about 840. The neighbor links are 2.4 times
+   their row with no field narrowed and nothing shared between
+   directions. The eight digitizer links share one header timing unit,
+   and with the left board time link the row is about 820 positions over
+   in this synthesis (220 out of context). The cluster queue needs 23
+   block RAMs against 16, and the histograms and scope use 28 of their 36.
+   The register bank reads its 48 counter words through registered
+   enables and an AND-OR (1,132 LUT4); less needs the counters kept in
+   RAMs by the units that count them.
 2. **Halo timeline in the RTL.** The model meets the halo timeline of
-   the specification's section 11 at `MAP_READ` 67 to 72 (margins of 44,
-   60 and 68 ns at 72), and the 19 model tests that failed on it pass.
-   The rebuilt neighbor link releases halo records on the schedule of
-   section 4.5, but no top-level case yet matches the model, so the RTL timeline is shown by the neighbor link's unit tests only (known issue 9).
-3. **Ownership at the edge (review row V2) not in the RTL.** The model
-   applies the rule of section 4.6 in the seed test. The map store keeps
-   one halo code per frame and side, the halo status record of the unit
-   interfaces' section 4.3 lets a later code replace an earlier one where
-   section 5.3 keeps the early, final and sent codes apart, and the core
-   has no input for the codes. A board whose halo is incomplete in one
-   direction can therefore seed a cluster that its neighbor also seeds,
-   or neither (the V2 top-level cases differ at frames 2734 and 2746).
+   the specification's section 11 at `MAP_READ` 67 to 72, and the
+   top-level edge cases (`r2_*`, `r3_*`, `r4_*`, `v2_*`,
+   `window_end_burst_*`) match it at the pins, as do the neighbor link's
+   unit tests.
+3. **Ownership at the edge.** The map store keeps the early, sent and
+   final halo codes apart and gives the core its codes with every band,
+   and the core applies the rule of section 4.6 (run record
+   2026-12-23-ooc-core-ownership). The `v2_*` cases match the model in
+   every trigger word. The core's decisions were compared with the model
+   through the trigger words and the unit benches, not one by one. The
+   final halo table's last-read clear can be lost when a status read
+   starts inside a run of five final records, and an early record that
+   arrives after its frame's last code read stays in its slot until it
+   is overwritten, which happens only with `MAP_READ` outside its range.
+   The codes are gated by `band_valid`, so a valid band that does not
+   follow its frame, which only a jump of the count gives, takes codes
+   of flushed frames.
 4. **Frame count wrap.** The count wraps at 15 x 2^20 (row P3, run
    record 2026-12-22-timeline-frame-wrap). The top-level case reaches the
    wrap only by shifting the stimulus's header and superframe grids,
@@ -184,35 +209,60 @@ Out-of-context figures per unit are in the run records
    The relay applies the rule exactly, so the two boards can then hold
    different hits of that tower (row V6). An exact record per tower and
    frame would cost about 2,000 LUT positions.
-6. **Readout, histograms and scope.** The readout (4,698 LUT positions and 1,814 flip-flops against 1,500 and 1,000) and the monitor (3,906 and 1,620 against 2,400 and 1,800) miss their rows and reach 128.62 to 131.65 and 137.53 to 144.57 MHz against 167 (run record 2026-12-22-ooc-readout-monitor). They are wired at the top level, but the testbench drives the PHY pins idle, so no top-level case reads an event, a histogram or the scope. The readout takes a two-flop copy of `busy_out`, so an event's busy flag lags the pin by two core cycles, which the model does not have. The specification
-   contradicts itself on an `rgmii_tx` reset (section 9.3.2 frees the head
-   event, sections 8.6 and 9.1 send it again; the RTL sends it again).
-   The readout takes its settings only while `config_update` is high,
-   where section 10 says they act at once. Two rules are the RTL's own:
-   an accept more than 240 frames old or 64 ahead of the board frame
-   starts at once with the incomplete flag and no records, and scope
-   trigger mode 3 acts as mode 0. A full queue of 16 event lengths drops
-   and counts an event, a case that section 9.3.2 does not list. The
-   model has no readout, so no event is compared with it.
+6. **Readout, histograms and scope.** The readout (4,736 LUT positions
+   and 1,966 flip-flops out of context against its estimate of 1,500 and
+   1,000) misses its share of the row and reaches 152.86 to 159.29 MHz
+   against 167, three quarters of its paths in routing (run record
+   2026-12-23-ooc-host-readout-area). The monitor packs to 2,895 LUT
+   positions and 1,671 flip-flops against 2,400 and 1,800 and reaches
+   176.09 to 177.97 MHz (run record 2026-12-23-ooc-monitor-queue-area);
+   its scope select (462 LUT4) and its distributed RAM queues (518
+   positions) hold the gap. A register read now costs every monitor array
+   one three-cycle record slot. The top-level bench sends register
+   requests over UDP, but no top-level case reads an event, a histogram
+   or the scope. The readout takes a two-flop copy of `busy_out`, so an
+   event's busy flag lags the pin by two core cycles, which the model
+   does not have. Two rules are the RTL's own: an accept more than 240
+   frames old or 64 ahead of the board frame starts at once with the
+   incomplete flag and no records, and scope trigger mode 3 acts as mode
+   0. A full queue of 16 event lengths drops and counts an event, a case
+   that section 9.3.2 does not list. A write of a readout register holds
+   further network, readout and `COMMAND` writes for 16 control cycles.
+   The model has no readout, so no event is compared with it.
 7. **Clustered late share.** The bit-exact model gives a late share of
    1.3e-4 for Poisson arrivals at a send window of 28 and 3.2e-3 with
    three-hit showers on one link (run record 2026-12-21-model-rate-study).
    The long Verilator run that R1 asks for has not been made.
 8. **Out-of-context timing.** Against a third above each clock (167 MHz
    for the core clock, 200 MHz for the link clocks), seeds 1 to 3: the
-   core reaches 147.73 to 167.17 MHz (barrel) and 147.23 to 148.68 MHz
-   (endcap), on the window memory read into the window test and the
-   endcap's column selection; the neighbor link 124.60 to 131.37 MHz on
-   the core clock and 176.40 to 183.25 MHz on the link clock, on the
-   relay's refill decision and the superframe rules; the readout 128.62
-   to 131.65 MHz and the monitor 137.53 to 144.57 MHz, with about three
-   quarters of each path in routing; the host port's transmit clock
-   157.80 to 161.24 MHz. The map store (179.50 to 190.51 MHz), the
-   engine (183.28 to 193.42 MHz), the digitizer link and the cluster
-   queue meet their targets. The map store's band output to the core
-   leaves combinationally from the block RAM output registers and is
-   timed by no out-of-context run.
-9. **Top-level cases.** Of the 38 design cases of `tests/top/test_top.py`, 32 match the model and 6 are strict expected failures with their causes in `tests/known_misses.py` (run on the tree of this entry, 5 min 50 s on three workers with both Verilator builds): the ownership rule missing in the core (known issue 3, `v2_*`); the close pair of `moderate_rate_drift` (known issue 15); `reset_link_right`, where the reset cuts the records of superframe 551 and the map store keeps the early halo codes of frames 2720 to 2724 where the model reads the missing final codes as 3 (known issue 3, inferred from the RTL and the model, not traced); and the `rgmii_rx` and `rgmii_tx` domains, which the model lacks. The send bit of a superframe depends on the phase of the link clock against board time (specification section 4.3). The model takes that phase from the stimulus, the board time of each count and the reference edges lost before a relock; no case loses a number of edges that is not a multiple of five, so the last part is not exercised. The halo locks at frame 2720, so the edge cases run to about 90 us. V1 is covered at the top level with three lane phases per side; the wrong-offset sweep is in the unit tests. The bench still accepts the floor or the ceiling of a superframe's send time, although the model now gives the exact bit.
+   core reaches 142.84 to 163.00 MHz (barrel) and 143.29 to 151.31 MHz
+   (endcap), on the window memory read into the window test and the edge
+   compares; the map store 163.29 MHz on seed 1 after the ownership
+   codes; the neighbor link 119.90 to 130.82 MHz on the core clock and
+   175.87 to 182.98 MHz on the link clock, on the relay's refill decision
+   and the superframe rules; the eight digitizer links in one netlist
+   186.19 to 196.35 MHz on the link clock, on the shared search signals
+   (one link alone 207.00 to 220.12); the readout 152.86 to 159.29 MHz;
+   the host port's `rgmii_rx` 151.65 to 158.43 MHz after the reset gating
+   of its receiver and `rgmii_tx` 153.26 to 161.89 MHz on the same tree
+   (177.62 to 183.05 MHz on the host rework alone). The engine (184.57 to
+   189.29 MHz), the monitor, the cluster queue (167.70 to 179.08 MHz) and
+   the trigger link meet their targets. The map store's band output to
+   the core leaves combinationally from the block RAM output registers
+   and is timed by no out-of-context run. The run records of 2026-12-23
+   hold the figures.
+9. **Top-level cases.** Every case of `tests/top` matches the model: 38
+   design cases of `test_top.py`, seven cases of `test_resets.py` and the
+   eight bench self-checks (tree 385de02). The send bit of a superframe
+   depends on the phase of the link clock against board time
+   (specification section 4.3); no case loses a number of reference
+   edges that is not a multiple of five, so that part of the model is not
+   exercised. The halo locks at frame 2720, so the edge cases run to
+   about 90 us. The bench still accepts the floor or the ceiling of a
+   superframe's send time, although the model gives the exact bit. Not
+   checked: whether the receiver window holds a superframe up to three
+   bits early when the two boards' link clocks sit at different
+   phases.
 10. **Model checking size.** The message model has one writer and the
     pipeline model one RAM, because two links did not finish in five
     minutes (run record 2026-12-21-model-check).
@@ -225,34 +275,29 @@ Out-of-context figures per unit are in the run records
     `tests/cases/murphi/` are whole copies of the two models with one
     rule changed. The four-state run builds its Icarus bench with its own
     copy of the content-hashed build step of `tests/top/run_case.py`. The
-    digitizer link's old-against-new bench keeps a generated copy of the
-    earlier link logic (`digitizer_link_previous.v`, from
-    `make_previous.sh`). The neighbor link's quotient table has the shape
-    of one in the digitizer receiver.
+    old-against-new benches keep generated copies of earlier units: the
+    digitizer link logic of e209cc7 (`digitizer_link_previous.v`, from
+    `make_previous.sh`) and the engine of e209cc7
+    (`tests/unit/engine/engine_previous.v`). The neighbor link's quotient
+    table has the shape of one in the digitizer receiver, and the
+    transmitter's header-word case that of `host_protocol`'s.
 13. **Delay stepper faults.** The `busy` output of `rtl/link/lane_delay.v`
-    drives nothing in the receiver, and a request lost while idle is made
-    again by the idle loop, so faults in either leave the link working.
-    Only the stepper's own testbench (`tb_lane_delay.v`) catches them.
-    The receiver's assumptions that counter events come only in slot
-    phase 3 and that `align_ok` changes only while aligning are checked
-    in simulation, not in the synthesized design.
+    drives nothing in the receiver. The receiver's check that no delay
+    move overlaps a header window now catches both planted stepper
+    faults in the receiver bench. This check and the receiver's
+    assumptions that counter events come only in slot phase 3 and that
+    `align_ok` changes only while aligning run in simulation only.
 14. **Window setting copies in the core.** The core keeps register
-    copies of `WINDOW` for its strips and engines, which settle within 24
-    cycles after a load. They rely on the configuration bus staying
-    static outside a load, which falls inside the flush clear.
-15. **Core faults found by the specification tests.** In the endcap the
-    core puts the higher position of two seeds of one engine on port
-    b = 0, where the unit interfaces give it the lower, so drops at the
-    drain deadline can differ from the model. The answer for a seed of
-    the first frame after reset, whose frame *N* - 1 was never
-    delivered, holds unknown bits in simulation where zeros are due. When
-    a position has two hits closer than the input rule allows across a
-    frame edge, the core compares only boundary hits, where section 6.4
-    and the model compare the frame *N* + 1 hit with every frame-*N*
-    boundary hit in the window (about 6,600 LUT positions to match); the
-    top-level case `moderate_rate_drift` seeds tower 231 in frame 1366
-    for this reason. Thirteen specification tests of the core are strict
-    expected failures for the first two causes.
+    copies of `WINDOW` for its strips and engines. They load in parallel
+    one cycle after the bus and rely on it staying static outside a
+    load, which falls inside the flush clear.
+15. **Close pairs of one tower.** Two hits of one tower closer than
+    the input rule allows across a frame edge are compared only as
+    boundary hits: a hit meets the other frame only as its position's
+    boundary hit (specification sections 6.3 and 6.4). The own-position
+    compare would cost about 1,280 LUT positions and the exact test about
+    6,640. Both boards compare the same boundary records, so ownership
+    stays exact.
 16. **Windows around a jump or a core reset.** The window of a seed
     whose band is followed by a jump of the band count can be read from
     entries of the new count, and a core reset lets the descriptors of
@@ -268,8 +313,12 @@ Out-of-context figures per unit are in the run records
     256. `window_seed` leaves the engine from distributed RAM without a
     register, a path into the core that no out-of-context run times. The
     queue depth of 14 rests on at most eight seeds per frame, which the
-    RTL does not check. The MULT18X18D instances are simulated only on
-    the project's own model (`sim/primitives/MULT18X18D.v`).
+    RTL does not check. The quotient keeps 11 bits and relies on the
+    specification's time range, and the old-against-new bench draws
+    relative times only from -192 to 191. The late compare negates the
+    static threshold through a chain from the configuration port, which
+    no out-of-context run times. The MULT18X18D instances are simulated
+    only on the project's own model (`sim/primitives/MULT18X18D.v`).
 18. **Open carry chain ends.** The energy compares rely on
     `scripts/open_carry_ends.py` and on nextpnr leaving a carry chain's
     first carry input unrouted, where the first half never reads it.
@@ -278,11 +327,24 @@ Out-of-context figures per unit are in the run records
     logic; simulations of the design use the plain RTL, so the chain
     forms are checked only by the proofs and the routed design's timing,
     never in hardware.
-19. **Full-size routing and timing.** Neither image routes. The complete images exceed the device (known issue 1) and were not placed. A trial on the netlists of 84482ec, with the reworked map store, core and engines but the earlier neighbor links tied off and without the readout and monitor (66,728 and 68,778 LUT positions), ran nextpnr directly with the options of `flow/pnr.sh`, which stops at the fit check: router2 brought the overuse from about 54,000 to 5,764 wires after 104 iterations (endcap seed 1) and 6,844 after 95 (barrel seed 2), still falling, against 35,000 to 52,000 at 87 to 92 % fill before; after placement the core clock was estimated at 70.19 and 62.47 MHz against 125 and the link clocks at 91.65 to 109.05 MHz against 150 (run record 2026-12-22-full-chip-reworks). Earlier attempts at the placement and routing settings are in run records 2026-12-21-full-pnr-barrel and 2026-12-22-full-pnr-barrel. No routed clock, crossing or hold figure and no bitstream exists.
+19. **Full-size routing and timing.** Neither image routes. The
+    complete images were not placed: the endcap exceeds the device and
+    the barrel fills 99.8 % of it (known issue 1). A trial on the
+    netlists of 84482ec, with the reworked map store, core and engines
+    but the earlier neighbor links tied off and without the readout and
+    monitor (66,728 and 68,778 LUT positions), ran nextpnr directly with
+    the options of `flow/pnr.sh`, which stops at the fit check: router2
+    brought the overuse from about 54,000 to 5,764 wires after 104
+    iterations (endcap seed 1) and 6,844 after 95 (barrel seed 2), still
+    falling; after placement the core clock was estimated at 70.19 and
+    62.47 MHz against 125 (run record 2026-12-22-full-chip-reworks). No
+    routed clock, crossing or hold figure and no bitstream exists.
 20. **Link configuration copies.** The link copies of the send window
     and pin offset rely on the configuration load ending three link
-    cycles before `config_update` falls, which nothing checks. No latency
-    from a core reset to the pins is specified.
+    cycles before `config_update` falls, which nothing checks. The
+    digitizer link bench keeps `SEND_WINDOW` and `PIN_OFFSET` fixed
+    within a run, so a change of either is never compared, and a send
+    window of 0 lies outside the proof of the lock-frame validity rule.
 21. **Neighbor link.** Discards past their deadline are counted right
     after the composition of *q*, not at *q* + 1. The queue refill drops
     at most one expired entry per cycle, so a burst of more than about 17
@@ -296,7 +358,14 @@ Out-of-context figures per unit are in the run records
     after a reset or a jump, inside the flush. A correct training pattern
     at a shifted offset inside the receiver window locks by design.
     `HALO_DOUBLE_HIT` is counted in the link but has no read path in the
-    register bank.
+    register bank. The relay drops status records of
+    frames below the first normal frame after a load, a compare on its
+    core-clock input path, which already misses its target. The sender
+    restarts its whitening seed when the superframe number moves past
+    send cycle 8 after a load, and sends a superframe whose seed does not
+    match its number as zeros. Specification section 8.3 says an
+    unsynchronized sender sends code 3, where section 4.2 says it sends
+    zeros; the RTL and the model send zeros.
 22. **Map store.** The status tables are 64 frames deep and the one-hit
     tracker exact only while the map read lags the board frame by fewer
     than 64 frames. The endcap writers hold their eight seed thresholds in
@@ -304,21 +373,54 @@ Out-of-context figures per unit are in the run records
     interfaces' section 2 does not allow. The map store's counters reset
     on a core reset, where the interface document keeps counters through
     domain resets. The DP16KD branch of `map_ram.v` is synthesized, not
-    simulated.
-23. **Host port.** The host part packs out of context to 5,548 LUT
-    positions and 2,656 flip-flops against 3,000 and 2,500 (run record
-    2026-12-22-ooc-host-port). The top-level testbench drives the PHY pins
-    idle and writes registers through the register bank's preset file and
-    write port, so no top-level case sends a frame or writes the
-    configuration over UDP, and the domain reset cases of `rgmii_rx` and
-    `rgmii_tx` alone stay strict expected failures because the model has
-    no such domains. A frame is stored in the receive buffer whole, FCS
-    and padding included, and an ARP request that finds no room is
-    dropped without a count. The MDIO tristate driver is left to nextpnr
-    as a `$_TBUF_` at the top-level port, which only the pack step has
-    taken so far.
+    simulated. With the ownership codes the map store packs out of
+    context to 4,879 LUT positions and 3,502 flip-flops against 4,500 and
+    3,500 and reaches 163.29 MHz against 167 on seed 1, the only seed run
+    (run record 2026-12-23-ooc-core-ownership); the code tables take 16
+    `DPR16X4` and 50 carry cells of constant chains.
+23. **Host port.** The host part packs out of context to 5,512 LUT
+    positions and 2,659 flip-flops against 3,000 and 2,500 with the
+    receiver's reset gating (run record 2026-12-23-domain-resets). The
+    top-level bench sends register requests over UDP through its PHY
+    model in the reset cases, but the configuration of every case is
+    still written through the register bank's preset file and write
+    port. A frame is stored in the receive buffer whole, FCS and padding
+    included, and an ARP request that finds no room is dropped without a
+    count. The MDIO tristate driver is left to nextpnr as a `$_TBUF_` at
+    the top-level port, which only the pack step has taken so far. The
+    model has no queue in front of the protocol engine and reads the
+    counters when the request frame ends, where the design reads them
+    about 1 us later, so `FRAME_COUNT` is not compared.
 24. **Digitizer links and cluster queue.** The relock count's Gray output
-    now wraps after 256 relocks, a change at the port that no test
-    reaches. The record FIFO's full state is reached by no test, and the
-    queue's change was compared with its testbench's model output only.
-25. **Test time.** On the tree that spreads the tests over the workers (the commit after e209cc7), `make test` took 10 min 39 s beside a synthesis of both images (other suites 9 min 36 s on eight workers, top-level cases 2 min 22 s with their Verilator builds cached, 7 min 39 s without). The digitizer link's old-against-new bench (about 160 s a seed) and the neighbor link's lock tests (up to 89 s each) are now the longest tests. A synthesis of both images takes about 24 minutes, 499 s of each in Yosys's `memory_libmap` over 411 memories, so it sets the length of CI, above the twenty minutes aimed at.
+    wraps after 256 relocks, a change at the port that no test reaches.
+    The record FIFO's full state is reached by no test. The reworked
+    queue and monitor were compared with their previous versions on
+    random streams in benches that are not part of `make test` (run
+    record 2026-12-23-ooc-monitor-queue-area). The retimer store keeps a
+    word 63 cycles after its first release cycle, and a queue head's
+    body slot is kept from being rewritten while it waits for its grant
+    by argument only.
+25. **Test time.** At 385de02 `make test` passed in 7 min 43 s with the
+    top-level Verilator builds cached (other suites 647 passed and 5
+    strict expected failures in 6 min 46 s on eight workers, top level 53
+    passed in 2 min 11 s on three workers); without the cache the
+    top-level builds add about 5 minutes. The digitizer link's
+    old-against-new bench (about 160 s a seed) is the longest test. A
+    synthesis of both images takes about 24 minutes, 520 to 615 s of each
+    in Yosys's `memory_libmap` over about 410 memories, so it sets the
+    length of CI, above the twenty minutes aimed at.
+26. **Domain resets.** The specification's section 8.6 gives each
+    domain's reset alone, and `tests/top/test_resets.py` resets each
+    domain in mid-traffic with an access in the first cycle after it
+    (run record 2026-12-23-domain-resets). The boundary of a trigger word at
+    a core reset (section 11) and the 86 ns and 48 ns boundaries of a
+    control reset rest on one or two runs each. An accept whose word ends
+    within 64 ns after a control reset's hold ends can fall on either
+    side, which the specification states and the model decides by a fixed
+    rule. While the core is in reset the digitizer and halo FIFOs are
+    drained and discarded rather than shown full to the links. The
+    monitor has no reset after power-up, so its case checks only the
+    power-up order and busy. The `CLKDIVF` simulation model now restarts
+    on its anchored phase after a reset, which changes every divider in
+    simulation; `make test` and the four-state run pass with it, and no
+    other effect was looked for.

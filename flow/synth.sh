@@ -37,8 +37,9 @@ yosys -q -l "$out/yosys.log" -p "
     tee -o $out/utilization.txt stat
 "
 # A net with several drivers is a design error, never a warning to live with
-if grep -q "multiple conflicting drivers" "$out/yosys.log"; then
-    grep "multiple conflicting drivers" "$out/yosys.log" | head -20 >&2
+conflicts="multiple conflicting drivers|Driver-driver conflict"
+if grep -Eq "$conflicts" "$out/yosys.log"; then
+    grep -E "$conflicts" "$out/yosys.log" | head -20 >&2
     echo "synth.sh: $image has nets with several drivers" >&2
     exit 1
 fi

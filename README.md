@@ -119,7 +119,7 @@ carries this table) unless a run record or another commit is named.
 | Fit of the full image | open, three attempts | `flow/fit.sh` fails on both images: barrel 83,458 LUT positions (99.8 % of the device), 59,151 flip-flops, 153 block RAMs, 96 multipliers; endcap 87,713 (104.9 %), 57,985, 149, 96 (run record 2026-12-23-full-chip-area); a listed miss of the fit gate in CI |
 | Full-size place and route | open | the complete images were not placed, because the endcap exceeds the device and the barrel fills 99.8 % of it (known issue 19) |
 | Halo timeline, ownership at the edge | met | the top-level edge, ownership and relay-late cases match the model (known issues 2 and 3) |
-| Four-state run in Icarus | met | 3 passed at 39a34a4 (`make fourstate`, 7 min 51 s); not run on the later RTL |
+| Four-state run in Icarus | met | 3 passed on the RTL of 1a9d6b6 (`make fourstate`, 4 min 49 s, at dd6a283) |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
 Out-of-context figures per unit are in the run records
@@ -408,7 +408,10 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     old-against-new bench (about 160 s a seed) is the longest test. A
     synthesis of both images takes about 24 minutes, 520 to 615 s of each
     in Yosys's `memory_libmap` over about 410 memories, so it sets the
-    length of CI, above the twenty minutes aimed at.
+    length of CI, above the twenty minutes aimed at. `.ci/run` on a clean
+    checkout of e6de406 passed in 23 min 14 s on this machine (other
+    suites 9 min 5 s, top level 10 min 42 s with its builds, beside the
+    synthesis).
 26. **Domain resets.** The specification's section 8.6 gives each
     domain's reset alone, and `tests/top/test_resets.py` resets each
     domain in mid-traffic with an access in the first cycle after it

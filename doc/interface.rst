@@ -282,7 +282,8 @@ on and cannot check.
        after 0.5 ns of skew (assumed). RXD and RX_CTL go to IDDRX1F cells
        without a delay element, clocked by RXC through its PCLK input
        and the primary clock network. The insertion delay of that path
-       moves the sampling point later and is not measured (nextpnr-ecp5
-       does not time I/O cells), so the hold margin at the cells is 1.5
-       ns less that delay (known issue). MDC 1.95 MHz, MDIO sampled 16
+       moves the sampling point later and is neither measured nor
+       derived (nextpnr-ecp5 does not time I/O cells), so the hold
+       margin at the cells is 1.5 ns less that delay. The budget is
+       open until that delay is bounded below 1.5 ns. MDC 1.95 MHz, MDIO sampled 16
        ns before the rising edge of MDC.

@@ -23,7 +23,9 @@ releases the trigger word of each frame at its fixed time. The host port
 (RGMII, UDP) carries register access and one readout event per accept.
 
 Two images are built from one Verilog source on the LFE5U-85F-8BG381.
-They differ only in the core region.
+They share their pins, and their RTL differs only in the core region.
+The shell placement is not yet constrained to a floorplan shared by both
+images.
 
 .. table:: Images
 

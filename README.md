@@ -6,7 +6,9 @@ LFE5U-85F-8BG381. Each image clusters a tile of 256 towers every 32 ns
 frame from eight digitizer links and two neighbor links, and sends at
 most one delayed-cluster candidate per frame on a four-pair trigger link
 exactly 1,000 ns after the frame closes at the digitizer pins. The
-images differ only in the core region (barrel 16 x 16, endcap 8 x 32).
+images share their pins, and their RTL differs only in the core region
+(barrel 16 x 16, endcap 8 x 32). Their placement is not yet constrained
+to a shared shell floorplan (known issue 27).
 
 ## Documents
 
@@ -118,6 +120,8 @@ carries this table) unless a run record or another commit is named.
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
 | Fit of the full image | open, three attempts | `flow/fit.sh` fails on both images: barrel 83,458 LUT positions (99.8 % of the device), 59,151 flip-flops, 153 block RAMs, 96 multipliers; endcap 87,713 (104.9 %), 57,985, 149, 96 (run record 2026-12-23-full-chip-area); a listed miss of the fit gate in CI |
 | Full-size place and route | open | the complete images were not placed, because the endcap exceeds the device and the barrel fills 99.8 % of it (known issue 19) |
+| Floorplan and frozen shell placement | open, not built | pins are frozen (pin table, LPF, `make check-pins`); no shell or core region, group constraint or shell placement check exists, and each image is placed freely (known issue 27) |
+| Timing budget of every external interface | open | the RGMII receive budget leaves the clock insertion delay to the IDDRX1F cells unmeasured, so its hold margin is not closed (known issue 28) |
 | Halo timeline, ownership at the edge | met | the top-level edge, ownership and relay-late cases match the model (known issues 2 and 3) |
 | Four-state run in Icarus | met | 3 passed on the RTL of 1a9d6b6 (`make fourstate`, 4 min 49 s, at dd6a283) |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
@@ -427,3 +431,29 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     on its anchored phase after a reset, which changes every divider in
     simulation; `make test` and the four-state run pass with it, and no
     other effect was looked for.
+27. **Floorplan and frozen shell placement.** The requirements ask that
+    only the core region differ between the images, with the shell
+    placement and pins frozen, and that the hand-off hold the floorplan.
+    Only the pins are frozen: both images use one generated LPF, checked
+    against the device database by `make check-pins`. The LPF has no
+    region or group constraint, `flow/pnr.sh` places each image freely
+    with its own seed, no shell cell is constrained and no document holds
+    a floorplan, so the shell placement differs between the images. The
+    floorplan of the architecture's section 9 is not built because
+    neither complete image fits the device with room to place (known
+    issues 1 and 19); the shell regions, the core box and a check that
+    every shell cell lands in its region come with the first routed
+    image.
+28. **RGMII receive budget.** The interface document's section 5 gives
+    the receive budget with the PHY's internal delay on: 1.5 ns of setup
+    and 1.5 ns of hold at the balls. RXD and RX_CTL reach their IDDRX1F
+    cells without a delay element, while RXC reaches the cells through
+    its PCLK input and the primary clock network. The insertion delay of
+    that clock path moves the sampling point later, so the hold margin at
+    the cells is 1.5 ns less that delay. The delay is neither measured
+    nor derived: nextpnr-ecp5 does not time I/O cells or the clock
+    network's insertion, and no routed image exists. If it exceeds 1.5
+    ns, every received bit is taken from the next half cycle and the host
+    port, which carries all register access and the readout, fails. The
+    budget stays open until the delay is bounded and, where it needs one,
+    a data-path delay element is added.

@@ -48,26 +48,31 @@ which returns to 0 after a core reset.
                                                           bits 8 to 12 reset of core, control,
                                                           link_left, link_right, rgmii for
                                                           1,024 ns (specification section 10)
-   0x004        ``SEND_WINDOW``         C     28          1 to 28 frames
-   0x005        ``PIN_OFFSET``          C     0           0 to 39 ref cycles
-   0x006        ``MAP_READ``            C     72          core cycles from close to the map read
-   0x007        ``WINDOW``              C     16          0 to 31 counts
-   0x008        ``PATTERN_THRESHOLD``   C     30          MeV
-   0x009        ``RELAY_PRIORITY_MIN``  C     50          MeV
-   0x00A        ``LATE_THRESHOLD``      C     16          signed counts
-   0x00B        ``CLASS0_MASK``         C     7           bit 0 late, 1 narrow, 2 energy
-   0x00C        ``READOUT_FRAMES``      C     2           0 to 7 frames, above 3 taken as 3
-   0x00D        ``TOWER_MAP_PRESCALE``  C     16          1 to 65535, 0 acts as 1
-   0x00E        ``READOUT_HIGH``        C     8           event buffer words x 64
-   0x010+set    ``SEED_THRESHOLD``      C     50          MeV, sets 0 to 7
-   0x018+set    ``ENERGY_CUT``          C     500         MeV, sets 0 to 7
-   0x020+set    ``NARROW_COUNT``        C     3           sets 0 to 7
-   0x028+set    ``NARROW_FRACTION``     C     40          64ths, sets 0 to 7
-   0x030        ``IP_ADDRESS``          C     0xC0A80110  board IPv4 address (192.168.1.16)
+   0x004        ``SEND_WINDOW``         C     28          bits 4:0, 1 to 28 frames
+   0x005        ``PIN_OFFSET``          C     0           bits 5:0, 0 to 39 ref cycles
+   0x006        ``MAP_READ``            C     72          bits 7:0, core cycles from close to
+                                                          the map read, 67 to 72 (specification
+                                                          section 11)
+   0x007        ``WINDOW``              C     16          bits 4:0, 0 to 31 counts
+   0x008        ``PATTERN_THRESHOLD``   C     30          bits 12:0, MeV
+   0x009        ``RELAY_PRIORITY_MIN``  C     50          bits 12:0, MeV
+   0x00A        ``LATE_THRESHOLD``      C     16          bits 8:0, signed counts
+   0x00B        ``CLASS0_MASK``         C     7           bits 2:0, bit 0 late, 1 narrow,
+                                                          2 energy
+   0x00C        ``READOUT_FRAMES``      C     2           bits 2:0, 0 to 7 frames, above 3
+                                                          taken as 3
+   0x00D        ``TOWER_MAP_PRESCALE``  C     16          bits 15:0, 1 to 65535, 0 acts as 1
+   0x00E        ``READOUT_HIGH``        C     8           bits 31:0, event buffer words x 64
+   0x010+set    ``SEED_THRESHOLD``      C     50          bits 12:0, MeV, sets 0 to 7
+   0x018+set    ``ENERGY_CUT``          C     500         bits 16:0, MeV, sets 0 to 7
+   0x020+set    ``NARROW_COUNT``        C     3           bits 3:0, sets 0 to 7
+   0x028+set    ``NARROW_FRACTION``     C     40          bits 6:0, 64ths, sets 0 to 7
+   0x030        ``IP_ADDRESS``          C     0xC0A80110  bits 31:0, board IPv4 address
+                                                          (192.168.1.16)
    0x031        ``MAC_LOW``             C     0xC0A80110  MAC address bits 31:0
-   0x032        ``MAC_HIGH``            C     0x0200      MAC address bits 47:32
-   0x033        ``HOST_IP_ADDRESS``     C     0           event destination
-   0x034        ``HOST_PORT``           C     5002        event destination port
+   0x032        ``MAC_HIGH``            C     0x0200      bits 15:0, MAC address bits 47:32
+   0x033        ``HOST_IP_ADDRESS``     C     0           bits 31:0, event destination
+   0x034        ``HOST_PORT``           C     5002        bits 15:0, event destination port
    0x035        ``PHY_CONTROL``         C     0           bit 0 holds the PHY in reset
    0x036        ``MDIO_COMMAND``        W     --          bits 15:0 write data, 20:16 register,
                                                           25:21 PHY address, 26 write (1) or
@@ -86,7 +91,8 @@ which returns to 0 after a core reset.
                                                           buffer
    0x03E        ``EVENT_SENT``          R     --          readout events sent
    0x03F        ``EVENT_DISCARD``       R     --          events discarded without a host MAC
-   0x040+L      ``LINK_STATUS``         R     --          bit 0 locked, bits 15:8 relock count
+   0x040+L      ``LINK_STATUS``         R     --          bit 0 locked, bits 15:8 count every
+                                                          lock, the first one included
    0x048+L      ``LATE_COUNT``          R     --          late hits of link L
    0x050+L      ``LOSS_COUNT``          R     --          losses of link L
    0x058+s      ``RELAY_DISCARD``       R     --          bits 15:0 normal, 31:16 priority

@@ -484,34 +484,42 @@ PLL after a clock loss moves *φ* too. The PLL aligns its clock to the
 reference edges whose count since its start is a multiple of five, so a
 loss of *n* reference edges moves that grid by 4 *n* ns modulo 20 ns,
 and the link divider is assumed to restart on the reference phase at
-which it started at power-up, which the design does not check. An edge
-that falls exactly at *t* belongs to *E*\ (*t*) in simulation. In the
-device the choice between two edges that close is random, so the
-superframe can leave one link cycle later.
+which it started at power-up, which the design does not check.
+
+The start of board superframe *q* reaches the sender as a toggle that
+the core changes at its clock edge at *t* = 160 *q* + 16 + 4
+``core_phase``, so a link clock edge close to *t* can take it, or leave
+the superframe to the next edge, one link cycle later. The band around
+*t* is the skew between the core and link clocks plus the delay from the
+core flip-flop to the first link flip-flop, which no constraint bounds
+in the device. In the top-level simulation both clocks have the same
+delay and the flip-flops none, and an edge exactly at *t* leaves the
+superframe to the next edge.
 
 The table below gives the resulting offset from the nominal bit, in lane
-bits, for ``PIN_OFFSET`` 0. The receiver places its window from its own
-link clock in the same way (section 4.5), so its window moves with its
-own phase.
+bits, for ``PIN_OFFSET`` 0, with both outcomes where an edge falls at
+*t*. The receiver places its window from its own link clock in the same
+way (section 4.5), so its window moves with its own phase.
 
 .. table:: Send bit offset for PIN_OFFSET 0
 
-   ================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-   *φ* (ns)          0     2/3   4/3   2     8/3   10/3  4     14/3  16/3  6
-   ================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-   ``core_phase`` 0  0     0     0     +1    -3    -2    -2    -2    -1    -1
-   ``core_phase`` 1  -2    -2    -2    -1    -1    0     0     0     +1    +1
-   ================  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   ================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+   *φ* (ns)          0      2/3    4/3    2      8/3    10/3   4      14/3   16/3   6
+   ================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+   ``core_phase`` 0  0      0      0      +1     -3/+1  -2     -2     -2     -1     -1
+   ``core_phase`` 1  -2/+2  -2     -2     -1     -1     0      0      0      +1     +1
+   ================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The sender takes its grid from the board time that the link domain
-receives from the core. After a load of the frame count, whose first frame
-is *N*, that time is valid again from board superframe ceil((*N* + 8) /
-5), and after a reset of the ``link_right`` domain that ends at board time
-*t*, from board superframe ceil(*t* / 160). Superframes from these on
-leave at the time above, each whitened with its own number. Superframes
-before them are not specified, and no receiver depends on them, because
-a receiver without board time does not lock and a sender reset cuts its
-lane.
+receives from the core. After a load of the frame count, whose first
+frame is *N*, the time of the new count arrives from board superframe
+ceil((*N* + 8) / 5), and after a reset of the ``link_right`` domain that
+ends at board time *t*, from board superframe ceil(*t* / 160).
+Superframes from these on leave at the time above, each whitened with
+its own number. Superframes before them are not specified. A receiver
+without board time does not lock on them and a sender reset cuts its
+lane, while a receiver that stays locked through a load can lose its
+lock on them (section 4.5).
 
 A core reset ends the count. Superframe *q* is composed in core cycle
 20 *q* + 8 + ceil((``PIN_OFFSET`` - ``core_phase``) / 2) and its codes are
@@ -597,15 +605,23 @@ starts at the next training superframe.
 **Search.** A search uses 16 training superframes, one for each delay
 setting from 0 to 120 taps in steps of 8, and looks for ``T`` at every
 offset of the window. It applies the middle setting of the longest run
-of consecutive settings at which ``T`` was found at one offset (the lower
-middle for an even run, the first run on a tie) and keeps that offset.
-If no setting found ``T`` the search starts again. The next training
-superframe then decides as above. A search starts at the first training
+of consecutive settings at which ``T`` was found at one offset (the
+lower middle for an even run, the first run on a tie) and keeps that
+offset, and the 17th training superframe then decides as above. If no
+setting found ``T``, the 17th training superframe is instead the first
+of a new search, at setting 0. A search starts at the first training
 superframe whose window opens at least 200 ns after board time reaches
 the link domain, at power-up and after a ``link_right`` reset, and a
 search under way when board time leaves the link domain starts again in
-the same way when it returns. With a good stream the receiver locks at
-the 17th training superframe of the search, 87 us after it starts.
+the same way when it returns. Board time reaches the receivers three
+link cycles after the link clock edge that takes the start of board
+superframe *q* (section 4.3), where *q* is the first superframe that
+begins at least eight frames after a load, or the first whose time
+arrives after a reset of the link domain ends. At the nominal link clock
+phase this is 40 ns (``core_phase`` 0) or 43.3 ns (``core_phase`` 1)
+after the start of board superframe *q*, and 36 to 46.7 ns at any phase.
+With a good stream the receiver locks at the 17th training superframe of
+the search, 87 us after it starts.
 After a sync at frame 100 at power-up the search starts at superframe
 32, the lock comes at superframe 544, and the halo is valid from frame
 2720, the first whose final span (below) starts at the lock.
@@ -613,12 +629,24 @@ After a sync at frame 100 at power-up the search starts at superframe
 **Loss.** A locked receiver loses lock at a superframe with a failing
 check, at a training superframe in which ``T`` is not found at the kept
 offset, at a superframe that breaks a rule of the table below, and when
-board time leaves the link domain (a load of the frame count or a core
-reset). It keeps the alignment and waits for the next training
-superframe, so a loss of up to one training period relocks without a
-search, while a slip, which moves the offset, costs a full search. A
-loss increments ``NEIGHBOR_LOSS``. A ``link_right`` reset drops the
-alignment and is not counted.
+board time leaves the link domain at a core reset. It keeps the
+alignment and waits for the next training superframe, so a loss of up to
+one training period relocks without a search, while a slip, which moves
+the offset, costs a full search. After board time returns, the next
+training superframe is the first whose end reaches the receiver after
+the time arrives. A loss increments ``NEIGHBOR_LOSS``. A ``link_right``
+reset drops the alignment and is not counted.
+
+A load of the frame count while the board is synchronized does not take
+board time from the link domain, where it runs on until the time of the
+new count arrives, so a locked receiver keeps its lock through the load.
+A superframe that the sender and the receiver number differently, as
+around a load that changes the numbering, fails its check with a chance
+of 3/4 (section 4.7) and then costs the lock. The receiver uses the
+superframe number modulo 2^16 only, so a load that moves the count by a
+multiple of 2^16 superframes changes nothing that it uses. A load
+therefore increments ``NEIGHBOR_LOSS`` only when a superframe around it
+causes one of the losses above.
 
 .. table:: Receiver superframe rules
 
@@ -1050,8 +1078,9 @@ frame *N* enter their engine's queue in capture cycle 4 *N* + *k*
 position. Each engine starts at most one seed per core cycle, in queue
 order, and a seed can start in the cycle after its capture at the
 earliest. A seed of frame *N* not started by cycle 4 *N* + 8 is dropped
-and counted, and its frame gets the seed-drain flag. A lone worst-case
-frame of 64 seeds therefore drains completely, in eight cycles.
+and counted, and its frame gets the seed-drain flag. A seed dropped at
+its deadline takes no start cycle. A lone worst-case frame of 64 seeds
+therefore drains completely, in eight cycles.
 
 7 Trigger Link
 ==============
@@ -1828,7 +1857,10 @@ raw times.
 
 A configuration register reads back the value last written, in its own
 field width, sign-extended where the register is signed and with zeros
-above otherwise. Bits of a written value above the field are ignored. A
+above otherwise. Bits of a written value above the field are ignored.
+The monitor settings (``MONITOR_PAGE``, ``SCOPE_SOURCE``,
+``SCOPE_TRIGGER`` and ``SCOPE_LEVEL``) read back the same way, in the
+fields that the register map gives, with zeros elsewhere. A
 status register reads its current value, and a counter reads a value
 that it held at most 1 us before the read. Reads have no side effect.
 
@@ -1910,13 +1942,16 @@ after the close of frame *N*.
                                           296
    =====================================  ======================================  =====  ==========
 
-``MAP_READ`` therefore lies between 67 and 72 core cycles, and the
-default of 72 keeps the margins of the last column. A value above 72
-makes every frame a missed release. Below 67 the write of the last halo
-hit of a deadline superframe can land after the read of its frame
-starts, which section 5.2 makes a map overrun. A pipeline stage added to
-the halo path raises the lower end, one added between the map read and
-the release lowers the upper end, and the range closes when they meet.
+``MAP_READ`` is therefore supported from 67 to 72 core cycles, and the
+default of 72 keeps the margins of the last column. Above 72 every
+normal frame is sent as a missed release and counted in
+``MISSED_RELEASE``, while the frames of a flush keep their flush words
+and are counted in ``FLUSH_FRAMES`` only. Below 67 the write of the last
+halo hit of a deadline superframe can land after the read of its frame
+starts, which section 5.2 makes a map overrun, and the other outcomes
+are not specified. A pipeline stage added to the halo path raises the
+lower end, one added between the map read and the release lowers the
+upper end, and the range closes when they meet.
 
 The halo rows rest on ``NB_TX_LAG`` and ``NB_RELEASE`` (sections 4.3 and
 4.5). The last bit of the latest superframe that the receiver window

@@ -427,3 +427,21 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     on its anchored phase after a reset, which changes every divider in
     simulation; `make test` and the four-state run pass with it, and no
     other effect was looked for.
+27. **Neighbor timing corners against the model.** Three behaviours of the
+    neighbor link differ from the model and are reached by no committed
+    case. A link clock edge exactly at the sender's start point takes the
+    superframe in the model, while the top-level simulation leaves it to
+    the next edge, one link cycle later (a probe with a sync shifted by 20
+    ns, which flips `core_phase` and keeps the link clock phase). The
+    model ends the receiver's lock at every load, where the design keeps
+    board time in the link domain and keeps the lock while the board is
+    synchronized. After board time returns, the design decides at the
+    first training superframe whose end reaches it after the time arrives,
+    which can be one whose window opened before the time arrived and whose
+    seed and pattern match were then formed without it; if that superframe
+    fails, the alignment is dropped and a full search follows, while the
+    model decides only from the first superframe with board time. The last
+    two come from reading the RTL and were not simulated. The top-level
+    bench reads the counters at `end_ns` behind their snapshot handshake,
+    so a count that steps shortly before the end (a probe that ended
+    inside a flush, `FLUSH_FRAMES`) reads one less than the model.

@@ -261,9 +261,18 @@ on and cannot check.
      - Jitter within the PLL input limits (assumed). Loss detected within
        1 us.
    * - Command stream, 250 Mb/s
-     - Unit interval 4 ns, sampled on both core clock edges after DELAYF
-       alignment. Start bit aligned to a reference edge at the sender
-       (assumed).
+     - Unit interval 4 ns, sampled on both core clock edges through
+       DELAYF held at tap 0. A bit must change 3.5 to 0.5 ns before a
+       rising edge of ``ref_clk`` at the balls and belongs to the ref
+       cycle that this edge starts (specification section 8.1). A sender
+       that changes its bits on its own reference edge meets this when
+       the command pair reaches the balls 0.5 to 3.5 ns (modulo 4 ns)
+       ahead of ``ref_clk`` (assumed). Equal delays put every bit edge at
+       the sampling edge. The sampling edge lies 0.05 ns after the
+       ``ref_clk`` edge in the simulation models and is not timed on the
+       device (nextpnr-ecp5 does not time I/O cells), so the window
+       holds only while that edge lies within 0.5 ns of the ``ref_clk``
+       edge less the ``IDDRX1F`` setup or hold time (known issue).
    * - Trigger link, 500 Mb/s
      - Word start at the pins exactly at the release, to the ref cycle.
        Data pairs and frame clock leave from ODDRX2F cells of one bank

@@ -67,9 +67,9 @@ distribution supplies. The units below are used throughout.
 --------------------------------
 
 Board time is counted in ref cycles at the command pins. The sync
-command (section 8.2) defines it: the ref cycle in which the start bit
-of a sync word is present at the ``cmd_in`` pins is the first ref cycle
-of frame *F*, where *F* is the sync payload. Frame *N* then occupies
+command (section 8.2) defines it: the ref cycle to which the start bit
+of a sync word belongs at the ``cmd_in`` pins (section 8.1) is the first
+ref cycle of frame *F*, where *F* is the sync payload. Frame *N* then occupies
 board time [32 *N*, 32 *N* + 32) ns. The frame number counts modulo
 15 x 2^20 = 15,728,640, which fits 24 bits and is a multiple of 20
 (header periods), of 2^14 (map tags) and of 32 (frame tags), with
@@ -1154,9 +1154,36 @@ command word is 32 bits, most significant bit first.
    =====  =====  ======================================
 
 Words are separated by at least 4 idle bits. A word with a failing CRC
-or an unknown type is counted and ignored. The receiver aligns its
-delay like a digitizer lane and needs 64 idle bits after a reset before
-its first word.
+or an unknown type is counted in ``COMMAND_ERROR`` and ignored, and the
+next start bit begins a word as after any other word. The receiver needs
+64 idle bits after a reset before its first word.
+
+A command bit must change between 3.5 and 0.5 ns before a rising edge
+of ``ref_clk`` at the pins, and it belongs to the ref cycle that this
+edge starts. The receiver takes one sample per ref cycle, on the core
+clock edge that starts the cycle, through a DELAYF held at tap 0. The
+delay is never moved, so a bit at a given phase at the pins is always
+taken in the same ref cycle (section 14, item 11). The window rests on
+the figures below.
+
+.. table:: Command bit window
+
+   ===========================================  =========
+   Item                                         Value
+   ===========================================  =========
+   bit period                                   4.0 ns
+   sampling edge after the ``ref_clk`` edge     0.05 ns
+   window start before the edge                 3.5 ns
+   margin after the previous sampling edge      0.45 ns
+   window end before the edge                   0.5 ns
+   margin before the sampling edge              0.55 ns
+   ===========================================  =========
+
+The sampling edge is given as the simulation models place it, referred
+to the pins. A bit that changes after it belongs to the next ref cycle.
+On the device that edge is not timed, and the window holds while it lies
+within 0.5 ns of the ``ref_clk`` edge less the setup or hold time of the
+``IDDRX1F`` (corrientes-l1t Interface, section 5).
 
 8.2 Sync and accept
 -------------------
@@ -2254,6 +2281,14 @@ arithmetic.
     cycles to the engines, and the descriptors leave the core two cycles
     earlier than the windows did, so every cluster reaches the cluster
     queue in the same cycle as before and section 11 is unchanged.
+11. **Command delay.** The command lane is not delay-aligned. It idles
+    at 0 and carries no training pattern, so an alignment could only
+    search on live words. With one sample per 4 ns bit, a delay that moves
+    the sampling point across the core clock edge moves every later word,
+    and board time with it, by a ref cycle, and the 128 taps of about
+    25 ps (3.2 ns) are less than a bit, so no setting reaches the middle of
+    the eye at every phase. The delay is held at tap 0 and the phase at
+    the pins is a stated window instead (section 8.1).
 
 15 Resources
 ============

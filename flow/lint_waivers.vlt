@@ -22,7 +22,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*'monitor_
 // PLL lock bits and link status outputs have no register yet
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*_pll_lock'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*'record_overflow'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/corrientes_top.v" -match "*'command_aligned'*"
 
 // Board time reaches the link domains through board_time_link, which
 // makes its own superframe toggle, and the neighbor link needs no reload

@@ -18,7 +18,7 @@ lint-links:
 	verilator --lint-only -Wall --top-module digitizer_fabric -y rtl/link rtl/link/digitizer_fabric.v
 	verilator --lint-only -Wall --timing --top-module digitizer_link rtl/link/digitizer_link.vlt \
 	    $(LINK_RTL) $(LINK_SIM)
-	verilator --lint-only -Wall --top-module command_rx rtl/command/command_rx.v rtl/link/lane_delay.v
+	verilator --lint-only -Wall --top-module command_rx rtl/command/command_rx.v
 
 test-links:
 	$(PYTHON) -m pytest -q tests/unit/test_digitizer_link.py tests/unit/test_command_rx.py

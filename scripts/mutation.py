@@ -782,7 +782,6 @@ CHECKS = {
 # First match wins, cheapest check first
 UNIT_CHECKS = [
     ("rtl/command/",                ["unit-command_rx", "lint-top"]),
-    ("rtl/link/lane_delay.v",       ["unit-command_rx", "unit-digitizer_link", "lint-top"]),
     ("rtl/link/",                   ["unit-digitizer_link", "lint-top"]),
     ("rtl/timeline/",               ["unit-frame_timeline", "lint-top"]),
     ("rtl/trigger/trigger_link.v",  ["unit-trigger_link", "lint-top"]),

@@ -11,7 +11,7 @@ export TMPDIR=/tmp
 
 # Synthesis, the command lane deserializer stays outside the receiver
 yosys -q -l "$out/yosys.log" -p "
-    read_verilog $root/rtl/command/command_rx.v $root/rtl/link/lane_delay.v
+    read_verilog $root/rtl/command/command_rx.v
     synth_ecp5 -nowidelut -top command_rx -json $out/command_rx.json
     tee -q -o $out/utilization.txt stat
 "

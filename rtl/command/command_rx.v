@@ -1,21 +1,15 @@
 // =============================================================================
 // command_rx.v
-// Command word receiver and delay alignment
+// Command word receiver
 // =============================================================================
 
 `default_nettype none
 
-module command_rx #(
-    parameter [6:0] DELAY_HOME = 7'd0,
-    parameter [6:0] DELAY_JUMP = 7'd64
-) (
+module command_rx (
     input  wire        clock,
     input  wire        reset,
 
     input  wire [1:0]  lane_bits,
-    output wire        delay_load_n,
-    output wire        delay_move,
-    output wire        delay_direction,
 
     input  wire        counter_clear,
 
@@ -24,8 +18,7 @@ module command_rx #(
     output reg         sync_phase,
     output reg         accept_valid,
     output reg  [23:0] accept_frame,
-    output reg  [31:0] error_count_gray,
-    output wire        aligned
+    output reg  [31:0] error_count_gray
 );
 
     // sync_valid rises this many core cycles after the cycle whose two samples
@@ -40,73 +33,25 @@ module command_rx #(
                      TYPE_ACCEPT = 3'd2;
 
     // =========================================================================
-    // Delay alignment
-    // =========================================================================
-
-    // The lane idles at 0, which says nothing about the sampling point, so
-    // the delay stays at HOME until a word fails its CRC. Each failure moves
-    // the delay by half its range, which puts a sampling point that sat on a
-    // bit edge near the middle of the bit, and the receiver waits for 64
-    // clean idle bits again before it takes the next word.
-    localparam [6:0] DELAY_AWAY = (DELAY_HOME >= 7'd64) ? DELAY_HOME - DELAY_JUMP
-                                                        : DELAY_HOME + DELAY_JUMP;
-
-    reg        delay_away;
-    reg        delay_go;
-    wire       delay_busy;
-
-    lane_delay #(
-        .HOME (DELAY_HOME)
-    ) delay (
-        .clock           (clock),
-        .reset           (reset),
-        .go              (delay_go),
-        .target          (delay_away ? DELAY_AWAY : DELAY_HOME),
-        .busy            (delay_busy),
-        .delay_load_n    (delay_load_n),
-        .delay_move      (delay_move),
-        .delay_direction (delay_direction)
-    );
-
-    // =========================================================================
     // Idle qualification
     // =========================================================================
 
-    reg [5:0] idle_count;
+    // Only the first word after a reset waits for 64 idle bits.
+    reg [4:0] idle_count;
     reg       armed;
-    reg       settling;
     reg       receiving;
-    reg       word_failed;
-
-    assign aligned = armed;
 
     always @(posedge clock) begin
         if (reset) begin
-            idle_count <= 6'd0;
+            idle_count <= 5'd0;
             armed      <= 1'b0;
-            settling   <= 1'b0;
-            delay_away <= 1'b0;
-            delay_go   <= 1'b0;
-        end else begin
-            delay_go <= 1'b0;
-
-            if (word_failed) begin
-                armed      <= 1'b0;
-                settling   <= 1'b1;
-                idle_count <= 6'd0;
-                delay_away <= !delay_away;
-                delay_go   <= 1'b1;
-            end else if (!armed) begin
-                if (settling && !delay_go && !delay_busy)
-                    settling <= 1'b0;
-
-                if (settling || lane_bits != 2'b00)
-                    idle_count <= 6'd0;
-                else if (idle_count == 6'd31)
-                    armed <= 1'b1;
-                else
-                    idle_count <= idle_count + 6'd1;
-            end
+        end else if (!armed) begin
+            if (lane_bits != 2'b00)
+                idle_count <= 5'd0;
+            else if (idle_count == 5'd31)
+                armed <= 1'b1;
+            else
+                idle_count <= idle_count + 5'd1;
         end
     end
 
@@ -192,12 +137,10 @@ module command_rx #(
         if (reset) begin
             sync_valid   <= 1'b0;
             accept_valid <= 1'b0;
-            word_failed  <= 1'b0;
             word_error   <= 1'b0;
         end else begin
             sync_valid   <= word_done && crc_ok && (word[30:28] == TYPE_SYNC);
             accept_valid <= word_done && crc_ok && (word[30:28] == TYPE_ACCEPT);
-            word_failed  <= word_done && !crc_ok;
             word_error   <= word_done && !(crc_ok && (word[30:28] == TYPE_SYNC
                                                    || word[30:28] == TYPE_ACCEPT));
         end

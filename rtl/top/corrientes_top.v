@@ -257,18 +257,20 @@ module corrientes_top #(
     // Commands and frame timeline
     // ==================================================================
     wire [1:0]  command_bits;
-    wire        command_delay_load_n, command_delay_move, command_delay_direction;
-    wire        sync_valid, sync_phase, accept_valid, command_aligned;
+    wire        sync_valid, sync_phase, accept_valid;
     wire [23:0] sync_frame, accept_frame;
     wire [31:0] command_error_gray;
 
+    // The delay is never moved. Each bit is then taken by the core clock
+    // edge that starts its ref cycle, and a move across that edge would
+    // shift every later word by a ref cycle.
     cmd_lane_rx command_lane (
         .pad             (cmd_in),
         .clk             (core_clk),
         .reset           (core_reset),
-        .delay_load_n    (command_delay_load_n),
-        .delay_move      (command_delay_move),
-        .delay_direction (command_delay_direction),
+        .delay_load_n    (1'b1),
+        .delay_move      (1'b0),
+        .delay_direction (1'b0),
         .delay_limit     (),
         .bits            (command_bits)
     );
@@ -277,17 +279,13 @@ module corrientes_top #(
         .clock            (core_clk),
         .reset            (core_reset),
         .lane_bits        (command_bits),
-        .delay_load_n     (command_delay_load_n),
-        .delay_move       (command_delay_move),
-        .delay_direction  (command_delay_direction),
         .counter_clear    (core_counter_clear),
         .sync_valid       (sync_valid),
         .sync_frame       (sync_frame),
         .sync_phase       (sync_phase),
         .accept_valid     (accept_valid),
         .accept_frame     (accept_frame),
-        .error_count_gray (command_error_gray),
-        .aligned          (command_aligned)
+        .error_count_gray (command_error_gray)
     );
 
     wire        synced, core_phase, config_update, discard, flushing, map_clear;

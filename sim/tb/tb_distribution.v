@@ -83,17 +83,26 @@ module tb_distribution #(
     // Command stream
     // -------------------------------------------------------------------------
 
-    // One bit per ref cycle, changing on the rising edge of the reference,
-    // 0 between words.
+    // One bit per ref cycle, 0 between words. The bit of ref cycle k changes
+    // at board time 4 k ns plus the command phase, and the n-th change adds
+    // (389 n) modulo (spread + 1) ps to it, so a spread sweeps the phase.
     integer      word_start [0:MAX_WORDS-1];
     reg [31:0]   word_value [0:MAX_WORDS-1];
     integer      word_count;
     integer      word;
     integer      position;
     reg          bit_value;
+    integer      command_phase_ps;
+    integer      command_spread_ps;
+    integer      change_count;
 
     initial begin
         cmd_in = 1'b0;
+        if (!$value$plusargs("command_phase_ps=%d", command_phase_ps))
+            command_phase_ps = -2000;
+        if (!$value$plusargs("command_spread_ps=%d", command_spread_ps))
+            command_spread_ps = 0;
+        change_count = 0;
         #1;
         word_count = 0;
         $sformat(path, "%0s/commands.txt", time_case_dir);
@@ -113,8 +122,10 @@ module tb_distribution #(
             for (position = 0; position < 33; position = position + 1) begin
                 bit_value = (position < 32) ? word_value[word][31 - position] : 1'b0;
                 if (bit_value != cmd_in) begin
-                    wait_board(4000.0 * (word_start[word] + position));
-                    cmd_in = bit_value;
+                    wait_board(4000.0 * (word_start[word] + position) + command_phase_ps
+                               + (389 * change_count) % (command_spread_ps + 1));
+                    cmd_in       = bit_value;
+                    change_count = change_count + 1;
                 end
             end
         end

@@ -409,6 +409,30 @@ def link_loss_relock():
     return case(finish(stimulus, FIRST_FRAME + 67), doc=link_loss_relock.__doc__)
 
 
+def command_errors():
+    """Command words that fail their CRC, each followed by a matching sync or an unknown type and an accept."""
+    stimulus = start("barrel")
+    first_ns = 6000
+    for number in range(8):
+        # A sync for three frames on with one CRC bit inverted
+        bad_ns = first_ns + 3500 * number + 4 * (number % 3)
+        bad = formats.pack_command(formats.COMMAND_SYNC, bad_ns // 32 + 3) ^ (1 << (number % 4))
+        stimulus.raw_command(bad_ns, bad)
+        if number == 7:
+            stimulus.accept(bad_ns + 4 * 36, bad_ns // 32 - 2)
+
+        # 1 us later at a frame boundary, or 1.6 us later in every fourth round
+        frame = -(-(bad_ns + (1600 if number % 4 == 2 else 1000)) // 32)
+        if number % 4 == 1:
+            stimulus.raw_command(32 * frame, formats.pack_command(7, frame))
+        else:
+            stimulus.sync(32 * frame, frame)
+        stimulus.accept(32 * frame + 144, frame - 4)
+    last = (first_ns + 3500 * 8) // 32
+    bench = BenchSettings(command_phase_ps=-1500, command_spread_ps=1300)
+    return case(finish(stimulus, last), bench, command_errors.__doc__)
+
+
 def domain_reset(domain):
     """A reset of one clock domain alone in mid-traffic, then an access in its first cycle after."""
     rng = random.Random(40 + len(domain))
@@ -668,6 +692,7 @@ def registry():
         "hits_during_flush":         (hits_during_flush, (), "R8"),
         "flush_word_at_switch":      (flush_word_at_switch, (), "R8"),
         "link_loss_relock":          (link_loss_relock, (), "errors"),
+        "command_errors":            (command_errors, (), "errors"),
         "reset_core":                (domain_reset, ("core",), "resets"),
         "reset_control":             (domain_reset, ("control",), "resets"),
         "reset_link_left":           (domain_reset, ("link_left",), "resets"),

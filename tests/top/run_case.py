@@ -70,6 +70,8 @@ class BenchSettings:
     ref_drift_period_ns: int = 0
     lead_ns: int = 6000
     tail_ns: int = 400
+    command_phase_ps: int = -2000
+    command_spread_ps: int = 0
 
     def as_dict(self):
         return {
@@ -79,6 +81,8 @@ class BenchSettings:
             "ref_drift_period_ns": self.ref_drift_period_ns,
             "lead_ns": self.lead_ns,
             "tail_ns": self.tail_ns,
+            "command_phase_ps": self.command_phase_ps,
+            "command_spread_ps": self.command_spread_ps,
         }
 
     @classmethod
@@ -88,7 +92,8 @@ class BenchSettings:
             settings.digitizer = [LaneSetting(**lane) for lane in values["digitizer"]]
         if "neighbor" in values:
             settings.neighbor = [LaneSetting(**lane) for lane in values["neighbor"]]
-        for name in ("ref_drift_ps", "ref_drift_period_ns", "lead_ns", "tail_ns"):
+        for name in ("ref_drift_ps", "ref_drift_period_ns", "lead_ns", "tail_ns", "command_phase_ps",
+                     "command_spread_ps"):
             if name in values:
                 setattr(settings, name, int(values[name]))
         return settings
@@ -943,6 +948,8 @@ def run_case(source, name, simulator="verilator", bench=None, timeout=1800, imag
     plusargs = [f"+case_dir={directory}", f"+lead_ns={settings.lead_ns}", f"+end_ns={end_ns}",
                 f"+tail_ns={settings.tail_ns}", f"+ref_drift_ps={settings.ref_drift_ps}",
                 f"+ref_drift_period_ns={settings.ref_drift_period_ns}",
+                f"+command_phase_ps={settings.command_phase_ps}",
+                f"+command_spread_ps={settings.command_spread_ps}",
                 f"+CLKDIVF_PHASE={int(stimulus.get('core_phase', 0))}",
                 f"+CLKDIVF_ANCHOR_PS={1000 * settings.lead_ns}"]
     if presets:

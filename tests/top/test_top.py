@@ -176,6 +176,12 @@ def test_link_loss_relock(simulator):
     check("link_loss_relock", simulator)
 
 
+def test_command_errors(simulator):
+    """Errors: command words that fail their CRC leave the next sync, accept and unknown word,
+    each taken in its own ref cycle with the bits 0.2 to 1.5 ns before the reference edge."""
+    check("command_errors", simulator)
+
+
 @pytest.mark.parametrize("domain", ("core", "control", "link_left", "link_right", "rgmii", "rgmii_rx",
                                     "rgmii_tx"))
 def test_domain_reset(simulator, domain):

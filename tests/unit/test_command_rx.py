@@ -18,7 +18,6 @@ SYNC, ACCEPT = 1, 2
 
 SOURCES = [
     ROOT / "rtl" / "platform" / "lane_io.v",
-    ROOT / "rtl" / "link" / "lane_delay.v",
     ROOT / "rtl" / "command" / "command_rx.v",
     ROOT / "sim" / "primitives" / "DELAYF.v",
     ROOT / "sim" / "primitives" / "IDDRX1F.v",
@@ -105,7 +104,7 @@ def parse(path):
             while gray:
                 count ^= gray
                 gray >>= 1
-            end = (count, int(fields[2]))
+            end = count
         else:
             pytest.fail(f"unparsed line {line!r}")
     if end is None:
@@ -126,9 +125,11 @@ def expected_event(start, kind, payload, core_phase):
 # Tests
 # ---------------------------------------------------------------------
 
+@pytest.mark.parametrize("advance", [0.5, 2.0, 3.5])
 @pytest.mark.parametrize("core_phase", [0, 1])
-def test_sync_and_accept_timing(core_phase):
-    # Start bits on both samples of a core cycle, words 4 idle bits apart.
+def test_sync_and_accept_timing(core_phase, advance):
+    # Start bits on both samples of a core cycle, words 4 idle bits apart,
+    # bits changing 0.5 to 3.5 ns before the sampling edge.
     commands = [
         (200, command_word(SYNC, 0x000050)),
         (301, command_word(ACCEPT, 0x000051)),
@@ -136,30 +137,37 @@ def test_sync_and_accept_timing(core_phase):
         (373, command_word(SYNC, 0xFFFFFF)),
         (410, command_word(SYNC, 0x123456)),
     ]
-    events, _, (errors, taps) = run(f"timing_{core_phase}", commands, core_phase=core_phase,
-                                    end_ns=2500)
+    events, _, errors = run(f"timing_{core_phase}_{advance}", commands, core_phase=core_phase,
+                            advance=advance, end_ns=2500)
     want = [expected_event(start, word >> 28 & 7, word >> 4 & 0xFFFFFF, core_phase)
             for start, word in commands]
     assert events == want
     assert errors == 0
-    assert taps == 0
 
 
-def test_errors_and_delay_jump():
-    good = command_word(SYNC, 0x000400)
-    commands = [
-        (200, good ^ (1 << 9)),                    # CRC failure, delay moves
-        (300, command_word(ACCEPT, 0x000010)),     # lost while the delay settles
-        (900, command_word(ACCEPT, 0x000011)),     # received at the far setting
-        (1000, command_word(5, 0x000012)),         # unknown type, counted only
-        (1100, good ^ 1),                          # CRC failure, delay returns
-        (1600, command_word(SYNC, 0x000013)),      # received at home
-    ]
-    events, _, (errors, taps) = run("errors", commands, end_ns=7000)
-    want = [expected_event(900, ACCEPT, 0x11, 0), expected_event(1600, SYNC, 0x13, 0)]
+@pytest.mark.parametrize("advance", [0.2, 0.85, 1.5])
+@pytest.mark.parametrize("core_phase", [0, 1])
+def test_failed_words_leave_sampling(core_phase, advance):
+    # Bits change 0.2 to 1.5 ns before the sampling edge. Each failing word
+    # is followed, 4 idle bits, 1 us or 1.6 us later, by a sync, an accept or
+    # a word of unknown type, which must be taken in its own ref cycle.
+    rounds = [(250, SYNC), (36, SYNC), (400, 7), (250, 7), (36, ACCEPT), (400, ACCEPT), (400, SYNC),
+              (250, ACCEPT)]
+    commands, want, errors = [], [], 0
+    for number, (gap, kind) in enumerate(rounds):
+        bad_start = 200 + 800 * number + number % 3
+        commands.append((bad_start, command_word(SYNC, bad_start // 8 + 3) ^ (1 << (number % 4))))
+        errors += 1
+        start = bad_start + gap
+        commands.append((start, command_word(kind, 0x100 + number)))
+        if kind == 7:
+            errors += 1
+        else:
+            want.append(expected_event(start, kind, 0x100 + number, core_phase))
+    events, _, counted = run(f"failed_{core_phase}_{advance}", commands, core_phase=core_phase,
+                             advance=advance, end_ns=27000)
     assert events == want
-    assert errors == 3
-    assert taps == 0
+    assert counted == errors
 
 
 def test_first_word_after_reset():
@@ -169,8 +177,8 @@ def test_first_word_after_reset():
     release = resets[1]
     start = 2 * release + 64
     commands = [(start, command_word(SYNC, 0x0000AA))]
-    events, resets, (errors, _) = run("reset", commands, end_ns=3000, reset_ns=1000,
-                                      reset_length=40)
+    events, resets, errors = run("reset", commands, end_ns=3000, reset_ns=1000,
+                                 reset_length=40)
     assert resets[1] == release
     assert events == [expected_event(start, SYNC, 0xAA, 0)]
     assert errors == 0
@@ -194,8 +202,8 @@ def test_reset_mid_word_and_clean_idle():
         (early, command_word(ACCEPT, 0x000101)),
         (late, command_word(ACCEPT, 0x000102)),
     ]
-    events, resets, (errors, _) = run("cut", commands, end_ns=4000, reset_ns=reset_ns,
-                                      reset_length=reset_length)
+    events, resets, errors = run("cut", commands, end_ns=4000, reset_ns=reset_ns,
+                                 reset_length=reset_length)
     assert resets[1] == release
     assert events == [expected_event(late, ACCEPT, 0x102, 0)]
     assert errors == 0

@@ -90,19 +90,16 @@ module tb_command_rx;
     end
 
     wire [1:0] lane_bits;
-    wire       delay_load_n;
-    wire       delay_move;
-    wire       delay_direction;
 
-    // CFLAG is not used by the receiver.
+    // delay held at tap 0 as in corrientes_top
     /* verilator lint_off PINCONNECTEMPTY */
     cmd_lane_rx lane (
         .pad             (cmd_pad),
         .clk             (core_clock),
         .reset           (reset),
-        .delay_load_n    (delay_load_n),
-        .delay_move      (delay_move),
-        .delay_direction (delay_direction),
+        .delay_load_n    (1'b1),
+        .delay_move      (1'b0),
+        .delay_direction (1'b0),
         .delay_limit     (),
         .bits            (lane_bits)
     );
@@ -118,23 +115,18 @@ module tb_command_rx;
     wire        accept_valid;
     wire [23:0] accept_frame;
     wire [31:0] error_count_gray;
-    wire        aligned;
 
     command_rx dut (
         .clock            (core_clock),
         .reset            (reset),
         .lane_bits        (lane_bits),
-        .delay_load_n     (delay_load_n),
-        .delay_move       (delay_move),
-        .delay_direction  (delay_direction),
         .counter_clear    (1'b0),
         .sync_valid       (sync_valid),
         .sync_frame       (sync_frame),
         .sync_phase       (sync_phase),
         .accept_valid     (accept_valid),
         .accept_frame     (accept_frame),
-        .error_count_gray (error_count_gray),
-        .aligned          (aligned)
+        .error_count_gray (error_count_gray)
     );
 
     // -------------------------------------------------------------------------
@@ -165,7 +157,7 @@ module tb_command_rx;
         #0.5;
         log = $fopen(result_file, "w");
         #(ORIGIN + end_ns);
-        $fwrite(log, "END %0d %0d\n", error_count_gray, lane.input_delay.tap);
+        $fwrite(log, "END %0d\n", error_count_gray);
         $fclose(log);
         $finish;
     end

@@ -70,7 +70,6 @@ building.
 | Files | Checks, in order |
 |---|---|
 | `rtl/command/` | `tests/unit/test_command_rx.py`, `make lint-top` |
-| `rtl/link/lane_delay.v` | `test_command_rx.py`, `test_digitizer_link.py`, `make lint-top` |
 | `rtl/link/` | `test_digitizer_link.py`, `make lint-top` |
 | `rtl/timeline/` | `test_frame_timeline.py`, `make lint-top` |
 | `rtl/trigger/trigger_link.v` | `test_trigger_link.py`, `make lint-top` |
@@ -120,4 +119,7 @@ smoke cases alone take about 160 s on an unmodified copy. Draw 3 left
 out `flow/pnr.sh` and `flow/fit.sh`, whose `nextpnr-ecp5` commands were
 being moved between the two files.
 
-No row has been removed and none is marked equivalent.
+Row M1 (`settling <= 1'b1;` in `rtl/command/command_rx.v`) was removed
+because its logic is deleted: a word that fails its check no longer
+disarms the command receiver or moves its delay. No row is marked
+equivalent.

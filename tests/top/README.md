@@ -36,7 +36,11 @@ wandering reference moves all of them together and no error accumulates.
 The lead-in (6 us by default) lets the PLL models lock and the domain resets
 release before board time 0, and the bench reports an error if a domain is
 still in reset then. Reference rising edges fall on board time multiples of
-4 ns and command bits change with them. A lane bit *b* starts at its board
+4 ns. The command bit of ref cycle *k* changes at board time 4 *k* ns plus
+`command_phase_ps` (-2 ns by default, the middle of the window of the
+specification's section 8.1), and a `command_spread_ps` above 0 adds
+(389 *n*) modulo (`command_spread_ps` + 1) ps to the *n*-th change, so that
+the phase sweeps a range. A lane bit *b* starts at its board
 time plus the lane's phase, whole-bit skew and a drift proportional to board
 time. The trigger link is sampled in the middle of each 2 ns bit and the
 neighbor outputs in the middle of each 5/3 ns bit, both on the board time
@@ -81,6 +85,8 @@ The plusargs are the following.
 | `+tail_ns=`              | 400     | run after `end_ns`, so the last words complete    |
 | `+ref_drift_ps=`         | 0       | amplitude of the reference wander                 |
 | `+ref_drift_period_ns=`  | 0       | period of the reference wander                    |
+| `+command_phase_ps=`     | -2000   | command bit change against its ref cycle's edge   |
+| `+command_spread_ps=`    | 0       | range swept by the command bit changes            |
 | `+CLKDIVF_PHASE=`, `+CLKDIVF_ANCHOR_PS=` | | divider start phase (primitive model)  |
 | `+registers=`            |         | register presets (register bank)                  |
 
@@ -146,6 +152,7 @@ side by side.
 | `stuck_lane_after_header`     | errors | energy lane stuck after a header, loss and relock           | 53.8 | 2.1 |
 | `flush_word_at_switch`        | R8     | pin offset 3, so the first new-count word leaves exactly 52 ns after the first load | 51.7 | 2.4 |
 | `link_loss_relock`            | errors | one link without signal for 200 ns, relock alone            | 53.8 | 1.5 |
+| `command_errors`              | errors | eight syncs with one CRC bit inverted, each followed 1 or 1.6 us later by a matching sync or a word of type 7 and an accept, one accept 4 idle bits after a failed word, command bits 0.2 to 1.5 ns before the reference edge | 42.0 | 2.6 |
 | `reset_core`                  | resets | core reset in mid-traffic, a sync in the first ref cycle after, a later sync | 58.4 | 2.2 |
 | `reset_control`               | resets | control reset, an accept during it, `COUNTER_CLEAR` in the first control cycle after | 53.3 | 1.9 |
 | `reset_link_left`             | resets | digitizer link reset, a hit in the first slot after         | 53.3 | 1.2 |

@@ -111,8 +111,8 @@ carries this table) unless a run record or another commit is named.
 | Readout, histograms and scope | open | built and wired at the top level, 13 and 7 unit cases pass; no top-level case reads an event or a histogram, and both units miss their rows, the readout also 167 MHz (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); no routed crossing delay exists |
-| Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | met | every case of `tests/top` passes: 38 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
+| Planted faults caught by the checks | met | 5 of 5 at fa8bb92, after row M1 left the table with its deleted line (run record 2026-12-24-command-delay); 6 of 6 in the first run (run record 2026-12-21-mutation) |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 39 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link and one digitizer link; not met by the core, the map store, the neighbor links, the eight digitizer links together, the readout and the host port's RGMII clocks (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
@@ -251,9 +251,9 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    the core leaves combinationally from the block RAM output registers
    and is timed by no out-of-context run. The run records of 2026-12-23
    hold the figures.
-9. **Top-level cases.** Every case of `tests/top` matches the model: 38
+9. **Top-level cases.** Every case of `tests/top` matches the model: 39
    design cases of `test_top.py`, seven cases of `test_resets.py` and the
-   eight bench self-checks (tree 385de02). The send bit of a superframe
+   eight bench self-checks (tree fa8bb92). The send bit of a superframe
    depends on the phase of the link clock against board time
    (specification section 4.3); no case loses a number of reference
    edges that is not a multiple of five, so that part of the model is not
@@ -427,3 +427,16 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     on its anchored phase after a reset, which changes every divider in
     simulation; `make test` and the four-state run pass with it, and no
     other effect was looked for.
+27. **Command phase.** The command receiver samples each bit through a
+    DELAYF held at tap 0 on the core clock edge that starts its ref cycle,
+    so a failing word no longer moves the sampling point (run record
+    2026-12-24-command-delay). The window of the specification's section
+    8.1, a bit that changes 3.5 to 0.5 ns before a `ref_clk` edge at the
+    pins, rests on that edge lying 0.05 ns after the `ref_clk` edge, as
+    the simulation models place it. On the device it is the core clock's
+    delay through the PLL, edge clock and divider less that of the input
+    path, which nextpnr-ecp5 does not time, so the window is not checked
+    there. The sender's phase at the pins is an assumed figure of the
+    interface document's section 5. The correction of section 14, item
+    11, which drops the command lane's delay alignment from the
+    architecture, has had no review of its own.

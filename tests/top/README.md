@@ -129,7 +129,7 @@ time includes the 6 us lead-in, and the run time is the Verilator
 simulation alone, measured on one core against the top as it stood when the
 bench was brought up (section 7). The `r9_r10_clock_loss` and
 `flush_word_at_switch` rows were measured later, with three cases running
-side by side.
+side by side, and the `command_errors` row later still, alone.
 
 | Case                          | Covers | Content                                                     | Simulated (us) | Run (s) |
 |-------------------------------|--------|-------------------------------------------------------------|---------------:|--------:|
@@ -152,7 +152,7 @@ side by side.
 | `stuck_lane_after_header`     | errors | energy lane stuck after a header, loss and relock           | 53.8 | 2.1 |
 | `flush_word_at_switch`        | R8     | pin offset 3, so the first new-count word leaves exactly 52 ns after the first load | 51.7 | 2.4 |
 | `link_loss_relock`            | errors | one link without signal for 200 ns, relock alone            | 53.8 | 1.5 |
-| `command_errors`              | errors | eight syncs with one CRC bit inverted, each followed 1 or 1.6 us later by a matching sync or a word of type 7 and an accept, one accept 4 idle bits after a failed word, command bits 0.2 to 1.5 ns before the reference edge | 42.0 | 2.6 |
+| `command_errors`              | errors | eight syncs with one CRC bit inverted, each followed 1 or 1.6 us later by a matching sync or a word of type 7 and an accept, one accept 4 idle bits after a failed word, command bits 0.2 to 1.5 ns before the reference edge | 42.0 | 1.7 |
 | `reset_core`                  | resets | core reset in mid-traffic, a sync in the first ref cycle after, a later sync | 58.4 | 2.2 |
 | `reset_control`               | resets | control reset, an accept during it, `COUNTER_CLEAR` in the first control cycle after | 53.3 | 1.9 |
 | `reset_link_left`             | resets | digitizer link reset, a hit in the first slot after         | 53.3 | 1.2 |

@@ -13,11 +13,10 @@
 //
 // Per frame (index frame mod 64) a table holds the rows already seen, the
 // superframe of the frame and its deadline slack, and smaller tables the last
-// sequence number of each class. A
-// pointer clears the entry of frame F + 5 while frame F is on the timeline,
-// which keeps the 64 entries clear of the frames F - 59 to F that records can
-// name. The timeline runs four cycles behind the frame count, which moves
-// the cleared entry by at most one frame.
+// sequence number of each class. A pointer clears the entry of frame F + 5
+// while frame F is on the timeline, which keeps the 64 entries clear of the
+// frames F - 59 to F that records can name. The timeline runs four cycles
+// behind the frame count, which moves the cleared entry by at most one frame.
 module neighbor_relay #(
     parameter integer IMAGE = 0,
     parameter integer SIDE  = 0
@@ -108,14 +107,12 @@ module neighbor_relay #(
     wire        table_busy   = edge_hit || status;
 
     // Clear pointer, moved in cycles without a record write. It carries the
-    // superframe and the frame modulo 5 of the frame that it clears, which it
-    // takes from the timeline after a reset or a jump of the frame count. It
-    // starts two entries ahead of the target, at frame F - 57 = 5 (Q - 12) +
-    // fifth + 3, so that it still walks the table when the target moves on in
-    // the same cycle.
-    // The target is registered, so it trails the timeline by a cycle, which
-    // the two entries of lead absorb. A restart takes the current target.
-    wire [5:0]  clear_start  = board_frame + 6'd7;
+    // superframe and the frame modulo 5 of the frame that it clears. While
+    // records are refused (reset, no count, flush) it is held at frame F - 2
+    // of the timeline, and it walks from there once they are taken again.
+    // Every load of the count or of the configuration falls inside a flush,
+    // so the walk starts from the count and SEND_WINDOW that the records
+    // use. The first normal frame is at least F + 1 when the flush ends.
     reg  [5:0]  clear_target;
 
     always @(posedge clock)
@@ -124,9 +121,8 @@ module neighbor_relay #(
     reg  [5:0]  clear_pointer;
     reg  [2:0]  clear_fifth;
     reg  [3:0]  clear_sf;
-    reg  [5:0]  last_frame;
-    wire        jumped       = (board_frame != last_frame) && (board_frame != last_frame + 6'd1);
-    wire        start_late   = (board_fifth >= 3'd2);
+    wire        restart      = reset || !running || flushing;
+    wire        start_early  = (board_fifth < 3'd2);
 
     // slack = floor((frame mod 5 + SEND_WINDOW + 2) / 5), one register per
     // frame mod 5
@@ -143,9 +139,7 @@ module neighbor_relay #(
 
     reg  [2:0]  slack_of [0:4];
     wire [2:0]  clear_slack  = slack_of[clear_fifth];
-    // A jump restarts the pointer a cycle later. The entry cleared in the
-    // jump cycle belongs to the old count, whose entries are all stale then.
-    wire        clearing     = !table_busy && !reset && (clear_pointer != clear_target);
+    wire        clearing     = !table_busy && !restart && (clear_pointer != clear_target);
 
     always @(posedge clock) begin
         slack_of[0] <= slack_for(send_window, 3'd0);
@@ -156,11 +150,10 @@ module neighbor_relay #(
     end
 
     always @(posedge clock) begin
-        last_frame  <= board_frame;
-        if (reset || jumped) begin
-            clear_pointer <= clear_start;
-            clear_fifth   <= start_late ? board_fifth - 3'd2 : board_fifth + 3'd3;
-            clear_sf      <= board_superframe - 4'd12 + {3'd0, start_late};
+        if (restart) begin
+            clear_pointer <= board_frame - 6'd2;
+            clear_fifth   <= start_early ? board_fifth + 3'd3 : board_fifth - 3'd2;
+            clear_sf      <= board_superframe - {3'd0, start_early};
         end else if (clearing) begin
             clear_pointer <= clear_pointer + 6'd1;
             clear_fifth   <= (clear_fifth == 3'd4) ? 3'd0 : clear_fifth + 3'd1;
@@ -209,32 +202,33 @@ module neighbor_relay #(
     wire [1:0] deadline_index = deadline[1:0];
     wire       deadline_same  = (deadline_tag[deadline_index] == deadline);
 
-    // A flush drops the status records, so an entry would keep its count for
-    // 16 superframes and match its tag again. The flush clears the entries.
+    // An entry is emptied once the codes that read it are written, and every
+    // entry at a flush. A lost link sends no status records, so an entry left
+    // full would match its tag again 16 superframes later.
+    reg        finish;
+    wire [1:0] previous_index;
+    integer    deadline_position;
+
     always @(posedge clock) begin
-        if (reset || flushing) begin
-            deadline_valid[0] <= 3'd0;
-            deadline_valid[1] <= 3'd0;
-            deadline_valid[2] <= 3'd0;
-            deadline_valid[3] <= 3'd0;
-            deadline_tag[0]   <= 4'd0;
-            deadline_tag[1]   <= 4'd0;
-            deadline_tag[2]   <= 4'd0;
-            deadline_tag[3]   <= 4'd0;
-            deadline_late[0]  <= 1'b0;
-            deadline_late[1]  <= 1'b0;
-            deadline_late[2]  <= 1'b0;
-            deadline_late[3]  <= 1'b0;
-        end else if (status || late_hit) begin
-            deadline_tag[deadline_index] <= deadline;
-            if (!deadline_same) begin
-                deadline_valid[deadline_index] <= {2'd0, status && record[27]};
-                deadline_late[deadline_index]  <= late_hit;
-            end else begin
-                deadline_valid[deadline_index] <= deadline_valid[deadline_index]
-                                                + {2'd0, status && record[27]};
-                if (late_hit)
-                    deadline_late[deadline_index] <= 1'b1;
+        for (deadline_position = 0; deadline_position < 4; deadline_position = deadline_position + 1) begin
+            if (reset || flushing) begin
+                deadline_valid[deadline_position] <= 3'd0;
+                deadline_tag[deadline_position]   <= 4'd0;
+                deadline_late[deadline_position]  <= 1'b0;
+            end else if ((status || late_hit) && deadline_index == deadline_position[1:0]) begin
+                deadline_tag[deadline_position] <= deadline;
+                if (!deadline_same) begin
+                    deadline_valid[deadline_position] <= {2'd0, status && record[27]};
+                    deadline_late[deadline_position]  <= late_hit;
+                end else begin
+                    deadline_valid[deadline_position] <= deadline_valid[deadline_position]
+                                                       + {2'd0, status && record[27]};
+                    if (late_hit)
+                        deadline_late[deadline_position] <= 1'b1;
+                end
+            end else if (finish && previous_index == deadline_position[1:0]) begin
+                deadline_valid[deadline_position] <= 3'd0;
+                deadline_late[deadline_position]  <= 1'b0;
             end
         end
     end
@@ -471,21 +465,24 @@ module neighbor_relay #(
         end
     end
 
-    // Sequence numbers, block RAM writes and fetches. A fetch is started when
-    // the cache entries held now and the fetches in flight leave room. Entries
-    // removed in this cycle are not counted, so a refill after a removal
-    // starts a cycle later, which keeps the count off the compaction path.
+    // Sequence numbers, block RAM writes and fetches. A fetch is started in
+    // every cycle in which the cache of its class has room, whatever is in
+    // flight, so that expired entries leave at one per cycle. A fetched entry
+    // that is not expired and finds its cache full is fetched again later:
+    // the read pointer goes back to it and the younger fetch of its class in
+    // flight is dropped. Entries removed in this cycle are not counted, so a
+    // refill after a removal starts a cycle later, which keeps the count off
+    // the compaction path.
     wire [1:0] priority_held   = {1'b0, priority_cache[0][43]} + {1'b0, priority_cache[1][43]}
                                + {1'b0, priority_cache[2][43]};
     wire [1:0] normal_held     = {1'b0, normal_cache[0][43]} + {1'b0, normal_cache[1][43]}
                                + {1'b0, normal_cache[2][43]};
-    wire [2:0] priority_coming = {1'b0, priority_held} + {2'd0, read_valid && !read_class}
-                               + {2'd0, fetch_valid && !fetch_class};
-    wire [2:0] normal_coming   = {1'b0, normal_held} + {2'd0, read_valid && read_class}
-                               + {2'd0, fetch_valid && fetch_class};
-    wire       priority_refill = (priority_read != priority_sequence) && (priority_coming < 3'd3);
+    wire       priority_refill = (priority_read != priority_sequence) && (priority_held != 2'd3);
     wire       normal_refill   = (normal_read != normal_sequence) && !priority_refill
-                              && (normal_coming < 3'd3);
+                              && (normal_held != 2'd3);
+    wire       priority_rewind = fetch_valid && !fetch_class && !fetch_late && priority_count == 2'd3;
+    wire       normal_rewind   = fetch_valid && fetch_class && !fetch_late && normal_count == 2'd3;
+    wire       read_dropped    = read_class ? normal_rewind : priority_rewind;
 
     wire [7:0] store_address = urgent ? {1'b0, priority_sequence} : {1'b1, normal_sequence};
     wire [7:0] fetch_address = priority_refill ? {1'b0, priority_read} : {1'b1, normal_read};
@@ -527,8 +524,8 @@ module neighbor_relay #(
                     normal_read <= normal_read + 7'd1;
             end
 
-            read_valid     <= priority_refill || normal_refill;
-            fetch_valid    <= read_valid;
+            read_valid     <= (priority_refill && !priority_rewind) || (normal_refill && !normal_rewind);
+            fetch_valid    <= read_valid && !read_dropped;
             fetch_class    <= read_class;
             fetch_sequence <= read_sequence;
             if (priority_refill) begin
@@ -540,6 +537,10 @@ module neighbor_relay #(
                 read_sequence <= normal_read;
                 normal_read   <= normal_read + 7'd1;
             end
+            if (priority_rewind)
+                priority_read <= fetch_sequence;
+            if (normal_rewind)
+                normal_read <= fetch_sequence;
 
             if (filling && priority_sending != 2'd0)
                 priority_sent <= priority_cache[priority_sending - 2'd1][6:0];
@@ -588,7 +589,7 @@ module neighbor_relay #(
     wire       normal_left    = walk_normal[7] && normal_ahead != 7'd0 && !normal_ahead[6];
     wire [1:0] walk_code      = priority_left ? 2'd2 : normal_left ? 2'd1 : 2'd0;
 
-    wire [1:0] previous_index = walk_previous[1:0];
+    assign     previous_index = walk_previous[1:0];
     wire       previous_bad   = deadline_tag[previous_index] != walk_previous
                              || deadline_valid[previous_index] != 3'd5 || deadline_late[previous_index];
 
@@ -618,7 +619,6 @@ module neighbor_relay #(
 
     initial walking = 1'b0;
 
-    reg        finish;
     wire [9:0] finished_codes = (previous_bad || walk_broken || reset) ? 10'h3FF : walk_codes;
 
     always @(posedge clock) begin

@@ -584,6 +584,97 @@ def v6_second_hit():
     return case(finish(stimulus, frame + 2), doc=v6_second_hit.__doc__)
 
 
+def relay_edge_link_lost():
+    """Lane 0 of edge link 7 held at 0 across a header; the right output sends codes 3 until the relock."""
+    stimulus = start("barrel")
+    header = header_after(FIRST_FRAME + 120)
+    down_ns = float(slot_start_ns(header - 4))
+    stimulus.lane_event(7, 0, "down", down_ns, down_ns + 10 * float(SLOT_NS))
+
+    # The full search relocks the link 66 header periods after the lost header
+    relock = header + 66 * SLOTS_PER_HEADER
+    relock_frame = (5 * relock) // 6
+    for frame in range(FIRST_FRAME, relock_frame + 12, 7):
+        stimulus.add_hit(frame, frame % 16, 0, 240, 20)
+        stimulus.add_hit(frame, (frame + 3) % 16, 15, 260, 30)
+    return case(finish(stimulus, relock_frame + 44), doc=relay_edge_link_lost.__doc__)
+
+
+def relay_expiring_queue():
+    """Priority edge hits of link 0 in every slot; nine that expire together sit between queued hits."""
+    rng = random.Random(5)
+    stimulus = start("barrel")
+    target = 305
+    used = set()
+
+    def slots_from(slot):
+        while True:
+            if slot % SLOTS_PER_HEADER:
+                yield slot
+            slot += 1
+
+    def place(slot, frame, energy):
+        row = next(row for row in range(16) if (frame, row) not in used)
+        used.add((frame, row))
+        stimulus.add_hit(frame, row, 0, energy, rng.randrange(64), slot=slot)
+
+    # Six superframes of hits of the newest frame keep three hits waiting
+    # after every composition. Superframe target - 1 sends the last three of
+    # the first 18, and leaves two of the newest frame, nine of frames with
+    # deadline target - 1 and more of the newest frame behind them.
+    first = target - 6
+    slots = slots_from(6 * first - 9)
+    kinds = ["newest"] * 18 + ["newest"] * 2 + ["expiring"] * 9 + ["newest"] * 31
+    expiring = [frame for frame in range(5 * target - 40, 5 * target)
+                if relay_deadline(frame, 28) == target - 1]
+    for number, kind in enumerate(kinds):
+        slot = next(slots)
+        if kind == "newest":
+            frame = (5 * slot) // 6
+            if number >= 29:
+                # later hits have deadlines one to six superframes ahead
+                eligible = -(-(slot + 4) // 6)
+                frame = rng.choice([frame for frame in range(frame - 28, frame + 1) if slot <= slot_last(frame, 28)
+                                    and relay_deadline(frame, 28) > eligible])
+        else:
+            frame = expiring[(number - 20) % len(expiring)]
+            assert slot <= slot_last(frame, 28) and -(-(slot + 4) // 6) <= target - 1
+        place(slot, frame, rng.randint(60, 900))
+    return case(finish(stimulus, (5 * slot) // 6 + 12), doc=relay_expiring_queue.__doc__)
+
+
+# The core reset ends so that the count that runs after it is 64 K frames
+# behind the board time, K not a multiple of 5. The count loaded by the next
+# sync then continues its frame number modulo 64 but not modulo 5.
+RESTART_FRAME = 64 * 22
+
+
+def relay_restart_after_load():
+    """Core reset whose free count continues the next load modulo 64; edge hits every slot after the flush."""
+    # At PIN_OFFSET 38 header 1 reaches the pins at 792 ns, so the links are
+    # held to 1,000 ns and search from header 2 as in the other cases
+    stimulus = start("barrel", hold_links=False, PIN_OFFSET=38, SEND_WINDOW=25)
+    stimulus.reset(0, "link_left", 1000)
+    random_hits(stimulus, random.Random(27), FIRST_FRAME, 8, 2)
+    stimulus.reset(32 * RESTART_FRAME - 332, "core", 300)
+    resync = RESTART_FRAME + 20
+    stimulus.sync(32 * resync, resync)
+
+    # One edge hit a slot, links 0 and 7 in turn, each of the newest frame of its slot
+    slot = slot_open(resync + 136)
+    used = set()
+    for number in range(72):
+        while slot % SLOTS_PER_HEADER == 0:
+            slot += 1
+        frame = (5 * slot) // 6
+        column = 0 if number % 2 == 0 else 15
+        row = next(row for row in range(16) if (frame, column, row) not in used)
+        used.add((frame, column, row))
+        stimulus.add_hit(frame, row, column, 80 + 7 * number, 20, slot=slot)
+        slot += 1
+    return case(finish(stimulus, (5 * slot) // 6 + 40), doc=relay_restart_after_load.__doc__)
+
+
 # =============================================================================
 # Frame number wrap
 # =============================================================================
@@ -684,6 +775,9 @@ def registry():
         "window_end_burst_left":     (window_end_burst, ("left",), "V2"),
         "window_end_burst_right":    (window_end_burst, ("right",), "V2"),
         "v6_second_hit":             (v6_second_hit, (), "V6"),
+        "relay_edge_link_lost":      (relay_edge_link_lost, (), "relay"),
+        "relay_expiring_queue":      (relay_expiring_queue, (), "relay"),
+        "relay_restart_after_load":  (relay_restart_after_load, (), "relay"),
     }
 
 

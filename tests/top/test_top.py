@@ -218,3 +218,25 @@ def test_v6_second_hit(simulator):
     """V6: a second hit of an edge tower after the first was relayed, and a second halo hit of
     one tower, are dropped; clusters and superframes keep the first."""
     check("v6_second_hit", simulator)
+
+
+# =============================================================================
+# Relay
+# =============================================================================
+
+def test_relay_edge_link_lost(simulator):
+    """Relay: edge link 7 is lost across a header and relocks after a full search; the right
+    output sends codes 3 for the whole outage."""
+    check("relay_edge_link_lost", simulator)
+
+
+def test_relay_expiring_queue(simulator):
+    """Relay: nine priority hits that expire together sit between queued hits; the next
+    superframe still carries three hits and the codes and discards match the model."""
+    check("relay_expiring_queue", simulator)
+
+
+def test_relay_restart_after_load(simulator):
+    """Relay: a core reset whose free count continues the next load modulo 64 but not modulo 5,
+    PIN_OFFSET 38 and SEND_WINDOW 25; every edge hit after the flush leaves in its superframe."""
+    check("relay_restart_after_load", simulator)

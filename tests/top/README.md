@@ -123,7 +123,7 @@ time includes the 6 us lead-in, and the run time is the Verilator
 simulation alone, measured on one core against the top as it stood when the
 bench was brought up (section 7). The `r9_r10_clock_loss` and
 `flush_word_at_switch` rows were measured later, with three cases running
-side by side.
+side by side, and the `relay_*` rows with two or three.
 
 | Case                          | Covers | Content                                                     | Simulated (us) | Run (s) |
 |-------------------------------|--------|-------------------------------------------------------------|---------------:|--------:|
@@ -157,6 +157,9 @@ side by side.
 | `v2_edge_burst_left`, `_right` | V2    | two boards, eight priority edge hits in the latest relay-eligible slots toward the right, then toward the left, then both ways in one frame, each with a competing edge tower on the other board | 96.4 | 6.3, 6.9 |
 | `window_end_burst_left`, `_right` | V2 | two boards, eight priority edge hits in the last slots of the send window on both edges of one frame, the latest of them relay-late, with inner neighbors of the two seeds | 96.1 | 9.9, 8.3 |
 | `v6_second_hit`               | V6     | a second hit of an edge tower on each side 20 slots after the first was relayed, and a second halo hit of one tower three superframes after the first | 95.4 | 5.7 |
+| `relay_edge_link_lost`        | relay  | lane 0 of edge link 7 at 0 for 10 slots across a header, full search, codes 3 on the right output until the relock, edge hits on both sides | 99.6 | 8.7 |
+| `relay_expiring_queue`        | relay  | a priority edge hit of link 0 in every slot for 60 slots, nine of them expiring together between queued hits, the rest with deadlines one to six superframes ahead | 57.6 | 3.8 |
+| `relay_restart_after_load`    | relay  | `PIN_OFFSET` 38 and `SEND_WINDOW` 25, a core reset whose free count continues the next load modulo 64 but not modulo 5, then an edge hit in every slot on links 0 and 7 in turn | 61.4 | 3.9 |
 
 R7 is a synthesis figure and has no case here. The run times of the rows
 with a locked halo were measured with the reworked neighbor link, six

@@ -122,9 +122,12 @@ which returns to 0 after a core reset.
 
 Counters are 32 bits unless stated and wrap. They keep their values
 through every domain reset and clear only at power-up and on
-``COUNTER_CLEAR``. The default MAC address is locally administered and
-holds the default IPv4 address in its low four bytes. Every address not
-listed above, and every address from 0x800 up, is unmapped.
+``COUNTER_CLEAR``. ``RELAY_DISCARD`` counts the edge hits that the relay
+discards by the rules of the specification's section 4.4, and not the
+hits that a load or a core reset empties from its queues. The default MAC
+address is locally administered and holds the default IPv4 address in its
+low four bytes. Every address not listed above, and every address from
+0x800 up, is unmapped.
 
 4 Meeting Requests
 ==================

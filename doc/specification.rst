@@ -560,19 +560,24 @@ frames *N*\ :sub:`0`\ (*q*) = 5 *q* - ``SEND_WINDOW`` - 2 to
   *N*\ :sub:`0`\ (*q*) + 4. All five are 3 if the edge link is invalid
   (section 3.7) for any frame of superframe *q* - 1, or a hit of such a
   frame was relay-late. Otherwise the code of a frame is 2 if one of its
-  priority hits was discarded or is still queued after the hit slots of
-  *q* are filled, else 1 if the same holds for a normal hit, else 0.
+  priority hits is still queued after the hit slots of *q* are filled,
+  else 1 if one of its normal hits is, else 0. These hits are discarded
+  at the next composition.
 
 The validity of a frame is known at the sender by 254 ns after its close,
 and a relay-late hit by 238 ns, while the codes of superframe *q* + 1 are
 composed at least 280 ns after the close of any frame of *q*. The codes
-of *q* itself are composed too early for either, which is why they travel
-one superframe later as the all-3 rule.
+of *q* itself can be composed before either is known, which is why they
+travel one superframe later as the all-3 rule. A relay-late hit of frame
+*N* is counted as discarded when it reaches the relay and never changes
+the code of *N* in *q*\ :sub:`dead`\ (*N*), even when it arrives before
+those codes are written.
 
 A load empties the relay at a fixed core cycle, *s* + 21, where *s* is the
 core cycle in which the start bit of the loading sync falls. A superframe
-composed in that cycle or later carries no hits, and one whose codes are
-written after it (composition cycle + 18 > *s* + 21) has codes 3.
+of the old count whose codes are written after that cycle (composition
+cycle + 18 > *s* + 21) has codes 3. Superframes composed from that cycle
+until the grid of the new count are not specified (section 4.3).
 
 4.5 Receiver rules
 ------------------
@@ -1190,7 +1195,9 @@ count. It clears the map store (section 5.4) in 512 core cycles, which
 end 4,256 ns after the start bit, before frame *F* + 134 opens at 4,288
 ns. Hits and status records that arrive during the flush, or that
 belong to a frame below *F* + 134, are discarded. The engine and relay
-queues are emptied at the load.
+queues are emptied at the load. Busy rises one core cycle after the load
+takes effect, 8 ns after the start of frame *F* + 5 on ``core_phase`` 0
+and 12 ns after it on phase 1.
 
 A trigger word is formed in the core cycle that starts 52 ns before its
 first bit reaches the pins (56 ns with the two-bit shift). The load takes
@@ -1203,6 +1210,10 @@ On phase 1 a word whose first bit is due exactly 52 ns after that start
 uses the two-bit shift and is formed 4 ns before it, so it is an old-count
 word. A word in progress at the switch is finished, and a new-count word
 whose first bit would fall inside it is not sent.
+A frame of the old count whose word would fall after the switch is never
+released and is not counted in ``CANDIDATE_FRAMES``. A seed of such a
+frame that an engine dropped before the load is counted in ``SEED_DROP``,
+and a seed still queued at the load is not.
 Every later word for a frame below *F* + 134 is a flush word. From
 frame *F* + 134 on, whose whole send window opens after the clear,
 frames are normal, subject to link validity. Frame *F* + 133 has no
@@ -2408,20 +2419,20 @@ superframe number on, so no deadline compare is needed in the other
 cycles.
 
 Out of context one link as built is above this allocation and misses
-both clock targets (run record 2026-12-22-ooc-neighbor-protocol). The
-table below gives the last build, on three placement seeds.
+both clock targets (run record 2026-12-24-relay-defects). The table below
+gives the last build, on three placement seeds.
 
 .. table:: One neighbor link out of context
 
    ==========================  ========================  ==========
    Quantity                    Measured                  Target
    ==========================  ========================  ==========
-   LUT positions               4,509                     1,800
-   Flip-flops                  2,054                     1,500
+   LUT positions               4,613                     1,800
+   Flip-flops                  2,061                     1,500
    ``DPR16X4``                 74                        --
    Block RAMs                  1                         2
-   ``core_clock`` (MHz)        124.60, 129.89, 131.37    167
-   ``link_clock`` (MHz)        176.40, 183.25, 180.47    200
+   ``core_clock`` (MHz)        128.60, 125.71, 122.99    167
+   ``link_clock`` (MHz)        172.38, 175.07, 160.21    200
    ==========================  ========================  ==========
 
 15.4 Map builder and map store

@@ -107,12 +107,14 @@ module neighbor_relay #(
     wire        table_busy   = edge_hit || status;
 
     // Clear pointer, moved in cycles without a record write. It carries the
-    // superframe and the frame modulo 5 of the frame that it clears. While
-    // records are refused (reset, no count, flush) it is held at frame F - 2
-    // of the timeline, and it walks from there once they are taken again.
-    // Every load of the count or of the configuration falls inside a flush,
-    // so the walk starts from the count and SEND_WINDOW that the records
-    // use. The first normal frame is at least F + 1 when the flush ends.
+    // superframe and the frame modulo 5 of the frame that it clears, and it
+    // is set from the timeline in every cycle of a reset or a flush (the flush
+    // input is also high without a frame count). After a flush it walks from
+    // frame F - 2, because the first normal frame is at least F + 1 when the
+    // flush ends and older records are dropped. After a reset alone it walks
+    // the whole table from frame F - 57. Every load of the count or of the
+    // configuration falls inside a flush, so no entry that a record reads
+    // keeps a superframe or SEND_WINDOW from before it.
     reg  [5:0]  clear_target;
 
     always @(posedge clock)
@@ -121,8 +123,9 @@ module neighbor_relay #(
     reg  [5:0]  clear_pointer;
     reg  [2:0]  clear_fifth;
     reg  [3:0]  clear_sf;
-    wire        restart      = reset || !running || flushing;
+    wire        restart      = reset || flushing;
     wire        start_early  = (board_fifth < 3'd2);
+    wire        whole_table  = !flushing;
 
     // slack = floor((frame mod 5 + SEND_WINDOW + 2) / 5), one register per
     // frame mod 5
@@ -151,9 +154,9 @@ module neighbor_relay #(
 
     always @(posedge clock) begin
         if (restart) begin
-            clear_pointer <= board_frame - 6'd2;
+            clear_pointer <= board_frame - (whole_table ? 6'd57 : 6'd2);
             clear_fifth   <= start_early ? board_fifth + 3'd3 : board_fifth - 3'd2;
-            clear_sf      <= board_superframe - {3'd0, start_early};
+            clear_sf      <= board_superframe - {3'd0, start_early} - (whole_table ? 4'd11 : 4'd0);
         end else if (clearing) begin
             clear_pointer <= clear_pointer + 6'd1;
             clear_fifth   <= (clear_fifth == 3'd4) ? 3'd0 : clear_fifth + 3'd1;

@@ -622,30 +622,27 @@ def relay_expiring_queue():
     # after every composition. Superframe target - 1 sends the last three of
     # the first 18, and leaves two of the newest frame, nine of frames with
     # deadline target - 1 and more of the newest frame behind them.
-    first = target - 6
-    slots = slots_from(6 * first - 9)
-    kinds = ["newest"] * 18 + ["newest"] * 2 + ["expiring"] * 9 + ["newest"] * 31
+    slots = slots_from(6 * (target - 6) - 9)
     expiring = [frame for frame in range(5 * target - 40, 5 * target)
                 if relay_deadline(frame, 28) == target - 1]
-    for number, kind in enumerate(kinds):
+    for number in range(60):
         slot = next(slots)
-        if kind == "newest":
-            frame = (5 * slot) // 6
-            if number >= 29:
-                # later hits have deadlines one to six superframes ahead
-                eligible = -(-(slot + 4) // 6)
-                frame = rng.choice([frame for frame in range(frame - 28, frame + 1) if slot <= slot_last(frame, 28)
-                                    and relay_deadline(frame, 28) > eligible])
-        else:
+        frame = (5 * slot) // 6
+        if 20 <= number < 29:
             frame = expiring[(number - 20) % len(expiring)]
             assert slot <= slot_last(frame, 28) and -(-(slot + 4) // 6) <= target - 1
+        elif number >= 29:
+            # later hits have deadlines one to six superframes ahead
+            eligible = -(-(slot + 4) // 6)
+            frame = rng.choice([frame for frame in range(frame - 28, frame + 1) if slot <= slot_last(frame, 28)
+                                and relay_deadline(frame, 28) > eligible])
         place(slot, frame, rng.randint(60, 900))
     return case(finish(stimulus, (5 * slot) // 6 + 12), doc=relay_expiring_queue.__doc__)
 
 
-# The core reset ends so that the count that runs after it is 64 K frames
-# behind the board time, K not a multiple of 5. The count loaded by the next
-# sync then continues its frame number modulo 64 but not modulo 5.
+# The core reset ends about 64 K frames into the board time, 64 K not a
+# multiple of 5, so that the count loaded by the next sync continues the
+# frame number of the free count modulo 64 but not modulo 5.
 RESTART_FRAME = 64 * 22
 
 

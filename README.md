@@ -112,7 +112,7 @@ carries this table) unless a run record or another commit is named.
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | met | every case of `tests/top` passes: 38 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 41 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link and one digitizer link; not met by the core, the map store, the neighbor links, the eight digitizer links together, the readout and the host port's RGMII clocks (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
@@ -238,9 +238,10 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    core reaches 142.84 to 163.00 MHz (barrel) and 143.29 to 151.31 MHz
    (endcap), on the window memory read into the window test and the edge
    compares; the map store 163.29 MHz on seed 1 after the ownership
-   codes; the neighbor link 119.90 to 130.82 MHz on the core clock and
-   175.87 to 182.98 MHz on the link clock, on the relay's refill decision
-   and the superframe rules; the eight digitizer links in one netlist
+   codes; the neighbor link 122.99 to 128.60 MHz on the core clock and
+   160.21 to 175.07 MHz on the link clock, on the relay's cache inputs
+   and the receiver's alignment search (run record
+   2026-12-24-relay-defects); the eight digitizer links in one netlist
    186.19 to 196.35 MHz on the link clock, on the shared search signals
    (one link alone 207.00 to 220.12); the readout 152.86 to 159.29 MHz;
    the host port's `rgmii_rx` 151.65 to 158.43 MHz after the reset gating
@@ -251,9 +252,9 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    the core leaves combinationally from the block RAM output registers
    and is timed by no out-of-context run. The run records of 2026-12-23
    hold the figures.
-9. **Top-level cases.** Every case of `tests/top` matches the model: 38
+9. **Top-level cases.** Every case of `tests/top` matches the model: 41
    design cases of `test_top.py`, seven cases of `test_resets.py` and the
-   eight bench self-checks (tree 385de02). The send bit of a superframe
+   eight bench self-checks (run record 2026-12-24-relay-defects). The send bit of a superframe
    depends on the phase of the link clock against board time
    (specification section 4.3); no case loses a number of reference
    edges that is not a multiple of five, so that part of the model is not
@@ -346,26 +347,30 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     within a run, so a change of either is never compared, and a send
     window of 0 lies outside the proof of the lock-frame validity rule.
 21. **Neighbor link.** Discards past their deadline are counted right
-    after the composition of *q*, not at *q* + 1. The queue refill drops
-    at most one expired entry per cycle, so a burst of more than about 17
-    expired entries in one superframe leaves too few entries for the
-    composition; no test covers it. Queue heads are checked for expiry
-    only after a composition. The codes cross into the link domain as a
-    held value sampled 21 link cycles after their load, covered by a
-    testbench assertion only. The all-3 rule needs the link status
-    records within 17 core cycles, not checked against the digitizer
-    link. The frame and halo row tables are cleared for about 62 cycles
-    after a reset or a jump, inside the flush. A correct training pattern
-    at a shifted offset inside the receiver window locks by design.
-    `HALO_DOUBLE_HIT` is counted in the link but has no read path in the
-    register bank. The relay drops status records of
-    frames below the first normal frame after a load, a compare on its
-    core-clock input path, which already misses its target. The sender
-    restarts its whitening seed when the superframe number moves past
-    send cycle 8 after a load, and sends a superframe whose seed does not
-    match its number as zeros. Specification section 8.3 says an
-    unsynchronized sender sends code 3, where section 4.2 says it sends
-    zeros; the RTL and the model send zeros.
+    after the composition of *q*, not at *q* + 1. The queue refill fetches
+    one entry per cycle for both classes together, so more than 12 expired
+    entries ahead of the next sendable one between two compositions leave
+    too few entries for the next composition (`relay_expiring_queue` has
+    nine, run record 2026-12-24-relay-defects). Queue heads are checked
+    for expiry only after a composition. The codes cross into the link
+    domain as a held value sampled 21 link cycles after their load,
+    covered by a testbench assertion only. The all-3 rule needs the link
+    status records within 17 core cycles, not checked against the
+    digitizer link. The relay's frame table is held during a reset or a
+    flush and walks about eight entries when the flush ends, which relies
+    on every load of the count or the configuration falling inside a
+    flush. The halo row table is cleared for about 62 cycles after a reset
+    or a jump, inside the flush. A correct training pattern at a shifted
+    offset inside the receiver window locks by design. `HALO_DOUBLE_HIT`
+    is counted in the link but has no read path in the register bank. The
+    relay drops status records of frames below the first normal frame
+    after a load, a compare on its core-clock input path, which already
+    misses its target. The sender restarts its whitening seed when the
+    superframe number moves past send cycle 8 after a load, and sends a
+    superframe whose seed does not match its number as zeros.
+    Specification section 8.3 says an unsynchronized sender sends code 3,
+    where section 4.2 says it sends zeros; the RTL and the model send
+    zeros.
 22. **Map store.** The status tables are 64 frames deep and the one-hit
     tracker exact only while the map read lags the board frame by fewer
     than 64 frames. The endcap writers hold their eight seed thresholds in
@@ -427,3 +432,15 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     on its anchored phase after a reset, which changes every divider in
     simulation; `make test` and the four-state run pass with it, and no
     other effect was looked for.
+27. **Model differences found by probes.** The model counts `SEED_DROP`
+    only for frames whose words are sent, so it leaves out the seeds of
+    old-count frames that the engines dropped before a load when the words
+    of those frames fall after the switch. The RTL counts them, as the
+    specification's section 8.4 states (the two 64-seed frames of
+    `r6_back_to_back` with a load 50 frames later: model 0, RTL 32). With
+    `PIN_OFFSET` 38 and `link_left` held to 900 ns, header 1 reaches the
+    pins at 792 ns, inside the reset, and the RTL's digitizer receivers
+    lock before the model's (a hit of frame 1340 is written in the RTL and
+    not in the model). No case of `tests/top` covers either, and
+    `relay_restart_after_load` holds the links to 1,000 ns (run record
+    2026-12-24-relay-defects).

@@ -357,12 +357,13 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     covered by a testbench assertion only. The all-3 rule needs the link
     status records within 17 core cycles, not checked against the
     digitizer link. The relay's frame table is held during a reset or a
-    flush and walks about eight entries when the flush ends, which relies
-    on every load of the count or the configuration falling inside a
-    flush. The halo row table is cleared for about 62 cycles after a reset
-    or a jump, inside the flush. A correct training pattern at a shifted
-    offset inside the receiver window locks by design. `HALO_DOUBLE_HIT`
-    is counted in the link but has no read path in the register bank. The
+    flush. It walks about eight entries when a flush ends, which relies on
+    every load of the count or the configuration falling inside a flush,
+    and the whole table in about 62 cycles after a reset alone. The halo
+    row table is cleared for about 62 cycles after a reset or a jump,
+    inside the flush. A correct training pattern at a shifted offset
+    inside the receiver window locks by design. `HALO_DOUBLE_HIT` is
+    counted in the link but has no read path in the register bank. The
     relay drops status records of frames below the first normal frame
     after a load, a compare on its core-clock input path, which already
     misses its target. The sender restarts its whitening seed when the

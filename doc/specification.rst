@@ -1131,7 +1131,11 @@ The trigger link is in one of three states.
 
 The frame clock runs on at its own phase through a core reset, which
 leaves the link in the unsynchronized state, and takes the frame grid of
-the new count with the first word after the next load.
+the new count with the first word after the next load. Its phase at
+power-up and after a clock loss is arbitrary. At a load the clock word
+in progress is sent whole and ``trig_clk`` stays low until the first
+word of the new count (section 8.4), so every rising edge is followed by
+a whole 16'hFF00.
 
 8 Commands, Flush, Busy and Resets
 ==================================
@@ -1202,7 +1206,10 @@ after the start of frame *F* + 5 on phase 0 and 56 ns after it on phase 1.
 On phase 1 a word whose first bit is due exactly 52 ns after that start
 uses the two-bit shift and is formed 4 ns before it, so it is an old-count
 word. A word in progress at the switch is finished, and a new-count word
-whose first bit would fall inside it is not sent.
+whose first bit would fall inside it is not sent. On a load while
+unsynchronized the word in progress is the frame clock word that started
+before the switch, so which new-count word comes first depends on the
+phase of the frame clock.
 Every later word for a frame below *F* + 134 is a flush word. From
 frame *F* + 134 on, whose whole send window opens after the clear,
 frames are normal, subject to link validity. Frame *F* + 133 has no
@@ -1224,6 +1231,26 @@ holds.
   reset.
 * The readout buffer is above its high-water mark (``READOUT_HIGH``).
 * The reference is lost. This source does not depend on any PLL clock.
+
+Busy falls after the last of its sources ends with the delays below.
+The flush ends when frame *F* + 134 opens, in the core cycle that starts
+at that frame's board time on ``core_phase`` 0 and one ref cycle later on
+``core_phase`` 1.
+
+.. table:: Busy fall
+
+   ===============================  ==========================================
+   Last source                      ``busy_out`` falls
+   ===============================  ==========================================
+   flush                            8 ns after the flush ends, 4,296 ns
+                                    (``core_phase`` 0) or 4,300 ns
+                                    (``core_phase`` 1) after the start bit
+   control domain reset             32 to 40 ns after the reset ends
+   ``readout_high``                 24 ns after it falls
+   core reset, clock loss           not before the flush of the next load
+                                    ends, because the board is then
+                                    unsynchronized
+   ===============================  ==========================================
 
 8.6 Resets
 ----------

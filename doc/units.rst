@@ -405,7 +405,16 @@ the frame's release cycle. ``trigger_link`` takes ``word_valid`` and
 ``word`` (64 bits) once per frame, in the core cycle that the timeline
 gives, and serializes it on ``trig_data`` with the frame clock on
 ``trig_clk``. ``state`` (2 bits: 0 running, 1 unsynchronized, 2 clock
-lost) selects the output state and ``core_phase`` the two-bit shift.
+lost) selects the output state.
+
+Each frame clock word starts with ``clock_start``, and ``shift`` taken
+with it gives the two-bit shift of the word and of its clock. Between
+words the clock is low. ``frame_timeline`` gives ``clock_start`` with
+every release strobe and, while unsynchronized, every frame on the grid
+of the last word, through core resets as well. Its ``word_left`` counts
+what is left of the clock word in progress, so a release whose word would
+start inside it is withheld. The top level delays ``clock_start`` and
+its shift by the cluster queue's three cycles.
 
 4.8 Readout, histograms and scope
 ---------------------------------
@@ -559,6 +568,9 @@ models before the first sync.
    ``neighbor_down``    {"0": [[start_ns, end_ns], ...]}: no signal
    ``resets``           [[t_ns, domain, duration_ns], ...]
    ``clock_loss``       [[t_ns, duration_ns], ...]
+   ``frame_clock_ns``   [t_ns or null, ...]: a rising edge of the frame clock while
+                        unsynchronized, after power-up and after each clock loss;
+                        where absent or null, no clock word is in progress at a load
    ===================  ============================================================
 
 The model's result, also JSON, is what the testbench compares.

@@ -36,6 +36,7 @@ class StimulusData:
     neighbor_slip: dict = field(default_factory=dict)
     resets: list = field(default_factory=list)
     clock_loss: list = field(default_factory=list)
+    frame_clock: list = field(default_factory=list)
     host_in: list = field(default_factory=list)
     first_sync_time: object = None
 
@@ -116,6 +117,9 @@ def parse_stimulus(source):
             raise ValueError(f"unknown reset domain {domain!r}")
         data.resets.append((to_time(time), domain, to_time(duration)))
     data.clock_loss = [(to_time(time), to_time(duration)) for time, duration in source.get("clock_loss", [])]
+    data.frame_clock = [None if time is None else to_time(time) for time in source.get("frame_clock_ns", [])]
+    if len(data.frame_clock) > len(data.clock_loss) + 1:
+        raise ValueError("frame_clock_ns has more entries than power-up and the clock losses")
     data.host_in = [(to_time(time), bytes.fromhex(frame)) for time, frame in source.get("host_in", [])]
     data.first_sync_time = first_sync(data.commands)
     return data

@@ -50,6 +50,7 @@ class Stimulus:
         self.neighbor_pin_offset = {}
         self.resets = []
         self.clock_losses = []
+        self.frame_clock_ns = []
         self.host_in = []
 
     # registers
@@ -203,6 +204,8 @@ class Stimulus:
         }
         if self.host_in:
             data["host_in"] = self.host_in
+        if self.frame_clock_ns:
+            data["frame_clock_ns"] = self.frame_clock_ns
         return data
 
     def to_json(self, path=None, indent=None):

@@ -93,14 +93,37 @@ def word_switch(epoch):
     return epoch.effect + REF_NS * epoch.core_phase + WORD_FORM_NS
 
 
+def free_clock_grid(board, epoch):
+    """Start of one frame clock word on the grid that the unsynchronized
+    frame clock follows before the epoch's load, or None where it is unknown.
+
+    The frame clock takes its own phase at power-up and after each clock
+    loss, which the stimulus gives in frame_clock_ns, and runs on through a
+    core reset on the grid of the last word sent before it."""
+    stimulus = board.stimulus
+    clocks = stimulus.frame_clock
+    events = [(-math.inf, clocks[0] if clocks else None)]
+    for index, (time, _) in enumerate(sorted(stimulus.clock_loss)):
+        events.append((time, clocks[index + 1] if index + 1 < len(clocks) else None))
+    for other in board.epochs:
+        if other.effect < epoch.effect and board.reset_end(other) is not None:
+            words = released_frames(board, other, math.inf)
+            if words:
+                events.append((other.end, words[-1][1]))
+    earlier = [item for item in events if item[0] < epoch.effect]
+    return max(earlier, key=lambda item: item[0])[1]
+
+
 def released_frames(board, epoch, end):
     """Frames released during the epoch and before the run ends.
 
     Words formed before a load follow the old count, so they reach the pins
     up to the word switch of the new count, and the new count starts its
     words there. A new-count word that would start inside the last old-count
-    word is not sent. A word formed before a core reset reaches the trigger
-    link is sent whole. A word that a clock loss would cut is not sent.
+    word, or inside the frame clock word in progress at the switch of a load
+    while unsynchronized, is not sent. A word formed before a core reset
+    reaches the trigger link is sent whole. A word that a clock loss would
+    cut is not sent.
     """
     config = board.config.at(epoch.effect)
     board_effect = epoch.board_time(epoch.effect)
@@ -113,6 +136,10 @@ def released_frames(board, epoch, end):
         old_words = released_frames(board, previous, math.inf)
         if old_words:
             first = max(first, old_words[-1][1] + FRAME_NS)
+    else:
+        grid = free_clock_grid(board, epoch)
+        if grid is not None:
+            first = grid + FRAME_NS * math.ceil((first - grid) / FRAME_NS)
     following = next((other for other in board.epochs
                       if other is not epoch and epoch.ended_by_load and other.effect == epoch.end), None)
     reset = board.reset_end(epoch)

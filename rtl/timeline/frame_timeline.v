@@ -47,6 +47,8 @@ module frame_timeline #(
     output wire [23:0] release_frame,
     output wire        release_flush,
     output reg         release_shift,
+    output wire        clock_start,
+    output wire        clock_shift,
 
     output wire        busy_out,
     output reg  [31:0] flush_count,
@@ -280,7 +282,10 @@ module frame_timeline #(
         end
     end
 
-    initial core_phase = 1'b0;
+    initial begin
+        core_phase = 1'b0;
+        synced     = 1'b0;
+    end
 
     assign frame       = count[25:2];
     assign frame_phase = count[1:0];
@@ -375,21 +380,42 @@ module frame_timeline #(
         end
     end
 
-    // A new-count word whose first bit would fall inside the word in progress
-    // is not sent. word_left is what is left of the last word at the pins,
-    // in ref cycles, counted from where a word of this cycle would start
-    // without the shift.
+    // ------------------------------------------------------------------------
+    // Frame clock words
+    // ------------------------------------------------------------------------
+
+    // Every frame clock word at the pins starts with a clock_start strobe,
+    // which reaches the trigger link with the release strobe's delay. While
+    // unsynchronized the words repeat every frame on the grid of the last
+    // one, through core resets as well, so none of these registers has a
+    // reset. While synchronized only released words start one.
+    reg  [1:0] clock_step;
+    reg        clock_held;
     reg  [3:0] word_left;
     wire       release_due = synced && release_count[1:0] == 2'd0;
+    wire       clock_free  = !synced && clock_step == 2'd0;
 
+    // A new-count word whose first bit would fall inside the clock word in
+    // progress is not sent. word_left is what is left of that word at the
+    // pins, in ref cycles, counted from where a word of this cycle would
+    // start without the shift.
     always @(posedge clock) begin
-        if (reset)
-            word_left <= 4'd0;
-        else if (release_valid)
-            word_left <= 4'd6 + {3'd0, release_shift};
+        clock_step <= clock_start ? 2'd1 : clock_step + 2'd1;
+        clock_held <= clock_shift;
+        if (clock_start)
+            word_left <= 4'd6 + {3'd0, clock_shift};
         else
             word_left <= (word_left > 4'd2) ? word_left - 4'd2 : 4'd0;
     end
+
+    initial begin
+        clock_step = 2'd0;
+        clock_held = 1'b0;
+        word_left  = 4'd0;
+    end
+
+    assign clock_start    = release_valid || clock_free;
+    assign clock_shift    = release_valid ? release_shift : clock_held;
 
     assign map_read_valid = strobe_enable && read_count[1:0] == 2'd0;
     assign map_read_frame = read_count[25:2];

@@ -293,7 +293,8 @@ module corrientes_top #(
     wire        synced, core_phase, config_update, discard, flushing, map_clear;
     wire [23:0] frame;
     wire [1:0]  frame_phase;
-    wire        map_read_valid, release_valid, release_flush, release_shift;
+    wire        map_read_valid, release_valid, release_flush;
+    wire        clock_start, clock_shift;
     wire [23:0] map_read_frame, release_frame;
     wire        busy_core;
     wire [31:0] flush_count, sync_match_count;
@@ -333,7 +334,9 @@ module corrientes_top #(
         .release_valid      (release_valid),
         .release_frame      (release_frame),
         .release_flush      (release_flush),
-        .release_shift      (release_shift),
+        .release_shift      (),
+        .clock_start        (clock_start),
+        .clock_shift        (clock_shift),
         .busy_out           (busy_core),
         .flush_count        (flush_count),
         .sync_match_count   (sync_match_count),
@@ -754,25 +757,33 @@ module corrientes_top #(
     // Bit 1 gates the pins at once, bit 0 is the core's own state
     wire [1:0] trigger_state = {ref_lost, !synced};
 
-    // The shift of each release strobe is delayed by the cluster queue's
-    // three cycles from release_valid to word_valid, so that it reaches the
-    // trigger link with its word.
-    reg [2:0] word_shift_delay;
-    always @(posedge core_clk)
-        word_shift_delay <= {word_shift_delay[1:0], release_shift};
+    // Frame clock strobes and their shift are delayed by the cluster queue's
+    // three cycles from release_valid to word_valid, so that they reach the
+    // trigger link with their word. They run on through a core reset.
+    reg [2:0] clock_start_delay, clock_shift_delay;
+    always @(posedge core_clk) begin
+        clock_start_delay <= {clock_start_delay[1:0], clock_start};
+        clock_shift_delay <= {clock_shift_delay[1:0], clock_shift};
+    end
+
+    initial begin
+        clock_start_delay = 3'd0;
+        clock_shift_delay = 3'd0;
+    end
 
     trigger_link trigger (
-        .clock      (core_clk),
-        .reset      (core_reset),
-        .edge_clock (trig_eclk),
-        .gear_reset (trig_gear_reset),
-        .word_valid (word_valid),
-        .word       (word),
-        .state      (trigger_state),
-        .shift      (word_shift_delay[2]),
-        .lane_bits  (),
-        .trig_data  (trig_data),
-        .trig_clk   (trig_clk)
+        .clock       (core_clk),
+        .reset       (core_reset),
+        .edge_clock  (trig_eclk),
+        .gear_reset  (trig_gear_reset),
+        .word_valid  (word_valid),
+        .word        (word),
+        .state       (trigger_state),
+        .clock_start (clock_start_delay[2]),
+        .shift       (clock_shift_delay[2]),
+        .lane_bits   (),
+        .trig_data   (trig_data),
+        .trig_clk    (trig_clk)
     );
 
     // ==================================================================

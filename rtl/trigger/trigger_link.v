@@ -19,6 +19,7 @@ module trigger_link #(
     input  wire        word_valid,
     input  wire [63:0] word,
     input  wire [1:0]  state,
+    input  wire        clock_start,
     input  wire        shift,
 
     output wire [19:0] lane_bits,
@@ -67,21 +68,23 @@ module trigger_link #(
         data_enable = 1'b0;
     end
 
-    // The frame clock runs on through a core reset at its own phase, which is
-    // the unsynchronized pattern, so it has no reset. After a clock loss it
-    // stays at zero until the core reset that the loss holds has ended.
+    // Each frame clock word starts with clock_start, with or without a word,
+    // and the clock stays low between words. The timeline sends the strobes
+    // through a core reset as well, so the clock runs on at its own phase and
+    // has no reset. After a clock loss it stays at zero until the core reset
+    // that the loss holds has ended.
     reg clock_quiet;
 
     always @(posedge clock) begin
-        if (word_valid && !reset)
+        if (clock_start)
             clock_hold <= 16'hFF00;
         else
-            clock_hold <= {clock_hold[11:0], clock_hold[15:12]};
+            clock_hold <= {clock_hold[11:0], 4'd0};
         clock_quiet <= lost_sync || (clock_quiet && reset);
     end
 
     initial begin
-        clock_hold  = 16'hFF00;
+        clock_hold  = 16'd0;
         clock_quiet = 1'b0;
     end
 
@@ -90,8 +93,8 @@ module trigger_link #(
     // ------------------------------------------------------------------------
 
     // Lane l = 0 to 3 carries word bits 16 l + 15 to 16 l, lane 4 the clock.
-    // The shift is taken with each word, so that a change of core_phase at a
-    // load moves neither the word in progress nor its frame clock.
+    // The shift is taken with each frame clock word, so that a change of
+    // core_phase at a load moves neither the word in progress nor its clock.
     reg         word_shift;
     reg  [19:0] group;
     reg  [9:0]  previous;
@@ -117,7 +120,7 @@ module trigger_link #(
     end
 
     always @(posedge clock) begin
-        if (word_valid && !reset)
+        if (clock_start)
             word_shift <= shift;
     end
 

@@ -7,6 +7,7 @@ import functools
 
 import pytest
 
+from corrientes_model import BoardRun, Stimulus
 from scenario import SYNC_FRAME, Scenario
 from timeline import FLUSH_FRAMES_AFTER_SYNC, release_ns, words_around_sync
 from word_formats import pack_command, pack_trigger, unpack_trigger
@@ -103,3 +104,36 @@ def test_bad_command_words_ignored():
         if frame >= FIRST_NORMAL:
             assert unpack_trigger(word)["flush"] == 0, frame
     assert result.raw["busy"] == reference.raw["busy"]
+
+
+def first_words(core_phase, frame_clock_ns, reset_ns=None):
+    stimulus = Stimulus("barrel", end_ns=6400, core_phase=core_phase)
+    stimulus.sync(256, SYNC_FRAME)
+    if reset_ns is not None:
+        stimulus.reset(reset_ns, "core", 200)
+        stimulus.sync(32 * 170 + 24, 170)
+    if frame_clock_ns is not None:
+        stimulus.frame_clock_ns = frame_clock_ns
+    return [release for _, release, _ in BoardRun(stimulus).run()["trigger"]]
+
+
+@pytest.mark.parametrize("core_phase", (0, 1))
+@pytest.mark.parametrize("frame_clock_ns, first", [(None, 488), (456, 488), (464, 520), (480, 488)])
+def test_frame_clock_word_at_first_load(core_phase, frame_clock_ns, first):
+    """Section 8.4: a new-count word that would start inside the frame clock word in progress at
+    the switch of a load while unsynchronized is not sent."""
+    clock = None if frame_clock_ns is None else [frame_clock_ns]
+    assert first_words(core_phase, clock)[0] == first
+
+
+def test_frame_clock_grid_kept_through_core_reset():
+    """Sections 7.3 and 8.4: after a core reset the frame clock keeps the grid of the last word,
+    so a load six ref cycles off it loses its first new-count word."""
+    words = first_words(0, [456], reset_ns=4800)
+    before = [release for release in words if release < 4800]
+    after = [release for release in words if release > 5000]
+    switch = 32 * 170 + 24 + 160 + 52
+    assert before[-1] % 32 == 8
+    # The word due 20 ns after the switch would start inside the clock word
+    # from switch - 4 ns on the old grid
+    assert after[0] == switch + 20 + 32

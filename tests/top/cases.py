@@ -397,6 +397,41 @@ def flush_word_at_switch():
     return case(finish(stimulus, FIRST_FRAME + 1), doc=flush_word_at_switch.__doc__)
 
 
+def frame_clock_at_load(core_phase):
+    """The frame clock word in progress at a load is finished and the new-count word that would
+    start inside it is not sent: the first sync after power-up, a sync after a core reset and a
+    sync that moves a running count."""
+    # The frame clock of this bench rises at 20 + 32 k ns (core_phase 0) or
+    # 24 + 32 k ns (core_phase 1) before the first sync, in line with the
+    # switch of a sync on a frame boundary. A first sync two ref cycles
+    # late puts the first new-count word inside the clock word in progress.
+    stimulus = Stimulus("barrel", core_phase=core_phase)
+    stimulus.set_register("CLASS0_MASK", 0)
+    stimulus.set_register("PIN_OFFSET", 3 + core_phase)
+    stimulus.sync(SYNC_NS + 8, SYNC_FRAME)
+    stimulus.reset(0, "link_left", 20000)
+
+    # Core reset after the first flush, 16 ns before the first bit of a word
+    # (core_reset_word_boundary covers a later one), then a sync off the grid
+    # that the frame clock keeps through the reset
+    stimulus.reset(32 * (SYNC_FRAME + 150) + 12 + 4 * core_phase, "core", 200)
+    resync = SYNC_FRAME + 170
+    stimulus.sync(32 * resync + 4 * (4 + core_phase), resync)
+
+    # A sync off the running count
+    moved = resync + 150
+    stimulus.sync(32 * moved + 8, moved)
+    return case(finish(stimulus, moved + 140), doc=frame_clock_at_load.__doc__)
+
+
+def core_reset_word_boundary():
+    """A core reset 20 ns before the first bit of a word, which the word's handover precedes."""
+    stimulus = start("barrel", hold_links=False, PIN_OFFSET=3)
+    stimulus.reset(0, "link_left", 8000)
+    stimulus.reset(32 * (SYNC_FRAME + 150), "core", 200)
+    return case(finish(stimulus, SYNC_FRAME + 175), doc=core_reset_word_boundary.__doc__)
+
+
 def link_loss_relock():
     """Link 3 loses its signal for 200 ns in mid-period and relocks alone at the next header."""
     stimulus = start("barrel")
@@ -667,6 +702,9 @@ def registry():
         "stuck_lane_after_header":   (stuck_lane_after_header, (), "errors"),
         "hits_during_flush":         (hits_during_flush, (), "R8"),
         "flush_word_at_switch":      (flush_word_at_switch, (), "R8"),
+        "frame_clock_at_load_0":     (frame_clock_at_load, (0,), "R8"),
+        "frame_clock_at_load_1":     (frame_clock_at_load, (1,), "R8"),
+        "core_reset_word_boundary":  (core_reset_word_boundary, (), "resets"),
         "link_loss_relock":          (link_loss_relock, (), "errors"),
         "reset_core":                (domain_reset, ("core",), "resets"),
         "reset_control":             (domain_reset, ("control",), "resets"),

@@ -487,6 +487,98 @@ def check_time(bench, board_ns, sim_ps, failures, what):
     return board_ns
 
 
+def clock_levels(logs):
+    """trig_clk level of every bit that a logged frame slot covers."""
+    entries = logs["trigger.log"]
+    levels = {}
+    slots = [(bit, "ff00") for bit, _, _ in entries["TW"]] + [(bit, clock) for bit, _, clock, _ in entries["TC"]]
+    for bit, clock in slots:
+        value = int(clock, 16)
+        for position in range(16):
+            levels[int(bit) + position] = (value >> (15 - position)) & 1
+    return levels
+
+
+def rising_edges(levels, low_ns, high_ns):
+    """Bits at which trig_clk rises, for words that lie inside [low_ns, high_ns)."""
+    return [bit for bit in sorted(levels) if levels[bit] and levels.get(bit - 1) == 0
+            and low_ns <= 2 * bit and 2 * bit + 32 <= high_ns]
+
+
+def free_clock_windows(result, end_ns):
+    """Spans in which the frame clock runs alone with a phase of its own: from
+    power-up, and from 1 us after each clock-lost state, to the next load."""
+    effects = sorted(board_fraction(epoch["effect_ns"]) for epoch in result["debug"]["epochs"])
+    states = result["trigger_state"]
+    starts = [Fraction(0)]
+    for (_, before), (moment, _) in zip(states, states[1:]):
+        if before == "clock_lost":
+            starts.append(board_fraction(moment) + 1000)
+    windows = []
+    for start in starts:
+        following = [effect for effect in effects if effect > start]
+        windows.append((start, min(following[0] if following else end_ns, end_ns)))
+    return windows
+
+
+def measure_frame_clock(result, logs, end_ns, report):
+    """Board time of one rising edge of the free-running frame clock after
+    power-up and after each clock loss, as the stimulus field frame_clock_ns."""
+    levels = clock_levels(logs)
+    phases = []
+    failures = []
+    for low, high in free_clock_windows(result, end_ns):
+        edges = rising_edges(levels, low, high)
+        if not edges:
+            failures.append(f"no frame clock word seen between {float(low)} and {float(high)} ns, "
+                            f"so its phase is unknown")
+            phases.append(None)
+            continue
+        if any((bit - edges[0]) % 16 for bit in edges):
+            failures.append(f"frame clock not periodic between {float(low)} and {float(high)} ns")
+        phases.append(2 * edges[0])
+    report.append("frame clock while unsynchronized, measured: rising edges at "
+                  + ", ".join("unknown" if phase is None else f"{phase} + 32 k ns" for phase in phases))
+    return phases, failures
+
+
+def compare_frame_clock(result, logs, end_ns, report):
+    """Every rising edge of trig_clk starts a whole 16'hFF00 word whose data is
+    the model's word of that bit, or zero where the model has none."""
+    levels = clock_levels(logs)
+    entries = logs["trigger.log"]
+    words = {int(bit): int(word, 16) for bit, _, word in entries["TW"]}
+    expected = {int(board_fraction(release) / 2): int(word, 16) for _, release, word in result["trigger"]
+                if board_fraction(release) % 2 == 0}
+
+    # Edges near a clock-lost state change are left out, as in the state check
+    states = result["trigger_state"]
+    changes = [board_fraction(moment) for moment, value in states if value == "clock_lost"]
+    changes += [board_fraction(moment) for (_, before), (moment, _) in zip(states, states[1:])
+                if before == "clock_lost"]
+    edges = rising_edges(levels, 0, end_ns)
+    checked = 0
+    for bit in edges:
+        if any(low - 32 <= 2 * bit < low + 1000 for low in changes):
+            continue
+        checked += 1
+        pattern = [levels.get(bit + position) for position in range(16)]
+        if pattern != [1] * 8 + [0] * 8:
+            shown = "".join("x" if level is None else str(level) for level in pattern)
+            report.append(f"frame clock: {checked} words checked")
+            return [f"frame clock word cut: trig_clk from {2 * bit} ns reads {shown}, not 16'hFF00"]
+        data = words.get(bit)
+        if data is None or data != expected.get(bit, 0):
+            report.append(f"frame clock: {checked} words checked")
+            seen = "nothing" if data is None else describe_trigger(data) if data else "0"
+            return [f"frame clock word at {2 * bit} ns carries {seen}, expected "
+                    f"{describe_trigger(expected[bit]) if bit in expected else '0'}"]
+    report.append(f"frame clock: {checked} words checked")
+    if not checked:
+        return ["no frame clock word seen in the run"]
+    return []
+
+
 def compare_trigger(result, logs, bench, end_ns, report):
     entries = logs["trigger.log"]
     frames = {}
@@ -843,7 +935,7 @@ def compare_host(result, stimulus, logs, bench, report):
 # Playback of the expected outputs
 # =============================================================================
 
-PLANTS = ("word", "release", "busy", "superframe", "idle")
+PLANTS = ("word", "release", "busy", "superframe", "idle", "cut")
 
 
 def write_playback(directory, result, end_ns, bench, plant=None):
@@ -870,6 +962,12 @@ def write_playback(directory, result, end_ns, bench, plant=None):
         lost = state_at(states, moment) == "clock_lost"
         frames[moment] = ("0000" if lost else "ff00", words.get(moment, 0))
         moment += 32
+
+    # A cut fault runs the clock of the slot before the first word into it,
+    # as a word that starts inside a clock word would
+    if plant == "cut" and starts:
+        before = max(moment for moment in frames if moment < starts[0])
+        frames[before] = ("fffc", 0)
     lines = [f"F {int(moment / 2)} {clock} {word:016x}" for moment, (clock, word) in sorted(frames.items())]
     busy = [list(change) for change in result["busy"]]
     if plant == "busy" and len(busy) > 1:
@@ -979,7 +1077,17 @@ def run_case(source, name, simulator="verilator", bench=None, timeout=1800, imag
               f"{stimulus.get('core_phase', 0)}, {end_ns / 1000:.2f} us of board time"]
     if compiled.skeleton:
         problems.append("the real top rtl/top/corrientes_top.v does not exist, the pin skeleton was simulated")
+
+    # The frame clock's phase at power-up and after a clock loss is the
+    # board's own, so the model takes it from the run unless the case fixes it.
+    if "frame_clock_ns" not in stimulus:
+        phases, unknown = measure_frame_clock(result, logs, end_ns, report)
+        problems += unknown
+        measured = dict(copy.deepcopy(stimulus), frame_clock_ns=phases)
+        result = BoardRun(measured).run()
+        (directory / "result.json").write_text(json.dumps(result, indent=1))
     failures = list(problems)
+    failures += compare_frame_clock(result, logs, end_ns, report)
     failures += compare_trigger(result, logs, settings, end_ns, report)
     failures += compare_busy(result, logs, settings, end_ns, report)
     failures += compare_neighbor(result, logs, settings, report, neighbor_from_ns)

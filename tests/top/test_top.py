@@ -47,8 +47,9 @@ def test_bench_passes_replayed_model(simulator):
 @pytest.mark.smoke
 @pytest.mark.parametrize("plant", PLANTS)
 def test_bench_catches_planted_fault(simulator, plant):
-    """Bench: a flipped word bit, a release one ref cycle late, a late busy edge or a flipped
-    superframe bit in the replayed outputs must fail the comparison."""
+    """Bench: a flipped word bit, a release one ref cycle late, a late busy edge, a flipped
+    superframe bit, a set idle bit or a cut frame clock word in the replayed outputs must fail
+    the comparison."""
     outcome = run_case(build_case("clean_cluster_barrel"), f"bench_playback_{plant}", simulator, playback=plant)
     assert not outcome.passed, outcome.report
 
@@ -169,6 +170,18 @@ def test_hits_during_flush(simulator):
 def test_flush_word_at_switch(simulator):
     """R8: the first word of the new count leaves exactly 52 ns after the load and is a flush word."""
     check("flush_word_at_switch", simulator)
+
+
+@pytest.mark.parametrize("core_phase", (0, 1))
+def test_frame_clock_at_load(simulator, core_phase):
+    """R8: the frame clock word in progress at a load is finished whole and a new-count word
+    that would start inside it is not sent, after power-up, after a core reset and while running."""
+    check(f"frame_clock_at_load_{core_phase}", simulator)
+
+
+def test_core_reset_word_boundary(simulator):
+    """Resets: a word whose first bit is due 20 ns after a core reset starts is sent whole."""
+    check("core_reset_word_boundary", simulator)
 
 
 def test_link_loss_relock(simulator):

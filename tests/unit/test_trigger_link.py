@@ -60,12 +60,24 @@ def test_planted_shift_order_is_caught(tmp_path):
 
 
 def test_planted_stopped_frame_clock_is_caught(tmp_path):
-    # A frame clock that stops between words must fail the testbench
+    # A frame clock that starts only with words must fail the testbench
     text = SOURCE.read_text()
-    planted = text.replace("clock_hold <= {clock_hold[11:0], clock_hold[15:12]};",
-                           "clock_hold <= {clock_hold[11:0], 4'd0};")
+    planted = text.replace("if (clock_start)\n            clock_hold <= 16'hFF00;",
+                           "if (word_valid && !reset)\n            clock_hold <= 16'hFF00;")
     assert planted != text
     source = tmp_path / "trigger_link.v"
     source.write_text(planted)
     code, output = run(build("planted_clock", source), ["+shift=0"])
     assert "FAIL" in output and "frame clock" in output, output
+
+
+def test_planted_free_running_frame_clock_is_caught(tmp_path):
+    # A frame clock that repeats by itself between spaced words must fail
+    text = SOURCE.read_text()
+    planted = text.replace("clock_hold <= {clock_hold[11:0], 4'd0};",
+                           "clock_hold <= {clock_hold[11:0], clock_hold[15:12]};")
+    assert planted != text
+    source = tmp_path / "trigger_link.v"
+    source.write_text(planted)
+    code, output = run(build("planted_rotation", source), ["+shift=1"])
+    assert "FAIL" in output and "frame clock word between words" in output, output

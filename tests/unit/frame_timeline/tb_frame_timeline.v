@@ -66,6 +66,8 @@ module tb_frame_timeline;
     wire [23:0] release_frame;
     wire        release_flush;
     wire        release_shift;
+    wire        clock_start;
+    wire        clock_shift;
     wire        busy_out;
     wire [31:0] flush_count;
     wire [31:0] sync_match_count;
@@ -102,6 +104,8 @@ module tb_frame_timeline;
         .release_frame     (release_frame),
         .release_flush     (release_flush),
         .release_shift     (release_shift),
+        .clock_start       (clock_start),
+        .clock_shift       (clock_shift),
         .busy_out          (busy_out),
         .flush_count       (flush_count),
         .sync_match_count  (sync_match_count)
@@ -257,12 +261,14 @@ module tb_frame_timeline;
     reg     word_aligned;
     reg     word_clear;
     integer last_pin = -1000;
+    integer last_clock = -1;
 
     always @(posedge clock) begin
         settled_from = truth_effect + 8;
         if (!reset && ^{synced, frame, frame_phase, core_phase, config_update, discard, flushing,
                         map_clear, map_read_valid, map_read_frame, release_valid, release_frame,
-                        release_flush, release_shift, busy_out, flush_count, sync_match_count} === 1'bx)
+                        release_flush, release_shift, clock_start, clock_shift, busy_out, flush_count,
+                        sync_match_count} === 1'bx)
             fail("unknown value on an output");
         if (reset) begin
             if (reset_held && release_valid) fail("release strobe during reset");
@@ -332,7 +338,13 @@ module tb_frame_timeline;
                 release_count = 0;
             end
         end
-        if (release_valid) last_pin = 2 * cycle + OUTPUT_LATENCY + release_shift;
+        if (clock_start) last_pin = 2 * cycle + OUTPUT_LATENCY + clock_shift;
+
+        // Frame clock words every frame on one grid while unsynchronized,
+        // resets included, and only with a released word while synchronized
+        if (last_clock >= 0 && clock_start !== (release_valid || (!synced && (cycle - last_clock) % 4 == 0)))
+            fail("frame clock word start");
+        if (clock_start) last_clock = cycle;
         reset_held  <= reset;
     end
 

@@ -32,6 +32,9 @@ module tb_trigger_link;
     reg  [1:0]  state = 2'd1;
     reg         shift_input = 1'b0;
     reg         scramble = 1'b0;
+    reg         gap_check = 1'b0;
+    reg  [1:0]  clock_step = 2'd0;
+    wire        clock_start;
     wire        clock;
     wire [19:0] lane_bits;
     wire [3:0]  trig_data;
@@ -51,14 +54,21 @@ module tb_trigger_link;
         .reset      (reset),
         .edge_clock (edge_clock),
         .gear_reset (gear_reset),
-        .word_valid (word_valid),
-        .word       (word),
-        .state      (state),
-        .shift      (shift_input),
-        .lane_bits  (lane_bits),
-        .trig_data  (trig_data),
-        .trig_clk   (trig_clk)
+        .word_valid  (word_valid),
+        .word        (word),
+        .state       (state),
+        .clock_start (clock_start),
+        .shift       (shift_input),
+        .lane_bits   (lane_bits),
+        .trig_data   (trig_data),
+        .trig_clk    (trig_clk)
     );
+
+    // Frame clock strobes as the timeline gives them, with each word and,
+    // while unsynchronized, every frame on the grid of the last one
+    assign clock_start = (word_valid && !reset) || (state == 2'd1 && clock_step == 2'd0);
+
+    always @(posedge clock) clock_step <= clock_start ? 2'd1 : clock_step + 2'd1;
 
     // ------------------------------------------------------------------------
     // Expected streams
@@ -133,12 +143,22 @@ module tb_trigger_link;
     real    last_rise = -1.0;
     integer free_edges = 0;
 
+    integer recent;
+    reg     at_word;
+
     always @(posedge trig_clk) begin
         if ($realtime > free_from && $realtime < free_until) begin
             if (last_rise > free_from && $realtime - last_rise != 32.0) fail("frame clock period without words");
             free_edges = free_edges + 1;
         end
         last_rise = $realtime;
+
+        // Between words spaced out while synchronized the clock stays low
+        at_word = 1'b0;
+        for (recent = 0; recent < 16; recent = recent + 1)
+            if (recent < words_in && $realtime - first_bit[recent] < 1.0 && first_bit[recent] - $realtime < 1.0)
+                at_word = 1'b1;
+        if (gap_check && !at_word) fail("frame clock word between words");
     end
 
     // ------------------------------------------------------------------------
@@ -148,6 +168,15 @@ module tb_trigger_link;
     task send_words;
         input integer frames;
         input integer sent;
+        begin
+            send_spaced(frames, sent, 0);
+        end
+    endtask
+
+    task send_spaced;
+        input integer frames;
+        input integer sent;
+        input integer gap;
         integer f, k;
         begin
             for (f = 0; f < frames; f = f + 1) begin
@@ -164,7 +193,7 @@ module tb_trigger_link;
                 word_valid = 1'b0;
                 // only the shift handed over with a word may count
                 if (scramble) shift_input = !shift_setting[0];
-                for (k = 0; k < 2; k = k + 1) @(negedge clock);
+                for (k = 0; k < 2 + gap; k = k + 1) @(negedge clock);
             end
         end
     endtask
@@ -185,6 +214,16 @@ module tb_trigger_link;
         scramble = 1'b1;
         send_words(10, 1);
         scramble = 1'b0;
+
+        // Words spaced by one to three extra cycles, as at a load
+        gap_check = 1'b1;
+        send_spaced(1, 1, 1);
+        send_spaced(1, 1, 2);
+        send_spaced(1, 1, 3);
+        send_spaced(1, 1, 2);
+        send_spaced(3, 1, 0);
+        repeat (8) @(negedge clock);
+        gap_check = 1'b0;
 
         // Unsynchronized, data held at zero, frame clock kept
         @(negedge clock);

@@ -103,7 +103,7 @@ carries this table) unless a run record or another commit is named.
 | Item | State | Figure or reason |
 |---|---|---|
 | Specification, interface, unit and review documents | met | `doc/`, parsed by `make check-docs` |
-| Bit-exact model and its tests | met | 230 pass, none listed as a miss; the model sends and receives the neighbor protocol of the specification's section 4, applies the ownership rule of 4.6 and has every clock domain's reset |
+| Bit-exact model and its tests | met | 239 pass, none listed as a miss; the model sends and receives the neighbor protocol of the specification's section 4, applies the ownership rule of 4.6 and has every clock domain's reset |
 | Murphi models | met | map store and the edge exchange of section 4; `make model` and its eleven seeded faults passed at 39a34a4 (run record 2026-12-23-model-check) |
 | Pin, bank and clock plan | met | skeleton placed, routed and packed on seeds 1 to 4 (`flow/skeleton.sh`) |
 | Units built | met | eight digitizer links with one shared header timing unit, two neighbor links on the protocol of section 4, 72 map RAMs with per-hit fields and halo codes, core with the boundary-hit seed test, the ownership rule and window memories for both images, eight engines with twelve multipliers each, queue, retimer, trigger link, commands, flush, busy, host port with the register protocol, readout, time histograms and scope |
@@ -112,7 +112,7 @@ carries this table) unless a run record or another commit is named.
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | met | every case of `tests/top` passes: 38 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
+| Top-level testbench against the model | open | 40 of 41 design cases, 7 domain reset cases and 9 bench self-checks pass; `core_reset_word_boundary` is a listed miss (run record 2026-12-24-frame-clock-at-load, known issues 9, 27 and 28) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link and one digitizer link; not met by the core, the map store, the neighbor links, the eight digitizer links together, the readout and the host port's RGMII clocks (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
@@ -251,10 +251,12 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    the core leaves combinationally from the block RAM output registers
    and is timed by no out-of-context run. The run records of 2026-12-23
    hold the figures.
-9. **Top-level cases.** Every case of `tests/top` matches the model: 38
+9. **Top-level cases.** Every case of `tests/top` but
+   `core_reset_word_boundary` (known issue 27) matches the model: 40
    design cases of `test_top.py`, seven cases of `test_resets.py` and the
-   eight bench self-checks (tree 385de02). The send bit of a superframe
-   depends on the phase of the link clock against board time
+   nine bench self-checks (run record 2026-12-24-frame-clock-at-load).
+   Every rising edge of `trig_clk` must start a whole 16'hFF00. The send
+   bit of a superframe depends on the phase of the link clock against board time
    (specification section 4.3); no case loses a number of reference
    edges that is not a multiple of five, so that part of the model is not
    exercised. The halo locks at frame 2720, so the edge cases run to
@@ -427,3 +429,22 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     on its anchored phase after a reset, which changes every divider in
     simulation; `make test` and the four-state run pass with it, and no
     other effect was looked for.
+27. **Trigger word at a core reset.** The trigger link takes a word at
+    the end of the cycle in which `word_valid` is high, 32 ns after the
+    release strobe, where the specification's section 11 and the model
+    hand it over 16 ns after the strobe. A core reset that starts 20 to
+    36 ns before a word's first bit (24 to 40 ns with the two-bit shift)
+    therefore keeps from the pins a word that both send whole.
+    `core_reset_word_boundary` (reset 20 ns before a word) is a listed
+    miss. The other reset cases start their resets outside that window.
+28. **Frame clock phase at a load.** The frame clock takes a phase of
+    its own at power-up and after a clock loss, and that phase decides
+    whether the first new-count word of the next load is sent. The
+    top-level comparison reads it from the run and gives it to the model,
+    so the cases check the rule of section 8.4 at the phase that the
+    bench produces (20 and 24 ns after each 32 ns frame boundary on
+    `core_phase` 0 and 1), not a phase the model predicts. After a core
+    reset the model follows the grid of the last word sent; where a
+    reset keeps from the pins every word of a count that has just been
+    loaded, the RTL follows the grid of those words' release strobes and
+    the model the earlier one, which no case reaches.

@@ -24,10 +24,12 @@ The bench modules under `sim/tb/` are listed below.
 
 ## 2 Board Time
 
-Board time is the stimulus time axis. The first sync of every case has its
-start bit at 32 *F* ns with payload *F*, so the stimulus times are board
-times as the Delayed-Cluster Trigger Board Specification, section 2.2,
-defines them. The bench simulates board time *t* at
+Board time is the stimulus time axis. The first sync of every case but
+`frame_clock_at_load_*` has its start bit at 32 *F* ns with payload *F*, so
+the stimulus times are board times as the Delayed-Cluster Trigger Board
+Specification, section 2.2, defines them. In those two cases it comes 8 ns
+late, so board time runs 8 ns behind the stimulus time until a later sync
+moves it again. The bench simulates board time *t* at
 
   simulation time = `lead_ns` + *t* + `ref_drift_ps` sin(2 pi *t* / `ref_drift_period_ns`)
 
@@ -96,6 +98,7 @@ exit or a time-out fails it.
 
 | Check              | Rule                                                                        |
 |--------------------|-----------------------------------------------------------------------------|
+| frame clock        | every rising edge of `trig_clk` is followed by a whole 16'hFF00, and the data under it is the model's word of that bit or zero; edges within 32 ns before and 1 us after a clock-lost state change are left out |
 | trigger words      | every word of the model, exact in value and in the bit of its release       |
 | trigger link state | every frame slot inside one model state: unsynchronized gives 16'hFF00 and zero data, clock lost gives zero on both; slots at a state change, the 1 us clock-loss detection time and the 1 us gearing restart after the PLL relock are left out and counted |
 | frame coverage     | frame slots tile the run from board time 0                                  |
@@ -104,6 +107,13 @@ exit or a time-out fails it.
 | neighbor idle      | without a frame count, outside `link_right` resets, every whole bit period reads 0 |
 | counters           | every counter of the model, read from the register bank's inputs at `end_ns` |
 
+The frame clock takes a phase of its own at power-up and after a clock
+loss, and at a load that phase decides whether the first word of the new
+count falls inside the clock word in progress. Unless the stimulus gives
+`frame_clock_ns`, the comparison reads the phase from the rising edges
+logged before each load, reports it, and runs the model again with it. A
+span without a rising edge or with edges off one 32 ns grid fails the case.
+
 A failure names the first mismatching frame or superframe with the
 expected and seen fields decoded (a superframe after removing the
 whitening of its number, with its check and training pattern), and where the expected value was seen
@@ -111,10 +121,11 @@ nearby, its offset. Readout events are not compared, because the bench has
 no PHY model.
 
 The bench is checked by replaying the model's own outputs through
-`tb_playback_top` (`--playback clean` passes) and by five planted faults,
+`tb_playback_top` (`--playback clean` passes) and by six planted faults,
 which must each fail: a flipped word bit, a release one ref cycle late, a
-busy edge 300 ns late, a flipped superframe bit and one set bit on a
-neighbor output before the first sync.
+busy edge 300 ns late, a flipped superframe bit, one set bit on a
+neighbor output before the first sync and a frame clock word cut by the
+first word.
 
 ## 5 Cases
 
@@ -123,7 +134,8 @@ time includes the 6 us lead-in, and the run time is the Verilator
 simulation alone, measured on one core against the top as it stood when the
 bench was brought up (section 7). The `r9_r10_clock_loss` and
 `flush_word_at_switch` rows were measured later, with three cases running
-side by side.
+side by side, and the `frame_clock_at_load_*` and `core_reset_word_boundary`
+rows one at a time on a loaded machine.
 
 | Case                          | Covers | Content                                                     | Simulated (us) | Run (s) |
 |-------------------------------|--------|-------------------------------------------------------------|---------------:|--------:|
@@ -145,6 +157,8 @@ side by side.
 | `r11_divider_phase_0`, `_1`   | R11    | the same stimulus on both divider phases                    | 51.8 | 1.5, 1.7 |
 | `stuck_lane_after_header`     | errors | energy lane stuck after a header, loss and relock           | 53.8 | 2.1 |
 | `flush_word_at_switch`        | R8     | pin offset 3, so the first new-count word leaves exactly 52 ns after the first load | 51.7 | 2.4 |
+| `frame_clock_at_load_0`, `_1` | R8     | the first new-count word falls inside the frame clock word in progress at the first load, at a load after a core reset and at a load that moves the running count, so each is not sent; digitizer links held in reset | 23.0 | 1.2, 1.2 |
+| `core_reset_word_boundary`    | resets | core reset 20 ns before the first bit of a word, which must be sent whole (a listed miss) | 13.9 | 0.6 |
 | `link_loss_relock`            | errors | one link without signal for 200 ns, relock alone            | 53.8 | 1.5 |
 | `reset_core`                  | resets | core reset in mid-traffic, a sync in the first ref cycle after, a later sync | 58.4 | 2.2 |
 | `reset_control`               | resets | control reset, an accept during it, `COUNTER_CLEAR` in the first control cycle after | 53.3 | 1.9 |

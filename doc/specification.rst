@@ -1132,10 +1132,10 @@ The trigger link is in one of three states.
 The frame clock runs on at its own phase through a core reset, which
 leaves the link in the unsynchronized state, and takes the frame grid of
 the new count with the first word after the next load. Its phase at
-power-up and after a clock loss is arbitrary. At a load the clock word
-in progress is sent whole and ``trig_clk`` stays low until the first
-word of the new count (section 8.4), so every rising edge is followed by
-a whole 16'hFF00.
+power-up and after a clock loss is arbitrary, and after a clock loss it
+resumes with a whole word. At a load the clock word in progress is sent
+whole and ``trig_clk`` stays low until the first word of the new count
+(section 8.4), so every rising edge is followed by a whole 16'hFF00.
 
 8 Commands, Flush, Busy and Resets
 ==================================

@@ -71,8 +71,9 @@ module trigger_link #(
     // Each frame clock word starts with clock_start, with or without a word,
     // and the clock stays low between words. The timeline sends the strobes
     // through a core reset as well, so the clock runs on at its own phase and
-    // has no reset. After a clock loss it stays at zero until the core reset
-    // that the loss holds has ended.
+    // has no reset. After a clock loss it stays at zero until the first word
+    // that starts after the core reset held by the loss, so that it does not
+    // resume in the middle of a word.
     reg clock_quiet;
 
     always @(posedge clock) begin
@@ -80,7 +81,7 @@ module trigger_link #(
             clock_hold <= 16'hFF00;
         else
             clock_hold <= {clock_hold[11:0], 4'd0};
-        clock_quiet <= lost_sync || (clock_quiet && reset);
+        clock_quiet <= lost_sync || (clock_quiet && (reset || !clock_start));
     end
 
     initial begin

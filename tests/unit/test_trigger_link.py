@@ -81,3 +81,15 @@ def test_planted_free_running_frame_clock_is_caught(tmp_path):
     source.write_text(planted)
     code, output = run(build("planted_rotation", source), ["+shift=1"])
     assert "FAIL" in output and "frame clock word between words" in output, output
+
+
+def test_planted_clock_resuming_mid_word_is_caught(tmp_path):
+    # A frame clock that resumes after a clock loss in the middle of a word must fail
+    text = SOURCE.read_text()
+    planted = text.replace("clock_quiet <= lost_sync || (clock_quiet && (reset || !clock_start));",
+                           "clock_quiet <= lost_sync || (clock_quiet && reset);")
+    assert planted != text
+    source = tmp_path / "trigger_link.v"
+    source.write_text(planted)
+    code, output = run(build("planted_quiet", source), ["+shift=0"])
+    assert "FAIL" in output and "frame clock high time" in output, output

@@ -14,6 +14,7 @@ module tb_trigger_link;
 
     integer shift_setting;
     integer seed;
+    integer step;
 
     initial begin
         if (!$value$plusargs("shift=%d", shift_setting)) shift_setting = 0;
@@ -66,7 +67,7 @@ module tb_trigger_link;
 
     // Frame clock strobes as the timeline gives them, with each word and,
     // while unsynchronized, every frame on the grid of the last one
-    assign clock_start = (word_valid && !reset) || (state == 2'd1 && clock_step == 2'd0);
+    assign clock_start = (word_valid && !reset) || (state[0] && clock_step == 2'd0);
 
     always @(posedge clock) clock_step <= clock_start ? 2'd1 : clock_step + 2'd1;
 
@@ -145,6 +146,14 @@ module tb_trigger_link;
 
     integer recent;
     reg     at_word;
+    real    rise_at = -1.0;
+
+    // Every clock word is high for eight bits, unless a clock loss cuts it
+    always @(negedge trig_clk) begin
+        if (rise_at > 0.0 && !($realtime >= lost_at && $realtime < lost_at + 20.0)
+            && ($realtime - rise_at < 15.5 || $realtime - rise_at > 16.5))
+            fail("frame clock high time");
+    end
 
     always @(posedge trig_clk) begin
         if ($realtime > free_from && $realtime < free_until) begin
@@ -152,6 +161,8 @@ module tb_trigger_link;
             free_edges = free_edges + 1;
         end
         last_rise = $realtime;
+
+        rise_at = $realtime;
 
         // Between words spaced out while synchronized the clock stays low
         at_word = 1'b0;
@@ -165,10 +176,13 @@ module tb_trigger_link;
     // Sequence
     // ------------------------------------------------------------------------
 
+    // Words on the grid of the frame clock, as the timeline releases them:
+    // the first one comes a whole number of clock words after the last
     task send_words;
         input integer frames;
         input integer sent;
         begin
+            while (clock_step != 2'd3) @(negedge clock);
             send_spaced(frames, sent, 0);
         end
     endtask
@@ -293,23 +307,26 @@ module tb_trigger_link;
         repeat (4) @(negedge clock);
         send_words(10, 1);
 
-        // Clock lost, with the core in reset as well
-        @(negedge clock);
-        state = 2'd2;
-        lost_at    = $realtime;
-        zero_from  = $realtime + 20.0;
-        zero_until = 1.0e9;
-        repeat (3) @(negedge clock);
-        reset = 1'b1;
-        repeat (80) @(negedge clock);
-        zero_until = $realtime;
-        state = 2'd1;
-        reset = 1'b0;
-        repeat (4) @(negedge clock);
-        state = 2'd0;
-        repeat (4) @(negedge clock);
-        send_words(10, 1);
-        repeat (12) @(negedge clock);
+        // Clock lost, with the core in reset as well, ending at each step of
+        // the frame clock word
+        for (step = 0; step < 4; step = step + 1) begin
+            @(negedge clock);
+            state = 2'd3;
+            lost_at    = $realtime;
+            zero_from  = $realtime + 20.0;
+            zero_until = 1.0e9;
+            repeat (3) @(negedge clock);
+            reset = 1'b1;
+            repeat (80 + step) @(negedge clock);
+            zero_until = $realtime;
+            state = 2'd1;
+            reset = 1'b0;
+            repeat (12) @(negedge clock);
+            state = 2'd0;
+            repeat (4) @(negedge clock);
+            send_words(10, 1);
+            repeat (12) @(negedge clock);
+        end
 
         $display("checked %0d data samples and %0d zero samples over %0d words",
                  data_checked, zero_checked, words_in);

@@ -10,7 +10,9 @@ the first new-count word restarted it wherever it fell. The timeline's
 so it knew nothing of the clock word in progress and let the first word
 go. A load while synchronized cut the clock as well, because the rotation
 started a clock word four cycles after the last old-count word, inside
-the gap before the first new one.
+the gap before the first new one. After a clock loss the clock came back
+when the core reset ended, which could fall inside a clock word, so the
+first word after the relock could be cut at its start.
 
 ## 2 Fix
 
@@ -23,6 +25,8 @@ clock word in progress at the switch is withheld, and the next one goes.
 The top level delays `clock_start` and its shift by the cluster queue's
 three cycles, and the trigger link loads 16'hFF00 on `clock_start` and
 shifts zeros in otherwise, so the clock stays low in the gap at a load.
+After a clock loss the link keeps the clock at zero until the first
+`clock_start` after the core reset.
 
 The model takes the clock's phase at power-up and after each clock loss
 from the stimulus field `frame_clock_ns`, follows the grid of the last
@@ -56,12 +60,24 @@ frame_clock_at_load_0, 8f69fcb RTL
 
 ```
 pytest -q -n 3 --dist load tests/top
-56 passed, 1 xfailed in 567.70s (0:09:27)
+56 passed, 1 xfailed in 777.76s (0:12:57)
 ```
 
 `r9_r10_clock_loss` measured a second phase after its clock loss,
 52,744 + 32 k ns, 12 ns off the power-up grid, and matched the model with
 it.
+
+The trigger link's unit bench drives `clock_start` as the timeline
+does, sends words spaced by one to three extra cycles, and ends its
+clock loss at each of the four steps of a clock word. Three planted
+faults must fail it: a clock that starts only with words, the old
+rotation (a clock word between spaced words) and the old release of the
+clock after a loss (`frame clock high time` at one of the four steps).
+
+```
+make fourstate
+3 passed in 259.98s (0:04:19)
+```
 
 The busy edges of the same runs gave the delays of the specification's
 section 8.5: busy fell 4,296.05 ns after the start bit of each load on
@@ -88,4 +104,8 @@ up with the switch of a sync on a frame boundary, so the new cases send
 their first sync 8 ns late to put a word inside the clock word. A core
 reset 20 to 36 ns before a word's first bit keeps that word from the pins
 against the specification's section 11 (README known issue 27), seen
-while building these cases and left as a listed miss.
+while building these cases and left as a listed miss. The top-level
+check leaves out the microsecond after a clock-lost state, so the whole
+first word after a relock is checked by the unit bench only. No case
+resets the core before the first word of a new count is sent, where the
+model keeps the earlier grid (README known issue 28).

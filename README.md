@@ -448,3 +448,11 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     reset keeps from the pins every word of a count that has just been
     loaded, the RTL follows the grid of those words' release strobes and
     the model the earlier one, which no case reaches.
+29. **Core reset during the digitizer search.** A core reset at 5,068 ns
+    while the digitizer receivers search (`link_left` released at
+    900 ns, search from header 2) stops the simulation at 5,740 ns on the
+    assertion "delay move in a header window" of
+    `rtl/link/digitizer_receiver.v` in every link. It was seen on a probe
+    of `frame_clock_at_load_0` without its `link_left` hold and not
+    looked into; the top-level cases reset the core only with the links
+    locked or held in reset.

@@ -14,6 +14,7 @@ module tb_trigger_link;
 
     integer shift_setting;
     integer seed;
+    integer step;
 
     initial begin
         if (!$value$plusargs("shift=%d", shift_setting)) shift_setting = 0;
@@ -32,6 +33,9 @@ module tb_trigger_link;
     reg  [1:0]  state = 2'd1;
     reg         shift_input = 1'b0;
     reg         scramble = 1'b0;
+    reg         gap_check = 1'b0;
+    reg  [1:0]  clock_step = 2'd0;
+    wire        clock_start;
     wire        clock;
     wire [19:0] lane_bits;
     wire [3:0]  trig_data;
@@ -51,14 +55,21 @@ module tb_trigger_link;
         .reset      (reset),
         .edge_clock (edge_clock),
         .gear_reset (gear_reset),
-        .word_valid (word_valid),
-        .word       (word),
-        .state      (state),
-        .shift      (shift_input),
-        .lane_bits  (lane_bits),
-        .trig_data  (trig_data),
-        .trig_clk   (trig_clk)
+        .word_valid  (word_valid),
+        .word        (word),
+        .state       (state),
+        .clock_start (clock_start),
+        .shift       (shift_input),
+        .lane_bits   (lane_bits),
+        .trig_data   (trig_data),
+        .trig_clk    (trig_clk)
     );
+
+    // Frame clock strobes as the timeline gives them, with each word and,
+    // while unsynchronized, every frame on the grid of the last one
+    assign clock_start = (word_valid && !reset) || (state[0] && clock_step == 2'd0);
+
+    always @(posedge clock) clock_step <= clock_start ? 2'd1 : clock_step + 2'd1;
 
     // ------------------------------------------------------------------------
     // Expected streams
@@ -133,21 +144,53 @@ module tb_trigger_link;
     real    last_rise = -1.0;
     integer free_edges = 0;
 
+    integer recent;
+    reg     at_word;
+    real    rise_at = -1.0;
+
+    // Every clock word is high for eight bits, unless a clock loss cuts it
+    always @(negedge trig_clk) begin
+        if (rise_at > 0.0 && !($realtime >= lost_at && $realtime < lost_at + 20.0)
+            && ($realtime - rise_at < 15.5 || $realtime - rise_at > 16.5))
+            fail("frame clock high time");
+    end
+
     always @(posedge trig_clk) begin
         if ($realtime > free_from && $realtime < free_until) begin
             if (last_rise > free_from && $realtime - last_rise != 32.0) fail("frame clock period without words");
             free_edges = free_edges + 1;
         end
         last_rise = $realtime;
+
+        rise_at = $realtime;
+
+        // Between words spaced out while synchronized the clock stays low
+        at_word = 1'b0;
+        for (recent = 0; recent < 16; recent = recent + 1)
+            if (recent < words_in && $realtime - first_bit[recent] < 1.0 && first_bit[recent] - $realtime < 1.0)
+                at_word = 1'b1;
+        if (gap_check && !at_word) fail("frame clock word between words");
     end
 
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
+    // Words on the grid of the frame clock, as the timeline releases them:
+    // the first one comes a whole number of clock words after the last
     task send_words;
         input integer frames;
         input integer sent;
+        begin
+            while (clock_step != 2'd3) @(negedge clock);
+            send_spaced(frames, sent, 0);
+        end
+    endtask
+
+    task send_spaced;
+        input integer frames;
+        input integer sent;
+        input integer gap;
         integer f, k;
         begin
             for (f = 0; f < frames; f = f + 1) begin
@@ -164,7 +207,7 @@ module tb_trigger_link;
                 word_valid = 1'b0;
                 // only the shift handed over with a word may count
                 if (scramble) shift_input = !shift_setting[0];
-                for (k = 0; k < 2; k = k + 1) @(negedge clock);
+                for (k = 0; k < 2 + gap; k = k + 1) @(negedge clock);
             end
         end
     endtask
@@ -185,6 +228,16 @@ module tb_trigger_link;
         scramble = 1'b1;
         send_words(10, 1);
         scramble = 1'b0;
+
+        // Words spaced by one to three extra cycles, as at a load
+        gap_check = 1'b1;
+        send_spaced(1, 1, 1);
+        send_spaced(1, 1, 2);
+        send_spaced(1, 1, 3);
+        send_spaced(1, 1, 2);
+        send_spaced(3, 1, 0);
+        repeat (8) @(negedge clock);
+        gap_check = 1'b0;
 
         // Unsynchronized, data held at zero, frame clock kept
         @(negedge clock);
@@ -254,23 +307,26 @@ module tb_trigger_link;
         repeat (4) @(negedge clock);
         send_words(10, 1);
 
-        // Clock lost, with the core in reset as well
-        @(negedge clock);
-        state = 2'd2;
-        lost_at    = $realtime;
-        zero_from  = $realtime + 20.0;
-        zero_until = 1.0e9;
-        repeat (3) @(negedge clock);
-        reset = 1'b1;
-        repeat (80) @(negedge clock);
-        zero_until = $realtime;
-        state = 2'd1;
-        reset = 1'b0;
-        repeat (4) @(negedge clock);
-        state = 2'd0;
-        repeat (4) @(negedge clock);
-        send_words(10, 1);
-        repeat (12) @(negedge clock);
+        // Clock lost, with the core in reset as well, ending at each step of
+        // the frame clock word
+        for (step = 0; step < 4; step = step + 1) begin
+            @(negedge clock);
+            state = 2'd3;
+            lost_at    = $realtime;
+            zero_from  = $realtime + 20.0;
+            zero_until = 1.0e9;
+            repeat (3) @(negedge clock);
+            reset = 1'b1;
+            repeat (80 + step) @(negedge clock);
+            zero_until = $realtime;
+            state = 2'd1;
+            reset = 1'b0;
+            repeat (12) @(negedge clock);
+            state = 2'd0;
+            repeat (4) @(negedge clock);
+            send_words(10, 1);
+            repeat (12) @(negedge clock);
+        end
 
         $display("checked %0d data samples and %0d zero samples over %0d words",
                  data_checked, zero_checked, words_in);

@@ -210,8 +210,12 @@ both give a correct result.
      - The reply goes first. A frame already started is sent to its end.
    * - Write of ``IP_ADDRESS`` or the MAC address while requests wait
      - Each waiting request is answered from the addresses that it was
-       accepted under. Frames that start arriving after the new value
-       takes effect (within 1 us) are checked against it.
+       accepted under: an ARP reply from the MAC address that the
+       receiver held when the request arrived and the IP address that it
+       asked for, an echo
+       or register reply from its request's destination addresses
+       (specification section 9.1). Frames that start arriving after the
+       new value takes effect (within 1 us) are checked against it.
    * - Write of ``HOST_IP_ADDRESS`` and a readout event
      - An event already started finishes to the old destination. The
        learnt host MAC address is forgotten, and later events are

@@ -1477,14 +1477,15 @@ request of the largest size (1,472 bytes of data). A host that waits for
 each reply before it sends the next request never meets an overflow.
 
 Every answer is queued in arrival order behind the requests before it,
-and the transmit buffer sends answers in that order. An ARP reply goes
-to the request's sender hardware address and carries ``MAC_ADDRESS`` and
-the request's target protocol address as sender, and the request's
-sender addresses as target. An echo reply and a register reply go to
-the source MAC and IPv4 address of the request and carry the request's
-destination MAC and IPv4 address as source, so a reply leaves with the
-addresses that its request was accepted under even if these registers
-change meanwhile. An echo reply copies the identifier, sequence number
+and the transmit buffer sends answers in that order. Every answer leaves
+with the addresses that its request was accepted under, even if these
+registers change meanwhile. An ARP reply goes to the request's sender
+hardware address. It carries as sender the ``MAC_ADDRESS`` that the
+``rgmii_rx`` domain held while the request's destination address
+arrived and the request's target protocol address, and as target the
+request's sender addresses. An echo reply and a register reply
+go to the source MAC and IPv4 address of the request and carry the
+request's destination MAC and IPv4 address as source. An echo reply copies the identifier, sequence number
 and data, with type 0 and a new checksum. A register reply leaves from
 UDP port 5000 to the request's source port.
 

@@ -196,7 +196,6 @@ module host_port #(
         .transmit_data          (transmit_write_data),
         .transmit_read_pointer  (transmit_read_pointer),
         .transmit_write_pointer (transmit_write_pointer),
-        .mac_address            (cfg_mac_address),
         .reg_write              (reg_write),
         .reg_read               (reg_read),
         .reg_address            (reg_address),

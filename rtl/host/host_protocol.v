@@ -20,8 +20,6 @@ module host_protocol (
     input  wire [10:0] transmit_read_pointer,
     output reg  [10:0] transmit_write_pointer,
 
-    input  wire [47:0] mac_address,
-
     // register bus
     output reg         reg_write,
     output reg         reg_read,
@@ -132,10 +130,6 @@ module host_protocol (
                            (kind == KIND_ECHO ? 20'h0C501 : 20'h0C511);
         else if (state == ROOM && settle != 2'd0)
             address_sum <= {4'd0, address_sum[15:0]} + {16'd0, address_sum[19:16]};
-
-        // an ARP reply leaves from the board's own address
-        if (state == DECIDE && arp)
-            own_mac <= mac_address;
 
         // the four address words of the IPv4 header checksum
         if (state == CAPTURE && data_valid && !arp &&

@@ -280,13 +280,15 @@ module host_receive #(
     // index decode
     reg [5:0] mac_step;
     reg [7:0] mac_expected;
+    reg [7:0] mac_previous;
 
     always @(posedge clock) begin
         if (state != BODY) begin
             mac_step     <= 6'b000001;
             mac_expected <= mac_address[47:40];
         end else if (data_valid) begin
-            mac_step <= {mac_step[4:0], 1'b0};
+            mac_step     <= {mac_step[4:0], 1'b0};
+            mac_previous <= mac_expected;
             case (1'b1)
                 mac_step[0]: mac_expected <= mac_address[39:32];
                 mac_step[1]: mac_expected <= mac_address[31:24];
@@ -302,9 +304,12 @@ module host_receive #(
     end
 
     always @(posedge clock) begin
+        // take_arp samples the ARP fields two cycles after the frame, so
+        // they are set again only once no frame is closing
         if (state != BODY) begin
-            header_sum  <= 17'd0;
-            arp_fields  <= 1'b1;
+            header_sum <= 17'd0;
+            if (closing == 4'd0)
+                arp_fields <= 1'b1;
         end else if (data_valid) begin
             // addresses and type, all within the first 64 bytes
             if (index[10:6] == 5'd0)
@@ -392,6 +397,11 @@ module host_receive #(
                 buffer_address <= write_pointer[9:0];
                 buffer_data    <= {2'b00, word};
                 write_pointer  <= write_pointer + 11'd1;
+                // The record keeps the address that the destination was
+                // compared with, so that an ARP reply, whose request may be a
+                // broadcast, leaves from the MAC address it was taken under
+                if (mac_step[1] || mac_step[3] || mac_step[5])
+                    buffer_data <= {2'b00, mac_previous, mac_expected};
             end
         end
 

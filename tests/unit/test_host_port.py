@@ -181,6 +181,44 @@ def test_arp_reply():
     expect_counts(outcome, FRAME_COUNT=2)
 
 
+def arp_frame(operation=1, hardware=1, protocol=0x0800, hardware_length=6, protocol_length=4,
+              destination=net.BROADCAST):
+    """ARP frame to the board in the 6 and 4 byte layout, whatever its length fields say."""
+    body = struct.pack(">HHBBH6s4s6s4s", hardware, protocol, hardware_length, protocol_length, operation,
+                       net.HOST_MAC, net.HOST_IP, bytes(6), net.BOARD_IP)
+    return net.ethernet(destination, net.HOST_MAC, 0x0806, body)
+
+
+def test_arp_other_frames_ignored():
+    frames = [arp_frame(operation=2), arp_frame(operation=3, destination=net.BOARD_MAC), arp_frame(hardware=6),
+              arp_frame(protocol=0x86DD), arp_frame(hardware_length=8), arp_frame(protocol_length=16),
+              net.arp_request()]
+    outcome = run("arp_other", frames)
+    assert [reply.kind for reply in outcome.replies] == [0x0806]
+    expect_counts(outcome, FRAME_COUNT=7)
+
+
+def test_arp_reply_from_accepted_address():
+    # The ARP request waits behind a write whose last word changes MAC_LOW,
+    # so it is answered from the address it was taken under, and a later
+    # request from the new one
+    new_low = 0x00C0FFEE
+    words = [50] * 8 + [500] * 8 + [3] * 8 + [40] * 8 + [0xC0A80110, new_low]
+    outcome = run("arp_address_change", [
+        net.write_request(1, 0x010, words),
+        net.arp_request(),
+        ("wait", 8000),
+        net.arp_request(),
+    ])
+    arp = [reply for reply in outcome.replies if reply.kind == 0x0806]
+    assert len(arp) == 2
+    new_mac = net.BOARD_MAC[:2] + new_low.to_bytes(4, "big")
+    for reply, mac in zip(arp, (net.BOARD_MAC, new_mac)):
+        assert reply.source == mac
+        assert reply.data[22:32] == mac + net.BOARD_IP
+    assert outcome.register_replies()[0].register()[:2] == (1, 0x82)
+
+
 @pytest.mark.parametrize("length", [0, 37, 1472])
 def test_icmp_echo(length):
     data = bytes((7 * i + 3) & 0xFF for i in range(length))

@@ -7,7 +7,9 @@ corrientes-l1t Unit Interfaces, section 6, and compares what leaves the pins
 with the bit-exact model run on the same stimulus. `run_case.py` runs the
 model, writes the bench's input files, builds the simulation once per image
 and source content, runs it and compares the logs. `cases.py` builds the
-stimuli and `test_top.py` holds one pytest case per stimulus.
+stimuli and `test_top.py` holds one pytest case per stimulus. The domain
+reset cases are in `test_resets.py` and the host port cases in
+`test_host.py`.
 
 The bench modules under `sim/tb/` are listed below.
 
@@ -19,6 +21,7 @@ The bench modules under `sim/tb/` are listed below.
 | `tb_trigger_receiver` | samples `trig_clk` and `trig_data`, frames on 16'hFF00, logs words      |
 | `tb_busy_monitor`     | logs every change of `busy_out`                                          |
 | `tb_neighbor_capture` | logs the bits of both `nb_tx` pins                                       |
+| `tb_rgmii_phy`        | RGMII PHY, sends the host frames and logs every frame from the board     |
 | `tb_playback_top`     | stand-in board that replays the model's outputs, for the bench self-check |
 | `tb_time.vh`          | board time to simulation time                                            |
 
@@ -65,6 +68,7 @@ The bench reads the files below from `+case_dir`. Times are board time.
 | `lanes.cfg`      | per lane: name, first bit (ps), phase (ps), skew (bits), drift (ps per ms), words |
 | `digNN.hex`, `nbS.hex` | lane bits, 16 a line, first bit in the top position, lane events applied |
 | `commands.txt`   | start ref cycle and 32-bit word in hex                                    |
+| `host_in.txt`    | start of each host frame's preamble (ns), its length and bytes            |
 | `clock_loss.txt` | start and end (ns) of each reference loss                                 |
 | `resets.txt`     | domain (0 core, 1 control, 2 link_left, 3 link_right, 4 rgmii, 5 rgmii_rx alone, 6 rgmii_tx alone), start and end (ns) |
 | `registers.txt`  | time (ns), address and value of each write after the first sync           |
@@ -85,8 +89,9 @@ The plusargs are the following.
 | `+registers=`            |         | register presets (register bank)                  |
 
 The logs are `trigger.log` (`TA`, `TW` and `TC` frames, `TX` unknown pins),
-`busy.log`, `neighbor.log` and `bench.log` (register writes, resets,
-counters, errors and `END`).
+`busy.log`, `neighbor.log`, `host.log` (every frame from the board, with
+the time of its end) and `bench.log` (register writes, resets, counters,
+errors and `END`).
 
 ## 4 Comparison
 
@@ -103,12 +108,12 @@ exit or a time-out fails it.
 | neighbor outputs   | every superframe of the model, whitened as sent, from the bit nearest its send time |
 | neighbor idle      | without a frame count, outside `link_right` resets, every whole bit period reads 0 |
 | counters           | every counter of the model, read from the register bank's inputs at `end_ns` |
+| host frames        | every answer of the model in order, equal except in the model's don't-care bytes and ending after its request; events by payload; a bad FCS only on a frame that an `rgmii_tx` reset cut |
 
 A failure names the first mismatching frame or superframe with the
 expected and seen fields decoded (a superframe after removing the
 whitening of its number, with its check and training pattern), and where the expected value was seen
-nearby, its offset. Readout events are not compared, because the bench has
-no PHY model.
+nearby, its offset.
 
 The bench is checked by replaying the model's own outputs through
 `tb_playback_top` (`--playback clean` passes) and by five planted faults,

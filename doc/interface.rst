@@ -165,6 +165,12 @@ both give a correct result.
        flush, so it takes effect for all units at once (specification
        section 10). A write that meets the start of a load waits for the
        load to end and is taken by the next one. Order free.
+   * - ``CONFIG_CLEAR`` and a configuration load
+     - The clear waits for a load under way to end, like a write. A load
+       that starts while the clear writes the defaults takes the
+       defaults for every word. The clear is answered when the last
+       default is written, so every later read and load sees the
+       defaults (specification section 10).
    * - Register read of a counter and its increment
      - Order free. The read returns the value before or after the
        increment, never a mixture, because counters cross into the

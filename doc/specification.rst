@@ -1842,6 +1842,38 @@ cycles (1,024 ns) from the write. A reset of a domain alone has the
 effects of section 8.6. When several bits are set, the clears are made
 first and the resets start together.
 
+``CONFIG_CLEAR`` waits for a load under way to end, as a configuration
+write does. It then sets the control-domain registers to their defaults
+at once and writes the defaults into the 332 loaded words of the
+configuration memory, one per control cycle (5,312 ns), and its write
+is answered once the last word is written. Every read after its reply
+returns the defaults. A load that starts during these 332 cycles takes
+the default of every word, so no load takes a mixture of old values and
+defaults.
+
+While the board is unsynchronized, loads follow one another, and a
+register request waits for them as the table below gives, in addition
+to the time that the protocol engine takes on an idle board (about
+1.3 us from the end of a one-word read request to the end of its reply
+at the pins). Each word of a configuration write waits for the gap
+after the load under way, which comes about every 2.8 us.
+
+.. table:: Waits for loads while unsynchronized
+
+   ===============================  ================================================
+   Request                          Longest wait
+   ===============================  ================================================
+   read                             none
+   write of *n* configuration       *n* x 3,200 ns (one load of 400 core cycles per
+   words                            word), 204.8 us for 64 words
+   ``CONFIG_CLEAR``                 3,200 ns for the load under way and 5,312 ns
+                                    for the walk, 8,512 ns
+   write of other registers         none
+   ===============================  ================================================
+
+While the board is synchronized, a load runs only at the start of a
+flush, so a request waits for a load only when it meets that one.
+
 The register read path reads the configuration memory, the network
 registers, a small set of status words and the counters, which every
 domain keeps in its own clock and passes to the control domain through

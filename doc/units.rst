@@ -61,6 +61,13 @@ then reads every core-domain configuration address in ascending order
 (0x004 to 0x02F, 0x100 to 0x1FF, 0x200 to 0x21F, 332 words) and
 broadcasts each value on the configuration bus below, one per cycle.
 
+``CONFIG_CLEAR`` waits for a free memory like a register write and then
+writes the default of each of the same 332 addresses, one per control
+cycle. The bank grants a load that is requested during this walk with
+``load_defaults`` set, and holds it with the grant. The loader samples it
+with the grant and then sends the defaults on the bus in place of the
+memory words, which the walk is writing meanwhile.
+
 .. table:: Configuration bus (core domain)
 
    ==================  =====  ==============================================
@@ -474,9 +481,11 @@ unmapped address or a write to a read-only register and, after a read,
 ``reg_read_valid`` with ``reg_read_data``. Only one access is
 outstanding at a time, and ``reg_read_data`` holds its value until the
 next read. A write to the configuration memory waits while
-``config_loader`` holds the memory, at most one load (about 3 us), and
-``CONFIG_CLEAR`` rewrites every memory word with its default in 1,024
-control cycles. A read waits while the memory port is taken by a write.
+``config_loader`` holds the memory, at most one load (about 3 us).
+``CONFIG_CLEAR`` waits in the same way and then rewrites the 332 loaded
+memory words with their defaults in 332 control cycles, and its
+``reg_done`` comes at the end of that walk. A read waits while the
+memory port is taken by a write.
 
 Before any access the protocol engine checks every word address of a
 request through the bank's combinational check port. The other signals

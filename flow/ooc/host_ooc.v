@@ -78,7 +78,7 @@ module host_ooc (
     wire [11:0] reg_address, check_address;
     wire [31:0] reg_write_data, reg_read_data;
     wire        check_mapped, check_readable, check_writable;
-    wire        load_request, load_grant;
+    wire        load_request, load_grant, load_defaults;
     wire [9:0]  memory_read_address;
     wire [17:0] memory_read_data;
     wire [31:0] ip_address, host_ip_address;
@@ -114,6 +114,7 @@ module host_ooc (
         .core_clock             (core_clock),
         .load_request           (load_request),
         .load_grant             (load_grant),
+        .load_defaults          (load_defaults),
         .memory_read_address    (memory_read_address),
         .memory_read_data       (memory_read_data),
         .cfg_readout_frames     (cfg_readout_frames),
@@ -150,6 +151,7 @@ module host_ooc (
         .flushing               (flushing),
         .load_request           (load_request),
         .load_grant             (load_grant),
+        .load_defaults          (load_defaults),
         .memory_read_address    (memory_read_address),
         .memory_read_data       (memory_read_data),
         .config_write           (config_write),

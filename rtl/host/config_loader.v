@@ -13,6 +13,7 @@ module config_loader (
     // configuration memory in the control domain
     output reg              load_request,
     input  wire             load_grant,
+    input  wire             load_defaults,
     output wire [9:0]       memory_read_address,
     input  wire [17:0]      memory_read_data,
 
@@ -61,6 +62,7 @@ module config_loader (
 
     reg [1:0] state;
     reg       again;
+    reg       defaults;
     reg [9:0] walk_address;
     reg       read_valid;
     reg [9:0] read_address;
@@ -97,6 +99,7 @@ module config_loader (
             WAIT: begin
                 walk_address <= 10'h004;
                 again        <= 1'b0;
+                defaults     <= load_defaults;
                 if (grant_sync)
                     state <= WALK;
             end
@@ -132,10 +135,40 @@ module config_loader (
     // ------------------------------------------------------------------
     // Configuration bus
     // ------------------------------------------------------------------
+    // A load granted during a CONFIG_CLEAR walk takes the defaults, which
+    // the register bank is writing meanwhile
+    function automatic [17:0] default_value;
+        input [9:0] address;
+        begin
+            default_value = 18'd0;
+            if (address[9:6] == 4'd0)
+                case (address[5:3])
+                    3'd0: case (address[2:0])
+                        3'd4:    default_value = 18'd28;
+                        3'd6:    default_value = 18'd72;
+                        3'd7:    default_value = 18'd16;
+                        default: ;
+                    endcase
+                    3'd1: case (address[2:0])
+                        3'd0:    default_value = 18'd30;
+                        3'd1:    default_value = 18'd50;
+                        3'd2:    default_value = 18'd16;
+                        3'd3:    default_value = 18'd7;
+                        default: ;
+                    endcase
+                    3'd2:    default_value = 18'd50;
+                    3'd3:    default_value = 18'd500;
+                    3'd4:    default_value = 18'd3;
+                    3'd5:    default_value = 18'd40;
+                    default: ;
+                endcase
+        end
+    endfunction
+
     always @(posedge clock) begin
         config_write   <= read_valid;
         config_address <= read_address;
-        config_data    <= memory_read_data;
+        config_data    <= defaults ? default_value(read_address) : memory_read_data;
         config_loading <= state == WALK || state == WAIT || read_valid;
         if (reset) begin
             config_write   <= 1'b0;

@@ -37,6 +37,7 @@ module register_bank #(
     input  wire             core_clock,
     input  wire             load_request,
     output reg              load_grant,
+    output reg              load_defaults,
     input  wire [9:0]       memory_read_address,
     output reg  [17:0]      memory_read_data,
 
@@ -240,16 +241,22 @@ module register_bank #(
     // ------------------------------------------------------------------
     // Load handshake
     // ------------------------------------------------------------------
-    // While the core domain loads, memory writes wait, so that no word is
-    // read on port B in the cycle in which it is written on port A.
+    // While the core domain loads, register writes wait, so that no word is
+    // read on port B in the cycle in which it is written on port A. The
+    // CONFIG_CLEAR walk goes on under a load that starts during it, because
+    // load_defaults, held with the grant, makes that load take the defaults
+    // instead of the memory.
     reg request_meta, request_sync;
+    reg clearing;
 
     always @(posedge clock) begin
         request_meta <= load_request;
         request_sync <= request_meta;
+        if (!load_grant)
+            load_defaults <= clearing;
         if (reset)
             load_grant <= 1'b0;
-        else if (!memory_write)
+        else
             load_grant <= request_sync;
     end
 
@@ -346,14 +353,15 @@ module register_bank #(
     // ------------------------------------------------------------------
     // Access sequencer
     // ------------------------------------------------------------------
-    // A memory write waits while the core domain holds the memory, and
-    // CONFIG_CLEAR walks every memory address with its default. Each
-    // access ends with one reg_done.
+    // A memory write waits while the core domain holds the memory.
+    // CONFIG_CLEAR waits in the same way, then walks the loaded addresses
+    // with their defaults, one a cycle, and answers when the walk ends.
+    // Each access ends with one reg_done.
     reg        pending_write;
     reg [11:0] pending_address;
     reg [31:0] pending_data;
-    reg        clearing;
     reg [9:0]  clear_address;
+    reg        clear_owner;
     reg        pending_read;
     reg        read_stage;
     reg        read_from_memory;
@@ -364,6 +372,8 @@ module register_bank #(
 
     wire memory_free       = !load_grant && !request_sync;
     wire write_memory_now  = pending_write && in_memory(pending_address) && memory_free && !clearing;
+    wire clear_command     = pending_address == 12'h003 && pending_data[0];
+    wire clear_ready       = clear_owner ? !clearing : memory_free;
     // The MAC domains copy the network registers, and the readout its
     // registers, on network_toggle, so these registers hold still for 16
     // cycles after each change
@@ -374,13 +384,14 @@ module register_bank #(
     wire       readout_register = pending_address[11:2] == 10'h003 && pending_address[1:0] != 2'd3;
     wire       toggled_register = network_register || readout_register;
     wire       write_control_now = pending_write && !in_memory(pending_address) &&
-                                   (network_hold == 4'd0 || !(toggled_register || pending_address == 12'h003));
+                                   (network_hold == 4'd0 || !(toggled_register || pending_address == 12'h003)) &&
+                                   (!clear_command || clear_ready);
 
     always @(*) begin
         memory_write         = 1'b0;
         memory_write_address = 10'd0;
         memory_write_value   = 18'd0;
-        if (clearing && memory_free) begin
+        if (clearing) begin
             memory_write         = 1'b1;
             memory_write_address = clear_address;
             memory_write_value   = default_value(clear_address);
@@ -398,6 +409,8 @@ module register_bank #(
         monitor_wait  = 1'b0;
         clearing      = 1'b0;
         clear_address = 10'd0;
+        clear_owner   = 1'b0;
+        load_defaults = 1'b0;
     end
 
     always @(posedge clock) begin
@@ -414,10 +427,10 @@ module register_bank #(
         if (network_hold != 4'd0)
             network_hold <= network_hold - 4'd1;
 
-        // clear walk
-        if (clearing && memory_free) begin
-            clear_address <= clear_address + 10'd1;
-            if (clear_address == 10'h3FF)
+        // clear walk, in the loader's order
+        if (clearing) begin
+            clear_address <= clear_address == 10'h02F ? 10'h100 : clear_address + 10'd1;
+            if (clear_address == 10'h21F)
                 clearing <= 1'b0;
         end
 
@@ -439,14 +452,18 @@ module register_bank #(
         end else if (write_memory_now || write_control_now) begin
             pending_write <= 1'b0;
             reg_done      <= 1'b1;
-            if (pending_address == 12'h003) begin
-                if (pending_data[0]) begin
-                    load_control_defaults;
-                    network_toggle <= ~network_toggle;
-                    network_hold   <= 4'd15;
-                    clearing      <= 1'b1;
-                    clear_address <= 10'd0;
-                end
+            if (clear_command && !clear_owner) begin
+                // the command stays pending until the walk ends
+                pending_write  <= 1'b1;
+                reg_done       <= 1'b0;
+                clear_owner    <= 1'b1;
+                clearing       <= 1'b1;
+                clear_address  <= 10'h004;
+                load_control_defaults;
+                network_toggle <= ~network_toggle;
+                network_hold   <= 4'd15;
+            end else if (pending_address == 12'h003) begin
+                clear_owner <= 1'b0;
                 if (pending_data[1]) begin
                     counter_clear_toggle <= ~counter_clear_toggle;
                     counter_clear        <= 1'b1;
@@ -504,6 +521,7 @@ module register_bank #(
 
         if (reset) begin
             pending_write  <= 1'b0;
+            clear_owner    <= 1'b0;
             pending_read   <= 1'b0;
             monitor_wait   <= 1'b0;
             reg_done       <= 1'b0;

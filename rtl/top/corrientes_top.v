@@ -82,7 +82,7 @@ module corrientes_top #(
     wire [31:0] reg_write_data, reg_read_data;
     wire        check_mapped, check_readable, check_writable;
     wire        counter_clear_toggle, counter_clear, network_toggle;
-    wire        load_request, load_grant;
+    wire        load_request, load_grant, load_defaults;
     wire [9:0]  memory_read_address;
     wire [17:0] memory_read_data;
 
@@ -162,6 +162,7 @@ module corrientes_top #(
         .core_clock             (core_clk),
         .load_request           (load_request),
         .load_grant             (load_grant),
+        .load_defaults          (load_defaults),
         .memory_read_address    (memory_read_address),
         .memory_read_data       (memory_read_data),
         .cfg_readout_frames     (cfg_readout_frames),
@@ -353,6 +354,7 @@ module corrientes_top #(
         .flushing               (flushing),
         .load_request           (load_request),
         .load_grant             (load_grant),
+        .load_defaults          (load_defaults),
         .memory_read_address    (memory_read_address),
         .memory_read_data       (memory_read_data),
         .config_write           (config_write),

@@ -77,6 +77,7 @@ class Run:
         self.soft_resets = []
         self.events_done = []
         self.mdio_writes = None
+        self.loads = None
 
     def register_replies(self):
         return [reply for reply in self.replies if reply.kind == 0x0800 and reply.protocol == 17
@@ -85,7 +86,7 @@ class Run:
 
 def run(name, steps, cut_frames=False):
     """steps: frames (bytes), or tuples ("frame", bytes, gap, error_index),
-    ("wait", ns), ("reset", domain, ns), ("event", length), ("request", count, address)."""
+    ("wait", ns), ("reset", domain, ns), ("event", length), ("request", count, address), ("loads", on)."""
     binary = build()
     data = bytearray()
     script = []
@@ -134,6 +135,8 @@ def run(name, steps, cut_frames=False):
             outcome.events_done.append(int(fields[1]))
         elif fields[0] == "MDIO_WRITES":
             outcome.mdio_writes = int(fields[1])
+        elif fields[0] == "LOADS":
+            outcome.loads = (int(fields[1]), int(fields[2]))
         elif fields[0] == "END":
             ended = True
         else:
@@ -566,3 +569,27 @@ def test_config_and_counter_clear():
     assert replies[4][4] == [5002]
     # FRAME_COUNT holds the three requests after the clear
     assert replies[5][4] == [3, 0, 0, 0, 0]
+
+
+def test_reads_right_after_config_clear():
+    # Loads follow one another as while unsynchronized, and each request
+    # follows the one before at line rate, so the reads and a load meet the
+    # clear's walk
+    outcome = run("clear_then_read", [
+        ("loads", 1),
+        net.write_request(1, 0x004, [5, 7, 70, 9, 100, 101]),
+        net.write_request(2, 0x200, [9] * 4),
+        net.write_request(3, 0x003, [0x1]),
+        net.read_request(4, 0x004, count=6),
+        net.read_request(5, 0x200, count=4),
+        net.write_request(6, 0x009, [60]),
+        net.read_request(7, 0x009),
+        ("wait", 30000),
+    ])
+    replies = [reply.register() for reply in outcome.register_replies()]
+    assert [reply[0] for reply in replies] == [1, 2, 3, 4, 5, 6, 7]
+    assert replies[3][4] == [28, 0, 72, 16, 30, 50]
+    assert replies[4][4] == [0] * 4
+    assert replies[6][4] == [60]
+    loads, default_loads = outcome.loads
+    assert loads > 10 and 1 <= default_loads <= 2

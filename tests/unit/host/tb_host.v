@@ -66,6 +66,35 @@ module tb_host;
             counter_words[32*counter_word +: 32] = {counter_word[7:0], ~counter_word[7:0],
                                                     8'h3C ^ counter_word[7:0], 8'hC3 + counter_word[7:0]};
 
+    // Configuration loads one after another, as while the board is
+    // unsynchronized, each holding the memory for 340 core cycles
+    reg         loads_on     = 1'b0;
+    reg         load_request = 1'b0;
+    reg  [1:0]  grant_seen   = 2'b00;
+    reg  [9:0]  load_cycles  = 10'd0;
+    integer     loads        = 0;
+    integer     default_loads = 0;
+    wire        load_grant, load_defaults;
+
+    always @(posedge core_clock) begin
+        grant_seen <= {grant_seen[0], load_grant};
+        if (!load_request) begin
+            if (loads_on && !grant_seen[1]) begin
+                load_request <= 1'b1;
+                load_cycles  <= 10'd0;
+            end
+        end else if (grant_seen[1]) begin
+            load_cycles <= load_cycles + 10'd1;
+            if (load_cycles == 10'd0) begin
+                loads = loads + 1;
+                if (load_defaults)
+                    default_loads = default_loads + 1;
+            end
+            if (load_cycles == 10'd339)
+                load_request <= 1'b0;
+        end
+    end
+
     reg         event_ready = 1'b0;
     reg  [10:0] event_length = 11'd0;
     reg  [7:0]  event_data = 8'd0;
@@ -142,8 +171,9 @@ module tb_host;
         .monitor_read_valid     (1'b0),
         .monitor_read_data      (32'd0),
         .core_clock             (core_clock),
-        .load_request           (1'b0),
-        .load_grant             (),
+        .load_request           (load_request),
+        .load_grant             (load_grant),
+        .load_defaults          (load_defaults),
         .memory_read_address    (10'd0),
         .memory_read_data       (),
         .cfg_readout_frames     (),
@@ -205,6 +235,11 @@ module tb_host;
     always @(posedge control_clock)
         if (soft_reset != 5'd0 && !control_hold)
             $fwrite(log, "SOFT_RESET %0d %0d\n", $time, soft_reset);
+
+    // the memory is written under a load only if that load takes the defaults
+    always @(posedge control_clock)
+        if (load_grant && !load_defaults && bank.memory_write)
+            $fwrite(log, "ERROR memory written at %0d under a load of the memory\n", $time);
 
     // Event source: bytes 0, 1, 2 ... of the given length
     always @(posedge tx_clock) begin
@@ -270,6 +305,9 @@ module tb_host;
                             tx_hold      = 1'b0;
                         end
                     join_none
+                end else if (command == "loads") begin
+                    fields = $fscanf(script, "%d\n", value);
+                    loads_on = value != 0;
                 end else if (command == "event") begin
                     fields = $fscanf(script, "%d\n", value);
                     @(posedge tx_clock);
@@ -290,6 +328,7 @@ module tb_host;
         for (position = 0; position < 8; position = position + 1)
             $fwrite(log, "COUNT %0d %0d\n", position, dut.count_copy[position]);
         $fwrite(log, "MDIO_WRITES %0d\n", phy.mdio_writes);
+        $fwrite(log, "LOADS %0d %0d\n", loads, default_loads);
         for (position = 0; position < 32; position = position + 1)
             $fwrite(log, "PHY_REGISTER %0d %04x\n", position, phy.phy_register[position]);
         $fwrite(log, "END %0d\n", $time);

@@ -281,6 +281,8 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     (`tests/unit/engine/engine_previous.v`). The neighbor link's quotient
     table has the shape of one in the digitizer receiver, and the
     transmitter's header-word case that of `host_protocol`'s.
+    `config_loader` keeps its own copy of the register bank's default
+    function, for the loads that meet a `CONFIG_CLEAR`.
 13. **Delay stepper faults.** The `busy` output of `rtl/link/lane_delay.v`
     drives nothing in the receiver. The receiver's check that no delay
     move overlaps a header window now catches both planted stepper

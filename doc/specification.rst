@@ -1387,8 +1387,12 @@ whole after the reset (section 9.1). Replies and events that wait in
 their buffers are kept, and the control and core domains go on writing
 them until the buffers are full.
 
-A reply or event that waits when the reset ends starts its preamble in
-the first transmit cycle after it.
+A reply or event that waits when the reset ends starts its preamble at
+the pins seven transmit cycles (56 ns) after the reset ends, which is 72
+to 80 ns after the reset's hold ends. The transmitter takes four cycles
+to read the reply's length word, and the byte choice, the output stage
+and the ODDRX1F cells take three more. ``rgmii_txc`` follows the data by
+2 ns.
 
 8.6.8 Monitor
 ~~~~~~~~~~~~~

@@ -220,9 +220,12 @@ def reset_rgmii_rx():
 # the preamble of its request starts (simulation of the host port)
 TX_REPLY_NS = 1840
 
-# A reply that waits through a transmit reset starts its preamble at most this
-# long after the reset ends (buffer read and output stage)
-TX_START_NS = 64
+# A reply that waits through a transmit reset starts its preamble at the pins
+# 72 to 80 ns after the reset's hold ends. The PHY model logs a frame at the
+# falling TXC edge of its first idle byte, 6 ns after its last byte ends.
+TX_RESEND_NS = 72
+TX_RESEND_SPREAD_NS = 8
+PHY_END_NS = 6
 
 
 def reset_rgmii_tx():
@@ -280,7 +283,7 @@ def test_reset_alone(simulator, domain):
     problems = [] if outcome.passed else [outcome.report]
 
     # The transmit reset must have cut a reply, and the reply must start again
-    # in the first transmit cycle after it
+    # seven transmit cycles after the reset ends
     if domain == "rgmii_tx":
         (start_ns, _, length), = [entry for entry in built["stimulus"]["resets"] if entry[1] == "rgmii_tx"]
         frames = host_frames(outcome, built["bench"]["lead_ns"])
@@ -288,10 +291,10 @@ def test_reset_alone(simulator, domain):
         again = [moment for moment, good in frames if good and moment > start_ns]
         if not cuts:
             problems.append("no reply was cut by the rgmii_tx reset")
-        first = start_ns + length + 24 + BYTE_NS * (8 + 64)
-        if not again or not first <= again[0] <= first + TX_START_NS:
+        first = start_ns + length + TX_RESEND_NS + BYTE_NS * (8 + 64) + PHY_END_NS
+        if not again or not first <= again[0] <= first + TX_RESEND_SPREAD_NS:
             problems.append(f"the reply after the rgmii_tx reset ends at {again[:1]} ns, expected {first} to "
-                            f"{first + TX_START_NS} ns")
+                            f"{first + TX_RESEND_SPREAD_NS} ns")
     assert not problems, "\n".join(problems)
 
 

@@ -79,6 +79,7 @@ module config_loader (
         config_write   = 1'b0;
         config_loading = 1'b0;
         again          = 1'b0;
+        defaults       = 1'b0;
     end
 
     always @(posedge clock) begin

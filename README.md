@@ -107,16 +107,16 @@ carries this table) unless a run record or another commit is named.
 | Murphi models | met | map store and the edge exchange of section 4; `make model` and its eleven seeded faults passed at 39a34a4 (run record 2026-12-23-model-check) |
 | Pin, bank and clock plan | met | skeleton placed, routed and packed on seeds 1 to 4 (`flow/skeleton.sh`) |
 | Units built | met | eight digitizer links with one shared header timing unit, two neighbor links on the protocol of section 4, 72 map RAMs with per-hit fields and halo codes, core with the boundary-hit seed test, the ownership rule and window memories for both images, eight engines with twelve multipliers each, queue, retimer, trigger link, commands, flush, busy, host port with the register protocol, readout, time histograms and scope |
-| Host port and register protocol | met | 18 unit cases through an RGMII PHY model; the top-level reset cases send register requests over UDP (known issue 23) |
+| Host port and register protocol | met | 21 unit cases through an RGMII PHY model, one with configuration loads in a row; the top-level reset and host cases send their requests over UDP (known issue 23) |
 | Readout, histograms and scope | open | built and wired at the top level, 13 and 7 unit cases pass; no top-level case reads an event or a histogram, and both units miss their rows, the readout also 167 MHz (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | met | every case of `tests/top` passes: 38 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 38 design cases, 7 domain reset cases, 2 host cases and 8 bench self-checks (known issue 9) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link and one digitizer link; not met by the core, the map store, the neighbor links, the eight digitizer links together, the readout and the host port's RGMII clocks (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
-| Fit of the full image | open, three attempts | `flow/fit.sh` fails on both images: barrel 83,458 LUT positions (99.8 % of the device), 59,151 flip-flops, 153 block RAMs, 96 multipliers; endcap 87,713 (104.9 %), 57,985, 149, 96 (run record 2026-12-23-full-chip-area); a listed miss of the fit gate in CI |
+| Fit of the full image | open, three attempts | `flow/fit.sh` fails on both images: barrel 83,458 LUT positions (99.8 % of the device), 59,151 flip-flops, 153 block RAMs, 96 multipliers; endcap 87,713 (104.9 %), 57,985, 149, 96 (run record 2026-12-23-full-chip-area); with the host port changes of tree 89f0d41 barrel 83,472 and 59,162, endcap 87,547 and 57,996, block RAMs unchanged (run record 2026-12-24-host-clear-arp); a listed miss of the fit gate in CI |
 | Full-size place and route | open | the complete images were not placed, because the endcap exceeds the device and the barrel fills 99.8 % of it (known issue 19) |
 | Halo timeline, ownership at the edge | met | the top-level edge, ownership and relay-late cases match the model (known issues 2 and 3) |
 | Four-state run in Icarus | met | 3 passed on the RTL of 1a9d6b6 (`make fourstate`, 4 min 49 s, at dd6a283) |
@@ -252,8 +252,9 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    and is timed by no out-of-context run. The run records of 2026-12-23
    hold the figures.
 9. **Top-level cases.** Every case of `tests/top` matches the model: 38
-   design cases of `test_top.py`, seven cases of `test_resets.py` and the
-   eight bench self-checks (tree 385de02). The send bit of a superframe
+   design cases of `test_top.py`, seven cases of `test_resets.py`, two
+   host cases of `test_host.py` and the eight bench self-checks (55 in
+   17 min 7 s on three workers with both builds, tree 89f0d41). The send bit of a superframe
    depends on the phase of the link clock against board time
    (specification section 4.3); no case loses a number of reference
    edges that is not a multiple of five, so that part of the model is not
@@ -392,7 +393,23 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     the top-level port, which only the pack step has taken so far. The
     model has no queue in front of the protocol engine and reads the
     counters when the request frame ends, where the design reads them
-    about 1 us later, so `FRAME_COUNT` is not compared.
+    about 1 us later, so `FRAME_COUNT` is not compared. The model also
+    makes a register write when its request arrives, so an answer that
+    depends on a write still waiting in the design (an ARP request
+    behind a write of `MAC_LOW` while the board is unsynchronized) is
+    checked only in the unit bench. The receiver compares each byte of
+    the destination MAC and IP addresses with the network copy current
+    at that byte, so a write that reaches the `rgmii_rx` domain while a
+    frame's addresses arrive checks that frame partly against the new
+    values, where section 9.1 keeps the old ones for a frame already
+    started; no test covers it. A control reset during a
+    `CONFIG_CLEAR` walk drops the reply and the counter clear and resets
+    of the same `COMMAND` word, while the walk and the control-domain
+    defaults complete. While the board is unsynchronized a configuration
+    write waits for a load per word, up to 204.8 us for 64 words
+    (specification section 10). The `CONFIG_CLEAR` rework added 21 LUT
+    positions and 11 flip-flops to the host part out of context on seed
+    1 (run record 2026-12-24-host-clear-arp).
 24. **Digitizer links and cluster queue.** The relock count's Gray output
     wraps after 256 relocks, a change at the port that no test reaches.
     The record FIFO's full state is reached by no test. The reworked

@@ -161,11 +161,12 @@ side by side.
 | `v1_stream_idle`, `_quiet`, `_loaded` | V1 | both receivers on a stream without hits, one hit in seven superframes, or every slot full with energy bits that put the training pattern's bits on the lane; lock at the training offset only, edge showers with the halo in use | 96.4 | 6.2, 6.4, 6.6 |
 | `v2_edge_burst_left`, `_right` | V2    | two boards, eight priority edge hits in the latest relay-eligible slots toward the right, then toward the left, then both ways in one frame, each with a competing edge tower on the other board | 96.4 | 6.3, 6.9 |
 | `window_end_burst_left`, `_right` | V2 | two boards, eight priority edge hits in the last slots of the send window on both edges of one frame, the latest of them relay-late, with inner neighbors of the two seeds | 96.1 | 9.9, 8.3 |
-| `host_arp_other_frames`       | host   | ARP replies, operation 3, other hardware and protocol types and lengths, each with the board's address as target, then an ARP request and a read | 25.0 | 1.6 |
-| `host_config_clear_unsynchronized` | host | before the first sync: six words written, `CONFIG_CLEAR`, reads at once and after its reply, `CLASS0_MASK` written, a sync and a late shower whose mean time uses the cleared `TIME_OFFSET`; the clear's and the write's answers are checked against their bounds | | |
+| `host_arp_other_frames`       | host   | ARP replies, operation 3, other hardware and protocol types and lengths, each with the board's address as target, then an ARP request and a read | 25.0 | 2.2 |
+| `host_config_clear_unsynchronized` | host | before the first sync: six words written, `CONFIG_CLEAR`, reads at once and after its reply, `CLASS0_MASK` written, a sync and a late shower whose mean time uses the cleared `TIME_OFFSET`; the clear's and the write's answers are checked against their bounds | 132.2 | 14.1 |
 | `v6_second_hit`               | V6     | a second hit of an edge tower on each side 20 slots after the first was relayed, and a second halo hit of one tower three superframes after the first | 95.4 | 5.7 |
 
-R7 is a synthesis figure and has no case here. The run times of the rows
+R7 is a synthesis figure and has no case here. The two host cases were
+timed with the whole suite running on three workers on a loaded machine. The run times of the rows
 with a locked halo were measured with the reworked neighbor link, six
 cases side by side on a loaded machine. The rgmii reset case has no
 host access after the reset. Each

@@ -1598,7 +1598,8 @@ a word that is unmapped gives code 4 before any later word is looked at.
 
 A good request makes its accesses one word at a time in ascending
 address order, and a read reply holds the values in that order. Requests
-are executed one at a time in the order of arrival. The board keeps no
+are executed one at a time in the order of arrival, and section 10 gives
+how long a request can wait for configuration loads. The board keeps no
 record of sequence numbers, so a repeated request is executed again;
 every write is idempotent except a write of ``COMMAND``.
 

@@ -114,7 +114,7 @@ carries this table) unless a run record or another commit is named.
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
 | Top-level testbench against the model | met | every case of `tests/top` passes: 38 design cases, 7 domain reset cases, 2 host cases and 8 bench self-checks (known issue 9) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
-| Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link and one digitizer link; not met by the core, the map store, the neighbor links, the eight digitizer links together, the readout and the host port's RGMII clocks (known issue 8) |
+| Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link, one digitizer link and the host port (seeds 1 to 3 at 89f0d41); not met by the core, the map store, the neighbor links, the eight digitizer links together and the readout (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
 | Fit of the full image | open, three attempts | `flow/fit.sh` fails on both images: barrel 83,458 LUT positions (99.8 % of the device), 59,151 flip-flops, 153 block RAMs, 96 multipliers; endcap 87,713 (104.9 %), 57,985, 149, 96 (run record 2026-12-23-full-chip-area); with the host port changes of tree 89f0d41 barrel 83,472 and 59,162, endcap 87,547 and 57,996, block RAMs unchanged (run record 2026-12-24-host-clear-arp); a listed miss of the fit gate in CI |
 | Full-size place and route | open | the complete images were not placed, because the endcap exceeds the device and the barrel fills 99.8 % of it (known issue 19) |
@@ -243,14 +243,16 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    and the superframe rules; the eight digitizer links in one netlist
    186.19 to 196.35 MHz on the link clock, on the shared search signals
    (one link alone 207.00 to 220.12); the readout 152.86 to 159.29 MHz;
-   the host port's `rgmii_rx` 151.65 to 158.43 MHz after the reset gating
-   of its receiver and `rgmii_tx` 153.26 to 161.89 MHz on the same tree
-   (177.62 to 183.05 MHz on the host rework alone). The engine (184.57 to
-   189.29 MHz), the monitor, the cluster queue (167.70 to 179.08 MHz) and
-   the trigger link meet their targets. The map store's band output to
-   the core leaves combinationally from the block RAM output registers
-   and is timed by no out-of-context run. The run records of 2026-12-23
-   hold the figures.
+   the host port's `rgmii_rx` 151.03 to 190.88 MHz at 8f69fcb, on its
+   field checks. At 89f0d41 the host port meets every target on seeds 1
+   to 3 (`rgmii_rx` 169.81 to 173.28 MHz, `rgmii_tx` 171.32 to 191.72
+   MHz, core 182.95 to 183.42 MHz), a spread of placement rather than a
+   gain of that tree's changes (run record 2026-12-24-host-clear-arp).
+   The engine (184.57 to 189.29 MHz), the monitor, the cluster queue
+   (167.70 to 179.08 MHz) and the trigger link meet their targets. The
+   map store's band output to the core leaves combinationally from the
+   block RAM output registers and is timed by no out-of-context run. The
+   run records of 2026-12-23 hold the other figures.
 9. **Top-level cases.** Every case of `tests/top` matches the model: 38
    design cases of `test_top.py`, seven cases of `test_resets.py`, two
    host cases of `test_host.py` and the eight bench self-checks (55 in

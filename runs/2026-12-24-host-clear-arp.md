@@ -75,16 +75,27 @@ resent 64-byte reply at 47,094 ns, so the preamble started at 46,512 ns,
 
 ## 4 Out-of-Context Figures
 
-`flow/ooc/host_port.sh` synthesis and nextpnr on seed 1 alone, before and
-after the three changes. LUT positions are `TRELLIS_COMB` after packing.
+The host part was synthesized as `flow/ooc/host_port.sh` does and placed
+and routed with its nextpnr options on seeds 1 to 3, before and after
+the three changes, and `flow/ooc/ooc_report.py` read the results. LUT
+positions are `TRELLIS_COMB` after packing, the same on every seed.
 
-| Host part | TRELLIS_COMB | TRELLIS_FF | DP16KD | control (MHz) | core (MHz) | rgmii_rx (MHz) | rgmii_tx (MHz) |
-|-----------|-------------:|-----------:|-------:|--------------:|-----------:|---------------:|---------------:|
-| before    | 5,325        | 2,842      | 3      | 115.01        | 197.16     | 190.88         | 186.60         |
-| after     | 5,346        | 2,853      | 3      | 113.71        | 183.42     | 169.81         | 171.32         |
+| Host part | TRELLIS_COMB | TRELLIS_FF | DP16KD | control (MHz)          | core (MHz)             | rgmii_rx (MHz)         | rgmii_tx (MHz)         |
+|-----------|-------------:|-----------:|-------:|------------------------|------------------------|------------------------|------------------------|
+| before    | 5,325        | 2,842      | 3      | 115.01, 114.04, 112.60 | 197.16, 186.60, 195.69 | 190.88, 167.64, 151.03 | 186.60, 180.67, 190.80 |
+| after     | 5,346        | 2,853      | 3      | 113.71, 106.80, 103.39 | 183.42, 182.95, 183.39 | 169.81, 172.09, 173.28 | 171.32, 191.72, 188.11 |
 
-The core clock's worst path after the change runs from the memory's port
-B through the loader's new default select into `config_data`, 5.45 ns.
+```
+before  seed 3   rgmii_rx_clock  151.03 MHz (target 167)  FAIL  host.receiver.index_TRELLIS_FF_Q_1.Q -> host.receiver.destination_match_TRELLIS_FF_Q.DI, 1.48 ns logic 5.15 ns routing
+after   seed 1   core_clock    183.42 MHz (target 167)  met  registers.memory.0.0.DOB3 -> loader.config_data_TRELLIS_FF_Q_12.DI, 4.44 ns logic 1.01 ns routing
+```
+
+Every clock meets its target on the three seeds after the change. The
+receive clock's worst paths are the field checks and the pointer
+synchronizer, which the changes do not touch, so its spread before and
+after is placement, not a gain of the changes. The core clock loses
+about 10 MHz on the loader's new default select between the memory's
+port B and `config_data` (5.45 ns on seed 1), and still meets 167 MHz.
 
 The full images were synthesized and packed with `flow/fit.sh`. Against
 tree 1a9d6b6 (run record 2026-12-23-full-chip-area), which has the same
@@ -103,6 +114,5 @@ figures as listed misses.
 
 ## 5 Not Run
 
-Seeds 2 and 3 were not run out of context, and the full images were not
-placed. The unit bench's loads are a model of the loader, not
+Seed 4 was not run out of context, and the full images were not placed. The unit bench's loads are a model of the loader, not
 `config_loader` itself. The full `make test` was not run on this branch.

@@ -174,6 +174,12 @@ both give a correct result.
        flush, so it takes effect for all units at once (specification
        section 10). A write that meets the start of a load waits for the
        load to end and is taken by the next one. Order free.
+   * - ``CONFIG_CLEAR`` and a configuration load
+     - The clear waits for a load under way to end, like a write. A load
+       that starts while the clear writes the defaults takes the
+       defaults for every word. The clear is answered when the last
+       default is written, so every later read and load sees the
+       defaults (specification section 10).
    * - Register read of a counter and its increment
      - Order free. The read returns the value before or after the
        increment, never a mixture, because counters cross into the
@@ -219,8 +225,12 @@ both give a correct result.
      - The reply goes first. A frame already started is sent to its end.
    * - Write of ``IP_ADDRESS`` or the MAC address while requests wait
      - Each waiting request is answered from the addresses that it was
-       accepted under. Frames that start arriving after the new value
-       takes effect (within 1 us) are checked against it.
+       accepted under: an ARP reply from the MAC address that the
+       receiver held when the request arrived and the IP address that it
+       asked for, an echo
+       or register reply from its request's destination addresses
+       (specification section 9.1). Frames that start arriving after the
+       new value takes effect (within 1 us) are checked against it.
    * - Write of ``HOST_IP_ADDRESS`` and a readout event
      - An event already started finishes to the old destination. The
        learnt host MAC address is forgotten, and later events are

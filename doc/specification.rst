@@ -1483,8 +1483,12 @@ whole after the reset (section 9.1). Replies and events that wait in
 their buffers are kept, and the control and core domains go on writing
 them until the buffers are full.
 
-A reply or event that waits when the reset ends starts its preamble in
-the first transmit cycle after it.
+A reply or event that waits when the reset ends starts its preamble at
+the pins seven transmit cycles (56 ns) after the reset ends, which is 72
+to 80 ns after the reset's hold ends. The transmitter takes four cycles
+to read the reply's length word, and the byte choice, the output stage
+and the ODDRX1F cells take three more. ``rgmii_txc`` follows the data by
+2 ns.
 
 8.6.8 Monitor
 ~~~~~~~~~~~~~
@@ -1573,14 +1577,15 @@ request of the largest size (1,472 bytes of data). A host that waits for
 each reply before it sends the next request never meets an overflow.
 
 Every answer is queued in arrival order behind the requests before it,
-and the transmit buffer sends answers in that order. An ARP reply goes
-to the request's sender hardware address and carries ``MAC_ADDRESS`` and
-the request's target protocol address as sender, and the request's
-sender addresses as target. An echo reply and a register reply go to
-the source MAC and IPv4 address of the request and carry the request's
-destination MAC and IPv4 address as source, so a reply leaves with the
-addresses that its request was accepted under even if these registers
-change meanwhile. An echo reply copies the identifier, sequence number
+and the transmit buffer sends answers in that order. Every answer leaves
+with the addresses that its request was accepted under, even if these
+registers change meanwhile. An ARP reply goes to the request's sender
+hardware address. It carries as sender the ``MAC_ADDRESS`` that the
+``rgmii_rx`` domain held while the request's destination address
+arrived and the request's target protocol address, and as target the
+request's sender addresses. An echo reply and a register reply
+go to the source MAC and IPv4 address of the request and carry the
+request's destination MAC and IPv4 address as source. An echo reply copies the identifier, sequence number
 and data, with type 0 and a new checksum. A register reply leaves from
 UDP port 5000 to the request's source port.
 
@@ -1689,7 +1694,8 @@ a word that is unmapped gives code 4 before any later word is looked at.
 
 A good request makes its accesses one word at a time in ascending
 address order, and a read reply holds the values in that order. Requests
-are executed one at a time in the order of arrival. The board keeps no
+are executed one at a time in the order of arrival, and section 10 gives
+how long a request can wait for configuration loads. The board keeps no
 record of sequence numbers, so a repeated request is executed again;
 every write is idempotent except a write of ``COMMAND``.
 
@@ -1939,6 +1945,38 @@ to 12 each reset one domain (core, control, ``link_left``,
 cycles (1,024 ns) from the write. A reset of a domain alone has the
 effects of section 8.6. When several bits are set, the clears are made
 first and the resets start together.
+
+``CONFIG_CLEAR`` waits for a load under way to end, as a configuration
+write does. It then sets the control-domain registers to their defaults
+at once and writes the defaults into the 332 loaded words of the
+configuration memory, one per control cycle (5,312 ns), and its write
+is answered once the last word is written. Every read after its reply
+returns the defaults. A load that starts during these 332 cycles takes
+the default of every word, so no load takes a mixture of old values and
+defaults.
+
+While the board is unsynchronized, loads follow one another, and a
+register request waits for them as the table below gives, in addition
+to the time that the protocol engine takes on an idle board (about
+1.3 us from the end of a one-word read request to the end of its reply
+at the pins). Each word of a configuration write waits for the gap
+after the load under way, which comes about every 2.8 us.
+
+.. table:: Waits for loads while unsynchronized
+
+   ===============================  ================================================
+   Request                          Longest wait
+   ===============================  ================================================
+   read                             none
+   write of *n* configuration       *n* x 3,200 ns (one load of 400 core cycles per
+   words                            word), 204.8 us for 64 words
+   ``CONFIG_CLEAR``                 3,200 ns for the load under way and 5,312 ns
+                                    for the walk, 8,512 ns
+   write of other registers         none
+   ===============================  ================================================
+
+While the board is synchronized, a load runs only at the start of a
+flush, so a request waits for a load only when it meets that one.
 
 The register read path reads the configuration memory, the network
 registers, a small set of status words and the counters, which every

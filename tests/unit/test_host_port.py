@@ -77,6 +77,7 @@ class Run:
         self.soft_resets = []
         self.events_done = []
         self.mdio_writes = None
+        self.loads = None
 
     def register_replies(self):
         return [reply for reply in self.replies if reply.kind == 0x0800 and reply.protocol == 17
@@ -85,7 +86,7 @@ class Run:
 
 def run(name, steps, cut_frames=False):
     """steps: frames (bytes), or tuples ("frame", bytes, gap, error_index),
-    ("wait", ns), ("reset", domain, ns), ("event", length), ("request", count, address)."""
+    ("wait", ns), ("reset", domain, ns), ("event", length), ("request", count, address), ("loads", on)."""
     binary = build()
     data = bytearray()
     script = []
@@ -134,6 +135,8 @@ def run(name, steps, cut_frames=False):
             outcome.events_done.append(int(fields[1]))
         elif fields[0] == "MDIO_WRITES":
             outcome.mdio_writes = int(fields[1])
+        elif fields[0] == "LOADS":
+            outcome.loads = (int(fields[1]), int(fields[2]))
         elif fields[0] == "END":
             ended = True
         else:
@@ -179,6 +182,44 @@ def test_arp_reply():
                                net.HOST_MAC, net.HOST_IP)
     assert reply.data[42:60] == bytes(18)
     expect_counts(outcome, FRAME_COUNT=2)
+
+
+def arp_frame(operation=1, hardware=1, protocol=0x0800, hardware_length=6, protocol_length=4,
+              destination=net.BROADCAST):
+    """ARP frame to the board in the 6 and 4 byte layout, whatever its length fields say."""
+    body = struct.pack(">HHBBH6s4s6s4s", hardware, protocol, hardware_length, protocol_length, operation,
+                       net.HOST_MAC, net.HOST_IP, bytes(6), net.BOARD_IP)
+    return net.ethernet(destination, net.HOST_MAC, 0x0806, body)
+
+
+def test_arp_other_frames_ignored():
+    frames = [arp_frame(operation=2), arp_frame(operation=3, destination=net.BOARD_MAC), arp_frame(hardware=6),
+              arp_frame(protocol=0x86DD), arp_frame(hardware_length=8), arp_frame(protocol_length=16),
+              net.arp_request()]
+    outcome = run("arp_other", frames)
+    assert [reply.kind for reply in outcome.replies] == [0x0806]
+    expect_counts(outcome, FRAME_COUNT=7)
+
+
+def test_arp_reply_from_accepted_address():
+    # The ARP request waits behind a write whose last word changes MAC_LOW,
+    # so it is answered from the address it was taken under, and a later
+    # request from the new one
+    new_low = 0x00C0FFEE
+    words = [50] * 8 + [500] * 8 + [3] * 8 + [40] * 8 + [0xC0A80110, new_low]
+    outcome = run("arp_address_change", [
+        net.write_request(1, 0x010, words),
+        net.arp_request(),
+        ("wait", 8000),
+        net.arp_request(),
+    ])
+    arp = [reply for reply in outcome.replies if reply.kind == 0x0806]
+    assert len(arp) == 2
+    new_mac = net.BOARD_MAC[:2] + new_low.to_bytes(4, "big")
+    for reply, mac in zip(arp, (net.BOARD_MAC, new_mac)):
+        assert reply.source == mac
+        assert reply.data[22:32] == mac + net.BOARD_IP
+    assert outcome.register_replies()[0].register()[:2] == (1, 0x82)
 
 
 @pytest.mark.parametrize("length", [0, 37, 1472])
@@ -528,3 +569,27 @@ def test_config_and_counter_clear():
     assert replies[4][4] == [5002]
     # FRAME_COUNT holds the three requests after the clear
     assert replies[5][4] == [3, 0, 0, 0, 0]
+
+
+def test_reads_right_after_config_clear():
+    # Loads follow one another as while unsynchronized, and each request
+    # follows the one before at line rate, so the reads and a load meet the
+    # clear's walk
+    outcome = run("clear_then_read", [
+        ("loads", 1),
+        net.write_request(1, 0x004, [5, 7, 70, 9, 100, 101]),
+        net.write_request(2, 0x200, [9] * 4),
+        net.write_request(3, 0x003, [0x1]),
+        net.read_request(4, 0x004, count=6),
+        net.read_request(5, 0x200, count=4),
+        net.write_request(6, 0x009, [60]),
+        net.read_request(7, 0x009),
+        ("wait", 30000),
+    ])
+    replies = [reply.register() for reply in outcome.register_replies()]
+    assert [reply[0] for reply in replies] == [1, 2, 3, 4, 5, 6, 7]
+    assert replies[3][4] == [28, 0, 72, 16, 30, 50]
+    assert replies[4][4] == [0] * 4
+    assert replies[6][4] == [60]
+    loads, default_loads = outcome.loads
+    assert loads > 10 and 1 <= default_loads <= 2

@@ -7,7 +7,9 @@ corrientes-l1t Unit Interfaces, section 6, and compares what leaves the pins
 with the bit-exact model run on the same stimulus. `run_case.py` runs the
 model, writes the bench's input files, builds the simulation once per image
 and source content, runs it and compares the logs. `cases.py` builds the
-stimuli and `test_top.py` holds one pytest case per stimulus.
+stimuli and `test_top.py` holds one pytest case per stimulus. The domain
+reset cases are in `test_resets.py` and the host port cases in
+`test_host.py`.
 
 The bench modules under `sim/tb/` are listed below.
 
@@ -19,6 +21,7 @@ The bench modules under `sim/tb/` are listed below.
 | `tb_trigger_receiver` | samples `trig_clk` and `trig_data`, frames on 16'hFF00, logs words      |
 | `tb_busy_monitor`     | logs every change of `busy_out`                                          |
 | `tb_neighbor_capture` | logs the bits of both `nb_tx` pins                                       |
+| `tb_rgmii_phy`        | RGMII PHY, sends the host frames and logs every frame from the board     |
 | `tb_playback_top`     | stand-in board that replays the model's outputs, for the bench self-check |
 | `tb_time.vh`          | board time to simulation time                                            |
 
@@ -71,6 +74,7 @@ The bench reads the files below from `+case_dir`. Times are board time.
 | `lanes.cfg`      | per lane: name, first bit (ps), phase (ps), skew (bits), drift (ps per ms), words |
 | `digNN.hex`, `nbS.hex` | lane bits, 16 a line, first bit in the top position, lane events applied |
 | `commands.txt`   | start ref cycle and 32-bit word in hex                                    |
+| `host_in.txt`    | start of each host frame's preamble (ns), its length and bytes            |
 | `clock_loss.txt` | start and end (ns) of each reference loss                                 |
 | `resets.txt`     | domain (0 core, 1 control, 2 link_left, 3 link_right, 4 rgmii, 5 rgmii_rx alone, 6 rgmii_tx alone), start and end (ns) |
 | `registers.txt`  | time (ns), address and value of each write after the first sync           |
@@ -93,8 +97,9 @@ The plusargs are the following.
 | `+registers=`            |         | register presets (register bank)                  |
 
 The logs are `trigger.log` (`TA`, `TW` and `TC` frames, `TX` unknown pins),
-`busy.log`, `neighbor.log` and `bench.log` (register writes, resets,
-counters, errors and `END`).
+`busy.log`, `neighbor.log`, `host.log` (every frame from the board, with
+the time of its end) and `bench.log` (register writes, resets, counters,
+errors and `END`).
 
 ## 4 Comparison
 
@@ -112,6 +117,7 @@ exit or a time-out fails it.
 | neighbor outputs   | every superframe of the model, whitened as sent, from the bit nearest its send time |
 | neighbor idle      | without a frame count, outside `link_right` resets, every whole bit period reads 0 |
 | counters           | every counter of the model, read from the register bank's inputs at `end_ns` |
+| host frames        | every answer of the model in order, equal except in the model's don't-care bytes and ending after its request; events by payload; a bad FCS only on a frame that an `rgmii_tx` reset cut |
 
 The frame clock takes a phase of its own at power-up and after a clock
 loss, and at a load that phase decides whether the first word of the new
@@ -123,8 +129,7 @@ span without a rising edge or with edges off one 32 ns grid fails the case.
 A failure names the first mismatching frame or superframe with the
 expected and seen fields decoded (a superframe after removing the
 whitening of its number, with its check and training pattern), and where the expected value was seen
-nearby, its offset. Readout events are not compared, because the bench has
-no PHY model.
+nearby, its offset.
 
 The bench is checked by replaying the model's own outputs through
 `tb_playback_top` (`--playback clean` passes) and by six planted faults,
@@ -178,15 +183,18 @@ rows one at a time on a loaded machine.
 | `v1_stream_idle`, `_quiet`, `_loaded` | V1 | both receivers on a stream without hits, one hit in seven superframes, or every slot full with energy bits that put the training pattern's bits on the lane; lock at the training offset only, edge showers with the halo in use | 96.4 | 6.2, 6.4, 6.6 |
 | `v2_edge_burst_left`, `_right` | V2    | two boards, eight priority edge hits in the latest relay-eligible slots toward the right, then toward the left, then both ways in one frame, each with a competing edge tower on the other board | 96.4 | 6.3, 6.9 |
 | `window_end_burst_left`, `_right` | V2 | two boards, eight priority edge hits in the last slots of the send window on both edges of one frame, the latest of them relay-late, with inner neighbors of the two seeds | 96.1 | 9.9, 8.3 |
+| `host_arp_other_frames`       | host   | ARP replies, operation 3, other hardware and protocol types and lengths, each with the board's address as target, then an ARP request and a read | 25.0 | 2.2 |
+| `host_config_clear_unsynchronized` | host | before the first sync: six words written, `CONFIG_CLEAR`, reads at once and after its reply, `CLASS0_MASK` written, a sync and a late shower whose mean time uses the cleared `TIME_OFFSET`; the clear's and the write's answers are checked against their bounds | 132.2 | 14.1 |
 | `v6_second_hit`               | V6     | a second hit of an edge tower on each side 20 slots after the first was relayed, and a second halo hit of one tower three superframes after the first | 95.4 | 5.7 |
 | `relay_edge_link_lost`        | relay  | lane 0 of edge link 7 at 0 for 10 slots across a header, full search, codes 3 on the right output until the relock, edge hits on both sides | 99.6 | 8.7 |
 | `relay_expiring_queue`        | relay  | a priority edge hit of link 0 in every slot for 60 slots, nine of them expiring together between queued hits, the rest with deadlines one to six superframes ahead | 57.6 | 3.8 |
 | `relay_restart_after_load`    | relay  | `PIN_OFFSET` 38 and `SEND_WINDOW` 25, a core reset whose free count continues the next load modulo 64 but not modulo 5, then an edge hit in every slot on links 0 and 7 in turn | 61.4 | 3.9 |
 
-R7 is a synthesis figure and has no case here. The run times of the rows
+R7 is a synthesis figure and has no case here. The two host cases were
+timed with the whole suite running on three workers on a loaded machine. The run times of the rows
 with a locked halo were measured with the reworked neighbor link, six
 cases side by side on a loaded machine. The rgmii reset case has no
-host access after the reset, because the bench has no PHY model. Each
+host access after the reset. Each
 Verilator build of the top took 72 to 107 s with three compile jobs, and the
 cases ran at 24 to 44 board us per second. Icarus ran `clean_cluster_endcap`
 at 1.2 board us per second (42 s) after a 3 s build, with the same result

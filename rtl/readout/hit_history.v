@@ -36,9 +36,10 @@ module hit_history #(
     // ------------------------------------------------------------------------
 
     // Entry {lost mark, frame mod 128, index, energy, raw time}. A link that
-    // sends while its held record still waits loses the new one, and its next
-    // stored record carries the lost mark. Each link delivers at most one hit
-    // per slot, so this needs records of both links in two cycles running.
+    // sends while its held record still waits loses the new one, and the
+    // held record, stored in the next cycle, carries the lost mark. Each link
+    // delivers at most one hit per slot, so this needs records of both links
+    // in two cycles running.
     (* ram_style = "block", no_rw_check *)
     reg  [31:0] entries [0:511];
 

@@ -38,11 +38,14 @@ module readout (
 
     output wire         history_read_enable,
     output wire [8:0]   history_read_address,
-    // Bits 71:69 of a history record are always zero
+    // Bits 71:68 of a history record are always zero
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [71:0]  history_read_data,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [9:0]   history_write_pointer,
+    input  wire         history_loss_valid,
+    input  wire [5:0]   history_loss_block,
+    input  wire [7:0]   history_loss_frames,
 
     output reg          readout_high,
     output reg  [31:0]  accept_dropped_count,
@@ -169,7 +172,9 @@ module readout (
     // History positions are noted at the start of every block of four sweep
     // frames and of eight board frames, only while synchronized and not
     // flushing. Every note is cleared at a flush, which every load of the
-    // frame count starts.
+    // frame count starts. The cluster history gives the loss notes itself,
+    // one per block of four frames, about nine sweep frames after the
+    // block's last frame.
     wire        noting = synced && !flushing;
     reg  [7:0]  board_last;
     reg  [7:0]  sweep_last;
@@ -203,6 +208,8 @@ module readout (
     reg  [71:0] hit_notes [0:31];
     (* ram_style = "distributed" *)
     reg  [9:0]  cluster_notes [0:63];
+    (* ram_style = "distributed" *)
+    reg  [7:0]  loss_notes [0:63];
     reg  [31:0] hit_noted;
     reg  [63:0] cluster_noted;
     reg  [19:0] hit_block;
@@ -216,6 +223,9 @@ module readout (
         end
         if (sweep_block) begin
             cluster_notes[sweep_frame[7:2]] <= history_written;
+        end
+        if (history_loss_valid) begin
+            loss_notes[history_loss_block] <= history_loss_frames;
         end
     end
 
@@ -275,6 +285,10 @@ module readout (
     reg         search_hits;
     reg  [9:0]  cluster_begin;
     reg  [9:0]  cluster_end;
+    reg  [5:0]  loss_last;
+    reg  [11:0] loss_span;
+    reg  [7:0]  loss_earlier;
+    reg         frames_lost;
 
     reg  [10:0] committed_end;
     reg  [4:0]  committed_events;
@@ -291,17 +305,21 @@ module readout (
     wire [57:0] head_accept = accepts[queue_read[3:0]];
 
     // One read of each note memory, the first block in FIRST and the last
-    // in LAST, at an address chosen a cycle ahead
+    // in LAST, at an address chosen a cycle ahead. The loss notes are read
+    // at the block of A + R and the one before it.
     reg  [4:0]  hit_note_block;
     reg  [5:0]  cluster_note_block;
+    reg  [5:0]  loss_note_block;
 
     always @(posedge clock) begin
         hit_note_block     <= state == FIRST ? hit_target[7:3] : hit_first;
         cluster_note_block <= state == FIRST ? cluster_target[7:2] : cluster_first;
+        loss_note_block    <= state == FIRST ? loss_last : loss_last - 6'd1;
     end
 
     wire [71:0] hit_note     = hit_notes[hit_note_block];
     wire [9:0]  cluster_note = cluster_notes[cluster_note_block];
+    wire [7:0]  loss_note    = loss_notes[loss_note_block];
 
     // Ages against the board and sweep counts, on the low 20 bits
     wire [19:0] board_age    = frame[19:0] - accepted[19:0];
@@ -436,6 +454,28 @@ module readout (
     wire [19:0] first_word_frame = accepted[19:0] - {18'd0, event_span} + 20'd4;
     wire [19:0] hit_first_frame  = accepted[19:0] - 20'd1;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [7:0]  last_frame       = accepted[7:0] + {6'd0, event_span};
+
+    // Frames A - R to A + R among the twelve of the loss notes read, which
+    // start eight frames before the block of A + R. The table is written
+    // out by constants, so that each bit is one LUT and no compare remains.
+    function automatic [11:0] span_of;
+        input [1:0] last_offset;
+        input [1:0] frames;
+        integer n, offset, width;
+        begin
+            span_of = 12'd0;
+            for (offset = 0; offset < 4; offset = offset + 1) begin
+                for (width = 0; width < 4; width = width + 1) begin
+                    if (last_offset == offset[1:0] && frames == width[1:0]) begin
+                        for (n = 8 + offset - 2 * width; n <= 8 + offset; n = n + 1) begin
+                            span_of[n] = 1'b1;
+                        end
+                    end
+                end
+            end
+        end
+    endfunction
 
     always @(posedge clock) begin
         cluster_scan_start <= 1'b0;
@@ -460,6 +500,8 @@ module readout (
 
                 // Frames that bound both searches
                 LOAD: begin
+                    loss_last      <= last_frame[7:2];
+                    loss_span      <= span_of(last_frame[1:0], event_span);
                     range_first    <= accepted[15:0] - {14'd0, event_span};
                     cluster_target <= ((accepted[19:0] + {18'd0, event_span} + 20'd48) | 20'd3) + 20'd1;
                     hit_target     <= ((accepted[19:0] + 20'd44) | 20'd7) + 20'd1;
@@ -494,6 +536,7 @@ module readout (
 
                 FIRST: begin
                     cluster_begin <= cluster_note;
+                    loss_earlier  <= loss_note;
                     if (!search_clusters || (tower_map && !search_hits)) begin
                         incomplete <= 1'b1;
                     end
@@ -502,6 +545,7 @@ module readout (
 
                 LAST: begin
                     cluster_end    <= cluster_note;
+                    frames_lost    <= |({loss_note[7:4], loss_earlier} & loss_span);
                     hit_scan_start <= search_hits;
                     state          <= HITS;
                 end
@@ -515,7 +559,8 @@ module readout (
 
                 CLUSTERS: begin
                     if (!cluster_scan_start && !cluster_scan_busy && insert_idle) begin
-                        if ((search_hits && |hits_damaged) || (search_clusters && cluster_damaged)) begin
+                        if ((search_hits && |hits_damaged)
+                            || (search_clusters && (cluster_damaged || frames_lost))) begin
                             incomplete <= 1'b1;
                         end
                         if (list_full_seen) begin
@@ -664,7 +709,7 @@ module readout (
     reg  [10:0] cluster_key;
     reg  [63:0] cluster_record;
 
-    // Record {lost 68, frame 67:52, position 51:44, sum 43:27, pattern 26:18,
+    // Record {frame 67:52, position 51:44, sum 43:27, pattern 26:18,
     // count 17:14, mean 13:6, late, narrow, energy, invalid touch,
     // incomplete halo, possible duplicate}
     // Frames are counted from A - R, which is taken once per event
@@ -711,9 +756,8 @@ module readout (
                 cluster_pending <= 1'b0;
             end
 
-            // A damaged record is marked a cycle after its use, to keep the
-            // frame compare off the mark's enable
-            cluster_harm <= cluster_use && (cluster_lost || (in_frames && history_read_data[68]));
+            // An overwritten record is marked a cycle after its use
+            cluster_harm <= cluster_use && cluster_lost;
             if (cluster_harm) begin
                 cluster_damaged <= 1'b1;
             end

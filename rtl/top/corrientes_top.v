@@ -713,6 +713,9 @@ module corrientes_top #(
     wire [8:0]  history_read_address;
     wire [71:0] history_read_data;
     wire [9:0]  history_write_pointer;
+    wire        history_loss_valid;
+    wire [5:0]  history_loss_block;
+    wire [7:0]  history_loss_frames;
     wire [31:0] seed_drop_count, missed_release_count;
     wire [31:0] flush_frame_count, candidate_frame_count;
 
@@ -744,6 +747,9 @@ module corrientes_top #(
         .history_read_address  (history_read_address),
         .history_read_data     (history_read_data),
         .history_write_pointer (history_write_pointer),
+        .history_loss_valid    (history_loss_valid),
+        .history_loss_block    (history_loss_block),
+        .history_loss_frames   (history_loss_frames),
         .stray_record          (),
         .seed_drop_count       (seed_drop_count),
         .missed_release_count  (missed_release_count),
@@ -814,6 +820,9 @@ module corrientes_top #(
         .history_read_address   (history_read_address),
         .history_read_data      (history_read_data),
         .history_write_pointer  (history_write_pointer),
+        .history_loss_valid     (history_loss_valid),
+        .history_loss_block     (history_loss_block),
+        .history_loss_frames    (history_loss_frames),
         .readout_high           (readout_high),
         .accept_dropped_count   (accept_dropped_count),
         .event_clock            (rgmii_tx_clk),

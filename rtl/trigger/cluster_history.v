@@ -14,13 +14,19 @@ module cluster_history #(
     input  wire [519:0] body,
     input  wire [7:0]   record_valid,
     input  wire [23:0]  record_flags,
+    input  wire [7:0]   record_newest,
+    input  wire [7:0]   record_frame,
 
     input  wire         read_clock,
     input  wire         read_enable,
     input  wire [8:0]   read_address,
     output reg  [71:0]  read_data,
 
-    output reg  [9:0]   write_pointer
+    output reg  [9:0]   write_pointer,
+
+    output reg          loss_valid,
+    output reg  [5:0]   loss_block,
+    output reg  [7:0]   loss_frames
 );
 
     // ------------------------------------------------------------------------
@@ -29,11 +35,11 @@ module cluster_history #(
 
     // Every cycle's record bodies are written to slot arrival of their
     // engine's body RAM, and a record that enters its queue DELAY cycles
-    // later carries only that slot, its flags and its lost mark. A body is
-    // read when its entry becomes the head, at most DELAY + 16 x 9 = 157
-    // cycles after it was written (16 entries ahead, and a queue with
-    // entries is granted at least once in every nine cycles), so 256 slots
-    // are never overwritten before they are read.
+    // later carries only that slot and its flags. A body is read when its
+    // entry becomes the head, at most DELAY + 16 x 9 = 157 cycles after it
+    // was written (16 entries ahead, and a queue with entries is granted at
+    // least once in every nine cycles), so 256 slots are never overwritten
+    // before they are read.
     localparam [7:0] DELAY_SLOTS = DELAY;
 
     reg  [7:0] arrival;
@@ -51,27 +57,26 @@ module cluster_history #(
     // Engine queues
     // ------------------------------------------------------------------------
 
-    // Each entry is {lost, flags, slot}. lost marks that clusters of this
-    // engine were dropped on a full queue just before this one. A registered
-    // head is refilled the cycle after it is taken, so a queue is served at
-    // most every other cycle. The head body is the block RAM's output
-    // register, two cycles after the refill, before it can be granted. The
-    // read address holds the head's slot until the next refill, so the
-    // register keeps the body, whose slot is rewritten only 256 cycles after
-    // its arrival.
+    // Each entry is {flags, slot}, and a record that finds its queue full is
+    // refused. A registered head is refilled the cycle after it is taken, so
+    // a queue is served at most every other cycle. The head body is the
+    // block RAM's output register, two cycles after the refill, before it
+    // can be granted. The read address holds the head's slot until the next
+    // refill, so the register keeps the body, whose slot is rewritten only
+    // 256 cycles after its arrival.
     reg  [7:0]   grant;
     wire [7:0]   head_valid;
-    wire [551:0] head;
+    wire [543:0] head;
+    wire [7:0]   refused;
 
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : engine
-            reg  [11:0] entries [0:15];
+            reg  [10:0] entries [0:15];
             reg  [4:0]  write_index;
             reg  [4:0]  read_index;
-            reg         lost;
             reg  [7:0]  head_slot;
-            reg  [3:0]  head_marks;
+            reg  [2:0]  head_flags;
             reg         head_full;
             // Bits 71:65 are the unused top of the second block
             /* verilator lint_off UNUSEDSIGNAL */
@@ -81,7 +86,7 @@ module cluster_history #(
             wire        full   = write_index[4] != read_index[4] && write_index[3:0] == read_index[3:0];
             wire        filled = write_index != read_index;
             wire        refill = filled && (!head_full || grant[g]);
-            wire [11:0] next   = entries[read_index[3:0]];
+            wire [10:0] next   = entries[read_index[3:0]];
             wire [7:0]  slot   = refill ? next[7:0] : head_slot;
 
             map_ram low_half (
@@ -104,7 +109,7 @@ module cluster_history #(
 
             always @(posedge clock) begin
                 if (record_valid[g] && !full) begin
-                    entries[write_index[3:0]] <= {lost, record_flags[3*g +: 3], entered};
+                    entries[write_index[3:0]] <= {record_flags[3*g +: 3], entered};
                 end
             end
 
@@ -112,16 +117,10 @@ module cluster_history #(
                 if (reset) begin
                     write_index <= 5'd0;
                     read_index  <= 5'd0;
-                    lost        <= 1'b0;
                     head_full   <= 1'b0;
                 end else begin
-                    if (record_valid[g]) begin
-                        if (full) begin
-                            lost <= 1'b1;
-                        end else begin
-                            write_index <= write_index + 5'd1;
-                            lost        <= 1'b0;
-                        end
+                    if (record_valid[g] && !full) begin
+                        write_index <= write_index + 5'd1;
                     end
                     if (refill) begin
                         read_index <= read_index + 5'd1;
@@ -132,12 +131,13 @@ module cluster_history #(
                 end
                 if (refill) begin
                     head_slot  <= next[7:0];
-                    head_marks <= next[11:8];
+                    head_flags <= next[10:8];
                 end
             end
 
+            assign refused[g]       = record_valid[g] && full;
             assign head_valid[g]    = head_full;
-            assign head[69*g +: 69] = {head_marks[3], head_body[64:0], head_marks[2:0]};
+            assign head[68*g +: 68] = {head_body[64:0], head_flags};
         end
     endgenerate
 
@@ -169,14 +169,14 @@ module cluster_history #(
     // ------------------------------------------------------------------------
 
     reg        pick_valid;
-    reg [68:0] pick;
-    reg [68:0] selected;
+    reg [67:0] pick;
+    reg [67:0] selected;
     integer    k;
 
     always @(*) begin
-        selected = 69'd0;
+        selected = 68'd0;
         for (k = 0; k < 8; k = k + 1) begin
-            selected = selected | (head[69*k +: 69] & {69{grant[k]}});
+            selected = selected | (head[68*k +: 68] & {68{grant[k]}});
         end
     end
 
@@ -198,7 +198,7 @@ module cluster_history #(
 
     always @(posedge clock) begin
         if (pick_valid) begin
-            ring[write_count[8:0]] <= {3'b000, pick};
+            ring[write_count[8:0]] <= {4'b0000, pick};
         end
     end
 
@@ -217,6 +217,64 @@ module cluster_history #(
     always @(posedge read_clock) begin
         if (read_enable) begin
             read_data <= ring[read_address];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Loss notes
+    // ------------------------------------------------------------------------
+
+    // A refused record is noted against its own frame, record_frame (the
+    // newer window frame) or the frame before it. The window moves on by
+    // one frame every four cycles, and the older frame, which takes no more
+    // records, is then closed. Each block of four closed frames is given
+    // out with the block before it, so that any seven frames in a row lie
+    // in the notes of two blocks. A record of neither window frame, which
+    // only a load of the frame count can bring, is noted against the older
+    // one. The refusals are registered first, to keep the queue's full
+    // test off the window logic.
+    reg        newer_lost;
+    reg        older_lost;
+    reg  [7:0] lost_window;
+
+    always @(posedge clock) begin
+        newer_lost  <= |(refused & record_newest);
+        older_lost  <= |(refused & ~record_newest);
+        lost_window <= record_frame;
+    end
+
+    reg  [7:0] window;
+    reg        window_lost;
+    reg        before_lost;
+    reg  [2:0] block_lost;
+    reg  [3:0] previous_block;
+    wire [7:0] closing = window - 8'd1;
+
+    initial begin
+        block_lost     = 3'd0;
+        previous_block = 4'd0;
+    end
+
+    always @(posedge clock) begin
+        window     <= lost_window;
+        loss_valid <= 1'b0;
+        if (reset) begin
+            window_lost <= 1'b0;
+            before_lost <= 1'b0;
+        end else if (lost_window != window) begin
+            window_lost <= newer_lost;
+            before_lost <= window_lost | older_lost;
+            if (closing[1:0] == 2'd3) begin
+                loss_valid     <= 1'b1;
+                loss_block     <= closing[7:2];
+                loss_frames    <= {before_lost, block_lost, previous_block};
+                previous_block <= {before_lost, block_lost};
+            end else begin
+                block_lost[closing[1:0]] <= before_lost;
+            end
+        end else begin
+            window_lost <= window_lost | newer_lost;
+            before_lost <= before_lost | older_lost;
         end
     end
 

@@ -49,6 +49,9 @@ module cluster_queue #(
     input  wire [8:0]   history_read_address,
     output wire [71:0]  history_read_data,
     output wire [9:0]   history_write_pointer,
+    output wire         history_loss_valid,
+    output wire [5:0]   history_loss_block,
+    output wire [7:0]   history_loss_frames,
 
     output reg          stray_record,
     output reg  [31:0]  seed_drop_count,
@@ -937,9 +940,12 @@ module cluster_queue #(
     wire [13:0] usable_newest = found_newest ? status_newest : NO_STATUS[13:0];
     wire [13:0] usable_oldest = found_oldest ? status_oldest : NO_STATUS[13:0];
 
-    // Flags of each record
+    // Flags of each record, and its window frame for the loss notes
     wire [111:0] waiting_touch = touch_read[111:0];
     reg  [23:0]  history_flags;
+    reg  [7:0]   history_newest;
+    reg  [7:0]   window_frame;
+    reg  [7:0]   history_frame;
 
     always @(posedge clock) begin
         for (h = 0; h < 8; h = h + 1) begin
@@ -947,7 +953,10 @@ module cluster_queue #(
                                                    waiting_touch[14*h + 13] ? usable_newest
                                                    : waiting_touch[14*h + 12] ? usable_oldest
                                                    : NO_STATUS[13:0]);
+            history_newest[h]       <= waiting_touch[14*h + 13];
         end
+        window_frame  <= frame_newest;
+        history_frame <= window_frame;
     end
 
     cluster_history #(
@@ -958,11 +967,16 @@ module cluster_queue #(
         .body          (arriving_body),
         .record_valid  (record_valid),
         .record_flags  (history_flags),
+        .record_newest (history_newest),
+        .record_frame  (history_frame),
         .read_clock    (history_clock),
         .read_enable   (history_read_enable),
         .read_address  (history_read_address),
         .read_data     (history_read_data),
-        .write_pointer (history_write_pointer)
+        .write_pointer (history_write_pointer),
+        .loss_valid    (history_loss_valid),
+        .loss_block    (history_loss_block),
+        .loss_frames   (history_loss_frames)
     );
 
 endmodule

@@ -299,3 +299,70 @@ def test_event_count_limit(image):
     wanted, dropped = reference.expected(scenario, busy_flags(accepts), stalled=True)
     compare(events, wanted)
     assert len(events) == reference.LENGTH_QUEUE and values["DROPPED"] == dropped == 4
+
+
+@pytest.mark.parametrize("readout_frames", [0, 1, 2, 3])
+def test_lost_clusters_flag_their_events(image, readout_frames):
+    # One cluster refused by the cluster history next to each accepted
+    # frame, at A - R - 1, A - R, A + R or A + R + 1, with A + R at each
+    # place in its block of four frames. Only the two inner places belong
+    # to the event, which must carry the history-incomplete flag.
+    rng = reference.random.Random(30 + readout_frames)
+    scenario = reference.Scenario(readout_frames=readout_frames, prescale=3)
+    base = scenario.first_frame
+    accepted = [base + 100 + 25 * step for step in range(16)]
+    window = range(base + 60, base + 560)
+    reference.add_hits(scenario, rng, window, 2.0)
+    reference.add_clusters(scenario, rng, window, 1.0)
+    places = [-readout_frames - 1, -readout_frames, readout_frames, readout_frames + 1]
+    for step, frame in enumerate(accepted):
+        lost = frame + places[(step // 4) % 4]
+        cycle = scenario.frame_cycle(lost + 4 + reference.SWEEP_LAG)
+        scenario.clusters.append(reference.Cluster(cycle, lost, 255, 1, 0, 1, 0, 0, lost=True))
+    scenario.accepts = [(scenario.frame_cycle(frame + 20), frame) for frame in accepted]
+    scenario.end_cycle = scenario.frame_cycle(base + 800)
+    events, accepts, _, _, _ = run(scenario, f"lost_clusters_{readout_frames}", image)
+    wanted, _ = reference.expected(scenario, busy_flags(accepts))
+    compare(events, wanted)
+    flagged = [step for step, event in enumerate(events) if event[4] & 2]
+    assert flagged == [step for step in range(16) if (step // 4) % 4 in (1, 2)]
+
+
+def test_hit_lost_before_quiet_link_flags_tower_map(image):
+    # Links 0 and 1 each send hits of frame A in three cycles running, so
+    # one link loses its third hit, and neither sends again before the hit
+    # search ends. The lost mark rides on the held hit, stored in the next
+    # cycle, so the tower map that lacks a hit carries the flag.
+    rng = reference.random.Random(40)
+    scenario = reference.Scenario(readout_frames=2, prescale=1)
+    base = scenario.first_frame
+    accepted = base + 150
+    window = range(base + 60, base + 400)
+    reference.add_hits(scenario, rng, window, 4.0)
+    reference.add_clusters(scenario, rng, window, 1.0)
+    quiet = range(scenario.frame_cycle(accepted - 60), scenario.frame_cycle(accepted + 100))
+    scenario.hits = [hit for hit in scenario.hits if hit.position % 8 > 1 or hit.cycle not in quiet]
+    taken = {cycle for cycle, link, _ in scenario.statuses if link < 2}
+    start = scenario.frame_cycle(accepted) + 8
+    while taken & {start, start + 1, start + 2}:
+        start += 1
+    for step in range(3):
+        for link in range(2):
+            scenario.hits.append(reference.Hit(start + step, accepted, 8 * step + link, 100 + step, 7))
+    scenario.accepts = [(scenario.frame_cycle(accepted + 20), accepted),
+                        (scenario.frame_cycle(accepted + 200), accepted + 180)]
+    scenario.end_cycle = scenario.frame_cycle(base + 700)
+    events, accepts, _, _, _ = run(scenario, "hit_lost_quiet", image)
+    wanted, _ = reference.expected(scenario, busy_flags(accepts))
+    assert len(events) == 2
+    compare(events[1:], wanted[1:])
+    got, want = events[0], wanted[0]
+    assert got[4] & 2, "a tower map that lacks a hit is not flagged"
+    assert got[:4] == want[:4] and got[5:10] == want[5:10]
+    hits = int.from_bytes(want[10:12], "big")
+    clusters = int.from_bytes(want[8:10], "big")
+    body = 12 + 8 * clusters
+    wanted_hits = {want[offset:offset + 4] for offset in range(body, body + 4 * hits, 4)}
+    got_hits = {got[offset:offset + 4] for offset in range(body, len(got), 4)}
+    assert got[12:body] == want[12:body]
+    assert int.from_bytes(got[10:12], "big") == hits - 1 and got_hits < wanted_hits

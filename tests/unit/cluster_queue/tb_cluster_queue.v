@@ -63,6 +63,9 @@ module tb_cluster_queue;
     wire [63:0]  word;
     wire [71:0]  history_read_data;
     wire [9:0]   history_write_pointer;
+    wire         history_loss_valid;
+    wire [5:0]   history_loss_block;
+    wire [7:0]   history_loss_frames;
     wire         stray_record;
     wire [31:0]  seed_drop_count;
     wire [31:0]  missed_release_count;
@@ -97,6 +100,9 @@ module tb_cluster_queue;
         .history_read_address  (history_read_address),
         .history_read_data     (history_read_data),
         .history_write_pointer (history_write_pointer),
+        .history_loss_valid    (history_loss_valid),
+        .history_loss_block    (history_loss_block),
+        .history_loss_frames   (history_loss_frames),
         .stray_record          (stray_record),
         .seed_drop_count       (seed_drop_count),
         .missed_release_count  (missed_release_count),
@@ -516,7 +522,29 @@ module tb_cluster_queue;
     // Sequence
     // ------------------------------------------------------------------------
 
-    integer i, j, found, history_total, binary_pointer, lost_marks;
+    integer i, j, found, history_total, binary_pointer;
+    integer lost_frames = 0;
+    integer loss_notes = 0;
+    integer last_loss_block = -1;
+
+    // One loss note per block of four frames, in order, each repeating the
+    // block before it
+    reg [3:0] previous_loss = 4'd0;
+
+    always @(posedge clock) begin
+        if (!reset && history_loss_valid && sweep >= checking_from) begin
+            if (last_loss_block >= 0 && history_loss_block != ((last_loss_block + 1) & 63))
+                fail("loss notes out of order");
+            if (last_loss_block >= 0 && history_loss_frames[3:0] != previous_loss)
+                fail("loss note without the block before it");
+            last_loss_block = history_loss_block;
+            previous_loss   = history_loss_frames[7:4];
+            loss_notes      = loss_notes + 1;
+            for (j = 4; j < 8; j = j + 1)
+                if (history_loss_frames[j]) lost_frames = lost_frames + 1;
+        end
+    end
+
     reg [67:0] entry;
 
     initial begin
@@ -564,13 +592,13 @@ module tb_cluster_queue;
         if (strays_seen == 0 || strays_seen > strays_sent) fail("stray records");
 
         // History holds the newest records, in any engine order. Under
-        // overload it must mark the loss and hold only records that were sent.
+        // overload it must note lost frames and hold only records that were
+        // sent.
         binary_pointer = 0;
         for (j = 9; j >= 0; j = j - 1)
             binary_pointer = binary_pointer | ((^(history_write_pointer >> j)) << j);
         if (!overload && binary_pointer != sent_count % 1024) fail("history write pointer");
         history_total = sent_count < 512 ? sent_count : 512;
-        lost_marks = 0;
         for (i = 0; i < history_total; i = i + 1) begin
             @(negedge history_clock);
             history_read_enable  = 1'b1;
@@ -578,8 +606,7 @@ module tb_cluster_queue;
             @(negedge history_clock);
             history_read_enable  = 1'b0;
             entry = history_read_data[67:0];
-            if (history_read_data[71:69] != 3'd0) fail("history spare bits");
-            if (history_read_data[68]) lost_marks = lost_marks + 1;
+            if (history_read_data[71:68] != 4'd0) fail("history spare bits");
             found = 0;
             for (j = sent_count - 1; j >= 0 && (overload || j >= sent_count - history_total - 64) && !found;
                  j = j - 1) begin
@@ -590,8 +617,9 @@ module tb_cluster_queue;
             end
             if (!found) fail("history entry not among the records sent");
         end
-        if (overload && lost_marks == 0) fail("history overload without a lost mark");
-        if (!overload && lost_marks != 0) fail("history lost mark without overload");
+        if (loss_notes < frames / 4 - 12) fail("too few loss notes");
+        if (overload && lost_frames == 0) fail("history overload without a lost frame");
+        if (!overload && lost_frames != 0) fail("history lost frame without overload");
 
         // Counter clear
         @(negedge clock);

@@ -7,6 +7,9 @@ import random
 from dataclasses import dataclass, field
 
 SWEEP_LAG = 52
+# Sweep frames from the last frame of a block to the cluster history's loss
+# note of the block
+LOSS_NOTE_LAG = 9
 PAYLOAD_LIMIT = 1472
 LIST_LIMIT = 512
 BUFFER_WORDS = 1024
@@ -15,7 +18,7 @@ LENGTH_QUEUE = 16
 
 # Stimulus kinds of tb_readout.v
 RECORD, CLUSTER, ACCEPT, SYNC, LOAD, STALL = 0, 1, 2, 3, 4, 5
-CONTROL_RESET, CORE_RESET, EVENT_RESET, COUNTER_CLEAR, SETTINGS, HIGH, END = 6, 7, 8, 9, 10, 11, 99
+CONTROL_RESET, CORE_RESET, EVENT_RESET, COUNTER_CLEAR, SETTINGS, HIGH, LOSS, END = 6, 7, 8, 9, 10, 11, 12, 99
 
 
 @dataclass
@@ -45,7 +48,7 @@ class Cluster:
     lost: bool = False
 
     def history_record(self):
-        return ((int(self.lost) << 68) | ((self.frame & 0xFFFF) << 52) | (self.position << 44)
+        return (((self.frame & 0xFFFF) << 52) | (self.position << 44)
                 | (self.total << 27) | (self.pattern << 18) | (self.count << 14) | (self.mean << 6)
                 | self.flags)
 
@@ -79,13 +82,31 @@ class Scenario:
         for cycle, link, word in self.statuses:
             rows.append((cycle, RECORD, link, word))
         for cluster in self.clusters:
-            rows.append((cluster.cycle, CLUSTER, 0, cluster.history_record()))
+            if not cluster.lost:
+                rows.append((cluster.cycle, CLUSTER, 0, cluster.history_record()))
+        rows.extend(self.loss_notes())
         for cycle, frame in self.accepts:
             rows.append((cycle, ACCEPT, frame, 0))
         rows.extend(self.controls)
         rows.sort(key=lambda row: row[0])
         rows.append((max(self.end_cycle, rows[-1][0] + 1), END, 0, 0))
         return "".join(f"{cycle} {kind} {argument} {value:x}\n" for cycle, kind, argument, value in rows)
+
+    def loss_notes(self):
+        """The cluster history's note of every block of four frames: its own
+        lost frames in the high nibble and those of the block before."""
+        lost = {cluster.frame for cluster in self.clusters if cluster.lost}
+        last = max([self.end_cycle] + [cluster.cycle for cluster in self.clusters])
+        rows = []
+        block = self.first_frame // 4
+        while True:
+            cycle = self.frame_cycle(4 * block + 3 + SWEEP_LAG + LOSS_NOTE_LAG)
+            if cycle > last:
+                return rows
+            if cycle > 5:
+                mask = sum(1 << bit for bit in range(8) if 4 * block - 4 + bit in lost)
+                rows.append((cycle, LOSS, block % 64, mask))
+            block += 1
 
 
 # ----------------------------------------------------------------------------
@@ -158,14 +179,18 @@ def pack_hit(hit):
 
 
 def event_payload(scenario, number, accepted, busy, tower_map, incomplete=False):
-    """Payload of one event from the rules of the readout events section."""
+    """Payload of one event from the rules of the readout events section.
+    A lost cluster of the event's frames sets the history-incomplete flag
+    and leaves the other records in place."""
     span = min(scenario.readout_frames, 3)
     records = []
+    lost = False
     if not incomplete:
         chosen = [cluster for cluster in scenario.clusters if abs(cluster.frame - accepted) <= span]
-        for cluster in sorted(chosen, key=lambda item: (item.frame, item.position)):
+        kept = [cluster for cluster in chosen if not cluster.lost]
+        for cluster in sorted(kept, key=lambda item: (item.frame, item.position)):
             records.append((8, pack_cluster(cluster.frame - accepted, cluster)))
-        incomplete = any(cluster.lost for cluster in chosen)
+        lost = len(kept) < len(chosen)
     hits = []
     if tower_map and not incomplete:
         first = {}
@@ -191,7 +216,7 @@ def event_payload(scenario, number, accepted, busy, tower_map, incomplete=False)
             clusters += 1
         else:
             hit_count += 1
-    flags = int(tower_map) | (int(incomplete) << 1) | (int(busy) << 2) | (int(truncated) << 3)
+    flags = int(tower_map) | (int(incomplete or lost) << 1) | (int(busy) << 2) | (int(truncated) << 3)
     header = (number.to_bytes(4, "big") + ((flags << 24) | (accepted & 0xFFFFFF)).to_bytes(4, "big")
               + clusters.to_bytes(2, "big") + hit_count.to_bytes(2, "big"))
     return header + b"".join(body)

@@ -86,6 +86,9 @@ module tb_readout;
     wire [8:0]   history_read_address;
     reg  [71:0]  history_read_data;
     reg  [9:0]   history_write_pointer = 10'd0;
+    reg          history_loss_valid = 1'b0;
+    reg  [5:0]   history_loss_block = 6'd0;
+    reg  [7:0]   history_loss_frames = 8'd0;
     wire         readout_high;
     wire [31:0]  accept_dropped_count;
     wire         event_ready;
@@ -130,6 +133,9 @@ module tb_readout;
         .history_read_address   (history_read_address),
         .history_read_data      (history_read_data),
         .history_write_pointer  (history_write_pointer),
+        .history_loss_valid     (history_loss_valid),
+        .history_loss_block     (history_loss_block),
+        .history_loss_frames    (history_loss_frames),
         .readout_high           (readout_high),
         .accept_dropped_count   (accept_dropped_count),
         .event_clock            (event_clock),
@@ -174,6 +180,7 @@ module tb_readout;
         cycle = cycle + 1;
         record_valid  = 8'd0;
         ring_write    = 1'b0;
+        history_loss_valid = 1'b0;
         if (accept_valid) begin
             accept_number = accept_number + 32'd1;
         end
@@ -228,6 +235,11 @@ module tb_readout;
                         cfg_tower_map_prescale = value[15:0];
                     end
                     11: cfg_readout_high = argument[7:0];
+                    12: begin
+                        history_loss_valid  = 1'b1;
+                        history_loss_block  = argument[5:0];
+                        history_loss_frames = value[7:0];
+                    end
                     99: finished = 1'b1;
                     default: begin
                         $display("ERROR unknown stimulus kind %0d", kind);

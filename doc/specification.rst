@@ -1171,7 +1171,11 @@ sync also gives ``core_phase``.
 
 An accept with payload *A* accepts frame *A*. Every accept is numbered
 in order of arrival, from 0 after power-up, and produces one readout
-event with that number (section 9.3).
+event with that number (section 9.3). *A* may lie from 240 frames before
+to 64 frames after the board frame, taken while the event waits to
+start its assembly and compared on the low 20 bits. An event of a frame
+outside that range starts at once and carries the history-incomplete
+flag and no records.
 
 8.3 Synchronized state
 ----------------------
@@ -1497,7 +1501,9 @@ address is forgotten at power-up and whenever ``HOST_IP_ADDRESS``
 changes. While no address is known, each complete event is discarded
 at the port and counted in ``EVENT_DISCARD``, so the host must send a
 frame (a register read, for example) after it sets
-``HOST_IP_ADDRESS``. Sent events are counted in ``EVENT_SENT``.
+``HOST_IP_ADDRESS``. ``EVENT_SENT`` counts an event when its last byte
+has been sent, so an event that a reset of ``rgmii_tx`` cuts and that is
+then sent again whole counts once.
 
 Every sent frame starts with seven bytes 0x55 and 0xD5, is padded with
 zeros to 60 bytes before its FCS and is followed by at least 12 idle
@@ -1635,8 +1641,8 @@ and after ``COUNTER_CLEAR``. The flags are given below.
    Bit  Flag                 Set when
    ===  ===================  ================================================
    0    tower map            the event carries the tower map of frame *A*
-   1    history incomplete   a record of the event's frames may be missing
-                             (9.3.3)
+   1    history incomplete   a record of the event's frames is missing, or
+                             its presence cannot be shown (9.3.3)
    2    accepted while busy  ``busy_out`` was asserted when the accept
                              arrived
    3    truncated            records were left out at the size limit
@@ -1735,7 +1741,11 @@ The cluster history keeps the last 512 cluster records and takes at most
 one record per core cycle. The clusters of frame *N* reach it between
 sweep frames *N* + 4 and *N* + 48, where the sweep frame is the frame
 whose records the cluster queue is collecting. It reaches frame *N* 21
-core cycles after the map read of frame *N* starts. The readout notes
+core cycles after the map read of frame *N* starts. Each engine's
+records wait for the history in a queue of 16, and a record that finds
+its queue full is refused. The history notes for every frame whether it
+refused a record of that frame, about nine sweep frames after the frame,
+when no record of it can arrive any more. The readout notes
 the history's write position at the start of every block of four sweep
 frames and keeps the last 64 blocks. It searches the records written
 from the start of the block that holds frame *A* - *R* + 4 to the start
@@ -1755,21 +1765,25 @@ of frame *A* to the event in turn, one core cycle in four each. A hit
 therefore waits up to three cycles for its pair's turn, during which
 that pair's scan stops.
 
-The history-incomplete flag is set, and the records of that kind are
-left out or cut short, in the cases below.
+The history-incomplete flag is set in the cases below. The event still
+carries every record of its frames that the searches find, and no record
+of a kind whose search does not run.
 
 * Clusters: at the start of assembly the sweep frame is more than 240
   frames past *A*, or a history record of the search had been
   overwritten when it was read.
 * Hits: at the start of assembly the board frame is more than 240
-  frames past *A*, or a hit record of the search had been overwritten
-  when it was read.
+  frames past *A*, a hit record of the search had been overwritten
+  when it was read, or a link lost a hit record between the starts of
+  the first and the last block of the search. A link loses a hit that
+  it delivers while its previous hit still waits for the write port
+  that it shares with another link.
 * Either kind: a block position that the search needs was noted before
   the last load of the frame count, or the board is unsynchronized or
   flushing when the assembly starts. Positions are noted only while the
   board is synchronized and not flushing.
-* Clusters: a record of frames *A* - *R* to *A* + *R* carries the
-  cluster queue's mark that records of its engine were lost before it.
+* Clusters: the cluster history refused a record of frames *A* - *R*
+  to *A* + *R*.
 
 At the highest rates, one history record per core cycle and 35.9 M
 hits/s on every link, the event is complete if its assembly starts by
@@ -3014,6 +3028,7 @@ block RAMs are counted below.
 
 The distributed RAMs are the accept queue (16 x 57 bits, 60 positions),
 the block positions of both histories (64 x 10 and 32 x 72 bits, 192),
+the cluster history's loss notes (64 x 8 bits, 32),
 the key bitmap (128 x 16 bits with its read select, 170) and the event
 length queue (16 x 11 bits, 12). The search and assembly logic (four hit
 scanners, the cluster scan with its frame and overwrite compares, the

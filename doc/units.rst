@@ -418,16 +418,33 @@ queue's ``sweep_frame`` and ``sweep_band``, and the hit records of the
 eight digitizer links (section 4.1), from which it keeps its own hit
 histories. It reads the cluster history through the cluster queue's
 history read port, whose ``history_clock`` is the core clock, and
-takes ``history_write_pointer`` as it is (Gray code, core domain). The
-readout registers come from the register bank in the control domain
-and are copied when ``settings_toggle`` (the bank's ``network_toggle``)
-changes, after its two-flop synchronizer. The bank holds them still for
+takes ``history_write_pointer`` as it is (Gray code, core domain),
+together with the history's loss notes below. The readout registers
+come from the register bank in the control domain and are copied when
+``settings_toggle`` (the bank's ``network_toggle``) changes, after its
+two-flop synchronizer. The bank holds them still for
 16 control cycles after each change. ``readout_high`` is driven in the core domain to the timeline.
 ``accept_dropped_count`` (32 bits, core domain) is ``ACCEPT_DROPPED``.
 The control-domain reset reaches the readout through the top level's
 synchronizer. ``busy_out`` passes a two-flop synchronizer, because its
 clock-loss bit is ORed in after the last core flop, so the busy flag of
 an event lags the pin by two core cycles.
+
+The cluster queue gives one loss note per block of four frames, in the
+core domain, once the block's last frame can take no more records
+(specification section 9.3.3).
+
+.. table:: Cluster history loss notes (core domain)
+
+   =========================  =====  ==========================================
+   Signal                     Width  Content
+   =========================  =====  ==========================================
+   ``history_loss_valid``     1      one cycle per note
+   ``history_loss_block``     6      block *k*, frames 4 *k* to 4 *k* + 3,
+                                     modulo 256
+   ``history_loss_frames``    8      bit *i* set if a record of frame
+                                     4 *k* - 4 + *i* was refused
+   =========================  =====  ==========================================
 
 Complete events wait in an event buffer whose read side runs on the
 ``rgmii_tx`` clock and is read by the host port through the port below.

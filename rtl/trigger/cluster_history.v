@@ -231,17 +231,20 @@ module cluster_history #(
     // out with the block before it, so that any seven frames in a row lie
     // in the notes of two blocks. A record of neither window frame, which
     // only a load of the frame count can bring, is noted against the older
-    // one. The refusals are registered first, to keep the queue's full
-    // test off the window logic.
-    reg        newer_lost;
-    reg        older_lost;
+    // one. The refusals are registered as they leave the full test, which
+    // follows the valid marks' RAM read, before they are combined.
+    reg  [7:0] refused_seen;
+    reg  [7:0] newest_seen;
     reg  [7:0] lost_window;
 
     always @(posedge clock) begin
-        newer_lost  <= |(refused & record_newest);
-        older_lost  <= |(refused & ~record_newest);
-        lost_window <= record_frame;
+        refused_seen <= refused;
+        newest_seen  <= record_newest;
+        lost_window  <= record_frame;
     end
+
+    wire       newer_lost = |(refused_seen & newest_seen);
+    wire       older_lost = |(refused_seen & ~newest_seen);
 
     reg  [7:0] window;
     reg        window_lost;

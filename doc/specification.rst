@@ -2825,10 +2825,11 @@ positions. The trigger link was not synthesized again.
    row total                        3,819      3,668  23
    ===============================  =========  =====  ===
 
-Out of context the queue and its history pack to 4,127 LUT positions,
-3,553 flip-flops, 64 ``DPR16X4`` and 23 block RAMs, and close at 179.08,
-167.70 and 168.95 MHz on seeds 1 to 3 (run record
-2026-12-23-ooc-monitor-queue-area).
+Out of context the queue and its history pack to 4,156 LUT positions,
+3,616 flip-flops, 64 ``DPR16X4`` and 23 block RAMs, and close at 181.72,
+179.53 and 174.98 MHz on seeds 1 to 3 (run record
+2026-12-24-readout-history-loss). The cells by module above were taken
+before the history's loss notes were added.
 
 The history keeps each engine's bodies in 256 x 65 bits, two block RAMs
 per engine, written in every cycle at the cycle's slot. The head body of
@@ -3039,8 +3040,8 @@ for their history's write port (8 x 31), the write positions (72), the
 bitmap summary (128), the event being assembled (about 150), the buffer
 pointers and their Gray copies (about 100) and the counters (48).
 
-The out-of-context run measured 4,736 LUT positions and 1,966
-flip-flops after packing (run record 2026-12-23-ooc-host-readout-area),
+The out-of-context run measured 4,871 LUT positions and 1,995
+flip-flops after packing (run record 2026-12-24-readout-history-loss),
 against the estimate of 1,500 and 1,000 and the share of 2,000 and
 2,000.
 Synthesis without flattening gives each of the four hit histories 304
@@ -3052,7 +3053,7 @@ search and the key map, which sort the records, and the 20-bit frame
 arithmetic of the age and block checks, with about 510 positions in
 carry chains, take most of the assembly. The flip-flops above the
 estimate are mostly pipeline registers added for the core clock target,
-which the readout still misses at 152.86 to 159.29 MHz.
+which the readout still misses at 143.62 to 152.77 MHz.
 
 15.10 Timeline, clocks and top level
 ------------------------------------

@@ -108,7 +108,7 @@ carries this table) unless a run record or another commit is named.
 | Pin, bank and clock plan | met | skeleton placed, routed and packed on seeds 1 to 4 (`flow/skeleton.sh`) |
 | Units built | met | eight digitizer links with one shared header timing unit, two neighbor links on the protocol of section 4, 72 map RAMs with per-hit fields and halo codes, core with the boundary-hit seed test, the ownership rule and window memories for both images, eight engines with twelve multipliers each, queue, retimer, trigger link, commands, flush, busy, host port with the register protocol, readout, time histograms and scope |
 | Host port and register protocol | met | 18 unit cases through an RGMII PHY model; the top-level reset cases send register requests over UDP (known issue 23) |
-| Readout, histograms and scope | open | built and wired at the top level, 13 and 7 unit cases pass; no top-level case reads an event or a histogram, and both units miss their rows, the readout also 167 MHz (known issue 6) |
+| Readout, histograms and scope | open | built and wired at the top level, 21 and 7 unit cases pass, three of the readout's with the cluster queue; no top-level case reads an event or a histogram, and both units miss their rows, the readout also 167 MHz (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
@@ -209,11 +209,11 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    The relay applies the rule exactly, so the two boards can then hold
    different hits of that tower (row V6). An exact record per tower and
    frame would cost about 2,000 LUT positions.
-6. **Readout, histograms and scope.** The readout (4,736 LUT positions
-   and 1,966 flip-flops out of context against its estimate of 1,500 and
-   1,000) misses its share of the row and reaches 152.86 to 159.29 MHz
-   against 167, three quarters of its paths in routing (run record
-   2026-12-23-ooc-host-readout-area). The monitor packs to 2,895 LUT
+6. **Readout, histograms and scope.** The readout (4,871 LUT positions
+   and 1,995 flip-flops out of context against its estimate of 1,500 and
+   1,000) misses its share of the row and reaches 143.62 to 152.77 MHz
+   against 167, three quarters of its paths in routing (run records
+   2026-12-23-ooc-host-readout-area and 2026-12-24-readout-history-loss). The monitor packs to 2,895 LUT
    positions and 1,671 flip-flops against 2,400 and 1,800 and reaches
    176.09 to 177.97 MHz (run record 2026-12-23-ooc-monitor-queue-area);
    its scope select (462 LUT4) and its distributed RAM queues (518
@@ -222,11 +222,18 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    requests over UDP, but no top-level case reads an event, a histogram
    or the scope. The readout takes a two-flop copy of `busy_out`, so an
    event's busy flag lags the pin by two core cycles, which the model
-   does not have. Two rules are the RTL's own: an accept more than 240
-   frames old or 64 ahead of the board frame starts at once with the
-   incomplete flag and no records, and scope trigger mode 3 acts as mode
-   0. A full queue of 16 event lengths drops and counts an event, a case
-   that section 9.3.2 does not list. A write of a readout register holds
+   does not have. Scope trigger mode 3 acts as mode 0, a rule that is
+   the RTL's own. A full queue of 16 event lengths drops and counts an
+   event, a case that section 9.3.2 does not list. The cluster history's
+   loss notes count a refused record of neither window frame against the
+   older one, so a refused stray record, which only a load of the frame
+   count brings, leaves its own event unflagged. The loss notes add 164
+   LUT positions and 92 flip-flops out of context to the readout and the
+   cluster queue (run record 2026-12-24-readout-history-loss), which the
+   fit of the images does not yet include. Added to the barrel's 83,458
+   they come to about 83,620 of the device's 83,640. The model's event
+   timing drops an event that a reset of `rgmii_tx` cuts, where the design
+   sends it again whole and counts it once in `EVENT_SENT`. A write of a readout register holds
    further network, readout and `COMMAND` writes for 16 control cycles.
    The model has no readout, so no event is compared with it.
 7. **Clustered late share.** The bit-exact model gives a late share of
@@ -242,15 +249,15 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    175.87 to 182.98 MHz on the link clock, on the relay's refill decision
    and the superframe rules; the eight digitizer links in one netlist
    186.19 to 196.35 MHz on the link clock, on the shared search signals
-   (one link alone 207.00 to 220.12); the readout 152.86 to 159.29 MHz;
+   (one link alone 207.00 to 220.12); the readout 143.62 to 152.77 MHz;
    the host port's `rgmii_rx` 151.65 to 158.43 MHz after the reset gating
    of its receiver and `rgmii_tx` 153.26 to 161.89 MHz on the same tree
    (177.62 to 183.05 MHz on the host rework alone). The engine (184.57 to
-   189.29 MHz), the monitor, the cluster queue (167.70 to 179.08 MHz) and
+   189.29 MHz), the monitor, the cluster queue (174.98 to 181.72 MHz) and
    the trigger link meet their targets. The map store's band output to
    the core leaves combinationally from the block RAM output registers
    and is timed by no out-of-context run. The run records of 2026-12-23
-   hold the figures.
+   and 2026-12-24-readout-history-loss hold the figures.
 9. **Top-level cases.** Every case of `tests/top` matches the model: 38
    design cases of `test_top.py`, seven cases of `test_resets.py` and the
    eight bench self-checks (tree 385de02). The send bit of a superframe

@@ -72,7 +72,8 @@ def uniform(low, high):
 
 
 def bursts(heavy, light, period):
-    """heavy clusters a frame for the first heavy_frames of each period."""
+    """heavy = (count, frames): count clusters a frame in the first frames
+    of each period, and light = (low, high) clusters a frame after them."""
     heavy_count, heavy_frames = heavy
     return lambda rng, frame: rng.sample(range(256), heavy_count if frame % period < heavy_frames
                                          else rng.randint(*light))
@@ -103,14 +104,14 @@ def engine_fills(period, accept_at):
 # Bench
 # ----------------------------------------------------------------------------
 
-def build(sources=None, bench=None):
+def build():
     iverilog = shutil.which("iverilog")
     assert iverilog, "iverilog is not installed"
     BUILD.mkdir(parents=True, exist_ok=True)
     image = BUILD / "main.vvp"
     partial = BUILD / f"main.{os.getpid()}.vvp"
     command = [iverilog, "-g2005", "-o", str(partial), "-s", "tb_readout_history"]
-    command += [str(source) for source in (sources or SOURCES)] + [str(bench or BENCH)]
+    command += [str(source) for source in SOURCES] + [str(BENCH)]
     subprocess.run(command, check=True, capture_output=True, text=True)
     os.replace(partial, image)
     return image

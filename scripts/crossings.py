@@ -8,9 +8,12 @@ A crossing is a sequential input (flip-flop data, enable or reset, RAM
 write port, output DDR data) whose combinational fan-in reaches a
 sequential output of another clock or an input pad. Crossings are
 grouped by destination clock and register, and every group must appear
-in the crossing list with its method. The script fails on a group that
-is not listed, on a listed group that is not found, on a cell type it
-does not know and on a sequential cell without a clock.
+in the crossing list with its method. The first stage of a sync or gray
+crossing must take each bit from one register of the other clock, since
+logic over several of them can glitch while they change. The script
+fails on a group that is not listed, on a listed group that is not
+found, on a first stage that samples such logic, on a cell type it does
+not know and on a sequential cell without a clock.
 """
 import argparse
 import collections
@@ -39,6 +42,9 @@ IGNORED = {"$scopeinfo"}
 # $_TBUF_ is the MDIO pin's tristate driver, which nextpnr packs into its pad
 CLOCKING = {"EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "DCCA", "OSCG",
             "DELAYF", "DELAYG", "TRELLIS_IO", "GSR", "SGSR", "USRMCLK", "DTR", "$_TBUF_"}
+
+# Methods whose first stage must sample one source register per bit
+SINGLE_SOURCE = {"sync", "gray"}
 
 # Methods a crossing may use, from the crossing list
 METHODS = {
@@ -128,6 +134,31 @@ class Netlist:
         memo[bit] = frozenset(found)
         return memo[bit]
 
+    def source_registers(self, bit):
+        """Sequential outputs, with their clocks, in the combinational fan-in of a bit."""
+        found = set()
+        stack = [bit]
+        seen = {bit}
+        while stack:
+            current = stack.pop()
+            if current not in self.driver:
+                continue
+            name, port = self.driver[current]
+            cell = self.cells[name]
+            kind = cell["type"]
+            if kind in COMBINATIONAL and not (kind == "MULT18X18D" and multiplier_clock(name, cell)):
+                directions = cell.get("port_directions", {})
+                for in_port, connection in cell["connections"].items():
+                    if directions.get(in_port) != "input":
+                        continue
+                    for bit_in in bits_of(connection):
+                        if bit_in not in seen:
+                            seen.add(bit_in)
+                            stack.append(bit_in)
+            else:
+                found.add((current, frozenset(self.source_clocks(current, {}))))
+        return found
+
     def clock_of(self, name, port):
         connection = bits_of(self.cells[name]["connections"].get(port, []))
         if not connection:
@@ -214,7 +245,7 @@ def main():
     netlist = Netlist(module)
 
     memo = {}
-    groups = collections.defaultdict(lambda: {"count": 0, "sources": set()})
+    groups = collections.defaultdict(lambda: {"count": 0, "sources": set(), "data": []})
     unknown = set()
     for name, cell in netlist.cells.items():
         kind = cell["type"]
@@ -250,6 +281,9 @@ def main():
             entry = groups[key]
             entry["count"] += 1
             entry["sources"] |= foreign
+            if kind == "TRELLIS_FF":
+                entry["data"] += [(clock, bit) for port in ("DI", "M")
+                                  for bit in bits_of(cell["connections"].get(port, []))]
     if unknown:
         fail("unknown cell types: " + ", ".join(sorted(unknown)))
 
@@ -268,6 +302,12 @@ def main():
             if not entry["sources"] <= row["sources"]:
                 errors.append(f"{register} ({clock}) has sources {sources}, listed "
                               + ",".join(sorted(row["sources"])))
+            if method in SINGLE_SOURCE:
+                decoded = [netlist.net_name(bit) for own, bit in entry["data"]
+                           if len([found for found, clocks in netlist.source_registers(bit) if clocks - {own}]) > 1]
+                if decoded:
+                    errors.append(f"{register} ({clock}) samples logic of several registers of another clock "
+                                  f"in {len(decoded)} bits, first {decoded[0]}, which can glitch")
         print(f"{clock:<16} {entry['count']:>5}  {sources:<24} {method:<10} {register}")
     for (clock, register), row in sorted(rows.items()):
         if not row.get("seen"):

@@ -145,6 +145,14 @@ def test_crossings_unlisted_group_fails():
     assert "held (clk_b from clk_a) is not in the crossing list" in result.stderr
 
 
+def test_crossings_decoded_state_fails():
+    result = run("scripts/crossings.py", "--top", "top", "--list", str(CASES / "crossings" / "decoded.tsv"),
+                 str(CASES / "crossings" / "decoded.json"))
+    assert result.returncode == 1
+    assert "decoded_meta (clk_b) samples logic of several registers" in result.stderr
+    assert "registered_meta" not in result.stderr
+
+
 def test_crossings_stale_row_fails():
     result = run("scripts/crossings.py", "--top", "top", "--list", str(CASES / "crossings" / "stale.tsv"),
                  str(CASES / "crossings" / "netlist.json"))

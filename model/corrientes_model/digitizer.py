@@ -128,6 +128,14 @@ RESET, PENDING, SEARCH, LOCKED, WAIT = range(5)
 KEEP_ALIGNMENT = ("unsynchronized", "period count")
 
 
+def continuous(old, new):
+    """A load that moves the count by a multiple of 5 x 2^19 frames leaves the
+    19-bit superframe number of the link domain running on unchanged."""
+    if old is None or new is None:
+        return False
+    return (new.delta - old.delta) % (FRAME_NS * 5 * 2 ** 19) == 0
+
+
 class LinkReceiver:
     def __init__(self, link, lanes, board, slot_states, reset_slots, pin_offset):
         self.link = link
@@ -170,7 +178,8 @@ class LinkReceiver:
             return None, "link number"
         if epoch is None:
             return None, "unsynchronized"
-        first_bit = min(16 * slot + self.alignment[0], 16 * slot + self.alignment[1])
+        # the later lane is timed
+        first_bit = 16 * slot + max(self.alignment)
         arrival = epoch.board_time(LANE_BIT_NS * first_bit + REF_NS * self.pin_offset)
         expected = (arrival - REF_NS * config.pin_offset) / HEADER_PERIOD_NS
         period = round(expected)
@@ -240,13 +249,20 @@ class LinkReceiver:
                 self.state = PENDING
             # a search begun under another count, or none, starts again
             if self.state == SEARCH and self.states[slot][0] is not self.search_epoch:
-                self.state = PENDING
+                if continuous(self.search_epoch, self.states[slot][0]):
+                    self.search_epoch = self.states[slot][0]
+                else:
+                    self.state = PENDING
             if self.state == PENDING:
                 if slot % SLOTS_PER_HEADER == 0 and self.search_may_start(slot):
                     self.start_search(slot)
                 continue
             if self.state == SEARCH:
                 self.search_step(slot)
+                continue
+            # a locked link is lost in its first slot without board time
+            if self.state == LOCKED and self.states[slot][0] is None:
+                self.lose(slot, "board time")
                 continue
             if self.state == WAIT:
                 if slot % SLOTS_PER_HEADER == 0:

@@ -35,7 +35,7 @@ module digitizer_receiver #(
     output reg         record_write,
     output reg  [35:0] record,
 
-    output wire        locked,
+    output reg         locked,
     output reg  [7:0]  relock_count_gray,
     output reg  [31:0] late_count_gray,
     output reg  [31:0] loss_count_gray
@@ -265,13 +265,18 @@ module digitizer_receiver #(
     wire searching = (state == SEARCH_WAIT) || (state == SEARCH_SCAN)
                   || (state == SEARCH_MOVE) || (state == SEARCH_FINAL);
 
-    assign locked = (state == LINK_LOCKED);
+    wire in_lock = (state == LINK_LOCKED);
+
+    // registered, since it crosses into the control domain
+    always @(posedge clock)
+        locked <= in_lock;
 
     // Decisions of phase 2, formed further down
     wire       header_decided;
     wire       header_pass;
     reg        header_kept;
     wire       word_failed;
+    wire       time_lost;
 
     // =========================================================================
     // Deskew from the chosen header positions
@@ -352,6 +357,24 @@ module digitizer_receiver #(
     // Search sequence
     // =========================================================================
 
+    // A failing header can be decided after the search event of its own
+    // period, depending on the lane phase. The search then starts at once
+    // rather than a period late. In SEARCH_FINAL that event ends the lock
+    // header's period, since a header decided later cannot be in its window.
+    reg  start_passed;
+    wire header_failed = header_decided && !header_pass;
+    wire restart_final = (state == SEARCH_FINAL) && search_start && !(header_decided && header_pass);
+    wire restart_lost  = (state == LINK_LOST) && header_failed && !header_kept
+                      && (start_passed || search_start);
+    wire begin_search  = ((state == SEARCH_WAIT) && search_start) || restart_final || restart_lost;
+
+    always @(posedge clock) begin
+        if (slot_cycle == 7'd93)
+            start_passed <= 1'b0;
+        else if (search_start)
+            start_passed <= 1'b1;
+    end
+
     always @(posedge clock) begin
         capture_clear <= 1'b0;
         capture_first <= 1'b0;
@@ -368,22 +391,18 @@ module digitizer_receiver #(
             lane_slip     <= 4'd0;
             lane_lag      <= 4'd0;
             final_move    <= 1'b0;
-        end else if (time_restart && searching) begin
+        end else if (time_restart && (searching || restart_lost)) begin
             state <= SEARCH_WAIT;
+        end else if (begin_search) begin
+            state           <= SEARCH_SCAN;
+            scan_start      <= 1'b1;
+            capture_clear   <= 1'b1;
+            delay_go        <= 1'b1;
+            final_move      <= 1'b0;
+            setting         <= 5'd0;
+            search_odd      <= 1'b1;
         end else begin
             case (state)
-                SEARCH_WAIT: begin
-                    if (search_start) begin
-                        state           <= SEARCH_SCAN;
-                        scan_start      <= 1'b1;
-                        capture_clear   <= 1'b1;
-                        delay_go        <= 1'b1;
-                        final_move      <= 1'b0;
-                        setting         <= 5'd0;
-                        search_odd      <= 1'b1;
-                    end
-                end
-
                 SEARCH_SCAN: begin
                     if (period_event) begin
                         search_odd    <= !search_odd;
@@ -440,12 +459,16 @@ module digitizer_receiver #(
                                : header_kept ? LINK_LOST : SEARCH_WAIT;
                 end
 
-                default: begin
+                LINK_LOCKED: begin
                     if (header_decided && !header_pass)
                         state <= LINK_LOST;
                     else if (word_failed)
                         state <= LINK_LOST;
+                    else if (time_lost)
+                        state <= LINK_LOST;
                 end
+
+                default: ;
             endcase
         end
     end
@@ -647,8 +670,11 @@ module digitizer_receiver #(
         decide_hit    <= !aligning && (slot_phase == 2'd2) && !word_is_header;
     end
 
+    // A locked link is lost in the first slot without board time, so that
+    // every link counts that loss whether or not a header falls in the gap.
     wire       header_slot_now = decide_header;
-    wire       hit_slot_now    = decide_hit && (state == LINK_LOCKED);
+    wire       hit_slot_now    = decide_hit && (state == LINK_LOCKED) && time_ok;
+    assign time_lost      = (decide_header || decide_hit) && (state == LINK_LOCKED) && !time_ok;
 
     assign word_failed    = hit_slot_now && !data_ok;
     assign header_decided = header_slot_now
@@ -657,7 +683,8 @@ module digitizer_receiver #(
 
     wire       lock_now  = header_slot_now && header_ok
                          && ((state == SEARCH_FINAL) || (state == LINK_LOST));
-    wire       loss_now  = (state == LINK_LOCKED) && (word_failed || (header_decided && !header_ok));
+    wire       loss_now  = (state == LINK_LOCKED)
+                         && (word_failed || (header_decided && !header_ok) || time_lost);
     wire       hit_now   = hit_slot_now && data_ok && !energy_zero;
     wire       late_now  = hit_now && !on_time;
 
@@ -744,7 +771,7 @@ module digitizer_receiver #(
                 elig_value     <= fifths(elig_base);
                 status_pending <= slot_was_locked && check_slot;
                 status_record  <= {1'b0, word_check_frame,
-                                   locked && (lock_age == 6'd63 || after_lock),
+                                   in_lock && (lock_age == 6'd63 || after_lock),
                                    late_flags[word_check_frame[2:0]], 26'd0};
             end
 
@@ -808,8 +835,8 @@ module digitizer_receiver #(
     // reads the chosen count in the cycle of its step and the new count in
     // the cycle after, for the Gray copy. Steps are four cycles apart, so
     // the two reads never meet.
-    wire [1:0]  count_select  = decide_header ? (locked ? LOSS_WORD : RELOCK_WORD)
-                              : data_good ? LATE_WORD : LOSS_WORD;
+    wire [1:0]  count_select  = decide_header ? (in_lock ? LOSS_WORD : RELOCK_WORD)
+                              : (data_good && time_ok) ? LATE_WORD : LOSS_WORD;
     wire [1:0]  count_written = lock_seen ? RELOCK_WORD : late_seen ? LATE_WORD : LOSS_WORD;
     wire        count_step    = lock_seen || late_seen || loss_seen;
     wire [31:0] count_value   = count_memory[count_address];

@@ -63,7 +63,7 @@ module neighbor_link #(
     input  wire [4:0]  cfg_send_window,
     input  wire [5:0]  cfg_pin_offset,
     input  wire [12:0] cfg_relay_priority_min,
-    input  wire        counter_clear
+    input  wire        counter_clear_toggle
 );
 
     localparam integer COMPOSE_CYCLES = INPUT_CYCLES - 9;
@@ -87,24 +87,53 @@ module neighbor_link #(
         end
     end
 
-    // counter clear, edge of a control-domain level or pulse
+    // counter clear, either edge of the control-domain toggle
     reg core_clear_meta, core_clear_sync, core_clear_seen;
     reg link_clear_meta, link_clear_sync, link_clear_seen;
 
     always @(posedge core_clock) begin
-        core_clear_meta <= counter_clear;
+        core_clear_meta <= counter_clear_toggle;
         core_clear_sync <= core_clear_meta;
         core_clear_seen <= core_clear_sync;
     end
 
     always @(posedge link_clock) begin
-        link_clear_meta <= counter_clear;
+        link_clear_meta <= counter_clear_toggle;
         link_clear_sync <= link_clear_meta;
         link_clear_seen <= link_clear_sync;
     end
 
-    wire core_counter_clear = core_clear_sync && !core_clear_seen;
-    wire link_counter_clear = link_clear_sync && !link_clear_seen;
+    wire core_counter_clear = core_clear_sync ^ core_clear_seen;
+    wire link_counter_clear = link_clear_sync ^ link_clear_seen;
+
+`ifndef SYNTHESIS
+    // A level that lasts less than 1.5 cycles of a sampling clock can fall
+    // between its edges at some phase, so the simulation stops on one.
+    realtime core_edge_time  = 0.0;
+    realtime core_cycle_time = 0.0;
+    realtime link_edge_time  = 0.0;
+    realtime link_cycle_time = 0.0;
+    realtime clear_time      = 0.0;
+
+    always @(posedge core_clock) begin
+        core_cycle_time = $realtime - core_edge_time;
+        core_edge_time  = $realtime;
+    end
+
+    always @(posedge link_clock) begin
+        link_cycle_time = $realtime - link_edge_time;
+        link_edge_time  = $realtime;
+    end
+
+    always @(counter_clear_toggle) begin
+        if (clear_time > 0.0 && ($realtime - clear_time < 1.5 * core_cycle_time
+                                 || $realtime - clear_time < 1.5 * link_cycle_time)) begin
+            $display("FATAL %m: counter clear level shorter than 1.5 clock cycles at %0t", $time);
+            $finish;
+        end
+        clear_time = $realtime;
+    end
+`endif
 
     // =========================================================================
     // Core timeline

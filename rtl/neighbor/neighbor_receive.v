@@ -37,7 +37,7 @@ module neighbor_receive #(
     output reg         record_valid,
     output reg  [35:0] record,
 
-    output wire        locked,
+    output reg         locked,
     output reg         lost
 );
 
@@ -438,7 +438,9 @@ module neighbor_receive #(
     reg  [4:0] best_length;
     reg  [5:0] best_offset;
 
-    assign locked = (state == LOCKED);
+    // registered, since it crosses into the core and control domains
+    always @(posedge clock)
+        locked <= (state == LOCKED);
 
     // lower middle of the best run
     /* verilator lint_off UNUSEDSIGNAL */

@@ -49,6 +49,7 @@ module frame_timeline #(
     output reg         release_shift,
 
     output wire        busy_out,
+    output reg         busy_core,
     output reg  [31:0] flush_count,
     output reg  [31:0] sync_match_count,
     output reg  [23:0] first_normal_frame,
@@ -403,7 +404,6 @@ module frame_timeline #(
 
     reg control_reset_meta, control_reset_sync;
     reg readout_high_meta,  readout_high_sync;
-    reg busy_core;
 
     always @(posedge clock) begin
         if (reset) begin

@@ -295,7 +295,7 @@ module corrientes_top #(
     wire [1:0]  frame_phase;
     wire        map_read_valid, release_valid, release_flush, release_shift;
     wire [23:0] map_read_frame, release_frame;
-    wire        busy_core;
+    wire        busy_pin, busy_core;
     wire [31:0] flush_count, sync_match_count;
     wire [23:0] first_normal_frame;
     wire        first_normal_valid;
@@ -334,14 +334,15 @@ module corrientes_top #(
         .release_frame      (release_frame),
         .release_flush      (release_flush),
         .release_shift      (release_shift),
-        .busy_out           (busy_core),
+        .busy_out           (busy_pin),
+        .busy_core          (busy_core),
         .flush_count        (flush_count),
         .sync_match_count   (sync_match_count),
         .first_normal_frame (first_normal_frame),
         .first_normal_valid (first_normal_valid)
     );
 
-    assign busy_out = busy_core;
+    assign busy_out = busy_pin;
 
     // ==================================================================
     // Configuration loads
@@ -632,7 +633,7 @@ module corrientes_top #(
                 .cfg_send_window        (cfg_send_window),
                 .cfg_pin_offset         (cfg_pin_offset),
                 .cfg_relay_priority_min (cfg_relay_priority_min),
-                .counter_clear          (core_counter_clear)
+                .counter_clear_toggle   (counter_clear_toggle)
             );
         end
     endgenerate
@@ -786,7 +787,7 @@ module corrientes_top #(
     wire busy_readout;
     bit_sync busy_to_readout (
         .clock    (core_clk),
-        .data_in  (busy_core),
+        .data_in  (busy_pin),
         .data_out (busy_readout)
     );
 
@@ -854,14 +855,19 @@ module corrientes_top #(
     // ==================================================================
     wire [31:0] status_core = {14'd0, neighbor_locked, link_locked, 3'd0,
                                core_phase, ref_lost, busy_core, flushing, synced};
+    wire [31:0] status_synced;
 
     bit_sync #(
         .WIDTH (32)
     ) status_to_control (
         .clock    (control_clk),
         .data_in  (status_core),
-        .data_out (status_word)
+        .data_out (status_synced)
     );
+
+    // The busy bit is the core's busy and the clock-loss bit ORed after
+    // their synchronizers, because their OR before them could glitch.
+    assign status_word = {status_synced[31:3], status_synced[2] | status_synced[3], status_synced[1:0]};
 
     genvar counter;
     generate

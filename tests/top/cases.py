@@ -409,6 +409,39 @@ def link_loss_relock():
     return case(finish(stimulus, FIRST_FRAME + 67), doc=link_loss_relock.__doc__)
 
 
+def search_after_failed_lock():
+    """Senders silent through the first search, whose lock header 68 fails, back 10 periods later, and
+    one hit a slot on every link after header 134. The link domain leaves reset at 925 ns, a phase
+    at which the failing lock header is decided after the search event of its own period."""
+    stimulus = Stimulus("barrel", core_phase=0)
+    stimulus.set_register("CLASS0_MASK", 0)
+    stimulus.sync(SYNC_NS, SYNC_FRAME)
+    stimulus.reset(0, "link_left", 925)
+    back_ns = float(640 * 78)
+    for link in range(8):
+        for lane in (0, 1):
+            stimulus.lane_event(link, lane, "down", 0.0, back_ns)
+    header = SLOTS_PER_HEADER * 134
+    for offset in range(1, SLOTS_PER_HEADER):
+        slot = header + offset
+        for link in range(8):
+            stimulus.add_hit((5 * slot) // 6, offset % 16, link + 8 * (offset % 2), 60 + 20 * link + offset, 30,
+                             slot=slot)
+    return case(finish(stimulus, (5 * (header + SLOTS_PER_HEADER)) // 6 + 1), doc=search_after_failed_lock.__doc__)
+
+
+def short_core_reset():
+    """A 24 ns core reset 120 ns into header period 80, a sync as soon as the command receiver takes one;
+    every locked link counts one loss, though the model's gap without board time holds no header."""
+    stimulus = start("barrel")
+    reset_ns = 640 * 80 + 120
+    stimulus.reset(reset_ns, "core", 24)
+    resync = -(-(reset_ns + 24 + 300) // 32)
+    stimulus.sync(32 * resync, resync)
+    shower(stimulus, resync + 138, 8, 8, 400, 20)
+    return case(finish(stimulus, resync + 139), doc=short_core_reset.__doc__)
+
+
 def domain_reset(domain):
     """A reset of one clock domain alone in mid-traffic, then an access in its first cycle after."""
     rng = random.Random(40 + len(domain))
@@ -668,6 +701,8 @@ def registry():
         "hits_during_flush":         (hits_during_flush, (), "R8"),
         "flush_word_at_switch":      (flush_word_at_switch, (), "R8"),
         "link_loss_relock":          (link_loss_relock, (), "errors"),
+        "search_after_failed_lock":  (search_after_failed_lock, (), "errors"),
+        "short_core_reset":          (short_core_reset, (), "resets"),
         "reset_core":                (domain_reset, ("core",), "resets"),
         "reset_control":             (domain_reset, ("control",), "resets"),
         "reset_link_left":           (domain_reset, ("link_left",), "resets"),

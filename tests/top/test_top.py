@@ -176,6 +176,18 @@ def test_link_loss_relock(simulator):
     check("link_loss_relock", simulator)
 
 
+def test_search_after_failed_lock(simulator):
+    """Errors: a search whose lock header fails starts again at that header whatever the lane
+    phase, so the links lock 66 periods later and take the hits after that header."""
+    check("search_after_failed_lock", simulator)
+
+
+def test_short_core_reset(simulator):
+    """Resets: every locked link counts one loss when board time leaves its domain at a short core
+    reset, whether or not a header falls while the time is away."""
+    check("short_core_reset", simulator)
+
+
 @pytest.mark.parametrize("domain", ("core", "control", "link_left", "link_right", "rgmii", "rgmii_rx",
                                     "rgmii_tx"))
 def test_domain_reset(simulator, domain):

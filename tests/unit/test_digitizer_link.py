@@ -460,7 +460,8 @@ def random_stream(link, slots, generator):
 def test_matches_previous_version(seed):
     """Every port of the link, cycle by cycle, against the link logic of
     e209cc7 on the same pads, with random hits, errors, resets, discards and
-    counter clears."""
+    counter clears. locked is a register now and is compared a link cycle
+    later."""
     generator = random.Random(1000 + seed)
     link = generator.randrange(8)
     slots = 4096

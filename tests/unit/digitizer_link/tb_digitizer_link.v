@@ -355,18 +355,24 @@ module tb_digitizer_link;
     integer compared   = 0;
     integer counting   = 0;
 
+    // locked is a register now, a link cycle after the state of e209cc7
+    reg previous_locked_late = 1'b0;
+
+    always @(posedge link_clock)
+        previous_locked_late <= previous_locked;
+
     always @(posedge link_clock) begin
         if (!gear_reset) begin
             compared = compared + 1;
             if (late_count_gray != 32'd0 && loss_count_gray != 32'd0 && relock_count_gray != 8'd0)
                 counting = counting + 1;
             if ({locked, relock_count_gray, late_count_gray, loss_count_gray, record_overflow}
-                !== {previous_locked, previous_relock_count_gray, previous_late_count_gray,
+                !== {previous_locked_late, previous_relock_count_gray, previous_late_count_gray,
                      previous_loss_count_gray, previous_record_overflow}) begin
                 mismatches = mismatches + 1;
                 $fwrite(log, "MISMATCH %0d link %b %h %h %h / %b %h %h %h\n",
                         $rtoi($realtime - ORIGIN), locked, relock_count_gray, late_count_gray,
-                        loss_count_gray, previous_locked, previous_relock_count_gray,
+                        loss_count_gray, previous_locked_late, previous_relock_count_gray,
                         previous_late_count_gray, previous_loss_count_gray);
             end
         end

@@ -340,7 +340,7 @@ module tb_neighbor_link;
         .cfg_send_window        (send_window[4:0]),
         .cfg_pin_offset         (pin_offset_a[5:0]),
         .cfg_relay_priority_min (priority_min[12:0]),
-        .counter_clear          (1'b0)
+        .counter_clear_toggle   (1'b0)
     );
 
     neighbor_link #(
@@ -377,7 +377,7 @@ module tb_neighbor_link;
         .cfg_send_window        (send_window[4:0]),
         .cfg_pin_offset         (pin_offset_b[5:0]),
         .cfg_relay_priority_min (priority_min[12:0]),
-        .counter_clear          (1'b0)
+        .counter_clear_toggle   (1'b0)
     );
 
     // -------------------------------------------------------------------------

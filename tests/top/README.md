@@ -146,7 +146,9 @@ side by side.
 | `stuck_lane_after_header`     | errors | energy lane stuck after a header, loss and relock           | 53.8 | 2.1 |
 | `flush_word_at_switch`        | R8     | pin offset 3, so the first new-count word leaves exactly 52 ns after the first load | 51.7 | 2.4 |
 | `link_loss_relock`            | errors | one link without signal for 200 ns, relock alone            | 53.8 | 1.5 |
+| `search_after_failed_lock`    | errors | senders silent through the first search, so its lock header fails after that header's search event at this link-domain phase; lock 66 periods later and the hits after it | 94.4 | 4.8 |
 | `reset_core`                  | resets | core reset in mid-traffic, a sync in the first ref cycle after, a later sync | 58.4 | 2.2 |
+| `short_core_reset`            | resets | a 24 ns core reset and a sync 300 ns after it; every locked link counts one loss | 64.1 | 4.2 |
 | `reset_control`               | resets | control reset, an accept during it, `COUNTER_CLEAR` in the first control cycle after | 53.3 | 1.9 |
 | `reset_link_left`             | resets | digitizer link reset, a hit in the first slot after         | 53.3 | 1.2 |
 | `reset_link_right`            | resets | neighbor link reset with the halo locked, a halo hit in the first superframe after, a full search and a halo hit and edge shower after the relock | 182.3 | 12.0 |

@@ -88,7 +88,8 @@ which returns to 0 after a core reset.
    0x03F        ``EVENT_DISCARD``       R     --          events discarded without a host MAC
    0x040+L      ``LINK_STATUS``         R     --          bit 0 locked, bits 15:8 relock count
    0x048+L      ``LATE_COUNT``          R     --          late hits of link L
-   0x050+L      ``LOSS_COUNT``          R     --          losses of link L
+   0x050+L      ``LOSS_COUNT``          R     --          losses of link L, including the one
+                                                          when board time leaves the domain
    0x058+s      ``RELAY_DISCARD``       R     --          bits 15:0 normal, 31:16 priority
    0x05A+s      ``NEIGHBOR_LOSS``       R     --          receiver losses and late halo records of side s
    0x060        ``SEED_DROP``           R     --          seeds dropped at the deadline

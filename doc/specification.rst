@@ -240,9 +240,10 @@ header check.
    pattern             8'hF8 in bits 31:24 and 15:8
    CRC                 *C* matches
    link number         lane 0 carries *L*
-   period count        the header's first bit arrives at board time
-                       640 *P'* + 4 ``PIN_OFFSET`` ns within 20 ns,
-                       for some *P'* with *P'* mod 256 = *P*
+   period count        the first header bit of the later lane arrives
+                       within 20 ns of board time 640 *P'* + 4
+                       ``PIN_OFFSET`` ns, for some *P'* with *P'* mod
+                       256 = *P*
    board synchronized  the board has a frame count (section 8.3)
    ==================  ============================================
 
@@ -258,6 +259,13 @@ The loss slot is that slot.
 * A header that fails a check of section 3.4.
 * A hit word with a parity or ``k`` failure.
 * A broken idle word.
+* No board time in the link domain, which follows a core reset or a
+  clock loss (section 8.6.2).
+
+Every loss is counted in the link's ``LOSS_COUNT``. Board time leaves
+the link domain at the same instant for every link, so each link that
+is locked then counts exactly one loss, whether or not one of its
+headers falls while the time is away.
 
 After a loss the receiver discards words and waits for the next header
 at the current alignment. If that header passes every check, the link
@@ -272,19 +280,25 @@ search of every link. Otherwise a full search
 link and is not a reset of its clock domain.
 
 A search needs board time, because it looks for the whole header, period
-count included, in the 20 ns window around its expected time. No search
-starts while the board has no frame count, and a search under way when
-the count is lost or loaded starts again. Board time reaches the
-receivers 70 to 78 ns after the start of superframe *q*, the first
-superframe that begins at least eight frames after a load, or the first
-whose time arrives after a reset of the link domain ends. The first
-search after board time arrives, at power-up as after a reset, starts at
-the first header slot 24 *P* for which
+count included, within 20 ns of its expected time. No search starts
+while the board has no frame count, and a search under way when the
+count is lost or loaded starts again. A load that moves the count by a
+multiple of 5 x 2^19 frames is the exception. It leaves the link
+domain's 19-bit superframe number continuous, so it raises no reload
+and the search goes on.
+
+Board time reaches the receivers 70 to 78 ns after the start of
+superframe *q*, the first superframe that begins at least eight frames
+after a load, or the first whose time arrives after a reset of the link
+domain ends. The first search after board time arrives starts at the
+first header slot 24 *P* for which
 
   640 *P* + 4 ``PIN_OFFSET`` + 200 ns >= 160 *q* ns,
 
 so that the search steps at least 25 ns after the receiver can use the
-time, whatever the crossing takes.
+time, whatever the crossing takes. The rule holds at power-up, after a
+reset of the link domain, and for a search that a load starts again,
+with *q* the superframe that brought the new count.
 
 3.6 Frame of a hit and lateness
 -------------------------------
@@ -1211,7 +1225,8 @@ A link whose count check fails after the load is lost and relocks under
 the new count at the next header. Until board time under the new count
 reaches the digitizer receivers (section 3.5), they go on checking headers
 against the old count, so a sync that moves the count by less than the
-20 ns header window costs no digitizer link its lock.
+20 ns tolerance of the period count check costs no digitizer link its
+lock.
 
 8.5 Busy
 --------
@@ -1306,7 +1321,8 @@ trigger word handed over before the reset reaches the trigger link is
 sent whole, and no later word is sent, so the pins never carry a cut
 word (section 11 gives the times). The
 digitizer links and the neighbor receivers lose lock when board time
-leaves their domains but keep their alignment (sections 3.5 and 4.5), so
+leaves their domains, each locked one counting one loss, but keep their
+alignment (sections 3.5 and 4.5), so
 they relock without a full search after the next load. Their records are
 discarded while the core is in reset. Board time stops at the end of the
 superframe in progress in both link domains. The superframe in progress at

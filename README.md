@@ -110,9 +110,9 @@ carries this table) unless a run record or another commit is named.
 | Host port and register protocol | met | 18 unit cases through an RGMII PHY model; the top-level reset cases send register requests over UDP (known issue 23) |
 | Readout, histograms and scope | open | built and wired at the top level, 13 and 7 unit cases pass; no top-level case reads an event or a histogram, and both units miss their rows, the readout also 167 MHz (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
-| Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); no routed crossing delay exists |
+| Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv`, and every `sync` or `gray` first stage fed by one register of the other clock (`make crossings`, run record 2026-12-24-link-search-and-clear); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | met | every case of `tests/top` passes: 38 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 40 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link and one digitizer link; not met by the core, the map store, the neighbor links, the eight digitizer links together, the readout and the host port's RGMII clocks (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
@@ -251,9 +251,9 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    the core leaves combinationally from the block RAM output registers
    and is timed by no out-of-context run. The run records of 2026-12-23
    hold the figures.
-9. **Top-level cases.** Every case of `tests/top` matches the model: 38
+9. **Top-level cases.** Every case of `tests/top` matches the model: 40
    design cases of `test_top.py`, seven cases of `test_resets.py` and the
-   eight bench self-checks (tree 385de02). The send bit of a superframe
+   eight bench self-checks (run record 2026-12-24-link-search-and-clear). The send bit of a superframe
    depends on the phase of the link clock against board time
    (specification section 4.3); no case loses a number of reference
    edges that is not a multiple of five, so that part of the model is not
@@ -399,7 +399,16 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     record 2026-12-23-ooc-monitor-queue-area). The retimer store keeps a
     word 63 cycles after its first release cycle, and a queue head's
     body slot is kept from being rewritten while it waits for its grant
-    by argument only.
+    by argument only. Specification section 3.4 keeps the alignment
+    when a search's lock header fails only the period count or finds the
+    board unsynchronized, but the receiver and the model start a new
+    search then. A full search from `LINK_LOST` starts at once when its
+    failing header is decided after that header's search event, a path
+    that no case reaches, because it needs the digitizers' header grid to
+    move by a number of frames that is not a multiple of 20, which the
+    model cannot express. The check that every level of the counter clear
+    toggle lasts 1.5 cycles of each sampling clock runs in simulation
+    only, with ideal clocks.
 25. **Test time.** At 385de02 `make test` passed in 7 min 43 s with the
     top-level Verilator builds cached (other suites 647 passed and 5
     strict expected failures in 6 min 46 s on eight workers, top level 53
@@ -417,7 +426,11 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     domain in mid-traffic with an access in the first cycle after it
     (run record 2026-12-23-domain-resets). The boundary of a trigger word at
     a core reset (section 11) and the 86 ns and 48 ns boundaries of a
-    control reset rest on one or two runs each. An accept whose word ends
+    control reset rest on one or two runs each. After a core reset of
+    24 ns the model sends a trigger word whose first bit is due 24 to 32 ns
+    after the reset starts and the design sends none, in 8 of 16 reset
+    phases tried (run record 2026-12-24-link-search-and-clear), which no
+    case of `make test` holds. An accept whose word ends
     within 64 ns after a control reset's hold ends can fall on either
     side, which the specification states and the model decides by a fixed
     rule. While the core is in reset the digitizer and halo FIFOs are

@@ -86,17 +86,21 @@ this work and is listed in the README (known issue 26). The case uses
 
 ## 3 Area
 
-The barrel image was synthesized and packed (`flow/fit.sh`) on 8f69fcb and
-on the mended tree. The mends add 18 flip-flops by their own count (the
-registered `locked` of ten receivers and `start_passed` of eight links)
-and a few gates per link, and the packed image came out slightly smaller,
-which is synthesis noise.
+Both images were synthesized and packed (`flow/fit.sh`) on the mended
+tree, and the barrel also on 8f69fcb, whose RTL is that of 1a9d6b6, so
+the endcap's earlier figures come from run record
+2026-12-23-full-chip-area. The mends add 18 flip-flops by their own count
+(the registered `locked` of ten receivers and `start_passed` of eight
+links) and a few gates per link. Both packed images came out slightly
+smaller in LUT positions, which is synthesis noise.
 
-| Barrel, packed      | 8f69fcb | Mended |
-|---------------------|--------:|-------:|
-| LUT positions       | 83,458  | 83,313 |
-| Flip-flops          | 59,151  | 59,166 |
-| Block RAMs          | 153     | 153    |
+| Packed image                 | Barrel before | Barrel after | Endcap before | Endcap after |
+|------------------------------|--------------:|-------------:|--------------:|-------------:|
+| LUT positions                | 83,458        | 83,313       | 87,713        | 87,595       |
+| Flip-flops                   | 59,151        | 59,166       | 57,985        | 58,000       |
+| Block RAMs                   | 153           | 153          | 149           | 149          |
+
+`make fourstate` passed its 3 tests on the mended tree.
 
 ## 4 Not Checked
 

@@ -112,9 +112,9 @@ carries this table) unless a run record or another commit is named.
 | Host port and register protocol | met | 21 unit cases through an RGMII PHY model, one with configuration loads in a row; the top-level reset and host cases send their requests over UDP (known issue 23) |
 | Readout, histograms and scope | open | built and wired at the top level, 21 and 7 unit cases pass, three of the readout's with the cluster queue; no top-level case reads an event or a histogram, and both units miss their rows, the readout also 167 MHz (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
-| Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); no routed crossing delay exists |
+| Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv`, and every `sync` or `gray` first stage fed by one register of the other clock (`make crossings`, run record 2026-12-24-link-search-and-clear); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 5 of 5 at fa8bb92, after row M1 left the table with its deleted line (run record 2026-12-24-command-delay); 6 of 6 in the first run (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | open | 44 of 45 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks pass; `core_reset_word_boundary` is a listed miss (run record 2026-12-24-frame-clock-at-load, known issues 9, 32 and 33) |
+| Top-level testbench against the model | open | 46 of 47 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks pass; `core_reset_word_boundary` is a listed miss (run records 2026-12-24-frame-clock-at-load and 2026-12-24-link-search-and-clear, known issues 9, 32 and 33) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link, one digitizer link and the host port (seeds 1 to 3 at 89f0d41); not met by the core, the map store, the neighbor links, the eight digitizer links together and the readout (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
@@ -267,11 +267,11 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    block RAM output registers and is timed by no out-of-context run. The
    run records of 2026-12-23 hold the other figures.
 9. **Top-level cases.** Every case of `tests/top` but
-   `core_reset_word_boundary` (known issue 32) matches the model: 44
+   `core_reset_word_boundary` (known issue 32) matches the model: 46
    design cases of `test_top.py`, seven cases of `test_resets.py`, two
    host cases of `test_host.py` and the nine bench self-checks (run
-   records 2026-12-24-relay-defects, 2026-12-24-frame-clock-at-load and
-   2026-12-24-host-clear-arp).
+   records 2026-12-24-relay-defects, 2026-12-24-frame-clock-at-load,
+   2026-12-24-host-clear-arp and 2026-12-24-link-search-and-clear).
    Every rising edge of `trig_clk` must start a whole 16'hFF00. The send
    bit of a superframe depends on the phase of the link clock against board time
    (specification section 4.3); no case loses a number of reference
@@ -441,7 +441,16 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     record 2026-12-23-ooc-monitor-queue-area). The retimer store keeps a
     word 63 cycles after its first release cycle, and a queue head's
     body slot is kept from being rewritten while it waits for its grant
-    by argument only.
+    by argument only. Specification section 3.4 keeps the alignment
+    when a search's lock header fails only the period count or finds the
+    board unsynchronized, but the receiver and the model start a new
+    search then. A full search from `LINK_LOST` starts at once when its
+    failing header is decided after that header's search event, a path
+    that no case reaches, because it needs the digitizers' header grid to
+    move by a number of frames that is not a multiple of 20, which the
+    model cannot express. The check that every level of the counter clear
+    toggle lasts 1.5 cycles of each sampling clock runs in simulation
+    only, with ideal clocks.
 25. **Test time.** At 385de02 `make test` passed in 7 min 43 s with the
     top-level Verilator builds cached (other suites 647 passed and 5
     strict expected failures in 6 min 46 s on eight workers, top level 53
@@ -459,7 +468,11 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     domain in mid-traffic with an access in the first cycle after it
     (run record 2026-12-23-domain-resets). The boundary of a trigger word at
     a core reset (section 11) and the 86 ns and 48 ns boundaries of a
-    control reset rest on one or two runs each. An accept whose word ends
+    control reset rest on one or two runs each. After a core reset of
+    24 ns the model sends a trigger word whose first bit is due 24 to 32 ns
+    after the reset starts and the design sends none, in 8 of 16 reset
+    phases tried (run record 2026-12-24-link-search-and-clear), which no
+    case of `make test` holds. An accept whose word ends
     within 64 ns after a control reset's hold ends can fall on either
     side, which the specification states and the model decides by a fixed
     rule. While the core is in reset the digitizer and halo FIFOs are

@@ -173,7 +173,9 @@ rows one at a time on a loaded machine.
 | `core_reset_word_boundary`    | resets | core reset 20 ns before the first bit of a word, which must be sent whole (a listed miss) | 13.9 | 0.6 |
 | `link_loss_relock`            | errors | one link without signal for 200 ns, relock alone            | 53.8 | 1.5 |
 | `command_errors`              | errors | eight syncs with one CRC bit inverted, each followed 1 or 1.6 us later by a matching sync or a word of type 7 and an accept, one accept 4 idle bits after a failed word, command bits 0.2 to 1.5 ns before the reference edge | 42.0 | 1.7 |
+| `search_after_failed_lock`    | errors | senders silent through the first search, so its lock header fails after that header's search event at this link-domain phase; lock 66 periods later and the hits after it | 94.4 | 4.8 |
 | `reset_core`                  | resets | core reset in mid-traffic, a sync in the first ref cycle after, a later sync | 58.4 | 2.2 |
+| `short_core_reset`            | resets | a 24 ns core reset and a sync 300 ns after it; every locked link counts one loss | 64.1 | 4.2 |
 | `reset_control`               | resets | control reset, an accept during it, `COUNTER_CLEAR` in the first control cycle after | 53.3 | 1.9 |
 | `reset_link_left`             | resets | digitizer link reset, a hit in the first slot after         | 53.3 | 1.2 |
 | `reset_link_right`            | resets | neighbor link reset with the halo locked, a halo hit in the first superframe after, a full search and a halo hit and edge shower after the relock | 182.3 | 12.0 |

@@ -185,8 +185,10 @@ class BoardRun:
         # core, engines, cluster queue
         self.frames_by_epoch = {}
         self.frames = []
+        self.drop_times = []
         for epoch_map in self.maps.maps:
-            results = run_epoch(board, geometry, epoch_map, end)
+            results, drop_times = run_epoch(board, geometry, epoch_map, end)
+            self.drop_times.extend(drop_times)
             self.frames_by_epoch[epoch_map.epoch.number] = {result.frame: result for result in results}
             self.frames.extend((epoch_map.epoch, result) for result in results)
 
@@ -281,7 +283,6 @@ class BoardRun:
             return counted(times, clears, end, width)
 
         frames = [result for _, result in self.frames]
-        seed_drops = [result.release for result in frames for _ in result.dropped]
         missed = [result.release for result in frames if result.flags.get("missed_release")]
         candidates = [result.release for result in frames if result.kind == "normal" and result.candidate]
         flush_words = [result.release for result in frames if result.kind == "flush"]
@@ -304,7 +305,7 @@ class BoardRun:
             "LOSS_COUNT": [count(result.loss_times) for result in self.links],
             "RELAY_DISCARD": relay_discard,
             "NEIGHBOR_LOSS": [count(result.loss_times) for result in self.receivers],
-            "SEED_DROP": count(seed_drops),
+            "SEED_DROP": count(self.drop_times),
             "MISSED_RELEASE": count(missed),
             "FLUSH_COUNT": count(log.flushes),
             "FLUSH_FRAMES": count(flush_words),

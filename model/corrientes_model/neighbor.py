@@ -8,7 +8,8 @@ import math
 
 from . import formats
 from .formats import SUPERFRAME_BITS, TRAINING_PATTERN, TRAINING_PERIOD, is_training
-from .timing import (CORE_NS, LANE_BIT_NS, NB_CODES_CYCLES, NB_LOAD_FLUSH_CYCLES, NB_SEARCH_MARGIN_NS, NB_SEARCH_SETTINGS, NB_TX_LAG_NS,
+from .timing import (CORE_NS, LANE_BIT_NS, NB_CODES_CYCLES, NB_LOAD_FLUSH_CYCLES, NB_SEARCH_MARGIN_NS, NB_SEARCH_SETTINGS,
+                     NB_TIME_ARRIVAL_NS, NB_TX_LAG_NS,
                      NB_WINDOW_BITS, NB_WINDOW_EARLY_NS, REF_NS, SUPERFRAME_NS, core_edge_after_cycle,
                      LINK_CYCLE_NS, eligible_superframe, final_span, first_grid_superframe, halo_release_time,
                      nb_compose_cycle, nb_send_time, relocked_link_phase,
@@ -350,15 +351,19 @@ def longest_run(found):
 
 
 def board_time_segments(board, end):
-    """(epoch, first superframe, stop time) of every span in which the
-    link_right domain has board time: from the grid superframe of a load, or
-    from the first superframe after a link_right reset, to the next reset,
-    load or core reset."""
+    """(epoch, first superframe, stop time, continued) of every span in which
+    the link_right domain has board time of one count: from the grid
+    superframe of a load, or from the first superframe after a link_right
+    reset, to the next reset, load or core reset. A load while the board is
+    synchronized leaves the time in the link domain, so the span of the new
+    count continues that of the old one, whose windows then stop where the
+    time of the new count arrives."""
     segments = []
     resets = board.resets["link_right"].intervals
     for epoch in board.epochs:
         stop = min(epoch.end, end)
-        starts = [SUPERFRAME_NS * first_grid_superframe(epoch.frame_at(epoch.effect))]
+        grid = SUPERFRAME_NS * first_grid_superframe(epoch.frame_at(epoch.effect))
+        starts = [grid]
         starts += [SUPERFRAME_NS * math.ceil(epoch.board_time(high) / SUPERFRAME_NS)
                    for low, high in resets if epoch.effect < high < stop]
         for board_start in sorted(starts):
@@ -366,7 +371,15 @@ def board_time_segments(board, end):
             if begin >= stop or any(low <= begin < high for low, high in resets):
                 continue
             finish = min([stop] + [low for low, _ in resets if begin < low < stop])
-            segment = (epoch, board_start // SUPERFRAME_NS, finish)
+            continued = False
+            if board_start == grid and segments:
+                previous, first, previous_stop, _ = segments[-1]
+                if previous.ended_by_load and previous.end == epoch.effect and previous_stop == epoch.effect \
+                        and not any(low < begin and high > epoch.effect for low, high in resets):
+                    arrival = begin + NB_TIME_ARRIVAL_NS
+                    segments[-1] = (previous, first, min(arrival, end), segments[-1][3])
+                    continued = True
+            segment = (epoch, board_start // SUPERFRAME_NS, finish, continued)
             if segment not in segments:
                 segments.append(segment)
     return segments
@@ -376,6 +389,7 @@ def run_receiver(side, stimulus, board, geometry, end):
     result = ReceiverResult(side=side)
     lane = IncomingLane(side, stimulus, board)
     taken = result.taken
+    history = []
     align = None
     locked = False
     search = None
@@ -390,26 +404,36 @@ def run_receiver(side, stimulus, board, geometry, end):
         return window_offsets(lane, window)
 
     resets = board.resets["link_right"].intervals
+    segments = board_time_segments(board, end)
     previous_stop = None
-    for epoch, first, stop in board_time_segments(board, end):
+    for position, (epoch, first, stop, continued) in enumerate(segments):
         begin = epoch.stimulus_time(SUPERFRAME_NS * first)
+        handover = position + 1 < len(segments) and segments[position + 1][3]
 
         # A power-up or link_right reset drops the alignment, and a search
-        # under way starts again once board time is back.
-        if previous_stop is None or any(high > previous_stop and low < begin for low, high in resets):
-            align, search, search_from = None, None, True
-        elif search is not None:
-            search, search_from = None, True
-        search_from = SUPERFRAME_NS * first + NB_SEARCH_MARGIN_NS if search_from is not None else None
+        # under way starts again once board time is back. A load while
+        # synchronized keeps both, and the lock.
+        if not continued:
+            if previous_stop is None or any(high > previous_stop and low < begin for low, high in resets):
+                align, search, search_from = None, None, True
+                history.clear()
+            elif search is not None:
+                search, search_from = None, True
+            if search_from is not None:
+                search_from = epoch.stimulus_time(SUPERFRAME_NS * first + NB_SEARCH_MARGIN_NS)
+            locked = False
         previous_stop = stop
-        locked = False
 
         superframe = first
         while True:
             config = board.config.at(epoch.stimulus_time(SUPERFRAME_NS * superframe))
             expected = SUPERFRAME_NS * superframe + NB_TX_LAG_NS + REF_NS * config.pin_offset
             window = epoch.stimulus_time(expected - NB_WINDOW_EARLY_NS)
-            if window + (NB_WINDOW_BITS - 1 + SUPERFRAME_BITS) * LANE_BIT_NS > stop:
+            if handover:
+                # windows that open before the new count arrives keep the old one
+                if window >= stop:
+                    break
+            elif window + (NB_WINDOW_BITS - 1 + SUPERFRAME_BITS) * LANE_BIT_NS > stop:
                 break
             training = is_training(superframe)
             send_window = config.send_window
@@ -451,16 +475,17 @@ def run_receiver(side, stimulus, board, geometry, end):
                         align = None
                         search = []
                         log(window, "search", superframe=superframe + TRAINING_PERIOD)
-                elif search_from is not None and epoch.board_time(window) >= search_from:
+                elif search_from is not None and window >= search_from:
                     search_from = None
                     search = [training_offsets(window)]
                     log(window, "search", superframe=superframe)
 
-            records(result, epoch, config, superframe, fields, geometry, side)
+            history.append(fields.codes if fields is not None else None)
+            records(result, epoch, config, superframe, fields, geometry, side, history)
             superframe += 1
 
         # board time leaves the link domain
-        if locked and stop < end:
+        if locked and stop < end and not handover:
             if any(low <= stop < high for low, high in resets):
                 log(stop, "reset")
             else:
@@ -471,8 +496,11 @@ def run_receiver(side, stimulus, board, geometry, end):
     return result
 
 
-def records(result, epoch, config, superframe, fields, geometry, side):
-    """Halo records of one superframe with their release times."""
+def records(result, epoch, config, superframe, fields, geometry, side, history):
+    """Halo records of one superframe with their release times. history holds
+    the codes of every superframe decided since the last link_right reset, in
+    order, None where it was not taken, so that the final span runs on across
+    a load that renumbers the superframes."""
     released = [epoch.stimulus_time(halo_release_time(superframe, slot, config.pin_offset, epoch.core_phase))
                 for slot in range(13)]
     send_window = config.send_window
@@ -491,8 +519,9 @@ def records(result, epoch, config, superframe, fields, geometry, side):
         code = fields.codes[position] if fields is not None else 3
         result.statuses.append(HaloStatus(side, oldest + position, code, released[3 + position], False))
     low, high = final_span(superframe)
-    complete = all(result.taken.get(number, False) for number in range(low, high + 1))
-    previous = result.received.get(superframe - 1)
+    span = history[low - high - 1:]
+    complete = len(span) == high - low + 1 and all(entry is not None for entry in span)
+    previous = history[-2] if len(history) > 1 else None
     older = reported_first_frame(superframe - 1, send_window)
     for position in range(5):
         if not complete or previous is None or fields is None or fields.codes[0] == 3:

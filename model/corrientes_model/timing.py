@@ -107,6 +107,12 @@ CODES_TAKEN_NS = 5 * CORE_NS
 # map read of N. The RTL core still takes the status with band 0.
 STATUS_READ_NS = 296
 
+# engine and cluster_queue: the drops of frame N are decided in the capture
+# cycle of band 0 of frame N + 2, 15 cycles after its map read starts, and
+# the first is counted DROP_COUNT_CYCLES after that read starts, the others
+# one a cycle after it
+DROP_COUNT_CYCLES = 18
+
 # Specification section 11: largest MAP_READ whose frames make the release
 # with the units as built (map read latency 7, core 10, engines 12, cluster
 # queue 17 cycles before the release strobe at close + 118 cycles)
@@ -123,6 +129,11 @@ NB_WINDOW_BITS = 36
 NB_WINDOW_EARLY_NS = 3
 NB_SEARCH_MARGIN_NS = 200
 NB_FINAL_SPAN = 7
+
+# board_time_link and neighbor_receive: board time of a load reaches the
+# receivers 36 to 46.7 ns after the start of its first grid superframe. A
+# window that opens before then is numbered by the count before the load.
+NB_TIME_ARRIVAL_NS = 40
 
 # frame_timeline: configuration snapshots while unsynchronized
 UNSYNCHRONIZED_SNAPSHOT_NS = 1000

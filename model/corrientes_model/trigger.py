@@ -8,8 +8,8 @@ import math
 from . import formats
 from .clustering import find_seeds
 from .engines import drain_all
-from .timing import (CODES_TAKEN_NS, FRAME_NS, MAP_READ_MAX, REF_NS, RELEASE_LATENCY_NS, WORD_FORM_NS, map_read_time,
-                     release_time, status_read_time, word_handover_edge)
+from .timing import (CODES_TAKEN_NS, CORE_NS, DROP_COUNT_CYCLES, FRAME_NS, MAP_READ_MAX, REF_NS, RELEASE_LATENCY_NS,
+                     WORD_FORM_NS, close_time, map_read_time, release_time, status_read_time, word_handover_edge)
 
 
 @dataclass
@@ -134,23 +134,91 @@ def released_frames(board, epoch, end):
 
 
 # ----------------------------------------------------------------------
+# Seed drops
+# ----------------------------------------------------------------------
+
+def read_cycle_start(board, epoch, frame):
+    """Stimulus time of the core cycle in which the map read of a frame
+    starts, and the copies held then."""
+    config = board.config.at(epoch.effect)
+    for _ in range(2):
+        moment = epoch.stimulus_time(map_read_time(frame, config.send_window, config.pin_offset, config.map_read))
+        config = board.config.at(moment)
+    close = close_time(frame, config.send_window, config.pin_offset)
+    phase = REF_NS * epoch.core_phase
+    cycle = math.ceil((close - phase) / CORE_NS) + config.map_read
+    return epoch.stimulus_time(CORE_NS * cycle + phase), config
+
+
+def engine_stop(board, epoch, end):
+    """(kind, time) at which the engines of the epoch stop reporting drops.
+
+    At a load the engines empty their queues when the capture count of the
+    new count reaches them, 16 cycles after its first map read, which starts
+    in the first cycle after the effect cycle whose read count is a frame
+    start. A core reset empties them at the first core clock edge at or
+    after its start."""
+    if epoch.ended_by_load:
+        following = next(other for other in board.epochs if other is not epoch and other.effect == epoch.end)
+        effect_cycle = following.effect + REF_NS * following.core_phase
+        frame = following.frame_at(following.effect) - 64
+        while read_cycle_start(board, following, frame)[0] <= effect_cycle:
+            frame += 1
+        return "load", read_cycle_start(board, following, frame)[0]
+    if epoch.end < end:
+        phase = REF_NS * epoch.core_phase
+        edge = CORE_NS * math.ceil((epoch.board_time(epoch.end) - phase) / CORE_NS) + phase
+        return "reset", epoch.stimulus_time(edge)
+    return "end", end
+
+
+def drop_counted(board, epoch, frame, index, stop, end):
+    """Stimulus time of the cycle that counts the index-th drop of one engine
+    in a frame, or None when the engines stop first.
+
+    The drops of frame N are decided in the capture cycle of band 0 of frame
+    N + 2, 15 cycles after its map read starts, reported one a cycle from
+    two cycles later and counted in the cycle after each report."""
+    kind, limit = stop
+    read, _ = read_cycle_start(board, epoch, frame + 2)
+    counted_at = read + CORE_NS * (DROP_COUNT_CYCLES + index)
+    if kind == "load":
+        if read + CORE_NS * (index + 1) > limit:
+            return None
+    elif counted_at >= limit:
+        return None
+    return counted_at if counted_at < end else None
+
+
+# ----------------------------------------------------------------------
 # One epoch
 # ----------------------------------------------------------------------
 
 def run_epoch(board, geometry, epoch_map, end):
     epoch = epoch_map.epoch
     schedule = released_frames(board, epoch, end)
-    normal = [(frame, moment, config) for frame, moment, config in schedule
-              if frame >= epoch.first_normal_frame]
+    normal = [(frame, moment) for frame, moment, config in schedule if frame >= epoch.first_normal_frame]
+
+    # Frames read but never released, whose drops can still be counted
+    # before a load, a core reset or the end of the run
+    stop = engine_stop(board, epoch, end)
+    frame = max([epoch.first_normal_frame] + [frame + 1 for frame, _, _ in schedule])
+    unreleased = []
+    while drop_counted(board, epoch, frame, 0, stop, end) is not None:
+        unreleased.append((frame, None))
+        frame += 1
 
     seeds = []
     configs = {}
     status_reads = {}
-    for frame, moment, _ in normal:
-        release_config = board.config.at(moment)
-        read_config = board.config.at(epoch.stimulus_time(
-            map_read_time(frame, release_config.send_window, release_config.pin_offset,
-                          release_config.map_read)))
+    for frame, moment in normal + unreleased:
+        if moment is None:
+            read_config = read_cycle_start(board, epoch, frame)[1]
+        else:
+            release_config = board.config.at(moment)
+            read_config = board.config.at(epoch.stimulus_time(
+                map_read_time(frame, release_config.send_window, release_config.pin_offset,
+                              release_config.map_read)))
         configs[frame] = read_config
         status_reads[frame] = epoch.stimulus_time(status_read_time(
             frame, read_config.send_window, read_config.pin_offset, read_config.map_read))
@@ -161,8 +229,17 @@ def run_epoch(board, geometry, epoch_map, end):
         seeds.extend(find_seeds(frame, epoch_map, geometry, read_config, status_reads[frame], codes_taken))
 
     outcomes = {}
+    drops = {}
     for outcome in drain_all(seeds):
         outcomes.setdefault(outcome.seed.frame, []).append(outcome)
+        if outcome.dropped:
+            drops.setdefault((outcome.seed.frame, outcome.seed.engine), []).append(outcome)
+    drop_times = []
+    for (frame, _), dropped in drops.items():
+        for index in range(len(dropped)):
+            moment = drop_counted(board, epoch, frame, index, stop, end)
+            if moment is not None:
+                drop_times.append(moment)
 
     results = []
     for frame, moment, release_config in schedule:
@@ -192,4 +269,4 @@ def run_epoch(board, geometry, epoch_map, end):
             seeds=[outcome.seed for outcome in frame_outcomes], clusters=clusters, dropped=dropped,
             candidate=candidate, count=count, flags=flags, link_valid=link_valid, link_late=link_late,
             halo_codes=halo_codes))
-    return results
+    return results, sorted(drop_times)

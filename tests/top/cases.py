@@ -292,6 +292,45 @@ def r6_back_to_back():
     return case(finish(stimulus, frame + 3), doc=r6_back_to_back.__doc__)
 
 
+def seed_frames(stimulus, frame, count=2):
+    """count consecutive frames of 64 seeds each, one per 2x2 block."""
+    for offset in range(count):
+        number = 0
+        for row in range(0, 16, 2):
+            for column in range(0, 16, 2):
+                stimulus.add_hit(frame + offset, row, column + (row // 2) % 2, 60 + number + 2 * offset,
+                                 10 + 30 * (offset % 2))
+                number += 1
+
+
+def seed_drop_at_load():
+    """Two frames of 64 seeds whose words fall after a load; their drops count, their candidates do not."""
+    stimulus = start("barrel")
+
+    # With the load's start bit two ref cycles into frame S the last word of
+    # the old count is that of frame S - 54. Frame S - 54 has a shower, and
+    # the seed frames follow it, read and drained long before the load.
+    sync_frame = FIRST_FRAME + 58
+    shower(stimulus, sync_frame - 54, 6, 6, 420, 30)
+    seed_frames(stimulus, sync_frame - 53)
+    stimulus.sync(32 * sync_frame + 8, sync_frame)
+    shower(stimulus, sync_frame + 134, 9, 4, 380, 20)
+    return case(finish(stimulus, sync_frame + 135), doc=seed_drop_at_load.__doc__)
+
+
+def seed_drop_at_engine_clear():
+    """Two frames of 64 seeds whose last drops are reported as the engines empty their queues at a load."""
+    # The start bit three ref cycles into frame S puts the drop cycle of the
+    # second frame 3 cycles before the first map read of the new count, so
+    # two of its four drops on each engine are reported before the queues
+    # are emptied 16 cycles after that read.
+    stimulus = start("barrel")
+    seed_frames(stimulus, FIRST_FRAME)
+    sync_frame = FIRST_FRAME + 44
+    stimulus.sync(32 * sync_frame + 12, sync_frame)
+    return case(finish(stimulus, sync_frame + 135), doc=seed_drop_at_engine_clear.__doc__)
+
+
 def r8_sync_and_core_reset():
     """R8: repeated sync, shifted sync and core reset in mid-traffic, each followed by a command."""
     rng = random.Random(8)
@@ -522,6 +561,64 @@ def v1_stream(kind):
     phases = {"idle": (0, 830), "quiet": (1210, 420), "loaded": (1600, 90)}[kind]
     bench = BenchSettings(neighbor=[LaneSetting(phases[0], 0, 1000), LaneSetting(phases[1], 0, -1000)])
     return case(finish(stimulus, last), bench, v1_stream.__doc__)
+
+
+# A load that moves the count by 2^16 superframes leaves every number that
+# the receivers, the digitizer headers and the map tags use, and one by 2^15
+# superframes changes only the whitening seed. Its grid superframe follows a
+# training superframe, so that a receiver that lost its lock at the load
+# would wait 31 superframes for the next.
+LOAD_FRAME = 2870
+
+
+def halo_load(shift_superframes):
+    stimulus = start("barrel")
+    rng = random.Random(shift_superframes % 97)
+    for side in (0, 1):
+        stimulus.neighbor_cable(side, 25)
+    stimulus.sync(32 * LOAD_FRAME, LOAD_FRAME + 5 * shift_superframes)
+
+    # Edge showers with a halo hit beside the seed, weaker or stronger, before
+    # the load and from the first normal frame after it
+    frames = list(range(EDGE_FRAME + 6, LOAD_FRAME - 40, 14)) + list(range(LOAD_FRAME + 134, LOAD_FRAME + 200, 5))
+    for number, frame in enumerate(frames):
+        side = number % 2
+        column = 0 if side == 0 else 15
+        row = rng.randrange(2, 14)
+        energy = rng.randrange(300, 700)
+        shower(stimulus, frame, row, column, energy, 20)
+        halo_energy = energy + 150 if number % 3 == 0 else energy // 3
+        q = -(-(frame + 4) // 5)
+        q += 1 if q % TRAINING_PERIOD == 0 else 0
+        stimulus.neighbor_superframe(side, q, (0,) * 5, [(row + rng.choice((-1, 0, 1)), halo_energy, frame, 21)])
+    return finish(stimulus, frames[-1] + 2)
+
+
+def halo_search_through_load():
+    """A load by 2^16 superframes during the first search; the search runs on and locks at superframe 544."""
+    stimulus = start("barrel")
+    rng = random.Random(16)
+    stimulus.sync(32 * FIRST_FRAME, FIRST_FRAME + 5 * (1 << 16))
+    for frame in range(EDGE_FRAME, EDGE_FRAME + 40, 6):
+        side = rng.randrange(2)
+        row = rng.randrange(2, 14)
+        shower(stimulus, frame, row, 15 * side, rng.randrange(300, 700), 20)
+        q = -(-(frame + 4) // 5)
+        q += 1 if q % TRAINING_PERIOD == 0 else 0
+        stimulus.neighbor_superframe(side, q, (0,) * 5, [(row, rng.randrange(100, 250), frame, 22)])
+    return case(finish(stimulus, EDGE_FRAME + 40), doc=halo_search_through_load.__doc__)
+
+
+def halo_load_kept():
+    """A load by 2^16 superframes with the halo locked; both receivers keep their lock through it."""
+    stimulus = halo_load(1 << 16)
+    return case(stimulus, doc=halo_load_kept.__doc__)
+
+
+def halo_load_renumbered():
+    """A load by 2^15 superframes with the halo locked; the neighbors keep their count, so checks fail after it."""
+    stimulus = halo_load(1 << 15)
+    return case(stimulus, doc=halo_load_renumbered.__doc__)
 
 
 def v2_pair():
@@ -773,6 +870,8 @@ def registry():
         "r5_frame_edge_endcap":      (r5_frame_edge, ("endcap",), "R5"),
         "r6_back_to_back":           (r6_back_to_back, (), "R6"),
         "r8_sync_and_core_reset":    (r8_sync_and_core_reset, (), "R8"),
+        "seed_drop_at_load":         (seed_drop_at_load, (), "R6, R8"),
+        "seed_drop_at_engine_clear": (seed_drop_at_engine_clear, (), "R6, R8"),
         "r9_r10_clock_loss":         (r9_r10_clock_loss, (), "R9, R10"),
         "r11_divider_phase_0":       (r11_divider_phase, (0,), "R11"),
         "r11_divider_phase_1":       (r11_divider_phase, (1,), "R11"),
@@ -797,6 +896,9 @@ def registry():
         "window_end_burst_left":     (window_end_burst, ("left",), "V2"),
         "window_end_burst_right":    (window_end_burst, ("right",), "V2"),
         "v6_second_hit":             (v6_second_hit, (), "V6"),
+        "halo_search_through_load":  (halo_search_through_load, (), "V1"),
+        "halo_load_kept":            (halo_load_kept, (), "V1"),
+        "halo_load_renumbered":      (halo_load_renumbered, (), "V1"),
         "relay_edge_link_lost":      (relay_edge_link_lost, (), "relay"),
         "relay_expiring_queue":      (relay_expiring_queue, (), "relay"),
         "relay_restart_after_load":  (relay_restart_after_load, (), "relay"),

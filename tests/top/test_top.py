@@ -133,6 +133,18 @@ def test_r6_back_to_back(simulator):
     check("r6_back_to_back", simulator)
 
 
+def test_seed_drop_at_load(simulator):
+    """R6, R8: two frames of 64 seeds whose words fall after a load; their drops are counted in
+    SEED_DROP and their candidates are not counted in CANDIDATE_FRAMES."""
+    check("seed_drop_at_load", simulator)
+
+
+def test_seed_drop_at_engine_clear(simulator):
+    """R6, R8: the last drops of a seed frame are reported as the engines empty their queues at a
+    load; only those reported before count."""
+    check("seed_drop_at_engine_clear", simulator)
+
+
 @pytest.mark.ci
 def test_r8_sync_and_core_reset(simulator):
     """R8: repeated sync, shifted sync and core reset in mid-traffic, each followed by a command
@@ -224,6 +236,24 @@ def test_v6_second_hit(simulator):
     """V6: a second hit of an edge tower after the first was relayed, and a second halo hit of
     one tower, are dropped; clusters and superframes keep the first."""
     check("v6_second_hit", simulator)
+
+
+def test_halo_search_through_load(simulator):
+    """V1: a load while synchronized leaves the first neighbor search running, and both
+    receivers lock at superframe 544 under the new count."""
+    check("halo_search_through_load", simulator)
+
+
+def test_halo_load_kept(simulator):
+    """V1: a load by 2^16 superframes with the halo locked; both receivers keep their lock,
+    NEIGHBOR_LOSS stays 0 and the halo of the first normal frames is used."""
+    check("halo_load_kept", simulator)
+
+
+def test_halo_load_renumbered(simulator):
+    """V1: a load by 2^15 superframes with the halo locked; the receivers lose their lock at the
+    first superframe whose check fails under the new number, and NEIGHBOR_LOSS counts it."""
+    check("halo_load_renumbered", simulator)
 
 
 # =============================================================================

@@ -114,7 +114,7 @@ carries this table) unless a run record or another commit is named.
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 5 of 5 at fa8bb92, after row M1 left the table with its deleted line (run record 2026-12-24-command-delay); 6 of 6 in the first run (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | met | every case of `tests/top` passes: 42 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 47 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link and one digitizer link; not met by the core, the map store, the neighbor links, the eight digitizer links together, the readout and the host port's RGMII clocks (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
@@ -256,14 +256,14 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    the core leaves combinationally from the block RAM output registers
    and is timed by no out-of-context run. The run records of 2026-12-23
    hold the figures.
-9. **Top-level cases.** Every case of `tests/top` matches the model: 42
+9. **Top-level cases.** Every case of `tests/top` matches the model: 47
    design cases of `test_top.py`, seven cases of `test_resets.py` and the
-   eight bench self-checks (tree fa8bb92 and run record 2026-12-24-relay-defects). The send bit of a superframe
+   eight bench self-checks (run record 2026-12-24-model-load). The send bit of a superframe
    depends on the phase of the link clock against board time
    (specification section 4.3); no case loses a number of reference
    edges that is not a multiple of five, so that part of the model is not
    exercised. The halo locks at frame 2720, so the edge cases run to
-   about 90 us. The bench still accepts the floor or the ceiling of a
+   about 90 us, and the cases with a load after the lock to 100 us. The bench still accepts the floor or the ceiling of a
    superframe's send time, although the model gives the exact bit. Not
    checked: whether the receiver window holds a superframe up to three
    bits early when the two boards' link clocks sit at different
@@ -468,19 +468,26 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     case. A link clock edge exactly at the sender's start point takes the
     superframe in the model, while the top-level simulation leaves it to
     the next edge, one link cycle later (a probe with a sync shifted by 20
-    ns, which flips `core_phase` and keeps the link clock phase). The
-    model ends the receiver's lock at every load, where the design keeps
-    board time in the link domain and keeps the lock while the board is
-    synchronized. After board time returns, the design decides at the
-    first training superframe whose end reaches it after the time arrives,
-    which can be one whose window opened before the time arrived and whose
-    seed and pattern match were then formed without it; if that superframe
-    fails, the alignment is dropped and a full search follows, while the
-    model decides only from the first superframe with board time. The last
-    two come from reading the RTL and were not simulated. The top-level
-    bench reads the counters at `end_ns` behind their snapshot handshake,
-    so a count that steps shortly before the end (a probe that ended
-    inside a flush, `FLUSH_FRAMES`) reads one less than the model.
+    ns, which flips `core_phase` and keeps the link clock phase). After
+    board time returns, the design decides at the first training superframe
+    whose end reaches it after the time arrives, which can be one whose
+    window opened before the time arrived and whose seed and pattern match
+    were then formed without it; if that superframe fails, the alignment is
+    dropped and a full search follows, while the model decides only from
+    the first superframe with board time. At a load while synchronized the
+    design forms the whitening seed of a superframe during the one before
+    it, so with a kept offset below 4 to 8 bits, depending on the link
+    clock phase, it checks the first grid superframe of the new count under
+    the old number, where the model uses the new one. Only a load that
+    changes the number modulo 2^16 can show it, and `halo_load_renumbered`
+    keeps the offset at 17 bits with 25 ns cables. The last two come from
+    reading the RTL and were not simulated. Around a load that moves board
+    time by other than a multiple of 160 ns, the receiver windows of the
+    model are its own choice, and no case compares them with the halo
+    locked. The top-level bench reads the counters at `end_ns` behind their
+    snapshot handshake, so a count that steps shortly before the end (a
+    probe that ended inside a flush, `FLUSH_FRAMES`) reads one less than
+    the model.
 30. **Command phase.** The command receiver samples each bit through a
     DELAYF held at tap 0 on the core clock edge that starts its ref cycle,
     so a failing word no longer moves the sampling point (run record
@@ -494,15 +501,20 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     interface document's section 5. The correction of section 14, item
     11, which drops the command lane's delay alignment from the
     architecture, has had no review of its own.
-31. **Model differences found by probes.** The model counts `SEED_DROP`
-    only for frames whose words are sent, so it leaves out the seeds of
-    old-count frames that the engines dropped before a load when the words
-    of those frames fall after the switch. The RTL counts them, as the
-    specification's section 8.4 states (the two 64-seed frames of
-    `r6_back_to_back` with a load 50 frames later: model 0, RTL 32). With
-    `PIN_OFFSET` 38 and `link_left` held to 900 ns, header 1 reaches the
-    pins at 792 ns, inside the reset, and the RTL's digitizer receivers
-    lock before the model's (a hit of frame 1340 is written in the RTL and
-    not in the model). No case of `tests/top` covers either, and
+31. **Model differences found by probes.** With `PIN_OFFSET` 38 and
+    `link_left` held to 900 ns, header 1 reaches the pins at 792 ns, inside
+    the reset, and the RTL's digitizer receivers lock before the model's (a
+    hit of frame 1340 is written in the RTL and not in the model), so
     `relay_restart_after_load` holds the links to 1,000 ns (run record
-    2026-12-24-relay-defects).
+    2026-12-24-relay-defects). A load whose start bit lies five ref cycles
+    (20 ns) into a frame lost digitizer links 0 and 4 in the RTL
+    (`LOSS_COUNT` 1) while the model kept every link. The specification's
+    section 8.4 keeps the lock only for a move of less than 20 ns, so the
+    outcome at 20 ns is not stated (run record 2026-12-24-model-load). No
+    case of `tests/top` covers either. Section 8.4 also counts in
+    `SEED_DROP` the seeds that an engine dropped before the load. The
+    engines empty their queues only when the capture count of the new count
+    reaches them, 17 to 20 core cycles after the load takes effect, and the
+    RTL and the model count every drop reported until then
+    (`seed_drop_at_engine_clear`), so a drop made just after the load is
+    counted as well.

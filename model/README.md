@@ -115,7 +115,9 @@ over. The constants are in `timing.py`.
 | `STATUS_READ_NS`             | 296 ns                     | specification 5.3  | status of frames *N* - 1 to *N* + 1 read after the map read of *N* starts    |
 | `MAP_READ_MAX`               | 72                         | specification 11   | larger `MAP_READ` values miss every release                                  |
 | `CODES_TAKEN_NS`             | 40 ns (5 core cycles)      | specification 4.6  | after the start of the map read of *M* + 1, when a comparison across a tile edge with its earlier hit in frame *M* takes the early and sent halo codes |
+| `DROP_COUNT_CYCLES`          | 18 core cycles             | `engine`, `cluster_queue` | after the map read of *N* + 2 starts, when the first seed drop of frame *N* on an engine is counted, the others one a cycle later |
 | `NB_SEARCH_SETTINGS`         | 16                         | specification 4.5  | training superframes of a neighbor search, one delay setting each            |
+| `NB_TIME_ARRIVAL_NS`         | 40 ns                      | model              | board time of a load at the neighbor receivers after the start of its first grid superframe (36 to 46.7 ns in specification 4.5) |
 | `NB_WINDOW_BITS`             | 36                         | specification 4.5  | receiver window, opening `NB_WINDOW_EARLY_NS` = 3 ns before the expected start |
 | `UNSYNCHRONIZED_SNAPSHOT_NS` | 1000 ns                    | `frame_timeline`   | configuration snapshots while unsynchronized, from the end of the core reset |
 | `PLL_LOCK_NS`                | 4000 ns                    | model              | PLL relock after the reference returns                                       |
@@ -162,6 +164,20 @@ The rules below are the model's own where the specification says nothing.
   count, even if the load falls inside the word. A sync that moves the
   frame phase can then give two overlapping words, both of which are
   listed. A word that a core reset or a clock loss would cut is not sent.
+* A frame that is read but never released, because a load, a core reset
+  or the end of the run comes first, still has its seeds drained, and
+  each drop is counted in `SEED_DROP` unless the engines have emptied
+  their queues before it is counted. A load empties them when the capture
+  count of the new count reaches them, 16 core cycles after its first map
+  read, which starts in the first cycle after the effect cycle whose read
+  count is a frame start. A drop reported in that cycle is still counted.
+  A core reset empties them at its first core clock edge.
+* At a load while the board is synchronized, the neighbor receivers number
+  a superframe by the old count if its window opens before the new count
+  arrives, and by the new count otherwise, and keep their lock, alignment
+  and search. The final span is taken over the superframes in the order
+  decided, since the last `link_right` reset, so it runs on across a load
+  and across a span without board time.
 * A slip that inserts a bit repeats the bit before it.
 * A sync counts as matching if the running count is active when the word
   has been received (start bit plus 128 ns).

@@ -57,8 +57,8 @@ arrives. Hits are placed from frame 1365, the fourth frame after that lock.
 The neighbor receivers start their search at training superframe 32 and
 lock at superframe 544 (87.2 us), so the halo is valid from frame 2720.
 Cases that need a locked halo (`r2_*`, `r3_*`, `r4_*`, `v1_*`, `v2_*`,
-`v6_*` and `frame_wrap`) place their edge hits from frame 2724 and run to
-about 90 us.
+`v6_*`, `halo_*` and `frame_wrap`) place their edge hits from frame 2724
+and run to about 90 us, the `halo_load_*` cases to 100 us.
 
 ## 3 Files and Plusargs
 
@@ -129,8 +129,8 @@ time includes the 6 us lead-in, and the run time is the Verilator
 simulation alone, measured on one core against the top as it stood when the
 bench was brought up (section 7). The `r9_r10_clock_loss` and
 `flush_word_at_switch` rows were measured later, with three cases running
-side by side, the `command_errors` row alone and the `relay_*` rows with two
-or three.
+side by side, the `command_errors` row alone and the `relay_*`,
+`seed_drop_*` and `halo_*` rows with two or three.
 
 | Case                          | Covers | Content                                                     | Simulated (us) | Run (s) |
 |-------------------------------|--------|-------------------------------------------------------------|---------------:|--------:|
@@ -146,6 +146,8 @@ or three.
 | `r4_slip_before_close`        | R4, ci | slip on link 0 before a close, flags and all-3 codes on the neighbor output | 96.0 | 6.4 |
 | `r5_frame_edge_barrel`, `_endcap` | R5 | showers straddling frame edges                              | 52.0 | 1.4, 1.7 |
 | `r6_back_to_back`             | R6, ci | two consecutive frames of 64 seeds                          | 51.8 | 2.0 |
+| `seed_drop_at_load`           | R6, R8 | two frames of 64 seeds and a load 53 frames later, so that their words fall after the switch, a shower in the last frame released before it | 57.9 | 3.6 |
+| `seed_drop_at_engine_clear`   | R6, R8 | the same seed frames with a load three ref cycles into a frame, two of the four drops of each engine reported before the queues are emptied | 57.4 | 3.4 |
 | `r8_sync_and_core_reset`      | R8, ci | matching sync, shifted sync and core reset, each followed by a command | 66.3 | 2.4 |
 | `hits_during_flush`           | R8     | hits inside a flush, first normal frame flagged             | 56.2 | 2.2 |
 | `r9_r10_clock_loss`           | R9, R10 | reference lost for 2 us with non-default send window, pin offset and seed thresholds, links held until a sync after the relock, full search, a hit below the set seed threshold | 104.6 | 4.3 |
@@ -165,6 +167,9 @@ or three.
 | `v2_edge_burst_left`, `_right` | V2    | two boards, eight priority edge hits in the latest relay-eligible slots toward the right, then toward the left, then both ways in one frame, each with a competing edge tower on the other board | 96.4 | 6.3, 6.9 |
 | `window_end_burst_left`, `_right` | V2 | two boards, eight priority edge hits in the last slots of the send window on both edges of one frame, the latest of them relay-late, with inner neighbors of the two seeds | 96.1 | 9.9, 8.3 |
 | `v6_second_hit`               | V6     | a second hit of an edge tower on each side 20 slots after the first was relayed, and a second halo hit of one tower three superframes after the first | 95.4 | 5.7 |
+| `halo_search_through_load`    | V1     | a load by 2^16 superframes during the first neighbor search, edge showers with halo hits after the lock at superframe 544 | 96.4 | 6.1 |
+| `halo_load_kept`              | V1     | a load by 2^16 superframes with the halo locked, 25 ns cables, edge showers with halo hits before the load and from its first normal frame on | 106.3 | 6.6 |
+| `halo_load_renumbered`        | V1     | the same with a load by 2^15 superframes, which the neighbors do not follow, so the receivers lose their lock at a failing check | 106.3 | 6.4 |
 | `relay_edge_link_lost`        | relay  | lane 0 of edge link 7 at 0 for 10 slots across a header, full search, codes 3 on the right output until the relock, edge hits on both sides | 99.6 | 8.7 |
 | `relay_expiring_queue`        | relay  | a priority edge hit of link 0 in every slot for 60 slots, nine of them expiring together between queued hits, the rest with deadlines one to six superframes ahead | 57.6 | 3.8 |
 | `relay_restart_after_load`    | relay  | `PIN_OFFSET` 38 and `SEND_WINDOW` 25, a core reset whose free count continues the next load modulo 64 but not modulo 5, then an edge hit in every slot on links 0 and 7 in turn | 61.4 | 3.9 |

@@ -156,8 +156,8 @@ def engine_stop(board, epoch, end):
     At a load the engines empty their queues when the capture count of the
     new count reaches them, 16 cycles after its first map read, which starts
     in the first cycle after the effect cycle whose read count is a frame
-    start. A core reset empties them at the first core clock edge at or
-    after its start."""
+    start. A core reset is asserted at once and empties them at the first
+    core clock edge at or after its start."""
     if epoch.ended_by_load:
         following = next(other for other in board.epochs if other is not epoch and other.effect == epoch.end)
         effect_cycle = following.effect + REF_NS * following.core_phase
@@ -185,7 +185,9 @@ def drop_counted(board, epoch, frame, index, stop, end):
     if kind == "load":
         if read + CORE_NS * (index + 1) > limit:
             return None
-    elif counted_at >= limit:
+    elif counted_at + CORE_NS >= limit:
+        # the count is made at the edge that ends its cycle, which a reset
+        # asserted at or before that edge blocks
         return None
     return counted_at if counted_at < end else None
 

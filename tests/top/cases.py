@@ -331,6 +331,21 @@ def seed_drop_at_engine_clear():
     return case(finish(stimulus, sync_frame + 135), doc=seed_drop_at_engine_clear.__doc__)
 
 
+def seed_drop_at_core_reset():
+    """Two frames of 64 seeds and a core reset while the engines report the drops of the second."""
+    # The reset starts 4 ns before a core clock edge, so that only the first
+    # of the four drops of each engine is counted, and no trigger word is due
+    # 20 to 40 ns after it (README known issue 26).
+    stimulus = start("barrel")
+    seed_frames(stimulus, FIRST_FRAME)
+    reset_ns = 32 * FIRST_FRAME + 1756
+    stimulus.reset(reset_ns, "core", 200)
+    resync = (reset_ns + 200) // 32 + 30
+    stimulus.sync(32 * resync, resync)
+    shower(stimulus, resync + 138, 8, 8, 400, 20)
+    return case(finish(stimulus, resync + 139), doc=seed_drop_at_core_reset.__doc__)
+
+
 def r8_sync_and_core_reset():
     """R8: repeated sync, shifted sync and core reset in mid-traffic, each followed by a command."""
     rng = random.Random(8)
@@ -595,7 +610,7 @@ def halo_load(shift_superframes):
 
 
 def halo_search_through_load():
-    """A load by 2^16 superframes during the first search; the search runs on and locks at superframe 544."""
+    """A load by 2^16 superframes during the first neighbor search, which runs on and locks as without it."""
     stimulus = start("barrel")
     rng = random.Random(16)
     stimulus.sync(32 * FIRST_FRAME, FIRST_FRAME + 5 * (1 << 16))
@@ -872,6 +887,7 @@ def registry():
         "r8_sync_and_core_reset":    (r8_sync_and_core_reset, (), "R8"),
         "seed_drop_at_load":         (seed_drop_at_load, (), "R6, R8"),
         "seed_drop_at_engine_clear": (seed_drop_at_engine_clear, (), "R6, R8"),
+        "seed_drop_at_core_reset":   (seed_drop_at_core_reset, (), "R6, resets"),
         "r9_r10_clock_loss":         (r9_r10_clock_loss, (), "R9, R10"),
         "r11_divider_phase_0":       (r11_divider_phase, (0,), "R11"),
         "r11_divider_phase_1":       (r11_divider_phase, (1,), "R11"),

@@ -145,6 +145,12 @@ def test_seed_drop_at_engine_clear(simulator):
     check("seed_drop_at_engine_clear", simulator)
 
 
+def test_seed_drop_at_core_reset(simulator):
+    """R6, resets: a core reset while the engines report the drops of a seed frame whose word
+    is never sent; only the drops counted before the reset's first core edge remain."""
+    check("seed_drop_at_core_reset", simulator)
+
+
 @pytest.mark.ci
 def test_r8_sync_and_core_reset(simulator):
     """R8: repeated sync, shifted sync and core reset in mid-traffic, each followed by a command
@@ -240,7 +246,7 @@ def test_v6_second_hit(simulator):
 
 def test_halo_search_through_load(simulator):
     """V1: a load while synchronized leaves the first neighbor search running, and both
-    receivers lock at superframe 544 under the new count."""
+    receivers lock under the new count where they would have locked without the load."""
     check("halo_search_through_load", simulator)
 
 

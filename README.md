@@ -114,7 +114,7 @@ carries this table) unless a run record or another commit is named.
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 5 of 5 at fa8bb92, after row M1 left the table with its deleted line (run record 2026-12-24-command-delay); 6 of 6 in the first run (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | met | every case of `tests/top` passes: 47 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 48 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link and one digitizer link; not met by the core, the map store, the neighbor links, the eight digitizer links together, the readout and the host port's RGMII clocks (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
@@ -256,7 +256,7 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    the core leaves combinationally from the block RAM output registers
    and is timed by no out-of-context run. The run records of 2026-12-23
    hold the figures.
-9. **Top-level cases.** Every case of `tests/top` matches the model: 47
+9. **Top-level cases.** Every case of `tests/top` matches the model: 48
    design cases of `test_top.py`, seven cases of `test_resets.py` and the
    eight bench self-checks (run record 2026-12-24-model-load). The send bit of a superframe
    depends on the phase of the link clock against board time
@@ -427,7 +427,15 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     domain in mid-traffic with an access in the first cycle after it
     (run record 2026-12-23-domain-resets). The boundary of a trigger word at
     a core reset (section 11) and the 86 ns and 48 ns boundaries of a
-    control reset rest on one or two runs each. An accept whose word ends
+    control reset rest on one or two runs each. Two probes disagree with
+    the word boundary of section 11, which sends a word whose first bit is
+    due less than 36 ns (40 ns with the two-bit shift) after the reset
+    starts. A reset on a core clock edge removed the word due 24 ns after
+    it, and one 4 ns before an edge the word due 36 ns after it, whose
+    handover edge lay a cycle before the reset; the model sent both (run
+    record 2026-12-24-model-load). The word due 20 ns after a reset that
+    starts 4 ns before an edge is sent, as in `reset_core`, and no case
+    places a word 24 to 40 ns after a reset. An accept whose word ends
     within 64 ns after a control reset's hold ends can fall on either
     side, which the specification states and the model decides by a fixed
     rule. While the core is in reset the digitizer and halo FIFOs are

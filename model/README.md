@@ -171,7 +171,8 @@ The rules below are the model's own where the specification says nothing.
   count of the new count reaches them, 16 core cycles after its first map
   read, which starts in the first cycle after the effect cycle whose read
   count is a frame start. A drop reported in that cycle is still counted.
-  A core reset empties them at its first core clock edge.
+  A core reset is asserted at once, so a drop whose count falls on the
+  first core clock edge at or after its start is lost as well.
 * At a load while the board is synchronized, the neighbor receivers number
   a superframe by the old count if its window opens before the new count
   arrives, and by the new count otherwise, and keep their lock, alignment

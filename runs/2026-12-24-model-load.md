@@ -21,9 +21,11 @@ The model now forms the seeds of frames that are read but never released
 and counts every drop when the cluster queue counts it, 18 core cycles
 after the map read of frame *N* + 2 starts, one a cycle after the first
 on each engine. At a load the engines empty their queues when the capture
-count of the new count reaches them, 16 cycles after its first map read,
-and at a core reset at its first core clock edge. Drops reported later are
-not counted.
+count of the new count reaches them, 16 cycles after its first map read.
+A core reset is asserted at once, so a count that falls on the first core
+clock edge at or after its start is lost. The first version counted a
+drop up to that edge itself and gave 8 more drops than the RTL in two of
+the reset probes below.
 
 At a load while synchronized the receiver numbers a superframe by the old
 count when its window opens before the new count arrives, 40 ns after the
@@ -45,6 +47,7 @@ and on the mended model.
 | `halo_search_through_load` | frame 330400 and on with halo codes 3, `STATUS` without the neighbor lock bits | pass |
 | `halo_load_kept` | 36 words wrong from frame 330684, `NEIGHBOR_LOSS` expected [1, 1], seen [0, 0], `CANDIDATE_FRAMES` expected 15, seen 13 | pass |
 | `halo_load_renumbered` | pass | pass |
+| `seed_drop_at_core_reset` | `SEED_DROP` expected 0, seen 8 | pass |
 
 The engine clear point was probed with the seed frames of
 `seed_drop_at_engine_clear` and the loading sync 1 to 7 ref cycles into
@@ -63,11 +66,27 @@ superframe 285, the send edge of README known issue 29, and the RTL lost
 digitizer links 0 and 4 (`LOSS_COUNT` 1 each, not locked at the end)
 where the model keeps every link (known issue 31).
 
-On the mended model `pytest -n 3 tests/top` passed 62 of 62 in 7 min
-17 s (47 design cases, 7 reset cases, 8 bench self-checks, with the
-endcap image built and the barrel image cached), and `pytest -n 3
-tests/model` passed 230 of 230 in 1 min 40 s. `make check-docs` was clean.
-Other suites were not run, because no RTL or bench file changed.
+On the final model `pytest -n 3 tests/top` passed 63 of 63 in 2 min 42
+s with both images cached (48 design cases, 7 reset cases, 8 bench
+self-checks), and `pytest -n 3 tests/model` passed 230 of 230 in 1 min 50
+s. `make check-docs` was clean. Other suites were not run, because no RTL
+or bench file changed.
+
+The core reset was probed with the same seed frames and a 200 ns core
+reset starting 1,744 to 1,780 ns after the start of the first seed frame,
+against the final model.
+
+| Reset start (ns) | `SEED_DROP`, model and RTL | Other outputs |
+|---|---|---|
+| 1,744, on a core edge | 0, 0 | word of frame 1360, due 24 ns after the reset, sent by the model only |
+| 1,752, on a core edge | 0, 0 (8 in the first version) | pass |
+| 1,756, 4 ns before an edge | 8, 8 | pass, kept as `seed_drop_at_core_reset` |
+| 1,764, 4 ns before an edge | 16, 16 (24 in the first version) | word of frame 1361, due 36 ns after the reset, sent by the model only |
+| 1,780, 4 ns before an edge | 32, 32 | pass |
+
+The two words disagree with the boundary of the specification's section
+11 as well as with the model, and are listed in README known issue 26.
+The RTL was not changed.
 
 ## Not checked
 

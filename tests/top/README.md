@@ -148,6 +148,7 @@ side by side, the `command_errors` row alone and the `relay_*`,
 | `r6_back_to_back`             | R6, ci | two consecutive frames of 64 seeds                          | 51.8 | 2.0 |
 | `seed_drop_at_load`           | R6, R8 | two frames of 64 seeds and a load 53 frames later, so that their words fall after the switch, a shower in the last frame released before it | 57.9 | 3.6 |
 | `seed_drop_at_engine_clear`   | R6, R8 | the same seed frames with a load three ref cycles into a frame, two of the four drops of each engine reported before the queues are emptied | 57.4 | 3.4 |
+| `seed_drop_at_core_reset`     | R6, resets | the same seed frames and a core reset 4 ns before a core edge, one of the four drops of each engine counted before it | 59.0 | 3.8 |
 | `r8_sync_and_core_reset`      | R8, ci | matching sync, shifted sync and core reset, each followed by a command | 66.3 | 2.4 |
 | `hits_during_flush`           | R8     | hits inside a flush, first normal frame flagged             | 56.2 | 2.2 |
 | `r9_r10_clock_loss`           | R9, R10 | reference lost for 2 us with non-default send window, pin offset and seed thresholds, links held until a sync after the relock, full search, a hit below the set seed threshold | 104.6 | 4.3 |
@@ -167,7 +168,7 @@ side by side, the `command_errors` row alone and the `relay_*`,
 | `v2_edge_burst_left`, `_right` | V2    | two boards, eight priority edge hits in the latest relay-eligible slots toward the right, then toward the left, then both ways in one frame, each with a competing edge tower on the other board | 96.4 | 6.3, 6.9 |
 | `window_end_burst_left`, `_right` | V2 | two boards, eight priority edge hits in the last slots of the send window on both edges of one frame, the latest of them relay-late, with inner neighbors of the two seeds | 96.1 | 9.9, 8.3 |
 | `v6_second_hit`               | V6     | a second hit of an edge tower on each side 20 slots after the first was relayed, and a second halo hit of one tower three superframes after the first | 95.4 | 5.7 |
-| `halo_search_through_load`    | V1     | a load by 2^16 superframes during the first neighbor search, edge showers with halo hits after the lock at superframe 544 | 96.4 | 6.1 |
+| `halo_search_through_load`    | V1     | a load by 2^16 superframes during the first neighbor search, edge showers with halo hits after the lock, which the load does not delay | 96.4 | 6.1 |
 | `halo_load_kept`              | V1     | a load by 2^16 superframes with the halo locked, 25 ns cables, edge showers with halo hits before the load and from its first normal frame on | 106.3 | 6.6 |
 | `halo_load_renumbered`        | V1     | the same with a load by 2^15 superframes, which the neighbors do not follow, so the receivers lose their lock at a failing check | 106.3 | 6.4 |
 | `relay_edge_link_lost`        | relay  | lane 0 of edge link 7 at 0 for 10 slots across a header, full search, codes 3 on the right output until the relock, edge hits on both sides | 99.6 | 8.7 |

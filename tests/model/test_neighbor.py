@@ -225,6 +225,36 @@ def test_halo_loss_invalidates_frames_until_relock():
     assert result.counter("NEIGHBOR_LOSS", 1) == 1
 
 
+@functools.lru_cache(maxsize=None)
+def halo_load_run(shift_superframes):
+    scenario = Scenario(f"halo_load_{shift_superframes}")
+    load = STEADY_FRAME + 60
+    scenario.sync(32 * load, load + 5 * shift_superframes)
+    return scenario.run(load + 140), load + 5 * shift_superframes
+
+
+def test_load_keeps_neighbor_lock():
+    """Section 4.5: a load while synchronized by 2^16 superframes changes nothing that the
+    receivers use, so both keep their lock and the first normal frames have a valid halo."""
+    result, first = halo_load_run(1 << 16)
+    for side in (0, 1):
+        assert result.neighbor_events(side, "loss") == []
+        assert result.counter("NEIGHBOR_LOSS", side) == 0
+    assert [result.fields(frame)["invalid_link"] for frame in range(first + 134, first + 140)] == [0] * 6
+
+
+def test_load_renumbering_loses_lock_at_failing_check():
+    """Sections 4.5 and 4.7: after a load by 2^15 superframes that the neighbors do not follow,
+    the receivers keep their lock up to the first superframe of the new count that fails its
+    check or breaks a rule, and count that loss."""
+    result, first = halo_load_run(1 << 15)
+    grid = ceil_div(first + 5 + 8, 5)
+    for side in (0, 1):
+        loss = result.neighbor_events(side, "loss")[0]
+        assert loss["superframe"] >= grid
+        assert result.counter("NEIGHBOR_LOSS", side) >= 1
+
+
 def test_sender_reports_code_3_before_edge_link_locks():
     """Sections 3.4 and 4.4: codes are 3 while the edge link of the frames of the superframe
     before is invalid, and no hit is sent."""

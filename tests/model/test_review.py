@@ -355,6 +355,23 @@ def test_review_back_to_back_worst_frames(image):
     assert result.counter("SEED_DROP") == 32
 
 
+def test_review_back_to_back_drops_before_load():
+    """Sections 6.9 and 8.4: the drops of two 64-seed frames whose words fall after a load are
+    counted in SEED_DROP, and their candidates are not counted in CANDIDATE_FRAMES."""
+    scenario = Scenario("review_r6_drops_before_load", CLASS0_MASK=0)
+    frame = STEADY_FRAME
+    for delta in (0, 1):
+        for row, column in worst_positions("barrel"):
+            scenario.hit(frame + delta, row, column, 100 + 10 * row, 10)
+    sync_frame = frame + 50
+    scenario.sync(32 * sync_frame + 8, sync_frame)
+    result = scenario.run(sync_frame + 135)
+    # the load keeps the frame numbers, so both frames leave as flush words
+    assert [result.fields(frame + delta)["flush"] for delta in (0, 1)] == [1, 1]
+    assert result.counter("SEED_DROP") == 32
+    assert result.counter("CANDIDATE_FRAMES") == 0
+
+
 @pytest.mark.parametrize("image", ["barrel", "endcap"])
 def test_review_back_to_back_readout(image):
     """Sections 6.9 and 9.3: the readout holds 64 clusters of N and the 32 started of N + 1."""

@@ -105,7 +105,7 @@ carries this table) unless a run record or another commit is named.
 | Item | State | Figure or reason |
 |---|---|---|
 | Specification, interface, unit and review documents | met | `doc/`, parsed by `make check-docs` |
-| Bit-exact model and its tests | met | 230 pass, none listed as a miss; the model sends and receives the neighbor protocol of the specification's section 4, applies the ownership rule of 4.6 and has every clock domain's reset |
+| Bit-exact model and its tests | met | 233 pass, none listed as a miss; the model sends and receives the neighbor protocol of the specification's section 4, applies the ownership rule of 4.6 and has every clock domain's reset |
 | Murphi models | met | map store and the edge exchange of section 4; `make model` and its eleven seeded faults passed at 39a34a4 (run record 2026-12-23-model-check) |
 | Pin, bank and clock plan | met | skeleton placed, routed and packed on seeds 1 to 4 (`flow/skeleton.sh`) |
 | Units built | met | eight digitizer links with one shared header timing unit, two neighbor links on the protocol of section 4, 72 map RAMs with per-hit fields and halo codes, core with the boundary-hit seed test, the ownership rule and window memories for both images, eight engines with twelve multipliers each, queue, retimer, trigger link, commands, flush, busy, host port with the register protocol, readout, time histograms and scope |

@@ -68,8 +68,10 @@ where the model keeps every link (known issue 31).
 
 On the final model `pytest -n 3 tests/top` passed 63 of 63 in 2 min 42
 s with both images cached (48 design cases, 7 reset cases, 8 bench
-self-checks), and `pytest -n 3 tests/model` passed 230 of 230 in 1 min 50
-s. `make check-docs` was clean. Other suites were not run, because no RTL
+self-checks), and `pytest -n 3 tests/model` passed 233 of 233 in 1 min 57
+s, with three new model tests (a 2^16 and a 2^15 load with the halo
+locked, and the drops of two 64-seed frames before a load), which fail on
+the model of 2a29b2b. `make check-docs` was clean. Other suites were not run, because no RTL
 or bench file changed.
 
 The core reset was probed with the same seed frames and a 200 ns core

@@ -44,7 +44,7 @@ The test files are listed below with the sections that they check.
 | `test_clustering.py` | 5.1, 6.2 to 6.8                            | seeds, capture, mean time, flags, endcap cuts, candidates       |
 | `test_input_rule.py` | 3.6, 6.3 to 6.5, 10                        | close pairs, second hits, edge showers, configuration loads     |
 | `test_host.py`       | 8.6, 9.1, 9.2, 10                          | ARP, echo, register replies and errors, counters, resets        |
-| `test_neighbor.py`   | 4.2 to 4.5                                 | exact relay superframes, discard codes, tag range, lock, loss, release slots, one direction down |
+| `test_neighbor.py`   | 4.2 to 4.5                                 | exact relay superframes, discard codes, tag range, lock, loss, release slots, one direction down, lock through a load |
 | `test_neighbor_check.py` | 4.2, 4.5, 4.7, V1                      | training pattern at every window offset on idle, quiet and loaded streams, slips, wrong count |
 | `test_timeline.py`   | 11, interface section 3                    | halo write times and the `MAP_READ` range, both range ends in the model, register table |
 | `test_release.py`    | 2.4, 8.1, 8.2, 8.4                         | release instant, load and first flush, rejected commands        |

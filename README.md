@@ -105,7 +105,7 @@ carries this table) unless a run record or another commit is named.
 | Item | State | Figure or reason |
 |---|---|---|
 | Specification, interface, unit and review documents | met | `doc/`, parsed by `make check-docs` |
-| Bit-exact model and its tests | met | 239 pass, none listed as a miss; the model sends and receives the neighbor protocol of the specification's section 4, applies the ownership rule of 4.6 and has every clock domain's reset |
+| Bit-exact model and its tests | met | 242 pass, none listed as a miss; the model sends and receives the neighbor protocol of the specification's section 4, applies the ownership rule of 4.6 and has every clock domain's reset |
 | Murphi models | met | map store and the edge exchange of section 4; `make model` and its eleven seeded faults passed at 39a34a4 (run record 2026-12-23-model-check) |
 | Pin, bank and clock plan | met | skeleton placed, routed and packed on seeds 1 to 4 (`flow/skeleton.sh`) |
 | Units built | met | eight digitizer links with one shared header timing unit, two neighbor links on the protocol of section 4, 72 map RAMs with per-hit fields and halo codes, core with the boundary-hit seed test, the ownership rule and window memories for both images, eight engines with twelve multipliers each, queue, retimer, trigger link, commands, flush, busy, host port with the register protocol, readout, time histograms and scope |
@@ -114,7 +114,7 @@ carries this table) unless a run record or another commit is named.
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv`, and every `sync` or `gray` first stage fed by one register of the other clock (`make crossings`, run record 2026-12-24-link-search-and-clear); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 5 of 5 at fa8bb92, after row M1 left the table with its deleted line (run record 2026-12-24-command-delay); 6 of 6 in the first run (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | open | 46 of 47 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks pass; `core_reset_word_boundary` is a listed miss (run records 2026-12-24-frame-clock-at-load and 2026-12-24-link-search-and-clear, known issues 9, 32 and 33) |
+| Top-level testbench against the model | open | 52 of 53 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks pass; `core_reset_word_boundary` is a listed miss (run records 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear and 2026-12-24-model-load, known issues 9, 32 and 33) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link, one digitizer link and the host port (seeds 1 to 3 at 89f0d41); not met by the core, the map store, the neighbor links, the eight digitizer links together and the readout (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
@@ -267,17 +267,18 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    block RAM output registers and is timed by no out-of-context run. The
    run records of 2026-12-23 hold the other figures.
 9. **Top-level cases.** Every case of `tests/top` but
-   `core_reset_word_boundary` (known issue 32) matches the model: 46
+   `core_reset_word_boundary` (known issue 32) matches the model: 52
    design cases of `test_top.py`, seven cases of `test_resets.py`, two
    host cases of `test_host.py` and the nine bench self-checks (run
    records 2026-12-24-relay-defects, 2026-12-24-frame-clock-at-load,
-   2026-12-24-host-clear-arp and 2026-12-24-link-search-and-clear).
+   2026-12-24-host-clear-arp, 2026-12-24-link-search-and-clear and
+   2026-12-24-model-load).
    Every rising edge of `trig_clk` must start a whole 16'hFF00. The send
    bit of a superframe depends on the phase of the link clock against board time
    (specification section 4.3); no case loses a number of reference
    edges that is not a multiple of five, so that part of the model is not
    exercised. The halo locks at frame 2720, so the edge cases run to
-   about 90 us. The bench still accepts the floor or the ceiling of a
+   about 90 us, and the cases with a load after the lock to 100 us. The bench still accepts the floor or the ceiling of a
    superframe's send time, although the model gives the exact bit. Not
    checked: whether the receiver window holds a superframe up to three
    bits early when the two boards' link clocks sit at different
@@ -468,11 +469,18 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     domain in mid-traffic with an access in the first cycle after it
     (run record 2026-12-23-domain-resets). The boundary of a trigger word at
     a core reset (section 11) and the 86 ns and 48 ns boundaries of a
-    control reset rest on one or two runs each. After a core reset of
-    24 ns the model sends a trigger word whose first bit is due 24 to 32 ns
-    after the reset starts and the design sends none, in 8 of 16 reset
-    phases tried (run record 2026-12-24-link-search-and-clear), which no
-    case of `make test` holds. An accept whose word ends
+    control reset rest on one or two runs each. Two probes disagree with
+    the word boundary of section 11, which sends a word whose first bit is
+    due less than 36 ns (40 ns with the two-bit shift) after the reset
+    starts. A reset on a core clock edge removed the word due 24 ns after
+    it, and one 4 ns before an edge the word due 36 ns after it, whose
+    handover edge lay a cycle before the reset; the model sent both (run
+    record 2026-12-24-model-load). The word due 20 ns after a reset that
+    starts 4 ns before an edge is sent, as in `reset_core`, and no case
+    places a word 24 to 40 ns after a reset. After a core reset of 24 ns
+    the design sent no word whose first bit was due 24 to 32 ns after the
+    reset started in 8 of 16 reset phases tried, where the model sends it
+    (run record 2026-12-24-link-search-and-clear). An accept whose word ends
     within 64 ns after a control reset's hold ends can fall on either
     side, which the specification states and the model decides by a fixed
     rule. While the core is in reset the digitizer and halo FIFOs are
@@ -513,19 +521,26 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     case. A link clock edge exactly at the sender's start point takes the
     superframe in the model, while the top-level simulation leaves it to
     the next edge, one link cycle later (a probe with a sync shifted by 20
-    ns, which flips `core_phase` and keeps the link clock phase). The
-    model ends the receiver's lock at every load, where the design keeps
-    board time in the link domain and keeps the lock while the board is
-    synchronized. After board time returns, the design decides at the
-    first training superframe whose end reaches it after the time arrives,
-    which can be one whose window opened before the time arrived and whose
-    seed and pattern match were then formed without it; if that superframe
-    fails, the alignment is dropped and a full search follows, while the
-    model decides only from the first superframe with board time. The last
-    two come from reading the RTL and were not simulated. The top-level
-    bench reads the counters at `end_ns` behind their snapshot handshake,
-    so a count that steps shortly before the end (a probe that ended
-    inside a flush, `FLUSH_FRAMES`) reads one less than the model.
+    ns, which flips `core_phase` and keeps the link clock phase). After
+    board time returns, the design decides at the first training superframe
+    whose end reaches it after the time arrives, which can be one whose
+    window opened before the time arrived and whose seed and pattern match
+    were then formed without it; if that superframe fails, the alignment is
+    dropped and a full search follows, while the model decides only from
+    the first superframe with board time. At a load while synchronized the
+    design forms the whitening seed of a superframe during the one before
+    it, so with a kept offset below 4 to 8 bits, depending on the link
+    clock phase, it checks the first grid superframe of the new count under
+    the old number, where the model uses the new one. Only a load that
+    changes the number modulo 2^16 can show it, and `halo_load_renumbered`
+    keeps the offset at 17 bits with 25 ns cables. The last two come from
+    reading the RTL and were not simulated. Around a load that moves board
+    time by other than a multiple of 160 ns, the receiver windows of the
+    model are its own choice, and no case compares them with the halo
+    locked. The top-level bench reads the counters at `end_ns` behind their
+    snapshot handshake, so a count that steps shortly before the end (a
+    probe that ended inside a flush, `FLUSH_FRAMES`) reads one less than
+    the model.
 30. **Command phase.** The command receiver samples each bit through a
     DELAYF held at tap 0 on the core clock edge that starts its ref cycle,
     so a failing word no longer moves the sampling point (run record
@@ -539,18 +554,23 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     interface document's section 5. The correction of section 14, item
     11, which drops the command lane's delay alignment from the
     architecture, has had no review of its own.
-31. **Model differences found by probes.** The model counts `SEED_DROP`
-    only for frames whose words are sent, so it leaves out the seeds of
-    old-count frames that the engines dropped before a load when the words
-    of those frames fall after the switch. The RTL counts them, as the
-    specification's section 8.4 states (the two 64-seed frames of
-    `r6_back_to_back` with a load 50 frames later: model 0, RTL 32). With
-    `PIN_OFFSET` 38 and `link_left` held to 900 ns, header 1 reaches the
-    pins at 792 ns, inside the reset, and the RTL's digitizer receivers
-    lock before the model's (a hit of frame 1340 is written in the RTL and
-    not in the model). No case of `tests/top` covers either, and
+31. **Model differences found by probes.** With `PIN_OFFSET` 38 and
+    `link_left` held to 900 ns, header 1 reaches the pins at 792 ns, inside
+    the reset, and the RTL's digitizer receivers lock before the model's (a
+    hit of frame 1340 is written in the RTL and not in the model), so
     `relay_restart_after_load` holds the links to 1,000 ns (run record
-    2026-12-24-relay-defects).
+    2026-12-24-relay-defects). A load whose start bit lies five ref cycles
+    (20 ns) into a frame lost digitizer links 0 and 4 in the RTL
+    (`LOSS_COUNT` 1) while the model kept every link. The specification's
+    section 8.4 keeps the lock only for a move of less than 20 ns, so the
+    outcome at 20 ns is not stated (run record 2026-12-24-model-load). No
+    case of `tests/top` covers either. Section 8.4 also counts in
+    `SEED_DROP` the seeds that an engine dropped before the load. The
+    engines empty their queues only when the capture count of the new count
+    reaches them, 17 to 20 core cycles after the load takes effect, and the
+    RTL and the model count every drop reported until then
+    (`seed_drop_at_engine_clear`), so a drop made just after the load is
+    counted as well.
 32. **Trigger word at a core reset.** The trigger link takes a word at
     the end of the cycle in which `word_valid` is high, 32 ns after the
     release strobe, where the specification's section 11 and the model

@@ -25,13 +25,14 @@ yosys -q -l "$out/yosys.log" -p "
 # full-chip flow, so that nextpnr adds no feed cells for them
 python3 "$root/scripts/open_carry_ends.py" "$out/map_store.json"
 
-# Exactly 72 block RAMs, each with its output register, and no multiplier
+# Exactly 72 map RAMs and 10 kept-hit tables, each with its output
+# register, and no multiplier
 rams=$(awk '$2 == "DP16KD" { n = $1 } END { print n + 0 }' "$out/utilization.txt")
 multipliers=$(awk '$2 == "MULT18X18D" { n = $1 } END { print n + 0 }' "$out/utilization.txt")
 registered=$(grep -o '"REGMODE_B": "OUTREG"' "$out/map_store.json" | wc -l)
-if [ "$rams" -ne 72 ] || [ "$multipliers" -ne 0 ] || [ "$registered" -ne 72 ]; then
+if [ "$rams" -ne 82 ] || [ "$multipliers" -ne 0 ] || [ "$registered" -ne 82 ]; then
     echo "map_store: $rams DP16KD ($registered with OUTREG) and $multipliers MULT18X18D," \
-         "expected 72 (72) and 0" >&2
+         "expected 82 (82) and 0" >&2
     exit 1
 fi
 

@@ -78,6 +78,7 @@ module map_writer #(
     localparam       TOWERS = HALO ? 16 : 32;
     localparam       SELECT = HALO ? 4 : 5;
     localparam [2:0] NUMBER = SOURCE[2:0];
+    localparam       RAM_BITS = (RAMS == 8) ? 3 : 2;
 
     // ------------------------------------------------------------------------
     // Tower offsets
@@ -160,6 +161,15 @@ module map_writer #(
         end
     endgenerate
 
+    // Address {frame slot, band} of a record, also formed at the port
+    function [8:0] address_of;
+        input [34:25] word;
+        begin
+            address_of = (HALO && BAND_ROWS == 2) ? {word[34:28], word[26:25]}
+                                                  : {word[34:28], word[27:26]};
+        end
+    endfunction
+
     // Frame restored from its low bits, at most 127 frames back. Only the
     // tag bits 13:7 are kept, and across the wrap at 15 x 2^20 the frame
     // before 0 has the same low 14 bits as 0 - 1.
@@ -183,7 +193,6 @@ module map_writer #(
     reg [6:0]  slot_2;
     reg [2:0]  ram_2;
     reg [1:0]  band_2;
-    reg [SELECT-1:0] index_2;
     reg [12:0] energy_2;
     reg [5:0]  time_2;
     reg [6:0]  corrected_2;
@@ -205,7 +214,6 @@ module map_writer #(
         slot_2      <= low_1;
         ram_2       <= ram_1;
         band_2      <= band_1;
-        index_2     <= index_1[SELECT-1:0];
         energy_2    <= energy_1;
         time_2      <= time_1;
         corrected_2 <= corrected_1;
@@ -262,7 +270,6 @@ module map_writer #(
     reg [6:0]  slot_3;
     reg [2:0]  ram_3;
     reg [1:0]  band_3;
-    reg [SELECT-1:0] index_3;
     reg [12:0] energy_3;
     reg [5:0]  time_3;
     reg [6:0]  corrected_3;
@@ -285,7 +292,6 @@ module map_writer #(
         slot_3      <= slot_2;
         ram_3       <= ram_2;
         band_3      <= band_2;
-        index_3     <= index_2;
         energy_3    <= energy_2;
         time_3      <= time_2;
         corrected_3 <= corrected_2;
@@ -307,83 +313,63 @@ module map_writer #(
     wire check_3   = fresh_3 && !clearing;
 
     // ------------------------------------------------------------------------
-    // Last kept frame per tower
+    // Kept hits per map address
     // ------------------------------------------------------------------------
 
-    // Each tower keeps {valid, frame mod 128} of its last kept hit. A hit of
-    // the same frame is a second hit and is dropped. The rule is exact for
-    // hits that reach the writer in frame order, tower by tower.
+    // Each writer keeps one word per address of its RAM group: the frame tag
+    // of the last hit write and one bit per RAM for the towers of that frame
+    // that hold a kept hit. A word of another tag holds no hit of the frame.
+    // The flush clear and the scrub write zeros with the map RAMs, so the
+    // word is exactly as stale as the entries it describes.
     //
-    // A hit reads the entry of its tower in stage 2, and every other cycle
-    // reads the entry under the sweep pointer. The sweep clears an entry
-    // whose frame lies in the quarter of 32 frames that is three quarters
-    // behind the board frame's, 65 to 127 frames back. Live hits lie fewer
-    // than 64 frames back, and the pointer passes every entry within about
-    // 12 frames, so an entry and a hit with equal low bits always belong to
-    // one frame. The flush clear sweeps every entry.
-    //
-    // The read address is registered and the entry compared in stage 2, so
-    // stage 3 only combines flags. A hit written in stage 3 to the entry
-    // being read is passed straight to the flags. A cleared entry needs no
-    // such bypass, because it can never match a live hit.
-    reg  [SELECT-1:0] sweep;
-    reg  [7:0]        newest [0:TOWERS-1];
+    // The table is read at the port and answers in stage 2. A record writes
+    // its word at the end of stage 3, so the words of the three records
+    // ahead land after the read and are passed on from the pipeline. Two
+    // live hits at one address belong to one frame, so a passed word needs
+    // no tag compare.
+    wire [8:0]      port_address = address_of(record[34:25]);
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0]     kept_read;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [6:0]      kept_tag  = kept_read[RAMS+6:RAMS];
+    wire [RAMS-1:0] kept_row  = kept_read[RAMS-1:0];
 
-    initial begin
-        for (tower = 0; tower < TOWERS; tower = tower + 1) begin
-            newest[tower] = 8'd0;
-        end
-    end
+    // Last word written, with write_address
+    reg             kept_write;
+    reg  [RAMS-1:0] kept_bits;
 
-    reg               probed_3;
-    reg  [SELECT-1:0] swept_3;
-    reg               entry_valid_3;
-    reg               entry_equal_3;
-    reg               entry_old_3;
-
-    wire double_3 = check_3 && probed_3 && entry_valid_3 && entry_equal_3;
-    wire hit_ok_3 = check_3 && !double_3;
-    wire renew_3  = hit_ok_3;
-    wire expire_3 = !probed_3 && (clearing || (entry_valid_3 && entry_old_3));
-
-    wire [SELECT-1:0] write_tower = renew_3 ? index_3 : swept_3;
-
-    // Read address, chosen a stage ahead
-    reg               probe_2;
-    reg  [SELECT-1:0] read_tower;
+    // Word of the record three ahead, written in the cycle of the read
+    reg             passed_2;
+    reg  [RAMS-1:0] passed_bits_2;
+    reg             ahead_2;
 
     always @(posedge clock) begin
-        if (reset) begin
-            probe_2    <= 1'b0;
-            read_tower <= {SELECT{1'b0}};
-            sweep      <= {SELECT{1'b0}};
-        end else if (valid_1 && is_hit_1) begin
-            probe_2    <= 1'b1;
-            read_tower <= index_1[SELECT-1:0];
-        end else begin
-            probe_2    <= 1'b0;
-            read_tower <= sweep;
-            sweep      <= sweep + {{(SELECT-1){1'b0}}, 1'b1};
-        end
+        passed_2      <= kept_write && write_address == {low_1, band_1};
+        passed_bits_2 <= kept_bits;
+        ahead_2       <= {low_1, band_1} == {slot_2, band_2};
     end
 
-    // Stage 2 read and compare
-    wire [7:0] stored       = newest[read_tower];
-    wire       passed       = renew_3 && index_3 == read_tower;
-    wire [1:0] aged_quarter = {record_frame[6] ^ record_frame[5], !record_frame[5]};
-    wire       stored_old   = stored[6:5] == aged_quarter;
-    wire       stored_equal = stored[6:0] == slot_2;
-    wire       passed_equal = slot_3 == slot_2;
+    // Stage 2: kept hits of the frame at the address. The record ahead
+    // decides its write now. While the flush clear runs no hit is written,
+    // and a hit whose stage 3 follows the clear finds every word cleared.
+    reg  [RAMS-1:0] found_3;
+    reg             present_3;
+
+    wire double_3 = check_3 && present_3;
+    wire hit_ok_3 = check_3 && !present_3;
+
+    wire [RAMS-1:0] ahead_row = found_3 | ({{(RAMS-1){1'b0}}, 1'b1} << ram_3);
+    wire            near_2    = kept_write && write_address == {slot_2, band_2};
+    wire [RAMS-1:0] found_2   = (ahead_2 && hit_ok_3) ? ahead_row
+                              : clearing              ? {RAMS{1'b0}}
+                              : near_2                ? kept_bits
+                              : passed_2              ? passed_bits_2
+                              : kept_tag == tag_2     ? kept_row
+                              :                         {RAMS{1'b0}};
 
     always @(posedge clock) begin
-        if (renew_3 || expire_3) begin
-            newest[write_tower] <= {renew_3, slot_3};
-        end
-        probed_3      <= probe_2;
-        swept_3       <= read_tower;
-        entry_valid_3 <= passed ? renew_3      : stored[7];
-        entry_equal_3 <= passed ? passed_equal : stored_equal;
-        entry_old_3   <= !passed && stored_old;
+        found_3   <= found_2;
+        present_3 <= found_2[ram_2[RAM_BITS-1:0]];
     end
 
     // ------------------------------------------------------------------------
@@ -419,12 +405,30 @@ module map_writer #(
     end
 
     // ------------------------------------------------------------------------
+    // Kept-hit table write, end of stage 3
+    // ------------------------------------------------------------------------
+
+    wire [8:0]      next_address = clear_3 ? pointer : {slot_3, band_3};
+    wire            table_write  = clear_3 || hit_ok_3;
+    wire [RAMS-1:0] table_row    = clear_3 ? {RAMS{1'b0}} : ahead_row;
+
+    map_ram kept (
+        .clock         (clock),
+        .write_enable  (table_write),
+        .write_address (next_address),
+        .write_data    ({{(29-RAMS){1'b0}}, tag_3, table_row}),
+        .read_address  (port_address),
+        .read_data     (kept_read)
+    );
+
+    // ------------------------------------------------------------------------
     // Stage 4: write port and status
     // ------------------------------------------------------------------------
 
     always @(posedge clock) begin
         if (reset) begin
             write_enable <= {RAMS{1'b0}};
+            kept_write   <= 1'b0;
             status_kept  <= 1'b0;
             overrun      <= 1'b0;
             double_hit   <= 1'b0;
@@ -432,11 +436,13 @@ module map_writer #(
             write_enable <= clear_3  ? {RAMS{1'b1}}
                           : hit_ok_3 ? ({{(RAMS-1){1'b0}}, 1'b1} << ram_3)
                           :            {RAMS{1'b0}};
+            kept_write   <= table_write;
             status_kept  <= accept_3 && !is_hit_3 && !late_3;
             overrun      <= overrun_3;
             double_hit   <= double_3;
         end
-        write_address <= clear_3 ? pointer : {slot_3, band_3};
+        write_address <= next_address;
+        kept_bits     <= table_row;
         write_data    <= {hit_ok_3, tag_3, energy_3, time_3, corrected_3, eligible_3, pattern_3};
         status_frame  <= {tag_3[0], slot_3};
         status_data   <= status_3[4:3];

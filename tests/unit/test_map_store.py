@@ -43,10 +43,8 @@ def traffic(bench, rng, first_frame, last_frame, read_lag, hits_per_frame=6, hal
             status=True):
     """Hits, halo hits and status records of frames first_frame to
     last_frame, each placed at a random cycle between the start of its frame
-    and two cycles before its read. A hit that would reach its writer out of
-    frame order with another hit of its tower is left out, because the
-    one-hit rule is exact only for hits in frame order (test_one_hit_rule_
-    out_of_frame_order)."""
+    and two cycles before its read, so that the hits of a tower reach their
+    writer in any frame order."""
     for frame in range(first_frame, last_frame + 1):
         start = bench.cycle_of(frame)
         read = bench.cycle_of(frame + read_lag)
@@ -55,14 +53,12 @@ def traffic(bench, rng, first_frame, last_frame, read_lag, hits_per_frame=6, hal
             cycle = bench.next_free(rng.randrange(start, read - 8), "hit", link)
             index, energy, time, offset = (rng.randrange(32), rng.randrange(1, 8192),
                                            rng.randrange(64), rng.randrange(16))
-            if bench.in_frame_order("hit", link, index, cycle, frame):
-                bench.hit(cycle, link, frame, index, energy, time, offset)
+            bench.hit(cycle, link, frame, index, energy, time, offset)
         for side in range(2):
             if rng.random() < 0.7:
                 cycle = bench.next_free(rng.randrange(start, read - 8), "halo hit", side)
                 row, energy, time = rng.randrange(halo_rows), rng.randrange(1, 8192), rng.randrange(64)
-                if bench.in_frame_order("halo hit", side, row, cycle, frame):
-                    bench.halo_hit(cycle, side, frame, row, energy, time)
+                bench.halo_hit(cycle, side, frame, row, energy, time)
         if status:
             for link in range(8):
                 cycle = bench.next_free(rng.randrange(start + 4, read), "status", link)
@@ -384,8 +380,6 @@ def test_one_hit_rule_across_a_flush():
     assert expected.doubles[2] == 1
 
 
-@pytest.mark.xfail(strict=True, reason="the writer keeps the newest frame of each tower, not every "
-                   "frame, so a second hit of a frame that follows a hit of a later frame is kept")
 def test_one_hit_rule_out_of_frame_order():
     bench = mb.Bench(500)
     bench.timeline(0, 700, read_lag=12, first_read=700)
@@ -394,6 +388,40 @@ def test_one_hit_rule_out_of_frame_order():
     bench.hit(at + 4, 6, 721, 17, 20, 2)
     bench.hit(at + 8, 6, 720, 17, 30, 3)
     execute(bench, "one_hit_order")
+
+
+def test_one_hit_rule_writes_in_flight():
+    """Hits of towers that share a map address follow each other while the
+    earlier ones are still being written. Link g sends the second hit of a
+    tower g cycles after its first (1 to 6), with first hits of the other
+    towers of the address in between, and then three more hits of the
+    address. The halo sides do the same at gaps 2 and 4."""
+    bench = mb.Bench(400)
+    bench.timeline(0, 700, read_lag=12, first_read=700)
+    frame = 720
+    at = bench.cycle_of(frame)
+
+    def sequence(place, gap, towers):
+        place(at, towers[0], 100)
+        for step in range(1, gap):
+            place(at + step, towers[step], 100 + step)
+        place(at + gap, towers[0], 200)
+        place(at + gap + 1, towers[1], 201)
+        place(at + gap + 2, towers[-1], 202)
+        place(at + gap + 3, towers[0], 203)
+
+    # Link towers 8 to 15 share band 1, barrel halo rows 4 to 7 share band 1
+    for gap in range(1, 7):
+        sequence(lambda cycle, index, energy, link=gap: bench.hit(cycle, link, frame, index, energy, 5),
+                 gap, list(range(8, 16)))
+    for side, gap in ((0, 2), (1, 4)):
+        sequence(lambda cycle, row, energy, side=side: bench.halo_hit(cycle, side, frame, row, energy, 6),
+                 gap, list(range(4, 8)))
+
+    result, expected = execute(bench, "one_hit_in_flight")
+    assert expected.doubles == [0, 2, 3, 3, 3, 3, 3, 0, 3, 4]
+    for link in range(1, 7):
+        assert fields(shown(expected, frame, 8 * link, 1))[0] == 100
 
 
 def test_second_hits_counted_until_a_counter_clear():

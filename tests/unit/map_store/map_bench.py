@@ -238,17 +238,6 @@ class Bench:
         return self._place(cycle, "halo status", side, frame, halo_status(frame, code),
                            dict(code=code))
 
-    def in_frame_order(self, kind, source, tower, cycle, frame):
-        """A new hit keeps every hit of its tower in frame order."""
-        key = "index" if kind == "hit" else "row"
-        for record in self.stimulus:
-            if record.kind != kind or record.source != source or record.fields[key] != tower:
-                continue
-            if (record.frame > frame and record.cycle <= cycle) or \
-                    (record.frame < frame and record.cycle >= cycle):
-                return False
-        return True
-
     def next_free(self, cycle, kind, source):
         while not self._free(cycle, kind, source):
             cycle += 1

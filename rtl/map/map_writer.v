@@ -338,20 +338,7 @@ module map_writer #(
     reg             kept_write;
     reg  [RAMS-1:0] kept_bits;
 
-    // Word of the record three ahead, written in the cycle of the read
-    reg             passed_2;
-    reg  [RAMS-1:0] passed_bits_2;
-    reg             ahead_2;
-
-    always @(posedge clock) begin
-        passed_2      <= kept_write && write_address == {low_1, band_1};
-        passed_bits_2 <= kept_bits;
-        ahead_2       <= {low_1, band_1} == {slot_2, band_2};
-    end
-
-    // Stage 2: kept hits of the frame at the address. The record ahead
-    // decides its write now. While the flush clear runs no hit is written,
-    // and a hit whose stage 3 follows the clear finds every word cleared.
+    // Check in stage 3
     reg  [RAMS-1:0] found_3;
     reg             present_3;
 
@@ -359,17 +346,47 @@ module map_writer #(
     wire hit_ok_3 = check_3 && !present_3;
 
     wire [RAMS-1:0] ahead_row = found_3 | ({{(RAMS-1){1'b0}}, 1'b1} << ram_3);
-    wire            near_2    = kept_write && write_address == {slot_2, band_2};
-    wire [RAMS-1:0] found_2   = (ahead_2 && hit_ok_3) ? ahead_row
-                              : clearing              ? {RAMS{1'b0}}
-                              : near_2                ? kept_bits
-                              : passed_2              ? passed_bits_2
-                              : kept_tag == tag_2     ? kept_row
-                              :                         {RAMS{1'b0}};
+
+    // Stage 1: the words of the records three and two ahead. The second
+    // is compared only as a hit write, because a scrub never clears a
+    // live address and a flush clear is covered by flushed_2 below.
+    reg             passed_2;
+    reg  [RAMS-1:0] passed_bits_2;
+    reg             near_2;
+    reg             ahead_2;
+    reg             flushed_2;
+
+    always @(posedge clock) begin
+        passed_2      <= kept_write && write_address == {low_1, band_1};
+        passed_bits_2 <= kept_bits;
+        near_2        <= hit_ok_3 && {slot_3, band_3} == {low_1, band_1};
+        ahead_2       <= {slot_2, band_2} == {low_1, band_1};
+        flushed_2     <= clearing;
+    end
+
+    // Stage 2: kept hits of the frame at the address, with the record ahead
+    // deciding its write now. No hit is written while the flush clear runs,
+    // so a hit checked within two cycles of its end finds every word clear
+    // except the one that the record ahead writes.
+    wire [RAM_BITS-1:0] bit_2   = ram_2[RAM_BITS-1:0];
+    wire                flush_2 = clearing || flushed_2;
+
+    wire [RAMS-1:0] found_2 = (ahead_2 && hit_ok_3) ? ahead_row
+                            : flush_2               ? {RAMS{1'b0}}
+                            : near_2                ? kept_bits
+                            : passed_2              ? passed_bits_2
+                            : kept_tag == tag_2     ? kept_row
+                            :                         {RAMS{1'b0}};
+
+    wire present_2 = (ahead_2 && hit_ok_3) ? (ram_2 == ram_3 || found_3[bit_2])
+                   : flush_2               ? 1'b0
+                   : near_2                ? kept_bits[bit_2]
+                   : passed_2              ? passed_bits_2[bit_2]
+                   :                         kept_tag == tag_2 && kept_row[bit_2];
 
     always @(posedge clock) begin
         found_3   <= found_2;
-        present_3 <= found_2[ram_2[RAM_BITS-1:0]];
+        present_3 <= present_2;
     end
 
     // ------------------------------------------------------------------------

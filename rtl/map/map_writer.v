@@ -368,21 +368,28 @@ module map_writer #(
     // deciding its write now. No hit is written while the flush clear runs,
     // so a hit checked within two cycles of its end finds every word clear
     // except the one that the record ahead writes.
-    wire [RAM_BITS-1:0] bit_2   = ram_2[RAM_BITS-1:0];
-    wire                flush_2 = clearing || flushed_2;
+    //
+    // The table word enters last, through one gate, because it arrives
+    // late from the block RAM.
+    wire [RAM_BITS-1:0] bit_2 = ram_2[RAM_BITS-1:0];
 
-    wire [RAMS-1:0] found_2 = (ahead_2 && hit_ok_3) ? ahead_row
-                            : flush_2               ? {RAMS{1'b0}}
-                            : near_2                ? kept_bits
-                            : passed_2              ? passed_bits_2
-                            : kept_tag == tag_2     ? kept_row
-                            :                         {RAMS{1'b0}};
+    wire ahead_hit_2 = ahead_2 && hit_ok_3;
+    wire flush_2     = clearing || flushed_2;
+    wire stored_2    = !ahead_hit_2 && !flush_2 && !near_2 && !passed_2;
+    wire current_2   = stored_2 && kept_tag == tag_2;
 
-    wire present_2 = (ahead_2 && hit_ok_3) ? (ram_2 == ram_3 || found_3[bit_2])
-                   : flush_2               ? 1'b0
-                   : near_2                ? kept_bits[bit_2]
-                   : passed_2              ? passed_bits_2[bit_2]
-                   :                         kept_tag == tag_2 && kept_row[bit_2];
+    wire [RAMS-1:0] passed_row_2 = ahead_hit_2 ? ahead_row
+                                 : flush_2     ? {RAMS{1'b0}}
+                                 : near_2      ? kept_bits
+                                 : passed_2    ? passed_bits_2
+                                 :               {RAMS{1'b0}};
+    wire            passed_hit_2 = ahead_hit_2 ? (ram_2 == ram_3 || found_3[bit_2])
+                                 : flush_2     ? 1'b0
+                                 : near_2      ? kept_bits[bit_2]
+                                 :               passed_2 && passed_bits_2[bit_2];
+
+    wire [RAMS-1:0] found_2   = passed_row_2 | ({RAMS{current_2}} & kept_row);
+    wire            present_2 = passed_hit_2 || (current_2 && kept_row[bit_2]);
 
     always @(posedge clock) begin
         found_3   <= found_2;
@@ -425,6 +432,8 @@ module map_writer #(
     // Kept-hit table write, end of stage 3
     // ------------------------------------------------------------------------
 
+    // A write and a read of one address can meet in one cycle. The read
+    // data of that cycle are never used, because passed_2 takes the word.
     wire [8:0]      next_address = clear_3 ? pointer : {slot_3, band_3};
     wire            table_write  = clear_3 || hit_ok_3;
     wire [RAMS-1:0] table_row    = clear_3 ? {RAMS{1'b0}} : ahead_row;

@@ -314,6 +314,8 @@ class BoardRun:
             "ACCEPT_DROPPED": count(self.readout.dropped_times),
             "MAP_OVERRUN": count(self.maps.overrun_times),
             "CANDIDATE_FRAMES": count(candidates),
+            "DOUBLE_HIT": [count(self.maps.double_times[link]) for link in range(8)],
+            "HALO_DOUBLE_HIT": [count(self.maps.halo_double_times[side]) for side in (0, 1)],
         }
 
     def pending_counters(self, moment=None):
@@ -321,10 +323,7 @@ class BoardRun:
         give the testbench, so they are reported in the debug section."""
         clears = counter_clear_times(self.board)
         end = self.stimulus.end if moment is None else moment
-        counters = {
-            "DOUBLE_HIT": [counted(self.maps.double_times[link], clears, end) for link in range(8)],
-            "HALO_DOUBLE_HIT": [counted(self.maps.halo_double_times[side], clears, end) for side in (0, 1)],
-        }
+        counters = {}
         times = dict(self.board.host.counter_times)
         times["EVENT_SENT"] = [event.sent for event in self.sent_events]
         times["EVENT_DISCARD"] = [event.sent for event in self.discarded_events]

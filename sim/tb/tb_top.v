@@ -452,11 +452,11 @@ module tb_top #(
         // Counters as the register bank sees them at the end of the run
         wait_board(1000.0 * time_end_ns);
 `ifdef TB_REGISTER_BANK
-        $fdisplay(bench_log, "COUNTERS %08h %064h %064h %064h %016h %016h %080h",
+        $fdisplay(bench_log, "COUNTERS %08h %064h %064h %064h %016h %016h %080h %080h",
                   `TB_REGISTER_BANK.status_word, `TB_REGISTER_BANK.link_status,
                   `TB_REGISTER_BANK.late_count, `TB_REGISTER_BANK.loss_count,
                   `TB_REGISTER_BANK.relay_discard, `TB_REGISTER_BANK.neighbor_loss,
-                  `TB_REGISTER_BANK.core_counters);
+                  `TB_REGISTER_BANK.core_counters, `TB_REGISTER_BANK.double_hit);
 `endif
 
         wait_board(1000.0 * (time_end_ns + time_tail_ns));

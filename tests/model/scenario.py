@@ -313,12 +313,6 @@ class Result:
                 return counters[key]
         raise AssertionError(f"counter {name} index {index} missing from the result")
 
-    def pending_counter(self, name, index):
-        """Counters of the register map that the result lists in its debug section."""
-        counters = self.raw["debug"].get("counters", {})
-        assert name in counters, f"counter {name} missing from the debug section"
-        return counters[name][index]
-
     def clusters(self, frame):
         """(position, sum, pattern, mean) of every cluster of a normal frame."""
         for entry in self.raw["debug"]["frames"]:

@@ -56,7 +56,7 @@ def test_close_pair_across_edge(window, energies, seeds):
     for delta, (energy, time, seed) in enumerate(zip(energies, PAIR_TIMES, seeds)):
         expected = (1, 85, energy, time, pattern([(0, 0)])) if seed else (0, 0, 0, 0, 0)
         assert candidate(result, frame + delta) == expected, delta
-    assert result.pending_counter("DOUBLE_HIT", 5) == 0
+    assert result.counter("DOUBLE_HIT", 5) == 0
 
 
 # ---------------------------------------------------------------------
@@ -85,7 +85,7 @@ def test_second_hit_in_frame_dropped_and_counted():
     counted in DOUBLE_HIT of the tower's link."""
     result, frame, _ = double_hit_run()
     assert candidate(result, frame) == (1, 85, 300, 20, pattern([(0, 0)]))
-    assert [result.pending_counter("DOUBLE_HIT", link) for link in range(8)] == [1, 0, 0, 0, 0, 2, 0, 0]
+    assert [result.counter("DOUBLE_HIT", link) for link in range(8)] == [1, 0, 0, 0, 0, 2, 0, 0]
 
 
 def test_relayed_edge_hit_never_replaced():
@@ -117,7 +117,7 @@ def test_second_halo_hit_dropped_and_counted():
     result, frame = halo_double_run()
     count, position, total, _, bits = candidate(result, frame)
     assert (count, position, total, bits) == (1, 16 * 5 + 15, 500, pattern([(0, 0), (0, 1)]))
-    assert [result.pending_counter("HALO_DOUBLE_HIT", side) for side in (0, 1)] == [0, 1]
+    assert [result.counter("HALO_DOUBLE_HIT", side) for side in (0, 1)] == [0, 1]
 
 
 # ---------------------------------------------------------------------

@@ -783,4 +783,4 @@ def test_review_v6_relayed_hit_kept_on_both_boards():
     (left, right), frame = replaced_edge_runs()
     assert [position for position, _, _, _ in left.clusters(frame)] == []
     assert [(position, total) for position, total, _, _ in right.clusters(frame)] == [(16 * 3, 800)]
-    assert left.pending_counter("DOUBLE_HIT", 7) == 1
+    assert left.counter("DOUBLE_HIT", 7) == 1

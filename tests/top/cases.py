@@ -584,6 +584,18 @@ def v6_second_hit():
     return case(finish(stimulus, frame + 2), doc=v6_second_hit.__doc__)
 
 
+def v6_second_hit_reordered():
+    """V6: a second hit of a tower and frame that follows a hit of the next frame, inner and edge towers."""
+    stimulus = start("barrel")
+    frame = EDGE_FRAME + 6
+    for number, (row, column) in enumerate(((6, 7), (3, 0), (12, 15))):
+        first = stimulus.add_hit(frame, row, column, 1000, 10)
+        stimulus.add_hit(frame + 1, row, column, 900, 20)
+        later = first + 12 + 2 * number
+        stimulus.add_hit(frame, row, column, 500, 30, slot=later + (later % SLOTS_PER_HEADER == 0))
+    return case(finish(stimulus, frame + 2), doc=v6_second_hit_reordered.__doc__)
+
+
 # =============================================================================
 # Frame number wrap
 # =============================================================================
@@ -684,6 +696,7 @@ def registry():
         "window_end_burst_left":     (window_end_burst, ("left",), "V2"),
         "window_end_burst_right":    (window_end_burst, ("right",), "V2"),
         "v6_second_hit":             (v6_second_hit, (), "V6"),
+        "v6_second_hit_reordered":   (v6_second_hit_reordered, (), "V6"),
     }
 
 

@@ -408,7 +408,7 @@ LOG_PATTERNS = {
         ("HOST", re.compile(r"^HOST (-?\d+) (\d+) (\d+)$")),
         ("DOMAIN", re.compile(r"^DOMAIN ([0-7]) ([01xz]) (\d+)$")),
         ("COUNTERS", re.compile(r"^COUNTERS ([0-9a-fxz]{8}) ([0-9a-fxz]{64}) ([0-9a-fxz]{64}) ([0-9a-fxz]{64}) "
-                                r"([0-9a-fxz]{16}) ([0-9a-fxz]{16}) ([0-9a-fxz]{80})$")),
+                                r"([0-9a-fxz]{16}) ([0-9a-fxz]{16}) ([0-9a-fxz]{80}) ([0-9a-fxz]{80})$")),
         ("ERROR", re.compile(r"^ERROR (.*)$")),
         ("END", re.compile(r"^END (\d+)$")),
     ],
@@ -737,7 +737,7 @@ def compare_counters(result, logs, report):
     lines = logs["bench.log"]["COUNTERS"]
     if not lines:
         return ["counters not available: the top has no register bank to read them from"]
-    status, link_status, late, loss, relay, neighbor, core = lines[-1]
+    status, link_status, late, loss, relay, neighbor, core, double = lines[-1]
     if any(char in "xz" for char in "".join(lines[-1])):
         return [f"counters hold unknown bits: {' '.join(lines[-1])}"]
 
@@ -747,7 +747,8 @@ def compare_counters(result, logs, report):
 
     seen = {"STATUS": int(status, 16), "LINK_STATUS": elements(link_status, 8), "LATE_COUNT": elements(late, 8),
             "LOSS_COUNT": elements(loss, 8), "RELAY_DISCARD": elements(relay, 2),
-            "NEIGHBOR_LOSS": elements(neighbor, 2)}
+            "NEIGHBOR_LOSS": elements(neighbor, 2), "DOUBLE_HIT": elements(double, 10)[:8],
+            "HALO_DOUBLE_HIT": elements(double, 10)[8:]}
     for name, value in zip(CORE_COUNTERS, elements(core, 10)):
         seen[name] = value
     failures = []

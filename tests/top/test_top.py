@@ -218,3 +218,9 @@ def test_v6_second_hit(simulator):
     """V6: a second hit of an edge tower after the first was relayed, and a second halo hit of
     one tower, are dropped; clusters and superframes keep the first."""
     check("v6_second_hit", simulator)
+
+
+def test_v6_second_hit_reordered(simulator):
+    """V6: a second hit of a tower and frame that arrives after a hit of the next frame is dropped
+    and counted, on an inner tower and on an edge tower of each side; the clusters keep the first."""
+    check("v6_second_hit_reordered", simulator)

@@ -157,6 +157,7 @@ side by side.
 | `v2_edge_burst_left`, `_right` | V2    | two boards, eight priority edge hits in the latest relay-eligible slots toward the right, then toward the left, then both ways in one frame, each with a competing edge tower on the other board | 96.4 | 6.3, 6.9 |
 | `window_end_burst_left`, `_right` | V2 | two boards, eight priority edge hits in the last slots of the send window on both edges of one frame, the latest of them relay-late, with inner neighbors of the two seeds | 96.1 | 9.9, 8.3 |
 | `v6_second_hit`               | V6     | a second hit of an edge tower on each side 20 slots after the first was relayed, and a second halo hit of one tower three superframes after the first | 95.4 | 5.7 |
+| `v6_second_hit_reordered`     | V6     | an inner tower and an edge tower on each side, each with hits of frame *N*, *N* + 1 and again *N*, the second frame-*N* hit 12 slots after the first | 95.4 | 6.2 |
 
 R7 is a synthesis figure and has no case here. The run times of the rows
 with a locked halo were measured with the reworked neighbor link, six

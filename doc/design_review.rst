@@ -389,9 +389,10 @@ The change was worked through the cases below.
      - minor
      - Within a frame the first hit of a tower is kept and later ones
        are dropped and counted.
-     - Unit: ``test_first_hit_kept_second_dropped`` (relay) and
-       ``test_one_hit_rule`` (map store) pass;
-       ``test_one_hit_rule_out_of_frame_order`` is a strict expected
-       failure (README known issue 5). Model:
+     - Unit: ``test_first_hit_kept_second_dropped`` (relay),
+       ``test_one_hit_rule`` and ``test_one_hit_rule_out_of_frame_order``
+       (map store) pass. Model:
        ``test_review_v6_relayed_hit_kept_on_both_boards`` passes. Top
-       level: ``test_v6_second_hit`` passes.
+       level: ``test_v6_second_hit`` and ``test_v6_second_hit_reordered``
+       pass, and the second fails on the map writers before the kept-hit
+       tables (README known issue 5).

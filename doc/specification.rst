@@ -763,7 +763,8 @@ included, a chance of 4^-8 (1.5e-5) per training superframe.
 
 The map store holds the hits of 128 frame slots for every tower. It uses
 72 block RAMs of 512 words of 36 bits in pseudo-dual-port mode, one
-write and one read port each.
+write and one read port each, and one more block RAM per writer for its
+table of kept hits (section 5.2).
 
 .. table:: Map RAMs
 
@@ -843,6 +844,20 @@ The live span is at most 60 frames out of 128 for ``MAP_READ`` up to
 below the 2^14 frames after which a stale tag could match again. The timing of section
 11 keeps every on-time local hit and every halo hit clear of its frame's
 read.
+
+The rule of section 3.6 is checked against a table of kept hits that
+each writer keeps in one block RAM, addressed like its map RAMs. The
+word of an address holds the frame tag of the last hit written there
+and one bit for each RAM of the writer, set where that RAM's tower holds
+a kept hit of the frame. A hit is a second hit if its bit is set under
+its own tag. A kept hit writes the word with its tag and its bit, and
+keeps the other bits only if the tag was already its own. The flush
+clear and the scrub clear the word with the entries of the address. The
+table is read when the record enters the writer, and the words of the
+three records ahead, which are written after that read, are taken from
+the writer's pipeline. Two live hits at one address belong to one frame,
+because the live span is below 128 frames, so the rule holds for hits
+in any order.
 
 5.3 Status
 ----------
@@ -2278,8 +2293,8 @@ are filled from the full-size run records.
    =============================================  =======  =======  ===  ======================  ======================
    Digitizer link receivers (8)                   7,600    7,600    8    as endcap               8,419 / 6,892 / 8
    Neighbor links (2)                             3,600    3,000    4    as endcap               8,812 / 4,498 / 2
-   Map builder and map store                      4,500    3,500    74   not rerun               4,726 / 3,566 / 72
-   Core, seed test and window path                26,500   24,000   36   36,416 / 23,762 / 0     39,103 / 22,031 / 0
+   Map builder and map store                      4,500    3,500    82   not rerun               4,726 / 3,566 / 72
+   Core, seed test and window path                26,500   24,000   28   36,416 / 23,762 / 0     39,103 / 22,031 / 0
    Timing and shape engines (8)                   7,200    8,800    8    as endcap               10,713 / 8,112 / 8
    Cluster queue, retimer, trigger link           3,000    3,000    16   as endcap               3,939 / 3,668 / 23
    Time histograms and scope                      2,400    1,800    36   as endcap               2,885 / 1,839 / 28
@@ -2427,21 +2442,23 @@ table below gives the last build, on three placement seeds.
 15.4 Map builder and map store
 ------------------------------
 
-The allocation is 4,500 LUT positions, 3,500 flip-flops and 74 block
-RAMs. The map takes 72 block RAMs, and their read data leave through the
-blocks' own output registers, so the band stream holds no fabric
-flip-flops. The two cycles of the read pipeline that the band timing
-leaves are spent on the 9-bit read address instead of on 2,088 bits of
-band data. The offsets live in one distributed RAM per writer, written
+The allocation is 4,500 LUT positions, 3,500 flip-flops and 82 block
+RAMs, eight of which come from the core row, whose window path uses no
+block RAM. The map takes 72 block RAMs and the kept-hit tables ten. The
+read data of the map leave through the blocks' own output registers, so
+the band stream holds no fabric flip-flops. The two cycles of the read
+pipeline that the band timing leaves are spent on the 9-bit read address
+instead of on 2,088 bits of band data. The offsets live in one distributed RAM per writer, written
 from the configuration bus, and the thresholds come from the loader's
 static buses. Each endcap link writer reads its eight seed thresholds
 from a small RAM that takes one set from the bus in every cycle, in
 place of an 8:1 select of 13 bits per writer.
 
 The table below counts the parts of the endcap, the larger image, from a
-synthesis that keeps the hierarchy. A ``CCU2C`` counts as two LUT
-positions, and a ``DPR16X4`` as six, which is what nextpnr packs here
-(four RAM LUTs and two ``TRELLIS_RAMW`` halves).
+synthesis that keeps the hierarchy, made before the halo codes of
+section 5.3 and the kept-hit tables were added. A ``CCU2C`` counts as two
+LUT positions, and a ``DPR16X4`` as six, which is what nextpnr packs
+here (four RAM LUTs and two ``TRELLIS_RAMW`` halves).
 
 .. table:: Map store parts, endcap
 
@@ -2468,13 +2485,35 @@ synthesis shares across the hierarchy (about 40 positions fewer), the 48
 constants that packing adds. The barrel has no threshold RAMs and packs
 to 4,211 LUT positions and 3,350 flip-flops.
 
-A writer keeps the last kept frame of each tower, not one bit for every
-tower and frame. A bit map of the 64 frames that can be live takes 2,048
-bits a link and, with its read select, about 250 LUT positions, about
-2,000 for the unit. The rule of section 3.6 is therefore exact for hits
-that reach their writer in frame order, tower by tower. A second hit of a
-frame that follows a kept hit of a later frame of the same tower is
-written over the first.
+The kept-hit tables of section 5.2 replace the last kept frame of each
+tower that the table above counts, which missed a second hit of a frame
+that followed a hit of another frame of the same tower. The map RAMs have
+no free read cycle, because the four band reads of a frame fill each read
+port. A bit map of the 64 frames that can be live would take 2,048 bits
+a link in distributed RAM, about 250 LUT positions with its read select
+and about 2,000 for the unit. A table in a block RAM leaves each writer
+only the tag compare, the three passed words and the merge of the
+written word. The figures below come from synthesizing one writer alone
+before and after the change, with LUT positions counted as above.
+
+.. table:: Kept-hit tables, one writer
+
+   ====================  ==============  ==============  ===============
+   Writer                Before          After           Change
+                         LUT pos. / FF   LUT pos. / FF   LUT pos. / FF
+   ====================  ==============  ==============  ===============
+   link, barrel          252 / 243       298 / 253       +46 / +10
+   link, endcap          275 / 243       322 / 253       +47 / +10
+   halo side, barrel     199 / 232       232 / 233       +33 / +1
+   halo side, endcap     200 / 232       225 / 233       +25 / +1
+   ====================  ==============  ==============  ===============
+
+Eight link writers and two halo writers add 434 LUT positions and 82
+flip-flops in the barrel and 426 and 82 in the endcap, and one block RAM
+each. Packed out of context, where some of it is shared, the map store
+grows from 4,879 to 5,216 LUT positions and from 3,502 to 3,575
+flip-flops in the endcap, and from 4,597 to 4,982 and from 3,483 to
+3,556 in the barrel (run record 2026-12-24-map-kept-hits).
 
 15.5 Core
 ---------
@@ -2620,7 +2659,7 @@ core before the boundary-hit rework.
    Core                      LUT         Flip-flops  ``DPR16X4``   Fmax, seeds 1, 2, 3 (MHz)
                              positions
    ========================  ==========  ==========  ============  ===========================
-   allocation                26,500      24,000      (36 EBR)      167 each
+   allocation                26,500      24,000      (28 EBR)      167 each
    endcap, before rework     44,867      22,968      1,120         108.12 (seed 1 only)
    barrel, before ownership  36,412      23,730      1,792         147.73, 161.32, 167.17
    endcap, before ownership  38,989      21,949      1,344         147.23, 148.08, 148.68
@@ -2638,8 +2677,8 @@ six-bit compares as pair trees, about 3,600), the frame choice (2,688
 bits), the column selection (2,400 bits), the relative time, and the
 per-memory address and existence selection that keeps the reads short.
 In the endcap the memories take 8,064 and the four-way column selection
-about 7,200. The 36 block RAMs of the row could hold at most 36 of the
-256 memory copies of the barrel (about 1,500 positions), and only with
+about 7,200. The 28 block RAMs of the row could hold at most 28 of the
+256 memory copies of the barrel (about 1,170 positions), and only with
 a fourth answer cycle. The capture path is larger still (section
 15.5.2).
 

@@ -18,8 +18,8 @@ CELLS = ["LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D
 UNITS = [
     ("Digitizer link receivers (8)", (7600, 7600, 8), re.compile(r"^(digitizer|left_time|left_timing)\b")),
     ("Neighbor links (2)", (3600, 3000, 4), re.compile(r"^(neighbor|right_time)\b")),
-    ("Map builder and map store", (4500, 3500, 74), re.compile(r"^map\b")),
-    ("Core, seed test and window path", (26500, 24000, 36), re.compile(r"^cluster_core\b")),
+    ("Map builder and map store", (4500, 3500, 82), re.compile(r"^map\b")),
+    ("Core, seed test and window path", (26500, 24000, 28), re.compile(r"^cluster_core\b")),
     ("Timing and shape engines (8)", (7200, 8800, 8), re.compile(r"^engines\b")),
     ("Cluster queue, retimer, trigger link", (3000, 3000, 16), re.compile(r"^(queue|trigger)\b")),
     ("Time histograms and scope", (2400, 1800, 36), re.compile(r"^histograms\b")),

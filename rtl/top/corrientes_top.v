@@ -588,10 +588,7 @@ module corrientes_top #(
     wire [1:0]      neighbor_locked;
     wire [2*32-1:0] neighbor_loss_gray;
     wire [2*32-1:0] relay_discard_gray;
-    // HALO_DOUBLE_HIT has no read path in the register bank yet
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [2*32-1:0] halo_double_gray;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // side 0 relays column 0 from link 0, side 1 the last column from link 7
     genvar side;

@@ -106,13 +106,13 @@ carries this table) unless a run record or another commit is named.
 | Bit-exact model and its tests | met | 230 pass, none listed as a miss; the model sends and receives the neighbor protocol of the specification's section 4, applies the ownership rule of 4.6 and has every clock domain's reset |
 | Murphi models | met | map store and the edge exchange of section 4; `make model` and its eleven seeded faults passed at 39a34a4 (run record 2026-12-23-model-check) |
 | Pin, bank and clock plan | met | skeleton placed, routed and packed on seeds 1 to 4 (`flow/skeleton.sh`) |
-| Units built | met | eight digitizer links with one shared header timing unit, two neighbor links on the protocol of section 4, 72 map RAMs with per-hit fields and halo codes, core with the boundary-hit seed test, the ownership rule and window memories for both images, eight engines with twelve multipliers each, queue, retimer, trigger link, commands, flush, busy, host port with the register protocol, readout, time histograms and scope |
+| Units built | met | eight digitizer links with one shared header timing unit, two neighbor links on the protocol of section 4, 72 map RAMs with per-hit fields and halo codes, ten kept-hit tables, core with the boundary-hit seed test, the ownership rule and window memories for both images, eight engines with twelve multipliers each, queue, retimer, trigger link, commands, flush, busy, host port with the register protocol, readout, time histograms and scope |
 | Host port and register protocol | met | 18 unit cases through an RGMII PHY model; the top-level reset cases send register requests over UDP (known issue 23) |
 | Readout, histograms and scope | open | built and wired at the top level, 13 and 7 unit cases pass; no top-level case reads an event or a histogram, and both units miss their rows, the readout also 167 MHz (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 6 of 6 (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | met | every case of `tests/top` passes: 38 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 39 design cases, 7 domain reset cases and 8 bench self-checks (known issue 9) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link and one digitizer link; not met by the core, the map store, the neighbor links, the eight digitizer links together, the readout and the host port's RGMII clocks (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
@@ -201,14 +201,24 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    because from a sync at frame 8 the count needs 503 ms. The step of the
    link board time across the wrap is seen by no case, because the link
    side runs its time on while the core derives it again.
-5. **One hit of a tower in a frame.** The map writers remember only the
-   last kept frame of each tower, so a second hit of frame *N* that
-   arrives after a hit of another frame of the same tower replaces the
-   first (three specification tests of the map store and
-   `test_one_hit_rule_out_of_frame_order`, strict expected failures).
-   The relay applies the rule exactly, so the two boards can then hold
-   different hits of that tower (row V6). An exact record per tower and
-   frame would cost about 2,000 LUT positions.
+5. **One hit of a tower in a frame.** Each map writer checks the rule
+   of specification section 3.6 against its own table of kept hits in
+   one block RAM, so a second hit of a tower and frame is dropped in any
+   arrival order, as in the relay (`v6_second_hit_reordered` at the top
+   level and the map store's unit tests, row V6). Packed out of context
+   the tables add 385 LUT positions, 73 flip-flops and 10 block RAMs to
+   the barrel map store and 337, 73 and 10 to the endcap one
+   (specification section 15.4), and the map store's row now holds 82
+   block RAMs, eight of them from the core row. The endcap map store
+   reached 150.29 to 163.29 MHz on seeds 1 to 5 before the tables and
+   145.60 to 154.32 MHz after, in every run on a write path of the halo
+   code tables, none through the new logic (known issue 22). The check
+   relies on two live hits at one address belonging to one frame, which
+   holds while the live span stays below 128 frames. The table is read
+   from the record port, a route from the link FIFOs that no
+   out-of-context run times. In the complete design the neighbor links
+   drop a second halo hit before the map store, so the two halo writers'
+   tables act only in the unit benches.
 6. **Readout, histograms and scope.** The readout (4,736 LUT positions
    and 1,966 flip-flops out of context against its estimate of 1,500 and
    1,000) misses its share of the row and reaches 152.86 to 159.29 MHz
@@ -237,12 +247,13 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    for the core clock, 200 MHz for the link clocks), seeds 1 to 3: the
    core reaches 142.84 to 163.00 MHz (barrel) and 143.29 to 151.31 MHz
    (endcap), on the window memory read into the window test and the edge
-   compares; the map store 163.29 MHz on seed 1 after the ownership
-   codes; the neighbor link 119.90 to 130.82 MHz on the core clock and
-   175.87 to 182.98 MHz on the link clock, on the relay's refill decision
-   and the superframe rules; the eight digitizer links in one netlist
-   186.19 to 196.35 MHz on the link clock, on the shared search signals
-   (one link alone 207.00 to 220.12); the readout 152.86 to 159.29 MHz;
+   compares; the map store 145.60 to 154.32 MHz (endcap, seeds 1 to 5)
+   on the write paths of its halo code tables; the neighbor link 119.90
+   to 130.82 MHz on the core clock and 175.87 to 182.98 MHz on the link
+   clock, on the relay's refill decision and the superframe rules; the
+   eight digitizer links in one netlist 186.19 to 196.35 MHz on the link
+   clock, on the shared search signals (one link alone 207.00 to
+   220.12); the readout 152.86 to 159.29 MHz;
    the host port's `rgmii_rx` 151.65 to 158.43 MHz after the reset gating
    of its receiver and `rgmii_tx` 153.26 to 161.89 MHz on the same tree
    (177.62 to 183.05 MHz on the host rework alone). The engine (184.57 to
@@ -250,11 +261,12 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    the trigger link meet their targets. The map store's band output to
    the core leaves combinationally from the block RAM output registers
    and is timed by no out-of-context run. The run records of 2026-12-23
-   hold the figures.
-9. **Top-level cases.** Every case of `tests/top` matches the model: 38
-   design cases of `test_top.py`, seven cases of `test_resets.py` and the
-   eight bench self-checks (tree 385de02). The send bit of a superframe
-   depends on the phase of the link clock against board time
+   and 2026-12-24-map-kept-hits hold the figures.
+9. **Top-level cases.** Every case of `tests/top` matches the model,
+   `DOUBLE_HIT` and `HALO_DOUBLE_HIT` included: 39 design cases of
+   `test_top.py`, seven cases of `test_resets.py` and the eight bench
+   self-checks (run record 2026-12-24-map-kept-hits). The send bit of a
+   superframe depends on the phase of the link clock against board time
    (specification section 4.3); no case loses a number of reference
    edges that is not a multiple of five, so that part of the model is not
    exercised. The halo locks at frame 2720, so the edge cases run to
@@ -357,8 +369,8 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     link. The frame and halo row tables are cleared for about 62 cycles
     after a reset or a jump, inside the flush. A correct training pattern
     at a shifted offset inside the receiver window locks by design.
-    `HALO_DOUBLE_HIT` is counted in the link but has no read path in the
-    register bank. The relay drops status records of
+    `HALO_DOUBLE_HIT` is counted in the link, and the map store's own
+    halo counts are not read. The relay drops status records of
     frames below the first normal frame after a load, a compare on its
     core-clock input path, which already misses its target. The sender
     restarts its whitening seed when the superframe number moves past
@@ -366,18 +378,19 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     match its number as zeros. Specification section 8.3 says an
     unsynchronized sender sends code 3, where section 4.2 says it sends
     zeros; the RTL and the model send zeros.
-22. **Map store.** The status tables are 64 frames deep and the one-hit
-    tracker exact only while the map read lags the board frame by fewer
-    than 64 frames. The endcap writers hold their eight seed thresholds in
-    a small RAM that follows the static bus, a copy that the unit
-    interfaces' section 2 does not allow. The map store's counters reset
-    on a core reset, where the interface document keeps counters through
-    domain resets. The DP16KD branch of `map_ram.v` is synthesized, not
-    simulated. With the ownership codes the map store packs out of
-    context to 4,879 LUT positions and 3,502 flip-flops against 4,500 and
-    3,500 and reaches 163.29 MHz against 167 on seed 1, the only seed run
-    (run record 2026-12-23-ooc-core-ownership); the code tables take 16
-    `DPR16X4` and 50 carry cells of constant chains.
+22. **Map store.** The status tables are 64 frames deep and exact only
+    while the map read lags the board frame by fewer than 64 frames. The
+    endcap writers hold their eight seed thresholds in a small RAM that
+    follows the static bus, a copy that the unit interfaces' section 2
+    does not allow. The map store's counters reset on a core reset, where
+    the interface document keeps counters through domain resets. The DP16KD branch of `map_ram.v` is synthesized, not
+    simulated. With the ownership codes and the kept-hit tables the map
+    store packs out of context to 5,216 LUT positions and 3,575
+    flip-flops in the endcap against 4,500 and 3,500, and reaches 145.60
+    to 154.32 MHz against 167 on seeds 1 to 5, in every run on the write
+    paths of the halo code tables, which reached 150.29 to 163.29 MHz
+    before the kept-hit tables (run record 2026-12-24-map-kept-hits). The
+    code tables take 16 `DPR16X4` and 50 carry cells of constant chains.
 23. **Host port.** The host part packs out of context to 5,512 LUT
     positions and 2,659 flip-flops against 3,000 and 2,500 with the
     receiver's reset gating (run record 2026-12-23-domain-resets). The

@@ -119,7 +119,7 @@ carries this table) unless a run record or another commit is named.
 | Fit of the full image | open, three attempts | `flow/fit.sh` fails on both images: barrel 83,458 LUT positions (99.8 % of the device), 59,151 flip-flops, 153 block RAMs, 96 multipliers; endcap 87,713 (104.9 %), 57,985, 149, 96 (run record 2026-12-23-full-chip-area); a listed miss of the fit gate in CI |
 | Full-size place and route | open | the complete images were not placed, because the endcap exceeds the device and the barrel fills 99.8 % of it (known issue 19) |
 | Halo timeline, ownership at the edge | met | the top-level edge, ownership and relay-late cases match the model (known issues 2 and 3) |
-| Four-state run in Icarus | met | 3 passed on the RTL of 1a9d6b6 (`make fourstate`, 4 min 49 s, at dd6a283) |
+| Four-state run in Icarus | met | 3 passed on the RTL of 1a9d6b6 (`make fourstate`, 4 min 49 s, at dd6a283) and again with the kept-hit tables (run record 2026-12-24-map-kept-hits) |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
 Out-of-context figures per unit are in the run records

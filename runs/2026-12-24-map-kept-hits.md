@@ -105,4 +105,5 @@ kept-hit logic inside the map store is known only to exceed each run's
 worst figure. The table read address comes from the record port, a
 route from the link FIFOs that no out-of-context run times. The DP16KD
 branch of `map_ram.v` is synthesized, not simulated. Neither full image
-was synthesized or placed, and the four-state run was not repeated.
+was synthesized or placed. The four-state run (`make fourstate`) passed
+on the final RTL, 3 passed in 4 min 27 s.

@@ -876,6 +876,18 @@ def relay_restart_after_load():
     return case(finish(stimulus, (5 * slot) // 6 + 40), doc=relay_restart_after_load.__doc__)
 
 
+def v6_second_hit_reordered():
+    """V6: a second hit of a tower and frame that follows a hit of the next frame, inner and edge towers."""
+    stimulus = start("barrel")
+    frame = EDGE_FRAME + 6
+    for number, (row, column) in enumerate(((6, 7), (3, 0), (12, 15))):
+        first = stimulus.add_hit(frame, row, column, 1000, 10)
+        stimulus.add_hit(frame + 1, row, column, 900, 20)
+        later = first + 12 + 2 * number
+        stimulus.add_hit(frame, row, column, 500, 30, slot=later + (later % SLOTS_PER_HEADER == 0))
+    return case(finish(stimulus, frame + 2), doc=v6_second_hit_reordered.__doc__)
+
+
 # =============================================================================
 # Frame number wrap
 # =============================================================================
@@ -991,6 +1003,7 @@ def registry():
         "relay_edge_link_lost":      (relay_edge_link_lost, (), "relay"),
         "relay_expiring_queue":      (relay_expiring_queue, (), "relay"),
         "relay_restart_after_load":  (relay_restart_after_load, (), "relay"),
+        "v6_second_hit_reordered":   (v6_second_hit_reordered, (), "V6"),
     }
 
 

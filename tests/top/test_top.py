@@ -307,3 +307,9 @@ def test_relay_restart_after_load(simulator):
     """Relay: a core reset whose free count continues the next load modulo 64 but not modulo 5,
     PIN_OFFSET 38 and SEND_WINDOW 25; every edge hit after the flush leaves in its superframe."""
     check("relay_restart_after_load", simulator)
+
+
+def test_v6_second_hit_reordered(simulator):
+    """V6: a second hit of a tower and frame that arrives after a hit of the next frame is dropped
+    and counted, on an inner tower and on an edge tower of each side; the clusters keep the first."""
+    check("v6_second_hit_reordered", simulator)

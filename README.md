@@ -108,13 +108,13 @@ carries this table) unless a run record or another commit is named.
 | Bit-exact model and its tests | met | 242 pass, none listed as a miss; the model sends and receives the neighbor protocol of the specification's section 4, applies the ownership rule of 4.6 and has every clock domain's reset |
 | Murphi models | met | map store and the edge exchange of section 4; `make model` and its eleven seeded faults passed at 39a34a4 (run record 2026-12-23-model-check) |
 | Pin, bank and clock plan | met | skeleton placed, routed and packed on seeds 1 to 4 (`flow/skeleton.sh`) |
-| Units built | met | eight digitizer links with one shared header timing unit, two neighbor links on the protocol of section 4, 72 map RAMs with per-hit fields and halo codes, core with the boundary-hit seed test, the ownership rule and window memories for both images, eight engines with twelve multipliers each, queue, retimer, trigger link, commands, flush, busy, host port with the register protocol, readout, time histograms and scope |
+| Units built | met | eight digitizer links with one shared header timing unit, two neighbor links on the protocol of section 4, 72 map RAMs with per-hit fields and halo codes, ten kept-hit tables, core with the boundary-hit seed test, the ownership rule and window memories for both images, eight engines with twelve multipliers each, queue, retimer, trigger link, commands, flush, busy, host port with the register protocol, readout, time histograms and scope |
 | Host port and register protocol | met | 21 unit cases through an RGMII PHY model, one with configuration loads in a row; the top-level reset and host cases send their requests over UDP (known issue 23) |
 | Readout, histograms and scope | open | built and wired at the top level, 21 and 7 unit cases pass, three of the readout's with the cluster queue; no top-level case reads an event or a histogram, and both units miss their rows, the readout also 167 MHz (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv`, and every `sync` or `gray` first stage fed by one register of the other clock (`make crossings`, run record 2026-12-24-link-search-and-clear); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 5 of 5 at fa8bb92, after row M1 left the table with its deleted line (run record 2026-12-24-command-delay); 6 of 6 in the first run (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | open | 52 of 53 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks pass; `core_reset_word_boundary` is a listed miss (run records 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear and 2026-12-24-model-load, known issues 9, 32 and 33) |
+| Top-level testbench against the model | open | 53 of 54 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks pass; `core_reset_word_boundary` is a listed miss (run records 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear 2026-12-24-model-load and 2026-12-24-map-kept-hits, known issues 9, 32 and 33) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link, one digitizer link and the host port (seeds 1 to 3 at 89f0d41); not met by the core, the map store, the neighbor links, the eight digitizer links together and the readout (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
@@ -123,7 +123,7 @@ carries this table) unless a run record or another commit is named.
 | Floorplan and frozen shell placement | open, not built | pins are frozen (pin table, LPF, `make check-pins`); no shell or core region, group constraint or shell placement check exists, and each image is placed freely (known issue 27) |
 | Timing budget of every external interface | open | the RGMII receive budget leaves the clock insertion delay to the IDDRX1F cells unmeasured, so its hold margin is not closed (known issue 28) |
 | Halo timeline, ownership at the edge | met | the top-level edge, ownership and relay-late cases match the model (known issues 2 and 3) |
-| Four-state run in Icarus | met | 3 passed on the RTL of run record 2026-12-24-frame-clock-at-load (`make fourstate`, 4 min 20 s) |
+| Four-state run in Icarus | met | 3 passed on the RTL of run record 2026-12-24-frame-clock-at-load (`make fourstate`, 4 min 20 s) and again with the kept-hit tables (run record 2026-12-24-map-kept-hits) |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
 Out-of-context figures per unit are in the run records
@@ -205,14 +205,24 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    because from a sync at frame 8 the count needs 503 ms. The step of the
    link board time across the wrap is seen by no case, because the link
    side runs its time on while the core derives it again.
-5. **One hit of a tower in a frame.** The map writers remember only the
-   last kept frame of each tower, so a second hit of frame *N* that
-   arrives after a hit of another frame of the same tower replaces the
-   first (three specification tests of the map store and
-   `test_one_hit_rule_out_of_frame_order`, strict expected failures).
-   The relay applies the rule exactly, so the two boards can then hold
-   different hits of that tower (row V6). An exact record per tower and
-   frame would cost about 2,000 LUT positions.
+5. **One hit of a tower in a frame.** Each map writer checks the rule
+   of specification section 3.6 against its own table of kept hits in
+   one block RAM, so a second hit of a tower and frame is dropped in any
+   arrival order, as in the relay (`v6_second_hit_reordered` at the top
+   level and the map store's unit tests, row V6). Packed out of context
+   the tables add 385 LUT positions, 73 flip-flops and 10 block RAMs to
+   the barrel map store and 337, 73 and 10 to the endcap one
+   (specification section 15.4), and the map store's row now holds 82
+   block RAMs, eight of them from the core row. The endcap map store
+   reached 150.29 to 163.29 MHz on seeds 1 to 5 before the tables and
+   145.60 to 154.32 MHz after, in every run on a write path of the halo
+   code tables, none through the new logic (known issue 22). The check
+   relies on two live hits at one address belonging to one frame, which
+   holds while the live span stays below 128 frames. The table is read
+   from the record port, a route from the link FIFOs that no
+   out-of-context run times. In the complete design the neighbor links
+   drop a second halo hit before the map store, so the two halo writers'
+   tables act only in the unit benches.
 6. **Readout, histograms and scope.** The readout (4,871 LUT positions
    and 1,995 flip-flops out of context against its estimate of 1,500 and
    1,000) misses its share of the row and reaches 143.62 to 152.77 MHz
@@ -248,8 +258,9 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    for the core clock, 200 MHz for the link clocks), seeds 1 to 3: the
    core reaches 142.84 to 163.00 MHz (barrel) and 143.29 to 151.31 MHz
    (endcap), on the window memory read into the window test and the edge
-   compares; the map store 163.29 MHz on seed 1 after the ownership
-   codes; the neighbor link 122.99 to 128.60 MHz on the core clock and
+   compares; the map store 145.60 to 154.32 MHz (endcap, seeds 1 to 5)
+   on the write paths of its halo code tables (run record
+   2026-12-24-map-kept-hits); the neighbor link 122.99 to 128.60 MHz on the core clock and
    160.21 to 175.07 MHz on the link clock, on the relay's cache inputs
    and the receiver's alignment search (run record
    2026-12-24-relay-defects); the eight digitizer links in one netlist
@@ -267,12 +278,12 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    block RAM output registers and is timed by no out-of-context run. The
    run records of 2026-12-23 hold the other figures.
 9. **Top-level cases.** Every case of `tests/top` but
-   `core_reset_word_boundary` (known issue 32) matches the model: 52
+   `core_reset_word_boundary` (known issue 32) matches the model, `DOUBLE_HIT` and `HALO_DOUBLE_HIT` included: 53
    design cases of `test_top.py`, seven cases of `test_resets.py`, two
    host cases of `test_host.py` and the nine bench self-checks (run
    records 2026-12-24-relay-defects, 2026-12-24-frame-clock-at-load,
-   2026-12-24-host-clear-arp, 2026-12-24-link-search-and-clear and
-   2026-12-24-model-load).
+   2026-12-24-host-clear-arp, 2026-12-24-link-search-and-clear,
+   2026-12-24-model-load and 2026-12-24-map-kept-hits).
    Every rising edge of `trig_clk` must start a whole 16'hFF00. The send
    bit of a superframe depends on the phase of the link clock against board time
    (specification section 4.3); no case loses a number of reference
@@ -384,7 +395,7 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     row table is cleared for about 62 cycles after a reset or a jump,
     inside the flush. A correct training pattern at a shifted offset
     inside the receiver window locks by design. `HALO_DOUBLE_HIT` is
-    counted in the link but has no read path in the register bank. The
+    counted in the link, and the map store's own halo counts are not read. The
     relay drops status records of frames below the first normal frame
     after a load, a compare on its core-clock input path, which already
     misses its target. The sender restarts its whitening seed when the
@@ -393,18 +404,19 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     Specification section 8.3 says an unsynchronized sender sends code 3,
     where section 4.2 says it sends zeros; the RTL and the model send
     zeros.
-22. **Map store.** The status tables are 64 frames deep and the one-hit
-    tracker exact only while the map read lags the board frame by fewer
-    than 64 frames. The endcap writers hold their eight seed thresholds in
-    a small RAM that follows the static bus, a copy that the unit
-    interfaces' section 2 does not allow. The map store's counters reset
-    on a core reset, where the interface document keeps counters through
-    domain resets. The DP16KD branch of `map_ram.v` is synthesized, not
-    simulated. With the ownership codes the map store packs out of
-    context to 4,879 LUT positions and 3,502 flip-flops against 4,500 and
-    3,500 and reaches 163.29 MHz against 167 on seed 1, the only seed run
-    (run record 2026-12-23-ooc-core-ownership); the code tables take 16
-    `DPR16X4` and 50 carry cells of constant chains.
+22. **Map store.** The status tables are 64 frames deep and exact only
+    while the map read lags the board frame by fewer than 64 frames. The
+    endcap writers hold their eight seed thresholds in a small RAM that
+    follows the static bus, a copy that the unit interfaces' section 2
+    does not allow. The map store's counters reset on a core reset, where
+    the interface document keeps counters through domain resets. The DP16KD branch of `map_ram.v` is synthesized, not
+    simulated. With the ownership codes and the kept-hit tables the map
+    store packs out of context to 5,216 LUT positions and 3,575
+    flip-flops in the endcap against 4,500 and 3,500, and reaches 145.60
+    to 154.32 MHz against 167 on seeds 1 to 5, in every run on the write
+    paths of the halo code tables, which reached 150.29 to 163.29 MHz
+    before the kept-hit tables (run record 2026-12-24-map-kept-hits). The
+    code tables take 16 `DPR16X4` and 50 carry cells of constant chains.
 23. **Host port.** The host part packs out of context to 5,512 LUT
     positions and 2,659 flip-flops against 3,000 and 2,500 with the
     receiver's reset gating (run record 2026-12-23-domain-resets). The

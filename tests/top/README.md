@@ -200,6 +200,9 @@ and `halo_*` rows with two or three, and the `frame_clock_at_load_*` and
 
 R7 is a synthesis figure and has no case here. The two host cases were
 timed with the whole suite running on three workers on a loaded machine. The run times of the rows
+| `v6_second_hit_reordered`     | V6     | an inner tower and an edge tower on each side, each with hits of frame *N*, *N* + 1 and again *N*, the second frame-*N* hit 12 slots after the first | 95.4 | 6.2 |
+
+R7 is a synthesis figure and has no case here. The run times of the rows
 with a locked halo were measured with the reworked neighbor link, six
 cases side by side on a loaded machine. The rgmii reset case has no
 host access after the reset. Each

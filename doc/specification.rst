@@ -2103,10 +2103,12 @@ after the reset starts, at the nominal link clock phase of section 4.3.
                         when it starts more than 73.3 ns after it
    ===================  ==========================================================
 
-The word rule follows from the serializer taking a word at the end of the
-core cycle after the one that forms it (section 8.4), and the superframe
-rules from the composition and code cycles of section 4.3. Busy follows
-section 8.5.
+The word rule follows from the hand-over of each word to the trigger link
+at the end of the core cycle after the one that forms it (section 8.4),
+36 ns before its first bit (40 ns with the two-bit shift). A reset seen at
+that edge withholds the word, and one seen later leaves it whole. The
+superframe rules follow from the composition and code cycles of section
+4.3. Busy follows section 8.5.
 
 12 Rates
 ========

@@ -414,6 +414,16 @@ gives, and serializes it on ``trig_data`` with the frame clock on
 ``trig_clk``. ``state`` (2 bits: 0 running, 1 unsynchronized, 2 clock
 lost) selects the output state.
 
+A word is handed over when the cluster queue's lookup stage takes it, at
+the end of the cycle after its release strobe and 36 ns before its first
+bit (40 ns with the two-bit shift). The core reset clears the stages up
+to that one only. ``word_valid``, ``word`` and the trigger link's word
+registers have no reset, and the link takes a word whatever its
+``reset`` input, so a word handed over before a core reset is sent whole
+(specification section 11). The top level gives the link ``state`` bit 0
+one cycle late, because a reset seen after the hand-over clears
+``synced`` before the link takes the word.
+
 Each frame clock word starts with ``clock_start``, and ``shift`` taken
 with it gives the two-bit shift of the word and of its clock. Between
 words the clock is low. ``frame_timeline`` gives ``clock_start`` with

@@ -21,11 +21,3 @@ KNOWN_MISSES.update(spec(
     ("test_map_store_spec.py::test_full_rate_traffic[0-False]", MAP_ONE_HIT_ORDER),
     ("test_map_store_spec.py::test_full_rate_traffic[1-False]", MAP_ONE_HIT_ORDER),
 ))
-
-# Top-level cases (README known issues)
-CORE_RESET_HANDOVER = ("the trigger link takes a word at the end of the cycle in which word_valid is high, 16 ns after "
-                       "the handover of the specification's section 11, so a core reset that starts 20 to 36 ns before "
-                       "a word's first bit keeps that word from the pins")
-
-KNOWN_MISSES.update({f"tests/top/test_top.py::test_core_reset_word_boundary[{simulator}]": CORE_RESET_HANDOVER
-                     for simulator in ("verilator", "icarus")})

@@ -45,9 +45,9 @@ SYNC_EFFECT_NS = 160
 # the old count run on for this long after a load
 WORD_FORM_NS = 52
 
-# cluster_queue and trigger_link: the word formed in a core cycle is taken by
-# the serializer registers at the edge that ends the next cycle, and a core
-# reset seen at that edge keeps it from the pins
+# cluster_queue: the word formed in a core cycle is handed over at the edge
+# that ends the next cycle, where the lookup stage takes it, and a core reset
+# seen at that edge keeps it from the pins
 WORD_HANDOVER_NS = 2 * CORE_NS
 
 # frame_timeline, CLEAR_CYCLES and FIRST_NORMAL

@@ -760,8 +760,16 @@ module corrientes_top #(
         .candidate_frame_count (candidate_frame_count)
     );
 
-    // Bit 1 gates the pins at once, bit 0 is the core's own state
-    wire [1:0] trigger_state = {ref_lost, !synced};
+    // Bit 1 gates the pins at once, bit 0 is the core's own state. Bit 0
+    // lags by one cycle. The link takes a word two cycles after its handover,
+    // and a core reset seen in between has already cleared synced, so the
+    // lag keeps that word's data enabled.
+    reg unsynced_late;
+    always @(posedge core_clk) unsynced_late <= !synced;
+
+    initial unsynced_late = 1'b1;
+
+    wire [1:0] trigger_state = {ref_lost, unsynced_late};
 
     // Frame clock strobes and their shift are delayed by the cluster queue's
     // three cycles from release_valid to word_valid, so that they reach the

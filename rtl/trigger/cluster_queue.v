@@ -786,22 +786,25 @@ module cluster_queue #(
     wire [59:0] flush_bits   = {lookup_frame, 4'd0, 7'b0000001, 45'd0};
     wire [59:0] missed_bits  = {lookup_frame, 4'd0, 7'b0000010, 45'd0};
 
+    // A word is handed over to the trigger link as lookup_valid rises, at the
+    // end of the cycle after its release strobe. A core reset seen from the
+    // next edge on must not stop it, so the word stage has no reset.
     always @(posedge clock) begin
-        if (reset) begin
-            word_valid <= 1'b0;
-            word       <= 64'd0;
-        end else begin
-            word_valid <= lookup_valid;
-            if (lookup_valid) begin
-                if (lookup_flush) begin
-                    word <= {flush_bits, crc4(flush_bits)};
-                end else if (lookup_hit) begin
-                    word <= lookup_word;
-                end else begin
-                    word <= {missed_bits, crc4(missed_bits)};
-                end
+        word_valid <= lookup_valid;
+        if (lookup_valid) begin
+            if (lookup_flush) begin
+                word <= {flush_bits, crc4(flush_bits)};
+            end else if (lookup_hit) begin
+                word <= lookup_word;
+            end else begin
+                word <= {missed_bits, crc4(missed_bits)};
             end
         end
+    end
+
+    initial begin
+        word_valid = 1'b0;
+        word       = 64'd0;
     end
 
     // ------------------------------------------------------------------------
@@ -825,7 +828,7 @@ module cluster_queue #(
         end else begin
             if (!reset)
                 seed_drop_count <= seed_drop_count + {28'd0, population(input_drop_valid)};
-            if (lookup_valid && !reset) begin
+            if (lookup_valid) begin
                 if (lookup_flush) begin
                     flush_frame_count <= flush_frame_count + 32'd1;
                 end else if (!lookup_hit) begin

@@ -45,16 +45,17 @@ module trigger_link #(
 
     integer d, e, k;
 
-    // A word handed over before a core reset is sent whole, so the word
+    // The cluster queue offers only words handed over before a core reset,
+    // so a word is taken whatever the reset and sent whole. The word
     // registers have no reset and shift zeros in behind it. A clock loss
     // still stops the data at once.
     always @(posedge clock) begin
         if (lost_sync)
             data_enable <= 1'b0;
-        else if (word_valid && !reset)
+        else if (word_valid)
             data_enable <= !state[0];
 
-        if (word_valid && !reset) begin
+        if (word_valid) begin
             data_hold <= word;
         end else begin
             for (d = 0; d < 4; d = d + 1) begin

@@ -432,6 +432,36 @@ def core_reset_word_boundary():
     return case(finish(stimulus, SYNC_FRAME + 175), doc=core_reset_word_boundary.__doc__)
 
 
+def core_reset_handover_edge(shift):
+    """Core resets at the handover edge of a word (36 ns before its first bit, 40 with the
+    two-bit shift), which keeps it from the pins, and 1 ns after that edge, which lets it out
+    whole."""
+    # PIN_OFFSET 3 puts the words at 20 + 32 k ns without the shift, and
+    # PIN_OFFSET 4 at 24 + 32 k ns with it. The digitizer links stay in reset.
+    stimulus = start("barrel", hold_links=False, PIN_OFFSET=3 + shift)
+    handover = 36 + 4 * shift
+
+    def word_after(time):
+        frame = math.ceil((time - stimulus.release_ns(0)) / 32)
+        return stimulus.release_ns(frame)
+
+    # Reset at the handover edge of a flush word, so the word before it is the last
+    first_reset = word_after(32 * (SYNC_FRAME + 20)) - handover
+    stimulus.reset(first_reset, "core", 200)
+
+    # A resync 64 idle bits after the reset, then a reset 1 ns after the
+    # handover edge of a flush word, which is sent whole
+    resync = math.ceil((first_reset + 200 + 256) / 32) + 1
+    stimulus.sync(32 * resync, resync)
+    last_word = word_after(32 * (resync + 10))
+    stimulus.reset(last_word - handover + 1, "core", 200)
+
+    # Twelve frame clock words after the last word
+    stimulus.end_ns = int(last_word) + 12 * 32
+    stimulus.reset(0, "link_left", stimulus.end_ns)
+    return case(stimulus, doc=core_reset_handover_edge.__doc__)
+
+
 def link_loss_relock():
     """Link 3 loses its signal for 200 ns in mid-period and relocks alone at the next header."""
     stimulus = start("barrel")
@@ -817,6 +847,8 @@ def registry():
         "frame_clock_at_load_0":     (frame_clock_at_load, (0,), "R8"),
         "frame_clock_at_load_1":     (frame_clock_at_load, (1,), "R8"),
         "core_reset_word_boundary":  (core_reset_word_boundary, (), "resets"),
+        "core_reset_handover_edge_0": (core_reset_handover_edge, (0,), "resets"),
+        "core_reset_handover_edge_1": (core_reset_handover_edge, (1,), "resets"),
         "link_loss_relock":          (link_loss_relock, (), "errors"),
         "command_errors":            (command_errors, (), "errors"),
         "reset_core":                (domain_reset, ("core",), "resets"),

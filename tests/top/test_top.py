@@ -184,6 +184,14 @@ def test_core_reset_word_boundary(simulator):
     check("core_reset_word_boundary", simulator)
 
 
+@pytest.mark.parametrize("shift", (0, 1))
+def test_core_reset_handover_edge(simulator, shift):
+    """Resets: a core reset that starts at the handover edge of a word, 36 ns before its first
+    bit (40 ns with the two-bit shift), keeps it from the pins, and one that starts 1 ns later
+    lets it out whole."""
+    check(f"core_reset_handover_edge_{shift}", simulator)
+
+
 def test_link_loss_relock(simulator):
     """Errors: link 3 loses its signal and relocks alone."""
     check("link_loss_relock", simulator)

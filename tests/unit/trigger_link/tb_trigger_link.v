@@ -34,6 +34,7 @@ module tb_trigger_link;
     reg         shift_input = 1'b0;
     reg         scramble = 1'b0;
     reg         gap_check = 1'b0;
+    reg         reset_with_word = 1'b0;
     reg  [1:0]  clock_step = 2'd0;
     wire        clock_start;
     wire        clock;
@@ -66,8 +67,10 @@ module tb_trigger_link;
     );
 
     // Frame clock strobes as the timeline gives them, with each word and,
-    // while unsynchronized, every frame on the grid of the last one
-    assign clock_start = (word_valid && !reset) || (state[0] && clock_step == 2'd0);
+    // while unsynchronized, every frame on the grid of the last one. The
+    // cluster queue offers no word during a core reset but may finish one in
+    // the cycle that the reset starts.
+    assign clock_start = word_valid || (state[0] && clock_step == 2'd0);
 
     always @(posedge clock) clock_step <= clock_start ? 2'd1 : clock_step + 2'd1;
 
@@ -197,6 +200,7 @@ module tb_trigger_link;
                 @(negedge clock);
                 word_valid  = 1'b1;
                 shift_input = shift_setting[0];
+                if (reset_with_word) reset = 1'b1;
                 word = {$random(seed), $random(seed)};
                 first_bit[words_in % 16] = cycle_start + 8.0 * LINK_LATENCY + SERIALIZER_NS
                                            + 4.0 * shift_setting;
@@ -205,6 +209,7 @@ module tb_trigger_link;
                 words_in = words_in + 1;
                 @(negedge clock);
                 word_valid = 1'b0;
+                if (reset_with_word) state = 2'd1;
                 // only the shift handed over with a word may count
                 if (scramble) shift_input = !shift_setting[0];
                 for (k = 0; k < 2 + gap; k = k + 1) @(negedge clock);
@@ -284,22 +289,16 @@ module tb_trigger_link;
         send_words(10, 1);
         if (free_edges < 18) fail("frame clock stopped in the core reset");
 
-        // Core reset with a word on its way to the pins: that word is sent
-        // whole, and words offered during the reset are not sent
+        // Core reset with words on their way to the pins: the word taken in
+        // the reset's first cycle was handed over before it and is sent
+        // whole, and the state turns unsynchronized one cycle later, as the
+        // top level gives it
         send_words(2, 1);
-        @(negedge clock);
-        reset = 1'b1;
-        state = 2'd1;
+        reset_with_word = 1'b1;
+        send_spaced(1, 1, 0);
+        reset_with_word = 1'b0;
         quiet_from = first_bit[(words_in - 1) % 16] + 33.0;
-        repeat (4) begin
-            @(negedge clock);
-            word_valid = 1'b1;
-            word = {$random(seed), $random(seed)};
-            @(negedge clock);
-            word_valid = 1'b0;
-            repeat (2) @(negedge clock);
-        end
-        repeat (8) @(negedge clock);
+        repeat (24) @(negedge clock);
         reset = 1'b0;
         repeat (8) @(negedge clock);
         quiet_from = 1.0e9;

@@ -114,7 +114,7 @@ carries this table) unless a run record or another commit is named.
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv` (`make crossings`); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 5 of 5 at fa8bb92, after row M1 left the table with its deleted line (run record 2026-12-24-command-delay); 6 of 6 in the first run (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | open | 44 of 45 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks pass; `core_reset_word_boundary` is a listed miss (run record 2026-12-24-frame-clock-at-load, known issues 9, 32 and 33) |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 47 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks (run record 2026-12-24-trigger-handover, known issues 9 and 32) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link, one digitizer link and the host port (seeds 1 to 3 at 89f0d41); not met by the core, the map store, the neighbor links, the eight digitizer links together and the readout (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
@@ -266,12 +266,11 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    map store's band output to the core leaves combinationally from the
    block RAM output registers and is timed by no out-of-context run. The
    run records of 2026-12-23 hold the other figures.
-9. **Top-level cases.** Every case of `tests/top` but
-   `core_reset_word_boundary` (known issue 32) matches the model: 44
+9. **Top-level cases.** Every case of `tests/top` matches the model: 47
    design cases of `test_top.py`, seven cases of `test_resets.py`, two
    host cases of `test_host.py` and the nine bench self-checks (run
-   records 2026-12-24-relay-defects, 2026-12-24-frame-clock-at-load and
-   2026-12-24-host-clear-arp).
+   records 2026-12-24-relay-defects, 2026-12-24-frame-clock-at-load,
+   2026-12-24-host-clear-arp and 2026-12-24-trigger-handover).
    Every rising edge of `trig_clk` must start a whole 16'hFF00. The send
    bit of a superframe depends on the phase of the link clock against board time
    (specification section 4.3); no case loses a number of reference
@@ -538,15 +537,7 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     not in the model). No case of `tests/top` covers either, and
     `relay_restart_after_load` holds the links to 1,000 ns (run record
     2026-12-24-relay-defects).
-32. **Trigger word at a core reset.** The trigger link takes a word at
-    the end of the cycle in which `word_valid` is high, 32 ns after the
-    release strobe, where the specification's section 11 and the model
-    hand it over 16 ns after the strobe. A core reset that starts 20 to
-    36 ns before a word's first bit (24 to 40 ns with the two-bit shift)
-    therefore keeps from the pins a word that both send whole.
-    `core_reset_word_boundary` (reset 20 ns before a word) is a listed
-    miss. The other reset cases start their resets outside that window.
-33. **Frame clock phase at a load.** The frame clock takes a phase of
+32. **Frame clock phase at a load.** The frame clock takes a phase of
     its own at power-up and after a clock loss, and that phase decides
     whether the first new-count word of the next load is sent. The
     top-level comparison reads it from the run and gives it to the model,
@@ -557,7 +548,7 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     reset keeps from the pins every word of a count that has just been
     loaded, the RTL follows the grid of those words' release strobes and
     the model the earlier one, which no case reaches.
-34. **Core reset during the digitizer search.** A core reset at 5,068 ns
+33. **Core reset during the digitizer search.** A core reset at 5,068 ns
     while the digitizer receivers search (`link_left` released at
     900 ns, search from header 2) stops the simulation at 5,740 ns on the
     assertion "delay move in a header window" of

@@ -146,8 +146,9 @@ simulation alone, measured on one core against the top as it stood when the
 bench was brought up (section 7). The `r9_r10_clock_loss` and
 `flush_word_at_switch` rows were measured later, with three cases running
 side by side, the `command_errors` row alone, the `relay_*` rows with two
-or three, and the `frame_clock_at_load_*` and `core_reset_word_boundary`
-rows one at a time on a loaded machine.
+or three, the `frame_clock_at_load_*` and `core_reset_word_boundary`
+rows one at a time on a loaded machine, and the `core_reset_handover_edge_*`
+rows with three cases side by side.
 
 | Case                          | Covers | Content                                                     | Simulated (us) | Run (s) |
 |-------------------------------|--------|-------------------------------------------------------------|---------------:|--------:|
@@ -170,7 +171,8 @@ rows one at a time on a loaded machine.
 | `stuck_lane_after_header`     | errors | energy lane stuck after a header, loss and relock           | 53.8 | 2.1 |
 | `flush_word_at_switch`        | R8     | pin offset 3, so the first new-count word leaves exactly 52 ns after the first load | 51.7 | 2.4 |
 | `frame_clock_at_load_0`, `_1` | R8     | the first new-count word falls inside the frame clock word in progress at the first load, at a load after a core reset and at a load that moves the running count, so each is not sent; digitizer links held in reset | 23.0 | 1.2, 1.2 |
-| `core_reset_word_boundary`    | resets | core reset 20 ns before the first bit of a word, which must be sent whole (a listed miss) | 13.9 | 0.6 |
+| `core_reset_word_boundary`    | resets | core reset 20 ns before the first bit of a word, which must be sent whole | 13.9 | 0.6 |
+| `core_reset_handover_edge_0`, `_1` | resets | core resets at the handover edge of a flush word, 36 ns before its first bit (40 ns with the two-bit shift of `PIN_OFFSET` 4), so the word before it is the last, and after a resync 1 ns later, so the word is sent whole; digitizer links held in reset | 8.1 | 0.3, 0.2 |
 | `link_loss_relock`            | errors | one link without signal for 200 ns, relock alone            | 53.8 | 1.5 |
 | `command_errors`              | errors | eight syncs with one CRC bit inverted, each followed 1 or 1.6 us later by a matching sync or a word of type 7 and an accept, one accept 4 idle bits after a failed word, command bits 0.2 to 1.5 ns before the reference edge | 42.0 | 1.7 |
 | `reset_core`                  | resets | core reset in mid-traffic, a sync in the first ref cycle after, a later sync | 58.4 | 2.2 |

@@ -123,7 +123,7 @@ carries this table) unless a run record or another commit is named.
 | Floorplan and frozen shell placement | open, not built | pins are frozen (pin table, LPF, `make check-pins`); no shell or core region, group constraint or shell placement check exists, and each image is placed freely (known issue 27) |
 | Timing budget of every external interface | open | the RGMII receive budget leaves the clock insertion delay to the IDDRX1F cells unmeasured, so its hold margin is not closed (known issue 28) |
 | Halo timeline, ownership at the edge | met | the top-level edge, ownership and relay-late cases match the model (known issues 2 and 3) |
-| Four-state run in Icarus | met | 3 passed on the RTL of run record 2026-12-24-frame-clock-at-load (`make fourstate`, 4 min 20 s) |
+| Four-state run in Icarus | met | 3 passed on the RTL of run record 2026-12-24-trigger-handover (`make fourstate`, 3 min 57 s) |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
 Out-of-context figures per unit are in the run records
@@ -456,15 +456,17 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
 26. **Domain resets.** The specification's section 8.6 gives each
     domain's reset alone, and `tests/top/test_resets.py` resets each
     domain in mid-traffic with an access in the first cycle after it
-    (run record 2026-12-23-domain-resets). The boundary of a trigger word at
-    a core reset (section 11) and the 86 ns and 48 ns boundaries of a
-    control reset rest on one or two runs each. An accept whose word ends
-    within 64 ns after a control reset's hold ends can fall on either
-    side, which the specification states and the model decides by a fixed
-    rule. While the core is in reset the digitizer and halo FIFOs are
-    drained and discarded rather than shown full to the links. The
-    monitor has no reset after power-up, so its case checks only the
-    power-up order and busy. The `CLKDIVF` simulation model now restarts
+    (run record 2026-12-23-domain-resets). The hand-over of a trigger word
+    at a core reset (section 11) is checked with resets at its edge and
+    1 ns after it, with and without the two-bit shift, on `core_phase` 0
+    and with flush words only (run record 2026-12-24-trigger-handover).
+    The 86 ns and 48 ns boundaries of a control reset rest on one or two
+    runs each. An accept whose word ends within 64 ns after a control
+    reset's hold ends can fall on either side, which the specification
+    states and the model decides by a fixed rule. While the core is in
+    reset the digitizer and halo FIFOs are drained and discarded rather
+    than shown full to the links. The monitor has no reset after power-up,
+    so its case checks only the power-up order and busy. The `CLKDIVF` simulation model now restarts
     on its anchored phase after a reset, which changes every divider in
     simulation; `make test` and the four-state run pass with it, and no
     other effect was looked for.

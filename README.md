@@ -114,7 +114,7 @@ carries this table) unless a run record or another commit is named.
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv`, and every `sync` or `gray` first stage fed by one register of the other clock (`make crossings`, run record 2026-12-24-link-search-and-clear); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 5 of 5 at fa8bb92, after row M1 left the table with its deleted line (run record 2026-12-24-command-delay); 6 of 6 in the first run (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | open | 53 of 54 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks pass; `core_reset_word_boundary` is a listed miss (run records 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear 2026-12-24-model-load and 2026-12-24-map-kept-hits, known issues 9, 32 and 33) |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 56 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks (run records 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear, 2026-12-24-model-load, 2026-12-24-map-kept-hits and 2026-12-24-trigger-handover, known issues 9 and 32) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link, one digitizer link and the host port (seeds 1 to 3 at 89f0d41); not met by the core, the map store, the neighbor links, the eight digitizer links together and the readout (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
@@ -123,7 +123,7 @@ carries this table) unless a run record or another commit is named.
 | Floorplan and frozen shell placement | open, not built | pins are frozen (pin table, LPF, `make check-pins`); no shell or core region, group constraint or shell placement check exists, and each image is placed freely (known issue 27) |
 | Timing budget of every external interface | open | the RGMII receive budget leaves the clock insertion delay to the IDDRX1F cells unmeasured, so its hold margin is not closed (known issue 28) |
 | Halo timeline, ownership at the edge | met | the top-level edge, ownership and relay-late cases match the model (known issues 2 and 3) |
-| Four-state run in Icarus | met | 3 passed on the RTL of run record 2026-12-24-frame-clock-at-load (`make fourstate`, 4 min 20 s) and again with the kept-hit tables (run record 2026-12-24-map-kept-hits) |
+| Four-state run in Icarus | met | 3 passed on the RTL of run record 2026-12-24-trigger-handover (`make fourstate`, 3 min 57 s) |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
 Out-of-context figures per unit are in the run records
@@ -277,13 +277,13 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    map store's band output to the core leaves combinationally from the
    block RAM output registers and is timed by no out-of-context run. The
    run records of 2026-12-23 hold the other figures.
-9. **Top-level cases.** Every case of `tests/top` but
-   `core_reset_word_boundary` (known issue 32) matches the model, `DOUBLE_HIT` and `HALO_DOUBLE_HIT` included: 53
+9. **Top-level cases.** Every case of `tests/top` matches the model, `DOUBLE_HIT` and `HALO_DOUBLE_HIT` included: 56
    design cases of `test_top.py`, seven cases of `test_resets.py`, two
    host cases of `test_host.py` and the nine bench self-checks (run
    records 2026-12-24-relay-defects, 2026-12-24-frame-clock-at-load,
    2026-12-24-host-clear-arp, 2026-12-24-link-search-and-clear,
-   2026-12-24-model-load and 2026-12-24-map-kept-hits).
+   2026-12-24-model-load, 2026-12-24-map-kept-hits and
+   2026-12-24-trigger-handover).
    Every rising edge of `trig_clk` must start a whole 16'hFF00. The send
    bit of a superframe depends on the phase of the link clock against board time
    (specification section 4.3); no case loses a number of reference
@@ -479,26 +479,20 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
 26. **Domain resets.** The specification's section 8.6 gives each
     domain's reset alone, and `tests/top/test_resets.py` resets each
     domain in mid-traffic with an access in the first cycle after it
-    (run record 2026-12-23-domain-resets). The boundary of a trigger word at
-    a core reset (section 11) and the 86 ns and 48 ns boundaries of a
-    control reset rest on one or two runs each. Two probes disagree with
-    the word boundary of section 11, which sends a word whose first bit is
-    due less than 36 ns (40 ns with the two-bit shift) after the reset
-    starts. A reset on a core clock edge removed the word due 24 ns after
-    it, and one 4 ns before an edge the word due 36 ns after it, whose
-    handover edge lay a cycle before the reset; the model sent both (run
-    record 2026-12-24-model-load). The word due 20 ns after a reset that
-    starts 4 ns before an edge is sent, as in `reset_core`, and no case
-    places a word 24 to 40 ns after a reset. After a core reset of 24 ns
-    the design sent no word whose first bit was due 24 to 32 ns after the
-    reset started in 8 of 16 reset phases tried, where the model sends it
-    (run record 2026-12-24-link-search-and-clear). An accept whose word ends
-    within 64 ns after a control reset's hold ends can fall on either
-    side, which the specification states and the model decides by a fixed
-    rule. While the core is in reset the digitizer and halo FIFOs are
-    drained and discarded rather than shown full to the links. The
-    monitor has no reset after power-up, so its case checks only the
-    power-up order and busy. The `CLKDIVF` simulation model now restarts
+    (run record 2026-12-23-domain-resets). The hand-over of a trigger word
+    at a core reset (section 11) is checked with resets at its edge and
+    1 ns after it, with and without the two-bit shift, on `core_phase` 0
+    and with flush words only (run record 2026-12-24-trigger-handover).
+    The probes of run records 2026-12-24-model-load and
+    2026-12-24-link-search-and-clear that lost words due 24 to 36 ns after
+    a core reset were made before that mend and were not repeated.
+    The 86 ns and 48 ns boundaries of a control reset rest on one or two
+    runs each. An accept whose word ends within 64 ns after a control
+    reset's hold ends can fall on either side, which the specification
+    states and the model decides by a fixed rule. While the core is in
+    reset the digitizer and halo FIFOs are drained and discarded rather
+    than shown full to the links. The monitor has no reset after power-up,
+    so its case checks only the power-up order and busy. The `CLKDIVF` simulation model now restarts
     on its anchored phase after a reset, which changes every divider in
     simulation; `make test` and the four-state run pass with it, and no
     other effect was looked for.
@@ -583,15 +577,7 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     RTL and the model count every drop reported until then
     (`seed_drop_at_engine_clear`), so a drop made just after the load is
     counted as well.
-32. **Trigger word at a core reset.** The trigger link takes a word at
-    the end of the cycle in which `word_valid` is high, 32 ns after the
-    release strobe, where the specification's section 11 and the model
-    hand it over 16 ns after the strobe. A core reset that starts 20 to
-    36 ns before a word's first bit (24 to 40 ns with the two-bit shift)
-    therefore keeps from the pins a word that both send whole.
-    `core_reset_word_boundary` (reset 20 ns before a word) is a listed
-    miss. The other reset cases start their resets outside that window.
-33. **Frame clock phase at a load.** The frame clock takes a phase of
+32. **Frame clock phase at a load.** The frame clock takes a phase of
     its own at power-up and after a clock loss, and that phase decides
     whether the first new-count word of the next load is sent. The
     top-level comparison reads it from the run and gives it to the model,
@@ -602,7 +588,7 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     reset keeps from the pins every word of a count that has just been
     loaded, the RTL follows the grid of those words' release strobes and
     the model the earlier one, which no case reaches.
-34. **Core reset during the digitizer search.** A core reset at 5,068 ns
+33. **Core reset during the digitizer search.** A core reset at 5,068 ns
     while the digitizer receivers search (`link_left` released at
     900 ns, search from header 2) stops the simulation at 5,740 ns on the
     assertion "delay move in a header window" of

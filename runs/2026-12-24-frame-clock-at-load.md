@@ -103,12 +103,12 @@ The clock phase that the bench produces on `core_phase` 0 and 1 lines
 up with the switch of a sync on a frame boundary, so the new cases send
 their first sync 8 ns late to put a word inside the clock word. A core
 reset 20 to 36 ns before a word's first bit keeps that word from the pins
-against the specification's section 11 (README known issue 32), seen
+against the specification's section 11 (mended since, run record 2026-12-24-trigger-handover), seen
 while building these cases and left as a listed miss. The top-level
 check leaves out the microsecond after a clock-lost state, so the whole
 first word after a relock is checked by the unit bench only. No case
 resets the core before the first word of a new count is sent, where the
-model keeps the earlier grid (README known issue 33). The new cases hold
+model keeps the earlier grid (README known issue "Frame clock phase at a load"). The new cases hold
 `link_left` in reset: without it their core reset trips the digitizer
 receiver's assertion "delay move in a header window" at 5,740 ns (README
-known issue 34), which was not looked into.
+known issue "Core reset during the digitizer search"), which was not looked into.

@@ -287,7 +287,9 @@ while the board has no frame count, and a search under way when the
 count is lost or loaded starts again. A load that moves the count by a
 multiple of 5 x 2^19 frames is the exception. It leaves the link
 domain's 19-bit superframe number continuous, so it raises no reload
-and the search goes on.
+and the search goes on. A search stops as soon as board time leaves the
+link domain and makes no further delay step until the next search
+starts.
 
 Board time reaches the receivers 70 to 78 ns after the start of
 superframe *q*, the first superframe that begins at least eight frames

@@ -165,10 +165,10 @@ fields its own by inverting fixed bits.
    ``pattern_check``    5      ``expected_check`` one cycle later
    ``time_ok``          1      board time is valid for the header checks
    ``period_event``     1      one cycle per header period, at the period
-                               midpoint, or at ``cycle_count`` 48 while board
-                               time is not valid
-   ``time_restart``     1      board time was reloaded or lost, so a search
-                               under way starts again
+                               midpoint, while board time is valid
+   ``time_restart``     1      board time was reloaded or is not valid, so a
+                               search under way stops and waits for
+                               ``search_start``
    ``search_start``     1      a search may start at this period event
                                (specification section 3.5)
    ``check_offset``     7      126 - ``SEND_WINDOW``

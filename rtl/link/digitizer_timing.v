@@ -145,7 +145,6 @@ module digitizer_timing #(
     reg  [3:0]         window_4_up;
     reg  [7:0]         expected_period_4;
     reg                valid_4;
-    reg                timed_event;
     reg                search_gate;
     reg                search_open;
     reg  [9:0]         search_superframe;
@@ -228,7 +227,6 @@ module digitizer_timing #(
             time_ok      <= 1'b0;
             period_event <= 1'b0;
             time_restart <= 1'b0;
-            timed_event  <= 1'b0;
         end else begin
             valid_1 <= time_valid;
             valid_2 <= valid_1;
@@ -236,13 +234,11 @@ module digitizer_timing #(
             valid_4 <= valid_3;
             time_ok <= valid_4;
 
-            if (valid_4)
-                period_event <= time_ok && (expected_period_4 != expected_period);
-            else
-                period_event <= (cycle_count == 7'd48);
+            period_event <= valid_4 && time_ok && (expected_period_4 != expected_period);
 
-            time_restart <= time_reload || (valid_4 && !time_ok);
-            timed_event  <= valid_4 && time_ok && (expected_period_4 != expected_period);
+            // Held while the time is away, so that no search steps its
+            // delays on the frozen header window of the last superframe.
+            time_restart <= time_reload || !(valid_4 && time_ok);
         end
 
         // period time in link cycles, then times 5
@@ -281,7 +277,7 @@ module digitizer_timing #(
     always @(posedge clock) begin
         if (reset || time_restart)
             search_open <= 1'b0;
-        else if (timed_event && search_gate)
+        else if (period_event && search_gate)
             search_open <= 1'b1;
     end
 
@@ -292,7 +288,7 @@ module digitizer_timing #(
                     || (search_distance == 10'h3FE && cfg_pin_offset >= 6'd30);
     end
 
-    assign search_start = timed_event && (search_open || search_gate);
+    assign search_start = period_event && (search_open || search_gate);
 
     // Expected header of the coming period, for link 0
     always @(posedge clock) begin

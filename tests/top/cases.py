@@ -17,8 +17,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from corrientes_model import Stimulus, formats, run_pair  # noqa: E402
 from corrientes_model.formats import TRAINING_PERIOD, header_word, pack_superframe  # noqa: E402
-from corrientes_model.timing import (NB_SEARCH_SETTINGS, NB_TX_LAG_NS, PLL_LOCK_NS, SLOTS_PER_HEADER,  # noqa: E402
-                                     SLOT_NS, SUPERFRAME_NS, relay_deadline, slot_last, slot_open)
+from corrientes_model.timing import (DIG_SEARCH_MARGIN_NS, NB_GRID_FRAMES, NB_SEARCH_SETTINGS,  # noqa: E402
+                                     NB_TX_LAG_NS, PLL_LOCK_NS, SEARCH_PERIODS, SLOTS_PER_HEADER, SLOT_NS,
+                                     SUPERFRAME_NS, SYNC_EFFECT_NS, relay_deadline, slot_last, slot_open)
 from run_case import BenchSettings, LaneSetting  # noqa: E402
 
 CASES_DIRECTORY = ROOT / "tests" / "cases" / "top"
@@ -501,6 +502,39 @@ def short_core_reset():
     return case(finish(stimulus, resync + 139), doc=short_core_reset.__doc__)
 
 
+def search_core_reset(reset_ns, pin_offset=3, length=200):
+    """Core reset at reset_ns while the links search from header 2, a sync once the command receiver
+    takes one, and hits on every link around the lock of the search that the new board time starts."""
+    stimulus = start("barrel", PIN_OFFSET=pin_offset)
+    resync = -(-(reset_ns + length + 300) // 32)
+    stimulus.reset(reset_ns, "core", length)
+    stimulus.sync(32 * resync, resync)
+
+    # The search starts at the first header that the returned board time
+    # allows (superframe q) and locks SEARCH_PERIODS headers later.
+    q = -(-(resync + SYNC_EFFECT_NS // 32 + NB_GRID_FRAMES) // 5)
+    period = -(-(160 * q - 4 * pin_offset - DIG_SEARCH_MARGIN_NS) // 640)
+    lock = SLOTS_PER_HEADER * (period + SEARCH_PERIODS)
+
+    # Hits of every link a period before the lock are dropped, and those of
+    # the first frame that opens after it are taken.
+    for column in range(8):
+        slot = lock - SLOTS_PER_HEADER + 4 + column
+        stimulus.add_hit((5 * slot) // 6, 2, column, 150 + 10 * column, 20, slot=slot)
+    frame = next(frame for frame in range(lock * 5 // 6, lock * 5 // 6 + 10) if slot_open(frame) > lock)
+    for column in range(8):
+        stimulus.add_hit(frame, 9, column + 8 * (column % 2), 300 + 10 * column, 30)
+    shower(stimulus, frame + 3, 6, 4, 420, 24)
+    return case(finish(stimulus, frame + 4), doc=core_reset_during_search.__doc__)
+
+
+def core_reset_during_search():
+    """A core reset while the digitizer links search, in the last superframe of a header period at
+    PIN_OFFSET 3, so that the link domain keeps the board time of a header window; after the sync the
+    links search again from the header that the new board time allows and take hits from the lock on."""
+    return search_core_reset(32 * 158 + 8)
+
+
 def domain_reset(domain):
     """A reset of one clock domain alone in mid-traffic, then an access in its first cycle after."""
     rng = random.Random(40 + len(domain))
@@ -854,6 +888,7 @@ def registry():
         "command_errors":            (command_errors, (), "errors"),
         "search_after_failed_lock":  (search_after_failed_lock, (), "errors"),
         "short_core_reset":          (short_core_reset, (), "resets"),
+        "core_reset_during_search":  (core_reset_during_search, (), "resets"),
         "reset_core":                (domain_reset, ("core",), "resets"),
         "reset_control":             (domain_reset, ("control",), "resets"),
         "reset_link_left":           (domain_reset, ("link_left",), "resets"),

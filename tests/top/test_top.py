@@ -207,6 +207,13 @@ def test_short_core_reset(simulator):
     check("short_core_reset", simulator)
 
 
+def test_core_reset_during_search(simulator):
+    """Resets: a core reset while the digitizer links search stops the search and its delay steps;
+    after a sync the links search from the header that the new board time allows, lock 66 periods
+    later and take the hits after the lock."""
+    check("core_reset_during_search", simulator)
+
+
 @pytest.mark.parametrize("domain", ("core", "control", "link_left", "link_right", "rgmii", "rgmii_rx",
                                     "rgmii_tx"))
 def test_domain_reset(simulator, domain):

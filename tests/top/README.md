@@ -104,7 +104,7 @@ errors and `END`).
 ## 4 Comparison
 
 A case passes only if every check below holds. An unparsed log line, a
-missing log, a missing `END`, a bench error, a simulator error, a non-zero
+missing log, a missing `END`, a bench error, a design assertion (`FATAL`), a simulator error, a non-zero
 exit or a time-out fails it.
 
 | Check              | Rule                                                                        |
@@ -146,8 +146,8 @@ simulation alone, measured on one core against the top as it stood when the
 bench was brought up (section 7). The `r9_r10_clock_loss` and
 `flush_word_at_switch` rows were measured later, with three cases running
 side by side, the `command_errors` row alone, the `relay_*` rows with two
-or three, and the `frame_clock_at_load_*` and `core_reset_word_boundary`
-rows one at a time on a loaded machine.
+or three, and the `frame_clock_at_load_*`, `core_reset_word_boundary` and
+`core_reset_during_search` rows one at a time on a loaded machine.
 
 | Case                          | Covers | Content                                                     | Simulated (us) | Run (s) |
 |-------------------------------|--------|-------------------------------------------------------------|---------------:|--------:|
@@ -176,6 +176,7 @@ rows one at a time on a loaded machine.
 | `search_after_failed_lock`    | errors | senders silent through the first search, so its lock header fails after that header's search event at this link-domain phase; lock 66 periods later and the hits after it | 94.4 | 4.8 |
 | `reset_core`                  | resets | core reset in mid-traffic, a sync in the first ref cycle after, a later sync | 58.4 | 2.2 |
 | `short_core_reset`            | resets | a 24 ns core reset and a sync 300 ns after it; every locked link counts one loss | 64.1 | 4.2 |
+| `core_reset_during_search`    | resets | core reset in the last superframe of a header period while the links search at `PIN_OFFSET` 3, a sync after it, a search from the header that the new board time allows, hits on every link a period before the lock and after it | 56.8 | 3.3 |
 | `reset_control`               | resets | control reset, an accept during it, `COUNTER_CLEAR` in the first control cycle after | 53.3 | 1.9 |
 | `reset_link_left`             | resets | digitizer link reset, a hit in the first slot after         | 53.3 | 1.2 |
 | `reset_link_right`            | resets | neighbor link reset with the halo locked, a halo hit in the first superframe after, a full search and a halo hit and edge shower after the relock | 182.3 | 12.0 |

@@ -1069,7 +1069,7 @@ def run_case(source, name, simulator="verilator", bench=None, timeout=1800, imag
     if code not in (0, None):
         problems.append(f"simulator exited with code {code}")
     for line in output.splitlines():
-        if line.startswith("ERROR") or line.startswith("%Error") or "Assertion failed" in line:
+        if line.startswith(("ERROR", "%Error", "FATAL")) or "Assertion failed" in line:
             problems.append(f"simulator: {line[:200]}")
     logs = parse_logs(directory, problems)
     for (text,) in logs["bench.log"]["ERROR"]:

@@ -114,7 +114,7 @@ carries this table) unless a run record or another commit is named.
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv`, and every `sync` or `gray` first stage fed by one register of the other clock (`make crossings`, run record 2026-12-24-link-search-and-clear); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 5 of 5 at fa8bb92, after row M1 left the table with its deleted line (run record 2026-12-24-command-delay); 6 of 6 in the first run (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | open | 46 of 47 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks pass; `core_reset_word_boundary` is a listed miss (run records 2026-12-24-frame-clock-at-load and 2026-12-24-link-search-and-clear, known issues 9, 32 and 33) |
+| Top-level testbench against the model | open | 47 of 48 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks pass; `core_reset_word_boundary` is a listed miss (run records 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear and 2026-12-24-search-core-reset, known issues 9, 32 and 33) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link, one digitizer link and the host port (seeds 1 to 3 at 89f0d41); not met by the core, the map store, the neighbor links, the eight digitizer links together and the readout (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
@@ -267,11 +267,12 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    block RAM output registers and is timed by no out-of-context run. The
    run records of 2026-12-23 hold the other figures.
 9. **Top-level cases.** Every case of `tests/top` but
-   `core_reset_word_boundary` (known issue 32) matches the model: 46
+   `core_reset_word_boundary` (known issue 32) matches the model: 47
    design cases of `test_top.py`, seven cases of `test_resets.py`, two
    host cases of `test_host.py` and the nine bench self-checks (run
    records 2026-12-24-relay-defects, 2026-12-24-frame-clock-at-load,
-   2026-12-24-host-clear-arp and 2026-12-24-link-search-and-clear).
+   2026-12-24-host-clear-arp, 2026-12-24-link-search-and-clear and
+   2026-12-24-search-core-reset).
    Every rising edge of `trig_clk` must start a whole 16'hFF00. The send
    bit of a superframe depends on the phase of the link clock against board time
    (specification section 4.3); no case loses a number of reference
@@ -472,7 +473,11 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     24 ns the model sends a trigger word whose first bit is due 24 to 32 ns
     after the reset starts and the design sends none, in 8 of 16 reset
     phases tried (run record 2026-12-24-link-search-and-clear), which no
-    case of `make test` holds. An accept whose word ends
+    case of `make test` holds. `busy_out` falls about 40 ns after the
+    model's end of a flush and rises at once at a core reset, so a core
+    reset that starts 8 to 28 ns after a flush ends keeps busy high, where
+    the model drops it between the two (three phases tried, run record
+    2026-12-24-search-core-reset), which no case holds. An accept whose word ends
     within 64 ns after a control reset's hold ends can fall on either
     side, which the specification states and the model decides by a fixed
     rule. While the core is in reset the digitizer and halo FIFOs are
@@ -570,11 +575,3 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     reset keeps from the pins every word of a count that has just been
     loaded, the RTL follows the grid of those words' release strobes and
     the model the earlier one, which no case reaches.
-34. **Core reset during the digitizer search.** A core reset at 5,068 ns
-    while the digitizer receivers search (`link_left` released at
-    900 ns, search from header 2) stops the simulation at 5,740 ns on the
-    assertion "delay move in a header window" of
-    `rtl/link/digitizer_receiver.v` in every link. It was seen on a probe
-    of `frame_clock_at_load_0` without its `link_left` hold and not
-    looked into; the top-level cases reset the core only with the links
-    locked or held in reset.

@@ -110,5 +110,5 @@ first word after a relock is checked by the unit bench only. No case
 resets the core before the first word of a new count is sent, where the
 model keeps the earlier grid (README known issue 33). The new cases hold
 `link_left` in reset: without it their core reset trips the digitizer
-receiver's assertion "delay move in a header window" at 5,740 ns (README
-known issue 34), which was not looked into.
+receiver's assertion "delay move in a header window" at 5,740 ns, whose
+cause and mend are in run record 2026-12-24-search-core-reset.

@@ -123,7 +123,7 @@ carries this table) unless a run record or another commit is named.
 | Floorplan and frozen shell placement | open, not built | pins are frozen (pin table, LPF, `make check-pins`); no shell or core region, group constraint or shell placement check exists, and each image is placed freely (known issue 27) |
 | Timing budget of every external interface | open | the RGMII receive budget leaves the clock insertion delay to the IDDRX1F cells unmeasured, so its hold margin is not closed (known issue 28) |
 | Halo timeline, ownership at the edge | met | the top-level edge, ownership and relay-late cases match the model (known issues 2 and 3) |
-| Four-state run in Icarus | met | 3 passed on the RTL of run record 2026-12-24-frame-clock-at-load (`make fourstate`, 4 min 20 s) |
+| Four-state run in Icarus | met | 3 passed on the RTL of run record 2026-12-24-search-core-reset (`make fourstate`, 4 min 0 s) |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
 Out-of-context figures per unit are in the run records

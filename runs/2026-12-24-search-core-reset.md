@@ -59,7 +59,9 @@ The sweep used the case's stimulus with reset starts 32 *m* + 8 ns,
 
 On the mended tree `pytest -n 3 tests/unit/test_digitizer_link.py`
 passed 23 tests, the comparison with the link logic of e209cc7 among
-them, and `pytest -n 3 tests/top` passed as given in the README.
+them, `pytest -n 3 tests/top` passed 65 cases with
+`core_reset_word_boundary` as its one expected failure, and
+`make fourstate` passed its 3 tests.
 
 The one failure left in the sweep is not in the links. The first flush
 ends at 4,512 ns in the model, `busy_out` falls about 40 ns later in the

@@ -52,7 +52,7 @@ The sweep used the case's stimulus with reset starts 32 *m* + 8 ns,
 | Reset start (ns)             | `PIN_OFFSET` | Tree 981b6b0                          | Mended  |
 |------------------------------|-------------:|---------------------------------------|---------|
 | 4,520                        | 3            | FAIL, busy (below)                    | FAIL, busy |
-| 4,584 to 4,968, six starts   | 3            | PASS                                  | PASS    |
+| 4,584 to 4,968, seven starts | 3            | PASS                                  | PASS    |
 | 5,032, 5,064 (the case), 5,096 | 3          | FAIL, assertion at 5,740 ns           | PASS    |
 | 5,020, 5,052                 | 8            | FAIL, assertion at 5,740 ns           | PASS    |
 | 4,988, 5,084                 | 8            | not run                               | PASS    |

@@ -114,7 +114,7 @@ carries this table) unless a run record or another commit is named.
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 113 groups in each synthesized image, each in `constraints/crossings.tsv`, and every `sync` or `gray` first stage fed by one register of the other clock (`make crossings`, run record 2026-12-24-link-search-and-clear); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 5 of 5 at fa8bb92, after row M1 left the table with its deleted line (run record 2026-12-24-command-delay); 6 of 6 in the first run (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | met | every case of `tests/top` passes: 56 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks (run records 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear, 2026-12-24-model-load, 2026-12-24-map-kept-hits and 2026-12-24-trigger-handover, known issues 9 and 32) |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 57 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks (run records 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear, 2026-12-24-model-load, 2026-12-24-map-kept-hits, 2026-12-24-trigger-handover and 2026-12-24-search-core-reset, known issues 9 and 32) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link, one digitizer link and the host port (seeds 1 to 3 at 89f0d41); not met by the core, the map store, the neighbor links, the eight digitizer links together and the readout (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
@@ -123,7 +123,7 @@ carries this table) unless a run record or another commit is named.
 | Floorplan and frozen shell placement | open, not built | pins are frozen (pin table, LPF, `make check-pins`); no shell or core region, group constraint or shell placement check exists, and each image is placed freely (known issue 27) |
 | Timing budget of every external interface | open | the RGMII receive budget leaves the clock insertion delay to the IDDRX1F cells unmeasured, so its hold margin is not closed (known issue 28) |
 | Halo timeline, ownership at the edge | met | the top-level edge, ownership and relay-late cases match the model (known issues 2 and 3) |
-| Four-state run in Icarus | met | 3 passed on the RTL of run record 2026-12-24-trigger-handover (`make fourstate`, 3 min 57 s) |
+| Four-state run in Icarus | met | 3 passed on the RTL of run record 2026-12-24-search-core-reset (`make fourstate`, 4 min 0 s) |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
 Out-of-context figures per unit are in the run records
@@ -277,13 +277,13 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    map store's band output to the core leaves combinationally from the
    block RAM output registers and is timed by no out-of-context run. The
    run records of 2026-12-23 hold the other figures.
-9. **Top-level cases.** Every case of `tests/top` matches the model, `DOUBLE_HIT` and `HALO_DOUBLE_HIT` included: 56
+9. **Top-level cases.** Every case of `tests/top` matches the model, `DOUBLE_HIT` and `HALO_DOUBLE_HIT` included: 57
    design cases of `test_top.py`, seven cases of `test_resets.py`, two
    host cases of `test_host.py` and the nine bench self-checks (run
    records 2026-12-24-relay-defects, 2026-12-24-frame-clock-at-load,
    2026-12-24-host-clear-arp, 2026-12-24-link-search-and-clear,
-   2026-12-24-model-load, 2026-12-24-map-kept-hits and
-   2026-12-24-trigger-handover).
+   2026-12-24-model-load, 2026-12-24-map-kept-hits,
+   2026-12-24-trigger-handover and 2026-12-24-search-core-reset).
    Every rising edge of `trig_clk` must start a whole 16'hFF00. The send
    bit of a superframe depends on the phase of the link clock against board time
    (specification section 4.3); no case loses a number of reference
@@ -492,7 +492,11 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     states and the model decides by a fixed rule. While the core is in
     reset the digitizer and halo FIFOs are drained and discarded rather
     than shown full to the links. The monitor has no reset after power-up,
-    so its case checks only the power-up order and busy. The `CLKDIVF` simulation model now restarts
+    so its case checks only the power-up order and busy. `busy_out` falls about 40 ns after the
+    model's end of a flush and rises at once at a core reset, so a core
+    reset that starts 8 to 28 ns after a flush ends keeps busy high, where
+    the model drops it between the two (three phases tried, run record
+    2026-12-24-search-core-reset), which no case holds. The `CLKDIVF` simulation model now restarts
     on its anchored phase after a reset, which changes every divider in
     simulation; `make test` and the four-state run pass with it, and no
     other effect was looked for.
@@ -588,11 +592,3 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     reset keeps from the pins every word of a count that has just been
     loaded, the RTL follows the grid of those words' release strobes and
     the model the earlier one, which no case reaches.
-33. **Core reset during the digitizer search.** A core reset at 5,068 ns
-    while the digitizer receivers search (`link_left` released at
-    900 ns, search from header 2) stops the simulation at 5,740 ns on the
-    assertion "delay move in a header window" of
-    `rtl/link/digitizer_receiver.v` in every link. It was seen on a probe
-    of `frame_clock_at_load_0` without its `link_left` hold and not
-    looked into; the top-level cases reset the core only with the links
-    locked or held in reset.

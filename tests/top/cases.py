@@ -908,6 +908,46 @@ def relay_expiring_queue():
     return case(finish(stimulus, (5 * slot) // 6 + 12), doc=relay_expiring_queue.__doc__)
 
 
+def relay_expiring_burst():
+    """Normal edge hits of link 0 held back by priority hits; 22 expire together ahead of five waiting hits."""
+    rng = random.Random(11)
+    stimulus = start("barrel")
+    target = 305
+    used = set()
+
+    def place(slot, frame, energy):
+        row = next(row for row in range(16) if (frame, row) not in used)
+        used.add((frame, row))
+        stimulus.add_hit(frame, row, 0, energy, rng.randrange(64), slot=slot)
+
+    # Priority hits of the newest frame fill every slot from superframe
+    # target - 10 and every third slot from the first slot of the frames
+    # with deadline target - 1. They take all three hit slots up to
+    # superframe target - 1, so the normal hits of those frames in the other
+    # slots all expire at target, ahead of five normal hits of the newest
+    # frame that are eligible at target.
+    expiring = [frame for frame in range(5 * target - 40, 5 * target)
+                if relay_deadline(frame, 28) == target - 1]
+    burst = slot_open(expiring[0])
+    last_eligible = 6 * (target - 1) - 4
+    count = 0
+    for slot in range(6 * target - 60, 6 * target - 3):
+        if slot % SLOTS_PER_HEADER == 0:
+            continue
+        newest = (5 * slot) // 6
+        if slot < burst or (slot <= last_eligible and (slot - burst) % 3 == 0):
+            place(slot, newest, rng.randint(60, 900))
+        elif slot <= last_eligible:
+            frame = expiring[count % len(expiring)]
+            count += 1
+            assert slot <= slot_last(frame, 28)
+            place(slot, frame, rng.randint(5, 45))
+        else:
+            place(slot, newest, rng.randint(5, 45))
+    assert count == 22
+    return case(finish(stimulus, (5 * slot) // 6 + 12), doc=relay_expiring_burst.__doc__)
+
+
 # The core reset ends about 64 K frames into the board time, 64 K not a
 # multiple of 5, so that the count loaded by the next sync continues the
 # frame number of the free count modulo 64 but not modulo 5.
@@ -1069,6 +1109,7 @@ def registry():
         "halo_load_renumbered":      (halo_load_renumbered, (), "V1"),
         "relay_edge_link_lost":      (relay_edge_link_lost, (), "relay"),
         "relay_expiring_queue":      (relay_expiring_queue, (), "relay"),
+        "relay_expiring_burst":      (relay_expiring_burst, (), "relay"),
         "relay_restart_after_load":  (relay_restart_after_load, (), "relay"),
         "v6_second_hit_reordered":   (v6_second_hit_reordered, (), "V6"),
     }

@@ -318,6 +318,12 @@ def test_relay_expiring_queue(simulator):
     check("relay_expiring_queue", simulator)
 
 
+def test_relay_expiring_burst(simulator):
+    """Relay: priority hits hold back 22 normal hits of the frames with one deadline, which
+    expire together ahead of five eligible normal hits; superframe 305 carries three of them."""
+    check("relay_expiring_burst", simulator)
+
+
 def test_relay_restart_after_load(simulator):
     """Relay: a core reset whose free count continues the next load modulo 64 but not modulo 5,
     PIN_OFFSET 38 and SEND_WINDOW 25; every edge hit after the flush leaves in its superframe."""

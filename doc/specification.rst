@@ -2588,13 +2588,14 @@ stores with the form that they take.
    rows seen, superframe and slack         64 x 23      24 DPR16X4         96
    last sequence number per class          2 x 64 x 8   16 DPR16X4         64
    queue heads, three per class            6 x 44       flip-flops         --
+   deadline tags of queued entries         2 x 128 x 4  16 DPR16X4         64
    halo record FIFO                        32 x 36      18 DPR16X4         72
    halo rows seen                          64 x 16      16 DPR16X4         64
    superframe hold, capture and records    about 500    flip-flops         --
    ======================================  ===========  =================  =============
 
-The distributed RAMs take 296 positions. The rest is logic, and the
-allocation leaves about 1,500 positions for it per link. The relay must
+The distributed RAMs take 360 positions. The rest is logic, and the
+allocation leaves about 1,440 positions for it per link. The relay must
 choose the hit slots of a superframe one core cycle after the last
 eligible record arrives (section 11), which forces the queue heads into
 flip-flops with a three-way choice, a compaction and an append per
@@ -2603,6 +2604,19 @@ filled in the next cycle, and the sent and expired heads leave in the
 cycle after that. Entries can expire only when a composition moves the
 superframe number on, so no deadline compare is needed in the other
 cycles.
+
+Expired entries of the block RAM are passed over by their deadline tags,
+which are kept in eight banks by sequence number modulo 8. In each cycle
+the read pointer of a class moves to the first entry of its aligned block
+of eight that is live or not yet written, and every entry that it passes
+is counted as discarded. A live entry is fetched only while the cache has
+room for it and for every fetch in flight, so no fetch is refused and no
+entry is passed twice. The 54 entries that a queue can hold span at most
+eight blocks, so a class needs at most 8 passing cycles and 3 fetches,
+whose last entry reaches the cache 3 cycles after it is started. With the
+2 cycles in which the sent and expired heads leave, the cache is full
+again within 16 cycles after a composition, and compositions are 20
+cycles apart.
 
 Out of context one link as built is above this allocation and misses
 both clock targets (run record 2026-12-24-relay-defects). The table below

@@ -9,7 +9,8 @@
 // three entries sit in registers and the rest in a block RAM, so that a hit
 // presented in one cycle can be sent by a composition in the next. Entries
 // past their deadline are dropped from the registers two cycles after each
-// composition and from the block RAM as it refills them, one entry per cycle.
+// composition, and up to eight a cycle from the block RAM by their deadline
+// tags.
 //
 // Per frame (index frame mod 64) a table holds the rows already seen, the
 // superframe of the frame and its deadline slack, and smaller tables the last
@@ -468,30 +469,92 @@ module neighbor_relay #(
         end
     end
 
-    // Sequence numbers, block RAM writes and fetches. A fetch is started in
-    // every cycle in which the cache of its class has room, whatever is in
-    // flight, so that expired entries leave at one per cycle. A fetched entry
-    // that is not expired and finds its cache full is fetched again later:
-    // the read pointer goes back to it and the younger fetch of its class in
-    // flight is dropped. Entries removed in this cycle are not counted, so a
-    // refill after a removal starts a cycle later, which keeps the count off
-    // the compaction path.
+    // Expired entries of the block RAM are passed over by their deadline
+    // tags, which sit in distributed RAM as eight banks by sequence modulo 8.
+    // The aligned block of the read pointer is compared in one cycle, and the
+    // pointer moves to the first entry in it that is live or not yet written.
+    // At most 54 entries are queued, so every expired entry is passed within
+    // 8 blocks and 3 live entries of each class, well inside a superframe.
+    wire       stored = queued && !priority_to_cache && !normal_to_cache;
+    wire [7:0] priority_stop, normal_stop;
+
+    wire priority_end_block = priority_sequence[6:3] == priority_read[6:3]
+                           && priority_sequence[2:0] >= priority_read[2:0];
+    wire normal_end_block   = normal_sequence[6:3] == normal_read[6:3]
+                           && normal_sequence[2:0] >= normal_read[2:0];
+    wire [7:0] priority_end = priority_end_block ? 8'hFF << priority_sequence[2:0] : 8'h00;
+    wire [7:0] normal_end   = normal_end_block ? 8'hFF << normal_sequence[2:0] : 8'h00;
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 8; bank = bank + 1) begin : tag_bank
+            (* ram_style = "distributed" *) reg [3:0] priority_tags [0:15];
+            (* ram_style = "distributed" *) reg [3:0] normal_tags [0:15];
+
+            always @(posedge clock) begin
+                if (stored && urgent && priority_sequence[2:0] == bank)
+                    priority_tags[priority_sequence[6:3]] <= deadline;
+                if (stored && !urgent && normal_sequence[2:0] == bank)
+                    normal_tags[normal_sequence[6:3]] <= deadline;
+            end
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [3:0] priority_ahead = priority_tags[priority_read[6:3]] - next_number;
+            wire [3:0] normal_ahead   = normal_tags[normal_read[6:3]] - next_number;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign priority_stop[bank] = !(composed_once && priority_ahead[3]) || priority_end[bank];
+            assign normal_stop[bank]   = !(composed_once && normal_ahead[3]) || normal_end[bank];
+        end
+    endgenerate
+
+    // {none, position} of the first stop at or after a block position
+    function automatic [3:0] first_stop;
+        input [7:0] stop;
+        input [2:0] from;
+        reg   [7:0] masked;
+        integer     bit_position;
+        begin
+            masked     = stop & (8'hFF << from);
+            first_stop = 4'b1000;
+            for (bit_position = 7; bit_position >= 0; bit_position = bit_position - 1)
+                if (masked[bit_position])
+                    first_stop = {1'b0, bit_position[2:0]};
+        end
+    endfunction
+
+    wire [3:0] priority_first   = first_stop(priority_stop, priority_read[2:0]);
+    wire [3:0] normal_first     = first_stop(normal_stop, normal_read[2:0]);
+    wire       priority_skip    = !empty_queues && !reset && !priority_stop[priority_read[2:0]];
+    wire       normal_skip      = !empty_queues && !reset && !normal_stop[normal_read[2:0]];
+    wire [6:0] priority_passed  = priority_first[3] ? {priority_read[6:3] + 4'd1, 3'd0}
+                                                    : {priority_read[6:3], priority_first[2:0]};
+    wire [6:0] normal_passed    = normal_first[3] ? {normal_read[6:3] + 4'd1, 3'd0}
+                                                  : {normal_read[6:3], normal_first[2:0]};
+    wire [3:0] priority_skipped = priority_skip ? priority_first - {1'b0, priority_read[2:0]} : 4'd0;
+    wire [3:0] normal_skipped   = normal_skip ? normal_first - {1'b0, normal_read[2:0]} : 4'd0;
+
+    // Sequence numbers, block RAM writes and fetches. A live entry is fetched
+    // only while its cache has room for it and for every fetch in flight, so
+    // a fetched entry is never refused.
     wire [1:0] priority_held   = {1'b0, priority_cache[0][43]} + {1'b0, priority_cache[1][43]}
                                + {1'b0, priority_cache[2][43]};
     wire [1:0] normal_held     = {1'b0, normal_cache[0][43]} + {1'b0, normal_cache[1][43]}
                                + {1'b0, normal_cache[2][43]};
-    wire       priority_refill = (priority_read != priority_sequence) && (priority_held != 2'd3);
-    wire       normal_refill   = (normal_read != normal_sequence) && !priority_refill
-                              && (normal_held != 2'd3);
-    wire       priority_rewind = fetch_valid && !fetch_class && !fetch_late && priority_count == 2'd3;
-    wire       normal_rewind   = fetch_valid && fetch_class && !fetch_late && normal_count == 2'd3;
-    wire       read_dropped    = read_class ? normal_rewind : priority_rewind;
+    wire [2:0] priority_claimed = {1'b0, priority_held} + {2'd0, read_valid && !read_class}
+                                + {2'd0, fetch_valid && !fetch_class};
+    wire [2:0] normal_claimed   = {1'b0, normal_held} + {2'd0, read_valid && read_class}
+                                + {2'd0, fetch_valid && fetch_class};
+    wire       priority_refill = (priority_read != priority_sequence) && !priority_skip
+                              && priority_claimed < 3'd3;
+    wire       normal_refill   = (normal_read != normal_sequence) && !normal_skip && !priority_refill
+                              && normal_claimed < 3'd3;
 
     wire [7:0] store_address = urgent ? {1'b0, priority_sequence} : {1'b1, normal_sequence};
     wire [7:0] fetch_address = priority_refill ? {1'b0, priority_read} : {1'b1, normal_read};
 
     always @(posedge clock) begin
-        if (queued && !priority_to_cache && !normal_to_cache)
+        if (stored)
             queue_memory[store_address] <= new_entry;
         if (priority_refill || normal_refill)
             read_entry <= queue_memory[fetch_address];
@@ -527,8 +590,8 @@ module neighbor_relay #(
                     normal_read <= normal_read + 7'd1;
             end
 
-            read_valid     <= (priority_refill && !priority_rewind) || (normal_refill && !normal_rewind);
-            fetch_valid    <= read_valid && !read_dropped;
+            read_valid     <= priority_refill || normal_refill;
+            fetch_valid    <= read_valid;
             fetch_class    <= read_class;
             fetch_sequence <= read_sequence;
             if (priority_refill) begin
@@ -540,10 +603,10 @@ module neighbor_relay #(
                 read_sequence <= normal_read;
                 normal_read   <= normal_read + 7'd1;
             end
-            if (priority_rewind)
-                priority_read <= fetch_sequence;
-            if (normal_rewind)
-                normal_read <= fetch_sequence;
+            if (priority_skip)
+                priority_read <= priority_passed;
+            if (normal_skip)
+                normal_read <= normal_passed;
 
             if (filling && priority_sending != 2'd0)
                 priority_sent <= priority_cache[priority_sending - 2'd1][6:0];
@@ -551,6 +614,18 @@ module neighbor_relay #(
                 normal_sent <= normal_cache[normal_sending - 2'd1][6:0];
         end
     end
+
+`ifndef SYNTHESIS
+    // The room rule of the fetches is what lets the read pointers skip ahead
+    // while a fetch is in flight, so a refused fetch stops the simulation.
+    always @(posedge clock) begin
+        if (!reset && !empty_queues && fetch_valid && !fetch_late
+                && (fetch_class ? normal_count : priority_count) == 2'd3) begin
+            $display("FATAL %m: fetched entry finds its cache full at %0t", $time);
+            $finish;
+        end
+    end
+`endif
 
     always @(posedge clock) begin
         if (reset || !running) begin
@@ -649,24 +724,26 @@ module neighbor_relay #(
     wire [1:0] priority_dropped = {1'b0, priority_expiring[0]} + {1'b0, priority_expiring[1]};
     wire [1:0] normal_dropped   = {1'b0, normal_expiring[0]} + {1'b0, normal_expiring[1]};
 
-    wire [2:0] priority_lost = {1'b0, priority_dropped}
-                             + {2'd0, priority_expiring[2]}
-                             + {2'd0, fetch_valid && fetch_late && !fetch_class}
-                             + {2'd0, late_hit && urgent}
-                             + {2'd0, priority_to_cache && new_late};
-    wire [2:0] normal_lost   = {1'b0, normal_dropped}
-                             + {2'd0, normal_expiring[2]}
-                             + {2'd0, fetch_valid && fetch_late && fetch_class}
-                             + {2'd0, late_hit && !urgent}
-                             + {2'd0, normal_to_cache && new_late};
+    wire [3:0] priority_lost = {2'd0, priority_dropped}
+                             + priority_skipped
+                             + {3'd0, priority_expiring[2]}
+                             + {3'd0, fetch_valid && fetch_late && !fetch_class}
+                             + {3'd0, late_hit && urgent}
+                             + {3'd0, priority_to_cache && new_late};
+    wire [3:0] normal_lost   = {2'd0, normal_dropped}
+                             + normal_skipped
+                             + {3'd0, normal_expiring[2]}
+                             + {3'd0, fetch_valid && fetch_late && fetch_class}
+                             + {3'd0, late_hit && !urgent}
+                             + {3'd0, normal_to_cache && new_late};
 
     always @(posedge clock) begin
         if (counter_clear) begin
             priority_discards <= 16'd0;
             normal_discards   <= 16'd0;
         end else if (running) begin
-            priority_discards <= priority_discards + {13'd0, priority_lost};
-            normal_discards   <= normal_discards + {13'd0, normal_lost};
+            priority_discards <= priority_discards + {12'd0, priority_lost};
+            normal_discards   <= normal_discards + {12'd0, normal_lost};
         end
     end
 

@@ -948,6 +948,132 @@ def relay_expiring_burst():
     return case(finish(stimulus, (5 * slot) // 6 + 12), doc=relay_expiring_burst.__doc__)
 
 
+def relay_expiring_mass():
+    """Normal edge hits of link 0 in every slot of one deadline; 31 expire together ahead of five waiting hits."""
+    rng = random.Random(13)
+    stimulus = start("barrel")
+    target = 321
+    deadline = target - 1
+    assert deadline % TRAINING_PERIOD == 0
+    used = set()
+
+    def place(slot, frame, energy):
+        assert slot % SLOTS_PER_HEADER and slot_open(frame) <= slot <= slot_last(frame, 28)
+        row = next(row for row in range(16) if (frame, row) not in used)
+        used.add((frame, row))
+        stimulus.add_hit(frame, row, 0, energy, rng.randrange(64), slot=slot)
+
+    # Priority backlog
+    # Priority hits of the newest frame from slot 6 target - 73 on leave 15
+    # queued at superframe target - 6, exactly enough for every hit slot up
+    # to target - 2. One more would expire at target - 1, one less would let
+    # a normal hit out.
+    first_normal = 6 * deadline - 36
+    for slot in range(6 * target - 73, first_normal):
+        if slot % SLOTS_PER_HEADER:
+            place(slot, (5 * slot) // 6, rng.randint(60, 900))
+
+    # Expiring burst
+    # The frames with deadline q are on time and eligible only in the 33
+    # slots from 6 q - 36 to 6 q - 4, one of them a header here. Normal hits
+    # of those frames take all of them but the last, which carries the
+    # priority hit for the single hit slot of the training superframe q.
+    expiring = [frame for frame in range(5 * target - 40, 5 * target) if relay_deadline(frame, 28) == deadline]
+    count = 0
+    for slot in range(first_normal, 6 * deadline - 4):
+        if slot % SLOTS_PER_HEADER == 0:
+            continue
+        frames = [frame for frame in expiring if slot_open(frame) <= slot <= slot_last(frame, 28)]
+        assert -(-(slot + 4) // 6) <= deadline
+        place(slot, frames[count % len(frames)], rng.randint(5, 45))
+        count += 1
+    assert count == 31
+    place(6 * deadline - 4, (5 * (6 * deadline - 4)) // 6, rng.randint(60, 900))
+
+    # Five normal hits of the newest frame, eligible at target
+    waiting = [slot for slot in range(6 * target - 9, 6 * target - 3) if slot % SLOTS_PER_HEADER]
+    for slot in waiting:
+        place(slot, (5 * slot) // 6, rng.randint(5, 45))
+    assert len(waiting) == 5
+    return case(finish(stimulus, (5 * slot) // 6 + 12), doc=relay_expiring_mass.__doc__)
+
+
+def relay_expiring_interleaved():
+    """Edge hits of link 0 whose deadline has just passed alternate with later ones in both queues, runs of 1 to 9."""
+    rng = random.Random(17)
+    stimulus = start("barrel")
+    first = 305
+
+    # Queue orders
+    # Each queue is a list of (deadline, last slot) in order of arrival. A
+    # hit sent at superframe q must be eligible at q, and a hit that expires
+    # at q has deadline q - 1 and must be eligible at q - 1. Superframes
+    # first - 6 to first + 4 send three priority hits each and the later
+    # ones three normal hits, so that no expiring hit is reached in time.
+    def sent(superframe, deadline):
+        return [(deadline, 6 * superframe - 4)]
+
+    def expiring(superframe, count):
+        return [(superframe - 1, 6 * superframe - 10)] * count
+
+    priority = []
+    for superframe in range(first - 6, first):
+        priority += sent(superframe, superframe) * 3
+    priority_runs = ((9, 0, 0), (1, 0, 1), (0, 1, 0), (1, 1, 0), (0, 1, 0))
+    for superframe, runs in zip(range(first, first + 5), priority_runs):
+        for run in runs:
+            priority += expiring(superframe, run) + sent(superframe, superframe)
+
+    # Normal runs of deadlines k and k + 2 in turn, then normal hits alone
+    # from first + 5 on. Superframe first + 10 finds its three hits behind runs
+    # of 2, 5 and 6 hits that have just expired, 13 in all, and leaves two
+    # for the next one.
+    normal = []
+    for k, runs in ((first - 1, (1, 1)), (first, (1, 1, 1))):
+        for number, run in enumerate(runs):
+            deadline = k + 2 * (number % 2)
+            normal += [(deadline, 6 * deadline - 4)] * run
+    normal_runs = ((1, 1, 0), (0, 4, 1), (0, 0, 0), (0, 0, 0), (0, 0, 0), (2, 5, 6, 0, 0))
+    for superframe, runs in zip(range(first + 5, first + 11), normal_runs):
+        for number, run in enumerate(runs):
+            normal += expiring(superframe, run) + sent(superframe, superframe + (number >= 3))
+
+    # Slot order
+    # Each slot takes the head of the queue whose remaining hits fall due
+    # first, in an open frame of the head's deadline.
+    queues = {"priority": priority, "normal": normal}
+    due = {}
+    for name, queue in queues.items():
+        due[name] = [last for _, last in queue]
+        for index in range(len(queue) - 2, -1, -1):
+            due[name][index] = min(due[name][index], due[name][index + 1])
+    heads = {name: 0 for name in queues}
+    used = set()
+    slot = 6 * (first - 6) - 9
+    while any(heads[name] < len(queue) for name, queue in queues.items()):
+        choices = []
+        for name, queue in queues.items():
+            if heads[name] == len(queue):
+                continue
+            deadline, last = queue[heads[name]]
+            assert slot <= last, f"{name} hit {heads[name]} misses slot {last}"
+            frames = [frame for frame in range(5 * deadline - 40, 5 * deadline)
+                      if relay_deadline(frame, 28) == deadline and slot_open(frame) <= slot <= slot_last(frame, 28)
+                      and any((frame, row) not in used for row in range(16))]
+            if frames:
+                choices.append((due[name][heads[name]], name, frames))
+        if choices and slot % SLOTS_PER_HEADER:
+            _, name, frames = min(choices)
+            frame = rng.choice(frames)
+            row = next(row for row in range(16) if (frame, row) not in used)
+            used.add((frame, row))
+            energy = rng.randint(60, 900) if name == "priority" else rng.randint(5, 45)
+            stimulus.add_hit(frame, row, 0, energy, rng.randrange(64), slot=slot)
+            heads[name] += 1
+        slot += 1
+    return case(finish(stimulus, (5 * slot) // 6 + 12), doc=relay_expiring_interleaved.__doc__)
+
+
 # The core reset ends about 64 K frames into the board time, 64 K not a
 # multiple of 5, so that the count loaded by the next sync continues the
 # frame number of the free count modulo 64 but not modulo 5.
@@ -1110,6 +1236,8 @@ def registry():
         "relay_edge_link_lost":      (relay_edge_link_lost, (), "relay"),
         "relay_expiring_queue":      (relay_expiring_queue, (), "relay"),
         "relay_expiring_burst":      (relay_expiring_burst, (), "relay"),
+        "relay_expiring_mass":       (relay_expiring_mass, (), "relay"),
+        "relay_expiring_interleaved": (relay_expiring_interleaved, (), "relay"),
         "relay_restart_after_load":  (relay_restart_after_load, (), "relay"),
         "v6_second_hit_reordered":   (v6_second_hit_reordered, (), "V6"),
     }

@@ -324,6 +324,19 @@ def test_relay_expiring_burst(simulator):
     check("relay_expiring_burst", simulator)
 
 
+def test_relay_expiring_mass(simulator):
+    """Relay: priority hits hold back 31 normal hits, one in every slot of the frames with deadline
+    superframe 320, which expire together; superframe 321 carries three of the five waiting behind."""
+    check("relay_expiring_mass", simulator)
+
+
+def test_relay_expiring_interleaved(simulator):
+    """Relay: in both queues, hits whose deadline has just passed alternate with later ones in runs
+    of 1 to 9 over superframes 305 to 311, and superframe 315 finds its three normal hits behind 13
+    expired ones in runs of 2, 5 and 6; hits, codes and discards match the model."""
+    check("relay_expiring_interleaved", simulator)
+
+
 def test_relay_restart_after_load(simulator):
     """Relay: a core reset whose free count continues the next load modulo 64 but not modulo 5,
     PIN_OFFSET 38 and SEND_WINDOW 25; every edge hit after the flush leaves in its superframe."""

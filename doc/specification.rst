@@ -2574,28 +2574,28 @@ flip-flops.
 
 The stores of one link follow from sections 4.4 and 4.5. A relay queue
 holds at most the edge hits of nine superframes, six per superframe, 54
-entries, so each class gets 128 entries of 36 bits in one block RAM and
-cannot overflow. Frame tables are indexed by the frame modulo 64,
+entries, so each class gets 128 entries of 36 bits in a block RAM of its
+own and cannot overflow. Frame tables are indexed by the frame modulo 64,
 because records name frames from F - 49 to F. The table below lists the
 stores with the form that they take.
 
 .. table:: Stores of one neighbor link
 
-   ======================================  ===========  =================  =============
-   Store                                   Size (bits)  Form               LUT positions
-   ======================================  ===========  =================  =============
-   relay queues, two classes               256 x 36     1 block RAM        0
-   rows seen, superframe and slack         64 x 23      24 DPR16X4         96
-   last sequence number per class          2 x 64 x 8   16 DPR16X4         64
-   queue heads, three per class            6 x 44       flip-flops         --
-   deadline tags of queued entries         2 x 128 x 4  16 DPR16X4         64
-   halo record FIFO                        32 x 36      18 DPR16X4         72
-   halo rows seen                          64 x 16      16 DPR16X4         64
-   superframe hold, capture and records    about 500    flip-flops         --
-   ======================================  ===========  =================  =============
+   ======================================  ============  =================  =============
+   Store                                   Size (bits)   Form               LUT positions
+   ======================================  ============  =================  =============
+   relay queues, one per class             2 x 128 x 36  2 block RAMs       0
+   rows seen, superframe and slack         64 x 23       24 DPR16X4         96
+   last sequence number per class          2 x 64 x 8    16 DPR16X4         64
+   queue heads, three per class            6 x 44        flip-flops         --
+   deadline tags, two copies               4 x 128 x 4   32 DPR16X4         128
+   halo record FIFO                        32 x 36       18 DPR16X4         72
+   halo rows seen                          64 x 16       16 DPR16X4         64
+   superframe hold, capture and records    about 500     flip-flops         --
+   ======================================  ============  =================  =============
 
-The distributed RAMs take 360 positions. The rest is logic, and the
-allocation leaves about 1,440 positions for it per link. The relay must
+The distributed RAMs take 424 positions. The rest is logic, and the
+allocation leaves about 1,380 positions for it per link. The relay must
 choose the hit slots of a superframe one core cycle after the last
 eligible record arrives (section 11), which forces the queue heads into
 flip-flops with a three-way choice, a compaction and an append per
@@ -2605,18 +2605,23 @@ cycle after that. Entries can expire only when a composition moves the
 superframe number on, so no deadline compare is needed in the other
 cycles.
 
-Expired entries of the block RAM are passed over by their deadline tags,
-which are kept in eight banks by sequence number modulo 8. In each cycle
-the read pointer of a class moves to the first entry of its aligned block
-of eight that is live or not yet written, and every entry that it passes
-is counted as discarded. A live entry is fetched only while the cache has
+Expired entries of the block RAMs are passed over by their deadline tags,
+which are kept in eight banks by sequence number modulo 8. One copy of
+the tags is read at the aligned block of eight of the read pointer and a
+second at the block after it, and the compares are registered. In each
+cycle the read pointer of a class moves to the first entry of its block
+that is live or not yet written, and every entry that it passes is
+counted as discarded. A live entry is fetched only while the cache has
 room for it and for every fetch in flight, so no fetch is refused and no
-entry is passed twice. The 54 entries that a queue can hold span at most
-eight blocks, so a class needs at most 8 passing cycles and 3 fetches,
-whose last entry reaches the cache 3 cycles after it is started. With the
-2 cycles in which the sent and expired heads leave, the cache is full
-again within 16 cycles after a composition, and compositions are 20
-cycles apart.
+entry is passed twice. Neither class passes or fetches in the cycle after
+a composition, whose compares still use the old superframe number. The
+54 entries of a queue include the three heads, so at most 51 are in its
+block RAM, and they span at most eight blocks. A class therefore needs at
+most 10 passing cycles (eight blocks, two of them split again by a live
+entry) and 3 fetches. Fetches can start 3 cycles after a composition,
+once the heads that leave are gone, so the last fetch starts at most 15
+cycles after the composition, and its entry is in the cache 3 cycles
+later, 2 cycles before the next composition.
 
 Out of context one link as built is above this allocation and misses
 both clock targets (run record 2026-12-24-relay-defects). The table below

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 NEIGHBOR_RTL := rtl/neighbor/neighbor_timeline.v rtl/neighbor/neighbor_whitening.v rtl/neighbor/neighbor_check.v \
-                rtl/neighbor/neighbor_relay.v rtl/neighbor/neighbor_transmit.v \
+                rtl/neighbor/neighbor_relay_pass.v rtl/neighbor/neighbor_relay.v rtl/neighbor/neighbor_transmit.v \
                 rtl/neighbor/neighbor_receive.v rtl/neighbor/neighbor_halo_fifo.v \
                 rtl/neighbor/neighbor_link.v
 

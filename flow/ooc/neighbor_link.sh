@@ -13,6 +13,7 @@ yosys -q -l "$out/yosys.log" -p "
     read_verilog $root/rtl/neighbor/neighbor_timeline.v
     read_verilog $root/rtl/neighbor/neighbor_whitening.v
     read_verilog $root/rtl/neighbor/neighbor_check.v
+    read_verilog $root/rtl/neighbor/neighbor_relay_pass.v
     read_verilog $root/rtl/neighbor/neighbor_relay.v
     read_verilog $root/rtl/neighbor/neighbor_transmit.v
     read_verilog $root/rtl/neighbor/neighbor_receive.v

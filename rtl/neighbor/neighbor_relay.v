@@ -6,11 +6,11 @@
 `default_nettype none
 
 // Each class (urgent, normal) is one queue in arrival order. Its oldest
-// three entries sit in registers and the rest in a block RAM, so that a hit
-// presented in one cycle can be sent by a composition in the next. Entries
-// past their deadline are dropped from the registers two cycles after each
-// composition, and up to eight a cycle from the block RAM by their deadline
-// tags.
+// three entries sit in registers and the rest in a block RAM of its own, so
+// that a hit presented in one cycle can be sent by a composition in the next.
+// Entries past their deadline are dropped from the registers two cycles
+// after each composition, and up to eight a cycle from the block RAM by their
+// deadline tags.
 //
 // Per frame (index frame mod 64) a table holds the rows already seen, the
 // superframe of the frame and its deadline slack, and smaller tables the last
@@ -247,13 +247,17 @@ module neighbor_relay #(
     reg  [6:0]  priority_read, normal_read;
     reg  [6:0]  priority_sent, normal_sent;
 
-    (* ram_style = "block" *) reg [35:0] queue_memory [0:255];
+    // one block RAM per class, so that both classes fetch in one cycle
+    (* ram_style = "block" *) reg [35:0] priority_memory [0:127];
+    (* ram_style = "block" *) reg [35:0] normal_memory [0:127];
 
     // fetch stages: block RAM read, then output register
-    reg         read_valid,    fetch_valid;
-    reg         read_class,    fetch_class;
-    reg  [6:0]  read_sequence, fetch_sequence;
-    reg  [35:0] read_entry,    fetch_entry;
+    reg         priority_read_valid,    priority_fetch_valid;
+    reg  [6:0]  priority_read_sequence, priority_fetch_sequence;
+    reg  [35:0] priority_read_entry,    priority_fetch_entry;
+    reg         normal_read_valid,      normal_fetch_valid;
+    reg  [6:0]  normal_read_sequence,   normal_fetch_sequence;
+    reg  [35:0] normal_read_entry,      normal_fetch_entry;
 
     // cache: valid, entry 36, sequence 7
     reg  [43:0] priority_cache [0:2];
@@ -361,13 +365,15 @@ module neighbor_relay #(
     integer    mark_position;
     integer    kept;
 
-    wire priority_fetching = (read_valid && !read_class) || (fetch_valid && !fetch_class);
-    wire normal_fetching   = (read_valid && read_class) || (fetch_valid && fetch_class);
+    wire priority_fetching = priority_read_valid || priority_fetch_valid;
+    wire normal_fetching   = normal_read_valid || normal_fetch_valid;
     wire priority_empty = (priority_read == priority_sequence) && !priority_fetching;
     wire normal_empty   = (normal_read == normal_sequence) && !normal_fetching;
     wire priority_to_cache = queued && urgent && priority_empty && priority_count != 2'd3;
     wire normal_to_cache   = queued && !urgent && normal_empty && normal_count != 2'd3;
-    wire fetch_late     = expired({1'b1, fetch_entry, fetch_sequence}, next_number)
+    wire priority_late  = expired({1'b1, priority_fetch_entry, priority_fetch_sequence}, next_number)
+                          && composed_once;
+    wire normal_late    = expired({1'b1, normal_fetch_entry, normal_fetch_sequence}, next_number)
                           && composed_once;
     wire new_late       = expired({1'b1, new_entry, 7'd0}, next_number) && composed_once;
 
@@ -398,14 +404,13 @@ module neighbor_relay #(
         normal_append         = 1'b0;
         priority_append_entry = {1'b1, new_entry, priority_sequence};
         normal_append_entry   = {1'b1, new_entry, normal_sequence};
-        if (fetch_valid && !fetch_late) begin
-            if (!fetch_class) begin
-                priority_append       = 1'b1;
-                priority_append_entry = {1'b1, fetch_entry, fetch_sequence};
-            end else begin
-                normal_append       = 1'b1;
-                normal_append_entry = {1'b1, fetch_entry, fetch_sequence};
-            end
+        if (priority_fetch_valid && !priority_late) begin
+            priority_append       = 1'b1;
+            priority_append_entry = {1'b1, priority_fetch_entry, priority_fetch_sequence};
+        end
+        if (normal_fetch_valid && !normal_late) begin
+            normal_append       = 1'b1;
+            normal_append_entry = {1'b1, normal_fetch_entry, normal_fetch_sequence};
         end
         if (priority_to_cache && !new_late)
             priority_append = 1'b1;
@@ -469,70 +474,43 @@ module neighbor_relay #(
         end
     end
 
-    // Expired entries of the block RAM are passed over by their deadline
-    // tags, which sit in distributed RAM as eight banks by sequence modulo 8.
-    // The aligned block of the read pointer is compared in one cycle, and the
-    // pointer moves to the first entry in it that is live or not yet written.
-    // At most 54 entries are queued, so every expired entry is passed within
-    // 8 blocks and 3 live entries of each class, well inside a superframe.
-    wire       stored = queued && !priority_to_cache && !normal_to_cache;
-    wire [7:0] priority_stop, normal_stop;
+    // Expired entries of the block RAMs are passed over by their deadline
+    // tags, up to eight a cycle. Neither class passes or fetches in the cycle
+    // after a composition, whose compares still use the old number.
+    wire stored     = queued && !priority_to_cache && !normal_to_cache;
+    wire pass_hold  = reset || empty_queues || filling;
 
-    wire priority_end_block = priority_sequence[6:3] == priority_read[6:3]
-                           && priority_sequence[2:0] >= priority_read[2:0];
-    wire normal_end_block   = normal_sequence[6:3] == normal_read[6:3]
-                           && normal_sequence[2:0] >= normal_read[2:0];
-    wire [7:0] priority_end = priority_end_block ? 8'hFF << priority_sequence[2:0] : 8'h00;
-    wire [7:0] normal_end   = normal_end_block ? 8'hFF << normal_sequence[2:0] : 8'h00;
+    wire       priority_skip, normal_skip;
+    wire [6:0] priority_passed, normal_passed;
+    wire [3:0] priority_skipped, normal_skipped;
 
-    genvar bank;
-    generate
-        for (bank = 0; bank < 8; bank = bank + 1) begin : tag_bank
-            (* ram_style = "distributed" *) reg [3:0] priority_tags [0:15];
-            (* ram_style = "distributed" *) reg [3:0] normal_tags [0:15];
+    neighbor_relay_pass priority_pass (
+        .clock    (clock),
+        .hold     (pass_hold),
+        .write    (stored && urgent),
+        .tail     (priority_sequence),
+        .deadline (deadline),
+        .read     (priority_read),
+        .number   (next_number),
+        .armed    (composed_once),
+        .skip     (priority_skip),
+        .passed   (priority_passed),
+        .skipped  (priority_skipped)
+    );
 
-            always @(posedge clock) begin
-                if (stored && urgent && priority_sequence[2:0] == bank)
-                    priority_tags[priority_sequence[6:3]] <= deadline;
-                if (stored && !urgent && normal_sequence[2:0] == bank)
-                    normal_tags[normal_sequence[6:3]] <= deadline;
-            end
-
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [3:0] priority_ahead = priority_tags[priority_read[6:3]] - next_number;
-            wire [3:0] normal_ahead   = normal_tags[normal_read[6:3]] - next_number;
-            /* verilator lint_on UNUSEDSIGNAL */
-
-            assign priority_stop[bank] = !(composed_once && priority_ahead[3]) || priority_end[bank];
-            assign normal_stop[bank]   = !(composed_once && normal_ahead[3]) || normal_end[bank];
-        end
-    endgenerate
-
-    // {none, position} of the first stop at or after a block position
-    function automatic [3:0] first_stop;
-        input [7:0] stop;
-        input [2:0] from;
-        reg   [7:0] masked;
-        integer     bit_position;
-        begin
-            masked     = stop & (8'hFF << from);
-            first_stop = 4'b1000;
-            for (bit_position = 7; bit_position >= 0; bit_position = bit_position - 1)
-                if (masked[bit_position])
-                    first_stop = {1'b0, bit_position[2:0]};
-        end
-    endfunction
-
-    wire [3:0] priority_first   = first_stop(priority_stop, priority_read[2:0]);
-    wire [3:0] normal_first     = first_stop(normal_stop, normal_read[2:0]);
-    wire       priority_skip    = !empty_queues && !reset && !priority_stop[priority_read[2:0]];
-    wire       normal_skip      = !empty_queues && !reset && !normal_stop[normal_read[2:0]];
-    wire [6:0] priority_passed  = priority_first[3] ? {priority_read[6:3] + 4'd1, 3'd0}
-                                                    : {priority_read[6:3], priority_first[2:0]};
-    wire [6:0] normal_passed    = normal_first[3] ? {normal_read[6:3] + 4'd1, 3'd0}
-                                                  : {normal_read[6:3], normal_first[2:0]};
-    wire [3:0] priority_skipped = priority_skip ? priority_first - {1'b0, priority_read[2:0]} : 4'd0;
-    wire [3:0] normal_skipped   = normal_skip ? normal_first - {1'b0, normal_read[2:0]} : 4'd0;
+    neighbor_relay_pass normal_pass (
+        .clock    (clock),
+        .hold     (pass_hold),
+        .write    (stored && !urgent),
+        .tail     (normal_sequence),
+        .deadline (deadline),
+        .read     (normal_read),
+        .number   (next_number),
+        .armed    (composed_once),
+        .skip     (normal_skip),
+        .passed   (normal_passed),
+        .skipped  (normal_skipped)
+    );
 
     // Sequence numbers, block RAM writes and fetches. A live entry is fetched
     // only while its cache has room for it and for every fetch in flight, so
@@ -541,24 +519,29 @@ module neighbor_relay #(
                                + {1'b0, priority_cache[2][43]};
     wire [1:0] normal_held     = {1'b0, normal_cache[0][43]} + {1'b0, normal_cache[1][43]}
                                + {1'b0, normal_cache[2][43]};
-    wire [2:0] priority_claimed = {1'b0, priority_held} + {2'd0, read_valid && !read_class}
-                                + {2'd0, fetch_valid && !fetch_class};
-    wire [2:0] normal_claimed   = {1'b0, normal_held} + {2'd0, read_valid && read_class}
-                                + {2'd0, fetch_valid && fetch_class};
+    wire [2:0] priority_claimed = {1'b0, priority_held} + {2'd0, priority_read_valid}
+                                + {2'd0, priority_fetch_valid};
+    wire [2:0] normal_claimed   = {1'b0, normal_held} + {2'd0, normal_read_valid}
+                                + {2'd0, normal_fetch_valid};
     wire       priority_refill = (priority_read != priority_sequence) && !priority_skip
-                              && priority_claimed < 3'd3;
-    wire       normal_refill   = (normal_read != normal_sequence) && !normal_skip && !priority_refill
-                              && normal_claimed < 3'd3;
-
-    wire [7:0] store_address = urgent ? {1'b0, priority_sequence} : {1'b1, normal_sequence};
-    wire [7:0] fetch_address = priority_refill ? {1'b0, priority_read} : {1'b1, normal_read};
+                              && !filling && priority_claimed < 3'd3;
+    wire       normal_refill   = (normal_read != normal_sequence) && !normal_skip
+                              && !filling && normal_claimed < 3'd3;
 
     always @(posedge clock) begin
-        if (stored)
-            queue_memory[store_address] <= new_entry;
-        if (priority_refill || normal_refill)
-            read_entry <= queue_memory[fetch_address];
-        fetch_entry <= read_entry;
+        if (stored && urgent)
+            priority_memory[priority_sequence] <= new_entry;
+        if (priority_refill)
+            priority_read_entry <= priority_memory[priority_read];
+        priority_fetch_entry <= priority_read_entry;
+    end
+
+    always @(posedge clock) begin
+        if (stored && !urgent)
+            normal_memory[normal_sequence] <= new_entry;
+        if (normal_refill)
+            normal_read_entry <= normal_memory[normal_read];
+        normal_fetch_entry <= normal_read_entry;
     end
 
     always @(posedge clock) begin
@@ -569,15 +552,19 @@ module neighbor_relay #(
             normal_read       <= 7'd0;
             priority_sent     <= 7'd127;
             normal_sent       <= 7'd127;
-            read_valid        <= 1'b0;
-            fetch_valid       <= 1'b0;
+            priority_read_valid  <= 1'b0;
+            priority_fetch_valid <= 1'b0;
+            normal_read_valid    <= 1'b0;
+            normal_fetch_valid   <= 1'b0;
         end else if (empty_queues) begin
             priority_read <= priority_sequence;
             normal_read   <= normal_sequence;
             priority_sent <= priority_sequence - 7'd1;
             normal_sent   <= normal_sequence - 7'd1;
-            read_valid    <= 1'b0;
-            fetch_valid   <= 1'b0;
+            priority_read_valid  <= 1'b0;
+            priority_fetch_valid <= 1'b0;
+            normal_read_valid    <= 1'b0;
+            normal_fetch_valid   <= 1'b0;
         end else begin
             if (queued && urgent) begin
                 priority_sequence <= priority_sequence + 7'd1;
@@ -590,18 +577,19 @@ module neighbor_relay #(
                     normal_read <= normal_read + 7'd1;
             end
 
-            read_valid     <= priority_refill || normal_refill;
-            fetch_valid    <= read_valid;
-            fetch_class    <= read_class;
-            fetch_sequence <= read_sequence;
+            priority_read_valid     <= priority_refill;
+            priority_fetch_valid    <= priority_read_valid;
+            priority_fetch_sequence <= priority_read_sequence;
+            normal_read_valid       <= normal_refill;
+            normal_fetch_valid      <= normal_read_valid;
+            normal_fetch_sequence   <= normal_read_sequence;
             if (priority_refill) begin
-                read_class    <= 1'b0;
-                read_sequence <= priority_read;
-                priority_read <= priority_read + 7'd1;
-            end else if (normal_refill) begin
-                read_class    <= 1'b1;
-                read_sequence <= normal_read;
-                normal_read   <= normal_read + 7'd1;
+                priority_read_sequence <= priority_read;
+                priority_read          <= priority_read + 7'd1;
+            end
+            if (normal_refill) begin
+                normal_read_sequence <= normal_read;
+                normal_read          <= normal_read + 7'd1;
             end
             if (priority_skip)
                 priority_read <= priority_passed;
@@ -619,8 +607,8 @@ module neighbor_relay #(
     // The room rule of the fetches is what lets the read pointers skip ahead
     // while a fetch is in flight, so a refused fetch stops the simulation.
     always @(posedge clock) begin
-        if (!reset && !empty_queues && fetch_valid && !fetch_late
-                && (fetch_class ? normal_count : priority_count) == 2'd3) begin
+        if (!reset && !empty_queues && ((priority_fetch_valid && !priority_late && priority_count == 2'd3)
+                || (normal_fetch_valid && !normal_late && normal_count == 2'd3))) begin
             $display("FATAL %m: fetched entry finds its cache full at %0t", $time);
             $finish;
         end
@@ -727,27 +715,38 @@ module neighbor_relay #(
     wire [3:0] priority_lost = {2'd0, priority_dropped}
                              + priority_skipped
                              + {3'd0, priority_expiring[2]}
-                             + {3'd0, fetch_valid && fetch_late && !fetch_class}
+                             + {3'd0, priority_fetch_valid && priority_late}
                              + {3'd0, late_hit && urgent}
                              + {3'd0, priority_to_cache && new_late};
     wire [3:0] normal_lost   = {2'd0, normal_dropped}
                              + normal_skipped
                              + {3'd0, normal_expiring[2]}
-                             + {3'd0, fetch_valid && fetch_late && fetch_class}
+                             + {3'd0, normal_fetch_valid && normal_late}
                              + {3'd0, late_hit && !urgent}
                              + {3'd0, normal_to_cache && new_late};
 
+    // the sums are registered to keep the record path off the counters
+    reg [3:0] priority_lost_sum, normal_lost_sum;
+
     always @(posedge clock) begin
+        priority_lost_sum <= 4'd0;
+        normal_lost_sum   <= 4'd0;
+        if (running) begin
+            priority_lost_sum <= priority_lost;
+            normal_lost_sum   <= normal_lost;
+        end
         if (counter_clear) begin
             priority_discards <= 16'd0;
             normal_discards   <= 16'd0;
-        end else if (running) begin
-            priority_discards <= priority_discards + {12'd0, priority_lost};
-            normal_discards   <= normal_discards + {12'd0, normal_lost};
+        end else begin
+            priority_discards <= priority_discards + {12'd0, priority_lost_sum};
+            normal_discards   <= normal_discards + {12'd0, normal_lost_sum};
         end
     end
 
     initial begin
+        priority_lost_sum = 4'd0;
+        normal_lost_sum   = 4'd0;
         priority_discards = 16'd0;
         normal_discards   = 16'd0;
     end

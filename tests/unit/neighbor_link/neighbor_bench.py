@@ -33,6 +33,7 @@ SOURCES = [
     ROOT / "rtl" / "neighbor" / "neighbor_timeline.v",
     ROOT / "rtl" / "neighbor" / "neighbor_whitening.v",
     ROOT / "rtl" / "neighbor" / "neighbor_check.v",
+    ROOT / "rtl" / "neighbor" / "neighbor_relay_pass.v",
     ROOT / "rtl" / "neighbor" / "neighbor_relay.v",
     ROOT / "rtl" / "neighbor" / "neighbor_transmit.v",
     ROOT / "rtl" / "neighbor" / "neighbor_receive.v",

@@ -2624,7 +2624,7 @@ cycles after the composition, and its entry is in the cache 3 cycles
 later, 2 cycles before the next composition.
 
 Out of context one link as built is above this allocation and misses
-both clock targets (run record 2026-12-24-relay-defects). The table below
+both clock targets (run record 2026-12-24-relay-pass). The table below
 gives the last build, on three placement seeds.
 
 .. table:: One neighbor link out of context
@@ -2632,12 +2632,12 @@ gives the last build, on three placement seeds.
    ==========================  ========================  ==========
    Quantity                    Measured                  Target
    ==========================  ========================  ==========
-   LUT positions               4,613                     1,800
-   Flip-flops                  2,061                     1,500
-   ``DPR16X4``                 74                        --
-   Block RAMs                  1                         2
-   ``core_clock`` (MHz)        128.60, 125.71, 122.99    167
-   ``link_clock`` (MHz)        172.38, 175.07, 160.21    200
+   LUT positions               5,061                     1,800
+   Flip-flops                  2,180                     1,500
+   ``DPR16X4``                 106                       --
+   Block RAMs                  2                         2
+   ``core_clock`` (MHz)        125.82, 127.60, 127.23    167
+   ``link_clock`` (MHz)        172.00, 179.89, 178.03    200
    ==========================  ========================  ==========
 
 15.4 Map builder and map store

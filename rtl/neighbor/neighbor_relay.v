@@ -484,34 +484,6 @@ module neighbor_relay #(
     wire [6:0] priority_passed, normal_passed;
     wire [3:0] priority_skipped, normal_skipped;
 
-    neighbor_relay_pass priority_pass (
-        .clock    (clock),
-        .hold     (pass_hold),
-        .write    (stored && urgent),
-        .tail     (priority_sequence),
-        .deadline (deadline),
-        .read     (priority_read),
-        .number   (next_number),
-        .armed    (composed_once),
-        .skip     (priority_skip),
-        .passed   (priority_passed),
-        .skipped  (priority_skipped)
-    );
-
-    neighbor_relay_pass normal_pass (
-        .clock    (clock),
-        .hold     (pass_hold),
-        .write    (stored && !urgent),
-        .tail     (normal_sequence),
-        .deadline (deadline),
-        .read     (normal_read),
-        .number   (next_number),
-        .armed    (composed_once),
-        .skip     (normal_skip),
-        .passed   (normal_passed),
-        .skipped  (normal_skipped)
-    );
-
     // Sequence numbers, block RAM writes and fetches. A live entry is fetched
     // only while its cache has room for it and for every fetch in flight, so
     // a fetched entry is never refused.
@@ -527,6 +499,38 @@ module neighbor_relay #(
                               && !filling && priority_claimed < 3'd3;
     wire       normal_refill   = (normal_read != normal_sequence) && !normal_skip
                               && !filling && normal_claimed < 3'd3;
+
+    neighbor_relay_pass priority_pass (
+        .clock    (clock),
+        .hold     (pass_hold),
+        .jump     (reset || empty_queues),
+        .step     (priority_refill || priority_to_cache),
+        .write    (stored && urgent),
+        .tail     (priority_sequence),
+        .deadline (deadline),
+        .read     (priority_read),
+        .number   (next_number),
+        .armed    (composed_once),
+        .skip     (priority_skip),
+        .passed   (priority_passed),
+        .skipped  (priority_skipped)
+    );
+
+    neighbor_relay_pass normal_pass (
+        .clock    (clock),
+        .hold     (pass_hold),
+        .jump     (reset || empty_queues),
+        .step     (normal_refill || normal_to_cache),
+        .write    (stored && !urgent),
+        .tail     (normal_sequence),
+        .deadline (deadline),
+        .read     (normal_read),
+        .number   (next_number),
+        .armed    (composed_once),
+        .skip     (normal_skip),
+        .passed   (normal_passed),
+        .skipped  (normal_skipped)
+    );
 
     always @(posedge clock) begin
         if (stored && urgent)

@@ -9,11 +9,14 @@
 // Each cycle one copy reads the aligned block of the read pointer and the
 // other the block after it, and both compares are registered. The pointer
 // moves by at most one block a cycle, so one of the two is its block in the
-// next cycle. After a jump of the pointer neither matches, and nothing is
-// passed for a cycle.
+// next cycle. Entries from the tail on are registered as live, which also
+// covers the entry written in the cycle of the compare. After a jump of the
+// pointer nothing is passed for a cycle.
 module neighbor_relay_pass (
     input  wire       clock,
     input  wire       hold,
+    input  wire       jump,
+    input  wire       step,
     input  wire       write,
     input  wire [6:0] tail,
     input  wire [3:0] deadline,
@@ -22,19 +25,19 @@ module neighbor_relay_pass (
     input  wire       armed,
     output wire       skip,
     output wire [6:0] passed,
-    output reg  [3:0] skipped
+    output wire [3:0] skipped
 );
 
-    // compares of the last cycle
-    reg  [3:0] block;
-    reg  [3:0] block_after;
+    // compares of the last cycle, and which block the pointer is in now
     reg  [7:0] block_expired;
     reg  [7:0] after_expired;
+    reg        in_block;
+    reg        in_after;
 
     wire [3:0] read_block = read[6:3];
-    wire [7:0] expired_now;
-    wire       write_this  = write && tail[6:3] == read_block;
-    wire       write_after = write && tail[6:3] == read_block + 4'd1;
+    wire       tail_here  = tail[6:3] == read_block && tail[2:0] >= read[2:0];
+    wire       tail_after = tail[6:3] == read_block + 4'd1;
+    wire [7:0] from_tail  = 8'hFF << tail[2:0];
 
     genvar bank;
     generate
@@ -54,28 +57,17 @@ module neighbor_relay_pass (
             wire [3:0] after_ahead = after_tags[read_block + 4'd1] - number;
             /* verilator lint_on UNUSEDSIGNAL */
 
-            // the entry written in this cycle is read old, and is live
-            wire fresh_this  = write_this && tail[2:0] == bank;
-            wire fresh_after = write_after && tail[2:0] == bank;
+            wire unwritten_this  = tail_here && from_tail[bank];
+            wire unwritten_after = tail_here || (tail_after && from_tail[bank]);
 
             always @(posedge clock) begin
-                block_expired[bank] <= armed && this_ahead[3] && !fresh_this;
-                after_expired[bank] <= armed && after_ahead[3] && !fresh_after;
+                block_expired[bank] <= armed && this_ahead[3] && !unwritten_this;
+                after_expired[bank] <= armed && after_ahead[3] && !unwritten_after;
             end
-
-            assign expired_now[bank] = (read_block == block) ? block_expired[bank]
-                                     : (read_block == block_after) ? after_expired[bank] : 1'b0;
         end
     endgenerate
 
-    always @(posedge clock) begin
-        block       <= read_block;
-        block_after <= read_block + 4'd1;
-    end
-
-    // entries from the tail on are not written yet
-    wire       end_block = tail[6:3] == read_block && tail[2:0] >= read[2:0];
-    wire [7:0] stop      = ~expired_now | (end_block ? 8'hFF << tail[2:0] : 8'h00);
+    wire [7:0] stop = ~((in_block ? block_expired : 8'h00) | (in_after ? after_expired : 8'h00));
 
     // first stop at or after the pointer, 8 if none
     reg  [7:0] masked;
@@ -93,10 +85,31 @@ module neighbor_relay_pass (
     assign skip   = !hold && !stop[read[2:0]];
     assign passed = first[3] ? {read_block + 4'd1, 3'd0} : {read_block, first[2:0]};
 
-    always @(posedge clock)
-        skipped <= skip ? first - {1'b0, read[2:0]} : 4'd0;
+    wire crossing = (skip && first[3]) || (step && read[2:0] == 3'd7);
 
-    initial skipped = 4'd0;
+    always @(posedge clock) begin
+        in_block <= !jump && !crossing;
+        in_after <= !jump && crossing;
+    end
+
+    // count of the entries passed, a cycle late
+    reg       passing;
+    reg [3:0] passed_first;
+    reg [2:0] passed_from;
+
+    always @(posedge clock) begin
+        passing      <= skip;
+        passed_first <= first;
+        passed_from  <= read[2:0];
+    end
+
+    assign skipped = passing ? passed_first - {1'b0, passed_from} : 4'd0;
+
+    initial begin
+        in_block = 1'b0;
+        in_after = 1'b0;
+        passing  = 1'b0;
+    end
 
 endmodule
 

@@ -262,10 +262,10 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    (endcap), on the window memory read into the window test and the edge
    compares; the map store 145.60 to 154.32 MHz (endcap, seeds 1 to 5)
    on the write paths of its halo code tables (run record
-   2026-12-24-map-kept-hits); the neighbor link 122.99 to 128.60 MHz on the core clock and
-   160.21 to 175.07 MHz on the link clock, on the relay's cache inputs
-   and the receiver's alignment search (run record
-   2026-12-24-relay-defects); the eight digitizer links in one netlist
+   2026-12-24-map-kept-hits); the neighbor link 125.82 to 127.60 MHz on the core clock and
+   172.00 to 179.89 MHz on the link clock, on the relay's cache inputs
+   and queue pass and the receiver's alignment search (run record
+   2026-12-24-relay-pass); the eight digitizer links in one netlist
    186.19 to 196.35 MHz on the link clock, on the shared search signals
    (one link alone 207.00 to 220.12); the readout 143.62 to 152.77 MHz (run record
    2026-12-24-readout-history-loss);
@@ -380,12 +380,13 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     digitizer link bench keeps `SEND_WINDOW` and `PIN_OFFSET` fixed
     within a run, so a change of either is never compared, and a send
     window of 0 lies outside the proof of the lock-frame validity rule.
-21. **Neighbor link.** Discards past their deadline are counted right
-    after the composition of *q*, not at *q* + 1. The queue refill fetches
-    one entry per cycle for both classes together, so more than 12 expired
-    entries ahead of the next sendable one between two compositions leave
-    too few entries for the next composition (`relay_expiring_queue` has
-    nine, run record 2026-12-24-relay-defects). Queue heads are checked
+21. **Neighbor link.** Discards past their deadline are counted two to
+    four cycles after the composition of *q*, not at *q* + 1. The queue
+    refill passes expired entries eight a cycle, and the specification's
+    bound of 15 cycles for a full queue is worked out by hand in section
+    15.3, not checked by a proof. The largest burst that the cases reach
+    is 31 entries expiring at one composition (`relay_expiring_mass`, run
+    record 2026-12-24-relay-pass). Queue heads are checked
     for expiry only after a composition. The codes cross into the link
     domain as a held value sampled 21 link cycles after their load,
     covered by a testbench assertion only. The all-3 rule needs the link

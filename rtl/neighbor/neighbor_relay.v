@@ -6,10 +6,11 @@
 `default_nettype none
 
 // Each class (urgent, normal) is one queue in arrival order. Its oldest
-// three entries sit in registers and the rest in a block RAM, so that a hit
-// presented in one cycle can be sent by a composition in the next. Entries
-// past their deadline are dropped from the registers two cycles after each
-// composition and from the block RAM as it refills them, one entry per cycle.
+// three entries sit in registers and the rest in a block RAM of its own, so
+// that a hit presented in one cycle can be sent by a composition in the next.
+// Entries past their deadline are dropped from the registers two cycles
+// after each composition, and up to eight a cycle from the block RAM by their
+// deadline tags.
 //
 // Per frame (index frame mod 64) a table holds the rows already seen, the
 // superframe of the frame and its deadline slack, and smaller tables the last
@@ -246,13 +247,17 @@ module neighbor_relay #(
     reg  [6:0]  priority_read, normal_read;
     reg  [6:0]  priority_sent, normal_sent;
 
-    (* ram_style = "block" *) reg [35:0] queue_memory [0:255];
+    // one block RAM per class, so that both classes fetch in one cycle
+    (* ram_style = "block" *) reg [35:0] priority_memory [0:127];
+    (* ram_style = "block" *) reg [35:0] normal_memory [0:127];
 
     // fetch stages: block RAM read, then output register
-    reg         read_valid,    fetch_valid;
-    reg         read_class,    fetch_class;
-    reg  [6:0]  read_sequence, fetch_sequence;
-    reg  [35:0] read_entry,    fetch_entry;
+    reg         priority_read_valid,    priority_fetch_valid;
+    reg  [6:0]  priority_read_sequence, priority_fetch_sequence;
+    reg  [35:0] priority_read_entry,    priority_fetch_entry;
+    reg         normal_read_valid,      normal_fetch_valid;
+    reg  [6:0]  normal_read_sequence,   normal_fetch_sequence;
+    reg  [35:0] normal_read_entry,      normal_fetch_entry;
 
     // cache: valid, entry 36, sequence 7
     reg  [43:0] priority_cache [0:2];
@@ -360,13 +365,15 @@ module neighbor_relay #(
     integer    mark_position;
     integer    kept;
 
-    wire priority_fetching = (read_valid && !read_class) || (fetch_valid && !fetch_class);
-    wire normal_fetching   = (read_valid && read_class) || (fetch_valid && fetch_class);
+    wire priority_fetching = priority_read_valid || priority_fetch_valid;
+    wire normal_fetching   = normal_read_valid || normal_fetch_valid;
     wire priority_empty = (priority_read == priority_sequence) && !priority_fetching;
     wire normal_empty   = (normal_read == normal_sequence) && !normal_fetching;
     wire priority_to_cache = queued && urgent && priority_empty && priority_count != 2'd3;
     wire normal_to_cache   = queued && !urgent && normal_empty && normal_count != 2'd3;
-    wire fetch_late     = expired({1'b1, fetch_entry, fetch_sequence}, next_number)
+    wire priority_late  = expired({1'b1, priority_fetch_entry, priority_fetch_sequence}, next_number)
+                          && composed_once;
+    wire normal_late    = expired({1'b1, normal_fetch_entry, normal_fetch_sequence}, next_number)
                           && composed_once;
     wire new_late       = expired({1'b1, new_entry, 7'd0}, next_number) && composed_once;
 
@@ -397,14 +404,13 @@ module neighbor_relay #(
         normal_append         = 1'b0;
         priority_append_entry = {1'b1, new_entry, priority_sequence};
         normal_append_entry   = {1'b1, new_entry, normal_sequence};
-        if (fetch_valid && !fetch_late) begin
-            if (!fetch_class) begin
-                priority_append       = 1'b1;
-                priority_append_entry = {1'b1, fetch_entry, fetch_sequence};
-            end else begin
-                normal_append       = 1'b1;
-                normal_append_entry = {1'b1, fetch_entry, fetch_sequence};
-            end
+        if (priority_fetch_valid && !priority_late) begin
+            priority_append       = 1'b1;
+            priority_append_entry = {1'b1, priority_fetch_entry, priority_fetch_sequence};
+        end
+        if (normal_fetch_valid && !normal_late) begin
+            normal_append       = 1'b1;
+            normal_append_entry = {1'b1, normal_fetch_entry, normal_fetch_sequence};
         end
         if (priority_to_cache && !new_late)
             priority_append = 1'b1;
@@ -468,34 +474,78 @@ module neighbor_relay #(
         end
     end
 
-    // Sequence numbers, block RAM writes and fetches. A fetch is started in
-    // every cycle in which the cache of its class has room, whatever is in
-    // flight, so that expired entries leave at one per cycle. A fetched entry
-    // that is not expired and finds its cache full is fetched again later:
-    // the read pointer goes back to it and the younger fetch of its class in
-    // flight is dropped. Entries removed in this cycle are not counted, so a
-    // refill after a removal starts a cycle later, which keeps the count off
-    // the compaction path.
+    // Expired entries of the block RAMs are passed over by their deadline
+    // tags, up to eight a cycle. Neither class passes or fetches in the cycle
+    // after a composition, whose compares still use the old number.
+    wire stored     = queued && !priority_to_cache && !normal_to_cache;
+    wire pass_hold  = reset || empty_queues || filling;
+
+    wire       priority_skip, normal_skip;
+    wire [6:0] priority_passed, normal_passed;
+    wire [3:0] priority_skipped, normal_skipped;
+
+    // Sequence numbers, block RAM writes and fetches. A live entry is fetched
+    // only while its cache has room for it and for every fetch in flight, so
+    // a fetched entry is never refused.
     wire [1:0] priority_held   = {1'b0, priority_cache[0][43]} + {1'b0, priority_cache[1][43]}
                                + {1'b0, priority_cache[2][43]};
     wire [1:0] normal_held     = {1'b0, normal_cache[0][43]} + {1'b0, normal_cache[1][43]}
                                + {1'b0, normal_cache[2][43]};
-    wire       priority_refill = (priority_read != priority_sequence) && (priority_held != 2'd3);
-    wire       normal_refill   = (normal_read != normal_sequence) && !priority_refill
-                              && (normal_held != 2'd3);
-    wire       priority_rewind = fetch_valid && !fetch_class && !fetch_late && priority_count == 2'd3;
-    wire       normal_rewind   = fetch_valid && fetch_class && !fetch_late && normal_count == 2'd3;
-    wire       read_dropped    = read_class ? normal_rewind : priority_rewind;
+    wire [2:0] priority_claimed = {1'b0, priority_held} + {2'd0, priority_read_valid}
+                                + {2'd0, priority_fetch_valid};
+    wire [2:0] normal_claimed   = {1'b0, normal_held} + {2'd0, normal_read_valid}
+                                + {2'd0, normal_fetch_valid};
+    wire       priority_refill = (priority_read != priority_sequence) && !priority_skip
+                              && !filling && priority_claimed < 3'd3;
+    wire       normal_refill   = (normal_read != normal_sequence) && !normal_skip
+                              && !filling && normal_claimed < 3'd3;
 
-    wire [7:0] store_address = urgent ? {1'b0, priority_sequence} : {1'b1, normal_sequence};
-    wire [7:0] fetch_address = priority_refill ? {1'b0, priority_read} : {1'b1, normal_read};
+    neighbor_relay_pass priority_pass (
+        .clock    (clock),
+        .hold     (pass_hold),
+        .jump     (reset || empty_queues),
+        .step     (priority_refill || priority_to_cache),
+        .write    (stored && urgent),
+        .tail     (priority_sequence),
+        .deadline (deadline),
+        .read     (priority_read),
+        .number   (next_number),
+        .armed    (composed_once),
+        .skip     (priority_skip),
+        .passed   (priority_passed),
+        .skipped  (priority_skipped)
+    );
+
+    neighbor_relay_pass normal_pass (
+        .clock    (clock),
+        .hold     (pass_hold),
+        .jump     (reset || empty_queues),
+        .step     (normal_refill || normal_to_cache),
+        .write    (stored && !urgent),
+        .tail     (normal_sequence),
+        .deadline (deadline),
+        .read     (normal_read),
+        .number   (next_number),
+        .armed    (composed_once),
+        .skip     (normal_skip),
+        .passed   (normal_passed),
+        .skipped  (normal_skipped)
+    );
 
     always @(posedge clock) begin
-        if (queued && !priority_to_cache && !normal_to_cache)
-            queue_memory[store_address] <= new_entry;
-        if (priority_refill || normal_refill)
-            read_entry <= queue_memory[fetch_address];
-        fetch_entry <= read_entry;
+        if (stored && urgent)
+            priority_memory[priority_sequence] <= new_entry;
+        if (priority_refill)
+            priority_read_entry <= priority_memory[priority_read];
+        priority_fetch_entry <= priority_read_entry;
+    end
+
+    always @(posedge clock) begin
+        if (stored && !urgent)
+            normal_memory[normal_sequence] <= new_entry;
+        if (normal_refill)
+            normal_read_entry <= normal_memory[normal_read];
+        normal_fetch_entry <= normal_read_entry;
     end
 
     always @(posedge clock) begin
@@ -506,15 +556,19 @@ module neighbor_relay #(
             normal_read       <= 7'd0;
             priority_sent     <= 7'd127;
             normal_sent       <= 7'd127;
-            read_valid        <= 1'b0;
-            fetch_valid       <= 1'b0;
+            priority_read_valid  <= 1'b0;
+            priority_fetch_valid <= 1'b0;
+            normal_read_valid    <= 1'b0;
+            normal_fetch_valid   <= 1'b0;
         end else if (empty_queues) begin
             priority_read <= priority_sequence;
             normal_read   <= normal_sequence;
             priority_sent <= priority_sequence - 7'd1;
             normal_sent   <= normal_sequence - 7'd1;
-            read_valid    <= 1'b0;
-            fetch_valid   <= 1'b0;
+            priority_read_valid  <= 1'b0;
+            priority_fetch_valid <= 1'b0;
+            normal_read_valid    <= 1'b0;
+            normal_fetch_valid   <= 1'b0;
         end else begin
             if (queued && urgent) begin
                 priority_sequence <= priority_sequence + 7'd1;
@@ -527,23 +581,24 @@ module neighbor_relay #(
                     normal_read <= normal_read + 7'd1;
             end
 
-            read_valid     <= (priority_refill && !priority_rewind) || (normal_refill && !normal_rewind);
-            fetch_valid    <= read_valid && !read_dropped;
-            fetch_class    <= read_class;
-            fetch_sequence <= read_sequence;
+            priority_read_valid     <= priority_refill;
+            priority_fetch_valid    <= priority_read_valid;
+            priority_fetch_sequence <= priority_read_sequence;
+            normal_read_valid       <= normal_refill;
+            normal_fetch_valid      <= normal_read_valid;
+            normal_fetch_sequence   <= normal_read_sequence;
             if (priority_refill) begin
-                read_class    <= 1'b0;
-                read_sequence <= priority_read;
-                priority_read <= priority_read + 7'd1;
-            end else if (normal_refill) begin
-                read_class    <= 1'b1;
-                read_sequence <= normal_read;
-                normal_read   <= normal_read + 7'd1;
+                priority_read_sequence <= priority_read;
+                priority_read          <= priority_read + 7'd1;
             end
-            if (priority_rewind)
-                priority_read <= fetch_sequence;
-            if (normal_rewind)
-                normal_read <= fetch_sequence;
+            if (normal_refill) begin
+                normal_read_sequence <= normal_read;
+                normal_read          <= normal_read + 7'd1;
+            end
+            if (priority_skip)
+                priority_read <= priority_passed;
+            if (normal_skip)
+                normal_read <= normal_passed;
 
             if (filling && priority_sending != 2'd0)
                 priority_sent <= priority_cache[priority_sending - 2'd1][6:0];
@@ -551,6 +606,18 @@ module neighbor_relay #(
                 normal_sent <= normal_cache[normal_sending - 2'd1][6:0];
         end
     end
+
+`ifndef SYNTHESIS
+    // The room rule of the fetches is what lets the read pointers skip ahead
+    // while a fetch is in flight, so a refused fetch stops the simulation.
+    always @(posedge clock) begin
+        if (!reset && !empty_queues && ((priority_fetch_valid && !priority_late && priority_count == 2'd3)
+                || (normal_fetch_valid && !normal_late && normal_count == 2'd3))) begin
+            $display("FATAL %m: fetched entry finds its cache full at %0t", $time);
+            $finish;
+        end
+    end
+`endif
 
     always @(posedge clock) begin
         if (reset || !running) begin
@@ -649,28 +716,41 @@ module neighbor_relay #(
     wire [1:0] priority_dropped = {1'b0, priority_expiring[0]} + {1'b0, priority_expiring[1]};
     wire [1:0] normal_dropped   = {1'b0, normal_expiring[0]} + {1'b0, normal_expiring[1]};
 
-    wire [2:0] priority_lost = {1'b0, priority_dropped}
-                             + {2'd0, priority_expiring[2]}
-                             + {2'd0, fetch_valid && fetch_late && !fetch_class}
-                             + {2'd0, late_hit && urgent}
-                             + {2'd0, priority_to_cache && new_late};
-    wire [2:0] normal_lost   = {1'b0, normal_dropped}
-                             + {2'd0, normal_expiring[2]}
-                             + {2'd0, fetch_valid && fetch_late && fetch_class}
-                             + {2'd0, late_hit && !urgent}
-                             + {2'd0, normal_to_cache && new_late};
+    wire [3:0] priority_lost = {2'd0, priority_dropped}
+                             + priority_skipped
+                             + {3'd0, priority_expiring[2]}
+                             + {3'd0, priority_fetch_valid && priority_late}
+                             + {3'd0, late_hit && urgent}
+                             + {3'd0, priority_to_cache && new_late};
+    wire [3:0] normal_lost   = {2'd0, normal_dropped}
+                             + normal_skipped
+                             + {3'd0, normal_expiring[2]}
+                             + {3'd0, normal_fetch_valid && normal_late}
+                             + {3'd0, late_hit && !urgent}
+                             + {3'd0, normal_to_cache && new_late};
+
+    // the sums are registered to keep the record path off the counters
+    reg [3:0] priority_lost_sum, normal_lost_sum;
 
     always @(posedge clock) begin
+        priority_lost_sum <= 4'd0;
+        normal_lost_sum   <= 4'd0;
+        if (running) begin
+            priority_lost_sum <= priority_lost;
+            normal_lost_sum   <= normal_lost;
+        end
         if (counter_clear) begin
             priority_discards <= 16'd0;
             normal_discards   <= 16'd0;
-        end else if (running) begin
-            priority_discards <= priority_discards + {13'd0, priority_lost};
-            normal_discards   <= normal_discards + {13'd0, normal_lost};
+        end else begin
+            priority_discards <= priority_discards + {12'd0, priority_lost_sum};
+            normal_discards   <= normal_discards + {12'd0, normal_lost_sum};
         end
     end
 
     initial begin
+        priority_lost_sum = 4'd0;
+        normal_lost_sum   = 4'd0;
         priority_discards = 16'd0;
         normal_discards   = 16'd0;
     end

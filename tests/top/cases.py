@@ -1074,6 +1074,136 @@ def relay_expiring_interleaved():
     return case(finish(stimulus, (5 * slot) // 6 + 12), doc=relay_expiring_interleaved.__doc__)
 
 
+def relay_expiry(hits, send_window, priority_min, last):
+    """Entries of each class that every composition discards as expired, {(superframe, class): count}."""
+    hits = sorted(hits)
+    queues = {"priority": [], "normal": []}
+    expired = {}
+    taken = 0
+    for superframe in range(-(-(hits[0][0] + 4) // 6), last + 1):
+        while taken < len(hits) and -(-(hits[taken][0] + 4) // 6) <= superframe:
+            slot, frame, energy = hits[taken]
+            queues["priority" if energy >= priority_min else "normal"].append(relay_deadline(frame, send_window))
+            taken += 1
+        for kind, queue in queues.items():
+            expired[superframe, kind] = sum(deadline < superframe for deadline in queue)
+            queues[kind] = [deadline for deadline in queue if deadline >= superframe]
+        room = 1 if superframe % TRAINING_PERIOD == 0 else 3
+        for kind in ("priority", "normal"):
+            sent = min(room, len(queues[kind]))
+            queues[kind] = queues[kind][sent:]
+            room -= sent
+    return expired
+
+
+def relay_random_stimulus(image, seed):
+    """(stimulus, send window, priority level, edge hits of each side as (slot, frame, energy))."""
+    rng = random.Random(f"relay_random_{image}_{seed}")
+    # Below a send window of 12 the frames of one deadline are open for
+    # fewer than 14 slots, too few for a run of expiring entries to span
+    # more than one tag block.
+    send_window = rng.randint(12, 28)
+    priority_min = rng.randint(20, 1200)
+    stimulus = start(image, SEND_WINDOW=send_window, RELAY_PRIORITY_MIN=priority_min, SEED_THRESHOLD=priority_min)
+    geometry = stimulus.geometry
+    first_slot = slot_open(FIRST_FRAME)
+    last_slot = first_slot + 6 * rng.randint(60, 100)
+
+    def window(slot):
+        eligible = -(-(slot + 4) // 6)
+        newest = (5 * slot) // 6
+        return [frame for frame in range(max(FIRST_FRAME, newest - 40), newest + 1)
+                if relay_deadline(frame, send_window) >= eligible]
+
+    # Frame weights
+    # Uniform, toward the oldest or the newest frame of the window, or
+    # toward the frames of one deadline, so that they gather a run of
+    # entries that expire together.
+    def weights(frames, mode, target):
+        if mode == "oldest":
+            return [(len(frames) - number) ** 2 for number in range(len(frames))]
+        if mode == "newest":
+            return [(number + 1) ** 2 for number in range(len(frames))]
+        if mode == "deadline":
+            return [200 if relay_deadline(frame, send_window) == target else 1 for frame in frames]
+        return [1] * len(frames)
+
+    def energy(priority):
+        if priority:
+            return rng.choice((priority_min, rng.randint(priority_min, min(8191, 4 * priority_min))))
+        return rng.choice((priority_min - 1, rng.randint(1, priority_min - 1)))
+
+    def share():
+        return rng.choice((rng.random(), rng.uniform(0, 0.15), rng.uniform(0.85, 1)))
+
+    # Tower times keep 64 counts between hits of one tower in adjacent frames
+    times = {}
+
+    def free_times(column, frame, row):
+        if (column, frame, row) in times:
+            return None
+        low = times.get((column, frame - 1, row), 0)
+        high = times.get((column, frame + 1, row), 63)
+        return (low, high) if low <= high else None
+
+    # Bursts and pauses
+    # A deadline burst first sends hits of the newest frames, which queue
+    # ahead of the frames of its target deadline and hold them back.
+    edge_hits = {}
+    for side in (0, 1):
+        column = geometry.edge_column(side)
+        placed = edge_hits.setdefault(side, [])
+        slot = first_slot + rng.randrange(6)
+        while slot < last_slot:
+            mode = rng.choice(("uniform", "oldest", "newest", "deadline", "deadline"))
+            length = rng.randint(6, 80)
+            target = relay_deadline((5 * slot) // 6, send_window) + rng.randint(1, 4)
+            fill = rng.uniform(0.8, 1.0)
+            if mode == "deadline":
+                length = max(length, 6 * target - 3 - slot)
+                lead_share = rng.uniform(0.85, 1)
+                target_share = rng.choice((rng.uniform(0, 0.15), rng.uniform(0.85, 1)))
+            else:
+                lead_share = target_share = share()
+            for slot in range(slot, min(slot + length, last_slot)):
+                if slot % SLOTS_PER_HEADER == 0 or rng.random() > fill:
+                    continue
+                frames = window(slot)
+                lead = mode == "deadline" and relay_deadline(frames[-1], send_window) < target
+                priority = rng.random() < (lead_share if lead else target_share)
+                while frames:
+                    frame = rng.choices(frames, weights(frames, "newest" if lead else mode, target))[0]
+                    rows = [row for row in range(geometry.rows) if free_times(column, frame, row)]
+                    if rows:
+                        break
+                    frames.remove(frame)
+                if not frames:
+                    continue
+                row = rng.choice(rows)
+                low, high = free_times(column, frame, row)
+                times[column, frame, row] = rng.randint(low, high)
+                assert slot_open(frame) <= slot <= slot_last(frame, send_window)
+                assert -(-(slot + 4) // 6) <= relay_deadline(frame, send_window)
+                value = energy(priority)
+                stimulus.add_hit(frame, row, column, value, times[column, frame, row], slot=slot)
+                placed.append((slot, frame, value))
+            slot += 1 + rng.choice((0, 0, rng.randint(1, 6), rng.randint(6, 30)))
+
+    finish(stimulus, (5 * last_slot) // 6 + 12)
+    return stimulus, send_window, priority_min, edge_hits
+
+
+def relay_random(image, seed):
+    """Edge hits of both edge links in bursts and pauses, random send window, priority level and frames."""
+    stimulus, send_window, priority_min, edge_hits = relay_random_stimulus(image, seed)
+
+    # More than one tag block must expire at one composition
+    last = -(-stimulus.end_ns // SUPERFRAME_NS)
+    largest = max(max(relay_expiry(hits, send_window, priority_min, last).values()) for hits in edge_hits.values())
+    assert largest > 8, f"largest expiring run {largest}"
+    return case(stimulus, doc=relay_random.__doc__)
+
+
 # The core reset ends about 64 K frames into the board time, 64 K not a
 # multiple of 5, so that the count loaded by the next sync continues the
 # frame number of the free count modulo 64 but not modulo 5.
@@ -1239,6 +1369,12 @@ def registry():
         "relay_expiring_mass":       (relay_expiring_mass, (), "relay"),
         "relay_expiring_interleaved": (relay_expiring_interleaved, (), "relay"),
         "relay_restart_after_load":  (relay_restart_after_load, (), "relay"),
+        "relay_random_barrel_0":     (relay_random, ("barrel", 0), "relay"),
+        "relay_random_barrel_1":     (relay_random, ("barrel", 1), "relay"),
+        "relay_random_barrel_2":     (relay_random, ("barrel", 2), "relay"),
+        "relay_random_endcap_0":     (relay_random, ("endcap", 0), "relay"),
+        "relay_random_endcap_1":     (relay_random, ("endcap", 1), "relay"),
+        "relay_random_endcap_2":     (relay_random, ("endcap", 2), "relay"),
         "v6_second_hit_reordered":   (v6_second_hit_reordered, (), "V6"),
     }
 

@@ -343,6 +343,15 @@ def test_relay_restart_after_load(simulator):
     check("relay_restart_after_load", simulator)
 
 
+@pytest.mark.parametrize("image", ("barrel", "endcap"))
+@pytest.mark.parametrize("seed", (0, 1, 2))
+def test_relay_random(simulator, image, seed):
+    """Relay: edge hits of both edge links in most slots for 60 to 100 superframes, in bursts and
+    pauses, with random send window, priority level, classes and frames over each hit's relay
+    window; queues build up and runs of 11 to 23 entries of one class expire at one composition."""
+    check(f"relay_random_{image}_{seed}", simulator)
+
+
 def test_v6_second_hit_reordered(simulator):
     """V6: a second hit of a tower and frame that arrives after a hit of the next frame is dropped
     and counted, on an inner tower and on an edge tower of each side; the clusters keep the first."""

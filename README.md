@@ -98,8 +98,8 @@ run caught all six rows (run record 2026-12-21-mutation).
 
 ## Status
 
-Figures below come from tree 23a28fb (the RTL of the commit that
-carries this table, run record 2026-12-24-final-tree-checks) unless a run record or another commit is named.
+Figures below come from tree 8573450 (the RTL of the commit that
+carries this table, run record 2026-12-24-relay-tree-checks) unless a run record or another commit is named.
 "Met" means run and passed, "open" means not met or not built.
 
 | Item | State | Figure or reason |
@@ -113,17 +113,17 @@ carries this table, run record 2026-12-24-final-tree-checks) unless a run record
 | Readout, histograms and scope | open | built and wired at the top level, 21 and 7 unit cases pass, three of the readout's with the cluster queue; no top-level case reads an event or a histogram, and both units miss their rows, the readout also 167 MHz (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 114 groups in each synthesized image, each in `constraints/crossings.tsv`, and every `sync` or `gray` first stage fed by one register of the other clock (`make crossings`, run record 2026-12-24-link-search-and-clear); no routed crossing delay exists |
-| Planted faults caught by the checks | met | 5 of 5 at 23a28fb, after row M1 left the table with its deleted line (run records 2026-12-24-command-delay and 2026-12-24-final-tree-checks); 6 of 6 in the first run (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | met | every case of `tests/top` passes: 57 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks, 75 in `.ci/run` at 23a28fb (run records 2026-12-24-final-tree-checks, 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear, 2026-12-24-model-load, 2026-12-24-map-kept-hits, 2026-12-24-trigger-handover and 2026-12-24-search-core-reset, known issues 9 and 32) |
+| Planted faults caught by the checks | met | 5 of 5 at 8573450, after row M1 left the table with its deleted line (run records 2026-12-24-command-delay and 2026-12-24-relay-tree-checks); 6 of 6 in the first run (run record 2026-12-21-mutation) |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 66 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks, 78 in `.ci/run` at 8573450 and the six `relay_random` cases on the same RTL (run records 2026-12-24-relay-tree-checks, 2026-12-24-relay-pass, 2026-12-24-final-tree-checks, 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear, 2026-12-24-model-load, 2026-12-24-map-kept-hits, 2026-12-24-trigger-handover and 2026-12-24-search-core-reset, known issues 9 and 32) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link, one digitizer link and the host port (seeds 1 to 3 at 89f0d41); not met by the core, the map store, the neighbor links, the eight digitizer links together and the readout (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
-| Fit of the full image | open, three attempts | `flow/fit.sh` fails on both images: barrel 83,861 LUT positions (100.3 % of the device), 59,297 flip-flops, 163 block RAMs, 96 multipliers; endcap 88,053 (105.3 %), 58,131, 159, 96 (run record 2026-12-24-final-tree-checks); a listed miss of the fit gate in CI |
+| Fit of the full image | open, three attempts | `flow/fit.sh` fails on both images: barrel 84,835 LUT positions (101.4 % of the device), 59,533 flip-flops, 165 block RAMs, 96 multipliers; endcap 89,310 (106.8 %), 58,365, 161, 96 (run record 2026-12-24-relay-tree-checks); a listed miss of the fit gate in CI |
 | Full-size place and route | open | the complete images were not placed, because both exceed the device (known issue 19) |
 | Floorplan and frozen shell placement | open, not built | pins are frozen (pin table, LPF, `make check-pins`); no shell or core region, group constraint or shell placement check exists, and each image is placed freely (known issue 27) |
 | Timing budget of every external interface | open | the RGMII receive budget leaves the clock insertion delay to the IDDRX1F cells unmeasured, so its hold margin is not closed (known issue 28) |
 | Halo timeline, ownership at the edge | met | the top-level edge, ownership and relay-late cases match the model (known issues 2 and 3) |
-| Four-state run in Icarus | met | 3 passed at 23a28fb (`make fourstate`, 4 min 16 s, run record 2026-12-24-final-tree-checks) |
+| Four-state run in Icarus | met | 3 passed at 8573450 (`make fourstate`, 6 min 2 s beside a CI run, run record 2026-12-24-relay-tree-checks) |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
 Out-of-context figures per unit are in the run records
@@ -133,12 +133,12 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
 ## Known issues
 
 1. **Resource bar and unit allocations.** Neither image fits the bar of
-   62,000 LUT positions, nor now the device: barrel 83,861 (100.3 % of
-   the device) and endcap 88,053 (105.3 %), with 59,297 and 58,131
-   flip-flops and 163 and 159 block RAMs within the bar (tree 23a28fb,
-   run record 2026-12-24-final-tree-checks). At 1a9d6b6, before the
-   kept-hit tables and the loss notes, they were 83,458 and 87,713 (run
-   record 2026-12-23-full-chip-area). This is the third pass at the bar (live
+   62,000 LUT positions, nor now the device: barrel 84,835 (101.4 % of
+   the device) and endcap 89,310 (106.8 %), with 59,533 and 58,365
+   flip-flops and 165 and 161 block RAMs within the bar (tree 8573450,
+   run record 2026-12-24-relay-tree-checks). At 1a9d6b6, before the
+   kept-hit tables, the loss notes and the relay queue pass, they were
+   83,458 and 87,713 (run record 2026-12-23-full-chip-area). This is the third pass at the bar (live
    configuration, the unit reworks of run record
    2026-12-22-full-chip-reworks, and this area pass), and each attacked
    the units that the reports showed, so the bar stays missed with this
@@ -363,7 +363,7 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     forms are checked only by the proofs and the routed design's timing,
     never in hardware.
 19. **Full-size routing and timing.** Neither image routes. The
-    complete images were not placed: both exceed the device at 23a28fb
+    complete images were not placed: both exceed the device at 8573450
     (known issue 1). A trial on the
     netlists of 84482ec, with the reworked map store, core and engines
     but the earlier neighbor links tied off and without the readout and
@@ -476,9 +476,9 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     synthesis of both images takes about 24 minutes, 520 to 615 s of each
     in Yosys's `memory_libmap` over about 410 memories, so it sets the
     length of CI, above the twenty minutes aimed at. `.ci/run` on a clean
-    checkout of 23a28fb passed in 21 min 50 s on this machine (other
-    suites 8 min 4 s, top level 75 cases in 11 min 45 s with its builds,
-    beside the synthesis; run record 2026-12-24-final-tree-checks).
+    checkout of 8573450 passed in 24 min 30 s on this machine (other
+    suites 9 min 5 s, top level 78 cases in 15 min 45 s with its builds,
+    beside the synthesis; run record 2026-12-24-relay-tree-checks).
 26. **Domain resets.** The specification's section 8.6 gives each
     domain's reset alone, and `tests/top/test_resets.py` resets each
     domain in mid-traffic with an access in the first cycle after it

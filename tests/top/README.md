@@ -148,8 +148,9 @@ bench was brought up (section 7). The `r9_r10_clock_loss` and
 side by side, the `command_errors` row alone, the `relay_*`, `seed_drop_*`
 and `halo_*` rows with two or three, the `frame_clock_at_load_*`,
 `core_reset_word_boundary` and `core_reset_during_search` rows one at a time
-on a loaded machine, and the `core_reset_handover_edge_*` rows with three
-cases side by side.
+on a loaded machine, the `core_reset_handover_edge_*` rows with three
+cases side by side, and the `relay_expiring_burst`, `_mass`,
+`_interleaved` and `relay_random_*` rows with six.
 
 | Case                          | Covers | Content                                                     | Simulated (us) | Run (s) |
 |-------------------------------|--------|-------------------------------------------------------------|---------------:|--------:|
@@ -201,12 +202,14 @@ cases side by side.
 | `relay_edge_link_lost`        | relay  | lane 0 of edge link 7 at 0 for 10 slots across a header, full search, codes 3 on the right output until the relock, edge hits on both sides | 99.6 | 8.7 |
 | `relay_expiring_queue`        | relay  | a priority edge hit of link 0 in every slot for 60 slots, nine of them expiring together between queued hits, the rest with deadlines one to six superframes ahead | 57.6 | 3.8 |
 | `relay_restart_after_load`    | relay  | `PIN_OFFSET` 38 and `SEND_WINDOW` 25, a core reset whose free count continues the next load modulo 64 but not modulo 5, then an edge hit in every slot on links 0 and 7 in turn | 61.4 | 3.9 |
+| `relay_expiring_burst`        | relay  | priority edge hits of link 0 hold back 22 normal hits of the frames of one deadline, which expire together ahead of five eligible normal hits | 57.1 | 2.4 |
+| `relay_expiring_mass`         | relay  | 31 normal hits of one deadline expire at one composition behind a priority backlog, with five eligible normal hits behind them | 59.6 | 2.5 |
+| `relay_expiring_interleaved`  | relay  | expired and live runs of 1 to 9 entries in both classes at once over eleven compositions, 13 expiring ahead of the third hit of superframe 315 | 58.6 | 2.4 |
+| `relay_random_barrel_0` to `_2`, `relay_random_endcap_0` to `_2` | relay | random `SEND_WINDOW` 13 to 28 and `RELAY_PRIORITY_MIN`, edge hits in about 80 % of the slots of both edge links in bursts and pauses, 11 to 23 entries of one class expiring at one composition | 64.1 to 66.8 | 3.4 to 5.6 |
+| `v6_second_hit_reordered`     | V6     | an inner tower and an edge tower on each side, each with hits of frame *N*, *N* + 1 and again *N*, the second frame-*N* hit 12 slots after the first | 95.4 | 6.2 |
 
 R7 is a synthesis figure and has no case here. The two host cases were
 timed with the whole suite running on three workers on a loaded machine. The run times of the rows
-| `v6_second_hit_reordered`     | V6     | an inner tower and an edge tower on each side, each with hits of frame *N*, *N* + 1 and again *N*, the second frame-*N* hit 12 slots after the first | 95.4 | 6.2 |
-
-R7 is a synthesis figure and has no case here. The run times of the rows
 with a locked halo were measured with the reworked neighbor link, six
 cases side by side on a loaded machine. The rgmii reset case has no
 host access after the reset. Each

@@ -114,7 +114,7 @@ carries this table, run record 2026-12-24-relay-tree-checks) unless a run record
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 114 groups in each synthesized image, each in `constraints/crossings.tsv`, and every `sync` or `gray` first stage fed by one register of the other clock (`make crossings`, run record 2026-12-24-link-search-and-clear); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 5 of 5 at 8573450, after row M1 left the table with its deleted line (run records 2026-12-24-command-delay and 2026-12-24-relay-tree-checks); 6 of 6 in the first run (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | met | every case of `tests/top` passes: 66 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks, 78 in `.ci/run` at 8573450 and the six `relay_random` cases on the same RTL (run records 2026-12-24-relay-tree-checks, 2026-12-24-relay-pass, 2026-12-24-final-tree-checks, 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear, 2026-12-24-model-load, 2026-12-24-map-kept-hits, 2026-12-24-trigger-handover and 2026-12-24-search-core-reset, known issues 9 and 32) |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 66 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks, 84 in `.ci/run` at 696bb7c, the RTL of 8573450 with the six `relay_random` cases added (run records 2026-12-24-relay-tree-checks, 2026-12-24-relay-pass, 2026-12-24-final-tree-checks, 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear, 2026-12-24-model-load, 2026-12-24-map-kept-hits, 2026-12-24-trigger-handover and 2026-12-24-search-core-reset, known issues 9 and 32) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link, one digitizer link and the host port (seeds 1 to 3 at 89f0d41); not met by the core, the map store, the neighbor links, the eight digitizer links together and the readout (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |

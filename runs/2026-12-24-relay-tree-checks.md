@@ -45,10 +45,16 @@ endcap   TRELLIS_COMB     89310 / bar   62000  listed miss
 fit_gate: every resource within the bar or a listed miss (2 listed)
 ```
 
+`.ci/run` on a clean clone of 696bb7c, which adds the six `relay_random`
+cases to the same RTL, passed in 24 min 30 s: 687 passed and 1 strict
+expected failure in the other suites (8 min 36 s), 84 passed at the top
+level (14 min 53 s with both builds), 5 of 5 planted faults, 114 crossing
+groups with 0 errors, and the same fit as above.
+
 The six `relay_random` cases (three seeds an image, `SEND_WINDOW` 13 to
 28, edge hits in about 80 % of the slots of both edge links for 77 to 95
 superframes) passed against the model on the RTL of 8573450, as did the
-other six relay cases. Their largest burst is 11 to 23 entries of one
+other six relay cases, and again in the CI run of 696bb7c. Their largest burst is 11 to 23 entries of one
 class expiring at one composition, and their deepest queue 28 entries,
 so the 51-entry worst case of specification section 15.3 is not reached
 by them.

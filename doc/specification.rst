@@ -1311,9 +1311,10 @@ unsynchronized the word in progress is the frame clock word that started
 before the switch, so which new-count word comes first depends on the
 phase of the frame clock.
 A frame of the old count whose word would fall after the switch is never
-released and is not counted in ``CANDIDATE_FRAMES``. A seed of such a
-frame that an engine dropped before the load is counted in ``SEED_DROP``,
-and a seed still queued at the load is not.
+released and is not counted in ``CANDIDATE_FRAMES``. Seeds of such a frame
+that the engines drop until they empty their queues, 17 to 20 core cycles
+after the load takes effect, are counted in ``SEED_DROP``, and seeds still
+queued then are not.
 Every later word for a frame below *F* + 134 is a flush word. From
 frame *F* + 134 on, whose whole send window opens after the clear,
 frames are normal, subject to link validity. Frame *F* + 133 has no

@@ -577,13 +577,7 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     (`LOSS_COUNT` 1) while the model kept every link. The specification's
     section 8.4 keeps the lock only for a move of less than 20 ns, so the
     outcome at 20 ns is not stated (run record 2026-12-24-model-load). No
-    case of `tests/top` covers either. Section 8.4 also counts in
-    `SEED_DROP` the seeds that an engine dropped before the load. The
-    engines empty their queues only when the capture count of the new count
-    reaches them, 17 to 20 core cycles after the load takes effect, and the
-    RTL and the model count every drop reported until then
-    (`seed_drop_at_engine_clear`), so a drop made just after the load is
-    counted as well.
+    case of `tests/top` covers either.
 32. **Frame clock phase at a load.** The frame clock takes a phase of
     its own at power-up and after a clock loss, and that phase decides
     whether the first new-count word of the next load is sent. The

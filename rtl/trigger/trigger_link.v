@@ -109,10 +109,11 @@ module trigger_link #(
         group[16 +: 4] = clock_quiet ? 4'd0 : clock_hold[15:12];
     end
 
-    // lane registers
+    // The held bits are cleared while the shift is off, so that a word that
+    // turns it on starts from zeros and not from the end of the last word.
     always @(posedge clock) begin
         for (k = 0; k < 5; k = k + 1) begin
-            previous[2*k +: 2] <= group[4*k +: 2];
+            previous[2*k +: 2] <= word_shift ? group[4*k +: 2] : 2'd0;
             if (word_shift) begin
                 lane_register[4*k +: 4] <= {previous[2*k +: 2], group[4*k + 2 +: 2]};
             end else begin

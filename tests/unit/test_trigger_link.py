@@ -47,6 +47,16 @@ def test_trigger_link(shift, seed):
     assert "PASS" in output.splitlines(), output
 
 
+@pytest.mark.parametrize("seed", [1, 2])
+def test_trigger_link_shift_loads(seed):
+    # Loads that turn the two-bit shift on and off, the pins checked between words as well
+    code, output = run(build("main"), ["+loads", f"+seed={seed}"])
+    assert code == 0, output
+    assert "ERROR" not in output, output
+    assert "shift loads: 14 loads, 1 tight" in output, output
+    assert "PASS" in output.splitlines(), output
+
+
 def test_planted_shift_order_is_caught(tmp_path):
     # Swapping the halves of the shifted group must fail the testbench
     text = SOURCE.read_text()

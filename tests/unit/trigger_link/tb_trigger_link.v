@@ -15,10 +15,14 @@ module tb_trigger_link;
     integer shift_setting;
     integer seed;
     integer step;
+    integer link_shift;
+    reg     load_run;
 
     initial begin
         if (!$value$plusargs("shift=%d", shift_setting)) shift_setting = 0;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        link_shift = shift_setting;
+        load_run   = $test$plusargs("loads");
     end
 
     // ------------------------------------------------------------------------
@@ -95,9 +99,15 @@ module tb_trigger_link;
     real        zero_until = 0.0;
     real        lost_at = 1.0e9;
     real        quiet_from = 1.0e9;
+    real        idle_from = 1.0e9;
+    real        idle_until = 0.0;
+    integer     idle_checked = 0;
+    integer     cycle = 0;
+    integer     last_word_cycle = 0;
 
     always @(posedge edge_clock) last_edge = $realtime;
     always @(posedge clock) cycle_start = last_edge;
+    always @(posedge clock) cycle = cycle + 1;
 
     task fail;
         input [8*64-1:0] what;
@@ -111,6 +121,7 @@ module tb_trigger_link;
     real    now, offset;
     integer bit_index, lane;
     reg     expect_bit;
+    reg  [8*64-1:0] note;
 
     always @(posedge edge_clock or negedge edge_clock) begin
         #1;
@@ -138,6 +149,13 @@ module tb_trigger_link;
                 data_checked = data_checked + 1;
             end
             if (trig_clk !== (bit_index < 8)) fail("frame clock bit");
+        end else if (now >= idle_from && now < idle_until) begin
+            idle_checked = idle_checked + 1;
+            if (trig_data !== 4'd0) begin
+                $sformat(note, "data %b not zero between words", trig_data);
+                fail(note);
+            end
+            if (trig_clk !== 1'b0) fail("frame clock not low between words");
         end
     end
 
@@ -179,6 +197,10 @@ module tb_trigger_link;
     // Sequence
     // ------------------------------------------------------------------------
 
+    reg     tail_marked = 1'b0;
+    integer loads_done = 0;
+    integer tight_loads = 0;
+
     // Words on the grid of the frame clock, as the timeline releases them:
     // the first one comes a whole number of clock words after the last
     task send_words;
@@ -194,16 +216,21 @@ module tb_trigger_link;
         input integer frames;
         input integer sent;
         input integer gap;
-        integer f, k;
+        integer f, k, pair;
         begin
             for (f = 0; f < frames; f = f + 1) begin
                 @(negedge clock);
                 word_valid  = 1'b1;
-                shift_input = shift_setting[0];
+                shift_input = link_shift[0];
                 if (reset_with_word) reset = 1'b1;
                 word = {$random(seed), $random(seed)};
+                if (tail_marked) begin
+                    for (pair = 0; pair < 4; pair = pair + 1)
+                        word[16 * pair +: 2] = (words_in + pair) % 3 + 1;
+                end
                 first_bit[words_in % 16] = cycle_start + 8.0 * LINK_LATENCY + SERIALIZER_NS
-                                           + 4.0 * shift_setting;
+                                           + 4.0 * link_shift;
+                last_word_cycle = cycle;
                 sent_word[words_in % 16] = word;
                 sent_data[words_in % 16] = sent;
                 words_in = words_in + 1;
@@ -211,9 +238,68 @@ module tb_trigger_link;
                 word_valid = 1'b0;
                 if (reset_with_word) state = 2'd1;
                 // only the shift handed over with a word may count
-                if (scramble) shift_input = !shift_setting[0];
+                if (scramble) shift_input = !link_shift[0];
                 for (k = 0; k < 2 + gap; k = k + 1) @(negedge clock);
             end
+        end
+    endtask
+
+    // First word of the new count at a load, due offset cycles after the
+    // last word of the old count. A word whose first bit would fall inside
+    // that one is not sent, so the count goes on with the next frame.
+    task send_load;
+        input integer offset;
+        input integer shift_new;
+        input integer frames;
+        integer due;
+        begin
+            due = offset;
+            while (8 * due + 4 * shift_new < 32 + 4 * link_shift) due = due + 4;
+            if (due == 4 && shift_new != link_shift) tight_loads = tight_loads + 1;
+            while (cycle < last_word_cycle + due - 1) @(negedge clock);
+            if (cycle != last_word_cycle + due - 1) fail("load later than its offset");
+            link_shift  = shift_new;
+            loads_done  = loads_done + 1;
+            send_spaced(frames, 1, 0);
+        end
+    endtask
+
+    // Every load turns the shift on or off. The last two bits of every pair
+    // are never both 0, so that a word sent again in the gap before the
+    // new count cannot pass as the zeros expected there.
+    task shift_loads;
+        integer offset;
+        begin
+            repeat (12) @(negedge clock);
+            idle_from   = $realtime;
+            idle_until  = 1.0e9;
+            tail_marked = 1'b1;
+            gap_check   = 1'b1;
+            link_shift  = 0;
+            send_words(8, 1);
+
+            for (offset = 1; offset <= 7; offset = offset + 1) begin
+                send_load(offset, 1, 3);
+                send_load(offset, 0, 3);
+            end
+
+            repeat (12) @(negedge clock);
+            idle_until  = $realtime;
+            tail_marked = 1'b0;
+            gap_check   = 1'b0;
+
+            $display("shift loads: %0d loads, %0d tight, %0d data samples, %0d samples between words",
+                     loads_done, tight_loads, data_checked, idle_checked);
+            if (loads_done != 14 || tight_loads != 1 || idle_checked < 150)
+                fail("too few loads or samples checked");
+        end
+    endtask
+
+    task conclude;
+        begin
+            if (errors == 0) $display("PASS");
+            else $display("FAIL %0d errors", errors);
+            $finish;
         end
     endtask
 
@@ -224,6 +310,12 @@ module tb_trigger_link;
         reset = 1'b0;
         state = 2'd0;
         repeat (5) @(negedge clock);
+
+        // Loads that turn the two-bit shift on and off
+        if (load_run) begin
+            shift_loads;
+            conclude;
+        end
 
         // Running
         shift_input = shift_setting[0];
@@ -330,9 +422,7 @@ module tb_trigger_link;
         $display("checked %0d data samples and %0d zero samples over %0d words",
                  data_checked, zero_checked, words_in);
         if (data_checked < 58 * 16 || zero_checked < 100) fail("too few samples checked");
-        if (errors == 0) $display("PASS");
-        else $display("FAIL %0d errors", errors);
-        $finish;
+        conclude;
     end
 
     initial begin

@@ -1128,8 +1128,9 @@ therefore drains completely, in eight cycles.
 
 Four data pairs at 500 Mb/s carry one 64-bit word per frame, 16 bits per
 pair, most significant bit first. Pair *d* carries word bits 16 *d* + 15
-to 16 *d*. The ``trig_clk`` pair carries 16'hFF00 every frame, a frame
-clock whose rising edge coincides with the first bit of each word.
+to 16 *d*. The data pairs carry 0 outside words. The ``trig_clk`` pair
+carries 16'hFF00 every frame, a frame clock whose rising edge coincides
+with the first bit of each word.
 
 7.2 Trigger word
 ----------------

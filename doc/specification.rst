@@ -655,9 +655,13 @@ offset, at a superframe that breaks a rule of the table below, and when
 board time leaves the link domain at a core reset. It keeps the
 alignment and waits for the next training superframe, so a loss of up to
 one training period relocks without a search, while a slip, which moves
-the offset, costs a full search. After board time returns, the next
-training superframe is the first whose end reaches the receiver after
-the time arrives. A loss increments ``NEIGHBOR_LOSS``. A ``link_right``
+the offset, costs a full search. After board time returns with
+superframe *q*, the next training superframe is the first numbered *q*
+or later. A superframe numbered below *q* began without board time and
+is not decided, so it can neither lock the receiver nor cost it the
+alignment. At the nominal phase the window of *q* opens 143.7 + 4
+``PIN_OFFSET`` ns after the start of board superframe *q*, at least 97
+ns after the time arrives. A loss increments ``NEIGHBOR_LOSS``. A ``link_right``
 reset drops the alignment and is not counted.
 
 A load of the frame count while the board is synchronized does not take

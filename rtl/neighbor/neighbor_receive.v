@@ -124,6 +124,22 @@ module neighbor_receive #(
     always @(posedge clock)
         arrival_valid <= time_valid && !reset;
 
+    // Superframes numbered below the first one whose board time arrives
+    // began without it. Every one of them has ended by the fourth board
+    // superframe, so the number compare is needed no longer than that.
+    reg  [2:0]  return_age;
+    reg  [15:0] return_number;
+
+    always @(posedge clock) begin
+        if (!arrival_valid) begin
+            return_age <= 3'd0;
+        end else if (board_start && return_age != 3'd4) begin
+            return_age <= return_age + 3'd1;
+            if (return_age == 3'd0)
+                return_number <= board_number;
+        end
+    end
+
     // =========================================================================
     // Training pattern at four offsets
     // =========================================================================
@@ -261,7 +277,10 @@ module neighbor_receive #(
     always @(posedge clock)
         at_end <= arrival_valid && arrival_cycle == {1'b0, kept_offset[5:2]} && !repeated;
 
+    wire        return_below = (data_number - return_number) >= 16'h8000;
+
     reg         ended;
+    reg         ended_early;
     reg         ended_good;
     reg         ended_training;
     reg         ended_found;
@@ -273,6 +292,7 @@ module neighbor_receive #(
         if (reset) begin
             ended_number <= 16'hFFFF;
         end else if (at_end) begin
+            ended_early    <= return_age != 3'd4 && return_below;
             ended_good     <= check_good;
             ended_training <= data_training;
             ended_bits     <= frame_bits;
@@ -548,7 +568,7 @@ module neighbor_receive #(
                 end
 
                 WAIT: begin
-                    if (decided && ended_training) begin
+                    if (decided && ended_training && !ended_early) begin
                         if (training_pass) begin
                             state <= LOCKED;
                         end else begin
@@ -591,7 +611,7 @@ module neighbor_receive #(
 
     // taken at the end of the superframe, in the cycle before the records
     wire state_takes = (state == LOCKED && superframe_pass)
-                    || (state == WAIT && ended_training && training_pass);
+                    || (state == WAIT && ended_training && !ended_early && training_pass);
 
     // slot s of superframe q: 0 to 2 hits, 3 to 7 early status of q, 8 to 12
     // final status of q - 1. The fields are shifted out, one slot a cycle.

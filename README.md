@@ -529,25 +529,24 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     port, which carries all register access and the readout, fails. The
     budget stays open until the delay is bounded and, where it needs one,
     a data-path delay element is added.
-29. **Neighbor timing corners against the model.** Three behaviours of the
-    neighbor link differ from the model and are reached by no committed
+29. **Neighbor timing corners against the model.** Three behaviours of
+    the neighbor link differ from the model and are reached by no committed
     case. A link clock edge exactly at the sender's start point takes the
     superframe in the model, while the top-level simulation leaves it to
     the next edge, one link cycle later (a probe with a sync shifted by 20
-    ns, which flips `core_phase` and keeps the link clock phase). After
-    board time returns, the design decides at the first training superframe
-    whose end reaches it after the time arrives, which can be one whose
-    window opened before the time arrived and whose seed and pattern match
-    were then formed without it; if that superframe fails, the alignment is
-    dropped and a full search follows, while the model decides only from
-    the first superframe with board time. At a load while synchronized the
-    design forms the whitening seed of a superframe during the one before
+    ns, which flips `core_phase` and keeps the link clock phase). A search
+    starts in the design at the first training window that opens 200 ns
+    after board time arrives, as the specification's section 4.5 states,
+    and in the model at the first that opens 200 ns after the start of
+    board superframe *q*, about 40 ns earlier, so the two differ when *q*
+    is a training superframe and `PIN_OFFSET` is 15 to 24. At a load while
+    synchronized the design forms the whitening seed of a superframe during the one before
     it, so with a kept offset below 4 to 8 bits, depending on the link
     clock phase, it checks the first grid superframe of the new count under
     the old number, where the model uses the new one. Only a load that
     changes the number modulo 2^16 can show it, and `halo_load_renumbered`
     keeps the offset at 17 bits with 25 ns cables. The last two come from
-    reading the RTL and were not simulated. Around a load that moves board
+    reading the RTL and the model and were not simulated. Around a load that moves board
     time by other than a multiple of 160 ns, the receiver windows of the
     model are its own choice, and no case compares them with the halo
     locked. The top-level bench reads the counters at `end_ns` behind their

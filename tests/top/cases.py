@@ -17,9 +17,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from corrientes_model import Stimulus, formats, run_pair  # noqa: E402
 from corrientes_model.formats import TRAINING_PERIOD, header_word, pack_superframe  # noqa: E402
-from corrientes_model.timing import (DIG_SEARCH_MARGIN_NS, NB_GRID_FRAMES, NB_SEARCH_SETTINGS,  # noqa: E402
-                                     NB_TX_LAG_NS, PLL_LOCK_NS, SEARCH_PERIODS, SLOTS_PER_HEADER, SLOT_NS,
-                                     SUPERFRAME_NS, SYNC_EFFECT_NS, relay_deadline, slot_last, slot_open)
+from corrientes_model.timing import (DIG_SEARCH_MARGIN_NS, FLUSH_FRAMES_AFTER_SYNC, NB_GRID_FRAMES,  # noqa: E402
+                                     NB_SEARCH_SETTINGS, NB_TX_LAG_NS, PLL_LOCK_NS, SEARCH_PERIODS,
+                                     SLOTS_PER_HEADER, SLOT_NS, SUPERFRAME_NS, SYNC_EFFECT_NS, relay_deadline,
+                                     slot_last, slot_open)
 from run_case import BenchSettings, LaneSetting  # noqa: E402
 
 CASES_DIRECTORY = ROOT / "tests" / "cases" / "top"
@@ -768,6 +769,70 @@ def halo_load_renumbered():
     return case(stimulus, doc=halo_load_renumbered.__doc__)
 
 
+# A core reset with the halo locked, 200 ns long, in superframe 552. The
+# sync for frame F that follows on the same count returns board time with
+# superframe q = ceil((F + 13) / 5), and RELOCK_TRAINING gives q modulo 32.
+RELOCK_RESET_FRAME = 2760
+RELOCK_TRAINING = {"straddling": 2, "window_after": 1, "at_return": 0}
+
+
+def halo_relock(kind):
+    # PIN_OFFSET 16 opens the window of superframe s at 160 s + 207.7 ns. The
+    # time arrives 36 to 46.7 ns into q, so the window of q - 2 opens 112 ns
+    # before q starts and ends after the arrival, and that of q - 1 opens 1 to
+    # 11.7 ns after it.
+    image = "endcap" if kind == "window_after" else "barrel"
+    stimulus = start(image, PIN_OFFSET=16)
+    reset_ns = 32 * RELOCK_RESET_FRAME + 12
+    stimulus.reset(reset_ns, "core", 200)
+    earliest = -(-(reset_ns + 200 + 300) // 32)
+    q = -(-(earliest + SYNC_EFFECT_NS // 32 + NB_GRID_FRAMES) // 5)
+    q += (RELOCK_TRAINING[kind] - q) % TRAINING_PERIOD
+    frame = 5 * q - SYNC_EFFECT_NS // 32 - NB_GRID_FRAMES
+    stimulus.sync(32 * frame, frame)
+
+    # Edge showers on both sides with a weaker halo hit beside the seed, one
+    # whose halo superframe is the last before the relock and one whose frame
+    # is the second with a valid halo, as far as the flush allows
+    lock = TRAINING_PERIOD * -(-q // TRAINING_PERIOD)
+    first_normal = frame + FLUSH_FRAMES_AFTER_SYNC
+    frames = [shower_frame for shower_frame in (5 * lock - 9, max(5 * lock + 1, first_normal + 1))
+              if shower_frame >= first_normal]
+    geometry = stimulus.geometry
+    for number, shower_frame in enumerate(frames):
+        for side in (0, 1):
+            row = (2, 5)[side] + number
+            energy = 450 + 100 * side
+            shower(stimulus, shower_frame, row, geometry.edge_column(side), energy, 20)
+            halo = -(-(shower_frame + 4) // 5)
+            halo += 1 if halo % TRAINING_PERIOD == 0 else 0
+            stimulus.neighbor_superframe(side, halo, (0,) * 5, [(row, energy // 3, shower_frame, 21)])
+    return finish(stimulus, frames[-1] + 1)
+
+
+def halo_relock_straddling():
+    """A core reset with the halo locked at PIN_OFFSET 16, then a sync for frame 2877, so that board time
+    returns with superframe 578 inside the window of training superframe 576. That window is never decided,
+    and both receivers relock at 608 without a search, each counting one loss. The halo is valid from
+    frame 3040, and the showers of frames 3031 and 3041 take their halo hits only in the second."""
+    return case(halo_relock("straddling"), doc=halo_relock_straddling.__doc__)
+
+
+def halo_relock_window_after():
+    """Endcap: a core reset with the halo locked at PIN_OFFSET 16, then a sync for frame 2872, so that board
+    time returns with superframe 577 and the window of training superframe 576 opens after it arrives. Being
+    numbered before 577, 576 is not decided, and both receivers relock at 608 without a search. The halo is
+    valid from frame 3040, and the showers of frames 3031 and 3041 take their halo hits only in the second."""
+    return case(halo_relock("window_after"), doc=halo_relock_window_after.__doc__)
+
+
+def halo_relock_at_return():
+    """A core reset with the halo locked at PIN_OFFSET 16, then a sync for frame 2867, so that board time
+    returns with training superframe 576. Both receivers relock there, the halo is valid again from frame
+    2880, and the first normal frames after the flush, 3001 on, take the halo hits of the showers of 3002."""
+    return case(halo_relock("at_return"), doc=halo_relock_at_return.__doc__)
+
+
 def v2_pair():
     left = start("barrel")
     right = start("barrel")
@@ -1363,6 +1428,9 @@ def registry():
         "halo_search_through_load":  (halo_search_through_load, (), "V1"),
         "halo_load_kept":            (halo_load_kept, (), "V1"),
         "halo_load_renumbered":      (halo_load_renumbered, (), "V1"),
+        "halo_relock_straddling":    (halo_relock_straddling, (), "resets"),
+        "halo_relock_window_after":  (halo_relock_window_after, (), "resets"),
+        "halo_relock_at_return":     (halo_relock_at_return, (), "resets"),
         "relay_edge_link_lost":      (relay_edge_link_lost, (), "relay"),
         "relay_expiring_queue":      (relay_expiring_queue, (), "relay"),
         "relay_expiring_burst":      (relay_expiring_burst, (), "relay"),

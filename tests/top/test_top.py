@@ -8,7 +8,9 @@ from pathlib import Path
 
 import pytest
 
-from cases import CASES_DIRECTORY, SMOKE, build_case
+from cases import CASES_DIRECTORY, RELOCK_TRAINING, SMOKE, build_case
+from corrientes_model.formats import TRAINING_PERIOD
+from corrientes_model.timing import SYNC_EFFECT_NS, first_grid_superframe
 from run_case import PLANTS, run_case
 
 
@@ -300,6 +302,39 @@ def test_halo_load_renumbered(simulator):
     """V1: a load by 2^15 superframes with the halo locked; the receivers lose their lock at the
     first superframe whose check fails under the new number, and NEIGHBOR_LOSS counts it."""
     check("halo_load_renumbered", simulator)
+
+
+def model_relocks(directory):
+    """Problems with the model's relock after the last core reset of a run: both receivers must
+    lock at the first training superframe numbered q or later, q being the first superframe of
+    the last sync's count."""
+    stimulus = json.loads((directory / "stimulus.json").read_text())
+    result = json.loads((directory / "result.json").read_text())
+    reset_ns = max(start for start, domain, _ in stimulus["resets"] if domain == "core")
+    frame = [entry for entry in stimulus["commands"] if entry[1] == "sync"][-1][2]
+    q = first_grid_superframe(frame + SYNC_EFFECT_NS // 32)
+    expected = TRAINING_PERIOD * -(-q // TRAINING_PERIOD)
+    locks = {}
+    for event in result["debug"]["neighbor_events"]:
+        if event["event"] in ("lock", "search") and event["t_ns"] > reset_ns:
+            locks.setdefault(event["side"], []).append((event["event"], event["superframe"]))
+    if locks != {0: [("lock", expected)], 1: [("lock", expected)]}:
+        return [f"model after the core reset: {locks}, expected a lock at superframe {expected} on each side "
+                f"(q = {q})"]
+    return []
+
+
+@pytest.mark.parametrize("kind", tuple(RELOCK_TRAINING))
+def test_halo_relock(simulator, kind):
+    """Resets: after a core reset with the halo locked, both receivers relock without a search at
+    the first training superframe numbered q or later, q being the superframe with which board
+    time returns, whether a training window straddles the arrival of the time, opens just after
+    it under the number q - 1, or q is itself a training superframe."""
+    name = f"halo_relock_{kind}"
+    outcome = run_case(build_case(name), name, simulator)
+    problems = [] if outcome.passed else [outcome.report]
+    problems += model_relocks(outcome.directory)
+    assert not problems, "\n".join(problems)
 
 
 # =============================================================================

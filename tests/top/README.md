@@ -63,7 +63,9 @@ The neighbor receivers start their search at training superframe 32 and
 lock at superframe 544 (87.2 us), so the halo is valid from frame 2720.
 Cases that need a locked halo (`r2_*`, `r3_*`, `r4_*`, `v1_*`, `v2_*`,
 `v6_*`, `halo_*` and `frame_wrap`) place their edge hits from frame 2724
-and run to about 90 us, the `halo_load_*` cases to 100 us.
+and run to about 90 us, the `halo_load_*` cases to 100 us. The
+`halo_relock_*` cases reset the core with the halo locked and place their
+edge hits around the relock that follows, up to frame 3041.
 
 ## 3 Files and Plusargs
 
@@ -150,7 +152,8 @@ and `halo_*` rows with two or three, the `frame_clock_at_load_*`,
 `core_reset_word_boundary` and `core_reset_during_search` rows one at a time
 on a loaded machine, the `core_reset_handover_edge_*` rows with three
 cases side by side, and the `relay_expiring_burst`, `_mass`,
-`_interleaved` and `relay_random_*` rows with six.
+`_interleaved` and `relay_random_*` rows with six. The `halo_relock_*` rows
+were measured one at a time.
 
 | Case                          | Covers | Content                                                     | Simulated (us) | Run (s) |
 |-------------------------------|--------|-------------------------------------------------------------|---------------:|--------:|
@@ -199,6 +202,7 @@ cases side by side, and the `relay_expiring_burst`, `_mass`,
 | `halo_search_through_load`    | V1     | a load by 2^16 superframes during the first neighbor search, edge showers with halo hits after the lock, which the load does not delay | 96.4 | 6.1 |
 | `halo_load_kept`              | V1     | a load by 2^16 superframes with the halo locked, 25 ns cables, edge showers with halo hits before the load and from its first normal frame on | 106.3 | 6.6 |
 | `halo_load_renumbered`        | V1     | the same with a load by 2^15 superframes, which the neighbors do not follow, so the receivers lose their lock at a failing check | 106.3 | 6.4 |
+| `halo_relock_straddling`, `_window_after`, `_at_return` | resets | a core reset with the halo locked at `PIN_OFFSET` 16, then a sync whose board time returns with superframe 578 inside the window of training superframe 576, with 577 just before the window of 576 opens (endcap), or with 576; relock without a search at 608, 608 and 576, edge showers with halo hits before and after the relock | 105.4, 105.4, 104.2 | 5.2, 5.6, 6.0 |
 | `relay_edge_link_lost`        | relay  | lane 0 of edge link 7 at 0 for 10 slots across a header, full search, codes 3 on the right output until the relock, edge hits on both sides | 99.6 | 8.7 |
 | `relay_expiring_queue`        | relay  | a priority edge hit of link 0 in every slot for 60 slots, nine of them expiring together between queued hits, the rest with deadlines one to six superframes ahead | 57.6 | 3.8 |
 | `relay_restart_after_load`    | relay  | `PIN_OFFSET` 38 and `SEND_WINDOW` 25, a core reset whose free count continues the next load modulo 64 but not modulo 5, then an edge hit in every slot on links 0 and 7 in turn | 61.4 | 3.9 |
@@ -240,3 +244,16 @@ The status of each case is kept in `tests/known_misses.py`, which lists
 every design case that differs from the model with its cause, and in the
 README's known issues. The bench self-check passes, and each of its
 planted faults fails as it must.
+
+`halo_relock_straddling` and `halo_relock_window_after` fail against the
+design as it stands. Its receiver tries the kept alignment at the first
+training superframe decided after board time returns, even one numbered
+below *q*, the superframe with which the time returns. In the first case
+the window of superframe 576 opened before the time arrived, so its
+pattern check fails and the receivers make a full search, and the halo
+is invalid from frame 3040 on, where the model has it valid. The same
+stimulus run on to frame 5620 shows the halo valid again from frame 5600,
+after a lock at superframe 1120. In the second case the receivers relock
+at superframe 576, so the halo is already valid at the first normal
+frame, 3006, while the model sets the invalid-link flag up to frame 3039.
+`halo_relock_at_return` passes.

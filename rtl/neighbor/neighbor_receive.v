@@ -475,12 +475,23 @@ module neighbor_receive #(
     always @(posedge clock)
         window_opens <= arrival_valid && arrival_cycle == 5'd0 && training_superframe;
 
+    // time_ready is time_age == 31 taken a cycle ahead, off the search path
+    reg time_ready;
+
     always @(posedge clock) begin
         if (reset || !arrival_valid)
             time_age <= 5'd0;
         else if (time_age != 5'd31)
             time_age <= time_age + 5'd1;
+        time_ready <= !reset && arrival_valid && time_age >= 5'd30;
     end
+
+`ifdef SIMULATION
+    always @(posedge clock) begin
+        if (!reset && time_ready !== (time_age == 5'd31))
+            $display("ERROR %m: time_ready differs from time_age at %0t", $time);
+    end
+`endif
 
     // The run compares are taken a cycle ahead. Their inputs change only at
     // a decision, at least 24 cycles apart, or in cycle 23 of the arrival
@@ -523,7 +534,7 @@ module neighbor_receive #(
         end else begin
             case (state)
                 IDLE: begin
-                    if (window_opens && time_age == 5'd31) begin
+                    if (window_opens && time_ready) begin
                         state        <= SEARCH;
                         setting      <= 4'd0;
                         run_length   <= 5'd0;

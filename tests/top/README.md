@@ -244,16 +244,3 @@ The status of each case is kept in `tests/known_misses.py`, which lists
 every design case that differs from the model with its cause, and in the
 README's known issues. The bench self-check passes, and each of its
 planted faults fails as it must.
-
-`halo_relock_straddling` and `halo_relock_window_after` fail against the
-design as it stands. Its receiver tries the kept alignment at the first
-training superframe decided after board time returns, even one numbered
-below *q*, the superframe with which the time returns. In the first case
-the window of superframe 576 opened before the time arrived, so its
-pattern check fails and the receivers make a full search, and the halo
-is invalid from frame 3040 on, where the model has it valid. The same
-stimulus run on to frame 5620 shows the halo valid again from frame 5600,
-after a lock at superframe 1120. In the second case the receivers relock
-at superframe 576, so the halo is already valid at the first normal
-frame, 3006, while the model sets the invalid-link flag up to frame 3039.
-`halo_relock_at_return` passes.

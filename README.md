@@ -98,8 +98,8 @@ run caught all six rows (run record 2026-12-21-mutation).
 
 ## Status
 
-Figures below come from tree 8573450 (the RTL of the commit that
-carries this table, run record 2026-12-24-relay-tree-checks) unless a run record or another commit is named.
+Figures below come from tree b48e5d3 (the RTL of the commit that
+carries this table, run record 2026-12-24-relock-and-shift) unless a run record or another commit is named.
 "Met" means run and passed, "open" means not met or not built.
 
 | Item | State | Figure or reason |
@@ -112,18 +112,18 @@ carries this table, run record 2026-12-24-relay-tree-checks) unless a run record
 | Host port and register protocol | met | 21 unit cases through an RGMII PHY model, one with configuration loads in a row; the top-level reset and host cases send their requests over UDP (known issue 23) |
 | Readout, histograms and scope | open | built and wired at the top level, 21 and 7 unit cases pass, three of the readout's with the cluster queue; no top-level case reads an event or a histogram, and both units miss their rows, the readout also 167 MHz (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
-| Clock crossings listed and synchronized | met | 114 groups in each synthesized image, each in `constraints/crossings.tsv`, and every `sync` or `gray` first stage fed by one register of the other clock (`make crossings`, run record 2026-12-24-link-search-and-clear); no routed crossing delay exists |
-| Planted faults caught by the checks | met | 5 of 5 at 8573450, after row M1 left the table with its deleted line (run records 2026-12-24-command-delay and 2026-12-24-relay-tree-checks); 6 of 6 in the first run (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | met | every case of `tests/top` passes: 66 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks, 84 in `.ci/run` at 696bb7c, the RTL of 8573450 with the six `relay_random` cases added (run records 2026-12-24-relay-tree-checks, 2026-12-24-relay-pass, 2026-12-24-final-tree-checks, 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear, 2026-12-24-model-load, 2026-12-24-map-kept-hits, 2026-12-24-trigger-handover and 2026-12-24-search-core-reset, known issues 9 and 32) |
+| Clock crossings listed and synchronized | met | 114 groups in each synthesized image at b48e5d3, each in `constraints/crossings.tsv`, and every `sync` or `gray` first stage fed by one register of the other clock (`make crossings`, run records 2026-12-24-link-search-and-clear and 2026-12-24-relock-and-shift); no routed crossing delay exists |
+| Planted faults caught by the checks | met | 5 of 5 at b48e5d3, after row M1 left the table with its deleted line (run records 2026-12-24-command-delay and 2026-12-24-relock-and-shift); 6 of 6 in the first run (run record 2026-12-21-mutation) |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 69 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks, 87 in `.ci/run` at b48e5d3 (run records 2026-12-24-relock-and-shift, 2026-12-24-relay-tree-checks, 2026-12-24-relay-pass, 2026-12-24-final-tree-checks, 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear, 2026-12-24-model-load, 2026-12-24-map-kept-hits, 2026-12-24-trigger-handover and 2026-12-24-search-core-reset, known issues 9 and 32) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link, one digitizer link and the host port (seeds 1 to 3 at 89f0d41); not met by the core, the map store, the neighbor links, the eight digitizer links together and the readout (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
-| Fit of the full image | open, three attempts | `flow/fit.sh` fails on both images: barrel 84,835 LUT positions (101.4 % of the device), 59,533 flip-flops, 165 block RAMs, 96 multipliers; endcap 89,310 (106.8 %), 58,365, 161, 96 (run record 2026-12-24-relay-tree-checks); a listed miss of the fit gate in CI |
+| Fit of the full image | open, three attempts | `flow/fit.sh` fails on both images: barrel 84,941 LUT positions (101.6 % of the device), 59,576 flip-flops, 165 block RAMs, 96 multipliers; endcap 89,434 (106.9 %), 58,408, 161, 96 (run record 2026-12-24-relock-and-shift); a listed miss of the fit gate in CI |
 | Full-size place and route | open | the complete images were not placed, because both exceed the device (known issue 19) |
 | Floorplan and frozen shell placement | open, not built | pins are frozen (pin table, LPF, `make check-pins`); no shell or core region, group constraint or shell placement check exists, and each image is placed freely (known issue 27) |
 | Timing budget of every external interface | open | the RGMII receive budget leaves the clock insertion delay to the IDDRX1F cells unmeasured, so its hold margin is not closed (known issue 28) |
 | Halo timeline, ownership at the edge | met | the top-level edge, ownership and relay-late cases match the model (known issues 2 and 3) |
-| Four-state run in Icarus | met | 3 passed at 8573450 (`make fourstate`, 6 min 2 s beside a CI run, run record 2026-12-24-relay-tree-checks) |
+| Four-state run in Icarus | met | 3 passed at b48e5d3 (`make fourstate`, 4 min beside a CI run, run record 2026-12-24-relock-and-shift) |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
 Out-of-context figures per unit are in the run records
@@ -133,10 +133,10 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
 ## Known issues
 
 1. **Resource bar and unit allocations.** Neither image fits the bar of
-   62,000 LUT positions, nor now the device: barrel 84,835 (101.4 % of
-   the device) and endcap 89,310 (106.8 %), with 59,533 and 58,365
-   flip-flops and 165 and 161 block RAMs within the bar (tree 8573450,
-   run record 2026-12-24-relay-tree-checks). At 1a9d6b6, before the
+   62,000 LUT positions, nor now the device: barrel 84,941 (101.6 % of
+   the device) and endcap 89,434 (106.9 %), with 59,576 and 58,408
+   flip-flops and 165 and 161 block RAMs within the bar (tree b48e5d3,
+   run record 2026-12-24-relock-and-shift). At 1a9d6b6, before the
    kept-hit tables, the loss notes and the relay queue pass, they were
    83,458 and 87,713 (run record 2026-12-23-full-chip-area). This is the third pass at the bar (live
    configuration, the unit reworks of run record
@@ -262,10 +262,10 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    (endcap), on the window memory read into the window test and the edge
    compares; the map store 145.60 to 154.32 MHz (endcap, seeds 1 to 5)
    on the write paths of its halo code tables (run record
-   2026-12-24-map-kept-hits); the neighbor link 125.82 to 127.60 MHz on the core clock and
-   172.00 to 179.89 MHz on the link clock, on the relay's cache inputs
-   and queue pass and the receiver's alignment search (run record
-   2026-12-24-relay-pass); the eight digitizer links in one netlist
+   2026-12-24-map-kept-hits); the neighbor link 123.29 to 127.75 MHz on the core clock and
+   171.82 to 187.83 MHz on the link clock, on the relay's cache inputs
+   and the receiver's superframe rules and end registers (run record
+   2026-12-24-relock-and-shift); the eight digitizer links in one netlist
    186.19 to 196.35 MHz on the link clock, on the shared search signals
    (one link alone 207.00 to 220.12); the readout 143.62 to 152.77 MHz (run record
    2026-12-24-readout-history-loss);
@@ -363,7 +363,7 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     forms are checked only by the proofs and the routed design's timing,
     never in hardware.
 19. **Full-size routing and timing.** Neither image routes. The
-    complete images were not placed: both exceed the device at 8573450
+    complete images were not placed: both exceed the device at b48e5d3
     (known issue 1). A trial on the
     netlists of 84482ec, with the reworked map store, core and engines
     but the earlier neighbor links tied off and without the readout and
@@ -476,9 +476,9 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     synthesis of both images takes about 24 minutes, 520 to 615 s of each
     in Yosys's `memory_libmap` over about 410 memories, so it sets the
     length of CI, above the twenty minutes aimed at. `.ci/run` on a clean
-    checkout of 8573450 passed in 24 min 30 s on this machine (other
-    suites 9 min 5 s, top level 78 cases in 15 min 45 s with its builds,
-    beside the synthesis; run record 2026-12-24-relay-tree-checks).
+    checkout of b48e5d3 passed in 22 min 47 s on this machine (other
+    suites 7 min 27 s, top level 87 cases in 13 min 22 s with its builds,
+    beside the synthesis; run record 2026-12-24-relock-and-shift).
 26. **Domain resets.** The specification's section 8.6 gives each
     domain's reset alone, and `tests/top/test_resets.py` resets each
     domain in mid-traffic with an access in the first cycle after it

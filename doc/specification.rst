@@ -1678,9 +1678,13 @@ A reset of ``rgmii_rx`` drops the frame being received and every frame
 whose preamble began during the reset (section 8.6.6). A reset of
 ``rgmii_tx`` cuts the frame being sent, and the port sends that reply
 or event again from its start after the reset, so a reply or an event
-can reach the host twice (the second time whole) but is never lost. The
-event buffer's read side therefore returns to the first byte of its
-head event when ``rgmii_tx`` is reset. A reset of the control domain
+can reach the host twice (the second time whole) but is never lost. A
+frame is sent when its last FCS byte is registered for the ODDRX1F
+cells. A reset asserted at any transmit clock edge of the frame up to
+that one cuts the frame, and a later reset leaves it whole. Only a sent reply leaves the transmit
+buffer, and only a sent event leaves the event buffer and is counted in
+``EVENT_SENT``. The event buffer's read side returns to the first byte of
+its head event when ``rgmii_tx`` is reset. A reset of the control domain
 drops every request that waits or is being executed, and every request
 that arrives during it, without a reply. Answers already queued for
 sending are kept through every reset.

@@ -192,6 +192,8 @@ module host_transmit #(
 
     reg [3:0] count;
 
+    wire frame_done = state == FCS && count == 4'd4 && !reset;
+
     // Index bit 0 alternates in the body from 0, so the steps of the next
     // cycle follow from this one
     wire in_body_next = (state == BODY && !body_last) || (state == PREAMBLE && count == 4'd7);
@@ -221,7 +223,7 @@ module host_transmit #(
                     frame_length <= event_length + 11'd42;
                     if (host_mac_valid)
                         state <= PREAMBLE;
-                    else begin
+                    else if (!reset) begin
                         // no host address yet, so the event is dropped here
                         event_done     <= 1'b1;
                         discard_toggle <= ~discard_toggle;
@@ -276,10 +278,12 @@ module host_transmit #(
                     state <= FCS;
             end
 
-            // the output stage sends the FCS meanwhile
+            // The output stage sends the FCS meanwhile. The frame is done
+            // only as its last FCS byte enters the output cells, where a reset
+            // can no longer cut it, so that a cut frame is always sent again.
             FCS: begin
                 count <= count + 4'd1;
-                if (count == 4'd3) begin
+                if (frame_done) begin
                     count <= 4'd0;
                     state <= GAP;
                     if (from_event) begin
@@ -292,7 +296,7 @@ module host_transmit #(
 
             default: begin
                 count <= count + 4'd1;
-                if (count == 4'd13)
+                if (count == 4'd12)
                     state <= IDLE;
             end
         endcase
@@ -308,6 +312,13 @@ module host_transmit #(
             event_done   <= 1'b0;
         end
     end
+
+`ifdef SIMULATION
+    always @(posedge clock) begin
+        if (frame_done && fcs_left != 3'd1)
+            $display("ERROR %m: frame done without its last FCS byte at %0t", $time);
+    end
+`endif
 
     initial begin
         state          = IDLE;

@@ -119,8 +119,10 @@ module event_buffer (
         word_after   = 10'd1;
     end
 
+    // A finish is taken in the first cycle of a reset too, because the
+    // transmitter signals one only for a frame already sent whole.
     wire        step       = event_ready && event_next;
-    wire        finish     = event_ready && event_done;
+    wire        finish     = waiting && event_done;
     wire        word_step  = step && last_byte;
     wire [10:0] next_head  = finish ? following : head_word;
     wire [10:0] next_byte  = (finish || event_reset) ? 11'd0 : byte_position + {10'd0, step};

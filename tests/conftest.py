@@ -11,10 +11,12 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from known_misses import KNOWN_MISSES  # noqa: E402
 
 
-# Files whose tests are spread over the pytest workers one by one. Each
-# builds its benches in a folder of its worker, so no two workers share a
-# build. The tests of any other file share their builds and stay together.
-SPREAD = {"tests/unit/test_digitizer_link.py"}
+# Files whose tests are spread over the pytest workers one by one. The
+# digitizer link tests build their benches in a folder of their worker, and
+# the host port tests build theirs under a name of their own before renaming
+# it and give every run its own files, so no two workers write one file. The
+# tests of any other file share their builds and stay together.
+SPREAD = {"tests/unit/test_digitizer_link.py", "tests/unit/test_host_port.py"}
 
 
 # Runs before pytest-xdist's own hook, which reads the groups

@@ -3,6 +3,7 @@
 # Host port and register bank tests through the RGMII PHY model
 # =====================================================================
 
+import functools
 import os
 import pathlib
 import shutil
@@ -76,6 +77,8 @@ class Run:
         self.phy_reset = []
         self.soft_resets = []
         self.events_done = []
+        self.tx_ends = []
+        self.tx_resets = []
         self.mdio_writes = None
         self.loads = None
 
@@ -86,7 +89,8 @@ class Run:
 
 def run(name, steps, cut_frames=False):
     """steps: frames (bytes), or tuples ("frame", bytes, gap, error_index),
-    ("wait", ns), ("reset", domain, ns), ("event", length), ("request", count, address), ("loads", on)."""
+    ("wait", ns), ("until", ns), ("reset", domain, ns), ("event", length), ("request", count, address),
+    ("loads", on)."""
     binary = build()
     data = bytearray()
     script = []
@@ -133,16 +137,26 @@ def run(name, steps, cut_frames=False):
             outcome.soft_resets.append((int(fields[1]), int(fields[2])))
         elif fields[0] == "EVENT_DONE":
             outcome.events_done.append(int(fields[1]))
+        elif fields[0] == "TX_END":
+            outcome.tx_ends.append(int(fields[1]))
+        elif fields[0] == "TX_RESET":
+            outcome.tx_resets.append((int(fields[1]), int(fields[2])))
         elif fields[0] == "MDIO_WRITES":
             outcome.mdio_writes = int(fields[1])
         elif fields[0] == "LOADS":
             outcome.loads = (int(fields[1]), int(fields[2]))
         elif fields[0] == "END":
             ended = True
+        elif fields[0] == "ERROR":
+            pytest.fail(f"bench error: {line}")
         else:
             pytest.fail(f"unparsed log line: {line}")
     if not ended:
         pytest.fail("the bench log has no END line")
+    if len(outcome.tx_ends) != len(outcome.replies):
+        pytest.fail(f"{len(outcome.tx_ends)} frame ends at the pins for {len(outcome.replies)} frames seen")
+    for reply, end in zip(outcome.replies, outcome.tx_ends):
+        reply.end = end
     if cut_frames:
         outcome.cut = [reply for reply in outcome.replies if not reply.bench_fcs_good]
         outcome.replies = [reply for reply in outcome.replies if reply.bench_fcs_good]
@@ -593,3 +607,199 @@ def test_reads_right_after_config_clear():
     assert replies[6][4] == [60]
     loads, default_loads = outcome.loads
     assert loads > 10 and 1 <= default_loads <= 2
+
+
+# ---------------------------------------------------------------------
+# Transmit resets at the end of a frame
+# ---------------------------------------------------------------------
+
+# Hold starts against the end of the last FCS byte at the pins, in ns
+END_AIMS = list(range(-40, 18, 2))
+
+# A hold that starts this far before the end must cut the frame
+CUT_BEFORE = -32
+
+ECHO_DATA = bytes((7 * i + 3) & 0xFF for i in range(400))
+ECHO_FRAME = 446
+COMMAND_RGMII = 1 << 12
+
+
+def echo_replies(outcome, sequence):
+    return [reply for reply in outcome.replies if reply.kind == 0x0800 and reply.protocol == 1
+            and reply.body[6:8] == struct.pack(">H", sequence)]
+
+
+def event_frames(outcome, length):
+    return [reply for reply in outcome.replies if reply.kind == 0x0800 and reply.protocol == 17
+            and reply.udp()[0] == net.EVENT_PORT and reply.udp()[2] == 8 + length]
+
+
+def reset_starts(outcome):
+    return [time for time, level in outcome.tx_resets if level == 1]
+
+
+def check_sent_once(outcome, whole, offset, what):
+    """The frame reaches the host whole exactly once, after at most one cut copy of itself."""
+    cut = outcome.cut
+    assert len(cut) <= 1, f"reset at {offset:+d} ns: {len(cut)} cut frames"
+    if cut:
+        assert whole and whole[-1].time > cut[0].time, \
+            f"reset at {offset:+d} ns: {what} cut after {len(cut[0].data)} bytes and not sent again"
+    assert len(whole) == 1, f"reset at {offset:+d} ns: {what} sent whole {len(whole)} times"
+    if cut:
+        assert whole[0].data.startswith(cut[0].data), f"reset at {offset:+d} ns: the cut frame is not {what}"
+    if offset <= CUT_BEFORE:
+        assert cut, f"reset at {offset:+d} ns: {what} was not cut"
+
+
+def check_echo(reply, sequence, data):
+    check_reply_addresses(reply)
+    assert net.ones_sum(reply.body) == 0xFFFF
+    assert reply.body[4:] == struct.pack(">HH", 0x1234, sequence) + data
+
+
+# Traffic after the reset
+AFTER_RESET = [net.read_request(7, 0x000), net.echo_request(0x1234, 0x0043, b"after the reset")]
+
+
+def check_after_reset(outcome):
+    replies = [reply.register() for reply in outcome.register_replies() if reply.register()[0] == 7]
+    assert replies == [(7, 0x81, 1, 0x000, [0x434C3154])]
+    replies = echo_replies(outcome, 0x0043)
+    assert len(replies) == 1
+    check_echo(replies[0], 0x0043, b"after the reset")
+
+
+@functools.lru_cache(maxsize=None)
+def echo_end():
+    outcome = run(f"echo_reference_{os.getpid()}", [net.echo_request(0x1234, 0x0042, ECHO_DATA), ("wait", 8000)])
+    replies = echo_replies(outcome, 0x0042)
+    assert [len(reply.data) for reply in replies] == [ECHO_FRAME]
+    return replies[0].end
+
+
+@pytest.mark.parametrize("aim", END_AIMS)
+def test_rgmii_tx_reset_at_reply_end(aim):
+    end = echo_end()
+    outcome = run(f"reply_end_{aim}", [
+        net.echo_request(0x1234, 0x0042, ECHO_DATA),
+        ("until", end + aim),
+        ("reset", 2, 100),
+        ("wait", 6000),
+    ] + AFTER_RESET, cut_frames=True)
+    assert reset_starts(outcome) == [end + aim]
+    whole = echo_replies(outcome, 0x0042)
+    check_sent_once(outcome, whole, aim, "the echo reply")
+    check_echo(whole[0], 0x0042, ECHO_DATA)
+    check_after_reset(outcome)
+    expect_counts(outcome, FRAME_COUNT=3)
+
+
+@functools.lru_cache(maxsize=None)
+def command_reset_delay():
+    start = 6000
+    outcome = run(f"command_reference_{os.getpid()}", [("until", start), net.write_request(9, 0x003, [COMMAND_RGMII]),
+                                                   ("wait", 4000)])
+    starts = reset_starts(outcome)
+    assert len(starts) == 1
+    return starts[0] - start
+
+
+# The COMMAND reset starts on a control clock edge, so each aim lands within
+# one control cycle of it
+@pytest.mark.parametrize("aim", list(range(-48, 24, 8)))
+def test_command_reset_at_reply_end(aim):
+    end = echo_end()
+    outcome = run(f"command_end_{aim}", [
+        net.echo_request(0x1234, 0x0042, ECHO_DATA),
+        ("until", end + aim - command_reset_delay()),
+        net.write_request(9, 0x003, [COMMAND_RGMII]),
+        ("wait", 8000),
+    ] + AFTER_RESET, cut_frames=True)
+    starts = reset_starts(outcome)
+    assert len(starts) == 1
+    offset = starts[0] - end
+    assert abs(offset - aim) <= 16, f"aimed at {aim:+d} ns, the reset started at {offset:+d} ns"
+    whole = echo_replies(outcome, 0x0042)
+    check_sent_once(outcome, whole, offset, "the echo reply")
+    check_echo(whole[0], 0x0042, ECHO_DATA)
+    check_after_reset(outcome)
+    expect_counts(outcome, FRAME_COUNT=4)
+
+
+HOST_ADDRESS = [
+    net.write_request(1, 0x033, [int.from_bytes(net.HOST_IP, "big")]),
+    net.write_request(2, 0x034, [6001]),
+    ("wait", 3000),
+    net.read_request(3, 0x000),
+    ("wait", 3000),
+]
+
+# Event after the swept one
+NEXT_EVENT = 40
+
+
+def check_event(frame, length):
+    check_reply_addresses(frame)
+    assert frame.udp()[1:] == (6001, 8 + length, 0, bytes(i & 0xFF for i in range(length)))
+
+
+@functools.lru_cache(maxsize=None)
+def event_end(length):
+    outcome = run(f"event_reference_{length}_{os.getpid()}", HOST_ADDRESS + [("event", length), ("wait", 6000)])
+    frames = event_frames(outcome, length)
+    assert [len(frame.data) for frame in frames] == [max(64, 46 + length)]
+    return frames[0].end
+
+
+@pytest.mark.parametrize("length, aim", [(18, aim) for aim in END_AIMS] + [(300, aim) for aim in END_AIMS]
+                         + [(300, -1600)])
+def test_rgmii_tx_reset_at_event_end(length, aim):
+    end = event_end(length)
+    outcome = run(f"event_end_{length}_{aim}", HOST_ADDRESS + [
+        ("event", length),
+        ("until", end + aim),
+        ("reset", 2, 100),
+        ("wait", 4000),
+        ("event", NEXT_EVENT),
+        ("wait", 4000),
+    ] + AFTER_RESET, cut_frames=True)
+    assert reset_starts(outcome) == [end + aim]
+    whole = event_frames(outcome, length)
+    check_sent_once(outcome, whole, aim, f"the {length}-byte event")
+    check_event(whole[0], length)
+    following = event_frames(outcome, NEXT_EVENT)
+    assert len(following) == 1
+    check_event(following[0], NEXT_EVENT)
+    check_after_reset(outcome)
+    counts = (outcome.counts["EVENT_SENT"], outcome.counts["EVENT_DISCARD"])
+    assert counts == (2, 0), \
+        f"reset at {aim:+d} ns: EVENT_SENT {counts[0]} and EVENT_DISCARD {counts[1]} for 2 events"
+
+
+@functools.lru_cache(maxsize=None)
+def discard_time():
+    outcome = run(f"discard_reference_{os.getpid()}", [("until", 3000), ("event", 20), ("wait", 2000)])
+    assert len(outcome.events_done) == 1
+    return outcome.events_done[0]
+
+
+# Aims against the edge on which the source sees the discarded event done
+@pytest.mark.parametrize("aim", list(range(-16, 10, 2)))
+def test_rgmii_tx_reset_at_event_discard(aim):
+    done = discard_time()
+    outcome = run(f"event_discard_{aim}", [
+        ("until", 3000),
+        ("event", 20),
+        ("until", done + aim),
+        ("reset", 2, 100),
+        ("wait", 2000),
+    ] + AFTER_RESET)
+    assert reset_starts(outcome) == [done + aim]
+    assert len(outcome.events_done) == 1
+    assert not [reply for reply in outcome.replies if reply.kind == 0x0800 and reply.protocol == 17
+                and reply.udp()[0] == net.EVENT_PORT]
+    check_after_reset(outcome)
+    counts = (outcome.counts["EVENT_SENT"], outcome.counts["EVENT_DISCARD"])
+    assert counts == (0, 1), \
+        f"reset at {aim:+d} ns: EVENT_SENT {counts[0]} and EVENT_DISCARD {counts[1]} for 1 event"

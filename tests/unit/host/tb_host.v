@@ -95,10 +95,12 @@ module tb_host;
         end
     end
 
-    reg         event_ready = 1'b0;
+    // Event source, ready gated by the transmit reset as in the event buffer
+    reg         event_waiting = 1'b0;
     reg  [10:0] event_length = 11'd0;
     reg  [7:0]  event_data = 8'd0;
     wire        event_next, event_done;
+    wire        event_ready = event_waiting && !tx_reset;
 
     host_port #(
         .POWER_UP_CYCLES (200)
@@ -241,19 +243,47 @@ module tb_host;
         if (load_grant && !load_defaults && bank.memory_write)
             $fwrite(log, "ERROR memory written at %0d under a load of the memory\n", $time);
 
-    // Event source: bytes 0, 1, 2 ... of the given length
+    // Transmit pins and reset
+    always @(negedge rgmii_tx_ctl)
+        if ($time > 0)
+            $fwrite(log, "TX_END %0d\n", $time);
+
+    always @(tx_reset)
+        if ($time > 0)
+            $fwrite(log, "TX_RESET %0d %0d\n", $time, tx_reset);
+
+    // Event source: bytes 0, 1, 2 ... of the given length. A transmit reset
+    // returns it to byte 0 of the event, so that a cut event is sent again.
     always @(posedge tx_clock) begin
         if (event_ready && event_next)
             event_data <= event_data + 8'd1;
         if (event_ready && event_done) begin
-            event_ready <= 1'b0;
+            event_waiting <= 1'b0;
+            event_data    <= 8'd0;
             $fwrite(log, "EVENT_DONE %0d\n", $time);
         end
+        if (tx_reset)
+            event_data <= 8'd0;
     end
 
     // =========================================================================
     // Script
     // =========================================================================
+
+    // Script holds end together at the latest end asked for. The end time is
+    // taken when the command is read, because the script reuses its value
+    // fields at once.
+    reg [63:0] hold_end = 64'd0;
+    event      hold_start;
+
+    always begin
+        @(hold_start);
+        while ($time < hold_end)
+            #(hold_end - $time);
+        control_hold = 1'b0;
+        rx_hold      = 1'b0;
+        tx_hold      = 1'b0;
+    end
 
     reg [8*512-1:0] script_path, frames_path, log_path;
     integer script, fields, offset, length, gap, error_index, domain, value, count;
@@ -292,28 +322,29 @@ module tb_host;
                     #(value);
                 end else if (command == "reset") begin
                     fields = $fscanf(script, "%d %d\n", domain, value);
-                    fork
-                        begin
-                            case (domain)
-                                0: control_hold = 1'b1;
-                                1: rx_hold      = 1'b1;
-                                default: tx_hold = 1'b1;
-                            endcase
-                            #(value);
-                            control_hold = 1'b0;
-                            rx_hold      = 1'b0;
-                            tx_hold      = 1'b0;
-                        end
-                    join_none
+                    case (domain)
+                        0: control_hold = 1'b1;
+                        1: rx_hold      = 1'b1;
+                        default: tx_hold = 1'b1;
+                    endcase
+                    if ($time + value > hold_end)
+                        hold_end = $time + value;
+                    -> hold_start;
+                end else if (command == "until") begin
+                    fields = $fscanf(script, "%d\n", value);
+                    if ($time > value)
+                        $fwrite(log, "ERROR until %0d is already past at %0d\n", value, $time);
+                    else
+                        #(value - $time);
                 end else if (command == "loads") begin
                     fields = $fscanf(script, "%d\n", value);
                     loads_on = value != 0;
                 end else if (command == "event") begin
                     fields = $fscanf(script, "%d\n", value);
                     @(posedge tx_clock);
-                    event_length <= value;
-                    event_data   <= 8'd0;
-                    event_ready  <= 1'b1;
+                    event_length  <= value;
+                    event_data    <= 8'd0;
+                    event_waiting <= 1'b1;
                 end else if (command == "request") begin
                     // a register read built by the PHY model's own task
                     fields = $fscanf(script, "%d %h\n", count, value);

@@ -47,8 +47,8 @@ for both images and runs every pytest suite (model tests, unit
 testbenches, top-level cases against the model, and the tests of the
 project's own checks). The top-level cases run case by case on three
 workers. The other suites run on eight workers, a file per worker except
-for the digitizer link tests, which build their benches per worker and
-spread test by test. The neighbor link tests are four files that share
+for the digitizer link and host port tests, which spread test by test.
+The neighbor link tests are four files that share
 one bench build under a lock. At 385de02 `make test` passed: 647 passed
 and 5 strict expected failures in the other suites, 53 passed at the top
 level, each expected failure listed in `tests/known_misses.py` or marked

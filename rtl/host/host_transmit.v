@@ -59,6 +59,16 @@ module host_transmit #(
 
     assign buffer_address = read_pointer[9:0] + word_index;
 
+    // The domain reset is asserted without regard to this clock, so it is
+    // taken through one flip-flop before use. Every register here then sees
+    // it from the same edge, and a frame is never both cut and counted. Its
+    // release comes from this clock's own domain and passes at once.
+    reg  reset_taken;
+    wire reset_local = reset && reset_taken;
+
+    always @(posedge clock)
+        reset_taken <= reset;
+
     // ------------------------------------------------------------------
     // Event headers
     // ------------------------------------------------------------------
@@ -182,7 +192,7 @@ module host_transmit #(
         end
         if (stage_last)
             fcs_left <= 3'd4;
-        if (reset) begin
+        if (reset_local) begin
             out_enable <= 1'b0;
             fcs_left   <= 3'd0;
         end
@@ -192,7 +202,15 @@ module host_transmit #(
 
     reg [3:0] count;
 
-    wire frame_done = state == FCS && count == 4'd4 && !reset;
+    wire frame_done = state == FCS && count == 4'd4 && !reset_local;
+
+    // A reply waits when the pointers differ. The compare is registered,
+    // for timing. The read pointer moves only when a reply is done, at
+    // least 13 cycles before IDLE samples the compare.
+    reg reply_waiting;
+
+    always @(posedge clock)
+        reply_waiting <= write_pointer != read_pointer;
 
     // Index bit 0 alternates in the body from 0, so the steps of the next
     // cycle follow from this one
@@ -215,7 +233,7 @@ module host_transmit #(
                 word_index <= 10'd0;
                 count      <= 4'd0;
                 index      <= 11'd0;
-                if (write_pointer != read_pointer) begin
+                if (reply_waiting) begin
                     from_event <= 1'b0;
                     state      <= START;
                 end else if (event_ready) begin
@@ -223,7 +241,7 @@ module host_transmit #(
                     frame_length <= event_length + 11'd42;
                     if (host_mac_valid)
                         state <= PREAMBLE;
-                    else if (!reset) begin
+                    else if (!reset_local) begin
                         // no host address yet, so the event is dropped here
                         event_done     <= 1'b1;
                         discard_toggle <= ~discard_toggle;
@@ -304,7 +322,7 @@ module host_transmit #(
         read_pointer_gray <= read_pointer ^ (read_pointer >> 1);
 
         // a cut frame is sent again whole after the reset
-        if (reset) begin
+        if (reset_local) begin
             state        <= IDLE;
             stage_enable <= 1'b0;
             stage_body   <= 1'b0;
@@ -323,6 +341,8 @@ module host_transmit #(
     initial begin
         state          = IDLE;
         read_pointer   = 11'd0;
+        reply_waiting  = 1'b0;
+        reset_taken    = 1'b1;
         sent_toggle    = 1'b0;
         discard_toggle = 1'b0;
         event_done     = 1'b0;

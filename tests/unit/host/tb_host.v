@@ -254,10 +254,11 @@ module tb_host;
 
     // Event source: bytes 0, 1, 2 ... of the given length. A transmit reset
     // returns it to byte 0 of the event, so that a cut event is sent again.
+    // As in the event buffer, a finish is taken under reset too.
     always @(posedge tx_clock) begin
         if (event_ready && event_next)
             event_data <= event_data + 8'd1;
-        if (event_ready && event_done) begin
+        if (event_waiting && event_done) begin
             event_waiting <= 1'b0;
             event_data    <= 8'd0;
             $fwrite(log, "EVENT_DONE %0d\n", $time);

@@ -326,7 +326,7 @@ class BoardRun:
         end = self.stimulus.end if moment is None else moment
         counters = {}
         times = dict(self.board.host.counter_times)
-        times["EVENT_SENT"] = [event.sent for event in self.sent_events]
+        times["EVENT_SENT"] = [event.done for event in self.sent_events]
         times["EVENT_DISCARD"] = [event.sent for event in self.discarded_events]
         for name in host_unit.HOST_COUNTERS:
             counters[name] = counted(times[name], clears, end)
@@ -338,7 +338,7 @@ class BoardRun:
         self.sent_events = []
         self.discarded_events = []
         for event in self.readout.events:
-            if event.lost or event.sent is None:
+            if event.sent is None:
                 continue
             if host_unit.learnt_mac(self.board.host, self.board.registers, event.sent) is None:
                 self.discarded_events.append(event)
@@ -440,6 +440,11 @@ class BoardRun:
             "busy_tolerance_ns": tolerance,
             "counters": self.pending_counters(),
             "readout": self.readout.log,
+            "command_writes": {
+                "host": [[out_time(time), value] for time, value in self.board.host.command_writes],
+                "bench": [[out_time(time), value] for time, name, _, value in self.stimulus.register_writes
+                          if name == "COMMAND"],
+            },
             "neighbor_send_ns": {str(side): [[sent.superframe, out_time(sent.sent)]
                                              for relay in self.relays[side] for sent in relay.superframes]
                                  for side in (0, 1)},

@@ -299,6 +299,7 @@ class HostPlan:
     counter_times: dict = field(default_factory=lambda: {name: [] for name in HOST_COUNTERS})
     learnt: list = field(default_factory=list)
     mdio_writes: list = field(default_factory=list)
+    command_writes: list = field(default_factory=list)
 
 
 def frame_end(start, frame):
@@ -366,6 +367,8 @@ def execute(request, registers, plan):
             continue
         registers.write(request.arrived, name, index if name in CONFIG_BY_NAME or name == "COMMAND" else None,
                         value)
+        if name == "COMMAND":
+            plan.command_writes.append((request.arrived, value))
         if name == "COMMAND" and value & ((1 << 9) | (1 << 12)):
             request.reply = False
             break

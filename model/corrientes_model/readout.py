@@ -21,7 +21,7 @@ class Event:
     words: int
     sent: object = None
     done: object = None
-    lost: bool = False
+    cuts: int = 0
 
 
 @dataclass
@@ -124,28 +124,40 @@ def run_readout(board, geometry, accepts, frames_by_epoch, maps_by_epoch, busy_w
             continue
 
         event = Event(number=accept.number, accept=moment, assembled=assembled, payload=payload, words=words)
-        start = max(assembled, mac_free)
-        held = rgmii.covering(start)
-        while held:
-            start = held[1]
-            held = rgmii.covering(start)
-        finish = start + (len(payload) + ETHERNET_OVERHEAD_BYTES) * ETHERNET_NS_PER_BYTE
-        cut = rgmii.first_start_in(start, finish)
-        if cut is not None and cut > start:
-            event.lost = True
-            finish = cut
-            mac_free = rgmii.covering(cut)[1]
-        else:
-            mac_free = finish
-        event.sent, event.done = start, finish
-        result.buffer.append((assembled, finish, words))
+        event.sent, event.done, event.cuts = send_event(rgmii, max(assembled, mac_free), len(payload))
+        mac_free = event.done
+        result.buffer.append((assembled, event.done, words))
         result.events.append(event)
         result.log.append({"accept": accept.number, "frame": accepted, "assembled": float(assembled),
-                           "sent": float(start), "done": float(finish), "lost": event.lost,
+                           "sent": float(event.sent), "done": float(event.done), "cuts": event.cuts,
                            "clusters": len(clusters), "hits": len(hits)})
 
     result.high_intervals = high_water_intervals(board, result.buffer)
     return result
+
+
+def send_event(rgmii, ready, length):
+    """(first start, end of the whole frame, cuts) of one event at the port.
+
+    An rgmii_tx reset cuts the frame and returns the buffer's read side to
+    the event's first byte, so the event goes out again whole after it."""
+    duration = (length + ETHERNET_OVERHEAD_BYTES) * ETHERNET_NS_PER_BYTE
+    first = None
+    cuts = 0
+    start = ready
+    while True:
+        held = rgmii.covering(start)
+        while held:
+            start = held[1]
+            held = rgmii.covering(start)
+        if first is None:
+            first = start
+        finish = start + duration
+        cut = rgmii.first_start_in(start, finish)
+        if cut is None or cut <= start:
+            return first, finish, cuts
+        cuts += 1
+        start = cut
 
 
 def high_water_intervals(board, buffer):

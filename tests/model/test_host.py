@@ -243,3 +243,42 @@ def test_events_need_a_learnt_host_address():
     result, counters_end = destination_run()
     assert [event["accept_number"] for event in result.events()] == [0, 2]
     assert result.answers()[counters_end] == (register_reply(request_payload(71, 0x81, 2, EVENT_SENT, [2, 1])), [])
+
+
+CUT_ACCEPTS = 3
+CUT_RESET_NS = 1000
+
+
+@functools.lru_cache(maxsize=None)
+def event_cut_run(last_byte):
+    """Three accepts 2 us apart and, when last_byte is given, an rgmii_tx reset that starts
+    last_byte ns before the end of the second event's frame in a run without it."""
+    scenario = Scenario("host_event_cut" if last_byte is None else f"host_event_cut_{last_byte}",
+                        TOWER_MAP_PRESCALE=1)
+    for number in range(CUT_ACCEPTS):
+        t_ns = START_NS + 2000 * number
+        scenario.accept(t_ns, t_ns // 32 - 70)
+    if last_byte is not None:
+        done = event_cut_run(None)[0].raw["debug"]["readout"][1]["done"]
+        scenario.reset(int(done) - last_byte, "rgmii_tx", CUT_RESET_NS)
+    counters = read_request(72, EVENT_SENT, 2)
+    counters_ns = START_NS + 30000
+    scenario.host_frame(counters_ns, counters)
+    return scenario.run(end_ns=counters_ns + 5000), request_end(counters_ns, counters)
+
+
+@pytest.mark.parametrize("last_byte", [8, 200])
+def test_event_cut_by_rgmii_tx_reset(last_byte):
+    """Sections 9.1 and 9.3.2: an event whose frame an rgmii_tx reset cuts, in its last byte or
+    earlier, is sent again whole after the reset and counted once in EVENT_SENT."""
+    whole, _ = event_cut_run(None)
+    result, counters_end = event_cut_run(last_byte)
+    log = result.raw["debug"]["readout"]
+    assert [entry["cuts"] for entry in log] == [0, 1, 0]
+    start = int(whole.raw["debug"]["readout"][1]["done"]) - last_byte
+    assert log[1]["done"] - log[1]["sent"] > CUT_RESET_NS
+    assert log[1]["done"] >= start + CUT_RESET_NS
+    assert result.raw["events"] == whole.raw["events"]
+    assert [event["accept_number"] for event in result.events()] == list(range(CUT_ACCEPTS))
+    assert result.answers()[counters_end] == (
+        register_reply(request_payload(72, 0x81, 2, EVENT_SENT, [CUT_ACCEPTS, 0])), [])

@@ -8,7 +8,8 @@ link state, `busy_out`, the superframes sent to both neighbors, the counters
 at the end of the run, the UDP payload of every readout event sent and the
 answer frame of every ARP, echo and register request. A debug
 section adds the seeds, clusters, link validity and halo codes of every
-frame, and the lock and loss events of every link.
+frame, the lock and loss events of every link, and every `COMMAND` write
+with its time and whether it came through the host port.
 
 The package needs Python 3.11 and numpy.
 
@@ -191,6 +192,9 @@ The rules below are the model's own where the specification says nothing.
   sending starts without one is left out of `events` and counted in
   `EVENT_DISCARD`. The host counters, `DOUBLE_HIT` and `HALO_DOUBLE_HIT`
   are given under `counters` in the debug section.
+* An event whose frame an `rgmii_tx` reset cuts is sent again whole after
+  the reset and counted once in `EVENT_SENT`, when its last byte has been
+  sent.
 * A reset bit of `COMMAND` resets its domain for 1,024 ns from the write.
 
 ## 5 Rate study
@@ -213,8 +217,8 @@ by one bit, the figures of specification section 4.7 (about 10 s).
 ## 6 Left out
 
 The model does not cover histograms, the scope, the MDIO data, the receive
-buffer (no `RECEIVE_OVERFLOW`) or the resend of a frame cut by an rgmii
-reset. The learnt host MAC address is taken from frames as they end,
+buffer (no `RECEIVE_OVERFLOW`) or the frames that an rgmii reset cuts,
+whose whole resends are in its output. The learnt host MAC address is taken from frames as they end,
 without the delay of the crossing into the transmit domain. Map tags are not aliased, because the scrub clears
 every stale entry long before its tag could match again. Busy edges and
 counter updates carry the tolerance given in the debug section, not an

@@ -863,10 +863,23 @@ def compare_counters(result, logs, report):
 HOST_CUT_NS = 100
 EVENT_PORT = 5001
 
+# A COMMAND write through the host port resets its domains once the protocol
+# engine makes it. On an idle engine that is within this time of the end of
+# the request at the pins, the time in which a one-word read is answered.
+HOST_ACTION_NS = 2000
+RGMII_RESET_BIT = 12
 
-def host_resets(stimulus):
-    return [(Fraction(str(start)), Fraction(str(start)) + Fraction(str(length)))
-            for start, domain, length in stimulus.get("resets", []) if domain in ("rgmii", "rgmii_tx")]
+
+def host_resets(stimulus, result):
+    """(earliest, latest) start of every rgmii_tx reset: the stimulus resets, and
+    COMMAND writes of bit 12 from the bench's register port or the host port."""
+    spans = [(Fraction(str(start)), Fraction(str(start)))
+             for start, domain, _ in stimulus.get("resets", []) if domain in ("rgmii", "rgmii_tx")]
+    writes = result["debug"]["command_writes"]
+    for source, allowance in (("bench", 0), ("host", HOST_ACTION_NS)):
+        spans += [(board_fraction(moment), board_fraction(moment) + allowance)
+                  for moment, value in writes[source] if (value >> RGMII_RESET_BIT) & 1]
+    return sorted(spans)
 
 
 def describe_host(frame):
@@ -877,29 +890,66 @@ def describe_host(frame):
     if kind == 0x0800 and len(frame) >= 42 and frame[23] == 17:
         text += f", UDP {int.from_bytes(frame[34:36], 'big')} to {int.from_bytes(frame[36:38], 'big')}, " \
                 f"payload {frame[42:-4][:48].hex()}"
+    elif kind == 0x0800 and len(frame) >= 42 and frame[23] == 1:
+        text += f", ICMP type {frame[34]}, identifier {int.from_bytes(frame[38:40], 'big')}, " \
+                f"sequence {int.from_bytes(frame[40:42], 'big')}"
     return text
+
+
+def host_kind(frame):
+    """Event or reply, or None for a frame cut before the byte after its UDP source port."""
+    if len(frame) < 37:
+        return None
+    is_event = (frame[12:14] == b"\x08\x00" and frame[23] == 17
+                and int.from_bytes(frame[34:36], "big") == EVENT_PORT)
+    return "event" if is_event else "reply"
+
+
+def check_resends(frames):
+    """Every cut frame, but for its last byte, must open the next whole frame of its kind."""
+    failures = []
+    for position, (moment, good, frame) in enumerate(frames):
+        if good:
+            continue
+        kind = host_kind(frame)
+        following = {}
+        for _, later_good, later in frames[position + 1:]:
+            if later_good:
+                following.setdefault(host_kind(later), later)
+        candidates = [following.get(kind)] if kind else [following.get("reply"), following.get("event")]
+        shown = max(0, len(frame) - 1)
+        if not any(later is not None and later[:shown] == frame[:shown] for later in candidates):
+            seen = "; ".join(describe_host(later) for later in candidates if later is not None) or "nothing"
+            failures.append(f"host frame cut at {moment:.1f} ns after {len(frame)} bytes is not sent again: "
+                            f"{describe_host(frame)}, next whole {kind or 'frame'}: {seen}")
+    return failures
 
 
 def compare_host(result, stimulus, logs, bench, report):
     """Replies in the model's order with its don't-care bytes, events by payload,
-    and a bad FCS only on a frame that an rgmii_tx reset cut."""
+    and a bad FCS only on a frame that an rgmii_tx reset cut, once per reset,
+    and that is sent again whole after it."""
     failures = []
-    cuts = host_resets(stimulus)
-    replies, events = [], []
+    spans = host_resets(stimulus, result)
+    used = set()
+    replies, events, frames = [], [], []
     cut = 0
     for sim_ps, _, good, text in logs["host.log"]["HF"]:
         moment = bench.sim_to_board_ns(int(sim_ps))
         frame = bytes.fromhex(text)
+        frames.append((moment, good == "1", frame))
         if good == "0":
-            if any(low <= moment <= low + HOST_CUT_NS for low, _ in cuts):
+            span = next((number for number, (low, high) in enumerate(spans)
+                         if number not in used and low <= moment <= high + HOST_CUT_NS), None)
+            if span is not None:
+                used.add(span)
                 cut += 1
             else:
                 failures.append(f"host frame with a bad FCS at {moment:.1f} ns, outside an rgmii_tx reset: "
                                 f"{describe_host(frame)}")
             continue
-        is_event = (len(frame) >= 42 and frame[12:14] == b"\x08\x00" and frame[23] == 17
-                    and int.from_bytes(frame[34:36], "big") == EVENT_PORT)
-        (events if is_event else replies).append((moment, frame))
+        (events if host_kind(frame) == "event" else replies).append((moment, frame))
+    failures += check_resends(frames)
 
     expected = [(board_fraction(moment), bytes.fromhex(text), set(unknown))
                 for moment, text, unknown in result.get("host_out", [])]

@@ -13,7 +13,7 @@ from cases import (EDGE_FRAME, FIRST_FRAME, SLOTS_PER_HEADER, SUPERFRAME_NS, cas
 from corrientes_model import BoardRun, host
 from corrientes_model.registers import register_address
 from corrientes_model.timing import SLOT_NS
-from run_case import run_case
+from run_case import BenchSettings, compare_host, run_case
 
 BOARD_MAC = bytes.fromhex("0200c0a80110")
 BOARD_IP = host.ip_bytes(0xC0A80110)
@@ -242,6 +242,88 @@ def reset_rgmii_tx():
     return case(finish_after(stimulus, FIRST_FRAME + 51, last), doc=reset_rgmii_tx.__doc__)
 
 
+# An echo request of 400 data bytes (3,632 ns at the pins) that starts on an
+# idle port has the last byte of its reply at the pins ECHO_REPLY_NS after its
+# preamble starts. A COMMAND write of bit 12 whose preamble starts on a 16 ns
+# step stops the frame being sent COMMAND_CUT_NS later, and one that starts
+# 8 ns after a step stops it at the same instant. The event of an accept at
+# 8,000 ns, or a multiple of 256 ns later, without clusters or hits (a 64-byte
+# frame) has its last byte at the pins EVENT_NS after the accept. The event
+# time moves with the accept's phase against the readout's blocks of frames.
+# All three were measured at the bench's pins.
+ECHO_DATA_BYTES = 400
+ECHO_REPLY_NS = 11568
+COMMAND_CUT_NS = 1760
+EVENT_NS = 4016
+
+# COMMAND resets aimed this long before the last byte of a reply or event
+# leaves the pins. The transmitter stops on 16 ns steps, so an aim of 16 ns
+# cuts the last two FCS bytes and one of 0 ns leaves the frame whole.
+REPLY_AIMS_NS = (48, 32, 24, 16, 8, 0, -16)
+EVENT_AIMS_NS = (304, 32, 16, 0)
+
+# An aim at least this far ahead of the last byte must cut the frame
+CERTAIN_CUT_NS = 32
+
+# Replies are 12.8 us apart, which clears the resend and the receive reset of
+# the step before. Events come in groups of three accepts 1,024 ns apart, with
+# one reset a group aimed at the second event.
+ECHO_STEP_NS = 12_800
+ACCEPT_SPACING_NS = 1024
+GROUP_NS = 14_336
+EVENT_SENT_SEQUENCE = 40
+
+
+def echo_request(sequence):
+    data = bytes((sequence + position) & 0xFF for position in range(ECHO_DATA_BYTES))
+    message = host.icmp_echo(8, 0x0C12, sequence, data)
+    return host.ethernet_frame(BOARD_MAC, HOST_MAC, 0x0800, host.ipv4_packet(HOST_IP, BOARD_IP, 1, message))
+
+
+def command_reset_at(stimulus, stop_ns, sequence):
+    """COMMAND write of bit 12 timed to stop the frame being sent at stop_ns; returns its start."""
+    moment = stop_ns - COMMAND_CUT_NS
+    assert moment % 8 == 0, f"COMMAND write at {moment} ns is off the 8 ns receive steps"
+    write(stimulus, moment, sequence, "COMMAND", 1 << 12)
+    return moment
+
+
+def command_reset_replies():
+    """COMMAND bit 12 writes aimed at the last FCS bytes of 400-byte echo replies, from 48 ns
+    before the end of the last byte to 16 ns after it, one reply per aim."""
+    stimulus = start("barrel")
+    moment = 8000
+    writes = []
+    for step, aim in enumerate(REPLY_AIMS_NS):
+        stimulus.host_frame(moment, echo_request(step))
+        writes.append(command_reset_at(stimulus, moment + ECHO_REPLY_NS - aim, 100 + step))
+        moment += ECHO_STEP_NS
+    last = closing_reads(stimulus, moment, 20)
+    built = case(finish_after(stimulus, 10, last), doc=command_reset_replies.__doc__)
+    return dict(built, aims=list(zip(writes, REPLY_AIMS_NS)))
+
+
+def command_reset_events():
+    """READOUT_FRAMES 3, TOWER_MAP_PRESCALE 1, twelve accepts in four groups of three, and a
+    COMMAND bit 12 write in each group aimed at the second event, mid-frame, 32 and 16 ns before
+    its last byte ends, and as it ends; EVENT_SENT read at the end."""
+    stimulus = start("endcap", READOUT_FRAMES=3, TOWER_MAP_PRESCALE=1,
+                     HOST_IP_ADDRESS=int.from_bytes(HOST_IP, "big"))
+    read(stimulus, 1000, 1, "ID")
+    first = 8000
+    writes = []
+    for group, aim in enumerate(EVENT_AIMS_NS):
+        base = first + GROUP_NS * group
+        for number in range(3):
+            moment = base + ACCEPT_SPACING_NS * number
+            stimulus.accept(moment, moment // 32 - 4)
+        writes.append(command_reset_at(stimulus, base + ACCEPT_SPACING_NS + EVENT_NS - aim, 10 + group))
+    moment = read(stimulus, first + GROUP_NS * len(EVENT_AIMS_NS), EVENT_SENT_SEQUENCE, "EVENT_SENT", count=2)
+    last = closing_reads(stimulus, moment, 20)
+    built = case(finish_after(stimulus, 10, last), doc=command_reset_events.__doc__)
+    return dict(built, aims=list(zip(writes, EVENT_AIMS_NS)))
+
+
 def power_up():
     """Power-up: the monitor's own reset ends first and holds the other domains, a register request
     at board time 0, the first sync and a shower."""
@@ -296,6 +378,81 @@ def test_reset_alone(simulator, domain):
             problems.append(f"the reply after the rgmii_tx reset ends at {again[:1]} ns, expected {first} to "
                             f"{first + TX_RESEND_SPREAD_NS} ns")
     assert not problems, "\n".join(problems)
+
+
+def host_log(outcome, lead_ns):
+    """(board ns at the end, FCS good, bytes) of every frame that the PHY model took from the board."""
+    frames = []
+    for line in (outcome.directory / "host.log").read_text().splitlines():
+        fields = line.split()
+        frames.append(((int(fields[1]) - 1000 * lead_ns) / 1000, fields[3] == "1",
+                       bytes.fromhex(fields[4]) if len(fields) > 4 else b""))
+    return frames
+
+
+def sweep_problems(frames, aims, whole_length, what):
+    """Each aim at least CERTAIN_CUT_NS ahead must cut its frame, and one aim must cut a frame
+    inside its FCS, or the sweep missed the window that it is meant to cover."""
+    problems = []
+    inside_fcs = False
+    for moment, aim in aims:
+        stop = moment + COMMAND_CUT_NS
+        cuts = [len(frame) for end, good, frame in frames
+                if not good and stop - 16 <= end - PHY_END_NS <= stop + 16]
+        if aim >= CERTAIN_CUT_NS and not cuts:
+            problems.append(f"the COMMAND reset aimed {aim} ns before the end of a {what} cut none")
+        inside_fcs |= any(whole_length - 4 < length < whole_length for length in cuts)
+    if not inside_fcs:
+        problems.append(f"no COMMAND reset cut a {what} inside its FCS, so COMMAND_CUT_NS or the {what} "
+                        f"timing no longer match the pins")
+    return problems
+
+
+@pytest.mark.parametrize("kind", ("replies", "events"))
+def test_command_reset_tx_cut(simulator, kind):
+    """Resets: COMMAND bit 12 writes that cut replies and events as their last FCS bytes leave the
+    pins. Every cut reply or event is sent again whole and EVENT_SENT counts each event once."""
+    built = command_reset_replies() if kind == "replies" else command_reset_events()
+    outcome = run_case(built, f"resets_command_tx_{kind}", simulator, neighbor_from_ns=FIRST_FLUSH_END_NS)
+    problems = [] if outcome.passed else [outcome.report]
+
+    frames = host_log(outcome, built["bench"]["lead_ns"])
+    if kind == "replies":
+        problems += sweep_problems(frames, built["aims"], 42 + ECHO_DATA_BYTES + 4, "reply")
+    else:
+        problems += sweep_problems(frames, built["aims"], 64, "event")
+        whole = {frame[42:46] for _, good, frame in frames
+                 if good and int.from_bytes(frame[34:36], "big") == host.EVENT_PORT}
+        counts = [frame[50:54] for _, good, frame in frames if good and frame[42:46] ==
+                  bytes([0, EVENT_SENT_SEQUENCE, 0x81, 2])]
+        if len(counts) != 1:
+            problems.append(f"{len(counts)} replies to the EVENT_SENT read")
+        elif int.from_bytes(counts[0], "big") != len(whole):
+            problems.append(f"EVENT_SENT reads {int.from_bytes(counts[0], 'big')} after {len(whole)} events "
+                            f"were sent whole")
+    assert not problems, "\n".join(problems)
+
+
+def test_host_cut_check():
+    """Resets: the host frame check takes a cut frame only within the span of a COMMAND reset,
+    once a reset, and only when the whole frame follows it."""
+    reply = host.udp_frame(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, host.REG_PORT, HOST_PORT, bytes(12))
+    other = host.udp_frame(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, host.REG_PORT, HOST_PORT, bytes([1] * 12))
+    written = 20_000
+    result = {"debug": {"command_writes": {"host": [[written, 1 << 12]], "bench": []}},
+              "host_out": [[written - 3000, reply.hex(), []]], "events": []}
+
+    def failures(*frames):
+        lines = [(str(1000 * (6000 + moment)), str(len(data)), str(int(good)), data.hex())
+                 for moment, good, data in frames]
+        return " ".join(compare_host(result, {"resets": []}, {"host.log": {"HF": lines}}, BenchSettings(), []))
+
+    assert failures((written + 1200, False, reply[:50]), (written + 3000, True, reply)) == ""
+    assert "outside an rgmii_tx reset" in failures((written + 2200, False, reply[:50]), (written + 4000, True, reply))
+    assert "outside an rgmii_tx reset" in failures((written + 1200, False, reply[:50]),
+                                                   (written + 1300, False, reply[:50]), (written + 3000, True, reply))
+    assert "is not sent again" in failures((written + 1200, False, reply[:50]), (written + 3000, True, other))
+    assert "is not sent again" in failures((written + 1200, False, reply[:-2]))
 
 
 def test_monitor_reset_at_power_up(simulator):

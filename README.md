@@ -114,8 +114,8 @@ carries this table, run record 2026-12-24-relock-and-shift) unless a run record 
 | Lint of the whole design, both images | met | `make lint-top` |
 | Clock crossings listed and synchronized | met | 114 groups in each synthesized image at b48e5d3, each in `constraints/crossings.tsv`, and every `sync` or `gray` first stage fed by one register of the other clock (`make crossings`, run records 2026-12-24-link-search-and-clear and 2026-12-24-relock-and-shift); no routed crossing delay exists |
 | Planted faults caught by the checks | met | 5 of 5 at b48e5d3, after row M1 left the table with its deleted line (run records 2026-12-24-command-delay and 2026-12-24-relock-and-shift); 6 of 6 in the first run (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | met | every case of `tests/top` passes: 69 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks, 87 in `.ci/run` at b48e5d3 (run records 2026-12-24-relock-and-shift, 2026-12-24-relay-tree-checks, 2026-12-24-relay-pass, 2026-12-24-final-tree-checks, 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear, 2026-12-24-model-load, 2026-12-24-map-kept-hits, 2026-12-24-trigger-handover and 2026-12-24-search-core-reset, known issues 9 and 32) |
-| Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issue 26) |
+| Top-level testbench against the model | open | the two `COMMAND` transmit reset cases added later fail on the design (known issue 33); before them every case of `tests/top` passed: 69 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks, 87 in `.ci/run` at b48e5d3 (run records 2026-12-24-relock-and-shift, 2026-12-24-relay-tree-checks, 2026-12-24-relay-pass, 2026-12-24-final-tree-checks, 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear, 2026-12-24-model-load, 2026-12-24-map-kept-hits, 2026-12-24-trigger-handover and 2026-12-24-search-core-reset, known issues 9 and 32) |
+| Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issues 26 and 33) |
 | Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link, one digitizer link and the host port (seeds 1 to 3 at 89f0d41); not met by the core, the map store, the neighbor links, the eight digitizer links together and the readout (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
 | Fit of the full image | open, three attempts | `flow/fit.sh` fails on both images: barrel 84,941 LUT positions (101.6 % of the device), 59,576 flip-flops, 165 block RAMs, 96 multipliers; endcap 89,434 (106.9 %), 58,408, 161, 96 (run record 2026-12-24-relock-and-shift); a listed miss of the fit gate in CI |
@@ -588,3 +588,15 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     reset keeps from the pins every word of a count that has just been
     loaded, the RTL follows the grid of those words' release strobes and
     the model the earlier one, which no case reaches.
+33. **Transmit reset in the last FCS bytes.** Sections 8.6.7, 9.1 and
+    9.3.2 of the specification send a reply or event that an `rgmii_tx`
+    reset cuts again whole after the reset, and count an event in
+    `EVENT_SENT` once. The cases `test_command_reset_tx_cut[replies]`
+    (barrel) and `[events]` (endcap) in `tests/top/test_resets.py` aim
+    `COMMAND` bit 12 writes at the last bytes of 400-byte echo replies and
+    of 64-byte events. On the design a reset that stops a frame with its
+    last two FCS bytes unsent (444 of 446 bytes, 62 of 64) loses the reply,
+    which is never sent again, and sends the event again but counts it
+    twice, so `EVENT_SENT` reads 13 for 12 events. Cuts four or more bytes
+    before the end are sent again as specified. Both cases are listed in
+    `tests/known_misses.py` until the transmitter is mended.

@@ -119,7 +119,17 @@ exit or a time-out fails it.
 | neighbor outputs   | every superframe of the model, whitened as sent, from the bit nearest its send time |
 | neighbor idle      | without a frame count, outside `link_right` resets, every whole bit period reads 0 |
 | counters           | every counter of the model, read from the register bank's inputs at `end_ns` |
-| host frames        | every answer of the model in order, equal except in the model's don't-care bytes and ending after its request; events by payload; a bad FCS only on a frame that an `rgmii_tx` reset cut |
+| host frames        | every answer of the model in order, equal except in the model's don't-care bytes and ending after its request; events by payload; a bad FCS only on a frame that an `rgmii_tx` reset cut, one frame a reset, and that frame but for its last byte opens the next whole frame of its kind |
+
+A frame cut by a stimulus reset of `rgmii` or `rgmii_tx` must end within
+100 ns of the reset's start. A `COMMAND` write of bit 12 resets `rgmii_tx`
+when the protocol engine makes it, which the model does not time, so a
+frame that such a write cuts may end up to 2,100 ns after the end of its
+request at the pins (2,000 ns, in which an idle engine answers a one-word
+read, and the 100 ns). A case must therefore leave the engine idle when
+such a request arrives. The writes are taken from the `command_writes` of
+the model's debug section. A write of bit 12 through the bench's register
+port is given the 100 ns alone, and no case makes one yet.
 
 The frame clock takes a phase of its own at power-up and after a clock
 loss, and at a load that phase decides whether the first word of the new
@@ -138,7 +148,10 @@ The bench is checked by replaying the model's own outputs through
 which must each fail: a flipped word bit, a release one ref cycle late, a
 busy edge 300 ns late, a flipped superframe bit, one set bit on a
 neighbor output before the first sync and a frame clock word cut by the
-first word.
+first word. `test_host_cut_check` feeds the host frame check made-up logs,
+which must pass with a cut frame and its resend inside a reset's span and
+fail with a cut outside it, a second cut in one reset, or a cut frame that
+is not sent again.
 
 ## 5 Cases
 
@@ -192,6 +205,8 @@ were measured one at a time.
 | `reset_link_right`            | resets | neighbor link reset with the halo locked, a halo hit in the first superframe after, a full search and a halo hit and edge shower after the relock | 182.3 | 12.0 |
 | `reset_rgmii`                 | resets | host port reset, trigger path undisturbed                   | 53.3 | 1.3 |
 | `reset_rgmii_rx`, `_tx`       | resets | one rgmii domain alone, a register write after it; stops at the model's unknown domain until the host port lands | | |
+| `resets_command_tx_replies`   | resets | barrel, seven 400-byte echo replies, each with a `COMMAND` bit 12 write aimed 48, 32, 24, 16, 8, 0 and -16 ns before the end of its last byte, so that cuts fall before, at the start of and inside the FCS | 107.9 | 4.7 |
+| `resets_command_tx_events`    | resets | endcap, `READOUT_FRAMES` 3, `TOWER_MAP_PRESCALE` 1, twelve accepts in four groups of three, a `COMMAND` bit 12 write a group aimed 304, 32, 16 and 0 ns before the end of the second event, `EVENT_SENT` read at the end | 76.4 | 3.2 |
 | `frame_wrap`                  | P3     | count loaded 75 frames below the wrap at 15 x 2^20 with the digitizer headers and neighbor superframes shifted to it, hits, a split shower and edge hits through the wrap with the halo locked, a sync after it that matches | 100.7 | 6.7 |
 | `v1_stream_idle`, `_quiet`, `_loaded` | V1 | both receivers on a stream without hits, one hit in seven superframes, or every slot full with energy bits that put the training pattern's bits on the lane; lock at the training offset only, edge showers with the halo in use | 96.4 | 6.2, 6.4, 6.6 |
 | `v2_edge_burst_left`, `_right` | V2    | two boards, eight priority edge hits in the latest relay-eligible slots toward the right, then toward the left, then both ways in one frame, each with a competing edge tower on the other board | 96.4 | 6.3, 6.9 |
@@ -212,7 +227,9 @@ were measured one at a time.
 | `relay_random_barrel_0` to `_2`, `relay_random_endcap_0` to `_2` | relay | random `SEND_WINDOW` 13 to 28 and `RELAY_PRIORITY_MIN`, edge hits in about 80 % of the slots of both edge links in bursts and pauses, 11 to 23 entries of one class expiring at one composition | 64.1 to 66.8 | 3.4 to 5.6 |
 | `v6_second_hit_reordered`     | V6     | an inner tower and an edge tower on each side, each with hits of frame *N*, *N* + 1 and again *N*, the second frame-*N* hit 12 slots after the first | 95.4 | 6.2 |
 
-R7 is a synthesis figure and has no case here. The two host cases were
+R7 is a synthesis figure and has no case here. The two `resets_command_tx`
+rows were measured one at a time, and both fail on the
+design (README known issue 33). The two host cases were
 timed with the whole suite running on three workers on a loaded machine. The run times of the rows
 with a locked halo were measured with the reworked neighbor link, six
 cases side by side on a loaded machine. The rgmii reset case has no

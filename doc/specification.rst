@@ -1680,11 +1680,14 @@ whose preamble began during the reset (section 8.6.6). A reset of
 or event again from its start after the reset, so a reply or an event
 can reach the host twice (the second time whole) but is never lost. A
 frame is sent when its last FCS byte is registered for the ODDRX1F
-cells. A reset asserted at any transmit clock edge of the frame up to
-that one cuts the frame, and a later reset leaves it whole. Only a sent reply leaves the transmit
-buffer, and only a sent event leaves the event buffer and is counted in
-``EVENT_SENT``. The event buffer's read side returns to the first byte of
-its head event when ``rgmii_tx`` is reset. A reset of the control domain
+cells. The transmitter takes its reset through one flip-flop, because
+the reset is asserted without regard to the transmit clock, so all of
+its registers see the reset from the same edge. A reset that reaches the
+transmitter at the edge that registers the last FCS byte, or earlier in
+the frame, cuts the frame, and a later one leaves it whole. Only a sent
+reply leaves the transmit buffer, and only a sent event leaves the event
+buffer and is counted in ``EVENT_SENT``. The event buffer's read side
+returns to the first byte of its head event when ``rgmii_tx`` is reset. A reset of the control domain
 drops every request that waits or is being executed, and every request
 that arrives during it, without a reply. Answers already queued for
 sending are kept through every reset.

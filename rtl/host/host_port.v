@@ -163,7 +163,7 @@ module host_port #(
     always @(posedge clock)
         receive_read_gray <= receive_read_pointer ^ (receive_read_pointer >> 1);
 
-    gray_sync #(.WIDTH(11)) receive_read_sync (
+    gray_sync #(.WIDTH(11), .STAGED(1)) receive_read_sync (
         .clock  (rgmii_rx_clock),
         .gray   (receive_read_gray),
         .binary (receive_read_seen)
@@ -225,7 +225,7 @@ module host_port #(
     always @(posedge clock)
         transmit_write_gray <= transmit_write_pointer ^ (transmit_write_pointer >> 1);
 
-    gray_sync #(.WIDTH(11)) transmit_write_sync (
+    gray_sync #(.WIDTH(11), .STAGED(1)) transmit_write_sync (
         .clock  (rgmii_tx_clock),
         .gray   (transmit_write_gray),
         .binary (transmit_write_seen)

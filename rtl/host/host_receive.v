@@ -275,26 +275,55 @@ module host_receive #(
         end
     end
 
-    // The destination address is compared with a byte chosen a cycle
-    // ahead on a one-hot step, so that the compare does not wait for the
-    // index decode
+    // Addresses of the frame, taken while no frame is received or closing,
+    // so that a frame is checked and learnt against the addresses in force
+    // when its reception started
+    wire       between = state == IDLE && closing == 4'd0;
+    reg [39:0] frame_mac;
+    reg [31:0] frame_ip;
+    reg [31:0] frame_host_ip;
+
+    always @(posedge clock)
+        if (between) begin
+            frame_mac     <= mac_address[39:0];
+            frame_ip      <= ip_address;
+            frame_host_ip <= host_ip_address;
+        end
+
+    // The address bytes are chosen a cycle ahead, so that the compares do
+    // not wait for the index decode. The destination MAC address steps
+    // one-hot, and the IPv4 addresses by the index, whose low bits give
+    // the byte of each field.
     reg [5:0] mac_step;
     reg [7:0] mac_expected;
     reg [7:0] mac_previous;
+    reg [7:0] ip_expected;
+    reg [7:0] host_expected;
+    reg [7:0] sender_expected;
 
     always @(posedge clock) begin
+        if (between) begin
+            mac_expected    <= mac_address[47:40];
+            ip_expected     <= octet_of(ip_address, 2'd2);
+            host_expected   <= octet_of(host_ip_address, 2'd2);
+            sender_expected <= octet_of(host_ip_address, 2'd0);
+        end else if (state == BODY && data_valid) begin
+            ip_expected     <= octet_of(frame_ip, index[1:0] + 2'd3);
+            host_expected   <= octet_of(frame_host_ip, index[1:0] + 2'd3);
+            sender_expected <= octet_of(frame_host_ip, index[1:0] + 2'd1);
+        end
+
         if (state != BODY) begin
             mac_step     <= 6'b000001;
-            mac_expected <= mac_address[47:40];
         end else if (data_valid) begin
             mac_step     <= {mac_step[4:0], 1'b0};
             mac_previous <= mac_expected;
             case (1'b1)
-                mac_step[0]: mac_expected <= mac_address[39:32];
-                mac_step[1]: mac_expected <= mac_address[31:24];
-                mac_step[2]: mac_expected <= mac_address[23:16];
-                mac_step[3]: mac_expected <= mac_address[15:8];
-                default:     mac_expected <= mac_address[7:0];
+                mac_step[0]: mac_expected <= frame_mac[39:32];
+                mac_step[1]: mac_expected <= frame_mac[31:24];
+                mac_step[2]: mac_expected <= frame_mac[23:16];
+                mac_step[3]: mac_expected <= frame_mac[15:8];
+                default:     mac_expected <= frame_mac[7:0];
             endcase
             if (mac_step != 6'd0) begin
                 mac_match <= (mac_step[0] || mac_match) && data == mac_expected;
@@ -352,17 +381,13 @@ module host_receive #(
 
             // byte-serial address compares
             if (field[2])
-                source_is_host <= (field_first[0] || source_is_host) &&
-                                  data == octet_of(host_ip_address, index[1:0] + 2'd2);
+                source_is_host <= (field_first[0] || source_is_host) && data == host_expected;
             if (field[3])
-                sender_is_host <= (field_first[1] || sender_is_host) &&
-                                  data == octet_of(host_ip_address, index[1:0]);
+                sender_is_host <= (field_first[1] || sender_is_host) && data == sender_expected;
             if (field[4])
-                destination_match <= (field_first[2] || destination_match) &&
-                                     data == octet_of(ip_address, index[1:0] + 2'd2);
+                destination_match <= (field_first[2] || destination_match) && data == ip_expected;
             if (field[5])
-                target_match <= (field_first[3] || target_match) &&
-                                data == octet_of(ip_address, index[1:0] + 2'd2);
+                target_match <= (field_first[3] || target_match) && data == ip_expected;
 
             // ones' complement sums, each carry added back with the next
             // word
@@ -515,7 +540,7 @@ module host_receive #(
         if (learn) begin
             learnt_mac     <= source_mac;
             learnt_valid   <= 1'b1;
-            learnt_host_ip <= host_ip_address;
+            learnt_host_ip <= frame_host_ip;
         end
 
         // a new host address forgets the learnt MAC

@@ -1367,9 +1367,14 @@ at that frame's board time on ``core_phase`` 0 and one ref cycle later on
 ----------
 
 Each clock domain has its own reset, which is held while the clock's
-source is not ready or its ``COMMAND`` bit is set and is released by three
-flip-flops on the domain's own clock. A reset therefore ends three cycles
-of the domain's clock after its hold ends. Configuration registers are
+source is not ready or its ``COMMAND`` bit is set. The hold presets one
+flip-flop on the domain's own clock, which two more follow, so the reset
+rises on the second edge of the domain's clock after its hold begins and
+falls on the third edge after its hold ends. Because the reset leaves a
+flip-flop of its own domain, every register of the domain takes it from
+the same edge, and no decision is split between registers that see it
+and registers that do not. A domain whose clock has stopped takes its
+reset on the second edge after the clock returns. Configuration registers are
 cleared only at power-up and by the ``CONFIG_CLEAR`` command, and no
 domain reset changes them. Counters keep their values through every
 domain reset.
@@ -1526,6 +1531,12 @@ whole after the reset (section 9.1). Replies and events that wait in
 their buffers are kept, and the control and core domains go on writing
 them until the buffers are full.
 
+The last FCS byte of a frame is registered for the ODDRX1F cells four
+transmit cycles before the end of the frame at the pins. A frame is
+therefore cut by a hold that begins more than 32 ns before its end and
+left whole by one that begins less than 32 ns before it, and a hold that
+begins on the transmit clock edge 32 ns before the end can do either.
+
 A reply or event that waits when the reset ends starts its preamble at
 the pins seven transmit cycles (56 ns) after the reset ends, which is 72
 to 80 ns after the reset's hold ends. The transmitter takes four cycles
@@ -1680,11 +1691,9 @@ whose preamble began during the reset (section 8.6.6). A reset of
 or event again from its start after the reset, so a reply or an event
 can reach the host twice (the second time whole) but is never lost. A
 frame is sent when its last FCS byte is registered for the ODDRX1F
-cells. The transmitter takes its reset through one flip-flop, because
-the reset is asserted without regard to the transmit clock, so all of
-its registers see the reset from the same edge. A reset that reaches the
-transmitter at the edge that registers the last FCS byte, or earlier in
-the frame, cuts the frame, and a later one leaves it whole. Only a sent
+cells. A reset that reaches the transmitter at the edge that registers
+the last FCS byte, or earlier in the frame, cuts the frame, and a later
+one leaves it whole (section 8.6.7). Only a sent
 reply leaves the transmit buffer, and only a sent event leaves the event
 buffer and is counted in ``EVENT_SENT``. The event buffer's read side
 returns to the first byte of its head event when ``rgmii_tx`` is reset. A reset of the control domain

@@ -59,15 +59,6 @@ module host_transmit #(
 
     assign buffer_address = read_pointer[9:0] + word_index;
 
-    // The domain reset is asserted without regard to this clock, so it is
-    // taken through one flip-flop before use. Every register here then sees
-    // it from the same edge, and a frame is never both cut and counted. Its
-    // release comes from this clock's own domain and passes at once.
-    reg  reset_taken;
-    wire reset_local = reset && reset_taken;
-
-    always @(posedge clock)
-        reset_taken <= reset;
 
     // ------------------------------------------------------------------
     // Event headers
@@ -192,7 +183,7 @@ module host_transmit #(
         end
         if (stage_last)
             fcs_left <= 3'd4;
-        if (reset_local) begin
+        if (reset) begin
             out_enable <= 1'b0;
             fcs_left   <= 3'd0;
         end
@@ -202,7 +193,7 @@ module host_transmit #(
 
     reg [3:0] count;
 
-    wire frame_done = state == FCS && count == 4'd4 && !reset_local;
+    wire frame_done = state == FCS && count == 4'd4 && !reset;
 
     // A reply waits when the pointers differ. The compare is registered,
     // for timing. The read pointer moves only when a reply is done, at
@@ -241,7 +232,7 @@ module host_transmit #(
                     frame_length <= event_length + 11'd42;
                     if (host_mac_valid)
                         state <= PREAMBLE;
-                    else if (!reset_local) begin
+                    else if (!reset) begin
                         // no host address yet, so the event is dropped here
                         event_done     <= 1'b1;
                         discard_toggle <= ~discard_toggle;
@@ -322,7 +313,7 @@ module host_transmit #(
         read_pointer_gray <= read_pointer ^ (read_pointer >> 1);
 
         // a cut frame is sent again whole after the reset
-        if (reset_local) begin
+        if (reset) begin
             state        <= IDLE;
             stage_enable <= 1'b0;
             stage_body   <= 1'b0;
@@ -342,7 +333,6 @@ module host_transmit #(
         state          = IDLE;
         read_pointer   = 11'd0;
         reply_waiting  = 1'b0;
-        reset_taken    = 1'b1;
         sent_toggle    = 1'b0;
         discard_toggle = 1'b0;
         event_done     = 1'b0;

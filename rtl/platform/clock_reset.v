@@ -306,13 +306,17 @@ module clock_reset (
         .reset (control_reset)
     );
 
-    clock_reset_release rgmii_tx_reset_sync (
+    clock_reset_release #(
+        .SYNC_ASSERT (1)
+    ) rgmii_tx_reset_sync (
         .clk   (rgmii_tx_clk),
         .hold  (~trig_ready | soft_reset_rgmii),
         .reset (rgmii_tx_reset)
     );
 
-    clock_reset_release rgmii_rx_reset_sync (
+    clock_reset_release #(
+        .SYNC_ASSERT (1)
+    ) rgmii_rx_reset_sync (
         .clk   (rgmii_rx_clk),
         .hold  (power_on_reset | soft_reset_rgmii),
         .reset (rgmii_rx_reset)
@@ -463,22 +467,45 @@ endmodule
 // =============================================================================
 
 module clock_reset_release #(
-    parameter STAGES = 3
+    parameter SYNC_ASSERT = 0
 ) (
     input  wire clk,
     input  wire hold,
     output wire reset
 );
 
-    (* ASYNC_REG = "TRUE" *) reg [STAGES-1:0] chain = {STAGES{1'b1}};
+    generate
+        if (SYNC_ASSERT) begin : sync_assert
+            // Only the first flip-flop is preset by the hold, and the reset
+            // leaves the two after it on this clock. Every register of the
+            // domain then takes the reset from the same edge when it is
+            // asserted too, and no decision is split between registers that
+            // see it and registers that do not.
+            (* ASYNC_REG = "TRUE" *) reg       hold_seen = 1'b1;
+            (* ASYNC_REG = "TRUE" *) reg [1:0] chain     = 2'b11;
 
-    always @(posedge clk or posedge hold)
-        if (hold)
-            chain <= {STAGES{1'b1}};
-        else
-            chain <= {chain[STAGES-2:0], 1'b0};
+            always @(posedge clk or posedge hold)
+                if (hold)
+                    hold_seen <= 1'b1;
+                else
+                    hold_seen <= 1'b0;
 
-    assign reset = chain[STAGES-1];
+            always @(posedge clk)
+                chain <= {chain[0], hold_seen};
+
+            assign reset = chain[1];
+        end else begin : async_assert
+            (* ASYNC_REG = "TRUE" *) reg [2:0] chain = 3'b111;
+
+            always @(posedge clk or posedge hold)
+                if (hold)
+                    chain <= 3'b111;
+                else
+                    chain <= {chain[1:0], 1'b0};
+
+            assign reset = chain[2];
+        end
+    endgenerate
 
 endmodule
 

@@ -32,6 +32,7 @@ SOURCES = [
     ROOT / "rtl" / "common" / "counter_sync.v",
     ROOT / "rtl" / "common" / "gray_sync.v",
     ROOT / "rtl" / "common" / "toggle_pulse.v",
+    ROOT / "rtl" / "platform" / "clock_reset.v",
     ROOT / "sim" / "primitives" / "IDDRX1F.v",
     ROOT / "sim" / "primitives" / "ODDRX1F.v",
     ROOT / "sim" / "tb" / "tb_rgmii_phy.v",
@@ -616,8 +617,12 @@ def test_reads_right_after_config_clear():
 # Hold starts against the end of the last FCS byte at the pins, in ns
 END_AIMS = list(range(-40, 18, 2))
 
-# A hold that starts this far before the end must cut the frame
-CUT_BEFORE = -32
+# The reset rises on the second transmit edge after its hold begins and
+# cuts a frame up to the edge that registers its last FCS byte, four
+# cycles before the end at the pins (specification 8.6.7). A hold that
+# starts earlier than this must cut the frame and a later one must leave it
+# whole. A hold that starts on the edge itself may do either.
+CUT_BOUNDARY = -32
 
 ECHO_DATA = bytes((7 * i + 3) & 0xFF for i in range(400))
 ECHO_FRAME = 446
@@ -648,8 +653,10 @@ def check_sent_once(outcome, whole, offset, what):
     assert len(whole) == 1, f"reset at {offset:+d} ns: {what} sent whole {len(whole)} times"
     if cut:
         assert whole[0].data.startswith(cut[0].data), f"reset at {offset:+d} ns: the cut frame is not {what}"
-    if offset <= CUT_BEFORE:
+    if offset < CUT_BOUNDARY:
         assert cut, f"reset at {offset:+d} ns: {what} was not cut"
+    if offset > CUT_BOUNDARY:
+        assert not cut, f"reset at {offset:+d} ns: {what} was cut"
 
 
 def check_echo(reply, sequence, data):

@@ -30,10 +30,12 @@ module tb_host;
     reg  tx_hold      = 1'b1;
     wire [4:0] soft_reset;
 
-    // COMMAND resets act as in the board's clock and reset unit
-    wire control_reset = control_hold | soft_reset[1];
-    wire rx_reset      = rx_hold | soft_reset[4];
-    wire tx_reset      = tx_hold | soft_reset[4];
+    // Holds and COMMAND resets pass through the board's reset release, so
+    // each reset is asserted and released on its domain's clock
+    wire control_hold_all = control_hold | soft_reset[1];
+    wire rx_hold_all      = rx_hold | soft_reset[4];
+    wire tx_hold_all      = tx_hold | soft_reset[4];
+    wire control_reset, rx_reset, tx_reset;
 
     // =========================================================================
     // Design
@@ -205,6 +207,28 @@ module tb_host;
         .host_count             (host_count)
     );
 
+    clock_reset_release control_release (
+        .clk   (control_clock),
+        .hold  (control_hold_all),
+        .reset (control_reset)
+    );
+
+    clock_reset_release #(
+        .SYNC_ASSERT (1)
+    ) rx_release (
+        .clk   (rgmii_rxc),
+        .hold  (rx_hold_all),
+        .reset (rx_reset)
+    );
+
+    clock_reset_release #(
+        .SYNC_ASSERT (1)
+    ) tx_release (
+        .clk   (tx_clock),
+        .hold  (tx_hold_all),
+        .reset (tx_reset)
+    );
+
     tb_rgmii_phy phy (
         .rxc    (rgmii_rxc),
         .rx_ctl (rgmii_rx_ctl),
@@ -248,9 +272,9 @@ module tb_host;
         if ($time > 0)
             $fwrite(log, "TX_END %0d\n", $time);
 
-    always @(tx_reset)
+    always @(tx_hold_all)
         if ($time > 0)
-            $fwrite(log, "TX_RESET %0d %0d\n", $time, tx_reset);
+            $fwrite(log, "TX_RESET %0d %0d\n", $time, tx_hold_all);
 
     // Event source: bytes 0, 1, 2 ... of the given length. A transmit reset
     // returns it to byte 0 of the event, so that a cut event is sent again.

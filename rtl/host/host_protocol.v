@@ -421,12 +421,15 @@ module host_protocol (
                 end
             end
 
+            // The pointer moves only with the length word, so that a reset
+            // here drops the reply whole rather than leave a word unwritten
             COMMIT: begin
                 request_error          <= kind == KIND_REGISTER && error_code != 3'd0;
                 transmit_write         <= 1'b1;
                 transmit_address       <= transmit_base;
                 transmit_data          <= {7'd0, reply_length};
-                transmit_write_pointer <= transmit_write_pointer + reply_words;
+                if (!reset)
+                    transmit_write_pointer <= transmit_write_pointer + reply_words;
                 state                  <= RELEASE;
             end
 

@@ -10,6 +10,7 @@ import shutil
 import struct
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 import pytest
 
@@ -79,6 +80,7 @@ class Run:
         self.events_done = []
         self.tx_ends = []
         self.tx_resets = []
+        self.frame_starts = []
         self.mdio_writes = None
         self.loads = None
 
@@ -141,6 +143,8 @@ def run(name, steps, cut_frames=False):
             outcome.tx_ends.append(int(fields[1]))
         elif fields[0] == "TX_RESET":
             outcome.tx_resets.append((int(fields[1]), int(fields[2])))
+        elif fields[0] == "FRAME_START":
+            outcome.frame_starts.append(int(fields[1]))
         elif fields[0] == "MDIO_WRITES":
             outcome.mdio_writes = int(fields[1])
         elif fields[0] == "LOADS":
@@ -510,6 +514,331 @@ def test_events_to_learnt_host():
         assert payload == bytes(range(length))
     assert len(outcome.events_done) == 3
     expect_counts(outcome, FRAME_COUNT=3, EVENT_SENT=2, EVENT_DISCARD=1)
+
+
+# ---------------------------------------------------------------------
+# Address changes during a received frame
+# ---------------------------------------------------------------------
+
+# IP_ADDRESS and HOST_IP_ADDRESS take turns between two values that differ
+# in every byte, so that a frame checked partly against each matches neither
+BOARD_ADDRESSES = (net.BOARD_IP, bytes([10, 20, 30, 40]))
+HOST_ADDRESSES = (net.HOST_IP, bytes([10, 20, 30, 50]))
+
+# A write request of one word with its preamble and the idle gap after it
+WRITE_SPAN = (64 + 8 + IDLE_GAP) * BYTE_NS
+
+# Probe starts after the start of the write request, in ns
+COARSE_STARTS = list(range(WRITE_SPAN, WRITE_SPAN + 40 * 64, 64))
+FINE_STEP = BYTE_NS
+
+FIRST_CYCLE = 6400
+CYCLES_PER_RUN = 24
+
+# Echo requests of 128 bytes, so that their end lies 64 bytes after that of
+# a 64-byte ARP request
+ECHO_PROBE_DATA = bytes(82)
+
+# Event lengths in bytes
+PROBE_EVENT = 20
+CONTROL_EVENT = 30
+
+
+def probe_mac(index):
+    return bytes.fromhex("0200000001") + bytes([index])
+
+
+def dotted(address):
+    return ".".join(str(value) for value in address)
+
+
+def cycle_period(cycles, tail):
+    """Cycle length that keeps every clock on the same phase at each start."""
+    longest = max(offset for _, _, offset in cycles) + tail
+    return -(-longest // 64) * 64
+
+
+def run_cycles(name, cycles, period, cycle_steps, judge, prefix=()):
+    """Runs the cycles (kind, side, probe start) CYCLES_PER_RUN to a
+    simulation, the simulations side by side, and returns judge's verdict
+    on every cycle. The second frame of each cycle is its probe."""
+    build()
+    chunks = [cycles[first:first + CYCLES_PER_RUN] for first in range(0, len(cycles), CYCLES_PER_RUN)]
+
+    def one_run(number):
+        chunk = chunks[number]
+        steps = list(prefix)
+        firsts = []
+        frames = sum(isinstance(step, bytes) for step in steps)
+        for index, cycle in enumerate(chunk):
+            firsts.append(frames)
+            added = cycle_steps(index, cycle, FIRST_CYCLE + index * period)
+            frames += sum(isinstance(step, bytes) for step in added)
+            steps += added
+        steps.append(("wait", period))
+        outcome = run(f"{name}_{number}", steps)
+
+        assert len(outcome.frame_starts) == frames, f"{len(outcome.frame_starts)} frame starts for {frames} frames"
+        for first, (_, _, offset) in zip(firsts, chunk):
+            start = outcome.frame_starts[first + 1] - outcome.frame_starts[first]
+            assert start == offset, f"a probe aimed at +{offset} ns started at +{start} ns"
+        assert outcome.counts["FRAME_COUNT"] == frames
+        for counter in ("FCS_ERROR", "LENGTH_ERROR", "CHECKSUM_ERROR", "REQUEST_ERROR", "RECEIVE_OVERFLOW"):
+            assert outcome.counts[counter] == 0, f"{counter} counted {outcome.counts[counter]}"
+        events = [frame for frame in outcome.replies if frame.kind == 0x0800 and frame.protocol == 17
+                  and frame.udp()[0] == net.EVENT_PORT]
+        assert (outcome.counts["EVENT_SENT"], outcome.counts["EVENT_DISCARD"]) == \
+            (len(events), len(outcome.events_done) - len(events))
+        return [judge(outcome, index, cycle, FIRST_CYCLE + index * period, period)
+                for index, cycle in enumerate(chunk)]
+
+    with ThreadPoolExecutor(max_workers=len(chunks)) as pool:
+        verdicts = list(pool.map(one_run, range(len(chunks))))
+    return {cycle: verdict for chunk, chunk_verdicts in zip(chunks, verdicts)
+            for cycle, verdict in zip(chunk, chunk_verdicts)}
+
+
+def describe(outcomes, names):
+    """Runs of starts with one outcome, such as 'old from +672 to +1376 ns'."""
+    runs = []
+    for offset in sorted(outcomes):
+        if runs and runs[-1][0] == outcomes[offset]:
+            runs[-1][2] = offset
+        else:
+            runs.append([outcomes[offset], offset, offset])
+    return ", ".join(f"{names.get(outcome, outcome)} from +{first} to +{last} ns" for outcome, first, last in runs)
+
+
+OLD_OR_NEW = {True: "old", False: "new"}
+
+
+def last_old_start(outcomes, what):
+    """The last start treated as before the change. The sweep must show the
+    old treatment first, then the new one, and change over once."""
+    offsets = sorted(outcomes)
+    changes = sum(outcomes[a] != outcomes[b] for a, b in zip(offsets, offsets[1:]))
+    assert outcomes[offsets[0]] and not outcomes[offsets[-1]] and changes == 1, \
+        f"{what}, by start after the write request: {describe(outcomes, OLD_OR_NEW)}"
+    return max(offset for offset in offsets if outcomes[offset])
+
+
+def cycle_addresses(values, index, side):
+    """The address before and after the change of a cycle, and the one of its probe."""
+    old, new = values[index % 2], values[1 - index % 2]
+    return old, new, old if side == "old" else new
+
+
+def fine_starts(last, before, after):
+    return [offset for offset in range(last - before, last + after + 1, FINE_STEP) if offset >= WRITE_SPAN]
+
+
+# ---------------------------------------------------------------------
+# IP_ADDRESS change
+# ---------------------------------------------------------------------
+
+def address_cycle(index, cycle, time):
+    kind, side, offset = cycle
+    old, new, target = cycle_addresses(BOARD_ADDRESSES, index, side)
+    if kind == "arp":
+        probe = net.arp_request(sender_mac=probe_mac(index), target_ip=target)
+    else:
+        probe = net.echo_request(0x1234, index, ECHO_PROBE_DATA, board_ip=target, source_mac=probe_mac(index))
+    return [("until", time), net.write_request(index, 0x030, [int.from_bytes(new, "big")], board_ip=old),
+            ("until", time + offset), probe]
+
+
+def address_judge(outcome, index, cycle, time, period):
+    """Whether the probe was answered, and when the write reply ended."""
+    kind, side, _ = cycle
+    target = cycle_addresses(BOARD_ADDRESSES, index, side)[2]
+    writes = [reply for reply in outcome.register_replies() if reply.register()[0] == index]
+    assert [reply.register()[:2] for reply in writes] == [(index, 0x82)]
+    if kind == "arp":
+        answers = [reply for reply in outcome.replies
+                   if reply.kind == 0x0806 and reply.data[32:38] == probe_mac(index)]
+        for reply in answers:
+            assert reply.data[28:32] == target, f"ARP reply from {dotted(reply.data[28:32])}"
+    else:
+        answers = [reply for reply in echo_replies(outcome, index) if reply.destination == probe_mac(index)]
+        for reply in answers:
+            assert reply.ip_source == target, f"echo reply from {dotted(reply.ip_source)}"
+    assert len(answers) <= 1, f"{len(answers)} answers to one probe"
+    return bool(answers), writes[0].time - time
+
+
+def test_ip_address_change_during_frame():
+    """A frame that starts before an IP_ADDRESS change takes effect in the
+    receive domain is checked against the old address, a later one against
+    the new address.
+
+    The change is not visible at the pins, so the test compares two probes
+    that the rule treats alike. In every cycle a write request changes
+    IP_ADDRESS, and an ARP request for the old address or an echo request
+    to it starts a chosen time after the write request. The ARP request is
+    64 bytes long and holds the address in bytes 38 to 41, the echo request
+    is 128 bytes long and holds it in bytes 30 to 33. Under the rule both
+    are answered up to the same last start, within one 8 ns step. A
+    receiver that compares each byte with the address current at that byte
+    answers the ARP request for 8 bytes less, and one that compares at the
+    end of the frame answers the echo request for 64 bytes less. Around
+    that start, a probe to the new address must be answered exactly where
+    one to the old address is not.
+
+    The test relies on every write taking effect at the same time after its
+    request. Each cycle starts on the same phase of every clock with the
+    port idle, and the write replies are checked to end at one time after
+    their requests. A write is taken to be made before its reply, so the
+    last old start must lie within 1 us of the end of the reply."""
+    kinds = ("arp", "echo")
+    verdicts = {}
+
+    # coarse sweep
+    cycles = [(kind, "old", offset) for kind in kinds for offset in COARSE_STARTS]
+    verdicts.update(run_cycles("ip_change_coarse", cycles, cycle_period(cycles, 3200), address_cycle,
+                               address_judge))
+    last = {kind: last_old_start({offset: verdicts[(k, side, offset)][0] for k, side, offset in verdicts
+                                  if k == kind}, f"{kind} probes to the old IP_ADDRESS")
+            for kind in kinds}
+
+    # 8 ns steps across the change, to either address
+    cycles = [(kind, "old", offset) for kind in kinds for offset in fine_starts(last[kind], 0, 56)]
+    cycles += [(kind, "new", offset) for kind in kinds for offset in fine_starts(last[kind], 64, 64)]
+    verdicts.update(run_cycles("ip_change_fine", cycles, cycle_period(cycles, 3200), address_cycle,
+                               address_judge))
+    last = {kind: last_old_start({offset: verdicts[(k, side, offset)][0] for k, side, offset in verdicts
+                                  if k == kind and side == "old"}, f"{kind} probes to the old IP_ADDRESS")
+            for kind in kinds}
+
+    reply_times = {verdict[1] for verdict in verdicts.values()}
+    assert max(reply_times) - min(reply_times) <= BYTE_NS, \
+        f"write replies ended from +{min(reply_times)} to +{max(reply_times)} ns after their requests"
+    assert abs(last["arp"] - last["echo"]) <= FINE_STEP, \
+        (f"last start answered under the old IP_ADDRESS: ARP request +{last['arp']} ns, "
+         f"echo request +{last['echo']} ns after the write request")
+    for kind in kinds:
+        new = {offset: not verdicts[(k, side, offset)][0] for k, side, offset in verdicts
+               if k == kind and side == "new"}
+        wrong = sorted(offset for offset in new if new[offset] != (offset <= last[kind]))
+        assert not wrong, \
+            (f"{kind} probes to the new IP_ADDRESS, last old start +{last[kind]} ns: {describe(new, OLD_OR_NEW)}")
+    assert max(last.values()) < min(reply_times) + 1000, \
+        f"the change took effect more than 1 us after the end of the write reply at +{min(reply_times)} ns"
+
+
+# ---------------------------------------------------------------------
+# HOST_IP_ADDRESS change
+# ---------------------------------------------------------------------
+
+# Times in a cycle after the end of its last probe, in ns
+HOST_EVENT_AFTER = 800
+HOST_LEARN_AFTER = 1600
+HOST_CONTROL_AFTER = 2800
+HOST_TAIL = 4000
+
+# Register read or ARP request of 64 bytes with its preamble
+PROBE_SPAN = (64 + 8) * BYTE_NS
+
+EVENT_PLACES = {None: "discarded", "sender": "sent to the sender"}
+
+HOST_PREFIX = [
+    net.write_request(200, 0x034, [6001]),
+    net.write_request(201, 0x033, [int.from_bytes(HOST_ADDRESSES[0], "big")]),
+]
+
+
+def host_cycle(index, cycle, time, probes_end):
+    kind, side, offset = cycle
+    old, new, sender = cycle_addresses(HOST_ADDRESSES, index, side)
+    if kind == "arp":
+        probe = net.arp_request(sender_mac=probe_mac(index), sender_ip=sender)
+    else:
+        probe = net.read_request(0x100 + index, 0x000, source_mac=probe_mac(index), source_ip=sender)
+    return [("until", time), net.write_request(index, 0x033, [int.from_bytes(new, "big")], source_ip=old),
+            ("until", time + offset), probe,
+            ("until", time + probes_end + HOST_EVENT_AFTER), ("event", PROBE_EVENT),
+            ("until", time + probes_end + HOST_LEARN_AFTER), net.read_request(0x200 + index, 0x000, source_ip=new),
+            ("until", time + probes_end + HOST_CONTROL_AFTER), ("event", CONTROL_EVENT)]
+
+
+def host_judge(outcome, index, cycle, time, period):
+    """Where the event after the probe went: None when it was discarded,
+    "sender" to the probe's source MAC, else the MAC address it went to."""
+    new = cycle_addresses(HOST_ADDRESSES, index, "new")[1]
+    events = [frame for frame in outcome.replies if frame.kind == 0x0800 and frame.protocol == 17
+              and frame.udp()[0] == net.EVENT_PORT and time <= frame.time < time + period]
+    lengths = [frame.udp()[2] - 8 for frame in events]
+    assert lengths in ([CONTROL_EVENT], [PROBE_EVENT, CONTROL_EVENT]), f"events of {lengths} bytes in one cycle"
+
+    # the second event follows a register read from the new address
+    control = events[-1]
+    assert (control.destination, control.ip_destination, control.udp()[1]) == (net.HOST_MAC, new, 6001), \
+        "the event after a register read from the new HOST_IP_ADDRESS did not reach it"
+
+    if len(events) == 1:
+        return None
+    if events[0].destination == probe_mac(index):
+        return "sender"
+    return events[0].destination.hex(":")
+
+
+def host_runs(name, cycles):
+    probes_end = max(offset for _, _, offset in cycles) + PROBE_SPAN
+    return run_cycles(name, cycles, cycle_period(cycles, PROBE_SPAN + HOST_TAIL),
+                      lambda index, cycle, time: host_cycle(index, cycle, time, probes_end), host_judge,
+                      prefix=HOST_PREFIX)
+
+
+def last_learnt_start(verdicts):
+    outcomes = {}
+    for (kind, side, offset), where in verdicts.items():
+        if side == "new":
+            assert where in (None, "sender"), \
+                f"the event after a frame from the new host at +{offset} ns went to {where}"
+            outcomes[offset] = where is None
+    return last_old_start(outcomes, "events after frames from the new HOST_IP_ADDRESS")
+
+
+def test_host_ip_change_during_frame_from_old_host():
+    """A frame from the old host that is received while HOST_IP_ADDRESS
+    changes leaves no learnt MAC address in force for the new address.
+
+    In every cycle a write request from the host changes HOST_IP_ADDRESS,
+    and a frame from the old address with a source MAC of its own starts a
+    chosen time after the write request. The frame is a register read (IPv4
+    source in bytes 26 to 29) or an ARP request (sender protocol address in
+    bytes 28 to 31). An event that follows must be discarded and counted in
+    EVENT_DISCARD. The same sweep with register reads from the new address
+    finds the change, because an event goes to the sender of those that
+    start after it and is discarded after the others. The old host's frames
+    are swept in 8 ns steps from 640 ns before the last start checked
+    against the old address to 64 ns after it, so that the change falls
+    before, after and on every byte of such a frame. After each event a
+    register read from the new address is learnt and a second event must
+    reach it, which shows in every cycle that an event is sent once an
+    address is learnt."""
+    verdicts = {}
+
+    # the change, found with frames from the new host
+    cycles = [("ipv4", "new", offset) for offset in COARSE_STARTS]
+    verdicts.update(host_runs("host_change_coarse", cycles))
+    cycles = [("ipv4", "new", offset) for offset in fine_starts(last_learnt_start(verdicts), 0, 56)]
+    verdicts.update(host_runs("host_change_fine", cycles))
+    last = last_learnt_start(verdicts)
+    assert last - 640 >= WRITE_SPAN, \
+        f"the change reaches frames that start +{last} ns after the write request, too soon to sweep one across it"
+
+    # frames from the old host across it
+    starts = fine_starts(last, 640, 64)
+    cycles = [(kind, "old", offset) for kind in ("ipv4", "arp") for offset in starts]
+    verdicts.update(host_runs("host_change_old", cycles))
+    sent = []
+    for kind, what in (("ipv4", "register reads"), ("arp", "ARP requests")):
+        where = {offset: verdicts[(kind, "old", offset)] for offset in starts}
+        if any(where.values()):
+            sent.append(f"after {what}, " + describe(where, EVENT_PLACES))
+    assert not sent, \
+        (f"events after frames from the old HOST_IP_ADDRESS, last start checked against the old address "
+         f"+{last} ns: " + "; ".join(sent))
 
 
 # ---------------------------------------------------------------------

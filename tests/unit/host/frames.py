@@ -88,9 +88,10 @@ def arp_request(sender_mac=HOST_MAC, sender_ip=HOST_IP, target_ip=BOARD_IP, dest
     return ethernet(destination, sender_mac, 0x0806, body)
 
 
-def echo_request(identifier, sequence, data, **options):
-    return ethernet(BOARD_MAC, HOST_MAC, 0x0800,
-                    ipv4(HOST_IP, BOARD_IP, 1, icmp_echo(identifier, sequence, data)), **options)
+def echo_request(identifier, sequence, data, board_mac=BOARD_MAC, board_ip=BOARD_IP, source_mac=HOST_MAC,
+                 source_ip=HOST_IP, **options):
+    return ethernet(board_mac, source_mac, 0x0800,
+                    ipv4(source_ip, board_ip, 1, icmp_echo(identifier, sequence, data)), **options)
 
 
 def register_payload(sequence, opcode, count, address, words=()):
@@ -98,10 +99,10 @@ def register_payload(sequence, opcode, count, address, words=()):
 
 
 def register_request(sequence, opcode, count, address, words=(), payload=None, port=REG_PORT,
-                     source_mac=HOST_MAC, source_ip=HOST_IP, with_checksum=False, **options):
+                     source_mac=HOST_MAC, source_ip=HOST_IP, board_ip=BOARD_IP, with_checksum=False, **options):
     payload = register_payload(sequence, opcode, count, address, words) if payload is None else payload
-    segment = udp(source_ip, BOARD_IP, HOST_PORT, port, payload, with_checksum=with_checksum)
-    return ethernet(BOARD_MAC, source_mac, 0x0800, ipv4(source_ip, BOARD_IP, 17, segment), **options)
+    segment = udp(source_ip, board_ip, HOST_PORT, port, payload, with_checksum=with_checksum)
+    return ethernet(BOARD_MAC, source_mac, 0x0800, ipv4(source_ip, board_ip, 17, segment), **options)
 
 
 def read_request(sequence, address, count=1, **options):

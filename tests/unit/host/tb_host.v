@@ -234,6 +234,15 @@ module tb_host;
     always @(phy_reset_n)
         $fwrite(log, "PHY_RESET %0d %0d\n", $time, phy_reset_n);
 
+    // Start of every frame toward the board, at the first RXC edge with RX_DV
+    reg receive_valid = 1'b0;
+
+    always @(posedge rgmii_rxc) begin
+        if (rgmii_rx_ctl && !receive_valid)
+            $fwrite(log, "FRAME_START %0d\n", $time);
+        receive_valid <= rgmii_rx_ctl;
+    end
+
     always @(posedge control_clock)
         if (soft_reset != 5'd0 && !control_hold)
             $fwrite(log, "SOFT_RESET %0d %0d\n", $time, soft_reset);

@@ -10,48 +10,43 @@ module gray_sync #(
     output reg  [WIDTH-1:0] binary
 );
 
-    reg [WIDTH-1:0] gray_meta, gray_sync;
+    localparam GROUPS = (WIDTH + 3) / 4;
+
+    reg  [WIDTH-1:0] gray_meta, gray_sync;
     always @(posedge clock) begin
         gray_meta <= gray;
         gray_sync <= gray_meta;
     end
 
-    integer bit_index;
-    reg [WIDTH-1:0] decoded;
+    wire [WIDTH-1:0] decoded;
 
+    genvar bit_index, group;
     generate
         if (STAGED) begin : staged
             // Decoded over two cycles for timing, where a count a cycle
             // later is safe. The first cycle takes the parity of each bit
             // up to the top of its group of four, the second adds the
             // parities of the groups above.
-            reg [WIDTH-1:0] partial_next, partial;
-            integer         other;
+            reg  [WIDTH-1:0]  partial;
+            wire [GROUPS-1:0] above;
 
-            always @(*) begin
-                for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin
-                    partial_next[bit_index] = 1'b0;
-                    for (other = bit_index; other < WIDTH; other = other + 1)
-                        if (other / 4 == bit_index / 4)
-                            partial_next[bit_index] = partial_next[bit_index] ^ gray_sync[other];
-                end
+            for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin : first
+                localparam TOP = (bit_index / 4) * 4 + 3 < WIDTH ? (bit_index / 4) * 4 + 3 : WIDTH - 1;
+                always @(posedge clock)
+                    partial[bit_index] <= ^gray_sync[TOP:bit_index];
             end
 
-            always @(posedge clock)
-                partial <= partial_next;
+            assign above[GROUPS-1] = 1'b0;
+            for (group = 0; group < GROUPS - 1; group = group + 1) begin : groups
+                assign above[group] = above[group + 1] ^ partial[4 * group + 4];
+            end
 
-            always @(*) begin
-                for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin
-                    decoded[bit_index] = partial[bit_index];
-                    for (other = 4 * (bit_index / 4 + 1); other < WIDTH; other = other + 4)
-                        decoded[bit_index] = decoded[bit_index] ^ partial[other];
-                end
+            for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin : second
+                assign decoded[bit_index] = partial[bit_index] ^ above[bit_index / 4];
             end
         end else begin : direct
-            always @(*) begin
-                decoded[WIDTH-1] = gray_sync[WIDTH-1];
-                for (bit_index = WIDTH - 2; bit_index >= 0; bit_index = bit_index - 1)
-                    decoded[bit_index] = decoded[bit_index + 1] ^ gray_sync[bit_index];
+            for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin : decode
+                assign decoded[bit_index] = ^gray_sync[WIDTH-1:bit_index];
             end
         end
     endgenerate

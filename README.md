@@ -235,8 +235,9 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    its scope select (462 LUT4) and its distributed RAM queues (518
    positions) hold the gap. A register read now costs every monitor array
    one three-cycle record slot. The top-level bench sends register
-   requests over UDP, but no top-level case reads an event, a histogram
-   or the scope. The readout takes a two-flop copy of `busy_out`, so an
+   requests over UDP, and `test_command_reset_tx_cut[events]` receives
+   events and compares their payloads with the model's, but no case reads
+   a histogram or the scope. The readout takes a two-flop copy of `busy_out`, so an
    event's busy flag lags the pin by two core cycles, which the model
    does not have. Scope trigger mode 3 acts as mode 0, a rule that is
    the RTL's own. A full queue of 16 event lengths drops and counts an
@@ -247,11 +248,11 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    LUT positions and 92 flip-flops out of context to the readout and the
    cluster queue (run record 2026-12-24-readout-history-loss), which the
    fit of the images does not yet include. Added to the barrel's 83,458
-   they come to about 83,620 of the device's 83,640. The model's event
-   timing drops an event that a reset of `rgmii_tx` cuts, where the design
-   sends it again whole and counts it once in `EVENT_SENT`. A write of a readout register holds
+   they come to about 83,620 of the device's 83,640. A write of a readout register holds
    further network, readout and `COMMAND` writes for 16 control cycles.
-   The model has no readout, so no event is compared with it.
+   The model's event times are approximate: it starts a `COMMAND` reset
+   when the request ends, about 1.16 us before the design does, so the
+   events case compares events by content only.
 7. **Clustered late share.** The bit-exact model gives a late share of
    1.3e-4 for Poisson arrivals at a send window of 28 and 3.2e-3 with
    three-hit showers on one link (run record 2026-12-21-model-rate-study).
@@ -269,11 +270,15 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
    186.19 to 196.35 MHz on the link clock, on the shared search signals
    (one link alone 207.00 to 220.12); the readout 143.62 to 152.77 MHz (run record
    2026-12-24-readout-history-loss);
-   the host port's `rgmii_rx` 151.03 to 190.88 MHz at 8f69fcb, on its
-   field checks. At 89f0d41 the host port meets every target on seeds 1
-   to 3 (`rgmii_rx` 169.81 to 173.28 MHz, `rgmii_tx` 171.32 to 191.72
-   MHz, core 182.95 to 183.42 MHz), a spread of placement rather than a
-   gain of that tree's changes (run record 2026-12-24-host-clear-arp).
+   the host port's `rgmii_rx` 156.96 to 178.79 MHz at a16a558 on seeds 1
+   to 4, on its IPv4 address compares. At b078469, with each compared byte
+   chosen a cycle ahead and the pointer decodes staged, the host port
+   meets every target on seeds 1 to 4 (`rgmii_rx` 180.08 to 186.78 MHz,
+   `rgmii_tx` 184.16 to 195.62 MHz, core 169.72 to 176.96 MHz, run record
+   2026-12-24-transmit-reset-at-fcs). The out-of-context scripts read
+   their sources with `read_verilog` and do not run the several-drivers
+   check of `flow/synth.sh`, so a netlist that full-chip synthesis
+   rejects can pass them, as the first staged decode did.
    The engine (184.57 to 189.29 MHz), the monitor, the cluster queue
    (174.98 to 181.72 MHz) and the trigger link meet their targets. The
    map store's band output to the core leaves combinationally from the
@@ -588,15 +593,35 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     reset keeps from the pins every word of a count that has just been
     loaded, the RTL follows the grid of those words' release strobes and
     the model the earlier one, which no case reaches.
-33. **Transmit reset in the last FCS bytes.** Sections 8.6.7, 9.1 and
-    9.3.2 of the specification send a reply or event that an `rgmii_tx`
-    reset cuts again whole after the reset, and count an event in
-    `EVENT_SENT` once. The cases `test_command_reset_tx_cut[replies]`
-    (barrel) and `[events]` (endcap) in `tests/top/test_resets.py` aim
-    `COMMAND` bit 12 writes at the last bytes of 400-byte echo replies and
-    of 64-byte events. On the design a reset that stops a frame with its
-    last two FCS bytes unsent (444 of 446 bytes, 62 of 64) loses the reply,
-    which is never sent again, and sends the event again but counts it
-    twice, so `EVENT_SENT` reads 13 for 12 events. Cuts four or more bytes
-    before the end are sent again as specified. Both cases are listed in
-    `tests/known_misses.py` until the transmitter is mended.
+33. **Reset assertion in the core, control and link domains.** These
+    domains' resets are still preset asynchronously by their holds
+    (specification section 8.6), so at the edge where a reset arrives
+    some registers can take it and others not. A reading of the RTL at
+    1e5c953 found decisions that such a split leaves inconsistent. None
+    can be shown in simulation, which resets every register on one edge,
+    and the skew of the reset nets was not measured.
+    - `readout.v`: `commit` and the committed counts are separate
+      registers with the same reset-gated enable. A split on the `COMMIT`
+      cycle leaves the stored-space counts wrong until power-up (busy held
+      and every accept dropped) or the event buffer an event short.
+    - `record_fifo.v` and `neighbor_halo_fifo.v`: the raw link reset in
+      the write accept can move the pointer without its Gray copy or its
+      RAM write, so a record is lost or a stale one is read 512 writes
+      late.
+    - `SEED_DROP` (`cluster_queue.v`) and `ACCEPT_DROPPED` (`readout.v`)
+      take the raw core reset into their increments, so a split can tear
+      a 32-bit count until `COUNTER_CLEAR`.
+    - `monitor.v`: the raw core reset in the `MONITOR_COMMAND` decode can
+      run part of one write, a hit clear without the cluster clear.
+    - Deterministic, without a split: `FLUSH_COUNT` counts a load that a
+      core reset cuts, and an accept in the cycle before a core reset is
+      numbered but gives neither an event nor an `ACCEPT_DROPPED` count,
+      a case that section 8.6.2 does not cover.
+
+    `COMMAND` bits 8 and 9 come from a control-clock flip-flop on the
+    trigger PLL, so they arrive at a fixed phase of the core and control
+    clocks. Reference loss, PLL unlock and the link holds arrive at any
+    phase. The `rgmii` domains assert their resets on their own clocks
+    since b3d39a1. The core keeps the immediate assertion that the core
+    reset rules of section 11 rely on, so moving it needs those rules and
+    the model changed with it.

@@ -228,8 +228,9 @@ were measured one at a time.
 | `v6_second_hit_reordered`     | V6     | an inner tower and an edge tower on each side, each with hits of frame *N*, *N* + 1 and again *N*, the second frame-*N* hit 12 slots after the first | 95.4 | 6.2 |
 
 R7 is a synthesis figure and has no case here. The two `resets_command_tx`
-rows were measured one at a time, and both fail on the
-design (README known issue 33). The two host cases were
+rows were measured one at a time. Both failed on the
+transmitter of e63d5fb and pass from b3d39a1 on (run record
+2026-12-24-transmit-reset-at-fcs). The two host cases were
 timed with the whole suite running on three workers on a loaded machine. The run times of the rows
 with a locked halo were measured with the reworked neighbor link, six
 cases side by side on a loaded machine. The rgmii reset case has no

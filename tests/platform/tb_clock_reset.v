@@ -167,6 +167,13 @@ module tb_clock_reset;
     always @(negedge link_left_reset)  left_reset_offset    = $realtime - left_rise;
     always @(negedge link_right_reset) right_reset_offset   = $realtime - right_rise;
 
+    // The rgmii resets are asserted on their own clocks as well
+    real tx_reset_rise_offset, rx_rise, rx_reset_rise_offset;
+
+    always @(posedge rgmii_rx_clk)     rx_rise              = $realtime;
+    always @(posedge rgmii_tx_reset)   tx_reset_rise_offset = $realtime - tx_rise;
+    always @(posedge rgmii_rx_reset)   rx_reset_rise_offset = $realtime - rx_rise;
+
     function near;
         input real value;
         input real expected;
@@ -252,7 +259,12 @@ module tb_clock_reset;
         soft_reset_link_left = 1'b1;
         soft_reset_rgmii = 1'b1;
         #1.0;
-        check(link_left_reset && rgmii_tx_reset && rgmii_rx_reset, "soft resets of link_left and rgmii");
+        check(link_left_reset, "soft reset asserts the link_left reset at once");
+        check(!rgmii_tx_reset && !rgmii_rx_reset, "rgmii resets wait for their second clock edge");
+        #20.0;
+        check(rgmii_tx_reset && rgmii_rx_reset, "soft reset of rgmii");
+        check(on_edge(tx_reset_rise_offset, 8.0), "rgmii_tx reset rises on its clock edge");
+        check(on_edge(rx_reset_rise_offset, 8.0), "rgmii_rx reset rises on its clock edge");
         check(!core_reset && !link_right_reset && !control_reset, "other domains untouched");
         soft_reset_link_left = 1'b0;
         soft_reset_rgmii = 1'b0;

@@ -98,32 +98,32 @@ run caught all six rows (run record 2026-12-21-mutation).
 
 ## Status
 
-Figures below come from tree b48e5d3 (the RTL of the commit that
-carries this table, run record 2026-12-24-relock-and-shift) unless a run record or another commit is named.
+Figures below come from tree 3aff536 (the RTL of b078469, run record
+2026-12-24-transmit-reset-at-fcs) unless a run record or another commit is named.
 "Met" means run and passed, "open" means not met or not built.
 
 | Item | State | Figure or reason |
 |---|---|---|
 | Specification, interface, unit and review documents | met | `doc/`, parsed by `make check-docs` |
-| Bit-exact model and its tests | met | 242 pass, none listed as a miss; the model sends and receives the neighbor protocol of the specification's section 4, applies the ownership rule of 4.6 and has every clock domain's reset |
+| Bit-exact model and its tests | met | 244 pass, none listed as a miss; the model sends and receives the neighbor protocol of the specification's section 4, applies the ownership rule of 4.6 and has every clock domain's reset |
 | Murphi models | met | map store and the edge exchange of section 4; `make model` and its eleven seeded faults passed at 39a34a4 (run record 2026-12-23-model-check) |
 | Pin, bank and clock plan | met | skeleton placed, routed and packed on seeds 1 to 4 (`flow/skeleton.sh`) |
 | Units built | met | eight digitizer links with one shared header timing unit, two neighbor links on the protocol of section 4, 72 map RAMs with per-hit fields and halo codes, ten kept-hit tables, core with the boundary-hit seed test, the ownership rule and window memories for both images, eight engines with twelve multipliers each, queue, retimer, trigger link, commands, flush, busy, host port with the register protocol, readout, time histograms and scope |
-| Host port and register protocol | met | 21 unit cases through an RGMII PHY model, one with configuration loads in a row; the top-level reset and host cases send their requests over UDP (known issue 23) |
+| Host port and register protocol | met | 133 unit cases through an RGMII PHY model, 110 of them sweeps of a transmit reset across the end of a reply or event and two of an address change across a received frame; the top-level reset and host cases send their requests over UDP, two of them with `COMMAND` bit 12 writes (known issue 23) |
 | Readout, histograms and scope | open | built and wired at the top level, 21 and 7 unit cases pass, three of the readout's with the cluster queue; no top-level case reads an event or a histogram, and both units miss their rows, the readout also 167 MHz (known issue 6) |
 | Lint of the whole design, both images | met | `make lint-top` |
-| Clock crossings listed and synchronized | met | 114 groups in each synthesized image at b48e5d3, each in `constraints/crossings.tsv`, and every `sync` or `gray` first stage fed by one register of the other clock (`make crossings`, run records 2026-12-24-link-search-and-clear and 2026-12-24-relock-and-shift); no routed crossing delay exists |
-| Planted faults caught by the checks | met | 5 of 5 at b48e5d3, after row M1 left the table with its deleted line (run records 2026-12-24-command-delay and 2026-12-24-relock-and-shift); 6 of 6 in the first run (run record 2026-12-21-mutation) |
-| Top-level testbench against the model | open | the two `COMMAND` transmit reset cases added later fail on the design (known issue 33); before them every case of `tests/top` passed: 69 design cases, 7 domain reset cases, 2 host cases and 9 bench self-checks, 87 in `.ci/run` at b48e5d3 (run records 2026-12-24-relock-and-shift, 2026-12-24-relay-tree-checks, 2026-12-24-relay-pass, 2026-12-24-final-tree-checks, 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear, 2026-12-24-model-load, 2026-12-24-map-kept-hits, 2026-12-24-trigger-handover and 2026-12-24-search-core-reset, known issues 9 and 32) |
+| Clock crossings listed and synchronized | met | 112 groups in each synthesized image at 3aff536, each in `constraints/crossings.tsv`, and every `sync` or `gray` first stage fed by one register of the other clock (`make crossings`, run records 2026-12-24-link-search-and-clear, 2026-12-24-relock-and-shift and 2026-12-24-transmit-reset-at-fcs); no routed crossing delay exists |
+| Planted faults caught by the checks | met | 5 of 5 at 3aff536, after row M1 left the table with its deleted line (run records 2026-12-24-command-delay and 2026-12-24-relock-and-shift); 6 of 6 in the first run (run record 2026-12-21-mutation) |
+| Top-level testbench against the model | met | every case of `tests/top` passes: 69 design cases, 9 domain reset cases, 2 host cases and 10 bench self-checks, 90 in `.ci/run` at 3aff536 (run records 2026-12-24-transmit-reset-at-fcs, 2026-12-24-relock-and-shift, 2026-12-24-relay-tree-checks, 2026-12-24-relay-pass, 2026-12-24-final-tree-checks, 2026-12-24-frame-clock-at-load, 2026-12-24-link-search-and-clear, 2026-12-24-model-load, 2026-12-24-map-kept-hits, 2026-12-24-trigger-handover and 2026-12-24-search-core-reset, known issues 9 and 32) |
 | Resets of each domain alone | met | specification section 8.6 and `tests/top/test_resets.py` (run record 2026-12-23-domain-resets, known issues 26 and 33) |
-| Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link, one digitizer link and the host port (seeds 1 to 3 at 89f0d41); not met by the core, the map store, the neighbor links, the eight digitizer links together and the readout (known issue 8) |
+| Out-of-context timing, a third above each clock | open | met by the engine, the monitor, the cluster queue, the trigger link, one digitizer link and the host port (seeds 1 to 4 at b078469); not met by the core, the map store, the neighbor links, the eight digitizer links together and the readout (known issue 8) |
 | Unit allocations of the specification's section 15 | open | every unit is over its LUT row (known issue 1) |
-| Fit of the full image | open, three attempts | `flow/fit.sh` fails on both images: barrel 84,941 LUT positions (101.6 % of the device), 59,576 flip-flops, 165 block RAMs, 96 multipliers; endcap 89,434 (106.9 %), 58,408, 161, 96 (run record 2026-12-24-relock-and-shift); a listed miss of the fit gate in CI |
+| Fit of the full image | open, three attempts | `flow/fit.sh` fails on both images: barrel 85,249 LUT positions (101.9 % of the device), 59,727 flip-flops, 165 block RAMs, 96 multipliers; endcap 89,596 (107.1 %), 58,559, 161, 96 (tree 3aff536, run record 2026-12-24-transmit-reset-at-fcs); a listed miss of the fit gate in CI |
 | Full-size place and route | open | the complete images were not placed, because both exceed the device (known issue 19) |
 | Floorplan and frozen shell placement | open, not built | pins are frozen (pin table, LPF, `make check-pins`); no shell or core region, group constraint or shell placement check exists, and each image is placed freely (known issue 27) |
 | Timing budget of every external interface | open | the RGMII receive budget leaves the clock insertion delay to the IDDRX1F cells unmeasured, so its hold margin is not closed (known issue 28) |
 | Halo timeline, ownership at the edge | met | the top-level edge, ownership and relay-late cases match the model (known issues 2 and 3) |
-| Four-state run in Icarus | met | 3 passed at b48e5d3 (`make fourstate`, 4 min beside a CI run, run record 2026-12-24-relock-and-shift) |
+| Four-state run in Icarus | met | 3 passed at 3aff536 (`make fourstate`, 3 min 42 s, run record 2026-12-24-transmit-reset-at-fcs) |
 | Long rate runs in Verilator, coverage, gate-level run, hold check | open | not run |
 
 Out-of-context figures per unit are in the run records
@@ -133,10 +133,10 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
 ## Known issues
 
 1. **Resource bar and unit allocations.** Neither image fits the bar of
-   62,000 LUT positions, nor now the device: barrel 84,941 (101.6 % of
-   the device) and endcap 89,434 (106.9 %), with 59,576 and 58,408
-   flip-flops and 165 and 161 block RAMs within the bar (tree b48e5d3,
-   run record 2026-12-24-relock-and-shift). At 1a9d6b6, before the
+   62,000 LUT positions, nor now the device: barrel 85,249 (101.9 % of
+   the device) and endcap 89,596 (107.1 %), with 59,727 and 58,559
+   flip-flops and 165 and 161 block RAMs within the bar (tree 3aff536,
+   run record 2026-12-24-transmit-reset-at-fcs). At 1a9d6b6, before the
    kept-hit tables, the loss notes and the relay queue pass, they were
    83,458 and 87,713 (run record 2026-12-23-full-chip-area). This is the third pass at the bar (live
    configuration, the unit reworks of run record
@@ -368,7 +368,7 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     forms are checked only by the proofs and the routed design's timing,
     never in hardware.
 19. **Full-size routing and timing.** Neither image routes. The
-    complete images were not placed: both exceed the device at b48e5d3
+    complete images were not placed: both exceed the device at 3aff536
     (known issue 1). A trial on the
     netlists of 84482ec, with the reworked map store, core and engines
     but the earlier neighbor links tied off and without the readout and
@@ -481,9 +481,10 @@ units not reworked since, `runs/2026-12-22-ooc-*.md`.
     synthesis of both images takes about 24 minutes, 520 to 615 s of each
     in Yosys's `memory_libmap` over about 410 memories, so it sets the
     length of CI, above the twenty minutes aimed at. `.ci/run` on a clean
-    checkout of b48e5d3 passed in 22 min 47 s on this machine (other
-    suites 7 min 27 s, top level 87 cases in 13 min 22 s with its builds,
-    beside the synthesis; run record 2026-12-24-relock-and-shift).
+    checkout of 3aff536 passed in 24 min 25 s on this machine (other
+    suites 809 passed and 1 strict expected failure in 7 min 46 s, top
+    level 90 cases in 16 min 48 s with its builds, beside the synthesis;
+    run record 2026-12-24-transmit-reset-at-fcs).
 26. **Domain resets.** The specification's section 8.6 gives each
     domain's reset alone, and `tests/top/test_resets.py` resets each
     domain in mid-traffic with an access in the first cycle after it

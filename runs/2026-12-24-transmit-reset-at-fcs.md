@@ -91,7 +91,34 @@ shared loop variables driven from two blocks, and CI on 1e5c953 stopped
 there. The out-of-context scripts do not run the several-drivers check
 of `flow/synth.sh`.
 
-## 5 Not Run
+## 5 Checks
+
+`.ci/run` on a clean clone of 3aff536 with an empty HOME passed in
+24 min 25 s. The first attempt, on 1e5c953, stopped at full-chip
+synthesis (section 4), and the one on 8c07e6d failed in the clock and
+reset bench, which still expected the `rgmii` resets at once; 3aff536
+brings the bench to the new rule.
+
+| Check | 3aff536 |
+|---|---|
+| other suites | 809 passed, 1 strict expected failure, 7 min 46 s |
+| top level | 90 passed, 16 min 48 s with its builds |
+| planted faults | 5 of 5 caught |
+| crossings | 112 groups, 0 errors in each image |
+| fit gate | passed on its 2 listed misses |
+| `make fourstate` | 3 passed in 3 min 42 s |
+
+| Image | LUT positions | Share of device | FF | EBR | Multipliers |
+|---|---:|---:|---:|---:|---:|
+| barrel, b48e5d3 | 84,941 | 101.6 % | 59,576 | 165 | 96 |
+| barrel, 3aff536 | 85,249 | 101.9 % | 59,727 | 165 | 96 |
+| endcap, b48e5d3 | 89,434 | 106.9 % | 58,408 | 161 | 96 |
+| endcap, 3aff536 | 89,596 | 107.1 % | 58,559 | 161 | 96 |
+
+The crossing list lost the two `rgmii` reset groups, whose last stage is
+now a flip-flop of its own clock fed from `hold_seen`.
+
+## 6 Not Run
 
 The skew of the reset nets was not measured, and no simulation can show
 a split of a reset edge between registers. The core, control and link

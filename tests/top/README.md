@@ -229,8 +229,8 @@ were measured one at a time.
 
 R7 is a synthesis figure and has no case here. The two `resets_command_tx`
 rows were measured one at a time. Both failed on the
-transmitter of e63d5fb and pass from b3d39a1 on (run record
-2026-12-24-transmit-reset-at-fcs). The two host cases were
+transmitter of e63d5fb and passed in `.ci/run` at 1e5c953 and 3aff536
+(run record 2026-12-24-transmit-reset-at-fcs). The two host cases were
 timed with the whole suite running on three workers on a loaded machine. The run times of the rows
 with a locked halo were measured with the reworked neighbor link, six
 cases side by side on a loaded machine. The rgmii reset case has no
